@@ -1,0 +1,193 @@
+Detector arithmetic
+===================
+
+This chapter defines the detector lane bit for bit. The bit-exact model
+(``model/fixed.py``) and the lane RTL (``rtl/detector``) both implement it, and
+every lane test compares the two. Widths and names are those of ``pc_pkg``.
+
+Notation
+--------
+
+All values are integers. ``>>>`` is an arithmetic shift to the right, which
+rounds toward minus infinity. ``clamp(v, lo, hi)`` limits ``v`` to the closed
+range. ``sat_u(v, n)`` is ``clamp(v, 0, 2**n - 1)`` and ``sat_s(v, n)`` is
+``clamp(v, -2**(n-1), 2**(n-1) - 1)``. Division is floor division of
+non-negative operands.
+
+State graph
+-----------
+
+The model has 32 states: four baseline states and a chain of seven duration
+states for each of the four dyes. States are numbered as follows.
+
+============  ==========================  =====================================
+State         Number                      Predecessors, in tie-break order
+============  ==========================  =====================================
+B0            0                           D1.7, D2.7, D3.7, D4.7
+B1            1                           B0
+B2            2                           B1
+B3            3                           B2, B3
+Dk.1          4 + 7(k-1)                  B3
+Dk.j, j=2..6  4 + 7(k-1) + (j-1)          Dk.(j-1), B3
+Dk.7          4 + 7(k-1) + 6              Dk.6, Dk.7, B3
+============  ==========================  =====================================
+
+Here k = 1..4 is the dye and the label reported for it is k-1. The emission
+class of B0 to B3 is 0 (baseline), and that of Dk.j is k.
+
+Transition costs come from the parameter set. B3 to B3 costs ``t_stay``,
+B3 to Dk.j costs ``t_start[k-1][j-1]``, Dk.7 to Dk.7 costs ``t_ext[k-1]`` and
+Dk.7 to B0 costs ``t_end[k-1]``. Every other edge costs 0.
+
+Survivor word
+-------------
+
+The survivor word of one well-step holds the index of the chosen predecessor
+of every state with more than one predecessor, 31 bits in all.
+
+===========  ==========================  ======
+Bits         State                       Width
+===========  ==========================  ======
+1:0          B0                          2
+2            B3                          1
+b+j-2        Dk.j, j=2..6, b = 3+7(k-1)  1
+b+6:b+5      Dk.7                        2
+===========  ==========================  ======
+
+The survivor RAM word is 36 bits. Bit 31 is set for an invalid frame, and
+then bits 4:0 hold the restart state described below and bits 30:5 are 0.
+
+Group start
+-----------
+
+A group arrives with a header, the contexts of its 16 wells and 128 frames of
+samples. For each well the lane takes the baseline ``b0, b1`` (u8.8) and gain
+``g`` (u4.12) from the context when the header marks the context valid, and
+``init_baseline`` and ``init_gain`` otherwise. The class means per channel c
+are
+
+| ``mean[0][c] = b_c``
+| ``mean[k][c] = sat_u(b_c + ((g * mu[k-1][c]) >> 12), 16)`` for k = 1..4
+
+and stay fixed for the whole block.
+
+The initial metrics are ``m[s] = 0`` for ``s`` equal to the context state and
+``m[s] = p_init`` elsewhere, when the context is valid, its ``state_valid``
+bit is set and the header restart flag is clear. Otherwise every initial metric
+is 0. ``best`` starts as the lowest-numbered state whose initial metric is 0.
+
+Emission
+--------
+
+For a valid frame with samples ``x0, x1`` (u8) and each class k:
+
+| ``d_c = (x_c << 8) - mean[k][c]``
+| ``q_c = d_c >>> 4``
+| ``s00 = (q0 * q0) >>> 8``, ``s01 = (q0 * q1) >>> 8``, ``s11 = (q1 * q1) >>> 8``
+| ``quad = coef_a[k] * s00 + coef_b[k] * s01 + coef_e[k] * s11``
+| ``e[k] = clamp(coef_c[k] + (quad >>> quad_shift), 0, 1023)``
+
+``coef_a`` and ``coef_e`` are unsigned and ``coef_b`` is signed, all 16 bits.
+
+Add-compare-select
+------------------
+
+Frames are processed in order 0 to 127. For a valid frame:
+
+1. If the previous frame of the block was invalid, every metric is set to 0.
+2. For each state ``s`` and each predecessor ``p_i`` in table order, the
+   candidate is ``m[p_i] + t(p_i, s)``. The first minimal candidate wins and
+   its index ``i`` is the survivor field of ``s``.
+3. ``raw[s]`` is the winning candidate plus ``e[class(s)]``.
+4. With ``mn`` the minimum of ``raw``, the new metric is
+   ``m[s] = min(raw[s] - mn, 2**14 - 1)``.
+5. ``best`` is the lowest-numbered state with ``m[s] = 0``.
+
+For an invalid frame the metrics are left as they are, and the survivor RAM
+receives the invalid marker with the current ``best`` as the restart state.
+Because ``best`` only changes on a valid frame, every frame of a run of
+invalid frames stores the best state of the last valid frame before the run.
+This keeps a quiet well from being traced through a gap into a dye state.
+
+Traceback
+---------
+
+Traceback starts from ``cur = best`` after frame 127 and walks down to frame 0.
+At a valid frame f it commits ``cur`` for frame f and moves ``cur`` to the
+predecessor named by the survivor field of ``cur``. At an invalid frame it
+commits the marker INVALID and loads ``cur`` with the stored restart state.
+Frames 96 to 127 are lookahead and are discarded, and frames 0 to 95 go to the
+pulse former.
+
+Pulse former
+------------
+
+The pulse former walks the committed frames forward, with ``F`` the frame
+number ``96 * block + f``. ``prev`` starts as the context state when the
+context is valid, its state is valid and the restart flag is clear, and as
+INVALID otherwise.
+
+A pulse is open when the context says so and the context is valid. When the
+restart flag is set, an open pulse is closed at frame ``96 * block - 1`` before
+frame 0, with the overrun and truncated flags.
+
+A dye frame ``s = Dk.j`` continues the open pulse when the pulse label is
+``k-1`` and ``prev`` is Dk.(j-1) (for j = 2 to 7) or Dk.7 (for j = 7). For
+each frame, in this order:
+
+1. If a pulse is open and ``s`` does not continue it, the pulse is closed with
+   its last frame at ``F - 1``. It is marked truncated if ``s`` is INVALID.
+2. If ``s`` is a dye state that does not continue a pulse, a pulse opens with
+   label ``k-1``, start ``F``, zero sums and clear flags. It is marked
+   truncated if ``prev`` is INVALID.
+3. If ``s`` is a dye state, ``x_c`` is added to ``sum_c`` (saturating at 16
+   bits) and the gain is updated.
+4. If ``s`` is B3, the baseline is updated.
+5. ``prev`` becomes ``s``.
+
+After frame 95, a pulse that is still open and started before frame
+``96 * block`` is emitted as a segment with the continuation flag, ending at
+frame ``96 * block + 95``. It stays open with start ``96 * block + 96``, zero
+sums, clear truncated and fault bits, and its continued bit set.
+
+The baseline update on a B3 frame is
+``b_c = clamp(b_c + (((x_c << 8) - b_c) >>> baseline_shift), 0, 65535)``.
+
+The gain update on a frame of dye k is
+
+| ``dd_c = (x_c << 8) - b_c``
+| ``r = sat_s((dd_0 * mu[k-1][0] + dd_1 * mu[k-1][1]) >>> 16, 18)``
+| ``gobs = clamp((r * invnorm[k-1]) >>> 12, 0, 65535)``
+| ``g = clamp(g + ((gobs - g) >>> gain_shift), 0, 65535)``
+
+with ``b_c`` the baseline before this frame's updates. The class means of the
+running block do not change. Updated values reach the context only.
+
+Records
+-------
+
+A closed pulse or segment gives one record. The width is
+``end - start + 1`` and the mean amplitude of channel c is
+``sat_s(((sum_c << 8) // width) - b_c, 16)``, a signed 8.8 value, with
+``b_c`` the baseline at the moment of closing. The flags are:
+
+=============  ============================================================
+Flag           Set when
+=============  ============================================================
+fault          the header of this block or of any earlier block the pulse
+               spans has the fault flag set
+overrun        the pulse was closed by the restart flag
+continuation   the record is a segment of a pulse that goes on
+truncated      the pulse starts right after an invalid or unknown state, or
+               is closed by an invalid frame or the restart flag
+=============  ============================================================
+
+At the end of the block the open pulse's fault bit takes the block's fault
+flag, so a later record of the same pulse carries it.
+
+Context write-back
+------------------
+
+After the block the context of each well holds the tracked baseline and gain,
+``state`` equal to the committed state of frame 95 with ``state_valid`` clear
+when that frame is INVALID, and the open pulse, if any. Reserved bits are 0.

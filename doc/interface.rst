@@ -1,0 +1,162 @@
+Interfaces
+==========
+
+This chapter gives what you see at the ports and registers of the image and at
+the boundaries between its units. Types and constants are those of
+``rtl/pkg/pc_pkg.sv``.
+
+Top-level ports
+---------------
+
+The pin and bank of every port are in ``constraints/pins.lpf``.
+
+================================  =====  =========  ==========================================
+Port                              Dir    Standard   Function
+================================  =====  =========  ==========================================
+``clk50``                         in     LVCMOS33   50 MHz board oscillator
+``sensor_clk``                    in     LVDS25     forwarded 300 MHz sensor clock
+``sensor_data[5:0]``              in     LVDS25     sample lanes, 600 Mb/s DDR
+``sensor_sync``                   in     LVDS25     frame-sync lane, 600 Mb/s DDR
+``sensor_rst_n``                  out    LVCMOS25   sensor reset
+``sensor_en``                     out    LVCMOS25   sensor readout enable
+``sensor_cfg_sck``                out    LVCMOS25   sensor configuration SPI clock
+``sensor_cfg_mosi``               out    LVCMOS25   sensor configuration SPI data out
+``sensor_cfg_miso``               in     LVCMOS25   sensor configuration SPI data in
+``sensor_cfg_cs_n``               out    LVCMOS25   sensor configuration SPI select
+``sdram_a_clk``                   out    LVCMOS33   SDRAM A clock
+``sdram_a_cke``                   out    LVCMOS33   clock enable
+``sdram_a_cs_n``, ``_ras_n``,     out    LVCMOS33   command
+``_cas_n``, ``_we_n``
+``sdram_a_ba[1:0]``               out    LVCMOS33   bank address
+``sdram_a_addr[12:0]``            out    LVCMOS33   row and column address
+``sdram_a_dq[31:0]``              inout  LVCMOS33   data
+``sdram_a_dqm[3:0]``              out    LVCMOS33   byte masks
+``sdram_b_*``                     \      LVCMOS33   as SDRAM A
+``rgmii_txc``                     out    LVCMOS33   125 MHz transmit clock, 90 degrees
+``rgmii_tx_ctl``                  out    LVCMOS33   TX_EN and TX_ER, DDR
+``rgmii_txd[3:0]``                out    LVCMOS33   transmit data, DDR
+``rgmii_rxc``                     in     LVCMOS33   receive clock, unused
+``rgmii_rx_ctl``                  in     LVCMOS33   receive control, unused
+``rgmii_rxd[3:0]``                in     LVCMOS33   receive data, unused
+``phy_mdc``                       out    LVCMOS33   management clock
+``phy_mdio``                      inout  LVCMOS33   management data
+``phy_rst_n``                     out    LVCMOS33   PHY reset
+``mcu_sck``                       in     LVCMOS33   register port SPI clock
+``mcu_cs_n``                      in     LVCMOS33   register port select
+``mcu_mosi``                      in     LVCMOS33   register port data in
+``mcu_miso``                      out    LVCMOS33   register port data out
+``mcu_irq``                       out    LVCMOS33   interrupt, active high
+``led[1:0]``                      out    LVCMOS33   status LEDs
+================================  =====  =========  ==========================================
+
+The LVDS ports are the true sides of their pairs. The complement pins are
+placed by the tools at the B site of each pair.
+
+Clock domains
+-------------
+
+=========  ==========  ==========================================================
+Domain     Frequency   Source
+=========  ==========  ==========================================================
+sensor     150 MHz     ``sensor_clk`` through ECLKSYNCB and CLKDIVF (divide by 2)
+sdram      133.33 MHz  PLL from ``clk50``
+eth        125 MHz     PLL from ``clk50``
+det        87.5 MHz    PLL from ``clk50``
+ctrl       50 MHz      ``clk50`` directly
+=========  ==========  ==========================================================
+
+Sensor link
+-----------
+
+The link format is an assumption about the sensor tile. Every lane carries
+12-bit words, most significant bit first. A word slot is three sensor clock
+cycles, in which each lane delivers 12 bits (four per cycle through the 1:4
+gearbox). In a data slot the six sample lanes carry three wells in readout
+order: well ``3n`` on lanes 0 (channel 0) and 1 (channel 1), well ``3n+1`` on
+lanes 2 and 3, well ``3n+2`` on lanes 4 and 5. A line is 128 data slots.
+
+The sync lane carries one code per slot.
+
+=========  =======  ==========================================================
+Code       Value    Meaning
+=========  =======  ==========================================================
+TRAIN      0xFC0    training word, sent on all seven lanes while training
+IDLE       0x000    blanking
+FS         0xE38    frame start, the next slot starts line 0
+LS         0xC71    line start, the next slot starts the next line
+DATA       0x6B5    data slot
+=========  =======  ==========================================================
+
+A frame is FS, 128 DATA slots, then 511 times LS and 128 DATA slots, with any
+number of IDLE slots between lines. Any other code, or a code out of this
+order, is a sync fault.
+
+Internal streams
+----------------
+
+Every stream uses ``valid`` and ``ready``. A beat transfers when both are high
+on a rising edge.
+
+**Pixel stream to the corner turn.** The sensor domain writes 34-bit words
+into the sensor-to-sdram FIFO: a ``pix_tag_e`` tag in bits 33:32 and 32 bits of
+payload. A ``PIX_SAMPLES`` word holds two consecutive wells in readout order,
+the earlier one in bits 15:0. A conditioned sample is channel 0 in bits 7:0
+and channel 1 in bits 15:8. ``PIX_FRAME_START`` opens a frame, and
+``PIX_FRAME_END`` closes it after exactly ``rows * cols / 2`` sample words.
+``PIX_FRAME_ABORT`` closes a frame that was cut short, and the corner turn
+drops the words it has taken of that frame.
+
+**Lane input.** Each lane takes a stream of 32-bit words with a
+``lane_kind_e`` kind. One group is 8 header words, 64 context words and 1,024
+sample words.
+
+=======  ==================================================================
+Word     Contents
+=======  ==================================================================
+H0       block number
+H1       bits 17:0 first well index, bit 18 parameter bank, bit 24 context
+         valid, bit 25 restart, bit 26 block fault
+H2..H5   frame valid mask, frame 0 in bit 0 of H2
+H6, H7   0
+C0..C63  context of wells 0 to 15, four words each, bits 31:0 first
+S0..     per frame 0 to 127, per well pair (0,1) to (14,15): the later well
+         in bits 31:16
+=======  ==================================================================
+
+The samples of an invalid frame are sent as 0 and are not used.
+
+**Lane outputs.** Records leave as 128-bit words in wire order (byte 0 in
+bits 127:120). The context write-back of a group is 66 words: the first well
+index, the block number, then the 64 context words in input order.
+
+**SDRAM controller port.** Commands are bursts of eight 32-bit words. A
+command has a write bit and a word address ``{bank[1:0], row[12:0],
+col[8:0]}`` with the three low column bits 0. A write command takes its eight
+words through ``wr_data`` and ``wr_ready`` after it is accepted. A read command
+returns eight words through ``rd_valid`` in the order of the commands.
+
+**Local register bus.** Each unit with registers or tables has a port in its
+own clock domain: ``lb_req`` (one cycle), ``lb_we``, ``lb_addr[15:0]``,
+``lb_wdata[31:0]``, and the answer ``lb_ack`` (one cycle) with
+``lb_rdata[31:0]``. Every request gets exactly one ``lb_ack``.
+
+Pulse record
+------------
+
+A record is 16 bytes in network byte order.
+
+=======  =====  ===============================================================
+Bytes    Bits   Field
+=======  =====  ===============================================================
+0..3     32     start frame
+4..6     24     well index, upper 6 bits 0
+7        8      bits 7:4 flags (fault, overrun, continuation, truncated from
+                bit 4 up), bits 1:0 label
+8..9     16     width in frames, upper 4 bits 0
+10..11   16     mean amplitude of channel 0, signed 8.8
+12..13   16     mean amplitude of channel 1, signed 8.8
+14..15   16     0
+=======  =====  ===============================================================
+
+The order of records within a block is free. Records of one well appear in
+frame order.
