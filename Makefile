@@ -1,0 +1,75 @@
+# Pulse-caller image build
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+BUILD   := build
+RTL     := $(shell cat flow/rtl.f)
+DEVICE  := --85k --package CABGA381 --speed 8
+SEEDS   ?= 1 2 3 4
+SEED    ?= 1
+PNR_JOBS ?= 4
+
+.PHONY: all test lint synth pack pnr seeds bitstream release model clean FORCE
+
+all: test
+
+test:
+	python3 scripts/run_tests.py ci
+
+lint:
+	bash scripts/lint.sh
+
+# Record the content of a stage's inputs, rewriting the stamp only when it changes
+$(BUILD)/synth/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@cat flow/rtl.f $(RTL) flow/synth.ys | sha256sum > $@.new
+	@yosys -V >> $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+synth: $(BUILD)/synth/top.json
+
+$(BUILD)/synth/top.json: $(BUILD)/synth/inputs.sha
+	@echo "synthesizing top"
+	yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
+	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
+
+$(BUILD)/pnr/constraints.lpf: constraints/pins.lpf flow/timing.lpf FORCE
+	@mkdir -p $(@D)
+	@cat constraints/pins.lpf flow/timing.lpf > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+pack: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
+	  --pack-only --log $(BUILD)/pnr/pack.log
+	python3 scripts/pnr_report.py --pack $(BUILD)/pnr/pack.log
+
+# One seed of the full place and route
+pnr: $(BUILD)/pnr/seed$(SEED)/top.config
+
+$(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
+	@mkdir -p $(@D)
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
+	  --placer static --seed $* --textcfg $@.tmp --report $(@D)/report.json \
+	  --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+seeds: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
+	$(MAKE) -k -j $(PNR_JOBS) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/top.config); \
+	python3 scripts/pnr_report.py --seeds $(SEEDS)
+
+bitstream: $(BUILD)/pnr/seed$(SEED)/top.config
+	ecppack --compress $< $(BUILD)/top.bit
+
+release: seeds bitstream
+	python3 scripts/run_tests.py release
+
+model:
+	$(MAKE) -C formal
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

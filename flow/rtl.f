@@ -1,0 +1,1 @@
+rtl/pkg/pc_pkg.sv

@@ -1,0 +1,7 @@
+# Clock constraints by domain
+
+# ctrl: board oscillator
+FREQUENCY PORT "clk50" 50 MHZ;
+
+# sensor: forwarded clock, divided by two in CLKDIVF
+FREQUENCY PORT "sensor_clk" 300 MHZ;

@@ -1,0 +1,8 @@
+# Test suites and the groups that run them
+# Each suite is a shell command run from the repository root. It must end by
+# printing "N passed, N failed" (or a pytest summary) and exit non-zero on failure.
+
+SUITES = [
+    dict(name="lint", cmd="make -s lint", groups=["ci", "release"], timeout=600),
+    dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
+]
