@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row gives the failing case they worked
+through, its severity, the fix now in the design, and the test or run that
+covers it. The status column says whether that test exists and passes in the
+commit this file belongs to.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 22 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A block waits for frame 96k+127. With the sensor stopped after frame
+       96k+119 for 1 s, a pulse ending at 96k+3 leaves 1.4 s later, and the
+       last frames of a run are never decoded.
+     - Serious
+     - Frame numbers advance in real time. A watchdog on the sdram clock
+       declares a frame missing after 1.5 learned periods, and blocks are
+       released on cadence.
+     - Corner-turn bench, sensor stop and end-of-run cases. Top-level
+       bench, record latency check.
+     - Open
+   * - A fault at frame 96k+10 abandoned blocks k-1 and k, so calling
+       resumed 84 frames after a good clock against a limit of ten.
+     - Serious
+     - A fault drops only the partial frame. Invalid frames carry no
+       information in the lanes, blocks are flagged, and abandonment is
+       kept for overrun alone.
+     - Ring protocol model. Top-level bench, fault at frame 96k+10.
+     - Open
+   * - The clock monitor's divider and the CLKDIVF restart ran on the
+       divided sensor clock, which the reset stops, so the monitor never
+       saw the clock return.
+     - Serious
+     - The divider runs free in no reset. A ctrl-domain sequencer restarts
+       the edge clock, restores taps and offsets and releases the sensor
+       reset.
+     - Sensor bench, clock stop and return with recovery counted in
+       frames.
+     - Open
+   * - A register access into a stopped sensor domain hung the bus, and a
+       held request was replayed after reset.
+     - Serious
+     - Accesses time out with an error bit, status is mirrored into ctrl,
+       and requests are held at reset value while the far side is in reset.
+     - Control bench, access during a clock stop and in the first cycle
+       after the sensor reset ends.
+     - Open
+   * - Resetting one side of the 512-deep sample FIFO with 40 words in
+       flight made the reader see 764 words, and settings reverted to reset
+       values.
+     - Serious
+     - Crossings reset as a unit. Frame marks travel in the FIFO words.
+       Settings live in ctrl and are copied again before the first frame.
+     - CDC bench, reset of either side in mid-traffic. Top-level bench,
+       sensor reset with the FIFO part full.
+     - Open
+   * - After an overrun, 1,144 skipped groups started the next block from a
+       context one block old, and a pulse was emitted unflagged.
+     - Serious
+     - Skipped groups are marked. Their next block starts from equal
+       metrics, and an open pulse is closed with the overrun and truncated
+       flags.
+     - Ring protocol model. Model test of the restart flag. Lane bench
+       restart case. Corner-turn bench forced lane stall.
+     - Open
+   * - SDRAM B's pins sit on both side edges, and a full-width hop of about
+       10 ns exceeds the 7.5 ns period.
+     - Serious
+     - Every SDRAM pin is in an I/O register, with registered relay stages
+       of equal latency on every bit and each byte kept with its mask.
+     - SDRAM bench with relay stages. Full-size place and route.
+     - Open
+   * - About 30 parameter registers arrive one at a time over 120 us, so
+       groups decoded with a mix of old and new values.
+     - Minor
+     - Shadow registers and an apply register. Both lanes switch at a block
+       boundary and conditioning switches at a frame start.
+     - Control bench shadow and apply. Lane bench bank switch.
+     - Open
+   * - The SDRAM load was quoted as a block average only.
+     - Minor
+     - The budget gives each load window, and the write FIFO is sized for
+       one line's excess.
+     - SDRAM efficiency measurement. Full-length run with FIFO high-water
+       marks.
+     - Open
+   * - The EBR total was 138, not about 130, and the upper half of the die
+       holds about 104.
+     - Minor
+     - The budget says 138, and calibration is placed in the lower half.
+     - Full-size place and route.
+     - Open
+   * - A 512-well line was not a whole number of three-well slots.
+     - Minor
+     - The sensor is 384 columns by 512 rows, 128 slots per line.
+     - Sensor bench.
+     - Open
+   * - The Ethernet load while the lanes are busy left out traces.
+     - Minor
+     - The figure is 723 Mb/s.
+     - Network load derivation.
+     - Open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 22 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A quiet well with frame 50 missing restarts from equal metrics at
+       frame 51. The best later path starts in B0, whose predecessors are
+       dye states, so traceback through the gap commits frame 49 as a dye
+       state and invents a one-frame pulse.
+     - Serious
+     - An invalid frame's survivor word holds the best state of the last
+       valid frame, traceback reloads its state from it, and invalid frames
+       commit no state.
+     - Model test of a quiet well with one missing frame. Lane bench
+       invalid-frame cases.
+     - Open
+   * - Well contexts are read from SDRAM before any block has written them,
+       so the lane takes random baselines, gains and open pulses.
+     - Serious
+     - A context-valid bit per group on chip, cleared at power-up, sdram
+       reset and run start. While it is clear the header says so, and the
+       lane uses its initial values and equal metrics.
+     - Model test of an invalid context. Lane bench context-invalid case.
+       Corner-turn bench.
+     - Open
+   * - A pulse open at frame 96k+95 is stranded when the sensor stops on a
+       block boundary, because the next block has no valid frame and is
+       skipped.
+     - Serious
+     - A block with no valid frame is skipped only if the block before it
+       was also empty. Otherwise it is run as a context-only pass that
+       closes every open pulse as truncated.
+     - Model test of an open pulse before an empty block. Corner-turn bench
+       empty-block case.
+     - Open
+   * - A late acknowledge of a timed-out register access is taken as the
+       answer to the next access, and a failed write can take effect later.
+     - Serious
+     - After a time-out, accesses to that domain answer with an error
+       until the old handshake has drained or both ends were reset
+       together. Requests are tagged.
+     - Control bench late reply.
+     - Open
+   * - A single-domain reset clears a FIFO's Gray pointer asynchronously,
+       and the live reader can see the cleared pointer before it learns of
+       the reset and pop a stale word.
+     - Serious
+     - The crossing pointer registers are cleared only after the far side
+       has blocked its port and acknowledged the reset.
+     - CDC bench with one synchronizer path delayed.
+     - Open
