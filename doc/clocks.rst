@@ -1,0 +1,134 @@
+Clock and reset plan
+====================
+
+The image runs five clock domains. Four come from the 50 MHz board
+oscillator, and the sensor clock is forwarded by the sensor tile.
+
+Clocks
+------
+
+=========  ==========  ======================================  ======  ===========
+Domain     Frequency   Source                                  VCO     Timed alone
+=========  ==========  ======================================  ======  ===========
+sensor     150 MHz     ``sensor_clk`` (300 MHz), ECLKSYNCB,    \       200 MHz
+                       CLKDIVF divide by 2
+sdram      133.33 MHz  ``sdram_pll`` CLKOP, 50 / 3 x 8 / 6     800     178 MHz
+eth        125 MHz     ``eth_pll`` CLKOP, 50 / 2 x 5 / 4       500     167 MHz
+det        87.5 MHz    ``det_pll`` CLKOP, 50 / 4 x 7 / 8       700     117 MHz
+ctrl       50 MHz      ``clk50`` on the PLL input pin          \       67 MHz
+=========  ==========  ======================================  ======  ===========
+
+Each PLL feeds back from CLKOP, so the VCO runs at the output frequency times
+the CLKOP divider. ``sdram_pll`` also drives CLKOS at 180 degrees for the
+SDRAM clock pins, and ``eth_pll`` drives CLKOS at 90 degrees for RGMII TXC.
+``scripts/check_clocks.py`` recomputes every output, VCO and phase from
+``rtl/top/clock_gen.sv`` and runs in CI.
+
+The "timed alone" column is the out-of-context target of the units in each
+domain, a third above the clock, because a full device takes that margin
+back.
+
+The constraints in ``flow/timing.lpf`` set the two input clocks. nextpnr
+derives the PLL outputs and the CLKDIVF output from them, so every domain is
+timed at its real frequency in the full build.
+
+Clock crossings
+---------------
+
+Paths between domains are not timed by nextpnr as one clock relation, so
+every crossing is built from the synchronizers of ``rtl/common`` and listed
+here with the routed delay bound it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Synchronizer
+     - Bound on routed delay
+   * - sensor
+     - sdram
+     - pixel stream (34 bits)
+     - ``async_fifo``, Gray pointers
+     - pointer skew under one sdram period (7.5 ns)
+   * - sdram
+     - det
+     - lane input streams, two
+     - ``async_fifo``
+     - pointer skew under one det period (11.4 ns)
+   * - det
+     - sdram
+     - context write-back, two
+     - ``async_fifo``
+     - pointer skew under one sdram period
+   * - det
+     - eth
+     - pulse records, two
+     - ``async_fifo``
+     - pointer skew under one eth period (8 ns)
+   * - sdram
+     - eth
+     - block status
+     - ``async_fifo``
+     - pointer skew under one eth period
+   * - sensor
+     - eth
+     - trace samples
+     - ``async_fifo``
+     - pointer skew under one eth period
+   * - ctrl
+     - sensor, sdram, eth, det
+     - register accesses
+     - ``cdc_regport``, tagged request and acknowledge on held data
+     - held data settles within the two-flop synchronizer delay
+   * - ctrl
+     - sensor, det
+     - settings and parameter banks
+     - ``settings_xfer`` and ``det_param_xfer``, handshake on held data
+     - as above
+   * - ctrl
+     - all
+     - reset requests
+     - ``reset_sync``, asynchronous assertion
+     - none, asynchronous
+   * - sensor
+     - ctrl
+     - divided sensor clock for the monitor
+     - ``sync_bit``, sampled as data
+     - none, counted as data
+
+Resets
+------
+
+Every domain has its own reset. It is asserted asynchronously and released
+through a two-flop synchronizer in its own clock. The ctrl domain is reset
+only at power-up, so the register bus and the Ethernet link stay up through
+anything the sensor does.
+
+==============  ==============================================================
+Domain reset    What it does
+==============  ==============================================================
+ctrl            power-up only. Clears every register and holds every other
+                domain in reset until the PLLs lock.
+sensor          requested by the clock monitor on a clock or sync fault, or
+                by register. Drops the partial frame. The sensor side of the
+                pixel, trace and register crossings is held until the far
+                side acknowledges. Settings are copied again from ctrl
+                before the first frame is committed.
+sdram           requested by register. Re-runs the SDRAM initialization,
+                clears the ring state and every context-valid bit, so the
+                next block starts from initial values.
+det             requested by register. Drops the groups in the lanes. The
+                corner turn sees the reset and abandons the rest of the
+                block as on an overrun, marking every group whose context
+                was not written back, so its next block restarts from equal
+                metrics and closes its open pulse as truncated.
+eth             requested by register or a PLL unlock. A frame in flight is
+                cut and fails its FCS at the receiver. Records waiting in
+                the crossing FIFOs are kept.
+==============  ==============================================================
+
+No crossing port accepts a transfer while the logic on either side is in
+reset, and a register access into a domain in reset completes with the error
+bit.
