@@ -1,0 +1,149 @@
+Pulse-caller image specification
+================================
+
+The image calls pulses for every well of a zero-mode-waveguide sensor tile on
+an LFE5U-85F-8BG381. The sensor sends 196,608 wells per frame at 500 frames/s.
+The image conditions each frame to two 8-bit channels, stores the frames in
+two x32 SDR SDRAMs as a ring of frame tiles, reads each group of 16 wells back
+over 128 consecutive frames, and decodes every well with a 32-state Viterbi
+detector in two lanes. Pulses leave as 16-byte records in UDP datagrams over
+RGMII. A board microcontroller configures and monitors the image through an
+SPI register port.
+
+=====  ==========================================  =======  =================================
+Step   Unit                                        Domain   Rate at full size
+=====  ==========================================  =======  =================================
+1      LVDS receive, deskew, frame assembly        sensor   98.3 M wells/s, 150 M peak
+2      Frame conditioning                          sensor   same
+3      Calibration histograms, trace capture       sensor   taps of steps 1 and 2
+4      Corner turn, two SDRAM controllers          sdram    1.57 Gb/s in, 2.10 Gb/s out
+5      Two detector lanes                          det      131.1 M well-steps/s
+6      Record packetizer, UDP, MAC, RGMII          eth      about 545 Mb/s on the wire
+7      SPI port, register bus, clock monitor       ctrl
+=====  ==========================================  =======  =================================
+
+The chapters that follow this one give each unit: :doc:`interface` (ports,
+streams, record), :doc:`detector` (the lane arithmetic, bit for bit),
+:doc:`clocks` (clocks, crossings, resets), :doc:`pins` (pin and bank plan),
+and the unit chapters on the sensor path, SDRAM, corner turn, lane, network
+and control.
+
+Sensor link
+-----------
+
+Each well carries two 12-bit channels, 24 bits. At 500 frames/s the
+sensor sends 196,608 x 500 = 98.3 M wells/s, or 2.36 Gb/s. Six sample lanes
+at 600 Mb/s carry 3.6 Gb/s, so the pixels use 65.5% of the link.
+
+The forwarded clock runs at 300 MHz and data is sampled on both edges.
+IDDRX2F gears each lane by four, so the sensor domain runs at 150 MHz and
+takes 4 bits per lane per cycle, 24 bits in all, which is exactly one well
+per cycle while a line is active. A 2 ms frame is 300,000 cycles, of which
+512 lines of 384 cycles (196,608) carry data, so blanking takes 34.5% of the
+frame.
+
+SDRAM capacity
+--------------
+
+Each device is a 512 Mbit x32 part (4 banks of 8,192 rows of 512 words).
+A tile of 32 wells by 32 frames is one row, and the ring holds 256 frames.
+
+==================  ============================================  ============
+Region              Size per device                               Rows
+==================  ============================================  ============
+Ring                98,304 wells x 256 frames x 16 bits, 384 Mibit 24,576
+Context             98,304 wells x 128 bits, 12 Mibit              768
+Free                                                               7,424
+==================  ============================================  ============
+
+Both devices hold 792 of their 1,024 Mibit (77%). The requirements quote a
+buffer of about 760 Mbit, which is 241.6 frames of samples. The ring is
+rounded up to 256 frames, a power of two, and the per-well context is added,
+so the figure here is the larger one.
+
+SDRAM traffic
+-------------
+
+=====================  =======================================  ==========
+Stream                 Arithmetic                               Both devices
+=====================  =======================================  ==========
+Write                  98.3 M wells/s x 16 bits                 1.57 Gb/s
+Read                   131.1 M well-steps/s x 16 bits           2.10 Gb/s
+Context                196,608 x 128 bits x 2 per 192 ms        0.26 Gb/s
+Total                                                           3.93 Gb/s
+=====================  =======================================  ==========
+
+Two devices at 133.33 MHz and 32 bits give 8.53 Gb/s raw and 5.97 Gb/s at 70%
+efficiency. The requirements give about 3.7 Gb/s, which leaves out the
+context, so the larger figure is used here. Each device carries half. The
+busiest window, an active line while its lane decodes, is derived per command
+in the SDRAM chapter.
+
+Detector rate
+-------------
+
+A block commits 96 frames (192 ms) and decodes 128, so each well costs 128
+well-steps per 192 ms:
+
+196,608 x 128 / 0.192 s = 131.1 M well-steps/s.
+
+Two lanes at one well-step per cycle and 87.5 MHz give 175 M, so the lanes
+are busy 74.9% of the time and a quarter is spare. One lane decodes its
+98,304 wells of a block in 98,304 x 128 / 87.5 MHz = 143.8 ms.
+
+Record latency
+--------------
+
+A record must leave within 1 s of the frames it describes. The worst case is
+a pulse that covers the first frame of block k (frame 96k) and is still open
+at the end of block k+1, so it leaves as a segment of block k+1:
+
+===========================================================  ==========
+Step                                                         Time
+===========================================================  ==========
+From frame 96k to the end of frame 96(k+1)+127, 224 frames   448 ms
+Transfer of that frame into the ring                         0.1 ms
+Decoding of block k+1, last group of a lane                  143.8 ms
+Traceback and pulse former of the last group                 0.05 ms
+Record FIFO, datagram flush time-out and link                0.2 ms
+Total                                                        592 ms
+===========================================================  ==========
+
+When frames are missing the watchdog declares each one after 1.5 periods,
+which adds at most 1 ms per block, so the bound holds through a sensor stop.
+
+Ethernet load
+-------------
+
+At the worst case of 20 pulses per well per second, 196,608 wells give
+3.93 M records/s. A datagram holds 90 records, 1,456 bytes of UDP payload,
+and takes 1,522 bytes on the wire with the UDP, IPv4 and Ethernet headers,
+FCS, preamble and interframe gap. That is 43,690 datagrams/s and 532 Mb/s.
+Traces of 1,024 wells at 500 frames/s add 1.5 MB/s of samples, about 13 Mb/s
+with framing, so the link carries about 545 Mb/s. Because records are made
+only while the lanes decode (75% of the time), the load in that window is
+532 / 0.75 + 13 = 723 Mb/s, which is 72% of the link.
+
+Resources
+---------
+
+The estimates of the requirements are listed beside the synthesized counts
+in the README for the commit that made them. They are estimates, and the
+design is neither padded nor cut to match them.
+
+A slower chemistry
+------------------
+
+Each dye's chain can be lengthened to eight states (``CHAIN_LEN`` in
+``pc_pkg``). The model then has 36 states and the survivor word grows to
+3 + 4 x 8 = 35 bits, which still fits the 36-bit survivor RAM word. Bit 31
+can then no longer mark an invalid frame, so the invalid marker moves to bit
+35.
+
+Departures from the plan
+------------------------
+
+The plan places the second SDRAM on the bottom edge. On CABGA381 the bottom
+edge has only bank 8, whose 13 pins are the configuration port, and an x32
+SDR SDRAM needs 57. The package is the external fact, so SDRAM B uses the two
+lower side banks, as the pin and bank plan derives.
