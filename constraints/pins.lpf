@@ -3,12 +3,10 @@
 # Board oscillator, bank 2
 LOCATE COMP "clk50" SITE "C18";
 IOBUF PORT "clk50" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "clk50" 50 MHZ;
 
 # Sensor clock and lanes, bank 7, LVDS on A sites
 LOCATE COMP "sensor_clk" SITE "G3";
 IOBUF PORT "sensor_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
-FREQUENCY PORT "sensor_clk" 300 MHZ;
 LOCATE COMP "sensor_sync" SITE "H4";
 IOBUF PORT "sensor_sync" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "sensor_data[0]" SITE "C1";

@@ -5,8 +5,8 @@ The pin table of the LFE5U-85F-8BG381 is ``constraints/pins.lpf``. It gives
 every top-level port one ``LOCATE COMP`` and one ``IOBUF PORT`` with its
 ``IO_TYPE``, and it is frozen: the boards are built, so every later timing fix
 is made in the fabric. Port names are the bit-blasted names that yosys gives
-(``sdram_a_dq[0]``). The file also holds the ``FREQUENCY`` of the two board
-clock inputs, ``clk50`` at 50 MHz and ``sensor_clk`` at 300 MHz.
+(``sdram_a_dq[0]``). Clock frequencies are kept with the other timing
+constraints in ``flow/timing.lpf``, and the flow joins the two files.
 
 Balls, banks and pin functions were taken from the Trellis database of the
 device (``ECP5/LFE5U-85F/iodb.json``). Its ``packages`` entry for CABGA381
