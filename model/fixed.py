@@ -1,0 +1,332 @@
+"""Bit-exact detector lane"""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .hmm import ST_B3, Graph
+from .params import CONTEXT_LAYOUT, EMIT_W, METRIC_W, TRANS_W, pack, unpack
+
+BLOCK_COMMIT = 96
+BLOCK_LOOKAHEAD = 32
+BLOCK_FRAMES = BLOCK_COMMIT + BLOCK_LOOKAHEAD
+GROUP_WELLS = 16
+
+FLAG_FAULT = 1 << 0
+FLAG_OVERRUN = 1 << 1
+FLAG_CONTINUATION = 1 << 2
+FLAG_TRUNCATED = 1 << 3
+
+CONTEXT_FIELDS = [name for name, _, _, _ in CONTEXT_LAYOUT if name != "reserved"]
+PULSE_FIELDS = ["pulse_fault", "pulse_sum1", "pulse_sum0", "pulse_start", "pulse_truncated",
+                "pulse_continued", "pulse_label"]
+
+
+def pack_record(well, start, width, label, amp0, amp1, flags):
+    return ((start & 0xFFFFFFFF) << 96 | (well & 0x3FFFF) << 72 | (flags & 0xF) << 68
+            | (label & 3) << 64 | (width & 0xFFF) << 48 | (amp0 & 0xFFFF) << 32
+            | (amp1 & 0xFFFF) << 16)
+
+
+def unpack_record(word):
+    def signed16(value):
+        return value - 0x10000 if value & 0x8000 else value
+    return {
+        "start": (word >> 96) & 0xFFFFFFFF,
+        "well": (word >> 72) & 0x3FFFF,
+        "flags": (word >> 68) & 0xF,
+        "label": (word >> 64) & 3,
+        "width": (word >> 48) & 0xFFF,
+        "amp0": signed16((word >> 32) & 0xFFFF),
+        "amp1": signed16((word >> 16) & 0xFFFF),
+    }
+
+
+@dataclass
+class Record:
+    block: int
+    well: int
+    event: int          # -1 restart, 0..95 frame of closing, 96 end of block
+    start: int
+    width: int
+    label: int
+    amp: tuple
+    flags: int
+
+    @property
+    def end(self):
+        return self.start + self.width - 1
+
+    def word(self):
+        return pack_record(self.well, self.start, self.width, self.label,
+                           self.amp[0], self.amp[1], self.flags)
+
+    def order(self):
+        return (self.block, self.well // GROUP_WELLS, self.event, self.well)
+
+
+# contexts, one array per field
+
+def init_context(q, wells, state=ST_B3, state_valid=1):
+    context = {name: np.zeros(wells, dtype=np.int64) for name in CONTEXT_FIELDS}
+    context["baseline0"][:] = q["init_baseline"][0]
+    context["baseline1"][:] = q["init_baseline"][1]
+    context["gain"][:] = q["init_gain"]
+    context["state"][:] = state
+    context["state_valid"][:] = state_valid
+    return context
+
+
+def pack_contexts(context):
+    wells = len(context["state"])
+    return [pack(CONTEXT_LAYOUT, {name: int(context[name][i]) for name in CONTEXT_FIELDS})
+            for i in range(wells)]
+
+
+def unpack_contexts(words):
+    rows = [unpack(CONTEXT_LAYOUT, int(w)) for w in words]
+    return {name: np.array([row[name] for row in rows], dtype=np.int64) for name in CONTEXT_FIELDS}
+
+
+def sat_u(value, bits):
+    return np.clip(value, 0, (1 << bits) - 1)
+
+
+def sat_s(value, bits):
+    return np.clip(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+@dataclass
+class BlockResult:
+    records: list
+    context: dict
+    committed: np.ndarray       # [frame, well], INVALID as graph.invalid
+    survivors: np.ndarray       # [frame, well] survivor RAM words
+    emissions: np.ndarray       # [frame, well, class]
+    extra: dict = field(default_factory=dict)
+
+
+class FixedLane:
+    def __init__(self, q, chain_len=7, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=METRIC_W):
+        self.q = q
+        self.graph = Graph(chain_len)
+        self.emit_max = (1 << emit_w) - 1
+        self.metric_max = (1 << metric_w) - 1
+        for name in ("t_start", "t_ext", "t_end"):
+            if np.any(np.asarray(q[name]) > (1 << trans_w) - 1):
+                raise ValueError(f"{name} does not fit {trans_w} bits")
+        self.costs = self.graph.cost_table(q["t_stay"], q["t_start"], q["t_ext"], q["t_end"])
+
+    # emission of every class for samples [frame, well, 2]
+    def class_means(self, baseline, gain):
+        mu = np.asarray(self.q["mu"])
+        dyes = sat_u(baseline[:, None, :] + ((gain[:, None, None] * mu[None]) >> 12), 16)
+        return np.concatenate([baseline[:, None, :], dyes], axis=1)
+
+    def emissions(self, samples, means):
+        q = self.q
+        x = samples.astype(np.int64)
+        d = (x[:, :, None, :] << 8) - means[None]
+        quantized = d >> 4
+        s00 = (quantized[..., 0] * quantized[..., 0]) >> 8
+        s01 = (quantized[..., 0] * quantized[..., 1]) >> 8
+        s11 = (quantized[..., 1] * quantized[..., 1]) >> 8
+        quad = (np.asarray(q["coef_a"]) * s00 + np.asarray(q["coef_b"]) * s01
+                + np.asarray(q["coef_e"]) * s11)
+        return np.clip(np.asarray(q["coef_c"]) + (quad >> q["quad_shift"]), 0, self.emit_max)
+
+    def decode_block(self, block, wells, context, samples, valid, context_valid=True,
+                     restart=False, fault=False):
+        """Decode one block for a set of wells.
+
+        wells: absolute well indices [W]; context: dict of [W] arrays; samples:
+        [128, W, 2]; valid: [128] or [128, W]; context_valid, restart: scalar or [W].
+        """
+        graph = self.graph
+        q = self.q
+        wells = np.asarray(wells, dtype=np.int64)
+        count = len(wells)
+        valid = np.broadcast_to(np.asarray(valid, dtype=bool).reshape(BLOCK_FRAMES, -1),
+                                (BLOCK_FRAMES, count))
+        context_valid = np.broadcast_to(np.asarray(context_valid, dtype=bool), (count,))
+        restart = np.broadcast_to(np.asarray(restart, dtype=bool), (count,))
+        fault = bool(fault)
+        samples = np.asarray(samples).astype(np.int64)
+        columns = np.arange(count)
+
+        # group start
+        baseline = np.where(context_valid[:, None],
+                            np.stack([context["baseline0"], context["baseline1"]], axis=1),
+                            np.asarray(q["init_baseline"])[None, :]).astype(np.int64)
+        gain = np.where(context_valid, context["gain"], q["init_gain"]).astype(np.int64)
+        means = self.class_means(baseline, gain)
+        from_context = context_valid & (context["state_valid"] != 0) & ~restart
+        metrics = np.zeros((count, graph.states), dtype=np.int64)
+        metrics[from_context] = q["p_init"]
+        metrics[from_context, context["state"][from_context]] = 0
+        best = np.argmin(metrics, axis=1)
+
+        # emission and add-compare-select
+        emissions = self.emissions(samples, means)
+        state_emissions = emissions[:, :, graph.state_class]
+        choices = np.zeros((BLOCK_FRAMES, count, graph.states), dtype=np.int64)
+        restarts = np.zeros((BLOCK_FRAMES, count), dtype=np.int64)
+        masked = np.where(graph.pred_mask, self.costs, np.iinfo(np.int64).max // 4)
+        for frame in range(BLOCK_FRAMES):
+            now = valid[frame]
+            restarts[frame] = best
+            if frame > 0:
+                metrics[now & ~valid[frame - 1]] = 0
+            candidates = metrics[:, graph.pred_table] + masked[None]
+            choice = np.argmin(candidates, axis=2)
+            raw = np.take_along_axis(candidates, choice[:, :, None], axis=2)[:, :, 0]
+            raw = raw + state_emissions[frame]
+            updated = np.minimum(raw - raw.min(axis=1, keepdims=True), self.metric_max)
+            metrics = np.where(now[:, None], updated, metrics)
+            choices[frame] = choice
+            best = np.where(now, np.argmin(metrics, axis=1), best)
+
+        # survivor words
+        weights = np.zeros(graph.states, dtype=np.int64)
+        for state, spec in enumerate(graph.survivor_field):
+            if spec:
+                weights[state] = 1 << spec[0]
+        survivors = np.where(valid, (choices * weights).sum(axis=2),
+                             (1 << graph.survivor_width) | restarts)
+
+        # traceback from the best state after the last frame
+        committed = np.zeros((BLOCK_FRAMES, count), dtype=np.int64)
+        current = best.copy()
+        for frame in range(BLOCK_FRAMES - 1, -1, -1):
+            now = valid[frame]
+            committed[frame] = np.where(now, current, graph.invalid)
+            step = graph.pred_table[current, choices[frame, columns, current]]
+            current = np.where(now, step, restarts[frame])
+
+        records, context_out = self.form_pulses(block, wells, context, context_valid, restart, fault,
+                                                committed, samples, baseline, gain)
+        return BlockResult(records=records, context=context_out, committed=committed,
+                           survivors=survivors, emissions=emissions)
+
+    def form_pulses(self, block, wells, context, context_valid, restart, fault, committed, samples,
+                    baseline, gain):
+        graph = self.graph
+        q = self.q
+        count = len(wells)
+        records = []
+        first = BLOCK_COMMIT * block
+        mu = np.asarray(q["mu"])
+        invnorm = np.asarray(q["invnorm"])
+
+        previous = np.where(context_valid & (context["state_valid"] != 0) & ~restart,
+                            context["state"], graph.invalid)
+        pulse = {name: np.where(context_valid, context[name], 0) for name in PULSE_FIELDS}
+        pulse_open = context_valid & (context["pulse_open"] != 0)
+        baseline = baseline.copy()
+        gain = gain.copy()
+
+        def close(mask, end, flags, event):
+            for i in np.flatnonzero(mask):
+                width = int(end[i] if np.ndim(end) else end) - int(pulse["pulse_start"][i]) + 1
+                # A continued pulse that ends at its block boundary has nothing left to report.
+                if width <= 0:
+                    continue
+                flag = int(flags[i] if np.ndim(flags) else flags)
+                if pulse["pulse_fault"][i] or fault:
+                    flag |= FLAG_FAULT
+                if pulse["pulse_truncated"][i]:
+                    flag |= FLAG_TRUNCATED
+                sums = (int(pulse["pulse_sum0"][i]), int(pulse["pulse_sum1"][i]))
+                amp = tuple(int(sat_s(((sums[c] << 8) // width) - int(baseline[i, c]), 16))
+                            for c in range(2))
+                records.append(Record(block=block, well=int(wells[i]), event=event,
+                                      start=int(pulse["pulse_start"][i]), width=width,
+                                      label=int(pulse["pulse_label"][i]), amp=amp, flags=flag))
+
+        # restart closes an open pulse before frame 0
+        closing = pulse_open & restart
+        close(closing, first - 1, FLAG_OVERRUN | FLAG_TRUNCATED, -1)
+        pulse_open = pulse_open & ~closing
+
+        for frame in range(BLOCK_COMMIT):
+            number = first + frame
+            state = committed[frame]
+            label = graph.label_or_invalid[state]
+            invalid = state == graph.invalid
+            continuing = pulse_open & (pulse["pulse_label"] == label) & graph.continues[previous, state]
+
+            # close what does not continue
+            closing = pulse_open & ~continuing
+            close(closing, number - 1, np.where(invalid, FLAG_TRUNCATED, 0), frame)
+            pulse_open = pulse_open & ~closing
+
+            # open a new pulse
+            dye = label >= 0
+            opening = dye & ~continuing
+            for name in PULSE_FIELDS:
+                pulse[name] = np.where(opening, 0, pulse[name])
+            pulse["pulse_label"] = np.where(opening, label, pulse["pulse_label"])
+            pulse["pulse_start"] = np.where(opening, number, pulse["pulse_start"])
+            pulse["pulse_truncated"] = np.where(opening, previous == graph.invalid,
+                                                pulse["pulse_truncated"]).astype(np.int64)
+            pulse_open = pulse_open | opening
+
+            # amplitude sums and gain on dye frames
+            x = samples[frame]
+            pulse["pulse_sum0"] = np.where(dye, np.minimum(pulse["pulse_sum0"] + x[:, 0], 65535),
+                                           pulse["pulse_sum0"])
+            pulse["pulse_sum1"] = np.where(dye, np.minimum(pulse["pulse_sum1"] + x[:, 1], 65535),
+                                           pulse["pulse_sum1"])
+            if dye.any():
+                k = np.maximum(label, 0)
+                difference = (x << 8) - baseline
+                projection = sat_s((difference[:, 0] * mu[k, 0] + difference[:, 1] * mu[k, 1]) >> 16, 18)
+                observed = np.clip((projection * invnorm[k]) >> 12, 0, 65535)
+                tracked = np.clip(gain + ((observed - gain) >> q["gain_shift"]), 0, 65535)
+                gain = np.where(dye, tracked, gain)
+
+            # baseline on steady-baseline frames
+            steady = state == ST_B3
+            tracked = np.clip(baseline + (((x << 8) - baseline) >> q["baseline_shift"]), 0, 65535)
+            baseline = np.where(steady[:, None], tracked, baseline)
+
+            previous = state
+
+        # segment of a pulse that spans the block
+        segment = pulse_open & (pulse["pulse_start"] < first)
+        close(segment, first + BLOCK_COMMIT - 1, FLAG_CONTINUATION, BLOCK_COMMIT)
+        pulse["pulse_start"] = np.where(segment, first + BLOCK_COMMIT, pulse["pulse_start"])
+        for name in ("pulse_sum0", "pulse_sum1", "pulse_truncated"):
+            pulse[name] = np.where(segment, 0, pulse[name])
+        pulse["pulse_continued"] = np.where(segment, 1, pulse["pulse_continued"])
+        pulse["pulse_fault"] = np.full(count, int(fault))
+
+        # write-back, with the pulse fields cleared when no pulse is open
+        last = committed[BLOCK_COMMIT - 1]
+        context_out = {
+            "baseline0": baseline[:, 0].copy(),
+            "baseline1": baseline[:, 1].copy(),
+            "gain": gain.copy(),
+            "state": np.where(last == graph.invalid, 0, last),
+            "state_valid": (last != graph.invalid).astype(np.int64),
+            "pulse_open": pulse_open.astype(np.int64),
+        }
+        for name in PULSE_FIELDS:
+            context_out[name] = np.where(pulse_open, pulse[name], 0).astype(np.int64)
+        return records, context_out
+
+    def decode_group(self, header, context_words, samples):
+        """One group as the lane sees it: header dict, 64 context words, samples [128, 16, 2]."""
+        words = [context_from(context_words[4 * i:4 * i + 4]) for i in range(GROUP_WELLS)]
+        context = unpack_contexts(words)
+        valid = np.array([(header["valid_mask"] >> f) & 1 for f in range(BLOCK_FRAMES)], dtype=bool)
+        wells = header["first_well"] + np.arange(GROUP_WELLS)
+        result = self.decode_block(header["block"], wells, context, samples, valid,
+                                   context_valid=header["context_valid"], restart=header["restart"],
+                                   fault=header["fault"])
+        result.records.sort(key=Record.order)
+        return result
+
+
+def context_from(words):
+    return sum(int(w) << (32 * i) for i, w in enumerate(words))
