@@ -129,6 +129,22 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
     }
 
 
+def command_line(arguments):
+    words = ["python3 -m model.lanevec", f"--snr {arguments['snr']}", f"--wells {arguments['wells']}",
+             f"--blocks {arguments['blocks']}", f"--seed {arguments['seed']}"]
+    if arguments["invalid"]:
+        words.append("--invalid " + ",".join(str(f) for f in arguments["invalid"]))
+    if arguments["ctx_invalid"]:
+        words.append("--ctx-invalid")
+    if arguments["restart"]:
+        words.append("--restart " + ",".join(arguments["restart"]))
+    if arguments["fault"]:
+        words.append("--fault " + ",".join(str(b) for b in arguments["fault"]))
+    if arguments["bank1_from_block"] is not None:
+        words.append(f"--bank1-from-block {arguments['bank1_from_block']}")
+    return " ".join(words)
+
+
 def write(out, result, arguments):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
@@ -142,7 +158,7 @@ def write(out, result, arguments):
 
     records = result["records"]
     meta = {
-        "generator": "python3 -m model.lanevec",
+        "command": command_line(arguments),
         "arguments": arguments,
         "frames": result["frames"],
         "groups": arguments["wells"] // GROUP_WELLS,

@@ -1,0 +1,347 @@
+"""Decoder model tests"""
+
+import json
+import math
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import lanevec  # noqa: E402
+from model.fixed import (BLOCK_FRAMES, FLAG_CONTINUATION, FLAG_FAULT, FLAG_OVERRUN,  # noqa: E402
+                         FLAG_TRUNCATED, FixedLane, context_from, init_context, pack_contexts,
+                         pack_record, unpack_contexts, unpack_record)
+from model.hmm import Graph  # noqa: E402
+from model.params import (CONTEXT_LAYOUT, layout_width, model_for, pack, params_from_hex,  # noqa: E402
+                          params_hex, params_layout, quantize, unpack)
+
+PACKAGE = ROOT / "rtl" / "pkg" / "pc_pkg.sv"
+CASES = ROOT / "tests" / "cases"
+
+
+# package parsing
+
+def package_constants(text):
+    constants = {}
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        expression = re.sub(r"\$clog2\(([^)]*)\)", r"clog2(\1)", expression).replace("/", "//")
+        constants[name] = eval(expression, {"clog2": lambda v: max(0, math.ceil(math.log2(v)))},
+                               dict(constants))
+    return constants
+
+
+def package_struct(text, name, constants):
+    """Fields of a packed struct as (name, dims, element width), first-declared first."""
+    body = re.search(r"typedef\s+struct\s+packed\s*\{([^{}]*)\}\s*" + name + r"\s*;", text, re.S)
+    assert body, f"{name} not found in the package"
+    fields = []
+    for line in body.group(1).splitlines():
+        line = line.split("//")[0].strip()
+        if not line:
+            continue
+        match = re.match(r"logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*;", line)
+        assert match, f"unparsed struct line: {line}"
+        ranges = re.findall(r"\[([^:\]]+):([^\]]+)\]", match.group(1))
+        sizes = [eval(hi, {}, dict(constants)) - eval(lo, {}, dict(constants)) + 1 for hi, lo in ranges]
+        width = sizes[-1] if sizes else 1
+        fields.append((match.group(2), tuple(sizes[:-1]), width))
+    return fields
+
+
+@pytest.fixture(scope="module")
+def package():
+    text = PACKAGE.read_text()
+    constants = package_constants(text)
+    return text, constants
+
+
+# state graph
+
+def test_graph_matches_state_table(package):
+    _, constants = package
+    graph = Graph(constants["CHAIN_LEN"])
+    assert graph.states == constants["N_STATES"] == 32
+    assert graph.survivor_width == constants["SURV_W"] == 31
+    assert graph.predecessors[0] == [10, 17, 24, 31]
+    assert graph.predecessors[1] == [0] and graph.predecessors[2] == [1]
+    assert graph.predecessors[3] == [2, 3]
+    for k in range(1, 5):
+        base = 4 + 7 * (k - 1)
+        assert graph.predecessors[base] == [3]
+        for j in range(2, 7):
+            assert graph.predecessors[base + j - 1] == [base + j - 2, 3]
+        assert graph.predecessors[base + 6] == [base + 5, base + 6, 3]
+        assert graph.survivor_field[base + 6] == (3 + 7 * (k - 1) + 5, 2)
+    print("graph: state table and survivor fields match", flush=True)
+
+
+@pytest.mark.parametrize("chain_len, width", [(7, 31), (8, 35)])
+def test_survivor_fields_tile_the_word(chain_len, width):
+    graph = Graph(chain_len)
+    assert graph.survivor_width == width
+    bits = []
+    for field in graph.survivor_field:
+        if field:
+            bits.extend(range(field[0], field[0] + field[1]))
+    assert sorted(bits) == list(range(width))
+    rng = np.random.default_rng(1)
+    for _ in range(50):
+        choices = np.array([rng.integers(len(p)) for p in graph.predecessors])
+        assert (graph.unpack_survivor(graph.pack_survivor(choices)) == choices).all()
+
+
+# register images
+
+def test_params_layout_matches_package(package):
+    text, constants = package
+    fields = package_struct(text, "det_params_t", constants)
+    layout = params_layout(constants["CHAIN_LEN"], constants["EMIT_W"], constants["TRANS_W"],
+                           constants["METRIC_W"])
+    assert [(n, tuple(s), w) for n, s, w, _ in layout] == fields
+    total = sum(w * int(np.prod(s, dtype=np.int64)) for _, s, w in fields)
+    assert layout_width(layout) == total == 931
+    print(f"params: {total} bits, {len(fields)} fields match the package", flush=True)
+
+
+def test_context_layout_matches_package(package):
+    text, constants = package
+    fields = package_struct(text, "well_context_t", constants)
+
+    # compare every field but reserved by its offset from bit 0
+    def offsets(items):
+        result, offset = {}, 0
+        for name, dims, width in reversed(items):
+            size = width * int(np.prod(dims, dtype=np.int64))
+            result[name] = (offset, size)
+            offset += size
+        return result
+
+    ours = offsets([(n, s, w) for n, s, w, _ in CONTEXT_LAYOUT])
+    theirs = offsets(fields)
+    for name in ours:
+        if name != "reserved":
+            assert ours[name] == theirs[name], name
+    assert layout_width(CONTEXT_LAYOUT) == 128
+    print(f"context: fields match, package total {sum(theirs[n][1] for n in theirs)} bits", flush=True)
+
+
+def test_params_round_trip():
+    for snr in ("low", "mid", "high"):
+        for bank in (0, 1):
+            q = quantize(model_for(snr, bank))
+            text = params_hex(q)
+            assert len(text) == 233
+            back = params_from_hex(text)
+            for name, value in q.items():
+                assert np.array_equal(np.asarray(back[name]), np.asarray(value)), name
+
+    # first-declared field sits in the top bits
+    q = quantize(model_for("mid"))
+    word = int(params_hex(q), 16)
+    assert word >> (931 - 16) == q["mu"][3][1]
+    assert word & 0xFFFF == q["init_gain"]
+
+
+def test_context_and_record_round_trip():
+    rng = np.random.default_rng(3)
+    words = [int.from_bytes(rng.bytes(16), "little") for _ in range(40)]
+    words = [w & ((1 << 128) - 1) & ~(0xF << 124) for w in words]
+    assert pack_contexts(unpack_contexts(words)) == words
+    context = unpack(CONTEXT_LAYOUT, 1 << 53)
+    assert context["state_valid"] == 1 and sum(int(v) for v in context.values()) == 1
+    assert pack(CONTEXT_LAYOUT, {"baseline0": 0x1234, "state": 31}) == 0x1234 | 31 << 48
+
+    record = pack_record(0x2ABCD, 0x01020304, 0x123, 2, -5, 300, FLAG_TRUNCATED | FLAG_FAULT)
+    wire = record.to_bytes(16, "big")
+    assert wire[0:4] == bytes([1, 2, 3, 4])
+    assert wire[4:7] == bytes([0x02, 0xAB, 0xCD])
+    assert wire[7] == 0x92
+    assert wire[8:10] == bytes([0x01, 0x23])
+    assert wire[10:12] == (-5 & 0xFFFF).to_bytes(2, "big")
+    assert wire[12:14] == (300).to_bytes(2, "big") and wire[14:16] == b"\0\0"
+    fields = unpack_record(record)
+    assert (fields["well"], fields["amp0"], fields["width"]) == (0x2ABCD, -5, 0x123)
+
+
+# directed cases on a quiet group
+
+def quiet(q, frames):
+    level = np.asarray(q["init_baseline"]) // 256
+    return np.broadcast_to(level, (frames, 16, 2)).astype(np.uint8).copy()
+
+
+def pulse_level(q, dye=0):
+    return np.rint(np.asarray(q["init_baseline"]) / 256 + np.asarray(q["mu"][dye]) / 256)
+
+
+@pytest.fixture(scope="module")
+def lane():
+    return FixedLane(quantize(model_for("mid")))
+
+
+def run(lane, samples, blocks, invalid=(), restart=None, fault=(), context=None, context_valid=True):
+    context = init_context(lane.q, 16) if context is None else context
+    results = []
+    for block in range(blocks):
+        first = 96 * block
+        valid = np.array([first + f not in invalid for f in range(BLOCK_FRAMES)])
+        block_samples = np.where(valid[:, None, None], samples[first:first + BLOCK_FRAMES], 0)
+        result = lane.decode_block(block, np.arange(16), context, block_samples, valid,
+                                   context_valid=context_valid if block == 0 else True,
+                                   restart=(restart == block), fault=block in fault)
+        results.append(result)
+        context = result.context
+    return results
+
+
+def test_quiet_well_with_missing_frame(lane):
+    samples = quiet(lane.q, 96 * 2 + 32)
+    results = run(lane, samples, 2, invalid={140})
+    assert all(not r.records for r in results)
+    word = int(results[1].survivors[140 - 96, 0])
+    assert word >> 31 == 1 and word & 0x7FFFFFE0 == 0 and word & 0x1F == 3
+    assert (results[1].committed[44] == 32).all()
+    print("quiet well: no pulse across the gap, restart state B3 stored", flush=True)
+
+
+def test_open_pulse_then_invalid_block(lane):
+    samples = quiet(lane.q, 96 * 2 + 32)
+    samples[80:200, 3] = pulse_level(lane.q)
+    results = run(lane, samples, 2, invalid=set(range(96, 96 + 128)))
+    assert not [r for r in results[0].records if r.well == 3]
+    assert results[0].context["pulse_open"][3] == 1
+    records = [r for r in results[1].records if r.well == 3]
+    assert len(records) == 1
+    assert (records[0].start, records[0].end, records[0].label) == (80, 95, 0)
+    assert records[0].flags == FLAG_TRUNCATED
+    assert results[1].context["pulse_open"][3] == 0 and results[1].context["state_valid"][3] == 0
+    print("open pulse closed as truncated by an all-invalid block", flush=True)
+
+
+def test_pulse_over_two_boundaries(lane):
+    samples = quiet(lane.q, 96 * 3 + 32)
+    samples[50:230, 6] = pulse_level(lane.q, 2)
+    results = run(lane, samples, 3, fault={0})
+    records = [r for block in results for r in block.records if r.well == 6]
+    assert [(r.block, r.start, r.end, r.label) for r in records] == [(1, 50, 191, 2), (2, 192, 229, 2)]
+    assert records[0].flags == FLAG_CONTINUATION | FLAG_FAULT
+    assert records[1].flags == 0
+    assert results[1].context["pulse_continued"][6] == 1
+    print("pulse over two boundaries: segment with continuation, then the rest", flush=True)
+
+
+def test_restart_closes_open_pulse(lane):
+    samples = quiet(lane.q, 96 * 2 + 32)
+    samples[70:110, 9] = pulse_level(lane.q, 1)
+    results = run(lane, samples, 2, restart=1)
+    records = [r for r in results[1].records if r.well == 9]
+    assert records[0].event == -1
+    assert (records[0].start, records[0].end) == (70, 95)
+    assert records[0].flags == FLAG_OVERRUN | FLAG_TRUNCATED
+    assert records[1].start == 96 and records[1].flags == FLAG_TRUNCATED
+    print("restart closes the open pulse with overrun and truncated", flush=True)
+
+
+def test_invalid_context_uses_init_values(lane):
+    samples = quiet(lane.q, BLOCK_FRAMES)
+    samples[30:40, 2] = pulse_level(lane.q, 3)
+    rng = np.random.default_rng(9)
+    garbage = unpack_contexts([int.from_bytes(rng.bytes(16), "little") >> 4 for _ in range(16)])
+    clean = init_context(lane.q, 16, state=0, state_valid=0)
+    ignored = run(lane, samples, 1, context=garbage, context_valid=False)[0]
+    reference = run(lane, samples, 1, context=clean, context_valid=True)[0]
+    assert [r.word() for r in ignored.records] == [r.word() for r in reference.records]
+    assert pack_contexts(ignored.context) == pack_contexts(reference.context)
+    assert ignored.records and ignored.records[0].start == 30
+    print("invalid context: init values used, context words ignored", flush=True)
+
+
+# lane vector files
+
+def read_lane_files(directory):
+    lines = (directory / "lane_in.hex").read_text().split()
+    stream = [(int(k), int(w, 16)) for k, w in zip(lines[0::2], lines[1::2])]
+    params = (directory / "params.hex").read_text().split()
+    records = [int(w, 16) for w in (directory / "records.hex").read_text().split()]
+    context = [int(w, 16) for w in (directory / "context.hex").read_text().split()]
+    return stream, params, records, context
+
+
+def replay(stream, params):
+    """Decode a lane input stream group by group, as a lane does."""
+    lanes = [FixedLane({k: np.asarray(v) if np.ndim(v) else int(v)
+                        for k, v in params_from_hex(text).items()}) for text in params]
+    records, context = [], []
+    size = 8 + 64 + 1024
+    assert len(stream) % size == 0
+    for start in range(0, len(stream), size):
+        group = stream[start:start + size]
+        assert [k for k, _ in group] == [0] * 8 + [1] * 64 + [2] * 1024
+        words = [w for _, w in group]
+        flags = words[1]
+        header = dict(block=words[0], first_well=flags & 0x3FFFF, context_valid=bool(flags >> 24 & 1),
+                      restart=bool(flags >> 25 & 1), fault=bool(flags >> 26 & 1),
+                      valid_mask=sum(w << (32 * i) for i, w in enumerate(words[2:6])))
+        assert words[6:8] == [0, 0]
+        pairs = np.array(words[72:], dtype=np.int64).reshape(BLOCK_FRAMES, 8)
+        halves = np.stack([pairs & 0xFFFF, pairs >> 16], axis=2).reshape(BLOCK_FRAMES, 16)
+        samples = np.stack([halves & 0xFF, halves >> 8], axis=2)
+        result = lanes[flags >> 18 & 1].decode_group(header, words[8:72], samples)
+        records.extend(r.word() for r in result.records)
+        context.extend([header["first_well"], header["block"]])
+        for word in pack_contexts(result.context):
+            context.extend((word >> (32 * i)) & 0xFFFFFFFF for i in range(4))
+    return records, context
+
+
+def test_lanevec_files_replay(tmp_path):
+    arguments = ["--snr", "low", "--wells", "32", "--blocks", "3", "--seed", "4", "--out", str(tmp_path),
+                 "--invalid", "20,21,150", "--ctx-invalid", "--restart", "1:1", "--fault", "2",
+                 "--bank1-from-block", "2"]
+    assert lanevec.main(arguments) == 0
+    stream, params, records, context = read_lane_files(tmp_path)
+    assert len(params) == 2 and params[0] != params[1]
+    assert len(stream) == 3 * 2 * (8 + 64 + 1024)
+    assert len(context) == 3 * 2 * 66
+    headers = [stream[i * 1096 + 1][1] for i in range(6)]
+    assert [h >> 24 & 1 for h in headers] == [0, 0, 1, 1, 1, 1]
+    assert [h >> 25 & 1 for h in headers] == [0, 0, 0, 1, 0, 0]
+    assert [h >> 26 & 1 for h in headers] == [0, 0, 0, 0, 1, 1]
+    assert [h >> 18 & 1 for h in headers] == [0, 0, 0, 0, 1, 1]
+    assert [h & 0x3FFFF for h in headers] == [0, 16] * 3
+    assert stream[2][1] == 0xFFFFFFFF & ~(3 << 20)
+
+    # block k+1 carries block k's write-back
+    for block in (1, 2):
+        for group in range(2):
+            given = [w for _, w in stream[(block * 2 + group) * 1096 + 8:(block * 2 + group) * 1096 + 72]]
+            written = context[((block - 1) * 2 + group) * 66 + 2:((block - 1) * 2 + group) * 66 + 66]
+            assert given == written
+
+    replayed_records, replayed_context = replay(stream, params)
+    assert replayed_records == records and replayed_context == context
+    meta = json.loads((tmp_path / "meta.json").read_text())
+    assert meta["records"] == len(records) > 20
+    print(f"lanevec: {len(records)} records and {len(context)} context words replay", flush=True)
+
+
+def test_committed_cases_regenerate(tmp_path):
+    cases = sorted(p for p in CASES.iterdir() if (p / "meta.json").exists())
+    assert cases, "no committed lane cases"
+    for case in cases:
+        command = json.loads((case / "meta.json").read_text())["command"]
+        assert command.startswith("python3 -m model.lanevec ")
+        out = tmp_path / case.name
+        subprocess.run([sys.executable, "-m", "model.lanevec"] + command.split()[3:] + ["--out", str(out)],
+                       cwd=ROOT, check=True, capture_output=True)
+        for name in ("params.hex", "lane_in.hex", "records.hex", "context.hex"):
+            assert (out / name).read_bytes() == (case / name).read_bytes(), f"{case.name}/{name}"
+        stream, params, records, context = read_lane_files(case)
+        assert replay(stream, params) == (records, context)
+        print(f"case {case.name}: regenerates and replays", flush=True)
