@@ -1,0 +1,148 @@
+// Dual-clock FIFO
+module async_fifo #(
+  parameter int WIDTH  = 32,
+  parameter int DEPTH  = 16,
+  parameter int STAGES = 2,
+
+  // Extra synchronizer stages on single paths, to skew them in testbenches
+  parameter int W2R_PTR_DELAY   = 0,
+  parameter int W2R_FLUSH_DELAY = 0,
+  parameter int W2R_HOLD_DELAY  = 0,
+  parameter int R2W_PTR_DELAY   = 0,
+  parameter int R2W_FLUSH_DELAY = 0,
+  parameter int R2W_REQ_DELAY   = 0
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_hold,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_open,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_hold,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_open
+);
+
+  localparam int AW = $clog2(DEPTH);
+  localparam logic [AW:0] FULL_DIFF = (AW+1)'(3) << (AW - 1);
+
+  /* verilator lint_off PROCASSINIT */  // power-up values replace a reset here
+  // Pointers and flush flags cross between the clocks and are never reset,
+  // so no reset can change several Gray bits at once. A reset on either side
+  // closes its port and starts a flush round, in which the read side
+  // discards what is left one word at a time while the write side is closed.
+  logic [AW:0] wbin = '0, wgray = '0;
+  logic [AW:0] rbin = '0, rgray = '0;
+  logic        w_flush = 1'b0;
+  logic        r_flush = 1'b0;
+  logic        w_hold = 1'b1;
+  logic        r_req = 1'b1;
+
+  logic [AW:0] rptr_w, wptr_r;
+  logic        r_flush_w, r_req_w, hold_w, w_in_reset;
+  logic        w_flush_r, w_hold_r, hold_r, r_in_reset;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  // Synchronize into the write clock
+  sync_bit #(.WIDTH(AW+1), .STAGES(STAGES + R2W_PTR_DELAY)) rptr_sync (
+    .clk(wr_clk), .d(rgray), .q(rptr_w));
+  sync_bit #(.STAGES(STAGES + R2W_FLUSH_DELAY)) r_flush_sync (
+    .clk(wr_clk), .d(r_flush), .q(r_flush_w));
+  sync_bit #(.STAGES(STAGES + R2W_REQ_DELAY)) r_req_sync (
+    .clk(wr_clk), .d(r_req), .q(r_req_w));
+  sync_bit #(.STAGES(STAGES)) wr_hold_sync (
+    .clk(wr_clk), .d(wr_hold), .q(hold_w));
+  sync_bit #(.STAGES(STAGES), .INIT(1'b1)) wr_reset_sync (
+    .clk(wr_clk), .d(!wr_rst_n), .q(w_in_reset));
+
+  // Synchronize into the read clock
+  sync_bit #(.WIDTH(AW+1), .STAGES(STAGES + W2R_PTR_DELAY)) wptr_sync (
+    .clk(rd_clk), .d(wgray), .q(wptr_r));
+  sync_bit #(.STAGES(STAGES + W2R_FLUSH_DELAY)) w_flush_sync (
+    .clk(rd_clk), .d(w_flush), .q(w_flush_r));
+  sync_bit #(.STAGES(STAGES + W2R_HOLD_DELAY)) w_hold_sync (
+    .clk(rd_clk), .d(w_hold), .q(w_hold_r));
+  sync_bit #(.STAGES(STAGES)) rd_hold_sync (
+    .clk(rd_clk), .d(rd_hold), .q(hold_r));
+  sync_bit #(.STAGES(STAGES), .INIT(1'b1)) rd_reset_sync (
+    .clk(rd_clk), .d(!rd_rst_n), .q(r_in_reset));
+
+  // Write side
+  logic w_need = 1'b1;
+  logic w_start, w_done, w_port, w_full, w_push;
+
+  assign w_start = !w_flush && !r_flush_w && (w_need || r_req_w) && !w_in_reset;
+  assign w_done  = w_flush && r_flush_w && !r_req_w && (rptr_w == wgray);
+  assign w_port  = !w_in_reset && !w_need && !w_flush && !r_flush_w && !r_req_w && !hold_w;
+  assign w_full  = (wgray ^ rptr_w) == FULL_DIFF;
+
+  assign wr_ready = wr_rst_n && w_port && !w_full;
+  assign w_push   = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    if (w_in_reset)   w_need <= 1'b1;
+    else if (w_start) w_need <= 1'b0;
+
+    if (w_start)     w_flush <= 1'b1;
+    else if (w_done) w_flush <= 1'b0;
+
+    if (w_push) begin
+      mem[wbin[AW-1:0]] <= wr_data;
+      wbin  <= wbin + 1'b1;
+      wgray <= to_gray(wbin + 1'b1);
+    end
+
+    wr_open <= w_port;
+  end
+
+  // Hold the reader from the moment of reset until it has joined a round
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n)                                 w_hold <= 1'b1;
+    else if (w_flush && r_flush_w && !w_in_reset) w_hold <= 1'b0;
+  end
+
+  // Read side
+  logic r_join, r_leave, r_port, r_drop, r_pop;
+  logic [AW:0] rbin_next;
+
+  assign r_join  = !r_flush && w_flush_r;
+  assign r_leave = r_flush && !w_flush_r;
+  assign r_drop  = r_flush && (rgray != wptr_r);
+  assign r_port  = !r_in_reset && !r_req && !r_flush && !w_flush_r && !w_hold_r && !hold_r;
+
+  assign rd_valid  = rd_rst_n && r_port && (rgray != wptr_r);
+  assign r_pop     = (rd_valid && rd_ready) || r_drop;
+  assign rbin_next = rbin + {{AW{1'b0}}, r_pop};
+
+  always_ff @(posedge rd_clk) begin
+    if (r_join)       r_flush <= 1'b1;
+    else if (r_leave) r_flush <= 1'b0;
+
+    rbin  <= rbin_next;
+    rgray <= to_gray(rbin_next);
+
+    // Read every cycle, so the word at the head is always current
+    rd_data <= mem[rbin_next[AW-1:0]];
+
+    rd_open <= r_port;
+  end
+
+  // Keep the writer closed from the moment of reset until this side has
+  // taken part in a round with the writer flushing
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n)                                  r_req <= 1'b1;
+    else if (r_flush && w_flush_r && !r_in_reset) r_req <= 1'b0;
+  end
+
+endmodule
