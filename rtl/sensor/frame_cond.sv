@@ -1,0 +1,343 @@
+// Frame conditioning
+module frame_cond #(
+  parameter int COLS    = 384,
+  localparam int COL_W  = $clog2(COLS),
+  localparam int WELL_W = 18
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // raw well stream
+  input  logic               raw_valid,
+  input  logic [23:0]        raw_data,
+  input  logic [COL_W-1:0]   raw_col,
+  input  logic [WELL_W-1:0]  raw_well,
+  input  logic               raw_first,
+  input  logic               raw_last,
+  input  logic               raw_open,
+  input  logic               raw_abort,
+
+  // settings, taken at each frame start
+  input  logic [15:0]        k00,
+  input  logic [15:0]        k01,
+  input  logic [15:0]        k10,
+  input  logic [15:0]        k11,
+  input  logic [4:0]         scale_shift,
+
+  // local register bus
+  input  logic               lb_req,
+  input  logic               lb_we,
+  input  logic [15:0]        lb_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // offset words use bits 27:16 and 11:0 only
+  input  logic [31:0]        lb_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               lb_ack,
+  output logic [31:0]        lb_rdata,
+
+  // pixel stream to the corner turn
+  output logic               pix_valid,
+  output logic [33:0]        pix_data,
+  input  logic               pix_ready,
+
+  // conditioned tap
+  output logic               cond_valid,
+  output logic [15:0]        cond_data,
+  output logic [WELL_W-1:0]  cond_well,
+  output logic               cond_first,
+
+  output logic               overflow
+);
+
+  localparam int STAGES = 7;
+  localparam int LAST   = STAGES - 1;
+  localparam logic [1:0] TAG_SAMPLES = 2'd0;
+  localparam logic [1:0] TAG_START   = 2'd1;
+  localparam logic [1:0] TAG_END     = 2'd2;
+  localparam logic [1:0] TAG_ABORT   = 2'd3;
+
+  typedef struct packed {
+    logic              valid;
+    logic              first;
+    logic              last;
+    logic              open;
+    logic              cut;
+    logic [WELL_W-1:0] well;
+  } beat_t;
+
+  beat_t beat [STAGES];
+
+  // beat pipeline
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int s = 0; s < STAGES; s++) beat[s] <= '0;
+    end else begin
+      beat[0] <= '{valid: raw_valid, first: raw_first, last: raw_last,
+                   open: raw_open, cut: raw_abort, well: raw_well};
+      for (int s = 1; s < STAGES; s++) beat[s] <= beat[s-1];
+    end
+  end
+
+  // column offset table, ch0 in bits 11:0 and ch1 in bits 23:12
+  logic [23:0] offset_ram [1 << COL_W];
+  logic [23:0] offset_word;
+  logic [23:0] offset_bus;
+  logic [23:0] raw_held;
+
+  always_ff @(posedge clk) begin
+    offset_word <= offset_ram[raw_col];
+    raw_held    <= raw_data;
+  end
+
+  logic       ram_write;
+  logic [COL_W-1:0] ram_addr;
+  assign ram_write = lb_req && lb_we && lb_addr[15:10] == 6'b000001;
+  assign ram_addr  = lb_addr[COL_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (ram_write) offset_ram[ram_addr] <= {lb_wdata[27:16], lb_wdata[11:0]};
+    offset_bus <= offset_ram[ram_addr];
+  end
+
+  // subtract offsets
+  logic signed [12:0] value0, value1;
+
+  always_ff @(posedge clk) begin
+    value0 <= $signed({1'b0, raw_held[11:0]})  - $signed({1'b0, offset_word[11:0]});
+    value1 <= $signed({1'b0, raw_held[23:12]}) - $signed({1'b0, offset_word[23:12]});
+  end
+
+  // capture settings at the open mark and apply them where each is used
+  logic signed [15:0] next_k00, next_k01, next_k10, next_k11;
+  logic signed [15:0] gain00, gain01, gain10, gain11;
+  logic [4:0]         next_shift, round_shift, final_shift;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      next_k00    <= '0;
+      next_k01    <= '0;
+      next_k10    <= '0;
+      next_k11    <= '0;
+      next_shift  <= 5'd18;
+      gain00      <= '0;
+      gain01      <= '0;
+      gain10      <= '0;
+      gain11      <= '0;
+      round_shift <= 5'd18;
+      final_shift <= 5'd18;
+    end else begin
+      if (raw_open) begin
+        next_k00   <= k00;
+        next_k01   <= k01;
+        next_k10   <= k10;
+        next_k11   <= k11;
+        next_shift <= scale_shift;
+      end
+      if (beat[1].open) begin
+        gain00 <= next_k00;
+        gain01 <= next_k01;
+        gain10 <= next_k10;
+        gain11 <= next_k11;
+      end
+      if (beat[3].open) round_shift <= next_shift;
+      if (beat[4].open) final_shift <= next_shift;
+    end
+  end
+
+  // crosstalk products
+  logic signed [28:0] product00, product01, product10, product11;
+
+  always_ff @(posedge clk) begin
+    product00 <= gain00 * value0;
+    product01 <= gain01 * value1;
+    product10 <= gain10 * value0;
+    product11 <= gain11 * value1;
+  end
+
+  // sum, round, shift, clamp
+  logic signed [31:0] sum0, sum1;
+  logic signed [31:0] rounded0, rounded1;
+  logic signed [31:0] shifted0, shifted1;
+  logic [7:0]         out0, out1;
+
+  function automatic logic [7:0] clamp8(input logic signed [31:0] v);
+    if (v < 0) return 8'd0;
+    if (v > 255) return 8'd255;
+    return v[7:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [31:0] half;
+    half = (round_shift == 5'd0) ? 32'd0 : 32'd1 << (round_shift - 5'd1);
+
+    sum0     <= 32'(product00) + 32'(product01);
+    sum1     <= 32'(product10) + 32'(product11);
+    rounded0 <= sum0 + $signed(half);
+    rounded1 <= sum1 + $signed(half);
+    shifted0 <= rounded0 >>> final_shift;
+    shifted1 <= rounded1 >>> final_shift;
+    out0     <= clamp8(shifted0);
+    out1     <= clamp8(shifted1);
+  end
+
+  // conditioned tap
+  assign cond_valid = beat[LAST].valid;
+  assign cond_data  = {out1, out0};
+  assign cond_well  = beat[LAST].well;
+  assign cond_first = beat[LAST].first;
+
+  // pair wells and send
+  typedef enum logic [1:0] {
+    OUT_IDLE = 2'd0,
+    OUT_OPEN = 2'd1,
+    OUT_DROP = 2'd2
+  } out_state_e;
+
+  out_state_e  out_state;
+  logic [15:0] even_sample;
+  logic        end_pending;
+  logic        abort_pending;
+  logic [15:0] frames_started;
+  logic [15:0] frames_ended;
+  logic [15:0] frames_aborted;
+  logic [15:0] frames_skipped;
+  logic [15:0] overflow_count;
+
+  // select the next word
+  logic        have_word;
+  logic [1:0]  tag;
+  logic [31:0] payload;
+  logic        holding_abort;
+  logic        lost;
+  logic        drop_frame;
+  logic        skip_frame;
+  logic        send;
+
+  always_comb begin
+    // An unaccepted word is lost and ends its frame, except the abort word,
+    // which is held until it is taken.
+    holding_abort = pix_valid && !pix_ready && pix_data[33:32] == TAG_ABORT;
+    lost          = pix_valid && !pix_ready && !holding_abort;
+    drop_frame    = lost && out_state == OUT_OPEN;
+
+    have_word = 1'b0;
+    tag       = TAG_SAMPLES;
+    payload   = '0;
+    if (end_pending) begin
+      have_word = 1'b1;
+      tag       = TAG_END;
+    end else if (beat[LAST].open) begin
+      have_word = 1'b1;
+      tag       = TAG_START;
+    end else if (beat[LAST].cut) begin
+      have_word = 1'b1;
+      tag       = TAG_ABORT;
+    end else if (beat[LAST].valid && beat[LAST].well[0]) begin
+      have_word = 1'b1;
+      payload   = {out1, out0, even_sample};
+    end
+
+    skip_frame = have_word && tag == TAG_START && (abort_pending || holding_abort);
+    if (!have_word || tag == TAG_ABORT || skip_frame || drop_frame) send = 1'b0;
+    else if (tag == TAG_START) send = 1'b1;
+    else send = out_state == OUT_OPEN;
+  end
+
+  // frame state and port
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_state      <= OUT_IDLE;
+      even_sample    <= '0;
+      end_pending    <= 1'b0;
+      abort_pending  <= 1'b0;
+      pix_valid      <= 1'b0;
+      pix_data       <= '0;
+      overflow       <= 1'b0;
+      frames_started <= '0;
+      frames_ended   <= '0;
+      frames_aborted <= '0;
+      frames_skipped <= '0;
+      overflow_count <= '0;
+    end else begin
+      overflow    <= lost;
+      end_pending <= 1'b0;
+      if (lost) overflow_count <= overflow_count + 1'b1;
+
+      if (beat[LAST].valid && !beat[LAST].well[0]) even_sample <= {out1, out0};
+      if (beat[LAST].valid && beat[LAST].well[0] && !end_pending) end_pending <= beat[LAST].last;
+
+      // track the frame
+      if (skip_frame) begin
+        out_state      <= OUT_DROP;
+        frames_skipped <= frames_skipped + 1'b1;
+      end else if (have_word && tag == TAG_START) begin
+        out_state      <= OUT_OPEN;
+        frames_started <= frames_started + 1'b1;
+      end else if (have_word && tag == TAG_ABORT && out_state == OUT_OPEN && !drop_frame) begin
+        abort_pending <= 1'b1;
+        out_state     <= OUT_IDLE;
+      end else if (send && tag == TAG_END) begin
+        out_state    <= OUT_IDLE;
+        frames_ended <= frames_ended + 1'b1;
+      end
+
+      if (drop_frame) begin
+        abort_pending <= 1'b1;
+        out_state     <= OUT_DROP;
+        end_pending   <= 1'b0;
+      end
+
+      // drive the port
+      if (holding_abort) begin
+        pix_valid <= 1'b1;
+      end else if (abort_pending) begin
+        pix_valid      <= 1'b1;
+        pix_data       <= {TAG_ABORT, 32'd0};
+        abort_pending  <= drop_frame;
+        frames_aborted <= frames_aborted + 1'b1;
+      end else if (send) begin
+        pix_valid <= 1'b1;
+        pix_data  <= {tag, payload};
+      end else begin
+        pix_valid <= 1'b0;
+      end
+    end
+  end
+
+  // register reads
+  logic [1:0]  lb_pipe;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // registers decode bits 3:0, the table bits 15:10
+  logic [15:0] lb_addr_held;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lb_pipe      <= '0;
+      lb_addr_held <= '0;
+      lb_ack       <= 1'b0;
+      lb_rdata     <= '0;
+    end else begin
+      lb_pipe <= {lb_pipe[0], lb_req};
+      if (lb_req) lb_addr_held <= lb_addr;
+      lb_ack <= lb_pipe[1];
+
+      if (lb_addr_held[15:10] == 6'b000001) begin
+        lb_rdata <= {4'd0, offset_bus[23:12], 4'd0, offset_bus[11:0]};
+      end else begin
+        case (lb_addr_held[3:0])
+          4'h0:    lb_rdata <= {16'd0, frames_started};
+          4'h1:    lb_rdata <= {16'd0, frames_ended};
+          4'h2:    lb_rdata <= {16'd0, frames_aborted};
+          4'h3:    lb_rdata <= {16'd0, frames_skipped};
+          4'h4:    lb_rdata <= {16'd0, overflow_count};
+          4'h5:    lb_rdata <= {gain01, gain00};
+          4'h6:    lb_rdata <= {gain11, gain10};
+          4'h7:    lb_rdata <= {27'd0, final_shift};
+          default: lb_rdata <= '0;
+        endcase
+      end
+    end
+  end
+
+endmodule

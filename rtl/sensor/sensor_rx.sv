@@ -1,0 +1,429 @@
+// Sensor link receiver
+module sensor_rx #(
+  parameter int COLS       = 384,
+  parameter int ROWS       = 512,
+  parameter int LOCK_SLOTS = 16,
+  localparam int LANES     = 7,
+  localparam int SYNC      = 6,
+  localparam int COL_W     = $clog2(COLS),
+  localparam int ROW_W     = $clog2(ROWS),
+  localparam int WELL_W    = 18
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic [LANES-1:0][3:0]   rx_bits,
+
+  // delay taps
+  input  logic [LANES-1:0][6:0]   tap_value,
+  input  logic                    tap_load_toggle,
+  output logic [LANES-1:0]        dly_loadn,
+  output logic [LANES-1:0]        dly_move,
+  output logic [LANES-1:0]        dly_direction,
+
+  // alignment restore and status
+  input  logic                    restore_en,
+  input  logic [LANES-1:0][3:0]   restore_slip,
+  input  logic [LANES-1:0][1:0]   restore_word,
+  output logic [LANES-1:0][3:0]   learned_slip,
+  output logic [LANES-1:0][1:0]   learned_word,
+  output logic [LANES-1:0]        lane_locked,
+  output logic                    trained,
+  output logic                    aligned,
+  output logic [2:0]              rx_state,
+  output logic                    sync_fault,
+
+  // raw well stream
+  output logic                    raw_valid,
+  output logic [23:0]             raw_data,
+  output logic [COL_W-1:0]        raw_col,
+  output logic [WELL_W-1:0]       raw_well,
+  output logic                    raw_first,
+  output logic                    raw_last,
+  output logic                    raw_open,
+  output logic                    raw_abort
+);
+
+  localparam logic [11:0] CODE_TRAIN = 12'hFC0;
+  localparam logic [11:0] CODE_IDLE  = 12'h000;
+  localparam logic [11:0] CODE_FS    = 12'hE38;
+  localparam logic [11:0] CODE_LS    = 12'hC71;
+  localparam logic [11:0] CODE_DATA  = 12'h6B5;
+
+  localparam int LINE_SLOTS = COLS / 3;
+  localparam int TAP_STEPS  = 128;
+
+  if (COLS % 3 != 0 || COLS % 2 != 0) begin : g_bad_cols
+    $error("COLS must be a multiple of 6");
+  end
+
+  typedef enum logic [2:0] {
+    ST_TAPS   = 3'd0,
+    ST_TRAIN  = 3'd1,
+    ST_WORD   = 3'd2,
+    ST_HUNT   = 3'd3,
+    ST_SETTLE = 3'd4,
+    ST_WAIT   = 3'd5,
+    ST_LINE   = 3'd6,
+    ST_GAP    = 3'd7
+  } state_e;
+
+  state_e state;
+  assign rx_state = state;
+
+  // slot phase
+  logic [1:0] phase;
+  logic [3:0] tick;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase <= '0;
+      tick  <= '0;
+    end else begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      tick  <= {tick[2:0], phase == 2'd2};
+    end
+  end
+
+  // tap loader
+  logic [1:0] load_sync;
+  logic       load_seen;
+  logic       tap_busy;
+  logic [2:0] tap_sub;
+  logic [7:0] tap_step;
+  logic       tap_reset_phase;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_sync <= '0;
+      load_seen <= 1'b0;
+    end else begin
+      load_sync <= {load_sync[0], tap_load_toggle};
+      load_seen <= load_sync[1];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tap_busy        <= 1'b1;
+      tap_reset_phase <= 1'b1;
+      tap_sub         <= '0;
+      tap_step        <= '0;
+      dly_loadn       <= '1;
+      dly_move        <= '0;
+    end else if (load_sync[1] != load_seen && !tap_busy) begin
+      tap_busy        <= 1'b1;
+      tap_reset_phase <= 1'b1;
+      tap_sub         <= '0;
+      tap_step        <= '0;
+    end else if (tap_busy) begin
+      tap_sub <= tap_sub + 3'd1;
+
+      // hold LOADN low for four cycles, then give one MOVE pulse per tap
+      if (tap_reset_phase) begin
+        dly_loadn <= (tap_sub[2]) ? '1 : '0;
+        if (tap_sub == 3'd7) tap_reset_phase <= 1'b0;
+      end else begin
+        for (int l = 0; l < LANES; l++)
+          dly_move[l] <= !tap_sub[2] && (tap_step < {1'b0, tap_value[l]});
+        if (tap_sub == 3'd7) begin
+          tap_step <= tap_step + 8'd1;
+          if (tap_step == 8'(TAP_STEPS - 1)) tap_busy <= 1'b0;
+        end
+      end
+    end else begin
+      dly_loadn <= '1;
+      dly_move  <= '0;
+    end
+  end
+
+  assign dly_direction = '0;
+
+  // bit history and word extraction
+  logic [LANES-1:0][23:0] history;
+  logic [LANES-1:0][3:0]  slip;
+  logic [LANES-1:0][1:0]  word_offset;
+  logic [3:0]             common_slip;
+  logic [LANES-1:0][3:0]  select;
+  logic [LANES-1:0][2:0]  depth;
+  logic [LANES-1:0][11:0] extracted;
+  logic [LANES-1:0][4:0][11:0] word_delay;
+  logic [LANES-1:0][11:0] lane_word;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [4:0] total;
+      history[l] <= {history[l][19:0], rx_bits[l]};
+
+      total = {1'b0, slip[l]} + {1'b0, common_slip};
+      if (total >= 5'd12) begin
+        select[l] <= 4'(total - 5'd12);
+        depth[l]  <= {1'b0, word_offset[l]} + 3'd1;
+      end else begin
+        select[l] <= total[3:0];
+        depth[l]  <= {1'b0, word_offset[l]};
+      end
+
+      if (tick[0]) extracted[l] <= history[l][{1'b0, select[l]} +: 12];
+      if (tick[1]) word_delay[l] <= {word_delay[l][3:0], extracted[l]};
+      if (tick[2]) lane_word[l] <= word_delay[l][depth[l]];
+    end
+  end
+
+  assign learned_slip = slip;
+  assign learned_word = word_offset;
+
+  // training and hunting
+  logic [LANES-1:0][4:0] match_count;
+  logic [LANES-1:0]      lane_ended;
+  logic [LANES-1:0][2:0] lane_end_slot;
+  logic [2:0]            end_slot;
+  logic [2:0]            settle_count;
+  logic                  data_seen;
+  logic [2:0]            last_end;
+
+  always_comb begin
+    last_end = '0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_end_slot[l] > last_end) last_end = lane_end_slot[l];
+  end
+
+  // frame sequencing
+  logic [$clog2(LINE_SLOTS)-1:0] slot_count;
+  logic [ROW_W-1:0]              row;
+  logic                          strict;
+  logic [2:0][23:0]              slot_wells;
+  logic [2:0]                    emit;
+  logic                          emit_last;
+  logic                          open_pending;
+  logic                          open_delay;
+  logic                          abort_pending;
+  logic [COL_W-1:0]              col;
+  logic [WELL_W-1:0]             well;
+
+  // sync code checks
+  logic slot_fault;
+
+  always_comb begin
+    case (state)
+      ST_LINE: slot_fault = lane_word[SYNC] != CODE_DATA;
+      ST_GAP:  slot_fault = lane_word[SYNC] != CODE_LS && lane_word[SYNC] != CODE_IDLE;
+      ST_WAIT: slot_fault = strict && lane_word[SYNC] != CODE_FS && lane_word[SYNC] != CODE_IDLE;
+      default: slot_fault = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state         <= ST_TAPS;
+      slip          <= '0;
+      word_offset   <= '0;
+      common_slip   <= '0;
+      match_count   <= '0;
+      lane_locked   <= '0;
+      lane_ended    <= '0;
+      lane_end_slot <= '0;
+      end_slot      <= '0;
+      settle_count  <= '0;
+      data_seen     <= 1'b0;
+      trained       <= 1'b0;
+      aligned       <= 1'b0;
+      sync_fault    <= 1'b0;
+      slot_count    <= '0;
+      row           <= '0;
+      strict        <= 1'b0;
+      slot_wells    <= '0;
+      emit          <= '0;
+      emit_last     <= 1'b0;
+      open_pending  <= 1'b0;
+      abort_pending <= 1'b0;
+    end else begin
+      emit          <= {emit[1:0], 1'b0};
+      open_pending  <= 1'b0;
+      abort_pending <= 1'b0;
+
+      case (state)
+        // wait for the tap loader
+        ST_TAPS: begin
+          if (!tap_busy && tick[1]) begin
+            if (restore_en) begin
+              slip        <= restore_slip;
+              word_offset <= restore_word;
+              state       <= ST_HUNT;
+            end else begin
+              state <= ST_TRAIN;
+            end
+          end
+        end
+
+        // find each lane's bit slip on TRAIN
+        ST_TRAIN: begin
+          if (tick[1]) begin
+            for (int l = 0; l < LANES; l++) begin
+              if (extracted[l] == CODE_TRAIN) begin
+                if (match_count[l] != 5'(LOCK_SLOTS)) match_count[l] <= match_count[l] + 5'd1;
+                else lane_locked[l] <= 1'b1;
+              end else begin
+                match_count[l] <= '0;
+                lane_locked[l] <= 1'b0;
+                slip[l]        <= (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
+              end
+            end
+            if (&lane_locked) begin
+              state      <= ST_WORD;
+              lane_ended <= '0;
+              end_slot   <= '0;
+            end
+          end
+        end
+
+        // time the end of training on every lane
+        ST_WORD: begin
+          if (tick[1]) begin
+            for (int l = 0; l < LANES; l++)
+              if (!lane_ended[l] && extracted[l] != CODE_TRAIN) begin
+                lane_ended[l]    <= 1'b1;
+                lane_end_slot[l] <= end_slot;
+              end
+            if (|lane_ended) end_slot <= end_slot + 3'd1;
+            if (&lane_ended) begin
+              if (last_end > 3'd3) begin
+                state       <= ST_TRAIN;
+                match_count <= '0;
+                lane_locked <= '0;
+              end else begin
+                for (int l = 0; l < LANES; l++)
+                  word_offset[l] <= 2'(last_end - lane_end_slot[l]);
+                state        <= ST_SETTLE;
+                settle_count <= '0;
+              end
+            end else if (end_slot == 3'd7) begin
+              state       <= ST_TRAIN;
+              match_count <= '0;
+              lane_locked <= '0;
+            end
+          end
+        end
+
+        // find the common slip on two DATA codes in a row
+        ST_HUNT: begin
+          if (tick[1]) begin
+            if (extracted[SYNC] == CODE_DATA) begin
+              data_seen <= 1'b1;
+              if (data_seen) begin
+                state        <= ST_SETTLE;
+                settle_count <= '0;
+              end
+            end else begin
+              data_seen   <= 1'b0;
+              common_slip <= (common_slip == 4'd11) ? 4'd0 : common_slip + 4'd1;
+            end
+          end
+        end
+
+        // let the word delays fill with aligned words
+        ST_SETTLE: begin
+          if (tick[1]) begin
+            settle_count <= settle_count + 3'd1;
+            if (settle_count == 3'd6) begin
+              state   <= ST_WAIT;
+              trained <= 1'b1;
+              aligned <= 1'b1;
+              strict  <= 1'b0;
+            end
+          end
+        end
+
+        // frame sequence on the aligned sync lane
+        ST_WAIT, ST_GAP, ST_LINE: begin
+          if (tick[3]) begin
+            if (state == ST_LINE) begin
+              if (!slot_fault) begin
+                slot_wells <= {{lane_word[5], lane_word[4]},
+                               {lane_word[3], lane_word[2]},
+                               {lane_word[1], lane_word[0]}};
+                emit       <= 3'b001;
+                emit_last  <= 1'b0;
+                if (slot_count == ($clog2(LINE_SLOTS))'(LINE_SLOTS - 1)) begin
+                  slot_count <= '0;
+                  state      <= ST_GAP;
+                  if (row == ROW_W'(ROWS - 1)) begin
+                    emit_last <= 1'b1;
+                    strict    <= 1'b1;
+                    state     <= ST_WAIT;
+                  end
+                end else begin
+                  slot_count <= slot_count + 1'b1;
+                end
+              end
+            end else if (state == ST_GAP) begin
+              if (lane_word[SYNC] == CODE_LS) begin
+                row   <= row + 1'b1;
+                state <= ST_LINE;
+              end
+            end else if (lane_word[SYNC] == CODE_FS) begin
+              row          <= '0;
+              slot_count   <= '0;
+              state        <= ST_LINE;
+              open_pending <= 1'b1;
+            end
+
+            // abandon the frame and look for the word boundary again
+            if (slot_fault) begin
+              sync_fault    <= 1'b1;
+              abort_pending <= (state != ST_WAIT);
+              emit          <= '0;
+              state         <= ST_HUNT;
+              aligned       <= 1'b0;
+              data_seen     <= 1'b0;
+            end
+          end
+        end
+
+        default: state <= ST_TAPS;
+      endcase
+    end
+  end
+
+  // well output, one per cycle
+  logic [1:0] emit_index;
+  assign emit_index = emit[2] ? 2'd2 : emit[1] ? 2'd1 : 2'd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      raw_valid <= 1'b0;
+      raw_data  <= '0;
+      raw_col   <= '0;
+      raw_well  <= '0;
+      raw_first <= 1'b0;
+      raw_last  <= 1'b0;
+      raw_open  <= 1'b0;
+      raw_abort <= 1'b0;
+      col       <= '0;
+      well      <= '0;
+      open_delay <= 1'b0;
+    end else begin
+      raw_valid <= |emit;
+      raw_data  <= slot_wells[emit_index];
+      raw_col   <= col;
+      raw_well  <= well;
+      raw_first <= (|emit) && well == '0;
+      raw_last  <= emit[2] && emit_last;
+      raw_abort <= abort_pending;
+
+      // Send the open mark in the second cycle of the FS slot, because the end word
+      // of the previous frame leaves frame_cond in the first.
+      open_delay <= open_pending;
+      raw_open   <= open_delay;
+
+      if (open_delay) begin
+        col  <= '0;
+        well <= '0;
+      end else if (|emit) begin
+        col  <= (col == COL_W'(COLS - 1)) ? '0 : col + 1'b1;
+        well <= well + 1'b1;
+      end
+    end
+  end
+
+endmodule
