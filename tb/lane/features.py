@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# Lane vector case features
+
+import sys
+from pathlib import Path
+
+COMMIT = 96
+GROUP_WORDS = 8 + 64 + 1024
+
+
+def records(folder):
+    for line in (folder / "records.hex").read_text().split():
+        word = int(line, 16)
+        yield {"start": word >> 96, "width": (word >> 48) & 0xFFF, "flags": (word >> 68) & 0xF}
+
+
+def headers(folder):
+    lines = (folder / "lane_in.hex").read_text().splitlines()
+    for group in range(len(lines) // GROUP_WORDS):
+        yield int(lines[group * GROUP_WORDS + 1].split()[1], 16)
+
+
+def spans_boundary(record):
+    end = record["start"] + record["width"] - 1
+    return not record["flags"] & 4 and (record["start"] // COMMIT) < ((end) // COMMIT)
+
+
+FEATURES = {
+    "boundary": lambda f: sum(spans_boundary(r) for r in records(f)),
+    "continuation": lambda f: sum(bool(r["flags"] & 4) for r in records(f)),
+    "truncated": lambda f: sum(bool(r["flags"] & 8) for r in records(f)),
+    "overrun": lambda f: sum(bool(r["flags"] & 2) for r in records(f)),
+    "fault": lambda f: sum(bool(r["flags"] & 1) for r in records(f)),
+    "bank1": lambda f: sum(bool(h >> 18 & 1) for h in headers(f)),
+    "bank0": lambda f: sum(not h >> 18 & 1 for h in headers(f)),
+    "ctx_invalid": lambda f: sum(not h >> 24 & 1 for h in headers(f)),
+    "restart": lambda f: sum(bool(h >> 25 & 1) for h in headers(f)),
+}
+
+
+def main():
+    folder = Path(sys.argv[1])
+    missing = []
+    for name in sys.argv[2:]:
+        count = FEATURES[name](folder)
+        print(f"features: {folder.name} has {count} x {name}")
+        if count == 0:
+            missing.append(name)
+    if missing:
+        print(f"features: {folder.name} lacks {', '.join(missing)}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

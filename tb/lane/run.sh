@@ -1,0 +1,163 @@
+#!/usr/bin/env bash
+# Detector lane testbench
+set -u
+cd "$(dirname "$0")/../.."
+
+build=build/lane_tb
+dut=${LANE_DUT:-rtl}
+passed=0
+failed=0
+mkdir -p "$build"
+
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1"; failed=$((failed + 1)); }
+finish() { echo "$passed passed, $failed failed"; [ "$failed" -eq 0 ]; exit $?; }
+
+# check the tools
+for tool in verilator python3; do
+  command -v "$tool" >/dev/null || { fail "$tool not found"; finish; }
+done
+
+# pick the lane under test
+case "$dut" in
+  rtl)
+    if [ ! -f rtl/detector/det_lane.sv ]; then
+      fail "rtl/detector/det_lane.sv does not exist"
+      finish
+    fi
+    sources=(rtl/pkg/pc_pkg.sv $(ls rtl/common/*.sv 2>/dev/null) rtl/detector/*.sv) ;;
+  replay)
+    sources=(rtl/pkg/pc_pkg.sv tb/lane/det_lane_replay.sv) ;;
+  *)
+    fail "LANE_DUT must be rtl or replay, not $dut"
+    finish ;;
+esac
+echo "lane under test: $dut (${sources[*]})"
+
+# build the bench
+bench=$build/obj_$dut/lane_tb
+echo "building $bench"
+if ! verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_tb_top \
+       -Mdir "$build/obj_$dut" -o lane_tb -CFLAGS "-O1 -std=c++17" \
+       "${sources[@]}" tb/lane/lane_tb_top.sv tb/lane/lane_tb.cpp > "$build/build_$dut.log" 2>&1; then
+  grep -E "^%Error" "$build/build_$dut.log" | head -20
+  fail "bench build, see $build/build_$dut.log"
+  finish
+fi
+
+# make one vector set and check that it has what the case is for
+vectors() {
+  local name=$1 features=$2
+  shift 2
+  echo "vectors $name: $*"
+  rm -rf "${build:?}/$name"
+  if ! "$@" --out "$build/$name" > "$build/$name.gen.log" 2>&1; then
+    tail -5 "$build/$name.gen.log"
+    fail "vectors $name"
+    return 1
+  fi
+  if [ -n "$features" ] && ! python3 tb/lane/features.py "$build/$name" $features; then
+    fail "vectors $name lack the case features"
+    return 1
+  fi
+}
+
+# run the bench on one case, expecting pass or fail
+bench() {
+  local name=$1 expect=$2 folder=$3
+  shift 3
+  local compared=$folder replay=()
+  for arg in "$@"; do
+    case "$arg" in --fresh=*) compared=${arg#--fresh=} ;; esac
+  done
+  compared=${replay_source:-$compared}
+  if [ "$dut" = replay ]; then
+    replay=(+replay_records="$compared/records.hex" +replay_context="$compared/context.hex"
+            +replay_record_count="$(wc -l < "$compared/records.hex")"
+            +replay_context_count="$(wc -l < "$compared/context.hex")")
+  fi
+  echo "case $name: --dir=$folder $*"
+  timeout 1800 "$bench" --dir="$folder" "$@" "${replay[@]}" > "$build/$name.log" 2>&1
+  local status=$?
+  grep -vE "^ok " "$build/$name.log" | sed 's/^/  /' | head -40
+  if [ "$expect" = pass ] && [ "$status" -eq 0 ]; then
+    pass "$name"
+  elif [ "$expect" = fail ] && [ "$status" -eq 1 ] && grep -q "^FAIL " "$build/$name.log"; then
+    pass "$name (bench caught the planted fault)"
+  else
+    fail "$name (exit $status, expected $expect)"
+  fi
+}
+
+lanevec="python3 -m model.lanevec"
+noise="--gap=0.15 --rec-stall=0.3 --ctx-stall=0.3"
+
+# signal-to-noise levels, each with pulses open across block boundaries
+vectors snr_low boundary $lanevec --snr low --wells 64 --blocks 4 --seed 11 &&
+  bench snr_low pass "$build/snr_low" --seed=1 $noise
+vectors snr_mid boundary $lanevec --snr mid --wells 64 --blocks 4 --seed 12 &&
+  bench snr_mid pass "$build/snr_mid" --seed=2 $noise
+vectors snr_high boundary $lanevec --snr high --wells 64 --blocks 4 --seed 13 &&
+  bench snr_high pass "$build/snr_high" --seed=3 $noise
+
+# pulses held across two and three boundaries
+vectors continuation "continuation boundary" python3 tb/lane/long_pulse.py --snr mid --wells 32 --blocks 4 --seed 14 &&
+  bench continuation pass "$build/continuation" --seed=4 $noise
+
+# invalid frames mid-block, across a boundary, at the last committed frame and in the lookahead
+vectors invalid truncated $lanevec --snr mid --wells 64 --blocks 4 --seed 6 \
+    --invalid 30,94,95,96,97,98,99,191,250 &&
+  bench invalid pass "$build/invalid" --seed=5 $noise
+
+# context not valid in block 0
+vectors ctx_invalid ctx_invalid $lanevec --snr mid --wells 64 --blocks 3 --seed 15 --ctx-invalid &&
+  bench ctx_invalid pass "$build/ctx_invalid" --seed=6 $noise
+
+# groups restarted after an overrun
+vectors restart "restart overrun" $lanevec --snr mid --wells 64 --blocks 4 --seed 5 --restart 1:2,3:1,2:3 &&
+  bench restart pass "$build/restart" --seed=7 $noise
+
+# sensor fault flags on two blocks
+vectors fault fault $lanevec --snr mid --wells 64 --blocks 4 --seed 7 --fault 1,2 &&
+  bench fault pass "$build/fault" --seed=8 $noise
+
+# parameter bank switch at a block boundary
+vectors bank_switch "bank0 bank1" $lanevec --snr mid --wells 64 --blocks 4 --seed 16 --bank1-from-block 2 &&
+  bench bank_switch pass "$build/bank_switch" --seed=9 $noise
+
+# both outputs held off for 30,000 cycles
+bench long_stall pass "$build/snr_mid" --seed=10 $noise --long-stall=30000
+
+# steady state rate with no gaps and no backpressure
+vectors rate "" $lanevec --snr mid --wells 128 --blocks 2 --seed 17 &&
+  bench rate pass "$build/rate" --seed=11 --throughput
+
+# reset in mid-group, then a fresh stream from the first cycle after release
+vectors fresh "" $lanevec --snr low --wells 32 --blocks 3 --seed 18 &&
+  bench reset pass "$build/snr_high" --seed=12 $noise --reset-after=3000 --fresh="$build/fresh"
+
+# planted faults in copies of the expected outputs
+plant() {
+  local name=$1 script=$2
+  rm -rf "${build:?}/$name"
+  cp -r "$build/snr_mid" "$build/$name"
+  python3 -c "$script" "$build/$name"
+  replay_source=$build/snr_mid bench "$name" fail "$build/$name" --seed=13 $noise
+}
+if [ -d "$build/snr_mid" ]; then
+  plant plant_record_bit "
+import sys; p = sys.argv[1] + '/records.hex'; lines = open(p).read().split()
+lines[len(lines) // 2] = '%032x' % (int(lines[len(lines) // 2], 16) ^ (1 << 40))
+open(p, 'w').write('\n'.join(lines) + '\n')"
+  plant plant_record_lost "
+import sys; p = sys.argv[1] + '/records.hex'; lines = open(p).read().split()
+open(p, 'w').write('\n'.join(lines[:7] + lines[8:]) + '\n')"
+  plant plant_context_bit "
+import sys; p = sys.argv[1] + '/context.hex'; lines = open(p).read().split()
+lines[300] = '%08x' % (int(lines[300], 16) ^ (1 << 17))
+open(p, 'w').write('\n'.join(lines) + '\n')"
+else
+  fail "planted faults need the snr_mid vectors"
+fi
+
+finish
