@@ -1,0 +1,160 @@
+Detector lane testbench
+=======================
+
+The lane testbench runs ``det_lane`` in Verilator under a C++ harness and
+compares everything the lane sends with the bit-exact model. A small wrapper
+(``tb/lane/lane_tb_top.sv``) instantiates the lane with the parameter banks
+and the lane kind as plain vectors, so the harness can drive them from the
+vector files. The harness is ``tb/lane/lane_tb.cpp`` and the case list is
+``tb/lane/run.sh``.
+
+Running the bench
+-----------------
+
+.. code-block:: sh
+
+   tb/lane/run.sh
+
+The script builds the bench into ``build/lane_tb/obj_rtl``, writes a vector
+set for each case into ``build/lane_tb/<case>``, runs the cases and the
+planted faults, and closes with ``N passed, N failed``. Each case keeps its
+log in ``build/lane_tb/<case>.log``. The script fails when
+``rtl/detector/det_lane.sv`` is missing, when Verilator or Python is missing,
+when the build fails, or when a vector set lacks what its case is meant to
+exercise.
+
+To test the harness itself you can run it against a stand-in that replays
+the expected outputs of each vector set at the lane rate:
+
+.. code-block:: sh
+
+   LANE_DUT=replay tb/lane/run.sh
+
+Vectors come from ``python3 -m model.lanevec`` in the format that the model
+defines (``params.hex``, ``lane_in.hex``, ``records.hex``, ``context.hex``,
+``meta.json``). The continuation case uses ``tb/lane/long_pulse.py``, which
+takes the model's synthetic traces, holds a dye in three wells across two or
+three block boundaries and passes the traces to the same model.
+
+What the bench checks
+---------------------
+
+==============================  ===========================================================
+Check                           Rule
+==============================  ===========================================================
+Vector framing                  the input is whole groups of 8 header, 64 context and
+                                1,024 sample words, and ``context.hex`` has 66 words per
+                                group
+Parameter banks                 each ``params.hex`` line has exactly the hex digits of
+                                ``det_params_t`` (233 for 931 bits)
+Completion                      all input is taken and all expected outputs arrive before
+                                the timeout, then 8,192 more cycles pass with the outputs
+                                still open to catch extra words
+Records                         the records sent equal the expected records as a multiset,
+                                with every missing and extra record listed
+Block order                     no record of a block follows a record of a later block
+Frame order                     the records of one well leave with increasing start frames
+Record padding                  the unused bits of every record are 0
+Context                         every write-back word equals the expected word, in order,
+                                with none lost or extra
+``ctx_first``                   high on the first word of each 66-word write-back and on
+                                no other word
+Power-up reset                  ``in_ready`` low in every cycle of reset
+Mid-traffic reset               ``in_ready``, ``rec_valid`` and ``ctx_valid`` low in every
+                                cycle of reset, then a fresh stream offered from the first
+                                cycle after release and compared in full
+Rate                            with no gaps and no backpressure, no more than 2,200 cycles
+                                between group headers in steady state
+==============================  ===========================================================
+
+The block of a record is not in the record. The bench derives it from the end
+frame ``E = start + width - 1`` as ``(E + 1) // 96``, less one for a
+continuation segment, which ends the block in which it is sent. On the model's
+own vectors this rule gave the block that the model recorded for all 2,508
+records of three test sets.
+
+The steady-state rate is taken from the acceptance cycle of each group's first
+header word, from the third group to the last.
+
+On a mismatch the bench prints up to six missing and six extra records decoded
+into well, start, width, label, amplitudes (in 1/256), flags (``F`` fault,
+``O`` overrun, ``C`` continuation, ``T`` truncated) and block, with the nearest
+extra record of the same well and block under each missing one. A context
+mismatch is printed with its group and word and, for a context word, with both
+contexts of the well decoded field by field.
+
+Cases
+-----
+
+All cases run with 15% input gaps and 30% random backpressure on each output,
+except the rate case.
+
+===============  =============================================  ===========================
+Case             Vectors                                        Must contain
+===============  =============================================  ===========================
+snr_low          low SNR, 64 wells, 4 blocks                    a pulse open across a
+                                                                block boundary
+snr_mid          mid SNR, 64 wells, 4 blocks                    the same
+snr_high         high SNR, 64 wells, 4 blocks                   the same
+continuation     ``long_pulse.py``, 32 wells, 4 blocks          a continuation segment
+invalid          frames 30, 94 to 99, 191 and 250 invalid       a truncated record
+ctx_invalid      block 0 context words random and not valid     a header with the context
+                                                                valid bit clear
+restart          groups 1, 3 and 2 restarted in blocks 2, 1     an overrun record
+                 and 3
+fault            blocks 1 and 2 flagged                         a fault record
+bank_switch      bank 1 from block 2 on                         headers of both banks
+long_stall       snr_mid with ``rec_ready`` and ``ctx_ready``
+                 low for 30,000 cycles after the first output
+rate             mid SNR, 128 wells, 2 blocks, no gaps or
+                 backpressure
+reset            snr_high reset after 3,000 input words, then
+                 a fresh low SNR stream of 32 wells, 3 blocks
+===============  =============================================  ===========================
+
+In the invalid case frames 94 to 99 cross the boundary between blocks 0 and
+1, frame 191 is the last committed frame of block 1, and frame 250 lies in
+the lookahead of block 1 and the committed frames of block 2.
+
+Three planted faults run on copies of the snr_mid vectors and must make the
+bench fail: one expected record with bit 40 flipped (its channel 0
+amplitude), one expected record removed, and one expected context word with
+bit 17 flipped. With ``LANE_DUT=replay`` the stand-in replays the unaltered
+set in these three cases.
+
+Bench options
+-------------
+
+================  ==============================================================
+Option            Effect
+================  ==============================================================
+``--dir``         vector set to run
+``--seed``        seed of the gap and backpressure draws
+``--gap``         probability that no input word is offered in a cycle
+``--rec-stall``   probability that ``rec_ready`` is low in a cycle
+``--ctx-stall``   probability that ``ctx_ready`` is low in a cycle
+``--long-stall``  cycles of both ready signals low after the first output
+``--reset-after`` input words taken before the mid-traffic reset
+``--fresh``       vector set sent after that reset
+``--throughput``  measure and check the steady-state rate
+``--timeout``     cycle limit, by default four times 2,048 cycles per group
+                  plus the long stall plus 200,000
+================  ==============================================================
+
+What the bench does not check
+-----------------------------
+
+``group_done``, ``bank_in_use`` and ``busy`` have no defined behaviour in the
+interface chapter, so the bench only prints how often ``group_done`` was
+seen and the final values of the other two. The bench does not require a
+waiting record to stay unchanged until it is taken. It counts such changes
+and prints a note, because a lost or altered record is caught by the
+comparison anyway.
+
+The parameter banks are held constant for a whole run, so a bank that
+changes under a running block is not exercised. Every vector set starts at
+well 0 with at most 128 wells, so high bits of the well index and the first
+well index in the header are not exercised. Verilator simulates two states,
+so an unknown value after reset cannot be seen here. The bench does not
+measure record latency, and it runs short streams of 2 to 5 blocks, not
+full-size frames.
