@@ -1,0 +1,391 @@
+// Detector add-compare-select
+module det_acs
+  import pc_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+
+  // parameters of the running group
+  input  logic [N_CLASSES-1:0][15:0]                 coef_a,
+  input  logic [N_CLASSES-1:0][15:0]                 coef_b,
+  input  logic [N_CLASSES-1:0][15:0]                 coef_e,
+  input  logic [N_CLASSES-1:0][EMIT_W-1:0]           coef_c,
+  input  logic [4:0]                                 quad_shift,
+  input  logic [TRANS_W-1:0]                         t_stay,
+  input  logic [N_DYES-1:0][CHAIN_LEN-1:0][TRANS_W-1:0] t_start,
+  input  logic [N_DYES-1:0][TRANS_W-1:0]             t_ext,
+  input  logic [N_DYES-1:0][TRANS_W-1:0]             t_end,
+  input  logic [METRIC_W-1:0]                        p_init,
+
+  // group setup writes
+  input  logic                                       base_we,
+  input  logic                                       base_bank,
+  input  logic [3:0]                                 base_well,
+  input  logic [31:0]                                base_data,
+  input  logic                                       dye_we,
+  input  logic                                       dye_bank,
+  input  logic [3:0]                                 dye_well,
+  input  logic [1:0]                                 dye_index,
+  input  logic [31:0]                                dye_data,
+  input  logic                                       init_we,
+  input  logic                                       init_bank,
+  input  logic [3:0]                                 init_well,
+  input  logic                                       init_known,
+  input  logic [STATE_W-1:0]                         init_state,
+
+  // well-steps
+  input  logic                                       step_valid,
+  input  logic                                       step_bank,
+  input  logic [3:0]                                 step_well,
+  input  logic [6:0]                                 step_frame,
+  input  logic                                       step_frame_valid,
+  input  logic                                       step_last,
+  input  logic [31:0]                                sample_word,
+
+  // survivor and final state
+  output logic                                       surv_we,
+  output logic [11:0]                                surv_addr,
+  output logic [31:0]                                surv_data,
+  output logic                                       final_we,
+  output logic                                       final_bank,
+  output logic [3:0]                                 final_well,
+  output logic [STATE_W-1:0]                         final_best,
+  output logic                                       drained
+);
+
+  localparam int LAST = 11;
+  localparam int CAND_W = METRIC_W + 1;
+  localparam int RAW_W = METRIC_W + 2;
+
+  typedef struct packed {
+    logic                bank;
+    logic [3:0]          well;
+    logic [6:0]          frame;
+    logic                frame_valid;
+    logic                last;
+  } tag_t;
+
+  typedef logic [N_STATES-1:0][METRIC_W-1:0] metrics_t;
+
+  // state graph helpers
+  function automatic int pred_count(input int s);
+    int pos;
+    if (s == ST_B0) return 4;
+    if (s == ST_B3) return 2;
+    if (s < N_BASE_STATES) return 1;
+    pos = (s - N_BASE_STATES) % CHAIN_LEN + 1;
+    if (pos == 1) return 1;
+    if (pos == CHAIN_LEN) return 3;
+    return 2;
+  endfunction
+
+  function automatic int class_of(input int s);
+    if (s < N_BASE_STATES) return 0;
+    return (s - N_BASE_STATES) / CHAIN_LEN + 1;
+  endfunction
+
+  // step tags
+  logic [LAST:1] valid_pipe;
+  tag_t          tag [LAST+1];
+
+  assign tag[0] = '{bank: step_bank, well: step_well, frame: step_frame,
+                    frame_valid: step_frame_valid, last: step_last};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid_pipe <= '0;
+    else
+      valid_pipe <= {valid_pipe[LAST-1:1], step_valid};
+
+  always_ff @(posedge clk)
+    for (int i = 1; i <= LAST; i++)
+      tag[i] <= tag[i-1];
+
+  // class means, written at group start
+  logic [31:0] base_mem [32];
+  logic [N_CLASSES-1:0][31:0] mean_word;
+
+  always_ff @(posedge clk)
+    if (base_we)
+      base_mem[{base_bank, base_well}] <= base_data;
+
+  assign mean_word[0] = base_mem[{tag[1].bank, tag[1].well}];
+
+  for (genvar k = 0; k < N_DYES; k++) begin : g_dye_means
+    logic [31:0] mem [32];
+
+    always_ff @(posedge clk)
+      if (dye_we && dye_index == 2'(k))
+        mem[{dye_bank, dye_well}] <= dye_data;
+
+    assign mean_word[k+1] = mem[{tag[1].bank, tag[1].well}];
+  end
+
+  // pick the sample of this well
+  logic [15:0] held_sample;
+  logic [15:0] sample;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[1] && !tag[1].well[0])
+      held_sample <= sample_word[31:16];
+
+  assign sample = tag[1].well[0] ? held_sample : sample_word[15:0];
+
+  // emissions, ready in stage 7
+  logic [N_CLASSES-1:0][EMIT_W-1:0] emission;
+
+  for (genvar k = 0; k < N_CLASSES; k++) begin : g_emit
+    det_emit u_emit (
+      .clk        (clk),
+      .x0         (sample[7:0]),
+      .x1         (sample[15:8]),
+      .mean0      (mean_word[k][15:0]),
+      .mean1      (mean_word[k][31:16]),
+      .coef_a     (coef_a[k]),
+      .coef_b     (coef_b[k]),
+      .coef_e     (coef_e[k]),
+      .coef_c     (coef_c[k]),
+      .quad_shift (quad_shift),
+      .emission   (emission[k])
+    );
+  end
+
+  // start-of-block metrics
+  logic [STATE_W:0]   init_mem [32];
+  logic [STATE_W:0]   init_entry;
+
+  always_ff @(posedge clk)
+    if (init_we)
+      init_mem[{init_bank, init_well}] <= {init_known, init_state};
+
+  assign init_entry = init_mem[{tag[4].bank, tag[4].well}];
+
+  // metric loop storage, read in stage 4 and written in stage 11
+  metrics_t           metric_mem [16];
+  logic [STATE_W-1:0] best_mem [16];
+  metrics_t           metric_read;
+  logic [STATE_W-1:0] best_read;
+
+  always_comb begin
+    if (tag[4].frame == 7'd0) begin
+      for (int s = 0; s < N_STATES; s++)
+        metric_read[s] = (init_entry[STATE_W] && init_entry[STATE_W-1:0] != STATE_W'(s)) ? p_init : '0;
+      best_read = (init_entry[STATE_W] && p_init != '0) ? init_entry[STATE_W-1:0] : '0;
+    end else begin
+      metric_read = metric_mem[tag[4].well];
+      best_read = best_mem[tag[4].well];
+    end
+  end
+
+  metrics_t           metric5;
+  logic [STATE_W-1:0] best_old [5:LAST];
+
+  always_ff @(posedge clk) begin
+    metric5 <= metric_read;
+    best_old[5] <= best_read;
+    for (int i = 6; i <= LAST; i++)
+      best_old[i] <= best_old[i-1];
+  end
+
+  // add transition costs
+  logic [CAND_W-1:0] cand5 [N_STATES][4];
+  logic [CAND_W-1:0] cand6 [N_STATES][4];
+
+  always_comb begin
+    for (int s = 0; s < N_STATES; s++)
+      for (int i = 0; i < 4; i++)
+        cand5[s][i] = '1;
+
+    for (int k = 0; k < N_DYES; k++)
+      cand5[ST_B0][k] = CAND_W'(metric5[dye_state(k, CHAIN_LEN)]) + CAND_W'(t_end[k]);
+    cand5[ST_B1][0] = CAND_W'(metric5[ST_B0]);
+    cand5[ST_B2][0] = CAND_W'(metric5[ST_B1]);
+    cand5[ST_B3][0] = CAND_W'(metric5[ST_B2]);
+    cand5[ST_B3][1] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_stay);
+
+    for (int k = 0; k < N_DYES; k++) begin
+      cand5[dye_state(k, 1)][0] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_start[k][0]);
+      for (int j = 2; j <= CHAIN_LEN; j++) begin
+        cand5[dye_state(k, j)][0] = CAND_W'(metric5[dye_state(k, j - 1)]);
+        if (j < CHAIN_LEN)
+          cand5[dye_state(k, j)][1] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_start[k][j-1]);
+      end
+      cand5[dye_state(k, CHAIN_LEN)][1] = CAND_W'(metric5[dye_state(k, CHAIN_LEN)]) + CAND_W'(t_ext[k]);
+      cand5[dye_state(k, CHAIN_LEN)][2] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_start[k][CHAIN_LEN-1]);
+    end
+  end
+
+  always_ff @(posedge clk)
+    cand6 <= cand5;
+
+  // compare and select, first minimum wins
+  logic [CAND_W-1:0] chosen6 [N_STATES];
+  logic [1:0]        choice6 [N_STATES];
+  logic [CAND_W-1:0] chosen7 [N_STATES];
+  logic [SURV_W-1:0] surv6, surv7;
+
+  always_comb begin
+    logic [CAND_W-1:0] low_value, high_value;
+    logic [1:0]        low_index, high_index;
+
+    for (int s = 0; s < N_STATES; s++) begin
+      chosen6[s] = cand6[s][0];
+      choice6[s] = 2'd0;
+      case (pred_count(s))
+        2: if (cand6[s][1] < cand6[s][0]) begin
+             chosen6[s] = cand6[s][1];
+             choice6[s] = 2'd1;
+           end
+        3: begin
+             if (cand6[s][1] < chosen6[s]) begin
+               chosen6[s] = cand6[s][1];
+               choice6[s] = 2'd1;
+             end
+             if (cand6[s][2] < chosen6[s]) begin
+               chosen6[s] = cand6[s][2];
+               choice6[s] = 2'd2;
+             end
+           end
+        4: begin
+             low_value = cand6[s][0];
+             low_index = 2'd0;
+             if (cand6[s][1] < low_value) begin
+               low_value = cand6[s][1];
+               low_index = 2'd1;
+             end
+             high_value = cand6[s][2];
+             high_index = 2'd2;
+             if (cand6[s][3] < high_value) begin
+               high_value = cand6[s][3];
+               high_index = 2'd3;
+             end
+             if (high_value < low_value) begin
+               chosen6[s] = high_value;
+               choice6[s] = high_index;
+             end else begin
+               chosen6[s] = low_value;
+               choice6[s] = low_index;
+             end
+           end
+        default: ;
+      endcase
+    end
+
+    surv6 = '0;
+    surv6[1:0] = choice6[ST_B0];
+    surv6[2] = choice6[ST_B3][0];
+    for (int k = 0; k < N_DYES; k++) begin
+      for (int j = 2; j < CHAIN_LEN; j++)
+        surv6[3 + CHAIN_LEN*k + j - 2] = choice6[dye_state(k, j)][0];
+      surv6[3 + CHAIN_LEN*k + CHAIN_LEN - 2 +: 2] = choice6[dye_state(k, CHAIN_LEN)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen7 <= chosen6;
+    surv7 <= surv6;
+  end
+
+  // write survivors
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      surv_we <= 1'b0;
+    else
+      surv_we <= valid_pipe[7];
+
+  always_ff @(posedge clk) begin
+    surv_addr <= {tag[7].bank, tag[7].frame, tag[7].well};
+    if (tag[7].frame_valid)
+      surv_data <= {1'b0, surv7};
+    else
+      surv_data <= {1'b1, 26'd0, best_old[7]};
+  end
+
+  // add emissions
+  logic [RAW_W-1:0] raw8 [N_STATES];
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < N_STATES; s++)
+      raw8[s] <= RAW_W'(chosen7[s]) + RAW_W'(emission[class_of(s)]);
+
+  // minimum tree, lowest state wins ties
+  typedef struct packed {
+    logic [RAW_W-1:0]   value;
+    logic [STATE_W-1:0] index;
+  } node_t;
+
+  function automatic node_t min_node(input node_t low, input node_t high);
+    return (high.value < low.value) ? high : low;
+  endfunction
+
+  node_t level1 [16];
+  node_t level2 [8];
+  node_t level3 [4];
+  node_t level4 [2];
+  node_t node9 [8];
+  node_t node10 [2];
+  node_t node11;
+  logic [RAW_W-1:0] raw9 [N_STATES];
+  logic [RAW_W-1:0] raw10 [N_STATES];
+  logic [RAW_W-1:0] raw11 [N_STATES];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      level1[i] = min_node('{raw8[2*i], STATE_W'(2*i)}, '{raw8[2*i+1], STATE_W'(2*i+1)});
+    for (int i = 0; i < 8; i++)
+      level2[i] = min_node(level1[2*i], level1[2*i+1]);
+    for (int i = 0; i < 4; i++)
+      level3[i] = min_node(node9[2*i], node9[2*i+1]);
+    for (int i = 0; i < 2; i++)
+      level4[i] = min_node(level3[2*i], level3[2*i+1]);
+  end
+
+  always_ff @(posedge clk) begin
+    node9 <= level2;
+    node10 <= level4;
+    node11 <= min_node(node10[0], node10[1]);
+    raw9 <= raw8;
+    raw10 <= raw9;
+    raw11 <= raw10;
+  end
+
+  // normalize and close the loop
+  metrics_t           metric_next;
+  logic [STATE_W-1:0] best_next;
+
+  always_comb begin
+    logic [RAW_W-1:0] diff;
+    for (int s = 0; s < N_STATES; s++) begin
+      diff = raw11[s] - node11.value;
+      if (!tag[LAST].frame_valid)
+        metric_next[s] = '0;
+      else if (diff > RAW_W'((1 << METRIC_W) - 1))
+        metric_next[s] = '1;
+      else
+        metric_next[s] = diff[METRIC_W-1:0];
+    end
+    best_next = tag[LAST].frame_valid ? node11.index : best_old[LAST];
+  end
+
+  always_ff @(posedge clk)
+    if (valid_pipe[LAST]) begin
+      metric_mem[tag[LAST].well] <= metric_next;
+      best_mem[tag[LAST].well] <= best_next;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      final_we <= 1'b0;
+      drained <= 1'b0;
+    end else begin
+      final_we <= valid_pipe[LAST] && tag[LAST].frame == 7'(BLOCK_FRAMES - 1);
+      drained <= valid_pipe[LAST] && tag[LAST].last;
+    end
+
+  always_ff @(posedge clk) begin
+    final_bank <= tag[LAST].bank;
+    final_well <= tag[LAST].well;
+    final_best <= best_next;
+  end
+
+endmodule

@@ -1,0 +1,577 @@
+// Detector pulse former and context write-back
+module det_pulse
+  import pc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 16
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // group, sampled at start
+  input  logic                              start,
+  input  logic [1:0]                        slot,
+  input  logic                              bank,
+  input  logic [FRAME_W-1:0]                block,
+  input  logic [WELL_INDEX_W-1:0]           first_well,
+  input  logic                              context_valid,
+  input  logic                              restart,
+  input  logic                              block_fault,
+  input  logic [N_DYES-1:0][1:0][15:0]      mu,
+  input  logic [N_DYES-1:0][16:0]           invnorm,
+  input  logic [3:0]                        baseline_shift,
+  input  logic [3:0]                        gain_shift,
+  input  logic [1:0][15:0]                  init_baseline,
+  input  logic [15:0]                       init_gain,
+
+  // memories
+  output logic [7:0]                        context_addr,
+  input  logic [31:0]                       context_data,
+  output logic [11:0]                       commit_addr,
+  input  logic [STATE_W:0]                  commit_data,
+  input  logic                              sample_free,
+  output logic                              sample_read,
+  output logic [11:0]                       sample_addr,
+  input  logic [31:0]                       sample_data,
+
+  // closed pulses
+  output logic                              push,
+  output logic [WELL_INDEX_W-1:0]           push_well,
+  output logic [FRAME_W-1:0]                push_start,
+  output logic [11:0]                       push_width,
+  output logic [1:0]                        push_label,
+  output logic [15:0]                       push_sum0,
+  output logic [15:0]                       push_sum1,
+  output logic [15:0]                       push_base0,
+  output logic [15:0]                       push_base1,
+  output logic [3:0]                        push_flags,
+  input  logic [$clog2(QUEUE_DEPTH):0]      queue_count,
+
+  // context write-back
+  output logic                              ctx_valid,
+  input  logic                              ctx_ready,
+  output logic [31:0]                       ctx_data,
+  output logic                              ctx_first,
+  output logic                              group_done,
+
+  output logic                              steps_done,
+  output logic                              busy
+);
+
+  localparam int LAST = 7;
+  localparam logic [STATE_W:0] INVALID = {1'b1, {STATE_W{1'b0}}};
+  localparam int PENDING_W = $clog2(QUEUE_DEPTH) + 1;
+
+  typedef struct packed {
+    logic [STATE_W:0]   prev;
+    logic [15:0]        base0;
+    logic [15:0]        base1;
+    logic [15:0]        gain;
+    logic               open;
+    logic               kill;
+    logic               early;
+    logic               truncated;
+    logic               fault;
+    logic               continued;
+    logic [1:0]         label;
+    logic [FRAME_W-1:0] start;
+    logic [15:0]        sum0;
+    logic [15:0]        sum1;
+  } well_t;
+
+  typedef struct packed {
+    logic [3:0] well;
+    logic [6:0] frame;
+    logic       last;
+  } tag_t;
+
+  function automatic logic [15:0] add_saturate(input logic [15:0] sum, input logic [7:0] x);
+    logic [16:0] total;
+    total = {1'b0, sum} + 17'(x);
+    return total[16] ? 16'hffff : total[15:0];
+  endfunction
+
+  // group registers
+  typedef enum logic [2:0] {IDLE, INIT, STEP, DRAIN, WRITE} phase_e;
+
+  phase_e                         phase;
+  logic [1:0]                     group_slot;
+  logic                           group_bank;
+  logic [FRAME_W-1:0]             group_block;
+  logic [FRAME_W-1:0]             block_first;
+  logic [FRAME_W-1:0]             block_next;
+  logic [WELL_INDEX_W-1:0]        group_first_well;
+  logic                           group_context_valid;
+  logic                           group_restart;
+  logic                           group_fault;
+  logic [N_DYES-1:0][1:0][15:0]   group_mu;
+  logic [N_DYES-1:0][16:0]        group_invnorm;
+  logic [3:0]                     group_baseline_shift;
+  logic [3:0]                     group_gain_shift;
+  logic [1:0][15:0]               group_init_baseline;
+  logic [15:0]                    group_init_gain;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      group_slot <= slot;
+      group_bank <= bank;
+      group_block <= block;
+      group_first_well <= first_well;
+      group_context_valid <= context_valid;
+      group_restart <= restart;
+      group_fault <= block_fault;
+      group_mu <= mu;
+      group_invnorm <= invnorm;
+      group_baseline_shift <= baseline_shift;
+      group_gain_shift <= gain_shift;
+      group_init_baseline <= init_baseline;
+      group_init_gain <= init_gain;
+    end
+    block_first <= (group_block << 6) + (group_block << 5);
+    block_next <= block_first + FRAME_W'(BLOCK_COMMIT);
+  end
+
+  // sequencing
+  logic [5:0]           init_count;
+  logic [6:0]           frame;
+  logic [2:0]           pair;
+  logic                 odd;
+  logic                 issue;
+  logic                 issue_even;
+  logic [PENDING_W-1:0] pending;
+  logic [6:0]           word_count;
+  logic [LAST:1]        valid_pipe;
+  logic                 credit;
+
+  assign credit = PENDING_W'(queue_count) + pending + PENDING_W'(2) <= PENDING_W'(QUEUE_DEPTH);
+  assign issue_even = phase == STEP && !odd && sample_free && credit;
+  assign issue = issue_even || phase == STEP && odd;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase <= IDLE;
+      init_count <= '0;
+      frame <= '0;
+      pair <= '0;
+      odd <= 1'b0;
+      steps_done <= 1'b0;
+    end else begin
+      steps_done <= 1'b0;
+      case (phase)
+        IDLE:
+          if (start) begin
+            phase <= INIT;
+            init_count <= '0;
+          end
+        INIT: begin
+          init_count <= init_count + 6'd1;
+          if (init_count == 6'd63) begin
+            phase <= STEP;
+            frame <= '0;
+            pair <= '0;
+          end
+        end
+        STEP:
+          if (odd) begin
+            odd <= 1'b0;
+            pair <= pair + 3'd1;
+            if (pair == 3'd7) begin
+              frame <= frame + 7'd1;
+              if (frame == 7'(BLOCK_COMMIT - 1))
+                phase <= DRAIN;
+            end
+          end else if (issue_even)
+            odd <= 1'b1;
+        DRAIN:
+          if (valid_pipe == '0) begin
+            phase <= WRITE;
+            steps_done <= 1'b1;
+          end
+        WRITE:
+          if (ctx_valid && ctx_ready && word_count == 7'd66)
+            phase <= IDLE;
+        default:
+          phase <= IDLE;
+      endcase
+    end
+
+  assign busy = phase != IDLE;
+
+  // memory reads
+  assign context_addr = {group_slot, init_count};
+  assign commit_addr = {group_bank, frame, pair, odd};
+  assign sample_read = issue_even;
+  assign sample_addr = {group_slot, frame, pair};
+
+  // assemble contexts and set up each well
+  well_t         state_mem [16];
+  logic          init_valid;
+  logic [5:0]    init_index;
+  logic [95:0]   context_low;
+  // The package struct has five reserved bits, one more than the 128-bit context.
+  // Only its low 128 bits are carried, so the top reserved bits are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  well_context_t carried;
+  /* verilator lint_on UNUSEDSIGNAL */
+  well_t         init_state;
+
+  always_ff @(posedge clk) begin
+    init_valid <= phase == INIT;
+    init_index <= init_count;
+    if (init_valid)
+      context_low <= {context_data, context_low[95:32]};
+  end
+
+  assign carried = {1'b0, context_data, context_low};
+
+  always_comb begin
+    init_state.prev = (group_context_valid && carried.state_valid && !group_restart)
+                      ? {1'b0, carried.state} : INVALID;
+    init_state.base0 = group_context_valid ? carried.baseline0 : group_init_baseline[0];
+    init_state.base1 = group_context_valid ? carried.baseline1 : group_init_baseline[1];
+    init_state.gain = group_context_valid ? carried.gain : group_init_gain;
+    init_state.open = group_context_valid && carried.pulse_open;
+    init_state.kill = group_context_valid && carried.pulse_open && group_restart;
+    init_state.early = carried.pulse_start < block_first;
+    init_state.truncated = carried.pulse_truncated;
+    init_state.fault = carried.pulse_fault;
+    init_state.continued = carried.pulse_continued;
+    init_state.label = carried.pulse_label;
+    init_state.start = carried.pulse_start;
+    init_state.sum0 = carried.pulse_sum0;
+    init_state.sum1 = carried.pulse_sum1;
+  end
+
+  // step pipeline tags
+  tag_t tag [LAST+1];
+
+  assign tag[0] = '{well: {pair, odd}, frame: frame,
+                    last: frame == 7'(BLOCK_COMMIT - 1) && pair == 3'd7 && odd};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid_pipe <= '0;
+    else
+      valid_pipe <= {valid_pipe[LAST-1:1], issue};
+
+  always_ff @(posedge clk)
+    for (int i = 1; i <= LAST; i++)
+      tag[i] <= tag[i-1];
+
+  // Count steps that may still push, so the queue never overflows.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pending <= '0;
+    else
+      pending <= pending + PENDING_W'(issue) - PENDING_W'(valid_pipe[3]);
+
+  // stage 1: read well state and sample
+  logic [15:0]        held_sample;
+  logic [15:0]        sample1;
+  well_t              read_state;
+  logic [3:0]         read_well;
+  logic [5:0]         write_index;
+
+  assign write_index = 6'(word_count - 7'd2);
+  assign read_well = (phase == WRITE) ? write_index[5:2] : tag[1].well;
+  assign read_state = state_mem[read_well];
+
+  always_ff @(posedge clk)
+    if (valid_pipe[1] && !tag[1].well[0])
+      held_sample <= sample_data[31:16];
+
+  assign sample1 = tag[1].well[0] ? held_sample : sample_data[15:0];
+
+  well_t              state2;
+  logic [STATE_W:0]   commit2;
+  logic [7:0]         x0_2, x1_2;
+  logic [FRAME_W-1:0] frame_number2;
+
+  always_ff @(posedge clk) begin
+    state2 <= read_state;
+    commit2 <= commit_data;
+    x0_2 <= sample1[7:0];
+    x1_2 <= sample1[15:8];
+    frame_number2 <= block_first + FRAME_W'(tag[1].frame);
+  end
+
+  // stage 2: pulse decisions
+  logic               is_dye, is_steady, continues;
+  logic [1:0]         dye;
+  logic [2:0]         position;
+  well_t              next2;
+  logic               record2;
+  logic [FRAME_W-1:0] record_start2;
+  logic [11:0]        record_end2;
+  logic [1:0]         record_label2;
+  logic [15:0]        record_sum0_2, record_sum1_2;
+  logic [3:0]         record_flags2;
+  logic signed [17:0] offset0_2, offset1_2;
+
+  always_comb begin
+    is_dye = !commit2[STATE_W] && commit2[STATE_W-1:0] >= STATE_W'(N_BASE_STATES);
+    is_steady = commit2 == (STATE_W+1)'(ST_B3);
+    dye = '0;
+    position = '0;
+    for (int s = N_BASE_STATES; s < N_STATES; s++)
+      if (commit2[STATE_W-1:0] == STATE_W'(s)) begin
+        dye = 2'((s - N_BASE_STATES) / CHAIN_LEN);
+        position = 3'((s - N_BASE_STATES) % CHAIN_LEN + 1);
+      end
+
+    next2 = state2;
+    next2.kill = 1'b0;
+    record2 = 1'b0;
+    record_start2 = state2.start;
+    record_end2 = frame_number2[11:0];
+    record_label2 = state2.label;
+    record_sum0_2 = state2.sum0;
+    record_sum1_2 = state2.sum1;
+    record_flags2 = '0;
+    record_flags2[REC_FLAG_FAULT] = state2.fault || group_fault;
+
+    // overrun closes the pulse carried from a skipped block
+    if (tag[2].frame == 7'd0 && state2.kill) begin
+      record2 = 1'b1;
+      record_end2 = block_first[11:0];
+      record_flags2[REC_FLAG_OVERRUN] = 1'b1;
+      record_flags2[REC_FLAG_TRUNCATED] = 1'b1;
+      next2.open = 1'b0;
+    end
+
+    continues = next2.open && is_dye && state2.label == dye && !state2.prev[STATE_W]
+                && (position >= 3'd2 && state2.prev == commit2 - 1'b1
+                    || position == 3'(CHAIN_LEN) && state2.prev == commit2);
+
+    if (next2.open && !continues) begin
+      record2 = 1'b1;
+      record_flags2[REC_FLAG_TRUNCATED] = state2.truncated || commit2[STATE_W];
+      next2.open = 1'b0;
+    end
+
+    if (is_dye && !continues) begin
+      next2.open = 1'b1;
+      next2.label = dye;
+      next2.start = frame_number2;
+      next2.sum0 = '0;
+      next2.sum1 = '0;
+      next2.truncated = state2.prev[STATE_W];
+      next2.fault = 1'b0;
+      next2.continued = 1'b0;
+      next2.early = 1'b0;
+    end
+
+    if (is_dye) begin
+      next2.sum0 = add_saturate(next2.sum0, x0_2);
+      next2.sum1 = add_saturate(next2.sum1, x1_2);
+    end
+
+    next2.prev = commit2;
+
+    // end of block: segment of a long pulse, then the fault of this block
+    if (tag[2].frame == 7'(BLOCK_COMMIT - 1)) begin
+      if (next2.open && next2.early) begin
+        record2 = 1'b1;
+        record_start2 = next2.start;
+        record_end2 = block_next[11:0];
+        record_sum0_2 = next2.sum0;
+        record_sum1_2 = next2.sum1;
+        record_flags2[REC_FLAG_CONTINUATION] = 1'b1;
+        record_flags2[REC_FLAG_TRUNCATED] = next2.truncated;
+        record_flags2[REC_FLAG_FAULT] = next2.fault || group_fault;
+        next2.start = block_next;
+        next2.sum0 = '0;
+        next2.sum1 = '0;
+        next2.truncated = 1'b0;
+        next2.continued = 1'b1;
+        next2.early = 1'b0;
+      end
+      if (next2.open)
+        next2.fault = group_fault;
+    end
+
+    offset0_2 = $signed({2'b00, x0_2, 8'd0}) - $signed({2'b00, state2.base0});
+    offset1_2 = $signed({2'b00, x1_2, 8'd0}) - $signed({2'b00, state2.base1});
+  end
+
+  // stage 3: push the record, update the baseline, start the gain estimate
+  well_t              state3;
+  logic               dye3, steady3;
+  logic [1:0]         dye_index3;
+  logic signed [17:0] offset0_3, offset1_3;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      push <= 1'b0;
+    else
+      push <= valid_pipe[2] && record2;
+
+  always_ff @(posedge clk) begin
+    push_well <= group_first_well + WELL_INDEX_W'(tag[2].well);
+    push_start <= record_start2;
+    push_width <= record_end2 - record_start2[11:0];
+    push_label <= record_label2;
+    push_sum0 <= record_sum0_2;
+    push_sum1 <= record_sum1_2;
+    push_base0 <= state2.base0;
+    push_base1 <= state2.base1;
+    push_flags <= record_flags2;
+
+    state3 <= next2;
+    dye3 <= is_dye;
+    steady3 <= is_steady;
+    dye_index3 <= dye;
+    offset0_3 <= offset0_2;
+    offset1_3 <= offset1_2;
+  end
+
+  function automatic logic [15:0] track(input logic [15:0] value, input logic signed [17:0] offset,
+                                        input logic [3:0] shift);
+    logic signed [18:0] total;
+    total = $signed({3'b000, value}) + 19'(offset >>> shift);
+    if (total < 0)
+      return '0;
+    if (total > 19'sd65535)
+      return 16'hffff;
+    return total[15:0];
+  endfunction
+
+  well_t              state4;
+  logic               dye4;
+  logic signed [34:0] project0_4, project1_4;
+
+  always_ff @(posedge clk) begin
+    state4 <= state3;
+    if (steady3) begin
+      state4.base0 <= track(state3.base0, offset0_3, group_baseline_shift);
+      state4.base1 <= track(state3.base1, offset1_3, group_baseline_shift);
+    end
+    dye4 <= dye3;
+    project0_4 <= offset0_3 * $signed({1'b0, group_mu[dye_index3][0]});
+    project1_4 <= offset1_3 * $signed({1'b0, group_mu[dye_index3][1]});
+  end
+
+  // stage 4: projection onto the dye direction
+  well_t              state5;
+  logic               dye5;
+  logic signed [17:0] ratio5;
+  logic [1:0]         dye_index4, dye_index5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The low 16 bits fall away in the scaling shift.
+  logic signed [35:0] projection;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign projection = 36'(project0_4) + 36'(project1_4);
+
+  always_ff @(posedge clk) begin
+    dye_index4 <= dye_index3;
+    dye_index5 <= dye_index4;
+    state5 <= state4;
+    dye5 <= dye4;
+    if (projection[35:16] > 20'sd131071)
+      ratio5 <= 18'sd131071;
+    else if (projection[35:16] < -20'sd131072)
+      ratio5 <= -18'sd131072;
+    else
+      ratio5 <= projection[33:16];
+  end
+
+  // stage 5: scale by the inverse norm
+  well_t              state6;
+  logic               dye6;
+  logic signed [35:0] scaled6;
+
+  always_ff @(posedge clk) begin
+    state6 <= state5;
+    dye6 <= dye5;
+    scaled6 <= ratio5 * $signed({1'b0, group_invnorm[dye_index5]});
+  end
+
+  // stage 6: observed gain
+  well_t              state7;
+  logic               dye7;
+  logic [15:0]        observed7;
+
+  always_ff @(posedge clk) begin
+    state7 <= state6;
+    dye7 <= dye6;
+    if (scaled6 < 0)
+      observed7 <= '0;
+    else if (scaled6[35:12] > 24'd65535)
+      observed7 <= 16'hffff;
+    else
+      observed7 <= scaled6[27:12];
+  end
+
+  // stage 7: track the gain and close the loop
+  well_t              write_state;
+  logic signed [17:0] gain_step;
+
+  always_comb begin
+    gain_step = $signed({2'b00, observed7}) - $signed({2'b00, state7.gain});
+    write_state = state7;
+    if (dye7)
+      write_state.gain = track(state7.gain, gain_step, group_gain_shift);
+  end
+
+  always_ff @(posedge clk)
+    if (init_valid && init_index[1:0] == 2'd3)
+      state_mem[init_index[5:2]] <= init_state;
+    else if (valid_pipe[LAST])
+      state_mem[tag[LAST].well] <= write_state;
+
+  // context write-back: first well, block, then four words per well
+  /* verilator lint_off UNUSEDSIGNAL */
+  well_context_t written;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    written = '0;
+    written.baseline0 = read_state.base0;
+    written.baseline1 = read_state.base1;
+    written.gain = read_state.gain;
+    written.state_valid = !read_state.prev[STATE_W];
+    written.state = read_state.prev[STATE_W] ? '0 : read_state.prev[STATE_W-1:0];
+    written.pulse_open = read_state.open;
+    if (read_state.open) begin
+      written.pulse_label = read_state.label;
+      written.pulse_continued = read_state.continued;
+      written.pulse_truncated = read_state.truncated;
+      written.pulse_start = read_state.start;
+      written.pulse_sum0 = read_state.sum0;
+      written.pulse_sum1 = read_state.sum1;
+      written.pulse_fault = read_state.fault;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ctx_valid <= 1'b0;
+      ctx_first <= 1'b0;
+      word_count <= '0;
+      group_done <= 1'b0;
+    end else begin
+      group_done <= 1'b0;
+      if (phase != WRITE) begin
+        word_count <= '0;
+      end else if (!ctx_valid || ctx_ready) begin
+        if (word_count < 7'd66) begin
+          ctx_valid <= 1'b1;
+          ctx_first <= word_count == 7'd0;
+          word_count <= word_count + 7'd1;
+        end else begin
+          ctx_valid <= 1'b0;
+          ctx_first <= 1'b0;
+          group_done <= 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (phase == WRITE && (!ctx_valid || ctx_ready))
+      case (word_count)
+        7'd0:    ctx_data <= 32'(group_first_well);
+        7'd1:    ctx_data <= group_block;
+        default: ctx_data <= written[32*write_index[1:0] +: 32];
+      endcase
+
+endmodule
