@@ -1,0 +1,329 @@
+Network
+=======
+
+The image sends pulse records, raw traces and block status to the host as UDP
+datagrams over gigabit Ethernet. The MAC is transmit only and runs on the eth
+clock (125 MHz). It drives the PHY through RGMII, and the PHY's receive pins
+are not used. The path is split into four modules:
+
+=====================  =====================================================
+Module                 Function
+=====================  =====================================================
+``rec_packetizer``     buffers the record, trace and status streams, closes
+                       datagrams and chooses the next one for the link
+``udp_tx``             builds the Ethernet, IPv4, UDP and datagram headers and
+                       streams the items behind them, one byte per cycle
+``mac_tx``             adds preamble, SFD and FCS and keeps the interframe gap
+``rgmii_tx``           puts the bytes on the DDR pins and forwards TXC
+=====================  =====================================================
+
+``net_eth`` holds the first three, and ``net_top`` adds ``rgmii_tx`` and the
+MDIO master of the ctrl domain. Trace capture runs on the sensor clock and is
+described at the end of this chapter.
+
+Ports of net_top
+----------------
+
+Every stream transfers a beat when ``valid`` and ``ready`` are both high on a
+rising edge. The ``ready`` outputs come from flops that reset to 0, so no
+stream accepts a beat while its domain is in reset. The settings are
+quasi-static and must be crossed into the eth domain by the integrator.
+
+=======================  =====  ======  ======================================
+Port                     Dir    Domain  Function
+=======================  =====  ======  ======================================
+``clk_eth``              in     eth     125 MHz
+``clk_eth90``            in     eth     125 MHz shifted by 90 degrees, for TXC
+``rst_eth``              in     eth     reset, active high, asserted
+                                        asynchronously
+``rec_valid[1:0]``       in     eth     record beat of lane 0 and lane 1
+``rec_ready[1:0]``       out    eth
+``rec_data[1:0][127:0]`` in     eth     record in wire order, byte 0 in bits
+                                        127:120
+``rec_lost[1:0]``        in     eth     one-cycle pulse, records of the lane
+                                        were lost upstream
+``trace_valid``          in     eth     trace word
+``trace_ready``          out    eth
+``trace_data[31:0]``     in     eth
+``trace_first``          in     eth     first word of a frame's trace
+``trace_last``           in     eth     trailer of a frame's trace
+``status_valid``         in     eth     status word
+``status_ready``         out    eth
+``status_data[31:0]``    in     eth
+``status_first``         in     eth     word 0 of a block (block number)
+``status_last``          in     eth     last word of a block
+``cfg_enable``           in     eth     send datagrams
+``cfg_src_mac[47:0]``    in     eth     source MAC, first byte on the wire in
+                                        bits 47:40
+``cfg_dst_mac[47:0]``    in     eth     destination MAC
+``cfg_src_ip[31:0]``     in     eth     source IPv4 address
+``cfg_dst_ip[31:0]``     in     eth     destination IPv4 address
+``cfg_src_port[15:0]``   in     eth     source UDP port
+``cfg_dst_port[15:0]``   in     eth     destination UDP port
+``cfg_flush_us[15:0]``   in     eth     flush timeout in microseconds, reset
+                                        value 100 in the register map
+``sequence_number``      out    eth     datagrams framed since reset
+``rgmii_txc``            out    eth     to the pin, ODDRX1F inside
+``rgmii_tx_ctl``         out    eth     to the pin, ODDRX1F inside
+``rgmii_txd[3:0]``       out    eth     to the pin, ODDRX1F inside
+``clk_ctrl``             in     ctrl    50 MHz
+``rst_ctrl``             in     ctrl    power-up reset, active high
+``lb_req`` ... ``lb_rdata``  \  ctrl    local register bus of the MDIO master
+``phy_mdc``              out    ctrl    management clock, 2.5 MHz
+``phy_mdio_o``           out    ctrl    management data out
+``phy_mdio_oe``          out    ctrl    drive ``phy_mdio``, else release it
+``phy_mdio_i``           in     ctrl    management data in
+``phy_rst_n``            out    ctrl    PHY reset
+=======================  =====  ======  ======================================
+
+The RGMII outputs come straight from ODDRX1F cells, so they must connect to
+top-level pins with no logic in between. The tristate buffer of
+``phy_mdio`` belongs in the top level (``assign phy_mdio = phy_mdio_oe ?
+phy_mdio_o : 1'bz``). Because ``rgmii_tx`` instantiates ODDRX1F, the
+synthesis script must read the ECP5 cell library before ``read_slang``
+(``read_verilog -lib +/ecp5/cells_bb.v``).
+
+Datagrams
+---------
+
+Every frame is Ethernet II (type 0x0800) carrying IPv4 without options,
+with DF set, TTL 64, protocol 17 and the header checksum filled in. The IPv4
+identification is the low half of the datagram's sequence number. The UDP
+checksum is 0. Each UDP payload starts with a 16-byte header, all fields in
+network byte order.
+
+=======  =====================================================================
+Bytes    Field
+=======  =====================================================================
+0..1     magic 0x5043
+2        version 1
+3        type: 1 records, 2 trace, 3 status
+4..7     sequence number, one more for every datagram of any type, 0 after
+         an eth reset
+8..11    first item index: the lane's running record index, the trace frame
+         number or the block number
+12..13   item count
+14       records: lane. Trace: part of the frame (below). Status: 0
+15       flags (below)
+=======  =====================================================================
+
+===========  =========  =========  ========================  ===================
+Type         Item       Items max  Byte 14                   Flags
+===========  =========  =========  ========================  ===================
+records (1)  16 bytes   90         lane 0 or 1               bit 0 records lost
+trace (2)    3 bytes    480        part of the frame         bits 2:0 as the
+                                                             trailer (below)
+status (3)   4 bytes    16         0                         bit 0 block had
+                                                             more than 16 words
+===========  =========  =========  ========================  ===================
+
+A full record or trace datagram has 1,456 bytes of UDP payload. Every frame
+holds at least one item, so it is never shorter than the Ethernet minimum and
+is never padded.
+
+**Records.** Records are sent in the order in which they arrived on their
+lane, and the running index counts every record that the lane's port has
+accepted since the eth reset. A gap in the index or flag bit 0 tells you that
+records were lost. Flag bit 0 is set when ``rec_lost`` pulsed, or records
+were discarded because ``cfg_enable`` was low, since the lane's previous
+datagram.
+
+**Trace.** A frame's trace is split into parts of 480 samples. The samples of
+part p are entries ``480 p`` onwards of the selection list, in list order.
+Each sample is the raw 24-bit tap value, most significant byte first. The
+flags arrive with the frame's trailer, so only the last part of a frame
+carries them. A frame with no sample gives no datagram.
+
+**Status.** The words of one block are sent verbatim, word 0 first, so the
+item count is the number of words. Words past the sixteenth are dropped and
+flag bit 0 is set.
+
+Flush rule
+----------
+
+A record datagram is closed when its lane holds 90 records, or when the lane
+has held at least one record and has received none for ``cfg_flush_us``
+microseconds. The idle time is counted in whole microseconds, so the closing
+happens between ``cfg_flush_us`` and ``cfg_flush_us + 1`` after the last
+record. A datagram closed by the timeout takes every record waiting when it
+is granted the link, up to 90.
+
+The timer restarts with every record. A lane that trickles records just
+faster than the timeout therefore fills a datagram before it closes, and a
+record can wait up to 90 times the timeout (9 ms at the default) plus the time
+for the link to reach the lane. This is well inside the one second that the
+requirements allow.
+
+Arbitration
+-----------
+
+The packetizer chooses the next datagram when the previous one has left the
+framer, in this order:
+
+#. A complete status block is sent first.
+#. Trace goes next if three record datagrams have been sent while a trace
+   datagram was waiting.
+#. Otherwise a lane with a closed datagram is sent. When both lanes are
+   ready they alternate, one datagram each.
+#. Trace is sent when no lane is ready.
+
+Status arrives once per block (about 5 blocks per second), so it cannot
+starve the lanes. Trace takes at least one datagram in four while it waits,
+so a loaded link never starves it. The lanes are never reordered within
+themselves, but the order of datagrams between lanes, trace and status
+depends on timing and must not be relied on.
+
+The choice is made while the MAC sends the previous frame's FCS and gap, so
+back-to-back frames are separated by exactly the 12-byte gap.
+
+While ``cfg_enable`` is low, the packetizer accepts every stream and
+discards what it holds, one datagram's worth of trace at a time, and no frame
+is started. A frame in flight when ``cfg_enable`` falls is completed.
+
+Buffers
+-------
+
+=======================  ==============  ===================================
+Buffer                   Size            Block RAM
+=======================  ==============  ===================================
+record ring, per lane    512 records     4 DP16KD
+trace ring               1,024 samples   2 DP16KD
+trace datagram queue     4 entries       registers
+status block             16 words        distributed RAM
+=======================  ==============  ===================================
+
+A lane's ring holds almost six full datagrams, so the lanes' bursts are
+absorbed while the other lane and trace are on the link. When a ring is
+full, ``rec_ready`` is low and the crossing FIFO holds the records. The
+trace ring takes two full parts with room to spare, so the packetizer keeps
+accepting trace words while a part waits for the link.
+
+Link load
+---------
+
+A full record datagram carries 1,440 bytes of records in 1,522 bytes on the
+wire: 16 header, 8 UDP, 20 IPv4, 14 Ethernet, 4 FCS, 8 preamble and 12 gap
+bytes on top.
+
+================================  ============  ==============
+Traffic                           Payload       On the wire
+================================  ============  ==============
+records, 196,608 wells at 20/s    503.3 Mb/s    532.0 Mb/s
+trace, 1,024 wells at 500 frames  12.3 Mb/s     13.3 Mb/s
+status, one block per 96 frames   \             0.01 Mb/s
+total                                           545.3 Mb/s
+total while the lanes decode                    722.6 Mb/s
+================================  ============  ==============
+
+The record line is 3,932,160 records per second in datagrams of 90. A frame's
+trace is 1,024 samples in parts of 480, 480 and 64, which is 3,318 bytes on
+the wire. The lanes decode for three quarters of the block period, so while
+they run the record rate is four thirds of its average. The link therefore
+runs at 55% on average and 72% at the busiest, a margin of 1.38 at the peak.
+
+Reset
+-----
+
+An eth reset clears the rings, the datagram queue and the sequence number.
+A frame in flight is cut and fails its FCS at the receiver. Records that sat
+in the rings are lost, and the first datagram of each lane after the reset
+starts its running index at 0. Records still in the crossing FIFOs are kept
+and sent after the reset.
+
+RGMII
+-----
+
+``mac_tx`` hands one byte per eth cycle to ``rgmii_tx``. Each data pin and
+TX_CTL is driven by an ODDRX1F on ``clk_eth``, with the low nibble and TX_EN
+on the rising edge and the high nibble and TX_EN xor TX_ER on the falling
+edge. TX_ER is always 0. TXC is ``clk_eth90`` forwarded through an ODDRX1F
+with D0 = 1 and D1 = 0, so the clock edges sit 2 ns after the data edges at
+the pins, in the middle of the data eye.
+
+MDIO and PHY reset
+------------------
+
+The MDIO master runs on the ctrl clock, which is reset only at power-up, so
+the PHY keeps its configuration through every other reset. MDC is the ctrl
+clock divided by 20 (2.5 MHz). A transaction is a 32-bit preamble followed by
+a clause 22 frame. Output bits change while MDC is low, and the PHY's read
+data is sampled when MDC rises.
+
+=======  =====  ========================================================
+Offset   Access Register
+=======  =====  ========================================================
+0x0000   W      command: bits 15:0 write data, 20:16 register, 25:21 PHY
+                address, bit 26 read. A write starts the transaction and
+                is ignored while one is running.
+0x0001   R      status: bit 31 busy, bits 15:0 data of the last read
+0x0002   RW     bit 0 drives ``phy_rst_n``, 0 after power-up
+=======  =====  ========================================================
+
+The PHY is held in reset after power-up until you write 1 to offset 0x0002.
+
+Trace capture
+-------------
+
+``trace_capture`` runs on the sensor clock (150 MHz). It watches the raw tap
+of the sensor receiver and keeps the samples of up to 1,024 selected wells in
+every frame.
+
+=====================  =====  ==============================================
+Port                   Dir    Function
+=====================  =====  ==============================================
+``clk``, ``rst``       in     sensor clock and reset, active high
+``tap_valid``          in     a well is on the tap
+``tap_well[17:0]``     in     well index, rising through the frame
+``tap_frame_start``    in     one-cycle pulse at the start of a frame, on or
+                              before the beat of its first well
+``tap_raw[23:0]``      in     raw sample of the well
+``lb_*``               \      local register bus
+``out_valid``          out    trace word to the crossing FIFO
+``out_ready``          in     FIFO not full
+``out_data[31:0]``     out
+``out_first``          out    frame number word
+``out_last``           out    trailer word
+=====================  =====  ==============================================
+
+The selection is a list of well indices in increasing order. At each frame
+start the matcher goes back to entry 0 and compares every incoming well with
+the next entry. A match is captured and the entry is used up. An entry below
+the incoming well is passed over with no sample, so a well missing from the
+tap costs only its own sample. Entries that are not strictly increasing are
+passed over in the same way.
+
+======  ====================================================================
+Word    Contents
+======  ====================================================================
+first   frame number: frames counted by trace capture since its reset,
+        starting at 0
+sample  bits 23:0 raw sample, bits 31:24 zero
+trailer bits 26:16 samples written for the frame, bit 0 samples were
+        dropped, bit 1 the selection was written during the frame, bit 2
+        the frame ended before every entry was matched
+======  ====================================================================
+
+The trailer follows the sample of the last entry, or the next frame start
+if some entries were not matched. When the FIFO is full, the rest of the
+frame's samples are dropped and counted, and the trailer still follows once
+there is room. A frame whose first word finds no room is skipped whole and
+counted. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
+datagram, and likewise for bits 1 and 2.
+
+If you write the list or its length during a frame, the frame is captured
+with whatever mix of old and new entries the matcher reaches, and its trailer
+has bit 1 set. The next frame uses the new list. To change the selection
+without a flagged frame, write it between frames, or accept one flagged
+frame.
+
+=================  ======  ==================================================
+Offset             Access  Register
+=================  ======  ==================================================
+0x0000 .. 0x03FF   RW      list entry, bits 17:0 well index
+0x0400             RW      list length, 0 to 1,024. 0 stops the capture.
+0x0401             R       frames seen since reset
+0x0402             R       frames skipped because the FIFO had no room
+0x0403             R       frames whose samples were cut by a full FIFO
+=================  ======  ==================================================
+
+Every request is answered two cycles later.
