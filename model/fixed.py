@@ -107,8 +107,14 @@ class BlockResult:
 
 
 class FixedLane:
-    def __init__(self, q, chain_len=7, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=METRIC_W):
+    metric_dtype = np.int64
+    sample_dtype = np.int64
+    unreachable = np.iinfo(np.int64).max // 4
+
+    def __init__(self, q, chain_len=7, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=METRIC_W,
+                 round_baseline=False):
         self.q = q
+        self.round_baseline = round_baseline
         self.graph = Graph(chain_len)
         self.emit_max = (1 << emit_w) - 1
         self.metric_max = (1 << metric_w) - 1
@@ -116,6 +122,35 @@ class FixedLane:
             if np.any(np.asarray(q[name]) > (1 << trans_w) - 1):
                 raise ValueError(f"{name} does not fit {trans_w} bits")
         self.costs = self.graph.cost_table(q["t_stay"], q["t_start"], q["t_ext"], q["t_end"])
+        self.p_init = q["p_init"]
+        self.init_baseline = np.asarray(q["init_baseline"], dtype=np.int64)
+        self.init_gain = int(q["init_gain"])
+
+    def normalize(self, raw):
+        return np.minimum(raw - raw.min(axis=1, keepdims=True), self.metric_max)
+
+    def add_sample(self, total, value):
+        return np.minimum(total + value, 65535)
+
+    def track_gain(self, x, baseline, gain, dye):
+        q = self.q
+        mu = np.asarray(q["mu"])
+        difference = (x << 8) - baseline
+        projection = sat_s((difference[:, 0] * mu[dye, 0] + difference[:, 1] * mu[dye, 1]) >> 16, 18)
+        observed = np.clip((projection * np.asarray(q["invnorm"])[dye]) >> 12, 0, 65535)
+        return np.clip(gain + ((observed - gain) >> q["gain_shift"]), 0, 65535)
+
+    def track_baseline(self, x, baseline):
+        shift = self.q["baseline_shift"]
+        step = (x << 8) - baseline
+
+        # Rounding is off in the detector arithmetic and serves only the width study.
+        if self.round_baseline:
+            step = step + (1 << (shift - 1))
+        return np.clip(baseline + (step >> shift), 0, 65535)
+
+    def amplitude(self, total, width, baseline):
+        return int(sat_s(((int(total) << 8) // width) - int(baseline), 16))
 
     # emission of every class for samples [frame, well, 2]
     def class_means(self, baseline, gain):
@@ -143,7 +178,6 @@ class FixedLane:
         [128, W, 2]; valid: [128] or [128, W]; context_valid, restart: scalar or [W].
         """
         graph = self.graph
-        q = self.q
         wells = np.asarray(wells, dtype=np.int64)
         count = len(wells)
         valid = np.broadcast_to(np.asarray(valid, dtype=bool).reshape(BLOCK_FRAMES, -1),
@@ -151,18 +185,18 @@ class FixedLane:
         context_valid = np.broadcast_to(np.asarray(context_valid, dtype=bool), (count,))
         restart = np.broadcast_to(np.asarray(restart, dtype=bool), (count,))
         fault = bool(fault)
-        samples = np.asarray(samples).astype(np.int64)
+        samples = np.asarray(samples).astype(self.sample_dtype)
         columns = np.arange(count)
 
         # group start
         baseline = np.where(context_valid[:, None],
                             np.stack([context["baseline0"], context["baseline1"]], axis=1),
-                            np.asarray(q["init_baseline"])[None, :]).astype(np.int64)
-        gain = np.where(context_valid, context["gain"], q["init_gain"]).astype(np.int64)
+                            self.init_baseline[None, :])
+        gain = np.where(context_valid, context["gain"], self.init_gain)
         means = self.class_means(baseline, gain)
         from_context = context_valid & (context["state_valid"] != 0) & ~restart
-        metrics = np.zeros((count, graph.states), dtype=np.int64)
-        metrics[from_context] = q["p_init"]
+        metrics = np.zeros((count, graph.states), dtype=self.metric_dtype)
+        metrics[from_context] = self.p_init
         metrics[from_context, context["state"][from_context]] = 0
         best = np.argmin(metrics, axis=1)
 
@@ -171,7 +205,7 @@ class FixedLane:
         state_emissions = emissions[:, :, graph.state_class]
         choices = np.zeros((BLOCK_FRAMES, count, graph.states), dtype=np.int64)
         restarts = np.zeros((BLOCK_FRAMES, count), dtype=np.int64)
-        masked = np.where(graph.pred_mask, self.costs, np.iinfo(np.int64).max // 4)
+        masked = np.where(graph.pred_mask, self.costs, self.unreachable)
         for frame in range(BLOCK_FRAMES):
             now = valid[frame]
             restarts[frame] = best
@@ -181,7 +215,7 @@ class FixedLane:
             choice = np.argmin(candidates, axis=2)
             raw = np.take_along_axis(candidates, choice[:, :, None], axis=2)[:, :, 0]
             raw = raw + state_emissions[frame]
-            updated = np.minimum(raw - raw.min(axis=1, keepdims=True), self.metric_max)
+            updated = self.normalize(raw)
             metrics = np.where(now[:, None], updated, metrics)
             choices[frame] = choice
             best = np.where(now, np.argmin(metrics, axis=1), best)
@@ -211,12 +245,9 @@ class FixedLane:
     def form_pulses(self, block, wells, context, context_valid, restart, fault, committed, samples,
                     baseline, gain):
         graph = self.graph
-        q = self.q
         count = len(wells)
         records = []
         first = BLOCK_COMMIT * block
-        mu = np.asarray(q["mu"])
-        invnorm = np.asarray(q["invnorm"])
 
         previous = np.where(context_valid & (context["state_valid"] != 0) & ~restart,
                             context["state"], graph.invalid)
@@ -236,8 +267,7 @@ class FixedLane:
                     flag |= FLAG_FAULT
                 if pulse["pulse_truncated"][i]:
                     flag |= FLAG_TRUNCATED
-                sums = (int(pulse["pulse_sum0"][i]), int(pulse["pulse_sum1"][i]))
-                amp = tuple(int(sat_s(((sums[c] << 8) // width) - int(baseline[i, c]), 16))
+                amp = tuple(self.amplitude(pulse[f"pulse_sum{c}"][i], width, baseline[i, c])
                             for c in range(2))
                 records.append(Record(block=block, well=int(wells[i]), event=event,
                                       start=int(pulse["pulse_start"][i]), width=width,
@@ -273,22 +303,15 @@ class FixedLane:
 
             # amplitude sums and gain on dye frames
             x = samples[frame]
-            pulse["pulse_sum0"] = np.where(dye, np.minimum(pulse["pulse_sum0"] + x[:, 0], 65535),
-                                           pulse["pulse_sum0"])
-            pulse["pulse_sum1"] = np.where(dye, np.minimum(pulse["pulse_sum1"] + x[:, 1], 65535),
-                                           pulse["pulse_sum1"])
+            for c in range(2):
+                name = f"pulse_sum{c}"
+                pulse[name] = np.where(dye, self.add_sample(pulse[name], x[:, c]), pulse[name])
             if dye.any():
-                k = np.maximum(label, 0)
-                difference = (x << 8) - baseline
-                projection = sat_s((difference[:, 0] * mu[k, 0] + difference[:, 1] * mu[k, 1]) >> 16, 18)
-                observed = np.clip((projection * invnorm[k]) >> 12, 0, 65535)
-                tracked = np.clip(gain + ((observed - gain) >> q["gain_shift"]), 0, 65535)
-                gain = np.where(dye, tracked, gain)
+                gain = np.where(dye, self.track_gain(x, baseline, gain, np.maximum(label, 0)), gain)
 
             # baseline on steady-baseline frames
             steady = state == ST_B3
-            tracked = np.clip(baseline + (((x << 8) - baseline) >> q["baseline_shift"]), 0, 65535)
-            baseline = np.where(steady[:, None], tracked, baseline)
+            baseline = np.where(steady[:, None], self.track_baseline(x, baseline), baseline)
 
             previous = state
 
@@ -312,7 +335,7 @@ class FixedLane:
             "pulse_open": pulse_open.astype(np.int64),
         }
         for name in PULSE_FIELDS:
-            context_out[name] = np.where(pulse_open, pulse[name], 0).astype(np.int64)
+            context_out[name] = np.where(pulse_open, pulse[name], 0)
         return records, context_out
 
     def decode_group(self, header, context_words, samples):

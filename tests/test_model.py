@@ -345,3 +345,39 @@ def test_committed_cases_regenerate(tmp_path):
         stream, params, records, context = read_lane_files(case)
         assert replay(stream, params) == (records, context)
         print(f"case {case.name}: regenerates and replays", flush=True)
+
+
+# fixed against float
+
+@pytest.mark.parametrize("snr", ["mid", "high"])
+def test_fixed_agrees_with_float(snr):
+    from model.agreement import run_level
+    result = run_level(snr, wells=128, blocks=3, seed=21)
+    assert len(result["pairs"]) > 900
+    assert result["agreement"] >= 0.995, f"{snr}: {100 * result['agreement']:.3f}%"
+    print(f"{snr}: {len(result['pairs'])} pairs, {100 * result['agreement']:.3f}% agree", flush=True)
+
+
+def test_emission_scale_matches_float():
+    from model.floating import FloatLane
+    from model.params import COST_SCALE
+    fp = model_for("mid")
+    q = quantize(fp)
+    fixed, floating = FixedLane(q), FloatLane(fp)
+    rng = np.random.default_rng(2)
+    samples = rng.integers(20, 80, (64, 16, 2))
+    baseline = np.tile(np.asarray(q["init_baseline"]), (16, 1))
+    gain = np.full(16, q["init_gain"])
+    exact = fixed.emissions(samples, fixed.class_means(baseline, gain)) / COST_SCALE
+    means = floating.class_means(baseline / 256.0, gain / 4096.0)
+    ideal = floating.emissions(samples.astype(float), means) - floating.log_norm.min()
+    inside = exact < 1023 / COST_SCALE
+    error = np.abs(exact - ideal)[inside]
+    assert inside.mean() > 0.2 and error.max() < 0.1, f"largest error {error.max():.3f} nats"
+
+    # float emission is the negative log of the bivariate normal density
+    d = samples[0, 0] - means[0, 2]
+    cov = fp.cov[2]
+    density = np.exp(-0.5 * d @ np.linalg.inv(cov) @ d) / (2 * np.pi * np.sqrt(np.linalg.det(cov)))
+    assert abs(floating.emissions(samples[:1, :1].astype(float), means[:1])[0, 0, 2] + np.log(density)) < 1e-9
+    print(f"emission: {inside.sum()} unsaturated values within {error.max():.3f} nats", flush=True)
