@@ -11,7 +11,7 @@ from .fixed import (BLOCK_COMMIT, BLOCK_FRAMES, GROUP_WELLS, FixedLane, init_con
                     pack_contexts, unpack_contexts)
 from .hmm import CHAIN_LEN
 from .params import (CONTEXT_LAYOUT, SNR_LEVELS, context_words, layout_width, model_for,
-                     params_hex, params_layout, quantize)
+                     params_hex, params_layout, quantize, signal_covariance)
 from .traces import generate
 
 LANE_HEADER, LANE_CONTEXT, LANE_SAMPLES = 0, 1, 2
@@ -47,8 +47,31 @@ def sample_words(samples):
     return (packed[:, 0::2] | packed[:, 1::2] << 16).reshape(-1)
 
 
+def parse_long(text):
+    items = []
+    for part in text.split(","):
+        if part.strip():
+            fields = [int(v) for v in part.split(":")]
+            if len(fields) not in (3, 4) or fields[2] < fields[1]:
+                raise ValueError(f"--long {part}: expected WELL:START:END[:DYE]")
+            items.append(tuple(fields) if len(fields) == 4 else tuple(fields) + (0,))
+    return items
+
+
+def overlay_long(traces, fp, pulses, seed):
+    """Replace frames of a well by a steady dye plateau with fresh noise."""
+    rng = np.random.default_rng([seed, 11])
+    samples = traces.samples.copy()
+    for well, start, end, dye in pulses:
+        signal = traces.gain[well] * fp.mu[dye]
+        level = traces.baseline[start:end + 1, well] + signal
+        noise = rng.multivariate_normal(np.zeros(2), signal_covariance(signal), end + 1 - start)
+        samples[start:end + 1, well] = np.clip(np.rint(level + noise), 0, 255)
+    return samples
+
+
 def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=(), faults=(),
-          bank1_from=None, chain_len=CHAIN_LEN, traces=None):
+          bank1_from=None, chain_len=CHAIN_LEN, traces=None, long_pulses=()):
     if wells % GROUP_WELLS or wells <= 0:
         raise ValueError("wells must be a positive multiple of 16")
     frames = BLOCK_COMMIT * blocks + BLOCK_FRAMES - BLOCK_COMMIT
@@ -62,6 +85,11 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
     lanes = [FixedLane(q, chain_len=chain_len) for q in banks]
     if traces is None:
         traces = generate(snr, wells, frames, seed, chain_len=chain_len)
+    if long_pulses:
+        for well, start, end, dye in long_pulses:
+            if not (0 <= well < wells and 0 <= start <= end < frames and 0 <= dye < 4):
+                raise ValueError(f"long pulse {well}:{start}:{end}:{dye} is outside the run")
+        traces.samples = overlay_long(traces, model_for(snr, chain_len=chain_len), long_pulses, seed)
     frame_valid = np.ones(frames, dtype=bool)
     for number in invalid:
         if 0 <= number < frames:
@@ -142,6 +170,8 @@ def command_line(arguments):
         words.append("--fault " + ",".join(str(b) for b in arguments["fault"]))
     if arguments["bank1_from_block"] is not None:
         words.append(f"--bank1-from-block {arguments['bank1_from_block']}")
+    if arguments.get("long"):
+        words.append("--long " + ",".join(arguments["long"]))
     return " ".join(words)
 
 
@@ -189,6 +219,7 @@ def main(argv=None):
     parser.add_argument("--restart", default="")
     parser.add_argument("--fault", default="")
     parser.add_argument("--bank1-from-block", type=int, default=None)
+    parser.add_argument("--long", default="", help="WELL:START:END[:DYE],... dye plateaus over the traces")
     args = parser.parse_args(argv)
 
     if args.wells % GROUP_WELLS or args.wells <= 0:
@@ -201,11 +232,12 @@ def main(argv=None):
         "invalid": parse_list(args.invalid), "ctx_invalid": args.ctx_invalid,
         "restart": [f"{g}:{b}" for g, b in parse_list(args.restart, pairs=True)],
         "fault": parse_list(args.fault), "bank1_from_block": args.bank1_from_block,
+        "long": [":".join(str(v) for v in item) for item in parse_long(args.long)],
     }
     result = build(args.snr, args.wells, args.blocks, args.seed,
                    invalid=arguments["invalid"], context_invalid=args.ctx_invalid,
                    restarts=parse_list(args.restart, pairs=True), faults=set(arguments["fault"]),
-                   bank1_from=args.bank1_from_block)
+                   bank1_from=args.bank1_from_block, long_pulses=parse_long(args.long))
     meta = write(args.out, result, arguments)
     print(f"lanevec: wrote {meta['lane_in_words']} lane words, {meta['records']} records, "
           f"{meta['context_words']} context words to {args.out}", flush=True)
