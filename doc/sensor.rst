@@ -332,7 +332,7 @@ Registers
 ---------
 
 ``lb_addr`` is a word address. Every request is answered by one ``lb_ack``,
-two cycles after ``lb_req`` in ``frame_cond`` and one cycle after in
+three cycles after ``lb_req`` in ``frame_cond`` and one cycle after in
 ``sensor_ctrl``. Writes to read-only registers are acknowledged and ignored.
 
 frame_cond (sclk domain)

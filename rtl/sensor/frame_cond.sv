@@ -49,7 +49,7 @@ module frame_cond #(
   output logic               overflow
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
   localparam int LAST   = STAGES - 1;
   localparam logic [1:0] TAG_SAMPLES = 2'd0;
   localparam logic [1:0] TAG_START   = 2'd1;
@@ -82,11 +82,17 @@ module frame_cond #(
   logic [23:0] offset_ram [1 << COL_W];
   logic [23:0] offset_word;
   logic [23:0] offset_bus;
+  logic [23:0] offset_late;
   logic [23:0] raw_held;
+  logic [23:0] raw_late;
 
+  // Register the table output once more, because the EBR clock-to-output time
+  // alone takes most of a 200 MHz period.
   always_ff @(posedge clk) begin
     offset_word <= offset_ram[raw_col];
+    offset_late <= offset_word;
     raw_held    <= raw_data;
+    raw_late    <= raw_held;
   end
 
   logic       ram_write;
@@ -103,8 +109,8 @@ module frame_cond #(
   logic signed [12:0] value0, value1;
 
   always_ff @(posedge clk) begin
-    value0 <= $signed({1'b0, raw_held[11:0]})  - $signed({1'b0, offset_word[11:0]});
-    value1 <= $signed({1'b0, raw_held[23:12]}) - $signed({1'b0, offset_word[23:12]});
+    value0 <= $signed({1'b0, raw_late[11:0]})  - $signed({1'b0, offset_late[11:0]});
+    value1 <= $signed({1'b0, raw_late[23:12]}) - $signed({1'b0, offset_late[23:12]});
   end
 
   // capture settings at the open mark and apply them where each is used
@@ -133,14 +139,14 @@ module frame_cond #(
         next_k11   <= k11;
         next_shift <= scale_shift;
       end
-      if (beat[1].open) begin
+      if (beat[2].open) begin
         gain00 <= next_k00;
         gain01 <= next_k01;
         gain10 <= next_k10;
         gain11 <= next_k11;
       end
-      if (beat[3].open) round_shift <= next_shift;
-      if (beat[4].open) final_shift <= next_shift;
+      if (beat[4].open) round_shift <= next_shift;
+      if (beat[5].open) final_shift <= next_shift;
     end
   end
 
@@ -305,7 +311,11 @@ module frame_cond #(
   end
 
   // register reads
-  logic [1:0]  lb_pipe;
+  // Table reads take one more cycle than register reads would need, because the
+  // EBR output is registered again before the read mux.
+  logic        lb_pending;
+  logic        lb_late;
+  logic [23:0] offset_bus_late;
   /* verilator lint_off UNUSEDSIGNAL */
   // registers decode bits 3:0, the table bits 15:10
   logic [15:0] lb_addr_held;
@@ -313,29 +323,35 @@ module frame_cond #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lb_pipe      <= '0;
+      lb_pending   <= 1'b0;
+      lb_late      <= 1'b0;
+      offset_bus_late <= '0;
       lb_addr_held <= '0;
       lb_ack       <= 1'b0;
       lb_rdata     <= '0;
     end else begin
-      lb_pipe <= {lb_pipe[0], lb_req};
+      lb_pending      <= lb_req;
+      lb_late         <= lb_pending;
+      lb_ack          <= lb_late;
+      offset_bus_late <= offset_bus;
       if (lb_req) lb_addr_held <= lb_addr;
-      lb_ack <= lb_pipe[1];
 
-      if (lb_addr_held[15:10] == 6'b000001) begin
-        lb_rdata <= {4'd0, offset_bus[23:12], 4'd0, offset_bus[11:0]};
-      end else begin
-        case (lb_addr_held[3:0])
-          4'h0:    lb_rdata <= {16'd0, frames_started};
-          4'h1:    lb_rdata <= {16'd0, frames_ended};
-          4'h2:    lb_rdata <= {16'd0, frames_aborted};
-          4'h3:    lb_rdata <= {16'd0, frames_skipped};
-          4'h4:    lb_rdata <= {16'd0, overflow_count};
-          4'h5:    lb_rdata <= {gain01, gain00};
-          4'h6:    lb_rdata <= {gain11, gain10};
-          4'h7:    lb_rdata <= {27'd0, final_shift};
-          default: lb_rdata <= '0;
-        endcase
+      if (lb_late) begin
+        if (lb_addr_held[15:10] == 6'b000001) begin
+          lb_rdata <= {4'd0, offset_bus_late[23:12], 4'd0, offset_bus_late[11:0]};
+        end else begin
+          case (lb_addr_held[3:0])
+            4'h0:    lb_rdata <= {16'd0, frames_started};
+            4'h1:    lb_rdata <= {16'd0, frames_ended};
+            4'h2:    lb_rdata <= {16'd0, frames_aborted};
+            4'h3:    lb_rdata <= {16'd0, frames_skipped};
+            4'h4:    lb_rdata <= {16'd0, overflow_count};
+            4'h5:    lb_rdata <= {gain01, gain00};
+            4'h6:    lb_rdata <= {gain11, gain10};
+            4'h7:    lb_rdata <= {27'd0, final_shift};
+            default: lb_rdata <= '0;
+          endcase
+        end
       end
     end
   end

@@ -40,7 +40,10 @@ module sensor_phy #(
 
   // free-running monitor divider
   // It has no reset so that it starts counting again as soon as sclk returns.
+  // The initial value is the flip-flop power-up value.
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] monitor_count = '0;
+  /* verilator lint_on PROCASSINIT */
   always_ff @(posedge sclk) monitor_count <= monitor_count + 5'd1;
   assign sclk_div = monitor_count[4];
 

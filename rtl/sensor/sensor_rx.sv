@@ -181,11 +181,19 @@ module sensor_rx #(
   logic [2:0]            settle_count;
   logic                  data_seen;
   logic [2:0]            last_end;
+  logic [LANES-1:0]      new_end;
 
   always_comb begin
-    last_end = '0;
+    for (int l = 0; l < LANES; l++) new_end[l] = !lane_ended[l] && extracted[l] != CODE_TRAIN;
+  end
+
+  // The slowest lane is known a slot before the offsets are set, so its slot is registered.
+  always_ff @(posedge clk) begin
+    logic [2:0] latest;
+    latest = '0;
     for (int l = 0; l < LANES; l++)
-      if (lane_end_slot[l] > last_end) last_end = lane_end_slot[l];
+      if (lane_end_slot[l] > latest) latest = lane_end_slot[l];
+    last_end <= latest;
   end
 
   // frame sequencing
@@ -281,11 +289,11 @@ module sensor_rx #(
         ST_WORD: begin
           if (tick[1]) begin
             for (int l = 0; l < LANES; l++)
-              if (!lane_ended[l] && extracted[l] != CODE_TRAIN) begin
+              if (new_end[l]) begin
                 lane_ended[l]    <= 1'b1;
                 lane_end_slot[l] <= end_slot;
               end
-            if (|lane_ended) end_slot <= end_slot + 3'd1;
+            if (|{lane_ended, new_end}) end_slot <= end_slot + 3'd1;
             if (&lane_ended) begin
               if (last_end > 3'd3) begin
                 state       <= ST_TRAIN;

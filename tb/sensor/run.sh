@@ -1,0 +1,18 @@
+#!/bin/bash
+# Build and run the sensor path testbench
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+out=build/sensor/sim
+mkdir -p "$out"
+
+echo "== verilate"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --top-module tb_sensor -Mdir "$out/obj" -o tb_sensor \
+  tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
+  rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/sensor/frame_cond.sv \
+  rtl/sensor/sensor_datapath.sv rtl/sensor/clock_monitor.sv rtl/sensor/sensor_recovery.sv \
+  rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+
+echo "== run"
+"$out/obj/tb_sensor" +verilator+seed+${SEED:-1} | tee "$out/run.log"
+tail -1 "$out/run.log" | grep -Eq "^[0-9]+ passed, 0 failed$"

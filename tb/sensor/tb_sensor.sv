@@ -1,0 +1,573 @@
+// Sensor path testbench
+`timescale 1ps / 1ps
+
+module tb_sensor;
+
+  localparam int COLS       = 192;
+  localparam int ROWS       = 4;
+  localparam int LINE_SLOTS = COLS / 3;
+  localparam int WORDS      = ROWS * COLS / 2;
+  localparam int FRAME_IDLE = 537;
+  localparam int BIT_PS     = 1666;
+  localparam int SLOT_PS    = 12 * BIT_PS;
+  localparam int FRAME_SLOTS = 1 + ROWS * LINE_SLOTS + (ROWS - 1) * 2 + FRAME_IDLE;
+  localparam longint FRAME_PS = longint'(FRAME_SLOTS) * SLOT_PS;
+
+  localparam logic [11:0] CODE_IDLE = 12'h000;
+  localparam logic [11:0] CODE_FS   = 12'hE38;
+  localparam logic [11:0] CODE_LS   = 12'hC71;
+  localparam logic [11:0] CODE_DATA = 12'h6B5;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+      $display("[%0t ns] PASS %s", $time / 1000, what);
+    end else begin
+      failed++;
+      $display("[%0t ns] FAIL %s", $time / 1000, what);
+    end
+  endtask
+
+  // ctrl clock and reset
+  logic clk50 = 1'b0;
+  logic ctrl_rst = 1'b1;
+  always #10000 clk50 = !clk50;
+
+  // sensor and PHY
+  logic       sensor_clk;
+  logic [5:0] sensor_data;
+  logic       sensor_sync;
+  logic       eclk_stop, cdiv_rst, sclk, sclk_div;
+  logic [6:0] dly_loadn, dly_move, dly_direction, dly_cflag;
+  logic [6:0][3:0] rx_bits;
+
+  sensor_tx #(.BIT_PS(BIT_PS)) tx (
+    .sensor_clk  (sensor_clk),
+    .sensor_data (sensor_data),
+    .sensor_sync (sensor_sync)
+  );
+
+  sensor_phy phy (
+    .sensor_clk    (sensor_clk),
+    .sensor_data   (sensor_data),
+    .sensor_sync   (sensor_sync),
+    .eclk_stop     (eclk_stop),
+    .cdiv_rst      (cdiv_rst),
+    .sclk          (sclk),
+    .sclk_div      (sclk_div),
+    .dly_loadn     (dly_loadn),
+    .dly_move      (dly_move),
+    .dly_direction (dly_direction),
+    .dly_cflag     (dly_cflag),
+    .rx_bits       (rx_bits)
+  );
+
+  // sensor reset, asserted at once and released on sclk
+  logic       sensor_rst_req;
+  logic [1:0] sensor_rst_sync;
+  logic       sensor_rst;
+
+  always @(posedge sclk or posedge sensor_rst_req)
+    if (sensor_rst_req) sensor_rst_sync <= 2'b11;
+    else                sensor_rst_sync <= {sensor_rst_sync[0], 1'b0};
+  assign sensor_rst = sensor_rst_sync[1];
+
+  // datapath
+  logic [6:0][6:0] tap_value;
+  logic            tap_load_toggle;
+  logic            restore_en;
+  logic [6:0][3:0] restore_slip, learned_slip;
+  logic [6:0][1:0] restore_word, learned_word;
+  logic [6:0]      lane_locked;
+  logic            trained, aligned, rx_sync_fault;
+  logic [2:0]      rx_state;
+  logic [15:0]     k00 = 16'd14746, k01 = -16'sd1638, k10 = -16'sd819, k11 = 16'd18022;
+  logic [4:0]      scale_shift = 5'd18;
+  logic            cond_lb_req = 1'b0, cond_lb_we = 1'b0, cond_lb_ack;
+  logic [15:0]     cond_lb_addr = '0;
+  logic [31:0]     cond_lb_wdata = '0, cond_lb_rdata;
+  logic            pix_valid, pix_ready, overflow;
+  logic [33:0]     pix_data;
+  logic            raw_valid, raw_first, cond_valid, cond_first;
+  logic [23:0]     raw_data;
+  logic [15:0]     cond_data;
+  logic [17:0]     raw_well, cond_well;
+  logic            ready_block = 1'b0;
+
+  assign pix_ready = !ready_block;
+
+  sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) dp (
+    .clk             (sclk),
+    .rst             (sensor_rst),
+    .rx_bits         (rx_bits),
+    .dly_loadn       (dly_loadn),
+    .dly_move        (dly_move),
+    .dly_direction   (dly_direction),
+    .tap_value       (tap_value),
+    .tap_load_toggle (tap_load_toggle),
+    .restore_en      (restore_en),
+    .restore_slip    (restore_slip),
+    .restore_word    (restore_word),
+    .k00             (k00),
+    .k01             (k01),
+    .k10             (k10),
+    .k11             (k11),
+    .scale_shift     (scale_shift),
+    .learned_slip    (learned_slip),
+    .learned_word    (learned_word),
+    .lane_locked     (lane_locked),
+    .trained         (trained),
+    .aligned         (aligned),
+    .rx_state        (rx_state),
+    .sync_fault      (rx_sync_fault),
+    .lb_req          (cond_lb_req),
+    .lb_we           (cond_lb_we),
+    .lb_addr         (cond_lb_addr),
+    .lb_wdata        (cond_lb_wdata),
+    .lb_ack          (cond_lb_ack),
+    .lb_rdata        (cond_lb_rdata),
+    .pix_valid       (pix_valid),
+    .pix_data        (pix_data),
+    .pix_ready       (pix_ready),
+    .overflow        (overflow),
+    .raw_valid       (raw_valid),
+    .raw_data        (raw_data),
+    .raw_well        (raw_well),
+    .raw_first       (raw_first),
+    .cond_valid      (cond_valid),
+    .cond_data       (cond_data),
+    .cond_well       (cond_well),
+    .cond_first      (cond_first)
+  );
+
+  // ctrl side
+  logic        ctrl_lb_req = 1'b0, ctrl_lb_we = 1'b0, ctrl_lb_ack;
+  logic [15:0] ctrl_lb_addr = '0;
+  logic [31:0] ctrl_lb_wdata = '0, ctrl_lb_rdata;
+
+  sensor_ctrl #(
+    .WINDOW       (512),
+    .COUNT_MIN    (45),
+    .COUNT_MAX    (51),
+    .GOOD_WINDOWS (4),
+    .STEP_CYCLES  (16)
+  ) ctl (
+    .clk             (clk50),
+    .rst             (ctrl_rst),
+    .sclk_div        (sclk_div),
+    .rx_sync_fault   (rx_sync_fault),
+    .rx_trained      (trained),
+    .rx_aligned      (aligned),
+    .rx_learned_slip (learned_slip),
+    .rx_learned_word (learned_word),
+    .sensor_rst_req  (sensor_rst_req),
+    .eclk_stop       (eclk_stop),
+    .cdiv_rst        (cdiv_rst),
+    .restore_en      (restore_en),
+    .restore_slip    (restore_slip),
+    .restore_word    (restore_word),
+    .tap_value       (tap_value),
+    .tap_load_toggle (tap_load_toggle),
+    .lb_req          (ctrl_lb_req),
+    .lb_we           (ctrl_lb_we),
+    .lb_addr         (ctrl_lb_addr),
+    .lb_wdata        (ctrl_lb_wdata),
+    .lb_ack          (ctrl_lb_ack),
+    .lb_rdata        (ctrl_lb_rdata)
+  );
+
+  // register access
+  task automatic ctrl_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    @(negedge clk50);
+    ctrl_lb_req   = 1'b1;
+    ctrl_lb_we    = we;
+    ctrl_lb_addr  = addr;
+    ctrl_lb_wdata = wdata;
+    @(negedge clk50);
+    ctrl_lb_req = 1'b0;
+    while (!ctrl_lb_ack) @(negedge clk50);
+    rdata = ctrl_lb_rdata;
+  endtask
+
+  task automatic ctrl_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    ctrl_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic ctrl_read(input logic [15:0] addr, output logic [31:0] rdata);
+    ctrl_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic cond_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output int latency);
+    @(negedge sclk);
+    cond_lb_req   = 1'b1;
+    cond_lb_we    = we;
+    cond_lb_addr  = addr;
+    cond_lb_wdata = wdata;
+    latency       = 0;
+    @(negedge sclk);
+    cond_lb_req = 1'b0;
+    while (!cond_lb_ack && latency < 100) begin
+      @(negedge sclk);
+      latency++;
+    end
+    rdata = cond_lb_rdata;
+  endtask
+
+  // settings copy and reference
+  int offset0 [COLS];
+  int offset1 [COLS];
+
+  function automatic logic [7:0] condition(input int raw, input int other, input int col,
+                                           input bit channel1);
+    longint v0, v1, y, r;
+    longint ka, kb;
+    v0 = (channel1 ? other : raw) - offset0[col];
+    v1 = (channel1 ? raw : other) - offset1[col];
+    ka = channel1 ? longint'($signed(k10)) : longint'($signed(k00));
+    kb = channel1 ? longint'($signed(k11)) : longint'($signed(k01));
+    y  = ka * v0 + kb * v1;
+    r  = (scale_shift == 0) ? 0 : (longint'(1) << (scale_shift - 1));
+    y  = (y + r) >>> scale_shift;
+    if (y < 0) return 8'd0;
+    if (y > 255) return 8'd255;
+    return 8'(y);
+  endfunction
+
+  // expected frames by id
+  logic [31:0] expected [int][$];
+  bit          received [int];
+  int          frames_sent = 0;
+
+  task automatic send_frame(input int id, input int cut_row = -1, input int cut_slot = -1);
+    int raw0 [ROWS*COLS];
+    int raw1 [ROWS*COLS];
+    logic [6:0][11:0] words;
+
+    // draw the frame and its expected words
+    for (int w = 0; w < ROWS * COLS; w++) begin
+      raw0[w] = $urandom_range(0, 4095);
+      raw1[w] = $urandom_range(0, 4095);
+    end
+    expected[id] = {};
+    for (int w = 0; w < ROWS * COLS; w += 2) begin
+      logic [15:0] even, odd;
+      even = {condition(raw1[w], raw0[w], w % COLS, 1'b1), condition(raw0[w], raw1[w], w % COLS, 1'b0)};
+      odd  = {condition(raw1[w+1], raw0[w+1], (w+1) % COLS, 1'b1),
+              condition(raw0[w+1], raw1[w+1], (w+1) % COLS, 1'b0)};
+      expected[id].push_back({odd, even});
+    end
+
+    // send it
+    tx.send_code(CODE_FS);
+    for (int r = 0; r < ROWS; r++) begin
+      if (r > 0) begin
+        tx.send_code(CODE_IDLE);
+        tx.send_code(CODE_LS);
+      end
+      for (int s = 0; s < LINE_SLOTS; s++) begin
+        int w;
+        w = r * COLS + 3 * s;
+        words[0] = 12'(raw0[w]);
+        words[1] = 12'(raw1[w]);
+        words[2] = 12'(raw0[w+1]);
+        words[3] = 12'(raw1[w+1]);
+        words[4] = 12'(raw0[w+2]);
+        words[5] = 12'(raw1[w+2]);
+        words[6] = (r == cut_row && s == cut_slot) ? CODE_IDLE : CODE_DATA;
+        tx.send_slot(words);
+      end
+    end
+    tx.send_idle(FRAME_IDLE);
+    frames_sent++;
+  endtask
+
+  // pixel stream checker
+  logic [31:0] current [$];
+  bit          frame_open = 1'b0;
+  int          aborts_seen = 0;
+  int          cut_by_reset = 0;
+  int          stray_words = 0;
+  int          unmatched = 0;
+  int          next_match = 0;
+  int          commits = 0;
+  time         last_commit = 0;
+
+  task automatic match_frame();
+    for (int id = next_match; id < next_match + 64; id++) begin
+      if (expected.exists(id) && expected[id] == current) begin
+        received[id] = 1'b1;
+        next_match   = id + 1;
+        commits++;
+        last_commit  = $time;
+        $display("[%0t ns] frame %0d committed", $time / 1000, id);
+        return;
+      end
+    end
+    unmatched++;
+    $display("[%0t ns] received frame matches no frame sent", $time / 1000);
+    if (expected.exists(next_match))
+      for (int i = 0; i < WORDS; i++)
+        if (current[i] != expected[next_match][i]) begin
+          $display("  word %0d: got %08h, frame %0d has %08h", i, current[i], next_match,
+                   expected[next_match][i]);
+          break;
+        end
+  endtask
+
+  always @(posedge sclk) begin
+    if (pix_valid && pix_ready) begin
+      case (pix_data[33:32])
+        2'd1: begin
+          if (frame_open) cut_by_reset++;
+          frame_open = 1'b1;
+          current    = {};
+        end
+        2'd0: begin
+          if (frame_open) current.push_back(pix_data[31:0]);
+          else stray_words++;
+        end
+        2'd2: begin
+          if (frame_open && current.size() == WORDS) match_frame();
+          else stray_words++;
+          frame_open = 1'b0;
+        end
+        2'd3: begin
+          aborts_seen++;
+          frame_open = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // the corner turn drops a frame that a sensor reset cut off
+  always @(posedge sensor_rst) if (frame_open) begin
+    cut_by_reset++;
+    frame_open = 1'b0;
+  end
+
+  // lane setup
+  int skew [7] = '{300, 2 * BIT_PS + 900, 1100, 5 * BIT_PS + 200, 700, BIT_PS + 1500, 3 * BIT_PS + 50};
+
+  function automatic int tap_for(input int lane);
+    return ((BIT_PS / 2 - skew[lane] % BIT_PS + BIT_PS) % BIT_PS) / 25;
+  endfunction
+
+  bit train_stop = 1'b0;
+  bit train_done = 1'b0;
+
+  // watchdog
+  initial begin
+    #(64'd40_000_000_000);
+    $display("[%0t ns] FAIL time-out", $time / 1000);
+    failed++;
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    logic [31:0] value;
+    int          latency;
+    int          first_id;
+    time         start;
+
+    for (int l = 0; l < 7; l++) tx.skew_ps[l] = skew[l];
+
+    // reset the ctrl domain and set the taps
+    repeat (5) @(posedge clk50);
+    ctrl_rst = 1'b0;
+    for (int l = 0; l < 7; l++) ctrl_write(16'h0008 + 16'(l), 32'(tap_for(l)));
+    $display("[%0t ns] taps written, waiting for the sensor release", $time / 1000);
+
+    // training with skew
+    fork
+      begin
+        while (!train_stop) tx.send_train(1);
+        train_done = 1'b1;
+      end
+    join_none
+    wait (rx_state == 3'd2);
+    $display("[%0t ns] all lanes locked, ending training", $time / 1000);
+    repeat (20 * 12) @(sensor_clk);
+    train_stop = 1'b1;
+    wait (train_done);
+    tx.send_idle(20);
+    check(trained && aligned, "training: receiver trained and aligned");
+    begin
+      bit same;
+      int total [7];
+      same = 1'b1;
+      for (int l = 0; l < 7; l++) begin
+        total[l] = 12 * learned_word[l] + learned_slip[l] + (skew[l] + 25 * tap_for(l)) / BIT_PS;
+        $display("  lane %0d: tap %0d slip %0d word %0d total %0d", l, tap_for(l), learned_slip[l],
+                 learned_word[l], total[l]);
+        if (total[l] != total[0]) same = 1'b0;
+      end
+      check(same, "training: every lane delayed to the same bit");
+    end
+    repeat (10) @(posedge clk50);
+    ctrl_read(16'h0006, value);
+    check(value[0] == 1'b1, "training: alignment saved for restore");
+
+    // offset table
+    for (int c = 0; c < COLS; c++) begin
+      offset0[c] = $urandom_range(0, 300);
+      offset1[c] = $urandom_range(0, 300);
+      cond_access(1'b1, 16'h0400 + 16'(c), {4'd0, 12'(offset1[c]), 4'd0, 12'(offset0[c])}, value, latency);
+    end
+    cond_access(1'b0, 16'h0400 + 16'd77, '0, value, latency);
+    check(value == {4'd0, 12'(offset1[77]), 4'd0, 12'(offset0[77])} && latency == 2,
+          "offset table reads back");
+
+    // several frames
+    for (int f = 0; f < 4; f++) send_frame(f);
+    tx.send_idle(50);
+    check(received.exists(0) && received.exists(1) && received.exists(2) && received.exists(3)
+          && unmatched == 0 && aborts_seen == 0, "frames: four frames bit-exact");
+
+    // settings change in mid-frame
+    fork
+      begin
+        repeat (100 * 12) @(sensor_clk);
+        @(posedge sclk);
+        k00 <= 16'd16384;
+        k01 <= 16'd0;
+        k10 <= 16'd2000;
+        k11 <= 16'd12000;
+        scale_shift <= 5'd17;
+      end
+    join_none
+    send_frame(4);
+    send_frame(5);
+    tx.send_idle(50);
+    check(received.exists(4) && received.exists(5) && unmatched == 0,
+          "settings: taken at the frame start only");
+
+    // sync fault in mid-frame
+    start = $time;
+    send_frame(6, 1, 10);
+    for (int f = 7; f < 20; f++) send_frame(f);
+    first_id = -1;
+    for (int f = 19; f >= 7; f--) if (received.exists(f)) first_id = f;
+    ctrl_read(16'h0003, value);
+    $display("  sync faults %0d, aborts %0d, frames cut by the reset %0d, first frame after the fault %0d",
+             value, aborts_seen, cut_by_reset, first_id);
+    check(!received.exists(6) && aborts_seen + cut_by_reset == 1 && value == 1,
+          "sync fault: frame dropped and counted");
+    check(first_id > 0 && first_id - 6 <= 10, "sync fault: calling again within ten frames");
+    begin
+      bit all;
+      all = first_id > 0;
+      for (int f = first_id; f < 20 && all; f++) all = received.exists(f);
+      check(all && unmatched == 0 && stray_words == 0, "sync fault: every later frame bit-exact");
+    end
+
+    // clock stop in mid-frame
+    fork
+      begin
+        repeat (150 * 12) @(sensor_clk);
+        tx.clock_on = 1'b0;
+        $display("[%0t ns] sensor clock stopped", $time / 1000);
+        #(64'd30_000_000);
+        tx.clock_on = 1'b1;
+        start = $time;
+        $display("[%0t ns] sensor clock back", $time / 1000);
+      end
+    join_none
+    commits = 0;
+    for (int f = 20; f < 34; f++) begin
+      send_frame(f);
+      if (f == 20) check(!received.exists(20), "clock stop: cut frame not committed");
+    end
+    begin
+      bit   all;
+      time  first_commit;
+      first_id = -1;
+      for (int f = 33; f >= 21; f--) if (received.exists(f)) first_id = f;
+      all = first_id > 0;
+      for (int f = first_id; f < 34 && all; f++) all = received.exists(f);
+      ctrl_read(16'h0002, value);
+      $display("  clock faults %0d, first frame after the stop %0d", value, first_id);
+      check(value >= 1, "clock stop: clock fault counted");
+      check(all && unmatched == 0, "clock stop: every later frame bit-exact");
+    end
+
+    // measure the recovery from the first good clock
+    begin
+      time  commit_time;
+      real  frames;
+      commit_time = 0;
+      // the first commit after the return is the one that closed frame first_id
+      commit_time = first_commit_after(start);
+      frames = real'(commit_time - start) / real'(FRAME_PS);
+      $display("  first frame committed %0.2f frames after the first good clock", frames);
+      check(commit_time > start && frames <= 10.0, "clock stop: calling again within ten frames");
+    end
+
+    // sensor reset in mid-frame, and an access in the first cycle after it ends
+    fork
+      begin
+        repeat (100 * 12) @(sensor_clk);
+        ctrl_write(16'h0000, 32'h3);
+        repeat (20) @(posedge clk50);
+        ctrl_write(16'h0000, 32'h1);
+      end
+      begin
+        wait (sensor_rst == 1'b1);
+        wait (sensor_rst == 1'b0);
+        cond_access(1'b0, 16'h0001, '0, value, latency);
+        check(latency == 2 && value == 0, "sensor reset: register access right after the reset");
+      end
+    join_none
+    for (int f = 40; f < 52; f++) send_frame(f);
+    begin
+      bit all;
+      first_id = -1;
+      for (int f = 51; f >= 41; f--) if (received.exists(f)) first_id = f;
+      all = first_id > 0 && !received.exists(40);
+      for (int f = first_id; f < 52 && all; f++) all = received.exists(f);
+      $display("  first frame after the reset %0d, frames cut by the reset %0d", first_id, cut_by_reset);
+      check(all && unmatched == 0 && stray_words == 0, "sensor reset: cut frame dropped, later frames bit-exact");
+    end
+
+    // overflow
+    fork
+      begin
+        repeat (120 * 12) @(sensor_clk);
+        @(negedge sclk);
+        while (!pix_valid) @(negedge sclk);
+        ready_block = 1'b1;
+        repeat (3) @(negedge sclk);
+        ready_block = 1'b0;
+      end
+    join_none
+    aborts_seen = 0;
+    send_frame(60);
+    send_frame(61);
+    send_frame(62);
+    tx.send_idle(50);
+    cond_access(1'b0, 16'h0004, '0, value, latency);
+    $display("  overflows %0d, aborts %0d", value, aborts_seen);
+    check(!received.exists(60) && aborts_seen == 1 && value >= 1, "overflow: counted and the frame aborted");
+    check(received.exists(61) && received.exists(62) && unmatched == 0 && stray_words == 0,
+          "overflow: next frames bit-exact");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // commit times for the recovery measurement
+  time commit_times [$];
+  always @(commits) commit_times.push_back($time);
+
+  function automatic time first_commit_after(input time t);
+    foreach (commit_times[i]) if (commit_times[i] > t) return commit_times[i];
+    return 0;
+  endfunction
+
+endmodule
