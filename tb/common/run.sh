@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Clock-crossing library testbenches
+set -u
+cd "$(dirname "$0")/../.."
+out=build/ctrl/common
+mkdir -p "$out"
+
+total_pass=0
+total_fail=0
+
+# Build and run one configuration, adding its closing counts to the totals
+run() {
+  local name=$1 top=$2; shift 2
+  echo "== $name"
+  if ! verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+       -Wno-REALCVT -Wno-ZERODLY --top-module "$top" -Mdir "$out/$name" "$@" \
+       tb/common/$top.sv rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
+    echo "build failed, see $out/$name.build.log"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  timeout 300 "$out/$name/V$top" > "$out/$name.log" 2>&1
+  grep -v '^- ' "$out/$name.log" | tail -4
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "no result line"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  total_pass=$((total_pass + $(echo "$line" | cut -d' ' -f1)))
+  total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
+}
+
+# FIFO with equal synchronizers, sensor to sdram clocks
+run fifo_equal tb_async_fifo -GSEED=1
+# Flags later than the pointers, the case of a pointer arriving before the reset
+run fifo_flags_late tb_async_fifo -GSEED=2 -GW2R_FLUSH_DELAY=3 -GW2R_HOLD_DELAY=3 \
+    -GR2W_FLUSH_DELAY=3 -GR2W_REQ_DELAY=3
+# Pointers later than the flags
+run fifo_ptrs_late tb_async_fifo -GSEED=3 -GW2R_PTR_DELAY=3 -GR2W_PTR_DELAY=3
+# Mixed skew, det to eth clocks
+run fifo_mixed tb_async_fifo -GSEED=4 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 \
+    -GW2R_PTR_DELAY=1 -GW2R_FLUSH_DELAY=2 -GR2W_REQ_DELAY=2 -GR2W_PTR_DELAY=3
+# Smallest depth, fast reader
+run fifo_depth4 tb_async_fifo -GSEED=5 -GDEPTH=4 -GWR_PERIOD=20.0 -GRD_PERIOD=6.667 \
+    -GW2R_HOLD_DELAY=2 -GR2W_FLUSH_DELAY=1
+# Block RAM depth, slow reader
+run fifo_depth512 tb_async_fifo -GSEED=6 -GDEPTH=512 -GWR_PERIOD=7.5 -GRD_PERIOD=20.0 \
+    -GW2R_FLUSH_DELAY=1 -GR2W_PTR_DELAY=2
+
+echo "$total_pass passed, $total_fail failed"
+[ "$total_fail" -eq 0 ]
