@@ -77,7 +77,15 @@ module det_lane
   logic [1:0] load_slot;
   logic       load_bank;
 
-  assign in_ready = loader_open || allow_new;
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+
+  assign in_ready = running && (loader_open || allow_new);
   assign accept = in_valid && in_ready;
   assign take_header = accept && in_kind == LANE_HEADER;
   assign take_context = accept && in_kind == LANE_CONTEXT;
@@ -200,6 +208,7 @@ module det_lane
   logic             product_valid;
   logic [1:0]       product_dye;
   logic [3:0]       product_well;
+  logic [1:0][15:0] product_base;
   // The low 12 bits of the gain products fall away in the scaling.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][31:0] product;
@@ -250,6 +259,7 @@ module det_lane
   always_ff @(posedge clk) begin
     product_dye <= mean_dye;
     product_well <= setup_well;
+    product_base <= setup_base;
     product[0] <= setup_gain * setup_mu[mean_dye][0];
     product[1] <= setup_gain * setup_mu[mean_dye][1];
   end
@@ -261,7 +271,8 @@ module det_lane
   endfunction
 
   always_ff @(posedge clk) begin
-    dye_data <= {offset_mean(setup_base[1], product[1][31:12]), offset_mean(setup_base[0], product[0][31:12])};
+    dye_data <= {offset_mean(product_base[1], product[1][31:12]),
+                 offset_mean(product_base[0], product[0][31:12])};
     dye_index <= product_dye;
     dye_well <= product_well;
   end

@@ -394,6 +394,8 @@ module det_pulse
   end
 
   // stage 3: push the record, update the baseline, start the gain estimate
+  // A pulse carried in at the block start and closed at frame 0 has no width left, so
+  // it gives no record.
   well_t              state3;
   logic               dye3, steady3;
   logic [1:0]         dye_index3;
@@ -403,7 +405,7 @@ module det_pulse
     if (!rst_n)
       push <= 1'b0;
     else
-      push <= valid_pipe[2] && record2;
+      push <= valid_pipe[2] && record2 && record_end2 != record_start2[11:0];
 
   always_ff @(posedge clk) begin
     push_well <= group_first_well + WELL_INDEX_W'(tag[2].well);
@@ -467,9 +469,9 @@ module det_pulse
     dye_index5 <= dye_index4;
     state5 <= state4;
     dye5 <= dye4;
-    if (projection[35:16] > 20'sd131071)
+    if ($signed(projection[35:16]) > 20'sd131071)
       ratio5 <= 18'sd131071;
-    else if (projection[35:16] < -20'sd131072)
+    else if ($signed(projection[35:16]) < -20'sd131072)
       ratio5 <= -18'sd131072;
     else
       ratio5 <= projection[33:16];
