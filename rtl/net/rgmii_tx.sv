@@ -32,10 +32,11 @@ module rgmii_tx (
   );
 
   // Forward the 90-degree clock through a DDR cell so that TXC leaves the
-  // same kind of I/O register as the data and the PHY sees it centred
+  // same kind of I/O register as the data. It is kept out of reset, so the
+  // PHY sees a running clock while an eth reset cuts a frame.
   ODDRX1F clock_ddr (
     .SCLK (clk90),
-    .RST  (rst),
+    .RST  (1'b0),
     .D0   (1'b1),
     .D1   (1'b0),
     .Q    (rgmii_txc)

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Out-of-context timing of the eth path and trace capture
+set -u
+cd "$(dirname "$0")/../.."
+out=build/net/ooc
+mkdir -p "$out"
+seed=${SEED:-1}
+passed=0
+failed=0
+
+# unit, sources, target in MHz
+run_unit() {
+  local top=$1 target=$2
+  shift 2
+  echo "synthesizing $top"
+  if ! yosys -q -l "$out/$top.synth.log" \
+       -p "read_slang $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -q -o $out/$top.stat stat"; then
+    echo "FAIL: $top synthesis"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "placing and routing $top at $target MHz, seed $seed"
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" \
+    --json "$out/$top.json" --freq "$target" --log "$out/$top.pnr.log" >/dev/null 2>&1
+  local fmax
+  fmax=$(grep -oP "Max frequency for clock '[^']+': \K[0-9.]+" "$out/$top.pnr.log" | tail -1)
+  if [ -z "$fmax" ]; then
+    echo "FAIL: $top has no timing result"
+    failed=$((failed + 1))
+  elif awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
+    echo "ok: $top $fmax MHz against $target MHz"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: $top $fmax MHz against $target MHz"
+    failed=$((failed + 1))
+  fi
+  grep -E "^\s+[0-9]+\s+(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$" "$out/$top.stat"
+}
+
+run_unit net_eth 167 rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
+  rtl/net/rec_packetizer.sv rtl/net/net_eth.sv
+run_unit trace_capture 200 rtl/trace/trace_capture.sv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
