@@ -53,7 +53,7 @@ module det_acs
   output logic                                       drained
 );
 
-  localparam int LAST = 11;
+  localparam int LAST = 12;
   localparam int CAND_W = METRIC_W + 1;
   localparam int RAW_W = METRIC_W + 2;
 
@@ -109,7 +109,7 @@ module det_acs
     if (base_we)
       base_mem[{base_bank, base_well}] <= base_data;
 
-  assign mean_word[0] = base_mem[{tag[1].bank, tag[1].well}];
+  assign mean_word[0] = base_mem[{tag[2].bank, tag[2].well}];
 
   for (genvar k = 0; k < N_DYES; k++) begin : g_dye_means
     logic [31:0] mem [32];
@@ -118,7 +118,7 @@ module det_acs
       if (dye_we && dye_index == 2'(k))
         mem[{dye_bank, dye_well}] <= dye_data;
 
-    assign mean_word[k+1] = mem[{tag[1].bank, tag[1].well}];
+    assign mean_word[k+1] = mem[{tag[2].bank, tag[2].well}];
   end
 
   // pick the sample of this well
@@ -126,12 +126,12 @@ module det_acs
   logic [15:0] sample;
 
   always_ff @(posedge clk)
-    if (valid_pipe[1] && !tag[1].well[0])
+    if (valid_pipe[2] && !tag[2].well[0])
       held_sample <= sample_word[31:16];
 
-  assign sample = tag[1].well[0] ? held_sample : sample_word[15:0];
+  assign sample = tag[2].well[0] ? held_sample : sample_word[15:0];
 
-  // emissions, ready in stage 7
+  // emissions, ready in stage 8
   logic [N_CLASSES-1:0][EMIT_W-1:0] emission;
 
   for (genvar k = 0; k < N_CLASSES; k++) begin : g_emit
@@ -158,132 +158,132 @@ module det_acs
     if (init_we)
       init_mem[{init_bank, init_well}] <= {init_known, init_state};
 
-  assign init_entry = init_mem[{tag[4].bank, tag[4].well}];
+  assign init_entry = init_mem[{tag[5].bank, tag[5].well}];
 
-  // metric loop storage, read in stage 4 and written in stage 11
+  // metric loop storage, read in stage 5 and written in stage 12
   metrics_t           metric_mem [16];
   logic [STATE_W-1:0] best_mem [16];
   metrics_t           metric_read;
   logic [STATE_W-1:0] best_read;
 
   always_comb begin
-    if (tag[4].frame == 7'd0) begin
+    if (tag[5].frame == 7'd0) begin
       for (int s = 0; s < N_STATES; s++)
         metric_read[s] = (init_entry[STATE_W] && init_entry[STATE_W-1:0] != STATE_W'(s)) ? p_init : '0;
       best_read = (init_entry[STATE_W] && p_init != '0) ? init_entry[STATE_W-1:0] : '0;
     end else begin
-      metric_read = metric_mem[tag[4].well];
-      best_read = best_mem[tag[4].well];
+      metric_read = metric_mem[tag[5].well];
+      best_read = best_mem[tag[5].well];
     end
   end
 
-  metrics_t           metric5;
-  logic [STATE_W-1:0] best_old [5:LAST];
+  metrics_t           metric6;
+  logic [STATE_W-1:0] best_old [6:LAST];
 
   always_ff @(posedge clk) begin
-    metric5 <= metric_read;
-    best_old[5] <= best_read;
-    for (int i = 6; i <= LAST; i++)
+    metric6 <= metric_read;
+    best_old[6] <= best_read;
+    for (int i = 7; i <= LAST; i++)
       best_old[i] <= best_old[i-1];
   end
 
   // add transition costs
-  logic [CAND_W-1:0] cand5 [N_STATES][4];
   logic [CAND_W-1:0] cand6 [N_STATES][4];
+  logic [CAND_W-1:0] cand7 [N_STATES][4];
 
   always_comb begin
     for (int s = 0; s < N_STATES; s++)
       for (int i = 0; i < 4; i++)
-        cand5[s][i] = '1;
+        cand6[s][i] = '1;
 
     for (int k = 0; k < N_DYES; k++)
-      cand5[ST_B0][k] = CAND_W'(metric5[dye_state(k, CHAIN_LEN)]) + CAND_W'(t_end[k]);
-    cand5[ST_B1][0] = CAND_W'(metric5[ST_B0]);
-    cand5[ST_B2][0] = CAND_W'(metric5[ST_B1]);
-    cand5[ST_B3][0] = CAND_W'(metric5[ST_B2]);
-    cand5[ST_B3][1] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_stay);
+      cand6[ST_B0][k] = CAND_W'(metric6[dye_state(k, CHAIN_LEN)]) + CAND_W'(t_end[k]);
+    cand6[ST_B1][0] = CAND_W'(metric6[ST_B0]);
+    cand6[ST_B2][0] = CAND_W'(metric6[ST_B1]);
+    cand6[ST_B3][0] = CAND_W'(metric6[ST_B2]);
+    cand6[ST_B3][1] = CAND_W'(metric6[ST_B3]) + CAND_W'(t_stay);
 
     for (int k = 0; k < N_DYES; k++) begin
-      cand5[dye_state(k, 1)][0] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_start[k][0]);
+      cand6[dye_state(k, 1)][0] = CAND_W'(metric6[ST_B3]) + CAND_W'(t_start[k][0]);
       for (int j = 2; j <= CHAIN_LEN; j++) begin
-        cand5[dye_state(k, j)][0] = CAND_W'(metric5[dye_state(k, j - 1)]);
+        cand6[dye_state(k, j)][0] = CAND_W'(metric6[dye_state(k, j - 1)]);
         if (j < CHAIN_LEN)
-          cand5[dye_state(k, j)][1] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_start[k][j-1]);
+          cand6[dye_state(k, j)][1] = CAND_W'(metric6[ST_B3]) + CAND_W'(t_start[k][j-1]);
       end
-      cand5[dye_state(k, CHAIN_LEN)][1] = CAND_W'(metric5[dye_state(k, CHAIN_LEN)]) + CAND_W'(t_ext[k]);
-      cand5[dye_state(k, CHAIN_LEN)][2] = CAND_W'(metric5[ST_B3]) + CAND_W'(t_start[k][CHAIN_LEN-1]);
+      cand6[dye_state(k, CHAIN_LEN)][1] = CAND_W'(metric6[dye_state(k, CHAIN_LEN)]) + CAND_W'(t_ext[k]);
+      cand6[dye_state(k, CHAIN_LEN)][2] = CAND_W'(metric6[ST_B3]) + CAND_W'(t_start[k][CHAIN_LEN-1]);
     end
   end
 
   always_ff @(posedge clk)
-    cand6 <= cand5;
+    cand7 <= cand6;
 
   // compare and select, first minimum wins
-  logic [CAND_W-1:0] chosen6 [N_STATES];
-  logic [1:0]        choice6 [N_STATES];
   logic [CAND_W-1:0] chosen7 [N_STATES];
-  logic [SURV_W-1:0] surv6, surv7;
+  logic [1:0]        choice7 [N_STATES];
+  logic [CAND_W-1:0] chosen8 [N_STATES];
+  logic [SURV_W-1:0] surv7, surv8;
 
   always_comb begin
     logic [CAND_W-1:0] low_value, high_value;
     logic [1:0]        low_index, high_index;
 
     for (int s = 0; s < N_STATES; s++) begin
-      chosen6[s] = cand6[s][0];
-      choice6[s] = 2'd0;
+      chosen7[s] = cand7[s][0];
+      choice7[s] = 2'd0;
       case (pred_count(s))
-        2: if (cand6[s][1] < cand6[s][0]) begin
-             chosen6[s] = cand6[s][1];
-             choice6[s] = 2'd1;
+        2: if (cand7[s][1] < cand7[s][0]) begin
+             chosen7[s] = cand7[s][1];
+             choice7[s] = 2'd1;
            end
         3: begin
-             if (cand6[s][1] < chosen6[s]) begin
-               chosen6[s] = cand6[s][1];
-               choice6[s] = 2'd1;
+             if (cand7[s][1] < chosen7[s]) begin
+               chosen7[s] = cand7[s][1];
+               choice7[s] = 2'd1;
              end
-             if (cand6[s][2] < chosen6[s]) begin
-               chosen6[s] = cand6[s][2];
-               choice6[s] = 2'd2;
+             if (cand7[s][2] < chosen7[s]) begin
+               chosen7[s] = cand7[s][2];
+               choice7[s] = 2'd2;
              end
            end
         4: begin
-             low_value = cand6[s][0];
+             low_value = cand7[s][0];
              low_index = 2'd0;
-             if (cand6[s][1] < low_value) begin
-               low_value = cand6[s][1];
+             if (cand7[s][1] < low_value) begin
+               low_value = cand7[s][1];
                low_index = 2'd1;
              end
-             high_value = cand6[s][2];
+             high_value = cand7[s][2];
              high_index = 2'd2;
-             if (cand6[s][3] < high_value) begin
-               high_value = cand6[s][3];
+             if (cand7[s][3] < high_value) begin
+               high_value = cand7[s][3];
                high_index = 2'd3;
              end
              if (high_value < low_value) begin
-               chosen6[s] = high_value;
-               choice6[s] = high_index;
+               chosen7[s] = high_value;
+               choice7[s] = high_index;
              end else begin
-               chosen6[s] = low_value;
-               choice6[s] = low_index;
+               chosen7[s] = low_value;
+               choice7[s] = low_index;
              end
            end
         default: ;
       endcase
     end
 
-    surv6 = '0;
-    surv6[1:0] = choice6[ST_B0];
-    surv6[2] = choice6[ST_B3][0];
+    surv7 = '0;
+    surv7[1:0] = choice7[ST_B0];
+    surv7[2] = choice7[ST_B3][0];
     for (int k = 0; k < N_DYES; k++) begin
       for (int j = 2; j < CHAIN_LEN; j++)
-        surv6[3 + CHAIN_LEN*k + j - 2] = choice6[dye_state(k, j)][0];
-      surv6[3 + CHAIN_LEN*k + CHAIN_LEN - 2 +: 2] = choice6[dye_state(k, CHAIN_LEN)];
+        surv7[3 + CHAIN_LEN*k + j - 2] = choice7[dye_state(k, j)][0];
+      surv7[3 + CHAIN_LEN*k + CHAIN_LEN - 2 +: 2] = choice7[dye_state(k, CHAIN_LEN)];
     end
   end
 
   always_ff @(posedge clk) begin
-    chosen7 <= chosen6;
-    surv7 <= surv6;
+    chosen8 <= chosen7;
+    surv8 <= surv7;
   end
 
   // write survivors
@@ -291,22 +291,22 @@ module det_acs
     if (!rst_n)
       surv_we <= 1'b0;
     else
-      surv_we <= valid_pipe[7];
+      surv_we <= valid_pipe[8];
 
   always_ff @(posedge clk) begin
-    surv_addr <= {tag[7].bank, tag[7].frame, tag[7].well};
-    if (tag[7].frame_valid)
-      surv_data <= {1'b0, surv7};
+    surv_addr <= {tag[8].bank, tag[8].frame, tag[8].well};
+    if (tag[8].frame_valid)
+      surv_data <= {1'b0, surv8};
     else
-      surv_data <= {1'b1, 26'd0, best_old[7]};
+      surv_data <= {1'b1, 26'd0, best_old[8]};
   end
 
   // add emissions
-  logic [RAW_W-1:0] raw8 [N_STATES];
+  logic [RAW_W-1:0] raw9 [N_STATES];
 
   always_ff @(posedge clk)
     for (int s = 0; s < N_STATES; s++)
-      raw8[s] <= RAW_W'(chosen7[s]) + RAW_W'(emission[class_of(s)]);
+      raw9[s] <= RAW_W'(chosen8[s]) + RAW_W'(emission[class_of(s)]);
 
   // minimum tree, lowest state wins ties
   typedef struct packed {
@@ -322,31 +322,31 @@ module det_acs
   node_t level2 [8];
   node_t level3 [4];
   node_t level4 [2];
-  node_t node9 [8];
-  node_t node10 [2];
-  node_t node11;
-  logic [RAW_W-1:0] raw9 [N_STATES];
+  node_t node10 [8];
+  node_t node11 [2];
+  node_t node12;
   logic [RAW_W-1:0] raw10 [N_STATES];
   logic [RAW_W-1:0] raw11 [N_STATES];
+  logic [RAW_W-1:0] raw12 [N_STATES];
 
   always_comb begin
     for (int i = 0; i < 16; i++)
-      level1[i] = min_node('{raw8[2*i], STATE_W'(2*i)}, '{raw8[2*i+1], STATE_W'(2*i+1)});
+      level1[i] = min_node('{raw9[2*i], STATE_W'(2*i)}, '{raw9[2*i+1], STATE_W'(2*i+1)});
     for (int i = 0; i < 8; i++)
       level2[i] = min_node(level1[2*i], level1[2*i+1]);
     for (int i = 0; i < 4; i++)
-      level3[i] = min_node(node9[2*i], node9[2*i+1]);
+      level3[i] = min_node(node10[2*i], node10[2*i+1]);
     for (int i = 0; i < 2; i++)
       level4[i] = min_node(level3[2*i], level3[2*i+1]);
   end
 
   always_ff @(posedge clk) begin
-    node9 <= level2;
-    node10 <= level4;
-    node11 <= min_node(node10[0], node10[1]);
-    raw9 <= raw8;
+    node10 <= level2;
+    node11 <= level4;
+    node12 <= min_node(node11[0], node11[1]);
     raw10 <= raw9;
     raw11 <= raw10;
+    raw12 <= raw11;
   end
 
   // normalize and close the loop
@@ -356,7 +356,7 @@ module det_acs
   always_comb begin
     logic [RAW_W-1:0] diff;
     for (int s = 0; s < N_STATES; s++) begin
-      diff = raw11[s] - node11.value;
+      diff = raw12[s] - node12.value;
       if (!tag[LAST].frame_valid)
         metric_next[s] = '0;
       else if (diff > RAW_W'((1 << METRIC_W) - 1))
@@ -364,7 +364,7 @@ module det_acs
       else
         metric_next[s] = diff[METRIC_W-1:0];
     end
-    best_next = tag[LAST].frame_valid ? node11.index : best_old[LAST];
+    best_next = tag[LAST].frame_valid ? node12.index : best_old[LAST];
   end
 
   always_ff @(posedge clk)

@@ -170,7 +170,7 @@ module det_lane
   logic [31:0] context_read;
   logic [7:0]  context_read_addr;
 
-  det_sdp_ram #(.WIDTH(32), .DEPTH(SLOTS * LANE_CONTEXT_WORDS), .ADDR_W(8)) u_context_ram (
+  det_sdp_ram #(.WIDTH(32), .DEPTH(SLOTS * LANE_CONTEXT_WORDS), .ADDR_W(8), .OUTPUT_REG(1'b1)) u_context_ram (
     .clk          (clk),
     .write_enable (take_context),
     .write_addr   ({load_slot, context_index}),
@@ -184,7 +184,7 @@ module det_lane
   logic [11:0] acs_sample_addr, pf_sample_addr;
   logic [31:0] sample_read;
 
-  det_sdp_ram #(.WIDTH(32), .DEPTH(SLOTS * LANE_SAMPLE_WORDS), .ADDR_W(12)) u_sample_ram (
+  det_sdp_ram #(.WIDTH(32), .DEPTH(SLOTS * LANE_SAMPLE_WORDS), .ADDR_W(12), .OUTPUT_REG(1'b1)) u_sample_ram (
     .clk          (clk),
     .write_enable (take_sample),
     .write_addr   ({load_slot, sample_count[9:0]}),
@@ -449,7 +449,8 @@ module det_lane
     .done        (tb_finished)
   );
 
-  det_sdp_ram #(.WIDTH(STATE_W + 1), .DEPTH(2 * BLOCK_FRAMES * GROUP_WELLS), .ADDR_W(12)) u_commit_ram (
+  det_sdp_ram #(.WIDTH(STATE_W + 1), .DEPTH(2 * BLOCK_FRAMES * GROUP_WELLS), .ADDR_W(12),
+                .OUTPUT_REG(1'b1)) u_commit_ram (
     .clk          (clk),
     .write_enable (commit_we),
     .write_addr   (commit_write_addr),

@@ -57,7 +57,7 @@ module det_pulse
   output logic                              busy
 );
 
-  localparam int LAST = 7;
+  localparam int LAST = 8;
   localparam logic [STATE_W:0] INVALID = {1'b1, {STATE_W{1'b0}}};
   localparam int PENDING_W = $clog2(QUEUE_DEPTH) + 1;
 
@@ -204,8 +204,8 @@ module det_pulse
 
   // assemble contexts and set up each well
   well_t         state_mem [16];
-  logic          init_valid;
-  logic [5:0]    init_index;
+  logic [1:0]    init_valid;
+  logic [1:0][5:0] init_index;
   logic [95:0]   context_low;
   // The package struct has five reserved bits, one more than the 128-bit context.
   // Only its low 128 bits are carried, so the top reserved bits are never read.
@@ -215,9 +215,9 @@ module det_pulse
   well_t         init_state;
 
   always_ff @(posedge clk) begin
-    init_valid <= phase == INIT;
-    init_index <= init_count;
-    if (init_valid)
+    init_valid <= {init_valid[0], phase == INIT};
+    init_index <= {init_index[0], init_count};
+    if (init_valid[1])
       context_low <= {context_data, context_low[95:32]};
   end
 
@@ -262,168 +262,168 @@ module det_pulse
     if (!rst_n)
       pending <= '0;
     else
-      pending <= pending + PENDING_W'(issue) - PENDING_W'(valid_pipe[3]);
+      pending <= pending + PENDING_W'(issue) - PENDING_W'(valid_pipe[4]);
 
-  // stage 1: read well state and sample
+  // stage 2: read well state and sample
   logic [15:0]        held_sample;
-  logic [15:0]        sample1;
+  logic [15:0]        sample2;
   well_t              read_state;
   logic [3:0]         read_well;
   logic [5:0]         write_index;
 
   assign write_index = 6'(word_count - 7'd2);
-  assign read_well = (phase == WRITE) ? write_index[5:2] : tag[1].well;
+  assign read_well = (phase == WRITE) ? write_index[5:2] : tag[2].well;
   assign read_state = state_mem[read_well];
 
   always_ff @(posedge clk)
-    if (valid_pipe[1] && !tag[1].well[0])
+    if (valid_pipe[2] && !tag[2].well[0])
       held_sample <= sample_data[31:16];
 
-  assign sample1 = tag[1].well[0] ? held_sample : sample_data[15:0];
+  assign sample2 = tag[2].well[0] ? held_sample : sample_data[15:0];
 
-  well_t              state2;
-  logic [STATE_W:0]   commit2;
-  logic [7:0]         x0_2, x1_2;
-  logic [FRAME_W-1:0] frame_number2;
+  well_t              state3;
+  logic [STATE_W:0]   commit3;
+  logic [7:0]         x0_3, x1_3;
+  logic [FRAME_W-1:0] frame_number3;
 
   always_ff @(posedge clk) begin
-    state2 <= read_state;
-    commit2 <= commit_data;
-    x0_2 <= sample1[7:0];
-    x1_2 <= sample1[15:8];
-    frame_number2 <= block_first + FRAME_W'(tag[1].frame);
+    state3 <= read_state;
+    commit3 <= commit_data;
+    x0_3 <= sample2[7:0];
+    x1_3 <= sample2[15:8];
+    frame_number3 <= block_first + FRAME_W'(tag[2].frame);
   end
 
-  // stage 2: pulse decisions
+  // stage 3: pulse decisions
   logic               is_dye, is_steady, continues;
   logic [1:0]         dye;
   logic [2:0]         position;
-  well_t              next2;
-  logic               record2;
-  logic [FRAME_W-1:0] record_start2;
-  logic [11:0]        record_end2;
-  logic [1:0]         record_label2;
-  logic [15:0]        record_sum0_2, record_sum1_2;
-  logic [3:0]         record_flags2;
-  logic signed [17:0] offset0_2, offset1_2;
+  well_t              next3;
+  logic               record3;
+  logic [FRAME_W-1:0] record_start3;
+  logic [11:0]        record_end3;
+  logic [1:0]         record_label3;
+  logic [15:0]        record_sum0_3, record_sum1_3;
+  logic [3:0]         record_flags3;
+  logic signed [17:0] offset0_3, offset1_3;
 
   always_comb begin
-    is_dye = !commit2[STATE_W] && commit2[STATE_W-1:0] >= STATE_W'(N_BASE_STATES);
-    is_steady = commit2 == (STATE_W+1)'(ST_B3);
+    is_dye = !commit3[STATE_W] && commit3[STATE_W-1:0] >= STATE_W'(N_BASE_STATES);
+    is_steady = commit3 == (STATE_W+1)'(ST_B3);
     dye = '0;
     position = '0;
     for (int s = N_BASE_STATES; s < N_STATES; s++)
-      if (commit2[STATE_W-1:0] == STATE_W'(s)) begin
+      if (commit3[STATE_W-1:0] == STATE_W'(s)) begin
         dye = 2'((s - N_BASE_STATES) / CHAIN_LEN);
         position = 3'((s - N_BASE_STATES) % CHAIN_LEN + 1);
       end
 
-    next2 = state2;
-    next2.kill = 1'b0;
-    record2 = 1'b0;
-    record_start2 = state2.start;
-    record_end2 = frame_number2[11:0];
-    record_label2 = state2.label;
-    record_sum0_2 = state2.sum0;
-    record_sum1_2 = state2.sum1;
-    record_flags2 = '0;
-    record_flags2[REC_FLAG_FAULT] = state2.fault || group_fault;
+    next3 = state3;
+    next3.kill = 1'b0;
+    record3 = 1'b0;
+    record_start3 = state3.start;
+    record_end3 = frame_number3[11:0];
+    record_label3 = state3.label;
+    record_sum0_3 = state3.sum0;
+    record_sum1_3 = state3.sum1;
+    record_flags3 = '0;
+    record_flags3[REC_FLAG_FAULT] = state3.fault || group_fault;
 
     // overrun closes the pulse carried from a skipped block
-    if (tag[2].frame == 7'd0 && state2.kill) begin
-      record2 = 1'b1;
-      record_end2 = block_first[11:0];
-      record_flags2[REC_FLAG_OVERRUN] = 1'b1;
-      record_flags2[REC_FLAG_TRUNCATED] = 1'b1;
-      next2.open = 1'b0;
+    if (tag[3].frame == 7'd0 && state3.kill) begin
+      record3 = 1'b1;
+      record_end3 = block_first[11:0];
+      record_flags3[REC_FLAG_OVERRUN] = 1'b1;
+      record_flags3[REC_FLAG_TRUNCATED] = 1'b1;
+      next3.open = 1'b0;
     end
 
-    continues = next2.open && is_dye && state2.label == dye && !state2.prev[STATE_W]
-                && (position >= 3'd2 && state2.prev == commit2 - 1'b1
-                    || position == 3'(CHAIN_LEN) && state2.prev == commit2);
+    continues = next3.open && is_dye && state3.label == dye && !state3.prev[STATE_W]
+                && (position >= 3'd2 && state3.prev == commit3 - 1'b1
+                    || position == 3'(CHAIN_LEN) && state3.prev == commit3);
 
-    if (next2.open && !continues) begin
-      record2 = 1'b1;
-      record_flags2[REC_FLAG_TRUNCATED] = state2.truncated || commit2[STATE_W];
-      next2.open = 1'b0;
+    if (next3.open && !continues) begin
+      record3 = 1'b1;
+      record_flags3[REC_FLAG_TRUNCATED] = state3.truncated || commit3[STATE_W];
+      next3.open = 1'b0;
     end
 
     if (is_dye && !continues) begin
-      next2.open = 1'b1;
-      next2.label = dye;
-      next2.start = frame_number2;
-      next2.sum0 = '0;
-      next2.sum1 = '0;
-      next2.truncated = state2.prev[STATE_W];
-      next2.fault = 1'b0;
-      next2.continued = 1'b0;
-      next2.early = 1'b0;
+      next3.open = 1'b1;
+      next3.label = dye;
+      next3.start = frame_number3;
+      next3.sum0 = '0;
+      next3.sum1 = '0;
+      next3.truncated = state3.prev[STATE_W];
+      next3.fault = 1'b0;
+      next3.continued = 1'b0;
+      next3.early = 1'b0;
     end
 
     if (is_dye) begin
-      next2.sum0 = add_saturate(next2.sum0, x0_2);
-      next2.sum1 = add_saturate(next2.sum1, x1_2);
+      next3.sum0 = add_saturate(next3.sum0, x0_3);
+      next3.sum1 = add_saturate(next3.sum1, x1_3);
     end
 
-    next2.prev = commit2;
+    next3.prev = commit3;
 
     // end of block: segment of a long pulse, then the fault of this block
-    if (tag[2].frame == 7'(BLOCK_COMMIT - 1)) begin
-      if (next2.open && next2.early) begin
-        record2 = 1'b1;
-        record_start2 = next2.start;
-        record_end2 = block_next[11:0];
-        record_sum0_2 = next2.sum0;
-        record_sum1_2 = next2.sum1;
-        record_flags2[REC_FLAG_CONTINUATION] = 1'b1;
-        record_flags2[REC_FLAG_TRUNCATED] = next2.truncated;
-        record_flags2[REC_FLAG_FAULT] = next2.fault || group_fault;
-        next2.start = block_next;
-        next2.sum0 = '0;
-        next2.sum1 = '0;
-        next2.truncated = 1'b0;
-        next2.continued = 1'b1;
-        next2.early = 1'b0;
+    if (tag[3].frame == 7'(BLOCK_COMMIT - 1)) begin
+      if (next3.open && next3.early) begin
+        record3 = 1'b1;
+        record_start3 = next3.start;
+        record_end3 = block_next[11:0];
+        record_sum0_3 = next3.sum0;
+        record_sum1_3 = next3.sum1;
+        record_flags3[REC_FLAG_CONTINUATION] = 1'b1;
+        record_flags3[REC_FLAG_TRUNCATED] = next3.truncated;
+        record_flags3[REC_FLAG_FAULT] = next3.fault || group_fault;
+        next3.start = block_next;
+        next3.sum0 = '0;
+        next3.sum1 = '0;
+        next3.truncated = 1'b0;
+        next3.continued = 1'b1;
+        next3.early = 1'b0;
       end
-      if (next2.open)
-        next2.fault = group_fault;
+      if (next3.open)
+        next3.fault = group_fault;
     end
 
-    offset0_2 = $signed({2'b00, x0_2, 8'd0}) - $signed({2'b00, state2.base0});
-    offset1_2 = $signed({2'b00, x1_2, 8'd0}) - $signed({2'b00, state2.base1});
+    offset0_3 = $signed({2'b00, x0_3, 8'd0}) - $signed({2'b00, state3.base0});
+    offset1_3 = $signed({2'b00, x1_3, 8'd0}) - $signed({2'b00, state3.base1});
   end
 
-  // stage 3: push the record, update the baseline, start the gain estimate
+  // stage 4: push the record, update the baseline, start the gain estimate
   // A pulse carried in at the block start and closed at frame 0 has no width left, so
   // it gives no record.
-  well_t              state3;
-  logic               dye3, steady3;
-  logic [1:0]         dye_index3;
-  logic signed [17:0] offset0_3, offset1_3;
+  well_t              state4;
+  logic               dye4, steady4;
+  logic [1:0]         dye_index4;
+  logic signed [17:0] offset0_4, offset1_4;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       push <= 1'b0;
     else
-      push <= valid_pipe[2] && record2 && record_end2 != record_start2[11:0];
+      push <= valid_pipe[3] && record3 && record_end3 != record_start3[11:0];
 
   always_ff @(posedge clk) begin
-    push_well <= group_first_well + WELL_INDEX_W'(tag[2].well);
-    push_start <= record_start2;
-    push_width <= record_end2 - record_start2[11:0];
-    push_label <= record_label2;
-    push_sum0 <= record_sum0_2;
-    push_sum1 <= record_sum1_2;
-    push_base0 <= state2.base0;
-    push_base1 <= state2.base1;
-    push_flags <= record_flags2;
+    push_well <= group_first_well + WELL_INDEX_W'(tag[3].well);
+    push_start <= record_start3;
+    push_width <= record_end3 - record_start3[11:0];
+    push_label <= record_label3;
+    push_sum0 <= record_sum0_3;
+    push_sum1 <= record_sum1_3;
+    push_base0 <= state3.base0;
+    push_base1 <= state3.base1;
+    push_flags <= record_flags3;
 
-    state3 <= next2;
-    dye3 <= is_dye;
-    steady3 <= is_steady;
-    dye_index3 <= dye;
-    offset0_3 <= offset0_2;
-    offset1_3 <= offset1_2;
+    state4 <= next3;
+    dye4 <= is_dye;
+    steady4 <= is_steady;
+    dye_index4 <= dye;
+    offset0_4 <= offset0_3;
+    offset1_4 <= offset1_3;
   end
 
   function automatic logic [15:0] track(input logic [15:0] value, input logic signed [17:0] offset,
@@ -437,87 +437,87 @@ module det_pulse
     return total[15:0];
   endfunction
 
-  well_t              state4;
-  logic               dye4;
-  logic signed [34:0] project0_4, project1_4;
-
-  always_ff @(posedge clk) begin
-    state4 <= state3;
-    if (steady3) begin
-      state4.base0 <= track(state3.base0, offset0_3, group_baseline_shift);
-      state4.base1 <= track(state3.base1, offset1_3, group_baseline_shift);
-    end
-    dye4 <= dye3;
-    project0_4 <= offset0_3 * $signed({1'b0, group_mu[dye_index3][0]});
-    project1_4 <= offset1_3 * $signed({1'b0, group_mu[dye_index3][1]});
-  end
-
-  // stage 4: projection onto the dye direction
   well_t              state5;
   logic               dye5;
-  logic signed [17:0] ratio5;
-  logic [1:0]         dye_index4, dye_index5;
+  logic signed [34:0] project0_5, project1_5;
+
+  always_ff @(posedge clk) begin
+    state5 <= state4;
+    if (steady4) begin
+      state5.base0 <= track(state4.base0, offset0_4, group_baseline_shift);
+      state5.base1 <= track(state4.base1, offset1_4, group_baseline_shift);
+    end
+    dye5 <= dye4;
+    project0_5 <= offset0_4 * $signed({1'b0, group_mu[dye_index4][0]});
+    project1_5 <= offset1_4 * $signed({1'b0, group_mu[dye_index4][1]});
+  end
+
+  // stage 5: projection onto the dye direction
+  well_t              state6;
+  logic               dye6;
+  logic signed [17:0] ratio6;
+  logic [1:0]         dye_index5, dye_index6;
   /* verilator lint_off UNUSEDSIGNAL */
   // The low 16 bits fall away in the scaling shift.
   logic signed [35:0] projection;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign projection = 36'(project0_4) + 36'(project1_4);
+  assign projection = 36'(project0_5) + 36'(project1_5);
 
   always_ff @(posedge clk) begin
-    dye_index4 <= dye_index3;
     dye_index5 <= dye_index4;
-    state5 <= state4;
-    dye5 <= dye4;
-    if ($signed(projection[35:16]) > 20'sd131071)
-      ratio5 <= 18'sd131071;
-    else if ($signed(projection[35:16]) < -20'sd131072)
-      ratio5 <= -18'sd131072;
-    else
-      ratio5 <= projection[33:16];
-  end
-
-  // stage 5: scale by the inverse norm
-  well_t              state6;
-  logic               dye6;
-  logic signed [35:0] scaled6;
-
-  always_ff @(posedge clk) begin
+    dye_index6 <= dye_index5;
     state6 <= state5;
     dye6 <= dye5;
-    scaled6 <= ratio5 * $signed({1'b0, group_invnorm[dye_index5]});
+    if ($signed(projection[35:16]) > 20'sd131071)
+      ratio6 <= 18'sd131071;
+    else if ($signed(projection[35:16]) < -20'sd131072)
+      ratio6 <= -18'sd131072;
+    else
+      ratio6 <= projection[33:16];
   end
 
-  // stage 6: observed gain
+  // stage 6: scale by the inverse norm
   well_t              state7;
   logic               dye7;
-  logic [15:0]        observed7;
+  logic signed [35:0] scaled7;
 
   always_ff @(posedge clk) begin
     state7 <= state6;
     dye7 <= dye6;
-    if (scaled6 < 0)
-      observed7 <= '0;
-    else if (scaled6[35:12] > 24'd65535)
-      observed7 <= 16'hffff;
-    else
-      observed7 <= scaled6[27:12];
+    scaled7 <= ratio6 * $signed({1'b0, group_invnorm[dye_index6]});
   end
 
-  // stage 7: track the gain and close the loop
+  // stage 7: observed gain
+  well_t              state8;
+  logic               dye8;
+  logic [15:0]        observed8;
+
+  always_ff @(posedge clk) begin
+    state8 <= state7;
+    dye8 <= dye7;
+    if (scaled7 < 0)
+      observed8 <= '0;
+    else if (scaled7[35:12] > 24'd65535)
+      observed8 <= 16'hffff;
+    else
+      observed8 <= scaled7[27:12];
+  end
+
+  // stage 8: track the gain and close the loop
   well_t              write_state;
   logic signed [17:0] gain_step;
 
   always_comb begin
-    gain_step = $signed({2'b00, observed7}) - $signed({2'b00, state7.gain});
-    write_state = state7;
-    if (dye7)
-      write_state.gain = track(state7.gain, gain_step, group_gain_shift);
+    gain_step = $signed({2'b00, observed8}) - $signed({2'b00, state8.gain});
+    write_state = state8;
+    if (dye8)
+      write_state.gain = track(state8.gain, gain_step, group_gain_shift);
   end
 
   always_ff @(posedge clk)
-    if (init_valid && init_index[1:0] == 2'd3)
-      state_mem[init_index[5:2]] <= init_state;
+    if (init_valid[1] && init_index[1][1:0] == 2'd3)
+      state_mem[init_index[1][5:2]] <= init_state;
     else if (valid_pipe[LAST])
       state_mem[tag[LAST].well] <= write_state;
 

@@ -75,38 +75,49 @@ module det_record
       count <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
     end
 
-  // restoring division of both channels, one quotient bit per cycle
+  // restoring division of both channels, two quotient bits per cycle
   typedef enum logic [1:0] {IDLE, DIVIDE, FINISH} phase_e;
 
   phase_e             phase;
   pulse_t             head;
   closing_t           pulse;
-  logic [4:0]         bit_count;
+  logic [3:0]         step_count;
   logic [QUOT_W-1:0]  quot0, quot1;
   logic [11:0]        rem0, rem1;
-  logic [12:0]        trial0, trial1;
+
+  function automatic logic [13:0] divide_step(input logic [11:0] rem, input logic [1:0] bits,
+                                              input logic [11:0] divisor);
+    logic [12:0] trial;
+    logic [11:0] partial;
+    logic        high, low;
+    trial = {rem, bits[1]};
+    high = trial >= {1'b0, divisor};
+    partial = high ? 12'(trial - {1'b0, divisor}) : trial[11:0];
+    trial = {partial, bits[0]};
+    low = trial >= {1'b0, divisor};
+    partial = low ? 12'(trial - {1'b0, divisor}) : trial[11:0];
+    return {high, low, partial};
+  endfunction
 
   assign head = queue[read_ptr];
   assign pop = phase == IDLE && count != '0;
-  assign trial0 = {rem0, quot0[QUOT_W-1]};
-  assign trial1 = {rem1, quot1[QUOT_W-1]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase <= IDLE;
-      bit_count <= '0;
+      step_count <= '0;
     end else begin
       case (phase)
         IDLE:
           if (pop) begin
             phase <= DIVIDE;
-            bit_count <= 5'(QUOT_W - 1);
+            step_count <= 4'(QUOT_W / 2 - 1);
           end
         DIVIDE:
-          if (bit_count == '0)
+          if (step_count == '0)
             phase <= FINISH;
           else
-            bit_count <= bit_count - 5'd1;
+            step_count <= step_count - 4'd1;
         FINISH:
           if (!rec_valid || rec_ready)
             phase <= IDLE;
@@ -114,6 +125,11 @@ module det_record
           phase <= IDLE;
       endcase
     end
+
+  logic [13:0] step0, step1;
+
+  assign step0 = divide_step(rem0, quot0[QUOT_W-1 -: 2], pulse.width);
+  assign step1 = divide_step(rem1, quot1[QUOT_W-1 -: 2], pulse.width);
 
   always_ff @(posedge clk)
     case (phase)
@@ -126,20 +142,10 @@ module det_record
         rem1 <= '0;
       end
       DIVIDE: begin
-        if (trial0 >= {1'b0, pulse.width}) begin
-          rem0 <= 12'(trial0 - {1'b0, pulse.width});
-          quot0 <= {quot0[QUOT_W-2:0], 1'b1};
-        end else begin
-          rem0 <= trial0[11:0];
-          quot0 <= {quot0[QUOT_W-2:0], 1'b0};
-        end
-        if (trial1 >= {1'b0, pulse.width}) begin
-          rem1 <= 12'(trial1 - {1'b0, pulse.width});
-          quot1 <= {quot1[QUOT_W-2:0], 1'b1};
-        end else begin
-          rem1 <= trial1[11:0];
-          quot1 <= {quot1[QUOT_W-2:0], 1'b0};
-        end
+        quot0 <= {quot0[QUOT_W-3:0], step0[13:12]};
+        quot1 <= {quot1[QUOT_W-3:0], step1[13:12]};
+        rem0 <= step0[11:0];
+        rem1 <= step1[11:0];
       end
       default: ;
     endcase

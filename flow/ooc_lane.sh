@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Detector lane out-of-context build
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/lane
+mkdir -p "$out"
+
+echo "lint: verilator"
+verilator --lint-only -Wall flow/ooc_lane.vlt rtl/pkg/pc_pkg.sv rtl/detector/*.sv --top-module det_lane
+
+echo "lint and synthesis: yosys read_slang, synth_ecp5"
+yosys -q -l "$out/synth.log" \
+  -p "read_slang rtl/pkg/pc_pkg.sv rtl/detector/*.sv; synth_ecp5 -top det_lane -json $out/lane.json; stat"
+
+echo "place and route: nextpnr-ecp5 out of context at ${LANE_FREQ:=117} MHz, seed ${LANE_SEED:=1}"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --json "$out/lane.json" --freq "$LANE_FREQ" --placer static --seed "$LANE_SEED" \
+  --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1 || true
+
+echo "result:"
+grep -E "Max frequency for clock|DP16KD:|MULT18X18D:|TRELLIS_COMB:|TRELLIS_FF:" "$out/pnr.log" | tail -5
+grep -q "Max frequency for clock 'clk'" "$out/pnr.log" || { echo "no timing result in $out/pnr.log"; exit 1; }
