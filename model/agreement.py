@@ -151,11 +151,11 @@ def report(results, wells, blocks, seed):
 
 def sweep(wells, blocks, seed):
     """Agreement against cost scale and widths, printed as a table."""
-    settings = [(scale, EMIT_W, TRANS_W, METRIC_W) for scale in (4, 8, 16, 32, 64)]
+    settings = [(scale, EMIT_W, TRANS_W, METRIC_W) for scale in (4, 8, 12, 16, 20, 24, 32, 64)]
     settings += [(COST_SCALE, 8, TRANS_W, METRIC_W), (COST_SCALE, 9, TRANS_W, METRIC_W),
-                 (COST_SCALE, 11, TRANS_W, METRIC_W), (COST_SCALE, EMIT_W, 8, METRIC_W),
-                 (COST_SCALE, EMIT_W, TRANS_W, 11), (COST_SCALE, EMIT_W, TRANS_W, 12),
-                 (COST_SCALE, EMIT_W, TRANS_W, 13)]
+                 (COST_SCALE, 11, TRANS_W, METRIC_W), (COST_SCALE, EMIT_W, 7, METRIC_W),
+                 (COST_SCALE, EMIT_W, 8, METRIC_W), (COST_SCALE, EMIT_W, TRANS_W, 10),
+                 (COST_SCALE, EMIT_W, TRANS_W, 11), (COST_SCALE, EMIT_W, TRANS_W, 12)]
     frames = BLOCK_COMMIT * blocks + BLOCK_FRAMES - BLOCK_COMMIT
     traces = {snr: generate(snr, wells, frames, seed) for snr in SNR_LEVELS}
     print("scale  emit_w  trans_w  metric_w  " + "  ".join(f"{snr:>8}" for snr in SNR_LEVELS), flush=True)
@@ -167,13 +167,16 @@ def sweep(wells, blocks, seed):
         print(f"{scale:5g}  {emit_w:6}  {trans_w:7}  {metric_w:8}  " + "  ".join(figures), flush=True)
 
     # low level over seeds, with the baseline update as specified and rounded
-    print("seed  low as specified  low with rounded baseline update", flush=True)
+    print("seed  " + "  ".join(f"scale {scale:g}{' rounded' if rounded else ''}".rjust(18)
+                               for scale in (16, 32) for rounded in (False, True)), flush=True)
     for other in range(seed, seed + 5):
         low = generate("low", wells, frames, other)
-        plain = run_level("low", wells, blocks, other, traces=low)
-        rounded = run_level("low", wells, blocks, other, traces=low, round_baseline=True)
-        print(f"{other:4}  {100 * plain['agreement']:7.3f}% ({len(plain['rows'])} rows)  "
-              f"{100 * rounded['agreement']:7.3f}% ({len(rounded['rows'])} rows)", flush=True)
+        figures = []
+        for scale in (16, 32):
+            for rounded in (False, True):
+                result = run_level("low", wells, blocks, other, scale=scale, traces=low, round_baseline=rounded)
+                figures.append(f"{100 * result['agreement']:7.3f}% ({len(result['rows']):2} rows)".rjust(18))
+        print(f"{other:4}  " + "  ".join(figures), flush=True)
 
 
 def main(argv=None):

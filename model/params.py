@@ -21,7 +21,7 @@ SIGNATURES = np.array([[1.00, 0.10],
                        [0.10, 1.00],
                        [0.05, 0.50]])
 SNR_LEVELS = {"low": 6.0, "mid": 10.0, "high": 16.0}
-COST_SCALE = 32.0
+COST_SCALE = 16.0
 
 
 @dataclass
