@@ -64,7 +64,7 @@ Mid-traffic reset               ``in_ready``, ``rec_valid`` and ``ctx_valid`` lo
                                 cycle of reset, then a fresh stream offered from the first
                                 cycle after release and compared in full
 Rate                            with no gaps and no backpressure, no more than 2,200 cycles
-                                between group headers in steady state
+                                per group in steady state
 ==============================  ===========================================================
 
 The block of a record is not in the record. The bench derives it from the end
@@ -73,8 +73,10 @@ continuation segment, which ends the block in which it is sent. On the model's
 own vectors this rule gave the block that the model recorded for all 2,508
 records of three test sets.
 
-The steady-state rate is taken from the acceptance cycle of each group's first
-header word, from the third group to the last.
+The steady-state rate is the mean interval between the acceptance cycles of
+successive group headers over the later half of the run. The earlier half is
+left out because the lane takes its first two groups at the input rate (1,096
+cycles each) before its decoding sets the pace.
 
 On a mismatch the bench prints up to six missing and six extra records decoded
 into well, start, width, label, amplitudes (in 1/256), flags (``F`` fault,

@@ -538,9 +538,15 @@ class Bench {
         top_->rst_n = 1;
     }
 
+    // Average the later half of the header intervals, because the lane
+    // takes its first groups faster than it decodes them.
     double cycles_per_group() const {
-        if (header_cycles_.size() < 5) return -1;
-        size_t first = 2, last = header_cycles_.size() - 1;
+        if (header_cycles_.size() < 8) return -1;
+        printf("throughput: header intervals");
+        for (size_t i = 1; i < header_cycles_.size() && i <= 24; ++i)
+            printf(" %lld", header_cycles_[i] - header_cycles_[i - 1]);
+        printf("\n");
+        size_t first = header_cycles_.size() / 2, last = header_cycles_.size() - 1;
         return static_cast<double>(header_cycles_[last] - header_cycles_[first]) / (last - first);
     }
 
