@@ -27,7 +27,10 @@ module frame_cond #(
   // local register bus
   input  logic               lb_req,
   input  logic               lb_we,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the table decodes bits 15:10 and COL_W low bits
   input  logic [15:0]        lb_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   // offset words use bits 27:16 and 11:0 only
   input  logic [31:0]        lb_wdata,
@@ -79,30 +82,49 @@ module frame_cond #(
   end
 
   // column offset table, ch0 in bits 11:0 and ch1 in bits 23:12
-  logic [23:0] offset_ram [1 << COL_W];
-  logic [23:0] offset_word;
-  logic [23:0] offset_bus;
-  logic [23:0] offset_late;
-  logic [23:0] raw_held;
-  logic [23:0] raw_late;
+  // Bus reads use the well read port in a cycle without a well, which keeps the
+  // table in one simple dual-port EBR.
+  logic [23:0]      offset_ram [1 << COL_W];
+  logic [23:0]      offset_word;
+  logic [23:0]      offset_late;
+  logic [23:0]      raw_held;
+  logic [23:0]      raw_late;
+  logic             table_hit;
+  logic             table_pending;
+  logic             table_issue;
+  logic [1:0]       table_done;
+  logic [COL_W-1:0] table_addr;
+
+  assign table_hit   = lb_addr[15:10] == 6'b000001;
+  assign table_issue = table_pending && !raw_valid;
 
   // Register the table output once more, because the EBR clock-to-output time
   // alone takes most of a 200 MHz period.
   always_ff @(posedge clk) begin
-    offset_word <= offset_ram[raw_col];
+    offset_word <= offset_ram[table_issue ? table_addr : raw_col];
     offset_late <= offset_word;
     raw_held    <= raw_data;
     raw_late    <= raw_held;
   end
 
-  logic       ram_write;
-  logic [COL_W-1:0] ram_addr;
-  assign ram_write = lb_req && lb_we && lb_addr[15:10] == 6'b000001;
-  assign ram_addr  = lb_addr[COL_W-1:0];
-
   always_ff @(posedge clk) begin
-    if (ram_write) offset_ram[ram_addr] <= {lb_wdata[27:16], lb_wdata[11:0]};
-    offset_bus <= offset_ram[ram_addr];
+    if (lb_req && lb_we && table_hit) offset_ram[lb_addr[COL_W-1:0]] <= {lb_wdata[27:16], lb_wdata[11:0]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      table_pending <= 1'b0;
+      table_addr    <= '0;
+      table_done    <= '0;
+    end else begin
+      if (lb_req && !lb_we && table_hit) begin
+        table_pending <= 1'b1;
+        table_addr    <= lb_addr[COL_W-1:0];
+      end else if (table_issue) begin
+        table_pending <= 1'b0;
+      end
+      table_done <= {table_done[0], table_issue};
+    end
   end
 
   // subtract offsets
@@ -116,7 +138,8 @@ module frame_cond #(
   // capture settings at the open mark and apply them where each is used
   logic signed [15:0] next_k00, next_k01, next_k10, next_k11;
   logic signed [15:0] gain00, gain01, gain10, gain11;
-  logic [4:0]         next_shift, round_shift, final_shift;
+  logic [4:0]         next_shift, final_shift;
+  logic [31:0]        next_half, round_half;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -125,11 +148,12 @@ module frame_cond #(
       next_k10    <= '0;
       next_k11    <= '0;
       next_shift  <= 5'd18;
+      next_half   <= 32'd1 << 17;
       gain00      <= '0;
       gain01      <= '0;
       gain10      <= '0;
       gain11      <= '0;
-      round_shift <= 5'd18;
+      round_half  <= 32'd1 << 17;
       final_shift <= 5'd18;
     end else begin
       if (raw_open) begin
@@ -138,6 +162,7 @@ module frame_cond #(
         next_k10   <= k10;
         next_k11   <= k11;
         next_shift <= scale_shift;
+        next_half  <= (scale_shift == 5'd0) ? 32'd0 : 32'd1 << (scale_shift - 5'd1);
       end
       if (beat[2].open) begin
         gain00 <= next_k00;
@@ -145,7 +170,7 @@ module frame_cond #(
         gain10 <= next_k10;
         gain11 <= next_k11;
       end
-      if (beat[4].open) round_shift <= next_shift;
+      if (beat[4].open) round_half  <= next_half;
       if (beat[5].open) final_shift <= next_shift;
     end
   end
@@ -173,13 +198,10 @@ module frame_cond #(
   endfunction
 
   always_ff @(posedge clk) begin
-    logic [31:0] half;
-    half = (round_shift == 5'd0) ? 32'd0 : 32'd1 << (round_shift - 5'd1);
-
     sum0     <= 32'(product00) + 32'(product01);
     sum1     <= 32'(product10) + 32'(product11);
-    rounded0 <= sum0 + $signed(half);
-    rounded1 <= sum1 + $signed(half);
+    rounded0 <= sum0 + $signed(round_half);
+    rounded1 <= sum1 + $signed(round_half);
     shifted0 <= rounded0 >>> final_shift;
     shifted1 <= rounded1 >>> final_shift;
     out0     <= clamp8(shifted0);
@@ -311,47 +333,31 @@ module frame_cond #(
   end
 
   // register reads
-  // Table reads take one more cycle than register reads would need, because the
-  // EBR output is registered again before the read mux.
-  logic        lb_pending;
-  logic        lb_late;
-  logic [23:0] offset_bus_late;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // registers decode bits 3:0, the table bits 15:10
-  logic [15:0] lb_addr_held;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic lb_pending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lb_pending   <= 1'b0;
-      lb_late      <= 1'b0;
-      offset_bus_late <= '0;
-      lb_addr_held <= '0;
-      lb_ack       <= 1'b0;
-      lb_rdata     <= '0;
+      lb_pending <= 1'b0;
+      lb_ack     <= 1'b0;
+      lb_rdata   <= '0;
     end else begin
-      lb_pending      <= lb_req;
-      lb_late         <= lb_pending;
-      lb_ack          <= lb_late;
-      offset_bus_late <= offset_bus;
-      if (lb_req) lb_addr_held <= lb_addr;
+      lb_pending <= lb_req && (lb_we || !table_hit);
+      lb_ack     <= lb_pending || table_done[1];
 
-      if (lb_late) begin
-        if (lb_addr_held[15:10] == 6'b000001) begin
-          lb_rdata <= {4'd0, offset_bus_late[23:12], 4'd0, offset_bus_late[11:0]};
-        end else begin
-          case (lb_addr_held[3:0])
-            4'h0:    lb_rdata <= {16'd0, frames_started};
-            4'h1:    lb_rdata <= {16'd0, frames_ended};
-            4'h2:    lb_rdata <= {16'd0, frames_aborted};
-            4'h3:    lb_rdata <= {16'd0, frames_skipped};
-            4'h4:    lb_rdata <= {16'd0, overflow_count};
-            4'h5:    lb_rdata <= {gain01, gain00};
-            4'h6:    lb_rdata <= {gain11, gain10};
-            4'h7:    lb_rdata <= {27'd0, final_shift};
-            default: lb_rdata <= '0;
-          endcase
-        end
+      if (table_done[1]) begin
+        lb_rdata <= {4'd0, offset_late[23:12], 4'd0, offset_late[11:0]};
+      end else if (lb_req) begin
+        case (lb_addr[3:0])
+          4'h0:    lb_rdata <= {16'd0, frames_started};
+          4'h1:    lb_rdata <= {16'd0, frames_ended};
+          4'h2:    lb_rdata <= {16'd0, frames_aborted};
+          4'h3:    lb_rdata <= {16'd0, frames_skipped};
+          4'h4:    lb_rdata <= {16'd0, overflow_count};
+          4'h5:    lb_rdata <= {gain01, gain00};
+          4'h6:    lb_rdata <= {gain11, gain10};
+          4'h7:    lb_rdata <= {27'd0, final_shift};
+          default: lb_rdata <= '0;
+        endcase
       end
     end
   end

@@ -73,7 +73,7 @@ module sensor_rx #(
 
   // slot phase
   logic [1:0] phase;
-  logic [3:0] tick;
+  logic [4:0] tick;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -81,7 +81,7 @@ module sensor_rx #(
       tick  <= '0;
     end else begin
       phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-      tick  <= {tick[2:0], phase == 2'd2};
+      tick  <= {tick[3:0], phase == 2'd2};
     end
   end
 
@@ -148,7 +148,11 @@ module sensor_rx #(
   logic [LANES-1:0][2:0]  depth;
   logic [LANES-1:0][11:0] extracted;
   logic [LANES-1:0][4:0][11:0] word_delay;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the sync lane is decoded from the word delay directly
   logic [LANES-1:0][11:0] lane_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   code_data, code_fs, code_ls, code_idle;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -167,6 +171,14 @@ module sensor_rx #(
       if (tick[0]) extracted[l] <= history[l][{1'b0, select[l]} +: 12];
       if (tick[1]) word_delay[l] <= {word_delay[l][3:0], extracted[l]};
       if (tick[2]) lane_word[l] <= word_delay[l][depth[l]];
+    end
+
+    // decode the sync code a cycle ahead of the frame sequencer
+    if (tick[2]) begin
+      code_data <= word_delay[SYNC][depth[SYNC]] == CODE_DATA;
+      code_fs   <= word_delay[SYNC][depth[SYNC]] == CODE_FS;
+      code_ls   <= word_delay[SYNC][depth[SYNC]] == CODE_LS;
+      code_idle <= word_delay[SYNC][depth[SYNC]] == CODE_IDLE;
     end
   end
 
@@ -209,16 +221,20 @@ module sensor_rx #(
   logic [COL_W-1:0]              col;
   logic [WELL_W-1:0]             well;
 
-  // sync code checks
+  // check the sync code a cycle before the sequencer acts on it
   logic slot_fault;
 
-  always_comb begin
-    case (state)
-      ST_LINE: slot_fault = lane_word[SYNC] != CODE_DATA;
-      ST_GAP:  slot_fault = lane_word[SYNC] != CODE_LS && lane_word[SYNC] != CODE_IDLE;
-      ST_WAIT: slot_fault = strict && lane_word[SYNC] != CODE_FS && lane_word[SYNC] != CODE_IDLE;
-      default: slot_fault = 1'b0;
-    endcase
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_fault <= 1'b0;
+    end else if (tick[3]) begin
+      case (state)
+        ST_LINE: slot_fault <= !code_data;
+        ST_GAP:  slot_fault <= !code_ls && !code_idle;
+        ST_WAIT: slot_fault <= strict && !code_fs && !code_idle;
+        default: slot_fault <= 1'b0;
+      endcase
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -240,7 +256,6 @@ module sensor_rx #(
       slot_count    <= '0;
       row           <= '0;
       strict        <= 1'b0;
-      slot_wells    <= '0;
       emit          <= '0;
       emit_last     <= 1'b0;
       open_pending  <= 1'b0;
@@ -344,12 +359,9 @@ module sensor_rx #(
 
         // frame sequence on the aligned sync lane
         ST_WAIT, ST_GAP, ST_LINE: begin
-          if (tick[3]) begin
+          if (tick[4]) begin
             if (state == ST_LINE) begin
               if (!slot_fault) begin
-                slot_wells <= {{lane_word[5], lane_word[4]},
-                               {lane_word[3], lane_word[2]},
-                               {lane_word[1], lane_word[0]}};
                 emit       <= 3'b001;
                 emit_last  <= 1'b0;
                 if (slot_count == ($clog2(LINE_SLOTS))'(LINE_SLOTS - 1)) begin
@@ -365,11 +377,11 @@ module sensor_rx #(
                 end
               end
             end else if (state == ST_GAP) begin
-              if (lane_word[SYNC] == CODE_LS) begin
+              if (code_ls) begin
                 row   <= row + 1'b1;
                 state <= ST_LINE;
               end
-            end else if (lane_word[SYNC] == CODE_FS) begin
+            end else if (code_fs) begin
               row          <= '0;
               slot_count   <= '0;
               state        <= ST_LINE;
@@ -392,6 +404,11 @@ module sensor_rx #(
       endcase
     end
   end
+
+  // hold the wells of each slot
+  always_ff @(posedge clk)
+    if (tick[4]) slot_wells <= {{lane_word[5], lane_word[4]}, {lane_word[3], lane_word[2]},
+                                {lane_word[1], lane_word[0]}};
 
   // well output, one per cycle
   logic [1:0] emit_index;

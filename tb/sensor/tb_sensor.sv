@@ -421,7 +421,7 @@ module tb_sensor;
       cond_access(1'b1, 16'h0400 + 16'(c), {4'd0, 12'(offset1[c]), 4'd0, 12'(offset0[c])}, value, latency);
     end
     cond_access(1'b0, 16'h0400 + 16'd77, '0, value, latency);
-    check(value == {4'd0, 12'(offset1[77]), 4'd0, 12'(offset0[77])} && latency == 2,
+    check(value == {4'd0, 12'(offset1[77]), 4'd0, 12'(offset0[77])} && latency == 3,
           "offset table reads back");
 
     // several frames
@@ -521,7 +521,7 @@ module tb_sensor;
         wait (sensor_rst == 1'b1);
         wait (sensor_rst == 1'b0);
         cond_access(1'b0, 16'h0001, '0, value, latency);
-        check(latency == 2 && value == 0, "sensor reset: register access right after the reset");
+        check(latency == 1 && value == 0, "sensor reset: register access right after the reset");
       end
     join_none
     for (int f = 40; f < 52; f++) send_frame(f);

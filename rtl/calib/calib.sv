@@ -1,0 +1,237 @@
+// Calibration histograms and moments
+module calib #(
+  parameter int COLS    = 384,
+  localparam int COL_W  = $clog2(COLS)
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // raw and conditioned taps
+  input  logic               raw_valid,
+  input  logic [23:0]        raw_data,
+  input  logic               raw_first,
+  input  logic               cond_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the joint histogram bins on the top seven bits of each channel
+  input  logic [15:0]        cond_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               cond_first,
+
+  // local register bus
+  input  logic               lb_req,
+  input  logic               lb_we,
+  input  logic [15:0]        lb_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the control register is written
+  input  logic [31:0]        lb_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               lb_ack,
+  output logic [31:0]        lb_rdata
+);
+
+  // run control, whole frames only
+  logic        enable;
+  logic        clear_req;
+  logic        raw_run, cond_run;
+  logic [31:0] frames;
+  logic [COL_W-1:0] col;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      raw_run  <= 1'b0;
+      cond_run <= 1'b0;
+      frames   <= '0;
+      col      <= '0;
+    end else begin
+      if (raw_valid && raw_first) begin
+        raw_run <= enable;
+        if (enable) frames <= frames + 1'b1;
+      end
+      if (cond_valid && cond_first) cond_run <= enable;
+      if (clear_req) frames <= '0;
+
+      if (raw_valid) col <= raw_first ? COL_W'(1) : (col == COL_W'(COLS - 1)) ? '0 : col + 1'b1;
+    end
+  end
+
+  logic raw_update, cond_update;
+  logic [COL_W-1:0] raw_col;
+
+  assign raw_update  = raw_valid && (raw_first ? enable : raw_run);
+  assign cond_update = cond_valid && (cond_first ? enable : cond_run);
+  assign raw_col     = raw_first ? '0 : col;
+
+  // squares for the moments
+  logic [23:0]      square0, square1;
+  logic [11:0]      sample0, sample1;
+  logic             moment_update;
+  logic [COL_W-1:0] moment_col;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      moment_update <= 1'b0;
+      moment_col    <= '0;
+      sample0       <= '0;
+      sample1       <= '0;
+      square0       <= '0;
+      square1       <= '0;
+    end else begin
+      moment_update <= raw_update;
+      moment_col    <= raw_col;
+      sample0       <= raw_data[11:0];
+      sample1       <= raw_data[23:12];
+      square0       <= raw_data[11:0] * raw_data[11:0];
+      square1       <= raw_data[23:12] * raw_data[23:12];
+    end
+  end
+
+  // tables: raw histograms, joint histogram, sums, sums of squares
+  localparam int TABLES = 7;
+
+  logic [TABLES-1:0]       read_req, read_ack, clearing;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the bus waits on read_ack alone; the widest table address is 14 bits
+  logic [TABLES-1:0]       read_busy;
+  logic [TABLES-1:0][47:0] read_data;
+  logic [15:0]             read_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw0 (
+    .clk (clk), .rst (rst),
+    .update_valid (raw_update), .update_addr (raw_data[11:0]), .update_add (32'd1),
+    .clear (clear_req), .clearing (clearing[0]),
+    .read_req (read_req[0]), .read_addr (read_addr[11:0]), .read_busy (read_busy[0]),
+    .read_ack (read_ack[0]), .read_data (read_data[0][31:0])
+  );
+
+  calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw1 (
+    .clk (clk), .rst (rst),
+    .update_valid (raw_update), .update_addr (raw_data[23:12]), .update_add (32'd1),
+    .clear (clear_req), .clearing (clearing[1]),
+    .read_req (read_req[1]), .read_addr (read_addr[11:0]), .read_busy (read_busy[1]),
+    .read_ack (read_ack[1]), .read_data (read_data[1][31:0])
+  );
+
+  calib_accum #(.ADDR_W(14), .WIDTH(32)) hist_joint (
+    .clk (clk), .rst (rst),
+    .update_valid (cond_update), .update_addr ({cond_data[15:9], cond_data[7:1]}), .update_add (32'd1),
+    .clear (clear_req), .clearing (clearing[2]),
+    .read_req (read_req[2]), .read_addr (read_addr[13:0]), .read_busy (read_busy[2]),
+    .read_ack (read_ack[2]), .read_data (read_data[2][31:0])
+  );
+
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(36)) sum0 (
+    .clk (clk), .rst (rst),
+    .update_valid (moment_update), .update_addr (moment_col), .update_add (36'(sample0)),
+    .clear (clear_req), .clearing (clearing[3]),
+    .read_req (read_req[3]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[3]),
+    .read_ack (read_ack[3]), .read_data (read_data[3][35:0])
+  );
+
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(36)) sum1 (
+    .clk (clk), .rst (rst),
+    .update_valid (moment_update), .update_addr (moment_col), .update_add (36'(sample1)),
+    .clear (clear_req), .clearing (clearing[4]),
+    .read_req (read_req[4]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[4]),
+    .read_ack (read_ack[4]), .read_data (read_data[4][35:0])
+  );
+
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(48)) squares0 (
+    .clk (clk), .rst (rst),
+    .update_valid (moment_update), .update_addr (moment_col), .update_add (48'(square0)),
+    .clear (clear_req), .clearing (clearing[5]),
+    .read_req (read_req[5]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[5]),
+    .read_ack (read_ack[5]), .read_data (read_data[5])
+  );
+
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(48)) squares1 (
+    .clk (clk), .rst (rst),
+    .update_valid (moment_update), .update_addr (moment_col), .update_add (48'(square1)),
+    .clear (clear_req), .clearing (clearing[6]),
+    .read_req (read_req[6]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[6]),
+    .read_ack (read_ack[6]), .read_data (read_data[6])
+  );
+
+  for (genvar t = 0; t < 3; t++) begin : g_narrow
+    assign read_data[t][47:32] = '0;
+  end
+  assign read_data[3][47:36] = '0;
+  assign read_data[4][47:36] = '0;
+
+  // bus decode
+  logic [2:0]  table_sel;
+  logic        table_hit;
+  logic        high_word;
+  logic [15:0] high_held;
+
+  always_comb begin
+    table_hit = 1'b1;
+    table_sel = '0;
+    read_addr = lb_addr;
+    high_word = 1'b0;
+    casez (lb_addr)
+      16'b0100_????_????_????: begin table_sel = 3'd0; read_addr = {4'd0, lb_addr[11:0]}; end
+      16'b0101_????_????_????: begin table_sel = 3'd1; read_addr = {4'd0, lb_addr[11:0]}; end
+      16'b10??_????_????_????: begin table_sel = 3'd2; read_addr = {2'd0, lb_addr[13:0]}; end
+      16'b0001_????_????_????: begin
+        table_sel = 3'd3 + {1'b0, lb_addr[2:1]};
+        read_addr = {7'd0, lb_addr[11:3]};
+        high_word = lb_addr[0];
+      end
+      default: table_hit = 1'b0;
+    endcase
+  end
+
+  logic        waiting;
+  logic [2:0]  waiting_sel;
+
+  always_comb begin
+    read_req = '0;
+    if (lb_req && !lb_we && table_hit && !high_word) read_req[table_sel] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      enable      <= 1'b0;
+      clear_req   <= 1'b0;
+      waiting     <= 1'b0;
+      waiting_sel <= '0;
+      high_held   <= '0;
+      lb_ack      <= 1'b0;
+      lb_rdata    <= '0;
+    end else begin
+      lb_ack    <= 1'b0;
+      clear_req <= 1'b0;
+
+      if (lb_req) begin
+        if (lb_we) begin
+          lb_ack <= 1'b1;
+          if (lb_addr == 16'h0000) begin
+            enable    <= lb_wdata[0];
+            clear_req <= lb_wdata[1];
+          end
+        end else if (table_hit && !high_word) begin
+          waiting     <= 1'b1;
+          waiting_sel <= table_sel;
+        end else begin
+          lb_ack <= 1'b1;
+          case (lb_addr)
+            16'h0000: lb_rdata <= {31'd0, enable};
+            16'h0001: lb_rdata <= {30'd0, |clearing, raw_run};
+            16'h0002: lb_rdata <= frames;
+            default:  lb_rdata <= high_word ? {16'd0, high_held} : 32'd0;
+          endcase
+        end
+      end
+
+      // return the low word and keep the high word for the next read
+      if (waiting && read_ack[waiting_sel]) begin
+        waiting   <= 1'b0;
+        lb_ack    <= 1'b1;
+        lb_rdata  <= read_data[waiting_sel][31:0];
+        high_held <= read_data[waiting_sel][47:32];
+      end
+    end
+  end
+
+endmodule
