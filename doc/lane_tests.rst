@@ -88,8 +88,8 @@ contexts of the well decoded field by field.
 Cases
 -----
 
-All cases run with 15% input gaps and 30% random backpressure on each output,
-except the rate case.
+Unless the table says otherwise, a case runs with 15% input gaps and 30%
+random backpressure on each output.
 
 ===============  =============================================  ===========================
 Case             Vectors                                        Must contain
@@ -106,12 +106,21 @@ restart          groups 1, 3 and 2 restarted in blocks 2, 1     an overrun recor
                  and 3
 fault            blocks 1 and 2 flagged                         a fault record
 bank_switch      bank 1 from block 2 on                         headers of both banks
+combined         low SNR, 96 wells, 5 blocks, invalid frames,     truncated, overrun and
+                 restarts, a fault and a bank switch together   fault records, both banks
+dead_block       frames 96 to 223 invalid, so block 1 has no    a truncated record
+                 valid frame
+heavy_           snr_mid with each output taken in one cycle
+backpressure     of twenty
 long_stall       snr_mid with ``rec_ready`` and ``ctx_ready``
                  low for 30,000 cycles after the first output
 rate             mid SNR, 128 wells, 2 blocks, no gaps or
                  backpressure
 reset            snr_high reset after 3,000 input words, then
                  a fresh low SNR stream of 32 wells, 3 blocks
+reset_drain      snr_high reset once all its input is taken
+                 and its outputs are still draining, then the
+                 same fresh stream
 ===============  =============================================  ===========================
 
 In the invalid case frames 94 to 99 cross the boundary between blocks 0 and

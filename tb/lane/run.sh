@@ -125,6 +125,20 @@ vectors fault fault $lanevec --snr mid --wells 64 --blocks 4 --seed 7 --fault 1,
 vectors bank_switch "bank0 bank1" $lanevec --snr mid --wells 64 --blocks 4 --seed 16 --bank1-from-block 2 &&
   bench bank_switch pass "$build/bank_switch" --seed=9 $noise
 
+# every flag at once, with a long invalid run and a bank switch
+vectors combined "truncated overrun fault bank1 restart" $lanevec --snr low --wells 96 --blocks 5 --seed 31 \
+    --invalid 0,1,2,95,96,127,128,200,201,202,203,204,205,206,207,208,209,210,287 \
+    --restart 0:1,5:4 --fault 2 --bank1-from-block 3 &&
+  bench combined pass "$build/combined" --seed=14 $noise
+
+# block 1 with no valid frame, lookahead included
+vectors dead_block truncated $lanevec --snr mid --wells 32 --blocks 3 --seed 33 \
+    --invalid "$(seq -s, 96 223)" &&
+  bench dead_block pass "$build/dead_block" --seed=15 $noise
+
+# outputs taken in one cycle of twenty
+bench heavy_backpressure pass "$build/snr_mid" --seed=16 --gap=0.15 --rec-stall=0.95 --ctx-stall=0.95
+
 # both outputs held off for 30,000 cycles
 bench long_stall pass "$build/snr_mid" --seed=10 $noise --long-stall=30000
 
@@ -135,6 +149,10 @@ vectors rate "" $lanevec --snr mid --wells 128 --blocks 2 --seed 17 &&
 # reset in mid-group, then a fresh stream from the first cycle after release
 vectors fresh "" $lanevec --snr low --wells 32 --blocks 3 --seed 18 &&
   bench reset pass "$build/snr_high" --seed=12 $noise --reset-after=3000 --fresh="$build/fresh"
+
+# reset with all input taken and the outputs still draining
+bench reset_drain pass "$build/snr_high" --seed=17 --rec-stall=0.9 --ctx-stall=0.9 \
+    --reset-after="$(wc -l < "$build/snr_high/lane_in.hex")" --fresh="$build/fresh"
 
 # planted faults in copies of the expected outputs
 plant() {
