@@ -21,7 +21,10 @@ module sdram_ctrl #(
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic        cmd_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The three low column bits are 0 for a burst of eight.
   input  logic [23:0] cmd_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        wr_ready,
   input  logic [31:0] wr_data,
   output logic        rd_valid,
@@ -73,32 +76,69 @@ module sdram_ctrl #(
     RUNNING
   } phase_e;
 
-  function automatic logic [4:0] hold_off(input logic [4:0] current, input int cycles);
-    logic [4:0] wanted;
-    wanted = 5'(cycles - 1);
-    return (current > wanted) ? current : wanted;
+  typedef enum logic [2:0] {
+    ISSUE_NONE,
+    ISSUE_CAS,
+    ISSUE_PRECHARGE,
+    ISSUE_ACTIVATE,
+    ISSUE_PRECHARGE_ALL,
+    ISSUE_REFRESH,
+    ISSUE_MODE
+  } issue_e;
+
+  // A wait counter holds the cycles still to pass before its command is
+  // legal. Its flag is set when the command may execute in the next cycle,
+  // which is when a command chosen now will execute.
+  typedef struct packed {
+    logic [3:0] count;
+    logic       ready;
+  } wait_t;
+
+  function automatic wait_t wait_start(input int cycles);
+    wait_t w;
+    w.count = 4'(cycles - 1);
+    w.ready = (cycles <= 2);
+    return w;
   endfunction
 
-  function automatic logic [4:0] count_down(input logic [4:0] current);
-    return (current != 0) ? current - 5'd1 : 5'd0;
+  function automatic wait_t wait_step(input logic [3:0] count);
+    wait_t n;
+    n.count = (count != 0) ? count - 4'd1 : 4'd0;
+    n.ready = (n.count <= 1);
+    return n;
   endfunction
 
   phase_e      phase;
   logic [15:0] init_count;
   logic [3:0]  init_refreshes_left;
 
-  request_t                  queue [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]    queue_valid;
-  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
+  request_t               queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0] queue_open;
+  logic [QUEUE_DEPTH-1:0] queue_hit;
+  logic [QUEUE_DEPTH-1:0] same_bank [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_act_ready;
+  logic [QUEUE_DEPTH-1:0] entry_pre_ready;
+  logic                   head_cas_ready;
+  logic [2:0]             queue_count;
+
+  request_t    incoming;
+  logic        incoming_valid;
 
   logic [3:0]  bank_open;
-  logic [12:0] bank_row      [4];
-  logic [4:0]  bank_act_wait [4];
-  logic [4:0]  bank_cas_wait [4];
-  logic [4:0]  bank_pre_wait [4];
-  logic [4:0]  rrd_wait;
-  logic [4:0]  bus_wait;
-  logic [4:0]  turn_wait;
+  logic [3:0][12:0] bank_row;
+  wait_t       act_wait [4];
+  wait_t       cas_wait [4];
+  wait_t       pre_wait [4];
+  wait_t       rrd_wait;
+  wait_t       bus_wait;
+  wait_t       turn_wait;
+
+  issue_e      exec;
+  logic [1:0]  exec_bank;
+  logic [12:0] exec_row;
+  logic        exec_write;
+  logic [5:0]  exec_column;
 
   logic [10:0] refresh_timer;
   logic [3:0]  refresh_debt;
@@ -107,9 +147,9 @@ module sdram_ctrl #(
   logic [31:0] buffer [BUFFER_WORDS];
   logic [4:0]  buffer_write_ptr;
   logic [4:0]  buffer_read_ptr;
-  logic [5:0]  buffer_words;
-  logic [5:0]  buffer_reserved;
-  logic [5:0]  pulls_pending;
+  logic [2:0]  pending_bursts;
+  logic [2:0]  ready_bursts;
+  logic [2:0]  held_bursts;
   logic [2:0]  burst_words_left;
   logic        write_burst;
 
@@ -128,221 +168,259 @@ module sdram_ctrl #(
 
   logic accept;
   logic accept_write;
-  assign cmd_ready    = (phase == RUNNING) && (queue_count < QUEUE_DEPTH) &&
-                        (buffer_reserved <= 6'(BUFFER_WORDS - BURST));
+  assign cmd_ready    = (phase == RUNNING) && (queue_count + 3'(incoming_valid) < 3'(QUEUE_DEPTH)) &&
+                        (held_bursts < 3'(BUFFER_WORDS / BURST));
   assign accept       = cmd_valid && cmd_ready;
   assign accept_write = accept && cmd_write;
-  assign wr_ready     = (pulls_pending != 0);
+  assign wr_ready     = (pending_bursts != 0);
   assign init_done    = (phase == RUNNING);
 
-  request_t incoming;
-  assign incoming = '{write: cmd_write, bank: cmd_addr[23:22], row: cmd_addr[21:9],
-                      column: cmd_addr[8:3]};
-
-  // Bank status of queued requests
-
-  logic [QUEUE_DEPTH-1:0] entry_hit;
-  logic [QUEUE_DEPTH-1:0] entry_needs_precharge;
-  logic [QUEUE_DEPTH-1:0] entry_needs_activate;
-  logic [QUEUE_DEPTH-1:0] entry_can_precharge;
-  logic [QUEUE_DEPTH-1:0] entry_can_activate;
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic [1:0] bank;
-      logic       older_same_bank;
-      bank = queue[i].bank;
-      older_same_bank = 1'b0;
-      for (int k = 0; k < i; k++)
-        if (queue_valid[k] && queue[k].bank == bank) older_same_bank = 1'b1;
-      entry_hit[i]             = bank_open[bank] && (bank_row[bank] == queue[i].row);
-      entry_needs_precharge[i] = queue_valid[i] && !older_same_bank && bank_open[bank] &&
-                                 !entry_hit[i];
-      entry_needs_activate[i]  = queue_valid[i] && !older_same_bank && !bank_open[bank];
-      entry_can_precharge[i]   = entry_needs_precharge[i] && (bank_pre_wait[bank] == 0);
-      entry_can_activate[i]    = entry_needs_activate[i] && (bank_act_wait[bank] == 0) &&
-                                 (rrd_wait == 0);
-    end
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) incoming_valid <= 1'b0;
+    else incoming_valid <= accept;
   end
 
-  // Refresh readiness
+  always_ff @(posedge clk)
+    if (accept)
+      incoming <= '{write: cmd_write, bank: cmd_addr[23:22], row: cmd_addr[21:9],
+                    column: cmd_addr[8:3]};
 
-  logic refresh_wanted;
-  logic all_closable;
-  logic all_rested;
+  // Bank state of the incoming request, after the command now executing
+  logic incoming_open;
+  logic incoming_hit;
+  logic [3:0] incoming_row_match;
   always_comb begin
-    all_closable = 1'b1;
-    all_rested   = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && bank_pre_wait[b] != 0) all_closable = 1'b0;
-      if (bank_act_wait[b] != 0) all_rested = 1'b0;
+    for (int b = 0; b < 4; b++) incoming_row_match[b] = (bank_row[b] == incoming.row);
+    incoming_open = bank_open[incoming.bank];
+    incoming_hit  = bank_open[incoming.bank] && incoming_row_match[incoming.bank];
+    if (exec == ISSUE_ACTIVATE && exec_bank == incoming.bank) begin
+      incoming_open = 1'b1;
+      incoming_hit  = (exec_row == incoming.row);
+    end else if ((exec == ISSUE_PRECHARGE && exec_bank == incoming.bank) ||
+                 exec == ISSUE_PRECHARGE_ALL) begin
+      incoming_open = 1'b0;
+      incoming_hit  = 1'b0;
     end
   end
-  assign refresh_wanted = refresh_forced || (refresh_debt != 0 && queue_count == 0);
 
   // Command choice
 
-  typedef enum logic [2:0] {
-    ISSUE_NONE,
-    ISSUE_CAS,
-    ISSUE_PRECHARGE,
-    ISSUE_ACTIVATE,
-    ISSUE_PRECHARGE_ALL,
-    ISSUE_REFRESH,
-    ISSUE_MODE
-  } issue_e;
-
-  issue_e     issue;
-  logic [1:0] issue_entry;
-  logic       head_ready;
+  logic [QUEUE_DEPTH-1:0] can_precharge;
+  logic [QUEUE_DEPTH-1:0] can_activate;
+  logic                   head_ready;
+  logic                   refresh_wanted;
+  logic                   all_closable;
+  logic                   all_rested;
 
   always_comb begin
-    request_t head;
-    head = queue[0];
-    head_ready = queue_valid[0] && entry_hit[0] && (bank_cas_wait[head.bank] == 0) &&
-                 (bus_wait == 0) &&
-                 (!head.write || (turn_wait == 0 && buffer_words >= 6'(BURST)));
+    // Entries fill from 0 upwards, so every entry older than a valid one is
+    // valid too.
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic older_same_bank;
+      older_same_bank = |same_bank[i];
+      can_precharge[i] = queue_valid[i] && !older_same_bank && queue_open[i] && !queue_hit[i] &&
+                         entry_pre_ready[i];
+      can_activate[i]  = queue_valid[i] && !older_same_bank && !queue_open[i] &&
+                         entry_act_ready[i] && rrd_wait.ready;
+    end
 
-    issue       = ISSUE_NONE;
-    issue_entry = '0;
-    unique case (phase)
-      INIT_PRECHARGE:
-        if (init_count == 0) issue = ISSUE_PRECHARGE_ALL;
-      INIT_REFRESH:
-        if (all_rested) issue = ISSUE_REFRESH;
-      INIT_MODE:
-        if (all_rested) issue = ISSUE_MODE;
-      RUNNING:
-        if (refresh_wanted) begin
-          if (bank_open != 0) begin
-            if (all_closable) issue = ISSUE_PRECHARGE_ALL;
-          end else if (all_rested) begin
-            issue = ISSUE_REFRESH;
-          end
-        end else if (head_ready) begin
-          issue = ISSUE_CAS;
-        end else begin
-          for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-            if (entry_can_precharge[i]) begin
-              issue       = ISSUE_PRECHARGE;
-              issue_entry = 2'(i);
-            end else if (entry_can_activate[i]) begin
-              issue       = ISSUE_ACTIVATE;
-              issue_entry = 2'(i);
+    head_ready = queue_valid[0] && queue_hit[0] && head_cas_ready &&
+                 bus_wait.ready && (!queue[0].write || (turn_wait.ready && ready_bursts != 0));
+
+    all_closable = 1'b1;
+    all_rested   = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b] && !pre_wait[b].ready) all_closable = 1'b0;
+      if (!act_wait[b].ready) all_rested = 1'b0;
+    end
+    refresh_wanted = refresh_forced ||
+                     (refresh_debt != 0 && queue_count == 0 && !incoming_valid);
+  end
+
+  // The oldest request whose bank can be prepared now
+  logic [1:0] prepare_entry;
+  logic       prepare_activate;
+  logic       prepare_any;
+  always_comb begin
+    prepare_entry    = '0;
+    prepare_activate = 1'b0;
+    prepare_any      = 1'b0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (can_precharge[i] || can_activate[i]) begin
+        prepare_entry    = 2'(i);
+        prepare_activate = can_activate[i];
+        prepare_any      = 1'b1;
+      end
+    end
+  end
+
+  issue_e choice;
+  always_comb begin
+    choice = ISSUE_NONE;
+    if (exec == ISSUE_NONE) begin
+      unique case (phase)
+        INIT_PRECHARGE:
+          choice = ISSUE_PRECHARGE_ALL;
+        INIT_REFRESH:
+          if (all_rested) choice = ISSUE_REFRESH;
+        INIT_MODE:
+          if (all_rested) choice = ISSUE_MODE;
+        RUNNING:
+          if (refresh_wanted) begin
+            if (bank_open != 0) begin
+              if (all_closable) choice = ISSUE_PRECHARGE_ALL;
+            end else if (all_rested) begin
+              choice = ISSUE_REFRESH;
             end
+          end else if (head_ready) begin
+            choice = ISSUE_CAS;
+          end else if (prepare_any) begin
+            choice = prepare_activate ? ISSUE_ACTIVATE : ISSUE_PRECHARGE;
           end
+        default: ;
+      endcase
+    end
+  end
+
+  // Register the choice and carry it out in the next cycle
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) exec <= ISSUE_NONE;
+    else exec <= choice;
+  end
+
+  // Keep the head and the prepared request apart, so that neither payload
+  // waits for the decision.
+  logic [1:0] head_bank;
+  logic [1:0] prepare_bank;
+  always_ff @(posedge clk) begin
+    head_bank    <= queue[0].bank;
+    exec_write   <= queue[0].write;
+    exec_column  <= queue[0].column;
+    prepare_bank <= queue[prepare_entry].bank;
+    exec_row     <= queue[prepare_entry].row;
+  end
+  assign exec_bank = (exec == ISSUE_CAS) ? head_bank : prepare_bank;
+
+  logic pop;
+  logic exec_read;
+  logic exec_write_cas;
+  assign pop            = (exec == ISSUE_CAS);
+  assign exec_read      = pop && !exec_write;
+  assign exec_write_cas = pop && exec_write;
+
+  logic consume_word;
+  assign consume_word = exec_write_cas || write_burst;
+
+  // Wait counters after the executed command. Every load is at least the
+  // count it replaces, because the command that loads it was itself held
+  // back by the same counter.
+  wait_t act_next [4];
+  wait_t cas_next [4];
+  wait_t pre_next [4];
+  wait_t rrd_next;
+  wait_t bus_next;
+  wait_t turn_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_next[b] = wait_step(act_wait[b].count);
+      cas_next[b] = wait_step(cas_wait[b].count);
+      pre_next[b] = wait_step(pre_wait[b].count);
+    end
+    rrd_next  = wait_step(rrd_wait.count);
+    bus_next  = wait_step(bus_wait.count);
+    turn_next = wait_step(turn_wait.count);
+
+    unique case (exec)
+      ISSUE_ACTIVATE: begin
+        act_next[exec_bank] = wait_start(T_RC);
+        cas_next[exec_bank] = wait_start(T_RCD);
+        pre_next[exec_bank] = wait_start(T_RAS);
+        rrd_next            = wait_start(T_RRD);
+      end
+      ISSUE_PRECHARGE:
+        act_next[exec_bank] = wait_start(T_RP);
+      ISSUE_PRECHARGE_ALL:
+        for (int b = 0; b < 4; b++)
+          if (bank_open[b] || phase != RUNNING) act_next[b] = wait_start(T_RP);
+      ISSUE_REFRESH:
+        for (int b = 0; b < 4; b++) act_next[b] = wait_start(T_RFC);
+      ISSUE_MODE:
+        for (int b = 0; b < 4; b++) act_next[b] = wait_start(T_MRD);
+      ISSUE_CAS: begin
+        bus_next = wait_start(BURST);
+        if (exec_write) begin
+          pre_next[exec_bank] = wait_start(WRITE_TO_PRE);
+        end else begin
+          pre_next[exec_bank] = wait_start(READ_TO_PRE);
+          turn_next           = wait_start(READ_TO_WRITE);
         end
+      end
       default: ;
     endcase
   end
 
-  request_t chosen;
-  assign chosen = queue[issue_entry];
-
-  logic pop;
-  logic issue_read;
-  logic issue_write;
-  assign pop         = (issue == ISSUE_CAS);
-  assign issue_read  = pop && !queue[0].write;
-  assign issue_write = pop && queue[0].write;
-
-  // Sequencing, queue and timers
+  // Sequencing, bank state and timers
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase               <= INIT_POWER_UP;
       init_count          <= 16'(INIT_WAIT);
       init_refreshes_left <= 4'(INIT_REFRESHES);
-      queue_valid         <= '0;
-      queue_count         <= '0;
       bank_open           <= '0;
       for (int b = 0; b < 4; b++) begin
-        bank_act_wait[b] <= '0;
-        bank_cas_wait[b] <= '0;
-        bank_pre_wait[b] <= '0;
+        act_wait[b] <= '{count: 4'd0, ready: 1'b1};
+        cas_wait[b] <= '{count: 4'd0, ready: 1'b1};
+        pre_wait[b] <= '{count: 4'd0, ready: 1'b1};
       end
-      rrd_wait       <= '0;
-      bus_wait       <= '0;
-      turn_wait      <= '0;
+      rrd_wait       <= '{count: 4'd0, ready: 1'b1};
+      bus_wait       <= '{count: 4'd0, ready: 1'b1};
+      turn_wait      <= '{count: 4'd0, ready: 1'b1};
       refresh_timer  <= '0;
       refresh_debt   <= '0;
       refresh_forced <= 1'b0;
     end else begin
-      // count down timers
       for (int b = 0; b < 4; b++) begin
-        bank_act_wait[b] <= count_down(bank_act_wait[b]);
-        bank_cas_wait[b] <= count_down(bank_cas_wait[b]);
-        bank_pre_wait[b] <= count_down(bank_pre_wait[b]);
+        act_wait[b] <= act_next[b];
+        cas_wait[b] <= cas_next[b];
+        pre_wait[b] <= pre_next[b];
       end
-      rrd_wait  <= count_down(rrd_wait);
-      bus_wait  <= count_down(bus_wait);
-      turn_wait <= count_down(turn_wait);
+      rrd_wait  <= rrd_next;
+      bus_wait  <= bus_next;
+      turn_wait <= turn_next;
 
       // step the power-up sequence
       if (init_count != 0) init_count <= init_count - 16'd1;
       unique case (phase)
         INIT_POWER_UP:
-          if (init_count == 0) phase <= INIT_PRECHARGE;
+          if (init_count == 1) phase <= INIT_PRECHARGE;
         INIT_PRECHARGE:
-          if (issue == ISSUE_PRECHARGE_ALL) phase <= INIT_REFRESH;
+          if (exec == ISSUE_PRECHARGE_ALL) phase <= INIT_REFRESH;
         INIT_REFRESH:
-          if (issue == ISSUE_REFRESH) begin
+          if (exec == ISSUE_REFRESH) begin
             init_refreshes_left <= init_refreshes_left - 4'd1;
             if (init_refreshes_left == 1) phase <= INIT_MODE;
           end
         INIT_MODE:
-          if (issue == ISSUE_MODE) phase <= RUNNING;
+          if (exec == ISSUE_MODE) phase <= RUNNING;
         default: ;
       endcase
 
-      // apply the issued command to bank state
-      unique case (issue)
-        ISSUE_ACTIVATE: begin
-          bank_open[chosen.bank]     <= 1'b1;
-          bank_act_wait[chosen.bank] <= hold_off(bank_act_wait[chosen.bank], T_RC);
-          bank_cas_wait[chosen.bank] <= hold_off(bank_cas_wait[chosen.bank], T_RCD);
-          bank_pre_wait[chosen.bank] <= hold_off(bank_pre_wait[chosen.bank], T_RAS);
-          rrd_wait                   <= hold_off(rrd_wait, T_RRD);
-        end
-        ISSUE_PRECHARGE: begin
-          bank_open[chosen.bank]     <= 1'b0;
-          bank_act_wait[chosen.bank] <= hold_off(bank_act_wait[chosen.bank], T_RP);
-        end
-        ISSUE_PRECHARGE_ALL: begin
-          bank_open <= '0;
-          for (int b = 0; b < 4; b++) bank_act_wait[b] <= hold_off(bank_act_wait[b], T_RP);
-        end
-        ISSUE_REFRESH:
-          for (int b = 0; b < 4; b++) bank_act_wait[b] <= hold_off(bank_act_wait[b], T_RFC);
-        ISSUE_MODE:
-          for (int b = 0; b < 4; b++) bank_act_wait[b] <= hold_off(bank_act_wait[b], T_MRD);
-        ISSUE_CAS: begin
-          bus_wait <= hold_off(bus_wait, BURST);
-          if (queue[0].write) begin
-            bank_pre_wait[queue[0].bank] <= hold_off(bank_pre_wait[queue[0].bank], WRITE_TO_PRE);
-          end else begin
-            bank_pre_wait[queue[0].bank] <= hold_off(bank_pre_wait[queue[0].bank], READ_TO_PRE);
-            turn_wait <= hold_off(turn_wait, READ_TO_WRITE);
-          end
-        end
+      // apply the executed command
+      unique case (exec)
+        ISSUE_ACTIVATE:      bank_open[exec_bank] <= 1'b1;
+        ISSUE_PRECHARGE:     bank_open[exec_bank] <= 1'b0;
+        ISSUE_PRECHARGE_ALL: bank_open <= '0;
         default: ;
       endcase
-
-      // shift the queue on a column command and append accepted requests
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        logic shifted_valid;
-        shifted_valid = pop ? ((i + 1 < QUEUE_DEPTH) ? queue_valid[i+1] : 1'b0) : queue_valid[i];
-        queue_valid[i] <= shifted_valid ||
-                          (accept && (int'(queue_count) - int'(pop) == i));
-      end
-      queue_count <= queue_count + (accept ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
 
       // count refresh debt
       if (phase == RUNNING) begin
         if (refresh_timer == 11'(T_REFI - 1)) refresh_timer <= '0;
         else refresh_timer <= refresh_timer + 11'd1;
       end
-      if (phase == RUNNING && issue == ISSUE_REFRESH) begin
+      if (phase == RUNNING && exec == ISSUE_REFRESH) begin
         if (refresh_timer != 11'(T_REFI - 1)) refresh_debt <= refresh_debt - 4'd1;
         if (refresh_debt == 1 && refresh_timer != 11'(T_REFI - 1)) refresh_forced <= 1'b0;
       end else if (refresh_timer == 11'(T_REFI - 1) && refresh_debt != 4'hf) begin
@@ -352,40 +430,98 @@ module sdram_ctrl #(
     end
   end
 
-  // Queue payload and open rows
+  always_ff @(posedge clk)
+    if (exec == ISSUE_ACTIVATE) bank_row[exec_bank] <= exec_row;
+
+  // Queue with the bank state of each entry
+
+  logic [2:0] insert_at;
+  assign insert_at = queue_count - 3'(pop);
+
+  request_t               queue_next [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] valid_next;
+  logic [QUEUE_DEPTH-1:0] inserted;
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      inserted[i] = incoming_valid && int'(insert_at) == i;
+      if (inserted[i]) begin
+        queue_next[i] = incoming;
+        valid_next[i] = 1'b1;
+      end else if (pop) begin
+        queue_next[i] = (i + 1 < QUEUE_DEPTH) ? queue[(i + 1) % QUEUE_DEPTH] : queue[i];
+        valid_next[i] = (i + 1 < QUEUE_DEPTH) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
+      end else begin
+        queue_next[i] = queue[i];
+        valid_next[i] = queue_valid[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_valid <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_valid <= valid_next;
+      queue_count <= queue_count + 3'(incoming_valid) - 3'(pop);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (accept && (int'(queue_count) - int'(pop) == i)) queue[i] <= incoming;
-      else if (pop && i + 1 < QUEUE_DEPTH) queue[i] <= queue[i+1];
+      queue[i] <= queue_next[i];
+      if (inserted[i]) begin
+        queue_open[i] <= incoming_open;
+        queue_hit[i]  <= incoming_hit;
+      end else if (pop) begin
+        if (i + 1 < QUEUE_DEPTH) begin
+          queue_open[i] <= queue_open[(i + 1) % QUEUE_DEPTH];
+          queue_hit[i]  <= queue_hit[(i + 1) % QUEUE_DEPTH];
+        end
+      end else if (exec == ISSUE_ACTIVATE && queue[i].bank == exec_bank) begin
+        queue_open[i] <= 1'b1;
+        queue_hit[i]  <= (queue[i].row == exec_row);
+      end else if ((exec == ISSUE_PRECHARGE && queue[i].bank == exec_bank) ||
+                   exec == ISSUE_PRECHARGE_ALL) begin
+        queue_open[i] <= 1'b0;
+        queue_hit[i]  <= 1'b0;
+      end
+
+      // keep bank comparisons and bank timer flags per entry
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        same_bank[i][k] <= (k < i) && (queue_next[i].bank == queue_next[k].bank);
+      entry_act_ready[i] <= act_next[queue_next[i].bank].ready;
+      entry_pre_ready[i] <= pre_next[queue_next[i].bank].ready;
     end
-    if (issue == ISSUE_ACTIVATE) bank_row[chosen.bank] <= chosen.row;
+    head_cas_ready <= cas_next[queue_next[0].bank].ready;
   end
 
   // Write data buffer
 
+  // Words are pulled in whole bursts, in request order. A burst counts as
+  // ready once its eighth word is in, and its space is handed back when its
+  // write starts, because the pulls of a write taken from then on start two
+  // cycles later and stay behind the words being read out.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       buffer_write_ptr <= '0;
       buffer_read_ptr  <= '0;
-      buffer_words     <= '0;
-      buffer_reserved  <= '0;
-      pulls_pending    <= '0;
+      pending_bursts   <= '0;
+      ready_bursts     <= '0;
+      held_bursts      <= '0;
       burst_words_left <= '0;
       write_burst      <= 1'b0;
     end else begin
-      logic consume;
-      consume = issue_write || write_burst;
+      logic burst_pulled;
+      burst_pulled = wr_ready && (buffer_write_ptr[2:0] == 3'd7);
 
       if (wr_ready) buffer_write_ptr <= buffer_write_ptr + 5'd1;
-      if (consume) buffer_read_ptr <= buffer_read_ptr + 5'd1;
-      buffer_words    <= buffer_words + (wr_ready ? 6'd1 : 6'd0) - (consume ? 6'd1 : 6'd0);
-      buffer_reserved <= buffer_reserved + (accept_write ? 6'(BURST) : 6'd0) -
-                         (consume ? 6'd1 : 6'd0);
-      pulls_pending   <= pulls_pending + (accept_write ? 6'(BURST) : 6'd0) -
-                         (wr_ready ? 6'd1 : 6'd0);
+      if (consume_word) buffer_read_ptr <= buffer_read_ptr + 5'd1;
+      pending_bursts <= pending_bursts + 3'(accept_write) - 3'(burst_pulled);
+      ready_bursts   <= ready_bursts + 3'(burst_pulled) - 3'(exec_write_cas);
+      held_bursts    <= held_bursts + 3'(accept_write) - 3'(exec_write_cas);
 
-      if (issue_write) begin
+      if (exec_write_cas) begin
         write_burst      <= 1'b1;
         burst_words_left <= 3'(BURST - 2);
       end else if (write_burst) begin
@@ -410,7 +546,7 @@ module sdram_ctrl #(
       read_strobe <= '0;
     end else begin
       logic [3:0] window_next;
-      window_next = issue_read ? 4'(READ_TO_WRITE - 1) :
+      window_next = exec_read ? 4'(READ_TO_WRITE - 1) :
                     (read_window != 0) ? read_window - 4'd1 : 4'd0;
       read_window <= window_next;
 
@@ -418,8 +554,8 @@ module sdram_ctrl #(
       core_dqm <= (phase == RUNNING) ? 4'h0 : 4'hf;
       core_oe  <= {4{phase == RUNNING && window_next == 0}};
 
-      unique case (issue)
-        ISSUE_CAS:           core_cmd <= queue[0].write ? CMD_WRITE : CMD_READ;
+      unique case (exec)
+        ISSUE_CAS:           core_cmd <= exec_write ? CMD_WRITE : CMD_READ;
         ISSUE_ACTIVATE:      core_cmd <= CMD_ACTIVE;
         ISSUE_PRECHARGE,
         ISSUE_PRECHARGE_ALL: core_cmd <= CMD_PRECHARGE;
@@ -428,23 +564,23 @@ module sdram_ctrl #(
         default:             core_cmd <= CMD_NOP;
       endcase
 
-      if (issue_read) read_strobe <= 4'(BURST);
+      if (exec_read) read_strobe <= 4'(BURST);
       else if (read_strobe != 0) read_strobe <= read_strobe - 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    unique case (issue)
+    unique case (exec)
       ISSUE_CAS: begin
-        core_ba   <= queue[0].bank;
-        core_addr <= {4'b0000, queue[0].column, 3'b000};
+        core_ba   <= exec_bank;
+        core_addr <= {4'b0000, exec_column, 3'b000};
       end
       ISSUE_ACTIVATE: begin
-        core_ba   <= chosen.bank;
-        core_addr <= chosen.row;
+        core_ba   <= exec_bank;
+        core_addr <= exec_row;
       end
       ISSUE_PRECHARGE: begin
-        core_ba   <= chosen.bank;
+        core_ba   <= exec_bank;
         core_addr <= 13'h0000;
       end
       ISSUE_PRECHARGE_ALL: begin
@@ -457,7 +593,7 @@ module sdram_ctrl #(
       end
       default: ;
     endcase
-    if (issue_write || write_burst) core_dq <= buffer[buffer_read_ptr];
+    if (consume_word) core_dq <= buffer[buffer_read_ptr];
   end
 
   // Read return alignment

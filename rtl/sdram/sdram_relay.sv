@@ -3,7 +3,10 @@ module sdram_relay #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 0
 ) (
+  /* verilator lint_off UNUSEDSIGNAL */
+  // No stage uses the clock when DEPTH is 0.
   input  logic             clk,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WIDTH-1:0] in,
   output logic [WIDTH-1:0] out
 );

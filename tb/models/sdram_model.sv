@@ -208,6 +208,10 @@ module sdram_model #(
     dqm_late[1] = '0;
   end
 
+  // The device state is updated in place, one command after another, so the
+  // process uses blocking assignments. Its outputs are sampled on the other
+  // clock edge by the controller.
+  /* verilator lint_off BLKSEQ */
   always @(posedge clk) begin
     logic [3:0] code;
     code = {cs_n, ras_n, cas_n, we_n};
@@ -247,7 +251,7 @@ module sdram_model #(
 
       // Take write data
       if (write_active) begin
-        store(burst_address(write_base, write_index));
+        store(burst_address(write_base, 3'(write_index)));
         write_index++;
         if (write_index == write_length) write_active = 1'b0;
       end
@@ -268,11 +272,12 @@ module sdram_model #(
       end
     end
   end
+  /* verilator lint_on BLKSEQ */
 
-  function automatic logic [23:0] burst_address(input logic [23:0] base, input int index);
+  function automatic logic [23:0] burst_address(input logic [23:0] base, input logic [2:0] index);
     logic [2:0] mask;
     mask = 3'(burst_length - 1);
-    return {base[23:3], (base[2:0] & ~mask) | (3'(base[2:0] + 3'(index)) & mask)};
+    return {base[23:3], (base[2:0] & ~mask) | ((base[2:0] + index[2:0]) & mask)};
   endfunction
 
   task automatic store(input logic [23:0] word_addr);
@@ -332,10 +337,8 @@ module sdram_model #(
       last_read_bank[b] = cycle;
       write_active = 1'b0;
       for (int k = 0; k < burst_length; k++) begin
-        int slot;
-        slot = cas_latency - 1 + k;
-        read_pipe_data[slot] = read_word(burst_address(base, k));
-        read_pipe_valid[slot] = 1'b1;
+        read_pipe_data[cas_latency - 1 + k] = read_word(burst_address(base, 3'(k)));
+        read_pipe_valid[cas_latency - 1 + k] = 1'b1;
       end
     end
   endtask
