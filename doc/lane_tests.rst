@@ -106,12 +106,12 @@ restart          groups 1, 3 and 2 restarted in blocks 2, 1     an overrun recor
                  and 3
 fault            blocks 1 and 2 flagged                         a fault record
 bank_switch      bank 1 from block 2 on                         headers of both banks
-combined         low SNR, 96 wells, 5 blocks, invalid frames,     truncated, overrun and
+combined         low SNR, 96 wells, 5 blocks, invalid frames,   truncated, overrun and
                  restarts, a fault and a bank switch together   fault records, both banks
 dead_block       frames 96 to 223 invalid, so block 1 has no    a truncated record
                  valid frame
-heavy_           snr_mid with each output taken in one cycle
-backpressure     of twenty
+backpressure     snr_mid with each output taken in one cycle
+                 of twenty
 long_stall       snr_mid with ``rec_ready`` and ``ctx_ready``
                  low for 30,000 cycles after the first output
 rate             mid SNR, 128 wells, 2 blocks, no gaps or
@@ -136,21 +136,21 @@ set in these three cases.
 Bench options
 -------------
 
-================  ==============================================================
-Option            Effect
-================  ==============================================================
-``--dir``         vector set to run
-``--seed``        seed of the gap and backpressure draws
-``--gap``         probability that no input word is offered in a cycle
-``--rec-stall``   probability that ``rec_ready`` is low in a cycle
-``--ctx-stall``   probability that ``ctx_ready`` is low in a cycle
-``--long-stall``  cycles of both ready signals low after the first output
-``--reset-after`` input words taken before the mid-traffic reset
-``--fresh``       vector set sent after that reset
-``--throughput``  measure and check the steady-state rate
-``--timeout``     cycle limit, by default four times 2,048 cycles per group
-                  plus the long stall plus 200,000
-================  ==============================================================
+==================  ============================================================
+Option              Effect
+==================  ============================================================
+``--dir``           vector set to run
+``--seed``          seed of the gap and backpressure draws
+``--gap``           probability that no input word is offered in a cycle
+``--rec-stall``     probability that ``rec_ready`` is low in a cycle
+``--ctx-stall``     probability that ``ctx_ready`` is low in a cycle
+``--long-stall``    cycles of both ready signals low after the first output
+``--reset-after``   input words taken before the mid-traffic reset
+``--fresh``         vector set sent after that reset
+``--throughput``    measure and check the steady-state rate
+``--timeout``       cycle limit, by default four times 2,048 cycles per group
+                    plus the long stall plus 200,000
+==================  ============================================================
 
 What the bench does not check
 -----------------------------

@@ -3,10 +3,11 @@ Pin and bank plan
 
 The pin table of the LFE5U-85F-8BG381 is ``constraints/pins.lpf``. It gives
 every top-level port one ``LOCATE COMP`` and one ``IOBUF PORT`` with its
-``IO_TYPE``, and it is frozen: the boards are built, so every later timing fix
-is made in the fabric. Port names are the bit-blasted names that yosys gives
-(``sdram_a_dq[0]``). Clock frequencies are kept with the other timing
-constraints in ``flow/timing.lpf``, and the flow joins the two files.
+``IO_TYPE``. The boards are built, so the table is frozen and every later
+timing fix must be made in the fabric. Port names are the bit-blasted names
+that yosys gives (``sdram_a_dq[0]``). Clock frequencies are kept with the
+other timing constraints in ``flow/timing.lpf``, and the flow joins the two
+files.
 
 Balls, banks and pin functions were taken from the Trellis database of the
 device (``ECP5/LFE5U-85F/iodb.json``). Its ``packages`` entry for CABGA381
@@ -70,18 +71,18 @@ The clock is on ``PCLKT7_1`` so it reaches the edge clock of bank 7 directly.
 The other seven pairs use the remaining A/B sites of the bank, and the six
 control pins use C/D sites at the end of the bank away from the clock.
 
-=================  ====  ==========  ======  ====================
-Port               True  Complement  PIO     Function
-=================  ====  ==========  ======  ====================
-``sensor_clk``     G3    F3          R44     ``PCLKT7_1``
-``sensor_sync``    H4    G5          R41     ``GR_PCLK7_1``
-``sensor_data[0]`` C1    D1          R38
-``sensor_data[1]`` A2    B1          R35
-``sensor_data[2]`` F4    E3          R20
-``sensor_data[3]`` E4    D5          R17
-``sensor_data[4]`` C4    B4          R14
-``sensor_data[5]`` A4    A5          R11
-=================  ====  ==========  ======  ====================
+===================  ====  ==========  ======  ====================
+Port                 True  Complement  PIO     Function
+===================  ====  ==========  ======  ====================
+``sensor_clk``       G3    F3          R44     ``PCLKT7_1``
+``sensor_sync``      H4    G5          R41     ``GR_PCLK7_1``
+``sensor_data[0]``   C1    D1          R38
+``sensor_data[1]``   A2    B1          R35
+``sensor_data[2]``   F4    E3          R20
+``sensor_data[3]``   E4    D5          R17
+``sensor_data[4]``   C4    B4          R14
+``sensor_data[5]``   A4    A5          R11
+===================  ====  ==========  ======  ====================
 
 ``sensor_rst_n``, ``sensor_en``, ``sensor_cfg_sck``, ``sensor_cfg_mosi``,
 ``sensor_cfg_miso`` and ``sensor_cfg_cs_n`` are on B5, C5, A3, B3, C3 and D3.
@@ -95,20 +96,18 @@ short. Bytes 0 and 1 take the outer balls of bank 0 and bytes 2 and 3 the
 outer balls of bank 1, each with its mask in the same bank. The clock is on
 D11. The three spare balls are A14, C14 and D14.
 
-===========  ==========================  ======
-Group        Balls                       Bank
-===========  ==========================  ======
-addr[8:0]    E10 B9 C10 A9 B10 A10 A11   0
-             B11 C11
-clk, cke,    D11 E11 B12 C12 D12 E12     1
-command
-ba[1:0],     A12 A13, B13 C13 D13 E13    1
-addr[12:9]
-byte 0       A6 to E8, dqm[0] on E8      0
-byte 1       D8 to D10, dqm[1] on D10    0
-byte 2       E14 to C16, dqm[2] on C16   1
-byte 3       D16 to B20, dqm[3] on B20   1
-===========  ==========================  ======
+==========================  ===========================================  ====
+Group                       Balls                                        Bank
+==========================  ===========================================  ====
+``addr[8:0]``               E10 B9 C10 A9 B10 A10 A11 B11 C11            0
+clock, CKE and command      D11 E11 B12 C12 D12 E12                      1
+``ba[1:0]``                 A12 A13                                      1
+``addr[12:9]``              B13 C13 D13 E13                              1
+byte 0                      A6 to E8, ``dqm[0]`` on E8                   0
+byte 1                      D8 to D10, ``dqm[1]`` on D10                 0
+byte 2                      E14 to C16, ``dqm[2]`` on C16                1
+byte 3                      D16 to B20, ``dqm[3]`` on B20                1
+==========================  ===========================================  ====
 
 SDRAM B
 ~~~~~~~
@@ -117,25 +116,23 @@ The 9 spare balls of banks 6 and 3 are the bank 6 balls nearest the sensor
 clock pair, measured in ball pitches from G3 or F3: G2, H2, F1, G1, J3, H1,
 J4, J1 and J5 (distance 2.83 or less, the next ball being K3 at 3.0). No SDRAM
 signal switches next to the sensor clock. Each data byte stays on one side
-with its mask, which forces the command and address pins to split: with 24
-balls left in bank 6 and 33 in bank 3, bank 6 takes bytes 0 and 1 (18) and
-``addr[12:7]`` (6), and bank 3 takes bytes 2 and 3 (18) with the clock,
-command, bank address and ``addr[6:0]`` (15). Bank 3 is then full.
+with its mask, so the command and address pins must be split between the
+sides. Bank 6 has 24 balls left and bank 3 has 33. Bank 6 takes bytes 0 and 1
+(18) and ``addr[12:7]`` (6), and bank 3 takes bytes 2 and 3 (18) with the
+clock, command, bank address and ``addr[6:0]`` (15), which fills it.
 
-===========  ==========================  ======
-Group        Balls                       Bank
-===========  ==========================  ======
-clk, cke,    L20 M20 L19 M19 L16 L17     3
-command
-ba[1:0]      L18 M18                     3
-addr[6:0]    N16 M17 N18 P17 N17 P16     3
-             R16
-addr[12:7]   K3 K2 K1 K4 K5 L4           6
-byte 0       L5 to L3, dqm[0] on L3      6
-byte 1       L2 to P4, dqm[1] on P4      6
-byte 2       R17 to T20, dqm[2] on T20   3
-byte 3       U20 to T17, dqm[3] on T17   3
-===========  ==========================  ======
+==========================  ===========================================  ====
+Group                       Balls                                        Bank
+==========================  ===========================================  ====
+clock, CKE and command      L20 M20 L19 M19 L16 L17                      3
+``ba[1:0]``                 L18 M18                                      3
+``addr[6:0]``               N16 M17 N18 P17 N17 P16 R16                  3
+``addr[12:7]``              K3 K2 K1 K4 K5 L4                            6
+byte 0                      L5 to L3, ``dqm[0]`` on L3                   6
+byte 1                      L2 to P4, ``dqm[1]`` on P4                   6
+byte 2                      R17 to T20, ``dqm[2]`` on T20                3
+byte 3                      U20 to T17, ``dqm[3]`` on T17                3
+==========================  ===========================================  ====
 
 Because the two halves sit at columns 0 and 126 of the die, the controller must
 keep every SDRAM B pin in an I/O register and give every bit the same relay

@@ -137,7 +137,7 @@ vectors dead_block truncated $lanevec --snr mid --wells 32 --blocks 3 --seed 33 
   bench dead_block pass "$build/dead_block" --seed=15 $noise
 
 # outputs taken in one cycle of twenty
-bench heavy_backpressure pass "$build/snr_mid" --seed=16 --gap=0.15 --rec-stall=0.95 --ctx-stall=0.95
+bench backpressure pass "$build/snr_mid" --seed=16 --gap=0.15 --rec-stall=0.95 --ctx-stall=0.95
 
 # both outputs held off for 30,000 cycles
 bench long_stall pass "$build/snr_mid" --seed=10 $noise --long-stall=30000
