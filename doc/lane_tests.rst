@@ -148,6 +148,7 @@ Option              Effect
 ``--reset-after``   input words taken before the mid-traffic reset
 ``--fresh``         vector set sent after that reset
 ``--throughput``    measure and check the steady-state rate
+``--report``        mismatches printed of each kind, 6 by default
 ``--timeout``       cycle limit, by default four times 2,048 cycles per group
                     plus the long stall plus 200,000
 ==================  ============================================================
