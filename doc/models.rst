@@ -1,0 +1,323 @@
+Decoder models
+==============
+
+Two Python models decode the same synthetic traces with the same algorithm.
+The bit-exact model (``model/fixed.py``) follows the detector arithmetic
+chapter bit for bit and is the reference for every lane testbench. The
+floating-point model (``model/floating.py``) runs the same blocks, traceback
+and pulse former with true log-likelihoods in nats, no saturation and float
+tracking of baseline and gain. The fixed-point widths and the cost scale were
+chosen by comparing the pulse calls of the two.
+
+Both models work on all wells of a block at once with numpy. A block is 128
+frames, blocks start every 96 frames, and the context of every well is
+carried from one block to the next.
+
+=====================  ======================================================
+Module                 Contents
+=====================  ======================================================
+``model/hmm.py``       state graph for any chain length: numbering,
+                       predecessors in tie-break order, edge costs, survivor
+                       fields
+``model/params.py``    float HMM parameters, the quantizer that makes the
+                       ``det_params_t`` values, packers for ``det_params_t``
+                       and ``well_context_t``
+``model/traces.py``    synthetic trace generator
+``model/fixed.py``     bit-exact lane (``FixedLane``), records and contexts
+``model/floating.py``  floating-point lane (``FloatLane``)
+``model/agreement.py`` fixed against float comparison and the width study
+``model/lanevec.py``   lane vector generator
+=====================  ======================================================
+
+You call the bit-exact lane per group with ``FixedLane.decode_group(header,
+context_words, samples)``, which takes the header fields, the 64 context
+words and the samples ``[128, 16, 2]`` of one group and returns the records
+in emission order and the written-back context. ``decode_block`` does the same
+for any set of wells and is what the generators use.
+
+Synthetic traces
+----------------
+
+``model.traces.generate(snr, wells, frames, seed)`` returns the 8-bit samples
+``[frames, wells, 2]``, the true state of every frame and the true pulses as
+rows of well, start, end and label. The same seed, size and level always give
+the same traces.
+
+Every well runs the detector's own state graph. It starts in steady baseline
+(B3), leaves it with probability 1 - ``p_stay`` per frame for a dye chosen by
+``dye_weights`` at an entry position drawn from ``entry``, walks the chain one
+position per frame, and stays at the last position with probability
+``p_ext`` of that dye. After a pulse the well passes B0, B1 and B2, so two
+pulses of one well are at least four frames apart.
+
+==========================  ====================================================
+Quantity                    Value
+==========================  ====================================================
+Noise                       2-D Gaussian, sigma 4 counts per channel, correlation
+                            0.1
+Shot noise                  0.15 times the signal above baseline, added to the
+                            variance of each channel
+Baseline                    (32, 28) counts, per well uniform within 3 counts,
+                            plus a sinusoid of up to 1.5 counts with a period of
+                            2,000 to 8,000 frames and a slope of up to 1 count
+                            per 1,000 frames
+Illumination gain           per well, uniform from 0.8 to 1.25
+``p_stay``                  0.92
+``dye_weights``             0.25 each
+``entry`` (positions 1..7)  0.30, 0.20, 0.15, 0.12, 0.10, 0.08, 0.05
+``p_ext`` (dyes 1..4)       0.85, 0.82, 0.88, 0.80
+==========================  ====================================================
+
+The mean pulse is about 10.4 frames wide, and a well has about one pulse per
+26 frames. Samples are rounded and clipped to 0..255.
+
+The dyes have fixed spectral signatures, given relative to the amplitude A of
+dye 1 in channel 0.
+
+=====  =========  =========
+Dye    Channel 0  Channel 1
+=====  =========  =========
+1      1.00 A     0.10 A
+2      0.55 A     0.60 A
+3      0.10 A     1.00 A
+4      0.05 A     0.50 A
+=====  =========  =========
+
+An SNR level is the ratio of A to the noise sigma at unit gain.
+
+=====  =====  ===============
+Level  A / σ  A in counts
+=====  =====  ===============
+low    6      24
+mid    10     40
+high   16     64
+=====  =====  ===============
+
+At the low level dye 4 is 12 counts (3 sigma) from the baseline in channel 1,
+which is where nearly all disagreement between the models arises.
+
+Parameter quantization
+----------------------
+
+The float model is in nats. ``model.params.quantize`` turns it into register
+values at a cost scale of S = 16 units per nat.
+
+=================  ==========================================================
+Field              Value
+=================  ==========================================================
+``mu``             dye signature times A, u8.8
+``invnorm``        ``round(2**24 / |mu|**2)`` with ``|mu|`` in counts
+``coef_a``,        ``S / 2`` times the precision matrix entries (``coef_b``
+``coef_b``,        takes the full off-diagonal term ``S * P01``), times
+``coef_e``         ``2**quad_shift``
+``quad_shift``     the largest shift that keeps ``coef_a`` and ``coef_e``
+                   within 16 bits unsigned and ``coef_b`` within 16 bits
+                   signed (16 at every level)
+``coef_c``         ``S`` times half the log determinant of the class
+                   covariance, less the smallest over the classes
+``t_stay``         ``S * -ln(p_stay)``
+``t_start``        ``S * -ln((1 - p_stay) * weight * entry)``
+``t_ext``          ``S * -ln(p_ext)``
+``t_end``          ``S * -ln(1 - p_ext)``
+``p_init``         ``S`` times 10 nats
+shifts             6 for baseline and gain
+init values        baseline (32, 28) counts, gain 1.0
+=================  ==========================================================
+
+The covariance of class k is that of the generator at unit gain. Costs are
+rounded to the nearest unit. ``invnorm`` is 17 bits, so a dye must be at
+least 11.3 counts from the baseline at unit gain. Dye 4 at the low level is
+12.1 counts, which is why the noise sigma is 4 counts and not less.
+
+Parameter bank 1 is the same model with ``mu`` scaled by 0.97, ``p_stay``
+0.93, ``p_ext`` of 0.86, 0.83, 0.87 and 0.81, init baseline (32.5, 28.5) and
+a gain shift of 7.
+
+Register images
+---------------
+
+``det_params_t`` is 931 bits. ``params_hex`` writes it as one hex string of
+233 digits with the first-declared field (``mu``) in the most significant
+bits, and within a packed array the highest index in the highest bits.
+``params_from_hex`` reads it back.
+
+``well_context_t`` as declared in ``pc_pkg`` is 129 bits, because its
+reserved field is 5 bits wide. The models use a 4-bit reserved field, so every
+other field keeps the offset from bit 0 that the package gives it and the
+context fits the 128 bits that are stored. The four 32-bit words of a context
+go out with bits 31:0 first.
+
+Records follow ``pack_record`` and are written as 32 hex digits in wire order.
+
+Choices where the arithmetic chapter is silent
+----------------------------------------------
+
+The lane RTL must make the same choices, so they are listed here.
+
+* A pulse whose width at closing would be zero gives no record. This happens
+  when a pulse that was cut into a segment at the end of block k ends at frame
+  ``96k + 95``, or is closed by a restart or an invalid frame at the start of
+  block k + 1. The segment already covers all its frames.
+* The fault flag of a record is the pulse's own fault bit OR the fault flag of
+  the block in which the record is sent. This includes a pulse closed by the
+  restart flag before frame 0.
+* The continuation flag is set on segment records only. The pulse's
+  ``pulse_continued`` bit is carried in the context but never reaches a
+  record.
+* When no pulse is open, the pulse fields of the written-back context
+  (``pulse_label``, ``pulse_start``, the sums and the pulse flags) are 0.
+* The invalid-frame marker is the bit just above the survivor field, which is
+  bit 31 for chains of seven and bit 35 for chains of eight.
+* Within a group, records are emitted in the order of their closing: restart
+  closures first, then frame by frame, then the segments after frame 95, and
+  by well within each of these.
+
+Lane vectors
+------------
+
+.. code-block:: sh
+
+   python3 -m model.lanevec --snr mid --wells 32 --blocks 3 --seed 1 --out DIR \
+       [--invalid F1,F2,...] [--ctx-invalid] [--restart G:B,...] [--fault B,...] \
+       [--bank1-from-block B] [--long W:S:E[:D],...]
+
+``--wells`` must be a multiple of 16. The traces cover ``96 * blocks + 32``
+frames. ``--invalid`` takes absolute frame numbers, and the samples of an
+invalid frame are sent as 0. ``--long`` replaces frames S to E of well W by a
+steady plateau of the dye with label D (0 to 3, 0 by default) with fresh
+noise, so that you can place pulses across block boundaries.
+
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+``params.hex``     bank 0, then bank 1, 233 hex digits each
+``lane_in.hex``    per block and group, 8 header, 64 context and 1,024
+                   sample words, each line ``K DDDDDDDD``
+``records.hex``    expected records in emission order, 32 hex digits each
+``context.hex``    expected write-back, 66 words per group
+``meta.json``      the generator command, the arguments and the counts
+=================  ==========================================================
+
+In block 0 every well gets the init context of bank 0 with the context valid
+bit set: init baseline and gain, ``state`` B3 with ``state_valid`` set and no
+open pulse. This makes block 0 start from ``p_init`` metrics. With
+``--ctx-invalid`` the block 0 context words are random and the context valid
+bit is clear, so a lane that reads them will fail the test.
+
+``tests/cases/`` holds four vector sets, each with the command that made it
+in its ``meta.json``. The model tests regenerate every set and compare it
+byte for byte.
+
+=================  ==========================================================
+Case               Command options
+=================  ==========================================================
+lane_mid_basic     mid, 16 wells, 2 blocks
+lane_low_flags     low, 32 wells, 3 blocks, invalid frames, a restart, a
+                   fault and bank 1 from block 2
+lane_high_gap      high, 16 wells, 4 blocks, block 0 context invalid and all
+                   of block 2 invalid
+lane_mid_long      mid, 32 wells, 4 blocks, three long plateaus (a segment
+                   over two boundaries and one ending at a block boundary),
+                   a fault and an invalid frame
+=================  ==========================================================
+
+Agreement and the choice of widths
+----------------------------------
+
+A fixed call agrees with a float call when both have the same well and label
+and their starts and ends differ by at most one frame. Pairs are made greedily
+in call order, each call used once. The agreement is the number of pairs over
+the number of distinct calls of both models, so an extra call on either side
+counts against it. ``python3 -m model.agreement --out
+doc/model_agreement.rst`` runs all three levels with 1,024 wells and 4 blocks
+(about 15,000 true pulses each, in about 12 s) and lists every miss. It ends
+with ``N passed, N failed``, and a level fails below 99.5% or with fewer than
+10,000 true pulses.
+
+The widths and the scale were chosen with ``python3 -m model.agreement
+--sweep`` on the same traces. Every width row below is at S = 16.
+
+=====  ======  =======  ========  ========  ========  ========
+S      EMIT_W  TRANS_W  METRIC_W  low       mid       high
+=====  ======  =======  ========  ========  ========  ========
+4      10      10       14        99.447%   99.946%   99.987%
+8      10      10       14        99.045%   99.960%   100.000%
+12     10      10       14        99.561%   99.967%   100.000%
+16     10      10       14        99.811%   99.960%   100.000%
+20     10      10       14        99.360%   99.980%   100.000%
+24     10      10       14        99.507%   99.967%   100.000%
+32     10      10       14        99.548%   99.980%   100.000%
+64     10      10       14        99.696%   99.980%   100.000%
+16     8       10       14        99.811%   99.960%   100.000%
+16     9       10       14        99.811%   99.960%   100.000%
+16     11      10       14        99.811%   99.960%   100.000%
+16     10      7        14        99.811%   99.960%   100.000%
+16     10      8        14        99.811%   99.960%   100.000%
+16     10      10       10        99.811%   99.960%   100.000%
+16     10      10       11        99.811%   99.960%   100.000%
+16     10      10       12        99.811%   99.960%   100.000%
+=====  ======  =======  ========  ========  ========  ========
+
+At S = 16 the largest transition cost is 111, the emission saturates at 64
+nats and the metric at 1,024 nats, so the widths of ``pc_pkg`` have two bits
+of margin on the emission, three on the transitions and four on the metric.
+None of them limits the agreement.
+
+The low level does not improve steadily with S, because its misses come from
+a bias and not from resolution. The baseline update shifts with ``>>>``,
+which rounds toward minus infinity, so the tracked baseline sits
+about half a step (0.125 count at a shift of 6) below the float one. That
+favours the dim dye 4 by about 0.09 nats per frame, and the fixed model calls
+a few more and longer dye 4 pulses. How the transition costs round at each
+scale adds to this or partly cancels it (``t_stay`` is 1.33 units at S = 16
+and rounds down). Rounding the baseline update (adding
+``2**(baseline_shift - 1)`` before the shift) removes most of the bias. The
+sweep also runs the low level over five seeds, as specified and with that
+rounding.
+
+====  ===========  ===================  ===========  ===================
+Seed  S = 16       S = 16, rounded      S = 32       S = 32, rounded
+====  ===========  ===================  ===========  ===================
+1     99.811%      99.824%              99.548%      99.791%
+2     99.744%      99.684%              99.691%      99.805%
+3     99.744%      99.791%              99.489%      99.730%
+4     99.791%      99.696%              99.643%      99.878%
+5     99.772%      99.805%              99.638%      99.779%
+====  ===========  ===================  ===========  ===================
+
+S = 16 was chosen because it is the best scale over all five seeds with the
+arithmetic as specified (99.744% or more). At S = 32 one seed falls below
+99.5%. With the rounded baseline update both scales stay above 99.68%, which
+is why that rounding is proposed for the detector arithmetic.
+
+Tests
+-----
+
+.. code-block:: sh
+
+   python3 -m pytest -q tests/test_model.py tests/test_model_reference.py
+
+``tests/test_model_reference.py`` runs the vector model against a plain
+per-well reading of the arithmetic chapter, written separately, over six
+blocks with invalid frames, an all-invalid block, restarts, faults, an
+invalid context and long pulses across boundaries. ``tests/test_model.py``
+checks the state graph and the register layouts against ``pc_pkg.sv`` (parsed
+from the file), the packers, the directed cases below, the lane vector files
+replayed group by group through ``decode_group``, the committed cases, and
+fixed against float on a small case.
+
+=========================================  ===================================
+Directed case                              Expected
+=========================================  ===================================
+quiet wells, frame 140 invalid             no record, survivor word 140 holds
+                                           the invalid marker and restart
+                                           state B3
+pulse from frame 80 open at the end of     one record 80 to 95, truncated,
+block 0, block 1 all invalid               sent in block 1
+pulse from frame 50 to 229                 segment 50 to 191 with continuation
+                                           in block 1, then 192 to 229
+pulse from frame 70, restart in block 1    record 70 to 95 with overrun and
+                                           truncated before frame 0
+invalid context with random words          same records and write-back as the
+                                           init context without a state
+=========================================  ===================================
