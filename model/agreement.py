@@ -166,7 +166,7 @@ def sweep(wells, blocks, seed):
             figures.append(f"{100 * result['agreement']:7.3f}%")
         print(f"{scale:5g}  {emit_w:6}  {trans_w:7}  {metric_w:8}  " + "  ".join(figures), flush=True)
 
-    # low level over seeds, with the baseline update as specified and rounded
+    # repeat the low level over seeds, with and without baseline rounding
     print("seed  " + "  ".join(f"scale {scale:g}{' rounded' if rounded else ''}".rjust(18)
                                for scale in (16, 32) for rounded in (False, True)), flush=True)
     for other in range(seed, seed + 5):

@@ -152,7 +152,7 @@ class FixedLane:
     def amplitude(self, total, width, baseline):
         return int(sat_s(((int(total) << 8) // width) - int(baseline), 16))
 
-    # emission of every class for samples [frame, well, 2]
+    # class emissions for samples [frame, well, 2]
     def class_means(self, baseline, gain):
         mu = np.asarray(self.q["mu"])
         dyes = sat_u(baseline[:, None, :] + ((gain[:, None, None] * mu[None]) >> 12), 16)
@@ -188,7 +188,7 @@ class FixedLane:
         samples = np.asarray(samples).astype(self.sample_dtype)
         columns = np.arange(count)
 
-        # group start
+        # load the group start values
         baseline = np.where(context_valid[:, None],
                             np.stack([context["baseline0"], context["baseline1"]], axis=1),
                             self.init_baseline[None, :])
@@ -200,7 +200,7 @@ class FixedLane:
         metrics[from_context, context["state"][from_context]] = 0
         best = np.argmin(metrics, axis=1)
 
-        # emission and add-compare-select
+        # run emission and add-compare-select
         emissions = self.emissions(samples, means)
         state_emissions = emissions[:, :, graph.state_class]
         choices = np.zeros((BLOCK_FRAMES, count, graph.states), dtype=np.int64)
@@ -220,7 +220,7 @@ class FixedLane:
             choices[frame] = choice
             best = np.where(now, np.argmin(metrics, axis=1), best)
 
-        # survivor words
+        # pack the survivor words
         weights = np.zeros(graph.states, dtype=np.int64)
         for state, spec in enumerate(graph.survivor_field):
             if spec:
@@ -228,7 +228,7 @@ class FixedLane:
         survivors = np.where(valid, (choices * weights).sum(axis=2),
                              (1 << graph.survivor_width) | restarts)
 
-        # traceback from the best state after the last frame
+        # trace back from the best final state
         committed = np.zeros((BLOCK_FRAMES, count), dtype=np.int64)
         current = best.copy()
         for frame in range(BLOCK_FRAMES - 1, -1, -1):
@@ -273,7 +273,7 @@ class FixedLane:
                                       start=int(pulse["pulse_start"][i]), width=width,
                                       label=int(pulse["pulse_label"][i]), amp=amp, flags=flag))
 
-        # restart closes an open pulse before frame 0
+        # close open pulses on restart
         closing = pulse_open & restart
         close(closing, first - 1, FLAG_OVERRUN | FLAG_TRUNCATED, -1)
         pulse_open = pulse_open & ~closing
@@ -301,7 +301,7 @@ class FixedLane:
                                                 pulse["pulse_truncated"]).astype(np.int64)
             pulse_open = pulse_open | opening
 
-            # amplitude sums and gain on dye frames
+            # add sums and track gain on dye frames
             x = samples[frame]
             for c in range(2):
                 name = f"pulse_sum{c}"
@@ -309,13 +309,13 @@ class FixedLane:
             if dye.any():
                 gain = np.where(dye, self.track_gain(x, baseline, gain, np.maximum(label, 0)), gain)
 
-            # baseline on steady-baseline frames
+            # track baseline on B3 frames
             steady = state == ST_B3
             baseline = np.where(steady[:, None], self.track_baseline(x, baseline), baseline)
 
             previous = state
 
-        # segment of a pulse that spans the block
+        # cut a segment from pulses that span the block
         segment = pulse_open & (pulse["pulse_start"] < first)
         close(segment, first + BLOCK_COMMIT - 1, FLAG_CONTINUATION, BLOCK_COMMIT)
         pulse["pulse_start"] = np.where(segment, first + BLOCK_COMMIT, pulse["pulse_start"])
@@ -324,7 +324,7 @@ class FixedLane:
         pulse["pulse_continued"] = np.where(segment, 1, pulse["pulse_continued"])
         pulse["pulse_fault"] = np.full(count, int(fault))
 
-        # write-back, with the pulse fields cleared when no pulse is open
+        # write back, clearing the fields of closed pulses
         last = committed[BLOCK_COMMIT - 1]
         context_out = {
             "baseline0": baseline[:, 0].copy(),

@@ -23,7 +23,7 @@ class Graph:
         self.states = BASE_STATES + dyes * chain_len
         self.survivor_width = 3 + dyes * chain_len
 
-        # predecessors in tie-break order, each with its edge (kind, dye, position)
+        # list predecessors in tie-break order, with their edges
         self.predecessors = [[] for _ in range(self.states)]
         self.edges = [[] for _ in range(self.states)]
         last = chain_len
@@ -42,7 +42,7 @@ class Graph:
                     self._add(state, state, (EDGE_EXT, dye, 0))
                 self._add(state, ST_B3, (EDGE_START, dye, position))
 
-        # survivor fields, as (low bit, width)
+        # place survivor fields as (low bit, width)
         self.survivor_field = [None] * self.states
         self.survivor_field[ST_B0] = (0, 2)
         self.survivor_field[ST_B3] = (2, 1)
@@ -73,7 +73,7 @@ class Graph:
         self.label_or_invalid = np.append(self.state_label, -1)
         self.class_or_invalid = np.append(self.state_class, -1)
 
-        # padded predecessor table for vector ACS
+        # pad the predecessor table for vector ACS
         self.max_predecessors = max(len(p) for p in self.predecessors)
         self.pred_table = np.zeros((self.states, self.max_predecessors), dtype=np.int64)
         self.pred_mask = np.zeros((self.states, self.max_predecessors), dtype=bool)

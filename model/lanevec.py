@@ -80,7 +80,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         if not (0 <= group < groups and 0 <= block < blocks):
             raise ValueError(f"restart {group}:{block} is outside the run")
 
-    # parameter banks and traces
+    # make parameter banks and traces
     banks = [quantize(model_for(snr, bank=b, chain_len=chain_len)) for b in (0, 1)]
     lanes = [FixedLane(q, chain_len=chain_len) for q in banks]
     if traces is None:
@@ -96,7 +96,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
             frame_valid[number] = False
     samples_all = np.where(frame_valid[:, None, None], traces.samples, 0).astype(np.uint8)
 
-    # block 0 contexts, or unrelated words that the lane must ignore
+    # make block 0 contexts, or random words the lane must ignore
     if context_invalid:
         rng = np.random.default_rng([seed, wells, 7])
         words = [int.from_bytes(rng.bytes(16), "little") for _ in range(wells)]
@@ -121,7 +121,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         print(f"lanevec: block {block} bank {bank} fault {int(fault)} "
               f"invalid frames {int((~valid).sum())}", flush=True)
 
-        # lane input of every group
+        # write the lane input of every group
         packed_in = pack_contexts(context)
         for group in range(groups):
             lo = group * GROUP_WELLS
@@ -138,7 +138,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         records.extend(result.records)
         context = result.context
 
-        # context write-back of every group
+        # collect the write-back of every group
         packed_out = pack_contexts(context)
         for group in range(groups):
             lo = group * GROUP_WELLS

@@ -92,7 +92,7 @@ def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=7):
     rng = np.random.default_rng([seed, wells, frames, list(SNR_LEVELS).index(snr)])
     states = simulate_states(fp, wells, frames, rng)
 
-    # per-well baseline with drift, and gain
+    # draw baseline drift and gain per well
     offset = np.asarray(fp.init_baseline) + rng.uniform(-BASELINE_SPREAD, BASELINE_SPREAD, (wells, 2))
     amplitude = rng.uniform(0.0, DRIFT_AMPLITUDE, (wells, 2))
     period = rng.uniform(*DRIFT_PERIOD, (wells, 2))
@@ -102,7 +102,7 @@ def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=7):
     baseline = offset + amplitude * np.sin(2 * np.pi * time / period + phase) + slope * time
     gain = rng.uniform(*GAIN_RANGE, wells)
 
-    # dye signal and correlated noise per class
+    # add dye signal and correlated noise
     signal = gain[:, None, None] * fp.mu[None, :, :]
     signal = np.concatenate([np.zeros((wells, 1, 2)), signal], axis=1)
     cov = signal_covariance(signal)

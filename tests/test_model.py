@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import lanevec  # noqa: E402
 from model.fixed import (BLOCK_FRAMES, FLAG_CONTINUATION, FLAG_FAULT, FLAG_OVERRUN,  # noqa: E402
-                         FLAG_TRUNCATED, FixedLane, context_from, init_context, pack_contexts,
+                         FLAG_TRUNCATED, FixedLane, init_context, pack_contexts,
                          pack_record, unpack_contexts, unpack_record)
 from model.hmm import Graph  # noqa: E402
 from model.params import (CONTEXT_LAYOUT, layout_width, model_for, pack, params_from_hex,  # noqa: E402

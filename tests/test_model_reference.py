@@ -94,7 +94,7 @@ def reference_block(q, block, well, ctx, ctx_valid, restart, fault, valid, x):
         best = m.index(0)
         survivors.append(("valid", choice))
 
-    # traceback
+    # trace back
     committed = [None] * 128
     cur = best
     for f in range(127, -1, -1):
