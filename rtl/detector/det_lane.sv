@@ -135,7 +135,6 @@ module det_lane
   logic [BLOCK_FRAMES-1:0] setup_mask, acs_mask;
 
   assign header_slot = loader_open ? load_slot : next_slot(load_slot);
-  assign selected = in_data[HDR_PARAM_BANK] ? params1 : params0;
 
   always_ff @(posedge clk)
     if (take_header) begin
@@ -148,14 +147,6 @@ module det_lane
             slot_info[header_slot].context_valid <= in_data[HDR_CTX_VALID];
             slot_info[header_slot].restart <= in_data[HDR_RESTART];
             slot_info[header_slot].fault <= in_data[HDR_FAULT];
-            slot_track[header_slot] <= '{selected.mu, selected.invnorm, selected.baseline_shift,
-                                         selected.gain_shift, selected.init_baseline, selected.init_gain};
-            setup_mu <= selected.mu;
-            setup_init_baseline <= selected.init_baseline;
-            setup_init_gain <= selected.init_gain;
-            setup_decode <= '{selected.coef_a, selected.coef_b, selected.coef_e, selected.coef_c,
-                              selected.quad_shift, selected.t_stay, selected.t_start,
-                              selected.t_ext, selected.t_end, selected.p_init};
             setup_context_valid <= in_data[HDR_CTX_VALID];
             setup_restart <= in_data[HDR_RESTART];
             setup_param_bank <= in_data[HDR_PARAM_BANK];
@@ -164,6 +155,34 @@ module det_lane
             setup_mask[32*2'(header_index[1:0] - 2'd2) +: 32] <= in_data;
           default: ;
         endcase
+    end
+
+  // Copy the parameter bank in the cycle after H1, so the wide copy is enabled
+  // from one register and not from the input handshake.
+  logic       copy_params;
+  logic [1:0] copy_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      copy_params <= 1'b0;
+    else
+      copy_params <= take_header && loader_open && header_index == 3'd1;
+
+  always_ff @(posedge clk)
+    copy_slot <= header_slot;
+
+  assign selected = setup_param_bank ? params1 : params0;
+
+  always_ff @(posedge clk)
+    if (copy_params) begin
+      slot_track[copy_slot] <= '{selected.mu, selected.invnorm, selected.baseline_shift,
+                                 selected.gain_shift, selected.init_baseline, selected.init_gain};
+      setup_mu <= selected.mu;
+      setup_init_baseline <= selected.init_baseline;
+      setup_init_gain <= selected.init_gain;
+      setup_decode <= '{selected.coef_a, selected.coef_b, selected.coef_e, selected.coef_c,
+                        selected.quad_shift, selected.t_stay, selected.t_start,
+                        selected.t_ext, selected.t_end, selected.p_init};
     end
 
   // contexts and samples into block RAM

@@ -34,7 +34,10 @@ module det_traceback
   function automatic logic [N_STATES-1:0][STATE_W-1:0] predecessors(input logic [SURV_W-1:0] surv);
     logic [N_STATES-1:0][STATE_W-1:0] pred;
     int base;
-    pred[ST_B0] = STATE_W'(dye_state(0, CHAIN_LEN)) + STATE_W'(CHAIN_LEN) * STATE_W'(surv[1:0]);
+    pred[ST_B0] = '0;
+    for (int k = 0; k < N_DYES; k++)
+      if (surv[1:0] == 2'(k))
+        pred[ST_B0] = STATE_W'(dye_state(k, CHAIN_LEN));
     pred[ST_B1] = STATE_W'(ST_B0);
     pred[ST_B2] = STATE_W'(ST_B1);
     pred[ST_B3] = surv[2] ? STATE_W'(ST_B3) : STATE_W'(ST_B2);

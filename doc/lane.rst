@@ -1,0 +1,242 @@
+Detector lane
+=============
+
+``det_lane`` decodes one group of 16 wells over a 128-frame block with the
+arithmetic of the detector chapter, and does so as a three-stage group
+pipeline on the det clock (87.5 MHz). While the compare-select works on group
+``g``, the traceback walks group ``g-1`` and the pulse former turns group
+``g-2`` into records and context words. A loader in front of the pipeline
+takes the input stream of the interface chapter and stores each group in one
+of three slots.
+
+=====================  ==================  ===================================================
+Module                 Stage               Function
+=====================  ==================  ===================================================
+``det_lane``           loader, scheduler   input routing, header copies, class means, group
+                                           counters, block RAMs
+``det_acs``            compare-select      emission (five ``det_emit``), add-compare-select,
+                                           normalization, survivor words
+``det_traceback``      traceback           walks the survivor bank from frame 127 to 0 and
+                                           commits frames 0 to 95
+``det_pulse``          pulse former        pulses, baseline and gain tracking, context
+                                           write-back
+``det_record``         pulse former        record queue, amplitude divider, record output
+``det_sdp_ram``                            simple dual-port block RAM, optional output
+                                           register
+=====================  ==================  ===================================================
+
+All ports are in the det domain. ``rst_n`` resets the lane asynchronously and
+must be released synchronously. ``in_ready`` stays low during reset and in
+the first cycle after it.
+
+Loader
+------
+
+The loader routes each accepted word by ``in_kind``. The first header word
+after the previous group's 1,024th sample word opens a group. H0 and H1 are
+stored per slot for the pulse former, H2 to H5 form the frame valid mask, and
+in the cycle that H1 is accepted the lane copies the parameter bank that H1
+bit 18 selects. Context words go to the context RAM and, as they arrive, into
+the class-mean unit. Sample words go to the sample RAM at
+``{slot, frame, pair}``.
+
+The class-mean unit latches the baseline and gain of a well when its second
+context word arrives (or ``init_baseline`` and ``init_gain`` when H1 bit 24 is
+clear), and then forms the four dye means in four cycles with two multipliers.
+It keeps up with one context word per cycle. When the means of well 15 are
+written the group is ready for the compare-select.
+
+A new group is accepted only when the compare-select has started the previous
+one and a slot is free, which is when the pulse former has written back the
+group three before it. Otherwise ``in_ready`` is low between groups. Within a
+group ``in_ready`` stays high.
+
+Compare-select
+--------------
+
+The compare-select issues one well-step per cycle in frame-major order (frame
+0 wells 0 to 15, then frame 1). Wells are issued in pairs because one sample
+word holds two wells. The even well reads the word and the odd well follows
+in the next cycle from a held copy. An even well waits until the loader has
+written its word, so the compare-select can run while samples still arrive.
+
+=========  ==========================================================================
+Stage      Work
+=========  ==========================================================================
+0          step issued, sample RAM address
+2          sample word and class means, emission pipeline starts
+2 to 8     ``d``, second moments, quadratic terms, sum, shift, clamp of five classes
+5          metric and ``best`` read (or the start-of-block metrics at frame 0)
+6          candidates ``m[p] + t(p, s)``
+7          first-minimum select, survivor bits
+8          ``raw = chosen + e[class]``, survivor word written in the next cycle
+9 to 11    minimum tree with argmin, two levels per stage
+12         ``min(raw - mn, 16383)`` and ``best`` written back
+=========  ==========================================================================
+
+A well is issued again 16 cycles after its previous step at the earliest, and
+its metrics are written back 7 cycles after they are read. The loop therefore
+closes with 8 cycles to spare, and gaps in the issue only add to that. The
+metrics of the 16 wells sit in distributed RAM (16 words of 32 x 14 bits).
+
+An invalid frame writes the survivor marker with the ``best`` of the previous
+frame and writes zero metrics. The detector chapter keeps the metrics, but the
+next valid frame sets them to zero anyway, so the two give the same results.
+
+Block RAMs
+----------
+
+======================  ==================  =========  =================  ==========  =======
+RAM                     Words x bits        Output     Written by         Read by     DP16KD
+======================  ==================  =========  =================  ==========  =======
+sample                  3 slots x 1,024 x   register   loader             compare-    6
+                        32                                                select,
+                                                                          pulse former
+context                 3 slots x 64 x 32   register   loader             pulse       1
+                                                                          former
+survivor                2 banks x 2,048 x   latch      compare-select     traceback   8
+                        32
+committed state         2 banks x 2,048 x   register   traceback          pulse       2
+                        6                                                 former
+======================  ==================  =========  =================  ==========  =======
+
+A survivor word is the 31-bit survivor field with bit 31 as the invalid
+marker. A committed state is 6 bits with bit 5 set for INVALID. Only frames 0
+to 95 of a committed bank are written.
+
+The compare-select and the pulse former share the read port of the sample RAM.
+The compare-select reads only on even steps, so it never reads in two
+consecutive cycles, and the pulse former issues its own even step in a cycle
+in which the compare-select does not read. Each reader registers the word in
+the cycle it arrives, so a later read by the other cannot disturb it.
+
+Slots and banks follow the group number. Group ``g`` uses slot ``g mod 3`` and
+bank ``g mod 2``. The stages start a group under these conditions.
+
+================  ===================================================================
+Stage             Starts group ``g`` when
+================  ===================================================================
+loader            the compare-select has started ``g-1`` and the pulse former has
+                  written back ``g-3``
+compare-select    the class means of ``g`` are ready, ``g-1`` has left its pipeline,
+                  and the traceback has finished ``g-2`` (survivor bank free)
+traceback         ``g`` has left the compare-select pipeline and the pulse former has
+                  finished the steps of ``g-2`` (committed bank free)
+pulse former      the traceback has finished ``g`` and ``g-1`` is written back
+================  ===================================================================
+
+Traceback
+---------
+
+The traceback walks the survivor bank of its group from frame 127 down to
+frame 0, interleaved over the 16 wells, one step per cycle. Each well's
+cursor is held in a small register file, starts from the final ``best`` that
+the compare-select left for the well, and is updated in the cycle after the
+survivor word is registered. A marked word commits INVALID and loads its
+restart state. The value 3 of a Dk.7 field is never written and is traced to
+B3.
+
+Pulse former
+------------
+
+The pulse former first reads the 64 context words of its group and sets up
+each well (64 cycles). It then walks frames 0 to 95 in pairs of wells like
+the compare-select, with the state of each well in distributed RAM. Stage 2
+reads the committed state, sample and well state, stage 3 makes the pulse
+decisions of the detector chapter, stage 4 pushes a record and updates the
+baseline, and stages 5 to 8 form the gain estimate. The well state is written
+back in stage 8, 6 cycles after it is read. The end-of-block segment and the
+fault rule are applied in the step of frame 95, the overrun closure in the
+step of frame 0.
+
+A closed pulse goes into a 16-entry queue as start, width, label, the two sums
+and the two baselines at closing. A step is issued only when the queue has
+room for every step in flight, so the queue never overflows. The divider
+takes one queued pulse at a time and forms both mean amplitudes with a
+restoring division of two quotient bits per cycle, so a record takes 14
+cycles before it waits for ``rec_ready``.
+
+After the last step the 66 write-back words leave on ``ctx_data``:
+``{14'b0, first well}``, the block number, then four words per well.
+``ctx_first`` marks the first word and ``group_done`` pulses for one cycle
+when the last word is taken.
+
+Stalls
+------
+
+When ``rec_ready`` stays low the queue fills and the pulse former stops
+issuing. Its group is then not written back, so the loader keeps its slot and
+drops ``in_ready`` at the next group boundary. The traceback and the
+compare-select stop in turn at their next group start, because the committed
+and survivor banks are not released. When ``ctx_ready`` is low the same
+happens from the write-back onwards. No data is dropped in either case, and
+the lane resumes at full rate when the outputs are taken again.
+
+Throughput and latency
+----------------------
+
+In steady state a group takes 2,062 cycles: 2,048 well-steps, 12 cycles for
+the last step to leave the compare-select pipeline, and 2 cycles of handover
+to the traceback. This was measured in the testbench's rate case (every input
+word offered, every output taken). It gives 86.9 M well-steps per second at
+87.5 MHz, against the 65.5 M that one lane must make.
+
+From the acceptance of a group's first header word to its ``group_done`` about
+5,870 cycles pass (67 µs), that is the loader, three group periods less the
+overlap, and the write-back. The records of a group leave while the pulse
+former works on it, from about 4,200 cycles after its first header word.
+
+The pulse former needs 64 + 1,536 + 8 + 66 cycles per group when records are
+sparse. The divider adds no time while records arrive less often than once per
+14 cycles on average, which the 16-entry queue smooths. A group with more
+records than that makes the pulse former, and then the lane, slower.
+
+Parameter banks
+---------------
+
+The lane reads ``params0`` and ``params1`` only in the cycle that a header's
+H1 is accepted, and keeps its own copies for the rest of the group (the
+compare-select fields until the compare-select starts the next group, and the
+tracking fields per slot until the write-back). A bank therefore only needs
+to be stable in the cycle that a header selecting it is accepted. No timing
+exception relies on this, because the copies are ordinary registers.
+``bank_in_use`` is the bank of the group in the compare-select stage and
+changes when that stage starts a group.
+
+Choices where the interface is silent
+-------------------------------------
+
+* ``well_context_t`` in ``pc_pkg`` is 129 bits wide (five reserved bits). The
+  lane carries its low 128 bits, so the context words hold the fields at the
+  positions of the struct and bits 127:124 are 0.
+* When no pulse is open, the pulse fields of a written-back context are 0.
+  When the committed state of frame 95 is INVALID, ``state`` is 0.
+* A closure of zero width gives no record. This happens when a pulse carried
+  in with start ``96 * block`` does not continue at frame 0, or is closed by
+  the restart flag.
+* The width field and the divisor are the low 12 bits of ``end - start + 1``.
+  Wider pulses only arise from a context that several skipped blocks left
+  behind.
+* The fault flag of an overrun closure is that of the pulse or of the block
+  being decoded, as for every other record.
+
+Resources
+---------
+
+Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
+the lane uses the figures below. The run record of the lane gives the timing.
+
+==============  ======  =====================================================
+Resource        Used    Notes
+==============  ======  =====================================================
+LUT4            13,842  including carry and distributed RAM
+Flip-flops      10,190
+DP16KD          17      sample 6, survivor 8, committed 2, context 1
+MULT18X18D      36      emission 30, class means 2, gain tracking 3, one
+                        more from the mean-selection mux
+Distributed RAM 342     metrics, class means, well states, record queue
+==============  ======  =====================================================
+
+The lane takes more block RAM than the 12 that the architecture allots,
+because the sample RAM must hold three groups (loader, compare-select and
+pulse former) and the committed states need a bank pair of their own.
