@@ -4,5 +4,7 @@
 
 SUITES = [
     dict(name="lint", cmd="make -s lint", groups=["ci", "release"], timeout=600),
+    dict(name="pins", cmd="python3 tests/test_pins.py", groups=["ci", "release"], timeout=300),
+    dict(name="lane", cmd="tb/lane/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
 ]

@@ -64,7 +64,7 @@ package pc_pkg;
 
   // per-well context, 128 bits, stored in SDRAM as four words (bits 31:0 first)
   typedef struct packed {
-    logic [4:0]          reserved;
+    logic [3:0]          reserved;
     logic                pulse_fault;     // open pulse spans a flagged block
     logic [15:0]         pulse_sum1;
     logic [15:0]         pulse_sum0;
