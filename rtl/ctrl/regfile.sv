@@ -1,0 +1,222 @@
+// Control register file
+module regfile
+  import pc_pkg::*;
+  import ctrl_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // register bus, answered in the next cycle
+  input  logic                 req,
+  input  logic                 we,
+  input  logic [11:0]          addr,
+  input  logic [31:0]          wdata,
+  output logic                 ack,
+  output logic [31:0]          rdata,
+  output logic                 err,
+  output logic                 unmapped,
+
+  // control
+  output logic                 run_enable,
+  output logic                 run_start,
+  output logic                 trace_enable,
+  output logic [N_DOMAINS-1:0] domain_reset_req,
+
+  // status, asynchronous inputs are synchronized here
+  input  logic [7:0]           status_async,
+  input  logic [N_DOMAINS-1:0] domain_in_reset,
+  input  logic [15:0]          window_stuck,
+  output logic                 mcu_irq,
+
+  // settings groups
+  output eth_settings_t        eth_settings,
+  output logic                 eth_load,
+  input  logic                 eth_busy,
+  output sensor_settings_t     sensor_settings,
+  output logic                 sensor_load,
+  input  logic                 sensor_busy,
+
+  // detector parameter shadows
+  output det_params_t          det_shadow,
+  output logic                 det_apply,
+  input  logic                 det_pending,
+  input  logic                 det_bank
+);
+
+  logic [7:0]  status_sync;
+  logic [31:0] status, irq_mask, scratch;
+  logic        hit, shadow_hit, fixed_hit;
+  logic [31:0] read_value;
+  logic        write;
+
+  // Keep the shadows as one word per field, masked to the field width
+  logic [31:0] dp_words [DP_WORDS];
+  logic [6:0]  dp_index;
+
+  assign dp_index = addr[6:0];
+
+  assign write = req && we;
+
+  sync_bit #(.WIDTH(8)) status_in_sync (.clk(clk), .d(status_async), .q(status_sync));
+
+  assign status = {14'd0, det_bank, det_pending, status_sync, 4'd0, domain_in_reset};
+
+  // Decode a read and flag offsets with no register
+  always_comb begin
+    fixed_hit  = 1'b1;
+    read_value = '0;
+
+    case (addr)
+      R_ID:            read_value = ID_VALUE;
+      R_VERSION:       read_value = VERSION_VALUE;
+      R_CONTROL:       read_value = {29'd0, trace_enable, 1'b0, run_enable};
+      R_STATUS:        read_value = status;
+      R_IRQ_MASK:      read_value = irq_mask;
+      R_SCRATCH:       read_value = scratch;
+      R_WINDOW_STUCK:  read_value = {16'd0, window_stuck};
+
+      R_ETH_CTRL:      read_value = {30'd0, eth_busy, eth_settings.enable};
+      R_ETH_SRC_MAC_H: read_value = {16'd0, eth_settings.src_mac[47:32]};
+      R_ETH_SRC_MAC_L: read_value = eth_settings.src_mac[31:0];
+      R_ETH_DST_MAC_H: read_value = {16'd0, eth_settings.dst_mac[47:32]};
+      R_ETH_DST_MAC_L: read_value = eth_settings.dst_mac[31:0];
+      R_ETH_SRC_IP:    read_value = eth_settings.src_ip;
+      R_ETH_DST_IP:    read_value = eth_settings.dst_ip;
+      R_ETH_PORTS:     read_value = {eth_settings.src_port, eth_settings.dst_port};
+      R_ETH_FLUSH_US:  read_value = {16'd0, eth_settings.flush_us};
+      R_ETH_APPLY:     read_value = {31'd0, eth_busy};
+
+      R_SENSOR_K0:     read_value = {sensor_settings.k01, sensor_settings.k00};
+      R_SENSOR_K1:     read_value = {sensor_settings.k11, sensor_settings.k10};
+      R_SENSOR_SHIFT:  read_value = {27'd0, sensor_settings.scale_shift};
+      R_SENSOR_APPLY:  read_value = {31'd0, sensor_busy};
+
+      R_DP_APPLY:      read_value = {30'd0, det_bank, det_pending};
+
+      // Shadows are write-only, because a read-back multiplexer over 931
+      // bits would cost more LUTs than the rest of the unit
+      default: fixed_hit = 1'b0;
+    endcase
+
+    shadow_hit = addr >= R_DP_BASE && addr < R_DP_BASE + 12'(DP_WORDS);
+    hit        = fixed_hit || shadow_hit;
+  end
+
+  function automatic logic [31:0] dp_mask(input int index);
+    return dp_width(index) == 32 ? 32'hFFFF_FFFF : (32'd1 << dp_width(index)) - 1;
+  endfunction
+
+  always_comb begin
+    for (int d = 0; d < N_DYES; d++) begin
+      det_shadow.mu[d][0]   = dp_words[DP_MU + d][15:0];
+      det_shadow.mu[d][1]   = dp_words[DP_MU + d][31:16];
+      det_shadow.invnorm[d] = dp_words[DP_INVNORM + d][16:0];
+      det_shadow.t_ext[d]   = dp_words[DP_T_EXT + d][TRANS_W-1:0];
+      det_shadow.t_end[d]   = dp_words[DP_T_END + d][TRANS_W-1:0];
+      for (int p = 0; p < CHAIN_LEN; p++)
+        det_shadow.t_start[d][p] = dp_words[DP_T_START + CHAIN_LEN * d + p][TRANS_W-1:0];
+    end
+    for (int k = 0; k < N_CLASSES; k++) begin
+      det_shadow.coef_a[k] = dp_words[DP_COEF_A + k][15:0];
+      det_shadow.coef_b[k] = dp_words[DP_COEF_B + k][15:0];
+      det_shadow.coef_e[k] = dp_words[DP_COEF_E + k][15:0];
+      det_shadow.coef_c[k] = dp_words[DP_COEF_C + k][EMIT_W-1:0];
+    end
+    det_shadow.quad_shift       = dp_words[DP_QUAD_SHIFT][4:0];
+    det_shadow.t_stay           = dp_words[DP_T_STAY][TRANS_W-1:0];
+    det_shadow.p_init           = dp_words[DP_P_INIT][METRIC_W-1:0];
+    det_shadow.baseline_shift   = dp_words[DP_BASE_SHIFT][3:0];
+    det_shadow.gain_shift       = dp_words[DP_GAIN_SHIFT][3:0];
+    det_shadow.init_baseline[0] = dp_words[DP_INIT_BASE][15:0];
+    det_shadow.init_baseline[1] = dp_words[DP_INIT_BASE][31:16];
+    det_shadow.init_gain        = dp_words[DP_INIT_GAIN][15:0];
+  end
+
+  // Write a shadow, refused while an apply is pending
+  for (genvar i = 0; i < DP_WORDS; i++) begin : g_shadow
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) dp_words[i] <= '0;
+      else if (write && shadow_hit && !det_pending && dp_index == 7'(i))
+        dp_words[i] <= wdata & dp_mask(i);
+    end
+  end
+
+  // Answer every access in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack      <= 1'b0;
+      err      <= 1'b0;
+      unmapped <= 1'b0;
+      rdata    <= '0;
+    end else begin
+      ack      <= req;
+      unmapped <= req && !hit;
+      err      <= req && we && shadow_hit && det_pending;
+      rdata    <= (req && !we && hit) ? read_value : '0;
+    end
+  end
+
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_enable       <= 1'b0;
+      run_start        <= 1'b0;
+      trace_enable     <= 1'b0;
+      domain_reset_req <= '0;
+      irq_mask         <= '0;
+      scratch          <= '0;
+      eth_settings     <= '{enable: 1'b0, flush_us: 16'd100, default: '0};
+      eth_load         <= 1'b0;
+      sensor_settings  <= '{k00: 16'h4000, k01: 16'h0000, k10: 16'h0000, k11: 16'h4000,
+                            scale_shift: 5'd18};
+      sensor_load      <= 1'b0;
+      det_apply        <= 1'b0;
+      mcu_irq          <= 1'b0;
+    end else begin
+      run_start        <= 1'b0;
+      domain_reset_req <= '0;
+      eth_load         <= 1'b0;
+      sensor_load      <= 1'b0;
+      det_apply        <= 1'b0;
+      mcu_irq          <= |(status & irq_mask);
+
+      if (write) begin
+        case (addr)
+          R_CONTROL: begin
+            run_enable       <= wdata[0];
+            run_start        <= wdata[1];
+            trace_enable     <= wdata[2];
+            domain_reset_req <= wdata[8 +: N_DOMAINS];
+          end
+          R_IRQ_MASK:      irq_mask <= wdata;
+          R_SCRATCH:       scratch <= wdata;
+
+          R_ETH_CTRL: begin
+            eth_settings.enable <= wdata[0];
+            eth_load            <= 1'b1;
+          end
+          R_ETH_SRC_MAC_H: eth_settings.src_mac[47:32] <= wdata[15:0];
+          R_ETH_SRC_MAC_L: eth_settings.src_mac[31:0]  <= wdata;
+          R_ETH_DST_MAC_H: eth_settings.dst_mac[47:32] <= wdata[15:0];
+          R_ETH_DST_MAC_L: eth_settings.dst_mac[31:0]  <= wdata;
+          R_ETH_SRC_IP:    eth_settings.src_ip <= wdata;
+          R_ETH_DST_IP:    eth_settings.dst_ip <= wdata;
+          R_ETH_PORTS:     {eth_settings.src_port, eth_settings.dst_port} <= wdata;
+          R_ETH_FLUSH_US:  eth_settings.flush_us <= wdata[15:0];
+          R_ETH_APPLY:     eth_load <= 1'b1;
+
+          R_SENSOR_K0:     {sensor_settings.k01, sensor_settings.k00} <= wdata;
+          R_SENSOR_K1:     {sensor_settings.k11, sensor_settings.k10} <= wdata;
+          R_SENSOR_SHIFT:  sensor_settings.scale_shift <= wdata[4:0];
+          R_SENSOR_APPLY:  sensor_load <= 1'b1;
+
+          R_DP_APPLY:      det_apply <= 1'b1;
+
+          default: ;
+        endcase
+      end
+    end
+  end
+
+
+endmodule
