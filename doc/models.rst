@@ -141,11 +141,8 @@ Register images
 bits, and within a packed array the highest index in the highest bits.
 ``params_from_hex`` reads it back.
 
-``well_context_t`` as declared in ``pc_pkg`` is 129 bits, because its
-reserved field is 5 bits wide. The models use a 4-bit reserved field, so every
-other field keeps the offset from bit 0 that the package gives it and the
-context fits the 128 bits that are stored. The four 32-bit words of a context
-go out with bits 31:0 first.
+``well_context_t`` is 128 bits and is packed the same way. The four 32-bit
+words of a context go out with bits 31:0 first.
 
 Records follow ``pack_record`` and are written as 32 hex digits in wire order.
 

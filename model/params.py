@@ -165,10 +165,6 @@ def params_layout(chain_len=CHAIN_LEN, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=
     ]
 
 
-# The package declares well_context_t with a 5-bit reserved field, which makes
-# it 129 bits. The layout here keeps every other field where the package puts
-# it (counted from bit 0) and narrows reserved to 4 bits, so the context fits
-# the 128 bits that are stored and sent.
 CONTEXT_LAYOUT = [
     ("reserved", (), 4, False),
     ("pulse_fault", (), 1, False),

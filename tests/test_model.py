@@ -112,23 +112,10 @@ def test_params_layout_matches_package(package):
 def test_context_layout_matches_package(package):
     text, constants = package
     fields = package_struct(text, "well_context_t", constants)
-
-    # compare every field but reserved by its offset from bit 0
-    def offsets(items):
-        result, offset = {}, 0
-        for name, dims, width in reversed(items):
-            size = width * int(np.prod(dims, dtype=np.int64))
-            result[name] = (offset, size)
-            offset += size
-        return result
-
-    ours = offsets([(n, s, w) for n, s, w, _ in CONTEXT_LAYOUT])
-    theirs = offsets(fields)
-    for name in ours:
-        if name != "reserved":
-            assert ours[name] == theirs[name], name
-    assert layout_width(CONTEXT_LAYOUT) == 128
-    print(f"context: fields match, package total {sum(theirs[n][1] for n in theirs)} bits", flush=True)
+    assert [(n, tuple(s), w) for n, s, w, _ in CONTEXT_LAYOUT] == fields
+    total = sum(w * int(np.prod(s, dtype=np.int64)) for _, s, w in fields)
+    assert layout_width(CONTEXT_LAYOUT) == total == 128
+    print(f"context: {total} bits, {len(fields)} fields match the package", flush=True)
 
 
 def test_params_round_trip():
