@@ -19,8 +19,9 @@ ctrl       50 MHz      ``clk50`` on the PLL input pin          \       67 MHz
 =========  ==========  ======================================  ======  ===========
 
 Each PLL feeds back from CLKOP, so the VCO runs at the output frequency times
-the CLKOP divider. ``sdram_pll`` also drives CLKOS at 180 degrees for the
-SDRAM clock pins, and ``eth_pll`` drives CLKOS at 90 degrees for RGMII TXC.
+the CLKOP divider. ``eth_pll`` also drives CLKOS at 90 degrees for RGMII
+TXC. Each SDRAM controller forwards its own clock, inverted, through an
+ODDRX1F.
 ``scripts/check_clocks.py`` recomputes every output, VCO and phase from
 ``rtl/top/clock_gen.sv`` and runs in CI.
 

@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # required clocks of the image
 REFERENCE_MHZ = 50.0
 PLLS = {
-    "sdram_pll": dict(out=133.333, os_phase=180.0),
+    "sdram_pll": dict(out=133.333, os_phase=None),
     "eth_pll": dict(out=125.0, os_phase=90.0),
     "det_pll": dict(out=87.5, os_phase=None),
 }

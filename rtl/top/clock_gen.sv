@@ -2,7 +2,6 @@
 module clock_gen (
   input  logic clk50,
   output logic clk_sdram,
-  output logic clk_sdram_pin,
   output logic clk_eth,
   output logic clk_eth90,
   output logic clk_det,
@@ -15,20 +14,18 @@ module clock_gen (
   logic eth_feedback;
   logic det_feedback;
 
-  // sdram: 50 / 3 * 8 = 133.33 MHz, VCO 800 MHz, pin clock shifted by 180 degrees
+  // sdram: 50 / 3 * 8 = 133.33 MHz, VCO 800 MHz
   (* FREQUENCY_PIN_CLKI = "50" *)
   (* FREQUENCY_PIN_CLKOP = "133.333" *)
-  (* FREQUENCY_PIN_CLKOS = "133.333" *)
   EHXPLLL #(
     .CLKI_DIV(3), .CLKFB_DIV(8), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(8), .CLKOS_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
   ) sdram_pll (
     .CLKI(clk50), .CLKFB(sdram_feedback),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(sdram_feedback), .CLKOS(clk_sdram_pin), .CLKOS2(), .CLKOS3(),
+    .CLKOP(sdram_feedback), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(sdram_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
   assign clk_sdram = sdram_feedback;
