@@ -14,6 +14,8 @@ Module                        Clock    Function
                                        deskew, frame assembly
 ``frame_cond``                sclk     dark offset, crosstalk, scale, pixel
                                        stream, conditioned tap
+``crosstalk_mult``            sclk     MULT18X18D with input and output
+                                       registers
 ``sensor_datapath``           sclk     ``sensor_rx`` and ``frame_cond`` wired
                                        together
 ``clock_monitor``             ctrl     counts the divided sensor clock in windows
@@ -21,8 +23,12 @@ Module                        Clock    Function
 ``sensor_ctrl``               ctrl     monitor, sequencer and their registers
 ============================  =======  =========================================
 
-You instantiate ``sensor_phy``, ``sensor_datapath`` and ``sensor_ctrl`` at the
-top level. The calibration unit is described in its own section below.
+You instantiate ``sensor_phy``, ``sensor_datapath``, ``sensor_ctrl`` and
+``calib`` at the top level. ``sensor_phy`` and ``crosstalk_mult`` instantiate
+ECP5 cells, so Yosys must read ``+/ecp5/cells_bb.v`` in the same
+``read_slang`` command as the RTL (``read_slang
+/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/...``). Simulation uses the
+models in ``tb/models/ecp5_sim.sv`` instead.
 
 Clocking
 --------
@@ -107,7 +113,9 @@ readout order. The well word is channel 1 in bits 23:12 and channel 0 in bits
 On a sync fault the receiver sets ``sync_fault`` (cleared only by reset),
 sends ``raw_abort`` if a frame was open, drops ``aligned`` and searches the
 common slip again. The sequencer then restarts the sensor domain as described
-under Recovery.
+under Recovery. The sensor reset often arrives before the abort word has left
+``frame_cond``. The frame is then dropped by the reset of the sensor-to-sdram
+FIFO instead, so the corner turn sees either PIX_FRAME_ABORT or a FIFO reset.
 
 Frame conditioning
 ------------------
@@ -331,9 +339,11 @@ Port                   Dir   Width  Function
 Registers
 ---------
 
-``lb_addr`` is a word address. Every request is answered by one ``lb_ack``,
-three cycles after ``lb_req`` in ``frame_cond`` and one cycle after in
-``sensor_ctrl``. Writes to read-only registers are acknowledged and ignored.
+``lb_addr`` is a word address. Every request is answered by one ``lb_ack``.
+In ``frame_cond`` a register is answered two cycles after ``lb_req`` and a
+table read three cycles after it finds a cycle without a well. ``sensor_ctrl``
+answers in the next cycle. ``calib`` answers registers in the next cycle and
+table reads when the table has a free cycle. Writes to read-only registers are acknowledged and ignored.
 
 frame_cond (sclk domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,3 +386,106 @@ Address         Access  Contents
 
 Sequencer states are numbered HOLD 0, STOP 1, DIV_RST 2, DIV_REL 3, START 4
 and RUN 5.
+
+calib (sclk domain)
+~~~~~~~~~~~~~~~~~~~
+
+==============  ======  ======================================================
+Address         Access  Contents
+==============  ======  ======================================================
+0x0000          RW      bit 0 enable; write-only command: bit 1 clear
+0x0001          R       bit 0 counting, bit 1 clear in progress
+0x0002          R       frames counted since the last clear
+0x1000 + 8c     R       sum of channel 0 in column ``c``, bits 31:0
+0x1000 + 8c+1   R       bits 35:32 of the last low word read
+0x1000 + 8c+2   R       sum of channel 1, low word (high word at +3)
+0x1000 + 8c+4   R       sum of squares of channel 0, low word (high word at +5)
+0x1000 + 8c+6   R       sum of squares of channel 1, low word (high word at +7)
+0x4000 + v      R       raw histogram of channel 0, bin ``v`` (0 to 4,095)
+0x5000 + v      R       raw histogram of channel 1
+0x8000 + j      R       joint histogram, ``j = 128 * (x1 >> 1) + (x0 >> 1)``
+==============  ======  ======================================================
+
+Calibration
+-----------
+
+``calib`` counts the raw tap and the conditioned tap of ``sensor_datapath``.
+It holds seven tables, each in its own EBRs (54 in all).
+
+===================  ==========  ========  ====================================
+Table                Entries     Width     Update per well
+===================  ==========  ========  ====================================
+raw histogram 0, 1   4,096 each  32 bits   bin of the 12-bit raw value, plus 1
+joint histogram      16,384      32 bits   bin of ``{x1[7:1], x0[7:1]}``, plus 1
+sums 0, 1            COLS each   36 bits   column of the well, plus the raw value
+sums of squares      COLS each   48 bits   column, plus the raw value squared
+===================  ==========  ========  ====================================
+
+The widths hold 32,768 frames at full size (65 s at 500 frames/s) before a
+sum or a sum of squares wraps, and 21,800 frames before a histogram bin that
+takes every well of every frame wraps.
+
+Counting covers whole frames. Setting the enable bit starts counting at the
+first well of the next frame, and clearing it stops counting at the next
+frame start. Each tap starts and stops on its own first-well mark. A frame
+that the receiver aborts is counted up to the abort, because the taps carry
+no abort mark. The clear command zeroes every table in 16,384 cycles, and no
+update is counted while it runs.
+
+Every table is a read-modify-write pipeline: the entry is read, the read data
+is registered, the increment is added, and the sum is written on the next
+edge. An update therefore reads the table before the three updates ahead of
+it have been written. When one of those three has the same entry, the update
+starts from that update's sum instead of the table, the most recent one
+first. Consecutive updates of one bin thus count exactly, at any spacing.
+
+A bus read of a table waits for a cycle without an update of that table and
+then passes through the same pipeline without writing. It returns the count
+that includes every update that entered the table before it, and none that
+entered after. During a line the wait ends at the line gap, so a read takes
+at most one line (about 390 cycles at full size). The high word of a sum or
+sum of squares is the one latched by the last low-word read, so you read the
+low word first and the pair is consistent.
+
+Testbenches
+-----------
+
+``tb/sensor/run.sh`` builds ``tb_sensor`` with Verilator and runs it. The
+bench drives ``sensor_tx``, a serializer model with per-lane skew, into
+``sensor_phy`` with the ECP5 models, ``sensor_datapath`` (``COLS = 192``,
+``ROWS = 4``) and ``sensor_ctrl`` with short windows (512 cycles, count 45 to
+51, four good windows). The IDDRX2F model returns a random bit when the data
+changed within 100 ps of the sampling edge, so wrong taps show as bit errors.
+The bench writes the taps that centre each lane (25 ps per DELAYF step) and
+checks every pixel word against its own reference of the conditioning
+definition. A test frame period is 800 slots (16 µs), so that the recovery
+can be measured in frames.
+
+=========================  ===================================================
+Case                       Check
+=========================  ===================================================
+training                   lanes skewed by 0.2 to 5.1 bits align to one bit,
+                           and the alignment is saved for restore
+offset table               a written entry reads back
+frames                     four frames bit-exact
+settings                   a change in mid-frame applies from the next frame
+sync fault                 bad code in mid-frame: frame dropped, fault counted,
+                           calling again within ten frames, later frames exact
+clock stop                 30 µs stop in mid-frame: clock fault counted, cut
+                           frame dropped, first frame within ten frames of the
+                           first good clock, later frames exact
+sensor reset               hold bit in mid-frame: cut frame dropped, register
+                           access in the first cycle after the reset, later
+                           frames exact
+overflow                   ``pix_ready`` low for three cycles: overflow counted,
+                           frame aborted, next frames exact
+=========================  ===================================================
+
+``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
+drawn from a small set, so neighbouring wells hit one bin at every spacing,
+reads from a bin at random times while frames run, stops in mid-frame, and
+then compares every bin and every moment with a reference count. It repeats
+the comparison after a clear.
+
+``tb/sensor/run_ooc.sh datapath`` and ``tb/sensor/run_ooc.sh calib`` place
+and route each unit alone at 200 MHz.

@@ -86,26 +86,36 @@ module calib_accum #(
 
   // Forward from the three updates ahead of this one. Their writes land at or
   // after the edge on which this entry was read, so the table holds an old count.
-  logic              written1, written2, written3;
-  logic [ADDR_W-1:0] written_addr1, written_addr2, written_addr3;
+  // The source is chosen a cycle early to keep the compare out of the adder path.
+  logic              written1, written2;
+  logic [ADDR_W-1:0] written_addr1, written_addr2;
   logic [WIDTH-1:0]  written_value1, written_value2, written_value3;
+  logic [1:0]        source;
   logic [WIDTH-1:0]  base;
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                      source <= 2'd0;
+    else if (valid2 && addr2 == addr1)            source <= 2'd1;
+    else if (written1 && written_addr1 == addr1)  source <= 2'd2;
+    else if (written2 && written_addr2 == addr1)  source <= 2'd3;
+    else                                          source <= 2'd0;
+  end
+
   always_comb begin
-    if (written1 && written_addr1 == addr2)      base = written_value1;
-    else if (written2 && written_addr2 == addr2) base = written_value2;
-    else if (written3 && written_addr3 == addr2) base = written_value3;
-    else                                         base = ram_late;
+    case (source)
+      2'd1:    base = written_value1;
+      2'd2:    base = written_value2;
+      2'd3:    base = written_value3;
+      default: base = ram_late;
+    endcase
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       written1       <= 1'b0;
       written2       <= 1'b0;
-      written3       <= 1'b0;
       written_addr1  <= '0;
       written_addr2  <= '0;
-      written_addr3  <= '0;
       written_value1 <= '0;
       written_value2 <= '0;
       written_value3 <= '0;
@@ -118,8 +128,6 @@ module calib_accum #(
       written2       <= written1 && !clearing;
       written_addr2  <= written_addr1;
       written_value2 <= written_value1;
-      written3       <= written2 && !clearing;
-      written_addr3  <= written_addr2;
       written_value3 <= written_value2;
 
       read_ack <= reading2;

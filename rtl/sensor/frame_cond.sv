@@ -127,13 +127,11 @@ module frame_cond #(
     end
   end
 
-  // subtract offsets
+  // subtract offsets, into the multiplier input registers
   logic signed [12:0] value0, value1;
 
-  always_ff @(posedge clk) begin
-    value0 <= $signed({1'b0, raw_late[11:0]})  - $signed({1'b0, offset_late[11:0]});
-    value1 <= $signed({1'b0, raw_late[23:12]}) - $signed({1'b0, offset_late[23:12]});
-  end
+  assign value0 = $signed({1'b0, raw_late[11:0]})  - $signed({1'b0, offset_late[11:0]});
+  assign value1 = $signed({1'b0, raw_late[23:12]}) - $signed({1'b0, offset_late[23:12]});
 
   // capture settings at the open mark and apply them where each is used
   logic signed [15:0] next_k00, next_k01, next_k10, next_k11;
@@ -164,7 +162,7 @@ module frame_cond #(
         next_shift <= scale_shift;
         next_half  <= (scale_shift == 5'd0) ? 32'd0 : 32'd1 << (scale_shift - 5'd1);
       end
-      if (beat[2].open) begin
+      if (beat[1].open) begin
         gain00 <= next_k00;
         gain01 <= next_k01;
         gain10 <= next_k10;
@@ -176,14 +174,15 @@ module frame_cond #(
   end
 
   // crosstalk products
-  logic signed [28:0] product00, product01, product10, product11;
+  // every product fits in 30 bits, so the sums use the low 32
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product00, product01, product10, product11;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    product00 <= gain00 * value0;
-    product01 <= gain01 * value1;
-    product10 <= gain10 * value0;
-    product11 <= gain11 * value1;
-  end
+  crosstalk_mult mult00 (.clk(clk), .a(18'(value0)), .b(18'(gain00)), .p(product00));
+  crosstalk_mult mult01 (.clk(clk), .a(18'(value1)), .b(18'(gain01)), .p(product01));
+  crosstalk_mult mult10 (.clk(clk), .a(18'(value0)), .b(18'(gain10)), .p(product10));
+  crosstalk_mult mult11 (.clk(clk), .a(18'(value1)), .b(18'(gain11)), .p(product11));
 
   // sum, round, shift, clamp
   logic signed [31:0] sum0, sum1;
@@ -198,8 +197,8 @@ module frame_cond #(
   endfunction
 
   always_ff @(posedge clk) begin
-    sum0     <= 32'(product00) + 32'(product01);
-    sum1     <= 32'(product10) + 32'(product11);
+    sum0     <= product00[31:0] + product01[31:0];
+    sum1     <= product10[31:0] + product11[31:0];
     rounded0 <= sum0 + $signed(round_half);
     rounded1 <= sum1 + $signed(round_half);
     shifted0 <= rounded0 >>> final_shift;

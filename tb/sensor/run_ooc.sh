@@ -1,18 +1,31 @@
 #!/bin/bash
-# Out-of-context timing of the sensor datapath
+# Out-of-context timing of the sensor-clock units at 200 MHz
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/sensor/ooc
-mkdir -p "$out"
+unit=${1:-datapath}
 seed=${SEED:-1}
+out=build/sensor/ooc-$unit
+mkdir -p "$out"
 
-echo "== synthesis"
-yosys -q -l "$out/synth.log" -p "read_slang rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/sensor/frame_cond.sv --top sensor_datapath; synth_ecp5 -top sensor_datapath -json $out/datapath.json; stat"
+case "$unit" in
+  datapath)
+    top=sensor_datapath
+    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/sensor/crosstalk_mult.sv rtl/sensor/frame_cond.sv" ;;
+  calib)
+    top=calib
+    files="rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
+  *)
+    echo "unknown unit $unit"; exit 1 ;;
+esac
 
-echo "== place and route at 200 MHz, seed $seed"
+echo "== synthesis of $top"
+yosys -q -l "$out/synth.log" -p "read_slang $files --top $top; synth_ecp5 -top $top -json $out/$top.json; stat"
+
+echo "== place and route of $top at 200 MHz, seed $seed"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" \
-  --json "$out/datapath.json" --freq 200 --report "$out/report.json" \
-  --log "$out/pnr.log" --quiet
+  --json "$out/$top.json" --freq 200 --report "$out/report.json" \
+  --log "$out/pnr.log" --quiet || true
 
-grep -E "Max frequency for clock|Info: Device utilisation" -A0 "$out/pnr.log" | tail -3
 grep -q "Max frequency for clock" "$out/pnr.log" || { echo "no timing result"; exit 1; }
+grep "Max frequency for clock" "$out/pnr.log" | tail -1
+grep -q "PASS at 200.00 MHz" "$out/pnr.log"
