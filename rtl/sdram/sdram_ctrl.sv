@@ -49,6 +49,7 @@ module sdram_ctrl #(
   localparam int WRITE_TO_PRE  = BURST - 1 + T_WR;
   localparam int READ_LATENCY  = 6 + 2 * RELAY;
   localparam int QUEUE_DEPTH   = 4;
+  localparam int PREPARE_DEPTH = 3;
   localparam int BUFFER_WORDS  = 32;
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
 
@@ -245,7 +246,7 @@ module sdram_ctrl #(
     prepare_entry    = '0;
     prepare_activate = 1'b0;
     prepare_any      = 1'b0;
-    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+    for (int i = PREPARE_DEPTH - 1; i >= 0; i--) begin
       if (can_precharge[i] || can_activate[i]) begin
         prepare_entry    = 2'(i);
         prepare_activate = can_activate[i];
