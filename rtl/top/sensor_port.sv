@@ -1,0 +1,161 @@
+// Sensor control pins and PHY receive activity
+module sensor_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        lb_req,
+  input  logic        lb_we,
+  input  logic [15:0] lb_addr,
+  input  logic [31:0] lb_wdata,
+  output logic        lb_ack,
+  output logic [31:0] lb_rdata,
+
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+
+  output logic        sensor_rst_n,
+  output logic        sensor_en,
+  output logic        sensor_cfg_sck,
+  output logic        sensor_cfg_mosi,
+  input  logic        sensor_cfg_miso,
+  output logic        sensor_cfg_cs_n
+);
+
+  localparam logic [11:0] R_PINS     = 12'h000;
+  localparam logic [11:0] R_SPI_DATA = 12'h001;
+  localparam logic [11:0] R_SPI_DIV  = 12'h002;
+  localparam logic [11:0] R_PHY_RX   = 12'h003;
+
+  logic [7:0]  spi_shift;
+  logic [7:0]  spi_received;
+  logic [2:0]  spi_bit;
+  logic [15:0] spi_divider;
+  logic [15:0] spi_timer;
+  logic        spi_busy;
+  logic        spi_hold;
+  logic        spi_phase;
+  logic        miso_sync;
+
+  sync_bit miso_in (.clk(clk), .d(sensor_cfg_miso), .q(miso_sync));
+
+  // Register access and SPI byte engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_ack          <= 1'b0;
+      lb_rdata        <= '0;
+      sensor_rst_n    <= 1'b0;
+      sensor_en       <= 1'b0;
+      sensor_cfg_sck  <= 1'b0;
+      sensor_cfg_mosi <= 1'b0;
+      sensor_cfg_cs_n <= 1'b1;
+      spi_shift       <= '0;
+      spi_received    <= '0;
+      spi_bit         <= '0;
+      spi_divider     <= 16'd25;
+      spi_timer       <= '0;
+      spi_busy        <= 1'b0;
+      spi_hold        <= 1'b0;
+      spi_phase       <= 1'b0;
+    end else begin
+      lb_ack <= lb_req;
+
+      if (lb_req && lb_we) begin
+        case (lb_addr[11:0])
+          R_PINS: {sensor_en, sensor_rst_n} <= lb_wdata[1:0];
+          R_SPI_DIV: spi_divider <= (lb_wdata[15:0] == 16'd0) ? 16'd1 : lb_wdata[15:0];
+          R_SPI_DATA: if (!spi_busy) begin
+            spi_shift       <= lb_wdata[7:0];
+            spi_hold        <= lb_wdata[8];
+            spi_busy        <= 1'b1;
+            spi_bit         <= 3'd7;
+            spi_phase       <= 1'b0;
+            spi_timer       <= '0;
+            sensor_cfg_cs_n <= 1'b0;
+            sensor_cfg_mosi <= lb_wdata[7];
+          end
+          default: ;
+        endcase
+      end
+
+      if (lb_req && !lb_we) begin
+        case (lb_addr[11:0])
+          R_PINS:     lb_rdata <= {30'd0, sensor_en, sensor_rst_n};
+          R_SPI_DATA: lb_rdata <= {15'd0, spi_busy, 8'd0, spi_received};
+          R_SPI_DIV:  lb_rdata <= {16'd0, spi_divider};
+          R_PHY_RX:   lb_rdata <= {29'd0, rx_data_seen, rx_ctl_seen, rxc_seen};
+          default:    lb_rdata <= '0;
+        endcase
+      end
+
+      // shift one bit per two divider periods, mode 0
+      if (spi_busy) begin
+        spi_timer <= spi_timer + 1'b1;
+        if (spi_timer == spi_divider - 1'b1) begin
+          spi_timer <= '0;
+          spi_phase <= !spi_phase;
+          if (!spi_phase) begin
+            sensor_cfg_sck <= 1'b1;
+            spi_received   <= {spi_received[6:0], miso_sync};
+          end else begin
+            sensor_cfg_sck <= 1'b0;
+            if (spi_bit == 3'd0) begin
+              spi_busy        <= 1'b0;
+              sensor_cfg_cs_n <= !spi_hold;
+            end else begin
+              spi_bit         <= spi_bit - 1'b1;
+              spi_shift       <= {spi_shift[6:0], 1'b0};
+              sensor_cfg_mosi <= spi_shift[6];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Watch the receive side of the PHY for activity
+  logic       rxc_sync, rxc_last, rx_ctl_sync;
+  logic [3:0] rxd_sync;
+  logic       rxc_seen, rx_ctl_seen, rx_data_seen;
+  logic [19:0] window;
+
+  sync_bit rxc_in (.clk(clk), .d(rgmii_rxc), .q(rxc_sync));
+  sync_bit rx_ctl_in (.clk(clk), .d(rgmii_rx_ctl), .q(rx_ctl_sync));
+  sync_bit #(.WIDTH(4)) rxd_in (.clk(clk), .d(rgmii_rxd), .q(rxd_sync));
+
+  logic rxc_toggled, rx_ctl_high, rx_data_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rxc_last     <= 1'b0;
+      window       <= '0;
+      rxc_toggled  <= 1'b0;
+      rx_ctl_high  <= 1'b0;
+      rx_data_high <= 1'b0;
+      rxc_seen     <= 1'b0;
+      rx_ctl_seen  <= 1'b0;
+      rx_data_seen <= 1'b0;
+    end else begin
+      rxc_last     <= rxc_sync;
+      window       <= window + 1'b1;
+      rxc_toggled  <= rxc_toggled || (rxc_sync != rxc_last);
+      rx_ctl_high  <= rx_ctl_high || rx_ctl_sync;
+      rx_data_high <= rx_data_high || (|rxd_sync);
+      // publish once per window of about 21 ms
+      if (&window) begin
+        rxc_seen     <= rxc_toggled;
+        rx_ctl_seen  <= rx_ctl_high;
+        rx_data_seen <= rx_data_high;
+        rxc_toggled  <= 1'b0;
+        rx_ctl_high  <= 1'b0;
+        rx_data_high <= 1'b0;
+      end
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] unused_bits;
+  assign unused_bits = {lb_addr[15:12], lb_wdata[31:20]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

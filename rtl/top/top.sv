@@ -1,0 +1,429 @@
+// Pulse-caller image top level
+module top
+  import pc_pkg::*;
+  import ctrl_pkg::*;
+#(
+  parameter int COLS            = SENSOR_COLS,
+  parameter int ROWS            = SENSOR_ROWS,
+  parameter int SDRAM_INIT_WAIT = 26800,
+  parameter int SDRAM_A_RELAY   = 1,
+  parameter int SDRAM_B_RELAY   = 2,
+  parameter int MONITOR_WINDOW  = 4096,
+  parameter int MONITOR_MIN     = 365,
+  parameter int MONITOR_MAX     = 403,
+  parameter int POR_CYCLES      = 256
+) (
+  input  logic        clk50,
+
+  // sensor tile
+  input  logic        sensor_clk,
+  input  logic [5:0]  sensor_data,
+  input  logic        sensor_sync,
+  output logic        sensor_rst_n,
+  output logic        sensor_en,
+  output logic        sensor_cfg_sck,
+  output logic        sensor_cfg_mosi,
+  input  logic        sensor_cfg_miso,
+  output logic        sensor_cfg_cs_n,
+
+  // SDRAM A
+  output logic        sdram_a_clk,
+  output logic        sdram_a_cke,
+  output logic        sdram_a_cs_n,
+  output logic        sdram_a_ras_n,
+  output logic        sdram_a_cas_n,
+  output logic        sdram_a_we_n,
+  output logic [1:0]  sdram_a_ba,
+  output logic [12:0] sdram_a_addr,
+  inout  wire  [31:0] sdram_a_dq,
+  output logic [3:0]  sdram_a_dqm,
+
+  // SDRAM B
+  output logic        sdram_b_clk,
+  output logic        sdram_b_cke,
+  output logic        sdram_b_cs_n,
+  output logic        sdram_b_ras_n,
+  output logic        sdram_b_cas_n,
+  output logic        sdram_b_we_n,
+  output logic [1:0]  sdram_b_ba,
+  output logic [12:0] sdram_b_addr,
+  inout  wire  [31:0] sdram_b_dq,
+  output logic [3:0]  sdram_b_dqm,
+
+  // Ethernet PHY
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_rst_n,
+
+  // microcontroller
+  input  logic        mcu_sck,
+  input  logic        mcu_cs_n,
+  input  logic        mcu_mosi,
+  output logic        mcu_miso,
+  output logic        mcu_irq,
+  output logic [1:0]  led
+);
+
+  localparam int LANES = 7;
+
+  // Clocks
+  logic clk_ctrl, clk_sdram, clk_eth, clk_eth90, clk_det, sclk, sclk_div;
+  logic sdram_locked, eth_locked, det_locked;
+
+  assign clk_ctrl = clk50;
+
+  clock_gen clocks (
+    .clk50, .clk_sdram, .clk_eth, .clk_eth90, .clk_det,
+    .sdram_locked, .eth_locked, .det_locked
+  );
+
+  // Resets
+  logic                 ctrl_rst_n;
+  logic [N_DOMAINS-1:0] domain_arst_n;
+  logic [N_DOMAINS-1:0] far_hold;
+  logic [N_DOMAINS-1:0] far_open;
+  logic                 sensor_rst_sync_n, sdram_rst_n, eth_rst_n, det_rst_n;
+  logic                 sensor_fault_rst;
+
+  reset_sync sensor_reset (.clk(sclk),      .arst_n(domain_arst_n[DOM_SENSOR]), .rst_n(sensor_rst_sync_n));
+  reset_sync sdram_reset  (.clk(clk_sdram), .arst_n(domain_arst_n[DOM_SDRAM]),  .rst_n(sdram_rst_n));
+  reset_sync eth_reset    (.clk(clk_eth),   .arst_n(domain_arst_n[DOM_ETH]),    .rst_n(eth_rst_n));
+  reset_sync det_reset    (.clk(clk_det),   .arst_n(domain_arst_n[DOM_DET]),    .rst_n(det_rst_n));
+
+  // Register windows
+  logic [N_WINDOWS-1:0]       lb_clk, lb_rst_n, lb_req, lb_we, lb_ack;
+  logic [N_WINDOWS-1:0][15:0] lb_addr;
+  logic [N_WINDOWS-1:0][31:0] lb_wdata, lb_rdata;
+
+  assign lb_clk   = {clk_det, clk_det, clk_ctrl, clk_ctrl, clk_sdram, sclk, sclk, sclk, sclk, clk_ctrl};
+  assign lb_rst_n = {det_rst_n, det_rst_n, ctrl_rst_n, ctrl_rst_n, sdram_rst_n,
+                     sensor_rst_sync_n, sensor_rst_sync_n, sensor_rst_sync_n, sensor_rst_sync_n, ctrl_rst_n};
+
+  // Control
+  logic             run_enable, run_start, trace_enable;
+  logic [7:0]       status_async;
+  eth_settings_t    eth_settings;
+  sensor_settings_t sensor_settings;
+  logic             eth_settings_loaded, sensor_settings_loaded;
+  det_params_t      params0, params1;
+  logic             det_bank, param_bank;
+  logic [1:0][1:0]  bank_in_use;
+  logic             raw_first;
+
+  ctrl_core #(.POR_CYCLES(POR_CYCLES)) control (
+    .clk(clk_ctrl), .pll_locked(sdram_locked && eth_locked && det_locked), .ctrl_rst_n,
+    .mcu_sck, .mcu_cs_n, .mcu_mosi, .mcu_miso, .mcu_irq,
+    .sensor_fault_rst, .domain_arst_n, .far_hold, .far_open,
+    .run_enable, .run_start, .trace_enable, .status_async,
+    .lb_clk, .lb_rst_n, .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,
+    .eth_clk(clk_eth), .eth_rst_n, .eth_settings, .eth_settings_loaded,
+    .sensor_clk(sclk), .sensor_rst_n(sensor_rst_sync_n), .sensor_frame_start(raw_first),
+    .sensor_settings, .sensor_settings_loaded,
+    .det_clk(clk_det), .bank_in_use, .params0, .params1, .det_bank,
+    .sdram_clk(clk_sdram), .param_bank
+  );
+
+  // Sensor clocking and monitor
+  logic                  eclk_stop, cdiv_rst;
+  logic [LANES-1:0]      dly_loadn, dly_move, dly_direction;
+  logic [LANES-1:0][3:0] rx_bits;
+  logic [LANES-1:0][3:0] learned_slip, restore_slip;
+  logic [LANES-1:0][1:0] learned_word, restore_word;
+  logic [LANES-1:0][6:0] tap_value;
+  logic                  tap_load_toggle, restore_en;
+  logic                  rx_trained, rx_aligned, rx_sync_fault;
+
+  sensor_phy #(.LANES(LANES)) sensor_io (
+    .sensor_clk, .sensor_data, .sensor_sync,
+    .eclk_stop, .cdiv_rst, .sclk, .sclk_div,
+    .dly_loadn, .dly_move, .dly_direction, .dly_cflag(),
+    .rx_bits
+  );
+
+  sensor_ctrl #(.WINDOW(MONITOR_WINDOW), .COUNT_MIN(MONITOR_MIN), .COUNT_MAX(MONITOR_MAX)) sensor_monitor (
+    .clk(clk_ctrl), .rst(!ctrl_rst_n),
+    .sclk_div, .rx_sync_fault, .rx_trained, .rx_aligned,
+    .rx_learned_slip(learned_slip), .rx_learned_word(learned_word),
+    .sensor_rst_req(sensor_fault_rst), .eclk_stop, .cdiv_rst,
+    .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle,
+    .lb_req(lb_req[0]), .lb_we(lb_we[0]), .lb_addr(lb_addr[0]), .lb_wdata(lb_wdata[0]),
+    .lb_ack(lb_ack[0]), .lb_rdata(lb_rdata[0])
+  );
+
+  // Sensor data path
+  logic                  pix_valid, pix_ready, pix_overflow;
+  logic [33:0]           pix_data;
+  logic                  raw_valid, cond_valid, cond_first;
+  logic [23:0]           raw_data;
+  logic [17:0]           raw_well;
+  logic [15:0]           cond_data;
+
+  sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) sensor_path (
+    .clk(sclk), .rst(!sensor_rst_sync_n),
+    .rx_bits, .dly_loadn, .dly_move, .dly_direction,
+    .tap_value, .tap_load_toggle, .restore_en, .restore_slip, .restore_word,
+    .k00(sensor_settings.k00), .k01(sensor_settings.k01),
+    .k10(sensor_settings.k10), .k11(sensor_settings.k11),
+    .scale_shift(sensor_settings.scale_shift),
+    .learned_slip, .learned_word, .lane_locked(), .trained(rx_trained), .aligned(rx_aligned),
+    .rx_state(), .sync_fault(rx_sync_fault),
+    .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
+    .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
+    .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),
+    .raw_valid, .raw_data, .raw_well, .raw_first,
+    .cond_valid, .cond_data, .cond_well(), .cond_first
+  );
+
+  lb_stub receiver_window (
+    .clk(sclk), .rst_n(sensor_rst_sync_n),
+    .lb_req(lb_req[1]), .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
+  );
+
+  calib #(.COLS(COLS)) calibration (
+    .clk(sclk), .rst(!sensor_rst_sync_n),
+    .raw_valid, .raw_data, .raw_first, .cond_valid, .cond_data, .cond_first,
+    .lb_req(lb_req[3]), .lb_we(lb_we[3]), .lb_addr(lb_addr[3]), .lb_wdata(lb_wdata[3]),
+    .lb_ack(lb_ack[3]), .lb_rdata(lb_rdata[3])
+  );
+
+  logic        trace_valid, trace_ready, trace_first, trace_last;
+  logic [31:0] trace_data;
+  logic        trace_enable_sensor;
+
+  sync_bit trace_enable_sync (.clk(sclk), .d(trace_enable), .q(trace_enable_sensor));
+
+  trace_capture trace (
+    .clk(sclk), .rst(!sensor_rst_sync_n),
+    .tap_valid(raw_valid && trace_enable_sensor), .tap_well(raw_well),
+    .tap_frame_start(raw_first), .tap_raw(raw_data),
+    .lb_req(lb_req[4]), .lb_we(lb_we[4]), .lb_addr(lb_addr[4]), .lb_wdata(lb_wdata[4]),
+    .lb_ack(lb_ack[4]), .lb_rdata(lb_rdata[4]),
+    .out_valid(trace_valid), .out_ready(trace_ready), .out_data(trace_data),
+    .out_first(trace_first), .out_last(trace_last)
+  );
+
+  // Pixel crossing, sensor to sdram
+  logic        ct_pix_valid, ct_pix_ready;
+  logic [33:0] ct_pix_data;
+  logic        pix_wr_open, pix_rd_open;
+
+  async_fifo #(.WIDTH(34), .DEPTH(512)) pixel_fifo (
+    .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_SDRAM]),
+    .wr_valid(pix_valid), .wr_ready(pix_ready), .wr_data(pix_data), .wr_open(pix_wr_open),
+    .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
+    .rd_valid(ct_pix_valid), .rd_ready(ct_pix_ready), .rd_data(ct_pix_data), .rd_open(pix_rd_open)
+  );
+
+  // Trace crossing, sensor to eth
+  logic        eth_trace_valid, eth_trace_ready;
+  logic [33:0] eth_trace_word;
+  logic        trace_wr_open, trace_rd_open;
+
+  async_fifo #(.WIDTH(34), .DEPTH(1024)) trace_fifo (
+    .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
+    .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
+    .wr_open(trace_wr_open),
+    .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
+    .rd_valid(eth_trace_valid), .rd_ready(eth_trace_ready), .rd_data(eth_trace_word),
+    .rd_open(trace_rd_open)
+  );
+
+  // SDRAM controllers
+  logic        sdram_init_done [2];
+  logic        mem_cmd_valid [2], mem_cmd_ready [2], mem_cmd_write [2];
+  logic [23:0] mem_cmd_addr [2];
+  logic        mem_wr_ready [2], mem_rd_valid [2];
+  logic [31:0] mem_wr_data [2], mem_rd_data [2];
+
+  sdram_ctrl #(.RELAY(SDRAM_A_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_a (
+    .clk(clk_sdram), .rst(!sdram_rst_n), .init_done(sdram_init_done[0]),
+    .cmd_valid(mem_cmd_valid[0]), .cmd_ready(mem_cmd_ready[0]), .cmd_write(mem_cmd_write[0]),
+    .cmd_addr(mem_cmd_addr[0]), .wr_ready(mem_wr_ready[0]), .wr_data(mem_wr_data[0]),
+    .rd_valid(mem_rd_valid[0]), .rd_data(mem_rd_data[0]),
+    .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
+    .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
+    .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dq(sdram_a_dq), .sdram_dqm(sdram_a_dqm)
+  );
+
+  sdram_ctrl #(.RELAY(SDRAM_B_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_b (
+    .clk(clk_sdram), .rst(!sdram_rst_n), .init_done(sdram_init_done[1]),
+    .cmd_valid(mem_cmd_valid[1]), .cmd_ready(mem_cmd_ready[1]), .cmd_write(mem_cmd_write[1]),
+    .cmd_addr(mem_cmd_addr[1]), .wr_ready(mem_wr_ready[1]), .wr_data(mem_wr_data[1]),
+    .rd_valid(mem_rd_valid[1]), .rd_data(mem_rd_data[1]),
+    .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
+    .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
+    .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dq(sdram_b_dq), .sdram_dqm(sdram_b_dqm)
+  );
+
+  // Corner turn
+  logic        lane_in_valid [2], lane_in_ready [2];
+  lane_kind_e  lane_in_kind [2];
+  logic [31:0] lane_in_data [2];
+  logic        ct_ctx_valid [2], ct_ctx_ready [2], ct_ctx_first [2];
+  logic [31:0] ct_ctx_data [2];
+  logic        status_valid, status_ready, status_first, status_last;
+  logic [31:0] status_data;
+  logic        run_enable_sdram, run_start_sdram;
+
+  sync_bit run_enable_sync (.clk(clk_sdram), .d(run_enable), .q(run_enable_sdram));
+  pulse_sync run_start_sync (
+    .src_clk(clk_ctrl), .src_rst_n(ctrl_rst_n), .src_pulse(run_start),
+    .dst_clk(clk_sdram), .dst_rst_n(sdram_rst_n), .dst_pulse(run_start_sdram));
+
+  ct_engine #(.COLS(COLS), .ROWS(ROWS)) corner_turn (
+    .clk(clk_sdram), .rst(!sdram_rst_n),
+    .pix_valid(ct_pix_valid), .pix_ready(ct_pix_ready),
+    .pix_tag(pix_tag_e'(ct_pix_data[33:32])), .pix_data(ct_pix_data[31:0]),
+    .a_init_done(sdram_init_done[0]),
+    .a_cmd_valid(mem_cmd_valid[0]), .a_cmd_ready(mem_cmd_ready[0]), .a_cmd_write(mem_cmd_write[0]),
+    .a_cmd_addr(mem_cmd_addr[0]), .a_wr_ready(mem_wr_ready[0]), .a_wr_data(mem_wr_data[0]),
+    .a_rd_valid(mem_rd_valid[0]), .a_rd_data(mem_rd_data[0]),
+    .b_init_done(sdram_init_done[1]),
+    .b_cmd_valid(mem_cmd_valid[1]), .b_cmd_ready(mem_cmd_ready[1]), .b_cmd_write(mem_cmd_write[1]),
+    .b_cmd_addr(mem_cmd_addr[1]), .b_wr_ready(mem_wr_ready[1]), .b_wr_data(mem_wr_data[1]),
+    .b_rd_valid(mem_rd_valid[1]), .b_rd_data(mem_rd_data[1]),
+    .lane0_valid(lane_in_valid[0]), .lane0_ready(lane_in_ready[0]),
+    .lane0_kind(lane_in_kind[0]), .lane0_data(lane_in_data[0]),
+    .lane1_valid(lane_in_valid[1]), .lane1_ready(lane_in_ready[1]),
+    .lane1_kind(lane_in_kind[1]), .lane1_data(lane_in_data[1]),
+    .ctx0_valid(ct_ctx_valid[0]), .ctx0_ready(ct_ctx_ready[0]),
+    .ctx0_data(ct_ctx_data[0]), .ctx0_first(ct_ctx_first[0]),
+    .ctx1_valid(ct_ctx_valid[1]), .ctx1_ready(ct_ctx_ready[1]),
+    .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
+    .param_bank, .run_enable(run_enable_sdram), .run_start(run_start_sdram),
+    .status_valid, .status_ready, .status_data, .status_first, .status_last,
+    .lb_req(lb_req[5]), .lb_we(lb_we[5]), .lb_addr(lb_addr[5]), .lb_wdata(lb_wdata[5]),
+    .lb_ack(lb_ack[5]), .lb_rdata(lb_rdata[5])
+  );
+
+  // Status crossing, sdram to eth
+  logic        eth_status_valid, eth_status_ready;
+  logic [33:0] eth_status_word;
+  logic        status_wr_open, status_rd_open;
+
+  async_fifo #(.WIDTH(34), .DEPTH(64)) status_fifo (
+    .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_ETH]),
+    .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
+    .wr_open(status_wr_open),
+    .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
+    .rd_valid(eth_status_valid), .rd_ready(eth_status_ready), .rd_data(eth_status_word),
+    .rd_open(status_rd_open)
+  );
+
+  // Detector lanes and their crossings
+  logic [1:0]        eth_rec_valid, eth_rec_ready;
+  logic [1:0][127:0] eth_rec_data;
+  logic [1:0]        lane_wr_open, lane_rd_open, ctx_wr_open, ctx_rd_open, rec_wr_open, rec_rd_open;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic        det_in_valid, det_in_ready;
+    logic [33:0] det_in_word;
+    logic        rec_valid, rec_ready, ctx_valid, ctx_ready, ctx_first;
+    logic [127:0] rec_data;
+    logic [31:0] ctx_data;
+    logic        bank, busy;
+
+    async_fifo #(.WIDTH(34), .DEPTH(512)) input_fifo (
+      .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_DET]),
+      .wr_valid(lane_in_valid[lane]), .wr_ready(lane_in_ready[lane]),
+      .wr_data({lane_in_kind[lane], lane_in_data[lane]}), .wr_open(lane_wr_open[lane]),
+      .rd_clk(clk_det), .rd_rst_n(det_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
+      .rd_valid(det_in_valid), .rd_ready(det_in_ready), .rd_data(det_in_word),
+      .rd_open(lane_rd_open[lane])
+    );
+
+    det_lane detector (
+      .clk(clk_det), .rst_n(det_rst_n), .params0, .params1,
+      .in_valid(det_in_valid), .in_ready(det_in_ready),
+      .in_kind(lane_kind_e'(det_in_word[33:32])), .in_data(det_in_word[31:0]),
+      .rec_valid, .rec_ready, .rec_data,
+      .ctx_valid, .ctx_ready, .ctx_data, .ctx_first,
+      .group_done(), .bank_in_use(bank), .busy
+    );
+
+    assign bank_in_use[lane] = {busy && bank, busy && !bank};
+
+    async_fifo #(.WIDTH(33), .DEPTH(256)) context_fifo (
+      .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
+      .wr_valid(ctx_valid), .wr_ready(ctx_ready), .wr_data({ctx_first, ctx_data}),
+      .wr_open(ctx_wr_open[lane]),
+      .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_DET]),
+      .rd_valid(ct_ctx_valid[lane]), .rd_ready(ct_ctx_ready[lane]),
+      .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
+    );
+
+    async_fifo #(.WIDTH(128), .DEPTH(512)) record_fifo (
+      .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
+      .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data), .wr_open(rec_wr_open[lane]),
+      .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_DET]),
+      .rd_valid(eth_rec_valid[lane]), .rd_ready(eth_rec_ready[lane]), .rd_data(eth_rec_data[lane]),
+      .rd_open(rec_rd_open[lane])
+    );
+  end
+
+  lb_stub lane0_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[8]), .lb_ack(lb_ack[8]), .lb_rdata(lb_rdata[8]));
+  lb_stub lane1_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[9]), .lb_ack(lb_ack[9]), .lb_rdata(lb_rdata[9]));
+
+  // Far sides of each domain's crossings, for the reset sequence
+  assign far_open[DOM_SENSOR] = pix_rd_open | trace_rd_open;
+  assign far_open[DOM_SDRAM]  = pix_wr_open | status_rd_open | (|lane_rd_open) | (|ctx_wr_open);
+  assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
+  assign far_open[DOM_DET]    = (|lane_wr_open) | (|ctx_rd_open) | (|rec_rd_open);
+
+  // Network
+  logic phy_mdio_o, phy_mdio_oe;
+
+  net_top network (
+    .clk_eth, .clk_eth90, .rst_eth(!eth_rst_n),
+    .rec_valid(eth_rec_valid), .rec_ready(eth_rec_ready), .rec_data(eth_rec_data), .rec_lost(2'b00),
+    .trace_valid(eth_trace_valid), .trace_ready(eth_trace_ready), .trace_data(eth_trace_word[31:0]),
+    .trace_first(eth_trace_word[33]), .trace_last(eth_trace_word[32]),
+    .status_valid(eth_status_valid), .status_ready(eth_status_ready), .status_data(eth_status_word[31:0]),
+    .status_first(eth_status_word[33]), .status_last(eth_status_word[32]),
+    .cfg_enable(eth_settings.enable && eth_settings_loaded),
+    .cfg_src_mac(eth_settings.src_mac), .cfg_dst_mac(eth_settings.dst_mac),
+    .cfg_src_ip(eth_settings.src_ip), .cfg_dst_ip(eth_settings.dst_ip),
+    .cfg_src_port(eth_settings.src_port), .cfg_dst_port(eth_settings.dst_port),
+    .cfg_flush_us(eth_settings.flush_us), .sequence_number(),
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .clk_ctrl, .rst_ctrl(!ctrl_rst_n),
+    .lb_req(lb_req[7]), .lb_we(lb_we[7]), .lb_addr(lb_addr[7]), .lb_wdata(lb_wdata[7]),
+    .lb_ack(lb_ack[7]), .lb_rdata(lb_rdata[7]),
+    .phy_mdc, .phy_mdio_o, .phy_mdio_oe, .phy_mdio_i(phy_mdio), .phy_rst_n
+  );
+
+  assign phy_mdio = phy_mdio_oe ? phy_mdio_o : 1'bz;
+
+  // Sensor control pins and the receive side of the PHY
+  sensor_port sensor_pins (
+    .clk(clk_ctrl), .rst_n(ctrl_rst_n),
+    .lb_req(lb_req[6]), .lb_we(lb_we[6]), .lb_addr(lb_addr[6]), .lb_wdata(lb_wdata[6]),
+    .lb_ack(lb_ack[6]), .lb_rdata(lb_rdata[6]),
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .sensor_rst_n, .sensor_en, .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso, .sensor_cfg_cs_n
+  );
+
+  // Status into the register file
+  assign status_async = {pix_overflow, rx_sync_fault, rx_aligned, rx_trained,
+                         sdram_init_done[1], sdram_init_done[0], det_locked, eth_locked};
+
+  // Front-panel LEDs
+  logic [24:0] heartbeat;
+  logic        rx_aligned_ctrl;
+
+  sync_bit aligned_sync (.clk(clk_ctrl), .d(rx_aligned), .q(rx_aligned_ctrl));
+
+  always_ff @(posedge clk_ctrl or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) heartbeat <= '0;
+    else heartbeat <= heartbeat + 1'b1;
+
+  assign led[0] = heartbeat[24] && run_enable;
+  assign led[1] = rx_aligned_ctrl;
+
+endmodule
