@@ -13,6 +13,9 @@ rtl/ctrl/regfile.sv
 rtl/ctrl/reset_ctrl.sv
 rtl/ctrl/det_param_xfer.sv
 rtl/ctrl/ctrl_core.sv
+rtl/sensor/ebr_sdp.sv
+rtl/sensor/ebr_table.sv
+rtl/sensor/crosstalk_mult.sv
 rtl/sensor/sensor_phy.sv
 rtl/sensor/sensor_rx.sv
 rtl/sensor/frame_cond.sv
@@ -22,6 +25,7 @@ rtl/sensor/sensor_recovery.sv
 rtl/sensor/sensor_ctrl.sv
 rtl/calib/calib_accum.sv
 rtl/calib/calib.sv
+rtl/trace/trace_list_ram.sv
 rtl/trace/trace_capture.sv
 rtl/sdram/sdram_relay.sv
 rtl/sdram/sdram_pins.sv

@@ -154,8 +154,8 @@ module sensor_port (
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] unused_bits;
-  assign unused_bits = {lb_addr[15:12], lb_wdata[31:20]};
+  logic [19:0] unused_bits;
+  assign unused_bits = {lb_addr[15:12], lb_wdata[31:16]} ^ {12'd0, spi_shift[7], 7'd0};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -413,6 +413,13 @@ module top
   assign status_async = {pix_overflow, rx_sync_fault, rx_aligned, rx_trained,
                          sdram_init_done[1], sdram_init_done[0], det_locked, eth_locked};
 
+  // Windows without a unit use only the request
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_control;
+  assign unused_control = ^{lb_we[9:8], lb_we[1], lb_addr[9], lb_addr[8], lb_addr[1],
+                            lb_wdata[9], lb_wdata[8], lb_wdata[1], sensor_settings_loaded, det_bank};
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Front-panel LEDs
   logic [24:0] heartbeat;
   logic        rx_aligned_ctrl;
