@@ -14,7 +14,7 @@ run() {
   echo "== $name"
   if ! verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
        -Wno-REALCVT -Wno-ZERODLY --top-module "$top" -Mdir "$out/$name" "$@" \
-       tb/common/$top.sv rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
+       tb/common/$top.sv tb/models/lb_unit.sv rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
     total_fail=$((total_fail + 1))
     return
@@ -48,6 +48,11 @@ run fifo_depth4 tb_async_fifo -GSEED=5 -GDEPTH=4 -GWR_PERIOD=20.0 -GRD_PERIOD=6.
 # Block RAM depth, slow reader
 run fifo_depth512 tb_async_fifo -GSEED=6 -GDEPTH=512 -GWR_PERIOD=7.5 -GRD_PERIOD=20.0 \
     -GW2R_FLUSH_DELAY=1 -GR2W_PTR_DELAY=2
+
+# Register crossing into the sensor, det and ctrl clocks
+run regport_sensor tb_cdc_regport -GLB_PERIOD=6.667
+run regport_det tb_cdc_regport -GLB_PERIOD=11.428
+run regport_ctrl tb_cdc_regport -GLB_PERIOD=20.0
 
 echo "$total_pass passed, $total_fail failed"
 [ "$total_fail" -eq 0 ]
