@@ -35,7 +35,7 @@ Loader
 The loader routes each accepted word by ``in_kind``. The first header word
 after the previous group's 1,024th sample word opens a group. H0 and H1 are
 stored per slot for the pulse former, H2 to H5 form the frame valid mask, and
-in the cycle that H1 is accepted the lane copies the parameter bank that H1
+in the cycle after H1 is accepted the lane copies the parameter bank that H1
 bit 18 selects. Context words go to the context RAM and, as they arrive, into
 the class-mean unit. Sample words go to the sample RAM at
 ``{slot, frame, pair}``.
@@ -194,11 +194,11 @@ records than that makes the pulse former, and then the lane, slower.
 Parameter banks
 ---------------
 
-The lane reads ``params0`` and ``params1`` only in the cycle that a header's
+The lane reads ``params0`` and ``params1`` only in the cycle after a header's
 H1 is accepted, and keeps its own copies for the rest of the group (the
 compare-select fields until the compare-select starts the next group, and the
 tracking fields per slot until the write-back). A bank therefore only needs
-to be stable in the cycle that a header selecting it is accepted. No timing
+to be stable in the cycle after a header selecting it is accepted. No timing
 exception relies on this, because the copies are ordinary registers.
 ``bank_in_use`` is the bank of the group in the compare-select stage and
 changes when that stage starts a group.
@@ -206,9 +206,7 @@ changes when that stage starts a group.
 Choices where the interface is silent
 -------------------------------------
 
-* ``well_context_t`` in ``pc_pkg`` is 129 bits wide (five reserved bits). The
-  lane carries its low 128 bits, so the context words hold the fields at the
-  positions of the struct and bits 127:124 are 0.
+* The reserved bits of an incoming context are ignored and written back as 0.
 * When no pulse is open, the pulse fields of a written-back context are 0.
   When the committed state of frame 95 is INVALID, ``state`` is 0.
 * A closure of zero width gives no record. This happens when a pulse carried

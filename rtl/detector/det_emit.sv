@@ -13,7 +13,7 @@ module det_emit (
   output logic [9:0]  emission
 );
 
-  // The scaling shifts drop low bits, and d0, d1 never reach the sign bit range.
+  // The scaling shifts drop low bits, and bit 17 of d0 and d1 only repeats bit 16.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [17:0] d0, d1;
   logic signed [25:0] p00, p01, p11;
@@ -24,8 +24,8 @@ module det_emit (
   logic signed [33:0] term_b;
   logic signed [35:0] quad;
   logic signed [35:0] shifted;
-  logic signed [11:0] bounded;
-  logic signed [12:0] sum;
+  logic signed [10:0] bounded;
+  logic signed [11:0] sum;
 
   // offset from the class mean, scaled down by 16
   assign d0 = $signed({2'b00, x0, 8'h00}) - $signed({2'b00, mean0});
@@ -60,22 +60,22 @@ module det_emit (
   always_ff @(posedge clk)
     shifted <= quad >>> quad_shift;
 
-  // Limit the shifted form to +-1024 before the add: any value past that
-  // saturates the 10-bit result the same way.
+  // Bound the shifted form to 11 bits before the add. Any value past that range
+  // saturates the 10-bit result the same way, and the bound needs no carry chain.
   always_comb begin
-    if (shifted > 36'sd1024)
-      bounded = 12'sd1024;
-    else if (shifted < -36'sd1024)
-      bounded = -12'sd1024;
+    if (!shifted[35] && |shifted[34:10])
+      bounded = 11'sd1023;
+    else if (shifted[35] && !(&shifted[34:10]))
+      bounded = -11'sd1024;
     else
-      bounded = shifted[11:0];
-    sum = 13'(bounded) + $signed({3'b000, coef_c});
+      bounded = shifted[10:0];
+    sum = 12'(bounded) + $signed({2'b00, coef_c});
   end
 
   always_ff @(posedge clk) begin
-    if (sum < 0)
+    if (sum[11])
       emission <= '0;
-    else if (sum > 13'sd1023)
+    else if (sum[10])
       emission <= 10'd1023;
     else
       emission <= sum[9:0];

@@ -207,8 +207,7 @@ module det_pulse
   logic [1:0]    init_valid;
   logic [1:0][5:0] init_index;
   logic [95:0]   context_low;
-  // The package struct has five reserved bits, one more than the 128-bit context.
-  // Only its low 128 bits are carried, so the top reserved bits are never read.
+  // The reserved bits of an incoming context are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
   well_context_t carried;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -221,7 +220,7 @@ module det_pulse
       context_low <= {context_data, context_low[95:32]};
   end
 
-  assign carried = {1'b0, context_data, context_low};
+  assign carried = {context_data, context_low};
 
   always_comb begin
     init_state.prev = (group_context_valid && carried.state_valid && !group_restart)
@@ -522,9 +521,7 @@ module det_pulse
       state_mem[tag[LAST].well] <= write_state;
 
   // context write-back: first well, block, then four words per well
-  /* verilator lint_off UNUSEDSIGNAL */
   well_context_t written;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     written = '0;
