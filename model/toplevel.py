@@ -40,6 +40,7 @@ class BlockInfo:
     valid_frames: int
     context_valid: bool
     restarts: list = field(default_factory=list)
+    skipped: list = field(default_factory=list)
 
     def as_dict(self):
         return dict(self.__dict__)
@@ -69,15 +70,25 @@ def record_key(record):
 
 # decode a committed frame sequence
 
+def groups_by_block(pairs, wells, what):
+    by_block = {}
+    for block, first_well in pairs:
+        if first_well % GROUP_WELLS or not 0 <= first_well < wells:
+            raise ValueError(f"{what} well {first_well} is not the first well of a group")
+        by_block.setdefault(int(block), set()).add(int(first_well))
+    return by_block
+
+
 def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), context_invalid=(0,),
-        log=None):
+        skipped=(), log=None):
     """Expected records for the frames as the image committed them.
 
     frames maps a frame number to its conditioned samples [wells, 2] (uint8),
     or to None for a frame that is invalid. Missing numbers are invalid.
     banks holds the two det_params_t value sets, bank_of_block the bank of
-    each block. restarts holds (block, first well) pairs and context_invalid
-    the blocks whose context the lanes must not read.
+    each block. restarts holds (block, first well) pairs of groups that carry
+    the restart flag, skipped those of groups an overrun left undecoded, and
+    context_invalid the blocks whose context the lanes must not read.
     """
     wells = cols * rows
     if wells % (LANES * TILE_WELLS):
@@ -87,11 +98,8 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
         blocks = blocks_for(numbers[-1] if numbers else None)
     if len(bank_of_block) < blocks:
         raise ValueError(f"bank_of_block has {len(bank_of_block)} entries for {blocks} blocks")
-    restart_by_block = {}
-    for block, first_well in restarts:
-        if first_well % GROUP_WELLS or not 0 <= first_well < wells:
-            raise ValueError(f"restart well {first_well} is not the first well of a group")
-        restart_by_block.setdefault(int(block), set()).add(int(first_well))
+    restart_by_block = groups_by_block(restarts, wells, "restart")
+    skip_by_block = groups_by_block(skipped, wells, "skipped")
 
     # lay out the committed frames
     span = BLOCK_COMMIT * blocks + BLOCK_FRAMES - BLOCK_COMMIT
@@ -120,11 +128,12 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
         fault = count < BLOCK_FRAMES
         context_valid = not (pending_invalid or block in context_invalid)
         starts = sorted(restart_by_block.get(block, ()))
+        passed = sorted(skip_by_block.get(block, ()))
 
         # skip a second empty block, keeping an unread context unread
         if count == 0 and not previous_valid:
             pending_invalid = not context_valid
-            infos.append(BlockInfo(block, False, bank, fault, 0, context_valid, starts))
+            infos.append(BlockInfo(block, False, bank, fault, 0, context_valid, starts, passed))
             if log:
                 log(f"block {block}: skipped, no valid frame here or in the block before")
             continue
@@ -137,19 +146,24 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
         result = lanes[bank].decode_block(block, well_index, context, samples[first:first + BLOCK_FRAMES],
                                           block_valid, context_valid=context_valid, restart=restart,
                                           fault=fault)
-        context = result.context
+
+        # drop what the skipped groups would have done
+        left = np.zeros(wells, dtype=bool)
+        for first_well in passed:
+            left[first_well:first_well + GROUP_WELLS] = True
+        context = {name: np.where(left, context[name], values) for name, values in result.context.items()}
         contexts[block] = {name: values.copy() for name, values in context.items()}
-        infos.append(BlockInfo(block, True, bank, fault, count, context_valid, starts))
+        infos.append(BlockInfo(block, True, bank, fault, count, context_valid, starts, passed))
 
         # hand each group's records to its lane
-        block_records = sorted(result.records, key=Record.order)
+        block_records = sorted((r for r in result.records if not left[r.well]), key=Record.order)
         for record in block_records:
             lane_records[int(lane_of(record.well))].append(record.word())
         records.extend(block_records)
         if log:
             log(f"block {block}: bank {bank} valid {count} fault {int(fault)} "
                 f"context {'valid' if context_valid else 'invalid'} restarts {len(starts)} "
-                f"records {len(block_records)}")
+                f"skipped groups {len(passed)} records {len(block_records)}")
 
     records.sort(key=record_key)
     return TopResult(lanes=lane_records, records=records, blocks=infos, contexts=contexts, wells=wells)
@@ -158,7 +172,7 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
 # stimulus description
 
 SPEC_KEYS = {"seed", "snr", "cols", "rows", "frames", "blocks", "conditioning", "sensor", "restart",
-             "bank_switches", "context_invalid", "long"}
+             "skipped", "bank_switches", "context_invalid", "long"}
 SENSOR_KEYS = {"dropped", "aborted", "stopped"}
 SEGMENT_KEYS = {"from_frame", "offsets", "k", "shift"}
 
@@ -210,6 +224,7 @@ def load_spec(spec):
                      "aborted": [int(f) for f in sensor.get("aborted", [])],
                      "stopped": [[int(a), int(b)] for a, b in sensor.get("stopped", [])]}
     out["restart"] = [[int(b), int(w)] for b, w in out.get("restart", [])]
+    out["skipped"] = [[int(b), int(w)] for b, w in out.get("skipped", [])]
     out["bank_switches"] = [[int(b), int(k)] for b, k in out.get("bank_switches", [])]
     if any(bank not in (0, 1) for _, bank in out["bank_switches"]):
         raise ValueError("a bank switch must name bank 0 or 1")
@@ -392,7 +407,7 @@ def generate_files(spec, out, log=say):
     result = run(frames, spec["cols"], spec["rows"], stimulus["banks"],
                  bank_list(spec["bank_switches"], blocks), blocks=blocks,
                  restarts=spec["restart"], context_invalid=spec["context_invalid"],
-                 log=lambda text: log(f"toplevel: {text}"))
+                 skipped=spec["skipped"], log=lambda text: log(f"toplevel: {text}"))
     write_expected(out, result)
 
     meta = {
@@ -416,7 +431,7 @@ def generate_files(spec, out, log=say):
 # replay a run with what the testbench observed
 
 def replay(directory, committed=None, blocks=None, banks=None, restarts=None, context_invalid=None,
-           log=None):
+           skipped=None, log=None):
     """Expected records of a generated stimulus for the frames the image really committed.
 
     committed lists, per frame number, the stimulus frame committed under it or
@@ -456,9 +471,11 @@ def replay(directory, committed=None, blocks=None, banks=None, restarts=None, co
         restarts = spec["restart"]
     if context_invalid is None:
         context_invalid = spec["context_invalid"]
+    if skipped is None:
+        skipped = spec["skipped"]
     parameters = [params_from_hex(line) for line in (directory / "params.hex").read_text().split()]
     return run(frames, spec["cols"], spec["rows"], parameters, banks, blocks=blocks, restarts=restarts,
-               context_invalid=context_invalid, log=log)
+               context_invalid=context_invalid, skipped=skipped, log=log)
 
 
 def parse_pairs(text):
@@ -478,6 +495,7 @@ def main(argv=None):
     parser.add_argument("--blocks", type=int, help="with --replay: blocks released")
     parser.add_argument("--banks", help="with --replay: bank of each block, comma separated")
     parser.add_argument("--restart", help="with --replay: BLOCK:FIRST_WELL,... groups marked for restart")
+    parser.add_argument("--skipped", help="with --replay: BLOCK:FIRST_WELL,... groups an overrun skipped")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     if bool(args.spec) == bool(args.replay):
@@ -492,8 +510,9 @@ def main(argv=None):
     out.mkdir(parents=True, exist_ok=True)
     banks = [int(v) for v in args.banks.split(",")] if args.banks else None
     restarts = parse_pairs(args.restart) if args.restart is not None else None
+    skipped = parse_pairs(args.skipped) if args.skipped is not None else None
     result = replay(args.replay, committed=args.committed, blocks=args.blocks, banks=banks,
-                    restarts=restarts, log=lambda text: say(f"toplevel: {text}"))
+                    restarts=restarts, skipped=skipped, log=lambda text: say(f"toplevel: {text}"))
     write_expected(out, result)
     summary = {"replay": str(args.replay), "committed": args.committed, "blocks": len(result.blocks),
                "block_info": [info.as_dict() for info in result.blocks], **record_counts(result)}

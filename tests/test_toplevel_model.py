@@ -236,6 +236,22 @@ def test_restart_closes_open_pulse():
     assert not any(unpack_record(word)["flags"] & FLAG_OVERRUN for word in result.lanes[1])
 
 
+def test_overrun_skips_group_then_restarts():
+    wells, blocks = 64, 4
+    span = BLOCK_COMMIT * blocks + BLOCK_FRAMES - BLOCK_COMMIT
+    samples = plateau_traces("mid", wells, span, 7, [(20, 70, 250, 0)])
+    valid = np.ones(span, dtype=bool)
+    result = toplevel.run(frames_of(samples, valid), 64, 1, BANKS["mid"], [0] * blocks, blocks=blocks,
+                          skipped=[(1, 16)], restarts=[(2, 16)])
+    assert result.blocks[1].skipped == [16]
+    assert not any(r.block == 1 and 16 <= r.well < 32 for r in result.records)
+    assert any(r.block == 1 and r.well < 16 for r in result.records)
+    for name, values in result.contexts[1].items():
+        assert np.array_equal(values[16:32], result.contexts[0][name][16:32]), name
+    tracked = [(r.block, r.start, r.end, r.flags) for r in result.records if r.well == 20]
+    assert tracked == [(2, 70, 191, FLAG_OVERRUN | FLAG_TRUNCATED), (2, 192, 250, FLAG_TRUNCATED)]
+
+
 # files, the command line and replay
 
 SPEC = {
