@@ -24,42 +24,27 @@ module sdram_pins (
 );
 
   // Output and input registers are packed into the I/O cells by nextpnr.
-  (* syn_useioff *) logic        cke_q;
-  (* syn_useioff *) logic [3:0]  cmd_q;
-  (* syn_useioff *) logic [1:0]  ba_q;
-  (* syn_useioff *) logic [12:0] addr_q;
-  (* syn_useioff *) logic [3:0]  dqm_q;
-  (* syn_useioff *) logic [31:0] dq_out_q;
-  (* syn_useioff *) logic [31:0] dq_in_q;
+  // It cannot pack a tristate register, so each enable is a fabric
+  // register of its own next to the pin.
+  logic [23:0] control;
+  logic [23:0] control_q;
+  logic [31:0] dq_out_q;
+  logic [31:0] dq_oe_q;
+  assign control = {cke, cmd, ba, addr, dqm};
 
-  // nextpnr 0.11 cannot pack a tristate register, so the enable stays in
-  // the fabric with one register per pin, kept apart to stop merging.
-  (* keep *) logic [31:0] dq_oe_q;
-
-  always_ff @(posedge clk) begin
-    cke_q    <= cke;
-    cmd_q    <= cmd;
-    ba_q     <= ba;
-    addr_q   <= addr;
-    dqm_q    <= dqm;
-    dq_out_q <= dq_out;
-    dq_in_q  <= sdram_dq;
-    for (int i = 0; i < 32; i++) dq_oe_q[i] <= dq_oe[i / 8];
+  for (genvar i = 0; i < 24; i++) begin : g_control
+    sdram_bit_reg #(.CELL("output")) out_reg (.clk(clk), .d(control[i]), .q(control_q[i]));
   end
-
-  assign sdram_cke   = cke_q;
-  assign sdram_cs_n  = cmd_q[3];
-  assign sdram_ras_n = cmd_q[2];
-  assign sdram_cas_n = cmd_q[1];
-  assign sdram_we_n  = cmd_q[0];
-  assign sdram_ba    = ba_q;
-  assign sdram_addr  = addr_q;
-  assign sdram_dqm   = dqm_q;
-  assign dq_in       = dq_in_q;
 
   for (genvar i = 0; i < 32; i++) begin : g_dq
+    sdram_bit_reg #(.CELL("output")) out_reg (.clk(clk), .d(dq_out[i]), .q(dq_out_q[i]));
+    sdram_bit_reg #(.CELL("input")) in_reg (.clk(clk), .d(sdram_dq[i]), .q(dq_in[i]));
+    sdram_bit_reg oe_reg (.clk(clk), .d(dq_oe[i / 8]), .q(dq_oe_q[i]));
     assign sdram_dq[i] = dq_oe_q[i] ? dq_out_q[i] : 1'bz;
   end
+
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr,
+          sdram_dqm} = control_q;
 
   // Forward the inverted clock so that the device samples mid-cycle.
 `ifdef SYNTHESIS

@@ -11,17 +11,15 @@ module sdram_relay #(
   output logic [WIDTH-1:0] out
 );
 
-  if (DEPTH == 0) begin : g_wire
-    assign out = in;
-  end else begin : g_stages
-    logic [WIDTH-1:0] stage [DEPTH];
+  logic [WIDTH-1:0] stage [DEPTH + 1];
+  assign stage[0] = in;
 
-    always_ff @(posedge clk) begin
-      stage[0] <= in;
-      for (int i = 1; i < DEPTH; i++) stage[i] <= stage[i-1];
+  for (genvar s = 0; s < DEPTH; s++) begin : g_stage
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+      sdram_bit_reg bit_reg (.clk(clk), .d(stage[s][i]), .q(stage[s+1][i]));
     end
-
-    assign out = stage[DEPTH-1];
   end
+
+  assign out = stage[DEPTH];
 
 endmodule

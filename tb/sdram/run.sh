@@ -7,6 +7,7 @@ build=${SDRAM_BUILD:-$root/build/sdram}
 relays=${RELAYS:-"0 1 2 3"}
 seed=${SEED:-1}
 sources=(
+  "$root/rtl/sdram/sdram_bit_reg.sv"
   "$root/rtl/sdram/sdram_relay.sv"
   "$root/rtl/sdram/sdram_pins.sv"
   "$root/rtl/sdram/sdram_ctrl.sv"
