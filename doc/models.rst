@@ -13,21 +13,23 @@ Both models work on all wells of a block at once with numpy. A block is 128
 frames, blocks start every 96 frames, and the context of every well is
 carried from one block to the next.
 
-=====================  ======================================================
-Module                 Contents
-=====================  ======================================================
-``model/hmm.py``       state graph for any chain length: numbering,
-                       predecessors in tie-break order, edge costs, survivor
-                       fields
-``model/params.py``    float HMM parameters, the quantizer that makes the
-                       ``det_params_t`` values, packers for ``det_params_t``
-                       and ``well_context_t``
-``model/traces.py``    synthetic trace generator
-``model/fixed.py``     bit-exact lane (``FixedLane``), records and contexts
-``model/floating.py``  floating-point lane (``FloatLane``)
-``model/agreement.py`` fixed against float comparison and the width study
-``model/lanevec.py``   lane vector generator
-=====================  ======================================================
+======================  ======================================================
+Module                  Contents
+======================  ======================================================
+``model/hmm.py``        state graph for any chain length: numbering,
+                        predecessors in tie-break order, edge costs, survivor
+                        fields
+``model/params.py``     float HMM parameters, the quantizer that makes the
+                        ``det_params_t`` values, packers for ``det_params_t``
+                        and ``well_context_t``
+``model/traces.py``     synthetic trace generator
+``model/fixed.py``      bit-exact lane (``FixedLane``), records and contexts
+``model/floating.py``   floating-point lane (``FloatLane``)
+``model/agreement.py``  fixed against float comparison and the width study
+``model/lanevec.py``    lane vector generator
+``model/condition.py``  frame conditioning and its inverse
+``model/toplevel.py``   expected records of the whole image, stimulus files
+======================  ======================================================
 
 You call the bit-exact lane per group with ``FixedLane.decode_group(header,
 context_words, samples)``, which takes the header fields, the 64 context
@@ -218,6 +220,163 @@ lane_mid_long      mid, 32 wells, 4 blocks, three long plateaus (a segment
                    a fault and an invalid frame
 =================  ==========================================================
 
+Top-level expected output
+-------------------------
+
+The top-level model gives the records that the whole image must send for a
+sequence of committed frames. It decodes every well with the bit-exact lane,
+block by block, and splits the records between the lanes as the corner turn
+does. A tile column is 32 consecutive wells in readout order (well ``row *
+COLS + col``), and a group is half of one. Lane 0 (SDRAM A) takes the groups
+of even tile columns (``(well // 32) % 2 == 0``) and lane 1 (SDRAM B) those of
+odd ones.
+
+Block k covers frame numbers ``96k`` to ``96k + 127`` and is handled as
+follows.
+
+* The fault flag of the block is set when any of its 128 frames is invalid.
+* A block with no valid frame is decoded with every frame invalid, which
+  closes open pulses as truncated. When the block before it had no valid
+  frame either, it is skipped: it gives no record and leaves every context
+  as it was.
+* Block 0 has no block before it, so an empty block 0 is skipped. A skipped
+  block whose context was to be invalid passes that mark on to the next block
+  that is decoded, because the context in SDRAM has still not been written.
+* A group that an overrun skipped in a block gives no record there and keeps
+  its context. The restart flag is set for it in the next block.
+
+Conditioning
+~~~~~~~~~~~~
+
+``model.condition.condition(raw, settings)`` implements the frame
+conditioning of the sensor chapter for raw values ``[..., wells, 2]``, with
+the column of well w taken as ``w % COLS``. ``preimage(target, settings)``
+returns raw values that condition exactly to a ``uint8`` target. It starts
+from the real inverse of the matrix and tries the lattice points nearest to
+it, and it raises ``ValueError`` when none of them fits. The synthetic traces
+thus pass through the sensor unchanged, and the expected records do not
+depend on the conditioning settings.
+
+The default setting has ``k00 = k11 = 20480`` (1.25), ``k01 = k10 = -2048``
+(-0.125), ``scale_shift`` 18 and random offsets from 16 to 240. With this
+matrix every pair of samples up to (255, 255) has a preimage below 4,096 for
+offsets up to 400. A matrix that only removes crosstalk (diagonal 1.0) would
+need raw values above 4,095 for the brightest pairs.
+
+Stimulus files
+~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   python3 -m model.toplevel --spec SPEC.json --out DIR
+
+``SPEC.json`` describes the run. The first five keys are required.
+
+===================  ===========================================================
+Key                  Meaning
+===================  ===========================================================
+``seed``             trace seed, as for ``model.traces.generate``
+``snr``              ``low``, ``mid`` or ``high``
+``cols``, ``rows``   frame geometry, ``cols`` a multiple of 192
+``frames``           stimulus frames sent by the sensor
+``blocks``           blocks to decode (by default the block after the last
+                     valid frame, ``last // 96 + 2``)
+``conditioning``     list of settings, each ``{"from_frame", "offsets", "k",
+                     "shift"}``. ``from_frame`` is a stimulus frame and the
+                     first must be 0. ``offsets`` is ``{"low", "high"}``
+                     (random per column from the seed), ``{"value": [o0,
+                     o1]}`` or ``{"values": [[o0, o1], ...]}``
+``sensor``           ``{"dropped": [F, ...], "aborted": [F, ...], "stopped":
+                     [[F, N], ...]}``, stimulus frames that the sensor does
+                     not send, cuts short, or stops for N frame periods
+``restart``          ``[[B, W], ...]``, groups with first well W that carry
+                     the restart flag in block B
+``skipped``          ``[[B, W], ...]``, groups that an overrun skips in block B
+``bank_switches``    ``[[B, K], ...]``, parameter bank K from block B on
+                     (bank 0 before the first switch)
+``context_invalid``  blocks whose context is invalid, ``[0]`` by default
+``long``             ``[[W, S, E, D], ...]``, dye plateaus as in
+                     ``model.lanevec --long``
+===================  ===========================================================
+
+An unknown key is an error, so a misspelt option cannot pass unnoticed.
+For example:
+
+.. code-block:: json
+
+   {"seed": 3, "snr": "mid", "cols": 192, "rows": 4, "frames": 500,
+    "sensor": {"dropped": [130], "stopped": [[300, 4]]},
+    "bank_switches": [[3, 1]], "restart": [[2, 64]]}
+
+=========================  ======================================================
+File                       Contents
+=========================  ======================================================
+``raw.hex``                one line per stimulus frame, ``COLS * ROWS`` words of
+                           6 hex digits in readout order (channel 1 in bits
+                           23:12, channel 0 in 11:0), separated by spaces
+``cond.json``              every conditioning setting with its offsets and
+                           register words
+``cond.hex``               two lines per setting: the first stimulus frame (8
+                           digits), ``k00``, ``k01``, ``k10``, ``k11`` (4 digits
+                           each) and ``scale_shift`` (2 digits), then ``COLS``
+                           offset words of 8 digits to write at ``0x0400 + col``
+``params.hex``             bank 0, then bank 1, as ``model.lanevec`` writes them
+``committed.txt``          one line per frame number, the stimulus frame
+                           committed under it or ``-``
+``expected_records.hex``   every record, 32 hex digits, sorted by well and then
+                           by start frame
+``expected_laneN.hex``     the records of lane N (0 or 1) in the model's order
+                           (block, group, closing order)
+``context.hex``            the context after each decoded block, one line per
+                           well: block, well and 32 hex digits
+``meta.json``              the command, the full description with its defaults,
+                           the blocks with their bank, fault flag and marks, and
+                           the record counts
+=========================  ======================================================
+
+``raw.hex`` can be read with ``$readmemh`` into a flat array of ``frames *
+COLS * ROWS`` words. Because the order of records within a block is free, you
+compare the image's records with ``expected_records.hex`` after sorting them
+the same way.
+
+``committed.txt`` is the nominal frame map. It assumes that the image commits
+stimulus frame n as frame number n and that each frame in ``sensor`` is lost
+on its own. A sync fault or a clock stop costs the recovery time as well, and
+the watchdog decides how many frame numbers a stop takes, so for those cases
+the nominal records are only a guide.
+
+Replay
+~~~~~~
+
+After a run you give the model the frame map that the image really used and
+get the records it must have sent.
+
+.. code-block:: sh
+
+   python3 -m model.toplevel --replay DIR --committed OBSERVED.txt --out OUT \
+       [--blocks N] [--banks 0,0,1,...] [--restart B:W,...] [--skipped B:W,...]
+
+``OBSERVED.txt`` has the format of ``committed.txt``, and frame numbers past
+its end are invalid. ``--banks`` gives the bank of every block as the status
+datagrams report it, ``--blocks`` the number of blocks released, and an empty
+``--restart`` or ``--skipped`` clears the marks of the description. What you
+leave out comes from ``meta.json``. The replay conditions ``raw.hex`` with
+the setting in force for each stimulus frame, and it writes the expected
+files and ``replay.json`` (blocks and counts) to ``OUT``.
+
+The same is available in Python. ``toplevel.replay(DIR, committed, blocks,
+banks, restarts, context_invalid, skipped)`` replays a run, with ``committed``
+a list or the path of a frame map. ``toplevel.run(frames, cols, rows, banks,
+bank_of_block, blocks, restarts, context_invalid, skipped)`` decodes
+``frames``, a map from frame number to conditioned samples ``[wells, 2]``
+(``uint8``) or ``None``. ``toplevel.generate_files(spec, out)`` writes the
+stimulus files. The first two return a ``TopResult``.
+
+A ``TopResult`` holds ``lanes`` (record words per lane), ``records``
+(``Record`` objects sorted by well and start), ``by_well()``, ``words()``,
+``blocks`` (``BlockInfo`` per block) and ``contexts`` (the context arrays
+after each decoded block).
+
 Agreement and the choice of widths
 ----------------------------------
 
@@ -293,6 +452,7 @@ Tests
 .. code-block:: sh
 
    python3 -m pytest -q tests/test_model.py tests/test_model_reference.py
+   python3 tests/test_toplevel_model.py
 
 ``tests/test_model_reference.py`` runs the vector model against a plain
 per-well reading of the arithmetic chapter, written separately, over six
@@ -317,4 +477,39 @@ pulse from frame 70, restart in block 1    record 70 to 95 with overrun and
                                            truncated before frame 0
 invalid context with random words          same records and write-back as the
                                            init context without a state
+=========================================  ===================================
+
+``tests/test_toplevel_model.py`` runs under pytest or alone, and then ends with
+``N passed, N failed``. It takes about 20 s.
+
+=========================================  ===================================
+Check                                      Expected
+=========================================  ===================================
+conditioning, 40 random settings with      equal to a plain per-well reading
+extreme values, every shift                of the definition
+``preimage`` of traces under five          conditions back bit for bit, and so
+settings, and of every 8-bit pair          does every pair at offsets 0 and
+                                           400
+top level against ``model.lanevec``,       each lane's records equal
+low level, 128 wells, 4 blocks, invalid    ``decode_group`` on the lane input
+frames, an all-invalid block, restarts,    of its groups, and the write-back
+bank 1 from block 3                        equals ``context.hex``
+pulse from frame 80, frames 96 to 319      record 80 to 95, truncated and
+invalid                                    fault, in block 1; block 2
+                                           skipped; block 3 decoded from the
+                                           context of block 1
+block 0 empty                              block 0 skipped, block 1 decoded
+                                           with the context invalid
+pulse from 70 to 140, restart of its       record 70 to 95 with overrun and
+group in block 1                           truncated; the same pulse in an
+                                           unmarked group is one record
+group skipped in block 1, restart in       no record and the same context in
+block 2, pulse from 70 to 250              block 1, then 70 to 191 (overrun)
+                                           and 192 to 250 (truncated)
+command line, 192 x 4 wells, 500 frames    well under 30 s, file formats,
+                                           replay of ``committed.txt`` gives
+                                           the same records, a longer stop
+                                           shifts them, observed banks and
+                                           cleared restarts through the
+                                           command line
 =========================================  ===================================
