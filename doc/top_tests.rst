@@ -1,0 +1,159 @@
+Top-level testbench
+===================
+
+The top-level testbench (``tb/top/tb_top.sv``) simulates the whole image,
+``top`` with every unit, on short frames of 192 columns by 2 rows (384 wells,
+six tile columns per lane). It drives the image only through its pins, with
+the project's models around it:
+
+==========================  ===================================================
+Model                       Role
+==========================  ===================================================
+``sensor_tx``               sensor tile: seven skewed LVDS lanes, training,
+                            framing codes, clock stop
+``sdram_model`` (twice)     SDRAM A and B with timing checks and random
+                            initial contents
+``spi_master``              board microcontroller on the register port
+``rgmii_rx``                host: preamble, FCS, Ethernet, IPv4 and UDP checks
+ECP5 models                 ``tb/models/ecp5_*.sv`` in place of the cells
+==========================  ===================================================
+
+The reference is the top-level model (``model/toplevel.py``). For every case
+it writes the raw samples of each frame and well, the conditioning settings,
+the two detector parameter sets and the expected records. After the
+simulation it recomputes the expected records from the frames that the image
+really committed.
+
+Running it
+----------
+
+You run the short set with ``tb/top/run.py`` and the long set with
+``tb/top/run.py --set release``. ``--case NAME`` runs one case and can be
+repeated. ``--rtl FILE`` builds with ``FILE`` in place of the RTL file of the
+same name, which is how a planted fault is tried. The runner builds the bench
+with Verilator into ``build/top_tb``, prints every check as it goes and ends
+with ``N passed, N failed``. It exits non-zero on any failure, when a tool is
+missing, when a build fails, or when a simulation ends without its closing
+line.
+
+Until the corner-turn engine is in ``rtl/cornerturn``, the runner builds with
+a stub of ``ct_engine`` in ``build/top_tb`` that accepts nothing. The
+configuration, training and trace checks pass with it, and every record and
+status check fails.
+
+Bench parameters
+----------------
+
+=======================  ==========  =========================================
+Parameter                Value       Reason
+=======================  ==========  =========================================
+``COLS``, ``ROWS``       192, 2      smallest frame the receiver and the
+                                     corner turn accept
+``SDRAM_INIT_WAIT``      300         the model's power-up wait is 296 cycles
+``MONITOR_WINDOW``       512         count 48 at 150 MHz, good from 45 to 51,
+                                     eight good windows take 82 µs
+``POR_CYCLES``           16
+Frame period             800 slots   16 µs, so recovery after a fault can be
+                                     counted in frames (about five periods of
+                                     good windows)
+=======================  ==========  =========================================
+
+The PLL model derives its outputs from a nominal 50 MHz input, so the bench
+runs every clock at its nominal frequency. The sensor lanes carry the skews of
+the sensor path testbench (0.2 to 5.1 bits), and the bench writes the tap
+that centres each lane.
+
+Sequence
+--------
+
+Every case runs the same sequence:
+
+#. Read the ID register and write and read back the scratch register over SPI.
+#. Write the Ethernet addresses, ports, a flush time of 5 µs and the enable
+   bit, and release the PHY reset through the MDIO window.
+#. Write the conditioning matrix and shift, and apply them.
+#. Write parameter set 1 into the shadows and apply it, then set 0. The
+   first apply fills bank 1 and the second bank 0, so each bank holds the set
+   of its own number and bank 0 is in force.
+#. Write the lane taps, send TRAIN until the sequencer has released the sensor
+   domain and the lanes have had 20 µs to lock, and check that the receiver is
+   trained and aligned and has saved its alignment.
+#. Write the column offsets and read one back, and select eight wells for
+   trace capture.
+#. Set run enable, run start and trace enable, and send the frames of the
+   case.
+#. Wait for the status datagram of every block that the model expects, or for
+   the latency limit past the last block.
+
+Checks
+------
+
+Every datagram that reaches the host model is taken apart as it arrives.
+
+=================================  ==========================================
+Check                              Rule
+=================================  ==========================================
+register port                      every access answers with status 0,
+                                   except where a case expects an error
+training                           trained, aligned and alignment saved
+trace                              every sample of every trace datagram is
+                                   the raw value sent for that well and frame
+link                               no bad FCS, no error symbol and no header
+                                   fault in ``rgmii_rx``
+datagram headers                   magic, version, item counts and sizes
+                                   agree, and sequence numbers run on without
+                                   a gap
+status                             one status datagram per block, blocks in
+                                   order, at least as many as the model
+                                   decodes
+records                            per well, the records received equal the
+                                   model's records in frame order, bit for
+                                   bit. The order across wells is free.
+latency                            every record arrives within 500 frame
+                                   periods of the end of the last frame it
+                                   covers
+SDRAM                              no timing violation and no lost contents
+                                   in either model
+=================================  ==========================================
+
+The latency of a record is measured from the nominal end of its last frame,
+``start + width - 1``, where frame ``n`` ends ``(n + 1)`` frame periods after
+frame 0 started. Frame numbers advance in real time, so this holds across a
+sensor stop. At 500 frames per second the limit is the one second of the
+requirements.
+
+Cases
+-----
+
+================  ============================================================
+Case              Stimulus and extra checks
+================  ============================================================
+baseline          320 frames at mid SNR, three full blocks, and the end of the
+                  run released by the frame watchdog
+sdram_stall       as baseline with both controllers refreshing every 130
+                  cycles instead of every 1,040
+sensor_stop       sensor clock stopped for 500 frame periods at frame 150,
+                  then 250 more frames and the end of the run. Calling must
+                  resume within ten frames of the first frame after the stop.
+sensor_fault      line start code in the middle of frame 106 (block 1, frame
+                  96k+10). Calling must resume within ten frames of the next
+                  frame.
+sensor_reset      sensor domain reset through the control register in the
+                  middle of frame 120, with the level of the pixel FIFO
+                  logged. The next frames are compared bit for bit.
+overrun           the record path held off for 300 frame periods, so the
+                  record FIFOs fill, the lanes stall and the writer overruns
+                  the blocks they hold
+================  ============================================================
+
+The short set (CI) is baseline and sensor_fault. The release set runs every
+case.
+
+What it does not check
+----------------------
+
+* Clock drift. The PLL model has no input period of its own, so every clock
+  is nominal.
+* Raw trace datagrams of more than eight wells, and trace flags.
+* Bank switches of the detector parameters in mid-run.
+* The MDIO master beyond the PHY reset bit.

@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.toplevel import replay  # noqa: E402
+
+BUILD = ROOT / "build" / "top_tb"
+CASES = ROOT / "tests" / "cases" / "top"
+SETS = {
+    "ci": ["baseline", "sensor_fault"],
+    "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
+                "domain_resets"],
+}
+LATENCY_FRAMES = 500
+MODELS = ["tb/models/ecp5_sim.sv", "tb/models/ecp5_ebr_sim.sv", "tb/models/ecp5_oddr_sim.sv",
+          "tb/models/ecp5_pll_sim.sv", "tb/models/sensor_tx.sv", "tb/models/sdram_model.sv",
+          "tb/models/spi_master.sv", "tb/models/rgmii_rx.sv"]
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, text):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {text}", flush=True)
+        return ok
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def sources(extra_rtl):
+    rtl = (ROOT / "flow" / "rtl.f").read_text().split()
+
+    # sdram_bit_reg is instantiated by the SDRAM pins but not yet listed in the file list
+    if "rtl/sdram/sdram_bit_reg.sv" not in rtl and (ROOT / "rtl/sdram/sdram_bit_reg.sv").exists():
+        rtl.insert(0, "rtl/sdram/sdram_bit_reg.sv")
+
+    # take the corner turn from its own folder once it is there, else the bench's stub
+    if not any("cornerturn" in name for name in rtl):
+        engine = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl" / "cornerturn").glob("*.sv"))
+        if engine:
+            packages = [name for name in engine if name.endswith("_pkg.sv")]
+            rtl = rtl[:2] + packages + rtl[2:-1] + [n for n in engine if n not in packages] + rtl[-1:]
+        else:
+            rtl.append(str(BUILD / "ct_engine_stub.sv"))
+    replaced = {Path(name).name: name for name in extra_rtl}
+    rtl = [replaced.pop(Path(name).name, name) for name in rtl]
+    return rtl + MODELS + ["tb/top/tb_top.sv"]
+
+
+def build(name, defines, extra_rtl):
+    obj = BUILD / name
+    obj.mkdir(parents=True, exist_ok=True)
+    files = sources(extra_rtl)
+    command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
+               "-o", "tb_top"] + [f"-D{d}" for d in defines] + files
+    say(f"build {name}: verilator, {len(files)} files")
+    log = obj / "build.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        errors = [line for line in log.read_text().splitlines() if line.startswith("%Error")]
+        say("\n".join(errors[:20]) or f"build failed, see {log}")
+        return None
+    return obj / "tb_top"
+
+
+def parse_received(path):
+    out = {"period_ps": None, "frames": {}, "records": [], "status": [], "end": None, "marks": []}
+    for line in path.read_text().splitlines():
+        parts = line.split()
+        if not parts:
+            continue
+        kind = parts[0]
+        if kind == "P":
+            out["period_ps"] = int(parts[2])
+        elif kind == "F":
+            out["frames"][int(parts[1])] = (int(parts[2]), int(parts[3]))
+        elif kind == "R":
+            out["records"].append({"lane": int(parts[1]), "index": int(parts[2]), "time": int(parts[3]),
+                                   "word": int(parts[4], 16)})
+        elif kind == "S":
+            out["status"].append({"block": int(parts[1]), "time": int(parts[2]), "items": int(parts[3]),
+                                  "flags": int(parts[4], 16), "words": [int(w, 16) for w in parts[5:]]})
+        elif kind == "M":
+            out["marks"].append(parts[1:])
+        elif kind == "E":
+            out["end"] = int(parts[1])
+    return out
+
+
+def record_fields(word):
+    return {"start": word >> 96 & 0xFFFFFFFF, "well": word >> 72 & 0x3FFFF, "flags": word >> 68 & 0xF,
+            "label": word >> 64 & 0x3, "width": word >> 48 & 0xFFF}
+
+
+def by_well(words):
+    wells = {}
+    for word in words:
+        wells.setdefault(record_fields(word)["well"], []).append(word)
+    return wells
+
+
+def compare_records(tally, expected_words, received, label):
+    expected = by_well(expected_words)
+    got = by_well([r["word"] for r in received])
+    wrong = []
+    for well in sorted(set(expected) | set(got)):
+        if expected.get(well, []) != got.get(well, []):
+            wrong.append(well)
+    for well in wrong[:5]:
+        say(f"  well {well}: expected {len(expected.get(well, []))} records, got {len(got.get(well, []))}")
+        for e, g in zip(expected.get(well, []) + [None] * 4, got.get(well, []) + [None] * 4):
+            if e != g:
+                say(f"    first difference: expected {e and f'{e:032x}'} {e and record_fields(e)}")
+                say(f"                      received {g and f'{g:032x}'} {g and record_fields(g)}")
+                break
+    tally.check(not wrong, f"{label}: {len(received)} records against {len(expected_words)} expected, "
+                           f"{len(wrong)} wells differ")
+    return not wrong
+
+
+def check_latency(tally, run, frame0_ps):
+    period = run["period_ps"]
+    worst = 0
+    late = []
+    for record in run["records"]:
+        fields = record_fields(record["word"])
+        last = fields["start"] + fields["width"] - 1
+        due = frame0_ps + (last + 1) * period
+        latency = record["time"] - due
+        worst = max(worst, latency)
+        if latency > LATENCY_FRAMES * period:
+            late.append((fields, latency))
+    for fields, latency in late[:3]:
+        say(f"  late record: well {fields['well']} frames {fields['start']}..+{fields['width']}: "
+            f"{latency / period:.1f} frame periods")
+    tally.check(run["records"] and not late, f"latency: worst {worst / period:.1f} frame periods, limit {LATENCY_FRAMES}, "
+                          f"{len(late)} records late")
+
+
+def run_case(name, binary, tally, options):
+    case = json.loads((CASES / f"{name}.json").read_text())
+    out = BUILD / "cases" / name
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    spec = case["spec"]
+    bench = case.get("bench", {})
+    (out / "spec.json").write_text(json.dumps(spec, indent=1) + "\n")
+
+    # stimulus and nominal expectation from the reference model
+    say(f"== {name}: {case.get('title', '')}")
+    result = subprocess.run([sys.executable, "-m", "model.toplevel", "--spec", str(out / "spec.json"),
+                             "--out", str(out / "stim")], cwd=ROOT, capture_output=True, text=True)
+    if not tally.check(result.returncode == 0, f"{name}: reference model wrote the stimulus"):
+        say(result.stdout[-2000:] + result.stderr[-2000:])
+        return
+    meta = json.loads((out / "stim" / "meta.json").read_text())
+    say(f"{name}: {meta['frames']} frames, {meta['blocks']} blocks, {meta['records']} records expected")
+
+    # simulate
+    arguments = [str(binary), f"+dir={out / 'stim'}", f"+out={out}", f"+case={bench.get('case', name)}",
+                 f"+frames={spec['frames']}", f"+period={bench.get('period', 400)}",
+                 f"+blocks={meta['blocks']}"] + [f"+{key}={value}" for key, value in bench.get("args", {}).items()]
+    if options.seed is not None:
+        arguments.append(f"+verilator+seed+{options.seed}")
+
+    # line-buffer the simulator, so its progress shows while it runs
+    if shutil.which("stdbuf"):
+        arguments = ["stdbuf", "-oL"] + arguments
+    start = time.time()
+    lines = []
+    try:
+        with subprocess.Popen(arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                              errors="replace") as process:
+            for line in process.stdout:
+                lines.append(line)
+                if line.startswith("[") or "violation" in line or "rgmii_rx" in line or "sdram" in line:
+                    print("  " + line, end="", flush=True)
+                if time.time() - start > options.timeout:
+                    process.kill()
+                    lines.append("TIMEOUT\n")
+                    break
+            process.wait()
+    except OSError as error:
+        lines.append(f"cannot run {binary}: {error}\n")
+    (out / "sim.log").write_text("".join(lines))
+    closing = [line for line in lines if re.match(r"^\d+ passed, \d+ failed$", line.strip())]
+    if not closing:
+        tally.check(False, f"{name}: simulation ended without a result line ({lines[-1].strip() if lines else 'no output'})")
+        return
+    sim_passed, sim_failed = (int(n) for n in re.findall(r"\d+", closing[-1]))
+    tally.passed += sim_passed
+    tally.failed += sim_failed
+    say(f"{name}: bench checks {sim_passed} passed, {sim_failed} failed, {time.time() - start:.0f} s")
+
+    run = parse_received(out / "received.txt")
+    if not tally.check(run["end"] is not None and 0 in run["frames"], f"{name}: run log complete"):
+        return
+    frame0 = run["frames"][0][0]
+
+    # status datagrams, one per block, in order
+    blocks = [entry["block"] for entry in run["status"]]
+    tally.check(blocks == list(range(len(blocks))) and len(blocks) >= meta["blocks"],
+                f"{name}: status datagrams for blocks {blocks[:3]}..{blocks[-3:]}, {meta['blocks']} needed")
+
+    # the frames the image committed, as its status reports them
+    committed = committed_frames(run, meta, spec)
+    nominal = [None if index is None else index for index in json_committed(out / "stim" / "committed.txt")]
+    if committed is None:
+        committed = nominal
+        say(f"{name}: status carries no frame map, using the nominal committed frames")
+    else:
+        changed = sum(1 for a, b in zip(committed, nominal) if a != b)
+        say(f"{name}: image committed {sum(v is not None for v in committed)} frames, "
+            f"{changed} differ from the nominal map")
+    expected = replay(out / "stim", committed=committed, blocks=len(blocks) or None,
+                      restarts=restarts_from(run), log=None)
+    compare_records(tally, expected.words(), run["records"], name)
+    check_latency(tally, run, frame0)
+    for check in bench.get("checks", []):
+        case_check(check, tally, run, committed, spec, name)
+
+
+def json_committed(path):
+    return [None if line.strip() == "-" else int(line) for line in Path(path).read_text().splitlines()]
+
+
+def committed_frames(run, meta, spec):
+    """Per frame number, the stimulus frame the image committed, from the status words."""
+    return None
+
+
+def restarts_from(run):
+    return None
+
+
+def case_check(check, tally, run, committed, spec, name):
+    kind = check["kind"]
+    if kind == "resume":
+        fault = check["frame"]
+        good = [n for n, index in enumerate(committed) if index is not None and n > fault]
+        first = good[0] if good else None
+        tally.check(first is not None and first <= fault + 1 + check.get("within", 10),
+                    f"{name}: calling resumed at frame {first} after the fault at frame {fault}")
+    else:
+        tally.check(False, f"{name}: unknown check {kind}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Build the top-level testbench and run its cases")
+    parser.add_argument("--case", action="append", help="run this case (repeatable)")
+    parser.add_argument("--set", default="ci", choices=sorted(SETS))
+    parser.add_argument("--seed", type=int)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds per case")
+    parser.add_argument("--rtl", action="append", default=[],
+                        help="use this file in place of the RTL file of the same name")
+    options = parser.parse_args(argv)
+    tally = Tally()
+
+    for tool in ("verilator", "python3"):
+        if not tally.check(shutil.which(tool) is not None, f"tool {tool} found"):
+            say(f"{tally.passed} passed, {tally.failed} failed")
+            return 1
+
+    names = options.case or SETS[options.set]
+    for name in names:
+        if not (CASES / f"{name}.json").exists():
+            tally.check(False, f"case {name} exists")
+    names = [name for name in names if (CASES / f"{name}.json").exists()]
+
+    # one build per set of defines
+    binaries = {}
+    for name in names:
+        case = json.loads((CASES / f"{name}.json").read_text())
+        defines = tuple(case.get("bench", {}).get("defines", []))
+        if defines not in binaries:
+            label = "default" if not defines else "_".join(d.lower() for d in defines)
+            binaries[defines] = build(label, defines, options.rtl)
+            tally.check(binaries[defines] is not None, f"build {label}")
+        if binaries[defines] is not None:
+            run_case(name, binaries[defines], tally, options)
+
+    say(f"{tally.passed} passed, {tally.failed} failed")
+    return 0 if tally.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

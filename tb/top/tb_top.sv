@@ -1,0 +1,649 @@
+// Top-level testbench
+`timescale 1ps / 1ps
+
+module tb_top
+  import pc_pkg::*;
+  import ctrl_pkg::*;
+#(
+  parameter int COLS       = 192,
+  parameter int ROWS       = 2,
+  parameter int MAX_FRAMES = 1600
+);
+
+  localparam int WELLS      = COLS * ROWS;
+  localparam int LINE_SLOTS = COLS / 3;
+  localparam int BIT_PS     = 1666;
+  localparam int SLOT_PS    = 12 * BIT_PS;
+  localparam int INIT_WAIT  = 300;
+  localparam int LATENCY_LIMIT = 500;
+
+  localparam logic [11:0] CODE_IDLE = 12'h000;
+  localparam logic [11:0] CODE_FS   = 12'hE38;
+  localparam logic [11:0] CODE_LS   = 12'hC71;
+  localparam logic [11:0] CODE_DATA = 12'h6B5;
+
+  // Addresses of the unit windows
+  localparam logic [15:0] A_SENSOR_CTRL = 16'h1000;
+  localparam logic [15:0] A_COND        = 16'h3000;
+  localparam logic [15:0] A_CALIB       = 16'h4000;
+  localparam logic [15:0] A_TRACE       = 16'h6000;
+  localparam logic [15:0] A_CORNER      = 16'h7000;
+  localparam logic [15:0] A_PINS        = 16'h8000;
+  localparam logic [15:0] A_MDIO        = 16'h9000;
+  localparam logic [15:0] A_LANE0       = 16'hA000;
+  localparam logic [15:0] A_LANE1       = 16'hB000;
+
+  // Host addresses, the defaults of the receiver model
+  localparam logic [47:0] SRC_MAC  = 48'h02_00_00_00_00_01;
+  localparam logic [47:0] DST_MAC  = 48'h02_00_00_00_00_02;
+  localparam logic [31:0] SRC_IP   = 32'hC0A8_0A02;
+  localparam logic [31:0] DST_IP   = 32'hC0A8_0A01;
+  localparam logic [15:0] SRC_PORT = 16'd5043;
+  localparam logic [15:0] DST_PORT = 16'd5044;
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic longint now_ns();
+    return longint'($time / 1000);
+  endfunction
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+      $display("[%0d ns] PASS %s", now_ns(), what);
+    end else begin
+      failed++;
+      $display("[%0d ns] FAIL %s", now_ns(), what);
+    end
+  endtask
+
+  // Board
+  logic clk50 = 1'b0;
+  always #10000 clk50 = !clk50;
+
+  wire        sensor_clk;
+  wire [5:0]  sensor_data;
+  wire        sensor_sync;
+  wire        sensor_rst_n, sensor_en, sensor_cfg_sck, sensor_cfg_mosi, sensor_cfg_cs_n;
+  wire        sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n;
+  wire [1:0]  sdram_a_ba;
+  wire [12:0] sdram_a_addr;
+  wire [31:0] sdram_a_dq;
+  wire [3:0]  sdram_a_dqm;
+  wire        sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n;
+  wire [1:0]  sdram_b_ba;
+  wire [12:0] sdram_b_addr;
+  wire [31:0] sdram_b_dq;
+  wire [3:0]  sdram_b_dqm;
+  wire        rgmii_txc, rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  wire        phy_mdc, phy_rst_n;
+  tri1        phy_mdio;
+  wire        mcu_sck, mcu_cs_n, mcu_mosi, mcu_miso, mcu_irq;
+  wire [1:0]  led;
+
+  sensor_tx #(.BIT_PS(BIT_PS)) tx (.sensor_clk, .sensor_data, .sensor_sync);
+
+  top #(
+    .COLS(COLS), .ROWS(ROWS), .SDRAM_INIT_WAIT(INIT_WAIT),
+    .MONITOR_WINDOW(512), .MONITOR_MIN(45), .MONITOR_MAX(51), .POR_CYCLES(16)
+  ) dut (
+    .clk50,
+    .sensor_clk, .sensor_data, .sensor_sync, .sensor_rst_n, .sensor_en,
+    .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso(1'b0), .sensor_cfg_cs_n,
+    .sdram_a_clk, .sdram_a_cke, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n, .sdram_a_we_n,
+    .sdram_a_ba, .sdram_a_addr, .sdram_a_dq, .sdram_a_dqm,
+    .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
+    .sdram_b_ba, .sdram_b_addr, .sdram_b_dq, .sdram_b_dqm,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0),
+    .phy_mdc, .phy_mdio, .phy_rst_n,
+    .mcu_sck, .mcu_cs_n, .mcu_mosi, .mcu_miso, .mcu_irq, .led
+  );
+
+  // Refresh eight times as often, so refresh takes the banks from the engine far more often
+`ifdef SDRAM_STALL
+  defparam dut.sdram_a.T_REFI = 130;
+  defparam dut.sdram_b.T_REFI = 130;
+`endif
+
+  wire [31:0] violations_a, violations_b;
+  wire        lost_a, lost_b;
+
+  sdram_model #(.NAME("sdram_a"), .T_POWER_UP(INIT_WAIT - 4), .SEED(11)) memory_a (
+    .clk(sdram_a_clk), .cke(sdram_a_cke), .cs_n(sdram_a_cs_n), .ras_n(sdram_a_ras_n),
+    .cas_n(sdram_a_cas_n), .we_n(sdram_a_we_n), .ba(sdram_a_ba), .addr(sdram_a_addr),
+    .dqm(sdram_a_dqm), .dq(sdram_a_dq), .violations(violations_a), .contents_lost(lost_a)
+  );
+
+  sdram_model #(.NAME("sdram_b"), .T_POWER_UP(INIT_WAIT - 4), .SEED(12)) memory_b (
+    .clk(sdram_b_clk), .cke(sdram_b_cke), .cs_n(sdram_b_cs_n), .ras_n(sdram_b_ras_n),
+    .cas_n(sdram_b_cas_n), .we_n(sdram_b_we_n), .ba(sdram_b_ba), .addr(sdram_b_addr),
+    .dqm(sdram_b_dqm), .dq(sdram_b_dq), .violations(violations_b), .contents_lost(lost_b)
+  );
+
+  spi_master #(.HALF_PERIOD(50.0)) mcu (.sck(mcu_sck), .cs_n(mcu_cs_n), .mosi(mcu_mosi), .miso(mcu_miso));
+
+  rgmii_rx #(
+    .DST_MAC(DST_MAC), .SRC_MAC(SRC_MAC), .SRC_IP(SRC_IP), .DST_IP(DST_IP),
+    .SRC_PORT(SRC_PORT), .DST_PORT(DST_PORT)
+  ) host (.rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+
+  // Register access over SPI
+  int spi_errors = 0;
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [7:0] status;
+    mcu.write(addr, data, status);
+    if (status != 8'h00) begin
+      spi_errors++;
+      $display("[%0d ns] register write %04h = %08h: status %02h", now_ns(), addr, data, status);
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [7:0] status;
+    mcu.read(addr, data, status);
+    if (status != 8'h00) begin
+      spi_errors++;
+      $display("[%0d ns] register read %04h: status %02h", now_ns(), addr, status);
+    end
+  endtask
+
+  task automatic reg_read_status(input logic [15:0] addr, output logic [31:0] data, output logic [7:0] status);
+    mcu.read(addr, data, status);
+  endtask
+
+  // Stimulus from the reference model
+  string       stimulus_dir;
+  string       out_dir;
+  string       case_name;
+  int          frames_total;
+  int          period_slots;
+  logic [23:0] raw [MAX_FRAMES * WELLS];
+  logic [$bits(det_params_t)-1:0] param_lines [2];
+  logic [15:0] k_words [4];
+  logic [4:0]  shift_value;
+  logic [31:0] offset_words [COLS];
+
+  task automatic load_stimulus();
+    int    fd, count;
+    string line;
+    logic [31:0] from_frame, shift_word;
+
+    $readmemh({stimulus_dir, "/raw.hex"}, raw, 0, frames_total * WELLS - 1);
+    $readmemh({stimulus_dir, "/params.hex"}, param_lines);
+    fd = $fopen({stimulus_dir, "/cond.hex"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s/cond.hex", stimulus_dir);
+    count = $fscanf(fd, "%h %h %h %h %h %h", from_frame, k_words[0], k_words[1], k_words[2],
+                    k_words[3], shift_word);
+    if (count != 6) $fatal(1, "cond.hex: settings line has %0d fields", count);
+    shift_value = shift_word[4:0];
+    for (int c = 0; c < COLS; c++)
+      if ($fscanf(fd, "%h", offset_words[c]) != 1) $fatal(1, "cond.hex: offset %0d missing", c);
+    $fclose(fd);
+  endtask
+
+  // Write one parameter set into the shadows and apply it
+  task automatic load_params(input int line);
+    det_params_t p;
+    logic [31:0] value;
+    int          tries;
+
+    p = det_params_t'(param_lines[line]);
+    for (int d = 0; d < N_DYES; d++) begin
+      reg_write(16'(R_DP_BASE) + 16'(DP_MU + d), {p.mu[d][1], p.mu[d][0]});
+      reg_write(16'(R_DP_BASE) + 16'(DP_INVNORM + d), 32'(p.invnorm[d]));
+      reg_write(16'(R_DP_BASE) + 16'(DP_T_EXT + d), 32'(p.t_ext[d]));
+      reg_write(16'(R_DP_BASE) + 16'(DP_T_END + d), 32'(p.t_end[d]));
+      for (int j = 0; j < CHAIN_LEN; j++)
+        reg_write(16'(R_DP_BASE) + 16'(DP_T_START + CHAIN_LEN * d + j), 32'(p.t_start[d][j]));
+    end
+    for (int k = 0; k < N_CLASSES; k++) begin
+      reg_write(16'(R_DP_BASE) + 16'(DP_COEF_A + k), 32'(p.coef_a[k]));
+      reg_write(16'(R_DP_BASE) + 16'(DP_COEF_B + k), 32'(p.coef_b[k]));
+      reg_write(16'(R_DP_BASE) + 16'(DP_COEF_E + k), 32'(p.coef_e[k]));
+      reg_write(16'(R_DP_BASE) + 16'(DP_COEF_C + k), 32'(p.coef_c[k]));
+    end
+    reg_write(16'(R_DP_BASE) + 16'(DP_QUAD_SHIFT), 32'(p.quad_shift));
+    reg_write(16'(R_DP_BASE) + 16'(DP_T_STAY), 32'(p.t_stay));
+    reg_write(16'(R_DP_BASE) + 16'(DP_P_INIT), 32'(p.p_init));
+    reg_write(16'(R_DP_BASE) + 16'(DP_BASE_SHIFT), 32'(p.baseline_shift));
+    reg_write(16'(R_DP_BASE) + 16'(DP_GAIN_SHIFT), 32'(p.gain_shift));
+    reg_write(16'(R_DP_BASE) + 16'(DP_INIT_BASE), {p.init_baseline[1], p.init_baseline[0]});
+    reg_write(16'(R_DP_BASE) + 16'(DP_INIT_GAIN), 32'(p.init_gain));
+    reg_write(16'(R_DP_APPLY), 32'd1);
+
+    // wait for the bank to fill
+    tries = 0;
+    do begin
+      reg_read(16'(R_DP_APPLY), value);
+      tries++;
+    end while (value[0] && tries < 200);
+    check(!value[0], $sformatf("parameter set %0d applied, bank %0d in force", line, value[1]));
+  endtask
+
+  // Sensor lanes
+  int skew [7] = '{300, 2 * BIT_PS + 900, 1100, 5 * BIT_PS + 200, 700, BIT_PS + 1500, 3 * BIT_PS + 50};
+
+  function automatic int tap_for(input int lane);
+    return ((BIT_PS / 2 - skew[lane] % BIT_PS + BIT_PS) % BIT_PS) / 25;
+  endfunction
+
+  bit training = 1'b1;
+  bit training_done = 1'b0;
+
+  initial begin
+    for (int l = 0; l < 7; l++) tx.skew_ps[l] = skew[l];
+    while (training) tx.send_train(1);
+    training_done = 1'b1;
+  end
+
+  // Frames as sent, by stimulus index
+  longint frame_start_ps [MAX_FRAMES];
+  longint frame_end_ps [MAX_FRAMES];
+  int     frames_sent = 0;
+  int     log_fd;
+
+  // Send one frame. A bad sync code can replace the DATA code of one slot.
+  task automatic send_frame(input int index, input int bad_row = -1, input int bad_slot = -1,
+                            input logic [11:0] bad_code = CODE_IDLE);
+    logic [6:0][11:0] words;
+    int idle;
+
+    idle = period_slots - (1 + ROWS * LINE_SLOTS + 2 * (ROWS - 1));
+    frame_start_ps[index] = $time;
+    tx.send_code(CODE_FS);
+    for (int r = 0; r < ROWS; r++) begin
+      if (r > 0) begin
+        tx.send_code(CODE_IDLE);
+        tx.send_code(CODE_LS);
+      end
+      for (int s = 0; s < LINE_SLOTS; s++) begin
+        int w;
+        w = index * WELLS + r * COLS + 3 * s;
+        words[0] = raw[w][11:0];
+        words[1] = raw[w][23:12];
+        words[2] = raw[w + 1][11:0];
+        words[3] = raw[w + 1][23:12];
+        words[4] = raw[w + 2][11:0];
+        words[5] = raw[w + 2][23:12];
+        words[6] = (r == bad_row && s == bad_slot) ? bad_code : CODE_DATA;
+        tx.send_slot(words);
+      end
+    end
+    frame_end_ps[index] = $time;
+    $fdisplay(log_fd, "F %0d %0d %0d", index, frame_start_ps[index], frame_end_ps[index]);
+    frames_sent++;
+    tx.send_idle(idle);
+  endtask
+
+  // Datagrams from the host model
+  int datagrams = 0;
+  int record_datagrams = 0;
+  int status_datagrams = 0;
+  int trace_datagrams = 0;
+  int records_received = 0;
+  int sequence_errors = 0;
+  int header_errors = 0;
+  int trace_errors = 0;
+  int trace_samples = 0;
+  longint first_datagram_ns = -1;
+  logic [31:0] next_sequence = '0;
+  logic [31:0] next_record_index [2] = '{0, 0};
+  int          status_blocks [$];
+
+  // Trace selection and the frames it saw
+  localparam int TRACE_WELLS = 8;
+  int trace_list [TRACE_WELLS] = '{0, 5, 31, 32, 100, 191, 192, 383};
+  int trace_frame_base = -1;
+
+  function automatic logic [31:0] payload_word(input int at);
+    return {host.payload_bytes[at], host.payload_bytes[at + 1], host.payload_bytes[at + 2],
+            host.payload_bytes[at + 3]};
+  endfunction
+
+  task automatic take_datagram();
+    int          size;
+    logic [15:0] magic;
+    logic [7:0]  version, kind, part, flags;
+    logic [31:0] sequence_number, first_item;
+    logic [15:0] items;
+
+    size = host.payload_sizes.pop_front();
+    if (size < 16) begin
+      header_errors++;
+      $display("[%0d ns] datagram of %0d bytes", now_ns(), size);
+      repeat (size) void'(host.payload_bytes.pop_front());
+      return;
+    end
+    magic           = {host.payload_bytes[0], host.payload_bytes[1]};
+    version         = host.payload_bytes[2];
+    kind            = host.payload_bytes[3];
+    sequence_number = payload_word(4);
+    first_item      = payload_word(8);
+    items           = {host.payload_bytes[12], host.payload_bytes[13]};
+    part            = host.payload_bytes[14];
+    flags           = host.payload_bytes[15];
+    datagrams++;
+    if (first_datagram_ns < 0) first_datagram_ns = now_ns();
+
+    if (magic != 16'h5043 || version != 8'd1) begin
+      header_errors++;
+      $display("[%0d ns] datagram header magic %04h version %0d", now_ns(), magic, version);
+    end
+    if (sequence_number != next_sequence) begin
+      sequence_errors++;
+      $display("[%0d ns] datagram sequence %0d, expected %0d", now_ns(), sequence_number, next_sequence);
+    end
+    next_sequence = sequence_number + 1;
+
+    case (kind)
+      8'd1: begin
+        record_datagrams++;
+        if (size != 16 + 16 * items || items == 0 || items > 90 || part > 1) begin
+          header_errors++;
+          $display("[%0d ns] record datagram: %0d bytes, %0d items, lane %0d", now_ns(), size, items, part);
+        end else begin
+          if (first_item != next_record_index[part[0]] || flags[0]) begin
+            $display("[%0d ns] lane %0d records %0d.. after %0d, flags %02h", now_ns(), part,
+                     first_item, next_record_index[part[0]], flags);
+          end
+          next_record_index[part[0]] = first_item + items;
+          for (int i = 0; i < items; i++) begin
+            logic [127:0] record;
+            for (int b = 0; b < 16; b++) record = {record[119:0], host.payload_bytes[16 + 16 * i + b]};
+            $fdisplay(log_fd, "R %0d %0d %0d %032h", part, first_item + i, $time, record);
+            records_received++;
+          end
+        end
+      end
+      8'd2: begin
+        trace_datagrams++;
+        check_trace(first_item, items, part, size);
+      end
+      8'd3: begin
+        status_datagrams++;
+        $fwrite(log_fd, "S %0d %0d %0d %02h", first_item, $time, items, flags);
+        for (int i = 0; i < items && 16 + 4 * i + 3 < size; i++)
+          $fwrite(log_fd, " %08h", payload_word(16 + 4 * i));
+        $fwrite(log_fd, "\n");
+        status_blocks.push_back(first_item);
+        $display("[%0d ns] status datagram of block %0d, %0d words", now_ns(), first_item, items);
+      end
+      default: begin
+        header_errors++;
+        $display("[%0d ns] datagram type %0d", now_ns(), kind);
+      end
+    endcase
+    repeat (size) void'(host.payload_bytes.pop_front());
+  endtask
+
+  // Compare a trace datagram with the raw frame it came from. Trace capture
+  // counts frames from its own reset, so the first frame fixes the offset.
+  task automatic check_trace(input logic [31:0] frame, input logic [15:0] items, input logic [7:0] part,
+                             input int size);
+    int index;
+    if (size != 16 + 3 * items || part != 0 || items != TRACE_WELLS) begin
+      trace_errors++;
+      $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
+               size, items, part);
+      return;
+    end
+    if (trace_frame_base < 0)
+      for (int candidate = 0; candidate < frames_sent && trace_frame_base < 0; candidate++) begin
+        bit same;
+        same = 1'b1;
+        for (int i = 0; i < items; i++)
+          if ({host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]}
+              != raw[candidate * WELLS + trace_list[i]]) same = 1'b0;
+        if (same) trace_frame_base = candidate - int'(frame);
+      end
+    index = int'(frame) + trace_frame_base;
+    for (int i = 0; i < items; i++) begin
+      logic [23:0] sample;
+      sample = {host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]};
+      trace_samples++;
+      if (index < 0 || index >= frames_total || sample != raw[index * WELLS + trace_list[i]]) begin
+        trace_errors++;
+        if (trace_errors < 10)
+          $display("[%0d ns] trace frame %0d (stimulus %0d) well %0d: %06h", now_ns(), frame, index,
+                   trace_list[i], sample);
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge rgmii_txc);
+      while (host.payload_sizes.size() > 0) take_datagram();
+    end
+  end
+
+  // Configure the image
+  task automatic configure();
+    logic [31:0] value;
+
+    reg_read(16'h0000 | 16'(R_ID), value);
+    check(value == ID_VALUE, $sformatf("SPI: ID register reads %08h", value));
+    reg_write(16'(R_SCRATCH), 32'hA5C3_0F96);
+    reg_read(16'(R_SCRATCH), value);
+    check(value == 32'hA5C3_0F96, "SPI: scratch register holds a written value");
+
+    // Ethernet
+    reg_write(16'(R_ETH_SRC_MAC_H), 32'(SRC_MAC[47:32]));
+    reg_write(16'(R_ETH_SRC_MAC_L), SRC_MAC[31:0]);
+    reg_write(16'(R_ETH_DST_MAC_H), 32'(DST_MAC[47:32]));
+    reg_write(16'(R_ETH_DST_MAC_L), DST_MAC[31:0]);
+    reg_write(16'(R_ETH_SRC_IP), SRC_IP);
+    reg_write(16'(R_ETH_DST_IP), DST_IP);
+    reg_write(16'(R_ETH_PORTS), {SRC_PORT, DST_PORT});
+    reg_write(16'(R_ETH_FLUSH_US), 32'd5);
+    reg_write(16'(R_ETH_CTRL), 32'd1);
+    reg_write(A_MDIO | 16'h0002, 32'd1);
+
+    // conditioning matrix, applied at a frame start
+    reg_write(16'(R_SENSOR_K0), {k_words[1], k_words[0]});
+    reg_write(16'(R_SENSOR_K1), {k_words[3], k_words[2]});
+    reg_write(16'(R_SENSOR_SHIFT), 32'(shift_value));
+    reg_write(16'(R_SENSOR_APPLY), 32'd1);
+
+    // Fill bank 1 from line 1 first, so that each bank holds the line of its own number
+    load_params(1);
+    load_params(0);
+
+    // lane taps
+    for (int l = 0; l < 7; l++) reg_write(A_SENSOR_CTRL | 16'(8 + l), 32'(tap_for(l)));
+    $display("[%0d ns] configuration written over SPI, %0d access errors", now_ns(), spi_errors);
+  endtask
+
+  task automatic train();
+    logic [31:0] value;
+    int          polls;
+
+    // wait for the release, then give every lane time to step through its slips
+    polls = 0;
+    do begin
+      reg_read(A_SENSOR_CTRL | 16'h0001, value);
+      polls++;
+    end while ((value[0] || value[6:4] != 3'd5) && polls < 400);
+    check(!value[0] && value[6:4] == 3'd5, $sformatf("training: sensor domain released after %0d polls", polls));
+    #(20_000_000);
+    training = 1'b0;
+    wait (training_done);
+    tx.send_idle(20);
+    reg_read(A_SENSOR_CTRL | 16'h0001, value);
+    check(value[3:2] == 2'b11 && value[0] == 1'b0, $sformatf("training: trained and aligned (%08h)", value));
+    reg_read(A_SENSOR_CTRL | 16'h0006, value);
+    check(value[0] == 1'b1, "training: alignment saved for restore");
+  endtask
+
+  // Offsets and trace list sit in the sensor domain, so they wait for its release
+  task automatic configure_sensor_domain();
+    logic [31:0] value;
+
+    for (int c = 0; c < COLS; c++) reg_write(A_COND | 16'(12'h400 + c), offset_words[c]);
+    reg_read(A_COND | 16'(12'h400 + COLS - 1), value);
+    check(value == offset_words[COLS - 1], "conditioning: offset table reads back");
+    for (int i = 0; i < TRACE_WELLS; i++) reg_write(A_TRACE | 16'(i), 32'(trace_list[i]));
+    reg_write(A_TRACE | 16'h0400, TRACE_WELLS);
+  endtask
+
+  task automatic finish();
+    memory_a.report();
+    memory_b.report();
+    check(violations_a == 0 && violations_b == 0 && !lost_a && !lost_b,
+          $sformatf("SDRAM: %0d and %0d timing violations", violations_a, violations_b));
+    check(host.errors == 0 && host.frames_bad == 0 && host.error_symbols == 0,
+          $sformatf("RGMII: %0d good frames, %0d bad, %0d header faults, %0d error symbols",
+                    host.frames_good, host.frames_bad, host.errors, host.error_symbols));
+    check(header_errors == 0 && sequence_errors == 0,
+          $sformatf("datagrams: %0d (%0d records, %0d status, %0d trace), %0d header and %0d sequence faults",
+                    datagrams, record_datagrams, status_datagrams, trace_datagrams, header_errors,
+                    sequence_errors));
+    check(trace_datagrams > 0 && trace_errors == 0,
+          $sformatf("trace: %0d samples, %0d wrong", trace_samples, trace_errors));
+    check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
+    $fdisplay(log_fd, "E %0d", $time);
+    $fclose(log_fd);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  // Case actions
+  int     blocks_needed;
+  longint frame0_ps = -1;
+
+  function automatic longint frame_time(input int frame);
+    return frame0_ps + longint'(frame) * period_slots * SLOT_PS;
+  endfunction
+
+  function automatic int plusarg(input string name, input int fallback);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value)) value = fallback;
+    return value;
+  endfunction
+
+  // Hold a domain in reset through R_CONTROL, keeping the run bits
+  task automatic reset_domain(input int domain);
+    reg_write(16'(R_CONTROL), 32'h0000_0007 | (32'd1 << (8 + domain)));
+  endtask
+
+  // Stop the sensor clock for a number of frame periods
+  task automatic stop_clock(input int frames);
+    $display("[%0d ns] sensor clock stopped for %0d frame periods", now_ns(), frames);
+    $fdisplay(log_fd, "M stop %0d %0d", $time, frames);
+    tx.clock_on = 1'b0;
+    #(longint'(frames) * period_slots * SLOT_PS);
+    tx.clock_on = 1'b1;
+    $display("[%0d ns] sensor clock running again", now_ns());
+  endtask
+
+  // Send the frames of the run, with the actions of the case
+  task automatic send_run();
+    int fault_frame, stop_frame, stop_frames, reset_frame, stall_frame, stall_frames;
+
+    fault_frame  = plusarg("fault_frame", -1);
+    stop_frame   = plusarg("stop_frame", -1);
+    stop_frames  = plusarg("stop_frames", 0);
+    reset_frame  = plusarg("reset_frame", -1);
+    stall_frame  = plusarg("stall_frame", -1);
+    stall_frames = plusarg("stall_frames", 0);
+
+    // The sensor reset write is started early, so that its access lands in
+    // mid-frame. An SPI write reaches the register file about 5.7 us after
+    // its chip select falls.
+    if (reset_frame >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          #(frame_time(reset_frame) - $time + longint'(ROWS * LINE_SLOTS / 2) * SLOT_PS - 64'd5_700_000);
+          $display("[%0d ns] sensor domain reset written for frame %0d, pixel FIFO %0d words", now_ns(),
+                   reset_frame, pixel_fifo_level());
+          reset_domain(DOM_SENSOR);
+          $fdisplay(log_fd, "M sensor_reset %0d %0d", $time, pixel_fifo_level());
+        end
+      join_none
+
+    for (int f = 0; f < frames_total; f++) begin
+      if (f == 0) frame0_ps = $time;
+      if (f == stop_frame) begin
+        stop_clock(stop_frames);
+        f += stop_frames;
+        while ($time > frame_time(f)) f++;
+        #(frame_time(f) - $time);
+        if (f >= frames_total) break;
+      end
+      if (f == stall_frame) begin
+        $display("[%0d ns] record path stalled for %0d frame periods", now_ns(), stall_frames);
+        force dut.eth_rec_ready = 2'b00;
+        fork
+          begin
+            #(longint'(stall_frames) * period_slots * SLOT_PS);
+            release dut.eth_rec_ready;
+            $display("[%0d ns] record path released", now_ns());
+          end
+        join_none
+      end
+      if (f == fault_frame) begin
+        $display("[%0d ns] frame %0d sent with a line start code in the middle of its first line", now_ns(), f);
+        send_frame(f, 0, LINE_SLOTS / 2, CODE_LS);
+      end else begin
+        send_frame(f);
+      end
+      if (f % 32 == 31) $display("[%0d ns] %0d frames sent, %0d datagrams, %0d records, %0d status", now_ns(),
+                                 f + 1, datagrams, records_received, status_datagrams);
+    end
+  endtask
+
+  function automatic int pixel_fifo_level();
+    return int'(dut.pixel_fifo.wbin - dut.pixel_fifo.rbin);
+  endfunction
+
+  // Wait for the status of every block, which the frame watchdog releases after the last frame
+  task automatic drain();
+    longint limit;
+
+    limit = frame_time(blocks_needed * BLOCK_COMMIT + BLOCK_LOOKAHEAD + 20) + longint'(LATENCY_LIMIT) * period_slots * SLOT_PS;
+    while (status_datagrams < blocks_needed && $time < limit) begin
+      tx.send_idle(period_slots);
+      if ((($time - frame0_ps) / (period_slots * SLOT_PS)) % 64 == 0)
+        $display("[%0d ns] draining: %0d of %0d status datagrams, %0d records", now_ns(), status_datagrams,
+                 blocks_needed, records_received);
+    end
+    check(status_datagrams >= blocks_needed, $sformatf("drain: %0d status datagrams for %0d blocks",
+                                                        status_datagrams, blocks_needed));
+    tx.send_idle(20 * period_slots);
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("dir=%s", stimulus_dir)) $fatal(1, "+dir=DIRECTORY is required");
+    if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "baseline";
+    if (!$value$plusargs("frames=%d", frames_total)) $fatal(1, "+frames=N is required");
+    period_slots  = plusarg("period", 800);
+    blocks_needed = plusarg("blocks", 0);
+    if (frames_total > MAX_FRAMES) $fatal(1, "%0d frames, at most %0d", frames_total, MAX_FRAMES);
+    log_fd = $fopen({out_dir, "/received.txt"}, "w");
+    if (log_fd == 0) $fatal(1, "cannot write %s/received.txt", out_dir);
+    $fdisplay(log_fd, "P %0d %0d", period_slots, period_slots * SLOT_PS);
+    load_stimulus();
+    $display("[%0d ns] case %s: %0d frames of %0d wells, frame period %0d slots (%0d ns)", now_ns(),
+             case_name, frames_total, WELLS, period_slots, period_slots * SLOT_PS / 1000);
+
+    wait (dut.ctrl_rst_n === 1'b1);
+    #(2_000_000);
+    configure();
+    train();
+    configure_sensor_domain();
+    reg_write(16'(R_CONTROL), 32'h0000_0007);
+    $display("[%0d ns] run started", now_ns());
+
+    send_run();
+    drain();
+    finish();
+  end
+
+endmodule
