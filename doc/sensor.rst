@@ -16,6 +16,8 @@ Module                        Clock    Function
                                        stream, conditioned tap
 ``crosstalk_mult``            sclk     MULT18X18D with input and output
                                        registers
+``ebr_table``, ``ebr_sdp``    sclk     tables of PDPW16KD with output
+                                       registers
 ``sensor_datapath``           sclk     ``sensor_rx`` and ``frame_cond`` wired
                                        together
 ``clock_monitor``             ctrl     counts the divided sensor clock in windows
@@ -25,10 +27,11 @@ Module                        Clock    Function
 
 You instantiate ``sensor_phy``, ``sensor_datapath``, ``sensor_ctrl`` and
 ``calib`` at the top level. ``sensor_phy`` and ``crosstalk_mult`` instantiate
-ECP5 cells, so Yosys must read ``+/ecp5/cells_bb.v`` in the same
-``read_slang`` command as the RTL (``read_slang
-/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/...``). Simulation uses the
-models in ``tb/models/ecp5_sim.sv`` instead.
+ECP5 cells, and so does ``ebr_sdp`` (PDPW16KD), because Yosys does not map
+a read register into the EBR output register. Yosys must read
+``+/ecp5/cells_bb.v`` in the same ``read_slang`` command as the RTL
+(``read_slang /usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/...``).
+Simulation uses the models in ``tb/models/ecp5_sim.sv`` instead.
 
 Clocking
 --------
@@ -432,12 +435,16 @@ that the receiver aborts is counted up to the abort, because the taps carry
 no abort mark. The clear command zeroes every table in 16,384 cycles, and no
 update is counted while it runs.
 
-Every table is a read-modify-write pipeline: the entry is read, the read data
-is registered, the increment is added, and the sum is written on the next
-edge. An update therefore reads the table before the three updates ahead of
-it have been written. When one of those three has the same entry, the update
-starts from that update's sum instead of the table, the most recent one
-first. Consecutive updates of one bin thus count exactly, at any spacing.
+Every table is a read-modify-write pipeline. The entry is read from EBRs with
+their output registers, the bank is selected and registered, the increment is
+added, and the sum is written on the next edge. This takes three cycles from
+address to sum for tables of up to 4,096 entries and four for the joint
+histogram. An update therefore reads the table before the four updates ahead
+of it (five in the joint histogram) have been written. When one of those has
+the same entry, the update starts from that update's sum instead of the table
+data, the most recent one first. The farthest of them writes on the same edge
+on which the later update reads, and the EBR read data of that edge is not
+used. Consecutive updates of one bin thus count exactly, at any spacing.
 
 A bus read of a table waits for a cycle without an update of that table and
 then passes through the same pipeline without writing. It returns the count
@@ -464,7 +471,7 @@ can be measured in frames.
 =========================  ===================================================
 Case                       Check
 =========================  ===================================================
-training                   lanes skewed by 0.2 to 5.1 bits align to one bit,
+training                   lanes skewed by 0.2 to 28.9 bits align to one bit,
                            and the alignment is saved for restore
 offset table               a written entry reads back
 frames                     four frames bit-exact

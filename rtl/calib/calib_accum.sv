@@ -23,9 +23,9 @@ module calib_accum #(
   output logic [WIDTH-1:0]  read_data
 );
 
-  localparam int DEPTH = 1 << ADDR_W;
-
-  (* syn_ramstyle = "block_ram" *) logic [WIDTH-1:0] table_ram [DEPTH];
+  localparam int DEPTH   = 1 << ADDR_W;
+  localparam int LATENCY = (ADDR_W <= 12) ? 3 : 4;
+  localparam int AHEAD   = LATENCY + 1;
 
   // issue an update, or a waiting read when no update comes
   logic              read_waiting;
@@ -53,89 +53,82 @@ module calib_accum #(
     end
   end
 
-  // pipeline: read, register, add, write
-  logic              valid1, valid2, reading1, reading2;
-  logic [ADDR_W-1:0] addr1, addr2;
-  logic [WIDTH-1:0]  add1, add2;
-  logic [WIDTH-1:0]  ram_word, ram_late;
-
-  always_ff @(posedge clk) ram_word <= table_ram[issue_addr];
-  always_ff @(posedge clk) ram_late <= ram_word;
+  // carry each entry along the table read
+  logic [LATENCY:1]             stage_update, stage_read;
+  logic [LATENCY:1][ADDR_W-1:0] stage_addr;
+  logic [LATENCY:1][WIDTH-1:0]  stage_add;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      valid1   <= 1'b0;
-      valid2   <= 1'b0;
-      reading1 <= 1'b0;
-      reading2 <= 1'b0;
-      addr1    <= '0;
-      addr2    <= '0;
-      add1     <= '0;
-      add2     <= '0;
+      stage_update <= '0;
+      stage_read   <= '0;
+      stage_addr   <= '0;
+      stage_add    <= '0;
     end else begin
-      valid1   <= issue && !issue_read;
-      reading1 <= issue && issue_read;
-      addr1    <= issue_addr;
-      add1     <= update_add;
-      valid2   <= valid1 && !clearing;
-      reading2 <= reading1;
-      addr2    <= addr1;
-      add2     <= add1;
+      stage_update[1] <= issue && !issue_read;
+      stage_read[1]   <= issue && issue_read;
+      stage_addr[1]   <= issue_addr;
+      stage_add[1]    <= update_add;
+      for (int s = 2; s <= LATENCY; s++) begin
+        stage_update[s] <= stage_update[s-1] && !clearing;
+        stage_read[s]   <= stage_read[s-1];
+        stage_addr[s]   <= stage_addr[s-1];
+        stage_add[s]    <= stage_add[s-1];
+      end
     end
   end
 
-  // Forward from the three updates ahead of this one. Their writes land at or
-  // after the edge on which this entry was read, so the table holds an old count.
-  // The source is chosen a cycle early to keep the compare out of the adder path.
-  logic              written1, written2;
-  logic [ADDR_W-1:0] written_addr1, written_addr2;
-  logic [WIDTH-1:0]  written_value1, written_value2, written_value3;
-  logic [1:0]        source;
-  logic [WIDTH-1:0]  base;
+  // Forward from the updates ahead of this one whose writes land at or after the
+  // edge on which this entry was read, because the table still holds an old count
+  // for them. The source is chosen a cycle early to keep the compares out of the
+  // adder path.
+  logic [AHEAD:1]             written;
+  logic [AHEAD:1][ADDR_W-1:0] written_addr;
+  logic [AHEAD:1][WIDTH-1:0]  written_value;
+  logic [$clog2(AHEAD+1)-1:0] source;
+  logic [WIDTH-1:0]           table_data;
+  logic [WIDTH-1:0]           base;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                                      source <= 2'd0;
-    else if (valid2 && addr2 == addr1)            source <= 2'd1;
-    else if (written1 && written_addr1 == addr1)  source <= 2'd2;
-    else if (written2 && written_addr2 == addr1)  source <= 2'd3;
-    else                                          source <= 2'd0;
+    if (rst) begin
+      source <= '0;
+    end else begin
+      source <= '0;
+      for (int k = AHEAD - 1; k >= 1; k--)
+        if (written[k] && written_addr[k] == stage_addr[LATENCY-1]) source <= ($clog2(AHEAD+1))'(k + 1);
+      if (stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-1]) source <= 1;
+    end
   end
 
   always_comb begin
-    case (source)
-      2'd1:    base = written_value1;
-      2'd2:    base = written_value2;
-      2'd3:    base = written_value3;
-      default: base = ram_late;
-    endcase
+    base = table_data;
+    for (int k = 1; k <= AHEAD; k++)
+      if (source == ($clog2(AHEAD+1))'(k)) base = written_value[k];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      written1       <= 1'b0;
-      written2       <= 1'b0;
-      written_addr1  <= '0;
-      written_addr2  <= '0;
-      written_value1 <= '0;
-      written_value2 <= '0;
-      written_value3 <= '0;
-      read_ack       <= 1'b0;
-      read_data      <= '0;
+      written       <= '0;
+      written_addr  <= '0;
+      written_value <= '0;
+      read_ack      <= 1'b0;
+      read_data     <= '0;
     end else begin
-      written1       <= valid2;
-      written_addr1  <= addr2;
-      written_value1 <= base + add2;
-      written2       <= written1 && !clearing;
-      written_addr2  <= written_addr1;
-      written_value2 <= written_value1;
-      written_value3 <= written_value2;
+      written[1]       <= stage_update[LATENCY] && !clearing;
+      written_addr[1]  <= stage_addr[LATENCY];
+      written_value[1] <= base + stage_add[LATENCY];
+      for (int k = 2; k <= AHEAD; k++) begin
+        written[k]       <= written[k-1] && !clearing;
+        written_addr[k]  <= written_addr[k-1];
+        written_value[k] <= written_value[k-1];
+      end
 
-      read_ack <= reading2;
-      if (reading2) read_data <= base;
+      read_ack <= stage_read[LATENCY];
+      if (stage_read[LATENCY]) read_data <= base;
     end
   end
 
-  // clear sweep and table write
+  // clear sweep
   logic [ADDR_W-1:0] clear_addr;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -151,9 +144,14 @@ module calib_accum #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clearing)      table_ram[clear_addr] <= '0;
-    else if (written1) table_ram[written_addr1] <= written_value1;
-  end
+  // table
+  ebr_table #(.ADDR_W(ADDR_W), .WIDTH(WIDTH), .OUT_REG(1'b1)) storage (
+    .clk          (clk),
+    .write_enable (clearing || written[1]),
+    .write_addr   (clearing ? clear_addr : written_addr[1]),
+    .write_data   (clearing ? '0 : written_value[1]),
+    .read_addr    (issue_addr),
+    .read_data    (table_data)
+  );
 
 endmodule

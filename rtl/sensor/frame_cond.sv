@@ -84,8 +84,6 @@ module frame_cond #(
   // column offset table, ch0 in bits 11:0 and ch1 in bits 23:12
   // Bus reads use the well read port in a cycle without a well, which keeps the
   // table in one simple dual-port EBR.
-  logic [23:0]      offset_ram [1 << COL_W];
-  logic [23:0]      offset_word;
   logic [23:0]      offset_late;
   logic [23:0]      raw_held;
   logic [23:0]      raw_late;
@@ -98,17 +96,19 @@ module frame_cond #(
   assign table_hit   = lb_addr[15:10] == 6'b000001;
   assign table_issue = table_pending && !raw_valid;
 
-  // Register the table output once more, because the EBR clock-to-output time
-  // alone takes most of a 200 MHz period.
-  always_ff @(posedge clk) begin
-    offset_word <= offset_ram[table_issue ? table_addr : raw_col];
-    offset_late <= offset_word;
-    raw_held    <= raw_data;
-    raw_late    <= raw_held;
-  end
+  ebr_table #(.ADDR_W(COL_W), .WIDTH(24)) offset_table (
+    .clk          (clk),
+    .write_enable (lb_req && lb_we && table_hit),
+    .write_addr   (lb_addr[COL_W-1:0]),
+    .write_data   ({lb_wdata[27:16], lb_wdata[11:0]}),
+    .read_addr    (table_issue ? table_addr : raw_col),
+    .read_data    (offset_late)
+  );
 
+  // align the raw values with the table output
   always_ff @(posedge clk) begin
-    if (lb_req && lb_we && table_hit) offset_ram[lb_addr[COL_W-1:0]] <= {lb_wdata[27:16], lb_wdata[11:0]};
+    raw_held <= raw_data;
+    raw_late <= raw_held;
   end
 
   always_ff @(posedge clk or posedge rst) begin

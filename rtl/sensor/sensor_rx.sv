@@ -194,19 +194,22 @@ module sensor_rx #(
   logic                  data_seen;
   logic [2:0]            last_end;
   logic [LANES-1:0]      new_end;
+  logic [LANES-1:0]      is_train;
+  logic                  is_data;
+  logic                  judge_skip;
+
+  // compare the new words a cycle before training and hunting use them
+  always_ff @(posedge clk) begin
+    if (tick[1]) begin
+      for (int l = 0; l < LANES; l++) is_train[l] <= extracted[l] == CODE_TRAIN;
+      is_data <= extracted[SYNC] == CODE_DATA;
+    end
+  end
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) new_end[l] = !lane_ended[l] && extracted[l] != CODE_TRAIN;
+    for (int l = 0; l < LANES; l++) new_end[l] = !lane_ended[l] && !is_train[l];
   end
 
-  // The slowest lane is known a slot before the offsets are set, so its slot is registered.
-  always_ff @(posedge clk) begin
-    logic [2:0] latest;
-    latest = '0;
-    for (int l = 0; l < LANES; l++)
-      if (lane_end_slot[l] > latest) latest = lane_end_slot[l];
-    last_end <= latest;
-  end
 
   // frame sequencing
   logic [$clog2(LINE_SLOTS)-1:0] slot_count;
@@ -248,8 +251,10 @@ module sensor_rx #(
       lane_ended    <= '0;
       lane_end_slot <= '0;
       end_slot      <= '0;
+      last_end      <= '0;
       settle_count  <= '0;
       data_seen     <= 1'b0;
+      judge_skip    <= 1'b0;
       trained       <= 1'b0;
       aligned       <= 1'b0;
       sync_fault    <= 1'b0;
@@ -268,7 +273,7 @@ module sensor_rx #(
       case (state)
         // wait for the tap loader
         ST_TAPS: begin
-          if (!tap_busy && tick[1]) begin
+          if (!tap_busy && tick[2]) begin
             if (restore_en) begin
               slip        <= restore_slip;
               word_offset <= restore_word;
@@ -280,16 +285,20 @@ module sensor_rx #(
         end
 
         // find each lane's bit slip on TRAIN
+        // A new slip takes effect one slot late, so the slot after a change is not judged.
         ST_TRAIN: begin
-          if (tick[1]) begin
+          if (tick[2] && judge_skip) begin
+            judge_skip <= 1'b0;
+          end else if (tick[2]) begin
             for (int l = 0; l < LANES; l++) begin
-              if (extracted[l] == CODE_TRAIN) begin
+              if (is_train[l]) begin
                 if (match_count[l] != 5'(LOCK_SLOTS)) match_count[l] <= match_count[l] + 5'd1;
                 else lane_locked[l] <= 1'b1;
               end else begin
                 match_count[l] <= '0;
                 lane_locked[l] <= 1'b0;
                 slip[l]        <= (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
+                judge_skip     <= 1'b1;
               end
             end
             if (&lane_locked) begin
@@ -302,12 +311,15 @@ module sensor_rx #(
 
         // time the end of training on every lane
         ST_WORD: begin
-          if (tick[1]) begin
+          if (tick[2]) begin
             for (int l = 0; l < LANES; l++)
               if (new_end[l]) begin
                 lane_ended[l]    <= 1'b1;
                 lane_end_slot[l] <= end_slot;
               end
+
+            // the last lane to end sets the reference slot
+            if (&(lane_ended | new_end) && !(&lane_ended)) last_end <= end_slot;
             if (|{lane_ended, new_end}) end_slot <= end_slot + 3'd1;
             if (&lane_ended) begin
               if (last_end > 3'd3) begin
@@ -330,8 +342,10 @@ module sensor_rx #(
 
         // find the common slip on two DATA codes in a row
         ST_HUNT: begin
-          if (tick[1]) begin
-            if (extracted[SYNC] == CODE_DATA) begin
+          if (tick[2] && judge_skip) begin
+            judge_skip <= 1'b0;
+          end else if (tick[2]) begin
+            if (is_data) begin
               data_seen <= 1'b1;
               if (data_seen) begin
                 state        <= ST_SETTLE;
@@ -340,13 +354,14 @@ module sensor_rx #(
             end else begin
               data_seen   <= 1'b0;
               common_slip <= (common_slip == 4'd11) ? 4'd0 : common_slip + 4'd1;
+              judge_skip  <= 1'b1;
             end
           end
         end
 
         // let the word delays fill with aligned words
         ST_SETTLE: begin
-          if (tick[1]) begin
+          if (tick[2]) begin
             settle_count <= settle_count + 3'd1;
             if (settle_count == 3'd6) begin
               state   <= ST_WAIT;

@@ -173,3 +173,51 @@ module MULT18X18D #(
   assign SIGNEDP = product[35];
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0, SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0, ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0, ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0, ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = '0;
 endmodule
+
+module PDPW16KD #(
+  parameter DATA_WIDTH_W = 36,
+  parameter DATA_WIDTH_R = 36,
+  parameter REGMODE = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter CSDECODE_W = "0b000",
+  parameter CSDECODE_R = "0b000",
+  parameter GSR = "ENABLED"
+) (
+  input  logic DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28,
+  input  logic DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20,
+  input  logic DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12,
+  input  logic DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4,
+  input  logic DI3, DI2, DI1, DI0, ADW8, ADW7, ADW6, ADW5,
+  input  logic ADW4, ADW3, ADW2, ADW1, ADW0, BE3, BE2, BE1,
+  input  logic BE0, CEW, CLKW, CSW2, CSW1, CSW0, ADR13, ADR12,
+  input  logic ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4,
+  input  logic ADR3, ADR2, ADR1, ADR0, CER, OCER, CLKR, CSR2,
+  input  logic CSR1, CSR0, RST,
+  output logic DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28,
+  output logic DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20,
+  output logic DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12,
+  output logic DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4,
+  output logic DO3, DO2, DO1, DO0
+);
+  // only the 36-bit configuration with the output register is modelled
+  initial if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36 || REGMODE != "OUTREG")
+    $fatal(1, "PDPW16KD model supports 36-bit ports with the output register only");
+
+  logic [35:0] memory [512];
+  logic [35:0] latch, out_reg;
+  logic [8:0]  write_addr, read_addr;
+  logic [35:0] write_data;
+
+  assign write_addr = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
+  assign read_addr  = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5};
+  assign write_data = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0};
+
+  // a read in the cycle of a write to the same word returns the old word
+  always @(posedge CLKW) if (CEW) memory[write_addr] <= write_data;
+  always @(posedge CLKR) begin
+    if (CER)  latch   <= memory[read_addr];
+    if (OCER) out_reg <= latch;
+  end
+
+  assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = out_reg;
+endmodule

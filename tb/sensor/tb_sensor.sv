@@ -352,7 +352,7 @@ module tb_sensor;
   end
 
   // lane setup
-  int skew [7] = '{300, 2 * BIT_PS + 900, 1100, 5 * BIT_PS + 200, 700, BIT_PS + 1500, 3 * BIT_PS + 50};
+  int skew [7] = '{300, 2 * BIT_PS + 900, 1100, 17 * BIT_PS + 200, 700, 27 * BIT_PS + 1500, 3 * BIT_PS + 50};
 
   function automatic int tap_for(input int lane);
     return ((BIT_PS / 2 - skew[lane] % BIT_PS + BIT_PS) % BIT_PS) / 25;

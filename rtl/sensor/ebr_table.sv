@@ -1,0 +1,76 @@
+// Block RAM table with registered read
+//
+// Read data appear 2 cycles after the address up to 512 words (3 with
+// OUT_REG), 3 cycles up to 4,096 words and 4 cycles above.
+module ebr_table #(
+  parameter int ADDR_W = 12,
+  parameter int WIDTH  = 32,
+  parameter bit OUT_REG = 1'b0,
+  localparam int BANKS   = (ADDR_W > 9) ? 1 << (ADDR_W - 9) : 1,
+  localparam int SLICES  = (WIDTH + 35) / 36
+) (
+  input  logic              clk,
+  input  logic              write_enable,
+  input  logic [ADDR_W-1:0] write_addr,
+  input  logic [WIDTH-1:0]  write_data,
+  input  logic [ADDR_W-1:0] read_addr,
+  output logic [WIDTH-1:0]  read_data
+);
+
+  localparam int BANK_W = (BANKS > 1) ? $clog2(BANKS) : 1;
+
+  logic [BANKS-1:0][SLICES*36-1:0] bank_data;
+  logic [SLICES*36-1:0]            padded_write;
+  logic [8:0]                      write_word, read_word;
+
+  assign padded_write = (SLICES*36)'(write_data);
+  assign write_word   = 9'(write_addr);
+  assign read_word    = 9'(read_addr);
+
+  // banks of 512 words, slices of 36 bits
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic bank_write;
+    if (BANKS > 1) begin : g_decode
+      assign bank_write = write_enable && write_addr[ADDR_W-1:9] == BANK_W'(b);
+    end else begin : g_single
+      assign bank_write = write_enable;
+    end
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      ebr_sdp ram (
+        .clk          (clk),
+        .write_enable (bank_write),
+        .write_addr   (write_word),
+        .write_data   (padded_write[s*36 +: 36]),
+        .read_addr    (read_word),
+        .read_data    (bank_data[b][s*36 +: 36])
+      );
+    end
+  end
+
+  // select the bank, in two steps above eight banks
+  if (BANKS == 1 && !OUT_REG) begin : g_direct
+    assign read_data = WIDTH'(bank_data[0]);
+
+  end else if (BANKS == 1) begin : g_registered
+    always_ff @(posedge clk) read_data <= WIDTH'(bank_data[0]);
+
+  end else if (BANKS <= 8) begin : g_one_step
+    logic [1:0][BANK_W-1:0] bank_delay;
+    always_ff @(posedge clk) begin
+      bank_delay <= {bank_delay[0], read_addr[ADDR_W-1:9]};
+      read_data  <= WIDTH'(bank_data[bank_delay[1]]);
+    end
+
+  end else begin : g_two_steps
+    localparam int GROUPS = BANKS / 8;
+    logic [2:0][BANK_W-1:0]               bank_delay;
+    logic [GROUPS-1:0][SLICES*36-1:0]     group_data;
+    always_ff @(posedge clk) begin
+      bank_delay <= {bank_delay[1:0], read_addr[ADDR_W-1:9]};
+      for (int g = 0; g < GROUPS; g++) group_data[g] <= bank_data[g * 8 + int'(bank_delay[1][2:0])];
+      read_data <= WIDTH'(group_data[bank_delay[2][BANK_W-1:3]]);
+    end
+  end
+
+endmodule
