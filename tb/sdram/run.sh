@@ -17,6 +17,34 @@ sources=(
 
 passed=0
 failed=0
+
+# Read the closing line of one run into the totals
+tally() {
+  local log=$1 name=$2 summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ -z "$summary" ]; then
+    echo "sdram: $name ended without a summary"
+    failed=$((failed + 1))
+    return
+  fi
+  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+}
+
+work="$build/model"
+mkdir -p "$work"
+echo "sdram: building the model self-test"
+if verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+     --top-module sdram_model_tb -Mdir "$work/obj" "$root/tb/models/sdram_model.sv" \
+     "$root/tb/sdram/sdram_model_tb.sv" > "$work/build.log" 2>&1; then
+  echo "sdram: running the model self-test"
+  timeout 300 "$work/obj/Vsdram_model_tb" | tee "$work/run.log" | grep -v '^- '
+  tally "$work/run.log" "the model self-test"
+else
+  echo "sdram: build failed for the model self-test, see $work/build.log"
+  failed=$((failed + 1))
+fi
+
 for relay in $relays; do
   work="$build/relay$relay"
   mkdir -p "$work"
@@ -31,14 +59,7 @@ for relay in $relays; do
 
   echo "sdram: running RELAY=$relay"
   timeout 600 "$work/obj/Vsdram_tb" | tee "$work/run.log" | grep -v '^- '
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run.log" | tail -1)
-  if [ -z "$summary" ]; then
-    echo "sdram: RELAY=$relay ended without a summary"
-    failed=$((failed + 1))
-    continue
-  fi
-  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
-  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+  tally "$work/run.log" "RELAY=$relay"
 done
 
 echo "$passed passed, $failed failed"
