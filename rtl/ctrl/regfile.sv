@@ -48,6 +48,7 @@ module regfile
   logic        hit, shadow_hit, fixed_hit;
   logic [31:0] read_value;
   logic        write;
+  logic        boot;
 
   // Keep the shadows as one word per field, masked to the field width
   logic [31:0] dp_words [DP_WORDS];
@@ -172,11 +173,15 @@ module regfile
       sensor_load      <= 1'b0;
       det_apply        <= 1'b0;
       mcu_irq          <= 1'b0;
+      boot             <= 1'b1;
     end else begin
       run_start        <= 1'b0;
       domain_reset_req <= '0;
-      eth_load         <= 1'b0;
-      sensor_load      <= 1'b0;
+      boot             <= 1'b0;
+
+      // Send the reset values once, so no domain ever sees an empty set
+      eth_load         <= boot;
+      sensor_load      <= boot;
       det_apply        <= 1'b0;
       mcu_irq          <= |(status & irq_mask);
 

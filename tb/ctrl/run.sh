@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Control unit testbench
+set -u
+cd "$(dirname "$0")/../.."
+out=build/ctrl/tb
+mkdir -p "$out"
+
+sources="rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/regfile.sv rtl/ctrl/regbus.sv
+  rtl/ctrl/spi_slave.sv rtl/ctrl/reset_ctrl.sv rtl/ctrl/det_param_xfer.sv rtl/ctrl/ctrl_core.sv
+  rtl/common/*.sv tb/models/lb_unit.sv tb/models/spi_master.sv tb/ctrl/tb_ctrl.sv"
+
+total_pass=0
+total_fail=0
+
+# Build and run one SPI clock, adding its closing counts to the totals
+run() {
+  local name=$1; shift
+  echo "== $name"
+  if ! verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-REALCVT \
+       -Wno-ZERODLY -Wno-UNUSEDPARAM --top-module tb_ctrl -Mdir "$out/$name" "$@" $sources \
+       > "$out/$name.build.log" 2>&1; then
+    echo "build failed, see $out/$name.build.log"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  timeout 300 "$out/$name/Vtb_ctrl" > "$out/$name.log" 2>&1
+  grep -v '^- ' "$out/$name.log" | grep -E 'FAIL|margin|passed'
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "no result line"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  total_pass=$((total_pass + $(echo "$line" | cut -d' ' -f1)))
+  total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
+}
+
+run spi_10mhz -GSPI_HALF_PERIOD=50.0
+run spi_1mhz -GSPI_HALF_PERIOD=500.0
+
+echo "$total_pass passed, $total_fail failed"
+[ "$total_fail" -eq 0 ]
