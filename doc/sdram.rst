@@ -145,6 +145,273 @@ with the ``INIT_WAIT`` wait. No refresh is issued from the assertion of
 longer than the device can go without refresh, and you must treat the
 contents of the device as lost after every reset of the sdram domain.
 
+Clock and pins
+--------------
+
+The device clock is the sdram clock inverted. ``sdram_pins`` drives
+``sdram_clk`` from an ODDRX1F with ``D0 = 0`` and ``D1 = 1``, so the pin rises
+half a period after the rising edge of ``clk``. This was chosen over a
+phase-shifted PLL output for three reasons. The clock leaves through the same
+kind of I/O register as every command and data pin, so its delay tracks theirs
+over process, voltage and temperature. It needs no second PLL output and no
+second global clock. It gives commands and write data a balanced 3.75 ns of
+setup and hold at the device.
+
+Every output pin is driven by an OFS1P3DX and every ``sdram_dq`` input is
+taken by an IFS1P3DX, which nextpnr packs into the I/O cell. nextpnr 0.11
+refuses to pack a tristate register, so the output enable of each ``dq`` pin
+is a fabric register of its own (FD1S3AX) that sits next to the pin. All
+registers are library flip-flops, because synthesis merges inferred registers
+that carry the same value, and a merged register can drive only one pad from
+the I/O cell. The check in ``tb/sdram/timing.sh`` places the controller on
+pins of banks 6 and 3 and finds all 57 pins registered in their I/O cells
+(24 outputs, 32 data pins with an input and an output register, and the
+clock ODDRX1F).
+
+``sdram_cs_n`` is low in every cycle after reset, and an idle cycle is a NOP.
+The data outputs are driven in every cycle except those in which the device
+may drive the bus for a read. The enable turns off one cycle after a read
+reaches the pins and on again 12 cycles after it, which leaves one idle cycle
+on ``dq`` before a following write.
+
+I/O timing budget
+~~~~~~~~~~~~~~~~~
+
+nextpnr does not time the pins, so the external budget is worked out by hand
+below. The ECP5 I/O figures are assumed (clock to pad 2.0 to 3.5 ns for an
+I/O register on a PLL clock, input register setup 0.3 ns and hold 0.6 ns,
+0.5 ns of skew between output pins of the same bank) and so is a board flight
+time of 0.5 ns each way. All times are in ns.
+
+===========================  ===========================================  ======
+Path                         Arithmetic                                   Margin
+===========================  ===========================================  ======
+Command and write setup      3.75 - 0.5 skew - 1.5 tIS                    1.75
+Command and write hold       3.75 - 0.5 skew - 0.8 tIH                    2.45
+Read setup                   11.25 - 3.5 tCO - 5.4 tAC - 1.0 - 0.3        1.05
+Read hold                    -3.75 + 2.0 tCO + 2.5 tOH + 1.0 - 0.6        1.15
+Bus release after a read     11.25 + 2.0 tCO - 3.5 tCO - 5.4 tHZ - 0.5   3.85
+===========================  ===========================================  ======
+
+For the bus release, the device lets go of ``dq`` at most tHZ after the device
+edge that comes 1.5 periods before the first word of the following write
+leaves its register.
+
+Read word k is taken by the input register on the fourth rising edge of
+``clk`` after its read left the I/O register. It leaves the device tAC after
+the device clock edge that comes 1.5 periods before that edge, and it stays
+until tOH after the next device edge. If the measured clock-to-pad time is
+longer than assumed, the read setup margin is the first to go. The fix is then
+to feed the ODDRX1F from a PLL output shifted earlier, at the cost of command
+setup.
+
+The output enable register is in the fabric, so its routed delay to the pad
+adds to the first word of a write that follows a read by exactly 12 cycles.
+It is not in the budget above. The integrator must place these 32 registers
+next to their pins.
+
+Relay stages and read latency
+-----------------------------
+
+``RELAY`` stages of registers lie between the controller and the I/O
+registers on every output bit, including each byte's output enable and mask,
+and between the input registers and ``rd_data``. Every command, address, data,
+mask and enable bit therefore reaches the pins ``RELAY + 1`` cycles after the
+controller issues it, and the read data return ``RELAY`` cycles later than
+they would without relays. Each stage is one register per bit, so a stage can
+be placed on the way to the far pins of SDRAM B without fanout between the two
+sides of the die.
+
+=========  =======================  ====================================
+``RELAY``  Command to pins, cycles  Read command to first ``rd_valid``
+=========  =======================  ====================================
+0          1                        6
+1          2                        8
+2          3                        10
+3          4                        12
+=========  =======================  ====================================
+
+A read leaves the I/O register one cycle after it is issued, the device
+presents its first word three device clocks later, and the input register
+takes it half a period after that, on the fourth edge after the command left.
+The relays add ``RELAY`` cycles on the way out and ``RELAY`` on the way back.
+None of this affects throughput, because reads are pipelined.
+
+Scheduling
+----------
+
+The controller carries out requests in order, with a four-entry queue behind a
+one-entry intake register. It decides on a command in one cycle and issues it
+in the next, so it issues at most one command every two cycles. A burst takes
+eight cycles on the bus, and the most any request needs is a precharge, an
+activate and a read or write, so the rate costs no bandwidth.
+
+In each decision cycle the controller picks, in this order:
+
+#. The refresh steps, when a refresh is due (see below).
+#. The read or write of the oldest request, when its row is open and its
+   bank, the bus and the read-to-write turnaround allow it. A write also
+   needs all eight of its words in the write buffer.
+#. A precharge or an activate for the oldest of the first three requests
+   whose bank is not used by an older request and whose timing allows it.
+
+A row stays open after its bursts and is closed only when a request needs
+another row in the same bank, or for a refresh. Because the first three
+requests can have their banks prepared while the oldest one bursts, a write
+chunk in a fresh bank or a read in a new row costs no bus cycles when the bank
+is free.
+
+The controller keeps, for each queue entry, whether its bank is open, whether
+its row is the open one and whether its bank timers allow a precharge or an
+activate in the next cycle. These flags are updated as commands execute, so
+no row address is compared while a command is chosen.
+
+The counts that the controller keeps in cycles are in the following table.
+The figures the device needs are the minimum distances between commands.
+
+=====================  ===========================  ===============
+Between                Distance in cycles           Rule
+=====================  ===========================  ===============
+Activate, read/write   ``T_RCD``                    tRCD
+Activate, precharge    ``T_RAS``                    tRAS
+Activate, activate     ``T_RC`` same bank,          tRC, tRRD
+                       ``T_RRD`` any bank
+Precharge, activate    ``T_RP``                     tRP
+Read, precharge        8                            whole burst
+Write, precharge       ``7 + T_WR``                 tWR
+Read or write, next    8                            no interruption
+Read, write            12                           idle bus cycle
+Refresh, next          ``T_RFC``                    tRFC
+Mode set, next         ``T_MRD``                    tMRD
+=====================  ===========================  ===============
+
+Refresh
+~~~~~~~
+
+A refresh falls due every ``T_REFI`` cycles (7.8 µs). Due refreshes are
+counted, and the controller refreshes when the queue is empty or when four
+are owed. Once four are owed it stops issuing bursts, precharges all banks
+when their timers allow, and issues refreshes ``T_RFC`` apart until none is
+owed. The count cannot exceed four plus the few cycles that the batch takes,
+so the device never goes longer than about five refresh intervals between
+refreshes, within the limit of eight that the model checks. Refresh can never
+be starved, because nothing else is issued while a batch runs.
+
+Power-up
+~~~~~~~~
+
+After reset the controller holds ``sdram_cke`` high with NOP for
+``INIT_WAIT`` cycles (200 µs at full size), precharges all banks, issues
+``INIT_REFRESHES`` (8) refreshes and sets the mode register to 0x033 (burst
+of 8, sequential, CAS latency 3, burst writes). Then ``init_done`` rises.
+``sdram_dqm`` is high and the data outputs are off until then.
+
+
+Bandwidth
+---------
+
+This section derives the cycles that the corner-turn traffic costs on one
+device and checks them against the 70% efficiency of the plan. The raw rate is
+32 bits at 133.33 MHz, 4,267 Mb/s, and 70% of it is 2,987 Mb/s. Rates are
+given in words (32 bits) or cycles per microsecond, and 133.33 cycles make one
+microsecond.
+
+Cost of each access
+~~~~~~~~~~~~~~~~~~~
+
+A write chunk is 16 words of one tile row in one SDRAM row, written as two
+bursts. Consecutive tile columns lie in different banks, so a chunk always
+opens a row in a bank that the previous chunk did not use. Its precharge and
+activate need ``T_RP + T_RCD`` = 6 cycles before the first write, which the
+controller spends while the bursts ahead of it run. A chunk therefore costs
+its 16 data cycles and nothing more, as long as it follows other writes.
+
+A group read is 8 words (one burst) per frame, 32 frames from one tile row and
+four tile rows in all, 128 bursts. Within a tile row the bursts are row hits.
+The move to the next tile row costs nothing when that row lies in another
+bank, because it is opened while the last bursts of the previous row run. If
+it lies in the same bank it costs a read-to-precharge wait, ``T_RP`` and
+``T_RCD``, 6 cycles over the 8 of a seamless burst. The derivation takes the
+worse case, 6 cycles per 32 bursts.
+
+Switching between reads and writes costs ``CAS latency + 1`` = 4 cycles of an
+idle data bus for each read run that a write run follows: 3 cycles when a read
+follows a write (the CAS latency) and 1 when a write follows a read (the idle
+cycle before the write drives the bus).
+
+A write chunk whose bank holds the open row of the lane's reads closes that
+row. The chunk waits for the last read to that bank (2 cycles more than the
+turnaround alone), and the next read reopens the row after the write recovery,
+``T_RP`` and ``T_RCD`` (7 cycles). With four banks in rotation one chunk in
+four collides, which costs 9 / 4 = 2.25 cycles per chunk on average.
+
+The context of a group is 64 words read before its samples and 64 words
+written after traceback, each in one row of the context region. Each costs at
+most a row change and a turnaround, 9 cycles, so 18 cycles per group.
+
+Refresh is done in batches of four. A batch waits up to 9 cycles for the
+banks to close, then ``T_RP`` (3), four times ``T_RFC`` (36) and a reopening
+of the read row (6), about 54 cycles every 4 × 1,040 cycles, which is
+1.73 cycles per microsecond.
+
+Load windows
+~~~~~~~~~~~~
+
+The three windows of the plan give the following loads on each device. The
+context traffic is half reads and half writes.
+
+==============================  =========  =========  =========
+Figure                          Block      Lane       Active
+                                average    decoding   line
+==============================  =========  =========  =========
+Write, Mb/s                     786        786        1,199
+Read, Mb/s                      1,049      1,400      1,400
+Context, Mb/s                   131        175        175
+Total, Mb/s                     1,966      2,361      2,774
+Data cycles per µs              61.4       73.8       86.7
+Write chunks per µs             1.54       1.54       2.34
+Groups per µs                   0.032      0.043      0.043
+Turnarounds, cycles per µs      6.1        6.1        9.4
+Bank collisions, cycles per µs  3.5        3.5        5.3
+Read row changes                0.8        1.0        1.0
+Context rows                    0.6        0.8        0.8
+Refresh                         1.7        1.7        1.7
+Busy cycles per µs              74.1       86.9       104.9
+Busy share of the bus           55.6%      65.2%      78.6%
+Efficiency at saturation        82.9%      84.9%      82.7%
+==============================  =========  =========  =========
+
+The turnaround line assumes that every write chunk is its own write run
+between two read runs, which is the worst interleaving a corner turn that
+writes in chunks can produce. The efficiency is the share of busy cycles that
+carry data, and it is what the device delivers if the same mix is offered
+faster. In the busiest window, an active line while the lane decodes, it is
+82.7%, so the 70% of the plan holds with 12.7 points to spare, and the bus is
+busy 78.6% of the time.
+
+The testbench measures the same pattern (write chunks into rotating banks, 7
+reads for every 3 chunks, which is the write-to-read ratio of the busiest
+window) with the queue kept full and gets 83.9% at every ``RELAY``. The small
+difference from 82.7% is the context traffic and the same-bank row changes,
+which the derivation counts and the bench leaves out.
+
+Write FIFO
+~~~~~~~~~~
+
+During an active line each device receives 192 wells of 16 bits in 2.56 µs,
+96 words or six chunks. In the busiest window the reads and their overheads
+take 49.2 + 3.5 = 52.7 cycles per microsecond, which leaves 80.6 for writes. A
+chunk costs 16 + 4 + 2.25 = 22.25 cycles, so the device can take 3.62 chunks
+(58 words) per microsecond against the 37.5 that a line brings. A line
+therefore leaves no excess, and the write FIFO of the corner turn only has to
+cover the longest time a chunk can wait for the bus. That is a refresh batch
+(54 cycles), four queued read bursts (32 cycles), a turnaround (4) and a
+collision (9), about 100 cycles or 0.75 µs, during which 28 words arrive. With
+the 16 words of the chunk being collected, the FIFO needs 44 words per device.
+A FIFO of 64 words covers it, and a 512-word EBR FIFO holds more than five
+lines.
+
+
 SDRAM model
 -----------
 
@@ -238,3 +505,96 @@ device no longer keeps them, and sets ``contents_lost``.
 The counters ``refresh_count`` and ``mode_count`` can be read
 hierarchically by a bench, as the unit testbench does to see the power-up
 sequence run again after a reset.
+
+Testbench
+---------
+
+``tb/sdram/run.sh`` builds and runs the model self-test and then the
+controller testbench once for each ``RELAY`` from 0 to 3, each with its own
+Verilator build in ``build/sdram``. It prints each test as it runs and ends
+with the total as ``N passed, N failed``. You can limit the relay depths with
+``RELAYS="0 2"`` and change the seed with ``SEED``.
+
+The model self-test (``tb/sdram/sdram_model_tb.sv``) drives the model
+directly. It breaks each of the 19 rules alone and checks that exactly one
+violation of that kind is counted, checks that a refresh lapse scrambles the
+contents, and writes a burst with one byte masked and reads it back at CAS
+latency 3.
+
+The controller testbench (``tb/sdram/sdram_tb.sv``) connects the controller to
+the model with ``INIT_WAIT`` shortened to 300 cycles and keeps its own
+reference of every word written. Each read word is compared with the
+reference, and words that were never written are counted apart.
+
+========================  ====================================================
+Test                      What it checks
+========================  ====================================================
+power-up                  the sequence reaches ``init_done`` with one mode set
+fill                      768 back-to-back writes over three rows per bank
+random back-to-back       4,000 requests, half reads, over 12 rows, so that
+                          hits, misses and bank changes all occur
+refresh under load        at least one refresh per ``T_REFI`` during that
+                          traffic, less four
+random with gaps          1,500 requests with ``cmd_valid`` low a quarter of
+                          the time
+corner-turn efficiency    the pattern of the bandwidth section, at least 70%
+reset round 0 to 2        reset asserted between clock edges in mid-traffic
+                          for 2 to 21 cycles, ``cmd_ready``, ``wr_ready`` and
+                          ``rd_valid`` low throughout, a request waiting in the
+                          first cycle after release and not taken, a second
+                          mode set, then more traffic checked
+final sweep               every word still known is read back
+========================  ====================================================
+
+Every test also requires no model violation. After a reset the testbench
+forgets the words written in the last 400 cycles before it, because a write in
+flight may be lost.
+
+The results at seed 1 are below.
+
+=====================  =======  =======  =================
+Run                    Passed   Failed   Efficiency
+=====================  =======  =======  =================
+model self-test        22       0
+``RELAY=0``            10       0        83.9%
+``RELAY=1``            10       0        83.9%
+``RELAY=2``            10       0        83.9%
+``RELAY=3``            10       0        83.9%
+=====================  =======  =======  =================
+
+Two planted bugs were run once each to see the bench fail. With the
+read-to-write distance cut from 12 to 11 cycles the model counted 1,702
+turnaround violations and 7 of the 10 tests failed at ``RELAY=0``. With the
+read-valid pipeline one cycle long every read word mismatched and 7 of the 10
+tests failed at ``RELAY=2``. Both plants were removed.
+
+Timing
+------
+
+``tb/sdram/timing.sh`` synthesizes the controller with ``RELAY=2``, places it
+out of context at 178 MHz on seeds 1 to 3, and places it once more on pins of
+banks 6 and 3 to check that every pin register sits in its I/O cell. It exits
+non-zero if a seed misses 178 MHz or a pin register is left in the fabric. The
+results and the history of the critical path are recorded in
+``runs/sdram-ooc.md``. All three seeds pass, from 185.5 to 189.8 MHz, with 937
+LUTs and 732 flip-flops.
+
+Choices and open points
+-----------------------
+
+The following points are not fixed by the interface chapter and were decided
+here.
+
+* ``cmd_addr`` is 24 bits wide, the width of ``{bank, row, col}``. One
+  device holds 16M words, so no wider address is needed.
+* Write data are pulled as from a first-word fall-through FIFO, with no valid
+  signal, and read data have no back-pressure.
+* ``cmd_ready`` also waits for room for eight write words, whether or not the
+  request is a write, so that it does not depend on ``cmd_write``.
+* A reset of the sdram domain loses the contents of the device, because
+  refresh stops for the reset and the 200 µs wait.
+
+The corner turn should place consecutive tile rows of a tile column in
+different banks, so that a group read opens its next row while it finishes
+the previous one. The bandwidth derivation holds without it, with 1 cycle per
+microsecond less to spare.
