@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/lane
+out=${LANE_OUT:-build/lane}
 mkdir -p "$out"
 
 echo "lint: verilator"

@@ -280,10 +280,33 @@ module det_pulse
 
   assign sample2 = tag[2].well[0] ? held_sample : sample_data[15:0];
 
+  // decode the committed state and prepare the continuation test
+  logic               in_dye2, steady2, chain2;
+  logic [1:0]         label2;
+  logic [2:0]         position2;
+
+  always_comb begin
+    in_dye2 = !commit_data[STATE_W] && commit_data[STATE_W-1:0] >= STATE_W'(N_BASE_STATES);
+    steady2 = commit_data == (STATE_W+1)'(ST_B3);
+    label2 = '0;
+    position2 = '0;
+    for (int s = N_BASE_STATES; s < N_STATES; s++)
+      if (commit_data[STATE_W-1:0] == STATE_W'(s)) begin
+        label2 = 2'((s - N_BASE_STATES) / CHAIN_LEN);
+        position2 = 3'((s - N_BASE_STATES) % CHAIN_LEN + 1);
+      end
+    chain2 = in_dye2 && read_state.label == label2 && !read_state.prev[STATE_W]
+             && (position2 >= 3'd2 && read_state.prev == commit_data - 1'b1
+                 || position2 == 3'(CHAIN_LEN) && read_state.prev == commit_data);
+  end
+
   well_t              state3;
   logic [STATE_W:0]   commit3;
   logic [7:0]         x0_3, x1_3;
   logic [FRAME_W-1:0] frame_number3;
+  logic               in_dye3, steady3, chain3;
+  logic [1:0]         label3;
+  logic [15:0]        grown0_3, grown1_3;
 
   always_ff @(posedge clk) begin
     state3 <= read_state;
@@ -291,12 +314,16 @@ module det_pulse
     x0_3 <= sample2[7:0];
     x1_3 <= sample2[15:8];
     frame_number3 <= block_first + FRAME_W'(tag[2].frame);
+    in_dye3 <= in_dye2;
+    steady3 <= steady2;
+    chain3 <= chain2;
+    label3 <= label2;
+    grown0_3 <= add_saturate(read_state.sum0, sample2[7:0]);
+    grown1_3 <= add_saturate(read_state.sum1, sample2[15:8]);
   end
 
   // stage 3: pulse decisions
-  logic               is_dye, is_steady, continues;
-  logic [1:0]         dye;
-  logic [2:0]         position;
+  logic               continues;
   well_t              next3;
   logic               record3;
   logic [FRAME_W-1:0] record_start3;
@@ -307,16 +334,6 @@ module det_pulse
   logic signed [17:0] offset0_3, offset1_3;
 
   always_comb begin
-    is_dye = !commit3[STATE_W] && commit3[STATE_W-1:0] >= STATE_W'(N_BASE_STATES);
-    is_steady = commit3 == (STATE_W+1)'(ST_B3);
-    dye = '0;
-    position = '0;
-    for (int s = N_BASE_STATES; s < N_STATES; s++)
-      if (commit3[STATE_W-1:0] == STATE_W'(s)) begin
-        dye = 2'((s - N_BASE_STATES) / CHAIN_LEN);
-        position = 3'((s - N_BASE_STATES) % CHAIN_LEN + 1);
-      end
-
     next3 = state3;
     next3.kill = 1'b0;
     record3 = 1'b0;
@@ -337,9 +354,7 @@ module det_pulse
       next3.open = 1'b0;
     end
 
-    continues = next3.open && is_dye && state3.label == dye && !state3.prev[STATE_W]
-                && (position >= 3'd2 && state3.prev == commit3 - 1'b1
-                    || position == 3'(CHAIN_LEN) && state3.prev == commit3);
+    continues = next3.open && chain3;
 
     if (next3.open && !continues) begin
       record3 = 1'b1;
@@ -347,21 +362,21 @@ module det_pulse
       next3.open = 1'b0;
     end
 
-    if (is_dye && !continues) begin
+    if (in_dye3 && !continues) begin
       next3.open = 1'b1;
-      next3.label = dye;
+      next3.label = label3;
       next3.start = frame_number3;
-      next3.sum0 = '0;
-      next3.sum1 = '0;
+      next3.sum0 = 16'(x0_3);
+      next3.sum1 = 16'(x1_3);
       next3.truncated = state3.prev[STATE_W];
       next3.fault = 1'b0;
       next3.continued = 1'b0;
       next3.early = 1'b0;
     end
 
-    if (is_dye) begin
-      next3.sum0 = add_saturate(next3.sum0, x0_3);
-      next3.sum1 = add_saturate(next3.sum1, x1_3);
+    if (continues) begin
+      next3.sum0 = grown0_3;
+      next3.sum1 = grown1_3;
     end
 
     next3.prev = commit3;
@@ -418,9 +433,9 @@ module det_pulse
     push_flags <= record_flags3;
 
     state4 <= next3;
-    dye4 <= is_dye;
-    steady4 <= is_steady;
-    dye_index4 <= dye;
+    dye4 <= in_dye3;
+    steady4 <= steady3;
+    dye_index4 <= label3;
     offset0_4 <= offset0_3;
     offset1_4 <= offset1_3;
   end
