@@ -86,6 +86,8 @@ module calib #(
   end
 
   // tables: raw histograms, joint histogram, sums, sums of squares
+  // A column comes back only after COLS wells, far beyond the table latency, so
+  // the moment tables need no forwarding.
   localparam int TABLES = 7;
 
   logic [TABLES-1:0]       read_req, read_ack, clearing;
@@ -120,7 +122,7 @@ module calib #(
     .read_ack (read_ack[2]), .read_data (read_data[2][31:0])
   );
 
-  calib_accum #(.ADDR_W(COL_W), .WIDTH(36)) sum0 (
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(36), .FORWARD(1'b0)) sum0 (
     .clk (clk), .rst (rst),
     .update_valid (moment_update), .update_addr (moment_col), .update_add (36'(sample0)),
     .clear (clear_req), .clearing (clearing[3]),
@@ -128,7 +130,7 @@ module calib #(
     .read_ack (read_ack[3]), .read_data (read_data[3][35:0])
   );
 
-  calib_accum #(.ADDR_W(COL_W), .WIDTH(36)) sum1 (
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(36), .FORWARD(1'b0)) sum1 (
     .clk (clk), .rst (rst),
     .update_valid (moment_update), .update_addr (moment_col), .update_add (36'(sample1)),
     .clear (clear_req), .clearing (clearing[4]),
@@ -136,7 +138,7 @@ module calib #(
     .read_ack (read_ack[4]), .read_data (read_data[4][35:0])
   );
 
-  calib_accum #(.ADDR_W(COL_W), .WIDTH(48)) squares0 (
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(48), .FORWARD(1'b0)) squares0 (
     .clk (clk), .rst (rst),
     .update_valid (moment_update), .update_addr (moment_col), .update_add (48'(square0)),
     .clear (clear_req), .clearing (clearing[5]),
@@ -144,7 +146,7 @@ module calib #(
     .read_ack (read_ack[5]), .read_data (read_data[5])
   );
 
-  calib_accum #(.ADDR_W(COL_W), .WIDTH(48)) squares1 (
+  calib_accum #(.ADDR_W(COL_W), .WIDTH(48), .FORWARD(1'b0)) squares1 (
     .clk (clk), .rst (rst),
     .update_valid (moment_update), .update_addr (moment_col), .update_add (48'(square1)),
     .clear (clear_req), .clearing (clearing[6]),

@@ -1,7 +1,8 @@
 // Accumulator table with read-modify-write forwarding
 module calib_accum #(
   parameter int ADDR_W = 12,
-  parameter int WIDTH  = 32
+  parameter int WIDTH  = 32,
+  parameter bit FORWARD = 1'b1
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -24,7 +25,7 @@ module calib_accum #(
 );
 
   localparam int DEPTH   = 1 << ADDR_W;
-  localparam int LATENCY = (ADDR_W <= 12) ? 3 : 4;
+  localparam int LATENCY = (ADDR_W <= 9) ? 3 : (ADDR_W <= 12) ? 4 : 5;
   localparam int AHEAD   = LATENCY + 1;
 
   // issue an update, or a waiting read when no update comes
@@ -85,25 +86,28 @@ module calib_accum #(
   logic [AHEAD:1]             written;
   logic [AHEAD:1][ADDR_W-1:0] written_addr;
   logic [AHEAD:1][WIDTH-1:0]  written_value;
-  logic [$clog2(AHEAD+1)-1:0] source;
+  logic [AHEAD:0]             source;
   logic [WIDTH-1:0]           table_data;
   logic [WIDTH-1:0]           base;
 
+  // one-hot source, bit 0 for the table
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      source <= '0;
+      source <= 1;
     end else begin
-      source <= '0;
-      for (int k = AHEAD - 1; k >= 1; k--)
-        if (written[k] && written_addr[k] == stage_addr[LATENCY-1]) source <= ($clog2(AHEAD+1))'(k + 1);
-      if (stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-1]) source <= 1;
+      source <= 1;
+      if (FORWARD) begin
+        for (int k = AHEAD - 1; k >= 1; k--)
+          if (written[k] && written_addr[k] == stage_addr[LATENCY-1]) source <= (AHEAD+1)'(1) << (k + 1);
+        if (stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-1]) source <= 2;
+      end
     end
   end
 
   always_comb begin
-    base = table_data;
+    base = source[0] ? table_data : '0;
     for (int k = 1; k <= AHEAD; k++)
-      if (source == ($clog2(AHEAD+1))'(k)) base = written_value[k];
+      base = base | (source[k] ? written_value[k] : '0);
   end
 
   always_ff @(posedge clk or posedge rst) begin

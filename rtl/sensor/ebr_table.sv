@@ -1,7 +1,7 @@
 // Block RAM table with registered read
 //
-// Read data appear 2 cycles after the address up to 512 words (3 with
-// OUT_REG), 3 cycles up to 4,096 words and 4 cycles above.
+// Read data appear 2 cycles after the address up to 512 words, 3 cycles up to
+// 4,096 words and 4 cycles above. OUT_REG adds one cycle.
 module ebr_table #(
   parameter int ADDR_W = 12,
   parameter int WIDTH  = 32,
@@ -49,28 +49,34 @@ module ebr_table #(
   end
 
   // select the bank, in two steps above eight banks
-  if (BANKS == 1 && !OUT_REG) begin : g_direct
-    assign read_data = WIDTH'(bank_data[0]);
+  logic [WIDTH-1:0] selected;
 
-  end else if (BANKS == 1) begin : g_registered
-    always_ff @(posedge clk) read_data <= WIDTH'(bank_data[0]);
+  if (BANKS == 1) begin : g_direct
+    assign selected = WIDTH'(bank_data[0]);
 
   end else if (BANKS <= 8) begin : g_one_step
     logic [1:0][BANK_W-1:0] bank_delay;
     always_ff @(posedge clk) begin
       bank_delay <= {bank_delay[0], read_addr[ADDR_W-1:9]};
-      read_data  <= WIDTH'(bank_data[bank_delay[1]]);
+      selected   <= WIDTH'(bank_data[bank_delay[1]]);
     end
 
   end else begin : g_two_steps
     localparam int GROUPS = BANKS / 8;
-    logic [2:0][BANK_W-1:0]               bank_delay;
-    logic [GROUPS-1:0][SLICES*36-1:0]     group_data;
+    logic [2:0][BANK_W-1:0]           bank_delay;
+    logic [GROUPS-1:0][SLICES*36-1:0] group_data;
     always_ff @(posedge clk) begin
       bank_delay <= {bank_delay[1:0], read_addr[ADDR_W-1:9]};
       for (int g = 0; g < GROUPS; g++) group_data[g] <= bank_data[g * 8 + int'(bank_delay[1][2:0])];
-      read_data <= WIDTH'(group_data[bank_delay[2][BANK_W-1:3]]);
+      selected <= WIDTH'(group_data[bank_delay[2][BANK_W-1:3]]);
     end
+  end
+
+  // optional register next to the user
+  if (OUT_REG) begin : g_out_reg
+    always_ff @(posedge clk) read_data <= selected;
+  end else begin : g_out_direct
+    assign read_data = selected;
   end
 
 endmodule

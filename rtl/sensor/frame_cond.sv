@@ -314,19 +314,12 @@ module frame_cond #(
         end_pending   <= 1'b0;
       end
 
-      // drive the port
-      if (holding_abort) begin
-        pix_valid <= 1'b1;
-      end else if (abort_pending) begin
-        pix_valid      <= 1'b1;
-        pix_data       <= {TAG_ABORT, 32'd0};
+      // drive the port, loading the data whatever the valid so that its enable stays simple
+      pix_valid <= holding_abort || abort_pending || send;
+      if (!holding_abort) pix_data <= abort_pending ? {TAG_ABORT, 32'd0} : {tag, payload};
+      if (!holding_abort && abort_pending) begin
         abort_pending  <= drop_frame;
         frames_aborted <= frames_aborted + 1'b1;
-      end else if (send) begin
-        pix_valid <= 1'b1;
-        pix_data  <= {tag, payload};
-      end else begin
-        pix_valid <= 1'b0;
       end
     end
   end

@@ -198,11 +198,35 @@ module sensor_rx #(
   logic                  is_data;
   logic                  judge_skip;
 
-  // compare the new words a cycle before training and hunting use them
+  // Decide the slip steps a cycle before they are taken, because the state
+  // decode and the word compares together do not fit in one cycle.
+  logic             go_restore, go_train;
+  logic [LANES-1:0] step_slip;
+  logic             step_common;
+
   always_ff @(posedge clk) begin
     if (tick[1]) begin
-      for (int l = 0; l < LANES; l++) is_train[l] <= extracted[l] == CODE_TRAIN;
-      is_data <= extracted[SYNC] == CODE_DATA;
+      for (int l = 0; l < LANES; l++) begin
+        is_train[l]  <= extracted[l] == CODE_TRAIN;
+        step_slip[l] <= state == ST_TRAIN && !judge_skip && extracted[l] != CODE_TRAIN;
+      end
+      is_data     <= extracted[SYNC] == CODE_DATA;
+      step_common <= state == ST_HUNT && !judge_skip && extracted[SYNC] != CODE_DATA;
+      go_restore  <= state == ST_TAPS && !tap_busy && restore_en;
+      go_train    <= state == ST_TAPS && !tap_busy && !restore_en;
+    end
+  end
+
+  // bit slips
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slip        <= '0;
+      common_slip <= '0;
+    end else if (tick[2]) begin
+      for (int l = 0; l < LANES; l++)
+        if (go_restore)        slip[l] <= restore_slip[l];
+        else if (step_slip[l]) slip[l] <= (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
+      if (step_common) common_slip <= (common_slip == 4'd11) ? 4'd0 : common_slip + 4'd1;
     end
   end
 
@@ -243,9 +267,7 @@ module sensor_rx #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= ST_TAPS;
-      slip          <= '0;
       word_offset   <= '0;
-      common_slip   <= '0;
       match_count   <= '0;
       lane_locked   <= '0;
       lane_ended    <= '0;
@@ -273,14 +295,11 @@ module sensor_rx #(
       case (state)
         // wait for the tap loader
         ST_TAPS: begin
-          if (!tap_busy && tick[2]) begin
-            if (restore_en) begin
-              slip        <= restore_slip;
-              word_offset <= restore_word;
-              state       <= ST_HUNT;
-            end else begin
-              state <= ST_TRAIN;
-            end
+          if (tick[2] && go_restore) begin
+            word_offset <= restore_word;
+            state       <= ST_HUNT;
+          end else if (tick[2] && go_train) begin
+            state <= ST_TRAIN;
           end
         end
 
@@ -297,7 +316,6 @@ module sensor_rx #(
               end else begin
                 match_count[l] <= '0;
                 lane_locked[l] <= 1'b0;
-                slip[l]        <= (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
                 judge_skip     <= 1'b1;
               end
             end
@@ -353,7 +371,6 @@ module sensor_rx #(
               end
             end else begin
               data_seen   <= 1'b0;
-              common_slip <= (common_slip == 4'd11) ? 4'd0 : common_slip + 4'd1;
               judge_skip  <= 1'b1;
             end
           end
