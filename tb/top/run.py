@@ -48,22 +48,12 @@ def say(text):
 
 
 def sources(extra_rtl):
-    rtl = (ROOT / "flow" / "rtl.f").read_text().split()
-
-    # sdram_bit_reg is instantiated by the SDRAM pins but not yet listed in the file list
-    if "rtl/sdram/sdram_bit_reg.sv" not in rtl and (ROOT / "rtl/sdram/sdram_bit_reg.sv").exists():
-        rtl.insert(0, "rtl/sdram/sdram_bit_reg.sv")
-
-    # take the corner turn from its own folder once it is there, else the bench's stub
-    if not any("cornerturn" in name for name in rtl):
-        engine = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl" / "cornerturn").glob("*.sv"))
-        if engine:
-            packages = [name for name in engine if name.endswith("_pkg.sv")]
-            rtl = rtl[:2] + packages + rtl[2:-1] + [n for n in engine if n not in packages] + rtl[-1:]
-        else:
-            rtl.append(str(BUILD / "ct_engine_stub.sv"))
+    listed = subprocess.run(["tb/top/sources.sh"], cwd=ROOT, capture_output=True, text=True, check=True)
+    rtl = listed.stdout.split()
     replaced = {Path(name).name: name for name in extra_rtl}
     rtl = [replaced.pop(Path(name).name, name) for name in rtl]
+    if replaced:
+        raise SystemExit(f"--rtl names no file of the design: {sorted(replaced)}")
     return rtl + MODELS + ["tb/top/tb_top.sv"]
 
 

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Four-state run of the top level in Icarus
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+out=build/top_tb/xcheck
+mkdir -p "$out"
+
+fail() {
+  echo "FAIL $1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+for tool in yosys iverilog vvp; do
+  command -v "$tool" >/dev/null || fail "$tool not found"
+done
+
+# Export the elaborated RTL as plain Verilog. Flip-flops keep no initial
+# value, so anything a reset misses stays X in Icarus. sensor_port reads
+# rx_data_seen above its declaration, which slang refuses unless told.
+echo "== export the RTL with yosys"
+sources=$(tb/top/sources.sh | tr '\n' ' ')
+params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
+cells=/usr/local/share/yosys/ecp5
+yosys -q -l "$out/yosys.log" -p "read_verilog -lib $cells/cells_sim.v; read_slang --allow-use-before-declare $cells/cells_bb.v rtl/trace/trace_cells_bb.sv $sources --top top $params; proc; opt_clean; bwmuxmap; write_verilog -noattr -selected $out/top_export.v" \
+  > "$out/yosys.out" 2>&1 || { grep -E "error|ERROR" "$out/yosys.log" | head -10; fail "yosys export"; }
+
+# keep only the cell parameters that the simulation models declare
+python3 tb/top/trim_params.py "$out/top_export.v" "$out/top_rtl.v" tb/models/ecp5_sim.sv \
+  tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv "$cells/cells_sim.v" || fail "parameter trim"
+
+# The ECP5 cell library fills in the flip-flop cells that the SDRAM pins use.
+# Its top file includes the flip-flop and I/O cells a second time, which
+# Icarus refuses, so a copy without those two lines is read instead.
+echo "== compile with Icarus"
+grep -v -E '^`include "cells_(ff|io).vh"' "$cells/cells_sim.v" > "$out/cells_sim.v"
+iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck -I "$cells" -l "$out/cells_sim.v" \
+  tb/models/ecp5_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv tb/models/spi_master.sv \
+  "$out/top_rtl.v" tb/top/tb_xcheck.sv > "$out/iverilog.log" 2>&1 \
+  || { head -20 "$out/iverilog.log"; fail "Icarus compile"; }
+
+echo "== run"
+timeout 1800 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
+tail -1 "$out/run.log" | grep -Eq "^[0-9]+ passed, 0 failed$"
