@@ -123,8 +123,9 @@ eight.
 
 Every read request returns eight words with ``rd_valid`` high, in request
 order and in column order. There is no back-pressure on read data. The
-eight words of one read come on consecutive cycles, and ``rd_valid`` rises
-``6 + 2 * RELAY`` cycles after the controller issues the read to its pins.
+eight words of one read come on consecutive cycles. The first comes
+``6 + 2 * RELAY`` cycles after the controller issues the read, and the time
+from a request to its data depends on what is queued ahead of it.
 
 The queue holds four requests. A write request needs its eight words in the
 controller before the write is issued, so write data that arrive late delay
@@ -450,8 +451,9 @@ Parameter            Default  Meaning
 ===================  =======  ==================================================
 
 The model decodes a command on every rising edge of ``clk`` while ``cke`` is
-high. It does nothing on edges where ``cke`` is low, which stands for both
-power-down and clock suspend. The mode register accepts CAS latency 2 or 3,
+high. On edges where ``cke`` is low it decodes nothing and holds any burst,
+which stands for both power-down and clock suspend. Refresh falls due all the
+same. The mode register accepts CAS latency 2 or 3,
 sequential bursts of 1, 2, 4 or 8, and single-word writes. Writes take data
 and masks on the command edge and the following edges. For a read, word k
 is driven from edge ``CL + k`` after the command to the next edge. The real

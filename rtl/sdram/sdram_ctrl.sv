@@ -53,7 +53,7 @@ module sdram_ctrl #(
   localparam int BUFFER_WORDS  = 32;
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
 
-  // command codes {cs_n, ras_n, cas_n, we_n}
+  // encode commands as {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_NOP       = 4'b0111;
   localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
   localparam logic [3:0] CMD_READ      = 4'b0101;
@@ -165,7 +165,7 @@ module sdram_ctrl #(
   logic [31:0] core_dq;
   logic [3:0]  core_oe;
 
-  // Request intake
+  // Take requests
 
   logic accept;
   logic accept_write;
@@ -186,7 +186,7 @@ module sdram_ctrl #(
       incoming <= '{write: cmd_write, bank: cmd_addr[23:22], row: cmd_addr[21:9],
                     column: cmd_addr[8:3]};
 
-  // Bank state of the incoming request, after the command now executing
+  // Look up the bank of the incoming request
   logic incoming_open;
   logic incoming_hit;
   logic [3:0] incoming_row_match;
@@ -204,7 +204,7 @@ module sdram_ctrl #(
     end
   end
 
-  // Command choice
+  // Choose the next command
 
   logic [QUEUE_DEPTH-1:0] can_precharge;
   logic [QUEUE_DEPTH-1:0] can_activate;
@@ -238,7 +238,7 @@ module sdram_ctrl #(
                      (refresh_debt != 0 && queue_count == 0 && !incoming_valid);
   end
 
-  // The oldest request whose bank can be prepared now
+  // Find the oldest request to prepare
   logic [1:0] prepare_entry;
   logic       prepare_activate;
   logic       prepare_any;
@@ -283,7 +283,7 @@ module sdram_ctrl #(
     end
   end
 
-  // Register the choice and carry it out in the next cycle
+  // Execute the choice in the next cycle
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) exec <= ISSUE_NONE;
@@ -313,9 +313,9 @@ module sdram_ctrl #(
   logic consume_word;
   assign consume_word = exec_write_cas || write_burst;
 
-  // Wait counters after the executed command. Every load is at least the
-  // count it replaces, because the command that loads it was itself held
-  // back by the same counter.
+  // Load the wait counters. Every load is at least the count it replaces,
+  // because the command that loads it was itself held back by the same
+  // counter.
   wait_t act_next [4];
   wait_t cas_next [4];
   wait_t pre_next [4];
@@ -362,7 +362,7 @@ module sdram_ctrl #(
     endcase
   end
 
-  // Sequencing, bank state and timers
+  // Sequence power-up, banks and refresh
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -434,7 +434,7 @@ module sdram_ctrl #(
   always_ff @(posedge clk)
     if (exec == ISSUE_ACTIVATE) bank_row[exec_bank] <= exec_row;
 
-  // Queue with the bank state of each entry
+  // Keep the queue with the bank state of each entry
 
   logic [2:0] insert_at;
   assign insert_at = queue_count - 3'(pop);
@@ -497,7 +497,7 @@ module sdram_ctrl #(
     head_cas_ready <= cas_next[queue_next[0].bank].ready;
   end
 
-  // Write data buffer
+  // Buffer write data
 
   // Words are pulled in whole bursts, in request order. A burst counts as
   // ready once its eighth word is in, and its space is handed back when its
@@ -535,7 +535,7 @@ module sdram_ctrl #(
   always_ff @(posedge clk)
     if (wr_ready) buffer[buffer_write_ptr] <= wr_data;
 
-  // Command and data registers
+  // Drive command and data registers
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -597,7 +597,7 @@ module sdram_ctrl #(
     if (consume_word) core_dq <= buffer[buffer_read_ptr];
   end
 
-  // Read return alignment
+  // Align the read return
 
   logic [READ_LATENCY-2:0] valid_line;
   always_ff @(posedge clk or posedge rst) begin
@@ -606,7 +606,7 @@ module sdram_ctrl #(
   end
   assign rd_valid = valid_line[READ_LATENCY-2];
 
-  // Relay stages and pins
+  // Relay to the pins
 
   logic        pin_cke;
   logic [3:0]  pin_cmd;

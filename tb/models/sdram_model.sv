@@ -87,7 +87,7 @@ module sdram_model #(
     return fresh_word(word_addr);
   endfunction
 
-  // Device state
+  // Track the device state
   longint      cycle;
   longint      cke_high_since;
   logic        mode_set;
@@ -111,12 +111,12 @@ module sdram_model #(
   longint      last_cas;
   longint      last_read;
 
-  // Refresh bookkeeping
+  // Track refresh
   logic        refresh_tracking;
   int          refresh_debt;
   int          refresh_timer;
 
-  // Bursts in flight
+  // Track bursts in flight
   logic        write_active;
   logic [1:0]  write_bank;
   logic [23:0] write_base;
@@ -238,7 +238,7 @@ module sdram_model #(
     end else begin
       if (cke_high_since < 0) cke_high_since = cycle;
 
-      // Drive read data; DQM masks the word two clocks after it is sampled
+      // Drive read data, masked by DQM from two edges before
       drive_enable = '0;
       if (read_pipe_valid[0]) begin
         drive_data = read_pipe_data[0];

@@ -5,7 +5,7 @@ module sdram_model_tb;
 
   localparam int T_REFI = 100;
 
-  // command codes {cs_n, ras_n, cas_n, we_n}
+  // encode commands as {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] NOP       = 4'b0111;
   localparam logic [3:0] ACTIVE    = 4'b0011;
   localparam logic [3:0] READ      = 4'b0101;
@@ -14,7 +14,7 @@ module sdram_model_tb;
   localparam logic [3:0] REFRESH   = 4'b0001;
   localparam logic [3:0] MODE      = 4'b0000;
 
-  // violation kinds in the order of the model
+  // number violation kinds as the model does
   localparam int TRCD = 0, TRP = 1, TRAS = 2, TRC = 3, TRRD = 4, TWR = 5, TRFC = 6, TMRD = 7,
                  TREFI = 8, IDLE_BANK = 9, ACTIVE_BANK = 10, TURNAROUND = 11, BURST_CUT = 12,
                  READ_CUT = 13, REFRESH_OPEN = 14, MODE_OPEN = 15, NOT_READY = 16,
@@ -228,7 +228,7 @@ module sdram_model_tb;
     else failed++;
     $display("  %s contents marked lost after the refresh lapse", contents_lost ? "PASS" : "FAIL");
 
-    // Written data read back with the CAS latency, and a masked byte kept
+    // Check the data path
     $display("test: data path");
     data_path();
 

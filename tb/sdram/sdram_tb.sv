@@ -82,7 +82,7 @@ module sdram_tb #(
     .contents_lost (contents_lost)
   );
 
-  // Scoreboard
+  // Keep the scoreboard
 
   typedef struct {
     logic        write;
@@ -216,7 +216,7 @@ module sdram_tb #(
 
   logic [12:0] row_pool [4][3];
 
-  // Random traffic over a few rows per bank, so that hits and misses both occur
+  // Queue random traffic over three rows per bank
   task automatic random_traffic(input int count, input int write_percent);
     for (int i = 0; i < count; i++) begin
       int bank;
@@ -226,8 +226,7 @@ module sdram_tb #(
     end
   endtask
 
-  // Corner-turn pattern: write chunks of two bursts into rotating banks,
-  // interleaved with reads walking 8-word slices through four rows
+  // Queue write chunks into rotating banks between group reads
   task automatic corner_turn_traffic(input int chunks, output real efficiency);
     int     read_row;
     int     read_frame;
@@ -283,7 +282,7 @@ module sdram_tb #(
     repeat (10) @(posedge clk);
     #1000 rst = 1'b0;
 
-    // Power-up sequence
+    // Check the power-up sequence
     $display("test: power-up");
     wait_init(INIT_WAIT + 400);
     repeat (10) @(posedge clk);
@@ -291,7 +290,7 @@ module sdram_tb #(
           $sformatf("init_done=%0b, mode sets %0d, refreshes %0d", init_done, model.mode_count,
                     model.refresh_count));
 
-    // Fill the row pool so that later reads are checked
+    // Fill the row pool
     $display("test: fill");
     for (int b = 0; b < 4; b++)
       for (int r = 0; r < 3; r++)
@@ -300,7 +299,7 @@ module sdram_tb #(
     check("fill", errors == 0 && violations == 0,
           $sformatf("%0d writes accepted, %0d errors", accepted, errors));
 
-    // Random reads and writes, back to back, with refresh under load
+    // Run back-to-back traffic
     $display("test: random back-to-back traffic");
     refreshes_before = model.refresh_count;
     traffic_start = cycle;
@@ -314,7 +313,7 @@ module sdram_tb #(
           $sformatf("%0d refreshes in %0d cycles", model.refresh_count - refreshes_before,
                     cycle - traffic_start));
 
-    // Random traffic with gaps in the requests
+    // Run traffic with gaps
     $display("test: random traffic with gaps");
     random_gaps = 1'b1;
     random_traffic(1500, 30);
@@ -323,14 +322,14 @@ module sdram_tb #(
     check("random with gaps", errors == 0 && violations == 0 && expected.size() == 0,
           $sformatf("%0d read words, %0d errors", read_words, errors));
 
-    // Efficiency on the corner-turn pattern
+    // Measure corner-turn efficiency
     $display("test: corner-turn pattern");
     corner_turn_traffic(600, efficiency);
     $display("  corner-turn efficiency %.1f%%", efficiency * 100.0);
     check("corner-turn efficiency", efficiency >= 0.70 && errors == 0 && violations == 0,
           $sformatf("%.1f%% of cycles carry data, 70%% needed", efficiency * 100.0));
 
-    // Reset in mid-traffic, with a request waiting in the first cycle after release
+    // Reset in mid-traffic
     for (int round = 0; round < 3; round++) begin
       int hold;
       $display("test: reset in mid-traffic, round %0d", round);
@@ -341,7 +340,7 @@ module sdram_tb #(
       hold = 2 + $urandom % 20;
       repeat (hold) @(posedge clk);
 
-      // Drop the scoreboard state of the interrupted traffic
+      // Drop the interrupted traffic
       requests.delete();
       pending_words.delete();
       expected.delete();
@@ -369,7 +368,7 @@ module sdram_tb #(
                       hold, model.mode_count - modes_before, errors, violations));
     end
 
-    // Final sweep reads every word that the reference still knows
+    // Read back every known word
     $display("test: final sweep");
     for (int b = 0; b < 4; b++)
       for (int r = 0; r < 3; r++)
