@@ -39,7 +39,7 @@ run_unit() {
 
 run_unit net_eth 167 rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
   rtl/net/rec_packetizer.sv rtl/net/net_eth.sv
-run_unit trace_capture 200 rtl/trace/trace_capture.sv
+run_unit trace_capture 200 rtl/trace/trace_cells_bb.sv rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,26 +1,44 @@
 #!/usr/bin/env bash
-# Build and run the network testbench in Verilator
+# Build and run the network and trace capture testbenches in Verilator
 set -u
 cd "$(dirname "$0")/../.."
 out=build/net/sim
 mkdir -p "$out"
+total_passed=0
+total_failed=0
 
-echo "building tb_net"
-if ! verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -O2 --top-module tb_net \
-     -Mdir "$out/obj" -o tb_net \
-     rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
-     rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
-     tb/models/ecp5_oddr_sim.sv tb/models/rgmii_rx.sv tb/net/phy_mdio_model.sv tb/net/tb_net.sv \
-     > "$out/build.log" 2>&1; then
-  tail -20 "$out/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+# bench name, then its sources
+run_bench() {
+  local bench=$1
+  shift
+  echo "building $bench"
+  if ! verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -O2 --top-module "$bench" \
+       -Mdir "$out/$bench" -o "$bench" "$@" > "$out/$bench.build.log" 2>&1; then
+    tail -20 "$out/$bench.build.log"
+    echo "FAIL: $bench does not build"
+    total_failed=$((total_failed + 1))
+    return
+  fi
+  echo "running $bench"
+  "$out/$bench/$bench" | tee "$out/$bench.log"
+  local closing
+  closing=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/$bench.log" | tail -1)
+  if [ -z "$closing" ]; then
+    echo "FAIL: $bench printed no result"
+    total_failed=$((total_failed + 1))
+    return
+  fi
+  total_passed=$((total_passed + $(echo "$closing" | cut -d' ' -f1)))
+  total_failed=$((total_failed + $(echo "$closing" | cut -d' ' -f3)))
+}
 
-echo "running tb_net"
-"$out/obj/tb_net" "$@" | tee "$out/run.log"
-status=${PIPESTATUS[0]}
-if ! grep -qE "^[0-9]+ passed, 0 failed$" "$out/run.log"; then
-  exit 1
-fi
-exit "$status"
+run_bench tb_net \
+  rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
+  rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
+  tb/models/ecp5_oddr_sim.sv tb/models/rgmii_rx.sv tb/net/phy_mdio_model.sv tb/net/tb_net.sv
+
+run_bench tb_trace \
+  rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv tb/models/ecp5_ebr_sim.sv tb/net/tb_trace.sv
+
+echo "$total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]
