@@ -27,6 +27,7 @@ rtl/calib/calib_accum.sv
 rtl/calib/calib.sv
 rtl/trace/trace_list_ram.sv
 rtl/trace/trace_capture.sv
+rtl/sdram/sdram_bit_reg.sv
 rtl/sdram/sdram_relay.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_ctrl.sv
