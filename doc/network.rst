@@ -190,7 +190,12 @@ record ring, per lane    512 records     4 DP16KD
 trace ring               1,024 samples   2 DP16KD
 trace datagram queue     4 entries       registers
 status block             16 words        distributed RAM
+selection list           1,024 entries   1 DP16KD (trace capture)
 =======================  ==============  ===================================
+
+The eth path uses 10 DP16KD against the 8 of the resource estimate, and trace
+capture uses 1 against 16, so the two units together stay well inside their
+share.
 
 A lane's ring holds almost six full datagrams, so the lanes' bursts are
 absorbed while the other lane and trace are on the link. When a ring is
@@ -274,9 +279,9 @@ Port                   Dir    Function
 ``clk``, ``rst``       in     sensor clock and reset, active high
 ``tap_valid``          in     a well is on the tap
 ``tap_well[17:0]``     in     well index, rising through the frame
-``tap_frame_start``    in     one-cycle pulse at the start of a frame, on or
-                              before the beat of its first well
-``tap_raw[23:0]``      in     raw sample of the well
+``tap_frame_start``    in     one-cycle pulse with the first well of a frame
+                              (``raw_first``) or before it
+``tap_raw[23:0]``      in     raw sample, channel 1 in 23:12
 ``lb_*``               \      local register bus
 ``out_valid``          out    trace word to the crossing FIFO
 ``out_ready``          in     FIFO not full
@@ -285,12 +290,21 @@ Port                   Dir    Function
 ``out_last``           out    trailer word
 =====================  =====  ==============================================
 
-The selection is a list of well indices in increasing order. At each frame
-start the matcher goes back to entry 0 and compares every incoming well with
-the next entry. A match is captured and the entry is used up. An entry below
-the incoming well is passed over with no sample, so a well missing from the
-tap costs only its own sample. Entries that are not strictly increasing are
-passed over in the same way.
+The selection is a list of well indices in strictly increasing order. At each
+frame start the matcher goes back to entry 0 and compares every incoming well
+with the next entry. A match is captured and the entry is used up, and the
+matcher keeps up with one selected well per cycle. An entry below the incoming
+well is passed over with no sample. Only one entry is passed over per incoming
+well, so a well missing from the tap can also cost the samples of the selected
+wells right behind it. A frame with a passed-over entry has trailer bit 2 set,
+because its samples no longer line up with the list. The sensor delivers every
+well of a frame in order, so this happens only with a list that is not
+strictly increasing or a frame that is cut short.
+
+The list sits in one DP16KD with both output registers on. The next entries
+wait in an eight-place ring that is refilled from the RAM, and copies of
+entries 0 to 3 are kept in flops so that a frame start can match its first
+wells at once.
 
 ======  ====================================================================
 Word    Contents
@@ -300,7 +314,8 @@ first   frame number: frames counted by trace capture since its reset,
 sample  bits 23:0 raw sample, bits 31:24 zero
 trailer bits 26:16 samples written for the frame, bit 0 samples were
         dropped, bit 1 the selection was written during the frame, bit 2
-        the frame ended before every entry was matched
+        an entry was passed over or the frame ended before every entry
+        was matched
 ======  ====================================================================
 
 The trailer follows the sample of the last entry, or the next frame start
@@ -326,4 +341,36 @@ Offset             Access  Register
 0x0403             R       frames whose samples were cut by a full FIFO
 =================  ======  ==================================================
 
-Every request is answered two cycles later.
+Every request is answered three cycles after it is made.
+
+Verification
+------------
+
+You run both testbenches with ``bash tb/net/run.sh``, which builds them in
+Verilator and closes with one ``N passed, N failed`` line. ``tb_net`` drives
+``net_top`` and decodes the RGMII pins with the receiver model in
+``tb/models/rgmii_rx.sv``, which checks preamble, SFD, FCS, the IPv4 header
+and checksum and the UDP length of every frame. The bench then checks the
+datagram header and every item.
+
+==============================  ============================================
+Check                           Rule
+==============================  ============================================
+load                            both lanes at about one record per 48 cycles
+                                each, trace frames of up to 1,024 samples and
+                                status blocks of 1 to 18 words; every item
+                                arrives once, in order per source
+record wait under load          at most 90 x (timeout + 1 us) + 6 frames
+record wait when sparse         at most (timeout + 2 us) + 2 frames, with a
+                                20 us timeout
+interframe gap                  12 bytes between back-to-back frames
+eth reset in mid-frame          no ``ready`` during reset, the cut frame
+                                fails its FCS, the next datagram has
+                                sequence 0 and everything after it arrives
+==============================  ============================================
+
+``tb_trace`` checks trace capture against the selection on frames of 12,288
+wells and of the full 196,608 wells, with runs of selected neighbours,
+wells missing from the tap, a stalled FIFO, a list rewrite during a frame
+and a reset in mid-frame. ``tb/net/ooc.sh`` times both units alone, and the
+results are in ``runs/net-ooc.md``.
