@@ -79,9 +79,11 @@ Port                     Dir    Domain  Function
 The RGMII outputs come straight from ODDRX1F cells, so they must connect to
 top-level pins with no logic in between. The tristate buffer of
 ``phy_mdio`` belongs in the top level (``assign phy_mdio = phy_mdio_oe ?
-phy_mdio_o : 1'bz``). Because ``rgmii_tx`` instantiates ODDRX1F, the
-synthesis script must read the ECP5 cell library before ``read_slang``
-(``read_verilog -lib +/ecp5/cells_bb.v``).
+phy_mdio_o : 1'bz``). ``read_slang`` does not see the parameters
+of the cell library, so ``rtl/net/net_cells_bb.sv`` and
+``rtl/trace/trace_cells_bb.sv`` declare ODDRX1F and DP16KD as black boxes
+under ``SYNTHESIS``. Add them to the synthesis file list, and leave them out
+of simulation, where the models in ``tb/models`` take their place.
 
 Datagrams
 ---------
