@@ -90,17 +90,25 @@ module calib_accum #(
   logic [WIDTH-1:0]           table_data;
   logic [WIDTH-1:0]           base;
 
-  // one-hot source, bit 0 for the table
+  // Compare addresses two cycles ahead and encode the one-hot source one cycle
+  // ahead, bit 0 for the table. Entry k of the match vector is the update that
+  // will sit k places ahead of this one when it adds.
+  logic [AHEAD:1] match;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      match  <= '0;
       source <= 1;
     end else begin
+      match[1] <= stage_update[LATENCY-1] && stage_addr[LATENCY-1] == stage_addr[LATENCY-2];
+      match[2] <= stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-2];
+      for (int k = 3; k <= AHEAD; k++)
+        match[k] <= written[k-2] && written_addr[k-2] == stage_addr[LATENCY-2];
+
       source <= 1;
-      if (FORWARD) begin
-        for (int k = AHEAD - 1; k >= 1; k--)
-          if (written[k] && written_addr[k] == stage_addr[LATENCY-1]) source <= (AHEAD+1)'(1) << (k + 1);
-        if (stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-1]) source <= 2;
-      end
+      if (FORWARD)
+        for (int k = AHEAD; k >= 1; k--)
+          if (match[k]) source <= (AHEAD+1)'(1) << k;
     end
   end
 

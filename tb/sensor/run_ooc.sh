@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 unit=${1:-datapath}
 seed=${SEED:-1}
-out=build/sensor/ooc-$unit
+out=build/sensor/ooc-$unit-s$seed
 mkdir -p "$out"
 
 case "$unit" in
