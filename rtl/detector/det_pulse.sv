@@ -57,7 +57,7 @@ module det_pulse
   output logic                              busy
 );
 
-  localparam int LAST = 8;
+  localparam int LAST = 9;
   localparam logic [STATE_W:0] INVALID = {1'b1, {STATE_W{1'b0}}};
   localparam int PENDING_W = $clog2(QUEUE_DEPTH) + 1;
 
@@ -518,15 +518,26 @@ module det_pulse
       observed8 <= scaled7[27:12];
   end
 
-  // stage 8: track the gain and close the loop
+  // stage 8: gain step
+  well_t              state9;
+  logic               dye9;
+  logic signed [17:0] gain_step, gain_step9;
+
+  assign gain_step = $signed({2'b00, observed8}) - $signed({2'b00, state8.gain});
+
+  always_ff @(posedge clk) begin
+    state9 <= state8;
+    dye9 <= dye8;
+    gain_step9 <= gain_step >>> group_gain_shift;
+  end
+
+  // stage 9: track the gain and close the loop
   well_t              write_state;
-  logic signed [17:0] gain_step;
 
   always_comb begin
-    gain_step = $signed({2'b00, observed8}) - $signed({2'b00, state8.gain});
-    write_state = state8;
-    if (dye8)
-      write_state.gain = track(state8.gain, gain_step, group_gain_shift);
+    write_state = state9;
+    if (dye9)
+      write_state.gain = track(state9.gain, gain_step9, 4'd0);
   end
 
   always_ff @(posedge clk)

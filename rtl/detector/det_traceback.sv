@@ -101,19 +101,36 @@ module det_traceback
   end
 
   assign final_well = tag[1].well;
-  assign busy = active || |valid_pipe;
+  assign busy = active || |valid_pipe || valid2;
 
-  // per-well walk state
-  logic [STATE_W-1:0] cursor_mem [16];
-  logic [STATE_W-1:0] cursor;
-  logic [N_STATES-1:0][STATE_W-1:0] pred;
+  // per-well walk state, read in stage 1 and written from stage 2
+  logic [STATE_W-1:0]               cursor_mem [16];
+  logic [STATE_W-1:0]               cursor, cursor2;
+  logic [N_STATES-1:0][STATE_W-1:0] pred2;
+  logic                             marked2;
+  logic [STATE_W-1:0]               restart2;
+  logic                             valid2;
+  tag_t                             tag2;
 
   assign cursor = (tag[1].frame == 7'(BLOCK_FRAMES - 1)) ? final_best : cursor_mem[tag[1].well];
-  assign pred = predecessors(word[SURV_W-1:0]);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid2 <= 1'b0;
+    else
+      valid2 <= valid_pipe[1];
+
+  always_ff @(posedge clk) begin
+    tag2 <= tag[1];
+    cursor2 <= cursor;
+    pred2 <= predecessors(word[SURV_W-1:0]);
+    marked2 <= word[31];
+    restart2 <= word[STATE_W-1:0];
+  end
 
   always_ff @(posedge clk)
-    if (valid_pipe[1])
-      cursor_mem[tag[1].well] <= word[31] ? word[STATE_W-1:0] : pred[cursor];
+    if (valid2)
+      cursor_mem[tag2.well] <= marked2 ? restart2 : pred2[cursor2];
 
   // commit frames 0 to 95
   always_ff @(posedge clk or negedge rst_n)
@@ -121,13 +138,13 @@ module det_traceback
       commit_we <= 1'b0;
       done <= 1'b0;
     end else begin
-      commit_we <= valid_pipe[1] && tag[1].frame < 7'(BLOCK_COMMIT);
-      done <= valid_pipe[1] && tag[1].last;
+      commit_we <= valid2 && tag2.frame < 7'(BLOCK_COMMIT);
+      done <= valid2 && tag2.last;
     end
 
   always_ff @(posedge clk) begin
-    commit_addr <= {walk_bank, tag[1].frame, tag[1].well};
-    commit_data <= word[31] ? INVALID : {1'b0, cursor};
+    commit_addr <= {walk_bank, tag2.frame, tag2.well};
+    commit_data <= marked2 ? INVALID : {1'b0, cursor2};
   end
 
 endmodule
