@@ -37,8 +37,8 @@ module async_fifo #(
   // so no reset can change several Gray bits at once. A reset on either side
   // closes its port and starts a flush round, in which the read side
   // discards what is left one word at a time while the write side is closed.
-  logic [AW:0] wbin = '0, wgray = '0;
-  logic [AW:0] rbin = '0, rgray = '0;
+  logic [AW-1:0] wbin = '0, rbin = '0;
+  logic [AW:0]   wgray = '0, rgray = '0;
   logic        w_flush = 1'b0;
   logic        r_flush = 1'b0;
   logic        w_hold = 1'b1;
@@ -78,17 +78,23 @@ module async_fifo #(
   sync_bit #(.STAGES(STAGES), .INIT(1'b1)) rd_reset_sync (
     .clk(rd_clk), .d(!rd_rst_n), .q(r_in_reset));
 
-  // Write side
+  // Write side. The far flags reach the port through one more register,
+  // which the round tolerates like a longer synchronizer. The full flag
+  // compares against the pointer seen one cycle earlier, which can only
+  // overstate how full the FIFO is.
   logic w_need = 1'b1;
-  logic w_start, w_done, w_port, w_full, w_push;
+  logic w_far_ok = 1'b0;
+  logic w_full = 1'b1;
+  logic w_start, w_done, w_port, w_push;
+  logic [AW:0] wbin_ahead = (AW+1)'(1);
+  logic [AW:0] wgray_ahead = (AW+1)'(1);
 
   assign w_start = !w_flush && !r_flush_w && (w_need || r_req_w) && !w_in_reset;
   assign w_done  = w_flush && r_flush_w && !r_req_w && (rptr_w == wgray);
-  assign w_port  = !w_in_reset && !w_need && !w_flush && !r_flush_w && !r_req_w && !hold_w;
-  assign w_full  = (wgray ^ rptr_w) == FULL_DIFF;
+  assign w_port  = !w_need && !w_flush && w_far_ok;
 
-  assign wr_ready = wr_rst_n && w_port && !w_full;
-  assign w_push   = wr_valid && wr_ready;
+  assign wr_ready    = wr_rst_n && w_port && !w_full;
+  assign w_push      = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
     if (w_in_reset)   w_need <= 1'b1;
@@ -97,11 +103,16 @@ module async_fifo #(
     if (w_start)     w_flush <= 1'b1;
     else if (w_done) w_flush <= 1'b0;
 
+    w_far_ok <= !w_in_reset && !r_flush_w && !r_req_w && !hold_w;
+
     if (w_push) begin
-      mem[wbin[AW-1:0]] <= wr_data;
-      wbin  <= wbin + 1'b1;
-      wgray <= to_gray(wbin + 1'b1);
+      mem[wbin] <= wr_data;
+      wbin        <= wbin_ahead[AW-1:0];
+      wgray       <= wgray_ahead;
+      wbin_ahead  <= wbin_ahead + 1'b1;
+      wgray_ahead <= to_gray(wbin_ahead + 1'b1);
     end
+    w_full <= w_push ? (wgray_ahead ^ rptr_w) == FULL_DIFF : (wgray ^ rptr_w) == FULL_DIFF;
 
     wr_open <= w_port;
   end
@@ -112,28 +123,41 @@ module async_fifo #(
     else if (w_flush && r_flush_w && !w_in_reset) w_hold <= 1'b0;
   end
 
-  // Read side
-  logic r_join, r_leave, r_port, r_drop, r_pop;
-  logic [AW:0] rbin_next;
+  // Read side, built the same way. The pointer one ahead is kept so that
+  // the pop decision only selects the RAM address, and the fill flag can
+  // only understate what the FIFO holds.
+  logic [AW:0] rbin_ahead = (AW+1)'(1);
+  logic        r_filled = 1'b0;
+  logic        r_far_ok = 1'b0;
+  logic        r_join, r_leave, r_port, r_drop, r_pop;
+  logic [AW-1:0] raddr;
+  logic [AW:0]   rgray_ahead;
 
   assign r_join  = !r_flush && w_flush_r;
   assign r_leave = r_flush && !w_flush_r;
-  assign r_drop  = r_flush && (rgray != wptr_r);
-  assign r_port  = !r_in_reset && !r_req && !r_flush && !w_flush_r && !w_hold_r && !hold_r;
+  assign r_drop  = r_flush && r_filled;
+  assign r_port  = !r_flush && r_far_ok;
 
-  assign rd_valid  = rd_rst_n && r_port && (rgray != wptr_r);
-  assign r_pop     = (rd_valid && rd_ready) || r_drop;
-  assign rbin_next = rbin + {{AW{1'b0}}, r_pop};
+  assign rd_valid    = rd_rst_n && r_port && r_filled;
+  assign r_pop       = (rd_valid && rd_ready) || r_drop;
+  assign raddr       = r_pop ? rbin_ahead[AW-1:0] : rbin;
+  assign rgray_ahead = to_gray(rbin_ahead);
 
   always_ff @(posedge rd_clk) begin
     if (r_join)       r_flush <= 1'b1;
     else if (r_leave) r_flush <= 1'b0;
 
-    rbin  <= rbin_next;
-    rgray <= to_gray(rbin_next);
+    r_far_ok <= !r_in_reset && !r_req && !w_flush_r && !w_hold_r && !hold_r;
+
+    if (r_pop) begin
+      rbin       <= rbin_ahead[AW-1:0];
+      rbin_ahead <= rbin_ahead + 1'b1;
+      rgray      <= rgray_ahead;
+    end
+    r_filled <= r_pop ? rgray_ahead != wptr_r : rgray != wptr_r;
 
     // Read every cycle, so the word at the head is always current
-    rd_data <= mem[rbin_next[AW-1:0]];
+    rd_data <= mem[raddr];
 
     rd_open <= r_port;
   end

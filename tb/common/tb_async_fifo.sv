@@ -30,8 +30,23 @@ module tb_async_fifo #(
 
   int passed = 0, failed = 0;
 
-  always #(WR_PERIOD / 2) if (wr_clk_run) wr_clk = ~wr_clk;
-  always #(RD_PERIOD / 2) if (rd_clk_run) rd_clk = ~rd_clk;
+  // Clocks, with an event just before each rising edge at which the
+  // testbench samples the handshakes, so no sampling races with the edge
+  event wr_sample, rd_sample;
+
+  always begin
+    #(WR_PERIOD / 2 - 0.01);
+    if (wr_clk_run && !wr_clk) -> wr_sample;
+    #(0.01);
+    if (wr_clk_run) wr_clk = ~wr_clk;
+  end
+
+  always begin
+    #(RD_PERIOD / 2 - 0.01);
+    if (rd_clk_run && !rd_clk) -> rd_sample;
+    #(0.01);
+    if (rd_clk_run) rd_clk = ~rd_clk;
+  end
 
   reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_arst_n), .rst_n(wr_rst_n));
   reset_sync rd_reset (.clk(rd_clk), .arst_n(rd_arst_n), .rst_n(rd_rst_n));
@@ -69,7 +84,7 @@ module tb_async_fifo #(
   endfunction
 
   // Write a counting sequence
-  always @(posedge wr_clk) begin
+  always @(wr_sample) begin
     if (wr_valid && wr_ready) begin
       if (!wr_rst_n) fail("write accepted in reset");
       if (!rd_arst_n && $realtime - rd_reset_time > (4 + R2W_REQ_DELAY) * WR_PERIOD)
@@ -77,12 +92,15 @@ module tb_async_fifo #(
       accept_time[next_seq] = $realtime;
       next_seq++;
     end
+  end
+
+  always @(negedge wr_clk) begin
     wr_valid <= ($urandom_range(0, 9) != 0);
     wr_data  <= next_seq;
   end
 
   // Check every word that comes out
-  always @(posedge rd_clk) begin
+  always @(rd_sample) begin
     if (pending_reset >= 0) begin
       if (!dut.r_port) pending_closed = 1;
       else if (pending_closed) begin
@@ -98,7 +116,7 @@ module tb_async_fifo #(
       if (!rd_rst_n) fail("read in reset");
       if (!wr_arst_n && $realtime - wr_reset_time > (4 + W2R_HOLD_DELAY) * RD_PERIOD)
         fail("read while the write side is in reset");
-      if (d >= int'(next_seq)) fail($sformatf("word %0d was never written", d));
+      if (d >= int'(next_seq)) fail($sformatf("word %0d was never written, %0d written", d, next_seq));
       else if (d <= last_read) fail($sformatf("word %0d after %0d, duplicated or out of order", d, last_read));
       else begin
         if (accept_time[d] < fence)
@@ -113,8 +131,9 @@ module tb_async_fifo #(
         last_read = d;
       end
     end
-    rd_ready <= ($urandom_range(0, 7) != 0);
   end
+
+  always @(negedge rd_clk) rd_ready <= ($urandom_range(0, 7) != 0);
 
   // Reset one side, sometimes with its clock stopped
   task automatic reset_side(input bit write_side, input int cycles, input bit stop_clock);
