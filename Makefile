@@ -23,7 +23,7 @@ lint:
 # Record the content of a stage's inputs, rewriting the stamp only when it changes
 $(BUILD)/synth/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@cat flow/rtl.f $(RTL) flow/synth.ys | sha256sum > $@.new
+	@cat flow/rtl.f $(RTL) flow/synth.tcl | sha256sum > $@.new
 	@yosys -V >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
@@ -32,7 +32,7 @@ synth: $(BUILD)/synth/top.json
 
 $(BUILD)/synth/top.json: $(BUILD)/synth/inputs.sha
 	@echo "synthesizing top"
-	yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
+	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
 
 $(BUILD)/pnr/constraints.lpf: constraints/pins.lpf flow/timing.lpf FORCE

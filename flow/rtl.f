@@ -25,6 +25,7 @@ rtl/sensor/sensor_recovery.sv
 rtl/sensor/sensor_ctrl.sv
 rtl/calib/calib_accum.sv
 rtl/calib/calib.sv
+rtl/trace/trace_cells_bb.sv
 rtl/trace/trace_list_ram.sv
 rtl/trace/trace_capture.sv
 rtl/sdram/sdram_bit_reg.sv

@@ -28,7 +28,7 @@ fi
 
 # elaborate with slang as yosys sees it
 echo "slang elaboration of top"
-if yosys -q -p "read_slang -f flow/rtl.f --top top" > build/lint/slang.log 2>&1; then
+if yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/rtl.f --top top" > build/lint/slang.log 2>&1; then
   echo "ok: slang elaboration"
   passed=$((passed + 1))
 else

@@ -36,6 +36,10 @@ module sensor_port (
   logic        spi_hold;
   logic        spi_phase;
   logic        miso_sync;
+  logic        rxc_sync, rxc_last, rx_ctl_sync;
+  logic [3:0]  rxd_sync;
+  logic        rxc_seen, rx_ctl_seen, rx_data_seen;
+  logic [19:0] window;
 
   sync_bit miso_in (.clk(clk), .d(sensor_cfg_miso), .q(miso_sync));
 
@@ -114,10 +118,6 @@ module sensor_port (
   end
 
   // Watch the receive side of the PHY for activity
-  logic       rxc_sync, rxc_last, rx_ctl_sync;
-  logic [3:0] rxd_sync;
-  logic       rxc_seen, rx_ctl_seen, rx_data_seen;
-  logic [19:0] window;
 
   sync_bit rxc_in (.clk(clk), .d(rgmii_rxc), .q(rxc_sync));
   sync_bit rx_ctl_in (.clk(clk), .d(rgmii_rx_ctl), .q(rx_ctl_sync));
