@@ -1,0 +1,527 @@
+Control unit and clock crossings
+===============================
+
+The board microcontroller reaches every register of the image through one
+SPI port. ``spi_slave`` turns each SPI transaction into one access on the
+register bus, and ``regbus`` passes it either to the register file of the
+ctrl domain or through a ``cdc_regport`` into the local bus of a unit in its
+own clock. Everything in this chapter runs on the ctrl clock (50 MHz), which
+is reset only at power-up, so the register path survives every other reset.
+``reset_ctrl`` sequences the resets of the other four domains, and
+``settings_xfer`` and ``det_param_xfer`` carry the settings that the register
+file holds into the domains that use them.
+
+The modules are in ``rtl/ctrl`` and the crossing library is in
+``rtl/common``. ``ctrl_core`` wires the control unit together, and you
+instantiate it at the top level.
+
+==================  ============  ===============================================
+Module              Clock         Function
+==================  ============  ===============================================
+``spi_slave``       ctrl          SPI mode 0 port, one register access per
+                                  transaction
+``regbus``          ctrl          address decode, one ``cdc_regport`` per window
+``regfile``         ctrl          control, status, interrupt, settings and
+                                  detector parameter shadows
+``reset_ctrl``      ctrl          power-up reset and per-domain reset sequences
+``det_param_xfer``  ctrl, det,    shadow set into the inactive detector bank,
+                    sdram         bank switch
+``ctrl_pkg``        \             window table, register offsets, settings types
+``ctrl_core``       all           the above wired together
+==================  ============  ===============================================
+
+SPI transactions
+----------------
+
+The port works in SPI mode 0 (SCK idles low, both sides sample on the rising
+edge), most significant bit first. SCK, CS_N and MOSI are synchronized with
+two flip-flops on the ctrl clock, so SCK can run up to 10 MHz with each phase
+at least 40 ns long. A transaction starts when CS_N falls and ends when it
+rises.
+
+=============  ======================  ======================================
+Bytes          Write (command 0x02)    Read (command 0x03)
+=============  ======================  ======================================
+0              0x02                    0x03
+1, 2           word address, high      word address, high byte first
+               byte first
+3              data bits 31:24         dummy
+4 to 6         data bits 23:0          data bits 31:8 on MISO
+7              turnaround              data bits 7:0 on MISO
+8              status on MISO          status on MISO
+=============  ======================  ======================================
+
+The access starts after the last address bit of a read and after the last
+data bit of a write. A write that is cut short by CS_N never reaches the
+bus. A write may end after byte 6, so the status byte is optional for it.
+MISO is 0 outside the data and status bytes, and for any other command.
+
+======  ===========================================================
+Bit     Status byte
+======  ===========================================================
+0       error: timeout, refused access or a unit in reset
+1       address not mapped
+7       access not finished when the status was shifted out
+======  ===========================================================
+
+Read timing at 10 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+A bit time is 100 ns, which is 5 ctrl cycles. Each SCK edge is seen by the
+slave 2 to 3 cycles after it happens, the same delay for every edge. The
+slowest answer is a timeout, and it counts as follows from the cycle in which
+the last address bit (bit 23) is detected.
+
+==========================================  =========
+Step                                        Cycles
+==========================================  =========
+``spi_slave`` raises ``req``                1
+``regbus`` decodes and starts the port      2
+``cdc_regport`` times out                   24
+``regbus`` and ``spi_slave`` register it    2
+Total                                       29
+==========================================  =========
+
+The first data bit is launched when bit 31 is detected, 8 bit times (40
+cycles) after bit 23, which leaves 11 cycles (220 ns). The testbench measures
+12 cycles as the smallest margin over all reads, timeouts included. The
+difference is the cycle in which the slave launches a bit.
+
+A bit goes out one cycle after the rising edge before it is detected, which
+is 40 to 60 ns after that edge. The master samples it at the next rising
+edge, 100 ns after it, so about 30 ns remain for the output and board delays
+and the master's setup time. Because the slave launches MISO on the rising
+edge and not on the falling edge, nothing depends on the detection of an
+edge that is only 50 ns away.
+
+A write status byte has one more byte of time, because the turnaround byte
+separates it from the last data bit.
+
+Register bus
+------------
+
+``regbus`` takes one access at a time. Address bits 15:12 select a window.
+The register file answers in the next cycle, and a window answers through
+its crossing port. An address outside every window completes at once with
+the not-mapped bit set.
+
+The window table is ``ctrl_pkg::WINDOWS``. To add a unit, you add a row and
+connect its local bus to the next index of the ``lb_*`` arrays of
+``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``.
+
+======  ===============  =======  =======  ===========================================
+Window  Addresses        Words    Domain   Unit
+======  ===============  =======  =======  ===========================================
+\       0x0000..0x0FFF   4,096    ctrl     register file
+0       0x1000..0x1FFF   4,096    ctrl     ``sensor_ctrl``, clock monitor and recovery
+1       0x2000..0x2FFF   4,096    sensor   sensor receiver
+2       0x3000..0x3FFF   4,096    sensor   ``frame_cond`` counters and column offsets
+3       0x4000..0x5FFF   8,192    sensor   calibration histograms and moments
+4       0x6000..0x6FFF   4,096    sensor   trace list
+5       0x7000..0x7FFF   4,096    sdram    corner turn
+6       0x8000..0x8FFF   4,096    eth      MAC and packetizer
+7       0x9000..0x9FFF   4,096    ctrl     MDIO master
+8       0xA000..0xAFFF   4,096    det      lane 0
+9       0xB000..0xBFFF   4,096    det      lane 1
+\       0xC000..0xFFFF   \        \        not mapped
+======  ===============  =======  =======  ===========================================
+
+A window whose unit has no registers must still answer. You tie its
+``lb_ack`` to its ``lb_req`` and its ``lb_rdata`` to 0, which makes every
+access complete without error and read 0.
+
+Crossing ports
+~~~~~~~~~~~~~~
+
+Each window has its own ``cdc_regport``. The request (write flag, offset,
+data and a 2-bit tag) is held in ctrl registers and announced by a toggle.
+The unit side issues ``lb_req`` for one cycle, waits for ``lb_ack`` and
+answers with a toggle, the held read data and the tag of the request. Both
+toggles and both held words are never reset, so a reset on the unit side
+cannot make an old request look new.
+
+An access completes with the error bit if no answer arrives within 24 ctrl
+cycles (parameter ``TIMEOUT``, well inside the 4,096-cycle window of the
+clock monitor). The port is then stuck. While it is stuck, every access to
+its window is refused with the error bit in the cycle after it arrives, and
+a late answer is thrown away when it comes. The port leaves the stuck state
+when the old request has been answered. Because a new request is only issued
+after the old one is answered, and an answer is taken only if its tag
+matches, a late answer can never be taken for a new access.
+
+When the unit's domain is in reset and its clock runs, a pending request is
+answered at once with the error bit and is not issued to the unit. If the
+clock is stopped as well, the access times out, and the request is dropped
+when the clock returns while the reset is still held.
+
+A write that timed out takes effect at most once. It takes effect late if
+the unit's clock only paused. It never takes effect if the unit's domain was
+reset before the clock returned, and if it took effect before the reset, the
+reset has cleared it. A read that timed out has no effect.
+
+``WINDOW_STUCK`` shows which ports are stuck, so you can tell a slow unit
+from a dead one. A unit that is never answered (a stopped clock with no
+reset) keeps its port stuck, and only its own window is refused.
+
+Register file
+-------------
+
+Every register is 32 bits wide on the bus and in the ctrl domain. Unused
+bits read 0, and writes to read-only registers are acknowledged and ignored.
+In the access column, W1 marks a bit that acts when 1 is written and reads
+0.
+
+=======  =================  =======  ============  ================================================
+Offset   Name               Access   Reset         Contents
+=======  =================  =======  ============  ================================================
+0x000    ``ID``             R        0x50434331    image identifier
+0x001    ``VERSION``        R        0x00010000    register map version, major in 31:16
+0x002    ``CONTROL``        RW, W1   0             bit 0 run enable, bit 1 run start (W1), bit 2
+                                                   trace enable, bits 11:8 reset the sensor,
+                                                   sdram, eth or det domain (W1)
+0x003    ``STATUS``         R        \             bits 3:0 domain in reset (sensor, sdram, eth,
+                                                   det), bits 15:8 ``status_async``, bit 16
+                                                   parameter apply pending, bit 17 active
+                                                   parameter bank
+0x004    ``IRQ_MASK``       RW       0             ``mcu_irq`` is high while any ``STATUS`` bit
+                                                   under a mask bit is high
+0x005    ``SCRATCH``        RW       0             no function
+0x006    ``WINDOW_STUCK``   R        0             bit w: window w is stuck
+0x010    ``ETH_CTRL``       RW       0             bit 0 enable, bit 1 copy in progress (R);
+                                                   a write applies the Ethernet group
+0x011    ``ETH_SRC_MAC_H``  RW       0             source MAC bits 47:32, in 15:0
+0x012    ``ETH_SRC_MAC_L``  RW       0             source MAC bits 31:0
+0x013    ``ETH_DST_MAC_H``  RW       0             destination MAC bits 47:32, in 15:0
+0x014    ``ETH_DST_MAC_L``  RW       0             destination MAC bits 31:0
+0x015    ``ETH_SRC_IP``     RW       0             source IPv4 address
+0x016    ``ETH_DST_IP``     RW       0             destination IPv4 address
+0x017    ``ETH_PORTS``      RW       0             source UDP port in 31:16, destination in 15:0
+0x018    ``ETH_FLUSH_US``   RW       100           flush timeout in µs, in 15:0
+0x01F    ``ETH_APPLY``      W, R     \             a write applies the Ethernet group; bit 0
+                                                   reads the copy in progress
+0x020    ``SENSOR_K0``      RW       0x00004000    ``k01`` in 31:16, ``k00`` in 15:0, signed 2.14
+0x021    ``SENSOR_K1``      RW       0x40000000    ``k11`` in 31:16, ``k10`` in 15:0
+0x022    ``SENSOR_SHIFT``   RW       18            ``scale_shift`` in 4:0
+0x02F    ``SENSOR_APPLY``   W, R     \             a write applies the sensor group; bit 0 reads
+                                                   the copy in progress
+0x100+i  ``DP_*``           W        0             detector parameter shadows, below
+0x1FF    ``DP_APPLY``       W, R     \             a write applies the shadow set; bit 0 reads
+                                                   pending, bit 1 the active bank
+=======  =================  =======  ============  ================================================
+
+Offsets are within window 0, so the bus address is the offset itself.
+``CONTROL`` bits 1 and 11:8 give one-cycle pulses in the ctrl domain
+(``run_start`` and the reset requests). ``run_enable``, ``trace_enable`` and
+``run_start`` are ctrl-domain outputs of ``ctrl_core``, and each unit that
+uses one brings it into its own clock with ``sync_bit`` or ``pulse_sync``.
+
+Settings groups
+~~~~~~~~~~~~~~~
+
+The Ethernet and sensor registers are written one at a time but reach their
+domain as one set. A write to the group's apply register (for the Ethernet
+group also a write to ``ETH_CTRL``) copies the group into a held word, and
+``settings_xfer`` moves that word into the destination register in one
+cycle, so no destination ever sees half of a change. The reset values are
+applied once at power-up.
+
+======================  ===========  ==============================================
+Group                   Domain       When the destination register changes
+======================  ===========  ==============================================
+Ethernet                eth          a few eth cycles after the apply
+Sensor                  sensor       at the first ``sensor_frame_start`` pulse after
+                                     the apply. ``frame_cond`` samples the settings
+                                     at ``raw_open``, so a set applied before frame
+                                     n starts is in use from frame n+1.
+======================  ===========  ==============================================
+
+After a reset of the destination domain, ``settings_xfer`` asks for the last
+applied set as soon as the reset ends, and ``*_settings_loaded`` stays low
+until it has arrived. The destination register itself is never reset, so it
+keeps its last value through the reset. The sensor datapath needs the set
+before the first frame is committed, which is thousands of cycles later.
+
+Detector parameter shadows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each field of ``pc_pkg::det_params_t`` has one write-only shadow register.
+Bits above the field width are dropped, and a read returns 0. A read-back
+multiplexer over the 931 shadow bits would cost more LUTs than the rest of
+the unit, so you keep your own copy of what you wrote.
+
+=====================  ================  ==========================================
+Offset                 Field             Contents
+=====================  ================  ==========================================
+0x100 + d              ``mu[d]``         channel 1 in 31:16, channel 0 in 15:0,
+                                         u8.8
+0x104 + d              ``invnorm[d]``    17 bits
+0x108 + k              ``coef_a[k]``     16 bits, unsigned
+0x10D + k              ``coef_b[k]``     16 bits, signed
+0x112 + k              ``coef_e[k]``     16 bits, unsigned
+0x117 + k              ``coef_c[k]``     10 bits
+0x11C                  ``quad_shift``    5 bits
+0x11D                  ``t_stay``        10 bits
+0x11E                  ``p_init``        14 bits
+0x11F                  ``baseline_shift`` 4 bits
+0x120                  ``gain_shift``    4 bits
+0x121                  ``init_baseline`` channel 1 in 31:16, channel 0 in 15:0
+0x122                  ``init_gain``     16 bits, u4.12
+0x123 + d              ``t_ext[d]``      10 bits
+0x127 + d              ``t_end[d]``      10 bits
+0x12B + 7d + p - 1     ``t_start[d][p]`` 10 bits, chain position p = 1..7
+=====================  ================  ==========================================
+
+Here d = 0..3 is the dye and k = 0..4 the emission class. The 71 registers
+run from 0x100 to 0x146.
+
+Parameter banks
+---------------
+
+The detector keeps two parameter banks (``params0`` and ``params1`` in the
+det domain). The engine tags each block at release with ``param_bank``, and
+both lanes decode the block with the bank it names.
+
+A write to ``DP_APPLY`` starts a transfer and sets pending. The det side
+waits until no lane holds the inactive bank (``bank_in_use``), copies the
+whole shadow set into it in one det cycle, and makes it the active bank.
+``param_bank`` follows in the sdram domain through a two-flop synchronizer.
+Pending clears when the det side acknowledges.
+
+The new set takes effect at the first block that the engine releases after
+``param_bank`` has changed, for both lanes together. Blocks released before
+that keep the old set to the end, because their bank is not overwritten until
+no lane holds it.
+
+While pending is set, shadow writes are refused with the error bit, so the
+set that takes effect is exactly the shadow contents at the apply. An apply
+while pending is remembered and runs when the first one has finished. It
+then copies the same set into the other bank.
+
+You must drive ``bank_in_use[lane][bank]`` high from the release of a block
+tagged with that bank until the lane has finished the block, including the
+time the block waits before the lane starts it. A lane that only flags the
+group it is decoding does not meet this rule, because the gap between two
+groups would let the bank be overwritten in the middle of a block.
+
+The banks, the active bank index and the handshake are never reset. A det
+reset therefore keeps the set in force, and ``params0`` and ``params1`` are
+0 from power-up until the first apply.
+
+Resets
+------
+
+``reset_ctrl`` makes the power-up reset from a counter in the configuration
+values of its flops, because the board has no reset input. It releases the
+ctrl domain after 256 cycles and holds the other four domains until the
+PLLs lock. It outputs one asynchronous reset request per domain
+(``domain_arst_n``, active low). You add a ``reset_sync`` in each domain's
+clock, so each reset is asserted at once and released on its own clock.
+
+A domain is reset on a ``CONTROL`` bit, on a loss of PLL lock, or for the
+sensor domain while ``sensor_fault_rst`` is high. The sequence for one
+domain is as follows.
+
+=========  ===================================================================
+Step       Action
+=========  ===================================================================
+BLOCK      ``far_hold`` of the domain goes high, which closes the far side of
+           each FIFO of the domain. The sequence waits until ``far_open`` is
+           low, or 64 cycles if a far clock is stopped too.
+ASSERT     ``domain_arst_n`` goes low for at least 32 cycles, and for as long
+           as ``sensor_fault_rst`` is high or the PLLs are unlocked.
+RELEASE    ``domain_arst_n`` goes high, and after 16 cycles ``far_hold`` is
+           released.
+=========  ===================================================================
+
+You connect ``far_hold[d]`` to the ``wr_hold`` or ``rd_hold`` input of the
+far side of every FIFO of domain d, and OR their ``wr_open`` or ``rd_open``
+outputs into ``far_open[d]``. A request that arrives during a sequence runs
+another sequence afterwards. The FIFOs do not depend on this sequence for
+their correctness, since each resets itself as a unit, but the hold keeps the
+far side from moving data while the domain goes into reset.
+
+Clock-crossing library
+----------------------
+
+=================  ==========================================================
+Module             Use
+=================  ==========================================================
+``sync_bit``       two or more flip-flops (``STAGES``), for a level or a Gray
+                   bus; no reset, power-up value ``INIT``
+``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks
+``pulse_sync``     toggle crossing of single-cycle pulses
+``cdc_handshake``  multi-bit held word with request and acknowledge toggles
+``settings_xfer``  settings word copied on request and after each reset
+``cdc_regport``    one register access with timeout and tagged answer
+``async_fifo``     dual-clock FIFO, reset as a unit
+=================  ==========================================================
+
+In every crossing, the registers that cross (toggles, Gray pointers, held
+words) are never reset. Their power-up values come from the configuration.
+A reset only closes its own side and starts a handshake, so no reset can
+change several crossing bits at once.
+
+``pulse_sync`` and ``cdc_handshake`` drop what arrives while the destination
+is in reset. Two source pulses must be at least three destination cycles
+apart, or ``pulse_sync`` merges them. ``cdc_handshake`` accepts a new word
+only when the previous one has been acknowledged (``src_ready``).
+
+Dual-clock FIFO
+~~~~~~~~~~~~~~~
+
+``async_fifo`` has parameters ``WIDTH`` and ``DEPTH`` (a power of two, at
+least 2). Both ports are valid and ready streams. ``rd_data`` shows the head
+word while ``rd_valid`` is high. The memory is read every cycle through a
+registered read port, which yosys maps to DP16KD block RAM at 512 words and
+to distributed RAM at 16.
+
+================  ====  ============================================================
+Port              Dir   Function
+================  ====  ============================================================
+``wr_clk``        in    write clock
+``wr_rst_n``      in    write-side reset, asynchronous assertion, released on
+                        ``wr_clk``
+``wr_hold``       in    asynchronous, close the write port
+``wr_valid``,     \     write stream
+``wr_ready``,
+``wr_data``
+``wr_open``       out   the write port is open, on ``wr_clk``
+``rd_clk``        in    read clock
+``rd_rst_n``      in    read-side reset
+``rd_hold``       in    asynchronous, close the read port
+``rd_valid``,     \     read stream
+``rd_ready``,
+``rd_data``
+``rd_open``       out   the read port is open, on ``rd_clk``
+================  ====  ============================================================
+
+The Gray pointers are never cleared. A reset of either side closes that side
+and starts a flush round, and the FIFO is reset as a unit by the round:
+
+1. A write-side reset raises ``w_hold`` at once, which closes the read port
+   within two read cycles. A read-side reset raises ``r_req``, which closes
+   the write port within two write cycles.
+2. Once out of reset, the write side raises ``w_flush``. The read side joins
+   by raising ``r_flush`` and discards words one at a time, so its pointer
+   only ever moves by one Gray step.
+3. The write side lowers ``w_flush`` when it sees ``r_flush`` high,
+   ``r_req`` low and the read pointer equal to its own write pointer. The
+   read pointer only counts up, so equality means that every word written
+   before the round is gone.
+4. The read side sees ``w_flush`` low, lowers ``r_flush`` and opens. The
+   write side opens only after it sees ``r_flush`` low, that is, after the
+   read side has acknowledged.
+
+A round keeps its order under any delay of any synchronizer, with one bound.
+The ``r_req`` synchronizer must not lag the ``r_flush`` synchronizer by more
+than about two synchronizer delays, or a stale ``r_req`` starts a second round
+that discards words written after the first. Equal two-flop synchronizers
+differ by at most one cycle. Words in the FIFO when a round starts may be
+delivered until the reader learns of the reset, and are discarded after
+that. No word written before a round is delivered after it, none is
+duplicated, and every word written after the write port reopens is
+delivered in order.
+
+A port opens only after a round, so the first word after a reset is
+accepted about ten cycles after the reset ends. The flags reach the ports
+through one more register, and the full and fill flags compare against the
+far pointer seen one cycle earlier, which can only understate the room and
+the contents. This keeps the pop decision to three LUT levels in front of the
+block RAM address.
+
+For testbenches, parameters ``W2R_PTR_DELAY``, ``W2R_FLUSH_DELAY``,
+``W2R_HOLD_DELAY``, ``R2W_PTR_DELAY``, ``R2W_FLUSH_DELAY`` and
+``R2W_REQ_DELAY`` add synchronizer stages to one path each. They are 0 in
+the design.
+
+Ports of ctrl_core
+------------------
+
+================================  ====  =======  ===========================================
+Port                              Dir   Domain   Function
+================================  ====  =======  ===========================================
+``clk``                           in    ctrl     50 MHz
+``pll_locked``                    in    async    all PLLs locked
+``ctrl_rst_n``                    out   ctrl     power-up reset of the ctrl domain
+``mcu_sck``, ``mcu_cs_n``,        in    async    SPI from the microcontroller
+``mcu_mosi``
+``mcu_miso``                      out   ctrl     SPI data out
+``mcu_irq``                       out   ctrl     interrupt, active high
+``sensor_fault_rst``              in    ctrl     ``sensor_rst_req`` of ``sensor_ctrl``
+``domain_arst_n[3:0]``            out   ctrl     reset requests: sensor, sdram, eth, det
+``far_hold[3:0]``                 out   ctrl     close the far FIFO sides of a domain
+``far_open[3:0]``                 in    async    OR of the far sides' open flags
+``run_enable``, ``run_start``,    out   ctrl     ``CONTROL`` bits
+``trace_enable``
+``status_async[7:0]``             in    async    status bits for ``STATUS`` 15:8
+``lb_clk[9:0]``, ``lb_rst_n``     in    window   clock and synchronized reset per window
+``lb_req``, ``lb_we``,            out   window   local bus per window
+``lb_addr``, ``lb_wdata``
+``lb_ack``, ``lb_rdata``          in    window
+``eth_clk``, ``eth_rst_n``        in    eth
+``eth_settings``                  out   eth      ``ctrl_pkg::eth_settings_t``, to the
+                                                 ``cfg_*`` inputs of ``net_top``
+``eth_settings_loaded``           out   eth      a set has arrived since the reset
+``sensor_clk``, ``sensor_rst_n``  in    sensor
+``sensor_frame_start``            in    sensor   one-cycle pulse at each frame start
+``sensor_settings``               out   sensor   ``k00`` .. ``k11``, ``scale_shift``
+``sensor_settings_loaded``        out   sensor
+``det_clk``                       in    det
+``bank_in_use[1:0][1:0]``         in    det      [lane][bank]
+``params0``, ``params1``          out   det      ``pc_pkg::det_params_t``
+``det_bank``                      out   det      active bank
+``sdram_clk``                     in    sdram
+``param_bank``                    out   sdram    bank for the next released block
+================================  ====  =======  ===========================================
+
+The delay taps and lane offsets of the receiver are registers of
+``sensor_ctrl`` (window 0), which restores them after each sensor restart,
+so the register file does not repeat them.
+
+Verification
+------------
+
+``tb/common/run.sh`` and ``tb/ctrl/run.sh`` build the testbenches with
+Verilator and end with a line of the form ``N passed, N failed``.
+
+==========================  ===============================================================
+Testbench                   What it checks
+==========================  ===============================================================
+``tb_async_fifo``           120 resets of either side or both, in mid-traffic, some with
+                            the write clock stopped, with the writer and reader trying
+                            every cycle. Every word read was written, in order, once; no
+                            word written before a completed round is read after it;
+                            words are only lost around a reset; the ports reopen; no
+                            transfer happens in reset. Six configurations of depth,
+                            clock ratio and synchronizer skew.
+``tb_cdc_regport``          normal traffic, a stopped unit clock with a timeout and a
+                            late answer, a slow unit, a unit reset with its clock
+                            stopped, a reset during an access, and 60 accesses around
+                            the end of a unit reset. Runs with the unit on 150, 87.5 and
+                            50 MHz.
+``tb_ctrl``                 ``ctrl_core`` through the SPI master model: every register
+                            type, every window, unmapped addresses, the interrupt,
+                            timeouts with the sensor clock stopped, a sensor fault reset,
+                            settings after resets, a parameter apply with the target bank
+                            in use, an apply while pending, eth and det resets, cut
+                            transactions and the read timing margin. Runs at 10 and
+                            1 MHz SCK.
+==========================  ===============================================================
+
+Each testbench was seen to fail on a planted fault, which was then removed.
+
+==========================  =======================================  ==========================
+Testbench                   Planted fault                            Result
+==========================  =======================================  ==========================
+``tb_async_fifo``           write pointers cleared by the write      fails with skewed flags
+                            reset                                    (words out of order) and
+                                                                     at depth 512; passes with
+                                                                     equal synchronizers
+``tb_cdc_regport``          no stuck state and no tag check          fails: a late answer is
+                                                                     taken for the next read
+``tb_ctrl``                 bank in use of lane 1 ignored            fails: bank 1 written
+                                                                     while in use
+==========================  =======================================  ==========================
+
+The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``. The
+FIFO has no formal proof yet.
