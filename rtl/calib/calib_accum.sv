@@ -26,7 +26,7 @@ module calib_accum #(
 
   localparam int DEPTH   = 1 << ADDR_W;
   localparam int LATENCY = (ADDR_W <= 9) ? 3 : (ADDR_W <= 12) ? 4 : 5;
-  localparam int AHEAD   = LATENCY + 1;
+  localparam int AHEAD   = LATENCY + 2;
 
   // issue an update, or a waiting read when no update comes
   logic              read_waiting;
@@ -86,37 +86,47 @@ module calib_accum #(
   logic [AHEAD:1]             written;
   logic [AHEAD:1][ADDR_W-1:0] written_addr;
   logic [AHEAD:1][WIDTH-1:0]  written_value;
-  logic [AHEAD:0]             source;
   logic [WIDTH-1:0]           table_data;
   logic [WIDTH-1:0]           base;
+  logic [WIDTH-1:0]           base_other;
+  logic                       from_last;
 
-  // Compare addresses two cycles ahead and encode the one-hot source one cycle
-  // ahead, bit 0 for the table. Entry k of the match vector is the update that
-  // will sit k places ahead of this one when it adds.
+  // Compare addresses two cycles before the add. Entry k of the match vector is
+  // the update that will be k places ahead of this one when it adds.
   logic [AHEAD:1] match;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      match  <= '0;
-      source <= 1;
-    end else begin
+      match <= '0;
+    end else if (FORWARD) begin
       match[1] <= stage_update[LATENCY-1] && stage_addr[LATENCY-1] == stage_addr[LATENCY-2];
       match[2] <= stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-2];
       for (int k = 3; k <= AHEAD; k++)
         match[k] <= written[k-2] && written_addr[k-2] == stage_addr[LATENCY-2];
-
-      source <= 1;
-      if (FORWARD)
-        for (int k = AHEAD; k >= 1; k--)
-          if (match[k]) source <= (AHEAD+1)'(1) << k;
     end
   end
 
+  // Select every source but the last update one cycle before the add, so that
+  // only a 2:1 choice sits in the one-cycle loop through the adder.
+  logic [WIDTH-1:0] choice;
+
   always_comb begin
-    base = source[0] ? table_data : '0;
-    for (int k = 1; k <= AHEAD; k++)
-      base = base | (source[k] ? written_value[k] : '0);
+    choice = table_data;
+    for (int k = AHEAD; k >= 2; k--)
+      if (match[k]) choice = written_value[k-1];
   end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      base_other <= '0;
+      from_last  <= 1'b0;
+    end else begin
+      base_other <= choice;
+      from_last  <= match[1];
+    end
+  end
+
+  assign base = from_last ? written_value[1] : base_other;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -157,7 +167,7 @@ module calib_accum #(
   end
 
   // table
-  ebr_table #(.ADDR_W(ADDR_W), .WIDTH(WIDTH), .OUT_REG(1'b1)) storage (
+  ebr_table #(.ADDR_W(ADDR_W), .WIDTH(WIDTH)) storage (
     .clk          (clk),
     .write_enable (clearing || written[1]),
     .write_addr   (clearing ? clear_addr : written_addr[1]),

@@ -1,11 +1,11 @@
 // Block RAM table with registered read
 //
 // Read data appear 2 cycles after the address up to 512 words, 3 cycles up to
-// 4,096 words and 4 cycles above. OUT_REG adds one cycle.
+// 4,096 words and 4 cycles above. A write lands on the edge after the one on
+// which it is presented.
 module ebr_table #(
   parameter int ADDR_W = 12,
   parameter int WIDTH  = 32,
-  parameter bit OUT_REG = 1'b0,
   localparam int BANKS   = (ADDR_W > 9) ? 1 << (ADDR_W - 9) : 1,
   localparam int SLICES  = (WIDTH + 35) / 36
 ) (
@@ -23,23 +23,26 @@ module ebr_table #(
   logic [SLICES*36-1:0]            padded_write;
   logic [8:0]                      write_word, read_word;
 
-  assign padded_write = (SLICES*36)'(write_data);
-  assign write_word   = 9'(write_addr);
-  assign read_word    = 9'(read_addr);
+  assign read_word = 9'(read_addr);
+
+  // Register the write port, because the banks of a large table spread over the
+  // die and the bank decode alone does not reach them in one cycle.
+  logic [BANKS-1:0] bank_write;
+
+  always_ff @(posedge clk) begin
+    padded_write <= (SLICES*36)'(write_data);
+    write_word   <= 9'(write_addr);
+    for (int b = 0; b < BANKS; b++)
+      bank_write[b] <= write_enable && (BANKS == 1 || int'(write_addr) >> 9 == b);
+  end
 
   // banks of 512 words, slices of 36 bits
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic bank_write;
-    if (BANKS > 1) begin : g_decode
-      assign bank_write = write_enable && write_addr[ADDR_W-1:9] == BANK_W'(b);
-    end else begin : g_single
-      assign bank_write = write_enable;
-    end
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       ebr_sdp ram (
         .clk          (clk),
-        .write_enable (bank_write),
+        .write_enable (bank_write[b]),
         .write_addr   (write_word),
         .write_data   (padded_write[s*36 +: 36]),
         .read_addr    (read_word),
@@ -49,16 +52,14 @@ module ebr_table #(
   end
 
   // select the bank, in two steps above eight banks
-  logic [WIDTH-1:0] selected;
-
   if (BANKS == 1) begin : g_direct
-    assign selected = WIDTH'(bank_data[0]);
+    assign read_data = WIDTH'(bank_data[0]);
 
   end else if (BANKS <= 8) begin : g_one_step
     logic [1:0][BANK_W-1:0] bank_delay;
     always_ff @(posedge clk) begin
       bank_delay <= {bank_delay[0], read_addr[ADDR_W-1:9]};
-      selected   <= WIDTH'(bank_data[bank_delay[1]]);
+      read_data  <= WIDTH'(bank_data[bank_delay[1]]);
     end
 
   end else begin : g_two_steps
@@ -68,15 +69,8 @@ module ebr_table #(
     always_ff @(posedge clk) begin
       bank_delay <= {bank_delay[1:0], read_addr[ADDR_W-1:9]};
       for (int g = 0; g < GROUPS; g++) group_data[g] <= bank_data[g * 8 + int'(bank_delay[1][2:0])];
-      selected <= WIDTH'(group_data[bank_delay[2][BANK_W-1:3]]);
+      read_data <= WIDTH'(group_data[bank_delay[2][BANK_W-1:3]]);
     end
-  end
-
-  // optional register next to the user
-  if (OUT_REG) begin : g_out_reg
-    always_ff @(posedge clk) read_data <= selected;
-  end else begin : g_out_direct
-    assign read_data = selected;
   end
 
 endmodule
