@@ -130,8 +130,11 @@ Case              Stimulus and extra checks
 ================  ============================================================
 baseline          320 frames at mid SNR, three full blocks, and the end of the
                   run released by the frame watchdog
-sdram_stall       as baseline with both controllers refreshing every 130
-                  cycles instead of every 1,040
+sdram_stall       as baseline, with one more refresh owed by each controller
+                  every 130 cycles, eight times its own rate. The bench
+                  forces the controller's refresh timer two counts short of
+                  the interval for one cycle, because Verilator cannot set a
+                  parameter two levels down.
 sensor_stop       sensor clock stopped for 500 frame periods at frame 150,
                   then 250 more frames and the end of the run. Calling must
                   resume within ten frames of the first frame after the stop.
@@ -144,10 +147,54 @@ sensor_reset      sensor domain reset through the control register in the
 overrun           the record path held off for 300 frame periods, so the
                   record FIFOs fill, the lanes stall and the writer overruns
                   the blocks they hold
+domain_resets     the sensor, sdram, eth and det domains reset through the
+                  control register one at a time, 40 frames apart, from frame
+                  110. After each write the bench reads that domain's window
+                  four times (``0x3000``, ``0x7000``, ``R_ETH_CTRL`` for eth,
+                  which has no window, and ``0xA000``). Every read must
+                  complete, and the distance from the release to the first
+                  access that reaches the unit is printed. One cut frame at the
+                  host is allowed for the eth reset.
 ================  ============================================================
 
 The short set (CI) is baseline and sensor_fault. The release set runs every
 case.
+
+Netlist smoke test
+------------------
+
+``tb/top/netlist.sh`` synthesizes the top level at the bench's frame size
+with ``synth_ecp5`` and writes the netlist as Verilog. It then builds the same
+bench with ``NETLIST`` defined, which instantiates ``top`` without parameters
+and drops the few hierarchical references of the fault cases, and runs the
+``netlist`` case. That case is the baseline stimulus cut to 40 frames at a
+frame period of 400 slots, so it decodes one block and its end-of-run block.
+
+The netlist cells are simulated with the Yosys ECP5 cell library
+(``cells_sim.v``) for LUTs, flip-flops, carry chains, distributed RAM and
+DP16KD, and with the project's models for PDPW16KD, the PLL, the DDR cells and
+the LVDS input path. Synthesis infers combinational MULT18X18D cells in
+calibration that the sensor model does not cover, so the netlist build uses
+``tb/top/ecp5_mult_sim.sv``, which bypasses or registers each stage on CLK0.
+``tb/top/trim_params.py`` removes the parameters that a model does not
+declare (``INITVAL_*`` and the like) from the netlist copy.
+
+Four-state run
+--------------
+
+``tb/top/xcheck.sh`` exports the elaborated RTL with Yosys (``proc``, no
+optimization) and runs it in Icarus with ``tb/top/tb_xcheck.sv``. Flip-flops
+have no initial value in the export, so any register that a reset misses
+stays X. The bench runs the clocks, leaves 40 µs for the power-up reset, the
+PLLs and the SDRAM initialization, and then samples every output on both edges
+of the ctrl clock and on every sensor clock edge for 60 µs. It reads the ID
+register and releases the PHY reset over SPI in that window, so the register
+port drives its data pin. A data bus (``sdram_*_dq``, ``phy_mdio``) may float
+(Z) but never be X. Every other output must be 0 or 1 throughout.
+
+Both scripts read ``rtl/sensor/...`` and the rest through the same file list
+as the Verilator bench. Slang needs ``--allow-use-before-declare`` for
+``sensor_port``, which reads ``rx_data_seen`` above its declaration.
 
 What it does not check
 ----------------------
@@ -157,3 +204,7 @@ What it does not check
 * Raw trace datagrams of more than eight wells, and trace flags.
 * Bank switches of the detector parameters in mid-run.
 * The MDIO master beyond the PHY reset bit.
+* An access in the very first cycle after a domain reset ends. A reset
+  requested by register ends about 2 µs after its write, and the next SPI
+  access cannot reach the unit sooner than about 4 µs after the write, so the
+  bench reports the distance it reached instead.

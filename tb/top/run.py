@@ -264,6 +264,7 @@ def main(argv=None):
     parser.add_argument("--set", default="ci", choices=sorted(SETS))
     parser.add_argument("--seed", type=int)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per case")
+    parser.add_argument("--binary", help="run this bench build instead of building one")
     parser.add_argument("--rtl", action="append", default=[],
                         help="use this file in place of the RTL file of the same name")
     options = parser.parse_args(argv)
@@ -285,8 +286,12 @@ def main(argv=None):
     for name in names:
         case = json.loads((CASES / f"{name}.json").read_text())
         defines = tuple(case.get("bench", {}).get("defines", []))
+        if options.binary:
+            binaries[defines] = Path(options.binary)
         if defines not in binaries:
             label = "default" if not defines else "_".join(d.lower() for d in defines)
+            if options.rtl:
+                label += "_replaced"
             binaries[defines] = build(label, defines, options.rtl)
             tally.check(binaries[defines] is not None, f"build {label}")
         if binaries[defines] is not None:

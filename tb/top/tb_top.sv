@@ -85,10 +85,15 @@ module tb_top
 
   sensor_tx #(.BIT_PS(BIT_PS)) tx (.sensor_clk, .sensor_data, .sensor_sync);
 
+  // The netlist is synthesized with these values already in place
+`ifdef NETLIST
+  top dut (
+`else
   top #(
     .COLS(COLS), .ROWS(ROWS), .SDRAM_INIT_WAIT(INIT_WAIT),
     .MONITOR_WINDOW(512), .MONITOR_MIN(45), .MONITOR_MAX(51), .POR_CYCLES(16)
   ) dut (
+`endif
     .clk50,
     .sensor_clk, .sensor_data, .sensor_sync, .sensor_rst_n, .sensor_en,
     .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso(1'b0), .sensor_cfg_cs_n,
@@ -102,10 +107,23 @@ module tb_top
     .mcu_sck, .mcu_cs_n, .mcu_mosi, .mcu_miso, .mcu_irq, .led
   );
 
-  // Refresh eight times as often, so refresh takes the banks from the engine far more often
+  // Add a refresh to each controller's debt every 130 cycles, eight times its
+  // own rate. Its timer is forced two counts short of the interval for one
+  // cycle, so the controller itself counts up and owes one refresh more.
 `ifdef SDRAM_STALL
-  defparam dut.sdram_a.T_REFI = 130;
-  defparam dut.sdram_b.T_REFI = 130;
+`ifndef NETLIST
+  initial begin
+    @(posedge dut.sdram_init_done[0]);
+    forever begin
+      repeat (130) @(negedge dut.clk_sdram);
+      force dut.sdram_a.refresh_timer = 11'(dut.sdram_a.T_REFI - 2);
+      force dut.sdram_b.refresh_timer = 11'(dut.sdram_b.T_REFI - 2);
+      @(negedge dut.clk_sdram);
+      release dut.sdram_a.refresh_timer;
+      release dut.sdram_b.refresh_timer;
+    end
+  end
+`endif
 `endif
 
   wire [31:0] violations_a, violations_b;
@@ -495,7 +513,7 @@ module tb_top
     memory_b.report();
     check(violations_a == 0 && violations_b == 0 && !lost_a && !lost_b,
           $sformatf("SDRAM: %0d and %0d timing violations", violations_a, violations_b));
-    check(host.errors == 0 && host.frames_bad == 0 && host.error_symbols == 0,
+    check(host.errors == 0 && host.frames_bad <= plusarg("allow_bad_frames", 0) && host.error_symbols == 0,
           $sformatf("RGMII: %0d good frames, %0d bad, %0d header faults, %0d error symbols",
                     host.frames_good, host.frames_bad, host.errors, host.error_symbols));
     check(header_errors == 0 && sequence_errors == 0,
@@ -542,7 +560,7 @@ module tb_top
 
   // Send the frames of the run, with the actions of the case
   task automatic send_run();
-    int fault_frame, stop_frame, stop_frames, reset_frame, stall_frame, stall_frames;
+    int fault_frame, stop_frame, stop_frames, reset_frame, stall_frame, stall_frames, resets_frame;
 
     fault_frame  = plusarg("fault_frame", -1);
     stop_frame   = plusarg("stop_frame", -1);
@@ -550,6 +568,7 @@ module tb_top
     reset_frame  = plusarg("reset_frame", -1);
     stall_frame  = plusarg("stall_frame", -1);
     stall_frames = plusarg("stall_frames", 0);
+    resets_frame = plusarg("resets_frame", -1);
 
     // The sensor reset write is started early, so that its access lands in
     // mid-frame. An SPI write reaches the register file about 5.7 us after
@@ -566,6 +585,24 @@ module tb_top
         end
       join_none
 
+`ifndef NETLIST
+    // domain resets, one every 40 frames, while the frames keep coming
+    if (resets_frame >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          #(frame_time(resets_frame) - $time);
+          reset_and_read(DOM_SENSOR, A_COND, 6667, "sensor");
+          #(frame_time(resets_frame + 40) - $time);
+          reset_and_read(DOM_SDRAM, A_CORNER, 7500, "sdram");
+          #(frame_time(resets_frame + 80) - $time);
+          reset_and_read(DOM_ETH, 16'(R_ETH_CTRL), 8000, "eth");
+          #(frame_time(resets_frame + 120) - $time);
+          reset_and_read(DOM_DET, A_LANE0, 11429, "det");
+        end
+      join_none
+`endif
+
     for (int f = 0; f < frames_total; f++) begin
       if (f == 0) frame0_ps = $time;
       if (f == stop_frame) begin
@@ -577,11 +614,15 @@ module tb_top
       end
       if (f == stall_frame) begin
         $display("[%0d ns] record path stalled for %0d frame periods", now_ns(), stall_frames);
+`ifndef NETLIST
         force dut.eth_rec_ready = 2'b00;
+`endif
         fork
           begin
             #(longint'(stall_frames) * period_slots * SLOT_PS);
+`ifndef NETLIST
             release dut.eth_rec_ready;
+`endif
             $display("[%0d ns] record path released", now_ns());
           end
         join_none
@@ -598,8 +639,60 @@ module tb_top
   endtask
 
   function automatic int pixel_fifo_level();
+`ifdef NETLIST
+    return -1;
+`else
     return int'(dut.pixel_fifo.wbin - dut.pixel_fifo.rbin);
+`endif
   endfunction
+
+  // Reset each domain alone in mid-traffic and read its window as soon as the
+  // port allows. The reset ends about 2 us after the write and the next SPI
+  // access needs about 4 us, so the distance from the release to the first
+  // access is measured and reported rather than set to one cycle.
+`ifndef NETLIST
+  longint release_ps [4] = '{default: -1};
+  longint first_access_ps [4] = '{default: -1};
+  int     watched = -1;
+
+  always @(posedge dut.sensor_rst_sync_n) if (watched == DOM_SENSOR) release_ps[DOM_SENSOR] = $time;
+  always @(posedge dut.sdram_rst_n) if (watched == DOM_SDRAM) release_ps[DOM_SDRAM] = $time;
+  always @(posedge dut.eth_rst_n) if (watched == DOM_ETH) release_ps[DOM_ETH] = $time;
+  always @(posedge dut.det_rst_n) if (watched == DOM_DET) release_ps[DOM_DET] = $time;
+  always @(posedge dut.lb_req[2]) if (watched == DOM_SENSOR && first_access_ps[DOM_SENSOR] < 0 && release_ps[DOM_SENSOR] >= 0) first_access_ps[DOM_SENSOR] = $time;
+  always @(posedge dut.lb_req[5]) if (watched == DOM_SDRAM && first_access_ps[DOM_SDRAM] < 0 && release_ps[DOM_SDRAM] >= 0) first_access_ps[DOM_SDRAM] = $time;
+  always @(posedge dut.lb_req[8]) if (watched == DOM_DET && first_access_ps[DOM_DET] < 0 && release_ps[DOM_DET] >= 0) first_access_ps[DOM_DET] = $time;
+
+  task automatic reset_and_read(input int domain, input logic [15:0] addr, input int period_ps, input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          errors, good, busy;
+
+    watched = domain;
+    release_ps[domain] = -1;
+    first_access_ps[domain] = -1;
+    $display("[%0d ns] %s domain reset in mid-traffic", now_ns(), name);
+    $fdisplay(log_fd, "M reset %s %0d", name, $time);
+    reset_domain(domain);
+    errors = 0;
+    good = 0;
+    busy = 0;
+    for (int i = 0; i < 4; i++) begin
+      reg_read_status(addr, value, status);
+      if (status == 8'h00) good++;
+      else if (status[7]) busy++;
+      else errors++;
+      $display("[%0d ns] %s window read %0d: status %02h data %08h", now_ns(), name, i, status, value);
+    end
+    check(release_ps[domain] >= 0, $sformatf("%s reset: domain released", name));
+    check(busy == 0 && good > 0, $sformatf("%s reset: %0d reads answered, %0d with the error bit, none hung",
+                                            name, good + errors, errors));
+    if (first_access_ps[domain] >= 0)
+      $display("[%0d ns] %s reset: first access reached the unit %0d cycles after the release", now_ns(), name,
+               (first_access_ps[domain] - release_ps[domain]) / period_ps);
+    watched = -1;
+  endtask
+`endif
 
   // Wait for the status of every block, which the frame watchdog releases after the last frame
   task automatic drain();
@@ -633,8 +726,8 @@ module tb_top
     $display("[%0d ns] case %s: %0d frames of %0d wells, frame period %0d slots (%0d ns)", now_ns(),
              case_name, frames_total, WELLS, period_slots, period_slots * SLOT_PS / 1000);
 
-    wait (dut.ctrl_rst_n === 1'b1);
-    #(2_000_000);
+    // let the power-up reset and the PLLs finish
+    #(8_000_000);
     configure();
     train();
     configure_sensor_domain();
