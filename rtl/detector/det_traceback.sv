@@ -101,7 +101,6 @@ module det_traceback
   end
 
   assign final_well = tag[1].well;
-  assign busy = active || |valid_pipe || valid2;
 
   // per-well walk state, read in stage 1 and written from stage 2
   logic [STATE_W-1:0]               cursor_mem [16];
@@ -127,6 +126,8 @@ module det_traceback
     marked2 <= word[31];
     restart2 <= word[STATE_W-1:0];
   end
+
+  assign busy = active || |valid_pipe || valid2;
 
   always_ff @(posedge clk)
     if (valid2)
