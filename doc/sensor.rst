@@ -436,17 +436,20 @@ no abort mark. The clear command zeroes every table in 16,384 cycles, and no
 update is counted while it runs.
 
 Every table is a read-modify-write pipeline. The entry is read from EBRs with
-their output registers, the bank is selected, the data is registered next to
-the adder, the increment is added, and the sum is written on the next edge.
-This takes four cycles from address to sum in the raw histograms and five in
-the joint histogram. An update therefore reads its entry before the five
-updates ahead of it (six in the joint histogram) have been written. When one
-of those has the same entry, the update starts from that update's sum instead
-of the table data, the most recent one first. The farthest of them writes on
-the same edge on which the later update reads, and the EBR read data of that
-edge is not used. Consecutive updates of one bin thus count exactly, at any
-spacing. The moment tables have no forwarding, because a column recurs only
-after ``COLS`` wells (at least 192), far more than the four updates that
+their output registers, the bank is selected, the increment is added, and the
+sum is written through a registered write port. This takes four cycles from
+address to sum in the raw histograms and five in the joint histogram, and
+the sum reaches the table on the second edge after it is formed. An update
+therefore reads its entry before the six updates ahead of it (seven in the
+joint histogram) have been written. When one of those has the same entry,
+the update starts from that update's sum instead of the table data, the most
+recent one first. The farthest of them writes on the same edge on which the
+later update reads, and the EBR read data of that edge is not used.
+Consecutive updates of one bin thus count exactly, at any spacing. The
+sources other than the immediately preceding update are chosen a cycle
+before the add, so only a 2:1 choice sits in the one-cycle loop through the
+adder. The moment tables have no forwarding, because a column recurs only
+after ``COLS`` wells (at least 192), far more than the five updates that
 could meet it.
 
 A bus read of a table waits for a cycle without an update of that table and

@@ -11,10 +11,7 @@ module calib #(
   input  logic [23:0]        raw_data,
   input  logic               raw_first,
   input  logic               cond_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the joint histogram bins on the top seven bits of each channel
   input  logic [15:0]        cond_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               cond_first,
 
   // local register bus
@@ -28,6 +25,32 @@ module calib #(
   output logic               lb_ack,
   output logic [31:0]        lb_rdata
 );
+
+  // register the taps
+  logic        raw_valid_q, raw_first_q, cond_valid_q, cond_first_q;
+  logic [23:0] raw_data_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the joint histogram bins on the top seven bits of each channel
+  logic [15:0] cond_data_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      raw_valid_q  <= 1'b0;
+      raw_first_q  <= 1'b0;
+      raw_data_q   <= '0;
+      cond_valid_q <= 1'b0;
+      cond_first_q <= 1'b0;
+      cond_data_q  <= '0;
+    end else begin
+      raw_valid_q  <= raw_valid;
+      raw_first_q  <= raw_first;
+      raw_data_q   <= raw_data;
+      cond_valid_q <= cond_valid;
+      cond_first_q <= cond_first;
+      cond_data_q  <= cond_data;
+    end
+  end
 
   // run control, whole frames only
   logic        enable;
@@ -43,23 +66,23 @@ module calib #(
       frames   <= '0;
       col      <= '0;
     end else begin
-      if (raw_valid && raw_first) begin
+      if (raw_valid_q && raw_first_q) begin
         raw_run <= enable;
         if (enable) frames <= frames + 1'b1;
       end
-      if (cond_valid && cond_first) cond_run <= enable;
+      if (cond_valid_q && cond_first_q) cond_run <= enable;
       if (clear_req) frames <= '0;
 
-      if (raw_valid) col <= raw_first ? COL_W'(1) : (col == COL_W'(COLS - 1)) ? '0 : col + 1'b1;
+      if (raw_valid_q) col <= raw_first_q ? COL_W'(1) : (col == COL_W'(COLS - 1)) ? '0 : col + 1'b1;
     end
   end
 
   logic raw_update, cond_update;
   logic [COL_W-1:0] raw_col;
 
-  assign raw_update  = raw_valid && (raw_first ? enable : raw_run);
-  assign cond_update = cond_valid && (cond_first ? enable : cond_run);
-  assign raw_col     = raw_first ? '0 : col;
+  assign raw_update  = raw_valid_q && (raw_first_q ? enable : raw_run);
+  assign cond_update = cond_valid_q && (cond_first_q ? enable : cond_run);
+  assign raw_col     = raw_first_q ? '0 : col;
 
   // squares for the moments
   logic [23:0]      square0, square1;
@@ -78,10 +101,10 @@ module calib #(
     end else begin
       moment_update <= raw_update;
       moment_col    <= raw_col;
-      sample0       <= raw_data[11:0];
-      sample1       <= raw_data[23:12];
-      square0       <= raw_data[11:0] * raw_data[11:0];
-      square1       <= raw_data[23:12] * raw_data[23:12];
+      sample0       <= raw_data_q[11:0];
+      sample1       <= raw_data_q[23:12];
+      square0       <= raw_data_q[11:0] * raw_data_q[11:0];
+      square1       <= raw_data_q[23:12] * raw_data_q[23:12];
     end
   end
 
@@ -100,7 +123,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw0 (
     .clk (clk), .rst (rst),
-    .update_valid (raw_update), .update_addr (raw_data[11:0]), .update_add (32'd1),
+    .update_valid (raw_update), .update_addr (raw_data_q[11:0]), .update_add (32'd1),
     .clear (clear_req), .clearing (clearing[0]),
     .read_req (read_req[0]), .read_addr (read_addr[11:0]), .read_busy (read_busy[0]),
     .read_ack (read_ack[0]), .read_data (read_data[0][31:0])
@@ -108,7 +131,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw1 (
     .clk (clk), .rst (rst),
-    .update_valid (raw_update), .update_addr (raw_data[23:12]), .update_add (32'd1),
+    .update_valid (raw_update), .update_addr (raw_data_q[23:12]), .update_add (32'd1),
     .clear (clear_req), .clearing (clearing[1]),
     .read_req (read_req[1]), .read_addr (read_addr[11:0]), .read_busy (read_busy[1]),
     .read_ack (read_ack[1]), .read_data (read_data[1][31:0])
@@ -116,7 +139,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(14), .WIDTH(32)) hist_joint (
     .clk (clk), .rst (rst),
-    .update_valid (cond_update), .update_addr ({cond_data[15:9], cond_data[7:1]}), .update_add (32'd1),
+    .update_valid (cond_update), .update_addr ({cond_data_q[15:9], cond_data_q[7:1]}), .update_add (32'd1),
     .clear (clear_req), .clearing (clearing[2]),
     .read_req (read_req[2]), .read_addr (read_addr[13:0]), .read_busy (read_busy[2]),
     .read_ack (read_ack[2]), .read_data (read_data[2][31:0])

@@ -54,6 +54,25 @@ module calib_accum #(
     end
   end
 
+  // Register the issue, because the table banks are spread over the die.
+  logic              issued, issued_read;
+  logic [ADDR_W-1:0] issued_addr;
+  logic [WIDTH-1:0]  issued_add;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      issued      <= 1'b0;
+      issued_read <= 1'b0;
+      issued_addr <= '0;
+      issued_add  <= '0;
+    end else begin
+      issued      <= issue;
+      issued_read <= issue && issue_read;
+      issued_addr <= issue_addr;
+      issued_add  <= update_add;
+    end
+  end
+
   // carry each entry along the table read
   logic [LATENCY:1]             stage_update, stage_read;
   logic [LATENCY:1][ADDR_W-1:0] stage_addr;
@@ -66,10 +85,10 @@ module calib_accum #(
       stage_addr   <= '0;
       stage_add    <= '0;
     end else begin
-      stage_update[1] <= issue && !issue_read;
-      stage_read[1]   <= issue && issue_read;
-      stage_addr[1]   <= issue_addr;
-      stage_add[1]    <= update_add;
+      stage_update[1] <= issued && !issued_read && !clearing;
+      stage_read[1]   <= issued_read;
+      stage_addr[1]   <= issued_addr;
+      stage_add[1]    <= issued_add;
       for (int s = 2; s <= LATENCY; s++) begin
         stage_update[s] <= stage_update[s-1] && !clearing;
         stage_read[s]   <= stage_read[s-1];
@@ -172,7 +191,7 @@ module calib_accum #(
     .write_enable (clearing || written[1]),
     .write_addr   (clearing ? clear_addr : written_addr[1]),
     .write_data   (clearing ? '0 : written_value[1]),
-    .read_addr    (issue_addr),
+    .read_addr    (issued_addr),
     .read_data    (table_data)
   );
 
