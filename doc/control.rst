@@ -105,9 +105,9 @@ The register file answers in the next cycle, and a window answers through
 its crossing port. An address outside every window completes at once with
 the not-mapped bit set.
 
-The window table is ``ctrl_pkg::WINDOWS``. To add a unit, you add a row and
-connect its local bus to the next index of the ``lb_*`` arrays of
-``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``.
+The window table is the function ``ctrl_pkg::window``. To add a unit, you
+add a row, raise ``N_WINDOWS`` and connect its local bus to the next index of
+the ``lb_*`` arrays of ``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``.
 
 ======  ===============  =======  =======  ===========================================
 Window  Addresses        Words    Domain   Unit

@@ -9,8 +9,8 @@ package ctrl_pkg;
   localparam int DOM_DET    = 3;
 
   // Unit windows. Each is 4,096 words at addr[15:12], except calibration,
-  // which takes two. Window 0 is the register file. To add a unit, append a
-  // row and connect its local bus at the top level.
+  // which takes two. The register file sits below them at 0x0000. To add a
+  // unit, raise N_WINDOWS, add a row and connect its local bus at the top.
   localparam int N_WINDOWS = 10;
 
   typedef struct packed {
@@ -18,18 +18,36 @@ package ctrl_pkg;
     logic [15:0] mask;
   } window_t;
 
-  localparam window_t WINDOWS [N_WINDOWS] = '{
-    '{16'h1000, 16'hF000},   // 0  sensor control and clock monitor, ctrl
-    '{16'h2000, 16'hF000},   // 1  sensor receiver, sensor
-    '{16'h3000, 16'hF000},   // 2  conditioning counters and offsets, sensor
-    '{16'h4000, 16'hE000},   // 3  calibration, sensor
-    '{16'h6000, 16'hF000},   // 4  trace list, sensor
-    '{16'h7000, 16'hF000},   // 5  corner turn, sdram
-    '{16'h8000, 16'hF000},   // 6  MAC and packetizer, eth
-    '{16'h9000, 16'hF000},   // 7  MDIO master, ctrl
-    '{16'hA000, 16'hF000},   // 8  lane 0, det
-    '{16'hB000, 16'hF000}    // 9  lane 1, det
-  };
+  function automatic window_t window(input int w);
+    case (w)
+      0:       return '{16'h1000, 16'hF000};   // sensor control and clock monitor, ctrl
+      1:       return '{16'h2000, 16'hF000};   // sensor receiver, sensor
+      2:       return '{16'h3000, 16'hF000};   // conditioning counters and offsets, sensor
+      3:       return '{16'h4000, 16'hE000};   // calibration, sensor
+      4:       return '{16'h6000, 16'hF000};   // trace list, sensor
+      5:       return '{16'h7000, 16'hF000};   // corner turn, sdram
+      6:       return '{16'h8000, 16'hF000};   // MAC and packetizer, eth
+      7:       return '{16'h9000, 16'hF000};   // MDIO master, ctrl
+      8:       return '{16'hA000, 16'hF000};   // lane 0, det
+      default: return '{16'hB000, 16'hF000};   // lane 1, det
+    endcase
+  endfunction
+
+  // Each reads one half of the entry, for simulators that cannot select a
+  // member of a function result
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] window_base(input int w);
+    window_t entry;
+    entry = window(w);
+    return entry.base;
+  endfunction
+
+  function automatic logic [15:0] window_mask(input int w);
+    window_t entry;
+    entry = window(w);
+    return entry.mask;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   localparam logic [15:0] REGFILE_MASK = 16'hF000;
 
@@ -121,5 +139,9 @@ package ctrl_pkg;
     logic [15:0] k11;
     logic [4:0]  scale_shift;
   } sensor_settings_t;
+
+  // Reset values of the settings groups
+  localparam eth_settings_t ETH_RESET = {1'b0, 48'd0, 48'd0, 32'd0, 32'd0, 16'd0, 16'd0, 16'd100};
+  localparam sensor_settings_t SENSOR_RESET = {16'h4000, 16'h0000, 16'h0000, 16'h4000, 5'd18};
 
 endpackage

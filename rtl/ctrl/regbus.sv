@@ -30,17 +30,18 @@ module regbus
   // unit windows, each in its own clock
   input  logic [N_WINDOWS-1:0]       lb_clk,
   input  logic [N_WINDOWS-1:0]       lb_rst_n,
-  output logic [N_WINDOWS-1:0]       lb_req,
-  output logic [N_WINDOWS-1:0]       lb_we,
-  output logic [N_WINDOWS-1:0][15:0] lb_addr,
-  output logic [N_WINDOWS-1:0][31:0] lb_wdata,
+  output wire  [N_WINDOWS-1:0]       lb_req,
+  output wire  [N_WINDOWS-1:0]       lb_we,
+  output wire  [N_WINDOWS-1:0][15:0] lb_addr,
+  output wire  [N_WINDOWS-1:0][31:0] lb_wdata,
   input  logic [N_WINDOWS-1:0]       lb_ack,
   input  logic [N_WINDOWS-1:0][31:0] lb_rdata,
-  output logic [N_WINDOWS-1:0]       window_stuck
+  output wire  [N_WINDOWS-1:0]       window_stuck
 );
 
-  logic [N_WINDOWS-1:0]       port_req, port_ack, port_err;
-  logic [N_WINDOWS-1:0][31:0] port_rdata;
+  logic [N_WINDOWS-1:0]       port_req;
+  wire  [N_WINDOWS-1:0]       port_ack, port_err;
+  wire  [N_WINDOWS-1:0][31:0] port_rdata;
   logic [N_WINDOWS-1:0]       select;
   logic                       select_regfile;
   logic                       busy;
@@ -48,10 +49,14 @@ module regbus
   logic                       held_we;
   logic [31:0]                held_wdata;
 
-  // Decode the held address
+  // Decode the held address, and give each unit its offset
+  logic [N_WINDOWS-1:0][15:0] offset;
+
   always_comb begin
-    for (int w = 0; w < N_WINDOWS; w++)
-      select[w] = (held_addr & WINDOWS[w].mask) == WINDOWS[w].base;
+    for (int w = 0; w < N_WINDOWS; w++) begin
+      select[w] = (held_addr & window_mask(w)) == window_base(w);
+      offset[w] = held_addr & ~window_mask(w);
+    end
     select_regfile = (held_addr & REGFILE_MASK) == 16'h0000;
   end
 
@@ -132,27 +137,40 @@ module regbus
   assign rf_wdata = held_wdata;
 
   // One crossing port per window
-  for (genvar w = 0; w < N_WINDOWS; w++) begin : g_window
+  for (genvar i = 0; i < N_WINDOWS; i++) begin : g_window
+    wire        unit_ack, unit_err, unit_stuck, unit_req, unit_we;
+    wire [31:0] unit_answer, unit_wdata;
+    wire [15:0] unit_addr;
+
     cdc_regport #(.TIMEOUT(TIMEOUT)) port (
       .clk      (clk),
       .rst_n    (rst_n),
-      .req      (port_req[w]),
+      .req      (port_req[i]),
       .we       (held_we),
-      .addr     (held_addr & ~WINDOWS[w].mask),
+      .addr     (offset[i]),
       .wdata    (held_wdata),
-      .ack      (port_ack[w]),
-      .rdata    (port_rdata[w]),
-      .err      (port_err[w]),
-      .stuck    (window_stuck[w]),
-      .lb_clk   (lb_clk[w]),
-      .lb_rst_n (lb_rst_n[w]),
-      .lb_req   (lb_req[w]),
-      .lb_we    (lb_we[w]),
-      .lb_addr  (lb_addr[w]),
-      .lb_wdata (lb_wdata[w]),
-      .lb_ack   (lb_ack[w]),
-      .lb_rdata (lb_rdata[w])
+      .ack      (unit_ack),
+      .rdata    (unit_answer),
+      .err      (unit_err),
+      .stuck    (unit_stuck),
+      .lb_clk   (lb_clk[i]),
+      .lb_rst_n (lb_rst_n[i]),
+      .lb_req   (unit_req),
+      .lb_we    (unit_we),
+      .lb_addr  (unit_addr),
+      .lb_wdata (unit_wdata),
+      .lb_ack   (lb_ack[i]),
+      .lb_rdata (lb_rdata[i])
     );
+
+    assign port_ack[i]     = unit_ack;
+    assign port_err[i]     = unit_err;
+    assign port_rdata[i]   = unit_answer;
+    assign window_stuck[i] = unit_stuck;
+    assign lb_req[i]       = unit_req;
+    assign lb_we[i]        = unit_we;
+    assign lb_addr[i]      = unit_addr;
+    assign lb_wdata[i]     = unit_wdata;
   end
 
 endmodule

@@ -107,31 +107,39 @@ module regfile
     return dp_width(index) == 32 ? 32'hFFFF_FFFF : (32'd1 << dp_width(index)) - 1;
   endfunction
 
-  always_comb begin
-    for (int d = 0; d < N_DYES; d++) begin
-      det_shadow.mu[d][0]   = dp_words[DP_MU + d][15:0];
-      det_shadow.mu[d][1]   = dp_words[DP_MU + d][31:16];
-      det_shadow.invnorm[d] = dp_words[DP_INVNORM + d][16:0];
-      det_shadow.t_ext[d]   = dp_words[DP_T_EXT + d][TRANS_W-1:0];
-      det_shadow.t_end[d]   = dp_words[DP_T_END + d][TRANS_W-1:0];
-      for (int p = 0; p < CHAIN_LEN; p++)
-        det_shadow.t_start[d][p] = dp_words[DP_T_START + CHAIN_LEN * d + p][TRANS_W-1:0];
+  // Assemble the parameter set from the shadows. Each field is built as a
+  // plain vector and joined in declaration order, because Icarus cannot
+  // assign into a member of a packed struct array.
+  logic [N_DYES*32-1:0]              mu;
+  logic [N_DYES*17-1:0]              invnorm;
+  logic [N_CLASSES*16-1:0]           coef_a, coef_b, coef_e;
+  logic [N_CLASSES*EMIT_W-1:0]       coef_c;
+  logic [N_DYES*CHAIN_LEN*TRANS_W-1:0] t_start;
+  logic [N_DYES*TRANS_W-1:0]         t_ext, t_end;
+
+  for (genvar d = 0; d < N_DYES; d++) begin : g_dye
+    assign mu[d*32 +: 32]                = dp_words[DP_MU + d];
+    assign invnorm[d*17 +: 17]           = dp_words[DP_INVNORM + d][16:0];
+    assign t_ext[d*TRANS_W +: TRANS_W]   = dp_words[DP_T_EXT + d][TRANS_W-1:0];
+    assign t_end[d*TRANS_W +: TRANS_W]   = dp_words[DP_T_END + d][TRANS_W-1:0];
+    for (genvar p = 0; p < CHAIN_LEN; p++) begin : g_position
+      assign t_start[(d*CHAIN_LEN + p)*TRANS_W +: TRANS_W] =
+        dp_words[DP_T_START + CHAIN_LEN * d + p][TRANS_W-1:0];
     end
-    for (int k = 0; k < N_CLASSES; k++) begin
-      det_shadow.coef_a[k] = dp_words[DP_COEF_A + k][15:0];
-      det_shadow.coef_b[k] = dp_words[DP_COEF_B + k][15:0];
-      det_shadow.coef_e[k] = dp_words[DP_COEF_E + k][15:0];
-      det_shadow.coef_c[k] = dp_words[DP_COEF_C + k][EMIT_W-1:0];
-    end
-    det_shadow.quad_shift       = dp_words[DP_QUAD_SHIFT][4:0];
-    det_shadow.t_stay           = dp_words[DP_T_STAY][TRANS_W-1:0];
-    det_shadow.p_init           = dp_words[DP_P_INIT][METRIC_W-1:0];
-    det_shadow.baseline_shift   = dp_words[DP_BASE_SHIFT][3:0];
-    det_shadow.gain_shift       = dp_words[DP_GAIN_SHIFT][3:0];
-    det_shadow.init_baseline[0] = dp_words[DP_INIT_BASE][15:0];
-    det_shadow.init_baseline[1] = dp_words[DP_INIT_BASE][31:16];
-    det_shadow.init_gain        = dp_words[DP_INIT_GAIN][15:0];
   end
+
+  for (genvar k = 0; k < N_CLASSES; k++) begin : g_class
+    assign coef_a[k*16 +: 16]         = dp_words[DP_COEF_A + k][15:0];
+    assign coef_b[k*16 +: 16]         = dp_words[DP_COEF_B + k][15:0];
+    assign coef_e[k*16 +: 16]         = dp_words[DP_COEF_E + k][15:0];
+    assign coef_c[k*EMIT_W +: EMIT_W] = dp_words[DP_COEF_C + k][EMIT_W-1:0];
+  end
+
+  assign det_shadow = {mu, invnorm, coef_a, coef_b, coef_e, coef_c,
+                       dp_words[DP_QUAD_SHIFT][4:0], dp_words[DP_T_STAY][TRANS_W-1:0],
+                       t_start, t_ext, t_end, dp_words[DP_P_INIT][METRIC_W-1:0],
+                       dp_words[DP_BASE_SHIFT][3:0], dp_words[DP_GAIN_SHIFT][3:0],
+                       dp_words[DP_INIT_BASE], dp_words[DP_INIT_GAIN][15:0]};
 
   // Write a shadow, refused while an apply is pending
   for (genvar i = 0; i < DP_WORDS; i++) begin : g_shadow
@@ -166,10 +174,9 @@ module regfile
       domain_reset_req <= '0;
       irq_mask         <= '0;
       scratch          <= '0;
-      eth_settings     <= '{enable: 1'b0, flush_us: 16'd100, default: '0};
+      eth_settings     <= ETH_RESET;
       eth_load         <= 1'b0;
-      sensor_settings  <= '{k00: 16'h4000, k01: 16'h0000, k10: 16'h0000, k11: 16'h4000,
-                            scale_shift: 5'd18};
+      sensor_settings  <= SENSOR_RESET;
       sensor_load      <= 1'b0;
       det_apply        <= 1'b0;
       mcu_irq          <= 1'b0;

@@ -32,6 +32,29 @@ run() {
   total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
 }
 
+# Same with Icarus, whose event order differs, so a sampling race shows
+run_icarus() {
+  local name=$1 top=$2; shift 2
+  echo "== $name (Icarus)"
+  if ! iverilog -g2012 -o "$out/$name.vvp" -s "$top" "$@" tb/common/$top.sv tb/models/lb_unit.sv \
+       rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
+    echo "build failed, see $out/$name.build.log"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
+  grep -v '^- ' "$out/$name.log" | tail -3
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "no result line"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  total_pass=$((total_pass + $(echo "$line" | cut -d' ' -f1)))
+  total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
+}
+
 # FIFO with equal synchronizers, sensor to sdram clocks
 run fifo_equal tb_async_fifo -GSEED=1
 # Flags later than the pointers, the case of a pointer arriving before the reset
@@ -53,6 +76,11 @@ run fifo_depth512 tb_async_fifo -GSEED=6 -GDEPTH=512 -GWR_PERIOD=7.5 -GRD_PERIOD
 run regport_sensor tb_cdc_regport -GLB_PERIOD=6.667
 run regport_det tb_cdc_regport -GLB_PERIOD=11.428
 run regport_ctrl tb_cdc_regport -GLB_PERIOD=20.0
+
+run_icarus fifo_flags_late_icarus tb_async_fifo -P tb_async_fifo.SEED=7 \
+    -P tb_async_fifo.W2R_FLUSH_DELAY=3 -P tb_async_fifo.W2R_HOLD_DELAY=3 \
+    -P tb_async_fifo.R2W_FLUSH_DELAY=3 -P tb_async_fifo.R2W_REQ_DELAY=3
+run_icarus regport_sensor_icarus tb_cdc_regport
 
 echo "$total_pass passed, $total_fail failed"
 [ "$total_fail" -eq 0 ]

@@ -176,8 +176,9 @@ module tb_async_fifo #(
   endtask
 
   initial begin
-    int kind;
-    void'($urandom(SEED));
+    int kind, seed;
+    seed = SEED;
+    void'($urandom(seed));
     $display("async_fifo depth %0d, skew w2r ptr %0d flush %0d hold %0d, r2w ptr %0d flush %0d req %0d",
              DEPTH, W2R_PTR_DELAY, W2R_FLUSH_DELAY, W2R_HOLD_DELAY,
              R2W_PTR_DELAY, R2W_FLUSH_DELAY, R2W_REQ_DELAY);

@@ -30,16 +30,18 @@ module tb_cdc_regport #(
   lb_unit unit (.lb_clk, .lb_rst_n, .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata);
 
   // Count requests issued in the first unit cycle after a reset
-  int cycles_out = 0, first_cycle_hits = 0;
-  always @(posedge lb_clk) begin
-    cycles_out <= lb_rst_n ? cycles_out + 1 : 0;
-    if (lb_rst_n && cycles_out == 0 && dut.pending && !dut.busy) first_cycle_hits++;
+  int  first_cycle_hits = 0;
+  logic was_in_reset = 1'b1;
+  always @(negedge lb_clk) begin
+    if (lb_rst_n && was_in_reset && dut.pending && !dut.busy) first_cycle_hits++;
+    was_in_reset = !lb_rst_n;
   end
 
   // Every request gets exactly one acknowledge
   int outstanding = 0;
-  always @(posedge clk) begin
-    if (req) outstanding++;
+  always @(posedge clk) if (req) outstanding++;
+
+  always @(negedge clk) begin
     if (ack) outstanding--;
     if (outstanding < 0 || outstanding > 1) begin
       $display("FAIL %0t: %0d requests outstanding", $realtime, outstanding);
@@ -56,19 +58,22 @@ module tb_cdc_regport #(
     end
   endtask
 
-  // One access, returning the answer and its latency in ctrl cycles
+  // One access, returning the answer and the number of ctrl cycles from the
+  // edge that takes the request to the edge that answers it, both counted.
+  // Inputs change and outputs are sampled on the falling edge, so no
+  // simulator can order them against the rising edge.
   task automatic access(input bit write, input int a, input logic [31:0] d,
                         output logic [31:0] r, output logic e, output int cycles);
-    @(posedge clk);
-    req   <= 1'b1;
-    we    <= write;
-    addr  <= 16'(a);
-    wdata <= d;
-    @(posedge clk);
-    req <= 1'b0;
+    @(negedge clk);
+    req   = 1'b1;
+    we    = write;
+    addr  = 16'(a);
+    wdata = d;
+    @(negedge clk);
+    req    = 1'b0;
     cycles = 1;
     while (!ack) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end
     r = rdata;

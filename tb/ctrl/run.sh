@@ -36,8 +36,31 @@ run() {
   total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
 }
 
+# Icarus, four-state, so an unknown control value fails a check
+run_icarus() {
+  local name=$1; shift
+  echo "== $name (Icarus)"
+  if ! iverilog -g2012 -o "$out/$name.vvp" -s tb_ctrl "$@" $sources > "$out/$name.build.log" 2>&1; then
+    echo "build failed, see $out/$name.build.log"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  timeout 900 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
+  grep -E 'FAIL|margin|passed' "$out/$name.log"
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "no result line"
+    total_fail=$((total_fail + 1))
+    return
+  fi
+  total_pass=$((total_pass + $(echo "$line" | cut -d' ' -f1)))
+  total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
+}
+
 run spi_10mhz -GSPI_HALF_PERIOD=50.0
 run spi_1mhz -GSPI_HALF_PERIOD=500.0
+run_icarus spi_10mhz_icarus
 
 echo "$total_pass passed, $total_fail failed"
 [ "$total_fail" -eq 0 ]

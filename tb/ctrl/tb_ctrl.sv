@@ -86,11 +86,11 @@ module tb_ctrl
   end
 
   // Far sides of each domain's FIFOs close a few cycles after the hold
-  logic [N_DOMAINS-1:0][3:0] hold_delay = '0;
-  always @(posedge clk) begin
-    for (int d = 0; d < N_DOMAINS; d++) hold_delay[d] <= {hold_delay[d][2:0], far_hold[d]};
+  for (genvar d = 0; d < N_DOMAINS; d++) begin : g_far
+    logic [3:0] hold_delay = '0;
+    always @(posedge clk) hold_delay <= {hold_delay[2:0], far_hold[d]};
+    assign far_open[d] = !hold_delay[3];
   end
-  always_comb for (int d = 0; d < N_DOMAINS; d++) far_open[d] = !hold_delay[d][3];
 
   int passed = 0, failed = 0;
 
@@ -155,32 +155,39 @@ module tb_ctrl
     return dp_width(i) == 32 ? 32'hFFFF_FFFF : (32'd1 << dp_width(i)) - 1;
   endfunction
 
-  // Build the expected parameter struct from shadow words
-  function automatic det_params_t dp_pack(input logic [31:0] words [DP_WORDS]);
-    det_params_t p;
-    for (int d = 0; d < N_DYES; d++) begin
-      p.mu[d][0]   = words[DP_MU + d][15:0];
-      p.mu[d][1]   = words[DP_MU + d][31:16];
-      p.invnorm[d] = words[DP_INVNORM + d][16:0];
-      p.t_ext[d]   = words[DP_T_EXT + d][9:0];
-      p.t_end[d]   = words[DP_T_END + d][9:0];
-      for (int j = 0; j < CHAIN_LEN; j++) p.t_start[d][j] = words[DP_T_START + 7 * d + j][9:0];
-    end
-    for (int k = 0; k < N_CLASSES; k++) begin
-      p.coef_a[k] = words[DP_COEF_A + k][15:0];
-      p.coef_b[k] = words[DP_COEF_B + k][15:0];
-      p.coef_e[k] = words[DP_COEF_E + k][15:0];
-      p.coef_c[k] = words[DP_COEF_C + k][9:0];
-    end
-    p.quad_shift       = words[DP_QUAD_SHIFT][4:0];
-    p.t_stay           = words[DP_T_STAY][9:0];
-    p.p_init           = words[DP_P_INIT][13:0];
-    p.baseline_shift   = words[DP_BASE_SHIFT][3:0];
-    p.gain_shift       = words[DP_GAIN_SHIFT][3:0];
-    p.init_baseline[0] = words[DP_INIT_BASE][15:0];
-    p.init_baseline[1] = words[DP_INIT_BASE][31:16];
-    p.init_gain        = words[DP_INIT_GAIN][15:0];
-    return p;
+  // Build the expected parameter set from the words written, pushing the
+  // fields in declaration order, most significant first
+  localparam int DP_BITS = $bits(det_params_t);
+  logic [31:0] words [DP_WORDS];
+
+  function automatic logic [DP_BITS-1:0] push(input logic [DP_BITS-1:0] v, input logic [31:0] field,
+                                                input int width);
+    logic [DP_BITS-1:0] masked;
+    masked = DP_BITS'(field) & ((DP_BITS'(1) << width) - 1);
+    return (v << width) | masked;
+  endfunction
+
+  function automatic logic [DP_BITS-1:0] expected_params();
+    logic [DP_BITS-1:0] v;
+    v = '0;
+    for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_MU + d], 32);
+    for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_INVNORM + d], 17);
+    for (int k = N_CLASSES - 1; k >= 0; k--) v = push(v, words[DP_COEF_A + k], 16);
+    for (int k = N_CLASSES - 1; k >= 0; k--) v = push(v, words[DP_COEF_B + k], 16);
+    for (int k = N_CLASSES - 1; k >= 0; k--) v = push(v, words[DP_COEF_E + k], 16);
+    for (int k = N_CLASSES - 1; k >= 0; k--) v = push(v, words[DP_COEF_C + k], 10);
+    v = push(v, words[DP_QUAD_SHIFT], 5);
+    v = push(v, words[DP_T_STAY], 10);
+    for (int d = N_DYES - 1; d >= 0; d--)
+      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + 7 * d + j], 10);
+    for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_EXT + d], 10);
+    for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_END + d], 10);
+    v = push(v, words[DP_P_INIT], 14);
+    v = push(v, words[DP_BASE_SHIFT], 4);
+    v = push(v, words[DP_GAIN_SHIFT], 4);
+    v = push(v, words[DP_INIT_BASE], 32);
+    v = push(v, words[DP_INIT_GAIN], 16);
+    return v;
   endfunction
 
   // Watch the order of a domain reset sequence
@@ -200,7 +207,7 @@ module tb_ctrl
   endfunction
 
   initial begin
-    logic [31:0] d, words [DP_WORDS];
+    logic [31:0] d;
     logic [7:0]  st;
 
     $display("ctrl_core, SPI clock %0.1f MHz", 500.0 / SPI_HALF_PERIOD);
@@ -253,7 +260,7 @@ module tb_ctrl
       logic [31:0] v;
       logic [15:0] a;
       v = $urandom;
-      a = WINDOWS[w].base + 16'd3;
+      a = window_base(w) + 16'd3;
       write_ok(a, v, $sformatf("window %0d", w));
       expect_reg(a, v, $sformatf("window %0d", w));
       check(last_lb_addr[w] == 16'd3, $sformatf("window %0d saw offset %h", w, last_lb_addr[w]));
@@ -261,18 +268,18 @@ module tb_ctrl
 
     $display("stopped sensor clock");
     sensor_run = 0;
-    reg_read(WINDOWS[1].base + 16'd2, d, st);
+    reg_read(window_base(1) + 16'd2, d, st);
     check(st == 8'h01 && d == 0, $sformatf("read into a stopped clock status %h data %h", st, d));
-    reg_write(WINDOWS[2].base + 16'd2, 32'h55, st);
+    reg_write(window_base(2) + 16'd2, 32'h55, st);
     check(st == 8'h01, $sformatf("write into a stopped clock status %h", st));
     expect_reg(R_WINDOW_STUCK, 32'h0000_0006, "stuck windows");
-    reg_read(WINDOWS[1].base + 16'd2, d, st);
+    reg_read(window_base(1) + 16'd2, d, st);
     check(st == 8'h01, "second read into a stuck window not refused");
-    expect_reg(WINDOWS[5].base + 16'd3, tb_ctrl.g_unit[5].unit.mem[3], "sdram window while sensor is stuck");
+    expect_reg(window_base(5) + 16'd3, tb_ctrl.g_unit[5].unit.mem[3], "sdram window while sensor is stuck");
     sensor_run = 1;
     wait_ctrl(20);
     expect_reg(R_WINDOW_STUCK, 32'h0000_0000, "stuck windows after the clock returned");
-    expect_reg(WINDOWS[2].base + 16'd2, 32'h55, "late write applied once");
+    expect_reg(window_base(2) + 16'd2, 32'h55, "late write applied once");
     check(tb_ctrl.g_unit[2].unit.writes[2] == 1, "late write count");
 
     $display("sensor settings at a frame start and after a sensor reset");
@@ -296,12 +303,12 @@ module tb_ctrl
     sensor_fault_rst = 1;
     wait_ctrl(20);
     check(!domain_arst_n[DOM_SENSOR] && far_hold[DOM_SENSOR], "fault did not reset the sensor domain");
-    reg_read(WINDOWS[1].base, d, st);
+    reg_read(window_base(1), d, st);
     check(st == 8'h01, "access into a stopped sensor in reset not failed");
     sensor_run = 1;
     wait_ctrl(10);
     check(!sensor_settings_loaded, "settings still marked loaded in reset");
-    reg_read(WINDOWS[1].base, d, st);
+    reg_read(window_base(1), d, st);
     check(st == 8'h01, "access into the sensor in reset not failed");
     sensor_fault_rst = 0;
     wait (far_hold[DOM_SENSOR] == 0);
@@ -309,7 +316,7 @@ module tb_ctrl
     check(sequence_ordered(DOM_SENSOR), "sensor reset sequence out of order");
     check(sensor_settings_loaded && sensor_settings.k00 == 16'h3ABC,
           "sensor settings after reset are not the applied set");
-    expect_reg(WINDOWS[1].base + 16'd2, 32'h2000_0002, "sensor window after its reset");
+    expect_reg(window_base(1) + 16'd2, 32'h2000_0002, "sensor window after its reset");
 
     $display("Ethernet settings");
     write_ok(R_ETH_SRC_MAC_H, 32'h0000_0A0B, "src mac");
@@ -350,7 +357,7 @@ module tb_ctrl
     bank_in_use[1][1] = 1'b0;
     wait_ctrl(20);
     expect_reg(R_DP_APPLY, 32'h0000_0002, "bank 1 active after apply");
-    check(params1 == dp_pack(words) && det_bank && param_bank, "bank 1 contents or switch");
+    check(params1 == expected_params() && det_bank && param_bank, "bank 1 contents or switch");
 
     $display("apply while pending, and a det reset");
     for (int i = 0; i < DP_WORDS; i++) begin
@@ -368,18 +375,18 @@ module tb_ctrl
     bank_in_use[0][0] = 1'b0;
     wait_ctrl(40);
     expect_reg(R_DP_APPLY, 32'h0000_0002, "both applies done, bank 1 active");
-    check(params0 == dp_pack(words) && params1 == dp_pack(words), "banks after two applies");
+    check(params0 == expected_params() && params1 == expected_params(), "banks after two applies");
 
     $display("cut transactions");
-    mcu.write_cut(WINDOWS[5].base + 16'd4, 3);
-    mcu.write_cut(WINDOWS[5].base + 16'd4, 0);
+    mcu.write_cut(window_base(5) + 16'd4, 3);
+    mcu.write_cut(window_base(5) + 16'd4, 0);
     wait_ctrl(20);
     check(tb_ctrl.g_unit[5].unit.writes[4] == 0, "cut write reached the unit");
     expect_reg(R_SCRATCH, tb_ctrl.dut.registers.scratch, "access after cut transactions");
 
     $display("timeout answer in time for the status byte");
     sensor_run = 0;
-    reg_read(WINDOWS[3].base, d, st);
+    reg_read(window_base(3), d, st);
     check(st == 8'h01, $sformatf("status of a timed-out read %h", st));
     sensor_run = 1;
     wait_ctrl(20);
