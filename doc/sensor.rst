@@ -14,7 +14,7 @@ Module                        Clock    Function
                                        deskew, frame assembly
 ``frame_cond``                sclk     dark offset, crosstalk, scale, pixel
                                        stream, conditioned tap
-``crosstalk_mult``            sclk     MULT18X18D with input and output
+``dsp_mult18``                sclk     MULT18X18D with input and output
                                        registers
 ``ebr_table``, ``ebr_sdp``    sclk     tables of PDPW16KD with output
                                        registers
@@ -26,7 +26,7 @@ Module                        Clock    Function
 ============================  =======  =========================================
 
 You instantiate ``sensor_phy``, ``sensor_datapath``, ``sensor_ctrl`` and
-``calib`` at the top level. ``sensor_phy`` and ``crosstalk_mult`` instantiate
+``calib`` at the top level. ``sensor_phy`` and ``dsp_mult18`` instantiate
 ECP5 cells, and so does ``ebr_sdp`` (PDPW16KD), because Yosys does not map
 a read register into the EBR output register. Yosys must read
 ``+/ecp5/cells_bb.v`` in the same ``read_slang`` command as the RTL

@@ -84,27 +84,26 @@ module calib #(
   assign cond_update = cond_valid_q && (cond_first_q ? enable : cond_run);
   assign raw_col     = raw_first_q ? '0 : col;
 
-  // squares for the moments
-  logic [23:0]      square0, square1;
-  logic [11:0]      sample0, sample1;
-  logic             moment_update;
-  logic [COL_W-1:0] moment_col;
+  // squares for the moments, two cycles in the DSP block
+  logic [35:0]      square0, square1;
+  logic [1:0][11:0] sample0, sample1;
+  logic [1:0]       moment_update;
+  logic [1:0][COL_W-1:0] moment_col;
+
+  dsp_mult18 square_mult0 (.clk(clk), .a({6'd0, raw_data_q[11:0]}), .b({6'd0, raw_data_q[11:0]}), .p(square0));
+  dsp_mult18 square_mult1 (.clk(clk), .a({6'd0, raw_data_q[23:12]}), .b({6'd0, raw_data_q[23:12]}), .p(square1));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      moment_update <= 1'b0;
+      moment_update <= '0;
       moment_col    <= '0;
       sample0       <= '0;
       sample1       <= '0;
-      square0       <= '0;
-      square1       <= '0;
     end else begin
-      moment_update <= raw_update;
-      moment_col    <= raw_col;
-      sample0       <= raw_data_q[11:0];
-      sample1       <= raw_data_q[23:12];
-      square0       <= raw_data_q[11:0] * raw_data_q[11:0];
-      square1       <= raw_data_q[23:12] * raw_data_q[23:12];
+      moment_update <= {moment_update[0], raw_update};
+      moment_col    <= {moment_col[0], raw_col};
+      sample0       <= {sample0[0], raw_data_q[11:0]};
+      sample1       <= {sample1[0], raw_data_q[23:12]};
     end
   end
 
@@ -147,7 +146,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(36), .FORWARD(1'b0)) sum0 (
     .clk (clk), .rst (rst),
-    .update_valid (moment_update), .update_addr (moment_col), .update_add (36'(sample0)),
+    .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (36'(sample0[1])),
     .clear (clear_req), .clearing (clearing[3]),
     .read_req (read_req[3]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[3]),
     .read_ack (read_ack[3]), .read_data (read_data[3][35:0])
@@ -155,7 +154,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(36), .FORWARD(1'b0)) sum1 (
     .clk (clk), .rst (rst),
-    .update_valid (moment_update), .update_addr (moment_col), .update_add (36'(sample1)),
+    .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (36'(sample1[1])),
     .clear (clear_req), .clearing (clearing[4]),
     .read_req (read_req[4]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[4]),
     .read_ack (read_ack[4]), .read_data (read_data[4][35:0])
@@ -163,7 +162,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(48), .FORWARD(1'b0)) squares0 (
     .clk (clk), .rst (rst),
-    .update_valid (moment_update), .update_addr (moment_col), .update_add (48'(square0)),
+    .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (48'(square0)),
     .clear (clear_req), .clearing (clearing[5]),
     .read_req (read_req[5]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[5]),
     .read_ack (read_ack[5]), .read_data (read_data[5])
@@ -171,7 +170,7 @@ module calib #(
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(48), .FORWARD(1'b0)) squares1 (
     .clk (clk), .rst (rst),
-    .update_valid (moment_update), .update_addr (moment_col), .update_add (48'(square1)),
+    .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (48'(square1)),
     .clear (clear_req), .clearing (clearing[6]),
     .read_req (read_req[6]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[6]),
     .read_ack (read_ack[6]), .read_data (read_data[6])

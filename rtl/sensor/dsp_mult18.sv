@@ -1,5 +1,5 @@
 // Registered 18x18 signed multiplier
-module crosstalk_mult (
+module dsp_mult18 (
   input  logic               clk,
   input  logic signed [17:0] a,
   input  logic signed [17:0] b,
