@@ -130,9 +130,10 @@ Traceback
 
 The traceback walks the survivor bank of its group from frame 127 down to
 frame 0, interleaved over the 16 wells, one step per cycle. Each well's
-cursor is held in a small register file, starts from the final ``best`` that
-the compare-select left for the well, and is updated in the cycle after the
-survivor word is registered. A marked word commits INVALID and loads its
+cursor is held in distributed RAM and starts from the final ``best`` that the
+compare-select left for the well. It is read in the cycle after the survivor
+word is registered and written one cycle later, well inside the 16 cycles
+before the same well comes round again. A marked word commits INVALID and loads its
 restart state. The value 3 of a Dk.7 field is never written and is traced to
 B3.
 
@@ -144,8 +145,8 @@ each well (64 cycles). It then walks frames 0 to 95 in pairs of wells like
 the compare-select, with the state of each well in distributed RAM. Stage 2
 reads the committed state, sample and well state, stage 3 makes the pulse
 decisions of the detector chapter, stage 4 pushes a record and updates the
-baseline, and stages 5 to 8 form the gain estimate. The well state is written
-back in stage 8, 6 cycles after it is read. The end-of-block segment and the
+baseline, and stages 5 to 9 form the gain estimate and update. The well state
+is written back in stage 9, 7 cycles after it is read. The end-of-block segment and the
 fault rule are applied in the step of frame 95, the overrun closure in the
 step of frame 0.
 
@@ -181,12 +182,14 @@ to the traceback. This was measured in the testbench's rate case (every input
 word offered, every output taken). It gives 86.9 M well-steps per second at
 87.5 MHz, against the 65.5 M that one lane must make.
 
-From the acceptance of a group's first header word to its ``group_done`` about
-5,870 cycles pass (67 µs), that is the loader, three group periods less the
-overlap, and the write-back. The records of a group leave while the pulse
-former works on it, from about 4,200 cycles after its first header word.
+In the rate case about 5,870 cycles (67 µs) pass from the acceptance of the
+first group's first header word to its ``group_done``. The group spends about
+one group period each in the compare-select, the traceback and the pulse
+former, after the loading of its header and contexts. Its records leave while
+the pulse former works on it, from about 4,300 cycles after the first header
+word.
 
-The pulse former needs 64 + 1,536 + 8 + 66 cycles per group when records are
+The pulse former needs 64 + 1,536 + 9 + 66 cycles per group when records are
 sparse. The divider adds no time while records arrive less often than once per
 14 cycles on average, which the 16-entry queue smooths. A group with more
 records than that makes the pulse former, and then the lane, slower.

@@ -20,4 +20,6 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
 
 echo "result:"
 grep -E "Max frequency for clock|DP16KD:|MULT18X18D:|TRELLIS_COMB:|TRELLIS_FF:" "$out/pnr.log" | tail -5
-grep -q "Max frequency for clock 'clk'" "$out/pnr.log" || { echo "no timing result in $out/pnr.log"; exit 1; }
+fmax=$(grep "Max frequency for clock 'clk'" "$out/pnr.log" | tail -n 1)
+[ -n "$fmax" ] || { echo "no timing result in $out/pnr.log"; exit 1; }
+case "$fmax" in *PASS*) echo "timing met" ;; *) echo "timing not met"; exit 1 ;; esac

@@ -1,0 +1,71 @@
+# Detector lane out of context
+
+The lane (`det_lane` and the modules under `rtl/detector`) was placed and routed
+alone for the LFE5U-85F-8BG381 at 117 MHz, a third above the 87.5 MHz det clock.
+Each run used `flow/ooc_lane.sh`, which lints, synthesizes with
+`synth_ecp5 -top det_lane` after `read_slang`, and runs
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 117 --placer static`.
+The lane testbench (`tb/lane/run.sh`) passed after every change listed here.
+
+## Runs
+
+| Run | Change | LUT4 | FF | DP16KD | MULT18X18D | Fmax (MHz) | Critical path |
+|---|---|---|---|---|---|---|---|
+| 1 | first complete lane | 13,842 | 10,190 | 17 | 36 | 95.66 | sample RAM output (4.26 ns clock-to-output) through the sample select into the emission subtract |
+| 2 | output registers on the sample, commit and context RAMs | 13,868 | 10,326 | 17 | 36 | 112.64 | `in_ready` and `take_header` into the clock enable of the parameter copy (7.2 ns of routing) |
+| 3 | parameter copy one cycle after H1, traceback multiply by seven replaced by a table | 13,984 | 10,329 | 17 | 35 | 117.84 | emission clamp: 36-bit compare, add and compare in series |
+| 4 | emission bounded with OR trees | 13,720 | 10,329 | 17 | 35 | 110.12 | pulse decisions: state decode, chain test and saturating sum in series (6.2 ns of routing) |
+| 5, seed 1 | decode and sums a stage earlier in the pulse former | 13,664 | | 17 | 35 | 110.08 | traceback cursor loop: RAM read, predecessor select and write in one cycle |
+| 5, seed 2 | same netlist | 13,664 | | 17 | 35 | 112.85 | gain update: subtract, shift, add and clamp into the well-state RAM |
+| 6, seed 1 | cursor and gain update over two cycles each | 13,606 | 10,583 | 17 | 35 | 118.84 | group counters into the compare-select start and the frame counter enable |
+| 6, seed 2 | same netlist | 13,606 | 10,583 | 17 | 35 | 122.46 | ``ctx_ready`` into the write-back word select |
+
+LUT4 is nextpnr's `TRELLIS_COMB` count, which includes carry cells and the
+read side of distributed RAM.
+
+## Causes and fixes
+
+The first run was limited by the block RAM itself. Without an output register
+the DP16KD delivers its data 4.26 ns after the clock, which left too little
+for the select and the 18-bit subtract of the emission. The sample, commit and
+context RAMs now have a register behind them, and their consumers take the
+data one stage later. The compare-select loop still closes with 8 of its 16
+cycles to spare.
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_sample_ram.mem.0.0.DOB1
+Info: Max frequency for clock 'clk': 95.66 MHz (FAIL at 117.00 MHz)
+```
+
+The second run showed the input handshake driving the enable of about 1,100
+parameter copy registers. The copy now happens one cycle after H1 from a
+single register, so the enable has a full cycle to spread. The same run
+showed that Yosys had put the multiply by seven of the traceback's B0
+predecessor into a MULT18X18D, which is now a table.
+
+Run 3 met 117 MHz with 0.06 ns to spare. Its worst path was the emission
+clamp, which is now an 11-bit bound made of OR trees followed by one 12-bit
+add. Run 4 then failed on the pulse former's decision stage, which placement
+had spread over 23 columns. The decode, the chain test and the saturating sums
+moved a stage earlier.
+
+Run 5 was placed with seeds 1 and 2. Each seed failed on a different per-well
+loop, the traceback cursor and the gain update. Both recur only every 16
+cycles, so each now registers its midpoint and writes its RAM a cycle later.
+Run 6 meets 117 MHz on both seeds. The worst paths left are control paths from
+the group counters and the output handshakes, with 0.13 ns of slack on seed 1.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 118.84 MHz (PASS at 117.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 122.46 MHz (PASS at 117.00 MHz)
+```
+
+The parameter banks are quasi-static, but no path relies on it. The lane
+copies a bank into its own registers one cycle after H1, so the timing above
+includes every path from `params0` and `params1`.
+
+## Not checked
+
+Runs 1 to 4 used seed 1 only, and seeds 3 and 4 were not run. The lane has
+not been placed with the rest of the image, where the compare-select must
+reach its survivor EBRs from the DSP columns.
