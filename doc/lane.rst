@@ -225,17 +225,18 @@ Resources
 ---------
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
-the lane uses the figures below. The run record of the lane gives the timing.
+the lane uses the figures below. It meets 117 MHz on placement seeds 1 and 2
+(118.8 and 122.5 MHz), and ``runs/lane-ooc.md`` gives the runs.
 
 ==============  ======  =====================================================
 Resource        Used    Notes
 ==============  ======  =====================================================
-LUT4            13,842  including carry and distributed RAM
-Flip-flops      10,190
+LUT4            13,606  including carry and distributed RAM
+Flip-flops      10,583
 DP16KD          17      sample 6, survivor 8, committed 2, context 1
-MULT18X18D      36      emission 30, class means 2, gain tracking 3, one
-                        more from the mean-selection mux
-Distributed RAM 342     metrics, class means, well states, record queue
+MULT18X18D      35      emission 30, class means 2, gain tracking 3
+Distributed RAM 342     metrics, class means, well states, record queue,
+                        cursors
 ==============  ======  =====================================================
 
 The lane takes more block RAM than the 12 that the architecture allots,
