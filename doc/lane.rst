@@ -176,9 +176,9 @@ the lane resumes at full rate when the outputs are taken again.
 Throughput and latency
 ----------------------
 
-In steady state a group takes 2,062 cycles: 2,048 well-steps, 12 cycles for
-the last step to leave the compare-select pipeline, and 2 cycles of handover
-to the traceback. This was measured in the testbench's rate case (every input
+In steady state a group takes 2,063 cycles: 2,048 well-steps, 12 cycles for
+the last step to leave the compare-select pipeline, and 3 cycles of handover,
+one of which registers the start decision. This was measured in the testbench's rate case (every input
 word offered, every output taken). It gives 86.9 M well-steps per second at
 87.5 MHz, against the 65.5 M that one lane must make.
 

@@ -311,8 +311,14 @@ module det_lane
   logic [1:0] acs_slot;
   logic       sample_ready, step_valid, step_last;
 
-  assign acs_start = !acs_active && acs_done == acs_started && loaded != acs_started
-                     && setup_ready && 3'(acs_started - tb_done) <= 3'd1;
+  // Decide the start a cycle ahead from registers only. The decision is masked
+  // in the cycle after a start, before acs_active and the counters follow.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      acs_start <= 1'b0;
+    else
+      acs_start <= !acs_start && !acs_active && acs_done == acs_started && loaded != acs_started
+                   && setup_ready && 3'(acs_started - tb_done) <= 3'd1;
   assign sample_ready = loaded != acs_started || sample_count > {1'b0, acs_frame, acs_pair};
   assign acs_read = acs_active && !acs_odd && sample_ready;
   assign step_valid = acs_read || acs_active && acs_odd;

@@ -139,6 +139,7 @@ module det_pulse
   logic                 issue_even;
   logic [PENDING_W-1:0] pending;
   logic [6:0]           word_count;
+  logic [5:0]           write_index;
   logic [LAST:1]        valid_pipe;
   logic                 credit;
 
@@ -268,9 +269,7 @@ module det_pulse
   logic [15:0]        sample2;
   well_t              read_state;
   logic [3:0]         read_well;
-  logic [5:0]         write_index;
 
-  assign write_index = 6'(word_count - 7'd2);
   assign read_well = (phase == WRITE) ? write_index[5:2] : tag[2].well;
   assign read_state = state_mem[read_well];
 
@@ -573,16 +572,19 @@ module det_pulse
       ctx_valid <= 1'b0;
       ctx_first <= 1'b0;
       word_count <= '0;
+      write_index <= 6'h3e;
       group_done <= 1'b0;
     end else begin
       group_done <= 1'b0;
       if (phase != WRITE) begin
         word_count <= '0;
+        write_index <= 6'h3e;
       end else if (!ctx_valid || ctx_ready) begin
         if (word_count < 7'd66) begin
           ctx_valid <= 1'b1;
           ctx_first <= word_count == 7'd0;
           word_count <= word_count + 7'd1;
+          write_index <= write_index + 6'd1;
         end else begin
           ctx_valid <= 1'b0;
           ctx_first <= 1'b0;
