@@ -206,8 +206,25 @@ module calib #(
     endcase
   end
 
-  logic        waiting;
-  logic [2:0]  waiting_sel;
+  // The tables drive their read data only in the cycle of their ack, so the
+  // answer is the OR of all of them, registered once before the bus.
+  logic        read_done;
+  logic [47:0] read_any, read_or;
+
+  always_comb begin
+    read_or = '0;
+    for (int t = 0; t < TABLES; t++) read_or = read_or | read_data[t];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_done <= 1'b0;
+      read_any  <= '0;
+    end else begin
+      read_done <= |read_ack;
+      read_any  <= read_or;
+    end
+  end
 
   always_comb begin
     read_req = '0;
@@ -216,13 +233,11 @@ module calib #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      enable      <= 1'b0;
-      clear_req   <= 1'b0;
-      waiting     <= 1'b0;
-      waiting_sel <= '0;
-      high_held   <= '0;
-      lb_ack      <= 1'b0;
-      lb_rdata    <= '0;
+      enable    <= 1'b0;
+      clear_req <= 1'b0;
+      high_held <= '0;
+      lb_ack    <= 1'b0;
+      lb_rdata  <= '0;
     end else begin
       lb_ack    <= 1'b0;
       clear_req <= 1'b0;
@@ -234,10 +249,7 @@ module calib #(
             enable    <= lb_wdata[0];
             clear_req <= lb_wdata[1];
           end
-        end else if (table_hit && !high_word) begin
-          waiting     <= 1'b1;
-          waiting_sel <= table_sel;
-        end else begin
+        end else if (!table_hit || high_word) begin
           lb_ack <= 1'b1;
           case (lb_addr)
             16'h0000: lb_rdata <= {31'd0, enable};
@@ -249,11 +261,10 @@ module calib #(
       end
 
       // return the low word and keep the high word for the next read
-      if (waiting && read_ack[waiting_sel]) begin
-        waiting   <= 1'b0;
+      if (read_done) begin
         lb_ack    <= 1'b1;
-        lb_rdata  <= read_data[waiting_sel][31:0];
-        high_held <= read_data[waiting_sel][47:32];
+        lb_rdata  <= read_any[31:0];
+        high_held <= read_any[47:32];
       end
     end
   end

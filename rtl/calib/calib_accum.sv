@@ -165,7 +165,7 @@ module calib_accum #(
       end
 
       read_ack <= stage_read[LATENCY];
-      if (stage_read[LATENCY]) read_data <= base;
+      read_data <= stage_read[LATENCY] ? base : '0;
     end
   end
 

@@ -63,13 +63,14 @@ module ebr_table #(
     end
 
   end else begin : g_two_steps
-    localparam int GROUPS = BANKS / 8;
+    // Groups of four keep the first step to one LUT level next to long routes.
+    localparam int GROUPS = BANKS / 4;
     logic [2:0][BANK_W-1:0]           bank_delay;
     logic [GROUPS-1:0][SLICES*36-1:0] group_data;
     always_ff @(posedge clk) begin
       bank_delay <= {bank_delay[1:0], read_addr[ADDR_W-1:9]};
-      for (int g = 0; g < GROUPS; g++) group_data[g] <= bank_data[g * 8 + int'(bank_delay[1][2:0])];
-      read_data <= WIDTH'(group_data[bank_delay[2][BANK_W-1:3]]);
+      for (int g = 0; g < GROUPS; g++) group_data[g] <= bank_data[g * 4 + int'(bank_delay[1][1:0])];
+      read_data <= WIDTH'(group_data[bank_delay[2][BANK_W-1:2]]);
     end
   end
 
