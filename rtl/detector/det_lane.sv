@@ -76,8 +76,7 @@ module det_lane
   logic [10:0] sample_count;
   logic [1:0] load_slot;
   logic       load_bank;
-
-  logic running;
+  logic       running;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -319,6 +318,7 @@ module det_lane
     else
       acs_start <= !acs_start && !acs_active && acs_done == acs_started && loaded != acs_started
                    && setup_ready && 3'(acs_started - tb_done) <= 3'd1;
+
   assign sample_ready = loaded != acs_started || sample_count > {1'b0, acs_frame, acs_pair};
   assign acs_read = acs_active && !acs_odd && sample_ready;
   assign step_valid = acs_read || acs_active && acs_odd;
