@@ -2,8 +2,9 @@ Sensor receive path
 ===================
 
 The sensor side turns the seven LVDS lanes of the sensor tile into the pixel
-stream of the corner turn. Four units run on the sensor clock (``sclk``,
-150 MHz) and two on the ctrl clock (50 MHz).
+stream of the corner turn. The units on the sensor clock (``sclk``, 150 MHz)
+receive, condition and count the frames, and those on the ctrl clock (50 MHz)
+watch the sensor clock and restart the sensor domain after a fault.
 
 ============================  =======  =========================================
 Module                        Clock    Function
@@ -44,8 +45,8 @@ no reset gives ``sclk_div`` (``sclk`` / 32, 4.6875 MHz) for the clock monitor.
 It starts counting again as soon as ``sclk`` returns, whatever the state of
 the resets.
 
-The LVDS ports are the true sides of their pairs and carry ``IO_TYPE=LVDS25``
-in the LPF. No buffer is instantiated for them. DELAYF is used in
+The LVDS ports are the true sides of their pairs and carry ``IO_TYPE=LVDS``
+(LVDS25) in ``constraints/pins.lpf``. No buffer is instantiated for them. DELAYF is used in
 ``USER_DEFINED`` mode with ``DEL_VALUE = 0``. ``LOADN`` low returns it to that
 value and each ``MOVE`` pulse with ``DIRECTION`` low adds one step. The loader
 holds ``DIRECTION`` low and keeps each ``MOVE`` pulse four cycles high and four
@@ -89,9 +90,9 @@ After a restart with ``restore_en`` high, the receiver loads the taps, takes
 the bit slips and word offsets from ``restore_slip`` and ``restore_word``, and
 searches the common slip on the sync lane. It steps the common slip after
 every slot whose sync word is not DATA and stops after two DATA words in a row.
-DATA (0x6B5) is the only code that differs from every rotation of itself and
-from every 12-bit window across two adjacent codes, so a match can only occur
-at the true word boundary. The restart of CLKDIVF shifts the gearbox of every
+No other rotation of DATA (0x6B5) and no 12-bit window across two adjacent
+codes equals DATA, so a match occurs only at the true word boundary. FS and
+LS cannot serve, because LS is FS rotated by one bit. The restart of CLKDIVF shifts the gearbox of every
 lane by the same amount, so the relative delays learned at training still
 hold.
 
@@ -116,7 +117,7 @@ readout order. The well word is channel 1 in bits 23:12 and channel 0 in bits
 On a sync fault the receiver sets ``sync_fault`` (cleared only by reset),
 sends ``raw_abort`` if a frame was open, drops ``aligned`` and searches the
 common slip again. The sequencer then restarts the sensor domain as described
-under Recovery. The sensor reset often arrives before the abort word has left
+under Clock monitor and recovery. The sensor reset often arrives before the abort word has left
 ``frame_cond``. The frame is then dropped by the reset of the sensor-to-sdram
 FIFO instead, so the corner turn sees either PIX_FRAME_ABORT or a FIFO reset.
 
@@ -213,8 +214,8 @@ Receive the frame up to PIX_FRAME_END       2,000 µs
 Total                                       about 4.75 ms (2.4 frames)
 ==========================================  ==============================
 
-A sync fault skips the first row, because the window restarts when the hold
-begins, which gives about 4.67 ms. The remaining 7.6 frames are left to the
+After a sync fault the first step does not apply, because the window restarts
+when the hold begins, which gives about 4.67 ms. The remaining 7.6 frames are left to the
 corner turn and the lanes.
 
 Settings and crossings
@@ -327,8 +328,7 @@ Port                   Dir   Width  Function
 ``rx_aligned``         in    1      from ``sensor_datapath``
 ``rx_learned_slip``    in    7x4    from ``sensor_datapath``
 ``rx_learned_word``    in    7x2    from ``sensor_datapath``
-``sensor_rst_req``     out   1      hold the sensor domain in reset; also
-                                    marks frames as missing
+``sensor_rst_req``     out   1      hold the sensor domain in reset
 ``eclk_stop``          out   1      to ``sensor_phy``
 ``cdiv_rst``           out   1      to ``sensor_phy``
 ``restore_en``,        out   \      to ``sensor_datapath``
@@ -336,6 +336,24 @@ Port                   Dir   Width  Function
 ``restore_word``,
 ``tap_value``,
 ``tap_load_toggle``
+``lb_*``               \     \      local register bus
+=====================  ====  =====  ==========================================
+
+calib
+~~~~~
+
+Parameter ``COLS`` (384). Every port is on ``clk`` (``sclk``), and ``rst`` is
+the synchronized sensor reset.
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ==========================================
+``raw_valid``,         in    \      raw tap of ``sensor_datapath``
+``raw_data``,
+``raw_first``
+``cond_valid``,        in    \      conditioned tap of ``sensor_datapath``
+``cond_data``,
+``cond_first``
 ``lb_*``               \     \      local register bus
 =====================  ====  =====  ==========================================
 
@@ -438,9 +456,9 @@ update is counted while it runs.
 Every table is a read-modify-write pipeline. The entry is read from EBRs with
 their output registers, the bank is selected, the increment is added, and the
 sum is written through a registered write port. This takes four cycles from
-address to sum in the raw histograms and five in the joint histogram, and
+address to sum in the raw histograms and six in the joint histogram, and
 the sum reaches the table on the second edge after it is formed. An update
-therefore reads its entry before the six updates ahead of it (seven in the
+therefore reads its entry before the six updates ahead of it (eight in the
 joint histogram) have been written. When one of those has the same entry,
 the update starts from that update's sum instead of the table data, the most
 recent one first. The farthest of them writes on the same edge on which the
@@ -501,4 +519,7 @@ then compares every bin and every moment with a reference count. It repeats
 the comparison after a clear.
 
 ``tb/sensor/run_ooc.sh datapath`` and ``tb/sensor/run_ooc.sh calib`` place
-and route each unit alone at 200 MHz.
+and route each unit alone at 200 MHz (``SEED`` selects the seed).
+``tb/sensor/run_phy_place.sh`` places ``sensor_phy`` on the sensor pins of
+``constraints/pins.lpf`` and fails unless all seven lanes land in IOLOGIC
+sites. The results are recorded in ``runs/sensor-ooc.md``.

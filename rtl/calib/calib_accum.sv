@@ -25,7 +25,7 @@ module calib_accum #(
 );
 
   localparam int DEPTH   = 1 << ADDR_W;
-  localparam int LATENCY = (ADDR_W <= 9) ? 3 : (ADDR_W <= 12) ? 4 : 5;
+  localparam int LATENCY = (ADDR_W <= 9) ? 3 : (ADDR_W <= 12) ? 4 : 6;
   localparam int AHEAD   = LATENCY + 2;
 
   // issue an update, or a waiting read when no update comes

@@ -1,7 +1,7 @@
 // Block RAM table with registered read
 //
 // Read data appear 2 cycles after the address up to 512 words, 3 cycles up to
-// 4,096 words and 4 cycles above. A write lands on the edge after the one on
+// 4,096 words and 5 cycles above. A write lands on the edge after the one on
 // which it is presented.
 module ebr_table #(
   parameter int ADDR_W = 12,
@@ -62,15 +62,20 @@ module ebr_table #(
       read_data  <= WIDTH'(bank_data[bank_delay[1]]);
     end
 
-  end else begin : g_two_steps
-    // Groups of four keep the first step to one LUT level next to long routes.
-    localparam int GROUPS = BANKS / 4;
-    logic [2:0][BANK_W-1:0]           bank_delay;
-    logic [GROUPS-1:0][SLICES*36-1:0] group_data;
+  end else begin : g_three_steps
+    // Pairs, then fours, then the rest, each registered, because the banks of
+    // a large table spread over the die and a wider first step needs a long
+    // route between its two LUT levels.
+    localparam int PAIRS = BANKS / 2;
+    localparam int QUADS = BANKS / 8;
+    logic [3:0][BANK_W-1:0]          bank_delay;
+    logic [PAIRS-1:0][SLICES*36-1:0] pair_data;
+    logic [QUADS-1:0][SLICES*36-1:0] quad_data;
     always_ff @(posedge clk) begin
-      bank_delay <= {bank_delay[1:0], read_addr[ADDR_W-1:9]};
-      for (int g = 0; g < GROUPS; g++) group_data[g] <= bank_data[g * 4 + int'(bank_delay[1][1:0])];
-      read_data <= WIDTH'(group_data[bank_delay[2][BANK_W-1:2]]);
+      bank_delay <= {bank_delay[2:0], read_addr[ADDR_W-1:9]};
+      for (int p = 0; p < PAIRS; p++) pair_data[p] <= bank_data[p * 2 + int'(bank_delay[1][0])];
+      for (int q = 0; q < QUADS; q++) quad_data[q] <= pair_data[q * 4 + int'(bank_delay[2][2:1])];
+      read_data <= WIDTH'(quad_data[bank_delay[3][BANK_W-1:3]]);
     end
   end
 
