@@ -1,5 +1,5 @@
 #!/bin/bash
-# Out-of-context timing of the sensor-clock units at 200 MHz
+# Out-of-context timing of the sensor units
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 unit=${1:-datapath}
@@ -7,6 +7,7 @@ seed=${SEED:-1}
 out=build/sensor/ooc-$unit-s$seed
 mkdir -p "$out"
 
+freq=200
 case "$unit" in
   datapath)
     top=sensor_datapath
@@ -14,6 +15,10 @@ case "$unit" in
   calib)
     top=calib
     files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/dsp_mult18.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
+  ctrl)
+    top=sensor_ctrl
+    freq=67
+    files="rtl/sensor/sensor_ctrl.sv rtl/sensor/clock_monitor.sv rtl/sensor/sensor_recovery.sv" ;;
   *)
     echo "unknown unit $unit"; exit 1 ;;
 esac
@@ -21,11 +26,11 @@ esac
 echo "== synthesis of $top"
 yosys -q -l "$out/synth.log" -p "read_slang $files --top $top; synth_ecp5 -top $top -json $out/$top.json; stat"
 
-echo "== place and route of $top at 200 MHz, seed $seed"
+echo "== place and route of $top at $freq MHz, seed $seed"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" \
-  --json "$out/$top.json" --freq 200 --report "$out/report.json" \
+  --json "$out/$top.json" --freq "$freq" --report "$out/report.json" \
   --log "$out/pnr.log" --quiet || true
 
 grep -q "Max frequency for clock" "$out/pnr.log" || { echo "no timing result"; exit 1; }
 grep "Max frequency for clock" "$out/pnr.log" | tail -1
-grep -q "PASS at 200.00 MHz" "$out/pnr.log"
+grep -q "PASS at $freq.00 MHz" "$out/pnr.log"
