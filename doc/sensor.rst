@@ -497,7 +497,8 @@ Case                       Check
 =========================  ===================================================
 training                   lanes skewed by 0.2 to 28.9 bits align to one bit,
                            and the alignment is saved for restore
-offset table               a written entry reads back
+offset table               a written entry reads back, and a read in mid-line
+                           is answered within the line
 frames                     four frames bit-exact
 settings                   a change in mid-frame applies from the next frame
 sync fault                 bad code in mid-frame: frame dropped, fault counted,

@@ -424,7 +424,18 @@ module tb_sensor;
     check(value == {4'd0, 12'(offset1[77]), 4'd0, 12'(offset0[77])} && latency == 3,
           "offset table reads back");
 
-    // several frames
+    // several frames, with a table read in mid-frame
+    fork
+      begin
+        int table_latency;
+        logic [31:0] table_value;
+        repeat (60 * 12) @(sensor_clk);
+        cond_access(1'b0, 16'h0400 + 16'd5, '0, table_value, table_latency);
+        $display("  table read in mid-frame answered after %0d cycles", table_latency);
+        check(table_value == {4'd0, 12'(offset1[5]), 4'd0, 12'(offset0[5])} && table_latency < 3 * (LINE_SLOTS + 3),
+              "offset table read waits for the line gap only");
+      end
+    join_none
     for (int f = 0; f < 4; f++) send_frame(f);
     tx.send_idle(50);
     check(received.exists(0) && received.exists(1) && received.exists(2) && received.exists(3)
