@@ -59,25 +59,25 @@ module frame_cond #(
   localparam logic [1:0] TAG_END     = 2'd2;
   localparam logic [1:0] TAG_ABORT   = 2'd3;
 
-  typedef struct packed {
-    logic              valid;
-    logic              first;
-    logic              last;
-    logic              open;
-    logic              cut;
-    logic [WELL_W-1:0] well;
-  } beat_t;
+  // marks carried along the pipeline beside the data
+  logic [STAGES-1:0]             beat_valid, beat_first, beat_last, beat_open, beat_cut;
+  logic [STAGES-1:0][WELL_W-1:0] beat_well;
 
-  beat_t beat [STAGES];
-
-  // beat pipeline
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int s = 0; s < STAGES; s++) beat[s] <= '0;
+      beat_valid <= '0;
+      beat_first <= '0;
+      beat_last  <= '0;
+      beat_open  <= '0;
+      beat_cut   <= '0;
+      beat_well  <= '0;
     end else begin
-      beat[0] <= '{valid: raw_valid, first: raw_first, last: raw_last,
-                   open: raw_open, cut: raw_abort, well: raw_well};
-      for (int s = 1; s < STAGES; s++) beat[s] <= beat[s-1];
+      beat_valid <= {beat_valid[STAGES-2:0], raw_valid};
+      beat_first <= {beat_first[STAGES-2:0], raw_first};
+      beat_last  <= {beat_last[STAGES-2:0], raw_last};
+      beat_open  <= {beat_open[STAGES-2:0], raw_open};
+      beat_cut   <= {beat_cut[STAGES-2:0], raw_abort};
+      beat_well  <= {beat_well[STAGES-2:0], raw_well};
     end
   end
 
@@ -162,14 +162,14 @@ module frame_cond #(
         next_shift <= scale_shift;
         next_half  <= (scale_shift == 5'd0) ? 32'd0 : 32'd1 << (scale_shift - 5'd1);
       end
-      if (beat[1].open) begin
+      if (beat_open[1]) begin
         gain00 <= next_k00;
         gain01 <= next_k01;
         gain10 <= next_k10;
         gain11 <= next_k11;
       end
-      if (beat[4].open) round_half  <= next_half;
-      if (beat[5].open) final_shift <= next_shift;
+      if (beat_open[4]) round_half  <= next_half;
+      if (beat_open[5]) final_shift <= next_shift;
     end
   end
 
@@ -208,10 +208,10 @@ module frame_cond #(
   end
 
   // conditioned tap
-  assign cond_valid = beat[LAST].valid;
+  assign cond_valid = beat_valid[LAST];
   assign cond_data  = {out1, out0};
-  assign cond_well  = beat[LAST].well;
-  assign cond_first = beat[LAST].first;
+  assign cond_well  = beat_well[LAST];
+  assign cond_first = beat_first[LAST];
 
   // pair wells and send
   typedef enum logic [1:0] {
@@ -253,13 +253,13 @@ module frame_cond #(
     if (end_pending) begin
       have_word = 1'b1;
       tag       = TAG_END;
-    end else if (beat[LAST].open) begin
+    end else if (beat_open[LAST]) begin
       have_word = 1'b1;
       tag       = TAG_START;
-    end else if (beat[LAST].cut) begin
+    end else if (beat_cut[LAST]) begin
       have_word = 1'b1;
       tag       = TAG_ABORT;
-    end else if (beat[LAST].valid && beat[LAST].well[0]) begin
+    end else if (beat_valid[LAST] && beat_well[LAST][0]) begin
       have_word = 1'b1;
       payload   = {out1, out0, even_sample};
     end
@@ -290,8 +290,8 @@ module frame_cond #(
       end_pending <= 1'b0;
       if (lost) overflow_count <= overflow_count + 1'b1;
 
-      if (beat[LAST].valid && !beat[LAST].well[0]) even_sample <= {out1, out0};
-      if (beat[LAST].valid && beat[LAST].well[0] && !end_pending) end_pending <= beat[LAST].last;
+      if (beat_valid[LAST] && !beat_well[LAST][0]) even_sample <= {out1, out0};
+      if (beat_valid[LAST] && beat_well[LAST][0] && !end_pending) end_pending <= beat_last[LAST];
 
       // track the frame
       if (skip_frame) begin

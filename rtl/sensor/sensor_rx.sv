@@ -154,12 +154,13 @@ module sensor_rx #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic                   code_data, code_fs, code_ls, code_idle;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [4:0] total;
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [4:0] total;
+    assign total = {1'b0, slip[l]} + {1'b0, common_slip};
+
+    always_ff @(posedge clk) begin
       history[l] <= {history[l][19:0], rx_bits[l]};
 
-      total = {1'b0, slip[l]} + {1'b0, common_slip};
       if (total >= 5'd12) begin
         select[l] <= 4'(total - 5'd12);
         depth[l]  <= {1'b0, word_offset[l]} + 3'd1;
@@ -172,7 +173,9 @@ module sensor_rx #(
       if (tick[1]) word_delay[l] <= {word_delay[l][3:0], extracted[l]};
       if (tick[2]) lane_word[l] <= word_delay[l][depth[l]];
     end
+  end
 
+  always_ff @(posedge clk) begin
     // decode the sync code a cycle ahead of the frame sequencer
     if (tick[2]) begin
       code_data <= word_delay[SYNC][depth[SYNC]] == CODE_DATA;
