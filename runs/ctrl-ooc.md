@@ -37,40 +37,43 @@ the same results as before.
 
 | Unit | Clock | Target (MHz) | Before (MHz) | After (MHz) |
 |---|---|---|---|---|
-| fifo 34 x 512 | wr_clk | 200 | 209.95 | 290.28 |
-| fifo 34 x 512 | rd_clk | 200 | 153.37 | 223.02 |
-| fifo 32 x 16 | wr_clk | 200 | 259.20 | 312.70 |
-| fifo 32 x 16 | rd_clk | 200 | 207.00 | 292.57 |
-| ctrl_core | clk (ctrl) | 67 | | 126.15 |
-| ctrl_core | det_clk | 117 | | 202.80 |
-| ctrl_core | eth_clk | 167 | | 239.23 |
-| ctrl_core | sensor_clk | 200 | | 328.62 |
-| ctrl_core | lb_clk[0..9] | 200 | | 275.03 (slowest, window 9) |
+| fifo 34 x 512 | wr_clk | 200 | 209.95 | 265.39 |
+| fifo 34 x 512 | rd_clk | 200 | 153.37 | 239.01 |
+| fifo 32 x 16 | wr_clk | 200 | 259.20 | 292.31 |
+| fifo 32 x 16 | rd_clk | 200 | 207.00 | 256.15 |
+| ctrl_core | clk (ctrl) | 67 | | 120.26 |
+| ctrl_core | det_clk | 117 | | 169.41 |
+| ctrl_core | eth_clk | 167 | | 295.68 |
+| ctrl_core | sensor_clk | 200 | | 376.79 |
+| ctrl_core | lb_clk[0..9] | 200 | | 281.45 (slowest, window 7) |
 
 ```
-ok: ctrl_core clk 126.15 MHz against 67 MHz
-ok: fifo_34x512 rd_clk 223.02 MHz against 200 MHz
+ok: ctrl_core clk 120.26 MHz against 67 MHz
+ok: fifo_34x512 rd_clk 239.01 MHz against 200 MHz
 19 passed, 0 failed
 ```
 
 | Unit | LUT4 | Flip-flops | Block RAM | Distributed RAM |
 |---|---|---|---|---|
-| ctrl_core | 1,705 | 5,580 | 0 | 0 |
-| fifo 34 x 512 | 102 | 134 | 1 DP16KD | 0 |
-| fifo 32 x 16 | 64 | 111 | 0 | 8 DPR16X4 |
+| ctrl_core | 1,745 | 5,580 | 0 | 0 |
+| fifo 34 x 512 | 130 | 134 | 1 DP16KD | 0 |
+| fifo 32 x 16 | 68 | 111 | 0 | 8 DPR16X4 |
 
 Most flip-flops of `ctrl_core` are the detector parameter set, three times
 931 bits (shadow and two banks).
 
 The cross-domain paths that nextpnr reports are the held words of the
-crossings and the inputs of the first synchronizer stages, from 0.94 to
-3.87 ns routed. The longest are the answer words of the window ports through
+crossings and the inputs of the first synchronizer stages, from 0.86 to
+3.97 ns routed. The longest are the answer words of the window ports through
 the answer multiplexer of `regbus`, and each answer word is stable for at
 least two ctrl cycles (40 ns) before `regbus` registers it. nextpnr does not
 time these paths against a requirement, so they are listed here as measured.
 
 ## Not checked
 
-Only seed 1 was run. The ctrl clock path of `ctrl_core` after routing was not
+Only seed 1 was run. The run before the last, with the same FIFO and an
+earlier arrangement of the register file and bus, gave 126.15 MHz on the ctrl
+clock and 223.02 MHz on the FIFO read clock, so results move by about 7%
+between runs. The ctrl clock path of `ctrl_core` after routing was not
 inspected. The units have not been timed inside the full design, where the
 window ports sit next to their units and the margin will be smaller.
