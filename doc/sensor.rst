@@ -292,7 +292,7 @@ Port                   Dir   Width  Function
 ``scale_shift``        in    5      ``sh``
 ``learned_slip``       out   7x4    bit slip in use
 ``learned_word``       out   7x2    word offset in use
-``lane_locked``        out   7      lane sees TRAIN at its slip
+``lane_locked``        out   7      lane sees TRAIN at its slip (training only)
 ``trained``            out   1      slips and offsets valid
 ``aligned``            out   1      word boundary found
 ``rx_state``           out   3      receiver state

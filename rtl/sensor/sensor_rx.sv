@@ -204,6 +204,7 @@ module sensor_rx #(
   // Decide the slip steps a cycle before they are taken, because the state
   // decode and the word compares together do not fit in one cycle.
   logic             go_restore, go_train;
+  logic             train_judge, train_on;
   logic [LANES-1:0] step_slip;
   logic             step_common;
 
@@ -214,9 +215,32 @@ module sensor_rx #(
         step_slip[l] <= state == ST_TRAIN && !judge_skip && extracted[l] != CODE_TRAIN;
       end
       is_data     <= extracted[SYNC] == CODE_DATA;
+      train_judge <= state == ST_TRAIN && !judge_skip;
+      train_on    <= state == ST_TRAIN;
       step_common <= state == ST_HUNT && !judge_skip && extracted[SYNC] != CODE_DATA;
       go_restore  <= state == ST_TAPS && !tap_busy && restore_en;
       go_train    <= state == ST_TAPS && !tap_busy && !restore_en;
+    end
+  end
+
+  // lock counts, kept only while training
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      match_count <= '0;
+      lane_locked <= '0;
+    end else if (tick[2]) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!train_on) begin
+          match_count[l] <= '0;
+          lane_locked[l] <= 1'b0;
+        end else if (train_judge && is_train[l]) begin
+          if (match_count[l] != 5'(LOCK_SLOTS)) match_count[l] <= match_count[l] + 5'd1;
+          else lane_locked[l] <= 1'b1;
+        end else if (train_judge) begin
+          match_count[l] <= '0;
+          lane_locked[l] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -271,8 +295,6 @@ module sensor_rx #(
     if (rst) begin
       state         <= ST_TAPS;
       word_offset   <= '0;
-      match_count   <= '0;
-      lane_locked   <= '0;
       lane_ended    <= '0;
       lane_end_slot <= '0;
       end_slot      <= '0;
@@ -312,16 +334,7 @@ module sensor_rx #(
           if (tick[2] && judge_skip) begin
             judge_skip <= 1'b0;
           end else if (tick[2]) begin
-            for (int l = 0; l < LANES; l++) begin
-              if (is_train[l]) begin
-                if (match_count[l] != 5'(LOCK_SLOTS)) match_count[l] <= match_count[l] + 5'd1;
-                else lane_locked[l] <= 1'b1;
-              end else begin
-                match_count[l] <= '0;
-                lane_locked[l] <= 1'b0;
-                judge_skip     <= 1'b1;
-              end
-            end
+            if (|step_slip) judge_skip <= 1'b1;
             if (&lane_locked) begin
               state      <= ST_WORD;
               lane_ended <= '0;
@@ -344,9 +357,7 @@ module sensor_rx #(
             if (|{lane_ended, new_end}) end_slot <= end_slot + 3'd1;
             if (&lane_ended) begin
               if (last_end > 3'd3) begin
-                state       <= ST_TRAIN;
-                match_count <= '0;
-                lane_locked <= '0;
+                state <= ST_TRAIN;
               end else begin
                 for (int l = 0; l < LANES; l++)
                   word_offset[l] <= 2'(last_end - lane_end_slot[l]);
@@ -354,9 +365,7 @@ module sensor_rx #(
                 settle_count <= '0;
               end
             end else if (end_slot == 3'd7) begin
-              state       <= ST_TRAIN;
-              match_count <= '0;
-              lane_locked <= '0;
+              state <= ST_TRAIN;
             end
           end
         end
