@@ -171,11 +171,18 @@ and drops the few hierarchical references of the fault cases, and runs the
 frame period of 400 slots, so it decodes one block and its end-of-run block.
 
 The netlist cells are simulated with the Yosys ECP5 cell library
-(``cells_sim.v``) for LUTs, flip-flops, carry chains, distributed RAM and
-DP16KD, and with the project's models for PDPW16KD, the PLL, the DDR cells and
-the LVDS input path. Synthesis infers combinational MULT18X18D cells in
-calibration that the sensor model does not cover, so the netlist build uses
-``tb/top/ecp5_mult_sim.sv``, which bypasses or registers each stage on CLK0.
+(``cells_sim.v``) for LUTs, flip-flops, carry chains and distributed RAM, and
+with the project's models for PDPW16KD, the PLL, the DDR cells and the LVDS
+input path. Two cells need models of the bench's own:
+
+* DP16KD, because the library declares it without a body.
+  ``tb/top/ecp5_dp16kd_sim.sv`` models equal port widths of 1 to 36 bits, the
+  byte enables in the low address bits, the three write modes and the output
+  register. At 36 bits it writes on port A and reads on port B, as the Yosys
+  block RAM mapping uses it.
+* MULT18X18D, because synthesis infers multipliers with unregistered stages
+  that the sensor model does not cover. ``tb/top/ecp5_mult_sim.sv`` bypasses
+  or registers each stage on CLK0.
 ``tb/top/trim_params.py`` removes the parameters that a model does not
 declare (``INITVAL_*`` and the like) from the netlist copy.
 
@@ -192,9 +199,25 @@ register and releases the PHY reset over SPI in that window, so the register
 port drives its data pin. A data bus (``sdram_*_dq``, ``phy_mdio``) may float
 (Z) but never be X. Every other output must be 0 or 1 throughout.
 
-Both scripts read ``rtl/sensor/...`` and the rest through the same file list
-as the Verilator bench. Slang needs ``--allow-use-before-declare`` for
-``sensor_port``, which reads ``rx_data_seen`` above its declaration.
+Both scripts read the primitives as the full synthesis does and take their
+sources from ``tb/top/sources.sh``, like the Verilator bench. That script
+prints ``flow/rtl.f`` with the corner turn added, or the file list named by
+``TOP_RTL_LIST`` when you try a changed design.
+
+Planted faults
+--------------
+
+A check that never fails proves nothing, so each was seen to fail once on a
+planted fault:
+
+=====================================  ====================================
+Plant                                  Result
+=====================================  ====================================
+trace capture swaps the two channels   ``FAIL trace: 2560 samples`` and no
+of the raw sample (one line in a copy  trace frame matches a frame sent
+of ``trace_capture.sv``, given with
+``--rtl``)
+=====================================  ====================================
 
 What it does not check
 ----------------------

@@ -76,7 +76,7 @@ def build(name, defines, extra_rtl):
 
 
 def parse_received(path):
-    out = {"period_ps": None, "frames": {}, "records": [], "status": [], "end": None, "marks": []}
+    out = {"period_ps": None, "frames": {}, "records": [], "status": [], "end": None, "marks": [], "trace": []}
     for line in path.read_text().splitlines():
         parts = line.split()
         if not parts:
@@ -92,6 +92,8 @@ def parse_received(path):
         elif kind == "S":
             out["status"].append({"block": int(parts[1]), "time": int(parts[2]), "items": int(parts[3]),
                                   "flags": int(parts[4], 16), "words": [int(w, 16) for w in parts[5:]]})
+        elif kind == "T":
+            out["trace"].append({"frame": int(parts[1]), "stimulus": int(parts[2]), "time": int(parts[3])})
         elif kind == "M":
             out["marks"].append(parts[1:])
         elif kind == "E":
@@ -249,11 +251,23 @@ def restarts_from(run):
 def case_check(check, tally, run, committed, spec, name):
     kind = check["kind"]
     if kind == "resume":
+        # the sensor side: the first frame after the fault that came back in a trace datagram
         fault = check["frame"]
-        good = [n for n, index in enumerate(committed) if index is not None and n > fault]
-        first = good[0] if good else None
-        tally.check(first is not None and first <= fault + 1 + check.get("within", 10),
-                    f"{name}: calling resumed at frame {first} after the fault at frame {fault}")
+        limit = fault + 1 + check.get("within", 10)
+        seen = sorted(entry["stimulus"] for entry in run["trace"] if entry["stimulus"] > fault)
+        first = seen[0] if seen else None
+        tally.check(first is not None and first <= limit,
+                    f"{name}: trace datagrams resumed with frame {first} after the fault at frame {fault}, "
+                    f"limit {limit}")
+
+        # the image: the first frame after the fault that it committed, from its status
+        if run.get("committed_from_status"):
+            good = [n for n, index in enumerate(committed) if index is not None and n > fault]
+            first = good[0] if good else None
+            tally.check(first is not None and first <= limit,
+                        f"{name}: image committed frame {first} first after the fault at frame {fault}")
+        else:
+            tally.check(False, f"{name}: no frame map in the status datagrams to check calling against")
     else:
         tally.check(False, f"{name}: unknown check {kind}")
 

@@ -3,15 +3,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-files=$(cat flow/rtl.f)
-
-# add the SDRAM pin register while the file list lacks it
-if ! grep -q sdram_bit_reg flow/rtl.f && [ -f rtl/sdram/sdram_bit_reg.sv ]; then
-  files="rtl/sdram/sdram_bit_reg.sv $files"
-fi
+# TOP_RTL_LIST names another file list, for a trial of a changed design
+list=${TOP_RTL_LIST:-flow/rtl.f}
+files=$(cat "$list")
+for file in $files; do
+  if [ ! -f "$file" ]; then
+    echo "sources.sh: $list names $file, which does not exist" >&2
+    exit 1
+  fi
+done
 
 # take the corner turn from its folder, or the bench's stub until it lands
-if ! grep -q cornerturn flow/rtl.f; then
+if ! grep -q cornerturn "$list"; then
   engine=$(ls rtl/cornerturn/*.sv 2>/dev/null || true)
   if [ -n "$engine" ]; then
     files="$files $engine"

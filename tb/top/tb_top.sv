@@ -315,7 +315,7 @@ module tb_top
   // Trace selection and the frames it saw
   localparam int TRACE_WELLS = 8;
   int trace_list [TRACE_WELLS] = '{0, 5, 31, 32, 100, 191, 192, 383};
-  int trace_frame_base = -1;
+  int trace_frame_base = 0;
 
   function automatic logic [31:0] payload_word(input int at);
     return {host.payload_bytes[at], host.payload_bytes[at + 1], host.payload_bytes[at + 2],
@@ -399,37 +399,43 @@ module tb_top
   endtask
 
   // Compare a trace datagram with the raw frame it came from. Trace capture
-  // counts frames from its own reset, so the first frame fixes the offset.
+  // counts frames from its own reset, so a sensor reset starts its numbering
+  // again and the offset is found anew from the samples.
+  function automatic bit trace_matches(input int index, input int items);
+    if (index < 0 || index >= frames_sent) return 1'b0;
+    for (int i = 0; i < items; i++)
+      if ({host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]}
+          != raw[index * WELLS + trace_list[i]]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_trace(input logic [31:0] frame, input logic [15:0] items, input logic [7:0] part,
                              input int size);
-    int index;
+    int previous;
     if (size != 16 + 3 * items || part != 0 || items != TRACE_WELLS) begin
       trace_errors++;
       $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
                size, items, part);
       return;
     end
-    if (trace_frame_base < 0)
-      for (int candidate = 0; candidate < frames_sent && trace_frame_base < 0; candidate++) begin
-        bit same;
-        same = 1'b1;
-        for (int i = 0; i < items; i++)
-          if ({host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]}
-              != raw[candidate * WELLS + trace_list[i]]) same = 1'b0;
-        if (same) trace_frame_base = candidate - int'(frame);
-      end
-    index = int'(frame) + trace_frame_base;
-    for (int i = 0; i < items; i++) begin
-      logic [23:0] sample;
-      sample = {host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]};
-      trace_samples++;
-      if (index < 0 || index >= frames_total || sample != raw[index * WELLS + trace_list[i]]) begin
-        trace_errors++;
-        if (trace_errors < 10)
-          $display("[%0d ns] trace frame %0d (stimulus %0d) well %0d: %06h", now_ns(), frame, index,
-                   trace_list[i], sample);
-      end
+    trace_samples += items;
+    if (trace_matches(int'(frame) + trace_frame_base, items)) begin
+      $fdisplay(log_fd, "T %0d %0d %0d", frame, int'(frame) + trace_frame_base, $time);
+      return;
     end
+    previous = trace_frame_base;
+    for (int candidate = frames_sent; candidate >= 0; candidate--)
+      if (trace_matches(candidate, items)) begin
+        trace_frame_base = candidate - int'(frame);
+        if (previous != trace_frame_base)
+          $display("[%0d ns] trace frame %0d is stimulus frame %0d", now_ns(), frame, candidate);
+        $fdisplay(log_fd, "T %0d %0d %0d", frame, candidate, $time);
+        return;
+      end
+    trace_errors++;
+    if (trace_errors < 10)
+      $display("[%0d ns] trace frame %0d matches no frame sent, first sample %06h", now_ns(), frame,
+               {host.payload_bytes[16], host.payload_bytes[17], host.payload_bytes[18]});
   endtask
 
   initial begin
@@ -508,7 +514,50 @@ module tb_top
     reg_write(A_TRACE | 16'h0400, TRACE_WELLS);
   endtask
 
+  // Count trace words on both sides of their crossing
+`ifndef NETLIST
+  int trace_words_in = 0, trace_words_out = 0, trace_firsts_in = 0, trace_firsts_out = 0;
+  always @(posedge dut.sclk) if (dut.trace_valid && dut.trace_ready) begin
+    trace_words_in++;
+    if (dut.trace_first) trace_firsts_in++;
+  end
+  always @(posedge dut.clk_eth) if (dut.eth_trace_valid && dut.eth_trace_ready) begin
+    trace_words_out++;
+    if (dut.eth_trace_word[33]) trace_firsts_out++;
+  end
+`endif
+
+  // Print the sensor counters, so that a lost frame can be traced to its cause
+  task automatic sensor_report();
+    logic [31:0] status, clock_faults, sync_faults, releases, started, ended, aborts, overflows, skipped;
+    logic [31:0] trace_seen, trace_skipped, trace_cut, trace_length;
+    reg_read(A_SENSOR_CTRL | 16'h0001, status);
+    reg_read(A_SENSOR_CTRL | 16'h0002, clock_faults);
+    reg_read(A_SENSOR_CTRL | 16'h0003, sync_faults);
+    reg_read(A_SENSOR_CTRL | 16'h0004, releases);
+    reg_read(A_COND | 16'h0000, started);
+    reg_read(A_COND | 16'h0001, ended);
+    reg_read(A_COND | 16'h0002, aborts);
+    reg_read(A_COND | 16'h0003, skipped);
+    reg_read(A_COND | 16'h0004, overflows);
+    reg_read(A_TRACE | 16'h0401, trace_seen);
+    reg_read(A_TRACE | 16'h0402, trace_skipped);
+    reg_read(A_TRACE | 16'h0403, trace_cut);
+    reg_read(A_TRACE | 16'h0400, trace_length);
+    $display("[%0d ns] sensor: status %02h, %0d clock faults, %0d sync faults, %0d releases", now_ns(),
+             status[7:0], clock_faults, sync_faults, releases);
+    $display("[%0d ns] conditioning: %0d frames started, %0d ended, %0d aborts, %0d skipped, %0d overflows since the last sensor reset",
+             now_ns(), started, ended, aborts, skipped, overflows);
+    $display("[%0d ns] trace capture: list of %0d wells, %0d frames seen, %0d skipped for want of room, %0d cut",
+             now_ns(), trace_length, trace_seen, trace_skipped, trace_cut);
+`ifndef NETLIST
+    $display("[%0d ns] trace crossing: %0d words (%0d frame starts) written, %0d words (%0d frame starts) read",
+             now_ns(), trace_words_in, trace_firsts_in, trace_words_out, trace_firsts_out);
+`endif
+  endtask
+
   task automatic finish();
+    sensor_report();
     memory_a.report();
     memory_b.report();
     check(violations_a == 0 && violations_b == 0 && !lost_a && !lost_b,

@@ -16,13 +16,13 @@ for tool in yosys iverilog vvp; do
 done
 
 # Export the elaborated RTL as plain Verilog. Flip-flops keep no initial
-# value, so anything a reset misses stays X in Icarus. sensor_port reads
-# rx_data_seen above its declaration, which slang refuses unless told.
+# value, so anything a reset misses stays X in Icarus. The primitives are
+# read as the full synthesis reads them.
 echo "== export the RTL with yosys"
 sources=$(tb/top/sources.sh | tr '\n' ' ')
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
 cells=/usr/local/share/yosys/ecp5
-yosys -q -l "$out/yosys.log" -p "read_verilog -lib $cells/cells_sim.v; read_slang --allow-use-before-declare $cells/cells_bb.v rtl/trace/trace_cells_bb.sv $sources --top top $params; proc; opt_clean; bwmuxmap; write_verilog -noattr -selected $out/top_export.v" \
+yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify $cells/cells_sim.v; read_slang -v $cells/cells_bb.v $sources --top top $params; proc; opt_clean; bwmuxmap; write_verilog -noattr -selected $out/top_export.v" \
   > "$out/yosys.out" 2>&1 || { grep -E "error|ERROR" "$out/yosys.log" | head -10; fail "yosys export"; }
 
 # keep only the cell parameters that the simulation models declare
