@@ -67,7 +67,14 @@ module det_lane
   logic       loader_open, allow_new;
   logic       setup_ready;
 
-  assign allow_new = !loader_open && acs_started == loaded && 3'(loaded - pf_finished) < 3'(SLOTS);
+  // Register the group admission so in_ready comes from flops only. It is stale
+  // only in the cycle after the loader opens or closes, where loader_open
+  // already keeps in_ready high or the stale value is low.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      allow_new <= 1'b0;
+    else
+      allow_new <= !loader_open && acs_started == loaded && 3'(loaded - pf_finished) < 3'(SLOTS);
 
   // input stream
   logic       accept, take_header, take_context, take_sample;
