@@ -52,7 +52,7 @@ module frame_cond #(
   output logic               overflow
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
   localparam int LAST   = STAGES - 1;
   localparam logic [1:0] TAG_SAMPLES = 2'd0;
   localparam logic [1:0] TAG_START   = 2'd1;
@@ -136,7 +136,9 @@ module frame_cond #(
   // capture settings at the open mark and apply them where each is used
   logic signed [15:0] next_k00, next_k01, next_k10, next_k11;
   logic signed [15:0] gain00, gain01, gain10, gain11;
-  logic [4:0]         next_shift, final_shift;
+  logic [4:0]         next_shift;
+  logic [1:0]         coarse_shift;
+  logic [2:0]         fine_shift;
   logic [31:0]        next_half, round_half;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -152,7 +154,8 @@ module frame_cond #(
       gain10      <= '0;
       gain11      <= '0;
       round_half  <= 32'd1 << 17;
-      final_shift <= 5'd18;
+      coarse_shift <= 2'd2;
+      fine_shift   <= 3'd2;
     end else begin
       if (raw_open) begin
         next_k00   <= k00;
@@ -169,7 +172,8 @@ module frame_cond #(
         gain11 <= next_k11;
       end
       if (beat_open[4]) round_half  <= next_half;
-      if (beat_open[5]) final_shift <= next_shift;
+      if (beat_open[5]) coarse_shift <= next_shift[4:3];
+      if (beat_open[6]) fine_shift   <= next_shift[2:0];
     end
   end
 
@@ -184,9 +188,10 @@ module frame_cond #(
   dsp_mult18 mult10 (.clk(clk), .a(18'(value0)), .b(18'(gain10)), .p(product10));
   dsp_mult18 mult11 (.clk(clk), .a(18'(value1)), .b(18'(gain11)), .p(product11));
 
-  // sum, round, shift, clamp
+  // sum, round, shift in two steps, clamp
   logic signed [31:0] sum0, sum1;
   logic signed [31:0] rounded0, rounded1;
+  logic signed [31:0] coarse0, coarse1;
   logic signed [31:0] shifted0, shifted1;
   logic [7:0]         out0, out1;
 
@@ -201,8 +206,10 @@ module frame_cond #(
     sum1     <= product10[31:0] + product11[31:0];
     rounded0 <= sum0 + $signed(round_half);
     rounded1 <= sum1 + $signed(round_half);
-    shifted0 <= rounded0 >>> final_shift;
-    shifted1 <= rounded1 >>> final_shift;
+    coarse0  <= rounded0 >>> {coarse_shift, 3'b000};
+    coarse1  <= rounded1 >>> {coarse_shift, 3'b000};
+    shifted0 <= coarse0 >>> fine_shift;
+    shifted1 <= coarse1 >>> fine_shift;
     out0     <= clamp8(shifted0);
     out1     <= clamp8(shifted1);
   end
@@ -347,7 +354,7 @@ module frame_cond #(
           4'h4:    lb_rdata <= {16'd0, overflow_count};
           4'h5:    lb_rdata <= {gain01, gain00};
           4'h6:    lb_rdata <= {gain11, gain10};
-          4'h7:    lb_rdata <= {27'd0, final_shift};
+          4'h7:    lb_rdata <= {27'd0, coarse_shift, fine_shift};
           default: lb_rdata <= '0;
         endcase
       end

@@ -446,11 +446,11 @@ module tb_sensor;
       begin
         repeat (100 * 12) @(sensor_clk);
         @(posedge sclk);
-        k00 <= 16'd16384;
+        k00 <= 16'd1024;
         k01 <= 16'd0;
-        k10 <= 16'd2000;
-        k11 <= 16'd12000;
-        scale_shift <= 5'd17;
+        k10 <= 16'd125;
+        k11 <= 16'd750;
+        scale_shift <= 5'd14;
       end
     join_none
     send_frame(4);
