@@ -48,8 +48,9 @@ written the group is ready for the compare-select.
 
 A new group is accepted only when the compare-select has started the previous
 one and a slot is free, which is when the pulse former has written back the
-group three before it. Otherwise ``in_ready`` is low between groups. Within a
-group ``in_ready`` stays high.
+group three before it. Otherwise ``in_ready`` is low between groups, and it is
+low for at least one cycle after a group's last sample word. Within a group
+``in_ready`` stays high. It is driven from registers only.
 
 Compare-select
 --------------
