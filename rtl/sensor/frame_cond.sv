@@ -246,11 +246,12 @@ module frame_cond #(
   logic        drop_frame;
   logic        skip_frame;
   logic        send;
+  logic        pix_abort;
 
   always_comb begin
     // An unaccepted word is lost and ends its frame, except the abort word,
     // which is held until it is taken.
-    holding_abort = pix_valid && !pix_ready && pix_data[33:32] == TAG_ABORT;
+    holding_abort = pix_valid && !pix_ready && pix_abort;
     lost          = pix_valid && !pix_ready && !holding_abort;
     drop_frame    = lost && out_state == OUT_OPEN;
 
@@ -286,6 +287,7 @@ module frame_cond #(
       abort_pending  <= 1'b0;
       pix_valid      <= 1'b0;
       pix_data       <= '0;
+      pix_abort      <= 1'b0;
       overflow       <= 1'b0;
       frames_started <= '0;
       frames_ended   <= '0;
@@ -323,7 +325,10 @@ module frame_cond #(
 
       // drive the port, loading the data whatever the valid so that its enable stays simple
       pix_valid <= holding_abort || abort_pending || send;
-      if (!holding_abort) pix_data <= abort_pending ? {TAG_ABORT, 32'd0} : {tag, payload};
+      if (!holding_abort) begin
+        pix_data  <= abort_pending ? {TAG_ABORT, 32'd0} : {tag, payload};
+        pix_abort <= abort_pending;
+      end
       if (!holding_abort && abort_pending) begin
         abort_pending  <= drop_frame;
         frames_aborted <= frames_aborted + 1'b1;
