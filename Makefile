@@ -53,8 +53,9 @@ $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.
 	@mkdir -p $(@D)
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
 	  --placer static --seed $* --textcfg $@.tmp --report $(@D)/report.json \
-	  --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
+	  --write $(@D)/routed.json --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
+	python3 scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
 
 seeds: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
 	$(MAKE) -k -j $(PNR_JOBS) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/top.config); \

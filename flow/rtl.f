@@ -5,6 +5,7 @@ rtl/common/reset_sync.sv
 rtl/common/pulse_sync.sv
 rtl/common/cdc_handshake.sv
 rtl/common/async_fifo.sv
+rtl/common/stream_slice.sv
 rtl/common/cdc_regport.sv
 rtl/common/settings_xfer.sv
 rtl/ctrl/spi_slave.sv
@@ -15,7 +16,7 @@ rtl/ctrl/det_param_xfer.sv
 rtl/ctrl/ctrl_core.sv
 rtl/sensor/ebr_sdp.sv
 rtl/sensor/ebr_table.sv
-rtl/sensor/crosstalk_mult.sv
+rtl/sensor/dsp_mult18.sv
 rtl/sensor/sensor_phy.sv
 rtl/sensor/sensor_rx.sv
 rtl/sensor/frame_cond.sv

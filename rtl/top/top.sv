@@ -209,20 +209,26 @@ module top
   );
 
   // Pixel crossing, sensor to sdram
-  logic        ct_pix_valid, ct_pix_ready;
-  logic [33:0] ct_pix_data;
+  logic        ct_pix_valid, ct_pix_ready, pix_out_valid, pix_out_ready;
+  logic [33:0] ct_pix_data, pix_out_data;
   logic        pix_wr_open, pix_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(512)) pixel_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_SDRAM]),
     .wr_valid(pix_valid), .wr_ready(pix_ready), .wr_data(pix_data), .wr_open(pix_wr_open),
     .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
-    .rd_valid(ct_pix_valid), .rd_ready(ct_pix_ready), .rd_data(ct_pix_data), .rd_open(pix_rd_open)
+    .rd_valid(pix_out_valid), .rd_ready(pix_out_ready), .rd_data(pix_out_data), .rd_open(pix_rd_open)
+  );
+
+  stream_slice #(.WIDTH(34)) pixel_slice (
+    .clk(clk_sdram), .rst_n(sdram_rst_n),
+    .in_valid(pix_out_valid), .in_ready(pix_out_ready), .in_data(pix_out_data),
+    .out_valid(ct_pix_valid), .out_ready(ct_pix_ready), .out_data(ct_pix_data)
   );
 
   // Trace crossing, sensor to eth
-  logic        eth_trace_valid, eth_trace_ready;
-  logic [33:0] eth_trace_word;
+  logic        eth_trace_valid, eth_trace_ready, trace_out_valid, trace_out_ready;
+  logic [33:0] eth_trace_word, trace_out_word;
   logic        trace_wr_open, trace_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(1024)) trace_fifo (
@@ -230,8 +236,14 @@ module top
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
-    .rd_valid(eth_trace_valid), .rd_ready(eth_trace_ready), .rd_data(eth_trace_word),
+    .rd_valid(trace_out_valid), .rd_ready(trace_out_ready), .rd_data(trace_out_word),
     .rd_open(trace_rd_open)
+  );
+
+  stream_slice #(.WIDTH(34)) trace_slice (
+    .clk(clk_eth), .rst_n(eth_rst_n),
+    .in_valid(trace_out_valid), .in_ready(trace_out_ready), .in_data(trace_out_word),
+    .out_valid(eth_trace_valid), .out_ready(eth_trace_ready), .out_data(eth_trace_word)
   );
 
   // SDRAM controllers
@@ -303,8 +315,8 @@ module top
   );
 
   // Status crossing, sdram to eth
-  logic        eth_status_valid, eth_status_ready;
-  logic [33:0] eth_status_word;
+  logic        eth_status_valid, eth_status_ready, status_out_valid, status_out_ready;
+  logic [33:0] eth_status_word, status_out_word;
   logic        status_wr_open, status_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(64)) status_fifo (
@@ -312,8 +324,14 @@ module top
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
     .wr_open(status_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
-    .rd_valid(eth_status_valid), .rd_ready(eth_status_ready), .rd_data(eth_status_word),
+    .rd_valid(status_out_valid), .rd_ready(status_out_ready), .rd_data(status_out_word),
     .rd_open(status_rd_open)
+  );
+
+  stream_slice #(.WIDTH(34)) status_slice (
+    .clk(clk_eth), .rst_n(eth_rst_n),
+    .in_valid(status_out_valid), .in_ready(status_out_ready), .in_data(status_out_word),
+    .out_valid(eth_status_valid), .out_ready(eth_status_ready), .out_data(eth_status_word)
   );
 
   // Detector lanes and their crossings
@@ -322,8 +340,11 @@ module top
   logic [1:0]        lane_wr_open, lane_rd_open, ctx_wr_open, ctx_rd_open, rec_wr_open, rec_rd_open;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic        det_in_valid, det_in_ready;
-    logic [33:0] det_in_word;
+    logic        det_in_valid, det_in_ready, lane_out_valid, lane_out_ready;
+    logic [33:0] det_in_word, lane_out_word;
+    logic        ctx_out_valid, ctx_out_ready, rec_out_valid, rec_out_ready;
+    logic [32:0] ctx_out_word;
+    logic [127:0] rec_out_data;
     logic        rec_valid, rec_ready, ctx_valid, ctx_ready, ctx_first;
     logic [127:0] rec_data;
     logic [31:0] ctx_data;
@@ -334,8 +355,14 @@ module top
       .wr_valid(lane_in_valid[lane]), .wr_ready(lane_in_ready[lane]),
       .wr_data({lane_in_kind[lane], lane_in_data[lane]}), .wr_open(lane_wr_open[lane]),
       .rd_clk(clk_det), .rd_rst_n(det_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
-      .rd_valid(det_in_valid), .rd_ready(det_in_ready), .rd_data(det_in_word),
+      .rd_valid(lane_out_valid), .rd_ready(lane_out_ready), .rd_data(lane_out_word),
       .rd_open(lane_rd_open[lane])
+    );
+
+    stream_slice #(.WIDTH(34)) input_slice (
+      .clk(clk_det), .rst_n(det_rst_n),
+      .in_valid(lane_out_valid), .in_ready(lane_out_ready), .in_data(lane_out_word),
+      .out_valid(det_in_valid), .out_ready(det_in_ready), .out_data(det_in_word)
     );
 
     det_lane detector (
@@ -354,16 +381,29 @@ module top
       .wr_valid(ctx_valid), .wr_ready(ctx_ready), .wr_data({ctx_first, ctx_data}),
       .wr_open(ctx_wr_open[lane]),
       .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_DET]),
-      .rd_valid(ct_ctx_valid[lane]), .rd_ready(ct_ctx_ready[lane]),
-      .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
+      .rd_valid(ctx_out_valid), .rd_ready(ctx_out_ready), .rd_data(ctx_out_word),
+      .rd_open(ctx_rd_open[lane])
+    );
+
+    stream_slice #(.WIDTH(33)) context_slice (
+      .clk(clk_sdram), .rst_n(sdram_rst_n),
+      .in_valid(ctx_out_valid), .in_ready(ctx_out_ready), .in_data(ctx_out_word),
+      .out_valid(ct_ctx_valid[lane]), .out_ready(ct_ctx_ready[lane]),
+      .out_data({ct_ctx_first[lane], ct_ctx_data[lane]})
     );
 
     async_fifo #(.WIDTH(128), .DEPTH(512)) record_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
       .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data), .wr_open(rec_wr_open[lane]),
       .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_DET]),
-      .rd_valid(eth_rec_valid[lane]), .rd_ready(eth_rec_ready[lane]), .rd_data(eth_rec_data[lane]),
+      .rd_valid(rec_out_valid), .rd_ready(rec_out_ready), .rd_data(rec_out_data),
       .rd_open(rec_rd_open[lane])
+    );
+
+    stream_slice #(.WIDTH(128)) record_slice (
+      .clk(clk_eth), .rst_n(eth_rst_n),
+      .in_valid(rec_out_valid), .in_ready(rec_out_ready), .in_data(rec_out_data),
+      .out_valid(eth_rec_valid[lane]), .out_ready(eth_rec_ready[lane]), .out_data(eth_rec_data[lane])
     );
   end
 
