@@ -7,11 +7,19 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PNR = ROOT / "build" / "pnr"
+PNR = Path(__import__("os").environ.get("PNR_DIR", ROOT / "build" / "pnr"))
 
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
-FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+
+
+DOMAINS = [("clk_det", "det"), ("clk_sdram", "sdram"), ("clk_eth90", "eth90"), ("clk_eth", "eth"),
+           ("clk50", "ctrl"), ("lb_clk[1]", "sensor"), ("sclk", "sensor")]
+
+
+def domain(net):
+    return next((name for key, name in DOMAINS if key in net), net)
 
 
 def parse_log(path):
@@ -59,7 +67,7 @@ def report_seed(seed):
         print("  FAIL: no clock report")
         ok = False
     for clock, (achieved, verdict, target) in sorted(result["fmax"].items()):
-        print(f"  clock {clock}: {achieved:.2f} MHz against {target:.2f} MHz {verdict}")
+        print(f"  clock {domain(clock):6s} {achieved:7.2f} MHz against {target:7.2f} MHz  {verdict}  ({clock})")
         ok &= verdict == "PASS"
     if result["hold"]:
         print(f"  FAIL: {max(result['hold'])} hold/min-time violations")
