@@ -219,6 +219,20 @@ of ``trace_capture.sv``, given with
 ``--rtl``)
 =====================================  ====================================
 
+Findings
+--------
+
+These failures were seen with the runs above and are left in the checks:
+
+* The four-state run shows X on ``sdram_a_dq`` and ``sdram_b_dq`` from the
+  end of the SDRAM initialization on. ``sdram_ctrl`` drives the bus whenever
+  no read is due (``core_oe``), with ``core_dq``, which has no reset and
+  holds X until the first write burst.
+* Trace capture stops after every sensor-domain reset, so a sync fault or a
+  clock stop ends the raw traces until you write the list length again. Its
+  list length (``0x6400``) is a sensor-domain register that the reset clears
+  to 0, and a length of 0 stops the capture.
+
 What it does not check
 ----------------------
 

@@ -16,11 +16,11 @@ done
 # take the corner turn from its folder, or the bench's stub until it lands
 if ! grep -q cornerturn "$list"; then
   engine=$(ls rtl/cornerturn/*.sv 2>/dev/null || true)
-  if [ -n "$engine" ]; then
+  if [ -n "$engine" ] && grep -qE "^module ct_engine\b" $engine; then
     files="$files $engine"
   else
     if [ ! -f build/top_tb/ct_engine_stub.sv ]; then
-      echo "sources.sh: no rtl/cornerturn and no build/top_tb/ct_engine_stub.sv" >&2
+      echo "sources.sh: no ct_engine in rtl/cornerturn and no build/top_tb/ct_engine_stub.sv" >&2
       exit 1
     fi
     files="$files build/top_tb/ct_engine_stub.sv"
