@@ -12,5 +12,8 @@ SUITES = [
     dict(name="sdram", cmd="bash tb/sdram/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="net", cmd="bash tb/net/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="sensor", cmd="bash tb/sensor/run.sh", groups=["ci", "release"], timeout=1200),
+    dict(name="cdc", cmd="bash tb/common/run.sh", groups=["ci", "release"], timeout=900),
+    dict(name="ctrl", cmd="bash tb/ctrl/run.sh", groups=["ci", "release"], timeout=900),
+    dict(name="synth", cmd="make -s pack", groups=["ci", "release"], timeout=1500),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
 ]
