@@ -110,6 +110,13 @@ def parse_top_ports(path):
         raise CheckError(f"no module in {path}")
     pos = match.end()
 
+    # skip package imports in the header
+    while True:
+        imported = re.match(r"\s*import\s+[\w:*,\s]+;\s*", text[pos:])
+        if not imported:
+            break
+        pos += imported.end()
+
     # skip a parameter list
     if text[pos] == "#":
         pos = skip_parens(text, text.index("(", pos))

@@ -16,7 +16,7 @@ done
 
 # lint the whole top level with Verilator, primitives from the simulation models
 echo "verilator lint of top"
-if verilator --lint-only -Wall --timing --top-module top flow/lint.vlt -f flow/rtl.f $LINT_EXTRA tb/models/ecp5_*.sv \
+if verilator --lint-only -Wall --timing --top-module top flow/lint.vlt -f flow/rtl.f ${LINT_EXTRA:-} tb/models/ecp5_*.sv \
      > build/lint/verilator.log 2>&1; then
   echo "ok: verilator lint"
   passed=$((passed + 1))
