@@ -57,19 +57,26 @@ module sensor_rx #(
     $error("COLS must be a multiple of 6");
   end
 
+  // alignment and frame sequencing run as two state machines
   typedef enum logic [2:0] {
     ST_TAPS   = 3'd0,
     ST_TRAIN  = 3'd1,
     ST_WORD   = 3'd2,
     ST_HUNT   = 3'd3,
     ST_SETTLE = 3'd4,
-    ST_WAIT   = 3'd5,
-    ST_LINE   = 3'd6,
-    ST_GAP    = 3'd7
-  } state_e;
+    ST_DONE   = 3'd5
+  } align_e;
 
-  state_e state;
-  assign rx_state = state;
+  typedef enum logic [1:0] {
+    FR_WAIT = 2'd0,
+    FR_LINE = 2'd1,
+    FR_GAP  = 2'd2
+  } frame_e;
+
+  align_e state;
+  frame_e frame_state;
+
+  assign rx_state = (state != ST_DONE) ? state : 3'd5 + 3'(frame_state);
 
   // slot phase
   logic [1:0] phase;
@@ -282,15 +289,17 @@ module sensor_rx #(
     if (rst) begin
       slot_fault <= 1'b0;
     end else if (tick[3]) begin
-      case (state)
-        ST_LINE: slot_fault <= !code_data;
-        ST_GAP:  slot_fault <= !code_ls && !code_idle;
-        ST_WAIT: slot_fault <= strict && !code_fs && !code_idle;
-        default: slot_fault <= 1'b0;
+      case (frame_state)
+        FR_LINE: slot_fault <= aligned && !code_data;
+        FR_GAP:  slot_fault <= aligned && !code_ls && !code_idle;
+        default: slot_fault <= aligned && strict && !code_fs && !code_idle;
       endcase
     end
   end
 
+  logic rehunt;
+
+  // alignment
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= ST_TAPS;
@@ -304,6 +313,103 @@ module sensor_rx #(
       judge_skip    <= 1'b0;
       trained       <= 1'b0;
       aligned       <= 1'b0;
+    end else if (tick[2]) begin
+      case (state)
+        // wait for the tap loader
+        ST_TAPS: begin
+          if (go_restore) begin
+            word_offset <= restore_word;
+            state       <= ST_HUNT;
+          end else if (go_train) begin
+            state <= ST_TRAIN;
+          end
+        end
+
+        // find each lane's bit slip on TRAIN
+        // A new slip takes effect one slot late, so the slot after a change is not judged.
+        ST_TRAIN: begin
+          if (judge_skip) begin
+            judge_skip <= 1'b0;
+          end else begin
+            if (|step_slip) judge_skip <= 1'b1;
+            if (&lane_locked) begin
+              state      <= ST_WORD;
+              lane_ended <= '0;
+              end_slot   <= '0;
+            end
+          end
+        end
+
+        // time the end of training on every lane
+        ST_WORD: begin
+          for (int l = 0; l < LANES; l++)
+            if (new_end[l]) begin
+              lane_ended[l]    <= 1'b1;
+              lane_end_slot[l] <= end_slot;
+            end
+
+          // the last lane to end sets the reference slot
+          if (&(lane_ended | new_end) && !(&lane_ended)) last_end <= end_slot;
+          if (|{lane_ended, new_end}) end_slot <= end_slot + 3'd1;
+          if (&lane_ended) begin
+            if (last_end > 3'd3) begin
+              state <= ST_TRAIN;
+            end else begin
+              for (int l = 0; l < LANES; l++)
+                word_offset[l] <= 2'(last_end - lane_end_slot[l]);
+              state        <= ST_SETTLE;
+              settle_count <= '0;
+            end
+          end else if (end_slot == 3'd7) begin
+            state <= ST_TRAIN;
+          end
+        end
+
+        // find the common slip on two DATA codes in a row
+        ST_HUNT: begin
+          if (judge_skip) begin
+            judge_skip <= 1'b0;
+          end else if (is_data) begin
+            data_seen <= 1'b1;
+            if (data_seen) begin
+              state        <= ST_SETTLE;
+              settle_count <= '0;
+            end
+          end else begin
+            data_seen  <= 1'b0;
+            judge_skip <= 1'b1;
+          end
+        end
+
+        // let the word delays fill with aligned words
+        ST_SETTLE: begin
+          settle_count <= settle_count + 3'd1;
+          if (settle_count == 3'd6) begin
+            state   <= ST_DONE;
+            trained <= 1'b1;
+            aligned <= 1'b1;
+          end
+        end
+
+        // look for the word boundary again after a sync fault
+        ST_DONE: begin
+          if (rehunt) begin
+            state     <= ST_HUNT;
+            aligned   <= 1'b0;
+            data_seen <= 1'b0;
+          end
+        end
+
+        default: state <= ST_TAPS;
+      endcase
+    end
+  end
+
+  // frame sequence on the aligned sync lane
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frame_state   <= FR_WAIT;
+      rehunt        <= 1'b0;
       sync_fault    <= 1'b0;
       slot_count    <= '0;
       row           <= '0;
@@ -316,136 +422,53 @@ module sensor_rx #(
       emit          <= {emit[1:0], 1'b0};
       open_pending  <= 1'b0;
       abort_pending <= 1'b0;
+      if (!aligned) rehunt <= 1'b0;
 
-      case (state)
-        // wait for the tap loader
-        ST_TAPS: begin
-          if (tick[2] && go_restore) begin
-            word_offset <= restore_word;
-            state       <= ST_HUNT;
-          end else if (tick[2] && go_train) begin
-            state <= ST_TRAIN;
-          end
-        end
-
-        // find each lane's bit slip on TRAIN
-        // A new slip takes effect one slot late, so the slot after a change is not judged.
-        ST_TRAIN: begin
-          if (tick[2] && judge_skip) begin
-            judge_skip <= 1'b0;
-          end else if (tick[2]) begin
-            if (|step_slip) judge_skip <= 1'b1;
-            if (&lane_locked) begin
-              state      <= ST_WORD;
-              lane_ended <= '0;
-              end_slot   <= '0;
-            end
-          end
-        end
-
-        // time the end of training on every lane
-        ST_WORD: begin
-          if (tick[2]) begin
-            for (int l = 0; l < LANES; l++)
-              if (new_end[l]) begin
-                lane_ended[l]    <= 1'b1;
-                lane_end_slot[l] <= end_slot;
-              end
-
-            // the last lane to end sets the reference slot
-            if (&(lane_ended | new_end) && !(&lane_ended)) last_end <= end_slot;
-            if (|{lane_ended, new_end}) end_slot <= end_slot + 3'd1;
-            if (&lane_ended) begin
-              if (last_end > 3'd3) begin
-                state <= ST_TRAIN;
-              end else begin
-                for (int l = 0; l < LANES; l++)
-                  word_offset[l] <= 2'(last_end - lane_end_slot[l]);
-                state        <= ST_SETTLE;
-                settle_count <= '0;
-              end
-            end else if (end_slot == 3'd7) begin
-              state <= ST_TRAIN;
-            end
-          end
-        end
-
-        // find the common slip on two DATA codes in a row
-        ST_HUNT: begin
-          if (tick[2] && judge_skip) begin
-            judge_skip <= 1'b0;
-          end else if (tick[2]) begin
-            if (is_data) begin
-              data_seen <= 1'b1;
-              if (data_seen) begin
-                state        <= ST_SETTLE;
-                settle_count <= '0;
+      if (!aligned) begin
+        frame_state <= FR_WAIT;
+        strict      <= 1'b0;
+      end else if (tick[4] && slot_fault) begin
+        // abandon the frame and ask for the word boundary again
+        sync_fault    <= 1'b1;
+        abort_pending <= frame_state != FR_WAIT;
+        emit          <= '0;
+        frame_state   <= FR_WAIT;
+        rehunt        <= 1'b1;
+      end else if (tick[4] && !rehunt) begin
+        case (frame_state)
+          FR_LINE: begin
+            emit      <= 3'b001;
+            emit_last <= 1'b0;
+            if (slot_count == ($clog2(LINE_SLOTS))'(LINE_SLOTS - 1)) begin
+              slot_count  <= '0;
+              frame_state <= FR_GAP;
+              if (row == ROW_W'(ROWS - 1)) begin
+                emit_last   <= 1'b1;
+                strict      <= 1'b1;
+                frame_state <= FR_WAIT;
               end
             end else begin
-              data_seen   <= 1'b0;
-              judge_skip  <= 1'b1;
+              slot_count <= slot_count + 1'b1;
             end
           end
-        end
 
-        // let the word delays fill with aligned words
-        ST_SETTLE: begin
-          if (tick[2]) begin
-            settle_count <= settle_count + 3'd1;
-            if (settle_count == 3'd6) begin
-              state   <= ST_WAIT;
-              trained <= 1'b1;
-              aligned <= 1'b1;
-              strict  <= 1'b0;
+          FR_GAP: begin
+            if (code_ls) begin
+              row         <= row + 1'b1;
+              frame_state <= FR_LINE;
             end
           end
-        end
 
-        // frame sequence on the aligned sync lane
-        ST_WAIT, ST_GAP, ST_LINE: begin
-          if (tick[4]) begin
-            if (state == ST_LINE) begin
-              if (!slot_fault) begin
-                emit       <= 3'b001;
-                emit_last  <= 1'b0;
-                if (slot_count == ($clog2(LINE_SLOTS))'(LINE_SLOTS - 1)) begin
-                  slot_count <= '0;
-                  state      <= ST_GAP;
-                  if (row == ROW_W'(ROWS - 1)) begin
-                    emit_last <= 1'b1;
-                    strict    <= 1'b1;
-                    state     <= ST_WAIT;
-                  end
-                end else begin
-                  slot_count <= slot_count + 1'b1;
-                end
-              end
-            end else if (state == ST_GAP) begin
-              if (code_ls) begin
-                row   <= row + 1'b1;
-                state <= ST_LINE;
-              end
-            end else if (code_fs) begin
+          default: begin
+            if (code_fs) begin
               row          <= '0;
               slot_count   <= '0;
-              state        <= ST_LINE;
+              frame_state  <= FR_LINE;
               open_pending <= 1'b1;
             end
-
-            // abandon the frame and look for the word boundary again
-            if (slot_fault) begin
-              sync_fault    <= 1'b1;
-              abort_pending <= (state != ST_WAIT);
-              emit          <= '0;
-              state         <= ST_HUNT;
-              aligned       <= 1'b0;
-              data_seen     <= 1'b0;
-            end
           end
-        end
-
-        default: state <= ST_TAPS;
-      endcase
+        endcase
+      end
     end
   end
 
