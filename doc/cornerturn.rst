@@ -1,0 +1,289 @@
+Corner turn
+===========
+
+The corner-turn engine ``ct_engine`` runs in the sdram domain (133.33 MHz).
+It writes each conditioned frame into a ring of frame tiles held in SDRAM A
+and SDRAM B, and reads every group of 16 wells back over 128 consecutive
+frames for the detector lanes. Lane 0 decodes the wells of SDRAM A and lane 1
+those of SDRAM B. The sources are ``rtl/cornerturn/ct_engine.sv`` (intake,
+frame watchdog, ring state, status and registers), ``ct_device.sv`` (one per
+device: write queue, scheduler, port arbiter, lane buffer and output,
+context write-back) and ``ct_fifo.sv``.
+
+Memory maps
+-----------
+
+A tile column is 32 consecutive wells in readout order. Tile column ``n`` of a
+frame holds wells ``32n`` to ``32n + 31``. Even tile columns go to SDRAM A and
+odd ones to SDRAM B, so device tile column ``c = n / 2``. At full size a frame
+has 6,144 tile columns, 3,072 per device.
+
+A tile is 32 wells by 32 frames, 512 words, one SDRAM row. The ring holds 256
+frames in 8 frame tiles. Frame ``F`` uses slot ``s = F mod 256``, frame tile
+``t = s / 32`` and frame-in-tile ``f = s mod 32``. Word ``w`` of the tile
+(``w = f * 16 + well_in_tile / 2``) holds two wells, the later one in bits
+31:16.
+
+=========  ==================================================================
+Field      Tile address of device tile column ``c``
+=========  ==================================================================
+bank       ``c mod 4``
+row        ``t * TILE_ROWS + c / 4``, with ``TILE_ROWS = 768`` at full size
+column     ``f * 16 + well_in_tile / 2``
+=========  ==================================================================
+
+Consecutive tile columns sit in different banks, so the two write bursts of
+one tile column and the four tile rows of a group read hide each other's
+activate and precharge. The ring takes rows 0 to 6,143 of every bank.
+
+The context of a well is 128 bits in four words, bits 31:0 first. Group ``g``
+of a device (wells ``32 (g/2) + 16 (g mod 2)`` onwards of its tile column
+``g / 2``) owns context words ``64 g`` to ``64 g + 63``. Word ``n`` of the
+region is at bank ``(n / 512) mod 4``, row ``6144 + n / 2048``, column
+``n mod 512``. The region takes 192 rows per bank, so a device uses 6,336 of
+its 8,192 rows per bank.
+
+=====================  ===========  ===========  ======================
+Quantity               Per device   Rows         Derivation
+=====================  ===========  ===========  ======================
+Tile columns           3,072        768 / bank   196,608 / 32 / 2
+Ring                   256 frames   6,144 / bank 8 x 768
+Groups                 6,144                     2 x 3,072
+Context                393,216 w    192 / bank   98,304 wells x 4
+=====================  ===========  ===========  ======================
+
+For short test frames the same formulas hold with ``COLS * ROWS / 64`` device
+tile columns and ``TILE_ROWS`` rounded up to a whole number of rows per bank.
+``COLS`` must be a multiple of 64.
+
+Write path
+----------
+
+The intake takes the pixel stream and numbers frames. A ``PIX_FRAME_START``
+gives the frame the next frame number and opens it. Sample words go to the
+device of their tile column (word ``i`` of the frame goes to device
+``(i / 16) mod 2``). A ``PIX_FRAME_END`` after exactly ``COLS * ROWS / 2``
+words commits the frame. Each device has a write queue of 512 words in one
+EBR, which holds more than five lines of one device against the 44 words
+that the SDRAM chapter derives. The queue carries markers between the data
+words: frame start, commit and missing, each with its frame number.
+
+The device side takes eight data words at a time as one write burst. Both
+devices stop at every marker and pop it in the same cycle, so the ring state
+sees each frame event once and in frame order, and after every write of the
+frames before it has been issued.
+
+A frame is declared missing in three cases. Every missing frame gets a
+missing marker, which clears its valid bit.
+
+* The watchdog sees no frame start for 1.5 learned periods.
+* The frame is cut short: ``PIX_FRAME_ABORT``, a frame start while a frame is
+  open, an end after the wrong word count, or more words than a frame holds.
+* The watchdog fires while the frame is still open.
+
+When a frame is cut short the intake pads the burst in progress with zeros,
+so a marker is always preceded by whole bursts. The writes of a cut frame land
+in its own slot, which nothing reads because the slot is not valid.
+
+Frame watchdog
+~~~~~~~~~~~~~~
+
+The period is the sdram-clock count between two consecutive accepted frame
+starts with no missing frame between them. Until one period is learned the
+watchdog is idle. When no frame start comes within 1.5 periods of the last
+one, the frame number that was due is declared missing and advanced, and the
+deadline moves on by one period, so frame numbers keep the sensor's cadence
+through a stop of any length. The watchdog and the intake run only while
+``run_enable`` is high.
+
+Blocks and release
+------------------
+
+Block ``k`` spans frames ``96k`` to ``96k + 127``, four frame tiles, of which
+the last is the lookahead that block ``k + 1`` reads again. The engine keeps a
+history of the last 256 resolved frames (one valid bit per ring slot) and
+releases block ``k`` when frame ``96k + 127`` is committed or declared
+missing. At release it takes a snapshot of the block: the valid mask of its
+128 frames, the number of valid frames, the parameter bank (``param_bank``)
+and whether the previous block was empty. Two descriptors are enough, because
+a block is overwritten before the block two after it is released.
+
+Each lane schedules its blocks in order and its groups in order. For every
+group it reads the 8 context words (when the group's context-valid bit is
+set) and then one burst of eight words for every valid frame (frame-major,
+rows ``3k`` to ``3k + 3`` of the ring). Items that are not read are written
+to the lane buffer as zeros. The lane buffer holds 2,048 words in four EBRs.
+A group is started only when 1,088 words are free, and its header is sent to
+the lane only after all of its reads have landed, so a lane never gets part
+of a group.
+
+A block is freed when both lanes have passed it and written back every group
+they were sent. Freeing drops the claim on its first three tiles. The fourth
+tile stays held by block ``k + 1`` once that is released.
+
+=======================  ====================================================
+Pass                     Rule
+=======================  ====================================================
+data                     the block has at least one valid frame
+context only             no valid frame, and the previous block had one or
+                         left groups of this lane unvisited. Every group is
+                         sent with an all-zero mask and samples of 0, so the
+                         lane closes each open pulse as truncated.
+skip                     no valid frame, the previous block was empty too,
+                         and this lane has no unvisited group. Only the
+                         status is sent.
+=======================  ====================================================
+
+The header of every group follows the lane input format. The fault bit is set
+when any frame of the block is invalid, the restart bit when the group was not
+visited in the last block that this lane processed (the skipped-group mark),
+and the context-valid bit from the group's context-valid bit.
+
+Ownership rules
+---------------
+
+=========================  ==================================================
+Request meets              Outcome
+=========================  ==================================================
+writer and a live block    The writer never waits. At the frame-start marker
+on a slot                  of frame ``F`` every live block with
+                           ``F >= 96k + 256`` is abandoned in the same cycle.
+                           The first write of the frame can reach the port
+                           no earlier than the next cycle.
+abandon and a group read   A read accepted while the block is abandoned
+                           taints the group. A tainted group, or a group
+                           whose block is abandoned when its reads have
+                           landed, is dropped from the lane buffer.
+abandon and a lane         The lane leaves the block at the next group
+                           boundary. Every group from the current one on is
+                           skipped and marked, and the status counts them.
+release and free           A block holds its tiles from release until both
+                           lanes have written back every group they were
+                           sent, or until it is abandoned.
+context read and           Group ``g`` of a block is not started while the
+write-back                 previous block's write-back of ``g`` is still
+                           outstanding or in the write queue.
+write-back and context     The bit of a group is cleared when the first burst
+bit                        of its write-back is accepted and set when the
+                           last word has been taken. A torn write-back
+                           (``first`` before 66 words) is completed with
+                           zeros and leaves the bit clear.
+pixel write, write-back,   One command at a time. Pixel writes come first,
+reads on one port          then context write-backs, then reads. A presented
+                           command stays presented until it is accepted.
+=========================  ==================================================
+
+The skipped-group mark of a lane is kept as the first group it did not visit
+in its last processed block. Groups are always visited in order and an
+abandon skips every group from its point on, so the marked groups are always
+a suffix of the block.
+
+The context-valid bits are held in one EBR per device. They are cleared by a
+sweep of 6,144 cycles after the sdram reset and after a run start. During the
+sweep the intake drops every pixel word and the write-back ports are not
+ready.
+
+Resets and run start
+--------------------
+
+The sdram reset clears the ring state, every descriptor, the frame number and
+the context-valid bits. The intake discards words until a fresh frame start
+after the sweep. A group that a lane had received before the reset and writes
+back afterwards matches no sent group and is dropped and counted.
+
+``run_start`` holds the schedulers at their next group boundary, waits until
+both devices are idle (no group in flight, no header waiting, no write burst
+in progress), and then clears the frame number, the ring state and the
+context-valid bits as the reset does. Write-backs still outstanding are
+dropped in the same way.
+
+Ports
+-----
+
+Parameters ``COLS`` (default 384) and ``ROWS`` (default 512) set the frame.
+All ports are in the sdram domain.
+
+==========================  =====  =====  ===================================
+Port                        Dir    Width  Function
+==========================  =====  =====  ===================================
+``clk``                     in     1      sdram clock
+``rst``                     in     1      sdram reset, active high
+``pix_valid``, ``_ready``   in/out 1      pixel stream handshake
+``pix_tag``                 in     2      ``pix_tag_e``
+``pix_data``                in     32     two samples
+``a_cmd_valid``             out    1      SDRAM A request
+``a_cmd_ready``             in     1      request taken
+``a_cmd_write``             out    1      1 for a write
+``a_cmd_addr``              out    24     ``{bank, row, col}``
+``a_wr_data``               out    32     write word, pulled by ``wr_ready``
+``a_wr_ready``              in     1      write word taken
+``a_rd_valid``, ``_data``   in     1, 32  read word
+``a_init_done``             in     1      controller ready
+``b_*``                     \      \      as SDRAM A
+``lane0_valid``, ``_ready`` out/in 1      lane 0 input handshake
+``lane0_kind``              out    2      ``lane_kind_e``
+``lane0_data``              out    32     header, context or sample word
+``lane1_*``                 \      \      as lane 0, SDRAM B wells
+``ctx0_valid``, ``_ready``  in/out 1      lane 0 context write-back
+``ctx0_data``               in     32     write-back word
+``ctx0_first``              in     1      first word of a group's 66
+``ctx1_*``                  \      \      as ``ctx0``
+``param_bank``              in     1      bank for newly released blocks
+``run_enable``              in     1      accept frames, run the watchdog
+``run_start``               in     1      one-cycle pulse, see above
+``status_valid``, ``_ready`` out/in 1     block status handshake
+``status_data``             out    32     status word
+``status_first``            out    1      word 0 (block number)
+``status_last``             out    1      word 3
+``lb_req`` ... ``lb_rdata`` \      \      local register bus
+==========================  =====  =====  ===================================
+
+Block status
+~~~~~~~~~~~~
+
+One status of four words is sent per block, when both lanes have passed it
+and it has been freed or abandoned. Status words wait in a queue of four
+entries. When the queue is full the status is dropped and counted in word 3.
+
+======  ======  ==============================================================
+Word    Bits    Field
+======  ======  ==============================================================
+0       31:0    block number
+1       7:0     number of valid frames of the 128
+1       8       fault: at least one invalid frame
+1       9       overrun: the block was abandoned
+1       10      skipped by both lanes as empty
+1       11      context-only pass on at least one lane
+1       12      parameter bank
+1       31:16   groups of lane 0 skipped (bits 13:0 used)
+2       15:0    groups of lane 1 skipped (bits 13:0 used)
+2       31:16   frames cut short since the previous status
+3       15:0    pixel words dropped since the previous status
+3       31:16   status words dropped since the sdram reset
+======  ======  ==============================================================
+
+Registers
+~~~~~~~~~
+
+``lb_addr`` is a register number. Every register is read only and a write
+is acknowledged and ignored.
+
+=======  =================================================================
+Address  Contents
+=======  =================================================================
+0x0000   bit 0, 1 descriptor in use, bit 2 frame open, bit 3 period
+         learned, bit 4 sweeping, bit 5 run start pending
+0x0001   next frame number
+0x0002   next block to release
+0x0003   learned frame period, sdram cycles
+0x0004   frames committed
+0x0005   frames declared missing by the watchdog
+0x0006   frames cut short
+0x0007   pixel words dropped outside a frame
+0x0008   blocks abandoned
+0x0009   groups dropped on overrun, lane 1 in bits 31:16
+0x000A   write-backs that matched no sent group, lane 1 in bits 31:16
+0x000B   torn write-backs, lane 1 in bits 31:16
+0x000C   descriptor collisions in bits 15:0, status drops in bits 31:16
+0x0010   valid history, 8 words, the most recent frame in bit 31 of 0x0017
+=======  =================================================================

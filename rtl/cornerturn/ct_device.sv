@@ -1,0 +1,875 @@
+// Corner-turn device side
+module ct_device
+  import pc_pkg::*;
+#(
+  parameter int DEVICE    = 0,
+  parameter int GROUPS    = 6144,
+  parameter int TILE_ROWS = 768
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+
+  // write queue from the intake
+  input  logic        queue_push,
+  input  logic [33:0] queue_data,
+  output logic [9:0]  queue_level,
+
+  // barrier with the ring manager
+  output logic        marker_ready,
+  output logic [1:0]  marker_kind,
+  output logic [31:0] marker_frame,
+  input  logic        marker_pop,
+
+  // block descriptors
+  input  logic [1:0]        desc_valid,
+  input  logic [1:0][31:0]  desc_block,
+  input  logic [1:0]        desc_abandoned,
+  input  logic [1:0]        desc_empty,
+  input  logic [1:0]        desc_prev_empty,
+  input  logic [1:0]        desc_bank,
+  input  logic [1:0][127:0] desc_mask,
+
+  // progress reported to the ring manager
+  output logic        sent_event,
+  output logic        sent_entry,
+  output logic        passed_event,
+  output logic        passed_entry,
+  output logic [13:0] passed_skipped,
+  output logic [1:0]  passed_kind,
+  output logic        wb_event,
+  output logic [7:0]  wb_block,
+
+  // run control
+  input  logic        hold,
+  output logic        idle,
+  output logic        sweeping,
+
+  // SDRAM controller port
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic        cmd_write,
+  output logic [23:0] cmd_addr,
+  output logic [31:0] wr_data,
+  input  logic        wr_ready,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+  input  logic        init_done,
+
+  // lane input stream
+  output logic        lane_valid,
+  input  logic        lane_ready,
+  output lane_kind_e  lane_kind,
+  output logic [31:0] lane_data,
+
+  // context write-back stream
+  input  logic        wb_valid,
+  output logic        wb_ready,
+  input  logic [31:0] wb_data,
+  input  logic        wb_first,
+
+  // counters
+  output logic [15:0] overrun_discards,
+  output logic [15:0] wb_mismatches,
+  output logic [15:0] wb_torn
+);
+
+  localparam int GW        = $clog2(GROUPS + 1);
+  localparam int CTX_ROW   = 8 * TILE_ROWS;
+  localparam int BUF_WORDS = 2048;
+  localparam int GROUP_BODY = LANE_CONTEXT_WORDS + LANE_SAMPLE_WORDS;
+
+  localparam logic [1:0] PASS_DATA    = 2'd0;
+  localparam logic [1:0] PASS_CONTEXT = 2'd1;
+  localparam logic [1:0] PASS_SKIP    = 2'd2;
+
+  localparam logic [1:0] SRC_PIXEL = 2'd0;
+  localparam logic [1:0] SRC_WB    = 2'd1;
+  localparam logic [1:0] SRC_READ  = 2'd2;
+
+  // ---------------------------------------------------------------------
+  // Address helpers
+
+  function automatic logic [12:0] tile_base(input logic [2:0] tile);
+    logic [12:0] base;
+    base = '0;
+    for (int t = 0; t < 8; t++)
+      if (tile == 3'(t))
+        base = 13'(t * TILE_ROWS);
+    return base;
+  endfunction
+
+  function automatic logic [23:0] tile_address(input logic [7:0] slot,
+                                               input logic [GW-1:0] burst);
+    logic [GW-2:0] column;
+    logic [12:0]   row;
+    column = burst[GW-1:1];
+    row    = tile_base(slot[7:5]) + 13'(column >> 2);
+    return {column[1:0], row, slot[4:0], burst[0], 3'b000};
+  endfunction
+
+  function automatic logic [23:0] context_address(input logic [GW-1:0] group,
+                                                  input logic [2:0] burst);
+    logic [23:0] word;
+    logic [14:0] line;
+    word = 24'(group) * 24'd64 + 24'({burst, 3'b000});
+    line = word[23:9];
+    return {line[1:0], 13'(CTX_ROW) + 13'(line >> 2), word[8:0]};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Pixel write queue
+
+  logic [33:0] queue_head;
+  logic        queue_empty;
+  logic        queue_pop;
+
+  ct_fifo #(.WIDTH(34), .DEPTH(512)) write_queue (
+    .clk, .rst, .clear,
+    .push(queue_push), .push_data(queue_data),
+    .pop(queue_pop), .head(queue_head), .empty(queue_empty),
+    .level(queue_level)
+  );
+
+  logic [7:0]    write_slot;
+  logic [GW-1:0] write_burst;
+
+  // ---------------------------------------------------------------------
+  // Command register and write data phase
+
+  logic        cmd_loaded;
+  logic [1:0]  cmd_source;
+  logic [10:0] cmd_buffer;
+  logic        accept;
+  logic        load;
+  logic [3:0]  data_left;
+  logic [1:0]  data_source;
+  logic        data_busy;
+  logic        data_last_burst;
+
+  // shared with the write-back intake and the lane output
+  logic [6:0]  wb_index;
+  logic        wb_padding;
+  logic        out_body;
+
+  assign accept    = cmd_loaded && cmd_ready;
+  assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write);
+  assign load      = init_done && !data_busy && (!cmd_loaded || cmd_ready);
+  assign cmd_valid = cmd_loaded;
+
+  // ---------------------------------------------------------------------
+  // Context write-back input
+
+  logic [31:0] wb_fifo_head;
+  logic [4:0]  wb_fifo_level;
+  logic        wb_fifo_push;
+  logic [31:0] wb_fifo_data;
+  logic        wb_fifo_pop;
+
+  ct_fifo #(.WIDTH(32), .DEPTH(16)) wb_fifo (
+    .clk, .rst, .clear,
+    .push(wb_fifo_push), .push_data(wb_fifo_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .level(wb_fifo_level)
+  );
+
+  // groups written back, in order, with the write side's own burst count
+  logic [GW-1:0] wb_group_queue [4];
+  logic [3:0]    wb_group_good;
+  logic [7:0]    wb_group_block [4];
+  logic [2:0]    wb_queue_count;
+  logic [2:0]    wb_burst;
+
+  // sent groups awaiting their write-back
+  logic [7:0]    sent_block [8];
+  logic [GW-1:0] sent_group [8];
+  logic [3:0]    sent_count;
+  logic [2:0]    sent_read;
+  logic [2:0]    sent_write;
+
+  // ---------------------------------------------------------------------
+  // Context-valid bits, one per group
+
+  logic          ctx_bits [GROUPS];
+  logic          ctx_write;
+  logic [GW-1:0] ctx_write_addr;
+  logic          ctx_write_value;
+  logic [GW-1:0] ctx_read_addr;
+  logic          ctx_read_value;
+  logic [GW-1:0] sweep_addr;
+
+  always_ff @(posedge clk) begin
+    if (ctx_write)
+      ctx_bits[ctx_write_addr] <= ctx_write_value;
+    ctx_read_value <= ctx_bits[ctx_read_addr];
+  end
+
+  // ---------------------------------------------------------------------
+  // Lane buffer
+
+  logic [31:0] buffer [BUF_WORDS];
+  logic        buffer_write;
+  logic [10:0] buffer_write_addr;
+  logic [31:0] buffer_write_data;
+  logic [11:0] reserve_ptr;
+  logic [11:0] commit_ptr;
+  logic [11:0] read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (buffer_write)
+      buffer[buffer_write_addr] <= buffer_write_data;
+  end
+
+  // read data landing order
+  logic [10:0] land_addr [32];
+  logic [4:0]  land_read;
+  logic [4:0]  land_write;
+  logic [5:0]  land_count;
+  logic [2:0]  land_word;
+
+  // ---------------------------------------------------------------------
+  // Scheduler
+
+  typedef enum logic [2:0] {
+    S_WAIT, S_ENTER, S_GROUP, S_CONTEXT_BIT, S_ISSUE, S_DRAIN
+  } sched_state_e;
+
+  sched_state_e  state;
+  logic [31:0]   block;
+  logic          entry;
+  logic [1:0]    pass;
+  logic [GW-1:0] group;
+  logic [GW-1:0] skip_from;
+  logic [7:0]    item;
+  logic [2:0]    zero_word;
+  logic          tainted;
+  logic          context_ok;
+  logic          restart;
+  logic [GW-1:0] old_last;
+  logic [7:0]    last_sent_block;
+  logic [GW-1:0] last_sent_group;
+  logic          any_sent;
+
+  logic [7:0]    first_slot;
+  logic          item_read;
+  logic [6:0]    item_frame;
+  logic [7:0]    item_slot;
+  logic          gate_open;
+  logic          space_ok;
+  logic          read_wants;
+  logic          read_granted;
+  logic          zero_active;
+  logic          rd_write;
+
+  assign first_slot  = 8'((block << 6) + (block << 5));
+  assign item_frame  = 7'(item - 8'd8);
+  assign item_slot   = first_slot + 8'(item_frame);
+  assign item_read   = (item < 8) ? context_ok
+                     : (pass == PASS_DATA) && desc_mask[entry][item_frame];
+  assign read_wants  = (state == S_ISSUE) && item_read && (item < 8'd136);
+  assign zero_active = (state == S_ISSUE) && !item_read && (item < 8'd136);
+  assign rd_write    = rd_valid;
+
+  // Wait for the older block's write-back of this group
+  logic [GW-1:0] old_last_now;
+  logic          wb_pending_here;
+
+  assign old_last_now = (any_sent && last_sent_block != block[7:0]) ? last_sent_group : old_last;
+
+  always_comb begin
+    wb_pending_here = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (3'(i) < wb_queue_count && wb_group_queue[i] == group)
+        wb_pending_here = 1'b1;
+  end
+
+  assign gate_open = !wb_pending_here
+                  && ((sent_count == 0)
+                      || (sent_block[sent_read] == block[7:0])
+                      || (group < sent_group[sent_read])
+                      || (group > old_last_now));
+  assign space_ok  = (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_BODY);
+
+  // header queue, two groups deep
+  logic [1:0]       header_count;
+  logic             header_write;
+  logic             header_read;
+  logic [31:0]      header_block [2];
+  logic [17:0]      header_well [2];
+  logic [1:0]       header_bank;
+  logic [1:0]       header_ctx;
+  logic [1:0]       header_restart;
+  logic [127:0]     header_mask [2];
+
+  logic [17:0] group_well;
+  assign group_well = 18'({group[GW-1:1], 6'b0}) | 18'(DEVICE << 5) | 18'({group[0], 4'b0});
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state           <= S_WAIT;
+      block           <= '0;
+      entry           <= 1'b0;
+      pass            <= PASS_DATA;
+      group           <= '0;
+      skip_from       <= GW'(GROUPS);
+      item            <= '0;
+      zero_word       <= '0;
+      tainted         <= 1'b0;
+      context_ok      <= 1'b0;
+      restart         <= 1'b0;
+      old_last        <= '0;
+      last_sent_block <= '0;
+      last_sent_group <= '0;
+      any_sent        <= 1'b0;
+      reserve_ptr     <= '0;
+      commit_ptr      <= '0;
+      overrun_discards <= '0;
+    end else if (clear) begin
+      state           <= S_WAIT;
+      block           <= '0;
+      entry           <= 1'b0;
+      group           <= '0;
+      skip_from       <= GW'(GROUPS);
+      item            <= '0;
+      zero_word       <= '0;
+      tainted         <= 1'b0;
+      any_sent        <= 1'b0;
+      reserve_ptr     <= '0;
+      commit_ptr      <= '0;
+    end else begin
+      case (state)
+        S_WAIT: begin
+          entry <= block[0];
+          if (desc_valid[block[0]] && desc_block[block[0]] == block)
+            state <= S_ENTER;
+        end
+
+        S_ENTER: begin
+          group <= '0;
+          if (!desc_empty[entry]) begin
+            pass  <= PASS_DATA;
+            state <= S_GROUP;
+          end else if (desc_prev_empty[entry] && skip_from == GW'(GROUPS)) begin
+            pass  <= PASS_SKIP;
+            block <= block + 1'b1;
+            state <= S_WAIT;
+          end else begin
+            pass  <= PASS_CONTEXT;
+            state <= S_GROUP;
+          end
+        end
+
+        S_GROUP: begin
+          if (desc_abandoned[entry]) begin
+            skip_from <= group;
+            block     <= block + 1'b1;
+            state     <= S_WAIT;
+          end else if (!hold && gate_open && space_ok && sent_count < 8
+                       && header_count < 2) begin
+            restart <= group >= skip_from;
+            item    <= '0;
+            tainted <= 1'b0;
+            state   <= S_CONTEXT_BIT;
+          end
+        end
+
+        S_CONTEXT_BIT: begin
+          context_ok <= ctx_read_value;
+          state      <= S_ISSUE;
+        end
+
+        S_ISSUE: begin
+          if (item == 8'd136) begin
+            state <= S_DRAIN;
+          end else if (read_granted) begin
+            item        <= item + 1'b1;
+            reserve_ptr <= reserve_ptr + 12'd8;
+          end else if (zero_active && !rd_write) begin
+            zero_word <= zero_word + 1'b1;
+            if (zero_word == 3'd7) begin
+              item        <= item + 1'b1;
+              reserve_ptr <= reserve_ptr + 12'd8;
+            end
+          end
+        end
+
+        S_DRAIN: begin
+          if (land_count == 0 && !cmd_loaded) begin
+            if (tainted || desc_abandoned[entry]) begin
+              reserve_ptr      <= commit_ptr;
+              overrun_discards <= overrun_discards + 1'b1;
+              skip_from        <= group;
+              block            <= block + 1'b1;
+              state            <= S_WAIT;
+            end else begin
+              commit_ptr      <= reserve_ptr;
+              any_sent        <= 1'b1;
+              last_sent_block <= block[7:0];
+              last_sent_group <= group;
+              if (any_sent && last_sent_block != block[7:0])
+                old_last <= last_sent_group;
+              if (group == GW'(GROUPS - 1)) begin
+                skip_from <= GW'(GROUPS);
+                block     <= block + 1'b1;
+                state     <= S_WAIT;
+              end else begin
+                group <= group + 1'b1;
+                state <= S_GROUP;
+              end
+            end
+          end
+        end
+
+        default: state <= S_WAIT;
+      endcase
+
+      // A read accepted after the abandon may see the new frame
+      if (accept && cmd_source == SRC_READ && desc_abandoned[entry])
+        tainted <= 1'b1;
+    end
+  end
+
+  assign idle = (state == S_WAIT || state == S_GROUP) && land_count == 0
+              && header_count == 0 && !out_body && !cmd_loaded && data_left == 0
+              && wb_index == 0 && !wb_padding && wb_queue_count == 0;
+
+  // Report progress
+  always_comb begin
+    sent_event     = (state == S_DRAIN) && land_count == 0 && !cmd_loaded
+                   && !(tainted || desc_abandoned[entry]);
+    sent_entry     = entry;
+    passed_event   = 1'b0;
+    passed_entry   = entry;
+    passed_skipped = '0;
+    passed_kind    = pass;
+    if (state == S_ENTER && desc_empty[entry] && desc_prev_empty[entry]
+        && skip_from == GW'(GROUPS)) begin
+      passed_event = 1'b1;
+      passed_kind  = PASS_SKIP;
+    end else if (state == S_GROUP && desc_abandoned[entry]) begin
+      passed_event   = 1'b1;
+      passed_skipped = 14'(GW'(GROUPS) - group);
+    end else if (state == S_DRAIN && land_count == 0 && !cmd_loaded) begin
+      if (tainted || desc_abandoned[entry]) begin
+        passed_event   = 1'b1;
+        passed_skipped = 14'(GW'(GROUPS) - group);
+      end else if (group == GW'(GROUPS - 1)) begin
+        passed_event = 1'b1;
+      end
+    end
+  end
+
+  // Write zeros and landing read data into the buffer
+  always_comb begin
+    buffer_write      = 1'b0;
+    buffer_write_addr = reserve_ptr[10:0] + 11'(zero_word);
+    buffer_write_data = '0;
+    if (rd_write) begin
+      buffer_write      = 1'b1;
+      buffer_write_addr = land_addr[land_read] + 11'(land_word);
+      buffer_write_data = rd_data;
+    end else if (state == S_ISSUE && zero_active) begin
+      buffer_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      land_read  <= '0;
+      land_write <= '0;
+      land_count <= '0;
+      land_word  <= '0;
+    end else begin
+      if (accept && cmd_source == SRC_READ) begin
+        land_addr[land_write] <= cmd_buffer;
+        land_write            <= land_write + 1'b1;
+      end
+      if (rd_write) begin
+        land_word <= land_word + 1'b1;
+        if (land_word == 3'd7)
+          land_read <= land_read + 1'b1;
+      end
+      land_count <= land_count + 6'(accept && cmd_source == SRC_READ)
+                               - 6'(rd_write && land_word == 3'd7);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Arbiter: pixel writes, then context write-back, then reads
+
+  logic pixel_wants;
+  logic wb_wants;
+  logic marker_at_head;
+
+  assign marker_at_head = !queue_empty && queue_head[33:32] != 2'd0;
+  assign pixel_wants    = !queue_empty && queue_head[33:32] == 2'd0
+                        && queue_level >= 10'd8;
+  assign wb_wants       = wb_queue_count != 0 && wb_fifo_level >= 5'd8;
+  assign read_granted   = load && !pixel_wants && !wb_wants && read_wants;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cmd_loaded  <= 1'b0;
+      cmd_write   <= 1'b0;
+      cmd_addr    <= '0;
+      cmd_source  <= SRC_READ;
+      cmd_buffer  <= '0;
+      data_left   <= '0;
+      data_source <= SRC_PIXEL;
+      data_last_burst <= 1'b0;
+      write_slot  <= '0;
+      write_burst <= '0;
+    end else begin
+      if (load) begin
+        cmd_loaded <= 1'b0;
+        if (pixel_wants) begin
+          cmd_loaded  <= 1'b1;
+          cmd_write   <= 1'b1;
+          cmd_source  <= SRC_PIXEL;
+          cmd_addr    <= tile_address(write_slot, write_burst);
+          write_burst <= write_burst + 1'b1;
+        end else if (wb_wants) begin
+          cmd_loaded <= 1'b1;
+          cmd_write  <= 1'b1;
+          cmd_source <= SRC_WB;
+          cmd_addr   <= context_address(wb_group_queue[0], wb_burst);
+        end else if (read_wants) begin
+          cmd_loaded <= 1'b1;
+          cmd_write  <= 1'b0;
+          cmd_source <= SRC_READ;
+          cmd_buffer <= reserve_ptr[10:0];
+          if (item < 8)
+            cmd_addr <= context_address(group, item[2:0]);
+          else
+            cmd_addr <= tile_address(item_slot, group);
+        end
+      end
+
+      // Start a frame at its barrier
+      if (marker_pop && queue_head[33:32] == 2'd1) begin
+        write_slot  <= queue_head[7:0];
+        write_burst <= '0;
+      end
+
+      if (accept && cmd_write) begin
+        data_left       <= 4'd8;
+        data_source     <= cmd_source;
+        data_last_burst <= cmd_source == SRC_WB && wb_burst == 3'd7;
+      end else if (data_left != 0 && wr_ready) begin
+        data_left <= data_left - 1'b1;
+      end
+    end
+  end
+
+  // A burst of eight for group g reads column {fit, g[0], 000}, so the tile
+  // address helper takes the group index as its burst number.
+  assign wr_data     = (data_source == SRC_PIXEL) ? queue_head[31:0] : wb_fifo_head;
+  assign queue_pop   = (data_left != 0 && wr_ready && data_source == SRC_PIXEL)
+                     || marker_pop;
+  assign wb_fifo_pop = (data_left != 0 && wr_ready && data_source == SRC_WB);
+
+  assign marker_ready = marker_at_head && !data_busy;
+  assign marker_kind  = queue_head[33:32];
+  assign marker_frame = queue_head[31:0];
+
+  // ---------------------------------------------------------------------
+  // Write-back intake and bookkeeping
+
+  logic          wb_match;
+  logic [GW-1:0] wb_expect_group;
+  logic [17:0]   wb_expect_well;
+  logic          wb_last_data;
+
+  assign wb_expect_group = sent_group[sent_read];
+  assign wb_expect_well  = 18'({wb_expect_group[GW-1:1], 6'b0}) | 18'(DEVICE << 5)
+                         | 18'({wb_expect_group[0], 4'b0});
+
+  logic wb_tear;
+
+  assign wb_tear      = wb_valid && wb_first && wb_index != 0 && !wb_padding;
+  assign wb_ready     = !sweeping && !wb_padding && !wb_tear && wb_fifo_level <= 5'd14
+                      && wb_queue_count < 3'd4;
+  assign wb_last_data = data_left == 4'd1 && wr_ready && data_source == SRC_WB
+                      && data_last_burst;
+
+  always_comb begin
+    wb_fifo_push = 1'b0;
+    wb_fifo_data = wb_data;
+    if (wb_padding) begin
+      wb_fifo_push = wb_fifo_level <= 5'd14;
+      wb_fifo_data = '0;
+    end else if (wb_valid && wb_ready && wb_index >= 7'd2 && wb_match && !wb_first) begin
+      wb_fifo_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_index       <= '0;
+      wb_match       <= 1'b0;
+      wb_padding     <= 1'b0;
+      wb_queue_count <= '0;
+      wb_group_good  <= '0;
+      wb_burst       <= '0;
+      sent_count     <= '0;
+      sent_read      <= '0;
+      sent_write     <= '0;
+      wb_mismatches  <= '0;
+      wb_torn        <= '0;
+    end else if (clear) begin
+      wb_index       <= '0;
+      wb_match       <= 1'b0;
+      wb_padding     <= 1'b0;
+      wb_queue_count <= '0;
+      wb_burst       <= '0;
+      sent_count     <= '0;
+      sent_read      <= '0;
+      sent_write     <= '0;
+    end else begin
+      // Complete a torn write-back with zeros. Its context-valid bit stays clear.
+      if (wb_padding && wb_fifo_push) begin
+        wb_index <= wb_index + 1'b1;
+        if (wb_index == 7'd65) begin
+          wb_padding <= 1'b0;
+          wb_index   <= '0;
+        end
+      end else if (wb_tear) begin
+        wb_torn <= wb_torn + 1'b1;
+        if (wb_match && wb_index >= 7'd2) begin
+          wb_padding <= 1'b1;
+          wb_group_good[2'(wb_queue_count - 3'(wb_last_data) - 3'd1)] <= 1'b0;
+        end else begin
+          wb_index <= '0;
+        end
+      end else if (wb_valid && wb_ready) begin
+        if (wb_index == 0) begin
+          if (wb_first && sent_count != 0 && wb_data[17:0] == wb_expect_well) begin
+            wb_match <= 1'b1;
+            wb_index <= 7'd1;
+          end else begin
+            wb_match      <= 1'b0;
+            wb_index      <= 7'd1;
+            wb_mismatches <= wb_mismatches + 1'b1;
+          end
+        end else if (wb_index == 7'd1) begin
+          wb_index <= 7'd2;
+          if (wb_match && wb_data[7:0] == sent_block[sent_read]) begin
+            wb_group_queue[2'(wb_queue_count - 3'(wb_last_data))] <= wb_expect_group;
+            wb_group_block[2'(wb_queue_count - 3'(wb_last_data))] <= wb_data[7:0];
+            wb_group_good[2'(wb_queue_count - 3'(wb_last_data))]  <= 1'b1;
+            sent_read  <= sent_read + 1'b1;
+          end else if (wb_match) begin
+            wb_match      <= 1'b0;
+            wb_mismatches <= wb_mismatches + 1'b1;
+          end
+        end else begin
+          wb_index <= (wb_index == 7'd65) ? 7'd0 : wb_index + 1'b1;
+        end
+      end
+
+      // Count bursts written back. The group leaves the queue after its last word.
+      if (accept && cmd_source == SRC_WB)
+        wb_burst <= wb_burst + 1'b1;
+      if (wb_last_data) begin
+        for (int i = 0; i < 3; i++) begin
+          wb_group_queue[i] <= wb_group_queue[i+1];
+          wb_group_block[i] <= wb_group_block[i+1];
+          wb_group_good[i]  <= wb_group_good[i+1];
+        end
+      end
+
+      // Keep the queue count and the sent list in step
+      wb_queue_count <= wb_queue_count
+                      + 3'(wb_valid && wb_ready && wb_index == 7'd1 && wb_match
+                           && wb_data[7:0] == sent_block[sent_read])
+                      - 3'(wb_last_data);
+      if (sent_event) begin
+        sent_block[sent_write] <= block[7:0];
+        sent_group[sent_write] <= group;
+        sent_write             <= sent_write + 1'b1;
+      end
+      sent_count <= sent_count + 4'(sent_event)
+                  - 4'(wb_valid && wb_ready && wb_index == 7'd1 && wb_match
+                       && wb_data[7:0] == sent_block[sent_read]);
+    end
+  end
+
+  assign wb_event = wb_last_data;
+  assign wb_block = wb_group_block[0];
+
+  // ---------------------------------------------------------------------
+  // Context-valid bit port
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweeping   <= 1'b1;
+      sweep_addr <= '0;
+    end else if (clear) begin
+      sweeping   <= 1'b1;
+      sweep_addr <= '0;
+    end else if (sweeping) begin
+      sweep_addr <= sweep_addr + 1'b1;
+      if (sweep_addr == GW'(GROUPS - 1))
+        sweeping <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    ctx_write       = 1'b0;
+    ctx_write_addr  = wb_group_queue[0];
+    ctx_write_value = 1'b0;
+    if (sweeping) begin
+      ctx_write      = 1'b1;
+      ctx_write_addr = sweep_addr;
+    end else if (accept && cmd_source == SRC_WB && wb_burst == 3'd0) begin
+      ctx_write = 1'b1;
+    end else if (wb_last_data && wb_group_good[0]) begin
+      ctx_write       = 1'b1;
+      ctx_write_value = 1'b1;
+    end
+  end
+  assign ctx_read_addr = group;
+
+  // ---------------------------------------------------------------------
+  // Header queue
+
+  assign header_write = sent_event;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      header_count   <= '0;
+      header_bank    <= '0;
+      header_ctx     <= '0;
+      header_restart <= '0;
+    end else if (clear) begin
+      header_count <= '0;
+    end else begin
+      if (header_write) begin
+        header_block[1'(header_count - 2'(header_read))]   <= block;
+        header_well[1'(header_count - 2'(header_read))]    <= group_well;
+        header_bank[1'(header_count - 2'(header_read))]    <= desc_bank[entry];
+        header_ctx[1'(header_count - 2'(header_read))]     <= context_ok;
+        header_restart[1'(header_count - 2'(header_read))] <= restart;
+        header_mask[1'(header_count - 2'(header_read))]    <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
+      end
+      if (header_read) begin
+        header_block[0]   <= header_block[1];
+        header_well[0]    <= header_well[1];
+        header_bank[0]    <= header_bank[1];
+        header_ctx[0]     <= header_ctx[1];
+        header_restart[0] <= header_restart[1];
+        header_mask[0]    <= header_mask[1];
+      end
+      header_count <= header_count + 2'(header_write) - 2'(header_read);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Lane output
+
+  logic [10:0] out_index;
+  logic [31:0] out_word [2];
+  logic [1:0]  out_count;
+  logic        out_fetch;
+  logic        out_inflight;
+  logic [31:0] out_ram;
+  logic [10:0] fetch_left;
+  logic        take;
+
+  assign take = lane_valid && lane_ready;
+
+  always_comb begin
+    lane_valid = 1'b0;
+    lane_kind  = LANE_HEADER;
+    lane_data  = '0;
+    if (!out_body) begin
+      lane_valid = header_count != 0;
+      case (out_index[2:0])
+        3'd0: lane_data = header_block[0];
+        3'd1: begin
+          lane_data = 32'(header_well[0]);
+          lane_data[HDR_PARAM_BANK] = header_bank[0];
+          lane_data[HDR_CTX_VALID]  = header_ctx[0];
+          lane_data[HDR_RESTART]    = header_restart[0];
+          lane_data[HDR_FAULT]      = header_mask[0] != '1;
+        end
+        3'd2: lane_data = header_mask[0][31:0];
+        3'd3: lane_data = header_mask[0][63:32];
+        3'd4: lane_data = header_mask[0][95:64];
+        3'd5: lane_data = header_mask[0][127:96];
+        default: lane_data = '0;
+      endcase
+    end else begin
+      lane_valid = out_count != 0;
+      lane_kind  = (out_index < 11'(LANE_CONTEXT_WORDS)) ? LANE_CONTEXT : LANE_SAMPLES;
+      lane_data  = out_word[0];
+    end
+  end
+
+  assign header_read = take && !out_body && out_index[2:0] == 3'd7;
+  assign out_fetch   = out_body && fetch_left != 0 && read_ptr != commit_ptr
+                     && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
+
+  always_ff @(posedge clk) begin
+    out_ram <= buffer[read_ptr[10:0]];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_index    <= '0;
+      out_body     <= 1'b0;
+      out_count    <= '0;
+      out_inflight <= 1'b0;
+      read_ptr     <= '0;
+      fetch_left   <= '0;
+    end else if (clear) begin
+      out_index    <= '0;
+      out_body     <= 1'b0;
+      out_count    <= '0;
+      out_inflight <= 1'b0;
+      read_ptr     <= '0;
+      fetch_left   <= '0;
+    end else begin
+      if (take) begin
+        if (!out_body) begin
+          out_index <= out_index + 1'b1;
+          if (out_index[2:0] == 3'd7) begin
+            out_body   <= 1'b1;
+            out_index  <= '0;
+            fetch_left <= 11'(GROUP_BODY);
+          end
+        end else begin
+          out_index <= out_index + 1'b1;
+          if (out_index == 11'(GROUP_BODY - 1)) begin
+            out_body  <= 1'b0;
+            out_index <= '0;
+          end
+        end
+      end
+
+      // Keep up to two words ready in front of the lane
+      if (out_fetch) begin
+        read_ptr   <= read_ptr + 1'b1;
+        fetch_left <= fetch_left - 1'b1;
+      end
+      out_inflight <= out_fetch;
+      case ({out_inflight, out_body && take})
+        2'b10: out_word[out_count[0]] <= out_ram;
+        2'b01: out_word[0] <= out_word[1];
+        2'b11: begin
+          if (out_count == 2'd1) begin
+            out_word[0] <= out_ram;
+          end else begin
+            out_word[0] <= out_word[1];
+            out_word[1] <= out_ram;
+          end
+        end
+        default: ;
+      endcase
+      out_count <= out_count + 2'(out_inflight) - 2'(out_body && take);
+    end
+  end
+
+endmodule
