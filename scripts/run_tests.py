@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT / "tests"))
 from suites import SUITES  # noqa: E402
 
 CLOSING = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
-PYTEST_CLOSING = re.compile(r"=+ (.*) in [\d.]+s")
+PYTEST_CLOSING = re.compile(r"^=*\s*(.*\d+ (?:passed|failed).*) in [\d.]+s")
 
 
 def parse_counts(text):

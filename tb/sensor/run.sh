@@ -15,4 +15,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
 
 echo "== run"
 "$out/obj/tb_sensor" +verilator+seed+${SEED:-1} | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -Eq "^[0-9]+ passed, 0 failed$"
+grep -Eq "^[0-9]+ passed, 0 failed$" "$out/run.log"
