@@ -31,8 +31,8 @@ TARGETS = [
 RTL_SWAPS = [
     ("swap_plus_minus", r"(?<=[\w)\]]) \+ (?=[\w(])", " - "),
     ("swap_minus_plus", r"(?<=[\w)\]]) - (?=[\w(])", " + "),
-    ("lt_to_le", r" < (?=[\w(])", " <= "),
-    ("le_to_lt", r" <= (?=[\w(])(?![^;]*<=)", " < "),
+    ("lt_to_le", r"(?<=\w) < (?=[\w(])(?![^;]*\+\+)", " <= "),
+    ("le_to_lt", r" <= ", None),
     ("eq_to_ne", r" == ", " != "),
     ("ne_to_eq", r" != ", " == "),
     ("and_to_or", r" && ", " || "),
@@ -69,7 +69,25 @@ def operators_for(path):
     return RTL_SWAPS
 
 
+def comparison_at(line):
+    # a "<=" inside parentheses is a comparison, elsewhere it is an assignment
+    for match in re.finditer(r" <= ", line):
+        before = line[:match.start()]
+        if before.count("(") > before.count(")"):
+            return match
+    return None
+
+
+def applies(name, pattern, line):
+    if name == "le_to_lt":
+        return comparison_at(line) is not None
+    return re.search(pattern, line) is not None
+
+
 def apply_operator(name, pattern, replacement, line, rng):
+    if name == "le_to_lt":
+        match = comparison_at(line)
+        return line[:match.start()] + " < " + line[match.end():]
     if name == "move_site":
         # another ball of the package in another row of the grid
         match = re.search(pattern, line)
@@ -106,7 +124,7 @@ def draw(count, seed):
             if not is_code(line, path):
                 continue
             for name, pattern, replacement in operators_for(path):
-                if re.search(pattern, line):
+                if applies(name, pattern, line):
                     pool.append((path, suite, number, line, name, pattern, replacement))
     # one fault per suite first so every checker is exercised
     by_suite = {}
@@ -168,12 +186,14 @@ def run(only_suites):
                 target.parent.mkdir(parents=True, exist_ok=True)
                 shutil.copy2(source, target)
         target = work / row["file"]
-        lines = target.read_text().splitlines(keepends=True)
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
-            print(f"FAIL: fault {row['id']}: line {row['file']}:{number} has changed; retire the row and draw again")
+        lines = target.read_text().splitlines(keepends=True) if target.exists() else []
+        # find the drawn line by its text, nearest to where it was drawn
+        places = [i + 1 for i, text in enumerate(lines) if text.rstrip("\n") == row["original"]]
+        if not places:
+            print(f"FAIL: fault {row['id']}: the line drawn in {row['file']} is gone; retire the row and draw again")
             failed += 1
             continue
+        number = min(places, key=lambda place: abs(place - int(row["line"])))
         lines[number - 1] = row["mutated"] + "\n"
         target.write_text("".join(lines))
         (work / "build").mkdir(exist_ok=True)

@@ -15,5 +15,6 @@ SUITES = [
     dict(name="cdc", cmd="bash tb/common/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="ctrl", cmd="bash tb/ctrl/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="synth", cmd="make -s pack", groups=["ci", "release"], timeout=1500),
+    dict(name="faults", cmd="python3 scripts/mutants.py run", groups=["ci", "release"], timeout=2400),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
 ]
