@@ -10,9 +10,9 @@ above the 150 MHz sensor clock. Both units now meet it on seeds 1 to 3.
 
 | Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | EBR | MULT18X18D |
 |---|---|---|---|---|---|---|
-| sensor_datapath | 1 | 204.12 | 2,539 | 1,975 | 1 | 4 |
-| sensor_datapath | 2 | 204.75 | | | | |
-| sensor_datapath | 3 | 201.65 | | | | |
+| sensor_datapath | 1 | 220.56 | 2,532 | 2,102 | 1 | 4 |
+| sensor_datapath | 2 | 208.77 | | | | |
+| sensor_datapath | 3 | 224.87 | | | | |
 | calib | 1 | 216.36 | 3,777 | 3,881 | 54 | 2 |
 | calib | 2 | 216.73 | | | | |
 | calib | 3 | 206.95 | | | | |
@@ -22,14 +22,14 @@ requirements estimate 3,400 LUTs, 6 RAMs and 4 multipliers for receive and
 conditioning, and 3,500 LUTs, 54 RAMs and 6 multipliers for calibration.
 Calibration needs two multipliers (the squares), not six.
 
-The worst path of the datapath on seed 1 is inside the round-and-shift
-stage of frame_cond, and that of calibration on seed 1 is the forwarding
-address compare of the joint histogram:
+The worst path of the datapath on seed 1 is the word extraction mux of
+sensor_rx, and that of calibration on seed 1 is the forwarding address
+compare of the joint histogram:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source cond.next_shift_TRELLIS_FF_DI_1_Q_TRELLIS_FF_Q.Q
-Info:      setup  0.00  4.90 Source cond.shifted0_TRELLIS_FF_Q_11.M
-Info: 1.31 ns logic, 3.59 ns routing
+Info:   clk-to-q  0.40  0.40 Source rx.select_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  4.53 Source rx.extracted_TRELLIS_FF_Q_65.M
+Info: 1.13 ns logic, 3.41 ns routing
 
 Info:   clk-to-q  0.40  0.40 Source hist_joint.stage_addr_TRELLIS_FF_Q_15.Q
 Info: 1.06 ns logic, 3.56 ns routing
@@ -51,9 +51,13 @@ column moments use the same wrapper.
 
 The remaining datapath paths were control decodes with long routes: the
 maximum over seven lane end slots, the sync code compare feeding the slot
-registers, the round constant `1 << (sh - 1)`, the slip enables, and the
-pixel port enable. Each was moved a cycle earlier into a register, or the
-enable was simplified so that data registers load every cycle.
+registers, the round constant `1 << (sh - 1)`, the slip enables, the lock
+counters, and the pixel port enable. Each was moved a cycle earlier into a
+register, or the enable was simplified so that data registers load every
+cycle. The 32-bit variable shift now takes two registered steps (by 8, 16
+or 24, then by 0 to 7). The last change split the receiver state machine
+into an alignment machine and a frame machine, after seed 2 failed at
+174.9 MHz on the enable of the common state register.
 
 In calibration the read-modify-write loop limited the clock. The address
 compares for forwarding are now made two cycles before the add, every
@@ -78,10 +82,12 @@ still failed on one seed of three (193.0 and 199.3 MHz).
 | Taps and issue registered, squares in DSP | 204.1 | 206.7 | joint histogram bank select |
 | Joint bank select in groups of four | | 212.0 (seed 2: 199.3) | joint histogram bank select |
 | Reads returned through a registered OR, bank select in three registered steps | 204.1 | 216.4 | forwarding compare of the joint histogram |
+| Lock counters and shift split (seeds 1, 2, 3) | 218.5, 174.9, 212.0 | | receiver state enable (seed 2) |
+| Two receiver state machines (seeds 1, 2, 3) | 220.6, 208.8, 224.9 | | word extraction mux |
 
 ## Checks made with each change
 
-After every RTL change the sensor testbench (`tb/sensor/run.sh`, 17 passed,
+After every RTL change the sensor testbench (`tb/sensor/run.sh`, 18 passed,
 0 failed) and the calibration testbench (`tb/sensor/run_calib.sh`, 8 passed,
 0 failed) were run. Removing the farthest forwarding source, or the
 forwarding from the previous update, made the calibration bench fail with
