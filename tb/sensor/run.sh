@@ -14,5 +14,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 echo "== run"
-"$out/obj/tb_sensor" +verilator+seed+${SEED:-1} | tee "$out/run.log"
+# drop the simulator's own $finish notice so that the closing line comes last
+"$out/obj/tb_sensor" +verilator+seed+${SEED:-1} +verilator+quiet | grep -v 'Verilog \$finish$' | tee "$out/run.log"
 grep -Eq "^[0-9]+ passed, 0 failed$" "$out/run.log"

@@ -250,14 +250,14 @@ module tb_calib;
     compare_all("after a clear");
 
     $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    $finish(0);
   end
 
   initial begin
     #(64'd200_000_000);
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    $finish(0);
   end
 
 endmodule

@@ -367,7 +367,7 @@ module tb_sensor;
     $display("[%0t ns] FAIL time-out", $time / 1000);
     failed++;
     $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    $finish(0);
   end
 
   initial begin
@@ -569,7 +569,7 @@ module tb_sensor;
           "overflow: next frames bit-exact");
 
     $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    $finish(0);
   end
 
   // commit times for the recovery measurement
