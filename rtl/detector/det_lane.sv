@@ -230,6 +230,12 @@ module det_lane
   logic [3:0]       setup_well;
   logic [3:0]       mean_run;
   logic [1:0]       mean_dye;
+  logic             factor_valid;
+  logic [1:0]       factor_dye;
+  logic [3:0]       factor_well;
+  logic [1:0][15:0] factor_base;
+  logic [15:0]      factor_gain;
+  logic [1:0][15:0] factor_mu;
   logic             product_valid;
   logic [1:0]       product_dye;
   logic [3:0]       product_well;
@@ -267,6 +273,7 @@ module det_lane
     if (!rst_n) begin
       mean_run <= '0;
       mean_dye <= '0;
+      factor_valid <= 1'b0;
       product_valid <= 1'b0;
       dye_we <= 1'b0;
     end else begin
@@ -277,16 +284,26 @@ module det_lane
         mean_run <= mean_run >> 1;
         mean_dye <= mean_dye + 2'd1;
       end
-      product_valid <= mean_run[0];
+      factor_valid <= mean_run[0];
+      product_valid <= factor_valid;
       dye_we <= product_valid;
     end
 
+  // select the dye offset a cycle ahead of the multipliers
   always_ff @(posedge clk) begin
-    product_dye <= mean_dye;
-    product_well <= setup_well;
-    product_base <= setup_base;
-    product[0] <= setup_gain * setup_mu[mean_dye][0];
-    product[1] <= setup_gain * setup_mu[mean_dye][1];
+    factor_dye <= mean_dye;
+    factor_well <= setup_well;
+    factor_base <= setup_base;
+    factor_gain <= setup_gain;
+    factor_mu <= setup_mu[mean_dye];
+  end
+
+  always_ff @(posedge clk) begin
+    product_dye <= factor_dye;
+    product_well <= factor_well;
+    product_base <= factor_base;
+    product[0] <= factor_gain * factor_mu[0];
+    product[1] <= factor_gain * factor_mu[1];
   end
 
   function automatic logic [15:0] offset_mean(input logic [15:0] base, input logic [19:0] scaled);
