@@ -18,7 +18,15 @@ The lane testbench (`tb/lane/run.sh`) passed after every change listed here.
 | 5, seed 1 | decode and sums a stage earlier in the pulse former | 13,664 | | 17 | 35 | 110.08 | traceback cursor loop: RAM read, predecessor select and write in one cycle |
 | 5, seed 2 | same netlist | 13,664 | | 17 | 35 | 112.85 | gain update: subtract, shift, add and clamp into the well-state RAM |
 | 6, seed 1 | cursor and gain update over two cycles each | 13,606 | 10,583 | 17 | 35 | 118.84 | group counters into the compare-select start and the frame counter enable |
-| 6, seed 2 | same netlist | 13,606 | 10,583 | 17 | 35 | 122.46 | ``ctx_ready`` into the write-back word select |
+| 6, seed 2 | same netlist | 13,606 | 10,583 | 17 | 35 | 122.46 | `ctx_ready` into the write-back word select |
+| 7, seed 1 | registered start decision, write-back word index kept as a register | 13,654 | 10,590 | 17 | 35 | 120.95 | class-mean dye select into the MULT18X18D input |
+| 7, seed 2 | same netlist | 13,654 | 10,590 | 17 | 35 | 123.00 | output handshake into the group counters |
+| 7, seed 3 | same netlist | 13,654 | 10,590 | 17 | 35 | 114.94 | group counters, `in_ready` and `take_header` into the sample counter enable |
+| 7, seed 4 | same netlist | 13,654 | 10,590 | 17 | 35 | 116.51 | group counters, `in_ready` and `take_context` into a distributed RAM write enable |
+| 8, seed 1 | admission test registered, `in_ready` from flops only | 13,641 | 10,591 | 17 | 35 | 123.76 | class-mean dye select into the MULT18X18D input |
+| 8, seed 2 | same netlist | 13,641 | 10,591 | 17 | 35 | 128.40 | baseline update in the pulse former |
+| 8, seed 3 | same netlist | 13,641 | 10,591 | 17 | 35 | 120.69 | class-mean dye select into the MULT18X18D input |
+| 8, seed 4 | same netlist | 13,641 | 10,591 | 17 | 35 | 123.37 | class-mean dye select into the MULT18X18D input |
 
 LUT4 is nextpnr's `TRELLIS_COMB` count, which includes carry cells and the
 read side of distributed RAM.
@@ -52,12 +60,20 @@ moved a stage earlier.
 Run 5 was placed with seeds 1 and 2. Each seed failed on a different per-well
 loop, the traceback cursor and the gain update. Both recur only every 16
 cycles, so each now registers its midpoint and writes its RAM a cycle later.
-Run 6 meets 117 MHz on both seeds. The worst paths left are control paths from
-the group counters and the output handshakes, with 0.13 ns of slack on seed 1.
+Run 6 met 117 MHz on both seeds, with 0.13 ns of slack on seed 1 on a path
+from the group counters through the compare-select start decision. Run 7
+registers that decision (one cycle more per group, 2,063 in all) and keeps
+the write-back word index as a register instead of subtracting 2 from the
+word count. It passed on seeds 1 and 2 but missed on seeds 3 and 4, both on
+the path from the group counters through `in_ready` and the input handshake
+into the loader's enables. Run 8 registers the admission test, so `in_ready`
+comes from flops only, and meets 117 MHz on all four seeds.
 
 ```
-seed 1: Info: Max frequency for clock 'clk': 118.84 MHz (PASS at 117.00 MHz)
-seed 2: Info: Max frequency for clock 'clk': 122.46 MHz (PASS at 117.00 MHz)
+seed 1: Info: Max frequency for clock 'clk': 123.76 MHz (PASS at 117.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 128.40 MHz (PASS at 117.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 120.69 MHz (PASS at 117.00 MHz)
+seed 4: Info: Max frequency for clock 'clk': 123.37 MHz (PASS at 117.00 MHz)
 ```
 
 The parameter banks are quasi-static, but no path relies on it. The lane
@@ -66,6 +82,6 @@ includes every path from `params0` and `params1`.
 
 ## Not checked
 
-Runs 1 to 4 used seed 1 only, and seeds 3 and 4 were not run. The lane has
-not been placed with the rest of the image, where the compare-select must
-reach its survivor EBRs from the DSP columns.
+Runs 1 to 4 used seed 1 only. The lane has not been placed with the rest of
+the image, where the compare-select must reach its survivor EBRs from the DSP
+columns and the other lane and the calibration unit compete for them.
