@@ -226,20 +226,22 @@ Resources
 ---------
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
-the lane uses the figures below. It meets 117 MHz on placement seeds 1 and 2
-(118.8 and 122.5 MHz), and ``runs/lane-ooc.md`` gives the runs.
+the lane uses the figures below. It meets 117 MHz on placement seeds 1 to 4
+(120.7 to 128.4 MHz), and ``runs/lane-ooc.md`` gives the runs.
 
 ==============  ======  =====================================================
 Resource        Used    Notes
 ==============  ======  =====================================================
-LUT4            13,606  including carry and distributed RAM
-Flip-flops      10,583
+LUT4            13,641  including carry and distributed RAM
+Flip-flops      10,591
 DP16KD          17      sample 6, survivor 8, committed 2, context 1
 MULT18X18D      35      emission 30, class means 2, gain tracking 3
 Distributed RAM 342     metrics, class means, well states, record queue,
                         cursors
 ==============  ======  =====================================================
 
-The lane takes more block RAM than the 12 that the architecture allots,
-because the sample RAM must hold three groups (loader, compare-select and
-pulse former) and the committed states need a bank pair of their own.
+The lane takes more block RAM than the 12 per lane of the EBR budget in the
+image architecture (Budgets), because the sample RAM must hold three groups
+(loader, compare-select and pulse former) and the committed states need a
+bank pair of their own. It also takes more LUTs than the 11,500 per lane of
+the requirements' estimate.
