@@ -1,0 +1,72 @@
+External interface timing
+=========================
+
+nextpnr-ecp5 does not time paths to and from pins, so each external interface
+has a budget here. Figures marked *assumed* are not taken from a datasheet of
+the part on the board or from a tool report, and must be confirmed when the
+board is characterized.
+
+Sensor link
+-----------
+
+Each sample lane runs at 600 Mb/s, so one unit interval (UI) is 1.667 ns.
+The forwarded clock is assumed to arrive centered in the data eye. Every lane
+passes through a DELAYF before its IDDRX2F, and the taps are set per lane
+through the receiver's registers, so lane-to-lane skew within one UI is
+removed by the taps and larger skew by the word offsets of training.
+
+=========================================  ==========  ==========================
+Term                                       Value       Source
+=========================================  ==========  ==========================
+Unit interval                              1.667 ns    600 Mb/s
+IDDRX2F window, setup plus hold            0.64 ns     0.32 ns each, the
+                                                       high-speed I/O technical
+                                                       note's example for a
+                                                       centered GDDRX2 receiver
+                                                       at 400 MHz
+Sensor data-to-clock skew after the taps   ±0.20 ns    assumed
+Clock and data jitter                      0.15 ns     assumed
+Board skew within a pair group             ±0.05 ns    assumed
+Margin                                     0.38 ns     1.667 - 0.64 - 0.40 - 0.15 - 0.10
+=========================================  ==========  ==========================
+
+SDRAM
+-----
+
+The SDRAM budget (command setup and hold at the device, read capture with
+CAS latency 3 and the relay stages) is derived in the SDRAM chapter. Its
+tightest figure is the read setup margin of about 1.05 ns, which depends on
+an assumed ECP5 clock-to-pad delay of 2.0 to 3.5 ns.
+
+RGMII transmit
+--------------
+
+TXD and TX_CTL leave through ODDRX1F cells on the 125 MHz eth clock, and TXC
+leaves through an ODDRX1F on the 90-degree output of ``eth_pll``. Data
+therefore changes 2 ns before each TXC edge and 2 ns after it, which is the
+delay the RGMII receiver expects when the PHY adds no internal delay of its
+own. The PHY must be strapped for that mode.
+
+======================================  =========  =====================================
+Term                                    Value      Source
+======================================  =========  =====================================
+Data valid before and after each edge   2.0 ns     a quarter of 8 ns
+Skew between ODDRX1F outputs            ±0.20 ns   assumed, same bank and clock tree
+PLL phase error of CLKOS                ±0.10 ns   assumed
+Board skew, TXC against TXD             ±0.10 ns   assumed
+PHY setup requirement                   1.0 ns     RGMII version 2.0, without delay
+PHY hold requirement                    0.8 ns     RGMII version 2.0, without delay
+Setup margin                            0.6 ns     2.0 - 0.4 - 1.0
+Hold margin                             0.8 ns     2.0 - 0.4 - 0.8
+======================================  =========  =====================================
+
+Slow interfaces
+---------------
+
+The register port, the sensor configuration port and MDIO are sampled and
+driven from the 50 MHz ctrl clock through two-flop synchronizers, so their
+budgets are counted in ctrl cycles. The register port's arithmetic is in the
+control chapter (SCK up to 10 MHz, read data ready one byte before it is
+shifted). The sensor configuration port shifts one bit every two periods of
+a divider (reset value 25, 1 MHz), and MDC runs at 2.5 MHz, so each leaves
+at least 180 ns of setup and hold at the far device.
