@@ -120,10 +120,11 @@ sensor          requested by the clock monitor on a clock or sync fault, or
 sdram           requested by register. Re-runs the SDRAM initialization,
                 clears the ring state and every context-valid bit, so the
                 next block starts from initial values.
-det             requested by register. Drops the groups in the lanes. The
-                corner turn sees the reset and abandons the rest of the
-                block as on an overrun, marking every group whose context
-                was not written back, so its next block restarts from equal
+det             requested by register. Drops the groups in the lanes, whose
+                contexts are then never written back. The corner turn keeps
+                the block until the writer reaches its tiles and then
+                abandons it as on an overrun, marking every group that was
+                not written back, so its next block restarts from equal
                 metrics and closes its open pulse as truncated.
 eth             requested by register or a PLL unlock. A frame in flight is
                 cut and fails its FCS at the receiver. Records waiting in
