@@ -1,12 +1,14 @@
 // Register map of the ctrl unit
 package ctrl_pkg;
 
-  // Clock domains that reset_ctrl can reset
+  // Clock domains that reset_ctrl can reset, indexed for the top level
+  /* verilator lint_off UNUSEDPARAM */
   localparam int N_DOMAINS  = 4;
   localparam int DOM_SENSOR = 0;
   localparam int DOM_SDRAM  = 1;
   localparam int DOM_ETH    = 2;
   localparam int DOM_DET    = 3;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Unit windows. Each is 4,096 words at addr[15:12], except calibration,
   // which takes two. The register file sits below them at 0x0000. To add a

@@ -55,6 +55,19 @@ run_icarus() {
   total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
 }
 
+# Lint each library module with Verilator and slang
+for top in sync_bit reset_sync pulse_sync cdc_handshake settings_xfer cdc_regport async_fifo; do
+  if verilator --lint-only -Wall --top-module "$top" rtl/common/*.sv > "$out/lint_$top.log" 2>&1 \
+     && yosys -q -p "read_slang rtl/common/*.sv --top $top" >> "$out/lint_$top.log" 2>&1; then
+    echo "ok: lint $top"
+    total_pass=$((total_pass + 1))
+  else
+    grep -E "^%|rror" "$out/lint_$top.log" | head -5
+    echo "FAIL: lint $top"
+    total_fail=$((total_fail + 1))
+  fi
+done
+
 # FIFO with equal synchronizers, sensor to sdram clocks
 run fifo_equal tb_async_fifo -GSEED=1
 # Flags later than the pointers, the case of a pointer arriving before the reset

@@ -58,6 +58,20 @@ run_icarus() {
   total_fail=$((total_fail + $(echo "$line" | cut -d' ' -f3)))
 }
 
+# Lint the unit with Verilator, with the project waivers, and with slang
+lint_sources="rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/regfile.sv rtl/ctrl/regbus.sv
+  rtl/ctrl/spi_slave.sv rtl/ctrl/reset_ctrl.sv rtl/ctrl/det_param_xfer.sv rtl/ctrl/ctrl_core.sv
+  rtl/common/*.sv"
+if verilator --lint-only -Wall --top-module ctrl_core flow/lint.vlt $lint_sources > "$out/lint.log" 2>&1 \
+   && yosys -q -p "read_slang $(echo $lint_sources) --top ctrl_core" >> "$out/lint.log" 2>&1; then
+  echo "ok: lint ctrl_core"
+  total_pass=$((total_pass + 1))
+else
+  grep -E "^%|rror" "$out/lint.log" | head -5
+  echo "FAIL: lint ctrl_core"
+  total_fail=$((total_fail + 1))
+fi
+
 run spi_10mhz -GSPI_HALF_PERIOD=50.0
 run spi_1mhz -GSPI_HALF_PERIOD=500.0
 run_icarus spi_10mhz_icarus
