@@ -145,8 +145,8 @@ The pulse former first reads the 64 context words of its group and sets up
 each well (64 cycles). It then walks frames 0 to 95 in pairs of wells like
 the compare-select, with the state of each well in distributed RAM. Stage 2
 reads the committed state, sample and well state, stage 3 makes the pulse
-decisions of the detector chapter, stage 4 pushes a record and updates the
-baseline, and stages 5 to 9 form the gain estimate and update. The well state
+decisions of the detector chapter, stage 4 pushes a record, stage 5 updates
+the baseline, and stages 4 to 9 form the gain estimate and update. The well state
 is written back in stage 9, 7 cycles after it is read. The end-of-block segment and the
 fault rule are applied in the step of frame 95, the overrun closure in the
 step of frame 0.

@@ -406,7 +406,7 @@ module det_pulse
     offset1_3 = $signed({2'b00, x1_3, 8'd0}) - $signed({2'b00, state3.base1});
   end
 
-  // stage 4: push the record, update the baseline, start the gain estimate
+  // stage 4: push the record, start the baseline and gain updates
   // A pulse carried in at the block start and closed at frame 0 has no width left, so
   // it gives no record.
   well_t              state4;
@@ -451,21 +451,21 @@ module det_pulse
   endfunction
 
   well_t              state5;
-  logic               dye5;
+  logic               dye5, steady5;
+  logic signed [17:0] base_step0_5, base_step1_5;
   logic signed [34:0] project0_5, project1_5;
 
   always_ff @(posedge clk) begin
     state5 <= state4;
-    if (steady4) begin
-      state5.base0 <= track(state4.base0, offset0_4, group_baseline_shift);
-      state5.base1 <= track(state4.base1, offset1_4, group_baseline_shift);
-    end
+    steady5 <= steady4;
+    base_step0_5 <= offset0_4 >>> group_baseline_shift;
+    base_step1_5 <= offset1_4 >>> group_baseline_shift;
     dye5 <= dye4;
     project0_5 <= offset0_4 * $signed({1'b0, group_mu[dye_index4][0]});
     project1_5 <= offset1_4 * $signed({1'b0, group_mu[dye_index4][1]});
   end
 
-  // stage 5: projection onto the dye direction
+  // stage 5: baseline update, projection onto the dye direction
   well_t              state6;
   logic               dye6;
   logic signed [17:0] ratio6;
@@ -481,6 +481,10 @@ module det_pulse
     dye_index5 <= dye_index4;
     dye_index6 <= dye_index5;
     state6 <= state5;
+    if (steady5) begin
+      state6.base0 <= track(state5.base0, base_step0_5, 4'd0);
+      state6.base1 <= track(state5.base1, base_step1_5, 4'd0);
+    end
     dye6 <= dye5;
     if ($signed(projection[35:16]) > 20'sd131071)
       ratio6 <= 18'sd131071;
