@@ -16,6 +16,7 @@ const
   CHANGES: 3;
   GATE_CONTEXT: true;
   CLEAN_EMPTY_SKIP: true;
+  MISS_ADVANCES_RING: true;
 
 type
   frame_t: 0..FRAMES-1;
@@ -179,6 +180,16 @@ begin
   return frame % SLOTS;
 end;
 
+-- Abandon every live block that still holds the slot of this frame
+procedure Advance(frame: frame_t);
+begin
+  for b: block_t do
+    if block_state[b] = BS_LIVE & frame >= b * STEP + SLOTS then
+      block_state[b] := BS_ABANDONED;
+    endif;
+  endfor;
+end;
+
 -- Resolve a frame and release the block that it completes
 procedure Resolve(frame: frame_t; committed: boolean);
 var any: boolean;
@@ -261,11 +272,7 @@ rule "marker at head of write queue"
     switch m.kind
     case MK_START:
       -- The writer never waits. A live block holding the slot is abandoned.
-      for b: block_t do
-        if block_state[b] = BS_LIVE & m.frame >= b * STEP + SLOTS then
-          block_state[b] := BS_ABANDONED;
-        endif;
-      endfor;
+      Advance(m.frame);
       mem[SlotOf(m.frame)] := WRITING;
     case MK_COMMIT:
       if mem[SlotOf(m.frame)] != WRITING then
@@ -274,6 +281,7 @@ rule "marker at head of write queue"
       mem[SlotOf(m.frame)] := m.frame;
       Resolve(m.frame, true);
     case MK_MISS:
+      if MISS_ADVANCES_RING then Advance(m.frame); endif;
       Resolve(m.frame, false);
     endswitch;
   endalias;
@@ -470,3 +478,7 @@ invariant "a block is released only after its last frame resolves"
   forall b: block_t do
     block_state[b] != BS_PENDING -> b < next_release
   endforall;
+
+-- The engine keeps two block descriptors
+invariant "at most two blocks are live"
+  (forall b: block_t do block_state[b] = BS_LIVE endforall) = false;

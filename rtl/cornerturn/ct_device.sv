@@ -268,7 +268,8 @@ module ct_device
   assign item_slot   = first_slot + 8'(item_frame);
   assign item_read   = (item < 8) ? context_ok
                      : (pass == PASS_DATA) && desc_mask[entry][item_frame];
-  assign read_wants  = (state == S_ISSUE) && item_read && (item < 8'd136);
+  // Keep the reads in flight within the landing queue
+  assign read_wants  = (state == S_ISSUE) && item_read && (item < 8'd136) && land_count < 6'd24;
   assign zero_active = (state == S_ISSUE) && !item_read && (item < 8'd136);
   assign rd_write    = rd_valid;
 
@@ -522,8 +523,9 @@ module ct_device
       write_slot  <= '0;
       write_burst <= '0;
     end else begin
-      if (load) begin
+      if (accept)
         cmd_loaded <= 1'b0;
+      if (load) begin
         if (pixel_wants) begin
           cmd_loaded  <= 1'b1;
           cmd_write   <= 1'b1;

@@ -406,6 +406,8 @@ module ct_engine
     status_word[42]      = desc_kind[retire_entry][0] == 2'd2 && desc_kind[retire_entry][1] == 2'd2;
     status_word[43]      = desc_kind[retire_entry][0] == 2'd1 || desc_kind[retire_entry][1] == 2'd1;
     status_word[44]      = desc_bank[retire_entry];
+    status_word[46:45]   = desc_kind[retire_entry][0];
+    status_word[79:78]   = desc_kind[retire_entry][1];
     status_word[61:48]   = desc_skipped[retire_entry][0];
     status_word[77:64]   = desc_skipped[retire_entry][1];
     status_word[95:80]   = aborted_since;
@@ -473,8 +475,9 @@ module ct_engine
       desc_freed    <= '0;
     end else begin
       // The writer never waits. A frame start abandons any block that
-      // still holds the slot it is about to fill.
-      if (marker_pop && marker_kind[0] == MARK_START) begin
+      // still holds the slot it is about to fill. A missing frame does the
+      // same, so the ring keeps real time and at most two blocks are live.
+      if (marker_pop) begin
         for (int e = 0; e < 2; e++) begin
           if (desc_valid[e] && !desc_freed[e] && !desc_abandoned[e]
               && marker_frame[0] - ((desc_block[e] << 6) + (desc_block[e] << 5)) >= 32'(RING_FRAMES)) begin

@@ -1,0 +1,162 @@
+// Fake detector lane
+module ct_tb_lane
+  import pc_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  lane_kind_e  in_kind,
+  input  logic [31:0] in_data,
+  output logic        wb_valid,
+  input  logic        wb_ready,
+  output logic [31:0] wb_data,
+  output logic        wb_first,
+  input  logic        stall,
+  input  logic        wb_stall,
+  input  int          ready_percent,
+  output int          groups_seen
+);
+
+  import ct_tb_pkg::*;
+
+  localparam int GROUP_WORDS = 8 + 64 + 1024;
+
+  typedef struct {
+    int          group;
+    logic [31:0] words [66];
+  } writeback_t;
+
+  int          index;
+  logic [31:0] header [8];
+  int          group;
+  bit          context_valid;
+  logic [31:0] ctx_words [64];
+  writeback_t  pending [$];
+  int          wb_index;
+  bit          wb_active;
+
+  function automatic int group_of_well(input logic [17:0] well);
+    return int'(well[17:6]) * 2 + int'(well[4]);
+  endfunction
+
+  function automatic logic [31:0] expected_sample(input int unsigned block, input int grp,
+                                                  input int frame, input int pair);
+    int unsigned number;
+    int          column;
+    number = block * 96 + 32'(frame);
+    if (!frame_sent.exists(number))
+      return 32'd0;
+    column = (grp / 2) * 2 + LANE;
+    return pattern(number, 32'(column * 16 + (grp % 2) * 8 + pair));
+  endfunction
+
+  always_ff @(negedge clk)
+    in_ready <= !rst && !stall && $urandom_range(99) < 32'(ready_percent);
+
+  // Check every word of the stream
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index <= 0;
+    end else if (in_valid && in_ready) begin
+      if (index < 8) begin
+        check(in_kind == LANE_HEADER, $sformatf("lane %0d word %0d kind %0d, header expected",
+                                                LANE, index, in_kind));
+        header[index] = in_data;
+        if (index == 7) begin
+          group         = group_of_well(header[1][17:0]);
+          context_valid = header[1][HDR_CTX_VALID];
+          begin
+            logic [127:0] mask;
+            bit           full;
+            full = 1'b1;
+            for (int f = 0; f < 128; f++) begin
+              mask[f] = frame_sent.exists(header[0] * 96 + 32'(f));
+              full    = full && mask[f];
+            end
+            check({header[5], header[4], header[3], header[2]} == mask,
+                  $sformatf("lane %0d block %0d group %0d mask %h, expected %h", LANE,
+                            header[0], group, {header[5], header[4], header[3], header[2]}, mask));
+            check(header[1][HDR_FAULT] == !full,
+                  $sformatf("lane %0d block %0d fault flag", LANE, header[0]));
+          end
+          check(header[1][17:0] % 32 / 16 * 16 + 32 * (header[1][17:0] / 32) == header[1][17:0]
+                && (header[1][17:0] / 32) % 2 == LANE,
+                $sformatf("lane %0d first well %0d", LANE, header[1][17:0]));
+          check(context_valid == ctx_have[LANE][group],
+                $sformatf("lane %0d block %0d group %0d context-valid %0d, expected %0d", LANE,
+                          header[0], group, context_valid, ctx_have[LANE][group]));
+          foreach (pending[i])
+            check(pending[i].group != group,
+                  $sformatf("lane %0d block %0d group %0d sent before its write-back", LANE,
+                            header[0], group));
+          header_log[LANE].push_back('{header[0], group, header[1][HDR_RESTART]});
+        end
+      end else if (index < 72) begin
+        check(in_kind == LANE_CONTEXT, $sformatf("lane %0d context kind", LANE));
+        ctx_words[index - 8] = in_data;
+        if (context_valid)
+          check(in_data == ctx_store[LANE][group][index - 8],
+                $sformatf("lane %0d block %0d group %0d context word %0d %h, expected %h", LANE,
+                          header[0], group, index - 8, in_data, ctx_store[LANE][group][index - 8]));
+        else
+          check(in_data == 32'd0, $sformatf("lane %0d invalid context not zero", LANE));
+      end else begin
+        check(in_kind == LANE_SAMPLES, $sformatf("lane %0d sample kind", LANE));
+        check(in_data == expected_sample(header[0], group, (index - 72) / 8, (index - 72) % 8),
+              $sformatf("lane %0d block %0d group %0d frame %0d pair %0d: %h, expected %h",
+                        LANE, header[0], group, (index - 72) / 8, (index - 72) % 8, in_data,
+                        expected_sample(header[0], group, (index - 72) / 8, (index - 72) % 8)));
+      end
+
+      // Queue the changed context for write-back at the end of the group
+      if (index == GROUP_WORDS - 1) begin
+        writeback_t item;
+        item.group    = group;
+        item.words[0] = header[1] & 32'h3FFFF;
+        item.words[1] = header[0];
+        for (int i = 0; i < 64; i++)
+          item.words[2 + i] = context_valid ? ctx_words[i] + 32'd1
+                                            : {8'hC0, 8'(LANE), 8'(group), 8'(i)};
+        pending.push_back(item);
+        groups_seen <= groups_seen + 1;
+        index <= 0;
+      end else begin
+        index <= index + 1;
+      end
+    end
+  end
+
+  // Send write-backs in order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending.delete();
+      wb_active <= 1'b0;
+      wb_index  <= 0;
+      wb_valid  <= 1'b0;
+    end else begin
+      if (wb_valid && wb_ready) begin
+        if (wb_index == 65) begin
+          for (int i = 0; i < 64; i++)
+            ctx_store[LANE][pending[0].group][i] = pending[0].words[2 + i];
+          ctx_have[LANE][pending[0].group] = 1'b1;
+          void'(pending.pop_front());
+          wb_index  <= 0;
+          wb_active <= 1'b0;
+          wb_valid  <= 1'b0;
+        end else begin
+          wb_index <= wb_index + 1;
+          wb_valid <= 1'b0;
+        end
+      end else if (pending.size() != 0 && !wb_stall && $urandom_range(3) != 0) begin
+        wb_active <= 1'b1;
+        wb_valid  <= 1'b1;
+        wb_data   <= pending[0].words[wb_index];
+        wb_first  <= wb_index == 0;
+      end
+    end
+  end
+
+endmodule
