@@ -34,8 +34,17 @@ module trace_capture #(
   localparam logic [15:0] ADDR_SKIPPED   = 16'h0402;
   localparam logic [15:0] ADDR_TRUNCATED = 16'h0403;
 
+  logic        tap_valid_q;
   logic        tap_start_q;
+  logic [17:0] tap_well_q;
   logic [23:0] tap_raw_q;
+  logic        compare_valid;
+  logic        compare_start;
+  logic [17:0] compare_well;
+  logic [23:0] compare_raw;
+  logic        front_use;
+  logic        front_below;
+  logic        match_start;
 
   // ---------------------------------------------------------------
   // Selection list and registers
@@ -45,12 +54,14 @@ module trace_capture #(
   logic [17:0]      list_match_data;
   logic [INDEX_W:0] list_length;
   logic [2:0]       front_count;
+  logic [3:0]       front_valid;
+  logic [3:0]       front_last;
   logic [INDEX_W:0] front_rest;
+  logic             front_more;
   logic [3:0][17:0] list_front;
   logic             list_write;
   logic             selection_write;
   logic             list_written;
-  logic [INDEX_W:0] fetch_index;
   logic [INDEX_W:0] fetch_index_now;
   logic [31:0]      frame_count;
   logic [31:0]      skipped_count;
@@ -77,7 +88,10 @@ module trace_capture #(
     if (rst) begin
       list_length   <= '0;
       front_count   <= '0;
+      front_valid   <= '0;
+      front_last    <= '0;
       front_rest    <= '0;
+      front_more    <= 1'b0;
       list_front    <= '0;
       list_written  <= 1'b0;
       lb_ack        <= 1'b0;
@@ -90,17 +104,24 @@ module trace_capture #(
       // keep copies of the first four entries for the frame start
       if (list_write && lb_addr < 16'd4)
         list_front[lb_addr[1:0]] <= lb_wdata[17:0];
+
+      // split the length into the copies and the part fetched from the RAM
       if (lb_req && lb_we && lb_addr == ADDR_LENGTH) begin
         list_length <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX) : lb_wdata[INDEX_W:0];
         front_count <= (lb_wdata > 32'd4) ? 3'd4 : lb_wdata[2:0];
         front_rest  <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX - 4) :
                        (lb_wdata > 32'd4) ? lb_wdata[INDEX_W:0] - (INDEX_W+1)'(4) : '0;
+        front_more  <= lb_wdata > 32'd4;
+        for (int place = 0; place < 4; place++) begin
+          front_valid[place] <= lb_wdata > 32'(place);
+          front_last[place]  <= lb_wdata == 32'(place + 1);
+        end
       end
 
       // mark the frame in which the selection changed
       if (selection_write)
         list_written <= 1'b1;
-      else if (tap_start_q)
+      else if (match_start)
         list_written <= 1'b0;
 
       // answer three cycles after the request, when a list entry has left the RAM
@@ -123,46 +144,87 @@ module trace_capture #(
   // Matcher
   // ---------------------------------------------------------------
 
-  // Registered tap
+  // Compare well indices by the borrow of a subtraction. Yosys builds a
+  // relational operator from LUTs, five levels deep for 18 bits, but a
+  // subtraction goes onto a CCU2C carry chain.
+  function automatic logic borrow(input logic [17:0] minuend, input logic [17:0] subtrahend);
+    // verilator lint_off UNUSEDSIGNAL
+    // Only the top bit of the difference is wanted.
+    logic [18:0] difference;
+    // verilator lint_on UNUSEDSIGNAL
+    difference = {1'b0, minuend} - {1'b0, subtrahend};
+    return difference[18];
+  endfunction
+
+  // Register the tap
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      tap_valid_q <= 1'b0;
       tap_start_q <= 1'b0;
     end else begin
+      tap_valid_q <= tap_valid;
       tap_start_q <= tap_frame_start;
     end
   end
 
   always_ff @(posedge clk) begin
+    tap_well_q <= tap_well;
     tap_raw_q  <= tap_raw;
   end
 
-  // The next entries wait in an eight-place ring, refilled from the RAM
-  // three cycles after each read. A frame start loads places 0 to 3 from
-  // the copies of entries 0 to 3 and drops the reads still in flight.
-  localparam int RING = 8;
+  // Compare with the copy of entry 0 a stage early, for a frame start
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      compare_start <= 1'b0;
+      front_use     <= 1'b0;
+      front_below   <= 1'b0;
+    end else begin
+      compare_valid <= tap_valid_q;
+      compare_start <= tap_start_q;
+      front_use     <= tap_valid_q && front_valid[0] && !borrow(tap_well_q, list_front[0]);
+      front_below   <= !borrow(list_front[0], tap_well_q);
+    end
+  end
 
-  logic [RING-1:0][17:0] ahead;
-  logic [2:0]            ahead_head;
-  logic [2:0]            ahead_tail;
-  logic [3:0]            ahead_count;
-  logic [3:0]            reserved;
-  logic [INDEX_W:0]      head_index;
-  logic [INDEX_W:0]      fetch_left;
-  logic [2:0]            in_flight;
-  logic [17:0]           arrived_data;
-  logic                  arrive;
-  logic                  issue;
-  logic                  frame_open;
-  logic                  consume;
-  logic                  hit;
+  always_ff @(posedge clk) begin
+    compare_well <= tap_well_q;
+    compare_raw  <= tap_raw_q;
+  end
 
-  logic [INDEX_W:0]      fetch_left_now;
-  logic [3:0]            reserved_now;
+  // The next entries wait in a shift queue, oldest in place 0, and each
+  // carries a mark for the last entry of the list. A frame start in the
+  // compare stage reloads places 0 to 3 from the copies and drops the
+  // reads still in flight.
+  localparam int AHEAD = 8;
 
-  // Start fetching entry 4 in the frame start cycle itself, or a run of
-  // selected wells right after it would outrun the ring
+  logic [AHEAD-1:0][17:0] ahead_entry;
+  logic [AHEAD-1:0]       ahead_valid;
+  logic [AHEAD-1:0]       ahead_last;
+  logic [AHEAD:0]         ahead_tail;
+  logic [AHEAD-1:0]       write_kept;
+  logic [AHEAD-1:0]       write_taken;
+  logic [3:0]             reserved;
+  logic [INDEX_W:0]       fetch_index;
+  logic [INDEX_W:0]       fetch_left;
+  logic [2:0]             in_flight;
+  logic [1:0]             in_flight_last;
+  logic [17:0]            arrived_data;
+  logic                   arrived_last;
+  logic                   arrive;
+  logic                   issue;
+  logic                   issue_last;
+  logic                   fetch_more;
+  logic                   room;
+  logic                   consume;
+
+  logic [INDEX_W:0]       fetch_left_now;
+  logic [3:0]             reserved_now;
+
+  // Start fetching entry 4 in the reload cycle itself, or a run of
+  // selected wells right after the frame start would outrun the queue
   always_comb begin
-    if (tap_start_q) begin
+    if (compare_start) begin
       fetch_index_now = (INDEX_W+1)'(front_count);
       fetch_left_now  = front_rest;
       reserved_now    = 4'(front_count);
@@ -173,23 +235,28 @@ module trace_capture #(
     end
   end
 
-  assign arrive = in_flight[2] && !tap_start_q;
-  assign issue  = fetch_left_now != '0 && !reserved_now[3];
+  assign issue      = compare_start ? front_more : fetch_more && room;
+  assign issue_last = fetch_left_now == (INDEX_W+1)'(1);
+  assign arrive     = in_flight[2] && !compare_start;
 
-  // Work out both outcomes ahead of the late consume decision
-  logic [2:0]       head_next;
-  logic [3:0]       count_kept;
-  logic [3:0]       count_fewer;
-  logic [INDEX_W:0] index_next;
-  logic [3:0]       reserved_kept;
-  logic [3:0]       reserved_fewer;
+  // Count what is queued or in flight, for both outcomes of consume
+  logic [3:0] reserved_kept;
+  logic [3:0] reserved_fewer;
 
-  assign head_next      = ahead_head + 3'd1;
-  assign count_kept     = ahead_count + 4'(arrive);
-  assign count_fewer    = ahead_count + 4'(arrive) - 4'd1;
-  assign index_next     = head_index + (INDEX_W+1)'(1);
   assign reserved_kept  = reserved_now + 4'(issue);
   assign reserved_fewer = reserved_now + 4'(issue) - 4'd1;
+
+  // Find the place an arriving entry goes to, for both outcomes of consume
+  always_comb begin
+    ahead_tail[0] = !ahead_valid[0];
+    for (int place = 1; place < AHEAD; place++)
+      ahead_tail[place] = ahead_valid[place-1] && !ahead_valid[place];
+    ahead_tail[AHEAD] = ahead_valid[AHEAD-1];
+    for (int place = 0; place < AHEAD; place++) begin
+      write_kept[place]  = arrive && ahead_tail[place];
+      write_taken[place] = arrive && ahead_tail[place+1];
+    end
+  end
 
   // Retime the RAM output next to the matcher, it sits a column away
   always_ff @(posedge clk) begin
@@ -198,111 +265,142 @@ module trace_capture #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ahead       <= '0;
-      ahead_head  <= '0;
-      ahead_tail  <= '0;
-      ahead_count <= '0;
-      head_index  <= '0;
-      fetch_index <= '0;
-      fetch_left  <= '0;
-      reserved    <= '0;
-      in_flight   <= '0;
+      ahead_valid    <= '0;
+      ahead_last     <= '0;
+      fetch_index    <= '0;
+      fetch_left     <= '0;
+      reserved       <= '0;
+      fetch_more     <= 1'b0;
+      room           <= 1'b0;
+      in_flight      <= '0;
+      in_flight_last <= '0;
+      arrived_last   <= 1'b0;
     end else begin
-      if (tap_start_q) begin
-        ahead[3:0]  <= list_front;
-        ahead_head  <= consume ? 3'd1 : 3'd0;
-        ahead_tail  <= front_count;
-        ahead_count <= consume ? 4'(front_count) - 4'd1 : 4'(front_count);
-        head_index  <= consume ? (INDEX_W+1)'(1) : '0;
+      if (compare_start) begin
+        ahead_valid <= AHEAD'(front_valid);
+        ahead_last  <= AHEAD'(front_last);
         in_flight   <= {2'b00, issue};
+        reserved    <= reserved_kept;
+        room        <= reserved_kept < 4'(AHEAD);
       end else begin
-        // append what the RAM returns, drop the head when it is used
-        if (arrive)
-          ahead[ahead_tail] <= arrived_data;
-        ahead_tail  <= ahead_tail + 3'(arrive);
-        ahead_head  <= consume ? head_next : ahead_head;
-        ahead_count <= consume ? count_fewer : count_kept;
-        head_index  <= consume ? index_next : head_index;
-        in_flight   <= {in_flight[1:0], issue};
+        for (int place = 0; place < AHEAD; place++) begin
+          if (consume) begin
+            ahead_valid[place] <= (place + 1 < AHEAD && ahead_valid[(place + 1) % AHEAD]) ||
+                                  write_taken[place];
+            ahead_last[place]  <= write_taken[place] ? arrived_last :
+                                  place + 1 < AHEAD && ahead_last[(place + 1) % AHEAD];
+          end else if (write_kept[place]) begin
+            ahead_valid[place] <= 1'b1;
+            ahead_last[place]  <= arrived_last;
+          end
+        end
+        in_flight <= {in_flight[1:0], issue};
+        reserved  <= consume ? reserved_fewer : reserved_kept;
+        room      <= consume ? reserved_fewer < 4'(AHEAD) : reserved_kept < 4'(AHEAD);
       end
-      fetch_index <= fetch_index_now + (INDEX_W+1)'(issue);
-      fetch_left  <= fetch_left_now - (INDEX_W+1)'(issue);
-      reserved    <= consume ? reserved_fewer : reserved_kept;
+      in_flight_last <= {in_flight_last[0], issue_last};
+      arrived_last   <= in_flight_last[1];
+      fetch_index    <= fetch_index_now + (INDEX_W+1)'(issue);
+      fetch_left     <= fetch_left_now - (INDEX_W+1)'(issue);
+      fetch_more     <= fetch_left_now > (INDEX_W+1)'(issue);
     end
   end
 
-  // Compare each incoming well with every ring place, the arriving entry
-  // and entries 0 and 1 a cycle before it reaches the matcher, because
-  // compares inside the consume loop do not close at 200 MHz. A hit is a
-  // well both at or above and at or below its entry.
-  logic [RING-1:0] place_above;
-  logic [RING-1:0] place_below;
-  logic            arrived_above;
-  logic            arrived_below;
-  logic [1:0]      front_above;
-  logic [1:0]      front_below;
-  logic [RING-1:0] place_written;
-  logic            reloaded;
-  logic            tap_valid_q;
+  always_ff @(posedge clk) begin
+    if (compare_start) begin
+      ahead_entry[3:0] <= list_front;
+    end else begin
+      for (int place = 0; place < AHEAD; place++) begin
+        if (consume)
+          ahead_entry[place] <= (write_taken[place] || place + 1 == AHEAD) ?
+                                arrived_data : ahead_entry[(place + 1) % AHEAD];
+        else if (write_kept[place])
+          ahead_entry[place] <= arrived_data;
+      end
+    end
+  end
+
+  // Compare the well with both entries that can be at the head in the next
+  // cycle, place 0 if nothing is consumed (kept) and place 1 if one entry
+  // is (taken). A frame start uses the early compare with entry 0.
+  logic [1:0] place_above;
+  logic [1:0] place_below;
+
+  always_comb begin
+    for (int place = 0; place < 2; place++) begin
+      place_above[place] = !borrow(compare_well, ahead_entry[place]);
+      place_below[place] = !borrow(ahead_entry[place], compare_well);
+    end
+  end
+
+  logic        kept_use;
+  logic        kept_below;
+  logic        kept_last;
+  logic        taken_use;
+  logic        taken_below;
+  logic        taken_last;
+  logic        consume_q;
+  logic        match_open;
+  logic [23:0] match_raw;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      place_above   <= '0;
-      place_below   <= '0;
-      arrived_above <= 1'b0;
-      arrived_below <= 1'b0;
-      front_above   <= '0;
-      front_below   <= '0;
-      place_written <= '0;
-      reloaded      <= 1'b0;
-      tap_valid_q   <= 1'b0;
+      consume_q   <= 1'b0;
+      match_start <= 1'b0;
+      match_open  <= 1'b0;
     end else begin
-      for (int place = 0; place < RING; place++) begin
-        place_above[place] <= tap_well >= ahead[place];
-        place_below[place] <= tap_well <= ahead[place];
-      end
-      arrived_above <= tap_well >= arrived_data;
-      arrived_below <= tap_well <= arrived_data;
-      front_above   <= {tap_well >= list_front[1], tap_well >= list_front[0]};
-      front_below   <= {tap_well <= list_front[1], tap_well <= list_front[0]};
-      place_written <= arrive ? RING'(1) << ahead_tail : '0;
-      reloaded      <= tap_start_q;
-      tap_valid_q   <= tap_valid;
+      consume_q   <= consume;
+      match_start <= compare_start;
+      match_open  <= compare_start && front_valid[0];
     end
   end
 
-  // Pick the compare results of the entry now at the head
-  logic head_above;
-  logic head_below;
-  logic head_present;
-
-  always_comb begin
-    if (tap_start_q) begin
-      head_above   = front_above[0];
-      head_below   = front_below[0];
-      head_present = front_count != '0;
-    end else if (reloaded) begin
-      head_above   = front_above[ahead_head[0]];
-      head_below   = front_below[ahead_head[0]];
-      head_present = ahead_count != '0;
-    end else if (place_written[ahead_head]) begin
-      head_above   = arrived_above;
-      head_below   = arrived_below;
-      head_present = ahead_count != '0;
+  // Clear the use flags of an empty cycle with the flops' own synchronous
+  // reset, which keeps a LUT level out of the compare path. A unit reset
+  // still clears them, one clock later, through compare_valid.
+  always_ff @(posedge clk) begin
+    if (!compare_valid) begin
+      kept_use  <= 1'b0;
+      taken_use <= 1'b0;
+    end else if (compare_start) begin
+      kept_use  <= front_use;
+      taken_use <= front_use;
     end else begin
-      head_above   = place_above[ahead_head];
-      head_below   = place_below[ahead_head];
-      head_present = ahead_count != '0;
+      kept_use  <= ahead_valid[0] && place_above[0];
+      taken_use <= ahead_valid[1] && place_above[1];
     end
   end
 
-  // Entries below the incoming well are passed over, so a missed well costs
-  // only its own sample. The ring holds only entries below the length, so
-  // the head needs no check against it.
-  assign consume = tap_valid_q && (tap_start_q || frame_open) && head_present && head_above;
-  assign hit     = consume && head_below;
+  always_ff @(posedge clk) begin
+    if (compare_start) begin
+      kept_below  <= front_below;
+      kept_last   <= front_last[0];
+      taken_below <= front_below;
+      taken_last  <= front_last[0];
+    end else begin
+      kept_below  <= place_below[0];
+      kept_last   <= ahead_last[0];
+      taken_below <= place_below[1];
+      taken_last  <= ahead_last[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_raw <= compare_raw;
+  end
+
+  // Decide with the outcome of the cycle before. This two-input select is
+  // the only logic in the one-entry-per-cycle loop.
+  logic hit;
+  logic ending;
+
+  assign consume = consume_q ? taken_use : kept_use;
+  assign hit     = consume && (consume_q ? taken_below : kept_below);
+  assign ending  = consume && (consume_q ? taken_last : kept_last);
 
   // Events for the output stage
+  logic        frame_open;
+  logic        closing;
   logic        event_first;
   logic        event_sample;
   logic        event_trailer;
@@ -314,6 +412,7 @@ module trace_capture #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       frame_open       <= 1'b0;
+      closing          <= 1'b0;
       frame_count      <= '0;
       event_first      <= 1'b0;
       event_sample     <= 1'b0;
@@ -323,27 +422,28 @@ module trace_capture #(
       event_changed    <= 1'b0;
       event_raw        <= '0;
     end else begin
-      if (tap_start_q)
+      if (match_start)
         frame_count <= frame_count + 32'd1;
 
-      // close the frame when the list is used up or the next frame starts
-      event_trailer    <= frame_open && (tap_start_q || head_index >= list_length);
-      event_incomplete <= frame_open && (passed_over || (tap_start_q && head_index < list_length));
+      // close the frame a cycle after its last entry, or at the next frame start
+      closing          <= ending;
+      event_trailer    <= closing || (frame_open && match_start);
+      event_incomplete <= passed_over || (frame_open && match_start);
 
       // an entry passed over without its well breaks the order of the samples
-      if (tap_start_q)
+      if (match_start)
         passed_over <= consume && !hit;
       else if (consume && !hit)
         passed_over <= 1'b1;
-      event_changed    <= list_written || selection_write;
-      event_first      <= tap_start_q && list_length != '0;
-      event_sample     <= hit;
-      event_raw        <= tap_raw_q;
+      event_changed <= list_written || selection_write;
+      event_first   <= match_open;
+      event_sample  <= hit;
+      event_raw     <= match_raw;
 
-      if (tap_start_q)
-        frame_open <= (list_length != '0);
-      else if (head_index >= list_length)
+      if (ending)
         frame_open <= 1'b0;
+      else if (match_start)
+        frame_open <= match_open;
     end
   end
 
@@ -366,8 +466,9 @@ module trace_capture #(
 
   word_t       queue [QUEUE_DEPTH];
   logic [2:0]  queue_head;
-  logic [2:0]  queue_alloc;
-  logic [2:0]  staged_place [3];
+  logic [QUEUE_DEPTH-1:0]      alloc_hot;
+  logic [3:0][QUEUE_DEPTH-1:0] alloc_ahead;
+  logic [2:0][QUEUE_DEPTH-1:0] staged_hot;
   logic [3:0]  queue_count;
   logic [3:0]  queue_used;
   logic        queue_pop;
@@ -390,27 +491,39 @@ module trace_capture #(
   assign write_sample  = event_sample && !dropping && !skipping && !(event_first && !write_first) &&
                          queue_used <= 4'(QUEUE_DEPTH - 4);
 
-  // Stage the words in fixed slots with the queue places they will take
+  // Rotate the one-hot allocation pointer by zero to three places
+  always_comb begin
+    for (int step = 0; step < 4; step++)
+      for (int place = 0; place < QUEUE_DEPTH; place++)
+        alloc_ahead[step][(place + step) % QUEUE_DEPTH] = alloc_hot[place];
+  end
+
+  // Stage the words in fixed slots with one-hot queue places, so that each
+  // place's write enable is a single LUT of flops
   always_ff @(posedge clk) begin
     staged_words[0] <= '{first: 1'b0, last: 1'b1,
                          data: {5'd0, sample_count, 13'd0, event_incomplete, event_changed, dropping}};
     staged_words[1] <= '{first: 1'b1, last: 1'b0, data: frame_count - 32'd1};
     staged_words[2] <= '{first: 1'b0, last: 1'b0, data: {8'd0, event_raw}};
 
-    staged_place[0] <= queue_alloc;
-    staged_place[1] <= queue_alloc + 3'(write_trailer);
-    staged_place[2] <= queue_alloc + 3'(write_trailer) + 3'(write_first);
+    staged_hot[0] <= write_trailer ? alloc_ahead[0] : '0;
+    staged_hot[1] <= write_first ? alloc_ahead[write_trailer] : '0;
+    staged_hot[2] <= write_sample ? alloc_ahead[2'(write_trailer) + 2'(write_first)] : '0;
 
-    for (int slot = 0; slot < 3; slot++) begin
-      if (staged_valid[slot])
-        queue[staged_place[slot]] <= staged_words[slot];
+    for (int place = 0; place < QUEUE_DEPTH; place++) begin
+      if (staged_hot[0][place])
+        queue[place] <= staged_words[0];
+      else if (staged_hot[1][place])
+        queue[place] <= staged_words[1];
+      else if (staged_hot[2][place])
+        queue[place] <= staged_words[2];
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       queue_head      <= '0;
-      queue_alloc     <= '0;
+      alloc_hot       <= QUEUE_DEPTH'(1);
       queue_count     <= '0;
       queue_used      <= '0;
       staged_valid    <= '0;
@@ -421,7 +534,7 @@ module trace_capture #(
       truncated_count <= '0;
     end else begin
       staged_valid <= {write_sample, write_first, write_trailer};
-      queue_alloc  <= queue_alloc + 3'(write_trailer) + 3'(write_first) + 3'(write_sample);
+      alloc_hot    <= alloc_ahead[2'(write_trailer) + 2'(write_first) + 2'(write_sample)];
       if (queue_pop)
         queue_head <= queue_head + 3'd1;
       queue_count <= queue_count + 4'(staged_count) - 4'(queue_pop);

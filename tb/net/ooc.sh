@@ -8,10 +8,17 @@ seed=${SEED:-1}
 passed=0
 failed=0
 
+# run the units named as arguments, or both
+wanted=" ${*:-net_eth trace_capture} "
+
 # unit, sources, target in MHz
 run_unit() {
   local top=$1 target=$2
   shift 2
+  if [[ "$wanted" != *" $top "* ]]; then
+    echo "skipping $top"
+    return
+  fi
   echo "synthesizing $top"
   if ! yosys -q -l "$out/$top.synth.log" \
        -p "read_slang $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -q -o $out/$top.stat stat"; then

@@ -96,9 +96,13 @@ module tb_trace;
         selection.push_back(well);
       end
     end
+    write_selection();
+  endtask
+
+  task automatic write_selection();
     foreach (selection[i])
       bus_write(16'(i), 32'(selection[i]));
-    bus_write(16'h0400, 32'(count));
+    bus_write(16'h0400, 32'(selection.size()));
   endtask
 
   // ---------------------------------------------------------------
@@ -147,12 +151,16 @@ module tb_trace;
     return skip_modulus != 0 && well % skip_modulus == 1;
   endfunction
 
-  task automatic send_frame(input int wells, input int gap_percent);
-    @(negedge clk);
-    tap_frame_start = 1;
-    tap_valid       = 0;
-    @(negedge clk);
-    tap_frame_start = 0;
+  // A joined frame raises the frame start with well 0 and follows the frame
+  // before it with no idle cycle.
+  task automatic send_frame(input int wells, input int gap_percent, input logic joined = 0);
+    if (!joined) begin
+      @(negedge clk);
+      tap_frame_start = 1;
+      tap_valid       = 0;
+      @(negedge clk);
+    end
+    tap_frame_start = joined;
     for (int well = 0; well < wells; well++) begin
       if (skipped(well))
         continue;
@@ -164,10 +172,12 @@ module tb_trace;
       tap_well  = 18'(well);
       tap_raw   = raw_value(tap_sequence, well);
       @(negedge clk);
+      tap_frame_start = 0;
     end
     tap_valid = 0;
     tap_sequence++;
-    repeat (20) @(negedge clk);
+    if (!joined)
+      repeat (20) @(negedge clk);
   endtask
 
   // Compare one received frame with the selection
@@ -248,7 +258,31 @@ module tb_trace;
     frame_number += 2;
     check("full frame: 1,024 wells captured", mismatches == mismatches_before);
 
-    // wells missing from the tap are passed over
+    // selected runs from well 0, frame start with the first well
+    $display("test: frame start with well 0, frames back to back");
+    selection.delete();
+    for (int well = 0; well < 40; well++)
+      selection.push_back(well);
+    for (int well = 41; well < 300; well += 3)
+      selection.push_back(well);
+    selection.push_back(2046);
+    selection.push_back(2047);
+    write_selection();
+    received.delete();
+    for (int round = 0; round < 4; round++)
+      send_frame(2048, 0, 1);
+    repeat (50) @(negedge clk);
+    mismatches_before = mismatches;
+    if (received.size() == 4) begin
+      for (int round = 0; round < 4; round++)
+        check_frame(received[round], frame_number + round, 0, 3'b000, tap_sequence - 4 + round);
+    end else begin
+      mismatch($sformatf("%0d joined frames received", received.size()));
+    end
+    frame_number += 4;
+    check("joined frames: runs from well 0 and the last well captured", mismatches == mismatches_before);
+
+    // entries beyond the last well
     $display("test: entries beyond the frame close it as incomplete");
     selection.push_back(20000);
     bus_write(16'(selection.size() - 1), 20000);
