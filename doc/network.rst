@@ -303,10 +303,34 @@ because its samples no longer line up with the list. The sensor delivers every
 well of a frame in order, so this happens only with a list that is not
 strictly increasing or a frame that is cut short.
 
-The list sits in one DP16KD with both output registers on. The next entries
-wait in an eight-place ring that is refilled from the RAM, and copies of
-entries 0 to 3 are kept in flops so that a frame start can match its first
-wells at once.
+The list sits in one DP16KD with both output registers on, and a read takes
+three cycles with the retiming flop behind the RAM. The next entries wait in
+an eight-place shift queue that is refilled from the RAM, with the head in
+place 0. Copies of entries 0 to 3 are kept in flops so that a frame start can
+match its first wells at once, and the fetch of entry 4 starts in the cycle
+in which the copies are loaded. Entry 4 then reaches the queue exactly when a
+run of selected wells from well 0 needs it.
+
+The tap passes through three register stages before a well is decided.
+
+=======  ===================================================================
+Stage    Work
+=======  ===================================================================
+tap      the tap is registered, and the well is compared with the copy of
+         entry 0 in case this is a frame start
+compare  the well is compared with queue places 0 and 1, because the head
+         in the next cycle is place 0 if no entry is used now and place 1
+         if one is. A frame start reloads the queue here.
+decide   the entry is used if the compare chosen by the previous cycle's
+         decision says the well is at or above it
+=======  ===================================================================
+
+The decision therefore depends only on flops and on itself one cycle
+earlier, which closes the one-entry-per-cycle loop in a single LUT. The
+compares use the borrow of a subtraction, which yosys places on a carry
+chain. Each queue entry carries a mark for the last entry of the list, and
+the frame is closed one cycle after that entry is used. The list length is
+taken at the frame start.
 
 ======  ====================================================================
 Word    Contents
@@ -374,5 +398,8 @@ eth reset in mid-frame          no ``ready`` during reset, the cut frame
 ``tb_trace`` checks trace capture against the selection on frames of 12,288
 wells and of the full 196,608 wells, with runs of selected neighbours,
 wells missing from the tap, a stalled FIFO, a list rewrite during a frame
-and a reset in mid-frame. ``tb/net/ooc.sh`` times both units alone, and the
-results are in ``runs/net-ooc.md``.
+and a reset in mid-frame. It also sends frames back to back with the frame
+start on well 0 and a run of 40 selected wells from well 0, which fails if
+the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
+units alone, and the results are in ``runs/net-ooc.md``. You can time one
+unit by naming it (``SEED=2 bash tb/net/ooc.sh trace_capture``).

@@ -51,27 +51,70 @@ safe because the writer never reaches an entry that is still to be read.
 | 17 | pass-over flag for the trailer | 1,173 | 975 | 1 | 167.81 | head select and consume into the output stage enables |
 
 Runs 4, 6, 7, 9, 11, 12 and 14 were intermediate steps of the same changes
-(161 to 181 MHz).
+(161 to 181 MHz). Run 17 reached 167.81, 182.38 and 165.86 MHz on seeds 1 to
+3, and in a trial place and route of the whole image the same loop was the
+sensor domain's critical path at 124 MHz (`trace.issue` into `trace.hit`,
+several routing hops of 0.8 to 1.2 ns).
 
-The last version on three seeds:
+The limit was the one-entry-per-cycle loop. The decision to use the head
+entry chose the next head, and the next cycle selected that head's compare
+results out of an eight-place ring by pointer, with frame start and arrival
+overrides, before gating them into the next decision. The matcher was
+rewritten around a shift queue. The well is compared a stage early with
+queue places 0 and 1, the two entries that can be at the head in the next
+cycle, and the decision only picks one of the two registered results by its
+own value from the cycle before (`consume = consume_q ? taken_use :
+kept_use`). The loop is now one LUT.
 
-| Seed | Fmax (MHz) | Target (MHz) |
-|---|---|---|
-| 1 | 167.81 | 200 |
-| 2 | 182.38 | 200 |
-| 3 | 165.86 | 200 |
+The steps after that each moved the critical path elsewhere:
 
-The target is not met. The matcher can take one selected well per cycle, so
-the decision to use the head entry feeds the choice of the next head in the
-following cycle. That loop now holds only the selection of precomputed compare
-results (an 8:1 mux of flops by the ring pointer, the frame start and arrival
-overrides) and the consume gate, about five LUT levels, and its routing sets
-the figure. The unit meets its real 150 MHz clock by 11% on the worst seed.
-A further step would be to rotate the compare results at the early stage so
-that the loop selects between two flops, at the cost of a longer early stage.
-This was not tried.
+| Run | Change since the row above | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Critical path |
+|---|---|---|---|---|---|---|
+| 17 | before the rewrite | 1,173 | 975 | 167.81 | 182.38 | head select and consume into the output stage enables |
+| 18 | shift queue, two registered candidates, decision by the last outcome | 1,414 | 1,002 | 169.61 | 178.06 | entry mux and 18-bit compare, built as five LUT levels, into the candidate flags |
+| 19 | tap registered once more, each source compared alone, fetch issue from flags | 1,418 | 1,051 | 184.64 | 180.21 | `>=` and `<=` still as LUT trees |
+| 20 | compares written as the borrow of a subtraction, which yosys puts on a carry chain | 1,354 | 1,051 | 210.53 | 176.93 | consume through the reservation count |
+| 21 | both outcomes of the reservation count and its room flag precomputed | 1,361 | 1,051 | 198.73 | 196.81 | staged queue place decode into the enables of the output queue |
+| 22 | use flags cleared by the flops' synchronous reset | 1,357 | 1,051 | 195.77 | 191.72 | same output queue enables |
+| 23 | output queue places one-hot and staged as one-hot enables | 1,349 | 1,071 | 211.33 | 212.95 | fetch issue into the fetch counter carry chain |
+| 24 | arriving entry no longer a candidate, since the fetch of entry 4 in the reload cycle already brings every entry in time | 1,341 | 1,071 | 218.58 | 212.99 | fetch issue through the last-entry and count logic |
+
+All rows keep one DP16KD. Rows 18 to 23 were run with the same commands as
+`tb/net/ooc.sh` from a scratch folder, and row 24 with the script itself.
+
+The last version on three seeds (`SEED=N bash tb/net/ooc.sh trace_capture`):
+
+| Seed | Before (MHz) | After (MHz) | Target (MHz) |
+|---|---|---|---|
+| 1 | 167.81 | 218.58 | 200 |
+| 2 | 182.38 | 212.99 | 200 |
+| 3 | 165.86 | 205.30 | 200 |
+
+```
+Info: Max frequency for clock 'clk': 218.58 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock 'clk': 212.99 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock 'clk': 205.30 MHz (PASS at 200.00 MHz)
+```
+
+The matcher loop no longer appears in any seed's critical path. Seeds 1 and 2
+end on the fetch control (`compare_start` into `issue`, then the last-entry
+and reservation logic, 4.7 ns with 3.2 ns of routing on seed 2). Seed 3 ends
+on the output queue admission (`match_open` through `write_first` and
+`write_sample` into the one-hot allocation pointer, 4.87 ns with 3.58 ns of
+routing). Both are plain one-cycle paths that can take another register if
+the full image needs it.
+
+The rewrite costs 168 LUT4 and 96 flops against run 17, so trace capture is
+now 12% over the 1,200 LUTs of the resource estimate. The matcher adds three
+cycles of latency to the tap, which changes nothing outside the unit.
+`tb_trace` passed after every row, and the whole of `tb/net/run.sh` after
+row 24, including a new case with the frame
+start on well 0, frames back to back and a run of 40 selected wells from well
+0. That case fails if the fetch of entry 4 is held back by one cycle, which
+was tried once by editing the RTL.
 
 ## Not checked
 
-No run placed these units with the rest of the image, and the ODDRX1F cells of
-`rgmii_tx` were not placed on the bank 2 pins.
+The rewritten trace matcher has not been placed with the rest of the image,
+so its figure there is not known. The ODDRX1F cells of `rgmii_tx` were not
+placed on the bank 2 pins.
