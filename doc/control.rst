@@ -523,5 +523,27 @@ Testbench                   Planted fault                            Result
                                                                      while in use
 ==========================  =======================================  ==========================
 
-The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``. The
-FIFO has no formal proof yet.
+The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``.
+
+FIFO proof
+~~~~~~~~~~
+
+``formal/cdc/run.sh`` proves the reset properties of ``async_fifo`` with sby
+on a FIFO of four 1-bit words, with both clocks and both resets free. Every
+synchronizer may deliver a value one edge late at any edge (under ``FORMAL``
+in ``sync_bit``), so the proof covers every skew of up to one cycle between
+any two crossing paths. One write, chosen freely, carries data 1 and every
+other write carries 0. The properties are:
+
+* data 1 is read only after the marked word was written, and at most once;
+* once a reset has been asserted after the marked word was written and the
+  read port has then closed and opened again, the marked word is never read.
+
+``abc pdr`` proves both in about 200 seconds. With the pointer equality
+left out of the end of the round, it finds a trace of 72 steps in which the
+marked word is read after the round, so the proof can fail. The cover task
+shows a trace
+in which the marked word is read (42 steps) and one in which a round ends
+after it (56 steps), so neither property holds only because its premise
+cannot happen. The proof leaves out loss of words and their order, which the
+testbench checks.
