@@ -481,8 +481,12 @@ so the register file does not repeat them.
 Verification
 ------------
 
-``tb/common/run.sh`` and ``tb/ctrl/run.sh`` build the testbenches with
-Verilator and end with a line of the form ``N passed, N failed``.
+``tb/common/run.sh`` and ``tb/ctrl/run.sh`` lint the modules with Verilator
+and slang, run the testbenches with Verilator, run one configuration of each
+again with Icarus, and end with a line of the form ``N passed, N failed``.
+The Icarus runs are four-state and order events differently, so an unknown
+control value or a sampling race fails a check. The testbenches change their
+inputs on one clock edge and sample on the other for the same reason.
 
 ==========================  ===============================================================
 Testbench                   What it checks
