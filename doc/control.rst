@@ -486,7 +486,7 @@ and slang, run the testbenches with Verilator, run one configuration of each
 again with Icarus, and end with a line of the form ``N passed, N failed``.
 The Icarus runs are four-state and order events differently, so an unknown
 control value or a sampling race fails a check. The testbenches change their
-inputs on one clock edge and sample on the other for the same reason.
+inputs away from the edge at which they sample, for the same reason.
 
 ==========================  ===============================================================
 Testbench                   What it checks
