@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
 from model.toplevel import replay  # noqa: E402
 
 BUILD = ROOT / "build" / "top_tb"
@@ -113,22 +114,33 @@ def by_well(words):
     return wells
 
 
-def compare_records(tally, expected_words, received, label):
+def compare_records(tally, expected_words, received, label, loose=None):
+    """Per well, the records must equal the model's in frame order. A well in
+    loose is compared only over records that end before its frame limit."""
+    loose = loose or {}
     expected = by_well(expected_words)
     got = by_well([r["word"] for r in received])
+
+    def early(words, limit):
+        return [w for w in words if record_fields(w)["start"] + record_fields(w)["width"] <= limit]
+
     wrong = []
     for well in sorted(set(expected) | set(got)):
-        if expected.get(well, []) != got.get(well, []):
-            wrong.append(well)
-    for well in wrong[:5]:
-        say(f"  well {well}: expected {len(expected.get(well, []))} records, got {len(got.get(well, []))}")
-        for e, g in zip(expected.get(well, []) + [None] * 4, got.get(well, []) + [None] * 4):
+        want, have = expected.get(well, []), got.get(well, [])
+        if well in loose:
+            want, have = early(want, loose[well]), early(have, loose[well])
+        if want != have:
+            wrong.append((well, want, have))
+    for well, want, have in wrong[:5]:
+        say(f"  well {well}: expected {len(want)} records, got {len(have)}")
+        for e, g in zip(want + [None] * 4, have + [None] * 4):
             if e != g:
                 say(f"    first difference: expected {e and f'{e:032x}'} {e and record_fields(e)}")
                 say(f"                      received {g and f'{g:032x}'} {g and record_fields(g)}")
                 break
+    text = f" ({len(loose)} wells of abandoned groups compared before the abandon only)" if loose else ""
     tally.check(not wrong, f"{label}: {len(received)} records against {len(expected_words)} expected, "
-                           f"{len(wrong)} wells differ")
+                           f"{len(wrong)} wells differ{text}")
     return not wrong
 
 
@@ -217,19 +229,32 @@ def run_case(name, binary, tally, options):
     tally.check(blocks == list(range(len(blocks))) and len(blocks) >= meta["blocks"],
                 f"{name}: status datagrams for blocks {blocks[:3]}..{blocks[-3:]}, {meta['blocks']} needed")
 
-    # the frames the image committed, as its status reports them
-    committed = committed_frames(run, meta, spec)
-    nominal = [None if index is None else index for index in json_committed(out / "stim" / "committed.txt")]
+    # the frames the image committed, as its status datagrams count them
+    statuses = [status_fields(entry) for entry in run["status"]]
+    for status in statuses:
+        say(f"  status of block {status['block']}: {status['valid']} valid, fault {status['fault']}, "
+            f"overrun {status['overrun']}, bank {status['bank']}, skipped {status['skipped']}, "
+            f"cut {status['cut']}, dropped {status['dropped_words']}/{status['dropped_status']}")
+    nominal = json_committed(out / "stim" / "committed.txt")
+    committed, how = committed_frames(run, nominal, bench.get("loss_events", []))
+    run["committed_from_status"] = committed is not None
+    tally.check(committed is not None, f"{name}: {how}")
     if committed is None:
         committed = nominal
-        say(f"{name}: status carries no frame map, using the nominal committed frames")
+    restarts, skipped_wells = restarts_from(run, meta["wells"])
+    if restarts:
+        say(f"{name}: {len(restarts)} groups restart after an abandon")
+    banks = [status["bank"] for status in statuses] or None
+    expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
+                      restarts=restarts, log=None)
+    loose = {}
+    for block, wells in skipped_wells.items():
+        for well in wells:
+            loose[well] = min(loose.get(well, 1 << 40), BLOCK_COMMIT * block)
+    if bench.get("compare", True):
+        compare_records(tally, expected.words(), run["records"], name, loose)
     else:
-        changed = sum(1 for a, b in zip(committed, nominal) if a != b)
-        say(f"{name}: image committed {sum(v is not None for v in committed)} frames, "
-            f"{changed} differ from the nominal map")
-    expected = replay(out / "stim", committed=committed, blocks=len(blocks) or None,
-                      restarts=restarts_from(run), log=None)
-    compare_records(tally, expected.words(), run["records"], name)
+        say(f"{name}: records not compared, see the case description")
     check_latency(tally, run, frame0)
     for check in bench.get("checks", []):
         case_check(check, tally, run, committed, spec, name)
@@ -239,13 +264,62 @@ def json_committed(path):
     return [None if line.strip() == "-" else int(line) for line in Path(path).read_text().splitlines()]
 
 
-def committed_frames(run, meta, spec):
-    """Per frame number, the stimulus frame the image committed, from the status words."""
-    return None
+def status_fields(entry):
+    words = entry["words"] + [0] * (4 - len(entry["words"]))
+    return {"block": words[0], "valid": words[1] & 0xFF, "fault": words[1] >> 8 & 1,
+            "overrun": words[1] >> 9 & 1, "empty": words[1] >> 10 & 1, "context_only": words[1] >> 11 & 1,
+            "bank": words[1] >> 12 & 1, "skipped": [words[1] >> 16 & 0x3FFF, words[2] & 0x3FFF],
+            "cut": words[2] >> 16, "dropped_words": words[3] & 0xFFFF, "dropped_status": words[3] >> 16}
 
 
-def restarts_from(run):
-    return None
+def block_counts(committed, blocks):
+    counts = []
+    for block in range(blocks):
+        first = BLOCK_COMMIT * block
+        counts.append(sum(1 for n in range(first, first + BLOCK_FRAMES)
+                          if n < len(committed) and committed[n] is not None))
+    return counts
+
+
+def committed_frames(run, nominal, events):
+    """The frames the image committed: the nominal map with up to 15 more frames
+    lost after each loss event, chosen so that every block's valid count agrees
+    with its status datagram."""
+    statuses = [status_fields(entry) for entry in run["status"]]
+    if not statuses:
+        return None, "no status datagram"
+    wanted = [status["valid"] for status in statuses]
+    blocks = len(wanted)
+    choices = [[]]
+    for _ in events:
+        choices = [choice + [extra] for choice in choices for extra in range(16)]
+    for choice in choices:
+        committed = list(nominal)
+        for event, extra in zip(events, choice):
+            for n in range(event, event + extra):
+                if n < len(committed):
+                    committed[n] = None
+        if block_counts(committed, blocks) == wanted:
+            lost = ", ".join(f"{extra} after frame {event}" for event, extra in zip(events, choice))
+            return committed, f"frame map agrees with every status count{' (lost ' + lost + ')' if lost else ''}"
+    counts = block_counts(nominal, blocks)
+    differ = [(status["block"], want, count) for status, want, count in zip(statuses, wanted, counts)
+              if want != count]
+    return None, f"no frame map fits the status counts, first block differing (block, image, nominal): {differ[:3]}"
+
+
+def restarts_from(run, wells):
+    """Groups skipped by an abandon restart in the next block of their lane."""
+    groups = wells // 32
+    restarts, skipped_wells = [], {}
+    for entry in run["status"]:
+        status = status_fields(entry)
+        for lane in (0, 1):
+            for group in range(groups - status["skipped"][lane], groups):
+                first = 32 * (2 * (group // 2) + lane) + 16 * (group % 2)
+                restarts.append((status["block"] + 1, first))
+                skipped_wells.setdefault(status["block"], set()).update(range(first, first + 16))
+    return restarts, skipped_wells
 
 
 def case_check(check, tally, run, committed, spec, name):

@@ -148,12 +148,21 @@ module tb_top
     .SRC_PORT(SRC_PORT), .DST_PORT(DST_PORT)
   ) host (.rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
 
-  // Register access over SPI
+  // Register access over SPI. Case actions and the progress monitor run in
+  // their own processes, so every transaction takes the port first.
   int spi_errors = 0;
+  bit spi_taken = 1'b0;
+
+  task automatic spi_take();
+    while (spi_taken) #(100_000);
+    spi_taken = 1'b1;
+  endtask
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [7:0] status;
+    spi_take();
     mcu.write(addr, data, status);
+    spi_taken = 1'b0;
     if (status != 8'h00) begin
       spi_errors++;
       $display("[%0d ns] register write %04h = %08h: status %02h", now_ns(), addr, data, status);
@@ -162,7 +171,9 @@ module tb_top
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
     logic [7:0] status;
+    spi_take();
     mcu.read(addr, data, status);
+    spi_taken = 1'b0;
     if (status != 8'h00) begin
       spi_errors++;
       $display("[%0d ns] register read %04h: status %02h", now_ns(), addr, status);
@@ -170,7 +181,9 @@ module tb_top
   endtask
 
   task automatic reg_read_status(input logic [15:0] addr, output logic [31:0] data, output logic [7:0] status);
+    spi_take();
     mcu.read(addr, data, status);
+    spi_taken = 1'b0;
   endtask
 
   // Stimulus from the reference model
@@ -503,6 +516,26 @@ module tb_top
     check(value[0] == 1'b1, "training: alignment saved for restore");
   endtask
 
+  // The conditioning matrix crosses at a frame start and frame_cond takes it
+  // at the same start, so a set applied between frames is in force only from
+  // the second frame start. The bench checks that, then sends one frame with
+  // the run disabled so that the matrix is in force from the first frame.
+  task automatic prime_conditioning();
+    logic [31:0] low, high;
+
+    reg_read(A_COND | 16'h0005, low);
+    reg_read(A_COND | 16'h0006, high);
+    check(low == {k_words[1], k_words[0]} && high == {k_words[3], k_words[2]},
+          $sformatf("conditioning: applied matrix in force before the first frame (active %08h %08h)", low, high));
+    send_frame(0);
+    tx.send_idle(period_slots);
+    reg_read(A_COND | 16'h0005, low);
+    reg_read(A_COND | 16'h0006, high);
+    $display("[%0d ns] conditioning: after one frame with the run disabled, active matrix %08h %08h", now_ns(),
+             low, high);
+    frames_sent = 0;
+  endtask
+
   // Offsets and trace list sit in the sensor domain, so they wait for its release
   task automatic configure_sensor_domain();
     logic [31:0] value;
@@ -512,6 +545,54 @@ module tb_top
     check(value == offset_words[COLS - 1], "conditioning: offset table reads back");
     for (int i = 0; i < TRACE_WELLS; i++) reg_write(A_TRACE | 16'(i), 32'(trace_list[i]));
     reg_write(A_TRACE | 16'h0400, TRACE_WELLS);
+  endtask
+
+  // Count the traffic on each controller port
+`ifndef NETLIST
+  int commands_write [2] = '{0, 0}, commands_read [2] = '{0, 0}, words_pulled [2] = '{0, 0}, words_read [2] = '{0, 0};
+  for (genvar d = 0; d < 2; d++) begin : g_port_count
+    always @(posedge dut.clk_sdram) begin
+      if (dut.mem_cmd_valid[d] && dut.mem_cmd_ready[d]) begin
+        if (dut.mem_cmd_write[d]) commands_write[d]++;
+        else commands_read[d]++;
+      end
+      if (dut.mem_cmd_valid[d] && dut.mem_cmd_ready[d] && commands_write[d] + commands_read[d] <= plusarg("show_commands", 0))
+        $display("[%0d ns] SDRAM %s command %0d: %s bank %0d row %0d column %0d", now_ns(), d ? "B" : "A",
+                 commands_write[d] + commands_read[d], dut.mem_cmd_write[d] ? "write" : "read",
+                 dut.mem_cmd_addr[d][23:22], dut.mem_cmd_addr[d][21:9], dut.mem_cmd_addr[d][8:0]);
+      if (dut.mem_wr_ready[d]) words_pulled[d]++;
+      if (dut.mem_rd_valid[d]) words_read[d]++;
+    end
+  end
+`endif
+
+  // Count the commands at the pins of SDRAM A
+  int pin_commands [8] = '{default: 0};
+  always @(posedge sdram_a_clk)
+    if (!sdram_a_cs_n && sdram_a_cke) pin_commands[{sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n}]++;
+
+  // Print the corner-turn counters
+  task automatic corner_report();
+    logic [31:0] state, next_frame, next_block, period, committed, missing, cut, dropped, abandoned;
+    reg_read(A_CORNER | 16'h0000, state);
+    reg_read(A_CORNER | 16'h0001, next_frame);
+    reg_read(A_CORNER | 16'h0002, next_block);
+    reg_read(A_CORNER | 16'h0003, period);
+    reg_read(A_CORNER | 16'h0004, committed);
+    reg_read(A_CORNER | 16'h0005, missing);
+    reg_read(A_CORNER | 16'h0006, cut);
+    reg_read(A_CORNER | 16'h0007, dropped);
+    reg_read(A_CORNER | 16'h0008, abandoned);
+`ifndef NETLIST
+    for (int d = 0; d < 2; d++)
+      $display("[%0d ns] SDRAM %s port: %0d write and %0d read commands, %0d words written, %0d read, command %s",
+               now_ns(), d ? "B" : "A", commands_write[d], commands_read[d], words_pulled[d], words_read[d],
+               dut.mem_cmd_valid[d] ? (dut.mem_cmd_write[d] ? "write waiting" : "read waiting") : "idle");
+`endif
+    $display("[%0d ns] SDRAM A pins: %0d activates, %0d reads, %0d writes, %0d precharges, %0d refreshes, %0d mode sets",
+             now_ns(), pin_commands[3], pin_commands[5], pin_commands[4], pin_commands[2], pin_commands[1], pin_commands[0]);
+    $display("[%0d ns] corner turn: state %02h, next frame %0d, next block %0d, period %0d, %0d committed, %0d missing, %0d cut, %0d words dropped, %0d blocks abandoned",
+             now_ns(), state[7:0], next_frame, next_block, period, committed, missing, cut, dropped, abandoned);
   endtask
 
   // Count trace words on both sides of their crossing
@@ -556,8 +637,30 @@ module tb_top
 `endif
   endtask
 
+  // Check that the conditioning settings survived whatever the case did
+  task automatic settings_report();
+    logic [31:0] low, high, value;
+    int          wrong;
+
+    reg_read(A_COND | 16'h0005, low);
+    reg_read(A_COND | 16'h0006, high);
+    check(low == {k_words[1], k_words[0]} && high == {k_words[3], k_words[2]},
+          $sformatf("conditioning: applied matrix in force at the end (active %08h %08h)", low, high));
+    wrong = 0;
+    for (int c = 0; c < COLS; c += 37) begin
+      reg_read(A_COND | 16'(12'h400 + c), value);
+      if (value != offset_words[c]) begin
+        wrong++;
+        $display("[%0d ns] offset of column %0d reads %08h, %08h was written", now_ns(), c, value, offset_words[c]);
+      end
+    end
+    check(wrong == 0, "conditioning: offset table holds the written values at the end");
+  endtask
+
   task automatic finish();
     sensor_report();
+    settings_report();
+    corner_report();
     memory_a.report();
     memory_b.report();
     check(violations_a == 0 && violations_b == 0 && !lost_a && !lost_b,
@@ -759,6 +862,20 @@ module tb_top
     tx.send_idle(20 * period_slots);
   endtask
 
+  // Wait until the corner turn has cleared its context bits, because it drops
+  // every pixel word while it sweeps
+  task automatic wait_sweep();
+    logic [31:0] value;
+    int          polls;
+
+    polls = 0;
+    do begin
+      reg_read(A_CORNER, value);
+      polls++;
+    end while (value[5:4] != 2'b00 && polls < 200);
+    check(value[5:4] == 2'b00, $sformatf("corner turn: run start done and context sweep over (%02h)", value[7:0]));
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("dir=%s", stimulus_dir)) $fatal(1, "+dir=DIRECTORY is required");
@@ -780,9 +897,17 @@ module tb_top
     configure();
     train();
     configure_sensor_domain();
+    prime_conditioning();
     reg_write(16'(R_CONTROL), 32'h0000_0007);
     $display("[%0d ns] run started", now_ns());
+    wait_sweep();
 
+    fork
+      forever begin
+        #(longint'(64) * period_slots * SLOT_PS);
+        corner_report();
+      end
+    join_none
     send_run();
     drain();
     finish();
