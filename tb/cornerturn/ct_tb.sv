@@ -332,6 +332,28 @@ module ct_tb;
     finish_test("overrun", errors_at_start);
   endtask
 
+  // Release a stalled lane just around the frame start that abandons its
+  // block, so that a group is in flight when the writer takes the slot
+  task automatic test_collision(input int offset);
+    int errors_at_start;
+    errors_at_start = errors;
+    $display("test collision: lane 0 released %0d cycles before frame 256", offset);
+    begin_run();
+    fork
+      begin
+        idle_until_frame(130);
+        lane_stall[0] <= 1'b1;
+        idle_until_frame(255);
+        repeat (PERIOD - offset) @(posedge clk);
+        lane_stall[0] <= 1'b0;
+      end
+      for (int n = 0; n < 300; n++)
+        send_frame(n);
+    join
+    wait_status(1);
+    finish_test($sformatf("collision-%0d", offset), errors_at_start);
+  endtask
+
   // Late write-backs hold the next block's group
   task automatic test_late_writeback();
     int errors_at_start;
@@ -340,9 +362,9 @@ module ct_tb;
     begin_run();
     fork
       begin
-        idle_until_frame(200);
+        idle_until_frame(224);
         wb_stall[1] <= 1'b1;
-        idle_until_frame(260);
+        idle_until_frame(335);
         wb_stall[1] <= 1'b0;
       end
       for (int n = 0; n < 420; n++)
@@ -457,6 +479,11 @@ module ct_tb;
     if (only == "all" || only == "missing")         begin reset_all(); test_missing(); end
     if (only == "all" || only == "stop")            begin reset_all(); test_stop(); end
     if (only == "all" || only == "overrun")         begin reset_all(); test_overrun(); end
+    if (only == "all" || only == "collision")
+      for (int offset = 0; offset < 400; offset += 16) begin
+        reset_all();
+        test_collision(offset);
+      end
     if (only == "all" || only == "late-write-back") begin reset_all(); test_late_writeback(); end
     if (only == "all" || only == "stranded")        begin reset_all(); test_stranded(); end
     if (only == "all" || only == "reset")           begin reset_all(); test_reset(); end
