@@ -113,7 +113,9 @@ Domain reset    What it does
 ctrl            power-up only. Clears every register and holds every other
                 domain in reset until the PLLs lock.
 sensor          requested by the clock monitor on a clock or sync fault, or
-                by register. Drops the partial frame. The sensor side of the
+                by register. ``reset_ctrl`` first closes the far sides of the
+                sensor crossings, so the reset is asserted up to 64 ctrl
+                cycles (1.3 us) after the request. Drops the partial frame. The sensor side of the
                 pixel, trace and register crossings is held until the far
                 side acknowledges. Settings are copied again from ctrl
                 before the first frame is committed.

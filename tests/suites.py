@@ -17,5 +17,7 @@ SUITES = [
     dict(name="ctrl", cmd="bash tb/ctrl/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="synth", cmd="make -s pack", groups=["ci", "release"], timeout=1500),
     dict(name="faults", cmd="python3 scripts/mutants.py run", groups=["ci", "release"], timeout=2400),
+    dict(name="cdc_proof", cmd="bash formal/cdc/run.sh", groups=["release"], timeout=1200),
+    dict(name="ctrl_timing", cmd="bash tb/ctrl/ooc.sh", groups=["release"], timeout=1800),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
 ]
