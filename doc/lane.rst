@@ -227,13 +227,13 @@ Resources
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
 the lane uses the figures below. It meets 117 MHz on placement seeds 1 to 4
-(120.7 to 128.4 MHz), and ``runs/lane-ooc.md`` gives the runs.
+(131.3 to 135.0 MHz), and ``runs/lane-ooc.md`` gives the runs.
 
 ==============  ======  =====================================================
 Resource        Used    Notes
 ==============  ======  =====================================================
-LUT4            13,641  including carry and distributed RAM
-Flip-flops      10,591
+LUT4            13,734  including carry and distributed RAM
+Flip-flops      10,713
 DP16KD          17      sample 6, survivor 8, committed 2, context 1
 MULT18X18D      35      emission 30, class means 2, gain tracking 3
 Distributed RAM 342     metrics, class means, well states, record queue,

@@ -27,6 +27,12 @@ The lane testbench (`tb/lane/run.sh`) passed after every change listed here.
 | 8, seed 2 | same netlist | 13,641 | 10,591 | 17 | 35 | 128.40 | baseline update in the pulse former |
 | 8, seed 3 | same netlist | 13,641 | 10,591 | 17 | 35 | 120.69 | class-mean dye select into the MULT18X18D input |
 | 8, seed 4 | same netlist | 13,641 | 10,591 | 17 | 35 | 123.37 | class-mean dye select into the MULT18X18D input |
+| 9, seed 1 | class-mean dye offset registered ahead of the multipliers | 13,622 | 10,678 | 17 | 35 | 115.45 | pulse former baseline update: variable shift, add and clamp |
+| 9, seed 2 | same netlist | 13,622 | 10,678 | 17 | 35 | 125.99 | pulse former dye offset select into the MULT18X18D input |
+| 10, seed 1 | baseline update over two stages | 13,734 | 10,713 | 17 | 35 | 133.71 | compare-select: candidates into the first-minimum select |
+| 10, seed 2 | same netlist | 13,734 | 10,713 | 17 | 35 | 132.33 | pulse former dye offset select into the MULT18X18D input |
+| 10, seed 3 | same netlist | 13,734 | 10,713 | 17 | 35 | 131.27 | divider width into the remainder |
+| 10, seed 4 | same netlist | 13,734 | 10,713 | 17 | 35 | 135.01 | inverse norm select into the MULT18X18D input |
 
 LUT4 is nextpnr's `TRELLIS_COMB` count, which includes carry cells and the
 read side of distributed RAM.
@@ -60,6 +66,7 @@ moved a stage earlier.
 Run 5 was placed with seeds 1 and 2. Each seed failed on a different per-well
 loop, the traceback cursor and the gain update. Both recur only every 16
 cycles, so each now registers its midpoint and writes its RAM a cycle later.
+
 Run 6 met 117 MHz on both seeds, with 0.13 ns of slack on seed 1 on a path
 from the group counters through the compare-select start decision. Run 7
 registers that decision (one cycle more per group, 2,063 in all) and keeps
@@ -67,13 +74,21 @@ the write-back word index as a register instead of subtracting 2 from the
 word count. It passed on seeds 1 and 2 but missed on seeds 3 and 4, both on
 the path from the group counters through `in_ready` and the input handshake
 into the loader's enables. Run 8 registers the admission test, so `in_ready`
-comes from flops only, and meets 117 MHz on all four seeds.
+comes from flops only, and met 117 MHz on all four seeds (120.69 to
+128.40 MHz).
+
+Run 9 registered the class-mean dye offset ahead of its multipliers, the
+worst path of three seeds in run 8. Placement then put the pulse former's
+baseline update (variable shift, add and clamp in one stage) on the critical
+path of seed 1, which missed at 115.45 MHz. Run 10 registers the shifted step
+before the add. It meets 117 MHz on all four seeds with at least 14 MHz to
+spare, and on seed 1 the compare-select itself is now the worst path.
 
 ```
-seed 1: Info: Max frequency for clock 'clk': 123.76 MHz (PASS at 117.00 MHz)
-seed 2: Info: Max frequency for clock 'clk': 128.40 MHz (PASS at 117.00 MHz)
-seed 3: Info: Max frequency for clock 'clk': 120.69 MHz (PASS at 117.00 MHz)
-seed 4: Info: Max frequency for clock 'clk': 123.37 MHz (PASS at 117.00 MHz)
+seed 1: Info: Max frequency for clock 'clk': 133.71 MHz (PASS at 117.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 132.33 MHz (PASS at 117.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 131.27 MHz (PASS at 117.00 MHz)
+seed 4: Info: Max frequency for clock 'clk': 135.01 MHz (PASS at 117.00 MHz)
 ```
 
 The parameter banks are quasi-static, but no path relies on it. The lane
