@@ -134,9 +134,9 @@ frame 0, interleaved over the 16 wells, one step per cycle. Each well's
 cursor is held in distributed RAM and starts from the final ``best`` that the
 compare-select left for the well. It is read in the cycle after the survivor
 word is registered and written one cycle later, well inside the 16 cycles
-before the same well comes round again. A marked word commits INVALID and loads its
-restart state. The value 3 of a Dk.7 field is never written and is traced to
-B3.
+before the same well comes round again. A marked word commits INVALID and
+loads its restart state. The value 3 of a Dk.7 field is never written and is
+traced to B3.
 
 Pulse former
 ------------
@@ -146,10 +146,10 @@ each well (64 cycles). It then walks frames 0 to 95 in pairs of wells like
 the compare-select, with the state of each well in distributed RAM. Stage 2
 reads the committed state, sample and well state, stage 3 makes the pulse
 decisions of the detector chapter, stage 4 pushes a record, stage 5 updates
-the baseline, and stages 4 to 9 form the gain estimate and update. The well state
-is written back in stage 9, 7 cycles after it is read. The end-of-block segment and the
-fault rule are applied in the step of frame 95, the overrun closure in the
-step of frame 0.
+the baseline, and stages 4 to 9 form the gain estimate and update. The well
+state is written back in stage 9, 7 cycles after it is read. The end-of-block
+segment and the fault rule are applied in the step of frame 95, the overrun
+closure in the step of frame 0.
 
 A closed pulse goes into a 16-entry queue as start, width, label, the two sums
 and the two baselines at closing. A step is issued only when the queue has
