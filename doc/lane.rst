@@ -87,23 +87,21 @@ next valid frame sets them to zero anyway, so the two give the same results.
 Block RAMs
 ----------
 
-======================  ==================  =========  =================  ==========  =======
-RAM                     Words x bits        Output     Written by         Read by     DP16KD
-======================  ==================  =========  =================  ==========  =======
-sample                  3 slots x 1,024 x   register   loader             compare-    6
-                        32                                                select,
-                                                                          pulse former
-context                 3 slots x 64 x 32   register   loader             pulse       1
-                                                                          former
-survivor                2 banks x 2,048 x   latch      compare-select     traceback   8
-                        32
-committed state         2 banks x 2,048 x   register   traceback          pulse       2
-                        6                                                 former
-======================  ==================  =========  =================  ==========  =======
+===============  ===================  ========  ==============  ==============  ======
+RAM              Words x bits         Output    Written by      Read by         DP16KD
+===============  ===================  ========  ==============  ==============  ======
+sample           3 x 1,024 x 32       register  loader          compare-select  6
+                                                                and pulse
+                                                                former
+context          3 x 64 x 32          register  loader          pulse former    1
+survivor         2 x 2,048 x 32       latch     compare-select  traceback       8
+committed state  2 x 2,048 x 6        register  traceback       pulse former    2
+===============  ===================  ========  ==============  ==============  ======
 
-A survivor word is the 31-bit survivor field with bit 31 as the invalid
-marker. A committed state is 6 bits with bit 5 set for INVALID. Only frames 0
-to 95 of a committed bank are written.
+The sample and context RAMs hold three slots, and the survivor and committed
+state RAMs two banks. A survivor word is the 31-bit survivor field with bit 31
+as the invalid marker. A committed state is 6 bits with bit 5 set for
+INVALID. Only frames 0 to 95 of a committed bank are written.
 
 The compare-select and the pulse former share the read port of the sample RAM.
 The compare-select reads only on even steps, so it never reads in two
@@ -229,16 +227,16 @@ Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
 the lane uses the figures below. It meets 117 MHz on placement seeds 1 to 4
 (131.3 to 135.0 MHz), and ``runs/lane-ooc.md`` gives the runs.
 
-==============  ======  =====================================================
-Resource        Used    Notes
-==============  ======  =====================================================
-LUT4            13,734  including carry and distributed RAM
-Flip-flops      10,713
-DP16KD          17      sample 6, survivor 8, committed 2, context 1
-MULT18X18D      35      emission 30, class means 2, gain tracking 3
-Distributed RAM 342     metrics, class means, well states, record queue,
-                        cursors
-==============  ======  =====================================================
+===============  ======  ====================================================
+Resource         Used    Notes
+===============  ======  ====================================================
+LUT4             13,734  including carry and distributed RAM
+Flip-flops       10,713
+DP16KD           17      sample 6, survivor 8, committed 2, context 1
+MULT18X18D       35      emission 30, class means 2, gain tracking 3
+Distributed RAM  342     metrics, class means, well states, record queue,
+                         cursors
+===============  ======  ====================================================
 
 The lane takes more block RAM than the 12 per lane of the EBR budget in the
 image architecture (Budgets), because the sample RAM must hold three groups
