@@ -254,8 +254,9 @@ module ct_device
 
   logic [7:0]    first_slot;
   logic          item_read;
-  logic [6:0]    item_frame;
   logic [7:0]    item_slot;
+  logic [127:0]  frame_mask;
+  logic          item_done;
   logic          gate_open;
   logic          space_ok;
   logic          read_wants;
@@ -264,13 +265,11 @@ module ct_device
   logic          rd_write;
 
   assign first_slot  = 8'((block << 6) + (block << 5));
-  assign item_frame  = 7'(item - 8'd8);
-  assign item_slot   = first_slot + 8'(item_frame);
-  assign item_read   = (item < 8) ? context_ok
-                     : (pass == PASS_DATA) && desc_mask[entry][item_frame];
+  assign item_read   = (item < 8) ? context_ok : frame_mask[0];
   // Keep the reads in flight within the landing queue
   assign read_wants  = (state == S_ISSUE) && item_read && (item < 8'd136) && land_count < 6'd24;
   assign zero_active = (state == S_ISSUE) && !item_read && (item < 8'd136);
+  assign item_done   = read_granted || (zero_active && !rd_write && zero_word == 3'd7);
   assign rd_write    = rd_valid;
 
   // Wait for the older block's write-back of this group
@@ -307,6 +306,21 @@ module ct_device
   logic [17:0] group_well;
   assign group_well = 18'({group[GW-1:1], 6'b0}) | 18'(DEVICE << 5) | 18'({group[0], 4'b0});
 
+  // Register the start condition. It only opens while the scheduler waits,
+  // so a value one cycle old is safe once the group has settled.
+  logic start_ok;
+  logic group_settled;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_ok      <= 1'b0;
+      group_settled <= 1'b0;
+    end else begin
+      start_ok      <= gate_open && space_ok && sent_count < 8 && header_count < 2;
+      group_settled <= state == S_GROUP && !clear;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state           <= S_WAIT;
@@ -319,6 +333,8 @@ module ct_device
       zero_word       <= '0;
       tainted         <= 1'b0;
       context_ok      <= 1'b0;
+      frame_mask      <= '0;
+      item_slot       <= '0;
       restart         <= 1'b0;
       old_last        <= '0;
       last_sent_block <= '0;
@@ -367,8 +383,7 @@ module ct_device
             skip_from <= group;
             block     <= block + 1'b1;
             state     <= S_WAIT;
-          end else if (!hold && gate_open && space_ok && sent_count < 8
-                       && header_count < 2) begin
+          end else if (!hold && start_ok && group_settled) begin
             restart <= group >= skip_from;
             item    <= '0;
             tainted <= 1'b0;
@@ -378,22 +393,24 @@ module ct_device
 
         S_CONTEXT_BIT: begin
           context_ok <= ctx_read_value;
+          frame_mask <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
+          item_slot  <= first_slot;
           state      <= S_ISSUE;
         end
 
         S_ISSUE: begin
           if (item == 8'd136) begin
             state <= S_DRAIN;
-          end else if (read_granted) begin
+          end else if (item_done) begin
             item        <= item + 1'b1;
             reserve_ptr <= reserve_ptr + 12'd8;
-          end else if (zero_active && !rd_write) begin
-            zero_word <= zero_word + 1'b1;
-            if (zero_word == 3'd7) begin
-              item        <= item + 1'b1;
-              reserve_ptr <= reserve_ptr + 12'd8;
+            if (item >= 8'd8) begin
+              frame_mask <= frame_mask >> 1;
+              item_slot  <= item_slot + 1'b1;
             end
           end
+          if (zero_active && !rd_write)
+            zero_word <= zero_word + 1'b1;
         end
 
         S_DRAIN: begin

@@ -150,8 +150,11 @@ module ct_engine
   logic              status_taken;
 
   assign room    = queue_level[0] <= 10'd500 && queue_level[1] <= 10'd500;
-  assign timeout = run_enable && period_known
-                && since_start >= period + (period >> 1);
+  // Count down to the deadline so the beat path sees one zero test. The
+  // learned period is one cycle short, which the zero test adds back.
+  logic [24:0] watchdog_left;
+
+  assign timeout = run_enable && period_known && watchdog_left == 0;
 
   // Accept a beat only when no internal step is due
   logic busy;
@@ -225,6 +228,7 @@ module ct_engine
       abort_pending    <= 1'b0;
       miss_pending     <= 1'b0;
       since_start      <= '0;
+      watchdog_left    <= '1;
       period           <= '0;
       period_known     <= 1'b0;
       seen_start       <= 1'b0;
@@ -243,12 +247,15 @@ module ct_engine
       abort_pending  <= 1'b0;
       miss_pending   <= 1'b0;
       since_start    <= '0;
+      watchdog_left  <= '1;
       period_known   <= 1'b0;
       seen_start     <= 1'b0;
       clean_interval <= 1'b0;
     end else begin
       if (run_enable && since_start != '1)
         since_start <= since_start + 1'b1;
+      if (run_enable && watchdog_left != 0)
+        watchdog_left <= watchdog_left - 1'b1;
       if (status_taken) begin
         aborted_since <= '0;
         dropped_since <= '0;
@@ -267,7 +274,7 @@ module ct_engine
         frames_missing <= frames_missing + 1'b1;
       end else if (timeout) begin
         // Declare the expected frame missing and keep the cadence
-        since_start    <= since_start - period;
+        watchdog_left  <= {1'b0, period};
         clean_interval <= 1'b0;
         miss_pending   <= 1'b1;
         if (in_frame)
@@ -286,8 +293,11 @@ module ct_engine
               seen_start  <= 1'b1;
               clean_interval <= 1'b1;
               if (seen_start && clean_interval) begin
-                period       <= since_start;
-                period_known <= 1'b1;
+                period        <= since_start;
+                period_known  <= 1'b1;
+                watchdog_left <= {1'b0, since_start} + {2'b0, since_start[23:1]};
+              end else if (period_known) begin
+                watchdog_left <= {1'b0, period} + {2'b0, period[23:1]};
               end
             end
           end
@@ -321,6 +331,9 @@ module ct_engine
   // ---------------------------------------------------------------------
   // Ring state: frame history, block descriptors
 
+  logic          event_valid;
+  logic [1:0]    event_kind;
+  logic [31:0]   event_frame;
   logic [255:0]  history;
   logic [7:0]    window_count;
   logic [31:0]   release_block;
@@ -338,6 +351,14 @@ module ct_engine
   logic [1:0]        desc_bank;
   logic [1:0][127:0] desc_mask;
   logic [1:0][7:0]   desc_count;
+  logic [1:0][15:0]  desc_limit;
+  logic [1:0][15:0]  overrun_margin;
+
+  // Compare frame numbers on 16 bits. Live blocks are never more than a few
+  // hundred frames from the writer.
+  always_comb
+    for (int e = 0; e < 2; e++)
+      overrun_margin[e] = event_frame[15:0] - desc_limit[e];
   logic [1:0][1:0]   desc_passed;
   logic [1:0][1:0][13:0] desc_skipped;
   logic [1:0][1:0][1:0]  desc_kind;
@@ -371,8 +392,23 @@ module ct_engine
   logic [255:0]  history_next;
   logic [7:0]    window_next;
 
-  assign resolve      = marker_pop && marker_kind[0] != MARK_START;
-  assign resolve_bit  = marker_kind[0] == MARK_COMMIT;
+  // Act on each popped marker one cycle later. The first write of a new
+  // frame reaches the port two cycles after the pop at the earliest, so a
+  // read accepted before the abandon is visible still precedes it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      event_valid <= 1'b0;
+      event_kind  <= '0;
+      event_frame <= '0;
+    end else begin
+      event_valid <= marker_pop;
+      event_kind  <= marker_kind[0];
+      event_frame <= marker_frame[0];
+    end
+  end
+
+  assign resolve      = event_valid && event_kind != MARK_START;
+  assign resolve_bit  = event_kind == MARK_COMMIT;
   assign history_next = {resolve_bit, history[255:1]};
   assign window_next  = window_count + 8'(resolve_bit) - 8'(history[128]);
 
@@ -459,6 +495,7 @@ module ct_engine
       desc_bank             <= '0;
       desc_mask             <= '0;
       desc_count            <= '0;
+      desc_limit            <= '0;
       desc_passed           <= '0;
       desc_skipped          <= '0;
       desc_kind             <= '0;
@@ -477,10 +514,10 @@ module ct_engine
       // The writer never waits. A frame start abandons any block that
       // still holds the slot it is about to fill. A missing frame does the
       // same, so the ring keeps real time and at most two blocks are live.
-      if (marker_pop) begin
+      if (event_valid) begin
         for (int e = 0; e < 2; e++) begin
           if (desc_valid[e] && !desc_freed[e] && !desc_abandoned[e]
-              && marker_frame[0] - ((desc_block[e] << 6) + (desc_block[e] << 5)) >= 32'(RING_FRAMES)) begin
+              && !overrun_margin[e][15]) begin
             desc_abandoned[e] <= 1'b1;
             blocks_abandoned  <= blocks_abandoned + 1'b1;
           end
@@ -519,7 +556,7 @@ module ct_engine
       if (resolve) begin
         history      <= history_next;
         window_count <= window_next;
-        if (marker_frame[0] == release_frame) begin
+        if (event_frame == release_frame) begin
           if (desc_valid[release_block[0]] && !(retire && retire_entry == release_block[0]))
             descriptor_collisions <= descriptor_collisions + 1'b1;
           desc_valid[release_block[0]]      <= 1'b1;
@@ -531,6 +568,7 @@ module ct_engine
           desc_bank[release_block[0]]       <= param_bank;
           desc_mask[release_block[0]]       <= history_next[255:128];
           desc_count[release_block[0]]      <= window_next;
+          desc_limit[release_block[0]]      <= release_frame[15:0] + 16'(RING_FRAMES - BLOCK_FRAMES + 1);
           desc_passed[release_block[0]]     <= '0;
           desc_sent[release_block[0]]       <= '0;
           desc_written[release_block[0]]    <= '0;

@@ -19,50 +19,64 @@ module ct_fifo #(
   logic [WIDTH-1:0] mem [DEPTH];
   logic [AW:0]      write_ptr;
   logic [AW:0]      read_ptr;
+  logic [AW:0]      stored;
+  logic [WIDTH-1:0] ram_data;
+  logic             ram_valid;
   logic [WIDTH-1:0] out_data;
   logic             out_valid;
-  logic [AW:0]      stored;
 
-  // Count entries in the RAM and the output register
-  assign stored = write_ptr - read_ptr;
-  assign level  = stored + {{AW{1'b0}}, out_valid};
+  // The head comes from a fabric register behind the RAM output register,
+  // because the block RAM clock-to-out alone takes half the period.
   assign empty  = !out_valid;
   assign head   = out_data;
 
-  // Write side
+  logic advance;
+  logic fetch;
+
+  assign advance = ram_valid && (!out_valid || pop);
+  assign fetch   = (stored != 0) && (!ram_valid || advance);
+
   always_ff @(posedge clk) begin
     if (push)
       mem[write_ptr[AW-1:0]] <= push_data;
+    if (fetch)
+      ram_data <= mem[read_ptr[AW-1:0]];
+    if (advance)
+      out_data <= ram_data;
   end
 
-  // Refill the output register from the RAM
-  logic refill;
-  assign refill = (stored != 0) && (!out_valid || pop);
-
+  // Keep the counts in registers to keep carry chains off the pop path
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr  <= '0;
+      stored    <= '0;
+      level     <= '0;
+      ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (clear) begin
       write_ptr <= '0;
       read_ptr  <= '0;
+      stored    <= '0;
+      level     <= '0;
+      ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
+      stored <= stored + (AW+1)'(push) - (AW+1)'(fetch);
+      level  <= level + (AW+1)'(push) - (AW+1)'(pop);
       if (push)
         write_ptr <= write_ptr + 1'b1;
-      if (refill)
+      if (fetch)
         read_ptr <= read_ptr + 1'b1;
-      if (refill)
+      if (fetch)
+        ram_valid <= 1'b1;
+      else if (advance)
+        ram_valid <= 1'b0;
+      if (advance)
         out_valid <= 1'b1;
       else if (pop)
         out_valid <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refill)
-      out_data <= mem[read_ptr[AW-1:0]];
   end
 
 endmodule
