@@ -427,8 +427,21 @@ module tb_top
     int previous;
     if (size != 16 + 3 * items || part != 0 || items != TRACE_WELLS) begin
       trace_errors++;
-      $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
-               size, items, part);
+      if (trace_errors < 4) begin
+        $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
+                 size, items, part);
+        // name the frame and well that each sample came from
+        for (int i = 0; i < items && 16 + 3 * i + 2 < size; i++) begin
+          logic [23:0] sample;
+          string       found;
+          sample = {host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]};
+          found = "";
+          for (int f = (frames_sent > 4 ? frames_sent - 4 : 0); f <= frames_sent && f < frames_total; f++)
+            for (int w = 0; w < WELLS; w++)
+              if (raw[f * WELLS + w] == sample) found = {found, $sformatf(" frame %0d well %0d", f, w)};
+          $display("  sample %0d: %06h,%s", i, sample, found == "" ? " sent in no recent frame" : found);
+        end
+      end
       return;
     end
     trace_samples += items;
@@ -710,6 +723,19 @@ module tb_top
     $display("[%0d ns] sensor clock running again", now_ns());
   endtask
 
+  // Write the trace list length again some frames after a sensor event, as a
+  // host would, so that raw samples after the recovery are checked too
+  task automatic renew_trace(input int frame);
+    fork
+      begin
+        wait (frame0_ps >= 0);
+        #(frame_time(frame) - $time);
+        reg_write(A_TRACE | 16'h0400, TRACE_WELLS);
+        $display("[%0d ns] trace list length written again", now_ns());
+      end
+    join_none
+  endtask
+
   // Send the frames of the run, with the actions of the case
   task automatic send_run();
     int fault_frame, stop_frame, stop_frames, reset_frame, stall_frame, stall_frames, resets_frame;
@@ -725,6 +751,9 @@ module tb_top
     // The sensor reset write is started early, so that its access lands in
     // mid-frame. An SPI write reaches the register file about 5.7 us after
     // its chip select falls.
+    if (fault_frame >= 0) renew_trace(fault_frame + 12);
+    if (stop_frame >= 0) renew_trace(stop_frame + stop_frames + 12);
+    if (reset_frame >= 0) renew_trace(reset_frame + 12);
     if (reset_frame >= 0)
       fork
         begin
