@@ -89,11 +89,11 @@ Frame watchdog
 ~~~~~~~~~~~~~~
 
 The period is the sdram-clock count between two consecutive accepted frame
-starts with no missing frame between them. Until one period is learned the
-watchdog is idle. When no frame start comes within 1.5 periods of the last
-one, the frame number that was due is declared missing and advanced, and the
-deadline moves on by one period, so frame numbers keep the sensor's cadence
-through a stop of any length. The watchdog and the intake run only while
+starts with no missing frame between them. The watchdog counts down from 1.5
+periods after each start and from one period after each missing frame. Until one period is learned the
+watchdog is idle. When it runs out, the frame number that was due is declared
+missing and advanced, so frame numbers keep the sensor's cadence through a
+stop of any length. The watchdog and the intake run only while
 ``run_enable`` is high.
 
 Blocks and release
@@ -105,8 +105,12 @@ history of the last 256 resolved frames (one valid bit per ring slot) and
 releases block ``k`` when frame ``96k + 127`` is committed or declared
 missing. At release it takes a snapshot of the block: the valid mask of its
 128 frames, the number of valid frames, the parameter bank (``param_bank``)
-and whether the previous block was empty. Two descriptors are enough, because
-a block is overwritten before the block two after it is released.
+and whether the previous block was empty.
+
+Block ``k`` must be freed before frame ``96k + 256``, 129 frame periods
+(258 ms) after its release. Because a missing frame advances the ring just
+as a written one does, block ``k`` is always abandoned or freed before block
+``k + 2`` is released, and two descriptors are enough.
 
 Each lane schedules its blocks in order and its groups in order. For every
 group it reads the 8 context words (when the group's context-valid bit is
@@ -145,11 +149,12 @@ Ownership rules
 =========================  ==================================================
 Request meets              Outcome
 =========================  ==================================================
-writer and a live block    The writer never waits. At the frame-start marker
-on a slot                  of frame ``F`` every live block with
-                           ``F >= 96k + 256`` is abandoned in the same cycle.
-                           The first write of the frame can reach the port
-                           no earlier than the next cycle.
+writer and a live block    The writer never waits. At the frame-start or
+on a slot                  missing marker of frame ``F`` every live block
+                           with ``F >= 96k + 256`` is abandoned. The abandon
+                           is visible one cycle after the marker is popped,
+                           and the first write of the frame is accepted two
+                           cycles after the pop at the earliest.
 abandon and a group read   A read accepted while the block is abandoned
                            taints the group. A tainted group, or a group
                            whose block is abandoned when its reads have
@@ -196,6 +201,131 @@ both devices are idle (no group in flight, no header waiting, no write burst
 in progress), and then clears the frame number, the ring state and the
 context-valid bits as the reset does. Write-backs still outstanding are
 dropped in the same way.
+
+Protocol models
+---------------
+
+Two Murphi models in ``formal/`` were checked before the engine was written.
+``make -C formal`` runs both with Rumur (``-O2 -mcx16``, two threads, a
+limit of 300 s each). ``make -C formal counterexamples`` turns off, one at a
+time, each rule that the models showed to be necessary and requires the
+named error.
+
+``ring.m`` is the message model. One frame stands for one tile, a block is
+three tiles plus one lookahead tile and the ring has seven tiles, the
+smallest ring in which two blocks are live and the writer can still reach
+the older one. It has 11 frames (three blocks) and two groups per lane. The
+sensor starts, ends and aborts frames, stops and restarts at most three times
+per run (one abort per run), and the watchdog declares frames missing while it
+is stopped. Frame markers pass through a write queue to the ring manager,
+which abandons, releases and frees blocks. Lane 0 is modelled in full with
+its scheduler, its context-valid bits and its skipped-group mark, and a
+detector lane that takes groups and writes contexts back through channels of
+depth one. Lane 1 is reduced to the blocks it has finished. One sdram reset
+may come at any point, and a run start follows the last block. A message in
+a state that does not expect it is an error. The model checks:
+
+* A live block only holds slots whose valid frames are still in them
+  (ownership), and a lane never gets samples of an overwritten frame (data).
+* Groups reach a lane in block and group order, and the context a lane gets
+  is its own latest write-back of that group, flagged valid exactly when one
+  exists since the reset (order, data).
+* The restart flag equals the skipped-group mark kept per group as a ghost.
+* No empty-block skip leaves an open pulse behind.
+* A write-back matches a sent group, at most two blocks are live, and every
+  state can move on (deadlock).
+
+It explores 23.1 million states in about 200 s.
+
+``port.m`` is the cycle model of one device port. It holds the block's
+state register and its one-cycle-late copy, the barrier, the command
+register with its hold rule, the priority of pixel writes over write-backs
+over reads, a context write-back of two bursts and the context-valid bit.
+Each clock edge chooses the frame start, pixel data, controller ready and a
+write-back burst freely, and a reset may fall between any two edges. It checks
+that no read of an overwritten slot is counted good, that no slot of a live
+block is overwritten, and that a context-valid bit is set only after a whole
+write-back. It explores 128 states.
+
+The models leave out the frame contents and word counts, the watchdog's
+timing (a missing frame is any frame while the sensor is stopped), more than
+three sensor stops or one abort per run, the lane buffer space, the status
+stream, the register bus and ``run_start`` in mid-run. Lane 1 only finishes
+blocks, so the two lanes' schedulers are never interleaved in detail.
+
+Findings
+~~~~~~~~
+
+==========================  ===============================================  ======================
+Counterexample              Rule added                                       Bench test
+==========================  ===============================================  ======================
+Group 0 of block 1 read     The context read of a group waits for the        ``late-write-back``
+its context before the      previous block's write-back of that group
+lane wrote back group 0     (``GATE_CONTEXT``).
+of block 0.
+A data block, an abandoned  An empty block is skipped only when the           ``stranded``
+context-only pass, then an  previous block was empty and this lane has no
+empty skip left a pulse     unvisited group (``CLEAN_EMPTY_SKIP``).
+open for the whole stop.
+Three blocks were live      A missing frame abandons blocks as a frame        ``stranded``, ``stop``
+during a sensor stop.       start does (``MISS_ADVANCES_RING``).
+A write in the cycle of     The first write of a frame follows the barrier    ``collision-*``
+the barrier pop, with a     by at least one cycle, so the abandon may be
+one-cycle-late view of      seen one cycle late (``WRITE_WITH_POP``).
+the abandon, let a read of
+the new frame count as
+good.
+==========================  ===============================================  ======================
+
+The third finding was made after the engine was first simulated. The bench's
+``stranded`` case overwrote a descriptor in use, and the invariant on live
+blocks was then added to the model, which reproduced it.
+
+Testbench
+---------
+
+``tb/cornerturn/run.sh`` builds ``ct_tb`` with Verilator and runs every
+test at ``COLS = 64`` and ``ROWS = 2`` (four groups per lane) with a frame
+period of 200 cycles. ``TEST=name`` runs one test and ``SEED`` sets the
+random seed. Each SDRAM port is an ideal in-order model with random
+``cmd_ready``, ``wr_ready`` gaps and read latency. Each lane is a fake lane
+with random ``ready`` that checks every word against a reference computed
+from the frames sent (invalid frames as 0 with their mask bit clear), and
+writes each context back with every word incremented. At the end of each test
+the bench checks that statuses come in block order with the right valid
+counts, and that each restart flag is set exactly when the group was not
+sent in the last block that the lane processed.
+
+==================  ===================================================  ======
+Test                Case                                                 Result
+==================  ===================================================  ======
+steady              416 frames, then the end-of-run stop (context-only   pass
+                    pass, then skip)
+missing             five missing frames, one abort in mid-frame, one     pass
+                    abort after the start
+stop                a stop of 450 frame periods in mid-run               pass
+overrun             lane 0 stalls for 180 periods, port A held around    pass
+                    frame starts 340 to 359
+collision-0 ...     lane 0 released 0 to 384 cycles (step 16) before     pass
+collision-384       the frame start that abandons its block
+late-write-back     lane 1 holds its write-backs over a release          pass
+stranded            context-only pass abandoned, sensor back after an    pass
+                    empty block
+reset               sdram reset in mid-frame, pixel beat waiting as it   pass
+                    ends
+run-start           a second run after ``run_start``                     pass
+==================  ===================================================  ======
+
+The run ends with ``33 passed, 0 failed``. Each check was seen to fail on a
+planted fault: with the context gate removed ``late-write-back`` fails (a
+group is sent before its write-back), with the empty-skip condition relaxed
+``stranded`` fails (block 3 is skipped on lane 0), and with the taint on
+late reads removed 21 of 50 collision offsets fail with samples of frame 256
+in place of frame 0.
+
+The bench does not yet use the SDRAM controller and its timing-checked model
+(``rtl/sdram/sdram_ctrl.sv``, ``tb/models/sdram_model.sv``), does not vary
+``param_bank``, and does not read the registers.
 
 Ports
 -----
@@ -255,8 +385,10 @@ Word    Bits    Field
 1       10      skipped by both lanes as empty
 1       11      context-only pass on at least one lane
 1       12      parameter bank
+1       14:13   pass of lane 0: 0 data, 1 context only, 2 skip
 1       31:16   groups of lane 0 skipped (bits 13:0 used)
-2       15:0    groups of lane 1 skipped (bits 13:0 used)
+2       13:0    groups of lane 1 skipped
+2       15:14   pass of lane 1
 2       31:16   frames cut short since the previous status
 3       15:0    pixel words dropped since the previous status
 3       31:16   status words dropped since the sdram reset

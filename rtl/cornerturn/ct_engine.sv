@@ -149,7 +149,15 @@ module ct_engine
   logic [15:0]       dropped_since;
   logic              status_taken;
 
-  assign room    = queue_level[0] <= 10'd500 && queue_level[1] <= 10'd500;
+  // Register the room test. The margin of 12 words covers its cycle of lag.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      room <= 1'b0;
+    else
+      room <= queue_level[0] <= 10'd500 && queue_level[1] <= 10'd500;
+
+  // Flag the last word of a frame ahead of the beat path
+  logic frame_full;
   // Count down to the deadline so the beat path sees one zero test. The
   // learned period is one cycle short, which the zero test adds back.
   logic [24:0] watchdog_left;
@@ -195,11 +203,11 @@ module ct_engine
           end
         end
         PIX_SAMPLES: begin
-          if (in_frame && word < WORD_W'(FRAME_WORDS))
+          if (in_frame && !frame_full)
             queue_push[word[4]] = 1'b1;
         end
         PIX_FRAME_END: begin
-          if (in_frame && word == WORD_W'(FRAME_WORDS)) begin
+          if (in_frame && frame_full) begin
             queue_push    = 2'b11;
             queue_data[0] = {MARK_COMMIT, frame};
             queue_data[1] = {MARK_COMMIT, frame};
@@ -221,6 +229,7 @@ module ct_engine
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_frame         <= 1'b0;
+      frame_full       <= 1'b0;
       frame            <= '0;
       next_frame       <= '0;
       word             <= '0;
@@ -289,6 +298,7 @@ module ct_engine
               frame       <= next_frame;
               next_frame  <= next_frame + 1'b1;
               word        <= '0;
+              frame_full  <= 1'b0;
               since_start <= '0;
               seen_start  <= 1'b1;
               clean_interval <= 1'b1;
@@ -302,8 +312,9 @@ module ct_engine
             end
           end
           PIX_SAMPLES: begin
-            if (in_frame && word < WORD_W'(FRAME_WORDS)) begin
-              word <= word + 1'b1;
+            if (in_frame && !frame_full) begin
+              word       <= word + 1'b1;
+              frame_full <= word == WORD_W'(FRAME_WORDS - 1);
             end else if (in_frame) begin
               cut_frame();
             end else begin
@@ -312,7 +323,7 @@ module ct_engine
             end
           end
           PIX_FRAME_END: begin
-            if (in_frame && word == WORD_W'(FRAME_WORDS)) begin
+            if (in_frame && frame_full) begin
               in_frame         <= 1'b0;
               frames_committed <= frames_committed + 1'b1;
             end else if (in_frame) begin

@@ -229,8 +229,22 @@ module ct_tb;
   int passed;
   int failed;
 
+  task automatic lb_read(input logic [15:0] address, output logic [31:0] value);
+    @(negedge clk);
+    lb_req  = 1'b1;
+    lb_we   = 1'b0;
+    lb_addr = address;
+    @(negedge clk);
+    lb_req = 1'b0;
+    while (!lb_ack) @(negedge clk);
+    value = lb_rdata;
+  endtask
+
   task automatic finish_test(input string name, input int errors_before);
+    logic [31:0] value;
     check_run(name);
+    lb_read(16'h000C, value);
+    check(value == 0, $sformatf("descriptor collisions or status drops: %h", value));
     if (errors == errors_before) begin
       passed++;
       $display("test %s: passed", name);
