@@ -29,7 +29,7 @@ $(OUT)/%.pass: %.m Makefile
 # The run must end in the named error.
 VARIANTS := ring:GATE_CONTEXT:context-valid \
             ring:CLEAN_EMPTY_SKIP:strands \
-            ring:MISS_ADVANCES_RING:at-most-two \
+            ring:MISS_ADVANCES_RING:at_most_two \
             port:WRITE_WITH_POP:overwritten
 counterexamples:
 	@mkdir -p $(OUT)
@@ -37,7 +37,7 @@ counterexamples:
 	  model=$${v%%:*}; rest=$${v#*:}; switch=$${rest%%:*}; expect=$${rest#*:}; \
 	  echo "variant $$model $$switch: expecting '$$expect'"; \
 	  if [ $$switch = WRITE_WITH_POP ]; then value=true; else value=false; fi; \
-	  expect=$$(echo $$expect | tr - ' '); \
+	  expect=$$(echo $$expect | tr _ ' '); \
 	  sed "s/^  $$switch: [a-z]*;/  $$switch: $$value;/" $$model.m > $(OUT)/$$model-$$switch.m; \
 	  $(RUMUR) --threads $(THREADS) --output $(OUT)/$$model-$$switch.c $(OUT)/$$model-$$switch.m >/dev/null || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(OUT)/$$model-$$switch $(OUT)/$$model-$$switch.c -lpthread || exit 1; \
