@@ -364,7 +364,10 @@ module tb_top
       header_errors++;
       $display("[%0d ns] datagram header magic %04h version %0d", now_ns(), magic, version);
     end
-    if (sequence_number != next_sequence) begin
+    // an eth reset starts the sequence again at 0
+    if (sequence_number == 0 && next_sequence != 0) begin
+      $display("[%0d ns] datagram sequence starts again at 0 after %0d", now_ns(), next_sequence);
+    end else if (sequence_number != next_sequence) begin
       sequence_errors++;
       $display("[%0d ns] datagram sequence %0d, expected %0d", now_ns(), sequence_number, next_sequence);
     end
