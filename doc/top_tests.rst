@@ -217,12 +217,70 @@ trace capture swaps the two channels   ``FAIL trace: 2560 samples`` and no
 of the raw sample (one line in a copy  trace frame matches a frame sent
 of ``trace_capture.sv``, given with
 ``--rtl``)
+``det_record`` flips label bit 0 of    ``FAIL netlist: 660 records against
+every record 5 frames wide (one line   660 expected, 46 wells differ``, each
+in a copy of ``det_record.sv``)        first difference in the label only
 =====================================  ====================================
 
 Findings
 --------
 
-These failures were seen with the runs above and are left in the checks:
+The runs below were made with the corner-turn engine as first committed
+(``ct_engine``, ``ct_device``, ``ct_fifo``). Each case line gives the closing
+counts of ``tb/top/run.py --case NAME``.
+
+=============  ==============  ==============================================
+Case           Result          Failing checks
+=============  ==============  ==============================================
+baseline       22 passed,      conditioning matrix not in force before the
+               1 failed        first frame. All 4,804 records bit-exact,
+                               worst latency 148.6 frame periods.
+sdram_stall    26 passed,      matrix as above. 4,792 records bit-exact with
+               1 failed        about eight times the refreshes, no SDRAM
+                               timing violation.
+sensor_fault   25 passed,      matrix as above, records after the recovery,
+               4 failed        raw samples after the recovery, trace after
+                               the reset. Frame 113 is the first committed
+                               after the fault in frame 106.
+sensor_stop    25 passed,      as sensor_fault. Frame 657 is the first
+               3 failed        committed after the stop.
+sensor_reset   23 passed,      matrix as above, raw samples and records
+               6 failed        after the reset, frame map (block 1 has 102
+                               valid frames and block 2 has 6), trace after
+                               the reset
+overrun        25 passed,      matrix as above, records of the abandoned
+               2 failed        blocks. Worst latency 407.9 frame periods.
+domain_resets  30 passed,      matrix as above, frame map after the sdram
+               3 failed        reset, which numbers frames from 0 again.
+                               Every window read completed without error.
+=============  ==============  ==============================================
+
+The sensor_reset run was made with the reset write landing about 1.5 µs too
+late, after frame 120 had ended, and the pixel FIFO was empty at that moment.
+The write now starts 7.2 µs ahead of the middle of the frame.
+
+These failures were seen and are left in the checks:
+
+* A conditioning set applied between frames is in force only from the second
+  frame start after the apply. The sensor settings cross with ``PUSH = 0`` and
+  are asked for at ``raw_first``, and ``frame_cond`` takes ``k00`` .. ``k11``
+  at ``raw_open`` of the same frame, before the copy arrives. Before the first
+  frame the active matrix reads 0 (``0x3005``, ``0x3006``), and after one frame
+  it reads the reset identity. The bench sends one frame with the run
+  disabled, so the run starts with the applied matrix.
+* After the sensor domain recovers from a sync fault or a clock stop, with the
+  alignment restored, the sample lanes are misaligned. Frames are committed
+  again within the ten frames (frame 113 after a fault in frame 106, frame 657
+  after a stop that ended at frame 650), but no raw sample in the trace
+  datagrams after the recovery matches any frame sent, and the records of
+  every well differ from the model from the first frame after the gap.
+* After a sensor reset through the control register (sensor_reset), only 102
+  of the 128 frames of block 1 and 6 of block 2 are committed, and raw samples
+  after the reset match no frame sent.
+* In the overrun case block 0 reports overrun with no skipped group and
+  block 1 overrun with 10 groups skipped per lane. Well 0, whose group is not
+  skipped, gets a record from frame 92, 100 frames wide, label 0, no flag,
+  which the model does not call.
 
 * The four-state run shows X on ``sdram_a_dq`` and ``sdram_b_dq`` from the
   end of the SDRAM initialization on. ``sdram_ctrl`` drives the bus whenever
@@ -241,6 +299,11 @@ What it does not check
 * Raw trace datagrams of more than eight wells, and trace flags.
 * Bank switches of the detector parameters in mid-run.
 * The MDIO master beyond the PHY reset bit.
+* Records after an sdram reset. The reset numbers frames from 0 again, which
+  the frame map of the runner does not follow, so domain_resets compares no
+  record.
+* Register reads while a domain is in reset. Every read of domain_resets
+  reached its unit after the release, between 310 and 532 unit cycles late.
 * An access in the very first cycle after a domain reset ends. A reset
   requested by register ends about 2 µs after its write, and the next SPI
   access cannot reach the unit sooner than about 4 µs after the write, so the

@@ -751,9 +751,9 @@ module tb_top
     stall_frames = plusarg("stall_frames", 0);
     resets_frame = plusarg("resets_frame", -1);
 
-    // The sensor reset write is started early, so that its access lands in
-    // mid-frame. An SPI write reaches the register file about 5.7 us after
-    // its chip select falls.
+    // The sensor reset write is started early, so that the reset lands in
+    // mid-frame. An SPI write reaches the register file about 5.7 us after its
+    // chip select falls, and the reset sequence takes about 1.5 us more.
     if (fault_frame >= 0) renew_trace(fault_frame + 12);
     if (stop_frame >= 0) renew_trace(stop_frame + stop_frames + 12);
     if (reset_frame >= 0) renew_trace(reset_frame + 12);
@@ -761,7 +761,7 @@ module tb_top
       fork
         begin
           wait (frame0_ps >= 0);
-          #(frame_time(reset_frame) - $time + longint'(ROWS * LINE_SLOTS / 2) * SLOT_PS - 64'd5_700_000);
+          #(frame_time(reset_frame) - $time + longint'(ROWS * LINE_SLOTS / 2) * SLOT_PS - 64'd7_200_000);
           $display("[%0d ns] sensor domain reset written for frame %0d, pixel FIFO %0d words", now_ns(),
                    reset_frame, pixel_fifo_level());
           reset_domain(DOM_SENSOR);
