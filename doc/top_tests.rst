@@ -36,10 +36,10 @@ with ``N passed, N failed``. It exits non-zero on any failure, when a tool is
 missing, when a build fails, or when a simulation ends without its closing
 line.
 
-Until the corner-turn engine is in ``rtl/cornerturn``, the runner builds with
-a stub of ``ct_engine`` in ``build/top_tb`` that accepts nothing. The
-configuration, training and trace checks pass with it, and every record and
-status check fails.
+``tb/top/sources.sh`` gives the sources: ``flow/rtl.f`` and the corner turn
+from ``rtl/cornerturn`` once ``ct_engine`` is there. Without it the script
+falls back to a stub in ``build/top_tb`` that accepts nothing, with which only
+the configuration, training and trace checks can pass.
 
 Bench parameters
 ----------------
@@ -80,8 +80,11 @@ Every case runs the same sequence:
    trained and aligned and has saved its alignment.
 #. Write the column offsets and read one back, and select eight wells for
    trace capture.
-#. Set run enable, run start and trace enable, and send the frames of the
-   case.
+#. Check the active conditioning matrix, then send one frame with the run
+   disabled, which the corner turn drops, so that the matrix is in force from
+   the first frame of the run.
+#. Set run enable, run start and trace enable, wait until the corner turn has
+   finished its context sweep, and send the frames of the case.
 #. Wait for the status datagram of every block that the model expects, or for
    the latency limit past the last block.
 
@@ -114,7 +117,20 @@ latency                            every record arrives within 500 frame
                                    covers
 SDRAM                              no timing violation and no lost contents
                                    in either model
+frame map                          the frames that the image committed are
+                                   the stimulus frames of the same number,
+                                   less the nominal losses and up to 15 more
+                                   after each sensor event. The count of every
+                                   block must match its status word 1.
+conditioning                       the applied matrix is active before the
+                                   first frame and at the end, and the offset
+                                   table still holds what was written
 =================================  ==========================================
+
+The runner replays the model with that frame map, the bank of each block from
+its status, and a restart in the next block for every group that a status
+reports as skipped. The model decodes an abandoned block whole, so a well of a
+skipped group is compared only over records that end before that block.
 
 The latency of a record is measured from the nominal end of its last frame,
 ``start + width - 1``, where frame ``n`` ends ``(n + 1)`` frame periods after
