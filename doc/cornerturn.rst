@@ -188,6 +188,33 @@ sweep of 6,144 cycles after the sdram reset and after a run start. During the
 sweep the intake drops every pixel word and the write-back ports are not
 ready.
 
+Parameter banks in use
+----------------------
+
+The control unit may overwrite a detector parameter bank only while
+``bank_busy`` shows it idle. Bit ``b`` is high while either of the following
+holds:
+
+* ``param_bank`` is ``b``, so the next block to be released will be tagged
+  with it.
+* A block tagged with bank ``b`` has been released and not yet finished by
+  both lanes. A block is finished when its descriptor is retired and every
+  group of it that was sent to a lane has been written back.
+
+The second rule needs a count per bank of the groups sent and not yet written
+back, kept in each device, because an abandoned block is retired as soon as
+both lanes have passed it while the groups already sent are still decoded
+with its bank. A torn write-back still counts as the end of its group.
+
+``bank_busy`` is registered. A release and its tag are covered without a gap,
+because the bank was ``param_bank`` in the cycle of the release. Both bits are
+high while ``rst`` is asserted. A run start clears the counts along with the
+sent lists, so you must issue it only when the lanes hold no group, as is the
+case once the status of the last block has arrived.
+
+A lane that loses its groups in a det reset never writes them back, and the
+bank of those groups then stays busy until the next run start or sdram reset.
+
 Resets and run start
 --------------------
 
@@ -314,18 +341,34 @@ stranded            context-only pass abandoned, sensor back after an    pass
 reset               sdram reset in mid-frame, pixel beat waiting as it   pass
                     ends
 run-start           a second run after ``run_start``                     pass
+bank                ``param_bank`` switched to 1 150 cycles into frame   pass
+                    224, after the release of block 1 and before a lane
+                    has any of its groups, lanes always ready
 ==================  ===================================================  ======
 
-The run ends with ``33 passed, 0 failed``. Each check was seen to fail on a
+Every test also checks in every cycle that ``bank_busy[b]`` is high while a
+fake lane holds a group of bank ``b`` (from header word 1 to the end of its
+write-back) and in the cycle after ``param_bank`` was ``b``. The overrun test
+switches ``param_bank`` from 1 to 0 during the stall, so a group of an
+abandoned block is held past its descriptor. The bank test requires that
+bank 0 stays high from the run start until both lanes have written back
+their last group of block 1, falls within 64 cycles of it and stays low, that
+bank 1 is low before the switch and high after it, and that headers and
+statuses carry bank 0 for blocks 0 and 1 and bank 1 afterwards.
+
+The run ends with ``34 passed, 0 failed``. Each check was seen to fail on a
 planted fault: with the context gate removed ``late-write-back`` fails (a
 group is sent before its write-back), with the empty-skip condition relaxed
 ``stranded`` fails (block 3 is skipped on lane 0), and with the taint on
 late reads removed 21 of 50 collision offsets fail with samples of frame 256
-in place of frame 0.
+in place of frame 0. With the descriptor term left out of ``bank_busy`` the
+bank test fails (bank 0 idle two cycles after the switch), and with the
+per-bank group counts left out the overrun test fails (bank 1 idle while
+lane 0 holds a group of its abandoned block).
 
 The bench does not yet use the SDRAM controller and its timing-checked model
-(``rtl/sdram/sdram_ctrl.sv``, ``tb/models/sdram_model.sv``), does not vary
-``param_bank``, and does not read the registers.
+(``rtl/sdram/sdram_ctrl.sv``, ``tb/models/sdram_model.sv``) and reads only
+register 0x000C.
 
 Ports
 -----
@@ -359,6 +402,7 @@ Port                        Dir    Width  Function
 ``ctx0_first``              in     1      first word of a group's 66
 ``ctx1_*``                  \      \      as ``ctx0``
 ``param_bank``              in     1      bank for newly released blocks
+``bank_busy``               out    2      parameter banks in use, see above
 ``run_enable``              in     1      accept frames, run the watchdog
 ``run_start``               in     1      one-cycle pulse, see above
 ``status_valid``, ``_ready`` out/in 1     block status handshake

@@ -39,6 +39,7 @@ module ct_device
   output logic [1:0]  passed_kind,
   output logic        wb_event,
   output logic [7:0]  wb_block,
+  output logic [1:0]  bank_outstanding,
 
   // run control
   input  logic        hold,
@@ -179,12 +180,14 @@ module ct_device
   logic [GW-1:0] wb_group_queue [4];
   logic [3:0]    wb_group_good;
   logic [7:0]    wb_group_block [4];
+  logic [3:0]    wb_group_bank;
   logic [2:0]    wb_queue_count;
   logic [2:0]    wb_burst;
 
   // sent groups awaiting their write-back
   logic [7:0]    sent_block [8];
   logic [GW-1:0] sent_group [8];
+  logic [7:0]    sent_bank;
   logic [3:0]    sent_count;
   logic [2:0]    sent_read;
   logic [2:0]    sent_write;
@@ -678,6 +681,7 @@ module ct_device
             wb_group_queue[2'(wb_queue_count - 3'(wb_last_data))] <= wb_expect_group;
             wb_group_block[2'(wb_queue_count - 3'(wb_last_data))] <= wb_data[7:0];
             wb_group_good[2'(wb_queue_count - 3'(wb_last_data))]  <= 1'b1;
+            wb_group_bank[2'(wb_queue_count - 3'(wb_last_data))]  <= sent_bank[sent_read];
             sent_read  <= sent_read + 1'b1;
           end else if (wb_match) begin
             wb_match      <= 1'b0;
@@ -696,6 +700,7 @@ module ct_device
           wb_group_queue[i] <= wb_group_queue[i+1];
           wb_group_block[i] <= wb_group_block[i+1];
           wb_group_good[i]  <= wb_group_good[i+1];
+          wb_group_bank[i]  <= wb_group_bank[i+1];
         end
       end
 
@@ -707,6 +712,7 @@ module ct_device
       if (sent_event) begin
         sent_block[sent_write] <= block[7:0];
         sent_group[sent_write] <= group;
+        sent_bank[sent_write]  <= desc_bank[entry];
         sent_write             <= sent_write + 1'b1;
       end
       sent_count <= sent_count + 4'(sent_event)
@@ -717,6 +723,26 @@ module ct_device
 
   assign wb_event = wb_last_data;
   assign wb_block = wb_group_block[0];
+
+  // Count groups sent and not yet written back, per parameter bank. A group
+  // of an abandoned block can outlive its descriptor, and the lane still
+  // decodes it with its bank.
+  logic [1:0][3:0] bank_groups;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank_groups <= '0;
+    end else if (clear) begin
+      bank_groups <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++)
+        bank_groups[b] <= bank_groups[b]
+                        + 4'(sent_event && desc_bank[entry] == 1'(b))
+                        - 4'(wb_last_data && wb_group_bank[0] == 1'(b));
+    end
+  end
+
+  assign bank_outstanding = {bank_groups[1] != 0, bank_groups[0] != 0};
 
   // ---------------------------------------------------------------------
   // Context-valid bit port

@@ -58,6 +58,7 @@ module ct_engine
 
   // run control
   input  logic        param_bank,
+  output logic [1:0]  bank_busy,
   input  logic        run_enable,
   input  logic        run_start,
 
@@ -397,6 +398,7 @@ module ct_engine
   logic [1:0][1:0]   passed_kind;
   logic [1:0]        wb_event;
   logic [1:0][7:0]   wb_block;
+  logic [1:0][1:0]   bank_outstanding;
 
   logic          resolve;
   logic          resolve_bit;
@@ -594,6 +596,22 @@ module ct_engine
   end
 
   // ---------------------------------------------------------------------
+  // Parameter banks in use
+
+  // Hold both banks busy in reset, so that no bank is overwritten before the
+  // engine knows which blocks are live.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank_busy <= '1;
+    end else begin
+      for (int b = 0; b < 2; b++)
+        bank_busy[b] <= param_bank == 1'(b)
+                     || |(desc_valid & (b == 1 ? desc_bank : ~desc_bank))
+                     || bank_outstanding[0][b] || bank_outstanding[1][b];
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // Devices
 
   logic [1:0]        cmd_valid;
@@ -657,6 +675,7 @@ module ct_engine
       .passed_event(passed_event[d]), .passed_entry(passed_entry[d]),
       .passed_skipped(passed_skipped[d]), .passed_kind(passed_kind[d]),
       .wb_event(wb_event[d]), .wb_block(wb_block[d]),
+      .bank_outstanding(bank_outstanding[d]),
       .hold, .idle(device_idle[d]), .sweeping(device_sweeping[d]),
       .cmd_valid(cmd_valid[d]), .cmd_ready(cmd_ready[d]), .cmd_write(cmd_write[d]),
       .cmd_addr(cmd_addr[d]), .wr_data(wr_data[d]), .wr_ready(wr_ready[d]),

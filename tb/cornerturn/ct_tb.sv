@@ -28,6 +28,7 @@ module ct_tb;
   int                groups_seen [2];
 
   logic        param_bank;
+  logic [1:0]  bank_busy;
   logic        run_enable;
   logic        run_start;
   logic        status_valid, status_ready, status_first, status_last;
@@ -53,7 +54,7 @@ module ct_tb;
     .ctx0_first(ctx_first[0]),
     .ctx1_valid(ctx_valid[1]), .ctx1_ready(ctx_ready[1]), .ctx1_data(ctx_data[1]),
     .ctx1_first(ctx_first[1]),
-    .param_bank, .run_enable, .run_start,
+    .param_bank, .bank_busy, .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata
   );
@@ -101,6 +102,7 @@ module ct_tb;
         s.valid_count = int'(status_words[1][7:0]);
         s.fault       = status_words[1][8];
         s.overrun     = status_words[1][9];
+        s.bank        = status_words[1][12];
         s.kind[0]     = int'(status_words[1][14:13]);
         s.kind[1]     = int'(status_words[2][15:14]);
         s.skipped[0]  = int'(status_words[1][29:16]);
@@ -111,6 +113,49 @@ module ct_tb;
                  s.skipped[0], s.skipped[1]);
       end
     end
+  end
+
+  // ---------------------------------------------------------------------
+  // Parameter banks in use
+
+  // Check every cycle that a bank is busy while a lane holds one of its groups
+  // and while it is the bank for the next release. The second part allows
+  // the one cycle of the output register.
+  logic param_bank_before;
+  logic after_reset;
+
+  always_ff @(posedge clk) begin
+    param_bank_before <= param_bank;
+    after_reset       <= !rst;
+    if (!rst && after_reset)
+      for (int b = 0; b < 2; b++) begin
+        if (bank_held[0][b] + bank_held[1][b] != 0)
+          check(bank_busy[b], $sformatf("bank %0d idle while a lane holds one of its groups", b));
+        if (param_bank_before == 1'(b))
+          check(bank_busy[b], $sformatf("bank %0d idle while it is the next release's bank", b));
+      end
+  end
+
+  // Watch both banks around a switch
+  bit          bank_watch;
+  int unsigned bank_switch_cycle;
+  int unsigned bank_first_idle [2];
+  int unsigned bank_busy_cycles [2][2];
+
+  always_ff @(posedge clk) begin
+    if (bank_watch && !rst)
+      for (int b = 0; b < 2; b++) begin
+        bit early;
+        bit late;
+        early = bank_switch_cycle == 0 || cycle < bank_switch_cycle;
+        late  = bank_switch_cycle != 0 && cycle > bank_switch_cycle + 1;
+        if (!bank_busy[b] && late && bank_first_idle[b] == 0)
+          bank_first_idle[b] = cycle;
+        if (early)
+          bank_busy_cycles[b][0] += int'(bank_busy[b]);
+        else if (late && bank_first_idle[b] != 0 && bank_busy[b])
+          bank_busy_cycles[b][1] += 1;
+      end
   end
 
   // ---------------------------------------------------------------------
@@ -320,6 +365,8 @@ module ct_tb;
       begin
         idle_until_frame(130);
         lane_stall[0] <= 1'b1;
+        idle_until_frame(240);
+        param_bank <= 1'b0;
         idle_until_frame(310);
         lane_stall[0] <= 1'b0;
       end
@@ -343,6 +390,7 @@ module ct_tb;
         any_overrun |= status_log[i].overrun;
       check(any_overrun, "no block was abandoned");
     end
+    param_bank <= 1'b1;
     finish_test("overrun", errors_at_start);
   endtask
 
@@ -417,6 +465,66 @@ module ct_tb;
     finish_test("stranded", errors_at_start);
   endtask
 
+  // Switch the parameter bank while block 1 is still in the lanes. Bank 0
+  // must stay busy until both lanes have let go of block 1 and then fall,
+  // and bank 1 must be busy from the switch on.
+  task automatic test_bank();
+    int errors_at_start;
+    int unsigned last_done;
+    int unsigned before_cycles;
+    errors_at_start = errors;
+    $display("test bank: switch to bank 1 just after the release of block 1");
+    param_bank   <= 1'b0;
+    lane_percent  = 100;
+    begin_run();
+    bank_switch_cycle   = 0;
+    bank_first_idle     = '{0, 0};
+    bank_busy_cycles    = '{'{0, 0}, '{0, 0}};
+    bank_last_done      = '{'{0, 0}, '{0, 0}};
+    bank_watch          = 1'b1;
+    fork
+      begin
+        idle_until_frame(224);
+        repeat (150) @(posedge clk);
+        param_bank <= 1'b1;
+        bank_switch_cycle = cycle;
+        foreach (header_log[l, i])
+          check(header_log[l][i].block < 1, "a lane had block 1 before the switch");
+      end
+      for (int n = 0; n < 420; n++)
+        send_frame(n);
+    join
+    wait_status(3);
+    bank_watch = 1'b0;
+
+    last_done = bank_last_done[0][0] > bank_last_done[1][0] ? bank_last_done[0][0]
+                                                             : bank_last_done[1][0];
+    before_cycles = bank_switch_cycle - start_cycle;
+    $display("  switch at %0d, last bank 0 group done at %0d, bank 0 idle from %0d",
+             bank_switch_cycle, last_done, bank_first_idle[0]);
+    check(last_done > bank_switch_cycle, "block 1 had left the lanes before the switch");
+    check(bank_busy_cycles[0][0] == before_cycles, "bank 0 idle before the switch");
+    check(bank_busy_cycles[1][0] == 0, "bank 1 busy before the switch");
+    check(bank_first_idle[0] > last_done,
+          $sformatf("bank 0 idle at %0d, before its last group left the lanes at %0d",
+                    bank_first_idle[0], last_done));
+    check(bank_first_idle[0] != 0 && bank_first_idle[0] <= last_done + 64,
+          "bank 0 still busy 64 cycles after its last group");
+    check(bank_busy_cycles[0][1] == 0, "bank 0 busy again after it fell");
+    check(bank_first_idle[1] == 0, "bank 1 idle after the switch");
+    foreach (status_log[i])
+      check(status_log[i].bank == (status_log[i].block >= 2),
+            $sformatf("block %0d status bank %0d", status_log[i].block, status_log[i].bank));
+    for (int l = 0; l < 2; l++)
+      foreach (header_log[l][i])
+        check(header_log[l][i].bank == (header_log[l][i].block >= 2),
+              $sformatf("lane %0d block %0d header bank %0d", l, header_log[l][i].block,
+                        header_log[l][i].bank));
+    param_bank   <= 1'b1;
+    lane_percent  = 70;
+    finish_test("bank", errors_at_start);
+  endtask
+
   // sdram reset in mid-traffic, with requests waiting as it ends
   task automatic test_reset();
     int errors_at_start;
@@ -482,6 +590,7 @@ module ct_tb;
     param_bank   = 1'b1;
     run_enable   = 1'b1;
     run_start    = 1'b0;
+    bank_watch   = 1'b0;
     lb_req       = 1'b0;
     lb_we        = 1'b0;
     lb_addr      = '0;
@@ -500,6 +609,7 @@ module ct_tb;
       end
     if (only == "all" || only == "late-write-back") begin reset_all(); test_late_writeback(); end
     if (only == "all" || only == "stranded")        begin reset_all(); test_stranded(); end
+    if (only == "all" || only == "bank")            begin reset_all(); test_bank(); end
     if (only == "all" || only == "reset")           begin reset_all(); test_reset(); end
     if (only == "all" || only == "run-start")       begin reset_all(); test_run_start(); end
 

@@ -26,6 +26,7 @@ module ct_tb_lane
 
   typedef struct {
     int          group;
+    bit          bank;
     logic [31:0] words [66];
   } writeback_t;
 
@@ -65,6 +66,8 @@ module ct_tb_lane
         check(in_kind == LANE_HEADER, $sformatf("lane %0d word %0d kind %0d, header expected",
                                                 LANE, index, in_kind));
         header[index] = in_data;
+        if (index == 1)
+          bank_held[LANE][in_data[HDR_PARAM_BANK]]++;
         if (index == 7) begin
           group         = group_of_well(header[1][17:0]);
           context_valid = header[1][HDR_CTX_VALID];
@@ -92,7 +95,8 @@ module ct_tb_lane
             check(pending[i].group != group,
                   $sformatf("lane %0d block %0d group %0d sent before its write-back", LANE,
                             header[0], group));
-          header_log[LANE].push_back('{header[0], group, header[1][HDR_RESTART]});
+          header_log[LANE].push_back('{header[0], group, header[1][HDR_RESTART],
+                                       header[1][HDR_PARAM_BANK]});
         end
       end else if (index < 72) begin
         check(in_kind == LANE_CONTEXT, $sformatf("lane %0d context kind", LANE));
@@ -115,6 +119,7 @@ module ct_tb_lane
       if (index == GROUP_WORDS - 1) begin
         writeback_t item;
         item.group    = group;
+        item.bank     = header[1][HDR_PARAM_BANK];
         item.words[0] = header[1] & 32'h3FFFF;
         item.words[1] = header[0];
         for (int i = 0; i < 64; i++)
@@ -133,6 +138,7 @@ module ct_tb_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       pending.delete();
+      bank_held[LANE] = '{0, 0};
       wb_active <= 1'b0;
       wb_index  <= 0;
       wb_valid  <= 1'b0;
@@ -142,6 +148,8 @@ module ct_tb_lane
           for (int i = 0; i < 64; i++)
             ctx_store[LANE][pending[0].group][i] = pending[0].words[2 + i];
           ctx_have[LANE][pending[0].group] = 1'b1;
+          bank_held[LANE][pending[0].bank]--;
+          bank_last_done[LANE][pending[0].bank] = cycle;
           void'(pending.pop_front());
           wb_index  <= 0;
           wb_active <= 1'b0;

@@ -19,11 +19,16 @@ package ct_tb_pkg;
   logic [31:0] ctx_store [2][GROUPS][64];
   bit          ctx_have  [2][GROUPS];
 
+  // groups each fake lane holds per parameter bank, and when it last let one go
+  int          bank_held [2][2];
+  int unsigned bank_last_done [2][2];
+
   // headers and statuses of the current test, checked at its end
   typedef struct {
     int unsigned block;
     int          group;
     bit          restart;
+    bit          bank;
   } header_t;
 
   header_t header_log [2][$];
@@ -33,6 +38,7 @@ package ct_tb_pkg;
     int          valid_count;
     bit          fault;
     bit          overrun;
+    bit          bank;
     int          kind [2];
     int          skipped [2];
   } status_t;
