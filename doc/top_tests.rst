@@ -271,9 +271,11 @@ domain_resets  30 passed,      matrix as above, frame map after the sdram
                                Every window read completed without error.
 =============  ==============  ==============================================
 
-The sensor_reset run was made with the reset write landing about 1.5 µs too
-late, after frame 120 had ended, and the pixel FIFO was empty at that moment.
-The write now starts 7.2 µs ahead of the middle of the frame.
+The sensor reset asserts about 5.8 µs after the chip select of its SPI write
+falls, and the bench starts the write that much ahead of the middle of frame
+120. The pixel FIFO was empty when the write started, because the corner turn
+drains it far faster than the sensor fills it, so the case does not reset the
+sensor domain with the FIFO part full.
 
 These failures were seen and are left in the checks:
 

@@ -751,23 +751,37 @@ module tb_top
     stall_frames = plusarg("stall_frames", 0);
     resets_frame = plusarg("resets_frame", -1);
 
-    // The sensor reset write is started early, so that the reset lands in
-    // mid-frame. An SPI write reaches the register file about 5.7 us after its
-    // chip select falls, and the reset sequence takes about 1.5 us more.
     if (fault_frame >= 0) renew_trace(fault_frame + 12);
     if (stop_frame >= 0) renew_trace(stop_frame + stop_frames + 12);
     if (reset_frame >= 0) renew_trace(reset_frame + 12);
+
+    // The sensor reset write is started early, so that the reset lands in
+    // mid-frame. The sensor reset asserts about 5.8 us after the chip select
+    // of its SPI write falls.
     if (reset_frame >= 0)
       fork
         begin
           wait (frame0_ps >= 0);
-          #(frame_time(reset_frame) - $time + longint'(ROWS * LINE_SLOTS / 2) * SLOT_PS - 64'd7_200_000);
-          $display("[%0d ns] sensor domain reset written for frame %0d, pixel FIFO %0d words", now_ns(),
-                   reset_frame, pixel_fifo_level());
+          #(frame_time(reset_frame) - $time + longint'(ROWS * LINE_SLOTS / 2) * SLOT_PS - 64'd5_800_000);
+          $display("[%0d ns] sensor domain reset written for frame %0d", now_ns(), reset_frame);
           reset_domain(DOM_SENSOR);
           $fdisplay(log_fd, "M sensor_reset %0d %0d", $time, pixel_fifo_level());
         end
       join_none
+
+    // report where in the frame the sensor reset really lands
+`ifndef NETLIST
+    if (reset_frame >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          #(frame_time(reset_frame) - $time - 64'd20_000_000);
+          @(negedge dut.sensor_rst_sync_n);
+          $display("[%0d ns] sensor reset asserted %0d ns after the start of frame %0d, pixel FIFO %0d words",
+                   now_ns(), longint'($time - frame_time(reset_frame)) / 1000, reset_frame, pixel_fifo_level());
+        end
+      join_none
+`endif
 
 `ifndef NETLIST
     // domain resets, one every 40 frames, while the frames keep coming
