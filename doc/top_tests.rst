@@ -273,9 +273,8 @@ domain_resets  30 passed,      matrix as above, frame map after the sdram
 
 The sensor reset asserts about 5.8 µs after the chip select of its SPI write
 falls, and the bench starts the write that much ahead of the middle of frame
-120. The pixel FIFO was empty when the write started, because the corner turn
-drains it far faster than the sensor fills it, so the case does not reset the
-sensor domain with the FIFO part full.
+120. In the last run it asserted 1,293 ns into frame 120 with 7 words in the
+pixel FIFO.
 
 These failures were seen and are left in the checks:
 
@@ -292,9 +291,10 @@ These failures were seen and are left in the checks:
   after a stop that ended at frame 650), but no raw sample in the trace
   datagrams after the recovery matches any frame sent, and the records of
   every well differ from the model from the first frame after the gap.
-* After a sensor reset through the control register (sensor_reset), only 102
-  of the 128 frames of block 1 and 6 of block 2 are committed, and raw samples
-  after the reset match no frame sent.
+* After a sensor reset through the control register in the middle of frame
+  120 (sensor_reset), the status of block 0 counts 128 valid frames, although
+  frame 120 was cut. Only 102 of the 128 frames of block 1 and 6 of block 2
+  are committed, and raw samples after the reset match no frame sent.
 * In the overrun case block 0 reports overrun with no skipped group and
   block 1 overrun with 10 groups skipped per lane. Well 0, whose group is not
   skipped, gets a record from frame 92, 100 frames wide, label 0, no flag,

@@ -840,7 +840,7 @@ module tb_top
 `ifdef NETLIST
     return -1;
 `else
-    return int'(dut.pixel_fifo.wbin - dut.pixel_fifo.rbin);
+    return int'(9'(dut.pixel_fifo.wbin - dut.pixel_fifo.rbin));
 `endif
   endfunction
 
