@@ -28,6 +28,7 @@ module ct_device
   input  logic [1:0]        desc_empty,
   input  logic [1:0]        desc_prev_empty,
   input  logic [1:0]        desc_bank,
+  input  logic [1:0]        desc_full,
   input  logic [1:0][127:0] desc_mask,
 
   // progress reported to the ring manager
@@ -78,7 +79,7 @@ module ct_device
   localparam int GW        = $clog2(GROUPS + 1);
   localparam int CTX_ROW   = 8 * TILE_ROWS;
   localparam int BUF_WORDS = 2048;
-  localparam int GROUP_BODY = LANE_CONTEXT_WORDS + LANE_SAMPLE_WORDS;
+  localparam int GROUP_WORDS = LANE_HEADER_WORDS + LANE_CONTEXT_WORDS + LANE_SAMPLE_WORDS;
 
   localparam logic [1:0] PASS_DATA    = 2'd0;
   localparam logic [1:0] PASS_CONTEXT = 2'd1;
@@ -100,22 +101,16 @@ module ct_device
     return base;
   endfunction
 
-  function automatic logic [23:0] tile_address(input logic [7:0] slot,
-                                               input logic [GW-1:0] burst);
-    logic [GW-2:0] column;
-    logic [12:0]   row;
-    column = burst[GW-1:1];
-    row    = tile_base(slot[7:5]) + 13'(column >> 2);
-    return {column[1:0], row, slot[4:0], burst[0], 3'b000};
+  // Context word 64 g + 8 b sits at bank g[4:3], row CTX_ROW + g / 32 and
+  // column {g[2:0], b, 000}, so only the row needs an adder.
+  function automatic logic [12:0] context_row(input logic [GW-1:0] group);
+    return 13'(CTX_ROW) + 13'(18'(group) >> 5);
   endfunction
 
-  function automatic logic [23:0] context_address(input logic [GW-1:0] group,
+  function automatic logic [23:0] context_address(input logic [4:0] group,
+                                                  input logic [12:0] row,
                                                   input logic [2:0] burst);
-    logic [23:0] word;
-    logic [14:0] line;
-    word = 24'(group) * 24'd64 + 24'({burst, 3'b000});
-    line = word[23:9];
-    return {line[1:0], 13'(CTX_ROW) + 13'(line >> 2), word[8:0]};
+    return {group[4:3], row, group[2:0], burst, 3'b000};
   endfunction
 
   // ---------------------------------------------------------------------
@@ -125,15 +120,22 @@ module ct_device
   logic        queue_empty;
   logic        queue_pop;
 
+  logic        queue_burst;
+
   ct_fifo #(.WIDTH(34), .DEPTH(512)) write_queue (
     .clk, .rst, .clear,
     .push(queue_push), .push_data(queue_data),
     .pop(queue_pop), .head(queue_head), .empty(queue_empty),
-    .level(queue_level)
+    /* verilator lint_off PINCONNECTEMPTY */
+    .level(queue_level), .burst(queue_burst), .room()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  logic [7:0]    write_slot;
+  // A pixel burst b of a frame goes to bank b[2:1], row tile_base + b / 8
+  // and column {slot[4:0], b[0], 000}. The row is counted, not added.
+  logic [4:0]    write_slot;
   logic [GW-1:0] write_burst;
+  logic [12:0]   write_row;
 
   // ---------------------------------------------------------------------
   // Command register and write data phase
@@ -151,18 +153,23 @@ module ct_device
   // shared with the write-back intake and the lane output
   logic [6:0]  wb_index;
   logic        wb_padding;
-  logic        out_body;
+  logic [10:0] out_index;
+  logic [1:0]  out_count;
+  logic        out_inflight;
 
+  // Load a command only into an empty register, so that cmd_ready never
+  // reaches the arbiter. Reads are issued at most every second cycle.
   assign accept    = cmd_loaded && cmd_ready;
   assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write);
-  assign load      = init_done && !data_busy && (!cmd_loaded || cmd_ready);
+  assign load      = init_done && !cmd_loaded && data_left == 0;
   assign cmd_valid = cmd_loaded;
 
   // ---------------------------------------------------------------------
   // Context write-back input
 
   logic [31:0] wb_fifo_head;
-  logic [4:0]  wb_fifo_level;
+  logic        wb_fifo_burst;
+  logic        wb_fifo_room;
   logic        wb_fifo_push;
   logic [31:0] wb_fifo_data;
   logic        wb_fifo_pop;
@@ -172,12 +179,13 @@ module ct_device
     .push(wb_fifo_push), .push_data(wb_fifo_data),
     /* verilator lint_off PINCONNECTEMPTY */
     .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(),
+    .level(), .burst(wb_fifo_burst), .room(wb_fifo_room)
     /* verilator lint_on PINCONNECTEMPTY */
-    .level(wb_fifo_level)
   );
 
   // groups written back, in order, with the write side's own burst count
   logic [GW-1:0] wb_group_queue [4];
+  logic [12:0]   wb_group_row [4];
   logic [3:0]    wb_group_good;
   logic [7:0]    wb_group_block [4];
   logic [3:0]    wb_group_bank;
@@ -187,6 +195,7 @@ module ct_device
   // sent groups awaiting their write-back
   logic [7:0]    sent_block [8];
   logic [GW-1:0] sent_group [8];
+  logic [12:0]   sent_row [8];
   logic [7:0]    sent_bank;
   logic [3:0]    sent_count;
   logic [2:0]    sent_read;
@@ -236,7 +245,7 @@ module ct_device
   // Scheduler
 
   typedef enum logic [2:0] {
-    S_WAIT, S_ENTER, S_GROUP, S_CONTEXT_BIT, S_ISSUE, S_DRAIN
+    S_WAIT, S_ENTER, S_GROUP, S_CONTEXT_BIT, S_HEADER, S_ISSUE, S_DRAIN
   } sched_state_e;
 
   sched_state_e  state;
@@ -254,25 +263,32 @@ module ct_device
   logic [7:0]    last_sent_block;
   logic [GW-1:0] last_sent_group;
   logic          any_sent;
+  logic [12:0]   group_row;
+  logic [2:0]    header_index;
+  logic [31:0]   header_word;
 
   logic [7:0]    first_slot;
   logic          item_read;
   logic [7:0]    item_slot;
   logic [127:0]  frame_mask;
-  logic          item_done;
   logic          gate_open;
   logic          space_ok;
-  logic          read_wants;
   logic          read_granted;
+  logic          read_fill;
   logic          zero_active;
   logic          rd_write;
+
+  // read command prepared ahead of the arbiter
+  logic          read_slot_valid;
+  logic [23:0]   read_slot_addr;
+  logic [10:0]   read_slot_buffer;
 
   assign first_slot  = 8'((block << 6) + (block << 5));
   assign item_read   = (item < 8) ? context_ok : frame_mask[0];
   // Keep the reads in flight within the landing queue
-  assign read_wants  = (state == S_ISSUE) && item_read && (item < 8'd136) && land_count < 6'd24;
+  assign read_fill   = (state == S_ISSUE) && item_read && (item < 8'd136) && !read_slot_valid
+                     && land_count < 6'd24;
   assign zero_active = (state == S_ISSUE) && !item_read && (item < 8'd136);
-  assign item_done   = read_granted || (zero_active && !rd_write && zero_word == 3'd7);
   assign rd_write    = rd_valid;
 
   // Wait for the older block's write-back of this group
@@ -293,34 +309,27 @@ module ct_device
                       || (sent_block[sent_read] == block[7:0])
                       || (group < sent_group[sent_read])
                       || (group > old_last_now));
-  assign space_ok  = (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_BODY);
+  assign space_ok  = (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_WORDS);
 
-  // header queue, two groups deep
-  logic [1:0]       header_count;
-  logic             header_write;
-  logic             header_read;
-  logic [31:0]      header_block [2];
-  logic [17:0]      header_well [2];
-  logic [1:0]       header_bank;
-  logic [1:0]       header_ctx;
-  logic [1:0]       header_restart;
-  logic [127:0]     header_mask [2];
-
-  logic [17:0] group_well;
-  assign group_well = 18'({group[GW-1:1], 6'b0}) | 18'(DEVICE << 5) | 18'({group[0], 4'b0});
-
-  // Register the start condition. It only opens while the scheduler waits,
-  // so a value one cycle old is safe once the group has settled.
+  // Register the start and release conditions. They only open while the
+  // scheduler waits, so a value one cycle old is safe once the state has
+  // settled.
   logic start_ok;
   logic group_settled;
+  logic released;
+  logic wait_settled;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       start_ok      <= 1'b0;
       group_settled <= 1'b0;
+      released      <= 1'b0;
+      wait_settled  <= 1'b0;
     end else begin
-      start_ok      <= gate_open && space_ok && sent_count < 8 && header_count < 2;
+      start_ok      <= gate_open && space_ok && sent_count < 8;
       group_settled <= state == S_GROUP && !clear;
+      released      <= desc_valid[block[0]] && desc_block[block[0]] == block;
+      wait_settled  <= state == S_WAIT && !clear;
     end
   end
 
@@ -339,6 +348,11 @@ module ct_device
       frame_mask      <= '0;
       item_slot       <= '0;
       restart         <= 1'b0;
+      group_row       <= '0;
+      header_index    <= '0;
+      read_slot_valid <= 1'b0;
+      read_slot_addr  <= '0;
+      read_slot_buffer <= '0;
       old_last        <= '0;
       last_sent_block <= '0;
       last_sent_group <= '0;
@@ -355,14 +369,18 @@ module ct_device
       item            <= '0;
       zero_word       <= '0;
       tainted         <= 1'b0;
+      read_slot_valid <= 1'b0;
       any_sent        <= 1'b0;
       reserve_ptr     <= '0;
       commit_ptr      <= '0;
     end else begin
+      if (read_granted)
+        read_slot_valid <= 1'b0;
+
       case (state)
         S_WAIT: begin
           entry <= block[0];
-          if (desc_valid[block[0]] && desc_block[block[0]] == block)
+          if (released && wait_settled)
             state <= S_ENTER;
         end
 
@@ -387,10 +405,11 @@ module ct_device
             block     <= block + 1'b1;
             state     <= S_WAIT;
           end else if (!hold && start_ok && group_settled) begin
-            restart <= group >= skip_from;
-            item    <= '0;
-            tainted <= 1'b0;
-            state   <= S_CONTEXT_BIT;
+            restart   <= group >= skip_from;
+            group_row <= context_row(group);
+            item      <= '0;
+            tainted   <= 1'b0;
+            state     <= S_CONTEXT_BIT;
           end
         end
 
@@ -398,19 +417,42 @@ module ct_device
           context_ok <= ctx_read_value;
           frame_mask <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
           item_slot  <= first_slot;
-          state      <= S_ISSUE;
+          header_index <= '0;
+          state      <= S_HEADER;
+        end
+
+        // Write the header into the buffer ahead of the body. No read of
+        // this group is in flight yet, so the write port is free.
+        S_HEADER: begin
+          if (!rd_write) begin
+            header_index <= header_index + 1'b1;
+            if (header_index == 3'd7) begin
+              reserve_ptr <= reserve_ptr + 12'd8;
+              state       <= S_ISSUE;
+            end
+          end
         end
 
         S_ISSUE: begin
           if (item == 8'd136) begin
-            state <= S_DRAIN;
-          end else if (item_done) begin
+            if (!read_slot_valid)
+              state <= S_DRAIN;
+          end else if (read_fill || (zero_active && !rd_write && zero_word == 3'd7)) begin
             item        <= item + 1'b1;
             reserve_ptr <= reserve_ptr + 12'd8;
             if (item >= 8'd8) begin
               frame_mask <= frame_mask >> 1;
               item_slot  <= item_slot + 1'b1;
             end
+          end
+          if (read_fill) begin
+            read_slot_valid  <= 1'b1;
+            read_slot_buffer <= reserve_ptr[10:0];
+            if (item < 8)
+              read_slot_addr <= context_address(5'(group), group_row, item[2:0]);
+            else
+              read_slot_addr <= {group[2:1], tile_base(item_slot[7:5]) + 13'(group >> 3),
+                                 item_slot[4:0], group[0], 3'b000};
           end
           if (zero_active && !rd_write)
             zero_word <= zero_word + 1'b1;
@@ -453,7 +495,8 @@ module ct_device
   end
 
   assign idle = (state == S_WAIT || state == S_GROUP) && land_count == 0
-              && header_count == 0 && !out_body && !cmd_loaded && data_left == 0
+              && read_ptr == commit_ptr && out_count == 0 && !out_inflight && out_index == 0
+              && !cmd_loaded && data_left == 0
               && wb_index == 0 && !wb_padding && wb_queue_count == 0;
 
   // Report progress
@@ -482,7 +525,30 @@ module ct_device
     end
   end
 
-  // Write zeros and landing read data into the buffer
+  // Build the header words
+  logic [17:0] group_well;
+  assign group_well = 18'({group[GW-1:1], 6'b0}) | 18'(DEVICE << 5) | 18'({group[0], 4'b0});
+
+  always_comb begin
+    header_word = '0;
+    case (header_index)
+      3'd0: header_word = block;
+      3'd1: begin
+        header_word = 32'(group_well);
+        header_word[HDR_PARAM_BANK] = desc_bank[entry];
+        header_word[HDR_CTX_VALID]  = context_ok;
+        header_word[HDR_RESTART]    = restart;
+        header_word[HDR_FAULT]      = pass != PASS_DATA || !desc_full[entry];
+      end
+      3'd2: header_word = frame_mask[31:0];
+      3'd3: header_word = frame_mask[63:32];
+      3'd4: header_word = frame_mask[95:64];
+      3'd5: header_word = frame_mask[127:96];
+      default: header_word = '0;
+    endcase
+  end
+
+  // Write the header, zeros and landing read data into the buffer
   always_comb begin
     buffer_write      = 1'b0;
     buffer_write_addr = reserve_ptr[10:0] + 11'(zero_word);
@@ -491,6 +557,10 @@ module ct_device
       buffer_write      = 1'b1;
       buffer_write_addr = land_addr[land_read] + 11'(land_word);
       buffer_write_data = rd_data;
+    end else if (state == S_HEADER) begin
+      buffer_write      = 1'b1;
+      buffer_write_addr = reserve_ptr[10:0] + 11'(header_index);
+      buffer_write_data = header_word;
     end else if (state == S_ISSUE && zero_active) begin
       buffer_write = 1'b1;
     end
@@ -525,10 +595,9 @@ module ct_device
   logic marker_at_head;
 
   assign marker_at_head = !queue_empty && queue_head[33:32] != 2'd0;
-  assign pixel_wants    = !queue_empty && queue_head[33:32] == 2'd0
-                        && queue_level >= 10'd8;
-  assign wb_wants       = wb_queue_count != 0 && wb_fifo_level >= 5'd8;
-  assign read_granted   = load && !pixel_wants && !wb_wants && read_wants;
+  assign pixel_wants    = !queue_empty && queue_head[33:32] == 2'd0 && queue_burst;
+  assign wb_wants       = wb_queue_count != 0 && wb_fifo_burst;
+  assign read_granted   = load && !pixel_wants && !wb_wants && read_slot_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -542,6 +611,7 @@ module ct_device
       data_last_burst <= 1'b0;
       write_slot  <= '0;
       write_burst <= '0;
+      write_row   <= '0;
     end else begin
       if (accept)
         cmd_loaded <= 1'b0;
@@ -550,29 +620,29 @@ module ct_device
           cmd_loaded  <= 1'b1;
           cmd_write   <= 1'b1;
           cmd_source  <= SRC_PIXEL;
-          cmd_addr    <= tile_address(write_slot, write_burst);
+          cmd_addr    <= {write_burst[2:1], write_row, write_slot, write_burst[0], 3'b000};
           write_burst <= write_burst + 1'b1;
+          if (write_burst[2:0] == 3'd7)
+            write_row <= write_row + 1'b1;
         end else if (wb_wants) begin
           cmd_loaded <= 1'b1;
           cmd_write  <= 1'b1;
           cmd_source <= SRC_WB;
-          cmd_addr   <= context_address(wb_group_queue[0], wb_burst);
-        end else if (read_wants) begin
+          cmd_addr   <= context_address(5'(wb_group_queue[0]), wb_group_row[0], wb_burst);
+        end else if (read_slot_valid) begin
           cmd_loaded <= 1'b1;
           cmd_write  <= 1'b0;
           cmd_source <= SRC_READ;
-          cmd_buffer <= reserve_ptr[10:0];
-          if (item < 8)
-            cmd_addr <= context_address(group, item[2:0]);
-          else
-            cmd_addr <= tile_address(item_slot, group);
+          cmd_buffer <= read_slot_buffer;
+          cmd_addr   <= read_slot_addr;
         end
       end
 
       // Start a frame at its barrier
       if (marker_pop && queue_head[33:32] == 2'd1) begin
-        write_slot  <= queue_head[7:0];
+        write_slot  <= queue_head[4:0];
         write_burst <= '0;
+        write_row   <= tile_base(queue_head[7:5]);
       end
 
       if (accept && cmd_write) begin
@@ -585,8 +655,6 @@ module ct_device
     end
   end
 
-  // A burst of eight for group g reads column {fit, g[0], 000}, so the tile
-  // address helper takes the group index as its burst number.
   assign wr_data     = (data_source == SRC_PIXEL) ? queue_head[31:0] : wb_fifo_head;
   assign queue_pop   = (data_left != 0 && wr_ready && data_source == SRC_PIXEL)
                      || marker_pop;
@@ -611,7 +679,7 @@ module ct_device
   logic wb_tear;
 
   assign wb_tear      = wb_valid && wb_first && wb_index != 0 && !wb_padding;
-  assign wb_ready     = !sweeping && !wb_padding && !wb_tear && wb_fifo_level <= 5'd14
+  assign wb_ready     = !sweeping && !wb_padding && !wb_tear && wb_fifo_room
                       && wb_queue_count < 3'd4;
   assign wb_last_data = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                       && data_last_burst;
@@ -620,7 +688,7 @@ module ct_device
     wb_fifo_push = 1'b0;
     wb_fifo_data = wb_data;
     if (wb_padding) begin
-      wb_fifo_push = wb_fifo_level <= 5'd14;
+      wb_fifo_push = wb_fifo_room;
       wb_fifo_data = '0;
     end else if (wb_valid && wb_ready && wb_index >= 7'd2 && wb_match && !wb_first) begin
       wb_fifo_push = 1'b1;
@@ -679,6 +747,7 @@ module ct_device
           wb_index <= 7'd2;
           if (wb_match && wb_data[7:0] == sent_block[sent_read]) begin
             wb_group_queue[2'(wb_queue_count - 3'(wb_last_data))] <= wb_expect_group;
+            wb_group_row[2'(wb_queue_count - 3'(wb_last_data))]   <= sent_row[sent_read];
             wb_group_block[2'(wb_queue_count - 3'(wb_last_data))] <= wb_data[7:0];
             wb_group_good[2'(wb_queue_count - 3'(wb_last_data))]  <= 1'b1;
             wb_group_bank[2'(wb_queue_count - 3'(wb_last_data))]  <= sent_bank[sent_read];
@@ -698,6 +767,7 @@ module ct_device
       if (wb_last_data) begin
         for (int i = 0; i < 3; i++) begin
           wb_group_queue[i] <= wb_group_queue[i+1];
+          wb_group_row[i]   <= wb_group_row[i+1];
           wb_group_block[i] <= wb_group_block[i+1];
           wb_group_good[i]  <= wb_group_good[i+1];
           wb_group_bank[i]  <= wb_group_bank[i+1];
@@ -712,6 +782,7 @@ module ct_device
       if (sent_event) begin
         sent_block[sent_write] <= block[7:0];
         sent_group[sent_write] <= group;
+        sent_row[sent_write]   <= group_row;
         sent_bank[sent_write]  <= desc_bank[entry];
         sent_write             <= sent_write + 1'b1;
       end
@@ -778,84 +849,28 @@ module ct_device
   assign ctx_read_addr = group;
 
   // ---------------------------------------------------------------------
-  // Header queue
-
-  assign header_write = sent_event;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      header_count   <= '0;
-      header_bank    <= '0;
-      header_ctx     <= '0;
-      header_restart <= '0;
-    end else if (clear) begin
-      header_count <= '0;
-    end else begin
-      if (header_write) begin
-        header_block[1'(header_count - 2'(header_read))]   <= block;
-        header_well[1'(header_count - 2'(header_read))]    <= group_well;
-        header_bank[1'(header_count - 2'(header_read))]    <= desc_bank[entry];
-        header_ctx[1'(header_count - 2'(header_read))]     <= context_ok;
-        header_restart[1'(header_count - 2'(header_read))] <= restart;
-        header_mask[1'(header_count - 2'(header_read))]    <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
-      end
-      if (header_read) begin
-        header_block[0]   <= header_block[1];
-        header_well[0]    <= header_well[1];
-        header_bank[0]    <= header_bank[1];
-        header_ctx[0]     <= header_ctx[1];
-        header_restart[0] <= header_restart[1];
-        header_mask[0]    <= header_mask[1];
-      end
-      header_count <= header_count + 2'(header_write) - 2'(header_read);
-    end
-  end
-
-  // ---------------------------------------------------------------------
   // Lane output
 
-  logic [10:0] out_index;
   logic [31:0] out_word [2];
-  logic [1:0]  out_count;
   logic        out_fetch;
-  logic        out_inflight;
   logic [31:0] out_ram;
-  logic [10:0] fetch_left;
   logic        take;
 
-  assign take = lane_valid && lane_ready;
+  assign take      = lane_valid && lane_ready;
+  assign lane_valid = out_count != 0;
+  assign lane_data  = out_word[0];
 
   always_comb begin
-    lane_valid = 1'b0;
-    lane_kind  = LANE_HEADER;
-    lane_data  = '0;
-    if (!out_body) begin
-      lane_valid = header_count != 0;
-      case (out_index[2:0])
-        3'd0: lane_data = header_block[0];
-        3'd1: begin
-          lane_data = 32'(header_well[0]);
-          lane_data[HDR_PARAM_BANK] = header_bank[0];
-          lane_data[HDR_CTX_VALID]  = header_ctx[0];
-          lane_data[HDR_RESTART]    = header_restart[0];
-          lane_data[HDR_FAULT]      = header_mask[0] != '1;
-        end
-        3'd2: lane_data = header_mask[0][31:0];
-        3'd3: lane_data = header_mask[0][63:32];
-        3'd4: lane_data = header_mask[0][95:64];
-        3'd5: lane_data = header_mask[0][127:96];
-        default: lane_data = '0;
-      endcase
-    end else begin
-      lane_valid = out_count != 0;
-      lane_kind  = (out_index < 11'(LANE_CONTEXT_WORDS)) ? LANE_CONTEXT : LANE_SAMPLES;
-      lane_data  = out_word[0];
-    end
+    if (out_index < 11'(LANE_HEADER_WORDS))
+      lane_kind = LANE_HEADER;
+    else if (out_index < 11'(LANE_HEADER_WORDS + LANE_CONTEXT_WORDS))
+      lane_kind = LANE_CONTEXT;
+    else
+      lane_kind = LANE_SAMPLES;
   end
 
-  assign header_read = take && !out_body && out_index[2:0] == 3'd7;
-  assign out_fetch   = out_body && fetch_left != 0 && read_ptr != commit_ptr
-                     && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
+  assign out_fetch = read_ptr != commit_ptr
+                   && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
 
   always_ff @(posedge clk) begin
     out_ram <= buffer[read_ptr[10:0]];
@@ -864,43 +879,23 @@ module ct_device
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_index    <= '0;
-      out_body     <= 1'b0;
       out_count    <= '0;
       out_inflight <= 1'b0;
       read_ptr     <= '0;
-      fetch_left   <= '0;
     end else if (clear) begin
       out_index    <= '0;
-      out_body     <= 1'b0;
       out_count    <= '0;
       out_inflight <= 1'b0;
       read_ptr     <= '0;
-      fetch_left   <= '0;
     end else begin
-      if (take) begin
-        if (!out_body) begin
-          out_index <= out_index + 1'b1;
-          if (out_index[2:0] == 3'd7) begin
-            out_body   <= 1'b1;
-            out_index  <= '0;
-            fetch_left <= 11'(GROUP_BODY);
-          end
-        end else begin
-          out_index <= out_index + 1'b1;
-          if (out_index == 11'(GROUP_BODY - 1)) begin
-            out_body  <= 1'b0;
-            out_index <= '0;
-          end
-        end
-      end
+      if (take)
+        out_index <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;
 
       // Keep up to two words ready in front of the lane
-      if (out_fetch) begin
-        read_ptr   <= read_ptr + 1'b1;
-        fetch_left <= fetch_left - 1'b1;
-      end
+      if (out_fetch)
+        read_ptr <= read_ptr + 1'b1;
       out_inflight <= out_fetch;
-      case ({out_inflight, out_body && take})
+      case ({out_inflight, take})
         2'b10: out_word[out_count[0]] <= out_ram;
         2'b01: out_word[0] <= out_word[1];
         2'b11: begin
@@ -913,7 +908,7 @@ module ct_device
         end
         default: ;
       endcase
-      out_count <= out_count + 2'(out_inflight) - 2'(out_body && take);
+      out_count <= out_count + 2'(out_inflight) - 2'(take);
     end
   end
 

@@ -101,8 +101,17 @@ module ct_engine
   logic [1:0] device_sweeping;
   logic sweeping;
 
-  assign hold     = start_pending;
-  assign sweeping = |device_sweeping;
+  assign hold = start_pending;
+
+  // Copy the devices' sweep flag. It is set together with theirs and falls a
+  // cycle after theirs.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sweeping <= 1'b1;
+    else if (clear)
+      sweeping <= 1'b1;
+    else
+      sweeping <= |device_sweeping;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -345,7 +354,6 @@ module ct_engine
 
   logic          event_valid;
   logic [1:0]    event_kind;
-  logic [31:0]   event_frame;
   logic [255:0]  history;
   logic [7:0]    window_count;
   logic [31:0]   release_block;
@@ -361,16 +369,12 @@ module ct_engine
   logic [1:0]        desc_empty;
   logic [1:0]        desc_prev_empty;
   logic [1:0]        desc_bank;
+  logic [1:0]        desc_full;
   logic [1:0][127:0] desc_mask;
   logic [1:0][7:0]   desc_count;
   logic [1:0][15:0]  desc_limit;
   logic [1:0][15:0]  overrun_margin;
 
-  // Compare frame numbers on 16 bits. Live blocks are never more than a few
-  // hundred frames from the writer.
-  always_comb
-    for (int e = 0; e < 2; e++)
-      overrun_margin[e] = event_frame[15:0] - desc_limit[e];
   logic [1:0][1:0]   desc_passed;
   logic [1:0][1:0][13:0] desc_skipped;
   logic [1:0][1:0][1:0]  desc_kind;
@@ -386,8 +390,33 @@ module ct_engine
   logic [1:0][31:0]  marker_frame;
   /* verilator lint_on UNUSEDSIGNAL */
   logic              marker_pop;
+  logic              event_release;
+  logic [1:0]        event_overrun;
 
-  assign marker_pop = &marker_ready && marker_kind[0] == marker_kind[1] && !clear;
+  // Compare frame numbers on 16 bits. Live blocks are never more than a few
+  // hundred frames from the writer.
+  always_comb
+    for (int e = 0; e < 2; e++)
+      overrun_margin[e] = marker_frame[0][15:0] - desc_limit[e];
+
+  // Pop both markers a cycle after both are ready, and compare the frame
+  // while the marker waits. A pop is followed by two idle cycles, so the
+  // ring state that the compares read has settled before the next one.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      marker_pop    <= 1'b0;
+      event_release <= 1'b0;
+      event_overrun <= '0;
+    end else begin
+      marker_pop    <= &marker_ready && marker_kind[0] == marker_kind[1] && !clear
+                    && !marker_pop && !event_valid;
+      if (!marker_pop) begin
+        event_release <= marker_frame[0] == release_frame;
+        for (int e = 0; e < 2; e++)
+          event_overrun[e] <= !overrun_margin[e][15];
+      end
+    end
+  end
 
   // device progress
   logic [1:0]        sent_event;
@@ -412,11 +441,9 @@ module ct_engine
     if (rst) begin
       event_valid <= 1'b0;
       event_kind  <= '0;
-      event_frame <= '0;
     end else begin
-      event_valid <= marker_pop;
+      event_valid <= marker_pop && !clear;
       event_kind  <= marker_kind[0];
-      event_frame <= marker_frame[0];
     end
   end
 
@@ -471,7 +498,9 @@ module ct_engine
     .clk, .rst, .clear(1'b0),
     .push(status_push), .push_data(status_word),
     .pop(status_valid && status_ready && status_last), .head(status_head), .empty(status_empty),
-    .level(status_level)
+    /* verilator lint_off PINCONNECTEMPTY */
+    .level(status_level), .burst(), .room()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Send each status as four words, block number first
@@ -506,6 +535,7 @@ module ct_engine
       desc_empty            <= '0;
       desc_prev_empty       <= '0;
       desc_bank             <= '0;
+      desc_full             <= '0;
       desc_mask             <= '0;
       desc_count            <= '0;
       desc_limit            <= '0;
@@ -530,7 +560,7 @@ module ct_engine
       if (event_valid) begin
         for (int e = 0; e < 2; e++) begin
           if (desc_valid[e] && !desc_freed[e] && !desc_abandoned[e]
-              && !overrun_margin[e][15]) begin
+              && event_overrun[e]) begin
             desc_abandoned[e] <= 1'b1;
             blocks_abandoned  <= blocks_abandoned + 1'b1;
           end
@@ -569,7 +599,7 @@ module ct_engine
       if (resolve) begin
         history      <= history_next;
         window_count <= window_next;
-        if (event_frame == release_frame) begin
+        if (event_release) begin
           if (desc_valid[release_block[0]] && !(retire && retire_entry == release_block[0]))
             descriptor_collisions <= descriptor_collisions + 1'b1;
           desc_valid[release_block[0]]      <= 1'b1;
@@ -579,6 +609,7 @@ module ct_engine
           desc_empty[release_block[0]]      <= window_next == 0;
           desc_prev_empty[release_block[0]] <= last_empty;
           desc_bank[release_block[0]]       <= param_bank;
+          desc_full[release_block[0]]       <= window_next == 8'd128;
           desc_mask[release_block[0]]       <= history_next[255:128];
           desc_count[release_block[0]]      <= window_next;
           desc_limit[release_block[0]]      <= release_frame[15:0] + 16'(RING_FRAMES - BLOCK_FRAMES + 1);
@@ -670,7 +701,7 @@ module ct_engine
       .marker_ready(marker_ready[d]), .marker_kind(marker_kind[d]),
       .marker_frame(marker_frame[d]), .marker_pop,
       .desc_valid, .desc_block, .desc_abandoned, .desc_empty, .desc_prev_empty,
-      .desc_bank, .desc_mask,
+      .desc_bank, .desc_full, .desc_mask,
       .sent_event(sent_event[d]), .sent_entry(sent_entry[d]),
       .passed_event(passed_event[d]), .passed_entry(passed_entry[d]),
       .passed_skipped(passed_skipped[d]), .passed_kind(passed_kind[d]),

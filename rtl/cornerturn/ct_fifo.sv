@@ -11,7 +11,9 @@ module ct_fifo #(
   input  logic             pop,
   output logic [WIDTH-1:0] head,
   output logic             empty,
-  output logic [$clog2(DEPTH):0] level
+  output logic [$clog2(DEPTH):0] level,
+  output logic             burst,
+  output logic             room
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -45,9 +47,18 @@ module ct_fifo #(
       out_data <= ram_data;
   end
 
+  // Flag a whole burst of eight and room for two more words from the next
+  // level, so the flags are exact
+  logic [AW:0] level_next;
+
+  assign level_next = level + (AW+1)'(push) - (AW+1)'(pop);
+
   // Keep the counts in registers to keep carry chains off the pop path
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      burst     <= 1'b0;
+      room      <= 1'b1;
+      room      <= 1'b1;
       write_ptr <= '0;
       read_ptr  <= '0;
       stored    <= '0;
@@ -55,6 +66,8 @@ module ct_fifo #(
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (clear) begin
+      burst     <= 1'b0;
+      room      <= 1'b1;
       write_ptr <= '0;
       read_ptr  <= '0;
       stored    <= '0;
@@ -63,7 +76,9 @@ module ct_fifo #(
       out_valid <= 1'b0;
     end else begin
       stored <= stored + (AW+1)'(push) - (AW+1)'(fetch);
-      level  <= level + (AW+1)'(push) - (AW+1)'(pop);
+      level  <= level_next;
+      burst  <= |(32'(level_next) >> 3);
+      room   <= 32'(level_next) <= 32'(DEPTH - 2);
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (fetch)
