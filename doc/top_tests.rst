@@ -271,6 +271,24 @@ domain_resets  30 passed,      matrix as above, frame map after the sdram
                                Every window read completed without error.
 =============  ==============  ==============================================
 
+The netlist and four-state scripts were last run to the end with the stub in
+place of the corner turn:
+
+================  ===================  ======================================
+Script            Result               Notes
+================  ===================  ======================================
+``netlist.sh``    17 passed, 4 failed  configuration, training and trace
+                                       datagrams on the netlist. The record,
+                                       status and latency checks fail without
+                                       an engine.
+``xcheck.sh``     26 passed, 2 failed  X on ``sdram_a_dq`` and ``sdram_b_dq``
+================  ===================  ======================================
+
+With the engine, synthesis at the bench's size gives 30,821 LUT4, 42,472
+flip-flops, 76 MULT18X18D and 55 PDPW16KD, but the Verilator build of the
+netlist bench had not finished after 25 minutes and was stopped, so the smoke
+test with the engine is still to be run.
+
 The sensor reset asserts about 5.8 µs after the chip select of its SPI write
 falls, and the bench starts the write that much ahead of the middle of frame
 120. In the last run it asserted 1,293 ns into frame 120 with 7 words in the
