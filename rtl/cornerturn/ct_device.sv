@@ -121,10 +121,24 @@ module ct_device
   logic        queue_pop;
 
   logic        queue_burst;
+  logic        stage_push;
+  logic [33:0] stage_data;
+
+  // Register the intake's words on their way in, to keep the intake's
+  // decisions off the queue's counters
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_push <= 1'b0;
+      stage_data <= '0;
+    end else begin
+      stage_push <= queue_push && !clear;
+      stage_data <= queue_data;
+    end
+  end
 
   ct_fifo #(.WIDTH(34), .DEPTH(512)) write_queue (
     .clk, .rst, .clear,
-    .push(queue_push), .push_data(queue_data),
+    .push(stage_push), .push_data(stage_data),
     .pop(queue_pop), .head(queue_head), .empty(queue_empty),
     /* verilator lint_off PINCONNECTEMPTY */
     .level(queue_level), .burst(queue_burst), .room()
@@ -499,29 +513,51 @@ module ct_device
               && !cmd_loaded && data_left == 0
               && wb_index == 0 && !wb_padding && wb_queue_count == 0;
 
-  // Report progress
+  // Report progress a cycle late, to keep the ring manager's updates off
+  // the scheduler's decisions
+  logic        sent_now;
+  logic        passed_now;
+  logic [13:0] skipped_now;
+  logic [1:0]  kind_now;
+
   always_comb begin
-    sent_event     = (state == S_DRAIN) && land_count == 0 && !cmd_loaded
-                   && !(tainted || desc_abandoned[entry]);
-    sent_entry     = entry;
-    passed_event   = 1'b0;
-    passed_entry   = entry;
-    passed_skipped = '0;
-    passed_kind    = pass;
+    sent_now    = (state == S_DRAIN) && land_count == 0 && !cmd_loaded
+                && !(tainted || desc_abandoned[entry]);
+    passed_now  = 1'b0;
+    skipped_now = '0;
+    kind_now    = pass;
     if (state == S_ENTER && desc_empty[entry] && desc_prev_empty[entry]
         && skip_from == GW'(GROUPS)) begin
-      passed_event = 1'b1;
-      passed_kind  = PASS_SKIP;
+      passed_now = 1'b1;
+      kind_now   = PASS_SKIP;
     end else if (state == S_GROUP && desc_abandoned[entry]) begin
-      passed_event   = 1'b1;
-      passed_skipped = 14'(GW'(GROUPS) - group);
+      passed_now  = 1'b1;
+      skipped_now = 14'(GW'(GROUPS) - group);
     end else if (state == S_DRAIN && land_count == 0 && !cmd_loaded) begin
       if (tainted || desc_abandoned[entry]) begin
-        passed_event   = 1'b1;
-        passed_skipped = 14'(GW'(GROUPS) - group);
+        passed_now  = 1'b1;
+        skipped_now = 14'(GW'(GROUPS) - group);
       end else if (group == GW'(GROUPS - 1)) begin
-        passed_event = 1'b1;
+        passed_now = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sent_event     <= 1'b0;
+      sent_entry     <= 1'b0;
+      passed_event   <= 1'b0;
+      passed_entry   <= 1'b0;
+      passed_skipped <= '0;
+      passed_kind    <= '0;
+    end else begin
+      sent_event     <= sent_now && !clear;
+      sent_entry     <= entry;
+      passed_event   <= passed_now && !clear;
+      passed_entry   <= entry;
+      passed_skipped <= skipped_now;
+      passed_kind    <= kind_now;
     end
   end
 
@@ -672,25 +708,68 @@ module ct_device
   logic [17:0]   wb_expect_well;
   logic          wb_last_data;
 
+  // Register what the next write-back must carry. The sent list moves only
+  // on word 1 of a write-back, 64 words before the next word 0.
+  logic [7:0] wb_expect_block;
+
   assign wb_expect_group = sent_group[sent_read];
-  assign wb_expect_well  = 18'({wb_expect_group[GW-1:1], 6'b0}) | 18'(DEVICE << 5)
-                         | 18'({wb_expect_group[0], 4'b0});
+
+  always_ff @(posedge clk) begin
+    wb_expect_well  <= 18'({wb_expect_group[GW-1:1], 6'b0}) | 18'(DEVICE << 5)
+                     | 18'({wb_expect_group[0], 4'b0});
+    wb_expect_block <= sent_block[sent_read];
+  end
+
+  // Take the write-back port through a two-word skid, so its ready is a
+  // register and the intake works from registered words
+  logic [1:0]  skid_count;
+  logic [31:0] skid_data [2];
+  logic [1:0]  skid_first;
+  logic        in_valid;
+  logic        in_take;
+  logic [31:0] in_data;
+  logic        in_first;
+
+  assign wb_ready = skid_count != 2'd2 && !sweeping;
+  assign in_valid = skid_count != 0;
+  assign in_data  = skid_data[0];
+  assign in_first = skid_first[0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_first <= '0;
+    end else if (clear) begin
+      skid_count <= '0;
+    end else begin
+      if (in_take) begin
+        skid_data[0]  <= skid_data[1];
+        skid_first[0] <= skid_first[1];
+      end
+      if (wb_valid && wb_ready) begin
+        skid_data[1'(skid_count - 2'(in_take))]  <= wb_data;
+        skid_first[1'(skid_count - 2'(in_take))] <= wb_first;
+      end
+      skid_count <= skid_count + 2'(wb_valid && wb_ready) - 2'(in_take);
+    end
+  end
 
   logic wb_tear;
+  logic intake_ready;
 
-  assign wb_tear      = wb_valid && wb_first && wb_index != 0 && !wb_padding;
-  assign wb_ready     = !sweeping && !wb_padding && !wb_tear && wb_fifo_room
-                      && wb_queue_count < 3'd4;
+  assign wb_tear      = in_valid && in_first && wb_index != 0 && !wb_padding;
+  assign intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_count < 3'd4;
+  assign in_take      = in_valid && intake_ready;
   assign wb_last_data = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                       && data_last_burst;
 
   always_comb begin
     wb_fifo_push = 1'b0;
-    wb_fifo_data = wb_data;
+    wb_fifo_data = in_data;
     if (wb_padding) begin
       wb_fifo_push = wb_fifo_room;
       wb_fifo_data = '0;
-    end else if (wb_valid && wb_ready && wb_index >= 7'd2 && wb_match && !wb_first) begin
+    end else if (in_take && wb_index >= 7'd2 && wb_match && !in_first) begin
       wb_fifo_push = 1'b1;
     end
   end
@@ -733,9 +812,9 @@ module ct_device
         end else begin
           wb_index <= '0;
         end
-      end else if (wb_valid && wb_ready) begin
+      end else if (in_take) begin
         if (wb_index == 0) begin
-          if (wb_first && sent_count != 0 && wb_data[17:0] == wb_expect_well) begin
+          if (in_first && sent_count != 0 && in_data[17:0] == wb_expect_well) begin
             wb_match <= 1'b1;
             wb_index <= 7'd1;
           end else begin
@@ -745,10 +824,10 @@ module ct_device
           end
         end else if (wb_index == 7'd1) begin
           wb_index <= 7'd2;
-          if (wb_match && wb_data[7:0] == sent_block[sent_read]) begin
+          if (wb_match && in_data[7:0] == wb_expect_block) begin
             wb_group_queue[2'(wb_queue_count - 3'(wb_last_data))] <= wb_expect_group;
             wb_group_row[2'(wb_queue_count - 3'(wb_last_data))]   <= sent_row[sent_read];
-            wb_group_block[2'(wb_queue_count - 3'(wb_last_data))] <= wb_data[7:0];
+            wb_group_block[2'(wb_queue_count - 3'(wb_last_data))] <= in_data[7:0];
             wb_group_good[2'(wb_queue_count - 3'(wb_last_data))]  <= 1'b1;
             wb_group_bank[2'(wb_queue_count - 3'(wb_last_data))]  <= sent_bank[sent_read];
             sent_read  <= sent_read + 1'b1;
@@ -776,24 +855,32 @@ module ct_device
 
       // Keep the queue count and the sent list in step
       wb_queue_count <= wb_queue_count
-                      + 3'(wb_valid && wb_ready && wb_index == 7'd1 && wb_match
-                           && wb_data[7:0] == sent_block[sent_read])
+                      + 3'(in_take && wb_index == 7'd1 && wb_match
+                           && in_data[7:0] == wb_expect_block)
                       - 3'(wb_last_data);
-      if (sent_event) begin
+      if (sent_now) begin
         sent_block[sent_write] <= block[7:0];
         sent_group[sent_write] <= group;
         sent_row[sent_write]   <= group_row;
         sent_bank[sent_write]  <= desc_bank[entry];
         sent_write             <= sent_write + 1'b1;
       end
-      sent_count <= sent_count + 4'(sent_event)
-                  - 4'(wb_valid && wb_ready && wb_index == 7'd1 && wb_match
-                       && wb_data[7:0] == sent_block[sent_read]);
+      sent_count <= sent_count + 4'(sent_now)
+                  - 4'(in_take && wb_index == 7'd1 && wb_match
+                       && in_data[7:0] == wb_expect_block);
     end
   end
 
-  assign wb_event = wb_last_data;
-  assign wb_block = wb_group_block[0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_event <= 1'b0;
+      wb_block <= '0;
+    end else begin
+      wb_event <= wb_last_data && !clear;
+      wb_block <= wb_group_block[0];
+    end
+  end
 
   // Count groups sent and not yet written back, per parameter bank. A group
   // of an abandoned block can outlive its descriptor, and the lane still
@@ -808,7 +895,7 @@ module ct_device
     end else begin
       for (int b = 0; b < 2; b++)
         bank_groups[b] <= bank_groups[b]
-                        + 4'(sent_event && desc_bank[entry] == 1'(b))
+                        + 4'(sent_now && desc_bank[entry] == 1'(b))
                         - 4'(wb_last_data && wb_group_bank[0] == 1'(b));
     end
   end

@@ -461,15 +461,29 @@ module ct_engine
   logic [15:0]  status_dropped;
   logic         retire;
   logic         retire_entry;
+  logic         retire_due;
+  logic         retire_due_entry;
 
   always_comb begin
-    retire       = 1'b0;
-    retire_entry = 1'b0;
+    retire_due       = 1'b0;
+    retire_due_entry = 1'b0;
     for (int e = 1; e >= 0; e--) begin
       if (desc_valid[e] && &desc_passed[e] && (desc_freed[e] || desc_abandoned[e])) begin
-        retire       = 1'b1;
-        retire_entry = 1'(e);
+        retire_due       = 1'b1;
+        retire_due_entry = 1'(e);
       end
+    end
+  end
+
+  // Retire a cycle after the condition is seen. The guard skips the
+  // cycle in which the descriptor is still valid behind the retire.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      retire       <= 1'b0;
+      retire_entry <= 1'b0;
+    end else begin
+      retire       <= retire_due && !retire && !clear;
+      retire_entry <= retire_due_entry;
     end
   end
 
