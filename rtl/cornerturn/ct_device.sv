@@ -280,6 +280,8 @@ module ct_device
   logic [12:0]   group_row;
   logic [2:0]    header_index;
   logic [31:0]   header_word;
+  logic [31:0]   header_next;
+  logic          abandoned;
 
   logic [7:0]    first_slot;
   logic          item_read;
@@ -327,7 +329,9 @@ module ct_device
 
   // Register the start and release conditions. They only open while the
   // scheduler waits, so a value one cycle old is safe once the state has
-  // settled.
+  // settled. The scheduler also sees the abandon a cycle late. The taint
+  // check at read accept still uses the direct flag, so a group committed
+  // in that cycle has had every read accepted before the new frame's write.
   logic start_ok;
   logic group_settled;
   logic released;
@@ -339,7 +343,9 @@ module ct_device
       group_settled <= 1'b0;
       released      <= 1'b0;
       wait_settled  <= 1'b0;
+      abandoned     <= 1'b0;
     end else begin
+      abandoned     <= desc_abandoned[entry];
       start_ok      <= gate_open && space_ok && sent_count < 8;
       group_settled <= state == S_GROUP && !clear;
       released      <= desc_valid[block[0]] && desc_block[block[0]] == block;
@@ -364,6 +370,7 @@ module ct_device
       restart         <= 1'b0;
       group_row       <= '0;
       header_index    <= '0;
+      header_word     <= '0;
       read_slot_valid <= 1'b0;
       read_slot_addr  <= '0;
       read_slot_buffer <= '0;
@@ -414,7 +421,7 @@ module ct_device
         end
 
         S_GROUP: begin
-          if (desc_abandoned[entry]) begin
+          if (abandoned) begin
             skip_from <= group;
             block     <= block + 1'b1;
             state     <= S_WAIT;
@@ -432,6 +439,7 @@ module ct_device
           frame_mask <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
           item_slot  <= first_slot;
           header_index <= '0;
+          header_word  <= block;
           state      <= S_HEADER;
         end
 
@@ -440,6 +448,7 @@ module ct_device
         S_HEADER: begin
           if (!rd_write) begin
             header_index <= header_index + 1'b1;
+            header_word  <= header_next;
             if (header_index == 3'd7) begin
               reserve_ptr <= reserve_ptr + 12'd8;
               state       <= S_ISSUE;
@@ -474,7 +483,7 @@ module ct_device
 
         S_DRAIN: begin
           if (land_count == 0 && !cmd_loaded) begin
-            if (tainted || desc_abandoned[entry]) begin
+            if (tainted || abandoned) begin
               reserve_ptr      <= commit_ptr;
               overrun_discards <= overrun_discards + 1'b1;
               skip_from        <= group;
@@ -522,7 +531,7 @@ module ct_device
 
   always_comb begin
     sent_now    = (state == S_DRAIN) && land_count == 0 && !cmd_loaded
-                && !(tainted || desc_abandoned[entry]);
+                && !(tainted || abandoned);
     passed_now  = 1'b0;
     skipped_now = '0;
     kind_now    = pass;
@@ -530,11 +539,11 @@ module ct_device
         && skip_from == GW'(GROUPS)) begin
       passed_now = 1'b1;
       kind_now   = PASS_SKIP;
-    end else if (state == S_GROUP && desc_abandoned[entry]) begin
+    end else if (state == S_GROUP && abandoned) begin
       passed_now  = 1'b1;
       skipped_now = 14'(GW'(GROUPS) - group);
     end else if (state == S_DRAIN && land_count == 0 && !cmd_loaded) begin
-      if (tainted || desc_abandoned[entry]) begin
+      if (tainted || abandoned) begin
         passed_now  = 1'b1;
         skipped_now = 14'(GW'(GROUPS) - group);
       end else if (group == GW'(GROUPS - 1)) begin
@@ -561,26 +570,26 @@ module ct_device
     end
   end
 
-  // Build the header words
+  // Build each header word a cycle ahead of its write
   logic [17:0] group_well;
   assign group_well = 18'({group[GW-1:1], 6'b0}) | 18'(DEVICE << 5) | 18'({group[0], 4'b0});
 
   always_comb begin
-    header_word = '0;
-    case (header_index)
-      3'd0: header_word = block;
+    header_next = '0;
+    case (3'(header_index + 1'b1))
+      3'd0: header_next = block;
       3'd1: begin
-        header_word = 32'(group_well);
-        header_word[HDR_PARAM_BANK] = desc_bank[entry];
-        header_word[HDR_CTX_VALID]  = context_ok;
-        header_word[HDR_RESTART]    = restart;
-        header_word[HDR_FAULT]      = pass != PASS_DATA || !desc_full[entry];
+        header_next = 32'(group_well);
+        header_next[HDR_PARAM_BANK] = desc_bank[entry];
+        header_next[HDR_CTX_VALID]  = context_ok;
+        header_next[HDR_RESTART]    = restart;
+        header_next[HDR_FAULT]      = pass != PASS_DATA || !desc_full[entry];
       end
-      3'd2: header_word = frame_mask[31:0];
-      3'd3: header_word = frame_mask[63:32];
-      3'd4: header_word = frame_mask[95:64];
-      3'd5: header_word = frame_mask[127:96];
-      default: header_word = '0;
+      3'd2: header_next = frame_mask[31:0];
+      3'd3: header_next = frame_mask[63:32];
+      3'd4: header_next = frame_mask[95:64];
+      3'd5: header_next = frame_mask[127:96];
+      default: header_next = '0;
     endcase
   end
 
