@@ -229,10 +229,11 @@ applied once at power-up.
 Group                   Domain       When the destination register changes
 ======================  ===========  ==============================================
 Ethernet                eth          a few eth cycles after the apply
-Sensor                  sensor       at the first ``sensor_frame_start`` pulse after
-                                     the apply. ``frame_cond`` samples the settings
-                                     at ``raw_open``, so a set applied before frame
-                                     n starts is in use from frame n+1.
+Sensor                  sensor       a few sensor cycles after the apply.
+                                     ``frame_cond`` samples the settings at
+                                     ``raw_open``, so a set applied before frame n
+                                     starts is in use from frame n, and a set
+                                     applied during a frame from the next one.
 ======================  ===========  ==============================================
 
 After a reset of the destination domain, ``settings_xfer`` asks for the last

@@ -36,6 +36,7 @@ rtl/sdram/sdram_ctrl.sv
 rtl/cornerturn/ct_fifo.sv
 rtl/cornerturn/ct_device.sv
 rtl/cornerturn/ct_engine.sv
+rtl/detector/det_mult.sv
 rtl/detector/det_sdp_ram.sv
 rtl/detector/det_emit.sv
 rtl/detector/det_acs.sv

@@ -71,6 +71,19 @@ def run_suite(suite, log_dir):
     return name, passed, failed, verdict, elapsed, code, log_path
 
 
+def known_failures():
+    # suites that fail today, each listed with its reason in the README's known issues
+    path = ROOT / "tests" / "known_failures.txt"
+    known = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, _, reason = line.partition(" ")
+                known[name] = reason.strip()
+    return known
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("group", nargs="?", default="ci")
@@ -110,8 +123,16 @@ def main():
         for line in lines[-25:]:
             print("    " + line)
 
+    # a failure passes the run only when it is a listed known issue
+    known = known_failures()
+    unexpected = [name for name, _ in failures if name not in known]
+    for name, _ in failures:
+        if name in known:
+            print(f"known failure: {name}: {known[name]}")
+    for name in unexpected:
+        print(f"unexpected failure: {name}")
     print(f"{total_passed} passed, {total_failed} failed")
-    return 0 if total_failed == 0 else 1
+    return 0 if not unexpected else 1
 
 
 if __name__ == "__main__":

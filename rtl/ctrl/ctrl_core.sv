@@ -123,7 +123,7 @@ module ctrl_core
     .dst_settings(eth_settings), .dst_loaded(eth_settings_loaded)
   );
 
-  settings_xfer #(.WIDTH(SENSOR_SETTINGS_W), .PUSH(1'b0)) sensor_xfer (
+  settings_xfer #(.WIDTH(SENSOR_SETTINGS_W), .PUSH(1'b1)) sensor_xfer (
     .src_clk(clk), .src_rst_n(ctrl_rst_n), .src_settings(sensor_regs),
     .src_load(sensor_load), .src_busy(sensor_busy),
     .dst_clk(sensor_clk), .dst_rst_n(sensor_rst_n), .dst_take(sensor_frame_start),

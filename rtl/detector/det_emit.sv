@@ -16,9 +16,10 @@ module det_emit (
   // The scaling shifts drop low bits, and bit 17 of d0 and d1 only repeats bit 16.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [17:0] d0, d1;
-  logic signed [25:0] p00, p01, p11;
+  logic signed [35:0] p00, p01, p11;
+  logic signed [35:0] full_a, full_b, full_e;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [12:0] q0, q1;
+  logic signed [17:0] q0, q1;
   logic signed [17:0] s00, s01, s11;
   logic signed [34:0] term_a, term_e;
   logic signed [33:0] term_b;
@@ -31,28 +32,26 @@ module det_emit (
   assign d0 = $signed({2'b00, x0, 8'h00}) - $signed({2'b00, mean0});
   assign d1 = $signed({2'b00, x1, 8'h00}) - $signed({2'b00, mean1});
 
-  always_ff @(posedge clk) begin
-    q0 <= d0[16:4];
-    q1 <= d1[16:4];
-  end
+  assign q0 = 18'($signed(d0[16:4]));
+  assign q1 = 18'($signed(d1[16:4]));
 
-  // second moments
-  assign p00 = q0 * q0;
-  assign p01 = q0 * q1;
-  assign p11 = q1 * q1;
+  // Square the offsets, with the offsets and the moments registered in the DSP block
+  det_mult square00 (.clk, .a(q0), .b(q0), .p(p00));
+  det_mult square01 (.clk, .a(q0), .b(q1), .p(p01));
+  det_mult square11 (.clk, .a(q1), .b(q1), .p(p11));
 
-  always_ff @(posedge clk) begin
-    s00 <= p00[25:8];
-    s01 <= p01[25:8];
-    s11 <= p11[25:8];
-  end
+  assign s00 = p00[25:8];
+  assign s01 = p01[25:8];
+  assign s11 = p11[25:8];
 
-  // quadratic form
-  always_ff @(posedge clk) begin
-    term_a <= $signed({1'b0, coef_a}) * s00;
-    term_b <= $signed(coef_b) * s01;
-    term_e <= $signed({1'b0, coef_e}) * s11;
-  end
+  // Weight the moments, the terms registered at the block's output
+  det_mult #(.IN_REG(1'b0)) weight_a (.clk, .a($signed({2'b00, coef_a})), .b(s00), .p(full_a));
+  det_mult #(.IN_REG(1'b0)) weight_b (.clk, .a(18'(signed'(coef_b))), .b(s01), .p(full_b));
+  det_mult #(.IN_REG(1'b0)) weight_e (.clk, .a($signed({2'b00, coef_e})), .b(s11), .p(full_e));
+
+  assign term_a = full_a[34:0];
+  assign term_b = full_b[33:0];
+  assign term_e = full_e[34:0];
 
   always_ff @(posedge clk)
     quad <= 36'(term_a) + 36'(term_b) + 36'(term_e);

@@ -162,7 +162,9 @@ module sdram_ctrl #(
   logic [1:0]  core_ba;
   logic [12:0] core_addr;
   logic [3:0]  core_dqm;
-  logic [31:0] core_dq;
+  /* verilator lint_off PROCASSINIT */  // a power-up value keeps the driven bus defined before the first write
+  logic [31:0] core_dq = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [3:0]  core_oe;
 
   // Take requests

@@ -52,13 +52,15 @@ module trace_capture #(
 
   logic [17:0]      list_bus_data;
   logic [17:0]      list_match_data;
-  logic [INDEX_W:0] list_length;
-  logic [2:0]       front_count;
-  logic [3:0]       front_valid;
-  logic [3:0]       front_last;
-  logic [INDEX_W:0] front_rest;
-  logic             front_more;
-  logic [3:0][17:0] list_front;
+  /* verilator lint_off PROCASSINIT */  // power-up values, the selection survives a sensor reset
+  logic [INDEX_W:0] list_length = '0;
+  logic [2:0]       front_count = '0;
+  logic [3:0]       front_valid = '0;
+  logic [3:0]       front_last = '0;
+  logic [INDEX_W:0] front_rest = '0;
+  logic             front_more = 1'b0;
+  logic [3:0][17:0] list_front = '0;
+  /* verilator lint_on PROCASSINIT */
   logic             list_write;
   logic             selection_write;
   logic             list_written;
@@ -84,15 +86,29 @@ module trace_capture #(
     .match_read_data (list_match_data)
   );
 
+  // The selection is a setting, so it is kept through a sensor reset like the
+  // list RAM itself and needs no rewrite after the sensor recovers.
+  always_ff @(posedge clk) begin
+    // keep copies of the first four entries for the frame start
+    if (list_write && lb_addr < 16'd4)
+      list_front[lb_addr[1:0]] <= lb_wdata[17:0];
+
+    // split the length into the copies and the part fetched from the RAM
+    if (lb_req && lb_we && lb_addr == ADDR_LENGTH) begin
+      list_length <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX) : lb_wdata[INDEX_W:0];
+      front_count <= (lb_wdata > 32'd4) ? 3'd4 : lb_wdata[2:0];
+      front_rest  <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX - 4) :
+                     (lb_wdata > 32'd4) ? lb_wdata[INDEX_W:0] - (INDEX_W+1)'(4) : '0;
+      front_more  <= lb_wdata > 32'd4;
+      for (int place = 0; place < 4; place++) begin
+        front_valid[place] <= lb_wdata > 32'(place);
+        front_last[place]  <= lb_wdata == 32'(place + 1);
+      end
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      list_length   <= '0;
-      front_count   <= '0;
-      front_valid   <= '0;
-      front_last    <= '0;
-      front_rest    <= '0;
-      front_more    <= 1'b0;
-      list_front    <= '0;
       list_written  <= 1'b0;
       lb_ack        <= 1'b0;
       lb_rdata      <= '0;
@@ -101,23 +117,6 @@ module trace_capture #(
       bus_data      <= '0;
       bus_data_late <= '0;
     end else begin
-      // keep copies of the first four entries for the frame start
-      if (list_write && lb_addr < 16'd4)
-        list_front[lb_addr[1:0]] <= lb_wdata[17:0];
-
-      // split the length into the copies and the part fetched from the RAM
-      if (lb_req && lb_we && lb_addr == ADDR_LENGTH) begin
-        list_length <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX) : lb_wdata[INDEX_W:0];
-        front_count <= (lb_wdata > 32'd4) ? 3'd4 : lb_wdata[2:0];
-        front_rest  <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX - 4) :
-                       (lb_wdata > 32'd4) ? lb_wdata[INDEX_W:0] - (INDEX_W+1)'(4) : '0;
-        front_more  <= lb_wdata > 32'd4;
-        for (int place = 0; place < 4; place++) begin
-          front_valid[place] <= lb_wdata > 32'(place);
-          front_last[place]  <= lb_wdata == 32'(place + 1);
-        end
-      end
-
       // mark the frame in which the selection changed
       if (selection_write)
         list_written <= 1'b1;

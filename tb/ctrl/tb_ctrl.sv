@@ -282,21 +282,23 @@ module tb_ctrl
     expect_reg(window_base(2) + 16'd2, 32'h55, "late write applied once");
     check(tb_ctrl.g_unit[2].unit.writes[2] == 1, "late write count");
 
-    $display("sensor settings at a frame start and after a sensor reset");
+    // The set is pushed into the sensor domain on apply, in one step, and the
+    // conditioning takes it at its next frame start.
+    $display("sensor settings on apply and after a sensor reset");
     write_ok(R_SENSOR_K0, 32'h0123_3ABC, "k0");
     write_ok(R_SENSOR_K1, 32'h3DEF_0456, "k1");
     write_ok(R_SENSOR_SHIFT, 32'd17, "shift");
     check(sensor_settings.k00 == 16'h4000, "sensor settings changed before apply");
+    sensor_changes = 0;
     write_ok(R_SENSOR_APPLY, 32'd1, "sensor apply");
     wait_ctrl(20);
-    check(sensor_settings.k00 == 16'h4000 && sensor_settings_loaded, "sensor settings changed before the frame start");
-    sensor_changes = 0;
+    check(sensor_settings == sensor_settings_t'({16'h3ABC, 16'h0123, 16'h0456, 16'h3DEF, 5'd17}) &&
+          sensor_settings_loaded, $sformatf("sensor settings after apply %h", sensor_settings));
+    check(sensor_changes == 1, $sformatf("sensor settings changed in %0d steps", sensor_changes));
     @(posedge sensor_clk) sensor_frame_start <= 1;
     @(posedge sensor_clk) sensor_frame_start <= 0;
     wait_ctrl(20);
-    check(sensor_settings == sensor_settings_t'({16'h3ABC, 16'h0123, 16'h0456, 16'h3DEF, 5'd17}),
-          $sformatf("sensor settings %h", sensor_settings));
-    check(sensor_changes == 1, $sformatf("sensor settings changed in %0d steps", sensor_changes));
+    check(sensor_changes == 1, "sensor settings changed again at the frame start");
     write_ok(R_SENSOR_K0, 32'h0000_4000, "k0 unapplied");
 
     sensor_run = 0;
