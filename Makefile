@@ -49,10 +49,10 @@ pack: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
 # One seed of the full place and route
 pnr: $(BUILD)/pnr/seed$(SEED)/top.config
 
-$(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
+$(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf flow/floorplan.py
 	@mkdir -p $(@D)
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
-	  --placer static --seed $* --textcfg $@.tmp --report $(@D)/report.json \
+	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp --report $(@D)/report.json \
 	  --write $(@D)/routed.json --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	python3 scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
