@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row gives the failing case they worked
 through, its severity, the fix now in the design, and the test or run that
-covers it. The status column says whether that test exists and passes in the
-commit this file belongs to.
+covers it. The status column says whether that test exists and what it gave when it was
+last run on this commit's design.
 
 First review
 ------------
@@ -28,7 +28,9 @@ First review
        released on cadence.
      - Corner-turn bench, sensor stop and end-of-run cases. Top-level
        bench, record latency check.
-     - Open
+     - Passed at unit level (corner-turn bench). Top-level latency
+       passed in the baseline case; the stop cases fail after the
+       sensor recovers, see the known issues.
    * - A fault at frame 96k+10 abandoned blocks k-1 and k, so calling
        resumed 84 frames after a good clock against a limit of ten.
      - Serious
@@ -36,7 +38,8 @@ First review
        information in the lanes, blocks are flagged, and abandonment is
        kept for overrun alone.
      - Ring protocol model. Top-level bench, fault at frame 96k+10.
-     - Open
+     - Passed in the ring model. Top-level fault case fails after
+       the sensor recovers, see the known issues.
    * - The clock monitor's divider and the CLKDIVF restart ran on the
        divided sensor clock, which the reset stops, so the monitor never
        saw the clock return.
@@ -46,7 +49,7 @@ First review
        reset.
      - Sensor bench, clock stop and return with recovery counted in
        frames.
-     - Open
+     - Passed (sensor bench).
    * - A register access into a stopped sensor domain hung the bus, and a
        held request was replayed after reset.
      - Serious
@@ -54,7 +57,7 @@ First review
        and requests are held at reset value while the far side is in reset.
      - Control bench, access during a clock stop and in the first cycle
        after the sensor reset ends.
-     - Open
+     - Passed (crossing bench, control bench).
    * - Resetting one side of the 512-deep sample FIFO with 40 words in
        flight made the reader see 764 words, and settings reverted to reset
        values.
@@ -63,7 +66,9 @@ First review
        Settings live in ctrl and are copied again before the first frame.
      - CDC bench, reset of either side in mid-traffic. Top-level bench,
        sensor reset with the FIFO part full.
-     - Open
+     - Passed (crossing bench with skewed synchronizers, FIFO
+       proof). Top-level sensor reset case fails, see the known
+       issues.
    * - After an overrun, 1,144 skipped groups started the next block from a
        context one block old, and a pulse was emitted unflagged.
      - Serious
@@ -72,44 +77,48 @@ First review
        flags.
      - Ring protocol model. Model test of the restart flag. Lane bench
        restart case. Corner-turn bench forced lane stall.
-     - Open
+     - Passed (model, lane bench, corner-turn bench). Top-level
+       overrun case fails, see the known issues.
    * - SDRAM B's pins sit on both side edges, and a full-width hop of about
        10 ns exceeds the 7.5 ns period.
      - Serious
      - Every SDRAM pin is in an I/O register, with registered relay stages
        of equal latency on every bit and each byte kept with its mask.
      - SDRAM bench with relay stages. Full-size place and route.
-     - Open
+     - Passed (SDRAM bench at every relay depth). The full-size run
+       misses the sdram clock, see the known issues.
    * - About 30 parameter registers arrive one at a time over 120 us, so
        groups decoded with a mix of old and new values.
      - Minor
      - Shadow registers and an apply register. Both lanes switch at a block
        boundary and conditioning switches at a frame start.
      - Control bench shadow and apply. Lane bench bank switch.
-     - Open
+     - Passed (control bench, lane bench).
    * - The SDRAM load was quoted as a block average only.
      - Minor
      - The budget gives each load window, and the write FIFO is sized for
        one line's excess.
      - SDRAM efficiency measurement. Full-length run with FIFO high-water
        marks.
-     - Open
+     - Efficiency measured at 83.9% in the SDRAM bench. Full-length
+       run open.
    * - The EBR total was 138, not about 130, and the upper half of the die
        holds about 104.
      - Minor
      - The budget says 138, and calibration is placed in the lower half.
      - Full-size place and route.
-     - Open
+     - The full-size run uses 126 of 208 EBRs. Calibration is held
+       in the lower-left quadrant by the floorplan.
    * - A 512-well line was not a whole number of three-well slots.
      - Minor
      - The sensor is 384 columns by 512 rows, 128 slots per line.
      - Sensor bench.
-     - Open
+     - Passed (sensor bench).
    * - The Ethernet load while the lanes are busy left out traces.
      - Minor
      - The figure is 723 Mb/s.
      - Network load derivation.
-     - Open
+     - Derived in the network chapter and the specification.
 
 Second review
 -------------
@@ -133,7 +142,7 @@ Second review
        commit no state.
      - Model test of a quiet well with one missing frame. Lane bench
        invalid-frame cases.
-     - Open
+     - Passed (model test, lane bench).
    * - Well contexts are read from SDRAM before any block has written them,
        so the lane takes random baselines, gains and open pulses.
      - Serious
@@ -142,7 +151,7 @@ Second review
        lane uses its initial values and equal metrics.
      - Model test of an invalid context. Lane bench context-invalid case.
        Corner-turn bench.
-     - Open
+     - Passed (model test, lane bench, corner-turn bench).
    * - A pulse open at frame 96k+95 is stranded when the sensor stops on a
        block boundary, because the next block has no valid frame and is
        skipped.
@@ -152,7 +161,7 @@ Second review
        closes every open pulse as truncated.
      - Model test of an open pulse before an empty block. Corner-turn bench
        empty-block case.
-     - Open
+     - Passed (model test, corner-turn bench stranded case).
    * - A late acknowledge of a timed-out register access is taken as the
        answer to the next access, and a failed write can take effect later.
      - Serious
@@ -160,7 +169,7 @@ Second review
        until the old handshake has drained or both ends were reset
        together. Requests are tagged.
      - Control bench late reply.
-     - Open
+     - Passed (crossing bench late reply).
    * - A single-domain reset clears a FIFO's Gray pointer asynchronously,
        and the live reader can see the cleared pointer before it learns of
        the reset and pop a stale word.
@@ -168,4 +177,4 @@ Second review
      - The crossing pointer registers are cleared only after the far side
        has blocked its port and acknowledged the reset.
      - CDC bench with one synchronizer path delayed.
-     - Open
+     - Passed (crossing bench, FIFO proof).
