@@ -114,15 +114,16 @@ Window  Addresses        Words    Domain   Unit
 ======  ===============  =======  =======  ===========================================
 \       0x0000..0x0FFF   4,096    ctrl     register file
 0       0x1000..0x1FFF   4,096    ctrl     ``sensor_ctrl``, clock monitor and recovery
-1       0x2000..0x2FFF   4,096    sensor   sensor receiver
+1       0x2000..0x2FFF   4,096    sensor   reserved for the sensor receiver, reads 0
 2       0x3000..0x3FFF   4,096    sensor   ``frame_cond`` counters and column offsets
 3       0x4000..0x5FFF   8,192    sensor   calibration histograms and moments
 4       0x6000..0x6FFF   4,096    sensor   trace list
 5       0x7000..0x7FFF   4,096    sdram    corner turn
-6       0x8000..0x8FFF   4,096    eth      MAC and packetizer
+6       0x8000..0x8FFF   4,096    ctrl     sensor control pins, configuration SPI and
+                                           PHY receive activity (``sensor_port``)
 7       0x9000..0x9FFF   4,096    ctrl     MDIO master
-8       0xA000..0xAFFF   4,096    det      lane 0
-9       0xB000..0xBFFF   4,096    det      lane 1
+8       0xA000..0xAFFF   4,096    det      reserved for lane 0, reads 0
+9       0xB000..0xBFFF   4,096    det      reserved for lane 1, reads 0
 \       0xC000..0xFFFF   \        \        not mapped
 ======  ===============  =======  =======  ===========================================
 
@@ -552,3 +553,29 @@ in which the marked word is read (42 steps) and one in which a round ends
 after it (56 steps), so neither property holds only because its premise
 cannot happen. The proof leaves out loss of words and their order, which the
 testbench checks.
+
+Sensor control pins
+-------------------
+
+Window 6 holds ``sensor_port`` on the ctrl clock. It drives the sensor's
+reset, enable and configuration SPI pins and shows activity on the PHY's
+receive pins, which the image does not otherwise use.
+
+======  ==========  ======  ======  ==================================================
+Offset  Name        Access  Reset   Function
+======  ==========  ======  ======  ==================================================
+0x000   PINS        RW      0       bit 0 ``sensor_rst_n``, bit 1 ``sensor_en``
+0x001   SPI_DATA    RW      0       write: bits 7:0 byte to send, bit 8 keep
+                                    ``sensor_cfg_cs_n`` low after it. Read: bits 7:0
+                                    last byte received, bit 16 busy. A write while
+                                    busy is ignored.
+0x002   SPI_DIV     RW      25      half period of ``sensor_cfg_sck`` in ctrl cycles
+                                    (0 reads as 1)
+0x003   PHY_RX      R       0       bit 0 RXC toggled, bit 1 RX_CTL high, bit 2 any
+                                    RXD high, each in the last window of 2^20 ctrl
+                                    cycles (21 ms)
+======  ==========  ======  ======  ==================================================
+
+The configuration port shifts mode 0, most significant bit first, and samples
+``sensor_cfg_miso`` on the rising edge of ``sensor_cfg_sck`` through a
+two-flop synchronizer.

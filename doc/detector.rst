@@ -166,8 +166,10 @@ running block do not change. Updated values reach the context only.
 Records
 -------
 
-A closed pulse or segment gives one record. The width is
-``end - start + 1`` and the mean amplitude of channel c is
+A closed pulse or segment gives one record, except that a closure of width
+0 gives none. That happens when a pulse carried in with start
+``96 * block`` is closed before frame 0, by the restart flag or because frame
+0 does not continue it. The width is ``end - start + 1`` and the mean amplitude of channel c is
 ``sat_s(((sum_c << 8) // width) - b_c, 16)``, a signed 8.8 value, with
 ``b_c`` the baseline at the moment of closing. The flags are:
 
@@ -190,4 +192,10 @@ Context write-back
 
 After the block the context of each well holds the tracked baseline and gain,
 ``state`` equal to the committed state of frame 95 with ``state_valid`` clear
-when that frame is INVALID, and the open pulse, if any. Reserved bits are 0.
+when that frame is INVALID (``state`` is then 0), and the open pulse, if any.
+When no pulse is open every pulse field is 0. Reserved bits are ignored on
+input and written as 0.
+
+The lane copies the parameter bank named by the header at the start of each
+group and reads no parameter after that, so a bank must stay unchanged from
+the release of a block until both lanes have finished it.

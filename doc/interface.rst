@@ -89,7 +89,14 @@ DATA       0x6B5    data slot
 
 A frame is FS, 128 DATA slots, then 511 times LS and 128 DATA slots, with any
 number of IDLE slots between lines. Any other code, or a code out of this
-order, is a sync fault.
+order, is a sync fault. Note that LS is FS rotated by one bit, so the
+receiver finds word boundaries on DATA, the only code that differs from
+every rotation of itself and of any two adjacent codes.
+
+A shortened frame for tests keeps these rules with fewer columns and rows.
+The column count must be a multiple of 192, because a line is a whole number
+of three-well slots and the corner turn takes whole pairs of 32-well tile
+columns.
 
 Internal streams
 ----------------
@@ -104,7 +111,9 @@ the earlier one in bits 15:0. A conditioned sample is channel 0 in bits 7:0
 and channel 1 in bits 15:8. ``PIX_FRAME_START`` opens a frame, and
 ``PIX_FRAME_END`` closes it after exactly ``rows * cols / 2`` sample words.
 ``PIX_FRAME_ABORT`` closes a frame that was cut short, and the corner turn
-drops the words it has taken of that frame.
+drops the words it has taken of that frame. The sensor side cannot stall: a
+word offered while ``ready`` is low is lost, counted as an overflow, and the
+rest of that frame is dropped and closed with ``PIX_FRAME_ABORT``.
 
 **Lane input.** Each lane takes a stream of 32-bit words with a
 ``lane_kind_e`` kind. One group is 8 header words, 64 context words and 1,024
@@ -127,13 +136,18 @@ The samples of an invalid frame are sent as 0 and are not used.
 
 **Lane outputs.** Records leave as 128-bit words in wire order (byte 0 in
 bits 127:120). The context write-back of a group is 66 words: the first well
-index, the block number, then the 64 context words in input order.
+index (bits 31:18 zero, ``ctx_first`` high on this word only), the block
+number, then the 64 context words in input order.
 
 **SDRAM controller port.** Commands are bursts of eight 32-bit words. A
 command has a write bit and a word address ``{bank[1:0], row[12:0],
 col[8:0]}`` with the three low column bits 0. A write command takes its eight
 words through ``wr_data`` and ``wr_ready`` after it is accepted. A read command
 returns eight words through ``rd_valid`` in the order of the commands.
+
+**Register port.** The microcontroller reaches every register through the
+SPI port and the register bus described in the control chapter, which also
+gives the transaction and status format and the window of each unit.
 
 **Local register bus.** Each unit with registers or tables has a port in its
 own clock domain: ``lb_req`` (one cycle), ``lb_we``, ``lb_addr[15:0]``,
