@@ -71,7 +71,10 @@ words: frame start, commit and missing, each with its frame number.
 The device side takes eight data words at a time as one write burst. Both
 devices stop at every marker and pop it in the same cycle, so the ring state
 sees each frame event once and in frame order, and after every write of the
-frames before it has been issued.
+frames before it has been issued. The ring manager pops a marker in the cycle
+after both devices show it, and compares its frame with the release frame and
+the overrun limits in the cycle before the pop. At most one marker is popped
+every three cycles, so each compare reads settled ring state.
 
 A frame is declared missing in three cases. Every missing frame gets a
 missing marker, which clears its valid bit.
@@ -117,9 +120,11 @@ group it reads the 8 context words (when the group's context-valid bit is
 set) and then one burst of eight words for every valid frame (frame-major,
 rows ``3k`` to ``3k + 3`` of the ring). Items that are not read are written
 to the lane buffer as zeros. The lane buffer holds 2,048 words in four EBRs.
-A group is started only when 1,088 words are free, and its header is sent to
-the lane only after all of its reads have landed, so a lane never gets part
-of a group.
+A group is started only when 1,096 words are free. Its eight header words
+are written into the buffer first, ahead of the reads, and the whole group
+is passed to the lane only after all of its reads have landed, so a lane
+never gets part of a group. The header's fault bit is set for a context-only
+pass and for a block with fewer than 128 valid frames.
 
 A block is freed when both lanes have passed it and written back every group
 they were sent. Freeing drops the claim on its first three tiles. The fourth
@@ -176,6 +181,9 @@ bit                        of its write-back is accepted and set when the
 pixel write, write-back,   One command at a time. Pixel writes come first,
 reads on one port          then context write-backs, then reads. A presented
                            command stays presented until it is accepted.
+                           A command is loaded only into an empty command
+                           register, and a read is taken from a slot that
+                           the scheduler filled a cycle earlier.
 =========================  ==================================================
 
 The skipped-group mark of a lane is kept as the first group it did not visit
@@ -186,7 +194,8 @@ a suffix of the block.
 The context-valid bits are held in one EBR per device. They are cleared by a
 sweep of 6,144 cycles after the sdram reset and after a run start. During the
 sweep the intake drops every pixel word and the write-back ports are not
-ready.
+ready. Each write-back port takes words through a two-word skid, so
+``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
 Parameter banks in use
 ----------------------
@@ -268,11 +277,14 @@ It explores 23.1 million states in about 200 s.
 state register and its one-cycle-late copy, the barrier, the command
 register with its hold rule, the priority of pixel writes over write-backs
 over reads, a context write-back of two bursts and the context-valid bit.
+It also holds the read slot and the scheduler's own copy of the block state,
+two cycles late, which decides whether a group is kept. The read taint at
+accept uses the one-cycle-late copy.
 Each clock edge chooses the frame start, pixel data, controller ready and a
 write-back burst freely, and a reset may fall between any two edges. It checks
 that no read of an overwritten slot is counted good, that no slot of a live
 block is overwritten, and that a context-valid bit is set only after a whole
-write-back. It explores 128 states.
+write-back. It explores 282 states.
 
 The models leave out the frame contents and word counts, the watchdog's
 timing (a missing frame is any frame while the sensor is stopped), more than

@@ -31,11 +31,14 @@ var
   writer: writer_t;
   write_slot: slot_t;
 
-  -- scheduler
+  -- scheduler, its read slot and its own copy of the block state
   group: gcount_t;
+  filled: index_t;
   issued: index_t;
+  read_slot: boolean;
   held: boolean;
   tainted: boolean;
+  live_sched: boolean;
 
   -- context write-back of group 0 from the lane
   wb_burst: burst_t;
@@ -50,9 +53,12 @@ startstate "reset"
   writer := W_BEFORE;
   write_slot := 0;
   group := 0;
+  filled := 0;
   issued := 0;
+  read_slot := false;
   held := false;
   tainted := false;
+  live_sched := true;
   wb_burst := 0;
 endstartstate;
 
@@ -80,16 +86,19 @@ ruleset start_now: boolean; ready: boolean; wb_offer: boolean; pixel_data: boole
 
     -- Choose the command presented this cycle. A held read stays presented
     -- until it is accepted, and pixel writes come before reads otherwise.
+    -- A read comes from the slot that the scheduler filled in an earlier
+    -- cycle, with its own view of the block, which is a cycle later still.
     if VIEW_LATE then view := live_seen; else view := live; endif;
-    want_read := group < GROUPS & issued < SPAN & view;
+    want_read := group < GROUPS & filled < SPAN & live_sched & !read_slot;
     if held then
       grant := C_READ;
     elsif pixel_data & (writer = W_WRITE | (WRITE_WITH_POP & start_now)) then
       grant := C_WRITE;
     elsif wb_offer & wb_burst < WB_BURSTS then
       grant := C_WB;
-    elsif want_read then
+    elsif read_slot then
       grant := C_READ;
+      read_slot := false;
     else
       grant := C_NONE;
     endif;
@@ -124,14 +133,20 @@ ruleset start_now: boolean; ready: boolean; wb_offer: boolean; pixel_data: boole
       held := true;
     endif;
 
+    -- Fill the slot for the next cycle
+    if want_read then
+      read_slot := true;
+      filled := filled + 1;
+    endif;
+
     -- Close the group when its last read has been accepted
     if group < GROUPS & issued = SPAN then
-      if !tainted & view then
+      if !tainted & live_sched then
         group := group + 1;
       else
         group := GROUPS;
       endif;
-      if group < GROUPS then issued := 0; endif;
+      if group < GROUPS then issued := 0; filled := 0; endif;
       tainted := false;
     endif;
 
@@ -140,6 +155,7 @@ ruleset start_now: boolean; ready: boolean; wb_offer: boolean; pixel_data: boole
       writer := W_WRITE;
     endif;
 
+    live_sched := live_seen;
     live_seen := live;
     live := next_live;
 
@@ -148,9 +164,11 @@ ruleset start_now: boolean; ready: boolean; wb_offer: boolean; pixel_data: boole
       for s: slot_t do slot[s] := OLD; endfor;
       live := true;
       live_seen := true;
+      live_sched := true;
       writer := W_BEFORE;
       write_slot := 0;
       group := 0;
+      filled := 0;
       issued := 0;
       wb_burst := 0;
       ctx_valid[0] := false;
@@ -160,16 +178,19 @@ endruleset;
 
 -- A reset can land between any two edges, also inside a write-back.
 rule "sdram domain reset"
-  wb_burst > 0 | writer != W_BEFORE | group > 0 | issued > 0
+  wb_burst > 0 | writer != W_BEFORE | group > 0 | issued > 0 | filled > 0
 ==>
   live := true;
   live_seen := true;
+  live_sched := true;
   for g: group_t do ctx_valid[g] := false; endfor;
   writer := W_BEFORE;
   write_slot := 0;
   for s: slot_t do slot[s] := OLD; endfor;
   group := 0;
+  filled := 0;
   issued := 0;
+  read_slot := false;
   held := false;
   tainted := false;
   wb_burst := 0;

@@ -63,3 +63,86 @@ pipelined intake. The engine is also larger than its estimate (about 5,700
 LUT4 after synthesis against 2,500), mostly in the two 128-bit descriptor
 masks, the header queue masks and the 256-bit frame history. Only seed 1 was
 run.
+
+## Second round
+
+The second round used the synthesis and placement settings of the release
+set, `synth_ecp5 -top ct_engine -nowidelut` and `nextpnr-ecp5 ... --freq 178
+--placer static --seed N`, on seeds 1 to 3. With these settings the last
+version of the first round (run 5) reaches 100.69 MHz on seed 1. Its worst
+path ran from the write queue's level compare through the arbiter's read
+grant to the clock enable of the 128-bit frame mask shift, with 7.48 ns of
+the 9.93 ns in routing:
+
+```
+Info:      logic  0.18  6.75 Source g_device[1].device.restart_TRELLIS_FF_Q_CE_TRELLIS_FF_DI_Q_LUT4_C_Z_LUT4_Z.F
+Info:    routing  1.52  8.27 Net g_device[1].device.restart_TRELLIS_FF_Q_CE_TRELLIS_FF_DI_Q_LUT4_C_Z[2] (50,51) -> (41,40)
+ERROR: Max frequency for clock 'clk': 100.69 MHz (FAIL at 178.00 MHz)
+```
+
+About 520 register groups failed, among them the header queue's clock
+enables, the intake's queue writes and the ring manager's release compare. The
+engine spreads over about 45 by 30 tiles, so most hops cost 0.6 to 1.9 ns and
+any path of more than three LUTs fails.
+
+### Fixes
+
+Each step passed `tb/cornerturn/run.sh` (34 passed, 0 failed) before its
+place and route.
+
+* The header is written into the lane buffer in eight cycles at the start of
+  each group and streamed with the body, so the two 128-bit header masks,
+  their queue and the output multiplexer are gone.
+* A read is prepared in a slot register a cycle before the arbiter takes it,
+  a command is loaded only into an empty command register, and the pixel and
+  write-back addresses are counted or stored per group instead of added at
+  load. The FIFOs give exact registered burst and room flags.
+* The ring manager pops a marker a cycle after both devices show it and
+  compares its frame with the release frame and the overrun limits while it
+  waits. A pop is followed by two idle cycles.
+* The intake's queue writes are registered, the write-back port goes through
+  a two-word skid, the devices report progress a cycle late, the expected
+  write-back well and block are registered, and the status retire is
+  registered.
+* Each header word is built a cycle ahead, and the scheduler sees the abandon
+  through its own register while the read taint keeps the direct flag.
+
+### Results
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 |
+|---|---|---|---|---|---|
+| 5 | first round, release settings | 100.69 | 79.64 | 89.91 | 5,678 |
+| 6 | header in the buffer, read slot, counted addresses | 107.56 | 110.50 | | 5,369 |
+| 7 | registered barrier pop and ring compares | 107.97 | 109.22 | | 5,359 |
+| 8 | registered FIFO room flag | 117.27 | 106.10 | | 5,331 |
+| 9 | intake stage and write-back skid | 118.33 | 114.26 | | 5,488 |
+| 10 | registered progress, expected write-back, retire | 113.33 | 120.88 | | 5,506 |
+| 11 | header word ahead, scheduler's abandon copy | 120.60 | 115.82 | 122.76 | 5,513 |
+
+Fmax is in MHz. LUT4 is the synthesis count, with 696 CCU2C, 80
+TRELLIS_DPR16X4 and 12 DP16KD in run 11. Run 11 places 7,815 TRELLIS_COMB
+and 4,055 TRELLIS_FF.
+
+The target of 178 MHz is not met. The best seed gives 122.76 MHz, a
+period of 8.15 ns against 5.62 ns. The worst paths of run 11 are still
+routing-bound, with 6.3 to 7.2 ns of routing each:
+
+* the context gate (`gate_open`), where the block compare selects
+  `old_last_now` and a group compare feeds the registered start condition
+  (seed 3),
+* the scheduler's group decisions into the sent list and the header word
+  (seeds 1 and 2).
+
+The LUT count is still more than twice the estimate of 2,500. The rest lies
+mostly in the 256-bit frame history and its register read, the two 128-bit
+descriptor masks and their copy into each device's frame mask, the
+write-back bookkeeping and the 32-bit frame and block counters.
+
+### Not done
+
+The gate, the release copy of the descriptor masks and the intake's
+priority chain were not pipelined. Reaching 178 MHz will also need the
+scheduler's group start split over two cycles and a floorplan that keeps
+each device next to its buffers. Reads are now issued at most every second
+cycle and a pixel write burst still takes ten cycles of the port. The SDRAM
+bandwidth that this leaves was not measured with `sdram_ctrl`.
