@@ -23,10 +23,21 @@ module CLKDIVF #(
 );
   initial if (DIV != "2.0") $fatal(1, "CLKDIVF model supports DIV 2.0 only");
 
+  // A testbench sets restart_delay to 1 to bring the divided clock back in its
+  // other phase after the next reset.
+  int   restart_delay = 0;
+  int   held = 0;
   logic divided = 1'b0;
+
   always @(posedge CLKI or posedge RST)
-    if (RST) divided <= 1'b0;
-    else     divided <= !divided;
+    if (RST) begin
+      divided <= 1'b0;
+      held    <= restart_delay;
+    end else if (held > 0) begin
+      held <= held - 1;
+    end else begin
+      divided <= !divided;
+    end
   assign CDIVX = divided;
 
   wire unused = ALIGNWD;
@@ -63,9 +74,15 @@ module DELAYF #(
 
   assign CFLAG = (!DIRECTION && tap == MAX_TAP) || (DIRECTION && tap == 0);
 
-  // delay the input as a transport line
+  // Delay every change in its own process, because a delayed assignment keeps
+  // only one pending change and the line can hold two bits at the larger taps.
   initial Z = 1'b0;
-  always @(A) Z <= #(tap * STEP_PS) A;
+  always @(A)
+    fork
+      automatic logic value = A;
+      automatic int   delay = tap * STEP_PS;
+      #(delay) Z = value;
+    join_none
 
   wire [0:0] unused = moved;
 endmodule
