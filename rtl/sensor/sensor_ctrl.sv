@@ -35,7 +35,7 @@ module sensor_ctrl #(
   input  logic                    lb_we,
   input  logic [15:0]             lb_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  // registers are at most seven bits wide
+  // registers use bits 14:0 at most
   input  logic [31:0]             lb_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    lb_ack,
@@ -119,6 +119,8 @@ module sensor_ctrl #(
   );
 
   // registers
+  logic [LANES-1:0][6:0] tap_setting;
+  logic [LANES-1:0][6:0] restore_tap;
   logic [15:0] clock_faults;
   logic [15:0] sync_faults;
   logic [15:0] recoveries;
@@ -131,6 +133,8 @@ module sensor_ctrl #(
       restore_en      <= 1'b0;
       restore_slip    <= '0;
       restore_word    <= '0;
+      tap_setting     <= '0;
+      restore_tap     <= '0;
       tap_value       <= '0;
       tap_load_toggle <= 1'b0;
       clock_faults    <= '0;
@@ -151,8 +155,14 @@ module sensor_ctrl #(
       if (capture_delay[1] && !sensor_rst_req) begin
         restore_slip <= rx_learned_slip;
         restore_word <= rx_learned_word;
+        restore_tap  <= tap_value;
         restore_en   <= 1'b1;
       end
+
+      // Hand the receiver the taps that its saved alignment was learned with,
+      // because it loads tap_value at every release and a tap written since
+      // then moves each lane by its own fraction of a bit.
+      if (sensor_rst_req) tap_value <= restore_en ? restore_tap : tap_setting;
 
       // drop the alignment before a retrain so that the receiver trains again
       if (retrain) restore_en <= 1'b0;
@@ -163,7 +173,10 @@ module sensor_ctrl #(
             monitor_enable <= lb_wdata[0];
             hold           <= lb_wdata[1];
             retrain        <= lb_wdata[2];
-            if (lb_wdata[3]) tap_load_toggle <= !tap_load_toggle;
+            if (lb_wdata[3] && !sensor_rst_req) begin
+              tap_value       <= tap_setting;
+              tap_load_toggle <= !tap_load_toggle;
+            end
             if (lb_wdata[5]) begin
               clock_faults <= '0;
               sync_faults  <= '0;
@@ -171,10 +184,11 @@ module sensor_ctrl #(
             end
           end
           16'h0006: restore_en <= lb_wdata[0];
-          16'b0000_0000_0000_1???: if (lb_addr[2:0] != 3'd7) tap_value[lb_addr[2:0]] <= lb_wdata[6:0];
+          16'b0000_0000_0000_1???: if (lb_addr[2:0] != 3'd7) tap_setting[lb_addr[2:0]] <= lb_wdata[6:0];
           16'b0000_0000_0001_0???: if (lb_addr[2:0] != 3'd7) begin
             restore_slip[lb_addr[2:0]] <= lb_wdata[3:0];
             restore_word[lb_addr[2:0]] <= lb_wdata[5:4];
+            restore_tap[lb_addr[2:0]]  <= lb_wdata[14:8];
           end
           default: ;
         endcase
@@ -189,9 +203,10 @@ module sensor_ctrl #(
           16'h0004: lb_rdata <= {16'd0, recoveries};
           16'h0005: lb_rdata <= {16'd0, window_count};
           16'h0006: lb_rdata <= {31'd0, restore_en};
-          16'b0000_0000_0000_1???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0 : {25'd0, tap_value[lb_addr[2:0]]};
+          16'b0000_0000_0000_1???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0 : {25'd0, tap_setting[lb_addr[2:0]]};
           16'b0000_0000_0001_0???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0
-                                             : {26'd0, restore_word[lb_addr[2:0]], restore_slip[lb_addr[2:0]]};
+                                             : {17'd0, restore_tap[lb_addr[2:0]], 2'd0,
+                                                restore_word[lb_addr[2:0]], restore_slip[lb_addr[2:0]]};
           default: lb_rdata <= '0;
         endcase
       end

@@ -311,13 +311,17 @@ module tb_sensor;
     end
     unmatched++;
     $display("[%0t ns] received frame matches no frame sent", $time / 1000);
-    if (expected.exists(next_match))
-      for (int i = 0; i < WORDS; i++)
-        if (current[i] != expected[next_match][i]) begin
-          $display("  word %0d: got %08h, frame %0d has %08h", i, current[i], next_match,
-                   expected[next_match][i]);
-          break;
-        end
+
+    // show the first difference from the next frame that was sent
+    for (int id = next_match; id < next_match + 64; id++)
+      if (expected.exists(id)) begin
+        for (int i = 0; i < WORDS; i++)
+          if (current[i] != expected[id][i]) begin
+            $display("  word %0d: got %08h, frame %0d has %08h", i, current[i], id, expected[id][i]);
+            break;
+          end
+        break;
+      end
   endtask
 
   always @(posedge sclk) begin
@@ -358,8 +362,55 @@ module tb_sensor;
     return ((BIT_PS / 2 - skew[lane] % BIT_PS + BIT_PS) % BIT_PS) / 25;
   endfunction
 
+  int tap_written [7];
+
   bit train_stop = 1'b0;
   bit train_done = 1'b0;
+
+  // send TRAIN until every lane is locked, then 20 slots more
+  task automatic train_lanes();
+    train_stop = 1'b0;
+    train_done = 1'b0;
+    fork
+      begin
+        while (!train_stop) tx.send_train(1);
+        train_done = 1'b1;
+      end
+    join_none
+    wait (rx_state == 3'd2);
+    $display("[%0t ns] all lanes locked, ending training", $time / 1000);
+    repeat (20 * 12) @(sensor_clk);
+    train_stop = 1'b1;
+    wait (train_done);
+    tx.send_idle(20);
+  endtask
+
+  // every lane must land on the same bit with the taps it was trained with
+  task automatic check_alignment(input string label);
+    bit same;
+    int total [7];
+    same = 1'b1;
+    for (int l = 0; l < 7; l++) begin
+      total[l] = 12 * learned_word[l] + learned_slip[l] + (skew[l] + 25 * tap_written[l]) / BIT_PS;
+      $display("  lane %0d: tap %0d slip %0d word %0d total %0d", l, tap_written[l], learned_slip[l],
+               learned_word[l], total[l]);
+      if (total[l] != total[0]) same = 1'b0;
+    end
+    check(same, {label, ": every lane delayed to the same bit"});
+  endtask
+
+  // frames sent after a restart: the first one committed, and every one after it
+  task automatic check_restart(input int first, input int last, input int limit, input string label);
+    int  first_id;
+    bit  all;
+    for (int f = first; f <= last; f++) send_frame(f);
+    first_id = -1;
+    for (int f = last; f > first; f--) if (received.exists(f)) first_id = f;
+    all = first_id > 0 && !received.exists(first) && first_id - first <= limit;
+    for (int f = first_id; f <= last && all; f++) all = received.exists(f);
+    $display("  first frame after the restart %0d, unmatched frames %0d", first_id, unmatched);
+    check(all && unmatched == 0 && stray_words == 0, {label, ": cut frame dropped, later frames bit-exact"});
+  endtask
 
   // watchdog
   initial begin
@@ -381,35 +432,16 @@ module tb_sensor;
     // reset the ctrl domain and set the taps
     repeat (5) @(posedge clk50);
     ctrl_rst = 1'b0;
-    for (int l = 0; l < 7; l++) ctrl_write(16'h0008 + 16'(l), 32'(tap_for(l)));
+    for (int l = 0; l < 7; l++) begin
+      tap_written[l] = tap_for(l);
+      ctrl_write(16'h0008 + 16'(l), 32'(tap_written[l]));
+    end
     $display("[%0t ns] taps written, waiting for the sensor release", $time / 1000);
 
     // training with skew
-    fork
-      begin
-        while (!train_stop) tx.send_train(1);
-        train_done = 1'b1;
-      end
-    join_none
-    wait (rx_state == 3'd2);
-    $display("[%0t ns] all lanes locked, ending training", $time / 1000);
-    repeat (20 * 12) @(sensor_clk);
-    train_stop = 1'b1;
-    wait (train_done);
-    tx.send_idle(20);
+    train_lanes();
     check(trained && aligned, "training: receiver trained and aligned");
-    begin
-      bit same;
-      int total [7];
-      same = 1'b1;
-      for (int l = 0; l < 7; l++) begin
-        total[l] = 12 * learned_word[l] + learned_slip[l] + (skew[l] + 25 * tap_for(l)) / BIT_PS;
-        $display("  lane %0d: tap %0d slip %0d word %0d total %0d", l, tap_for(l), learned_slip[l],
-                 learned_word[l], total[l]);
-        if (total[l] != total[0]) same = 1'b0;
-      end
-      check(same, "training: every lane delayed to the same bit");
-    end
+    check_alignment("training");
     repeat (10) @(posedge clk50);
     ctrl_read(16'h0006, value);
     check(value[0] == 1'b1, "training: alignment saved for restore");
@@ -567,6 +599,41 @@ module tb_sensor;
     check(!received.exists(60) && aborts_seen == 1 && value >= 1, "overflow: counted and the frame aborted");
     check(received.exists(61) && received.exists(62) && unmatched == 0 && stray_words == 0,
           "overflow: next frames bit-exact");
+
+    // Move lanes 1, 2 and 5 one bit later by their taps, without a load, as
+    // an eye scan written after training would. Restart with the divider in
+    // its other phase: the saved alignment must come back with its own taps.
+    $display("[%0t ns] taps of lanes 1, 2 and 5 rewritten after training", $time / 1000);
+    foreach (tap_written[l]) if (l == 1 || l == 2 || l == 5) begin
+      tap_written[l] = tap_for(l) + 40;
+      ctrl_write(16'h0008 + 16'(l), 32'(tap_written[l]));
+    end
+    ctrl_read(16'h0011, value);
+    check(value[14:8] == 7'(tap_for(1)) && value[5:0] == {learned_word[1], learned_slip[1]},
+          "tap change: saved alignment keeps the trained tap");
+    phy.system_div.restart_delay = 1;
+    fork
+      begin
+        repeat (100 * 12) @(sensor_clk);
+        ctrl_write(16'h0000, 32'h3);
+        repeat (20) @(posedge clk50);
+        ctrl_write(16'h0000, 32'h1);
+      end
+    join_none
+    check_restart(70, 81, 10, "tap change");
+
+    // retrain, which takes the written taps
+    $display("[%0t ns] retrain with the written taps", $time / 1000);
+    ctrl_write(16'h0000, 32'h5);
+    wait (sensor_rst == 1'b1);
+    train_lanes();
+    check(trained && aligned, "retrain: receiver trained and aligned");
+    check_alignment("retrain");
+    for (int f = 90; f < 93; f++) send_frame(f);
+    tx.send_idle(50);
+    check(received.exists(90) && received.exists(91) && received.exists(92) && unmatched == 0
+          && stray_words == 0,
+          "retrain: frames bit-exact with the new taps");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
