@@ -86,9 +86,10 @@ Training runs after a reset when ``restore_en`` is low:
 4. After seven slots, in which the word delays fill, ``trained`` and ``aligned``
    are asserted and the receiver waits for FS.
 
-After a restart with ``restore_en`` high, the receiver loads the taps, takes
-the bit slips and word offsets from ``restore_slip`` and ``restore_word``, and
-searches the common slip on the sync lane. It steps the common slip after
+After a restart with ``restore_en`` high, the receiver loads the taps that
+were in force when the alignment was saved, takes the bit slips and word
+offsets from ``restore_slip`` and ``restore_word``, and searches the common
+slip on the sync lane. It steps the common slip after
 every slot whose sync word is not DATA and stops after two DATA words in a row.
 No other rotation of DATA (0x6B5) and no 12-bit window across two adjacent
 codes equals DATA, so a match occurs only at the true word boundary. FS and
@@ -98,7 +99,14 @@ hold.
 
 The DELAYF taps are not learned by the receiver. You set them through the
 ``TAP`` registers, for example from an eye scan that steps a tap and watches
-``lane_locked`` during training.
+``lane_locked`` during training. A written tap reaches the DELAYF only with
+the load command, or at the release that starts a training. A restart that
+restores the alignment loads the taps saved with it instead, because each
+lane's slip holds only for the tap it was learned with. Moving a lane's tap
+across a bit boundary moves its data by one bit, while the common slip search
+corrects the sync lane alone. To use new taps after training, you write them
+and retrain. A load command after training shifts the lanes at once and is
+not saved with the alignment.
 
 Frame assembly
 ~~~~~~~~~~~~~~
@@ -232,6 +240,9 @@ Input                      Rule
                            are sampled in the cycle of ``raw_open``.
 ``tap_value``              stable from the tap load request until 1,100
                            ``sclk`` cycles later (about 7.3 µs).
+                           ``sensor_ctrl`` changes it only while it holds
+                           the sensor domain in reset and with the load
+                           command.
 ``tap_load_toggle``        a toggle. ``sensor_rx`` synchronizes it and loads
                            the taps on each change.
 ``restore_en``,            stable while the sensor domain is in reset and for
@@ -243,7 +254,17 @@ Input                      Rule
 ``sensor_ctrl`` synchronizes ``rx_sync_fault``, ``rx_trained`` and
 ``rx_aligned`` with two flip-flops. It copies ``rx_learned_slip`` and
 ``rx_learned_word`` three ctrl cycles after the synchronized ``rx_trained``
-rises, when they have been stable for at least eight ``sclk`` cycles.
+rises, when they have been stable for at least eight ``sclk`` cycles, and
+saves its own ``tap_value`` with them.
+
+While ``sensor_rst_req`` is asserted, ``sensor_ctrl`` drives ``tap_value``
+from the saved taps when ``restore_en`` is high and from the ``TAP``
+registers when it is low. The load command copies the ``TAP`` registers to
+``tap_value`` and toggles ``tap_load_toggle``. It is ignored while the
+sensor domain is held, because the release loads the taps anyway. A reset of
+the sensor domain that does not come from ``sensor_rst_req`` (a domain reset
+through the register bus) loads ``tap_value`` unchanged, which is the set in
+force.
 
 Ports
 -----
@@ -392,7 +413,8 @@ Address         Access  Contents
 ==============  ======  ======================================================
 0x0000          RW      bit 0 monitor enable (reset 1), bit 1 hold the sensor
                         in reset; write-only commands: bit 2 retrain, bit 3
-                        load taps, bit 5 clear the counters
+                        load the ``TAP`` registers into the DELAYFs, bit 5
+                        clear the counters
 0x0001          R       bit 0 ``sensor_rst_req``, bit 1 last window good,
                         bit 2 trained, bit 3 aligned, bits 6:4 sequencer state
 0x0002          R       clock faults
@@ -400,9 +422,10 @@ Address         Access  Contents
 0x0004          R       sensor releases
 0x0005          R       edge count of the last window
 0x0006          RW      bit 0 ``restore_en``
-0x0008 + l      RW      DELAYF tap of lane ``l`` (0 to 6), 7 bits
+0x0008 + l      RW      ``TAP``: DELAYF tap of lane ``l`` (0 to 6), 7 bits,
+                        for the next training or load command
 0x0010 + l      RW      saved alignment of lane ``l``: bit slip in 3:0, word
-                        offset in 5:4
+                        offset in 5:4, tap in 14:8
 ==============  ======  ======================================================
 
 Sequencer states are numbered HOLD 0, STOP 1, DIV_RST 2, DIV_REL 3, START 4
@@ -489,7 +512,10 @@ bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 changed within 100 ps of the sampling edge, so wrong taps show as bit errors.
 The bench writes the taps that centre each lane (25 ps per DELAYF step) and
 checks every pixel word against its own reference of the conditioning
-definition. A test frame period is 800 slots (16 µs), so that the recovery
+definition. The DELAYF model delays every edge in its own process, so a delay
+longer than one bit is exact. Setting ``restart_delay`` of the CLKDIVF model
+to 1 brings the divided clock back in its other phase after the next reset,
+which shifts the gearbox of every lane by two bits. A test frame period is 800 slots (16 µs), so that the recovery
 can be measured in frames.
 
 =========================  ===================================================
@@ -511,6 +537,13 @@ sensor reset               hold bit in mid-frame: cut frame dropped, register
                            frames exact
 overflow                   ``pix_ready`` low for three cycles: overflow counted,
                            frame aborted, next frames exact
+tap change                 taps of lanes 1, 2 and 5 rewritten 40 steps later
+                           after training, then the hold bit in mid-frame with
+                           the divider back in its other phase: the saved
+                           alignment reads back the trained taps, cut frame
+                           dropped, later frames exact
+retrain                    retrain with the rewritten taps: every lane on the
+                           same bit again, next frames exact
 =========================  ===================================================
 
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
