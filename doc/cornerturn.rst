@@ -368,19 +368,29 @@ their last group of block 1, falls within 64 cycles of it and stays low, that
 bank 1 is low before the switch and high after it, and that headers and
 statuses carry bank 0 for blocks 0 and 1 and bank 1 afterwards.
 
-The run ends with ``34 passed, 0 failed``. Each check was seen to fail on a
+The bench is then built a second time with ``sdram_ctrl`` and the
+timing-checked model ``sdram_model`` behind each port (``CT_REAL_SDRAM``,
+an initialization wait of 300 cycles), and runs steady, missing, overrun and
+bank again. Each test there also requires that neither model reports a
+timing violation. ``SDRAM=real TEST=name`` runs one test in that build. The
+port hold of the overrun test has no effect with the controller.
+
+The run ends with ``38 passed, 0 failed``. Each check was seen to fail on a
 planted fault: with the context gate removed ``late-write-back`` fails (a
 group is sent before its write-back), with the empty-skip condition relaxed
-``stranded`` fails (block 3 is skipped on lane 0), and with the taint on
-late reads removed 21 of 50 collision offsets fail with samples of frame 256
-in place of frame 0. With the descriptor term left out of ``bank_busy`` the
+``stranded`` fails (block 3 is skipped on lane 0). With the taint on late
+reads removed the collision sweep still passes, because a read accepted after
+the new frame's first write lands after the abandon is visible and the drain
+check drops its group. With the drain check removed as well, 5 of the 25
+collision offsets fail with samples of frame 256 in place of frame 0. With the descriptor term left out of ``bank_busy`` the
 bank test fails (bank 0 idle two cycles after the switch), and with the
 per-bank group counts left out the overrun test fails (bank 1 idle while
 lane 0 holds a group of its abandoned block).
 
-The bench does not yet use the SDRAM controller and its timing-checked model
-(``rtl/sdram/sdram_ctrl.sv``, ``tb/models/sdram_model.sv``) and reads only
-register 0x000C.
+With ``T_RCD`` of the controller set to 2 against the model's 3, the steady
+test fails with 294 and 301 violations. The bench reads only register
+0x000C, and the frames are far too short for the controller's bandwidth to
+be measured.
 
 Ports
 -----

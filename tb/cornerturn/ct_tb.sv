@@ -59,7 +59,37 @@ module ct_tb;
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata
   );
 
+  logic [1:0][31:0] violations;
+
   for (genvar d = 0; d < 2; d++) begin : g_side
+`ifdef CT_REAL_SDRAM
+    // Use the SDRAM controller and the timing-checked device model. The port
+    // hold of the overrun test has no effect here.
+    localparam int    INIT_WAIT = 300;
+    localparam string NAME      = d == 0 ? "sdram a" : "sdram b";
+
+    logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    logic [1:0]  sdram_ba;
+    logic [12:0] sdram_addr;
+    wire  [31:0] sdram_dq;
+    logic [3:0]  sdram_dqm;
+    logic        contents_lost;
+
+    sdram_ctrl #(.INIT_WAIT(INIT_WAIT)) controller (
+      .clk, .rst, .init_done(init_done[d]),
+      .cmd_valid(cmd_valid[d]), .cmd_ready(cmd_ready[d]), .cmd_write(cmd_write[d]),
+      .cmd_addr(cmd_addr[d]), .wr_ready(wr_ready[d]), .wr_data(wr_data[d]),
+      .rd_valid(rd_valid[d]), .rd_data(rd_data[d]),
+      .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+      .sdram_ba, .sdram_addr, .sdram_dq, .sdram_dqm
+    );
+
+    sdram_model #(.NAME(NAME), .T_POWER_UP(INIT_WAIT - 4), .SEED(d + 1)) model (
+      .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+      .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_addr),
+      .dqm(sdram_dqm), .dq(sdram_dq), .violations(violations[d]), .contents_lost
+    );
+`else
     ct_tb_sdram port (
       .clk, .rst,
       .cmd_valid(cmd_valid[d]), .cmd_ready(cmd_ready[d]), .cmd_write(cmd_write[d]),
@@ -67,6 +97,8 @@ module ct_tb;
       .rd_valid(rd_valid[d]), .rd_data(rd_data[d]), .init_done(init_done[d]),
       .hold(port_hold[d]), .ready_percent(port_percent)
     );
+    assign violations[d] = '0;
+`endif
 
     ct_tb_lane #(.LANE(d)) lane (
       .clk, .rst,
@@ -290,6 +322,8 @@ module ct_tb;
     check_run(name);
     lb_read(16'h000C, value);
     check(value == 0, $sformatf("descriptor collisions or status drops: %h", value));
+    check(violations == '0, $sformatf("SDRAM timing violations: %0d on A, %0d on B",
+                                      violations[0], violations[1]));
     if (errors == errors_before) begin
       passed++;
       $display("test %s: passed", name);
