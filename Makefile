@@ -69,6 +69,7 @@ release: seeds bitstream
 	python3 scripts/run_tests.py release
 
 model:
+	@command -v rumur >/dev/null || { echo "rumur not found: apt-get install rumur"; exit 1; }
 	$(MAKE) -C formal
 
 clean:

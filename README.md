@@ -18,9 +18,15 @@ The design is written in SystemVerilog and built with Yosys (`read_slang`,
 | `doc/detector.rst` | the detector arithmetic, bit for bit |
 | `doc/clocks.rst` | clocks, crossings and resets |
 | `doc/pins.rst` | pin and bank plan |
-| `doc/sensor.rst`, `doc/sdram.rst`, `doc/cornerturn.rst`, `doc/lane.rst`, `doc/network.rst`, `doc/control.rst` | the units |
+| `doc/io_timing.rst` | timing budget of every external interface |
+| `doc/floorplan.rst` | placement regions and the placement of the last run |
+| `doc/sensor.rst`, `doc/sdram.rst`, `doc/cornerturn.rst`, `doc/lane.rst`, `doc/network.rst`, `doc/control.rst` | the units, with their register maps |
 | `doc/models.rst`, `doc/model_agreement.rst` | the floating-point and bit-exact models and their agreement |
+| `doc/lane_tests.rst`, `doc/top_tests.rst` | what the lane and top-level testbenches check |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+
+`runs/` keeps a short record of each run that decided something, with the
+tools' figures.
 
 ## Building and testing
 
@@ -31,18 +37,19 @@ test command.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, unit and top-level testbenches, models, pin and clock checks, planted faults, synthesis of the whole design and nextpnr's packer |
+| `make test` | the CI set: lint, every unit testbench, the short top-level cases, the models and their agreement, pin and clock checks, planted faults, synthesis of the whole design and nextpnr's packer |
 | `make synth` | synthesizes the whole design into `build/synth/top.json` |
-| `make pnr SEED=n` | places and routes the whole design at full size with one seed |
-| `make release` | four seeds, the bitstream and the release tests |
-| `make model` | the Murphi models of the ring protocol (outside CI) |
+| `make pnr SEED=n` | places and routes the whole design at full size with one seed, writes `placement.png` |
+| `make seeds` | seeds 1 to 4 side by side, with the timing and crossing reports |
+| `make release` | the seeds, the bitstream and the release tests (long top-level cases, netlist smoke test, four-state run, FIFO proof, control timing) |
+| `make model` | the Murphi models of the ring protocol (needs the `rumur` package, outside CI) |
 
 `build/` is a work folder. A stage reruns when the content of its inputs
 changes, not their dates, so you can point `build/` at a cache.
 
 ## Status
 
-The figures below come from the commit named with each one.
+The figures below name the run that made them.
 
 ### Met
 
