@@ -23,11 +23,13 @@ module CLKDIVF #(
 );
   initial if (DIV != "2.0") $fatal(1, "CLKDIVF model supports DIV 2.0 only");
 
-  // A testbench sets restart_delay to 1 to bring the divided clock back in its
-  // other phase after the next reset.
+  // A testbench sets restart_delay to 1 (or +clkdivf_restart_delay=1) to bring
+  // the divided clock back in its other phase after the next reset.
   int   restart_delay = 0;
   int   held = 0;
   logic divided = 1'b0;
+
+  initial void'($value$plusargs("clkdivf_restart_delay=%d", restart_delay));
 
   always @(posedge CLKI or posedge RST)
     if (RST) begin

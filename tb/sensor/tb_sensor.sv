@@ -364,6 +364,16 @@ module tb_sensor;
 
   int tap_written [7];
 
+  // count edge clock rises from a divider reset to the first sclk rise
+  int  restart_edges = 0;
+  bit  restart_counting = 1'b0;
+  always @(negedge cdiv_rst) begin
+    restart_edges    = 0;
+    restart_counting = 1'b1;
+  end
+  always @(posedge phy.eclk) if (restart_counting) restart_edges++;
+  always @(posedge sclk) restart_counting = 1'b0;
+
   bit train_stop = 1'b0;
   bit train_done = 1'b0;
 
@@ -621,6 +631,7 @@ module tb_sensor;
       end
     join_none
     check_restart(70, 81, 10, "tap change");
+    check(restart_edges == 2, $sformatf("tap change: divider back after %0d edge clock rises", restart_edges));
 
     // retrain, which takes the written taps
     $display("[%0t ns] retrain with the written taps", $time / 1000);
