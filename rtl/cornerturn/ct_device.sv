@@ -287,6 +287,7 @@ module ct_device
   logic          item_read;
   logic [7:0]    item_slot;
   logic [127:0]  frame_mask;
+  logic [31:0]   frame_bits;
   logic          gate_open;
   logic          space_ok;
   logic          read_granted;
@@ -300,7 +301,7 @@ module ct_device
   logic [10:0]   read_slot_buffer;
 
   assign first_slot  = 8'((block << 6) + (block << 5));
-  assign item_read   = (item < 8) ? context_ok : frame_mask[0];
+  assign item_read   = (item < 8) ? context_ok : frame_bits[0];
   // Keep the reads in flight within the landing queue
   assign read_fill   = (state == S_ISSUE) && item_read && (item < 8'd136) && !read_slot_valid
                      && land_count < 6'd24;
@@ -366,6 +367,7 @@ module ct_device
       tainted         <= 1'b0;
       context_ok      <= 1'b0;
       frame_mask      <= '0;
+      frame_bits      <= '0;
       item_slot       <= '0;
       restart         <= 1'b0;
       group_row       <= '0;
@@ -437,6 +439,7 @@ module ct_device
         S_CONTEXT_BIT: begin
           context_ok <= ctx_read_value;
           frame_mask <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
+          frame_bits <= (pass == PASS_DATA) ? desc_mask[entry][31:0] : '0;
           item_slot  <= first_slot;
           header_index <= '0;
           header_word  <= block;
@@ -464,7 +467,16 @@ module ct_device
             item        <= item + 1'b1;
             reserve_ptr <= reserve_ptr + 12'd8;
             if (item >= 8'd8) begin
-              frame_mask <= frame_mask >> 1;
+              // Shift a 32-frame window of the mask, to keep the load on
+              // this enable small, and reload it from the next word.
+              if (item[4:0] != 5'd7)
+                frame_bits <= frame_bits >> 1;
+              else if (item[6:5] == 2'd1)
+                frame_bits <= frame_mask[63:32];
+              else if (item[6:5] == 2'd2)
+                frame_bits <= frame_mask[95:64];
+              else
+                frame_bits <= frame_mask[127:96];
               item_slot  <= item_slot + 1'b1;
             end
           end

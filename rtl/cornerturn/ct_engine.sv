@@ -171,8 +171,11 @@ module ct_engine
   // Count down to the deadline so the beat path sees one zero test. The
   // learned period is one cycle short, which the zero test adds back.
   logic [24:0] watchdog_left;
+  // Track the zero test in a flag beside the counter, set wherever the
+  // counter is written, so the beat path sees one register.
+  logic        watchdog_zero;
 
-  assign timeout = run_enable && period_known && watchdog_left == 0;
+  assign timeout = run_enable && period_known && watchdog_zero;
 
   // Accept a beat only when no internal step is due
   logic busy;
@@ -248,6 +251,7 @@ module ct_engine
       miss_pending     <= 1'b0;
       since_start      <= '0;
       watchdog_left    <= '1;
+      watchdog_zero    <= 1'b0;
       period           <= '0;
       period_known     <= 1'b0;
       seen_start       <= 1'b0;
@@ -267,14 +271,17 @@ module ct_engine
       miss_pending   <= 1'b0;
       since_start    <= '0;
       watchdog_left  <= '1;
+      watchdog_zero  <= 1'b0;
       period_known   <= 1'b0;
       seen_start     <= 1'b0;
       clean_interval <= 1'b0;
     end else begin
       if (run_enable && since_start != '1)
         since_start <= since_start + 1'b1;
-      if (run_enable && watchdog_left != 0)
+      if (run_enable && !watchdog_zero) begin
         watchdog_left <= watchdog_left - 1'b1;
+        watchdog_zero <= watchdog_left == 25'd1;
+      end
       if (status_taken) begin
         aborted_since <= '0;
         dropped_since <= '0;
@@ -294,6 +301,7 @@ module ct_engine
       end else if (timeout) begin
         // Declare the expected frame missing and keep the cadence
         watchdog_left  <= {1'b0, period};
+        watchdog_zero  <= period == 0;
         clean_interval <= 1'b0;
         miss_pending   <= 1'b1;
         if (in_frame)
@@ -316,8 +324,10 @@ module ct_engine
                 period        <= since_start;
                 period_known  <= 1'b1;
                 watchdog_left <= {1'b0, since_start} + {2'b0, since_start[23:1]};
+                watchdog_zero <= since_start == 0;
               end else if (period_known) begin
                 watchdog_left <= {1'b0, period} + {2'b0, period[23:1]};
+                watchdog_zero <= period == 0;
               end
             end
           end
