@@ -120,7 +120,6 @@ module ct_device
   logic        queue_empty;
   logic        queue_pop;
 
-  logic        queue_burst;
   logic        stage_push;
   logic [33:0] stage_data;
 
@@ -141,7 +140,7 @@ module ct_device
     .push(stage_push), .push_data(stage_data),
     .pop(queue_pop), .head(queue_head), .empty(queue_empty),
     /* verilator lint_off PINCONNECTEMPTY */
-    .level(queue_level), .burst(queue_burst), .room()
+    .level(queue_level), .room()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -182,7 +181,6 @@ module ct_device
   // Context write-back input
 
   logic [31:0] wb_fifo_head;
-  logic        wb_fifo_burst;
   logic        wb_fifo_room;
   logic        wb_fifo_push;
   logic [31:0] wb_fifo_data;
@@ -193,7 +191,7 @@ module ct_device
     .push(wb_fifo_push), .push_data(wb_fifo_data),
     /* verilator lint_off PINCONNECTEMPTY */
     .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(),
-    .level(), .burst(wb_fifo_burst), .room(wb_fifo_room)
+    .level(), .room(wb_fifo_room)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -651,9 +649,43 @@ module ct_device
   logic wb_wants;
   logic marker_at_head;
 
+  logic [2:0] queue_words;
+  logic [6:0] queue_bursts;
+  logic [2:0] wb_words;
+  logic [1:0] wb_bursts;
+
   assign marker_at_head = !queue_empty && queue_head[33:32] != 2'd0;
-  assign pixel_wants    = !queue_empty && queue_head[33:32] == 2'd0 && queue_burst;
-  assign wb_wants       = wb_queue_count != 0 && wb_fifo_burst;
+  assign pixel_wants    = !queue_empty && queue_head[33:32] == 2'd0 && queue_bursts != 0;
+  assign wb_wants       = wb_queue_count != 0 && wb_bursts != 0;
+
+  // Count whole bursts as they are pushed, and take one off at each load.
+  // Both queues hold whole bursts ahead of every marker and write-back end,
+  // so the head's burst is complete exactly when the count is not zero,
+  // and the port's pops stay off these paths.
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_words  <= '0;
+      queue_bursts <= '0;
+      wb_words     <= '0;
+      wb_bursts    <= '0;
+    end else if (clear) begin
+      queue_words  <= '0;
+      queue_bursts <= '0;
+      wb_words     <= '0;
+      wb_bursts    <= '0;
+    end else begin
+      if (stage_push && stage_data[33:32] == 2'd0)
+        queue_words <= queue_words + 1'b1;
+      queue_bursts <= queue_bursts
+                    + 7'(stage_push && stage_data[33:32] == 2'd0 && queue_words == 3'd7)
+                    - 7'(load && pixel_wants);
+      if (wb_fifo_push)
+        wb_words <= wb_words + 1'b1;
+      wb_bursts <= wb_bursts + 2'(wb_fifo_push && wb_words == 3'd7)
+                 - 2'(load && !pixel_wants && wb_wants);
+    end
+  end
   assign read_granted   = load && !pixel_wants && !wb_wants && read_slot_valid;
 
   always_ff @(posedge clk or posedge rst) begin

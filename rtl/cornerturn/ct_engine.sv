@@ -523,7 +523,7 @@ module ct_engine
     .push(status_push), .push_data(status_word),
     .pop(status_valid && status_ready && status_last), .head(status_head), .empty(status_empty),
     /* verilator lint_off PINCONNECTEMPTY */
-    .level(status_level), .burst(), .room()
+    .level(status_level), .room()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 

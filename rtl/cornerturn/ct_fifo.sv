@@ -12,7 +12,6 @@ module ct_fifo #(
   output logic [WIDTH-1:0] head,
   output logic             empty,
   output logic [$clog2(DEPTH):0] level,
-  output logic             burst,
   output logic             room
 );
 
@@ -47,8 +46,8 @@ module ct_fifo #(
       out_data <= ram_data;
   end
 
-  // Flag a whole burst of eight and room for two more words from the next
-  // level, so the flags are exact
+  // Flag room for two more words. The flag ignores this cycle's pop, to keep
+  // the pop off its path, so it may read full a cycle too long.
   logic [AW:0] level_next;
 
   assign level_next = level + (AW+1)'(push) - (AW+1)'(pop);
@@ -56,7 +55,6 @@ module ct_fifo #(
   // Keep the counts in registers to keep carry chains off the pop path
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      burst     <= 1'b0;
       room      <= 1'b1;
       room      <= 1'b1;
       write_ptr <= '0;
@@ -66,7 +64,6 @@ module ct_fifo #(
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (clear) begin
-      burst     <= 1'b0;
       room      <= 1'b1;
       write_ptr <= '0;
       read_ptr  <= '0;
@@ -77,8 +74,7 @@ module ct_fifo #(
     end else begin
       stored <= stored + (AW+1)'(push) - (AW+1)'(fetch);
       level  <= level_next;
-      burst  <= |(32'(level_next) >> 3);
-      room   <= 32'(level_next) <= 32'(DEPTH - 2);
+      room   <= 32'(level) + 32'(push) <= 32'(DEPTH - 2);
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (fetch)
