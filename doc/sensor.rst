@@ -515,7 +515,8 @@ checks every pixel word against its own reference of the conditioning
 definition. The DELAYF model delays every edge in its own process, so a delay
 longer than one bit is exact. Setting ``restart_delay`` of the CLKDIVF model
 to 1 brings the divided clock back in its other phase after the next reset,
-which shifts the gearbox of every lane by two bits. A test frame period is 800 slots (16 µs), so that the recovery
+which shifts the gearbox of every lane by two bits. Any bench can set it with
+``+clkdivf_restart_delay=1``. A test frame period is 800 slots (16 µs), so that the recovery
 can be measured in frames.
 
 =========================  ===================================================
@@ -540,8 +541,9 @@ overflow                   ``pix_ready`` low for three cycles: overflow counted,
 tap change                 taps of lanes 1, 2 and 5 rewritten 40 steps later
                            after training, then the hold bit in mid-frame with
                            the divider back in its other phase: the saved
-                           alignment reads back the trained taps, cut frame
-                           dropped, later frames exact
+                           alignment reads back the trained taps, sclk rises
+                           on the second edge clock rise, cut frame dropped,
+                           later frames exact
 retrain                    retrain with the rewritten taps: every lane on the
                            same bit again, next frames exact
 =========================  ===================================================
