@@ -58,7 +58,8 @@ process, because with a delay above one bit it lost transitions.
 
 With `+clkdivf_restart_delay=1`, which brings the divider back in its other
 phase, sensor_fault and sensor_stop give the same results (4,872 and 6,069
-records exact, trace resumed at frame 113 and none matched). `tb/sensor/run_ooc.sh datapath` still gives 220.56 MHz on seed 1,
+records exact, trace resumed at frame 113 and none matched), and
+sensor_reset gives the same figures as in the table. `tb/sensor/run_ooc.sh datapath` still gives 220.56 MHz on seed 1,
 and `tb/sensor/run_ooc.sh ctrl` gives 248.88 MHz against 67 MHz.
 
 ## Still failing
@@ -68,9 +69,10 @@ These failures remain in the three cases and lie outside the sensor path:
 * The conditioning matrix applied before the first frame is not in force at
   that frame (`FAIL conditioning: applied matrix in force before the first
   frame`), as recorded for the top-level bench.
-* In sensor_fault the cut frame 106 leaves a trace datagram with 4 of the 8
-  samples (`FAIL trace: 2504 samples, 1 wrong`). They are wells 0, 5, 31
-  and 32 of frame 106 exactly as sent.
+* A cut frame leaves a trace datagram with the samples taken before the
+  cut (`FAIL trace: 2504 samples, 1 wrong` in sensor_fault, `2544 samples,
+  1 wrong` in sensor_reset). They are wells 0, 5, 31 and 32 of frame 106,
+  and wells 0, 5, 31, 32 and 100 of frame 120, exactly as sent.
 * In sensor_stop every trace datagram after the stop fails
   (`FAIL trace: 3144 samples, 243 wrong`). Its first sample is well 0 of the
   right frame (657, 658 and so on), and every record is exact, so the raw
@@ -80,5 +82,4 @@ These failures remain in the three cases and lie outside the sensor path:
   128 valid frames although frame 120 was cut, no frame map fits the status
   counts, and the records are compared against the nominal map.
 
-The cases sensor_reset with the other divider phase, overrun, domain_resets
-and baseline were not run.
+The cases baseline, sdram_stall, overrun and domain_resets were not run.
