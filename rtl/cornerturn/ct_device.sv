@@ -308,6 +308,7 @@ module ct_device
 
   // Wait for the older block's write-back of this group
   logic [GW-1:0] old_last_now;
+  logic [GW-1:0] old_last_seen;
   logic          wb_pending_here;
 
   assign old_last_now = (any_sent && last_sent_block != block[7:0]) ? last_sent_group : old_last;
@@ -323,18 +324,21 @@ module ct_device
                   && ((sent_count == 0)
                       || (sent_block[sent_read] == block[7:0])
                       || (group < sent_group[sent_read])
-                      || (group > old_last_now));
+                      || (group > old_last_seen));
   assign space_ok  = (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_WORDS);
 
   // Register the start and release conditions. They only open while the
   // scheduler waits, so a value one cycle old is safe once the state has
-  // settled. The scheduler also sees the abandon a cycle late. The taint
+  // settled. The start also reads the previous block's last group through a
+  // register, so a group starts in its third cycle of waiting at the
+  // earliest. The scheduler also sees the abandon a cycle late. The taint
   // check at read accept still uses the direct flag, so a group committed
   // in that cycle has had every read accepted before the new frame's write.
   logic start_ok;
   logic group_settled;
   logic released;
   logic wait_settled;
+  logic group_waited;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -342,11 +346,15 @@ module ct_device
       group_settled <= 1'b0;
       released      <= 1'b0;
       wait_settled  <= 1'b0;
+      group_waited  <= 1'b0;
+      old_last_seen <= '0;
       abandoned     <= 1'b0;
     end else begin
+      old_last_seen <= old_last_now;
+      group_waited  <= state == S_GROUP && !clear;
       abandoned     <= desc_abandoned[entry];
       start_ok      <= gate_open && space_ok && sent_count < 8;
-      group_settled <= state == S_GROUP && !clear;
+      group_settled <= state == S_GROUP && group_waited && !clear;
       released      <= desc_valid[block[0]] && desc_block[block[0]] == block;
       wait_settled  <= state == S_WAIT && !clear;
     end

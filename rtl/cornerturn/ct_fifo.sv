@@ -20,7 +20,6 @@ module ct_fifo #(
   logic [WIDTH-1:0] mem [DEPTH];
   logic [AW:0]      write_ptr;
   logic [AW:0]      read_ptr;
-  logic [AW:0]      stored;
   logic [WIDTH-1:0] ram_data;
   logic             ram_valid;
   logic [WIDTH-1:0] out_data;
@@ -35,7 +34,8 @@ module ct_fifo #(
   logic fetch;
 
   assign advance = ram_valid && (!out_valid || pop);
-  assign fetch   = (stored != 0) && (!ram_valid || advance);
+  // Test the pointers instead of a count, so the pop only gates the fetch
+  assign fetch   = (write_ptr != read_ptr) && (!ram_valid || advance);
 
   always_ff @(posedge clk) begin
     if (push)
@@ -46,20 +46,14 @@ module ct_fifo #(
       out_data <= ram_data;
   end
 
-  // Flag room for two more words. The flag ignores this cycle's pop, to keep
-  // the pop off its path, so it may read full a cycle too long.
-  logic [AW:0] level_next;
-
-  assign level_next = level + (AW+1)'(push) - (AW+1)'(pop);
-
-  // Keep the counts in registers to keep carry chains off the pop path
+  // Keep the level in a register to keep carry chains off the pop path. The
+  // room flag (two more words) ignores this cycle's push and pop, to keep
+  // both off its path, so it keeps one word in reserve.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       room      <= 1'b1;
-      room      <= 1'b1;
       write_ptr <= '0;
       read_ptr  <= '0;
-      stored    <= '0;
       level     <= '0;
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
@@ -67,14 +61,12 @@ module ct_fifo #(
       room      <= 1'b1;
       write_ptr <= '0;
       read_ptr  <= '0;
-      stored    <= '0;
       level     <= '0;
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      stored <= stored + (AW+1)'(push) - (AW+1)'(fetch);
-      level  <= level_next;
-      room   <= 32'(level) + 32'(push) <= 32'(DEPTH - 2);
+      level  <= level + (AW+1)'(push) - (AW+1)'(pop);
+      room   <= 32'(level) <= 32'(DEPTH - 3);
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (fetch)
