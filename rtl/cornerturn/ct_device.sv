@@ -299,11 +299,17 @@ module ct_device
   logic [10:0]   read_slot_buffer;
 
   assign first_slot  = 8'((block << 6) + (block << 5));
-  assign item_read   = (item < 8) ? context_ok : frame_bits[0];
-  // Keep the reads in flight within the landing queue
-  assign read_fill   = (state == S_ISSUE) && item_read && (item < 8'd136) && !read_slot_valid
-                     && land_count < 6'd24;
-  assign zero_active = (state == S_ISSUE) && !item_read && (item < 8'd136);
+  // Keep the item tests and the landing queue's room in flags, so the item
+  // step is a few LUTs from registers. The room flag is a cycle old and
+  // allows for one more accept.
+  logic item_frames;
+  logic item_end;
+  logic land_room;
+
+  assign item_read   = item_frames ? frame_bits[0] : context_ok;
+  assign read_fill   = (state == S_ISSUE) && item_read && !item_end && !read_slot_valid
+                     && land_room;
+  assign zero_active = (state == S_ISSUE) && !item_read && !item_end;
   assign rd_write    = rd_valid;
 
   // Wait for the older block's write-back of this group
@@ -369,6 +375,8 @@ module ct_device
       group           <= '0;
       skip_from       <= GW'(GROUPS);
       item            <= '0;
+      item_end        <= 1'b0;
+      item_frames     <= 1'b0;
       zero_word       <= '0;
       tainted         <= 1'b0;
       context_ok      <= 1'b0;
@@ -396,6 +404,8 @@ module ct_device
       group           <= '0;
       skip_from       <= GW'(GROUPS);
       item            <= '0;
+      item_end        <= 1'b0;
+      item_frames     <= 1'b0;
       zero_word       <= '0;
       tainted         <= 1'b0;
       read_slot_valid <= 1'b0;
@@ -434,11 +444,13 @@ module ct_device
             block     <= block + 1'b1;
             state     <= S_WAIT;
           end else if (!hold && start_ok && group_settled) begin
-            restart   <= group >= skip_from;
-            group_row <= context_row(group);
-            item      <= '0;
-            tainted   <= 1'b0;
-            state     <= S_CONTEXT_BIT;
+            restart     <= group >= skip_from;
+            group_row   <= context_row(group);
+            item        <= '0;
+            item_end    <= 1'b0;
+            item_frames <= 1'b0;
+            tainted     <= 1'b0;
+            state       <= S_CONTEXT_BIT;
           end
         end
 
@@ -466,13 +478,15 @@ module ct_device
         end
 
         S_ISSUE: begin
-          if (item == 8'd136) begin
+          if (item_end) begin
             if (!read_slot_valid)
               state <= S_DRAIN;
           end else if (read_fill || (zero_active && !rd_write && zero_word == 3'd7)) begin
             item        <= item + 1'b1;
+            item_end    <= item == 8'd135;
+            item_frames <= item_frames || item == 8'd7;
             reserve_ptr <= reserve_ptr + 12'd8;
-            if (item >= 8'd8) begin
+            if (item_frames) begin
               // Shift a 32-frame window of the mask, to keep the load on
               // this enable small, and reload it from the next word.
               if (item[4:0] != 5'd7)
@@ -489,7 +503,7 @@ module ct_device
           if (read_fill) begin
             read_slot_valid  <= 1'b1;
             read_slot_buffer <= reserve_ptr[10:0];
-            if (item < 8)
+            if (!item_frames)
               read_slot_addr <= context_address(5'(group), group_row, item[2:0]);
             else
               read_slot_addr <= {group[2:1], tile_base(item_slot[7:5]) + 13'(group >> 3),
@@ -634,6 +648,7 @@ module ct_device
       land_read  <= '0;
       land_write <= '0;
       land_count <= '0;
+      land_room  <= 1'b1;
       land_word  <= '0;
     end else begin
       if (accept && cmd_source == SRC_READ) begin
@@ -647,6 +662,7 @@ module ct_device
       end
       land_count <= land_count + 6'(accept && cmd_source == SRC_READ)
                                - 6'(rd_write && land_word == 3'd7);
+      land_room  <= land_count < 6'd23;
     end
   end
 
