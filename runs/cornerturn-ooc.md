@@ -106,6 +106,20 @@ place and route.
   registered.
 * Each header word is built a cycle ahead, and the scheduler sees the abandon
   through its own register while the read taint keeps the direct flag.
+* The scheduler shifts a 32-frame window of the frame mask instead of all 128
+  bits, which took 192 loads off its item enable, and the watchdog keeps its
+  zero test in a flag.
+* Whole bursts are counted as they are pushed into the write queue and the
+  write-back FIFO, so the port's pops no longer reach the arbiter's flags.
+  The FIFO fetches on a pointer compare, and its room flag ignores the push
+  and pop of its cycle.
+* The context gate reads the previous block's last group through a register,
+  and the item tests and the landing queue's room are flags.
+
+For the last steps the detailed timing report was grouped by the source line
+of each failing endpoint. Before the window change, seed 3 of run 11 had 1,631 failing
+endpoints, 467 of them clock enables of the scheduler's registers at up to
+8.06 ns.
 
 ### Results
 
@@ -118,20 +132,28 @@ place and route.
 | 9 | intake stage and write-back skid | 118.33 | 114.26 | | 5,488 |
 | 10 | registered progress, expected write-back, retire | 113.33 | 120.88 | | 5,506 |
 | 11 | header word ahead, scheduler's abandon copy | 120.60 | 115.82 | 122.76 | 5,513 |
+| 12 | mask window, watchdog flag | 124.19 | | 120.32 | 5,477 |
+| 13 | push-side burst counts | 125.47 | 127.08 | 125.74 | 5,633 |
+| 14 | pointer fetch, room flag, registered gate | 134.64 | 141.36 | 140.11 | 5,633 |
+| 15 | item and landing room flags | 134.50 | 137.17 | 131.70 | 5,625 |
 
-Fmax is in MHz. LUT4 is the synthesis count, with 696 CCU2C, 80
-TRELLIS_DPR16X4 and 12 DP16KD in run 11. Run 11 places 7,815 TRELLIS_COMB
-and 4,055 TRELLIS_FF.
+Fmax is in MHz. LUT4 is the synthesis count. Run 15, the committed state,
+also has 698 CCU2C, 80 TRELLIS_DPR16X4 and 12 DP16KD, and places 7,931
+TRELLIS_COMB and 4,153 TRELLIS_FF. Runs 14 and 15 differ by placement noise.
 
-The target of 178 MHz is not met. The best seed gives 122.76 MHz, a
-period of 8.15 ns against 5.62 ns. The worst paths of run 11 are still
-routing-bound, with 6.3 to 7.2 ns of routing each:
+The target of 178 MHz is not met. The best seed of run 15 gives 137.17 MHz,
+a period of 7.29 ns against 5.62 ns. The worst paths of the three seeds are
+six LUTs deep:
 
-* the context gate (`gate_open`), where the block compare selects
-  `old_last_now` and a group compare feeds the registered start condition
-  (seed 3),
-* the scheduler's group decisions into the sent list and the header word
-  (seeds 1 and 2).
+```
+Info: 1.65 ns logic, 5.78 ns routing
+Info: 1.65 ns logic, 5.64 ns routing
+Info: 1.65 ns logic, 5.94 ns routing
+```
+
+On seed 1 the path runs from the write-back skid through the well and block
+match into the write-back queue, and on seed 2 from the group register
+through the scheduler's group decisions into the block counter.
 
 The LUT count is still more than twice the estimate of 2,500. The rest lies
 mostly in the 256-bit frame history and its register read, the two 128-bit
@@ -140,9 +162,11 @@ write-back bookkeeping and the 32-bit frame and block counters.
 
 ### Not done
 
-The gate, the release copy of the descriptor masks and the intake's
-priority chain were not pipelined. Reaching 178 MHz will also need the
-scheduler's group start split over two cycles and a floorplan that keeps
-each device next to its buffers. Reads are now issued at most every second
-cycle and a pixel write burst still takes ten cycles of the port. The SDRAM
-bandwidth that this leaves was not measured with `sdram_ctrl`.
+The write-back intake's match and the scheduler's group decisions (last
+group, skip count, block step) are still one cycle each, and the intake's
+priority chain was not pipelined. Reaching 178 MHz will need those split,
+and a floorplan that keeps each device next to its buffers, because every
+path still crosses 0.6 to 1.5 ns hops. Reads are now issued at most every
+second cycle and a pixel write burst still takes ten cycles of the port. The
+bench runs four tests on `sdram_ctrl` with its timing-checked model, but its
+frames are too short to measure the bandwidth that this leaves.
