@@ -136,10 +136,13 @@ endpoints, 467 of them clock enables of the scheduler's registers at up to
 | 13 | push-side burst counts | 125.47 | 127.08 | 125.74 | 5,633 |
 | 14 | pointer fetch, room flag, registered gate | 134.64 | 141.36 | 140.11 | 5,633 |
 | 15 | item and landing room flags | 134.50 | 137.17 | 131.70 | 5,625 |
+| 16 | group tests and write-back compares in flags (not kept) | 128.44 | 125.58 | 132.33 | 5,652 |
 
 Fmax is in MHz. LUT4 is the synthesis count. Run 15, the committed state,
 also has 698 CCU2C, 80 TRELLIS_DPR16X4 and 12 DP16KD, and places 7,931
 TRELLIS_COMB and 4,153 TRELLIS_FF. Runs 14 and 15 differ by placement noise.
+Run 16 passed the bench but lost about 6 MHz on average over the three
+seeds, and was taken back.
 
 The target of 178 MHz is not met. The best seed of run 15 gives 137.17 MHz,
 a period of 7.29 ns against 5.62 ns. The worst paths of the three seeds are
