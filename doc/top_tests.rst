@@ -80,9 +80,8 @@ Every case runs the same sequence:
    trained and aligned and has saved its alignment.
 #. Write the column offsets and read one back, and select eight wells for
    trace capture.
-#. Check the active conditioning matrix, then send one frame with the run
-   disabled, which the corner turn drops, so that the matrix is in force from
-   the first frame of the run.
+#. Send one frame with the run disabled, which the corner turn drops, and
+   check that the applied conditioning matrix was in force for it.
 #. Set run enable, run start and trace enable, wait until the corner turn has
    finished its context sweep, and send the frames of the case.
 #. Wait for the status datagram of every block that the model expects, or for
@@ -122,9 +121,10 @@ frame map                          the frames that the image committed are
                                    less the nominal losses and up to 15 more
                                    after each sensor event. The count of every
                                    block must match its status word 1.
-conditioning                       the applied matrix is active before the
-                                   first frame and at the end, and the offset
-                                   table still holds what was written
+conditioning                       the applied matrix is active from the
+                                   first frame after the apply and at the end,
+                                   and the offset table still holds what was
+                                   written
 =================================  ==========================================
 
 The runner replays the model with that frame map, the bank of each block from

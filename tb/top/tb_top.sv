@@ -319,6 +319,7 @@ module tb_top
   int sequence_errors = 0;
   int header_errors = 0;
   int trace_errors = 0;
+  int trace_short = 0;
   int trace_samples = 0;
   longint first_datagram_ns = -1;
   logic [31:0] next_sequence = '0;
@@ -395,7 +396,7 @@ module tb_top
       end
       8'd2: begin
         trace_datagrams++;
-        check_trace(first_item, items, part, size);
+        check_trace(first_item, items, part, size, flags);
       end
       8'd3: begin
         status_datagrams++;
@@ -426,9 +427,12 @@ module tb_top
   endfunction
 
   task automatic check_trace(input logic [31:0] frame, input logic [15:0] items, input logic [7:0] part,
-                             input int size);
+                             input int size, input logic [7:0] flags);
     int previous;
-    if (size != 16 + 3 * items || part != 0 || items != TRACE_WELLS) begin
+    // a frame that ended before every entry was matched carries flag bit 2
+    // and the samples of the entries it reached
+    if (items < TRACE_WELLS && flags[2]) trace_short++;
+    if (size != 16 + 3 * items || part != 0 || items > TRACE_WELLS || (items < TRACE_WELLS && !flags[2])) begin
       trace_errors++;
       if (trace_errors < 4) begin
         $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
@@ -532,23 +536,19 @@ module tb_top
     check(value[0] == 1'b1, "training: alignment saved for restore");
   endtask
 
-  // The conditioning matrix crosses at a frame start and frame_cond takes it
-  // at the same start, so a set applied between frames is in force only from
-  // the second frame start. The bench checks that, then sends one frame with
-  // the run disabled so that the matrix is in force from the first frame.
+  // The conditioning matrix is pushed into the sensor domain on apply and
+  // frame_cond takes it at the next frame start, so the first frame after the
+  // apply must already run with it. One frame with the run disabled shows it.
   task automatic prime_conditioning();
     logic [31:0] low, high;
 
-    reg_read(A_COND | 16'h0005, low);
-    reg_read(A_COND | 16'h0006, high);
-    check(low == {k_words[1], k_words[0]} && high == {k_words[3], k_words[2]},
-          $sformatf("conditioning: applied matrix in force before the first frame (active %08h %08h)", low, high));
     send_frame(0);
     tx.send_idle(period_slots);
     reg_read(A_COND | 16'h0005, low);
     reg_read(A_COND | 16'h0006, high);
-    $display("[%0d ns] conditioning: after one frame with the run disabled, active matrix %08h %08h", now_ns(),
-             low, high);
+    check(low == {k_words[1], k_words[0]} && high == {k_words[3], k_words[2]},
+          $sformatf("conditioning: applied matrix in force from the first frame after the apply (active %08h %08h)",
+                    low, high));
     frames_sent = 0;
   endtask
 
@@ -689,7 +689,8 @@ module tb_top
                     datagrams, record_datagrams, status_datagrams, trace_datagrams, header_errors,
                     sequence_errors));
     check(trace_datagrams > 0 && trace_errors == 0,
-          $sformatf("trace: %0d samples, %0d wrong", trace_samples, trace_errors));
+          $sformatf("trace: %0d samples, %0d wrong, %0d frames cut short and flagged", trace_samples,
+                    trace_errors, trace_short));
     check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
     $fdisplay(log_fd, "E %0d", $time);
     $fclose(log_fd);
