@@ -88,6 +88,12 @@ here with the routed delay bound it needs.
      - settings and parameter banks
      - ``settings_xfer`` and ``det_param_xfer``, handshake on held data
      - as above
+   * - sdram
+     - det
+     - parameter banks in use by released blocks (2 bits)
+     - ``sync_bit``, each bit a level that only rises while the control unit
+       cannot be writing that bank
+     - none, a level
    * - ctrl
      - all
      - reset requests

@@ -282,6 +282,7 @@ module top
   logic        status_valid, status_ready, status_first, status_last;
   logic [31:0] status_data;
   logic        run_enable_sdram, run_start_sdram;
+  logic [1:0]  bank_busy, bank_busy_det;
 
   sync_bit run_enable_sync (.clk(clk_sdram), .d(run_enable), .q(run_enable_sdram));
   pulse_sync run_start_sync (
@@ -308,7 +309,7 @@ module top
     .ctx0_data(ct_ctx_data[0]), .ctx0_first(ct_ctx_first[0]),
     .ctx1_valid(ct_ctx_valid[1]), .ctx1_ready(ct_ctx_ready[1]),
     .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
-    .param_bank, .run_enable(run_enable_sdram), .run_start(run_start_sdram),
+    .param_bank, .bank_busy, .run_enable(run_enable_sdram), .run_start(run_start_sdram),
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req(lb_req[5]), .lb_we(lb_we[5]), .lb_addr(lb_addr[5]), .lb_wdata(lb_wdata[5]),
     .lb_ack(lb_ack[5]), .lb_rdata(lb_rdata[5])
@@ -333,6 +334,8 @@ module top
     .in_valid(status_out_valid), .in_ready(status_out_ready), .in_data(status_out_word),
     .out_valid(eth_status_valid), .out_ready(eth_status_ready), .out_data(eth_status_word)
   );
+
+  sync_bit #(.WIDTH(2)) bank_busy_sync (.clk(clk_det), .d(bank_busy), .q(bank_busy_det));
 
   // Detector lanes and their crossings
   logic [1:0]        eth_rec_valid, eth_rec_ready;
@@ -374,7 +377,9 @@ module top
       .group_done(), .bank_in_use(bank), .busy
     );
 
-    assign bank_in_use[lane] = {busy && bank, busy && !bank};
+    // A bank stays in use while the corner turn holds a block tagged with it,
+    // because the lane copies its bank again at the start of every group.
+    assign bank_in_use[lane] = {(busy && bank) || bank_busy_det[1], (busy && !bank) || bank_busy_det[0]};
 
     async_fifo #(.WIDTH(33), .DEPTH(256)) context_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
