@@ -213,9 +213,20 @@ module top
   logic [33:0] ct_pix_data, pix_out_data;
   logic        pix_wr_open, pix_rd_open;
 
+  // Present the FIFO's ready to the sensor side from a flop, because the
+  // overflow and tap logic behind it must not wait for the FIFO's flags.
+  logic        pix_in_valid, pix_in_ready;
+  logic [33:0] pix_in_data;
+
+  stream_slice #(.WIDTH(34)) pixel_entry (
+    .clk(sclk), .rst_n(sensor_rst_sync_n),
+    .in_valid(pix_valid), .in_ready(pix_ready), .in_data(pix_data),
+    .out_valid(pix_in_valid), .out_ready(pix_in_ready), .out_data(pix_in_data)
+  );
+
   async_fifo #(.WIDTH(34), .DEPTH(512)) pixel_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_SDRAM]),
-    .wr_valid(pix_valid), .wr_ready(pix_ready), .wr_data(pix_data), .wr_open(pix_wr_open),
+    .wr_valid(pix_in_valid), .wr_ready(pix_in_ready), .wr_data(pix_in_data), .wr_open(pix_wr_open),
     .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
     .rd_valid(pix_out_valid), .rd_ready(pix_out_ready), .rd_data(pix_out_data), .rd_open(pix_rd_open)
   );
