@@ -41,8 +41,8 @@ for tool in verilator verilator_coverage python3; do
   fi
 done
 
-# Instrument the design files only. Coverage in the bench models changes the top-level bench's event
-# order enough that sensor training fails, which it does not do without coverage.
+# Instrument the design files only. With the bench models instrumented too, the top-level bench
+# fails sensor training, which it passes when built without coverage.
 filter=$out/rtl_only.vlt
 printf '`verilator_config\ncoverage_off -file "tb/*"\ncoverage_off -file "*/tb/*"\n' > "$filter"
 

@@ -1,0 +1,184 @@
+# Line coverage of the RTL
+
+The line coverage of the design files in `flow/rtl.f` was measured with
+Verilator 5.046 (`--coverage-line`) over every testbench, at commit 2435475.
+Over the 3,969 lines that carry a coverage point, 3,836 were executed, so
+the total is 96.6% against the release threshold of 90%. Three files are
+below 90% on their own: `sensor_port.sv`, `sensor_ctrl.sv` and `det_emit.sv`.
+
+## Running it
+
+You run the measurement with
+
+```
+TOP_SET=release bash scripts/coverage.sh --commit HEAD
+```
+
+Without `--commit` the script measures the work tree as it is. With it, the
+commit is exported into `build/coverage/tree` first, so that edits in
+progress by others do not enter the run. `TOP_SET=ci` (the default) runs
+only the short set of the top-level bench.
+
+The script rebuilds every bench into its own folder under `build/coverage/`
+with the build line of its own script and `--coverage-line` added, runs at
+most three jobs at once (`COVERAGE_JOBS`) and gives every run its own data
+file in `build/coverage/dat/`. The top-level cases go through `tb/top/run.py`
+itself, loaded as a module with its build folder moved to
+`build/coverage/top`. `scripts/coverage_report.py` then merges the data with
+`verilator_coverage`, prints the table below and ends with `N passed,
+N failed`. A run fails when it ends without its closing line or leaves no
+data file, and the total fails below `--threshold` (90 by default).
+
+Three details differ from the benches' own scripts:
+
+* Only files outside `tb/` are instrumented (a `coverage_off` control
+  file). With the bench models instrumented too, the top-level bench fails
+  sensor training (`FAIL training: trained and aligned (00000052)`) and then
+  every record check, while the same commit built without coverage trains.
+* The lane bench is a C++ program that never writes coverage, so a module
+  bound into `lane_tb_top` writes it from a `final` block.
+* The Icarus runs, the lint steps, the SDRAM model self-test and the three
+  planted-fault cases of the lane script are not run, because they either
+  cannot give Verilator coverage or run no design line that another case
+  does not.
+
+## Runs
+
+| Bench | Runs | Closing lines |
+| --- | --- | --- |
+| top level (release set) | 7 | baseline 25/1, sdram_stall 25/1, sensor_stop 25/3, sensor_fault 26/2, sensor_reset 23/5, overrun 24/2, domain_resets 31/2 |
+| lane | 16 cases | every case 0 failed |
+| clock crossings | 6 FIFO, 3 register port | 123/0 and 344/0 each |
+| control | SPI at 10 and 1 MHz | 261/0 each |
+| stream slice | 1 | 4/0 |
+| network, trace capture | 2 | 10/0 each |
+| SDRAM | relay depths 0 to 3 | 10/0 each |
+| sensor path, calibration | 2 | 24/0, 8/0 |
+| corner turn | all tests, seed 1 | 34/0 |
+
+Closing lines are given as passed/failed. The failures of the top-level
+cases are the known ones listed in the top-level testbench document (the
+conditioning matrix before the first frame, the recovery after a sensor
+event, the frame map after a sensor or sdram reset, the overrun records).
+They do not fail the coverage check, because the runs reached their end and
+wrote their data.
+
+## Result
+
+```
+rtl/sensor/sensor_ctrl.sv 83.5%: lines 177-178, 181-186, 188-193, 204, 210
+rtl/detector/det_emit.sv 82.4%: lines 68, 75-76
+rtl/top/sensor_port.sv 56.2%: lines 68-81, 86-91, 97-112
+PASS total line coverage 96.6% (3836 of 3969 lines), threshold 90%
+50 passed, 0 failed
+```
+
+| File | Lines | Hit | Coverage |
+| --- | ---: | ---: | ---: |
+| rtl/pkg/pc_pkg.sv | 0 | 0 | no points |
+| rtl/ctrl/ctrl_pkg.sv | 0 | 0 | no points |
+| rtl/common/sync_bit.sv | 4 | 4 | 100.0% |
+| rtl/common/reset_sync.sv | 3 | 3 | 100.0% |
+| rtl/common/pulse_sync.sv | 8 | 8 | 100.0% |
+| rtl/common/cdc_handshake.sv | 0 | 0 | no points |
+| rtl/common/async_fifo.sv | 48 | 48 | 100.0% |
+| rtl/common/stream_slice.sv | 13 | 13 | 100.0% |
+| rtl/common/cdc_regport.sv | 69 | 69 | 100.0% |
+| rtl/common/settings_xfer.sv | 28 | 28 | 100.0% |
+| rtl/ctrl/spi_slave.sv | 52 | 48 | 92.3% |
+| rtl/ctrl/regbus.sv | 57 | 55 | 96.5% |
+| rtl/ctrl/regfile.sv | 97 | 95 | 97.9% |
+| rtl/ctrl/reset_ctrl.sv | 42 | 42 | 100.0% |
+| rtl/ctrl/det_param_xfer.sv | 19 | 19 | 100.0% |
+| rtl/ctrl/ctrl_core.sv | 3 | 3 | 100.0% |
+| rtl/sensor/ebr_sdp.sv | 0 | 0 | no points |
+| rtl/sensor/ebr_table.sv | 13 | 13 | 100.0% |
+| rtl/sensor/dsp_mult18.sv | 0 | 0 | no points |
+| rtl/sensor/sensor_phy.sv | 4 | 4 | 100.0% |
+| rtl/sensor/sensor_rx.sv | 258 | 250 | 96.9% |
+| rtl/sensor/frame_cond.sv | 164 | 161 | 98.2% |
+| rtl/sensor/sensor_datapath.sv | 0 | 0 | no points |
+| rtl/sensor/clock_monitor.sv | 28 | 28 | 100.0% |
+| rtl/sensor/sensor_recovery.sv | 48 | 47 | 97.9% |
+| rtl/sensor/sensor_ctrl.sv | 79 | 66 | 83.5% |
+| rtl/calib/calib_accum.sv | 85 | 85 | 100.0% |
+| rtl/calib/calib.sv | 94 | 93 | 98.9% |
+| rtl/trace/trace_cells_bb.sv | 0 | 0 | no points |
+| rtl/trace/trace_list_ram.sv | 0 | 0 | no points |
+| rtl/trace/trace_capture.sv | 256 | 253 | 98.8% |
+| rtl/sdram/sdram_bit_reg.sv | 1 | 1 | 100.0% |
+| rtl/sdram/sdram_relay.sv | 1 | 1 | 100.0% |
+| rtl/sdram/sdram_pins.sv | 2 | 2 | 100.0% |
+| rtl/sdram/sdram_ctrl.sv | 281 | 281 | 100.0% |
+| rtl/cornerturn/ct_fifo.sv | 37 | 37 | 100.0% |
+| rtl/cornerturn/ct_device.sv | 516 | 490 | 95.0% |
+| rtl/cornerturn/ct_engine.sv | 335 | 323 | 96.4% |
+| rtl/detector/det_mult.sv | 4 | 4 | 100.0% |
+| rtl/detector/det_sdp_ram.sv | 8 | 8 | 100.0% |
+| rtl/detector/det_emit.sv | 17 | 14 | 82.4% |
+| rtl/detector/det_acs.sv | 165 | 164 | 99.4% |
+| rtl/detector/det_traceback.sv | 69 | 69 | 100.0% |
+| rtl/detector/det_record.sv | 80 | 76 | 95.0% |
+| rtl/detector/det_pulse.sv | 295 | 287 | 97.3% |
+| rtl/detector/det_lane.sv | 197 | 197 | 100.0% |
+| rtl/net/net_ram.sv | 4 | 4 | 100.0% |
+| rtl/net/rec_packetizer.sv | 204 | 202 | 99.0% |
+| rtl/net/udp_tx.sv | 88 | 86 | 97.7% |
+| rtl/net/mac_tx.sv | 52 | 51 | 98.1% |
+| rtl/net/rgmii_tx.sv | 0 | 0 | no points |
+| rtl/net/mdio_master.sv | 54 | 52 | 96.3% |
+| rtl/net/net_eth.sv | 0 | 0 | no points |
+| rtl/net/net_top.sv | 0 | 0 | no points |
+| rtl/top/lb_stub.sv | 3 | 3 | 100.0% |
+| rtl/top/sensor_port.sv | 80 | 45 | 56.2% |
+| rtl/top/clock_gen.sv | 0 | 0 | no points |
+| rtl/top/top.sv | 4 | 4 | 100.0% |
+| total | 3969 | 3836 | 96.6% |
+
+Verilator places line points in procedural code only. Continuous
+assignments and instances carry none, so files made only of them show no
+points and are left out of the total (`net_top.sv`, `net_eth.sv`,
+`rgmii_tx.sv`, `clock_gen.sv`, `sensor_datapath.sv` and others). A branch
+that a generate condition removes is not counted either. The report fails a
+file with `always` blocks and no point unless it is instantiated nowhere in
+the design. `cdc_handshake.sv` is that case: it is listed in `flow/rtl.f`,
+but no unit instantiates it and no bench builds it.
+
+## Lines not covered
+
+| File | Lines | What they are | What would cover them |
+| --- | --- | --- | --- |
+| `top/sensor_port.sv` | 68-81, 86-91, 97-112 | register writes and reads of the sensor pins, the sensor configuration SPI and the PHY receive monitor, and the SPI shifter | a top-level case that writes `R_PINS`, `R_SPI_DIV` and `R_SPI_DATA`, reads them back and waits for a byte to shift out |
+| `sensor/sensor_ctrl.sv` | 177-178, 181-186, 188-193, 204, 210 | the tap load command (bit 3), the counter clear (bit 5), the restore registers (`0x0006`, `0x0010` to `0x0016`) and their reads | a sensor bench step that loads taps at run time, clears the counters and writes and reads the restore registers |
+| `sensor/sensor_rx.sv` | 121-125, 356, 364, 403 | tap load after a run-time load command, two alignment retrain exits and the state default | the tap load above and a lane whose framing code ends late |
+| `detector/det_emit.sv` | 68, 75-76 | negative saturation of the shifted quadratic term and the clamp of a negative sum to 0 | a parameter set whose emission coefficients drive the sum below zero |
+| `detector/det_pulse.sv` | 193-194, 447, 449, 489-490, 492, 519 | phase default, offset clamps, ratio and observed value saturation | extreme amplitudes or offsets in the lane vectors |
+| `detector/det_record.sv` | 124-125, 158, 160 | phase default and the clamps of the 16-bit ratio | as above |
+| `detector/det_acs.sv` | 363 | metric saturation | a long run of very unlikely samples |
+| `cornerturn/ct_device.sv` | 529, 830-832, 862-874, 881-884, 895-897, 1052-1054 | the padding of a torn write-back, write-back header mismatches, a state default and one output skid case | a corner-turn test that tears a write-back and returns a wrong well or block number |
+| `cornerturn/ct_engine.sv` | 309-310, 339, 350, 619, 628, 769-771, 773-775 | frames cut short or overlong, a dropped status, a descriptor collision, register reads `0x0009` to `0x000C` and `0x0010` | pixel streams with short and long frames, and a register sweep |
+| `ctrl/spi_slave.sv` | 56, 58, 101-102 | read data outside the data phase and a write while the port is busy | an SPI access started while the previous one is pending |
+| `ctrl/regbus.sv` | 104-105 | a request while one is held | as above |
+| `ctrl/regfile.sv` | 88, 218 | `R_ETH_APPLY` read and write | one write and read of `R_ETH_APPLY` |
+| `net/` files | `rec_packetizer.sv` 153-154, `udp_tx.sv` 115, 214, `mac_tx.sv` 102, `mdio_master.sv` 54-55 | records lost upstream, state defaults and the `ADDR_PHY` read | a lane that reports a lost record and a read of the PHY register |
+| others | `frame_cond.sv` 306-308, `sensor_recovery.sv` 111, `calib.sv` 255, `trace_capture.sv` 555-557 | a frame skipped in conditioning, a state default, the enable read and a trace frame whose first word does not fit | targeted steps in the unit benches |
+
+Most state `default` arms cannot be reached, because every encoding of the
+state is named. They cost about 10 lines.
+
+## Check of the check
+
+The report was seen to fail on two bad inputs and pass again once they were
+removed:
+
+| Input | Closing line |
+| --- | --- |
+| `--threshold 101` | `FAIL total line coverage 96.6% ... threshold 101%`, `49 passed, 1 failed` |
+| `build/coverage/dat/slice.dat` moved away | `FAIL slice: ran to its closing line (4 passed, 0 failed), no coverage data`, `49 passed, 1 failed` |
+| data restored | `50 passed, 0 failed` |
+
+## Not checked
+
+Toggle and branch coverage were not measured. The netlist and four-state
+runs of the top-level bench are not included. The whole run took 11 minutes
+with three jobs.
