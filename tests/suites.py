@@ -8,6 +8,7 @@ SUITES = [
     dict(name="lane", cmd="tb/lane/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="model", cmd="python3 -m pytest -q tests/test_model.py tests/test_model_reference.py tests/test_toplevel_model.py", groups=["ci", "release"], timeout=300),
     dict(name="agreement", cmd="python3 -m model.agreement --out build/model_agreement.rst", groups=["ci", "release"], timeout=600),
+    dict(name="sensor_port", cmd="tb/sensor_port/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="slice", cmd="tb/slice/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="sdram", cmd="bash tb/sdram/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="net", cmd="bash tb/net/run.sh", groups=["ci", "release"], timeout=900),
