@@ -49,10 +49,71 @@ changes, not their dates, so you can point `build/` at a cache.
 
 ## Status
 
-The figures below name the run that made them.
+Each figure names the run or commit that made it. The CI set (`.ci/run` in a
+fresh clone with an empty HOME) passed at commit 20a92c5 with
+`3327 passed, 0 failed` in 9 minutes.
 
 ### Met
 
+| Target | Result | Source |
+|---|---|---|
+| Bit-exact pulse calls against the floating model, at least 99.5% per SNR level | 99.811% (low), 99.960% (mid), 100.000% (high), every miss listed | `doc/model_agreement.rst` |
+| Whole image end to end against the model | baseline and sensor-fault cases: every record bit-exact (4,804 and 4,872 records), worst latency 148.6 frame periods against 500 | `tb/top/run.py`, commit 20a92c5 |
+| Detector rate, 131.1 M well-steps/s over two lanes | 2,063 cycles per group of 2,048 well-steps, 86.9 M per lane at 87.5 MHz | lane bench, `doc/lane.rst` |
+| SDRAM efficiency, 70% in the busiest window | 83.9% measured on the corner-turn pattern, 82.7% derived | SDRAM bench, `doc/sdram.rst` |
+| Every port on its pin with its I/O standard | 151 ports, 159 balls, checked against the Trellis database | `scripts/check_pins.py` |
+| det clock, 87.5 MHz | 99.3 and 102.5 MHz | `runs/03-floorplan.md`, seeds 1 and 2 |
+| eth clock, 125 MHz | 136.9 and 134.3 MHz | same |
+| ctrl clock, 50 MHz | 106.2 and 111.7 MHz | same |
+| Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 18 pairs below the faster period | `scripts/crossing_report.py` on run 03 |
+| Ring protocol model-checked | message model 23 million states, scheduler model, four counterexamples reproduced | `make model` |
+| RTL line coverage of at least 90% | 96.6% (3,836 of 3,969 lines) | `runs/coverage.md`, commit 2435475 |
+| Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
+| Recovery within ten frames of a good clock | 5.16 test frames in the sensor bench, 2.4 frames derived at full size | `doc/sensor.rst` |
+
 ### Open
 
+| Target | Best figure | What limits it |
+|---|---|---|
+| sdram clock, 133.33 MHz | 100.2 MHz (run 03, seed 2) | the corner turn, 131.7 to 137.2 MHz alone against its 178 MHz target, and the SDRAM controllers' combinational ready into it |
+| sensor clock, 150 MHz on the committed seed | 139.9 MHz on seed 1, 158.9 MHz on seed 2 (run 03) | pixel FIFO flags into the conditioning overflow logic, fixed after run 03 and not yet routed |
+| Every clock met on the committed seed and one of three others, all four reported | not yet: run 03 routed two seeds | the two clocks above |
+| Bitstream packs | not yet | nextpnr writes no configuration while a clock fails |
+| Top-level release cases | see the known issues | |
+| Full-length runs at full size in Verilator | not run | |
+| Netlist smoke test and four-state run with the corner turn | not run to the end | the netlist bench did not finish building in 25 minutes |
+
 ## Known issues
+
+1. The sdram clock misses 133.33 MHz in the full image (best 100.2 MHz). The
+   corner turn reaches 131.7 to 137.2 MHz out of context against 178 MHz.
+2. The sensor clock met 150 MHz on one of two seeds of run 03.
+3. No seed has met every clock yet, so no bitstream has been packed.
+4. Top-level release cases that fail: `sensor_stop` (trace datagrams after the
+   stop do not match the selection), `sensor_reset` (the frame map after a
+   sensor reset in mid-frame does not match the status counts), `overrun`
+   (block 0 reports an overrun with no group skipped, and one well gets a
+   record that the model does not call), `domain_resets` (the replay cannot
+   follow frame numbers after an sdram reset).
+5. After a det-domain reset alone, the corner turn waits for write-backs of the
+   groups the lanes lost, so later write-backs are dropped and `bank_busy`
+   stays high until a run start or an sdram reset.
+6. The top-level bench reaches a reset domain over SPI 310 or more unit cycles
+   after its release at the earliest. An access in the first cycle after a
+   reset is tested only in the unit benches.
+7. The top-level bench runs every clock at its nominal frequency; the PLL model
+   has no drift.
+8. With coverage enabled in the bench models as well, sensor training fails in
+   the top-level bench. Coverage is therefore measured on the design files
+   only.
+9. nextpnr-ecp5 prints hold violations when it finds them and printed none, but
+   it does not report the worst hold slack.
+10. External interface budgets rest on assumed figures, marked in
+    `doc/io_timing.rst`. nextpnr does not time paths to pins.
+11. The DELAYF taps are set by register, not learned by the receiver.
+12. Resource use against the requirements' estimates: each lane 13.7k LUT4 and
+    17 block RAMs (estimate 11.5k and 10), the corner turn about 5.6k LUT4
+    (estimate 2.5k). The estimates are not targets and the design is not cut
+    to meet them.
+13. The longer duration chains of the slower chemistry are provided for in the
+    package and the survivor word but have not been built or closed.
