@@ -50,7 +50,7 @@ changes, not their dates, so you can point `build/` at a cache.
 ## Status
 
 Each figure names the run or commit that made it. The CI set (`.ci/run` in a
-fresh clone with an empty HOME) passed at commit 20a92c5 with
+fresh clone with an empty HOME) passed at commit b595d38 with
 `3327 passed, 0 failed` in 9 minutes.
 
 ### Met
