@@ -242,9 +242,19 @@ module top
   logic [33:0] eth_trace_word, trace_out_word;
   logic        trace_wr_open, trace_rd_open;
 
+  // registered ready for trace capture, as for the pixel stream
+  logic        trace_in_valid, trace_in_ready;
+  logic [33:0] trace_in_word;
+
+  stream_slice #(.WIDTH(34)) trace_entry (
+    .clk(sclk), .rst_n(sensor_rst_sync_n),
+    .in_valid(trace_valid), .in_ready(trace_ready), .in_data({trace_first, trace_last, trace_data}),
+    .out_valid(trace_in_valid), .out_ready(trace_in_ready), .out_data(trace_in_word)
+  );
+
   async_fifo #(.WIDTH(34), .DEPTH(1024)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
-    .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
+    .wr_valid(trace_in_valid), .wr_ready(trace_in_ready), .wr_data(trace_in_word),
     .wr_open(trace_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
     .rd_valid(trace_out_valid), .rd_ready(trace_out_ready), .rd_data(trace_out_word),
@@ -389,8 +399,12 @@ module top
     );
 
     // A bank stays in use while the corner turn holds a block tagged with it,
-    // because the lane copies its bank again at the start of every group.
-    assign bank_in_use[lane] = {(busy && bank) || bank_busy_det[1], (busy && !bank) || bank_busy_det[0]};
+    // because the lane copies its bank again at the start of every group. The
+    // flags are registered to keep the lane's logic out of the bank's write
+    // enable. A lane only takes a bank whose bank_busy bit is already high,
+    // so the cycle of delay cannot let a write in.
+    always_ff @(posedge clk_det)
+      bank_in_use[lane] <= {(busy && bank) || bank_busy_det[1], (busy && !bank) || bank_busy_det[0]};
 
     async_fifo #(.WIDTH(33), .DEPTH(256)) context_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
