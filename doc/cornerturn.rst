@@ -59,7 +59,8 @@ tile columns and ``TILE_ROWS`` rounded up to a whole number of rows per bank.
 Write path
 ----------
 
-The intake takes the pixel stream and numbers frames. A ``PIX_FRAME_START``
+The intake takes the pixel stream through a two-word ring, so ``pix_ready``
+comes from a register, and numbers frames. A ``PIX_FRAME_START``
 gives the frame the next frame number and opens it. Sample words go to the
 device of their tile column (word ``i`` of the frame goes to device
 ``(i / 16) mod 2``). A ``PIX_FRAME_END`` after exactly ``COLS * ROWS / 2``
@@ -128,7 +129,10 @@ pass and for a block with fewer than 128 valid frames.
 
 A block is freed when both lanes have passed it and written back every group
 they were sent. Freeing drops the claim on its first three tiles. The fourth
-tile stays held by block ``k + 1`` once that is released.
+tile stays held by block ``k + 1`` once that is released. A block whose
+groups were all sent is still abandoned when a write-back is late at the
+writer's frame. Its status then shows the overrun bit with no skipped group,
+and no sample of it was lost.
 
 =======================  ====================================================
 Pass                     Rule
@@ -160,19 +164,22 @@ on a slot                  missing marker of frame ``F`` every live block
                            is visible one cycle after the marker is popped,
                            and the first write of the frame is accepted two
                            cycles after the pop at the earliest.
-abandon and a group read   A read accepted while the block is abandoned
-                           taints the group. A tainted group, or a group
-                           whose block is abandoned when its reads have
-                           landed, is dropped from the lane buffer.
+abandon and a group read   A read whose block is abandoned in the cycle
+                           after its accept taints the group. A tainted
+                           group, or a group whose block is abandoned when
+                           its reads have landed, is dropped from the lane
+                           buffer.
 abandon and a lane         The lane leaves the block at the next group
                            boundary. Every group from the current one on is
                            skipped and marked, and the status counts them.
 release and free           A block holds its tiles from release until both
                            lanes have written back every group they were
                            sent, or until it is abandoned.
-context read and           Group ``g`` of a block is not started while the
-write-back                 previous block's write-back of ``g`` is still
-                           outstanding or in the write queue.
+context read and           Group ``g`` of a block is not started while any
+write-back                 earlier write-back of ``g`` is owed, that is while
+                           ``g`` is in the list of groups sent and not yet
+                           written back or in the write-back queue. The
+                           owed groups can belong to two blocks.
 write-back and context     The bit of a group is cleared when the first burst
 bit                        of its write-back is accepted and set when the
                            last word has been taken. A torn write-back
@@ -184,14 +191,42 @@ reads on one port          then context write-backs, then reads. A presented
                            A command is loaded only into an empty command
                            register, and a read is taken from a slot that
                            the scheduler filled a cycle earlier.
+det reset and sent groups  Every group sent to a lane and not written back
+                           when ``lanes_reset`` rises is lost. It is marked,
+                           its bank count is released, and its block is
+                           abandoned when the writer reaches it.
 =========================  ==================================================
 
 The skipped-group mark of a lane is kept as the first group it did not visit
 in its last processed block. Groups are always visited in order and an
 abandon skips every group from its point on, so the marked groups are always
-a suffix of the block.
+a suffix of the block. Groups lost in a det reset need not be a suffix, so
+each device also keeps a lost bit per group. The restart flag of a header is
+set when the group is at or past the skipped-group mark or its lost bit is
+set, and the lost bit is cleared when the group is started again.
 
-The context-valid bits are held in one EBR per device. They are cleared by a
+The engine learns of a det reset from ``lanes_reset``, a level that you
+synchronize into the sdram domain from the det reset. While it is high, each
+device does the following:
+
+* It holds its lane output and rewinds it to a group boundary. A group that
+  the lane had started is dropped from the buffer, because the lane keeps
+  none of it.
+* It accepts and drops every write-back word, and a write-back it had
+  matched and started is completed with zeros as a torn one.
+* A cycle after the rewind it drops from its sent list every entry except a
+  committed group that the lane has not started. That group is delivered
+  after the reset and written back as usual. The lost bit of each dropped
+  group is set and its bank count is released, one entry per cycle.
+
+A block with a lost group is never freed, so it is abandoned when the writer
+reaches it, as on an overrun, and its status shows the overrun bit. Register
+0x000D counts the lost groups. The input FIFO of the lane must stay closed
+until ``lanes_reset`` has risen, so that no word of a partial group reaches
+the lane after its reset.
+
+The context-valid bits are held in one EBR per device, and the lost bits in
+another. They are cleared by a
 sweep of 6,144 cycles after the sdram reset and after a run start. During the
 sweep the intake drops every pixel word and the write-back ports are not
 ready. Each write-back port takes words through a two-word skid, so
@@ -221,8 +256,9 @@ high while ``rst`` is asserted. A run start clears the counts along with the
 sent lists, so you must issue it only when the lanes hold no group, as is the
 case once the status of the last block has arrived.
 
-A lane that loses its groups in a det reset never writes them back, and the
-bank of those groups then stays busy until the next run start or sdram reset.
+A group lost in a det reset is taken off its bank count when the engine
+drops it from the sent list. Its bank then stays busy only until its block
+is abandoned.
 
 Resets and run start
 --------------------
@@ -278,13 +314,14 @@ state register and its one-cycle-late copy, the barrier, the command
 register with its hold rule, the priority of pixel writes over write-backs
 over reads, a context write-back of two bursts and the context-valid bit.
 It also holds the read slot and the scheduler's own copy of the block state,
-two cycles late, which decides whether a group is kept. The read taint at
-accept uses the one-cycle-late copy.
+two cycles late, which decides whether a group is kept. The read taint
+uses the block state of the accept cycle, because the engine reads its
+abandon flag in the cycle after the accept (``VIEW_LATE`` false).
 Each clock edge chooses the frame start, pixel data, controller ready and a
 write-back burst freely, and a reset may fall between any two edges. It checks
 that no read of an overwritten slot is counted good, that no slot of a live
 block is overwritten, and that a context-valid bit is set only after a whole
-write-back. It explores 282 states.
+write-back. It explores 285 states.
 
 The models leave out the frame contents and word counts, the watchdog's
 timing (a missing frame is any frame while the sensor is stopped), more than
@@ -310,10 +347,10 @@ Three blocks were live      A missing frame abandons blocks as a frame        ``
 during a sensor stop.       start does (``MISS_ADVANCES_RING``).
 A write in the cycle of     The first write of a frame follows the barrier    ``collision-*``
 the barrier pop, with a     by at least one cycle, so the abandon may be
-one-cycle-late view of      seen one cycle late (``WRITE_WITH_POP``).
-the abandon, let a read of
-the new frame count as
-good.
+one-cycle-late view of      seen one cycle late (``WRITE_WITH_POP``). With
+the abandon, let a read of  the taint's present view the model finds no
+the new frame count as      error without the rule, so ``make -C formal
+good.                       counterexamples`` sets ``VIEW_LATE`` as well.
 ==========================  ===============================================  ======================
 
 The third finding was made after the engine was first simulated. The bench's
@@ -350,6 +387,17 @@ collision-384       the frame start that abandons its block
 late-write-back     lane 1 holds its write-backs over a release          pass
 stranded            context-only pass abandoned, sensor back after an    pass
                     empty block
+write-back-span     lane 0 writes back one group between frames 100 and  pass
+                    420, so the groups it owes span blocks 0 and 1 when
+                    block 2 starts
+flushed             frames 120 and 200 end after 40 words with no end    pass
+                    or abort word, the first followed by a frame start
+                    on time and the second by a gap of four periods.
+                    Requires two cut frames and both blocks flagged.
+lane-reset          both lanes reset for 60 cycles while they owe        pass
+                    write-backs of block 1 and hold part of a group.
+                    Requires no unmatched write-back, lost groups on
+                    both lanes and bank 1 idle at the end
 reset               sdram reset in mid-frame, pixel beat waiting as it   pass
                     ends
 run-start           a second run after ``run_start``                     pass
@@ -375,7 +423,7 @@ bank again. Each test there also requires that neither model reports a
 timing violation. ``SDRAM=real TEST=name`` runs one test in that build. The
 port hold of the overrun test has no effect with the controller.
 
-The run ends with ``38 passed, 0 failed``. Each check was seen to fail on a
+The run ends with ``41 passed, 0 failed``. Each check was seen to fail on a
 planted fault: with the context gate removed ``late-write-back`` fails (a
 group is sent before its write-back), with the empty-skip condition relaxed
 ``stranded`` fails (block 3 is skipped on lane 0). With the taint on late
@@ -386,6 +434,17 @@ collision offsets fail with samples of frame 256 in place of frame 0. With the d
 bank test fails (bank 0 idle two cycles after the switch), and with the
 per-bank group counts left out the overrun test fails (bank 1 idle while
 lane 0 holds a group of its abandoned block).
+
+The three newer tests were seen to fail as follows. With the earlier context
+gate, which compared the group only with the oldest owed entry and the
+previous block's last group, ``write-back-span`` fails (lane 0 gets group 0
+of block 2 before its write-back of block 1). Without ``lanes_reset``
+handling, ``lane-reset`` fails at once on the rest of a group after the
+reset. With the lost bit left out of the restart flag it fails on the
+restart of groups 0 and 1 of block 2 on both lanes, and with the bank release
+of a lost group left out it fails with bank 1 busy at the end. With a frame
+start in an open frame taken as a new frame instead of a cut, ``flushed``
+fails on the mask and samples of block 0.
 
 With ``T_RCD`` of the controller set to 2 against the model's 3, the steady
 test fails with 294 and 301 violations. The bench reads only register
@@ -427,6 +486,7 @@ Port                        Dir    Width  Function
 ``bank_busy``               out    2      parameter banks in use, see above
 ``run_enable``              in     1      accept frames, run the watchdog
 ``run_start``               in     1      one-cycle pulse, see above
+``lanes_reset``             in     1      det domain in reset, on ``clk``
 ``status_valid``, ``_ready`` out/in 1     block status handshake
 ``status_data``             out    32     status word
 ``status_first``            out    1      word 0 (block number)
@@ -483,5 +543,6 @@ Address  Contents
 0x000A   write-backs that matched no sent group, lane 1 in bits 31:16
 0x000B   torn write-backs, lane 1 in bits 31:16
 0x000C   descriptor collisions in bits 15:0, status drops in bits 31:16
+0x000D   groups lost in a det reset, lane 1 in bits 31:16
 0x0010   valid history, 8 words, the most recent frame in bit 31 of 0x0017
 =======  =================================================================

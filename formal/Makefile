@@ -26,19 +26,24 @@ $(OUT)/%.pass: %.m Makefile
 	@touch $@
 
 # Each switch below turns off one rule that the models found necessary.
-# The run must end in the named error.
+# The run must end in the named error. The write in the barrier cycle is a
+# hazard only with the older, later view of the abandon, so that variant
+# sets both switches.
 VARIANTS := ring:GATE_CONTEXT:context-valid \
             ring:CLEAN_EMPTY_SKIP:strands \
             ring:MISS_ADVANCES_RING:at_most_two \
-            port:WRITE_WITH_POP:overwritten
+            port:WRITE_WITH_POP+VIEW_LATE:overwritten
 counterexamples:
 	@mkdir -p $(OUT)
 	@for v in $(VARIANTS); do \
 	  model=$${v%%:*}; rest=$${v#*:}; switch=$${rest%%:*}; expect=$${rest#*:}; \
 	  echo "variant $$model $$switch: expecting '$$expect'"; \
-	  if [ $$switch = WRITE_WITH_POP ]; then value=true; else value=false; fi; \
 	  expect=$$(echo $$expect | tr _ ' '); \
-	  sed "s/^  $$switch: [a-z]*;/  $$switch: $$value;/" $$model.m > $(OUT)/$$model-$$switch.m; \
+	  cp $$model.m $(OUT)/$$model-$$switch.m; \
+	  for one in $$(echo $$switch | tr + ' '); do \
+	    case $$one in WRITE_WITH_POP|VIEW_LATE) value=true;; *) value=false;; esac; \
+	    sed -i "s/^  $$one: [a-z]*;/  $$one: $$value;/" $(OUT)/$$model-$$switch.m; \
+	  done; \
 	  $(RUMUR) --threads $(THREADS) --output $(OUT)/$$model-$$switch.c $(OUT)/$$model-$$switch.m >/dev/null || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(OUT)/$$model-$$switch $(OUT)/$$model-$$switch.c -lpthread || exit 1; \
 	  timeout $(LIMIT) $(OUT)/$$model-$$switch > $(OUT)/$$model-$$switch.log 2>&1; \

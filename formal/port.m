@@ -6,7 +6,9 @@ const
   GROUPS: 2;
   SPAN: 2;
   WB_BURSTS: 2;
-  VIEW_LATE: true;
+  -- The taint reads the block flag in the cycle after the accept, which
+  -- holds the block state of the accept cycle itself.
+  VIEW_LATE: false;
   WRITE_WITH_POP: false;
 
 type

@@ -44,6 +44,7 @@ module ct_device
 
   // run control
   input  logic        hold,
+  input  logic        lane_reset,
   output logic        idle,
   output logic        sweeping,
 
@@ -73,7 +74,8 @@ module ct_device
   // counters
   output logic [15:0] overrun_discards,
   output logic [15:0] wb_mismatches,
-  output logic [15:0] wb_torn
+  output logic [15:0] wb_torn,
+  output logic [15:0] groups_lost
 );
 
   localparam int GW        = $clog2(GROUPS + 1);
@@ -157,6 +159,7 @@ module ct_device
   logic [1:0]  cmd_source;
   logic [10:0] cmd_buffer;
   logic        accept;
+  logic        accepted;
   logic        load;
   logic [3:0]  data_left;
   logic [1:0]  data_source;
@@ -172,10 +175,21 @@ module ct_device
 
   // Load a command only into an empty register, so that cmd_ready never
   // reaches the arbiter. Reads are issued at most every second cycle.
+  // cmd_ready drives only the command register and the data count. The rest
+  // of the bookkeeping of an accept is done a cycle later from accepted, while
+  // cmd_source and cmd_buffer still hold the accepted command.
+  logic wb_done;
+
   assign accept    = cmd_loaded && cmd_ready;
   assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write);
-  assign load      = init_done && !cmd_loaded && data_left == 0;
+  assign load      = init_done && !cmd_loaded && data_left == 0 && !wb_done;
   assign cmd_valid = cmd_loaded;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      accepted <= 1'b0;
+    else
+      accepted <= accept;
 
   // ---------------------------------------------------------------------
   // Context write-back input
@@ -185,10 +199,24 @@ module ct_device
   logic        wb_fifo_push;
   logic [31:0] wb_fifo_data;
   logic        wb_fifo_pop;
+  logic        wb_stage_push;
+  logic [31:0] wb_stage_data;
+
+  // Register the intake's words on their way in. The room flag of the FIFO
+  // keeps two words in reserve, which covers the word in this stage.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_stage_push <= 1'b0;
+      wb_stage_data <= '0;
+    end else begin
+      wb_stage_push <= wb_fifo_push && !clear;
+      wb_stage_data <= wb_fifo_data;
+    end
+  end
 
   ct_fifo #(.WIDTH(32), .DEPTH(16)) wb_fifo (
     .clk, .rst, .clear,
-    .push(wb_fifo_push), .push_data(wb_fifo_data),
+    .push(wb_stage_push), .push_data(wb_stage_data),
     /* verilator lint_off PINCONNECTEMPTY */
     .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(),
     .level(), .room(wb_fifo_room)
@@ -201,6 +229,9 @@ module ct_device
   logic [3:0]    wb_group_good;
   logic [7:0]    wb_group_block [4];
   logic [3:0]    wb_group_bank;
+  logic [3:0]    wb_group_live;
+  logic [1:0]    wb_head;
+  logic [1:0]    wb_tail;
   logic [2:0]    wb_queue_count;
   logic [2:0]    wb_burst;
 
@@ -209,9 +240,16 @@ module ct_device
   logic [GW-1:0] sent_group [8];
   logic [12:0]   sent_row [8];
   logic [7:0]    sent_bank;
+  logic [7:0]    sent_live;
   logic [3:0]    sent_count;
   logic [2:0]    sent_read;
   logic [2:0]    sent_write;
+
+  // sent entries still to be dropped after a det reset
+  logic          reset_seen;
+  logic          walk_armed;
+  logic [3:0]    lost_left;
+  logic          walk_step;
 
   // ---------------------------------------------------------------------
   // Context-valid bits, one per group
@@ -228,6 +266,20 @@ module ct_device
     if (ctx_write)
       ctx_bits[ctx_write_addr] <= ctx_write_value;
     ctx_read_value <= ctx_bits[ctx_read_addr];
+  end
+
+  // Lost marks, one per group. A group that the lane lost in a det reset
+  // is sent next with the restart flag, as a group skipped on overrun is.
+  logic          lost_bits [GROUPS];
+  logic          lost_write;
+  logic [GW-1:0] lost_write_addr;
+  logic          lost_write_value;
+  logic          lost_read_value;
+
+  always_ff @(posedge clk) begin
+    if (lost_write)
+      lost_bits[lost_write_addr] <= lost_write_value;
+    lost_read_value <= lost_bits[ctx_read_addr];
   end
 
   // ---------------------------------------------------------------------
@@ -265,16 +317,14 @@ module ct_device
   logic          entry;
   logic [1:0]    pass;
   logic [GW-1:0] group;
+  logic [GW-1:0] groups_left;
+  logic          group_last;
   logic [GW-1:0] skip_from;
   logic [7:0]    item;
   logic [2:0]    zero_word;
   logic          tainted;
   logic          context_ok;
   logic          restart;
-  logic [GW-1:0] old_last;
-  logic [7:0]    last_sent_block;
-  logic [GW-1:0] last_sent_group;
-  logic          any_sent;
   logic [12:0]   group_row;
   logic [2:0]    header_index;
   logic [31:0]   header_word;
@@ -310,34 +360,49 @@ module ct_device
   assign read_fill   = (state == S_ISSUE) && item_read && !item_end && !read_slot_valid
                      && land_room;
   assign zero_active = (state == S_ISSUE) && !item_read && !item_end;
-  assign rd_write    = rd_valid;
 
-  // Wait for the older block's write-back of this group
-  logic [GW-1:0] old_last_now;
-  logic [GW-1:0] old_last_seen;
-  logic          wb_pending_here;
+  // A group has drained when its last read is accepted and has landed
+  logic drained;
 
-  assign old_last_now = (any_sent && last_sent_block != block[7:0]) ? last_sent_group : old_last;
+  assign drained = land_count == 0 && !cmd_loaded && !accepted;
 
-  always_comb begin
-    wb_pending_here = 1'b0;
-    for (int i = 0; i < 4; i++)
-      if (3'(i) < wb_queue_count && wb_group_queue[i] == group)
-        wb_pending_here = 1'b1;
+  // Register the read return before it reaches the buffer and the scheduler
+  logic [31:0] rd_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      rd_write <= 1'b0;
+    else
+      rd_write <= rd_valid;
+
+  always_ff @(posedge clk)
+    rd_word <= rd_data;
+
+  // Wait until no earlier write-back of this group is outstanding. Compare
+  // the group with every sent entry and every queued write-back, one cycle
+  // ahead of the gate.
+  logic [7:0] sent_hit;
+  logic [3:0] queued_hit;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sent_hit   <= '0;
+      queued_hit <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++)
+        sent_hit[i] <= sent_live[i] && sent_group[i] == group;
+      for (int i = 0; i < 4; i++)
+        queued_hit[i] <= wb_group_live[i] && wb_group_queue[i] == group;
+    end
   end
 
-  assign gate_open = !wb_pending_here
-                  && ((sent_count == 0)
-                      || (sent_block[sent_read] == block[7:0])
-                      || (group < sent_group[sent_read])
-                      || (group > old_last_seen));
+  assign gate_open = sent_hit == '0 && queued_hit == '0;
   assign space_ok  = (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_WORDS);
 
   // Register the start and release conditions. They only open while the
   // scheduler waits, so a value one cycle old is safe once the state has
-  // settled. The start also reads the previous block's last group through a
-  // register, so a group starts in its third cycle of waiting at the
-  // earliest. The scheduler also sees the abandon a cycle late. The taint
+  // settled. The gate compares a registered group, so a group starts in its
+  // third cycle of waiting at the earliest. The scheduler also sees the abandon a cycle late. The taint
   // check at read accept still uses the direct flag, so a group committed
   // in that cycle has had every read accepted before the new frame's write.
   logic start_ok;
@@ -353,10 +418,8 @@ module ct_device
       released      <= 1'b0;
       wait_settled  <= 1'b0;
       group_waited  <= 1'b0;
-      old_last_seen <= '0;
       abandoned     <= 1'b0;
     end else begin
-      old_last_seen <= old_last_now;
       group_waited  <= state == S_GROUP && !clear;
       abandoned     <= desc_abandoned[entry];
       start_ok      <= gate_open && space_ok && sent_count < 8;
@@ -373,6 +436,8 @@ module ct_device
       entry           <= 1'b0;
       pass            <= PASS_DATA;
       group           <= '0;
+      groups_left     <= GW'(GROUPS);
+      group_last      <= GROUPS == 1;
       skip_from       <= GW'(GROUPS);
       item            <= '0;
       item_end        <= 1'b0;
@@ -390,10 +455,6 @@ module ct_device
       read_slot_valid <= 1'b0;
       read_slot_addr  <= '0;
       read_slot_buffer <= '0;
-      old_last        <= '0;
-      last_sent_block <= '0;
-      last_sent_group <= '0;
-      any_sent        <= 1'b0;
       reserve_ptr     <= '0;
       commit_ptr      <= '0;
       overrun_discards <= '0;
@@ -402,6 +463,8 @@ module ct_device
       block           <= '0;
       entry           <= 1'b0;
       group           <= '0;
+      groups_left     <= GW'(GROUPS);
+      group_last      <= GROUPS == 1;
       skip_from       <= GW'(GROUPS);
       item            <= '0;
       item_end        <= 1'b0;
@@ -409,7 +472,6 @@ module ct_device
       zero_word       <= '0;
       tainted         <= 1'b0;
       read_slot_valid <= 1'b0;
-      any_sent        <= 1'b0;
       reserve_ptr     <= '0;
       commit_ptr      <= '0;
     end else begin
@@ -424,7 +486,9 @@ module ct_device
         end
 
         S_ENTER: begin
-          group <= '0;
+          group       <= '0;
+          groups_left <= GW'(GROUPS);
+          group_last  <= GROUPS == 1;
           if (!desc_empty[entry]) begin
             pass  <= PASS_DATA;
             state <= S_GROUP;
@@ -456,6 +520,7 @@ module ct_device
 
         S_CONTEXT_BIT: begin
           context_ok <= ctx_read_value;
+          restart    <= restart || lost_read_value;
           frame_mask <= (pass == PASS_DATA) ? desc_mask[entry] : '0;
           frame_bits <= (pass == PASS_DATA) ? desc_mask[entry][31:0] : '0;
           item_slot  <= first_slot;
@@ -514,7 +579,7 @@ module ct_device
         end
 
         S_DRAIN: begin
-          if (land_count == 0 && !cmd_loaded) begin
+          if (drained) begin
             if (tainted || abandoned) begin
               reserve_ptr      <= commit_ptr;
               overrun_discards <= overrun_discards + 1'b1;
@@ -523,17 +588,14 @@ module ct_device
               state            <= S_WAIT;
             end else begin
               commit_ptr      <= reserve_ptr;
-              any_sent        <= 1'b1;
-              last_sent_block <= block[7:0];
-              last_sent_group <= group;
-              if (any_sent && last_sent_block != block[7:0])
-                old_last <= last_sent_group;
-              if (group == GW'(GROUPS - 1)) begin
+              if (group_last) begin
                 skip_from <= GW'(GROUPS);
                 block     <= block + 1'b1;
                 state     <= S_WAIT;
               end else begin
-                group <= group + 1'b1;
+                group       <= group + 1'b1;
+                groups_left <= groups_left - 1'b1;
+                group_last  <= groups_left == GW'(2);
                 state <= S_GROUP;
               end
             end
@@ -543,15 +605,16 @@ module ct_device
         default: state <= S_WAIT;
       endcase
 
-      // A read accepted after the abandon may see the new frame
-      if (accept && cmd_source == SRC_READ && desc_abandoned[entry])
+      // A read accepted after the abandon may see the new frame. The flag is
+      // read in the cycle after the accept, which can only taint more reads.
+      if (accepted && cmd_source == SRC_READ && desc_abandoned[entry])
         tainted <= 1'b1;
     end
   end
 
-  assign idle = (state == S_WAIT || state == S_GROUP) && land_count == 0
+  assign idle = (state == S_WAIT || state == S_GROUP) && drained
               && read_ptr == commit_ptr && out_count == 0 && !out_inflight && out_index == 0
-              && !cmd_loaded && data_left == 0
+              && data_left == 0 && !wb_done && lost_left == 0 && !walk_armed
               && wb_index == 0 && !wb_padding && wb_queue_count == 0;
 
   // Report progress a cycle late, to keep the ring manager's updates off
@@ -562,8 +625,7 @@ module ct_device
   logic [1:0]  kind_now;
 
   always_comb begin
-    sent_now    = (state == S_DRAIN) && land_count == 0 && !cmd_loaded
-                && !(tainted || abandoned);
+    sent_now    = (state == S_DRAIN) && drained && !(tainted || abandoned);
     passed_now  = 1'b0;
     skipped_now = '0;
     kind_now    = pass;
@@ -573,12 +635,12 @@ module ct_device
       kind_now   = PASS_SKIP;
     end else if (state == S_GROUP && abandoned) begin
       passed_now  = 1'b1;
-      skipped_now = 14'(GW'(GROUPS) - group);
-    end else if (state == S_DRAIN && land_count == 0 && !cmd_loaded) begin
+      skipped_now = 14'(groups_left);
+    end else if (state == S_DRAIN && drained) begin
       if (tainted || abandoned) begin
         passed_now  = 1'b1;
-        skipped_now = 14'(GW'(GROUPS) - group);
-      end else if (group == GW'(GROUPS - 1)) begin
+        skipped_now = 14'(groups_left);
+      end else if (group_last) begin
         passed_now = 1'b1;
       end
     end
@@ -633,7 +695,7 @@ module ct_device
     if (rd_write) begin
       buffer_write      = 1'b1;
       buffer_write_addr = land_addr[land_read] + 11'(land_word);
-      buffer_write_data = rd_data;
+      buffer_write_data = rd_word;
     end else if (state == S_HEADER) begin
       buffer_write      = 1'b1;
       buffer_write_addr = reserve_ptr[10:0] + 11'(header_index);
@@ -651,7 +713,7 @@ module ct_device
       land_room  <= 1'b1;
       land_word  <= '0;
     end else begin
-      if (accept && cmd_source == SRC_READ) begin
+      if (accepted && cmd_source == SRC_READ) begin
         land_addr[land_write] <= cmd_buffer;
         land_write            <= land_write + 1'b1;
       end
@@ -660,7 +722,7 @@ module ct_device
         if (land_word == 3'd7)
           land_read <= land_read + 1'b1;
       end
-      land_count <= land_count + 6'(accept && cmd_source == SRC_READ)
+      land_count <= land_count + 6'(accepted && cmd_source == SRC_READ)
                                - 6'(rd_write && land_word == 3'd7);
       land_room  <= land_count < 6'd23;
     end
@@ -704,9 +766,9 @@ module ct_device
       queue_bursts <= queue_bursts
                     + 7'(stage_push && stage_data[33:32] == 2'd0 && queue_words == 3'd7)
                     - 7'(load && pixel_wants);
-      if (wb_fifo_push)
+      if (wb_stage_push)
         wb_words <= wb_words + 1'b1;
-      wb_bursts <= wb_bursts + 2'(wb_fifo_push && wb_words == 3'd7)
+      wb_bursts <= wb_bursts + 2'(wb_stage_push && wb_words == 3'd7)
                  - 2'(load && !pixel_wants && wb_wants);
     end
   end
@@ -733,15 +795,18 @@ module ct_device
           cmd_loaded  <= 1'b1;
           cmd_write   <= 1'b1;
           cmd_source  <= SRC_PIXEL;
+          data_source <= SRC_PIXEL;
           cmd_addr    <= {write_burst[2:1], write_row, write_slot, write_burst[0], 3'b000};
           write_burst <= write_burst + 1'b1;
           if (write_burst[2:0] == 3'd7)
             write_row <= write_row + 1'b1;
         end else if (wb_wants) begin
-          cmd_loaded <= 1'b1;
-          cmd_write  <= 1'b1;
-          cmd_source <= SRC_WB;
-          cmd_addr   <= context_address(5'(wb_group_queue[0]), wb_group_row[0], wb_burst);
+          cmd_loaded      <= 1'b1;
+          cmd_write       <= 1'b1;
+          cmd_source      <= SRC_WB;
+          data_source     <= SRC_WB;
+          data_last_burst <= wb_burst == 3'd7;
+          cmd_addr   <= context_address(5'(wb_group_queue[wb_head]), wb_group_row[wb_head], wb_burst);
         end else if (read_slot_valid) begin
           cmd_loaded <= 1'b1;
           cmd_write  <= 1'b0;
@@ -759,9 +824,7 @@ module ct_device
       end
 
       if (accept && cmd_write) begin
-        data_left       <= 4'd8;
-        data_source     <= cmd_source;
-        data_last_burst <= cmd_source == SRC_WB && wb_burst == 3'd7;
+        data_left <= 4'd8;
       end else if (data_left != 0 && wr_ready) begin
         data_left <= data_left - 1'b1;
       end
@@ -798,45 +861,67 @@ module ct_device
   end
 
   // Take the write-back port through a two-word skid, so its ready is a
-  // register and the intake works from registered words
+  // register and the intake works from registered words. Each word is
+  // compared with the expected well and block on its way in. The skid is a
+  // ring, so that the intake's take never reaches the skid's write enables.
   logic [1:0]  skid_count;
+  logic        skid_write;
+  logic        skid_read;
   logic [31:0] skid_data [2];
   logic [1:0]  skid_first;
+  logic [1:0]  skid_well_ok;
+  logic [1:0]  skid_block_ok;
   logic        in_valid;
   logic        in_take;
   logic [31:0] in_data;
   logic        in_first;
+  logic        in_well_ok;
+  logic        in_block_ok;
 
-  assign wb_ready = skid_count != 2'd2 && !sweeping;
-  assign in_valid = skid_count != 0;
-  assign in_data  = skid_data[0];
-  assign in_first = skid_first[0];
+  assign wb_ready    = skid_count != 2'd2 && !sweeping;
+  assign in_valid    = skid_count != 0;
+  assign in_data     = skid_data[skid_read];
+  assign in_first    = skid_first[skid_read];
+  assign in_well_ok  = skid_well_ok[skid_read];
+  assign in_block_ok = skid_block_ok[skid_read];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       skid_count <= '0;
-      skid_first <= '0;
-    end else if (clear) begin
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+    end else if (clear || lane_reset) begin
       skid_count <= '0;
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
     end else begin
-      if (in_take) begin
-        skid_data[0]  <= skid_data[1];
-        skid_first[0] <= skid_first[1];
-      end
-      if (wb_valid && wb_ready) begin
-        skid_data[1'(skid_count - 2'(in_take))]  <= wb_data;
-        skid_first[1'(skid_count - 2'(in_take))] <= wb_first;
-      end
+      if (wb_valid && wb_ready)
+        skid_write <= !skid_write;
+      if (in_take)
+        skid_read <= !skid_read;
       skid_count <= skid_count + 2'(wb_valid && wb_ready) - 2'(in_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_valid && wb_ready) begin
+      skid_data[skid_write]     <= wb_data;
+      skid_first[skid_write]    <= wb_first;
+      skid_well_ok[skid_write]  <= wb_data[17:0] == wb_expect_well;
+      skid_block_ok[skid_write] <= wb_data[7:0] == wb_expect_block;
     end
   end
 
   logic wb_tear;
   logic intake_ready;
+  logic wb_enqueue;
 
-  assign wb_tear      = in_valid && in_first && wb_index != 0 && !wb_padding;
-  assign intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_count < 3'd4;
+  // A det reset tears the write-back in progress, as a new first word does
+  assign wb_tear      = ((in_valid && in_first) || lane_reset) && wb_index != 0 && !wb_padding;
+  assign intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_count < 3'd4
+                     && !lane_reset && lost_left == 0;
   assign in_take      = in_valid && intake_ready;
+  assign wb_enqueue   = in_take && wb_index == 7'd1 && wb_match && in_block_ok;
   assign wb_last_data = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                       && data_last_burst;
 
@@ -851,6 +936,14 @@ module ct_device
     end
   end
 
+  // Retire a written-back group a cycle after its last word, to keep
+  // wr_ready off the bookkeeping
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      wb_done <= 1'b0;
+    else
+      wb_done <= wb_last_data && !clear;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wb_index       <= '0;
@@ -858,7 +951,11 @@ module ct_device
       wb_padding     <= 1'b0;
       wb_queue_count <= '0;
       wb_group_good  <= '0;
+      wb_group_live  <= '0;
+      wb_head        <= '0;
+      wb_tail        <= '0;
       wb_burst       <= '0;
+      sent_live      <= '0;
       sent_count     <= '0;
       sent_read      <= '0;
       sent_write     <= '0;
@@ -869,7 +966,11 @@ module ct_device
       wb_match       <= 1'b0;
       wb_padding     <= 1'b0;
       wb_queue_count <= '0;
+      wb_group_live  <= '0;
+      wb_head        <= '0;
+      wb_tail        <= '0;
       wb_burst       <= '0;
+      sent_live      <= '0;
       sent_count     <= '0;
       sent_read      <= '0;
       sent_write     <= '0;
@@ -885,30 +986,19 @@ module ct_device
         wb_torn <= wb_torn + 1'b1;
         if (wb_match && wb_index >= 7'd2) begin
           wb_padding <= 1'b1;
-          wb_group_good[2'(wb_queue_count - 3'(wb_last_data) - 3'd1)] <= 1'b0;
+          wb_group_good[wb_tail - 2'd1] <= 1'b0;
         end else begin
           wb_index <= '0;
         end
       end else if (in_take) begin
         if (wb_index == 0) begin
-          if (in_first && sent_count != 0 && in_data[17:0] == wb_expect_well) begin
-            wb_match <= 1'b1;
-            wb_index <= 7'd1;
-          end else begin
-            wb_match      <= 1'b0;
-            wb_index      <= 7'd1;
+          wb_index <= 7'd1;
+          wb_match <= in_first && sent_count != 0 && in_well_ok;
+          if (!(in_first && sent_count != 0 && in_well_ok))
             wb_mismatches <= wb_mismatches + 1'b1;
-          end
         end else if (wb_index == 7'd1) begin
           wb_index <= 7'd2;
-          if (wb_match && in_data[7:0] == wb_expect_block) begin
-            wb_group_queue[2'(wb_queue_count - 3'(wb_last_data))] <= wb_expect_group;
-            wb_group_row[2'(wb_queue_count - 3'(wb_last_data))]   <= sent_row[sent_read];
-            wb_group_block[2'(wb_queue_count - 3'(wb_last_data))] <= in_data[7:0];
-            wb_group_good[2'(wb_queue_count - 3'(wb_last_data))]  <= 1'b1;
-            wb_group_bank[2'(wb_queue_count - 3'(wb_last_data))]  <= sent_bank[sent_read];
-            sent_read  <= sent_read + 1'b1;
-          end else if (wb_match) begin
+          if (wb_match && !in_block_ok) begin
             wb_match      <= 1'b0;
             wb_mismatches <= wb_mismatches + 1'b1;
           end
@@ -917,45 +1007,51 @@ module ct_device
         end
       end
 
-      // Count bursts written back. The group leaves the queue after its last word.
-      if (accept && cmd_source == SRC_WB)
-        wb_burst <= wb_burst + 1'b1;
-      if (wb_last_data) begin
-        for (int i = 0; i < 3; i++) begin
-          wb_group_queue[i] <= wb_group_queue[i+1];
-          wb_group_row[i]   <= wb_group_row[i+1];
-          wb_group_block[i] <= wb_group_block[i+1];
-          wb_group_good[i]  <= wb_group_good[i+1];
-          wb_group_bank[i]  <= wb_group_bank[i+1];
-        end
+      // Move a matched group from the sent list to the write-back queue
+      if (wb_enqueue) begin
+        wb_group_queue[wb_tail] <= wb_expect_group;
+        wb_group_row[wb_tail]   <= sent_row[sent_read];
+        wb_group_block[wb_tail] <= in_data[7:0];
+        wb_group_good[wb_tail]  <= 1'b1;
+        wb_group_bank[wb_tail]  <= sent_bank[sent_read];
+        wb_group_live[wb_tail]  <= 1'b1;
+        wb_tail                 <= wb_tail + 1'b1;
+        sent_live[sent_read]    <= 1'b0;
+        sent_read               <= sent_read + 1'b1;
       end
 
-      // Keep the queue count and the sent list in step
-      wb_queue_count <= wb_queue_count
-                      + 3'(in_take && wb_index == 7'd1 && wb_match
-                           && in_data[7:0] == wb_expect_block)
-                      - 3'(wb_last_data);
+      // Count bursts written back. The group leaves the queue after its last word.
+      if (accepted && cmd_source == SRC_WB)
+        wb_burst <= wb_burst + 1'b1;
+      if (wb_done) begin
+        wb_group_live[wb_head] <= 1'b0;
+        wb_head                <= wb_head + 1'b1;
+      end
+      wb_queue_count <= wb_queue_count + 3'(wb_enqueue) - 3'(wb_done);
+
       if (sent_now) begin
         sent_block[sent_write] <= block[7:0];
         sent_group[sent_write] <= group;
         sent_row[sent_write]   <= group_row;
         sent_bank[sent_write]  <= desc_bank[entry];
+        sent_live[sent_write]  <= 1'b1;
         sent_write             <= sent_write + 1'b1;
       end
-      sent_count <= sent_count + 4'(sent_now)
-                  - 4'(in_take && wb_index == 7'd1 && wb_match
-                       && in_data[7:0] == wb_expect_block);
+      if (walk_step) begin
+        sent_live[sent_read] <= 1'b0;
+        sent_read            <= sent_read + 1'b1;
+      end
+      sent_count <= sent_count + 4'(sent_now) - 4'(wb_enqueue) - 4'(walk_step);
     end
   end
-
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wb_event <= 1'b0;
       wb_block <= '0;
     end else begin
-      wb_event <= wb_last_data && !clear;
-      wb_block <= wb_group_block[0];
+      wb_event <= wb_done && !clear;
+      wb_block <= wb_group_block[wb_head];
     end
   end
 
@@ -973,7 +1069,8 @@ module ct_device
       for (int b = 0; b < 2; b++)
         bank_groups[b] <= bank_groups[b]
                         + 4'(sent_now && desc_bank[entry] == 1'(b))
-                        - 4'(wb_last_data && wb_group_bank[0] == 1'(b));
+                        - 4'(wb_done && wb_group_bank[wb_head] == 1'(b))
+                        - 4'(walk_step && sent_bank[sent_read] == 1'(b));
     end
   end
 
@@ -998,19 +1095,65 @@ module ct_device
 
   always_comb begin
     ctx_write       = 1'b0;
-    ctx_write_addr  = wb_group_queue[0];
+    ctx_write_addr  = wb_group_queue[wb_head];
     ctx_write_value = 1'b0;
     if (sweeping) begin
       ctx_write      = 1'b1;
       ctx_write_addr = sweep_addr;
-    end else if (accept && cmd_source == SRC_WB && wb_burst == 3'd0) begin
+    end else if (accepted && cmd_source == SRC_WB && wb_burst == 3'd0) begin
       ctx_write = 1'b1;
-    end else if (wb_last_data && wb_group_good[0]) begin
+    end else if (wb_done && wb_group_good[wb_head]) begin
       ctx_write       = 1'b1;
       ctx_write_value = 1'b1;
     end
   end
   assign ctx_read_addr = group;
+
+  // ---------------------------------------------------------------------
+  // Groups lost in a det reset
+
+  // Drop the sent entries that the lane took with it, oldest first, once
+  // the output has been rewound. A committed group that the lane has not
+  // started is delivered after the reset, so it is not counted.
+  assign walk_step = lost_left != 0 && !walk_armed && state != S_CONTEXT_BIT && !sweeping;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reset_seen  <= 1'b0;
+      walk_armed  <= 1'b0;
+      lost_left   <= '0;
+      groups_lost <= '0;
+    end else if (clear) begin
+      reset_seen <= 1'b0;
+      walk_armed <= 1'b0;
+      lost_left  <= '0;
+    end else begin
+      reset_seen <= lane_reset;
+      walk_armed <= lane_reset && !reset_seen;
+      if (walk_armed)
+        lost_left <= sent_count - 4'(read_ptr != commit_ptr);
+      else if (walk_step)
+        lost_left <= lost_left - 1'b1;
+      if (walk_step)
+        groups_lost <= groups_lost + 1'b1;
+    end
+  end
+
+  always_comb begin
+    lost_write       = 1'b0;
+    lost_write_addr  = group;
+    lost_write_value = 1'b0;
+    if (sweeping) begin
+      lost_write      = 1'b1;
+      lost_write_addr = sweep_addr;
+    end else if (walk_step) begin
+      lost_write       = 1'b1;
+      lost_write_addr  = sent_group[sent_read];
+      lost_write_value = 1'b1;
+    end else if (state == S_CONTEXT_BIT) begin
+      lost_write = 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Lane output
@@ -1021,7 +1164,7 @@ module ct_device
   logic        take;
 
   assign take      = lane_valid && lane_ready;
-  assign lane_valid = out_count != 0;
+  assign lane_valid = out_count != 0 && !lane_reset;
   assign lane_data  = out_word[0];
 
   always_comb begin
@@ -1033,8 +1176,14 @@ module ct_device
       lane_kind = LANE_SAMPLES;
   end
 
-  assign out_fetch = read_ptr != commit_ptr
+  assign out_fetch = read_ptr != commit_ptr && !lane_reset
                    && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
+
+  // Rewind the output to a group boundary when the lane is reset. The lane
+  // keeps nothing of a group it had started, so the rest of it is dropped.
+  logic [11:0] group_start;
+
+  assign group_start = read_ptr - 12'(out_count) - 12'(out_inflight) - 12'(out_index);
 
   always_ff @(posedge clk) begin
     out_ram <= buffer[read_ptr[10:0]];
@@ -1051,6 +1200,12 @@ module ct_device
       out_count    <= '0;
       out_inflight <= 1'b0;
       read_ptr     <= '0;
+    end else if (lane_reset) begin
+      out_index    <= '0;
+      out_count    <= '0;
+      out_inflight <= 1'b0;
+      if (!reset_seen)
+        read_ptr <= (out_index != 0) ? group_start + 12'(GROUP_WORDS) : group_start;
     end else begin
       if (take)
         out_index <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;

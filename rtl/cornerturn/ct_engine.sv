@@ -61,6 +61,7 @@ module ct_engine
   output logic [1:0]  bank_busy,
   input  logic        run_enable,
   input  logic        run_start,
+  input  logic        lanes_reset,
 
   // block status
   output logic        status_valid,
@@ -184,16 +185,55 @@ module ct_engine
 
   assign busy = pad_left != 0 || abort_pending || miss_pending || timeout || sweeping
              || start_pending || clear;
-  assign pix_ready = !busy && room
-                  && !(in_frame && pix_tag == PIX_FRAME_START);
-  assign beat = pix_valid && pix_ready;
-  assign short_frame = in_frame && pix_valid && !busy && room
-                    && pix_tag == PIX_FRAME_START;
+  // Take the pixel stream through a two-word ring, so that pix_ready is a
+  // register and the intake decides from registered beats
+  logic [1:0]  skid_count;
+  logic        skid_write;
+  logic        skid_read;
+  logic [33:0] skid_word [2];
+  logic        in_valid;
+  logic        in_ready;
+  pix_tag_e    in_tag;
+  logic [31:0] in_data;
+  logic        skid_push;
+  logic [1:0]  skid_next;
+
+  assign in_valid  = skid_count != 0;
+  assign in_tag    = pix_tag_e'(skid_word[skid_read][33:32]);
+  assign in_data   = skid_word[skid_read][31:0];
+  assign skid_push = pix_valid && pix_ready;
+  assign skid_next = skid_count + 2'(skid_push) - 2'(beat);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+      pix_ready  <= 1'b0;
+    end else begin
+      skid_count <= skid_next;
+      pix_ready  <= skid_next != 2'd2 && !sweeping;
+      if (skid_push)
+        skid_write <= !skid_write;
+      if (beat)
+        skid_read <= !skid_read;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (skid_push)
+      skid_word[skid_write] <= {pix_tag, pix_data};
+
+  assign in_ready = !busy && room
+                 && !(in_frame && in_tag == PIX_FRAME_START);
+  assign beat = in_valid && in_ready;
+  assign short_frame = in_frame && in_valid && !busy && room
+                    && in_tag == PIX_FRAME_START;
 
   always_comb begin
     queue_push    = '0;
-    queue_data[0] = {2'b00, pix_data};
-    queue_data[1] = {2'b00, pix_data};
+    queue_data[0] = {2'b00, in_data};
+    queue_data[1] = {2'b00, in_data};
     if (pad_left != 0) begin
       queue_push[word[4]] = 1'b1;
       queue_data[0]       = '0;
@@ -207,7 +247,7 @@ module ct_engine
       queue_data[0] = {MARK_MISS, next_frame};
       queue_data[1] = {MARK_MISS, next_frame};
     end else if (beat) begin
-      case (pix_tag)
+      case (in_tag)
         PIX_FRAME_START: begin
           if (run_enable) begin
             queue_push    = 2'b11;
@@ -309,7 +349,7 @@ module ct_engine
       end else if (short_frame) begin
         cut_frame();
       end else if (beat) begin
-        case (pix_tag)
+        case (in_tag)
           PIX_FRAME_START: begin
             if (run_enable) begin
               in_frame    <= 1'b1;
@@ -447,17 +487,24 @@ module ct_engine
   // Act on each popped marker one cycle later. The first write of a new
   // frame reaches the port two cycles after the pop at the earliest, so a
   // read accepted before the abandon is visible still precedes it.
+  // Decode the event as it is registered, so the history shift and the
+  // descriptor loads are enabled straight from flip-flops
+  logic release_now;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       event_valid <= 1'b0;
       event_kind  <= '0;
+      resolve     <= 1'b0;
+      release_now <= 1'b0;
     end else begin
       event_valid <= marker_pop && !clear;
       event_kind  <= marker_kind[0];
+      resolve     <= marker_pop && !clear && marker_kind[0] != MARK_START;
+      release_now <= marker_pop && !clear && marker_kind[0] != MARK_START && event_release;
     end
   end
 
-  assign resolve      = event_valid && event_kind != MARK_START;
   assign resolve_bit  = event_kind == MARK_COMMIT;
   assign history_next = {resolve_bit, history[255:1]};
   assign window_next  = window_count + 8'(resolve_bit) - 8'(history[128]);
@@ -623,29 +670,29 @@ module ct_engine
       if (resolve) begin
         history      <= history_next;
         window_count <= window_next;
-        if (event_release) begin
-          if (desc_valid[release_block[0]] && !(retire && retire_entry == release_block[0]))
-            descriptor_collisions <= descriptor_collisions + 1'b1;
-          desc_valid[release_block[0]]      <= 1'b1;
-          desc_block[release_block[0]]      <= release_block;
-          desc_abandoned[release_block[0]]  <= 1'b0;
-          desc_freed[release_block[0]]      <= 1'b0;
-          desc_empty[release_block[0]]      <= window_next == 0;
-          desc_prev_empty[release_block[0]] <= last_empty;
-          desc_bank[release_block[0]]       <= param_bank;
-          desc_full[release_block[0]]       <= window_next == 8'd128;
-          desc_mask[release_block[0]]       <= history_next[255:128];
-          desc_count[release_block[0]]      <= window_next;
-          desc_limit[release_block[0]]      <= release_frame[15:0] + 16'(RING_FRAMES - BLOCK_FRAMES + 1);
-          desc_passed[release_block[0]]     <= '0;
-          desc_sent[release_block[0]]       <= '0;
-          desc_written[release_block[0]]    <= '0;
-          desc_skipped[release_block[0]]    <= '0;
-          desc_kind[release_block[0]]       <= '0;
-          last_empty    <= window_next == 0;
-          release_block <= release_block + 1'b1;
-          release_frame <= release_frame + 32'(BLOCK_COMMIT);
-        end
+      end
+      if (release_now) begin
+        if (desc_valid[release_block[0]] && !(retire && retire_entry == release_block[0]))
+          descriptor_collisions <= descriptor_collisions + 1'b1;
+        desc_valid[release_block[0]]      <= 1'b1;
+        desc_block[release_block[0]]      <= release_block;
+        desc_abandoned[release_block[0]]  <= 1'b0;
+        desc_freed[release_block[0]]      <= 1'b0;
+        desc_empty[release_block[0]]      <= window_next == 0;
+        desc_prev_empty[release_block[0]] <= last_empty;
+        desc_bank[release_block[0]]       <= param_bank;
+        desc_full[release_block[0]]       <= window_next == 8'd128;
+        desc_mask[release_block[0]]       <= history_next[255:128];
+        desc_count[release_block[0]]      <= window_next;
+        desc_limit[release_block[0]]      <= release_frame[15:0] + 16'(RING_FRAMES - BLOCK_FRAMES + 1);
+        desc_passed[release_block[0]]     <= '0;
+        desc_sent[release_block[0]]       <= '0;
+        desc_written[release_block[0]]    <= '0;
+        desc_skipped[release_block[0]]    <= '0;
+        desc_kind[release_block[0]]       <= '0;
+        last_empty    <= window_next == 0;
+        release_block <= release_block + 1'b1;
+        release_frame <= release_frame + 32'(BLOCK_COMMIT);
       end
     end
   end
@@ -689,6 +736,15 @@ module ct_engine
   logic [1:0][15:0]  overrun_discards;
   logic [1:0][15:0]  wb_mismatches;
   logic [1:0][15:0]  wb_torn;
+  logic [1:0][15:0]  groups_lost;
+  logic              lane_reset;
+
+  // Register the det reset level once more before it reaches both devices
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      lane_reset <= 1'b0;
+    else
+      lane_reset <= lanes_reset;
 
   assign a_cmd_valid = cmd_valid[0];
   assign a_cmd_write = cmd_write[0];
@@ -731,7 +787,7 @@ module ct_engine
       .passed_skipped(passed_skipped[d]), .passed_kind(passed_kind[d]),
       .wb_event(wb_event[d]), .wb_block(wb_block[d]),
       .bank_outstanding(bank_outstanding[d]),
-      .hold, .idle(device_idle[d]), .sweeping(device_sweeping[d]),
+      .hold, .lane_reset, .idle(device_idle[d]), .sweeping(device_sweeping[d]),
       .cmd_valid(cmd_valid[d]), .cmd_ready(cmd_ready[d]), .cmd_write(cmd_write[d]),
       .cmd_addr(cmd_addr[d]), .wr_data(wr_data[d]), .wr_ready(wr_ready[d]),
       .rd_valid(rd_valid[d]), .rd_data(rd_data[d]), .init_done(init_done[d]),
@@ -740,7 +796,7 @@ module ct_engine
       .wb_valid(wb_valid[d]), .wb_ready(wb_ready[d]), .wb_data(wb_data[d]),
       .wb_first(wb_first[d]),
       .overrun_discards(overrun_discards[d]), .wb_mismatches(wb_mismatches[d]),
-      .wb_torn(wb_torn[d])
+      .wb_torn(wb_torn[d]), .groups_lost(groups_lost[d])
     );
   end
 
@@ -770,6 +826,7 @@ module ct_engine
           16'h000A: lb_rdata <= {wb_mismatches[1], wb_mismatches[0]};
           16'h000B: lb_rdata <= {wb_torn[1], wb_torn[0]};
           16'h000C: lb_rdata <= {status_dropped, descriptor_collisions};
+          16'h000D: lb_rdata <= {groups_lost[1], groups_lost[0]};
           16'h001?: lb_rdata <= (lb_addr[3] == 1'b0)
                                ? history[32 * lb_addr[2:0] +: 32] : 32'd0;
           default:  lb_rdata <= 32'd0;

@@ -31,6 +31,7 @@ module ct_tb;
   logic [1:0]  bank_busy;
   logic        run_enable;
   logic        run_start;
+  logic        lanes_reset;
   logic        status_valid, status_ready, status_first, status_last;
   logic [31:0] status_data;
   logic        lb_req, lb_we, lb_ack;
@@ -54,7 +55,7 @@ module ct_tb;
     .ctx0_first(ctx_first[0]),
     .ctx1_valid(ctx_valid[1]), .ctx1_ready(ctx_ready[1]), .ctx1_data(ctx_data[1]),
     .ctx1_first(ctx_first[1]),
-    .param_bank, .bank_busy, .run_enable, .run_start,
+    .param_bank, .bank_busy, .run_enable, .run_start, .lanes_reset,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata
   );
@@ -106,7 +107,8 @@ module ct_tb;
       .in_data(lane_data[d]),
       .wb_valid(ctx_valid[d]), .wb_ready(ctx_ready[d]), .wb_data(ctx_data[d]),
       .wb_first(ctx_first[d]),
-      .stall(lane_stall[d]), .wb_stall(wb_stall[d]), .ready_percent(lane_percent),
+      .stall(lane_stall[d]), .lane_reset(lanes_reset), .wb_stall(wb_stall[d]),
+      .ready_percent(lane_percent),
       .groups_seen(groups_seen[d])
     );
   end
@@ -228,6 +230,16 @@ module ct_tb;
     beat(PIX_FRAME_END, 32'd0);
   endtask
 
+  // Send the start and the first words of a frame, then nothing, as the
+  // engine sees a frame whose rest a sensor-side reset flushed
+  task automatic send_truncated(input int unsigned number, input int words);
+    while (cycle < start_cycle + number * PERIOD)
+      @(posedge clk);
+    beat(PIX_FRAME_START, 32'd0);
+    for (int i = 0; i < words; i++)
+      beat(PIX_SAMPLES, pattern(number, 32'(i)));
+  endtask
+
   task automatic idle_until_frame(input int unsigned number);
     while (cycle < start_cycle + number * PERIOD)
       @(posedge clk);
@@ -292,6 +304,7 @@ module ct_tb;
               && status_log[s].kind[l] != 2
               && (last_block >= 0 || status_log[s].skipped[l] != 0))
             expect_restart = 1'b1;
+        expect_restart |= h.lost;
         check(h.restart == expect_restart,
               $sformatf("lane %0d block %0d group %0d restart %0d, expected %0d", l, h.block,
                         h.group, h.restart, expect_restart));
@@ -470,6 +483,93 @@ module ct_tb;
     finish_test("late-write-back", errors_at_start);
   endtask
 
+  // Let lane 0 write back one group of block 0 and then hold it, so that the
+  // groups it still owes span blocks 0 and 1 when block 2 starts
+  task automatic test_writeback_span();
+    int errors_at_start;
+    errors_at_start = errors;
+    $display("test write-back span: lane 0 writes back one group between frames 100 and 420");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(100);
+        wb_stall[0] <= 1'b1;
+        idle_until_frame(200);
+        wb_stall[0] <= 1'b0;
+        repeat (250) @(posedge clk);
+        wb_stall[0] <= 1'b1;
+        idle_until_frame(420);
+        wb_stall[0] <= 1'b0;
+      end
+      for (int n = 0; n < 620; n++)
+        send_frame(n);
+    join
+    wait_status(5);
+    finish_test("write-back-span", errors_at_start);
+  endtask
+
+  // Frames whose rest was flushed before the engine saw it: one followed by
+  // the next frame start on time, one followed by a gap of four periods
+  task automatic test_flushed();
+    int errors_at_start;
+    logic [31:0] value;
+    errors_at_start = errors;
+    $display("test flushed: frames 120 and 200 end after 40 words without an end or abort");
+    begin_run();
+    for (int n = 0; n < 320; n++) begin
+      if (n == 120 || n == 200)
+        send_truncated(n, 40);
+      else if (n < 201 || n > 204)
+        send_frame(n);
+    end
+    wait_status(2);
+    lb_read(16'h0006, value);
+    check(value == 2, $sformatf("%0d frames cut short, 2 expected", value));
+    foreach (status_log[i])
+      if (status_log[i].block <= 2)
+        check(status_log[i].fault, $sformatf("block %0d not flagged", status_log[i].block));
+    finish_test("flushed", errors_at_start);
+  endtask
+
+  // Reset both lanes while they owe write-backs of block 1. The engine must
+  // take their next write-backs, send the lost groups with the restart
+  // flag and let go of the bank of the lost groups.
+  task automatic test_lane_reset();
+    int errors_at_start;
+    logic [31:0] value;
+    errors_at_start = errors;
+    $display("test lane reset: both lanes reset while they hold groups of block 1");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(200);
+        wb_stall <= 2'b11;
+        idle_until_frame(245);
+        while (g_side[0].lane.index == 1 || g_side[1].lane.index == 1
+               || g_side[0].lane.wb_active || g_side[1].lane.wb_active)
+          @(posedge clk);
+        $display("  lanes reset at cycle %0d, holding %0d and %0d groups", cycle,
+                 g_side[0].lane.pending.size(), g_side[1].lane.pending.size());
+        lanes_reset <= 1'b1;
+        param_bank  <= 1'b0;
+        repeat (60) @(posedge clk);
+        lanes_reset <= 1'b0;
+        wb_stall    <= 2'b00;
+      end
+      for (int n = 0; n < 620; n++)
+        send_frame(n);
+    join
+    wait_status(5);
+    lb_read(16'h000A, value);
+    check(value == 0, $sformatf("write-backs that matched no sent group: %h", value));
+    lb_read(16'h000D, value);
+    $display("  groups lost: %0d and %0d", value[15:0], value[31:16]);
+    check(value[15:0] != 0 && value[31:16] != 0, "no group counted lost");
+    check(!bank_busy[1], "bank 1 still busy at the end");
+    param_bank <= 1'b1;
+    finish_test("lane-reset", errors_at_start);
+  endtask
+
   // An abandoned context-only pass must not be followed by a skip
   task automatic test_stranded();
     int errors_at_start;
@@ -624,6 +724,7 @@ module ct_tb;
     param_bank   = 1'b1;
     run_enable   = 1'b1;
     run_start    = 1'b0;
+    lanes_reset  = 1'b0;
     bank_watch   = 1'b0;
     lb_req       = 1'b0;
     lb_we        = 1'b0;
@@ -643,6 +744,9 @@ module ct_tb;
       end
     if (only == "all" || only == "late-write-back") begin reset_all(); test_late_writeback(); end
     if (only == "all" || only == "stranded")        begin reset_all(); test_stranded(); end
+    if (only == "all" || only == "write-back-span") begin reset_all(); test_writeback_span(); end
+    if (only == "all" || only == "flushed")         begin reset_all(); test_flushed(); end
+    if (only == "all" || only == "lane-reset")      begin reset_all(); test_lane_reset(); end
     if (only == "all" || only == "bank")            begin reset_all(); test_bank(); end
     if (only == "all" || only == "reset")           begin reset_all(); test_reset(); end
     if (only == "all" || only == "run-start")       begin reset_all(); test_run_start(); end

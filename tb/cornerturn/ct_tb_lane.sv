@@ -15,6 +15,7 @@ module ct_tb_lane
   output logic [31:0] wb_data,
   output logic        wb_first,
   input  logic        stall,
+  input  logic        lane_reset,
   input  logic        wb_stall,
   input  int          ready_percent,
   output int          groups_seen
@@ -55,11 +56,35 @@ module ct_tb_lane
   endfunction
 
   always_ff @(negedge clk)
-    in_ready <= !rst && !stall && $urandom_range(99) < 32'(ready_percent);
+    in_ready <= !rst && !lane_reset && !stall && $urandom_range(99) < 32'(ready_percent);
+
+  // Lose every group held when the lane is reset: the one in reception
+  // and those whose write-back is owed. Its header must have arrived up to
+  // word 1, so that the group is known.
+  logic reset_before;
+
+  always_ff @(posedge clk)
+    reset_before <= lane_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst && lane_reset && !reset_before) begin
+      check(index != 1 && !wb_active, $sformatf("lane %0d reset at word %0d, write-back %0d",
+                                               LANE, index, wb_active));
+      if (index >= 2) begin
+        lost_mark[LANE][group_of_well(header[1][17:0])] = 1'b1;
+        bank_held[LANE][header[1][HDR_PARAM_BANK]]--;
+      end
+      foreach (pending[i]) begin
+        lost_mark[LANE][pending[i].group] = 1'b1;
+        bank_held[LANE][pending[i].bank]--;
+      end
+      pending.delete();
+    end
+  end
 
   // Check every word of the stream
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || lane_reset) begin
       index <= 0;
     end else if (in_valid && in_ready) begin
       if (index < 8) begin
@@ -96,7 +121,8 @@ module ct_tb_lane
                   $sformatf("lane %0d block %0d group %0d sent before its write-back", LANE,
                             header[0], group));
           header_log[LANE].push_back('{header[0], group, header[1][HDR_RESTART],
-                                       header[1][HDR_PARAM_BANK]});
+                                       header[1][HDR_PARAM_BANK], lost_mark[LANE][group]});
+          lost_mark[LANE][group] = 1'b0;
         end
       end else if (index < 72) begin
         check(in_kind == LANE_CONTEXT, $sformatf("lane %0d context kind", LANE));

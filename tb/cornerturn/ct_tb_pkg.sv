@@ -19,6 +19,9 @@ package ct_tb_pkg;
   logic [31:0] ctx_store [2][GROUPS][64];
   bit          ctx_have  [2][GROUPS];
 
+  // groups each fake lane lost in a reset, to be sent next with the restart flag
+  bit          lost_mark [2][GROUPS];
+
   // groups each fake lane holds per parameter bank, and when it last let one go
   int          bank_held [2][2];
   int unsigned bank_last_done [2][2];
@@ -29,6 +32,7 @@ package ct_tb_pkg;
     int          group;
     bit          restart;
     bit          bank;
+    bit          lost;
   } header_t;
 
   header_t header_log [2][$];
@@ -62,8 +66,10 @@ package ct_tb_pkg;
     frame_sent.delete();
     for (int l = 0; l < 2; l++) begin
       header_log[l].delete();
-      for (int g = 0; g < GROUPS; g++)
-        ctx_have[l][g] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        ctx_have[l][g]  = 1'b0;
+        lost_mark[l][g] = 1'b0;
+      end
     end
     status_log.delete();
     epoch++;

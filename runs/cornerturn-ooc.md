@@ -173,3 +173,84 @@ path still crosses 0.6 to 1.5 ns hops. Reads are now issued at most every
 second cycle and a pixel write burst still takes ten cycles of the port. The
 bench runs four tests on `sdram_ctrl` with its timing-checked model, but its
 frames are too short to measure the bandwidth that this leaves.
+
+## Third round
+
+In the first place and route of the full image the sdram clock reached
+100.2 MHz. Its worst path ran from the controller's accept logic through the
+engine's command register into the ring manager:
+
+```
+sdram_a.accept_write (controller) -> ... -> corner_turn.g_device[0].device.cmd_source -> route 1.51 -> corner_turn.marker_pop -> route 2.47 -> corner_turn.clear ...  (9.98 ns, 29 segments, 2.42 ns of logic)
+```
+
+`cmd_ready`, `wr_ready` and `rd_valid` are combinational in `sdram_ctrl`, and
+the engine used them deep in its logic, so this round registers every input
+from the controllers and the streams before it reaches a wide decision. The
+settings are those of the second round, on seeds 1 to 3.
+
+### Fixes
+
+Each step passed `tb/cornerturn/run.sh` before its place and route.
+
+* `cmd_ready` now drives only the command register and the write data count.
+  The landing queue, the read taint, the write-back burst count and the
+  context-bit clear follow an accept a cycle later, from a registered copy.
+  The taint therefore reads the abandon flag of the cycle after the accept,
+  which can only taint more reads. `formal/port.m` now models that view.
+* The read return is registered before the lane buffer, and a written-back
+  group leaves the write-back queue a cycle after its last word, so
+  `wr_ready` reaches only the data count and the FIFO pops.
+* The write-back queue is a ring instead of a shift register, and the
+  context gate compares the group with every owed entry a cycle ahead.
+* The ring manager decodes the resolve and release of an event as it
+  registers the event, so the 256-bit history and the descriptor loads are
+  enabled from flip-flops.
+* The pixel and write-back streams enter through two-word rings, whose ready
+  is a register and whose write enables do not depend on the intake. The
+  write-back words are compared with the expected well and block on their
+  way in and pass a register before the write-back FIFO.
+* The scheduler keeps the groups left, the last-group test, the no-skip test
+  and the drain test in registers.
+
+Runs 18 to 21 also carry the recovery from a det reset (the lost bits and the
+walk of the sent list), which adds an EBR and about 230 LUT4.
+
+### Results
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 |
+|---|---|---|---|---|---|
+| 15 | second round, run again | 134.50 | 137.17 | 131.70 | 5,625 |
+| 17 | registered accept, read return and write-back retire, gate | 131.23 | 131.46 | 141.50 | 5,980 |
+| 18 | pixel skid, registered resolve and release, group flags, det reset | 132.75 | 127.31 | 136.76 | 6,213 |
+| 19 | register before the write-back FIFO | 124.58 | 129.63 | 137.46 | 6,160 |
+| 20 | both skids as rings | 132.43 | 143.12 | 132.93 | 6,161 |
+| 21 | drain and no-skip tests in registers (not kept) | 129.27 | 126.69 | 132.38 | 6,223 |
+
+Fmax is in MHz. Run 20 is the committed state. It places 14 DP16KD, two more
+than run 15 for the lost bits. Run 21 lost about 7 MHz on average and was
+taken back. Over three seeds run 20 averages 136.2 MHz against 134.5 for run
+15, which is within the spread between seeds.
+
+The target of 178 MHz is not met. The best seed of run 20 gives 143.12 MHz,
+a period of 6.99 ns against 5.62 ns. Its worst paths still have five to six
+LUTs and 5.5 to 6.5 ns of routing:
+
+```
+Info: 1.65 ns logic, 5.97 ns routing
+```
+
+On seed 1 the path runs from the command register through the scheduler's
+entry and pass report into the buffer pointers, on seed 3 from the
+context-valid read through the scheduler's state into the lost-bit port.
+The inputs from the controllers and the streams no longer reach any of the
+worst paths.
+
+### Not done
+
+The scheduler's item step, its drain and pass decisions and the intake's
+priority chain are still each one cycle deep with fan-outs of 100 to 190
+clock enables, and the pixel write data is still popped from the write queue
+by `wr_ready`. A write staging buffer filled ahead of the command would take
+`wr_ready` off the queue, and a floorplan that keeps each device beside its
+buffers would cut the 1.5 ns hops. Neither was tried.
