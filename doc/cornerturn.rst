@@ -209,13 +209,12 @@ The engine learns of a det reset from ``lanes_reset``, a level that you
 synchronize into the sdram domain from the det reset. While it is high, each
 device does the following:
 
-* It holds its lane output and rewinds it to a group boundary. A group that
-  the lane had started is dropped from the buffer, because the lane keeps
-  none of it.
+* It holds its lane output. The rest of a group that the lane had started
+  is skipped in the buffer, because the lane keeps none of it.
 * It accepts and drops every write-back word, and a write-back it had
   matched and started is completed with zeros as a torn one.
-* A cycle after the rewind it drops from its sent list every entry except a
-  committed group that the lane has not started. That group is delivered
+* A cycle later it drops from its sent list every entry except a committed
+  group that the lane has not started. That group is delivered
   after the reset and written back as usual. The lost bit of each dropped
   group is set and its bank count is released, one entry per cycle.
 
@@ -395,9 +394,11 @@ flushed             frames 120 and 200 end after 40 words with no end    pass
                     on time and the second by a gap of four periods.
                     Requires two cut frames and both blocks flagged.
 lane-reset          both lanes reset for 60 cycles while they owe        pass
-                    write-backs of block 1 and hold part of a group.
-                    Requires no unmatched write-back, lost groups on
-                    both lanes and bank 1 idle at the end
+                    write-backs of block 1 and hold part of a group,
+                    then again with lane 0 stalled between groups and
+                    the next group fetched ahead. Requires no unmatched
+                    write-back, lost groups on both lanes and bank 1
+                    idle at the end
 reset               sdram reset in mid-frame, pixel beat waiting as it   pass
                     ends
 run-start           a second run after ``run_start``                     pass

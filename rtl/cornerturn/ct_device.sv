@@ -1113,8 +1113,8 @@ module ct_device
   // Groups lost in a det reset
 
   // Drop the sent entries that the lane took with it, oldest first, once
-  // the output has been rewound. A committed group that the lane has not
-  // started is delivered after the reset, so it is not counted.
+  // the output has skipped a started group. A committed group that the lane
+  // has not started is delivered after the reset, so it is not counted.
   assign walk_step = lost_left != 0 && !walk_armed && state != S_CONTEXT_BIT && !sweeping;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1179,8 +1179,9 @@ module ct_device
   assign out_fetch = read_ptr != commit_ptr && !lane_reset
                    && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
 
-  // Rewind the output to a group boundary when the lane is reset. The lane
-  // keeps nothing of a group it had started, so the rest of it is dropped.
+  // Skip the rest of a group that the lane had started when it is reset,
+  // because the lane keeps nothing of it. Words fetched ahead of a group
+  // not yet started stay in the output registers.
   logic [11:0] group_start;
 
   assign group_start = read_ptr - 12'(out_count) - 12'(out_inflight) - 12'(out_index);
@@ -1200,12 +1201,11 @@ module ct_device
       out_count    <= '0;
       out_inflight <= 1'b0;
       read_ptr     <= '0;
-    end else if (lane_reset) begin
+    end else if (lane_reset && !reset_seen && out_index != 0) begin
       out_index    <= '0;
       out_count    <= '0;
       out_inflight <= 1'b0;
-      if (!reset_seen)
-        read_ptr <= (out_index != 0) ? group_start + 12'(GROUP_WORDS) : group_start;
+      read_ptr     <= group_start + 12'(GROUP_WORDS);
     end else begin
       if (take)
         out_index <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;

@@ -538,7 +538,7 @@ module ct_tb;
     int errors_at_start;
     logic [31:0] value;
     errors_at_start = errors;
-    $display("test lane reset: both lanes reset while they hold groups of block 1");
+    $display("test lane reset: both lanes reset twice while they hold groups");
     begin_run();
     fork
       begin
@@ -555,11 +555,30 @@ module ct_tb;
         repeat (60) @(posedge clk);
         lanes_reset <= 1'b0;
         wb_stall    <= 2'b00;
+
+        // Reset again with lane 0 stalled between groups and its buffer
+        // full, so the engine holds words fetched ahead of the next group
+        idle_until_frame(430);
+        do begin
+          lane_stall[0] <= 1'b0;
+          @(posedge clk);
+          lane_stall[0] <= 1'b1;
+          repeat (3) @(posedge clk);
+        end while (g_side[0].lane.index != 0);
+        repeat (600) @(posedge clk);
+        while (g_side[0].lane.wb_active || g_side[1].lane.wb_active || g_side[1].lane.index == 1)
+          @(posedge clk);
+        $display("  lanes reset at cycle %0d, lane 0 between groups with %0d words fetched", cycle,
+                 dut.g_device[0].device.out_count);
+        lanes_reset <= 1'b1;
+        repeat (60) @(posedge clk);
+        lanes_reset   <= 1'b0;
+        lane_stall[0] <= 1'b0;
       end
-      for (int n = 0; n < 620; n++)
+      for (int n = 0; n < 720; n++)
         send_frame(n);
     join
-    wait_status(5);
+    wait_status(6);
     lb_read(16'h000A, value);
     check(value == 0, $sformatf("write-backs that matched no sent group: %h", value));
     lb_read(16'h000D, value);
