@@ -95,6 +95,11 @@ here with the routed delay bound it needs.
        cannot be writing that bank
      - none, a level
    * - ctrl
+     - sdram
+     - det domain in reset, for the corner turn (``lanes_reset``)
+     - ``sync_bit``, a level
+     - none, a level
+   * - ctrl
      - all
      - reset requests
      - ``reset_sync``, asynchronous assertion
@@ -128,12 +133,13 @@ sensor          requested by the clock monitor on a clock or sync fault, or
 sdram           requested by register. Re-runs the SDRAM initialization,
                 clears the ring state and every context-valid bit, so the
                 next block starts from initial values.
-det             requested by register. Drops the groups in the lanes, whose
-                contexts are then never written back. The corner turn keeps
-                the block until the writer reaches its tiles and then
-                abandons it as on an overrun, marking every group that was
-                not written back, so its next block restarts from equal
-                metrics and closes its open pulse as truncated.
+det             requested by register. Drops the groups in the lanes. The
+                corner turn sees the reset through ``lanes_reset``, drops
+                the write-backs in flight and marks every group the lanes
+                lost. The block with lost groups is abandoned when the
+                writer reaches its tiles, as on an overrun, and each lost
+                group's next block restarts from equal metrics and closes
+                its open pulse as truncated.
 eth             requested by register or a PLL unlock. A frame in flight is
                 cut and fails its FCS at the receiver. Records waiting in
                 the crossing FIFOs are kept.

@@ -306,6 +306,10 @@ module top
   logic [1:0]  bank_busy, bank_busy_det;
 
   sync_bit run_enable_sync (.clk(clk_sdram), .d(run_enable), .q(run_enable_sdram));
+
+  // tell the corner turn when the lanes lose their groups
+  logic lanes_reset_sdram;
+  sync_bit #(.INIT(1'b1)) lanes_reset_sync (.clk(clk_sdram), .d(!domain_arst_n[DOM_DET]), .q(lanes_reset_sdram));
   pulse_sync run_start_sync (
     .src_clk(clk_ctrl), .src_rst_n(ctrl_rst_n), .src_pulse(run_start),
     .dst_clk(clk_sdram), .dst_rst_n(sdram_rst_n), .dst_pulse(run_start_sdram));
@@ -330,7 +334,8 @@ module top
     .ctx0_data(ct_ctx_data[0]), .ctx0_first(ct_ctx_first[0]),
     .ctx1_valid(ct_ctx_valid[1]), .ctx1_ready(ct_ctx_ready[1]),
     .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
-    .param_bank, .bank_busy, .run_enable(run_enable_sdram), .run_start(run_start_sdram),
+    .param_bank, .bank_busy, .lanes_reset(lanes_reset_sdram),
+    .run_enable(run_enable_sdram), .run_start(run_start_sdram),
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req(lb_req[5]), .lb_we(lb_we[5]), .lb_addr(lb_addr[5]), .lb_wdata(lb_wdata[5]),
     .lb_ack(lb_ack[5]), .lb_rdata(lb_rdata[5])
