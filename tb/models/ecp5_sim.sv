@@ -76,15 +76,20 @@ module DELAYF #(
 
   assign CFLAG = (!DIRECTION && tap == MAX_TAP) || (DIRECTION && tap == 0);
 
-  // Delay every change in its own process, because a delayed assignment keeps
-  // only one pending change and the line can hold two bits at the larger taps.
+  // Delay every change on its own, because the line can hold two bits at the
+  // larger taps. Icarus lacks automatic variables in a fork, so it schedules
+  // each change with a delayed nonblocking assignment, which it keeps whole.
   initial Z = 1'b0;
+`ifdef __ICARUS__
+  always @(A) Z <= #(tap * STEP_PS) A;
+`else
   always @(A)
     fork
       automatic logic value = A;
       automatic int   delay = tap * STEP_PS;
       #(delay) Z = value;
     join_none
+`endif
 
   wire [0:0] unused = moved;
 endmodule
