@@ -69,7 +69,12 @@ EBR, which holds more than five lines of one device against the 44 words
 that the SDRAM chapter derives. The queue carries markers between the data
 words: frame start, commit and missing, each with its frame number.
 
-The device side takes eight data words at a time as one write burst. Both
+The device side takes eight data words at a time as one write burst. When
+the command of a pixel or write-back burst is loaded, its eight words are
+copied into an eight-word stage, and the controller pulls them from there,
+so ``wr_ready`` moves only the stage's read pointer. The copy runs a word per
+cycle and the pulls start two cycles after the load at the earliest, so the
+stage is always ahead. The bench checks this at every pull. Both
 devices stop at every marker and pop it in the same cycle, so the ring state
 sees each frame event once and in frame order, and after every write of the
 frames before it has been issued. The ring manager pops a marker in the cycle

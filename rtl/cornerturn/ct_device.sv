@@ -165,6 +165,7 @@ module ct_device
   logic [1:0]  data_source;
   logic        data_busy;
   logic        data_last_burst;
+  logic [3:0]  fill_left;
 
   // shared with the write-back intake and the lane output
   logic [6:0]  wb_index;
@@ -181,7 +182,7 @@ module ct_device
   logic wb_done;
 
   assign accept    = cmd_loaded && cmd_ready;
-  assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write);
+  assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write) || fill_left != 0;
   assign load      = init_done && !cmd_loaded && data_left == 0 && !wb_done;
   assign cmd_valid = cmd_loaded;
 
@@ -195,6 +196,7 @@ module ct_device
   // Context write-back input
 
   logic [31:0] wb_fifo_head;
+  logic        wb_fifo_empty;
   logic        wb_fifo_room;
   logic        wb_fifo_push;
   logic [31:0] wb_fifo_data;
@@ -218,7 +220,7 @@ module ct_device
     .clk, .rst, .clear,
     .push(wb_stage_push), .push_data(wb_stage_data),
     /* verilator lint_off PINCONNECTEMPTY */
-    .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(),
+    .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(wb_fifo_empty),
     .level(), .room(wb_fifo_room)
     /* verilator lint_on PINCONNECTEMPTY */
   );
@@ -614,7 +616,7 @@ module ct_device
 
   assign idle = (state == S_WAIT || state == S_GROUP) && drained
               && read_ptr == commit_ptr && out_count == 0 && !out_inflight && out_index == 0
-              && data_left == 0 && !wb_done && lost_left == 0 && !walk_armed
+              && data_left == 0 && fill_left == 0 && !wb_done && lost_left == 0 && !walk_armed
               && wb_index == 0 && !wb_padding && wb_queue_count == 0;
 
   // Report progress a cycle late, to keep the ring manager's updates off
@@ -831,10 +833,41 @@ module ct_device
     end
   end
 
-  assign wr_data     = (data_source == SRC_PIXEL) ? queue_head[31:0] : wb_fifo_head;
-  assign queue_pop   = (data_left != 0 && wr_ready && data_source == SRC_PIXEL)
-                     || marker_pop;
-  assign wb_fifo_pop = (data_left != 0 && wr_ready && data_source == SRC_WB);
+  // Stage each write burst as soon as its command is loaded, so that
+  // wr_ready moves only the stage's read pointer. The whole burst is in its
+  // FIFO when the command is loaded, so the stage stays ahead of the pulls,
+  // which start two cycles after the load at the earliest.
+  logic [31:0] stage [8];
+  logic [2:0]  stage_write;
+  logic [2:0]  stage_read;
+  logic        fill_take;
+
+  assign fill_take = fill_left != 0 && (data_source == SRC_PIXEL ? !queue_empty : !wb_fifo_empty);
+
+  always_ff @(posedge clk)
+    if (fill_take)
+      stage[stage_write] <= (data_source == SRC_PIXEL) ? queue_head[31:0] : wb_fifo_head;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_left   <= '0;
+      stage_write <= '0;
+      stage_read  <= '0;
+    end else begin
+      if (load && (pixel_wants || wb_wants))
+        fill_left <= 4'd8;
+      else if (fill_take)
+        fill_left <= fill_left - 1'b1;
+      if (fill_take)
+        stage_write <= stage_write + 1'b1;
+      if (data_left != 0 && wr_ready)
+        stage_read <= stage_read + 1'b1;
+    end
+  end
+
+  assign wr_data     = stage[stage_read];
+  assign queue_pop   = (fill_take && data_source == SRC_PIXEL) || marker_pop;
+  assign wb_fifo_pop = fill_take && data_source == SRC_WB;
 
   assign marker_ready = marker_at_head && !data_busy;
   assign marker_kind  = queue_head[33:32];

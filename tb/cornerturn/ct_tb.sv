@@ -170,6 +170,17 @@ module ct_tb;
       end
   end
 
+  // Check that each write word is staged before the controller pulls it
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (dut.g_device[0].device.data_left != 0 && wr_ready[0])
+        check(dut.g_device[0].device.data_left > dut.g_device[0].device.fill_left,
+              "SDRAM A pulled a write word before it was staged");
+      if (dut.g_device[1].device.data_left != 0 && wr_ready[1])
+        check(dut.g_device[1].device.data_left > dut.g_device[1].device.fill_left,
+              "SDRAM B pulled a write word before it was staged");
+    end
+
   // Watch both banks around a switch
   bit          bank_watch;
   int unsigned bank_switch_cycle;

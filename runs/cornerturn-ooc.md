@@ -227,42 +227,41 @@ walk of the sent list), which adds an EBR and about 230 LUT4.
 | 20 | both skids as rings | 132.43 | 143.12 | 132.93 | 6,161 |
 | 21 | drain and no-skip tests in registers (not kept) | 129.27 | 126.69 | 132.38 | 6,223 |
 | 22 | run 20 with fetched-ahead words kept over a det reset | 130.70 | 128.32 | 137.97 | 6,184 |
+| 23 | write bursts staged at load, pulled from the stage | 132.70 | 130.11 | 142.65 | 6,067 |
 
-Fmax is in MHz. Run 22 is the committed state. It differs from run 20 only
-in the output's handling of a det reset, and places 14 DP16KD, two more than
-run 15 for the lost bits. Run 21 lost about 7 MHz on average against run 20
-and was taken back. The averages over three seeds are 134.5 MHz for run 15,
-136.2 for run 20 and 132.3 for run 22, so the spread between seeds and
-between nearly equal netlists (up to 15 MHz on one seed) hides every step of
-this round.
+Fmax is in MHz. Run 23 is the committed state and places 14 DP16KD, two
+more than run 15 for the lost bits. Run 21 lost about 7 MHz on average
+against run 20 and was taken back. The averages over three seeds are 134.5
+MHz for run 15, 136.2 for run 20, 132.3 for run 22 and 135.2 for run 23, so
+the spread between seeds and between nearly equal netlists (up to 15 MHz on
+one seed) hides every step of this round.
 
-The target of 178 MHz is not met. The best seed of runs 20 and 22 gives
-143.12 MHz, a period of 6.99 ns against 5.62 ns. The worst paths still have
-five to six LUTs and 5.5 to 6.5 ns of routing:
+The target of 178 MHz is not met. The best seed of run 23 gives 142.65 MHz,
+a period of 7.01 ns against 5.62 ns. The worst paths still have five to six
+LUTs and 5.4 to 6.4 ns of routing:
 
 ```
 Info: 1.65 ns logic, 5.97 ns routing
 ```
 
-In run 22 the worst path of seed 1 still starts at an input from the
-controller. `wr_ready` pops the write queue, and the pop runs through the
+In run 22 the worst path of seed 1 still started at an input from the
+controller. `wr_ready` popped the write queue, and the pop ran through the
 queue's advance and fetch into its read pointer:
 
 ```
 a_wr_ready -> write_queue.advance -> write_queue.fetch -> write_queue.read_ptr   (1.48 ns logic, 6.18 ns routing)
 ```
 
-On seed 2 the path runs from the run-start register through the intake's
-beat into the queue stage, and on seed 3 from the lane buffer's read pointer
-into its reserve pointer. In run 20 the worst paths ran through the
-scheduler's entry and pass report and through its state into the lost-bit
-port.
+Run 23 therefore copies each write burst into an eight-word stage when its
+command is loaded, and the controller pulls from the stage. No worst path of
+run 23 starts at an input. On seed 1 it runs from the run-start register
+through the intake's beat into the write queue's input stage, on seed 2 from
+the write-back skid into the write-back FIFO's stage, and on seed 3 from the
+context-valid read through the scheduler's state into the lost-bit port.
 
 ### Not done
 
 The scheduler's item step, its drain and pass decisions and the intake's
 priority chain are still each one cycle deep with fan-outs of 100 to 190
-clock enables, and the pixel write data is still popped from the write queue
-by `wr_ready`. A write staging buffer filled ahead of the command would take
-`wr_ready` off the queue, and a floorplan that keeps each device beside its
-buffers would cut the 1.5 ns hops. Neither was tried.
+clock enables. A floorplan that keeps each device beside its buffers would
+cut the 1.5 ns hops, and was not tried.
