@@ -219,9 +219,9 @@ device does the following:
 * It accepts and drops every write-back word, and a write-back it had
   matched and started is completed with zeros as a torn one.
 * A cycle later it drops from its sent list every entry except a committed
-  group that the lane has not started. That group is delivered
-  after the reset and written back as usual. The lost bit of each dropped
-  group is set and its bank count is released, one entry per cycle.
+  group that the lane has not started. That group is delivered after the
+  reset and written back as usual. The lost bit of each dropped group is set
+  and its bank count is released, one entry per cycle.
 
 A block with a lost group is never freed, so it is abandoned when the writer
 reaches it, as on an overrun, and its status shows the overrun bit. Register
@@ -230,10 +230,9 @@ until ``lanes_reset`` has risen, so that no word of a partial group reaches
 the lane after its reset.
 
 The context-valid bits are held in one EBR per device, and the lost bits in
-another. They are cleared by a
-sweep of 6,144 cycles after the sdram reset and after a run start. During the
-sweep the intake drops every pixel word and the write-back ports are not
-ready. Each write-back port takes words through a two-word skid, so
+another. Both are cleared by a sweep of 6,144 cycles after the sdram reset
+and after a run start. During the sweep the intake drops every pixel word
+and the write-back ports are not ready. Each write-back port takes words through a two-word skid, so
 ``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
 Parameter banks in use
@@ -397,7 +396,7 @@ write-back-span     lane 0 writes back one group between frames 100 and  pass
 flushed             frames 120 and 200 end after 40 words with no end    pass
                     or abort word, the first followed by a frame start
                     on time and the second by a gap of four periods.
-                    Requires two cut frames and both blocks flagged.
+                    Requires two cut frames and blocks 0 to 2 flagged
 lane-reset          both lanes reset for 60 cycles while they owe        pass
                     write-backs of block 1 and hold part of a group,
                     then again with lane 0 stalled between groups and
@@ -450,7 +449,8 @@ reset. With the lost bit left out of the restart flag it fails on the
 restart of groups 0 and 1 of block 2 on both lanes, and with the bank release
 of a lost group left out it fails with bank 1 busy at the end. With a frame
 start in an open frame taken as a new frame instead of a cut, ``flushed``
-fails on the mask and samples of block 0.
+fails on the mask and samples of block 0. With the stage filled only every
+other cycle, the check of every pull fails in ``steady`` from cycle 290 on.
 
 With ``T_RCD`` of the controller set to 2 against the model's 3, the steady
 test fails with 294 and 301 violations. The bench reads only register

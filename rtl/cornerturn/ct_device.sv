@@ -404,9 +404,8 @@ module ct_device
   // Register the start and release conditions. They only open while the
   // scheduler waits, so a value one cycle old is safe once the state has
   // settled. The gate compares a registered group, so a group starts in its
-  // third cycle of waiting at the earliest. The scheduler also sees the abandon a cycle late. The taint
-  // check at read accept still uses the direct flag, so a group committed
-  // in that cycle has had every read accepted before the new frame's write.
+  // third cycle of waiting at the earliest. The scheduler also sees the
+  // abandon a cycle late, while the read taint uses the direct flag.
   logic start_ok;
   logic group_settled;
   logic released;
