@@ -176,22 +176,28 @@ module MULT18X18D #(
   output logic P13, P12, P11, P10, P9, P8, P7, P6,
   output logic P5, P4, P3, P2, P1, P0, SIGNEDP
 );
-  // only the registered signed configuration of crosstalk_mult is modelled
-  initial if (REG_INPUTA_CLK != "CLK0" || REG_INPUTB_CLK != "CLK0" || REG_PIPELINE_CLK != "NONE"
-              || REG_OUTPUT_CLK != "CLK0")
-    $fatal(1, "MULT18X18D model supports registered inputs and output on CLK0 only");
+  // Model the input and output registers on CLK0 or none, signed operands
+  initial if ((REG_INPUTA_CLK != "CLK0" && REG_INPUTA_CLK != "NONE") ||
+              (REG_INPUTB_CLK != "CLK0" && REG_INPUTB_CLK != "NONE") ||
+              REG_PIPELINE_CLK != "NONE" ||
+              (REG_OUTPUT_CLK != "CLK0" && REG_OUTPUT_CLK != "NONE"))
+    $fatal(1, "MULT18X18D model supports input and output registers on CLK0 or none only");
 
-  logic signed [17:0] a_in, b_in, a_reg, b_reg;
-  logic signed [35:0] product;
+  logic signed [17:0] a_in, b_in, a_reg, b_reg, a_use, b_use;
+  logic signed [35:0] product, product_reg;
 
   assign a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
   assign b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
 
   always @(posedge CLK0) begin
-    a_reg   <= a_in;
-    b_reg   <= b_in;
-    product <= a_reg * b_reg;
+    a_reg       <= a_in;
+    b_reg       <= b_in;
+    product_reg <= a_use * b_use;
   end
+
+  assign a_use   = (REG_INPUTA_CLK == "CLK0") ? a_reg : a_in;
+  assign b_use   = (REG_INPUTB_CLK == "CLK0") ? b_reg : b_in;
+  assign product = (REG_OUTPUT_CLK == "CLK0") ? product_reg : a_use * b_use;
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
   assign SIGNEDP = product[35];
