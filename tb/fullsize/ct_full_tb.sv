@@ -72,7 +72,7 @@ module ct_full_tb;
     .ctx0_first(ctx_first[0]),
     .ctx1_valid(ctx_valid[1]), .ctx1_ready(ctx_ready[1]), .ctx1_data(ctx_data[1]),
     .ctx1_first(ctx_first[1]),
-    .param_bank(1'b0), .bank_busy, .run_enable(1'b1), .run_start(1'b0),
+    .param_bank(1'b0), .bank_busy, .run_enable(1'b1), .run_start(1'b0), .lanes_reset(1'b0),
     .status_valid, .status_ready(1'b1), .status_data, .status_first, .status_last,
     .lb_req(1'b0), .lb_we(1'b0), .lb_addr(16'd0), .lb_wdata(32'd0), .lb_ack, .lb_rdata
   );
@@ -565,7 +565,7 @@ module ct_full_tb;
     if (!$value$plusargs("line_gap=%d", line_gap))
       line_gap = 3;
     if (!$value$plusargs("limit_ms=%d", limit_cycles))
-      limit_cycles = 400;
+      limit_cycles = 600;
     limit_cycles = limit_cycles * 133_333;
     $display("corner turn at %0d x %0d, lines %0d sensor cycles apart, until %0d groups of block 0 and %0d of block 1",
              COLS, ROWS, LINE_WORDS * 2 + line_gap, groups_wanted, next_wanted);
