@@ -241,18 +241,15 @@ def run_case(name, binary, tally, options):
     tally.check(committed is not None, f"{name}: {how}")
     if committed is None:
         committed = nominal
-    restarts, skipped_wells = restarts_from(run, meta["wells"])
+    restarts, _ = restarts_from(run, meta["wells"])
     if restarts:
         say(f"{name}: {len(restarts)} groups restart after an abandon")
     banks = [status["bank"] for status in statuses] or None
+    # a group that restarts in block b was skipped in block b - 1
     expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
-                      restarts=restarts, log=None)
-    loose = {}
-    for block, wells in skipped_wells.items():
-        for well in wells:
-            loose[well] = min(loose.get(well, 1 << 40), BLOCK_COMMIT * block)
+                      restarts=restarts, skipped=[(block - 1, well) for block, well in restarts], log=None)
     if bench.get("compare", True):
-        compare_records(tally, expected.words(), run["records"], name, loose)
+        compare_records(tally, expected.words(), run["records"], name)
     else:
         say(f"{name}: records not compared, see the case description")
     check_latency(tally, run, frame0)

@@ -712,9 +712,10 @@ module tb_top
     return value;
   endfunction
 
-  // Hold a domain in reset through R_CONTROL, keeping the run bits
+  // Hold a domain in reset through R_CONTROL, keeping run and trace enable.
+  // Bit 1 is run start and must stay clear, or the frame numbering restarts.
   task automatic reset_domain(input int domain);
-    reg_write(16'(R_CONTROL), 32'h0000_0007 | (32'd1 << (8 + domain)));
+    reg_write(16'(R_CONTROL), 32'h0000_0005 | (32'd1 << (8 + domain)));
   endtask
 
   // Stop the sensor clock for a number of frame periods
