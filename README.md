@@ -62,10 +62,11 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 | Detector rate, 131.1 M well-steps/s over two lanes | 2,063 cycles per group of 2,048 well-steps, 86.9 M per lane at 87.5 MHz | lane bench, `doc/lane.rst` |
 | SDRAM efficiency, 70% in the busiest window | 83.9% measured on the corner-turn pattern, 82.7% derived | SDRAM bench, `doc/sdram.rst` |
 | Every port on its pin with its I/O standard | 151 ports, 159 balls, checked against the Trellis database | `scripts/check_pins.py` |
-| det clock, 87.5 MHz | 99.3 and 102.5 MHz | `runs/03-floorplan.md`, seeds 1 and 2 |
-| eth clock, 125 MHz | 136.9 and 134.3 MHz | same |
-| ctrl clock, 50 MHz | 106.2 and 111.7 MHz | same |
-| Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 18 pairs below the faster period | `scripts/crossing_report.py` on run 03 |
+| det clock, 87.5 MHz | 104.9 to 118.0 MHz on seeds 1 to 4 | `runs/05-sensor-closed.md`, commit 2e84e85 |
+| eth clock, 125 MHz | 127.7 to 139.5 MHz on seeds 1 to 4 | same |
+| ctrl clock, 50 MHz | 110.6 to 113.3 MHz on seeds 1 to 4 | same |
+| sensor clock, 150 MHz | 152.1 to 165.0 MHz on seeds 1 to 4 | same |
+| Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 18 pairs below the faster period | `scripts/crossing_report.py` on run 05, seed 1 |
 | Ring protocol model-checked | message model 23 million states, scheduler model, four counterexamples reproduced | `make model` |
 | RTL line coverage of at least 90% | 96.6% (3,836 of 3,969 lines) | `runs/coverage.md`, commit 2435475 |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
@@ -75,20 +76,21 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| sdram clock, 133.33 MHz | 100.2 MHz (run 03, seed 2) | the corner turn, 131.7 to 137.2 MHz alone against its 178 MHz target, and the SDRAM controllers' combinational ready into it |
-| sensor clock, 150 MHz on the committed seed | 139.9 MHz on seed 1, 158.9 MHz on seed 2 (run 03) | pixel FIFO flags into the conditioning overflow logic, fixed after run 03 and not yet routed |
-| Every clock met on the committed seed and one of three others, all four reported | not yet: run 03 routed two seeds | the two clocks above |
-| Bitstream packs | not yet | nextpnr writes no configuration while a clock fails |
+| sdram clock, 133.33 MHz | 118.4 MHz (run 05, seed 1) | the corner turn: its paths have about 2 ns of logic and 6.5 ns of routing, and it reaches 130.1 to 142.7 MHz alone against its 178 MHz target |
+| Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 05, every clock but sdram met on each | the sdram clock |
+| Bitstream packs | not yet | nextpnr writes no configuration while a clock fails, and the flow never allows failing timing |
 | Top-level release cases | see the known issues | |
 | Full-length runs at full size in Verilator | not run | |
 | Netlist smoke test and four-state run with the corner turn | not run to the end | the netlist bench did not finish building in 25 minutes |
 
 ## Known issues
 
-1. The sdram clock misses 133.33 MHz in the full image (best 100.2 MHz). The
-   corner turn reaches 131.7 to 137.2 MHz out of context against 178 MHz.
-2. The sensor clock met 150 MHz on one of two seeds of run 03.
-3. No seed has met every clock yet, so no bitstream has been packed.
+1. The sdram clock misses 133.33 MHz in the full image (best 118.4 MHz, run
+   05). The corner turn reaches 130.1 to 142.7 MHz out of context against
+   178 MHz.
+2. No seed has met every clock yet, so no bitstream has been packed.
+3. The sensor clock met 150 MHz on every seed of run 05, with 2.1 MHz of
+   margin on the worst seed.
 4. Top-level release cases that fail: `sensor_stop` (trace datagrams after the
    stop do not match the selection), `sensor_reset` (the frame map after a
    sensor reset in mid-frame does not match the status counts), `overrun`
