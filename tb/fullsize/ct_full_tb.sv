@@ -18,9 +18,7 @@ module ct_full_tb;
   localparam longint FRAME_UNITS     = 2_400_000;
 
   // The lane pace is one sample word per two det cycles, 43.75 M words/s
-  // against 133.33 MHz, exactly 21/64. Header and context words are taken
-  // without a token, as the lane loads them while the compare-select still
-  // works on the previous group.
+  // against 133.33 MHz, exactly 21/64.
   localparam int TOKEN_STEP = 21;
   localparam int TOKEN_WORD = 64;
 
@@ -547,7 +545,6 @@ module ct_full_tb;
   endtask
 
   initial begin
-    longint wall_cycles;
     rst            = 1'b1;
     sending        = 1'b0;
     pixel_drops    = 0;
