@@ -100,8 +100,8 @@ First review
        one line's excess.
      - SDRAM efficiency measurement. Full-length run with FIFO high-water
        marks.
-     - Efficiency measured at 83.9% in the SDRAM bench. Full-length
-       run open.
+     - Passed. 83.9% in the SDRAM bench, and the full-size run shows
+       no word dropped and a write queue high-water mark of 17.
    * - The EBR total was 138, not about 130, and the upper half of the die
        holds about 104.
      - Minor

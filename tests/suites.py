@@ -26,5 +26,6 @@ SUITES = [
     dict(name="xcheck", cmd="bash tb/top/xcheck.sh", groups=["release"], timeout=3600),
     dict(name="netlist", cmd="bash tb/top/netlist.sh", groups=["release"], timeout=5400),
     dict(name="coverage", cmd="TOP_SET=release bash scripts/coverage.sh --commit HEAD", groups=["release"], timeout=3600),
+    dict(name="fullsize", cmd="bash tb/fullsize/run.sh", groups=["release"], timeout=3000),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
 ]

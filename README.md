@@ -70,6 +70,7 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 | Ring protocol model-checked | message model 23 million states, scheduler model, four counterexamples reproduced | `make model` |
 | RTL line coverage of at least 90% | 96.6% (3,836 of 3,969 lines) | `runs/coverage.md`, commit 2435475 |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
+| Full-length runs at full size show the rates | corner turn and SDRAM at 384 x 512: block 0 decoded in 143.8 ms with the lanes fed at 100% of their pace, no word dropped, no SDRAM violation, write queue high-water 17 of 512; one lane at 2,063 cycles per group against a budget of 2,672 | `runs/fullsize.md` |
 | Recovery within ten frames of a good clock | 5.16 test frames in the sensor bench, 2.4 frames derived at full size | `doc/sensor.rst` |
 
 ### Open
@@ -80,7 +81,6 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 | Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 05, every clock but sdram met on each | the sdram clock |
 | Bitstream packs | not yet | nextpnr writes no configuration while a clock fails, and the flow never allows failing timing |
 | Top-level release cases | see the known issues | |
-| Full-length runs at full size in Verilator | not run | |
 | Netlist smoke test and four-state run with the corner turn | not run to the end | the netlist bench did not finish building in 25 minutes |
 
 ## Known issues
