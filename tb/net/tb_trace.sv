@@ -22,7 +22,10 @@ module tb_trace;
   logic        out_first;
   logic        out_last;
 
-  always #3.333 clk = ~clk;
+  // Gate the clock so that a test can stop it like the sensor clock
+  logic clock_on = 1;
+
+  always #3.333 if (clock_on) clk = ~clk;
 
   trace_capture dut (.*);
 
@@ -423,6 +426,50 @@ module tb_trace;
       mismatch($sformatf("%0d frames after reset", received.size()));
     end
     check("reset: frames after reset restart at 0 and are complete", mismatches == mismatches_before);
+
+    // clock stop and reset in mid-frame, the selection kept
+    $display("test: clock stop with reset in mid-frame, selection kept");
+    selection = '{0, 5, 31, 32, 100, 191, 192, 383, 1000, 1001, 1002, 4095};
+    write_selection();
+    received.delete();
+    send_frame(8192, 0);
+    frame_number = 2;
+    fork
+      send_frame(8192, 0);
+      begin
+        repeat (700) @(negedge clk);
+        @(posedge clk);
+        #1;
+        clock_on = 0;
+        #100;
+        rst = 1;
+        #5000;
+        clock_on = 1;
+        repeat (10) @(negedge clk);
+        rst = 0;
+      end
+    join
+    open = 0;
+    mismatches_before = mismatches;
+    if (received.size() == 1)
+      check_frame(received[0], frame_number, 0, 3'b000, tap_sequence - 2);
+    else
+      mismatch($sformatf("%0d frames before the clock stop", received.size()));
+    received.delete();
+    send_frame(8192, 0);
+    send_frame(8192, 0);
+    bus_write(16'h0400, 32'(selection.size()));
+    send_frame(8192, 0);
+    send_frame(8192, 0);
+    repeat (50) @(negedge clk);
+    if (received.size() == 4) begin
+      for (int round = 0; round < 4; round++)
+        check_frame(received[round], round, 0, 3'b000, tap_sequence - 4 + round);
+    end else begin
+      mismatch($sformatf("%0d frames after the clock stop", received.size()));
+    end
+    check("clock stop: frames after the restart match the kept selection, before and after a length write",
+          mismatches == mismatches_before);
 
     $display("%0d mismatches", mismatches);
     $display("%0d passed, %0d failed", passed, failed);
