@@ -369,6 +369,14 @@ Offset             Access  Register
 
 Every request is answered three cycles after it is made.
 
+A sensor reset clears the counters, the output queue and the frame in
+progress, but it keeps the list, its length and the copies of entries 0 to 3,
+because they sit in the RAM and in flops without a reset. This also holds
+when the sensor clock stops first and the reset is asserted while it is
+stopped. Capture resumes at the first frame start after the release with
+frame number 0, and you need not write the selection again. Writing the length
+again between frames is harmless and flags no frame.
+
 Verification
 ------------
 
@@ -397,8 +405,10 @@ eth reset in mid-frame          no ``ready`` during reset, the cut frame
 
 ``tb_trace`` checks trace capture against the selection on frames of 12,288
 wells and of the full 196,608 wells, with runs of selected neighbours,
-wells missing from the tap, a stalled FIFO, a list rewrite during a frame
-and a reset in mid-frame. It also sends frames back to back with the frame
+wells missing from the tap, a stalled FIFO, a list rewrite during a frame,
+a reset in mid-frame with a new list, and a clock stop with a reset in
+mid-frame that keeps the list, after which four frames are checked, two of
+them after the length is written again. It also sends frames back to back with the frame
 start on well 0 and a run of 40 selected wells from well 0, which fails if
 the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
 units alone, and the results are in ``runs/net-ooc.md``. You can time one

@@ -413,7 +413,7 @@ module tb_trace;
     check("reset: no output word while in reset", ready_low);
     open = 0;
     received.delete();
-    // registers are cleared, so the list is written again
+    // load a new list, the old one is kept through the reset
     load_selection(200, 30, 1);
     send_frame(8192, 0);
     send_frame(8192, 0);
