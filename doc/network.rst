@@ -408,8 +408,8 @@ wells and of the full 196,608 wells, with runs of selected neighbours,
 wells missing from the tap, a stalled FIFO, a list rewrite during a frame,
 a reset in mid-frame with a new list, and a clock stop with a reset in
 mid-frame that keeps the list, after which four frames are checked, two of
-them after the length is written again. It also sends frames back to back with the frame
-start on well 0 and a run of 40 selected wells from well 0, which fails if
-the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
+them after the length is written again. It also sends frames back to back
+with the frame start on well 0 and a run of 40 selected wells from well 0,
+which fails if the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
 units alone, and the results are in ``runs/net-ooc.md``. You can time one
 unit by naming it (``SEED=2 bash tb/net/ooc.sh trace_capture``).
