@@ -275,6 +275,7 @@ module tb_top
   longint frame_start_ps [MAX_FRAMES];
   longint frame_end_ps [MAX_FRAMES];
   int     frames_sent = 0;
+  int     frame_bound = 0;
   int     log_fd;
 
   // Send one frame. A bad sync code can replace the DATA code of one slot.
@@ -307,6 +308,7 @@ module tb_top
     frame_end_ps[index] = $time;
     $fdisplay(log_fd, "F %0d %0d %0d", index, frame_start_ps[index], frame_end_ps[index]);
     frames_sent++;
+    if (index >= frame_bound) frame_bound = index + 1;
     tx.send_idle(idle);
   endtask
 
@@ -419,7 +421,7 @@ module tb_top
   // counts frames from its own reset, so a sensor reset starts its numbering
   // again and the offset is found anew from the samples.
   function automatic bit trace_matches(input int index, input int items);
-    if (index < 0 || index >= frames_sent) return 1'b0;
+    if (index < 0 || index >= frame_bound) return 1'b0;
     for (int i = 0; i < items; i++)
       if ({host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]}
           != raw[index * WELLS + trace_list[i]]) return 1'b0;
@@ -457,7 +459,7 @@ module tb_top
       return;
     end
     previous = trace_frame_base;
-    for (int candidate = frames_sent; candidate >= 0; candidate--)
+    for (int candidate = frame_bound - 1; candidate >= 0; candidate--)
       if (trace_matches(candidate, items)) begin
         trace_frame_base = candidate - int'(frame);
         if (previous != trace_frame_base)
