@@ -19,8 +19,6 @@ REGIONS = [
     ("calibration", (1, 52, 64, 93), r"^calibration\."),
     # network beside bank 2
     ("network", (78, 2, 124, 34), r"^network\."),
-    # corner turn in the middle of the left half, between SDRAM A above and SDRAM B below
-    ("corner_turn", (18, 20, 60, 85), r"^corner_turn\."),
 ]
 
 for name, (x0, y0, x1, y1), pattern in REGIONS:
