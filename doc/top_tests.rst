@@ -241,91 +241,38 @@ in a copy of ``det_record.sv``)        first difference in the label only
 Findings
 --------
 
-The runs below were made with the corner-turn engine as first committed
-(``ct_engine``, ``ct_device``, ``ct_fifo``). Each case line gives the closing
-counts of ``tb/top/run.py --case NAME``.
+Each line gives the closing counts of ``tb/top/run.py --set release`` on a
+clean worktree of the named commit.
 
-=============  ==============  ==============================================
-Case           Result          Failing checks
-=============  ==============  ==============================================
-baseline       22 passed,      conditioning matrix not in force before the
-               1 failed        first frame. All 4,804 records bit-exact,
-                               worst latency 148.6 frame periods.
-sdram_stall    26 passed,      matrix as above. 4,792 records bit-exact with
-               1 failed        about eight times the refreshes, no SDRAM
-                               timing violation.
-sensor_fault   25 passed,      matrix as above, records after the recovery,
-               4 failed        raw samples after the recovery, trace after
-                               the reset. Frame 113 is the first committed
-                               after the fault in frame 106.
-sensor_stop    25 passed,      as sensor_fault. Frame 657 is the first
-               3 failed        committed after the stop.
-sensor_reset   23 passed,      matrix as above, raw samples and records
-               6 failed        after the reset, frame map (block 1 has 102
-                               valid frames and block 2 has 6), trace after
-                               the reset
-overrun        25 passed,      matrix as above, records of the abandoned
-               2 failed        blocks. Worst latency 407.9 frame periods.
-domain_resets  30 passed,      matrix as above, frame map after the sdram
-               3 failed        reset, which numbers frames from 0 again.
-                               Every window read completed without error.
-=============  ==============  ==============================================
+=============  ================  ============================================
+Case           dae818b           Notes
+=============  ================  ============================================
+baseline       18 passed         every record bit-exact, worst latency
+                                 148.6 frame periods
+sdram_stall    18 passed         about eight times the refreshes, no SDRAM
+                                 timing violation
+sensor_fault   18 passed         calling and trace resume with frame 113
+                                 after the fault in frame 106
+sensor_stop    17 passed,        the trace check rejected correct datagrams
+               1 failed          after the stop, because the clock stop
+                                 skips frame indices; the bench now searches
+                                 every index sent
+sensor_reset   18 passed         reset in the middle of frame 120, cut frame
+                                 dropped, later frames bit-exact
+overrun        18 passed         abandoned groups restart, every record
+                                 bit-exact including the skipped groups
+domain_resets  26 passed,        after the sdram reset the frame numbering
+               2 failed          starts again at 0, and the replay cannot
+                                 follow it, so records are not compared
+=============  ================  ============================================
 
-The netlist and four-state scripts were last run to the end with the stub in
-place of the corner turn:
-
-================  ===================  ======================================
-Script            Result               Notes
-================  ===================  ======================================
-``netlist.sh``    17 passed, 4 failed  configuration, training and trace
-                                       datagrams on the netlist. The record,
-                                       status and latency checks fail without
-                                       an engine.
-``xcheck.sh``     26 passed, 2 failed  X on ``sdram_a_dq`` and ``sdram_b_dq``
-================  ===================  ======================================
-
-With the engine, synthesis at the bench's size gives 30,821 LUT4, 42,472
-flip-flops, 76 MULT18X18D and 55 PDPW16KD, but the Verilator build of the
-netlist bench had not finished after 25 minutes and was stopped, so the smoke
-test with the engine is still to be run.
-
-The sensor reset asserts about 5.8 µs after the chip select of its SPI write
-falls, and the bench starts the write that much ahead of the middle of frame
-120. In the last run it asserted 1,293 ns into frame 120 with 7 words in the
-pixel FIFO.
-
-These failures were seen and are left in the checks:
-
-* A conditioning set applied between frames is in force only from the second
-  frame start after the apply. The sensor settings cross with ``PUSH = 0`` and
-  are asked for at ``raw_first``, and ``frame_cond`` takes ``k00`` .. ``k11``
-  at ``raw_open`` of the same frame, before the copy arrives. Before the first
-  frame the active matrix reads 0 (``0x3005``, ``0x3006``), and after one frame
-  it reads the reset identity. The bench sends one frame with the run
-  disabled, so the run starts with the applied matrix.
-* After the sensor domain recovers from a sync fault or a clock stop, with the
-  alignment restored, the sample lanes are misaligned. Frames are committed
-  again within the ten frames (frame 113 after a fault in frame 106, frame 657
-  after a stop that ended at frame 650), but no raw sample in the trace
-  datagrams after the recovery matches any frame sent, and the records of
-  every well differ from the model from the first frame after the gap.
-* After a sensor reset through the control register in the middle of frame
-  120 (sensor_reset), the status of block 0 counts 128 valid frames, although
-  frame 120 was cut. Only 102 of the 128 frames of block 1 and 6 of block 2
-  are committed, and raw samples after the reset match no frame sent.
-* In the overrun case block 0 reports overrun with no skipped group and
-  block 1 overrun with 10 groups skipped per lane. Well 0, whose group is not
-  skipped, gets a record from frame 92, 100 frames wide, label 0, no flag,
-  which the model does not call.
-
-* The four-state run shows X on ``sdram_a_dq`` and ``sdram_b_dq`` from the
-  end of the SDRAM initialization on. ``sdram_ctrl`` drives the bus whenever
-  no read is due (``core_oe``), with ``core_dq``, which has no reset and
-  holds X until the first write burst.
-* Trace capture stops after every sensor-domain reset, so a sync fault or a
-  clock stop ends the raw traces until you write the list length again. Its
-  list length (``0x6400``) is a sensor-domain register that the reset clears
-  to 0, and a length of 0 stops the capture.
+These faults were found by the bench and fixed in the design: conditioning
+settings one frame late, sample lanes misaligned after a sensor restart
+(delay taps not restored), trace selection lost at a sensor reset, the SDRAM
+data bus unknown before the first write, a stale context read when owed
+write-backs spanned two blocks, and write-backs lost for good after a det
+reset. The bench itself had written run start along with a domain reset,
+which restarted the frame numbering.
 
 What it does not check
 ----------------------

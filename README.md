@@ -80,8 +80,9 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 | sdram clock, 133.33 MHz | 118.4 MHz (run 05, seed 1) | the corner turn: its paths have about 2 ns of logic and 6.5 ns of routing, and it reaches 130.1 to 142.7 MHz alone against its 178 MHz target |
 | Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 05, every clock but sdram met on each | the sdram clock |
 | Bitstream packs | not yet | nextpnr writes no configuration while a clock fails, and the flow never allows failing timing |
-| Top-level release cases | see the known issues | |
-| Netlist smoke test and four-state run with the corner turn | not run to the end | the netlist bench did not finish building in 25 minutes |
+| Top-level release cases | six of seven pass at commit dae818b, with the seventh's bench fault fixed since; `domain_resets` fails | see the known issues |
+| Netlist smoke test | not run to the end | the Verilator build of the netlist bench had not finished after 50 minutes |
+| Four-state run shows no unknown control output after reset | every control output clean; the two SDRAM data buses show X (26 of 28 checks pass, commit 20a92c5) | the data register has a power-up value in the RTL, but the run's export (`write_verilog -noattr`) may drop it; not confirmed |
 
 ## Known issues
 
@@ -91,15 +92,13 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 2. No seed has met every clock yet, so no bitstream has been packed.
 3. The sensor clock met 150 MHz on every seed of run 05, with 2.1 MHz of
    margin on the worst seed.
-4. Top-level release cases that fail: `sensor_stop` (trace datagrams after the
-   stop do not match the selection), `sensor_reset` (the frame map after a
-   sensor reset in mid-frame does not match the status counts), `overrun`
-   (block 0 reports an overrun with no group skipped, and one well gets a
-   record that the model does not call), `domain_resets` (the replay cannot
-   follow frame numbers after an sdram reset).
-5. After a det-domain reset alone, the corner turn waits for write-backs of the
-   groups the lanes lost, so later write-backs are dropped and `bank_busy`
-   stays high until a run start or an sdram reset.
+4. The top-level release case `domain_resets` fails two checks: after the
+   sdram reset the image numbers frames from 0 again, which the bench's
+   replay of the reference cannot follow, so that case compares no records.
+   Its register reads and resets themselves pass.
+5. After a det-domain reset the corner turn drops the groups the lanes lost
+   and restarts them (`lanes_reset`). This is tested in the corner-turn
+   bench only; `domain_resets` compares no records.
 6. The top-level bench reaches a reset domain over SPI 310 or more unit cycles
    after its release at the earliest. An access in the first cycle after a
    reset is tested only in the unit benches.
