@@ -242,10 +242,10 @@ Findings
 --------
 
 Each line gives the closing counts of ``tb/top/run.py --set release`` on a
-clean worktree of the named commit.
+clean worktree of commit a048967 (183 passed, 2 failed in all).
 
 =============  ================  ============================================
-Case           dae818b           Notes
+Case           Result            Notes
 =============  ================  ============================================
 baseline       18 passed         every record bit-exact, worst latency
                                  148.6 frame periods
@@ -253,17 +253,16 @@ sdram_stall    18 passed         about eight times the refreshes, no SDRAM
                                  timing violation
 sensor_fault   18 passed         calling and trace resume with frame 113
                                  after the fault in frame 106
-sensor_stop    17 passed,        the trace check rejected correct datagrams
-               1 failed          after the stop, because the clock stop
-                                 skips frame indices; the bench now searches
-                                 every index sent
+sensor_stop    18 passed         calling and trace resume with frame 657
+                                 after a stop of 500 frame periods
 sensor_reset   18 passed         reset in the middle of frame 120, cut frame
                                  dropped, later frames bit-exact
 overrun        18 passed         abandoned groups restart, every record
                                  bit-exact including the skipped groups
 domain_resets  26 passed,        after the sdram reset the frame numbering
-               2 failed          starts again at 0, and the replay cannot
-                                 follow it, so records are not compared
+               2 failed          starts again at 0: the status datagram of
+                                 block 0 comes twice and the replay finds no
+                                 frame map, so records are not compared
 =============  ================  ============================================
 
 These faults were found by the bench and fixed in the design: conditioning
@@ -272,7 +271,9 @@ settings one frame late, sample lanes misaligned after a sensor restart
 data bus unknown before the first write, a stale context read when owed
 write-backs spanned two blocks, and write-backs lost for good after a det
 reset. The bench itself had written run start along with a domain reset,
-which restarted the frame numbering.
+which restarted the frame numbering, and had searched trace datagrams only
+up to the count of frames sent, which a clock stop leaves behind the frame
+index.
 
 What it does not check
 ----------------------

@@ -50,8 +50,8 @@ changes, not their dates, so you can point `build/` at a cache.
 ## Status
 
 Each figure names the run or commit that made it. The CI set (`.ci/run` in a
-fresh clone with an empty HOME) passed at commit b595d38 with
-`3327 passed, 0 failed` in 9 minutes.
+fresh clone with an empty HOME) passed at commit 3b073ba with
+`3341 passed, 0 failed` in 10 minutes.
 
 ### Met
 
@@ -80,7 +80,7 @@ fresh clone with an empty HOME) passed at commit b595d38 with
 | sdram clock, 133.33 MHz | 118.4 MHz (run 05, seed 1) | the corner turn: its paths have about 2 ns of logic and 6.5 ns of routing, and it reaches 130.1 to 142.7 MHz alone against its 178 MHz target |
 | Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 05, every clock but sdram met on each | the sdram clock |
 | Bitstream packs | not yet | nextpnr writes no configuration while a clock fails, and the flow never allows failing timing |
-| Top-level release cases | six of seven pass at commit dae818b, with the seventh's bench fault fixed since; `domain_resets` fails | see the known issues |
+| Top-level release cases | six of seven pass (183 passed, 2 failed, commit a048967); `domain_resets` fails | see the known issues |
 | Netlist smoke test | not run to the end | the Verilator build of the netlist bench had not finished after 50 minutes |
 | Four-state run shows no unknown control output after reset | every control output clean; the two SDRAM data buses show X (26 of 28 checks pass, commit 20a92c5) | the data register has a power-up value in the RTL, but the run's export (`write_verilog -noattr`) may drop it; not confirmed |
 
