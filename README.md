@@ -62,11 +62,11 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
 | Detector rate, 131.1 M well-steps/s over two lanes | 2,063 cycles per group of 2,048 well-steps, 86.9 M per lane at 87.5 MHz | lane bench, `doc/lane.rst` |
 | SDRAM efficiency, 70% in the busiest window | 83.9% measured on the corner-turn pattern, 82.7% derived | SDRAM bench, `doc/sdram.rst` |
 | Every port on its pin with its I/O standard | 151 ports, 159 balls, checked against the Trellis database | `scripts/check_pins.py` |
-| det clock, 87.5 MHz | 104.9 to 118.0 MHz on seeds 1 to 4 | `runs/05-sensor-closed.md`, commit 2e84e85 |
-| eth clock, 125 MHz | 127.7 to 139.5 MHz on seeds 1 to 4 | same |
-| ctrl clock, 50 MHz | 110.6 to 113.3 MHz on seeds 1 to 4 | same |
-| sensor clock, 150 MHz | 152.1 to 165.0 MHz on seeds 1 to 4 | same |
-| Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 18 pairs below the faster period | `scripts/crossing_report.py` on run 05, seed 1 |
+| det clock, 87.5 MHz | 102.5 to 111.9 MHz on seeds 1 to 4 | `runs/07-final.md`, commit a048967 |
+| eth clock, 125 MHz | 126.4 to 136.9 MHz on seeds 1 to 4 | same |
+| ctrl clock, 50 MHz | 104.9 to 107.2 MHz on seeds 1 to 4 | same |
+| sensor clock, 150 MHz | 158.5 to 163.9 MHz on seeds 1 to 4 | same |
+| Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 18 pairs below the faster period | `scripts/crossing_report.py` on run 07, seed 1 |
 | Ring protocol model-checked | message model 23 million states, scheduler model, four counterexamples reproduced | `make model` |
 | RTL line coverage of at least 90% | 96.6% (3,836 of 3,969 lines) | `runs/coverage.md`, commit 2435475 |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
@@ -77,8 +77,8 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| sdram clock, 133.33 MHz | 118.4 MHz (run 05, seed 1) | the corner turn: its paths have about 2 ns of logic and 6.5 ns of routing, and it reaches 130.1 to 142.7 MHz alone against its 178 MHz target |
-| Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 05, every clock but sdram met on each | the sdram clock |
+| sdram clock, 133.33 MHz | 123.3 MHz (run 07, seed 2); missed after three attempts | the corner turn: its worst paths have about 1.7 ns of logic and 6.4 ns of routing, and it reaches 130.1 to 142.7 MHz alone against its 178 MHz target |
+| Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 07, every clock but sdram met on each | the sdram clock |
 | Bitstream packs | not yet | nextpnr writes no configuration while a clock fails, and the flow never allows failing timing |
 | Top-level release cases | six of seven pass (183 passed, 2 failed, commit a048967); `domain_resets` fails | see the known issues |
 | Netlist smoke test | not run to the end | the Verilator build of the netlist bench had not finished after 50 minutes |
@@ -86,12 +86,16 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
 
 ## Known issues
 
-1. The sdram clock misses 133.33 MHz in the full image (best 118.4 MHz, run
-   05). The corner turn reaches 130.1 to 142.7 MHz out of context against
-   178 MHz.
-2. No seed has met every clock yet, so no bitstream has been packed.
-3. The sensor clock met 150 MHz on every seed of run 05, with 2.1 MHz of
-   margin on the worst seed.
+1. The sdram clock misses 133.33 MHz in the full image after three attempts
+   (two timing passes over the corner turn and a floorplan region for it).
+   Its best figure is 123.3 MHz (run 07, seed 2). The corner turn reaches
+   130.1 to 142.7 MHz out of context against 178 MHz, and its paths in the
+   full image are mostly routing.
+2. No seed has met every clock, so nextpnr wrote no configuration and no
+   bitstream has been packed.
+3. The resource counts exceed the requirements' estimates in places (see 12),
+   and the die is 61% full in LUTs, so the placement is tight around the
+   corner turn.
 4. The top-level release case `domain_resets` fails two checks: after the
    sdram reset the image numbers frames from 0 again, which the bench's
    replay of the reference cannot follow, so that case compares no records.
