@@ -93,9 +93,8 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
    full image are mostly routing.
 2. No seed has met every clock, so nextpnr wrote no configuration and no
    bitstream has been packed.
-3. The resource counts exceed the requirements' estimates in places (see 12),
-   and the die is 61% full in LUTs, so the placement is tight around the
-   corner turn.
+3. The eth clock has little margin: 126.4 MHz against 125 MHz on the worst
+   seed of run 07.
 4. The top-level release case `domain_resets` fails two checks: after the
    sdram reset the image numbers frames from 0 again, which the bench's
    replay of the reference cannot follow, so that case compares no records.
