@@ -71,6 +71,7 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
 | RTL line coverage of at least 90% | 96.6% (3,836 of 3,969 lines) | `runs/coverage.md`, commit 2435475 |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
 | Full-length runs at full size show the rates | corner turn and SDRAM at 384 x 512: block 0 decoded in 143.8 ms with the lanes fed at 100% of their pace, no word dropped, no SDRAM violation, write queue high-water 17 of 512; one lane at 2,063 cycles per group against a budget of 2,672 | `runs/fullsize.md` |
+| Smoke test on the synthesized netlist | 26 passed, 0 failed: 660 records bit-exact over 40 frames, worst latency 164.8 frame periods; 46 minutes of wall time, most of it the Verilator build | `tb/top/netlist.sh`, commit 20a92c5 |
 | Recovery within ten frames of a good clock | 5.16 test frames in the sensor bench, 2.4 frames derived at full size | `doc/sensor.rst` |
 
 ### Open
@@ -81,7 +82,6 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
 | Every clock met on the committed seed and one of three others, all four reported | four seeds reported in run 07, every clock but sdram met on each | the sdram clock |
 | Bitstream packs | not yet | nextpnr writes no configuration while a clock fails, and the flow never allows failing timing |
 | Top-level release cases | six of seven pass (183 passed, 2 failed, commit a048967); `domain_resets` fails | see the known issues |
-| Netlist smoke test | not run to the end | the Verilator build of the netlist bench had not finished after 50 minutes |
 | Four-state run shows no unknown control output after reset | every control output clean; the two SDRAM data buses show X (26 of 28 checks pass, commit 20a92c5) | the data register has a power-up value in the RTL, but the run's export (`write_verilog -noattr`) may drop it; not confirmed |
 
 ## Known issues
