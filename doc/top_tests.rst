@@ -275,6 +275,13 @@ which restarted the frame numbering, and had searched trace datagrams only
 up to the count of frames sent, which a clock stop leaves behind the frame
 index.
 
+The netlist smoke test (``tb/top/netlist.sh``) on commit 20a92c5 ended
+``26 passed, 0 failed``: 660 records over 40 frames bit-exact, worst latency
+164.8 frame periods, in 46 minutes of wall time, most of it the Verilator
+build. The four-state run (``tb/top/xcheck.sh``) on the same commit ended
+``26 passed, 2 failed``: every output but the two SDRAM data buses is free of
+unknown values after reset.
+
 What it does not check
 ----------------------
 
