@@ -28,9 +28,8 @@ First review
        released on cadence.
      - Corner-turn bench, sensor stop and end-of-run cases. Top-level
        bench, record latency check.
-     - Passed at unit level (corner-turn bench). Top-level latency
-       passed in the baseline case; the stop cases fail after the
-       sensor recovers, see the known issues.
+     - Passed (corner-turn bench; top-level sensor_stop case, every
+       record within 500 frame periods).
    * - A fault at frame 96k+10 abandoned blocks k-1 and k, so calling
        resumed 84 frames after a good clock against a limit of ten.
      - Serious
@@ -38,8 +37,8 @@ First review
        information in the lanes, blocks are flagged, and abandonment is
        kept for overrun alone.
      - Ring protocol model. Top-level bench, fault at frame 96k+10.
-     - Passed in the ring model. Top-level fault case fails after
-       the sensor recovers, see the known issues.
+     - Passed (ring model; top-level sensor_fault case, calling
+       again from frame 113 after a fault in frame 106).
    * - The clock monitor's divider and the CLKDIVF restart ran on the
        divided sensor clock, which the reset stops, so the monitor never
        saw the clock return.
@@ -67,8 +66,7 @@ First review
      - CDC bench, reset of either side in mid-traffic. Top-level bench,
        sensor reset with the FIFO part full.
      - Passed (crossing bench with skewed synchronizers, FIFO
-       proof). Top-level sensor reset case fails, see the known
-       issues.
+       proof, top-level sensor_reset case).
    * - After an overrun, 1,144 skipped groups started the next block from a
        context one block old, and a pulse was emitted unflagged.
      - Serious
@@ -77,16 +75,17 @@ First review
        flags.
      - Ring protocol model. Model test of the restart flag. Lane bench
        restart case. Corner-turn bench forced lane stall.
-     - Passed (model, lane bench, corner-turn bench). Top-level
-       overrun case fails, see the known issues.
+     - Passed (model, lane bench, corner-turn bench, top-level
+       overrun case).
    * - SDRAM B's pins sit on both side edges, and a full-width hop of about
        10 ns exceeds the 7.5 ns period.
      - Serious
      - Every SDRAM pin is in an I/O register, with registered relay stages
        of equal latency on every bit and each byte kept with its mask.
      - SDRAM bench with relay stages. Full-size place and route.
-     - Passed (SDRAM bench at every relay depth). The full-size run
-       misses the sdram clock, see the known issues.
+     - Passed (SDRAM bench at every relay depth). In run 07 the
+       sdram clock misses 133.33 MHz on corner-turn paths, not on the
+       pin paths; see the known issues.
    * - About 30 parameter registers arrive one at a time over 120 us, so
        groups decoded with a mix of old and new values.
      - Minor
