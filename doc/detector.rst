@@ -1,7 +1,11 @@
 Detector arithmetic
 ===================
 
-This chapter defines the detector lane bit for bit. The bit-exact model
+The detector is a log-domain Viterbi decoder with multivariate Gaussian
+emissions and block traceback, the method that *Hardware Accelerated DNA
+Sequencing* (Z. Wu, thesis) describes in section 2.6.1 (emission
+probability), section 2.7.1 (logarithmic probabilities) and section 2.7.2
+(continuous traceback). This chapter defines the detector lane bit for bit. The bit-exact model
 (``model/fixed.py``) and the lane RTL (``rtl/detector``) both implement it, and
 every lane test compares the two. Widths and names are those of ``pc_pkg``.
 
