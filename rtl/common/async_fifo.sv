@@ -4,6 +4,11 @@ module async_fifo #(
   parameter int DEPTH  = 16,
   parameter int STAGES = 2,
 
+  // Registered stream stages at the ports: a write slice gives the writer a
+  // ready from a flop, a read slice ends the block RAM's read path in a flop
+  parameter bit WRITE_SLICE = 1'b0,
+  parameter bit READ_SLICE  = 1'b0,
+
   // Extra synchronizer stages on single paths, to skew them in testbenches
   parameter int W2R_PTR_DELAY   = 0,
   parameter int W2R_FLUSH_DELAY = 0,
@@ -28,6 +33,32 @@ module async_fifo #(
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_open
 );
+
+  // Core ports, behind the optional slices
+  logic             core_wr_valid, core_wr_ready, core_rd_valid, core_rd_ready;
+  logic [WIDTH-1:0] core_wr_data, core_rd_data;
+
+  if (WRITE_SLICE) begin : g_write_slice
+    stream_slice #(.WIDTH(WIDTH)) write_slice (
+      .clk(wr_clk), .rst_n(wr_rst_n),
+      .in_valid(wr_valid), .in_ready(wr_ready), .in_data(wr_data),
+      .out_valid(core_wr_valid), .out_ready(core_wr_ready), .out_data(core_wr_data));
+  end else begin : g_write_direct
+    assign core_wr_valid = wr_valid;
+    assign wr_ready      = core_wr_ready;
+    assign core_wr_data  = wr_data;
+  end
+
+  if (READ_SLICE) begin : g_read_slice
+    stream_slice #(.WIDTH(WIDTH)) read_slice (
+      .clk(rd_clk), .rst_n(rd_rst_n),
+      .in_valid(core_rd_valid), .in_ready(core_rd_ready), .in_data(core_rd_data),
+      .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data));
+  end else begin : g_read_direct
+    assign rd_valid      = core_rd_valid;
+    assign core_rd_ready = rd_ready;
+    assign rd_data       = core_rd_data;
+  end
 
   localparam int AW = $clog2(DEPTH);
   localparam logic [AW:0] FULL_DIFF = (AW+1)'(3) << (AW - 1);
@@ -93,8 +124,8 @@ module async_fifo #(
   assign w_done  = w_flush && r_flush_w && !r_req_w && (rptr_w == wgray);
   assign w_port  = !w_need && !w_flush && w_far_ok;
 
-  assign wr_ready    = wr_rst_n && w_port && !w_full;
-  assign w_push      = wr_valid && wr_ready;
+  assign core_wr_ready = wr_rst_n && w_port && !w_full;
+  assign w_push        = core_wr_valid && core_wr_ready;
 
   always_ff @(posedge wr_clk) begin
     if (w_in_reset)   w_need <= 1'b1;
@@ -106,7 +137,7 @@ module async_fifo #(
     w_far_ok <= !w_in_reset && !r_flush_w && !r_req_w && !hold_w;
 
     if (w_push) begin
-      mem[wbin] <= wr_data;
+      mem[wbin] <= core_wr_data;
       wbin        <= wbin_ahead[AW-1:0];
       wgray       <= wgray_ahead;
       wbin_ahead  <= wbin_ahead + 1'b1;
@@ -138,8 +169,8 @@ module async_fifo #(
   assign r_drop  = r_flush && r_filled;
   assign r_port  = !r_flush && r_far_ok;
 
-  assign rd_valid    = rd_rst_n && r_port && r_filled;
-  assign r_pop       = (rd_valid && rd_ready) || r_drop;
+  assign core_rd_valid = rd_rst_n && r_port && r_filled;
+  assign r_pop         = (core_rd_valid && core_rd_ready) || r_drop;
   assign raddr       = r_pop ? rbin_ahead[AW-1:0] : rbin;
   assign rgray_ahead = to_gray(rbin_ahead);
 
@@ -157,7 +188,7 @@ module async_fifo #(
     r_filled <= r_pop ? rgray_ahead != wptr_r : rgray != wptr_r;
 
     // Read every cycle, so the word at the head is always current
-    rd_data <= mem[raddr];
+    core_rd_data <= mem[raddr];
 
     rd_open <= r_port;
   end

@@ -209,62 +209,32 @@ module top
   );
 
   // Pixel crossing, sensor to sdram
-  logic        ct_pix_valid, ct_pix_ready, pix_out_valid, pix_out_ready;
-  logic [33:0] ct_pix_data, pix_out_data;
+  logic        ct_pix_valid, ct_pix_ready;
+  logic [33:0] ct_pix_data;
   logic        pix_wr_open, pix_rd_open;
 
-  // Present the FIFO's ready to the sensor side from a flop, because the
-  // overflow and tap logic behind it must not wait for the FIFO's flags.
-  logic        pix_in_valid, pix_in_ready;
-  logic [33:0] pix_in_data;
-
-  stream_slice #(.WIDTH(34)) pixel_entry (
-    .clk(sclk), .rst_n(sensor_rst_sync_n),
-    .in_valid(pix_valid), .in_ready(pix_ready), .in_data(pix_data),
-    .out_valid(pix_in_valid), .out_ready(pix_in_ready), .out_data(pix_in_data)
-  );
-
-  async_fifo #(.WIDTH(34), .DEPTH(512)) pixel_fifo (
+  // Every crossing FIFO ends its block RAM read path in a flop (READ_SLICE).
+  // The sensor-side writers also take a ready from a flop (WRITE_SLICE),
+  // because their overflow and tap logic must not wait for the FIFO's flags.
+  async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) pixel_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_SDRAM]),
-    .wr_valid(pix_in_valid), .wr_ready(pix_in_ready), .wr_data(pix_in_data), .wr_open(pix_wr_open),
+    .wr_valid(pix_valid), .wr_ready(pix_ready), .wr_data(pix_data), .wr_open(pix_wr_open),
     .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
-    .rd_valid(pix_out_valid), .rd_ready(pix_out_ready), .rd_data(pix_out_data), .rd_open(pix_rd_open)
-  );
-
-  stream_slice #(.WIDTH(34)) pixel_slice (
-    .clk(clk_sdram), .rst_n(sdram_rst_n),
-    .in_valid(pix_out_valid), .in_ready(pix_out_ready), .in_data(pix_out_data),
-    .out_valid(ct_pix_valid), .out_ready(ct_pix_ready), .out_data(ct_pix_data)
+    .rd_valid(ct_pix_valid), .rd_ready(ct_pix_ready), .rd_data(ct_pix_data), .rd_open(pix_rd_open)
   );
 
   // Trace crossing, sensor to eth
-  logic        eth_trace_valid, eth_trace_ready, trace_out_valid, trace_out_ready;
-  logic [33:0] eth_trace_word, trace_out_word;
+  logic        eth_trace_valid, eth_trace_ready;
+  logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
 
-  // registered ready for trace capture, as for the pixel stream
-  logic        trace_in_valid, trace_in_ready;
-  logic [33:0] trace_in_word;
-
-  stream_slice #(.WIDTH(34)) trace_entry (
-    .clk(sclk), .rst_n(sensor_rst_sync_n),
-    .in_valid(trace_valid), .in_ready(trace_ready), .in_data({trace_first, trace_last, trace_data}),
-    .out_valid(trace_in_valid), .out_ready(trace_in_ready), .out_data(trace_in_word)
-  );
-
-  async_fifo #(.WIDTH(34), .DEPTH(1024)) trace_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
-    .wr_valid(trace_in_valid), .wr_ready(trace_in_ready), .wr_data(trace_in_word),
+    .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
-    .rd_valid(trace_out_valid), .rd_ready(trace_out_ready), .rd_data(trace_out_word),
+    .rd_valid(eth_trace_valid), .rd_ready(eth_trace_ready), .rd_data(eth_trace_word),
     .rd_open(trace_rd_open)
-  );
-
-  stream_slice #(.WIDTH(34)) trace_slice (
-    .clk(clk_eth), .rst_n(eth_rst_n),
-    .in_valid(trace_out_valid), .in_ready(trace_out_ready), .in_data(trace_out_word),
-    .out_valid(eth_trace_valid), .out_ready(eth_trace_ready), .out_data(eth_trace_word)
   );
 
   // SDRAM controllers
@@ -342,23 +312,17 @@ module top
   );
 
   // Status crossing, sdram to eth
-  logic        eth_status_valid, eth_status_ready, status_out_valid, status_out_ready;
-  logic [33:0] eth_status_word, status_out_word;
+  logic        eth_status_valid, eth_status_ready;
+  logic [33:0] eth_status_word;
   logic        status_wr_open, status_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(64)) status_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_SLICE(1'b1)) status_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
     .wr_open(status_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
-    .rd_valid(status_out_valid), .rd_ready(status_out_ready), .rd_data(status_out_word),
+    .rd_valid(eth_status_valid), .rd_ready(eth_status_ready), .rd_data(eth_status_word),
     .rd_open(status_rd_open)
-  );
-
-  stream_slice #(.WIDTH(34)) status_slice (
-    .clk(clk_eth), .rst_n(eth_rst_n),
-    .in_valid(status_out_valid), .in_ready(status_out_ready), .in_data(status_out_word),
-    .out_valid(eth_status_valid), .out_ready(eth_status_ready), .out_data(eth_status_word)
   );
 
   sync_bit #(.WIDTH(2)) bank_busy_sync (.clk(clk_det), .d(bank_busy), .q(bank_busy_det));
@@ -369,29 +333,20 @@ module top
   logic [1:0]        lane_wr_open, lane_rd_open, ctx_wr_open, ctx_rd_open, rec_wr_open, rec_rd_open;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic        det_in_valid, det_in_ready, lane_out_valid, lane_out_ready;
-    logic [33:0] det_in_word, lane_out_word;
-    logic        ctx_out_valid, ctx_out_ready, rec_out_valid, rec_out_ready;
-    logic [32:0] ctx_out_word;
-    logic [127:0] rec_out_data;
+    logic        det_in_valid, det_in_ready;
+    logic [33:0] det_in_word;
     logic        rec_valid, rec_ready, ctx_valid, ctx_ready, ctx_first;
     logic [127:0] rec_data;
     logic [31:0] ctx_data;
     logic        bank, busy;
 
-    async_fifo #(.WIDTH(34), .DEPTH(512)) input_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH(512), .READ_SLICE(1'b1)) input_fifo (
       .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_DET]),
       .wr_valid(lane_in_valid[lane]), .wr_ready(lane_in_ready[lane]),
       .wr_data({lane_in_kind[lane], lane_in_data[lane]}), .wr_open(lane_wr_open[lane]),
       .rd_clk(clk_det), .rd_rst_n(det_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
-      .rd_valid(lane_out_valid), .rd_ready(lane_out_ready), .rd_data(lane_out_word),
+      .rd_valid(det_in_valid), .rd_ready(det_in_ready), .rd_data(det_in_word),
       .rd_open(lane_rd_open[lane])
-    );
-
-    stream_slice #(.WIDTH(34)) input_slice (
-      .clk(clk_det), .rst_n(det_rst_n),
-      .in_valid(lane_out_valid), .in_ready(lane_out_ready), .in_data(lane_out_word),
-      .out_valid(det_in_valid), .out_ready(det_in_ready), .out_data(det_in_word)
     );
 
     det_lane detector (
@@ -411,34 +366,21 @@ module top
     always_ff @(posedge clk_det)
       bank_in_use[lane] <= {(busy && bank) || bank_busy_det[1], (busy && !bank) || bank_busy_det[0]};
 
-    async_fifo #(.WIDTH(33), .DEPTH(256)) context_fifo (
+    async_fifo #(.WIDTH(33), .DEPTH(256), .READ_SLICE(1'b1)) context_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
       .wr_valid(ctx_valid), .wr_ready(ctx_ready), .wr_data({ctx_first, ctx_data}),
       .wr_open(ctx_wr_open[lane]),
       .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_DET]),
-      .rd_valid(ctx_out_valid), .rd_ready(ctx_out_ready), .rd_data(ctx_out_word),
-      .rd_open(ctx_rd_open[lane])
+      .rd_valid(ct_ctx_valid[lane]), .rd_ready(ct_ctx_ready[lane]),
+      .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
     );
 
-    stream_slice #(.WIDTH(33)) context_slice (
-      .clk(clk_sdram), .rst_n(sdram_rst_n),
-      .in_valid(ctx_out_valid), .in_ready(ctx_out_ready), .in_data(ctx_out_word),
-      .out_valid(ct_ctx_valid[lane]), .out_ready(ct_ctx_ready[lane]),
-      .out_data({ct_ctx_first[lane], ct_ctx_data[lane]})
-    );
-
-    async_fifo #(.WIDTH(128), .DEPTH(512)) record_fifo (
+    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_SLICE(1'b1)) record_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
       .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data), .wr_open(rec_wr_open[lane]),
       .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_DET]),
-      .rd_valid(rec_out_valid), .rd_ready(rec_out_ready), .rd_data(rec_out_data),
+      .rd_valid(eth_rec_valid[lane]), .rd_ready(eth_rec_ready[lane]), .rd_data(eth_rec_data[lane]),
       .rd_open(rec_rd_open[lane])
-    );
-
-    stream_slice #(.WIDTH(128)) record_slice (
-      .clk(clk_eth), .rst_n(eth_rst_n),
-      .in_valid(rec_out_valid), .in_ready(rec_out_ready), .in_data(rec_out_data),
-      .out_valid(eth_rec_valid[lane]), .out_ready(eth_rec_ready[lane]), .out_data(eth_rec_data[lane])
     );
   end
 
