@@ -15,8 +15,9 @@ Module                        Clock    Function
                                        deskew, frame assembly
 ``frame_cond``                sclk     dark offset, crosstalk, scale, pixel
                                        stream, conditioned tap
-``dsp_mult18``                sclk     MULT18X18D with input and output
-                                       registers
+``dsp_mult``                  sclk     MULT18X18D with input and output
+                                       registers (``rtl/common``, shared
+                                       with the lanes)
 ``ebr_table``, ``ebr_sdp``    sclk     tables of PDPW16KD with output
                                        registers
 ``sensor_datapath``           sclk     ``sensor_rx`` and ``frame_cond`` wired
@@ -27,8 +28,8 @@ Module                        Clock    Function
 ============================  =======  =========================================
 
 You instantiate ``sensor_phy``, ``sensor_datapath``, ``sensor_ctrl`` and
-``calib`` at the top level. ``sensor_phy`` and ``dsp_mult18`` instantiate
-ECP5 cells, and so does ``ebr_sdp`` (PDPW16KD), because Yosys does not map
+``calib`` at the top level. ``sensor_phy`` and, in synthesis, ``dsp_mult``
+instantiate ECP5 cells, and so does ``ebr_sdp`` (PDPW16KD), because Yosys does not map
 a read register into the EBR output register. Yosys must read
 ``+/ecp5/cells_bb.v`` in the same ``read_slang`` command as the RTL
 (``read_slang /usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/...``).

@@ -6,6 +6,7 @@ rtl/common/pulse_sync.sv
 rtl/common/cdc_handshake.sv
 rtl/common/async_fifo.sv
 rtl/common/stream_slice.sv
+rtl/common/dsp_mult.sv
 rtl/common/cdc_regport.sv
 rtl/common/settings_xfer.sv
 rtl/ctrl/spi_slave.sv
@@ -16,7 +17,6 @@ rtl/ctrl/det_param_xfer.sv
 rtl/ctrl/ctrl_core.sv
 rtl/sensor/ebr_sdp.sv
 rtl/sensor/ebr_table.sv
-rtl/sensor/dsp_mult18.sv
 rtl/sensor/sensor_phy.sv
 rtl/sensor/sensor_rx.sv
 rtl/sensor/frame_cond.sv
@@ -36,7 +36,6 @@ rtl/sdram/sdram_ctrl.sv
 rtl/cornerturn/ct_fifo.sv
 rtl/cornerturn/ct_device.sv
 rtl/cornerturn/ct_engine.sv
-rtl/detector/det_mult.sv
 rtl/detector/det_sdp_ram.sv
 rtl/detector/det_emit.sv
 rtl/detector/det_acs.sv

@@ -286,12 +286,12 @@ done
 expect sensor
 spawn single sensor tb_sensor 1800 "+verilator+seed+1 +verilator+quiet" -j 4 \
   tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
-  rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/sensor/dsp_mult18.sv rtl/sensor/ebr_sdp.sv \
+  rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv \
   rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv rtl/sensor/sensor_datapath.sv rtl/sensor/clock_monitor.sv \
   rtl/sensor/sensor_recovery.sv rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv
 expect calib
 spawn single calib tb_calib 1800 "+verilator+seed+1 +verilator+quiet" -j 4 \
-  tb/models/ecp5_sim.sv rtl/sensor/dsp_mult18.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv \
+  tb/models/ecp5_sim.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv \
   rtl/calib/calib_accum.sv rtl/calib/calib.sv tb/sensor/tb_calib.sv
 
 # Corner-turn engine

@@ -90,8 +90,8 @@ module calib #(
   logic [1:0]       moment_update;
   logic [1:0][COL_W-1:0] moment_col;
 
-  dsp_mult18 square_mult0 (.clk(clk), .a({6'd0, raw_data_q[11:0]}), .b({6'd0, raw_data_q[11:0]}), .p(square0));
-  dsp_mult18 square_mult1 (.clk(clk), .a({6'd0, raw_data_q[23:12]}), .b({6'd0, raw_data_q[23:12]}), .p(square1));
+  dsp_mult square_mult0 (.clk(clk), .a({6'd0, raw_data_q[11:0]}), .b({6'd0, raw_data_q[11:0]}), .p(square0));
+  dsp_mult square_mult1 (.clk(clk), .a({6'd0, raw_data_q[23:12]}), .b({6'd0, raw_data_q[23:12]}), .p(square1));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

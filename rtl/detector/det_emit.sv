@@ -36,18 +36,18 @@ module det_emit (
   assign q1 = 18'($signed(d1[16:4]));
 
   // Square the offsets, with the offsets and the moments registered in the DSP block
-  det_mult square00 (.clk, .a(q0), .b(q0), .p(p00));
-  det_mult square01 (.clk, .a(q0), .b(q1), .p(p01));
-  det_mult square11 (.clk, .a(q1), .b(q1), .p(p11));
+  dsp_mult square00 (.clk, .a(q0), .b(q0), .p(p00));
+  dsp_mult square01 (.clk, .a(q0), .b(q1), .p(p01));
+  dsp_mult square11 (.clk, .a(q1), .b(q1), .p(p11));
 
   assign s00 = p00[25:8];
   assign s01 = p01[25:8];
   assign s11 = p11[25:8];
 
   // Weight the moments, the terms registered at the block's output
-  det_mult #(.IN_REG(1'b0)) weight_a (.clk, .a($signed({2'b00, coef_a})), .b(s00), .p(full_a));
-  det_mult #(.IN_REG(1'b0)) weight_b (.clk, .a(18'(signed'(coef_b))), .b(s01), .p(full_b));
-  det_mult #(.IN_REG(1'b0)) weight_e (.clk, .a($signed({2'b00, coef_e})), .b(s11), .p(full_e));
+  dsp_mult #(.IN_REG(1'b0)) weight_a (.clk, .a($signed({2'b00, coef_a})), .b(s00), .p(full_a));
+  dsp_mult #(.IN_REG(1'b0)) weight_b (.clk, .a(18'(signed'(coef_b))), .b(s01), .p(full_b));
+  dsp_mult #(.IN_REG(1'b0)) weight_e (.clk, .a($signed({2'b00, coef_e})), .b(s11), .p(full_e));
 
   assign term_a = full_a[34:0];
   assign term_b = full_b[33:0];

@@ -183,10 +183,10 @@ module frame_cond #(
   logic signed [35:0] product00, product01, product10, product11;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  dsp_mult18 mult00 (.clk(clk), .a(18'(value0)), .b(18'(gain00)), .p(product00));
-  dsp_mult18 mult01 (.clk(clk), .a(18'(value1)), .b(18'(gain01)), .p(product01));
-  dsp_mult18 mult10 (.clk(clk), .a(18'(value0)), .b(18'(gain10)), .p(product10));
-  dsp_mult18 mult11 (.clk(clk), .a(18'(value1)), .b(18'(gain11)), .p(product11));
+  dsp_mult mult00 (.clk(clk), .a(18'(value0)), .b(18'(gain00)), .p(product00));
+  dsp_mult mult01 (.clk(clk), .a(18'(value1)), .b(18'(gain01)), .p(product01));
+  dsp_mult mult10 (.clk(clk), .a(18'(value0)), .b(18'(gain10)), .p(product10));
+  dsp_mult mult11 (.clk(clk), .a(18'(value1)), .b(18'(gain11)), .p(product11));
 
   // sum, round, shift in two steps, clamp
   logic signed [31:0] sum0, sum1;

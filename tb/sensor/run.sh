@@ -9,7 +9,7 @@ echo "== verilate"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module tb_sensor -Mdir "$out/obj" -o tb_sensor \
   tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
-  rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/sensor/dsp_mult18.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv \
+  rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv \
   rtl/sensor/sensor_datapath.sv rtl/sensor/clock_monitor.sv rtl/sensor/sensor_recovery.sv \
   rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 

@@ -11,10 +11,10 @@ freq=200
 case "$unit" in
   datapath)
     top=sensor_datapath
-    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/sensor/dsp_mult18.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv" ;;
+    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv" ;;
   calib)
     top=calib
-    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/dsp_mult18.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
+    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
   ctrl)
     top=sensor_ctrl
     freq=67

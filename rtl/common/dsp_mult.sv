@@ -1,5 +1,5 @@
 // Signed 18x18 multiplier in one DSP block
-module det_mult #(
+module dsp_mult #(
   parameter bit IN_REG  = 1'b1,
   parameter bit OUT_REG = 1'b1
 ) (

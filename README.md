@@ -121,8 +121,6 @@ fresh clone with an empty HOME) passed at commit 3b073ba with
     to meet them.
 13. The longer duration chains of the slower chemistry are provided for in the
     package and the survivor word but have not been built or closed.
-14. Some code is written twice: the registered multiplier wrapper of the
-    sensor path (`rtl/sensor/dsp_mult18.sv`) and of the lanes
-    (`rtl/detector/det_mult.sv`), and the simulation models of MULT18X18D and
-    DP16KD kept by the unit benches (`tb/models/`) and by the netlist bench
-    (`tb/top/`). One of each should serve.
+14. The simulation models of MULT18X18D and DP16KD are kept twice, by the
+    unit benches (`tb/models/`) and by the netlist bench (`tb/top/`). One of
+    each should serve.
