@@ -50,7 +50,7 @@ changes, not their dates, so you can point `build/` at a cache.
 ## Status
 
 Each figure names the run or commit that made it. The CI set (`.ci/run` in a
-fresh clone with an empty HOME) passed at commit 3b073ba with
+fresh clone with an empty HOME) passed at commit 4a03d31 with
 `3341 passed, 0 failed` in 10 minutes.
 
 ### Met
