@@ -1,14 +1,48 @@
 Corner turn
 ===========
 
-The corner-turn engine ``ct_engine`` runs in the sdram domain (133.33 MHz).
-It writes each conditioned frame into a ring of frame tiles held in SDRAM A
-and SDRAM B, and reads every group of 16 wells back over 128 consecutive
-frames for the detector lanes. Lane 0 decodes the wells of SDRAM A and lane 1
-those of SDRAM B. The sources are ``rtl/cornerturn/ct_engine.sv`` (intake,
-frame watchdog, ring state, status and registers), ``ct_device.sv`` (one per
-device: write queue, scheduler, port arbiter, lane buffer and output,
-context write-back) and ``ct_fifo.sv``.
+The corner turn writes each conditioned frame into a ring of frame tiles held
+in SDRAM A and SDRAM B, and reads every group of 16 wells back over 128
+consecutive frames for the detector lanes. Lane 0 decodes the wells of SDRAM A
+and lane 1 those of SDRAM B.
+
+It is built from a planner and two device slices. The planner runs in the ctrl
+domain (50 MHz) and makes every per-frame and per-block decision: frame
+numbers, the frame watchdog, the valid history, block release, abandon and
+free, the choice and order of groups, the per-group bits, the parameter banks
+in use, the block status and the registers. Each slice runs in the sdram
+domain (133.33 MHz) next to its own SDRAM controller and carries only
+per-burst work for its device: the writes of its tile columns, the reads for
+its lane, its context write-back and its queues. The slices share no signal in
+the sdram domain. The planner and each slice talk through queues, and no rule
+of the protocol depends on how many cycles a queue takes.
+
+Structure
+---------
+
+======================  ======  =====================================================
+Source                  Domain  Contents
+======================  ======  =====================================================
+``ct_split.sv``         sensor  splits the pixel stream by device, numbers frame starts
+``ct_slice.sv``         sdram   intake, write queue, port, group executor, lane
+                                buffer, write-back, one per device
+``ct_planner.sv``       ctrl    numbering, watchdog, ring, group planning, banks,
+                                status, registers
+``ct_engine.sv``        all     the split, the planner, both slices and their
+                                crossings
+``ct_fifo.sv``          any     single-clock queue
+======================  ======  =====================================================
+
+Each slice has four crossings, all ``async_fifo``:
+
+==============  ===============  ======  =====  ===========================================
+Queue           From, to         Width   Depth  Contents
+==============  ===============  ======  =====  ===========================================
+pixel           sensor, sdram    34      512    the slice's half of the pixel stream
+number          ctrl, sdram      32      16     frame number for each frame start, in order
+command         ctrl, sdram      34      16     group commands, eight words each
+event           sdram, ctrl      36      32     frame, group and write-back events
+==============  ===============  ======  =====  ===========================================
 
 Memory maps
 -----------
@@ -56,88 +90,120 @@ For short test frames the same formulas hold with ``COLS * ROWS / 64`` device
 tile columns and ``TILE_ROWS`` rounded up to a whole number of rows per bank.
 ``COLS`` must be a multiple of 64.
 
-Write path
-----------
+Pixel split
+-----------
 
-The intake takes the pixel stream through a two-word ring, so ``pix_ready``
-comes from a register, and numbers frames. A ``PIX_FRAME_START``
-gives the frame the next frame number and opens it. Sample words go to the
-device of their tile column (word ``i`` of the frame goes to device
-``(i / 16) mod 2``). A ``PIX_FRAME_END`` after exactly ``COLS * ROWS / 2``
-words commits the frame. Each device has a write queue of 512 words in one
-EBR, which holds more than five lines of one device against the 44 words
-that the SDRAM chapter derives. The queue carries markers between the data
-words: frame start, commit and missing, each with its frame number.
+``ct_split`` takes the pixel stream of the sensor domain and writes the two
+pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
+(device ``(i / 16) mod 2``). ``PIX_FRAME_START``, ``PIX_FRAME_END`` and
+``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start an
+8-bit start sequence number in bits 7:0 of the start word. The counter is
+cleared only at power-up, so it keeps counting through a sensor reset.
 
-The device side takes eight data words at a time as one write burst. When
+The split is ready only while both queues are ready, so a word is either
+written to its queue or offered to none. The sensor side cannot stall, and a
+word offered while ``ready`` is low is lost as before (see the interface
+chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in both queues.
+
+Frame numbering
+---------------
+
+Frame numbers are kept by the planner. Only power-up and a run start set them
+to 0. They continue through a reset of the sensor, sdram, det or eth domain,
+because the planner's watchdog keeps declaring frames missing at the
+sensor's cadence while no frame arrives.
+
+When the intake of a slice takes a frame start, it sends a ``START`` event
+with the start sequence number and stops until the frame's number arrives on
+its number queue. The planner answers each ``START`` of a slice with a number,
+in order. It matches the starts of the two slices by their sequence numbers:
+
+* The planner keeps for each slice a list of up to four numbers that it gave
+  to the other slice and that this slice has not used, each with its
+  sequence number.
+* On a ``START`` of slice ``d``, entries at the head of ``d``'s list whose
+  sequence number differs are dropped, because ``d`` never saw those frames.
+  If the head then matches, ``d`` gets its number and the entry is removed.
+* Otherwise the frame is new to the planner. It gets the next frame number,
+  the watchdog restarts, and the number with its sequence number is put at the
+  tail of the other slice's list. When that list is full its oldest entry is
+  dropped.
+* Both lists are cleared by an sdram reset and by a run start.
+
+Because both slices see the starts of one stream in the same order, the same
+frame gets the same number in both. A frame that one slice lost in a sensor
+reset is seen by the other alone, and the watchdog resolves it as missing.
+
+Intake and write queue
+----------------------
+
+Each slice takes its half of the stream through a two-word ring, so the ready
+of the pixel queue comes from a register. After the number of a frame has
+arrived the intake opens the frame. A ``PIX_FRAME_END`` after exactly
+``COLS * ROWS / 4`` sample words commits it. The frame is cut short by
+``PIX_FRAME_ABORT``, by a frame start while a frame is open, by an end after
+the wrong word count and by more words than half a frame holds. The intake
+then pads the burst in progress with zeros, so a marker is always preceded by
+whole bursts. Sample words outside a frame are dropped and counted, and so is
+every word while ``run_enable`` is low.
+
+The write queue holds 512 words in one EBR and carries markers between the
+data words: a frame marker with the frame number ahead of the frame's first
+word, and a done marker with the frame number and whether it was committed or
+cut. The device side takes eight data words at a time as one write burst. When
 the command of a pixel or write-back burst is loaded, its eight words are
-copied into an eight-word stage, and the controller pulls them from there,
-so ``wr_ready`` moves only the stage's read pointer. The copy runs a word per
-cycle and the pulls start two cycles after the load at the earliest, so the
-stage is always ahead. The bench checks this at every pull. Both
-devices stop at every marker and pop it in the same cycle, so the ring state
-sees each frame event once and in frame order, and after every write of the
-frames before it has been issued. The ring manager pops a marker in the cycle
-after both devices show it, and compares its frame with the release frame and
-the overrun limits in the cycle before the pop. At most one marker is popped
-every three cycles, so each compare reads settled ring state.
+copied into an eight-word stage, and the controller pulls them from there, so
+``wr_ready`` moves only the stage's read pointer.
 
-A frame is declared missing in three cases. Every missing frame gets a
-missing marker, which clears its valid bit.
-
-* The watchdog sees no frame start for 1.5 learned periods.
-* The frame is cut short: ``PIX_FRAME_ABORT``, a frame start while a frame is
-  open, an end after the wrong word count, or more words than a frame holds.
-* The watchdog fires while the frame is still open.
-
-When a frame is cut short the intake pads the burst in progress with zeros,
-so a marker is always preceded by whole bursts. The writes of a cut frame land
-in its own slot, which nothing reads because the slot is not valid.
+Markers are popped by the slice alone. Popping a frame marker sets the
+slice's written frame ``W`` to its number. Popping a done marker sends a
+``COMMIT`` or ``CUT`` event with the frame number, after every write burst of
+that frame has been issued to the port.
 
 Frame watchdog
-~~~~~~~~~~~~~~
+--------------
 
-The period is the sdram-clock count between two consecutive accepted frame
-starts with no missing frame between them. The watchdog counts down from 1.5
-periods after each start and from one period after each missing frame. Until one period is learned the
-watchdog is idle. When it runs out, the frame number that was due is declared
-missing and advanced, so frame numbers keep the sensor's cadence through a
-stop of any length. The watchdog and the intake run only while
-``run_enable`` is high.
+The watchdog runs in the planner on ctrl cycles. The period is the count
+between two consecutive frame numbers given out for new starts with no
+missing frame between them. The watchdog counts down from 1.5 periods after
+each new start and from one period after each missing frame. Until one period
+is learned it is idle. When it runs out, the frame number that was due is
+declared missing and advanced. A frame that has a number but has not been
+resolved when the watchdog runs out is declared missing too. The watchdog
+runs only while ``run_enable`` is high.
+
+A frame is resolved when both slices have reported it done, or when it is
+declared missing. It is valid when both slices committed it. The planner
+resolves frames in frame order. For each slice it keeps the number of the last
+frame that the slice reported done, and a lower frame that the slice never
+reported is taken as cut by that slice. An event for a frame that is already
+resolved is ignored. The valid history holds one bit per ring slot for the
+last 256 resolved frames.
 
 Blocks and release
 ------------------
 
 Block ``k`` spans frames ``96k`` to ``96k + 127``, four frame tiles, of which
-the last is the lookahead that block ``k + 1`` reads again. The engine keeps a
-history of the last 256 resolved frames (one valid bit per ring slot) and
-releases block ``k`` when frame ``96k + 127`` is committed or declared
-missing. At release it takes a snapshot of the block: the valid mask of its
-128 frames, the number of valid frames, the parameter bank (``param_bank``)
-and whether the previous block was empty.
+the last is the lookahead that block ``k + 1`` reads again. The planner
+releases block ``k`` when frame ``96k + 127`` is resolved. At release it takes
+a snapshot of the block: the valid mask of its 128 frames, the number of valid
+frames, the parameter bank (``param_bank``) and whether the previous block was
+empty.
 
-Block ``k`` must be freed before frame ``96k + 256``, 129 frame periods
-(258 ms) after its release. Because a missing frame advances the ring just
-as a written one does, block ``k`` is always abandoned or freed before block
-``k + 2`` is released, and two descriptors are enough.
+Block ``k`` must be freed before frame ``96k + 256`` is written, 129 frame
+periods (258 ms) after its release. When the planner gives out the number
+``F`` of a new start, or declares ``F`` missing, it abandons every live block
+with ``F >= 96k + 256``. Because a missing frame advances the ring just as a
+written one does, block ``k`` is always abandoned or freed before block
+``k + 2`` is released, and two descriptors are enough. The abandon is the
+planner's decision for scheduling and status. It does not protect the data,
+which each slice checks for itself (see `Group execution`_).
 
-Each lane schedules its blocks in order and its groups in order. For every
-group it reads the 8 context words (when the group's context-valid bit is
-set) and then one burst of eight words for every valid frame (frame-major,
-rows ``3k`` to ``3k + 3`` of the ring). Items that are not read are written
-to the lane buffer as zeros. The lane buffer holds 2,048 words in four EBRs.
-A group is started only when 1,096 words are free. Its eight header words
-are written into the buffer first, ahead of the reads, and the whole group
-is passed to the lane only after all of its reads have landed, so a lane
-never gets part of a group. The header's fault bit is set for a context-only
-pass and for a block with fewer than 128 valid frames.
+Group planning
+--------------
 
-A block is freed when both lanes have passed it and written back every group
-they were sent. Freeing drops the claim on its first three tiles. The fourth
-tile stays held by block ``k + 1`` once that is released. A block whose
-groups were all sent is still abandoned when a write-back is late at the
-writer's frame. Its status then shows the overrun bit with no skipped group,
-and no sample of it was lost.
+Each lane schedules its blocks in order and its groups in order. The planner
+keeps the state of both lanes and sends each slice one command per group.
 
 =======================  ====================================================
 Pass                     Rule
@@ -148,14 +214,123 @@ context only             no valid frame, and the previous block had one or
                          sent with an all-zero mask and samples of 0, so the
                          lane closes each open pulse as truncated.
 skip                     no valid frame, the previous block was empty too,
-                         and this lane has no unvisited group. Only the
-                         status is sent.
+                         and this lane has no unvisited group. No command is
+                         sent.
 =======================  ====================================================
 
-The header of every group follows the lane input format. The fault bit is set
-when any frame of the block is invalid, the restart bit when the group was not
-visited in the last block that this lane processed (the skipped-group mark),
-and the context-valid bit from the group's context-valid bit.
+Per device the planner keeps three bits for each of its 6,144 groups, in two
+EBRs:
+
+==========  =================================================================
+Bit         Meaning
+==========  =================================================================
+owed        a command for the group was sent and the group is not finished
+            (dropped, written back, torn or lost)
+context     the SDRAM holds a whole write-back of the group
+lost        the group was lost in a det reset since it was last sent
+==========  =================================================================
+
+Group ``g`` of a block is sent only while its owed bit is clear, so the
+context read of a group always follows the write-back of the same group in
+the block before. The restart flag of the header is set when ``g`` is at or
+past the lane's skipped-group mark or its lost bit is set. Sending a command
+sets the owed bit and clears the lost bit. The lane's skipped-group mark is the
+first group that it did not visit in its last processed block. An abandon
+makes the lane leave the block at its next group: every later group is
+skipped and counted, and the mark is set to the first of them.
+
+A command is eight words, sent on the command queue with bit 33 set on the
+first word:
+
+=======  ===================================================================
+Word     Contents
+=======  ===================================================================
+0        H0, the block number ``k``
+1        H1, the first well index, parameter bank, context valid, restart
+         and block fault bits in lane input format
+2 to 5   H2 to H5, the frame valid mask of the block, frame 0 in bit 0 of
+         word 2. A context-only pass sends an all-zero mask.
+6        bits 12:0 group ``g`` of the device, bits 20:13 the ring slot of
+         the block's first frame (``96k mod 256``), bits 24:21 the block
+         tag (``k mod 16``)
+7        the overwrite limit, frame number ``96k + 256``
+=======  ===================================================================
+
+The command queue holds two commands, so the planner sends a command only
+when the queue has room for all eight words, and the slice reads the eight
+words of a command before it starts the group.
+
+Group execution
+---------------
+
+Each slice executes one group command at a time. It starts the group only
+when 1,096 words of its lane buffer (2,048 words in four EBRs) are free. It
+writes the header words H0 to H5 from the command and H6, H7 as zeros, reads
+the 8 context words (when the context-valid bit is set) and then one burst of
+eight words for every valid frame (frame-major, rows ``3k`` to ``3k + 3`` of
+the ring). Items that are not read are written to the buffer as zeros. The
+whole group is passed to the lane only after all of its reads have landed, so
+a lane never gets part of a group.
+
+Before passing the group the slice checks that no read can hold an
+overwritten sample. A group with at least one frame read is dropped when the
+slice's written frame ``W`` has reached the overwrite limit
+(``W >= 96k + 256``) after its last read was accepted. Frames are written in
+order and ``W`` is set ahead of the first write of its frame, so while
+``W < 96k + 256`` no write of a later frame than the block's own slots has been
+accepted on the port, and the port returns its reads in command order. The
+check needs no word from the planner, so the queues may take any number of
+cycles. A passed group sends ``GROUP_SENT`` and goes on the slice's sent list,
+a dropped group sends ``GROUP_DROPPED`` and is removed from the buffer.
+
+The slice's port takes one command at a time. Pixel writes come first, then
+context write-backs, then reads. A presented command stays presented until it
+is accepted. A command is loaded only into an empty command register, and a
+read is taken from a slot that the executor filled a cycle earlier.
+
+Events
+------
+
+Events are 36-bit words, the type in bits 35:32.
+
+=====  ================  ====================================================
+Type   Name              Payload
+=====  ================  ====================================================
+1      ``START``         bits 7:0 start sequence number
+2      ``COMMIT``        frame number
+3      ``CUT``           frame number
+4      ``GROUP_SENT``    bits 12:0 group, bits 16:13 block tag, bit 17 bank
+5      ``GROUP_DROPPED`` as ``GROUP_SENT``
+6      ``WRITTEN_BACK``  as ``GROUP_SENT``, after the last word of the
+                         write-back was taken by the port
+7      ``TORN``          as ``GROUP_SENT``, a write-back completed with zeros
+8      ``LOST``          as ``GROUP_SENT``, dropped from the sent list by a
+                         det reset
+9      ``UNMATCHED``     bits 15:0 the first word of a write-back that
+                         matched no sent group
+10     ``DROPPED``       bits 15:0 pixel words dropped since the last
+                         ``DROPPED``, sent with the next ``START`` or done
+                         marker when not zero
+=====  ================  ====================================================
+
+Every group of a command ends with exactly one of ``GROUP_DROPPED``,
+``WRITTEN_BACK``, ``TORN`` or ``LOST``, after ``GROUP_SENT`` for the last
+three. The planner then clears the group's owed bit, takes it off its bank
+count and off its block's count of outstanding groups, and sets the context
+bit on ``WRITTEN_BACK``, clears it on ``TORN`` and sets the lost bit on
+``LOST``. An event whose block tag matches no live block changes only the
+group's bits and the bank count.
+
+Free and status
+---------------
+
+A block is freed when both lanes have passed it and every group of it that
+was sent has finished. Freeing drops the claim on its first three tiles, and
+the fourth stays held by block ``k + 1`` once that is released. A block whose
+groups were all sent is still abandoned when a group is late at the writer's
+frame. Its status then shows the overrun bit with no skipped group. One status
+of four words (see `Block status`_) is sent per block when both lanes have
+passed it and it has been freed or abandoned.
 
 Ownership rules
 ---------------
@@ -163,119 +338,140 @@ Ownership rules
 =========================  ==================================================
 Request meets              Outcome
 =========================  ==================================================
-writer and a live block    The writer never waits. At the frame-start or
-on a slot                  missing marker of frame ``F`` every live block
-                           with ``F >= 96k + 256`` is abandoned. The abandon
-                           is visible one cycle after the marker is popped,
-                           and the first write of the frame is accepted two
-                           cycles after the pop at the earliest.
-abandon and a group read   A read whose block is abandoned in the cycle
-                           after its accept taints the group. A tainted
-                           group, or a group whose block is abandoned when
-                           its reads have landed, is dropped from the lane
-                           buffer.
-abandon and a lane         The lane leaves the block at the next group
-                           boundary. Every group from the current one on is
-                           skipped and marked, and the status counts them.
+writer and a live block    The writer never waits. A group whose reads may
+on a slot                  have followed a write of a frame at or past the
+                           block's overwrite limit is dropped by the slice.
+                           The planner abandons the block when it numbers
+                           that frame, and sends no further group of it.
+abandon and a lane         The lane leaves the block at the next group that
+                           the planner would send. Commands already queued
+                           are executed and checked as above.
 release and free           A block holds its tiles from release until both
-                           lanes have written back every group they were
-                           sent, or until it is abandoned.
-context read and           Group ``g`` of a block is not started while any
-write-back                 earlier write-back of ``g`` is owed, that is while
-                           ``g`` is in the list of groups sent and not yet
-                           written back or in the write-back queue. The
-                           owed groups can belong to two blocks.
-write-back and context     The bit of a group is cleared when the first burst
-bit                        of its write-back is accepted and set when the
-                           last word has been taken. A torn write-back
-                           (``first`` before 66 words) is completed with
-                           zeros and leaves the bit clear.
-pixel write, write-back,   One command at a time. Pixel writes come first,
-reads on one port          then context write-backs, then reads. A presented
-                           command stays presented until it is accepted.
-                           A command is loaded only into an empty command
-                           register, and a read is taken from a slot that
-                           the scheduler filled a cycle earlier.
-det reset and sent groups  Every group sent to a lane and not written back
-                           when ``lanes_reset`` rises is lost. It is marked,
-                           its bank count is released, and its block is
-                           abandoned when the writer reaches it.
+                           lanes have passed it and every group sent of it
+                           has finished, or until it is abandoned.
+context read and           Group ``g`` is not sent while its owed bit is set.
+write-back                 The owed group can belong to the block before.
+frame start and number     The intake waits for the number. A watchdog
+                           declaration and a start are ordered by the
+                           planner, which numbers whichever it takes first.
+pixel write, write-back,   One command at a time on each port, pixel writes
+reads on one port          first, then write-backs, then reads.
+det reset and sent groups  Every group on a slice's sent list when
+                           ``lanes_reset`` rises is lost and sends ``LOST``,
+                           except a group that the lane has not started.
+sdram reset and the        The planner treats every owed group as lost,
+planner                    abandons every live block, marks every slot
+                           invalid and keeps its frame number.
 =========================  ==================================================
 
-The skipped-group mark of a lane is kept as the first group it did not visit
-in its last processed block. Groups are always visited in order and an
-abandon skips every group from its point on, so the marked groups are always
-a suffix of the block. Groups lost in a det reset need not be a suffix, so
-each device also keeps a lost bit per group. The restart flag of a header is
-set when the group is at or past the skipped-group mark or its lost bit is
-set, and the lost bit is cleared when the group is started again.
+Write-back and det reset
+------------------------
 
-The engine learns of a det reset from ``lanes_reset``, a level that you
-synchronize into the sdram domain from the det reset. While it is high, each
-device does the following:
+The lane writes each group back as 66 words (first well index, block number,
+64 context words). The slice matches the write-back with the oldest entry of
+its sent list, writes the context words as eight bursts to the group's context
+region and sends ``WRITTEN_BACK`` when the port has taken the last word. A
+write-back that matches no sent group is dropped and reported as
+``UNMATCHED``. A torn write-back (``first`` before 66 words) is completed with
+zeros and reported as ``TORN``. Each write-back port takes words through a
+two-word skid, so ``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
-* It holds its lane output. The rest of a group that the lane had started
-  is skipped in the buffer, because the lane keeps none of it.
-* It accepts and drops every write-back word, and a write-back it had
-  matched and started is completed with zeros as a torn one.
+Each slice learns of a det reset from ``lanes_reset``, a level synchronized
+into the sdram domain from the det reset. While it is high, the slice does the
+following:
+
+* It holds its lane output. The rest of a group that the lane had started is
+  skipped in the buffer, because the lane keeps none of it.
+* It accepts and drops every write-back word, and a write-back it had matched
+  and started is completed with zeros as a torn one.
 * A cycle later it drops from its sent list every entry except a committed
-  group that the lane has not started. That group is delivered after the
-  reset and written back as usual. The lost bit of each dropped group is set
-  and its bank count is released, one entry per cycle.
+  group that the lane has not started, one entry per cycle, and sends ``LOST``
+  for each. The group it keeps is delivered after the reset and written back
+  as usual.
 
 A block with a lost group is never freed, so it is abandoned when the writer
-reaches it, as on an overrun, and its status shows the overrun bit. Register
-0x000D counts the lost groups. The input FIFO of the lane must stay closed
-until ``lanes_reset`` has risen, so that no word of a partial group reaches
-the lane after its reset.
-
-The context-valid bits are held in one EBR per device, and the lost bits in
-another. Both are cleared by a sweep of 6,144 cycles after the sdram reset
-and after a run start. During the sweep the intake drops every pixel word
-and the write-back ports are not ready. Each write-back port takes words through a two-word skid, so
-``ctx0_ready`` and ``ctx1_ready`` come from registers.
+reaches it, as on an overrun, and its status shows the overrun bit. The input
+queue of the lane must stay closed until ``lanes_reset`` has risen, so that no
+word of a partial group reaches the lane after its reset.
 
 Parameter banks in use
 ----------------------
 
 The control unit may overwrite a detector parameter bank only while
-``bank_busy`` shows it idle. Bit ``b`` is high while either of the following
-holds:
+``bank_busy`` shows it idle. The planner and the control unit share the ctrl
+domain, so ``bank_busy`` needs no crossing there. Bit ``b`` is high while any
+of the following holds:
 
 * ``param_bank`` is ``b``, so the next block to be released will be tagged
   with it.
-* A block tagged with bank ``b`` has been released and not yet finished by
-  both lanes. A block is finished when its descriptor is retired and every
-  group of it that was sent to a lane has been written back.
+* A live block is tagged with ``b``.
+* The planner's count of groups of bank ``b`` that were sent and have not
+  finished is not zero.
 
-The second rule needs a count per bank of the groups sent and not yet written
-back, kept in each device, because an abandoned block is retired as soon as
-both lanes have passed it while the groups already sent are still decoded
-with its bank. A torn write-back still counts as the end of its group.
-
-``bank_busy`` is registered. A release and its tag are covered without a gap,
-because the bank was ``param_bank`` in the cycle of the release. Both bits are
-high while ``rst`` is asserted. A run start clears the counts along with the
-sent lists, so you must issue it only when the lanes hold no group, as is the
-case once the status of the last block has arrived.
-
-A group lost in a det reset is taken off its bank count when the engine
-drops it from the sent list. Its bank then stays busy only until its block
-is abandoned.
+``bank_busy`` is registered. Both bits are high while the planner is in reset.
+After an sdram reset the count is cleared with the owed bits. A group that the
+lane holds at that moment keeps its bank through the lane's own ``busy``
+flag, and the lane's input queue is flushed by the sdram reset, so no group
+that has not reached the lane can start with the cleared bank. A run start
+clears the counts as well, so you must issue it only when the lanes hold no
+group, as is the case once the status of the last block has arrived.
 
 Resets and run start
 --------------------
 
-The sdram reset clears the ring state, every descriptor, the frame number and
-the context-valid bits. The intake discards words until a fresh frame start
-after the sweep. A group that a lane had received before the reset and writes
-back afterwards matches no sent group and is dropped and counted.
+An sdram reset resets both slices, their controllers and every crossing with
+an end in the sdram domain. The planner sees it as ``slices_reset``, a level
+in the ctrl domain, and while it is high it sends no command and answers no
+start. It then abandons every live block, marks every ring slot invalid,
+clears both start lists and every owed, context and lost bit in a sweep of
+6,144 ctrl cycles, and keeps the frame number and the learned period. The
+watchdog goes on declaring frames missing, so the first frame after the reset
+gets the number that the sensor's cadence gives it. A group that a lane had
+received before the reset and writes back afterwards matches no sent group and
+is reported as ``UNMATCHED``.
 
-``run_start`` holds the schedulers at their next group boundary, waits until
-both devices are idle (no group in flight, no header waiting, no write burst
-in progress), and then clears the frame number, the ring state and the
-context-valid bits as the reset does. Write-backs still outstanding are
-dropped in the same way.
+A det reset is seen by the slices alone (see `Write-back and det reset`_). A
+sensor reset is seen by nobody in the corner turn. The frame in flight is cut
+by the next start, or resolved as missing by the watchdog.
+
+``run_start`` holds the planner at its next group boundary and waits until
+no group is owed that has not been sent to a lane (every executing group has
+reported ``GROUP_SENT`` or ``GROUP_DROPPED``). It then sets the frame number
+to 0, clears the valid history, the descriptors, the start lists, the counts
+and, in a sweep, the per-group bits. Write-backs still outstanding are
+reported as ``UNMATCHED`` by the planner, which finds their owed bit clear.
+Both slices keep running, and their written frame ``W`` follows the new
+numbers from the next frame marker on.
+
+Rates and queue depths
+----------------------
+
+The lane decodes a group in 2,063 det cycles, 23.6 us at 87.5 MHz, so each
+slice needs one group command every 23.6 us, 42,400 per second. A command is
+eight words, 0.34 M words/s on a queue that the planner writes at up to 50 M
+words/s. The planner needs about 24 ctrl cycles (0.5 us) to plan a group and
+write its command. A command takes about 0.3 us through the queue. The slice
+holds a command ahead of the one it executes, and its lane buffer and the
+lane's input queue hold 1.9 and 0.5 groups, so the lane has at least one whole
+group of work (23.6 us) in front of it while the next command arrives, 45
+times the time the command needs. The planning is therefore not on the lane's
+path, and the full-size run shows the lanes fed at 100% of their pace.
+
+Events come at two per frame and at most two per group and slice, about
+86,000 per second per slice. The planner takes one event every two ctrl
+cycles, 25 M per second. The largest burst is the ``LOST`` events of a det
+reset, one per sent-list entry (at most 8), with one ``GROUP_SENT`` and one
+``DROPPED`` beside them, so 32 entries cover it.
+
+The number of a frame takes one event through the event queue (one sdram
+cycle and three ctrl cycles of synchronization), up to 2 ctrl cycles of
+planning and one word through the number queue (three sdram cycles), about
+0.2 us, and at most 0.9 us when 32 events wait ahead of the ``START``. A slice
+takes 32 consecutive wells out of every 64 during an active line, at most
+75 M wells/s, which is 37.5 M words/s, so at most 34 words arrive while the
+intake waits. The pixel queue holds 512 words, and its other load, the wait for
+a write burst while the port is busy with a read burst and a refresh, is the
+44 words that the SDRAM chapter derives.
 
 Protocol models
 ---------------
@@ -460,45 +656,49 @@ be measured.
 Ports
 -----
 
-Parameters ``COLS`` (default 384) and ``ROWS`` (default 512) set the frame.
-All ports are in the sdram domain.
+``ct_engine`` holds the split, the planner, both slices and the eight
+crossings between them. Parameters ``COLS`` (default 384) and ``ROWS``
+(default 512) set the frame.
 
-==========================  =====  =====  ===================================
-Port                        Dir    Width  Function
-==========================  =====  =====  ===================================
-``clk``                     in     1      sdram clock
-``rst``                     in     1      sdram reset, active high
-``pix_valid``, ``_ready``   in/out 1      pixel stream handshake
-``pix_tag``                 in     2      ``pix_tag_e``
-``pix_data``                in     32     two samples
-``a_cmd_valid``             out    1      SDRAM A request
-``a_cmd_ready``             in     1      request taken
-``a_cmd_write``             out    1      1 for a write
-``a_cmd_addr``              out    24     ``{bank, row, col}``
-``a_wr_data``               out    32     write word, pulled by ``wr_ready``
-``a_wr_ready``              in     1      write word taken
-``a_rd_valid``, ``_data``   in     1, 32  read word
-``a_init_done``             in     1      controller ready
-``b_*``                     \      \      as SDRAM A
-``lane0_valid``, ``_ready`` out/in 1      lane 0 input handshake
-``lane0_kind``              out    2      ``lane_kind_e``
-``lane0_data``              out    32     header, context or sample word
-``lane1_*``                 \      \      as lane 0, SDRAM B wells
-``ctx0_valid``, ``_ready``  in/out 1      lane 0 context write-back
-``ctx0_data``               in     32     write-back word
-``ctx0_first``              in     1      first word of a group's 66
-``ctx1_*``                  \      \      as ``ctx0``
-``param_bank``              in     1      bank for newly released blocks
-``bank_busy``               out    2      parameter banks in use, see above
-``run_enable``              in     1      accept frames, run the watchdog
-``run_start``               in     1      one-cycle pulse, see above
-``lanes_reset``             in     1      det domain in reset, on ``clk``
-``status_valid``, ``_ready`` out/in 1     block status handshake
-``status_data``             out    32     status word
-``status_first``            out    1      word 0 (block number)
-``status_last``             out    1      word 3
-``lb_req`` ... ``lb_rdata`` \      \      local register bus
-==========================  =====  =====  ===================================
+==========================  =====  =====  ========  ============================
+Port                        Dir    Width  Domain    Function
+==========================  =====  =====  ========  ============================
+``pix_clk``, ``pix_rst_n``  in     1      sensor    sensor clock and reset
+``pix_valid``, ``_ready``   in/out 1      sensor    pixel stream handshake
+``pix_tag``, ``pix_data``   in     2, 32  sensor    ``pix_tag_e`` and payload
+``clk``, ``rst``            in     1      sdram     sdram clock, reset active high
+``a_cmd_valid`` ...         \      \      sdram     SDRAM A controller port, as
+``a_init_done``                                     in the SDRAM chapter
+``b_*``                     \      \      sdram     SDRAM B controller port
+``lane0_valid``, ``_ready`` out/in 1      sdram     lane 0 input handshake
+``lane0_kind``, ``_data``   out    2, 32  sdram     ``lane_kind_e`` and word
+``lane1_*``                 \      \      sdram     as lane 0, SDRAM B wells
+``ctx0_valid``, ``_ready``  in/out 1      sdram     lane 0 context write-back
+``ctx0_data``, ``_first``   in     32, 1  sdram     word, first of a group's 66
+``ctx1_*``                  \      \      sdram     as ``ctx0``
+``lanes_reset``             in     1      sdram     det domain in reset
+``ctrl_clk``, ``ctrl_rst``  in     1      ctrl      ctrl clock, reset active high
+``slices_reset``            in     1      ctrl      sdram domain in reset
+``param_bank``              in     1      ctrl      bank for newly released blocks
+``bank_busy``               out    2      ctrl      parameter banks in use
+``run_enable``              in     1      ctrl      accept frames, run the watchdog
+``run_start``               in     1      ctrl      one-cycle pulse
+``status_valid`` ...        \      \      ctrl      block status, as before
+``lb_req`` ... ``lb_rdata`` \      \      ctrl      local register bus
+``sensor_hold``             in     1      sdram     far end of the sensor domain
+                                                    closing, to the pixel queues
+``sdram_hold``              in     1      any       far end of the sdram domain
+                                                    closing, to the sensor and
+                                                    ctrl ends
+``sensor_far_open``         out    1      sdram     sdram ends of the pixel
+                                                    queues open
+``sdram_far_open``          out    1      any       sensor and ctrl ends of the
+                                                    slices' queues open
+==========================  =====  =====  ========  ============================
+
+``run_enable`` reaches the slices through a synchronizer. ``ct_slice`` and
+``ct_planner`` have the queue ends of the table in `Structure`_ as their
+ports, and ``ct_split`` has the pixel stream and two queue write ports.
 
 Block status
 ~~~~~~~~~~~~
@@ -523,7 +723,7 @@ Word    Bits    Field
 2       15:14   pass of lane 1
 2       31:16   frames cut short since the previous status
 3       15:0    pixel words dropped since the previous status
-3       31:16   status words dropped since the sdram reset
+3       31:16   status words dropped since power-up or run start
 ======  ======  ==============================================================
 
 Registers
@@ -536,10 +736,11 @@ is acknowledged and ignored.
 Address  Contents
 =======  =================================================================
 0x0000   bit 0, 1 descriptor in use, bit 2 frame open, bit 3 period
-         learned, bit 4 sweeping, bit 5 run start pending
+         learned, bit 4 sweeping, bit 5 run start pending, bit 6 slices
+         in reset
 0x0001   next frame number
 0x0002   next block to release
-0x0003   learned frame period, sdram cycles
+0x0003   learned frame period, ctrl cycles
 0x0004   frames committed
 0x0005   frames declared missing by the watchdog
 0x0006   frames cut short
