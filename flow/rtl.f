@@ -34,7 +34,9 @@ rtl/sdram/sdram_relay.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_ctrl.sv
 rtl/cornerturn/ct_fifo.sv
-rtl/cornerturn/ct_device.sv
+rtl/cornerturn/ct_split.sv
+rtl/cornerturn/ct_slice.sv
+rtl/cornerturn/ct_planner.sv
 rtl/cornerturn/ct_engine.sv
 rtl/detector/det_sdp_ram.sv
 rtl/detector/det_emit.sv

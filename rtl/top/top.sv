@@ -101,8 +101,8 @@ module top
   logic [N_WINDOWS-1:0][15:0] lb_addr;
   logic [N_WINDOWS-1:0][31:0] lb_wdata, lb_rdata;
 
-  assign lb_clk   = {clk_det, clk_det, clk_ctrl, clk_ctrl, clk_sdram, sclk, sclk, sclk, sclk, clk_ctrl};
-  assign lb_rst_n = {det_rst_n, det_rst_n, ctrl_rst_n, ctrl_rst_n, sdram_rst_n,
+  assign lb_clk   = {clk_det, clk_det, clk_ctrl, clk_ctrl, clk_ctrl, sclk, sclk, sclk, sclk, clk_ctrl};
+  assign lb_rst_n = {det_rst_n, det_rst_n, ctrl_rst_n, ctrl_rst_n, ctrl_rst_n,
                      sensor_rst_sync_n, sensor_rst_sync_n, sensor_rst_sync_n, sensor_rst_sync_n, ctrl_rst_n};
 
   // Control
@@ -126,7 +126,8 @@ module top
     .sensor_clk(sclk), .sensor_rst_n(sensor_rst_sync_n), .sensor_frame_start(raw_first),
     .sensor_settings, .sensor_settings_loaded,
     .det_clk(clk_det), .bank_in_use, .params0, .params1, .det_bank,
-    .sdram_clk(clk_sdram), .param_bank
+    // The corner turn's planner takes the bank index in the ctrl domain
+    .sdram_clk(clk_ctrl), .param_bank
   );
 
   // Sensor clocking and monitor
@@ -208,21 +209,6 @@ module top
     .out_first(trace_first), .out_last(trace_last)
   );
 
-  // Pixel crossing, sensor to sdram
-  logic        ct_pix_valid, ct_pix_ready;
-  logic [33:0] ct_pix_data;
-  logic        pix_wr_open, pix_rd_open;
-
-  // Every crossing FIFO ends its block RAM read path in a flop (READ_SLICE).
-  // The sensor-side writers also take a ready from a flop (WRITE_SLICE),
-  // because their overflow and tap logic must not wait for the FIFO's flags.
-  async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) pixel_fifo (
-    .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_SDRAM]),
-    .wr_valid(pix_valid), .wr_ready(pix_ready), .wr_data(pix_data), .wr_open(pix_wr_open),
-    .rd_clk(clk_sdram), .rd_rst_n(sdram_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
-    .rd_valid(ct_pix_valid), .rd_ready(ct_pix_ready), .rd_data(ct_pix_data), .rd_open(pix_rd_open)
-  );
-
   // Trace crossing, sensor to eth
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
@@ -272,22 +258,17 @@ module top
   logic [31:0] ct_ctx_data [2];
   logic        status_valid, status_ready, status_first, status_last;
   logic [31:0] status_data;
-  logic        run_enable_sdram, run_start_sdram;
   logic [1:0]  bank_busy, bank_busy_det;
-
-  sync_bit run_enable_sync (.clk(clk_sdram), .d(run_enable), .q(run_enable_sdram));
+  logic        ct_sensor_far_open, ct_sdram_far_open;
 
   // tell the corner turn when the lanes lose their groups
   logic lanes_reset_sdram;
   sync_bit #(.INIT(1'b1)) lanes_reset_sync (.clk(clk_sdram), .d(!domain_arst_n[DOM_DET]), .q(lanes_reset_sdram));
-  pulse_sync run_start_sync (
-    .src_clk(clk_ctrl), .src_rst_n(ctrl_rst_n), .src_pulse(run_start),
-    .dst_clk(clk_sdram), .dst_rst_n(sdram_rst_n), .dst_pulse(run_start_sdram));
 
   ct_engine #(.COLS(COLS), .ROWS(ROWS)) corner_turn (
+    .pix_clk(sclk), .pix_rst_n(sensor_rst_sync_n),
+    .pix_valid, .pix_ready, .pix_tag(pix_tag_e'(pix_data[33:32])), .pix_data(pix_data[31:0]),
     .clk(clk_sdram), .rst(!sdram_rst_n),
-    .pix_valid(ct_pix_valid), .pix_ready(ct_pix_ready),
-    .pix_tag(pix_tag_e'(ct_pix_data[33:32])), .pix_data(ct_pix_data[31:0]),
     .a_init_done(sdram_init_done[0]),
     .a_cmd_valid(mem_cmd_valid[0]), .a_cmd_ready(mem_cmd_ready[0]), .a_cmd_write(mem_cmd_write[0]),
     .a_cmd_addr(mem_cmd_addr[0]), .a_wr_ready(mem_wr_ready[0]), .a_wr_data(mem_wr_data[0]),
@@ -304,25 +285,28 @@ module top
     .ctx0_data(ct_ctx_data[0]), .ctx0_first(ct_ctx_first[0]),
     .ctx1_valid(ct_ctx_valid[1]), .ctx1_ready(ct_ctx_ready[1]),
     .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
-    .param_bank, .bank_busy, .lanes_reset(lanes_reset_sdram),
-    .run_enable(run_enable_sdram), .run_start(run_start_sdram),
+    .lanes_reset(lanes_reset_sdram),
+    .ctrl_clk(clk_ctrl), .ctrl_rst(!ctrl_rst_n), .slices_reset(far_hold[DOM_SDRAM]),
+    .param_bank, .bank_busy, .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req(lb_req[5]), .lb_we(lb_we[5]), .lb_addr(lb_addr[5]), .lb_wdata(lb_wdata[5]),
-    .lb_ack(lb_ack[5]), .lb_rdata(lb_rdata[5])
+    .lb_ack(lb_ack[5]), .lb_rdata(lb_rdata[5]),
+    .sensor_hold(far_hold[DOM_SENSOR]), .sdram_hold(far_hold[DOM_SDRAM]),
+    .sensor_far_open(ct_sensor_far_open), .sdram_far_open(ct_sdram_far_open)
   );
 
-  // Status crossing, sdram to eth
+  // Status crossing, ctrl to eth. The ctrl side is reset only at power-up.
   logic        eth_status_valid, eth_status_ready;
   logic [33:0] eth_status_word;
-  logic        status_wr_open, status_rd_open;
+  logic        status_wr_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(64), .READ_SLICE(1'b1)) status_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_ETH]),
+    .wr_clk(clk_ctrl), .wr_rst_n(ctrl_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
     .wr_open(status_wr_open),
-    .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
+    .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(1'b0),
     .rd_valid(eth_status_valid), .rd_ready(eth_status_ready), .rd_data(eth_status_word),
-    .rd_open(status_rd_open)
+    .rd_open()
   );
 
   sync_bit #(.WIDTH(2)) bank_busy_sync (.clk(clk_det), .d(bank_busy), .q(bank_busy_det));
@@ -388,8 +372,8 @@ module top
   lb_stub lane1_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[9]), .lb_ack(lb_ack[9]), .lb_rdata(lb_rdata[9]));
 
   // Far sides of each domain's crossings, for the reset sequence
-  assign far_open[DOM_SENSOR] = pix_rd_open | trace_rd_open;
-  assign far_open[DOM_SDRAM]  = pix_wr_open | status_rd_open | (|lane_rd_open) | (|ctx_wr_open);
+  assign far_open[DOM_SENSOR] = ct_sensor_far_open | trace_rd_open;
+  assign far_open[DOM_SDRAM]  = ct_sdram_far_open | (|lane_rd_open) | (|ctx_wr_open);
   assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
   assign far_open[DOM_DET]    = (|lane_wr_open) | (|ctx_rd_open) | (|rec_rd_open);
 

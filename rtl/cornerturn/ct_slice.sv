@@ -1,0 +1,1243 @@
+// Corner-turn device slice
+module ct_slice
+  import pc_pkg::*;
+#(
+  parameter int DEVICE = 0,
+  parameter int COLS   = SENSOR_COLS,
+  parameter int ROWS   = SENSOR_ROWS
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // pixel queue
+  input  logic        pix_valid,
+  output logic        pix_ready,
+  input  logic [33:0] pix_data,
+
+  // frame numbers from the planner
+  input  logic        number_valid,
+  output logic        number_ready,
+  input  logic [31:0] number_data,
+
+  // group commands from the planner
+  input  logic        command_valid,
+  output logic        command_ready,
+  // Bit 32 of a command word is spare.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [33:0] command_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // events to the planner
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic [35:0] event_data,
+
+  input  logic        run_enable,
+  input  logic        lanes_reset,
+
+  // SDRAM controller port
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic        cmd_write,
+  output logic [23:0] cmd_addr,
+  output logic [31:0] wr_data,
+  input  logic        wr_ready,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+  input  logic        init_done,
+
+  // lane input stream
+  output logic        lane_valid,
+  input  logic        lane_ready,
+  output lane_kind_e  lane_kind,
+  output logic [31:0] lane_data,
+
+  // context write-back stream
+  input  logic        ctx_valid,
+  output logic        ctx_ready,
+  input  logic [31:0] ctx_data,
+  input  logic        ctx_first
+);
+
+  localparam int HALF_WORDS  = COLS * ROWS / 4;
+  localparam int DEV_COLUMNS = COLS * ROWS / 64;
+  localparam int TILE_ROWS   = (DEV_COLUMNS + 3) / 4;
+  localparam int CTX_ROW     = 8 * TILE_ROWS;
+  localparam int WORD_W      = $clog2(HALF_WORDS + 1);
+  localparam int BUF_WORDS   = 2048;
+  localparam int GROUP_WORDS = LANE_HEADER_WORDS + LANE_CONTEXT_WORDS + LANE_SAMPLE_WORDS;
+
+  localparam logic [1:0] MARK_DATA   = 2'd0;
+  localparam logic [1:0] MARK_FRAME  = 2'd1;
+  localparam logic [1:0] MARK_COMMIT = 2'd2;
+  localparam logic [1:0] MARK_CUT    = 2'd3;
+
+  localparam logic [3:0] EV_START      = 4'd1;
+  localparam logic [3:0] EV_COMMIT     = 4'd2;
+  localparam logic [3:0] EV_CUT        = 4'd3;
+  localparam logic [3:0] EV_SENT       = 4'd4;
+  localparam logic [3:0] EV_DROPPED    = 4'd5;
+  localparam logic [3:0] EV_WRITTEN    = 4'd6;
+  localparam logic [3:0] EV_TORN       = 4'd7;
+  localparam logic [3:0] EV_LOST       = 4'd8;
+  localparam logic [3:0] EV_UNMATCHED  = 4'd9;
+  localparam logic [3:0] EV_WORDS_LOST = 4'd10;
+
+  localparam logic [1:0] SRC_PIXEL = 2'd0;
+  localparam logic [1:0] SRC_WB    = 2'd1;
+  localparam logic [1:0] SRC_READ  = 2'd2;
+
+  // ---------------------------------------------------------------------
+  // Address helpers
+
+  function automatic logic [12:0] tile_base(input logic [2:0] tile);
+    logic [12:0] base;
+    base = '0;
+    for (int t = 0; t < 8; t++)
+      if (tile == 3'(t))
+        base = 13'(t * TILE_ROWS);
+    return base;
+  endfunction
+
+  // Context word 64 g + 8 b sits at bank g[4:3], row CTX_ROW + g / 32 and
+  // column {g[2:0], b, 000}, so only the row needs an adder.
+  function automatic logic [23:0] context_address(input logic [4:0] group,
+                                                  input logic [12:0] row,
+                                                  input logic [2:0] burst);
+    return {group[4:3], row, group[2:0], burst, 3'b000};
+  endfunction
+
+  function automatic logic [17:0] first_well(input logic [12:0] group);
+    return {group[12:1], 1'(DEVICE), group[0], 4'b0000};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Event slots. Each source holds one event until the queue takes it,
+  // and waits while its slot is full. The slots drain in a fixed order,
+  // group results ahead of the write-back and det-reset results that
+  // follow them.
+
+  localparam int SLOTS = 7;
+  localparam int SLOT_START     = 0;
+  localparam int SLOT_DONE      = 1;
+  localparam int SLOT_GROUP     = 2;
+  localparam int SLOT_LOST      = 3;
+  localparam int SLOT_WB        = 4;
+  localparam int SLOT_UNMATCHED = 5;
+  localparam int SLOT_WORDS     = 6;
+
+  logic [SLOTS-1:0]       slot_full;
+  logic [SLOTS-1:0][35:0] slot_event;
+  logic [SLOTS-1:0]       slot_post;
+  logic [SLOTS-1:0][35:0] slot_new;
+  logic [SLOTS-1:0]       slot_take;
+
+  // Give the queue one registered word at a time
+  always_comb begin
+    slot_take = '0;
+    if (!event_valid || event_ready) begin
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (slot_full[s]) begin
+          slot_take    = '0;
+          slot_take[s] = 1'b1;
+        end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_full   <= '0;
+      event_valid <= 1'b0;
+    end else begin
+      slot_full <= (slot_full & ~slot_take) | slot_post;
+      if (!event_valid || event_ready)
+        event_valid <= |slot_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_post[s])
+        slot_event[s] <= slot_new[s];
+    if (!event_valid || event_ready)
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_take[s])
+          event_data <= slot_event[s];
+  end
+
+  // ---------------------------------------------------------------------
+  // Pixel intake
+
+  // Take the pixel queue through a two-word ring, so its ready is a register
+  logic [1:0]  skid_count;
+  logic        skid_write;
+  logic        skid_read;
+  logic [33:0] skid_word [2];
+  logic        skid_push;
+  logic [1:0]  skid_next;
+  logic        beat;
+  logic        in_valid;
+  pix_tag_e    in_tag;
+  logic [31:0] in_data;
+
+  assign in_valid  = skid_count != 0;
+  assign in_tag    = pix_tag_e'(skid_word[skid_read][33:32]);
+  assign in_data   = skid_word[skid_read][31:0];
+  assign skid_push = pix_valid && pix_ready;
+  assign skid_next = skid_count + 2'(skid_push) - 2'(beat);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+      pix_ready  <= 1'b0;
+    end else begin
+      skid_count <= skid_next;
+      pix_ready  <= skid_next != 2'd2;
+      if (skid_push)
+        skid_write <= !skid_write;
+      if (beat)
+        skid_read <= !skid_read;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (skid_push)
+      skid_word[skid_write] <= pix_data;
+
+  logic              run_on;
+  logic              frame_open;
+  logic              number_wait;
+  logic [31:0]       frame;
+  logic [WORD_W-1:0] word;
+  logic              frame_full;
+  logic [2:0]        pad_left;
+  logic              mark_due;
+  logic              mark_cut;
+  logic [15:0]       words_lost;
+  logic              room;
+  logic [9:0]        queue_level;
+
+  logic        intake_push;
+  logic [33:0] intake_word;
+  logic        intake_busy;
+  logic        cut;
+  logic        lose;
+  logic        post_start;
+  logic        post_mark;
+  logic        post_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run_on <= 1'b0;
+      room   <= 1'b0;
+    end else begin
+      run_on <= run_enable;
+      room   <= queue_level <= 10'd504;
+    end
+
+  // Decide one step per cycle: padding, the done marker, the frame marker,
+  // then the word at the head of the ring
+  assign intake_busy = !room || pad_left != 0 || mark_due || number_wait;
+  assign post_mark   = room && pad_left == 0 && mark_due;
+
+  always_comb begin
+    beat        = 1'b0;
+    cut         = 1'b0;
+    lose        = 1'b0;
+    post_start  = 1'b0;
+    intake_push = 1'b0;
+    intake_word = {MARK_DATA, in_data};
+    if (room && pad_left != 0) begin
+      intake_push = 1'b1;
+      intake_word = '0;
+    end else if (post_mark) begin
+      intake_push = 1'b1;
+      intake_word = {mark_cut ? MARK_CUT : MARK_COMMIT, frame};
+    end else if (room && number_wait && number_valid) begin
+      intake_push = 1'b1;
+      intake_word = {MARK_FRAME, number_data};
+    end else if (in_valid && !intake_busy) begin
+      if (!run_on) begin
+        cut  = frame_open;
+        beat = !frame_open;
+        lose = !frame_open;
+      end else begin
+        case (in_tag)
+          PIX_FRAME_START: begin
+            cut        = frame_open;
+            beat       = !frame_open && !slot_full[SLOT_START];
+            post_start = beat;
+          end
+          PIX_SAMPLES: begin
+            cut         = frame_open && frame_full;
+            beat        = !cut;
+            lose        = !frame_open;
+            intake_push = frame_open && !frame_full;
+          end
+          PIX_FRAME_END: begin
+            beat = 1'b1;
+            cut  = frame_open && !frame_full;
+          end
+          default: begin
+            beat = 1'b1;
+            cut  = frame_open;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign number_ready = room && pad_left == 0 && !post_mark && number_wait;
+  assign post_words   = (post_start || post_mark) && words_lost != 0 && !slot_full[SLOT_WORDS];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frame_open  <= 1'b0;
+      number_wait <= 1'b0;
+      frame       <= '0;
+      word        <= '0;
+      frame_full  <= 1'b0;
+      pad_left    <= '0;
+      mark_due    <= 1'b0;
+      mark_cut    <= 1'b0;
+      words_lost  <= '0;
+    end else begin
+      if (post_words)
+        words_lost <= 16'(lose);
+      else if (lose && words_lost != '1)
+        words_lost <= words_lost + 1'b1;
+
+      if (room && pad_left != 0) begin
+        pad_left <= pad_left - 1'b1;
+      end else if (post_mark) begin
+        mark_due <= 1'b0;
+      end else if (number_ready && number_valid) begin
+        number_wait <= 1'b0;
+        frame_open  <= 1'b1;
+        frame       <= number_data;
+        word        <= '0;
+        frame_full  <= 1'b0;
+      end else if (cut) begin
+        // Pad the burst in progress, so a marker follows whole bursts
+        frame_open <= 1'b0;
+        pad_left   <= 3'(4'd8 - 4'(word[2:0]));
+        mark_due   <= 1'b1;
+        mark_cut   <= 1'b1;
+      end else if (beat) begin
+        case (in_tag)
+          PIX_FRAME_START: number_wait <= run_on;
+          PIX_SAMPLES: begin
+            if (frame_open) begin
+              word       <= word + 1'b1;
+              frame_full <= word == WORD_W'(HALF_WORDS - 1);
+            end
+          end
+          PIX_FRAME_END: begin
+            if (frame_open) begin
+              frame_open <= 1'b0;
+              mark_due   <= 1'b1;
+              mark_cut   <= 1'b0;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Write queue
+
+  logic [33:0] queue_head;
+  logic        queue_empty;
+  logic        queue_pop;
+  logic        stage_push;
+  logic [33:0] stage_data;
+
+  // Register the intake's words on their way in
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_push <= 1'b0;
+      stage_data <= '0;
+    end else begin
+      stage_push <= intake_push;
+      stage_data <= intake_word;
+    end
+  end
+
+  ct_fifo #(.WIDTH(34), .DEPTH(512)) write_queue (
+    .clk, .rst, .clear(1'b0),
+    .push(stage_push), .push_data(stage_data),
+    .pop(queue_pop), .head(queue_head), .empty(queue_empty),
+    .level(queue_level), .room()
+  );
+
+  // A pixel burst b of a frame goes to bank b[2:1], row tile_base + b / 8
+  // and column {slot[4:0], b[0], 000}. The row is counted, not added.
+  logic [4:0]  write_slot;
+  logic [2:0]  write_burst;
+  logic [12:0] write_row;
+
+  // The written frame W, low half. Live blocks are never more than a few
+  // hundred frames from the writer, so 16 bits decide the overwrite test.
+  logic [15:0] written;
+
+  // ---------------------------------------------------------------------
+  // Command register and write data phase
+
+  logic        cmd_loaded;
+  logic [1:0]  cmd_source;
+  logic [10:0] cmd_buffer;
+  logic        accept;
+  logic        accepted;
+  logic        load;
+  logic [3:0]  data_left;
+  logic [1:0]  data_source;
+  logic        data_busy;
+  logic        data_last_burst;
+  logic [3:0]  fill_left;
+  logic        wb_done;
+  logic        marker_pop;
+  logic        marker_at_head;
+
+  // cmd_ready drives only the command register and the data count. The
+  // rest of an accept is booked a cycle later from accepted, while
+  // cmd_source and cmd_buffer still hold the accepted command.
+  assign accept    = cmd_loaded && cmd_ready;
+  assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write) || fill_left != 0;
+  assign load      = init_done && !cmd_loaded && data_left == 0 && !wb_done;
+  assign cmd_valid = cmd_loaded;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      accepted <= 1'b0;
+    else
+      accepted <= accept;
+
+  // Pop a marker once every burst ahead of it has been issued. A done
+  // marker waits for its event slot.
+  assign marker_at_head = !queue_empty && queue_head[33:32] != MARK_DATA;
+  assign marker_pop     = marker_at_head && !data_busy
+                       && (queue_head[33:32] == MARK_FRAME || !slot_full[SLOT_DONE]);
+
+  // ---------------------------------------------------------------------
+  // Command intake
+
+  // The next command is held in eight words until the executor starts it
+  logic [31:0] held [8];
+  logic [2:0]  held_index;
+  logic        held_full;
+  logic        held_release;
+
+  assign command_ready = !held_full;
+
+  always_ff @(posedge clk)
+    if (command_valid && command_ready)
+      held[command_data[33] ? 3'd0 : held_index] <= command_data[31:0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_index <= '0;
+      held_full  <= 1'b0;
+    end else begin
+      if (command_valid && command_ready) begin
+        held_index <= command_data[33] ? 3'd1 : held_index + 1'b1;
+        held_full  <= !command_data[33] && held_index == 3'd7;
+      end
+      if (held_release)
+        held_full <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Context write-back input
+
+  logic [31:0] wb_fifo_head;
+  logic        wb_fifo_empty;
+  logic        wb_fifo_room;
+  logic        wb_fifo_push;
+  logic [31:0] wb_fifo_data;
+  logic        wb_fifo_pop;
+  logic        wb_stage_push;
+  logic [31:0] wb_stage_data;
+
+  // The room flag of the FIFO keeps two words in reserve, which covers the
+  // word in this stage
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_stage_push <= 1'b0;
+      wb_stage_data <= '0;
+    end else begin
+      wb_stage_push <= wb_fifo_push;
+      wb_stage_data <= wb_fifo_data;
+    end
+  end
+
+  ct_fifo #(.WIDTH(32), .DEPTH(16)) wb_fifo (
+    .clk, .rst, .clear(1'b0),
+    .push(wb_stage_push), .push_data(wb_stage_data),
+    .pop(wb_fifo_pop), .head(wb_fifo_head), .empty(wb_fifo_empty),
+    .level(), .room(wb_fifo_room)
+  );
+
+  // groups written back, in order, with the write side's own burst count
+  logic [12:0] wb_group_queue [4];
+  logic [12:0] wb_group_row [4];
+  logic [17:0] wb_group_tag [4];
+  logic [3:0]  wb_group_good;
+  logic [1:0]  wb_head;
+  logic [1:0]  wb_tail;
+  logic [2:0]  wb_queue_count;
+  logic [2:0]  wb_burst;
+
+  // groups passed to the lane and awaiting their write-back
+  logic [12:0] sent_group [8];
+  logic [12:0] sent_row [8];
+  logic [7:0]  sent_block [8];
+  logic [17:0] sent_tag [8];
+  logic [3:0]  sent_count;
+  logic [2:0]  sent_read;
+  logic [2:0]  sent_write;
+  logic        sent_now;
+
+  // sent entries still to be dropped after a det reset
+  logic        lane_reset;
+  logic        reset_seen;
+  logic        walk_armed;
+  logic [3:0]  lost_left;
+  logic        walk_step;
+
+  // ---------------------------------------------------------------------
+  // Lane buffer
+
+  logic [31:0] buffer [BUF_WORDS];
+  logic        buffer_write;
+  logic [10:0] buffer_write_addr;
+  logic [31:0] buffer_write_data;
+  logic [11:0] reserve_ptr;
+  logic [11:0] commit_ptr;
+  logic [11:0] read_ptr;
+
+  always_ff @(posedge clk)
+    if (buffer_write)
+      buffer[buffer_write_addr] <= buffer_write_data;
+
+  // read data landing order
+  logic [10:0] land_addr [32];
+  logic [4:0]  land_read;
+  logic [4:0]  land_write;
+  logic [5:0]  land_count;
+  logic [2:0]  land_word;
+  logic        land_room;
+
+  // ---------------------------------------------------------------------
+  // Group executor
+
+  typedef enum logic [2:0] {
+    X_IDLE, X_HEADER, X_ISSUE, X_DRAIN, X_CHECK
+  } exec_state_e;
+
+  exec_state_e state;
+  logic [2:0]  header_index;
+  logic [7:0]  item;
+  logic        item_frames;
+  logic        item_end;
+  logic [2:0]  zero_word;
+  logic        context_read;
+  logic        frames_read;
+  logic [95:0] frame_mask;
+  logic [31:0] frame_bits;
+  logic [7:0]  item_slot;
+  logic [12:0] group;
+  logic [12:0] group_row;
+  logic [12:0] tile_row;
+  logic [12:0] group_base;
+  logic [7:0]  group_block;
+  logic [17:0] group_tag_word;
+  logic [15:0] limit;
+  logic        overrun;
+  logic        group_post;
+  logic        group_drop;
+  logic        item_read;
+  logic        read_fill;
+  logic        zero_active;
+  logic        rd_write;
+  logic        drained;
+  logic        start_ok;
+  logic        idle_settled;
+  logic [31:0] held_word;
+
+  // read command prepared ahead of the arbiter
+  logic        read_slot_valid;
+  logic [23:0] read_slot_addr;
+  logic [10:0] read_slot_buffer;
+  logic        read_granted;
+
+  assign held_word   = held[header_index];
+  assign item_read   = item_frames ? frame_bits[0] : context_read;
+  assign read_fill   = (state == X_ISSUE) && item_read && !item_end && !read_slot_valid
+                     && land_room;
+  assign zero_active = (state == X_ISSUE) && !item_read && !item_end;
+  assign drained     = land_count == 0 && !cmd_loaded && !accepted;
+
+  // Register the read return before it reaches the buffer
+  logic [31:0] rd_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      rd_write <= 1'b0;
+    else
+      rd_write <= rd_valid;
+
+  always_ff @(posedge clk)
+    rd_word <= rd_data;
+
+  // Register the start condition. It opens only while the executor idles,
+  // so a value one cycle old is safe once the idle state has settled.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_ok     <= 1'b0;
+      idle_settled <= 1'b0;
+      overrun      <= 1'b0;
+    end else begin
+      start_ok     <= (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_WORDS)
+                   && sent_count < 4'd8;
+      idle_settled <= state == X_IDLE;
+      overrun      <= $signed(16'(written - limit)) >= 16'sd0;
+    end
+  end
+
+  assign held_release = state == X_HEADER && !rd_write && header_index == 3'd7;
+  assign group_post   = state == X_CHECK && !slot_full[SLOT_GROUP];
+  assign group_drop   = frames_read && overrun;
+  assign sent_now     = group_post && !group_drop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state            <= X_IDLE;
+      header_index     <= '0;
+      item             <= '0;
+      item_end         <= 1'b0;
+      item_frames      <= 1'b0;
+      zero_word        <= '0;
+      context_read     <= 1'b0;
+      frames_read      <= 1'b0;
+      frame_mask       <= '0;
+      frame_bits       <= '0;
+      item_slot        <= '0;
+      group            <= '0;
+      group_row        <= '0;
+      tile_row         <= '0;
+      group_base       <= '0;
+      group_block      <= '0;
+      group_tag_word   <= '0;
+      limit            <= '0;
+      read_slot_valid  <= 1'b0;
+      read_slot_addr   <= '0;
+      read_slot_buffer <= '0;
+      reserve_ptr      <= '0;
+      commit_ptr       <= '0;
+    end else begin
+      if (read_granted)
+        read_slot_valid <= 1'b0;
+
+      case (state)
+        X_IDLE: begin
+          header_index <= '0;
+          if (held_full && start_ok && idle_settled)
+            state <= X_HEADER;
+        end
+
+        // Copy the header into the buffer and take the fields of the
+        // command. No read of this group is in flight yet, but the write
+        // port gives way to landing data.
+        X_HEADER: begin
+          if (!rd_write) begin
+            header_index <= header_index + 1'b1;
+            case (header_index)
+              3'd0: group_block <= held_word[7:0];
+              3'd1: begin
+                context_read         <= held_word[HDR_CTX_VALID];
+                group_tag_word[17]   <= held_word[HDR_PARAM_BANK];
+              end
+              3'd2: frame_bits         <= held_word;
+              3'd3: frame_mask[31:0]   <= held_word;
+              3'd4: frame_mask[63:32]  <= held_word;
+              3'd5: frame_mask[95:64]  <= held_word;
+              3'd6: begin
+                group               <= held_word[12:0];
+                group_tag_word[16:0] <= {held_word[24:21], held_word[12:0]};
+                item_slot           <= held_word[20:13];
+                group_row           <= 13'(CTX_ROW) + 13'(held_word[12:5]);
+                group_base          <= 13'(held_word[12:3]);
+              end
+              default: begin
+                limit       <= held_word[15:0];
+                tile_row    <= tile_base(item_slot[7:5]) + group_base;
+                reserve_ptr <= reserve_ptr + 12'd8;
+                item        <= '0;
+                item_end    <= 1'b0;
+                item_frames <= 1'b0;
+                frames_read <= 1'b0;
+                state       <= X_ISSUE;
+              end
+            endcase
+          end
+        end
+
+        X_ISSUE: begin
+          if (item_end) begin
+            if (!read_slot_valid)
+              state <= X_DRAIN;
+          end else if (read_fill || (zero_active && !rd_write && zero_word == 3'd7)) begin
+            item        <= item + 1'b1;
+            item_end    <= item == 8'd135;
+            item_frames <= item_frames || item == 8'd7;
+            reserve_ptr <= reserve_ptr + 12'd8;
+            if (item_frames) begin
+              // Shift a 32-frame window of the mask, to keep the load on
+              // this enable small, and reload it from the next word.
+              if (item[4:0] != 5'd7)
+                frame_bits <= frame_bits >> 1;
+              else if (item[6:5] == 2'd1)
+                frame_bits <= frame_mask[31:0];
+              else if (item[6:5] == 2'd2)
+                frame_bits <= frame_mask[63:32];
+              else
+                frame_bits <= frame_mask[95:64];
+              item_slot <= item_slot + 1'b1;
+              if (item_slot[4:0] == 5'd31)
+                tile_row <= (item_slot[7:5] == 3'd7) ? group_base : tile_row + 13'(TILE_ROWS);
+            end
+          end
+          if (read_fill) begin
+            read_slot_valid  <= 1'b1;
+            read_slot_buffer <= reserve_ptr[10:0];
+            if (!item_frames) begin
+              read_slot_addr <= context_address(group[4:0], group_row, item[2:0]);
+            end else begin
+              read_slot_addr <= {group[2:1], tile_row, item_slot[4:0], group[0], 3'b000};
+              frames_read    <= 1'b1;
+            end
+          end
+          if (zero_active && !rd_write)
+            zero_word <= zero_word + 1'b1;
+        end
+
+        // Wait for the last read to land, and a cycle more for the overrun
+        // flag to see the written frame of that moment
+        X_DRAIN: begin
+          if (drained)
+            state <= X_CHECK;
+        end
+
+        X_CHECK: begin
+          if (group_post) begin
+            if (group_drop)
+              reserve_ptr <= commit_ptr;
+            else
+              commit_ptr <= reserve_ptr;
+            state <= X_IDLE;
+          end
+        end
+
+        default: state <= X_IDLE;
+      endcase
+    end
+  end
+
+  // Write the header, zeros and landing read data into the buffer
+  always_comb begin
+    buffer_write      = 1'b0;
+    buffer_write_addr = reserve_ptr[10:0] + 11'(zero_word);
+    buffer_write_data = '0;
+    if (rd_write) begin
+      buffer_write      = 1'b1;
+      buffer_write_addr = land_addr[land_read] + 11'(land_word);
+      buffer_write_data = rd_word;
+    end else if (state == X_HEADER) begin
+      buffer_write      = 1'b1;
+      buffer_write_addr = reserve_ptr[10:0] + 11'(header_index);
+      buffer_write_data = header_index < 3'd6 ? held_word : '0;
+    end else if (zero_active) begin
+      buffer_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      land_read  <= '0;
+      land_write <= '0;
+      land_count <= '0;
+      land_room  <= 1'b1;
+      land_word  <= '0;
+    end else begin
+      if (accepted && cmd_source == SRC_READ)
+        land_write <= land_write + 1'b1;
+      if (rd_write) begin
+        land_word <= land_word + 1'b1;
+        if (land_word == 3'd7)
+          land_read <= land_read + 1'b1;
+      end
+      land_count <= land_count + 6'(accepted && cmd_source == SRC_READ)
+                               - 6'(rd_write && land_word == 3'd7);
+      land_room  <= land_count < 6'd23;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (accepted && cmd_source == SRC_READ)
+      land_addr[land_write] <= cmd_buffer;
+
+  // ---------------------------------------------------------------------
+  // Arbiter: pixel writes, then context write-back, then reads
+
+  logic       pixel_wants;
+  logic       wb_wants;
+  logic [2:0] queue_words;
+  logic [6:0] queue_bursts;
+  logic [2:0] wb_words;
+  logic [1:0] wb_bursts;
+
+  assign pixel_wants  = !queue_empty && queue_head[33:32] == MARK_DATA && queue_bursts != 0;
+  assign wb_wants     = wb_queue_count != 0 && wb_bursts != 0;
+  assign read_granted = load && !pixel_wants && !wb_wants && read_slot_valid;
+
+  // Count whole bursts as they are pushed, and take one off at each load.
+  // Both queues hold whole bursts ahead of every marker and write-back end,
+  // so the head's burst is complete exactly when the count is not zero.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_words  <= '0;
+      queue_bursts <= '0;
+      wb_words     <= '0;
+      wb_bursts    <= '0;
+    end else begin
+      if (stage_push && stage_data[33:32] == MARK_DATA)
+        queue_words <= queue_words + 1'b1;
+      queue_bursts <= queue_bursts
+                    + 7'(stage_push && stage_data[33:32] == MARK_DATA && queue_words == 3'd7)
+                    - 7'(load && pixel_wants);
+      if (wb_stage_push)
+        wb_words <= wb_words + 1'b1;
+      wb_bursts <= wb_bursts + 2'(wb_stage_push && wb_words == 3'd7)
+                 - 2'(load && !pixel_wants && wb_wants);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cmd_loaded      <= 1'b0;
+      cmd_write       <= 1'b0;
+      cmd_addr        <= '0;
+      cmd_source      <= SRC_READ;
+      cmd_buffer      <= '0;
+      data_left       <= '0;
+      data_source     <= SRC_PIXEL;
+      data_last_burst <= 1'b0;
+      write_slot      <= '0;
+      write_burst     <= '0;
+      write_row       <= '0;
+      written         <= '0;
+    end else begin
+      if (accept)
+        cmd_loaded <= 1'b0;
+      if (load) begin
+        if (pixel_wants) begin
+          cmd_loaded  <= 1'b1;
+          cmd_write   <= 1'b1;
+          cmd_source  <= SRC_PIXEL;
+          data_source <= SRC_PIXEL;
+          cmd_addr    <= {write_burst[2:1], write_row, write_slot, write_burst[0], 3'b000};
+          write_burst <= write_burst + 1'b1;
+          if (write_burst == 3'd7)
+            write_row <= write_row + 1'b1;
+        end else if (wb_wants) begin
+          cmd_loaded      <= 1'b1;
+          cmd_write       <= 1'b1;
+          cmd_source      <= SRC_WB;
+          data_source     <= SRC_WB;
+          data_last_burst <= wb_burst == 3'd7;
+          cmd_addr        <= context_address(wb_group_queue[wb_head][4:0], wb_group_row[wb_head],
+                                             wb_burst);
+        end else if (read_slot_valid) begin
+          cmd_loaded <= 1'b1;
+          cmd_write  <= 1'b0;
+          cmd_source <= SRC_READ;
+          cmd_buffer <= read_slot_buffer;
+          cmd_addr   <= read_slot_addr;
+        end
+      end
+
+      // Start a frame at its marker
+      if (marker_pop && queue_head[33:32] == MARK_FRAME) begin
+        written     <= queue_head[15:0];
+        write_slot  <= queue_head[4:0];
+        write_burst <= '0;
+        write_row   <= tile_base(queue_head[7:5]);
+      end
+
+      if (accept && cmd_write)
+        data_left <= 4'd8;
+      else if (data_left != 0 && wr_ready)
+        data_left <= data_left - 1'b1;
+    end
+  end
+
+  // Stage each write burst as soon as its command is loaded, so that
+  // wr_ready moves only the stage's read pointer. The whole burst is in its
+  // FIFO when the command is loaded, so the stage stays ahead of the pulls,
+  // which start two cycles after the load at the earliest.
+  logic [31:0] stage [8];
+  logic [2:0]  stage_write;
+  logic [2:0]  stage_read;
+  logic        fill_take;
+
+  assign fill_take = fill_left != 0 && (data_source == SRC_PIXEL ? !queue_empty : !wb_fifo_empty);
+
+  always_ff @(posedge clk)
+    if (fill_take)
+      stage[stage_write] <= (data_source == SRC_PIXEL) ? queue_head[31:0] : wb_fifo_head;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_left   <= '0;
+      stage_write <= '0;
+      stage_read  <= '0;
+    end else begin
+      if (load && (pixel_wants || wb_wants))
+        fill_left <= 4'd8;
+      else if (fill_take)
+        fill_left <= fill_left - 1'b1;
+      if (fill_take)
+        stage_write <= stage_write + 1'b1;
+      if (data_left != 0 && wr_ready)
+        stage_read <= stage_read + 1'b1;
+    end
+  end
+
+  assign wr_data     = stage[stage_read];
+  assign queue_pop   = (fill_take && data_source == SRC_PIXEL) || marker_pop;
+  assign wb_fifo_pop = fill_take && data_source == SRC_WB;
+
+  // ---------------------------------------------------------------------
+  // Write-back intake and bookkeeping
+
+  logic        wb_match;
+  logic [6:0]  wb_index;
+  logic        wb_padding;
+  logic [17:0] wb_expect_well;
+  logic [7:0]  wb_expect_block;
+  logic        wb_last_data;
+  logic [15:0] wb_first_word;
+  logic        unmatched_post;
+  logic [15:0] unmatched_word;
+
+  // Register what the next write-back must carry. The sent list moves only
+  // on word 1 of a write-back, 64 words before the next word 0.
+  always_ff @(posedge clk) begin
+    wb_expect_well  <= first_well(sent_group[sent_read]);
+    wb_expect_block <= sent_block[sent_read];
+  end
+
+  // Take the write-back port through a two-word ring, so its ready is a
+  // register. Each word is compared with the expected well and block on
+  // its way in.
+  logic [1:0]  wb_skid_count;
+  logic        wb_skid_write;
+  logic        wb_skid_read;
+  logic [31:0] wb_skid_data [2];
+  logic [1:0]  wb_skid_first;
+  logic [1:0]  wb_skid_well_ok;
+  logic [1:0]  wb_skid_block_ok;
+  logic        wb_in_valid;
+  logic        wb_take;
+  logic [31:0] wb_in_data;
+  logic        wb_in_first;
+  logic        wb_in_well_ok;
+  logic        wb_in_block_ok;
+
+  assign ctx_ready      = wb_skid_count != 2'd2;
+  assign wb_in_valid    = wb_skid_count != 0;
+  assign wb_in_data     = wb_skid_data[wb_skid_read];
+  assign wb_in_first    = wb_skid_first[wb_skid_read];
+  assign wb_in_well_ok  = wb_skid_well_ok[wb_skid_read];
+  assign wb_in_block_ok = wb_skid_block_ok[wb_skid_read];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_skid_count <= '0;
+      wb_skid_write <= 1'b0;
+      wb_skid_read  <= 1'b0;
+    end else if (lane_reset) begin
+      wb_skid_count <= '0;
+      wb_skid_write <= 1'b0;
+      wb_skid_read  <= 1'b0;
+    end else begin
+      if (ctx_valid && ctx_ready)
+        wb_skid_write <= !wb_skid_write;
+      if (wb_take)
+        wb_skid_read <= !wb_skid_read;
+      wb_skid_count <= wb_skid_count + 2'(ctx_valid && ctx_ready) - 2'(wb_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctx_valid && ctx_ready) begin
+      wb_skid_data[wb_skid_write]     <= ctx_data;
+      wb_skid_first[wb_skid_write]    <= ctx_first;
+      wb_skid_well_ok[wb_skid_write]  <= ctx_data[17:0] == wb_expect_well;
+      wb_skid_block_ok[wb_skid_write] <= ctx_data[7:0] == wb_expect_block;
+    end
+  end
+
+  logic wb_tear;
+  logic wb_intake_ready;
+  logic wb_enqueue;
+  logic wb_word0_bad;
+  logic wb_word1_bad;
+
+  // A det reset tears the write-back in progress, as a new first word does
+  assign wb_tear         = ((wb_in_valid && wb_in_first) || lane_reset) && wb_index != 0
+                        && !wb_padding;
+  assign wb_intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_count < 3'd4
+                        && !lane_reset && lost_left == 0 && !slot_full[SLOT_UNMATCHED];
+  assign wb_take         = wb_in_valid && wb_intake_ready;
+  assign wb_word0_bad    = !(wb_in_first && sent_count != 0 && wb_in_well_ok);
+  assign wb_word1_bad    = wb_match && !wb_in_block_ok;
+  assign wb_enqueue      = wb_take && wb_index == 7'd1 && wb_match && wb_in_block_ok;
+  assign wb_last_data    = data_left == 4'd1 && wr_ready && data_source == SRC_WB
+                        && data_last_burst;
+  assign unmatched_post  = wb_take && ((wb_index == 7'd0 && wb_word0_bad)
+                                    || (wb_index == 7'd1 && wb_word1_bad));
+  assign unmatched_word  = wb_index == 7'd0 ? wb_in_data[15:0] : wb_first_word;
+
+  always_comb begin
+    wb_fifo_push = 1'b0;
+    wb_fifo_data = wb_in_data;
+    if (wb_padding) begin
+      wb_fifo_push = wb_fifo_room;
+      wb_fifo_data = '0;
+    end else if (wb_take && wb_index >= 7'd2 && wb_match && !wb_in_first) begin
+      wb_fifo_push = 1'b1;
+    end
+  end
+
+  // Retire a written-back group a cycle after its last word, and hold the
+  // retire while its event slot is full
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      wb_done <= 1'b0;
+    else
+      wb_done <= wb_last_data || (wb_done && slot_full[SLOT_WB]);
+
+  logic wb_retire;
+  assign wb_retire = wb_done && !slot_full[SLOT_WB];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_index       <= '0;
+      wb_match       <= 1'b0;
+      wb_padding     <= 1'b0;
+      wb_queue_count <= '0;
+      wb_group_good  <= '0;
+      wb_head        <= '0;
+      wb_tail        <= '0;
+      wb_burst       <= '0;
+      sent_count     <= '0;
+      sent_read      <= '0;
+      sent_write     <= '0;
+      wb_first_word  <= '0;
+    end else begin
+      // Complete a torn write-back with zeros
+      if (wb_padding && wb_fifo_push) begin
+        wb_index <= wb_index + 1'b1;
+        if (wb_index == 7'd65) begin
+          wb_padding <= 1'b0;
+          wb_index   <= '0;
+        end
+      end else if (wb_tear) begin
+        if (wb_match && wb_index >= 7'd2) begin
+          wb_padding <= 1'b1;
+          wb_group_good[wb_tail - 2'd1] <= 1'b0;
+        end else begin
+          wb_index <= '0;
+        end
+      end else if (wb_take) begin
+        if (wb_index == 0) begin
+          wb_index      <= 7'd1;
+          wb_match      <= !wb_word0_bad;
+          wb_first_word <= wb_in_data[15:0];
+        end else if (wb_index == 7'd1) begin
+          wb_index <= 7'd2;
+          if (wb_word1_bad)
+            wb_match <= 1'b0;
+        end else begin
+          wb_index <= (wb_index == 7'd65) ? 7'd0 : wb_index + 1'b1;
+        end
+      end
+
+      // Move a matched group from the sent list to the write-back queue
+      if (wb_enqueue) begin
+        wb_group_good[wb_tail] <= 1'b1;
+        wb_tail                <= wb_tail + 1'b1;
+        sent_read              <= sent_read + 1'b1;
+      end
+
+      // Count bursts written back. The group leaves the queue after its
+      // last word.
+      if (accepted && cmd_source == SRC_WB)
+        wb_burst <= wb_burst + 1'b1;
+      if (wb_retire) begin
+        wb_head                <= wb_head + 1'b1;
+      end
+      wb_queue_count <= wb_queue_count + 3'(wb_enqueue) - 3'(wb_retire);
+
+      if (sent_now)
+        sent_write <= sent_write + 1'b1;
+      if (walk_step)
+        sent_read <= sent_read + 1'b1;
+      sent_count <= sent_count + 4'(sent_now) - 4'(wb_enqueue) - 4'(walk_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_enqueue) begin
+      wb_group_queue[wb_tail] <= sent_group[sent_read];
+      wb_group_row[wb_tail]   <= sent_row[sent_read];
+      wb_group_tag[wb_tail]   <= sent_tag[sent_read];
+    end
+    if (sent_now) begin
+      sent_group[sent_write] <= group;
+      sent_row[sent_write]   <= group_row;
+      sent_block[sent_write] <= group_block;
+      sent_tag[sent_write]   <= group_tag_word;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Groups lost in a det reset
+
+  // Drop the sent entries that the lane took with it, oldest first, once
+  // the output has skipped a started group. A committed group that the lane
+  // has not started is delivered after the reset, so it is kept.
+  assign walk_step = lost_left != 0 && !walk_armed && !slot_full[SLOT_LOST];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lane_reset <= 1'b0;
+      reset_seen <= 1'b0;
+      walk_armed <= 1'b0;
+      lost_left  <= '0;
+    end else begin
+      lane_reset <= lanes_reset;
+      reset_seen <= lane_reset;
+      walk_armed <= lane_reset && !reset_seen;
+      if (walk_armed)
+        lost_left <= sent_count - 4'(read_ptr != commit_ptr);
+      else if (walk_step)
+        lost_left <= lost_left - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Lane output
+
+  logic [31:0] out_word [2];
+  logic        out_fetch;
+  logic [31:0] out_ram;
+  logic        take;
+  logic [10:0] out_index;
+  logic [1:0]  out_count;
+  logic        out_inflight;
+  logic [11:0] group_start;
+
+  assign take       = lane_valid && lane_ready;
+  assign lane_valid = out_count != 0 && !lane_reset;
+  assign lane_data  = out_word[0];
+
+  always_comb begin
+    if (out_index < 11'(LANE_HEADER_WORDS))
+      lane_kind = LANE_HEADER;
+    else if (out_index < 11'(LANE_HEADER_WORDS + LANE_CONTEXT_WORDS))
+      lane_kind = LANE_CONTEXT;
+    else
+      lane_kind = LANE_SAMPLES;
+  end
+
+  assign out_fetch = read_ptr != commit_ptr && !lane_reset
+                   && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
+
+  // Skip the rest of a group that the lane had started when it is reset,
+  // because the lane keeps nothing of it. Words fetched ahead of a group
+  // not yet started stay in the output registers.
+  assign group_start = read_ptr - 12'(out_count) - 12'(out_inflight) - 12'(out_index);
+
+  always_ff @(posedge clk)
+    out_ram <= buffer[read_ptr[10:0]];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_index    <= '0;
+      out_count    <= '0;
+      out_inflight <= 1'b0;
+      read_ptr     <= '0;
+    end else if (lane_reset && !reset_seen && out_index != 0) begin
+      out_index    <= '0;
+      out_count    <= '0;
+      out_inflight <= 1'b0;
+      read_ptr     <= group_start + 12'(GROUP_WORDS);
+    end else begin
+      if (take)
+        out_index <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;
+
+      // Keep up to two words ready in front of the lane
+      if (out_fetch)
+        read_ptr <= read_ptr + 1'b1;
+      out_inflight <= out_fetch;
+      out_count    <= out_count + 2'(out_inflight) - 2'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case ({out_inflight, take})
+      2'b10: out_word[out_count[0]] <= out_ram;
+      2'b01: out_word[0] <= out_word[1];
+      2'b11: begin
+        if (out_count == 2'd1) begin
+          out_word[0] <= out_ram;
+        end else begin
+          out_word[0] <= out_word[1];
+          out_word[1] <= out_ram;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------
+  // Events of each source
+
+  always_comb begin
+    slot_post               = '0;
+    slot_new                = '0;
+    slot_post[SLOT_START]   = post_start;
+    slot_new[SLOT_START]    = {EV_START, 24'd0, in_data[7:0]};
+    slot_post[SLOT_WORDS]   = post_words;
+    slot_new[SLOT_WORDS]    = {EV_WORDS_LOST, 16'd0, words_lost};
+    slot_post[SLOT_DONE]    = marker_pop && queue_head[33];
+    slot_new[SLOT_DONE]     = {queue_head[32] ? EV_CUT : EV_COMMIT, queue_head[31:0]};
+    slot_post[SLOT_GROUP]   = group_post;
+    slot_new[SLOT_GROUP]    = {group_drop ? EV_DROPPED : EV_SENT, 14'd0, group_tag_word};
+    slot_post[SLOT_LOST]    = walk_step;
+    slot_new[SLOT_LOST]     = {EV_LOST, 14'd0, sent_tag[sent_read]};
+    slot_post[SLOT_WB]      = wb_retire;
+    slot_new[SLOT_WB]       = {wb_group_good[wb_head] ? EV_WRITTEN : EV_TORN, 14'd0,
+                               wb_group_tag[wb_head]};
+    slot_post[SLOT_UNMATCHED] = unmatched_post;
+    slot_new[SLOT_UNMATCHED]  = {EV_UNMATCHED, 16'd0, unmatched_word};
+  end
+
+endmodule
