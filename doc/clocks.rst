@@ -50,9 +50,20 @@ here with the routed delay bound it needs.
      - Bound on routed delay
    * - sensor
      - sdram
-     - pixel stream (34 bits)
+     - pixel streams of the corner turn, one per device (34 bits)
      - ``async_fifo``, Gray pointers
      - pointer skew under one sdram period (7.5 ns)
+   * - ctrl
+     - sdram
+     - frame numbers and group commands of the corner turn, one of each per
+       device
+     - ``async_fifo``
+     - pointer skew under one sdram period
+   * - sdram
+     - ctrl
+     - corner-turn events, one queue per device
+     - ``async_fifo``
+     - pointer skew under one ctrl period (20 ns)
    * - sdram
      - det
      - lane input streams, two
@@ -68,7 +79,7 @@ here with the routed delay bound it needs.
      - pulse records, two
      - ``async_fifo``
      - pointer skew under one eth period (8 ns)
-   * - sdram
+   * - ctrl
      - eth
      - block status
      - ``async_fifo``
@@ -79,7 +90,7 @@ here with the routed delay bound it needs.
      - ``async_fifo``
      - pointer skew under one eth period
    * - ctrl
-     - sensor, sdram, eth, det
+     - sensor, eth, det
      - register accesses
      - ``cdc_regport``, tagged request and acknowledge on held data
      - held data settles within the two-flop synchronizer delay
@@ -88,9 +99,9 @@ here with the routed delay bound it needs.
      - settings and parameter banks
      - ``settings_xfer`` and ``det_param_xfer``, handshake on held data
      - as above
-   * - sdram
+   * - ctrl
      - det
-     - parameter banks in use by released blocks (2 bits)
+     - parameter banks in use by the corner turn (2 bits)
      - ``sync_bit``, each bit a level that only rises while the control unit
        cannot be writing that bank
      - none, a level
@@ -98,6 +109,17 @@ here with the routed delay bound it needs.
      - sdram
      - det domain in reset, for the corner turn (``lanes_reset``)
      - ``sync_bit``, a level
+     - none, a level
+   * - ctrl
+     - sdram
+     - ``run_enable``, one synchronizer per corner-turn slice
+     - ``sync_bit``, a level
+     - none, a level
+   * - det
+     - ctrl
+     - parameter bank in force, for the corner turn's planner (``param_bank``)
+     - ``sync_bit``, a level that changes only after the bank it names was
+       filled while idle
      - none, a level
    * - ctrl
      - all
@@ -130,9 +152,13 @@ sensor          requested by the clock monitor on a clock or sync fault, or
                 pixel, trace and register crossings is held until the far
                 side acknowledges. Settings are copied again from ctrl
                 before the first frame is committed.
-sdram           requested by register. Re-runs the SDRAM initialization,
-                clears the ring state and every context-valid bit, so the
-                next block starts from initial values.
+sdram           requested by register. Resets both corner-turn slices and
+                both controllers, which re-run the SDRAM initialization. The
+                planner in the ctrl domain sees the reset as
+                ``slices_reset`` (``far_hold`` of the sdram domain): it
+                abandons every live block, marks every ring slot invalid and
+                clears every context-valid bit, so the next block starts
+                from initial values. It keeps the frame number.
 det             requested by register. Drops the groups in the lanes. The
                 corner turn sees the reset through ``lanes_reset``, drops
                 the write-backs in flight and marks every group the lanes

@@ -165,7 +165,10 @@ Frame watchdog
 
 The watchdog runs in the planner on ctrl cycles. The period is the count
 between two consecutive frame numbers given out for new starts with no
-missing frame between them. The watchdog counts down from 1.5 periods after
+missing frame between them. Each start is timed from the cycle in which its
+event reached the head of its event queue, so the wait for the planner does
+not enter the period. In a stop of a few hundred frames an error of one cycle
+per period would move the numbers of the frames after it. The watchdog counts down from 1.5 periods after
 each new start and from one period after each missing frame. Until one period
 is learned it is idle. When it runs out, the frame number that was due is
 declared missing and advanced. A frame that has a number but has not been
@@ -174,10 +177,12 @@ runs only while ``run_enable`` is high.
 
 A frame is resolved when both slices have reported it done, or when it is
 declared missing. It is valid when both slices committed it. The planner
-resolves frames in frame order. For each slice it keeps the number of the last
-frame that the slice reported done, and a lower frame that the slice never
-reported is taken as cut by that slice. An event for a frame that is already
-resolved is ignored. The valid history holds one bit per ring slot for the
+resolves frames in frame order. For each slice it keeps up to 16 done reports
+in order. A report for a frame that is already resolved is dropped, and a
+slice whose oldest report is for a later frame is taken to have cut the frame
+being resolved. A slice stops sending events while its 16 reports are waiting.
+A done report for a frame number that the planner has not given out comes
+from before a run start and is ignored. The valid history holds one bit per ring slot for the
 last 256 resolved frames.
 
 Blocks and release
@@ -227,12 +232,16 @@ Bit         Meaning
 owed        a command for the group was sent and the group is not finished
             (dropped, written back, torn or lost)
 context     the SDRAM holds a whole write-back of the group
-lost        the group was lost in a det reset since it was last sent
+lost        the group was lost in a det reset, or dropped while the context
+            bit was set, since it was last sent
 ==========  =================================================================
 
 Group ``g`` of a block is sent only while its owed bit is clear, so the
 context read of a group always follows the write-back of the same group in
-the block before. The restart flag of the header is set when ``g`` is at or
+the block before. A group that a slice dropped (see `Group execution`_) was
+sent but never reached the lane, so a drop sets the lost bit when the SDRAM
+holds a context of the group. The lane then restarts the group in the next
+block instead of continuing from a context two blocks old. The restart flag of the header is set when ``g`` is at or
 past the lane's skipped-group mark or its lost bit is set. Sending a command
 sets the owed bit and clears the lost bit. The lane's skipped-group mark is the
 first group that it did not visit in its last processed block. An abandon
@@ -256,9 +265,12 @@ Word     Contents
 7        the overwrite limit, frame number ``96k + 256``
 =======  ===================================================================
 
-The command queue holds two commands, so the planner sends a command only
-when the queue has room for all eight words, and the slice reads the eight
-words of a command before it starts the group.
+The slice reads the eight words of a command before it starts the group and
+holds one command ahead of the one it executes. A command is outstanding from
+its first word until the slice reports ``GROUP_SENT`` or ``GROUP_DROPPED`` for
+it, and the planner keeps at most three commands outstanding per slice. At
+most two of them wait in the queue, so its 16 words always take the eight
+words of a new command and the planner never waits in the middle of one.
 
 Group execution
 ---------------
@@ -318,8 +330,17 @@ Every group of a command ends with exactly one of ``GROUP_DROPPED``,
 three. The planner then clears the group's owed bit, takes it off its bank
 count and off its block's count of outstanding groups, and sets the context
 bit on ``WRITTEN_BACK``, clears it on ``TORN`` and sets the lost bit on
-``LOST``. An event whose block tag matches no live block changes only the
-group's bits and the bank count.
+``LOST`` (and on ``GROUP_DROPPED`` when the context bit is set). An event
+whose block tag matches no live block changes only the group's bits and the
+bank count. An event for a group whose owed bit is clear, or one that arrives
+during a sweep of the group bits, changes nothing. ``WRITTEN_BACK`` and
+``TORN`` are then counted as write-backs that matched no sent group.
+
+Each slice holds one event of each source (start, done marker, group result,
+det-reset loss, write-back result, unmatched write-back, dropped words) until
+its queue takes it, and a source waits while its own event is held. The
+events leave in that order of sources, so the result of a group always
+precedes the write-back or loss that follows it.
 
 Free and status
 ---------------
@@ -421,8 +442,10 @@ Resets and run start
 
 An sdram reset resets both slices, their controllers and every crossing with
 an end in the sdram domain. The planner sees it as ``slices_reset``, a level
-in the ctrl domain, and while it is high it sends no command and answers no
-start. It then abandons every live block, marks every ring slot invalid,
+in the ctrl domain, and while it is high it sends no command, answers no
+start, and reads and discards every event. The ctrl ends of the queues have no
+port slices, because a slice there would keep a word across the reset and
+deliver it afterwards. It then abandons every live block, marks every ring slot invalid,
 clears both start lists and every owed, context and lost bit in a sweep of
 6,144 ctrl cycles, and keeps the frame number and the learned period. The
 watchdog goes on declaring frames missing, so the first frame after the reset
@@ -449,7 +472,7 @@ Rates and queue depths
 The lane decodes a group in 2,063 det cycles, 23.6 us at 87.5 MHz, so each
 slice needs one group command every 23.6 us, 42,400 per second. A command is
 eight words, 0.34 M words/s on a queue that the planner writes at up to 50 M
-words/s. The planner needs about 24 ctrl cycles (0.5 us) to plan a group and
+words/s. The planner needs about 11 ctrl cycles (0.22 us) to plan a group and
 write its command. A command takes about 0.3 us through the queue. The slice
 holds a command ahead of the one it executes, and its lane buffer and the
 lane's input queue hold 1.9 and 0.5 groups, so the lane has at least one whole
@@ -735,15 +758,16 @@ is acknowledged and ignored.
 =======  =================================================================
 Address  Contents
 =======  =================================================================
-0x0000   bit 0, 1 descriptor in use, bit 2 frame open, bit 3 period
+0x0000   bit 0, 1 descriptor in use, bit 2 a frame numbered and not
+         resolved, bit 3 period
          learned, bit 4 sweeping, bit 5 run start pending, bit 6 slices
          in reset
 0x0001   next frame number
 0x0002   next block to release
 0x0003   learned frame period, ctrl cycles
 0x0004   frames committed
-0x0005   frames declared missing by the watchdog
-0x0006   frames cut short
+0x0005   frames resolved as missing by the watchdog
+0x0006   frames that a slice reported cut short, each counted once
 0x0007   pixel words dropped outside a frame
 0x0008   blocks abandoned
 0x0009   groups dropped on overrun, lane 1 in bits 31:16

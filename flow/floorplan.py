@@ -19,6 +19,10 @@ REGIONS = [
     ("calibration", (1, 52, 64, 93), r"^calibration\."),
     # network beside bank 2
     ("network", (78, 2, 124, 34), r"^network\."),
+    # corner-turn slice A and the core of its controller under the SDRAM A command pins, RAM row 22
+    ("slice_a", (40, 2, 80, 23), r"^(corner_turn\.g_slice\[0\]\.slice\.|sdram_a\.(?!pins\.|relay_))"),
+    # slice B and the core of its controller between the two SDRAM B banks, RAM rows 70 and 82
+    ("slice_b", (44, 68, 84, 93), r"^(corner_turn\.g_slice\[1\]\.slice\.|sdram_b\.(?!pins\.|relay_))"),
 ]
 
 for name, (x0, y0, x1, y1), pattern in REGIONS:

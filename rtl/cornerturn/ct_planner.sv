@@ -75,18 +75,19 @@ module ct_planner
   logic [2:0] bits_write_data;
   logic [GW-1:0] bits_write_addr;
   logic [GW-1:0] bits_read_addr;
-  logic [2:0] bits_read [2];
+  logic [1:0][2:0] bits_read;
   logic       sweeping;
   logic [GW-1:0] sweep_addr;
 
   for (genvar d = 0; d < 2; d++) begin : g_bits
-    logic [2:0] bits [GROUPS];
+    (* ram_style = "block" *) logic [2:0] bits [GROUPS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       if (bits_write[d] || sweeping)
         bits[sweeping ? sweep_addr : bits_write_addr] <= sweeping ? 3'b000 : bits_write_data;
+
+    always_ff @(posedge clk)
       bits_read[d] <= bits[bits_read_addr];
-    end
   end
 
   // ---------------------------------------------------------------------

@@ -130,28 +130,27 @@ module ct_slice
   logic [SLOTS-1:0][35:0] slot_event;
   logic [SLOTS-1:0]       slot_post;
   logic [SLOTS-1:0][35:0] slot_new;
+  logic [SLOTS-1:0]       slot_pick;
   logic [SLOTS-1:0]       slot_take;
+  logic [SLOTS-1:0]       slot_left;
+  logic                   event_load;
 
-  // Give the queue one registered word at a time
-  always_comb begin
-    slot_take = '0;
-    if (!event_valid || event_ready) begin
-      for (int s = SLOTS - 1; s >= 0; s--)
-        if (slot_full[s]) begin
-          slot_take    = '0;
-          slot_take[s] = 1'b1;
-        end
-    end
-  end
+  // Pick the next slot a cycle ahead, lowest first, so the queue's word is
+  // loaded through an AND-OR of registered selects
+  assign event_load = |slot_pick && (!event_valid || event_ready);
+  assign slot_take  = event_load ? slot_pick : '0;
+  assign slot_left  = slot_full & ~slot_take;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_full   <= '0;
+      slot_pick   <= '0;
       event_valid <= 1'b0;
     end else begin
-      slot_full <= (slot_full & ~slot_take) | slot_post;
+      slot_full <= slot_left | slot_post;
+      slot_pick <= slot_left & ~(slot_left - 1'b1);
       if (!event_valid || event_ready)
-        event_valid <= |slot_take;
+        event_valid <= |slot_pick;
     end
   end
 
@@ -159,10 +158,12 @@ module ct_slice
     for (int s = 0; s < SLOTS; s++)
       if (slot_post[s])
         slot_event[s] <= slot_new[s];
-    if (!event_valid || event_ready)
+    if (event_load) begin
+      event_data <= '0;
       for (int s = 0; s < SLOTS; s++)
-        if (slot_take[s])
+        if (slot_pick[s])
           event_data <= slot_event[s];
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -215,18 +216,8 @@ module ct_slice
   logic [2:0]        pad_left;
   logic              mark_due;
   logic              mark_cut;
-  logic [15:0]       words_lost;
   logic              room;
   logic [9:0]        queue_level;
-
-  logic        intake_push;
-  logic [33:0] intake_word;
-  logic        intake_busy;
-  logic        cut;
-  logic        lose;
-  logic        post_start;
-  logic        post_mark;
-  logic        post_words;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -237,61 +228,151 @@ module ct_slice
       room   <= queue_level <= 10'd504;
     end
 
-  // Decide one step per cycle: padding, the done marker, the frame marker,
-  // then the word at the head of the ring
-  assign intake_busy = !room || pad_left != 0 || mark_due || number_wait;
-  assign post_mark   = room && pad_left == 0 && mark_due;
+  // The intake decides a step in one cycle and carries it out in the next,
+  // so every wide enable comes from a register. It takes at most one word
+  // every second cycle, 66 M words/s against the 37.5 M of a busy line.
+  typedef enum logic [2:0] {
+    STEP_NONE, STEP_PUSH, STEP_NUMBER, STEP_CUT, STEP_LOSE, STEP_START, STEP_END
+  } step_e;
 
+  step_e       step;
+  logic        step_push;
+  logic [33:0] step_word;
+  logic        step_mark;
+  logic [7:0]  step_sequence;
+
+  logic        decide;
+  step_e       choice;
+  logic        choice_push;
+  logic [33:0] choice_word;
+  logic        intake_busy;
+  logic        post_start;
+  logic        post_mark;
+  logic        post_words;
+
+  assign decide      = step == STEP_NONE;
+  assign intake_busy = !room || pad_left != 0 || mark_due || number_wait;
+
+  // Choose padding, the done marker, the frame marker, or a step for the
+  // word at the head of the ring
   always_comb begin
     beat        = 1'b0;
-    cut         = 1'b0;
-    lose        = 1'b0;
-    post_start  = 1'b0;
-    intake_push = 1'b0;
-    intake_word = {MARK_DATA, in_data};
-    if (room && pad_left != 0) begin
-      intake_push = 1'b1;
-      intake_word = '0;
-    end else if (post_mark) begin
-      intake_push = 1'b1;
-      intake_word = {mark_cut ? MARK_CUT : MARK_COMMIT, frame};
+    choice      = STEP_NONE;
+    choice_push = 1'b0;
+    choice_word = {MARK_DATA, in_data};
+    if (!decide) begin
+      choice = STEP_NONE;
+    end else if (room && pad_left != 0) begin
+      choice      = STEP_PUSH;
+      choice_push = 1'b1;
+      choice_word = '0;
+    end else if (room && mark_due) begin
+      choice      = STEP_PUSH;
+      choice_push = 1'b1;
+      choice_word = {mark_cut ? MARK_CUT : MARK_COMMIT, frame};
     end else if (room && number_wait && number_valid) begin
-      intake_push = 1'b1;
-      intake_word = {MARK_FRAME, number_data};
+      choice      = STEP_NUMBER;
+      choice_push = 1'b1;
+      choice_word = {MARK_FRAME, number_data};
     end else if (in_valid && !intake_busy) begin
       if (!run_on) begin
-        cut  = frame_open;
-        beat = !frame_open;
-        lose = !frame_open;
+        choice = frame_open ? STEP_CUT : STEP_LOSE;
+        beat   = !frame_open;
       end else begin
         case (in_tag)
           PIX_FRAME_START: begin
-            cut        = frame_open;
-            beat       = !frame_open && !slot_full[SLOT_START];
-            post_start = beat;
+            if (frame_open) begin
+              choice = STEP_CUT;
+            end else if (!slot_full[SLOT_START]) begin
+              choice = STEP_START;
+              beat   = 1'b1;
+            end
           end
           PIX_SAMPLES: begin
-            cut         = frame_open && frame_full;
-            beat        = !cut;
-            lose        = !frame_open;
-            intake_push = frame_open && !frame_full;
+            beat = !(frame_open && frame_full);
+            if (!frame_open) begin
+              choice = STEP_LOSE;
+            end else if (frame_full) begin
+              choice = STEP_CUT;
+            end else begin
+              choice      = STEP_PUSH;
+              choice_push = 1'b1;
+            end
           end
           PIX_FRAME_END: begin
-            beat = 1'b1;
-            cut  = frame_open && !frame_full;
+            beat   = 1'b1;
+            choice = !frame_open ? STEP_NONE : frame_full ? STEP_END : STEP_CUT;
           end
           default: begin
-            beat = 1'b1;
-            cut  = frame_open;
+            beat   = 1'b1;
+            choice = frame_open ? STEP_CUT : STEP_NONE;
           end
         endcase
       end
     end
   end
 
-  assign number_ready = room && pad_left == 0 && !post_mark && number_wait;
-  assign post_words   = (post_start || post_mark) && words_lost != 0 && !slot_full[SLOT_WORDS];
+  assign number_ready = decide && room && pad_left == 0 && !mark_due && number_wait;
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      step      <= STEP_NONE;
+      step_push <= 1'b0;
+      step_mark <= 1'b0;
+    end else begin
+      step      <= choice;
+      step_push <= choice_push;
+      step_mark <= decide && room && pad_left == 0 && mark_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_word     <= choice_word;
+    step_sequence <= in_data[7:0];
+  end
+
+  assign post_start = step == STEP_START;
+  assign post_mark  = step_mark;
+
+  // Count dropped words and report them after the next start or done
+  // marker. The report is the difference from the last one, so the counter
+  // itself does not wait for the report.
+  logic        words_due;
+  logic        words_pending;
+  logic        lost_word;
+  logic [23:0] words_total;
+  logic [23:0] words_reported;
+  logic [23:0] words_since;
+  logic [15:0] words_lost;
+
+  assign lost_word   = step == STEP_LOSE;
+  assign post_words  = words_due && words_pending && !slot_full[SLOT_WORDS];
+  assign words_since = words_total - words_reported;
+  assign words_lost  = |words_since[23:16] ? '1 : words_since[15:0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      words_due      <= 1'b0;
+      words_pending  <= 1'b0;
+      words_total    <= '0;
+      words_reported <= '0;
+    end else begin
+      if (post_start || post_mark)
+        words_due <= 1'b1;
+      else if (post_words || !words_pending)
+        words_due <= 1'b0;
+      if (lost_word)
+        words_total <= words_total + 1'b1;
+      if (post_words)
+        words_reported <= words_total;
+      if (lost_word)
+        words_pending <= 1'b1;
+      else if (post_words)
+        words_pending <= 1'b0;
+    end
+  end
+
+  // Carry out the step
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       frame_open  <= 1'b0;
@@ -302,48 +383,41 @@ module ct_slice
       pad_left    <= '0;
       mark_due    <= 1'b0;
       mark_cut    <= 1'b0;
-      words_lost  <= '0;
     end else begin
-      if (post_words)
-        words_lost <= 16'(lose);
-      else if (lose && words_lost != '1)
-        words_lost <= words_lost + 1'b1;
-
-      if (room && pad_left != 0) begin
+      if (step_push && pad_left != 0)
         pad_left <= pad_left - 1'b1;
-      end else if (post_mark) begin
+      if (step_mark)
         mark_due <= 1'b0;
-      end else if (number_ready && number_valid) begin
-        number_wait <= 1'b0;
-        frame_open  <= 1'b1;
-        frame       <= number_data;
-        word        <= '0;
-        frame_full  <= 1'b0;
-      end else if (cut) begin
+
+      case (step)
+        STEP_NUMBER: begin
+          number_wait <= 1'b0;
+          frame_open  <= 1'b1;
+          frame       <= step_word[31:0];
+          word        <= '0;
+          frame_full  <= 1'b0;
+        end
+        STEP_START: number_wait <= 1'b1;
+        STEP_PUSH: begin
+          if (frame_open && pad_left == 0 && !step_mark) begin
+            word       <= word + 1'b1;
+            frame_full <= word == WORD_W'(HALF_WORDS - 1);
+          end
+        end
+        STEP_END: begin
+          frame_open <= 1'b0;
+          mark_due   <= 1'b1;
+          mark_cut   <= 1'b0;
+        end
         // Pad the burst in progress, so a marker follows whole bursts
-        frame_open <= 1'b0;
-        pad_left   <= 3'(4'd8 - 4'(word[2:0]));
-        mark_due   <= 1'b1;
-        mark_cut   <= 1'b1;
-      end else if (beat) begin
-        case (in_tag)
-          PIX_FRAME_START: number_wait <= run_on;
-          PIX_SAMPLES: begin
-            if (frame_open) begin
-              word       <= word + 1'b1;
-              frame_full <= word == WORD_W'(HALF_WORDS - 1);
-            end
-          end
-          PIX_FRAME_END: begin
-            if (frame_open) begin
-              frame_open <= 1'b0;
-              mark_due   <= 1'b1;
-              mark_cut   <= 1'b0;
-            end
-          end
-          default: ;
-        endcase
-      end
+        STEP_CUT: begin
+          frame_open <= 1'b0;
+          pad_left   <= 3'(4'd8 - 4'(word[2:0]));
+          mark_due   <= 1'b1;
+          mark_cut   <= 1'b1;
+        end
+        default: ;
+      endcase
     end
   end
 
@@ -353,23 +427,10 @@ module ct_slice
   logic [33:0] queue_head;
   logic        queue_empty;
   logic        queue_pop;
-  logic        stage_push;
-  logic [33:0] stage_data;
-
-  // Register the intake's words on their way in
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      stage_push <= 1'b0;
-      stage_data <= '0;
-    end else begin
-      stage_push <= intake_push;
-      stage_data <= intake_word;
-    end
-  end
 
   ct_fifo #(.WIDTH(34), .DEPTH(512)) write_queue (
     .clk, .rst, .clear(1'b0),
-    .push(stage_push), .push_data(stage_data),
+    .push(step_push), .push_data(step_word),
     .pop(queue_pop), .head(queue_head), .empty(queue_empty),
     .level(queue_level), .room()
   );
@@ -399,6 +460,9 @@ module ct_slice
   logic        data_last_burst;
   logic [3:0]  fill_left;
   logic        wb_done;
+  logic        wb_retire;
+  logic        wb_head_moved;
+  logic [23:0] wb_address;
   logic        marker_pop;
   logic        marker_at_head;
 
@@ -417,10 +481,17 @@ module ct_slice
       accepted <= accept;
 
   // Pop a marker once every burst ahead of it has been issued. A done
-  // marker waits for its event slot.
+  // marker waits for its event slot. The test is registered: nothing else
+  // pops the queue while a marker is at its head, and only the pop itself
+  // fills the slot.
   assign marker_at_head = !queue_empty && queue_head[33:32] != MARK_DATA;
-  assign marker_pop     = marker_at_head && !data_busy
-                       && (queue_head[33:32] == MARK_FRAME || !slot_full[SLOT_DONE]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      marker_pop <= 1'b0;
+    else
+      marker_pop <= marker_at_head && !data_busy && !marker_pop
+                 && (queue_head[33:32] == MARK_FRAME || !slot_full[SLOT_DONE]);
 
   // ---------------------------------------------------------------------
   // Command intake
@@ -504,7 +575,8 @@ module ct_slice
 
   // sent entries still to be dropped after a det reset
   logic        lane_reset;
-  logic        reset_seen;
+  logic [4:0]  reset_stage;
+  logic        skip_now;
   logic        walk_armed;
   logic [3:0]  lost_left;
   logic        walk_step;
@@ -512,17 +584,26 @@ module ct_slice
   // ---------------------------------------------------------------------
   // Lane buffer
 
-  logic [31:0] buffer [BUF_WORDS];
   logic        buffer_write;
   logic [10:0] buffer_write_addr;
   logic [31:0] buffer_write_data;
-  logic [11:0] reserve_ptr;
-  logic [11:0] commit_ptr;
+  logic [8:0]  reserve_burst;
+  logic [8:0]  commit_burst;
   logic [11:0] read_ptr;
+  logic [31:0] out_ram;
 
-  always_ff @(posedge clk)
-    if (buffer_write)
-      buffer[buffer_write_addr] <= buffer_write_data;
+  // Keep each byte lane in one block RAM of 2048 x 9, so the read data
+  // reaches a register without a multiplexer between RAMs
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    logic [7:0] bytes [BUF_WORDS];
+
+    always_ff @(posedge clk)
+      if (buffer_write)
+        bytes[buffer_write_addr] <= buffer_write_data[8 * b +: 8];
+
+    always_ff @(posedge clk)
+      out_ram[8 * b +: 8] <= bytes[read_ptr[10:0]];
+  end
 
   // read data landing order
   logic [10:0] land_addr [32];
@@ -535,12 +616,13 @@ module ct_slice
   // ---------------------------------------------------------------------
   // Group executor
 
-  typedef enum logic [2:0] {
-    X_IDLE, X_HEADER, X_ISSUE, X_DRAIN, X_CHECK
-  } exec_state_e;
-
-  exec_state_e state;
+  logic        in_idle;
+  logic        in_header;
+  logic        in_issue;
+  logic        in_drain;
+  logic        in_check;
   logic [2:0]  header_index;
+  logic [7:0]  header_hot;
   logic [7:0]  item;
   logic        item_frames;
   logic        item_end;
@@ -562,7 +644,13 @@ module ct_slice
   logic        group_drop;
   logic        item_read;
   logic        read_fill;
-  logic        zero_active;
+  logic        zero_live;
+  logic        zero_done;
+  logic        step_read;
+  logic        step_zero;
+  logic        item_step;
+  logic        header_advance;
+  logic        group_start_now;
   logic        rd_write;
   logic        drained;
   logic        start_ok;
@@ -575,12 +663,19 @@ module ct_slice
   logic [10:0] read_slot_buffer;
   logic        read_granted;
 
-  assign held_word   = held[header_index];
-  assign item_read   = item_frames ? frame_bits[0] : context_read;
-  assign read_fill   = (state == X_ISSUE) && item_read && !item_end && !read_slot_valid
-                     && land_room;
-  assign zero_active = (state == X_ISSUE) && !item_read && !item_end;
-  assign drained     = land_count == 0 && !cmd_loaded && !accepted;
+  // Decide an item in one cycle and step it in the next, so the item
+  // registers are enabled from flops. Reads are issued at most every
+  // second cycle anyway, and the step cycle writes no zero word.
+  assign held_word       = held[header_index];
+  assign item_read       = item_frames ? frame_bits[0] : context_read;
+  assign read_fill       = in_issue && !item_step && item_read && !item_end && !read_slot_valid
+                         && land_room;
+  assign zero_live       = in_issue && !item_step && !item_read && !item_end;
+  assign zero_done       = zero_live && !rd_write && zero_word == 3'd7;
+  assign item_step       = step_read || step_zero;
+  assign header_advance  = in_header && !rd_write;
+  assign group_start_now = in_idle && held_full && start_ok && idle_settled;
+  assign drained         = land_count == 0 && !cmd_loaded && !accepted;
 
   // Register the read return before it reaches the buffer
   logic [31:0] rd_word;
@@ -602,167 +697,191 @@ module ct_slice
       idle_settled <= 1'b0;
       overrun      <= 1'b0;
     end else begin
-      start_ok     <= (12'(BUF_WORDS) - (reserve_ptr - read_ptr)) >= 12'(GROUP_WORDS)
+      start_ok     <= (12'(BUF_WORDS) - ({reserve_burst, 3'b000} - read_ptr)) >= 12'(GROUP_WORDS)
                    && sent_count < 4'd8;
-      idle_settled <= state == X_IDLE;
+      idle_settled <= in_idle && !group_start_now;
       overrun      <= $signed(16'(written - limit)) >= 16'sd0;
     end
   end
 
-  assign held_release = state == X_HEADER && !rd_write && header_index == 3'd7;
-  assign group_post   = state == X_CHECK && !slot_full[SLOT_GROUP];
+  assign held_release = header_advance && header_hot[7];
+  assign group_post   = in_check && !slot_full[SLOT_GROUP];
   assign group_drop   = frames_read && overrun;
   assign sent_now     = group_post && !group_drop;
 
+  // Phases
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state            <= X_IDLE;
-      header_index     <= '0;
-      item             <= '0;
-      item_end         <= 1'b0;
-      item_frames      <= 1'b0;
-      zero_word        <= '0;
-      context_read     <= 1'b0;
-      frames_read      <= 1'b0;
-      frame_mask       <= '0;
-      frame_bits       <= '0;
-      item_slot        <= '0;
-      group            <= '0;
-      group_row        <= '0;
-      tile_row         <= '0;
-      group_base       <= '0;
-      group_block      <= '0;
-      group_tag_word   <= '0;
-      limit            <= '0;
-      read_slot_valid  <= 1'b0;
-      read_slot_addr   <= '0;
-      read_slot_buffer <= '0;
-      reserve_ptr      <= '0;
-      commit_ptr       <= '0;
+      in_idle      <= 1'b1;
+      in_header    <= 1'b0;
+      in_issue     <= 1'b0;
+      in_drain     <= 1'b0;
+      in_check     <= 1'b0;
+      header_index <= '0;
+      header_hot   <= '0;
+      step_read    <= 1'b0;
+      step_zero    <= 1'b0;
+      zero_word    <= '0;
     end else begin
-      if (read_granted)
-        read_slot_valid <= 1'b0;
+      step_read <= read_fill;
+      step_zero <= zero_done;
+      if (zero_live && !rd_write)
+        zero_word <= zero_word + 1'b1;
 
-      case (state)
-        X_IDLE: begin
-          header_index <= '0;
-          if (held_full && start_ok && idle_settled)
-            state <= X_HEADER;
+      if (group_start_now) begin
+        in_idle      <= 1'b0;
+        in_header    <= 1'b1;
+        header_index <= '0;
+        header_hot   <= 8'b0000_0001;
+      end
+      if (header_advance) begin
+        header_index <= header_index + 1'b1;
+        header_hot   <= {header_hot[6:0], 1'b0};
+        if (header_hot[7]) begin
+          in_header <= 1'b0;
+          in_issue  <= 1'b1;
         end
+      end
+      if (in_issue && item_end && !item_step && !read_slot_valid) begin
+        in_issue <= 1'b0;
+        in_drain <= 1'b1;
+      end
 
-        // Copy the header into the buffer and take the fields of the
-        // command. No read of this group is in flight yet, but the write
-        // port gives way to landing data.
-        X_HEADER: begin
-          if (!rd_write) begin
-            header_index <= header_index + 1'b1;
-            case (header_index)
-              3'd0: group_block <= held_word[7:0];
-              3'd1: begin
-                context_read         <= held_word[HDR_CTX_VALID];
-                group_tag_word[17]   <= held_word[HDR_PARAM_BANK];
-              end
-              3'd2: frame_bits         <= held_word;
-              3'd3: frame_mask[31:0]   <= held_word;
-              3'd4: frame_mask[63:32]  <= held_word;
-              3'd5: frame_mask[95:64]  <= held_word;
-              3'd6: begin
-                group               <= held_word[12:0];
-                group_tag_word[16:0] <= {held_word[24:21], held_word[12:0]};
-                item_slot           <= held_word[20:13];
-                group_row           <= 13'(CTX_ROW) + 13'(held_word[12:5]);
-                group_base          <= 13'(held_word[12:3]);
-              end
-              default: begin
-                limit       <= held_word[15:0];
-                tile_row    <= tile_base(item_slot[7:5]) + group_base;
-                reserve_ptr <= reserve_ptr + 12'd8;
-                item        <= '0;
-                item_end    <= 1'b0;
-                item_frames <= 1'b0;
-                frames_read <= 1'b0;
-                state       <= X_ISSUE;
-              end
-            endcase
-          end
-        end
-
-        X_ISSUE: begin
-          if (item_end) begin
-            if (!read_slot_valid)
-              state <= X_DRAIN;
-          end else if (read_fill || (zero_active && !rd_write && zero_word == 3'd7)) begin
-            item        <= item + 1'b1;
-            item_end    <= item == 8'd135;
-            item_frames <= item_frames || item == 8'd7;
-            reserve_ptr <= reserve_ptr + 12'd8;
-            if (item_frames) begin
-              // Shift a 32-frame window of the mask, to keep the load on
-              // this enable small, and reload it from the next word.
-              if (item[4:0] != 5'd7)
-                frame_bits <= frame_bits >> 1;
-              else if (item[6:5] == 2'd1)
-                frame_bits <= frame_mask[31:0];
-              else if (item[6:5] == 2'd2)
-                frame_bits <= frame_mask[63:32];
-              else
-                frame_bits <= frame_mask[95:64];
-              item_slot <= item_slot + 1'b1;
-              if (item_slot[4:0] == 5'd31)
-                tile_row <= (item_slot[7:5] == 3'd7) ? group_base : tile_row + 13'(TILE_ROWS);
-            end
-          end
-          if (read_fill) begin
-            read_slot_valid  <= 1'b1;
-            read_slot_buffer <= reserve_ptr[10:0];
-            if (!item_frames) begin
-              read_slot_addr <= context_address(group[4:0], group_row, item[2:0]);
-            end else begin
-              read_slot_addr <= {group[2:1], tile_row, item_slot[4:0], group[0], 3'b000};
-              frames_read    <= 1'b1;
-            end
-          end
-          if (zero_active && !rd_write)
-            zero_word <= zero_word + 1'b1;
-        end
-
-        // Wait for the last read to land, and a cycle more for the overrun
-        // flag to see the written frame of that moment
-        X_DRAIN: begin
-          if (drained)
-            state <= X_CHECK;
-        end
-
-        X_CHECK: begin
-          if (group_post) begin
-            if (group_drop)
-              reserve_ptr <= commit_ptr;
-            else
-              commit_ptr <= reserve_ptr;
-            state <= X_IDLE;
-          end
-        end
-
-        default: state <= X_IDLE;
-      endcase
+      // Wait for the last read to land, and a cycle more for the overrun
+      // flag to see the written frame of that moment
+      if (in_drain && drained) begin
+        in_drain <= 1'b0;
+        in_check <= 1'b1;
+      end
+      if (group_post) begin
+        in_check <= 1'b0;
+        in_idle  <= 1'b1;
+      end
     end
   end
 
-  // Write the header, zeros and landing read data into the buffer
-  always_comb begin
-    buffer_write      = 1'b0;
-    buffer_write_addr = reserve_ptr[10:0] + 11'(zero_word);
-    buffer_write_data = '0;
+  // Take the fields of the command while its header is copied
+  always_ff @(posedge clk) begin
+    if (in_header && header_hot[0])
+      group_block <= held_word[7:0];
+    if (in_header && header_hot[1]) begin
+      context_read       <= held_word[HDR_CTX_VALID];
+      group_tag_word[17] <= held_word[HDR_PARAM_BANK];
+    end
+    if (in_header && header_hot[3])
+      frame_mask[31:0] <= held_word;
+    if (in_header && header_hot[4])
+      frame_mask[63:32] <= held_word;
+    if (in_header && header_hot[5])
+      frame_mask[95:64] <= held_word;
+    if (in_header && header_hot[6]) begin
+      group                <= held_word[12:0];
+      group_tag_word[16:0] <= {held_word[24:21], held_word[12:0]};
+      group_row            <= 13'(CTX_ROW) + 13'(held_word[12:5]);
+      group_base           <= 13'(held_word[12:3]);
+    end
+    if (in_header && header_hot[7])
+      limit <= held_word[15:0];
+  end
+
+  // Items: 8 context bursts, then one burst per frame of the block
+  always_ff @(posedge clk) begin
+    if (in_header && header_hot[2])
+      frame_bits <= held_word;
+    if (in_header && header_hot[6])
+      item_slot <= held_word[20:13];
+    if (in_header && header_hot[7]) begin
+      tile_row    <= tile_base(item_slot[7:5]) + group_base;
+      item        <= '0;
+      item_end    <= 1'b0;
+      item_frames <= 1'b0;
+    end
+
+    if (item_step) begin
+      item        <= item + 1'b1;
+      item_end    <= item == 8'd135;
+      item_frames <= item_frames || item == 8'd7;
+      if (item_frames) begin
+        // Shift a 32-frame window of the mask, to keep the load on this
+        // enable small, and reload it from the next word.
+        if (item[4:0] != 5'd7)
+          frame_bits <= frame_bits >> 1;
+        else if (item[6:5] == 2'd1)
+          frame_bits <= frame_mask[31:0];
+        else if (item[6:5] == 2'd2)
+          frame_bits <= frame_mask[63:32];
+        else
+          frame_bits <= frame_mask[95:64];
+        item_slot <= item_slot + 1'b1;
+        if (item_slot[4:0] == 5'd31)
+          tile_row <= (item_slot[7:5] == 3'd7) ? group_base : tile_row + 13'(TILE_ROWS);
+      end
+    end
+  end
+
+  // Fill the read slot in the step cycle, from the item before the step
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_slot_valid <= 1'b0;
+      frames_read     <= 1'b0;
+    end else begin
+      if (read_granted)
+        read_slot_valid <= 1'b0;
+      if (step_read)
+        read_slot_valid <= 1'b1;
+      if (in_header)
+        frames_read <= 1'b0;
+      else if (step_read && item_frames)
+        frames_read <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_read) begin
+      read_slot_buffer <= {reserve_burst[7:0], 3'b000};
+      if (!item_frames)
+        read_slot_addr <= context_address(group[4:0], group_row, item[2:0]);
+      else
+        read_slot_addr <= {group[2:1], tile_row, item_slot[4:0], group[0], 3'b000};
+    end
+  end
+
+  // Buffer positions: the header and each item take a burst, and a drop
+  // gives the group's bursts back
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reserve_burst <= '0;
+      commit_burst  <= '0;
+    end else begin
+      if (held_release || item_step)
+        reserve_burst <= reserve_burst + 1'b1;
+      if (group_post) begin
+        if (group_drop)
+          reserve_burst <= commit_burst;
+        else
+          commit_burst <= reserve_burst;
+      end
+    end
+  end
+
+  // Write the header, zeros and landing read data into the buffer through
+  // a register stage. Landing data has the port first.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      buffer_write <= 1'b0;
+    else
+      buffer_write <= rd_write || in_header || zero_live;
+
+  always_ff @(posedge clk) begin
     if (rd_write) begin
-      buffer_write      = 1'b1;
-      buffer_write_addr = land_addr[land_read] + 11'(land_word);
-      buffer_write_data = rd_word;
-    end else if (state == X_HEADER) begin
-      buffer_write      = 1'b1;
-      buffer_write_addr = reserve_ptr[10:0] + 11'(header_index);
-      buffer_write_data = header_index < 3'd6 ? held_word : '0;
-    end else if (zero_active) begin
-      buffer_write = 1'b1;
+      buffer_write_addr <= {land_addr[land_read][10:3], land_word};
+      buffer_write_data <= rd_word;
+    end else if (in_header) begin
+      buffer_write_addr <= {reserve_burst[7:0], header_index};
+      buffer_write_data <= header_index < 3'd6 ? held_word : '0;
+    end else begin
+      buffer_write_addr <= {reserve_burst[7:0], zero_word};
+      buffer_write_data <= '0;
     end
   end
 
@@ -791,6 +910,7 @@ module ct_slice
     if (accepted && cmd_source == SRC_READ)
       land_addr[land_write] <= cmd_buffer;
 
+
   // ---------------------------------------------------------------------
   // Arbiter: pixel writes, then context write-back, then reads
 
@@ -802,7 +922,14 @@ module ct_slice
   logic [1:0] wb_bursts;
 
   assign pixel_wants  = !queue_empty && queue_head[33:32] == MARK_DATA && queue_bursts != 0;
-  assign wb_wants     = wb_queue_count != 0 && wb_bursts != 0;
+  assign wb_wants     = wb_queue_count != 0 && wb_bursts != 0 && !wb_head_moved;
+
+  // Build the next write-back address a cycle ahead. The head moves only on
+  // a retire, and no write-back burst is loaded in the cycle after one.
+  always_ff @(posedge clk) begin
+    wb_address    <= context_address(wb_group_queue[wb_head][4:0], wb_group_row[wb_head], wb_burst);
+    wb_head_moved <= wb_retire;
+  end
   assign read_granted = load && !pixel_wants && !wb_wants && read_slot_valid;
 
   // Count whole bursts as they are pushed, and take one off at each load.
@@ -815,10 +942,10 @@ module ct_slice
       wb_words     <= '0;
       wb_bursts    <= '0;
     end else begin
-      if (stage_push && stage_data[33:32] == MARK_DATA)
+      if (step_push && step_word[33:32] == MARK_DATA)
         queue_words <= queue_words + 1'b1;
       queue_bursts <= queue_bursts
-                    + 7'(stage_push && stage_data[33:32] == MARK_DATA && queue_words == 3'd7)
+                    + 7'(step_push && step_word[33:32] == MARK_DATA && queue_words == 3'd7)
                     - 7'(load && pixel_wants);
       if (wb_stage_push)
         wb_words <= wb_words + 1'b1;
@@ -860,8 +987,7 @@ module ct_slice
           cmd_source      <= SRC_WB;
           data_source     <= SRC_WB;
           data_last_burst <= wb_burst == 3'd7;
-          cmd_addr        <= context_address(wb_group_queue[wb_head][4:0], wb_group_row[wb_head],
-                                             wb_burst);
+          cmd_addr        <= wb_address;
         end else if (read_slot_valid) begin
           cmd_loaded <= 1'b1;
           cmd_write  <= 1'b0;
@@ -959,28 +1085,35 @@ module ct_slice
   logic        wb_in_well_ok;
   logic        wb_in_block_ok;
 
-  assign ctx_ready      = wb_skid_count != 2'd2;
   assign wb_in_valid    = wb_skid_count != 0;
   assign wb_in_data     = wb_skid_data[wb_skid_read];
   assign wb_in_first    = wb_skid_first[wb_skid_read];
   assign wb_in_well_ok  = wb_skid_well_ok[wb_skid_read];
   assign wb_in_block_ok = wb_skid_block_ok[wb_skid_read];
 
+  // The ready ignores the take of this cycle, which costs a cycle now and
+  // then on a stream of 66 words per group
+  logic [1:0] wb_skid_next;
+  assign wb_skid_next = wb_skid_count + 2'(ctx_valid && ctx_ready) - 2'(wb_take);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wb_skid_count <= '0;
       wb_skid_write <= 1'b0;
       wb_skid_read  <= 1'b0;
+      ctx_ready     <= 1'b0;
     end else if (lane_reset) begin
       wb_skid_count <= '0;
       wb_skid_write <= 1'b0;
       wb_skid_read  <= 1'b0;
+      ctx_ready     <= 1'b1;
     end else begin
       if (ctx_valid && ctx_ready)
         wb_skid_write <= !wb_skid_write;
       if (wb_take)
         wb_skid_read <= !wb_skid_read;
-      wb_skid_count <= wb_skid_count + 2'(ctx_valid && ctx_ready) - 2'(wb_take);
+      wb_skid_count <= wb_skid_next;
+      ctx_ready     <= wb_skid_count + 2'(ctx_valid && ctx_ready) < 2'd2;
     end
   end
 
@@ -1008,6 +1141,9 @@ module ct_slice
   assign wb_word0_bad    = !(wb_in_first && sent_count != 0 && wb_in_well_ok);
   assign wb_word1_bad    = wb_match && !wb_in_block_ok;
   assign wb_enqueue      = wb_take && wb_index == 7'd1 && wb_match && wb_in_block_ok;
+
+  // Move the matched entry a cycle later, off the intake's take
+  logic wb_move;
   assign wb_last_data    = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                         && data_last_burst;
   assign unmatched_post  = wb_take && ((wb_index == 7'd0 && wb_word0_bad)
@@ -1033,7 +1169,6 @@ module ct_slice
     else
       wb_done <= wb_last_data || (wb_done && slot_full[SLOT_WB]);
 
-  logic wb_retire;
   assign wb_retire = wb_done && !slot_full[SLOT_WB];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1050,6 +1185,7 @@ module ct_slice
       sent_read      <= '0;
       sent_write     <= '0;
       wb_first_word  <= '0;
+      wb_move        <= 1'b0;
     end else begin
       // Complete a torn write-back with zeros
       if (wb_padding && wb_fifo_push) begin
@@ -1061,7 +1197,7 @@ module ct_slice
       end else if (wb_tear) begin
         if (wb_match && wb_index >= 7'd2) begin
           wb_padding <= 1'b1;
-          wb_group_good[wb_tail - 2'd1] <= 1'b0;
+          wb_group_good[wb_move ? wb_tail : wb_tail - 2'd1] <= 1'b0;
         end else begin
           wb_index <= '0;
         end
@@ -1080,10 +1216,12 @@ module ct_slice
       end
 
       // Move a matched group from the sent list to the write-back queue
-      if (wb_enqueue) begin
-        wb_group_good[wb_tail] <= 1'b1;
-        wb_tail                <= wb_tail + 1'b1;
-        sent_read              <= sent_read + 1'b1;
+      wb_move <= wb_enqueue;
+      if (wb_move) begin
+        if (!(wb_tear && wb_match && wb_index >= 7'd2))
+          wb_group_good[wb_tail] <= 1'b1;
+        wb_tail   <= wb_tail + 1'b1;
+        sent_read <= sent_read + 1'b1;
       end
 
       // Count bursts written back. The group leaves the queue after its
@@ -1093,18 +1231,18 @@ module ct_slice
       if (wb_retire) begin
         wb_head                <= wb_head + 1'b1;
       end
-      wb_queue_count <= wb_queue_count + 3'(wb_enqueue) - 3'(wb_retire);
+      wb_queue_count <= wb_queue_count + 3'(wb_move) - 3'(wb_retire);
 
       if (sent_now)
         sent_write <= sent_write + 1'b1;
       if (walk_step)
         sent_read <= sent_read + 1'b1;
-      sent_count <= sent_count + 4'(sent_now) - 4'(wb_enqueue) - 4'(walk_step);
+      sent_count <= sent_count + 4'(sent_now) - 4'(wb_move) - 4'(walk_step);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wb_enqueue) begin
+    if (wb_move) begin
       wb_group_queue[wb_tail] <= sent_group[sent_read];
       wb_group_row[wb_tail]   <= sent_row[sent_read];
       wb_group_tag[wb_tail]   <= sent_tag[sent_read];
@@ -1128,15 +1266,15 @@ module ct_slice
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lane_reset <= 1'b0;
-      reset_seen <= 1'b0;
-      walk_armed <= 1'b0;
+      reset_stage <= '0;
+      walk_armed  <= 1'b0;
       lost_left  <= '0;
     end else begin
       lane_reset <= lanes_reset;
-      reset_seen <= lane_reset;
-      walk_armed <= lane_reset && !reset_seen;
+      reset_stage <= {reset_stage[3:0], lane_reset};
+      walk_armed  <= skip_now;
       if (walk_armed)
-        lost_left <= sent_count - 4'(read_ptr != commit_ptr);
+        lost_left <= sent_count - 4'(read_ptr != {commit_burst, 3'b000});
       else if (walk_step)
         lost_left <= lost_left - 1'b1;
     end
@@ -1145,18 +1283,24 @@ module ct_slice
   // ---------------------------------------------------------------------
   // Lane output
 
-  logic [31:0] out_word [2];
+  // Words pass from the block RAM through a fabric register into a ring of
+  // four, so the RAM's clock-to-out ends in a flop. A fetch is allowed while
+  // the ring and the two stages hold at most three words, which keeps
+  // lane_ready off the fetch and still gives one word per cycle.
+  logic [31:0] out_word [4];
+  logic [31:0] out_hold;
+  logic [1:0]  out_head;
+  logic [1:0]  out_tail;
+  logic [2:0]  out_count;
   logic        out_fetch;
-  logic [31:0] out_ram;
+  logic        fetch_ram;
+  logic        fetch_hold;
   logic        take;
   logic [10:0] out_index;
-  logic [1:0]  out_count;
-  logic        out_inflight;
-  logic [11:0] group_start;
 
   assign take       = lane_valid && lane_ready;
   assign lane_valid = out_count != 0 && !lane_reset;
-  assign lane_data  = out_word[0];
+  assign lane_data  = out_word[out_head];
 
   always_comb begin
     if (out_index < 11'(LANE_HEADER_WORDS))
@@ -1167,54 +1311,73 @@ module ct_slice
       lane_kind = LANE_SAMPLES;
   end
 
-  assign out_fetch = read_ptr != commit_ptr && !lane_reset
-                   && (2'(out_count) + 2'(out_inflight) - 2'(take)) < 2'd2;
+  // Compare the pointers a cycle ahead, with the pointer plus one kept
+  // beside it. A commit is seen a cycle late, which only delays the first
+  // fetch of the group.
+  logic        words_left;
+  logic [11:0] read_plus_one;
+  logic [11:0] group_start_held;
+
+  assign out_fetch = words_left && !lane_reset
+                   && out_count + 3'(fetch_ram) + 3'(fetch_hold) <= 3'd3;
 
   // Skip the rest of a group that the lane had started when it is reset,
   // because the lane keeps nothing of it. Words fetched ahead of a group
-  // not yet started stay in the output registers.
-  assign group_start = read_ptr - 12'(out_count) - 12'(out_inflight) - 12'(out_index);
+  // not yet started stay in the ring. The skip waits four cycles, until the
+  // fetches in flight have landed and the group's start is held in a flop.
+  logic [11:0] group_read;
+  logic [3:0]  group_ahead;
+
+  assign skip_now = reset_stage[3] && !reset_stage[4];
+
+  always_ff @(posedge clk) begin
+    group_read       <= read_ptr - 12'(out_index);
+    group_ahead      <= 4'(out_count) + 4'(fetch_ram) + 4'(fetch_hold);
+    group_start_held <= group_read - 12'(group_ahead);
+  end
 
   always_ff @(posedge clk)
-    out_ram <= buffer[read_ptr[10:0]];
+    out_hold <= out_ram;
+
+  always_ff @(posedge clk)
+    if (fetch_hold)
+      out_word[out_tail] <= out_hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      out_index    <= '0;
-      out_count    <= '0;
-      out_inflight <= 1'b0;
-      read_ptr     <= '0;
-    end else if (lane_reset && !reset_seen && out_index != 0) begin
-      out_index    <= '0;
-      out_count    <= '0;
-      out_inflight <= 1'b0;
-      read_ptr     <= group_start + 12'(GROUP_WORDS);
+      out_index     <= '0;
+      out_head      <= '0;
+      out_tail      <= '0;
+      out_count     <= '0;
+      fetch_ram     <= 1'b0;
+      fetch_hold    <= 1'b0;
+      read_ptr      <= '0;
+      read_plus_one <= 12'd1;
+      words_left    <= 1'b0;
+    end else if (skip_now && out_index != 0) begin
+      out_index     <= '0;
+      out_head      <= '0;
+      out_tail      <= '0;
+      out_count     <= '0;
+      read_ptr      <= group_start_held + 12'(GROUP_WORDS);
+      read_plus_one <= group_start_held + 12'(GROUP_WORDS + 1);
+      words_left    <= 1'b0;
     end else begin
-      if (take)
+      if (take) begin
         out_index <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;
-
-      // Keep up to two words ready in front of the lane
-      if (out_fetch)
-        read_ptr <= read_ptr + 1'b1;
-      out_inflight <= out_fetch;
-      out_count    <= out_count + 2'(out_inflight) - 2'(take);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    case ({out_inflight, take})
-      2'b10: out_word[out_count[0]] <= out_ram;
-      2'b01: out_word[0] <= out_word[1];
-      2'b11: begin
-        if (out_count == 2'd1) begin
-          out_word[0] <= out_ram;
-        end else begin
-          out_word[0] <= out_word[1];
-          out_word[1] <= out_ram;
-        end
+        out_head  <= out_head + 1'b1;
       end
-      default: ;
-    endcase
+      if (out_fetch) begin
+        read_ptr      <= read_plus_one;
+        read_plus_one <= read_plus_one + 1'b1;
+      end
+      words_left <= (out_fetch ? read_plus_one : read_ptr) != {commit_burst, 3'b000};
+      fetch_ram  <= out_fetch;
+      fetch_hold <= fetch_ram;
+      if (fetch_hold)
+        out_tail <= out_tail + 1'b1;
+      out_count <= out_count + 3'(fetch_hold) - 3'(take);
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -1224,7 +1387,7 @@ module ct_slice
     slot_post               = '0;
     slot_new                = '0;
     slot_post[SLOT_START]   = post_start;
-    slot_new[SLOT_START]    = {EV_START, 24'd0, in_data[7:0]};
+    slot_new[SLOT_START]    = {EV_START, 24'd0, step_sequence};
     slot_post[SLOT_WORDS]   = post_words;
     slot_new[SLOT_WORDS]    = {EV_WORDS_LOST, 16'd0, words_lost};
     slot_post[SLOT_DONE]    = marker_pop && queue_head[33];
