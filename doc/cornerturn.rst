@@ -138,7 +138,10 @@ Intake and write queue
 ----------------------
 
 Each slice takes its half of the stream through a two-word ring, so the ready
-of the pixel queue comes from a register. After the number of a frame has
+of the pixel queue comes from a register. The intake decides each step in one
+cycle and carries it out in the next, so it takes at most one word every
+second sdram cycle (66.7 M words/s), against at most 37.5 M words/s of its
+half of a line. After the number of a frame has
 arrived the intake opens the frame. A ``PIX_FRAME_END`` after exactly
 ``COLS * ROWS / 4`` sample words commits it. The frame is cut short by
 ``PIX_FRAME_ABORT``, by a frame start while a frame is open, by an end after

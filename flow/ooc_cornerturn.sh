@@ -9,6 +9,15 @@ jobs=${JOBS:-3}
 units=${UNITS:-"slice_a slice_b planner"}
 mkdir -p "$out"
 
+# REGION="x0 y0 x1 y1" holds each slice in a box of the size of its
+# floorplan region, as in the image
+place=""
+if [ -n "${REGION:-}" ]; then
+  place="--pre-place flow/ooc/region.py"
+  out="$out/region"
+  mkdir -p "$out"
+fi
+
 common="rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv"
 sdram="rtl/sdram/sdram_bit_reg.sv rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv rtl/sdram/sdram_ctrl.sv"
 slice="$common rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_slice.sv $sdram flow/ooc/ct_slice_ooc.sv"
@@ -53,8 +62,10 @@ for unit in $units; do
   for seed in $seeds; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
     echo "  $unit seed $seed"
-    CLOCKS="${clocks[$unit]}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-      --placer static --seed "$seed" --json "$out/$unit.json" --pre-pack tb/ctrl/ooc_clocks.py \
+    extra=""
+    [ "$unit" != planner ] && extra=$place
+    CLOCKS="${clocks[$unit]}" REGION="${REGION:-}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+      --placer static --seed "$seed" --json "$out/$unit.json" --pre-pack tb/ctrl/ooc_clocks.py $extra \
       --report "$out/$unit-s$seed.json" --detailed-timing-report --log "$out/$unit-s$seed.log" > /dev/null 2>&1 &
   done
 done

@@ -19,31 +19,54 @@ module ct_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
   logic [AW:0]      write_ptr;
+  logic [AW:0]      write_ahead;
   logic [AW:0]      read_ptr;
+  logic [AW:0]      read_ahead;
+
+  // Words leave the RAM through its output register, a hold register, a
+  // skid register and the head register. The RAM output feeds only the hold
+  // register, because the block RAM clock-to-out alone takes most of the
+  // period. A fetch is allowed while the four stages hold at most three
+  // words, which a flag tells from flops, so the pop never reaches the
+  // RAM's enable or the read pointer.
   logic [WIDTH-1:0] ram_data;
-  logic             ram_valid;
+  logic [WIDTH-1:0] hold_data;
+  logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] out_data;
+  logic             ram_valid;
+  logic             hold_valid;
+  logic             skid_valid;
   logic             out_valid;
+  logic [2:0]       held;
+  logic [2:0]       held_next;
+  logic             fetch_room;
+  logic             filled;
+  logic             fetch;
+  logic             out_load;
+  logic             hold_move;
+  logic             hold_load;
+  logic [AW:0]      write_next;
 
-  // The head comes from a fabric register behind the RAM output register,
-  // because the block RAM clock-to-out alone takes half the period.
-  assign empty  = !out_valid;
-  assign head   = out_data;
-
-  logic advance;
-  logic fetch;
-
-  assign advance = ram_valid && (!out_valid || pop);
-  // Test the pointers instead of a count, so the pop only gates the fetch
-  assign fetch   = (write_ptr != read_ptr) && (!ram_valid || advance);
+  assign empty      = !out_valid;
+  assign head       = out_data;
+  assign fetch      = filled && fetch_room;
+  assign out_load   = !out_valid || pop;
+  assign hold_move  = hold_valid && (out_load || !skid_valid);
+  assign hold_load  = ram_valid && (!hold_valid || hold_move);
+  assign write_next = push ? write_ahead : write_ptr;
+  assign held_next  = held + 3'(fetch) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (push)
       mem[write_ptr[AW-1:0]] <= push_data;
     if (fetch)
       ram_data <= mem[read_ptr[AW-1:0]];
-    if (advance)
-      out_data <= ram_data;
+    if (hold_load)
+      hold_data <= ram_data;
+    if (out_load)
+      out_data <= skid_valid ? skid_data : hold_data;
+    if (hold_valid && (skid_valid ? out_load : !out_load))
+      skid_data <= hold_data;
   end
 
   // Keep the level in a register to keep carry chains off the pop path. The
@@ -51,34 +74,57 @@ module ct_fifo #(
   // both off its path, so it keeps one word in reserve.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      room      <= 1'b1;
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      level     <= '0;
-      ram_valid <= 1'b0;
-      out_valid <= 1'b0;
+      room        <= 1'b1;
+      write_ptr   <= '0;
+      write_ahead <= (AW+1)'(1);
+      read_ptr    <= '0;
+      read_ahead  <= (AW+1)'(1);
+      level       <= '0;
+      ram_valid   <= 1'b0;
+      hold_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
+      out_valid   <= 1'b0;
+      held        <= '0;
+      fetch_room  <= 1'b1;
+      filled      <= 1'b0;
     end else if (clear) begin
-      room      <= 1'b1;
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      level     <= '0;
-      ram_valid <= 1'b0;
-      out_valid <= 1'b0;
+      room        <= 1'b1;
+      write_ptr   <= '0;
+      write_ahead <= (AW+1)'(1);
+      read_ptr    <= '0;
+      read_ahead  <= (AW+1)'(1);
+      level       <= '0;
+      ram_valid   <= 1'b0;
+      hold_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
+      out_valid   <= 1'b0;
+      held        <= '0;
+      fetch_room  <= 1'b1;
+      filled      <= 1'b0;
     end else begin
-      level  <= level + (AW+1)'(push) - (AW+1)'(pop);
-      room   <= 32'(level) <= 32'(DEPTH - 3);
-      if (push)
-        write_ptr <= write_ptr + 1'b1;
-      if (fetch)
-        read_ptr <= read_ptr + 1'b1;
-      if (fetch)
-        ram_valid <= 1'b1;
-      else if (advance)
-        ram_valid <= 1'b0;
-      if (advance)
-        out_valid <= 1'b1;
-      else if (pop)
-        out_valid <= 1'b0;
+      level      <= level + (AW+1)'(push) - (AW+1)'(pop);
+      room       <= 32'(level) <= 32'(DEPTH - 3);
+      held       <= held_next;
+      fetch_room <= held_next <= 3'd3;
+      filled     <= fetch ? write_next != read_ahead : write_next != read_ptr;
+      if (push) begin
+        write_ptr   <= write_ahead;
+        write_ahead <= write_ahead + 1'b1;
+      end
+      if (fetch) begin
+        read_ptr   <= read_ahead;
+        read_ahead <= read_ahead + 1'b1;
+      end
+
+      // Move words one stage on wherever there is room
+      ram_valid  <= fetch || (ram_valid && !hold_load);
+      hold_valid <= hold_load || (hold_valid && !hold_move);
+      if (out_load)
+        out_valid <= skid_valid || hold_valid;
+      if (skid_valid)
+        skid_valid <= !out_load || hold_valid;
+      else
+        skid_valid <= hold_valid && !out_load;
     end
   end
 

@@ -461,7 +461,7 @@ module ct_slice
   logic [3:0]  fill_left;
   logic        wb_done;
   logic        wb_retire;
-  logic        wb_head_moved;
+  logic        wb_move;
   logic [23:0] wb_address;
   logic        marker_pop;
   logic        marker_at_head;
@@ -470,8 +470,12 @@ module ct_slice
   // rest of an accept is booked a cycle later from accepted, while
   // cmd_source and cmd_buffer still hold the accepted command.
   assign accept    = cmd_loaded && cmd_ready;
-  assign data_busy = (data_left != 0) || (cmd_loaded && cmd_write) || fill_left != 0;
-  assign load      = init_done && !cmd_loaded && data_left == 0 && !wb_done;
+  // Keep the zero tests of the two counts in flags beside them
+  logic data_idle;
+  logic filling;
+
+  assign data_busy = !data_idle || (cmd_loaded && cmd_write) || filling;
+  assign load      = init_done && !cmd_loaded && data_idle && !wb_done;
   assign cmd_valid = cmd_loaded;
 
   always_ff @(posedge clk or posedge rst)
@@ -575,7 +579,7 @@ module ct_slice
 
   // sent entries still to be dropped after a det reset
   logic        lane_reset;
-  logic [4:0]  reset_stage;
+  logic [5:0]  reset_stage;
   logic        skip_now;
   logic        walk_armed;
   logic [3:0]  lost_left;
@@ -915,26 +919,50 @@ module ct_slice
   // Arbiter: pixel writes, then context write-back, then reads
 
   logic       pixel_wants;
+  logic       pixel_burst;
+  logic       burst_in;
   logic       wb_wants;
   logic [2:0] queue_words;
   logic [6:0] queue_bursts;
   logic [2:0] wb_words;
   logic [1:0] wb_bursts;
 
-  assign pixel_wants  = !queue_empty && queue_head[33:32] == MARK_DATA && queue_bursts != 0;
-  assign wb_wants     = wb_queue_count != 0 && wb_bursts != 0 && !wb_head_moved;
+  assign pixel_wants  = !queue_empty && queue_head[33:32] == MARK_DATA && pixel_burst;
+  logic       wb_burst_in;
+  logic [2:0] wb_after_push;
+
+  // Keep the write-back test in a flag as well. The head moves on a retire,
+  // and no write-back burst is loaded in the cycle after one.
+  assign wb_burst_in     = wb_stage_push && wb_words == 3'd7;
+  assign wb_after_push   = 3'(wb_bursts) + 3'(wb_burst_in);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      wb_wants <= 1'b0;
+    else
+      wb_wants <= (wb_queue_count != 0 || wb_move) && !wb_retire
+               && ((load && !pixel_wants && wb_wants) ? wb_after_push >= 3'd2 : wb_after_push != 0);
 
   // Build the next write-back address a cycle ahead. The head moves only on
   // a retire, and no write-back burst is loaded in the cycle after one.
-  always_ff @(posedge clk) begin
-    wb_address    <= context_address(wb_group_queue[wb_head][4:0], wb_group_row[wb_head], wb_burst);
-    wb_head_moved <= wb_retire;
-  end
+  always_ff @(posedge clk)
+    wb_address <= context_address(wb_group_queue[wb_head][4:0], wb_group_row[wb_head], wb_burst);
   assign read_granted = load && !pixel_wants && !wb_wants && read_slot_valid;
 
   // Count whole bursts as they are pushed, and take one off at each load.
   // Both queues hold whole bursts ahead of every marker and write-back end,
-  // so the head's burst is complete exactly when the count is not zero.
+  // so the head's burst is complete exactly when the count is not zero. The
+  // test is kept in a flag, with the load choosing between the two outcomes
+  // at the end.
+  assign burst_in          = step_push && step_word[33:32] == MARK_DATA && queue_words == 3'd7;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pixel_burst <= 1'b0;
+    else
+      pixel_burst <= (load && pixel_wants) ? queue_bursts > 7'd1 || (queue_bursts == 7'd1 && burst_in)
+                                           : queue_bursts != 0 || burst_in;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       queue_words  <= '0;
@@ -949,8 +977,7 @@ module ct_slice
                     - 7'(load && pixel_wants);
       if (wb_stage_push)
         wb_words <= wb_words + 1'b1;
-      wb_bursts <= wb_bursts + 2'(wb_stage_push && wb_words == 3'd7)
-                 - 2'(load && !pixel_wants && wb_wants);
+      wb_bursts <= wb_bursts + 2'(wb_burst_in) - 2'(load && !pixel_wants && wb_wants);
     end
   end
 
@@ -968,32 +995,33 @@ module ct_slice
       write_burst     <= '0;
       write_row       <= '0;
       written         <= '0;
+      data_idle       <= 1'b1;
     end else begin
       if (accept)
         cmd_loaded <= 1'b0;
+      // Follow the arbiter's choice while the register is empty, so a load
+      // only sets cmd_loaded and the data phase
+      if (!cmd_loaded) begin
+        cmd_write  <= pixel_wants || wb_wants;
+        cmd_source <= pixel_wants ? SRC_PIXEL : wb_wants ? SRC_WB : SRC_READ;
+        cmd_buffer <= read_slot_buffer;
+        cmd_addr   <= pixel_wants ? {write_burst[2:1], write_row, write_slot, write_burst[0], 3'b000}
+                    : wb_wants    ? wb_address : read_slot_addr;
+      end
+
       if (load) begin
         if (pixel_wants) begin
           cmd_loaded  <= 1'b1;
-          cmd_write   <= 1'b1;
-          cmd_source  <= SRC_PIXEL;
           data_source <= SRC_PIXEL;
-          cmd_addr    <= {write_burst[2:1], write_row, write_slot, write_burst[0], 3'b000};
           write_burst <= write_burst + 1'b1;
           if (write_burst == 3'd7)
             write_row <= write_row + 1'b1;
         end else if (wb_wants) begin
           cmd_loaded      <= 1'b1;
-          cmd_write       <= 1'b1;
-          cmd_source      <= SRC_WB;
           data_source     <= SRC_WB;
           data_last_burst <= wb_burst == 3'd7;
-          cmd_addr        <= wb_address;
         end else if (read_slot_valid) begin
           cmd_loaded <= 1'b1;
-          cmd_write  <= 1'b0;
-          cmd_source <= SRC_READ;
-          cmd_buffer <= read_slot_buffer;
-          cmd_addr   <= read_slot_addr;
         end
       end
 
@@ -1005,10 +1033,13 @@ module ct_slice
         write_row   <= tile_base(queue_head[7:5]);
       end
 
-      if (accept && cmd_write)
+      if (accept && cmd_write) begin
         data_left <= 4'd8;
-      else if (data_left != 0 && wr_ready)
+        data_idle <= 1'b0;
+      end else if (!data_idle && wr_ready) begin
         data_left <= data_left - 1'b1;
+        data_idle <= data_left == 4'd1;
+      end
     end
   end
 
@@ -1021,32 +1052,47 @@ module ct_slice
   logic [2:0]  stage_read;
   logic        fill_take;
 
-  assign fill_take = fill_left != 0 && (data_source == SRC_PIXEL ? !queue_empty : !wb_fifo_empty);
+  logic fill_pixel;
+  logic fill_wb;
+
+  assign fill_take = (fill_pixel && !queue_empty) || (fill_wb && !wb_fifo_empty);
 
   always_ff @(posedge clk)
     if (fill_take)
-      stage[stage_write] <= (data_source == SRC_PIXEL) ? queue_head[31:0] : wb_fifo_head;
+      stage[stage_write] <= fill_pixel ? queue_head[31:0] : wb_fifo_head;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill_left   <= '0;
+      filling     <= 1'b0;
+      fill_pixel  <= 1'b0;
+      fill_wb     <= 1'b0;
       stage_write <= '0;
       stage_read  <= '0;
     end else begin
-      if (load && (pixel_wants || wb_wants))
-        fill_left <= 4'd8;
-      else if (fill_take)
+      if (load && (pixel_wants || wb_wants)) begin
+        fill_left  <= 4'd8;
+        filling    <= 1'b1;
+        fill_pixel <= pixel_wants;
+        fill_wb    <= !pixel_wants;
+      end else if (fill_take) begin
         fill_left <= fill_left - 1'b1;
+        if (fill_left == 4'd1) begin
+          filling    <= 1'b0;
+          fill_pixel <= 1'b0;
+          fill_wb    <= 1'b0;
+        end
+      end
       if (fill_take)
         stage_write <= stage_write + 1'b1;
-      if (data_left != 0 && wr_ready)
+      if (!data_idle && wr_ready)
         stage_read <= stage_read + 1'b1;
     end
   end
 
   assign wr_data     = stage[stage_read];
-  assign queue_pop   = (fill_take && data_source == SRC_PIXEL) || marker_pop;
-  assign wb_fifo_pop = fill_take && data_source == SRC_WB;
+  assign queue_pop   = (fill_pixel && !queue_empty) || marker_pop;
+  assign wb_fifo_pop = fill_wb && !wb_fifo_empty;
 
   // ---------------------------------------------------------------------
   // Write-back intake and bookkeeping
@@ -1136,19 +1182,28 @@ module ct_slice
   assign wb_tear         = ((wb_in_valid && wb_in_first) || lane_reset) && wb_index != 0
                         && !wb_padding;
   assign wb_intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_count < 3'd4
-                        && !lane_reset && lost_left == 0 && !slot_full[SLOT_UNMATCHED];
+                        && !lane_reset && lost_left == 0 && !slot_full[SLOT_UNMATCHED]
+                        && !unmatched_post;
   assign wb_take         = wb_in_valid && wb_intake_ready;
   assign wb_word0_bad    = !(wb_in_first && sent_count != 0 && wb_in_well_ok);
   assign wb_word1_bad    = wb_match && !wb_in_block_ok;
   assign wb_enqueue      = wb_take && wb_index == 7'd1 && wb_match && wb_in_block_ok;
 
   // Move the matched entry a cycle later, off the intake's take
-  logic wb_move;
   assign wb_last_data    = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                         && data_last_burst;
-  assign unmatched_post  = wb_take && ((wb_index == 7'd0 && wb_word0_bad)
-                                    || (wb_index == 7'd1 && wb_word1_bad));
-  assign unmatched_word  = wb_index == 7'd0 ? wb_in_data[15:0] : wb_first_word;
+
+  // Report an unmatched write-back a cycle later. The intake waits in that
+  // cycle, so the slot is still free for it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      unmatched_post <= 1'b0;
+    else
+      unmatched_post <= wb_take && ((wb_index == 7'd0 && wb_word0_bad)
+                                 || (wb_index == 7'd1 && wb_word1_bad));
+
+  always_ff @(posedge clk)
+    unmatched_word <= wb_index == 7'd0 ? wb_in_data[15:0] : wb_first_word;
 
   always_comb begin
     wb_fifo_push = 1'b0;
@@ -1271,7 +1326,7 @@ module ct_slice
       lost_left  <= '0;
     end else begin
       lane_reset <= lanes_reset;
-      reset_stage <= {reset_stage[3:0], lane_reset};
+      reset_stage <= {reset_stage[4:0], lane_reset};
       walk_armed  <= skip_now;
       if (walk_armed)
         lost_left <= sent_count - 4'(read_ptr != {commit_burst, 3'b000});
@@ -1318,22 +1373,34 @@ module ct_slice
   logic [11:0] read_plus_one;
   logic [11:0] group_start_held;
 
-  assign out_fetch = words_left && !lane_reset
-                   && out_count + 3'(fetch_ram) + 3'(fetch_hold) <= 3'd3;
+  // Count the words in the ring and both stages together, and keep the
+  // room test in a flag
+  logic [2:0] ring_words;
+  logic [2:0] ring_next;
+  logic       ring_room;
+
+  assign out_fetch = words_left && !lane_reset && ring_room;
+  assign ring_next = ring_words + 3'(out_fetch) - 3'(take);
 
   // Skip the rest of a group that the lane had started when it is reset,
   // because the lane keeps nothing of it. Words fetched ahead of a group
-  // not yet started stay in the ring. The skip waits four cycles, until the
-  // fetches in flight have landed and the group's start is held in a flop.
+  // not yet started stay in the ring. The skip waits five cycles, until the
+  // fetches in flight have landed and the new read pointer is held in a flop.
   logic [11:0] group_read;
   logic [3:0]  group_ahead;
+  logic [11:0] skip_target;
+  logic        skip_go;
 
-  assign skip_now = reset_stage[3] && !reset_stage[4];
+  assign skip_now = reset_stage[4] && !reset_stage[5];
+
+  logic group_started;
 
   always_ff @(posedge clk) begin
     group_read       <= read_ptr - 12'(out_index);
-    group_ahead      <= 4'(out_count) + 4'(fetch_ram) + 4'(fetch_hold);
+    group_ahead      <= 4'(ring_words);
     group_start_held <= group_read - 12'(group_ahead);
+    skip_target      <= group_start_held + 12'(GROUP_WORDS);
+    skip_go          <= reset_stage[3] && !reset_stage[4] && group_started;
   end
 
   always_ff @(posedge clk)
@@ -1346,6 +1413,7 @@ module ct_slice
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_index     <= '0;
+      group_started <= 1'b0;
       out_head      <= '0;
       out_tail      <= '0;
       out_count     <= '0;
@@ -1354,18 +1422,26 @@ module ct_slice
       read_ptr      <= '0;
       read_plus_one <= 12'd1;
       words_left    <= 1'b0;
-    end else if (skip_now && out_index != 0) begin
+      ring_words    <= '0;
+      ring_room     <= 1'b1;
+    end else if (skip_go) begin
       out_index     <= '0;
+      group_started <= 1'b0;
       out_head      <= '0;
       out_tail      <= '0;
       out_count     <= '0;
-      read_ptr      <= group_start_held + 12'(GROUP_WORDS);
-      read_plus_one <= group_start_held + 12'(GROUP_WORDS + 1);
+      read_ptr      <= skip_target;
+      read_plus_one <= skip_target + 1'b1;
       words_left    <= 1'b0;
+      ring_words    <= '0;
+      ring_room     <= 1'b1;
     end else begin
+      ring_words <= ring_next;
+      ring_room  <= ring_next <= 3'd3;
       if (take) begin
-        out_index <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;
-        out_head  <= out_head + 1'b1;
+        out_index     <= (out_index == 11'(GROUP_WORDS - 1)) ? '0 : out_index + 1'b1;
+        group_started <= out_index != 11'(GROUP_WORDS - 1);
+        out_head      <= out_head + 1'b1;
       end
       if (out_fetch) begin
         read_ptr      <= read_plus_one;
