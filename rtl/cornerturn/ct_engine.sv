@@ -168,9 +168,10 @@ module ct_engine
     logic [35:0] event_data_s;
     logic        run_enable_s;
 
-    // The sensor end takes its ready from a flop, and the sdram end ends
-    // the block RAM read path in one
-    async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) pixel_queue (
+    // The sensor end takes its ready from a flop. The sdram end has no port
+    // slice, because the slice's own two-word ring takes the block RAM's
+    // output straight into a register.
+    async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1)) pixel_queue (
       .wr_clk(pix_clk), .wr_rst_n(pix_rst_n), .wr_hold(sdram_hold),
       .wr_valid(split_valid[d]), .wr_ready(split_ready[d]), .wr_data(split_data[d]),
       .wr_open(pixel_wr_open[d]),

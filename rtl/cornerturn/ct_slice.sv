@@ -141,6 +141,16 @@ module ct_slice
   assign slot_take  = event_load ? slot_pick : '0;
   assign slot_left  = slot_full & ~slot_take;
 
+  // Pick the lowest full slot, with and without the one taken now
+  function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] slots);
+    logic [SLOTS-1:0] pick;
+    pick = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slots[s])
+        pick = SLOTS'(1) << s;
+    return pick;
+  endfunction
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_full   <= '0;
@@ -148,7 +158,7 @@ module ct_slice
       event_valid <= 1'b0;
     end else begin
       slot_full <= slot_left | slot_post;
-      slot_pick <= slot_left & ~(slot_left - 1'b1);
+      slot_pick <= event_load ? lowest(slot_full & ~slot_pick) : lowest(slot_full);
       if (!event_valid || event_ready)
         event_valid <= |slot_pick;
     end
