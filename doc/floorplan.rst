@@ -36,8 +36,8 @@ interleaved them, and the sensor path reached from the left edge to column
 
 Each corner-turn slice is held with the core of its SDRAM controller, so the
 sdram-domain paths of one device stay within about 40 by 22 tiles. A slice
-with its controller needs about 3,300 LUT4 and 6 block RAMs, so each region
-is filled to about a third. The regions exclude the controllers' I/O
+with its controller needs about 2,500 LUT4 and 6 block RAMs out of context
+(runs/cornerturn-ooc.md, run 37), so each region is filled to about a third. The regions exclude the controllers' I/O
 registers (``pins``), which sit in the I/O cells, and their relay stages,
 which must be free to span the way to the far pins. The queue FIFOs between
 the domains are left free, so their two ends can sit beside their own
@@ -46,8 +46,8 @@ context and is placed freely, near the control unit and the register bus.
 The split is a few dozen cells in the sensor domain and is placed freely as
 well.
 
-Both slice regions lie inside the lane regions (slice A in the top left of
-lane 0, slice B in the bottom middle of lane 1). Run 06 showed that a large
+Both slice regions lie inside the lane regions (slice A in the upper part of
+lane 0, slice B in the lower part of lane 1). Run 06 showed that a large
 region crowding several units costs every clock. These two are small, but a
 full place and route has not yet been made with them, so check the lane and
 eth figures of the next run against run 07 before you keep them.

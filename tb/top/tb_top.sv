@@ -844,7 +844,11 @@ module tb_top
 `ifdef NETLIST
     return -1;
 `else
-    return int'(9'(dut.pixel_fifo.wbin - dut.pixel_fifo.rbin));
+    // the fuller of the corner turn's two pixel queues
+    int a, b;
+    a = int'(9'(dut.corner_turn.g_slice[0].pixel_queue.wbin - dut.corner_turn.g_slice[0].pixel_queue.rbin));
+    b = int'(9'(dut.corner_turn.g_slice[1].pixel_queue.wbin - dut.corner_turn.g_slice[1].pixel_queue.rbin));
+    return a > b ? a : b;
 `endif
   endfunction
 

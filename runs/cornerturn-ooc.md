@@ -265,3 +265,127 @@ The scheduler's item step, its drain and pass decisions and the intake's
 priority chain are still each one cycle deep with fan-outs of 100 to 190
 clock enables. A floorplan that keeps each device beside its buffers would
 cut the 1.5 ns hops, and was not tried.
+
+## Fourth round: a planner and two slices
+
+The corner turn was rebuilt as described in the corner-turn chapter: a
+planner in the ctrl domain and one slice per device in the sdram domain, with
+queues between them. `flow/ooc_cornerturn.sh` times each slice together with
+its `sdram_ctrl` and the sdram ends of its four queues (`flow/ooc/ct_slice_ooc.sv`),
+and the planner alone. It synthesizes with `synth_ecp5 -nowidelut`, removes
+the controller's I/O register attribute, clock ODDRX1F and tristate buffers
+as `tb/sdram/timing.sh` does, and runs `nextpnr-ecp5 --out-of-context
+--placer static` on seeds 1 to 3, three at a time. Clocks are set per net by
+`tb/ctrl/ooc_clocks.py`: sdram 178 MHz, sensor 200 MHz and ctrl 67 MHz at the
+far ends of the queues, and ctrl 67 MHz for the planner. Slice A uses
+`RELAY=1` and slice B `RELAY=2`, as in the image. The script fails on any
+clock below its target or without a result. `flow/ooc/late_endpoints.py`
+lists the register inputs that arrive later than a period, grouped by
+register, from the report that `--detailed-timing-report` writes.
+
+Every step below passed the smoke run of `tb/cornerturn/smoke/run.sh` (11
+passed, 0 failed) before its place and route.
+
+### Cause and fixes
+
+The first slice reached 159.2 MHz. Its worst path ran from the lane buffer's
+block RAM (4.26 ns clock-to-out) through the multiplexer between the four
+512-word RAMs into the output register. The buffer is now four byte-wide RAMs
+of 2048 words, read into a fabric register and a ring of four words, and the
+fetch is allowed by an occupancy flag instead of a sum that included the
+lane's ready.
+
+The next failures were wide clock enables built from one-cycle decisions,
+which Yosys had merged into enable trees five to seven LUTs deep:
+
+```
+slice_a seed 2 (run 25)  6.09 ns  CE slice.words_lost (16)      intake beat -> post_start -> post_words
+slice_a seed 2 (run 26)  6.36 ns  CE slice.group_row (17)       shared enable of the executor's case statement
+slice_a seed 2 (run 27)  8.11 ns  DI lane_ready                 pointer sum of the det-reset skip, every cycle
+```
+
+The intake now decides a step in one cycle and carries it out in the next,
+at most one word every second cycle (66.7 M words/s against 37.5 M). The
+executor decides an item and steps it a cycle later, keeps its phases and the
+header word in one-hot flops, and captures each command field with its own
+enable. The buffer's write port, the marker pop, the event pick, the
+unmatched report and the write-back enqueue are registered, and the
+dropped-word report is a difference of two counters. The det-reset skip waits
+five cycles, until the fetches in flight have landed and the new read pointer
+is in a flop. Run 27 put adders on the fetch flag and lost 30 to 50 MHz, and
+was taken back.
+
+The write queue then held the worst path on every seed, from the pop through
+the FIFO's advance and fetch into the RAM's enable and read pointer:
+
+```
+slice_a seed 3 (run 30)  6.87 ns  DI slice.write_queue.advance
+slice_a seed 1 (run 34)  6.26 ns  DI slice.write_queue.out_data (29)   RAM output -> skid multiplexer -> head
+```
+
+`ct_fifo` now passes its words from the RAM through a hold register, a skid
+register and the head register, and fetches while a flag from flops shows at
+most three words in the four stages. A pop reaches only the head and skid
+registers, and the RAM output feeds a plain register. The burst and
+write-back tests of the arbiter are flags chosen by the load at the end,
+without an adder. Run 33 held each slice in a box of 41 by 22 tiles, the size
+of its floorplan region, and was no better than run 32.
+
+### Results
+
+Fmax in MHz of the sdram clock of each slice with its controller, and of the
+planner at 67 MHz. LUT4 is the synthesis count of the out-of-context unit.
+
+| Run | Change | Slice A s1 / s2 / s3 | Slice B s1 / s2 / s3 | LUT4 A |
+|---|---|---|---|---|
+| 23 | old engine, both devices, third round | 132.70 / 130.11 / 142.65 | | 6,067 |
+| 24 | first slice | 159.24 | | 2,365 |
+| 25 | byte-wide lane buffer, output ring | 168.27 / 164.34 | | 2,339 |
+| 26 | dropped words late, registered write-back ready, one-hot executor | 173.28 / 156.64 / 168.89 | | 2,307 |
+| 27 | pointer flags with adders (not kept) | 142.59 / 123.30 / 126.06 | | 2,365 |
+| 28 | two-step intake, item steps, registered buffer write and marker pop | 161.66 / 173.43 / 178.57 | | 2,466 |
+| 29 | dropped-word difference, write-back address ahead | 171.47 / 172.71 / 172.77 | 172.24 / 154.99 / 156.45 | 2,413 |
+| 30 | burst, data and fill flags | 161.37 / 154.51 / 145.58 | 145.90 / 155.18 / 167.70 | 2,410 |
+| 31 | FIFO fetch flag for both outcomes, unmatched report registered | 164.69 / 168.41 / 177.43 | 160.05 / 152.72 / 169.15 | 2,444 |
+| 32 | ring occupancy flag, command register follows the arbiter | 169.92 / 157.16 / 151.58 | 158.28 / 172.80 / 167.62 | 2,445 |
+| 33 | run 32 in a 41 x 22 region (not kept) | 162.50 / 158.88 / 166.47 | 162.00 / 146.71 / 173.34 | 2,445 |
+| 34 | FIFO with a skid after the RAM stage | 158.70 / 158.13 / 155.74 | 161.13 / 158.96 / 160.69 | 2,521 |
+| 35 | FIFO with a hold register after the RAM | 178.95 / 178.32 / 180.93 | 180.38 / 174.55 / 177.53 | 2,526 |
+| 36 | registered det-reset skip target | 167.84 / 177.49 / 183.76 | 184.33 / 176.62 / 181.49 | 2,549 |
+| 37 | slot pick without a subtraction, pixel queue without a port slice | 169.18 / 179.79 / 182.35 | 176.87 / 178.35 / 182.95 | 2,534 |
+
+The planner reached 75.56 and 76.01 MHz in run 25 and 73.13, 79.33 and 79.30
+MHz in run 36, against 67 MHz.
+
+In run 37 no register input of a slice arrives late on any seed. The two
+misses are paths inside `sdram_ctrl`, from its request queue into its
+per-entry readiness flags, six LUTs deep:
+
+```
+slice_a seed 1  5.91 ns  controller.bus_next ... inserted ... queue_next -> head_cas_ready   1.48 ns logic, 4.44 ns routing
+slice_b seed 1  5.65 ns  controller.entry_pre_ready, 5.63 ns controller.queue_hit
+```
+
+The controller alone reached 185.5 to 189.8 MHz on the same path
+(`runs/sdram-ooc.md`); placed with a slice it spreads, and on two of the six
+seeds it misses by up to 5%. The target of 178 MHz is therefore met by the
+slices' own logic on every seed but not by the slice with its controller on
+seeds 1 of both devices. Closing it needs the controller's request insertion
+split over two cycles, which is outside the corner turn.
+
+Resources of the synthesized units (`synth_ecp5 -nowidelut`, run 37):
+
+| Unit | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|
+| `ct_split` | 23 | 4 | 13 | 0 | 0 |
+| `ct_slice`, one | 1,439 | 175 | 1,592 | 79 | 5 |
+| `ct_planner` | 4,624 | 430 | 3,086 | 32 | 4 |
+| `ct_engine` with its eight queues | 8,314 | 840 | 7,756 | 248 | 16 |
+
+### Not done
+
+The split was not timed alone. It is 23 LUT4 behind the write ports of two
+queues. The planner is larger than the old ring manager: most of it is the
+two 128-bit descriptor masks with their command-word multiplexer, the start
+lists and the 256-bit history. No full image has been placed with the new
+structure and its two slice regions.
