@@ -354,7 +354,10 @@ the fourth stays held by block ``k + 1`` once that is released. A block whose
 groups were all sent is still abandoned when a group is late at the writer's
 frame. Its status then shows the overrun bit with no skipped group. One status
 of four words (see `Block status`_) is sent per block when both lanes have
-passed it and it has been freed or abandoned.
+passed it and it has been freed or abandoned. Statuses leave in block order:
+while the older descriptor is live the newer one waits, even when it is
+already freed, because a block with a lost group is held until the writer
+reaches it.
 
 Ownership rules
 ---------------

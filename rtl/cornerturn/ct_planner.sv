@@ -221,7 +221,9 @@ module ct_planner
   assign history_next    = {resolve_valid, history[255:1]};
   assign window_next     = window_count + 8'(resolve_valid) - 8'(history[128]);
 
-  // retire the older block first when both are due
+  // Retire blocks in order. The older descriptor sits in the slot of the
+  // next block to release, and while it is live the newer one waits, so a
+  // block held by a lost group cannot let its successor's status pass it.
   logic [1:0] retire_ready;
   logic       retire_due;
   logic       retire_entry;
@@ -229,8 +231,8 @@ module ct_planner
   always_comb begin
     for (int e = 0; e < 2; e++)
       retire_ready[e] = desc_valid[e] && &desc_passed[e] && (desc_freed[e] || desc_abandoned[e]);
-    retire_due   = |retire_ready;
-    retire_entry = retire_ready[release_block[0]] ? release_block[0] : !release_block[0];
+    retire_entry = desc_valid[release_block[0]] ? release_block[0] : !release_block[0];
+    retire_due   = retire_ready[retire_entry];
   end
 
   logic [1:0] plan_due;

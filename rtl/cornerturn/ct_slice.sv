@@ -1199,7 +1199,6 @@ module ct_slice
   assign wb_word1_bad    = wb_match && !wb_in_block_ok;
   assign wb_enqueue      = wb_take && wb_index == 7'd1 && wb_match && wb_in_block_ok;
 
-  // Move the matched entry a cycle later, off the intake's take
   assign wb_last_data    = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                         && data_last_burst;
 
@@ -1280,7 +1279,8 @@ module ct_slice
         end
       end
 
-      // Move a matched group from the sent list to the write-back queue
+      // Move a matched group from the sent list to the write-back queue a
+      // cycle after its match, off the intake's take
       wb_move <= wb_enqueue;
       if (wb_move) begin
         if (!(wb_tear && wb_match && wb_index >= 7'd2))
