@@ -488,9 +488,10 @@ path, and the full-size run shows the lanes fed at 100% of their pace.
 
 Events come at two per frame and at most two per group and slice, about
 86,000 per second per slice. The planner takes one event every two ctrl
-cycles, 25 M per second. The largest burst is the ``LOST`` events of a det
-reset, one per sent-list entry (at most 8), with one ``GROUP_SENT`` and one
-``DROPPED`` beside them, so 32 entries cover it.
+cycles (three for a group event), at least 16 M per second. The largest burst
+is the ``LOST`` events of a det reset, one per sent-list entry (at most 8),
+with one ``GROUP_SENT`` and one ``DROPPED`` beside them, so 32 entries cover
+it.
 
 The number of a frame takes one event through the event queue (one sdram
 cycle and three ctrl cycles of synchronization), up to 2 ctrl cycles of

@@ -209,7 +209,10 @@ module top
     .out_first(trace_first), .out_last(trace_last)
   );
 
-  // Trace crossing, sensor to eth
+  // Trace crossing, sensor to eth. Every crossing FIFO ends its block RAM
+  // read path in a flop (READ_SLICE), and the sensor-side writer takes a
+  // ready from a flop (WRITE_SLICE), because its tap logic must not wait for
+  // the FIFO's flags.
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
