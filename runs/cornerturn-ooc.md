@@ -354,8 +354,9 @@ planner at 67 MHz. LUT4 is the synthesis count of the out-of-context unit.
 | 36 | registered det-reset skip target | 167.84 / 177.49 / 183.76 | 184.33 / 176.62 / 181.49 | 2,549 |
 | 37 | slot pick without a subtraction, pixel queue without a port slice | 169.18 / 179.79 / 182.35 | 176.87 / 178.35 / 182.95 | 2,534 |
 
-The planner reached 75.56 and 76.01 MHz in run 25 and 73.13, 79.33 and 79.30
-MHz in run 36, against 67 MHz.
+The planner reached 75.56 and 76.01 MHz in run 25, 73.13, 79.33 and 79.30
+MHz in run 36, and 80.48, 75.57 and 75.63 MHz in run 38, after the change
+that sends block statuses in order, against 67 MHz.
 
 In run 37 no register input of a slice arrives late on any seed. The two
 misses are paths inside `sdram_ctrl`, from its request queue into its
@@ -373,14 +374,18 @@ slices' own logic on every seed but not by the slice with its controller on
 seeds 1 of both devices. Closing it needs the controller's request insertion
 split over two cycles, which is outside the corner turn.
 
-Resources of the synthesized units (`synth_ecp5 -nowidelut`, run 37):
+Resources of the synthesized units (`synth_ecp5 -nowidelut`, state of run
+38):
 
 | Unit | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | DP16KD |
 |---|---|---|---|---|---|
 | `ct_split` | 23 | 4 | 13 | 0 | 0 |
-| `ct_slice`, one | 1,439 | 175 | 1,592 | 79 | 5 |
-| `ct_planner` | 4,624 | 430 | 3,086 | 32 | 4 |
-| `ct_engine` with its eight queues | 8,314 | 840 | 7,756 | 248 | 16 |
+| `ct_slice`, one | 1,451 | 171 | 1,592 | 79 | 5 |
+| `ct_planner` | 4,607 | 430 | 3,086 | 32 | 4 |
+| `ct_engine` with its eight queues | 8,305 | 832 | 7,616 | 248 | 16 |
+
+The whole image synthesizes to 34,364 LUT4, 44,497 TRELLIS_FF, 74 DP16KD and
+55 PDPW16KD, and `make pack` passes.
 
 ### Not done
 
