@@ -101,7 +101,10 @@ pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 cleared only at power-up, so it keeps counting through a sensor reset.
 
 The split is ready only while both queues are ready, so a word is either
-written to its queue or offered to none. The sensor side cannot stall, and a
+written to its queue or offered to none. It is also held not ready in a
+sensor reset and until both queues report their sensor ends open again, at
+least four cycles after the reset, because the queues' write slices are
+ready at once. The sensor side cannot stall, and a
 word offered while ``ready`` is low is lost as before (see the interface
 chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in both queues.
 

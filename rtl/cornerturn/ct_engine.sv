@@ -87,13 +87,15 @@ module ct_engine
 );
 
   // Split
+  logic [1:0]       pixel_wr_open;
   logic [1:0]       split_valid, split_ready;
   logic [1:0][33:0] split_data;
 
   ct_split split (
     .clk(pix_clk), .rst_n(pix_rst_n),
     .pix_valid, .pix_ready, .pix_tag, .pix_data,
-    .queue_valid(split_valid), .queue_ready(split_ready), .queue_data(split_data)
+    .queue_valid(split_valid), .queue_ready(split_ready), .queue_data(split_data),
+    .queue_open(pixel_wr_open)
   );
 
   // Planner
@@ -124,7 +126,7 @@ module ct_engine
   logic [31:0] lane_data [2];
   logic        ctx_valid [2], ctx_ready [2], ctx_first [2];
   logic [31:0] ctx_data [2];
-  logic [1:0]  pixel_wr_open, pixel_rd_open, number_wr_open, command_wr_open, event_rd_open;
+  logic [1:0]  pixel_rd_open, number_wr_open, command_wr_open, event_rd_open;
 
   assign a_cmd_valid = cmd_valid[0];
   assign a_cmd_write = cmd_write[0];

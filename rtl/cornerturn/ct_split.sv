@@ -12,7 +12,8 @@ module ct_split
 
   output logic [1:0]        queue_valid,
   input  logic [1:0]        queue_ready,
-  output logic [1:0][33:0]  queue_data
+  output logic [1:0][33:0]  queue_data,
+  input  logic [1:0]        queue_open
 );
 
   // The start sequence number has no reset, so it keeps counting through a
@@ -25,8 +26,25 @@ module ct_split
   logic [3:0] word_in_column;
   logic       device;
   logic       take;
+  logic       open;
 
-  assign pix_ready = &queue_ready;
+  // Accept words only while both queues are open, so the port stays closed
+  // in reset and until the queues' flush rounds are over, although the
+  // queues' own write slices are ready at once. The open flags are looked at
+  // three cycles after the reset at the earliest, when they have seen it.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      settle <= '0;
+      open   <= 1'b0;
+    end else begin
+      if (settle != 2'd3)
+        settle <= settle + 1'b1;
+      open <= settle == 2'd3 && &queue_open;
+    end
+
+  assign pix_ready = open && &queue_ready;
   assign take      = pix_valid && pix_ready;
 
   // Route samples by tile column, markers to both

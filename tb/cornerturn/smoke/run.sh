@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${CT_SMOKE_BUILD:-$root/build/cornerturn/smoke}
 seed=${SEED:-1}
-tests=${TESTS:-"steady missing stop overrun late-write-back stranded write-back-span flushed lane-reset bank run-start"}
+tests=${TESTS:-"steady missing stop overrun collision late-write-back stranded write-back-span flushed lane-reset bank reset run-start"}
 mkdir -p "$build"
 
 sources=(
