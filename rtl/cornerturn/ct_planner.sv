@@ -435,7 +435,8 @@ module ct_planner
     bits_read_addr  = state == M_EVENT ? event_group : lane_group[plan_lane];
     if (state == M_GROUP && !sweeping && event_bits[0]) begin
       bits_write[side] = 1'b1;
-      bits_write_data  = {event_type == EV_LOST || (event_type == EV_DROPPED && event_bits[1]),
+      // A dropped group was never decoded, so it restarts like a lost one
+      bits_write_data  = {event_type == EV_LOST || event_type == EV_DROPPED,
                           event_type == EV_WRITTEN || (event_type != EV_TORN && event_bits[1]),
                           1'b0};
     end else if (state == M_PLAN_BITS && !plan_bits[0]) begin
