@@ -117,6 +117,12 @@ here with the routed delay bound it needs.
      - none, a level
    * - det
      - ctrl
+     - parameter banks that the lanes decode with, for the corner turn's
+       planner (``lane_bank_busy``, 2 bits)
+     - ``sync_bit`` behind a det-domain flop, each bit a level
+     - none, a level
+   * - det
+     - ctrl
      - parameter bank in force, for the corner turn's planner (``param_bank``)
      - ``sync_bit``, a level that changes only after the bank it names was
        filled while idle

@@ -63,6 +63,7 @@ module ct_engine
   input  logic        slices_reset,
   input  logic        param_bank,
   output logic [1:0]  bank_busy,
+  input  logic [1:0]  lane_bank_busy,
   input  logic        run_enable,
   input  logic        run_start,
 
@@ -109,7 +110,7 @@ module ct_engine
     .event_valid, .event_ready, .event_data,
     .number_valid, .number_ready, .number_data,
     .command_valid, .command_ready, .command_data,
-    .param_bank, .bank_busy, .run_enable, .run_start,
+    .param_bank, .bank_busy, .lane_bank_busy, .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata
   );

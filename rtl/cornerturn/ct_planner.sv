@@ -24,6 +24,7 @@ module ct_planner
   // run control
   input  logic              param_bank,
   output logic [1:0]        bank_busy,
+  input  logic [1:0]        lane_bank_busy,
   input  logic              run_enable,
   input  logic              run_start,
 
@@ -916,7 +917,8 @@ module ct_planner
       for (int b = 0; b < 2; b++)
         bank_busy[b] <= param_bank == 1'(b)
                      || |(desc_valid & (b == 1 ? desc_bank : ~desc_bank))
-                     || bank_groups[b] != 0;
+                     || bank_groups[b] != 0
+                     || lane_bank_busy[b];
   end
 
   // ---------------------------------------------------------------------

@@ -259,6 +259,8 @@ module top
   logic        status_valid, status_ready, status_first, status_last;
   logic [31:0] status_data;
   logic [1:0]  bank_busy, bank_busy_det;
+  logic [1:0][1:0] lane_holds;
+  logic [1:0]  lane_bank_busy_det, lane_bank_busy;
   logic        ct_sensor_far_open, ct_sdram_far_open;
 
   // tell the corner turn when the lanes lose their groups
@@ -287,7 +289,7 @@ module top
     .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
     .lanes_reset(lanes_reset_sdram),
     .ctrl_clk(clk_ctrl), .ctrl_rst(!ctrl_rst_n), .slices_reset(far_hold[DOM_SDRAM]),
-    .param_bank, .bank_busy, .run_enable, .run_start,
+    .param_bank, .bank_busy, .lane_bank_busy, .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .lb_req(lb_req[5]), .lb_we(lb_we[5]), .lb_addr(lb_addr[5]), .lb_wdata(lb_wdata[5]),
     .lb_ack(lb_ack[5]), .lb_rdata(lb_rdata[5]),
@@ -310,6 +312,14 @@ module top
   );
 
   sync_bit #(.WIDTH(2)) bank_busy_sync (.clk(clk_det), .d(bank_busy), .q(bank_busy_det));
+
+  // Report the banks that the lanes decode with to the planner. The flags
+  // leave the det domain from a flop, so the synchronizer never samples a
+  // glitch of the lanes' busy logic.
+  always_ff @(posedge clk_det)
+    lane_bank_busy_det <= lane_holds[0] | lane_holds[1];
+
+  sync_bit #(.WIDTH(2), .INIT(1'b1)) lane_bank_busy_sync (.clk(clk_ctrl), .d(lane_bank_busy_det), .q(lane_bank_busy));
 
   // Detector lanes and their crossings
   logic [1:0]        eth_rec_valid, eth_rec_ready;
@@ -349,6 +359,8 @@ module top
     // so the cycle of delay cannot let a write in.
     always_ff @(posedge clk_det)
       bank_in_use[lane] <= {(busy && bank) || bank_busy_det[1], (busy && !bank) || bank_busy_det[0]};
+
+    assign lane_holds[lane] = {busy && bank, busy && !bank};
 
     async_fifo #(.WIDTH(33), .DEPTH(256), .READ_SLICE(1'b1)) context_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
