@@ -107,6 +107,8 @@ module ct_planner
 
   // frame numbering and the start lists
   logic [31:0]      next_frame;
+  logic             epoch;
+  logic [31:0]      number_word;
   logic [31:0]      resolve_frame;
   logic [15:0]      missing_until;
   logic [31:0]      answer;
@@ -213,6 +215,9 @@ module ct_planner
       head_commit[d] = head_known[d] && head_diff[d] == 0 && done_head[d][32];
     end
   end
+
+  // Frame numbers go out with the run epoch in bit 31
+  assign number_word = {epoch, next_frame[30:0]};
 
   assign resolve_missing = $signed(16'(resolve_frame[15:0] - missing_until)) < 16'sd0;
   assign stale_due       = |head_stale;
@@ -456,6 +461,7 @@ module ct_planner
       event_word            <= '0;
       event_age             <= '0;
       next_frame            <= '0;
+      epoch                 <= 1'b0;
       resolve_frame         <= '0;
       missing_until         <= '0;
       answer                <= '0;
@@ -564,6 +570,7 @@ module ct_planner
           end
       end else if (clearing) begin
         next_frame     <= '0;
+        epoch          <= !epoch;
         resolve_frame  <= '0;
         missing_until  <= '0;
         period_known   <= 1'b0;
@@ -689,7 +696,7 @@ module ct_planner
                   answer <= list_number[side][start_entry];
                 end else begin
                   // A frame new to the planner takes the next number
-                  answer         <= next_frame;
+                  answer         <= number_word;
                   next_frame     <= next_frame + 1'b1;
                   since_start    <= 24'(event_age);
                   seen_start     <= 1'b1;
@@ -714,9 +721,10 @@ module ct_planner
               end
 
               EV_COMMIT, EV_CUT: begin
-                // A frame that was never given out is a report from before
-                // a run start
-                if (event_word[31:0] != next_frame && !reaches(event_word[15:0], next_frame[15:0])) begin
+                // Ignore a report from before a run start, and a frame that
+                // was never given out
+                if (event_word[31] == epoch && event_word[30:0] != next_frame[30:0]
+                    && !reaches(event_word[15:0], next_frame[15:0])) begin
                   done_write[side] <= done_write[side] + 1'b1;
                   done_count[side] <= done_count[side] + 1'b1;
 
@@ -889,11 +897,11 @@ module ct_planner
         for (int i = 0; i < 4; i++) begin
           if (list_full[!side]) begin
             list_sequence[!side][i] <= i < 3 ? list_sequence[!side][(i + 1) % 4] : event_word[7:0];
-            list_number[!side][i]   <= i < 3 ? list_number[!side][(i + 1) % 4] : next_frame;
+            list_number[!side][i]   <= i < 3 ? list_number[!side][(i + 1) % 4] : number_word;
           end else if (!list_valid[!side][i] && (i == 0 || list_valid[!side][(i + 3) % 4])) begin
             list_valid[!side][i]    <= 1'b1;
             list_sequence[!side][i] <= event_word[7:0];
-            list_number[!side][i]   <= next_frame;
+            list_number[!side][i]   <= number_word;
           end
         end
       end
