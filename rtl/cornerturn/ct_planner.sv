@@ -51,6 +51,7 @@ module ct_planner
   localparam int GROUPS      = 2 * DEV_COLUMNS;
   localparam int GW          = $clog2(GROUPS);
   localparam int CW          = $clog2(CREDITS + 1);
+  localparam int LIST        = 16;
 
   localparam logic [3:0] EV_START      = 4'd1;
   localparam logic [3:0] EV_COMMIT     = 4'd2;
@@ -112,9 +113,10 @@ module ct_planner
   logic [31:0]      resolve_frame;
   logic [15:0]      missing_until;
   logic [31:0]      answer;
-  logic [1:0][3:0]  list_valid;
-  logic [1:0][3:0][7:0]  list_sequence;
-  logic [1:0][3:0][31:0] list_number;
+  logic [1:0][3:0]            list_head;
+  logic [1:0][4:0]            list_count;
+  logic [1:0][LIST-1:0][7:0]  list_sequence;
+  logic [31:0]                list_number [2][LIST];
 
   // watchdog
   logic [23:0] since_start;
@@ -334,19 +336,43 @@ module ct_planner
     for (int e = 0; e < 2; e++)
       event_match[e] = desc_valid[e] && desc_block[e][3:0] == event_tag;
 
-  // Start matching: the first entry of the slice's list with this sequence
+  // Compare each list with the head of its slice's event queue a cycle
+  // ahead, so the start's own cycle only looks for the first hit. The lists
+  // change only in M_EVENT, and M_IDLE always lies between two of those.
+  logic [1:0][LIST-1:0]   sequence_hit;
+  logic [1:0][LIST-1:0]   list_match;
+  logic [1:0][2*LIST-1:0] hit_pair;
+
+  always_comb
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < LIST; i++)
+        sequence_hit[d][i] = list_sequence[d][i] == event_data[d][7:0];
+      hit_pair[d] = {sequence_hit[d], sequence_hit[d]} >> list_head[d];
+    end
+
+  always_ff @(posedge clk)
+    for (int d = 0; d < 2; d++)
+      for (int j = 0; j < LIST; j++)
+        list_match[d][j] <= hit_pair[d][j] && 5'(j) < list_count[d];
+
+  // Find the first entry from the head with the start's sequence
   logic       start_found;
-  logic [1:0] start_entry;
+  logic [3:0] start_skip;
+  logic [3:0] start_entry;
+  logic [3:0] list_tail;
 
   always_comb begin
     start_found = 1'b0;
-    start_entry = '0;
-    for (int i = 3; i >= 0; i--)
-      if (list_valid[side][i] && list_sequence[side][i] == event_word[7:0]) begin
+    start_skip  = '0;
+    for (int j = LIST - 1; j >= 0; j--)
+      if (list_match[side][j]) begin
         start_found = 1'b1;
-        start_entry = 2'(i);
+        start_skip  = 4'(j);
       end
   end
+
+  assign start_entry = list_head[side] + start_skip;
+  assign list_tail   = list_head[!side] + list_count[!side][3:0];
 
   assign timeout = run_enable && period_known && watchdog_zero;
 
@@ -866,47 +892,36 @@ module ct_planner
       done_queue[side][done_write[side]] <= {event_type == EV_COMMIT, event_word[31:0]};
 
   // ---------------------------------------------------------------------
-  // Start lists. A matched start takes its entry and drops the entries
-  // ahead of it. A new start leaves the slice's list empty and adds its
-  // number at the tail of the other list, pushing out the oldest entry
+  // Start lists, one ring each. A matched start takes its entry and drops
+  // the entries ahead of it. A new start empties the slice's list and adds
+  // its number at the tail of the other list, overwriting the oldest entry
   // when that list is full.
-
-  logic [1:0] list_full;
-  assign list_full = {list_valid[1][3], list_valid[0][3]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      list_valid    <= '0;
-      list_sequence <= '0;
-      list_number   <= '0;
+      list_head  <= '0;
+      list_count <= '0;
     end else if (slices_reset || clearing) begin
-      list_valid <= '0;
+      list_count <= '0;
     end else if (state == M_EVENT && event_type == EV_START) begin
       if (start_found) begin
-        for (int i = 0; i < 4; i++) begin
-          if (i + 32'(start_entry) + 1 < 4) begin
-            list_valid[side][i]    <= list_valid[side][i + 32'(start_entry) + 1];
-            list_sequence[side][i] <= list_sequence[side][i + 32'(start_entry) + 1];
-            list_number[side][i]   <= list_number[side][i + 32'(start_entry) + 1];
-          end else begin
-            list_valid[side][i] <= 1'b0;
-          end
-        end
+        list_head[side]  <= start_entry + 1'b1;
+        list_count[side] <= list_count[side] - 5'(start_skip) - 1'b1;
       end else begin
-        list_valid[side] <= '0;
-        for (int i = 0; i < 4; i++) begin
-          if (list_full[!side]) begin
-            list_sequence[!side][i] <= i < 3 ? list_sequence[!side][(i + 1) % 4] : event_word[7:0];
-            list_number[!side][i]   <= i < 3 ? list_number[!side][(i + 1) % 4] : number_word;
-          end else if (!list_valid[!side][i] && (i == 0 || list_valid[!side][(i + 3) % 4])) begin
-            list_valid[!side][i]    <= 1'b1;
-            list_sequence[!side][i] <= event_word[7:0];
-            list_number[!side][i]   <= number_word;
-          end
-        end
+        list_count[side] <= '0;
+        if (list_count[!side][4])
+          list_head[!side] <= list_head[!side] + 1'b1;
+        else
+          list_count[!side] <= list_count[!side] + 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (state == M_EVENT && event_type == EV_START && !start_found) begin
+      list_sequence[!side][list_tail] <= event_word[7:0];
+      list_number[!side][list_tail]   <= number_word;
+    end
 
   // ---------------------------------------------------------------------
   // Blocks each lane can enter
