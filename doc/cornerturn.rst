@@ -177,13 +177,23 @@ runs only while ``run_enable`` is high.
 
 A frame is resolved when both slices have reported it done, or when it is
 declared missing. It is valid when both slices committed it. The planner
-resolves frames in frame order. For each slice it keeps up to 16 done reports
+resolves frames in frame order. For each slice it keeps up to 32 done reports
 in order. A report for a frame that is already resolved is dropped, and a
 slice whose oldest report is for a later frame is taken to have cut the frame
-being resolved. A slice stops sending events while its 16 reports are waiting.
-A done report for a frame number that the planner has not given out comes
-from before a run start and is ignored. The valid history holds one bit per ring slot for the
-last 256 resolved frames.
+being resolved. A done report of the other run epoch, or for a frame number
+that the planner has not given out, is ignored. The valid history holds one
+bit per ring slot for the last 256 resolved frames.
+
+A slice stops sending events while its 32 reports are waiting, and a start
+behind them then waits as well. The queue must therefore cover the lead that
+one slice can take over the other, which is what the stalled slice holds in
+its pixel queue and its write queue. At the smallest test frame (64 x 2) a
+frame takes 34 words in each, so the two queues of 512 words hold just over
+30 frames. The overrun and start-lost tests of the corner-turn bench (bench
+commit b91fc9d) hold port A over 20 frame starts, and at most 23 reports wait
+in them. With 16 reports both tests fail, because the planner holds the
+leading slice's start until the watchdog declares that frame missing, and
+every later frame is numbered one too high.
 
 Blocks and release
 ------------------
@@ -232,16 +242,15 @@ Bit         Meaning
 owed        a command for the group was sent and the group is not finished
             (dropped, written back, torn or lost)
 context     the SDRAM holds a whole write-back of the group
-lost        the group was lost in a det reset, or dropped while the context
-            bit was set, since it was last sent
+lost        the group was lost in a det reset or dropped by the slice since
+            it was last sent
 ==========  =================================================================
 
 Group ``g`` of a block is sent only while its owed bit is clear, so the
 context read of a group always follows the write-back of the same group in
 the block before. A group that a slice dropped (see `Group execution`_) was
-sent but never reached the lane, so a drop sets the lost bit when the SDRAM
-holds a context of the group. The lane then restarts the group in the next
-block instead of continuing from a context two blocks old. The restart flag of the header is set when ``g`` is at or
+sent but never reached the lane, so a drop sets the lost bit and the lane
+restarts the group in the next block. The restart flag of the header is set when ``g`` is at or
 past the lane's skipped-group mark or its lost bit is set. Sending a command
 sets the owed bit and clears the lost bit. The lane's skipped-group mark is the
 first group that it did not visit in its last processed block. An abandon
@@ -330,7 +339,7 @@ Every group of a command ends with exactly one of ``GROUP_DROPPED``,
 three. The planner then clears the group's owed bit, takes it off its bank
 count and off its block's count of outstanding groups, and sets the context
 bit on ``WRITTEN_BACK``, clears it on ``TORN`` and sets the lost bit on
-``LOST`` (and on ``GROUP_DROPPED`` when the context bit is set). An event
+``LOST`` and on ``GROUP_DROPPED``. An event
 whose block tag matches no live block changes only the group's bits and the
 bank count. An event for a group whose owed bit is clear, or one that arrives
 during a sweep of the group bits, changes nothing. ``WRITTEN_BACK`` and

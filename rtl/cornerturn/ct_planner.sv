@@ -52,6 +52,7 @@ module ct_planner
   localparam int GW          = $clog2(GROUPS);
   localparam int CW          = $clog2(CREDITS + 1);
   localparam int LIST        = 16;
+  localparam int DONE        = 32;
 
   localparam logic [3:0] EV_START      = 4'd1;
   localparam logic [3:0] EV_COMMIT     = 4'd2;
@@ -128,11 +129,13 @@ module ct_planner
   logic        watchdog_zero;
   logic        timeout;
 
-  // frames each slice reported done, in order
-  logic [32:0] done_queue [2][16];
-  logic [3:0]  done_read [2];
-  logic [3:0]  done_write [2];
-  logic [4:0]  done_count [2];
+  // Frames each slice reported done, in order. A full queue holds every
+  // event of its slice, starts too, so it must cover the frames that a
+  // stalled slice keeps in its pixel and write queues.
+  logic [32:0] done_queue [2][DONE];
+  logic [4:0]  done_read [2];
+  logic [4:0]  done_write [2];
+  logic [5:0]  done_count [2];
 
   // ring
   logic [255:0] history;
@@ -447,9 +450,9 @@ module ct_planner
       if (slices_reset)
         event_ready = event_valid;
       else if (!clearing) begin
-        if (event_valid[event_turn] && done_count[event_turn] < 5'd16)
+        if (event_valid[event_turn] && done_count[event_turn] < 6'(DONE))
           event_ready[event_turn] = 1'b1;
-        else if (event_valid[!event_turn] && done_count[!event_turn] < 5'd16)
+        else if (event_valid[!event_turn] && done_count[!event_turn] < 6'(DONE))
           event_ready[!event_turn] = 1'b1;
       end
     end
@@ -498,9 +501,9 @@ module ct_planner
       clean_interval        <= 1'b0;
       watchdog_left         <= '1;
       watchdog_zero         <= 1'b0;
-      done_read             <= '{4'd0, 4'd0};
-      done_write            <= '{4'd0, 4'd0};
-      done_count            <= '{5'd0, 5'd0};
+      done_read             <= '{5'd0, 5'd0};
+      done_write            <= '{5'd0, 5'd0};
+      done_count            <= '{6'd0, 6'd0};
       history               <= '0;
       window_count          <= '0;
       release_block         <= '0;
@@ -582,9 +585,9 @@ module ct_planner
         state         <= M_IDLE;
         credit        <= '0;
         bank_groups   <= '0;
-        done_read     <= '{4'd0, 4'd0};
-        done_write    <= '{4'd0, 4'd0};
-        done_count    <= '{5'd0, 5'd0};
+        done_read     <= '{5'd0, 5'd0};
+        done_write    <= '{5'd0, 5'd0};
+        done_count    <= '{6'd0, 6'd0};
         history       <= '0;
         window_count  <= '0;
         sweeping      <= 1'b1;
@@ -605,9 +608,9 @@ module ct_planner
         since_start    <= '0;
         watchdog_left  <= '1;
         watchdog_zero  <= 1'b0;
-        done_read      <= '{4'd0, 4'd0};
-        done_write     <= '{4'd0, 4'd0};
-        done_count     <= '{5'd0, 5'd0};
+        done_read      <= '{5'd0, 5'd0};
+        done_write     <= '{5'd0, 5'd0};
+        done_count     <= '{6'd0, 6'd0};
         history        <= '0;
         window_count   <= '0;
         release_block  <= '0;
