@@ -801,6 +801,9 @@ module ct_planner
                 writebacks_unmatched[side] <= writebacks_unmatched[side] + 1'b1;
             end else begin
               bank_groups[event_bank] <= bank_groups[event_bank] - 1'b1;
+              // A lost group stays outstanding for its block. The block keeps
+              // a lost flag instead of the count, which repeated det resets
+              // could otherwise overflow, and is never freed.
               for (int e = 0; e < 2; e++)
                 if (event_match[e]) begin
                   desc_open[e][side] <= desc_open[e][side] - 1'b1;
