@@ -117,7 +117,7 @@ module ct_planner
   logic [1:0][3:0]            list_head;
   logic [1:0][4:0]            list_count;
   logic [1:0][LIST-1:0][7:0]  list_sequence;
-  logic [31:0]                list_number [2][LIST];
+  logic [1:0][31:0]           list_read;
 
   // watchdog
   logic [23:0] since_start;
@@ -132,7 +132,6 @@ module ct_planner
   // Frames each slice reported done, in order. A full queue holds every
   // event of its slice, starts too, so it must cover the frames that a
   // stalled slice keeps in its pixel and write queues.
-  logic [32:0] done_queue [2][DONE];
   logic [4:0]  done_read [2];
   logic [4:0]  done_write [2];
   logic [5:0]  done_count [2];
@@ -213,7 +212,6 @@ module ct_planner
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      done_head[d]   = done_queue[d][done_read[d]];
       head_diff[d]   = done_head[d][15:0] - resolve_frame[15:0];
       head_stale[d]  = done_count[d] != 0 && head_diff[d][15];
       head_known[d]  = done_count[d] != 0 && !head_diff[d][15];
@@ -722,7 +720,7 @@ module ct_planner
             case (event_type)
               EV_START: begin
                 if (start_found) begin
-                  answer <= list_number[side][start_entry];
+                  answer <= list_read[side];
                 end else begin
                   // A frame new to the planner takes the next number
                   answer         <= number_word;
@@ -892,10 +890,22 @@ module ct_planner
 
   assign status_push = job_retire && status_level < 3'd4;
 
-  // Keep the done reports
-  always_ff @(posedge clk)
-    if (state == M_EVENT && (event_type == EV_COMMIT || event_type == EV_CUT))
-      done_queue[side][done_write[side]] <= {event_type == EV_COMMIT, event_word[31:0]};
+  // Keep the done reports and the start-list numbers, one LUT RAM each
+  // per slice, so each has a single write and a single read port
+  for (genvar d = 0; d < 2; d++) begin : g_slice_queues
+    logic [32:0] reports [DONE];
+    logic [31:0] numbers [LIST];
+
+    always_ff @(posedge clk) begin
+      if (state == M_EVENT && (event_type == EV_COMMIT || event_type == EV_CUT) && side == 1'(d))
+        reports[done_write[d]] <= {event_type == EV_COMMIT, event_word[31:0]};
+      if (state == M_EVENT && event_type == EV_START && !start_found && side != 1'(d))
+        numbers[list_tail] <= number_word;
+    end
+
+    assign done_head[d] = reports[done_read[d]];
+    assign list_read[d] = numbers[4'(list_head[d] + start_skip)];
+  end
 
   // ---------------------------------------------------------------------
   // Start lists, one ring each. A matched start takes its entry and drops
@@ -924,10 +934,8 @@ module ct_planner
   end
 
   always_ff @(posedge clk)
-    if (state == M_EVENT && event_type == EV_START && !start_found) begin
+    if (state == M_EVENT && event_type == EV_START && !start_found)
       list_sequence[!side][list_tail] <= event_word[7:0];
-      list_number[!side][list_tail]   <= number_word;
-    end
 
   // ---------------------------------------------------------------------
   // Blocks each lane can enter
