@@ -230,7 +230,9 @@ module ct_planner
   assign history_next    = {resolve_valid, history[255:1]};
   assign window_next     = window_count + 8'(resolve_valid) - 8'(history[128]);
 
-  // retire the older block first when both are due
+  // Retire blocks in order. A block that lost a group waits for its
+  // abandon, and the block after it may be freed first, so the younger
+  // block waits while the older one is live.
   logic [1:0] retire_ready;
   logic       retire_due;
   logic       retire_entry;
@@ -238,8 +240,8 @@ module ct_planner
   always_comb begin
     for (int e = 0; e < 2; e++)
       retire_ready[e] = desc_valid[e] && &desc_passed[e] && (desc_freed[e] || desc_abandoned[e]);
-    retire_due   = |retire_ready;
-    retire_entry = retire_ready[release_block[0]] ? release_block[0] : !release_block[0];
+    retire_entry = desc_valid[release_block[0]] ? release_block[0] : !release_block[0];
+    retire_due   = retire_ready[retire_entry];
   end
 
   logic [1:0] plan_due;
