@@ -24,6 +24,7 @@ module ct_planner
   // run control
   input  logic              param_bank,
   output logic [1:0]        bank_busy,
+  input  logic [1:0]        lane_bank_busy,
   input  logic              run_enable,
   input  logic              run_start,
 
@@ -50,6 +51,8 @@ module ct_planner
   localparam int GROUPS      = 2 * DEV_COLUMNS;
   localparam int GW          = $clog2(GROUPS);
   localparam int CW          = $clog2(CREDITS + 1);
+  localparam int LIST        = 16;
+  localparam int DONE        = 32;
 
   localparam logic [3:0] EV_START      = 4'd1;
   localparam logic [3:0] EV_COMMIT     = 4'd2;
@@ -106,12 +109,15 @@ module ct_planner
 
   // frame numbering and the start lists
   logic [31:0]      next_frame;
+  logic             epoch;
+  logic [31:0]      number_word;
   logic [31:0]      resolve_frame;
   logic [15:0]      missing_until;
   logic [31:0]      answer;
-  logic [1:0][3:0]  list_valid;
-  logic [1:0][3:0][7:0]  list_sequence;
-  logic [1:0][3:0][31:0] list_number;
+  logic [1:0][3:0]            list_head;
+  logic [1:0][4:0]            list_count;
+  logic [1:0][LIST-1:0][7:0]  list_sequence;
+  logic [1:0][31:0]           list_read;
 
   // watchdog
   logic [23:0] since_start;
@@ -123,11 +129,12 @@ module ct_planner
   logic        watchdog_zero;
   logic        timeout;
 
-  // frames each slice reported done, in order
-  logic [32:0] done_queue [2][16];
-  logic [3:0]  done_read [2];
-  logic [3:0]  done_write [2];
-  logic [4:0]  done_count [2];
+  // Frames each slice reported done, in order. A full queue holds every
+  // event of its slice, starts too, so it must cover the frames that a
+  // stalled slice keeps in its pixel and write queues.
+  logic [4:0]  done_read [2];
+  logic [4:0]  done_write [2];
+  logic [5:0]  done_count [2];
 
   // ring
   logic [255:0] history;
@@ -205,13 +212,15 @@ module ct_planner
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      done_head[d]   = done_queue[d][done_read[d]];
       head_diff[d]   = done_head[d][15:0] - resolve_frame[15:0];
       head_stale[d]  = done_count[d] != 0 && head_diff[d][15];
       head_known[d]  = done_count[d] != 0 && !head_diff[d][15];
       head_commit[d] = head_known[d] && head_diff[d] == 0 && done_head[d][32];
     end
   end
+
+  // Frame numbers go out with the run epoch in bit 31
+  assign number_word = {epoch, next_frame[30:0]};
 
   assign resolve_missing = $signed(16'(resolve_frame[15:0] - missing_until)) < 16'sd0;
   assign stale_due       = |head_stale;
@@ -330,19 +339,43 @@ module ct_planner
     for (int e = 0; e < 2; e++)
       event_match[e] = desc_valid[e] && desc_block[e][3:0] == event_tag;
 
-  // Start matching: the first entry of the slice's list with this sequence
+  // Compare each list with the head of its slice's event queue a cycle
+  // ahead, so the start's own cycle only looks for the first hit. The lists
+  // change only in M_EVENT, and M_IDLE always lies between two of those.
+  logic [1:0][LIST-1:0]   sequence_hit;
+  logic [1:0][LIST-1:0]   list_match;
+  logic [1:0][2*LIST-1:0] hit_pair;
+
+  always_comb
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < LIST; i++)
+        sequence_hit[d][i] = list_sequence[d][i] == event_data[d][7:0];
+      hit_pair[d] = {sequence_hit[d], sequence_hit[d]} >> list_head[d];
+    end
+
+  always_ff @(posedge clk)
+    for (int d = 0; d < 2; d++)
+      for (int j = 0; j < LIST; j++)
+        list_match[d][j] <= hit_pair[d][j] && 5'(j) < list_count[d];
+
+  // Find the first entry from the head with the start's sequence
   logic       start_found;
-  logic [1:0] start_entry;
+  logic [3:0] start_skip;
+  logic [3:0] start_entry;
+  logic [3:0] list_tail;
 
   always_comb begin
     start_found = 1'b0;
-    start_entry = '0;
-    for (int i = 3; i >= 0; i--)
-      if (list_valid[side][i] && list_sequence[side][i] == event_word[7:0]) begin
+    start_skip  = '0;
+    for (int j = LIST - 1; j >= 0; j--)
+      if (list_match[side][j]) begin
         start_found = 1'b1;
-        start_entry = 2'(i);
+        start_skip  = 4'(j);
       end
   end
+
+  assign start_entry = list_head[side] + start_skip;
+  assign list_tail   = list_head[!side] + list_count[!side][3:0];
 
   assign timeout = run_enable && period_known && watchdog_zero;
 
@@ -417,9 +450,9 @@ module ct_planner
       if (slices_reset)
         event_ready = event_valid;
       else if (!clearing) begin
-        if (event_valid[event_turn] && done_count[event_turn] < 5'd16)
+        if (event_valid[event_turn] && done_count[event_turn] < 6'(DONE))
           event_ready[event_turn] = 1'b1;
-        else if (event_valid[!event_turn] && done_count[!event_turn] < 5'd16)
+        else if (event_valid[!event_turn] && done_count[!event_turn] < 6'(DONE))
           event_ready[!event_turn] = 1'b1;
       end
     end
@@ -437,7 +470,8 @@ module ct_planner
     bits_read_addr  = state == M_EVENT ? event_group : lane_group[plan_lane];
     if (state == M_GROUP && !sweeping && event_bits[0]) begin
       bits_write[side] = 1'b1;
-      bits_write_data  = {event_type == EV_LOST || (event_type == EV_DROPPED && event_bits[1]),
+      // A dropped group was never decoded, so it restarts like a lost one
+      bits_write_data  = {event_type == EV_LOST || event_type == EV_DROPPED,
                           event_type == EV_WRITTEN || (event_type != EV_TORN && event_bits[1]),
                           1'b0};
     end else if (state == M_PLAN_BITS && !plan_bits[0]) begin
@@ -456,6 +490,7 @@ module ct_planner
       event_word            <= '0;
       event_age             <= '0;
       next_frame            <= '0;
+      epoch                 <= 1'b0;
       resolve_frame         <= '0;
       missing_until         <= '0;
       answer                <= '0;
@@ -466,9 +501,9 @@ module ct_planner
       clean_interval        <= 1'b0;
       watchdog_left         <= '1;
       watchdog_zero         <= 1'b0;
-      done_read             <= '{4'd0, 4'd0};
-      done_write            <= '{4'd0, 4'd0};
-      done_count            <= '{5'd0, 5'd0};
+      done_read             <= '{5'd0, 5'd0};
+      done_write            <= '{5'd0, 5'd0};
+      done_count            <= '{6'd0, 6'd0};
       history               <= '0;
       window_count          <= '0;
       release_block         <= '0;
@@ -550,9 +585,9 @@ module ct_planner
         state         <= M_IDLE;
         credit        <= '0;
         bank_groups   <= '0;
-        done_read     <= '{4'd0, 4'd0};
-        done_write    <= '{4'd0, 4'd0};
-        done_count    <= '{5'd0, 5'd0};
+        done_read     <= '{5'd0, 5'd0};
+        done_write    <= '{5'd0, 5'd0};
+        done_count    <= '{6'd0, 6'd0};
         history       <= '0;
         window_count  <= '0;
         sweeping      <= 1'b1;
@@ -564,6 +599,7 @@ module ct_planner
           end
       end else if (clearing) begin
         next_frame     <= '0;
+        epoch          <= !epoch;
         resolve_frame  <= '0;
         missing_until  <= '0;
         period_known   <= 1'b0;
@@ -572,9 +608,9 @@ module ct_planner
         since_start    <= '0;
         watchdog_left  <= '1;
         watchdog_zero  <= 1'b0;
-        done_read      <= '{4'd0, 4'd0};
-        done_write     <= '{4'd0, 4'd0};
-        done_count     <= '{5'd0, 5'd0};
+        done_read      <= '{5'd0, 5'd0};
+        done_write     <= '{5'd0, 5'd0};
+        done_count     <= '{6'd0, 6'd0};
         history        <= '0;
         window_count   <= '0;
         release_block  <= '0;
@@ -686,10 +722,10 @@ module ct_planner
             case (event_type)
               EV_START: begin
                 if (start_found) begin
-                  answer <= list_number[side][start_entry];
+                  answer <= list_read[side];
                 end else begin
                   // A frame new to the planner takes the next number
-                  answer         <= next_frame;
+                  answer         <= number_word;
                   next_frame     <= next_frame + 1'b1;
                   since_start    <= 24'(event_age);
                   seen_start     <= 1'b1;
@@ -714,9 +750,10 @@ module ct_planner
               end
 
               EV_COMMIT, EV_CUT: begin
-                // A frame that was never given out is a report from before
-                // a run start
-                if (event_word[31:0] != next_frame && !reaches(event_word[15:0], next_frame[15:0])) begin
+                // Ignore a report from before a run start, and a frame that
+                // was never given out
+                if (event_word[31] == epoch && event_word[30:0] != next_frame[30:0]
+                    && !reaches(event_word[15:0], next_frame[15:0])) begin
                   done_write[side] <= done_write[side] + 1'b1;
                   done_count[side] <= done_count[side] + 1'b1;
 
@@ -764,6 +801,9 @@ module ct_planner
                 writebacks_unmatched[side] <= writebacks_unmatched[side] + 1'b1;
             end else begin
               bank_groups[event_bank] <= bank_groups[event_bank] - 1'b1;
+              // A lost group stays outstanding for its block. The block keeps
+              // a lost flag instead of the count, which repeated det resets
+              // could otherwise overflow, and is never freed.
               for (int e = 0; e < 2; e++)
                 if (event_match[e]) begin
                   desc_open[e][side] <= desc_open[e][side] - 1'b1;
@@ -852,53 +892,52 @@ module ct_planner
 
   assign status_push = job_retire && status_level < 3'd4;
 
-  // Keep the done reports
-  always_ff @(posedge clk)
-    if (state == M_EVENT && (event_type == EV_COMMIT || event_type == EV_CUT))
-      done_queue[side][done_write[side]] <= {event_type == EV_COMMIT, event_word[31:0]};
+  // Keep the done reports and the start-list numbers, one LUT RAM each
+  // per slice, so each has a single write and a single read port
+  for (genvar d = 0; d < 2; d++) begin : g_slice_queues
+    logic [32:0] reports [DONE];
+    logic [31:0] numbers [LIST];
+
+    always_ff @(posedge clk) begin
+      if (state == M_EVENT && (event_type == EV_COMMIT || event_type == EV_CUT) && side == 1'(d))
+        reports[done_write[d]] <= {event_type == EV_COMMIT, event_word[31:0]};
+      if (state == M_EVENT && event_type == EV_START && !start_found && side != 1'(d))
+        numbers[list_tail] <= number_word;
+    end
+
+    assign done_head[d] = reports[done_read[d]];
+    assign list_read[d] = numbers[4'(list_head[d] + start_skip)];
+  end
 
   // ---------------------------------------------------------------------
-  // Start lists. A matched start takes its entry and drops the entries
-  // ahead of it. A new start leaves the slice's list empty and adds its
-  // number at the tail of the other list, pushing out the oldest entry
+  // Start lists, one ring each. A matched start takes its entry and drops
+  // the entries ahead of it. A new start empties the slice's list and adds
+  // its number at the tail of the other list, overwriting the oldest entry
   // when that list is full.
-
-  logic [1:0] list_full;
-  assign list_full = {list_valid[1][3], list_valid[0][3]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      list_valid    <= '0;
-      list_sequence <= '0;
-      list_number   <= '0;
+      list_head  <= '0;
+      list_count <= '0;
     end else if (slices_reset || clearing) begin
-      list_valid <= '0;
+      list_count <= '0;
     end else if (state == M_EVENT && event_type == EV_START) begin
       if (start_found) begin
-        for (int i = 0; i < 4; i++) begin
-          if (i + 32'(start_entry) + 1 < 4) begin
-            list_valid[side][i]    <= list_valid[side][i + 32'(start_entry) + 1];
-            list_sequence[side][i] <= list_sequence[side][i + 32'(start_entry) + 1];
-            list_number[side][i]   <= list_number[side][i + 32'(start_entry) + 1];
-          end else begin
-            list_valid[side][i] <= 1'b0;
-          end
-        end
+        list_head[side]  <= start_entry + 1'b1;
+        list_count[side] <= list_count[side] - 5'(start_skip) - 1'b1;
       end else begin
-        list_valid[side] <= '0;
-        for (int i = 0; i < 4; i++) begin
-          if (list_full[!side]) begin
-            list_sequence[!side][i] <= i < 3 ? list_sequence[!side][(i + 1) % 4] : event_word[7:0];
-            list_number[!side][i]   <= i < 3 ? list_number[!side][(i + 1) % 4] : next_frame;
-          end else if (!list_valid[!side][i] && (i == 0 || list_valid[!side][(i + 3) % 4])) begin
-            list_valid[!side][i]    <= 1'b1;
-            list_sequence[!side][i] <= event_word[7:0];
-            list_number[!side][i]   <= next_frame;
-          end
-        end
+        list_count[side] <= '0;
+        if (list_count[!side][4])
+          list_head[!side] <= list_head[!side] + 1'b1;
+        else
+          list_count[!side] <= list_count[!side] + 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (state == M_EVENT && event_type == EV_START && !start_found)
+      list_sequence[!side][list_tail] <= event_word[7:0];
 
   // ---------------------------------------------------------------------
   // Blocks each lane can enter
@@ -917,7 +956,8 @@ module ct_planner
       for (int b = 0; b < 2; b++)
         bank_busy[b] <= param_bank == 1'(b)
                      || |(desc_valid & (b == 1 ? desc_bank : ~desc_bank))
-                     || bank_groups[b] != 0;
+                     || bank_groups[b] != 0
+                     || lane_bank_busy[b];
   end
 
   // ---------------------------------------------------------------------
