@@ -96,8 +96,8 @@ Pixel split
 ``ct_split`` takes the pixel stream of the sensor domain and writes the two
 pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 (device ``(i / 16) mod 2``). ``PIX_FRAME_START``, ``PIX_FRAME_END`` and
-``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start an
-8-bit start sequence number in bits 7:0 of the start word. The counter is
+``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start a
+10-bit start sequence number in bits 9:0 of the start word. The counter is
 cleared only at power-up, so it keeps counting through a sensor reset.
 
 The split is ready only while both queues are ready, so a word is either
@@ -121,7 +121,7 @@ with the start sequence number and stops until the frame's number arrives on
 its number queue. The planner answers each ``START`` of a slice with a number,
 in order. It matches the starts of the two slices by their sequence numbers:
 
-* The planner keeps for each slice a list of up to four numbers that it gave
+* The planner keeps for each slice a list of up to 16 numbers that it gave
   to the other slice and that this slice has not used, each with its
   sequence number.
 * On a ``START`` of slice ``d``, entries at the head of ``d``'s list whose
@@ -133,9 +133,25 @@ in order. It matches the starts of the two slices by their sequence numbers:
   dropped.
 * Both lists are cleared by an sdram reset and by a run start.
 
+The number word carries the frame number in bits 30:0 and the run epoch in
+bit 31, a bit that the planner flips at every run start. A slice copies the
+whole word into its markers and events.
+
 Because both slices see the starts of one stream in the same order, the same
-frame gets the same number in both. A frame that one slice lost in a sensor
+frame gets the same number in both. One slice can fall behind the other only
+by what its pixel queue holds, because the split stops when either queue is
+full. That is under one frame at full size and 15 frames at the smallest test
+frame (64 x 2, 34 queue words per frame), so 16 entries cover it. A frame that one slice lost in a sensor
 reset is seen by the other alone, and the watchdog resolves it as missing.
+
+A burst of short frames can put a slice further behind, because every start
+takes only two queue words with its end or abort word. A pixel queue then holds
+up to 256 starts, and a sensor reset can flush them after the other slice has
+taken them, so a list entry and a start can be up to 515 starts apart
+(2 x 256 plus the intake's two-word ring and the waiting start). The 10-bit
+sequence number cannot wrap over that distance, so a number is never given to
+two different frames. A list that is too short only drops numbers, and the
+frames that then get a second number are resolved as cut.
 
 Intake and write queue
 ----------------------
@@ -323,7 +339,7 @@ Events are 36-bit words, the type in bits 35:32.
 =====  ================  ====================================================
 Type   Name              Payload
 =====  ================  ====================================================
-1      ``START``         bits 7:0 start sequence number
+1      ``START``         bits 9:0 start sequence number
 2      ``COMMIT``        frame number
 3      ``CUT``           frame number
 4      ``GROUP_SENT``    bits 12:0 group, bits 16:13 block tag, bit 17 bank

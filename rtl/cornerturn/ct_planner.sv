@@ -116,7 +116,7 @@ module ct_planner
   logic [31:0]      answer;
   logic [1:0][3:0]            list_head;
   logic [1:0][4:0]            list_count;
-  logic [1:0][LIST-1:0][7:0]  list_sequence;
+  logic [1:0][LIST-1:0][9:0]  list_sequence;
   logic [1:0][31:0]           list_read;
 
   // watchdog
@@ -349,7 +349,7 @@ module ct_planner
   always_comb
     for (int d = 0; d < 2; d++) begin
       for (int i = 0; i < LIST; i++)
-        sequence_hit[d][i] = list_sequence[d][i] == event_data[d][7:0];
+        sequence_hit[d][i] = list_sequence[d][i] == event_data[d][9:0];
       hit_pair[d] = {sequence_hit[d], sequence_hit[d]} >> list_head[d];
     end
 
@@ -937,7 +937,7 @@ module ct_planner
 
   always_ff @(posedge clk)
     if (state == M_EVENT && event_type == EV_START && !start_found)
-      list_sequence[!side][list_tail] <= event_word[7:0];
+      list_sequence[!side][list_tail] <= event_word[9:0];
 
   // ---------------------------------------------------------------------
   // Blocks each lane can enter

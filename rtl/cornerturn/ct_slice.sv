@@ -249,7 +249,7 @@ module ct_slice
   logic        step_push;
   logic [33:0] step_word;
   logic        step_mark;
-  logic [7:0]  step_sequence;
+  logic [9:0]  step_sequence;
 
   logic        decide;
   step_e       choice;
@@ -338,7 +338,7 @@ module ct_slice
 
   always_ff @(posedge clk) begin
     step_word     <= choice_word;
-    step_sequence <= in_data[7:0];
+    step_sequence <= in_data[9:0];
   end
 
   assign post_start = step == STEP_START;
@@ -1473,7 +1473,7 @@ module ct_slice
     slot_post               = '0;
     slot_new                = '0;
     slot_post[SLOT_START]   = post_start;
-    slot_new[SLOT_START]    = {EV_START, 24'd0, step_sequence};
+    slot_new[SLOT_START]    = {EV_START, 22'd0, step_sequence};
     slot_post[SLOT_WORDS]   = post_words;
     slot_new[SLOT_WORDS]    = {EV_WORDS_LOST, 16'd0, words_lost};
     slot_post[SLOT_DONE]    = marker_pop && queue_head[33];

@@ -20,7 +20,7 @@ module ct_split
   // sensor reset and a restarted stream cannot reuse the number of a frame
   // that one slice saw before the reset.
   /* verilator lint_off PROCASSINIT */
-  logic [7:0] start_sequence = '0;
+  logic [9:0] start_sequence = '0;
   /* verilator lint_on PROCASSINIT */
 
   logic [3:0] word_in_column;
@@ -62,7 +62,7 @@ module ct_split
     for (int d = 0; d < 2; d++) begin
       queue_data[d] = {pix_tag, pix_data};
       if (pix_tag == PIX_FRAME_START)
-        queue_data[d][7:0] = start_sequence;
+        queue_data[d][9:0] = start_sequence;
     end
   end
 
