@@ -251,8 +251,11 @@ context only             no valid frame, and the previous block had one or
                          sent with an all-zero mask and samples of 0, so the
                          lane closes each open pulse as truncated.
 skip                     no valid frame, the previous block was empty too,
-                         and this lane has no unvisited group. No command is
-                         sent.
+                         and this lane has no unvisited group (no group at
+                         or past its skipped-group mark and no lost bit
+                         set). No command is sent. The skip is decided only
+                         when no group of the lane is owed, because an owed
+                         group may still come back lost or dropped.
 =======================  ====================================================
 
 Per device the planner keeps three bits for each of its 6,144 groups, in two
@@ -267,6 +270,10 @@ context     the SDRAM holds a whole write-back of the group
 lost        the group was lost in a det reset or dropped by the slice since
             it was last sent
 ==========  =================================================================
+
+The planner also counts, for each lane, the groups whose owed bit is set and
+those whose lost bit is set, so the skip can be decided without a search of
+the bits.
 
 Group ``g`` of a block is sent only while its owed bit is clear, so the
 context read of a group always follows the write-back of the same group in

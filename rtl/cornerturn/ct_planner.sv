@@ -169,6 +169,15 @@ module ct_planner
   logic [1:0][CW-1:0] credit;
   logic [1:0][5:0]    bank_groups;
 
+  // Groups of each lane with the owed or the lost bit set. The flags are
+  // registered and lag the counts by a cycle. The counts change only in
+  // M_GROUP, M_PLAN_BITS and the clears, and M_PLAN always comes at least a
+  // cycle after them.
+  logic [1:0][GW:0]   owed_count;
+  logic [1:0][GW:0]   lost_count;
+  logic [1:0]         lane_owes;
+  logic [1:0]         lane_lost;
+
   // command in flight
   logic [2:0]  command_index;
   logic        command_context;
@@ -530,6 +539,8 @@ module ct_planner
       lane_mark             <= {NO_MARK, NO_MARK};
       credit                <= '0;
       bank_groups           <= '0;
+      owed_count            <= '0;
+      lost_count            <= '0;
       plan_lane             <= 1'b0;
       command_index         <= '0;
       command_context       <= 1'b0;
@@ -585,6 +596,8 @@ module ct_planner
         state         <= M_IDLE;
         credit        <= '0;
         bank_groups   <= '0;
+        owed_count    <= '0;
+        lost_count    <= '0;
         done_read     <= '{5'd0, 5'd0};
         done_write    <= '{5'd0, 5'd0};
         done_count    <= '{6'd0, 6'd0};
@@ -622,6 +635,8 @@ module ct_planner
         lane_group     <= '0;
         lane_mark      <= {NO_MARK, NO_MARK};
         bank_groups    <= '0;
+        owed_count     <= '0;
+        lost_count     <= '0;
         status_dropped <= '0;
         cut_seen       <= 1'b0;
         cut_since      <= '0;
@@ -801,6 +816,9 @@ module ct_planner
                 writebacks_unmatched[side] <= writebacks_unmatched[side] + 1'b1;
             end else begin
               bank_groups[event_bank] <= bank_groups[event_bank] - 1'b1;
+              owed_count[side]        <= owed_count[side] - 1'b1;
+              if (event_type == EV_LOST || event_type == EV_DROPPED)
+                lost_count[side] <= lost_count[side] + 1'b1;
               // A lost group stays outstanding for its block. The block keeps
               // a lost flag instead of the count, which repeated det resets
               // could otherwise overflow, and is never freed.
@@ -832,10 +850,15 @@ module ct_planner
               if (desc_count[plan_entry] != 0) begin
                 lane_pass[plan_lane]    <= PASS_DATA;
                 lane_entered[plan_lane] <= 1'b1;
-              end else if (desc_prev_empty[plan_entry] && lane_mark[plan_lane] == NO_MARK) begin
-                desc_passed[plan_entry][plan_lane] <= 1'b1;
-                desc_kind[plan_entry][plan_lane]   <= PASS_SKIP;
-                lane_block[plan_lane]              <= lane_block[plan_lane] + 1'b1;
+              end else if (desc_prev_empty[plan_entry] && lane_mark[plan_lane] == NO_MARK
+                           && !lane_lost[plan_lane]) begin
+                // Decide the skip only when nothing is owed, because an owed
+                // group can still come back lost or dropped
+                if (!lane_owes[plan_lane]) begin
+                  desc_passed[plan_entry][plan_lane] <= 1'b1;
+                  desc_kind[plan_entry][plan_lane]   <= PASS_SKIP;
+                  lane_block[plan_lane]              <= lane_block[plan_lane] + 1'b1;
+                end
               end else begin
                 lane_pass[plan_lane]    <= PASS_CONTEXT;
                 lane_entered[plan_lane] <= 1'b1;
@@ -860,6 +883,9 @@ module ct_planner
               command_context <= plan_bits[1];
               command_restart <= 14'(plan_group) >= lane_mark[plan_lane] || plan_bits[2];
               credit[plan_lane] <= credit[plan_lane] + 1'b1;
+              owed_count[plan_lane] <= owed_count[plan_lane] + 1'b1;
+              if (plan_bits[2])
+                lost_count[plan_lane] <= lost_count[plan_lane] - 1'b1;
               bank_groups[desc_bank[plan_entry]] <= bank_groups[desc_bank[plan_entry]] + 1'b1;
               desc_open[plan_entry][plan_lane]   <= desc_open[plan_entry][plan_lane] + 1'b1;
               state <= M_COMMAND;
@@ -938,6 +964,16 @@ module ct_planner
   always_ff @(posedge clk)
     if (state == M_EVENT && event_type == EV_START && !start_found)
       list_sequence[!side][list_tail] <= event_word[9:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lane_owes <= '0;
+      lane_lost <= '0;
+    end else
+      for (int d = 0; d < 2; d++) begin
+        lane_owes[d] <= owed_count[d] != 0;
+        lane_lost[d] <= lost_count[d] != 0;
+      end
 
   // ---------------------------------------------------------------------
   // Blocks each lane can enter
