@@ -499,12 +499,12 @@ sensor reset is seen by nobody in the corner turn. The frame in flight is cut
 by the next start, or resolved as missing by the watchdog.
 
 ``run_start`` holds the planner at its next group boundary and waits until
-no group is owed that has not been sent to a lane (every executing group has
-reported ``GROUP_SENT`` or ``GROUP_DROPPED``). It then sets the frame number
-to 0, clears the valid history, the descriptors, the start lists, the counts
-and, in a sweep, the per-group bits. Write-backs still outstanding are
-reported as ``UNMATCHED`` by the planner, which finds their owed bit clear.
-Both slices keep running, and their written frame ``W`` follows the new
+no group is owed, so that no event of the old run can reach the per-group
+bits of the new one. It then flips the run epoch, sets the frame number
+to 0, clears both done queues, the valid history, the descriptors, the start
+lists, the counts and, in a sweep, the per-group bits. After an sdram reset the planner no
+longer knows the groups that the lanes hold, so you must also wait until the
+lanes hold no group (see `Parameter banks in use`_). Both slices keep running, and their written frame ``W`` follows the new
 numbers from the next frame marker on.
 
 Rates and queue depths

@@ -171,8 +171,9 @@ module ct_planner
 
   // Groups of each lane with the owed or the lost bit set. The flags are
   // registered and lag the counts by a cycle. The counts change only in
-  // M_GROUP, M_PLAN_BITS and the clears, and M_PLAN always comes at least a
-  // cycle after them.
+  // M_GROUP, M_PLAN_BITS and the clears. M_PLAN always comes at least a
+  // cycle after them, and for the run start the lag after M_GROUP, which
+  // only lowers a count, can only hold it a cycle longer.
   logic [1:0][GW:0]   owed_count;
   logic [1:0][GW:0]   lost_count;
   logic [1:0]         lane_owes;
@@ -441,7 +442,10 @@ module ct_planner
   logic job_retire;
   logic job_plan;
 
-  assign clearing    = state == M_IDLE && start_pending && !slices_reset && credit == '0;
+  // Hold the run start until no group is owed, so that no group event of
+  // the old run reaches the bits of the new one
+  assign clearing    = state == M_IDLE && start_pending && !slices_reset && credit == '0
+                    && lane_owes == '0;
   assign idle_job    = state == M_IDLE && !slices_reset && !clearing;
   assign job_event   = idle_job && |event_ready;
   assign job_timeout = idle_job && !job_event && timeout;
