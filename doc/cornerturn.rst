@@ -230,7 +230,11 @@ empty.
 Block ``k`` must be freed before frame ``96k + 256`` is written, 129 frame
 periods (258 ms) after its release. When the planner gives out the number
 ``F`` of a new start, or declares ``F`` missing, it abandons every live block
-with ``F >= 96k + 256``. Because a missing frame advances the ring just as a
+with ``F >= 96k + 256``. A block that is released when its limit has already
+been numbered is released abandoned and counted in register 0x0008. A slice
+lags the planner by more than the 129 frames between release and limit only
+in a long burst of short frames, and the rule keeps two descriptors enough
+even then. Because a missing frame advances the ring just as a
 written one does, block ``k`` is always abandoned or freed before block
 ``k + 2`` is released, and two descriptors are enough. The abandon is the
 planner's decision for scheduling and status. It does not protect the data,

@@ -329,6 +329,11 @@ module ct_planner
     return $signed(16'(frame - limit)) >= 16'sd0;
   endfunction
 
+  // Release a block abandoned when its overwrite limit has been numbered
+  logic release_late;
+
+  assign release_late = reaches(16'(next_frame - 1'b1), 16'(release_frame + 32'(RING_FRAMES - BLOCK_FRAMES + 1)));
+
   // Event fields
   logic [3:0]    event_type;
   logic [GW-1:0] event_group;
@@ -700,9 +705,11 @@ module ct_planner
               if (resolve_frame == release_frame) begin
                 if (desc_valid[release_block[0]])
                   descriptor_collisions <= descriptor_collisions + 1'b1;
+                if (release_late)
+                  blocks_abandoned <= blocks_abandoned + 1'b1;
                 desc_valid[release_block[0]]      <= 1'b1;
                 desc_block[release_block[0]]      <= release_block;
-                desc_abandoned[release_block[0]]  <= reaches(16'(next_frame - 1'b1), 16'(release_frame + 32'd129));
+                desc_abandoned[release_block[0]]  <= release_late;
                 desc_freed[release_block[0]]      <= 1'b0;
                 desc_mask[release_block[0]]       <= history_next[255:128];
                 desc_count[release_block[0]]      <= window_next;
