@@ -434,11 +434,16 @@ Write-back and det reset
 ------------------------
 
 The lane writes each group back as 66 words (first well index, block number,
-64 context words). The slice matches the write-back with the oldest entry of
-its sent list, writes the context words as eight bursts to the group's context
-region and sends ``WRITTEN_BACK`` when the port has taken the last word. A
-write-back that matches no sent group is dropped and reported as
-``UNMATCHED``. A torn write-back (``first`` before 66 words) is completed with
+64 context words). The slice compares the first well index (bits 17:0 of
+word 0) and the block number (bits 7:0 of word 1) of the write-back with the
+oldest entry of its sent list. When they match it writes the context words as
+eight bursts to the group's context region and sends ``WRITTEN_BACK`` when the
+port has taken the last word. A write-back that differs from the oldest
+entry, or finds the list empty, matches no sent group and is dropped and
+reported as ``UNMATCHED``. The entry stays on the list. This keeps the
+write-back of a group that a lane held across an sdram reset out of the
+context region of a group sent after it. Block numbers continue through an
+sdram reset, so eight bits alias only after 256 blocks. A torn write-back (``first`` before 66 words) is completed with
 zeros and reported as ``TORN``. Each write-back port takes words through a
 two-word skid, so ``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
