@@ -394,3 +394,79 @@ queues. The planner is larger than the old ring manager: most of it is the
 two 128-bit descriptor masks with their command-word multiplexer, the start
 lists and the 256-bit history. No full image has been placed with the new
 structure and its two slice regions.
+
+## Planner with the protocol-model rules
+
+The planner took three rules from the protocol models of the corner-turn
+chapter: an empty-block skip waits until the lane owes no group and counts a
+lost bit as an unvisited group, a run start waits until no group is owed, and
+a block released abandoned is counted in register 0x0008. The start sequence
+number grew from 8 to 10 bits in the split, the slice and the start lists.
+The skip and the run start read two registered flags per lane, taken from a
+count of owed groups and a count of lost bits, so neither adds a wide compare
+to the main sequence.
+
+The planner was timed alone with `UNITS=planner flow/ooc_cornerturn.sh` at
+67 MHz, against the target of a third above it (89.3 MHz). The worst path is
+the same before and after, from a done-report read pointer through its LUT RAM
+and the frame compare:
+
+```
+ctint   seed 1  11.36 ns  done_read -> reports (DPRAM) -> head_diff -> status_queue push enable
+ctfix2  seed 1  11.10 ns  done_read -> reports (DPRAM) -> head_diff -> last_empty
+```
+
+| Planner | LUT4 | CCU2C | TRELLIS_FF | Fmax s1 / s2 / s3 (MHz) |
+|---|---|---|---|---|
+| branch ctint (9519d43) | 3,673 | 477 | 2,528 | 88.05 / not run / not run |
+| branch ctfix2, commit d7f9fc6 | 4,031 | 505 | 2,652 | 90.11 / 90.16 / 90.33 |
+
+The 124 new flip-flops are the two wider sequence lists (64) and the four
+per-lane counts with their flags (60). On branch ctint seed 1 falls short of
+the third of margin by 1.3 MHz. Seeds 2 and 3 of ctint were not run.
+
+The slice changed only in the width of its start sequence register. Both
+slices were timed again on seeds 1 and 2 (`UNITS="slice_a slice_b"`), and
+neither reaches 178 MHz on the sdram clock:
+
+| Slice | LUT4 | TRELLIS_FF | clk s1 / s2 (MHz) | Late register inputs |
+|---|---|---|---|---|
+| A | 2,508 | 2,968 | 176.52 / 173.79 | `controller.queue_hit`, `head_cas_ready`, `entry_act_ready` |
+| B | 2,537 | 3,062 | 172.50 / 175.99 | `controller.entry_act_ready`, `slice.write_queue.hold_data` |
+
+Every late input but one is the controller's request insertion, as in run 37.
+The other is the write queue's hold register on slice B seed 2, 0.06 ns late
+behind the EBR's 4.26 ns clock-to-out. No path through the sequence register
+is among them. Seed 3 was not run.
+
+The corner-turn testbench with the seven cases from the protocol models
+(commit 46880ca of its branch, `CT_RTL_DIR` pointed at each RTL, `SEED=1`,
+65 tests on the ideal ports and 5 on the controller) gave these results:
+
+| RTL | Passed | Failed | Failing tests |
+|---|---|---|---|
+| ctint 9519d43 | 64 | 6 | stranded, lane-reset-stop, lane-reset-release, run-start-write-back, start-burst, start-burst-fast |
+| ctfix2 d7f9fc6 | 66 | 4 | stranded, run-start-busy, start-burst, start-burst-fast |
+
+Both rows were run with the `async_fifo` of the Ethernet-domain work swapped
+in, which `reset` needs on older engines. Without it ctfix2 gives the same
+row, and the 65 ideal-port tests of ctint fail on the same six (its
+controller tests were not run that way). `run-start-busy` expects a
+run start to finish while the lanes still owe write-backs, which the new run
+start rule forbids, so the test and the rule disagree. `stranded` passes when
+it runs alone and fails in the whole run. Its first frame after the stop is
+numbered five frames low. The watchdog declares a missing frame every period
+plus one cycle, and the period that it measures is one cycle short of the
+start interval, so the two cancel. In the whole run the last interval before
+the stop was 76 cycles, and the watchdog then declared a frame every 76
+cycles against a frame period of 74.96 (run alone, 75 cycles). The period is
+taken from the last interval alone, so an error of one cycle is 1.3% at the
+bench's frame period and 0.001% at full size.
+`start-burst` and `start-burst-fast` fail as on branch ctint, with every frame
+after the burst resolved as missing.
+
+With the wait for owed groups taken out of the skip (the lost-bit rule kept),
+`lane-reset-release` fails with block 6 skipped on lane 0 and its lost
+group 0 not sent, so the case does catch a skip decided while a group is owed.
+No test separates the 10-bit sequence number or the count of a block released
+abandoned.
