@@ -347,25 +347,25 @@ Events
 
 Events are 36-bit words, the type in bits 35:32.
 
-=====  ================  ====================================================
-Type   Name              Payload
-=====  ================  ====================================================
-1      ``START``         bits 9:0 start sequence number
-2      ``COMMIT``        frame number
-3      ``CUT``           frame number
-4      ``GROUP_SENT``    bits 12:0 group, bits 16:13 block tag, bit 17 bank
-5      ``GROUP_DROPPED`` as ``GROUP_SENT``
-6      ``WRITTEN_BACK``  as ``GROUP_SENT``, after the last word of the
-                         write-back was taken by the port
-7      ``TORN``          as ``GROUP_SENT``, a write-back completed with zeros
-8      ``LOST``          as ``GROUP_SENT``, dropped from the sent list by a
-                         det reset
-9      ``UNMATCHED``     bits 15:0 the first word of a write-back that
-                         matched no sent group
-10     ``DROPPED``       bits 15:0 pixel words dropped since the last
-                         ``DROPPED``, sent with the next ``START`` or done
-                         marker when not zero
-=====  ================  ====================================================
+=====  =================  ====================================================
+Type   Name               Payload
+=====  =================  ====================================================
+1      ``START``          bits 9:0 start sequence number
+2      ``COMMIT``         frame number
+3      ``CUT``            frame number
+4      ``GROUP_SENT``     bits 12:0 group, bits 16:13 block tag, bit 17 bank
+5      ``GROUP_DROPPED``  as ``GROUP_SENT``
+6      ``WRITTEN_BACK``   as ``GROUP_SENT``, after the last word of the
+                          write-back was taken by the port
+7      ``TORN``           as ``GROUP_SENT``, a write-back completed with zeros
+8      ``LOST``           as ``GROUP_SENT``, dropped from the sent list by a
+                          det reset
+9      ``UNMATCHED``      bits 15:0 the first word of a write-back that
+                          matched no sent group
+10     ``DROPPED``        bits 15:0 pixel words dropped since the last
+                          ``DROPPED``, sent with the next ``START`` or done
+                          marker when not zero
+=====  =================  ====================================================
 
 Every group of a command ends with exactly one of ``GROUP_DROPPED``,
 ``WRITTEN_BACK``, ``TORN`` or ``LOST``, after ``GROUP_SENT`` for the last
