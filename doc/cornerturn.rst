@@ -108,8 +108,8 @@ chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in both queues.
 Frame numbering
 ---------------
 
-Frame numbers are kept by the planner. Only power-up and a run start set them
-to 0. They continue through a reset of the sensor, sdram, det or eth domain,
+Frame numbers are kept by the planner as 31-bit counts. Only power-up and a
+run start set them to 0. They continue through a reset of the sensor, sdram, det or eth domain,
 because the planner's watchdog keeps declaring frames missing at the
 sensor's cadence while no frame arrives.
 
@@ -118,7 +118,7 @@ with the start sequence number and stops until the frame's number arrives on
 its number queue. The planner answers each ``START`` of a slice with a number,
 in order. It matches the starts of the two slices by their sequence numbers:
 
-* The planner keeps for each slice a list of up to four numbers that it gave
+* The planner keeps for each slice a list of up to 16 numbers that it gave
   to the other slice and that this slice has not used, each with its
   sequence number.
 * On a ``START`` of slice ``d``, entries at the head of ``d``'s list whose
@@ -130,8 +130,17 @@ in order. It matches the starts of the two slices by their sequence numbers:
   dropped.
 * Both lists are cleared by an sdram reset and by a run start.
 
+The number word carries the frame number in bits 30:0 and the run epoch in
+bit 31, a bit that the planner flips at every run start. A slice copies the
+whole word into its markers and events. The planner ignores a ``COMMIT`` or
+``CUT`` of the other epoch, so a frame numbered before a run start and
+finished after it cannot resolve a frame of the new run.
+
 Because both slices see the starts of one stream in the same order, the same
-frame gets the same number in both. A frame that one slice lost in a sensor
+frame gets the same number in both. One slice can fall behind the other only
+by what its pixel queue holds, because the split stops when either queue is
+full. That is under one frame at full size and 15 frames at the smallest test
+frame (64 x 2, 34 queue words per frame), so 16 entries cover it. A frame that one slice lost in a sensor
 reset is seen by the other alone, and the watchdog resolves it as missing.
 
 Intake and write queue
@@ -233,7 +242,9 @@ lost        the group was lost in a det reset since it was last sent
 Group ``g`` of a block is sent only while its owed bit is clear, so the
 context read of a group always follows the write-back of the same group in
 the block before. The restart flag of the header is set when ``g`` is at or
-past the lane's skipped-group mark or its lost bit is set. Sending a command
+past the lane's skipped-group mark or its lost bit is set. A group is visited in a
+block only when the lane decoded it there, so a group that the slice dropped
+is marked through its lost bit. Sending a command
 sets the owed bit and clears the lost bit. The lane's skipped-group mark is the
 first group that it did not visit in its last processed block. An abandon
 makes the lane leave the block at its next group: every later group is
@@ -266,7 +277,7 @@ Group execution
 Each slice executes one group command at a time. It starts the group only
 when 1,096 words of its lane buffer (2,048 words in four EBRs) are free. It
 writes the header words H0 to H5 from the command and H6, H7 as zeros, reads
-the 8 context words (when the context-valid bit is set) and then one burst of
+the 64 context words in eight bursts (when the context-valid bit is set) and then one burst of
 eight words for every valid frame (frame-major, rows ``3k`` to ``3k + 3`` of
 the ring). Items that are not read are written to the buffer as zeros. The
 whole group is passed to the lane only after all of its reads have landed, so
@@ -275,7 +286,7 @@ a lane never gets part of a group.
 Before passing the group the slice checks that no read can hold an
 overwritten sample. A group with at least one frame read is dropped when the
 slice's written frame ``W`` has reached the overwrite limit
-(``W >= 96k + 256``) after its last read was accepted. Frames are written in
+(``W >= 96k + 256`` on bits 30:0) after its last read was accepted. Frames are written in
 order and ``W`` is set ahead of the first write of its frame, so while
 ``W < 96k + 256`` no write of a later frame than the block's own slots has been
 accepted on the port, and the port returns its reads in command order. The
@@ -315,17 +326,20 @@ Type   Name              Payload
 
 Every group of a command ends with exactly one of ``GROUP_DROPPED``,
 ``WRITTEN_BACK``, ``TORN`` or ``LOST``, after ``GROUP_SENT`` for the last
-three. The planner then clears the group's owed bit, takes it off its bank
-count and off its block's count of outstanding groups, and sets the context
-bit on ``WRITTEN_BACK``, clears it on ``TORN`` and sets the lost bit on
-``LOST``. An event whose block tag matches no live block changes only the
+three. The planner then clears the group's owed bit and takes it off its bank
+count. It sets the context bit on ``WRITTEN_BACK`` and clears it on ``TORN``.
+It sets the lost bit on ``LOST`` and on ``GROUP_DROPPED``, because the lane
+did not decode the group and must restart it in the next block. Every event
+but ``LOST`` also takes the group off its block's count of outstanding groups.
+A lost group stays outstanding, so its block is never freed and is abandoned
+when the writer reaches it (see `Write-back and det reset`_). An event whose block tag matches no live block changes only the
 group's bits and the bank count.
 
 Free and status
 ---------------
 
 A block is freed when both lanes have passed it and every group of it that
-was sent has finished. Freeing drops the claim on its first three tiles, and
+was sent has finished. A lost group never finishes for its block. Freeing drops the claim on its first three tiles, and
 the fourth stays held by block ``k + 1`` once that is released. A block whose
 groups were all sent is still abandoned when a group is late at the writer's
 frame. Its status then shows the overrun bit with no skipped group. One status
@@ -407,12 +421,15 @@ of the following holds:
 * A live block is tagged with ``b``.
 * The planner's count of groups of bank ``b`` that were sent and have not
   finished is not zero.
+* A lane decodes a group of bank ``b``. Each lane's ``busy`` flag and bank are
+  synchronized into the ctrl domain as ``lane_bank_busy``.
 
 ``bank_busy`` is registered. Both bits are high while the planner is in reset.
-After an sdram reset the count is cleared with the owed bits. A group that the
-lane holds at that moment keeps its bank through the lane's own ``busy``
-flag, and the lane's input queue is flushed by the sdram reset, so no group
-that has not reached the lane can start with the cleared bank. A run start
+After an sdram reset the count is cleared with the owed bits. A group that a
+lane holds at that moment keeps its bank busy through ``lane_bank_busy``,
+which was already high, and the lane's input queue is flushed by the sdram
+reset, so no group that has not reached the lane can start with the cleared
+bank. A run start
 clears the counts as well, so you must issue it only when the lanes hold no
 group, as is the case once the status of the last block has arrived.
 
@@ -436,8 +453,8 @@ by the next start, or resolved as missing by the watchdog.
 
 ``run_start`` holds the planner at its next group boundary and waits until
 no group is owed that has not been sent to a lane (every executing group has
-reported ``GROUP_SENT`` or ``GROUP_DROPPED``). It then sets the frame number
-to 0, clears the valid history, the descriptors, the start lists, the counts
+reported ``GROUP_SENT`` or ``GROUP_DROPPED``). It then flips the run epoch, sets the frame number
+to 0, clears each slice's last reported frame, the valid history, the descriptors, the start lists, the counts
 and, in a sweep, the per-group bits. Write-backs still outstanding are
 reported as ``UNMATCHED`` by the planner, which finds their owed bit clear.
 Both slices keep running, and their written frame ``W`` follows the new
@@ -466,9 +483,10 @@ reset, one per sent-list entry (at most 8), with one ``GROUP_SENT`` and one
 The number of a frame takes one event through the event queue (one sdram
 cycle and three ctrl cycles of synchronization), up to 2 ctrl cycles of
 planning and one word through the number queue (three sdram cycles), about
-0.2 us, and at most 0.9 us when 32 events wait ahead of the ``START``. A slice
+0.2 us, and at most 1.5 us when 32 events wait ahead of the ``START`` at two
+ctrl cycles each. The planner answers starts during its sweeps. A slice
 takes 32 consecutive wells out of every 64 during an active line, at most
-75 M wells/s, which is 37.5 M words/s, so at most 34 words arrive while the
+75 M wells/s, which is 37.5 M words/s, so at most 57 words arrive while the
 intake waits. The pixel queue holds 512 words, and its other load, the wait for
 a write burst while the port is busy with a read burst and a refresh, is the
 44 words that the SDRAM chapter derives.
@@ -681,6 +699,7 @@ Port                        Dir    Width  Domain    Function
 ``slices_reset``            in     1      ctrl      sdram domain in reset
 ``param_bank``              in     1      ctrl      bank for newly released blocks
 ``bank_busy``               out    2      ctrl      parameter banks in use
+``lane_bank_busy``          in     2      ctrl      banks held by the lanes' groups
 ``run_enable``              in     1      ctrl      accept frames, run the watchdog
 ``run_start``               in     1      ctrl      one-cycle pulse
 ``status_valid`` ...        \      \      ctrl      block status, as before
