@@ -25,7 +25,7 @@ constexpr uint64_t SENSOR_PERIOD = 20000;  // 6.667 ns, 150 MHz
 // Sensor frame at full size
 constexpr int COLUMNS = 384;
 constexpr int LINES = 512;
-constexpr int LINE_CYCLES = 585;
+constexpr int LINE_CYCLES = 387;
 constexpr int FRAME_CYCLES = 300000;
 constexpr int WELLS = COLUMNS * LINES;
 constexpr int SELECTED = 1024;
@@ -247,7 +247,7 @@ void Bench::make_selection() {
   // Run from well 0, one dense run in mid-frame and the rest spread out
   for (int well = 0; well < 40; well++) choose(well);
   int run_start = 200 * COLUMNS + 100;
-  for (int well = run_start; well < run_start + 300; well++) choose(well);
+  for (int well = run_start; well < run_start + SAMPLES_MAX; well++) choose(well);
   std::uniform_int_distribution<int> any(0, WELLS - 1);
   while (count < SELECTED) choose(any(random_));
   for (int well = 0; well < WELLS; well++)
@@ -274,7 +274,7 @@ void Bench::drive_bus() {
   bus_busy_ = true;
 }
 
-// One sensor cycle of the tap: lines of 384 wells in 585 cycles, 512 lines a frame
+// One sensor cycle of the tap: 512 lines of 384 wells, each followed by the LS slot, then blanking
 void Bench::drive_tap() {
   top_->tap_valid = 0;
   top_->tap_frame_start = 0;
@@ -305,7 +305,7 @@ void Bench::drive_tap() {
   }
 
   // Rewrite the selection in mid-frame, same values, to raise trailer bit 1
-  if (frame_cycle_ == uint64_t(100) * LINE_CYCLES + 400) {
+  if (frame_cycle_ == uint64_t(100) * LINE_CYCLES + COLUMNS + 1) {
     if (frame_number % 20 == 7)
       bus_queue_.push_back({true, 1000, uint32_t(selection_[1000])});
     else if (frame_number % 20 == 17)
