@@ -2,6 +2,8 @@
 """Top-level testbench runner"""
 
 import argparse
+import bisect
+import itertools
 import json
 import os
 import re
@@ -22,9 +24,11 @@ CASES = ROOT / "tests" / "cases" / "top"
 SETS = {
     "ci": ["baseline", "sensor_fault"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
-                "domain_resets"],
+                "domain_resets", "link_load"],
 }
 LATENCY_FRAMES = 500
+WIRE_OVERHEAD = 16 + 8 + 20 + 14 + 4 + 8 + 12
+LINK_WINDOW_PS = 200_000_000
 MODELS = ["tb/models/ecp5_sim.sv", "tb/models/ecp5_ebr_sim.sv", "tb/models/ecp5_oddr_sim.sv",
           "tb/models/ecp5_pll_sim.sv", "tb/models/sensor_tx.sv", "tb/models/sdram_model.sv",
           "tb/models/spi_master.sv", "tb/models/rgmii_rx.sv"]
@@ -94,7 +98,8 @@ def parse_received(path):
             out["status"].append({"block": int(parts[1]), "time": int(parts[2]), "items": int(parts[3]),
                                   "flags": int(parts[4], 16), "words": [int(w, 16) for w in parts[5:]]})
         elif kind == "T":
-            out["trace"].append({"frame": int(parts[1]), "stimulus": int(parts[2]), "time": int(parts[3])})
+            out["trace"].append({"frame": int(parts[1]), "stimulus": int(parts[2]), "time": int(parts[3]),
+                                 "items": int(parts[4]), "flags": int(parts[5], 16)})
         elif kind == "M":
             out["marks"].append(parts[1:])
         elif kind == "E":
@@ -339,8 +344,61 @@ def case_check(check, tally, run, committed, spec, name):
                         f"{name}: image committed frame {first} first after the fault at frame {fault}")
         else:
             tally.check(False, f"{name}: no frame map in the status datagrams to check calling against")
+    elif kind == "link_load":
+        check_link_load(check, tally, run, spec, name)
     else:
         tally.check(False, f"{name}: unknown check {kind}")
+
+
+def check_link_load(check, tally, run, spec, name):
+    """Full trace selection under the worst record density: trace datagrams,
+    their flags, record indices and the use of the link."""
+    wells = spec["cols"] * spec["rows"]
+    selected = check["trace_wells"]
+    trace = run["trace"]
+
+    # every frame of the run in one datagram of the whole selection, no flag raised
+    wrong = [t for t in trace if t["items"] != selected or t["flags"] != 0]
+    for t in wrong[:3]:
+        say(f"  trace frame {t['frame']}: {t['items']} samples, flags {t['flags']:02x}")
+    tally.check(trace and not wrong, f"{name}: {len(trace)} trace datagrams of {selected} wells, "
+                                     f"{len(wrong)} short or flagged")
+    seen = sorted(t["stimulus"] for t in trace)
+    whole = bool(seen) and seen == list(range(seen[0], spec["frames"]))
+    tally.check(whole, f"{name}: trace of frames {seen[:1]}..{seen[-1:]} without a gap or repeat, "
+                       f"{spec['frames']} frames sent")
+
+    # records: each lane's running index from 0 without a gap or repeat
+    for lane in (0, 1):
+        indices = sorted(r["index"] for r in run["records"] if r["lane"] == lane)
+        tally.check(indices == list(range(len(indices))),
+                    f"{name}: lane {lane} record indices 0..{len(indices) - 1} each once")
+
+    # density of the stimulus and use of the link, for the record
+    density = len(run["records"]) / (wells * spec["frames"])
+    say(f"{name}: {len(run['records'])} records, {density:.4f} per well and frame "
+        f"({density * 500:.2f} per well and second at 500 frames/s)")
+    datagrams = {}
+    for r in run["records"]:
+        datagrams[(1, r["lane"], r["time"])] = datagrams.get((1, r["lane"], r["time"]), 0) + 16
+    for t in trace:
+        datagrams[(2, t["frame"], t["time"])] = 3 * t["items"]
+    for entry in run["status"]:
+        datagrams[(3, entry["block"], entry["time"])] = 4 * entry["items"]
+    sends = sorted((key[2], size + WIRE_OVERHEAD) for key, size in datagrams.items())
+    times = [time for time, _ in sends]
+    ends = list(itertools.accumulate(size for _, size in sends))
+
+    # a datagram is logged as its last byte arrives, so a span from one arrival
+    # to another holds exactly the datagrams that arrived after its start
+    busiest = 0.0
+    for last in range(len(sends)):
+        first = bisect.bisect_right(times, times[last] - LINK_WINDOW_PS) - 1
+        if first >= 0:
+            busiest = max(busiest, (ends[last] - ends[first]) * 8e6 / (times[last] - times[first]))
+    if len(sends) > 1:
+        say(f"{name}: link {(ends[-1] - ends[0]) * 8e6 / (times[-1] - times[0]):.0f} Mb/s from the first "
+            f"datagram to the last, {busiest:.0f} Mb/s at the most over {LINK_WINDOW_PS / 1e6:.0f} us")
 
 
 def main(argv=None):

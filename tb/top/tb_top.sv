@@ -329,9 +329,19 @@ module tb_top
   int          status_blocks [$];
 
   // Trace selection and the frames it saw
-  localparam int TRACE_WELLS = 8;
-  int trace_list [TRACE_WELLS] = '{0, 5, 31, 32, 100, 191, 192, 383};
+  int trace_list [$] = '{0, 5, 31, 32, 100, 191, 192, 383};
   int trace_frame_base = 0;
+  int trace_flagged [3] = '{0, 0, 0};
+
+  // Select the first +trace_wells=N wells of the frame instead of the eight above
+  function automatic void choose_trace_list();
+    int wells = plusarg("trace_wells", 0);
+    if (wells <= 0) return;
+    if (wells > WELLS) wells = WELLS;
+    if (wells > 1024) wells = 1024;
+    trace_list.delete();
+    for (int i = 0; i < wells; i++) trace_list.push_back(i);
+  endfunction
 
   function automatic logic [31:0] payload_word(input int at);
     return {host.payload_bytes[at], host.payload_bytes[at + 1], host.payload_bytes[at + 2],
@@ -433,8 +443,11 @@ module tb_top
     int previous;
     // a frame that ended before every entry was matched carries flag bit 2
     // and the samples of the entries it reached
-    if (items < TRACE_WELLS && flags[2]) trace_short++;
-    if (size != 16 + 3 * items || part != 0 || items > TRACE_WELLS || (items < TRACE_WELLS && !flags[2])) begin
+    if (items < trace_list.size() && flags[2]) trace_short++;
+    for (int bit_index = 0; bit_index < 3; bit_index++)
+      if (flags[bit_index]) trace_flagged[bit_index]++;
+    if (size != 16 + 3 * items || part != 0 || items > trace_list.size() ||
+        (items < trace_list.size() && !flags[2])) begin
       trace_errors++;
       if (trace_errors < 4) begin
         $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
@@ -455,7 +468,7 @@ module tb_top
     end
     trace_samples += items;
     if (trace_matches(int'(frame) + trace_frame_base, items)) begin
-      $fdisplay(log_fd, "T %0d %0d %0d", frame, int'(frame) + trace_frame_base, $time);
+      $fdisplay(log_fd, "T %0d %0d %0d %0d %02h", frame, int'(frame) + trace_frame_base, $time, items, flags);
       return;
     end
     previous = trace_frame_base;
@@ -464,7 +477,7 @@ module tb_top
         trace_frame_base = candidate - int'(frame);
         if (previous != trace_frame_base)
           $display("[%0d ns] trace frame %0d is stimulus frame %0d", now_ns(), frame, candidate);
-        $fdisplay(log_fd, "T %0d %0d %0d", frame, candidate, $time);
+        $fdisplay(log_fd, "T %0d %0d %0d %0d %02h", frame, candidate, $time, items, flags);
         return;
       end
     trace_errors++;
@@ -561,8 +574,9 @@ module tb_top
     for (int c = 0; c < COLS; c++) reg_write(A_COND | 16'(12'h400 + c), offset_words[c]);
     reg_read(A_COND | 16'(12'h400 + COLS - 1), value);
     check(value == offset_words[COLS - 1], "conditioning: offset table reads back");
-    for (int i = 0; i < TRACE_WELLS; i++) reg_write(A_TRACE | 16'(i), 32'(trace_list[i]));
-    reg_write(A_TRACE | 16'h0400, TRACE_WELLS);
+    choose_trace_list();
+    for (int i = 0; i < trace_list.size(); i++) reg_write(A_TRACE | 16'(i), 32'(trace_list[i]));
+    reg_write(A_TRACE | 16'h0400, trace_list.size());
   endtask
 
   // Count the traffic on each controller port
@@ -693,6 +707,8 @@ module tb_top
     check(trace_datagrams > 0 && trace_errors == 0,
           $sformatf("trace: %0d samples, %0d wrong, %0d frames cut short and flagged", trace_samples,
                     trace_errors, trace_short));
+    $display("[%0d ns] trace flags: %0d datagrams with bit 0, %0d with bit 1, %0d with bit 2 of %0d",
+             now_ns(), trace_flagged[0], trace_flagged[1], trace_flagged[2], trace_datagrams);
     check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
     $fdisplay(log_fd, "E %0d", $time);
     $fclose(log_fd);
@@ -737,7 +753,7 @@ module tb_top
       begin
         wait (frame0_ps >= 0);
         #(frame_time(frame) - $time);
-        reg_write(A_TRACE | 16'h0400, TRACE_WELLS);
+        reg_write(A_TRACE | 16'h0400, trace_list.size());
         $display("[%0d ns] trace list length written again", now_ns());
       end
     join_none
