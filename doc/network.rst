@@ -413,3 +413,86 @@ with the frame start on well 0 and a run of 40 selected wells from well 0,
 which fails if the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
 units alone, and the results are in ``runs/net-ooc.md``. You can time one
 unit by naming it (``SEED=2 bash tb/net/ooc.sh trace_capture``).
+
+Full-rate run
+~~~~~~~~~~~~~
+
+``bash tb/net/full_rate.sh`` runs trace capture, the trace crossing FIFO and
+``net_top`` together at the full-size rates. ``tb/net/full_rate_top.sv``
+connects them as the top level does, and a C++ bench
+(``tb/net/full_rate.cpp``) drives the sensor, eth and eth90 clocks, offers
+the streams and decodes the RGMII pins on both edges of TXC. It runs 32
+blocks (6.144 s of simulated time) in about 11 minutes. You can give
+``--blocks=n`` for another length and ``--seed=n`` for other record counts.
+The run is part of the release set, not of CI.
+
+=========  =================================================================
+Stream     Stimulus
+=========  =================================================================
+records    Each lane decodes for the first 144 ms of every 192 ms block, in
+           6,144 group slots of 23.4 µs. At the start of a slot the lane
+           offers a Poisson number of records with a mean of 61.44 (16 wells
+           at 20 pulses per second over 192 ms) back to back, and lane 1
+           runs half a slot behind lane 0. This is 503.3 Mb/s of records
+           on average.
+trace      1,024 selected wells: wells 0 to 39, a run of 480 from well
+           76,900 and the rest at random. The tap carries 512 lines of 384
+           wells, each followed by the three-cycle LS slot, and blanking
+           fills the frame to 300,000 sensor cycles (2 ms).
+flags      Frames 7 and 17 modulo 20 get a selection write in mid-frame
+           (entry 1000 with its own value, or the length again), so their
+           trailer carries bit 1. Frames 13 modulo 50 end after 256 lines, so
+           bit 2 is set and only the wells reached are sent.
+status     one block of four words at the end of each decode window, word 0
+           the block number
+=========  =================================================================
+
+The flush timeout stays at its reset value of 100 µs. Each check prints
+``ok`` or ``FAIL``, and the run closes with ``N passed, N failed``.
+
+===================  ========================================================
+Check                Rule
+===================  ========================================================
+records              every record arrives once, in its lane's order, bit for
+                     bit, with the running index and flags 0, and none is
+                     left over at the end
+record rate          the records offered carry 503.3 Mb/s within 2%
+record latency       from the cycle a record is offered to the last byte of
+                     its frame at the pins, below one second
+trace                every frame arrives in parts of 480 in list order, each
+                     sample equal to the raw tap value, with at least one
+                     datagram of more than eight wells
+trace flags          bits 1 and 2 on the last part of exactly the frames
+                     above, no flag on other parts, bit 0 never
+capture              the trace FIFO never refuses a word, and the frame,
+                     skipped and cut counters read back 3,072, 0 and 0
+status               one datagram per block, four words verbatim, flags 0
+frames               FCS, preamble, SFD, addresses, IPv4 header, checksum
+                     and identification, UDP ports and length, no error
+                     symbol, and sequence numbers without a gap
+interframe gap       12 bytes between back-to-back frames
+link use             within 3% of the 545.3 Mb/s average and the 722.6 Mb/s
+                     while the lanes decode of the link load table
+===================  ========================================================
+
+Each check was seen to fail once on a planted fault, in a run of one block on
+commit 55d35f7:
+
+=====================================================  =======================
+Plant                                                  Failing checks
+=====================================================  =======================
+a partial record datagram moves the read index one     records, link use
+record too far
+the packetizer drops trailer bit 2                     trace, trace flags
+the packetizer swaps the two channels of each sample   trace, trace flags
+a status datagram counts one word less                 status
+the MAC gap is 11 bytes                                interframe gap
+the sequence number skips after each trace datagram    frames
+record datagrams of 45 records                         link use
+20 pulses per well per second changed to 19            record rate, link use
+trace FIFO depth of 16 in the harness                  trace, trace flags,
+                                                       capture
+latency limit set to 50 µs in the bench                record latency
+=====================================================  =======================
+
+The results are in ``runs/net-full-rate.md``.

@@ -79,7 +79,7 @@ Every case runs the same sequence:
    domain and the lanes have had 20 µs to lock, and check that the receiver is
    trained and aligned and has saved its alignment.
 #. Write the column offsets and read one back, and select eight wells for
-   trace capture.
+   trace capture, or the first N wells of the frame with ``+trace_wells=N``.
 #. Send one frame with the run disabled, which the corner turn drops, and
    check that the applied conditioning matrix was in force for it.
 #. Set run enable, run start and trace enable, wait until the corner turn has
@@ -100,6 +100,10 @@ register port                      every access answers with status 0,
 training                           trained, aligned and alignment saved
 trace                              every sample of every trace datagram is
                                    the raw value sent for that well and frame
+trace flags                        a datagram shorter than the selection
+                                   carries bit 2. The datagrams with each
+                                   flag bit are counted and printed, and the
+                                   items and flags of each go to the run log.
 link                               no bad FCS, no error symbol and no header
                                    fault in ``rgmii_rx``
 datagram headers                   magic, version, item counts and sizes
@@ -171,10 +175,34 @@ domain_resets     the sensor, sdram, eth and det domains reset through the
                   complete, and the distance from the release to the first
                   access that reaches the unit is printed. One cut frame at the
                   host is allowed for the eth reset.
+link_load         320 frames at the worst record density with every well of
+                  the frame selected for trace, at a frame period of 2,000
+                  slots. Every trace datagram must hold all 384 samples with
+                  no flag, the trace must cover every frame from the first
+                  traced one to the last once, and each lane's running record
+                  index must run from 0 without a gap or repeat. The record
+                  density and the link use are printed.
 ================  ============================================================
 
 The short set (CI) is baseline and sensor_fault. The release set runs every
 case.
+
+In link_load the whole bench frame is selected, because it holds 384 wells,
+fewer than the 1,024 of the specification. Each frame therefore gives one
+trace datagram of 384 samples, 1,234 bytes on the wire. Each lane decodes
+its 12 groups of a bench block in 12 x 2,063 cycles at 87.5 MHz (283 µs). The
+density per well and frame is that of the full size, so the records come at
+the full-size rate of about 700 Mb/s on the wire while the lanes decode. At the
+usual period of 800 slots the trace alone would take 617 Mb/s and the link
+would be over-subscribed in every decode burst. At 2,000 slots (40 µs) the
+trace takes 247 Mb/s, and the link runs near 1 Gb/s through each burst.
+
+The mid-SNR generator has no rate setting and averages 0.0392 pulses per well
+and frame, which is 19.6 per well per second at 500 frames/s. Seed 27 gave
+the most pulses of seeds 1 to 40, and its 4,877 records over 320 frames are
+0.0397 per well and frame (19.84 per second). The case is therefore 0.8%
+below the worst case of 20 pulses per well per second. The full-rate run of
+the network chapter offers exactly 20.
 
 Netlist smoke test
 ------------------
@@ -236,6 +264,11 @@ of ``trace_capture.sv``, given with
 ``det_record`` flips label bit 0 of    ``FAIL netlist: 660 records against
 every record 5 frames wide (one line   660 expected, 46 wells differ``, each
 in a copy of ``det_record.sv``)        first difference in the label only
+the packetizer sets trailer bit 1 on   ``FAIL link_load: 320 trace datagrams
+every trace datagram and starts lane   of 384 wells, 320 short or flagged``
+1's running index at 1 (two lines in   and ``FAIL link_load: lane 1 record
+a copy of ``rec_packetizer.sv``)       indices 0..2414 each once``, while
+                                       every record still compares equal
 =====================================  ====================================
 
 Findings
@@ -265,6 +298,12 @@ domain_resets  26 passed,        after the sdram reset the frame numbering
                                  frame map, so records are not compared
 =============  ================  ============================================
 
+link_load was run alone (``tb/top/run.py --case link_load``) on commit
+716f689 and ended ``31 passed, 0 failed``. Its 4,877 records were bit-exact
+with a worst latency of 135.8 frame periods, its 320 trace datagrams each held
+384 samples with no flag, and the link carried 1,000 Mb/s at the most over
+200 µs, so the decode bursts fill it.
+
 These faults were found by the bench and fixed in the design: conditioning
 settings one frame late, sample lanes misaligned after a sensor restart
 (delay taps not restored), trace selection lost at a sensor reset, the SDRAM
@@ -287,7 +326,11 @@ What it does not check
 
 * Clock drift. The PLL model has no input period of its own, so every clock
   is nominal.
-* Raw trace datagrams of more than eight wells, and trace flags.
+* Trace flag bits 0 and 1. link_load checks that no flag is raised under
+  load, and sensor_fault sees bit 2. The full-rate run of the network
+  chapter raises bits 1 and 2 on purpose.
+* Trace datagrams of more than one part. The bench frame holds 384 wells,
+  fewer than the 480 of a part.
 * Bank switches of the detector parameters in mid-run.
 * The MDIO master beyond the PHY reset bit.
 * Records after an sdram reset. The reset numbers frames from 0 again, which
