@@ -371,7 +371,7 @@ def check_link_load(check, tally, run, spec, name):
     # records: each lane's running index from 0 without a gap or repeat
     for lane in (0, 1):
         indices = sorted(r["index"] for r in run["records"] if r["lane"] == lane)
-        tally.check(indices == list(range(len(indices))),
+        tally.check(indices and indices == list(range(len(indices))),
                     f"{name}: lane {lane} record indices 0..{len(indices) - 1} each once")
 
     # density of the stimulus and use of the link, for the record
