@@ -128,7 +128,6 @@ class Bench {
   uint64_t now_ = 0;
   bool started_ = false;
   uint64_t eth_cycle_ = 0;
-  uint64_t sensor_cycle_ = 0;
   int last_txc_ = 0;
 
   int blocks_;
@@ -187,7 +186,6 @@ class Bench {
     uint64_t stall_cycles = 0;
     uint64_t next_slot = 0;
   } lanes_[2];
-  uint64_t block_ = 0;
   bool records_on_ = false;
   std::deque<uint32_t> status_words_;
   std::deque<int> status_marks_;
@@ -385,7 +383,6 @@ void Bench::step() {
     drive_bus();
     drive_tap();
     if (top_->trace_fifo_full) trace_full_cycles_++;
-    sensor_cycle_++;
   } else if (now_ % SENSOR_PERIOD == SENSOR_PERIOD / 2) {
     top_->clk_sensor = 0;
   }
