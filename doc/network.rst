@@ -423,7 +423,8 @@ connects them as the top level does, and a C++ bench
 (``tb/net/full_rate.cpp``) drives the sensor, eth and eth90 clocks, offers
 the streams and decodes the RGMII pins on both edges of TXC. It runs 32
 blocks (6.144 s of simulated time) in about 11 minutes. You can give
-``--blocks=n`` for another length and ``--seed=n`` for other record counts.
+``--blocks=n`` for another length, ``--seed=n`` for other record counts and
+``--flush-us=n`` for another flush timeout.
 The run is part of the release set, not of CI.
 
 =========  =================================================================
