@@ -33,6 +33,52 @@ The constraints in ``flow/timing.lpf`` set the two input clocks. nextpnr
 derives the PLL outputs and the CLKDIVF output from them, so every domain is
 timed at its real frequency in the full build.
 
+Clock tolerances
+----------------
+
+The specification states no frequency tolerance for either input clock, so
+the image is designed and tested for the following figures. Each covers a
+fixed offset and any slow drift around it.
+
+==================  ==========  ==============================================
+Clock               Tolerance   Follows
+==================  ==========  ==============================================
+``clk50``           ±100 ppm    board oscillator. The three PLLs multiply it,
+                                so the ctrl, sdram, eth and det clocks all
+                                carry the same offset.
+``sensor_clk``      ±400 ppm    sensor tile, an offset of up to ±300 ppm and a
+                                drift of up to ±100 ppm around it. The sensor
+                                domain and the frame rate follow it.
+==================  ==========  ==============================================
+
+The sensor clock can therefore run up to 500 ppm fast or slow against every
+other clock. The design takes far more than that:
+
+* The clock monitor counts ``sclk_div`` in windows of 4,096 ctrl cycles and
+  accepts 365 to 403 against a nominal 384, which is ±4.9 %. A 500 ppm offset
+  moves the count by 0.2, so the margin is about 100 times the tolerance.
+* The frame watchdog of the corner turn fires after 1.5 learned periods and
+  learns the period again at every frame start. At 500 ppm a 2 ms frame
+  changes by 1 µs against a margin of 1 ms.
+* No crossing FIFO runs near a rate ratio of one. Every reader drains faster
+  than its writer fills, and the smallest margin is the SDRAM's, which
+  carries 3.7 of the 4.2 Gb/s it gives. A 500 ppm shift of the frame rate
+  against the oscillator takes 0.05 % of the load, so the FIFO depths only
+  have to cover the bursts within a frame.
+* ``T_REFI`` is 1,040 sdram cycles, 7.800 µs at the nominal clock. With the
+  oscillator 100 ppm slow it is 7.801 µs, still inside the 7.8125 µs that
+  8,192 refreshes in 64 ms allow.
+* The eth clock meets the ±100 ppm that IEEE 802.3 allows a transmitter.
+* The latency limit of 500 frame periods is counted in sensor frames, which
+  400 ppm moves by 0.2 frames.
+* The sensor link is source-synchronous, so an offset of the forwarded clock
+  moves data and clock together. The delay taps are fixed in picoseconds, and
+  400 ppm of a 1.667 ns bit is 0.7 ps.
+
+The top-level testbench runs every case with its own oscillator and sensor
+clock offsets and a sine wander around each, and the PLL model derives its
+outputs from its measured input period (see the top-level test chapter).
+
 Clock crossings
 ---------------
 

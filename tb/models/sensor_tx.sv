@@ -2,7 +2,8 @@
 `timescale 1ps / 1ps
 
 module sensor_tx #(
-  parameter int BIT_PS = 1666
+  parameter int  BIT_PS = 1666,
+  parameter real CLOCK_HALF_PS = BIT_PS
 ) (
   output logic       sensor_clk,
   output logic [5:0] sensor_data,
@@ -21,11 +22,21 @@ module sensor_tx #(
   longint           slots_sent = 0;
   logic [6:0][11:0] pending [$];
 
-  // forwarded clock, edge-aligned with the data
-  initial sensor_clk = 1'b0;
-  always begin
-    #(BIT_PS);
-    if (clock_on) sensor_clk = !sensor_clk;
+  // Forwarded clock, edge-aligned with the data. The bench sets its offset
+  // and a sine wander around it in ppm of CLOCK_HALF_PS.
+  real ppm = 0.0;
+  real wander_ppm = 0.0;
+  real wander_us = 1000.0;
+
+  initial begin
+    real edge_ps;
+    sensor_clk = 1'b0;
+    edge_ps = 0.0;
+    forever begin
+      edge_ps += CLOCK_HALF_PS / (1.0 + 1.0e-6 * (ppm + wander_ppm * $sin(6.2831853e-6 * edge_ps / wander_us)));
+      #(edge_ps - $realtime);
+      if (clock_on) sensor_clk = !sensor_clk;
+    end
   end
 
   // Whole bits of skew come from a shift register and only the fraction of a bit

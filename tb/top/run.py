@@ -25,9 +25,11 @@ SETS = {
                 "domain_resets"],
 }
 LATENCY_FRAMES = 500
+DOMAINS = ["sensor", "sdram", "eth", "det"]
+CLOCK_KEYS = ("osc_ppm", "osc_wander_ppm", "osc_wander_us", "sensor_ppm", "sensor_wander_ppm", "sensor_wander_us")
 MODELS = ["tb/models/ecp5_sim.sv", "tb/models/ecp5_ebr_sim.sv", "tb/models/ecp5_oddr_sim.sv",
           "tb/models/ecp5_pll_sim.sv", "tb/models/sensor_tx.sv", "tb/models/sdram_model.sv",
-          "tb/models/spi_master.sv", "tb/models/rgmii_rx.sv"]
+          "tb/models/spi_master.sv", "tb/models/rgmii_rx.sv", "tb/top/crossing_checks.sv"]
 
 
 class Tally:
@@ -64,7 +66,7 @@ def build(name, defines, extra_rtl):
     files = sources(extra_rtl)
     command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
-               "-o", "tb_top"] + [f"-D{d}" for d in defines] + files
+               "-o", "tb_top", "-DCROSSING_CHECKS"] + [f"-D{d}" for d in defines] + files
     say(f"build {name}: verilator, {len(files)} files")
     log = obj / "build.log"
     with open(log, "w") as handle:
@@ -77,7 +79,8 @@ def build(name, defines, extra_rtl):
 
 
 def parse_received(path):
-    out = {"period_ps": None, "frames": {}, "records": [], "status": [], "end": None, "marks": [], "trace": []}
+    out = {"period_ps": None, "frames": {}, "records": [], "status": [], "end": None, "marks": [], "trace": [],
+           "clocks": None}
     for line in path.read_text().splitlines():
         parts = line.split()
         if not parts:
@@ -97,6 +100,12 @@ def parse_received(path):
             out["trace"].append({"frame": int(parts[1]), "stimulus": int(parts[2]), "time": int(parts[3])})
         elif kind == "M":
             out["marks"].append(parts[1:])
+        elif kind == "C":
+            out["clocks"] = (float(parts[1]), float(parts[2]))
+        elif kind == "B":
+            out.setdefault("flips", []).append((int(parts[1]), int(parts[2])))
+        elif kind == "X":
+            out.setdefault("popped", []).append((int(parts[2]), int(parts[3], 16)))
         elif kind == "E":
             out["end"] = int(parts[1])
     return out
@@ -144,8 +153,16 @@ def compare_records(tally, expected_words, received, label, loose=None):
     return not wrong
 
 
+def frame_period(run):
+    """The sensor's frame period as sent, the median start-to-start time of
+    consecutive frames, because the sensor clock is offset and wanders."""
+    frames = run["frames"]
+    steps = sorted(frames[n + 1][0] - frames[n][0] for n in frames if n + 1 in frames)
+    return steps[len(steps) // 2] if steps else run["period_ps"]
+
+
 def check_latency(tally, run, frame0_ps):
-    period = run["period_ps"]
+    period = frame_period(run)
     worst = 0
     late = []
     for record in run["records"]:
@@ -161,6 +178,37 @@ def check_latency(tally, run, frame0_ps):
             f"{latency / period:.1f} frame periods")
     tally.check(run["records"] and not late, f"latency: worst {worst / period:.1f} frame periods, limit {LATENCY_FRAMES}, "
                           f"{len(late)} records late")
+
+
+def clock_arguments(bench):
+    """Oscillator and sensor clock offsets and wander of a case, as plusargs."""
+    clocks = bench.get("clocks", {})
+    unknown = set(clocks) - set(CLOCK_KEYS)
+    if unknown:
+        raise SystemExit(f"unknown clock settings {sorted(unknown)}")
+    if clocks:
+        say("clocks: " + ", ".join(f"{key} {value}" for key, value in clocks.items()))
+    return [f"+{key}={int(value)}" for key, value in clocks.items()]
+
+
+def check_clocks(tally, run, clocks, name):
+    """Where a case keeps the sensor on one side of the oscillator for its
+    whole length, the measured mean offset must lie on that side too."""
+    if not clocks:
+        return
+    if not tally.check(run["clocks"] is not None, f"{name}: clock rates measured"):
+        return
+    osc, link = run["clocks"]
+    relative = clocks.get("sensor_ppm", 0) - clocks.get("osc_ppm", 0)
+    swing = abs(clocks.get("sensor_wander_ppm", 0)) + abs(clocks.get("osc_wander_ppm", 0))
+    if abs(relative) > swing:
+        side = "fast" if relative > 0 else "slow"
+        tally.check((link - osc > 0) == (relative > 0),
+                    f"{name}: sensor {side} against the oscillator for the whole case, "
+                    f"{relative - swing:+d} to {relative + swing:+d} ppm set, mean {link - osc:+.1f} ppm measured")
+    else:
+        say(f"{name}: sensor against the oscillator {relative - swing:+d} to {relative + swing:+d} ppm set, "
+            f"mean {link - osc:+.1f} ppm measured")
 
 
 def run_case(name, binary, tally, options):
@@ -187,6 +235,12 @@ def run_case(name, binary, tally, options):
     arguments = [str(binary), f"+dir={out / 'stim'}", f"+out={out}", f"+case={bench.get('case', name)}",
                  f"+frames={spec['frames']}", f"+period={bench.get('period', 400)}",
                  f"+blocks={meta['blocks']}"] + [f"+{key}={value}" for key, value in bench.get("args", {}).items()]
+    arguments += clock_arguments(bench)
+    for index, (line, frame, slot) in enumerate(bench.get("switches", [])):
+        arguments += [f"+bank_set{index}={line}", f"+bank_frame{index}={frame}", f"+bank_slot{index}={slot}"]
+    held = bench.get("held")
+    if held:
+        arguments += [f"+held_domain={DOMAINS.index(held['domain'])}", f"+held_frame={held['frame']}"]
     if options.seed is not None:
         arguments.append(f"+verilator+seed+{options.seed}")
 
@@ -244,17 +298,219 @@ def run_case(name, binary, tally, options):
     restarts, _ = restarts_from(run, meta["wells"])
     if restarts:
         say(f"{name}: {len(restarts)} groups restart after an abandon")
-    banks = [status["bank"] for status in statuses] or None
+    banks = bank_contents(tally, run, statuses, name)
     # a group that restarts in block b was skipped in block b - 1
     expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
                       restarts=restarts, skipped=[(block - 1, well) for block, well in restarts], log=None)
-    if bench.get("compare", True):
+    held = (bench.get("held") or {}).get("domain")
+    if held == "det":
+        groups = [(block + 1, first) for block in {s["block"] for s in statuses if s["overrun"]}
+                  for first in range(0, meta["wells"], 16)]
+        lost = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
+                      restarts=groups, skipped=[(block - 1, well) for block, well in groups], log=None)
+        compare_across_det_reset(tally, expected, lost, run["records"], statuses, name)
+    elif held == "sdram":
+        compare_across_sdram_reset(tally, run, out / "stim", statuses, name)
+    elif held == "eth":
+        expected_words = eth_reset_losses(tally, run, expected.words(), name)
+        compare_records(tally, expected_words, run["records"], name)
+    elif bench.get("compare", True):
         compare_records(tally, expected.words(), run["records"], name)
     else:
         say(f"{name}: records not compared, see the case description")
+    if held:
+        check_held_flags(tally, run, statuses, nominal, held, name)
     check_latency(tally, run, frame0)
+    check_clocks(tally, run, bench.get("clocks", {}), name)
+    if bench.get("switches"):
+        check_bank_switches(tally, run, statuses, name)
     for check in bench.get("checks", []):
         case_check(check, tally, run, committed, spec, name)
+
+
+def bank_contents(tally, run, statuses, name):
+    """The parameter set that each block was decoded with. The bench fills
+    bank 1 with set 1 and bank 0 with set 0 before the run, and every apply
+    in mid-run fills the inactive bank, which the next released block uses.
+    So each change of bank between consecutive status datagrams takes the set
+    of the next apply."""
+    if not statuses:
+        return None
+    applies = [int(mark[1]) for mark in run["marks"] if mark[0] == "apply"]
+    contents = [0, 1]
+    sets, previous, taken = [], 0, 0
+    for status in statuses:
+        if status["bank"] != previous and taken < len(applies):
+            contents[status["bank"]] = applies[taken]
+            taken += 1
+        previous = status["bank"]
+        sets.append(contents[status["bank"]])
+    if applies:
+        tally.check(taken == len(applies), f"{name}: {len(applies)} applies in mid-run, {taken} bank changes "
+                                           f"in the status datagrams, sets per block {sets}")
+    return sets
+
+
+def check_bank_switches(tally, run, statuses, name):
+    """Each bank change takes effect at the first block released after
+    param_bank changed. Block k is released when the last sample of frame
+    96k + 127 is committed, which is taken as the end of that frame at the
+    pins. A change closer than 4 us to a release cannot be placed by this
+    rule and fails."""
+    guard = 4_000_000
+    flips = run.get("flips", [])
+    banks = {status["block"]: status["bank"] for status in statuses}
+    if not tally.check(bool(flips), f"{name}: param_bank changes logged ({len(flips)})"):
+        return
+    for bank, when in flips:
+        releases = [(block, run["frames"][BLOCK_COMMIT * block + BLOCK_FRAMES - 1][1])
+                    for block in sorted(banks) if BLOCK_COMMIT * block + BLOCK_FRAMES - 1 in run["frames"]]
+        after = [block for block, end in releases if end > when]
+        near = [block for block, end in releases if abs(end - when) < guard]
+        first = after[0] if after else None
+        where = "no later release" if first is None else (
+            f"{(run['frames'][BLOCK_COMMIT * first + BLOCK_FRAMES - 1][1] - when) / 1e6:.1f} us before the "
+            f"release of block {first}")
+        tally.check(first is not None and not near and banks.get(first) == bank and banks.get(first - 1, 1 - bank) != bank,
+                    f"{name}: param_bank {bank} at {when // 1000} ns, {where}: block {first} bank "
+                    f"{banks.get(first)}, block {None if first is None else first - 1} bank "
+                    f"{None if first is None else banks.get(first - 1)}")
+
+
+def mark_time(run, kind, what=None):
+    """Time of the first mark of a kind, or None."""
+    for mark in run["marks"]:
+        if mark[0] == kind and (what is None or mark[1] == what):
+            return int(mark[-1])
+    return None
+
+
+def released_before(run, when):
+    """Blocks whose status datagram arrived before a time."""
+    return [entry["block"] for entry in run["status"] if entry["time"] < when]
+
+
+def check_held_flags(tally, run, statuses, nominal, domain, name):
+    """Status flags of the blocks around a held domain reset. A det reset
+    abandons the block whose groups the lanes lost, and nothing else. A
+    sensor or sdram reset flags the blocks that lost frames, and only blocks
+    released after the reset. An eth reset changes no flag."""
+    start = mark_time(run, "reset", domain)
+    if not tally.check(start is not None and mark_time(run, "released", domain) is not None,
+                       f"{name}: {domain} reset requested, held and released"):
+        return
+    before = set(released_before(run, start))
+    counts = block_counts(nominal, len(statuses))
+    usual = {status["block"] for status, count in zip(statuses, counts) if count < BLOCK_FRAMES}
+    faulted = {status["block"] for status in statuses if status["fault"]}
+    abandoned = {status["block"] for status in statuses if status["overrun"]}
+    if domain == "det":
+        tally.check(len(abandoned) == 1 and not before & abandoned,
+                    f"{name}: block {sorted(abandoned)} abandoned for the groups lost in the reset, "
+                    f"released after it")
+    else:
+        tally.check(not abandoned, f"{name}: no block abandoned ({sorted(abandoned)})")
+    if domain in ("det", "eth"):
+        tally.check(faulted == usual, f"{name}: fault flags {sorted(faulted)} only where the stimulus ends "
+                                      f"({sorted(usual)})")
+    else:
+        extra = faulted - usual
+        tally.check(extra and not before & extra,
+                    f"{name}: blocks {sorted(extra)} flagged for frames lost in the reset, all released after it")
+
+
+def compare_across_det_reset(tally, nominal, lost, received, statuses, name):
+    """Records around a det reset. The groups that the lanes held at the reset
+    are lost for the abandoned block and restart in the next one, and the
+    others are decoded as usual. Each group of 16 wells must equal one of the
+    two outcomes: the nominal records, or the nominal records that end before
+    the abandoned block followed by the records of a restart in the block
+    after it. The restarted groups' records of the abandoned block itself are
+    not compared."""
+    abandoned = [status["block"] for status in statuses if status["overrun"]]
+    if not tally.check(len(abandoned) == 1, f"{name}: one abandoned block to place the det reset ({abandoned})"):
+        return
+    first, after = BLOCK_COMMIT * abandoned[0], BLOCK_COMMIT * (abandoned[0] + 1)
+    want_nominal = by_well(nominal.words())
+    want_lost = by_well(lost.words())
+    got = by_well([record["word"] for record in received])
+    outcome = {"nominal": 0, "restarted": 0, "neither": 0}
+    wrong = []
+    for group in range(0, max(list(want_nominal) + list(got) + [0]) + 16, 16):
+        wells = range(group, group + 16)
+        if all(want_nominal.get(w, []) == got.get(w, []) for w in wells):
+            outcome["nominal"] += 1
+            continue
+        early = [[x for x in got.get(w, []) if record_fields(x)["start"] + record_fields(x)["width"] <= first]
+                 == [x for x in want_nominal.get(w, []) if record_fields(x)["start"] + record_fields(x)["width"] <= first]
+                 for w in wells]
+        late = [[x for x in got.get(w, []) if record_fields(x)["start"] >= after]
+                == [x for x in want_lost.get(w, []) if record_fields(x)["start"] >= after] for w in wells]
+        if all(early) and all(late):
+            outcome["restarted"] += 1
+        else:
+            outcome["neither"] += 1
+            wrong.append(group)
+    tally.check(not wrong and outcome["restarted"] > 0,
+                f"{name}: {outcome['nominal']} groups decoded as usual, {outcome['restarted']} restarted after "
+                f"block {abandoned[0]}, {outcome['neither']} neither (first wells {wrong[:4]})")
+
+
+def eth_reset_losses(tally, run, expected_words, name):
+    """An eth reset may lose the records that had left the record FIFOs for
+    the eth domain and not yet reached the host. A record still in a FIFO at
+    the reset must arrive."""
+    when = mark_time(run, "eth_reset")
+    popped = run.get("popped", [])
+    if not tally.check(when is not None and popped, f"{name}: eth reset time and record FIFO log present"):
+        return expected_words
+    received = {record["word"] for record in run["records"]}
+    lost = {word for time_ps, word in popped if word not in received}
+    early = {word for time_ps, word in popped if time_ps < when}
+    late = lost - early
+    tally.check(not late, f"{name}: {len(lost)} records lost in the eth domain, "
+                          f"{len(late)} of them taken from a FIFO after the reset")
+    return [word for word in expected_words if word not in lost or word in late]
+
+
+def compare_across_sdram_reset(tally, run, stimulus, statuses, name):
+    """Records around an sdram reset. Frame numbers must continue across the
+    reset, because only power-up and run start restart them. Records that end
+    before the first block not yet released at the reset are compared with
+    the nominal run, and records that start at or after the first full block
+    after the reset with a run in which that block starts from initial values.
+    Records in between are not compared."""
+    start = mark_time(run, "reset", "sdram")
+    blocks = [status["block"] for status in statuses]
+    numbered = blocks == sorted(set(blocks)) and blocks == list(range(len(blocks)))
+    tally.check(start is not None and numbered,
+                f"{name}: block numbers continue across the sdram reset ({blocks})")
+    if start is None or not numbered:
+        tally.check(False, f"{name}: records not compared, the frame numbers restarted")
+        return
+    first_lost = max(released_before(run, start), default=-1) + 1
+    full = [status["block"] for status in statuses if status["block"] > first_lost and status["valid"] == BLOCK_FRAMES]
+    if not tally.check(bool(full), f"{name}: a full block after the reset (first block not released {first_lost})"):
+        return
+    restart = full[0]
+    lost_from, lost_to = BLOCK_COMMIT * first_lost, BLOCK_COMMIT * restart
+    nominal = json_committed(stimulus / "committed.txt")
+    before = replay(stimulus, committed=nominal, blocks=len(statuses), log=None)
+    after_map = [None if lost_from <= n < lost_to else index for n, index in enumerate(nominal)]
+    after = replay(stimulus, committed=after_map, blocks=len(statuses), context_invalid=[0, restart], log=None)
+
+    def ends_before(word):
+        fields = record_fields(word)
+        return fields["start"] + fields["width"] <= lost_from
+
+    def starts_after(word):
+        return record_fields(word)["start"] >= lost_to
+
+    got = [record for record in run["records"]]
+    compare_records(tally, [w for w in before.words() if ends_before(w)],
+                    [r for r in got if ends_before(r["word"])], f"{name} before frame {lost_from}")
+    compare_records(tally, [w for w in after.words() if starts_after(w)],
+                    [r for r in got if starts_after(r["word"])], f"{name} from frame {lost_to}")
 
 
 def json_committed(path):
@@ -280,16 +536,18 @@ def block_counts(committed, blocks):
 
 def committed_frames(run, nominal, events):
     """The frames the image committed: the nominal map with up to 15 more frames
-    lost after each loss event, chosen so that every block's valid count agrees
-    with its status datagram."""
+    lost after each loss event (or as many as a [frame, most] event gives),
+    chosen so that every block's valid count agrees with its status datagram."""
     statuses = [status_fields(entry) for entry in run["status"]]
     if not statuses:
         return None, "no status datagram"
     wanted = [status["valid"] for status in statuses]
     blocks = len(wanted)
+    events = [event if isinstance(event, list) else [event, 15] for event in events]
     choices = [[]]
-    for _ in events:
-        choices = [choice + [extra] for choice in choices for extra in range(16)]
+    for _, most in events:
+        choices = [choice + [extra] for choice in choices for extra in range(most + 1)]
+    events = [event for event, _ in events]
     for choice in choices:
         committed = list(nominal)
         for event, extra in zip(events, choice):

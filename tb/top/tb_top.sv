@@ -58,9 +58,22 @@ module tb_top
     end
   endtask
 
-  // Board
+  // Board oscillator. Its frequency is off by osc_ppm and wanders around that
+  // by osc_wander_ppm in a sine of osc_wander_us, both from plusargs.
   logic clk50 = 1'b0;
-  always #10000 clk50 = !clk50;
+
+  initial begin
+    real edge_ps, offset, wander, cycle_ps;
+    offset   = real'(plusarg("osc_ppm", 0));
+    wander   = real'(plusarg("osc_wander_ppm", 0));
+    cycle_ps = 1.0e6 * real'(plusarg("osc_wander_us", 1000));
+    edge_ps  = 0.0;
+    forever begin
+      edge_ps += 10000.0 / (1.0 + 1.0e-6 * (offset + wander * $sin(6.2831853 * edge_ps / cycle_ps)));
+      #(edge_ps - $realtime);
+      clk50 = !clk50;
+    end
+  end
 
   wire        sensor_clk;
   wire [5:0]  sensor_data;
@@ -83,7 +96,25 @@ module tb_top
   wire        mcu_sck, mcu_cs_n, mcu_mosi, mcu_miso, mcu_irq;
   wire [1:0]  led;
 
-  sensor_tx #(.BIT_PS(BIT_PS)) tx (.sensor_clk, .sensor_data, .sensor_sync);
+  sensor_tx #(.BIT_PS(BIT_PS), .CLOCK_HALF_PS(1.0e6 / 600.0)) tx (.sensor_clk, .sensor_data, .sensor_sync);
+
+  // Sensor clock offset and wander, in ppm of 600 Mb/s
+  initial begin
+    tx.ppm        = real'(plusarg("sensor_ppm", 0));
+    tx.wander_ppm = real'(plusarg("sensor_wander_ppm", 0));
+    tx.wander_us  = real'(plusarg("sensor_wander_us", 1000));
+  end
+
+  // Measure every clock from the end of configuration to the end of the run
+  bit metering = 1'b0;
+
+  clock_meter osc_meter (.clk(clk50), .enable(metering));
+  clock_meter link_meter (.clk(sensor_clk), .enable(metering));
+`ifndef NETLIST
+  clock_meter sdram_meter (.clk(dut.clk_sdram), .enable(metering));
+  clock_meter eth_meter (.clk(dut.clk_eth), .enable(metering));
+  clock_meter det_meter (.clk(dut.clk_det), .enable(metering));
+`endif
 
   // The netlist is synthesized with these values already in place
 `ifdef NETLIST
@@ -218,9 +249,23 @@ module tb_top
 
   // Write one parameter set into the shadows and apply it
   task automatic load_params(input int line);
-    det_params_t p;
     logic [31:0] value;
     int          tries;
+
+    write_shadows(line);
+    reg_write(16'(R_DP_APPLY), 32'd1);
+
+    // wait for the bank to fill
+    tries = 0;
+    do begin
+      reg_read(16'(R_DP_APPLY), value);
+      tries++;
+    end while (value[0] && tries < 200);
+    check(!value[0], $sformatf("parameter set %0d applied, bank %0d in force", line, value[1]));
+  endtask
+
+  task automatic write_shadows(input int line);
+    det_params_t p;
 
     p = det_params_t'(param_lines[line]);
     for (int d = 0; d < N_DYES; d++) begin
@@ -244,15 +289,38 @@ module tb_top
     reg_write(16'(R_DP_BASE) + 16'(DP_GAIN_SHIFT), 32'(p.gain_shift));
     reg_write(16'(R_DP_BASE) + 16'(DP_INIT_BASE), {p.init_baseline[1], p.init_baseline[0]});
     reg_write(16'(R_DP_BASE) + 16'(DP_INIT_GAIN), 32'(p.init_gain));
-    reg_write(16'(R_DP_APPLY), 32'd1);
+  endtask
 
-    // wait for the bank to fill
+  // Switch the detector parameters in mid-run: write a set into the shadows
+  // 40 frames ahead, then apply it so that the write lands at a given slot of
+  // a given frame. The apply is taken about 5.7 us after its chip select falls.
+  int   bank_flips = 0;
+
+`ifndef NETLIST
+  always @(dut.param_bank) if (frame0_ps >= 0) begin
+    bank_flips++;
+    $fdisplay(log_fd, "B %0d %0d", dut.param_bank, $time);
+    $display("[%0d ns] param_bank is %0d in the sdram domain", now_ns(), dut.param_bank);
+  end
+`endif
+
+  task automatic switch_bank(input int line, input int frame, input int slot);
+    logic [31:0] value;
+    int          tries;
+
+    #(frame_time(frame - 40) - $time);
+    write_shadows(line);
+    #(frame_time(frame) + longint'(slot) * SLOT_PS - 64'd5_700_000 - $time);
+    $display("[%0d ns] parameter set %0d applied for slot %0d of frame %0d", now_ns(), line, slot, frame);
+    reg_write(16'(R_DP_APPLY), 32'd1);
+    $fdisplay(log_fd, "M apply %0d %0d", line, $time);
     tries = 0;
     do begin
       reg_read(16'(R_DP_APPLY), value);
       tries++;
     end while (value[0] && tries < 200);
-    check(!value[0], $sformatf("parameter set %0d applied, bank %0d in force", line, value[1]));
+    check(!value[0], $sformatf("parameter set %0d applied in mid-run after %0d polls, bank %0d in force",
+                               line, tries, value[1]));
   endtask
 
   // Sensor lanes
@@ -675,7 +743,32 @@ module tb_top
     check(wrong == 0, "conditioning: offset table holds the written values at the end");
   endtask
 
+  // The PLL outputs must carry the oscillator's offset, which shows that the
+  // PLL model follows its measured input
+  task automatic clock_report();
+    real osc, link;
+    metering = 1'b0;
+    osc  = osc_meter.ppm(50.0e6);
+    link = link_meter.ppm(300.0e6);
+    $display("[%0d ns] clocks: oscillator %.1f ppm, sensor %.1f ppm, sensor against the oscillator %.1f ppm",
+             now_ns(), osc, link, link - osc);
+    $fdisplay(log_fd, "C %.2f %.2f", osc, link);
+`ifndef NETLIST
+    begin
+      real sdram, eth, det;
+      sdram = sdram_meter.ppm(400.0e6 / 3.0);
+      eth   = eth_meter.ppm(125.0e6);
+      det   = det_meter.ppm(87.5e6);
+      check(sdram - osc < 2.0 && osc - sdram < 2.0 && eth - osc < 2.0 && osc - eth < 2.0 &&
+            det - osc < 2.0 && osc - det < 2.0,
+            $sformatf("clocks: PLL outputs follow the oscillator (sdram %.1f, eth %.1f, det %.1f ppm)",
+                      sdram, eth, det));
+    end
+`endif
+  endtask
+
   task automatic finish();
+    clock_report();
     sensor_report();
     settings_report();
     corner_report();
@@ -694,6 +787,15 @@ module tb_top
           $sformatf("trace: %0d samples, %0d wrong, %0d frames cut short and flagged", trace_samples,
                     trace_errors, trace_short));
     check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
+`ifndef NETLIST
+    check(phy_resets == 0 && phy_rst_n, $sformatf("PHY: reset released throughout the run (%0d resets)", phy_resets));
+`endif
+`ifdef CROSSING_CHECKS
+    check(crossing_tally::in_reset == 0 && crossing_tally::ports > 0,
+          $sformatf("crossings: %0d ports watched, %0d transfers, %0d in reset (%0d settings copies taken in reset, not loaded)",
+                    crossing_tally::ports, crossing_tally::transfers, crossing_tally::in_reset,
+                    crossing_tally::settings_in_reset));
+`endif
     $fdisplay(log_fd, "E %0d", $time);
     $fclose(log_fd);
     $display("%0d passed, %0d failed", passed, failed);
@@ -746,6 +848,7 @@ module tb_top
   // Send the frames of the run, with the actions of the case
   task automatic send_run();
     int fault_frame, stop_frame, stop_frames, reset_frame, stall_frame, stall_frames, resets_frame;
+    int held_frame, held_domain;
 
     fault_frame  = plusarg("fault_frame", -1);
     stop_frame   = plusarg("stop_frame", -1);
@@ -754,6 +857,8 @@ module tb_top
     stall_frame  = plusarg("stall_frame", -1);
     stall_frames = plusarg("stall_frames", 0);
     resets_frame = plusarg("resets_frame", -1);
+    held_frame   = plusarg("held_frame", -1);
+    held_domain  = plusarg("held_domain", -1);
 
     if (fault_frame >= 0) renew_trace(fault_frame + 12);
     if (stop_frame >= 0) renew_trace(stop_frame + stop_frames + 12);
@@ -801,6 +906,32 @@ module tb_top
           reset_and_read(DOM_ETH, 16'(R_ETH_CTRL), 8000, "eth");
           #(frame_time(resets_frame + 120) - $time);
           reset_and_read(DOM_DET, A_LANE0, 11429, "det");
+        end
+      join_none
+`endif
+
+    // parameter bank switches
+    for (int k = 0; k < 4; k++) begin
+      automatic int line = plusarg($sformatf("bank_set%0d", k), -1);
+      automatic int frame = plusarg($sformatf("bank_frame%0d", k), -1);
+      automatic int slot = plusarg($sformatf("bank_slot%0d", k), 0);
+      if (line >= 0)
+        fork
+          begin
+            wait (frame0_ps >= 0);
+            switch_bank(line, frame, slot);
+          end
+        join_none
+    end
+
+`ifndef NETLIST
+    // one domain reset, requested and held in mid-traffic
+    if (held_frame >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          #(frame_time(held_frame) - $time);
+          held_reset(held_domain);
         end
       join_none
 `endif
@@ -896,6 +1027,189 @@ module tb_top
   endtask
 `endif
 
+  // Held domain reset. The reset is requested over SPI and then held through
+  // the fault input of reset_ctrl, as a fault of that domain would hold it, so
+  // that accesses can be sent while it lasts. The release is timed so that a
+  // read lands at the unit in the first cycle after the reset ends.
+`ifndef NETLIST
+  logic [3:0] hold_mask = '0;
+  longint     ctrl_edges = 0;
+  int         sck_rises = 0;
+  event       address_done;
+  longint     address_edge = -1;
+  longint     toggle_edge [10] = '{default: -1};
+  longint     unit_edges [10] = '{default: 0};
+  longint     release_unit_edge [10] = '{default: -1};
+  longint     request_unit_edge [10] = '{default: -1};
+  longint     records_popped_before = -1;
+
+  always @(posedge clk50) ctrl_edges++;
+
+  always @(negedge mcu_cs_n) sck_rises = 0;
+  always @(posedge mcu_sck) begin
+    sck_rises++;
+    if (sck_rises == 24) begin
+      address_edge = ctrl_edges;
+      -> address_done;
+    end
+  end
+
+  // Watch the request toggle and the unit side of the three domain windows
+  for (genvar w = 2; w < 10; w += 3) begin : g_watch
+    always @(dut.control.bus.g_window[w].port.req_toggle) toggle_edge[w] = ctrl_edges;
+    always @(posedge dut.lb_clk[w]) unit_edges[w]++;
+    always @(posedge dut.lb_rst_n[w]) release_unit_edge[w] = unit_edges[w];
+    always @(posedge dut.lb_req[w]) request_unit_edge[w] = unit_edges[w];
+  end
+
+  // Log every record that leaves a record FIFO for the eth domain
+  always @(posedge dut.clk_eth)
+    for (int lane = 0; lane < 2; lane++)
+      if (dut.eth_rec_valid[lane] && dut.eth_rec_ready[lane])
+        $fdisplay(log_fd, "X %0d %0d %032h", lane, $time, dut.eth_rec_data[lane]);
+
+  // The PHY reset must stay released once configured
+  int phy_resets = 0;
+  always @(negedge phy_rst_n) if (frame0_ps >= 0) phy_resets++;
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      DOM_SENSOR: return "sensor";
+      DOM_SDRAM:  return "sdram";
+      DOM_ETH:    return "eth";
+      default:    return "det";
+    endcase
+  endfunction
+
+  // window of each domain, the eth domain has none
+  function automatic int window_of(input int domain);
+    case (domain)
+      DOM_SENSOR: return 2;
+      DOM_SDRAM:  return 5;
+      DOM_DET:    return 8;
+      default:    return -1;
+    endcase
+  endfunction
+
+  // Start a read at a fixed phase of the ctrl clock, so that the SPI edges
+  // meet the slave's synchronizers the same way every time
+  task automatic aligned_read(input logic [15:0] addr, output logic [31:0] data, output logic [7:0] status);
+    spi_take();
+    @(posedge clk50);
+    #(5000);
+    mcu.read(addr, data, status);
+    spi_taken = 1'b0;
+  endtask
+
+  // Request the reset over SPI and hold it once it is asserted. The reset is
+  // asserted before the write transaction ends, so it is watched from the start.
+  task automatic request_and_hold(input int domain);
+    fork
+      reset_domain(domain);
+      begin
+        #(1000);
+        while (dut.domain_arst_n[domain]) @(posedge clk50);
+        hold_mask = 4'(1 << domain);
+      end
+    join
+    $display("[%0d ns] %s domain in reset and held", now_ns(), domain_name(domain));
+    $fdisplay(log_fd, "M held %s %0d", domain_name(domain), $time);
+  endtask
+
+  task automatic held_reset(input int domain);
+    string       name;
+    int          window, edges, landing;
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [7:0]  status;
+    bit          landed;
+
+    name   = domain_name(domain);
+    window = window_of(domain);
+    addr   = 16'(window >= 0 ? (window == 2 ? A_COND : window == 5 ? A_CORNER : A_LANE0) : 0);
+    records_popped_before = -1;
+
+    // count the ctrl cycles from the last address edge to the port's request
+    edges = 0;
+    if (window >= 0) begin
+      aligned_read(addr, value, status);
+      edges = int'(toggle_edge[window] - address_edge);
+      check(status == 8'h00 && edges > 0 && edges < 20,
+            $sformatf("%s reset: calibration read answered (status %02h), request %0d ctrl cycles after the last address edge",
+                      name, status, edges));
+    end
+
+    $display("[%0d ns] %s domain reset requested in mid-traffic", now_ns(), name);
+    $fdisplay(log_fd, "M reset %s %0d", name, $time);
+    force dut.control.fault_rst = hold_mask | {3'b000, dut.sensor_fault_rst};
+    request_and_hold(domain);
+    if (domain == DOM_ETH) $fdisplay(log_fd, "M eth_reset %0d", $time);
+
+    // the register bus stays up and shows the domain in reset
+    reg_read_status(16'(R_STATUS), value, status);
+    check(status == 8'h00 && value[domain], $sformatf("%s reset: STATUS reads %08h while held, domain bit set", name, value));
+    reg_read_status(16'(R_SCRATCH), value, status);
+    check(status == 8'h00 && value == 32'hA5C3_0F96, $sformatf("%s reset: register bus up while held (scratch %08h)", name, value));
+
+    // an access into the domain in reset completes with the error bit
+    if (window >= 0) begin
+      reg_read_status(addr, value, status);
+      check(status == 8'h01, $sformatf("%s reset: read of %04h while held answers status %02h, error bit alone expected",
+                                        name, addr, status));
+    end else begin
+      #(20_000_000);
+    end
+
+    // Release so that the read's request reaches the unit with the release.
+    // A miss moves the release by one ctrl cycle and tries again.
+    landed = 1'b0;
+    for (int attempt = 0; attempt < 3 && !landed; attempt++) begin
+      if (attempt > 0) request_and_hold(domain);
+      if (window < 0) begin
+        hold_mask = '0;
+        $display("[%0d ns] eth domain released, no register window to reach", now_ns());
+        break;
+      end
+      release_unit_edge[window] = -1;
+      request_unit_edge[window] = -1;
+      fork
+        aligned_read(addr, value, status);
+        begin
+          @(address_done);
+          while (ctrl_edges < address_edge + edges - 1) #(1000);
+          #(1000);
+          hold_mask = '0;
+        end
+      join
+      if (request_unit_edge[window] >= release_unit_edge[window] && release_unit_edge[window] >= 0)
+        landing = int'(request_unit_edge[window] - release_unit_edge[window]);
+      else
+        landing = 0;
+      landed = landing == 1;
+      $display("[%0d ns] %s reset: attempt %0d, release %0d ctrl cycles after the last address edge, request in unit cycle %0d after the release, status %02h",
+               now_ns(), name, attempt, edges, landing, status);
+      check(landing >= 1 ? status == 8'h00 : status == 8'h01,
+            $sformatf("%s reset: read around the release answers status %02h for unit cycle %0d", name, status, landing));
+      if (landing < 1) edges--;
+      else if (landing > 1) edges++;
+    end
+    if (window >= 0)
+      check(landed, $sformatf("%s reset: a read reached the unit in the first cycle after the release", name));
+    $fdisplay(log_fd, "M released %s %0d", name, $time);
+
+    // the domain takes its settings again and works on
+    if (domain == DOM_ETH) begin
+      wait (dut.eth_rst_n);
+      #(5_000_000);
+      check(dut.eth_settings_loaded, "eth reset: Ethernet settings loaded again after the release");
+    end
+    if (domain == DOM_SENSOR) begin
+      #(5_000_000);
+      check(dut.sensor_settings_loaded, "sensor reset: sensor settings loaded again after the release");
+    end
+  endtask
+`endif
+
   // Wait for the status of every block, which the frame watchdog releases after the last frame
   task automatic drain();
     longint limit;
@@ -950,6 +1264,7 @@ module tb_top
     prime_conditioning();
     reg_write(16'(R_CONTROL), 32'h0000_0007);
     $display("[%0d ns] run started", now_ns());
+    metering = 1'b1;
     wait_sweep();
 
     fork
@@ -962,5 +1277,30 @@ module tb_top
     drain();
     finish();
   end
+
+endmodule
+
+// Clock frequency over a window
+`timescale 1ps / 1ps
+module clock_meter (
+  input logic clk,
+  input logic enable
+);
+
+  longint edges = 0;
+  real    first_ps = 0.0;
+  real    last_ps = 0.0;
+
+  always @(posedge clk) if (enable) begin
+    if (edges == 0) first_ps = $realtime;
+    last_ps = $realtime;
+    edges++;
+  end
+
+  // offset from a nominal frequency, over whole periods between the first and last edge
+  function automatic real ppm(input real nominal_hz);
+    if (edges < 2) return 0.0;
+    return 1.0e6 * (real'(edges - 1) / ((last_ps - first_ps) * 1.0e-12) / nominal_hz - 1.0);
+  endfunction
 
 endmodule
