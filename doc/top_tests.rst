@@ -58,10 +58,47 @@ Frame period             800 slots   16 µs, so recovery after a fault can be
                                      good windows)
 =======================  ==========  =========================================
 
-The PLL model derives its outputs from a nominal 50 MHz input, so the bench
-runs every clock at its nominal frequency. The sensor lanes carry the skews of
-the sensor path testbench (0.2 to 5.1 bits), and the bench writes the tap
-that centres each lane.
+The sensor lanes carry the skews of the sensor path testbench (0.2 to 5.1
+bits), and the bench writes the tap that centres each lane.
+
+Clocks
+------
+
+Each case sets its own clock profile under ``clocks`` in its case file. The
+board oscillator (``clk50``) is off by ``osc_ppm`` and wanders around that by
+``osc_wander_ppm`` in a sine of period ``osc_wander_us``. The sensor's
+forwarded clock has the same three settings, as ``sensor_*``, in ppm of
+600 Mb/s. Every edge is placed from a running sum of real half periods, so
+the mean frequency is exact although edges fall on whole picoseconds.
+
+The PLL model (``tb/models/ecp5_pll_sim.sv``) takes the mean of its last 64
+input periods as its input period and derives its outputs from it. It locks
+after 64 steady periods with a full window and drops lock on a period more
+than 1,000 ppm from the mean, so it follows a slow drift without relocking.
+The bench measures every clock from run start to the end of the case with
+``clock_meter``.
+
+================  ========  =========  ========  ==========  =============
+Case              Osc ppm   Wander     Sensor    Wander      Sensor
+                                       ppm                   against osc
+================  ========  =========  ========  ==========  =============
+baseline          -80       ±20        +300      ±100        fast
+sensor_fault      +80       ±20        -300      ±100        slow
+sdram_stall       +50       ±50        +100      ±300        both
+sensor_stop       -50       ±40        -200      ±200        both
+sensor_reset      0         ±100       +400      0           fast
+overrun           +100      0          -400      0           slow
+reset_sensor      +20       ±80        -100      ±300        both
+reset_sdram       -30       ±70        +150      ±250        both
+reset_eth         -60       ±30        -250      ±150        slow
+reset_det         +60       ±30        +250      ±150        fast
+bank_switch       -90       ±10        +50       ±350        both
+domain_resets,    0         0          0         0           nominal
+netlist
+================  ========  =========  ========  ==========  =============
+
+The profiles stay inside the tolerances of the clock and reset plan
+(±100 ppm and ±400 ppm), and together they reach both corners of each.
 
 Sequence
 --------
@@ -125,7 +162,26 @@ conditioning                       the applied matrix is active from the
                                    first frame after the apply and at the end,
                                    and the offset table still holds what was
                                    written
+clocks                             sdram, eth and det carry the oscillator's
+                                   offset within 2 ppm. Where a case keeps the
+                                   sensor on one side of the oscillator, the
+                                   measured mean lies on that side.
+crossings                          no crossing port moves a word, request,
+                                   answer, pulse or parameter bank while
+                                   either side is in reset, and no settings
+                                   copy taken in reset counts as loaded
+PHY                                ``phy_rst_n`` stays high from run start
 =================================  ==========================================
+
+The crossing checks are bound into every instance of ``async_fifo``,
+``cdc_regport``, ``settings_xfer`` and ``pulse_sync`` by
+``tb/top/crossing_checks.sv``, and into ``top`` for the parameter bank
+transfer, which has no det reset of its own. The runner compiles the file
+with ``CROSSING_CHECKS`` defined. It watches 23 ports. A ``settings_xfer``
+destination register is never reset and takes the power-up copy while its
+domain is still in reset. That copy is counted but is not an error, because
+``dst_loaded`` stays low until a copy arrives after the release, and that is
+what the check holds it to.
 
 The runner replays the model with that frame map, the bank of each block from
 its status, and a restart in the next block for every group that a status
@@ -134,9 +190,81 @@ skipped group is compared only over records that end before that block.
 
 The latency of a record is measured from the nominal end of its last frame,
 ``start + width - 1``, where frame ``n`` ends ``(n + 1)`` frame periods after
-frame 0 started. Frame numbers advance in real time, so this holds across a
+frame 0 started. The frame period is the median start-to-start time of the
+frames sent, because the sensor clock is off its nominal rate. Frame numbers advance in real time, so this holds across a
 sensor stop. At 500 frames per second the limit is the one second of the
 requirements.
+
+Held domain resets
+------------------
+
+The cases ``reset_sensor``, ``reset_sdram``, ``reset_eth`` and ``reset_det``
+reset one domain alone in mid-traffic. The bench first reads the domain's
+window once with the run going, with the SPI transaction started 5 ns after a
+ctrl clock edge, and counts the ctrl cycles from the last address edge to the
+toggle of the window's request (6 in every case so far). It then writes the
+reset bit of ``CONTROL`` and, once ``domain_arst_n`` of the domain falls,
+holds the reset by forcing that domain's bit of the ``fault_rst`` input of
+``reset_ctrl``, as a fault of the domain would. While the reset is held it
+reads ``STATUS`` (the domain's bit must be set), ``SCRATCH`` (the register
+bus must answer) and the domain's window, which must answer with the error
+bit alone.
+
+The bench then starts one more read of the window, again 5 ns after a ctrl
+edge, and removes the hold one ctrl cycle before the request is due to
+toggle. The release of ``domain_arst_n`` and the request toggle then leave
+the ctrl domain on the same edge and pass equal two-flop synchronizers, so
+``lb_req`` must rise at the first unit clock edge after the edge that
+releases the window's reset. That is the earliest cycle in which the port can
+issue. A read that lands earlier is answered with the error bit and a later
+one with status 0, and a miss moves the release by one ctrl cycle and repeats
+the reset, up to three times. The eth domain has no window, so its case
+checks the register bus and ``STATUS`` while held and that
+``eth_settings_loaded`` is high 5 µs after the release.
+
+The runner then checks records and status flags by domain:
+
+=========  ==================================================================
+Domain     Rule
+=========  ==================================================================
+sensor     frames lost from the reset on, at most 20, flag their blocks as
+           faulted, and only blocks released after the reset. Every record
+           is compared, and calling resumes within ten frames.
+sdram      block numbers continue across the reset, because only power-up and
+           run start restart frame numbers. Records that end before the first
+           block not released at the reset are compared with the nominal run,
+           and records that start at or after the first full block after it
+           with a run in which that block starts from initial values.
+eth        every record is compared, less any that left a record FIFO for the
+           eth domain before the reset and never arrived. No flag changes.
+det        exactly one block, released after the reset, is abandoned. Each
+           group of 16 wells equals either its nominal records or its nominal
+           records up to the abandoned block followed by a restart in the next
+           one, and at least one group restarts. No fault flag changes.
+=========  ==================================================================
+
+The bench also logs every record that leaves a record FIFO (``X`` lines of
+``received.txt``) for the eth rule.
+
+Parameter bank switches
+-----------------------
+
+The ``bank_switch`` case writes a parameter set into the shadows 40 frames
+ahead and applies it so that the apply lands at a chosen slot of a chosen
+frame, counted from the frame's real start. It switches three times. Set 1
+is applied in frame 170, in the middle of block 1. Set 0 is applied in the
+idle time of frame 318, about 6.6 µs before block 2 is released with the end
+of frame 319. Set 0 is applied again in frame 415, about 6.4 µs after block 3
+is released, so it fills bank 1 with set 0 and the bank index alone no longer
+names the set.
+
+The bench logs every change of ``param_bank`` in the sdram domain. Each
+change must take effect at the first block released after it, where block
+``k`` is released at the end of frame ``96k + 127`` at the pins, and a change
+within 4 µs of a release fails as undecidable. The runner gives the reference
+model the set that each block was decoded with: bank 0 holds set 0 and bank 1
+set 1 before the run, and each change of bank between consecutive status
+datagrams takes the set of the next apply. Records are compared bit for bit.
 
 Cases
 -----
@@ -171,10 +299,21 @@ domain_resets     the sensor, sdram, eth and det domains reset through the
                   complete, and the distance from the release to the first
                   access that reaches the unit is printed. One cut frame at the
                   host is allowed for the eth reset.
+reset_sensor      sensor domain held in reset from frame 120 (see Held domain
+                  resets). Up to 20 frames may be lost from frame 119 to 123
+                  on, and calling must resume within ten frames of frame 122.
+reset_sdram       sdram domain held in reset from frame 160, 420 frames
+reset_eth         eth domain held in reset from frame 150, while records flow.
+                  One cut frame at the host is allowed.
+reset_det         det domain held in reset from frame 140, while the lanes
+                  decode block 0
+bank_switch       520 frames with three parameter bank switches (see
+                  Parameter bank switches)
 ================  ============================================================
 
-The short set (CI) is baseline and sensor_fault. The release set runs every
-case.
+The short set (CI) is baseline and sensor_fault, one with the sensor fast
+and one with it slow against the oscillator. The release set runs every case
+but netlist, which ``tb/top/netlist.sh`` runs.
 
 Netlist smoke test
 ------------------
@@ -236,7 +375,19 @@ of ``trace_capture.sv``, given with
 ``det_record`` flips label bit 0 of    ``FAIL netlist: 660 records against
 every record 5 frames wide (one line   660 expected, 46 wells differ``, each
 in a copy of ``det_record.sv``)        first difference in the label only
+PLL model derives its outputs from     baseline: ``FAIL clocks: PLL outputs
+``INPUT_PERIOD_PS`` instead of the     follow the oscillator (sdram 0.0,
+measured period (one line in a copy)   eth 0.0, det -0.0 ppm)`` against an
+                                       oscillator at -79.2 ppm
+runner gives each block the set of     bank_switch: block 4 decoded with
+its bank index instead of the set      set 1, its records differ
+last applied to that bank
 =====================================  ====================================
+
+The crossing checks, the sdram numbering rule and the status order were seen
+to fail on the design itself (see Findings), so they needed no plant. The
+checks of the error bit while held and of the first-cycle access have not
+been seen to fail on a planted fault.
 
 Findings
 --------
@@ -285,17 +436,21 @@ unknown values after reset.
 What it does not check
 ----------------------
 
-* Clock drift. The PLL model has no input period of its own, so every clock
-  is nominal.
-* Raw trace datagrams of more than eight wells, and trace flags.
-* Bank switches of the detector parameters in mid-run.
+* Raw trace datagrams of more than eight wells, and trace flags other than
+  the cut-short flag.
 * The MDIO master beyond the PHY reset bit.
-* Records after an sdram reset. The reset numbers frames from 0 again, which
-  the frame map of the runner does not follow, so domain_resets compares no
-  record.
-* Register reads while a domain is in reset. Every read of domain_resets
-  reached its unit after the release, between 310 and 532 unit cycles late.
-* An access in the very first cycle after a domain reset ends. A reset
-  requested by register ends about 2 µs after its write, and the next SPI
-  access cannot reach the unit sooner than about 4 µs after the write, so the
-  bench reports the distance it reached instead.
+* domain_resets and netlist run on nominal clocks. In sensor_stop the
+  measured sensor rate includes the stop, so it is printed but not checked.
+* A reset requested by register alone ends about 0.8 µs after its write,
+  sooner than any SPI access can follow, so the held cases extend it by
+  forcing the ``fault_rst`` input of ``reset_ctrl``. The release path from
+  that input is the one a sensor fault uses, not a new one.
+* The eth domain has no register window, so no access is sent into it while
+  it is held and none lands at its release.
+* A settings or parameter apply while the destination domain is held in
+  reset. The crossing checks would see it, but no case does it.
+* The frame and word counts of the status words (cut and dropped).
+* The sdram rule is written against a corner turn that keeps frame numbers
+  across an sdram reset. Which frames and blocks such a corner turn loses is
+  taken from its status datagrams, so the comparison windows are an
+  assumption until it exists.

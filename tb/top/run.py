@@ -22,7 +22,7 @@ CASES = ROOT / "tests" / "cases" / "top"
 SETS = {
     "ci": ["baseline", "sensor_fault"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
-                "domain_resets"],
+                "domain_resets", "reset_sensor", "reset_sdram", "reset_eth", "reset_det", "bank_switch"],
 }
 LATENCY_FRAMES = 500
 DOMAINS = ["sensor", "sdram", "eth", "det"]
@@ -290,18 +290,24 @@ def run_case(name, binary, tally, options):
             f"overrun {status['overrun']}, bank {status['bank']}, skipped {status['skipped']}, "
             f"cut {status['cut']}, dropped {status['dropped_words']}/{status['dropped_status']}")
     nominal = json_committed(out / "stim" / "committed.txt")
-    committed, how = committed_frames(run, nominal, bench.get("loss_events", []))
-    run["committed_from_status"] = committed is not None
-    tally.check(committed is not None, f"{name}: {how}")
-    if committed is None:
-        committed = nominal
+    fits, how = committed_frames(run, nominal, bench.get("loss_events", []))
+    run["committed_from_status"] = bool(fits)
+    tally.check(bool(fits), f"{name}: {how}")
     restarts, _ = restarts_from(run, meta["wells"])
     if restarts:
         say(f"{name}: {len(restarts)} groups restart after an abandon")
     banks = bank_contents(tally, run, statuses, name)
-    # a group that restarts in block b was skipped in block b - 1
-    expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
-                      restarts=restarts, skipped=[(block - 1, well) for block, well in restarts], log=None)
+
+    # Where several frame maps fit the counts, the one whose records match is
+    # taken. A group that restarts in block b was skipped in block b - 1.
+    received = sorted(record["word"] for record in run["records"])
+    for committed, lost in fits or [(nominal, "")]:
+        expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
+                          restarts=restarts, skipped=[(block - 1, well) for block, well in restarts], log=None)
+        if sorted(expected.words()) == received:
+            if len(fits) > 1:
+                say(f"{name}: records match the frame map that loses {lost}")
+            break
     held = (bench.get("held") or {}).get("domain")
     if held == "det":
         groups = [(block + 1, first) for block in {s["block"] for s in statuses if s["overrun"]}
@@ -436,7 +442,7 @@ def compare_across_det_reset(tally, nominal, lost, received, statuses, name):
     got = by_well([record["word"] for record in received])
     outcome = {"nominal": 0, "restarted": 0, "neither": 0}
     wrong = []
-    for group in range(0, max(list(want_nominal) + list(got) + [0]) + 16, 16):
+    for group in range(0, nominal.wells, 16):
         wells = range(group, group + 16)
         if all(want_nominal.get(w, []) == got.get(w, []) for w in wells):
             outcome["nominal"] += 1
@@ -536,31 +542,37 @@ def block_counts(committed, blocks):
 
 def committed_frames(run, nominal, events):
     """The frames the image committed: the nominal map with up to 15 more frames
-    lost after each loss event (or as many as a [frame, most] event gives),
-    chosen so that every block's valid count agrees with its status datagram."""
+    lost after each loss event, chosen so that every block's valid count agrees
+    with its status datagram. An event [first, last, most] lets the lost run
+    start anywhere from frame first to frame last and take up to most frames.
+    Every map that fits is returned, first the one with the earliest starts."""
     statuses = [status_fields(entry) for entry in run["status"]]
     if not statuses:
-        return None, "no status datagram"
+        return [], "no status datagram"
     wanted = [status["valid"] for status in statuses]
     blocks = len(wanted)
-    events = [event if isinstance(event, list) else [event, 15] for event in events]
+    events = [event if isinstance(event, list) else [event, event, 15] for event in events]
     choices = [[]]
-    for _, most in events:
-        choices = [choice + [extra] for choice in choices for extra in range(most + 1)]
-    events = [event for event, _ in events]
+    for first, last, most in events:
+        choices = [choice + [(start, extra)] for choice in choices
+                   for start in range(first, last + 1) for extra in range(most + 1)]
+    fits = []
     for choice in choices:
         committed = list(nominal)
-        for event, extra in zip(events, choice):
-            for n in range(event, event + extra):
+        for start, extra in choice:
+            for n in range(start, start + extra):
                 if n < len(committed):
                     committed[n] = None
-        if block_counts(committed, blocks) == wanted:
-            lost = ", ".join(f"{extra} after frame {event}" for event, extra in zip(events, choice))
-            return committed, f"frame map agrees with every status count{' (lost ' + lost + ')' if lost else ''}"
+        if block_counts(committed, blocks) == wanted and committed not in [fit for fit, _ in fits]:
+            lost = ", ".join(f"{extra} from frame {start}" for start, extra in choice if extra)
+            fits.append((committed, lost))
+    if fits:
+        return fits, (f"frame map agrees with every status count ({len(fits)} maps fit"
+                      f"{', first loses ' + fits[0][1] if fits[0][1] else ''})")
     counts = block_counts(nominal, blocks)
     differ = [(status["block"], want, count) for status, want, count in zip(statuses, wanted, counts)
               if want != count]
-    return None, f"no frame map fits the status counts, first block differing (block, image, nominal): {differ[:3]}"
+    return [], f"no frame map fits the status counts, first block differing (block, image, nominal): {differ[:3]}"
 
 
 def restarts_from(run, wells):

@@ -293,7 +293,10 @@ module tb_top
 
   // Switch the detector parameters in mid-run: write a set into the shadows
   // 40 frames ahead, then apply it so that the write lands at a given slot of
-  // a given frame. The apply is taken about 5.7 us after its chip select falls.
+  // a given frame. The apply is taken about 5.7 us after its chip select
+  // falls, and the slot is counted from the frame's real start, because the
+  // sensor clock drifts away from the nominal frame times. The start is known
+  // once the frame's data has been sent, so the slot must be 420 or more.
   int   bank_flips = 0;
 
 `ifndef NETLIST
@@ -310,7 +313,8 @@ module tb_top
 
     #(frame_time(frame - 40) - $time);
     write_shadows(line);
-    #(frame_time(frame) + longint'(slot) * SLOT_PS - 64'd5_700_000 - $time);
+    while (frame_bound <= frame) #(100_000);
+    #(frame_start_ps[frame] + longint'(slot) * SLOT_PS - 64'd5_700_000 - $time);
     $display("[%0d ns] parameter set %0d applied for slot %0d of frame %0d", now_ns(), line, slot, frame);
     reg_write(16'(R_DP_APPLY), 32'd1);
     $fdisplay(log_fd, "M apply %0d %0d", line, $time);
@@ -910,19 +914,16 @@ module tb_top
       join_none
 `endif
 
-    // parameter bank switches
-    for (int k = 0; k < 4; k++) begin
-      automatic int line = plusarg($sformatf("bank_set%0d", k), -1);
-      automatic int frame = plusarg($sformatf("bank_frame%0d", k), -1);
-      automatic int slot = plusarg($sformatf("bank_slot%0d", k), 0);
-      if (line >= 0)
-        fork
-          begin
-            wait (frame0_ps >= 0);
-            switch_bank(line, frame, slot);
-          end
-        join_none
-    end
+    // parameter bank switches, one after the other
+    if (plusarg("bank_set0", -1) >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          for (int k = 0; k < 4 && plusarg($sformatf("bank_set%0d", k), -1) >= 0; k++)
+            switch_bank(plusarg($sformatf("bank_set%0d", k), 0), plusarg($sformatf("bank_frame%0d", k), 0),
+                        plusarg($sformatf("bank_slot%0d", k), 0));
+        end
+      join_none
 
 `ifndef NETLIST
     // one domain reset, requested and held in mid-traffic
