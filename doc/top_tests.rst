@@ -338,6 +338,7 @@ input path. Two cells need models of the bench's own:
 * MULT18X18D, because synthesis infers multipliers with unregistered stages
   that the sensor model does not cover. ``tb/top/ecp5_mult_sim.sv`` bypasses
   or registers each stage on CLK0.
+
 ``tb/top/trim_params.py`` removes the parameters that a model does not
 declare (``INITVAL_*`` and the like) from the netlist copy.
 
@@ -365,24 +366,26 @@ Planted faults
 A check that never fails proves nothing, so each was seen to fail once on a
 planted fault:
 
-=====================================  ====================================
-Plant                                  Result
-=====================================  ====================================
-trace capture swaps the two channels   ``FAIL trace: 2560 samples`` and no
-of the raw sample (one line in a copy  trace frame matches a frame sent
-of ``trace_capture.sv``, given with
-``--rtl``)
-``det_record`` flips label bit 0 of    ``FAIL netlist: 660 records against
-every record 5 frames wide (one line   660 expected, 46 wells differ``, each
-in a copy of ``det_record.sv``)        first difference in the label only
-PLL model derives its outputs from     baseline: ``FAIL clocks: PLL outputs
-``INPUT_PERIOD_PS`` instead of the     follow the oscillator (sdram 0.0,
-measured period (one line in a copy)   eth 0.0, det -0.0 ppm)`` against an
-                                       oscillator at -79.2 ppm
-runner gives each block the set of     bank_switch: block 4 decoded with
-its bank index instead of the set      set 1, its records differ
-last applied to that bank
-=====================================  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Result
+   * - trace capture swaps the two channels of the raw sample (one line in a
+       copy of ``trace_capture.sv``, given with ``--rtl``)
+     - ``FAIL trace: 2560 samples`` and no trace frame matches a frame sent
+   * - ``det_record`` flips label bit 0 of every record 5 frames wide (one
+       line in a copy of ``det_record.sv``)
+     - ``FAIL netlist: 660 records against 660 expected, 46 wells differ``,
+       each first difference in the label only
+   * - the PLL model derives its outputs from ``INPUT_PERIOD_PS`` instead of
+       the measured period (one line in a copy)
+     - baseline: ``FAIL clocks: PLL outputs follow the oscillator (sdram 0.0,
+       eth 0.0, det -0.0 ppm)`` against an oscillator at -79.2 ppm
+   * - the runner gives each block the set of its bank index instead of the
+       set last applied to that bank (the stored bank_switch run replayed)
+     - ``FAIL bank_switch: 7778 records against 7778 expected, 7 wells
+       differ``, block 4 decoded with set 1
 
 The crossing checks, the sdram numbering rule and the status order were seen
 to fail on the design itself (see Findings), so they needed no plant. The
@@ -392,29 +395,55 @@ been seen to fail on a planted fault.
 Findings
 --------
 
-Each line gives the closing counts of ``tb/top/run.py --set release`` on a
-clean worktree of commit a048967 (183 passed, 2 failed in all).
+Each line gives the closing counts of ``tb/top/run.py --case NAME`` on the
+topver branch, with the bench of commit 288a57e. reset_sensor, reset_det,
+reset_eth and reset_sdram ran on a bench build that differs from that commit
+only in the scheduling of bank switches, which they do not use. The cases of
+the earlier release run (sdram_stall, sensor_stop, sensor_reset, overrun and
+domain_resets) have not been run again with the new clocks and crossing
+checks. Their last results, on commit a048967 and nominal clocks, were 18
+passed each and 26 passed, 2 failed for domain_resets.
 
 =============  ================  ============================================
 Case           Result            Notes
 =============  ================  ============================================
-baseline       18 passed         every record bit-exact, worst latency
-                                 148.6 frame periods
-sdram_stall    18 passed         about eight times the refreshes, no SDRAM
-                                 timing violation
-sensor_fault   18 passed         calling and trace resume with frame 113
-                                 after the fault in frame 106
-sensor_stop    18 passed         calling and trace resume with frame 657
-                                 after a stop of 500 frame periods
-sensor_reset   18 passed         reset in the middle of frame 120, cut frame
-                                 dropped, later frames bit-exact
-overrun        18 passed         abandoned groups restart, every record
-                                 bit-exact including the skipped groups
-domain_resets  26 passed,        after the sdram reset the frame numbering
-               2 failed          starts again at 0: the status datagram of
-                                 block 0 comes twice and the replay finds no
-                                 frame map, so records are not compared
+baseline       31 passed         sensor +371 ppm against the oscillator,
+                                 every record bit-exact, worst latency 148.6
+                                 frame periods
+bank_switch    39 passed         sets per block 0, 1, 0, 0, 0, 0, 0, each
+                                 change at the expected block, the
+                                 boundary ones 6.6 µs before and after a
+                                 release, 7,778 records bit-exact
+reset_sensor   42 passed         frames 121 to 123 lost, calling resumes
+                                 with frame 124, 4,923 records bit-exact
+reset_det      40 passed,        6 groups restart after block 0 and 18
+               1 failed          decode as usual, all bit-exact. The status
+                                 of block 0 arrives after that of block 1.
+reset_eth      37 passed,        4,858 records bit-exact, none lost. The
+               2 failed          trace FIFO accepts two words while its eth
+                                 side is in reset, and the first trace
+                                 datagram after the reset holds 6 samples
+                                 without the cut flag.
+reset_sdram    33 passed,        block numbers 0, 0, 1, 2, 3, 4: the frame
+               7 failed          numbers restart, so no record is compared.
+                                 The pixel FIFO accepts two words while its
+                                 sdram side is in reset.
 =============  ================  ============================================
+
+The held-reset cases found three faults that are not fixed:
+
+* ``async_fifo`` with ``WRITE_SLICE`` accepts up to two words at its write
+  port while its read side is in reset. The slice takes its ready from its
+  own flop and does not see the core close, and ``wr_open`` does not cover
+  it. This was seen in ``pixel_fifo`` (5,478,690 ns in reset_sdram) and
+  ``trace_fifo`` (5,319,577 ns in reset_eth). The words wait in the slice and
+  enter the FIFO after the flush round.
+* After an eth reset the first trace datagram holds part of a frame (6 of 8
+  samples) and lacks the cut flag (bit 2).
+* After a det reset, the block with lost groups is abandoned only when the
+  writer reaches its tiles, so its status datagram comes after the next
+  block's. Its status also reports no skipped group, so the runner finds the
+  restarted groups from the records.
 
 These faults were found by the bench and fixed in the design: conditioning
 settings one frame late, sample lanes misaligned after a sensor restart

@@ -1042,7 +1042,6 @@ module tb_top
   longint     unit_edges [10] = '{default: 0};
   longint     release_unit_edge [10] = '{default: -1};
   longint     request_unit_edge [10] = '{default: -1};
-  longint     records_popped_before = -1;
 
   always @(posedge clk50) ctrl_edges++;
 
@@ -1128,7 +1127,6 @@ module tb_top
     name   = domain_name(domain);
     window = window_of(domain);
     addr   = 16'(window >= 0 ? (window == 2 ? A_COND : window == 5 ? A_CORNER : A_LANE0) : 0);
-    records_popped_before = -1;
 
     // count the ctrl cycles from the last address edge to the port's request
     edges = 0;
