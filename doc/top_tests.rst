@@ -58,10 +58,47 @@ Frame period             800 slots   16 µs, so recovery after a fault can be
                                      good windows)
 =======================  ==========  =========================================
 
-The PLL model derives its outputs from a nominal 50 MHz input, so the bench
-runs every clock at its nominal frequency. The sensor lanes carry the skews of
-the sensor path testbench (0.2 to 5.1 bits), and the bench writes the tap
-that centres each lane.
+The sensor lanes carry the skews of the sensor path testbench (0.2 to 5.1
+bits), and the bench writes the tap that centres each lane.
+
+Clocks
+------
+
+Each case sets its own clock profile under ``clocks`` in its case file. The
+board oscillator (``clk50``) is off by ``osc_ppm`` and wanders around that by
+``osc_wander_ppm`` in a sine of period ``osc_wander_us``. The sensor's
+forwarded clock has the same three settings, as ``sensor_*``, in ppm of
+600 Mb/s. Every edge is placed from a running sum of real half periods, so
+the mean frequency is exact although edges fall on whole picoseconds.
+
+The PLL model (``tb/models/ecp5_pll_sim.sv``) takes the mean of its last 64
+input periods as its input period and derives its outputs from it. It locks
+after 64 steady periods with a full window and drops lock on a period more
+than 1,000 ppm from the mean, so it follows a slow drift without relocking.
+The bench measures every clock from run start to the end of the case with
+``clock_meter``.
+
+================  ========  =========  ========  ==========  =============
+Case              Osc ppm   Wander     Sensor    Wander      Sensor
+                                       ppm                   against osc
+================  ========  =========  ========  ==========  =============
+baseline          -80       ±20        +300      ±100        fast
+sensor_fault      +80       ±20        -300      ±100        slow
+sdram_stall       +50       ±50        +100      ±300        both
+sensor_stop       -50       ±40        -200      ±200        both
+sensor_reset      0         ±100       +400      0           fast
+overrun           +100      0          -400      0           slow
+reset_sensor      +20       ±80        -100      ±300        both
+reset_sdram       -30       ±70        +150      ±250        both
+reset_eth         -60       ±30        -250      ±150        slow
+reset_det         +60       ±30        +250      ±150        fast
+bank_switch       -90       ±10        +50       ±350        both
+domain_resets,    0         0          0         0           nominal
+netlist
+================  ========  =========  ========  ==========  =============
+
+The profiles stay inside the tolerances of the clock and reset plan
+(±100 ppm and ±400 ppm), and together they reach both corners of each.
 
 Sequence
 --------
@@ -129,7 +166,26 @@ conditioning                       the applied matrix is active from the
                                    first frame after the apply and at the end,
                                    and the offset table still holds what was
                                    written
+clocks                             sdram, eth and det carry the oscillator's
+                                   offset within 2 ppm. Where a case keeps the
+                                   sensor on one side of the oscillator, the
+                                   measured mean lies on that side.
+crossings                          no crossing port moves a word, request,
+                                   answer, pulse or parameter bank while
+                                   either side is in reset, and no settings
+                                   copy taken in reset counts as loaded
+PHY                                ``phy_rst_n`` stays high from run start
 =================================  ==========================================
+
+The crossing checks are bound into every instance of ``async_fifo``,
+``cdc_regport``, ``settings_xfer`` and ``pulse_sync`` by
+``tb/top/crossing_checks.sv``, and into ``top`` for the parameter bank
+transfer, which has no det reset of its own. The runner compiles the file
+with ``CROSSING_CHECKS`` defined. It watches 23 ports. A ``settings_xfer``
+destination register is never reset and takes the power-up copy while its
+domain is still in reset. That copy is counted but is not an error, because
+``dst_loaded`` stays low until a copy arrives after the release, and that is
+what the check holds it to.
 
 The runner replays the model with that frame map, the bank of each block from
 its status, and a restart in the next block for every group that a status
@@ -138,9 +194,81 @@ skipped group is compared only over records that end before that block.
 
 The latency of a record is measured from the nominal end of its last frame,
 ``start + width - 1``, where frame ``n`` ends ``(n + 1)`` frame periods after
-frame 0 started. Frame numbers advance in real time, so this holds across a
+frame 0 started. The frame period is the median start-to-start time of the
+frames sent, because the sensor clock is off its nominal rate. Frame numbers advance in real time, so this holds across a
 sensor stop. At 500 frames per second the limit is the one second of the
 requirements.
+
+Held domain resets
+------------------
+
+The cases ``reset_sensor``, ``reset_sdram``, ``reset_eth`` and ``reset_det``
+reset one domain alone in mid-traffic. The bench first reads the domain's
+window once with the run going, with the SPI transaction started 5 ns after a
+ctrl clock edge, and counts the ctrl cycles from the last address edge to the
+toggle of the window's request (6 in every case so far). It then writes the
+reset bit of ``CONTROL`` and, once ``domain_arst_n`` of the domain falls,
+holds the reset by forcing that domain's bit of the ``fault_rst`` input of
+``reset_ctrl``, as a fault of the domain would. While the reset is held it
+reads ``STATUS`` (the domain's bit must be set), ``SCRATCH`` (the register
+bus must answer) and the domain's window, which must answer with the error
+bit alone.
+
+The bench then starts one more read of the window, again 5 ns after a ctrl
+edge, and removes the hold one ctrl cycle before the request is due to
+toggle. The release of ``domain_arst_n`` and the request toggle then leave
+the ctrl domain on the same edge and pass equal two-flop synchronizers, so
+``lb_req`` must rise at the first unit clock edge after the edge that
+releases the window's reset. That is the earliest cycle in which the port can
+issue. A read that lands earlier is answered with the error bit and a later
+one with status 0, and a miss moves the release by one ctrl cycle and repeats
+the reset, up to three times. The eth domain has no window, so its case
+checks the register bus and ``STATUS`` while held and that
+``eth_settings_loaded`` is high 5 µs after the release.
+
+The runner then checks records and status flags by domain:
+
+=========  ==================================================================
+Domain     Rule
+=========  ==================================================================
+sensor     frames lost from the reset on, at most 20, flag their blocks as
+           faulted, and only blocks released after the reset. Every record
+           is compared, and calling resumes within ten frames.
+sdram      block numbers continue across the reset, because only power-up and
+           run start restart frame numbers. Records that end before the first
+           block not released at the reset are compared with the nominal run,
+           and records that start at or after the first full block after it
+           with a run in which that block starts from initial values.
+eth        every record is compared, less any that left a record FIFO for the
+           eth domain before the reset and never arrived. No flag changes.
+det        exactly one block, released after the reset, is abandoned. Each
+           group of 16 wells equals either its nominal records or its nominal
+           records up to the abandoned block followed by a restart in the next
+           one, and at least one group restarts. No fault flag changes.
+=========  ==================================================================
+
+The bench also logs every record that leaves a record FIFO (``X`` lines of
+``received.txt``) for the eth rule.
+
+Parameter bank switches
+-----------------------
+
+The ``bank_switch`` case writes a parameter set into the shadows 40 frames
+ahead and applies it so that the apply lands at a chosen slot of a chosen
+frame, counted from the frame's real start. It switches three times. Set 1
+is applied in frame 170, in the middle of block 1. Set 0 is applied in the
+idle time of frame 318, about 6.6 µs before block 2 is released with the end
+of frame 319. Set 0 is applied again in frame 415, about 6.4 µs after block 3
+is released, so it fills bank 1 with set 0 and the bank index alone no longer
+names the set.
+
+The bench logs every change of ``param_bank`` in the sdram domain. Each
+change must take effect at the first block released after it, where block
+``k`` is released at the end of frame ``96k + 127`` at the pins, and a change
+within 4 µs of a release fails as undecidable. The runner gives the reference
+model the set that each block was decoded with: bank 0 holds set 0 and bank 1
+set 1 before the run, and each change of bank between consecutive status
+datagrams takes the set of the next apply. Records are compared bit for bit.
 
 Cases
 -----
@@ -182,10 +310,21 @@ link_load         320 frames at the worst record density with every well of
                   traced one to the last once, and each lane's running record
                   index must run from 0 without a gap or repeat. The record
                   density and the link use are printed.
+reset_sensor      sensor domain held in reset from frame 120 (see Held domain
+                  resets). Up to 20 frames may be lost from frame 119 to 123
+                  on, and calling must resume within ten frames of frame 122.
+reset_sdram       sdram domain held in reset from frame 160, 420 frames
+reset_eth         eth domain held in reset from frame 150, while records flow.
+                  One cut frame at the host is allowed.
+reset_det         det domain held in reset from frame 140, while the lanes
+                  decode block 0
+bank_switch       520 frames with three parameter bank switches (see
+                  Parameter bank switches)
 ================  ============================================================
 
-The short set (CI) is baseline and sensor_fault. The release set runs every
-case.
+The short set (CI) is baseline and sensor_fault, one with the sensor fast
+and one with it slow against the oscillator. The release set runs every case
+but netlist, which ``tb/top/netlist.sh`` runs.
 
 In link_load the whole bench frame is selected, because it holds 384 wells,
 fewer than the 1,024 of the specification. Each frame therefore gives one
@@ -227,6 +366,7 @@ input path. Two cells need models of the bench's own:
 * MULT18X18D, because synthesis infers multipliers with unregistered stages
   that the sensor model does not cover. ``tb/top/ecp5_mult_sim.sv`` bypasses
   or registers each stage on CLK0.
+
 ``tb/top/trim_params.py`` removes the parameters that a model does not
 declare (``INITVAL_*`` and the like) from the netlist copy.
 
@@ -254,48 +394,75 @@ Planted faults
 A check that never fails proves nothing, so each was seen to fail once on a
 planted fault:
 
-=====================================  ====================================
-Plant                                  Result
-=====================================  ====================================
-trace capture swaps the two channels   ``FAIL trace: 2560 samples`` and no
-of the raw sample (one line in a copy  trace frame matches a frame sent
-of ``trace_capture.sv``, given with
-``--rtl``)
-``det_record`` flips label bit 0 of    ``FAIL netlist: 660 records against
-every record 5 frames wide (one line   660 expected, 46 wells differ``, each
-in a copy of ``det_record.sv``)        first difference in the label only
-the packetizer sets trailer bit 1 on   ``FAIL link_load: 320 trace datagrams
-every trace datagram and starts lane   of 384 wells, 320 short or flagged``
-1's running index at 1 (two lines in   and ``FAIL link_load: lane 1 record
-a copy of ``rec_packetizer.sv``)       indices 0..2414 each once``, while
-                                       every record still compares equal
-=====================================  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Result
+   * - trace capture swaps the two channels of the raw sample (one line in a
+       copy of ``trace_capture.sv``, given with ``--rtl``)
+     - ``FAIL trace: 2560 samples`` and no trace frame matches a frame sent
+   * - ``det_record`` flips label bit 0 of every record 5 frames wide (one
+       line in a copy of ``det_record.sv``)
+     - ``FAIL netlist: 660 records against 660 expected, 46 wells differ``,
+       each first difference in the label only
+   * - the PLL model derives its outputs from ``INPUT_PERIOD_PS`` instead of
+       the measured period (one line in a copy)
+     - baseline: ``FAIL clocks: PLL outputs follow the oscillator (sdram 0.0,
+       eth 0.0, det -0.0 ppm)`` against an oscillator at -79.2 ppm
+   * - the runner gives each block the set of its bank index instead of the
+       set last applied to that bank (the stored bank_switch run replayed)
+     - ``FAIL bank_switch: 7778 records against 7778 expected, 7 wells
+       differ``, block 4 decoded with set 1
+
+   * - the packetizer sets trailer bit 1 on every trace datagram and starts
+       lane 1's running index at 1 (two lines in a copy of
+       ``rec_packetizer.sv``)
+     - ``FAIL link_load: 320 trace datagrams of 384 wells, 320 short or
+       flagged`` and ``FAIL link_load: lane 1 record indices 0..2414 each
+       once``, while every record still compares equal
+
+The crossing checks, the sdram numbering rule and the status order were seen
+to fail on the design itself (see Findings), so they needed no plant. The
+checks of the error bit while held and of the first-cycle access have not
+been seen to fail on a planted fault.
 
 Findings
 --------
 
-Each line gives the closing counts of ``tb/top/run.py --set release`` on a
-clean worktree of commit a048967 (183 passed, 2 failed in all).
+Each line gives the closing counts of ``tb/top/run.py --case NAME`` on the
+topver branch, with the bench of commit 288a57e. reset_sensor, reset_det,
+reset_eth and reset_sdram ran on a bench build that differs from that commit
+only in the scheduling of bank switches, which they do not use. The cases of
+the earlier release run (sdram_stall, sensor_stop, sensor_reset, overrun and
+domain_resets) have not been run again with the new clocks and crossing
+checks. Their last results, on commit a048967 and nominal clocks, were 18
+passed each and 26 passed, 2 failed for domain_resets.
 
 =============  ================  ============================================
 Case           Result            Notes
 =============  ================  ============================================
-baseline       18 passed         every record bit-exact, worst latency
-                                 148.6 frame periods
-sdram_stall    18 passed         about eight times the refreshes, no SDRAM
-                                 timing violation
-sensor_fault   18 passed         calling and trace resume with frame 113
-                                 after the fault in frame 106
-sensor_stop    18 passed         calling and trace resume with frame 657
-                                 after a stop of 500 frame periods
-sensor_reset   18 passed         reset in the middle of frame 120, cut frame
-                                 dropped, later frames bit-exact
-overrun        18 passed         abandoned groups restart, every record
-                                 bit-exact including the skipped groups
-domain_resets  26 passed,        after the sdram reset the frame numbering
-               2 failed          starts again at 0: the status datagram of
-                                 block 0 comes twice and the replay finds no
-                                 frame map, so records are not compared
+baseline       31 passed         sensor +371 ppm against the oscillator,
+                                 every record bit-exact, worst latency 148.6
+                                 frame periods
+bank_switch    39 passed         sets per block 0, 1, 0, 0, 0, 0, 0, each
+                                 change at the expected block, the
+                                 boundary ones 6.6 µs before and after a
+                                 release, 7,778 records bit-exact
+reset_sensor   42 passed         frames 121 to 123 lost, calling resumes
+                                 with frame 124, 4,923 records bit-exact
+reset_det      40 passed,        6 groups restart after block 0 and 18
+               1 failed          decode as usual, all bit-exact. The status
+                                 of block 0 arrives after that of block 1.
+reset_eth      37 passed,        4,858 records bit-exact, none lost. The
+               2 failed          trace FIFO accepts two words while its eth
+                                 side is in reset, and the first trace
+                                 datagram after the reset holds 6 samples
+                                 without the cut flag.
+reset_sdram    33 passed,        block numbers 0, 0, 1, 2, 3, 4: the frame
+               7 failed          numbers restart, so no record is compared.
+                                 The pixel FIFO accepts two words while its
+                                 sdram side is in reset.
 =============  ================  ============================================
 
 link_load was run alone (``tb/top/run.py --case link_load``) on commit
@@ -303,6 +470,21 @@ link_load was run alone (``tb/top/run.py --case link_load``) on commit
 with a worst latency of 135.8 frame periods, its 320 trace datagrams each held
 384 samples with no flag, and the link carried 1,000 Mb/s at the most over
 200 µs, so the decode bursts fill it.
+
+The held-reset cases found three faults that are not fixed:
+
+* ``async_fifo`` with ``WRITE_SLICE`` accepts up to two words at its write
+  port while its read side is in reset. The slice takes its ready from its
+  own flop and does not see the core close, and ``wr_open`` does not cover
+  it. This was seen in ``pixel_fifo`` (5,478,690 ns in reset_sdram) and
+  ``trace_fifo`` (5,319,577 ns in reset_eth). The words wait in the slice and
+  enter the FIFO after the flush round.
+* After an eth reset the first trace datagram holds part of a frame (6 of 8
+  samples) and lacks the cut flag (bit 2).
+* After a det reset, the block with lost groups is abandoned only when the
+  writer reaches its tiles, so its status datagram comes after the next
+  block's. Its status also reports no skipped group, so the runner finds the
+  restarted groups from the records.
 
 These faults were found by the bench and fixed in the design: conditioning
 settings one frame late, sample lanes misaligned after a sensor restart
@@ -324,21 +506,24 @@ unknown values after reset.
 What it does not check
 ----------------------
 
-* Clock drift. The PLL model has no input period of its own, so every clock
-  is nominal.
 * Trace flag bits 0 and 1. link_load checks that no flag is raised under
   load, and sensor_fault sees bit 2. The full-rate run of the network
   chapter raises bits 1 and 2 on purpose.
 * Trace datagrams of more than one part. The bench frame holds 384 wells,
   fewer than the 480 of a part.
-* Bank switches of the detector parameters in mid-run.
 * The MDIO master beyond the PHY reset bit.
-* Records after an sdram reset. The reset numbers frames from 0 again, which
-  the frame map of the runner does not follow, so domain_resets compares no
-  record.
-* Register reads while a domain is in reset. Every read of domain_resets
-  reached its unit after the release, between 310 and 532 unit cycles late.
-* An access in the very first cycle after a domain reset ends. A reset
-  requested by register ends about 2 µs after its write, and the next SPI
-  access cannot reach the unit sooner than about 4 µs after the write, so the
-  bench reports the distance it reached instead.
+* domain_resets and netlist run on nominal clocks. In sensor_stop the
+  measured sensor rate includes the stop, so it is printed but not checked.
+* A reset requested by register alone ends about 0.8 µs after its write,
+  sooner than any SPI access can follow, so the held cases extend it by
+  forcing the ``fault_rst`` input of ``reset_ctrl``. The release path from
+  that input is the one a sensor fault uses, not a new one.
+* The eth domain has no register window, so no access is sent into it while
+  it is held and none lands at its release.
+* A settings or parameter apply while the destination domain is held in
+  reset. The crossing checks would see it, but no case does it.
+* The frame and word counts of the status words (cut and dropped).
+* The sdram rule is written against a corner turn that keeps frame numbers
+  across an sdram reset. Which frames and blocks such a corner turn loses is
+  taken from its status datagrams, so the comparison windows are an
+  assumption until it exists.
