@@ -17,6 +17,9 @@ module sensor_ctrl #(
   input  logic                    rx_aligned,
   input  logic [LANES-1:0][3:0]   rx_learned_slip,
   input  logic [LANES-1:0][1:0]   rx_learned_word,
+  input  logic [LANES-1:0][6:0]   rx_learned_tap,
+  input  logic [LANES-1:0][7:0]   rx_eye_width,
+  input  logic [3:0]              rx_state,
 
   // clock and reset control
   output logic                    sensor_rst_req,
@@ -29,6 +32,7 @@ module sensor_ctrl #(
   output logic [LANES-1:0][1:0]   restore_word,
   output logic [LANES-1:0][6:0]   tap_value,
   output logic                    tap_load_toggle,
+  output logic                    tap_override,
 
   // local register bus
   input  logic                    lb_req,
@@ -46,6 +50,7 @@ module sensor_ctrl #(
   (* async_reg = "true" *) logic [1:0] fault_sync;
   (* async_reg = "true" *) logic [1:0] trained_sync;
   (* async_reg = "true" *) logic [1:0] aligned_sync;
+  (* async_reg = "true" *) logic [1:0][3:0] state_sync;
   logic fault_last;
   logic trained_last;
   logic [1:0] capture_delay;
@@ -55,6 +60,7 @@ module sensor_ctrl #(
       fault_sync    <= '0;
       trained_sync  <= '0;
       aligned_sync  <= '0;
+      state_sync    <= '0;
       fault_last    <= 1'b0;
       trained_last  <= 1'b0;
       capture_delay <= '0;
@@ -62,6 +68,7 @@ module sensor_ctrl #(
       fault_sync    <= {fault_sync[0], rx_sync_fault};
       trained_sync  <= {trained_sync[0], rx_trained};
       aligned_sync  <= {aligned_sync[0], rx_aligned};
+      state_sync    <= {state_sync[0], rx_state};
       fault_last    <= fault_sync[1];
       trained_last  <= trained_sync[1];
       capture_delay <= {capture_delay[0], trained_sync[1] && !trained_last};
@@ -121,6 +128,7 @@ module sensor_ctrl #(
   // registers
   logic [LANES-1:0][6:0] tap_setting;
   logic [LANES-1:0][6:0] restore_tap;
+  logic [LANES-1:0][7:0] restore_eye;
   logic [15:0] clock_faults;
   logic [15:0] sync_faults;
   logic [15:0] recoveries;
@@ -135,7 +143,9 @@ module sensor_ctrl #(
       restore_word    <= '0;
       tap_setting     <= '0;
       restore_tap     <= '0;
+      restore_eye     <= '0;
       tap_value       <= '0;
+      tap_override    <= 1'b0;
       tap_load_toggle <= 1'b0;
       clock_faults    <= '0;
       sync_faults     <= '0;
@@ -152,10 +162,14 @@ module sensor_ctrl #(
       if (released)    recoveries   <= recoveries + 1'b1;
 
       // keep what the receiver learned for the next restart
+      // Take its taps into tap_value as well, because a domain reset from the
+      // register bus reloads tap_value and then restores the saved slips.
       if (capture_delay[1] && !sensor_rst_req) begin
         restore_slip <= rx_learned_slip;
         restore_word <= rx_learned_word;
-        restore_tap  <= tap_value;
+        restore_tap  <= rx_learned_tap;
+        restore_eye  <= rx_eye_width;
+        tap_value    <= rx_learned_tap;
         restore_en   <= 1'b1;
       end
 
@@ -173,6 +187,7 @@ module sensor_ctrl #(
             monitor_enable <= lb_wdata[0];
             hold           <= lb_wdata[1];
             retrain        <= lb_wdata[2];
+            tap_override   <= lb_wdata[4];
             if (lb_wdata[3] && !sensor_rst_req) begin
               tap_value       <= tap_setting;
               tap_load_toggle <= !tap_load_toggle;
@@ -196,8 +211,9 @@ module sensor_ctrl #(
 
       if (lb_req) begin
         casez (lb_addr)
-          16'h0000: lb_rdata <= {30'd0, hold, monitor_enable};
-          16'h0001: lb_rdata <= {25'd0, seq_state, aligned_sync[1], trained_sync[1], window_good, sensor_rst_req};
+          16'h0000: lb_rdata <= {27'd0, tap_override, 2'd0, hold, monitor_enable};
+          16'h0001: lb_rdata <= {20'd0, state_sync[1], 1'b0, seq_state, aligned_sync[1], trained_sync[1], window_good,
+                                 sensor_rst_req};
           16'h0002: lb_rdata <= {16'd0, clock_faults};
           16'h0003: lb_rdata <= {16'd0, sync_faults};
           16'h0004: lb_rdata <= {16'd0, recoveries};
@@ -205,7 +221,7 @@ module sensor_ctrl #(
           16'h0006: lb_rdata <= {31'd0, restore_en};
           16'b0000_0000_0000_1???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0 : {25'd0, tap_setting[lb_addr[2:0]]};
           16'b0000_0000_0001_0???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0
-                                             : {17'd0, restore_tap[lb_addr[2:0]], 2'd0,
+                                             : {8'd0, restore_eye[lb_addr[2:0]], 1'b0, restore_tap[lb_addr[2:0]], 2'd0,
                                                 restore_word[lb_addr[2:0]], restore_slip[lb_addr[2:0]]};
           default: lb_rdata <= '0;
         endcase

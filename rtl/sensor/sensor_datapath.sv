@@ -2,6 +2,7 @@
 module sensor_datapath #(
   parameter int COLS     = 384,
   parameter int ROWS     = 512,
+  parameter int HUNT_SLOTS = 262144,
   localparam int LANES   = 7,
   localparam int COL_W   = $clog2(COLS),
   localparam int WELL_W  = 18
@@ -17,6 +18,7 @@ module sensor_datapath #(
   // quasi-static settings from the ctrl domain
   input  logic [LANES-1:0][6:0]   tap_value,
   input  logic                    tap_load_toggle,
+  input  logic                    tap_override,
   input  logic                    restore_en,
   input  logic [LANES-1:0][3:0]   restore_slip,
   input  logic [LANES-1:0][1:0]   restore_word,
@@ -29,10 +31,12 @@ module sensor_datapath #(
   // receiver status
   output logic [LANES-1:0][3:0]   learned_slip,
   output logic [LANES-1:0][1:0]   learned_word,
+  output logic [LANES-1:0][6:0]   learned_tap,
+  output logic [LANES-1:0][7:0]   eye_width,
   output logic [LANES-1:0]        lane_locked,
   output logic                    trained,
   output logic                    aligned,
-  output logic [2:0]              rx_state,
+  output logic [3:0]              rx_state,
   output logic                    sync_fault,
 
   // local register bus
@@ -65,12 +69,13 @@ module sensor_datapath #(
   logic             raw_open;
   logic             raw_abort;
 
-  sensor_rx #(.COLS(COLS), .ROWS(ROWS)) rx (
+  sensor_rx #(.COLS(COLS), .ROWS(ROWS), .HUNT_SLOTS(HUNT_SLOTS)) rx (
     .clk             (clk),
     .rst             (rst),
     .rx_bits         (rx_bits),
     .tap_value       (tap_value),
     .tap_load_toggle (tap_load_toggle),
+    .tap_override    (tap_override),
     .dly_loadn       (dly_loadn),
     .dly_move        (dly_move),
     .dly_direction   (dly_direction),
@@ -79,6 +84,8 @@ module sensor_datapath #(
     .restore_word    (restore_word),
     .learned_slip    (learned_slip),
     .learned_word    (learned_word),
+    .learned_tap     (learned_tap),
+    .eye_width       (eye_width),
     .lane_locked     (lane_locked),
     .trained         (trained),
     .aligned         (aligned),

@@ -3,6 +3,9 @@ module sensor_rx #(
   parameter int COLS       = 384,
   parameter int ROWS       = 512,
   parameter int LOCK_SLOTS = 16,
+  parameter int DWELL      = 72,
+  parameter int MIN_EYE    = 16,
+  parameter int HUNT_SLOTS = 262144,
   localparam int LANES     = 7,
   localparam int SYNC      = 6,
   localparam int COL_W     = $clog2(COLS),
@@ -17,9 +20,12 @@ module sensor_rx #(
   // delay taps
   input  logic [LANES-1:0][6:0]   tap_value,
   input  logic                    tap_load_toggle,
+  input  logic                    tap_override,
   output logic [LANES-1:0]        dly_loadn,
   output logic [LANES-1:0]        dly_move,
   output logic [LANES-1:0]        dly_direction,
+  output logic [LANES-1:0][6:0]   learned_tap,
+  output logic [LANES-1:0][7:0]   eye_width,
 
   // alignment restore and status
   input  logic                    restore_en,
@@ -30,7 +36,7 @@ module sensor_rx #(
   output logic [LANES-1:0]        lane_locked,
   output logic                    trained,
   output logic                    aligned,
-  output logic [2:0]              rx_state,
+  output logic [3:0]              rx_state,
   output logic                    sync_fault,
 
   // raw well stream
@@ -58,13 +64,14 @@ module sensor_rx #(
   end
 
   // alignment and frame sequencing run as two state machines
-  typedef enum logic [2:0] {
-    ST_TAPS   = 3'd0,
-    ST_TRAIN  = 3'd1,
-    ST_WORD   = 3'd2,
-    ST_HUNT   = 3'd3,
-    ST_SETTLE = 3'd4,
-    ST_DONE   = 3'd5
+  typedef enum logic [3:0] {
+    ST_TAPS   = 4'd0,
+    ST_TRAIN  = 4'd1,
+    ST_WORD   = 4'd2,
+    ST_HUNT   = 4'd3,
+    ST_SETTLE = 4'd4,
+    ST_DONE   = 4'd5,
+    ST_SCAN   = 4'd8
   } align_e;
 
   typedef enum logic [1:0] {
@@ -76,7 +83,7 @@ module sensor_rx #(
   align_e state;
   frame_e frame_state;
 
-  assign rx_state = (state != ST_DONE) ? state : 3'd5 + 3'(frame_state);
+  assign rx_state = (state != ST_DONE) ? state : 4'd5 + 4'(frame_state);
 
   // slot phase
   logic [1:0] phase;
@@ -92,59 +99,6 @@ module sensor_rx #(
     end
   end
 
-  // tap loader
-  logic [1:0] load_sync;
-  logic       load_seen;
-  logic       tap_busy;
-  logic [2:0] tap_sub;
-  logic [7:0] tap_step;
-  logic       tap_reset_phase;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      load_sync <= '0;
-      load_seen <= 1'b0;
-    end else begin
-      load_sync <= {load_sync[0], tap_load_toggle};
-      load_seen <= load_sync[1];
-    end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      tap_busy        <= 1'b1;
-      tap_reset_phase <= 1'b1;
-      tap_sub         <= '0;
-      tap_step        <= '0;
-      dly_loadn       <= '1;
-      dly_move        <= '0;
-    end else if (load_sync[1] != load_seen && !tap_busy) begin
-      tap_busy        <= 1'b1;
-      tap_reset_phase <= 1'b1;
-      tap_sub         <= '0;
-      tap_step        <= '0;
-    end else if (tap_busy) begin
-      tap_sub <= tap_sub + 3'd1;
-
-      // hold LOADN low for four cycles, then give one MOVE pulse per tap
-      if (tap_reset_phase) begin
-        dly_loadn <= (tap_sub[2]) ? '1 : '0;
-        if (tap_sub == 3'd7) tap_reset_phase <= 1'b0;
-      end else begin
-        for (int l = 0; l < LANES; l++)
-          dly_move[l] <= !tap_sub[2] && (tap_step < {1'b0, tap_value[l]});
-        if (tap_sub == 3'd7) begin
-          tap_step <= tap_step + 8'd1;
-          if (tap_step == 8'(TAP_STEPS - 1)) tap_busy <= 1'b0;
-        end
-      end
-    end else begin
-      dly_loadn <= '1;
-      dly_move  <= '0;
-    end
-  end
-
-  assign dly_direction = '0;
 
   // bit history and word extraction
   logic [LANES-1:0][23:0] history;
@@ -195,6 +149,289 @@ module sensor_rx #(
   assign learned_slip = slip;
   assign learned_word = word_offset;
 
+  // tap loader
+  logic [1:0]            load_sync;
+  logic                  load_seen;
+  logic                  tap_busy;
+  logic [2:0]            tap_sub;
+  logic [7:0]            tap_step;
+  logic                  tap_reset_phase;
+  logic                  load_loadn;
+  logic [LANES-1:0]      load_move;
+  logic [LANES-1:0][6:0] load_value;
+  logic                  scan_load;
+  logic                  use_centre;
+  logic [LANES-1:0][6:0] centre;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_sync <= '0;
+      load_seen <= 1'b0;
+    end else begin
+      load_sync <= {load_sync[0], tap_load_toggle};
+      load_seen <= load_sync[1];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tap_busy        <= 1'b1;
+      tap_reset_phase <= 1'b1;
+      tap_sub         <= '0;
+      tap_step        <= '0;
+      use_centre      <= 1'b0;
+      load_value      <= '0;
+      learned_tap     <= '0;
+      load_loadn      <= 1'b1;
+      load_move       <= '0;
+    end else if ((load_sync[1] != load_seen || scan_load) && !tap_busy) begin
+      tap_busy        <= 1'b1;
+      tap_reset_phase <= 1'b1;
+      tap_sub         <= '0;
+      tap_step        <= '0;
+      use_centre      <= scan_load;
+    end else if (tap_busy) begin
+      tap_sub <= tap_sub + 3'd1;
+
+      // hold LOADN low for four cycles, then give one MOVE pulse per tap
+      if (tap_reset_phase) begin
+        load_loadn  <= tap_sub[2];
+        load_value  <= use_centre ? centre : tap_value;
+        learned_tap <= use_centre ? centre : tap_value;
+        if (tap_sub == 3'd7) tap_reset_phase <= 1'b0;
+      end else begin
+        for (int l = 0; l < LANES; l++)
+          load_move[l] <= !tap_sub[2] && (tap_step < {1'b0, load_value[l]});
+        if (tap_sub == 3'd7) begin
+          tap_step <= tap_step + 8'd1;
+          if (tap_step == 8'(TAP_STEPS - 1)) tap_busy <= 1'b0;
+        end
+      end
+    end else begin
+      load_loadn <= 1'b1;
+      load_move  <= '0;
+    end
+  end
+
+  // eye scan
+  // Every lane steps through all taps together. A tap is good when the lane
+  // shows TRAIN without a bit error for the whole dwell, and a run of good taps
+  // ends where the received word moves by a bit or a bit error appears.
+  // Only a sweep that follows a passing sweep is used, because TRAIN may have
+  // begun in the middle of the first one.
+  typedef enum logic [2:0] {
+    SC_IDLE  = 3'd0,
+    SC_STEP  = 3'd1,
+    SC_CLOSE = 3'd2,
+    SC_LOAD  = 3'd3,
+    SC_DONE  = 3'd4
+  } scan_e;
+
+  localparam int TAP_CYCLES = 24 + DWELL;
+
+  if (TAP_CYCLES % 3 != 0) begin : g_bad_dwell
+    $error("DWELL must be a multiple of 3, so that every tap is sampled at the same word phase");
+  end
+
+  scan_e                  scan_phase;
+  logic [6:0]             scan_tap;
+  logic [7:0]             scan_cycle;
+  logic [2:0]             close_step;
+  logic                   scan_loadn;
+  logic                   scan_move;
+  logic                   scan_final;
+  logic                   scan_ok;
+  logic                   scan_passed;
+  logic [LANES-1:0]       mismatch;
+  logic [LANES-1:0]       lane_error;
+  logic [LANES-1:0]       tap_good;
+  logic [LANES-1:0]       prev_good;
+  logic [LANES-1:0]       tap_shift;
+  logic [LANES-1:0][11:0] snapshot;
+  logic [6:0]             eval_tap;
+  logic [LANES-1:0][6:0]  run_start;
+  logic [LANES-1:0][7:0]  run_length;
+  logic [LANES-1:0]       run_open;
+  logic [LANES-1:0]       cand_valid;
+  logic [LANES-1:0][6:0]  cand_start;
+  logic [LANES-1:0][7:0]  cand_length;
+  logic [LANES-1:0]       cand_bounded;
+  logic [LANES-1:0][6:0]  best_start;
+  logic [LANES-1:0][7:0]  best_length;
+  logic [LANES-1:0]       best_bounded;
+  logic                   scan_finished;
+  logic                   eval_run, eval_best;
+  logic [LANES-1:0]       joins;
+
+  assign joins = tap_good & prev_good & ~tap_shift & {LANES{!scan_final}};
+
+  // check each new bit against the bit six earlier, which TRAIN always inverts
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) mismatch[l] <= history[l][3:0] != ~history[l][9:6];
+
+  assign eval_run  = (scan_phase == SC_STEP && scan_cycle == 8'd1 && scan_tap != 7'd0)
+                  || (scan_phase == SC_CLOSE && (close_step == 3'd0 || close_step == 3'd2));
+  assign eval_best = (scan_phase == SC_STEP && scan_cycle == 8'd2 && scan_tap != 7'd0)
+                  || (scan_phase == SC_CLOSE && (close_step == 3'd1 || close_step == 3'd3));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scan_phase    <= SC_IDLE;
+      scan_tap      <= '0;
+      scan_cycle    <= '0;
+      close_step    <= '0;
+      scan_loadn    <= 1'b1;
+      scan_move     <= 1'b0;
+      scan_final    <= 1'b0;
+      scan_ok       <= 1'b0;
+      scan_passed   <= 1'b0;
+      scan_load     <= 1'b0;
+      scan_finished <= 1'b0;
+      lane_error    <= '0;
+      tap_good      <= '0;
+      prev_good     <= '0;
+      tap_shift     <= '0;
+      eval_tap      <= '0;
+      run_length    <= '0;
+      cand_valid    <= '0;
+      best_length   <= '0;
+      best_bounded  <= '0;
+      centre        <= '0;
+      eye_width     <= '0;
+    end else begin
+      scan_load <= 1'b0;
+
+      case (scan_phase)
+        SC_IDLE: begin
+          scan_finished <= 1'b0;
+          if (state == ST_SCAN) begin
+            scan_phase   <= SC_STEP;
+            scan_tap     <= '0;
+            scan_cycle   <= '0;
+            scan_final   <= 1'b0;
+            tap_good     <= '0;
+            run_length   <= '0;
+            cand_valid   <= '0;
+            best_length  <= '0;
+            best_bounded <= '0;
+          end
+        end
+
+        // step the taps, LOADN at tap 0 and MOVE after, then settle and dwell
+        SC_STEP: begin
+          scan_cycle <= scan_cycle + 8'd1;
+          scan_loadn <= !(scan_tap == 7'd0 && scan_cycle < 8'd4);
+          scan_move  <= scan_tap != 7'd0 && scan_cycle < 8'd4;
+
+          if (scan_cycle == 8'd23) lane_error <= '0;
+          else                     lane_error <= lane_error | mismatch;
+
+          if (scan_cycle == 8'(TAP_CYCLES - 1)) begin
+            for (int l = 0; l < LANES; l++) begin
+              tap_good[l]  <= !lane_error[l];
+              prev_good[l] <= tap_good[l];
+              tap_shift[l] <= history[l][11:0] != snapshot[l];
+              snapshot[l]  <= history[l][11:0];
+            end
+            eval_tap   <= scan_tap;
+            scan_cycle <= '0;
+            if (scan_tap == 7'(TAP_STEPS - 1)) begin
+              scan_phase <= SC_CLOSE;
+              close_step <= '0;
+            end else begin
+              scan_tap <= scan_tap + 7'd1;
+            end
+          end
+        end
+
+        // judge the last tap, close the open run, then pick each centre
+        SC_CLOSE: begin
+          close_step <= close_step + 3'd1;
+          if (close_step == 3'd1) scan_final <= 1'b1;
+          if (close_step == 3'd4) begin
+            scan_ok <= 1'b1;
+            for (int l = 0; l < LANES; l++) begin
+              centre[l] <= best_start[l] + best_length[l][7:1];
+              if (best_length[l] < 8'(MIN_EYE)) scan_ok <= 1'b0;
+            end
+          end
+          if (close_step == 3'd5) begin
+            scan_passed <= scan_ok;
+            if (scan_ok && scan_passed) begin
+              eye_width  <= best_length;
+              scan_load  <= 1'b1;
+              scan_phase <= SC_LOAD;
+            end else begin
+              scan_phase <= SC_IDLE;
+            end
+          end
+        end
+
+        // move every lane to its centre with the tap loader
+        SC_LOAD: begin
+          if (scan_cycle == 8'd2) begin
+            if (!tap_busy) scan_phase <= SC_DONE;
+          end else begin
+            scan_cycle <= scan_cycle + 8'd1;
+          end
+        end
+
+        SC_DONE: begin
+          scan_finished <= 1'b1;
+          scan_passed   <= 1'b0;
+          if (state != ST_SCAN) scan_phase <= SC_IDLE;
+        end
+
+        default: scan_phase <= SC_IDLE;
+      endcase
+
+      // follow the runs of good taps
+      if (eval_run) begin
+        for (int l = 0; l < LANES; l++) begin
+          cand_valid[l]   <= run_length[l] != '0 && !joins[l];
+          cand_start[l]   <= run_start[l];
+          cand_length[l]  <= run_length[l];
+          cand_bounded[l] <= !run_open[l] && !scan_final;
+          if (scan_final || !tap_good[l]) begin
+            run_length[l] <= '0;
+          end else if (joins[l]) begin
+            run_length[l] <= run_length[l] + 8'd1;
+          end else begin
+            run_start[l]  <= eval_tap;
+            run_length[l] <= 8'd1;
+            run_open[l]   <= eval_tap == 7'd0;
+          end
+        end
+      end
+
+      // keep the widest run, and prefer one with an edge on each side
+      if (eval_best) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (cand_valid[l] && ((cand_bounded[l] && !best_bounded[l])
+                                || (cand_bounded[l] == best_bounded[l] && cand_length[l] > best_length[l]))) begin
+            best_start[l]   <= cand_start[l];
+            best_length[l]  <= cand_length[l];
+            best_bounded[l] <= cand_bounded[l];
+          end
+          cand_valid[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the scan owns the DELAYF controls while it steps
+  always_comb begin
+    if (scan_phase == SC_STEP) begin
+      dly_loadn = {LANES{scan_loadn}};
+      dly_move  = {LANES{scan_move}};
+    end else begin
+      dly_loadn = {LANES{load_loadn}};
+      dly_move  = load_move;
+    end
+  end
+
+  assign dly_direction = '0;
+
   // training and hunting
   logic [LANES-1:0][4:0] match_count;
   logic [LANES-1:0]      lane_ended;
@@ -207,13 +444,16 @@ module sensor_rx #(
   logic [LANES-1:0]      is_train;
   logic                  is_data;
   logic                  judge_skip;
+  logic [$clog2(HUNT_SLOTS)-1:0] hunt_count;
+  logic                  hunt_over;
 
   // Decide the slip steps a cycle before they are taken, because the state
   // decode and the word compares together do not fit in one cycle.
-  logic             go_restore, go_train;
+  logic             go_restore, go_train, go_scan, scan_ready;
   logic             train_judge, train_on;
   logic [LANES-1:0] step_slip;
   logic             step_common;
+  logic             clear_common;
 
   always_ff @(posedge clk) begin
     if (tick[1]) begin
@@ -225,8 +465,11 @@ module sensor_rx #(
       train_judge <= state == ST_TRAIN && !judge_skip;
       train_on    <= state == ST_TRAIN;
       step_common <= state == ST_HUNT && !judge_skip && extracted[SYNC] != CODE_DATA;
+      clear_common <= state == ST_SCAN;
       go_restore  <= state == ST_TAPS && !tap_busy && restore_en;
-      go_train    <= state == ST_TAPS && !tap_busy && !restore_en;
+      go_train    <= state == ST_TAPS && !tap_busy && !restore_en && tap_override;
+      go_scan     <= state == ST_TAPS && !tap_busy && !restore_en && !tap_override;
+      scan_ready  <= state == ST_SCAN && scan_finished;
     end
   end
 
@@ -260,7 +503,10 @@ module sensor_rx #(
       for (int l = 0; l < LANES; l++)
         if (go_restore)        slip[l] <= restore_slip[l];
         else if (step_slip[l]) slip[l] <= (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
-      if (step_common) common_slip <= (common_slip == 4'd11) ? 4'd0 : common_slip + 4'd1;
+      // Training times the word offsets before the word delays, so it must
+      // start from common slip 0 when a failed hunt falls back to the scan.
+      if (clear_common)     common_slip <= '0;
+      else if (step_common) common_slip <= (common_slip == 4'd11) ? 4'd0 : common_slip + 4'd1;
     end
   end
 
@@ -311,6 +557,8 @@ module sensor_rx #(
       settle_count  <= '0;
       data_seen     <= 1'b0;
       judge_skip    <= 1'b0;
+      hunt_count    <= '0;
+      hunt_over     <= 1'b0;
       trained       <= 1'b0;
       aligned       <= 1'b0;
     end else if (tick[2]) begin
@@ -322,7 +570,14 @@ module sensor_rx #(
             state       <= ST_HUNT;
           end else if (go_train) begin
             state <= ST_TRAIN;
+          end else if (go_scan) begin
+            state <= ST_SCAN;
           end
+        end
+
+        // wait for the eye scan to centre every tap
+        ST_SCAN: begin
+          if (scan_ready) state <= ST_TRAIN;
         end
 
         // find each lane's bit slip on TRAIN
@@ -366,8 +621,16 @@ module sensor_rx #(
         end
 
         // find the common slip on two DATA codes in a row
+        // Give up after HUNT_SLOTS and scan again, because the restored taps
+        // no longer fit the link.
         ST_HUNT: begin
-          if (judge_skip) begin
+          hunt_count <= hunt_count + 1'b1;
+          hunt_over  <= hunt_count == ($clog2(HUNT_SLOTS))'(HUNT_SLOTS - 2);
+          if (hunt_over) begin
+            state     <= ST_SCAN;
+            trained   <= 1'b0;
+            hunt_over <= 1'b0;
+          end else if (judge_skip) begin
             judge_skip <= 1'b0;
           end else if (is_data) begin
             data_seen <= 1'b1;
@@ -394,7 +657,9 @@ module sensor_rx #(
         // look for the word boundary again after a sync fault
         ST_DONE: begin
           if (rehunt) begin
-            state     <= ST_HUNT;
+            state      <= ST_HUNT;
+            hunt_count <= '0;
+            hunt_over  <= 1'b0;
             aligned   <= 1'b0;
             data_seen <= 1'b0;
           end

@@ -135,8 +135,10 @@ module top
   logic [LANES-1:0][3:0] rx_bits;
   logic [LANES-1:0][3:0] learned_slip, restore_slip;
   logic [LANES-1:0][1:0] learned_word, restore_word;
-  logic [LANES-1:0][6:0] tap_value;
-  logic                  tap_load_toggle, restore_en;
+  logic [LANES-1:0][6:0] tap_value, learned_tap;
+  logic [LANES-1:0][7:0] eye_width;
+  logic [3:0]            rx_state;
+  logic                  tap_load_toggle, tap_override, restore_en;
   logic                  rx_trained, rx_aligned, rx_sync_fault;
 
   sensor_phy #(.LANES(LANES)) sensor_io (
@@ -150,8 +152,9 @@ module top
     .clk(clk_ctrl), .rst(!ctrl_rst_n),
     .sclk_div, .rx_sync_fault, .rx_trained, .rx_aligned,
     .rx_learned_slip(learned_slip), .rx_learned_word(learned_word),
+    .rx_learned_tap(learned_tap), .rx_eye_width(eye_width), .rx_state,
     .sensor_rst_req(sensor_fault_rst), .eclk_stop, .cdiv_rst,
-    .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle,
+    .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle, .tap_override,
     .lb_req(lb_req[0]), .lb_we(lb_we[0]), .lb_addr(lb_addr[0]), .lb_wdata(lb_wdata[0]),
     .lb_ack(lb_ack[0]), .lb_rdata(lb_rdata[0])
   );
@@ -167,12 +170,12 @@ module top
   sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) sensor_path (
     .clk(sclk), .rst(!sensor_rst_sync_n),
     .rx_bits, .dly_loadn, .dly_move, .dly_direction,
-    .tap_value, .tap_load_toggle, .restore_en, .restore_slip, .restore_word,
+    .tap_value, .tap_load_toggle, .tap_override, .restore_en, .restore_slip, .restore_word,
     .k00(sensor_settings.k00), .k01(sensor_settings.k01),
     .k10(sensor_settings.k10), .k11(sensor_settings.k11),
     .scale_shift(sensor_settings.scale_shift),
-    .learned_slip, .learned_word, .lane_locked(), .trained(rx_trained), .aligned(rx_aligned),
-    .rx_state(), .sync_fault(rx_sync_fault),
+    .learned_slip, .learned_word, .learned_tap, .eye_width, .lane_locked(),
+    .trained(rx_trained), .aligned(rx_aligned), .rx_state, .sync_fault(rx_sync_fault),
     .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
     .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
     .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),

@@ -59,22 +59,25 @@ module DELAYF #(
   localparam int STEP_PS = 25;
   localparam int MAX_TAP = 127;
 
-  int   tap = DEL_VALUE;
-  logic moved = 1'b0;
+  initial if (DEL_MODE != "USER_DEFINED") $fatal(1, "DELAYF model supports DEL_MODE USER_DEFINED only");
 
-  // count moves
-  always @(negedge LOADN or posedge MOVE) begin
+  int   tap = DEL_VALUE;
+  logic down = 1'b0;
+
+  // step on the falling edge of MOVE, in the direction sampled with it
+  always @(negedge LOADN or negedge MOVE) begin
     if (!LOADN) begin
-      tap = DEL_VALUE;
-    end else if (!DIRECTION) begin
-      if (tap < MAX_TAP) tap = tap + 1;
+      tap  = DEL_VALUE;
+      down = 1'b0;
     end else begin
-      if (tap > 0) tap = tap - 1;
+      down = DIRECTION;
+      if (!DIRECTION && tap < MAX_TAP) tap = tap + 1;
+      if (DIRECTION && tap > 0)        tap = tap - 1;
     end
-    moved = !moved;
   end
 
-  assign CFLAG = (!DIRECTION && tap == MAX_TAP) || (DIRECTION && tap == 0);
+  // flag the end of the range in the direction of the last move
+  assign CFLAG = (!down && tap == MAX_TAP) || (down && tap == 0);
 
   // Delay every change on its own, because the line can hold two bits at the
   // larger taps. Icarus lacks automatic variables in a fork, so it schedules
@@ -90,8 +93,6 @@ module DELAYF #(
       #(delay) Z = value;
     join_none
 `endif
-
-  wire [0:0] unused = moved;
 endmodule
 
 module IDDRX2F #(
@@ -114,7 +115,9 @@ module IDDRX2F #(
   time        last_change = 0;
   logic [3:0] shift = '0;
 
-  always @(D) last_change = $time;
+  // Name both edges, because with a plain @(D) the simulator treats the block
+  // as combinational and never updates the time.
+  always @(posedge D or negedge D) last_change = $time;
 
   task automatic sample();
     time  edge_time;

@@ -13,7 +13,8 @@ module sensor_tx #(
   localparam logic [11:0] CODE_IDLE  = 12'h000;
 
   // lane skew in ps, lane 6 is the sync lane
-  int   skew_ps [7] = '{default: 0};
+  // Lane 6 switches 40 ps after a bit boundary, inside the sampling window at tap 0.
+  int   skew_ps [7] = '{300, BIT_PS + 900, 1100, 2 * BIT_PS + 200, 700, BIT_PS + 1500, 40};
   bit   clock_on = 1'b1;
   logic [6:0]       lane_bit = '0;
   logic [6:0]       lane_pin = '0;

@@ -11,6 +11,9 @@ module tb_sensor;
   localparam int BIT_PS     = 1666;
   localparam int SLOT_PS    = 12 * BIT_PS;
   localparam int FRAME_SLOTS = 1 + ROWS * LINE_SLOTS + (ROWS - 1) * 2 + FRAME_IDLE;
+  localparam int HUNT_SLOTS = 2048;
+  localparam int TAP_PS     = 25;
+  localparam int CENTRE_TOLERANCE_PS = 50;
   localparam longint FRAME_PS = longint'(FRAME_SLOTS) * SLOT_PS;
 
   localparam logic [11:0] CODE_IDLE = 12'h000;
@@ -76,14 +79,15 @@ module tb_sensor;
   assign sensor_rst = sensor_rst_sync[1];
 
   // datapath
-  logic [6:0][6:0] tap_value;
-  logic            tap_load_toggle;
+  logic [6:0][6:0] tap_value, learned_tap;
+  logic [6:0][7:0] eye_width;
+  logic            tap_load_toggle, tap_override;
   logic            restore_en;
   logic [6:0][3:0] restore_slip, learned_slip;
   logic [6:0][1:0] restore_word, learned_word;
   logic [6:0]      lane_locked;
   logic            trained, aligned, rx_sync_fault;
-  logic [2:0]      rx_state;
+  logic [3:0]      rx_state;
   logic [15:0]     k00 = 16'd14746, k01 = -16'sd1638, k10 = -16'sd819, k11 = 16'd18022;
   logic [4:0]      scale_shift = 5'd18;
   logic            cond_lb_req = 1'b0, cond_lb_we = 1'b0, cond_lb_ack;
@@ -99,7 +103,7 @@ module tb_sensor;
 
   assign pix_ready = !ready_block;
 
-  sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) dp (
+  sensor_datapath #(.COLS(COLS), .ROWS(ROWS), .HUNT_SLOTS(HUNT_SLOTS)) dp (
     .clk             (sclk),
     .rst             (sensor_rst),
     .rx_bits         (rx_bits),
@@ -108,6 +112,7 @@ module tb_sensor;
     .dly_direction   (dly_direction),
     .tap_value       (tap_value),
     .tap_load_toggle (tap_load_toggle),
+    .tap_override    (tap_override),
     .restore_en      (restore_en),
     .restore_slip    (restore_slip),
     .restore_word    (restore_word),
@@ -118,6 +123,8 @@ module tb_sensor;
     .scale_shift     (scale_shift),
     .learned_slip    (learned_slip),
     .learned_word    (learned_word),
+    .learned_tap     (learned_tap),
+    .eye_width       (eye_width),
     .lane_locked     (lane_locked),
     .trained         (trained),
     .aligned         (aligned),
@@ -163,6 +170,9 @@ module tb_sensor;
     .rx_aligned      (aligned),
     .rx_learned_slip (learned_slip),
     .rx_learned_word (learned_word),
+    .rx_learned_tap  (learned_tap),
+    .rx_eye_width    (eye_width),
+    .rx_state        (rx_state),
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
     .cdiv_rst        (cdiv_rst),
@@ -171,6 +181,7 @@ module tb_sensor;
     .restore_word    (restore_word),
     .tap_value       (tap_value),
     .tap_load_toggle (tap_load_toggle),
+    .tap_override    (tap_override),
     .lb_req          (ctrl_lb_req),
     .lb_we           (ctrl_lb_we),
     .lb_addr         (ctrl_lb_addr),
@@ -356,13 +367,29 @@ module tb_sensor;
   end
 
   // lane setup
-  int skew [7] = '{300, 2 * BIT_PS + 900, 1100, 17 * BIT_PS + 200, 700, 27 * BIT_PS + 1500, 3 * BIT_PS + 50};
+  // The fractions of a bit come from the sensor model, and whole bits are added
+  // here so that the word offsets are exercised.
+  int whole_bits [7] = '{0, 1, 0, 15, 0, 26, 3};
+  int skew [7];
 
   function automatic int tap_for(input int lane);
-    return ((BIT_PS / 2 - skew[lane] % BIT_PS + BIT_PS) % BIT_PS) / 25;
+    return ((BIT_PS / 2 - skew[lane] % BIT_PS + BIT_PS) % BIT_PS) / TAP_PS;
+  endfunction
+
+  // tap that puts the lane's transitions on the sampling edge
+  function automatic int worst_tap(input int lane);
+    return ((BIT_PS - skew[lane] % BIT_PS) % BIT_PS) / TAP_PS;
+  endfunction
+
+  // distance of a tap from the nearest eye centre, in ps
+  function automatic int centre_error(input int lane, input int tap);
+    int phase;
+    phase = (skew[lane] + TAP_PS * tap) % BIT_PS - BIT_PS / 2;
+    return phase;
   endfunction
 
   int tap_written [7];
+  int tap_used [7];
 
   // count edge clock rises from a divider reset to the first sclk rise
   int  restart_edges = 0;
@@ -401,13 +428,50 @@ module tb_sensor;
     int total [7];
     same = 1'b1;
     for (int l = 0; l < 7; l++) begin
-      total[l] = 12 * learned_word[l] + learned_slip[l] + (skew[l] + 25 * tap_written[l]) / BIT_PS;
-      $display("  lane %0d: tap %0d slip %0d word %0d total %0d", l, tap_written[l], learned_slip[l],
+      total[l] = 12 * learned_word[l] + learned_slip[l] + (skew[l] + TAP_PS * tap_used[l]) / BIT_PS;
+      $display("  lane %0d: tap %0d slip %0d word %0d total %0d", l, tap_used[l], learned_slip[l],
                learned_word[l], total[l]);
       if (total[l] != total[0]) same = 1'b0;
     end
     check(same, {label, ": every lane delayed to the same bit"});
   endtask
+
+  // read the saved taps and eye widths, and hold each tap against its eye centre
+  task automatic check_taps(input string label, input bit scanned);
+    logic [31:0] value;
+    bit          centred, widths;
+    centred = 1'b1;
+    widths  = 1'b1;
+    for (int l = 0; l < 7; l++) begin
+      int error;
+      ctrl_read(16'h0010 + 16'(l), value);
+      tap_used[l] = int'(value[14:8]);
+      error = centre_error(l, tap_used[l]);
+      $display("  lane %0d: skew %0d ps, tap %0d, eye %0d taps, %0d ps from the eye centre",
+               l, skew[l], tap_used[l], value[23:16], error);
+      if (scanned && (error > CENTRE_TOLERANCE_PS || error < -CENTRE_TOLERANCE_PS)) centred = 1'b0;
+      if (scanned && (value[23:16] < 8'd56 || value[23:16] > 8'd61)) widths = 1'b0;
+      if (!scanned && (value[23:16] != 8'd0 || tap_used[l] != tap_written[l])) widths = 1'b0;
+    end
+    if (scanned) begin
+      check(centred, $sformatf("%s: every tap within %0d ps of its eye centre", label, CENTRE_TOLERANCE_PS));
+      check(widths, {label, ": every eye 56 to 61 taps wide"});
+    end else begin
+      check(widths, {label, ": saved taps are the written ones, no eye width"});
+    end
+  endtask
+
+  // time from the sensor release to the end of the eye scan
+  time release_time = 0;
+  time scan_end_time = 0;
+  always @(negedge sensor_rst) release_time = $time;
+  logic [3:0] last_rx_state = '0;
+  int         scans = 0;
+  always @(posedge sclk) begin
+    if (last_rx_state == 4'd8 && rx_state != 4'd8) scan_end_time = $time;
+    if (last_rx_state != 4'd8 && rx_state == 4'd8) scans++;
+    last_rx_state <= rx_state;
+  end
 
   // frames sent after a restart: the first one committed, and every one after it
   task automatic check_restart(input int first, input int last, input int limit, input string label);
@@ -437,26 +501,33 @@ module tb_sensor;
     int          first_id;
     time         start;
 
-    for (int l = 0; l < 7; l++) tx.skew_ps[l] = skew[l];
+    for (int l = 0; l < 7; l++) begin
+      skew[l] = tx.skew_ps[l] + whole_bits[l] * BIT_PS;
+      tx.skew_ps[l] = skew[l];
+    end
 
-    // reset the ctrl domain and set the taps
+    // Reset the ctrl domain and write the worst taps, which the scan must ignore
+    // while the override is off.
     repeat (5) @(posedge clk50);
     ctrl_rst = 1'b0;
     for (int l = 0; l < 7; l++) begin
-      tap_written[l] = tap_for(l);
+      tap_written[l] = worst_tap(l);
       ctrl_write(16'h0008 + 16'(l), 32'(tap_written[l]));
     end
-    $display("[%0t ns] taps written, waiting for the sensor release", $time / 1000);
+    $display("[%0t ns] worst taps written, waiting for the sensor release", $time / 1000);
 
-    // training with skew
+    // training with skew, taps from the eye scan
     train_lanes();
     check(trained && aligned, "training: receiver trained and aligned");
-    check_alignment("training");
+    $display("  eye scan ended %0.1f us after the sensor release", real'(scan_end_time - release_time) / 1.0e6);
     repeat (10) @(posedge clk50);
     ctrl_read(16'h0006, value);
     check(value[0] == 1'b1, "training: alignment saved for restore");
+    check_taps("training", 1'b1);
+    check_alignment("training");
 
     // offset table
+    scans = 0;
     for (int c = 0; c < COLS; c++) begin
       offset0[c] = $urandom_range(0, 300);
       offset1[c] = $urandom_range(0, 300);
@@ -614,12 +685,12 @@ module tb_sensor;
     // an eye scan written after training would. Restart with the divider in
     // its other phase: the saved alignment must come back with its own taps.
     $display("[%0t ns] taps of lanes 1, 2 and 5 rewritten after training", $time / 1000);
-    foreach (tap_written[l]) if (l == 1 || l == 2 || l == 5) begin
-      tap_written[l] = tap_for(l) + 40;
+    foreach (tap_written[l]) begin
+      tap_written[l] = tap_for(l) + ((l == 1 || l == 2 || l == 5) ? 40 : 0);
       ctrl_write(16'h0008 + 16'(l), 32'(tap_written[l]));
     end
     ctrl_read(16'h0011, value);
-    check(value[14:8] == 7'(tap_for(1)) && value[5:0] == {learned_word[1], learned_slip[1]},
+    check(value[14:8] == 7'(tap_used[1]) && value[5:0] == {learned_word[1], learned_slip[1]},
           "tap change: saved alignment keeps the trained tap");
     phy.system_div.restart_delay = 1;
     fork
@@ -633,18 +704,73 @@ module tb_sensor;
     check_restart(70, 81, 10, "tap change");
     check(restart_edges == 2, $sformatf("tap change: divider back after %0d edge clock rises", restart_edges));
 
-    // retrain, which takes the written taps
-    $display("[%0t ns] retrain with the written taps", $time / 1000);
-    ctrl_write(16'h0000, 32'h5);
+    check(scans == 0, $sformatf("recovery: every restart restored the learned values, %0d scans", scans));
+
+    // retrain with the override, which takes the written taps
+    $display("[%0t ns] retrain with the override and the written taps", $time / 1000);
+    ctrl_write(16'h0000, 32'h15);
     wait (sensor_rst == 1'b1);
     train_lanes();
-    check(trained && aligned, "retrain: receiver trained and aligned");
-    check_alignment("retrain");
+    check(trained && aligned, "override: receiver trained and aligned");
+    repeat (10) @(posedge clk50);
+    ctrl_read(16'h0000, value);
+    check(value[4] == 1'b1, "override: override bit reads back");
+    check_taps("override", 1'b0);
+    check_alignment("override");
     for (int f = 90; f < 93; f++) send_frame(f);
     tx.send_idle(50);
     check(received.exists(90) && received.exists(91) && received.exists(92) && unmatched == 0
           && stray_words == 0,
-          "retrain: frames bit-exact with the new taps");
+          "override: frames bit-exact with the written taps");
+
+    // retrain without the override, which scans again
+    $display("[%0t ns] retrain with the eye scan", $time / 1000);
+    ctrl_write(16'h0000, 32'h5);
+    wait (sensor_rst == 1'b1);
+    train_lanes();
+    check(trained && aligned, "rescan: receiver trained and aligned");
+    repeat (10) @(posedge clk50);
+    check_taps("rescan", 1'b1);
+    check_alignment("rescan");
+    for (int f = 100; f < 103; f++) send_frame(f);
+    tx.send_idle(50);
+    check(received.exists(100) && received.exists(101) && received.exists(102) && unmatched == 0
+          && stray_words == 0,
+          "rescan: frames bit-exact");
+
+    // Save the worst tap for the sync lane, so that the restore cannot find the
+    // word boundary. The receiver must give up and scan again on TRAIN.
+    $display("[%0t ns] sync lane tap spoiled in the saved alignment", $time / 1000);
+    ctrl_read(16'h0016, value);
+    value[14:8] = 7'(worst_tap(6));
+    ctrl_write(16'h0016, value);
+    fork
+      begin
+        repeat (100 * 12) @(sensor_clk);
+        ctrl_write(16'h0000, 32'h3);
+        repeat (20) @(posedge clk50);
+        ctrl_write(16'h0000, 32'h1);
+      end
+    join_none
+    first_id = 110;
+    while (first_id < 116 && rx_state != 4'd8) begin
+      send_frame(first_id);
+      first_id++;
+    end
+    ctrl_read(16'h0001, value);
+    $display("  receiver state %0d after %0d frames, sequencer state %0d", value[11:8],
+             first_id - 110, value[6:4]);
+    check(value[11:8] == 4'd8 && value[6:4] == 3'd5, "restore failure: receiver back in the eye scan");
+    train_lanes();
+    check(trained && aligned, "restore failure: receiver trained and aligned");
+    repeat (10) @(posedge clk50);
+    check_taps("restore failure", 1'b1);
+    check_alignment("restore failure");
+    for (int f = 120; f < 123; f++) send_frame(f);
+    tx.send_idle(50);
+    check(received.exists(120) && received.exists(121) && received.exists(122) && unmatched == 0
+          && stray_words == 0,
+          "restore failure: frames bit-exact after the new training");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
