@@ -11,8 +11,8 @@ Module                        Clock    Function
 ============================  =======  =========================================
 ``sensor_phy``                sclk     LVDS inputs, DELAYF, IDDRX2F, ECLKSYNCB,
                                        CLKDIVF, free-running monitor divider
-``sensor_rx``                 sclk     delay tap loader, word alignment, lane
-                                       deskew, frame assembly
+``sensor_rx``                 sclk     eye scan, delay tap loader, word
+                                       alignment, lane deskew, frame assembly
 ``frame_cond``                sclk     dark offset, crosstalk, scale, pixel
                                        stream, conditioned tap
 ``dsp_mult``                  sclk     MULT18X18D with input and output
@@ -47,12 +47,41 @@ It starts counting again as soon as ``sclk`` returns, whatever the state of
 the resets.
 
 The LVDS ports are the true sides of their pairs and carry ``IO_TYPE=LVDS``
-(LVDS25) in ``constraints/pins.lpf``. No buffer is instantiated for them. DELAYF is used in
-``USER_DEFINED`` mode with ``DEL_VALUE = 0``. ``LOADN`` low returns it to that
-value and each ``MOVE`` pulse with ``DIRECTION`` low adds one step. The loader
-holds ``DIRECTION`` low and keeps each ``MOVE`` pulse four cycles high and four
-cycles low, so the result does not depend on which edge of ``MOVE`` the cell
-acts on.
+(LVDS25) in ``constraints/pins.lpf``. No buffer is instantiated for them.
+
+Input delay
+~~~~~~~~~~~
+
+Each lane passes through a DELAYF in ``USER_DEFINED`` mode with
+``DEL_VALUE = 0``. ``LOADN`` low returns the cell to that value. The cell
+takes one step on the falling edge of ``MOVE``, towards more delay when
+``DIRECTION`` is low and towards less when it is high. ``CFLAG`` is asserted
+while the delay sits at the end of its range in the direction of the last
+move. The receiver only counts up from a load, holds ``DIRECTION`` low, and
+keeps each ``MOVE`` pulse four cycles high and four cycles low, so the result
+does not depend on which edge of ``MOVE`` the cell acts on. ``CFLAG`` is not
+used, because the receiver never steps past tap 127.
+
+The delay has 128 taps. The step is taken as 25 ps, the step of the vendor's
+behavioural model of the cell. It has not been checked against a data sheet
+and is an assumed figure. The derived sizes follow from it:
+
+==============================  =============================================
+Quantity                        Value
+==============================  =============================================
+Unit interval at 600 Mb/s       1,667 ps, 66.7 taps
+Range of the delay              127 steps, 3,175 ps, 1.9 unit intervals
+IDDRX2F window (setup + hold)   640 ps, 26 taps (the Sensor link budget of
+                                the external interface timing chapter)
+Open eye per lane               1,027 ps, 41 taps, before jitter
+==============================  =============================================
+
+Because the range is longer than one unit interval plus one window, every
+sweep of the full range contains at least one whole eye with an edge on each
+side. This holds while the step is at least 18 ps, (1,667 + 640) / 127. With
+a shorter step the scan can fall back to a run that touches an end of the
+range (see Eye scan), and its centre is then off by up to half the part of
+the eye that lies outside the range.
 
 Sensor link
 -----------
@@ -63,6 +92,8 @@ adds these assumptions about the sensor tile:
 * When training ends, every lane carries a word other than TRAIN in the first
   slot after the last TRAIN slot. The word offsets are timed on that edge.
 * The skew between any two lanes is less than four word slots (48 bits).
+* TRAIN, once it starts after a sensor release, lasts at least 0.3 ms, which
+  covers three sweeps of the eye scan (see Training time).
 * ``COLS`` is a multiple of 192, because a line must be a whole number of
   three-well slots, an even number of wells, and a multiple of 64 wells for
   the corner turn. Testbenches use ``COLS = 192``.
@@ -79,12 +110,14 @@ bit slip after a restart. The delay of lane *l* is therefore
 Training runs after a reset when ``restore_en`` is low:
 
 1. The tap loader sets every DELAYF to its ``tap_value``.
-2. Each lane steps its bit slip until it has seen TRAIN in 17 slots in a row.
-3. When all seven lanes are locked, the receiver notes the slot in which each
+2. Unless ``tap_override`` is set, the eye scan finds the tap at the centre of
+   each lane's eye and the tap loader moves every lane there.
+3. Each lane steps its bit slip until it has seen TRAIN in 17 slots in a row.
+4. When all seven lanes are locked, the receiver notes the slot in which each
    lane first shows a word other than TRAIN. The lane that ends last gets word
    offset 0 and every other lane gets the number of slots by which it ended
    earlier. If the lanes end more than three slots apart, training starts over.
-4. After seven slots, in which the word delays fill, ``trained`` and ``aligned``
+5. After seven slots, in which the word delays fill, ``trained`` and ``aligned``
    are asserted and the receiver waits for FS.
 
 After a restart with ``restore_en`` high, the receiver loads the taps that
@@ -98,16 +131,80 @@ LS cannot serve, because LS is FS rotated by one bit. The restart of CLKDIVF shi
 lane by the same amount, so the relative delays learned at training still
 hold.
 
-The DELAYF taps are not learned by the receiver. You set them through the
-``TAP`` registers, for example from an eye scan that steps a tap and watches
-``lane_locked`` during training. A written tap reaches the DELAYF only with
-the load command, or at the release that starts a training. A restart that
+A restore that does not find two DATA words in a row within ``HUNT_SLOTS``
+slots (262,144 slots, 5.24 ms or 2.6 frame periods at full size) means that
+the saved taps no longer fit the link. The receiver then clears ``trained``,
+resets the common slip and trains again from the eye scan. At full size every
+frame period (2 ms) contains at least one line of DATA, so a restore with good
+taps never reaches the limit. The retraining needs TRAIN on the link, so the
+receiver waits in the scan until the sensor sends it. You see this as
+receiver state 8 in the status register while the sequencer is in RUN, and
+you then set the sensor to send TRAIN. A restored tap that is off by exactly
+one unit interval is not detected, because the sync lane then aligns and only
+the data lanes are one bit off.
+
+Eye scan
+~~~~~~~~
+
+The scan steps all seven DELAYFs together from tap 0 to tap 127. At each tap
+it loads (tap 0) or moves (later taps) the delay in 8 cycles, waits 16 cycles
+and then watches the lanes for a dwell of 72 cycles, 96 cycles in all. TRAIN is six ones
+and six zeros, so every bit must be the inverse of the bit six earlier. A tap
+is good for a lane when this holds for every bit of the dwell. At the end of
+the dwell the last 12 bits of the lane are kept. Because a tap takes a whole
+number of slots, a change in these 12 bits from the previous tap means that
+the data moved by one bit, which marks an eye edge even on a link with too
+little jitter to produce bit errors.
+
+A run is a series of good taps without such a change. For every lane the scan
+keeps the widest run that has an edge on both sides, or the widest run of all
+if no run has two edges, and takes its centre, the first tap plus half the
+width rounded down. A sweep passes when every lane has a run of at least
+``MIN_EYE`` (16) taps, 400 ps. Without TRAIN the check fails at every tap, so
+the scan keeps sweeping until TRAIN arrives. A passing sweep is used only if
+the sweep before it also passed, because TRAIN may have started halfway
+through the first one. The tap loader then moves every lane to its centre,
+and the taps and the width of each run are given to ``sensor_ctrl`` with the
+slips.
+
+Training time
+~~~~~~~~~~~~~
+
+==========================================  ==============================
+Step                                        Time at 150 MHz
+==========================================  ==============================
+Tap loader at the release, 1,032 cycles     6.9 µs
+Two sweeps, 2 x 128 x 96 cycles             163.8 µs
+Tap loader to the centres                   6.9 µs
+Slip search, up to 11 steps of two slots    0.8 µs
+and 17 locked slots, 39 slots
+Total                                       178.4 µs (0.09 frame)
+==========================================  ==============================
+
+The sensor bench measures 177.8 µs from the sensor release to the end of the
+scan (commit of this change, ``tb/sensor/run.sh``). If TRAIN starts after the
+release, a third sweep can be needed, which gives 260.3 µs. The start-up
+has no budget in the specification. The top-level testbench sends TRAIN for
+20 ms after the release. The recovery budget is not affected, because a
+restart with ``restore_en`` set loads the saved taps and does not scan.
+
+Tap override
+~~~~~~~~~~~~
+
+You select the register taps instead of the scan by setting bit 4 of the
+control register (``tap_override``) and then writing the retrain command, for
+example by writing 0x15 to register 0x0000. The next training loads the
+``TAP`` registers and goes straight to the slip search. The saved alignment
+then holds the written taps and an eye width of 0. Clear bit 4 and retrain to
+scan again.
+
+A written tap reaches the DELAYF only with the load command, or at the
+release that starts a training with the override set. A restart that
 restores the alignment loads the taps saved with it instead, because each
 lane's slip holds only for the tap it was learned with. Moving a lane's tap
 across a bit boundary moves its data by one bit, while the common slip search
-corrects the sync lane alone. To use new taps after training, you write them
-and retrain. A load command after training shifts the lanes at once and is
-not saved with the alignment.
+corrects the sync lane alone. A load command after training shifts the lanes
+at once and is not saved with the alignment.
 
 Frame assembly
 ~~~~~~~~~~~~~~
@@ -248,15 +345,21 @@ Input                      Rule
                            the taps on each change.
 ``restore_en``,            stable while the sensor domain is in reset and for
 ``restore_slip``,          1,100 ``sclk`` cycles after it ends.
-``restore_word``           ``sensor_ctrl`` changes them only at a capture or
-                           on a register write.
+``restore_word``,          ``sensor_ctrl`` changes them only at a capture or
+``tap_override``           on a register write. A write of
+                           ``tap_override`` outside a hold takes effect at
+                           the next training.
 =========================  ==================================================
 
 ``sensor_ctrl`` synchronizes ``rx_sync_fault``, ``rx_trained`` and
-``rx_aligned`` with two flip-flops. It copies ``rx_learned_slip`` and
-``rx_learned_word`` three ctrl cycles after the synchronized ``rx_trained``
-rises, when they have been stable for at least eight ``sclk`` cycles, and
-saves its own ``tap_value`` with them.
+``rx_aligned`` with two flip-flops. It copies ``rx_learned_slip``,
+``rx_learned_word``, ``rx_learned_tap`` and ``rx_eye_width`` three ctrl
+cycles after the synchronized ``rx_trained`` rises, when they have been
+stable for at least eight ``sclk`` cycles. The learned taps also become its
+``tap_value``, so that a domain reset from the register bus reloads them.
+``rx_state`` passes through two flip-flops per bit for the status register
+only. It is sampled as data, so a read while the state changes can return a
+mix of the old and the new code.
 
 While ``sensor_rst_req`` is asserted, ``sensor_ctrl`` drives ``tap_value``
 from the saved taps when ``restore_en`` is high and from the ``TAP``
@@ -295,8 +398,9 @@ Port                   Dir   Width  Function
 sensor_datapath
 ~~~~~~~~~~~~~~~
 
-Parameters ``COLS`` (384) and ``ROWS`` (512). Every port is on ``clk``
-(``sclk``), and ``rst`` is the synchronized sensor reset, active high.
+Parameters ``COLS`` (384), ``ROWS`` (512) and ``HUNT_SLOTS`` (262,144). Every
+port is on ``clk`` (``sclk``), and ``rst`` is the synchronized sensor reset,
+active high.
 
 =====================  ====  =====  ==========================================
 Port                   Dir   Width  Function
@@ -307,6 +411,7 @@ Port                   Dir   Width  Function
 ``dly_direction``
 ``tap_value``          in    7x7    DELAYF tap per lane
 ``tap_load_toggle``    in    1      load the taps on each change
+``tap_override``       in    1      train with ``tap_value``, no eye scan
 ``restore_en``         in    1      restore instead of training
 ``restore_slip``       in    7x4    bit slip per lane
 ``restore_word``       in    7x2    word offset per lane
@@ -314,10 +419,14 @@ Port                   Dir   Width  Function
 ``scale_shift``        in    5      ``sh``
 ``learned_slip``       out   7x4    bit slip in use
 ``learned_word``       out   7x2    word offset in use
+``learned_tap``        out   7x7    DELAYF tap in use
+``eye_width``          out   7x8    taps in the eye of the last scan, 0 if the
+                                    taps were not scanned
 ``lane_locked``        out   7      lane sees TRAIN at its slip (training only)
 ``trained``            out   1      slips and offsets valid
 ``aligned``            out   1      word boundary found
-``rx_state``           out   3      receiver state
+``rx_state``           out   4      receiver state, coded as in the status
+                                    register
 ``sync_fault``         out   1      sync fault since reset
 ``lb_*``               \     \      local register bus, see below
 ``pix_valid``          out   1      pixel stream to the corner turn
@@ -350,6 +459,9 @@ Port                   Dir   Width  Function
 ``rx_aligned``         in    1      from ``sensor_datapath``
 ``rx_learned_slip``    in    7x4    from ``sensor_datapath``
 ``rx_learned_word``    in    7x2    from ``sensor_datapath``
+``rx_learned_tap``     in    7x7    from ``sensor_datapath``
+``rx_eye_width``       in    7x8    from ``sensor_datapath``
+``rx_state``           in    4      from ``sensor_datapath``
 ``sensor_rst_req``     out   1      hold the sensor domain in reset
 ``eclk_stop``          out   1      to ``sensor_phy``
 ``cdiv_rst``           out   1      to ``sensor_phy``
@@ -357,7 +469,8 @@ Port                   Dir   Width  Function
 ``restore_slip``,
 ``restore_word``,
 ``tap_value``,
-``tap_load_toggle``
+``tap_load_toggle``,
+``tap_override``
 ``lb_*``               \     \      local register bus
 =====================  ====  =====  ==========================================
 
@@ -413,24 +526,40 @@ sensor_ctrl (ctrl domain)
 Address         Access  Contents
 ==============  ======  ======================================================
 0x0000          RW      bit 0 monitor enable (reset 1), bit 1 hold the sensor
-                        in reset; write-only commands: bit 2 retrain, bit 3
-                        load the ``TAP`` registers into the DELAYFs, bit 5
-                        clear the counters
+                        in reset, bit 4 tap override (reset 0); write-only
+                        commands: bit 2 retrain, bit 3 load the ``TAP``
+                        registers into the DELAYFs, bit 5 clear the counters
 0x0001          R       bit 0 ``sensor_rst_req``, bit 1 last window good,
-                        bit 2 trained, bit 3 aligned, bits 6:4 sequencer state
+                        bit 2 trained, bit 3 aligned, bits 6:4 sequencer
+                        state, bits 11:8 receiver state
 0x0002          R       clock faults
 0x0003          R       sync faults
 0x0004          R       sensor releases
 0x0005          R       edge count of the last window
 0x0006          RW      bit 0 ``restore_en``
 0x0008 + l      RW      ``TAP``: DELAYF tap of lane ``l`` (0 to 6), 7 bits,
-                        for the next training or load command
+                        for the load command or a training with the override
 0x0010 + l      RW      saved alignment of lane ``l``: bit slip in 3:0, word
-                        offset in 5:4, tap in 14:8
+                        offset in 5:4, tap in 14:8; read-only eye width in
+                        23:16 (taps, 0 when the tap was not scanned)
 ==============  ======  ======================================================
 
 Sequencer states are numbered HOLD 0, STOP 1, DIV_RST 2, DIV_REL 3, START 4
-and RUN 5.
+and RUN 5. The receiver states are:
+
+=====  ==========================================================
+Code   Receiver state
+=====  ==========================================================
+0      tap loader running after the release
+1      slip search on TRAIN
+2      timing the end of TRAIN for the word offsets
+3      common slip search (restore, or after a sync fault)
+4      word delays filling
+5      aligned, waiting for FS
+6      in a line
+7      between lines
+8      eye scan
+=====  ==========================================================
 
 calib (sclk domain)
 ~~~~~~~~~~~~~~~~~~~
@@ -508,13 +637,28 @@ Testbenches
 ``tb/sensor/run.sh`` builds ``tb_sensor`` with Verilator and runs it. The
 bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 ``sensor_phy`` with the ECP5 models, ``sensor_datapath`` (``COLS = 192``,
-``ROWS = 4``) and ``sensor_ctrl`` with short windows (512 cycles, count 45 to
-51, four good windows). The IDDRX2F model returns a random bit when the data
-changed within 100 ps of the sampling edge, so wrong taps show as bit errors.
-The bench writes the taps that centre each lane (25 ps per DELAYF step) and
-checks every pixel word against its own reference of the conditioning
-definition. The DELAYF model delays every edge in its own process, so a delay
-longer than one bit is exact. Setting ``restart_delay`` of the CLKDIVF model
+``ROWS = 4``, ``HUNT_SLOTS = 2048``) and ``sensor_ctrl`` with short windows
+(512 cycles, count 45 to 51, four good windows). It checks every pixel word
+against its own reference of the conditioning definition.
+
+The IDDRX2F model returns a random bit when the data changed within 100 ps of
+the sampling edge, so a tap in that window shows bit errors. The DELAYF model
+steps 25 ps on the falling edge of ``MOVE`` and delays every edge in its own
+process, so a delay longer than one bit is exact. The model eye is therefore
+1,466 ps or 58.6 taps wide, and its centre lies half a unit interval from the
+lane's transitions.
+
+``sensor_tx`` gives each lane its own fraction of a bit (300, 900, 1,100,
+200, 700, 1,500 and 40 ps on lanes 0 to 6). The sync lane switches 40 ps
+after a bit boundary, inside the sampling window at tap 0. The bench adds 0,
+1, 0, 15, 0, 26 and 3 whole bits, so the lanes are 0.2 to 27.9 bits late. It
+first writes to every ``TAP`` register the tap that puts the lane's
+transitions on the sampling edge, which the scan must ignore.
+
+A learned tap passes when the lane's transitions sit within 50 ps of half a
+unit interval from the sampling edge. That is one tap of rounding in the
+centre and one tap for each edge of the eye. The eye width must be 56 to 61
+taps. Setting ``restart_delay`` of the CLKDIVF model
 to 1 brings the divided clock back in its other phase after the next reset,
 which shifts the gearbox of every lane by two bits. Any bench can set it with
 ``+clkdivf_restart_delay=1``. A test frame period is 800 slots (16 µs), so that the recovery
@@ -523,8 +667,9 @@ can be measured in frames.
 =========================  ===================================================
 Case                       Check
 =========================  ===================================================
-training                   lanes skewed by 0.2 to 28.9 bits align to one bit,
-                           and the alignment is saved for restore
+training                   taps from the scan within 50 ps of each eye centre,
+                           eyes 56 to 61 taps wide, lanes skewed by 0.2 to
+                           27.9 bits aligned to one bit, alignment saved
 offset table               a written entry reads back, and a read in mid-line
                            is answered within the line
 frames                     four frames bit-exact
@@ -545,9 +690,23 @@ tap change                 taps of lanes 1, 2 and 5 rewritten 40 steps later
                            alignment reads back the trained taps, sclk rises
                            on the second edge clock rise, cut frame dropped,
                            later frames exact
-retrain                    retrain with the rewritten taps: every lane on the
-                           same bit again, next frames exact
+recovery                   no eye scan from the end of training to here: every
+                           restart restored the learned taps and slips
+override                   retrain with the override: the written taps (lanes
+                           1, 2 and 5 moved by 40 steps) are in force and
+                           saved with eye width 0, every lane on the same bit,
+                           next frames exact
+rescan                     retrain without the override: the scan finds the
+                           same centres, next frames exact
+restore failure            saved sync lane tap moved onto the sampling edge,
+                           hold bit in mid-frame: the hunt gives up, the
+                           receiver is in the eye scan (state 8) while the
+                           sequencer runs, trains again on TRAIN with every
+                           tap centred, next frames exact
 =========================  ===================================================
+
+The bench prints the tap, the eye width and the distance from the eye centre
+of every lane, and the time from the sensor release to the end of the scan.
 
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
 drawn from a small set, so neighbouring wells hit one bin at every spacing,

@@ -64,14 +64,14 @@ module sensor_rx #(
   end
 
   // alignment and frame sequencing run as two state machines
-  typedef enum logic [3:0] {
-    ST_TAPS   = 4'd0,
-    ST_TRAIN  = 4'd1,
-    ST_WORD   = 4'd2,
-    ST_HUNT   = 4'd3,
-    ST_SETTLE = 4'd4,
-    ST_DONE   = 4'd5,
-    ST_SCAN   = 4'd8
+  typedef enum logic [2:0] {
+    ST_TAPS   = 3'd0,
+    ST_TRAIN  = 3'd1,
+    ST_WORD   = 3'd2,
+    ST_HUNT   = 3'd3,
+    ST_SETTLE = 3'd4,
+    ST_DONE   = 3'd5,
+    ST_SCAN   = 3'd6
   } align_e;
 
   typedef enum logic [1:0] {
@@ -83,7 +83,13 @@ module sensor_rx #(
   align_e state;
   frame_e frame_state;
 
-  assign rx_state = (state != ST_DONE) ? state : 4'd5 + 4'(frame_state);
+  // report the scan as state 8, after the three frame states
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                    rx_state <= '0;
+    else if (state == ST_SCAN)  rx_state <= 4'd8;
+    else if (state != ST_DONE)  rx_state <= {1'b0, state};
+    else                        rx_state <= 4'd5 + 4'(frame_state);
+  end
 
   // slot phase
   logic [1:0] phase;
@@ -236,7 +242,7 @@ module sensor_rx #(
   scan_e                  scan_phase;
   logic [6:0]             scan_tap;
   logic [7:0]             scan_cycle;
-  logic [2:0]             close_step;
+  logic [3:0]             close_step;
   logic                   scan_loadn;
   logic                   scan_move;
   logic                   scan_final;
@@ -260,7 +266,10 @@ module sensor_rx #(
   logic [LANES-1:0][7:0]  best_length;
   logic [LANES-1:0]       best_bounded;
   logic                   scan_finished;
-  logic                   eval_run, eval_best;
+  logic                   run_strobe, compare_strobe, apply_strobe;
+  logic                   in_scan;
+  logic                   dwell_open, dwell_end;
+  logic [LANES-1:0]       better;
   logic [LANES-1:0]       joins;
 
   assign joins = tap_good & prev_good & ~tap_shift & {LANES{!scan_final}};
@@ -269,10 +278,27 @@ module sensor_rx #(
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) mismatch[l] <= history[l][3:0] != ~history[l][9:6];
 
-  assign eval_run  = (scan_phase == SC_STEP && scan_cycle == 8'd1 && scan_tap != 7'd0)
-                  || (scan_phase == SC_CLOSE && (close_step == 3'd0 || close_step == 3'd2));
-  assign eval_best = (scan_phase == SC_STEP && scan_cycle == 8'd2 && scan_tap != 7'd0)
-                  || (scan_phase == SC_CLOSE && (close_step == 3'd1 || close_step == 3'd3));
+  // Decode the dwell, run, compare and apply steps a cycle ahead, because each
+  // one enables registers in all seven lanes.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_strobe     <= 1'b0;
+      compare_strobe <= 1'b0;
+      apply_strobe   <= 1'b0;
+      in_scan        <= 1'b0;
+      dwell_open     <= 1'b0;
+      dwell_end      <= 1'b0;
+    end else begin
+      in_scan        <= state == ST_SCAN;
+      dwell_open     <= scan_phase == SC_STEP && scan_cycle == 8'd22;
+      dwell_end      <= scan_phase == SC_STEP && scan_cycle == 8'(TAP_CYCLES - 2);
+      run_strobe     <= (scan_phase == SC_STEP && scan_cycle == 8'd1 && scan_tap != 7'd0)
+                     || (scan_phase == SC_CLOSE && (close_step == 4'd0 || close_step == 4'd4));
+      compare_strobe <= (scan_phase == SC_STEP && scan_cycle == 8'd3 && scan_tap != 7'd0)
+                     || (scan_phase == SC_CLOSE && (close_step == 4'd2 || close_step == 4'd6));
+      apply_strobe   <= compare_strobe;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -294,6 +320,7 @@ module sensor_rx #(
       eval_tap      <= '0;
       run_length    <= '0;
       cand_valid    <= '0;
+      better        <= '0;
       best_length   <= '0;
       best_bounded  <= '0;
       centre        <= '0;
@@ -304,7 +331,7 @@ module sensor_rx #(
       case (scan_phase)
         SC_IDLE: begin
           scan_finished <= 1'b0;
-          if (state == ST_SCAN) begin
+          if (in_scan) begin
             scan_phase   <= SC_STEP;
             scan_tap     <= '0;
             scan_cycle   <= '0;
@@ -323,10 +350,10 @@ module sensor_rx #(
           scan_loadn <= !(scan_tap == 7'd0 && scan_cycle < 8'd4);
           scan_move  <= scan_tap != 7'd0 && scan_cycle < 8'd4;
 
-          if (scan_cycle == 8'd23) lane_error <= '0;
-          else                     lane_error <= lane_error | mismatch;
+          if (dwell_open) lane_error <= '0;
+          else            lane_error <= lane_error | mismatch;
 
-          if (scan_cycle == 8'(TAP_CYCLES - 1)) begin
+          if (dwell_end) begin
             for (int l = 0; l < LANES; l++) begin
               tap_good[l]  <= !lane_error[l];
               prev_good[l] <= tap_good[l];
@@ -346,16 +373,16 @@ module sensor_rx #(
 
         // judge the last tap, close the open run, then pick each centre
         SC_CLOSE: begin
-          close_step <= close_step + 3'd1;
-          if (close_step == 3'd1) scan_final <= 1'b1;
-          if (close_step == 3'd4) begin
+          close_step <= close_step + 4'd1;
+          if (close_step == 4'd2) scan_final <= 1'b1;
+          if (close_step == 4'd9) begin
             scan_ok <= 1'b1;
             for (int l = 0; l < LANES; l++) begin
               centre[l] <= best_start[l] + best_length[l][7:1];
               if (best_length[l] < 8'(MIN_EYE)) scan_ok <= 1'b0;
             end
           end
-          if (close_step == 3'd5) begin
+          if (close_step == 4'd10) begin
             scan_passed <= scan_ok;
             if (scan_ok && scan_passed) begin
               eye_width  <= best_length;
@@ -379,14 +406,14 @@ module sensor_rx #(
         SC_DONE: begin
           scan_finished <= 1'b1;
           scan_passed   <= 1'b0;
-          if (state != ST_SCAN) scan_phase <= SC_IDLE;
+          if (!in_scan) scan_phase <= SC_IDLE;
         end
 
         default: scan_phase <= SC_IDLE;
       endcase
 
       // follow the runs of good taps
-      if (eval_run) begin
+      if (run_strobe) begin
         for (int l = 0; l < LANES; l++) begin
           cand_valid[l]   <= run_length[l] != '0 && !joins[l];
           cand_start[l]   <= run_start[l];
@@ -405,10 +432,15 @@ module sensor_rx #(
       end
 
       // keep the widest run, and prefer one with an edge on each side
-      if (eval_best) begin
+      if (compare_strobe) begin
+        for (int l = 0; l < LANES; l++)
+          better[l] <= cand_valid[l] && ((cand_bounded[l] && !best_bounded[l])
+                       || (cand_bounded[l] == best_bounded[l] && cand_length[l] > best_length[l]));
+      end
+
+      if (apply_strobe) begin
         for (int l = 0; l < LANES; l++) begin
-          if (cand_valid[l] && ((cand_bounded[l] && !best_bounded[l])
-                                || (cand_bounded[l] == best_bounded[l] && cand_length[l] > best_length[l]))) begin
+          if (better[l]) begin
             best_start[l]   <= cand_start[l];
             best_length[l]  <= cand_length[l];
             best_bounded[l] <= cand_bounded[l];
