@@ -109,8 +109,8 @@ module IDDRX2F #(
   output logic Q3
 );
   // A bit that changed within the window around its sampling edge comes out random.
-  localparam int SETUP_PS = 100;
-  localparam int HOLD_PS  = 100;
+  // A testbench sets window_ps to 0 for a link without jitter.
+  int window_ps = 100;
 
   time        last_change = 0;
   logic [3:0] shift = '0;
@@ -124,8 +124,8 @@ module IDDRX2F #(
     logic value;
     edge_time = $time;
     value     = D;
-    #(HOLD_PS);
-    if (last_change + SETUP_PS > edge_time && last_change != 0) value = 1'($urandom);
+    #(window_ps);
+    if (last_change + window_ps > edge_time && last_change != 0) value = 1'($urandom);
     shift = {shift[2:0], value};
   endtask
 

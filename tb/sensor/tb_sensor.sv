@@ -437,7 +437,8 @@ module tb_sensor;
   endtask
 
   // read the saved taps and eye widths, and hold each tap against its eye centre
-  task automatic check_taps(input string label, input bit scanned);
+  task automatic check_taps(input string label, input bit scanned, input int min_eye = 56,
+                           input int max_eye = 61);
     logic [31:0] value;
     bit          centred, widths;
     centred = 1'b1;
@@ -450,15 +451,26 @@ module tb_sensor;
       $display("  lane %0d: skew %0d ps, tap %0d, eye %0d taps, %0d ps from the eye centre",
                l, skew[l], tap_used[l], value[23:16], error);
       if (scanned && (error > CENTRE_TOLERANCE_PS || error < -CENTRE_TOLERANCE_PS)) centred = 1'b0;
-      if (scanned && (value[23:16] < 8'd56 || value[23:16] > 8'd61)) widths = 1'b0;
+      if (scanned && (value[23:16] < 8'(min_eye) || value[23:16] > 8'(max_eye))) widths = 1'b0;
       if (!scanned && (value[23:16] != 8'd0 || tap_used[l] != tap_written[l])) widths = 1'b0;
     end
     if (scanned) begin
       check(centred, $sformatf("%s: every tap within %0d ps of its eye centre", label, CENTRE_TOLERANCE_PS));
-      check(widths, {label, ": every eye 56 to 61 taps wide"});
+      check(widths, $sformatf("%s: every eye %0d to %0d taps wide", label, min_eye, max_eye));
     end else begin
       check(widths, {label, ": saved taps are the written ones, no eye width"});
     end
+  endtask
+
+  // sampling window of every IDDRX2F model
+  task automatic set_window(input int window);
+    phy.g_lane[0].gearbox.window_ps = window;
+    phy.g_lane[1].gearbox.window_ps = window;
+    phy.g_lane[2].gearbox.window_ps = window;
+    phy.g_lane[3].gearbox.window_ps = window;
+    phy.g_lane[4].gearbox.window_ps = window;
+    phy.g_lane[5].gearbox.window_ps = window;
+    phy.g_lane[6].gearbox.window_ps = window;
   endtask
 
   // time from the sensor release to the end of the eye scan
@@ -737,6 +749,24 @@ module tb_sensor;
     check(received.exists(100) && received.exists(101) && received.exists(102) && unmatched == 0
           && stray_words == 0,
           "rescan: frames bit-exact");
+
+    // Close the sampling window of every IDDRX2F, so that no tap gives bit errors
+    // and the scan must find the eye edges where the data moves by a bit.
+    $display("[%0t ns] retrain on a link without jitter", $time / 1000);
+    set_window(0);
+    ctrl_write(16'h0000, 32'h5);
+    wait (sensor_rst == 1'b1);
+    train_lanes();
+    check(trained && aligned, "quiet link: receiver trained and aligned");
+    repeat (10) @(posedge clk50);
+    check_taps("quiet link", 1'b1, 65, 68);
+    check_alignment("quiet link");
+    for (int f = 105; f < 108; f++) send_frame(f);
+    tx.send_idle(50);
+    check(received.exists(105) && received.exists(106) && received.exists(107) && unmatched == 0
+          && stray_words == 0,
+          "quiet link: frames bit-exact");
+    set_window(100);
 
     // Save the worst tap for the sync lane, so that the restore cannot find the
     // word boundary. The receiver must give up and scan again on TRAIN.
