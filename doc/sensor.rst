@@ -182,7 +182,7 @@ Total                                       178.4 µs (0.09 frame)
 ==========================================  ==============================
 
 The sensor bench measures 177.8 µs from the sensor release to the end of the
-scan (commit of this change, ``tb/sensor/run.sh``). If TRAIN starts after the
+scan (``tb/sensor/run.sh`` on commit 729a8c2). If TRAIN starts after the
 release, a third sweep can be needed, which gives 260.3 µs. The start-up
 has no budget in the specification. The top-level testbench sends TRAIN for
 20 ms after the release. The recovery budget is not affected, because a
@@ -642,7 +642,8 @@ bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 against its own reference of the conditioning definition.
 
 The IDDRX2F model returns a random bit when the data changed within 100 ps of
-the sampling edge, so a tap in that window shows bit errors. The DELAYF model
+the sampling edge, so a tap in that window shows bit errors. A bench can
+close the window through the model's ``window_ps``. The DELAYF model
 steps 25 ps on the falling edge of ``MOVE`` and delays every edge in its own
 process, so a delay longer than one bit is exact. The model eye is therefore
 1,466 ps or 58.6 taps wide, and its centre lies half a unit interval from the
@@ -698,6 +699,10 @@ override                   retrain with the override: the written taps (lanes
                            next frames exact
 rescan                     retrain without the override: the scan finds the
                            same centres, next frames exact
+quiet link                 sampling window of the IDDRX2F model closed, so no
+                           tap gives bit errors, retrain: every tap within
+                           50 ps of its centre from the moving word alone,
+                           eyes 65 to 68 taps wide, next frames exact
 restore failure            saved sync lane tap moved onto the sampling edge,
                            hold bit in mid-frame: the hunt gives up, the
                            receiver is in the eye scan (state 8) while the
