@@ -339,8 +339,9 @@ Input                      Rule
 ``tap_value``              stable from the tap load request until 1,100
                            ``sclk`` cycles later (about 7.3 µs).
                            ``sensor_ctrl`` changes it only while it holds
-                           the sensor domain in reset and with the load
-                           command.
+                           the sensor domain in reset, with the load
+                           command, and at a capture, when the receiver
+                           already holds the same taps.
 ``tap_load_toggle``        a toggle. ``sensor_rx`` synchronizes it and loads
                            the taps on each change.
 ``restore_en``,            stable while the sensor domain is in reset and for

@@ -67,6 +67,17 @@ Each new check was seen to fail once on a planted fault in a copy of
 | First passing sweep used | 1, lane 6 off centre after the restore failure |
 | No word-move edge | 2, in the case without jitter |
 
+## Top level and CI
+
+`python3 tb/top/run.py --case baseline` passes with the scan (27 passed,
+0 failed, 4,804 records exact, worst latency 148.5 frame periods). The cases
+sensor_stop (6,069 records exact) and sensor_reset (4,899 records exact)
+pass. domain_resets fails its two known record checks after the sdram reset,
+as before the change, and its 26 bench checks pass.
+`python3 scripts/run_tests.py ci` gave 3,331 passed and 1 failed. The failure
+is the model suite, which found no pytest in the Python first on the path.
+Rerun with `/usr/bin` first on the path, it gave 31 passed, 0 failed.
+
 ## Timing out of context
 
 | Step | Seed 1 (MHz) | Seed 2 | Seed 3 | Worst path |
