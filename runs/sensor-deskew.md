@@ -82,7 +82,7 @@ Rerun with `/usr/bin` first on the path, it gave 31 passed, 0 failed.
 
 | Step | Seed 1 (MHz) | Seed 2 | Seed 3 | Worst path |
 |---|---|---|---|---|
-| Before the scan (runs/sensor-ooc.md) | 220.56 | 208.77 | 224.87 | word extraction mux |
+| Before the scan (Sensor units out of context at 200 MHz) | 220.56 | 208.77 | 224.87 | word extraction mux |
 | First scan | 170.77 | 173.28 | 175.01 | run length compare to the best-run enable |
 | Scan steps decoded a cycle ahead | 184.71 | 189.75 | 189.65 | aligner state to its own enable |
 | Three-bit aligner state, scan start registered | 211.42 | 189.72 | 205.21 | dwell end to the 84 snapshot enables |
