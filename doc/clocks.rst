@@ -155,6 +155,18 @@ here with the routed delay bound it needs.
      - divided sensor clock for the monitor
      - ``sync_bit``, sampled as data
      - none, counted as data
+   * - sensor
+     - ctrl
+     - learned slips, words, taps and eye widths of the receiver
+     - held data, taken by ``sensor_ctrl`` two ctrl cycles after the
+       synchronized ``aligned`` rises, while the receiver holds them
+     - the values settle long before ``aligned`` is seen in the ctrl domain
+   * - sensor
+     - ctrl
+     - receiver state (4 bits, register 0x0001)
+     - two-flop synchronizer, sampled as data
+     - none. A read during a change can mix two codes, so the field is
+       for display only
 
 Resets
 ------

@@ -59,7 +59,9 @@ Frame period             800 slots   16 µs, so recovery after a fault can be
 =======================  ==========  =========================================
 
 The sensor lanes carry the skews of the sensor path testbench (0.2 to 5.1
-bits), and the bench writes the tap that centres each lane.
+bits). The receiver finds each lane's tap by its eye scan. The bench also
+writes the centring tap of each lane to its ``TAP`` register, which the scan
+leaves unused because the override is off.
 
 Clocks
 ------
