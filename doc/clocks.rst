@@ -159,8 +159,8 @@ here with the routed delay bound it needs.
      - ctrl
      - learned slips, words, taps and eye widths of the receiver
      - held data, taken by ``sensor_ctrl`` two ctrl cycles after the
-       synchronized ``aligned`` rises, while the receiver holds them
-     - the values settle long before ``aligned`` is seen in the ctrl domain
+       synchronized ``trained`` rises, while the receiver holds them
+     - the values settle before ``trained`` rises in the sensor domain
    * - sensor
      - ctrl
      - receiver state (4 bits, register 0x0001)
