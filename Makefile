@@ -51,8 +51,11 @@ pnr: $(BUILD)/pnr/seed$(SEED)/top.config
 
 $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf flow/floorplan.py
 	@mkdir -p $(@D)
+	@rm -f $(@D)/report.json $(@D)/clock_pins.json
+	HOLD_CLOCK_PINS=$(@D)/clock_pins.json \
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
-	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp --report $(@D)/report.json \
+	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
+	  --report $(@D)/report.json --detailed-timing-report --post-route scripts/hold_report.py \
 	  --write $(@D)/routed.json --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	python3 scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 logs: utilization, Fmax per clock, hold violations."""
+"""Summarize nextpnr-ecp5 logs: utilization, Fmax and worst hold slack per clock."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import hold_report  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 PNR = Path(__import__("os").environ.get("PNR_DIR", ROOT / "build" / "pnr"))
@@ -48,6 +51,29 @@ def parse_log(path):
     return dict(util=util, fmax=fmax, hold=hold, routed=routed, errors=errors)
 
 
+def report_hold(seed, result):
+    folder = PNR / f"seed{seed}"
+    try:
+        worst = hold_report.analyse(folder / "report.json", folder / "clock_pins.json")
+    except (hold_report.ReportError, OSError, ValueError, KeyError, TypeError) as error:
+        print(f"  FAIL: no hold result, {error}")
+        return False
+    ok = True
+    for event, entry in sorted(worst.items()):
+        verdict = "PASS" if entry["slack"] > 0 else "FAIL"
+        print(f"  hold  {domain(event):6s} {entry['slack']:7.3f} ns worst slack over {entry['count']} endpoints  "
+              f"{verdict}  ({entry['cell']}.{entry['port']})")
+        ok &= verdict == "PASS"
+
+    # Require agreement with the violations nextpnr printed
+    printed = max(result["hold"]) if result["hold"] else 0
+    negative = {event for event, entry in worst.items() if entry["slack"] <= 0}
+    if bool(printed) != bool(negative):
+        print(f"  FAIL: nextpnr printed {printed} hold violations, the slack report finds {len(negative)} clocks below zero")
+        ok = False
+    return ok
+
+
 def report_seed(seed):
     log = PNR / f"seed{seed}" / "nextpnr.log"
     if not log.exists():
@@ -69,11 +95,7 @@ def report_seed(seed):
     for clock, (achieved, verdict, target) in sorted(result["fmax"].items()):
         print(f"  clock {domain(clock):6s} {achieved:7.2f} MHz against {target:7.2f} MHz  {verdict}  ({clock})")
         ok &= verdict == "PASS"
-    if result["hold"]:
-        print(f"  FAIL: {max(result['hold'])} hold/min-time violations")
-        ok = False
-    else:
-        print("  hold: nextpnr printed no hold/min-time violation")
+    ok &= report_hold(seed, result)
     if not result["routed"]:
         print("  FAIL: routing did not complete")
         ok = False

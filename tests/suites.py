@@ -28,4 +28,5 @@ SUITES = [
     dict(name="coverage", cmd="TOP_SET=release bash scripts/coverage.sh --commit HEAD", groups=["release"], timeout=3600),
     dict(name="fullsize", cmd="bash tb/fullsize/run.sh", groups=["release"], timeout=3000),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
+    dict(name="hold", cmd="bash tests/cases/hold/run.sh", groups=["ci", "release"], timeout=300),
 ]
