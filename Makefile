@@ -10,7 +10,7 @@ SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 PNR_JOBS ?= 4
 
-.PHONY: all test lint synth pack pnr seeds bitstream release model clean FORCE
+.PHONY: all test lint synth resources pack pnr seeds bitstream release model clean FORCE
 
 all: test
 
@@ -34,6 +34,18 @@ $(BUILD)/synth/top.json: $(BUILD)/synth/inputs.sha
 	@echo "synthesizing top"
 	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
+
+# Per-unit cell counts, from a second synthesis that keeps the hierarchy
+CELLS := $(shell yosys-config --datdir)/ecp5
+
+resources: $(BUILD)/units/top.json
+	python3 scripts/synth_report.py --units $< --flat $(BUILD)/synth/stat.txt --markdown runs/resources.md
+
+$(BUILD)/units/top.json: $(BUILD)/synth/inputs.sha $(BUILD)/synth/top.json
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify $(CELLS)/cells_sim.v; \
+	  read_slang --keep-hierarchy -v $(CELLS)/cells_bb.v -f flow/rtl.f --top top; \
+	  synth_ecp5 -top top -nowidelut -noflatten; tee -q -o $(@D)/stat.txt stat; write_json $@"
 
 $(BUILD)/pnr/constraints.lpf: constraints/pins.lpf flow/timing.lpf FORCE
 	@mkdir -p $(@D)
