@@ -1,0 +1,24 @@
+# Resources per unit
+
+Written by `scripts/synth_report.py --units` for commit cf900a0. The counts come from
+a second synthesis of the whole design with the hierarchy kept (`synth_ecp5 -noflatten`, as in
+`make resources`), because the flattened netlist of `make synth` no longer tells which unit a LUT
+belongs to. Logic is not optimized across unit boundaries there, so the per-unit counts are a
+little higher than in the image. The estimates are those of the requirements, for all instances
+of a unit together. Block RAM counts DP16KD and PDPW16KD. Each CCU2C holds two LUT4 and their carry
+logic, and each TRELLIS_DPR16X4 is a 16 x 4 distributed RAM built from LUTs.
+
+| Unit | Instances | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | Block RAM | MULT18X18D | Estimate LUTs | Estimate RAMs | Estimate multipliers |
+|---|---|---|---|---|---|---|---|---|---|---|
+| LVDS receive, deskew, frame assembly | 1 | 1,405 | 126 | 0 | 1,310 | 0 | 0 | 2,200 | 4 | 0 |
+| Frame conditioning | 1 | 594 | 153 | 0 | 945 | 1 | 4 | 1,200 | 2 | 4 |
+| Corner-turn engine | 1 | 6,194 | 712 | 125 | 4,382 | 14 | 0 | 2,500 | 24 | 0 |
+| SDR SDRAM controller | 2 | 1,343 | 40 | 32 | 1,370 | 0 | 0 | 3,200 | 4 | 0 |
+| Detector lane | 2 | 13,854 | 3,680 | 684 | 19,678 | 34 | 70 | 23,000 | 20 | 74 |
+| Calibration histograms and moments | 1 | 3,568 | 192 | 0 | 4,706 | 54 | 2 | 3,500 | 54 | 6 |
+| Trace capture | 1 | 1,340 | 224 | 0 | 1,071 | 1 | 0 | 1,200 | 16 | 0 |
+| Gigabit MAC, UDP, record packetizer | 1 | 1,484 | 278 | 21 | 1,751 | 10 | 0 | 4,000 | 8 | 0 |
+| Register bus, SPI port, sensor control, clock monitor | 1 | 2,303 | 119 | 0 | 5,993 | 0 | 0 | 2,000 | 2 | 0 |
+| Crossings, clocks and top level | | 1,411 | 103 | 0 | 2,358 | 16 | 0 | | | |
+| Total | | 33,496 | 5,627 | 862 | 43,564 | 130 | 76 | 42,800 | 134 | 84 |
+| Flattened image (`make synth`) | | 32,234 | 5,608 | 862 | 41,470 | 128 | 76 | | | |
