@@ -1,12 +1,14 @@
 # Resources per unit
 
-Written by `scripts/synth_report.py --units` for commit cf900a0. The counts come from
-a second synthesis of the whole design with the hierarchy kept (`synth_ecp5 -noflatten`, as in
-`make resources`), because the flattened netlist of `make synth` no longer tells which unit a LUT
-belongs to. Logic is not optimized across unit boundaries there, so the per-unit counts are a
-little higher than in the image. The estimates are those of the requirements, for all instances
-of a unit together. Block RAM counts DP16KD and PDPW16KD. Each CCU2C holds two LUT4 and their carry
-logic, and each TRELLIS_DPR16X4 is a 16 x 4 distributed RAM built from LUTs.
+Written by `scripts/synth_report.py --units` for commit 8870336. The counts come from
+a second synthesis of the whole design with the hierarchy kept (`read_slang --keep-hierarchy` and
+`synth_ecp5 -noflatten` in `make resources`), because the flattened netlist of `make synth` no
+longer tells which unit a LUT belongs to. Logic is not optimized across unit boundaries there, so
+the totals are a little higher than those of the image in the last row. Crossing FIFOs and
+synchronizers instantiated in the top level are counted in their own row. The estimates are those
+of the requirements, for all instances of a unit together. Block RAM counts DP16KD and PDPW16KD.
+Each CCU2C holds two LUT4 and their carry logic, and each TRELLIS_DPR16X4 is a 16 x 4 distributed
+RAM built from LUTs.
 
 | Unit | Instances | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | Block RAM | MULT18X18D | Estimate LUTs | Estimate RAMs | Estimate multipliers |
 |---|---|---|---|---|---|---|---|---|---|---|
