@@ -110,6 +110,103 @@ here with the routed delay bound it needs.
      - ``sync_bit``, sampled as data
      - none, counted as data
 
+Hold
+----
+
+nextpnr-ecp5 0.11.1 checks hold on every register input whose launching
+clock is its capturing clock, or is derived from it through logic. It prints
+a path only when its hold slack is zero or less (the ten worst, with their
+count), and neither the ``--report`` file nor the Python interface gives the
+slack itself. The Python ``TimingResult`` holds ``clock_fmax`` alone. The
+worst hold slack of each clock is therefore rebuilt by
+``scripts/hold_report.py`` from nextpnr's own figures:
+
+==========================================  =====================================================
+Term                                        Source
+==========================================  =====================================================
+Earliest arrival at the register input,     ``--detailed-timing-report``, first value of
+with the launching clock's routed delay     ``delay`` of each endpoint
+and the clock-to-output time
+Routed delay of the capturing clock into    the script itself, run by nextpnr with
+the register's clock pin                    ``--post-route``, through ``ctx.getNetinfoRouteDelay``
+Hold time of the pin                        Trellis timing database, speed grade 8, the largest
+                                            value of that pin in any corner and mode
+Offset of a clock derived through logic     the ``clk-to-clk`` segment of nextpnr's path report
+==========================================  =====================================================
+
+The slack is the arrival less the capturing clock delay and the hold time,
+plus the offset. The pins are mapped to the database as nextpnr maps them.
+Because the largest hold time is taken, the figure can be lower than the one
+nextpnr computes but not higher.
+
+``make seeds`` and ``make pnr`` run every seed with both options, and
+``scripts/pnr_report.py`` prints the worst slack of each clock. A seed fails
+when a clock has a slack of zero or less, when the report or the clock pin
+file is missing, when a register input has no hold rule, or when nextpnr
+printed violations and the rebuilt slack shows none (or the other way
+round).
+
+Results
+~~~~~~~
+
+The worst hold slack of each clock on seeds 1 to 4 of commit 5c1d014 (the
+design of run 07 with the multiplier and FIFO changes since) is:
+
+=======  ========  ========  ========  ========
+Clock    Seed 1    Seed 2    Seed 3    Seed 4
+=======  ========  ========  ========  ========
+ctrl     0.408 ns  0.408 ns  0.408 ns  0.408 ns
+det      0.408 ns  0.408 ns  0.408 ns  0.408 ns
+eth      0.408 ns  0.408 ns  0.408 ns  0.408 ns
+sdram    0.408 ns  0.408 ns  0.408 ns  0.408 ns
+sensor   0.408 ns  0.408 ns  0.327 ns  0.339 ns
+=======  ========  ========  ========  ========
+
+nextpnr printed no hold violation on any seed, which agrees. Every clock
+pin of the five global clocks has a routed delay of 0.0 ns in nextpnr's
+model, so these figures contain no clock skew. The worst endpoints are
+register inputs one routing hop from the register that feeds them (0.639 ns
+of arrival against the 0.231 ns hold time of the M input) and block RAM
+address and enable inputs (0.413 ns against hold times of 0.005 to
+0.086 ns). The figures show that nextpnr's model has no short path. They say
+nothing of the skew of the real clock tree.
+
+Test case
+~~~~~~~~~
+
+The case in ``tests/cases/hold`` runs in CI and shows both checks firing.
+It gates the launching clock in a LUT beside the two registers, so the
+capturing register sees ``clk`` after 4.45 ns of fabric routing while the
+launching one sees the gate output after 0.31 ns. nextpnr stops with::
+
+    Info: 1 Hold/min time violations (showing 10 worst paths):
+    ERROR: Hold/min time violation for path 'posedge clk_gated' -> 'posedge clk$TRELLIS_IO_IN':
+    Info: clk-to-clk -0.18 -0.18 Net  (60,40) -> (61,40)
+    Info:   clk-skew -4.14 -4.32 Net  (60,40) -> (61,40)
+    Info:   clk-to-q  0.33 -3.99 Source launch_TRELLIS_FF_Q.Q
+    Info:    routing  0.38 -3.61 Net launch (60,40) -> (61,40)
+    Info:       hold -0.23 -3.84 Source capture_TRELLIS_FF_Q.M
+
+and ``scripts/hold_report.py`` gives -3.842 ns for the same endpoint. The
+case also checks that the script fails without the clock pin file, without
+the arrival times and on a cell type it has no rule for.
+
+Note that nextpnr leaves out the 4.36 ns of routing from ``clk`` into the
+gate and subtracts the 0.18 ns of the gate from the slack. With both counted
+the launching clock arrives 0.40 ns after the capturing one, and the path
+has about 0.88 ns of slack. The case tests the checks, not a real hazard.
+
+Limits
+~~~~~~
+
+The image gates no clock in logic, and its clocks come from separate PLL
+outputs, the CLKDIVF and a pin, so nextpnr relates none of them and checks
+no hold between domains (no path report of the seeds has a ``clk-to-clk``
+segment). The crossings above are synchronized instead. nextpnr has one
+set of delays per speed grade, so no fast corner is checked, and it does not
+time the I/O registers against their pins (see the interface timing
+budgets).
+
 Resets
 ------
 
