@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
 """Worst hold slack per clock of a routed design"""
 
-# nextpnr-ecp5 computes hold slack but reports only the violations. This file
-# rebuilds the figure from its own numbers. Run inside nextpnr with
-# --post-route, it writes the routed delay into every clock pin to the file
-# named by HOLD_CLOCK_PINS. Run from the shell, it combines that file with the
-# per-endpoint arrival times of --detailed-timing-report and the hold times
-# of the Trellis timing database.
-
 import argparse
 import json
 import os
@@ -197,6 +190,8 @@ def main():
     return 1 if failed else 0
 
 
+# nextpnr runs this file with --post-route and a ctx global, because the clock
+# pin delays are not in any of its reports
 if __name__ == "__main__" and "ctx" in globals():
     if not os.environ.get("HOLD_CLOCK_PINS"):
         raise RuntimeError("set HOLD_CLOCK_PINS to the output file of the clock pin delays")
