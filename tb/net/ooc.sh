@@ -2,23 +2,24 @@
 # Out-of-context timing of the eth path and trace capture
 set -u
 cd "$(dirname "$0")/../.."
-out=build/net/ooc
-mkdir -p "$out"
 seed=${SEED:-1}
+out=build/net/ooc/seed$seed
+mkdir -p "$out"
 passed=0
 failed=0
 
-# run the units named as arguments, or both
-wanted=" ${*:-net_eth trace_capture} "
+# run the units named as arguments, or all of them
+wanted=" ${*:-net_eth trace_capture eth_domain} "
 
-# unit, sources, target in MHz
+# unit, target in MHz, clock judged, sources
 run_unit() {
-  local top=$1 target=$2
-  shift 2
+  local top=$1 target=$2 clock=$3
+  shift 3
   if [[ "$wanted" != *" $top "* ]]; then
     echo "skipping $top"
     return
   fi
+
   echo "synthesizing $top"
   if ! yosys -q -l "$out/$top.synth.log" \
        -p "read_slang $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -q -o $out/$top.stat stat"; then
@@ -26,27 +27,39 @@ run_unit() {
     failed=$((failed + 1))
     return
   fi
+
   echo "placing and routing $top at $target MHz, seed $seed"
+  local clocks=()
+  [ -f "tb/net/${top}_clocks.py" ] && clocks=(--pre-pack "tb/net/${top}_clocks.py")
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" \
-    --json "$out/$top.json" --freq "$target" --log "$out/$top.pnr.log" >/dev/null 2>&1
+    --json "$out/$top.json" --freq "$target" "${clocks[@]}" \
+    --report "$out/$top.report.json" --log "$out/$top.pnr.log" >/dev/null 2>&1
+
+  # report every clock, judge the one named
+  grep -oP "Max frequency for clock +'\K[^']+': [0-9.]+ MHz \((PASS|FAIL) at [0-9.]+ MHz\)" "$out/$top.pnr.log" \
+    | awk -F"'" '{ last[$1] = $0 } END { for (c in last) print "  " last[c] }' | sort
   local fmax
-  fmax=$(grep -oP "Max frequency for clock '[^']+': \K[0-9.]+" "$out/$top.pnr.log" | tail -1)
+  fmax=$(grep -oP "Max frequency for clock +'(\\\$glbnet\\\$)?$clock': \K[0-9.]+" "$out/$top.pnr.log" | tail -1)
   if [ -z "$fmax" ]; then
-    echo "FAIL: $top has no timing result"
+    echo "FAIL: $top has no timing result for $clock"
     failed=$((failed + 1))
   elif awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
-    echo "ok: $top $fmax MHz against $target MHz"
+    echo "ok: $top $clock $fmax MHz against $target MHz"
     passed=$((passed + 1))
   else
-    echo "FAIL: $top $fmax MHz against $target MHz"
+    echo "FAIL: $top $clock $fmax MHz against $target MHz"
     failed=$((failed + 1))
   fi
   grep -E "^\s+[0-9]+\s+(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$" "$out/$top.stat"
 }
 
-run_unit net_eth 167 rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
+run_unit net_eth 167 clk rtl/common/stream_slice.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
   rtl/net/rec_packetizer.sv rtl/net/net_eth.sv
-run_unit trace_capture 200 rtl/trace/trace_cells_bb.sv rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv
+run_unit trace_capture 200 clk rtl/trace/trace_cells_bb.sv rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv
+run_unit eth_domain 167 clk_eth rtl/ctrl/ctrl_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
+  rtl/common/stream_slice.sv rtl/common/async_fifo.sv rtl/common/settings_xfer.sv \
+  rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv rtl/net/net_eth.sv \
+  tb/net/eth_domain.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
