@@ -51,11 +51,52 @@ module net_eth #(
   logic [7:0]   byte_data;
   logic         byte_last;
 
+  // Input stages. The crossing FIFOs' block RAMs are placed near their
+  // writers, so each stream gets a register stage here and only the hop
+  // between the two stages crosses the die. The stages stay closed until
+  // the cycle after reset, because a slice shows ready while it is reset.
+  logic              inputs_open;
+  logic [1:0]        slice_rec_valid, slice_rec_ready, rec_slice_ready;
+  logic [1:0][127:0] slice_rec_data;
+  logic              slice_trace_valid, slice_trace_ready, trace_slice_ready;
+  logic [33:0]       slice_trace_word;
+  logic              slice_status_valid, slice_status_ready, status_slice_ready;
+  logic [33:0]       slice_status_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) inputs_open <= 1'b0;
+    else     inputs_open <= 1'b1;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_rec_input
+    stream_slice #(.WIDTH(128)) rec_slice (
+      .clk, .rst_n(!rst),
+      .in_valid(rec_valid[lane] && inputs_open), .in_ready(rec_slice_ready[lane]), .in_data(rec_data[lane]),
+      .out_valid(slice_rec_valid[lane]), .out_ready(slice_rec_ready[lane]), .out_data(slice_rec_data[lane]));
+    assign rec_ready[lane] = rec_slice_ready[lane] && inputs_open;
+  end
+
+  stream_slice #(.WIDTH(34)) trace_slice (
+    .clk, .rst_n(!rst),
+    .in_valid(trace_valid && inputs_open), .in_ready(trace_slice_ready),
+    .in_data({trace_first, trace_last, trace_data}),
+    .out_valid(slice_trace_valid), .out_ready(slice_trace_ready), .out_data(slice_trace_word));
+  assign trace_ready = trace_slice_ready && inputs_open;
+
+  stream_slice #(.WIDTH(34)) status_slice (
+    .clk, .rst_n(!rst),
+    .in_valid(status_valid && inputs_open), .in_ready(status_slice_ready),
+    .in_data({status_first, status_last, status_data}),
+    .out_valid(slice_status_valid), .out_ready(slice_status_ready), .out_data(slice_status_word));
+  assign status_ready = status_slice_ready && inputs_open;
+
   rec_packetizer #(.CLOCK_MHZ(CLOCK_MHZ)) packetizer (
     .clk, .rst,
-    .rec_valid, .rec_ready, .rec_data, .rec_lost,
-    .trace_valid, .trace_ready, .trace_data, .trace_first, .trace_last,
-    .status_valid, .status_ready, .status_data, .status_first, .status_last,
+    .rec_valid(slice_rec_valid), .rec_ready(slice_rec_ready), .rec_data(slice_rec_data), .rec_lost,
+    .trace_valid(slice_trace_valid), .trace_ready(slice_trace_ready), .trace_data(slice_trace_word[31:0]),
+    .trace_first(slice_trace_word[33]), .trace_last(slice_trace_word[32]),
+    .status_valid(slice_status_valid), .status_ready(slice_status_ready),
+    .status_data(slice_status_word[31:0]),
+    .status_first(slice_status_word[33]), .status_last(slice_status_word[32]),
     .cfg_enable, .cfg_flush_us,
     .dgram_valid, .dgram_ready, .dgram_type, .dgram_count, .dgram_index,
     .dgram_lane, .dgram_flags, .item_take, .item_data, .dgram_done

@@ -95,8 +95,13 @@ module rec_packetizer #(
   logic [1:0]        rec_discard;
   logic [1:0]        rec_sent;
 
+  logic [1:0]        rec_room;
+  logic [1:0]        rec_room_after_write;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     assign rec_pending[lane] = rec_write_index[lane][9:0] - rec_read_index[lane][9:0];
+    assign rec_room[lane]             = rec_pending[lane] < 10'(RING_RECORDS - 1);
+    assign rec_room_after_write[lane] = rec_pending[lane] < 10'(RING_RECORDS - 2);
     assign rec_sent[lane] = dgram_done && source == source_e'(lane);
 
     net_ram #(.WIDTH(128), .DEPTH(RING_RECORDS)) ring (
@@ -120,8 +125,9 @@ module rec_packetizer #(
         rec_lost_flag[lane]   <= 1'b0;
       end else begin
         // Hold ready in a register so that it is low throughout reset. It
-        // reads one cycle of pending late, so keep one slot spare.
-        rec_ready[lane] <= rec_pending[lane] < 10'(RING_RECORDS - 1) - 10'(rec_valid[lane] && rec_ready[lane]);
+        // reads one cycle of pending late, so keep one slot spare. Both
+        // outcomes are compared first, so that the accept only selects one.
+        rec_ready[lane] <= (rec_valid[lane] && rec_ready[lane]) ? rec_room_after_write[lane] : rec_room[lane];
 
         if (rec_valid[lane] && rec_ready[lane])
           rec_write_index[lane] <= rec_write_index[lane] + 32'd1;
@@ -190,6 +196,11 @@ module rec_packetizer #(
   logic              trace_discard;
   trace_desc_t       trace_head;
 
+  logic              trace_room;
+  logic              trace_room_after_sample;
+  logic              queue_room;
+  logic              queue_room_after_push;
+
   assign trace_used   = trace_write_index - trace_read_index;
   assign trace_accept = trace_valid && trace_ready;
   assign trace_sample = trace_accept && !trace_first && !trace_last && trace_open;
@@ -213,6 +224,13 @@ module rec_packetizer #(
       end
     end
   end
+
+  // Compare both outcomes of the beat ahead of it, so that the sample and
+  // push decisions only select one
+  assign trace_room              = trace_used < 11'(RING_SAMPLES - 1);
+  assign trace_room_after_sample = trace_used < 11'(RING_SAMPLES - 2);
+  assign queue_room              = trace_queue_count < 3'd4;
+  assign queue_room_after_push   = trace_queue_count < 3'd3;
 
   net_ram #(.WIDTH(24), .DEPTH(RING_SAMPLES)) trace_ring (
     .clk           (clk),
@@ -242,8 +260,9 @@ module rec_packetizer #(
       trace_queue_count <= '0;
     end else begin
       // keep room for one more sample and one more datagram after this beat
-      trace_ready <= (trace_used < 11'(RING_SAMPLES - 1) - 11'(trace_sample)) &&
-                     (trace_queue_count < 3'd4 + 3'(trace_pop) - 3'(trace_push));
+      trace_ready <= (trace_sample ? trace_room_after_sample : trace_room) &&
+                     (trace_push ? (trace_pop ? queue_room : queue_room_after_push)
+                                 : (trace_pop || queue_room));
 
       if (trace_sample)
         trace_write_index <= trace_write_index + 11'd1;

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 seed=${SEED:-1}
-out=build/net/ooc/seed$seed
+out=${OOC_OUT:-build/net/ooc}/seed$seed
 mkdir -p "$out"
 passed=0
 failed=0
