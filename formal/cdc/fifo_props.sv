@@ -67,6 +67,9 @@ module fifo_props #(
     end
     assert (marked_reads <= 2'd1);
 
+    // The read port follows the reset exactly as a direct gate would
+    assert (dut.core_rd_valid == (rd_rst_n && dut.r_port && dut.r_filled));
+
     // Show that the marked word can pass, and that a round can end after it
     cover (marked_read);
     cover (stale);

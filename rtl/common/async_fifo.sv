@@ -9,6 +9,12 @@ module async_fifo #(
   parameter bit WRITE_SLICE = 1'b0,
   parameter bit READ_SLICE  = 1'b0,
 
+  // Two-entry read queue in place of the read slice. Its entries load
+  // straight from the block RAM and the reader's ready reaches only the
+  // queue flags, so the entries can sit next to the RAM when the reader
+  // is far away. The reader gets valid and data through a 2:1 mux.
+  parameter bit READ_QUEUE  = 1'b0,
+
   // Extra synchronizer stages on single paths, to skew them in testbenches
   parameter int W2R_PTR_DELAY   = 0,
   parameter int W2R_FLUSH_DELAY = 0,
@@ -49,11 +55,62 @@ module async_fifo #(
     assign core_wr_data  = wr_data;
   end
 
-  if (READ_SLICE) begin : g_read_slice
+  // A registered read stage holds its words while the port is closed and
+  // drops them in a flush round, as the core does with the words it holds.
+  // Without this the stage let up to two words out after a write reset.
+  /* verilator lint_off UNUSEDSIGNAL */  // not used without a read stage
+  logic stage_open, stage_flush;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (READ_QUEUE) begin : g_read_queue
+    logic [1:0]       entry_full;
+    logic             write_select, read_select, queue_room;
+    logic             head_valid, queue_push, queue_pop;
+    logic [1:0]       full_next;
+    logic [WIDTH-1:0] entry_0, entry_1;
+
+    assign head_valid    = entry_full[read_select];
+    assign core_rd_ready = queue_room;
+    assign queue_push    = core_rd_valid && queue_room;
+    assign queue_pop     = head_valid && ((rd_ready && stage_open) || stage_flush);
+    assign rd_valid      = head_valid && stage_open;
+    assign rd_data       = read_select ? entry_1 : entry_0;
+
+    always_comb begin
+      full_next = entry_full;
+      if (queue_push) full_next[write_select] = 1'b1;
+      if (queue_pop)  full_next[read_select]  = 1'b0;
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        entry_full   <= '0;
+        write_select <= 1'b0;
+        read_select  <= 1'b0;
+        queue_room   <= 1'b1;
+      end else begin
+        entry_full <= full_next;
+        queue_room <= !(&full_next);
+        if (queue_push) write_select <= !write_select;
+        if (queue_pop)  read_select  <= !read_select;
+      end
+    end
+
+    // Keep the entries in flops, since a two-word array becomes LUT RAM
+    always_ff @(posedge rd_clk) begin
+      if (queue_push && !write_select) entry_0 <= core_rd_data;
+      if (queue_push &&  write_select) entry_1 <= core_rd_data;
+    end
+  end else if (READ_SLICE) begin : g_read_slice
+    logic slice_valid, slice_ready;
+
     stream_slice #(.WIDTH(WIDTH)) read_slice (
       .clk(rd_clk), .rst_n(rd_rst_n),
       .in_valid(core_rd_valid), .in_ready(core_rd_ready), .in_data(core_rd_data),
-      .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data));
+      .out_valid(slice_valid), .out_ready(slice_ready), .out_data(rd_data));
+
+    assign rd_valid    = slice_valid && stage_open;
+    assign slice_ready = (rd_ready && stage_open) || stage_flush;
   end else begin : g_read_direct
     assign rd_valid      = core_rd_valid;
     assign core_rd_ready = rd_ready;
@@ -160,6 +217,7 @@ module async_fifo #(
   logic [AW:0] rbin_ahead = (AW+1)'(1);
   logic        r_filled = 1'b0;
   logic        r_far_ok = 1'b0;
+  logic        r_live;
   logic        r_join, r_leave, r_port, r_drop, r_pop;
   logic [AW-1:0] raddr;
   logic [AW:0]   rgray_ahead;
@@ -169,7 +227,9 @@ module async_fifo #(
   assign r_drop  = r_flush && r_filled;
   assign r_port  = !r_flush && r_far_ok;
 
-  assign core_rd_valid = rd_rst_n && r_port && r_filled;
+  assign core_rd_valid = r_live && r_port && r_filled;
+  assign stage_open    = r_port;
+  assign stage_flush   = r_flush;
   assign r_pop         = (core_rd_valid && core_rd_ready) || r_drop;
   assign raddr       = r_pop ? rbin_ahead[AW-1:0] : rbin;
   assign rgray_ahead = to_gray(rbin_ahead);
@@ -191,6 +251,16 @@ module async_fifo #(
     core_rd_data <= mem[raddr];
 
     rd_open <= r_port;
+  end
+
+  // Close the read port through a local flop instead of the reset net. The
+  // reset reaches every cell of the domain, and as a data input it set the
+  // pop and RAM address path of a FIFO placed far from the synchronizer. The
+  // flop clears at once and sets on the first clock after reset, when
+  // r_far_ok is still low, so the port opens on the same cycle as before.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) r_live <= 1'b0;
+    else           r_live <= 1'b1;
   end
 
   // Keep the writer closed from the moment of reset until this side has

@@ -84,6 +84,11 @@ run fifo_depth4 tb_async_fifo -GSEED=5 -GDEPTH=4 -GWR_PERIOD=20.0 -GRD_PERIOD=6.
 # Block RAM depth, slow reader
 run fifo_depth512 tb_async_fifo -GSEED=6 -GDEPTH=512 -GWR_PERIOD=7.5 -GRD_PERIOD=20.0 \
     -GW2R_FLUSH_DELAY=1 -GR2W_PTR_DELAY=2
+# Registered read ports, det to eth clocks
+run fifo_read_slice tb_async_fifo -GSEED=8 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -GREAD_SLICE=1 \
+    -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
+run fifo_read_queue tb_async_fifo -GSEED=9 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -GREAD_QUEUE=1 \
+    -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
 
 # Register crossing into the sensor, det and ctrl clocks
 run regport_sensor tb_cdc_regport -GLB_PERIOD=6.667

@@ -9,6 +9,8 @@ module tb_async_fifo #(
   parameter int R2W_PTR_DELAY   = 0,
   parameter int R2W_FLUSH_DELAY = 0,
   parameter int R2W_REQ_DELAY   = 0,
+  parameter bit READ_SLICE      = 1'b0,
+  parameter bit READ_QUEUE      = 1'b0,
   parameter real WR_PERIOD      = 6.667,
   parameter real RD_PERIOD      = 7.5,
   parameter int SEED            = 1,
@@ -55,7 +57,8 @@ module tb_async_fifo #(
     .WIDTH(WIDTH), .DEPTH(DEPTH),
     .W2R_PTR_DELAY(W2R_PTR_DELAY), .W2R_FLUSH_DELAY(W2R_FLUSH_DELAY),
     .W2R_HOLD_DELAY(W2R_HOLD_DELAY), .R2W_PTR_DELAY(R2W_PTR_DELAY),
-    .R2W_FLUSH_DELAY(R2W_FLUSH_DELAY), .R2W_REQ_DELAY(R2W_REQ_DELAY)
+    .R2W_FLUSH_DELAY(R2W_FLUSH_DELAY), .R2W_REQ_DELAY(R2W_REQ_DELAY),
+    .READ_SLICE(READ_SLICE), .READ_QUEUE(READ_QUEUE)
   ) dut (
     .wr_clk, .wr_rst_n, .wr_hold(1'b0), .wr_valid, .wr_ready, .wr_data, .wr_open,
     .rd_clk, .rd_rst_n, .rd_hold(1'b0), .rd_valid, .rd_ready, .rd_data, .rd_open
