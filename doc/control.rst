@@ -431,6 +431,19 @@ far pointer seen one cycle earlier, which can only understate the room and
 the contents. This keeps the pop decision to three LUT levels in front of the
 block RAM address.
 
+The read port is gated by a flop that the read reset clears at once, not by
+the reset net, because that net spans the whole domain and would otherwise
+set the pop and block RAM address path of a FIFO placed far away.
+
+Three parameters add a registered stage at a port. ``WRITE_SLICE`` gives the
+writer a ready from a flop. ``READ_SLICE`` ends the block RAM read path in a
+``stream_slice``. ``READ_QUEUE`` ends it in two entries that load straight
+from the block RAM, with the reader's ready reaching only the queue flags,
+and the reader sees valid and data through a 2:1 mux. It suits a reader
+placed far from the RAM. A read stage holds its words while the read port is
+closed and drops them in a flush round, like the words in the memory, so up
+to two words are never let out after a write reset.
+
 For testbenches, parameters ``W2R_PTR_DELAY``, ``W2R_FLUSH_DELAY``,
 ``W2R_HOLD_DELAY``, ``R2W_PTR_DELAY``, ``R2W_FLUSH_DELAY`` and
 ``R2W_REQ_DELAY`` add synchronizer stages to one path each. They are 0 in
@@ -499,7 +512,8 @@ Testbench                   What it checks
                             word written before a completed round is read after it;
                             words are only lost around a reset; the ports reopen; no
                             transfer happens in reset. Six configurations of depth,
-                            clock ratio and synchronizer skew.
+                            clock ratio and synchronizer skew, and one each with
+                            ``READ_SLICE`` and ``READ_QUEUE``.
 ``tb_cdc_regport``          normal traffic, a stopped unit clock with a timeout and a
                             late answer, a slow unit, a unit reset with its clock
                             stopped, a reset during an access, and 60 accesses around
@@ -523,6 +537,11 @@ Testbench                   Planted fault                            Result
                             reset                                    (words out of order) and
                                                                      at depth 512; passes with
                                                                      equal synchronizers
+``tb_async_fifo``           read stage let out while the read port   fails in the ``READ_SLICE``
+                            is closed (the design before the hold    and ``READ_QUEUE``
+                            and flush of its words)                  configurations: 10 and 9
+                                                                     reads while the write side
+                                                                     is in reset
 ``tb_cdc_regport``          no stuck state and no tag check          fails: a late answer is
                                                                      taken for the next read
 ``tb_ctrl``                 bank in use of lane 1 ignored            fails: bank 1 written
@@ -543,11 +562,14 @@ other write carries 0. The properties are:
 
 * data 1 is read only after the marked word was written, and at most once;
 * once a reset has been asserted after the marked word was written and the
-  read port has then closed and opened again, the marked word is never read.
+  read port has then closed and opened again, the marked word is never read;
+* the read port's valid equals the reset-gated expression it replaced
+  (``rd_rst_n && r_port && r_filled``) at every read clock edge.
 
 ``abc pdr`` proves both in about 200 seconds. With the pointer equality
 left out of the end of the round, it finds a trace of 72 steps in which the
-marked word is read after the round, so the proof can fail. The cover task
+marked word is read after the round, so the proof can fail. With the read
+port's gating flop left without its reset, the last property fails at step 42. The cover task
 shows a trace
 in which the marked word is read (42 steps) and one in which a round ends
 after it (56 steps), so neither property holds only because its premise

@@ -25,8 +25,9 @@ Ports of net_top
 ----------------
 
 Every stream transfers a beat when ``valid`` and ``ready`` are both high on a
-rising edge. The ``ready`` outputs come from flops that reset to 0, so no
-stream accepts a beat while its domain is in reset. The settings are
+rising edge. The ``ready`` outputs are low while the eth domain is in reset
+and in the first cycle after it, so no stream accepts a beat while its domain
+is in reset. The settings are
 quasi-static and must be crossed into the eth domain by the integrator.
 
 =======================  =====  ======  ======================================
@@ -198,6 +199,13 @@ selection list           1,024 entries   1 DP16KD (trace capture)
 The eth path uses 10 DP16KD against the 8 of the resource estimate, and trace
 capture uses 1 against 16, so the two units together stay well inside their
 share.
+
+Each input stream of ``net_eth`` passes through a ``stream_slice`` before the
+packetizer. In the image the crossing FIFOs sit near their writers and far
+from the network unit, so only the hop between the FIFO's read stage and this
+slice crosses the die. The slice adds one eth cycle to every stream and keeps
+its full rate. The eth side of each crossing FIFO uses the two-entry read
+queue (``READ_QUEUE``), whose entries load straight from the block RAM.
 
 A lane's ring holds almost six full datagrams, so the lanes' bursts are
 absorbed while the other lane and trace are on the link. When a ring is
@@ -411,5 +419,7 @@ mid-frame that keeps the list, after which four frames are checked, two of
 them after the length is written again. It also sends frames back to back
 with the frame start on well 0 and a run of 40 selected wells from well 0,
 which fails if the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
-units alone, and the results are in ``runs/net-ooc.md``. You can time one
-unit by naming it (``SEED=2 bash tb/net/ooc.sh trace_capture``).
+units alone, and also every eth-clocked cell of the image through the wrapper
+``tb/net/eth_domain.sv``. The results are in ``runs/net-ooc.md``. You can time
+one unit by naming it (``SEED=2 bash tb/net/ooc.sh eth_domain``), and
+``OOC_OUT`` moves the work folder so that runs of one seed do not collide.
