@@ -568,8 +568,10 @@ other write carries 0. The properties are:
 
 ``abc pdr`` proves both in about 200 seconds. With the pointer equality
 left out of the end of the round, it finds a trace of 72 steps in which the
-marked word is read after the round, so the proof can fail. With the read
-port's gating flop left without its reset, the last property fails at step 42. The cover task
+marked word is read after the round, so the proof can fail. The last property
+is proved by a task of its own (``gate``), because pdr took about 19 minutes
+on all three together. Alone it passes in under a minute, and with the read
+port's gating flop left without its reset it finds a trace of 43 steps. The cover task
 shows a trace
 in which the marked word is read (42 steps) and one in which a round ends
 after it (56 steps), so neither property holds only because its premise

@@ -60,15 +60,19 @@ module fifo_props #(
 
   always_ff @(posedge rd_clk) if (marked_read && marked_reads != 2'd3) marked_reads <= marked_reads + 1'b1;
 
+  // The gate task checks the read port alone, because pdr takes several
+  // times longer on all the properties together
   always_ff @(posedge rd_clk) begin
+`ifndef GATE
     if (marked_read) begin
       assert (chosen);
       assert (!stale);
     end
     assert (marked_reads <= 2'd1);
-
+`else
     // The read port follows the reset exactly as a direct gate would
     assert (dut.core_rd_valid == (rd_rst_n && dut.r_port && dut.r_filled));
+`endif
 
     // Show that the marked word can pass, and that a round can end after it
     cover (marked_read);
