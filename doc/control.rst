@@ -431,9 +431,11 @@ far pointer seen one cycle earlier, which can only understate the room and
 the contents. This keeps the pop decision to three LUT levels in front of the
 block RAM address.
 
-The read port is gated by a flop that the read reset clears at once, not by
-the reset net, because that net spans the whole domain and would otherwise
-set the pop and block RAM address path of a FIFO placed far away.
+With a read stage, the core's read port is gated by a flop that the read
+reset clears at once, not by the reset net, because that net spans the whole
+domain and would otherwise set the pop and block RAM address path of a FIFO
+placed far away. The direct port keeps the reset net as its gate, because pdr
+took many times longer on the FIFO proof with the flop.
 
 Three parameters add a registered stage at a port. ``WRITE_SLICE`` gives the
 writer a ready from a flop. ``READ_SLICE`` ends the block RAM read path in a
@@ -563,15 +565,16 @@ other write carries 0. The properties are:
 * data 1 is read only after the marked word was written, and at most once;
 * once a reset has been asserted after the marked word was written and the
   read port has then closed and opened again, the marked word is never read;
-* the read port's valid equals the reset-gated expression it replaced
-  (``rd_rst_n && r_port && r_filled``) at every read clock edge.
+* with ``READ_QUEUE``, the core's read valid equals the reset-gated
+  expression of the direct port (``rd_rst_n && r_port && r_filled``) at every
+  read clock edge.
 
 ``abc pdr`` proves both in about 200 seconds. With the pointer equality
 left out of the end of the round, it finds a trace of 72 steps in which the
 marked word is read after the round, so the proof can fail. The last property
 is proved by a task of its own (``gate``), because pdr took about 19 minutes
-on all three together. Alone it passes in under a minute, and with the read
-port's gating flop left without its reset it finds a trace of 43 steps. The cover task
+on all three together. Alone it passes in about a minute, and with the gating
+flop left without its reset it finds a trace of 45 steps. The cover task
 shows a trace
 in which the marked word is read (42 steps) and one in which a round ends
 after it (56 steps), so neither property holds only because its premise

@@ -1,6 +1,7 @@
 // FIFO reset properties
 module fifo_props #(
-  parameter int DEPTH = 4
+  parameter int DEPTH      = 4,
+  parameter bit READ_QUEUE = 1'b0
 ) (
   input logic wr_clk,
   input logic rd_clk,
@@ -18,7 +19,7 @@ module fifo_props #(
   reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_arst_n), .rst_n(wr_rst_n));
   reset_sync rd_reset (.clk(rd_clk), .arst_n(rd_arst_n), .rst_n(rd_rst_n));
 
-  async_fifo #(.WIDTH(1), .DEPTH(DEPTH)) dut (
+  async_fifo #(.WIDTH(1), .DEPTH(DEPTH), .READ_QUEUE(READ_QUEUE)) dut (
     .wr_clk, .wr_rst_n, .wr_hold(1'b0), .wr_valid, .wr_ready, .wr_data, .wr_open,
     .rd_clk, .rd_rst_n, .rd_hold(1'b0), .rd_valid, .rd_ready, .rd_data, .rd_open
   );

@@ -227,7 +227,7 @@ module async_fifo #(
   assign r_drop  = r_flush && r_filled;
   assign r_port  = !r_flush && r_far_ok;
 
-  assign core_rd_valid = r_live && r_port && r_filled;
+  assign core_rd_valid = ((READ_SLICE || READ_QUEUE) ? r_live : rd_rst_n) && r_port && r_filled;
   assign stage_open    = r_port;
   assign stage_flush   = r_flush;
   assign r_pop         = (core_rd_valid && core_rd_ready) || r_drop;
@@ -253,11 +253,13 @@ module async_fifo #(
     rd_open <= r_port;
   end
 
-  // Close the read port through a local flop instead of the reset net. The
-  // reset reaches every cell of the domain, and as a data input it set the
-  // pop and RAM address path of a FIFO placed far from the synchronizer. The
-  // flop clears at once and sets on the first clock after reset, when
-  // r_far_ok is still low, so the port opens on the same cycle as before.
+  // With a read stage, close the core's port through a local flop instead
+  // of the reset net. The reset reaches every cell of the domain, and as a
+  // data input it set the pop and RAM address path of a FIFO placed far from
+  // the synchronizer. The flop clears at once and sets on the first clock
+  // after reset, when r_far_ok is still low, so the port opens on the same
+  // cycle as before. The direct port keeps the reset gate, because pdr takes
+  // many times longer on the FIFO proof with the flop.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) r_live <= 1'b0;
     else           r_live <= 1'b1;
