@@ -113,8 +113,108 @@ start on well 0, frames back to back and a run of 40 selected wells from well
 0. That case fails if the fetch of entry 4 is held back by one cycle, which
 was tried once by editing the RTL.
 
+## Eth domain of the image
+
+Run 07 met 125 MHz on the eth clock on all four seeds, with 126.4 MHz on
+the worst. Its worst eth path on each seed (`nextpnr.log` of run 07, commit
+a048967) lies at the boundary between a crossing FIFO's read side and the
+packetizer, and three of the four are mostly routing across the die:
+
+| Seed | Delay (ns) | Logic / routing (ns) | Path |
+|---|---|---|---|
+| 1 | 7.70 | 1.84 / 5.86 | record FIFO read slice valid, ring write enable, ready compare carry chain into `rec_ready` |
+| 2 | 7.51 | 4.44 / 3.07 | trace FIFO block RAM output (4.26 ns) over 2.95 ns of routing into its read slice |
+| 3 | 7.91 | 1.11 / 6.80 | eth reset synchronizer (3.88 ns of routing) into a record FIFO's pop and RAM address |
+| 4 | 7.30 | 1.65 / 5.65 | trace read slice valid, `trace_sample`, `trace_push` and the queue count arithmetic into `trace_ready` |
+
+```
+seed 3  routing  3.88  4.28 Net eth_reset.chain_TRELLIS_FF_DI_Q (46,19) -> (118,35)
+seed 2  clk-to-q 4.26  4.26 Source trace_fifo.mem.0.1.DOB15
+seed 2  routing  2.95  7.22 Net trace_out_word[33] (28,22) -> (78,4)
+```
+
+The `net_eth` runs above missed these paths because its stream inputs were
+ports, which an out-of-context run does not time. `tb/net/eth_domain.sv`
+therefore holds every eth-clocked cell of the image: the read sides of the two
+record FIFOs, the status FIFO and the trace FIFO with their parameters in
+`top`, the eth reset synchronizer, the eth settings crossing and `net_eth`.
+The far clocks are constrained at their own rates by
+`tb/net/eth_domain_clocks.py`. The ODDRX1F cells of `rgmii_tx` need I/O sites,
+which an out-of-context run does not have, so the wrapper ends at their
+inputs. The RGMII receive pins and the MDIO master run on the ctrl clock and
+are not part of the domain.
+
+Four changes were made, each at the cause of one of the paths:
+
+1. Every input of `net_eth` passes through a `stream_slice`, so only the hop
+   between the FIFO's read stage and this slice crosses the die. The slices
+   stay closed until the cycle after reset, because a slice shows ready while
+   it is reset (`tb_net` checks that no port is ready in reset).
+2. `rec_ready` and `trace_ready` no longer take the accept through an adder
+   and a carry-chain compare. Both outcomes are compared from registers and
+   the accept only selects one. The rule is unchanged, cycle for cycle.
+3. With a read stage, `async_fifo` gates the core's read port with a flop
+   that the read reset clears at once, instead of the reset net itself. The
+   proof task `gate` shows that the port opens and closes on the same cycles
+   as before. The direct port keeps the reset net, because the FIFO proof
+   runs on it, and pdr had not finished after 36 minutes with the flop
+   against 5.7 minutes without it on the same machine.
+4. The eth side of the four FIFOs uses a new two-entry read queue
+   (`READ_QUEUE`) whose entries load straight from the block RAM, so the
+   network unit's ready no longer drives the enables of flops next to the
+   RAM. Adding a `READ_SLICE` and a `READ_QUEUE` configuration to
+   `tb_async_fifo` showed that a read stage let up to two words out after a
+   write reset (10 and 9 failures). Both stages now hold their words while the
+   read port is closed and drop them in a flush round.
+
+The wrapper at 167 MHz (`SEED=N OOC_OUT=... bash tb/net/ooc.sh eth_domain`),
+seeds 1 to 3:
+
+| Run | Change | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Critical path |
+|---|---|---|---|---|---|---|---|
+| 1 | before | 2,022 | 3,278 | 154.70 | 159.31 | 157.88 | trace FIFO RAM output into its read slice |
+| 2 | changes 1 to 3 | 2,363 | 3,935 | 155.47 | 154.51 | 154.32 | record and trace FIFO RAM output into the read slice |
+| 3 | read queue, entries as an array | 2,061 | 3,299 | 162.73 | 162.39 | 161.08 | status and trace FIFO RAM output into the queue, which yosys had made LUT RAM |
+| 4 | read queue in flops, read stages hold and flush | 2,409 | 3,947 | 154.58 | 159.90 | 160.67 | FIFO or ring RAM output into its first flop |
+
+`net_eth` alone, whose inputs now start at flops:
+
+| Change | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|---|
+| input slices | 1,660 | 2,274 | 161.68 | 166.33 | 159.44 |
+| and precompared ready | 1,653 | 2,274 | 178.95 | 172.53 | 169.95 |
+
+The domain still misses 167 MHz out of context. After the changes every
+seed ends on a block RAM output with no logic at all:
+
+```
+seed 1  clk-to-q 4.26  4.26 Source eth.packetizer.g_lane[0].ring.memory.0.3.DOB0
+seed 1  routing  2.21  6.47 Net eth.packetizer.rec_read_data[126] (26,22) -> (48,7)
+seed 3  clk-to-q 4.26  4.26 Source trace_fifo.mem.0.1.DOB1
+seed 3  routing  1.96  6.22 Net trace_fifo.core_rd_data[19] (69,22) -> (68,2)
+```
+
+A DP16KD without its output register gives data 4.26 ns after the clock,
+which leaves 1.73 ns at 167 MHz for the route to the first flop. The placer
+puts the 21 block RAMs in a row away from the logic, so that route is 1.8 to
+2.2 ns. The static placer of the full flow did worse (159.72, 141.62 and
+127.11 MHz on the row 4 netlist). The remedy is the block RAM's output
+register, which yosys does not infer for ECP5. It needs the RAMs instantiated
+and a read two cycles deep in `async_fifo` and `net_ram`, and it has not been
+done.
+
+The full image with these changes (`make synth`, then seeds 1 to 3 of
+`make pnr` side by side) synthesized to 32,582 LUT4, 42,027 flops, 73 DP16KD
+and 55 PDPW16KD. Its place and route had not finished when this record was
+written: after 53 minutes each seed was still in the static placer's strict
+legalisation of 56,144 cells, on a machine with a load average near 30. The
+eth figure of the image after the changes is therefore not known, and run 07
+remains the last full-size result.
+
 ## Not checked
 
 The rewritten trace matcher has not been placed with the rest of the image,
 so its figure there is not known. The ODDRX1F cells of `rgmii_tx` were not
-placed on the bank 2 pins.
+placed on the bank 2 pins, and the eth domain wrapper ends at their inputs.
+The wrapper copies the FIFO parameters and connections of `top` by hand, so a
+change to either must be made in both.
