@@ -435,7 +435,8 @@ With a read stage, the core's read port is gated by a flop that the read
 reset clears at once, not by the reset net, because that net spans the whole
 domain and would otherwise set the pop and block RAM address path of a FIFO
 placed far away. The direct port keeps the reset net as its gate, because pdr
-took many times longer on the FIFO proof with the flop.
+did not finish the FIFO proof in 36 minutes with the flop there, while the
+unchanged model took 6 and 14 minutes in two runs on the same loaded machine.
 
 Three parameters add a registered stage at a port. ``WRITE_SLICE`` gives the
 writer a ready from a flop. ``READ_SLICE`` ends the block RAM read path in a

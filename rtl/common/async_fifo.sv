@@ -258,8 +258,8 @@ module async_fifo #(
   // data input it set the pop and RAM address path of a FIFO placed far from
   // the synchronizer. The flop clears at once and sets on the first clock
   // after reset, when r_far_ok is still low, so the port opens on the same
-  // cycle as before. The direct port keeps the reset gate, because pdr takes
-  // many times longer on the FIFO proof with the flop.
+  // cycle as before. The direct port keeps the reset gate, because pdr did
+  // not finish the FIFO proof in 36 minutes with the flop there.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) r_live <= 1'b0;
     else           r_live <= 1'b1;

@@ -157,8 +157,9 @@ Four changes were made, each at the cause of one of the paths:
    that the read reset clears at once, instead of the reset net itself. The
    proof task `gate` shows that the port opens and closes on the same cycles
    as before. The direct port keeps the reset net, because the FIFO proof
-   runs on it, and pdr had not finished after 36 minutes with the flop
-   against 5.7 minutes without it on the same machine.
+   runs on it, and pdr had not finished after 36 minutes with the flop. The
+   unchanged model took 5.7 and 14.4 minutes of CPU time in two runs on the
+   same loaded machine, so the slowdown is not exactly measured.
 4. The eth side of the four FIFOs uses a new two-entry read queue
    (`READ_QUEUE`) whose entries load straight from the block RAM, so the
    network unit's ready no longer drives the enables of flops next to the
