@@ -1,6 +1,7 @@
 // FIFO reset properties
 module fifo_props #(
-  parameter int DEPTH = 4
+  parameter int DEPTH      = 4,
+  parameter bit READ_QUEUE = 1'b0
 ) (
   input logic wr_clk,
   input logic rd_clk,
@@ -18,7 +19,7 @@ module fifo_props #(
   reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_arst_n), .rst_n(wr_rst_n));
   reset_sync rd_reset (.clk(rd_clk), .arst_n(rd_arst_n), .rst_n(rd_rst_n));
 
-  async_fifo #(.WIDTH(1), .DEPTH(DEPTH)) dut (
+  async_fifo #(.WIDTH(1), .DEPTH(DEPTH), .READ_QUEUE(READ_QUEUE)) dut (
     .wr_clk, .wr_rst_n, .wr_hold(1'b0), .wr_valid, .wr_ready, .wr_data, .wr_open,
     .rd_clk, .rd_rst_n, .rd_hold(1'b0), .rd_valid, .rd_ready, .rd_data, .rd_open
   );
@@ -60,12 +61,19 @@ module fifo_props #(
 
   always_ff @(posedge rd_clk) if (marked_read && marked_reads != 2'd3) marked_reads <= marked_reads + 1'b1;
 
+  // The gate task checks the read port alone, because pdr takes several
+  // times longer on all the properties together
   always_ff @(posedge rd_clk) begin
+`ifndef GATE
     if (marked_read) begin
       assert (chosen);
       assert (!stale);
     end
     assert (marked_reads <= 2'd1);
+`else
+    // The read port follows the reset exactly as a direct gate would
+    assert (dut.core_rd_valid == (rd_rst_n && dut.r_port && dut.r_filled));
+`endif
 
     // Show that the marked word can pass, and that a round can end after it
     cover (marked_read);
