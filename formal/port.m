@@ -1,203 +1,213 @@
--- Corner-turn scheduler and SDRAM port, cycle by cycle
+-- Slice port, cycle by cycle
 
--- One device port, one live block whose two groups read two slots each, and
--- a writer whose next frame start lands on the first of those slots.
+-- One device port, two groups, and a writer whose next frame lands on their
+-- slots, so W reaches the groups' overwrite limit. The second group has only
+-- its first frame valid, so its first read is also its last.
 const
   GROUPS: 2;
   SPAN: 2;
   WB_BURSTS: 2;
-  -- The taint reads the block flag in the cycle after the accept, which
-  -- holds the block state of the accept cycle itself.
+  BURST_WORDS: 2;
+  -- The executor compares its last read with a copy of W one cycle late.
   VIEW_LATE: false;
+  -- The frame marker is popped with the first write burst of its frame
+  -- instead of a cycle ahead of it.
   WRITE_WITH_POP: false;
+  -- A command may be loaded on the edge that accepts the one before it.
+  BACK_TO_BACK: false;
 
 type
-  group_t: 0..GROUPS-1;
-  gcount_t: 0..GROUPS;
+  group_t: 0..GROUPS;
   index_t: 0..SPAN;
-  burst_t: 0..WB_BURSTS;
   slot_t: 0..SPAN-1;
+  burst_t: 0..WB_BURSTS;
+  words_t: 0..BURST_WORDS;
 
   tag_t: enum { OLD, NEW };
   writer_t: enum { W_BEFORE, W_WRITE, W_DONE };
   command_t: enum { C_NONE, C_READ, C_WRITE, C_WB };
 
 var
-  -- tables
+  -- ring slots and the written frame W, true once it reaches the limit
   slot: array[slot_t] of tag_t;
-  live: boolean;
-  live_seen: boolean;
-  ctx_valid: array[group_t] of boolean;
+  written: boolean;
+  written_seen: boolean;
 
-  -- writer
+  -- write queue
   writer: writer_t;
   write_slot: slot_t;
 
-  -- scheduler, its read slot and its own copy of the block state
-  group: gcount_t;
+  -- command register and write stage
+  command: command_t;
+  command_slot: slot_t;
+  stage: words_t;
+  stage_wb: boolean;
+  stage_last: boolean;
+
+  -- group executor and its read slot
+  group: group_t;
   filled: index_t;
   issued: index_t;
-  read_slot: boolean;
-  held: boolean;
+  read_full: boolean;
+  read_index: slot_t;
   tainted: boolean;
-  live_sched: boolean;
 
-  -- context write-back of group 0 from the lane
+  -- context write-back of one group
   wb_burst: burst_t;
+  wb_words: 0..WB_BURSTS*BURST_WORDS;
+  written_back: boolean;
 
-  -- port
+function Reads(g: group_t): index_t;
+begin
+  if g = GROUPS - 1 then return 1; else return SPAN; endif;
+end;
 
-startstate "reset"
+procedure Reset();
+begin
   for s: slot_t do slot[s] := OLD; endfor;
-  live := true;
-  live_seen := true;
-  for g: group_t do ctx_valid[g] := false; endfor;
+  written := false;
+  written_seen := false;
   writer := W_BEFORE;
   write_slot := 0;
+  command := C_NONE;
+  undefine command_slot;
+  stage := 0;
+  stage_wb := false;
+  stage_last := false;
   group := 0;
   filled := 0;
   issued := 0;
-  read_slot := false;
-  held := false;
+  read_full := false;
+  undefine read_index;
   tainted := false;
-  live_sched := true;
   wb_burst := 0;
+  wb_words := 0;
+  written_back := false;
+end;
+
+startstate "reset"
+  Reset();
 endstartstate;
 
--- One clock edge. The environment chooses whether the writer's frame start
--- reaches the head of its queue, whether a burst of pixel data is waiting
--- behind it, whether the controller is ready, and whether the lane offers a
--- write-back burst.
-ruleset start_now: boolean; ready: boolean; wb_offer: boolean; pixel_data: boolean do
+-- One clock edge. The environment chooses whether the frame marker reaches
+-- the head of the write queue, whether pixel data waits behind it, whether
+-- the controller accepts the presented command and pulls a stage word, and
+-- whether the lane offers a write-back burst.
+ruleset pop_now: boolean; pixel_data: boolean; ready: boolean; pull: boolean;
+        wb_offer: boolean do
   rule "clock"
-    !(start_now & writer != W_BEFORE)
-    & !(wb_offer & wb_burst = WB_BURSTS)
+    !(pop_now & (writer != W_BEFORE | WRITE_WITH_POP))
     & !(pixel_data & writer = W_DONE)
+    & !(wb_offer & wb_burst = WB_BURSTS)
+    & !(pull & (stage = 0 | command = C_WRITE | command = C_WB))
   ==>
   var
-    next_live: boolean;
-    grant: command_t;
-    want_read: boolean;
+    was_empty: boolean;
     view: boolean;
+    closing: boolean;
   begin
-    -- Register the frame start barrier. Abandon the block if it holds slot 0.
-    next_live := live;
-    if start_now then
-      next_live := false;
-    endif;
+    was_empty := command = C_NONE;
+    if VIEW_LATE then view := written_seen; else view := written; endif;
+    written_seen := written;
 
-    -- Choose the command presented this cycle. A held read stays presented
-    -- until it is accepted, and pixel writes come before reads otherwise.
-    -- A read comes from the slot that the scheduler filled in an earlier
-    -- cycle, with its own view of the block, which is a cycle later still.
-    if VIEW_LATE then view := live_seen; else view := live; endif;
-    want_read := group < GROUPS & filled < SPAN & live_sched & !read_slot;
-    if held then
-      grant := C_READ;
-    elsif pixel_data & (writer = W_WRITE | (WRITE_WITH_POP & start_now)) then
-      grant := C_WRITE;
-    elsif wb_offer & wb_burst < WB_BURSTS then
-      grant := C_WB;
-    elsif read_slot then
-      grant := C_READ;
-      read_slot := false;
-    else
-      grant := C_NONE;
-    endif;
-
-    -- Accept the command when the controller is ready
-    if ready & grant != C_NONE then
-      switch grant
-      case C_READ:
-        tainted := tainted | !view;
-        if slot[issued] = NEW & view then
-          error "read of an overwritten slot counted as good";
-        endif;
-        issued := issued + 1;
-        held := false;
-      case C_WRITE:
-        if live & !start_now then
-          error "writer overwrote a slot of a live block";
-        endif;
-        slot[write_slot] := NEW;
-        if write_slot = SPAN - 1 then
-          writer := W_DONE;
-        else
-          write_slot := write_slot + 1;
-        endif;
-      case C_WB:
-        wb_burst := wb_burst + 1;
-        if wb_burst = WB_BURSTS then
-          ctx_valid[0] := true;
-        endif;
-      endswitch;
-    elsif grant = C_READ then
-      held := true;
-    endif;
-
-    -- Fill the slot for the next cycle
-    if want_read then
-      read_slot := true;
-      filled := filled + 1;
-    endif;
-
-    -- Close the group when its last read has been accepted
-    if group < GROUPS & issued = SPAN then
-      if !tainted & live_sched then
-        group := group + 1;
-      else
-        group := GROUPS;
-      endif;
-      if group < GROUPS then issued := 0; filled := 0; endif;
-      tainted := false;
-    endif;
-
-    -- Start writing after the barrier
-    if start_now & writer = W_BEFORE then
+    -- Pop the frame marker, which sets W
+    if pop_now then
+      written := true;
       writer := W_WRITE;
     endif;
 
-    live_sched := live_seen;
-    live_seen := live;
-    live := next_live;
+    -- Accept the presented command
+    closing := false;
+    if ready & command != C_NONE then
+      switch command
+      case C_READ:
+        if slot[command_slot] = NEW then tainted := true; endif;
+        issued := issued + 1;
+        closing := issued = Reads(group);
+      case C_WRITE:
+        if writer = W_BEFORE then
+          written := true;
+          writer := W_WRITE;
+        endif;
+        slot[command_slot] := NEW;
+        if command_slot = SPAN - 1 then
+          writer := W_DONE;
+        else
+          write_slot := command_slot + 1;
+        endif;
+      case C_WB:
+        wb_burst := wb_burst + 1;
+      endswitch;
+      command := C_NONE;
+      undefine command_slot;
+    endif;
 
-    -- Begin the next block once everything has drained
-    if group = GROUPS & writer = W_DONE & wb_burst = WB_BURSTS then
-      for s: slot_t do slot[s] := OLD; endfor;
-      live := true;
-      live_seen := true;
-      live_sched := true;
-      writer := W_BEFORE;
-      write_slot := 0;
-      group := 0;
+    -- Drop or pass the group on the edge that accepts its last read
+    if closing then
+      if !view & tainted then
+        error "read of an overwritten slot passed to the lane";
+      endif;
+      group := group + 1;
       filled := 0;
       issued := 0;
-      wb_burst := 0;
-      ctx_valid[0] := false;
+      tainted := false;
+    endif;
+
+    -- Send WRITTEN_BACK when the stage gives up the last word
+    if pull then
+      stage := stage - 1;
+      if stage_wb then wb_words := wb_words + 1; endif;
+      if stage = 0 & stage_last then
+        written_back := true;
+        stage_last := false;
+      endif;
+    endif;
+
+    -- Load an empty command register. Pixel writes come first, then
+    -- write-backs, then reads, and a write needs an empty stage.
+    if was_empty | (BACK_TO_BACK & command = C_NONE) then
+      if pixel_data & stage = 0 & !pull
+         & (writer = W_WRITE | (writer = W_BEFORE & WRITE_WITH_POP)) then
+        command := C_WRITE;
+        command_slot := write_slot;
+        stage := BURST_WORDS;
+        stage_wb := false;
+      elsif wb_offer & stage = 0 & !pull then
+        command := C_WB;
+        stage := BURST_WORDS;
+        stage_wb := true;
+        stage_last := wb_burst = WB_BURSTS - 1;
+      elsif read_full then
+        command := C_READ;
+        command_slot := read_index;
+        read_full := false;
+        undefine read_index;
+      endif;
+    endif;
+
+    -- Fill the read slot for a later cycle
+    if !read_full & group < GROUPS & !closing & filled < Reads(group) then
+      read_full := true;
+      read_index := filled;
+      filled := filled + 1;
+    endif;
+
+    -- Begin the next block once everything has drained
+    if group = GROUPS & writer = W_DONE & written_back & command = C_NONE then
+      Reset();
     endif;
   endrule;
 endruleset;
 
 -- A reset can land between any two edges, also inside a write-back.
 rule "sdram domain reset"
-  wb_burst > 0 | writer != W_BEFORE | group > 0 | issued > 0 | filled > 0
+  writer != W_BEFORE | group > 0 | filled > 0 | wb_burst > 0 | command != C_NONE
 ==>
-  live := true;
-  live_seen := true;
-  live_sched := true;
-  for g: group_t do ctx_valid[g] := false; endfor;
-  writer := W_BEFORE;
-  write_slot := 0;
-  for s: slot_t do slot[s] := OLD; endfor;
-  group := 0;
-  filled := 0;
-  issued := 0;
-  read_slot := false;
-  held := false;
-  tainted := false;
-  wb_burst := 0;
+  Reset();
 endrule;
 
-invariant "context-valid only after a whole write-back"
-  ctx_valid[0] -> wb_burst = WB_BURSTS;
+invariant "WRITTEN_BACK only after the last word was taken"
+  written_back -> wb_words = WB_BURSTS * BURST_WORDS;
 
+invariant "W is set ahead of every write of its frame"
+  forall s: slot_t do slot[s] = NEW -> written endforall;
