@@ -96,8 +96,8 @@ Pixel split
 ``ct_split`` takes the pixel stream of the sensor domain and writes the two
 pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 (device ``(i / 16) mod 2``). ``PIX_FRAME_START``, ``PIX_FRAME_END`` and
-``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start an
-8-bit start sequence number in bits 7:0 of the start word. The counter is
+``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start a
+10-bit start sequence number in bits 9:0 of the start word. The counter is
 cleared only at power-up, so it keeps counting through a sensor reset.
 
 The split is ready only while both queues are ready, so a word is either
@@ -142,6 +142,18 @@ by what its pixel queue holds, because the split stops when either queue is
 full. That is under one frame at full size and 15 frames at the smallest test
 frame (64 x 2, 34 queue words per frame), so 16 entries cover it. A frame that one slice lost in a sensor
 reset is seen by the other alone, and the watchdog resolves it as missing.
+
+A burst of short frames can put a slice further behind, because every start
+takes only two queue words with its end or abort word. A pixel queue then holds
+up to 256 starts, and a sensor reset can flush them after the other slice has
+taken them, so a list entry and a start can be up to 515 starts apart
+(2 x 256 plus the intake's two-word ring and the waiting start). The 10-bit
+sequence number cannot wrap over that distance, so a number is never given to
+two different frames. A list that is too short only drops numbers, and the
+frames that then get a second number are resolved as cut. The same happens
+when a slice loses a start and its next start reaches the planner before the
+other slice's copy of the lost one. Up to three frames around a sensor reset
+can be lost in this way.
 
 Intake and write queue
 ----------------------
@@ -202,7 +214,10 @@ empty.
 Block ``k`` must be freed before frame ``96k + 256`` is written, 129 frame
 periods (258 ms) after its release. When the planner gives out the number
 ``F`` of a new start, or declares ``F`` missing, it abandons every live block
-with ``F >= 96k + 256``. Because a missing frame advances the ring just as a
+with ``F >= 96k + 256``. A block that is released when its limit has already
+been numbered is released abandoned. A slice lags the planner by more than
+the 129 frames between release and limit only in a long burst of short
+frames, and the rule keeps two descriptors enough even then. Because a missing frame advances the ring just as a
 written one does, block ``k`` is always abandoned or freed before block
 ``k + 2`` is released, and two descriptors are enough. The abandon is the
 planner's decision for scheduling and status. It does not protect the data,
@@ -223,8 +238,11 @@ context only             no valid frame, and the previous block had one or
                          sent with an all-zero mask and samples of 0, so the
                          lane closes each open pulse as truncated.
 skip                     no valid frame, the previous block was empty too,
-                         and this lane has no unvisited group. No command is
-                         sent.
+                         and this lane has no unvisited group (no group at
+                         or past its skipped-group mark and no lost bit
+                         set). No command is sent. The skip is decided only
+                         when no group of the lane is owed, because an owed
+                         group may still come back lost or dropped.
 =======================  ====================================================
 
 Per device the planner keeps three bits for each of its 6,144 groups, in two
@@ -307,7 +325,7 @@ Events are 36-bit words, the type in bits 35:32.
 =====  ================  ====================================================
 Type   Name              Payload
 =====  ================  ====================================================
-1      ``START``         bits 7:0 start sequence number
+1      ``START``         bits 9:0 start sequence number
 2      ``COMMIT``        frame number
 3      ``CUT``           frame number
 4      ``GROUP_SENT``    bits 12:0 group, bits 16:13 block tag, bit 17 bank
@@ -382,11 +400,14 @@ Write-back and det reset
 ------------------------
 
 The lane writes each group back as 66 words (first well index, block number,
-64 context words). The slice matches the write-back with the oldest entry of
-its sent list, writes the context words as eight bursts to the group's context
+64 context words). The slice compares the first well index and block number
+of the write-back with the oldest entry of its sent list. When they match it
+writes the context words as eight bursts to the group's context
 region and sends ``WRITTEN_BACK`` when the port has taken the last word. A
-write-back that matches no sent group is dropped and reported as
-``UNMATCHED``. A torn write-back (``first`` before 66 words) is completed with
+write-back that differs from the oldest entry, or finds the list empty,
+matches no sent group and is dropped and reported as ``UNMATCHED``. The entry
+stays on the list. This keeps the write-back of a group that a lane held
+across an sdram reset out of the context region of a group sent after it. A torn write-back (``first`` before 66 words) is completed with
 zeros and reported as ``TORN``. Each write-back port takes words through a
 two-word skid, so ``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
@@ -452,12 +473,12 @@ sensor reset is seen by nobody in the corner turn. The frame in flight is cut
 by the next start, or resolved as missing by the watchdog.
 
 ``run_start`` holds the planner at its next group boundary and waits until
-no group is owed that has not been sent to a lane (every executing group has
-reported ``GROUP_SENT`` or ``GROUP_DROPPED``). It then flips the run epoch, sets the frame number
+no group is owed, so that no event of the old run can reach the per-group
+bits of the new one. It then flips the run epoch, sets the frame number
 to 0, clears each slice's last reported frame, the valid history, the descriptors, the start lists, the counts
-and, in a sweep, the per-group bits. Write-backs still outstanding are
-reported as ``UNMATCHED`` by the planner, which finds their owed bit clear.
-Both slices keep running, and their written frame ``W`` follows the new
+and, in a sweep, the per-group bits. After an sdram reset the planner no
+longer knows the groups that the lanes hold, so you must also wait until the
+lanes hold no group (see `Parameter banks in use`_). Both slices keep running, and their written frame ``W`` follows the new
 numbers from the next frame marker on.
 
 Rates and queue depths
@@ -494,85 +515,238 @@ a write burst while the port is busy with a read burst and a refresh, is the
 Protocol models
 ---------------
 
-Two Murphi models in ``formal/`` were checked before the engine was written.
-``make -C formal`` runs both with Rumur (``-O2 -mcx16``, two threads, a
-limit of 300 s each). ``make -C formal counterexamples`` turns off, one at a
-time, each rule that the models showed to be necessary and requires the
-named error.
+Two Murphi models in ``formal/`` check the protocol of the planner and the
+slices. ``make model`` runs every line of ``formal/runs.txt`` with Rumur
+(C compiled with ``-O2 -mcx16``, two threads, a limit of 300 s each) and
+fails on an error, a time-out or a log without a state count. ``make -C
+formal RUN=name`` runs one line. ``make -C formal counterexamples`` turns off
+one rule at a time, as listed in ``formal/counterexamples.txt``, and requires
+the named error.
 
-``ring.m`` is the message model. One frame stands for one tile, a block is
-three tiles plus one lookahead tile and the ring has seven tiles, the
-smallest ring in which two blocks are live and the writer can still reach
-the older one. It has 11 frames (three blocks) and two groups per lane. The
-sensor starts, ends and aborts frames, stops and restarts at most three times
-per run (one abort per run), and the watchdog declares frames missing while it
-is stopped. Frame markers pass through a write queue to the ring manager,
-which abandons, releases and frees blocks. Lane 0 is modelled in full with
-its scheduler, its context-valid bits and its skipped-group mark, and a
-detector lane that takes groups and writes contexts back through channels of
-depth one. Lane 1 is reduced to the blocks it has finished. One sdram reset
-may come at any point, and a run start follows the last block. A message in
-a state that does not expect it is an error. The model checks:
+Message model
+~~~~~~~~~~~~~
 
-* A live block only holds slots whose valid frames are still in them
-  (ownership), and a lane never gets samples of an overwritten frame (data).
-* Groups reach a lane in block and group order, and the context a lane gets
-  is its own latest write-back of that group, flagged valid exactly when one
-  exists since the reset (order, data).
-* The restart flag equals the skipped-group mark kept per group as a ghost.
-* No empty-block skip leaves an open pulse behind.
-* A write-back matches a sent group, at most two blocks are live, and every
-  state can move on (deadlock).
+``ring.m`` has the planner, slice A in full and slice B reduced, joined by
+queues that hold every message for any number of steps. One frame stands for
+one tile. A block is one tile and a lookahead tile, and the ring has three
+tiles, the smallest ring in which two blocks are live and the writer can
+still reach the older one. A trace has four frame numbers per run, three
+blocks and two groups per lane.
 
-It explores 23.1 million states in about 200 s.
+===================  ========================================================
+Part                 Modelled as
+===================  ========================================================
+sensor and split     starts, ends and aborts in any order, written to both
+                     pixel queues (one token each) or to neither, a start
+                     sequence number of 5 values
+intake               both slices: ``START`` event, wait for the number,
+                     ``COMMIT`` or ``CUT``. Slice A sets W and writes the slot
+                     when the number arrives and commits it at the end.
+planner numbering    start lists of two entries, the watchdog running out at
+                     any step (also while a start is on its way), resolution
+                     in frame order, the epoch
+planner blocks       release, abandon and free, the lane 0 scheduler with the
+                     skipped-group mark, the owed, context and lost bits
+slice A groups       command queue of one command, reads and the overwrite
+                     check in one step, a lane buffer of one group, a sent
+                     list of two entries, a write-back of two bursts
+lane 0               takes a group, decodes it and writes it back
+lane 1, slice B      lane 1 passes blocks in order, slice B has no groups
+===================  ========================================================
 
-``port.m`` is the cycle model of one device port. It holds the block's
-state register and its one-cycle-late copy, the barrier, the command
-register with its hold rule, the priority of pixel writes over write-backs
-over reads, a context write-back of two bursts and the context-valid bit.
-It also holds the read slot and the scheduler's own copy of the block state,
-two cycles late, which decides whether a group is kept. The read taint
-uses the block state of the accept cycle, because the engine reads its
-abandon flag in the cycle after the accept (``VIEW_LATE`` false).
-Each clock edge chooses the frame start, pixel data, controller ready and a
-write-back burst freely, and a reset may fall between any two edges. It checks
-that no read of an overwritten slot is counted good, that no slot of a live
-block is overwritten, and that a context-valid bit is set only after a whole
-write-back. It explores 285 states.
+The disturbances are a sensor reset, which flushes both pixel queues so that
+one slice can lose a start that the other has taken, an sdram reset of both
+slices and their queues while the planner keeps numbering, a det reset of the
+lane with ``TORN`` and ``LOST`` events, and a run start in mid-run with frames
+and events in flight. Each comes at most once per trace.
 
-The models leave out the frame contents and word counts, the watchdog's
-timing (a missing frame is any frame while the sensor is stopped), more than
-three sensor stops or one abort per run, the lane buffer space, the status
-stream, the register bus and ``run_start`` in mid-run. Lane 1 only finishes
-blocks, so the two lanes' schedulers are never interleaved in detail.
+The model checks the following. A message that its receiver does not expect
+in its state is an error too.
+
+* Ownership: a live block only holds slots whose valid frames are still in
+  them, at most two blocks are live, and a lane never gets a sample of an
+  overwritten frame.
+* Data: the context that a lane gets with the context-valid flag is a whole
+  write-back of the current run, and its own latest one unless the restart
+  flag is set. The restart flag equals the groups that the lane missed
+  (skipped, dropped or lost) whenever a context is sent.
+* Order: groups reach the lane in block and group order within a run, done
+  events arrive in frame order, and a number is never given to different
+  frames by the two slices. A write-back from before an sdram reset never
+  matches a sent group, and one from after it always does.
+* No empty-block skip leaves an open pulse behind, and every state can move
+  on (deadlock).
+
+The whole model does not finish within 300 s, so each run keeps one half of the protocol in full and two of the disturbances.
+``FULL_INTAKE`` keeps the sensor, both intakes and the start matching, and
+without it the planner numbers a frame and opens it in slice A at once.
+``GROUP_PATH`` keeps the groups of lane 0, and without it both lanes pass
+blocks together.
+
+=================  ==============  ====================  ============  =====
+Run                Half            Disturbances          States        Time
+=================  ==============  ====================  ============  =====
+ring-frames-run    intake          sensor, run start     18,188,585    136 s
+ring-frames-sdram  intake          sensor, sdram         7,232,058     43 s
+ring-groups-det    groups          sdram, det            16,464,083    100 s
+ring-groups-run    groups          sdram, run start      15,236,112    103 s
+port               port cycles     reset                 295           0 s
+=================  ==============  ====================  ============  =====
+
+The figures are from ``make model`` on commit b2d0029, each with two threads.
+
+Cycle model
+~~~~~~~~~~~
+
+``port.m`` is one slice port, cycle by cycle. It holds the ring slots, the
+written frame W and a copy of it one cycle late, the frame marker at the head
+of the write queue, the command register, the eight-word stage (two words in
+the model), the executor's read slot, two groups and a context write-back of
+two bursts. Pixel writes come before write-backs and write-backs before reads,
+a presented command stays until it is accepted, a command is loaded only into
+an empty command register, and a read is loaded from a slot filled at least a
+cycle earlier. The second group has only its first frame valid, so its first
+read is also its last. Each clock edge chooses freely whether the marker pops,
+whether pixel data waits, whether the controller accepts the command and pulls
+a stage word and whether the lane offers a write-back burst, and an sdram
+reset may fall between any two edges. It checks that no read of an
+overwritten slot is passed to the lane, that W is set before every write of
+its frame, and that ``WRITTEN_BACK`` follows the last word that the stage
+gives up.
+
+Left out
+~~~~~~~~
+
+The models leave out frame contents, word counts and the length of a frame,
+the watchdog's period, more than one disturbance of a kind per trace, a sensor
+reset together with groups, a det reset together with a run start, slice B's
+groups and lane 1's schedule, the parameter banks, the status queue and the
+registers. Reads of a group are one step in the message model, so their
+interleaving with writes is checked only in the cycle model. The lane takes a
+group only after its last write-back has been taken, so a det reset loses at
+most one started group. At four frame numbers only block 0 can be overwritten
+in the main runs, so the restart flag after a drop is checked only by its
+counterexample run, which has five.
 
 Findings
 ~~~~~~~~
 
-==========================  ===============================================  ======================
-Counterexample              Rule added                                       Bench test
-==========================  ===============================================  ======================
-Group 0 of block 1 read     The context read of a group waits for the        ``late-write-back``
-its context before the      previous block's write-back of that group
-lane wrote back group 0     (``GATE_CONTEXT``).
-of block 0.
-A data block, an abandoned  An empty block is skipped only when the           ``stranded``
-context-only pass, then an  previous block was empty and this lane has no
-empty skip left a pulse     unvisited group (``CLEAN_EMPTY_SKIP``).
-open for the whole stop.
-Three blocks were live      A missing frame abandons blocks as a frame        ``stranded``, ``stop``
-during a sensor stop.       start does (``MISS_ADVANCES_RING``).
-A write in the cycle of     The first write of a frame follows the barrier    ``collision-*``
-the barrier pop, with a     by at least one cycle, so the abandon may be
-one-cycle-late view of      seen one cycle late (``WRITE_WITH_POP``). With
-the abandon, let a read of  the taint's present view the model finds no
-the new frame count as      error without the rule, so ``make -C formal
-good.                       counterexamples`` sets ``VIEW_LATE`` as well.
-==========================  ===============================================  ======================
+Each row is a rule that the models showed to be necessary. The switch names
+the constant that turns it off, and the counterexample is the shortest trace
+that Rumur finds without it. Proposed bench cases are marked as such.
 
-The third finding was made after the engine was first simulated. The bench's
-``stranded`` case overwrote a descriptor in use, and the invariant on live
-blocks was then added to the model, which reproduced it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 28 22
+
+   * - Switch
+     - Counterexample
+     - Rule
+     - Bench test
+   * - ``GATE_CONTEXT``
+     - Group 0 of block 1 was sent before the ``GROUP_DROPPED`` of its
+       command in block 0 came back, so that event set the lost bit of the
+       new command and block 2 sent group 0 with a restart flag that it did
+       not need. In the model before the split the same rule kept a context
+       read ahead of its write-back.
+     - A group is not sent while its owed bit is set.
+     - ``late-write-back``, ``write-back-span``
+   * - ``CLEAN_EMPTY_SKIP``
+     - A data block, an abandoned context-only pass, then an empty block
+       skipped, left a pulse open for the whole stop.
+     - An empty block is skipped only when the previous block was empty and
+       the lane has no unvisited group.
+     - ``stranded``
+   * - ``MISS_ADVANCES_RING``
+     - Four missing frames in a row released a third live block.
+     - A missing frame abandons blocks as a numbered start does.
+     - ``stranded``, ``stop``
+   * - ``OVERWRITE_CHECK``
+     - A group read a slot after slice A had started the next frame in it,
+       and the lane got its samples.
+     - A group with a frame read is dropped when ``W >= 96k + 256`` after its
+       last read.
+     - ``collision-0`` to ``collision-384``
+   * - ``DROP_SETS_LOST``
+     - Group 0 of block 1 was dropped by the overwrite check, and block 2
+       sent it with its context valid and no restart flag. Found with five
+       frame numbers.
+     - ``GROUP_DROPPED`` sets the lost bit.
+     - Proposed ``overrun-queued``: lane 0 stalls into an overrun on block k
+       with two commands queued, so the slice drops them, and both groups
+       must carry the restart flag in block k+1.
+   * - ``LOST_IS_UNVISITED``
+     - A group lost in a det reset during a context-only pass was left out
+       when the next empty block was skipped, so its pulse stayed open.
+     - A lost bit counts as an unvisited group.
+     - Proposed ``lane-reset-stop``: a det reset during the context-only pass
+       after the last data block before a stop. The next empty block must get
+       a context-only pass and no pulse may stay open.
+   * - ``SKIP_WAITS_OWED``
+     - As above, but the ``LOST`` event was still in the event queue when
+       the planner reached the empty block.
+     - A skip is decided only when no group of the lane is owed.
+     - Proposed ``lane-reset-release``: as ``lane-reset-stop``, with the det
+       reset in the last 20 cycles before the empty block is released.
+   * - ``EPOCH_CHECK``
+     - Slice A cut frame 0 of the old run, and its ``CUT`` reached the
+       planner after the run start, before any frame of the new run had a
+       number.
+     - Number words carry the run epoch, and done events of the other epoch
+       are ignored.
+     - Proposed ``run-start-in-flight``: ``run_start`` while slice A has a
+       frame open. Its done event must change no frame of the new run.
+   * - ``WRITE_BACK_COMPARES``
+     - Lane 0 held a group across an sdram reset, and its write-back was
+       matched with the next command sent after the reset.
+     - The slice compares the first well index and block number of a
+       write-back with the oldest sent entry.
+     - Proposed ``reset-write-back``: an sdram reset while lane 0 holds
+       group 0 with ``ctx0_ready`` low until group 0 of the next block has
+       been sent. The old write-back must be ``UNMATCHED``.
+   * - ``RUN_START_WAITS_ALL``
+     - A ``WRITTEN_BACK`` of the old run reached the planner after the run
+       start and set the context bit, so block 0 of the new run read the old
+       context as valid.
+     - A run start waits until no group is owed.
+     - Proposed ``run-start-write-back``: ``run_start`` while lane 0 still
+       holds the write-back of its last group. The first group of the new run
+       must come without a valid context.
+   * - ``RELEASE_CHECKS_LIMIT``
+     - Frames numbered before an sdram reset stayed unresolved until the
+       watchdog ran out. Block 0 was then released live after its limit had
+       been numbered, next to blocks 1 and 2.
+     - A block whose limit has been numbered is released abandoned.
+     - Proposed ``start-burst`` (below), with port B held over more than 130
+       short frames.
+   * - ``SEQ=3``
+     - With a sequence number of three values, slice B's start 0 reached
+       the planner only after a run start, so its entry in slice A's list was
+       stale, and it matched slice A's start 3. One number then named two
+       frames.
+     - The sequence number is 10 bits (see `Frame numbering`_).
+     - Proposed ``start-burst``: 300 starts with aborts while port B is held,
+       then a sensor reset. No number may be committed by both slices for
+       different frames.
+   * - ``port``: ``WRITE_WITH_POP``, ``VIEW_LATE``, ``BACK_TO_BACK``
+     - The frame marker popped with its frame's first write, the read of
+       that slot was loaded on the same edge and accepted on the next, and the
+       check used W one cycle late, so the read was passed.
+     - W is set ahead of the first write of its frame. The present W, or
+       loading only into an empty command register, closes the hazard as
+       well, so all three are turned off together.
+     - ``collision-0`` to ``collision-384``
+
+Three rules of the model before the split no longer exist. The writer never
+waits, so no slot of a live block is protected and the check that a live
+block's slot is never overwritten is gone from ``port.m``. The barrier and
+the block state with its late copy became the frame marker and W. The
+scheduler's own copy of the block state became the slice's own W.
+
+The run start is taken only while the lane holds no group, as `Parameter
+banks in use`_ asks you to. Without that, a write-back held across an sdram
+reset and a run start can carry the same block number as a group of the new
+run and match it.
 
 Testbench
 ---------
