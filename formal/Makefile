@@ -20,7 +20,9 @@ all:
 	[ $$fail -eq 0 ] && echo "all model runs passed"
 
 # Turn off one rule at a time in the run that exposes it and require the
-# named error
+# named error. One thread keeps the search order, so the same trace is found
+# every time.
+counterexamples: THREADS = 1
 counterexamples:
 	@fail=0; \
 	while IFS='|' read -r name switch expect; do \

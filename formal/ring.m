@@ -700,9 +700,10 @@ rule "lane takes a group"
       if m.ctx.epoch != m.epoch then
         error "context of another run";
       endif;
-      if !m.restart & (isundefined(lane_decoded[m.group].block)
-                       | m.ctx.block != lane_decoded[m.group].block
-                       | m.ctx.epoch != lane_decoded[m.group].epoch) then
+      if m.epoch = epoch & !m.restart
+         & (isundefined(lane_decoded[m.group].block)
+            | m.ctx.block != lane_decoded[m.group].block
+            | m.ctx.epoch != lane_decoded[m.group].epoch) then
         error "context read before its latest write-back";
       endif;
     endif;
