@@ -594,6 +594,8 @@ port               port cycles     reset                 295           0 s
 =================  ==============  ====================  ============  =====
 
 The figures are from ``make model`` on commit b2d0029, each with two threads.
+Commit b838a3f changed only a check of old-run groups that these runs cannot
+reach, and ring-groups-run gave the same count on it.
 
 Cycle model
 ~~~~~~~~~~~
@@ -632,8 +634,9 @@ Findings
 ~~~~~~~~
 
 Each row is a rule that the models showed to be necessary. The switch names
-the constant that turns it off, and the counterexample is the shortest trace
-that Rumur finds without it. Proposed bench cases are marked as such.
+the constant that turns it off, and the counterexample is the first trace
+that Rumur finds without it on one thread. ``make -C formal counterexamples``
+on commit b838a3f finds all 13. Proposed bench cases are marked as such.
 
 .. list-table::
    :header-rows: 1
