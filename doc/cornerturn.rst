@@ -150,7 +150,8 @@ taken them, so a list entry and a start can be up to 515 starts apart
 (2 x 256 plus the intake's two-word ring and the waiting start). The 10-bit
 sequence number cannot wrap over that distance, so a number is never given to
 two different frames. A list that is too short only drops numbers, and the
-frames that then get a second number are resolved as cut. The same happens
+frames that then get a second number are resolved as cut. The models keep
+their lists as long as the lag and do not check a shorter one. The same happens
 when a slice loses a start and its next start reaches the planner before the
 other slice's copy of the lost one. Up to three frames around a sensor reset
 can be lost in this way.
