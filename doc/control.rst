@@ -319,6 +319,13 @@ PLLs lock. It outputs one asynchronous reset request per domain
 (``domain_arst_n``, active low). You add a ``reset_sync`` in each domain's
 clock, so each reset is asserted at once and released on its own clock.
 
+The chain of ``reset_sync`` has a power-up value of 0, so its output is
+asserted from configuration and not only from its first clock edge. A
+register that is never reset (a toggle or a Gray pointer) and is enabled by
+logic of its own domain therefore sees that logic in reset at every edge.
+Without the power-up value the four-state run shows the ``run_start`` toggle
+of the sdram domain taking X at the first ctrl edge and keeping it.
+
 A domain is reset on a ``CONTROL`` bit, on a loss of PLL lock, or for the
 sensor domain while ``sensor_fault_rst`` is high. The sequence for one
 domain is as follows.
@@ -350,7 +357,8 @@ Module             Use
 =================  ==========================================================
 ``sync_bit``       two or more flip-flops (``STAGES``), for a level or a Gray
                    bus; no reset, power-up value ``INIT``
-``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks
+``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks,
+                   asserted from power-up
 ``pulse_sync``     toggle crossing of single-cycle pulses
 ``cdc_handshake``  multi-bit held word with request and acknowledge toggles
 ``settings_xfer``  settings word copied on request and after each reset

@@ -175,6 +175,13 @@ may drive the bus for a read. The enable turns off one cycle after a read
 reaches the pins and on again 12 cycles after it, which leaves one idle cycle
 on ``dq`` before a following write.
 
+Between writes the bus carries the word of the last write. The data register
+is reset with the controller, so the bus carries 0 from ``init_done`` until
+the first write. It used to rely on a power-up value instead, and in the
+four-state run of the top level it loaded X at its first clock edge, before
+the reset had set the controller's state, and drove X on ``dq`` from
+``init_done`` on. Before ``init_done`` every ``dq`` pin is released (Z).
+
 I/O timing budget
 ~~~~~~~~~~~~~~~~~
 

@@ -376,14 +376,19 @@ Four-state run
 --------------
 
 ``tb/top/xcheck.sh`` exports the elaborated RTL with Yosys (``proc``, no
-optimization) and runs it in Icarus with ``tb/top/tb_xcheck.sv``. Flip-flops
-have no initial value in the export, so any register that a reset misses
-stays X. The bench runs the clocks, leaves 40 µs for the power-up reset, the
-PLLs and the SDRAM initialization, and then samples every output on both edges
-of the ctrl clock and on every sensor clock edge for 60 µs. It reads the ID
-register and releases the PHY reset over SPI in that window, so the register
-port drives its data pin. A data bus (``sdram_*_dq``, ``phy_mdio``) may float
-(Z) but never be X. Every other output must be 0 or 1 throughout.
+optimization) and runs it in Icarus with ``tb/top/tb_xcheck.sv``. The export
+keeps only the power-up values written in the RTL (``logic x = '0``), so any
+other register that a reset misses stays X. The bench runs the clocks, leaves
+40 µs for the power-up reset, the PLLs and the SDRAM initialization, and then
+samples every output on both edges of the ctrl clock and on every sensor clock
+edge for 60 µs. It reads the ID register and releases the PHY reset over SPI
+in that window, so the register port drives its data pin. A data bus
+(``sdram_*_dq``, ``phy_mdio``) may float (Z) but never be X, and it is
+sampled from 1 µs on, while every domain is still in its power-up reset. The
+bench counts the samples with a bit at Z apart from the unknown ones, and
+requires each ``sdram_*_dq`` bus to be seen at Z before its controller runs
+and driven after. Every other output must be 0 or 1 throughout.
+``runs/xcheck.md`` records the runs.
 
 Both scripts read the primitives as the full synthesis does and take their
 sources from ``tb/top/sources.sh``, like the Verilator bench. That script

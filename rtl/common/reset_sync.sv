@@ -7,7 +7,12 @@ module reset_sync #(
   output logic rst_n
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // Power up asserted. Without a power-up value the output is undefined until
+  // the first clock edge, and registers that are never reset (toggles and
+  // Gray pointers) can take an unknown value at that edge and keep it.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // Assert at once, release on the clock
   always_ff @(posedge clk or negedge arst_n) begin

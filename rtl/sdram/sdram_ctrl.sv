@@ -162,9 +162,7 @@ module sdram_ctrl #(
   logic [1:0]  core_ba;
   logic [12:0] core_addr;
   logic [3:0]  core_dqm;
-  /* verilator lint_off PROCASSINIT */  // a power-up value keeps the driven bus defined before the first write
-  logic [31:0] core_dq = '0;
-  /* verilator lint_on PROCASSINIT */
+  logic [31:0] core_dq;
   logic [3:0]  core_oe;
 
   // Take requests
@@ -596,7 +594,14 @@ module sdram_ctrl #(
       end
       default: ;
     endcase
-    if (consume_word) core_dq <= buffer[buffer_read_ptr];
+  end
+
+  // The bus is driven from this register between writes, so it is reset
+  // like the controls. A power-up value alone is lost when the register
+  // loads before the reset has taken hold.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) core_dq <= '0;
+    else if (consume_word) core_dq <= buffer[buffer_read_ptr];
   end
 
   // Align the read return

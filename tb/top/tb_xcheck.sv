@@ -3,6 +3,7 @@
 
 module tb_xcheck;
 
+  localparam longint EARLY_PS  = 64'd1_000_000;
   localparam longint SETTLE_PS = 64'd40_000_000;
   localparam longint WINDOW_PS = 64'd60_000_000;
   localparam int     PORTS     = 26;
@@ -72,12 +73,15 @@ module tb_xcheck;
   spi_master #(.HALF_PERIOD(50.0)) mcu (.sck(mcu_sck), .cs_n(mcu_cs_n), .mosi(mcu_mosi), .miso(mcu_miso));
 
   // Every output, with its bits padded to 32. The data buses may float, so
-  // only X counts against them.
+  // only X counts against them, and Z is counted apart from it.
   wire [31:0] port_value [PORTS];
   reg  [8*16-1:0] port_name [PORTS];
   reg  port_floats [PORTS];
   integer unknown [PORTS];
   reg [63:0] last_unknown [PORTS];
+  integer floating [PORTS];
+  integer driven [PORTS];
+  reg [63:0] first_driven [PORTS];
 
   assign port_value[0]  = {31'd0, sensor_rst_n};
   assign port_value[1]  = {31'd0, sensor_en};
@@ -122,31 +126,52 @@ module tb_xcheck;
       port_floats[i] = (i == 8 || i == 15 || i == 21);
       unknown[i] = 0;
       last_unknown[i] = 0;
+      floating[i] = 0;
+      driven[i] = 0;
+      first_driven[i] = 0;
     end
   end
 
   // Sample every output on both edges of the ctrl clock and of the sensor
-  // clock, once the resets have had time to settle
+  // clock, once the resets have had time to settle. The ports that may
+  // float are sampled from 1 us on, while every domain is still held in its
+  // power-up reset, so their release and first drive are seen as well.
   reg sampling = 1'b0;
+  reg early = 1'b0;
   integer samples = 0;
 
+  initial #(EARLY_PS) early = 1'b1;
+
   task sample_ports;
-    integer p, b;
+    integer p, b, high_z, known;
     begin
-      samples = samples + 1;
+      if (sampling) samples = samples + 1;
       for (p = 0; p < PORTS; p = p + 1)
-        for (b = 0; b < 32; b = b + 1)
-          if (port_value[p][b] === 1'bx || (!port_floats[p] && port_value[p][b] === 1'bz)) begin
-            if (unknown[p] < 3)
-              $display("[%0t ns] %0s bit %0d is %b", $time / 1000, port_name[p], b, port_value[p][b]);
-            unknown[p] = unknown[p] + 1;
-            last_unknown[p] = $time;
+        if (sampling || (early && port_floats[p])) begin
+          high_z = 0;
+          known = 0;
+          for (b = 0; b < 32; b = b + 1)
+            if (port_value[p][b] === 1'bx || (!port_floats[p] && port_value[p][b] === 1'bz)) begin
+              if (unknown[p] < 3)
+                $display("[%0t ns] %0s bit %0d is %b", $time / 1000, port_name[p], b, port_value[p][b]);
+              unknown[p] = unknown[p] + 1;
+              last_unknown[p] = $time;
+            end else if (port_value[p][b] === 1'bz) begin
+              high_z = high_z + 1;
+            end else begin
+              known = known + 1;
+            end
+          if (high_z != 0) floating[p] = floating[p] + 1;
+          if (known != 0) begin
+            if (driven[p] == 0) first_driven[p] = $time;
+            driven[p] = driven[p] + 1;
           end
+        end
     end
   endtask
 
-  always @(clk50) if (sampling) sample_ports;
-  always @(posedge sensor_clk) if (sampling) sample_ports;
+  always @(clk50) sample_ports;
+  always @(posedge sensor_clk) sample_ports;
 
   initial begin : run
     reg [31:0] value;
@@ -170,8 +195,16 @@ module tb_xcheck;
       if (unknown[i] != 0)
         $display("[%0t ns] %0s: %0d unknown bit samples, the last at %0t ns", $time / 1000, port_name[i],
                  unknown[i], last_unknown[i] / 1000);
+      if (port_floats[i])
+        $display("[%0t ns] %0s: %0d samples with a bit at Z, %0d with a bit driven, the first at %0t ns",
+                 $time / 1000, port_name[i], floating[i], driven[i], first_driven[i] / 1000);
       check(unknown[i] == 0, {port_name[i], unknown[i] == 0 ? ": no unknown value" : ": unknown values"});
     end
+
+    // The controllers release their data buses until they run, and drive
+    // them from then on.
+    check(floating[8] != 0 && driven[8] != 0, "sdram_a_dq: at Z before the controller runs, then driven");
+    check(floating[15] != 0 && driven[15] != 0, "sdram_b_dq: at Z before the controller runs, then driven");
     $display("[%0t ns] %0d samples of %0d outputs", $time / 1000, samples, PORTS);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

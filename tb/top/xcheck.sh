@@ -15,9 +15,9 @@ for tool in yosys iverilog vvp; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 
-# Export the elaborated RTL as plain Verilog. Flip-flops keep no initial
-# value, so anything a reset misses stays X in Icarus. The primitives are
-# read as the full synthesis reads them.
+# Export the elaborated RTL as plain Verilog. Only the power-up values
+# written in the RTL are kept, so anything a reset misses stays X in Icarus.
+# The primitives are read as the full synthesis reads them.
 echo "== export the RTL with yosys"
 sources=$(tb/top/sources.sh | tr '\n' ' ')
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
