@@ -122,8 +122,8 @@ Window  Addresses        Words    Domain   Unit
 6       0x8000..0x8FFF   4,096    ctrl     sensor control pins, configuration SPI and
                                            PHY receive activity (``sensor_port``)
 7       0x9000..0x9FFF   4,096    ctrl     MDIO master
-8       0xA000..0xAFFF   4,096    det      reserved for lane 0, reads 0
-9       0xB000..0xBFFF   4,096    det      reserved for lane 1, reads 0
+8       0xA000..0xAFFF   4,096    det      lane 0 status (``det_lane``), read only
+9       0xB000..0xBFFF   4,096    det      lane 1 status (``det_lane``), read only
 \       0xC000..0xFFFF   \        \        not mapped
 ======  ===============  =======  =======  ===========================================
 

@@ -23,6 +23,7 @@ Module                 Stage               Function
 ``det_record``         pulse former        record queue, amplitude divider, record output
 ``det_sdp_ram``                            simple dual-port block RAM, optional output
                                            register
+``det_status``         all                 status counters and the local register bus
 =====================  ==================  ===================================================
 
 All ports are in the det domain. ``rst_n`` resets the lane asynchronously and
@@ -205,6 +206,66 @@ exception relies on this, because the copies are ordinary registers.
 ``bank_in_use`` is the bank of the group in the compare-select stage and
 changes when that stage starts a group.
 
+Status registers
+----------------
+
+Each lane answers on the local register bus of the interface chapter
+(``lb_req``, ``lb_addr``, ``lb_ack``, ``lb_rdata``). Lane 0 is window 8
+(bus addresses 0xA000 to 0xAFFF) and lane 1 is window 9 (0xB000 to
+0xBFFF). Every register is read only. A write is acknowledged and has no
+effect, and an offset that is not listed reads 0. ``lb_ack`` follows each
+``lb_req`` by one cycle and stays low while ``rst_n`` is low.
+
+=======  ========================  =========================================================
+Offset   Name                      Contents
+=======  ========================  =========================================================
+0x000    ``LANE_STATUS``           lane state, below
+0x001    ``GROUPS_LOADED``         group headers taken (one per H1)
+0x002    ``GROUPS_DONE``           groups decoded and written back (``group_done`` pulses)
+0x003    ``RESTART_GROUPS``        groups whose header had the restart flag (H1 bit 25),
+                                   that is groups the corner turn skipped or lost before
+0x004    ``FAULT_GROUPS``          groups whose header had the block fault flag (H1 bit 26)
+0x005    ``CONTEXT_ONLY_GROUPS``   groups with an all-zero frame mask (context-only passes)
+0x006    ``RECORDS``               records taken on ``rec_valid`` and ``rec_ready``
+0x007    ``METRIC_CLAMPS``         well-steps of valid frames in which the normalization
+                                   clamped at least one metric to 16,383
+=======  ========================  =========================================================
+
+Offsets 0x001 to 0x007 are 32-bit event counters. They count up by one per
+event, wrap from 2^32 - 1 to 0, and are cleared by the det reset (``rst_n``)
+and by nothing else. To follow a rate you read a counter twice and take the
+difference modulo 2^32. ``RECORDS`` wraps after about 37 minutes at the
+record rate of the requirements, the group counters after more than a day.
+Each event is registered once before it is counted, so a counter shows an
+event two cycles after it happens.
+
+=====  =================  ================================================================
+Bits   Field              Meaning
+=====  =================  ================================================================
+0      ``busy``           the lane holds a group in any stage or a record in its queue
+1      ``bank_in_use``    parameter bank of the group in the compare-select
+2      loader             a group is being loaded
+3      compare-select     the compare-select is issuing well-steps
+4      traceback          the traceback is walking a group
+5      pulse former       the pulse former is working on a group
+6      record output      the record queue or the divider holds a record
+10:8   groups held        groups taken and not yet written back, 0 to 3
+=====  =================  ================================================================
+
+``LANE_STATUS`` is sampled one cycle before the answer, so bits 0 and 1
+show ``busy`` and ``bank_in_use`` as they were two cycles before
+``lb_ack``. A lane is idle when the word reads 0 apart from bit 1.
+
+The lane has no error flag of its own. The record queue cannot overflow
+(see Pulse former), and a restart or fault header is a condition of the
+input that the lane handles as the detector chapter says. Such groups are
+counted in ``RESTART_GROUPS`` and ``FAULT_GROUPS``.
+
+A clamp means that some state lies more than 16,383 above the best one. With
+the parameter sets of the models this does not happen in normal data. It
+does happen in the first frame of a block when ``p_init`` is close to
+16,383, because every state but the context state starts at ``p_init``.
+
 Choices where the interface is silent
 -------------------------------------
 
@@ -224,14 +285,15 @@ Resources
 ---------
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
-the lane uses the figures below. It meets 117 MHz on placement seeds 1 to 4
-(131.3 to 135.0 MHz), and ``runs/lane-ooc.md`` gives the runs.
+the lane uses the figures below (run 11, with the status registers). It meets
+117 MHz on placement seeds 1 to 3 (124.2 to 129.7 MHz), and ``runs/lane-ooc.md``
+gives the runs.
 
 ===============  ======  ====================================================
 Resource         Used    Notes
 ===============  ======  ====================================================
-LUT4             13,734  including carry and distributed RAM
-Flip-flops       10,713
+LUT4             14,433  including carry and distributed RAM
+Flip-flops       10,103
 DP16KD           17      sample 6, survivor 8, committed 2, context 1
 MULT18X18D       35      emission 30, class means 2, gain tracking 3
 Distributed RAM  342     metrics, class means, well states, record queue,

@@ -65,6 +65,17 @@ Mid-traffic reset               ``in_ready``, ``rec_valid`` and ``ctx_valid`` lo
                                 cycle after release and compared in full
 Rate                            with no gaps and no backpressure, no more than 2,200 cycles
                                 per group in steady state
+Status window                   at the end of every stream the eight registers of the lane
+                                window equal the counts that ``tb/lane/status.py`` takes
+                                from the vectors and the bit-exact model, and unlisted
+                                offsets read 0
+Status in traffic               a register read every 701 cycles: no counter goes back, and
+                                the busy and bank bits of ``LANE_STATUS`` equal ``busy``
+                                and ``bank_in_use`` two cycles before ``lb_ack``
+Status after reset              every counter reads 0 from the first cycle after the
+                                power-up and the mid-traffic reset, ``lb_ack`` stays low in
+                                reset with ``lb_req`` held high
+Register bus                    ``lb_ack`` high in exactly the cycle after each ``lb_req``
 ==============================  ===========================================================
 
 The block of a record is not in the record. The bench derives it from the end
@@ -110,6 +121,8 @@ combined         low SNR, 96 wells, 5 blocks, invalid frames,   truncated, overr
                  restarts, a fault and a bank switch together   fault records, both banks
 dead_block       frames 96 to 223 invalid, so block 1 has no    a truncated record
                  valid frame
+clamp            ``tb/lane/clamp_vectors.py``, mid SNR, 32      a metric clamp in the
+                 wells, 3 blocks, ``p_init`` at 16,383          model
 backpressure     snr_mid with each output taken in one cycle
                  of twenty
 long_stall       snr_mid with ``rec_ready`` and ``ctx_ready``
@@ -130,8 +143,17 @@ the lookahead of block 1 and the committed frames of block 2.
 Three planted faults run on copies of the snr_mid vectors and must make the
 bench fail: one expected record with bit 40 flipped (its channel 0
 amplitude), one expected record removed, and one expected context word with
-bit 17 flipped. With ``LANE_DUT=replay`` the stand-in replays the unaltered
-set in these three cases.
+bit 17 flipped. A fourth copy expects one fault header where there is none,
+and the status window check must fail on it. With ``LANE_DUT=replay`` the
+stand-in replays the unaltered set in these cases. It counts the headers,
+groups and records it passes like the lane and shows the model's clamp count,
+which it cannot compute.
+
+The status checks were also seen to fail on the RTL itself, once, with
+``det_status`` counting the restart flag as the fault flag and with bits 0 and
+1 of ``LANE_STATUS`` swapped: the fault case failed with ``FAULT_GROUPS 0
+expected 8`` and with a ``LANE_STATUS`` read that did not match ``busy`` in
+traffic. The faults were then taken out.
 
 Bench options
 -------------
@@ -158,7 +180,9 @@ What the bench does not check
 
 ``group_done``, ``bank_in_use`` and ``busy`` have no defined behaviour in the
 interface chapter, so the bench only prints how often ``group_done`` was
-seen and the final values of the other two. The bench does not require a
+seen and the final values of the other two. ``LANE_STATUS`` is compared with
+them, but bits 2 to 10 are only compared at the end of a stream, where they
+must be 0. The bench does not require a
 waiting record to stay unchanged until it is taken. It counts such changes
 and prints a note, because a lost or altered record is caught by the
 comparison anyway.

@@ -42,6 +42,7 @@ rtl/detector/det_acs.sv
 rtl/detector/det_traceback.sv
 rtl/detector/det_record.sv
 rtl/detector/det_pulse.sv
+rtl/detector/det_status.sv
 rtl/detector/det_lane.sv
 rtl/net/net_ram.sv
 rtl/net/rec_packetizer.sv

@@ -50,7 +50,8 @@ module det_acs
   output logic                                       final_bank,
   output logic [3:0]                                 final_well,
   output logic [STATE_W-1:0]                         final_best,
-  output logic                                       drained
+  output logic                                       drained,
+  output logic                                       clamp
 );
 
   localparam int LAST = 12;
@@ -352,14 +353,16 @@ module det_acs
   // normalize and close the loop
   metrics_t           metric_next;
   logic [STATE_W-1:0] best_next;
+  logic [N_STATES-1:0] over;
 
   always_comb begin
     logic [RAW_W-1:0] diff;
     for (int s = 0; s < N_STATES; s++) begin
       diff = raw12[s] - node12.value;
+      over[s] = diff > RAW_W'((1 << METRIC_W) - 1);
       if (!tag[LAST].frame_valid)
         metric_next[s] = '0;
-      else if (diff > RAW_W'((1 << METRIC_W) - 1))
+      else if (over[s])
         metric_next[s] = '1;
       else
         metric_next[s] = diff[METRIC_W-1:0];
@@ -380,6 +383,22 @@ module det_acs
     end else begin
       final_we <= valid_pipe[LAST] && tag[LAST].frame == 7'(BLOCK_FRAMES - 1);
       drained <= valid_pipe[LAST] && tag[LAST].last;
+    end
+
+  // flag a well-step whose normalization clamped a metric
+  logic [N_STATES-1:0] over_q;
+  logic                over_valid;
+
+  always_ff @(posedge clk)
+    over_q <= over;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      over_valid <= 1'b0;
+      clamp <= 1'b0;
+    end else begin
+      over_valid <= valid_pipe[LAST] && tag[LAST].frame_valid;
+      clamp <= over_valid && |over_q;
     end
 
   always_ff @(posedge clk) begin

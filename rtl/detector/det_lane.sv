@@ -19,7 +19,11 @@ module det_lane
   output logic         ctx_first,
   output logic         group_done,
   output logic         bank_in_use,
-  output logic         busy
+  output logic         busy,
+  input  logic         lb_req,
+  input  logic [15:0]  lb_addr,
+  output logic         lb_ack,
+  output logic [31:0]  lb_rdata
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -137,7 +141,7 @@ module det_lane
   logic [N_DYES-1:0][1:0][15:0] setup_mu;
   logic [1:0][15:0] setup_init_baseline;
   logic [15:0]    setup_init_gain;
-  logic           setup_context_valid, setup_restart, setup_param_bank;
+  logic           setup_context_valid, setup_restart, setup_fault, setup_param_bank;
   logic [BLOCK_FRAMES-1:0] setup_mask, acs_mask;
 
   assign header_slot = loader_open ? load_slot : next_slot(load_slot);
@@ -155,6 +159,7 @@ module det_lane
             slot_info[header_slot].fault <= in_data[HDR_FAULT];
             setup_context_valid <= in_data[HDR_CTX_VALID];
             setup_restart <= in_data[HDR_RESTART];
+            setup_fault <= in_data[HDR_FAULT];
             setup_param_bank <= in_data[HDR_PARAM_BANK];
           end
           3'd2, 3'd3, 3'd4, 3'd5:
@@ -165,14 +170,17 @@ module det_lane
 
   // Copy the parameter bank in the cycle after H1, so the wide copy is enabled
   // from one register and not from the input handshake.
-  logic       copy_params;
+  logic       copy_params, mask_done;
   logic [1:0] copy_slot;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       copy_params <= 1'b0;
-    else
+      mask_done <= 1'b0;
+    end else begin
       copy_params <= take_header && loader_open && header_index == 3'd1;
+      mask_done <= take_header && loader_open && header_index == 3'd5;
+    end
 
   always_ff @(posedge clk)
     copy_slot <= header_slot;
@@ -392,7 +400,7 @@ module det_lane
       acs_mask <= setup_mask;
     end
 
-  logic                surv_we;
+  logic                surv_we, metric_clamp;
   logic [11:0]         surv_write_addr, surv_read_addr;
   logic [31:0]         surv_write_data, surv_read_data;
   logic                final_we, final_bank;
@@ -441,7 +449,8 @@ module det_lane
     .final_bank       (final_bank),
     .final_well       (final_well),
     .final_best       (final_best),
-    .drained          (acs_drained)
+    .drained          (acs_drained),
+    .clamp            (metric_clamp)
   );
 
   always_ff @(posedge clk)
@@ -610,5 +619,31 @@ module det_lane
   );
 
   assign busy = loaded != pf_finished || loader_open || record_busy;
+
+  // status registers
+  det_status u_status (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .header_seen    (copy_params),
+    .header_restart (setup_restart),
+    .header_fault   (setup_fault),
+    .mask_seen      (mask_done),
+    .mask           (setup_mask),
+    .group_done     (group_done),
+    .record_taken   (rec_valid && rec_ready),
+    .metric_clamp   (metric_clamp),
+    .busy           (busy),
+    .bank_in_use    (bank_in_use),
+    .loader_open    (loader_open),
+    .acs_active     (acs_active),
+    .tb_busy        (tb_busy),
+    .pf_busy        (pf_busy),
+    .record_busy    (record_busy),
+    .groups_held    (3'(loaded - pf_finished)),
+    .lb_req         (lb_req),
+    .lb_addr        (lb_addr),
+    .lb_ack         (lb_ack),
+    .lb_rdata       (lb_rdata)
+  );
 
 endmodule

@@ -358,7 +358,9 @@ module top
       .in_kind(lane_kind_e'(det_in_word[33:32])), .in_data(det_in_word[31:0]),
       .rec_valid, .rec_ready, .rec_data,
       .ctx_valid, .ctx_ready, .ctx_data, .ctx_first,
-      .group_done(), .bank_in_use(bank), .busy
+      .group_done(), .bank_in_use(bank), .busy,
+      .lb_req(lb_req[8 + lane]), .lb_addr(lb_addr[8 + lane]), .lb_ack(lb_ack[8 + lane]),
+      .lb_rdata(lb_rdata[8 + lane])
     );
 
     // A bank stays in use while the corner turn holds a block tagged with it,
@@ -386,9 +388,6 @@ module top
       .rd_open(rec_rd_open[lane])
     );
   end
-
-  lb_stub lane0_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[8]), .lb_ack(lb_ack[8]), .lb_rdata(lb_rdata[8]));
-  lb_stub lane1_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[9]), .lb_ack(lb_ack[9]), .lb_rdata(lb_rdata[9]));
 
   // Far sides of each domain's crossings, for the reset sequence
   assign far_open[DOM_SENSOR] = pix_rd_open | trace_rd_open;
@@ -433,11 +432,11 @@ module top
   assign status_async = {pix_overflow, rx_sync_fault, rx_aligned, rx_trained,
                          sdram_init_done[1], sdram_init_done[0], det_locked, eth_locked};
 
-  // Windows without a unit use only the request
+  // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[9:8], lb_we[1], lb_addr[9], lb_addr[8], lb_addr[1],
-                            lb_wdata[9], lb_wdata[8], lb_wdata[1], sensor_settings_loaded, det_bank};
+  assign unused_control = ^{lb_we[9:8], lb_we[1], lb_addr[1], lb_wdata[9], lb_wdata[8], lb_wdata[1],
+                            sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Front-panel LEDs

@@ -29,7 +29,8 @@ module lane_rate_top
     .in_valid, .in_ready, .in_kind(lane_kind_e'(in_kind)), .in_data,
     .rec_valid, .rec_ready, .rec_data,
     .ctx_valid, .ctx_ready, .ctx_data, .ctx_first,
-    .group_done(), .bank_in_use(), .busy()
+    .group_done(), .bank_in_use(), .busy(),
+    .lb_req(1'b0), .lb_addr(16'd0), .lb_ack(), .lb_rdata()
   );
 
 endmodule

@@ -19,7 +19,11 @@ module det_lane
   output logic        ctx_first,
   output logic        group_done,
   output logic        bank_in_use,
-  output logic        busy
+  output logic        busy,
+  input  logic        lb_req,
+  input  logic [15:0] lb_addr,
+  output logic        lb_ack,
+  output logic [31:0] lb_rdata
 );
 
   localparam int GROUP_WORDS = LANE_HEADER_WORDS + LANE_CONTEXT_WORDS + LANE_SAMPLE_WORDS;
@@ -91,6 +95,39 @@ module det_lane
     end else begin
       if (rec_valid && rec_ready) record_index <= record_index + 1;
       if (ctx_valid && ctx_ready) context_index <= context_index + 1;
+    end
+  end
+
+  // Count what the lane counts. The stand-in has no compare-select, so it
+  // shows the expected clamp count from its first finished group on.
+  logic [31:0] counts [8];
+  logic [31:0] mask_bits;
+  int          clamps;
+
+  initial if (!$value$plusargs("replay_clamps=%d", clamps)) clamps = 0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counts <= '{default: 0};
+      mask_bits <= '0;
+      lb_ack <= 1'b0;
+      lb_rdata <= '0;
+    end else begin
+      if (in_valid && in_ready && word_in_group == 1) begin
+        counts[1] <= counts[1] + 1;
+        counts[3] <= counts[3] + 32'(in_data[HDR_RESTART]);
+        counts[4] <= counts[4] + 32'(in_data[HDR_FAULT]);
+      end
+      if (in_valid && in_ready && word_in_group >= 2 && word_in_group <= 5)
+        mask_bits <= (word_in_group == 2 ? 32'd0 : mask_bits) | in_data;
+      if (in_valid && in_ready && word_in_group == 5 && (mask_bits | in_data) == 0)
+        counts[5] <= counts[5] + 1;
+      if (group_done) counts[2] <= counts[2] + 1;
+      if (rec_valid && rec_ready) counts[6] <= counts[6] + 1;
+      if (group_done) counts[7] <= 32'(clamps);
+      counts[0] <= {31'd0, busy} | {30'd0, bank_in_use, 1'b0};
+      lb_ack <= lb_req;
+      lb_rdata <= (lb_req && lb_addr < 16'd8) ? counts[lb_addr[2:0]] : 32'd0;
     end
   end
 

@@ -25,6 +25,23 @@ constexpr int kWriteBackWords = kContextWords + 2;
 constexpr int kGroupCycles = 2048;
 constexpr int kThroughputLimit = 2200;
 constexpr int kCommitFrames = 96;
+constexpr int kStatusPoll = 701;
+
+// lane status window
+enum : unsigned {
+    kLaneStatus = 0x000,
+    kGroupsLoaded = 0x001,
+    kGroupsDone = 0x002,
+    kRestartGroups = 0x003,
+    kFaultGroups = 0x004,
+    kContextOnlyGroups = 0x005,
+    kRecords = 0x006,
+    kMetricClamps = 0x007,
+    kStatusWords = 8,
+};
+const char* const kStatusNames[kStatusWords] = {"LANE_STATUS", "GROUPS_LOADED", "GROUPS_DONE",
+                                                "RESTART_GROUPS", "FAULT_GROUPS", "CONTEXT_ONLY_GROUPS",
+                                                "RECORDS", "METRIC_CLAMPS"};
 
 struct Record {
     uint32_t word[4];  // word[3] holds bits 127:96
@@ -79,6 +96,7 @@ struct Vectors {
     std::vector<std::pair<unsigned, uint32_t>> input;
     std::vector<Record> records;
     std::vector<uint32_t> context;
+    uint32_t status[kStatusWords] = {};  // expected at the end of the stream
 };
 
 struct Options {
@@ -188,6 +206,38 @@ bool load_vectors(const std::string& dir, Vectors& vectors, std::string& error) 
         }
         vectors.context.push_back(value);
     }
+
+    // expected status counters, written by tb/lane/status.py
+    lines.clear();
+    if (!read_lines(dir + "/status.txt", lines)) {
+        error = dir + "/status.txt: missing";
+        return false;
+    }
+    std::map<std::string, unsigned long> counts;
+    for (size_t i = 0; i < lines.size(); ++i) {
+        std::istringstream fields(lines[i]);
+        std::string name;
+        unsigned long value;
+        if (!(fields >> name >> value)) {
+            error = dir + "/status.txt line " + std::to_string(i + 1) + ": not understood";
+            return false;
+        }
+        counts[name] = value;
+    }
+    const char* const needed[] = {"groups", "restart", "fault", "context_only", "records", "clamps", "last_bank"};
+    for (const char* name : needed)
+        if (!counts.count(name)) {
+            error = dir + "/status.txt: no " + name;
+            return false;
+        }
+    vectors.status[kLaneStatus] = counts["last_bank"] << 1;
+    vectors.status[kGroupsLoaded] = counts["groups"];
+    vectors.status[kGroupsDone] = counts["groups"];
+    vectors.status[kRestartGroups] = counts["restart"];
+    vectors.status[kFaultGroups] = counts["fault"];
+    vectors.status[kContextOnlyGroups] = counts["context_only"];
+    vectors.status[kRecords] = counts["records"];
+    vectors.status[kMetricClamps] = counts["clamps"];
     return true;
 }
 
@@ -281,9 +331,15 @@ class Bench {
     }
 
     // Advance one clock: drive, settle, sample the transfers, then rise.
+    // Every lb_req must be answered by lb_ack in the next cycle and by
+    // nothing else, and lb_ack must stay low in reset.
     void step() {
         top_->clk = 0;
         top_->eval();
+        bool request = top_->lb_req && top_->rst_n;
+        unsigned address = top_->lb_addr;
+        state_before_[1] = state_before_[0];
+        state_before_[0] = (top_->bank_in_use << 1) | top_->busy;
         in_fire_ = top_->in_valid && top_->in_ready;
         rec_fire_ = top_->rec_valid && top_->rec_ready;
         ctx_fire_ = top_->ctx_valid && top_->ctx_ready;
@@ -297,6 +353,69 @@ class Bench {
         top_->clk = 1;
         top_->eval();
         ++cycle_;
+        if (!top_->rst_n && top_->lb_ack) ++ack_in_reset_;
+        if (top_->rst_n && top_->lb_ack != request) ++bus_errors_;
+        answered_ = request && top_->lb_ack;
+        if (answered_) {
+            answer_address_ = address;
+            answer_ = top_->lb_rdata;
+            answer_state_ = state_before_[1];
+        }
+    }
+
+    // Read one status register over the local bus with the inputs held.
+    bool read_register(unsigned address, uint32_t& value) {
+        top_->lb_req = 1;
+        top_->lb_addr = address;
+        step();
+        top_->lb_req = 0;
+        value = answer_;
+        return answered_;
+    }
+
+    // Read every counter in the first cycles after a reset and expect 0.
+    void read_after_reset(const std::string& label) {
+        top_->in_valid = 0;
+        long nonzero = 0, unanswered = 0;
+        for (unsigned address = kGroupsLoaded; address < kStatusWords; ++address) {
+            uint32_t value = 0;
+            if (!read_register(address, value)) ++unanswered;
+            else if (value != 0) ++nonzero;
+        }
+        printf("%s: status read from the first cycle after reset, %ld unanswered, %ld counters not 0\n",
+               label.c_str(), unanswered, nonzero);
+        check(unanswered == 0 && nonzero == 0, label + ": counters read 0 from the first cycle after reset");
+    }
+
+    // Compare the whole window with what the stream must leave behind.
+    void check_status(const Vectors& vectors, const std::string& label) {
+        top_->in_valid = 0;
+        long mismatches = 0, unanswered = 0;
+        for (unsigned address = 0; address < kStatusWords; ++address) {
+            uint32_t value = 0;
+            if (!read_register(address, value)) {
+                ++unanswered;
+                continue;
+            }
+            bool ok = value == vectors.status[address];
+            if (!ok) ++mismatches;
+            printf("%s: %-19s %10u%s\n", label.c_str(), kStatusNames[address], value,
+                   ok ? "" : (" expected " + std::to_string(vectors.status[address])).c_str());
+        }
+        const unsigned unmapped[] = {0x0008, 0x00FF, 0x0FFF, 0xFFFF};
+        for (unsigned address : unmapped) {
+            uint32_t value = 0;
+            if (!read_register(address, value)) ++unanswered;
+            else if (value != 0) {
+                ++mismatches;
+                printf("%s: unmapped offset %04x reads %08x\n", label.c_str(), address, value);
+            }
+        }
+        check(unanswered == 0 && mismatches == 0, label + ": status window matches the model's counts");
+        check(polled_ > 0 && poll_state_errors_ == 0 && poll_decreases_ == 0,
+              label + ": " + std::to_string(polled_) + " status reads in traffic, busy and bank bits current, "
+              "no counter going back");
+        check(bus_errors_ == 0 && ack_in_reset_ == 0, label + ": one lb_ack per lb_req, none in reset");
     }
 
     bool draw(double probability) {
@@ -307,6 +426,7 @@ class Bench {
     bool run(const Vectors& vectors, const std::string& label, bool apply_reset_first, bool reset_midway) {
         records_.clear();
         context_.clear();
+        for (uint32_t& value : polled_value_) value = 0;
         context_first_.clear();
         header_cycles_.clear();
         group_done_count_ = 0;
@@ -331,6 +451,7 @@ class Bench {
                 if (in_fire_ || top_->in_ready) ++in_ready_in_reset_;
             }
             top_->rst_n = 1;
+            read_after_reset(label);
         }
 
         printf("%s: %zu input words, %zu records and %zu context words expected\n", label.c_str(),
@@ -360,8 +481,15 @@ class Bench {
             top_->rec_ready = !stalled && !draw(options_.rec_stall);
             top_->ctx_ready = !stalled && !draw(options_.ctx_stall);
 
+            // read a status register now and then
+            bool poll = (cycle_ - start_cycle) % kStatusPoll == kStatusPoll - 1;
+            top_->lb_req = poll;
+            top_->lb_addr = poll ? static_cast<unsigned>(random_() % kStatusWords) : 0;
+
             bool valid_before = top_->rec_valid;
             step();
+            top_->lb_req = 0;
+            if (answered_) take_poll();
 
             // a presented record must not change before it is taken
             if (previous_rec_valid && valid_before && !(rec_sample_ == previous_rec)) ++protocol_notes_;
@@ -408,6 +536,7 @@ class Bench {
         printf("%s: done at cycle %lld\n", label.c_str(), cycle_ - start_cycle);
         check(true, label + ": completes before the timeout");
         compare(vectors, label);
+        check_status(vectors, label);
         return true;
     }
 
@@ -525,6 +654,8 @@ class Bench {
         top_->in_valid = 1;
         top_->rec_ready = 1;
         top_->ctx_ready = 1;
+        top_->lb_req = 1;
+        top_->lb_addr = kRecords;
         long ready = 0, outputs = 0;
         for (int i = 0; i < options_.reset_cycles; ++i) {
             step();
@@ -535,7 +666,29 @@ class Bench {
                options_.reset_cycles, ready, outputs);
         check(ready == 0, label + ": in_ready stays low in reset");
         check(outputs == 0, label + ": rec_valid and ctx_valid stay low in reset");
+        check(ack_in_reset_ == 0, label + ": lb_ack stays low in reset with lb_req high");
+        top_->lb_req = 0;
         top_->rst_n = 1;
+        read_after_reset(label);
+    }
+
+    // Counters only count up within a stream, and the busy and bank bits
+    // of LANE_STATUS show the lane as it was two cycles before the answer.
+    void take_poll() {
+        ++polled_;
+        if (answer_address_ == kLaneStatus) {
+            if ((answer_ & 3) != answer_state_) {
+                if (poll_state_errors_++ < options_.report)
+                    printf("  LANE_STATUS %08x at cycle %lld, busy and bank were %u\n", answer_, cycle_, answer_state_);
+            }
+        } else if (answer_address_ < kStatusWords) {
+            if (answer_ < polled_value_[answer_address_]) {
+                if (poll_decreases_++ < options_.report)
+                    printf("  %s went from %u to %u at cycle %lld\n", kStatusNames[answer_address_],
+                           polled_value_[answer_address_], answer_, cycle_);
+            }
+            polled_value_[answer_address_] = answer_;
+        }
     }
 
     // Average the later half of the header intervals, because the lane
@@ -567,6 +720,14 @@ class Bench {
     std::vector<long long> header_cycles_;
     long group_done_count_ = 0;
     long protocol_notes_ = 0;
+    unsigned state_before_[2] = {0, 0};
+    bool answered_ = false;
+    unsigned answer_address_ = 0;
+    uint32_t answer_ = 0;
+    unsigned answer_state_ = 0;
+    long bus_errors_ = 0, ack_in_reset_ = 0;
+    long polled_ = 0, poll_state_errors_ = 0, poll_decreases_ = 0;
+    uint32_t polled_value_[kStatusWords] = {};
 };
 
 bool parse_options(int argc, char** argv, Options& options) {

@@ -20,7 +20,11 @@ module lane_tb_top
   output logic                          ctx_first,
   output logic                          group_done,
   output logic                          bank_in_use,
-  output logic                          busy
+  output logic                          busy,
+  input  logic                          lb_req,
+  input  logic [15:0]                   lb_addr,
+  output logic                          lb_ack,
+  output logic [31:0]                   lb_rdata
 );
 
   assign params_width = 16'($bits(det_params_t));
@@ -43,7 +47,11 @@ module lane_tb_top
     .ctx_first   (ctx_first),
     .group_done  (group_done),
     .bank_in_use (bank_in_use),
-    .busy        (busy)
+    .busy        (busy),
+    .lb_req      (lb_req),
+    .lb_addr     (lb_addr),
+    .lb_ack      (lb_ack),
+    .lb_rdata    (lb_rdata)
   );
 
 endmodule

@@ -60,6 +60,10 @@ vectors() {
     fail "vectors $name lack the case features"
     return 1
   fi
+  if ! python3 tb/lane/status.py "$build/$name" --out "$build/$name/status.txt"; then
+    fail "vectors $name: expected status counts"
+    return 1
+  fi
 }
 
 # run the bench on one case, expecting pass or fail
@@ -74,7 +78,8 @@ bench() {
   if [ "$dut" = replay ]; then
     replay=(+replay_records="$compared/records.hex" +replay_context="$compared/context.hex"
             +replay_record_count="$(wc -l < "$compared/records.hex")"
-            +replay_context_count="$(wc -l < "$compared/context.hex")")
+            +replay_context_count="$(wc -l < "$compared/context.hex")"
+            +replay_clamps="$(awk '$1 == "clamps" {print $2}' "$compared/status.txt")")
   fi
   echo "case $name: --dir=$folder $*"
   timeout 1800 "$bench" --dir="$folder" "$@" "${replay[@]}" > "$build/$name.log" 2>&1
@@ -142,6 +147,14 @@ bench backpressure pass "$build/snr_mid" --seed=16 --gap=0.15 --rec-stall=0.95 -
 # both outputs held off for 30,000 cycles
 bench long_stall pass "$build/snr_mid" --seed=10 $noise --long-stall=30000
 
+# start metrics at the top of their range, so the normalization clamps
+vectors clamp "" python3 tb/lane/clamp_vectors.py --snr mid --wells 32 --blocks 3 --seed 19 &&
+  if awk '$1 == "clamps" && $2 > 0 {found = 1} END {exit !found}' "$build/clamp/status.txt"; then
+    bench clamp pass "$build/clamp" --seed=18 $noise
+  else
+    fail "vectors clamp: the model clamps no metric"
+  fi
+
 # steady state rate with no gaps and no backpressure
 vectors rate "" $lanevec --snr mid --wells 128 --blocks 2 --seed 17 &&
   bench rate pass "$build/rate" --seed=11 --throughput
@@ -174,6 +187,10 @@ open(p, 'w').write('\n'.join(lines[:7] + lines[8:]) + '\n')"
 import sys; p = sys.argv[1] + '/context.hex'; lines = open(p).read().split()
 lines[300] = '%08x' % (int(lines[300], 16) ^ (1 << 17))
 open(p, 'w').write('\n'.join(lines) + '\n')"
+  plant plant_status_count "
+import sys; p = sys.argv[1] + '/status.txt'; lines = open(p).read().split('\n')
+lines = ['fault 1' if line.startswith('fault ') else line for line in lines]
+open(p, 'w').write('\n'.join(lines))"
 else
   fail "planted faults need the snr_mid vectors"
 fi

@@ -785,6 +785,23 @@ module tb_top
 `endif
   endtask
 
+  // Compare the record counters of the lane windows with the records that
+  // arrived. A det reset clears the counters and an eth reset drops records on
+  // their way, so the counts are only printed in those cases.
+  task automatic lane_report();
+    logic [31:0] lane0, lane1;
+    int          held;
+    held = plusarg("held_domain", -1);
+    reg_read(A_LANE0 | 16'h0006, lane0);
+    reg_read(A_LANE1 | 16'h0006, lane1);
+    if (plusarg("resets_frame", -1) < 0 && held != DOM_DET && held != DOM_ETH)
+      check(lane0 + lane1 == 32'(records_received),
+            $sformatf("lane windows: %0d and %0d records counted, %0d received", lane0, lane1, records_received));
+    else
+      $display("[%0d ns] lane windows: %0d and %0d records counted, %0d received after a det or eth reset",
+               now_ns(), lane0, lane1, records_received);
+  endtask
+
   task automatic finish();
     clock_report();
     sensor_report();
@@ -806,6 +823,7 @@ module tb_top
                     trace_errors, trace_short));
     $display("[%0d ns] trace flags: %0d datagrams with bit 0, %0d with bit 1, %0d with bit 2 of %0d",
              now_ns(), trace_flagged[0], trace_flagged[1], trace_flagged[2], trace_datagrams);
+    lane_report();
     check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
 `ifndef NETLIST
     check(phy_resets == 0 && phy_rst_n, $sformatf("PHY: reset released throughout the run (%0d resets)", phy_resets));
