@@ -261,10 +261,11 @@ The lane has no error flag of its own. The record queue cannot overflow
 input that the lane handles as the detector chapter says. Such groups are
 counted in ``RESTART_GROUPS`` and ``FAULT_GROUPS``.
 
-A clamp means that some state lies more than 16,383 above the best one. With
-the parameter sets of the models this does not happen in normal data. It
-does happen in the first frame of a block when ``p_init`` is close to
-16,383, because every state but the context state starts at ``p_init``.
+A clamp means that some state lies more than 16,383 above the best one. The
+count is 0 on every vector set of the lane testbench that uses the models'
+parameter sets. It is not 0 when ``p_init`` is close to 16,383, because every
+state but the context state then starts at ``p_init`` and some of them are
+still that far above the best state after the first frame.
 
 Choices where the interface is silent
 -------------------------------------
