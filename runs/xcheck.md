@@ -70,5 +70,6 @@ buses.
 `phy_mdio` is a `tri1` in the bench, so its Z shows as 1 and the bench cannot
 see it float. The run covers 115 µs after power-up and no domain reset. A
 reset of one domain in mid-traffic is not part of the four-state run. The
-FIFO proof (`formal/cdc/run.sh`), which instantiates `reset_sync`, was not run
-again after the power-up value was added.
+FIFO proof (`formal/cdc/run.sh`) instantiates `reset_sync` and was run again
+with the power-up value in place: prove and cover passed (2 passed, 0
+failed).
