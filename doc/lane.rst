@@ -287,7 +287,7 @@ Resources
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
 the lane uses the figures below (run 11, with the status registers). It meets
-117 MHz on placement seeds 1 to 3 (124.2 to 129.7 MHz), and ``runs/lane-ooc.md``
+117 MHz on placement seeds 1 to 4 (120.1 to 129.7 MHz), and ``runs/lane-ooc.md``
 gives the runs.
 
 ===============  ======  ====================================================

@@ -36,6 +36,7 @@ The lane testbench (`tb/lane/run.sh`) passed after every change listed here.
 | 11, seed 1 | status registers (`det_status`) and the metric clamp flag of the compare-select | 14,433 | 10,103 | 17 | 35 | 126.52 | pulse former dye index into the MULT18X18D input of the gain ratio |
 | 11, seed 2 | same netlist | 14,433 | 10,103 | 17 | 35 | 124.18 | pulse former dye index into the projection multiplier |
 | 11, seed 3 | same netlist | 14,433 | 10,103 | 17 | 35 | 129.65 | group counters and `ctx_ready` into the write-back word |
+| 11, seed 4 | same netlist | 14,433 | 10,103 | 17 | 35 | 120.12 | pulse former dye index into the MULT18X18D input of the gain ratio |
 
 LUT4 is nextpnr's `TRELLIS_COMB` count, which includes carry cells and the
 read side of distributed RAM.
@@ -103,21 +104,23 @@ and the read multiplexer in `det_status`, and a clamp flag that the
 compare-select registers behind its normalization. Every event is registered
 before it enables a counter, so no counter reaches back into the input
 handshake, and the 128-bit empty-mask test has a cycle of its own. It meets
-117 MHz on seeds 1 to 3 with at least 7 MHz to spare. None of the three
+117 MHz on seeds 1 to 4 with at least 3 MHz to spare. None of the four
 critical paths passes through the new logic. They are paths of the pulse
-former and the write-back that runs 8 to 10 also reported.
+former and the write-back that runs 8 to 10 also reported. Seed 4 has the
+least margin, on a path of 3.83 ns of logic and 4.49 ns of routing.
 
 ```
 seed 1: Info: Max frequency for clock 'clk': 126.52 MHz (PASS at 117.00 MHz)
 seed 2: Info: Max frequency for clock 'clk': 124.18 MHz (PASS at 117.00 MHz)
 seed 3: Info: Max frequency for clock 'clk': 129.65 MHz (PASS at 117.00 MHz)
+seed 4: Info: Max frequency for clock 'clk': 120.12 MHz (PASS at 117.00 MHz)
 ```
 
 The cell counts of run 11 come from the packer's utilization report. Run 11
 has 610 fewer flip-flops than run 10 although the status logic adds about
 290. The baseline after the change to the shared multiplier wrapper
 (`rtl/common/dsp_mult.sv`) was not placed again, so the difference has not
-been split between the two changes. Seed 4 was not run for run 11.
+been split between the two changes.
 
 ## Not checked
 
