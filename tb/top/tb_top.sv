@@ -786,14 +786,21 @@ module tb_top
   endtask
 
   // Compare the record counters of the lane windows with the records that
-  // arrived. A det reset clears the counters and an eth reset drops records on
-  // their way, so the counts are only printed in those cases.
+  // arrived, once no more records arrive. A det reset clears the counters and
+  // an eth reset drops records on their way, so the counts are only printed
+  // in those cases.
   task automatic lane_report();
     logic [31:0] lane0, lane1;
-    int          held;
+    int          held, arrived;
     held = plusarg("held_domain", -1);
-    reg_read(A_LANE0 | 16'h0006, lane0);
-    reg_read(A_LANE1 | 16'h0006, lane1);
+    for (int tries = 0; tries < 64; tries++) begin
+      reg_read(A_LANE0 | 16'h0006, lane0);
+      reg_read(A_LANE1 | 16'h0006, lane1);
+      if (lane0 + lane1 == 32'(records_received)) break;
+      arrived = records_received;
+      tx.send_idle(4 * period_slots);
+      if (records_received == arrived) break;
+    end
     if (plusarg("resets_frame", -1) < 0 && held != DOM_DET && held != DOM_ETH)
       check(lane0 + lane1 == 32'(records_received),
             $sformatf("lane windows: %0d and %0d records counted, %0d received", lane0, lane1, records_received));
