@@ -122,8 +122,8 @@ Window  Addresses        Words    Domain   Unit
 6       0x8000..0x8FFF   4,096    ctrl     sensor control pins, configuration SPI and
                                            PHY receive activity (``sensor_port``)
 7       0x9000..0x9FFF   4,096    ctrl     MDIO master
-8       0xA000..0xAFFF   4,096    det      reserved for lane 0, reads 0
-9       0xB000..0xBFFF   4,096    det      reserved for lane 1, reads 0
+8       0xA000..0xAFFF   4,096    det      lane 0 status (``det_lane``), read only
+9       0xB000..0xBFFF   4,096    det      lane 1 status (``det_lane``), read only
 \       0xC000..0xFFFF   \        \        not mapped
 ======  ===============  =======  =======  ===========================================
 
@@ -319,6 +319,13 @@ PLLs lock. It outputs one asynchronous reset request per domain
 (``domain_arst_n``, active low). You add a ``reset_sync`` in each domain's
 clock, so each reset is asserted at once and released on its own clock.
 
+The chain of ``reset_sync`` has a power-up value of 0, so its output is
+asserted from configuration and not only from its first clock edge. A
+register that is never reset (a toggle or a Gray pointer) and is enabled by
+logic of its own domain therefore sees that logic in reset at every edge.
+Without the power-up value the four-state run shows the ``run_start`` toggle
+of the sdram domain taking X at the first ctrl edge and keeping it.
+
 A domain is reset on a ``CONTROL`` bit, on a loss of PLL lock, or for the
 sensor domain while ``sensor_fault_rst`` is high. The sequence for one
 domain is as follows.
@@ -350,7 +357,8 @@ Module             Use
 =================  ==========================================================
 ``sync_bit``       two or more flip-flops (``STAGES``), for a level or a Gray
                    bus; no reset, power-up value ``INIT``
-``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks
+``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks,
+                   asserted from power-up
 ``pulse_sync``     toggle crossing of single-cycle pulses
 ``cdc_handshake``  multi-bit held word with request and acknowledge toggles
 ``settings_xfer``  settings word copied on request and after each reset
