@@ -1,5 +1,5 @@
 Control unit and clock crossings
-===============================
+================================
 
 The board microcontroller reaches every register of the image through one
 SPI port. ``spi_slave`` turns each SPI transaction into one access on the
@@ -251,27 +251,27 @@ Bits above the field width are dropped, and a read returns 0. A read-back
 multiplexer over the 931 shadow bits would cost more LUTs than the rest of
 the unit, so you keep your own copy of what you wrote.
 
-=====================  ================  ==========================================
-Offset                 Field             Contents
-=====================  ================  ==========================================
-0x100 + d              ``mu[d]``         channel 1 in 31:16, channel 0 in 15:0,
-                                         u8.8
-0x104 + d              ``invnorm[d]``    17 bits
-0x108 + k              ``coef_a[k]``     16 bits, unsigned
-0x10D + k              ``coef_b[k]``     16 bits, signed
-0x112 + k              ``coef_e[k]``     16 bits, unsigned
-0x117 + k              ``coef_c[k]``     10 bits
-0x11C                  ``quad_shift``    5 bits
-0x11D                  ``t_stay``        10 bits
-0x11E                  ``p_init``        14 bits
-0x11F                  ``baseline_shift`` 4 bits
-0x120                  ``gain_shift``    4 bits
-0x121                  ``init_baseline`` channel 1 in 31:16, channel 0 in 15:0
-0x122                  ``init_gain``     16 bits, u4.12
-0x123 + d              ``t_ext[d]``      10 bits
-0x127 + d              ``t_end[d]``      10 bits
-0x12B + 7d + p - 1     ``t_start[d][p]`` 10 bits, chain position p = 1..7
-=====================  ================  ==========================================
+=====================  ==================  ==========================================
+Offset                 Field               Contents
+=====================  ==================  ==========================================
+0x100 + d              ``mu[d]``           channel 1 in 31:16, channel 0 in 15:0,
+                                           u8.8
+0x104 + d              ``invnorm[d]``      17 bits
+0x108 + k              ``coef_a[k]``       16 bits, unsigned
+0x10D + k              ``coef_b[k]``       16 bits, signed
+0x112 + k              ``coef_e[k]``       16 bits, unsigned
+0x117 + k              ``coef_c[k]``       10 bits
+0x11C                  ``quad_shift``      5 bits
+0x11D                  ``t_stay``          10 bits
+0x11E                  ``p_init``          14 bits
+0x11F                  ``baseline_shift``  4 bits
+0x120                  ``gain_shift``      4 bits
+0x121                  ``init_baseline``   channel 1 in 31:16, channel 0 in 15:0
+0x122                  ``init_gain``       16 bits, u4.12
+0x123 + d              ``t_ext[d]``        10 bits
+0x127 + d              ``t_end[d]``        10 bits
+0x12B + 7d + p - 1     ``t_start[d][p]``   10 bits, chain position p = 1..7
+=====================  ==================  ==========================================
 
 Here d = 0..3 is the dye and k = 0..4 the emission class. The 71 registers
 run from 0x100 to 0x146.
