@@ -77,14 +77,14 @@ region is at bank ``(n / 512) mod 4``, row ``6144 + n / 2048``, column
 ``n mod 512``. The region takes 192 rows per bank, so a device uses 6,336 of
 its 8,192 rows per bank.
 
-=====================  ===========  ===========  ======================
-Quantity               Per device   Rows         Derivation
-=====================  ===========  ===========  ======================
-Tile columns           3,072        768 / bank   196,608 / 32 / 2
-Ring                   256 frames   6,144 / bank 8 x 768
-Groups                 6,144                     2 x 3,072
-Context                393,216 w    192 / bank   98,304 wells x 4
-=====================  ===========  ===========  ======================
+=====================  ===========  ============  ======================
+Quantity               Per device   Rows          Derivation
+=====================  ===========  ============  ======================
+Tile columns           3,072        768 / bank    196,608 / 32 / 2
+Ring                   256 frames   6,144 / bank  8 x 768
+Groups                 6,144                      2 x 3,072
+Context                393,216 w    192 / bank    98,304 wells x 4
+=====================  ===========  ============  ======================
 
 For short test frames the same formulas hold with ``COLS * ROWS / 64`` device
 tile columns and ``TILE_ROWS`` rounded up to a whole number of rows per bank.
@@ -323,25 +323,25 @@ Events
 
 Events are 36-bit words, the type in bits 35:32.
 
-=====  ================  ====================================================
-Type   Name              Payload
-=====  ================  ====================================================
-1      ``START``         bits 9:0 start sequence number
-2      ``COMMIT``        frame number
-3      ``CUT``           frame number
-4      ``GROUP_SENT``    bits 12:0 group, bits 16:13 block tag, bit 17 bank
-5      ``GROUP_DROPPED`` as ``GROUP_SENT``
-6      ``WRITTEN_BACK``  as ``GROUP_SENT``, after the last word of the
-                         write-back was taken by the port
-7      ``TORN``          as ``GROUP_SENT``, a write-back completed with zeros
-8      ``LOST``          as ``GROUP_SENT``, dropped from the sent list by a
-                         det reset
-9      ``UNMATCHED``     bits 15:0 the first word of a write-back that
-                         matched no sent group
-10     ``DROPPED``       bits 15:0 pixel words dropped since the last
-                         ``DROPPED``, sent with the next ``START`` or done
-                         marker when not zero
-=====  ================  ====================================================
+=====  =================  ====================================================
+Type   Name               Payload
+=====  =================  ====================================================
+1      ``START``          bits 9:0 start sequence number
+2      ``COMMIT``         frame number
+3      ``CUT``            frame number
+4      ``GROUP_SENT``     bits 12:0 group, bits 16:13 block tag, bit 17 bank
+5      ``GROUP_DROPPED``  as ``GROUP_SENT``
+6      ``WRITTEN_BACK``   as ``GROUP_SENT``, after the last word of the
+                          write-back was taken by the port
+7      ``TORN``           as ``GROUP_SENT``, a write-back completed with zeros
+8      ``LOST``           as ``GROUP_SENT``, dropped from the sent list by a
+                          det reset
+9      ``UNMATCHED``      bits 15:0 the first word of a write-back that
+                          matched no sent group
+10     ``DROPPED``        bits 15:0 pixel words dropped since the last
+                          ``DROPPED``, sent with the next ``START`` or done
+                          marker when not zero
+=====  =================  ====================================================
 
 Every group of a command ends with exactly one of ``GROUP_DROPPED``,
 ``WRITTEN_BACK``, ``TORN`` or ``LOST``, after ``GROUP_SENT`` for the last
@@ -856,42 +856,42 @@ Ports
 crossings between them. Parameters ``COLS`` (default 384) and ``ROWS``
 (default 512) set the frame.
 
-==========================  =====  =====  ========  ============================
-Port                        Dir    Width  Domain    Function
-==========================  =====  =====  ========  ============================
-``pix_clk``, ``pix_rst_n``  in     1      sensor    sensor clock and reset
-``pix_valid``, ``_ready``   in/out 1      sensor    pixel stream handshake
-``pix_tag``, ``pix_data``   in     2, 32  sensor    ``pix_tag_e`` and payload
-``clk``, ``rst``            in     1      sdram     sdram clock, reset active high
-``a_cmd_valid`` ...         \      \      sdram     SDRAM A controller port, as
-``a_init_done``                                     in the SDRAM chapter
-``b_*``                     \      \      sdram     SDRAM B controller port
-``lane0_valid``, ``_ready`` out/in 1      sdram     lane 0 input handshake
-``lane0_kind``, ``_data``   out    2, 32  sdram     ``lane_kind_e`` and word
-``lane1_*``                 \      \      sdram     as lane 0, SDRAM B wells
-``ctx0_valid``, ``_ready``  in/out 1      sdram     lane 0 context write-back
-``ctx0_data``, ``_first``   in     32, 1  sdram     word, first of a group's 66
-``ctx1_*``                  \      \      sdram     as ``ctx0``
-``lanes_reset``             in     1      sdram     det domain in reset
-``ctrl_clk``, ``ctrl_rst``  in     1      ctrl      ctrl clock, reset active high
-``slices_reset``            in     1      ctrl      sdram domain in reset
-``param_bank``              in     1      ctrl      bank for newly released blocks
-``bank_busy``               out    2      ctrl      parameter banks in use
-``lane_bank_busy``          in     2      ctrl      banks held by the lanes' groups
-``run_enable``              in     1      ctrl      accept frames, run the watchdog
-``run_start``               in     1      ctrl      one-cycle pulse
-``status_valid`` ...        \      \      ctrl      block status, as before
-``lb_req`` ... ``lb_rdata`` \      \      ctrl      local register bus
-``sensor_hold``             in     1      sdram     far end of the sensor domain
-                                                    closing, to the pixel queues
-``sdram_hold``              in     1      any       far end of the sdram domain
-                                                    closing, to the sensor and
-                                                    ctrl ends
-``sensor_far_open``         out    1      sdram     sdram ends of the pixel
-                                                    queues open
-``sdram_far_open``          out    1      any       sensor and ctrl ends of the
-                                                    slices' queues open
-==========================  =====  =====  ========  ============================
+===========================  ======  =====  ========  ============================
+Port                         Dir     Width  Domain    Function
+===========================  ======  =====  ========  ============================
+``pix_clk``, ``pix_rst_n``   in      1      sensor    sensor clock and reset
+``pix_valid``, ``_ready``    in/out  1      sensor    pixel stream handshake
+``pix_tag``, ``pix_data``    in      2, 32  sensor    ``pix_tag_e`` and payload
+``clk``, ``rst``             in      1      sdram     sdram clock, reset active high
+``a_cmd_valid`` ...          \       \      sdram     SDRAM A controller port, as
+``a_init_done``                                       in the SDRAM chapter
+``b_*``                      \       \      sdram     SDRAM B controller port
+``lane0_valid``, ``_ready``  out/in  1      sdram     lane 0 input handshake
+``lane0_kind``, ``_data``    out     2, 32  sdram     ``lane_kind_e`` and word
+``lane1_*``                  \       \      sdram     as lane 0, SDRAM B wells
+``ctx0_valid``, ``_ready``   in/out  1      sdram     lane 0 context write-back
+``ctx0_data``, ``_first``    in      32, 1  sdram     word, first of a group's 66
+``ctx1_*``                   \       \      sdram     as ``ctx0``
+``lanes_reset``              in      1      sdram     det domain in reset
+``ctrl_clk``, ``ctrl_rst``   in      1      ctrl      ctrl clock, reset active high
+``slices_reset``             in      1      ctrl      sdram domain in reset
+``param_bank``               in      1      ctrl      bank for newly released blocks
+``bank_busy``                out     2      ctrl      parameter banks in use
+``lane_bank_busy``           in      2      ctrl      banks held by the lanes' groups
+``run_enable``               in      1      ctrl      accept frames, run the watchdog
+``run_start``                in      1      ctrl      one-cycle pulse
+``status_valid`` ...         \       \      ctrl      block status, as before
+``lb_req`` ... ``lb_rdata``  \       \      ctrl      local register bus
+``sensor_hold``              in      1      sdram     far end of the sensor domain
+                                                      closing, to the pixel queues
+``sdram_hold``               in      1      any       far end of the sdram domain
+                                                      closing, to the sensor and
+                                                      ctrl ends
+``sensor_far_open``          out     1      sdram     sdram ends of the pixel
+                                                      queues open
+``sdram_far_open``           out     1      any       sensor and ctrl ends of the
+                                                      slices' queues open
+===========================  ======  =====  ========  ============================
 
 ``run_enable`` reaches the slices through a synchronizer. ``ct_slice`` and
 ``ct_planner`` have the queue ends of the table in `Structure`_ as their
