@@ -30,52 +30,52 @@ and in the first cycle after it, so no stream accepts a beat while its domain
 is in reset. The settings are
 quasi-static and must be crossed into the eth domain by the integrator.
 
-=======================  =====  ======  ======================================
-Port                     Dir    Domain  Function
-=======================  =====  ======  ======================================
-``clk_eth``              in     eth     125 MHz
-``clk_eth90``            in     eth     125 MHz shifted by 90 degrees, for TXC
-``rst_eth``              in     eth     reset, active high, asserted
-                                        asynchronously
-``rec_valid[1:0]``       in     eth     record beat of lane 0 and lane 1
-``rec_ready[1:0]``       out    eth
-``rec_data[1:0][127:0]`` in     eth     record in wire order, byte 0 in bits
-                                        127:120
-``rec_lost[1:0]``        in     eth     one-cycle pulse, records of the lane
-                                        were lost upstream
-``trace_valid``          in     eth     trace word
-``trace_ready``          out    eth
-``trace_data[31:0]``     in     eth
-``trace_first``          in     eth     first word of a frame's trace
-``trace_last``           in     eth     trailer of a frame's trace
-``status_valid``         in     eth     status word
-``status_ready``         out    eth
-``status_data[31:0]``    in     eth
-``status_first``         in     eth     word 0 of a block (block number)
-``status_last``          in     eth     last word of a block
-``cfg_enable``           in     eth     send datagrams
-``cfg_src_mac[47:0]``    in     eth     source MAC, first byte on the wire in
-                                        bits 47:40
-``cfg_dst_mac[47:0]``    in     eth     destination MAC
-``cfg_src_ip[31:0]``     in     eth     source IPv4 address
-``cfg_dst_ip[31:0]``     in     eth     destination IPv4 address
-``cfg_src_port[15:0]``   in     eth     source UDP port
-``cfg_dst_port[15:0]``   in     eth     destination UDP port
-``cfg_flush_us[15:0]``   in     eth     flush timeout in microseconds, reset
-                                        value 100 in the register map
-``sequence_number``      out    eth     datagrams framed since reset
-``rgmii_txc``            out    eth     to the pin, ODDRX1F inside
-``rgmii_tx_ctl``         out    eth     to the pin, ODDRX1F inside
-``rgmii_txd[3:0]``       out    eth     to the pin, ODDRX1F inside
-``clk_ctrl``             in     ctrl    50 MHz
-``rst_ctrl``             in     ctrl    power-up reset, active high
-``lb_req`` ... ``lb_rdata``  \  ctrl    local register bus of the MDIO master
-``phy_mdc``              out    ctrl    management clock, 2.5 MHz
-``phy_mdio_o``           out    ctrl    management data out
-``phy_mdio_oe``          out    ctrl    drive ``phy_mdio``, else release it
-``phy_mdio_i``           in     ctrl    management data in
-``phy_rst_n``            out    ctrl    PHY reset
-=======================  =====  ======  ======================================
+===========================  =====  ======  ======================================
+Port                         Dir    Domain  Function
+===========================  =====  ======  ======================================
+``clk_eth``                  in     eth     125 MHz
+``clk_eth90``                in     eth     125 MHz shifted by 90 degrees, for TXC
+``rst_eth``                  in     eth     reset, active high, asserted
+                                            asynchronously
+``rec_valid[1:0]``           in     eth     record beat of lane 0 and lane 1
+``rec_ready[1:0]``           out    eth
+``rec_data[1:0][127:0]``     in     eth     record in wire order, byte 0 in bits
+                                            127:120
+``rec_lost[1:0]``            in     eth     one-cycle pulse, records of the lane
+                                            were lost upstream
+``trace_valid``              in     eth     trace word
+``trace_ready``              out    eth
+``trace_data[31:0]``         in     eth
+``trace_first``              in     eth     first word of a frame's trace
+``trace_last``               in     eth     trailer of a frame's trace
+``status_valid``             in     eth     status word
+``status_ready``             out    eth
+``status_data[31:0]``        in     eth
+``status_first``             in     eth     word 0 of a block (block number)
+``status_last``              in     eth     last word of a block
+``cfg_enable``               in     eth     send datagrams
+``cfg_src_mac[47:0]``        in     eth     source MAC, first byte on the wire in
+                                            bits 47:40
+``cfg_dst_mac[47:0]``        in     eth     destination MAC
+``cfg_src_ip[31:0]``         in     eth     source IPv4 address
+``cfg_dst_ip[31:0]``         in     eth     destination IPv4 address
+``cfg_src_port[15:0]``       in     eth     source UDP port
+``cfg_dst_port[15:0]``       in     eth     destination UDP port
+``cfg_flush_us[15:0]``       in     eth     flush timeout in microseconds, reset
+                                            value 100 in the register map
+``sequence_number``          out    eth     datagrams framed since reset
+``rgmii_txc``                out    eth     to the pin, ODDRX1F inside
+``rgmii_tx_ctl``             out    eth     to the pin, ODDRX1F inside
+``rgmii_txd[3:0]``           out    eth     to the pin, ODDRX1F inside
+``clk_ctrl``                 in     ctrl    50 MHz
+``rst_ctrl``                 in     ctrl    power-up reset, active high
+``lb_req`` ... ``lb_rdata``  \      ctrl    local register bus of the MDIO master
+``phy_mdc``                  out    ctrl    management clock, 2.5 MHz
+``phy_mdio_o``               out    ctrl    management data out
+``phy_mdio_oe``              out    ctrl    drive ``phy_mdio``, else release it
+``phy_mdio_i``               in     ctrl    management data in
+``phy_rst_n``                out    ctrl    PHY reset
+===========================  =====  ======  ======================================
 
 The RGMII outputs come straight from ODDRX1F cells, so they must connect to
 top-level pins with no logic in between. The tristate buffer of
@@ -264,15 +264,15 @@ clock divided by 20 (2.5 MHz). A transaction is a 32-bit preamble followed by
 a clause 22 frame. Output bits change while MDC is low, and the PHY's read
 data is sampled when MDC rises.
 
-=======  =====  ========================================================
-Offset   Access Register
-=======  =====  ========================================================
-0x0000   W      command: bits 15:0 write data, 20:16 register, 25:21 PHY
-                address, bit 26 read. A write starts the transaction and
-                is ignored while one is running.
-0x0001   R      status: bit 31 busy, bits 15:0 data of the last read
-0x0002   RW     bit 0 drives ``phy_rst_n``, 0 after power-up
-=======  =====  ========================================================
+=======  ======  ========================================================
+Offset   Access  Register
+=======  ======  ========================================================
+0x0000   W       command: bits 15:0 write data, 20:16 register, 25:21 PHY
+                 address, bit 26 read. A write starts the transaction and
+                 is ignored while one is running.
+0x0001   R       status: bit 31 busy, bits 15:0 data of the last read
+0x0002   RW      bit 0 drives ``phy_rst_n``, 0 after power-up
+=======  ======  ========================================================
 
 The PHY is held in reset after power-up until you write 1 to offset 0x0002.
 
@@ -340,17 +340,17 @@ chain. Each queue entry carries a mark for the last entry of the list, and
 the frame is closed one cycle after that entry is used. The list length is
 taken at the frame start.
 
-======  ====================================================================
-Word    Contents
-======  ====================================================================
-first   frame number: frames counted by trace capture since its reset,
-        starting at 0
-sample  bits 23:0 raw sample, bits 31:24 zero
-trailer bits 26:16 samples written for the frame, bit 0 samples were
-        dropped, bit 1 the selection was written during the frame, bit 2
-        an entry was passed over or the frame ended before every entry
-        was matched
-======  ====================================================================
+=======  ====================================================================
+Word     Contents
+=======  ====================================================================
+first    frame number: frames counted by trace capture since its reset,
+         starting at 0
+sample   bits 23:0 raw sample, bits 31:24 zero
+trailer  bits 26:16 samples written for the frame, bit 0 samples were
+         dropped, bit 1 the selection was written during the frame, bit 2
+         an entry was passed over or the frame ended before every entry
+         was matched
+=======  ====================================================================
 
 The trailer follows the sample of the last entry, or the next frame start
 if some entries were not matched. When the FIFO is full, the rest of the
