@@ -90,13 +90,13 @@ The ``sdram_*`` ports connect straight to the top-level ports of one device
 I/O registers are packed into the I/O cells only when they drive the pad
 directly.
 
-============  =======  ========================================================
-Parameter     Default  Meaning
-============  =======  ========================================================
-``RELAY``     0        relay stages between controller and I/O registers, 0 to 3
-``INIT_WAIT`` 26,800   cycles of NOP after reset before the power-up sequence
-``T_*``       above    device timing in clock cycles
-============  =======  ========================================================
+=============  =======  ========================================================
+Parameter      Default  Meaning
+=============  =======  ========================================================
+``RELAY``      0        relay stages between controller and I/O registers, 0 to 3
+``INIT_WAIT``  26,800   cycles of NOP after reset before the power-up sequence
+``T_*``        above    device timing in clock cycles
+=============  =======  ========================================================
 
 Requests
 ~~~~~~~~
@@ -198,7 +198,7 @@ Command and write setup      3.75 - 0.5 skew - 1.5 tIS                    1.75
 Command and write hold       3.75 - 0.5 skew - 0.8 tIH                    2.45
 Read setup                   11.25 - 3.5 tCO - 5.4 tAC - 1.0 - 0.3        1.05
 Read hold                    -3.75 + 2.0 tCO + 2.5 tOH + 1.0 - 0.6        1.15
-Bus release after a read     11.25 + 2.0 tCO - 3.5 tCO - 5.4 tHZ - 0.5   3.85
+Bus release after a read     11.25 + 2.0 tCO - 3.5 tCO - 5.4 tHZ - 0.5    3.85
 ===========================  ===========================================  ======
 
 For the bus release, the device lets go of ``dq`` at most tHZ after the device
