@@ -48,13 +48,13 @@ SDRAM capacity
 Each device is a 512 Mbit x32 part (4 banks of 8,192 rows of 512 words).
 A tile of 32 wells by 32 frames is one row, and the ring holds 256 frames.
 
-==================  ============================================  ============
-Region              Size per device                               Rows
-==================  ============================================  ============
-Ring                98,304 wells x 256 frames x 16 bits, 384 Mibit 24,576
-Context             98,304 wells x 128 bits, 12 Mibit              768
-Free                                                               7,424
-==================  ============================================  ============
+==================  ==============================================  ============
+Region              Size per device                                 Rows
+==================  ==============================================  ============
+Ring                98,304 wells x 256 frames x 16 bits, 384 Mibit  24,576
+Context             98,304 wells x 128 bits, 12 Mibit                768
+Free                                                                 7,424
+==================  ==============================================  ============
 
 Both devices hold 792 of their 1,024 Mibit (77%). The requirements quote a
 buffer of about 760 Mbit, which is 241.6 frames of samples. The ring is
