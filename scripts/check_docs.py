@@ -107,8 +107,8 @@ def main():
             continue
         for message in messages:
             print("    " + describe(message, shown), flush=True)
-        count = len(messages)
-        check(count == 0, f"{shown}: {count} problem{'s' if count != 1 else ''}" if count else f"{shown}")
+        noun = "problem" if len(messages) == 1 else "problems"
+        check(not messages, f"{shown}: {len(messages)} {noun}" if messages else str(shown))
 
     return finish()
 
