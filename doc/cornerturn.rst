@@ -186,8 +186,15 @@ Frame watchdog
 --------------
 
 The watchdog runs in the planner on ctrl cycles. The period is the count
-between two consecutive frame numbers given out for new starts with no
-missing frame between them. The watchdog counts down from 1.5 periods after
+between the numbering of two consecutive frames that both resolve valid. The
+planner keeps the count taken when frame ``F + 1`` gets its number and
+learns it only when ``F + 1`` resolves valid, ``F`` was valid and no other
+frame was numbered in between. A frame that is cut short or missing never
+teaches a period, because a burst of short frames, or starts held in a stalled
+queue, would teach one so short that every later frame would be declared
+missing before it is committed. A valid frame carries every sample word, so its
+start cannot follow the previous start by less than the sensor's readout of a
+frame. The watchdog counts down from 1.5 periods after
 each new start and from one period after each missing frame. Until one period
 is learned it is idle. When it runs out, the frame number that was due is
 declared missing and advanced. A frame that has a number but has not been
