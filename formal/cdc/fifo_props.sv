@@ -1,7 +1,8 @@
 // FIFO reset properties
 module fifo_props #(
-  parameter int DEPTH      = 4,
-  parameter bit READ_QUEUE = 1'b0
+  parameter int DEPTH       = 4,
+  parameter bit READ_QUEUE  = 1'b0,
+  parameter bit WRITE_SLICE = 1'b0
 ) (
   input logic wr_clk,
   input logic rd_clk,
@@ -19,7 +20,7 @@ module fifo_props #(
   reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_arst_n), .rst_n(wr_rst_n));
   reset_sync rd_reset (.clk(rd_clk), .arst_n(rd_arst_n), .rst_n(rd_rst_n));
 
-  async_fifo #(.WIDTH(1), .DEPTH(DEPTH), .READ_QUEUE(READ_QUEUE)) dut (
+  async_fifo #(.WIDTH(1), .DEPTH(DEPTH), .READ_QUEUE(READ_QUEUE), .WRITE_SLICE(WRITE_SLICE)) dut (
     .wr_clk, .wr_rst_n, .wr_hold(1'b0), .wr_valid, .wr_ready, .wr_data, .wr_open,
     .rd_clk, .rd_rst_n, .rd_hold(1'b0), .rd_valid, .rd_ready, .rd_data, .rd_open
   );
@@ -60,6 +61,19 @@ module fifo_props #(
   assign marked_read = rd_valid && rd_ready && rd_data;
 
   always_ff @(posedge rd_clk) if (marked_read && marked_reads != 2'd3) marked_reads <= marked_reads + 1'b1;
+
+`ifdef SLICE
+  // The write slice takes a word only while the core's port is open, and is
+  // empty when a flush round ends
+  logic flushing_before = 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    flushing_before <= dut.w_flush;
+    assert (!wr_ready || (wr_rst_n && dut.w_port));
+    if (flushing_before && !dut.w_flush) assert (!dut.core_wr_valid);
+    cover (flushing_before && !dut.w_flush && wr_valid && wr_ready);
+  end
+`endif
 
   // The gate task checks the read port alone, because pdr takes several
   // times longer on all the properties together

@@ -8,7 +8,7 @@ passed=0
 failed=0
 
 # Run one sby task and require a PASS, since an undecided proof is a failure
-for task in prove gate cover; do
+for task in prove gate slice cover; do
   echo "running sby task $task"
   if timeout 3600 sby -f -d "$out/fifo_$task" fifo.sby "$task" > "$out/fifo_$task.log" 2>&1 \
      && grep -q "DONE (PASS" "$out/fifo_$task.log"; then

@@ -44,11 +44,24 @@ module async_fifo #(
   logic             core_wr_valid, core_wr_ready, core_rd_valid, core_rd_ready;
   logic [WIDTH-1:0] core_wr_data, core_rd_data;
 
+  // The write slice follows the core's port. Its ready is a flop loaded with
+  // the next value of w_port, and it drains into nothing during a flush
+  // round, so no word taken before a reset enters the FIFO after it. With
+  // its own ready alone it took two words while the read side was in reset.
+  /* verilator lint_off UNUSEDSIGNAL */  // not used without a write slice
+  logic slice_open, slice_flush;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   if (WRITE_SLICE) begin : g_write_slice
+    logic slice_ready, slice_out_ready;
+
     stream_slice #(.WIDTH(WIDTH)) write_slice (
       .clk(wr_clk), .rst_n(wr_rst_n),
-      .in_valid(wr_valid), .in_ready(wr_ready), .in_data(wr_data),
-      .out_valid(core_wr_valid), .out_ready(core_wr_ready), .out_data(core_wr_data));
+      .in_valid(wr_valid && slice_open), .in_ready(slice_ready), .in_data(wr_data),
+      .out_valid(core_wr_valid), .out_ready(slice_out_ready), .out_data(core_wr_data));
+
+    assign wr_ready        = slice_ready && slice_open;
+    assign slice_out_ready = core_wr_ready || slice_flush;
   end else begin : g_write_direct
     assign core_wr_valid = wr_valid;
     assign wr_ready      = core_wr_ready;
@@ -177,21 +190,34 @@ module async_fifo #(
   logic [AW:0] wbin_ahead = (AW+1)'(1);
   logic [AW:0] wgray_ahead = (AW+1)'(1);
 
+  logic w_need_next, w_flush_next, w_far_ok_next;
+
   assign w_start = !w_flush && !r_flush_w && (w_need || r_req_w) && !w_in_reset;
   assign w_done  = w_flush && r_flush_w && !r_req_w && (rptr_w == wgray);
   assign w_port  = !w_need && !w_flush && w_far_ok;
 
+  // Keep the if form. Icarus starts the reset synchronizers unknown, and an
+  // if holds these flops where a logic expression would make them unknown.
+  always_comb begin
+    w_need_next = w_need;
+    if (w_in_reset)   w_need_next = 1'b1;
+    else if (w_start) w_need_next = 1'b0;
+
+    w_flush_next = w_flush;
+    if (w_start)     w_flush_next = 1'b1;
+    else if (w_done) w_flush_next = 1'b0;
+  end
+
+  assign w_far_ok_next = !w_in_reset && !r_flush_w && !r_req_w && !hold_w;
+
   assign core_wr_ready = wr_rst_n && w_port && !w_full;
   assign w_push        = core_wr_valid && core_wr_ready;
+  assign slice_flush   = w_flush;
 
   always_ff @(posedge wr_clk) begin
-    if (w_in_reset)   w_need <= 1'b1;
-    else if (w_start) w_need <= 1'b0;
-
-    if (w_start)     w_flush <= 1'b1;
-    else if (w_done) w_flush <= 1'b0;
-
-    w_far_ok <= !w_in_reset && !r_flush_w && !r_req_w && !hold_w;
+    w_need   <= w_need_next;
+    w_flush  <= w_flush_next;
+    w_far_ok <= w_far_ok_next;
 
     if (w_push) begin
       mem[wbin] <= core_wr_data;
@@ -203,6 +229,12 @@ module async_fifo #(
     w_full <= w_push ? (wgray_ahead ^ rptr_w) == FULL_DIFF : (wgray ^ rptr_w) == FULL_DIFF;
 
     wr_open <= w_port;
+  end
+
+  // Open the write slice on exactly the cycles on which w_port is high
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) slice_open <= 1'b0;
+    else           slice_open <= !w_need_next && !w_flush_next && w_far_ok_next;
   end
 
   // Hold the reader from the moment of reset until it has joined a round

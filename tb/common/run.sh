@@ -89,6 +89,11 @@ run fifo_read_slice tb_async_fifo -GSEED=8 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -G
     -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
 run fifo_read_queue tb_async_fifo -GSEED=9 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -GREAD_QUEUE=1 \
     -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
+# Write slice on the sensor side, as the pixel and trace crossings use it
+run fifo_write_slice tb_async_fifo -GSEED=10 -GWR_PERIOD=6.667 -GRD_PERIOD=7.5 -GWRITE_SLICE=1 -GREAD_SLICE=1 \
+    -GR2W_REQ_DELAY=1
+run fifo_write_slice_queue tb_async_fifo -GSEED=11 -GWR_PERIOD=6.667 -GRD_PERIOD=8.0 -GWRITE_SLICE=1 -GREAD_QUEUE=1 \
+    -GDEPTH=64 -GW2R_PTR_DELAY=2
 
 # Register crossing into the sensor, det and ctrl clocks
 run regport_sensor tb_cdc_regport -GLB_PERIOD=6.667

@@ -9,6 +9,7 @@ module tb_async_fifo #(
   parameter int R2W_PTR_DELAY   = 0,
   parameter int R2W_FLUSH_DELAY = 0,
   parameter int R2W_REQ_DELAY   = 0,
+  parameter bit WRITE_SLICE     = 1'b0,
   parameter bit READ_SLICE      = 1'b0,
   parameter bit READ_QUEUE      = 1'b0,
   parameter real WR_PERIOD      = 6.667,
@@ -25,6 +26,8 @@ module tb_async_fifo #(
   logic wr_arst_n = 0, rd_arst_n = 0;
   logic wr_rst_n, rd_rst_n;
 
+  logic             wr_hold = 0, rd_hold = 0;
+  logic             write_closed = 0, read_closed = 0;
   logic             wr_valid = 0, wr_ready, wr_open;
   logic [WIDTH-1:0] wr_data = '0;
   logic             rd_valid, rd_ready = 0, rd_open;
@@ -58,10 +61,10 @@ module tb_async_fifo #(
     .W2R_PTR_DELAY(W2R_PTR_DELAY), .W2R_FLUSH_DELAY(W2R_FLUSH_DELAY),
     .W2R_HOLD_DELAY(W2R_HOLD_DELAY), .R2W_PTR_DELAY(R2W_PTR_DELAY),
     .R2W_FLUSH_DELAY(R2W_FLUSH_DELAY), .R2W_REQ_DELAY(R2W_REQ_DELAY),
-    .READ_SLICE(READ_SLICE), .READ_QUEUE(READ_QUEUE)
+    .WRITE_SLICE(WRITE_SLICE), .READ_SLICE(READ_SLICE), .READ_QUEUE(READ_QUEUE)
   ) dut (
-    .wr_clk, .wr_rst_n, .wr_hold(1'b0), .wr_valid, .wr_ready, .wr_data, .wr_open,
-    .rd_clk, .rd_rst_n, .rd_hold(1'b0), .rd_valid, .rd_ready, .rd_data, .rd_open
+    .wr_clk, .wr_rst_n, .wr_hold, .wr_valid, .wr_ready, .wr_data, .wr_open,
+    .rd_clk, .rd_rst_n, .rd_hold, .rd_valid, .rd_ready, .rd_data, .rd_open
   );
 
   // Word history
@@ -90,6 +93,7 @@ module tb_async_fifo #(
   always @(wr_sample) begin
     if (wr_valid && wr_ready) begin
       if (!wr_rst_n) fail("write accepted in reset");
+      if (write_closed) fail("write accepted after wr_open fell for a held read reset");
       if (!rd_arst_n && $realtime - rd_reset_time > (4 + R2W_REQ_DELAY) * WR_PERIOD)
         fail("write accepted while the read side is in reset");
       accept_time[next_seq] = $realtime;
@@ -117,6 +121,7 @@ module tb_async_fifo #(
       d = int'(rd_data);
       reads++;
       if (!rd_rst_n) fail("read in reset");
+      if (read_closed) fail("read after rd_open fell for a held write reset");
       if (!wr_arst_n && $realtime - wr_reset_time > (4 + W2R_HOLD_DELAY) * RD_PERIOD)
         fail("read while the write side is in reset");
       if (d >= int'(next_seq)) fail($sformatf("word %0d was never written, %0d written", d, next_seq));
@@ -138,8 +143,47 @@ module tb_async_fifo #(
 
   always @(negedge rd_clk) rd_ready <= ($urandom_range(0, 7) != 0);
 
-  // Reset one side, sometimes with its clock stopped
-  task automatic reset_side(input bit write_side, input int cycles, input bit stop_clock);
+  // Close the far port as the reset sequencer does, and wait until it reports closed
+  task automatic hold_far_side(input bit write_side);
+    int waited = 0;
+    if (write_side) begin
+      rd_hold = 1;
+      while (rd_open && waited < 100) begin
+        @(rd_sample);
+        waited++;
+      end
+      if (rd_open) fail("read port did not close under rd_hold");
+      @(posedge rd_clk);
+      read_closed = 1;
+    end else begin
+      wr_hold = 1;
+      while (wr_open && waited < 100) begin
+        @(wr_sample);
+        waited++;
+      end
+      if (wr_open) fail("write port did not close under wr_hold");
+      @(posedge wr_clk);
+      write_closed = 1;
+    end
+  endtask
+
+  // Reopen the far port some cycles after the release
+  task automatic release_far_side(input bit write_side);
+    if (write_side) begin
+      repeat (16) @(posedge rd_clk);
+      read_closed = 0;
+      rd_hold = 0;
+    end else begin
+      repeat (16) @(posedge wr_clk);
+      write_closed = 0;
+      wr_hold = 0;
+    end
+  endtask
+
+  // Reset one side, sometimes with its clock stopped, sometimes with the far
+  // port closed first
+  task automatic reset_side(input bit write_side, input int cycles, input bit stop_clock, input bit held = 0);
+    if (held) hold_far_side(write_side);
     if (write_side) begin
       wr_arst_n = 0;
       wr_reset_time = $realtime;
@@ -152,6 +196,7 @@ module tb_async_fifo #(
       repeat (cycles) @(posedge wr_clk);
       #(0.3);
       wr_arst_n = 1;
+      if (held) release_far_side(1);
     end else begin
       rd_arst_n = 0;
       rd_reset_time = $realtime;
@@ -164,6 +209,7 @@ module tb_async_fifo #(
       repeat (cycles) @(posedge rd_clk);
       #(0.3);
       rd_arst_n = 1;
+      if (held) release_far_side(0);
     end
   endtask
 
@@ -182,9 +228,9 @@ module tb_async_fifo #(
     int kind, seed;
     seed = SEED;
     void'($urandom(seed));
-    $display("async_fifo depth %0d, skew w2r ptr %0d flush %0d hold %0d, r2w ptr %0d flush %0d req %0d",
+    $display("async_fifo depth %0d, skew w2r ptr %0d flush %0d hold %0d, r2w ptr %0d flush %0d req %0d, slices w %0d r %0d q %0d",
              DEPTH, W2R_PTR_DELAY, W2R_FLUSH_DELAY, W2R_HOLD_DELAY,
-             R2W_PTR_DELAY, R2W_FLUSH_DELAY, R2W_REQ_DELAY);
+             R2W_PTR_DELAY, R2W_FLUSH_DELAY, R2W_REQ_DELAY, WRITE_SLICE, READ_SLICE, READ_QUEUE);
 
     // Power up
     wr_arst_n = 0;
@@ -199,11 +245,13 @@ module tb_async_fifo #(
     for (int n = 0; n < RESETS; n++) begin
       repeat ($urandom_range(0, 3) == 0 ? $urandom_range(1, 8) : $urandom_range(8, 40 * DEPTH)) @(posedge wr_clk);
       #($urandom_range(0, 1000) / 1000.0 * WR_PERIOD);
-      kind = $urandom_range(0, 5);
+      kind = $urandom_range(0, 7);
       case (kind)
         0, 1: reset_side(1, $urandom_range(1, 12), 0);
         2, 3: reset_side(0, $urandom_range(1, 12), 0);
         4:    reset_side(1, $urandom_range(4, 40), 1);
+        5:    reset_side(1, $urandom_range(1, 12), 0, 1);
+        6:    reset_side(0, $urandom_range(1, 12), 0, 1);
         default: fork
           reset_side(1, $urandom_range(1, 8), 0);
           begin
@@ -218,7 +266,11 @@ module tb_async_fifo #(
                  n + 1, next_seq, reads, dropped, failed);
     end
 
-    // Drain and check that nothing after the last reset is lost
+    // Drain and check that nothing after the last reset is lost. A short
+    // reset can return before its ports have closed, so let its round end
+    // before the last words are written.
+    repeat (20 * DEPTH + 100) @(posedge rd_clk);
+    check_reopen("before the drain");
     repeat (50) @(posedge wr_clk);
     force wr_valid = 0;
     repeat (20 * DEPTH + 100) @(posedge rd_clk);
