@@ -296,8 +296,9 @@ det             requested by register. Drops the groups in the lanes. The
                 group's next block restarts from equal metrics and closes
                 its open pulse as truncated.
 eth             requested by register or a PLL unlock. A frame in flight is
-                cut and fails its FCS at the receiver. Records waiting in
-                the crossing FIFOs are kept.
+                cut and fails its FCS at the receiver. The crossing FIFOs
+                into the domain discard what they hold in their flush
+                round.
 ==============  ==============================================================
 
 No crossing port accepts a transfer while the logic on either side is in

@@ -242,8 +242,11 @@ Reset
 An eth reset clears the rings, the datagram queue and the sequence number.
 A frame in flight is cut and fails its FCS at the receiver. Records that sat
 in the rings are lost, and the first datagram of each lane after the reset
-starts its running index at 0. Records still in the crossing FIFOs are kept
-and sent after the reset.
+starts its running index at 0. The reset also starts a flush round in each
+crossing FIFO of the domain, which discards the records and trace words
+still waiting there. The trace frame that was crossing at the reset is cut
+and carries flag bits 0 and 2 (see trace capture below), and the frames
+after it arrive whole.
 
 RGMII
 -----
@@ -348,15 +351,18 @@ first   frame number: frames counted by trace capture since its reset,
 sample  bits 23:0 raw sample, bits 31:24 zero
 trailer bits 26:16 samples written for the frame, bit 0 samples were
         dropped, bit 1 the selection was written during the frame, bit 2
-        an entry was passed over or the frame ended before every entry
-        was matched
+        the samples are incomplete: an entry was passed over, the frame
+        ended before every entry was matched, or samples were dropped
 ======  ====================================================================
 
 The trailer follows the sample of the last entry, or the next frame start
 if some entries were not matched. When the FIFO is full, the rest of the
 frame's samples are dropped and counted, and the trailer still follows once
-there is room. A frame whose first word finds no room is skipped whole and
-counted. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
+there is room, with bits 0 and 2 set. A datagram with fewer samples than the
+list therefore always carries bit 2. The FIFO also refuses words while its
+eth side is closed for an eth reset. A frame whose first word finds no room
+is skipped whole and counted. Every frame starts without a drop, whatever
+the frame before it lost. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
 datagram, and likewise for bits 1 and 2.
 
 If you write the list or its length during a frame, the frame is captured
@@ -388,7 +394,7 @@ again between frames is harmless and flags no frame.
 Verification
 ------------
 
-You run both testbenches with ``bash tb/net/run.sh``, which builds them in
+You run the three testbenches with ``bash tb/net/run.sh``, which builds them in
 Verilator and closes with one ``N passed, N failed`` line. ``tb_net`` drives
 ``net_top`` and decodes the RGMII pins with the receiver model in
 ``tb/models/rgmii_rx.sv``, which checks preamble, SFD, FCS, the IPv4 header
@@ -418,7 +424,22 @@ a reset in mid-frame with a new list, and a clock stop with a reset in
 mid-frame that keeps the list, after which four frames are checked, two of
 them after the length is written again. It also sends frames back to back
 with the frame start on well 0 and a run of 40 selected wells from well 0,
-which fails if the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
+which fails if the fetch of entry 4 starts a cycle late.
+
+``tb_trace_path`` joins trace capture, the trace crossing FIFO with the
+parameters of the image and ``net_top``, with the top-level bench's frame of
+384 wells and selection of eight wells from well 0. After 20 clean frames it
+applies 24 eth resets at different points of a frame, each in the order of
+the reset sequencer (close the FIFO's write port, wait for ``wr_open`` to
+fall, reset, release, reopen). Every datagram must hold the whole selection
+with no flag, or fewer samples with bit 2. Whole frames must resume after
+every reset, and no word may enter the FIFO while its eth side is closed.
+With the trace capture of commit a61754c the first two checks fail: the
+frame cut by the tenth reset carries only bit 0, and no frame arrives after
+it. With the FIFO of that commit the third fails, because its write slice
+takes 35 words while closed.
+
+``tb/net/ooc.sh`` times both
 units alone, and also every eth-clocked cell of the image through the wrapper
 ``tb/net/eth_domain.sv``. The results are in ``runs/net-ooc.md``. You can time
 one unit by naming it (``SEED=2 bash tb/net/ooc.sh eth_domain``), and

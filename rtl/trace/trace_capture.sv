@@ -480,15 +480,23 @@ module trace_capture #(
   logic        write_trailer;
   logic        write_first;
   logic        write_sample;
+  logic        frame_dropping;
+  logic        frame_skipping;
 
   assign queue_pop    = out_valid && out_ready;
   assign staged_count = 2'(staged_valid[0]) + 2'(staged_valid[1]) + 2'(staged_valid[2]);
 
+  // Judge a sample that arrives with its frame's first word by the new
+  // frame, not by the drop or skip state left from the one before. With the
+  // old state a dropping frame passed its drop on to every next frame whose
+  // first selected well is well 0, so the trace stopped for good.
+  assign frame_dropping = dropping && !event_first;
+  assign frame_skipping = event_first ? !write_first : skipping;
+
   // Decide what enters the queue this cycle
   assign write_trailer = event_trailer && !skipping;
   assign write_first   = event_first && queue_used <= 4'(QUEUE_DEPTH - 3);
-  assign write_sample  = event_sample && !dropping && !skipping && !(event_first && !write_first) &&
-                         queue_used <= 4'(QUEUE_DEPTH - 4);
+  assign write_sample  = event_sample && !frame_dropping && !frame_skipping && queue_used <= 4'(QUEUE_DEPTH - 4);
 
   // Rotate the one-hot allocation pointer by zero to three places
   always_comb begin
@@ -501,7 +509,7 @@ module trace_capture #(
   // place's write enable is a single LUT of flops
   always_ff @(posedge clk) begin
     staged_words[0] <= '{first: 1'b0, last: 1'b1,
-                         data: {5'd0, sample_count, 13'd0, event_incomplete, event_changed, dropping}};
+                         data: {5'd0, sample_count, 13'd0, event_incomplete || dropping, event_changed, dropping}};
     staged_words[1] <= '{first: 1'b1, last: 1'b0, data: frame_count - 32'd1};
     staged_words[2] <= '{first: 1'b0, last: 1'b0, data: {8'd0, event_raw}};
 
@@ -546,7 +554,7 @@ module trace_capture #(
       end else if (write_sample) begin
         sample_count <= sample_count + 11'd1;
       end
-      if (event_sample && !write_sample && !skipping && (write_first || !dropping)) begin
+      if (event_sample && !write_sample && !frame_skipping && !frame_dropping) begin
         dropping        <= 1'b1;
         truncated_count <= truncated_count + 32'd1;
       end

@@ -40,5 +40,12 @@ run_bench tb_net \
 run_bench tb_trace \
   rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv tb/models/ecp5_ebr_sim.sv tb/net/tb_trace.sv
 
+run_bench tb_trace_path \
+  rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
+  rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv \
+  rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
+  rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
+  tb/models/ecp5_ebr_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/rgmii_rx.sv tb/net/tb_trace_path.sv
+
 echo "$total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]

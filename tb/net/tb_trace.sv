@@ -196,7 +196,8 @@ module tb_trace;
       mismatch($sformatf("frame %0d has %0d samples, expected %0d", number, frame.samples.size(), selection.size()));
     if (frame.trailer[0] != (frame.samples.size() < selection.size()))
       mismatch($sformatf("drop flag %0d with %0d of %0d samples", frame.trailer[0], frame.samples.size(), selection.size()));
-    if (frame.trailer[2:1] != flags[2:1])
+    // bit 2 also marks a frame whose samples were dropped
+    if (frame.trailer[2:1] != {flags[2] || frame.trailer[0], flags[1]})
       mismatch($sformatf("trailer flags %0d, expected %0d", frame.trailer[2:0], flags));
     foreach (frame.samples[i])
       if (frame.samples[i] != raw_value(sequence_index, selection[i]))
