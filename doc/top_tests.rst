@@ -361,7 +361,7 @@ with the project's models for PDPW16KD, the PLL, the DDR cells and the LVDS
 input path. Two cells need models of the bench's own:
 
 * DP16KD, because the library declares it without a body.
-  ``tb/top/ecp5_dp16kd_sim.sv`` models equal port widths of 1 to 36 bits, the
+  ``tb/models/ecp5_ebr_sim.sv`` models equal port widths of 1 to 36 bits, the
   byte enables in the low address bits, the three write modes and the output
   register. At 36 bits it writes on port A and reads on port B, as the Yosys
   block RAM mapping uses it.

@@ -43,6 +43,7 @@ rtl/detector/det_traceback.sv
 rtl/detector/det_record.sv
 rtl/detector/det_pulse.sv
 rtl/detector/det_lane.sv
+rtl/common/ebr_ram.sv
 rtl/net/net_ram.sv
 rtl/net/rec_packetizer.sv
 rtl/net/udp_tx.sv

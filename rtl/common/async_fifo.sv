@@ -15,6 +15,13 @@ module async_fifo #(
   // is far away. The reader gets valid and data through a 2:1 mux.
   parameter bit READ_QUEUE  = 1'b0,
 
+  // Block RAM with its output register, for a reader whose clock leaves no
+  // room for the RAM's clock-to-out. A read takes two cycles, so the words
+  // go to a four-entry queue like the read queue's, and the core issues a
+  // read only while the queue has room for everything in flight. It replaces
+  // READ_SLICE and READ_QUEUE and needs a DEPTH of at most 1024.
+  parameter bit READ_REG    = 1'b0,
+
   // Extra synchronizer stages on single paths, to skew them in testbenches
   parameter int W2R_PTR_DELAY   = 0,
   parameter int W2R_FLUSH_DELAY = 0,
@@ -75,7 +82,60 @@ module async_fifo #(
   logic stage_open, stage_flush;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  if (READ_QUEUE) begin : g_read_queue
+  if (READ_REG) begin : g_read_reg
+    localparam int ENTRIES = 4;
+
+    logic [ENTRIES-1:0]          entry_full;
+    logic [1:0]                  write_select, read_select;
+    logic [1:0]                  in_flight;
+    logic [2:0]                  held, held_next;
+    logic                        room, issue, arrive, head_valid, queue_pop;
+    logic [ENTRIES-1:0][WIDTH-1:0] entry;
+
+    assign issue         = core_rd_valid && room;
+    assign core_rd_ready = room;
+    assign arrive        = in_flight[1];
+    assign head_valid    = entry_full[read_select];
+    assign queue_pop     = head_valid && rd_ready && stage_open;
+    assign rd_valid      = head_valid && stage_open;
+    assign rd_data       = entry[read_select];
+    assign held_next     = held + 3'(issue) - 3'(queue_pop);
+
+    // A flush round empties the queue and the reads in flight at once. The
+    // round outlasts the two cycles of a read, and nothing is issued in it.
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        entry_full   <= '0;
+        write_select <= '0;
+        read_select  <= '0;
+        in_flight    <= '0;
+        held         <= '0;
+        room         <= 1'b1;
+      end else if (stage_flush) begin
+        entry_full   <= '0;
+        write_select <= '0;
+        read_select  <= '0;
+        in_flight    <= '0;
+        held         <= '0;
+        room         <= 1'b1;
+      end else begin
+        in_flight <= {in_flight[0], issue};
+        held      <= held_next;
+        room      <= held_next < 3'(ENTRIES);
+        if (arrive) begin
+          entry_full[write_select] <= 1'b1;
+          write_select             <= write_select + 2'd1;
+        end
+        if (queue_pop) begin
+          entry_full[read_select] <= 1'b0;
+          read_select             <= read_select + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge rd_clk)
+      if (arrive) entry[write_select] <= core_rd_data;
+  end else if (READ_QUEUE) begin : g_read_queue
     logic [1:0]       entry_full;
     logic             write_select, read_select, queue_room;
     logic             head_valid, queue_push, queue_pop;
@@ -149,7 +209,6 @@ module async_fifo #(
   logic        r_flush_w, r_req_w, hold_w, w_in_reset;
   logic        w_flush_r, w_hold_r, hold_r, r_in_reset;
 
-  logic [WIDTH-1:0] mem [DEPTH];
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] b);
     return b ^ (b >> 1);
@@ -220,7 +279,6 @@ module async_fifo #(
     w_far_ok <= w_far_ok_next;
 
     if (w_push) begin
-      mem[wbin] <= core_wr_data;
       wbin        <= wbin_ahead[AW-1:0];
       wgray       <= wgray_ahead;
       wbin_ahead  <= wbin_ahead + 1'b1;
@@ -251,7 +309,6 @@ module async_fifo #(
   logic        r_far_ok = 1'b0;
   logic        r_live;
   logic        r_join, r_leave, r_port, r_drop, r_pop;
-  logic [AW-1:0] raddr;
   logic [AW:0]   rgray_ahead;
 
   assign r_join  = !r_flush && w_flush_r;
@@ -259,12 +316,11 @@ module async_fifo #(
   assign r_drop  = r_flush && r_filled;
   assign r_port  = !r_flush && r_far_ok;
 
-  assign core_rd_valid = ((READ_SLICE || READ_QUEUE) ? r_live : rd_rst_n) && r_port && r_filled;
+  assign core_rd_valid = ((READ_SLICE || READ_QUEUE || READ_REG) ? r_live : rd_rst_n) && r_port && r_filled;
   assign stage_open    = r_port;
   assign stage_flush   = r_flush;
   assign r_pop         = (core_rd_valid && core_rd_ready) || r_drop;
-  assign raddr       = r_pop ? rbin_ahead[AW-1:0] : rbin;
-  assign rgray_ahead = to_gray(rbin_ahead);
+  assign rgray_ahead   = to_gray(rbin_ahead);
 
   always_ff @(posedge rd_clk) begin
     if (r_join)       r_flush <= 1'b1;
@@ -279,10 +335,28 @@ module async_fifo #(
     end
     r_filled <= r_pop ? rgray_ahead != wptr_r : rgray != wptr_r;
 
-    // Read every cycle, so the word at the head is always current
-    core_rd_data <= mem[raddr];
-
     rd_open <= r_port;
+  end
+
+  // Memory. The inferred RAM is read every cycle at the address of the next
+  // head, so the word at the head is always current. The block RAM with its
+  // output register is read at the head while it is popped, and the word
+  // reaches the read queue two cycles later.
+  if (READ_REG) begin : g_block_ram
+    ebr_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
+      .write_clock(wr_clk), .write_enable(w_push), .write_address(wbin), .write_data(core_wr_data),
+      .read_clock(rd_clk), .read_address(rbin), .read_data(core_rd_data));
+  end else begin : g_inferred_ram
+    logic [WIDTH-1:0] mem [DEPTH];
+    logic [AW-1:0]    raddr;
+
+    assign raddr = r_pop ? rbin_ahead[AW-1:0] : rbin;
+
+    always_ff @(posedge wr_clk)
+      if (w_push) mem[wbin] <= core_wr_data;
+
+    always_ff @(posedge rd_clk)
+      core_rd_data <= mem[raddr];
   end
 
   // With a read stage, close the core's port through a local flop instead

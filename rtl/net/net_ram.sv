@@ -1,4 +1,4 @@
-// Simple dual-port RAM with registered read
+// Ring RAM with two-cycle read
 module net_ram #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 512
@@ -12,14 +12,11 @@ module net_ram #(
 );
 
   // The writer never touches an entry that is being read, so the RAM needs
-  // no bypass for a read and write of one address
-  (* no_rw_check *)
-  logic [WIDTH-1:0] memory [DEPTH];
-
-  always_ff @(posedge clk) begin
-    if (write_enable)
-      memory[write_address] <= write_data;
-    read_data <= memory[read_address];
-  end
+  // no bypass for a read and write of one address. Read data appear two
+  // cycles after the address, from the block RAM's output register.
+  ebr_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) memory (
+    .write_clock(clk), .write_enable, .write_address, .write_data,
+    .read_clock(clk), .read_address, .read_data
+  );
 
 endmodule

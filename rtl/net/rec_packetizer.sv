@@ -201,7 +201,6 @@ module rec_packetizer #(
   logic              queue_room;
   logic              queue_room_after_push;
 
-  assign trace_used   = trace_write_index - trace_read_index;
   assign trace_accept = trace_valid && trace_ready;
   assign trace_sample = trace_accept && !trace_first && !trace_last && trace_open;
   assign trace_head   = trace_queue[trace_queue_head];
@@ -227,8 +226,10 @@ module rec_packetizer #(
 
   // Compare both outcomes of the beat ahead of it, so that the sample and
   // push decisions only select one
-  assign trace_room              = trace_used < 11'(RING_SAMPLES - 1);
-  assign trace_room_after_sample = trace_used < 11'(RING_SAMPLES - 2);
+  // The ring's use is registered to keep its subtraction out of the ready
+  // path. It can then be one sample short, so the room limits are one lower.
+  assign trace_room              = trace_used < 11'(RING_SAMPLES - 2);
+  assign trace_room_after_sample = trace_used < 11'(RING_SAMPLES - 3);
   assign queue_room              = trace_queue_count < 3'd4;
   assign queue_room_after_push   = trace_queue_count < 3'd3;
 
@@ -249,6 +250,7 @@ module rec_packetizer #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       trace_ready       <= 1'b0;
+      trace_used        <= '0;
       trace_write_index <= '0;
       trace_read_index  <= '0;
       trace_open        <= 1'b0;
@@ -264,6 +266,7 @@ module rec_packetizer #(
                      (trace_push ? (trace_pop ? queue_room : queue_room_after_push)
                                  : (trace_pop || queue_room));
 
+      trace_used <= trace_write_index - trace_read_index;
       if (trace_sample)
         trace_write_index <= trace_write_index + 11'd1;
       if (trace_pop)
@@ -463,21 +466,13 @@ module rec_packetizer #(
     end
   end
 
-  // Retime every block RAM output in a flop of its own, because the RAM's
-  // clock-to-out leaves no room for the source mux in the same cycle
-  logic [1:0][127:0] rec_item;
-  logic [23:0]       trace_item;
-
-  always_ff @(posedge clk) begin
-    rec_item   <= rec_read_data;
-    trace_item <= trace_read_data;
-  end
-
+  // The rings give their items from the block RAM's output register, two
+  // cycles after fetch, as the retiming flop behind the RAM did before
   always_comb begin
     case (source)
-      SOURCE_LANE0:  item_data = rec_item[0];
-      SOURCE_LANE1:  item_data = rec_item[1];
-      SOURCE_TRACE:  item_data = {trace_item, 104'd0};
+      SOURCE_LANE0:  item_data = rec_read_data[0];
+      SOURCE_LANE1:  item_data = rec_read_data[1];
+      SOURCE_TRACE:  item_data = {trace_read_data, 104'd0};
       SOURCE_STATUS: item_data = {status_read_data, 96'd0};
     endcase
   end

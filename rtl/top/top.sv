@@ -217,8 +217,10 @@ module top
   logic        pix_wr_open, pix_rd_open;
 
   // Every crossing FIFO ends its block RAM read path in a flop (READ_SLICE).
-  // The eth side uses a read queue instead (READ_QUEUE), because the network
-  // unit sits far from those RAMs and its ready must not steer their flops.
+  // The eth side uses the block RAM's output register and a read queue
+  // instead (READ_REG), because the network unit sits far from those RAMs,
+  // its ready must not steer their flops, and the RAM's clock-to-out alone
+  // takes most of an eth cycle at the out-of-context target.
   // The sensor-side writers also take a ready from a flop (WRITE_SLICE),
   // because their overflow and tap logic must not wait for the FIFO's flags.
   async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) pixel_fifo (
@@ -233,7 +235,7 @@ module top
   logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_QUEUE(1'b1)) trace_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),
@@ -321,7 +323,7 @@ module top
   logic [33:0] eth_status_word;
   logic        status_wr_open, status_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_QUEUE(1'b1)) status_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_REG(1'b1)) status_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
     .wr_open(status_wr_open),
@@ -380,7 +382,7 @@ module top
       .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
     );
 
-    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_QUEUE(1'b1)) record_fifo (
+    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_REG(1'b1)) record_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
       .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data), .wr_open(rec_wr_open[lane]),
       .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_DET]),

@@ -14,7 +14,7 @@ run() {
   echo "== $name"
   if ! verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
        -Wno-REALCVT -Wno-ZERODLY --top-module "$top" -Mdir "$out/$name" "$@" \
-       tb/common/$top.sv tb/models/lb_unit.sv rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
+       tb/common/$top.sv tb/models/lb_unit.sv tb/models/ecp5_ebr_sim.sv rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
     total_fail=$((total_fail + 1))
     return
@@ -37,7 +37,7 @@ run_icarus() {
   local name=$1 top=$2; shift 2
   echo "== $name (Icarus)"
   if ! iverilog -g2012 -o "$out/$name.vvp" -s "$top" "$@" tb/common/$top.sv tb/models/lb_unit.sv \
-       rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
+       tb/models/ecp5_ebr_sim.sv rtl/common/*.sv > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
     total_fail=$((total_fail + 1))
     return
@@ -89,6 +89,16 @@ run fifo_read_slice tb_async_fifo -GSEED=8 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -G
     -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
 run fifo_read_queue tb_async_fifo -GSEED=9 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -GREAD_QUEUE=1 \
     -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
+# Block RAM output register on the eth side, with the trace, status and record shapes
+run fifo_read_reg tb_async_fifo -GSEED=12 -GWR_PERIOD=6.667 -GRD_PERIOD=8.0 -GREAD_REG=1 -GWRITE_SLICE=1 \
+    -GDEPTH=1024 -GW2R_PTR_DELAY=1 -GR2W_REQ_DELAY=2
+run fifo_read_reg_small tb_async_fifo -GSEED=13 -GWR_PERIOD=7.5 -GRD_PERIOD=8.0 -GREAD_REG=1 -GDEPTH=64 \
+    -GW2R_FLUSH_DELAY=2 -GR2W_PTR_DELAY=1
+run fifo_read_reg_det tb_async_fifo -GSEED=14 -GWR_PERIOD=11.428 -GRD_PERIOD=8.0 -GREAD_REG=1 -GDEPTH=512 \
+    -GW2R_HOLD_DELAY=2 -GR2W_FLUSH_DELAY=1
+run_icarus fifo_read_reg_icarus tb_async_fifo -P tb_async_fifo.SEED=15 -P tb_async_fifo.READ_REG=1 \
+    -P tb_async_fifo.DEPTH=64 -P tb_async_fifo.W2R_PTR_DELAY=2
+
 # Write slice on the sensor side, as the pixel and trace crossings use it
 run fifo_write_slice tb_async_fifo -GSEED=10 -GWR_PERIOD=6.667 -GRD_PERIOD=7.5 -GWRITE_SLICE=1 -GREAD_SLICE=1 \
     -GR2W_REQ_DELAY=1

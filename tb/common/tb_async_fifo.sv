@@ -12,6 +12,7 @@ module tb_async_fifo #(
   parameter bit WRITE_SLICE     = 1'b0,
   parameter bit READ_SLICE      = 1'b0,
   parameter bit READ_QUEUE      = 1'b0,
+  parameter bit READ_REG        = 1'b0,
   parameter real WR_PERIOD      = 6.667,
   parameter real RD_PERIOD      = 7.5,
   parameter int SEED            = 1,
@@ -61,7 +62,7 @@ module tb_async_fifo #(
     .W2R_PTR_DELAY(W2R_PTR_DELAY), .W2R_FLUSH_DELAY(W2R_FLUSH_DELAY),
     .W2R_HOLD_DELAY(W2R_HOLD_DELAY), .R2W_PTR_DELAY(R2W_PTR_DELAY),
     .R2W_FLUSH_DELAY(R2W_FLUSH_DELAY), .R2W_REQ_DELAY(R2W_REQ_DELAY),
-    .WRITE_SLICE(WRITE_SLICE), .READ_SLICE(READ_SLICE), .READ_QUEUE(READ_QUEUE)
+    .WRITE_SLICE(WRITE_SLICE), .READ_SLICE(READ_SLICE), .READ_QUEUE(READ_QUEUE), .READ_REG(READ_REG)
   ) dut (
     .wr_clk, .wr_rst_n, .wr_hold, .wr_valid, .wr_ready, .wr_data, .wr_open,
     .rd_clk, .rd_rst_n, .rd_hold, .rd_valid, .rd_ready, .rd_data, .rd_open
@@ -228,9 +229,9 @@ module tb_async_fifo #(
     int kind, seed;
     seed = SEED;
     void'($urandom(seed));
-    $display("async_fifo depth %0d, skew w2r ptr %0d flush %0d hold %0d, r2w ptr %0d flush %0d req %0d, slices w %0d r %0d q %0d",
+    $display("async_fifo depth %0d, skew w2r ptr %0d flush %0d hold %0d, r2w ptr %0d flush %0d req %0d, slices w %0d r %0d q %0d, block RAM %0d",
              DEPTH, W2R_PTR_DELAY, W2R_FLUSH_DELAY, W2R_HOLD_DELAY,
-             R2W_PTR_DELAY, R2W_FLUSH_DELAY, R2W_REQ_DELAY, WRITE_SLICE, READ_SLICE, READ_QUEUE);
+             R2W_PTR_DELAY, R2W_FLUSH_DELAY, R2W_REQ_DELAY, WRITE_SLICE, READ_SLICE, READ_QUEUE, READ_REG);
 
     // Power up
     wr_arst_n = 0;

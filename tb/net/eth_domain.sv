@@ -59,7 +59,7 @@ module eth_domain
   logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_QUEUE(1'b1)) trace_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data(trace_word), .wr_open(trace_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
@@ -72,7 +72,7 @@ module eth_domain
   logic [33:0] eth_status_word;
   logic        status_wr_open, status_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_QUEUE(1'b1)) status_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_REG(1'b1)) status_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(sdram_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data(status_word), .wr_open(status_wr_open),
     .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
@@ -86,7 +86,7 @@ module eth_domain
   logic [1:0]        rec_wr_open, rec_rd_open;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_QUEUE(1'b1)) record_fifo (
+    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_REG(1'b1)) record_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
       .wr_valid(rec_valid[lane]), .wr_ready(rec_ready[lane]), .wr_data(rec_data[lane]),
       .wr_open(rec_wr_open[lane]),

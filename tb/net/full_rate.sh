@@ -11,7 +11,7 @@ if ! verilator --cc --exe --build -j 3 -O3 -Wno-fatal -Wno-TIMESCALEMOD --x-assi
      -CFLAGS -O2 --top-module full_rate_top -Mdir "$out/obj" -o full_rate \
      rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
      rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv \
-     rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
+     rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
      rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
      tb/models/ecp5_oddr_sim.sv tb/models/ecp5_ebr_sim.sv \
      tb/net/full_rate_top.sv tb/net/full_rate.cpp > "$out/build.log" 2>&1; then

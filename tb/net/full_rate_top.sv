@@ -62,7 +62,7 @@ module full_rate_top (
   logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) trace_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(clk_sensor), .wr_rst_n(!rst_sensor), .wr_hold(1'b0),
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),

@@ -53,12 +53,12 @@ run_unit() {
   grep -E "^\s+[0-9]+\s+(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$" "$out/$top.stat"
 }
 
-run_unit net_eth 167 clk rtl/common/stream_slice.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
+run_unit net_eth 167 clk rtl/trace/trace_cells_bb.sv rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
   rtl/net/rec_packetizer.sv rtl/net/net_eth.sv
 run_unit trace_capture 200 clk rtl/trace/trace_cells_bb.sv rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv
-run_unit eth_domain 167 clk_eth rtl/ctrl/ctrl_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
+run_unit eth_domain 167 clk_eth rtl/trace/trace_cells_bb.sv rtl/ctrl/ctrl_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
   rtl/common/stream_slice.sv rtl/common/async_fifo.sv rtl/common/settings_xfer.sv \
-  rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv rtl/net/net_eth.sv \
+  rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv rtl/net/net_eth.sv \
   tb/net/eth_domain.sv
 
 echo "$passed passed, $failed failed"

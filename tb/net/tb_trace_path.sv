@@ -68,7 +68,7 @@ module tb_trace_path;
   logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_QUEUE(1'b1)) trace_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_n), .wr_hold(eth_hold),
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),

@@ -27,7 +27,7 @@ grep -A40 "Printing statistics" "$out/yosys.log" | grep -E "LUT4|TRELLIS_FF|DP16
 
 # keep only the cell parameters that the simulation models declare
 python3 tb/top/trim_params.py "$out/top_synth.v" "$out/top_netlist.v" tb/models/ecp5_sim.sv \
-  tb/top/ecp5_mult_sim.sv tb/top/ecp5_dp16kd_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv || fail "parameter trim"
+  tb/top/ecp5_mult_sim.sv tb/models/ecp5_ebr_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv || fail "parameter trim"
 
 # The cell library's top file includes the flip-flop and I/O cells twice,
 # and its DP16KD is an empty declaration, so the bench's own model replaces
@@ -39,7 +39,7 @@ sed '/^module MULT18X18D/,/^endmodule/d' tb/models/ecp5_sim.sv > "$out/ecp5_sim.
 echo "== build the bench on the netlist"
 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -Wno-SPECIFYIGN -DNETLIST -I"$cells" --top-module tb_top -Mdir "$out/obj" -o tb_top \
-  /usr/local/share/yosys/simcells.v "$out/cells_sim.v" tb/top/ecp5_dp16kd_sim.sv "$out/ecp5_sim.sv" tb/top/ecp5_mult_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv \
+  /usr/local/share/yosys/simcells.v "$out/cells_sim.v" tb/models/ecp5_ebr_sim.sv "$out/ecp5_sim.sv" tb/top/ecp5_mult_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv \
   tb/models/sensor_tx.sv tb/models/sdram_model.sv tb/models/spi_master.sv tb/models/rgmii_rx.sv \
   rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv "$out/top_netlist.v" tb/top/tb_top.sv > "$out/build.log" 2>&1 \
   || { grep -E "^%Error" "$out/build.log" | head -20; fail "Verilator build of the netlist"; }
