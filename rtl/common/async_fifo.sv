@@ -85,51 +85,50 @@ module async_fifo #(
   if (READ_REG) begin : g_read_reg
     localparam int ENTRIES = 4;
 
-    logic [ENTRIES-1:0]          entry_full;
-    logic [1:0]                  write_select, read_select;
-    logic [1:0]                  in_flight;
-    logic [2:0]                  held, held_next;
-    logic                        room, issue, arrive, head_valid, queue_pop;
+    logic [1:0]                    write_select, read_select;
+    logic [1:0]                    in_flight;
+    logic [2:0]                    held, held_next, stored, stored_next;
+    logic                          room, issue, arrive, head_valid, queue_pop;
     logic [ENTRIES-1:0][WIDTH-1:0] entry;
 
+    // Keep the head's valid in a flop of its own, because the reader sits
+    // far away and a select of the entry flags put three LUTs on its path
     assign issue         = core_rd_valid && room;
     assign core_rd_ready = room;
     assign arrive        = in_flight[1];
-    assign head_valid    = entry_full[read_select];
     assign queue_pop     = head_valid && rd_ready && stage_open;
     assign rd_valid      = head_valid && stage_open;
     assign rd_data       = entry[read_select];
     assign held_next     = held + 3'(issue) - 3'(queue_pop);
+    assign stored_next   = stored + 3'(arrive) - 3'(queue_pop);
 
     // A flush round empties the queue and the reads in flight at once. The
     // round outlasts the two cycles of a read, and nothing is issued in it.
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
-        entry_full   <= '0;
         write_select <= '0;
         read_select  <= '0;
         in_flight    <= '0;
         held         <= '0;
+        stored       <= '0;
+        head_valid   <= 1'b0;
         room         <= 1'b1;
       end else if (stage_flush) begin
-        entry_full   <= '0;
         write_select <= '0;
         read_select  <= '0;
         in_flight    <= '0;
         held         <= '0;
+        stored       <= '0;
+        head_valid   <= 1'b0;
         room         <= 1'b1;
       end else begin
-        in_flight <= {in_flight[0], issue};
-        held      <= held_next;
-        room      <= held_next < 3'(ENTRIES);
-        if (arrive) begin
-          entry_full[write_select] <= 1'b1;
-          write_select             <= write_select + 2'd1;
-        end
-        if (queue_pop) begin
-          entry_full[read_select] <= 1'b0;
-          read_select             <= read_select + 2'd1;
-        end
+        in_flight  <= {in_flight[0], issue};
+        held       <= held_next;
+        stored     <= stored_next;
+        head_valid <= stored_next != '0;
+        room       <= held_next < 3'(ENTRIES);
+        if (arrive)    write_select <= write_select + 2'd1;
+        if (queue_pop) read_select  <= read_select + 2'd1;
       end
     end
 
