@@ -168,6 +168,32 @@ here with the routed delay bound it needs.
      - none. A read during a change can mix two codes, so the field is
        for display only
 
+Each ``async_fifo`` can add registered stages at its ports:
+
+===============  ==============================================================
+Parameter        Stage
+===============  ==============================================================
+``WRITE_SLICE``  a skid slice before the write port. Its ready is a flop loaded
+                 with the next state of the core's port, so it opens and closes
+                 on the same cycles, and it is drained during a flush round.
+``READ_SLICE``   a skid slice after the read port
+``READ_QUEUE``   a two-entry queue loaded straight from the inferred RAM
+``READ_REG``     the DP16KD output register and a four-entry queue, with the
+                 head's valid in a flop. Reads are issued only while the queue
+                 has room for every read in flight.
+===============  ==============================================================
+
+Every read stage holds its words while the read port is closed and drops
+them in a flush round, as the core does. A reset on either side starts a
+round, so nothing written before a reset is read after it.
+``bash tb/common/run.sh`` runs each stage through resets at random points,
+some with the far port closed first as the reset sequencer does, and then
+checks that no word passes once ``wr_open`` or ``rd_open`` has fallen. The
+proof ``bash formal/cdc/run.sh`` covers the direct ports (task ``prove``),
+the read gate of the stages (``gate``) and the write slice (``slice``: its
+ready implies an open core port out of reset, and it is empty when a round
+ends). ``READ_REG`` is covered by simulation only.
+
 Hold
 ----
 

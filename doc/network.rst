@@ -204,8 +204,19 @@ Each input stream of ``net_eth`` passes through a ``stream_slice`` before the
 packetizer. In the image the crossing FIFOs sit near their writers and far
 from the network unit, so only the hop between the FIFO's read stage and this
 slice crosses the die. The slice adds one eth cycle to every stream and keeps
-its full rate. The eth side of each crossing FIFO uses the two-entry read
-queue (``READ_QUEUE``), whose entries load straight from the block RAM.
+its full rate.
+
+Every block RAM of the eth domain is read through its output register
+(``rtl/common/ebr_ram.sv``), because the DP16KD gives unregistered data 4.26 ns
+after the clock, which leaves too little of a 167 MHz cycle for the route
+to the first flop. A read therefore takes two cycles. The rings take the
+register's place of the retiming flop that used to follow the RAM, so an
+item still reaches the framer two cycles after ``fetch``. The trace ring's
+use is registered and may be one sample short, so the packetizer keeps two
+samples spare instead of one. The eth side of each crossing FIFO uses
+``READ_REG``, in which the RAM's words land in a four-entry queue next to it
+and the reader sees only the queue's head. The reader's ``ready`` steers
+only the queue's flags, and its ``valid`` comes from a flop through one gate.
 
 A lane's ring holds almost six full datagrams, so the lanes' bursts are
 absorbed while the other lane and trace are on the link. When a ring is

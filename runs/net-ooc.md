@@ -212,6 +212,40 @@ legalisation of 56,144 cells, on a machine with a load average near 30. The
 eth figure of the image after the changes is therefore not known, and run 07
 remains the last full-size result.
 
+## Eth domain with the block RAM output register
+
+The wrapper was timed again at 167 MHz on seeds 1 to 3, each seed a run of
+its own side by side (`SEED=N OOC_OUT=... bash tb/net/ooc.sh eth_domain`).
+Every eth-side block RAM is now a DP16KD instantiated with its output
+register (`ebr_ram`). The record, trace and status FIFOs read through it
+with `READ_REG`, and the packetizer's rings use the register in place of
+their retiming flop, so no path of the domain starts at an unregistered RAM
+output any more. Each step below fixed the worst path of the seed that
+failed in the step before.
+
+| Run | Commit | Change | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path of the failing seed |
+|---|---|---|---|---|---|---|---|---|
+| 4 | a61754c | before | 2,409 | 3,947 | 154.58 | 159.90 | 160.67 | FIFO or ring RAM output into its first flop |
+| 5 | 1e82190 without the trace ring change | output registers, `READ_REG` | 3,086 | 4,352 | 175.81 | 175.53 | 162.23 | trace ring use: subtraction and compare carry chains into `trace_ready` (6.16 ns) |
+| 6 | 1e82190 | trace ring use registered, room limits one lower | 3,120 | 4,363 | 178.51 | 185.56 | 150.47 | `READ_REG` entry flag select, port gate and the skid enable of net_eth's input slice, 3 LUTs with 1.73 and 2.09 ns routes (6.65 ns) |
+| 7 | bc2066f | queue head valid in a flop | 3,089 | 4,363 | 177.78 | 181.92 | 179.50 | none |
+
+Every run used 21 DP16KD, as before. The four-entry queues cost about 680
+LUT4 and 400 flops over run 4, most of it the 128-bit record queues and
+their 4:1 output mux. The worst paths of run 7 have no RAM in them:
+
+```
+seed 1  packetizer trace queue head into dgram_count       5.62 ns, 6 LUT levels
+seed 2  record FIFO r_far_ok into net_eth input slice CE   5.50 ns, 3 LUT levels
+seed 3  packetizer lane_pick into dgram_count              5.57 ns, 11 logic steps
+```
+
+The output register's placement in the real part was not checked. The
+36-bit shape follows the pin order of yosys' own block RAM mapping (data
+bits 17:0 on DOA, 35:18 on DOB), which the inferred RAMs of the image
+already use. The full image was not placed and routed with these changes,
+so the eth figure at full size is still that of run 07.
+
 ## Not checked
 
 The rewritten trace matcher has not been placed with the rest of the image,
