@@ -230,9 +230,11 @@ failed in the step before.
 | 6 | 1e82190 | trace ring use registered, room limits one lower | 3,120 | 4,363 | 178.51 | 185.56 | 150.47 | `READ_REG` entry flag select, port gate and the skid enable of net_eth's input slice, 3 LUTs with 1.73 and 2.09 ns routes (6.65 ns) |
 | 7 | bc2066f | queue head valid in a flop | 3,089 | 4,363 | 177.78 | 181.92 | 179.50 | none |
 
-Every run used 21 DP16KD, as before. Run 7 uses 680 LUT4 and 416 flops more than
-run 4, most of it the 128-bit record queues and
-their 4:1 output mux. The worst paths of run 7 have no RAM in them:
+Every run used 21 DP16KD, as before. Run 7 uses 680 LUT4 and 416 flops more
+than run 4. The four-entry queues of the two record, the trace and the status
+FIFO hold 648 entry flops more than the two-entry read queues did, and the
+packetizer gave up 280 retiming flops. The worst paths of run 7 have no RAM
+in them:
 
 ```
 seed 1  packetizer trace queue head into dgram_count       5.62 ns, 6 LUT levels
