@@ -242,6 +242,10 @@ seed 2  record FIFO r_far_ok into net_eth input slice CE   5.50 ns, 3 LUT levels
 seed 3  packetizer lane_pick into dgram_count              5.57 ns, 11 logic steps
 ```
 
+`trace_capture` alone, with the new frame-start admission of commit
+f3642f3, reached 211.28 MHz against 200 MHz on seed 1 (1,328 LUT4, 1,071 FF).
+Seeds 2 and 3 were not run for it.
+
 The output register's placement in the real part was not checked. The
 36-bit shape follows the pin order of yosys' own block RAM mapping (data
 bits 17:0 on DOA, 35:18 on DOB), which the inferred RAMs of the image
