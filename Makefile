@@ -10,7 +10,7 @@ SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 PNR_JOBS ?= 4
 
-.PHONY: all test lint synth pack pnr seeds bitstream release model clean FORCE
+.PHONY: all test lint synth resources pack pnr seeds bitstream release model clean FORCE
 
 all: test
 
@@ -35,6 +35,18 @@ $(BUILD)/synth/top.json: $(BUILD)/synth/inputs.sha
 	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
 
+# Per-unit cell counts, from a second synthesis that keeps the hierarchy
+CELLS := $(shell yosys-config --datdir)/ecp5
+
+resources: $(BUILD)/units/top.json
+	python3 scripts/synth_report.py --units $< --flat $(BUILD)/synth/stat.txt --markdown runs/resources.md
+
+$(BUILD)/units/top.json: $(BUILD)/synth/inputs.sha $(BUILD)/synth/top.json
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify $(CELLS)/cells_sim.v; \
+	  read_slang --keep-hierarchy -v $(CELLS)/cells_bb.v -f flow/rtl.f --top top; \
+	  synth_ecp5 -top top -nowidelut -noflatten; tee -q -o $(@D)/stat.txt stat; write_json $@"
+
 $(BUILD)/pnr/constraints.lpf: constraints/pins.lpf flow/timing.lpf FORCE
 	@mkdir -p $(@D)
 	@cat constraints/pins.lpf flow/timing.lpf > $@.new
@@ -51,8 +63,11 @@ pnr: $(BUILD)/pnr/seed$(SEED)/top.config
 
 $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf flow/floorplan.py
 	@mkdir -p $(@D)
+	@rm -f $(@D)/report.json $(@D)/clock_pins.json
+	HOLD_CLOCK_PINS=$(@D)/clock_pins.json \
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
-	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp --report $(@D)/report.json \
+	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
+	  --report $(@D)/report.json --detailed-timing-report --post-route scripts/hold_report.py \
 	  --write $(@D)/routed.json --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	python3 scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png

@@ -33,6 +33,52 @@ The constraints in ``flow/timing.lpf`` set the two input clocks. nextpnr
 derives the PLL outputs and the CLKDIVF output from them, so every domain is
 timed at its real frequency in the full build.
 
+Clock tolerances
+----------------
+
+The specification states no frequency tolerance for either input clock, so
+the image is designed and tested for the following figures. Each covers a
+fixed offset and any slow drift around it.
+
+==================  ==========  ==============================================
+Clock               Tolerance   Follows
+==================  ==========  ==============================================
+``clk50``           ±100 ppm    board oscillator. The three PLLs multiply it,
+                                so the ctrl, sdram, eth and det clocks all
+                                carry the same offset.
+``sensor_clk``      ±400 ppm    sensor tile, an offset of up to ±300 ppm and a
+                                drift of up to ±100 ppm around it. The sensor
+                                domain and the frame rate follow it.
+==================  ==========  ==============================================
+
+The sensor clock can therefore run up to 500 ppm fast or slow against every
+other clock. The design takes far more than that:
+
+* The clock monitor counts ``sclk_div`` in windows of 4,096 ctrl cycles and
+  accepts 365 to 403 against a nominal 384, which is ±4.9 %. A 500 ppm offset
+  moves the count by 0.2, so the margin is about 100 times the tolerance.
+* The frame watchdog of the corner turn fires after 1.5 learned periods and
+  learns the period again at every frame start. At 500 ppm a 2 ms frame
+  changes by 1 µs against a margin of 1 ms.
+* No crossing FIFO runs near a rate ratio of one. Every reader drains faster
+  than its writer fills, and the smallest margin is the SDRAM's, which
+  carries 3.7 of the 4.2 Gb/s it gives. A 500 ppm shift of the frame rate
+  against the oscillator takes 0.05 % of the load, so the FIFO depths only
+  have to cover the bursts within a frame.
+* ``T_REFI`` is 1,040 sdram cycles, 7.800 µs at the nominal clock. With the
+  oscillator 100 ppm slow it is 7.801 µs, still inside the 7.8125 µs that
+  8,192 refreshes in 64 ms allow.
+* The eth clock meets the ±100 ppm that IEEE 802.3 allows a transmitter.
+* The latency limit of 500 frame periods is counted in sensor frames, which
+  400 ppm moves by 0.2 frames.
+* The sensor link is source-synchronous, so an offset of the forwarded clock
+  moves data and clock together. The delay taps are fixed in picoseconds, and
+  400 ppm of a 1.667 ns bit is 0.7 ps.
+
+The top-level testbench runs every case with its own oscillator and sensor
+clock offsets and a sine wander around each, and the PLL model derives its
+outputs from its measured input period (see the top-level test chapter).
+
 Clock crossings
 ---------------
 
@@ -137,6 +183,141 @@ here with the routed delay bound it needs.
      - divided sensor clock for the monitor
      - ``sync_bit``, sampled as data
      - none, counted as data
+   * - sensor
+     - ctrl
+     - learned slips, words, taps and eye widths of the receiver
+     - held data, taken by ``sensor_ctrl`` two ctrl cycles after the
+       synchronized ``trained`` rises, while the receiver holds them
+     - the values settle before ``trained`` rises in the sensor domain
+   * - sensor
+     - ctrl
+     - receiver state (4 bits, register 0x0001)
+     - two-flop synchronizer, sampled as data
+     - none. A read during a change can mix two codes, so the field is
+       for display only
+
+Each ``async_fifo`` can add registered stages at its ports:
+
+===============  ==============================================================
+Parameter        Stage
+===============  ==============================================================
+``WRITE_SLICE``  a skid slice before the write port. Its ready is a flop loaded
+                 with the next state of the core's port, so it opens and closes
+                 on the same cycles, and it is drained during a flush round.
+``READ_SLICE``   a skid slice after the read port
+``READ_QUEUE``   a two-entry queue loaded straight from the inferred RAM
+``READ_REG``     the DP16KD output register and a four-entry queue, with the
+                 head's valid in a flop. Reads are issued only while the queue
+                 has room for every read in flight.
+===============  ==============================================================
+
+Every read stage holds its words while the read port is closed and drops
+them in a flush round, as the core does. A reset on either side starts a
+round, so nothing written before a reset is read after it.
+``bash tb/common/run.sh`` runs each stage through resets at random points,
+some with the far port closed first as the reset sequencer does, and then
+checks that no word passes once ``wr_open`` or ``rd_open`` has fallen. The
+proof ``bash formal/cdc/run.sh`` covers the direct ports (task ``prove``),
+the read gate of the stages (``gate``) and the write slice (``slice``: its
+ready implies an open core port out of reset, and it is empty when a round
+ends). ``READ_REG`` is covered by simulation only.
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 checks hold on every register input whose launching
+clock is its capturing clock, or is derived from it through logic. It prints
+a path only when its hold slack is zero or less (the ten worst, with their
+count), and neither the ``--report`` file nor the Python interface gives the
+slack itself. The Python ``TimingResult`` holds ``clock_fmax`` alone. The
+worst hold slack of each clock is therefore rebuilt by
+``scripts/hold_report.py`` from nextpnr's own figures:
+
+==========================================  =====================================================
+Term                                        Source
+==========================================  =====================================================
+Earliest arrival at the register input,     ``--detailed-timing-report``, first value of
+with the launching clock's routed delay     ``delay`` of each endpoint
+and the clock-to-output time
+Routed delay of the capturing clock into    the script itself, run by nextpnr with
+the register's clock pin                    ``--post-route``, through ``ctx.getNetinfoRouteDelay``
+Hold time of the pin                        Trellis timing database, speed grade 8, the largest
+                                            value of that pin in any corner and mode
+Offset of a clock derived through logic     the ``clk-to-clk`` segment of nextpnr's path report
+==========================================  =====================================================
+
+The slack is the arrival less the capturing clock delay and the hold time,
+plus the offset. The pins are mapped to the database as nextpnr maps them.
+Because the largest hold time is taken, the figure can be lower than the one
+nextpnr computes but not higher.
+
+``make seeds`` and ``make pnr`` run every seed with both options, and
+``scripts/pnr_report.py`` prints the worst slack of each clock. A seed fails
+when a clock has a slack of zero or less, when the report or the clock pin
+file is missing, when a register input has no hold rule, or when nextpnr
+printed violations and the rebuilt slack shows none (or the other way
+round).
+
+Results
+~~~~~~~
+
+The worst hold slack of each clock on seeds 1 to 4 of commit 5c1d014 (the
+design of run 07 with the multiplier and FIFO changes since) is:
+
+=======  ========  ========  ========  ========
+Clock    Seed 1    Seed 2    Seed 3    Seed 4
+=======  ========  ========  ========  ========
+ctrl     0.408 ns  0.408 ns  0.408 ns  0.408 ns
+det      0.408 ns  0.408 ns  0.408 ns  0.408 ns
+eth      0.408 ns  0.408 ns  0.408 ns  0.408 ns
+sdram    0.408 ns  0.408 ns  0.408 ns  0.408 ns
+sensor   0.408 ns  0.408 ns  0.327 ns  0.339 ns
+=======  ========  ========  ========  ========
+
+nextpnr printed no hold violation on any seed, which agrees. Every clock
+pin of the five global clocks has a routed delay of 0.0 ns in nextpnr's
+model, so these figures contain no clock skew. The worst endpoints are
+register inputs one routing hop from the register that feeds them (0.639 ns
+of arrival against the 0.231 ns hold time of the M input) and block RAM
+address and enable inputs (0.413 ns against hold times of 0.005 to
+0.086 ns). The figures show that nextpnr's model has no short path. They say
+nothing of the skew of the real clock tree.
+
+Test case
+~~~~~~~~~
+
+The case in ``tests/cases/hold`` runs in CI and shows both checks firing.
+It gates the launching clock in a LUT beside the two registers, so the
+capturing register sees ``clk`` after 4.45 ns of fabric routing while the
+launching one sees the gate output after 0.31 ns. nextpnr stops with::
+
+    Info: 1 Hold/min time violations (showing 10 worst paths):
+    ERROR: Hold/min time violation for path 'posedge clk_gated' -> 'posedge clk$TRELLIS_IO_IN':
+    Info: clk-to-clk -0.18 -0.18 Net  (60,40) -> (61,40)
+    Info:   clk-skew -4.14 -4.32 Net  (60,40) -> (61,40)
+    Info:   clk-to-q  0.33 -3.99 Source launch_TRELLIS_FF_Q.Q
+    Info:    routing  0.38 -3.61 Net launch (60,40) -> (61,40)
+    Info:       hold -0.23 -3.84 Source capture_TRELLIS_FF_Q.M
+
+and ``scripts/hold_report.py`` gives -3.842 ns for the same endpoint. The
+case also checks that the script fails without the clock pin file, without
+the arrival times and on a cell type it has no rule for.
+
+Note that nextpnr leaves out the 4.36 ns of routing from ``clk`` into the
+gate and subtracts the 0.18 ns of the gate from the slack. With both counted
+the launching clock arrives 0.40 ns after the capturing one, and the path
+has about 0.88 ns of slack. The case tests the checks, not a real hazard.
+
+Limits
+~~~~~~
+
+The image gates no clock in logic, and its clocks come from separate PLL
+outputs, the CLKDIVF and a pin, so nextpnr relates none of them and checks
+no hold between domains (no path report of the seeds has a ``clk-to-clk``
+segment). The crossings above are synchronized instead. nextpnr has one
+set of delays per speed grade, so no fast corner is checked, and it does not
+time the I/O registers against their pins (see the interface timing
+budgets).
 
 Resets
 ------
@@ -173,8 +354,9 @@ det             requested by register. Drops the groups in the lanes. The
                 group's next block restarts from equal metrics and closes
                 its open pulse as truncated.
 eth             requested by register or a PLL unlock. A frame in flight is
-                cut and fails its FCS at the receiver. Records waiting in
-                the crossing FIFOs are kept.
+                cut and fails its FCS at the receiver. The crossing FIFOs
+                into the domain discard what they hold in their flush
+                round.
 ==============  ==============================================================
 
 No crossing port accepts a transfer while the logic on either side is in

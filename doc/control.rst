@@ -1,5 +1,5 @@
 Control unit and clock crossings
-===============================
+================================
 
 The board microcontroller reaches every register of the image through one
 SPI port. ``spi_slave`` turns each SPI transaction into one access on the
@@ -122,8 +122,8 @@ Window  Addresses        Words    Domain   Unit
 6       0x8000..0x8FFF   4,096    ctrl     sensor control pins, configuration SPI and
                                            PHY receive activity (``sensor_port``)
 7       0x9000..0x9FFF   4,096    ctrl     MDIO master
-8       0xA000..0xAFFF   4,096    det      reserved for lane 0, reads 0
-9       0xB000..0xBFFF   4,096    det      reserved for lane 1, reads 0
+8       0xA000..0xAFFF   4,096    det      lane 0 status (``det_lane``), read only
+9       0xB000..0xBFFF   4,096    det      lane 1 status (``det_lane``), read only
 \       0xC000..0xFFFF   \        \        not mapped
 ======  ===============  =======  =======  ===========================================
 
@@ -251,27 +251,27 @@ Bits above the field width are dropped, and a read returns 0. A read-back
 multiplexer over the 931 shadow bits would cost more LUTs than the rest of
 the unit, so you keep your own copy of what you wrote.
 
-=====================  ================  ==========================================
-Offset                 Field             Contents
-=====================  ================  ==========================================
-0x100 + d              ``mu[d]``         channel 1 in 31:16, channel 0 in 15:0,
-                                         u8.8
-0x104 + d              ``invnorm[d]``    17 bits
-0x108 + k              ``coef_a[k]``     16 bits, unsigned
-0x10D + k              ``coef_b[k]``     16 bits, signed
-0x112 + k              ``coef_e[k]``     16 bits, unsigned
-0x117 + k              ``coef_c[k]``     10 bits
-0x11C                  ``quad_shift``    5 bits
-0x11D                  ``t_stay``        10 bits
-0x11E                  ``p_init``        14 bits
-0x11F                  ``baseline_shift`` 4 bits
-0x120                  ``gain_shift``    4 bits
-0x121                  ``init_baseline`` channel 1 in 31:16, channel 0 in 15:0
-0x122                  ``init_gain``     16 bits, u4.12
-0x123 + d              ``t_ext[d]``      10 bits
-0x127 + d              ``t_end[d]``      10 bits
-0x12B + 7d + p - 1     ``t_start[d][p]`` 10 bits, chain position p = 1..7
-=====================  ================  ==========================================
+=====================  ==================  ==========================================
+Offset                 Field               Contents
+=====================  ==================  ==========================================
+0x100 + d              ``mu[d]``           channel 1 in 31:16, channel 0 in 15:0,
+                                           u8.8
+0x104 + d              ``invnorm[d]``      17 bits
+0x108 + k              ``coef_a[k]``       16 bits, unsigned
+0x10D + k              ``coef_b[k]``       16 bits, signed
+0x112 + k              ``coef_e[k]``       16 bits, unsigned
+0x117 + k              ``coef_c[k]``       10 bits
+0x11C                  ``quad_shift``      5 bits
+0x11D                  ``t_stay``          10 bits
+0x11E                  ``p_init``          14 bits
+0x11F                  ``baseline_shift``  4 bits
+0x120                  ``gain_shift``      4 bits
+0x121                  ``init_baseline``   channel 1 in 31:16, channel 0 in 15:0
+0x122                  ``init_gain``       16 bits, u4.12
+0x123 + d              ``t_ext[d]``        10 bits
+0x127 + d              ``t_end[d]``        10 bits
+0x12B + 7d + p - 1     ``t_start[d][p]``   10 bits, chain position p = 1..7
+=====================  ==================  ==========================================
 
 Here d = 0..3 is the dye and k = 0..4 the emission class. The 71 registers
 run from 0x100 to 0x146.
@@ -319,6 +319,13 @@ PLLs lock. It outputs one asynchronous reset request per domain
 (``domain_arst_n``, active low). You add a ``reset_sync`` in each domain's
 clock, so each reset is asserted at once and released on its own clock.
 
+The chain of ``reset_sync`` has a power-up value of 0, so its output is
+asserted from configuration and not only from its first clock edge. A
+register that is never reset (a toggle or a Gray pointer) and is enabled by
+logic of its own domain therefore sees that logic in reset at every edge.
+Without the power-up value the four-state run shows the ``run_start`` toggle
+of the sdram domain taking X at the first ctrl edge and keeping it.
+
 A domain is reset on a ``CONTROL`` bit, on a loss of PLL lock, or for the
 sensor domain while ``sensor_fault_rst`` is high. The sequence for one
 domain is as follows.
@@ -350,7 +357,8 @@ Module             Use
 =================  ==========================================================
 ``sync_bit``       two or more flip-flops (``STAGES``), for a level or a Gray
                    bus; no reset, power-up value ``INIT``
-``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks
+``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks,
+                   asserted from power-up
 ``pulse_sync``     toggle crossing of single-cycle pulses
 ``cdc_handshake``  multi-bit held word with request and acknowledge toggles
 ``settings_xfer``  settings word copied on request and after each reset
@@ -431,6 +439,22 @@ far pointer seen one cycle earlier, which can only understate the room and
 the contents. This keeps the pop decision to three LUT levels in front of the
 block RAM address.
 
+With a read stage, the core's read port is gated by a flop that the read
+reset clears at once, not by the reset net, because that net spans the whole
+domain and would otherwise set the pop and block RAM address path of a FIFO
+placed far away. The direct port keeps the reset net as its gate, because pdr
+did not finish the FIFO proof in 36 minutes with the flop there, while the
+unchanged model took 6 and 14 minutes in two runs on the same loaded machine.
+
+Three parameters add a registered stage at a port. ``WRITE_SLICE`` gives the
+writer a ready from a flop. ``READ_SLICE`` ends the block RAM read path in a
+``stream_slice``. ``READ_QUEUE`` ends it in two entries that load straight
+from the block RAM, with the reader's ready reaching only the queue flags,
+and the reader sees valid and data through a 2:1 mux. It suits a reader
+placed far from the RAM. A read stage holds its words while the read port is
+closed and drops them in a flush round, like the words in the memory, so up
+to two words are never let out after a write reset.
+
 For testbenches, parameters ``W2R_PTR_DELAY``, ``W2R_FLUSH_DELAY``,
 ``W2R_HOLD_DELAY``, ``R2W_PTR_DELAY``, ``R2W_FLUSH_DELAY`` and
 ``R2W_REQ_DELAY`` add synchronizer stages to one path each. They are 0 in
@@ -499,7 +523,8 @@ Testbench                   What it checks
                             word written before a completed round is read after it;
                             words are only lost around a reset; the ports reopen; no
                             transfer happens in reset. Six configurations of depth,
-                            clock ratio and synchronizer skew.
+                            clock ratio and synchronizer skew, and one each with
+                            ``READ_SLICE`` and ``READ_QUEUE``.
 ``tb_cdc_regport``          normal traffic, a stopped unit clock with a timeout and a
                             late answer, a slow unit, a unit reset with its clock
                             stopped, a reset during an access, and 60 accesses around
@@ -523,6 +548,11 @@ Testbench                   Planted fault                            Result
                             reset                                    (words out of order) and
                                                                      at depth 512; passes with
                                                                      equal synchronizers
+``tb_async_fifo``           read stage let out while the read port   fails in the ``READ_SLICE``
+                            is closed (the design before the hold    and ``READ_QUEUE``
+                            and flush of its words)                  configurations: 10 and 9
+                                                                     reads while the write side
+                                                                     is in reset
 ``tb_cdc_regport``          no stuck state and no tag check          fails: a late answer is
                                                                      taken for the next read
 ``tb_ctrl``                 bank in use of lane 1 ignored            fails: bank 1 written
@@ -543,11 +573,17 @@ other write carries 0. The properties are:
 
 * data 1 is read only after the marked word was written, and at most once;
 * once a reset has been asserted after the marked word was written and the
-  read port has then closed and opened again, the marked word is never read.
+  read port has then closed and opened again, the marked word is never read;
+* with ``READ_QUEUE``, the core's read valid equals the reset-gated
+  expression of the direct port (``rd_rst_n && r_port && r_filled``) at every
+  read clock edge.
 
 ``abc pdr`` proves both in about 200 seconds. With the pointer equality
 left out of the end of the round, it finds a trace of 72 steps in which the
-marked word is read after the round, so the proof can fail. The cover task
+marked word is read after the round, so the proof can fail. The last property
+is proved by a task of its own (``gate``), because pdr took about 19 minutes
+on all three together. Alone it passes in about a minute, and with the gating
+flop left without its reset it finds a trace of 45 steps. The cover task
 shows a trace
 in which the marked word is read (42 steps) and one in which a round ends
 after it (56 steps), so neither property holds only because its premise

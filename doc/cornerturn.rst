@@ -77,14 +77,14 @@ region is at bank ``(n / 512) mod 4``, row ``6144 + n / 2048``, column
 ``n mod 512``. The region takes 192 rows per bank, so a device uses 6,336 of
 its 8,192 rows per bank.
 
-=====================  ===========  ===========  ======================
-Quantity               Per device   Rows         Derivation
-=====================  ===========  ===========  ======================
-Tile columns           3,072        768 / bank   196,608 / 32 / 2
-Ring                   256 frames   6,144 / bank 8 x 768
-Groups                 6,144                     2 x 3,072
-Context                393,216 w    192 / bank   98,304 wells x 4
-=====================  ===========  ===========  ======================
+=====================  ===========  ============  ======================
+Quantity               Per device   Rows          Derivation
+=====================  ===========  ============  ======================
+Tile columns           3,072        768 / bank    196,608 / 32 / 2
+Ring                   256 frames   6,144 / bank  8 x 768
+Groups                 6,144                      2 x 3,072
+Context                393,216 w    192 / bank    98,304 wells x 4
+=====================  ===========  ============  ======================
 
 For short test frames the same formulas hold with ``COLS * ROWS / 64`` device
 tile columns and ``TILE_ROWS`` rounded up to a whole number of rows per bank.
@@ -111,8 +111,8 @@ chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in both queues.
 Frame numbering
 ---------------
 
-Frame numbers are kept by the planner. Only power-up and a run start set them
-to 0. They continue through a reset of the sensor, sdram, det or eth domain,
+Frame numbers are kept by the planner as 31-bit counts. Only power-up and a
+run start set them to 0. They continue through a reset of the sensor, sdram, det or eth domain,
 because the planner's watchdog keeps declaring frames missing at the
 sensor's cadence while no frame arrives.
 
@@ -135,7 +135,9 @@ in order. It matches the starts of the two slices by their sequence numbers:
 
 The number word carries the frame number in bits 30:0 and the run epoch in
 bit 31, a bit that the planner flips at every run start. A slice copies the
-whole word into its markers and events.
+whole word into its markers and events. The planner ignores a ``COMMIT`` or
+``CUT`` of the other epoch, so a frame numbered before a run start and
+finished after it cannot resolve a frame of the new run.
 
 Because both slices see the starts of one stream in the same order, the same
 frame gets the same number in both. One slice can fall behind the other only
@@ -151,7 +153,11 @@ taken them, so a list entry and a start can be up to 515 starts apart
 (2 x 256 plus the intake's two-word ring and the waiting start). The 10-bit
 sequence number cannot wrap over that distance, so a number is never given to
 two different frames. A list that is too short only drops numbers, and the
-frames that then get a second number are resolved as cut.
+frames that then get a second number are resolved as cut. The models keep
+their lists as long as the lag and do not check a shorter one. The same happens
+when a slice loses a start and its next start reaches the planner before the
+other slice's copy of the lost one. Up to three frames around a sensor reset
+can be lost in this way.
 
 Intake and write queue
 ----------------------
@@ -186,11 +192,15 @@ Frame watchdog
 --------------
 
 The watchdog runs in the planner on ctrl cycles. The period is the count
-between two consecutive frame numbers given out for new starts with no
-missing frame between them. Each start is timed from the cycle in which its
-event reached the head of its event queue, so the wait for the planner does
-not enter the period. In a stop of a few hundred frames an error of one cycle
-per period would move the numbers of the frames after it. The watchdog counts down from 1.5 periods after
+between the numbering of two consecutive frames that both resolve valid. The
+planner keeps the count taken when frame ``F + 1`` gets its number and
+learns it only when ``F + 1`` resolves valid, ``F`` was valid and no other
+frame was numbered in between. A frame that is cut short or missing never
+teaches a period, because a burst of short frames, or starts held in a stalled
+queue, would teach one so short that every later frame would be declared
+missing before it is committed. A valid frame carries every sample word, so its
+start cannot follow the previous start by less than the sensor's readout of a
+frame. The watchdog counts down from 1.5 periods after
 each new start and from one period after each missing frame. Until one period
 is learned it is idle. When it runs out, the frame number that was due is
 declared missing and advanced. A frame that has a number but has not been
@@ -281,10 +291,10 @@ the bits.
 
 Group ``g`` of a block is sent only while its owed bit is clear, so the
 context read of a group always follows the write-back of the same group in
-the block before. A group that a slice dropped (see `Group execution`_) was
-sent but never reached the lane, so a drop sets the lost bit and the lane
-restarts the group in the next block. The restart flag of the header is set when ``g`` is at or
-past the lane's skipped-group mark or its lost bit is set. Sending a command
+the block before. The restart flag of the header is set when ``g`` is at or
+past the lane's skipped-group mark or its lost bit is set. A group is visited in a
+block only when the lane decoded it there, so a group that the slice dropped
+is marked through its lost bit. Sending a command
 sets the owed bit and clears the lost bit. The lane's skipped-group mark is the
 first group that it did not visit in its last processed block. An abandon
 makes the lane leave the block at its next group: every later group is
@@ -320,7 +330,7 @@ Group execution
 Each slice executes one group command at a time. It starts the group only
 when 1,096 words of its lane buffer (2,048 words in four EBRs) are free. It
 writes the header words H0 to H5 from the command and H6, H7 as zeros, reads
-the 8 context words (when the context-valid bit is set) and then one burst of
+the 64 context words in eight bursts (when the context-valid bit is set) and then one burst of
 eight words for every valid frame (frame-major, rows ``3k`` to ``3k + 3`` of
 the ring). Items that are not read are written to the buffer as zeros. The
 whole group is passed to the lane only after all of its reads have landed, so
@@ -329,7 +339,7 @@ a lane never gets part of a group.
 Before passing the group the slice checks that no read can hold an
 overwritten sample. A group with at least one frame read is dropped when the
 slice's written frame ``W`` has reached the overwrite limit
-(``W >= 96k + 256``) after its last read was accepted. Frames are written in
+(``W >= 96k + 256`` on bits 30:0) after its last read was accepted. Frames are written in
 order and ``W`` is set ahead of the first write of its frame, so while
 ``W < 96k + 256`` no write of a later frame than the block's own slots has been
 accepted on the port, and the port returns its reads in command order. The
@@ -369,12 +379,14 @@ Type   Name               Payload
 
 Every group of a command ends with exactly one of ``GROUP_DROPPED``,
 ``WRITTEN_BACK``, ``TORN`` or ``LOST``, after ``GROUP_SENT`` for the last
-three. The planner then clears the group's owed bit, takes it off its bank
-count and off its block's count of outstanding groups, and sets the context
-bit on ``WRITTEN_BACK``, clears it on ``TORN`` and sets the lost bit on
-``LOST`` and on ``GROUP_DROPPED``. An event
-whose block tag matches no live block changes only the group's bits and the
-bank count. An event for a group whose owed bit is clear, or one that arrives
+three. The planner then clears the group's owed bit and takes it off its bank
+count. It sets the context bit on ``WRITTEN_BACK`` and clears it on ``TORN``.
+It sets the lost bit on ``LOST`` and on ``GROUP_DROPPED``, because the lane
+did not decode the group and must restart it in the next block. Every event
+but ``LOST`` also takes the group off its block's count of outstanding groups.
+A lost group stays outstanding, so its block is never freed and is abandoned
+when the writer reaches it (see `Write-back and det reset`_). An event whose block tag matches no live block changes only the
+group's bits and the bank count. An event for a group whose owed bit is clear, or one that arrives
 during a sweep of the group bits, changes nothing. ``WRITTEN_BACK`` and
 ``TORN`` are then counted as write-backs that matched no sent group.
 
@@ -388,7 +400,7 @@ Free and status
 ---------------
 
 A block is freed when both lanes have passed it and every group of it that
-was sent has finished. Freeing drops the claim on its first three tiles, and
+was sent has finished. A lost group never finishes for its block. Freeing drops the claim on its first three tiles, and
 the fourth stays held by block ``k + 1`` once that is released. A block whose
 groups were all sent is still abandoned when a group is late at the writer's
 frame. Its status then shows the overrun bit with no skipped group. One status
@@ -478,12 +490,15 @@ of the following holds:
 * A live block is tagged with ``b``.
 * The planner's count of groups of bank ``b`` that were sent and have not
   finished is not zero.
+* A lane decodes a group of bank ``b``. Each lane's ``busy`` flag and bank are
+  synchronized into the ctrl domain as ``lane_bank_busy``.
 
 ``bank_busy`` is registered. Both bits are high while the planner is in reset.
-After an sdram reset the count is cleared with the owed bits. A group that the
-lane holds at that moment keeps its bank through the lane's own ``busy``
-flag, and the lane's input queue is flushed by the sdram reset, so no group
-that has not reached the lane can start with the cleared bank. A run start
+After an sdram reset the count is cleared with the owed bits. A group that a
+lane holds at that moment keeps its bank busy through ``lane_bank_busy``,
+which was already high, and the lane's input queue is flushed by the sdram
+reset, so no group that has not reached the lane can start with the cleared
+bank. A run start
 clears the counts as well, so you must issue it only when the lanes hold no
 group, as is the case once the status of the last block has arrived.
 
@@ -540,9 +555,10 @@ it.
 The number of a frame takes one event through the event queue (one sdram
 cycle and three ctrl cycles of synchronization), up to 2 ctrl cycles of
 planning and one word through the number queue (three sdram cycles), about
-0.2 us, and at most 0.9 us when 32 events wait ahead of the ``START``. A slice
+0.2 us, and at most 1.5 us when 32 events wait ahead of the ``START`` at two
+ctrl cycles each. The planner answers starts during its sweeps. A slice
 takes 32 consecutive wells out of every 64 during an active line, at most
-75 M wells/s, which is 37.5 M words/s, so at most 34 words arrive while the
+75 M wells/s, which is 37.5 M words/s, so at most 57 words arrive while the
 intake waits. The pixel queue holds 512 words, and its other load, the wait for
 a write burst while the port is busy with a read burst and a refresh, is the
 44 words that the SDRAM chapter derives.
@@ -550,85 +566,241 @@ a write burst while the port is busy with a read burst and a refresh, is the
 Protocol models
 ---------------
 
-Two Murphi models in ``formal/`` were checked before the engine was written.
-``make -C formal`` runs both with Rumur (``-O2 -mcx16``, two threads, a
-limit of 300 s each). ``make -C formal counterexamples`` turns off, one at a
-time, each rule that the models showed to be necessary and requires the
-named error.
+Two Murphi models in ``formal/`` check the protocol of the planner and the
+slices. ``make model`` runs every line of ``formal/runs.txt`` with Rumur
+(C compiled with ``-O2 -mcx16``, two threads, a limit of 300 s each) and
+fails on an error, a time-out or a log without a state count. ``make -C
+formal RUN=name`` runs one line. ``make -C formal counterexamples`` turns off
+one rule at a time, as listed in ``formal/counterexamples.txt``, and requires
+the named error.
 
-``ring.m`` is the message model. One frame stands for one tile, a block is
-three tiles plus one lookahead tile and the ring has seven tiles, the
-smallest ring in which two blocks are live and the writer can still reach
-the older one. It has 11 frames (three blocks) and two groups per lane. The
-sensor starts, ends and aborts frames, stops and restarts at most three times
-per run (one abort per run), and the watchdog declares frames missing while it
-is stopped. Frame markers pass through a write queue to the ring manager,
-which abandons, releases and frees blocks. Lane 0 is modelled in full with
-its scheduler, its context-valid bits and its skipped-group mark, and a
-detector lane that takes groups and writes contexts back through channels of
-depth one. Lane 1 is reduced to the blocks it has finished. One sdram reset
-may come at any point, and a run start follows the last block. A message in
-a state that does not expect it is an error. The model checks:
+Message model
+~~~~~~~~~~~~~
 
-* A live block only holds slots whose valid frames are still in them
-  (ownership), and a lane never gets samples of an overwritten frame (data).
-* Groups reach a lane in block and group order, and the context a lane gets
-  is its own latest write-back of that group, flagged valid exactly when one
-  exists since the reset (order, data).
-* The restart flag equals the skipped-group mark kept per group as a ghost.
-* No empty-block skip leaves an open pulse behind.
-* A write-back matches a sent group, at most two blocks are live, and every
-  state can move on (deadlock).
+``ring.m`` has the planner, slice A in full and slice B reduced, joined by
+queues that hold every message for any number of steps. One frame stands for
+one tile. A block is one tile and a lookahead tile, and the ring has three
+tiles, the smallest ring in which two blocks are live and the writer can
+still reach the older one. A trace has four frame numbers per run, three
+blocks and two groups per lane.
 
-It explores 23.1 million states in about 200 s.
+===================  ========================================================
+Part                 Modelled as
+===================  ========================================================
+sensor and split     starts, ends and aborts in any order, written to both
+                     pixel queues (one token each) or to neither, a start
+                     sequence number of 5 values
+intake               both slices: ``START`` event, wait for the number,
+                     ``COMMIT`` or ``CUT``. Slice A sets W and writes the slot
+                     when the number arrives and commits it at the end.
+planner numbering    start lists of two entries, the watchdog running out at
+                     any step (also while a start is on its way), resolution
+                     in frame order, the epoch
+planner blocks       release, abandon and free, the lane 0 scheduler with the
+                     skipped-group mark, the owed, context and lost bits
+slice A groups       command queue of one command, reads and the overwrite
+                     check in one step, a lane buffer of one group, a sent
+                     list of two entries, a write-back of two bursts
+lane 0               takes a group, decodes it and writes it back
+lane 1, slice B      lane 1 passes blocks in order, slice B has no groups
+===================  ========================================================
 
-``port.m`` is the cycle model of one device port. It holds the block's
-state register and its one-cycle-late copy, the barrier, the command
-register with its hold rule, the priority of pixel writes over write-backs
-over reads, a context write-back of two bursts and the context-valid bit.
-It also holds the read slot and the scheduler's own copy of the block state,
-two cycles late, which decides whether a group is kept. The read taint
-uses the block state of the accept cycle, because the engine reads its
-abandon flag in the cycle after the accept (``VIEW_LATE`` false).
-Each clock edge chooses the frame start, pixel data, controller ready and a
-write-back burst freely, and a reset may fall between any two edges. It checks
-that no read of an overwritten slot is counted good, that no slot of a live
-block is overwritten, and that a context-valid bit is set only after a whole
-write-back. It explores 285 states.
+The disturbances are a sensor reset, which flushes both pixel queues so that
+one slice can lose a start that the other has taken, an sdram reset of both
+slices and their queues while the planner keeps numbering, a det reset of the
+lane with ``TORN`` and ``LOST`` events, and a run start in mid-run with frames
+and events in flight. Each comes at most once per trace.
 
-The models leave out the frame contents and word counts, the watchdog's
-timing (a missing frame is any frame while the sensor is stopped), more than
-three sensor stops or one abort per run, the lane buffer space, the status
-stream, the register bus and ``run_start`` in mid-run. Lane 1 only finishes
-blocks, so the two lanes' schedulers are never interleaved in detail.
+The model checks the following. A message that its receiver does not expect
+in its state is an error too.
+
+* Ownership: a live block only holds slots whose valid frames are still in
+  them, at most two blocks are live, and a lane never gets a sample of an
+  overwritten frame.
+* Data: the context that a lane gets with the context-valid flag is a whole
+  write-back of the current run, and its own latest one unless the restart
+  flag is set. The restart flag equals the groups that the lane missed
+  (skipped, dropped or lost) whenever a context is sent.
+* Order: groups reach the lane in block and group order within a run, done
+  events arrive in frame order, and a number is never given to different
+  frames by the two slices. A write-back from before an sdram reset never
+  matches a sent group, and one from after it always does.
+* No empty-block skip leaves an open pulse behind, and every state can move
+  on (deadlock).
+
+The whole model does not finish within 300 s, so each run keeps one half of the protocol in full and two of the disturbances.
+``FULL_INTAKE`` keeps the sensor, both intakes and the start matching, and
+without it the planner numbers a frame and opens it in slice A at once.
+``GROUP_PATH`` keeps the groups of lane 0, and without it both lanes pass
+blocks together.
+
+=================  ==============  ====================  ============  =====
+Run                Half            Disturbances          States        Time
+=================  ==============  ====================  ============  =====
+ring-frames-run    intake          sensor, run start     18,188,585    136 s
+ring-frames-sdram  intake          sensor, sdram         7,232,058     43 s
+ring-groups-det    groups          sdram, det            16,464,083    100 s
+ring-groups-run    groups          sdram, run start      15,236,112    103 s
+port               port cycles     reset                 295           0 s
+=================  ==============  ====================  ============  =====
+
+The figures are from ``make model`` on commit b2d0029, each with two threads.
+Commit b838a3f changed only a check of old-run groups that these runs cannot
+reach, and ring-groups-run gave the same count on it.
+
+Cycle model
+~~~~~~~~~~~
+
+``port.m`` is one slice port, cycle by cycle. It holds the ring slots, the
+written frame W and a copy of it one cycle late, the frame marker at the head
+of the write queue, the command register, the eight-word stage (two words in
+the model), the executor's read slot, two groups and a context write-back of
+two bursts. Pixel writes come before write-backs and write-backs before reads,
+a presented command stays until it is accepted, a command is loaded only into
+an empty command register, and a read is loaded from a slot filled at least a
+cycle earlier. The second group has only its first frame valid, so its first
+read is also its last. Each clock edge chooses freely whether the marker pops,
+whether pixel data waits, whether the controller accepts the command and pulls
+a stage word and whether the lane offers a write-back burst, and an sdram
+reset may fall between any two edges. It checks that no read of an
+overwritten slot is passed to the lane, that W is set before every write of
+its frame, and that ``WRITTEN_BACK`` follows the last word that the stage
+gives up.
+
+Left out
+~~~~~~~~
+
+The models leave out frame contents, word counts and the length of a frame,
+the watchdog's period, more than one disturbance of a kind per trace, a sensor
+reset together with groups, a det reset together with a run start, slice B's
+groups and lane 1's schedule, the parameter banks, the status queue and the
+registers. Reads of a group are one step in the message model, so their
+interleaving with writes is checked only in the cycle model. The lane takes a
+group only after its last write-back has been taken, so a det reset loses at
+most one started group. At four frame numbers only block 0 can be overwritten
+in the main runs, so the restart flag after a drop is checked only by its
+counterexample run, which has five.
 
 Findings
 ~~~~~~~~
 
-==========================  ===============================================  ======================
-Counterexample              Rule added                                       Bench test
-==========================  ===============================================  ======================
-Group 0 of block 1 read     The context read of a group waits for the        ``late-write-back``
-its context before the      previous block's write-back of that group
-lane wrote back group 0     (``GATE_CONTEXT``).
-of block 0.
-A data block, an abandoned  An empty block is skipped only when the           ``stranded``
-context-only pass, then an  previous block was empty and this lane has no
-empty skip left a pulse     unvisited group (``CLEAN_EMPTY_SKIP``).
-open for the whole stop.
-Three blocks were live      A missing frame abandons blocks as a frame        ``stranded``, ``stop``
-during a sensor stop.       start does (``MISS_ADVANCES_RING``).
-A write in the cycle of     The first write of a frame follows the barrier    ``collision-*``
-the barrier pop, with a     by at least one cycle, so the abandon may be
-one-cycle-late view of      seen one cycle late (``WRITE_WITH_POP``). With
-the abandon, let a read of  the taint's present view the model finds no
-the new frame count as      error without the rule, so ``make -C formal
-good.                       counterexamples`` sets ``VIEW_LATE`` as well.
-==========================  ===============================================  ======================
+Each row is a rule that the models showed to be necessary. The switch names
+the constant that turns it off, and the counterexample is the first trace
+that Rumur finds without it on one thread. ``make -C formal counterexamples``
+on commit b838a3f finds all 13. Proposed bench cases are marked as such.
 
-The third finding was made after the engine was first simulated. The bench's
-``stranded`` case overwrote a descriptor in use, and the invariant on live
-blocks was then added to the model, which reproduced it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 28 22
+
+   * - Switch
+     - Counterexample
+     - Rule
+     - Bench test
+   * - ``GATE_CONTEXT``
+     - Group 0 of block 1 was sent before the ``GROUP_DROPPED`` of its
+       command in block 0 came back, so that event set the lost bit of the
+       new command and block 2 sent group 0 with a restart flag that it did
+       not need. In the model before the split the same rule kept a context
+       read ahead of its write-back.
+     - A group is not sent while its owed bit is set.
+     - ``late-write-back``, ``write-back-span``
+   * - ``CLEAN_EMPTY_SKIP``
+     - A data block, an abandoned context-only pass, then an empty block
+       skipped, left a pulse open for the whole stop.
+     - An empty block is skipped only when the previous block was empty and
+       the lane has no unvisited group.
+     - ``stranded``
+   * - ``MISS_ADVANCES_RING``
+     - Four missing frames in a row released a third live block.
+     - A missing frame abandons blocks as a numbered start does.
+     - ``stranded``, ``stop``
+   * - ``OVERWRITE_CHECK``
+     - A group read a slot after slice A had started the next frame in it,
+       and the lane got its samples.
+     - A group with a frame read is dropped when ``W >= 96k + 256`` after its
+       last read.
+     - ``collision-0`` to ``collision-384``
+   * - ``DROP_SETS_LOST``
+     - Group 0 of block 1 was dropped by the overwrite check, and block 2
+       sent it with its context valid and no restart flag. Found with five
+       frame numbers.
+     - ``GROUP_DROPPED`` sets the lost bit.
+     - Proposed ``overrun-queued``: lane 0 stalls into an overrun on block k
+       with two commands queued, so the slice drops them, and both groups
+       must carry the restart flag in block k+1.
+   * - ``LOST_IS_UNVISITED``
+     - A group lost in a det reset during a context-only pass was left out
+       when the next empty block was skipped, so its pulse stayed open.
+     - A lost bit counts as an unvisited group.
+     - Proposed ``lane-reset-stop``: a det reset during the context-only pass
+       after the last data block before a stop. The next empty block must get
+       a context-only pass and no pulse may stay open.
+   * - ``SKIP_WAITS_OWED``
+     - As above, but the ``LOST`` event was still in the event queue when
+       the planner reached the empty block.
+     - A skip is decided only when no group of the lane is owed.
+     - Proposed ``lane-reset-release``: as ``lane-reset-stop``, with the det
+       reset in the last 20 cycles before the empty block is released.
+   * - ``EPOCH_CHECK``
+     - Slice A cut frame 0 of the old run, and its ``CUT`` reached the
+       planner after the run start, before any frame of the new run had a
+       number.
+     - Number words carry the run epoch, and done events of the other epoch
+       are ignored.
+     - Proposed ``run-start-in-flight``: ``run_start`` while slice A has a
+       frame open. Its done event must change no frame of the new run.
+   * - ``WRITE_BACK_COMPARES``
+     - Lane 0 held a group across an sdram reset, and its write-back was
+       matched with the next command sent after the reset.
+     - The slice compares the first well index and block number of a
+       write-back with the oldest sent entry.
+     - Proposed ``reset-write-back``: an sdram reset while lane 0 holds
+       group 0 with ``ctx0_ready`` low until group 0 of the next block has
+       been sent. The old write-back must be ``UNMATCHED``.
+   * - ``RUN_START_WAITS_ALL``
+     - A ``WRITTEN_BACK`` of the old run reached the planner after the run
+       start and set the context bit, so block 0 of the new run read the old
+       context as valid.
+     - A run start waits until no group is owed.
+     - Proposed ``run-start-write-back``: ``run_start`` while lane 0 still
+       holds the write-back of its last group. The first group of the new run
+       must come without a valid context.
+   * - ``RELEASE_CHECKS_LIMIT``
+     - Frames numbered before an sdram reset stayed unresolved until the
+       watchdog ran out. Block 0 was then released live after its limit had
+       been numbered, next to blocks 1 and 2.
+     - A block whose limit has been numbered is released abandoned.
+     - Proposed ``start-burst`` (below), with port B held over more than 130
+       short frames.
+   * - ``SEQ=3``
+     - With a sequence number of three values, slice B's start 0 reached
+       the planner only after a run start, so its entry in slice A's list was
+       stale, and it matched slice A's start 3. One number then named two
+       frames.
+     - The sequence number is 10 bits (see `Frame numbering`_).
+     - Proposed ``start-burst``: 300 starts with aborts while port B is held,
+       then a sensor reset. No number may be committed by both slices for
+       different frames.
+   * - ``port``: ``WRITE_WITH_POP``, ``VIEW_LATE``, ``BACK_TO_BACK``
+     - The frame marker popped with its frame's first write, the read of
+       that slot was loaded on the same edge and accepted on the next, and the
+       check used W one cycle late, so the read was passed.
+     - W is set ahead of the first write of its frame. The present W, or
+       loading only into an empty command register, closes the hazard as
+       well, so all three are turned off together.
+     - ``collision-0`` to ``collision-384``
+
+Three rules of the model before the split no longer exist. The writer never
+waits, so no slot of a live block is protected and the check that a live
+block's slot is never overwritten is gone from ``port.m``. The barrier and
+the block state with its late copy became the frame marker and W. The
+scheduler's own copy of the block state became the slice's own W.
+
+The run start is taken only while the lane holds no group, as `Parameter
+banks in use`_ asks you to. Without that, a write-back held across an sdram
+reset and a run start can carry the same block number as a group of the new
+run and match it.
 
 Testbench
 ---------
@@ -734,41 +906,42 @@ Ports
 crossings between them. Parameters ``COLS`` (default 384) and ``ROWS``
 (default 512) set the frame.
 
-==========================  =====  =====  ========  ============================
-Port                        Dir    Width  Domain    Function
-==========================  =====  =====  ========  ============================
-``pix_clk``, ``pix_rst_n``  in     1      sensor    sensor clock and reset
-``pix_valid``, ``_ready``   in/out 1      sensor    pixel stream handshake
-``pix_tag``, ``pix_data``   in     2, 32  sensor    ``pix_tag_e`` and payload
-``clk``, ``rst``            in     1      sdram     sdram clock, reset active high
-``a_cmd_valid`` ...         \      \      sdram     SDRAM A controller port, as
-``a_init_done``                                     in the SDRAM chapter
-``b_*``                     \      \      sdram     SDRAM B controller port
-``lane0_valid``, ``_ready`` out/in 1      sdram     lane 0 input handshake
-``lane0_kind``, ``_data``   out    2, 32  sdram     ``lane_kind_e`` and word
-``lane1_*``                 \      \      sdram     as lane 0, SDRAM B wells
-``ctx0_valid``, ``_ready``  in/out 1      sdram     lane 0 context write-back
-``ctx0_data``, ``_first``   in     32, 1  sdram     word, first of a group's 66
-``ctx1_*``                  \      \      sdram     as ``ctx0``
-``lanes_reset``             in     1      sdram     det domain in reset
-``ctrl_clk``, ``ctrl_rst``  in     1      ctrl      ctrl clock, reset active high
-``slices_reset``            in     1      ctrl      sdram domain in reset
-``param_bank``              in     1      ctrl      bank for newly released blocks
-``bank_busy``               out    2      ctrl      parameter banks in use
-``run_enable``              in     1      ctrl      accept frames, run the watchdog
-``run_start``               in     1      ctrl      one-cycle pulse
-``status_valid`` ...        \      \      ctrl      block status, as before
-``lb_req`` ... ``lb_rdata`` \      \      ctrl      local register bus
-``sensor_hold``             in     1      sdram     far end of the sensor domain
-                                                    closing, to the pixel queues
-``sdram_hold``              in     1      any       far end of the sdram domain
-                                                    closing, to the sensor and
-                                                    ctrl ends
-``sensor_far_open``         out    1      sdram     sdram ends of the pixel
-                                                    queues open
-``sdram_far_open``          out    1      any       sensor and ctrl ends of the
-                                                    slices' queues open
-==========================  =====  =====  ========  ============================
+===========================  ======  =====  ========  ============================
+Port                         Dir     Width  Domain    Function
+===========================  ======  =====  ========  ============================
+``pix_clk``, ``pix_rst_n``   in      1      sensor    sensor clock and reset
+``pix_valid``, ``_ready``    in/out  1      sensor    pixel stream handshake
+``pix_tag``, ``pix_data``    in      2, 32  sensor    ``pix_tag_e`` and payload
+``clk``, ``rst``             in      1      sdram     sdram clock, reset active high
+``a_cmd_valid`` ...          \       \      sdram     SDRAM A controller port, as
+``a_init_done``                                       in the SDRAM chapter
+``b_*``                      \       \      sdram     SDRAM B controller port
+``lane0_valid``, ``_ready``  out/in  1      sdram     lane 0 input handshake
+``lane0_kind``, ``_data``    out     2, 32  sdram     ``lane_kind_e`` and word
+``lane1_*``                  \       \      sdram     as lane 0, SDRAM B wells
+``ctx0_valid``, ``_ready``   in/out  1      sdram     lane 0 context write-back
+``ctx0_data``, ``_first``    in      32, 1  sdram     word, first of a group's 66
+``ctx1_*``                   \       \      sdram     as ``ctx0``
+``lanes_reset``              in      1      sdram     det domain in reset
+``ctrl_clk``, ``ctrl_rst``   in      1      ctrl      ctrl clock, reset active high
+``slices_reset``             in      1      ctrl      sdram domain in reset
+``param_bank``               in      1      ctrl      bank for newly released blocks
+``bank_busy``                out     2      ctrl      parameter banks in use
+``lane_bank_busy``           in      2      ctrl      banks held by the lanes' groups
+``run_enable``               in      1      ctrl      accept frames, run the watchdog
+``run_start``                in      1      ctrl      one-cycle pulse
+``status_valid`` ...         \       \      ctrl      block status, as before
+``lb_req`` ... ``lb_rdata``  \       \      ctrl      local register bus
+``sensor_hold``              in      1      sdram     far end of the sensor domain
+                                                      closing, to the pixel queues
+``sdram_hold``               in      1      any       far end of the sdram domain
+                                                      closing, to the sensor and
+                                                      ctrl ends
+``sensor_far_open``          out     1      sdram     sdram ends of the pixel
+                                                      queues open
+``sdram_far_open``           out     1      any       sensor and ctrl ends of the
+                                                      slices' queues open
+===========================  ======  =====  ========  ============================
 
 ``run_enable`` reaches the slices through a synchronizer. ``ct_slice`` and
 ``ct_planner`` have the queue ends of the table in `Structure`_ as their

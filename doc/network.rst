@@ -25,56 +25,57 @@ Ports of net_top
 ----------------
 
 Every stream transfers a beat when ``valid`` and ``ready`` are both high on a
-rising edge. The ``ready`` outputs come from flops that reset to 0, so no
-stream accepts a beat while its domain is in reset. The settings are
+rising edge. The ``ready`` outputs are low while the eth domain is in reset
+and in the first cycle after it, so no stream accepts a beat while its domain
+is in reset. The settings are
 quasi-static and must be crossed into the eth domain by the integrator.
 
-=======================  =====  ======  ======================================
-Port                     Dir    Domain  Function
-=======================  =====  ======  ======================================
-``clk_eth``              in     eth     125 MHz
-``clk_eth90``            in     eth     125 MHz shifted by 90 degrees, for TXC
-``rst_eth``              in     eth     reset, active high, asserted
-                                        asynchronously
-``rec_valid[1:0]``       in     eth     record beat of lane 0 and lane 1
-``rec_ready[1:0]``       out    eth
-``rec_data[1:0][127:0]`` in     eth     record in wire order, byte 0 in bits
-                                        127:120
-``rec_lost[1:0]``        in     eth     one-cycle pulse, records of the lane
-                                        were lost upstream
-``trace_valid``          in     eth     trace word
-``trace_ready``          out    eth
-``trace_data[31:0]``     in     eth
-``trace_first``          in     eth     first word of a frame's trace
-``trace_last``           in     eth     trailer of a frame's trace
-``status_valid``         in     eth     status word
-``status_ready``         out    eth
-``status_data[31:0]``    in     eth
-``status_first``         in     eth     word 0 of a block (block number)
-``status_last``          in     eth     last word of a block
-``cfg_enable``           in     eth     send datagrams
-``cfg_src_mac[47:0]``    in     eth     source MAC, first byte on the wire in
-                                        bits 47:40
-``cfg_dst_mac[47:0]``    in     eth     destination MAC
-``cfg_src_ip[31:0]``     in     eth     source IPv4 address
-``cfg_dst_ip[31:0]``     in     eth     destination IPv4 address
-``cfg_src_port[15:0]``   in     eth     source UDP port
-``cfg_dst_port[15:0]``   in     eth     destination UDP port
-``cfg_flush_us[15:0]``   in     eth     flush timeout in microseconds, reset
-                                        value 100 in the register map
-``sequence_number``      out    eth     datagrams framed since reset
-``rgmii_txc``            out    eth     to the pin, ODDRX1F inside
-``rgmii_tx_ctl``         out    eth     to the pin, ODDRX1F inside
-``rgmii_txd[3:0]``       out    eth     to the pin, ODDRX1F inside
-``clk_ctrl``             in     ctrl    50 MHz
-``rst_ctrl``             in     ctrl    power-up reset, active high
-``lb_req`` ... ``lb_rdata``  \  ctrl    local register bus of the MDIO master
-``phy_mdc``              out    ctrl    management clock, 2.5 MHz
-``phy_mdio_o``           out    ctrl    management data out
-``phy_mdio_oe``          out    ctrl    drive ``phy_mdio``, else release it
-``phy_mdio_i``           in     ctrl    management data in
-``phy_rst_n``            out    ctrl    PHY reset
-=======================  =====  ======  ======================================
+===========================  =====  ======  ======================================
+Port                         Dir    Domain  Function
+===========================  =====  ======  ======================================
+``clk_eth``                  in     eth     125 MHz
+``clk_eth90``                in     eth     125 MHz shifted by 90 degrees, for TXC
+``rst_eth``                  in     eth     reset, active high, asserted
+                                            asynchronously
+``rec_valid[1:0]``           in     eth     record beat of lane 0 and lane 1
+``rec_ready[1:0]``           out    eth
+``rec_data[1:0][127:0]``     in     eth     record in wire order, byte 0 in bits
+                                            127:120
+``rec_lost[1:0]``            in     eth     one-cycle pulse, records of the lane
+                                            were lost upstream
+``trace_valid``              in     eth     trace word
+``trace_ready``              out    eth
+``trace_data[31:0]``         in     eth
+``trace_first``              in     eth     first word of a frame's trace
+``trace_last``               in     eth     trailer of a frame's trace
+``status_valid``             in     eth     status word
+``status_ready``             out    eth
+``status_data[31:0]``        in     eth
+``status_first``             in     eth     word 0 of a block (block number)
+``status_last``              in     eth     last word of a block
+``cfg_enable``               in     eth     send datagrams
+``cfg_src_mac[47:0]``        in     eth     source MAC, first byte on the wire in
+                                            bits 47:40
+``cfg_dst_mac[47:0]``        in     eth     destination MAC
+``cfg_src_ip[31:0]``         in     eth     source IPv4 address
+``cfg_dst_ip[31:0]``         in     eth     destination IPv4 address
+``cfg_src_port[15:0]``       in     eth     source UDP port
+``cfg_dst_port[15:0]``       in     eth     destination UDP port
+``cfg_flush_us[15:0]``       in     eth     flush timeout in microseconds, reset
+                                            value 100 in the register map
+``sequence_number``          out    eth     datagrams framed since reset
+``rgmii_txc``                out    eth     to the pin, ODDRX1F inside
+``rgmii_tx_ctl``             out    eth     to the pin, ODDRX1F inside
+``rgmii_txd[3:0]``           out    eth     to the pin, ODDRX1F inside
+``clk_ctrl``                 in     ctrl    50 MHz
+``rst_ctrl``                 in     ctrl    power-up reset, active high
+``lb_req`` ... ``lb_rdata``  \      ctrl    local register bus of the MDIO master
+``phy_mdc``                  out    ctrl    management clock, 2.5 MHz
+``phy_mdio_o``               out    ctrl    management data out
+``phy_mdio_oe``              out    ctrl    drive ``phy_mdio``, else release it
+``phy_mdio_i``               in     ctrl    management data in
+``phy_rst_n``                out    ctrl    PHY reset
+===========================  =====  ======  ======================================
 
 The RGMII outputs come straight from ODDRX1F cells, so they must connect to
 top-level pins with no logic in between. The tristate buffer of
@@ -199,6 +200,24 @@ The eth path uses 10 DP16KD against the 8 of the resource estimate, and trace
 capture uses 1 against 16, so the two units together stay well inside their
 share.
 
+Each input stream of ``net_eth`` passes through a ``stream_slice`` before the
+packetizer. In the image the crossing FIFOs sit near their writers and far
+from the network unit, so only the hop between the FIFO's read stage and this
+slice crosses the die. The slice adds one eth cycle to every stream and keeps
+its full rate.
+
+Every block RAM of the eth domain is read through its output register
+(``rtl/common/ebr_ram.sv``), because the DP16KD gives unregistered data 4.26 ns
+after the clock, which leaves too little of a 167 MHz cycle for the route
+to the first flop. A read therefore takes two cycles. The rings take the
+register's place of the retiming flop that used to follow the RAM, so an
+item still reaches the framer two cycles after ``fetch``. The trace ring's
+use is registered and may be one sample short, so the packetizer keeps two
+samples spare instead of one. The eth side of each crossing FIFO uses
+``READ_REG``, in which the RAM's words land in a four-entry queue next to it
+and the reader sees only the queue's head. The reader's ``ready`` steers
+only the queue's flags, and its ``valid`` comes from a flop through one gate.
+
 A lane's ring holds almost six full datagrams, so the lanes' bursts are
 absorbed while the other lane and trace are on the link. When a ring is
 full, ``rec_ready`` is low and the crossing FIFO holds the records. The
@@ -234,8 +253,11 @@ Reset
 An eth reset clears the rings, the datagram queue and the sequence number.
 A frame in flight is cut and fails its FCS at the receiver. Records that sat
 in the rings are lost, and the first datagram of each lane after the reset
-starts its running index at 0. Records still in the crossing FIFOs are kept
-and sent after the reset.
+starts its running index at 0. The reset also starts a flush round in each
+crossing FIFO of the domain, which discards the records and trace words
+still waiting there. The trace frame that was crossing at the reset is cut
+and carries flag bits 0 and 2 (see trace capture below), and the frames
+after it arrive whole.
 
 RGMII
 -----
@@ -256,15 +278,15 @@ clock divided by 20 (2.5 MHz). A transaction is a 32-bit preamble followed by
 a clause 22 frame. Output bits change while MDC is low, and the PHY's read
 data is sampled when MDC rises.
 
-=======  =====  ========================================================
-Offset   Access Register
-=======  =====  ========================================================
-0x0000   W      command: bits 15:0 write data, 20:16 register, 25:21 PHY
-                address, bit 26 read. A write starts the transaction and
-                is ignored while one is running.
-0x0001   R      status: bit 31 busy, bits 15:0 data of the last read
-0x0002   RW     bit 0 drives ``phy_rst_n``, 0 after power-up
-=======  =====  ========================================================
+=======  ======  ========================================================
+Offset   Access  Register
+=======  ======  ========================================================
+0x0000   W       command: bits 15:0 write data, 20:16 register, 25:21 PHY
+                 address, bit 26 read. A write starts the transaction and
+                 is ignored while one is running.
+0x0001   R       status: bit 31 busy, bits 15:0 data of the last read
+0x0002   RW      bit 0 drives ``phy_rst_n``, 0 after power-up
+=======  ======  ========================================================
 
 The PHY is held in reset after power-up until you write 1 to offset 0x0002.
 
@@ -332,23 +354,26 @@ chain. Each queue entry carries a mark for the last entry of the list, and
 the frame is closed one cycle after that entry is used. The list length is
 taken at the frame start.
 
-======  ====================================================================
-Word    Contents
-======  ====================================================================
-first   frame number: frames counted by trace capture since its reset,
-        starting at 0
-sample  bits 23:0 raw sample, bits 31:24 zero
-trailer bits 26:16 samples written for the frame, bit 0 samples were
-        dropped, bit 1 the selection was written during the frame, bit 2
-        an entry was passed over or the frame ended before every entry
-        was matched
-======  ====================================================================
+=======  ====================================================================
+Word     Contents
+=======  ====================================================================
+first    frame number: frames counted by trace capture since its reset,
+         starting at 0
+sample   bits 23:0 raw sample, bits 31:24 zero
+trailer  bits 26:16 samples written for the frame, bit 0 samples were
+         dropped, bit 1 the selection was written during the frame, bit 2
+         the samples are incomplete: an entry was passed over, the frame
+         ended before every entry was matched, or samples were dropped
+=======  ====================================================================
 
 The trailer follows the sample of the last entry, or the next frame start
 if some entries were not matched. When the FIFO is full, the rest of the
 frame's samples are dropped and counted, and the trailer still follows once
-there is room. A frame whose first word finds no room is skipped whole and
-counted. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
+there is room, with bits 0 and 2 set. A datagram with fewer samples than the
+list therefore always carries bit 2. The FIFO also refuses words while its
+eth side is closed for an eth reset. A frame whose first word finds no room
+is skipped whole and counted. Every frame starts without a drop, whatever
+the frame before it lost. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
 datagram, and likewise for bits 1 and 2.
 
 If you write the list or its length during a frame, the frame is captured
@@ -380,7 +405,7 @@ again between frames is harmless and flags no frame.
 Verification
 ------------
 
-You run both testbenches with ``bash tb/net/run.sh``, which builds them in
+You run the three testbenches with ``bash tb/net/run.sh``, which builds them in
 Verilator and closes with one ``N passed, N failed`` line. ``tb_net`` drives
 ``net_top`` and decodes the RGMII pins with the receiver model in
 ``tb/models/rgmii_rx.sv``, which checks preamble, SFD, FCS, the IPv4 header
@@ -410,6 +435,107 @@ a reset in mid-frame with a new list, and a clock stop with a reset in
 mid-frame that keeps the list, after which four frames are checked, two of
 them after the length is written again. It also sends frames back to back
 with the frame start on well 0 and a run of 40 selected wells from well 0,
-which fails if the fetch of entry 4 starts a cycle late. ``tb/net/ooc.sh`` times both
-units alone, and the results are in ``runs/net-ooc.md``. You can time one
-unit by naming it (``SEED=2 bash tb/net/ooc.sh trace_capture``).
+which fails if the fetch of entry 4 starts a cycle late.
+
+``tb_trace_path`` joins trace capture, the trace crossing FIFO with the
+parameters of the image and ``net_top``, with the top-level bench's frame of
+384 wells and selection of eight wells from well 0. After 20 clean frames it
+applies 24 eth resets at different points of a frame, each in the order of
+the reset sequencer (close the FIFO's write port, wait for ``wr_open`` to
+fall, reset, release, reopen). Every datagram must hold the whole selection
+with no flag, or fewer samples with bit 2. Whole frames must resume after
+every reset, and no word may enter the FIFO while its eth side is closed.
+With the trace capture of commit a61754c the first two checks fail: the
+frame cut by the tenth reset carries only bit 0, and no frame arrives after
+it. With the FIFO of that commit the third fails, because its write slice
+takes 35 words while closed.
+
+``tb/net/ooc.sh`` times both
+units alone, and also every eth-clocked cell of the image through the wrapper
+``tb/net/eth_domain.sv``. The results are in ``runs/net-ooc.md``. You can time
+one unit by naming it (``SEED=2 bash tb/net/ooc.sh eth_domain``), and
+``OOC_OUT`` moves the work folder so that runs of one seed do not collide.
+
+Full-rate run
+~~~~~~~~~~~~~
+
+``bash tb/net/full_rate.sh`` runs trace capture, the trace crossing FIFO and
+``net_top`` together at the full-size rates. ``tb/net/full_rate_top.sv``
+connects them as the top level does, and a C++ bench
+(``tb/net/full_rate.cpp``) drives the sensor, eth and eth90 clocks, offers
+the streams and decodes the RGMII pins on both edges of TXC. It runs 32
+blocks (6.144 s of simulated time) in about 11 minutes. You can give
+``--blocks=n`` for another length, ``--seed=n`` for other record counts and
+``--flush-us=n`` for another flush timeout.
+The run is part of the release set, not of CI.
+
+=========  =================================================================
+Stream     Stimulus
+=========  =================================================================
+records    Each lane decodes for the first 144 ms of every 192 ms block, in
+           6,144 group slots of 23.4 µs. At the start of a slot the lane
+           offers a Poisson number of records with a mean of 61.44 (16 wells
+           at 20 pulses per second over 192 ms) back to back, and lane 1
+           runs half a slot behind lane 0. This is 503.3 Mb/s of records
+           on average.
+trace      1,024 selected wells: wells 0 to 39, a run of 480 from well
+           76,900 and the rest at random. The tap carries 512 lines of 384
+           wells, each followed by the three-cycle LS slot, and blanking
+           fills the frame to 300,000 sensor cycles (2 ms).
+flags      Frames 7 and 17 modulo 20 get a selection write in mid-frame
+           (entry 1000 with its own value, or the length again), so their
+           trailer carries bit 1. Frames 13 modulo 50 end after 256 lines, so
+           bit 2 is set and only the wells reached are sent.
+status     one block of four words at the end of each decode window, word 0
+           the block number
+=========  =================================================================
+
+The flush timeout stays at its reset value of 100 µs. Each check prints
+``ok`` or ``FAIL``, and the run closes with ``N passed, N failed``.
+
+===================  ========================================================
+Check                Rule
+===================  ========================================================
+records              every record arrives once, in its lane's order, bit for
+                     bit, with the running index and flags 0, and none is
+                     left over at the end
+record rate          the records offered carry 503.3 Mb/s within 2%
+record latency       from the cycle a record is offered to the last byte of
+                     its frame at the pins, below one second
+trace                every frame arrives in parts of 480 in list order, each
+                     sample equal to the raw tap value, with at least one
+                     datagram of more than eight wells
+trace flags          bits 1 and 2 on the last part of exactly the frames
+                     above, no flag on other parts, bit 0 never
+capture              the trace FIFO never refuses a word, and the frame,
+                     skipped and cut counters read back 3,072, 0 and 0
+status               one datagram per block, four words verbatim, flags 0
+frames               FCS, preamble, SFD, addresses, IPv4 header, checksum
+                     and identification, UDP ports and length, no error
+                     symbol, and sequence numbers without a gap
+interframe gap       12 bytes between back-to-back frames
+link use             within 3% of the 545.3 Mb/s average and the 722.6 Mb/s
+                     while the lanes decode of the link load table
+===================  ========================================================
+
+Each check was seen to fail once on a planted fault, in a run of one block on
+commit 55d35f7:
+
+=====================================================  =======================
+Plant                                                  Failing checks
+=====================================================  =======================
+a partial record datagram moves the read index one     records, link use
+record too far
+the packetizer drops trailer bit 2                     trace, trace flags
+the packetizer swaps the two channels of each sample   trace, trace flags
+a status datagram counts one word less                 status
+the MAC gap is 11 bytes                                interframe gap
+the sequence number skips after each trace datagram    frames
+record datagrams of 45 records                         link use
+20 pulses per well per second changed to 19            record rate, link use
+trace FIFO depth of 16 in the harness                  trace, trace flags,
+                                                       capture
+latency limit set to 50 µs in the bench                record latency
+=====================================================  =======================
+
+The results are in ``runs/net-full-rate.md``.

@@ -12,6 +12,7 @@ SUITES = [
     dict(name="slice", cmd="tb/slice/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="sdram", cmd="bash tb/sdram/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="net", cmd="bash tb/net/run.sh", groups=["ci", "release"], timeout=900),
+    dict(name="net_full_rate", cmd="bash tb/net/full_rate.sh", groups=["release"], timeout=2400),
     dict(name="sensor", cmd="bash tb/sensor/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="calib", cmd="bash tb/sensor/run_calib.sh", groups=["ci", "release"], timeout=600),
     dict(name="cornerturn", cmd="bash tb/cornerturn/run.sh", groups=["ci", "release"], timeout=1200),
@@ -28,4 +29,6 @@ SUITES = [
     dict(name="coverage", cmd="TOP_SET=release bash scripts/coverage.sh --commit HEAD", groups=["release"], timeout=3600),
     dict(name="fullsize", cmd="bash tb/fullsize/run.sh", groups=["release"], timeout=3000),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
+    dict(name="hold", cmd="bash tests/cases/hold/run.sh", groups=["ci", "release"], timeout=300),
+    dict(name="docs", cmd="bash tests/cases/docs/run.sh", groups=["ci", "release"], timeout=120),
 ]

@@ -9,6 +9,19 @@ module async_fifo #(
   parameter bit WRITE_SLICE = 1'b0,
   parameter bit READ_SLICE  = 1'b0,
 
+  // Two-entry read queue in place of the read slice. Its entries load
+  // straight from the block RAM and the reader's ready reaches only the
+  // queue flags, so the entries can sit next to the RAM when the reader
+  // is far away. The reader gets valid and data through a 2:1 mux.
+  parameter bit READ_QUEUE  = 1'b0,
+
+  // Block RAM with its output register, for a reader whose clock leaves no
+  // room for the RAM's clock-to-out. A read takes two cycles, so the words
+  // go to a four-entry queue like the read queue's, and the core issues a
+  // read only while the queue has room for everything in flight. It replaces
+  // READ_SLICE and READ_QUEUE and needs a DEPTH of at most 1024.
+  parameter bit READ_REG    = 1'b0,
+
   // Extra synchronizer stages on single paths, to skew them in testbenches
   parameter int W2R_PTR_DELAY   = 0,
   parameter int W2R_FLUSH_DELAY = 0,
@@ -38,22 +51,138 @@ module async_fifo #(
   logic             core_wr_valid, core_wr_ready, core_rd_valid, core_rd_ready;
   logic [WIDTH-1:0] core_wr_data, core_rd_data;
 
+  // The write slice follows the core's port. Its ready is a flop loaded with
+  // the next value of w_port, and it drains into nothing during a flush
+  // round, so no word taken before a reset enters the FIFO after it. With
+  // its own ready alone it took two words while the read side was in reset.
+  /* verilator lint_off UNUSEDSIGNAL */  // not used without a write slice
+  logic slice_open, slice_flush;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   if (WRITE_SLICE) begin : g_write_slice
+    logic slice_ready, slice_out_ready;
+
     stream_slice #(.WIDTH(WIDTH)) write_slice (
       .clk(wr_clk), .rst_n(wr_rst_n),
-      .in_valid(wr_valid), .in_ready(wr_ready), .in_data(wr_data),
-      .out_valid(core_wr_valid), .out_ready(core_wr_ready), .out_data(core_wr_data));
+      .in_valid(wr_valid && slice_open), .in_ready(slice_ready), .in_data(wr_data),
+      .out_valid(core_wr_valid), .out_ready(slice_out_ready), .out_data(core_wr_data));
+
+    assign wr_ready        = slice_ready && slice_open;
+    assign slice_out_ready = core_wr_ready || slice_flush;
   end else begin : g_write_direct
     assign core_wr_valid = wr_valid;
     assign wr_ready      = core_wr_ready;
     assign core_wr_data  = wr_data;
   end
 
-  if (READ_SLICE) begin : g_read_slice
+  // A registered read stage holds its words while the port is closed and
+  // drops them in a flush round, as the core does with the words it holds.
+  // Without this the stage let up to two words out after a write reset.
+  /* verilator lint_off UNUSEDSIGNAL */  // not used without a read stage
+  logic stage_open, stage_flush;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (READ_REG) begin : g_read_reg
+    localparam int ENTRIES = 4;
+
+    logic [1:0]                    write_select, read_select;
+    logic [1:0]                    in_flight;
+    logic [2:0]                    held, held_next, stored, stored_next;
+    logic                          room, issue, arrive, head_valid, queue_pop;
+    logic [ENTRIES-1:0][WIDTH-1:0] entry;
+
+    // Keep the head's valid in a flop of its own, because the reader sits
+    // far away and a select of the entry flags put three LUTs on its path
+    assign issue         = core_rd_valid && room;
+    assign core_rd_ready = room;
+    assign arrive        = in_flight[1];
+    assign queue_pop     = head_valid && rd_ready && stage_open;
+    assign rd_valid      = head_valid && stage_open;
+    assign rd_data       = entry[read_select];
+    assign held_next     = held + 3'(issue) - 3'(queue_pop);
+    assign stored_next   = stored + 3'(arrive) - 3'(queue_pop);
+
+    // A flush round empties the queue and the reads in flight at once. The
+    // round outlasts the two cycles of a read, and nothing is issued in it.
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        write_select <= '0;
+        read_select  <= '0;
+        in_flight    <= '0;
+        held         <= '0;
+        stored       <= '0;
+        head_valid   <= 1'b0;
+        room         <= 1'b1;
+      end else if (stage_flush) begin
+        write_select <= '0;
+        read_select  <= '0;
+        in_flight    <= '0;
+        held         <= '0;
+        stored       <= '0;
+        head_valid   <= 1'b0;
+        room         <= 1'b1;
+      end else begin
+        in_flight  <= {in_flight[0], issue};
+        held       <= held_next;
+        stored     <= stored_next;
+        head_valid <= stored_next != '0;
+        room       <= held_next < 3'(ENTRIES);
+        if (arrive)    write_select <= write_select + 2'd1;
+        if (queue_pop) read_select  <= read_select + 2'd1;
+      end
+    end
+
+    always_ff @(posedge rd_clk)
+      if (arrive) entry[write_select] <= core_rd_data;
+  end else if (READ_QUEUE) begin : g_read_queue
+    logic [1:0]       entry_full;
+    logic             write_select, read_select, queue_room;
+    logic             head_valid, queue_push, queue_pop;
+    logic [1:0]       full_next;
+    logic [WIDTH-1:0] entry_0, entry_1;
+
+    assign head_valid    = entry_full[read_select];
+    assign core_rd_ready = queue_room;
+    assign queue_push    = core_rd_valid && queue_room;
+    assign queue_pop     = head_valid && ((rd_ready && stage_open) || stage_flush);
+    assign rd_valid      = head_valid && stage_open;
+    assign rd_data       = read_select ? entry_1 : entry_0;
+
+    always_comb begin
+      full_next = entry_full;
+      if (queue_push) full_next[write_select] = 1'b1;
+      if (queue_pop)  full_next[read_select]  = 1'b0;
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        entry_full   <= '0;
+        write_select <= 1'b0;
+        read_select  <= 1'b0;
+        queue_room   <= 1'b1;
+      end else begin
+        entry_full <= full_next;
+        queue_room <= !(&full_next);
+        if (queue_push) write_select <= !write_select;
+        if (queue_pop)  read_select  <= !read_select;
+      end
+    end
+
+    // Keep the entries in flops, since a two-word array becomes LUT RAM
+    always_ff @(posedge rd_clk) begin
+      if (queue_push && !write_select) entry_0 <= core_rd_data;
+      if (queue_push &&  write_select) entry_1 <= core_rd_data;
+    end
+  end else if (READ_SLICE) begin : g_read_slice
+    logic slice_valid, slice_ready;
+
     stream_slice #(.WIDTH(WIDTH)) read_slice (
       .clk(rd_clk), .rst_n(rd_rst_n),
       .in_valid(core_rd_valid), .in_ready(core_rd_ready), .in_data(core_rd_data),
-      .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data));
+      .out_valid(slice_valid), .out_ready(slice_ready), .out_data(rd_data));
+
+    assign rd_valid    = slice_valid && stage_open;
+    assign slice_ready = (rd_ready && stage_open) || stage_flush;
   end else begin : g_read_direct
     assign rd_valid      = core_rd_valid;
     assign core_rd_ready = rd_ready;
@@ -79,7 +208,6 @@ module async_fifo #(
   logic        r_flush_w, r_req_w, hold_w, w_in_reset;
   logic        w_flush_r, w_hold_r, hold_r, r_in_reset;
 
-  logic [WIDTH-1:0] mem [DEPTH];
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] b);
     return b ^ (b >> 1);
@@ -120,24 +248,36 @@ module async_fifo #(
   logic [AW:0] wbin_ahead = (AW+1)'(1);
   logic [AW:0] wgray_ahead = (AW+1)'(1);
 
+  logic w_need_next, w_flush_next, w_far_ok_next;
+
   assign w_start = !w_flush && !r_flush_w && (w_need || r_req_w) && !w_in_reset;
   assign w_done  = w_flush && r_flush_w && !r_req_w && (rptr_w == wgray);
   assign w_port  = !w_need && !w_flush && w_far_ok;
 
+  // Keep the if form. Icarus starts the reset synchronizers unknown, and an
+  // if holds these flops where a logic expression would make them unknown.
+  always_comb begin
+    w_need_next = w_need;
+    if (w_in_reset)   w_need_next = 1'b1;
+    else if (w_start) w_need_next = 1'b0;
+
+    w_flush_next = w_flush;
+    if (w_start)     w_flush_next = 1'b1;
+    else if (w_done) w_flush_next = 1'b0;
+  end
+
+  assign w_far_ok_next = !w_in_reset && !r_flush_w && !r_req_w && !hold_w;
+
   assign core_wr_ready = wr_rst_n && w_port && !w_full;
   assign w_push        = core_wr_valid && core_wr_ready;
+  assign slice_flush   = w_flush;
 
   always_ff @(posedge wr_clk) begin
-    if (w_in_reset)   w_need <= 1'b1;
-    else if (w_start) w_need <= 1'b0;
-
-    if (w_start)     w_flush <= 1'b1;
-    else if (w_done) w_flush <= 1'b0;
-
-    w_far_ok <= !w_in_reset && !r_flush_w && !r_req_w && !hold_w;
+    w_need   <= w_need_next;
+    w_flush  <= w_flush_next;
+    w_far_ok <= w_far_ok_next;
 
     if (w_push) begin
-      mem[wbin] <= core_wr_data;
       wbin        <= wbin_ahead[AW-1:0];
       wgray       <= wgray_ahead;
       wbin_ahead  <= wbin_ahead + 1'b1;
@@ -146,6 +286,12 @@ module async_fifo #(
     w_full <= w_push ? (wgray_ahead ^ rptr_w) == FULL_DIFF : (wgray ^ rptr_w) == FULL_DIFF;
 
     wr_open <= w_port;
+  end
+
+  // Open the write slice on exactly the cycles on which w_port is high
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) slice_open <= 1'b0;
+    else           slice_open <= !w_need_next && !w_flush_next && w_far_ok_next;
   end
 
   // Hold the reader from the moment of reset until it has joined a round
@@ -160,8 +306,8 @@ module async_fifo #(
   logic [AW:0] rbin_ahead = (AW+1)'(1);
   logic        r_filled = 1'b0;
   logic        r_far_ok = 1'b0;
+  logic        r_live;
   logic        r_join, r_leave, r_port, r_drop, r_pop;
-  logic [AW-1:0] raddr;
   logic [AW:0]   rgray_ahead;
 
   assign r_join  = !r_flush && w_flush_r;
@@ -169,10 +315,11 @@ module async_fifo #(
   assign r_drop  = r_flush && r_filled;
   assign r_port  = !r_flush && r_far_ok;
 
-  assign core_rd_valid = rd_rst_n && r_port && r_filled;
+  assign core_rd_valid = ((READ_SLICE || READ_QUEUE || READ_REG) ? r_live : rd_rst_n) && r_port && r_filled;
+  assign stage_open    = r_port;
+  assign stage_flush   = r_flush;
   assign r_pop         = (core_rd_valid && core_rd_ready) || r_drop;
-  assign raddr       = r_pop ? rbin_ahead[AW-1:0] : rbin;
-  assign rgray_ahead = to_gray(rbin_ahead);
+  assign rgray_ahead   = to_gray(rbin_ahead);
 
   always_ff @(posedge rd_clk) begin
     if (r_join)       r_flush <= 1'b1;
@@ -187,10 +334,40 @@ module async_fifo #(
     end
     r_filled <= r_pop ? rgray_ahead != wptr_r : rgray != wptr_r;
 
-    // Read every cycle, so the word at the head is always current
-    core_rd_data <= mem[raddr];
-
     rd_open <= r_port;
+  end
+
+  // Memory. The inferred RAM is read every cycle at the address of the next
+  // head, so the word at the head is always current. The block RAM with its
+  // output register is read at the head while it is popped, and the word
+  // reaches the read queue two cycles later.
+  if (READ_REG) begin : g_block_ram
+    ebr_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
+      .write_clock(wr_clk), .write_enable(w_push), .write_address(wbin), .write_data(core_wr_data),
+      .read_clock(rd_clk), .read_address(rbin), .read_data(core_rd_data));
+  end else begin : g_inferred_ram
+    logic [WIDTH-1:0] mem [DEPTH];
+    logic [AW-1:0]    raddr;
+
+    assign raddr = r_pop ? rbin_ahead[AW-1:0] : rbin;
+
+    always_ff @(posedge wr_clk)
+      if (w_push) mem[wbin] <= core_wr_data;
+
+    always_ff @(posedge rd_clk)
+      core_rd_data <= mem[raddr];
+  end
+
+  // With a read stage, close the core's port through a local flop instead
+  // of the reset net. The reset reaches every cell of the domain, and as a
+  // data input it set the pop and RAM address path of a FIFO placed far from
+  // the synchronizer. The flop clears at once and sets on the first clock
+  // after reset, when r_far_ok is still low, so the port opens on the same
+  // cycle as before. The direct port keeps the reset gate, because pdr did
+  // not finish the FIFO proof in 36 minutes with the flop there.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) r_live <= 1'b0;
+    else           r_live <= 1'b1;
   end
 
   // Keep the writer closed from the moment of reset until this side has

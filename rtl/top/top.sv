@@ -136,8 +136,10 @@ module top
   logic [LANES-1:0][3:0] rx_bits;
   logic [LANES-1:0][3:0] learned_slip, restore_slip;
   logic [LANES-1:0][1:0] learned_word, restore_word;
-  logic [LANES-1:0][6:0] tap_value;
-  logic                  tap_load_toggle, restore_en;
+  logic [LANES-1:0][6:0] tap_value, learned_tap;
+  logic [LANES-1:0][7:0] eye_width;
+  logic [3:0]            rx_state;
+  logic                  tap_load_toggle, tap_override, restore_en;
   logic                  rx_trained, rx_aligned, rx_sync_fault;
 
   sensor_phy #(.LANES(LANES)) sensor_io (
@@ -151,8 +153,9 @@ module top
     .clk(clk_ctrl), .rst(!ctrl_rst_n),
     .sclk_div, .rx_sync_fault, .rx_trained, .rx_aligned,
     .rx_learned_slip(learned_slip), .rx_learned_word(learned_word),
+    .rx_learned_tap(learned_tap), .rx_eye_width(eye_width), .rx_state,
     .sensor_rst_req(sensor_fault_rst), .eclk_stop, .cdiv_rst,
-    .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle,
+    .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle, .tap_override,
     .lb_req(lb_req[0]), .lb_we(lb_we[0]), .lb_addr(lb_addr[0]), .lb_wdata(lb_wdata[0]),
     .lb_ack(lb_ack[0]), .lb_rdata(lb_rdata[0])
   );
@@ -168,12 +171,12 @@ module top
   sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) sensor_path (
     .clk(sclk), .rst(!sensor_rst_sync_n),
     .rx_bits, .dly_loadn, .dly_move, .dly_direction,
-    .tap_value, .tap_load_toggle, .restore_en, .restore_slip, .restore_word,
+    .tap_value, .tap_load_toggle, .tap_override, .restore_en, .restore_slip, .restore_word,
     .k00(sensor_settings.k00), .k01(sensor_settings.k01),
     .k10(sensor_settings.k10), .k11(sensor_settings.k11),
     .scale_shift(sensor_settings.scale_shift),
-    .learned_slip, .learned_word, .lane_locked(), .trained(rx_trained), .aligned(rx_aligned),
-    .rx_state(), .sync_fault(rx_sync_fault),
+    .learned_slip, .learned_word, .learned_tap, .eye_width, .lane_locked(),
+    .trained(rx_trained), .aligned(rx_aligned), .rx_state, .sync_fault(rx_sync_fault),
     .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
     .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
     .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),
@@ -209,15 +212,17 @@ module top
     .out_first(trace_first), .out_last(trace_last)
   );
 
-  // Trace crossing, sensor to eth. Every crossing FIFO ends its block RAM
-  // read path in a flop (READ_SLICE), and the sensor-side writer takes a
-  // ready from a flop (WRITE_SLICE), because its tap logic must not wait for
-  // the FIFO's flags.
+  // Trace crossing, sensor to eth. The sensor-side writer takes a ready from
+  // a flop (WRITE_SLICE), because its tap logic must not wait for the FIFO's
+  // flags. The eth side uses the block RAM's output register and a read queue
+  // (READ_REG), because the network unit sits far from those RAMs, its ready
+  // must not steer their flops, and the RAM's clock-to-out alone takes most of
+  // an eth cycle at the out-of-context target.
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
   logic        trace_wr_open, trace_rd_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) trace_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),
@@ -305,7 +310,7 @@ module top
   logic [33:0] eth_status_word;
   logic        status_wr_open;
 
-  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_SLICE(1'b1)) status_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(64), .READ_REG(1'b1)) status_fifo (
     .wr_clk(clk_ctrl), .wr_rst_n(ctrl_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
     .wr_open(status_wr_open),
@@ -352,7 +357,9 @@ module top
       .in_kind(lane_kind_e'(det_in_word[33:32])), .in_data(det_in_word[31:0]),
       .rec_valid, .rec_ready, .rec_data,
       .ctx_valid, .ctx_ready, .ctx_data, .ctx_first,
-      .group_done(), .bank_in_use(bank), .busy
+      .group_done(), .bank_in_use(bank), .busy,
+      .lb_req(lb_req[8 + lane]), .lb_addr(lb_addr[8 + lane]), .lb_ack(lb_ack[8 + lane]),
+      .lb_rdata(lb_rdata[8 + lane])
     );
 
     // A bank stays in use while the corner turn holds a block tagged with it,
@@ -374,7 +381,7 @@ module top
       .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
     );
 
-    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_SLICE(1'b1)) record_fifo (
+    async_fifo #(.WIDTH(128), .DEPTH(512), .READ_REG(1'b1)) record_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
       .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data), .wr_open(rec_wr_open[lane]),
       .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_DET]),
@@ -382,9 +389,6 @@ module top
       .rd_open(rec_rd_open[lane])
     );
   end
-
-  lb_stub lane0_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[8]), .lb_ack(lb_ack[8]), .lb_rdata(lb_rdata[8]));
-  lb_stub lane1_window (.clk(clk_det), .rst_n(det_rst_n), .lb_req(lb_req[9]), .lb_ack(lb_ack[9]), .lb_rdata(lb_rdata[9]));
 
   // Far sides of each domain's crossings, for the reset sequence
   assign far_open[DOM_SENSOR] = ct_sensor_far_open | trace_rd_open;
@@ -429,11 +433,11 @@ module top
   assign status_async = {pix_overflow, rx_sync_fault, rx_aligned, rx_trained,
                          sdram_init_done[1], sdram_init_done[0], det_locked, eth_locked};
 
-  // Windows without a unit use only the request
+  // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[9:8], lb_we[1], lb_addr[9], lb_addr[8], lb_addr[1],
-                            lb_wdata[9], lb_wdata[8], lb_wdata[1], sensor_settings_loaded, det_bank};
+  assign unused_control = ^{lb_we[9:8], lb_we[1], lb_addr[1], lb_wdata[9], lb_wdata[8], lb_wdata[1],
+                            sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Front-panel LEDs
