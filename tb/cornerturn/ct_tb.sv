@@ -3,10 +3,19 @@ module ct_tb;
   import pc_pkg::*;
   import ct_tb_pkg::*;
 
-  logic clk = 1'b0;
-  always #1 clk = ~clk;
+  // Clocks
+  logic clk      = 1'b0;
+  logic ctrl_clk = 1'b0;
+  logic pix_clk  = 1'b0;
+  always #(SDRAM_PS / 2) clk      = ~clk;
+  always #(CTRL_PS / 2)  ctrl_clk = ~ctrl_clk;
+  always #(PIX_PS / 2)   pix_clk  = ~pix_clk;
 
-  logic        rst;
+  // Resets and crossing holds
+  logic rst, ctrl_rst, pix_rst_n, lane_rst;
+  logic lanes_reset, slices_reset;
+  logic sensor_hold, sdram_hold, sensor_far_open, sdram_far_open;
+
   logic        pix_valid;
   logic        pix_ready;
   pix_tag_e    pix_tag;
@@ -29,9 +38,9 @@ module ct_tb;
 
   logic        param_bank;
   logic [1:0]  bank_busy;
+  logic [1:0]  lane_bank_busy;
   logic        run_enable;
   logic        run_start;
-  logic        lanes_reset;
   logic        status_valid, status_ready, status_first, status_last;
   logic [31:0] status_data;
   logic        lb_req, lb_we, lb_ack;
@@ -39,8 +48,9 @@ module ct_tb;
   logic [31:0] lb_wdata, lb_rdata;
 
   ct_engine #(.COLS(COLS), .ROWS(ROWS)) dut (
-    .clk, .rst,
+    .pix_clk, .pix_rst_n,
     .pix_valid, .pix_ready, .pix_tag, .pix_data,
+    .clk, .rst,
     .a_cmd_valid(cmd_valid[0]), .a_cmd_ready(cmd_ready[0]), .a_cmd_write(cmd_write[0]),
     .a_cmd_addr(cmd_addr[0]), .a_wr_data(wr_data[0]), .a_wr_ready(wr_ready[0]),
     .a_rd_valid(rd_valid[0]), .a_rd_data(rd_data[0]), .a_init_done(init_done[0]),
@@ -55,9 +65,16 @@ module ct_tb;
     .ctx0_first(ctx_first[0]),
     .ctx1_valid(ctx_valid[1]), .ctx1_ready(ctx_ready[1]), .ctx1_data(ctx_data[1]),
     .ctx1_first(ctx_first[1]),
-    .param_bank, .bank_busy, .run_enable, .run_start, .lanes_reset,
+    .lanes_reset,
+    .ctrl_clk, .ctrl_rst, .slices_reset,
+    .param_bank, .bank_busy,
+`ifndef CT_NO_LANE_BANK_BUSY
+    .lane_bank_busy,
+`endif
+    .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
-    .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata
+    .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,
+    .sensor_hold, .sdram_hold, .sensor_far_open, .sdram_far_open
   );
 
   logic [1:0][31:0] violations;
@@ -102,7 +119,7 @@ module ct_tb;
 `endif
 
     ct_tb_lane #(.LANE(d)) lane (
-      .clk, .rst,
+      .clk, .rst(lane_rst),
       .in_valid(lane_valid[d]), .in_ready(lane_ready[d]), .in_kind(lane_kind[d]),
       .in_data(lane_data[d]),
       .wb_valid(ctx_valid[d]), .wb_ready(ctx_ready[d]), .wb_data(ctx_data[d]),
@@ -116,14 +133,19 @@ module ct_tb;
   always_ff @(posedge clk)
     cycle <= cycle + 1;
 
+  int unsigned ctrl_cycle;
+
+  always_ff @(posedge ctrl_clk)
+    ctrl_cycle <= ctrl_cycle + 1;
+
   // Collect block status
   logic [31:0] status_words [4];
   int          status_index;
 
   assign status_ready = 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst) begin
       status_index <= 0;
     end else if (status_valid && status_ready) begin
       check(status_first == (status_index == 0) && status_last == (status_index == 3),
@@ -141,6 +163,8 @@ module ct_tb;
         s.kind[1]     = int'(status_words[2][15:14]);
         s.skipped[0]  = int'(status_words[1][29:16]);
         s.skipped[1]  = int'(status_words[2][13:0]);
+        s.cut         = int'(status_words[2][31:16]);
+        s.dropped     = int'(status_words[3][15:0]);
         status_log.push_back(s);
         $display("  block %0d: %0d valid, fault %0d, overrun %0d, pass %0d/%0d, skipped %0d/%0d",
                  s.block, s.valid_count, s.fault, s.overrun, s.kind[0], s.kind[1],
@@ -152,108 +176,194 @@ module ct_tb;
   // ---------------------------------------------------------------------
   // Parameter banks in use
 
-  // Check every cycle that a bank is busy while a lane holds one of its groups
-  // and while it is the bank for the next release. The second part allows
-  // the one cycle of the output register.
-  logic param_bank_before;
-  logic after_reset;
+  // Pass each lane's decoding flag and bank to the ctrl domain as a lane
+  // would, through two flops
+  logic [1:0] lane_busy_sdram, lane_busy_meta;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++)
+      lane_busy_sdram[b] <= bank_decoding[0][b] + bank_decoding[1][b] != 0;
+
+  always_ff @(posedge ctrl_clk) begin
+    lane_busy_meta <= lane_busy_sdram;
+    lane_bank_busy <= lane_busy_meta;
+  end
+
+  // Count the groups that a lane holds and the engine still tracks. A
+  // write-back owed from before an sdram reset or a run start matches no
+  // sent group, so it holds no bank.
+  function automatic int tracked_groups(input int b);
+    int count;
+    count = bank_decoding[0][b] + bank_decoding[1][b];
+    foreach (g_side[0].lane.pending[i])
+      count += int'(g_side[0].lane.pending[i].epoch == epoch
+                    && g_side[0].lane.pending[i].bank == 1'(b));
+    foreach (g_side[1].lane.pending[i])
+      count += int'(g_side[1].lane.pending[i].epoch == epoch
+                    && g_side[1].lane.pending[i].bank == 1'(b));
+    return count;
+  endfunction
+
+  // Check every ctrl cycle that a bank is busy while a lane holds one of its
+  // groups and while it is the bank for the next release. The second part
+  // allows the one cycle of the output register.
+  logic param_bank_before;
+  logic ctrl_after_reset;
+
+  always_ff @(posedge ctrl_clk) begin
     param_bank_before <= param_bank;
-    after_reset       <= !rst;
-    if (!rst && after_reset)
+    ctrl_after_reset  <= !ctrl_rst;
+    if (ctrl_rst && ctrl_after_reset === 1'b0 && ctrl_cycle > 2)
+      check(bank_busy == 2'b11, "a bank idle while the planner is in reset");
+    if (!ctrl_rst && ctrl_after_reset)
       for (int b = 0; b < 2; b++) begin
-        if (bank_held[0][b] + bank_held[1][b] != 0)
+        if (tracked_groups(b) != 0)
           check(bank_busy[b], $sformatf("bank %0d idle while a lane holds one of its groups", b));
         if (param_bank_before == 1'(b))
           check(bank_busy[b], $sformatf("bank %0d idle while it is the next release's bank", b));
       end
   end
 
-  // Check that each write word is staged before the controller pulls it
+  // Check that no port of the sdram domain moves a word while it is in reset
+  logic pix_rst_seen;
+
+  always_ff @(posedge pix_clk)
+    if (rst && pix_valid && pix_ready && pix_rst_n)
+      check(1'b0, "pixel word taken while the sdram domain is in reset");
+
   always_ff @(posedge clk)
-    if (!rst) begin
-      if (dut.g_device[0].device.data_left != 0 && wr_ready[0])
-        check(dut.g_device[0].device.data_left > dut.g_device[0].device.fill_left,
-              "SDRAM A pulled a write word before it was staged");
-      if (dut.g_device[1].device.data_left != 0 && wr_ready[1])
-        check(dut.g_device[1].device.data_left > dut.g_device[1].device.fill_left,
-              "SDRAM B pulled a write word before it was staged");
-    end
+    if (rst && !lane_rst)
+      check(lane_valid == '0 && (ctx_ready & ctx_valid) == '0,
+            "lane or write-back port moved a word in sdram reset");
 
   // Watch both banks around a switch
-  bit          bank_watch;
-  int unsigned bank_switch_cycle;
-  int unsigned bank_first_idle [2];
-  int unsigned bank_busy_cycles [2][2];
+  bit     bank_watch;
+  longint bank_switch_time;
+  longint bank_first_idle [2];
+  int     bank_busy_cycles [2][2];
+  int     bank_watch_cycles;
 
-  always_ff @(posedge clk) begin
-    if (bank_watch && !rst)
+  always_ff @(posedge ctrl_clk) begin
+    if (bank_watch && !ctrl_rst) begin
+      bank_watch_cycles += bank_switch_time == 0 ? 1 : 0;
       for (int b = 0; b < 2; b++) begin
         bit early;
         bit late;
-        early = bank_switch_cycle == 0 || cycle < bank_switch_cycle;
-        late  = bank_switch_cycle != 0 && cycle > bank_switch_cycle + 1;
+        early = bank_switch_time == 0;
+        late  = bank_switch_time != 0 && $time > bank_switch_time + 2 * CTRL_PS;
         if (!bank_busy[b] && late && bank_first_idle[b] == 0)
-          bank_first_idle[b] = cycle;
+          bank_first_idle[b] = $time;
         if (early)
           bank_busy_cycles[b][0] += int'(bank_busy[b]);
         else if (late && bank_first_idle[b] != 0 && bank_busy[b])
           bank_busy_cycles[b][1] += 1;
       end
+    end
   end
 
   // ---------------------------------------------------------------------
-  // Stimulus
+  // Sensor side
 
-  int unsigned start_cycle;
+  longint start_time;
+  longint frame_shift;
 
-  // Drive beats between edges and see them taken through a register
-  logic pix_taken;
+  logic pix_took;
 
-  always_ff @(posedge clk)
-    pix_taken <= pix_valid && pix_ready;
+  always_ff @(posedge pix_clk)
+    pix_took <= pix_valid && pix_ready;
 
-  task automatic beat(input pix_tag_e tag, input logic [31:0] data);
-    @(negedge clk);
-    pix_valid = 1'b1;
-    pix_tag   = tag;
-    pix_data  = data;
-    do @(negedge clk); while (!pix_taken);
-    pix_valid = 1'b0;
-    if ($urandom_range(7) == 0)
-      @(negedge clk);
-  endtask
-
-  // Send frame number n at its slot in time, optionally cut after some words
-  task automatic send_frame(input int unsigned number, input int cut = -1);
-    while (cycle < start_cycle + number * PERIOD)
-      @(posedge clk);
-    beat(PIX_FRAME_START, 32'd0);
-    for (int i = 0; i < FRAME_WORDS; i++) begin
-      if (i == cut) begin
-        beat(PIX_FRAME_ABORT, 32'd0);
-        return;
-      end
-      beat(PIX_SAMPLES, pattern(number, 32'(i)));
-    end
-    frame_sent[number] = 1'b1;
-    beat(PIX_FRAME_END, 32'd0);
-  endtask
-
-  // Send the start and the first words of a frame, then nothing, as the
-  // engine sees a frame whose rest a sensor-side reset flushed
-  task automatic send_truncated(input int unsigned number, input int words);
-    while (cycle < start_cycle + number * PERIOD)
-      @(posedge clk);
-    beat(PIX_FRAME_START, 32'd0);
-    for (int i = 0; i < words; i++)
-      beat(PIX_SAMPLES, pattern(number, 32'(i)));
+  task automatic wait_until(input longint t);
+    if ($time < t)
+      #(t - $time);
   endtask
 
   task automatic idle_until_frame(input int unsigned number);
-    while (cycle < start_cycle + number * PERIOD)
-      @(posedge clk);
+    wait_until(start_time + longint'(number) * PERIOD_PS + frame_shift);
+  endtask
+
+  // Offer one word for one pixel cycle. The sensor cannot stall, so a word
+  // that meets a low ready is lost and spoils its frame.
+  task automatic beat(input pix_tag_e tag, input logic [31:0] data, inout bit whole);
+    if ($urandom_range(7) == 0) begin
+      pix_valid = 1'b0;
+      @(negedge pix_clk);
+    end
+    pix_valid = 1'b1;
+    pix_tag   = tag;
+    pix_data  = data;
+    @(negedge pix_clk);
+    whole &= pix_took;
+  endtask
+
+  // Send frame number n at its slot in time, optionally aborted after some
+  // words or truncated with neither end nor abort
+  task automatic send_frame(input int unsigned number, input int cut = -1,
+                            input bit truncate = 1'b0);
+    bit          whole;
+    int unsigned seed;
+    idle_until_frame(number);
+    @(negedge pix_clk);
+    whole = 1'b1;
+    seed  = seed_of(number);
+    beat(PIX_FRAME_START, 32'd0, whole);
+    for (int i = 0; i < FRAME_WORDS; i++) begin
+      if (i == cut) begin
+        if (!truncate)
+          beat(PIX_FRAME_ABORT, 32'd0, whole);
+        pix_valid = 1'b0;
+        return;
+      end
+      beat(PIX_SAMPLES, pattern(seed, 32'(i)), whole);
+    end
+    beat(PIX_FRAME_END, 32'd0, whole);
+    pix_valid = 1'b0;
+    if (whole)
+      frame_sent[number] = 1'b1;
+    else
+      $display("  frame %0d lost words at the pixel port", number);
+  endtask
+
+  task automatic send_frames(input int unsigned first, input int unsigned last);
+    for (int unsigned n = first; n <= last; n++)
+      send_frame(n);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Control side
+
+  task automatic lb_read(input logic [15:0] address, output logic [31:0] value);
+    @(negedge ctrl_clk);
+    lb_req  = 1'b1;
+    lb_we   = 1'b0;
+    lb_addr = address;
+    @(negedge ctrl_clk);
+    lb_req = 1'b0;
+    while (!lb_ack) @(negedge ctrl_clk);
+    value = lb_rdata;
+  endtask
+
+  task automatic set_bank(input logic bank);
+    @(negedge ctrl_clk);
+    param_bank = bank;
+  endtask
+
+  task automatic pulse_run_start();
+    @(negedge ctrl_clk);
+    run_start = 1'b1;
+    @(negedge ctrl_clk);
+    run_start = 1'b0;
+  endtask
+
+  // Read the next frame number a quarter period into slot n
+  task automatic check_number(input int unsigned slot, input int unsigned expected,
+                              input string where);
+    logic [31:0] value;
+    wait_until(start_time + longint'(slot) * PERIOD_PS + frame_shift + PERIOD_PS / 4);
+    lb_read(16'h0001, value);
+    $display("  next frame number %0d at slot %0d (%s)", value[30:0], slot, where);
+    check(value[30:0] == 31'(expected),
+          $sformatf("next frame number %0d at slot %0d %s, %0d expected", value[30:0], slot,
+                    where, expected));
   endtask
 
   task automatic wait_status(input int unsigned block, input int limit = 400000);
@@ -265,39 +375,139 @@ module ct_tb;
           $sformatf("status of block %0d did not arrive", block));
   endtask
 
+  // ---------------------------------------------------------------------
+  // Resets
+
+  // Sequence a domain reset as the reset controller does: close the far
+  // ends, wait for them, assert for 32 ctrl cycles, release and reopen
+  // 16 ctrl cycles later
+  task automatic sdram_reset();
+    int wait_cycles;
+    @(negedge ctrl_clk);
+    sdram_hold   = 1'b1;
+    slices_reset = 1'b1;
+    wait_cycles  = 0;
+    while (sdram_far_open && wait_cycles < 64) begin
+      @(negedge ctrl_clk);
+      wait_cycles++;
+    end
+    check(!sdram_far_open, "far ends of the sdram crossings still open after 64 ctrl cycles");
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (32) @(negedge ctrl_clk);
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (16) @(negedge ctrl_clk);
+    sdram_hold   = 1'b0;
+    slices_reset = 1'b0;
+  endtask
+
+  task automatic sensor_reset();
+    int wait_cycles;
+    @(negedge ctrl_clk);
+    sensor_hold = 1'b1;
+    wait_cycles = 0;
+    while (sensor_far_open && wait_cycles < 64) begin
+      @(negedge ctrl_clk);
+      wait_cycles++;
+    end
+    check(!sensor_far_open, "far ends of the sensor crossings still open after 64 ctrl cycles");
+    @(negedge pix_clk);
+    pix_rst_n = 1'b0;
+    repeat (32) @(negedge ctrl_clk);
+    @(negedge pix_clk);
+    pix_rst_n = 1'b1;
+    repeat (16) @(negedge ctrl_clk);
+    sensor_hold = 1'b0;
+  endtask
+
+  // Mark the slots that an sdram reset emptied: every frame started before
+  // its end, for every block not released before it began
+  task automatic forget_slots(input int unsigned first_slot_held);
+    int unsigned next_slot;
+    next_slot = 0;
+    while (start_time + longint'(next_slot) * PERIOD_PS + frame_shift <= $time)
+      next_slot++;
+    invalid_below = next_slot;
+    invalid_block = first_slot_held < 128 ? 0 : (first_slot_held - 127 + 95) / 96;
+    $display("  sdram reset: frames below %0d invalid from block %0d on", invalid_below,
+             invalid_block);
+    forget_contexts();
+  endtask
+
+  // Power-up: every domain in reset and every far end closed
+  task automatic reset_all();
+    logic [31:0] value;
+    test_began         = $time;
+    errors_before_test = errors;
+    ctrl_rst     = 1'b1;
+    rst          = 1'b1;
+    pix_rst_n    = 1'b0;
+    lane_rst     = 1'b1;
+    lanes_reset  = 1'b1;
+    slices_reset = 1'b1;
+    sensor_hold  = 1'b1;
+    sdram_hold   = 1'b1;
+    lost_count       = '{0, 0};
+    stale_writebacks = '{0, 0};
+    repeat (5) @(negedge ctrl_clk);
+    ctrl_rst = 1'b0;
+
+    // Read a register in the first cycle after the ctrl reset
+    lb_read(16'h0001, value);
+    check(value == 0, $sformatf("next frame number %0d after power-up", value));
+    repeat (5) @(negedge ctrl_clk);
+    @(negedge clk);
+    rst       = 1'b0;
+    lane_rst  = 1'b0;
+    pix_rst_n = 1'b1;
+    repeat (16) @(negedge ctrl_clk);
+    sensor_hold  = 1'b0;
+    sdram_hold   = 1'b0;
+    slices_reset = 1'b0;
+    @(negedge clk);
+    lanes_reset = 1'b0;
+    repeat (200) @(negedge ctrl_clk);
+  endtask
+
+  int run_epoch;
+
   // Start a run on the next period boundary
   task automatic begin_run();
     forget_run();
+    run_epoch = epoch;
+    frame_shift = 0;
     repeat (PERIOD) @(posedge clk);
-    start_cycle = cycle;
-  endtask
-
-  task automatic reset_all();
-    rst <= 1'b1;
-    repeat (5) @(posedge clk);
-    rst <= 1'b0;
-    repeat (5 * GROUPS + 40) @(posedge clk);
+    start_time = $time;
   endtask
 
   // ---------------------------------------------------------------------
   // End-of-test checks
 
-  // Status blocks arrive in order, and each header's restart flag is set
-  // exactly when its group was not sent in the last block that the lane
-  // processed.
+  // Status blocks arrive in order with their valid counts, and each
+  // header's restart flag is set exactly when its group was not sent in the
+  // last block that the lane processed. After an sdram reset or a run
+  // start the first header of a group is not judged.
   task automatic check_run(input string name);
+    int unsigned not_judged;
+    not_judged = 0;
     for (int i = 1; i < status_log.size(); i++)
       check(status_log[i].block == status_log[i-1].block + 1,
             $sformatf("status of block %0d follows %0d", status_log[i].block,
                       status_log[i-1].block));
     foreach (status_log[i]) begin
       int count;
+      int open;
       count = 0;
-      for (int f = 0; f < 128; f++)
-        count += int'(frame_sent.exists(status_log[i].block * 96 + 32'(f)));
-      check(status_log[i].valid_count == count,
-            $sformatf("block %0d valid count %0d, expected %0d", status_log[i].block,
-                      status_log[i].valid_count, count));
+      open  = 0;
+      for (int f = 0; f < 128; f++) begin
+        count += int'(frame_valid(status_log[i].block * 96 + 32'(f), status_log[i].block));
+        open  += int'(frame_open_question(status_log[i].block * 96 + 32'(f),
+                                          status_log[i].block));
+      end
+      check(status_log[i].valid_count >= count && status_log[i].valid_count <= count + open,
+            $sformatf("block %0d valid count %0d, expected %0d (%0d open)", status_log[i].block,
+                      status_log[i].valid_count, count, open));
     end
     for (int l = 0; l < 2; l++) begin
       foreach (header_log[l][i]) begin
@@ -307,8 +517,12 @@ module ct_tb;
         h = header_log[l][i];
         last_block = -1;
         for (int j = 0; j < i; j++)
-          if (header_log[l][j].group == h.group)
+          if (header_log[l][j].group == h.group && header_log[l][j].epoch == h.epoch)
             last_block = int'(header_log[l][j].block);
+        if (h.epoch != run_epoch && last_block < 0) begin
+          not_judged++;
+          continue;
+        end
         expect_restart = 1'b0;
         foreach (status_log[s])
           if (int'(status_log[s].block) > last_block && status_log[s].block < h.block
@@ -321,25 +535,13 @@ module ct_tb;
                         h.group, h.restart, expect_restart));
       end
     end
+    if (not_judged != 0)
+      $display("  %0d restart flags after a reset not judged", not_judged);
     $display("%s: %0d checks, %0d errors so far", name, checks, errors);
   endtask
 
-  // ---------------------------------------------------------------------
-  // Tests
-
   int passed;
   int failed;
-
-  task automatic lb_read(input logic [15:0] address, output logic [31:0] value);
-    @(negedge clk);
-    lb_req  = 1'b1;
-    lb_we   = 1'b0;
-    lb_addr = address;
-    @(negedge clk);
-    lb_req = 1'b0;
-    while (!lb_ack) @(negedge clk);
-    value = lb_rdata;
-  endtask
 
   task automatic finish_test(input string name, input int errors_before);
     logic [31:0] value;
@@ -357,14 +559,16 @@ module ct_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------
+  // Tests from before the split
+
   // Steady frames, then the end-of-run stop with its context-only pass and skip
   task automatic test_steady();
     int errors_at_start;
     errors_at_start = errors;
     $display("test steady: 416 frames, then the sensor stops");
     begin_run();
-    for (int n = 0; n < 416; n++)
-      send_frame(n);
+    send_frames(0, 415);
     wait_status(6);
     foreach (status_log[i]) begin
       if (status_log[i].block < 4)
@@ -405,40 +609,38 @@ module ct_tb;
     errors_at_start = errors;
     $display("test stop: sensor stops for 450 frame periods");
     begin_run();
-    for (int n = 0; n < 150; n++)
-      send_frame(n);
-    for (int n = 600; n < 800; n++)
-      send_frame(n);
+    send_frames(0, 149);
+    send_frames(600, 799);
     wait_status(9);
     finish_test("stop", errors_at_start);
   endtask
 
-  // A lane stall long enough to overrun, with the port held at the frame start
+  // A lane stall long enough to overrun, with port A held over 20 frame
+  // starts so that slice B takes starts ahead of slice A
   task automatic test_overrun();
     int errors_at_start;
+    logic [31:0] value;
     errors_at_start = errors;
-    $display("test overrun: lane 0 stalls for 180 frame periods");
+    $display("test overrun: lane 0 stalls for 180 frame periods, port A held over 20 starts");
     begin_run();
     fork
       begin
         idle_until_frame(130);
         lane_stall[0] <= 1'b1;
         idle_until_frame(240);
-        param_bank <= 1'b0;
+        set_bank(1'b0);
         idle_until_frame(310);
         lane_stall[0] <= 1'b0;
       end
       begin
-        for (int n = 340; n < 360; n++) begin
-          idle_until_frame(n);
-          repeat (PERIOD - 8) @(posedge clk);
-          port_hold[0] <= 1'b1;
-          repeat (24) @(posedge clk);
-          port_hold[0] <= 1'b0;
-        end
+        idle_until_frame(340);
+        wait_until($time - 60_000);
+        port_hold[0] <= 1'b1;
+        idle_until_frame(359);
+        wait_until($time + 120_000);
+        port_hold[0] <= 1'b0;
       end
-      for (int n = 0; n < 700; n++)
-        send_frame(n);
+      send_frames(0, 699);
     join
     wait_status(7);
     begin
@@ -448,27 +650,30 @@ module ct_tb;
         any_overrun |= status_log[i].overrun;
       check(any_overrun, "no block was abandoned");
     end
-    param_bank <= 1'b1;
+    lb_read(16'h0009, value);
+    $display("  groups dropped on overrun: %0d and %0d", value[15:0], value[31:16]);
+    check(value[15:0] != 0, "lane 0 had no queued group dropped by the overwrite check");
+    set_bank(1'b1);
     finish_test("overrun", errors_at_start);
   endtask
 
   // Release a stalled lane just around the frame start that abandons its
-  // block, so that a group is in flight when the writer takes the slot
+  // block, so that a group is in flight when the writer takes the slot.
+  // The offset is counted in sdram periods before the start of frame 256.
   task automatic test_collision(input int offset);
     int errors_at_start;
     errors_at_start = errors;
-    $display("test collision: lane 0 released %0d cycles before frame 256", offset);
+    $display("test collision: lane 0 released %0d sdram periods before frame 256", offset);
     begin_run();
     fork
       begin
         idle_until_frame(130);
         lane_stall[0] <= 1'b1;
-        idle_until_frame(255);
-        repeat (PERIOD - offset) @(posedge clk);
+        idle_until_frame(256);
+        wait_until($time - longint'(offset) * SDRAM_PS);
         lane_stall[0] <= 1'b0;
       end
-      for (int n = 0; n < 300; n++)
-        send_frame(n);
+      send_frames(0, 299);
     join
     wait_status(1);
     finish_test($sformatf("collision-%0d", offset), errors_at_start);
@@ -487,8 +692,7 @@ module ct_tb;
         idle_until_frame(335);
         wb_stall[1] <= 1'b0;
       end
-      for (int n = 0; n < 420; n++)
-        send_frame(n);
+      send_frames(0, 419);
     join
     wait_status(3);
     finish_test("late-write-back", errors_at_start);
@@ -512,8 +716,7 @@ module ct_tb;
         idle_until_frame(420);
         wb_stall[0] <= 1'b0;
       end
-      for (int n = 0; n < 620; n++)
-        send_frame(n);
+      send_frames(0, 619);
     join
     wait_status(5);
     finish_test("write-back-span", errors_at_start);
@@ -529,7 +732,7 @@ module ct_tb;
     begin_run();
     for (int n = 0; n < 320; n++) begin
       if (n == 120 || n == 200)
-        send_truncated(n, 40);
+        send_frame(n, 40, 1'b1);
       else if (n < 201 || n > 204)
         send_frame(n);
     end
@@ -540,6 +743,44 @@ module ct_tb;
       if (status_log[i].block <= 2)
         check(status_log[i].fault, $sformatf("block %0d not flagged", status_log[i].block));
     finish_test("flushed", errors_at_start);
+  endtask
+
+  // Wait until neither lane is at header word 1 or in a write-back, where
+  // the fake lane could not tell what a reset takes from it
+  task automatic wait_lane_reset_point();
+    while (g_side[0].lane.index == 1 || g_side[1].lane.index == 1
+           || g_side[0].lane.wb_active || g_side[1].lane.wb_active)
+      @(posedge clk);
+  endtask
+
+  // Stall both lanes and their write-backs, letting a lane on header word 1
+  // take one more word
+  task automatic stop_lanes();
+    wb_stall <= 2'b11;
+    do begin
+      lane_stall[0] <= g_side[0].lane.index != 1;
+      lane_stall[1] <= g_side[1].lane.index != 1;
+      @(posedge clk);
+    end while (g_side[0].lane.index == 1 || g_side[1].lane.index == 1
+               || g_side[0].lane.wb_active || g_side[1].lane.wb_active);
+    lane_stall <= 2'b11;
+    @(posedge clk);
+  endtask
+
+  task automatic pulse_lanes_reset();
+    @(negedge clk);
+    lanes_reset = 1'b1;
+    repeat (60) @(negedge clk);
+    lanes_reset = 1'b0;
+  endtask
+
+  task automatic check_lost_counts();
+    logic [31:0] value;
+    lb_read(16'h000D, value);
+    $display("  groups lost: %0d and %0d, the lanes lost %0d and %0d", value[15:0],
+             value[31:16], lost_count[0], lost_count[1]);
+    check(value[15:0] == 16'(lost_count[0]) && value[31:16] == 16'(lost_count[1]),
+          "groups counted lost differ from those the lanes lost");
   endtask
 
   // Reset both lanes while they owe write-backs of block 1. The engine must
@@ -556,16 +797,12 @@ module ct_tb;
         idle_until_frame(200);
         wb_stall <= 2'b11;
         idle_until_frame(245);
-        while (g_side[0].lane.index == 1 || g_side[1].lane.index == 1
-               || g_side[0].lane.wb_active || g_side[1].lane.wb_active)
-          @(posedge clk);
+        wait_lane_reset_point();
         $display("  lanes reset at cycle %0d, holding %0d and %0d groups", cycle,
                  g_side[0].lane.pending.size(), g_side[1].lane.pending.size());
-        lanes_reset <= 1'b1;
-        param_bank  <= 1'b0;
-        repeat (60) @(posedge clk);
-        lanes_reset <= 1'b0;
-        wb_stall    <= 2'b00;
+        set_bank(1'b0);
+        pulse_lanes_reset();
+        wb_stall <= 2'b00;
 
         // Reset again with lane 0 stalled between groups and its buffer
         // full, so the engine holds words fetched ahead of the next group
@@ -579,24 +816,19 @@ module ct_tb;
         repeat (600) @(posedge clk);
         while (g_side[0].lane.wb_active || g_side[1].lane.wb_active || g_side[1].lane.index == 1)
           @(posedge clk);
-        $display("  lanes reset at cycle %0d, lane 0 between groups with %0d words fetched", cycle,
-                 dut.g_device[0].device.out_count);
-        lanes_reset <= 1'b1;
-        repeat (60) @(posedge clk);
-        lanes_reset   <= 1'b0;
+        $display("  lanes reset at cycle %0d, lane 0 between groups", cycle);
+        pulse_lanes_reset();
         lane_stall[0] <= 1'b0;
       end
-      for (int n = 0; n < 720; n++)
-        send_frame(n);
+      send_frames(0, 719);
     join
     wait_status(6);
     lb_read(16'h000A, value);
     check(value == 0, $sformatf("write-backs that matched no sent group: %h", value));
-    lb_read(16'h000D, value);
-    $display("  groups lost: %0d and %0d", value[15:0], value[31:16]);
-    check(value[15:0] != 0 && value[31:16] != 0, "no group counted lost");
+    check_lost_counts();
+    check(lost_count[0] != 0 && lost_count[1] != 0, "a lane lost no group");
     check(!bank_busy[1], "bank 1 still busy at the end");
-    param_bank <= 1'b1;
+    set_bank(1'b1);
     finish_test("lane-reset", errors_at_start);
   endtask
 
@@ -614,10 +846,8 @@ module ct_tb;
         lane_stall[0] <= 1'b0;
       end
       begin
-        for (int n = 0; n < 130; n++)
-          send_frame(n);
-        for (int n = 450; n < 700; n++)
-          send_frame(n);
+        send_frames(0, 129);
+        send_frames(450, 699);
       end
     join
     wait_status(6);
@@ -634,46 +864,44 @@ module ct_tb;
   // and bank 1 must be busy from the switch on.
   task automatic test_bank();
     int errors_at_start;
-    int unsigned last_done;
-    int unsigned before_cycles;
+    longint last_done;
     errors_at_start = errors;
     $display("test bank: switch to bank 1 just after the release of block 1");
-    param_bank   <= 1'b0;
-    lane_percent  = 100;
+    set_bank(1'b0);
+    lane_percent = 100;
     begin_run();
-    bank_switch_cycle   = 0;
-    bank_first_idle     = '{0, 0};
-    bank_busy_cycles    = '{'{0, 0}, '{0, 0}};
-    bank_last_done      = '{'{0, 0}, '{0, 0}};
-    bank_watch          = 1'b1;
+    bank_switch_time  = 0;
+    bank_first_idle   = '{0, 0};
+    bank_busy_cycles  = '{'{0, 0}, '{0, 0}};
+    bank_last_done    = '{'{0, 0}, '{0, 0}};
+    bank_watch_cycles = 0;
+    bank_watch        = 1'b1;
     fork
       begin
         idle_until_frame(224);
         repeat (150) @(posedge clk);
-        param_bank <= 1'b1;
-        bank_switch_cycle = cycle;
+        set_bank(1'b1);
+        bank_switch_time = $time;
         foreach (header_log[l, i])
           check(header_log[l][i].block < 1, "a lane had block 1 before the switch");
       end
-      for (int n = 0; n < 420; n++)
-        send_frame(n);
+      send_frames(0, 419);
     join
     wait_status(3);
     bank_watch = 1'b0;
 
     last_done = bank_last_done[0][0] > bank_last_done[1][0] ? bank_last_done[0][0]
                                                              : bank_last_done[1][0];
-    before_cycles = bank_switch_cycle - start_cycle;
-    $display("  switch at %0d, last bank 0 group done at %0d, bank 0 idle from %0d",
-             bank_switch_cycle, last_done, bank_first_idle[0]);
-    check(last_done > bank_switch_cycle, "block 1 had left the lanes before the switch");
-    check(bank_busy_cycles[0][0] == before_cycles, "bank 0 idle before the switch");
+    $display("  switch at %0d ns, last bank 0 group done at %0d ns, bank 0 idle from %0d ns",
+             bank_switch_time / 1000, last_done / 1000, bank_first_idle[0] / 1000);
+    check(last_done > bank_switch_time, "block 1 had left the lanes before the switch");
+    check(bank_busy_cycles[0][0] == bank_watch_cycles, "bank 0 idle before the switch");
     check(bank_busy_cycles[1][0] == 0, "bank 1 busy before the switch");
     check(bank_first_idle[0] > last_done,
-          $sformatf("bank 0 idle at %0d, before its last group left the lanes at %0d",
-                    bank_first_idle[0], last_done));
-    check(bank_first_idle[0] != 0 && bank_first_idle[0] <= last_done + 64,
-          "bank 0 still busy 64 cycles after its last group");
+          $sformatf("bank 0 idle at %0d ns, before its last group left the lanes at %0d ns",
+                    bank_first_idle[0] / 1000, last_done / 1000));
+    check(bank_first_idle[0] != 0 && bank_first_idle[0] <= last_done + 64 * CTRL_PS,
+          "bank 0 still busy 64 ctrl cycles after its last group");
     check(bank_busy_cycles[0][1] == 0, "bank 0 busy again after it fell");
     check(bank_first_idle[1] == 0, "bank 1 idle after the switch");
     foreach (status_log[i])
@@ -684,35 +912,46 @@ module ct_tb;
         check(header_log[l][i].bank == (header_log[l][i].block >= 2),
               $sformatf("lane %0d block %0d header bank %0d", l, header_log[l][i].block,
                         header_log[l][i].bank));
-    param_bank   <= 1'b1;
-    lane_percent  = 70;
+    lane_percent = 70;
     finish_test("bank", errors_at_start);
   endtask
 
-  // sdram reset in mid-traffic, with requests waiting as it ends
+  // sdram reset while the sensor pauses, a stray word offered across it.
+  // Frame numbers go on at the sensor's cadence.
   task automatic test_reset();
     int errors_at_start;
+    logic [31:0] dropped_before, dropped_after;
+    bit whole;
     errors_at_start = errors;
-    $display("test reset: sdram reset in mid-frame and mid-group");
+    $display("test reset: sdram reset between frames, a stray word offered as it ends");
     begin_run();
-    for (int n = 0; n < 150; n++)
-      send_frame(n);
+    send_frames(0, 149);
     idle_until_frame(150);
-    repeat (30) @(posedge clk);
-    pix_valid <= 1'b1;
-    pix_tag   <= PIX_SAMPLES;
-    pix_data  <= 32'h12345678;
-    rst       <= 1'b1;
-    repeat (3) @(posedge clk);
-    forget_run();
-    rst <= 1'b0;
-    @(posedge clk);
-    check(!pix_ready, "pixel port ready in the first cycle after reset");
-    repeat (20) @(posedge clk);
-    pix_valid <= 1'b0;
-    start_cycle = cycle + PERIOD;
-    for (int n = 0; n < 300; n++)
-      send_frame(n);
+    wait_until($time + 30 * SDRAM_PS);
+    lb_read(16'h0007, dropped_before);
+    fork
+      begin
+        sdram_reset();
+        forget_slots(150);
+      end
+      begin
+        // Offer the word until it is taken, one pixel cycle at a time
+        @(negedge pix_clk);
+        pix_valid = 1'b1;
+        pix_tag   = PIX_SAMPLES;
+        pix_data  = 32'h12345678;
+        do @(negedge pix_clk); while (!pix_took);
+        pix_valid = 1'b0;
+        $display("  stray word taken %0d ns after the reset began", ($time - start_time
+                 - 150 * PERIOD_PS) / 1000);
+      end
+    join
+    check_number(152, 152, "after the reset");
+    send_frames(153, 299);
+    lb_read(16'h0007, dropped_after);
+    check(dropped_after - dropped_before == 1,
+          $sformatf("%0d words dropped outside a frame, 1 expected",
+                    dropped_after - dropped_before));
     wait_status(2);
     finish_test("reset", errors_at_start);
   endtask
@@ -723,26 +962,307 @@ module ct_tb;
     errors_at_start = errors;
     $display("test run start: second run after a run start pulse");
     begin_run();
-    for (int n = 0; n < 240; n++)
-      send_frame(n);
+    send_frames(0, 239);
     wait_status(1);
-    run_enable <= 1'b0;
-    @(posedge clk);
-    run_start <= 1'b1;
-    @(posedge clk);
-    run_start <= 1'b0;
+    @(negedge ctrl_clk);
+    run_enable = 1'b0;
+    pulse_run_start();
     repeat (3000) @(posedge clk);
-    run_enable <= 1'b1;
+    check_number(0, 0, "after the run start");
+    @(negedge ctrl_clk);
+    run_enable = 1'b1;
     begin_run();
-    for (int n = 0; n < 240; n++)
-      send_frame(n);
+    send_frames(0, 1);
+    check_number(1, 2, "in the second run");
+    send_frames(2, 239);
     wait_status(1);
     finish_test("run-start", errors_at_start);
   endtask
 
+  // ---------------------------------------------------------------------
+  // Tests of the split
+
+  // Frame numbers through an sdram reset and a det reset with the sensor
+  // running. Lane 0 decodes a group of bank 0 across the sdram reset, which
+  // must keep bank 0 busy until the det reset takes the group away.
+  task automatic test_numbers();
+    int errors_at_start;
+    errors_at_start = errors;
+    $display("test numbers: sdram reset at slot 150 and det reset at slot 170, sensor running");
+    set_bank(1'b0);
+    begin_run();
+    fork
+      begin
+        check_number(100, 101, "before the resets");
+        idle_until_frame(140);
+        while (g_side[0].lane.index < 8 || g_side[0].lane.index > 500)
+          @(posedge clk);
+        stop_lanes();
+        $display("  lanes stopped at words %0d and %0d", g_side[0].lane.index,
+                 g_side[1].lane.index);
+        set_bank(1'b1);
+        check_number(149, 150, "before the sdram reset");
+        wait_until($time + 20 * SDRAM_PS);
+        check(g_side[0].lane.index >= 8, "lane 0 holds no group across the sdram reset");
+        sdram_reset();
+        forget_slots(150);
+        check_number(153, 154, "after the sdram reset");
+        idle_until_frame(170);
+        check(bank_busy[0], "bank 0 idle while lane 0 decodes a group of it");
+        wait_lane_reset_point();
+        pulse_lanes_reset();
+        lane_stall <= 2'b00;
+        wb_stall   <= 2'b00;
+        check_number(171, 172, "after the det reset");
+        idle_until_frame(175);
+        check(!bank_busy[0], "bank 0 still busy after the det reset took its group");
+        check_number(300, 301, "late in the run");
+      end
+      send_frames(0, 419);
+    join
+    wait_status(3);
+    finish_test("numbers", errors_at_start);
+  endtask
+
+  // Port A held so that its pixel queue holds frame starts that slice B has
+  // taken, then a sensor reset flushes both queues. The frames after it must
+  // carry the same number in both slices.
+  task automatic test_start_lost();
+    int errors_at_start;
+    errors_at_start = errors;
+    $display("test start lost: sensor reset with port A 20 frames behind");
+    begin_run();
+    for (int n = 36; n < 60; n++)
+      frame_unknown[n] = 1'b1;
+    fork
+      begin
+        idle_until_frame(37);
+        wait_until($time + PERIOD_PS / 2);
+        port_hold[0] <= 1'b1;
+        idle_until_frame(58);
+        wait_until($time + PERIOD_PS * 4 / 10);
+        sensor_reset();
+        idle_until_frame(60);
+        port_hold[0] <= 1'b0;
+        check_number(70, 71, "after the sensor reset");
+      end
+      send_frames(0, 299);
+    join
+    wait_status(1);
+    finish_test("start-lost", errors_at_start);
+  endtask
+
+  // A frame start that reaches the planner about when the watchdog declares
+  // the same frame missing. Either may come first, and the frame then takes
+  // the number that the planner gave it.
+  int race_outcome [2];
+
+  task automatic test_race(input int offset);
+    int errors_at_start;
+    logic [31:0] value;
+    longint declared [$];
+    longint resume;
+    int unsigned number;
+    int unsigned resume_number;
+    errors_at_start = errors;
+    $display("test race: start %0d ctrl cycles from a watchdog declaration", offset);
+    begin_run();
+    send_frames(0, 9);
+
+    // Find when the watchdog declares frames while the sensor is stopped
+    lb_read(16'h0001, value);
+    number = value[30:0];
+    while (declared.size() < 2) begin
+      lb_read(16'h0001, value);
+      if (value[30:0] != number) begin
+        declared.push_back($time);
+        number = value[30:0];
+      end
+    end
+    resume = declared[1] + 2 * (declared[1] - declared[0]) + longint'(offset) * CTRL_PS;
+    resume_number = number + 2;
+    $display("  declarations at %0d and %0d ns, start at %0d ns", declared[0] / 1000,
+             declared[1] / 1000, resume / 1000);
+
+    // Send the racing frame under a seed of its own, learn its number, and
+    // go on at the new phase
+    frame_shift = resume - start_time - longint'(resume_number) * PERIOD_PS;
+    frame_seed[resume_number] = 32'h8000_0000 + 32'(offset);
+    fork
+      send_frame(resume_number);
+      begin
+        wait_until(resume + PERIOD_PS / 3);
+        lb_read(16'h0001, value);
+      end
+    join
+    number = value[30:0] - 1;
+    $display("  racing frame numbered %0d, %0d if the start came first", number, resume_number);
+    check(number == resume_number || number == resume_number + 1,
+          $sformatf("racing frame numbered %0d", number));
+    race_outcome[number != resume_number]++;
+    if (number != resume_number) begin
+      frame_seed[number] = frame_seed[resume_number];
+      frame_seed.delete(resume_number);
+      if (frame_sent.exists(resume_number)) begin
+        frame_sent.delete(resume_number);
+        frame_sent[number] = 1'b1;
+      end
+      frame_shift -= PERIOD_PS;
+    end
+    send_frames(number + 1, 140);
+    wait_status(0);
+    finish_test($sformatf("race-%0d", offset), errors_at_start);
+  endtask
+
+  // Lane 0 released after the frame start that abandons its block, with
+  // commands of the block still queued in its slice. The planner's abandon
+  // cannot recall them, so the slice must drop each by its own check.
+  task automatic test_drop_late();
+    int errors_at_start;
+    logic [31:0] value;
+    errors_at_start = errors;
+    $display("test drop late: lane 0 released 60 sdram periods after the start of frame 256");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(130);
+        lane_stall[0] <= 1'b1;
+        idle_until_frame(256);
+        wait_until($time + 60 * SDRAM_PS);
+        lane_stall[0] <= 1'b0;
+      end
+      send_frames(0, 299);
+    join
+    wait_status(1);
+    lb_read(16'h0009, value);
+    $display("  groups dropped on overrun: %0d and %0d", value[15:0], value[31:16]);
+    check(value[15:0] != 0, "no group of lane 0 was dropped");
+    finish_test("drop-late", errors_at_start);
+  endtask
+
+  // Both lanes owe every group when the det reset comes, so each slice
+  // sends a LOST for every entry of its sent list at once, beside a frame
+  // start
+  task automatic test_event_burst();
+    int errors_at_start;
+    logic [31:0] value;
+    errors_at_start = errors;
+    $display("test event burst: det reset with every group owed on both lanes");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(128);
+        wb_stall <= 2'b11;
+        while (g_side[0].lane.pending.size() < GROUPS || g_side[1].lane.pending.size() < GROUPS)
+          @(posedge clk);
+        idle_until_frame(200);
+        wait_until($time - 100 * SDRAM_PS);
+        wait_lane_reset_point();
+        $display("  lanes reset at cycle %0d, holding %0d and %0d groups", cycle,
+                 g_side[0].lane.pending.size(), g_side[1].lane.pending.size());
+        pulse_lanes_reset();
+        wb_stall <= 2'b00;
+      end
+      send_frames(0, 519);
+    join
+    wait_status(3);
+    check_lost_counts();
+    lb_read(16'h000A, value);
+    check(value == 0, $sformatf("write-backs that matched no sent group: %h", value));
+    finish_test("event-burst", errors_at_start);
+  endtask
+
+  // Run start while the sensor runs, port A lags B and both lanes owe
+  // write-backs. The new run numbers frames from 0 at the sensor's cadence,
+  // no event of the old run resolves one of its frames, and every
+  // write-back still owed is reported as unmatched.
+  task automatic test_run_start_busy();
+    int errors_at_start;
+    logic [31:0] value;
+    bit switched;
+    int unsigned last_old;
+    int unsigned next_slot;
+    int unsigned next_number;
+    int quiet;
+    longint begun;
+    bit old_sent [int unsigned];
+    errors_at_start = errors;
+    $display("test run start busy: run start with frames in flight and write-backs owed");
+    begin_run();
+    switched = 1'b0;
+    fork
+      begin
+        idle_until_frame(232);
+        wb_stall <= 2'b11;
+        idle_until_frame(236);
+        port_hold[0] <= 1'b1;
+        idle_until_frame(240);
+        wait_until($time + PERIOD_PS / 3);
+        pulse_run_start();
+        begun = $time;
+        do lb_read(16'h0000, value); while (value[5] && $time < begun + 100 * PERIOD_PS);
+        check(!value[5], "run start still pending after 100 frame periods");
+        $display("  run start done after %0d ns", ($time - begun) / 1000);
+        idle_until_frame(241);
+        port_hold[0] <= 1'b0;
+
+        // Let the groups sent before the run start reach the lanes
+        quiet = 0;
+        while (quiet < 400 && $time < begun + 40 * PERIOD_PS) begin
+          @(posedge clk);
+          quiet = lane_valid == '0 && g_side[0].lane.index == 0 && g_side[1].lane.index == 0
+                ? quiet + 1 : 0;
+        end
+        switched = 1'b1;
+      end
+      for (int unsigned n = 0; !switched; n++) begin
+        send_frame(n);
+        last_old = n;
+      end
+    join
+    $display("  lanes owe %0d and %0d write-backs of the old run", g_side[0].lane.pending.size(),
+             g_side[1].lane.pending.size());
+
+    // Map the sensor's slots onto the new numbers from the number that the
+    // last frame sent got
+    wait_until(start_time + longint'(last_old) * PERIOD_PS + PERIOD_PS * 6 / 10);
+    lb_read(16'h0001, value);
+    next_slot   = last_old + 1;
+    next_number = value[30:0];
+    $display("  slot %0d will be frame %0d of the new run", next_slot, next_number);
+    foreach (frame_sent[n])
+      old_sent[n] = 1'b1;
+    forget_run();
+    run_epoch = epoch;
+    for (int unsigned m = 0; m < next_number; m++) begin
+      frame_unknown[m] = 1'b1;
+      frame_seed[m]    = next_slot - next_number + m;
+      if (old_sent.exists(next_slot - next_number + m))
+        frame_sent[m] = 1'b1;
+    end
+    frame_shift = longint'(next_slot) * PERIOD_PS - longint'(next_number) * PERIOD_PS;
+    wb_stall <= 2'b00;
+    send_frames(next_number, 259);
+    check_number(259, 260, "in the new run");
+    lb_read(16'h000A, value);
+    $display("  unmatched write-backs %0d and %0d, the lanes sent %0d and %0d of the old run",
+             value[15:0], value[31:16], stale_writebacks[0], stale_writebacks[1]);
+    check(value[15:0] == 16'(stale_writebacks[0]) && value[31:16] == 16'(stale_writebacks[1])
+          && stale_writebacks[0] != 0 && stale_writebacks[1] != 0,
+          "write-backs owed at the run start not all reported as unmatched");
+    wait_status(1);
+    finish_test("run-start-busy", errors_at_start);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Test list
+
+  function automatic bit selected(input string only, input string name);
+    return only == "all" || only == name;
+  endfunction
+
   initial begin
     string only;
-    rst          = 1'b1;
     pix_valid    = 1'b0;
     pix_tag      = PIX_SAMPLES;
     pix_data     = '0;
@@ -754,46 +1274,73 @@ module ct_tb;
     param_bank   = 1'b1;
     run_enable   = 1'b1;
     run_start    = 1'b0;
-    lanes_reset  = 1'b0;
     bank_watch   = 1'b0;
     lb_req       = 1'b0;
     lb_we        = 1'b0;
     lb_addr      = '0;
     lb_wdata     = '0;
+    race_outcome = '{0, 0};
     if (!$value$plusargs("test=%s", only))
       only = "all";
 
-    if (only == "all" || only == "steady")          begin reset_all(); test_steady(); end
-    if (only == "all" || only == "missing")         begin reset_all(); test_missing(); end
-    if (only == "all" || only == "stop")            begin reset_all(); test_stop(); end
-    if (only == "all" || only == "overrun")         begin reset_all(); test_overrun(); end
-    if (only == "all" || only == "collision")
+    if (selected(only, "steady"))          begin reset_all(); test_steady(); end
+    if (selected(only, "missing"))         begin reset_all(); test_missing(); end
+    if (selected(only, "stop"))            begin reset_all(); test_stop(); end
+    if (selected(only, "overrun"))         begin reset_all(); test_overrun(); end
+    if (selected(only, "collision"))
       for (int offset = 0; offset < 400; offset += 16) begin
         reset_all();
         test_collision(offset);
       end
-    if (only == "all" || only == "late-write-back") begin reset_all(); test_late_writeback(); end
-    if (only == "all" || only == "stranded")        begin reset_all(); test_stranded(); end
-    if (only == "all" || only == "write-back-span") begin reset_all(); test_writeback_span(); end
-    if (only == "all" || only == "flushed")         begin reset_all(); test_flushed(); end
-    if (only == "all" || only == "lane-reset")      begin reset_all(); test_lane_reset(); end
-    if (only == "all" || only == "bank")            begin reset_all(); test_bank(); end
-    if (only == "all" || only == "reset")           begin reset_all(); test_reset(); end
-    if (only == "all" || only == "run-start")       begin reset_all(); test_run_start(); end
+    if (selected(only, "late-write-back")) begin reset_all(); test_late_writeback(); end
+    if (selected(only, "stranded"))        begin reset_all(); test_stranded(); end
+    if (selected(only, "write-back-span")) begin reset_all(); test_writeback_span(); end
+    if (selected(only, "flushed"))         begin reset_all(); test_flushed(); end
+    if (selected(only, "lane-reset"))      begin reset_all(); test_lane_reset(); end
+    if (selected(only, "bank"))            begin reset_all(); test_bank(); end
+    if (selected(only, "reset"))           begin reset_all(); test_reset(); end
+    if (selected(only, "run-start"))       begin reset_all(); test_run_start(); end
+    if (selected(only, "numbers"))         begin reset_all(); test_numbers(); end
+    if (selected(only, "start-lost"))      begin reset_all(); test_start_lost(); end
+    if (selected(only, "race")) begin
+      for (int offset = -12; offset <= 12; offset += 2) begin
+        reset_all();
+        test_race(offset);
+      end
+      $display("race: the start came first at %0d offsets, the watchdog at %0d",
+               race_outcome[0], race_outcome[1]);
+      check(race_outcome[0] != 0 && race_outcome[1] != 0, "the race had only one outcome");
+      if (race_outcome[0] == 0 || race_outcome[1] == 0) begin
+        failed++;
+        $display("test race-outcomes: FAILED");
+      end else begin
+        passed++;
+        $display("test race-outcomes: passed");
+      end
+    end
+    if (selected(only, "drop-late"))       begin reset_all(); test_drop_late(); end
+    if (selected(only, "event-burst"))     begin reset_all(); test_event_burst(); end
+    if (selected(only, "run-start-busy"))  begin reset_all(); test_run_start_busy(); end
 
-    $display("engine: %0d committed, %0d missing, %0d cut, %0d dropped, period %0d", dut.frames_committed, dut.frames_missing, dut.frames_aborted, dut.words_dropped, dut.period);
-    $display("lanes: %0d and %0d groups, descriptors %b, release %0d, state %0d/%0d block %0d/%0d group %0d/%0d", groups_seen[0], groups_seen[1], dut.desc_valid, dut.release_block, dut.g_device[0].device.state, dut.g_device[1].device.state, dut.g_device[0].device.block, dut.g_device[1].device.block, dut.g_device[0].device.group, dut.g_device[1].device.group);
-    $display("queues %0d/%0d marker_ready %b kinds %0d/%0d init %b cmd_loaded %0d data_left %0d", dut.queue_level[0], dut.queue_level[1], dut.marker_ready, dut.marker_kind[0], dut.marker_kind[1], init_done, dut.g_device[0].device.cmd_loaded, dut.g_device[0].device.data_left);
+    $display("lanes: %0d and %0d groups", groups_seen[0], groups_seen[1]);
     $display("%0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
+  // Stop a test that runs past 4 ms, about 2,700 frame periods
+  longint test_began;
+
   initial begin
-    #(2 * 64'd20000000);
-    $display("time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    test_began = 0;
+    forever begin
+      #(64'd100_000_000);
+      if ($time - test_began > 64'd4_000_000_000) begin
+        $display("time-out in the test started at %0d us", test_began / 1000000);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+      end
+    end
   end
 
 endmodule

@@ -28,13 +28,17 @@ module ct_tb_lane
   typedef struct {
     int          group;
     bit          bank;
+    int          epoch;
     logic [31:0] words [66];
   } writeback_t;
 
   int          index;
+  int          header_epoch;
   logic [31:0] header [8];
   int          group;
+  int          group_epoch;
   bit          context_valid;
+  logic [127:0] mask;
   logic [31:0] ctx_words [64];
   writeback_t  pending [$];
   int          wb_index;
@@ -44,15 +48,16 @@ module ct_tb_lane
     return int'(well[17:6]) * 2 + int'(well[4]);
   endfunction
 
+  // Frames the bench cannot judge follow the mask that the engine sent
   function automatic logic [31:0] expected_sample(input int unsigned block, input int grp,
                                                   input int frame, input int pair);
     int unsigned number;
     int          column;
     number = block * 96 + 32'(frame);
-    if (!frame_sent.exists(number))
+    if (frame_open_question(number, block) ? !mask[frame] : !frame_valid(number, block))
       return 32'd0;
     column = (grp / 2) * 2 + LANE;
-    return pattern(number, 32'(column * 16 + (grp % 2) * 8 + pair));
+    return pattern(seed_of(number), 32'(column * 16 + (grp % 2) * 8 + pair));
   endfunction
 
   always_ff @(negedge clk)
@@ -71,11 +76,18 @@ module ct_tb_lane
       check(index != 1 && !wb_active, $sformatf("lane %0d reset at word %0d, write-back %0d",
                                                LANE, index, wb_active));
       if (index >= 2) begin
-        lost_mark[LANE][group_of_well(header[1][17:0])] = 1'b1;
+        if (header_epoch == epoch) begin
+          lost_mark[LANE][group_of_well(header[1][17:0])] = 1'b1;
+          lost_count[LANE]++;
+        end
         bank_held[LANE][header[1][HDR_PARAM_BANK]]--;
+        bank_decoding[LANE][header[1][HDR_PARAM_BANK]]--;
       end
       foreach (pending[i]) begin
-        lost_mark[LANE][pending[i].group] = 1'b1;
+        if (pending[i].epoch == epoch) begin
+          lost_mark[LANE][pending[i].group] = 1'b1;
+          lost_count[LANE]++;
+        end
         bank_held[LANE][pending[i].bank]--;
       end
       pending.delete();
@@ -91,23 +103,26 @@ module ct_tb_lane
         check(in_kind == LANE_HEADER, $sformatf("lane %0d word %0d kind %0d, header expected",
                                                 LANE, index, in_kind));
         header[index] = in_data;
-        if (index == 1)
+        if (index == 1) begin
           bank_held[LANE][in_data[HDR_PARAM_BANK]]++;
+          bank_decoding[LANE][in_data[HDR_PARAM_BANK]]++;
+          header_epoch = epoch;
+        end
         if (index == 7) begin
           group         = group_of_well(header[1][17:0]);
           context_valid = header[1][HDR_CTX_VALID];
+          mask          = {header[5], header[4], header[3], header[2]};
           begin
-            logic [127:0] mask;
-            bit           full;
-            full = 1'b1;
+            logic [127:0] expected;
+            logic [127:0] open;
             for (int f = 0; f < 128; f++) begin
-              mask[f] = frame_sent.exists(header[0] * 96 + 32'(f));
-              full    = full && mask[f];
+              expected[f] = frame_valid(header[0] * 96 + 32'(f), header[0]);
+              open[f]     = frame_open_question(header[0] * 96 + 32'(f), header[0]);
             end
-            check({header[5], header[4], header[3], header[2]} == mask,
+            check((mask & ~open) == (expected & ~open),
                   $sformatf("lane %0d block %0d group %0d mask %h, expected %h", LANE,
-                            header[0], group, {header[5], header[4], header[3], header[2]}, mask));
-            check(header[1][HDR_FAULT] == !full,
+                            header[0], group, mask, expected));
+            check(header[1][HDR_FAULT] == (mask != '1),
                   $sformatf("lane %0d block %0d fault flag", LANE, header[0]));
           end
           check(header[1][17:0] % 32 / 16 * 16 + 32 * (header[1][17:0] / 32) == header[1][17:0]
@@ -121,7 +136,8 @@ module ct_tb_lane
                   $sformatf("lane %0d block %0d group %0d sent before its write-back", LANE,
                             header[0], group));
           header_log[LANE].push_back('{header[0], group, header[1][HDR_RESTART],
-                                       header[1][HDR_PARAM_BANK], lost_mark[LANE][group]});
+                                       header[1][HDR_PARAM_BANK], lost_mark[LANE][group],
+                                       header_epoch});
           lost_mark[LANE][group] = 1'b0;
         end
       end else if (index < 72) begin
@@ -146,12 +162,14 @@ module ct_tb_lane
         writeback_t item;
         item.group    = group;
         item.bank     = header[1][HDR_PARAM_BANK];
+        item.epoch    = header_epoch;
         item.words[0] = header[1] & 32'h3FFFF;
         item.words[1] = header[0];
         for (int i = 0; i < 64; i++)
           item.words[2 + i] = context_valid ? ctx_words[i] + 32'd1
                                             : {8'hC0, 8'(LANE), 8'(group), 8'(i)};
         pending.push_back(item);
+        bank_decoding[LANE][item.bank]--;
         groups_seen <= groups_seen + 1;
         index <= 0;
       end else begin
@@ -164,18 +182,25 @@ module ct_tb_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       pending.delete();
-      bank_held[LANE] = '{0, 0};
+      bank_held[LANE]     = '{0, 0};
+      bank_decoding[LANE] = '{0, 0};
       wb_active <= 1'b0;
       wb_index  <= 0;
       wb_valid  <= 1'b0;
     end else begin
       if (wb_valid && wb_ready) begin
         if (wb_index == 65) begin
-          for (int i = 0; i < 64; i++)
-            ctx_store[LANE][pending[0].group][i] = pending[0].words[2 + i];
-          ctx_have[LANE][pending[0].group] = 1'b1;
+          // A write-back from before an sdram reset or a run start matches
+          // no sent group, so the engine keeps no context from it
+          if (pending[0].epoch == epoch) begin
+            for (int i = 0; i < 64; i++)
+              ctx_store[LANE][pending[0].group][i] = pending[0].words[2 + i];
+            ctx_have[LANE][pending[0].group] = 1'b1;
+          end else begin
+            stale_writebacks[LANE]++;
+          end
           bank_held[LANE][pending[0].bank]--;
-          bank_last_done[LANE][pending[0].bank] = cycle;
+          bank_last_done[LANE][pending[0].bank] = $time;
           void'(pending.pop_front());
           wb_index  <= 0;
           wb_active <= 1'b0;
