@@ -767,6 +767,26 @@ module ct_tb;
     @(posedge clk);
   endtask
 
+  // Step each lane one word at a time until it stands between groups. A
+  // lane keeps the part of a group that an sdram reset cut, so the bench
+  // parks both lanes before such a reset unless it resets them after it.
+  task automatic park_lanes();
+    bit parked [2];
+    parked = '{1'b0, 1'b0};
+    while (!(parked[0] && parked[1])) begin
+      @(posedge clk);
+      #1;
+      if (!parked[0] && g_side[0].lane.index == 0) begin
+        lane_stall[0] = 1'b1;
+        parked[0]     = 1'b1;
+      end
+      if (!parked[1] && g_side[1].lane.index == 0) begin
+        lane_stall[1] = 1'b1;
+        parked[1]     = 1'b1;
+      end
+    end
+  endtask
+
   task automatic pulse_lanes_reset();
     @(negedge clk);
     lanes_reset = 1'b1;
@@ -920,12 +940,17 @@ module ct_tb;
   // Frame numbers go on at the sensor's cadence.
   task automatic test_reset();
     int errors_at_start;
-    logic [31:0] dropped_before, dropped_after;
-    bit whole;
+    logic [31:0] dropped_before, dropped_after, value;
     errors_at_start = errors;
-    $display("test reset: sdram reset between frames, a stray word offered as it ends");
+    $display("test reset: sdram reset between frames with the lanes between groups, a stray word offered as it ends");
     begin_run();
-    send_frames(0, 149);
+    fork
+      send_frames(0, 149);
+      begin
+        idle_until_frame(136);
+        park_lanes();
+      end
+    join
     idle_until_frame(150);
     wait_until($time + 30 * SDRAM_PS);
     lb_read(16'h0007, dropped_before);
@@ -933,9 +958,11 @@ module ct_tb;
       begin
         sdram_reset();
         forget_slots(150);
+        lane_stall <= 2'b00;
       end
       begin
-        // Offer the word until it is taken, one pixel cycle at a time
+        // Offer the word from the assertion of the reset until it is taken
+        wait (rst);
         @(negedge pix_clk);
         pix_valid = 1'b1;
         pix_tag   = PIX_SAMPLES;
@@ -953,6 +980,11 @@ module ct_tb;
           $sformatf("%0d words dropped outside a frame, 1 expected",
                     dropped_after - dropped_before));
     wait_status(2);
+    lb_read(16'h000A, value);
+    $display("  unmatched write-backs %0d and %0d, the lanes sent %0d and %0d from before",
+             value[15:0], value[31:16], stale_writebacks[0], stale_writebacks[1]);
+    check(value[15:0] == 16'(stale_writebacks[0]) && value[31:16] == 16'(stale_writebacks[1]),
+          "write-backs owed at the sdram reset not all reported as unmatched");
     finish_test("reset", errors_at_start);
   endtask
 
@@ -1062,27 +1094,45 @@ module ct_tb;
     logic [31:0] value;
     longint declared [$];
     longint resume;
+    longint latency;
     int unsigned number;
     int unsigned resume_number;
     errors_at_start = errors;
     $display("test race: start %0d ctrl cycles from a watchdog declaration", offset);
     begin_run();
-    send_frames(0, 9);
+    send_frames(0, 8);
+
+    // Measure how long a frame start takes to be numbered
+    fork
+      send_frame(9);
+      begin
+        idle_until_frame(9);
+        do lb_read(16'h0001, value); while (value[30:0] != 10 && $time < start_time + 10 * PERIOD_PS);
+        latency = $time - start_time - 9 * PERIOD_PS - 2 * CTRL_PS;
+      end
+    join
 
     // Find when the watchdog declares frames while the sensor is stopped
     lb_read(16'h0001, value);
     number = value[30:0];
-    while (declared.size() < 2) begin
+    while (declared.size() < 2 && $time < start_time + 20 * PERIOD_PS) begin
       lb_read(16'h0001, value);
       if (value[30:0] != number) begin
-        declared.push_back($time);
+        declared.push_back($time - CTRL_PS);
         number = value[30:0];
       end
     end
-    resume = declared[1] + 2 * (declared[1] - declared[0]) + longint'(offset) * CTRL_PS;
-    resume_number = number + 2;
-    $display("  declarations at %0d and %0d ns, start at %0d ns", declared[0] / 1000,
-             declared[1] / 1000, resume / 1000);
+    check(declared.size() == 2, "the watchdog declared no frame missing");
+    if (declared.size() < 2) begin
+      finish_test($sformatf("race-%0d", offset), errors_at_start);
+      return;
+    end
+
+    // The declaration two periods on is that of frame number + 1
+    resume = declared[1] + 2 * (declared[1] - declared[0]) - latency + longint'(offset) * CTRL_PS;
+    resume_number = number + 1;
+    $display("  declarations at %0d and %0d ns, start numbered after %0d ns, sent at %0d ns",
+             declared[0] / 1000, declared[1] / 1000, latency / 1000, resume / 1000);
 
     // Send the racing frame under a seed of its own, learn its number, and
     // go on at the new phase

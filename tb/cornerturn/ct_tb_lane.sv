@@ -209,7 +209,7 @@ module ct_tb_lane
           wb_index <= wb_index + 1;
           wb_valid <= 1'b0;
         end
-      end else if (pending.size() != 0 && !wb_stall && $urandom_range(3) != 0) begin
+      end else if ((wb_active || pending.size() != 0 && !wb_stall) && $urandom_range(3) != 0) begin
         wb_active <= 1'b1;
         wb_valid  <= 1'b1;
         wb_data   <= pending[0].words[wb_index];
