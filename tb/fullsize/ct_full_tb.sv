@@ -22,13 +22,18 @@ module ct_full_tb;
   localparam int TOKEN_STEP = 21;
   localparam int TOKEN_WORD = 64;
 
-  localparam int PIXEL_FIFO_DEPTH = 512;
   localparam int LANE_FIFO_DEPTH  = 512;
 
-  logic clk = 1'b0;
-  always #3750 clk = ~clk;
+  // The sensor and ctrl clocks are kept off exact ratios with the sdram clock
+  logic clk      = 1'b0;
+  logic pix_clk  = 1'b0;
+  logic ctrl_clk = 1'b0;
+  always #3750  clk      = ~clk;
+  always #3335  pix_clk  = ~pix_clk;
+  always #10005 ctrl_clk = ~ctrl_clk;
 
-  logic rst;
+  logic rst, ctrl_rst, pix_rst_n;
+  logic sensor_far_open, sdram_far_open;
 
   // ---------------------------------------------------------------------
   // Engine, controllers and device models
@@ -50,12 +55,15 @@ module ct_full_tb;
   logic [1:0]  bank_busy;
   logic        status_valid, status_first, status_last;
   logic [31:0] status_data;
-  logic        lb_ack;
+  logic [1:0]  lane_bank_busy;
+  logic        lb_req, lb_ack;
+  logic [15:0] lb_addr;
   logic [31:0] lb_rdata;
 
   ct_engine #(.COLS(COLS), .ROWS(ROWS)) dut (
-    .clk, .rst,
+    .pix_clk, .pix_rst_n,
     .pix_valid, .pix_ready, .pix_tag, .pix_data,
+    .clk, .rst,
     .a_cmd_valid(cmd_valid[0]), .a_cmd_ready(cmd_ready[0]), .a_cmd_write(cmd_write[0]),
     .a_cmd_addr(cmd_addr[0]), .a_wr_data(wr_data[0]), .a_wr_ready(wr_ready[0]),
     .a_rd_valid(rd_valid[0]), .a_rd_data(rd_data[0]), .a_init_done(init_done[0]),
@@ -70,9 +78,16 @@ module ct_full_tb;
     .ctx0_first(ctx_first[0]),
     .ctx1_valid(ctx_valid[1]), .ctx1_ready(ctx_ready[1]), .ctx1_data(ctx_data[1]),
     .ctx1_first(ctx_first[1]),
-    .param_bank(1'b0), .bank_busy, .run_enable(1'b1), .run_start(1'b0), .lanes_reset(1'b0),
+    .lanes_reset(1'b0),
+    .ctrl_clk, .ctrl_rst, .slices_reset(rst),
+    .param_bank(1'b0), .bank_busy,
+`ifndef CT_NO_LANE_BANK_BUSY
+    .lane_bank_busy,
+`endif
+    .run_enable(1'b1), .run_start(1'b0),
     .status_valid, .status_ready(1'b1), .status_data, .status_first, .status_last,
-    .lb_req(1'b0), .lb_we(1'b0), .lb_addr(16'd0), .lb_wdata(32'd0), .lb_ack, .lb_rdata
+    .lb_req, .lb_we(1'b0), .lb_addr, .lb_wdata(32'd0), .lb_ack, .lb_rdata,
+    .sensor_hold(!pix_rst_n), .sdram_hold(rst), .sensor_far_open, .sdram_far_open
   );
 
   logic [1:0][31:0] violations;
@@ -113,7 +128,6 @@ module ct_full_tb;
   // Run settings and results
 
   longint unsigned cycle;
-  longint          now_units;
   int              checks;
   int              errors;
 
@@ -135,12 +149,17 @@ module ct_full_tb;
     return (frame * 32'h9E3779B1) ^ (word * 32'h85EBCA77) ^ 32'h5A5A0F0F;
   endfunction
 
+  function automatic longint now_units();
+    return $time * 3 / 2500;
+  endfunction
+
   // ---------------------------------------------------------------------
   // Sensor schedule
 
   // Frame n starts at n frame periods. Line r begins one slot after the
   // frame start and each line after it waits line_gap sensor cycles, at
-  // least the one LS slot. A word is due when its second well has arrived.
+  // least the one LS slot. A word is due when its second well has arrived,
+  // and it is offered for one sensor cycle.
   logic [33:0] pixel_fifo [$];
   int          pixel_fifo_high;
   int          pixel_drops;
@@ -162,19 +181,14 @@ module ct_full_tb;
   endfunction
 
   function automatic void offer(input pix_tag_e tag, input logic [31:0] payload);
-    if (pixel_fifo.size() >= PIXEL_FIFO_DEPTH) begin
-      pixel_drops++;
-      frame_clean = 1'b0;
-    end else begin
-      pixel_fifo.push_back({tag, payload});
-    end
+    pixel_fifo.push_back({tag, payload});
     if (pixel_fifo.size() > pixel_fifo_high)
       pixel_fifo_high = pixel_fifo.size();
   endfunction
 
-  // Offer at most one word per sdram cycle, in schedule order
+  // Queue at most one word per sensor cycle, in schedule order
   task automatic sensor_step();
-    if (!sending || now_units < next_due)
+    if (!sending || now_units() < next_due)
       return;
     case (source_step)
       0: begin
@@ -230,6 +244,8 @@ module ct_full_tb;
   int          decode_block [2];
   logic [31:0] writeback [2][$];
   bit          decoding [2];
+
+  assign lane_bank_busy = {1'b0, decoding[0] || decoding[1]};
 
   function automatic logic [31:0] expected_sample(input int lane, input int unsigned block,
                                                   input int grp, input int frame, input int pair);
@@ -336,8 +352,8 @@ module ct_full_tb;
   longint activates [2][WINDOWS];
   longint precharges [2][WINDOWS];
   longint refreshes [2][WINDOWS];
-  int     queue_high [2];
-  int     landing_high [2];
+  longint busy_cycles [2][WINDOWS];
+  int     words_owed [2];
 
   function automatic void count_window(input int window);
     window_cycles[window]++;
@@ -347,23 +363,40 @@ module ct_full_tb;
       activates[d][window]   += longint'(pin_command[d] == 4'b0011);
       precharges[d][window]  += longint'(pin_command[d] == 4'b0010);
       refreshes[d][window]   += longint'(pin_command[d] == 4'b0001);
+      busy_cycles[d][window] += longint'(cmd_valid[d] || words_owed[d] != 0);
     end
   endfunction
 
   // ---------------------------------------------------------------------
   // Per-cycle work
 
+  // Drop the word on the port whether or not it was taken, since the sensor
+  // cannot stall, then queue the next one that is due
+  always @(posedge pix_clk) begin
+    if (pix_rst_n) begin
+      if (pix_valid) begin
+        void'(pixel_fifo.pop_front());
+        if (!pix_ready) begin
+          pixel_drops++;
+          frame_clean = 1'b0;
+        end
+      end
+      sensor_step();
+    end
+  end
+
+  always @(negedge pix_clk) begin
+    pix_valid <= pix_rst_n && pixel_fifo.size() != 0;
+    pix_tag   <= pixel_fifo.size() != 0 ? pix_tag_e'(pixel_fifo[0][33:32]) : PIX_SAMPLES;
+    pix_data  <= pixel_fifo.size() != 0 ? pixel_fifo[0][31:0] : 32'd0;
+  end
+
   always @(posedge clk) begin
-    cycle     <= cycle + 1;
-    now_units <= now_units + UNITS_PER_CYCLE;
+    cycle <= cycle + 1;
 
     if (!rst) begin
-      // Take the pixel word the engine accepted, then offer the next one
-      if (pix_valid && pix_ready)
-        void'(pixel_fifo.pop_front());
-      sensor_step();
       line_active = sending && source_step == 1
-                 && now_units >= word_due(frame_base, line, 0) - UNITS_PER_WORD;
+                 && now_units() >= word_due(frame_base, line, 0) - UNITS_PER_WORD;
 
       for (int l = 0; l < 2; l++) begin
         // Fill the lane FIFO from the engine
@@ -411,15 +444,10 @@ module ct_full_tb;
           void'(writeback[l].pop_front());
       end
 
-      // Keep the high-water marks
-      for (int d = 0; d < 2; d++) begin
-        if (int'(dut.queue_level[d]) > queue_high[d])
-          queue_high[d] = int'(dut.queue_level[d]);
-      end
-      if (int'(dut.g_device[0].device.land_count) > landing_high[0])
-        landing_high[0] = int'(dut.g_device[0].device.land_count);
-      if (int'(dut.g_device[1].device.land_count) > landing_high[1])
-        landing_high[1] = int'(dut.g_device[1].device.land_count);
+      // Track the words each controller owes, to tell busy cycles
+      for (int d = 0; d < 2; d++)
+        words_owed[d] <= words_owed[d] + (cmd_valid[d] && cmd_ready[d] ? 8 : 0)
+                       - int'(wr_ready[d]) - int'(rd_valid[d]);
 
       if (&init_done) begin
         if (decoding[0] && decoding[1] && decode_block[0] == decode_block[1]) begin
@@ -436,9 +464,6 @@ module ct_full_tb;
 
   // Present the heads of the queues between edges
   always @(negedge clk) begin
-    pix_valid <= !rst && pixel_fifo.size() != 0;
-    pix_tag   <= pixel_fifo.size() != 0 ? pix_tag_e'(pixel_fifo[0][33:32]) : PIX_SAMPLES;
-    pix_data  <= pixel_fifo.size() != 0 ? pixel_fifo[0][31:0] : 32'd0;
     for (int l = 0; l < 2; l++) begin
       lane_ready[l] <= !rst && lane_fifo[l].size() < LANE_FIFO_DEPTH;
       ctx_valid[l]  <= !rst && writeback[l].size() != 0;
@@ -452,8 +477,8 @@ module ct_full_tb;
   int          status_index;
   int          statuses;
 
-  always @(posedge clk) begin
-    if (rst) begin
+  always @(posedge ctrl_clk) begin
+    if (ctrl_rst) begin
       status_index <= 0;
     end else if (status_valid) begin
       status_words[status_index] = status_data;
@@ -489,18 +514,32 @@ module ct_full_tb;
     return cycles == 0 ? 0.0 : real'(count) * 133.3333 / real'(cycles);
   endfunction
 
+  task automatic lb_read(input logic [15:0] address, output logic [31:0] value);
+    @(negedge ctrl_clk);
+    lb_req  = 1'b1;
+    lb_addr = address;
+    @(negedge ctrl_clk);
+    lb_req = 1'b0;
+    while (!lb_ack) @(negedge ctrl_clk);
+    value = lb_rdata;
+  endtask
+
+  logic [31:0] committed, missing, cut, dropped;
+  int          busiest [2];
+
   task automatic report();
     string window_name [WINDOWS];
     window_name = '{"filling", "block 0", "block 0, active line", "block 1",
                     "block 1, active line"};
+    lb_read(16'h0004, committed);
+    lb_read(16'h0005, missing);
+    lb_read(16'h0006, cut);
+    lb_read(16'h0007, dropped);
     $display("");
     $display("engine: %0d frames committed, %0d missing, %0d cut, %0d words dropped",
-             dut.frames_committed, dut.frames_missing, dut.frames_aborted, dut.words_dropped);
-    $display("sensor: %0d frames offered, %0d words dropped, pixel FIFO high-water %0d of %0d",
-             frame_number, pixel_drops, pixel_fifo_high, PIXEL_FIFO_DEPTH);
-    for (int d = 0; d < 2; d++)
-      $display("device %0d: write queue high-water %0d of 512, landing queue %0d of 32",
-               d, queue_high[d], landing_high[d]);
+             committed, missing, cut, dropped);
+    $display("sensor: %0d frames offered, %0d words lost at the pixel port",
+             frame_number, pixel_drops);
     for (int l = 0; l < 2; l++) begin
       $display("lane %0d: %0d and %0d groups of blocks 0 and 1, %0d sample words in %.3f ms, %.2f M words/s,",
                l, block_groups[l][0], block_groups[l][1], samples_taken[l], decode_seconds(l) * 1.0e3,
@@ -524,6 +563,23 @@ module ct_full_tb;
                  per_us(precharges[d][w], window_cycles[w]),
                  per_us(refreshes[d][w], window_cycles[w]));
     end
+
+    // Take the window with the most data cycles per cycle as the busiest
+    for (int d = 0; d < 2; d++) begin
+      busiest[d] = 1;
+      for (int w = 1; w < WINDOWS; w++)
+        if (percent(write_words[d][w] + read_words[d][w], window_cycles[w])
+            > percent(write_words[d][busiest[d]] + read_words[d][busiest[d]],
+                      window_cycles[busiest[d]]))
+          busiest[d] = w;
+      $display("device %0d: busiest window %s, %.1f%% data cycles, busy %.1f%% of the cycles, efficiency %.1f%%",
+               d, window_name[busiest[d]],
+               percent(write_words[d][busiest[d]] + read_words[d][busiest[d]],
+                       window_cycles[busiest[d]]),
+               percent(busy_cycles[d][busiest[d]], window_cycles[busiest[d]]),
+               percent(write_words[d][busiest[d]] + read_words[d][busiest[d]],
+                       busy_cycles[d][busiest[d]]));
+    end
     g_side[0].model.report();
     g_side[1].model.report();
   endtask
@@ -546,6 +602,10 @@ module ct_full_tb;
 
   initial begin
     rst            = 1'b1;
+    ctrl_rst       = 1'b1;
+    pix_rst_n      = 1'b0;
+    lb_req         = 1'b0;
+    lb_addr        = '0;
     sending        = 1'b0;
     pixel_drops    = 0;
     source_step    = 0;
@@ -567,13 +627,17 @@ module ct_full_tb;
     $display("corner turn at %0d x %0d, lines %0d sensor cycles apart, until %0d groups of block 0 and %0d of block 1",
              COLS, ROWS, LINE_WORDS * 2 + line_gap, groups_wanted, next_wanted);
 
-    repeat (10) @(posedge clk);
-    rst = 1'b0;
+    repeat (5) @(posedge ctrl_clk);
+    ctrl_rst = 1'b0;
+    repeat (5) @(posedge ctrl_clk);
+    @(negedge clk);
+    rst       = 1'b0;
+    pix_rst_n = 1'b1;
 
     // Wait for both controllers, then start the sensor on a frame boundary
     wait (&init_done);
     repeat (8000) @(posedge clk);
-    frame_base = now_units + 90;
+    frame_base = now_units() + 90;
     next_due   = frame_base;
     sending    = 1'b1;
     $display("sdram ready at %.3f ms, sensor starts", real'(cycle) * 7.5e-6);
@@ -586,9 +650,8 @@ module ct_full_tb;
            && cycle < limit_cycles) begin
       repeat (133_333) @(posedge clk);
       if (cycle % (10 * 133_333) < 133_333)
-        $display("at %.1f ms: frame %0d, %0d committed, groups %0d/%0d, queues %0d/%0d",
-                 real'(cycle) * 7.5e-6, frame_number, dut.frames_committed,
-                 groups_taken[0], groups_taken[1], queue_high[0], queue_high[1]);
+        $display("at %.1f ms: frame %0d, groups %0d/%0d, %0d words lost", real'(cycle) * 7.5e-6,
+                 frame_number, groups_taken[0], groups_taken[1], pixel_drops);
       $fflush();
     end
     report();
@@ -597,8 +660,8 @@ module ct_full_tb;
             $sformatf("block 0 released and %0d groups decoded on each lane", groups_wanted));
     verdict(block_groups[0][1] >= next_wanted && block_groups[1][1] >= next_wanted,
             $sformatf("block 1 released and %0d groups decoded on each lane", next_wanted));
-    verdict(pixel_drops == 0 && dut.words_dropped == 0 && dut.frames_aborted == 0
-            && dut.frames_missing == 0, "no pixel word dropped and no frame lost");
+    verdict(pixel_drops == 0 && dropped == 0 && cut == 0 && missing == 0 && committed != 0,
+            "no pixel word dropped and no frame lost");
     verdict(violations == '0 && contents_lost == '0, "no SDRAM timing violation");
     if (groups_wanted >= GROUPS)
       verdict(statuses != 0, "status of block 0 sent, all valid, nothing dropped");
@@ -607,6 +670,10 @@ module ct_full_tb;
       verdict(real'(samples_taken[l]) * real'(TOKEN_WORD) >= 0.99 * real'(tokens_given[l])
               && well_steps(l) >= 65.55e6,
               $sformatf("lane %0d fed at 99%% of its pace and 65.55 M well-steps/s or better", l));
+    for (int d = 0; d < 2; d++)
+      verdict(percent(write_words[d][busiest[d]] + read_words[d][busiest[d]],
+                      busy_cycles[d][busiest[d]]) >= 70.0,
+              $sformatf("device %0d efficiency in its busiest window at 70%% or better", d));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -4,6 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=${FULLSIZE_SRC:-$(cd "$here/../.." && pwd)}
+rtl=${CT_RTL_DIR:-$root/rtl}
 build=${FULLSIZE_BUILD:-$(cd "$here/../.." && pwd)/build/fullsize}
 limit=${FULLSIZE_LIMIT:-1200}
 only=${RUN:-all}
@@ -46,23 +47,43 @@ echo "fullsize: sources from $root, builds in $build"
 if [ "$only" = all ] || [ "$only" = cornerturn ]; then
   work=$build/ct
   mkdir -p "$work"
-  echo "fullsize: building the corner-turn run"
+
+  # Stop after 256 groups of block 0 in the short run
+  if [ "${SHORT:-0}" = 1 ]; then
+    CT_ARGS=${CT_ARGS:-+groups=256 +next_groups=0 +limit_ms=300}
+  fi
+
+  # Build without the lane_bank_busy port when the engine lacks it, and
+  # count that as a failure
+  port_define=""
+  if ! grep -q "lane_bank_busy" "$rtl/cornerturn/ct_engine.sv"; then
+    echo "fullsize: FAIL ct_engine has no lane_bank_busy port, built without it"
+    port_define="+define+CT_NO_LANE_BANK_BUSY"
+    failed=$((failed + 1))
+  fi
+  echo "fullsize: building the corner-turn run from $rtl"
   if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-       --top-module ct_full_tb -Mdir "$work/obj" -j 4 \
-       "$root/rtl/pkg/pc_pkg.sv" \
-       "$root/rtl/cornerturn/ct_fifo.sv" \
-       "$root/rtl/cornerturn/ct_device.sv" \
-       "$root/rtl/cornerturn/ct_engine.sv" \
-       "$root/rtl/sdram/sdram_bit_reg.sv" \
-       "$root/rtl/sdram/sdram_relay.sv" \
-       "$root/rtl/sdram/sdram_pins.sv" \
-       "$root/rtl/sdram/sdram_ctrl.sv" \
+       --timescale 1ps/1ps --top-module ct_full_tb -Mdir "$work/obj" -j 3 \
+       $port_define \
+       "$rtl/pkg/pc_pkg.sv" \
+       "$rtl/common/sync_bit.sv" \
+       "$rtl/common/stream_slice.sv" \
+       "$rtl/common/async_fifo.sv" \
+       "$rtl/cornerturn/ct_fifo.sv" \
+       "$rtl/cornerturn/ct_split.sv" \
+       "$rtl/cornerturn/ct_slice.sv" \
+       "$rtl/cornerturn/ct_planner.sv" \
+       "$rtl/cornerturn/ct_engine.sv" \
+       "$rtl/sdram/sdram_bit_reg.sv" \
+       "$rtl/sdram/sdram_relay.sv" \
+       "$rtl/sdram/sdram_pins.sv" \
+       "$rtl/sdram/sdram_ctrl.sv" \
        "$root/tb/models/sdram_model.sv" \
        "$here/ct_full_tb.sv" > "$work/build.log" 2>&1; then
     echo "fullsize: running the corner turn, $limit s wall limit ${CT_ARGS:-}"
     start=$(date +%s)
     timeout "$limit" "$work/obj/Vct_full_tb" ${CT_ARGS:-} 2>&1 | tee "$work/run.log" \
-      | grep -E --line-buffered "^(corner|sdram ready|lane|at |status|check|  FAIL)"
+      | grep -E --line-buffered "^(corner|sdram ready|lane|at |status|check|device|  FAIL)"
     status=${PIPESTATUS[0]}
     echo "fullsize: corner turn took $(( $(date +%s) - start )) s"
     sed -n '/^engine:/,/^sdram b:/p' "$work/run.log"
