@@ -550,7 +550,8 @@ module ct_tb;
     check(value == 0, $sformatf("descriptor collisions or status drops: %h", value));
     check(violations == '0, $sformatf("SDRAM timing violations: %0d on A, %0d on B",
                                       violations[0], violations[1]));
-    if (errors == errors_before) begin
+    // Count the errors of the power-up reset before the test as its own
+    if (errors == errors_before && errors == errors_before_test) begin
       passed++;
       $display("test %s: passed", name);
     end else begin
@@ -1353,9 +1354,12 @@ module ct_tb;
     if (selected(only, "numbers"))         begin reset_all(); test_numbers(); end
     if (selected(only, "start-lost"))      begin reset_all(); test_start_lost(); end
     if (selected(only, "race")) begin
+      int bias;
+      if (!$value$plusargs("race_bias=%d", bias))
+        bias = 0;
       for (int offset = -12; offset <= 12; offset += 2) begin
         reset_all();
-        test_race(offset);
+        test_race(offset + bias);
       end
       $display("race: the start came first at %0d offsets, the watchdog at %0d",
                race_outcome[0], race_outcome[1]);
