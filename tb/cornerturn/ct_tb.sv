@@ -500,11 +500,11 @@ module ct_tb;
       int open;
       count = 0;
       open  = 0;
-      for (int f = 0; f < 128; f++) begin
-        count += int'(frame_valid(status_log[i].block * 96 + 32'(f), status_log[i].block));
-        open  += int'(frame_open_question(status_log[i].block * 96 + 32'(f),
-                                          status_log[i].block));
-      end
+      for (int f = 0; f < 128; f++)
+        if (frame_open_question(status_log[i].block * 96 + 32'(f), status_log[i].block))
+          open++;
+        else
+          count += int'(frame_valid(status_log[i].block * 96 + 32'(f), status_log[i].block));
       check(status_log[i].valid_count >= count && status_log[i].valid_count <= count + open,
             $sformatf("block %0d valid count %0d, expected %0d (%0d open)", status_log[i].block,
                       status_log[i].valid_count, count, open));
@@ -1223,39 +1223,126 @@ module ct_tb;
     finish_test("event-burst", errors_at_start);
   endtask
 
-  // Run start while the sensor runs, port A lags B and both lanes owe
-  // write-backs. The new run numbers frames from 0 at the sensor's cadence,
-  // no event of the old run resolves one of its frames, and every
-  // write-back still owed is reported as unmatched.
+  // Map the sensor's slots onto the numbers of a new run from the number
+  // that the last frame sent got. The first two frames of the new run may
+  // have started in one slice before the run start, so they are judged
+  // only by their data.
+  task automatic remap_new_run(input int unsigned last_old, output int unsigned next_number);
+    logic [31:0] value;
+    int unsigned next_slot;
+    bit old_sent [int unsigned];
+    wait_until(start_time + longint'(last_old) * PERIOD_PS + frame_shift + PERIOD_PS * 6 / 10);
+    lb_read(16'h0001, value);
+    next_slot   = last_old + 1;
+    next_number = value[30:0];
+    $display("  slot %0d will be frame %0d of the new run", next_slot, next_number);
+    foreach (frame_sent[n])
+      old_sent[n] = 1'b1;
+    forget_run();
+    run_epoch = epoch;
+    for (int unsigned m = 0; m < next_number; m++) begin
+      if (m < 2)
+        frame_unknown[m] = 1'b1;
+      frame_seed[m]    = next_slot - next_number + m;
+      if (old_sent.exists(next_slot - next_number + m))
+        frame_sent[m] = 1'b1;
+    end
+    frame_shift = longint'(next_slot) * PERIOD_PS - longint'(next_number) * PERIOD_PS;
+  endtask
+
+  // Poll the run-start bit until it clears
+  task automatic wait_run_start(input int periods);
+    logic [31:0] value;
+    longint begun;
+    begun = $time;
+    repeat (4) @(negedge ctrl_clk);
+    do lb_read(16'h0000, value); while (value[5] && $time < begun + periods * PERIOD_PS);
+    check(!value[5], $sformatf("run start still pending after %0d frame periods", periods));
+    $display("  run start done after %0d ns", ($time - begun) / 1000);
+  endtask
+
+  // Run start 12 frames into a run with port A held over it, so that
+  // slice A commits frames 4 to 12 of the old run after the new run has
+  // given out the same numbers
+  task automatic test_run_start_lag();
+    int errors_at_start;
+    bit switched;
+    int unsigned last_old;
+    int unsigned next_number;
+    errors_at_start = errors;
+    $display("test run start lag: run start 12 frames in, port A 8 frames behind");
+    begin_run();
+    switched = 1'b0;
+    fork
+      begin
+        idle_until_frame(4);
+        port_hold[0] <= 1'b1;
+        idle_until_frame(12);
+        wait_until($time + PERIOD_PS / 3);
+        pulse_run_start();
+        wait_run_start(100);
+        idle_until_frame(20);
+        port_hold[0] <= 1'b0;
+        idle_until_frame(22);
+        switched = 1'b1;
+      end
+      for (int unsigned n = 0; !switched; n++) begin
+        send_frame(n);
+        last_old = n;
+      end
+    join
+    remap_new_run(last_old, next_number);
+    send_frames(next_number, 140);
+    check_number(140, 141, "in the new run");
+    wait_status(0);
+    finish_test("run-start-lag", errors_at_start);
+  endtask
+
+  // Run start while the sensor runs and both lanes owe write-backs. Port A
+  // is held over it, so slice A commits frames of the old run after the
+  // run start and takes its starts behind slice B. The new run numbers
+  // frames from 0 at the sensor's cadence, no event of the old run resolves
+  // one of its frames, and every write-back still owed is reported as
+  // unmatched.
   task automatic test_run_start_busy();
     int errors_at_start;
     logic [31:0] value;
     bit switched;
     int unsigned last_old;
-    int unsigned next_slot;
     int unsigned next_number;
     int quiet;
     longint begun;
-    bit old_sent [int unsigned];
     errors_at_start = errors;
     $display("test run start busy: run start with frames in flight and write-backs owed");
     begin_run();
     switched = 1'b0;
     fork
       begin
-        idle_until_frame(232);
-        wb_stall <= 2'b11;
-        idle_until_frame(236);
-        port_hold[0] <= 1'b1;
         idle_until_frame(240);
+        wb_stall <= 2'b11;
+        fork
+          begin
+            idle_until_frame(266);
+            port_hold[0] <= 1'b1;
+            idle_until_frame(284);
+            port_hold[0] <= 1'b0;
+          end
+        join_none
+        idle_until_frame(280);
         wait_until($time + PERIOD_PS / 3);
         pulse_run_start();
         begun = $time;
-        do lb_read(16'h0000, value); while (value[5] && $time < begun + 100 * PERIOD_PS);
-        check(!value[5], "run start still pending after 100 frame periods");
-        $display("  run start done after %0d ns", ($time - begun) / 1000);
-        idle_until_frame(241);
-        port_hold[0] <= 1'b0;
+        wait_run_start(100);
+        lb_read(16'h0000, value);
+
+        // Let the write-backs go if the run start waits for them, so that
+        // the rest of the case still runs
+        if (value[5]) begin
+          wb_stall <= 2'b00;
+          do lb_read(16'h0000, value); while (value[5] && $time < begun + 200 * PERIOD_PS);
+          $display("  run start %0s once the write-backs were let go",
+                   value[5] ? "still pending" : "done");
+        end
 
         // Let the groups sent before the run start reach the lanes
         quiet = 0;
@@ -1274,27 +1361,10 @@ module ct_tb;
     $display("  lanes owe %0d and %0d write-backs of the old run", g_side[0].lane.pending.size(),
              g_side[1].lane.pending.size());
 
-    // Map the sensor's slots onto the new numbers from the number that the
-    // last frame sent got
-    wait_until(start_time + longint'(last_old) * PERIOD_PS + PERIOD_PS * 6 / 10);
-    lb_read(16'h0001, value);
-    next_slot   = last_old + 1;
-    next_number = value[30:0];
-    $display("  slot %0d will be frame %0d of the new run", next_slot, next_number);
-    foreach (frame_sent[n])
-      old_sent[n] = 1'b1;
-    forget_run();
-    run_epoch = epoch;
-    for (int unsigned m = 0; m < next_number; m++) begin
-      frame_unknown[m] = 1'b1;
-      frame_seed[m]    = next_slot - next_number + m;
-      if (old_sent.exists(next_slot - next_number + m))
-        frame_sent[m] = 1'b1;
-    end
-    frame_shift = longint'(next_slot) * PERIOD_PS - longint'(next_number) * PERIOD_PS;
+    remap_new_run(last_old, next_number);
     wb_stall <= 2'b00;
-    send_frames(next_number, 259);
-    check_number(259, 260, "in the new run");
+    send_frames(next_number, 299);
+    check_number(299, 300, "in the new run");
     lb_read(16'h000A, value);
     $display("  unmatched write-backs %0d and %0d, the lanes sent %0d and %0d of the old run",
              value[15:0], value[31:16], stale_writebacks[0], stale_writebacks[1]);
@@ -1375,6 +1445,7 @@ module ct_tb;
     if (selected(only, "drop-late"))       begin reset_all(); test_drop_late(); end
     if (selected(only, "event-burst"))     begin reset_all(); test_event_burst(); end
     if (selected(only, "run-start-busy"))  begin reset_all(); test_run_start_busy(); end
+    if (selected(only, "run-start-lag"))   begin reset_all(); test_run_start_lag(); end
 
     $display("lanes: %0d and %0d groups", groups_seen[0], groups_seen[1]);
     $display("%0d checks, %0d errors", checks, errors);
