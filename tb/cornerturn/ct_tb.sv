@@ -233,8 +233,8 @@ module ct_tb;
 
   always_ff @(posedge clk)
     if (rst && !lane_rst)
-      check(lane_valid == '0 && (ctx_ready & ctx_valid) == '0,
-            "lane or write-back port moved a word in sdram reset");
+      check(lane_valid == '0 && ctx_ready == '0,
+            "lane or write-back port open in sdram reset");
 
   // Watch both banks around a switch
   bit     bank_watch;
