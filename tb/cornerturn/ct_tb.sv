@@ -277,8 +277,8 @@ module ct_tb;
       #(t - $time);
   endtask
 
-  task automatic idle_until_frame(input int unsigned number);
-    wait_until(start_time + longint'(number) * PERIOD_PS + frame_shift);
+  task automatic idle_until_frame(input int unsigned number, input longint offset = 0);
+    wait_until(start_time + longint'(number) * PERIOD_PS + frame_shift + offset);
   endtask
 
   // Offer one word for one pixel cycle. The sensor cannot stall, so a word
@@ -634,8 +634,7 @@ module ct_tb;
         lane_stall[0] <= 1'b0;
       end
       begin
-        idle_until_frame(340);
-        wait_until($time - 60_000);
+        idle_until_frame(340, -60_000);
         port_hold[0] <= 1'b1;
         idle_until_frame(359);
         wait_until($time + 120_000);
@@ -670,8 +669,7 @@ module ct_tb;
       begin
         idle_until_frame(130);
         lane_stall[0] <= 1'b1;
-        idle_until_frame(256);
-        wait_until($time - longint'(offset) * SDRAM_PS);
+        idle_until_frame(256, -longint'(offset) * SDRAM_PS);
         lane_stall[0] <= 1'b0;
       end
       send_frames(0, 299);
@@ -1206,8 +1204,7 @@ module ct_tb;
         wb_stall <= 2'b11;
         while (g_side[0].lane.pending.size() < GROUPS || g_side[1].lane.pending.size() < GROUPS)
           @(posedge clk);
-        idle_until_frame(200);
-        wait_until($time - 100 * SDRAM_PS);
+        idle_until_frame(200, -5 * SDRAM_PS);
         wait_lane_reset_point();
         $display("  lanes reset at cycle %0d, holding %0d and %0d groups", cycle,
                  g_side[0].lane.pending.size(), g_side[1].lane.pending.size());
