@@ -577,17 +577,66 @@ blocks was then added to the model, which reproduced it.
 Testbench
 ---------
 
-``tb/cornerturn/run.sh`` builds ``ct_tb`` with Verilator and runs every
-test at ``COLS = 64`` and ``ROWS = 2`` (four groups per lane) with a frame
-period of 200 cycles. ``TEST=name`` runs one test and ``SEED`` sets the
-random seed. Each SDRAM port is an ideal in-order model with random
-``cmd_ready``, ``wr_ready`` gaps and read latency. Each lane is a fake lane
-with random ``ready`` that checks every word against a reference computed
-from the frames sent (invalid frames as 0 with their mask bit clear), and
-writes each context back with every word incremented. At the end of each test
-the bench checks that statuses come in block order with the right valid
-counts, and that each restart flag is set exactly when the group was not
-sent in the last block that the lane processed.
+``tb/cornerturn/run.sh`` builds ``ct_tb`` with Verilator and runs every test
+at ``COLS = 64`` and ``ROWS = 2`` (four groups per lane). ``TEST=name`` runs
+one test, ``SEED`` sets the random seed and ``CT_RTL_DIR`` points the build at
+another ``rtl/`` folder (the default is the repository's own). The script
+prints each test as it runs and ends with ``N passed, N failed``.
+
+The bench runs the three clocks of the engine on periods that are not exact
+ratios of each other, so the crossings see every phase:
+
+=========  ==========  ====================================================
+Clock      Period      Drives
+=========  ==========  ====================================================
+sensor     6.67 ns     the pixel port
+sdram      7.5 ns      both SDRAM ports, both lanes, ``lanes_reset``
+ctrl       20.01 ns    ``param_bank``, ``run_enable``, ``run_start``,
+                       ``slices_reset``, the status and the register bus
+=========  ==========  ====================================================
+
+Frames are scheduled in time, one every 1.5 us (200 sdram cycles, about 75
+ctrl cycles). The sender offers each word for one sensor cycle, because the
+sensor cannot stall. A word that meets a low ``pix_ready`` is lost, and the
+bench then expects its frame to be invalid. Each SDRAM port is an ideal
+in-order model with random ``cmd_ready``, ``wr_ready`` gaps and read latency,
+and the controller pulls write words as early as the port allows, so a word
+taken from the stage before it was filled shows up as a wrong sample. Each
+lane is a fake lane with random ``ready`` that checks every word against a
+reference computed from the frames sent (invalid frames as 0 with their mask
+bit clear), and writes each context back with every word incremented. Its
+decoding flag and bank reach ``lane_bank_busy`` through two ctrl flops.
+
+A domain reset is sequenced as ``reset_ctrl`` does it. The bench raises the
+hold of the far ends (``sdram_hold`` with ``slices_reset``, or
+``sensor_hold``), waits for the matching ``*_far_open`` to fall (at most 64
+ctrl cycles), asserts the reset for 32 ctrl cycles and drops the hold 16 ctrl
+cycles after the release. An sdram reset does not reset the fake lanes, so a
+lane keeps the part of a group that the reset cut. The bench therefore parks
+both lanes between groups before an sdram reset, unless the test resets the
+lanes afterwards.
+
+At the end of each test the bench checks the following:
+
+* Statuses come in block order with the right valid counts.
+* Each restart flag is set exactly when its group was not decoded in the
+  last block that the lane processed, or was lost in a det reset. The first
+  header of a group after an sdram reset or a run start is not judged,
+  because the specification does not fix its restart flag.
+* Register 0x000C reads 0 and neither SDRAM model reports a timing violation.
+
+Every cycle the bench also checks that ``bank_busy[b]`` is high while a lane
+decodes a group of bank ``b`` or owes its write-back (write-backs from before
+an sdram reset or a run start excepted), in the cycle after ``param_bank``
+was ``b``, and on both bits while the planner is in reset. It checks that
+``pix_ready``, ``ctx0_ready`` and ``ctx1_ready`` are low and that no lane word
+is offered while the sdram domain is in reset.
+
+Tests
+~~~~~
+
+Results are for commit fedbbde of the engine, which predates the review of
+the split (see the design review chapter), run with ``SEED=1``.
 
 ==================  ===================================================  ======
 Test                Case                                                 Result
@@ -597,10 +646,12 @@ steady              416 frames, then the end-of-run stop (context-only   pass
 missing             five missing frames, one abort in mid-frame, one     pass
                     abort after the start
 stop                a stop of 450 frame periods in mid-run               pass
-overrun             lane 0 stalls for 180 periods, port A held around    pass
-                    frame starts 340 to 359
-collision-0 ...     lane 0 released 0 to 384 cycles (step 16) before     pass
-collision-384       the frame start that abandons its block
+overrun             lane 0 stalls for 180 periods, port A held over      fail
+                    frame starts 340 to 359. Requires a group of lane 0
+                    dropped by the overwrite check
+collision-0 ...     lane 0 released 0 to 384 sdram periods (step 16)     pass
+collision-384       before the start of frame 256, which abandons its
+                    block
 late-write-back     lane 1 holds its write-backs over a release          pass
 stranded            context-only pass abandoned, sensor back after an    pass
                     empty block
@@ -613,63 +664,139 @@ flushed             frames 120 and 200 end after 40 words with no end    pass
                     Requires two cut frames and blocks 0 to 2 flagged
 lane-reset          both lanes reset for 60 cycles while they owe        pass
                     write-backs of block 1 and hold part of a group,
-                    then again with lane 0 stalled between groups and
-                    the next group fetched ahead. Requires no unmatched
-                    write-back, lost groups on both lanes and bank 1
-                    idle at the end
-reset               sdram reset in mid-frame, pixel beat waiting as it   pass
-                    ends
-run-start           a second run after ``run_start``                     pass
+                    then again with lane 0 stalled between groups.
+                    Requires no unmatched write-back, register 0x000D
+                    equal to the groups the lanes lost and bank 1 idle
+                    at the end
 bank                ``param_bank`` switched to 1 150 cycles into frame   pass
                     224, after the release of block 1 and before a lane
                     has any of its groups, lanes always ready
+reset               sdram reset 30 cycles into slot 150 with the sensor  fail
+                    paused and the lanes between groups, a stray word
+                    offered from the assertion of the reset until it is
+                    taken. Requires frame 152 next at slot 152, exactly
+                    one word dropped outside a frame, and every
+                    write-back owed at the reset unmatched
+run-start           a second run after ``run_start``, next frame number  pass
+                    0 after it and 2 in slot 1 of the new run
+numbers             sdram reset at slot 149 and det reset at slot 170    fail
+                    with the sensor running. Lane 0 decodes a group of
+                    bank 0 across the sdram reset after ``param_bank``
+                    went to 1. Requires the next frame number to follow
+                    the sensor's cadence before, between and after the
+                    resets, and bank 0 busy until the det reset takes
+                    the group away and idle after it
+start-lost          port A held from slot 37.5 to 60, sensor reset at    fail
+                    slot 58.4, so slice A loses starts that slice B has
+                    numbered. Frames 36 to 59 may go either way.
+                    Requires every later frame valid in both lanes
+                    under its cadence number
+race-N              sensor stopped after frame 9, then a start sent so   pass
+                    that it reaches the planner N ctrl cycles from the
+                    watchdog's declaration of the same frame (N from
+                    -12 to 12, step 2). The bench learns the number
+                    that the start got and checks the data of the block
+                    under it
+race-outcomes       the start won at some offsets and the watchdog at    pass
+                    others
+drop-late           lane 0 released 60 sdram periods after the start of  pass
+                    frame 256, with commands of block 0 queued.
+                    Requires a group of lane 0 dropped by the overwrite
+                    check
+event-burst         det reset 5 cycles before the start of frame 200     pass
+                    while both lanes owe all four groups, so each slice
+                    sends four ``LOST`` events beside a ``START``.
+                    Requires register 0x000D equal to the groups the
+                    lanes lost and no unmatched write-back
+run-start-busy      ``run_start`` at slot 280.3 with the sensor          pass
+                    running, port A held from slot 266 to 284 and both
+                    lanes owing write-backs. Requires frame numbers
+                    from 0 at the cadence and every owed write-back
+                    unmatched
+run-start-lag       ``run_start`` at slot 12.3 with port A held from     fail
+                    slot 4 to 20, so slice A commits frames 4 to 12 of
+                    the old run after the new run has given out those
+                    numbers. Requires every frame of the new run from
+                    its third on valid
 ==================  ===================================================  ======
 
-Every test also checks in every cycle that ``bank_busy[b]`` is high while a
-fake lane holds a group of bank ``b`` (from header word 1 to the end of its
-write-back) and in the cycle after ``param_bank`` was ``b``. The overrun test
-switches ``param_bank`` from 1 to 0 during the stall, so a group of an
-abandoned block is held past its descriptor. The bank test requires that
-bank 0 stays high from the run start until both lanes have written back
-their last group of block 1, falls within 64 cycles of it and stays low, that
-bank 1 is low before the switch and high after it, and that headers and
-statuses carry bank 0 for blocks 0 and 1 and bank 1 afterwards.
-
 The bench is then built a second time with ``sdram_ctrl`` and the
-timing-checked model ``sdram_model`` behind each port (``CT_REAL_SDRAM``,
-an initialization wait of 300 cycles), and runs steady, missing, overrun and
-bank again. Each test there also requires that neither model reports a
-timing violation. ``SDRAM=real TEST=name`` runs one test in that build. The
-port hold of the overrun test has no effect with the controller.
+timing-checked model ``sdram_model`` behind each port (``CT_REAL_SDRAM``, an
+initialization wait of 300 cycles), and runs steady, missing, overrun, bank
+and numbers again. Each test there also requires that neither model reports
+a timing violation. ``SDRAM=real TEST=name`` runs one test in that build.
+Port holds have no effect with the controller.
 
-The run ends with ``41 passed, 0 failed``. Each check was seen to fail on a
-planted fault: with the context gate removed ``late-write-back`` fails (a
-group is sent before its write-back), with the empty-skip condition relaxed
-``stranded`` fails (block 3 is skipped on lane 0). With the taint on late
-reads removed the collision sweep still passes, because a read accepted after
-the new frame's first write lands after the abandon is visible and the drain
-check drops its group. With the drain check removed as well, 5 of the 25
-collision offsets fail with samples of frame 256 in place of frame 0. With the descriptor term left out of ``bank_busy`` the
-bank test fails (bank 0 idle two cycles after the switch), and with the
-per-bank group counts left out the overrun test fails (bank 1 idle while
-lane 0 holds a group of its abandoned block).
+Timing tied to the sdram clock in the single-clock bench was restated as
+follows. Frame slots are times, 1.5 us apart, as before. The collision
+offsets are times before the start of frame 256, counted in 7.5 ns sdram
+periods. The port hold of the overrun test was a 24-cycle pulse around each
+of the frame starts 340 to 359. It is now one hold from 60 ns before the
+first to 120 ns after the last, so slice B takes starts ahead of slice A as
+the review of the split requires. The bank test allows 64 ctrl cycles, not 64
+sdram cycles, between the last write-back of bank 0 and ``bank_busy[0]``
+falling. In the reset test the numbers go on at the sensor's cadence instead
+of restarting.
 
-The three newer tests were seen to fail as follows. With the earlier context
-gate, which compared the group only with the oldest owed entry and the
-previous block's last group, ``write-back-span`` fails (lane 0 gets group 0
-of block 2 before its write-back of block 1). Without ``lanes_reset``
-handling, ``lane-reset`` fails at once on the rest of a group after the
-reset. With the lost bit left out of the restart flag it fails on the
-restart of groups 0 and 1 of block 2 on both lanes, and with the bank release
-of a lost group left out it fails with bank 1 busy at the end. With a frame
-start in an open frame taken as a new frame instead of a cut, ``flushed``
-fails on the mask and samples of block 0. With the stage filled only every
-other cycle, the check of every pull fails in ``steady`` from cycle 290 on.
+Failures on fedbbde
+~~~~~~~~~~~~~~~~~~~
 
-With ``T_RCD`` of the controller set to 2 against the model's 3, the steady
-test fails with 294 and 301 violations. The bench reads only register
-0x000C, and the frames are far too short for the controller's bandwidth to
-be measured.
+The run ends with ``56 passed, 7 failed`` (57 tests on the ideal ports, five
+on the controller and the port check). The failures are the following:
+
+* ``ct_engine`` has no ``lane_bank_busy`` port. ``run.sh`` counts that as a
+  failure and builds the bench without the connection, and ``numbers``
+  fails in both builds because bank 0 falls while lane 0 decodes a group of
+  it after the sdram reset.
+* ``overrun`` and ``start-lost`` get frames numbered twice: in ``overrun``
+  frames 340 to 356 are invalid in block 3, and in ``start-lost`` frame 60
+  arrives as frame 61. With the port held over 4 frame starts instead of 20,
+  ``overrun`` passes, so the cause is the depth of the start lists.
+* ``run-start-lag`` finds frames 2 and 3 of the new run invalid with all
+  their words taken, as when a ``COMMIT`` of the old run resolves a frame of
+  the new one.
+* ``reset`` finds the pixel port taking a word while the sdram domain is in
+  reset. The write slice of the pixel queue takes one word while its far end
+  is closed and delivers it after the reset, against the rule that no port
+  accepts a transfer while the logic behind it is in reset.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Every check of the new tests was seen to fail, either on fedbbde itself (the
+failures above) or on a copy of fedbbde with one of these faults:
+
+=========================================  ====================================
+Fault                                      Failing test and check
+=========================================  ====================================
+slice never drops a group (overwrite       ``drop-late`` and all 25 collision
+check removed)                             offsets, samples of frame 256 in
+                                           place of frame 0
+``LOST`` sent as ``TORN``                  ``event-burst`` and ``lane-reset``,
+                                           lost count and restart flags
+frame number cleared by ``slices_reset``   ``numbers`` and ``reset``, next
+                                           frame number 2 at slot 152
+``DROPPED`` sent with a count of 0         ``reset``, 0 words dropped
+``sdram_far_open`` tied high               ``reset``, far ends still open
+``sensor_far_open`` tied high              ``start-lost``, far ends still open
+``bank_busy`` cleared in planner reset     ``steady``, bank idle in reset
+register 0x000A read as 0                  ``run-start-busy``, unmatched count
+``ctx0_ready`` forced high in reset        ``reset``, port open in reset
+race aimed 40 ctrl cycles early            ``race-outcomes``, the start won at
+(``+race_bias=-40``)                       all 13 offsets
+=========================================  ====================================
+
+The checks carried over from the single-clock bench were seen to fail on the
+faults listed for it before the split (the context gate, the empty-skip
+condition, the taint and drain checks, the descriptor and group terms of
+``bank_busy``, the lost bit in the restart flag). They were not planted again
+in the split engine.
+
+What the bench does not cover: a lane that holds part of a group across an
+sdram reset without a det reset afterwards (the specification does not say
+what the lane does with it), a full sent list of eight entries (at 64 x 2 a
+lane owes at most four groups), the register bus beyond the registers named
+above, and the cases that the Murphi models of the split will name.
 
 Ports
 -----

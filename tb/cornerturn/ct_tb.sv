@@ -485,9 +485,10 @@ module ct_tb;
   // End-of-test checks
 
   // Status blocks arrive in order with their valid counts, and each
-  // header's restart flag is set exactly when its group was not sent in the
-  // last block that the lane processed. After an sdram reset or a run
-  // start the first header of a group is not judged.
+  // header's restart flag is set exactly when its group was not decoded in
+  // the last block that the lane processed, whether it was skipped or
+  // dropped there. After an sdram reset or a run start the first header of
+  // a group is not judged.
   task automatic check_run(input string name);
     int unsigned not_judged;
     not_judged = 0;
@@ -526,8 +527,7 @@ module ct_tb;
         expect_restart = 1'b0;
         foreach (status_log[s])
           if (int'(status_log[s].block) > last_block && status_log[s].block < h.block
-              && status_log[s].kind[l] != 2
-              && (last_block >= 0 || status_log[s].skipped[l] != 0))
+              && status_log[s].kind[l] != 2)
             expect_restart = 1'b1;
         expect_restart |= h.lost;
         check(h.restart == expect_restart,

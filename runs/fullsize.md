@@ -24,6 +24,8 @@ FULLSIZE_SRC=$PWD/build/fullsize/src tb/fullsize/run.sh
 | Variable | Default | Effect |
 |---|---|---|
 | `FULLSIZE_SRC` | this checkout | tree that the RTL, the SDRAM model and `model.lanevec` come from |
+| `CT_RTL_DIR` | `$FULLSIZE_SRC/rtl` | `rtl/` folder of the corner-turn build |
+| `SHORT` | 0 | 1 stops the corner-turn run after 256 groups of block 0 (`+groups=256 +next_groups=0 +limit_ms=300`) |
 | `FULLSIZE_BUILD` | `build/fullsize` | build and log folder |
 | `FULLSIZE_LIMIT` | 1200 | wall-time limit of each run in seconds |
 | `RUN` | `all` | `cornerturn` or `lane` to run one of them |
@@ -44,18 +46,20 @@ FULLSIZE_SRC=$PWD/build/fullsize/src tb/fullsize/run.sh
 `ct_engine` is built with `COLS = 384` and `ROWS = 512`. Each device port
 drives an `sdram_ctrl` with the relay depth of the top level (1 for SDRAM A, 2
 for SDRAM B) and the full 200 µs power-up wait, and each controller drives an
-`sdram_model` with its default timing. Everything runs at 133.33 MHz.
+`sdram_model` with its default timing. The sdram clock runs at 133.33 MHz, the
+pixel port at 149.93 MHz (6.67 ns) and the ctrl clock at 49.98 MHz (20.01 ns),
+so no two clocks are in an exact ratio. Status and registers are read on the
+ctrl clock.
 
-The pixel stream is driven in the sdram clock domain rather than through a
-simulated sensor clock. The bench keeps time in units of 1/1200 µs, so a
-sensor cycle is 8 units and an sdram cycle 9. A two-well word is due when its
-second well has arrived at 150 MHz, so the words of a line come at 75 M
-words/s, which is 56.25% of the sdram cycles. Lines follow each other with only
-the LS slot between them (387 sensor cycles per line), so 512 lines take
-1.32 ms of the 2 ms frame period and the rest is blanking. This is the longest
-stretch at the peak rate that the link format allows. Words wait in a queue of
-512 that stands for the sensor-to-sdram FIFO, and a word that falls due while
-the queue is full is counted as dropped.
+The bench keeps the sensor schedule in units of 1/1200 µs, taken from the
+simulation time. A two-well word is due when its second well has arrived at
+150 MHz, so the words of a line come at 75 M words/s. Lines follow each other
+with only the LS slot between them (387 sensor cycles per line), so 512 lines
+take 1.32 ms of the 2 ms frame period and the rest is blanking. This is the
+longest stretch at the peak rate that the link format allows. Each word is
+offered for one pixel cycle, because the sensor cannot stall, and a word that
+meets a low `pix_ready` is counted as lost. The engine's own pixel queues are
+the sensor-to-sdram crossing.
 
 Each lane output fills a queue of 512 that stands for the lane's input FIFO. A
 stand-in drains it at the pace of the det lane, one sample word per two det
@@ -64,7 +68,7 @@ by every sample word. Header and context words take no token, because the lane
 loads them beside its compare-select. When the queue is empty the stand-in
 drops the tokens beyond one word, so a starved lane cannot catch up later. After
 the last word of a group the stand-in queues its 66-word write-back, which
-leaves at one word per cycle.
+leaves at one word per cycle. Its decoding flag drives `lane_bank_busy`.
 
 The stand-in checks every word it takes: the framing of the group, the first
 well and the order of groups, a full frame mask with no fault bit, every
@@ -77,11 +81,62 @@ until the first group reaches a lane. The block 0 and block 1 windows run
 while both lanes work on that block, and each has an active-line window
 inside it, in which the sensor schedule is within a line. Data cycles are the
 cycles with `wr_ready` or `rd_valid` high at the controller port, and
-activates, precharges and refreshes are decoded at the pins.
+activates, precharges and refreshes are decoded at the pins. A cycle is busy
+while the engine presents a command or the controller owes words of an
+accepted one. The efficiency of a device is its data cycles over its busy
+cycles, and the run requires at least 70% in the window with the most data
+cycles, the figure that the requirements assume for the SDRAM budget.
 
-### Results
+### Results on the split engine
 
-The run was made with the committed engine and controller of 66d4642 and took
+The run was made on the split engine of commit fedbbde (branch `ctrtl`) with
+the bench of this branch. It took 414 s of wall time for 472 ms of simulated
+time. The engine has no `lane_bank_busy` port yet, so the script built the
+bench without that connection and counted one failure.
+
+```
+lane 0: block 0 done at 399.397 ms
+status of block 0: 128 valid, flags 00, 0 pixel words dropped
+lane 0: block 1 starts at 447.592 ms
+engine: 236 frames committed, 0 missing, 0 cut, 0 words dropped
+device 0: busiest window block 1, active line, 64.7% data cycles, busy 73.0% of the cycles, efficiency 88.7%
+device 1: busiest window block 1, active line, 64.9% data cycles, busy 72.8% of the cycles, efficiency 89.0%
+sdram a: 0 violations, 11993088 words written
+10 passed, 1 failed
+```
+
+| Figure | SDRAM A, lane 0 | SDRAM B, lane 1 |
+|---|---|---|
+| Frames committed, missing, cut (registers 0x0004 to 0x0006) | 236, 0, 0 | |
+| Pixel words lost at the port, dropped by the engine | 0, 0 | |
+| Block 0 decoded | 6,144 groups in 143.8 ms | 6,144 groups in 143.8 ms |
+| Block 1 decoded when the run stopped | 1,053 groups | 1,053 groups |
+| Lane input, sample words | 43.75 M/s, 100.00% of the pace | 43.75 M/s, 100.00% of the pace |
+| Cycles a lane waited for a word | 0 | 0 |
+| Busiest window | block 1, active line | block 1, active line |
+| Data cycles, busy cycles in it | 64.7%, 73.0% | 64.9%, 72.8% |
+| Efficiency in it | 88.7% | 89.0% |
+| SDRAM timing violations | 0 | 0 |
+
+Every word reached the lanes as it was sent, at the full pace, and both
+devices moved data in 88.7% and 89.0% of their busy cycles in the busiest
+window, against the 70% of the requirements. The data loads per window match
+the single-clock run below to within 0.3 words per microsecond. The short run
+(`SHORT=1`, block 0 only) took 282 s and gave 88.6% and 89.0% in the active
+lines of block 0.
+
+The write queue and landing queue high-water marks are no longer reported,
+because the bench no longer reads the engine's internal signals.
+
+The efficiency check was seen to fail on a copy of the bench that counts
+every cycle of a window as busy. The short run then reported 62.7% and 62.8%
+and failed the check on both devices.
+
+### Results on the single-clock engine
+
+This run was made before the split, with the single-clock engine and the
+controller of 66d4642, the pixel stream driven on the sdram clock through a
+queue of 512 that stood for the crossing. It took
 221 s of wall time for 472 ms of simulated time. An earlier run of the same
 length held about 1 GB of memory at 380 ms.
 
@@ -209,17 +264,20 @@ the completion check, and a missing vector folder failed the load check.
 
 ## What was not run
 
-* The sensor clock, the sensor-to-sdram FIFO, the lane input FIFOs and the
-  stream slices around them. Each FIFO is a queue of its depth in the sdram
-  domain.
+* The lane input FIFOs and the stream slices around them. Each is a queue of
+  its depth in the sdram domain. The sensor clock and the pixel queues run in
+  the split engine's run, the det clock in neither.
 * A real lane behind the corner turn. The lane run and the corner-turn run are
   separate, and the det clock appears only as the token rate.
 * Lines spread evenly over the frame (`+line_gap=201`). Back-to-back lines are
   the harder case for the write path.
 * Blocks after the first 1,053 groups of block 1, so the ring never wrapped
   past frame 255 and block 2 was not released.
-* The busy share and efficiency at saturation of the SDRAM chapter, as noted
-  above.
+* The efficiency at saturation of the SDRAM chapter. The split engine's run
+  measures efficiency over busy cycles at the offered load, which stays below
+  saturation.
+* Any reset, run start or parameter bank switch at full size. The
+  corner-turn testbench covers those at 64 x 2.
 * The lane run uses parameter bank 0 only and vectors with no invalid frame,
   restart or fault.
 * The SDRAM model uses the timing figures that the SDRAM chapter marks as
