@@ -620,9 +620,10 @@ At the end of each test the bench checks the following:
 
 * Statuses come in block order with the right valid counts.
 * Each restart flag is set exactly when its group was not decoded in the
-  last block that the lane processed, or was lost in a det reset. The first
-  header of a group after an sdram reset or a run start is not judged,
-  because the specification does not fix its restart flag.
+  last block that the lane processed (skipped or dropped there), or was lost
+  in a det reset. The first header of a group after an sdram reset or a run
+  start is not judged, because the specification does not fix its restart
+  flag.
 * Register 0x000C reads 0 and neither SDRAM model reports a timing violation.
 
 Every cycle the bench also checks that ``bank_busy[b]`` is high while a lane
@@ -649,7 +650,7 @@ stop                a stop of 450 frame periods in mid-run               pass
 overrun             lane 0 stalls for 180 periods, port A held over      fail
                     frame starts 340 to 359. Requires a group of lane 0
                     dropped by the overwrite check
-collision-0 ...     lane 0 released 0 to 384 sdram periods (step 16)     pass
+collision-0 ...     lane 0 released 0 to 384 sdram periods (step 16)     fail
 collision-384       before the start of frame 256, which abandons its
                     block
 late-write-back     lane 1 holds its write-backs over a release          pass
@@ -699,7 +700,7 @@ race-N              sensor stopped after frame 9, then a start sent so   pass
                     under it
 race-outcomes       the start won at some offsets and the watchdog at    pass
                     others
-drop-late           lane 0 released 60 sdram periods after the start of  pass
+drop-late           lane 0 released 60 sdram periods after the start of  fail
                     frame 256, with commands of block 0 queued.
                     Requires a group of lane 0 dropped by the overwrite
                     check
@@ -741,24 +742,29 @@ of restarting.
 Failures on fedbbde
 ~~~~~~~~~~~~~~~~~~~
 
-The run ends with ``56 passed, 7 failed`` (57 tests on the ideal ports, five
+The run ends with ``29 passed, 34 failed`` (57 tests on the ideal ports, five
 on the controller and the port check). The failures are the following:
 
 * ``ct_engine`` has no ``lane_bank_busy`` port. ``run.sh`` counts that as a
   failure and builds the bench without the connection, and ``numbers``
   fails in both builds because bank 0 falls while lane 0 decodes a group of
   it after the sdram reset.
+* ``overrun`` (in both builds), ``drop-late`` and all 25 collision offsets
+  find groups of lane 0 without the restart flag in the block after the
+  slice dropped them (groups 1 to 3 of block 1 in ``drop-late``). The
+  specification sets the lost bit on ``GROUP_DROPPED``.
 * ``overrun`` and ``start-lost`` get frames numbered twice: in ``overrun``
   frames 340 to 356 are invalid in block 3, and in ``start-lost`` frame 60
   arrives as frame 61. With the port held over 4 frame starts instead of 20,
-  ``overrun`` passes, so the cause is the depth of the start lists.
+  ``overrun`` loses no frame, so the cause is the depth of the start lists.
 * ``run-start-lag`` finds frames 2 and 3 of the new run invalid with all
   their words taken, as when a ``COMMIT`` of the old run resolves a frame of
   the new one.
 * ``reset`` finds the pixel port taking a word while the sdram domain is in
-  reset. The write slice of the pixel queue takes one word while its far end
-  is closed and delivers it after the reset, against the rule that no port
-  accepts a transfer while the logic behind it is in reset.
+  reset, against the rule that no port accepts a transfer while the logic
+  behind it is in reset. The word is counted as dropped outside a frame after
+  the reset, so it is held on the sensor side of the pixel queue, where the
+  write slice of ``async_fifo`` gives a ready from a flop.
 
 Planted faults
 ~~~~~~~~~~~~~~
