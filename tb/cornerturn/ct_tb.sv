@@ -1373,6 +1373,498 @@ module ct_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Cases from the protocol models
+
+  // Find the first header of a lane for one block and group, -1 if none
+  function automatic int find_header(input int lane, input int unsigned block, input int group);
+    foreach (header_log[lane][i])
+      if (header_log[lane][i].block == block && header_log[lane][i].group == group)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int find_status(input int unsigned block);
+    foreach (status_log[i])
+      if (status_log[i].block == block)
+        return i;
+    return -1;
+  endfunction
+
+  // Lane 0 stops part-way into group 0 of block 1, when group 1 is in the
+  // slice's buffer and the commands of groups 2 and 3 wait behind it. It is
+  // let go after the start of frame 352, the block's overwrite limit, so
+  // the slice drops both waiting groups, and block 2 must send them with
+  // the restart flag.
+  task automatic test_overrun_queued();
+    int errors_at_start;
+    logic [31:0] value;
+    int missing [$];
+    errors_at_start = errors;
+    $display("test overrun-queued: lane 0 stalls in group 0 of block 1, two commands queued");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(224);
+        while (!(g_side[0].lane.header[0] == 1 && g_side[0].lane.group == 0
+                 && g_side[0].lane.index >= 300))
+          @(posedge clk);
+        lane_stall[0] <= 1'b1;
+        $display("  lane 0 stopped at word %0d of block 1 group 0, cycle %0d",
+                 g_side[0].lane.index, cycle);
+        idle_until_frame(352);
+        wait_until($time + 60 * SDRAM_PS);
+        lane_stall[0] <= 1'b0;
+      end
+      send_frames(0, 519);
+    join
+    wait_status(3);
+
+    // Name the groups of block 1 that never reached lane 0
+    for (int g = 0; g < GROUPS; g++)
+      if (find_header(0, 1, g) < 0)
+        missing.push_back(g);
+    lb_read(16'h0009, value);
+    $display("  groups dropped on overrun: %0d and %0d, lane 0 missed %p in block 1",
+             value[15:0], value[31:16], missing);
+    check(missing.size() == 2 && value[15:0] == 2,
+          $sformatf("lane 0 missed %0d groups of block 1 and %0d were dropped, 2 expected",
+                    missing.size(), value[15:0]));
+
+    // Require the restart flag on each dropped group in block 2
+    foreach (missing[i]) begin
+      int at;
+      at = find_header(0, 2, missing[i]);
+      check(at >= 0 && header_log[0][at].restart,
+            $sformatf("group %0d dropped in block 1 has no restart flag in block 2",
+                      missing[i]));
+    end
+    finish_test("overrun-queued", errors_at_start);
+  endtask
+
+  // Wait until lane 0 decodes a group of the context-only pass of block 5
+  task automatic wait_context_only_group();
+    while (!(g_side[0].lane.header[0] == 5 && g_side[0].lane.index >= 8
+             && g_side[0].lane.index < 600))
+      @(posedge clk);
+  endtask
+
+  // Record which lanes hold a group that the next det reset takes away
+  function automatic void lanes_losing(output bit losing [2]);
+    for (int l = 0; l < 2; l++)
+      losing[l] = 1'b0;
+    losing[0] = g_side[0].lane.index >= 2 || g_side[0].lane.pending.size() != 0;
+    losing[1] = g_side[1].lane.index >= 2 || g_side[1].lane.pending.size() != 0;
+  endfunction
+
+  // After a det reset in the context-only pass of block 5, a lane that lost
+  // a group must pass block 6 as context only and revisit the lost groups
+  // there, and both lanes must skip block 7
+  task automatic check_after_stop(input bit losing [2], input bit lost [2][GROUPS]);
+    int at;
+    at = find_status(5);
+    check(at >= 0 && status_log[at].kind[0] == 1, "block 5 not a context-only pass on lane 0");
+    at = find_status(6);
+    check(at >= 0, "no status of block 6");
+    if (at >= 0)
+      for (int l = 0; l < 2; l++) begin
+        $display("  block 6 pass %0d on lane %0d, which %0s a group", status_log[at].kind[l],
+                 l, losing[l] ? "lost" : "did not lose");
+        if (losing[l])
+          check(status_log[at].kind[l] == 1,
+                $sformatf("block 6 pass %0d on lane %0d after a lost group, context-only expected",
+                          status_log[at].kind[l], l));
+        else
+          check(status_log[at].kind[l] == 2,
+                $sformatf("block 6 pass %0d on lane %0d, skip expected", status_log[at].kind[l],
+                          l));
+      end
+    for (int l = 0; l < 2; l++)
+      for (int g = 0; g < GROUPS; g++)
+        if (lost[l][g])
+          check(find_header(l, 6, g) >= 0,
+                $sformatf("group %0d lost on lane %0d not sent in block 6, its pulse stays open",
+                          g, l));
+    at = find_status(7);
+    check(at >= 0 && status_log[at].kind[0] == 2 && status_log[at].kind[1] == 2,
+          "block 7 not skipped on both lanes");
+  endtask
+
+  // Det reset while lane 0 decodes a group of the context-only pass that
+  // follows the last data block before a stop
+  task automatic test_lane_reset_stop();
+    int errors_at_start;
+    bit losing [2];
+    bit lost [2][GROUPS];
+    errors_at_start = errors;
+    $display("test lane-reset-stop: det reset in the context-only pass before a stop");
+
+    // Slow the lanes so that block 6 is still in lane 0 when frame 736
+    // abandons block 5 for its lost group, and statuses keep block order
+    lane_percent = 50;
+    begin_run();
+    fork
+      begin
+        idle_until_frame(600);
+        wait_context_only_group();
+        wait_lane_reset_point();
+        lanes_losing(losing);
+        $display("  lanes reset at cycle %0d, lane 0 at word %0d of block %0d group %0d", cycle,
+                 g_side[0].lane.index, g_side[0].lane.header[0], g_side[0].lane.group);
+        pulse_lanes_reset();
+        lost = lost_mark;
+      end
+      send_frames(0, 415);
+    join
+    wait_status(7);
+    check_after_stop(losing, lost);
+    check_lost_counts();
+    lane_percent = 70;
+    finish_test("lane-reset-stop", errors_at_start);
+  endtask
+
+  // As lane-reset-stop, but lane 0 is held in its group until the det reset
+  // comes in the last 20 ctrl cycles before block 6 is released, so the
+  // LOST events are still on their way when the planner reaches block 6.
+  // The release is aimed from the watchdog's declarations, read from
+  // register 0x0001, and measured on register 0x0002.
+  task automatic test_lane_reset_release();
+    int errors_at_start;
+    bit losing [2];
+    bit lost [2][GROUPS];
+    logic [31:0] value;
+    longint declared [int unsigned];
+    longint aim;
+    longint reset_time;
+    longint release_time;
+    errors_at_start = errors;
+    $display("test lane-reset-release: det reset just before the release of block 6");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(600);
+        wait_context_only_group();
+        stop_lanes();
+        $display("  lanes stopped at cycle %0d, lane 0 at word %0d of block %0d group %0d",
+                 cycle, g_side[0].lane.index, g_side[0].lane.header[0], g_side[0].lane.group);
+      end
+      send_frames(0, 415);
+    join
+
+    // Time the declarations of frames 690 to 701 with the sensor stopped
+    idle_until_frame(688);
+    begin
+      logic [31:0] previous;
+      lb_read(16'h0001, previous);
+      do begin
+        lb_read(16'h0001, value);
+        if (value[30:0] != previous[30:0])
+          declared[previous[30:0]] = $time - CTRL_PS;
+        previous = value;
+      end while (value[30:0] < 702 && $time < start_time + 720 * PERIOD_PS);
+    end
+    check(declared.exists(690) && declared.exists(701), "declarations of frames 690 and 701 not seen");
+    if (!(declared.exists(690) && declared.exists(701))) begin
+      lane_stall <= 2'b00;
+      wb_stall   <= 2'b00;
+      finish_test("lane-reset-release", errors_at_start);
+      return;
+    end
+
+    // Aim the reset 4 ctrl cycles ahead of the declaration of frame 703
+    aim = declared[701] + 2 * (declared[701] - declared[690]) / 11 - 4 * CTRL_PS;
+    $display("  frame 690 declared at %0d ns, 701 at %0d ns, reset aimed at %0d ns",
+             declared[690] / 1000, declared[701] / 1000, aim / 1000);
+    wait_until(aim);
+    lanes_losing(losing);
+    fork
+      begin
+        reset_time = $time;
+        pulse_lanes_reset();
+        lost = lost_mark;
+      end
+      begin
+        release_time = 0;
+        do begin
+          lb_read(16'h0002, value);
+          if (value >= 7 && release_time == 0)
+            release_time = $time - CTRL_PS;
+        end while (release_time == 0 && $time < reset_time + 200 * CTRL_PS);
+      end
+    join
+    $display("  det reset at %0d ns, block 6 released at %0d ns", reset_time / 1000,
+             release_time / 1000);
+    check(release_time > reset_time && release_time <= reset_time + 20 * CTRL_PS,
+          $sformatf("block 6 released %0d ctrl cycles after the det reset, 1 to 20 expected",
+                    (release_time - reset_time) / CTRL_PS));
+    lane_stall <= 2'b00;
+    wb_stall   <= 2'b00;
+    wait_status(7);
+    check_after_stop(losing, lost);
+    check_lost_counts();
+    finish_test("lane-reset-release", errors_at_start);
+  endtask
+
+  // Run start while slice A has not yet reported frames 6 to 11 of the old
+  // run, held behind port A with the sensor stopped. Port A stays held
+  // until the new run has numbered frame 14, so the old COMMIT and CUT
+  // events arrive after the new run has given out their numbers. They must
+  // change no frame of the new run.
+  task automatic test_run_start_in_flight();
+    int errors_at_start;
+    logic [31:0] value;
+    int at;
+    errors_at_start = errors;
+    $display("test run-start-in-flight: run start while slice A has frames 6 to 11 open");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(6, -60_000);
+        port_hold[0] <= 1'b1;
+      end
+      send_frames(0, 10);
+    join
+    send_frame(11, 20);
+    idle_until_frame(12);
+    wait_until($time + PERIOD_PS / 3);
+    @(negedge ctrl_clk);
+    run_enable = 1'b0;
+    pulse_run_start();
+    wait_run_start(100);
+    repeat (2 * PERIOD) @(posedge clk);
+    lb_read(16'h0001, value);
+    check(value[30:0] == 0, $sformatf("next frame number %0d after the run start", value[30:0]));
+    @(negedge ctrl_clk);
+    run_enable = 1'b1;
+    begin_run();
+
+    // Let slice A report the old frames once the new run has numbered 14
+    fork
+      begin
+        check_number(14, 15, "with port A held");
+        port_hold[0] <= 1'b0;
+      end
+      send_frames(0, 239);
+    join
+    wait_status(1);
+    at = find_status(0);
+    check(at >= 0 && status_log[at].valid_count == 128 && !status_log[at].fault,
+          "block 0 of the new run lost frames to done events of the old run");
+    finish_test("run-start-in-flight", errors_at_start);
+  endtask
+
+  // sdram reset while lane 0 owes the write-back of group 0 of block 0. The
+  // write-back is held until lane 0 has taken the whole of group 0 of
+  // block 1, so it meets that group's entry at the head of the sent list
+  // and must be reported as unmatched.
+  task automatic test_reset_writeback();
+    int errors_at_start;
+    logic [31:0] value;
+    int at;
+    errors_at_start = errors;
+    $display("test reset-write-back: sdram reset while lane 0 holds a write-back of block 0");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(120);
+        wb_stall[0] <= 1'b1;
+        // Stop lane 0 in the cycle its first group ends, before it takes
+        // a word of the next
+        do begin
+          @(posedge clk);
+          #1;
+        end while (g_side[0].lane.pending.size() == 0);
+        lane_stall[0] = 1'b1;
+        park_lanes();
+        $display("  lane 0 holds the write-back of block %0d group %0d at cycle %0d",
+                 g_side[0].lane.header[0], g_side[0].lane.pending[0].group, cycle);
+        sdram_reset();
+        forget_slots(140);
+        lane_stall <= 2'b00;
+        while (!(g_side[0].lane.pending.size() >= 2
+                 && g_side[0].lane.pending[$].epoch == epoch))
+          @(posedge clk);
+        $display("  lane 0 has taken group %0d of block 1 at cycle %0d, write-back let go",
+                 g_side[0].lane.pending[$].group, cycle);
+        wb_stall[0] <= 1'b0;
+      end
+      send_frames(0, 419);
+    join
+    wait_status(2);
+    lb_read(16'h000A, value);
+    $display("  unmatched write-backs %0d and %0d, the lanes sent %0d and %0d from before",
+             value[15:0], value[31:16], stale_writebacks[0], stale_writebacks[1]);
+    check(stale_writebacks[0] == 1 && value[15:0] == 1,
+          "the write-back held across the sdram reset was not reported as unmatched");
+    check(value[31:16] == 16'(stale_writebacks[1]),
+          "write-backs of lane 1 from before the reset not all unmatched");
+    at = find_header(0, 2, 0);
+    check(at >= 0 && header_log[0][at].context_valid,
+          "group 0 of block 2 came without the context written back in block 1");
+    finish_test("reset-write-back", errors_at_start);
+  endtask
+
+  // Run start while lane 0 holds the write-back of its last group. The run
+  // start must wait for it, and the first group of the new run must come
+  // without a valid context.
+  task automatic test_run_start_writeback();
+    int errors_at_start;
+    logic [31:0] value;
+    int at;
+    errors_at_start = errors;
+    $display("test run-start-write-back: run start while lane 0 holds its last write-back");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(224);
+        while (!(g_side[0].lane.header[0] == 1 && g_side[0].lane.group == GROUPS - 1
+                 && g_side[0].lane.index >= 8 && g_side[0].lane.pending.size() == 0))
+          @(posedge clk);
+        wb_stall[0] <= 1'b1;
+        while (g_side[0].lane.pending.size() == 0)
+          @(posedge clk);
+        $display("  lane 0 holds the write-back of block 1 group %0d at cycle %0d",
+                 g_side[0].lane.pending[0].group, cycle);
+      end
+      send_frames(0, 239);
+    join
+    while (g_side[1].lane.pending.size() != 0 || g_side[1].lane.index != 0)
+      @(posedge clk);
+    @(negedge ctrl_clk);
+    run_enable = 1'b0;
+    pulse_run_start();
+
+    // Require the run start to wait while the write-back is owed
+    repeat (20 * PERIOD) @(posedge clk);
+    lb_read(16'h0000, value);
+    $display("  run start %0s with the write-back held for 20 frame periods",
+             value[5] ? "pending" : "done");
+    check(value[5], "run start taken while lane 0 owed a write-back");
+    wb_stall[0] <= 1'b0;
+    wait_run_start(100);
+    @(negedge ctrl_clk);
+    run_enable = 1'b1;
+    begin_run();
+    send_frames(0, 239);
+    wait_status(1);
+    at = find_header(0, 0, GROUPS - 1);
+    check(at >= 0 && !header_log[0][at].context_valid,
+          $sformatf("group %0d of the new run came with a valid context", GROUPS - 1));
+    finish_test("run-start-write-back", errors_at_start);
+  endtask
+
+  // Start and abort a frame without sample words, as a sensor in
+  // reconfiguration may
+  int short_frames_lost;
+
+  task automatic send_short_frame();
+    bit whole;
+    @(negedge pix_clk);
+    whole = 1'b1;
+    beat(PIX_FRAME_START, 32'd0, whole);
+    beat(PIX_FRAME_ABORT, 32'd0, whole);
+    pix_valid = 1'b0;
+    short_frames_lost += int'(!whole);
+  endtask
+
+  // Send frame slot `slot` with a seed of its own and learn the number the
+  // engine gave it. Later slots follow at the cadence under the numbers
+  // after it.
+  task automatic resume_frames(input int unsigned slot, output int unsigned number);
+    logic [31:0] value;
+    longint at;
+    int unsigned guess;
+    at = start_time + longint'(slot) * PERIOD_PS + frame_shift;
+    wait_until(at - PERIOD_PS / 2);
+    lb_read(16'h0001, value);
+    guess = value[30:0];
+    frame_shift = at - start_time - longint'(guess) * PERIOD_PS;
+    frame_seed[guess] = 32'hB000_0000 + guess;
+    fork
+      send_frame(guess);
+      begin
+        wait_until(at + PERIOD_PS / 3);
+        lb_read(16'h0001, value);
+      end
+    join
+    number = value[30:0] - 1;
+    $display("  slot %0d numbered %0d, %0d expected from the register", slot, number, guess);
+    if (number != guess) begin
+      frame_seed[number] = frame_seed[guess];
+      frame_seed.delete(guess);
+      if (frame_sent.exists(guess)) begin
+        frame_sent.delete(guess);
+        frame_sent[number] = 1'b1;
+      end
+      frame_shift = at - start_time - longint'(number) * PERIOD_PS;
+    end
+  endtask
+
+  // Port B held from frame 20 while 300 short frames follow, then a sensor
+  // reset flushes the starts that slice B has not taken. Slice A numbers
+  // past 256, the limit of block 0, before block 0 can be released, so
+  // block 0 must be released abandoned. Frames after the burst must be
+  // valid in both lanes under one number. The spacing of the short frames
+  // is given in ps.
+  task automatic test_start_burst(input string name, input longint spacing);
+    int errors_at_start;
+    logic [31:0] value;
+    logic [31:0] period_before;
+    int unsigned number;
+    int at;
+    errors_at_start = errors;
+    $display("test %s: 300 short frames %0d ns apart with port B held, then a sensor reset",
+             name, spacing / 1000);
+    begin_run();
+    short_frames_lost = 0;
+    send_frames(0, 19);
+    idle_until_frame(20, -60_000);
+    port_hold[1] <= 1'b1;
+    send_frames(20, 23);
+    lb_read(16'h0003, period_before);
+
+    // Send the burst, then flush what slice B has not taken
+    for (int i = 0; i < 300; i++) begin
+      wait_until(start_time + 24 * PERIOD_PS + longint'(i) * spacing);
+      send_short_frame();
+    end
+    lb_read(16'h0001, value);
+    $display("  next frame number %0d after the burst, %0d short frames cut at the pixel port",
+             value[30:0], short_frames_lost);
+    check(value[30:0] >= 256,
+          $sformatf("next frame number %0d after the burst, the limit of block 0 not reached",
+                    value[30:0]));
+    lb_read(16'h0003, value);
+    $display("  learned period %0d ctrl cycles before the burst, %0d after it", period_before,
+             value);
+    sensor_reset();
+
+    // The watchdog has declared frames 20 to 23 missing while slice B held them
+    for (int unsigned n = 20; n < 24; n++)
+      frame_sent.delete(n);
+    wait_until($time + 10 * PERIOD_PS);
+    port_hold[1] <= 1'b0;
+    $display("  port B let go at %0d us", ($time - start_time) / 1_000_000);
+    wait_until($time + 10 * PERIOD_PS);
+
+    // Resume at the cadence and learn the numbers
+    begin
+      int unsigned slot;
+      slot = 0;
+      while (start_time + longint'(slot) * PERIOD_PS + frame_shift < $time + PERIOD_PS)
+        slot++;
+      resume_frames(slot, number);
+    end
+    send_frames(number + 1, number + 400);
+    wait_status((number + 400 - 127) / 96);
+    at = find_status(0);
+    check(at >= 0 && status_log[at].overrun,
+          "block 0 released live after its limit had been numbered");
+    lb_read(16'h000C, value);
+    $display("  descriptor collisions %0d", value[15:0]);
+    finish_test(name, errors_at_start);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test list
 
   function automatic bit selected(input string only, input string name);
@@ -1443,6 +1935,19 @@ module ct_tb;
     if (selected(only, "event-burst"))     begin reset_all(); test_event_burst(); end
     if (selected(only, "run-start-busy"))  begin reset_all(); test_run_start_busy(); end
     if (selected(only, "run-start-lag"))   begin reset_all(); test_run_start_lag(); end
+    if (selected(only, "overrun-queued"))  begin reset_all(); test_overrun_queued(); end
+    if (selected(only, "lane-reset-stop")) begin reset_all(); test_lane_reset_stop(); end
+    if (selected(only, "lane-reset-release"))
+      begin reset_all(); test_lane_reset_release(); end
+    if (selected(only, "run-start-in-flight"))
+      begin reset_all(); test_run_start_in_flight(); end
+    if (selected(only, "reset-write-back")) begin reset_all(); test_reset_writeback(); end
+    if (selected(only, "run-start-write-back"))
+      begin reset_all(); test_run_start_writeback(); end
+    if (selected(only, "start-burst"))
+      begin reset_all(); test_start_burst("start-burst", PERIOD_PS); end
+    if (selected(only, "start-burst-fast"))
+      begin reset_all(); test_start_burst("start-burst-fast", 500_000); end
 
     $display("lanes: %0d and %0d groups", groups_seen[0], groups_seen[1]);
     $display("%0d checks, %0d errors", checks, errors);

@@ -131,13 +131,15 @@ module ct_tb_lane
           check(context_valid == ctx_have[LANE][group],
                 $sformatf("lane %0d block %0d group %0d context-valid %0d, expected %0d", LANE,
                           header[0], group, context_valid, ctx_have[LANE][group]));
+          // A write-back owed from before an sdram reset or a run start is
+          // unknown to the engine, so it does not gate the group
           foreach (pending[i])
-            check(pending[i].group != group,
+            check(pending[i].epoch != epoch || pending[i].group != group,
                   $sformatf("lane %0d block %0d group %0d sent before its write-back", LANE,
                             header[0], group));
           header_log[LANE].push_back('{header[0], group, header[1][HDR_RESTART],
-                                       header[1][HDR_PARAM_BANK], lost_mark[LANE][group],
-                                       header_epoch});
+                                       context_valid, header[1][HDR_PARAM_BANK],
+                                       lost_mark[LANE][group], header_epoch});
           lost_mark[LANE][group] = 1'b0;
         end
       end else if (index < 72) begin
@@ -165,9 +167,11 @@ module ct_tb_lane
         item.epoch    = header_epoch;
         item.words[0] = header[1] & 32'h3FFFF;
         item.words[1] = header[0];
+        // Mark a first context with its block, so that a write-back that
+        // lands under another block's entry shows up in the next read
         for (int i = 0; i < 64; i++)
           item.words[2 + i] = context_valid ? ctx_words[i] + 32'd1
-                                            : {8'hC0, 8'(LANE), 8'(group), 8'(i)};
+                                            : {4'hC, 4'(LANE), 8'(header[0]), 8'(group), 8'(i)};
         pending.push_back(item);
         bank_decoding[LANE][item.bank]--;
         groups_seen <= groups_seen + 1;

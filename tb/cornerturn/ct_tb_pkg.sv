@@ -55,6 +55,7 @@ package ct_tb_pkg;
     int unsigned block;
     int          group;
     bit          restart;
+    bit          context_valid;
     bit          bank;
     bit          lost;
     int          epoch;
