@@ -1855,10 +1855,11 @@ module ct_tb;
       resume_frames(slot, number);
     end
     send_frames(number + 1, number + 400);
-    wait_status((number + 400 - 127) / 96);
+    wait_status((number + 400 - 127) / 96, 100 * PERIOD);
     at = find_status(0);
-    check(at >= 0 && status_log[at].overrun,
-          "block 0 released live after its limit had been numbered");
+    check(at >= 0, "no status of block 0");
+    if (at >= 0)
+      check(status_log[at].overrun, "block 0 released live after its limit had been numbered");
     lb_read(16'h000C, value);
     $display("  descriptor collisions %0d", value[15:0]);
     finish_test(name, errors_at_start);
