@@ -604,8 +604,13 @@ and the controller pulls write words as early as the port allows, so a word
 taken from the stage before it was filled shows up as a wrong sample. Each
 lane is a fake lane with random ``ready`` that checks every word against a
 reference computed from the frames sent (invalid frames as 0 with their mask
-bit clear), and writes each context back with every word incremented. Its
-decoding flag and bank reach ``lane_bank_busy`` through two ctrl flops.
+bit clear), and writes each context back with every word incremented. A
+group that arrives without a valid context is written back with a pattern
+that carries its block number, so a write-back stored under another block's
+entry shows up in the next read of that context. The lane checks that no
+group reaches it while it still owes the write-back of the same group, for
+write-backs of the current run since the last sdram reset. Its decoding flag
+and bank reach ``lane_bank_busy`` through two ctrl flops.
 
 A domain reset is sequenced as ``reset_ctrl`` does it. The bench raises the
 hold of the far ends (``sdram_hold`` with ``slices_reset``, or
@@ -798,11 +803,144 @@ condition, the taint and drain checks, the descriptor and group terms of
 ``bank_busy``, the lost bit in the restart flag). They were not planted again
 in the split engine.
 
+Cases from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models proposed a case for each rule that they showed to be
+necessary and that no earlier test covered (see `Findings`_). The cases were
+written from the specification. Results are for commit cb957ed of the
+engine, which predates the rules that the models added, run with
+``SEED=1``.
+
+====================  ==================================================  ======
+Test                  Case                                                Result
+====================  ==================================================  ======
+overrun-queued        lane 0 stops at word 300 of group 0 of block 1,     pass
+                      with group 1 in the lane buffer and the commands
+                      of groups 2 and 3 waiting, and is let go 60 sdram
+                      periods after the start of frame 352. Requires
+                      exactly two groups of block 1 missed by lane 0,
+                      register 0x0009 at 2 for lane 0, and both groups
+                      sent with the restart flag in block 2
+lane-reset-stop       416 frames, then a det reset while lane 0 decodes   fail
+                      a group of the context-only pass of block 5, lanes
+                      ready 50% of cycles. Requires block 6 as a
+                      context-only pass on each lane that lost a group
+                      and a skip on the other, every lost group sent in
+                      block 6, block 7 skipped on both lanes and
+                      register 0x000D equal to the groups lost
+lane-reset-release    as lane-reset-stop, with both lanes held in their   fail
+                      groups until the det reset. The reset is aimed 4
+                      ctrl cycles before the declaration of frame 703,
+                      timed from those of frames 690 and 701 on register
+                      0x0001. Also requires block 6 released 1 to 20
+                      ctrl cycles after the reset, read on register
+                      0x0002
+run-start-in-flight   port A held from slot 6 and frame 11 aborted after  pass
+                      20 words, then ``run_start`` with ``run_enable``
+                      low. Port A is let go once the new run has
+                      numbered frame 14, so the old ``COMMIT`` and
+                      ``CUT`` events arrive after their numbers were
+                      given out again. Requires every frame of the new
+                      run valid
+reset-write-back      sdram reset near slot 140 with both lanes between   fail
+                      groups. Lane 0 holds the write-back of group 0 of
+                      block 0 until it has taken all of group 0
+                      of block 1. It requires one unmatched write-back
+                      on lane 0 and group 0 of block 2 sent with the
+                      context written back in block 1
+run-start-write-back  ``run_start`` with ``run_enable`` low after frame   fail
+                      239, while lane 0 holds the write-back of group 3
+                      of block 1. Requires the run start still pending
+                      20 frame periods later, and group 3 of the new
+                      run's block 0 sent without a valid context
+start-burst           port B held from frame 20, frames 20 to 23 sent,    fail
+                      then 300 starts, each followed by an abort, one
+                      per frame period, a sensor reset and port B let go
+                      10 periods later. Frames resume at the cadence
+                      under the number that the first one gets. Requires
+                      block 0 released abandoned and every later frame
+                      valid in both lanes
+start-burst-fast      as start-burst, with the short frames 0.5 us apart  fail
+====================  ==================================================  ======
+
+The run of the whole bench on cb957ed ends with ``63 passed, 7 failed`` (65
+tests on the ideal ports, five on the controller). ``reset`` fails as on
+fedbbde, and the six other failures are the following:
+
+* ``lane-reset-stop`` and ``lane-reset-release`` find block 6 skipped on
+  lane 0, although group 0 of block 5 was lost in the det reset. The planner
+  does not count a lost bit as an unvisited group. Block 5 keeps its lost
+  group outstanding and is abandoned only at frame 736, so its status then
+  follows that of block 6. In ``lane-reset-release`` the reset came 96 ns
+  (about 5 ctrl cycles) before the release.
+* ``reset-write-back`` finds the pixel port taking a word while the sdram
+  domain is in reset, as ``reset`` does, in the run of the whole bench. Run
+  alone (``TEST=reset-write-back``) it passes, because the slice of cb957ed
+  already compares the block number of a write-back.
+* ``run-start-write-back`` finds the run start done 120 ns after the pulse
+  while lane 0 owes its write-back. The context check passes on cb957ed,
+  because its planner finds the late ``WRITTEN_BACK`` with the owed bit
+  clear and leaves the context bit alone.
+* ``start-burst`` and ``start-burst-fast`` find every frame after the burst
+  resolved as missing. After the burst register 0x0003 holds a period of 13
+  ctrl cycles instead of 74 (10 in ``start-burst-fast``), and the next frame
+  number is 811 instead of 324 (459). The planner keeps 32 done reports per slice,
+  and slice A runs up to 300 reports ahead of slice B. The planner then
+  holds the events of slice A until the watchdog declares the waiting
+  frames missing, and numbers the held starts back to back, which teaches
+  the short period. The watchdog then declares each frame before it is
+  committed, and it never learns the period again, because a missing frame
+  lies between every two new starts.
+
+``start-burst-fast`` is kept as a failing case because it shows a weakness
+of the specification itself. The period is learned from any two new starts
+with no missing frame between them, so starts of short frames 0.5 us apart
+teach a period of about 25 ctrl cycles. The watchdog then declares every
+normal frame missing 0.75 us after its start, before it can be committed,
+and for the same reason as above never recovers. A copy of cb957ed with 512
+done reports per slice learned 24 ctrl cycles from this burst (and released
+no block afterwards, for a reason not traced). The requirement that calling
+resumes within ten frames of a good clock is then missed.
+
+Each new check was seen to fail, on cb957ed itself (the failures above), on
+fedbbde, or on a copy of cb957ed with one of these faults:
+
+=========================================  ====================================
+Fault                                      Failing test and check
+=========================================  ====================================
+lost bit not set on ``GROUP_DROPPED``      ``overrun-queued``, groups 2 and 3
+                                           of block 2 without restart flag
+block number left out of the write-back    ``reset-write-back``, group 0 of
+compare                                    block 2 with the context written
+                                           back for block 0
+``WRITTEN_BACK`` writes the bits of a      ``run-start-write-back``, group 3
+group that is not owed                     of the new run with a valid context
+none, on fedbbde (no run epoch)            ``run-start-in-flight``, block 0 of
+                                           the new run with only frames 6 to 8
+                                           valid
+an empty block never skipped               ``lane-reset-stop``, block 6 a
+                                           context-only pass on lane 1 and
+                                           block 7 not skipped
+none, reset aimed 40 ctrl cycles early     ``lane-reset-release``, block 6
+(``+release_bias=-40``)                    released 46 ctrl cycles after the
+                                           reset
+=========================================  ====================================
+
+Two checks of ``start-burst`` have not been seen to fail. cb957ed already
+releases a block abandoned when its limit has been numbered, and with that
+rule removed in a copy ``start-burst`` still finds block 0 abandoned,
+because the watchdog releases block 0 during the burst, before frame 256 is
+numbered. The sequence-number check could not be separated from the
+failures above on any engine at hand. ``lane-reset-release`` fails on
+cb957ed for the missing lost-bit rule as well, so its failure does not show
+that it catches a skip decided while a group is owed.
+
 What the bench does not cover: a lane that holds part of a group across an
 sdram reset without a det reset afterwards (the specification does not say
 what the lane does with it), a full sent list of eight entries (at 64 x 2 a
-lane owes at most four groups), the register bus beyond the registers named
-above, and the cases that the Murphi models of the split will name.
+lane owes at most four groups), and the register bus beyond the registers
+named above.
 
 Ports
 -----

@@ -1536,6 +1536,7 @@ module ct_tb;
     longint aim;
     longint reset_time;
     longint release_time;
+    int bias;
     errors_at_start = errors;
     $display("test lane-reset-release: det reset just before the release of block 6");
     begin_run();
@@ -1570,8 +1571,12 @@ module ct_tb;
       return;
     end
 
-    // Aim the reset 4 ctrl cycles ahead of the declaration of frame 703
-    aim = declared[701] + 2 * (declared[701] - declared[690]) / 11 - 4 * CTRL_PS;
+    // Aim the reset 4 ctrl cycles ahead of the declaration of frame 703.
+    // The plusarg release_bias moves the aim, to see the timing check fail.
+    if (!$value$plusargs("release_bias=%d", bias))
+      bias = 0;
+    aim = declared[701] + 2 * (declared[701] - declared[690]) / 11
+        + longint'(bias - 4) * CTRL_PS;
     $display("  frame 690 declared at %0d ns, 701 at %0d ns, reset aimed at %0d ns",
              declared[690] / 1000, declared[701] / 1000, aim / 1000);
     wait_until(aim);
