@@ -1450,8 +1450,6 @@ module ct_tb;
 
   // Record which lanes hold a group that the next det reset takes away
   function automatic void lanes_losing(output bit losing [2]);
-    for (int l = 0; l < 2; l++)
-      losing[l] = 1'b0;
     losing[0] = g_side[0].lane.index >= 2 || g_side[0].lane.pending.size() != 0;
     losing[1] = g_side[1].lane.index >= 2 || g_side[1].lane.pending.size() != 0;
   endfunction
