@@ -809,8 +809,8 @@ Cases from the protocol models
 The protocol models proposed a case for each rule that they showed to be
 necessary and that no earlier test covered (see `Findings`_). The cases were
 written from the specification. Results are for commit cb957ed of the
-engine, which predates the rules that the models added, run with
-``SEED=1``.
+engine, which predates the rules that the models added, run with the bench
+of commit 46880ca and ``SEED=1``.
 
 ====================  ==================================================  ======
 Test                  Case                                                Result
