@@ -125,6 +125,9 @@ module ct_planner
   logic        period_known;
   logic        seen_start;
   logic        clean_interval;
+  logic [23:0] learn_interval;
+  logic [15:0] learn_frame;
+  logic        learn_armed;
   logic [24:0] watchdog_left;
   logic        watchdog_zero;
   logic        timeout;
@@ -517,6 +520,9 @@ module ct_planner
       period_known          <= 1'b0;
       seen_start            <= 1'b0;
       clean_interval        <= 1'b0;
+      learn_interval        <= '0;
+      learn_frame           <= '0;
+      learn_armed           <= 1'b0;
       watchdog_left         <= '1;
       watchdog_zero         <= 1'b0;
       done_read             <= '{5'd0, 5'd0};
@@ -612,6 +618,7 @@ module ct_planner
         done_count    <= '{6'd0, 6'd0};
         history       <= '0;
         window_count  <= '0;
+        learn_armed   <= 1'b0;
         sweeping      <= 1'b1;
         sweep_addr    <= '0;
         for (int e = 0; e < 2; e++)
@@ -627,6 +634,7 @@ module ct_planner
         period_known   <= 1'b0;
         seen_start     <= 1'b0;
         clean_interval <= 1'b0;
+        learn_armed    <= 1'b0;
         since_start    <= '0;
         watchdog_left  <= '1;
         watchdog_zero  <= 1'b0;
@@ -702,6 +710,19 @@ module ct_planner
               else if (resolve_valid)
                 frames_committed <= frames_committed + 1'b1;
 
+              // Learn the period from this frame and the one before it
+              if (learn_armed && resolve_frame[15:0] == learn_frame) begin
+                learn_armed <= 1'b0;
+                if (resolve_valid && history[255]) begin
+                  period       <= learn_interval;
+                  period_known <= 1'b1;
+                  if (!period_known) begin
+                    watchdog_left <= {1'b0, learn_interval} + {2'b0, learn_interval[23:1]};
+                    watchdog_zero <= learn_interval == 0;
+                  end
+                end
+              end
+
               if (resolve_frame == release_frame) begin
                 if (desc_valid[release_block[0]])
                   descriptor_collisions <= descriptor_collisions + 1'b1;
@@ -756,12 +777,14 @@ module ct_planner
                   since_start    <= 24'(event_age);
                   seen_start     <= 1'b1;
                   clean_interval <= 1'b1;
-                  if (seen_start && clean_interval) begin
-                    period        <= interval;
-                    period_known  <= 1'b1;
-                    watchdog_left <= {1'b0, interval} + {2'b0, interval[23:1]};
-                    watchdog_zero <= interval == 0;
-                  end else if (period_known) begin
+
+                  // Keep the interval until the frame resolves. Only two
+                  // valid frames in a row teach a period, because starts of
+                  // cut frames or of a stalled queue can come far too close.
+                  learn_interval <= interval;
+                  learn_frame    <= next_frame[15:0];
+                  learn_armed    <= seen_start && clean_interval;
+                  if (period_known) begin
                     watchdog_left <= {1'b0, period} + {2'b0, period[23:1]};
                     watchdog_zero <= period == 0;
                   end
