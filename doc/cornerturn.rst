@@ -944,9 +944,10 @@ event-burst         det reset 5 cycles before the start of frame 200     pass
                     lanes lost and no unmatched write-back
 run-start-busy      ``run_start`` at slot 280.3 with the sensor          pass
                     running, port A held from slot 266 to 284 and both
-                    lanes owing write-backs. Requires frame numbers
-                    from 0 at the cadence and every owed write-back
-                    unmatched
+                    lanes holding their write-backs. Requires the run
+                    start to wait until the write-backs are let go,
+                    frame numbers from 0 at the cadence and no
+                    write-back of the old run after the run start
 run-start-lag       ``run_start`` at slot 12.3 with port A held from     fail
                     slot 4 to 20, so slice A commits frames 4 to 12 of
                     the old run after the new run has given out those

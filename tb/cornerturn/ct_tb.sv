@@ -1299,8 +1299,8 @@ module ct_tb;
   // is held over it, so slice A commits frames of the old run after the
   // run start and takes its starts behind slice B. The new run numbers
   // frames from 0 at the sensor's cadence, no event of the old run resolves
-  // one of its frames, and every write-back still owed is reported as
-  // unmatched.
+  // one of its frames, and the run start waits until the owed write-backs
+  // have been taken, so none of them reaches the new run.
   task automatic test_run_start_busy();
     int errors_at_start;
     logic [31:0] value;
@@ -1331,9 +1331,9 @@ module ct_tb;
         begun = $time;
         wait_run_start(100);
         lb_read(16'h0000, value);
+        check(value[5], "run start ended while write-backs of the old run were owed");
 
-        // Let the write-backs go if the run start waits for them, so that
-        // the rest of the case still runs
+        // Let the write-backs go, which must end the run start
         if (value[5]) begin
           wb_stall <= 2'b00;
           do lb_read(16'h0000, value); while (value[5] && $time < begun + 200 * PERIOD_PS);
@@ -1365,9 +1365,8 @@ module ct_tb;
     lb_read(16'h000A, value);
     $display("  unmatched write-backs %0d and %0d, the lanes sent %0d and %0d of the old run",
              value[15:0], value[31:16], stale_writebacks[0], stale_writebacks[1]);
-    check(value[15:0] == 16'(stale_writebacks[0]) && value[31:16] == 16'(stale_writebacks[1])
-          && stale_writebacks[0] != 0 && stale_writebacks[1] != 0,
-          "write-backs owed at the run start not all reported as unmatched");
+    check(value == 0 && stale_writebacks[0] == 0 && stale_writebacks[1] == 0,
+          "write-backs of the old run reached the new run");
     wait_status(1);
     finish_test("run-start-busy", errors_at_start);
   endtask
