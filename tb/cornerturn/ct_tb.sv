@@ -1329,8 +1329,9 @@ module ct_tb;
         wait_until($time + PERIOD_PS / 3);
         pulse_run_start();
         begun = $time;
-        wait_run_start(100);
-        lb_read(16'h0000, value);
+        // Hold the write-backs for 20 frame periods: the run start must wait
+        repeat (4) @(negedge ctrl_clk);
+        do lb_read(16'h0000, value); while (value[5] && $time < begun + 20 * PERIOD_PS);
         check(value[5], "run start ended while write-backs of the old run were owed");
 
         // Let the write-backs go, which must end the run start
