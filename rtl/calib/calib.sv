@@ -182,6 +182,27 @@ module calib #(
   assign read_data[3][47:36] = '0;
   assign read_data[4][47:36] = '0;
 
+  // Take the request through a register stage, because the decode and the
+  // table arbitration behind it do not fit in one sensor cycle after the
+  // register crossing's flops
+  logic        bus_req, bus_we;
+  logic [15:0] bus_addr;
+  logic [1:0]  bus_wdata;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_req   <= 1'b0;
+      bus_we    <= 1'b0;
+      bus_addr  <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_req   <= lb_req;
+      bus_we    <= lb_we;
+      bus_addr  <= lb_addr;
+      bus_wdata <= lb_wdata[1:0];
+    end
+  end
+
   // bus decode
   logic [2:0]  table_sel;
   logic        table_hit;
@@ -191,16 +212,16 @@ module calib #(
   always_comb begin
     table_hit = 1'b1;
     table_sel = '0;
-    read_addr = lb_addr;
+    read_addr = bus_addr;
     high_word = 1'b0;
-    casez (lb_addr)
-      16'b0100_????_????_????: begin table_sel = 3'd0; read_addr = {4'd0, lb_addr[11:0]}; end
-      16'b0101_????_????_????: begin table_sel = 3'd1; read_addr = {4'd0, lb_addr[11:0]}; end
-      16'b10??_????_????_????: begin table_sel = 3'd2; read_addr = {2'd0, lb_addr[13:0]}; end
+    casez (bus_addr)
+      16'b0100_????_????_????: begin table_sel = 3'd0; read_addr = {4'd0, bus_addr[11:0]}; end
+      16'b0101_????_????_????: begin table_sel = 3'd1; read_addr = {4'd0, bus_addr[11:0]}; end
+      16'b10??_????_????_????: begin table_sel = 3'd2; read_addr = {2'd0, bus_addr[13:0]}; end
       16'b0001_????_????_????: begin
-        table_sel = 3'd3 + {1'b0, lb_addr[2:1]};
-        read_addr = {7'd0, lb_addr[11:3]};
-        high_word = lb_addr[0];
+        table_sel = 3'd3 + {1'b0, bus_addr[2:1]};
+        read_addr = {7'd0, bus_addr[11:3]};
+        high_word = bus_addr[0];
       end
       default: table_hit = 1'b0;
     endcase
@@ -228,7 +249,7 @@ module calib #(
 
   always_comb begin
     read_req = '0;
-    if (lb_req && !lb_we && table_hit && !high_word) read_req[table_sel] = 1'b1;
+    if (bus_req && !bus_we && table_hit && !high_word) read_req[table_sel] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -242,16 +263,16 @@ module calib #(
       lb_ack    <= 1'b0;
       clear_req <= 1'b0;
 
-      if (lb_req) begin
-        if (lb_we) begin
+      if (bus_req) begin
+        if (bus_we) begin
           lb_ack <= 1'b1;
-          if (lb_addr == 16'h0000) begin
-            enable    <= lb_wdata[0];
-            clear_req <= lb_wdata[1];
+          if (bus_addr == 16'h0000) begin
+            enable    <= bus_wdata[0];
+            clear_req <= bus_wdata[1];
           end
         end else if (!table_hit || high_word) begin
           lb_ack <= 1'b1;
-          case (lb_addr)
+          case (bus_addr)
             16'h0000: lb_rdata <= {31'd0, enable};
             16'h0001: lb_rdata <= {30'd0, |clearing, raw_run};
             16'h0002: lb_rdata <= frames;
