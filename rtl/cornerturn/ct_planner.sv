@@ -71,6 +71,14 @@ module ct_planner
 
   localparam logic [13:0] NO_MARK = 14'(GROUPS);
 
+  // Learned period in fixed point. A window of 32 intervals makes the sum
+  // of a full window the period with five fractional bits.
+  localparam int FRACTION = 5;
+  localparam int WINDOW   = 1 << FRACTION;
+  localparam int PW       = 24 + FRACTION;
+  localparam int WW       = PW + 3;
+  localparam logic signed [WW-1:0] ONE_CYCLE = WW'(WINDOW);
+
   // ---------------------------------------------------------------------
   // Per-group bits, {lost, context, owed}, one memory per device
 
@@ -120,17 +128,24 @@ module ct_planner
   logic [1:0][31:0]           list_read;
 
   // watchdog
-  logic [23:0] since_start;
-  logic [23:0] period;
-  logic        period_known;
-  logic        seen_start;
-  logic        clean_interval;
-  logic [23:0] learn_interval;
-  logic [15:0] learn_frame;
-  logic        learn_armed;
-  logic [24:0] watchdog_left;
-  logic        watchdog_zero;
-  logic        timeout;
+  logic [23:0]           since_start;
+  logic [PW-1:0]         period;
+  logic                  period_known;
+  logic [PW:0]           grace;
+  logic [PW-1:0]         interval_sum;
+  logic [FRACTION:0]     interval_count;
+  logic                  window_full;
+  logic                  seen_start;
+  logic                  clean_interval;
+  logic [23:0]           learn_interval;
+  logic [15:0]           learn_frame;
+  logic                  learn_armed;
+  logic signed [WW-1:0]  watchdog_left;
+  logic signed [WW-1:0]  watchdog_step;
+  logic                  watchdog_due;
+  logic [1:0]            timeouts_owed;
+  logic [1:0]            timeouts_next;
+  logic                  timeout;
 
   // Frames each slice reported done, in order. A full queue holds every
   // event of its slice, starts too, so it must cover the frames that a
@@ -395,7 +410,7 @@ module ct_planner
   assign start_entry = list_head[side] + start_skip;
   assign list_tail   = list_head[!side] + list_count[!side][3:0];
 
-  assign timeout = run_enable && period_known && watchdog_zero;
+  assign timeout = run_enable && period_known && timeouts_owed != '0;
 
   // Status queue
   logic         status_push;
@@ -425,6 +440,31 @@ module ct_planner
   // Time each start from its arrival at the head of its event queue, so
   // the learned period does not take up the wait for the planner
   assign interval = since_start - 24'(event_age);
+
+  // Add a learned interval to the window
+  logic [PW-1:0]     interval_total;
+  logic [FRACTION:0] count_next;
+  logic              period_update;
+  logic [PW-1:0]     period_next;
+  logic [PW:0]       first_grace;
+
+  assign interval_total = interval_sum + PW'(learn_interval);
+  assign count_next     = interval_count + 1'b1;
+
+  // Until the first window is full, take the period from the first 1, 2,
+  // 4, 8 and 16 intervals, so that it is usable at once and sharpens as
+  // the window fills
+  always_comb begin
+    period_update = count_next == (FRACTION + 1)'(WINDOW);
+    period_next   = interval_total;
+    for (int j = 0; j < FRACTION; j++)
+      if (!window_full && count_next == (FRACTION + 1)'(1 << j)) begin
+        period_update = 1'b1;
+        period_next   = interval_total << (FRACTION - j);
+      end
+  end
+
+  assign first_grace = {1'b0, learn_interval, FRACTION'(0)} + {2'b0, learn_interval, (FRACTION - 1)'(0)};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -462,6 +502,29 @@ module ct_planner
   assign job_retire  = idle_job && !job_event && !timeout && !stale_due && !resolve_due && retire_due;
   assign job_plan    = idle_job && !job_event && !timeout && !stale_due && !resolve_due && !retire_due
                     && |plan_due;
+
+  // Count the watchdog in fractions of a ctrl cycle. A deadline that the
+  // main sequence has not yet served is owed, not lost, and the next one
+  // is counted from the deadline itself, so the cadence carries the
+  // fraction and any wait for the sequence.
+  assign watchdog_due = watchdog_left[WW-1];
+
+  always_comb begin
+    timeouts_next = timeouts_owed;
+    if (run_enable && period_known && watchdog_due && (timeouts_owed != '1 || job_timeout))
+      timeouts_next = timeouts_next + 1'b1;
+    if (job_timeout)
+      timeouts_next = timeouts_next - 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      grace         <= '0;
+      watchdog_step <= '0;
+    end else begin
+      grace         <= {1'b0, period} + {2'b0, period[PW-1:1]};
+      watchdog_step <= WW'(period) - ONE_CYCLE;
+    end
 
   // Take events in turn from the two slices. A done report waits while
   // its slice's done queue is full.
@@ -518,13 +581,16 @@ module ct_planner
       since_start           <= '0;
       period                <= '0;
       period_known          <= 1'b0;
+      interval_sum          <= '0;
+      interval_count        <= '0;
+      window_full           <= 1'b0;
       seen_start            <= 1'b0;
       clean_interval        <= 1'b0;
       learn_interval        <= '0;
       learn_frame           <= '0;
       learn_armed           <= 1'b0;
-      watchdog_left         <= '1;
-      watchdog_zero         <= 1'b0;
+      watchdog_left         <= '0;
+      timeouts_owed         <= '0;
       done_read             <= '{5'd0, 5'd0};
       done_write            <= '{5'd0, 5'd0};
       done_count            <= '{6'd0, 6'd0};
@@ -586,13 +652,12 @@ module ct_planner
           sweeping <= 1'b0;
       end
 
-      // Watchdog, counted in ctrl cycles while the run is enabled
+      // Watchdog, counted while the run is enabled
       if (run_enable && since_start != '1)
         since_start <= since_start + 1'b1;
-      if (run_enable && !watchdog_zero) begin
-        watchdog_left <= watchdog_left - 1'b1;
-        watchdog_zero <= watchdog_left == 25'd1;
-      end
+      if (run_enable && period_known)
+        watchdog_left <= watchdog_left + (watchdog_due ? watchdog_step : -ONE_CYCLE);
+      timeouts_owed <= timeouts_next;
 
       if (run_start)
         start_pending <= 1'b1;
@@ -632,12 +697,15 @@ module ct_planner
         resolve_frame  <= '0;
         missing_until  <= '0;
         period_known   <= 1'b0;
+        interval_sum   <= '0;
+        interval_count <= '0;
+        window_full    <= 1'b0;
         seen_start     <= 1'b0;
         clean_interval <= 1'b0;
         learn_armed    <= 1'b0;
         since_start    <= '0;
-        watchdog_left  <= '1;
-        watchdog_zero  <= 1'b0;
+        watchdog_left  <= '0;
+        timeouts_owed  <= '0;
         done_read      <= '{5'd0, 5'd0};
         done_write     <= '{5'd0, 5'd0};
         done_count     <= '{6'd0, 6'd0};
@@ -672,10 +740,8 @@ module ct_planner
               state      <= M_EVENT;
             end
 
-            // Declare the frame that was due missing and keep the cadence
+            // Declare the frame that was due missing
             if (job_timeout) begin
-              watchdog_left  <= {1'b0, period};
-              watchdog_zero  <= period == 0;
               clean_interval <= 1'b0;
               next_frame     <= next_frame + 1'b1;
               missing_until  <= 16'(next_frame + 1'b1);
@@ -710,15 +776,21 @@ module ct_planner
               else if (resolve_valid)
                 frames_committed <= frames_committed + 1'b1;
 
-              // Learn the period from this frame and the one before it
+              // Learn from the interval between this frame and the one before it
               if (learn_armed && resolve_frame[15:0] == learn_frame) begin
                 learn_armed <= 1'b0;
                 if (resolve_valid && history[255]) begin
-                  period       <= learn_interval;
-                  period_known <= 1'b1;
+                  interval_sum   <= count_next == (FRACTION + 1)'(WINDOW) ? '0 : interval_total;
+                  interval_count <= count_next == (FRACTION + 1)'(WINDOW) ? '0 : count_next;
+                  if (count_next == (FRACTION + 1)'(WINDOW))
+                    window_full <= 1'b1;
+                  if (period_update) begin
+                    period       <= period_next;
+                    period_known <= 1'b1;
+                  end
                   if (!period_known) begin
-                    watchdog_left <= {1'b0, learn_interval} + {2'b0, learn_interval[23:1]};
-                    watchdog_zero <= learn_interval == 0;
+                    watchdog_left <= WW'(first_grace);
+                    timeouts_owed <= '0;
                   end
                 end
               end
@@ -774,7 +846,7 @@ module ct_planner
                   // A frame new to the planner takes the next number
                   answer         <= number_word;
                   next_frame     <= next_frame + 1'b1;
-                  since_start    <= 24'(event_age);
+                  since_start    <= 24'(event_age) + 1'b1;
                   seen_start     <= 1'b1;
                   clean_interval <= 1'b1;
 
@@ -785,8 +857,8 @@ module ct_planner
                   learn_frame    <= next_frame[15:0];
                   learn_armed    <= seen_start && clean_interval;
                   if (period_known) begin
-                    watchdog_left <= {1'b0, period} + {2'b0, period[23:1]};
-                    watchdog_zero <= period == 0;
+                    watchdog_left <= WW'(grace) - WW'({event_age, FRACTION'(0)});
+                    timeouts_owed <= '0;
                   end
                   for (int e = 0; e < 2; e++)
                     if (desc_valid[e] && !desc_freed[e] && !desc_abandoned[e]
@@ -1046,7 +1118,7 @@ module ct_planner
                                  resolve_frame != next_frame, desc_valid[1], desc_valid[0]};
           16'h0001: lb_rdata <= next_frame;
           16'h0002: lb_rdata <= release_block;
-          16'h0003: lb_rdata <= 32'(period);
+          16'h0003: lb_rdata <= 32'(period[PW-1:FRACTION]);
           16'h0004: lb_rdata <= frames_committed;
           16'h0005: lb_rdata <= frames_missing;
           16'h0006: lb_rdata <= frames_cut;
