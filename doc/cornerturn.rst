@@ -191,21 +191,41 @@ that frame has been issued to the port.
 Frame watchdog
 --------------
 
-The watchdog runs in the planner on ctrl cycles. The period is the count
-between the numbering of two consecutive frames that both resolve valid. The
-planner keeps the count taken when frame ``F + 1`` gets its number and
-learns it only when ``F + 1`` resolves valid, ``F`` was valid and no other
-frame was numbered in between. A frame that is cut short or missing never
-teaches a period, because a burst of short frames, or starts held in a stalled
-queue, would teach one so short that every later frame would be declared
-missing before it is committed. A valid frame carries every sample word, so its
-start cannot follow the previous start by less than the sensor's readout of a
-frame. The watchdog counts down from 1.5 periods after
-each new start and from one period after each missing frame. Until one period
-is learned it is idle. When it runs out, the frame number that was due is
-declared missing and advanced. A frame that has a number but has not been
-resolved when the watchdog runs out is declared missing too. The watchdog
-runs only while ``run_enable`` is high.
+The watchdog runs in the planner on ctrl cycles while ``run_enable`` is high.
+It declares a frame missing when its start is overdue, so that the frame
+numbers keep the sensor's cadence while no frame arrives.
+
+An interval is the count of ctrl cycles between the arrivals of two new
+starts at the head of their event queues, so time that a start spends
+waiting for the planner is not counted. The planner keeps the interval taken
+when frame ``F + 1`` gets its number and learns it only when ``F + 1``
+resolves valid, ``F`` was valid and no other frame was numbered in between.
+A frame that is cut short or missing never teaches a period, because a burst
+of short frames, or starts held in a stalled queue, would teach one so short
+that every later frame would be declared missing before it is committed. A
+valid frame carries every sample word, so its start cannot follow the
+previous start by less than the sensor's readout of a frame.
+
+The learned period is the mean of a window of 32 learned intervals. The
+planner adds each learned interval to a sum. When the 32nd is added, the sum
+becomes the period in ctrl cycles with five fractional bits, and the next
+window starts from zero. Until the first window of a run is full, the period
+is taken from the first 1, 2, 4, 8 and 16 intervals, scaled to the same
+format, so the first learned period comes from the first interval alone. A
+run start forgets the period and the window, and an sdram reset keeps both.
+Register 0x0003 reads the whole cycles of the period.
+
+The watchdog counts down in 1/32 of a ctrl cycle. Each new start loads it
+with 1.5 periods less the cycles that the start waited at the head of its
+queue. When the count runs out, the frame number that was due is declared
+missing and advanced, and one period is added to the count that remains.
+The next deadline is therefore counted from the last deadline, not from the
+cycle in which the planner served it, and the fraction of the period is
+carried from one missing frame to the next. A deadline that comes while the
+planner is busy with another job is owed and served in turn (up to three are
+held). A frame that has a number but has not been resolved when the watchdog
+runs out is declared missing too. Until a period is learned the watchdog is
+idle, and the first learned period starts it at 1.5 periods.
 
 A frame is resolved when both slices have reported it done, or when it is
 declared missing. It is valid when both slices committed it. The planner
@@ -226,6 +246,64 @@ commit b91fc9d) hold port A over 20 frame starts, and at most 23 reports wait
 in them. With 16 reports both tests fail, because the planner holds the
 leading slice's start until the watchdog declares that frame missing, and
 every later frame is numbered one too high.
+
+Numbering after a stop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``T`` be the sensor's frame period in ctrl cycles and ``J`` the spread of
+the delay from a frame start at the sensor to its arrival at the head of an
+event queue, in whole ctrl cycles. Every interval is within ``J`` of ``T``.
+The intervals of one unbroken run of valid frames telescope, so the sum of
+``k`` of them is within ``J`` of ``kT``. A full window taken from one run
+gives the period ``P`` within ``J/32`` of ``T``. The first windows of a run,
+with ``k`` intervals, give it within ``J/k``, and a window made of ``s``
+separate runs within ``sJ/32``.
+
+After the last frame that was numbered, the watchdog declares the ``k``-th
+frame missing ``(k + 1/2)P`` after that frame's start. When the sensor
+resumes after ``N`` missing frames, its next start arrives ``(N + 1)T`` after
+the last one, give or take ``J``. Allowing 3 cycles for the rounding of a
+deadline to a whole cycle and the fixed latency of the two jobs, the start
+is numbered within
+
+::
+
+   E(N) = floor(((N + 1) * J / 32 + J + 3) / T + 1/2)
+
+frames of its cadence number. This is the specification's bound for a stop
+that follows a full window from one run of valid frames. ``J`` is about 2
+cycles: one of quantization to the ctrl clock and about one of the crossings
+on the way. In the corner-turn bench the 378 intervals learned in test
+``stranded`` (seed 1, commit 476cf4d with a print of each learned interval)
+are 74 to 76 cycles for ``T = 74.96``, and the first full window gives
+``P = 2399/32 = 74.97``.
+
+==============  =========  ===  ========================  ==============
+Frame           ``T``      J    Numbering exact up to N   ``E(320)``
+==============  =========  ===  ========================  ==============
+full size       100,000    2    799,918 frames (1,600 s)  0
+bench, 64 x 2   74.96      2    518 frames                0
+==============  =========  ===  ========================  ==============
+
+A period learned from one interval is only within ``J`` of ``T``. The same
+derivation then keeps the numbering exact up to 24,996 frames at full size
+and 15 frames at the bench's frame. With such a period (commit be8c285,
+seed 1) ``stranded``, a stop of 320 frames, numbered the first frame after the
+stop five frames too low.
+
+Test ``stranded`` checks the numbering after its stop through the valid masks
+of the block that follows it. It passes on commit 476cf4d. It fails on a copy
+of 476cf4d whose watchdog adds only the whole cycles of the period at each
+deadline, where the first frame after the stop is numbered four frames too
+high (seed 1).
+
+Events that wait ahead of a start in its event queue add to ``J``. With
+``J = 100`` cycles at full size the numbering stays exact for 15,966 frames
+(32 s). A change of the sensor's frame period during a run reaches the
+watchdog only as windows fill, up to 64 learned intervals later. A period
+that grows past 1.5 times the learned one is never learned, because every
+frame is then declared missing before it commits. You should therefore start
+a new run after you change the frame rate.
 
 Blocks and release
 ------------------
