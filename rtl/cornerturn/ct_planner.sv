@@ -71,8 +71,8 @@ module ct_planner
 
   localparam logic [13:0] NO_MARK = 14'(GROUPS);
 
-  // Learned period in fixed point. A window of 32 intervals makes the sum
-  // of a full window the period with five fractional bits.
+  // Keep the period with five fractional bits, so that the sum of a full
+  // window of 32 intervals is the period itself
   localparam int FRACTION = 5;
   localparam int WINDOW   = 1 << FRACTION;
   localparam int PW       = 24 + FRACTION;
