@@ -1262,7 +1262,8 @@ Port                         Dir     Width  Domain    Function
 ``pix_clk``, ``pix_rst_n``   in      1      sensor    sensor clock and reset
 ``pix_valid``, ``_ready``    in/out  1      sensor    pixel stream handshake
 ``pix_tag``, ``pix_data``    in      2, 32  sensor    ``pix_tag_e`` and payload
-``clk``, ``rst``             in      1      sdram     sdram clock, reset active high
+``clk``, ``arst_n``          in      1      sdram     sdram clock, domain reset before
+                                                      its synchronizer, active low
 ``a_cmd_valid`` ...          \       \      sdram     SDRAM A controller port, as
 ``a_init_done``                                       in the SDRAM chapter
 ``b_*``                      \       \      sdram     SDRAM B controller port
@@ -1293,7 +1294,9 @@ Port                         Dir     Width  Domain    Function
                                                       slices' queues open
 ===========================  ======  =====  ========  ============================
 
-``run_enable`` reaches the slices through a synchronizer. ``ct_slice`` and
+``run_enable`` reaches the slices through a synchronizer. Each slice releases itself
+and its queue ends from a reset synchronizer of its own, because the domain's
+released reset cannot reach both slices from one place in an sdram cycle. ``ct_slice`` and
 ``ct_planner`` have the queue ends of the table in `Structure`_ as their
 ports, and ``ct_split`` has the pixel stream and two queue write ports.
 

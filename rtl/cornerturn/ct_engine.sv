@@ -15,7 +15,7 @@ module ct_engine
 
   // sdram domain
   input  logic        clk,
-  input  logic        rst,
+  input  logic        arst_n,
 
   output logic        a_cmd_valid,
   input  logic        a_cmd_ready,
@@ -171,6 +171,21 @@ module ct_engine
     logic [35:0] event_data_s;
     logic        run_enable_s;
 
+    // Release the slice and its queue ends from a synchronizer of their own.
+    // The domain's released reset comes from the middle of the die and
+    // cannot reach both slices in one sdram cycle. The flops are kept,
+    // because synthesis would otherwise merge the two slices' copies.
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) logic [1:0] release_chain = '0;
+    /* verilator lint_on PROCASSINIT */
+    logic slice_rst;
+
+    (* keep *) always_ff @(posedge clk or negedge arst_n)
+      if (!arst_n) release_chain <= '0;
+      else         release_chain <= {release_chain[0], 1'b1};
+
+    assign slice_rst = !release_chain[1];
+
     // The sensor end takes its ready from a flop. The sdram end has no port
     // slice, because the slice's own two-word ring takes the block RAM's
     // output straight into a register.
@@ -178,7 +193,7 @@ module ct_engine
       .wr_clk(pix_clk), .wr_rst_n(pix_rst_n), .wr_hold(sdram_hold),
       .wr_valid(split_valid[d]), .wr_ready(split_ready[d]), .wr_data(split_data[d]),
       .wr_open(pixel_wr_open[d]),
-      .rd_clk(clk), .rd_rst_n(!rst), .rd_hold(sensor_hold),
+      .rd_clk(clk), .rd_rst_n(!slice_rst), .rd_hold(sensor_hold),
       .rd_valid(pix_valid_s), .rd_ready(pix_ready_s), .rd_data(pix_data_s),
       .rd_open(pixel_rd_open[d])
     );
@@ -189,7 +204,7 @@ module ct_engine
       .wr_clk(ctrl_clk), .wr_rst_n(!ctrl_rst), .wr_hold(sdram_hold),
       .wr_valid(number_valid[d]), .wr_ready(number_ready[d]), .wr_data(number_data),
       .wr_open(number_wr_open[d]),
-      .rd_clk(clk), .rd_rst_n(!rst), .rd_hold(1'b0),
+      .rd_clk(clk), .rd_rst_n(!slice_rst), .rd_hold(1'b0),
       .rd_valid(number_valid_s), .rd_ready(number_ready_s), .rd_data(number_data_s),
       .rd_open()
     );
@@ -198,13 +213,13 @@ module ct_engine
       .wr_clk(ctrl_clk), .wr_rst_n(!ctrl_rst), .wr_hold(sdram_hold),
       .wr_valid(command_valid[d]), .wr_ready(command_ready[d]), .wr_data(command_data),
       .wr_open(command_wr_open[d]),
-      .rd_clk(clk), .rd_rst_n(!rst), .rd_hold(1'b0),
+      .rd_clk(clk), .rd_rst_n(!slice_rst), .rd_hold(1'b0),
       .rd_valid(command_valid_s), .rd_ready(command_ready_s), .rd_data(command_data_s),
       .rd_open()
     );
 
     async_fifo #(.WIDTH(36), .DEPTH(32), .WRITE_SLICE(1'b1)) event_queue (
-      .wr_clk(clk), .wr_rst_n(!rst), .wr_hold(1'b0),
+      .wr_clk(clk), .wr_rst_n(!slice_rst), .wr_hold(1'b0),
       .wr_valid(event_valid_s), .wr_ready(event_ready_s), .wr_data(event_data_s),
       .wr_open(),
       .rd_clk(ctrl_clk), .rd_rst_n(!ctrl_rst), .rd_hold(sdram_hold),
@@ -215,7 +230,7 @@ module ct_engine
     sync_bit run_enable_sync (.clk, .d(run_enable), .q(run_enable_s));
 
     ct_slice #(.DEVICE(d), .COLS(COLS), .ROWS(ROWS)) slice (
-      .clk, .rst,
+      .clk, .rst(slice_rst),
       .pix_valid(pix_valid_s), .pix_ready(pix_ready_s), .pix_data(pix_data_s),
       .number_valid(number_valid_s), .number_ready(number_ready_s), .number_data(number_data_s),
       .command_valid(command_valid_s), .command_ready(command_ready_s), .command_data(command_data_s),

@@ -1328,7 +1328,9 @@ module ct_slice
   // has not started is delivered after the reset, so it is kept.
   assign walk_step = lost_left != 0 && !walk_armed && !slot_full[SLOT_LOST];
 
-  always_ff @(posedge clk or posedge rst) begin
+  // Keep this slice's copy of the det reset, which synthesis would
+  // otherwise share with the other slice
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lane_reset <= 1'b0;
       reset_stage <= '0;

@@ -278,7 +278,7 @@ module top
   ct_engine #(.COLS(COLS), .ROWS(ROWS)) corner_turn (
     .pix_clk(sclk), .pix_rst_n(sensor_rst_sync_n),
     .pix_valid, .pix_ready, .pix_tag(pix_tag_e'(pix_data[33:32])), .pix_data(pix_data[31:0]),
-    .clk(clk_sdram), .rst(!sdram_rst_n),
+    .clk(clk_sdram), .arst_n(domain_arst_n[DOM_SDRAM]),
     .a_init_done(sdram_init_done[0]),
     .a_cmd_valid(mem_cmd_valid[0]), .a_cmd_ready(mem_cmd_ready[0]), .a_cmd_write(mem_cmd_write[0]),
     .a_cmd_addr(mem_cmd_addr[0]), .a_wr_ready(mem_wr_ready[0]), .a_wr_data(mem_wr_data[0]),

@@ -63,7 +63,7 @@ module ct_full_tb;
   ct_engine #(.COLS(COLS), .ROWS(ROWS)) dut (
     .pix_clk, .pix_rst_n,
     .pix_valid, .pix_ready, .pix_tag, .pix_data,
-    .clk, .rst,
+    .clk, .arst_n(!rst),
     .a_cmd_valid(cmd_valid[0]), .a_cmd_ready(cmd_ready[0]), .a_cmd_write(cmd_write[0]),
     .a_cmd_addr(cmd_addr[0]), .a_wr_data(wr_data[0]), .a_wr_ready(wr_ready[0]),
     .a_rd_valid(rd_valid[0]), .a_rd_data(rd_data[0]), .a_init_done(init_done[0]),
