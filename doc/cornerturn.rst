@@ -101,7 +101,10 @@ pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 cleared only at power-up, so it keeps counting through a sensor reset.
 
 The split is ready only while both queues are ready, so a word is either
-written to its queue or offered to none. The sensor side cannot stall, and a
+written to its queue or offered to none. It is also held not ready in a
+sensor reset and until both queues report their sensor ends open again, at
+least four cycles after the reset, because the queues' write slices are
+ready at once. The sensor side cannot stall, and a
 word offered while ``ready`` is low is lost as before (see the interface
 chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in both queues.
 
@@ -160,7 +163,10 @@ Intake and write queue
 ----------------------
 
 Each slice takes its half of the stream through a two-word ring, so the ready
-of the pixel queue comes from a register. After the number of a frame has
+of the pixel queue comes from a register. The intake decides each step in one
+cycle and carries it out in the next, so it takes at most one word every
+second sdram cycle (66.7 M words/s), against at most 37.5 M words/s of its
+half of a line. After the number of a frame has
 arrived the intake opens the frame. A ``PIX_FRAME_END`` after exactly
 ``COLS * ROWS / 4`` sample words commits it. The frame is cut short by
 ``PIX_FRAME_ABORT``, by a frame start while a frame is open, by an end after
@@ -185,29 +191,119 @@ that frame has been issued to the port.
 Frame watchdog
 --------------
 
-The watchdog runs in the planner on ctrl cycles. The period is the count
-between the numbering of two consecutive frames that both resolve valid. The
-planner keeps the count taken when frame ``F + 1`` gets its number and
-learns it only when ``F + 1`` resolves valid, ``F`` was valid and no other
-frame was numbered in between. A frame that is cut short or missing never
-teaches a period, because a burst of short frames, or starts held in a stalled
-queue, would teach one so short that every later frame would be declared
-missing before it is committed. A valid frame carries every sample word, so its
-start cannot follow the previous start by less than the sensor's readout of a
-frame. The watchdog counts down from 1.5 periods after
-each new start and from one period after each missing frame. Until one period
-is learned it is idle. When it runs out, the frame number that was due is
-declared missing and advanced. A frame that has a number but has not been
-resolved when the watchdog runs out is declared missing too. The watchdog
-runs only while ``run_enable`` is high.
+The watchdog runs in the planner on ctrl cycles while ``run_enable`` is high.
+It declares a frame missing when its start is overdue, so that the frame
+numbers keep the sensor's cadence while no frame arrives.
+
+An interval is the count of ctrl cycles between the arrivals of two new
+starts at the head of their event queues, so time that a start spends
+waiting for the planner is not counted. The planner keeps the interval taken
+when frame ``F + 1`` gets its number and learns it only when ``F + 1``
+resolves valid, ``F`` was valid and no other frame was numbered in between.
+A frame that is cut short or missing never teaches a period, because a burst
+of short frames, or starts held in a stalled queue, would teach one so short
+that every later frame would be declared missing before it is committed. A
+valid frame carries every sample word, so its start cannot follow the
+previous start by less than the sensor's readout of a frame.
+
+The learned period is the mean of a window of 32 learned intervals. The
+planner adds each learned interval to a sum. When the 32nd is added, the sum
+becomes the period in ctrl cycles with five fractional bits, and the next
+window starts from zero. Until the first window of a run is full, the period
+is taken from the first 1, 2, 4, 8 and 16 intervals, scaled to the same
+format, so the first learned period comes from the first interval alone. A
+run start forgets the period and the window, and an sdram reset keeps both.
+Register 0x0003 reads the whole cycles of the period.
+
+The watchdog counts down in 1/32 of a ctrl cycle. Each new start loads it
+with 1.5 periods less the cycles that the start waited at the head of its
+queue. When the count runs out, the frame number that was due is declared
+missing and advanced, and one period is added to the count that remains.
+The next deadline is therefore counted from the last deadline, not from the
+cycle in which the planner served it, and the fraction of the period is
+carried from one missing frame to the next. A deadline that comes while the
+planner is busy with another job is owed and served in turn (up to three are
+held). A frame that has a number but has not been resolved when the watchdog
+runs out is declared missing too. Until a period is learned the watchdog is
+idle, and the first learned period starts it at 1.5 periods.
 
 A frame is resolved when both slices have reported it done, or when it is
 declared missing. It is valid when both slices committed it. The planner
-resolves frames in frame order. For each slice it keeps the number of the last
-frame that the slice reported done, and a lower frame that the slice never
-reported is taken as cut by that slice. An event for a frame that is already
-resolved is ignored. The valid history holds one bit per ring slot for the
-last 256 resolved frames.
+resolves frames in frame order. For each slice it keeps up to 32 done reports
+in order. A report for a frame that is already resolved is dropped, and a
+slice whose oldest report is for a later frame is taken to have cut the frame
+being resolved. A done report of the other run epoch, or for a frame number
+that the planner has not given out, is ignored. The valid history holds one
+bit per ring slot for the last 256 resolved frames.
+
+A slice stops sending events while its 32 reports are waiting, and a start
+behind them then waits as well. The queue must therefore cover the lead that
+one slice can take over the other, which is what the stalled slice holds in
+its pixel queue and its write queue. At the smallest test frame (64 x 2) a
+frame takes 34 words in each, so the two queues of 512 words hold just over
+30 frames. The overrun and start-lost tests of the corner-turn bench (bench
+commit b91fc9d) hold port A over 20 frame starts, and at most 23 reports wait
+in them. With 16 reports both tests fail, because the planner holds the
+leading slice's start until the watchdog declares that frame missing, and
+every later frame is numbered one too high.
+
+Numbering after a stop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``T`` be the sensor's frame period in ctrl cycles and ``J`` the spread of
+the delay from a frame start at the sensor to its arrival at the head of an
+event queue, in whole ctrl cycles. Every interval is within ``J`` of ``T``.
+The intervals of one unbroken run of valid frames telescope, so the sum of
+``k`` of them is within ``J`` of ``kT``. A full window taken from one run
+gives the period ``P`` within ``J/32`` of ``T``. The first windows of a run,
+with ``k`` intervals, give it within ``J/k``, and a window made of ``s``
+separate runs within ``sJ/32``.
+
+After the last frame that was numbered, the watchdog declares the ``k``-th
+frame missing ``(k + 1/2)P`` after that frame's start. When the sensor
+resumes after ``N`` missing frames, its next start arrives ``(N + 1)T`` after
+the last one, give or take ``J``. Allowing 3 cycles for the rounding of a
+deadline to a whole cycle and the fixed latency of the two jobs, the start
+is numbered within
+
+::
+
+   E(N) = floor(((N + 1) * J / 32 + J + 3) / T + 1/2)
+
+frames of its cadence number. This is the specification's bound for a stop
+that follows a full window from one run of valid frames. ``J`` is about 2
+cycles: one of quantization to the ctrl clock and about one of the crossings
+on the way. In the corner-turn bench the 378 intervals learned in test
+``stranded`` (seed 1, commit 476cf4d with a print of each learned interval)
+are 74 to 76 cycles for ``T = 74.96``, and the first full window gives
+``P = 2399/32 = 74.97``.
+
+==============  =========  ===  ========================  ==============
+Frame           ``T``      J    Numbering exact up to N   ``E(320)``
+==============  =========  ===  ========================  ==============
+full size       100,000    2    799,918 frames (1,600 s)  0
+bench, 64 x 2   74.96      2    518 frames                0
+==============  =========  ===  ========================  ==============
+
+A period learned from one interval is only within ``J`` of ``T``. The same
+derivation then keeps the numbering exact up to 24,996 frames at full size
+and 15 frames at the bench's frame. With such a period (commit be8c285,
+seed 1) ``stranded``, a stop of 320 frames, numbered the first frame after the
+stop five frames too low.
+
+Test ``stranded`` checks the numbering after its stop through the valid masks
+of the block that follows it. It passes on commit 476cf4d. It fails on a copy
+of 476cf4d whose watchdog adds only the whole cycles of the period at each
+deadline, where the first frame after the stop is numbered four frames too
+high (seed 1).
+
+Events that wait ahead of a start in its event queue add to ``J``. With
+``J = 100`` cycles at full size the numbering stays exact for 15,966 frames
+(32 s). A change of the sensor's frame period during a run reaches the
+watchdog only as windows fill, up to 64 learned intervals later. A period
+that grows past 1.5 times the learned one is never learned, because every
+frame is then declared missing before it commits. You should therefore start
+a new run after you change the frame rate.
 
 Blocks and release
 ------------------
@@ -223,9 +319,10 @@ Block ``k`` must be freed before frame ``96k + 256`` is written, 129 frame
 periods (258 ms) after its release. When the planner gives out the number
 ``F`` of a new start, or declares ``F`` missing, it abandons every live block
 with ``F >= 96k + 256``. A block that is released when its limit has already
-been numbered is released abandoned. A slice lags the planner by more than
-the 129 frames between release and limit only in a long burst of short
-frames, and the rule keeps two descriptors enough even then. Because a missing frame advances the ring just as a
+been numbered is released abandoned and counted in register 0x0008. A slice
+lags the planner by more than the 129 frames between release and limit only
+in a long burst of short frames, and the rule keeps two descriptors enough
+even then. Because a missing frame advances the ring just as a
 written one does, block ``k`` is always abandoned or freed before block
 ``k + 2`` is released, and two descriptors are enough. The abandon is the
 planner's decision for scheduling and status. It does not protect the data,
@@ -262,8 +359,13 @@ Bit         Meaning
 owed        a command for the group was sent and the group is not finished
             (dropped, written back, torn or lost)
 context     the SDRAM holds a whole write-back of the group
-lost        the group was lost in a det reset since it was last sent
+lost        the group was lost in a det reset or dropped by the slice since
+            it was last sent
 ==========  =================================================================
+
+The planner also counts, for each lane, the groups whose owed bit is set and
+those whose lost bit is set, so the skip can be decided without a search of
+the bits.
 
 Group ``g`` of a block is sent only while its owed bit is clear, so the
 context read of a group always follows the write-back of the same group in
@@ -293,9 +395,12 @@ Word     Contents
 7        the overwrite limit, frame number ``96k + 256``
 =======  ===================================================================
 
-The command queue holds two commands, so the planner sends a command only
-when the queue has room for all eight words, and the slice reads the eight
-words of a command before it starts the group.
+The slice reads the eight words of a command before it starts the group and
+holds one command ahead of the one it executes. A command is outstanding from
+its first word until the slice reports ``GROUP_SENT`` or ``GROUP_DROPPED`` for
+it, and the planner keeps at most three commands outstanding per slice. At
+most two of them wait in the queue, so its 16 words always take the eight
+words of a new command and the planner never waits in the middle of one.
 
 Group execution
 ---------------
@@ -359,7 +464,15 @@ did not decode the group and must restart it in the next block. Every event
 but ``LOST`` also takes the group off its block's count of outstanding groups.
 A lost group stays outstanding, so its block is never freed and is abandoned
 when the writer reaches it (see `Write-back and det reset`_). An event whose block tag matches no live block changes only the
-group's bits and the bank count.
+group's bits and the bank count. An event for a group whose owed bit is clear, or one that arrives
+during a sweep of the group bits, changes nothing. ``WRITTEN_BACK`` and
+``TORN`` are then counted as write-backs that matched no sent group.
+
+Each slice holds one event of each source (start, done marker, group result,
+det-reset loss, write-back result, unmatched write-back, dropped words) until
+its queue takes it, and a source waits while its own event is held. The
+events leave in that order of sources, so the result of a group always
+precedes the write-back or loss that follows it.
 
 Free and status
 ---------------
@@ -370,7 +483,10 @@ the fourth stays held by block ``k + 1`` once that is released. A block whose
 groups were all sent is still abandoned when a group is late at the writer's
 frame. Its status then shows the overrun bit with no skipped group. One status
 of four words (see `Block status`_) is sent per block when both lanes have
-passed it and it has been freed or abandoned.
+passed it and it has been freed or abandoned. Statuses leave in block order:
+while the older descriptor is live the newer one waits, even when it is
+already freed, because a block with a lost group is held until the writer
+reaches it.
 
 Ownership rules
 ---------------
@@ -408,14 +524,16 @@ Write-back and det reset
 ------------------------
 
 The lane writes each group back as 66 words (first well index, block number,
-64 context words). The slice compares the first well index and block number
-of the write-back with the oldest entry of its sent list. When they match it
-writes the context words as eight bursts to the group's context
-region and sends ``WRITTEN_BACK`` when the port has taken the last word. A
-write-back that differs from the oldest entry, or finds the list empty,
-matches no sent group and is dropped and reported as ``UNMATCHED``. The entry
-stays on the list. This keeps the write-back of a group that a lane held
-across an sdram reset out of the context region of a group sent after it. A torn write-back (``first`` before 66 words) is completed with
+64 context words). The slice compares the first well index (bits 17:0 of
+word 0) and the block number (bits 7:0 of word 1) of the write-back with the
+oldest entry of its sent list. When they match it writes the context words as
+eight bursts to the group's context region and sends ``WRITTEN_BACK`` when the
+port has taken the last word. A write-back that differs from the oldest
+entry, or finds the list empty, matches no sent group and is dropped and
+reported as ``UNMATCHED``. The entry stays on the list. This keeps the
+write-back of a group that a lane held across an sdram reset out of the
+context region of a group sent after it. Block numbers continue through an
+sdram reset, so eight bits alias only after 256 blocks. A torn write-back (``first`` before 66 words) is completed with
 zeros and reported as ``TORN``. Each write-back port takes words through a
 two-word skid, so ``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
@@ -467,8 +585,10 @@ Resets and run start
 
 An sdram reset resets both slices, their controllers and every crossing with
 an end in the sdram domain. The planner sees it as ``slices_reset``, a level
-in the ctrl domain, and while it is high it sends no command and answers no
-start. It then abandons every live block, marks every ring slot invalid,
+in the ctrl domain, and while it is high it sends no command, answers no
+start, and reads and discards every event. The ctrl ends of the queues have no
+port slices, because a slice there would keep a word across the reset and
+deliver it afterwards. It then abandons every live block, marks every ring slot invalid,
 clears both start lists and every owed, context and lost bit in a sweep of
 6,144 ctrl cycles, and keeps the frame number and the learned period. The
 watchdog goes on declaring frames missing, so the first frame after the reset
@@ -483,8 +603,8 @@ by the next start, or resolved as missing by the watchdog.
 ``run_start`` holds the planner at its next group boundary and waits until
 no group is owed, so that no event of the old run can reach the per-group
 bits of the new one. It then flips the run epoch, sets the frame number
-to 0, clears each slice's last reported frame, the valid history, the descriptors, the start lists, the counts
-and, in a sweep, the per-group bits. After an sdram reset the planner no
+to 0, clears both done queues, the valid history, the descriptors, the start
+lists, the counts and, in a sweep, the per-group bits. After an sdram reset the planner no
 longer knows the groups that the lanes hold, so you must also wait until the
 lanes hold no group (see `Parameter banks in use`_). Both slices keep running, and their written frame ``W`` follows the new
 numbers from the next frame marker on.
@@ -495,7 +615,7 @@ Rates and queue depths
 The lane decodes a group in 2,063 det cycles, 23.6 us at 87.5 MHz, so each
 slice needs one group command every 23.6 us, 42,400 per second. A command is
 eight words, 0.34 M words/s on a queue that the planner writes at up to 50 M
-words/s. The planner needs about 24 ctrl cycles (0.5 us) to plan a group and
+words/s. The planner needs about 11 ctrl cycles (0.22 us) to plan a group and
 write its command. A command takes about 0.3 us through the queue. The slice
 holds a command ahead of the one it executes, and its lane buffer and the
 lane's input queue hold 1.9 and 0.5 groups, so the lane has at least one whole
@@ -505,9 +625,10 @@ path, and the full-size run shows the lanes fed at 100% of their pace.
 
 Events come at two per frame and at most two per group and slice, about
 86,000 per second per slice. The planner takes one event every two ctrl
-cycles, 25 M per second. The largest burst is the ``LOST`` events of a det
-reset, one per sent-list entry (at most 8), with one ``GROUP_SENT`` and one
-``DROPPED`` beside them, so 32 entries cover it.
+cycles (three for a group event), at least 16 M per second. The largest burst
+is the ``LOST`` events of a det reset, one per sent-list entry (at most 8),
+with one ``GROUP_SENT`` and one ``DROPPED`` beside them, so 32 entries cover
+it.
 
 The number of a frame takes one event through the event queue (one sdram
 cycle and three ctrl cycles of synchronization), up to 2 ctrl cycles of
@@ -762,17 +883,72 @@ run and match it.
 Testbench
 ---------
 
-``tb/cornerturn/run.sh`` builds ``ct_tb`` with Verilator and runs every
-test at ``COLS = 64`` and ``ROWS = 2`` (four groups per lane) with a frame
-period of 200 cycles. ``TEST=name`` runs one test and ``SEED`` sets the
-random seed. Each SDRAM port is an ideal in-order model with random
-``cmd_ready``, ``wr_ready`` gaps and read latency. Each lane is a fake lane
-with random ``ready`` that checks every word against a reference computed
-from the frames sent (invalid frames as 0 with their mask bit clear), and
-writes each context back with every word incremented. At the end of each test
-the bench checks that statuses come in block order with the right valid
-counts, and that each restart flag is set exactly when the group was not
-sent in the last block that the lane processed.
+``tb/cornerturn/run.sh`` builds ``ct_tb`` with Verilator and runs every test
+at ``COLS = 64`` and ``ROWS = 2`` (four groups per lane). ``TEST=name`` runs
+one test, ``SEED`` sets the random seed and ``CT_RTL_DIR`` points the build at
+another ``rtl/`` folder (the default is the repository's own). The script
+prints each test as it runs and ends with ``N passed, N failed``.
+
+The bench runs the three clocks of the engine on periods that are not exact
+ratios of each other, so the crossings see every phase:
+
+=========  ==========  ====================================================
+Clock      Period      Drives
+=========  ==========  ====================================================
+sensor     6.67 ns     the pixel port
+sdram      7.5 ns      both SDRAM ports, both lanes, ``lanes_reset``
+ctrl       20.01 ns    ``param_bank``, ``run_enable``, ``run_start``,
+                       ``slices_reset``, the status and the register bus
+=========  ==========  ====================================================
+
+Frames are scheduled in time, one every 1.5 us (200 sdram cycles, about 75
+ctrl cycles). The sender offers each word for one sensor cycle, because the
+sensor cannot stall. A word that meets a low ``pix_ready`` is lost, and the
+bench then expects its frame to be invalid. Each SDRAM port is an ideal
+in-order model with random ``cmd_ready``, ``wr_ready`` gaps and read latency,
+and the controller pulls write words as early as the port allows, so a word
+taken from the stage before it was filled shows up as a wrong sample. Each
+lane is a fake lane with random ``ready`` that checks every word against a
+reference computed from the frames sent (invalid frames as 0 with their mask
+bit clear), and writes each context back with every word incremented. A
+group that arrives without a valid context is written back with a pattern
+that carries its block number, so a write-back stored under another block's
+entry shows up in the next read of that context. The lane checks that no
+group reaches it while it still owes the write-back of the same group, for
+write-backs of the current run since the last sdram reset. Its decoding flag
+and bank reach ``lane_bank_busy`` through two ctrl flops.
+
+A domain reset is sequenced as ``reset_ctrl`` does it. The bench raises the
+hold of the far ends (``sdram_hold`` with ``slices_reset``, or
+``sensor_hold``), waits for the matching ``*_far_open`` to fall (at most 64
+ctrl cycles), asserts the reset for 32 ctrl cycles and drops the hold 16 ctrl
+cycles after the release. An sdram reset does not reset the fake lanes, so a
+lane keeps the part of a group that the reset cut. The bench therefore parks
+both lanes between groups before an sdram reset, unless the test resets the
+lanes afterwards.
+
+At the end of each test the bench checks the following:
+
+* Statuses come in block order with the right valid counts.
+* Each restart flag is set exactly when its group was not decoded in the
+  last block that the lane processed (skipped or dropped there), or was lost
+  in a det reset. The first header of a group after an sdram reset or a run
+  start is not judged, because the specification does not fix its restart
+  flag.
+* Register 0x000C reads 0 and neither SDRAM model reports a timing violation.
+
+Every cycle the bench also checks that ``bank_busy[b]`` is high while a lane
+decodes a group of bank ``b`` or owes its write-back (write-backs from before
+an sdram reset or a run start excepted), in the cycle after ``param_bank``
+was ``b``, and on both bits while the planner is in reset. It checks that
+``pix_ready``, ``ctx0_ready`` and ``ctx1_ready`` are low and that no lane word
+is offered while the sdram domain is in reset.
+
+Tests
+~~~~~
+
+Results are for commit fedbbde of the engine, which predates the review of
+the split (see the design review chapter), run with ``SEED=1``.
 
 ==================  ===================================================  ======
 Test                Case                                                 Result
@@ -782,10 +958,12 @@ steady              416 frames, then the end-of-run stop (context-only   pass
 missing             five missing frames, one abort in mid-frame, one     pass
                     abort after the start
 stop                a stop of 450 frame periods in mid-run               pass
-overrun             lane 0 stalls for 180 periods, port A held around    pass
-                    frame starts 340 to 359
-collision-0 ...     lane 0 released 0 to 384 cycles (step 16) before     pass
-collision-384       the frame start that abandons its block
+overrun             lane 0 stalls for 180 periods, port A held over      fail
+                    frame starts 340 to 359. Requires a group of lane 0
+                    dropped by the overwrite check
+collision-0 ...     lane 0 released 0 to 384 sdram periods (step 16)     fail
+collision-384       before the start of frame 256, which abandons its
+                    block
 late-write-back     lane 1 holds its write-backs over a release          pass
 stranded            context-only pass abandoned, sensor back after an    pass
                     empty block
@@ -798,63 +976,278 @@ flushed             frames 120 and 200 end after 40 words with no end    pass
                     Requires two cut frames and blocks 0 to 2 flagged
 lane-reset          both lanes reset for 60 cycles while they owe        pass
                     write-backs of block 1 and hold part of a group,
-                    then again with lane 0 stalled between groups and
-                    the next group fetched ahead. Requires no unmatched
-                    write-back, lost groups on both lanes and bank 1
-                    idle at the end
-reset               sdram reset in mid-frame, pixel beat waiting as it   pass
-                    ends
-run-start           a second run after ``run_start``                     pass
+                    then again with lane 0 stalled between groups.
+                    Requires no unmatched write-back, register 0x000D
+                    equal to the groups the lanes lost and bank 1 idle
+                    at the end
 bank                ``param_bank`` switched to 1 150 cycles into frame   pass
                     224, after the release of block 1 and before a lane
                     has any of its groups, lanes always ready
+reset               sdram reset 30 cycles into slot 150 with the sensor  fail
+                    paused and the lanes between groups, a stray word
+                    offered from the assertion of the reset until it is
+                    taken. Requires frame 152 next at slot 152, exactly
+                    one word dropped outside a frame, and every
+                    write-back owed at the reset unmatched
+run-start           a second run after ``run_start``, next frame number  pass
+                    0 after it and 2 in slot 1 of the new run
+numbers             sdram reset at slot 149 and det reset at slot 170    fail
+                    with the sensor running. Lane 0 decodes a group of
+                    bank 0 across the sdram reset after ``param_bank``
+                    went to 1. Requires the next frame number to follow
+                    the sensor's cadence before, between and after the
+                    resets, and bank 0 busy until the det reset takes
+                    the group away and idle after it
+start-lost          port A held from slot 37.5 to 60, sensor reset at    fail
+                    slot 58.4, so slice A loses starts that slice B has
+                    numbered. Frames 36 to 59 may go either way.
+                    Requires every later frame valid in both lanes
+                    under its cadence number
+race-N              sensor stopped after frame 9, then a start sent so   pass
+                    that it reaches the planner N ctrl cycles from the
+                    watchdog's declaration of the same frame (N from
+                    -12 to 12, step 2). The bench learns the number
+                    that the start got and checks the data of the block
+                    under it
+race-outcomes       the start won at some offsets and the watchdog at    pass
+                    others
+drop-late           lane 0 released 60 sdram periods after the start of  fail
+                    frame 256, with commands of block 0 queued.
+                    Requires a group of lane 0 dropped by the overwrite
+                    check
+event-burst         det reset 5 cycles before the start of frame 200     pass
+                    while both lanes owe all four groups, so each slice
+                    sends four ``LOST`` events beside a ``START``.
+                    Requires register 0x000D equal to the groups the
+                    lanes lost and no unmatched write-back
+run-start-busy      ``run_start`` at slot 280.3 with the sensor          pass
+                    running, port A held from slot 266 to 284 and both
+                    lanes holding their write-backs. Requires the run
+                    start to wait until the write-backs are let go,
+                    frame numbers from 0 at the cadence and no
+                    write-back of the old run after the run start
+run-start-lag       ``run_start`` at slot 12.3 with port A held from     fail
+                    slot 4 to 20, so slice A commits frames 4 to 12 of
+                    the old run after the new run has given out those
+                    numbers. Requires every frame of the new run from
+                    its third on valid
 ==================  ===================================================  ======
 
-Every test also checks in every cycle that ``bank_busy[b]`` is high while a
-fake lane holds a group of bank ``b`` (from header word 1 to the end of its
-write-back) and in the cycle after ``param_bank`` was ``b``. The overrun test
-switches ``param_bank`` from 1 to 0 during the stall, so a group of an
-abandoned block is held past its descriptor. The bank test requires that
-bank 0 stays high from the run start until both lanes have written back
-their last group of block 1, falls within 64 cycles of it and stays low, that
-bank 1 is low before the switch and high after it, and that headers and
-statuses carry bank 0 for blocks 0 and 1 and bank 1 afterwards.
-
 The bench is then built a second time with ``sdram_ctrl`` and the
-timing-checked model ``sdram_model`` behind each port (``CT_REAL_SDRAM``,
-an initialization wait of 300 cycles), and runs steady, missing, overrun and
-bank again. Each test there also requires that neither model reports a
-timing violation. ``SDRAM=real TEST=name`` runs one test in that build. The
-port hold of the overrun test has no effect with the controller.
+timing-checked model ``sdram_model`` behind each port (``CT_REAL_SDRAM``, an
+initialization wait of 300 cycles), and runs steady, missing, overrun, bank
+and numbers again. Each test there also requires that neither model reports
+a timing violation. ``SDRAM=real TEST=name`` runs one test in that build.
+Port holds have no effect with the controller.
 
-The run ends with ``41 passed, 0 failed``. Each check was seen to fail on a
-planted fault: with the context gate removed ``late-write-back`` fails (a
-group is sent before its write-back), with the empty-skip condition relaxed
-``stranded`` fails (block 3 is skipped on lane 0). With the taint on late
-reads removed the collision sweep still passes, because a read accepted after
-the new frame's first write lands after the abandon is visible and the drain
-check drops its group. With the drain check removed as well, 5 of the 25
-collision offsets fail with samples of frame 256 in place of frame 0. With the descriptor term left out of ``bank_busy`` the
-bank test fails (bank 0 idle two cycles after the switch), and with the
-per-bank group counts left out the overrun test fails (bank 1 idle while
-lane 0 holds a group of its abandoned block).
+Timing tied to the sdram clock in the single-clock bench was restated as
+follows. Frame slots are times, 1.5 us apart, as before. The collision
+offsets are times before the start of frame 256, counted in 7.5 ns sdram
+periods. The port hold of the overrun test was a 24-cycle pulse around each
+of the frame starts 340 to 359. It is now one hold from 60 ns before the
+first to 120 ns after the last, so slice B takes starts ahead of slice A as
+the review of the split requires. The bank test allows 64 ctrl cycles, not 64
+sdram cycles, between the last write-back of bank 0 and ``bank_busy[0]``
+falling. In the reset test the numbers go on at the sensor's cadence instead
+of restarting.
 
-The three newer tests were seen to fail as follows. With the earlier context
-gate, which compared the group only with the oldest owed entry and the
-previous block's last group, ``write-back-span`` fails (lane 0 gets group 0
-of block 2 before its write-back of block 1). Without ``lanes_reset``
-handling, ``lane-reset`` fails at once on the rest of a group after the
-reset. With the lost bit left out of the restart flag it fails on the
-restart of groups 0 and 1 of block 2 on both lanes, and with the bank release
-of a lost group left out it fails with bank 1 busy at the end. With a frame
-start in an open frame taken as a new frame instead of a cut, ``flushed``
-fails on the mask and samples of block 0. With the stage filled only every
-other cycle, the check of every pull fails in ``steady`` from cycle 290 on.
+Failures on fedbbde
+~~~~~~~~~~~~~~~~~~~
 
-With ``T_RCD`` of the controller set to 2 against the model's 3, the steady
-test fails with 294 and 301 violations. The bench reads only register
-0x000C, and the frames are far too short for the controller's bandwidth to
-be measured.
+The run ends with ``29 passed, 34 failed`` (57 tests on the ideal ports, five
+on the controller and the port check). The failures are the following:
+
+* ``ct_engine`` has no ``lane_bank_busy`` port. ``run.sh`` counts that as a
+  failure and builds the bench without the connection, and ``numbers``
+  fails in both builds because bank 0 falls while lane 0 decodes a group of
+  it after the sdram reset.
+* ``overrun`` (in both builds), ``drop-late`` and all 25 collision offsets
+  find groups of lane 0 without the restart flag in the block after the
+  slice dropped them (groups 1 to 3 of block 1 in ``drop-late``). The
+  specification sets the lost bit on ``GROUP_DROPPED``.
+* ``overrun`` and ``start-lost`` get frames numbered twice: in ``overrun``
+  frames 340 to 356 are invalid in block 3, and in ``start-lost`` frame 60
+  arrives as frame 61. With the port held over 4 frame starts instead of 20,
+  ``overrun`` loses no frame, so the cause is the depth of the start lists.
+* ``run-start-lag`` finds frames 2 and 3 of the new run invalid with all
+  their words taken, as when a ``COMMIT`` of the old run resolves a frame of
+  the new one.
+* ``reset`` finds the pixel port taking a word while the sdram domain is in
+  reset, against the rule that no port accepts a transfer while the logic
+  behind it is in reset. The word is counted as dropped outside a frame after
+  the reset, so it is held on the sensor side of the pixel queue, where the
+  write slice of ``async_fifo`` gives a ready from a flop.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Every check of the new tests was seen to fail, either on fedbbde itself (the
+failures above) or on a copy of fedbbde with one of these faults:
+
+=========================================  ====================================
+Fault                                      Failing test and check
+=========================================  ====================================
+slice never drops a group (overwrite       ``drop-late`` and all 25 collision
+check removed)                             offsets, samples of frame 256 in
+                                           place of frame 0
+``LOST`` sent as ``TORN``                  ``event-burst`` and ``lane-reset``,
+                                           lost count and restart flags
+frame number cleared by ``slices_reset``   ``numbers`` and ``reset``, next
+                                           frame number 2 at slot 152
+``DROPPED`` sent with a count of 0         ``reset``, 0 words dropped
+``sdram_far_open`` tied high               ``reset``, far ends still open
+``sensor_far_open`` tied high              ``start-lost``, far ends still open
+``bank_busy`` cleared in planner reset     ``steady``, bank idle in reset
+register 0x000A read as 0                  ``run-start-busy``, unmatched count
+``ctx0_ready`` forced high in reset        ``reset``, port open in reset
+race aimed 40 ctrl cycles early            ``race-outcomes``, the start won at
+(``+race_bias=-40``)                       all 13 offsets
+=========================================  ====================================
+
+The checks carried over from the single-clock bench were seen to fail on the
+faults listed for it before the split (the context gate, the empty-skip
+condition, the taint and drain checks, the descriptor and group terms of
+``bank_busy``, the lost bit in the restart flag). They were not planted again
+in the split engine.
+
+Cases from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models proposed a case for each rule that they showed to be
+necessary and that no earlier test covered (see `Findings`_). The cases were
+written from the specification. Results are for commit cb957ed of the
+engine, which predates the rules that the models added, run with the bench
+of commit 46880ca and ``SEED=1``.
+
+====================  ==================================================  ======
+Test                  Case                                                Result
+====================  ==================================================  ======
+overrun-queued        lane 0 stops at word 300 of group 0 of block 1,     pass
+                      with group 1 in the lane buffer and the commands
+                      of groups 2 and 3 waiting, and is let go 60 sdram
+                      periods after the start of frame 352. Requires
+                      exactly two groups of block 1 missed by lane 0,
+                      register 0x0009 at 2 for lane 0, and both groups
+                      sent with the restart flag in block 2
+lane-reset-stop       416 frames, then a det reset while lane 0 decodes   fail
+                      a group of the context-only pass of block 5, lanes
+                      ready 50% of cycles. Requires block 6 as a
+                      context-only pass on each lane that lost a group
+                      and a skip on the other, every lost group sent in
+                      block 6, block 7 skipped on both lanes and
+                      register 0x000D equal to the groups lost
+lane-reset-release    as lane-reset-stop, with both lanes held in their   fail
+                      groups until the det reset. The reset is aimed 4
+                      ctrl cycles before the declaration of frame 703,
+                      timed from those of frames 690 and 701 on register
+                      0x0001. Also requires block 6 released 1 to 20
+                      ctrl cycles after the reset, read on register
+                      0x0002
+run-start-in-flight   port A held from slot 6 and frame 11 aborted after  pass
+                      20 words, then ``run_start`` with ``run_enable``
+                      low. Port A is let go once the new run has
+                      numbered frame 14, so the old ``COMMIT`` and
+                      ``CUT`` events arrive after their numbers were
+                      given out again. Requires every frame of the new
+                      run valid
+reset-write-back      sdram reset near slot 140 with both lanes between   fail
+                      groups. Lane 0 holds the write-back of group 0 of
+                      block 0 until it has taken all of group 0
+                      of block 1. It requires one unmatched write-back
+                      on lane 0 and group 0 of block 2 sent with the
+                      context written back in block 1
+run-start-write-back  ``run_start`` with ``run_enable`` low after frame   fail
+                      239, while lane 0 holds the write-back of group 3
+                      of block 1. Requires the run start still pending
+                      20 frame periods later, and group 3 of the new
+                      run's block 0 sent without a valid context
+start-burst           port B held from frame 20, frames 20 to 23 sent,    fail
+                      then 300 starts, each followed by an abort, one
+                      per frame period, a sensor reset and port B let go
+                      10 periods later. Frames resume at the cadence
+                      under the number that the first one gets. Requires
+                      block 0 released abandoned and every later frame
+                      valid in both lanes
+start-burst-fast      as start-burst, with the short frames 0.5 us apart  fail
+====================  ==================================================  ======
+
+The run of the whole bench on cb957ed ends with ``63 passed, 7 failed`` (65
+tests on the ideal ports, five on the controller). ``reset`` fails as on
+fedbbde, and the six other failures are the following:
+
+* ``lane-reset-stop`` and ``lane-reset-release`` find block 6 skipped on
+  lane 0, although group 0 of block 5 was lost in the det reset. The planner
+  does not count a lost bit as an unvisited group. Block 5 keeps its lost
+  group outstanding and is abandoned only at frame 736, so its status then
+  follows that of block 6. In ``lane-reset-release`` the reset came 96 ns
+  (about 5 ctrl cycles) before the release.
+* ``reset-write-back`` finds the pixel port taking a word while the sdram
+  domain is in reset, as ``reset`` does, in the run of the whole bench. Run
+  alone (``TEST=reset-write-back``) it passes, because the slice of cb957ed
+  already compares the block number of a write-back.
+* ``run-start-write-back`` finds the run start done 120 ns after the pulse
+  while lane 0 owes its write-back. The context check passes on cb957ed,
+  because its planner finds the late ``WRITTEN_BACK`` with the owed bit
+  clear and leaves the context bit alone.
+* ``start-burst`` and ``start-burst-fast`` find every frame after the burst
+  resolved as missing. After the burst register 0x0003 holds a period of 13
+  ctrl cycles instead of 74 (10 in ``start-burst-fast``), and the next frame
+  number is 811 instead of 324 (459). The planner keeps 32 done reports per slice,
+  and slice A runs up to 300 reports ahead of slice B. The planner then
+  holds the events of slice A until the watchdog declares the waiting
+  frames missing, and numbers the held starts back to back, which teaches
+  the short period. The watchdog then declares each frame before it is
+  committed, and it never learns the period again, because a missing frame
+  lies between every two new starts.
+
+``start-burst-fast`` is kept as a failing case because it shows a weakness
+of the specification itself. The period is learned from any two new starts
+with no missing frame between them, so starts of short frames 0.5 us apart
+teach a period of about 25 ctrl cycles. The watchdog then declares every
+normal frame missing 0.75 us after its start, before it can be committed,
+and for the same reason as above never recovers. A copy of cb957ed with 512
+done reports per slice learned 24 ctrl cycles from this burst (and released
+no block afterwards, for a reason not traced). The requirement that calling
+resumes within ten frames of a good clock is then missed.
+
+Each new check was seen to fail, on cb957ed itself (the failures above), on
+fedbbde, or on a copy of cb957ed with one of these faults:
+
+=========================================  ====================================
+Fault                                      Failing test and check
+=========================================  ====================================
+lost bit not set on ``GROUP_DROPPED``      ``overrun-queued``, groups 2 and 3
+                                           of block 2 without restart flag
+block number left out of the write-back    ``reset-write-back``, group 0 of
+compare                                    block 2 with the context written
+                                           back for block 0
+``WRITTEN_BACK`` writes the bits of a      ``run-start-write-back``, group 3
+group that is not owed                     of the new run with a valid context
+none, on fedbbde (no run epoch)            ``run-start-in-flight``, block 0 of
+                                           the new run with only frames 6 to 8
+                                           valid
+an empty block never skipped               ``lane-reset-stop``, block 6 a
+                                           context-only pass on lane 1 and
+                                           block 7 not skipped
+none, reset aimed 40 ctrl cycles early     ``lane-reset-release``, block 6
+(``+release_bias=-40``)                    released 46 ctrl cycles after the
+                                           reset
+=========================================  ====================================
+
+Two checks of ``start-burst`` have not been seen to fail. cb957ed already
+releases a block abandoned when its limit has been numbered, and with that
+rule removed in a copy ``start-burst`` still finds block 0 abandoned,
+because the watchdog releases block 0 during the burst, before frame 256 is
+numbered. The sequence-number check could not be separated from the
+failures above on any engine at hand. ``lane-reset-release`` fails on
+cb957ed for the missing lost-bit rule as well, so its failure does not show
+that it catches a skip decided while a group is owed.
+
+What the bench does not cover: a lane that holds part of a group across an
+sdram reset without a det reset afterwards (the specification does not say
+what the lane does with it), a full sent list of eight entries (at 64 x 2 a
+lane owes at most four groups), and the register bus beyond the registers
+named above.
 
 Ports
 -----
@@ -869,7 +1262,8 @@ Port                         Dir     Width  Domain    Function
 ``pix_clk``, ``pix_rst_n``   in      1      sensor    sensor clock and reset
 ``pix_valid``, ``_ready``    in/out  1      sensor    pixel stream handshake
 ``pix_tag``, ``pix_data``    in      2, 32  sensor    ``pix_tag_e`` and payload
-``clk``, ``rst``             in      1      sdram     sdram clock, reset active high
+``clk``, ``arst_n``          in      1      sdram     sdram clock, domain reset before
+                                                      its synchronizer, active low
 ``a_cmd_valid`` ...          \       \      sdram     SDRAM A controller port, as
 ``a_init_done``                                       in the SDRAM chapter
 ``b_*``                      \       \      sdram     SDRAM B controller port
@@ -900,7 +1294,9 @@ Port                         Dir     Width  Domain    Function
                                                       slices' queues open
 ===========================  ======  =====  ========  ============================
 
-``run_enable`` reaches the slices through a synchronizer. ``ct_slice`` and
+``run_enable`` reaches the slices through a synchronizer. Each slice releases itself
+and its queue ends from a reset synchronizer of its own, because the domain's
+released reset cannot reach both slices from one place in an sdram cycle. ``ct_slice`` and
 ``ct_planner`` have the queue ends of the table in `Structure`_ as their
 ports, and ``ct_split`` has the pixel stream and two queue write ports.
 
@@ -939,15 +1335,16 @@ is acknowledged and ignored.
 =======  =================================================================
 Address  Contents
 =======  =================================================================
-0x0000   bit 0, 1 descriptor in use, bit 2 frame open, bit 3 period
+0x0000   bit 0, 1 descriptor in use, bit 2 a frame numbered and not
+         resolved, bit 3 period
          learned, bit 4 sweeping, bit 5 run start pending, bit 6 slices
          in reset
 0x0001   next frame number
 0x0002   next block to release
 0x0003   learned frame period, ctrl cycles
 0x0004   frames committed
-0x0005   frames declared missing by the watchdog
-0x0006   frames cut short
+0x0005   frames resolved as missing by the watchdog
+0x0006   frames that a slice reported cut short, each counted once
 0x0007   pixel words dropped outside a frame
 0x0008   blocks abandoned
 0x0009   groups dropped on overrun, lane 1 in bits 31:16
