@@ -185,7 +185,8 @@ The corner turn was split into a ctrl-domain planner and two sdram-domain
 slices (see the corner-turn chapter). One reviewer with only the requirements
 and the changed chapter worked cases through it. Its five findings and their
 fixes are below. The tests named here are written against the chapter. Their
-status is given for the last run of the corner-turn bench.
+status is that of the corner-turn bench on commit cb752a0, which ended
+``70 passed, 0 failed``.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,9 @@ status is given for the last run of the corner-turn bench.
      - ``GROUP_DROPPED`` sets the group's lost bit, so its next command
        carries the restart flag. A group counts as visited only when the
        lane decoded it.
-     - Corner-turn bench, overrun with queued commands.
-     - Not yet run
+     - Corner-turn bench ``overrun-queued`` and the restart check at the end
+       of every case.
+     - Passed
    * - A run start while the sensor runs. Slice A gets number 5,000 for a
        frame, the run start clears the lists, slice B gets 0 for the same
        frame, and A's later ``COMMIT 5000`` makes frames 0 to 4,999 count as
@@ -214,30 +216,33 @@ status is given for the last run of the corner-turn bench.
      - Number words carry a run epoch bit that flips at every run start.
        Events of the other epoch are ignored, and each slice's last reported
        frame is cleared at run start.
-     - Corner-turn bench, run start with frames in flight.
-     - Not yet run
+     - Corner-turn bench ``run-start-in-flight`` and ``run-start-lag``.
+     - Passed
    * - An sdram reset clears the bank counts while lane 0 still decodes a
        group of bank 0, so ``bank_busy[0]`` falls and the bank can be
        overwritten in mid-group.
      - Minor
      - Each lane's busy flag and bank reach the planner as
        ``lane_bank_busy`` and hold ``bank_busy`` high.
-     - Corner-turn bench bank check after an sdram reset. Top-level
-       bench, bank switch around a domain reset.
-     - Not yet run
+     - Corner-turn bench ``numbers`` (bank check after the sdram reset).
+       The top-level bench has no bank switch around a domain reset.
+     - Passed (corner-turn bench only)
    * - At 64 x 2 a held port A lets slice B take 15 more starts than slice
        A. A start list of four entries drops the numbers that A still needs,
        and eleven frames are numbered twice.
      - Minor
      - The start list holds 16 numbers, which covers the lag that a full
        pixel queue allows at the smallest test frame.
-     - Corner-turn bench overrun case (port A held over 20 frame starts).
-     - Not yet run
+     - Corner-turn bench ``overrun`` (port A held over 20 frame starts) and
+       ``start-lost``.
+     - Passed
    * - A group lost in a det reset either frees its block (events section)
        or keeps it from ever being freed (det reset section), which changes
        the overrun bit and how long the bank stays busy.
      - Minor
      - A lost group stays outstanding for its block, so the block is
        abandoned when the writer reaches it, as before the split.
-     - Corner-turn bench lane-reset case.
-     - Not yet run
+     - Corner-turn bench ``lane-reset`` and ``event-burst``. Both still pass
+       with the lost-group flag taken out of the free condition, so the
+       overrun bit of such a block is not checked.
+     - Passed, rule not checked
