@@ -23,10 +23,6 @@ lane 1              28 to 124, 49 to 93   RAM rows 70 and 82, multiplier row 58
 sensor path, trace  1 to 44, 2 to 50      beside bank 7 and the sensor clock
 calibration         1 to 64, 52 to 93     the lower-left RAM rows, away from the lanes
 network             78 to 124, 2 to 34    beside bank 2
-corner-turn slice   40 to 80, 2 to 23     RAM row 22, under the command and address pins
-A, SDRAM A core                           of SDRAM A (columns 56 to 80 of the top edge)
-corner-turn slice   44 to 84, 68 to 93    RAM rows 70 and 82, between the two banks of
-B, SDRAM B core                           SDRAM B (left and right edges, rows 47 to 92)
 ==================  ====================  ==============================================
 
 The two lanes are kept apart because each one is larger than a quarter of
@@ -34,23 +30,23 @@ the die. Without regions the placer spread both over most rows and
 interleaved them, and the sensor path reached from the left edge to column
 118 (runs/02-first-full-place-and-route.md).
 
-Each corner-turn slice is held with the core of its SDRAM controller, so the
-sdram-domain paths of one device stay within about 40 by 22 tiles. A slice
-with its controller needs about 2,500 LUT4 and 6 block RAMs out of context
-(runs/cornerturn-ooc.md, run 37), so each region is filled to about a third. The regions exclude the controllers' I/O
-registers (``pins``), which sit in the I/O cells, and their relay stages,
-which must be free to span the way to the far pins. The queue FIFOs between
-the domains are left free, so their two ends can sit beside their own
-domains. The planner runs at 50 MHz with more than a third of margin out of
-context and is placed freely, near the control unit and the register bus.
-The split is a few dozen cells in the sensor domain and is placed freely as
-well.
+The corner-turn slices, their SDRAM controllers, the planner and the queues
+between the domains are placed freely. Since the split, no sdram-domain path
+runs between the two slices, so the placer keeps each slice between its own
+controller, its lane's queues and its pixel queue without being pulled to the
+middle of the die. The planner runs at 50 MHz with more than a third of margin
+out of context.
 
-Both slice regions lie inside the lane regions (slice A in the upper part of
-lane 0, slice B in the lower part of lane 1). Run 06 showed that a large
-region crowding several units costs every clock. These two are small, but a
-full place and route has not yet been made with them, so check the lane and
-eth figures of the next run against run 07 before you keep them.
+Regions for the slices were tried and dropped (runs/08-split-corner-turn.md).
+A slice region inside a lane region let the lane's cells fill it, and nextpnr's
+strict legaliser then searched for ever for a site for a slice cell. ABC also
+names some LUTs of one slice after the other slice's signals, so a name pattern
+can put a LUT in one region and the flip-flop packed with it in the other,
+which can never be legalised. Regions that share no site (built site by site)
+legalised, but the annealer then ran at a tenth of its usual pace. With slice
+regions that exclude such LUTs the router needed almost twice as long and the
+placer's estimate of the det clock fell by a third, so the slices are left
+free.
 
 Placement
 ---------

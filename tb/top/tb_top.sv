@@ -990,13 +990,18 @@ module tb_top
       if (f == stall_frame) begin
         $display("[%0d ns] record path stalled for %0d frame periods", now_ns(), stall_frames);
 `ifndef NETLIST
+        // Stall both sides of the handshake. The network takes a word from a
+        // flop of its own, so a ready forced low at the FIFO alone would let
+        // it take the same word again in every cycle.
         force dut.eth_rec_ready = 2'b00;
+        force dut.eth_rec_valid = 2'b00;
 `endif
         fork
           begin
             #(longint'(stall_frames) * period_slots * SLOT_PS);
 `ifndef NETLIST
             release dut.eth_rec_ready;
+            release dut.eth_rec_valid;
 `endif
             $display("[%0d ns] record path released", now_ns());
           end

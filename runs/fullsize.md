@@ -87,7 +87,28 @@ accepted one. The efficiency of a device is its data cycles over its busy
 cycles, and the run requires at least 70% in the window with the most data
 cycles, the figure that the requirements assume for the SDRAM budget.
 
-### Results on the split engine
+### Results on the merged split engine
+
+The corner-turn run was made again on the merged design (commit e5dc770,
+`RUN=cornerturn tb/fullsize/run.sh`), which has the review and model rules,
+the mean frame period and `lane_bank_busy`. It ended `10 passed, 0 failed`:
+
+```
+status of block 0: 128 valid, flags 00, 0 pixel words dropped
+engine: 236 frames committed, 0 missing, 0 cut, 0 words dropped
+  100.00% of the lane pace, 87.50 M well-steps/s, lane FIFO high-water 512,
+device 0: busiest window block 1, active line, 64.7% data cycles, busy 73.0% of the cycles, efficiency 88.7%
+device 1: busiest window block 1, active line, 64.9% data cycles, busy 72.8% of the cycles, efficiency 89.1%
+sdram a: 0 violations, 11993088 words written
+sdram b: 0 violations, 11993088 words written
+10 passed, 0 failed
+```
+
+Both lanes were fed at 100% of their pace, no word was dropped, neither model
+reported a timing violation, and each device's efficiency in its busiest
+window was 88.7% and 89.1% against the 70% of the requirements.
+
+### Results on the first split engine
 
 The run was made on the split engine of commit fedbbde (branch `ctrtl`) with
 the bench of this branch. It took 414 s of wall time for 472 ms of simulated
