@@ -80,7 +80,7 @@ def groups_by_block(pairs, wells, what):
 
 
 def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), context_invalid=(0,),
-        skipped=(), log=None):
+        skipped=(), forgotten=(), log=None):
     """Expected records for the frames as the image committed them.
 
     frames maps a frame number to its conditioned samples [wells, 2] (uint8),
@@ -89,6 +89,9 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
     each block. restarts holds (block, first well) pairs of groups that carry
     the restart flag, skipped those of groups an overrun left undecoded, and
     context_invalid the blocks whose context the lanes must not read.
+    forgotten holds (block, frame) pairs of an sdram reset: every block from
+    that block on sees the frames numbered before that frame as invalid,
+    although a block released before the reset kept them.
     """
     wells = cols * rows
     if wells % (LANES * TILE_WELLS):
@@ -122,7 +125,10 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
     pending_invalid = False
     for block in range(blocks):
         first = BLOCK_COMMIT * block
-        block_valid = valid[first:first + BLOCK_FRAMES]
+        block_valid = valid[first:first + BLOCK_FRAMES].copy()
+        for since, numbered in forgotten:
+            if block >= since:
+                block_valid[:max(0, min(BLOCK_FRAMES, numbered - first))] = False
         count = int(block_valid.sum())
         bank = int(bank_of_block[block])
         fault = count < BLOCK_FRAMES
@@ -431,13 +437,14 @@ def generate_files(spec, out, log=say):
 # replay a run with what the testbench observed
 
 def replay(directory, committed=None, blocks=None, banks=None, restarts=None, context_invalid=None,
-           skipped=None, log=None):
+           skipped=None, forgotten=(), log=None):
     """Expected records of a generated stimulus for the frames the image really committed.
 
     committed lists, per frame number, the stimulus frame committed under it or
     None (a list, or the path of a committed.txt). banks lists the bank of each
-    block as the status datagrams reported it. Anything left as None comes from
-    the stimulus description.
+    block as the status datagrams reported it, and forgotten the frames that an
+    sdram reset took from later blocks (see run). Anything left as None comes
+    from the stimulus description.
     """
     directory = Path(directory)
     meta = json.loads((directory / "meta.json").read_text())
@@ -475,7 +482,7 @@ def replay(directory, committed=None, blocks=None, banks=None, restarts=None, co
         skipped = spec["skipped"]
     parameters = [params_from_hex(line) for line in (directory / "params.hex").read_text().split()]
     return run(frames, spec["cols"], spec["rows"], parameters, banks, blocks=blocks, restarts=restarts,
-               context_invalid=context_invalid, skipped=skipped, log=log)
+               context_invalid=context_invalid, skipped=skipped, forgotten=forgotten, log=log)
 
 
 def parse_pairs(text):
@@ -496,6 +503,9 @@ def main(argv=None):
     parser.add_argument("--banks", help="with --replay: bank of each block, comma separated")
     parser.add_argument("--restart", help="with --replay: BLOCK:FIRST_WELL,... groups marked for restart")
     parser.add_argument("--skipped", help="with --replay: BLOCK:FIRST_WELL,... groups an overrun skipped")
+    parser.add_argument("--context-invalid", help="with --replay: blocks whose context is not read, comma separated")
+    parser.add_argument("--forget", help="with --replay: BLOCK:FRAME, an sdram reset that leaves every frame "
+                                         "numbered before FRAME invalid from BLOCK on")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     if bool(args.spec) == bool(args.replay):
@@ -511,8 +521,11 @@ def main(argv=None):
     banks = [int(v) for v in args.banks.split(",")] if args.banks else None
     restarts = parse_pairs(args.restart) if args.restart is not None else None
     skipped = parse_pairs(args.skipped) if args.skipped is not None else None
+    context_invalid = [int(v) for v in args.context_invalid.split(",")] if args.context_invalid else None
+    forgotten = parse_pairs(args.forget) if args.forget else ()
     result = replay(args.replay, committed=args.committed, blocks=args.blocks, banks=banks,
-                    restarts=restarts, skipped=skipped, log=lambda text: say(f"toplevel: {text}"))
+                    restarts=restarts, skipped=skipped, context_invalid=context_invalid, forgotten=forgotten,
+                    log=lambda text: say(f"toplevel: {text}"))
     write_expected(out, result)
     summary = {"replay": str(args.replay), "committed": args.committed, "blocks": len(result.blocks),
                "block_info": [info.as_dict() for info in result.blocks], **record_counts(result)}
