@@ -296,7 +296,11 @@ def run_case(name, binary, tally, options):
             f"overrun {status['overrun']}, bank {status['bank']}, skipped {status['skipped']}, "
             f"cut {status['cut']}, dropped {status['dropped_words']}/{status['dropped_status']}")
     nominal = json_committed(out / "stim" / "committed.txt")
-    fits, how = committed_frames(run, nominal, bench.get("loss_events", []))
+    held = (bench.get("held") or {}).get("domain")
+    if held == "sdram":
+        fits, how = sdram_reset_maps(run, nominal)
+    else:
+        fits, how = committed_frames(run, nominal, bench.get("loss_events", []))
     run["committed_from_status"] = bool(fits)
     tally.check(bool(fits), f"{name}: {how}")
     restarts, _ = restarts_from(run, meta["wells"])
@@ -307,14 +311,16 @@ def run_case(name, binary, tally, options):
     # Where several frame maps fit the counts, the one whose records match is
     # taken. A group that restarts in block b was skipped in block b - 1.
     received = sorted(record["word"] for record in run["records"])
-    for committed, lost in fits or [(nominal, "")]:
+    for fit in fits or [{"committed": nominal, "lost": ""}]:
+        committed = fit["committed"]
         expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
-                          restarts=restarts, skipped=[(block - 1, well) for block, well in restarts], log=None)
+                          restarts=restarts, skipped=[(block - 1, well) for block, well in restarts],
+                          context_invalid=fit.get("context_invalid"), forgotten=fit.get("forgotten", ()),
+                          log=None)
         if sorted(expected.words()) == received:
             if len(fits) > 1:
-                say(f"{name}: records match the frame map that loses {lost}")
+                say(f"{name}: records match the frame map that loses {fit['lost']}")
             break
-    held = (bench.get("held") or {}).get("domain")
     if held == "det":
         groups = [(block + 1, first) for block in {s["block"] for s in statuses if s["overrun"]}
                   for first in range(0, meta["wells"], 16)]
@@ -322,7 +328,7 @@ def run_case(name, binary, tally, options):
                       restarts=groups, skipped=[(block - 1, well) for block, well in groups], log=None)
         compare_across_det_reset(tally, expected, lost, run["records"], statuses, name)
     elif held == "sdram":
-        compare_across_sdram_reset(tally, run, out / "stim", statuses, name)
+        compare_across_sdram_reset(tally, expected, fit if fits else None, run, statuses, name)
     elif held == "eth":
         expected_words = eth_reset_losses(tally, run, expected.words(), name)
         compare_records(tally, expected_words, run["records"], name)
@@ -485,44 +491,72 @@ def eth_reset_losses(tally, run, expected_words, name):
     return [word for word in expected_words if word not in lost or word in late]
 
 
-def compare_across_sdram_reset(tally, run, stimulus, statuses, name):
-    """Records around an sdram reset. Frame numbers must continue across the
-    reset, because only power-up and run start restart them. Records that end
-    before the first block not yet released at the reset are compared with
-    the nominal run, and records that start at or after the first full block
-    after the reset with a run in which that block starts from initial values.
-    Records in between are not compared."""
-    start = mark_time(run, "reset", "sdram")
+def compare_across_sdram_reset(tally, expected, fit, run, statuses, name):
+    """Records around an sdram reset, compared bit for bit on both sides of the
+    first block released after it. Block numbers must continue across the reset,
+    because only power-up and run start restart frame numbers."""
     blocks = [status["block"] for status in statuses]
-    numbered = blocks == sorted(set(blocks)) and blocks == list(range(len(blocks)))
-    tally.check(start is not None and numbered,
+    tally.check(blocks == list(range(len(blocks))),
                 f"{name}: block numbers continue across the sdram reset ({blocks})")
-    if start is None or not numbered:
-        tally.check(False, f"{name}: records not compared, the frame numbers restarted")
+    if not tally.check(fit is not None, f"{name}: records compared against a frame map of the sdram reset"):
         return
-    first_lost = max(released_before(run, start), default=-1) + 1
-    full = [status["block"] for status in statuses if status["block"] > first_lost and status["valid"] == BLOCK_FRAMES]
-    if not tally.check(bool(full), f"{name}: a full block after the reset (first block not released {first_lost})"):
-        return
-    restart = full[0]
-    lost_from, lost_to = BLOCK_COMMIT * first_lost, BLOCK_COMMIT * restart
-    nominal = json_committed(stimulus / "committed.txt")
-    before = replay(stimulus, committed=nominal, blocks=len(statuses), log=None)
-    after_map = [None if lost_from <= n < lost_to else index for n, index in enumerate(nominal)]
-    after = replay(stimulus, committed=after_map, blocks=len(statuses), context_invalid=[0, restart], log=None)
+    first_after, numbered = fit["forgotten"][0]
+    boundary = BLOCK_COMMIT * first_after
+    say(f"{name}: block {first_after} is the first released after the reset, frames before {numbered} "
+        f"are invalid to it and later blocks, and its groups read no context")
 
     def ends_before(word):
         fields = record_fields(word)
-        return fields["start"] + fields["width"] <= lost_from
+        return fields["start"] + fields["width"] <= boundary
 
-    def starts_after(word):
-        return record_fields(word)["start"] >= lost_to
+    got = run["records"]
+    compare_records(tally, [w for w in expected.words() if ends_before(w)],
+                    [r for r in got if ends_before(r["word"])], f"{name} before frame {boundary}")
+    compare_records(tally, [w for w in expected.words() if not ends_before(w)],
+                    [r for r in got if not ends_before(r["word"])], f"{name} from frame {boundary}")
 
-    got = [record for record in run["records"]]
-    compare_records(tally, [w for w in before.words() if ends_before(w)],
-                    [r for r in got if ends_before(r["word"])], f"{name} before frame {lost_from}")
-    compare_records(tally, [w for w in after.words() if starts_after(w)],
-                    [r for r in got if starts_after(r["word"])], f"{name} from frame {lost_to}")
+
+def sdram_reset_maps(run, nominal):
+    """Frame maps of a held sdram reset that agree with every status count.
+    The planner forgets the valid history at the reset, so a block released
+    after it sees every frame numbered before the first frame committed after
+    it as invalid, while a block released earlier keeps its mask. That first
+    frame is searched from the frame in progress when the reset is asserted to
+    15 frames after the one in progress at its release."""
+    statuses = [status_fields(entry) for entry in run["status"]]
+    asserted, released = mark_time(run, "held", "sdram"), mark_time(run, "released", "sdram")
+    if not statuses or asserted is None or released is None:
+        return [], "no status datagram or no sdram reset marks in the run log"
+    frames = run["frames"]
+
+    def in_progress(when):
+        return max((n for n, (start, _) in frames.items() if start <= when), default=0)
+
+    # A block is released when its last frame resolves, after the frame has
+    # ended. A reset within a few microseconds of such an end cannot be placed.
+    def released_after(block):
+        last = BLOCK_COMMIT * block + BLOCK_FRAMES - 1
+        return last not in frames or frames[last][1] > asserted
+
+    wanted = [status["valid"] for status in statuses]
+    first_after = next((k for k in range(len(wanted)) if released_after(k)), len(wanted))
+    reset_frame, release_frame = in_progress(asserted), in_progress(released)
+    fits = []
+    for numbered in range(reset_frame, release_frame + 16):
+        committed = [None if reset_frame <= n < numbered else index for n, index in enumerate(nominal)]
+        forgotten = [(first_after, numbered)]
+        if block_counts(committed, len(wanted), forgotten) == wanted:
+            fits.append({"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after],
+                         "lost": f"frames {reset_frame} to {numbered - 1}"})
+    say(f"  sdram reset asserted in frame {reset_frame}, released in frame {release_frame}, "
+        f"first block released after it {first_after}")
+    if fits:
+        return fits, (f"frame map of the sdram reset agrees with every status count "
+                      f"({len(fits)} fit, first valid frame after the reset {fits[0]['forgotten'][0][1]})")
+    counts = block_counts(nominal, len(wanted), [(first_after, release_frame)])
+    differ = [(block, want, count) for block, (want, count) in enumerate(zip(wanted, counts)) if want != count]
+    return [], (f"no sdram reset frame map fits the status counts, first blocks differing from a restart "
+                f"at frame {release_frame} (block, image, model): {differ[:3]}")
 
 
 def json_committed(path):
@@ -537,11 +571,14 @@ def status_fields(entry):
             "cut": words[2] >> 16, "dropped_words": words[3] & 0xFFFF, "dropped_status": words[3] >> 16}
 
 
-def block_counts(committed, blocks):
+def block_counts(committed, blocks, forgotten=()):
+    """Valid frames of each block. A pair (block, frame) of forgotten makes
+    every frame before that frame invalid from that block on."""
     counts = []
     for block in range(blocks):
         first = BLOCK_COMMIT * block
-        counts.append(sum(1 for n in range(first, first + BLOCK_FRAMES)
+        since = max([numbered for after, numbered in forgotten if block >= after], default=0)
+        counts.append(sum(1 for n in range(max(first, since), first + BLOCK_FRAMES)
                           if n < len(committed) and committed[n] is not None))
     return counts
 
@@ -569,12 +606,12 @@ def committed_frames(run, nominal, events):
             for n in range(start, start + extra):
                 if n < len(committed):
                     committed[n] = None
-        if block_counts(committed, blocks) == wanted and committed not in [fit for fit, _ in fits]:
+        if block_counts(committed, blocks) == wanted and committed not in [fit["committed"] for fit in fits]:
             lost = ", ".join(f"{extra} from frame {start}" for start, extra in choice if extra)
-            fits.append((committed, lost))
+            fits.append({"committed": committed, "lost": lost})
     if fits:
         return fits, (f"frame map agrees with every status count ({len(fits)} maps fit"
-                      f"{', first loses ' + fits[0][1] if fits[0][1] else ''})")
+                      f"{', first loses ' + fits[0]['lost'] if fits[0]['lost'] else ''})")
     counts = block_counts(nominal, blocks)
     differ = [(status["block"], want, count) for status, want, count in zip(statuses, wanted, counts)
               if want != count]
