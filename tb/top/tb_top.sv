@@ -1039,7 +1039,6 @@ module tb_top
   always @(posedge dut.eth_rst_n) if (watched == DOM_ETH) release_ps[DOM_ETH] = $time;
   always @(posedge dut.det_rst_n) if (watched == DOM_DET) release_ps[DOM_DET] = $time;
   always @(posedge dut.lb_req[2]) if (watched == DOM_SENSOR && first_access_ps[DOM_SENSOR] < 0 && release_ps[DOM_SENSOR] >= 0) first_access_ps[DOM_SENSOR] = $time;
-  always @(posedge dut.lb_req[5]) if (watched == DOM_SDRAM && first_access_ps[DOM_SDRAM] < 0 && release_ps[DOM_SDRAM] >= 0) first_access_ps[DOM_SDRAM] = $time;
   always @(posedge dut.lb_req[8]) if (watched == DOM_DET && first_access_ps[DOM_DET] < 0 && release_ps[DOM_DET] >= 0) first_access_ps[DOM_DET] = $time;
 
   task automatic reset_and_read(input int domain, input logic [15:0] addr, input int period_ps, input string name);
@@ -1069,6 +1068,9 @@ module tb_top
     if (first_access_ps[domain] >= 0)
       $display("[%0d ns] %s reset: first access reached the unit %0d cycles after the release", now_ns(), name,
                (first_access_ps[domain] - release_ps[domain]) / period_ps);
+    else if (domain == DOM_SDRAM)
+      $display("[%0d ns] sdram reset: no window in the sdram domain, the corner-turn window answers on the ctrl clock",
+               now_ns());
     watched = -1;
   endtask
 `endif
@@ -1126,11 +1128,12 @@ module tb_top
     endcase
   endfunction
 
-  // window of each domain, the eth domain has none
+  // Window of each domain. The eth domain has none, and the corner turn's
+  // window 5 sits on the ctrl clock with the planner, so the sdram domain has
+  // none either.
   function automatic int window_of(input int domain);
     case (domain)
       DOM_SENSOR: return 2;
-      DOM_SDRAM:  return 5;
       DOM_DET:    return 8;
       default:    return -1;
     endcase
@@ -1173,6 +1176,14 @@ module tb_top
     window = window_of(domain);
     addr   = 16'(window >= 0 ? (window == 2 ? A_COND : window == 5 ? A_CORNER : A_LANE0) : 0);
 
+    // check the planner's view of the slices before the reset
+    if (domain == DOM_SDRAM) begin
+      reg_read_status(A_CORNER, value, status);
+      check(status == 8'h00 && !value[6],
+            $sformatf("sdram reset: corner-turn register 0 reads %08h with status %02h before the reset, slices out of reset",
+                      value, status));
+    end
+
     // count the ctrl cycles from the last address edge to the port's request
     edges = 0;
     if (window >= 0) begin
@@ -1204,6 +1215,14 @@ module tb_top
       #(20_000_000);
     end
 
+    // the corner-turn window stays up and shows the slices in reset
+    if (domain == DOM_SDRAM) begin
+      reg_read_status(A_CORNER, value, status);
+      check(status == 8'h00 && value[6] && dut.lb_rst_n[5] && !dut.sdram_rst_n,
+            $sformatf("sdram reset: corner-turn register 0 reads %08h with status %02h while held, slices in reset",
+                      value, status));
+    end
+
     // Release so that the read's request reaches the unit with the release.
     // A miss moves the release by one ctrl cycle and tries again.
     landed = 1'b0;
@@ -1211,7 +1230,7 @@ module tb_top
       if (attempt > 0) request_and_hold(domain);
       if (window < 0) begin
         hold_mask = '0;
-        $display("[%0d ns] eth domain released, no register window to reach", now_ns());
+        $display("[%0d ns] %s domain released, no register window of its own to reach", now_ns(), name);
         break;
       end
       release_unit_edge[window] = -1;
@@ -1242,6 +1261,13 @@ module tb_top
     $fdisplay(log_fd, "M released %s %0d", name, $time);
 
     // the domain takes its settings again and works on
+    if (domain == DOM_SDRAM) begin
+      wait (dut.sdram_rst_n);
+      reg_read_status(A_CORNER, value, status);
+      check(status == 8'h00 && !value[6],
+            $sformatf("sdram reset: corner-turn register 0 reads %08h with status %02h after the release, slices out of reset",
+                      value, status));
+    end
     if (domain == DOM_ETH) begin
       wait (dut.eth_rst_n);
       #(5_000_000);
