@@ -228,6 +228,17 @@ the reset, up to three times. The eth domain has no window, so its case
 checks the register bus and ``STATUS`` while held and that
 ``eth_settings_loaded`` is high 5 µs after the release.
 
+The sdram domain has no window either. The corner turn's registers belong to
+its planner, which runs on the ctrl clock, so window 5 (``0x7000``) stays up
+while the slices are held. The error-bit and first-cycle checks therefore do
+not apply to the sdram case. It reads register ``0x0000`` of the corner turn
+instead, before the reset, while it is held and once ``sdram_rst_n`` has
+risen again. Every read must answer with status 0, and bit 6 (slices in
+reset) must read 0, 1 and 0. While held, the window's own reset
+(``lb_rst_n[5]``) must be high and ``sdram_rst_n`` low, so the check fails
+if the window is ever moved back into the sdram domain. The release is not
+timed against an access.
+
 The runner then checks records and status flags by domain:
 
 =========  ==================================================================
@@ -237,10 +248,8 @@ sensor     frames lost from the reset on, at most 20, flag their blocks as
            faulted, and only blocks released after the reset. Every record
            is compared, and calling resumes within ten frames.
 sdram      block numbers continue across the reset, because only power-up and
-           run start restart frame numbers. Records that end before the first
-           block not released at the reset are compared with the nominal run,
-           and records that start at or after the first full block after it
-           with a run in which that block starts from initial values.
+           run start restart frame numbers. Every record is compared with a
+           replay of the reset (see below).
 eth        every record is compared, less any that left a record FIFO for the
            eth domain before the reset and never arrived. No flag changes.
 det        exactly one block, released after the reset, is abandoned. Each
@@ -251,6 +260,34 @@ det        exactly one block, released after the reset, is abandoned. Each
 
 The bench also logs every record that leaves a record FIFO (``X`` lines of
 ``received.txt``) for the eth rule.
+
+The replay of an sdram reset follows the corner turn's rules for the reset.
+The planner keeps its frame numbers and forgets its valid history, so a block
+released before the reset keeps its valid mask, and every block released
+after it sees the frames numbered before the reset as invalid. Frames that
+start while the slices are in reset are missing. The planner also clears the
+context bit of every group, so the groups of the first block released after
+the reset read no context and start from initial values. The model takes
+this as a pair (block, frame): from that block on, every frame numbered
+before that frame is invalid (``--forget`` of ``model.toplevel``). The
+runner then compares the records that end before the first frame that the
+block commits, and all later ones, with the replay bit for bit.
+
+The specification leaves three things that the runner must find or assume:
+
+* The first frame committed after the reset. The runner searches it from the
+  frame in progress when the reset is asserted to 15 frames after the one in
+  progress at the release, and takes the frame whose map gives every block
+  the valid count of its status word 1. In reset_sdram exactly one frame
+  fits.
+* The first block released after the reset. A block is released when its
+  last frame resolves, so the runner takes the first block whose last frame
+  ends after the reset is asserted. A reset within a few microseconds of such
+  an end could be placed on either side, and the case keeps clear of one.
+* What a block that is live at the reset delivers. The planner abandons it,
+  and its skipped groups restart in the next block as after an overrun. In
+  reset_sdram the lanes have finished block 0 before the reset, so no block
+  is abandoned and this path is not exercised.
 
 Parameter bank switches
 -----------------------
@@ -303,8 +340,10 @@ domain_resets     the sensor, sdram, eth and det domains reset through the
                   four times (``0x3000``, ``0x7000``, ``R_ETH_CTRL`` for eth,
                   which has no window, and ``0xA000``). Every read must
                   complete, and the distance from the release to the first
-                  access that reaches the unit is printed. One cut frame at the
-                  host is allowed for the eth reset.
+                  access that reaches the unit is printed. The corner-turn
+                  window answers from the ctrl domain, so no distance is
+                  printed for the sdram reset. One cut frame at the host is
+                  allowed for the eth reset.
 link_load         320 frames at the worst record density with every well of
                   the frame selected for trace, at a frame period of 2,000
                   slots. Every trace datagram must hold all 384 samples with
@@ -428,11 +467,31 @@ planted fault:
      - ``FAIL link_load: 320 trace datagrams of 384 wells, 320 short or
        flagged`` and ``FAIL link_load: lane 1 record indices 0..2414 each
        once``, while every record still compares equal
+   * - the planner reads bit 6 of corner-turn register ``0x0000`` inverted
+       (one line in a copy of ``ct_planner.sv``)
+     - reset_sdram: all three register checks fail, reading ``0000004c``
+       before the reset, ``00000008`` while held and ``00000048`` after
+   * - the planner skips the sweep of the group bits at an sdram reset (two
+       lines in the same copy, run together with the plant above), so block
+       1 reads the context that block 0 wrote
+     - ``FAIL reset_sdram before frame 96: 1505 records against 1353
+       expected, 152 wells differ`` and ``FAIL reset_sdram from frame 96:
+       3929 records against 3931 expected, 384 wells differ``
+   * - status word 1 of block 2 changed from 128 to 127 valid frames in a
+       stored reset_sdram log, replayed through the runner
+     - ``FAIL reset_sdram: no sdram reset frame map fits the status counts``
+       and the records are not compared
+   * - status word 1 of block 1 changed from 59 to 60 valid frames in the
+       same stored log
+     - the map fits with the first frame after the reset one too early, and
+       ``FAIL reset_sdram from frame 96: 3914 records against 3931 expected,
+       349 wells differ``
 
 The crossing checks, the sdram numbering rule and the status order were seen
 to fail on the design itself (see Findings), so they needed no plant. The
-checks of the error bit while held and of the first-cycle access have not
-been seen to fail on a planted fault.
+checks of the error bit while held and of the first-cycle access, which now
+run for the sensor and det domains only, have not been seen to fail on a
+planted fault.
 
 Findings
 --------
@@ -471,6 +530,31 @@ reset_sdram    33 passed,        block numbers 0, 0, 1, 2, 3, 4: the frame
                                  The pixel FIFO accepts two words while its
                                  sdram side is in reset.
 =============  ================  ============================================
+
+With the split corner turn, whose registers moved to the ctrl domain, the
+held sdram case was run again on commit 7ab4f9e:
+
+=============  ================  ============================================
+Case           Result            Notes
+=============  ================  ============================================
+reset_sdram    43 passed         reset asserted in frame 160 and released in
+                                 frame 163, block 1 the first released after
+                                 it with 60 valid frames (164 to 223), block
+                                 numbers 0 to 5, all 5,284 records
+                                 bit-exact, worst latency 148.7 frame periods
+domain_resets  35 passed,        reads of ``0x7000`` answer status 0 through
+               1 failed          the sdram reset. No frame map fits the
+                                 status counts (block 0 127 and block 1 73
+                                 valid frames), because the runner models the
+                                 sdram reset only in the held case. Records
+                                 are not compared in this case.
+=============  ================  ============================================
+
+On commit 2ad12eb, before the bench and runner followed the sdram reset of
+the split corner turn, reset_sdram gave 38 passed, 8 failed (13 and 381 wells
+differing, the error bit and first-cycle checks failing on a window that no
+longer resets) and domain_resets 35 passed, 1 failed with the same frame map
+failure.
 
 link_load was run alone (``tb/top/run.py --case link_load``) on commit
 716f689 and ended ``31 passed, 0 failed``. Its 4,877 records were bit-exact
@@ -525,12 +609,10 @@ What it does not check
   sooner than any SPI access can follow, so the held cases extend it by
   forcing the ``fault_rst`` input of ``reset_ctrl``. The release path from
   that input is the one a sensor fault uses, not a new one.
-* The eth domain has no register window, so no access is sent into it while
-  it is held and none lands at its release.
+* The eth and sdram domains have no register window, so no access is sent
+  into either while it is held and none lands at its release.
 * A settings or parameter apply while the destination domain is held in
   reset. The crossing checks would see it, but no case does it.
 * The frame and word counts of the status words (cut and dropped).
-* The sdram rule is written against a corner turn that keeps frame numbers
-  across an sdram reset. Which frames and blocks such a corner turn loses is
-  taken from its status datagrams, so the comparison windows are an
-  assumption until it exists.
+* An sdram reset while the lanes hold a group or a block is live. The
+  replay of that case has not been compared with the design.
