@@ -27,7 +27,7 @@ package ctrl_pkg;
       2:       return '{16'h3000, 16'hF000};   // conditioning counters and offsets, sensor
       3:       return '{16'h4000, 16'hE000};   // calibration, sensor
       4:       return '{16'h6000, 16'hF000};   // trace list, sensor
-      5:       return '{16'h7000, 16'hF000};   // corner turn, sdram
+      5:       return '{16'h7000, 16'hF000};   // corner turn, ctrl
       6:       return '{16'h8000, 16'hF000};   // sensor control pins and PHY receive activity, ctrl
       7:       return '{16'h9000, 16'hF000};   // MDIO master, ctrl
       8:       return '{16'hA000, 16'hF000};   // lane 0, det
