@@ -118,7 +118,7 @@ Window  Addresses        Words    Domain   Unit
 2       0x3000..0x3FFF   4,096    sensor   ``frame_cond`` counters and column offsets
 3       0x4000..0x5FFF   8,192    sensor   calibration histograms and moments
 4       0x6000..0x6FFF   4,096    sensor   trace list
-5       0x7000..0x7FFF   4,096    sdram    corner turn
+5       0x7000..0x7FFF   4,096    ctrl     corner-turn planner
 6       0x8000..0x8FFF   4,096    ctrl     sensor control pins, configuration SPI and
                                            PHY receive activity (``sensor_port``)
 7       0x9000..0x9FFF   4,096    ctrl     MDIO master
