@@ -7,7 +7,7 @@ BUILD   := build
 RTL     := $(shell cat flow/rtl.f)
 DEVICE  := --85k --package CABGA381 --speed 8
 SEEDS   ?= 1 2 3 4
-SEED    ?= 1
+SEED    ?= 2
 PNR_JOBS ?= 4
 
 .PHONY: all test lint synth resources pack pnr seeds bitstream release model clean FORCE
@@ -74,7 +74,7 @@ $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.
 
 seeds: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
 	$(MAKE) -k -j $(PNR_JOBS) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/top.config); \
-	python3 scripts/pnr_report.py --seeds $(SEEDS)
+	python3 scripts/pnr_report.py --seeds $(SEEDS) --committed $(SEED)
 	python3 scripts/crossing_report.py $(BUILD)/pnr/seed$(SEED)/report.json
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/top.config

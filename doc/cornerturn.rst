@@ -1051,6 +1051,16 @@ sdram cycles, between the last write-back of bank 0 and ``bank_busy[0]``
 falling. In the reset test the numbers go on at the sensor's cadence instead
 of restarting.
 
+Results
+~~~~~~~
+
+On commit cb752a0, and in CI at 3d89020, the whole bench ends
+``70 passed, 0 failed``: every case of this section passes, also those that
+the result columns and the two sections below give as failing. Those record
+what each case showed on the earlier engines fedbbde and cb957ed, before the
+review and model rules, the mean frame period and the reset and
+``run-start-busy`` changes were made.
+
 Failures on fedbbde
 ~~~~~~~~~~~~~~~~~~~
 
