@@ -313,14 +313,25 @@ def run_case(name, binary, tally, options):
     received = sorted(record["word"] for record in run["records"])
     for fit in fits or [{"committed": nominal, "lost": ""}]:
         committed = fit["committed"]
-        expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
-                          restarts=restarts, skipped=[(block - 1, well) for block, well in restarts],
+
+        def decode(extra=()):
+            groups = restarts + list(extra)
+            return replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
+                          restarts=groups, skipped=[(block - 1, well) for block, well in groups],
                           context_invalid=fit.get("context_invalid"), forgotten=fit.get("forgotten", ()),
                           log=None)
+
+        # record the drop checks only for the frame map that is kept
+        drops, drop_checks = [], []
+        if not held and bench.get("compare", True) and any(status["overrun"] for status in statuses):
+            drops = overrun_drops(drop_checks, run, statuses, meta["wells"], decode, name)
+        expected = decode(drops)
         if sorted(expected.words()) == received:
             if len(fits) > 1:
                 say(f"{name}: records match the frame map that loses {fit['lost']}")
             break
+    for ok, text in drop_checks:
+        tally.check(ok, text)
     if held == "det":
         groups = [(block + 1, first) for block in {s["block"] for s in statuses if s["overrun"]}
                   for first in range(0, meta["wells"], 16)]
@@ -630,6 +641,71 @@ def restarts_from(run, wells):
                 restarts.append((status["block"] + 1, first))
                 skipped_wells.setdefault(status["block"], set()).update(range(first, first + 16))
     return restarts, skipped_wells
+
+
+def lane_group_wells(lane, group):
+    return 32 * (2 * (group // 2) + lane) + 16 * (group % 2)
+
+
+def overrun_drops(checks, run, statuses, wells, decode, name):
+    """Groups that a slice dropped by its overwrite check. Such a group is not
+    decoded in its block and restarts in the next one, as a skipped group
+    does, but no status counts it. A slice executes its groups in order and
+    its written frame only grows, so in each abandoned block the dropped
+    groups of a lane are the last ones it was sent, just below the lane's
+    skipped groups. Their number per block is searched so that every group's
+    records match and the numbers add up to register 0x0009."""
+    groups = wells // 32
+    abandoned = [status["block"] for status in statuses if status["overrun"]]
+    skipped = {status["block"]: status["skipped"] for status in statuses}
+    counts = [mark for mark in run["marks"] if mark[0] == "group_drops"]
+    checks.append((bool(counts) and len(abandoned) <= 4,
+                   f"{name}: groups dropped on overrun read from the corner turn, {len(abandoned)} abandoned blocks"))
+    if not checks[-1][0]:
+        return []
+    dropped = [int(counts[-1][1]), int(counts[-1][2])]
+
+    # decode once for every set of abandoned blocks that a group can leave
+    outcomes = {}
+    for size in range(len(abandoned) + 1):
+        for chosen in itertools.combinations(abandoned, size):
+            extra = [(block + 1, lane_group_wells(lane, group)) for block in chosen
+                     for lane in (0, 1) for group in range(groups)]
+            outcomes[frozenset(chosen)] = by_well(decode(extra).words())
+    got = by_well([record["word"] for record in run["records"]])
+
+    # search each lane for the drops per block that match every group
+    drops, text = [], []
+    for lane in (0, 1):
+        ranges = [range(groups - skipped[block][lane] + 1) for block in abandoned]
+        best, matching = None, 0
+        for counts_per_block in itertools.product(*ranges):
+            if sum(counts_per_block) != dropped[lane]:
+                continue
+            wrong = 0
+            for group in range(groups):
+                left = frozenset(block for block, count in zip(abandoned, counts_per_block)
+                                 if group >= groups - skipped[block][lane] - count)
+                first = lane_group_wells(lane, group)
+                want = outcomes[left]
+                wrong += any(want.get(well, []) != got.get(well, []) for well in range(first, first + 16))
+            matching += wrong == 0
+            if best is None or wrong < best[0]:
+                best = (wrong, counts_per_block)
+        if best is None:
+            checks.append((False, f"{name}: lane {lane} dropped {dropped[lane]} groups, more than the abandoned "
+                                  f"blocks {abandoned} held"))
+            continue
+        wrong, counts_per_block = best
+        for block, count in zip(abandoned, counts_per_block):
+            drops += [(block + 1, lane_group_wells(lane, group))
+                      for group in range(groups - skipped[block][lane] - count, groups - skipped[block][lane])]
+        text.append(f"lane {lane} {dropped[lane]} ({', '.join(map(str, counts_per_block))})")
+        checks.append((wrong == 0 and matching == 1,
+                       f"{name}: lane {lane} drops {dropped[lane]} groups, {list(counts_per_block)} in blocks "
+                       f"{abandoned}, {wrong} groups differ, {matching} ways to place the drops match"))
+    say(f"{name}: groups dropped by the slices, per abandoned block: {'; '.join(text)}")
+    return drops
 
 
 def case_check(check, tally, run, committed, spec, name):

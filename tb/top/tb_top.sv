@@ -677,7 +677,7 @@ module tb_top
 
   // Print the corner-turn counters
   task automatic corner_report();
-    logic [31:0] state, next_frame, next_block, period, committed, missing, cut, dropped, abandoned;
+    logic [31:0] state, next_frame, next_block, period, committed, missing, cut, dropped, abandoned, overrun_drops;
     reg_read(A_CORNER | 16'h0000, state);
     reg_read(A_CORNER | 16'h0001, next_frame);
     reg_read(A_CORNER | 16'h0002, next_block);
@@ -687,6 +687,8 @@ module tb_top
     reg_read(A_CORNER | 16'h0006, cut);
     reg_read(A_CORNER | 16'h0007, dropped);
     reg_read(A_CORNER | 16'h0008, abandoned);
+    reg_read(A_CORNER | 16'h0009, overrun_drops);
+    $fdisplay(log_fd, "M group_drops %0d %0d %0d", overrun_drops[15:0], overrun_drops[31:16], $time);
 `ifndef NETLIST
     for (int d = 0; d < 2; d++)
       $display("[%0d ns] SDRAM %s port: %0d write and %0d read commands, %0d words written, %0d read, command %s",
@@ -695,8 +697,9 @@ module tb_top
 `endif
     $display("[%0d ns] SDRAM A pins: %0d activates, %0d reads, %0d writes, %0d precharges, %0d refreshes, %0d mode sets",
              now_ns(), pin_commands[3], pin_commands[5], pin_commands[4], pin_commands[2], pin_commands[1], pin_commands[0]);
-    $display("[%0d ns] corner turn: state %02h, next frame %0d, next block %0d, period %0d, %0d committed, %0d missing, %0d cut, %0d words dropped, %0d blocks abandoned",
-             now_ns(), state[7:0], next_frame, next_block, period, committed, missing, cut, dropped, abandoned);
+    $display("[%0d ns] corner turn: state %02h, next frame %0d, next block %0d, period %0d, %0d committed, %0d missing, %0d cut, %0d words dropped, %0d blocks abandoned, %0d and %0d groups dropped",
+             now_ns(), state[7:0], next_frame, next_block, period, committed, missing, cut, dropped, abandoned,
+             overrun_drops[15:0], overrun_drops[31:16]);
   endtask
 
   // Count trace words on both sides of their crossing
@@ -990,18 +993,17 @@ module tb_top
       if (f == stall_frame) begin
         $display("[%0d ns] record path stalled for %0d frame periods", now_ns(), stall_frames);
 `ifndef NETLIST
-        // Stall both sides of the handshake. The network takes a word from a
-        // flop of its own, so a ready forced low at the FIFO alone would let
-        // it take the same word again in every cycle.
-        force dut.eth_rec_ready = 2'b00;
-        force dut.eth_rec_valid = 2'b00;
+        // Force the packetizer's ready flop low, as a full record ring would.
+        // Forcing the valid and ready nets between the record FIFOs and the
+        // network instead lost the first record of each lane, which the lane
+        // counters showed, so both sides must read one forced variable.
+        force dut.network.eth.packetizer.rec_ready = 2'b00;
 `endif
         fork
           begin
             #(longint'(stall_frames) * period_slots * SLOT_PS);
 `ifndef NETLIST
-            release dut.eth_rec_ready;
-            release dut.eth_rec_valid;
+            release dut.network.eth.packetizer.rec_ready;
 `endif
             $display("[%0d ns] record path released", now_ns());
           end
