@@ -299,6 +299,8 @@ def run_case(name, binary, tally, options):
     held = (bench.get("held") or {}).get("domain")
     if held == "sdram":
         fits, how = sdram_reset_maps(run, nominal)
+    elif mark_time(run, "reset", "sdram") is not None:
+        fits, how = sdram_reset_maps(run, nominal, bench.get("loss_events", []), asserted_mark="reset")
     else:
         fits, how = committed_frames(run, nominal, bench.get("loss_events", []))
     run["committed_from_status"] = bool(fits)
@@ -527,15 +529,18 @@ def compare_across_sdram_reset(tally, expected, fit, run, statuses, name):
                     [r for r in got if not ends_before(r["word"])], f"{name} from frame {boundary}")
 
 
-def sdram_reset_maps(run, nominal):
-    """Frame maps of a held sdram reset that agree with every status count.
+def sdram_reset_maps(run, nominal, events=(), asserted_mark="held"):
+    """Frame maps of an sdram reset that agree with every status count.
     The planner forgets the valid history at the reset, so a block released
     after it sees every frame numbered before the first frame committed after
     it as invalid, while a block released earlier keeps its mask. That first
     frame is searched from the frame in progress when the reset is asserted to
-    15 frames after the one in progress at its release."""
+    15 frames after the one in progress at its release. Where the case has
+    loss events of its own, each of their maps is tried with every such first
+    frame. An sdram reset that is not held is timed from its request, which
+    comes a little before the reset itself."""
     statuses = [status_fields(entry) for entry in run["status"]]
-    asserted, released = mark_time(run, "held", "sdram"), mark_time(run, "released", "sdram")
+    asserted, released = mark_time(run, asserted_mark, "sdram"), mark_time(run, "released", "sdram")
     if not statuses or asserted is None or released is None:
         return [], "no status datagram or no sdram reset marks in the run log"
     frames = run["frames"]
@@ -553,12 +558,14 @@ def sdram_reset_maps(run, nominal):
     first_after = next((k for k in range(len(wanted)) if released_after(k)), len(wanted))
     reset_frame, release_frame = in_progress(asserted), in_progress(released)
     fits = []
-    for numbered in range(reset_frame, release_frame + 16):
-        committed = [None if reset_frame <= n < numbered else index for n, index in enumerate(nominal)]
-        forgotten = [(first_after, numbered)]
-        if block_counts(committed, len(wanted), forgotten) == wanted:
-            fits.append({"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after],
-                         "lost": f"frames {reset_frame} to {numbered - 1}"})
+    for lost_map, lost in loss_maps(nominal, events):
+        for numbered in range(reset_frame, release_frame + 16):
+            committed = [None if reset_frame <= n < numbered else index for n, index in enumerate(lost_map)]
+            forgotten = [(first_after, numbered)]
+            seen = [(fit["committed"], fit["forgotten"]) for fit in fits]
+            if block_counts(committed, len(wanted), forgotten) == wanted and (committed, forgotten) not in seen:
+                fits.append({"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after],
+                             "lost": ", ".join(filter(None, [lost, f"frames {reset_frame} to {numbered - 1}"]))})
     say(f"  sdram reset asserted in frame {reset_frame}, released in frame {release_frame}, "
         f"first block released after it {first_after}")
     if fits:
@@ -594,6 +601,23 @@ def block_counts(committed, blocks, forgotten=()):
     return counts
 
 
+def loss_maps(nominal, events):
+    """The nominal map with each choice of lost runs that the loss events
+    allow, and a note of the frames each choice loses."""
+    events = [event if isinstance(event, list) else [event, event, 15] for event in events]
+    choices = [[]]
+    for first, last, most in events:
+        choices = [choice + [(start, extra)] for choice in choices
+                   for start in range(first, last + 1) for extra in range(most + 1)]
+    for choice in choices:
+        committed = list(nominal)
+        for start, extra in choice:
+            for n in range(start, start + extra):
+                if n < len(committed):
+                    committed[n] = None
+        yield committed, ", ".join(f"{extra} from frame {start}" for start, extra in choice if extra)
+
+
 def committed_frames(run, nominal, events):
     """The frames the image committed: the nominal map with up to 15 more frames
     lost after each loss event, chosen so that every block's valid count agrees
@@ -605,20 +629,9 @@ def committed_frames(run, nominal, events):
         return [], "no status datagram"
     wanted = [status["valid"] for status in statuses]
     blocks = len(wanted)
-    events = [event if isinstance(event, list) else [event, event, 15] for event in events]
-    choices = [[]]
-    for first, last, most in events:
-        choices = [choice + [(start, extra)] for choice in choices
-                   for start in range(first, last + 1) for extra in range(most + 1)]
     fits = []
-    for choice in choices:
-        committed = list(nominal)
-        for start, extra in choice:
-            for n in range(start, start + extra):
-                if n < len(committed):
-                    committed[n] = None
+    for committed, lost in loss_maps(nominal, events):
         if block_counts(committed, blocks) == wanted and committed not in [fit["committed"] for fit in fits]:
-            lost = ", ".join(f"{extra} from frame {start}" for start, extra in choice if extra)
             fits.append({"committed": committed, "lost": lost})
     if fits:
         return fits, (f"frame map agrees with every status count ({len(fits)} maps fit"

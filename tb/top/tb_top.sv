@@ -1078,6 +1078,7 @@ module tb_top
     else if (domain == DOM_SDRAM)
       $display("[%0d ns] sdram reset: no window in the sdram domain, the corner-turn window answers on the ctrl clock",
                now_ns());
+    if (release_ps[domain] >= 0) $fdisplay(log_fd, "M released %s %0d", name, release_ps[domain]);
     watched = -1;
   endtask
 `endif
