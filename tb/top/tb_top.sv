@@ -14,6 +14,7 @@ module tb_top
   localparam int LINE_SLOTS = COLS / 3;
   localparam int BIT_PS     = 1666;
   localparam int SLOT_PS    = 12 * BIT_PS;
+  localparam real SENSOR_HALF_PS = 1.0e6 / 600.0;
   localparam int INIT_WAIT  = 300;
   localparam int LATENCY_LIMIT = 500;
 
@@ -96,7 +97,7 @@ module tb_top
   wire        mcu_sck, mcu_cs_n, mcu_mosi, mcu_miso, mcu_irq;
   wire [1:0]  led;
 
-  sensor_tx #(.BIT_PS(BIT_PS), .CLOCK_HALF_PS(1.0e6 / 600.0)) tx (.sensor_clk, .sensor_data, .sensor_sync);
+  sensor_tx #(.BIT_PS(BIT_PS), .CLOCK_HALF_PS(SENSOR_HALF_PS)) tx (.sensor_clk, .sensor_data, .sensor_sync);
 
   // Sensor clock offset and wander, in ppm of 600 Mb/s
   initial begin
@@ -871,11 +872,23 @@ module tb_top
   endtask
 
   // Stop the sensor clock for a number of frame periods
+  // Time that a number of sensor clock edges take from now, placed as the
+  // transmitter places them. A stop is timed by it so that the next frame
+  // keeps the sensor's own cadence. SLOT_PS is 400 ppm short of the sensor's
+  // nominal slot and leaves out its offset and wander.
+  function automatic longint sensor_edges_ps(input longint edges);
+    real at;
+    at = $realtime;
+    for (longint e = 0; e < edges; e++)
+      at += SENSOR_HALF_PS / (1.0 + 1.0e-6 * (tx.ppm + tx.wander_ppm * $sin(6.2831853e-6 * at / tx.wander_us)));
+    return longint'(at - $realtime);
+  endfunction
+
   task automatic stop_clock(input int frames);
     $display("[%0d ns] sensor clock stopped for %0d frame periods", now_ns(), frames);
     $fdisplay(log_fd, "M stop %0d %0d", $time, frames);
     tx.clock_on = 1'b0;
-    #(longint'(frames) * period_slots * SLOT_PS);
+    #(sensor_edges_ps(longint'(frames) * period_slots * 12));
     tx.clock_on = 1'b1;
     $display("[%0d ns] sensor clock running again", now_ns());
   endtask
@@ -984,10 +997,9 @@ module tb_top
     for (int f = 0; f < frames_total; f++) begin
       if (f == 0) frame0_ps = $time;
       if (f == stop_frame) begin
+        // send the next frame at once, as the sensor's cadence places it
         stop_clock(stop_frames);
         f += stop_frames;
-        while ($time > frame_time(f)) f++;
-        #(frame_time(f) - $time);
         if (f >= frames_total) break;
       end
       if (f == stall_frame) begin
