@@ -191,8 +191,20 @@ what the check holds it to.
 
 The runner replays the model with that frame map, the bank of each block from
 its status, and a restart in the next block for every group that a status
-reports as skipped. The model decodes an abandoned block whole, so a well of a
-skipped group is compared only over records that end before that block.
+reports as skipped. A skipped group is left out of its block in the replay and
+keeps the context it had before.
+
+A slice also drops a group whose reads may hold an overwritten sample, and the
+lane restarts it in the next block, but no status counts it. The bench logs
+the drop counters of corner-turn register ``0x0009`` with every corner-turn
+report (``M group_drops`` lines). A slice executes its groups in order and its
+written frame only grows, so in an abandoned block the dropped groups of a
+lane are the last ones it was sent, just below its skipped groups. For each
+lane the runner tries every split of the lane's drop count over the abandoned
+blocks, replays each group for every set of blocks that it can have left, and
+requires exactly one split under which every group matches. The drops of that
+split are then replayed as restarts, and every record is compared. Cases with
+a held domain reset or without a record comparison skip this search.
 
 The latency of a record is measured from the nominal end of its last frame,
 ``start + width - 1``, where frame ``n`` ends ``(n + 1)`` frame periods after
@@ -325,6 +337,11 @@ sdram_stall       as baseline, with one more refresh owed by each controller
 sensor_stop       sensor clock stopped for 500 frame periods at frame 150,
                   then 250 more frames and the end of the run. Calling must
                   resume within ten frames of the first frame after the stop.
+                  The stop lasts the time of 500 frames of the transmitter's
+                  own clock edges, with its offset and wander, and frame 650
+                  follows at once, so the sensor keeps its cadence across the
+                  stop. Up to 15 frames from frame 650 may be lost while the
+                  receiver trains again.
 sensor_fault      line start code in the middle of frame 106 (block 1, frame
                   96k+10). Calling must resume within ten frames of the next
                   frame.
@@ -333,7 +350,10 @@ sensor_reset      sensor domain reset through the control register in the
                   logged. The next frames are compared bit for bit.
 overrun           the record path held off for 300 frame periods, so the
                   record FIFOs fill, the lanes stall and the writer overruns
-                  the blocks they hold
+                  the blocks they hold. The bench forces the packetizer's
+                  ready flop (``rec_ready``) low, as a full record ring would.
+                  Every record is compared, with the groups that the slices
+                  dropped found as described under Checks.
 domain_resets     the sensor, sdram, eth and det domains reset through the
                   control register one at a time, 40 frames apart, from frame
                   110. After each write the bench reads that domain's window
@@ -343,7 +363,11 @@ domain_resets     the sensor, sdram, eth and det domains reset through the
                   access that reaches the unit is printed. The corner-turn
                   window answers from the ctrl domain, so no distance is
                   printed for the sdram reset. One cut frame at the host is
-                  allowed for the eth reset.
+                  allowed for the eth reset. The frame map combines the
+                  sensor reset (up to 20 frames lost from frame 109 to 113
+                  on) with the replay of the sdram reset, timed from its
+                  request and from the release that the bench logs. Records
+                  are not compared.
 link_load         320 frames at the worst record density with every well of
                   the frame selected for trace, at a frame period of 2,000
                   slots. Every trace datagram must hold all 384 samples with
@@ -487,11 +511,41 @@ planted fault:
        ``FAIL reset_sdram from frame 96: 3914 records against 3931 expected,
        349 wells differ``
 
+   * - ``cdc_regport`` answers a request that finds the unit in reset
+       without the error bit (one line in a copy, ``ans_dropped`` set to 0
+       in the drop branch), run with reset_sensor and reset_det
+     - ``FAIL sensor reset: read of 3000 while held answers status 00, error
+       bit alone expected`` and ``FAIL det reset: read of a000 while held
+       answers status 00, error bit alone expected``. Every other check of
+       both cases passes.
+   * - ``cdc_regport`` holds back the first request for one unit cycle after
+       its reset (a flop ``awake`` added to the request condition in a copy),
+       run with reset_sensor and reset_det
+     - In both cases the three attempts place the request in unit cycles 2,
+       0 and 2 after the release, never in cycle 1, and end with ``FAIL
+       sensor reset: a read reached the unit in the first cycle after the
+       release`` and the same line for det. Every other check passes.
+   * - register ``0x0009`` logged as 4 and 3 groups dropped instead of 3 and
+       3 in the stored overrun run, replayed through the runner
+     - ``FAIL overrun: lane 0 drops 4 groups, [0, 4] in blocks [0, 1], 1
+       groups differ, 0 ways to place the drops match`` and ``FAIL overrun:
+       9346 records against 9291 expected, 16 wells differ``
+   * - status word 1 of block 2 changed from 128 to 127 valid frames in the
+       stored domain_resets run, replayed through the runner
+     - ``FAIL domain_resets: no sdram reset frame map fits the status
+       counts``
+
 The crossing checks, the sdram numbering rule and the status order were seen
 to fail on the design itself (see Findings), so they needed no plant. The
-checks of the error bit while held and of the first-cycle access, which now
-run for the sensor and det domains only, have not been seen to fail on a
-planted fault.
+record stall of the overrun case was seen to lose a record of each lane
+through the lane window check (``FAIL lane windows: 4706 and 4640 records
+counted, 9344 received``) before it was moved to the packetizer.
+
+You replay a stored run with ``--binary tb/top/replay_run.sh``. The script
+copies ``received.txt`` from the directory in ``STORED_RUN`` into the case
+directory, applies the ``sed`` expression in ``EDIT`` to it when that is set,
+and prints the stored ``sim.log``. Note that it replaces the case directory
+of any run of the same case that is still going.
 
 Findings
 --------
@@ -549,6 +603,49 @@ domain_resets  35 passed,        reads of ``0x7000`` answer status 0 through
                                  sdram reset only in the held case. Records
                                  are not compared in this case.
 =============  ================  ============================================
+
+The three remaining release cases were then run on commit 1159aaf:
+
+=============  ================  ============================================
+Case           Result            Notes
+=============  ================  ============================================
+overrun        35 passed         blocks 0 and 1 abandoned. Block 0 shows the
+                                 overrun bit with no skipped group, and in
+                                 block 1 each lane skipped 7 groups and its
+                                 slice dropped 3 (groups 2 to 4), which
+                                 restart in block 2. All 9,346 records
+                                 bit-exact, worst latency 407.7 frame
+                                 periods.
+sensor_stop    33 passed         frames 650 to 657 lost while the receiver
+                                 trains, frame 658 the first committed, all
+                                 6,046 records bit-exact
+domain_resets  36 passed         frame 111 lost to the sensor reset, frame
+                                 151 the first valid one after the sdram
+                                 reset, 5 maps fit. Records are not compared.
+=============  ================  ============================================
+
+Before these fixes the same cases gave 31 passed, 2 failed, 30 passed,
+3 failed and 35 passed, 1 failed. The causes were in the bench and the
+runner, and the design followed the specification in each:
+
+* overrun. The runner restarted only the groups that a status counts as
+  skipped. The three groups per lane that the slices dropped by their
+  overwrite check were missing from the replay, so 98 wells differed. The
+  bench also stalled the record path by forcing the valid and ready nets
+  between the record FIFOs and the network, which lost the first record of
+  each lane (``FAIL lane windows: 4706 and 4640 records counted, 9344
+  received``).
+* sensor_stop. The bench resumed after the stop on ``frame_time``, whose slot
+  of 12 x 1,666 ps is 400 ppm short of the sensor's and leaves out the
+  sensor's offset and wander. Frame 657, the first that the image took after
+  the stop, started 507.52 periods after frame 149 (in the period that the
+  sensor had before the stop) instead of 508. That is within a few
+  hundredths of a period of the deadline at which the watchdog declares
+  frame 656 missing, so either number was possible, and the image gave it
+  656. Blocks 6 and 9 then counted 48 and 35 valid frames, where any map
+  without renumbering gives 54 and 36.
+* domain_resets. The runner replayed an sdram reset only when it was held,
+  and searched the loss of the sensor reset without it.
 
 On commit 2ad12eb, before the bench and runner followed the sdram reset of
 the split corner turn, reset_sdram gave 38 passed, 8 failed (13 and 381 wells
@@ -616,3 +713,8 @@ What it does not check
 * The frame and word counts of the status words (cut and dropped).
 * An sdram reset while the lanes hold a group or a block is live. The
   replay of that case has not been compared with the design.
+* Which frame the sensor reset of domain_resets lost. Five maps fit the
+  status counts, and the case compares no records to choose between them.
+* The place of the dropped groups in an overrun is found from the records,
+  within the count of register ``0x0009`` and the order of a slice. The
+  status words alone do not give it.
