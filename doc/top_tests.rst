@@ -604,7 +604,10 @@ domain_resets  35 passed,        reads of ``0x7000`` answer status 0 through
                                  are not compared in this case.
 =============  ================  ============================================
 
-The three remaining release cases were then run on commit 1159aaf:
+The three remaining release cases were then run on commit 1159aaf, each with
+``--binary`` on one build of that commit, so their counts hold no build
+check. On the same build reset_sdram gave 42 passed, and the short set
+(baseline and sensor_fault) 64 passed.
 
 =============  ================  ============================================
 Case           Result            Notes
