@@ -606,8 +606,10 @@ domain_resets  35 passed,        reads of ``0x7000`` answer status 0 through
 
 The three remaining release cases were then run on commit 1159aaf, each with
 ``--binary`` on one build of that commit, so their counts hold no build
-check. On the same build reset_sdram gave 42 passed, and the short set
-(baseline and sensor_fault) 64 passed.
+check. On the same build every other case of the release set passed too:
+the short set (baseline and sensor_fault) 64 passed, sdram_stall 31,
+sensor_reset 34, bank_switch 39, link_load 34, reset_sensor 43, reset_sdram
+42, reset_eth 39 and reset_det 41, none failed.
 
 =============  ================  ============================================
 Case           Result            Notes
