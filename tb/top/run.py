@@ -299,6 +299,8 @@ def run_case(name, binary, tally, options):
     held = (bench.get("held") or {}).get("domain")
     if held == "sdram":
         fits, how = sdram_reset_maps(run, nominal)
+    elif mark_time(run, "reset", "sdram") is not None:
+        fits, how = sdram_reset_maps(run, nominal, bench.get("loss_events", []), asserted_mark="reset")
     else:
         fits, how = committed_frames(run, nominal, bench.get("loss_events", []))
     run["committed_from_status"] = bool(fits)
@@ -313,14 +315,25 @@ def run_case(name, binary, tally, options):
     received = sorted(record["word"] for record in run["records"])
     for fit in fits or [{"committed": nominal, "lost": ""}]:
         committed = fit["committed"]
-        expected = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
-                          restarts=restarts, skipped=[(block - 1, well) for block, well in restarts],
+
+        def decode(extra=()):
+            groups = restarts + list(extra)
+            return replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
+                          restarts=groups, skipped=[(block - 1, well) for block, well in groups],
                           context_invalid=fit.get("context_invalid"), forgotten=fit.get("forgotten", ()),
                           log=None)
+
+        # record the drop checks only for the frame map that is kept
+        drops, drop_checks = [], []
+        if not held and bench.get("compare", True) and any(status["overrun"] for status in statuses):
+            drops = overrun_drops(drop_checks, run, statuses, meta["wells"], decode, name)
+        expected = decode(drops)
         if sorted(expected.words()) == received:
             if len(fits) > 1:
                 say(f"{name}: records match the frame map that loses {fit['lost']}")
             break
+    for ok, text in drop_checks:
+        tally.check(ok, text)
     if held == "det":
         groups = [(block + 1, first) for block in {s["block"] for s in statuses if s["overrun"]}
                   for first in range(0, meta["wells"], 16)]
@@ -516,15 +529,18 @@ def compare_across_sdram_reset(tally, expected, fit, run, statuses, name):
                     [r for r in got if not ends_before(r["word"])], f"{name} from frame {boundary}")
 
 
-def sdram_reset_maps(run, nominal):
-    """Frame maps of a held sdram reset that agree with every status count.
+def sdram_reset_maps(run, nominal, events=(), asserted_mark="held"):
+    """Frame maps of an sdram reset that agree with every status count.
     The planner forgets the valid history at the reset, so a block released
     after it sees every frame numbered before the first frame committed after
     it as invalid, while a block released earlier keeps its mask. That first
     frame is searched from the frame in progress when the reset is asserted to
-    15 frames after the one in progress at its release."""
+    15 frames after the one in progress at its release. Where the case has
+    loss events of its own, each of their maps is tried with every such first
+    frame. An sdram reset that is not held is timed from its request, which
+    comes a little before the reset itself."""
     statuses = [status_fields(entry) for entry in run["status"]]
-    asserted, released = mark_time(run, "held", "sdram"), mark_time(run, "released", "sdram")
+    asserted, released = mark_time(run, asserted_mark, "sdram"), mark_time(run, "released", "sdram")
     if not statuses or asserted is None or released is None:
         return [], "no status datagram or no sdram reset marks in the run log"
     frames = run["frames"]
@@ -542,12 +558,14 @@ def sdram_reset_maps(run, nominal):
     first_after = next((k for k in range(len(wanted)) if released_after(k)), len(wanted))
     reset_frame, release_frame = in_progress(asserted), in_progress(released)
     fits = []
-    for numbered in range(reset_frame, release_frame + 16):
-        committed = [None if reset_frame <= n < numbered else index for n, index in enumerate(nominal)]
-        forgotten = [(first_after, numbered)]
-        if block_counts(committed, len(wanted), forgotten) == wanted:
-            fits.append({"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after],
-                         "lost": f"frames {reset_frame} to {numbered - 1}"})
+    for lost_map, lost in loss_maps(nominal, events):
+        for numbered in range(reset_frame, release_frame + 16):
+            committed = [None if reset_frame <= n < numbered else index for n, index in enumerate(lost_map)]
+            forgotten = [(first_after, numbered)]
+            seen = [(fit["committed"], fit["forgotten"]) for fit in fits]
+            if block_counts(committed, len(wanted), forgotten) == wanted and (committed, forgotten) not in seen:
+                fits.append({"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after],
+                             "lost": ", ".join(filter(None, [lost, f"frames {reset_frame} to {numbered - 1}"]))})
     say(f"  sdram reset asserted in frame {reset_frame}, released in frame {release_frame}, "
         f"first block released after it {first_after}")
     if fits:
@@ -583,6 +601,23 @@ def block_counts(committed, blocks, forgotten=()):
     return counts
 
 
+def loss_maps(nominal, events):
+    """The nominal map with each choice of lost runs that the loss events
+    allow, and a note of the frames each choice loses."""
+    events = [event if isinstance(event, list) else [event, event, 15] for event in events]
+    choices = [[]]
+    for first, last, most in events:
+        choices = [choice + [(start, extra)] for choice in choices
+                   for start in range(first, last + 1) for extra in range(most + 1)]
+    for choice in choices:
+        committed = list(nominal)
+        for start, extra in choice:
+            for n in range(start, start + extra):
+                if n < len(committed):
+                    committed[n] = None
+        yield committed, ", ".join(f"{extra} from frame {start}" for start, extra in choice if extra)
+
+
 def committed_frames(run, nominal, events):
     """The frames the image committed: the nominal map with up to 15 more frames
     lost after each loss event, chosen so that every block's valid count agrees
@@ -594,20 +629,9 @@ def committed_frames(run, nominal, events):
         return [], "no status datagram"
     wanted = [status["valid"] for status in statuses]
     blocks = len(wanted)
-    events = [event if isinstance(event, list) else [event, event, 15] for event in events]
-    choices = [[]]
-    for first, last, most in events:
-        choices = [choice + [(start, extra)] for choice in choices
-                   for start in range(first, last + 1) for extra in range(most + 1)]
     fits = []
-    for choice in choices:
-        committed = list(nominal)
-        for start, extra in choice:
-            for n in range(start, start + extra):
-                if n < len(committed):
-                    committed[n] = None
+    for committed, lost in loss_maps(nominal, events):
         if block_counts(committed, blocks) == wanted and committed not in [fit["committed"] for fit in fits]:
-            lost = ", ".join(f"{extra} from frame {start}" for start, extra in choice if extra)
             fits.append({"committed": committed, "lost": lost})
     if fits:
         return fits, (f"frame map agrees with every status count ({len(fits)} maps fit"
@@ -630,6 +654,71 @@ def restarts_from(run, wells):
                 restarts.append((status["block"] + 1, first))
                 skipped_wells.setdefault(status["block"], set()).update(range(first, first + 16))
     return restarts, skipped_wells
+
+
+def lane_group_wells(lane, group):
+    return 32 * (2 * (group // 2) + lane) + 16 * (group % 2)
+
+
+def overrun_drops(checks, run, statuses, wells, decode, name):
+    """Groups that a slice dropped by its overwrite check. Such a group is not
+    decoded in its block and restarts in the next one, as a skipped group
+    does, but no status counts it. A slice executes its groups in order and
+    its written frame only grows, so in each abandoned block the dropped
+    groups of a lane are the last ones it was sent, just below the lane's
+    skipped groups. Their number per block is searched so that every group's
+    records match and the numbers add up to register 0x0009."""
+    groups = wells // 32
+    abandoned = [status["block"] for status in statuses if status["overrun"]]
+    skipped = {status["block"]: status["skipped"] for status in statuses}
+    counts = [mark for mark in run["marks"] if mark[0] == "group_drops"]
+    checks.append((bool(counts) and len(abandoned) <= 4,
+                   f"{name}: groups dropped on overrun read from the corner turn, {len(abandoned)} abandoned blocks"))
+    if not checks[-1][0]:
+        return []
+    dropped = [int(counts[-1][1]), int(counts[-1][2])]
+
+    # decode once for every set of abandoned blocks that a group can leave
+    outcomes = {}
+    for size in range(len(abandoned) + 1):
+        for chosen in itertools.combinations(abandoned, size):
+            extra = [(block + 1, lane_group_wells(lane, group)) for block in chosen
+                     for lane in (0, 1) for group in range(groups)]
+            outcomes[frozenset(chosen)] = by_well(decode(extra).words())
+    got = by_well([record["word"] for record in run["records"]])
+
+    # search each lane for the drops per block that match every group
+    drops, text = [], []
+    for lane in (0, 1):
+        ranges = [range(groups - skipped[block][lane] + 1) for block in abandoned]
+        best, matching = None, 0
+        for counts_per_block in itertools.product(*ranges):
+            if sum(counts_per_block) != dropped[lane]:
+                continue
+            wrong = 0
+            for group in range(groups):
+                left = frozenset(block for block, count in zip(abandoned, counts_per_block)
+                                 if group >= groups - skipped[block][lane] - count)
+                first = lane_group_wells(lane, group)
+                want = outcomes[left]
+                wrong += any(want.get(well, []) != got.get(well, []) for well in range(first, first + 16))
+            matching += wrong == 0
+            if best is None or wrong < best[0]:
+                best = (wrong, counts_per_block)
+        if best is None:
+            checks.append((False, f"{name}: lane {lane} dropped {dropped[lane]} groups, more than the abandoned "
+                                  f"blocks {abandoned} held"))
+            continue
+        wrong, counts_per_block = best
+        for block, count in zip(abandoned, counts_per_block):
+            drops += [(block + 1, lane_group_wells(lane, group))
+                      for group in range(groups - skipped[block][lane] - count, groups - skipped[block][lane])]
+        text.append(f"lane {lane} {dropped[lane]} ({', '.join(map(str, counts_per_block))})")
+        checks.append((wrong == 0 and matching == 1,
+                       f"{name}: lane {lane} drops {dropped[lane]} groups, {list(counts_per_block)} in blocks "
+                       f"{abandoned}, {wrong} groups differ, {matching} ways to place the drops match"))
+    say(f"{name}: groups dropped by the slices, per abandoned block: {'; '.join(text)}")
+    return drops
 
 
 def case_check(check, tally, run, committed, spec, name):

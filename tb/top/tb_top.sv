@@ -14,6 +14,7 @@ module tb_top
   localparam int LINE_SLOTS = COLS / 3;
   localparam int BIT_PS     = 1666;
   localparam int SLOT_PS    = 12 * BIT_PS;
+  localparam real SENSOR_HALF_PS = 1.0e6 / 600.0;
   localparam int INIT_WAIT  = 300;
   localparam int LATENCY_LIMIT = 500;
 
@@ -96,7 +97,7 @@ module tb_top
   wire        mcu_sck, mcu_cs_n, mcu_mosi, mcu_miso, mcu_irq;
   wire [1:0]  led;
 
-  sensor_tx #(.BIT_PS(BIT_PS), .CLOCK_HALF_PS(1.0e6 / 600.0)) tx (.sensor_clk, .sensor_data, .sensor_sync);
+  sensor_tx #(.BIT_PS(BIT_PS), .CLOCK_HALF_PS(SENSOR_HALF_PS)) tx (.sensor_clk, .sensor_data, .sensor_sync);
 
   // Sensor clock offset and wander, in ppm of 600 Mb/s
   initial begin
@@ -677,7 +678,7 @@ module tb_top
 
   // Print the corner-turn counters
   task automatic corner_report();
-    logic [31:0] state, next_frame, next_block, period, committed, missing, cut, dropped, abandoned;
+    logic [31:0] state, next_frame, next_block, period, committed, missing, cut, dropped, abandoned, overrun_drops;
     reg_read(A_CORNER | 16'h0000, state);
     reg_read(A_CORNER | 16'h0001, next_frame);
     reg_read(A_CORNER | 16'h0002, next_block);
@@ -687,6 +688,8 @@ module tb_top
     reg_read(A_CORNER | 16'h0006, cut);
     reg_read(A_CORNER | 16'h0007, dropped);
     reg_read(A_CORNER | 16'h0008, abandoned);
+    reg_read(A_CORNER | 16'h0009, overrun_drops);
+    $fdisplay(log_fd, "M group_drops %0d %0d %0d", overrun_drops[15:0], overrun_drops[31:16], $time);
 `ifndef NETLIST
     for (int d = 0; d < 2; d++)
       $display("[%0d ns] SDRAM %s port: %0d write and %0d read commands, %0d words written, %0d read, command %s",
@@ -695,8 +698,9 @@ module tb_top
 `endif
     $display("[%0d ns] SDRAM A pins: %0d activates, %0d reads, %0d writes, %0d precharges, %0d refreshes, %0d mode sets",
              now_ns(), pin_commands[3], pin_commands[5], pin_commands[4], pin_commands[2], pin_commands[1], pin_commands[0]);
-    $display("[%0d ns] corner turn: state %02h, next frame %0d, next block %0d, period %0d, %0d committed, %0d missing, %0d cut, %0d words dropped, %0d blocks abandoned",
-             now_ns(), state[7:0], next_frame, next_block, period, committed, missing, cut, dropped, abandoned);
+    $display("[%0d ns] corner turn: state %02h, next frame %0d, next block %0d, period %0d, %0d committed, %0d missing, %0d cut, %0d words dropped, %0d blocks abandoned, %0d and %0d groups dropped",
+             now_ns(), state[7:0], next_frame, next_block, period, committed, missing, cut, dropped, abandoned,
+             overrun_drops[15:0], overrun_drops[31:16]);
   endtask
 
   // Count trace words on both sides of their crossing
@@ -868,11 +872,23 @@ module tb_top
   endtask
 
   // Stop the sensor clock for a number of frame periods
+  // Time that a number of sensor clock edges take from now, placed as the
+  // transmitter places them. A stop is timed by it so that the next frame
+  // keeps the sensor's own cadence. SLOT_PS is 400 ppm short of the sensor's
+  // nominal slot and leaves out its offset and wander.
+  function automatic longint sensor_edges_ps(input longint edges);
+    real at;
+    at = $realtime;
+    for (longint e = 0; e < edges; e++)
+      at += SENSOR_HALF_PS / (1.0 + 1.0e-6 * (tx.ppm + tx.wander_ppm * $sin(6.2831853e-6 * at / tx.wander_us)));
+    return longint'(at - $realtime);
+  endfunction
+
   task automatic stop_clock(input int frames);
     $display("[%0d ns] sensor clock stopped for %0d frame periods", now_ns(), frames);
     $fdisplay(log_fd, "M stop %0d %0d", $time, frames);
     tx.clock_on = 1'b0;
-    #(longint'(frames) * period_slots * SLOT_PS);
+    #(sensor_edges_ps(longint'(frames) * period_slots * 12));
     tx.clock_on = 1'b1;
     $display("[%0d ns] sensor clock running again", now_ns());
   endtask
@@ -981,27 +997,25 @@ module tb_top
     for (int f = 0; f < frames_total; f++) begin
       if (f == 0) frame0_ps = $time;
       if (f == stop_frame) begin
+        // send the next frame at once, as the sensor's cadence places it
         stop_clock(stop_frames);
         f += stop_frames;
-        while ($time > frame_time(f)) f++;
-        #(frame_time(f) - $time);
         if (f >= frames_total) break;
       end
       if (f == stall_frame) begin
         $display("[%0d ns] record path stalled for %0d frame periods", now_ns(), stall_frames);
 `ifndef NETLIST
-        // Stall both sides of the handshake. The network takes a word from a
-        // flop of its own, so a ready forced low at the FIFO alone would let
-        // it take the same word again in every cycle.
-        force dut.eth_rec_ready = 2'b00;
-        force dut.eth_rec_valid = 2'b00;
+        // Force the packetizer's ready flop low, as a full record ring would.
+        // Forcing the valid and ready nets between the record FIFOs and the
+        // network instead lost the first record of each lane, which the lane
+        // counters showed, so both sides must read one forced variable.
+        force dut.network.eth.packetizer.rec_ready = 2'b00;
 `endif
         fork
           begin
             #(longint'(stall_frames) * period_slots * SLOT_PS);
 `ifndef NETLIST
-            release dut.eth_rec_ready;
-            release dut.eth_rec_valid;
+            release dut.network.eth.packetizer.rec_ready;
 `endif
             $display("[%0d ns] record path released", now_ns());
           end
@@ -1076,6 +1090,7 @@ module tb_top
     else if (domain == DOM_SDRAM)
       $display("[%0d ns] sdram reset: no window in the sdram domain, the corner-turn window answers on the ctrl clock",
                now_ns());
+    if (release_ps[domain] >= 0) $fdisplay(log_fd, "M released %s %0d", name, release_ps[domain]);
     watched = -1;
   endtask
 `endif
