@@ -664,20 +664,23 @@ with a worst latency of 135.8 frame periods, its 320 trace datagrams each held
 384 samples with no flag, and the link carried 1,000 Mb/s at the most over
 200 µs, so the decode bursts fill it.
 
-The held-reset cases found three faults that are not fixed:
+The held-reset cases found three faults, each fixed since. On the release
+run of commit 1159aaf, reset_sdram, reset_eth and reset_det pass:
 
-* ``async_fifo`` with ``WRITE_SLICE`` accepts up to two words at its write
-  port while its read side is in reset. The slice takes its ready from its
-  own flop and does not see the core close, and ``wr_open`` does not cover
-  it. This was seen in ``pixel_fifo`` (5,478,690 ns in reset_sdram) and
-  ``trace_fifo`` (5,319,577 ns in reset_eth). The words wait in the slice and
-  enter the FIFO after the flush round.
-* After an eth reset the first trace datagram holds part of a frame (6 of 8
-  samples) and lacks the cut flag (bit 2).
-* After a det reset, the block with lost groups is abandoned only when the
-  writer reaches its tiles, so its status datagram comes after the next
-  block's. Its status also reports no skipped group, so the runner finds the
-  restarted groups from the records.
+* ``async_fifo`` with ``WRITE_SLICE`` accepted up to two words at its write
+  port while its read side was in reset. The slice took its ready from its
+  own flop and did not see the core close. This was seen in ``pixel_fifo``
+  (5,478,690 ns in reset_sdram) and ``trace_fifo`` (5,319,577 ns in
+  reset_eth). The slice's ready now follows the core port, and the slice is
+  emptied in the flush round.
+* After an eth reset the first trace datagram held part of a frame (6 of 8
+  samples) without the cut flag. Trace capture judged the next frame's first
+  sample by the old frame's drop state. Dropped samples now set bit 2.
+* After a det reset, the block with lost groups was abandoned only when the
+  writer reached its tiles, so its status came after the next block's. The
+  planner now retires blocks in order. Its status still reports no skipped
+  group for the lost ones, so the runner finds the restarted groups from the
+  records.
 
 These faults were found by the bench and fixed in the design: conditioning
 settings one frame late, sample lanes misaligned after a sensor restart
