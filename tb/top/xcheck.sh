@@ -41,4 +41,5 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck -I "$cells" -l "$out/cells_sim
 
 echo "== run"
 timeout 1800 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -Eq "^[0-9]+ passed, 0 failed$"
+# Take the bench's own closing line, which vvp follows with its $finish note
+grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/run.log" | tail -1 | grep -Eq "^[0-9]+ passed, 0 failed$"

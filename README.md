@@ -70,7 +70,7 @@ from the current ones in one comment only).
 | SDRAM efficiency, 70% in the busiest window; lanes fed at full pace | full-size corner turn on the split engine: 88.7% and 89.1%, both lanes at 100% of their pace, no word dropped, no SDRAM violation | `runs/fullsize.md`, commit e5dc770 |
 | Every port on its pin with its I/O standard | 151 ports, 159 balls, checked against the Trellis database | `scripts/check_pins.py` |
 | sdram 133.33, eth 125, det 87.5, sensor 150, ctrl 50 MHz on the committed seed | seed 2: 135.91, 139.37, 96.67, 152.74 and 86.51 MHz | `runs/08-split-corner-turn.md`, commit cb752a0 |
-| Hold on every clock | worst slack 0.327 to 0.408 ns on every clock of seeds 1, 2 and 4, rebuilt from nextpnr's arrival times without clock skew (see known issues) | same, `doc/clocks.rst` |
+| Hold on every clock | worst slack 0.327 to 0.408 ns on every clock of seeds 1 to 4, rebuilt from nextpnr's arrival times without clock skew (see known issues) | same, `doc/clocks.rst` |
 | Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 16 pairs below the faster period | `scripts/crossing_report.py` on seed 2 |
 | Bitstream packs | `ecppack --compress` packed seed 2 into 1,564,549 bytes (not committed) | `runs/08-split-corner-turn.md` |
 | Corner-turn protocol model-checked before its RTL | four message-model runs of 7 to 18 million states and a cycle model of one slice port, each under 140 s; 13 counterexamples reproduced | `make model`, `doc/cornerturn.rst` |
@@ -79,7 +79,7 @@ from the current ones in one comment only).
 | eth domain a third above 125 MHz out of context | 177.8 to 181.9 MHz on seeds 1 to 3 | `runs/net-ooc.md`, commit bc2066f |
 | Receiver learns its own deskew | eye scan per lane on TRAIN, every tap within 50 ps of its eye centre with one lane 40 ps from a bit boundary, training 178 us | `doc/sensor.rst`, `runs/sensor-deskew.md` |
 | Recovery within ten frames of a good clock | 5.15 test frames in the sensor bench, no scan on a restart; 2.4 frames derived at full size | `doc/sensor.rst` |
-| Four-state run shows no unknown output after reset | 30 passed, 0 failed, SDRAM data buses Z until their controllers run | `runs/xcheck.md` (before the corner-turn split) |
+| Four-state run shows no unknown output after reset | 30 passed, 0 failed, SDRAM data buses Z until their controllers run | `runs/xcheck.md`, commit 31403b6 |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
 | Every document parses without a docutils warning | 18 of 18 | `scripts/check_docs.py` |
 
@@ -111,8 +111,8 @@ from the current ones in one comment only).
 3. `domain_resets` compares no records. Five frame maps fit its status
    counts, and which one is right is not decided. The netlist smoke test has
    not been run on the changed top-level bench.
-4. Coverage (96.6% at 2435475), the netlist smoke test (26/0 at 20a92c5) and
-   the four-state run (30/0) were last run before the corner-turn split.
+4. Coverage (96.6% at 2435475) and the netlist smoke test (26/0 at 20a92c5)
+   were last run before the corner-turn split.
    `make release` has not been run from a clean checkout on this design, so
    release 1.0 has not been made.
 5. nextpnr reports no hold slack. The figure is rebuilt from its arrival

@@ -73,3 +73,13 @@ reset of one domain in mid-traffic is not part of the four-state run. The
 FIFO proof (`formal/cdc/run.sh`) instantiates `reset_sync` and was run again
 with the power-up value in place: prove and cover passed (2 passed, 0
 failed).
+
+## After the corner-turn split
+
+`tb/top/xcheck.sh` was run again on commit 31403b6, with the split corner
+turn: `30 passed, 0 failed` in 4 minutes, both SDRAM data buses at Z before
+their controllers run and driven after. The script had read the last line of
+the run for its verdict, which is vvp's note on `$finish`, so it exited with 1
+on a passing run. It now takes the bench's own closing line. That check passes
+on this run's log and fails on a log whose closing line has a failure and on
+one with no closing line.
