@@ -51,7 +51,7 @@ changes, not their dates, so you can point `build/` at a cache.
 ## Status
 
 Each figure names the run or commit that made it. The CI set (`.ci/run` in a
-fresh clone with an empty HOME) passed at commit 3d89020 with
+fresh clone with an empty HOME) passed at commit 31403b6 with
 `4425 passed, 0 failed` in 11 minutes. The full-image figures are from
 `runs/08-split-corner-turn.md` (commit cb752a0, whose design files differ
 from the current ones in one comment only).
@@ -61,7 +61,7 @@ from the current ones in one comment only).
 | Target | Result | Source |
 |---|---|---|
 | Bit-exact pulse calls against the floating model, at least 99.5% per SNR level | 99.811% (low), 99.960% (mid), 100.000% (high), every miss listed | `doc/model_agreement.rst` |
-| Whole image end to end against the model, on drifting clocks | CI cases baseline (sensor +371 ppm against the oscillator) and sensor_fault (sensor -373 ppm): every record bit-exact (4,804 and 4,872 records), worst latency 148.6 frame periods against 500 | `tb/top/run.py`, CI at 3d89020 |
+| Whole image end to end against the model, on drifting clocks | CI cases baseline (sensor +371 ppm against the oscillator) and sensor_fault (sensor -373 ppm): every record bit-exact (4,804 and 4,872 records), worst latency 148.6 frame periods against 500 | `tb/top/run.py`, CI at 31403b6 |
 | Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor 43/0, reset_sdram 43/0 (frame numbers continue, every record bit-exact), reset_det 41/0, reset_eth 39/0, with an assertion bound to every crossing port | `doc/top_tests.rst`, commits e5dc770 and 7ab4f9e |
 | Top-level release cases | all 13 pass on one build of commit 1159aaf, among them overrun 35/0, sensor_stop 33/0 and domain_resets 36/0; the held-reset checks of the error bit and of an access in the first cycle after a release were each seen to fail on a planted fault | `doc/top_tests.rst` |
 | Parameter bank switches in mid-run, at and away from a block boundary | bank_switch 39/0, 7,778 records bit-exact | same |
@@ -74,12 +74,13 @@ from the current ones in one comment only).
 | Every clock crossing synchronized and bounded in the routed delays | worst path of each of the 16 pairs below the faster period | `scripts/crossing_report.py` on seed 2 |
 | Bitstream packs | `ecppack --compress` packed seed 2 into 1,564,549 bytes (not committed) | `runs/08-split-corner-turn.md` |
 | Corner-turn protocol model-checked before its RTL | four message-model runs of 7 to 18 million states and a cycle model of one slice port, each under 140 s; 13 counterexamples reproduced | `make model`, `doc/cornerturn.rst` |
-| Corner turn split, each slice's work per burst | corner-turn bench 70 passed, 0 failed, with every earlier case, the review and model cases | `tb/cornerturn/run.sh`, CI at 3d89020 |
+| Corner turn split, each slice's work per burst | corner-turn bench 70 passed, 0 failed, with every earlier case, the review and model cases | `tb/cornerturn/run.sh`, CI at 31403b6 |
 | Planner a third above 50 MHz out of context | 82.2 to 87.7 MHz on seeds 1 to 3 | `runs/cornerturn-ooc.md` |
 | eth domain a third above 125 MHz out of context | 177.8 to 181.9 MHz on seeds 1 to 3 | `runs/net-ooc.md`, commit bc2066f |
 | Receiver learns its own deskew | eye scan per lane on TRAIN, every tap within 50 ps of its eye centre with one lane 40 ps from a bit boundary, training 178 us | `doc/sensor.rst`, `runs/sensor-deskew.md` |
 | Recovery within ten frames of a good clock | 5.15 test frames in the sensor bench, no scan on a restart; 2.4 frames derived at full size | `doc/sensor.rst` |
 | Four-state run shows no unknown output after reset | 30 passed, 0 failed, SDRAM data buses Z until their controllers run | `runs/xcheck.md`, commit 31403b6 |
+| RTL line coverage of at least 90% | 96.7% (4,540 of 4,695 lines) over every unit bench and the short top-level set | `runs/coverage.md`, commit 31403b6 |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
 | Every document parses without a docutils warning | 18 of 18 | `scripts/check_docs.py` |
 
@@ -89,7 +90,6 @@ from the current ones in one comment only).
 |---|---|---|
 | Every clock met on the committed seed and on one of three others | seed 2 meets every clock; seed 1 misses sdram (122.96 MHz), seed 4 misses sensor (143.88 MHz), seed 3 misses sdram (132.31) and sensor (148.30) | one path each, see known issue 1 |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | 169.2 to 183.0 MHz; 4 of 6 runs met | paths inside the SDRAM controller (`head_cas_ready`, `queue_hit`), six LUT levels |
-| RTL line coverage of at least 90% | 96.6% at commit 2435475, before the corner-turn split | not rerun on the split engine |
 | Smoke test on the synthesized netlist | 26 passed, 0 failed at commit 20a92c5 | not rerun on the split engine |
 | Release 1.0 | not made | `make release` from a clean checkout has not been run on this design |
 
@@ -111,8 +111,9 @@ from the current ones in one comment only).
 3. `domain_resets` compares no records. Five frame maps fit its status
    counts, and which one is right is not decided. The netlist smoke test has
    not been run on the changed top-level bench.
-4. Coverage (96.6% at 2435475) and the netlist smoke test (26/0 at 20a92c5)
-   were last run before the corner-turn split.
+4. The netlist smoke test (26/0 at 20a92c5) was last run before the
+   corner-turn split, and coverage on the split design was measured with the
+   short top-level set only.
    `make release` has not been run from a clean checkout on this design, so
    release 1.0 has not been made.
 5. nextpnr reports no hold slack. The figure is rebuilt from its arrival

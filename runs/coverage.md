@@ -182,3 +182,17 @@ removed:
 Toggle and branch coverage were not measured. The netlist and four-state
 runs of the top-level bench are not included. The whole run took 11 minutes
 with three jobs.
+
+## After the corner-turn split
+
+`bash scripts/coverage.sh` (the short top-level set, `TOP_SET=ci`) was run on
+the work tree of commit 31403b6, whose design files are those of the split
+corner turn:
+
+```
+PASS total line coverage 96.7% (4540 of 4695 lines), threshold 90%
+46 passed, 0 failed
+```
+
+The release set of the top-level bench was not part of this run, so the
+figure is the lower of the two.
