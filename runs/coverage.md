@@ -194,5 +194,7 @@ PASS total line coverage 96.7% (4540 of 4695 lines), threshold 90%
 46 passed, 0 failed
 ```
 
-The release set of the top-level bench was not part of this run, so the
-figure is the lower of the two.
+Five files are below 90% on their own: `sensor_port.sv` (48.8%),
+`ct_fifo.sv` (78.3%), `det_emit.sv` (82.4%), `det_status.sv` (85.5%) and
+`sensor_ctrl.sv` (89.7%). The release set of the top-level bench was not part
+of this run, so the figure is the lower of the two.
