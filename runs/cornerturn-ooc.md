@@ -284,7 +284,9 @@ lists the register inputs that arrive later than a period, grouped by
 register, from the report that `--detailed-timing-report` writes.
 
 Every step below passed the smoke run of `tb/cornerturn/smoke/run.sh` (11
-passed, 0 failed) before its place and route.
+passed, 0 failed) before its place and route. That single-clock copy of the
+corner-turn bench was removed later, because `tb/cornerturn/run.sh` runs the
+same cases on the split engine's three clocks and no suite ran the copy.
 
 ### Cause and fixes
 
