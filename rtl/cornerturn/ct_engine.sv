@@ -57,6 +57,9 @@ module ct_engine
 
   input  logic        lanes_reset,
 
+  // each device's released sdram reset, for its controller and its lane's queue ends
+  output logic [1:0]  device_rst_n,
+
   // ctrl domain
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
@@ -171,10 +174,11 @@ module ct_engine
     logic [35:0] event_data_s;
     logic        run_enable_s;
 
-    // Release the slice and its queue ends from a synchronizer of their own.
-    // The domain's released reset comes from the middle of the die and
-    // cannot reach both slices in one sdram cycle. The flops are kept,
-    // because synthesis would otherwise merge the two slices' copies.
+    // Release the slice, its controller and its queue ends from a
+    // synchronizer of their own. One released reset from the middle of the
+    // die cannot reach both devices in one sdram cycle. The two chains are
+    // equal logic, and keep does not stop Yosys from merging equal flops,
+    // so scripts/check_copies.py checks after synthesis that both remain.
     /* verilator lint_off PROCASSINIT */
     (* async_reg = "true" *) logic [1:0] release_chain = '0;
     /* verilator lint_on PROCASSINIT */
@@ -184,7 +188,8 @@ module ct_engine
       if (!arst_n) release_chain <= '0;
       else         release_chain <= {release_chain[0], 1'b1};
 
-    assign slice_rst = !release_chain[1];
+    assign slice_rst       = !release_chain[1];
+    assign device_rst_n[d] = release_chain[1];
 
     // The sensor end takes its ready from a flop. The sdram end has no port
     // slice, because the slice's own two-word ring takes the block RAM's
