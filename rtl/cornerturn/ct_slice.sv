@@ -588,7 +588,11 @@ module ct_slice
   logic        sent_now;
 
   // sent entries still to be dropped after a det reset
+  logic        lane_reset_in;
   logic        lane_reset;
+  /* verilator lint_off PROCASSINIT */
+  logic        lane_reset_out = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [5:0]  reset_stage;
   logic        skip_now;
   logic        walk_armed;
@@ -1328,16 +1332,27 @@ module ct_slice
   // has not started is delivered after the reset, so it is kept.
   assign walk_step = lost_left != 0 && !walk_armed && !slot_full[SLOT_LOST];
 
-  // Keep this slice's copy of the det reset, which synthesis would
-  // otherwise share with the other slice
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
+  // Take the det reset through two stages of this slice's own, because a
+  // single copy sits near its source, far from the lane output it stops.
+  // The stages stay apart from the other slice's, which has its own reset.
+  // The lane output gets a second-stage copy without a reset, so that
+  // synthesis cannot merge it with lane_reset. It equals lane_reset from
+  // the first cycle of a slice reset on, while the output is empty anyway.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lane_reset_in <= 1'b0;
+    else     lane_reset_in <= lanes_reset;
+
+  always_ff @(posedge clk)
+    lane_reset_out <= lane_reset_in;
+
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lane_reset <= 1'b0;
       reset_stage <= '0;
       walk_armed  <= 1'b0;
       lost_left  <= '0;
     end else begin
-      lane_reset <= lanes_reset;
+      lane_reset <= lane_reset_in;
       reset_stage <= {reset_stage[4:0], lane_reset};
       walk_armed  <= skip_now;
       if (walk_armed)
@@ -1366,7 +1381,7 @@ module ct_slice
   logic [10:0] out_index;
 
   assign take       = lane_valid && lane_ready;
-  assign lane_valid = out_count != 0 && !lane_reset;
+  assign lane_valid = out_count != 0 && !lane_reset_out;
   assign lane_data  = out_word[out_head];
 
   always_comb begin
@@ -1391,7 +1406,7 @@ module ct_slice
   logic [2:0] ring_next;
   logic       ring_room;
 
-  assign out_fetch = words_left && !lane_reset && ring_room;
+  assign out_fetch = words_left && !lane_reset_out && ring_room;
   assign ring_next = ring_words + 3'(out_fetch) - 3'(take);
 
   // Skip the rest of a group that the lane had started when it is reset,
