@@ -346,8 +346,9 @@ sdram           requested by register. Resets both corner-turn slices and
                 abandons every live block, marks every ring slot invalid and
                 clears every context-valid bit, so the next block starts
                 from initial values. It keeps the frame number. Each
-                slice and its queue ends are released by a reset
-                synchronizer of their own, beside the slice.
+                slice, its controller and its queue ends, the lane's
+                included, are released by a reset synchronizer of their
+                own, beside the slice.
 det             requested by register. Drops the groups in the lanes. The
                 corner turn sees the reset through ``lanes_reset``, drops
                 the write-backs in flight and marks every group the lanes

@@ -100,13 +100,18 @@ pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 10-bit start sequence number in bits 9:0 of the start word. The counter is
 cleared only at power-up, so it keeps counting through a sensor reset.
 
-The split is ready only while both queues are ready, so a word is either
-written to its queue or offered to none. It is also held not ready in a
-sensor reset and until both queues report their sensor ends open again, at
-least four cycles after the reset, because the queues' write slices are
-ready at once. The sensor side cannot stall, and a
-word offered while ``ready`` is low is lost as before (see the interface
-chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in both queues.
+Words enter a two-word stage in the split, and ``pix_ready`` is made of that
+stage's flops and the split's open flag alone, so conditioning never sees
+the ready of the queues. The stage writes a word only when both queues are
+ready, so a word is either written to its queue or held. The split is held
+not ready in a sensor reset and until both queues report their sensor ends
+open again, at least four cycles after the reset, because the queues' write
+slices are ready at once. While the port is closed the stage is emptied: a
+word taken before a queue's flush round never enters the queue after it, and
+is lost with the words the flush round drops. The sensor side cannot stall,
+and a word offered while ``ready`` is low is lost as before (see the
+interface chapter): the frame is then closed with ``PIX_FRAME_ABORT`` in
+both queues.
 
 Frame numbering
 ---------------
@@ -538,7 +543,8 @@ zeros and reported as ``TORN``. Each write-back port takes words through a
 two-word skid, so ``ctx0_ready`` and ``ctx1_ready`` come from registers.
 
 Each slice learns of a det reset from ``lanes_reset``, a level synchronized
-into the sdram domain from the det reset. While it is high, the slice does the
+into the sdram domain from the det reset and taken through two more stages
+in the slice. The lane output has its own copy of the second stage. While it is high, the slice does the
 following:
 
 * It holds its lane output. The rest of a group that the lane had started is

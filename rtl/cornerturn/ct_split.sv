@@ -23,10 +23,16 @@ module ct_split
   logic [9:0] start_sequence = '0;
   /* verilator lint_on PROCASSINIT */
 
-  logic [3:0] word_in_column;
-  logic       device;
-  logic       take;
-  logic       open;
+  logic [3:0]  word_in_column;
+  logic        device;
+  logic        take;
+  logic        send;
+  logic        open;
+  logic        out_valid;
+  logic        skid_valid;
+  logic [33:0] out_word;
+  logic [33:0] skid_word;
+  pix_tag_e    out_tag;
 
   // Accept words only while both queues are open, so the port stays closed
   // in reset and until the queues' flush rounds are over, although the
@@ -44,14 +50,39 @@ module ct_split
       open <= settle == 2'd3 && &queue_open;
     end
 
-  assign pix_ready = open && &queue_ready;
+  // Take words into a two-word stage, so that conditioning sees a ready made
+  // of local flops and not of both queues' ready. The stage is emptied while
+  // the port is closed, because a word taken before a queue's flush round
+  // must not enter it afterwards. Such words count as lost in the queue.
+  assign pix_ready = open && !skid_valid;
   assign take      = pix_valid && pix_ready;
+  assign send      = out_valid && open && &queue_ready;
+  assign out_tag   = pix_tag_e'(out_word[33:32]);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!open) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_valid || send) begin
+      out_valid  <= take || skid_valid;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || send) out_word <= skid_valid ? skid_word : {pix_tag, pix_data};
+    if (take && out_valid && !send) skid_word <= {pix_tag, pix_data};
+  end
 
   // Route samples by tile column, markers to both
   always_comb begin
     queue_valid = '0;
-    if (pix_valid && pix_ready) begin
-      if (pix_tag == PIX_SAMPLES)
+    if (send) begin
+      if (out_tag == PIX_SAMPLES)
         queue_valid[device] = 1'b1;
       else
         queue_valid = 2'b11;
@@ -60,8 +91,8 @@ module ct_split
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      queue_data[d] = {pix_tag, pix_data};
-      if (pix_tag == PIX_FRAME_START)
+      queue_data[d] = out_word;
+      if (out_tag == PIX_FRAME_START)
         queue_data[d][9:0] = start_sequence;
     end
   end
@@ -71,8 +102,8 @@ module ct_split
     if (!rst_n) begin
       word_in_column <= '0;
       device         <= 1'b0;
-    end else if (take) begin
-      if (pix_tag == PIX_SAMPLES) begin
+    end else if (send) begin
+      if (out_tag == PIX_SAMPLES) begin
         word_in_column <= word_in_column + 1'b1;
         if (word_in_column == 4'd15)
           device <= !device;
@@ -84,7 +115,7 @@ module ct_split
   end
 
   always_ff @(posedge clk)
-    if (take && pix_tag == PIX_FRAME_START)
+    if (send && out_tag == PIX_FRAME_START)
       start_sequence <= start_sequence + 1'b1;
 
 endmodule
