@@ -73,14 +73,32 @@ module trace_capture #(
   logic [31:0]      bus_data;
   logic [31:0]      bus_data_late;
 
-  assign list_write      = lb_req && lb_we && lb_addr < 16'(LIST_MAX);
-  assign selection_write = list_write || (lb_req && lb_we && lb_addr == ADDR_LENGTH);
+  // Take the request through a register stage, because the length split
+  // behind it does not fit in one sensor cycle after the register
+  // crossing's flops
+  logic        bus_req;
+  logic        bus_we;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bus_req <= 1'b0;
+    else     bus_req <= lb_req;
+
+  always_ff @(posedge clk) begin
+    bus_we    <= lb_we;
+    bus_addr  <= lb_addr;
+    bus_wdata <= lb_wdata;
+  end
+
+  assign list_write      = bus_req && bus_we && bus_addr < 16'(LIST_MAX);
+  assign selection_write = list_write || (bus_req && bus_we && bus_addr == ADDR_LENGTH);
 
   trace_list_ram list (
     .clk             (clk),
     .bus_write       (list_write),
-    .bus_address     (lb_addr[INDEX_W-1:0]),
-    .bus_write_data  (lb_wdata[17:0]),
+    .bus_address     (bus_addr[INDEX_W-1:0]),
+    .bus_write_data  (bus_wdata[17:0]),
     .bus_read_data   (list_bus_data),
     .match_address   (fetch_index_now[INDEX_W-1:0]),
     .match_read_data (list_match_data)
@@ -90,19 +108,19 @@ module trace_capture #(
   // list RAM itself and needs no rewrite after the sensor recovers.
   always_ff @(posedge clk) begin
     // keep copies of the first four entries for the frame start
-    if (list_write && lb_addr < 16'd4)
-      list_front[lb_addr[1:0]] <= lb_wdata[17:0];
+    if (list_write && bus_addr < 16'd4)
+      list_front[bus_addr[1:0]] <= bus_wdata[17:0];
 
     // split the length into the copies and the part fetched from the RAM
-    if (lb_req && lb_we && lb_addr == ADDR_LENGTH) begin
-      list_length <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX) : lb_wdata[INDEX_W:0];
-      front_count <= (lb_wdata > 32'd4) ? 3'd4 : lb_wdata[2:0];
-      front_rest  <= (lb_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX - 4) :
-                     (lb_wdata > 32'd4) ? lb_wdata[INDEX_W:0] - (INDEX_W+1)'(4) : '0;
-      front_more  <= lb_wdata > 32'd4;
+    if (bus_req && bus_we && bus_addr == ADDR_LENGTH) begin
+      list_length <= (bus_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX) : bus_wdata[INDEX_W:0];
+      front_count <= (bus_wdata > 32'd4) ? 3'd4 : bus_wdata[2:0];
+      front_rest  <= (bus_wdata > 32'(LIST_MAX)) ? (INDEX_W+1)'(LIST_MAX - 4) :
+                     (bus_wdata > 32'd4) ? bus_wdata[INDEX_W:0] - (INDEX_W+1)'(4) : '0;
+      front_more  <= bus_wdata > 32'd4;
       for (int place = 0; place < 4; place++) begin
-        front_valid[place] <= lb_wdata > 32'(place);
-        front_last[place]  <= lb_wdata == 32'(place + 1);
+        front_valid[place] <= bus_wdata > 32'(place);
+        front_last[place]  <= bus_wdata == 32'(place + 1);
       end
     end
   end
@@ -123,10 +141,10 @@ module trace_capture #(
       else if (match_start)
         list_written <= 1'b0;
 
-      // answer three cycles after the request, when a list entry has left the RAM
-      bus_read <= {bus_read[0], lb_req};
-      bus_list <= {bus_list[0], lb_addr < 16'(LIST_MAX)};
-      case (lb_addr)
+      // answer four cycles after the request, when a list entry has left the RAM
+      bus_read <= {bus_read[0], bus_req};
+      bus_list <= {bus_list[0], bus_addr < 16'(LIST_MAX)};
+      case (bus_addr)
         ADDR_LENGTH:    bus_data <= 32'(list_length);
         ADDR_FRAMES:    bus_data <= frame_count;
         ADDR_SKIPPED:   bus_data <= skipped_count;
