@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-BUILD   := build
+BUILD   ?= build
+export BUILD
 RTL     := $(shell cat flow/rtl.f)
 DEVICE  := --85k --package CABGA381 --speed 8
 SEEDS   ?= 1 2 3 4
@@ -34,6 +35,7 @@ $(BUILD)/synth/top.json: $(BUILD)/synth/inputs.sha
 	@echo "synthesizing top"
 	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
+	python3 scripts/check_copies.py $(BUILD)/synth/top.json
 
 # Per-unit cell counts, from a second synthesis that keeps the hierarchy
 CELLS := $(shell yosys-config --datdir)/ecp5
