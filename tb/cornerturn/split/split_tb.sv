@@ -478,7 +478,7 @@ module split_tb;
     for (int phase = 0; phase < 6; phase++) begin
       gap_percent = $urandom_range(25, 2);
       source_percent = $urandom_range(100, 50);
-      run_cycles(1500);
+      run_cycles(3000);
     end
     $display("  %0d words taken with gaps", words_taken - words_before);
     drain();
