@@ -589,11 +589,14 @@ model self-test        22       0
 ``RELAY=3``            10       0        83.9%
 =====================  =======  =======  =================
 
-Two planted bugs were run once each to see the bench fail. With the
+Three planted bugs were run once each to see the bench fail. With the
 read-to-write distance cut from 12 to 11 cycles the model counted 1,702
 turnaround violations and 7 of the 10 tests failed at ``RELAY=0``. With the
 read-valid pipeline one cycle long every read word mismatched and 7 of the 10
-tests failed at ``RELAY=2``. Both plants were removed.
+tests failed at ``RELAY=2``. With the request limit in ``cmd_ready`` raised
+from five to six, a new request could overwrite the staged one while the
+queue was full, and 7 of the 10 tests failed at ``RELAY=0`` with lost reads
+(21,608 read errors in the test with gaps). All three plants were removed.
 
 Timing
 ------

@@ -9,26 +9,29 @@ controller on real pins of banks 6 and 3 to check the I/O packing.
 
 ## Result
 
+The figures are from commit 11b5af2, in which the incoming request is
+staged for a cycle before it enters the queue.
+
 | Seed | Fmax (MHz) | Target (MHz) |
 |---|---|---|
-| 1 | 188.08 | 178 |
-| 2 | 189.75 | 178 |
-| 3 | 185.46 | 178 |
+| 1 | 196.85 | 178 |
+| 2 | 192.38 | 178 |
+| 3 | 195.69 | 178 |
 
 | Resource | Used |
 |---|---|
-| LUT4 (logic and carry) | 937 |
-| Flip-flops | 732 |
+| LUT4 (logic and carry) | 977 |
+| Flip-flops | 773 |
 | Distributed RAM (RAMW) | 16, the 32-word write buffer |
 | I/O cells with registers (placed on pins) | 57 of 57 |
 
-The critical path of seed 1 is 5.32 ns, 1.13 ns of logic in six levels and
-3.79 ns of routing. It runs from the queue state through the check of the
-incoming request against the open rows into the row-hit flag of a queue
-entry (`queue_hit`).
+The critical path of seed 1 is 5.08 ns, 1.31 ns of logic in five levels and
+3.77 ns of routing. It is now in the decide stage, from the same-bank flags
+of the queue entries through the choice of the request to prepare into
+`prepare_bank`. Seeds 2 and 3 end on the same path at `exec_row`.
 
 ```
-Info: Max frequency for clock 'clk': 188.08 MHz (PASS at 178.00 MHz)
+Info: Max frequency for clock 'clk': 196.85 MHz (PASS at 178.00 MHz)
 timing: 57 I/O cells with registers, 57 expected
 timing:   1 x MODE=IDDRX1_ODDRX1 OUTREG=- INREG=- ODDR=NONE
 timing:   24 x MODE=IREG_OREG OUTREG=FF INREG=- ODDR=NONE
@@ -54,12 +57,24 @@ register driving four pads. The pin, relay and enable registers are now
 library flip-flops (OFS1P3DX, IFS1P3DX, FD1S3AX), which synthesis does not
 merge, and all 57 pins pack.
 
+At 188 MHz alone the controller still missed 178 MHz when it was placed
+beside a corner-turn slice, because its worst path spread out. That path ran
+from the queue count and the executing command through the insertion point
+of the incoming request and its row lookup into `queue_hit`,
+`head_cas_ready` and the entry timer flags. The request now passes through a
+second intake register (`staged`), which takes the row lookup, and it is
+copied from there into every queue entry that is free after the shift. The
+shift is steered by its own decoded flop (`exec_cas`), and every wait counter
+carries the ready flag of the following cycle. The insertion therefore adds
+one multiplexer level in front of the bank lookup and no compare.
+
 | Step | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
 | One-cycle scheduler | 89.10 | | |
 | Decide and execute stages | 174.19 | 183.89 | 180.44 |
 | Preparation limited to three requests | 190.19 | 179.86 | 195.81 |
 | Library flip-flops for pins and relays | 188.08 | 189.75 | 185.46 |
+| Staged intake, insertion without a lookup | 196.85 | 192.38 | 195.69 |
 
 ## Not checked
 
