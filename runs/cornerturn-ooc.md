@@ -472,3 +472,75 @@ With the wait for owed groups taken out of the skip (the lost-bit rule kept),
 group 0 not sent, so the case does catch a skip decided while a group is owed.
 No test separates the 10-bit sequence number or the count of a block released
 abandoned.
+
+## SDRAM controller with a staged intake
+
+The controller now takes an incoming request into a second intake register
+before the queue. The row lookup is made on the way into that register and
+the copy into the queue entry a cycle later, so the insertion no longer sits
+in front of `queue_hit`, `head_cas_ready` and the entry timer flags. The
+design is given in the Scheduling section of the SDRAM controller chapter.
+
+Both slices were timed with `UNITS="slice_a slice_b" flow/ooc_cornerturn.sh`
+on seeds 1 to 3, three at a time, once on main at 4ca78ce and once on commit
+11b5af2. The worst path of each run is from the nextpnr log, and the latest
+controller input is from `flow/ooc/late_endpoints.py`.
+
+| Slice, seed | Before (MHz) | Worst path before | After (MHz) | Worst path after |
+|---|---|---|---|---|
+| A, 1 | 157.55 | `slice.step` to `number_queue` read slice enable, 6.35 ns | 171.56 | `slice.step` to `number_queue` read slice enable, 5.83 ns |
+| A, 2 | 169.69 | `controller.exec_row` to `controller.queue_hit`, 5.89 ns | 177.56 | `pixel_queue` EBR to `slice.skid_word`, 5.63 ns |
+| A, 3 | 176.71 | `pixel_queue` EBR to `slice.skid_word`, 5.66 ns | 181.13 | `pixel_queue` EBR to `slice.skid_word`, 5.52 ns |
+| B, 1 | 175.59 | `slice.step` to `number_queue` read slice enable, 5.70 ns | 179.89 | `slice.write_queue` EBR to `hold_data`, 5.56 ns |
+| B, 2 | 170.77 | `slice.step` to `number_queue` read slice enable, 5.86 ns | 179.08 | `pixel_queue` EBR to `slice.skid_word`, 5.58 ns |
+| B, 3 | 168.41 | `slice.event_data` to itself, 5.94 ns | 179.53 | `pixel_queue` EBR to `slice.skid_word`, 5.57 ns |
+
+| Slice, seed | Latest controller input before | After |
+|---|---|---|
+| A, 1 | 5.65 ns, `entry_act_ready` | 5.24 ns, `exec_row` |
+| A, 2 | 5.89 ns, `queue_hit` | 5.00 ns, `staged_hit` |
+| A, 3 | 5.43 ns, `queue_hit` | 5.33 ns, `entry_act_ready` |
+| B, 1 | 5.57 ns, `entry_act_ready` | 5.12 ns, `entry_act_ready` |
+| B, 2 | 5.83 ns, `exec_row` | 5.22 ns, `head_cas_ready` |
+| B, 3 | 5.54 ns, `queue_hit` | 5.15 ns, `exec_row` |
+
+The period is 5.62 ns. After the change no controller input arrives later
+than 5.33 ns on any run, and four of the six runs meet 178 MHz against none
+on main. Main misses on more than the controller: since run 37 the slice's
+own path from its step decision to the pop of the number queue has grown to
+six LUT levels, 4.4 to 4.9 ns of it routing. The slice synthesized to 2,627
+LUT4 and 3,011 flip-flops after the change, against 2,503 and 2,970 before.
+
+```
+slice_a seed 1  5.83 ns  slice.step -> number_queue.r_pop -> read_slice.out_data CE   1.29 ns logic, 4.53 ns routing
+slice_a seed 2  5.63 ns  pixel_queue DP16KD DOB (4.26 ns) -> slice.skid_word DPRAM WD
+```
+
+### Checks
+
+At commit 11b5af2 the controller bench passed at every `RELAY` (62 passed, 0
+failed, 83.9% corner-turn efficiency as before), and `python3
+scripts/run_tests.py --only sdram,slice,cornerturn` gave 136 passed, 0
+failed. The full-size suite (`tb/fullsize/run.sh`) gave 34 passed, 0 failed,
+461 s for the corner turn. Both lanes were fed at 100.00% of their pace with
+no word dropped and no SDRAM violation:
+
+```
+device 0: busiest window block 1, active line, 64.7% data cycles, busy 73.1% of the cycles, efficiency 88.6%
+device 1: busiest window block 1, active line, 64.7% data cycles, busy 72.9% of the cycles, efficiency 88.8%
+sdram a: 0 violations, 11993088 words written
+sdram b: 0 violations, 11993088 words written
+```
+
+The busiest-window efficiency was 88.7% and 89.1% on main, and the 70% of
+the requirements still holds on both devices. The cycle that the staged
+intake adds to each request costs 0.1 and 0.3 points.
+
+### Not met
+
+Slice A misses on seeds 1 and 2 (171.56 and 177.56 MHz), both on paths
+inside the slice and its queues, which were left alone here. Seed 1 ends at
+the clock enable of the number queue's read slice, driven from the slice's
+step decision through six LUTs. Seed 2 is the pixel queue's block RAM read
+without an output register into the slice's skid RAM, 4.26 ns of clock-to-out
+and 1.37 ns of routing. Neither path passes through `sdram_ctrl`.
