@@ -127,8 +127,8 @@ eight words of one read come on consecutive cycles. The first comes
 ``6 + 2 * RELAY`` cycles after the controller issues the read, and the time
 from a request to its data depends on what is queued ahead of it.
 
-The controller holds up to five requests, four in its queue and one waiting
-in the intake, and ``cmd_ready`` stays low while it holds five. A write
+The controller holds up to five requests in its queue of four and its two
+intake registers, and ``cmd_ready`` stays low while it holds five. A write
 request needs its eight words in the controller before the write is issued,
 so write data that arrive late delay the write but never corrupt it.
 

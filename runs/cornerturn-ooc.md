@@ -510,6 +510,10 @@ on main. Main misses on more than the controller: since run 37 the slice's
 own path from its step decision to the pop of the number queue has grown to
 six LUT levels, 4.4 to 4.9 ns of it routing. The slice synthesized to 2,627
 LUT4 and 3,011 flip-flops after the change, against 2,503 and 2,970 before.
+The controller alone (`synth_ecp5 -nowidelut`, `RELAY=1`) grew from 684 to
+765 LUT4 and from 638 to 679 flip-flops. The new flip-flops are the staged
+request with its flags (25), the decoded shift (1) and a soon flag for each
+of the 15 wait counters.
 
 ```
 slice_a seed 1  5.83 ns  slice.step -> number_queue.r_pop -> read_slice.out_data CE   1.29 ns logic, 4.53 ns routing
@@ -532,9 +536,17 @@ sdram a: 0 violations, 11993088 words written
 sdram b: 0 violations, 11993088 words written
 ```
 
-The busiest-window efficiency was 88.7% and 89.1% on main, and the 70% of
-the requirements still holds on both devices. The cycle that the staged
-intake adds to each request costs 0.1 and 0.3 points.
+The corner-turn part of the full-size run (`RUN=cornerturn`) was repeated
+on main at 4ca78ce, which differs only in the controller:
+
+| Busiest window, block 1 active line | Device 0 | Device 1 |
+|---|---|---|
+| Efficiency on main 4ca78ce | 88.7% | 89.1% |
+| Efficiency at 11b5af2 | 88.6% | 88.8% |
+| Busy share on main, at 11b5af2 | 73.0%, 73.1% | 72.8%, 72.9% |
+
+The cycle that the staged intake adds to each request costs 0.1 and 0.3
+points, and the 70% of the requirements still holds on both devices.
 
 ### Not met
 
