@@ -283,8 +283,7 @@ entry in the next cycle. The staged request keeps its flags up to date like
 a queue entry, and it waits there while the queue is full. The first intake
 register never has to wait, because ``cmd_ready`` counts both intake
 registers and the queue against a limit of five. The row lookup and the
-queue insertion are therefore in different cycles, and no path runs from the
-port through the insertion into the entry flags. The cost is one cycle more
+queue insertion are therefore in different cycles. The cost is one cycle more
 from a request to its first command when the queue is short.
 
 Every wait counter keeps, beside its ready flag, the ready flag that it will
