@@ -18,7 +18,7 @@ if [ -n "${REGION:-}" ]; then
   mkdir -p "$out"
 fi
 
-common="rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/common/async_fifo.sv"
+common="rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv"
 sdram="rtl/sdram/sdram_bit_reg.sv rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv rtl/sdram/sdram_ctrl.sv"
 slice="$common rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_slice.sv $sdram flow/ooc/ct_slice_ooc.sv"
 planner="$common rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_planner.sv"
@@ -33,7 +33,7 @@ declare -A clocks=([slice_a]="clk:178 pix_clk:200 ctrl_clk:67" [slice_b]="clk:17
 
 echo "lint: verilator"
 for unit in $units; do
-  if ! verilator --lint-only -Wall flow/lint.vlt tb/models/ecp5_ebr_sim.sv ${sources[$unit]} --top-module "${tops[$unit]}" \
+  if ! verilator --lint-only -Wall flow/lint.vlt ${sources[$unit]} --top-module "${tops[$unit]}" \
        ${params[$unit]//-G /-G} > "$out/$unit.lint.log" 2>&1; then
     grep -E "^%(Warning|Error)" "$out/$unit.lint.log" | head -20
     echo "FAIL: $unit lint"
@@ -47,7 +47,7 @@ done
 for unit in $units; do
   echo "synthesis: $unit"
   if ! yosys -q -l "$out/$unit.synth.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v;
-       read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/trace/trace_cells_bb.sv ${sources[$unit]} --top ${tops[$unit]} ${params[$unit]};
+       read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v ${sources[$unit]} --top ${tops[$unit]} ${params[$unit]};
        synth_ecp5 -top ${tops[$unit]} -nowidelut; setattr -unset syn_useioff; delete t:ODDRX1F t:\$_TBUF_;
        write_json $out/$unit.json; tee -q -o $out/$unit.stat stat"; then
     echo "FAIL: $unit synthesis, see $out/$unit.synth.log"

@@ -59,7 +59,7 @@ module ct_slice_ooc
   logic [35:0] event_data_s;
   logic        run_enable_s;
 
-  async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) pixel_queue (
+  async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1)) pixel_queue (
     .wr_clk(pix_clk), .wr_rst_n(pix_rst_n), .wr_hold(sdram_hold),
     .wr_valid(pix_valid), .wr_ready(pix_ready), .wr_data(pix_data), .wr_open(),
     .rd_clk(clk), .rd_rst_n(!rst), .rd_hold(sensor_hold),

@@ -191,11 +191,10 @@ module ct_engine
     assign slice_rst       = !release_chain[1];
     assign device_rst_n[d] = release_chain[1];
 
-    // The sensor end takes its ready from a flop. The sdram end reads
-    // through the block RAM's output register, because the RAM's
-    // clock-to-out of 4.26 ns and the route into the slice's ring took a
-    // whole cycle at the slice's out-of-context clock.
-    async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) pixel_queue (
+    // The sensor end takes its ready from a flop. The sdram end has no port
+    // slice, because the slice's own two-word ring takes the block RAM's
+    // output straight into a register.
+    async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1)) pixel_queue (
       .wr_clk(pix_clk), .wr_rst_n(pix_rst_n), .wr_hold(sdram_hold),
       .wr_valid(split_valid[d]), .wr_ready(split_ready[d]), .wr_data(split_data[d]),
       .wr_open(pixel_wr_open[d]),

@@ -217,27 +217,6 @@ module ct_slice
     if (skid_push)
       skid_word[skid_write] <= pix_data;
 
-  // Take each frame number into a register of its own as soon as it
-  // arrives, so the queue's pop comes from a flop and not from the step
-  // decision. Numbers come once a frame, so the cycle it adds costs nothing.
-  logic        number_held;
-  logic [31:0] number_word;
-  logic        number_take;
-
-  assign number_ready = !number_held;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      number_held <= 1'b0;
-    else if (number_valid && !number_held)
-      number_held <= 1'b1;
-    else if (number_take)
-      number_held <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (number_valid && !number_held)
-      number_word <= number_data;
-
   logic              run_on;
   logic              frame_open;
   logic              number_wait;
@@ -301,10 +280,10 @@ module ct_slice
       choice      = STEP_PUSH;
       choice_push = 1'b1;
       choice_word = {mark_cut ? MARK_CUT : MARK_COMMIT, frame};
-    end else if (room && number_wait && number_held) begin
+    end else if (room && number_wait && number_valid) begin
       choice      = STEP_NUMBER;
       choice_push = 1'b1;
-      choice_word = {MARK_FRAME, number_word};
+      choice_word = {MARK_FRAME, number_data};
     end else if (in_valid && !intake_busy) begin
       if (!run_on) begin
         choice = frame_open ? STEP_CUT : STEP_LOSE;
@@ -343,7 +322,7 @@ module ct_slice
     end
   end
 
-  assign number_take = decide && room && pad_left == 0 && !mark_due && number_wait && number_held;
+  assign number_ready = decide && room && pad_left == 0 && !mark_due && number_wait;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

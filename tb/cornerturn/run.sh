@@ -15,8 +15,6 @@ sources=(
   "$rtl/common/sync_bit.sv"
   "$rtl/common/stream_slice.sv"
   "$rtl/common/async_fifo.sv"
-  "$rtl/common/ebr_ram.sv"
-  "$root/tb/models/ecp5_ebr_sim.sv"
   "$rtl/cornerturn/ct_fifo.sv"
   "$rtl/cornerturn/ct_split.sv"
   "$rtl/cornerturn/ct_slice.sv"
