@@ -127,10 +127,9 @@ eight words of one read come on consecutive cycles. The first comes
 ``6 + 2 * RELAY`` cycles after the controller issues the read, and the time
 from a request to its data depends on what is queued ahead of it.
 
-The controller holds up to five requests in its queue of four and its two
-intake registers, and ``cmd_ready`` stays low while it holds five. A write
-request needs its eight words in the controller before the write is issued,
-so write data that arrive late delay the write but never corrupt it.
+The queue holds four requests. A write request needs its eight words in the
+controller before the write is issued, so write data that arrive late delay
+the write but never corrupt it.
 
 Reset
 ~~~~~
@@ -249,9 +248,9 @@ None of this affects throughput, because reads are pipelined.
 Scheduling
 ----------
 
-The controller carries out requests in order, with a four-entry queue behind
-two intake registers. It decides on a command in one cycle and issues it in
-the next, so it issues at most one command every two cycles. A burst takes
+The controller carries out requests in order, with a four-entry queue behind a
+one-entry intake register. It decides on a command in one cycle and issues it
+in the next, so it issues at most one command every two cycles. A burst takes
 eight cycles on the bus, and the most any request needs is a precharge, an
 activate and a read or write, so the rate costs no bandwidth.
 
@@ -274,22 +273,6 @@ The controller keeps, for each queue entry, whether its bank is open, whether
 its row is the open one and whether its bank timers allow a precharge or an
 activate in the next cycle. These flags are updated as commands execute, so
 no row address is compared while a command is chosen.
-
-A request taken at the port is held in the first intake register for one
-cycle. In that cycle its bank is looked up against the open rows, and the
-request moves with its open and row-hit flags into the second intake
-register (``staged``). From there it is copied into the first free queue
-entry in the next cycle. The staged request keeps its flags up to date like
-a queue entry, and it waits there while the queue is full. The first intake
-register never has to wait, because ``cmd_ready`` counts both intake
-registers and the queue against a limit of five. The row lookup and the
-queue insertion are therefore in different cycles. The cost is one cycle more
-from a request to its first command when the queue is short.
-
-Every wait counter keeps, beside its ready flag, the ready flag that it will
-have in the following cycle if no command reloads it. The entry flags of the
-next cycle are then a bank lookup of registered flags and the reloads of the
-executing command, with no compare of the counts in front of them.
 
 The counts that the controller keeps in cycles are in the following table.
 The figures the device needs are the minimum distances between commands.
@@ -588,14 +571,11 @@ model self-test        22       0
 ``RELAY=3``            10       0        83.9%
 =====================  =======  =======  =================
 
-Three planted bugs were run once each to see the bench fail. With the
+Two planted bugs were run once each to see the bench fail. With the
 read-to-write distance cut from 12 to 11 cycles the model counted 1,702
 turnaround violations and 7 of the 10 tests failed at ``RELAY=0``. With the
 read-valid pipeline one cycle long every read word mismatched and 7 of the 10
-tests failed at ``RELAY=2``. With the request limit in ``cmd_ready`` raised
-from five to six, a new request could overwrite the staged one while the
-queue was full, and 7 of the 10 tests failed at ``RELAY=0`` with lost reads
-(21,608 read errors in the test with gaps). All three plants were removed.
+tests failed at ``RELAY=2``. Both plants were removed.
 
 Timing
 ------
@@ -605,8 +585,8 @@ out of context at 178 MHz on seeds 1 to 3, and places it once more on pins of
 banks 6 and 3 to check that every pin register sits in its I/O cell. It exits
 non-zero if a seed misses 178 MHz or a pin register is left in the fabric. The
 results and the history of the critical path are recorded in
-``runs/sdram-ooc.md``. All three seeds pass, from 192.4 to 196.9 MHz, with 977
-LUTs and 773 flip-flops.
+``runs/sdram-ooc.md``. All three seeds pass, from 185.5 to 189.8 MHz, with 937
+LUTs and 732 flip-flops.
 
 Choices and open points
 -----------------------

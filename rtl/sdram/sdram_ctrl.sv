@@ -88,31 +88,24 @@ module sdram_ctrl #(
   } issue_e;
 
   // A wait counter holds the cycles still to pass before its command is
-  // legal. Its ready flag is set when the command may execute in the next
-  // cycle, which is when a command chosen now will execute. The soon flag is
-  // the ready flag of the following cycle if nothing reloads the counter, so
-  // the next ready flag is a register and not a compare.
+  // legal. Its flag is set when the command may execute in the next cycle,
+  // which is when a command chosen now will execute.
   typedef struct packed {
     logic [3:0] count;
     logic       ready;
-    logic       soon;
   } wait_t;
-
-  localparam wait_t WAIT_IDLE = '{count: 4'd0, ready: 1'b1, soon: 1'b1};
 
   function automatic wait_t wait_start(input int cycles);
     wait_t w;
     w.count = 4'(cycles - 1);
     w.ready = (cycles <= 2);
-    w.soon  = (cycles <= 3);
     return w;
   endfunction
 
-  function automatic wait_t wait_step(input logic [3:0] count, input logic soon);
+  function automatic wait_t wait_step(input logic [3:0] count);
     wait_t n;
     n.count = (count != 0) ? count - 4'd1 : 4'd0;
-    n.ready = soon;
-    n.soon  = (n.count <= 2);
+    n.ready = (n.count <= 1);
     return n;
   endfunction
 
@@ -132,10 +125,6 @@ module sdram_ctrl #(
 
   request_t    incoming;
   logic        incoming_valid;
-  request_t    staged;
-  logic        staged_valid;
-  logic        staged_open;
-  logic        staged_hit;
 
   logic [3:0]  bank_open;
   logic [3:0][12:0] bank_row;
@@ -147,10 +136,7 @@ module sdram_ctrl #(
   wait_t       turn_wait;
 
   issue_e      exec;
-  logic        exec_cas;
   logic [1:0]  exec_bank;
-  logic [1:0]  head_bank;
-  logic [1:0]  prepare_bank;
   logic [12:0] exec_row;
   logic        exec_write;
   logic [5:0]  exec_column;
@@ -183,10 +169,7 @@ module sdram_ctrl #(
 
   logic accept;
   logic accept_write;
-  // The staged request waits outside the queue while the queue is full, so
-  // one request more than the queue depth can be held.
-  assign cmd_ready    = (phase == RUNNING) &&
-                        (queue_count + 3'(incoming_valid) + 3'(staged_valid) < 3'(QUEUE_DEPTH + 1)) &&
+  assign cmd_ready    = (phase == RUNNING) && (queue_count + 3'(incoming_valid) < 3'(QUEUE_DEPTH)) &&
                         (held_bursts < 3'(BUFFER_WORDS / BURST));
   assign accept       = cmd_valid && cmd_ready;
   assign accept_write = accept && cmd_write;
@@ -211,29 +194,13 @@ module sdram_ctrl #(
     for (int b = 0; b < 4; b++) incoming_row_match[b] = (bank_row[b] == incoming.row);
     incoming_open = bank_open[incoming.bank];
     incoming_hit  = bank_open[incoming.bank] && incoming_row_match[incoming.bank];
-    if (exec == ISSUE_ACTIVATE && prepare_bank == incoming.bank) begin
+    if (exec == ISSUE_ACTIVATE && exec_bank == incoming.bank) begin
       incoming_open = 1'b1;
       incoming_hit  = (exec_row == incoming.row);
-    end else if ((exec == ISSUE_PRECHARGE && prepare_bank == incoming.bank) ||
+    end else if ((exec == ISSUE_PRECHARGE && exec_bank == incoming.bank) ||
                  exec == ISSUE_PRECHARGE_ALL) begin
       incoming_open = 1'b0;
       incoming_hit  = 1'b0;
-    end
-  end
-
-  // Follow the bank of the staged request
-  logic staged_open_now;
-  logic staged_hit_now;
-  always_comb begin
-    staged_open_now = staged_open;
-    staged_hit_now  = staged_hit;
-    if (exec == ISSUE_ACTIVATE && prepare_bank == staged.bank) begin
-      staged_open_now = 1'b1;
-      staged_hit_now  = (exec_row == staged.row);
-    end else if ((exec == ISSUE_PRECHARGE && prepare_bank == staged.bank) ||
-                 exec == ISSUE_PRECHARGE_ALL) begin
-      staged_open_now = 1'b0;
-      staged_hit_now  = 1'b0;
     end
   end
 
@@ -268,7 +235,7 @@ module sdram_ctrl #(
       if (!act_wait[b].ready) all_rested = 1'b0;
     end
     refresh_wanted = refresh_forced ||
-                     (refresh_debt != 0 && queue_count == 0 && !incoming_valid && !staged_valid);
+                     (refresh_debt != 0 && queue_count == 0 && !incoming_valid);
   end
 
   // Find the oldest request to prepare
@@ -318,20 +285,15 @@ module sdram_ctrl #(
 
   // Execute the choice in the next cycle
 
-  // Keep a decoded copy of the read or write, because it steers the queue
-  // shift in front of the entry flags.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      exec     <= ISSUE_NONE;
-      exec_cas <= 1'b0;
-    end else begin
-      exec     <= choice;
-      exec_cas <= (choice == ISSUE_CAS);
-    end
+    if (rst) exec <= ISSUE_NONE;
+    else exec <= choice;
   end
 
   // Keep the head and the prepared request apart, so that neither payload
   // waits for the decision.
+  logic [1:0] head_bank;
+  logic [1:0] prepare_bank;
   always_ff @(posedge clk) begin
     head_bank    <= queue[0].bank;
     exec_write   <= queue[0].write;
@@ -344,7 +306,7 @@ module sdram_ctrl #(
   logic pop;
   logic exec_read;
   logic exec_write_cas;
-  assign pop            = exec_cas;
+  assign pop            = (exec == ISSUE_CAS);
   assign exec_read      = pop && !exec_write;
   assign exec_write_cas = pop && exec_write;
 
@@ -361,27 +323,25 @@ module sdram_ctrl #(
   wait_t bus_next;
   wait_t turn_next;
 
-  // Index the banks with prepare_bank and head_bank rather than exec_bank,
-  // which would put the exec_bank multiplexer in front of every entry flag.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      act_next[b] = wait_step(act_wait[b].count, act_wait[b].soon);
-      cas_next[b] = wait_step(cas_wait[b].count, cas_wait[b].soon);
-      pre_next[b] = wait_step(pre_wait[b].count, pre_wait[b].soon);
+      act_next[b] = wait_step(act_wait[b].count);
+      cas_next[b] = wait_step(cas_wait[b].count);
+      pre_next[b] = wait_step(pre_wait[b].count);
     end
-    rrd_next  = wait_step(rrd_wait.count, rrd_wait.soon);
-    bus_next  = wait_step(bus_wait.count, bus_wait.soon);
-    turn_next = wait_step(turn_wait.count, turn_wait.soon);
+    rrd_next  = wait_step(rrd_wait.count);
+    bus_next  = wait_step(bus_wait.count);
+    turn_next = wait_step(turn_wait.count);
 
     unique case (exec)
       ISSUE_ACTIVATE: begin
-        act_next[prepare_bank] = wait_start(T_RC);
-        cas_next[prepare_bank] = wait_start(T_RCD);
-        pre_next[prepare_bank] = wait_start(T_RAS);
-        rrd_next               = wait_start(T_RRD);
+        act_next[exec_bank] = wait_start(T_RC);
+        cas_next[exec_bank] = wait_start(T_RCD);
+        pre_next[exec_bank] = wait_start(T_RAS);
+        rrd_next            = wait_start(T_RRD);
       end
       ISSUE_PRECHARGE:
-        act_next[prepare_bank] = wait_start(T_RP);
+        act_next[exec_bank] = wait_start(T_RP);
       ISSUE_PRECHARGE_ALL:
         for (int b = 0; b < 4; b++)
           if (bank_open[b] || phase != RUNNING) act_next[b] = wait_start(T_RP);
@@ -392,9 +352,9 @@ module sdram_ctrl #(
       ISSUE_CAS: begin
         bus_next = wait_start(BURST);
         if (exec_write) begin
-          pre_next[head_bank] = wait_start(WRITE_TO_PRE);
+          pre_next[exec_bank] = wait_start(WRITE_TO_PRE);
         end else begin
-          pre_next[head_bank] = wait_start(READ_TO_PRE);
+          pre_next[exec_bank] = wait_start(READ_TO_PRE);
           turn_next           = wait_start(READ_TO_WRITE);
         end
       end
@@ -411,13 +371,13 @@ module sdram_ctrl #(
       init_refreshes_left <= 4'(INIT_REFRESHES);
       bank_open           <= '0;
       for (int b = 0; b < 4; b++) begin
-        act_wait[b] <= WAIT_IDLE;
-        cas_wait[b] <= WAIT_IDLE;
-        pre_wait[b] <= WAIT_IDLE;
+        act_wait[b] <= '{count: 4'd0, ready: 1'b1};
+        cas_wait[b] <= '{count: 4'd0, ready: 1'b1};
+        pre_wait[b] <= '{count: 4'd0, ready: 1'b1};
       end
-      rrd_wait       <= WAIT_IDLE;
-      bus_wait       <= WAIT_IDLE;
-      turn_wait      <= WAIT_IDLE;
+      rrd_wait       <= '{count: 4'd0, ready: 1'b1};
+      bus_wait       <= '{count: 4'd0, ready: 1'b1};
+      turn_wait      <= '{count: 4'd0, ready: 1'b1};
       refresh_timer  <= '0;
       refresh_debt   <= '0;
       refresh_forced <= 1'b0;
@@ -474,47 +434,27 @@ module sdram_ctrl #(
   always_ff @(posedge clk)
     if (exec == ISSUE_ACTIVATE) bank_row[exec_bank] <= exec_row;
 
-  // Stage the incoming request
-
-  // The staged request is copied into every queue entry that is free after
-  // the shift, and the first of them becomes valid. Nothing about the
-  // insertion point is decoded, so the entry flags see only the shift.
-  // While the queue is full the staged request waits, and the intake count
-  // in cmd_ready keeps a new request from arriving behind it.
-  logic [QUEUE_DEPTH-1:0] kept;
-  logic                   staged_taken;
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      kept[i] = pop ? (i + 1 < QUEUE_DEPTH && queue_valid[(i + 1) % QUEUE_DEPTH]) : queue_valid[i];
-    staged_taken = staged_valid && !kept[QUEUE_DEPTH-1];
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) staged_valid <= 1'b0;
-    else staged_valid <= incoming_valid || (staged_valid && !staged_taken);
-  end
-
-  always_ff @(posedge clk) begin
-    if (incoming_valid) begin
-      staged      <= incoming;
-      staged_open <= incoming_open;
-      staged_hit  <= incoming_hit;
-    end else begin
-      staged_open <= staged_open_now;
-      staged_hit  <= staged_hit_now;
-    end
-  end
-
   // Keep the queue with the bank state of each entry
+
+  logic [2:0] insert_at;
+  assign insert_at = queue_count - 3'(pop);
 
   request_t               queue_next [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] valid_next;
+  logic [QUEUE_DEPTH-1:0] inserted;
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (!kept[i]) queue_next[i] = staged;
-      else if (pop) queue_next[i] = queue[(i + 1) % QUEUE_DEPTH];
-      else queue_next[i] = queue[i];
-      valid_next[i] = kept[i] || (staged_valid && (i == 0 || kept[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]));
+      inserted[i] = incoming_valid && int'(insert_at) == i;
+      if (inserted[i]) begin
+        queue_next[i] = incoming;
+        valid_next[i] = 1'b1;
+      end else if (pop) begin
+        queue_next[i] = (i + 1 < QUEUE_DEPTH) ? queue[(i + 1) % QUEUE_DEPTH] : queue[i];
+        valid_next[i] = (i + 1 < QUEUE_DEPTH) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
+      end else begin
+        queue_next[i] = queue[i];
+        valid_next[i] = queue_valid[i];
+      end
     end
   end
 
@@ -524,23 +464,25 @@ module sdram_ctrl #(
       queue_count <= '0;
     end else begin
       queue_valid <= valid_next;
-      queue_count <= queue_count + 3'(staged_taken) - 3'(pop);
+      queue_count <= queue_count + 3'(incoming_valid) - 3'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue[i] <= queue_next[i];
-      if (!kept[i]) begin
-        queue_open[i] <= staged_open_now;
-        queue_hit[i]  <= staged_hit_now;
+      if (inserted[i]) begin
+        queue_open[i] <= incoming_open;
+        queue_hit[i]  <= incoming_hit;
       end else if (pop) begin
-        queue_open[i] <= queue_open[(i + 1) % QUEUE_DEPTH];
-        queue_hit[i]  <= queue_hit[(i + 1) % QUEUE_DEPTH];
-      end else if (exec == ISSUE_ACTIVATE && queue[i].bank == prepare_bank) begin
+        if (i + 1 < QUEUE_DEPTH) begin
+          queue_open[i] <= queue_open[(i + 1) % QUEUE_DEPTH];
+          queue_hit[i]  <= queue_hit[(i + 1) % QUEUE_DEPTH];
+        end
+      end else if (exec == ISSUE_ACTIVATE && queue[i].bank == exec_bank) begin
         queue_open[i] <= 1'b1;
         queue_hit[i]  <= (queue[i].row == exec_row);
-      end else if ((exec == ISSUE_PRECHARGE && queue[i].bank == prepare_bank) ||
+      end else if ((exec == ISSUE_PRECHARGE && queue[i].bank == exec_bank) ||
                    exec == ISSUE_PRECHARGE_ALL) begin
         queue_open[i] <= 1'b0;
         queue_hit[i]  <= 1'b0;
