@@ -392,7 +392,8 @@ Offset             Access  Register
 0x0403             R       frames whose samples were cut by a full FIFO
 =================  ======  ==================================================
 
-Every request is answered three cycles after it is made.
+Every request is taken into a register first and answered four cycles after
+it is made.
 
 A sensor reset clears the counters, the output queue and the frame in
 progress, but it keeps the list, its length and the copies of entries 0 to 3,
