@@ -1,0 +1,112 @@
+# Pixel split testbench
+
+This bench drives `ct_split` on its own in the sensor domain (150 MHz). Two
+modelled pixel queues take its writes, and a modelled conditioning stage
+supplies the pixel stream. The queue model sets `queue_ready` low in random
+gaps and in flush rounds, and it drops `queue_open` on a close and in a sensor
+reset. The source holds a word until it is taken. Around a close it behaves
+like conditioning instead: once a sample is offered while `pix_ready` is low,
+the rest of the frame is dropped and the frame is closed with
+`PIX_FRAME_ABORT`.
+
+A scoreboard predicts, for every word that the split takes, the queue or
+queues that must receive it. Sample word `i` of a frame goes to queue
+`(i / 16) mod 2`, and every marker goes to both. Each queue must receive its
+words in order and without gaps. The only exception is the set of words taken
+before a close or a reset, which can be lost. None of them can be written
+after both queues are open again.
+
+## Running it
+
+```
+bash tb/cornerturn/split/run.sh
+```
+
+The script builds the bench with Verilator (about 10 s) and runs every test
+on seeds 1, 2 and 3. It prints each test's progress and failures and then a
+closing line such as `12 passed, 0 failed`. A test that ends without its
+summary line, or a build that fails, counts as a failure. You can narrow or
+redirect a run with these variables:
+
+| Variable | Default | Use |
+|---|---|---|
+| `TEST` | `routing ready close reset` | tests to run |
+| `SEEDS` | `1 2 3` | seeds for every test |
+| `SPLIT_RTL_DIR` | `rtl` | tree that holds `pkg/pc_pkg.sv` and `cornerturn/ct_split.sv` |
+| `SPLIT_BUILD` | `build/cornerturn/split` | work folder |
+
+If you run `build/cornerturn/split/obj/Vsplit_tb +test=close +seed=2 +trace`
+directly, every cycle's handshakes are printed.
+
+## Tests
+
+| Test | Stimulus | Checks |
+|---|---|---|
+| `routing` | about 1,100 frames of 1 to 300 words at full rate with both queues always ready, then 18,000 cycles of long frames with random `queue_ready` gaps and source gaps | routing and order of every word, markers in both queues, start numbers consecutive and wrapping past 1,023, one word taken and written in every cycle at full rate |
+| `ready` | 7,200 cycles of random traffic and gaps, with a queue closed for 4 to 20 cycles on four occasions | in the middle of every cycle, every value of `queue_ready` and `queue_open` and the inverse of `pix_valid` are applied for 1 ps each, and `pix_ready` must not move |
+| `close` | eight closes of one queue for 4 to 40 cycles, with `queue_ready` low on that queue as in a flush round, after 0 to 3 cycles with both queues held so that the stage is full | `pix_ready` low while a queue is closed, no word taken before the close written after the reopen, the new traffic routed correctly |
+| `reset` | six sensor resets of 2 to 20 cycles in mid-frame, on odd rounds one cycle after a start entered the stage, with `queue_ready` high as soon as the reset ends and each queue opening 4 to 30 cycles after its `queue_open` fell | `pix_ready` low in the reset and until both queues are open, no word taken before the reset written afterwards, start numbers continuing through the reset |
+
+These rules apply in every test:
+
+* No word is taken while `rst_n` is low, and none in the first four cycles
+  after the reset ends.
+* `pix_ready` can be high in a cycle only if both `queue_open` bits were high
+  in the cycle before. The split registers the open flags, so `pix_ready`
+  may still be high in the first cycle of a close.
+* A word is written to a queue only in a cycle in which both queues are ready.
+* Each start number, taken from bits 9:0 of a start word, is the same in both
+  queues. It steps by at least one from the previous number in that queue and
+  by no more than the number of starts taken since. With no start lost the
+  step is exactly one.
+
+## Modelling assumptions
+
+On half of the resets the queue model keeps `queue_open` high for one to three
+cycles after the reset ends before it drops it. This stands for a queue whose
+open flag reports the reset late, and it is the only case in which the
+four-cycle rule above is stronger than the `queue_open` rule.
+
+The bench does not check these points:
+
+* Bits 31:10 of start words and the payload of end and abort words.
+* The routing of samples that follow a start lost in the split. The source
+  aborts such a frame, as conditioning does, so these samples are not
+  produced.
+* `queue_valid` in a cycle in which the queue is not ready. The split gates
+  `queue_valid` with both queues' ready, so the bench only looks at transfers.
+* Icarus runs and RTL coverage. The bench is built by Verilator only, and
+  `scripts/coverage.sh` does not include it.
+
+## Results
+
+At commit 4d24f93 the script reported `12 passed, 0 failed` in 20 s.
+
+| Test | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `routing`, words taken at full rate in as many cycles | 57,200 | 53,100 | 54,400 |
+| `routing`, words taken in the gap phase | 5,491 | 5,042 | 4,041 |
+| `routing`, starts taken | 1,143 | 1,139 | 1,130 |
+| `ready`, cycles perturbed | 7,283 | 7,304 | 7,313 |
+| `close`, words taken, queue entries lost | 481, 15 | 683, 16 | 795, 16 |
+| `reset`, words taken, queue entries lost | 1,254, 15 | 1,040, 16 | 1,206, 16 |
+
+On the odd reset rounds the start that was lost in the stage took no number,
+so the first start after the reset was numbered one above the last start
+written before it.
+
+## Planted faults
+
+`bash tb/cornerturn/split/faults.sh` plants each fault below in a copy of
+`ct_split.sv`, runs the test that must catch it on seeds 1 to 3, and reports
+`6 passed, 0 failed` when every fault is caught. It runs outside CI in about
+two minutes. At commit fd9254b every fault failed its test on all three seeds.
+
+| Fault | Test | Errors per seed |
+|---|---|---|
+| the stage is kept through a close (`no-empty`) | `close` | 16, 17, 17 |
+| `pix_ready` is also high when both queues are ready (`ready-from-queues`) | `ready` | 6,032 to 6,608 |
+| the start number is cleared by the sensor reset (`sequence-reset`) | `reset` | 12, 12, 12 |
+| the open flag follows `queue_open` at once after a reset (`no-settle`) | `reset` | 539, 1, 532 |
+| the tile column changes after 15 words (`column-15`) | `routing` | 57,291 to 62,511 |
+| a sample is written when its own queue alone is ready (`one-ready`) | `routing` | 1,272 to 1,654 |
