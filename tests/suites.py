@@ -17,6 +17,7 @@ SUITES = [
     dict(name="calib", cmd="bash tb/sensor/run_calib.sh", groups=["ci", "release"], timeout=600),
     dict(name="cornerturn", cmd="bash tb/cornerturn/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="split", cmd="bash tb/cornerturn/split/run.sh", groups=["ci", "release"], timeout=300),
+    dict(name="split_faults", cmd="bash tb/cornerturn/split/faults.sh", groups=["release"], timeout=900),
     dict(name="cdc", cmd="bash tb/common/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="ctrl", cmd="bash tb/ctrl/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="synth", cmd="make -s pack", groups=["ci", "release"], timeout=1500),

@@ -99,8 +99,8 @@ written before it.
 
 `bash tb/cornerturn/split/faults.sh` plants each fault below in a copy of
 `ct_split.sv`, runs the test that must catch it on seeds 1 to 3, and reports
-`6 passed, 0 failed` when every fault is caught. It runs outside CI in about
-two minutes. At commit fd9254b every fault failed its test on all three seeds.
+`6 passed, 0 failed` when every fault is caught. It runs in the release set
+(suite `split_faults`), not in CI, in about two minutes. At commit fd9254b every fault failed its test on all three seeds.
 
 | Fault | Test | Errors per seed |
 |---|---|---|
