@@ -1065,7 +1065,9 @@ On commit cb752a0, and in CI at 3d89020, the whole bench ends
 the result columns and the two sections below give as failing. Those record
 what each case showed on the earlier engines fedbbde and cb957ed, before the
 review and model rules, the mean frame period and the reset and
-``run-start-busy`` changes were made.
+``run-start-busy`` changes were made. With ``lost-hold`` added (see
+`Lost groups`_), the bench ends ``71 passed, 0 failed`` on commit a1a64f5 in
+4 min 4 s, both builds included.
 
 Failures on fedbbde
 ~~~~~~~~~~~~~~~~~~~
@@ -1264,6 +1266,28 @@ sdram reset without a det reset afterwards (the specification does not say
 what the lane does with it), a full sent list of eight entries (at 64 x 2 a
 lane owes at most four groups), and the register bus beyond the registers
 named above.
+
+Lost groups
+~~~~~~~~~~~
+
+``lost-hold`` holds the write-backs of both lanes from frame 200 until each
+lane owes all four groups of block 1, and resets the lanes at frame 280, so
+every group of block 1 is lost after both lanes have passed it. It requires
+block 1 to keep its descriptor (register 0x0000 bit 1) at every slot from 290
+to 351, its status to arrive after the start of frame 352 and less than a
+frame period later with the overrun bit and no skipped group, register 0x0008
+at 1, and every lost group sent with the restart flag in block 2.
+``lane-reset`` and ``event-burst`` check the status of each block that lost a
+group in the same way. On a copy of the planner in which ``LOST`` takes the
+group off its block's count like the other final events, the bench of commit
+dfbec4d ends ``70 passed, 0 failed``, and that of commit a1a64f5 ends
+``68 passed, 3 failed``. In all three cases the block's status arrives without
+the overrun bit, 107 us (``lost-hold``), 135 us (``lane-reset``) and 83 us
+(``event-burst``) before its limit frame starts. Each other check of
+``lost-hold`` was seen to fail on one of these planted faults: the abandon
+made one frame late, the skipped counts of a new descriptor set to all ones,
+no lost bit on ``LOST``, no abandon when a start is numbered, the det reset
+left out, and the write-backs held from frame 100.
 
 Ports
 -----

@@ -165,6 +165,7 @@ module ct_tb;
         s.skipped[1]  = int'(status_words[2][13:0]);
         s.cut         = int'(status_words[2][31:16]);
         s.dropped     = int'(status_words[3][15:0]);
+        s.arrived     = $time;
         status_log.push_back(s);
         $display("  block %0d: %0d valid, fault %0d, overrun %0d, pass %0d/%0d, skipped %0d/%0d",
                  s.block, s.valid_count, s.fault, s.overrun, s.kind[0], s.kind[1],
@@ -802,6 +803,35 @@ module ct_tb;
           "groups counted lost differ from those the lanes lost");
   endtask
 
+  // A block that lost a group in a det reset is never freed. Its status
+  // must wait until the writer numbers the block's overwrite limit, frame
+  // 96k + 256, and then show the block abandoned before the next frame
+  // starts.
+  task automatic check_lost_blocks();
+    foreach (lost_block[block]) begin
+      int     at;
+      int     limit;
+      longint limit_start;
+      at          = find_status(block);
+      limit       = int'(block) * 96 + 256;
+      limit_start = start_time + longint'(limit) * PERIOD_PS + frame_shift;
+      check(at >= 0, $sformatf("no status of block %0d, which lost a group", block));
+      if (at < 0)
+        continue;
+      $display("  block %0d lost a group, status %0d ns after the start of frame %0d, overrun %0d",
+               block, (status_log[at].arrived - limit_start) / 1000, limit,
+               status_log[at].overrun);
+      check(status_log[at].overrun,
+            $sformatf("block %0d lost a group and retired without the overrun bit", block));
+      check(status_log[at].arrived > limit_start,
+            $sformatf("status of block %0d before frame %0d, its overwrite limit, started",
+                      block, limit));
+      check(status_log[at].arrived < limit_start + PERIOD_PS,
+            $sformatf("status of block %0d more than a frame period after frame %0d started",
+                      block, limit));
+    end
+  endtask
+
   // Reset both lanes while they owe write-backs of block 1. The engine must
   // take their next write-backs, send the lost groups with the restart
   // flag and let go of the bank of the lost groups.
@@ -846,6 +876,7 @@ module ct_tb;
     check(value == 0, $sformatf("write-backs that matched no sent group: %h", value));
     check_lost_counts();
     check(lost_count[0] != 0 && lost_count[1] != 0, "a lane lost no group");
+    check_lost_blocks();
     check(!bank_busy[1], "bank 1 still busy at the end");
     set_bank(1'b1);
     finish_test("lane-reset", errors_at_start);
@@ -1215,6 +1246,7 @@ module ct_tb;
     join
     wait_status(3);
     check_lost_counts();
+    check_lost_blocks();
     lb_read(16'h000A, value);
     check(value == 0, $sformatf("write-backs that matched no sent group: %h", value));
     finish_test("event-burst", errors_at_start);
@@ -1869,6 +1901,77 @@ module ct_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Lost groups and their block
+
+  // Every group of block 1 is lost after both lanes have passed the block.
+  // Block 1 must keep its descriptor until the writer numbers frame 352,
+  // its overwrite limit, and then retire abandoned with no skipped group.
+  // Every lost group must restart in block 2.
+  task automatic test_lost_hold();
+    int errors_at_start;
+    logic [31:0] value;
+    int at;
+    errors_at_start = errors;
+    $display("test lost-hold: every group of block 1 lost after both lanes passed it");
+    begin_run();
+    fork
+      begin
+        // Hold the write-backs of block 1 once those of block 0 are done
+        idle_until_frame(200);
+        wb_stall <= 2'b11;
+        while (g_side[0].lane.pending.size() < GROUPS || g_side[1].lane.pending.size() < GROUPS)
+          @(posedge clk);
+        foreach (g_side[0].lane.pending[i])
+          check(g_side[0].lane.pending[i].words[1] == 1, "lane 0 owes a group outside block 1");
+        foreach (g_side[1].lane.pending[i])
+          check(g_side[1].lane.pending[i].words[1] == 1, "lane 1 owes a group outside block 1");
+
+        // Reset the lanes well before block 2 is released
+        idle_until_frame(280);
+        wait_lane_reset_point();
+        $display("  lanes reset at cycle %0d, holding %0d and %0d groups of block 1", cycle,
+                 g_side[0].lane.pending.size(), g_side[1].lane.pending.size());
+        pulse_lanes_reset();
+        wb_stall <= 2'b00;
+
+        // Read the descriptor of block 1 once a frame period until its limit
+        begin
+          int unsigned first_free;
+          first_free = 0;
+          for (int unsigned slot = 290; slot < 352; slot++) begin
+            wait_until(start_time + longint'(slot) * PERIOD_PS + frame_shift + PERIOD_PS / 2);
+            lb_read(16'h0000, value);
+            if (!value[1] && first_free == 0)
+              first_free = slot;
+          end
+          check(first_free == 0,
+                $sformatf("descriptor of block 1 free at slot %0d, before frame 352", first_free));
+        end
+      end
+      send_frames(0, 479);
+    join
+    wait_status(3);
+
+    at = find_status(1);
+    check(at >= 0 && status_log[at].skipped[0] == 0 && status_log[at].skipped[1] == 0,
+          "block 1 shows skipped groups although every group was sent");
+    check_lost_blocks();
+    check(lost_block.exists(1), "no group of block 1 lost");
+    for (int l = 0; l < 2; l++)
+      for (int g = 0; g < GROUPS; g++) begin
+        int h;
+        h = find_header(l, 2, g);
+        check(h >= 0 && header_log[l][h].restart,
+              $sformatf("lane %0d group %0d lost in block 1 but not restarted in block 2", l, g));
+      end
+    lb_read(16'h0008, value);
+    $display("  blocks abandoned: %0d", value);
+    check(value == 1, $sformatf("%0d blocks abandoned, block 1 alone expected", value));
+    check_lost_counts();
+    finish_test("lost-hold", errors_at_start);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test list
 
   function automatic bit selected(input string only, input string name);
@@ -1952,6 +2055,7 @@ module ct_tb;
       begin reset_all(); test_start_burst("start-burst", PERIOD_PS); end
     if (selected(only, "start-burst-fast"))
       begin reset_all(); test_start_burst("start-burst-fast", 500_000); end
+    if (selected(only, "lost-hold"))       begin reset_all(); test_lost_hold(); end
 
     $display("lanes: %0d and %0d groups", groups_seen[0], groups_seen[1]);
     $display("%0d checks, %0d errors", checks, errors);

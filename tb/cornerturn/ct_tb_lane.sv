@@ -78,6 +78,7 @@ module ct_tb_lane
       if (index >= 2) begin
         if (header_epoch == epoch) begin
           lost_mark[LANE][group_of_well(header[1][17:0])] = 1'b1;
+          lost_block[header[0]] = 1'b1;
           lost_count[LANE]++;
         end
         bank_held[LANE][header[1][HDR_PARAM_BANK]]--;
@@ -86,6 +87,7 @@ module ct_tb_lane
       foreach (pending[i]) begin
         if (pending[i].epoch == epoch) begin
           lost_mark[LANE][pending[i].group] = 1'b1;
+          lost_block[pending[i].words[1]] = 1'b1;
           lost_count[LANE]++;
         end
         bank_held[LANE][pending[i].bank]--;

@@ -42,6 +42,9 @@ package ct_tb_pkg;
   // groups each fake lane lost in a reset, to be sent next with the restart flag
   bit          lost_mark [2][GROUPS];
 
+  // blocks of the groups lost in a det reset since the last sdram reset or run start
+  bit          lost_block [int unsigned];
+
   // groups each fake lane holds or decodes per parameter bank, and when it
   // last let one go
   int          bank_held [2][2];
@@ -73,6 +76,7 @@ package ct_tb_pkg;
     int          skipped [2];
     int          cut;
     int          dropped;
+    longint      arrived;
   } status_t;
 
   status_t status_log [$];
@@ -113,6 +117,7 @@ package ct_tb_pkg;
         ctx_have[l][g]  = 1'b0;
         lost_mark[l][g] = 1'b0;
       end
+    lost_block.delete();
     epoch++;
   endfunction
 
