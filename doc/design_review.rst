@@ -242,7 +242,8 @@ status is that of the corner-turn bench on commit cb752a0, which ended
      - Minor
      - A lost group stays outstanding for its block, so the block is
        abandoned when the writer reaches it, as before the split.
-     - Corner-turn bench ``lane-reset`` and ``event-burst``. Both still pass
-       with the lost-group flag taken out of the free condition, so the
-       overrun bit of such a block is not checked.
-     - Passed, rule not checked
+     - Corner-turn bench ``lost-hold``, ``lane-reset`` and ``event-burst``,
+       which check that such a block keeps its descriptor until the writer
+       reaches it and that its status shows the overrun bit. All three fail
+       with the lost-group flag taken out of the free condition.
+     - Passed
