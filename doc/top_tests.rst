@@ -31,8 +31,10 @@ You run the short set with ``tb/top/run.py`` and the long set with
 ``tb/top/run.py --set release``. ``--case NAME`` runs one case and can be
 repeated. ``--rtl FILE`` builds with ``FILE`` in place of the RTL file of the
 same name, which is how a planted fault is tried. The runner builds the bench
-with Verilator into ``build/top_tb``, prints every check as it goes and ends
-with ``N passed, N failed``. It exits non-zero on any failure, when a tool is
+with Verilator into ``build/top_tb`` (or the folder named by ``TOP_BUILD``),
+prints every check as it goes and ends with ``N passed, N failed``. The
+release set of ``make release`` runs in ``build/top_tb_release``, because the
+short set runs beside it and writes the same cases. It exits non-zero on any failure, when a tool is
 missing, when a build fails, or when a simulation ends without its closing
 line.
 

@@ -25,7 +25,7 @@ SUITES = [
     dict(name="cdc_proof", cmd="bash formal/cdc/run.sh", groups=["release"], timeout=1200),
     dict(name="ctrl_timing", cmd="bash tb/ctrl/ooc.sh", groups=["release"], timeout=1800),
     dict(name="top", cmd="python3 tb/top/run.py", groups=["ci", "release"], timeout=1800),
-    dict(name="top_release", cmd="python3 tb/top/run.py --set release", groups=["release"], timeout=5400),
+    dict(name="top_release", cmd="TOP_BUILD=build/top_tb_release python3 tb/top/run.py --set release", groups=["release"], timeout=5400),
     dict(name="xcheck", cmd="bash tb/top/xcheck.sh", groups=["release"], timeout=3600),
     dict(name="netlist", cmd="bash tb/top/netlist.sh", groups=["release"], timeout=5400),
     dict(name="coverage", cmd="TOP_SET=release bash scripts/coverage.sh --commit HEAD", groups=["release"], timeout=3600),

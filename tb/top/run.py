@@ -19,7 +19,9 @@ sys.path.insert(0, str(ROOT))
 from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
 from model.toplevel import replay  # noqa: E402
 
-BUILD = ROOT / "build" / "top_tb"
+# Sets that run side by side need their own folder (TOP_BUILD), because the
+# cases of one set are rebuilt and rewritten under the same names by another
+BUILD = ROOT / os.environ.get("TOP_BUILD", "build/top_tb")
 CASES = ROOT / "tests" / "cases" / "top"
 SETS = {
     "ci": ["baseline", "sensor_fault"],
