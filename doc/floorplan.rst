@@ -72,3 +72,12 @@ slate         network
 dark blue     control
 grey          other
 ============  ===============
+
+The picture of release 1.0 (commit 9ddb44b, seed 2) shows lane 0 in the upper
+right and lane 1 in the lower right, each in its region, and the network in
+the upper right corner of lane 0's rectangle. The corner turn fills the band
+between the sensor path and calibration on the left and the lanes. By the
+median tile of their cells in the routed design, slice A sits at (36, 18)
+below SDRAM A's controller (17, 5) on the top edge, slice B at (38, 89) beside
+SDRAM B's controller (8, 88) at the bottom left, and the planner at (51, 71)
+in the lower half, between slice B and lane 1.

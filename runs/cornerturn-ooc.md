@@ -475,6 +475,10 @@ abandoned.
 
 ## SDRAM controller with a staged intake
 
+This section and the next describe changes that were timed and benched but
+are not in release 1.0 (`runs/09-release.md`). They stay on commits 11b5af2,
+2463e7c, c369929 and c1350ec.
+
 The controller now takes an incoming request into a second intake register
 before the queue. The row lookup is made on the way into that register and
 the copy into the queue entry a cycle later, so the insertion no longer sits
@@ -556,3 +560,76 @@ the clock enable of the number queue's read slice, driven from the slice's
 step decision through six LUTs. Seed 2 is the pixel queue's block RAM read
 without an output register into the slice's skid RAM, 4.26 ns of clock-to-out
 and 1.37 ns of routing. Neither path passes through `sdram_ctrl`.
+
+## Slice paths after the staged intake
+
+With the controller's insertion off the late paths, the misses of slice A
+were the slice's own. Two changes followed on commit 2463e7c, a third on
+commit c369929, and the read stage of the FIFOs changed on commit 0b01972. Both slices were timed with `CT_OOC_OUT=dir UNITS="slice_a
+slice_b" JOBS=6 flow/ooc_cornerturn.sh` on seeds 1 to 3.
+
+| Change | Commit | Slice A s1 / s2 / s3 | Slice B s1 / s2 / s3 |
+|---|---|---|---|
+| staged controller intake | 11b5af2 | 171.56 / 177.56 / 181.13 | 179.89 / 179.08 / 179.53 |
+| frame number held in the slice, pixel queue read through the EBR output register | 2463e7c | 183.32 / 169.89 / 183.42 | 185.56 / 183.49 / 181.98 |
+| write-back intake flags beside their counters | c369929 | 183.05 / 182.85 / 176.80 | 181.19 / 178.99 / 179.37 |
+| read stage counting an issue a cycle late (pixel queue) | 0b01972 | 183.08 / 183.02 / 182.48 | 181.13 / 179.31 / 160.88 |
+
+The slice now takes each frame number into a register of its own as soon as
+it arrives, so the number queue's pop is a flop and not the step decision
+(six LUTs before). The pixel queue reads through the DP16KD output register
+(`READ_REG`), so the RAM's 4.26 ns clock-to-out no longer ends in the slice's
+ring. With both, the write-back intake became the worst path of slice A seed
+2: its ready combined the 7-bit index compare, the queue count and the loss
+count with the det reset in six LUT levels before the take enabled the
+write-back ring. Commit c369929 keeps those three tests in flags that are
+updated beside their counters, and a bound check in the corner-turn bench
+(`tb/cornerturn/ct_slice_checks.sv`) stops the run when a flag differs from
+its compare. It stopped `lane-reset` on a copy whose loss flag was set one
+count early.
+
+```
+2463e7c slice_a seed 2  5.89 ns  wb_index flags -> wb_intake_ready -> wb_skid_read CE   1.29 ns logic, 4.59 ns routing
+c369929 slice_a seed 3  5.66 ns  read_ptr -> ring and skip logic -> skip flop           1.48 ns logic, 4.18 ns routing
+c369929 other runs      5.46 to 5.59 ns  write_queue EBR DOB (4.26 ns clock-to-out) -> hold_data
+```
+
+Five of the six runs meet 178 MHz after each of the last three changes,
+and each time a different run misses on a different path. On commit c369929
+the limit of five runs is the slice's write queue, whose block RAM has no
+output register, and the miss (slice A seed 3, 176.80 MHz) is a path through
+the lane output's read pointer that is placed across 20 columns. Commit
+0b01972 changes only the read stage of `async_fifo`, which the pixel queue
+uses. Its miss (slice B seed 3, 160.88 MHz) is the command handshake between
+the slice and its controller, from the controller's bank compare through its
+accept into the slice's command stage and back, six LUT levels and 4.74 ns
+of routing:
+
+```
+0b01972 slice_b seed 3  6.22 ns  controller.same_bank -> accept -> slice command select -> accept -> slice.stage_read CE
+```
+
+The target of 178 MHz on seeds 1 to 3 is therefore not met. The next fix is a
+command port whose ready and valid both leave flops, so that the accept is
+one LUT.
+
+## Slices of release 1.0
+
+None of the slice and controller changes above is in release 1.0. Its
+slices are those of commit 4a2930d: the controller before the staged intake,
+and the slice with the two local stages of the det reset. Both slices and the
+planner were timed on that design (`CT_OOC_OUT=dir UNITS="slice_a slice_b
+planner" JOBS=6 flow/ooc_cornerturn.sh` on commit 9ddb44b's design files):
+
+| Unit | clk s1 / s2 / s3 (MHz) | Target | Worst path of each seed |
+|---|---|---|---|
+| slice A | 176.15 / 177.65 / 181.46 | 178 | `controller.incoming` to `queue_hit` (5.68 ns); `write_queue` EBR to `hold_data` (5.63); lane buffer EBR to `out_hold` (5.51) |
+| slice B | 170.53 / 169.00 / 181.82 | 178 | `controller.entry_pre_ready` (5.86 ns); `write_queue.held_next` to `number_queue.r_far_ok` enable (5.92); `write_queue` EBR to `hold_data` (5.50) |
+| planner | 86.57 / 82.20 / 87.68 | 67 | |
+
+The pixel clock of the slices reaches 221.68 to 263.09 MHz against 200. Two
+of the six slice runs meet 178 MHz. Three of the four misses are the
+controller's request insertion (slice A seed 1, slice B seed 1) and the
+number queue's read port (slice B seed 2), which the staged intake and the
+number register above address. The fourth, and the limit of both runs that
+meet, is the 4.26 ns clock-to-out of a block RAM without an output register.

@@ -9,29 +9,26 @@ controller on real pins of banks 6 and 3 to check the I/O packing.
 
 ## Result
 
-The figures are from commit 11b5af2, in which the incoming request is
-staged for a cycle before it enters the queue.
-
 | Seed | Fmax (MHz) | Target (MHz) |
 |---|---|---|
-| 1 | 196.85 | 178 |
-| 2 | 192.38 | 178 |
-| 3 | 195.69 | 178 |
+| 1 | 188.08 | 178 |
+| 2 | 189.75 | 178 |
+| 3 | 185.46 | 178 |
 
 | Resource | Used |
 |---|---|
-| LUT4 (logic and carry) | 977 |
-| Flip-flops | 773 |
+| LUT4 (logic and carry) | 937 |
+| Flip-flops | 732 |
 | Distributed RAM (RAMW) | 16, the 32-word write buffer |
 | I/O cells with registers (placed on pins) | 57 of 57 |
 
-The critical path of seed 1 is 5.08 ns, 1.31 ns of logic in five levels and
-3.77 ns of routing. It is now in the decide stage, from the same-bank flags
-of the queue entries through the choice of the request to prepare into
-`prepare_bank`. Seeds 2 and 3 end on the same path at `exec_row`.
+The critical path of seed 1 is 5.32 ns, 1.13 ns of logic in six levels and
+3.79 ns of routing. It runs from the queue state through the check of the
+incoming request against the open rows into the row-hit flag of a queue
+entry (`queue_hit`).
 
 ```
-Info: Max frequency for clock 'clk': 196.85 MHz (PASS at 178.00 MHz)
+Info: Max frequency for clock 'clk': 188.08 MHz (PASS at 178.00 MHz)
 timing: 57 I/O cells with registers, 57 expected
 timing:   1 x MODE=IDDRX1_ODDRX1 OUTREG=- INREG=- ODDR=NONE
 timing:   24 x MODE=IREG_OREG OUTREG=FF INREG=- ODDR=NONE
@@ -57,24 +54,12 @@ register driving four pads. The pin, relay and enable registers are now
 library flip-flops (OFS1P3DX, IFS1P3DX, FD1S3AX), which synthesis does not
 merge, and all 57 pins pack.
 
-At 188 MHz alone the controller still missed 178 MHz when it was placed
-beside a corner-turn slice, because its worst path spread out. That path ran
-from the queue count and the executing command through the insertion point
-of the incoming request and its row lookup into `queue_hit`,
-`head_cas_ready` and the entry timer flags. The request now passes through a
-second intake register (`staged`), which takes the row lookup, and it is
-copied from there into every queue entry that is free after the shift. The
-shift is steered by its own decoded flop (`exec_cas`), and every wait counter
-carries the ready flag of the following cycle. The insertion therefore adds
-one multiplexer level in front of the bank lookup and no compare.
-
 | Step | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
 | One-cycle scheduler | 89.10 | | |
 | Decide and execute stages | 174.19 | 183.89 | 180.44 |
 | Preparation limited to three requests | 190.19 | 179.86 | 195.81 |
 | Library flip-flops for pins and relays | 188.08 | 189.75 | 185.46 |
-| Staged intake, insertion without a lookup | 196.85 | 192.38 | 195.69 |
 
 ## Not checked
 
@@ -85,3 +70,20 @@ by hand with assumed ECP5 figures. The routed delay of the 32 output-enable
 registers to their pads is not in any report. The pin check used
 `--lpf-allow-unconstrained` for the user-side ports of the controller, which
 have no pins of their own in the image.
+
+## Staged intake, not in release 1.0
+
+Commit 11b5af2 (branch `sdramins`) takes an incoming request into a second
+intake register, with its row lookup on the way in, and copies it into the
+queue a cycle later. The controller alone then reached 196.85, 192.38 and
+195.69 MHz on seeds 1 to 3 (977 LUT4, 773 flip-flops), and its worst path
+moved to the decide stage (`same_bank` to `prepare_bank`, 5.08 ns). The
+controller bench passed at every `RELAY` (62 passed, 0 failed), and raising
+the request limit from five to six made 7 of its 10 tests fail, as a check of
+the bench. The full-size run kept both lanes at 100% of their pace with
+88.6% and 88.8% efficiency.
+
+In the full image with it (candidate m of `runs/09-release.md`), the eth
+clock missed on the committed seed, so release 1.0 keeps the controller
+described above. The corner-turn slices with the staged intake are in
+`runs/cornerturn-ooc.md`.
