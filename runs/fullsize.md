@@ -303,3 +303,16 @@ the completion check, and a missing vector folder failed the load check.
   restart or fault.
 * The SDRAM model uses the timing figures that the SDRAM chapter marks as
   assumed.
+
+## Release 1.0
+
+In the release run of commit 9ddb44b (`runs/09-release.md`) the suite gave
+34 passed, 0 failed in 505 s. Both lanes were fed at 100.00% of their pace
+(87.50 M well-steps/s each), no pixel word was dropped and no frame lost,
+and the busiest-window efficiency was 88.6% on device 0 and 89.0% on
+device 1, against 70%.
+
+```
+device 0: busiest window block 1, active line, 64.7% data cycles, busy 73.0% of the cycles, efficiency 88.6%
+device 1: busiest window block 1, active line, 64.9% data cycles, busy 72.9% of the cycles, efficiency 89.0%
+```

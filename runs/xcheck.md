@@ -83,3 +83,9 @@ the run for its verdict, which is vvp's note on `$finish`, so it exited with 1
 on a passing run. It now takes the bench's own closing line. That check passes
 on this run's log and fails on a log whose closing line has a failure and on
 one with no closing line.
+
+## Release 1.0
+
+In the release run of commit 9ddb44b (`runs/09-release.md`), `tb/top/xcheck.sh`
+gave `30 passed, 0 failed` in 238 s: 30,009 samples of 26 outputs over
+115 µs after power-up, with no unknown value on a control output.
