@@ -105,7 +105,7 @@ Every stream uses ``valid`` and ``ready``. A beat transfers when both are high
 on a rising edge.
 
 **Pixel stream to the corner turn.** The sensor domain writes 34-bit words
-into the sensor-to-sdram FIFO: a ``pix_tag_e`` tag in bits 33:32 and 32 bits of
+through the corner turn's split into its two pixel queues: a ``pix_tag_e`` tag in bits 33:32 and 32 bits of
 payload. A ``PIX_SAMPLES`` word holds two consecutive wells in readout order,
 the earlier one in bits 15:0. A conditioned sample is channel 0 in bits 7:0
 and channel 1 in bits 15:8. ``PIX_FRAME_START`` opens a frame, and
@@ -113,7 +113,10 @@ and channel 1 in bits 15:8. ``PIX_FRAME_START`` opens a frame, and
 ``PIX_FRAME_ABORT`` closes a frame that was cut short, and the corner turn
 drops the words it has taken of that frame. The sensor side cannot stall: a
 word offered while ``ready`` is low is lost, counted as an overflow, and the
-rest of that frame is dropped and closed with ``PIX_FRAME_ABORT``.
+rest of that frame is dropped and closed with ``PIX_FRAME_ABORT``. The split
+takes words into a two-word stage, so ``ready`` comes from its flops alone and
+never from the queues in the same cycle. Words held in that stage when a queue
+closes for a reset are dropped with the queue's contents.
 
 **Lane input.** Each lane takes a stream of 32-bit words with a
 ``lane_kind_e`` kind. One group is 8 header words, 64 context words and 1,024
