@@ -198,3 +198,20 @@ Five files are below 90% on their own: `sensor_port.sv` (48.8%),
 `ct_fifo.sv` (78.3%), `det_emit.sv` (82.4%), `det_status.sv` (85.5%) and
 `sensor_ctrl.sv` (89.7%). The release set of the top-level bench was not part
 of this run, so the figure is the lower of the two.
+
+## Release 1.0
+
+The release run of commit 9ddb44b (`runs/09-release.md`) ran
+`TOP_SET=release bash scripts/coverage.sh --commit HEAD`, with every unit
+bench and the whole release set of the top-level bench:
+
+```
+total                                      4723   4578   96.9%
+PASS total line coverage 96.9% (4578 of 4723 lines), threshold 90%
+51 passed, 0 failed
+```
+
+Five files are below 90% on their own: `sensor_port.sv` (56.2%),
+`ct_fifo.sv` (78.3%), `det_emit.sv` (82.4%), `det_status.sv` (87.3%) and
+`sensor_ctrl.sv` (89.7%). The pixel split's own bench is not part of the
+run, so `ct_split.sv` is counted from the corner-turn and top-level benches.
