@@ -66,7 +66,7 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
 |---|---|---|
 | Bit-exact pulse calls against the floating model, at least 99.5% per SNR level | 99.811% (low), 99.960% (mid), 100.000% (high), every miss listed | `doc/model_agreement.rst` |
 | Whole image end to end against the model, on drifting clocks | CI cases baseline (sensor +371 ppm against the oscillator) and sensor_fault (sensor -373 ppm): every record bit-exact (4,804 and 4,872 records), worst latency 148.6 frame periods against 500 | `tb/top/run.py`, release run of 9ddb44b |
-| Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor (4,923 records), reset_sdram (1,353 and 3,931 records before and after, frame numbers continue) and reset_eth (4,858 records) bit-exact; reset_det decodes 17 groups as usual and restarts the 7 it lost; an assertion is bound to every crossing port. The held-reset checks were each seen to fail on a planted fault (commits e5dc770 and 7ab4f9e) | `doc/top_tests.rst`, release run of 9ddb44b |
+| Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor (4,923 records), reset_sdram (1,353 and 3,931 records before and after, frame numbers continue) and reset_eth (4,858 records) bit-exact; reset_det decodes 17 groups as usual and 7 restarted after the reset, as the specification asks; an assertion is bound to every crossing port. The held-reset checks were each seen to fail on a planted fault (commits e5dc770 and 7ab4f9e) | `doc/top_tests.rst`, release run of 9ddb44b |
 | Top-level release cases | all 13 cases pass in one run, 451 checks passed, 0 failed. Every case that compares records is bit-exact, among them overrun (9,346 records), sensor_stop (6,046) and bank_switch (7,778, three bank switches at and away from a block boundary) | same |
 | Full link load | top-level link_load 4,877 records bit-exact with the whole frame traced; full-rate network run of 6.144 s: 503.2 Mb/s of records and 3,072 trace frames, link 545.1 Mb/s average and 722.3 Mb/s while decoding (budget 545.3 and 722.6), worst record latency 0.135 ms, every record offered received | `runs/net-full-rate.md`, release run of 9ddb44b |
 | Detector rate, 131.1 M well-steps/s over two lanes | 2,063 cycles per group of 2,048 well-steps, 86.9 M per lane at 87.5 MHz | lane bench, `doc/lane.rst` |
@@ -103,7 +103,7 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
    the release: a staged request intake in the controller (11b5af2), a frame
    number register in the slice with the pixel queue read through the block
    RAM's output register (2463e7c), and flags beside the write-back intake's
-   counters (c369929). With them five of six runs meet, and the miss moves to
+   counters (c369929). After each of them five of six runs meet, and the miss moves to
    another run and path each time (slice B seed 3 at 160.88 MHz on the
    command handshake between slice and controller). They were left out
    because the full image with them missed the eth clock on the committed
@@ -112,9 +112,10 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
    side of the trace and record FIFOs, whose `READ_REG` stage makes the
    FIFO core's pop travel to the reader and back in one cycle. A change that
    counts the issue a cycle late (c1350ec) passed every bench, but its full
-   image never left nextpnr's strict legalisation, and the cause was not
-   found (a carry chain's feed-in cell outside its region was one, and fixing
-   it in c0e71f3 did not end the hang).
+   image never left nextpnr's strict legalisation. The heap placer named a
+   carry chain's feed-in cell that lay outside the chain's region, but
+   giving it the region (c0e71f3) did not end the hang, so the cause is not
+   found.
 3. `domain_resets` compares no records. Five frame maps fit its status
    counts, and which one is right is not decided.
 4. nextpnr reports no hold slack. The figure is rebuilt from its arrival
