@@ -618,6 +618,7 @@ module ct_slice
   logic        skip_now;
   logic        walk_armed;
   logic [3:0]  lost_left;
+  logic        lost_none;
   logic        walk_step;
 
   // ---------------------------------------------------------------------
@@ -1134,6 +1135,9 @@ module ct_slice
 
   logic        wb_match;
   logic [6:0]  wb_index;
+  logic        wb_index_zero;
+  logic        wb_index_one;
+  logic        wb_queue_room;
   logic        wb_padding;
   logic [17:0] wb_expect_well;
   logic [7:0]  wb_expect_block;
@@ -1213,16 +1217,18 @@ module ct_slice
   logic wb_word0_bad;
   logic wb_word1_bad;
 
-  // A det reset tears the write-back in progress, as a new first word does
-  assign wb_tear         = ((wb_in_valid && wb_in_first) || lane_reset) && wb_index != 0
+  // A det reset tears the write-back in progress, as a new first word does.
+  // The index and count tests come from flags kept beside the counters, so
+  // the take and the ring's enables sit few LUTs behind their flops.
+  assign wb_tear         = ((wb_in_valid && wb_in_first) || lane_reset) && !wb_index_zero
                         && !wb_padding;
-  assign wb_intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_count < 3'd4
-                        && !lane_reset && lost_left == 0 && !slot_full[SLOT_UNMATCHED]
+  assign wb_intake_ready = !wb_padding && !wb_tear && wb_fifo_room && wb_queue_room
+                        && !lane_reset && lost_none && !slot_full[SLOT_UNMATCHED]
                         && !unmatched_post;
   assign wb_take         = wb_in_valid && wb_intake_ready;
   assign wb_word0_bad    = !(wb_in_first && sent_count != 0 && wb_in_well_ok);
   assign wb_word1_bad    = wb_match && !wb_in_block_ok;
-  assign wb_enqueue      = wb_take && wb_index == 7'd1 && wb_match && wb_in_block_ok;
+  assign wb_enqueue      = wb_take && wb_index_one && wb_match && wb_in_block_ok;
 
   assign wb_last_data    = data_left == 4'd1 && wr_ready && data_source == SRC_WB
                         && data_last_burst;
@@ -1233,8 +1239,8 @@ module ct_slice
     if (rst)
       unmatched_post <= 1'b0;
     else
-      unmatched_post <= wb_take && ((wb_index == 7'd0 && wb_word0_bad)
-                                 || (wb_index == 7'd1 && wb_word1_bad));
+      unmatched_post <= wb_take && ((wb_index_zero && wb_word0_bad)
+                                 || (wb_index_one && wb_word1_bad));
 
   always_ff @(posedge clk)
     unmatched_word <= wb_index == 7'd0 ? wb_in_data[15:0] : wb_first_word;
@@ -1263,6 +1269,9 @@ module ct_slice
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wb_index       <= '0;
+      wb_index_zero  <= 1'b1;
+      wb_index_one   <= 1'b0;
+      wb_queue_room  <= 1'b1;
       wb_match       <= 1'b0;
       wb_padding     <= 1'b0;
       wb_queue_count <= '0;
@@ -1278,29 +1287,38 @@ module ct_slice
     end else begin
       // Complete a torn write-back with zeros
       if (wb_padding && wb_fifo_push) begin
-        wb_index <= wb_index + 1'b1;
+        wb_index      <= wb_index + 1'b1;
+        wb_index_zero <= 1'b0;
+        wb_index_one  <= 1'b0;
         if (wb_index == 7'd65) begin
-          wb_padding <= 1'b0;
-          wb_index   <= '0;
+          wb_padding    <= 1'b0;
+          wb_index      <= '0;
+          wb_index_zero <= 1'b1;
         end
       end else if (wb_tear) begin
         if (wb_match && wb_index >= 7'd2) begin
           wb_padding <= 1'b1;
           wb_group_good[wb_move ? wb_tail : wb_tail - 2'd1] <= 1'b0;
         end else begin
-          wb_index <= '0;
+          wb_index      <= '0;
+          wb_index_zero <= 1'b1;
+          wb_index_one  <= 1'b0;
         end
       end else if (wb_take) begin
-        if (wb_index == 0) begin
+        if (wb_index_zero) begin
           wb_index      <= 7'd1;
+          wb_index_zero <= 1'b0;
+          wb_index_one  <= 1'b1;
           wb_match      <= !wb_word0_bad;
           wb_first_word <= wb_in_data[15:0];
-        end else if (wb_index == 7'd1) begin
-          wb_index <= 7'd2;
+        end else if (wb_index_one) begin
+          wb_index     <= 7'd2;
+          wb_index_one <= 1'b0;
           if (wb_word1_bad)
             wb_match <= 1'b0;
         end else begin
-          wb_index <= (wb_index == 7'd65) ? 7'd0 : wb_index + 1'b1;
+          wb_index      <= (wb_index == 7'd65) ? 7'd0 : wb_index + 1'b1;
+          wb_index_zero <= wb_index == 7'd65;
         end
       end
 
@@ -1322,6 +1340,7 @@ module ct_slice
         wb_head                <= wb_head + 1'b1;
       end
       wb_queue_count <= wb_queue_count + 3'(wb_move) - 3'(wb_retire);
+      wb_queue_room  <= wb_queue_count + 3'(wb_move) - 3'(wb_retire) < 3'd4;
 
       if (sent_now)
         sent_write <= sent_write + 1'b1;
@@ -1372,14 +1391,18 @@ module ct_slice
       reset_stage <= '0;
       walk_armed  <= 1'b0;
       lost_left  <= '0;
+      lost_none  <= 1'b1;
     end else begin
       lane_reset <= lane_reset_in;
       reset_stage <= {reset_stage[4:0], lane_reset};
       walk_armed  <= skip_now;
-      if (walk_armed)
+      if (walk_armed) begin
         lost_left <= sent_count - 4'(read_ptr != {commit_burst, 3'b000});
-      else if (walk_step)
+        lost_none <= sent_count == 4'(read_ptr != {commit_burst, 3'b000});
+      end else if (walk_step) begin
         lost_left <= lost_left - 1'b1;
+        lost_none <= lost_left == 4'd1;
+      end
     end
   end
 

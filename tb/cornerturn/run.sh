@@ -31,6 +31,7 @@ sources=(
   "$root/tb/cornerturn/ct_tb_sdram.sv"
   "$root/tb/cornerturn/ct_tb_lane.sv"
   "$root/tb/cornerturn/ct_tb.sv"
+  "$root/tb/cornerturn/ct_slice_checks.sv"
 )
 
 passed=0
