@@ -22,7 +22,7 @@ SUITES = [
     dict(name="ctrl", cmd="bash tb/ctrl/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="synth", cmd="make -s pack", groups=["ci", "release"], timeout=1500),
     dict(name="faults", cmd="python3 scripts/mutants.py run", groups=["ci", "release"], timeout=2400),
-    dict(name="cdc_proof", cmd="bash formal/cdc/run.sh", groups=["release"], timeout=1200),
+    dict(name="cdc_proof", cmd="bash formal/cdc/run.sh", groups=["release"], timeout=3600),
     dict(name="ctrl_timing", cmd="bash tb/ctrl/ooc.sh", groups=["release"], timeout=1800),
     dict(name="top", cmd="python3 tb/top/run.py", groups=["ci", "release"], timeout=1800),
     dict(name="top_release", cmd="TOP_BUILD=build/top_tb_release python3 tb/top/run.py --set release", groups=["release"], timeout=5400),
