@@ -208,7 +208,9 @@ Parameter        Stage
 ``READ_QUEUE``   a two-entry queue loaded straight from the inferred RAM
 ``READ_REG``     the DP16KD output register and a four-entry queue, with the
                  head's valid in a flop. Reads are issued only while the queue
-                 has room for every read in flight.
+                 has room for every read in flight. The queue counts an issue
+                 a cycle late and keeps one entry for it, so the issue term
+                 stays beside the FIFO core.
 ===============  ==============================================================
 
 Every read stage holds its words while the read port is closed and drops

@@ -167,8 +167,11 @@ can be lost in this way.
 Intake and write queue
 ----------------------
 
-Each slice takes its half of the stream through a two-word ring, so the ready
-of the pixel queue comes from a register. The intake decides each step in one
+Each slice reads its pixel queue through the block RAM's output register and
+the queue's four-entry read stage (``READ_REG``), and takes its half of the
+stream through a two-word ring, so the ready of the pixel queue comes from a
+register. The frame number is taken into a register of the slice as soon as
+it arrives, so the number queue's pop is a flop as well. The intake decides each step in one
 cycle and carries it out in the next, so it takes at most one word every
 second sdram cycle (66.7 M words/s), against at most 37.5 M words/s of its
 half of a line. After the number of a frame has
@@ -638,7 +641,8 @@ it.
 
 The number of a frame takes one event through the event queue (one sdram
 cycle and three ctrl cycles of synchronization), up to 2 ctrl cycles of
-planning and one word through the number queue (three sdram cycles), about
+planning and one word through the number queue and the slice's number
+register (four sdram cycles), about
 0.2 us, and at most 1.5 us when 32 events wait ahead of the ``START`` at two
 ctrl cycles each. The planner answers starts during its sweeps. A slice
 takes 32 consecutive wells out of every 64 during an active line, at most
