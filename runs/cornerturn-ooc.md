@@ -556,3 +556,40 @@ the clock enable of the number queue's read slice, driven from the slice's
 step decision through six LUTs. Seed 2 is the pixel queue's block RAM read
 without an output register into the slice's skid RAM, 4.26 ns of clock-to-out
 and 1.37 ns of routing. Neither path passes through `sdram_ctrl`.
+## Slice paths after the staged intake
+
+With the controller's insertion off the late paths, the misses of slice A
+were the slice's own. Two changes followed on commit 2463e7c, and a third on
+commit c369929. Both slices were timed with `CT_OOC_OUT=dir UNITS="slice_a
+slice_b" JOBS=6 flow/ooc_cornerturn.sh` on seeds 1 to 3.
+
+| Change | Commit | Slice A s1 / s2 / s3 | Slice B s1 / s2 / s3 |
+|---|---|---|---|
+| staged controller intake | 11b5af2 | 171.56 / 177.56 / 181.13 | 179.89 / 179.08 / 179.53 |
+| frame number held in the slice, pixel queue read through the EBR output register | 2463e7c | 183.32 / 169.89 / 183.42 | 185.56 / 183.49 / 181.98 |
+| write-back intake flags beside their counters | c369929 | 183.05 / 182.85 / 176.80 | 181.19 / 178.99 / 179.37 |
+
+The slice now takes each frame number into a register of its own as soon as
+it arrives, so the number queue's pop is a flop and not the step decision
+(six LUTs before). The pixel queue reads through the DP16KD output register
+(`READ_REG`), so the RAM's 4.26 ns clock-to-out no longer ends in the slice's
+ring. With both, the write-back intake became the worst path of slice A seed
+2: its ready combined the 7-bit index compare, the queue count and the loss
+count with the det reset in six LUT levels before the take enabled the
+write-back ring. Commit c369929 keeps those three tests in flags that are
+updated beside their counters, and a bound check in the corner-turn bench
+(`tb/cornerturn/ct_slice_checks.sv`) stops the run when a flag differs from
+its compare. It stopped `lane-reset` on a copy whose loss flag was set one
+count early.
+
+```
+2463e7c slice_a seed 2  5.89 ns  wb_index flags -> wb_intake_ready -> wb_skid_read CE   1.29 ns logic, 4.59 ns routing
+c369929 slice_a seed 3  5.66 ns  read_ptr -> ring and skip logic -> skip flop           1.48 ns logic, 4.18 ns routing
+c369929 other runs      5.46 to 5.59 ns  write_queue EBR DOB (4.26 ns clock-to-out) -> hold_data
+```
+
+Five of the six runs meet 178 MHz after each of the last two changes. On
+commit c369929 the limit of five runs is the slice's write queue, whose
+block RAM has no output register, and the miss (slice A seed 3, 176.80 MHz)
+is a path through the lane output's read pointer that is placed across 20
+columns. The target of 178 MHz on seeds 1 to 3 is therefore not met.
