@@ -559,8 +559,8 @@ and 1.37 ns of routing. Neither path passes through `sdram_ctrl`.
 ## Slice paths after the staged intake
 
 With the controller's insertion off the late paths, the misses of slice A
-were the slice's own. Two changes followed on commit 2463e7c, and a third on
-commit c369929. Both slices were timed with `CT_OOC_OUT=dir UNITS="slice_a
+were the slice's own. Two changes followed on commit 2463e7c, a third on
+commit c369929, and the read stage of the FIFOs changed on commit 0b01972. Both slices were timed with `CT_OOC_OUT=dir UNITS="slice_a
 slice_b" JOBS=6 flow/ooc_cornerturn.sh` on seeds 1 to 3.
 
 | Change | Commit | Slice A s1 / s2 / s3 | Slice B s1 / s2 / s3 |
@@ -568,6 +568,7 @@ slice_b" JOBS=6 flow/ooc_cornerturn.sh` on seeds 1 to 3.
 | staged controller intake | 11b5af2 | 171.56 / 177.56 / 181.13 | 179.89 / 179.08 / 179.53 |
 | frame number held in the slice, pixel queue read through the EBR output register | 2463e7c | 183.32 / 169.89 / 183.42 | 185.56 / 183.49 / 181.98 |
 | write-back intake flags beside their counters | c369929 | 183.05 / 182.85 / 176.80 | 181.19 / 178.99 / 179.37 |
+| read stage counting an issue a cycle late (pixel queue) | 0b01972 | 183.08 / 183.02 / 182.48 | 181.13 / 179.31 / 160.88 |
 
 The slice now takes each frame number into a register of its own as soon as
 it arrives, so the number queue's pop is a flop and not the step decision
@@ -588,8 +589,21 @@ c369929 slice_a seed 3  5.66 ns  read_ptr -> ring and skip logic -> skip flop   
 c369929 other runs      5.46 to 5.59 ns  write_queue EBR DOB (4.26 ns clock-to-out) -> hold_data
 ```
 
-Five of the six runs meet 178 MHz after each of the last two changes. On
-commit c369929 the limit of five runs is the slice's write queue, whose
-block RAM has no output register, and the miss (slice A seed 3, 176.80 MHz)
-is a path through the lane output's read pointer that is placed across 20
-columns. The target of 178 MHz on seeds 1 to 3 is therefore not met.
+Five of the six runs meet 178 MHz after each of the last three changes,
+and each time a different run misses on a different path. On commit c369929
+the limit of five runs is the slice's write queue, whose block RAM has no
+output register, and the miss (slice A seed 3, 176.80 MHz) is a path through
+the lane output's read pointer that is placed across 20 columns. Commit
+0b01972 changes only the read stage of `async_fifo`, which the pixel queue
+uses. Its miss (slice B seed 3, 160.88 MHz) is the command handshake between
+the slice and its controller, from the controller's bank compare through its
+accept into the slice's command stage and back, six LUT levels and 4.74 ns
+of routing:
+
+```
+0b01972 slice_b seed 3  6.22 ns  controller.same_bank -> accept -> slice command select -> accept -> slice.stage_read CE
+```
+
+The target of 178 MHz on seeds 1 to 3 is therefore not met. The next fix is a
+command port whose ready and valid both leave flops, so that the accept is
+one LUT.
