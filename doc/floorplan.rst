@@ -25,6 +25,15 @@ calibration         1 to 64, 52 to 93     the lower-left RAM rows, away from the
 network             78 to 124, 2 to 34    beside bank 2
 ==================  ====================  ==============================================
 
+A region takes the cells whose names match its pattern. Every cell of a
+carry chain then takes the region of the chain, because nextpnr places a
+chain as one cluster and its packer adds feed-in and feed-out cells
+(``$nextpnr_CCU2C_*``) that no pattern matches. A chain constrained in part
+can never be legalised: on one netlist the static placer's strict
+legalisation never ended and the heap placer gave up on such a feed cell. A
+chain whose cells match two regions is left free. The script prints how many
+chains it found and freed.
+
 The two lanes are kept apart because each one is larger than a quarter of
 the die. Without regions the placer spread both over most rows and
 interleaved them, and the sensor path reached from the left edge to column
