@@ -93,7 +93,7 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.0: slice A 176.15, 177.65 and 181.46 MHz, slice B 170.53, 169.00 and 181.82 MHz (2 of 6). Five of six on unreleased commits 2463e7c, c369929 and 0b01972 | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (known issue 1) |
+| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.0: slice A 176.15, 177.65 and 181.46 MHz, slice B 170.53, 169.00 and 181.82 MHz (2 of 6). Five of six on unreleased commits 2463e7c, c369929 and 0b01972 | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
 ## Known issues
 
