@@ -63,7 +63,7 @@ module async_fifo #(
     logic slice_ready, slice_out_ready;
 
     stream_slice #(.WIDTH(WIDTH)) write_slice (
-      .clk(wr_clk), .rst_n(wr_rst_n),
+      .clk(wr_clk), .rst_n(wr_rst_n), .clear(1'b0),
       .in_valid(wr_valid && slice_open), .in_ready(slice_ready), .in_data(wr_data),
       .out_valid(core_wr_valid), .out_ready(slice_out_ready), .out_data(core_wr_data));
 
@@ -177,7 +177,7 @@ module async_fifo #(
     logic slice_valid, slice_ready;
 
     stream_slice #(.WIDTH(WIDTH)) read_slice (
-      .clk(rd_clk), .rst_n(rd_rst_n),
+      .clk(rd_clk), .rst_n(rd_rst_n), .clear(1'b0),
       .in_valid(core_rd_valid), .in_ready(core_rd_ready), .in_data(core_rd_data),
       .out_valid(slice_valid), .out_ready(slice_ready), .out_data(rd_data));
 

@@ -4,6 +4,7 @@ module stream_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -16,6 +17,7 @@ module stream_slice #(
 
   // Both directions leave from flops: a full-rate skid buffer. The data path
   // of a FIFO's block RAM then ends in this stage instead of in the consumer.
+  // A clear empties both words in one cycle and drops them.
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
 
@@ -23,6 +25,9 @@ module stream_slice #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (clear) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin

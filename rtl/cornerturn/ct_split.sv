@@ -25,13 +25,11 @@ module ct_split
 
   logic [3:0]  word_in_column;
   logic        device;
-  logic        take;
   logic        send;
   logic        open;
+  logic        stage_ready;
   logic        out_valid;
-  logic        skid_valid;
   logic [33:0] out_word;
-  logic [33:0] skid_word;
   pix_tag_e    out_tag;
 
   // Accept words only while both queues are open, so the port stays closed
@@ -51,32 +49,18 @@ module ct_split
     end
 
   // Take words into a two-word stage, so that conditioning sees a ready made
-  // of local flops and not of both queues' ready. The stage is emptied while
+  // of local flops and not of both queues' ready. The stage is cleared while
   // the port is closed, because a word taken before a queue's flush round
   // must not enter it afterwards. Such words count as lost in the queue.
-  assign pix_ready = open && !skid_valid;
-  assign take      = pix_valid && pix_ready;
+  assign pix_ready = open && stage_ready;
   assign send      = out_valid && open && &queue_ready;
   assign out_tag   = pix_tag_e'(out_word[33:32]);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (!open) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (!out_valid || send) begin
-      out_valid  <= take || skid_valid;
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
-    end
-
-  always_ff @(posedge clk) begin
-    if (!out_valid || send) out_word <= skid_valid ? skid_word : {pix_tag, pix_data};
-    if (take && out_valid && !send) skid_word <= {pix_tag, pix_data};
-  end
+  stream_slice #(.WIDTH(34)) stage (
+    .clk, .rst_n, .clear(!open),
+    .in_valid(pix_valid && open), .in_ready(stage_ready), .in_data({pix_tag, pix_data}),
+    .out_valid, .out_ready(send), .out_data(out_word)
+  );
 
   // Route samples by tile column, markers to both
   always_comb begin

@@ -69,21 +69,21 @@ module net_eth #(
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_rec_input
     stream_slice #(.WIDTH(128)) rec_slice (
-      .clk, .rst_n(!rst),
+      .clk, .rst_n(!rst), .clear(1'b0),
       .in_valid(rec_valid[lane] && inputs_open), .in_ready(rec_slice_ready[lane]), .in_data(rec_data[lane]),
       .out_valid(slice_rec_valid[lane]), .out_ready(slice_rec_ready[lane]), .out_data(slice_rec_data[lane]));
     assign rec_ready[lane] = rec_slice_ready[lane] && inputs_open;
   end
 
   stream_slice #(.WIDTH(34)) trace_slice (
-    .clk, .rst_n(!rst),
+    .clk, .rst_n(!rst), .clear(1'b0),
     .in_valid(trace_valid && inputs_open), .in_ready(trace_slice_ready),
     .in_data({trace_first, trace_last, trace_data}),
     .out_valid(slice_trace_valid), .out_ready(slice_trace_ready), .out_data(slice_trace_word));
   assign trace_ready = trace_slice_ready && inputs_open;
 
   stream_slice #(.WIDTH(34)) status_slice (
-    .clk, .rst_n(!rst),
+    .clk, .rst_n(!rst), .clear(1'b0),
     .in_valid(status_valid && inputs_open), .in_ready(status_slice_ready),
     .in_data({status_first, status_last, status_data}),
     .out_valid(slice_status_valid), .out_ready(slice_status_ready), .out_data(slice_status_word));

@@ -3,9 +3,10 @@
 module tb_stream_slice;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic clear = 1'b0;
   logic in_valid, in_ready, out_valid, out_ready;
   logic [15:0] in_data, out_data;
-  int sent = 0, received = 0, errors = 0, passed = 0, failed = 0;
+  int sent = 0, received = 0, dropped = 0, errors = 0, passed = 0, failed = 0;
   int in_rate, out_rate;
 
   always #5 clk = ~clk;
@@ -30,7 +31,7 @@ module tb_stream_slice;
   always_ff @(posedge clk) begin
     out_ready <= rst_n && ($urandom_range(99) < out_rate);
     if (rst_n && out_valid && out_ready) begin
-      if (out_data != 16'(received)) errors <= errors + 1;
+      if (out_data != 16'(received + dropped)) errors <= errors + 1;
       received <= received + 1;
     end
   end
@@ -42,7 +43,7 @@ module tb_stream_slice;
     repeat (4000) @(posedge clk);
     in_rate = 0;
     repeat (50) @(posedge clk);
-    if (errors == errors_before && received == sent && received > 0) begin
+    if (errors == errors_before && received + dropped == sent && received > 0) begin
       passed++;
       $display("ok:   %s, %0d words", name, received);
     end else begin
@@ -68,6 +69,29 @@ module tb_stream_slice;
     repeat (20) @(posedge clk);
   endtask
 
+  // fill both words, clear them, and check that the stage is empty a cycle later
+  task automatic check_clear();
+    bit full, empty;
+    in_rate = 100;
+    out_rate = 0;
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    full = out_valid && !in_ready;
+    clear = 1'b1;
+    @(negedge clk);
+    clear = 1'b0;
+    empty = !out_valid && in_ready;
+    dropped += 2;
+    if (full && empty) begin
+      passed++;
+      $display("ok:   clear empties a full stage in one cycle");
+    end else begin
+      failed++;
+      $display("FAIL: clear, full before %0d, empty after %0d", full, empty);
+    end
+    out_rate = 100;
+  endtask
+
   initial begin
     in_rate = 0;
     out_rate = 100;
@@ -77,6 +101,8 @@ module tb_stream_slice;
     run_case("random gaps, heavy backpressure", 90, 20);
     run_case("sparse input", 10, 50);
     check_rate();
+    check_clear();
+    run_case("traffic after a clear", 70, 50);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -11,8 +11,8 @@ missed=0
 
 # Each row: name, the test that must fail, and a perl edit of ct_split.sv
 faults=(
-  "no-empty|close|s/end else if \(!open\) begin\n\s*out_valid\s*<= 1'b0;\n\s*skid_valid <= 1'b0;\n\s*end else if/end else if/"
-  "ready-from-queues|ready|s/assign pix_ready = open && !skid_valid;/assign pix_ready = open && (!skid_valid || &queue_ready);/"
+  "no-empty|close|s/\.clear\(!open\)/.clear(1'b0)/"
+  "ready-from-queues|ready|s/assign pix_ready = open && stage_ready;/assign pix_ready = open && (stage_ready || &queue_ready);/"
   "sequence-reset|reset|s/always_ff \@\(posedge clk\)\n(\s*)if \(send && out_tag == PIX_FRAME_START\)/always_ff \@(posedge clk or negedge rst_n)\n\1if (!rst_n) start_sequence <= '0;\n\1else if (send && out_tag == PIX_FRAME_START)/"
   "no-settle|reset|s/open <= settle == 2'd3 && &queue_open;/open <= &queue_open;/"
   "column-15|routing|s/word_in_column == 4'd15/word_in_column == 4'd14/"
@@ -25,8 +25,9 @@ for row in "${faults[@]}"; do
   test=${rest%%|*}
   edit=${rest#*|}
   rtl="$work/$name/rtl"
-  mkdir -p "$rtl/pkg" "$rtl/cornerturn"
+  mkdir -p "$rtl/pkg" "$rtl/common" "$rtl/cornerturn"
   cp "$root/rtl/pkg/pc_pkg.sv" "$rtl/pkg/"
+  cp "$root/rtl/common/stream_slice.sv" "$rtl/common/"
 
   # Plant the fault and make sure the edit took
   perl -0pe "$edit" "$root/rtl/cornerturn/ct_split.sv" > "$rtl/cornerturn/ct_split.sv"

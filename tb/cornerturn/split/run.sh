@@ -14,6 +14,7 @@ failed=0
 
 sources=(
   "$rtl/pkg/pc_pkg.sv"
+  "$rtl/common/stream_slice.sv"
   "$rtl/cornerturn/ct_split.sv"
   "$root/tb/cornerturn/split/split_tb.sv"
 )

@@ -32,7 +32,7 @@ redirect a run with these variables:
 |---|---|---|
 | `TEST` | `routing ready close reset` | tests to run |
 | `SEEDS` | `1 2 3` | seeds for every test |
-| `SPLIT_RTL_DIR` | `rtl` | tree that holds `pkg/pc_pkg.sv` and `cornerturn/ct_split.sv` |
+| `SPLIT_RTL_DIR` | `rtl` | tree that holds `pkg/pc_pkg.sv`, `common/stream_slice.sv` and `cornerturn/ct_split.sv` |
 | `SPLIT_BUILD` | `build/cornerturn/split` | work folder |
 
 If you run `build/cornerturn/split/obj/Vsplit_tb +test=close +seed=2 +trace`
