@@ -358,7 +358,7 @@ Module             Use
 ``sync_bit``       two or more flip-flops (``STAGES``), for a level or a Gray
                    bus; no reset, power-up value ``INIT``
 ``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks,
-                   asserted from power-up
+                   asserted from power-up, never merged with an equal chain
 ``pulse_sync``     toggle crossing of single-cycle pulses
 ``cdc_handshake``  multi-bit held word with request and acknowledge toggles
 ``settings_xfer``  settings word copied on request and after each reset
@@ -448,7 +448,8 @@ unchanged model took 6 and 14 minutes in two runs on the same loaded machine.
 
 Three parameters add a registered stage at a port. ``WRITE_SLICE`` gives the
 writer a ready from a flop. ``READ_SLICE`` ends the block RAM read path in a
-``stream_slice``. ``READ_QUEUE`` ends it in two entries that load straight
+``stream_slice``, a two-word skid stage whose ``clear`` input empties it in
+one cycle (tied low in the FIFO). ``READ_QUEUE`` ends it in two entries that load straight
 from the block RAM, with the reader's ready reaching only the queue flags,
 and the reader sees valid and data through a 2:1 mux. It suits a reader
 placed far from the RAM. A read stage holds its words while the read port is

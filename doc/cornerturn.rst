@@ -100,13 +100,13 @@ pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 10-bit start sequence number in bits 9:0 of the start word. The counter is
 cleared only at power-up, so it keeps counting through a sensor reset.
 
-Words enter a two-word stage in the split, and ``pix_ready`` is made of that
+Words enter a two-word stage in the split (a ``stream_slice``), and ``pix_ready`` is made of that
 stage's flops and the split's open flag alone, so conditioning never sees
 the ready of the queues. The stage writes a word only when both queues are
 ready, so a word is either written to its queue or held. The split is held
 not ready in a sensor reset and until both queues report their sensor ends
 open again, at least four cycles after the reset, because the queues' write
-slices are ready at once. While the port is closed the stage is emptied: a
+slices are ready at once. While the port is closed the stage is cleared: a
 word taken before a queue's flush round never enters the queue after it, and
 is lost with the words the flush round drops. The sensor side cannot stall,
 and a word offered while ``ready`` is low is lost as before (see the
@@ -1335,7 +1335,7 @@ Port                         Dir     Width  Domain    Function
 ===========================  ======  =====  ========  ============================
 
 ``run_enable`` reaches the slices through a synchronizer. Each slice releases itself
-and its queue ends from a reset synchronizer of its own, because the domain's
+and its queue ends from a ``reset_sync`` of its own, because the domain's
 released reset cannot reach both slices from one place in an sdram cycle. ``ct_slice`` and
 ``ct_planner`` have the queue ends of the table in `Structure`_ as their
 ports, and ``ct_split`` has the pixel stream and two queue write ports.

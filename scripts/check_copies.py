@@ -11,7 +11,7 @@ import sys
 # as a missing net. The first stage of a reset chain is enough to tell the
 # chains apart, because every later stage follows it.
 GROUPS = [
-    [("corner_turn.g_slice[0].release_chain", 0), ("corner_turn.g_slice[1].release_chain", 0)],
+    [("corner_turn.g_slice[0].release_sync.chain", 0), ("corner_turn.g_slice[1].release_sync.chain", 0)],
     [("corner_turn.g_slice[0].slice.lane_reset_in", 0), ("corner_turn.g_slice[1].slice.lane_reset_in", 0)],
     [("corner_turn.g_slice[0].slice.lane_reset", 0), ("corner_turn.g_slice[0].slice.lane_reset_out", 0)],
     [("corner_turn.g_slice[1].slice.lane_reset", 0), ("corner_turn.g_slice[1].slice.lane_reset_out", 0)],

@@ -297,7 +297,7 @@ spawn single calib tb_calib 1800 "+verilator+seed+1 +verilator+quiet" -j 4 \
 # Corner-turn engine
 expect cornerturn
 spawn single cornerturn ct_tb 1200 "+verilator+seed+1 +test=all" -O2 \
-  rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
+  rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
   rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_split.sv rtl/cornerturn/ct_slice.sv \
   rtl/cornerturn/ct_planner.sv rtl/cornerturn/ct_engine.sv rtl/sdram/sdram_bit_reg.sv \
   rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv rtl/sdram/sdram_ctrl.sv tb/models/sdram_model.sv \

@@ -14,8 +14,10 @@ module reset_sync #(
   (* async_reg = "true" *) logic [STAGES-1:0] chain = '0;
   /* verilator lint_on PROCASSINIT */
 
-  // Assert at once, release on the clock
-  always_ff @(posedge clk or negedge arst_n) begin
+  // Assert at once, release on the clock. The keep attribute stops Yosys
+  // from merging two chains on one clock and reset, which some designs place
+  // apart on purpose.
+  (* keep *) always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) chain <= '0;
     else         chain <= {chain[STAGES-2:0], 1'b1};
   end

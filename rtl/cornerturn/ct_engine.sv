@@ -177,19 +177,13 @@ module ct_engine
     // Release the slice, its controller and its queue ends from a
     // synchronizer of their own. One released reset from the middle of the
     // die cannot reach both devices in one sdram cycle. The two chains are
-    // equal logic, and keep does not stop Yosys from merging equal flops,
-    // so scripts/check_copies.py checks after synthesis that both remain.
-    /* verilator lint_off PROCASSINIT */
-    (* async_reg = "true" *) logic [1:0] release_chain = '0;
-    /* verilator lint_on PROCASSINIT */
+    // equal logic, so scripts/check_copies.py checks after synthesis that
+    // both remain.
     logic slice_rst;
 
-    (* keep *) always_ff @(posedge clk or negedge arst_n)
-      if (!arst_n) release_chain <= '0;
-      else         release_chain <= {release_chain[0], 1'b1};
+    reset_sync release_sync (.clk, .arst_n, .rst_n(device_rst_n[d]));
 
-    assign slice_rst       = !release_chain[1];
-    assign device_rst_n[d] = release_chain[1];
+    assign slice_rst = !device_rst_n[d];
 
     // The sensor end takes its ready from a flop. The sdram end has no port
     // slice, because the slice's own two-word ring takes the block RAM's

@@ -67,6 +67,7 @@ if [ "$only" = all ] || [ "$only" = cornerturn ]; then
        $port_define \
        "$rtl/pkg/pc_pkg.sv" \
        "$rtl/common/sync_bit.sv" \
+       "$rtl/common/reset_sync.sv" \
        "$rtl/common/stream_slice.sv" \
        "$rtl/common/async_fifo.sv" \
        "$rtl/cornerturn/ct_fifo.sv" \

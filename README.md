@@ -142,22 +142,22 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
    and the design is not cut to meet them.
 10. The longer duration chains of the slower chemistry are provided for in
     the package and the survivor word but have not been built or closed.
-11. The simulation model of MULT18X18D is kept twice, by the unit benches
-    (`tb/models/`) and by the netlist bench (`tb/top/`).
-12. A `keep` attribute does not stop Yosys 0.69 from merging flip-flops with
-    equal inputs. The per-device reset copies stay apart because each slice
-    has its own reset, or, for the lane output's copy, no reset, and
-    `scripts/check_copies.py` fails the synthesis stage when one is merged.
-    Equal copies in other units are not checked.
-13. When the pixel split empties its stage at a close, a frame start lost
+11. Yosys 0.69 merges flip-flops with equal inputs when a `keep` attribute
+    sits on the variable, but not when it sits on the always block.
+    `reset_sync` has it on the always block, so the release chains of the
+    two slices stay apart. The lane reset copies stay apart because each
+    slice has its own reset, or, for the lane output's copy, no reset.
+    `scripts/check_copies.py` fails the synthesis stage when one of these
+    copies is merged. Equal copies in other units are not checked.
+12. When the pixel split empties its stage at a close, a frame start lost
     there leaves the split's column count of the previous frame. Sample
     words that follow without a start are routed by that count, and the
     slices drop them as words outside a frame. The split's bench does not
     check bits 31:10 of start words or the payload of end and abort words.
-14. The lost-group case of the corner-turn bench bounds the abandon of the
+13. The lost-group case of the corner-turn bench bounds the abandon of the
     block by one frame period after its limit frame, which is the bench's
     own bound, and reads the descriptor register once per frame period.
-15. Every change of the corner turn moves the placement of every unit,
+14. Every change of the corner turn moves the placement of every unit,
     because Yosys names many LUTs after signals of other units and the
     floorplan's name patterns then match different cells. A full image can
     pass or fail on clocks far from the change.
