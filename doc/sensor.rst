@@ -32,7 +32,7 @@ You instantiate ``sensor_phy``, ``sensor_datapath``, ``sensor_ctrl`` and
 instantiate ECP5 cells, and so does ``ebr_sdp`` (PDPW16KD), because Yosys does not map
 a read register into the EBR output register. Yosys must read
 ``+/ecp5/cells_bb.v`` in the same ``read_slang`` command as the RTL
-(``read_slang /usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/...``).
+(``read_slang $(yosys-config --datdir)/ecp5/cells_bb.v rtl/sensor/...``).
 Simulation uses the models in ``tb/models/ecp5_sim.sv`` instead.
 
 Clocking

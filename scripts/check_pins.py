@@ -8,10 +8,12 @@ import re
 import sys
 from pathlib import Path
 
+from tool_data import ToolDataError, trellis_database
+
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_LPF = ROOT / "constraints" / "pins.lpf"
 DEFAULT_TOP = ROOT / "rtl" / "top" / "top.sv"
-DEFAULT_IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+IODB = "ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA381"
 BALL_ROWS = "ABCDEFGHJKLMNPRTUVWY"
 
@@ -396,13 +398,13 @@ def main(argv=None):
     parser.add_argument("--lpf", type=Path, default=DEFAULT_LPF)
     parser.add_argument("--top", type=Path, default=DEFAULT_TOP)
     parser.add_argument("--ports", type=Path, help="port list (direction and bit name per line) instead of --top")
-    parser.add_argument("--iodb", type=Path, default=DEFAULT_IODB)
+    parser.add_argument("--iodb", type=Path, help=f"package database (default: {IODB} of the Trellis database)")
     parser.add_argument("--summary", action="store_true", help="print pins per bank")
     args = parser.parse_args(argv)
 
     checker = Checker()
     try:
-        balls = load_package(args.iodb)
+        balls = load_package(args.iodb or trellis_database() / IODB)
         if args.ports:
             ports = read_port_list(args.ports)
             print(f"ports from {args.ports}")
@@ -412,7 +414,7 @@ def main(argv=None):
         placed, type_of = check(args.lpf, ports, balls, checker)
         if args.summary:
             bank_summary(placed, type_of, balls)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, ToolDataError, OSError, ValueError, KeyError) as error:
         checker.report("checker could run", [str(error)])
 
     print(f"{checker.passed} passed, {checker.failed} failed")

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 CLOCK_PINS = ("CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
-TIMING_DB = Path("/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
+TIMING_DB = "ECP5/timing/speed_8/cells.json"
 EVENT = re.compile(r"^(posedge|negedge) (.+)$")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"Hold/min time violation for (?:clock|path) '([^']+)'(?: -> '([^']+)')?")
@@ -78,6 +78,17 @@ def capture_pin(cell_type, port, pins, clock_net):
     return None, None
 
 
+def timing_database():
+    # Import the lookup here, because nextpnr runs this file as a hook
+    # without the scripts folder on its module path.
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from tool_data import ToolDataError, trellis_database
+    try:
+        return trellis_database() / TIMING_DB
+    except ToolDataError as error:
+        raise ReportError(str(error)) from error
+
+
 def clock_to_clock(report):
     # nextpnr relates two clocks when one is derived from the other through
     # logic, and then adds their difference to the hold slack. The only place
@@ -90,11 +101,12 @@ def clock_to_clock(report):
     return offsets
 
 
-def analyse(report_path, pins_path, database_path=TIMING_DB):
+def analyse(report_path, pins_path, database_path=None):
     if not Path(report_path).exists():
         raise ReportError(f"no timing report at {report_path}")
     if not Path(pins_path).exists():
         raise ReportError(f"no clock pin file at {pins_path}, was the --post-route hook run?")
+    database_path = database_path or timing_database()
     if not Path(database_path).exists():
         raise ReportError(f"no Trellis timing database at {database_path}")
     report = json.loads(Path(report_path).read_text())
@@ -159,7 +171,7 @@ def main():
     parser.add_argument("report", help="nextpnr --report file, written with --detailed-timing-report")
     parser.add_argument("pins", help="clock pin delays written by this script as a --post-route hook")
     parser.add_argument("--log", help="nextpnr log, to compare with the violations it printed")
-    parser.add_argument("--timing-db", default=str(TIMING_DB))
+    parser.add_argument("--timing-db", help=f"hold times (default: {TIMING_DB} of the Trellis database)")
     args = parser.parse_args()
 
     print(f"hold_report: reading {args.report}")

@@ -8,6 +8,13 @@ relay=${RELAY:-2}
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$work"
 cd "$work"
+
+# find the Trellis database before any long step
+if ! database=$(python3 "$root/scripts/tool_data.py" trellis); then
+  echo "timing: FAIL Trellis database not found"
+  exit 1
+fi
+
 sources="$root/rtl/sdram/sdram_bit_reg.sv $root/rtl/sdram/sdram_relay.sv $root/rtl/sdram/sdram_pins.sv $root/rtl/sdram/sdram_ctrl.sv"
 cells="read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v"
 
@@ -41,10 +48,9 @@ echo "timing: synthesis with I/O registers"
 yosys -q -l io-yosys.log -p "$cells; read_slang -D SYNTHESIS $sources -G RELAY=$relay --top sdram_ctrl; synth_ecp5 -top sdram_ctrl -json io.json"
 
 echo "timing: pin constraints from the Trellis database, banks 6 and 3"
-python3 - "$work/io.lpf" <<'EOF'
+python3 - "$work/io.lpf" "$database/ECP5/LFE5U-85F/iodb.json" <<'EOF'
 import json, sys
-base = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
-db = json.load(open(base))
+db = json.load(open(sys.argv[2]))
 meta = {(m["row"], m["col"], m["pio"]): m for m in db["pio_metadata"]}
 balls = {6: [], 3: []}
 for ball, site in sorted(db["packages"]["CABGA381"].items()):

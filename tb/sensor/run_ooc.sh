@@ -7,14 +7,20 @@ seed=${SEED:-1}
 out=build/sensor/ooc-$unit-s$seed
 mkdir -p "$out"
 
+# find the cell library of the installed Yosys
+if ! datdir=$(python3 scripts/tool_data.py yosys); then
+  echo "FAIL: Yosys cell library not found"
+  exit 1
+fi
+
 freq=200
 case "$unit" in
   datapath)
     top=sensor_datapath
-    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv" ;;
+    files="$datdir/ecp5/cells_bb.v rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv" ;;
   calib)
     top=calib
-    files="/usr/local/share/yosys/ecp5/cells_bb.v rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
+    files="$datdir/ecp5/cells_bb.v rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
   ctrl)
     top=sensor_ctrl
     freq=67

@@ -11,7 +11,11 @@ echo 'FREQUENCY PORT "sensor_clk" 300 MHZ;' >> "$out/pins.lpf"
 test "$(grep -c LOCATE "$out/pins.lpf")" -eq 10 || { echo "FAIL: expected 10 located pins"; exit 1; }
 
 echo "== synthesis of phy_probe"
-yosys -q -l "$out/synth.log" -p "read_slang /usr/local/share/yosys/ecp5/cells_bb.v rtl/sensor/sensor_phy.sv tb/sensor/phy_probe.sv --top phy_probe; synth_ecp5 -top phy_probe -json $out/probe.json"
+if ! datdir=$(python3 scripts/tool_data.py yosys); then
+  echo "FAIL: Yosys cell library not found"
+  exit 1
+fi
+yosys -q -l "$out/synth.log" -p "read_slang $datdir/ecp5/cells_bb.v rtl/sensor/sensor_phy.sv tb/sensor/phy_probe.sv --top phy_probe; synth_ecp5 -top phy_probe -json $out/probe.json"
 
 echo "== place and route"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/probe.json" --lpf "$out/pins.lpf" \

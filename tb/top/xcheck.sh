@@ -21,7 +21,8 @@ done
 echo "== export the RTL with yosys"
 sources=$(tb/top/sources.sh | tr '\n' ' ')
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
-cells=/usr/local/share/yosys/ecp5
+datdir=$(python3 scripts/tool_data.py yosys) || fail "Yosys cell library not found"
+cells=$datdir/ecp5
 yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify $cells/cells_sim.v; read_slang -v $cells/cells_bb.v $sources --top top $params; proc; opt_clean; bwmuxmap; write_verilog -noattr -selected $out/top_export.v" \
   > "$out/yosys.out" 2>&1 || { grep -E "error|ERROR" "$out/yosys.log" | head -10; fail "yosys export"; }
 
