@@ -33,7 +33,9 @@ tools' figures.
 You need the tools of the machine image (Yosys with `read_slang`,
 nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog) and Python 3 with numpy,
 pytest and docutils. `.ci/run` installs the Debian packages it needs and then
-runs the test command.
+runs the test command. The scripts find the Yosys cell library through
+`yosys-config --datdir` and the Trellis database in the install prefix of
+`ecppack`. If your database is elsewhere, set `TRELLIS_DB` to its folder.
 
 | Command | What it does |
 |---|---|
