@@ -420,19 +420,41 @@ and drops the few hierarchical references of the fault cases, and runs the
 ``netlist`` case. That case is the baseline stimulus cut to 40 frames at a
 frame period of 400 slots, so it decodes one block and its end-of-run block.
 
+The netlist of ``make synth`` cannot stand in for the bench's own, because it
+is built for the full frame of 384 by 512 wells, and 40 frames of that size
+are far beyond a gate-level run. The script therefore synthesizes once more,
+and it keeps the netlist and the bench build while their inputs are unchanged
+(a content stamp beside each). Each of its three steps has a limit of its own,
+and a step that reaches it fails with its name:
+
+=============================  =========  =======================  ==================================================
+Step                           Limit (s)  Setting                  Kept while unchanged
+=============================  =========  =======================  ==================================================
+synthesis                      1,500      ``NETLIST_SYNTH_LIMIT``  sources, parameters, Yosys version
+bench build                    1,800      ``NETLIST_BUILD_LIMIT``  netlist, models, bench, options, Verilator version
+run of the ``netlist`` case    1,800      ``NETLIST_RUN_LIMIT``
+=============================  =========  =======================  ==================================================
+
+The three limits add up to 5,100 s, below the suite's 5,400 s. The build runs
+``NETLIST_JOBS`` compiler jobs (4 unless you set it). Verilator writes the
+netlist's code in files of about 5,000 statements and functions of about
+1,000 (``--output-split``, ``--output-split-cfuncs``), compiles every file on
+its own (``--output-groups 0``), and the fast code at ``-O1``. By default it
+joins the code into one file per job and compiles it at ``-Os``, and one such
+file took most of the build. The build and run times before and after this
+change are in the run record Netlist smoke test build.
+
 The netlist cells are simulated with the Yosys ECP5 cell library
 (``cells_sim.v``) for LUTs, flip-flops, carry chains and distributed RAM, and
-with the project's models for PDPW16KD, the PLL, the DDR cells and the LVDS
-input path. Two cells need models of the bench's own:
-
-* DP16KD, because the library declares it without a body.
-  ``tb/models/ecp5_ebr_sim.sv`` models equal port widths of 1 to 36 bits, the
-  byte enables in the low address bits, the three write modes and the output
-  register. At 36 bits it writes on port A and reads on port B, as the Yosys
-  block RAM mapping uses it.
-* MULT18X18D, because synthesis infers multipliers with unregistered stages
-  that the sensor model does not cover. ``tb/top/ecp5_mult_sim.sv`` bypasses
-  or registers each stage on CLK0.
+with the project's models for PDPW16KD, MULT18X18D, the PLL, the DDR cells
+and the LVDS input path. The model of MULT18X18D in ``tb/models/ecp5_sim.sv``
+bypasses or registers each stage on CLK0, because synthesis infers
+multipliers with unregistered stages as well as the registered ones of
+``dsp_mult``. DP16KD needs a model of the bench's own, because the library
+declares it without a body. ``tb/models/ecp5_ebr_sim.sv`` models equal port
+widths of 1 to 36 bits, the byte enables in the low address bits, the three
+write modes and the output register. At 36 bits it writes on port A and reads
+on port B, as the Yosys block RAM mapping uses it.
 
 ``tb/top/trim_params.py`` removes the parameters that a model does not
 declare (``INITVAL_*`` and the like) from the netlist copy.
