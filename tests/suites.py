@@ -5,6 +5,7 @@
 SUITES = [
     dict(name="lint", cmd="make -s lint", groups=["ci", "release"], timeout=600),
     dict(name="pins", cmd="python3 tests/test_pins.py", groups=["ci", "release"], timeout=300),
+    dict(name="tool_data", cmd="python3 tests/test_tool_data.py", groups=["ci", "release"], timeout=60),
     dict(name="lane", cmd="tb/lane/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="model", cmd="python3 -m pytest -q tests/test_model.py tests/test_model_reference.py tests/test_toplevel_model.py", groups=["ci", "release"], timeout=300),
     dict(name="agreement", cmd="python3 -m model.agreement --out build/model_agreement.rst", groups=["ci", "release"], timeout=600),
