@@ -58,9 +58,13 @@ committed seed and one other do not meet every clock.
 Release 1.0 is commit 9ddb44b. `make release` ran from a clean clone of it
 with an empty build folder (`runs/09-release.md`): four seeds of the full
 image, the bitstream and the release tests. Each figure below names the run
-or commit that made it. The design files of main are those of 9ddb44b. The
-CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
-46434bd with `4438 passed, 0 failed` in 10 minutes.
+or commit that made it. The design files of main are those of 9ddb44b,
+except that the pixel split's stage and each slice's release chain are now
+built from `stream_slice` and `reset_sync` (run record Shared stages in the
+corner turn). The new split was proved equal to the old one, and the benches
+and the netlist smoke test pass, but the image has not been placed and routed
+with them. The CI set (`.ci/run` in a fresh clone with an empty HOME) passed
+at commit 46434bd with `4438 passed, 0 failed` in 10 minutes.
 
 ### Met
 
