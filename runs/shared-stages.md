@@ -11,7 +11,9 @@ The split now instantiates `stream_slice` with a new `clear` input, driven
 by the inverse of the split's open flag. Every other `stream_slice` ties
 `clear` low. A Yosys equivalence check of the split of release 1.0 against
 the new one (`async2sync`, `equiv_make`, `equiv_simple -seq 2`,
-`equiv_induct -seq 2`) proved all 162 `$equiv` cells:
+`equiv_induct -seq 2`) proved all 162 `$equiv` cells. The new stage's
+`stage.skid_valid` and `stage.skid_data` were renamed to the old names first,
+so that `equiv_make` pairs every register:
 
 ```
 Found 162 $equiv cells in equiv:
@@ -62,12 +64,20 @@ ordered differently for ABC.
 | lane | 21 passed, 0 failed |
 | top (CI cases baseline and sensor_fault) | 65 passed, 0 failed |
 | netlist | 27 passed, 0 failed, 660 records bit-exact (run record Netlist smoke test build) |
+| xcheck (Icarus, with the one MULT18X18D model) | 30 passed, 0 failed |
+| lint, and synth (`make pack`) | 2 passed and 1 passed, 0 failed |
 
 The clear case of the slice bench failed (`FAIL: clear, full before 1, empty
 after 0`, and 1,830 order errors in the case after it) on a copy of
 `stream_slice` without its clear branch.
 
+The MULT18X18D model of the netlist bench, now the only one, gave the
+products of the old unit model for `dsp_mult`'s configuration (input and
+output registers on CLK0, signed operands) in a short check under Icarus and
+Verilator.
+
 ## Not run
 
 Place and route of the changed image was not run, so the effect of the new
-names on the placement is not known.
+names on the placement is not known. The whole CI set was not run, only the
+suites above.
