@@ -436,13 +436,14 @@ run of the ``netlist`` case    1,800      ``NETLIST_RUN_LIMIT``
 =============================  =========  =======================  ==================================================
 
 The three limits add up to 5,100 s, below the suite's 5,400 s. The build runs
-``NETLIST_JOBS`` compiler jobs (4 unless you set it). Verilator writes the
+``NETLIST_JOBS`` compiler jobs (4 unless you set it), and ``NETLIST_OUT``
+moves the work folder from ``build/top_tb/netlist``. Verilator writes the
 netlist's code in files of about 5,000 statements and functions of about
 1,000 (``--output-split``, ``--output-split-cfuncs``), compiles every file on
-its own (``--output-groups 0``), and the fast code at ``-O1``. By default it
-joins the code into one file per job and compiles it at ``-Os``, and one such
-file took most of the build. The build and run times before and after this
-change are in the run record Netlist smoke test build.
+its own (``--output-groups 0``), the fast code at ``-Os`` and the rest at
+``-O0``. By default it joins the code into one file per job, and one such file
+took most of the build. The run record Netlist smoke test build gives the
+times of both ways.
 
 The netlist cells are simulated with the Yosys ECP5 cell library
 (``cells_sim.v``) for LUTs, flip-flops, carry chains and distributed RAM, and

@@ -57,13 +57,13 @@ python3 tb/top/trim_params.py "$out/top_synth.v" "$out/top_netlist.v" tb/models/
 grep -v -E '^`include "cells_(ff|io).vh"' "$cells/cells_sim.v" | sed '/^module DP16KD/,/^endmodule/d' > "$out/cells_sim.v"
 
 # The netlist is one flat module of about 90,000 cells. By default Verilator
-# joins its code into one file per build job and compiles it at -Os, and the
-# largest of those files takes most of the build. Small files and functions,
-# compiled one by one at -O1, spread evenly over the jobs instead.
+# joins its code into one file per build job, and the largest of those files
+# takes most of the build. Small files and functions, compiled one by one,
+# spread evenly over the jobs instead.
 models="$datdir/simcells.v $out/cells_sim.v tb/models/ecp5_ebr_sim.sv tb/models/ecp5_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv"
 bench="tb/models/sensor_tx.sv tb/models/sdram_model.sv tb/models/spi_master.sv tb/models/rgmii_rx.sv rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv"
 options="--binary --timing --output-split 5000 --output-split-cfuncs 1000 --output-groups 0
-  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0
+  -MAKEFLAGS OPT_FAST=-Os -MAKEFLAGS OPT_SLOW=-O0
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DNETLIST -I$cells"
 build_stamp=$( { echo "$options"; verilator --version; cat $models $bench "$out/top_netlist.v" tb/top/tb_top.sv; } | sha256sum | cut -d' ' -f1)
 
