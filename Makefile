@@ -10,6 +10,7 @@ DEVICE  := --85k --package CABGA381 --speed 8
 SEEDS   ?= 1 2 3 4
 SEED    ?= 2
 PNR_JOBS ?= 4
+PNR_TIMEOUT ?= 5400
 
 .PHONY: all test lint synth resources pack pnr seeds bitstream release model clean FORCE
 
@@ -34,20 +35,12 @@ synth: $(BUILD)/synth/top.json
 $(BUILD)/synth/top.json: $(BUILD)/synth/inputs.sha
 	@echo "synthesizing top"
 	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
+	python3 scripts/synth_report.py $(BUILD)/synth/stat.txt
 	python3 scripts/check_copies.py $(BUILD)/synth/top.json
 
-# Per-unit cell counts, from a second synthesis that keeps the hierarchy
-CELLS := $(shell yosys-config --datdir)/ecp5
-
-resources: $(BUILD)/units/top.json
-	python3 scripts/synth_report.py --units $< --flat $(BUILD)/synth/stat.txt --markdown runs/resources.md
-
-$(BUILD)/units/top.json: $(BUILD)/synth/inputs.sha $(BUILD)/synth/top.json
-	@mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify $(CELLS)/cells_sim.v; \
-	  read_slang --keep-hierarchy -v $(CELLS)/cells_bb.v -f flow/rtl.f --top top; \
-	  synth_ecp5 -top top -nowidelut -noflatten; tee -q -o $(@D)/stat.txt stat; write_json $@"
+# Per-unit cell counts, from the netlist of the synthesis before it is flattened
+resources: $(BUILD)/synth/top.json
+	python3 scripts/synth_report.py --units $(BUILD)/synth/units.json --flat $(BUILD)/synth/stat.txt --markdown runs/resources.md
 
 $(BUILD)/pnr/constraints.lpf: constraints/pins.lpf flow/timing.lpf FORCE
 	@mkdir -p $(@D)
@@ -65,12 +58,15 @@ pnr: $(BUILD)/pnr/seed$(SEED)/top.config
 
 $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf flow/floorplan.py
 	@mkdir -p $(@D)
-	@rm -f $(@D)/report.json $(@D)/clock_pins.json
-	HOLD_CLOCK_PINS=$(@D)/clock_pins.json \
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
+	@rm -f $(@D)/report.json $(@D)/clock_pins.json $(@D)/regions.json
+	HOLD_CLOCK_PINS=$(@D)/clock_pins.json FLOORPLAN_COUNTS=$(@D)/regions.json \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
 	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
 	  --report $(@D)/report.json --detailed-timing-report --post-route scripts/hold_report.py \
-	  --write $(@D)/routed.json --log $(@D)/nextpnr.log || { rm -f $@.tmp; exit 1; }
+	  --write $(@D)/routed.json --log $(@D)/nextpnr.log; status=$$?; \
+	python3 scripts/check_regions.py $(BUILD)/synth/units.json $(BUILD)/synth/top.json $(@D)/regions.json \
+	  || status=1; \
+	if [ $$status -ne 0 ]; then rm -f $@.tmp; exit 1; fi
 	mv $@.tmp $@
 	python3 scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
 

@@ -5,33 +5,120 @@
 # Sensor pins are on the left edge above the middle (bank 7), SDRAM A on the
 # top edge, SDRAM B on both side edges below the middle (banks 6 and 3), and
 # the PHY on the right edge above the middle (bank 2).
+#
+# Synthesis keeps each unit as a module of its own and flattens only at the
+# end, so every cell of a unit is named after the unit's instance path. A
+# cell goes to a region by that path alone.
 
-import re
+import json
+import os
 
 REGIONS = [
     # lane 0 in the upper half, with block RAM rows 22 and 46 and multiplier rows 10 and 34
-    ("lane0", (28, 2, 124, 47), r"^g_lane\[0\]\.detector\."),
+    ("lane0", (28, 2, 124, 47), ["g_lane[0].detector"]),
     # lane 1 in the lower half, with block RAM rows 70 and 82 and multiplier row 58
-    ("lane1", (28, 49, 124, 93), r"^g_lane\[1\]\.detector\."),
+    ("lane1", (28, 49, 124, 93), ["g_lane[1].detector"]),
     # sensor receive, conditioning, monitor and trace beside bank 7
-    ("sensor", (1, 2, 44, 50), r"^(sensor_path|sensor_io|sensor_monitor|trace)\."),
+    ("sensor", (1, 2, 44, 50), ["sensor_path", "sensor_io", "sensor_monitor", "trace"]),
     # calibration in the lower-left quadrant, block RAM rows 70 and 82
-    ("calibration", (1, 52, 64, 93), r"^calibration\."),
+    ("calibration", (1, 52, 64, 93), ["calibration"]),
     # network beside bank 2
-    ("network", (78, 2, 124, 34), r"^network\."),
+    ("network", (78, 2, 124, 34), ["network"]),
 ]
 
-for name, (x0, y0, x1, y1), pattern in REGIONS:
+
+# Cells of the logic fabric. I/O registers and clock cells are placed with their pins.
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
+
+def instance_path(cell_name):
+    """Return the cell name without the prefix that flatten gives to internal names."""
+    if cell_name.startswith("$flatten\\"):
+        return cell_name[len("$flatten\\"):]
+    return cell_name
+
+
+def region_of(cell_name):
+    path = instance_path(cell_name)
+    for name, _, instances in REGIONS:
+        for instance in instances:
+            if path.startswith(instance + "."):
+                return name, instance
+    return None, None
+
+
+for name, (x0, y0, x1, y1), _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-counts = {name: 0 for name, _, _ in REGIONS}
-compiled = [(name, re.compile(pattern)) for name, _, pattern in REGIONS]
+# Assign cells by instance path
+wanted = {}
+by_instance = {}
 for cell_name, cell in ctx.cells:
-    for name, regex in compiled:
-        if regex.search(cell_name):
-            ctx.constrainCellToRegion(cell_name, name)
-            counts[name] += 1
-            break
+    if cell.type not in FABRIC:
+        continue
+    region, instance = region_of(cell_name)
+    if region is None:
+        continue
+    wanted[cell_name] = region
+    kinds = by_instance.setdefault(instance, {})
+    kinds[cell.type] = kinds.get(cell.type, 0) + 1
 
-for name, count in counts.items():
-    print(f"floorplan: {count} cells in region {name}")
+# Give every cell of a carry chain the region of the chain. The packer adds
+# feed-in and feed-out cells named $nextpnr_CCU2C_*, which carry no instance
+# path, and a chain whose cells are constrained while its root is not can
+# never be legalised. A chain whose cells name two regions is left free.
+carry_in = {}
+carry_out = {}
+for cell_name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port.net is None:
+            continue
+        if port_name == "FCI":
+            carry_in[port.net.name] = cell_name
+        elif port_name == "FCO":
+            carry_out[cell_name] = port.net.name
+
+chain_next = {}
+for cell_name, net in carry_out.items():
+    if net in carry_in:
+        chain_next[cell_name] = carry_in[net]
+chain_members = set(chain_next) | set(chain_next.values())
+has_previous = set(chain_next.values())
+chains = 0
+freed = 0
+added = {name: 0 for name, _, _ in REGIONS}
+for head in chain_members - has_previous:
+    chain = [head]
+    while chain[-1] in chain_next:
+        chain.append(chain_next[chain[-1]])
+    regions = {wanted[cell] for cell in chain if cell in wanted}
+    chains += 1
+    if len(regions) == 1:
+        region = regions.pop()
+        for cell in chain:
+            if cell not in wanted:
+                wanted[cell] = region
+                added[region] += 1
+    elif len(regions) > 1:
+        freed += 1
+        for cell in chain:
+            wanted.pop(cell, None)
+
+# Constrain and count
+counts = {name: 0 for name, _, _ in REGIONS}
+for cell_name, name in wanted.items():
+    ctx.constrainCellToRegion(cell_name, name)
+    counts[name] += 1
+
+for name, _, instances in REGIONS:
+    print(f"floorplan: {counts[name]} cells in region {name} "
+          f"({counts[name] - added[name]} of {', '.join(instances)}, {added[name]} chain feed cells)")
+print(f"floorplan: {chains} carry chains, {freed} left free because they span two regions")
+
+# Write the counts for scripts/check_regions.py
+output = os.environ.get("FLOORPLAN_COUNTS")
+if output:
+    with open(output, "w") as handle:
+        json.dump({"regions": {name: {"instances": instances, "cells": counts[name], "chain_feed": added[name]}
+                               for name, _, instances in REGIONS},
+                   "instances": by_instance, "chains": chains, "freed": freed}, handle, indent=1, sort_keys=True)

@@ -4,6 +4,20 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 
 # primitives: flip-flop cells from the simulation library, the rest as black boxes
 yosys read_verilog -lib -specify $cells/cells_sim.v
-yosys read_slang -v $cells/cells_bb.v -f flow/rtl.f --top top
-yosys synth_ecp5 -top top -nowidelut -json $build/synth/top.json
+yosys read_slang --keep-hierarchy -v $cells/cells_bb.v -f flow/rtl.f --top top
+
+# keep the units apart through synthesis
+set units {sensor_phy sensor_port sensor_datapath lb_stub frame_cond sensor_ctrl calib
+           trace_capture ct_engine sdram_ctrl det_lane net_top ctrl_core}
+foreach unit $units {
+    yosys setattr -mod -set keep_hierarchy 1 "$unit\$*"
+}
+yosys synth_ecp5 -top top -nowidelut
+yosys write_json $build/synth/units.json
+
+# Flatten after synthesis so that every cell name starts with its unit's instance path
+yosys setattr -mod -unset keep_hierarchy *
+yosys flatten -noscopeinfo
+yosys opt_clean
 yosys tee -q -o $build/synth/stat.txt stat
+yosys write_json $build/synth/top.json
