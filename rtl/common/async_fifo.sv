@@ -92,14 +92,19 @@ module async_fifo #(
     logic [ENTRIES-1:0][WIDTH-1:0] entry;
 
     // Keep the head's valid in a flop of its own, because the reader sits
-    // far away and a select of the entry flags put three LUTs on its path
+    // far away and a select of the entry flags put three LUTs on its path.
+    // Count an issue in the stage a cycle late, from the first flop of its
+    // read. The issue term then drives only that flop and the core's pop, so
+    // it is placed beside the core, and the pop no longer goes to the reader
+    // and back in one cycle. The room keeps one entry for the issue that the
+    // count has not seen yet.
     assign issue         = core_rd_valid && room;
     assign core_rd_ready = room;
     assign arrive        = in_flight[1];
     assign queue_pop     = head_valid && rd_ready && stage_open;
     assign rd_valid      = head_valid && stage_open;
     assign rd_data       = entry[read_select];
-    assign held_next     = held + 3'(issue) - 3'(queue_pop);
+    assign held_next     = held + 3'(in_flight[0]) - 3'(queue_pop);
     assign stored_next   = stored + 3'(arrive) - 3'(queue_pop);
 
     // A flush round empties the queue and the reads in flight at once. The
@@ -126,7 +131,7 @@ module async_fifo #(
         held       <= held_next;
         stored     <= stored_next;
         head_valid <= stored_next != '0;
-        room       <= held_next < 3'(ENTRIES);
+        room       <= held_next < 3'(ENTRIES - 1);
         if (arrive)    write_select <= write_select + 2'd1;
         if (queue_pop) read_select  <= read_select + 2'd1;
       end
