@@ -2,6 +2,7 @@
 """Summarize nextpnr-ecp5 logs: utilization, Fmax and worst hold slack per clock."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -10,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import hold_report  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-PNR = Path(__import__("os").environ.get("PNR_DIR", ROOT / "build" / "pnr"))
+PNR = Path(os.environ.get("PNR_DIR", Path(os.environ.get("BUILD", ROOT / "build")) / "pnr"))
 
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
