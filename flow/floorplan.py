@@ -52,7 +52,7 @@ for name, (x0, y0, x1, y1), _ in REGIONS:
 
 # Assign cells by instance path
 wanted = {}
-by_instance = {}
+owner = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in FABRIC:
         continue
@@ -60,8 +60,7 @@ for cell_name, cell in ctx.cells:
     if region is None:
         continue
     wanted[cell_name] = region
-    kinds = by_instance.setdefault(instance, {})
-    kinds[cell.type] = kinds.get(cell.type, 0) + 1
+    owner[cell_name] = instance
 
 # Give every cell of a carry chain the region of the chain. The packer adds
 # feed-in and feed-out cells named $nextpnr_CCU2C_*, which carry no instance
@@ -104,16 +103,47 @@ for head in chain_members - has_previous:
         for cell in chain:
             wanted.pop(cell, None)
 
+# Release a flip-flop that its LUT would pull into another region. The packer
+# pairs a flip-flop with the LUT or carry cell that drives its DI, and a pair
+# whose cells lie in two regions that do not meet is never legalised (the
+# static placer's strict legalisation then runs for ever). A LUT of one unit
+# that feeds only a flip-flop of another unit makes such a pair.
+released = []
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or cell_name not in wanted:
+        continue
+    for port_name, port in cell.ports:
+        if port_name != "DI" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell.name
+        if driver in wanted and wanted[driver] != wanted[cell_name]:
+            released.append((cell_name, wanted.pop(cell_name), wanted[driver], driver))
+
 # Constrain and count
 counts = {name: 0 for name, _, _ in REGIONS}
+cell_types = {}
+for cell_name, cell in ctx.cells:
+    cell_types[cell_name] = cell.type
+by_instance = {}
 for cell_name, name in wanted.items():
     ctx.constrainCellToRegion(cell_name, name)
     counts[name] += 1
+    if cell_name in owner:
+        kinds = by_instance.setdefault(owner[cell_name], {})
+        kinds[cell_types[cell_name]] = kinds.get(cell_types[cell_name], 0) + 1
+free = {}
+for cell_name, instance in owner.items():
+    if cell_name not in wanted:
+        kinds = free.setdefault(instance, {})
+        kinds[cell_types[cell_name]] = kinds.get(cell_types[cell_name], 0) + 1
 
 for name, _, instances in REGIONS:
     print(f"floorplan: {counts[name]} cells in region {name} "
           f"({counts[name] - added[name]} of {', '.join(instances)}, {added[name]} chain feed cells)")
 print(f"floorplan: {chains} carry chains, {freed} left free because they span two regions")
+for cell_name, region, other, driver in released:
+    print(f"floorplan: released {cell_name} from region {region}, its DI comes from {driver} in region {other}")
+print(f"floorplan: {len(released)} flip-flops released from their region")
 
 # Write the counts for scripts/check_regions.py
 output = os.environ.get("FLOORPLAN_COUNTS")
@@ -121,4 +151,5 @@ if output:
     with open(output, "w") as handle:
         json.dump({"regions": {name: {"instances": instances, "cells": counts[name], "chain_feed": added[name]}
                                for name, _, instances in REGIONS},
-                   "instances": by_instance, "chains": chains, "freed": freed}, handle, indent=1, sort_keys=True)
+                   "instances": by_instance, "free": free, "chains": chains, "freed": freed,
+                   "released": [list(entry) for entry in released]}, handle, indent=1, sort_keys=True)

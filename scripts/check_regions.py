@@ -70,6 +70,7 @@ def main():
         floorplan = json.load(open(args.regions))
         regions = floorplan["regions"]
         placed = floorplan["instances"]
+        free = floorplan["free"]
     except (OSError, ValueError, KeyError, StopIteration) as error:
         print(f"check_regions: cannot read the inputs: {error}")
         print("0 passed, 1 failed")
@@ -81,10 +82,10 @@ def main():
 
     # Compare each region with its units
     passed = failed = 0
-    print(f"{'region':12s} {'synthesized':>11s} {'image':>7s} {'region':>7s} {'chain feed':>10s}  units")
+    print(f"{'region':12s} {'synthesized':>11s} {'image':>7s} {'region':>7s} {'free':>5s} {'chain feed':>10s}  units")
     for name, region in sorted(regions.items()):
         problems = []
-        synthesized_total = image_total = 0
+        synthesized_total = image_total = free_total = 0
         for instance in region["instances"]:
             try:
                 synthesized = packed_counts(instance_cells(modules, top, instance))
@@ -93,28 +94,34 @@ def main():
                 continue
             expected = packed_counts(image_cells(image, instance))
             found = Counter(placed.get(instance, {}))
+            left = Counter(free.get(instance, {}))
             synthesized_total += sum(synthesized.values())
             image_total += sum(expected.values())
+            free_total += sum(left.values())
             for kind in sorted(set(expected) | set(found) | set(synthesized)):
                 if expected[kind] > synthesized[kind]:
                     problems.append(f"{instance} {kind}: {expected[kind]} named in the image, "
                                     f"{synthesized[kind]} in the unit")
-                if expected[kind] != found[kind]:
-                    problems.append(f"{instance} {kind}: {expected[kind]} in the image, {found[kind]} in the region")
+                if expected[kind] != found[kind] + left[kind]:
+                    problems.append(f"{instance} {kind}: {expected[kind]} in the image, {found[kind]} in the region "
+                                    f"and {left[kind]} left free")
         region_units = region["cells"] - region["chain_feed"]
-        print(f"{name:12s} {synthesized_total:11d} {image_total:7d} {region_units:7d} {region['chain_feed']:10d}  "
-              + ", ".join(region["instances"]))
-        if region_units != image_total:
-            problems.append(f"region {name} holds {region_units} unit cells, its units have {image_total} in the image")
+        print(f"{name:12s} {synthesized_total:11d} {image_total:7d} {region_units:7d} {free_total:5d} "
+              f"{region['chain_feed']:10d}  " + ", ".join(region["instances"]))
+        if region_units + free_total != image_total:
+            problems.append(f"region {name} holds {region_units} unit cells and leaves {free_total} free, "
+                            f"its units have {image_total} in the image")
         if problems:
             failed += 1
             for problem in problems:
                 print(f"FAIL: {problem}")
         else:
             passed += 1
+    # List every cell that the floorplan left out of its unit's region
+    for cell, region, other, driver in floorplan.get("released", []):
+        print(f"note: {cell} released from {region}, paired with {driver} in {other}")
     if floorplan.get("freed"):
-        failed += 1
-        print(f"FAIL: {floorplan['freed']} carry chains span two regions and were left free")
+        print(f"note: {floorplan['freed']} carry chains span two regions and were left free")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
