@@ -25,6 +25,40 @@ calibration         1 to 64, 52 to 93     the lower-left RAM rows, away from the
 network             78 to 124, 2 to 34    beside bank 2
 ==================  ====================  ==============================================
 
+A cell belongs to a region by the instance path of its unit, never by the
+signal it was named after. ``flow/synth.tcl`` marks the unit modules with
+``keep_hierarchy``, so ``synth_ecp5`` optimizes and maps each unit on its
+own, and flattens the design only after synthesis. Every cell name then
+begins with the instance path of its unit (``g_lane[0].detector.``,
+``sensor_path.``, ``network.`` and so on). The unit modules are those of the
+resource table: ``sensor_phy``, ``sensor_port``, ``sensor_datapath``,
+``lb_stub``, ``frame_cond``, ``sensor_ctrl``, ``calib``, ``trace_capture``,
+``ct_engine``, ``sdram_ctrl``, ``det_lane``, ``net_top`` and ``ctrl_core``.
+A change inside one unit therefore leaves the cells of every other unit, and
+the regions they fall in, as they were.
+
+Keeping the units apart costs little. On the design files of release 1.0 the
+image has 36,767 LUT4, 6,193 CCU2C and 47,277 flip-flops, against 36,412,
+6,095 and 47,120 when the whole design is flattened before synthesis.
+
+Only fabric cells are constrained (``TRELLIS_COMB``, ``TRELLIS_FF``,
+``TRELLIS_RAMW``, ``DP16KD`` and ``MULT18X18D``). I/O registers and clock
+cells are placed with their pins.
+
+Cells that the packer binds together must share a region, because the
+static placer's strict legalisation searches for ever for a site that
+satisfies two regions that do not meet. Two rules cover this:
+
+- Every cell of a carry chain takes the region of the chain. The packer adds
+  feed-in and feed-out cells (``$nextpnr_CCU2C_*``) that carry no instance
+  path.
+- A flip-flop whose ``DI`` is driven by a LUT or carry cell in another region
+  is released from its own region. The packer pairs such a flip-flop with its
+  driver, and the pair then follows the driver.
+
+The script prints each region's cell count, the chain cells it added, and
+every flip-flop it released.
+
 The two lanes are kept apart because each one is larger than a quarter of
 the die. Without regions the placer spread both over most rows and
 interleaved them, and the sensor path reached from the left edge to column
@@ -47,6 +81,26 @@ legalised, but the annealer then ran at a tenth of its usual pace. With slice
 regions that exclude such LUTs the router needed almost twice as long and the
 placer's estimate of the det clock fell by a third, so the slices are left
 free.
+
+Checking the regions
+--------------------
+
+``scripts/check_regions.py`` runs after every place and route. It compares
+each region with its units three ways: the cells of the unit in the netlist
+before flattening (``build/synth/units.json``, the netlist that
+``make resources`` counts), the cells named after the unit in the image, and
+the cells that the floorplan put in the region or left free. A CCU2C counts as
+two ``TRELLIS_COMB``, and a ``TRELLIS_DPR16X4`` as one ``TRELLIS_RAMW`` and
+six ``TRELLIS_COMB``. The check fails when the region and its units differ by
+a single cell of any kind. Cells whose outputs leave a unit unused are
+removed only after flattening, so the image can hold fewer cells of a unit
+than the netlist before flattening, never more.
+
+You can run it on its own after ``make pnr``:
+
+.. code-block:: text
+
+   python3 scripts/check_regions.py build/synth/units.json build/synth/top.json build/pnr/seed2/regions.json
 
 Placement
 ---------
