@@ -119,6 +119,44 @@ for cell_name, cell in ctx.cells:
         if driver in wanted and wanted[driver] != wanted[cell_name]:
             released.append((cell_name, wanted.pop(cell_name), wanted[driver], driver))
 
+# Hold the root of a reset that spans regions at their middle
+#
+# An unconstrained LUT or flip-flop that drives the LSR pins of cells in two
+# regions is pulled to wherever most of its loads are, and the far region's
+# resets then cross the die twice. Such a root is held in a small box at the
+# centre of the box around its regions, so its longest route is as short as
+# the regions allow. On the first full images of the kept hierarchy the
+# sensor reset's inverter sat beside the trace FIFO, and the route from it to
+# calibration set the sensor clock on three of four seeds.
+REACH = 2
+bounds = {name: rectangle for name, rectangle, _ in REGIONS}
+spans = {}
+for cell_name, cell in ctx.cells:
+    if cell_name not in wanted:
+        continue
+    for port_name, port in cell.ports:
+        if port_name != "LSR" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        if driver.name in wanted or driver.type not in FABRIC:
+            continue
+        spans.setdefault(driver.name, set()).add(wanted[cell_name])
+roots = []
+for driver, regions in sorted(spans.items()):
+    if len(regions) < 2:
+        continue
+    x0 = min(bounds[name][0] for name in regions)
+    y0 = min(bounds[name][1] for name in regions)
+    x1 = max(bounds[name][2] for name in regions)
+    y1 = max(bounds[name][3] for name in regions)
+    x, y = (x0 + x1) // 2, (y0 + y1) // 2
+    box = f"reset_root{len(roots)}"
+    ctx.createRectangularRegion(box, x - REACH, y - REACH, x + REACH, y + REACH)
+    ctx.constrainCellToRegion(driver, box)
+    roots.append((driver, box, sorted(regions), (x, y)))
+for driver, box, regions, (x, y) in roots:
+    print(f"floorplan: reset root {driver} held at ({x}, {y}), it resets cells of {', '.join(regions)}")
+
 # Constrain and count
 counts = {name: 0 for name, _, _ in REGIONS}
 cell_types = {}
@@ -152,4 +190,5 @@ if output:
         json.dump({"regions": {name: {"instances": instances, "cells": counts[name], "chain_feed": added[name]}
                                for name, _, instances in REGIONS},
                    "instances": by_instance, "free": free, "chains": chains, "freed": freed,
-                   "released": [list(entry) for entry in released]}, handle, indent=1, sort_keys=True)
+                   "released": [list(entry) for entry in released],
+                   "reset_roots": [[driver, list(centre)] for driver, _, _, centre in roots]}, handle, indent=1, sort_keys=True)
