@@ -56,8 +56,17 @@ satisfies two regions that do not meet. Two rules cover this:
   is released from its own region. The packer pairs such a flip-flop with its
   driver, and the pair then follows the driver.
 
-The script prints each region's cell count, the chain cells it added, and
-every flip-flop it released.
+A reset that spans regions has its root held in place. When a free LUT or
+flip-flop drives the ``LSR`` pins of cells in two or more regions, it is held
+in a box of 5 by 5 tiles at the centre of the rectangle that encloses those
+regions, so its longest route is as short as the regions allow. The sensor
+reset's inverter, which resets the sensor region and calibration, is held at
+column 32, row 47. Left free, it was placed beside the trace FIFO near row 30,
+and the route from it to the far corner of calibration limited the sensor
+clock.
+
+The script prints each region's cell count, the chain cells it added, every
+flip-flop it released and every reset root it holds.
 
 The two lanes are kept apart because each one is larger than a quarter of
 the die. Without regions the placer spread both over most rows and
