@@ -131,19 +131,24 @@ for cell_name, cell in ctx.cells:
 REACH = 2
 bounds = {name: rectangle for name, rectangle, _ in REGIONS}
 spans = {}
+loads = {}
 for cell_name, cell in ctx.cells:
-    if cell_name not in wanted:
-        continue
     for port_name, port in cell.ports:
         if port_name != "LSR" or port.net is None or port.net.driver.cell is None:
             continue
         driver = port.net.driver.cell
         if driver.name in wanted or driver.type not in FABRIC:
             continue
-        spans.setdefault(driver.name, set()).add(wanted[cell_name])
+        loads[driver.name] = loads.get(driver.name, 0) + 1
+        if cell_name in wanted:
+            spans.setdefault(driver.name, []).append(wanted[cell_name])
+
+# Leave a root to the placer when a tenth or more of its loads are free cells,
+# because the box of the regions then says little about where it should go
 roots = []
-for driver, regions in sorted(spans.items()):
-    if len(regions) < 2:
+for driver, members in sorted(spans.items()):
+    regions = set(members)
+    if len(regions) < 2 or len(members) < 0.9 * loads[driver]:
         continue
     x0 = min(bounds[name][0] for name in regions)
     y0 = min(bounds[name][1] for name in regions)
@@ -156,6 +161,10 @@ for driver, regions in sorted(spans.items()):
     roots.append((driver, box, sorted(regions), (x, y)))
 for driver, box, regions, (x, y) in roots:
     print(f"floorplan: reset root {driver} held at ({x}, {y}), it resets cells of {', '.join(regions)}")
+for driver, members in sorted(spans.items()):
+    if len(set(members)) > 1 and all(driver != root[0] for root in roots):
+        print(f"floorplan: reset root {driver} left free, {loads[driver] - len(members)} of its "
+              f"{loads[driver]} loads are free cells")
 
 # Constrain and count
 counts = {name: 0 for name, _, _ in REGIONS}

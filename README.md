@@ -38,9 +38,9 @@ runs the test command.
 | Command | What it does |
 |---|---|
 | `make test` | the CI set: lint, every unit testbench, the short top-level cases on drifting clocks, the models and their agreement, pin and clock checks, the hold check's own case, the docutils check of `doc/`, planted faults, synthesis of the whole design and nextpnr's packer |
-| `make synth` | synthesizes the whole design into `build/synth/top.json` and checks that the per-device reset copies were not merged |
-| `make resources` | counts LUT4, flip-flops, block RAMs and multipliers per unit into `runs/resources.md` |
-| `make pnr SEED=n` | places and routes the whole design at full size with one seed, writes `placement.png` |
+| `make synth` | synthesizes the whole design with each unit kept apart, flattens it into `build/synth/top.json` and checks that the per-device reset copies were not merged |
+| `make resources` | counts LUT4, flip-flops, block RAMs and multipliers per unit of that netlist into `runs/resources.md` |
+| `make pnr SEED=n` | places and routes the whole design at full size with one seed within 90 minutes, checks that each placement region holds exactly its units' cells, writes `placement.png` |
 | `make seeds` | seeds 1 to 4 side by side, with the timing, hold and crossing reports |
 | `make release` | the seeds, the bitstream and the release tests (long top-level cases, full-size and full-rate runs, netlist smoke test, four-state run, FIFO proof, control timing) |
 | `make model` | the Murphi models of the corner-turn protocol (needs the `rumur` package, outside CI) |
