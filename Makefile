@@ -12,7 +12,7 @@ SEED    ?= 2
 PNR_JOBS ?= 4
 PNR_TIMEOUT ?= 5400
 
-.PHONY: all test lint synth resources pack pnr seeds bitstream release model clean FORCE
+.PHONY: all test lint synth resources pack regions pnr seeds bitstream release model clean FORCE
 
 all: test
 
@@ -52,6 +52,13 @@ pack: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
 	  --pack-only --log $(BUILD)/pnr/pack.log
 	python3 scripts/pnr_report.py --pack $(BUILD)/pnr/pack.log
+
+# Regions of the floorplan on the packed netlist, without placement
+regions: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
+	FLOORPLAN_COUNTS=$(BUILD)/pnr/regions.json \
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
+	  --run flow/pack_regions.py --log $(BUILD)/pnr/regions.log
+	python3 scripts/check_regions.py $(BUILD)/synth/units.json $(BUILD)/synth/top.json $(BUILD)/pnr/regions.json
 
 # One seed of the full place and route
 pnr: $(BUILD)/pnr/seed$(SEED)/top.config

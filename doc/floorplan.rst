@@ -57,9 +57,13 @@ satisfies two regions that do not meet. Two rules cover this:
   driver, and the pair then follows the driver.
 
 A reset that spans regions has its root held in place. When a free LUT or
-flip-flop drives the ``LSR`` pins of cells in two or more regions, it is held
-in a box of 5 by 5 tiles at the centre of the rectangle that encloses those
-regions, so its longest route is as short as the regions allow. The sensor
+flip-flop drives the ``LSR`` pins of cells in two or more regions, and at
+least nine tenths of those pins lie in regions, it is held in a box of 5 by 5
+tiles at the centre of the rectangle that encloses those regions, so its
+longest route is as short as the regions allow. A root with more free loads
+is left to the placer, because the regions do not tell where its other loads
+are. The ctrl reset's inverter is such a root, with 1,959 of its 2,485 loads
+in the corner turn. The sensor
 reset's inverter, which resets the sensor region and calibration, is held at
 column 32, row 47. Left free, it was placed beside the trace FIFO near row 30,
 and the route from it to the far corner of calibration limited the sensor
@@ -105,7 +109,11 @@ a single cell of any kind. Cells whose outputs leave a unit unused are
 removed only after flattening, so the image can hold fewer cells of a unit
 than the netlist before flattening, never more.
 
-You can run it on its own after ``make pnr``:
+``make regions`` packs the netlist, assigns the regions without placing
+and runs the check, which takes about two minutes. The CI set runs it after
+synthesis, so a change that moves cells between units is caught before a
+full place and route. You can also run the check on its own after
+``make pnr``:
 
 .. code-block:: text
 

@@ -20,7 +20,7 @@ SUITES = [
     dict(name="split_faults", cmd="bash tb/cornerturn/split/faults.sh", groups=["release"], timeout=900),
     dict(name="cdc", cmd="bash tb/common/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="ctrl", cmd="bash tb/ctrl/run.sh", groups=["ci", "release"], timeout=900),
-    dict(name="synth", cmd="make -s pack", groups=["ci", "release"], timeout=1500),
+    dict(name="synth", cmd="make -s pack regions", groups=["ci", "release"], timeout=1500),
     dict(name="faults", cmd="python3 scripts/mutants.py run", groups=["ci", "release"], timeout=2400),
     dict(name="cdc_proof", cmd="bash formal/cdc/run.sh", groups=["release"], timeout=3600),
     dict(name="ctrl_timing", cmd="bash tb/ctrl/ooc.sh", groups=["release"], timeout=1800),

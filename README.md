@@ -37,7 +37,7 @@ runs the test command.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, every unit testbench, the short top-level cases on drifting clocks, the models and their agreement, pin and clock checks, the hold check's own case, the docutils check of `doc/`, planted faults, synthesis of the whole design and nextpnr's packer |
+| `make test` | the CI set: lint, every unit testbench, the short top-level cases on drifting clocks, the models and their agreement, pin and clock checks, the hold check's own case, the docutils check of `doc/`, planted faults, synthesis of the whole design, nextpnr's packer and the floorplan's region check on the packed netlist |
 | `make synth` | synthesizes the whole design with each unit kept apart, flattens it into `build/synth/top.json` and checks that the per-device reset copies were not merged |
 | `make resources` | counts LUT4, flip-flops, block RAMs and multipliers per unit of that netlist into `runs/resources.md` |
 | `make pnr SEED=n` | places and routes the whole design at full size with one seed within 90 minutes, checks that each placement region holds exactly its units' cells, writes `placement.png` |
