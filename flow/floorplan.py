@@ -119,15 +119,9 @@ for cell_name, cell in ctx.cells:
         if driver in wanted and wanted[driver] != wanted[cell_name]:
             released.append((cell_name, wanted.pop(cell_name), wanted[driver], driver))
 
-# Hold the root of a reset that spans regions at their middle
-#
-# An unconstrained LUT or flip-flop that drives the LSR pins of cells in two
-# regions is pulled to wherever most of its loads are, and the far region's
-# resets then cross the die twice. Such a root is held in a small box at the
-# centre of the box around its regions, so its longest route is as short as
-# the regions allow. On the first full images of the kept hierarchy the
-# sensor reset's inverter sat beside the trace FIFO, and the route from it to
-# calibration set the sensor clock on three of four seeds.
+# Hold a free reset root that spans regions at the middle of their box. Left
+# free, it is pulled to wherever most of its loads are, and the far region's
+# resets then cross the die twice.
 REACH = 2
 bounds = {name: rectangle for name, rectangle, _ in REGIONS}
 spans = {}
