@@ -37,9 +37,10 @@ resource table: ``sensor_phy``, ``sensor_port``, ``sensor_datapath``,
 A change inside one unit therefore leaves the cells of every other unit, and
 the regions they fall in, as they were.
 
-Keeping the units apart costs little. On the design files of release 1.0 the
-image has 36,767 LUT4, 6,193 CCU2C and 47,277 flip-flops, against 36,412,
-6,095 and 47,120 when the whole design is flattened before synthesis.
+Keeping the units apart costs little. With the design files of release 1.0,
+``make synth`` at commit f4dbc80 gives 36,767 LUT4, 6,193 CCU2C and 47,277
+flip-flops, against 36,412, 6,095 and 47,120 when the whole design is
+flattened before synthesis (run record *Regions by unit hierarchy*).
 
 Only fabric cells are constrained (``TRELLIS_COMB``, ``TRELLIS_FF``,
 ``TRELLIS_RAMW``, ``DP16KD`` and ``MULT18X18D``). I/O registers and clock
@@ -63,7 +64,7 @@ tiles at the centre of the rectangle that encloses those regions, so its
 longest route is as short as the regions allow. A root with more free loads
 is left to the placer, because the regions do not tell where its other loads
 are. The ctrl reset's inverter is such a root, with 1,959 of its 2,485 loads
-in the corner turn. The sensor
+in the corner turn (``make regions`` at commit 9c56a7f). The sensor
 reset's inverter, which resets the sensor region and calibration, is held at
 column 32, row 47. Left free, it was placed beside the trace FIFO near row 30,
 and the route from it to the far corner of calibration limited the sensor
