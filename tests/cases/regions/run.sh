@@ -6,6 +6,7 @@ case_dir=tests/cases/regions
 work=build/regions_case
 rm -rf "$work"
 mkdir -p "$work"
+python3 "$case_dir/plant.py" "$work" || { echo "0 passed, 1 failed"; exit 1; }
 passed=0
 failed=0
 
@@ -21,7 +22,7 @@ check() {
 
 run_case() {
     local name=$1 image=$2
-    python3 scripts/check_regions.py "$case_dir/units.json" "$case_dir/$image.json" "$case_dir/$name.json" \
+    python3 scripts/check_regions.py "$case_dir/units.json" "$work/$image.json" "$work/$name.json" \
         > "$work/$name.$image.out" 2>&1
     local status=$?
     sed 's/^/    /' "$work/$name.$image.out"
