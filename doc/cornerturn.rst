@@ -304,11 +304,80 @@ high (seed 1).
 
 Events that wait ahead of a start in its event queue add to ``J``. With
 ``J = 100`` cycles at full size the numbering stays exact for 15,966 frames
-(32 s). A change of the sensor's frame period during a run reaches the
-watchdog only as windows fill, up to 64 learned intervals later. A period
-that grows past 1.5 times the learned one is never learned, because every
-frame is then declared missing before it commits. You should therefore start
-a new run after you change the frame rate.
+(32 s).
+
+Period changes
+~~~~~~~~~~~~~~
+
+The sensor can change its frame period in mid-run, for example when it is
+reconfigured, with or without a sensor reset. A small change reaches the
+period as windows fill, up to 64 learned intervals later. A large one is
+learned again from the start intervals alone, because a period that grows
+past 1.5 times the learned one makes the watchdog declare a frame missing
+in every interval, and then no interval is clean.
+
+Every start that gets a new number is timed as for learning, from the
+arrival of the previous new start, whether frames were declared missing
+in between or not. An interval ``i`` (whole ctrl cycles) takes part in a
+relearn when it is
+
+* off the period: ``i < P - floor(P/8)`` or ``i > P + floor(P/8)``, with
+  ``P`` the whole cycles of the learned period,
+* at least ``COLS * ROWS / 4`` cycles, three quarters of the shortest
+  readout of a frame at the nominal clocks (49,152 cycles or 0.98 ms at full
+  size, 96 cycles at 192 x 2), so that the starts of cut frames and of a
+  stalled queue never take part, and
+* shorter than 2^24 - 1 cycles, where the interval count stops.
+
+When two such intervals follow one another and the second lies within
+``floor(i1/16)`` cycles of the first (``i1``), the period becomes their
+mean, ``(i1 + i2) / 2`` with five fractional bits. The window restarts
+with these two intervals in it and the period is updated again at 4, 8, 16
+and 32 learned intervals, as after a run start. The next deadline is 1.5
+new periods after the arrival of the start that ended ``i2``. Otherwise an
+interval that takes part becomes the first of a new pair, and any other
+interval ends the pair. Relearning needs a learned period. An sdram reset
+and a run start clear the pair. Register 0x000E counts the relearns.
+
+Frames around a change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Until the relearn, the watchdog declares a frame missing at every deadline
+of the old period that passes before the next start arrives. A frame
+numbered in that time is valid only when both slices commit it within 1.5
+old periods of the arrival of its start. Let ``S0`` be the last start at the
+old period ``P``, numbered ``n``, and ``S1``, ``S2`` and so on the starts that
+follow at the new period. For ``P`` raised by 1.6 and lowered to 0.7 in
+mid-run, the frames are numbered as follows.
+
+==========  ========================  ========================
+Start       Raised by 1.6             Lowered to 0.7
+==========  ========================  ========================
+``S0``      ``n``                     ``n``
+``S1``      ``n + 2``, ``n + 1``      ``n + 1``
+            missing
+``S2``      ``n + 4``, ``n + 3``      ``n + 2``, relearned
+            missing, relearned
+``Sk``      ``n + k + 2``             ``n + k``
+==========  ========================  ========================
+
+A raise by 1.6 therefore costs two frame numbers, which count in register
+0x0005 and leave an invalid frame in every block that holds them. A change
+by a factor ``r`` above 1.5 costs ``ceil(r - 1.5)`` numbers in each of the
+two intervals. A change below 1.5 costs none.
+
+When the change comes with a sensor reset or a stop, the watchdog numbers
+the frames that do not arrive at the old period, as in `Numbering after a
+stop`_. The first interval then spans the stop, so it pairs with the next
+one only if the stop happens to last one new period. Otherwise ``S2`` and
+``S3`` end the pair and ``S3`` is relearned, and with a raise by 1.6 one
+number is declared missing between ``S1`` and ``S2`` and one between ``S2``
+and ``S3``.
+
+Two intervals in a row that are the same whole multiple of the period, such
+as when every other frame start is lost twice, are taken for a new period.
+The next two intervals at the sensor's own period teach it back, and frames
+lost in between are numbered at the multiple.
 
 Blocks and release
 ------------------
@@ -1392,5 +1461,6 @@ Address  Contents
 0x000B   torn write-backs, lane 1 in bits 31:16
 0x000C   descriptor collisions in bits 15:0, status drops in bits 31:16
 0x000D   groups lost in a det reset, lane 1 in bits 31:16
+0x000E   period relearns since power-up, bits 15:0
 0x0010   valid history, 8 words, the most recent frame in bit 31 of 0x0017
 =======  =================================================================

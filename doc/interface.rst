@@ -93,6 +93,30 @@ order, is a sync fault. Note that LS is FS rotated by one bit, so the
 receiver finds word boundaries on DATA, the only code that differs from
 every rotation of itself and of any two adjacent codes.
 
+In an FS slot the six sample lanes carry FS as well. The receiver checks
+them on the first FS after every alignment and moves a lane that is one bit
+off (see the sensor chapter, First FS check). Sample lanes that carry
+anything else in the FS slot are not checked. After a restart whose
+restored taps put a lane one bit off, you see the following.
+
+==============================  ==============================================
+Where                           What
+==============================  ==============================================
+pixel stream                    no PIX_FRAME_START for the first frame after
+                                the restart. The next frame is received.
+corner turn                     that frame resolved as missing
+sensor control 0x0007           count plus one, bits 21:16 the lanes moved
+sensor control 0x0001           bit 2 (trained) low for seven slots after
+                                the first FS, then high again
+sensor control 0x0010 + l       the moved lane's slip and word offset, one bit
+                                more or less than before the restart
+==============================  ==============================================
+
+The frame period is set by the number of IDLE slots, and the sensor clock
+stays at 300 MHz. The image keeps up with periods from 1.50 ms to 3.82 ms at
+full size, as the specification derives, and learns a new period in
+mid-run.
+
 A shortened frame for tests keeps these rules with fewer columns and rows.
 The column count must be a multiple of 192, because a line is a whole number
 of three-well slots and the corner turn takes whole pairs of 32-well tile
@@ -156,6 +180,48 @@ gives the transaction and status format and the window of each unit.
 own clock domain: ``lb_req`` (one cycle), ``lb_we``, ``lb_addr[15:0]``,
 ``lb_wdata[31:0]``, and the answer ``lb_ack`` (one cycle) with
 ``lb_rdata[31:0]``. Every request gets exactly one ``lb_ack``.
+
+Frame period changes
+--------------------
+
+When the sensor changes its frame period in mid-run, with or without a
+sensor reset, the corner turn learns the new period from the second of two
+start intervals in a row that agree within 1/16 of the first and lie more
+than 1/8 away from the old period. Frames keep their numbers from the
+planner, so a frame number is the start frame of the records and the index
+of the valid masks.
+
+Let ``S0`` be the last frame start at the old period, numbered ``n``, and
+``S1``, ``S2`` and so on the starts at the new period.
+
+===========================  ==============================================
+Change                       Frame numbers
+===========================  ==============================================
+Raised by 1.6, no stop       ``S1`` is ``n + 2``, ``S2`` is ``n + 4`` and
+                             ``Sk`` is ``n + k + 2``. Numbers ``n + 1`` and
+                             ``n + 3`` are missing.
+Lowered to 0.7, no stop      ``Sk`` is ``n + k``, none missing
+With a stop or sensor reset  numbering through the stop at the old
+                             period. The interval of ``S1`` spans the stop,
+                             so the relearn comes at ``S3``. Raised by 1.6,
+                             ``S2`` and ``S3`` are numbered two and four
+                             above ``S1``, and ``Sk`` is ``k + 1`` above it.
+===========================  ==============================================
+
+A frame numbered before the relearn is valid only if both devices commit it
+within 1.5 old periods of its start. Every missing number is an invalid
+frame in the valid mask of each block that holds it, so those blocks have
+the fault bit in their status and their lane headers, and pulses that
+cover the frame are decoded as across any invalid frame.
+
+=======================  ==================================================
+Register                 After a change
+=======================  ==================================================
+corner turn 0x0003       the new period in ctrl cycles, the mean of the two
+                         intervals, from the relearn on
+corner turn 0x0005       plus one for every missing number
+corner turn 0x000E       plus one for each relearn
+=======================  ==================================================
 
 Pulse record
 ------------

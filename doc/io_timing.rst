@@ -10,10 +10,16 @@ Sensor link
 -----------
 
 Each sample lane runs at 600 Mb/s, so one unit interval (UI) is 1.667 ns.
-The forwarded clock is assumed to arrive centered in the data eye. Every lane
-passes through a DELAYF before its IDDRX2F, and the taps are set per lane
-through the receiver's registers, so lane-to-lane skew within one UI is
-removed by the taps and larger skew by the word offsets of training.
+Every lane passes through a DELAYF before its IDDRX2F. At training the
+receiver's eye scan sweeps each lane's delay and sets the tap at the centre
+of the lane's own eye, so the static skew between data and the forwarded
+clock, on the sensor and on the board, is taken up by the tap, and skew of
+whole bits by the bit slips and word offsets. A restart restores the taps
+and slips of the last training without a scan. The ``TAP`` registers are
+used only with the tap override (sensor chapter, Tap override).
+
+What is left is the centring error of the scan, the drift of the eye since
+the last training and the jitter.
 
 =========================================  ==========  ==========================
 Term                                       Value       Source
@@ -24,11 +30,21 @@ IDDRX2F window, setup plus hold            0.64 ns     0.32 ns each, the
                                                        note's example for a
                                                        centered GDDRX2 receiver
                                                        at 400 MHz
-Sensor data-to-clock skew after the taps   ±0.20 ns    assumed
+Centring error of the eye scan             ±0.05 ns    one tap of rounding and
+                                                       one per eye edge, at the
+                                                       assumed 25 ps step
+Drift of the eye since the last training   ±0.15 ns    assumed
 Clock and data jitter                      0.15 ns     assumed
-Board skew within a pair group             ±0.05 ns    assumed
-Margin                                     0.38 ns     1.667 - 0.64 - 0.40 - 0.15 - 0.10
+Margin                                     0.48 ns     1.667 - 0.64 - 0.10 - 0.30 - 0.15
 =========================================  ==========  ==========================
+
+The sensor bench places every tap within 50 ps of its eye centre, which is
+the centring term. The drift term stands for temperature and voltage
+between trainings and is not taken from a datasheet. A drift of a whole UI
+moves a lane by one bit and does not close the eye. The receiver finds such
+a lane on the first FS after a restart and moves its slip (sensor chapter,
+First FS check). Drift that eats the margin between two restarts shows as
+bit errors and is not detected. Retrain to centre the taps again.
 
 SDRAM
 -----

@@ -91,6 +91,8 @@ adds these assumptions about the sensor tile:
 
 * When training ends, every lane carries a word other than TRAIN in the first
   slot after the last TRAIN slot. The word offsets are timed on that edge.
+* In an FS slot every lane carries FS (0xE38), so that the first FS after an
+  alignment shows whether each lane is on its word boundary.
 * The skew between any two lanes is less than four word slots (48 bits).
 * TRAIN, once it starts after a sensor release, lasts at least 0.3 ms, which
   covers three sweeps of the eye scan (see Training time).
@@ -139,9 +141,49 @@ frame period (2 ms) contains at least one line of DATA, so a restore with good
 taps never reaches the limit. The retraining needs TRAIN on the link, so the
 receiver waits in the scan until the sensor sends it. You see this as
 receiver state 8 in the status register while the sequencer is in RUN, and
-you then set the sensor to send TRAIN. A restored tap that is off by exactly
-one unit interval is not detected, because the sync lane then aligns and only
-the data lanes are one bit off.
+you then set the sensor to send TRAIN.
+
+First FS check
+~~~~~~~~~~~~~~
+
+A restored tap that has moved by exactly one unit interval since it was
+learned, for example after a write of the saved alignment, still samples at
+an eye centre, but one bit early or late. The hunt cannot see this, because
+it aligns the sync lane alone. If the sync lane is the one that moved, every
+sample lane is then one bit off. The receiver therefore checks the six
+sample lanes on the first FS after every alignment, which is the end of a
+training, of a restore and of the hunt after a sync fault.
+
+In that FS slot the word of each sample lane is compared with FS and with FS
+one bit away:
+
+==========================  =====================  ==========================
+Lane word                   Meaning                Action
+==========================  =====================  ==========================
+0xE38                       on its boundary        none
+bits 10:0 equal 0x71C       one bit late           delay reduced by one bit
+bits 11:1 equal 0x638       one bit early          delay increased by one bit
+anything else               not known              none
+==========================  =====================  ==========================
+
+When every lane is on its boundary or not known, the frame opens as usual.
+When at least one lane is one bit off, the receiver moves each such lane's
+delay ``12 * word_offset + slip`` by one bit, carrying into the word offset,
+and does not open the frame. It clears ``trained`` and ``aligned``, lets the
+word delays fill for seven slots (state 4), sets both again and waits for
+the next FS (state 5), which it checks in the same way. ``sensor_ctrl``
+copies the corrected alignment when ``trained`` rises, as after a training,
+so the next restart restores it. The frame of the FS that found the lane is
+never started, and the corner turn resolves it as missing.
+
+If the check after a realignment again finds a lane one bit off, or a move
+would take a word offset outside 0 to 3, the saved alignment does not fit
+the link. The receiver then clears ``trained`` and trains again from the eye
+scan, as after a failed hunt, which needs TRAIN on the link.
+
+A lane word that is neither FS nor FS one bit away is left alone, because
+its offset cannot be told from it. A link that does not send FS on the
+sample lanes therefore runs as it did without the check.
 
 Eye scan
 ~~~~~~~~
@@ -324,6 +366,11 @@ After a sync fault the first step does not apply, because the window restarts
 when the hold begins, which gives about 4.67 ms. The remaining 7.6 frames are left to the
 corner turn and the lanes.
 
+A realignment on the first FS (see First FS check) drops that frame and
+waits for the next FS, which adds one frame period. Recovery then takes
+about 6.75 ms (3.4 frames). A restore that ends in a new eye scan waits for
+TRAIN and is not bounded by the image.
+
 Settings and crossings
 ----------------------
 
@@ -352,8 +399,11 @@ Input                      Rule
                            the next training.
 =========================  ==================================================
 
-``sensor_ctrl`` synchronizes ``rx_sync_fault``, ``rx_trained`` and
-``rx_aligned`` with two flip-flops. It copies ``rx_learned_slip``,
+``sensor_ctrl`` synchronizes ``rx_sync_fault``, ``rx_trained``,
+``rx_aligned`` and ``rx_realign_toggle`` with two flip-flops. It counts each
+change of the toggle and copies ``rx_realign_lanes`` three ctrl cycles
+after it, which is safe because the receiver holds ``realign_lanes`` from
+the toggle to the next realignment, at least one frame later. It copies ``rx_learned_slip``,
 ``rx_learned_word``, ``rx_learned_tap`` and ``rx_eye_width`` three ctrl
 cycles after the synchronized ``rx_trained`` rises, when they have been
 stable for at least eight ``sclk`` cycles. The learned taps also become its
@@ -429,6 +479,10 @@ Port                   Dir   Width  Function
 ``rx_state``           out   4      receiver state, coded as in the status
                                     register
 ``sync_fault``         out   1      sync fault since reset
+``realign_toggle``     out   1      changes at every realignment on the
+                                    first FS
+``realign_lanes``      out   6      sample lanes moved by the last
+                                    realignment, lane 0 in bit 0
 ``lb_*``               \     \      local register bus, see below
 ``pix_valid``          out   1      pixel stream to the corner turn
 ``pix_data``           out   34     tag in 33:32, payload in 31:0
@@ -463,6 +517,8 @@ Port                   Dir   Width  Function
 ``rx_learned_tap``     in    7x7    from ``sensor_datapath``
 ``rx_eye_width``       in    7x8    from ``sensor_datapath``
 ``rx_state``           in    4      from ``sensor_datapath``
+``rx_realign_toggle``  in    1      from ``sensor_datapath``
+``rx_realign_lanes``   in    6      from ``sensor_datapath``
 ``sensor_rst_req``     out   1      hold the sensor domain in reset
 ``eclk_stop``          out   1      to ``sensor_phy``
 ``cdiv_rst``           out   1      to ``sensor_phy``
@@ -538,6 +594,8 @@ Address         Access  Contents
 0x0004          R       sensor releases
 0x0005          R       edge count of the last window
 0x0006          RW      bit 0 ``restore_en``
+0x0007          R       realignments on the first FS in 15:0, sample lanes
+                        moved by the last one in 21:16 (lane 0 in bit 16)
 0x0008 + l      RW      ``TAP``: DELAYF tap of lane ``l`` (0 to 6), 7 bits,
                         for the load command or a training with the override
 0x0010 + l      RW      saved alignment of lane ``l``: bit slip in 3:0, word

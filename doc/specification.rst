@@ -112,6 +112,38 @@ Total                                                        592 ms
 When frames are missing the watchdog declares each one after 1.5 periods,
 which adds at most 1 ms per block, so the bound holds through a sensor stop.
 
+Frame period
+------------
+
+The sensor sets its frame period through blanking, while its clock stays at
+300 MHz within the ±5 % of the clock monitor. The image accepts a period
+from 1.50 ms to 3.82 ms at full size, 0.75 to 1.91 times the nominal 2 ms,
+and its lanes keep up with every frame in that range.
+
+==================================  ==========================================  ========
+Limit                               Arithmetic                                  Period
+==================================  ==========================================  ========
+Readout of a frame by the sensor    (512 x 129 + 1) slots x 20 ns               1.32 ms
+Detector rate, 175 M well-steps/s   2 ms x 131.1 / 175                          1.50 ms
+Record latency, 1 s                 (1,000 - 144.1) ms / 224 frames             3.82 ms
+Period the corner turn can learn    0.98 ms to 2^24 ctrl cycles                 335 ms
+==================================  ==========================================  ========
+
+Below 1.50 ms the frames are still received, numbered and written, but the
+lanes fall behind. At 1.4 ms (0.7 times the nominal period) a block commits
+every 134.4 ms while a lane takes 143.8 ms to decode it, so after about four
+blocks a lane reaches the overwrite limit and blocks are abandoned as
+overruns. The busiest SDRAM window, an active line while its lane decodes,
+does not change with the period, because the line rate is that of the link.
+
+The corner turn learns the period from the frame starts. When the period
+changes in mid-run, with or without a sensor reset, it learns the new one
+from two start intervals in a row that agree with each other and not with
+the old period, and numbers the frames at the new period from the second of
+them. A raise by more than 1.5 times costs a missing frame number in each of
+those intervals. The corner-turn chapter gives the rule and the frame
+numbers around a change.
+
 Ethernet load
 -------------
 
