@@ -147,6 +147,23 @@ module ct_planner
   logic [1:0]            timeouts_next;
   logic                  timeout;
 
+  // relearning a changed period from a pair of start intervals
+  localparam int FLOOR = COLS * ROWS / 4;
+
+  logic [24:0]           period_low;
+  logic [24:0]           period_high;
+  logic [23:0]           pair_first;
+  logic [24:0]           pair_low;
+  logic [24:0]           pair_high;
+  logic                  pair_open;
+  logic                  learn_saturated;
+  logic                  relearn_check;
+  logic                  relearn_decide;
+  logic                  interval_usable;
+  logic                  interval_agrees;
+  logic [1:0]            relearn_reload;
+  logic [15:0]           relearns;
+
   // Frames each slice reported done, in order. A full queue holds every
   // event of its slice, starts too, so it must cover the frames that a
   // stalled slice keeps in its pixel and write queues.
@@ -521,9 +538,31 @@ module ct_planner
     if (rst) begin
       grace         <= '0;
       watchdog_step <= '0;
+      period_low    <= '0;
+      period_high   <= '0;
+      pair_low      <= '0;
+      pair_high     <= '0;
     end else begin
       grace         <= {1'b0, period} + {2'b0, period[PW-1:1]};
       watchdog_step <= WW'(period) - ONE_CYCLE;
+      period_low    <= 25'(period[PW-1:FRACTION]) - 25'(period[PW-1:FRACTION+3]);
+      period_high   <= 25'(period[PW-1:FRACTION]) + 25'(period[PW-1:FRACTION+3]);
+      pair_low      <= 25'(pair_first) - 25'(pair_first[23:4]);
+      pair_high     <= 25'(pair_first) + 25'(pair_first[23:4]);
+    end
+
+  // Judge each new start's interval two cycles after its number is given,
+  // against bounds registered from the period and the first of the pair
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      relearn_decide  <= 1'b0;
+      interval_usable <= 1'b0;
+      interval_agrees <= 1'b0;
+    end else begin
+      relearn_decide  <= relearn_check;
+      interval_usable <= 25'(learn_interval) >= 25'(FLOOR) && !learn_saturated
+                      && (25'(learn_interval) < period_low || 25'(learn_interval) > period_high);
+      interval_agrees <= pair_open && 25'(learn_interval) >= pair_low && 25'(learn_interval) <= pair_high;
     end
 
   // Take events in turn from the two slices. A done report waits while
@@ -589,6 +628,12 @@ module ct_planner
       learn_interval        <= '0;
       learn_frame           <= '0;
       learn_armed           <= 1'b0;
+      learn_saturated       <= 1'b0;
+      relearn_check         <= 1'b0;
+      relearn_reload        <= '0;
+      pair_open             <= 1'b0;
+      pair_first            <= '0;
+      relearns              <= '0;
       watchdog_left         <= '0;
       timeouts_owed         <= '0;
       done_read             <= '{5'd0, 5'd0};
@@ -658,6 +703,8 @@ module ct_planner
       if (run_enable && period_known)
         watchdog_left <= watchdog_left + (watchdog_due ? watchdog_step : -ONE_CYCLE);
       timeouts_owed <= timeouts_next;
+      relearn_check  <= 1'b0;
+      relearn_reload <= {relearn_reload[0], 1'b0};
 
       if (run_start)
         start_pending <= 1'b1;
@@ -684,6 +731,7 @@ module ct_planner
         history       <= '0;
         window_count  <= '0;
         learn_armed   <= 1'b0;
+        pair_open     <= 1'b0;
         sweeping      <= 1'b1;
         sweep_addr    <= '0;
         for (int e = 0; e < 2; e++)
@@ -703,6 +751,7 @@ module ct_planner
         seen_start     <= 1'b0;
         clean_interval <= 1'b0;
         learn_armed    <= 1'b0;
+        pair_open      <= 1'b0;
         since_start    <= '0;
         watchdog_left  <= '0;
         timeouts_owed  <= '0;
@@ -730,6 +779,11 @@ module ct_planner
         sweep_addr     <= '0;
         start_pending  <= run_start;
       end else begin
+        // Count the next deadline from the latest new start with the
+        // relearned period. A start numbered in the same cycle loads it below.
+        if (relearn_reload[1])
+          watchdog_left <= WW'(grace) - WW'({since_start, FRACTION'(0)});
+
         case (state)
           M_IDLE: begin
             if (job_event) begin
@@ -853,9 +907,11 @@ module ct_planner
                   // Keep the interval until the frame resolves. Only two
                   // valid frames in a row teach a period, because starts of
                   // cut frames or of a stalled queue can come far too close.
-                  learn_interval <= interval;
-                  learn_frame    <= next_frame[15:0];
-                  learn_armed    <= seen_start && clean_interval;
+                  learn_interval  <= interval;
+                  learn_saturated <= since_start == '1;
+                  learn_frame     <= next_frame[15:0];
+                  learn_armed     <= seen_start && clean_interval;
+                  relearn_check   <= period_known;
                   if (period_known) begin
                     watchdog_left <= WW'(grace) - WW'({event_age, FRACTION'(0)});
                     timeouts_owed <= '0;
@@ -1018,6 +1074,26 @@ module ct_planner
 
           default: state <= M_IDLE;
         endcase
+
+        // Take a pair of agreeing intervals that are off the period as the
+        // new period, and restart the window with them
+        if (relearn_decide) begin
+          if (!interval_usable) begin
+            pair_open <= 1'b0;
+          end else if (interval_agrees) begin
+            pair_open      <= 1'b0;
+            period         <= {25'(pair_first) + 25'(learn_interval), 4'b0000};
+            interval_sum   <= PW'(pair_first) + PW'(learn_interval);
+            interval_count <= (FRACTION + 1)'(2);
+            window_full    <= 1'b0;
+            learn_armed    <= 1'b0;
+            relearns       <= relearns + 1'b1;
+            relearn_reload <= 2'b01;
+          end else begin
+            pair_first <= learn_interval;
+            pair_open  <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -1129,6 +1205,7 @@ module ct_planner
           16'h000B: lb_rdata <= {writebacks_torn[1], writebacks_torn[0]};
           16'h000C: lb_rdata <= {status_dropped, descriptor_collisions};
           16'h000D: lb_rdata <= {groups_lost[1], groups_lost[0]};
+          16'h000E: lb_rdata <= {16'd0, relearns};
           16'h001?: lb_rdata <= (lb_addr[3] == 1'b0) ? history[32 * lb_addr[2:0] +: 32] : 32'd0;
           default:  lb_rdata <= 32'd0;
         endcase
