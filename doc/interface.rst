@@ -106,7 +106,7 @@ pixel stream                    no PIX_FRAME_START for the first frame after
                                 the restart. The next frame is received.
 corner turn                     that frame resolved as missing
 sensor control 0x0007           count plus one, bits 21:16 the lanes moved
-sensor control 0x0001           bit 2 (trained) low for seven slots after
+sensor control 0x0001           bit 3 (aligned) low for seven slots after
                                 the first FS, then high again
 sensor control 0x0010 + l       the moved lane's slip and word offset, one bit
                                 more or less than before the restart

@@ -169,17 +169,18 @@ anything else               not known              none
 When every lane is on its boundary or not known, the frame opens as usual.
 When at least one lane is one bit off, the receiver moves each such lane's
 delay ``12 * word_offset + slip`` by one bit, carrying into the word offset,
-and does not open the frame. It clears ``trained`` and ``aligned``, lets the
-word delays fill for seven slots (state 4), sets both again and waits for
-the next FS (state 5), which it checks in the same way. ``sensor_ctrl``
-copies the corrected alignment when ``trained`` rises, as after a training,
-so the next restart restores it. The frame of the FS that found the lane is
+and does not open the frame. It clears ``aligned``, lets the word delays
+fill for seven slots (state 4), sets it again and waits for the next FS
+(state 5), which it checks in the same way. ``trained`` stays set.
+``sensor_ctrl`` saves the moved alignment as it saves a training, so the
+next restart restores it. The frame of the FS that found the lane is
 never started, and the corner turn resolves it as missing.
 
-If the check after a realignment again finds a lane one bit off, or a move
-would take a word offset outside 0 to 3, the saved alignment does not fit
-the link. The receiver then clears ``trained`` and trains again from the eye
-scan, as after a failed hunt, which needs TRAIN on the link.
+The receiver realigns at most once per sensor release. If a later check
+finds a lane one bit off again, or a move would take a word offset outside
+0 to 3, the saved alignment does not fit the link. The receiver then clears
+``trained`` and trains again from the eye scan, as after a failed hunt,
+which needs TRAIN on the link.
 
 A lane word that is neither FS nor FS one bit away is left alone, because
 its offset cannot be told from it. A link that does not send FS on the
@@ -400,14 +401,14 @@ Input                      Rule
 =========================  ==================================================
 
 ``sensor_ctrl`` synchronizes ``rx_sync_fault``, ``rx_trained``,
-``rx_aligned`` and ``rx_realign_toggle`` with two flip-flops. It counts each
-change of the toggle and copies ``rx_realign_lanes`` three ctrl cycles
-after it, which is safe because the receiver holds ``realign_lanes`` from
-the toggle to the next realignment, at least one frame later. It copies ``rx_learned_slip``,
+``rx_aligned`` and ``rx_realigned`` with two flip-flops. It copies ``rx_learned_slip``,
 ``rx_learned_word``, ``rx_learned_tap`` and ``rx_eye_width`` three ctrl
 cycles after the synchronized ``rx_trained`` rises, when they have been
 stable for at least eight ``sclk`` cycles. The learned taps also become its
 ``tap_value``, so that a domain reset from the register bus reloads them.
+It counts each rise of ``rx_realigned`` and makes the same copy three ctrl
+cycles after it, together with ``rx_realign_lanes``. The receiver holds
+both until the next sensor reset.
 ``rx_state`` passes through two flip-flops per bit for the status register
 only. It is sampled as data, so a read while the state changes can return a
 mix of the old and the new code.
@@ -479,10 +480,9 @@ Port                   Dir   Width  Function
 ``rx_state``           out   4      receiver state, coded as in the status
                                     register
 ``sync_fault``         out   1      sync fault since reset
-``realign_toggle``     out   1      changes at every realignment on the
-                                    first FS
-``realign_lanes``      out   6      sample lanes moved by the last
-                                    realignment, lane 0 in bit 0
+``realigned``          out   1      a lane was moved on the first FS
+                                    since the sensor reset
+``realign_lanes``      out   6      sample lanes moved, lane 0 in bit 0
 ``lb_*``               \     \      local register bus, see below
 ``pix_valid``          out   1      pixel stream to the corner turn
 ``pix_data``           out   34     tag in 33:32, payload in 31:0
@@ -517,7 +517,7 @@ Port                   Dir   Width  Function
 ``rx_learned_tap``     in    7x7    from ``sensor_datapath``
 ``rx_eye_width``       in    7x8    from ``sensor_datapath``
 ``rx_state``           in    4      from ``sensor_datapath``
-``rx_realign_toggle``  in    1      from ``sensor_datapath``
+``rx_realigned``       in    1      from ``sensor_datapath``
 ``rx_realign_lanes``   in    6      from ``sensor_datapath``
 ``sensor_rst_req``     out   1      hold the sensor domain in reset
 ``eclk_stop``          out   1      to ``sensor_phy``
@@ -594,8 +594,9 @@ Address         Access  Contents
 0x0004          R       sensor releases
 0x0005          R       edge count of the last window
 0x0006          RW      bit 0 ``restore_en``
-0x0007          R       realignments on the first FS in 15:0, sample lanes
-                        moved by the last one in 21:16 (lane 0 in bit 16)
+0x0007          R       realignments on the first FS in 15:0, cleared by
+                        the clear command, and the sample lanes moved by the
+                        last one in 21:16 (lane 0 in bit 16)
 0x0008 + l      RW      ``TAP``: DELAYF tap of lane ``l`` (0 to 6), 7 bits,
                         for the load command or a training with the override
 0x0010 + l      RW      saved alignment of lane ``l``: bit slip in 3:0, word

@@ -20,6 +20,8 @@ module sensor_ctrl #(
   input  logic [LANES-1:0][6:0]   rx_learned_tap,
   input  logic [LANES-1:0][7:0]   rx_eye_width,
   input  logic [3:0]              rx_state,
+  input  logic                    rx_realigned,
+  input  logic [LANES-2:0]        rx_realign_lanes,
 
   // clock and reset control
   output logic                    sensor_rst_req,
@@ -51,9 +53,12 @@ module sensor_ctrl #(
   (* async_reg = "true" *) logic [1:0] trained_sync;
   (* async_reg = "true" *) logic [1:0] aligned_sync;
   (* async_reg = "true" *) logic [1:0][3:0] state_sync;
+  (* async_reg = "true" *) logic [1:0] realign_sync;
   logic fault_last;
   logic trained_last;
+  logic realign_last;
   logic [1:0] capture_delay;
+  logic [1:0] realign_delay;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -64,6 +69,9 @@ module sensor_ctrl #(
       fault_last    <= 1'b0;
       trained_last  <= 1'b0;
       capture_delay <= '0;
+      realign_sync  <= '0;
+      realign_last  <= 1'b0;
+      realign_delay <= '0;
     end else begin
       fault_sync    <= {fault_sync[0], rx_sync_fault};
       trained_sync  <= {trained_sync[0], rx_trained};
@@ -72,6 +80,9 @@ module sensor_ctrl #(
       fault_last    <= fault_sync[1];
       trained_last  <= trained_sync[1];
       capture_delay <= {capture_delay[0], trained_sync[1] && !trained_last};
+      realign_sync  <= {realign_sync[0], rx_realigned};
+      realign_last  <= realign_sync[1];
+      realign_delay <= {realign_delay[0], realign_sync[1] && !realign_last};
     end
   end
 
@@ -132,6 +143,8 @@ module sensor_ctrl #(
   logic [15:0] clock_faults;
   logic [15:0] sync_faults;
   logic [15:0] recoveries;
+  logic [15:0] realignments;
+  logic [LANES-2:0] realigned_lanes;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -150,6 +163,8 @@ module sensor_ctrl #(
       clock_faults    <= '0;
       sync_faults     <= '0;
       recoveries      <= '0;
+      realignments    <= '0;
+      realigned_lanes <= '0;
       lb_ack          <= 1'b0;
       lb_rdata        <= '0;
     end else begin
@@ -161,10 +176,18 @@ module sensor_ctrl #(
       if (sync_fault)  sync_faults  <= sync_faults + 1'b1;
       if (released)    recoveries   <= recoveries + 1'b1;
 
-      // keep what the receiver learned for the next restart
+      // count each realignment, and copy its lanes, which the receiver holds
+      // until the next sensor reset
+      if (realign_delay[1]) begin
+        realignments    <= realignments + 1'b1;
+        realigned_lanes <= rx_realign_lanes;
+      end
+
+      // keep what the receiver learned for the next restart, or moved on the
+      // first FS
       // Take its taps into tap_value as well, because a domain reset from the
       // register bus reloads tap_value and then restores the saved slips.
-      if (capture_delay[1] && !sensor_rst_req) begin
+      if ((capture_delay[1] || realign_delay[1]) && !sensor_rst_req) begin
         restore_slip <= rx_learned_slip;
         restore_word <= rx_learned_word;
         restore_tap  <= rx_learned_tap;
@@ -196,6 +219,7 @@ module sensor_ctrl #(
               clock_faults <= '0;
               sync_faults  <= '0;
               recoveries   <= '0;
+              realignments <= '0;
             end
           end
           16'h0006: restore_en <= lb_wdata[0];
@@ -219,6 +243,7 @@ module sensor_ctrl #(
           16'h0004: lb_rdata <= {16'd0, recoveries};
           16'h0005: lb_rdata <= {16'd0, window_count};
           16'h0006: lb_rdata <= {31'd0, restore_en};
+          16'h0007: lb_rdata <= {10'd0, realigned_lanes, realignments};
           16'b0000_0000_0000_1???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0 : {25'd0, tap_setting[lb_addr[2:0]]};
           16'b0000_0000_0001_0???: lb_rdata <= (lb_addr[2:0] == 3'd7) ? 32'd0
                                              : {8'd0, restore_eye[lb_addr[2:0]], 1'b0, restore_tap[lb_addr[2:0]], 2'd0,

@@ -38,6 +38,8 @@ module sensor_datapath #(
   output logic                    aligned,
   output logic [3:0]              rx_state,
   output logic                    sync_fault,
+  output logic                    realigned,
+  output logic [LANES-2:0]        realign_lanes,
 
   // local register bus
   input  logic                    lb_req,
@@ -91,6 +93,8 @@ module sensor_datapath #(
     .aligned         (aligned),
     .rx_state        (rx_state),
     .sync_fault      (sync_fault),
+    .realigned       (realigned),
+    .realign_lanes   (realign_lanes),
     .raw_valid       (raw_valid),
     .raw_data        (raw_data),
     .raw_col         (raw_col),

@@ -38,6 +38,8 @@ module sensor_rx #(
   output logic                    aligned,
   output logic [3:0]              rx_state,
   output logic                    sync_fault,
+  output logic                    realigned,
+  output logic [LANES-2:0]        realign_lanes,
 
   // raw well stream
   output logic                    raw_valid,
@@ -122,10 +124,13 @@ module sensor_rx #(
   logic                   code_data, code_fs, code_ls, code_idle;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    // Add the slips a cycle before the word select. A slip changes only at
+    // tick[2], and the tick[0] that follows uses the old select either way,
+    // so the extra cycle does not delay a new slip by a slot.
     logic [4:0] total;
-    assign total = {1'b0, slip[l]} + {1'b0, common_slip};
 
     always_ff @(posedge clk) begin
+      total      <= {1'b0, slip[l]} + {1'b0, common_slip};
       history[l] <= {history[l][19:0], rx_bits[l]};
 
       if (total >= 5'd12) begin
@@ -154,6 +159,61 @@ module sensor_rx #(
 
   assign learned_slip = slip;
   assign learned_word = word_offset;
+
+  // FS seen one bit late or early on each sample lane, kept until the next FS
+  // The compares are made as words are extracted and delayed beside them, so
+  // that no second word mux hangs on the depth select.
+  logic [LANES-2:0][4:0] late_delay, early_delay;
+  logic [LANES-2:0]      lane_late, lane_early;
+  logic [LANES-2:0]      fs_late, fs_early;
+  logic                  fs_off;
+
+  always_ff @(posedge clk) begin
+    if (tick[1])
+      for (int l = 0; l < LANES - 1; l++) begin
+        late_delay[l]  <= {late_delay[l][3:0], extracted[l][10:0] == CODE_FS[11:1]};
+        early_delay[l] <= {early_delay[l][3:0], extracted[l][11:1] == CODE_FS[10:0]};
+      end
+    if (tick[2])
+      for (int l = 0; l < LANES - 1; l++) begin
+        lane_late[l]  <= late_delay[l][depth[l]];
+        lane_early[l] <= early_delay[l][depth[l]];
+      end
+    if (tick[3] && code_fs) begin
+      fs_late  <= lane_late;
+      fs_early <= lane_early;
+      fs_off   <= |{lane_late, lane_early};
+    end
+  end
+
+  // Move each lane that is one bit off by one bit, carrying into its word offset
+  logic [LANES-1:0][3:0] moved_slip, next_slip;
+  logic [LANES-1:0][1:0] moved_word, next_word;
+  logic [LANES-2:0]      at_first, at_last;
+  logic                  move_fits, next_fits;
+
+  always_comb begin
+    next_slip = slip;
+    next_word = word_offset;
+    for (int l = 0; l < LANES - 1; l++) begin
+      if (fs_late[l]) begin
+        next_slip[l] = (slip[l] == 4'd0) ? 4'd11 : slip[l] - 4'd1;
+        if (slip[l] == 4'd0) next_word[l] = word_offset[l] - 2'd1;
+      end else if (fs_early[l]) begin
+        next_slip[l] = (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
+        if (slip[l] == 4'd11) next_word[l] = word_offset[l] + 2'd1;
+      end
+    end
+  end
+
+  // flag the lanes at either end of the delay range
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES - 1; l++) begin
+      at_first[l] <= slip[l] == 4'd0 && word_offset[l] == 2'd0;
+      at_last[l]  <= slip[l] == 4'd11 && word_offset[l] == 2'd3;
+    end
+
+  assign next_fits = !(|(fs_late & at_first) || |(fs_early & at_last));
 
   // tap loader
   logic [1:0]            load_sync;
@@ -486,6 +546,12 @@ module sensor_rx #(
   logic [LANES-1:0] step_slip;
   logic             step_common;
   logic             clear_common;
+  logic             realign_request;
+  logic             realign_go;
+  logic             realign_move;
+  logic             rehunt;
+
+  assign realign_move = realign_go && move_fits;
 
   always_ff @(posedge clk) begin
     if (tick[1]) begin
@@ -502,6 +568,10 @@ module sensor_rx #(
       go_train    <= state == ST_TAPS && !tap_busy && !restore_en && tap_override;
       go_scan     <= state == ST_TAPS && !tap_busy && !restore_en && !tap_override;
       scan_ready  <= state == ST_SCAN && scan_finished;
+      realign_go   <= state == ST_DONE && !rehunt && realign_request;
+      move_fits    <= next_fits && !realigned;
+      moved_slip   <= next_slip;
+      moved_word   <= next_word;
     end
   end
 
@@ -534,6 +604,7 @@ module sensor_rx #(
     end else if (tick[2]) begin
       for (int l = 0; l < LANES; l++)
         if (go_restore)        slip[l] <= restore_slip[l];
+        else if (realign_move) slip[l] <= moved_slip[l];
         else if (step_slip[l]) slip[l] <= (slip[l] == 4'd11) ? 4'd0 : slip[l] + 4'd1;
       // Training times the word offsets before the word delays, so it must
       // start from common slip 0 when a failed hunt falls back to the scan.
@@ -557,6 +628,7 @@ module sensor_rx #(
   logic                          open_pending;
   logic                          open_delay;
   logic                          abort_pending;
+  logic                          fs_pending;
   logic [COL_W-1:0]              col;
   logic [WELL_W-1:0]             well;
 
@@ -575,7 +647,15 @@ module sensor_rx #(
     end
   end
 
-  logic rehunt;
+  // Take the word offsets from the end slots a cycle ahead, because the
+  // offset register also takes the restored and the moved offsets
+  logic [LANES-1:0][1:0] end_offset;
+  logic                  ends_apart;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) end_offset[l] <= 2'(last_end - lane_end_slot[l]);
+    ends_apart <= last_end > 3'd3;
+  end
 
   // alignment
   always_ff @(posedge clk or posedge rst) begin
@@ -639,11 +719,10 @@ module sensor_rx #(
           if (&(lane_ended | new_end) && !(&lane_ended)) last_end <= end_slot;
           if (|{lane_ended, new_end}) end_slot <= end_slot + 3'd1;
           if (&lane_ended) begin
-            if (last_end > 3'd3) begin
+            if (ends_apart) begin
               state <= ST_TRAIN;
             end else begin
-              for (int l = 0; l < LANES; l++)
-                word_offset[l] <= 2'(last_end - lane_end_slot[l]);
+              word_offset  <= end_offset;
               state        <= ST_SETTLE;
               settle_count <= '0;
             end
@@ -694,6 +773,20 @@ module sensor_rx #(
             hunt_over  <= 1'b0;
             aligned   <= 1'b0;
             data_seen <= 1'b0;
+          end else if (realign_go) begin
+            // Move the lanes that the first FS found one bit off and let the
+            // word delays fill again. A second miss before the next reset, or
+            // a move out of range, means the saved alignment does not fit, so
+            // train again.
+            aligned <= 1'b0;
+            if (move_fits) begin
+              word_offset  <= moved_word;
+              state        <= ST_SETTLE;
+              settle_count <= '0;
+            end else begin
+              trained <= 1'b0;
+              state   <= ST_SCAN;
+            end
           end
         end
 
@@ -701,6 +794,16 @@ module sensor_rx #(
       endcase
     end
   end
+
+  // mark a realignment until the next reset
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      realigned     <= 1'b0;
+      realign_lanes <= '0;
+    end else if (tick[2] && realign_move) begin
+      realigned     <= 1'b1;
+      realign_lanes <= fs_late | fs_early;
+    end
 
   // frame sequence on the aligned sync lane
   always_ff @(posedge clk or posedge rst) begin
@@ -715,15 +818,20 @@ module sensor_rx #(
       emit_last     <= 1'b0;
       open_pending  <= 1'b0;
       abort_pending <= 1'b0;
+      fs_pending    <= 1'b1;
+      realign_request <= 1'b0;
     end else begin
       emit          <= {emit[1:0], 1'b0};
       open_pending  <= 1'b0;
       abort_pending <= 1'b0;
       if (!aligned) rehunt <= 1'b0;
 
+      // check the first FS after every alignment
       if (!aligned) begin
-        frame_state <= FR_WAIT;
-        strict      <= 1'b0;
+        frame_state     <= FR_WAIT;
+        strict          <= 1'b0;
+        fs_pending      <= 1'b1;
+        realign_request <= 1'b0;
       end else if (tick[4] && slot_fault) begin
         // abandon the frame and ask for the word boundary again
         sync_fault    <= 1'b1;
@@ -731,7 +839,7 @@ module sensor_rx #(
         emit          <= '0;
         frame_state   <= FR_WAIT;
         rehunt        <= 1'b1;
-      end else if (tick[4] && !rehunt) begin
+      end else if (tick[4] && !rehunt && !realign_request) begin
         case (frame_state)
           FR_LINE: begin
             emit      <= 3'b001;
@@ -758,10 +866,15 @@ module sensor_rx #(
 
           default: begin
             if (code_fs) begin
-              row          <= '0;
-              slot_count   <= '0;
-              frame_state  <= FR_LINE;
-              open_pending <= 1'b1;
+              fs_pending <= 1'b0;
+              if (fs_pending && fs_off) begin
+                realign_request <= 1'b1;
+              end else begin
+                row          <= '0;
+                slot_count   <= '0;
+                frame_state  <= FR_LINE;
+                open_pending <= 1'b1;
+              end
             end
           end
         endcase

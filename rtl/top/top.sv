@@ -152,6 +152,8 @@ module top
   logic [3:0]            rx_state;
   logic                  tap_load_toggle, tap_override, restore_en;
   logic                  rx_trained, rx_aligned, rx_sync_fault;
+  logic                  rx_realigned;
+  logic [LANES-2:0]      rx_realign_lanes;
 
   sensor_phy #(.LANES(LANES)) sensor_io (
     .sensor_clk, .sensor_data, .sensor_sync,
@@ -165,6 +167,7 @@ module top
     .sclk_div, .rx_sync_fault, .rx_trained, .rx_aligned,
     .rx_learned_slip(learned_slip), .rx_learned_word(learned_word),
     .rx_learned_tap(learned_tap), .rx_eye_width(eye_width), .rx_state,
+    .rx_realigned, .rx_realign_lanes,
     .sensor_rst_req(sensor_fault_rst), .eclk_stop, .cdiv_rst,
     .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle, .tap_override,
     .lb_req(lb_req[0]), .lb_we(lb_we[0]), .lb_addr(lb_addr[0]), .lb_wdata(lb_wdata[0]),
@@ -188,6 +191,7 @@ module top
     .scale_shift(sensor_settings.scale_shift),
     .learned_slip, .learned_word, .learned_tap, .eye_width, .lane_locked(),
     .trained(rx_trained), .aligned(rx_aligned), .rx_state, .sync_fault(rx_sync_fault),
+    .realigned(rx_realigned), .realign_lanes(rx_realign_lanes),
     .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
     .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
     .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),

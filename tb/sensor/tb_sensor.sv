@@ -100,6 +100,8 @@ module tb_sensor;
   logic [15:0]     cond_data;
   logic [17:0]     raw_well, cond_well;
   logic            ready_block = 1'b0;
+  logic            realigned;
+  logic [5:0]      realign_lanes;
 
   assign pix_ready = !ready_block;
 
@@ -130,6 +132,8 @@ module tb_sensor;
     .aligned         (aligned),
     .rx_state        (rx_state),
     .sync_fault      (rx_sync_fault),
+    .realigned       (realigned),
+    .realign_lanes   (realign_lanes),
     .lb_req          (cond_lb_req),
     .lb_we           (cond_lb_we),
     .lb_addr         (cond_lb_addr),
@@ -173,6 +177,8 @@ module tb_sensor;
     .rx_learned_tap  (learned_tap),
     .rx_eye_width    (eye_width),
     .rx_state        (rx_state),
+    .rx_realigned    (realigned),
+    .rx_realign_lanes  (realign_lanes),
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
     .cdiv_rst        (cdiv_rst),
