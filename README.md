@@ -78,10 +78,10 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
 | Bitstream packs | `ecppack --compress` packed seed 2 into 1,564,605 bytes (not committed) | `runs/09-release.md` |
 | Corner-turn protocol model-checked before its RTL | four message-model runs of 7 to 18 million states and a cycle model of one slice port, each under 140 s; 13 counterexamples reproduced | `make model`, `doc/cornerturn.rst` |
 | Corner turn split, each slice's work per burst | corner-turn bench 71 passed, 0 failed, with every earlier case, the review and model cases and the lost-group case `lost-hold`; pixel split bench 12 passed, 0 failed, and its six planted faults each caught | `tb/cornerturn/run.sh`, `tb/cornerturn/split/`, release run of 9ddb44b |
-| Planner a third above 50 MHz out of context | 86.57, 82.20 and 87.68 MHz on seeds 1 to 3 | `runs/cornerturn-ooc.md` |
+| Planner a third above 50 MHz out of context | release 1.0: 86.57, 82.20 and 87.68 MHz on seeds 1 to 3. With period relearning (commit 8c5e098): 92.83, 87.60 and 90.22 MHz | `runs/cornerturn-ooc.md` |
 | eth domain a third above 125 MHz out of context | 177.8 to 181.9 MHz on seeds 1 to 3 | `runs/net-ooc.md`, commit bc2066f |
 | Receiver learns its own deskew | eye scan per lane on TRAIN, every tap within 50 ps of its eye centre with one lane 40 ps from a bit boundary, training 178 us | `doc/sensor.rst`, `runs/sensor-deskew.md` |
-| Recovery within ten frames of a good clock | 5.15 test frames in the sensor bench, no scan on a restart; 2.4 frames derived at full size | `doc/sensor.rst` |
+| Recovery within ten frames of a good clock | 5.15 test frames in the sensor bench, no scan on a restart; 2.4 frames derived at full size, 3.4 when a restored tap one bit period off is realigned on the first FS | `doc/sensor.rst` |
 | Four-state run shows no unknown output after reset | 30 passed, 0 failed, SDRAM data buses Z until their controllers run | `runs/xcheck.md`, release run of 9ddb44b |
 | RTL line coverage of at least 90% | 96.9% (4,578 of 4,723 lines) over every unit bench and the release set of the top-level bench | `runs/coverage.md`, release run of 9ddb44b |
 | Smoke test on the synthesized netlist | 27 passed, 0 failed on the synthesized netlist of release 1.0 (66 minutes) | `tb/top/netlist.sh`, release run of 9ddb44b |
@@ -132,11 +132,17 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
    files only. The pixel split's own bench is not part of the coverage run.
 7. External interface budgets rest on assumed figures, marked in
    `doc/io_timing.rst`. nextpnr does not time paths to pins. The DELAYF tap
-   step of 25 ps is assumed, and a restored tap that is off by exactly one
-   bit period is not detected by the receiver.
-8. A frame period that grows past 1.5 times the learned one in mid-run is
-   never learned until the next run start, because every frame is declared
-   missing before it commits.
+   step of 25 ps is assumed. The check of the first FS after a restart finds
+   a restored tap that is off by exactly one bit period only when the sensor
+   sends FS on the sample lanes, which the sensor benches do not yet do, and
+   its fall-back to a new eye scan has not been run.
+8. The corner turn learns a changed frame period from two agreeing start
+   intervals (`doc/cornerturn.rst`, Period changes). No committed bench
+   checks the records around a change yet. Two intervals in a row of the
+   same whole multiple of the period, as when every other start is lost
+   twice, are taken for a new period until two normal intervals follow. At
+   full size a period below 1.50 ms, such as 0.7 times the nominal 2 ms,
+   is learned but outruns the lanes (`doc/specification.rst`, Frame period).
 9. Resource use against the requirements' estimates (`runs/resources.md`, commit c2042a3, whose design files are those of release 1.0): the
    corner turn 8,266 LUT4 and 16 block RAMs (estimate 2,500 and 24), the lanes 14,643 LUT4 and 34 block RAMs (estimate 23,000 and 20). The estimates are not targets
    and the design is not cut to meet them.

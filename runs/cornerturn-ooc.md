@@ -633,3 +633,34 @@ controller's request insertion (slice A seed 1, slice B seed 1) and the
 number queue's read port (slice B seed 2), which the staged intake and the
 number register above address. The fourth, and the limit of both runs that
 meet, is the 4.26 ns clock-to-out of a block RAM without an output register.
+
+## Planner with period relearning
+
+The planner learns a changed frame period again from two agreeing start
+intervals (corner-turn chapter, Period changes). Each interval is judged
+two cycles after its start is numbered, against bounds registered from the
+period and from the first interval of the pair, and the relearned period
+reloads the watchdog two cycles later, when the grace has been registered
+from it. No compare joins the main sequence. The planner was timed with
+`UNITS=planner flow/ooc_cornerturn.sh` on commit 8c5e098 at 67 MHz, a third
+above its clock:
+
+| Planner | LUT4 | CCU2C | TRELLIS_FF | Fmax s1 / s2 / s3 (MHz) |
+|---|---|---|---|---|
+| release 1.0 (commit 9ddb44b) | 4,280 | 559 | 2,802 | 86.57 / 82.20 / 87.68 |
+| period relearning, commit 8c5e098 | 4,420 | 696 | 2,950 | 92.83 / 87.60 / 90.22 |
+
+The relearning adds 140 LUT4, 137 carry cells and 148 flip-flops. The
+release figures are those of the table above, and its cell counts come from
+the same synthesis of commit 9ddb44b's planner. Every seed meets 67 MHz. The
+corner-turn bench passed with 71 passed, 0
+failed. A copy of the bench, not committed, sent 130 frames at the bench
+period of 75 ctrl cycles and then 30 frames at 1.6 and at 0.7 times it. The
+planner gave the numbers of the frame table in the corner-turn chapter
+(`S1` and `S2` numbered two and four above `S0` at 1.6, one and two
+above it at 0.7), read back a period of 120 and 52 cycles and counted one
+relearn, with two frames missing at 1.6. After a stop of 20 periods and
+then frames at 1.6 times the period, the first start was numbered at the
+old cadence (151, after 21 frames declared missing), the next two two and
+four above it, and the period read 119 cycles. Starts that arrive exactly
+on a multiple of the period after a stop were not tried.

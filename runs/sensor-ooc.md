@@ -116,3 +116,45 @@ clock was placed out of context at its 67 MHz target only on seed 1
 (229.41 MHz). The full design was not built here, because the shared
 synthesis script does not yet read the ECP5 cell declarations that these units
 instantiate.
+
+## First FS check
+
+The receiver now compares each sample lane's word in the first FS slot
+after an alignment with FS one bit late and one bit early, and moves a lane
+that is one bit off (sensor chapter, First FS check). The first version of
+the change missed 200 MHz on every seed (174.92, 167.56 and 175.41 MHz,
+`tb/sensor/run_ooc.sh datapath`). Its worst path ran from the realignment
+decision through the one-bit move of the slip and word offset into the
+slip register, and on the other seeds through the OR of the twelve lane
+flags into the frame sequencer.
+
+Four changes brought it back:
+
+* The move, the check that it stays in range and the decision are
+  registered at `tick[1]`, the slot phase before the alignment machine acts.
+* The FS compares are made on each extracted word and delayed beside it,
+  so that no second 12-bit word mux hangs on each lane's depth select, and
+  their OR is registered before the frame sequencer reads it.
+* The word offsets of training are taken from the end slots a cycle ahead,
+  because the offset register now also takes the moved offsets.
+* The sum of each lane's slip and the common slip is registered before the
+  word select. A slip changes only at `tick[2]` and the next `tick[0]` uses
+  the old select in either case, so no slip takes effect a slot later.
+
+| Design | LUT4 | TRELLIS_FF | Fmax s1 / s2 / s3 (MHz) |
+|---|---|---|---|
+| release 1.0 (commit 9ddb44b) | 2,398 | 2,796 | 223.86 / 208.16 / 213.31 |
+| first FS check, first version | | | 174.92 / 167.56 / 175.41 |
+| first FS check, commit e4b8142 | 2,651 | 2,996 | 213.86 / 207.34 / 215.52 |
+
+The cell counts are those of the synthesis of seed 1. `sensor_ctrl`, which
+now counts the realignments, reached 226.86 MHz against 67 MHz on seed 1
+(`tb/sensor/run_ooc.sh ctrl`). The sensor bench passed with 45 passed, 0
+failed after the change, with the same recovery of 5.15 test frames. Its
+sensor model sends zeros on the sample lanes in the FS slot, so the check
+leaves every lane alone there. A copy of the bench with FS on every lane,
+not committed, moved lane 2 after its saved tap was moved by 67 steps and
+all six sample lanes after the sync lane's tap was moved by 67 steps, lost
+one frame more than a plain restart each time, and needed no realignment at
+the restart after them. The fall-back to a new eye scan on a second miss was
+not run.
