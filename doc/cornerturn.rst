@@ -369,7 +369,7 @@ two intervals. A change below 1.5 costs none.
 When the change comes with a sensor reset or a stop, the watchdog numbers
 the frames that do not arrive at the old period, as in `Numbering after a
 stop`_. The first interval then spans the stop, so it pairs with the next
-one only if the stop happens to last one new period. Otherwise ``S2`` and
+one only if it lies within a sixteenth of it. Otherwise ``S2`` and
 ``S3`` end the pair and ``S3`` is relearned, and with a raise by 1.6 one
 number is declared missing between ``S1`` and ``S2`` and one between ``S2``
 and ``S3``.
