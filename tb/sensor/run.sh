@@ -3,15 +3,26 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=build/sensor/sim
+rtl=${SENSOR_RTL_DIR:-rtl}
 mkdir -p "$out"
+echo "== RTL from $rtl"
+
+# Leave out the realignment ports of an older receiver, so that the bench
+# still runs on it and shows how it fails. The bench counts the missing ports
+# as a failure.
+defines=""
+if ! grep -q "realign_toggle" "$rtl/sensor/sensor_datapath.sv"; then
+  echo "== receiver has no realignment ports, built without them"
+  defines="+define+SENSOR_NO_REALIGN"
+fi
 
 echo "== verilate"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN $defines \
   --top-module tb_sensor -Mdir "$out/obj" -o tb_sensor \
   tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
-  rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv \
-  rtl/sensor/sensor_datapath.sv rtl/sensor/clock_monitor.sv rtl/sensor/sensor_recovery.sv \
-  rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+  $rtl/sensor/sensor_phy.sv $rtl/sensor/sensor_rx.sv $rtl/common/dsp_mult.sv $rtl/sensor/ebr_sdp.sv $rtl/sensor/ebr_table.sv $rtl/sensor/frame_cond.sv \
+  $rtl/sensor/sensor_datapath.sv $rtl/sensor/clock_monitor.sv $rtl/sensor/sensor_recovery.sv \
+  $rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 echo "== run"
 # drop the simulator's own $finish notice so that the closing line comes last

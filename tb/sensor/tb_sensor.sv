@@ -13,6 +13,7 @@ module tb_sensor;
   localparam int FRAME_SLOTS = 1 + ROWS * LINE_SLOTS + (ROWS - 1) * 2 + FRAME_IDLE;
   localparam int HUNT_SLOTS = 2048;
   localparam int TAP_PS     = 25;
+  localparam int UI_TAPS    = 67;
   localparam int CENTRE_TOLERANCE_PS = 50;
   localparam longint FRAME_PS = longint'(FRAME_SLOTS) * SLOT_PS;
 
@@ -87,6 +88,8 @@ module tb_sensor;
   logic [6:0][1:0] restore_word, learned_word;
   logic [6:0]      lane_locked;
   logic            trained, aligned, rx_sync_fault;
+  logic            realign_toggle;
+  logic [5:0]      realigned_lanes;
   logic [3:0]      rx_state;
   logic [15:0]     k00 = 16'd14746, k01 = -16'sd1638, k10 = -16'sd819, k11 = 16'd18022;
   logic [4:0]      scale_shift = 5'd18;
@@ -130,6 +133,10 @@ module tb_sensor;
     .aligned         (aligned),
     .rx_state        (rx_state),
     .sync_fault      (rx_sync_fault),
+`ifndef SENSOR_NO_REALIGN
+    .realign_toggle  (realign_toggle),
+    .realigned_lanes (realigned_lanes),
+`endif
     .lb_req          (cond_lb_req),
     .lb_we           (cond_lb_we),
     .lb_addr         (cond_lb_addr),
@@ -173,6 +180,10 @@ module tb_sensor;
     .rx_learned_tap  (learned_tap),
     .rx_eye_width    (eye_width),
     .rx_state        (rx_state),
+`ifndef SENSOR_NO_REALIGN
+    .rx_realign_toggle  (realign_toggle),
+    .rx_realigned_lanes (realigned_lanes),
+`endif
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
     .cdiv_rst        (cdiv_rst),
@@ -253,6 +264,7 @@ module tb_sensor;
   // expected frames by id
   logic [31:0] expected [int][$];
   bit          received [int];
+  time         fs_time [int];
   int          frames_sent = 0;
 
   task automatic send_frame(input int id, input int cut_row = -1, input int cut_slot = -1);
@@ -274,8 +286,11 @@ module tb_sensor;
       expected[id].push_back({odd, even});
     end
 
-    // send it
-    tx.send_code(CODE_FS);
+    // Send FS on the sample lanes as well, so that the receiver can check
+    // the word boundary of each lane on it.
+    words = {7{CODE_FS}};
+    tx.send_slot(words);
+    fs_time[id] = $time;
     for (int r = 0; r < ROWS; r++) begin
       if (r > 0) begin
         tx.send_code(CODE_IDLE);
@@ -302,6 +317,7 @@ module tb_sensor;
   logic [31:0] current [$];
   bit          frame_open = 1'b0;
   int          aborts_seen = 0;
+  int          starts_seen = 0;
   int          cut_by_reset = 0;
   int          stray_words = 0;
   int          unmatched = 0;
@@ -340,6 +356,7 @@ module tb_sensor;
       case (pix_data[33:32])
         2'd1: begin
           if (frame_open) cut_by_reset++;
+          starts_seen++;
           frame_open = 1'b1;
           current    = {};
         end
@@ -485,6 +502,35 @@ module tb_sensor;
     last_rx_state <= rx_state;
   end
 
+  // first alignment after each sensor release
+  time aligned_time = 0;
+  bit  aligned_seen = 1'b0;
+  always @(negedge sensor_rst) aligned_seen = 1'b0;
+  always @(posedge aligned) if (!aligned_seen && !sensor_rst) begin
+    aligned_seen = 1'b1;
+    aligned_time = $time;
+  end
+
+  // length of every drop of trained outside a sensor reset, in sclk cycles
+  int trained_drops [$];
+  int low_cycles = -1;
+  bit trained_before = 1'b0;
+  always @(posedge sclk) begin
+    if (sensor_rst) begin
+      low_cycles = -1;
+    end else if (low_cycles >= 0) begin
+      if (trained) begin
+        trained_drops.push_back(low_cycles);
+        low_cycles = -1;
+      end else begin
+        low_cycles++;
+      end
+    end else if (trained_before && !trained) begin
+      low_cycles = 1;
+    end
+    trained_before = trained && !sensor_rst;
+  end
+
   // frames sent after a restart: the first one committed, and every one after it
   task automatic check_restart(input int first, input int last, input int limit, input string label);
     int  first_id;
@@ -496,6 +542,149 @@ module tb_sensor;
     for (int f = first_id; f <= last && all; f++) all = received.exists(f);
     $display("  first frame after the restart %0d, unmatched frames %0d", first_id, unmatched);
     check(all && unmatched == 0 && stray_words == 0, {label, ": cut frame dropped, later frames bit-exact"});
+  endtask
+
+  // Restart on a clock stop in mid-frame with the saved taps of the lanes in
+  // `planted` moved by one unit interval. A lane that the restore leaves one
+  // bit off the sync lane must be moved back on the first FS, whose frame is
+  // dropped, and a restore that leaves every lane on its bit must not
+  // realign.
+  task automatic restore_case(input string label, input logic [6:0] planted, input int first);
+    logic [31:0] value;
+    int          shift [7];
+    int          delay_before [7];
+    logic [5:0]  expected_lanes;
+    int          realigns_before;
+    int          drops_before;
+    int          scans_before;
+    int          unmatched_before;
+    int          stray_before;
+    int          starts_before;
+    int          commits_before;
+    int          first_id;
+    int          after_id;
+    time         good_clock;
+    bit          realign;
+
+    // read the saved alignment and move the planted taps
+    for (int l = 0; l < 7; l++) begin
+      int tap;
+      int moved;
+      ctrl_read(16'h0010 + 16'(l), value);
+      tap   = int'(value[14:8]);
+      moved = tap;
+      delay_before[l] = 12 * int'(value[5:4]) + int'(value[3:0]);
+      if (planted[l]) begin
+        moved = tap >= UI_TAPS ? tap - UI_TAPS : tap + UI_TAPS;
+        value[14:8] = 7'(moved);
+        ctrl_write(16'h0010 + 16'(l), value);
+      end
+      shift[l]    = (skew[l] + TAP_PS * moved) / BIT_PS - (skew[l] + TAP_PS * tap) / BIT_PS;
+      tap_used[l] = moved;
+    end
+
+    // a sample lane is one bit off when it moved against the sync lane
+    expected_lanes = '0;
+    for (int l = 0; l < 6; l++) expected_lanes[l] = shift[l] != shift[6];
+    realign = expected_lanes != '0;
+    $display("[%0t ns] %s: saved taps of lanes %07b moved by %0d taps, lanes %06b expected off",
+             $time / 1000, label, planted, UI_TAPS, expected_lanes);
+
+    // stop the clock in mid-frame
+    ctrl_read(16'h0007, value);
+    realigns_before  = int'(value[15:0]);
+    drops_before     = trained_drops.size();
+    scans_before     = scans;
+    unmatched_before = unmatched;
+    stray_before     = stray_words;
+    good_clock       = 0;
+    fork
+      begin
+        repeat (150 * 12) @(sensor_clk);
+        tx.clock_on = 1'b0;
+        #(64'd30_000_000);
+        tx.clock_on = 1'b1;
+        good_clock = $time;
+        starts_before  = starts_seen;
+        commits_before = commits;
+        $display("[%0t ns] sensor clock back", $time / 1000);
+      end
+    join_none
+    for (int f = first; f < first + 14; f++) send_frame(f);
+
+    // find the first frame committed and the first FS after the alignment
+    first_id = -1;
+    after_id = -1;
+    for (int f = first + 13; f > first; f--) begin
+      if (received.exists(f)) first_id = f;
+      if (fs_time[f] > aligned_time) after_id = f;
+    end
+    $display("  aligned at %0t ns, first FS after it frame %0d, first frame committed %0d",
+             aligned_time / 1000, after_id, first_id);
+    check(!received.exists(first), {label, ": cut frame not committed"});
+    if (realign)
+      check(after_id > 0 && !received.exists(after_id) && first_id == after_id + 1,
+            {label, ": frame of the first FS dropped, the next one committed"});
+    else
+      check(after_id > 0 && first_id == after_id,
+            {label, ": frame of the first FS committed"});
+    begin
+      bit all;
+      all = first_id > 0;
+      for (int f = first_id; f < first + 14 && all; f++) all = received.exists(f);
+      check(all && unmatched == unmatched_before && stray_words == stray_before
+            && starts_seen - starts_before == commits - commits_before,
+            {label, ": no frame started and lost, later frames bit-exact"});
+    end
+
+    // recovery from the first good clock
+    begin
+      time commit_time;
+      real frames;
+      commit_time = first_commit_after(good_clock);
+      frames = real'(commit_time - good_clock) / real'(FRAME_PS);
+      if (commit_time > good_clock)
+        $display("  first frame committed %0.2f frames after the first good clock", frames);
+      else
+        $display("  no frame committed after the first good clock");
+      check(good_clock != 0 && commit_time > good_clock && frames <= 10.0,
+            {label, ": calling again within ten frames of a good clock"});
+    end
+
+    // realignment count, lanes, the drop of trained and no eye scan
+    ctrl_read(16'h0007, value);
+    $display("  realignments %0d, lanes %06b, drops of trained %0d", int'(value[15:0]) - realigns_before,
+             value[21:16], trained_drops.size() - drops_before);
+    if (realign) begin
+      check(int'(value[15:0]) == realigns_before + 1 && value[21:16] == expected_lanes,
+            $sformatf("%s: one realignment of lanes %06b counted", label, expected_lanes));
+      check(trained_drops.size() == drops_before + 1
+            && trained_drops[$] >= 3 * 7 - 3 && trained_drops[$] <= 3 * 7 + 3,
+            $sformatf("%s: trained low once for seven slots, %0d sclk cycles", label,
+                      trained_drops.size() > drops_before ? trained_drops[$] : 0));
+    end else begin
+      check(int'(value[15:0]) == realigns_before && trained_drops.size() == drops_before,
+            {label, ": no realignment, trained held"});
+    end
+    check(scans == scans_before, {label, ": no eye scan"});
+
+    // the saved alignment holds the moved taps and the corrected delays
+    begin
+      bit saved;
+      saved = 1'b1;
+      for (int l = 0; l < 7; l++) begin
+        int expected_delay;
+        int delay;
+        ctrl_read(16'h0010 + 16'(l), value);
+        expected_delay = delay_before[l] + (l < 6 ? shift[6] - shift[l] : 0);
+        delay = 12 * int'(value[5:4]) + int'(value[3:0]);
+        $display("  lane %0d: saved tap %0d, delay %0d bits, %0d before, %0d expected", l,
+                 value[14:8], delay, delay_before[l], expected_delay);
+        if (int'(value[14:8]) != tap_used[l] || delay != expected_delay) saved = 1'b0;
+      end
+      check(saved, {label, ": saved alignment holds the moved taps and corrected delays"});
+    end
+    check_alignment(label);
   endtask
 
   // watchdog
@@ -513,6 +702,9 @@ module tb_sensor;
     int          first_id;
     time         start;
 
+`ifdef SENSOR_NO_REALIGN
+    check(1'b0, "receiver has realignment ports");
+`endif
     for (int l = 0; l < 7; l++) begin
       skew[l] = tx.skew_ps[l] + whole_bits[l] * BIT_PS;
       tx.skew_ps[l] = skew[l];
@@ -801,6 +993,15 @@ module tb_sensor;
     check(received.exists(120) && received.exists(121) && received.exists(122) && unmatched == 0
           && stray_words == 0,
           "restore failure: frames bit-exact after the new training");
+
+    // Restore with the saved taps as trained, then with taps moved by one unit
+    // interval on one sample lane, on three, and on the sync lane, and once
+    // more with the alignment that the realignments saved.
+    restore_case("good restore", 7'b0000000, 130);
+    restore_case("one lane off", 7'b0001000, 150);
+    restore_case("three lanes off", 7'b0100101, 170);
+    restore_case("sync lane off", 7'b1000000, 190);
+    restore_case("realigned restore", 7'b0000000, 210);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
