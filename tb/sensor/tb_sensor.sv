@@ -89,7 +89,7 @@ module tb_sensor;
   logic [6:0]      lane_locked;
   logic            trained, aligned, rx_sync_fault;
   logic            realign_toggle;
-  logic [5:0]      realigned_lanes;
+  logic [5:0]      realign_lanes;
   logic [3:0]      rx_state;
   logic [15:0]     k00 = 16'd14746, k01 = -16'sd1638, k10 = -16'sd819, k11 = 16'd18022;
   logic [4:0]      scale_shift = 5'd18;
@@ -135,7 +135,7 @@ module tb_sensor;
     .sync_fault      (rx_sync_fault),
 `ifndef SENSOR_NO_REALIGN
     .realign_toggle  (realign_toggle),
-    .realigned_lanes (realigned_lanes),
+    .realign_lanes   (realign_lanes),
 `endif
     .lb_req          (cond_lb_req),
     .lb_we           (cond_lb_we),
@@ -182,7 +182,7 @@ module tb_sensor;
     .rx_state        (rx_state),
 `ifndef SENSOR_NO_REALIGN
     .rx_realign_toggle  (realign_toggle),
-    .rx_realigned_lanes (realigned_lanes),
+    .rx_realign_lanes   (realign_lanes),
 `endif
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
