@@ -300,9 +300,14 @@ module ct_tb;
   // words or truncated with neither end nor abort
   task automatic send_frame(input int unsigned number, input int cut = -1,
                             input bit truncate = 1'b0);
+    idle_until_frame(number);
+    send_frame_now(number, cut, truncate);
+  endtask
+
+  task automatic send_frame_now(input int unsigned number, input int cut = -1,
+                                input bit truncate = 1'b0);
     bit          whole;
     int unsigned seed;
-    idle_until_frame(number);
     @(negedge pix_clk);
     whole = 1'b1;
     seed  = seed_of(number);
@@ -1972,6 +1977,224 @@ module ct_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Frame period changes
+
+  // Change the frame period to `ratio` times the bench's own after frame 159,
+  // which is S0, with or without a sensor reset before the first start at the
+  // new period. Frames are sent under the numbers that the planner must give
+  // them, so a frame numbered otherwise fails the lane and status checks.
+  // After 150 starts at the new period the sensor skips three of them, and
+  // the next start must take its number at the new cadence.
+  task automatic test_period(input string name, input real ratio, input bit with_reset);
+    localparam int unsigned S0     = 159;
+    localparam int          STARTS = 250;
+    localparam int          GAP_AT = 150;
+    int          errors_at_start;
+    logic [31:0] value;
+    longint      new_ps;
+    longint      at [STARTS + 1];
+    int unsigned number [STARTS + 1];
+    bit          skipped [STARTS + 1];
+    int          lost;
+    int          first_new;
+    int          relearn_at;
+    int          whole_period;
+    int          relearns_before;
+    int          missing_before;
+    int          expected_missing;
+    real         old_cycles;
+    real         new_cycles;
+    longint      reset_done;
+    errors_at_start = errors;
+    new_ps     = longint'(ratio * real'(PERIOD_PS));
+    old_cycles = real'(PERIOD_PS) / real'(CTRL_PS);
+    new_cycles = ratio * old_cycles;
+    $display("test %s: frame period %0.2f times the old one (%0d ns) from frame %0d, %0s sensor reset",
+             name, ratio, new_ps / 1000, S0, with_reset ? "with a" : "no");
+
+    // Every interval of a raise past 1.5 periods loses ceil(ratio - 1.5)
+    // numbers until the relearn. An interval takes part in a relearn when it
+    // lies more than an eighth off the whole learned period and is at least
+    // COLS * ROWS / 4 cycles.
+    whole_period = int'($floor(old_cycles));
+    lost = ratio > 1.5 ? int'($ceil(ratio - 1.5)) : 0;
+    first_new = with_reset ? 2 : 1;
+    relearn_at = -1;
+    if ((new_cycles < real'(whole_period - whole_period / 8)
+         || new_cycles > real'(whole_period + whole_period / 8))
+        && new_cycles >= real'(COLS * ROWS / 4))
+      relearn_at = first_new + 1;
+
+    // Plan the starts and their numbers. With a sensor reset, S1 comes at
+    // slot 6 of the old cadence and spans the stop.
+    at[0]      = 0;
+    number[0]  = S0;
+    skipped[0] = 1'b0;
+    for (int k = 1; k <= STARTS; k++) begin
+      int j;
+      skipped[k] = k > GAP_AT && k <= GAP_AT + 3;
+      if (k < first_new) begin
+        number[k] = S0 + 6;
+      end else begin
+        j = k - first_new + 1;
+        number[k] = number[first_new - 1] + j + (j == 1 ? lost : 2 * lost);
+        if (k > GAP_AT) number[k] = number[k - 1] + 1;
+      end
+    end
+
+    if (ratio < 0.6)
+      lane_percent = 100;
+    begin_run();
+    send_frames(0, S0 - 1);
+    lb_read(16'h000E, value);
+    relearns_before = int'(value[15:0]);
+    lb_read(16'h0005, value);
+    missing_before = int'(value);
+    send_frame(S0);
+    at[0] = start_time + longint'(S0) * PERIOD_PS;
+    for (int k = 1; k <= STARTS; k++)
+      at[k] = (with_reset ? at[0] + 6 * PERIOD_PS : at[0] + new_ps) + longint'(k - 1) * new_ps;
+
+    fork
+      // Sender
+      begin
+        if (with_reset) begin
+          wait_until(at[0] + PERIOD_PS);
+          sensor_reset();
+          reset_done = $time;
+          $display("  sensor reset released %0d ns after S0", (reset_done - at[0]) / 1000);
+        end
+        for (int k = 1; k <= STARTS; k++)
+          if (!skipped[k]) begin
+            wait_until(at[k]);
+            send_frame_now(number[k]);
+          end
+      end
+
+      // Numbers and relearns two thirds of a new period after each start
+      begin
+        for (int k = 1; k <= first_new + 2; k++) begin
+          wait_until(at[k] + new_ps * 2 / 3);
+          lb_read(16'h0001, value);
+          $display("  S%0d numbered %0d, %0d expected", k, value[30:0] - 1, number[k]);
+          check(value[30:0] == 31'(number[k] + 1),
+                $sformatf("S%0d numbered %0d, %0d expected", k, value[30:0] - 1, number[k]));
+          lb_read(16'h000E, value);
+          check(int'(value[15:0]) == relearns_before + int'(relearn_at >= 0 && k >= relearn_at),
+                $sformatf("%0d relearns after S%0d, %0d expected", int'(value[15:0]) - relearns_before, k,
+                          int'(relearn_at >= 0 && k >= relearn_at)));
+          if (k == relearn_at) begin
+            lb_read(16'h0003, value);
+            $display("  relearned at S%0d, %0.1f new periods after S0 or the reset: period %0d cycles, %0.2f sent",
+                     k, real'($time - (with_reset ? reset_done : at[0])) / real'(new_ps), value,
+                     new_cycles);
+            check(real'(value) >= new_cycles - 2.0 && real'(value) <= new_cycles + 2.0,
+                  $sformatf("relearned period %0d cycles, %0.2f sent", value, new_cycles));
+            if (with_reset)
+              check($time - reset_done <= 10 * new_ps,
+                    "period relearned more than ten frames after the sensor reset");
+          end
+        end
+        wait_until(at[GAP_AT + 4] + new_ps * 2 / 3);
+        lb_read(16'h0001, value);
+        $display("  first start after three skipped starts numbered %0d, %0d expected",
+                 value[30:0] - 1, number[GAP_AT + 4]);
+        check(value[30:0] == 31'(number[GAP_AT + 4] + 1),
+              $sformatf("start after the skipped starts numbered %0d, %0d expected",
+                        value[30:0] - 1, number[GAP_AT + 4]));
+      end
+    join
+    wait_status((number[STARTS] - 127) / 96);
+
+    // Every number that was not sent is an invalid frame of its blocks
+    foreach (status_log[i]) begin
+      bit hole;
+      hole = 1'b0;
+      for (int f = 0; f < 128; f++)
+        hole |= !frame_valid(status_log[i].block * 96 + 32'(f), status_log[i].block);
+      check(status_log[i].fault == hole,
+            $sformatf("block %0d fault bit %0d, %0d expected", status_log[i].block,
+                      status_log[i].fault, hole));
+    end
+
+    // Frames declared missing, relearns and the period at the end
+    expected_missing = (with_reset ? 5 : 0) + 2 * lost + 3;
+    lb_read(16'h0005, value);
+    $display("  frames declared missing %0d, %0d expected", int'(value) - missing_before,
+             expected_missing);
+    check(int'(value) - missing_before == expected_missing,
+          $sformatf("%0d frames declared missing, %0d expected", int'(value) - missing_before,
+                    expected_missing));
+    lb_read(16'h000E, value);
+    check(int'(value[15:0]) - relearns_before == int'(relearn_at >= 0),
+          $sformatf("%0d relearns at the end, %0d expected", int'(value[15:0]) - relearns_before,
+                    int'(relearn_at >= 0)));
+    lb_read(16'h0003, value);
+    $display("  period at the end %0d cycles, %0.2f sent", value, new_cycles);
+    check(real'(value) >= new_cycles - 1.5 && real'(value) <= new_cycles + 0.5,
+          $sformatf("period at the end %0d cycles, %0.2f sent", value, new_cycles));
+    lane_percent = 70;
+    finish_test(name, errors_at_start);
+  endtask
+
+  // Two frames started and aborted `ratio` periods apart after frame 159,
+  // then frames at the old cadence again. Starts of cut frames closer than
+  // COLS * ROWS / 4 cycles must not teach a period, so nothing is relearned,
+  // the cut frames keep their numbers and the later frames follow them.
+  task automatic test_period_cut(input string name, input real ratio);
+    localparam int unsigned S0 = 159;
+    int          errors_at_start;
+    logic [31:0] value;
+    int          relearns_before;
+    int          missing_before;
+    longint      t0;
+    real         old_cycles;
+    errors_at_start = errors;
+    old_cycles = real'(PERIOD_PS) / real'(CTRL_PS);
+    $display("test %s: two aborted frames %0.1f cycles apart after frame %0d", name,
+             ratio * old_cycles, S0);
+    begin_run();
+    send_frames(0, S0 - 1);
+    lb_read(16'h000E, value);
+    relearns_before = int'(value[15:0]);
+    lb_read(16'h0005, value);
+    missing_before = int'(value);
+    send_frame(S0);
+    t0 = start_time + longint'(S0) * PERIOD_PS;
+
+    // Send the two starts and go on at the old cadence, two numbers later
+    for (int i = 1; i <= 2; i++) begin
+      wait_until(t0 + longint'(real'(i) * ratio * real'(PERIOD_PS)));
+      send_short_frame();
+    end
+    frame_shift = -2 * PERIOD_PS;
+    fork
+      begin
+        send_frames(S0 + 3, S0 + 152);
+        send_frames(S0 + 156, S0 + 300);
+      end
+      begin
+        check_number(S0 + 3, S0 + 4, "after the aborted frames");
+        check_number(S0 + 156, S0 + 157, "after three skipped starts");
+      end
+    join
+    wait_status((S0 + 300 - 127) / 96);
+
+    lb_read(16'h0005, value);
+    $display("  frames declared missing %0d, 3 expected", int'(value) - missing_before);
+    check(int'(value) - missing_before == 3,
+          $sformatf("%0d frames declared missing, 3 expected", int'(value) - missing_before));
+    lb_read(16'h000E, value);
+    check(int'(value[15:0]) == relearns_before,
+          $sformatf("%0d relearns after starts of cut frames", int'(value[15:0]) - relearns_before));
+    lb_read(16'h0003, value);
+    $display("  period at the end %0d cycles, %0.2f sent", value, old_cycles);
+    check(real'(value) >= old_cycles - 1.5 && real'(value) <= old_cycles + 0.5,
+          $sformatf("period at the end %0d cycles, %0.2f sent", value, old_cycles));
+    finish_test(name, errors_at_start);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test list
 
   function automatic bit selected(input string only, input string name);
@@ -2056,6 +2279,20 @@ module ct_tb;
     if (selected(only, "start-burst-fast"))
       begin reset_all(); test_start_burst("start-burst-fast", 500_000); end
     if (selected(only, "lost-hold"))       begin reset_all(); test_lost_hold(); end
+    if (selected(only, "period-raise"))    begin reset_all(); test_period("period-raise", 1.6, 1'b0); end
+    if (selected(only, "period-lower"))    begin reset_all(); test_period("period-lower", 0.7, 1'b0); end
+    if (selected(only, "period-raise-reset"))
+      begin reset_all(); test_period("period-raise-reset", 1.6, 1'b1); end
+    if (selected(only, "period-lower-reset"))
+      begin reset_all(); test_period("period-lower-reset", 0.7, 1'b1); end
+    if (selected(only, "period-range-high"))
+      begin reset_all(); test_period("period-range-high", 1.91, 1'b0); end
+    if (selected(only, "period-range-low"))
+      begin reset_all(); test_period("period-range-low", 0.75, 1'b0); end
+    if (selected(only, "period-floor-above"))
+      begin reset_all(); test_period("period-floor-above", 0.47, 1'b0); end
+    if (selected(only, "period-floor-below"))
+      begin reset_all(); test_period_cut("period-floor-below", 0.40); end
 
     $display("lanes: %0d and %0d groups", groups_seen[0], groups_seen[1]);
     $display("%0d checks, %0d errors", checks, errors);
