@@ -640,7 +640,9 @@ bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 ``sensor_phy`` with the ECP5 models, ``sensor_datapath`` (``COLS = 192``,
 ``ROWS = 4``, ``HUNT_SLOTS = 2048``) and ``sensor_ctrl`` with short windows
 (512 cycles, count 45 to 51, four good windows). It checks every pixel word
-against its own reference of the conditioning definition.
+against its own reference of the conditioning definition. ``SENSOR_RTL_DIR``
+points the build at another ``rtl/`` folder. A receiver without the
+realignment ports is built without them and counted as one failure.
 
 The IDDRX2F model returns a random bit when the data changed within 100 ps of
 the sampling edge, so a tap in that window shows bit errors. A bench can
@@ -664,7 +666,15 @@ taps. Setting ``restart_delay`` of the CLKDIVF model
 to 1 brings the divided clock back in its other phase after the next reset,
 which shifts the gearbox of every lane by two bits. Any bench can set it with
 ``+clkdivf_restart_delay=1``. A test frame period is 800 slots (16 µs), so that the recovery
-can be measured in frames.
+can be measured in frames. Every FS slot carries FS on all seven lanes.
+
+The restore cases move a saved tap by one unit interval through register
+0x0010 + l, by 67 taps (1,675 ps against a bit of 1,666 ps), down when the
+tap is at least 67 and up otherwise. The bench works out from the lane skews
+which sample lanes the restore then leaves one bit off the sync lane, and in
+which direction. It restarts the sensor domain with a 30 µs clock stop in
+mid-frame and runs 14 frames through the restart. In every case the
+recovery is timed from the first good clock to the first committed frame.
 
 =========================  ===================================================
 Case                       Check
@@ -709,6 +719,24 @@ restore failure            saved sync lane tap moved onto the sampling edge,
                            receiver is in the eye scan (state 8) while the
                            sequencer runs, trains again on TRAIN with every
                            tap centred, next frames exact
+good restore               saved alignment as trained: the frame of the first
+                           FS after the restore committed, no realignment,
+                           ``trained`` never low outside the reset, no eye
+                           scan, calling again within ten frames
+one lane off               tap of lane 3 moved: one realignment of lane 3 in
+                           register 0x0007, ``trained`` low for 7 slots
+                           (18 to 24 ``sclk`` cycles), the frame of the first
+                           FS dropped and the next one committed within ten
+                           frames, later frames exact, saved alignment with
+                           the moved tap and a delay one bit shorter or
+                           longer, every lane on the same bit, no eye scan
+three lanes off            as one lane off, with the taps of lanes 0, 2 and 5
+                           moved, in both directions
+sync lane off              as one lane off, with the sync lane tap moved, so
+                           that all six sample lanes are realigned the other
+                           way
+realigned restore          as good restore, with the alignment that the
+                           three realignments saved
 =========================  ===================================================
 
 The bench prints the tap, the eye width and the distance from the eye centre
