@@ -2102,6 +2102,25 @@ module ct_tb;
         check(value[30:0] == 31'(number[GAP_AT + 4] + 1),
               $sformatf("start after the skipped starts numbered %0d, %0d expected",
                         value[30:0] - 1, number[GAP_AT + 4]));
+
+        // Read the counts once the last start is numbered, before the
+        // watchdog declares the frames after it
+        wait_until(at[STARTS] + new_ps * 2 / 3);
+        expected_missing = (with_reset ? 5 : 0) + 2 * lost + 3;
+        lb_read(16'h0005, value);
+        $display("  frames declared missing %0d, %0d expected", int'(value) - missing_before,
+                 expected_missing);
+        check(int'(value) - missing_before == expected_missing,
+              $sformatf("%0d frames declared missing, %0d expected", int'(value) - missing_before,
+                        expected_missing));
+        lb_read(16'h000E, value);
+        check(int'(value[15:0]) - relearns_before == int'(relearn_at >= 0),
+              $sformatf("%0d relearns at the end, %0d expected", int'(value[15:0]) - relearns_before,
+                        int'(relearn_at >= 0)));
+        lb_read(16'h0003, value);
+        $display("  period at the end %0d cycles, %0.2f sent", value, new_cycles);
+        check(real'(value) >= new_cycles - 1.5 && real'(value) <= new_cycles + 0.5,
+              $sformatf("period at the end %0d cycles, %0.2f sent", value, new_cycles));
       end
     join
     wait_status((number[STARTS] - 127) / 96);
@@ -2116,23 +2135,6 @@ module ct_tb;
             $sformatf("block %0d fault bit %0d, %0d expected", status_log[i].block,
                       status_log[i].fault, hole));
     end
-
-    // Frames declared missing, relearns and the period at the end
-    expected_missing = (with_reset ? 5 : 0) + 2 * lost + 3;
-    lb_read(16'h0005, value);
-    $display("  frames declared missing %0d, %0d expected", int'(value) - missing_before,
-             expected_missing);
-    check(int'(value) - missing_before == expected_missing,
-          $sformatf("%0d frames declared missing, %0d expected", int'(value) - missing_before,
-                    expected_missing));
-    lb_read(16'h000E, value);
-    check(int'(value[15:0]) - relearns_before == int'(relearn_at >= 0),
-          $sformatf("%0d relearns at the end, %0d expected", int'(value[15:0]) - relearns_before,
-                    int'(relearn_at >= 0)));
-    lb_read(16'h0003, value);
-    $display("  period at the end %0d cycles, %0.2f sent", value, new_cycles);
-    check(real'(value) >= new_cycles - 1.5 && real'(value) <= new_cycles + 0.5,
-          $sformatf("period at the end %0d cycles, %0.2f sent", value, new_cycles));
     lane_percent = 70;
     finish_test(name, errors_at_start);
   endtask
@@ -2176,10 +2178,11 @@ module ct_tb;
       begin
         check_number(S0 + 3, S0 + 4, "after the aborted frames");
         check_number(S0 + 156, S0 + 157, "after three skipped starts");
+        check_number(S0 + 300, S0 + 301, "at the last frame");
       end
     join
-    wait_status((S0 + 300 - 127) / 96);
 
+    // Read the counts before the watchdog declares the frames after the last
     lb_read(16'h0005, value);
     $display("  frames declared missing %0d, 3 expected", int'(value) - missing_before);
     check(int'(value) - missing_before == 3,
@@ -2191,6 +2194,7 @@ module ct_tb;
     $display("  period at the end %0d cycles, %0.2f sent", value, old_cycles);
     check(real'(value) >= old_cycles - 1.5 && real'(value) <= old_cycles + 0.5,
           $sformatf("period at the end %0d cycles, %0.2f sent", value, old_cycles));
+    wait_status((S0 + 300 - 127) / 96);
     finish_test(name, errors_at_start);
   endtask
 
