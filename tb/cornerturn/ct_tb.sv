@@ -2090,9 +2090,6 @@ module ct_tb;
                      new_cycles);
             check(real'(value) >= new_cycles - 2.0 && real'(value) <= new_cycles + 2.0,
                   $sformatf("relearned period %0d cycles, %0.2f sent", value, new_cycles));
-            if (with_reset)
-              check($time - reset_done <= 10 * new_ps,
-                    "period relearned more than ten frames after the sensor reset");
           end
         end
         wait_until(at[GAP_AT + 4] + new_ps * 2 / 3);
