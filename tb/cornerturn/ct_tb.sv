@@ -2136,10 +2136,12 @@ module ct_tb;
     finish_test(name, errors_at_start);
   endtask
 
-  // Two frames started and aborted `ratio` periods apart after frame 159,
-  // then frames at the old cadence again. Starts of cut frames closer than
-  // COLS * ROWS / 4 cycles must not teach a period, so nothing is relearned,
-  // the cut frames keep their numbers and the later frames follow them.
+  // Five frames started and aborted `ratio` periods apart after frame 159,
+  // then frames at the old cadence again from slot 162. Starts of cut frames
+  // closer than COLS * ROWS / 4 cycles must not teach a period, so nothing
+  // is relearned, the cut frames keep their numbers and the later frames
+  // follow them. Five starts give four pairs, because two intervals agree
+  // only within 1/16 of the first.
   task automatic test_period_cut(input string name, input real ratio);
     localparam int unsigned S0 = 159;
     int          errors_at_start;
@@ -2150,7 +2152,7 @@ module ct_tb;
     real         old_cycles;
     errors_at_start = errors;
     old_cycles = real'(PERIOD_PS) / real'(CTRL_PS);
-    $display("test %s: two aborted frames %0.1f cycles apart after frame %0d", name,
+    $display("test %s: five aborted frames %0.1f cycles apart after frame %0d", name,
              ratio * old_cycles, S0);
     begin_run();
     send_frames(0, S0 - 1);
@@ -2161,19 +2163,19 @@ module ct_tb;
     send_frame(S0);
     t0 = start_time + longint'(S0) * PERIOD_PS;
 
-    // Send the two starts and go on at the old cadence, two numbers later
-    for (int i = 1; i <= 2; i++) begin
+    // Send the five starts and go on at the old cadence, three numbers later
+    for (int i = 1; i <= 5; i++) begin
       wait_until(t0 + longint'(real'(i) * ratio * real'(PERIOD_PS)));
       send_short_frame();
     end
-    frame_shift = -2 * PERIOD_PS;
+    frame_shift = -3 * PERIOD_PS;
     fork
       begin
-        send_frames(S0 + 3, S0 + 152);
+        send_frames(S0 + 6, S0 + 152);
         send_frames(S0 + 156, S0 + 300);
       end
       begin
-        check_number(S0 + 3, S0 + 4, "after the aborted frames");
+        check_number(S0 + 6, S0 + 7, "after the aborted frames");
         check_number(S0 + 156, S0 + 157, "after three skipped starts");
         check_number(S0 + 300, S0 + 301, "at the last frame");
       end
