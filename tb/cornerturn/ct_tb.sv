@@ -2085,7 +2085,7 @@ module ct_tb;
                           int'(relearn_at >= 0 && k >= relearn_at)));
           if (k == relearn_at) begin
             lb_read(16'h0003, value);
-            $display("  relearned at S%0d, %0.1f new periods after S0 or the reset: period %0d cycles, %0.2f sent",
+            $display("  relearn due at S%0d, %0.1f new periods after S0 or the reset: period %0d cycles, %0.2f sent",
                      k, real'($time - (with_reset ? reset_done : at[0])) / real'(new_ps), value,
                      new_cycles);
             check(real'(value) >= new_cycles - 2.0 && real'(value) <= new_cycles + 2.0,
