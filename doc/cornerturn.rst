@@ -1358,6 +1358,105 @@ made one frame late, the skipped counts of a new descriptor set to all ones,
 no lost bit on ``LOST``, no abandon when a start is numbered, the det reset
 left out, and the write-backs held from frame 100.
 
+Frame period cases
+~~~~~~~~~~~~~~~~~~
+
+The period cases send frames 0 to 159 at the bench's period of 74.96 ctrl
+cycles, so that a full window is learned, and then 250 starts at a new
+period. The first of them, S1, follows S0 (frame 159) by one new period. In
+the cases with a sensor reset, the reset comes one old period after S0 and
+S1 arrives at slot 165 of the old cadence. Every frame is sent under the
+number that `Frames around a change`_ gives it, so a frame that the planner
+numbers otherwise fails the lane and status checks.
+
+Two thirds of a new period after each of the first starts, the bench reads
+the next frame number (register 0x0001) and the relearn count (0x000E). The
+count must rise at the start named in the table and at no other. There the
+period (0x0003) must be within two cycles of the new one. After S150 the
+sensor skips three starts, and the next start must take its number at the
+new cadence. When the last start has been numbered, the frames declared
+missing (0x0005) must be exactly the count in the table, the relearn count
+must have risen once, and the period must lie between 1.5 cycles below and
+0.5 cycles above the new one. A block must carry the fault bit exactly when
+one of its frame numbers was not sent.
+
+``period-floor-below`` instead starts and aborts five frames 30 cycles apart
+after S0, below the ``COLS * ROWS / 4 = 32`` cycles at which an interval
+takes part in a relearn, and then goes on at the old cadence from slot 162.
+The cut frames keep numbers ``n + 1`` to ``n + 5``, nothing may be
+relearned, and the period must stay that of the old cadence. Five starts are
+sent because two intervals of about 30 cycles agree only within one cycle,
+and with four pairs a planner without the floor relearns 30 cycles and
+fails the case.
+
+==================  ===========  ==========================================  =======
+Test                New period   Frame numbers                               Missing
+==================  ===========  ==========================================  =======
+period-raise        1.6 times,   S1 ``n + 2``, S2 ``n + 4`` relearned,       5
+                    119.94       S3 ``n + 5``
+period-lower        0.7 times,   S1 ``n + 1``, S2 ``n + 2`` relearned,       3
+                    52.47        S3 ``n + 3``
+period-raise-reset  1.6 times,   S1 ``n + 6``, S2 ``n + 8``,                 10
+                    sensor       S3 ``n + 10`` relearned, S4 ``n + 11``
+                    reset
+period-lower-reset  0.7 times,   S1 ``n + 6``, S2 ``n + 7``,                 8
+                    sensor       S3 ``n + 8`` relearned, S4 ``n + 9``
+                    reset
+period-range-high   1.91 times,  as period-raise                             5
+                    143.18
+period-range-low    0.75 times,  as period-lower                             3
+                    56.22
+period-floor-above  0.47 times,  as period-lower, lanes always ready         3
+                    35.23
+period-floor-below  old period   five cut frames ``n + 1`` to ``n + 5``,     3
+                                 S1 ``n + 6``, no relearn
+==================  ===========  ==========================================  =======
+
+The table gives each new period as a ratio and in ctrl cycles. The missing
+counts include the three skipped starts. The range cases take
+the ends of the accepted range of the specification (0.75 and 1.91 times
+the nominal period) as ratios of the bench's period. Their lanes and SDRAM
+ports run at the bench's rates, so they check the numbering and the relearn
+and not the lane rate at those periods.
+
+On the planner of commit 8c5e098 every period case passes, and the whole
+bench ends ``79 passed, 0 failed`` (bench of commit c62698a, ``SEED=1``).
+Each relearn comes at the start that the table names, with a period of
+119, 52, 119, 53, 143, 56 and 35 cycles in the order of the table, and the
+period at the end is the whole cycles of the one sent.
+
+On the engine of release 1.0 (commit 9ddb44b) the bench ends ``72 passed,
+7 failed``. Every period case fails but ``period-floor-below``, because that
+engine never relearns. In ``period-raise`` it numbers S3 as ``n + 6``,
+declares a frame missing in every interval at the new period (250 in all)
+and ends with a period of 76 cycles, as the known issue of a period that
+grows past 1.5 times describes. ``period-raise-reset`` and
+``period-range-high`` fail in the same way. The drop to 0.7 and 0.75 times
+is numbered as the table gives it and the period follows within 64
+intervals, but nothing is counted as relearned and the period at the
+relearn start is still 74 cycles. ``period-floor-above`` ends with the
+period at 74 cycles and one frame declared missing instead of three.
+
+Two checks were seen to fail only on planted faults, each in a copy of the
+planner of commit 8c5e098:
+
+=========================================  ====================================
+Fault                                      Failing test and check
+=========================================  ====================================
+relearn floor left out                     ``period-floor-below``, the first
+                                           frame after the cut frames numbered
+                                           ``n + 7``, and its lane masks
+status fault bit set when the valid count  ``period-raise``, fault bit of the
+differs from 127 instead of 128            full block 0
+=========================================  ====================================
+
+What the period cases do not cover: the upper limit of 2^24 - 1 cycles,
+because two intervals of that length take 670 ms of simulated time, whole
+frames below the relearn floor, because a trial at 29 cycles (0.39 times) on
+the engine of release 1.0 lost words at the pixel port from its 86th frame
+on, and a change whose first interval lies within 1/16 of the stop before
+it.
+
 Ports
 -----
 
