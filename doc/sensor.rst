@@ -779,15 +779,17 @@ restore failure            saved sync lane tap moved onto the sampling edge,
                            tap centred, next frames exact
 good restore               saved alignment as trained: the frame of the first
                            FS after the restore committed, no realignment,
-                           ``trained`` never low outside the reset, no eye
-                           scan, calling again within ten frames
+                           ``aligned`` and ``trained`` never low outside the
+                           reset, no eye scan, calling again within ten
+                           frames
 one lane off               tap of lane 3 moved: one realignment of lane 3 in
-                           register 0x0007, ``trained`` low for 7 slots
-                           (18 to 24 ``sclk`` cycles), the frame of the first
-                           FS dropped and the next one committed within ten
-                           frames, later frames exact, saved alignment with
-                           the moved tap and a delay one bit shorter or
-                           longer, every lane on the same bit, no eye scan
+                           register 0x0007, ``aligned`` low once for 7 slots
+                           (18 to 24 ``sclk`` cycles) and ``trained`` never,
+                           the frame of the first FS dropped and the next one
+                           committed within ten frames, later frames exact,
+                           saved alignment with the moved tap and a delay one
+                           bit shorter or longer, every lane on the same bit,
+                           no eye scan
 three lanes off            as one lane off, with the taps of lanes 0, 2 and 5
                            moved, in both directions
 sync lane off              as one lane off, with the sync lane tap moved, so

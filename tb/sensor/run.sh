@@ -11,7 +11,7 @@ echo "== RTL from $rtl"
 # still runs on it and shows how it fails. The bench counts the missing ports
 # as a failure.
 defines=""
-if ! grep -q "realign_toggle" "$rtl/sensor/sensor_datapath.sv"; then
+if ! grep -q "realign_lanes" "$rtl/sensor/sensor_datapath.sv"; then
   echo "== receiver has no realignment ports, built without them"
   defines="+define+SENSOR_NO_REALIGN"
 fi

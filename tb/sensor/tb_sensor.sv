@@ -88,7 +88,7 @@ module tb_sensor;
   logic [6:0][1:0] restore_word, learned_word;
   logic [6:0]      lane_locked;
   logic            trained, aligned, rx_sync_fault;
-  logic            realign_toggle;
+  logic            realigned;
   logic [5:0]      realign_lanes;
   logic [3:0]      rx_state;
   logic [15:0]     k00 = 16'd14746, k01 = -16'sd1638, k10 = -16'sd819, k11 = 16'd18022;
@@ -134,7 +134,7 @@ module tb_sensor;
     .rx_state        (rx_state),
     .sync_fault      (rx_sync_fault),
 `ifndef SENSOR_NO_REALIGN
-    .realign_toggle  (realign_toggle),
+    .realigned       (realigned),
     .realign_lanes   (realign_lanes),
 `endif
     .lb_req          (cond_lb_req),
@@ -181,7 +181,7 @@ module tb_sensor;
     .rx_eye_width    (eye_width),
     .rx_state        (rx_state),
 `ifndef SENSOR_NO_REALIGN
-    .rx_realign_toggle  (realign_toggle),
+    .rx_realigned       (realigned),
     .rx_realign_lanes   (realign_lanes),
 `endif
     .sensor_rst_req  (sensor_rst_req),
@@ -511,23 +511,42 @@ module tb_sensor;
     aligned_time = $time;
   end
 
-  // length of every drop of trained outside a sensor reset, in sclk cycles
+  // length of every drop of aligned and of trained outside a sensor reset,
+  // in sclk cycles
+  int aligned_drops [$];
   int trained_drops [$];
-  int low_cycles = -1;
+  int aligned_low = -1;
+  int trained_low = -1;
+  bit aligned_before = 1'b0;
   bit trained_before = 1'b0;
+
   always @(posedge sclk) begin
     if (sensor_rst) begin
-      low_cycles = -1;
-    end else if (low_cycles >= 0) begin
-      if (trained) begin
-        trained_drops.push_back(low_cycles);
-        low_cycles = -1;
-      end else begin
-        low_cycles++;
+      aligned_low = -1;
+      trained_low = -1;
+    end else begin
+      if (aligned_low >= 0) begin
+        if (aligned) begin
+          aligned_drops.push_back(aligned_low);
+          aligned_low = -1;
+        end else begin
+          aligned_low++;
+        end
+      end else if (aligned_before && !aligned) begin
+        aligned_low = 1;
       end
-    end else if (trained_before && !trained) begin
-      low_cycles = 1;
+      if (trained_low >= 0) begin
+        if (trained) begin
+          trained_drops.push_back(trained_low);
+          trained_low = -1;
+        end else begin
+          trained_low++;
+        end
+      end else if (trained_before && !trained) begin
+        trained_low = 1;
+      end
     end
+    aligned_before = aligned && !sensor_rst;
     trained_before = trained && !sensor_rst;
   end
 
@@ -555,7 +574,8 @@ module tb_sensor;
     int          delay_before [7];
     logic [5:0]  expected_lanes;
     int          realigns_before;
-    int          drops_before;
+    int          aligned_before_case;
+    int          trained_before_case;
     int          scans_before;
     int          unmatched_before;
     int          stray_before;
@@ -593,7 +613,8 @@ module tb_sensor;
     // stop the clock in mid-frame
     ctrl_read(16'h0007, value);
     realigns_before  = int'(value[15:0]);
-    drops_before     = trained_drops.size();
+    aligned_before_case = aligned_drops.size();
+    trained_before_case = trained_drops.size();
     scans_before     = scans;
     unmatched_before = unmatched;
     stray_before     = stray_words;
@@ -651,21 +672,23 @@ module tb_sensor;
             {label, ": calling again within ten frames of a good clock"});
     end
 
-    // realignment count, lanes, the drop of trained and no eye scan
+    // realignment count, lanes, the drop of aligned and no eye scan
     ctrl_read(16'h0007, value);
-    $display("  realignments %0d, lanes %06b, drops of trained %0d", int'(value[15:0]) - realigns_before,
-             value[21:16], trained_drops.size() - drops_before);
+    $display("  realignments %0d, lanes %06b, drops of aligned %0d and of trained %0d",
+             int'(value[15:0]) - realigns_before, value[21:16],
+             aligned_drops.size() - aligned_before_case, trained_drops.size() - trained_before_case);
     if (realign) begin
       check(int'(value[15:0]) == realigns_before + 1 && value[21:16] == expected_lanes,
             $sformatf("%s: one realignment of lanes %06b counted", label, expected_lanes));
-      check(trained_drops.size() == drops_before + 1
-            && trained_drops[$] >= 3 * 7 - 3 && trained_drops[$] <= 3 * 7 + 3,
-            $sformatf("%s: trained low once for seven slots, %0d sclk cycles", label,
-                      trained_drops.size() > drops_before ? trained_drops[$] : 0));
+      check(aligned_drops.size() == aligned_before_case + 1
+            && aligned_drops[$] >= 3 * 7 - 3 && aligned_drops[$] <= 3 * 7 + 3,
+            $sformatf("%s: aligned low once for seven slots, %0d sclk cycles", label,
+                      aligned_drops.size() > aligned_before_case ? aligned_drops[$] : 0));
     end else begin
-      check(int'(value[15:0]) == realigns_before && trained_drops.size() == drops_before,
-            {label, ": no realignment, trained held"});
+      check(int'(value[15:0]) == realigns_before && aligned_drops.size() == aligned_before_case,
+            {label, ": no realignment, aligned held"});
     end
+    check(trained_drops.size() == trained_before_case, {label, ": trained held"});
     check(scans == scans_before, {label, ": no eye scan"});
 
     // the saved alignment holds the moved taps and the corrected delays
