@@ -181,8 +181,8 @@ module tb_sensor;
     .rx_eye_width    (eye_width),
     .rx_state        (rx_state),
 `ifndef SENSOR_NO_REALIGN
-    .rx_realigned       (realigned),
-    .rx_realign_lanes   (realign_lanes),
+    .rx_realigned    (realigned),
+    .rx_realign_lanes (realign_lanes),
 `endif
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
