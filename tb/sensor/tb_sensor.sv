@@ -511,19 +511,18 @@ module tb_sensor;
     aligned_time = $time;
   end
 
-  // length of every drop of aligned and of trained outside a sensor reset,
-  // in sclk cycles
+  // falls of aligned and of trained outside a sensor reset, and the length
+  // of every drop of aligned that has ended, in sclk cycles
+  int aligned_falls = 0;
+  int trained_falls = 0;
   int aligned_drops [$];
-  int trained_drops [$];
   int aligned_low = -1;
-  int trained_low = -1;
   bit aligned_before = 1'b0;
   bit trained_before = 1'b0;
 
   always @(posedge sclk) begin
     if (sensor_rst) begin
       aligned_low = -1;
-      trained_low = -1;
     end else begin
       if (aligned_low >= 0) begin
         if (aligned) begin
@@ -533,18 +532,10 @@ module tb_sensor;
           aligned_low++;
         end
       end else if (aligned_before && !aligned) begin
+        aligned_falls++;
         aligned_low = 1;
       end
-      if (trained_low >= 0) begin
-        if (trained) begin
-          trained_drops.push_back(trained_low);
-          trained_low = -1;
-        end else begin
-          trained_low++;
-        end
-      end else if (trained_before && !trained) begin
-        trained_low = 1;
-      end
+      if (trained_before && !trained) trained_falls++;
     end
     aligned_before = aligned && !sensor_rst;
     trained_before = trained && !sensor_rst;
@@ -613,8 +604,8 @@ module tb_sensor;
     // stop the clock in mid-frame
     ctrl_read(16'h0007, value);
     realigns_before  = int'(value[15:0]);
-    aligned_before_case = aligned_drops.size();
-    trained_before_case = trained_drops.size();
+    aligned_before_case = aligned_falls;
+    trained_before_case = trained_falls;
     scans_before     = scans;
     unmatched_before = unmatched;
     stray_before     = stray_words;
@@ -676,19 +667,19 @@ module tb_sensor;
     ctrl_read(16'h0007, value);
     $display("  realignments %0d, lanes %06b, drops of aligned %0d and of trained %0d",
              int'(value[15:0]) - realigns_before, value[21:16],
-             aligned_drops.size() - aligned_before_case, trained_drops.size() - trained_before_case);
+             aligned_falls - aligned_before_case, trained_falls - trained_before_case);
     if (realign) begin
       check(int'(value[15:0]) == realigns_before + 1 && value[21:16] == expected_lanes,
             $sformatf("%s: one realignment of lanes %06b counted", label, expected_lanes));
-      check(aligned_drops.size() == aligned_before_case + 1
+      check(aligned_falls == aligned_before_case + 1 && aligned && aligned_drops.size() != 0
             && aligned_drops[$] >= 3 * 7 - 3 && aligned_drops[$] <= 3 * 7 + 3,
             $sformatf("%s: aligned low once for seven slots, %0d sclk cycles", label,
-                      aligned_drops.size() > aligned_before_case ? aligned_drops[$] : 0));
+                      aligned_falls > aligned_before_case && aligned ? aligned_drops[$] : 0));
     end else begin
-      check(int'(value[15:0]) == realigns_before && aligned_drops.size() == aligned_before_case,
+      check(int'(value[15:0]) == realigns_before && aligned_falls == aligned_before_case,
             {label, ": no realignment, aligned held"});
     end
-    check(trained_drops.size() == trained_before_case, {label, ": trained held"});
+    check(trained_falls == trained_before_case && trained, {label, ": trained held"});
     check(scans == scans_before, {label, ": no eye scan"});
 
     // the saved alignment holds the moved taps and the corrected delays
