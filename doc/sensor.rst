@@ -803,6 +803,44 @@ realigned restore          as good restore, with the alignment that the
 The bench prints the tap, the eye width and the distance from the eye centre
 of every lane, and the time from the sensor release to the end of the scan.
 
+With the receiver of commit e4b8142 the bench ends ``93 passed, 0 failed``
+in 42 s (bench of commit 80aa571, ``SEED=1``). The first frame is committed
+6.15, 5.16 and 6.16 frames after the first good clock in the cases with one,
+three and the sync lane off, and 5.16 frames after it in both good restores.
+Each realignment holds ``aligned`` low for 21 ``sclk`` cycles.
+
+Built with the receiver of release 1.0 (``SENSOR_RTL_DIR`` at the ``rtl/``
+folder of commit 9ddb44b), the bench ends ``68 passed, 26 failed``. One
+failure is the missing ports. In each case with a moved tap, every check
+fails except the cut frame and the eye scan, because that receiver passes
+the moved lanes one bit off and no later frame matches. The realigned restore
+fails too, because it restores the alignment that those cases left wrong.
+The good restore passes.
+
+The checks that the receiver of release 1.0 passes were seen to fail on
+planted faults, each in a copy of the receiver of commit e4b8142 or of the
+bench:
+
+=========================================  ====================================
+Fault                                      Failing cases and checks
+=========================================  ====================================
+every first FS taken as one bit off        good restore and realigned restore:
+                                           frame of the first FS committed, no
+                                           realignment, ``trained`` held, no
+                                           eye scan
+realignment fills the word delays for      one lane off, three lanes off and
+4 slots instead of 7                       sync lane off: ``aligned`` low for
+                                           12 ``sclk`` cycles
+every realignment falls back to the eye    one lane off: ``trained`` held, no
+scan                                       eye scan
+no clock stop in the restore cases         every restore case: cut frame not
+(bench)                                    committed
+=========================================  ====================================
+
+The bench does not reach the fall back to the eye scan of the First FS
+check, because no lane of its skew set needs a word offset outside 0 to 3
+after a move, and it sends no second FS with a lane off.
+
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
 drawn from a small set, so neighbouring wells hit one bin at every spacing,
 reads from a bin at random times while frames run, stops in mid-frame, and
