@@ -1420,12 +1420,14 @@ ports run at the bench's rates, so they check the numbering and the relearn
 and not the lane rate at those periods.
 
 On the planner of commit 8c5e098 every period case passes, and the whole
-bench ends ``79 passed, 0 failed`` (bench of commit c62698a, ``SEED=1``).
+bench ends ``79 passed, 0 failed`` in 4 min 39 s on one core (commit
+051e101, ``SEED=1``).
 Each relearn comes at the start that the table names, with a period of
 119, 52, 119, 53, 143, 56 and 35 cycles in the order of the table, and the
 period at the end is the whole cycles of the one sent.
 
-On the engine of release 1.0 (commit 9ddb44b) the bench ends ``72 passed,
+On the engine of release 1.0 (``CT_RTL_DIR`` at the ``rtl/`` folder of
+commit 9ddb44b, bench of commit 80aa571) the bench ends ``72 passed,
 7 failed``. Every period case fails but ``period-floor-below``, because that
 engine never relearns. In ``period-raise`` it numbers S3 as ``n + 6``,
 declares a frame missing in every interval at the new period (250 in all)
