@@ -1424,7 +1424,8 @@ bench ends ``79 passed, 0 failed`` in 4 min 39 s on one core (commit
 051e101, ``SEED=1``).
 Each relearn comes at the start that the table names, with a period of
 119, 52, 119, 53, 143, 56 and 35 cycles in the order of the table, and the
-period at the end is the whole cycles of the one sent.
+period at the end is the whole cycles of the one sent. The eight period
+cases pass with ``SEED`` 2, 3 and 4 as well.
 
 On the engine of release 1.0 (``CT_RTL_DIR`` at the ``rtl/`` folder of
 commit 9ddb44b, bench of commit 80aa571) the bench ends ``72 passed,
@@ -1445,8 +1446,9 @@ planner of commit 8c5e098:
 =========================================  ====================================
 Fault                                      Failing test and check
 =========================================  ====================================
-relearn floor left out                     ``period-floor-below``, the first
-                                           frame after the cut frames numbered
+relearn floor left out                     ``period-floor-below`` with
+                                           ``SEED`` 1 to 4, the first frame
+                                           after the cut frames numbered
                                            ``n + 7``, and its lane masks
 status fault bit set when the valid count  ``period-raise``, fault bit of the
 differs from 127 instead of 128            full block 0

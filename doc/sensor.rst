@@ -807,7 +807,8 @@ With the receiver of commit e4b8142 the bench ends ``93 passed, 0 failed``
 in 42 s (bench of commit 80aa571, ``SEED=1``). The first frame is committed
 6.15, 5.16 and 6.16 frames after the first good clock in the cases with one,
 three and the sync lane off, and 5.16 frames after it in both good restores.
-Each realignment holds ``aligned`` low for 21 ``sclk`` cycles.
+Each realignment holds ``aligned`` low for 21 ``sclk`` cycles. The bench
+passes with ``SEED`` 2 and 3 as well.
 
 Built with the receiver of release 1.0 (``SENSOR_RTL_DIR`` at the ``rtl/``
 folder of commit 9ddb44b), the bench ends ``68 passed, 26 failed``. One
