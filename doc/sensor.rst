@@ -699,7 +699,9 @@ bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 ``sensor_phy`` with the ECP5 models, ``sensor_datapath`` (``COLS = 192``,
 ``ROWS = 4``, ``HUNT_SLOTS = 2048``) and ``sensor_ctrl`` with short windows
 (512 cycles, count 45 to 51, four good windows). It checks every pixel word
-against its own reference of the conditioning definition.
+against its own reference of the conditioning definition. ``SENSOR_RTL_DIR``
+points the build at another ``rtl/`` folder. A receiver without the
+realignment ports is built without them and counted as one failure.
 
 The IDDRX2F model returns a random bit when the data changed within 100 ps of
 the sampling edge, so a tap in that window shows bit errors. A bench can
@@ -723,7 +725,15 @@ taps. Setting ``restart_delay`` of the CLKDIVF model
 to 1 brings the divided clock back in its other phase after the next reset,
 which shifts the gearbox of every lane by two bits. Any bench can set it with
 ``+clkdivf_restart_delay=1``. A test frame period is 800 slots (16 µs), so that the recovery
-can be measured in frames.
+can be measured in frames. Every FS slot carries FS on all seven lanes.
+
+The restore cases move a saved tap by one unit interval through register
+0x0010 + l, by 67 taps (1,675 ps against a bit of 1,666 ps), down when the
+tap is at least 67 and up otherwise. The bench works out from the lane skews
+which sample lanes the restore then leaves one bit off the sync lane, and in
+which direction. It restarts the sensor domain with a 30 µs clock stop in
+mid-frame and runs 14 frames through the restart. In every case the
+recovery is timed from the first good clock to the first committed frame.
 
 =========================  ===================================================
 Case                       Check
@@ -768,10 +778,69 @@ restore failure            saved sync lane tap moved onto the sampling edge,
                            receiver is in the eye scan (state 8) while the
                            sequencer runs, trains again on TRAIN with every
                            tap centred, next frames exact
+good restore               saved alignment as trained: the frame of the first
+                           FS after the restore committed, no realignment,
+                           ``aligned`` and ``trained`` never low outside the
+                           reset, no eye scan, calling again within ten
+                           frames
+one lane off               tap of lane 3 moved: one realignment of lane 3 in
+                           register 0x0007, ``aligned`` low once for 7 slots
+                           (18 to 24 ``sclk`` cycles) and ``trained`` never,
+                           the frame of the first FS dropped and the next one
+                           committed within ten frames, later frames exact,
+                           saved alignment with the moved tap and a delay one
+                           bit shorter or longer, every lane on the same bit,
+                           no eye scan
+three lanes off            as one lane off, with the taps of lanes 0, 2 and 5
+                           moved, in both directions
+sync lane off              as one lane off, with the sync lane tap moved, so
+                           that all six sample lanes are realigned the other
+                           way
+realigned restore          as good restore, with the alignment that the
+                           three realignments saved
 =========================  ===================================================
 
 The bench prints the tap, the eye width and the distance from the eye centre
 of every lane, and the time from the sensor release to the end of the scan.
+
+With the receiver of commit e4b8142 the bench ends ``93 passed, 0 failed``
+in 42 s (bench of commit 80aa571, ``SEED=1``). The first frame is committed
+6.15, 5.16 and 6.16 frames after the first good clock in the cases with one,
+three and the sync lane off, and 5.16 frames after it in both good restores.
+Each realignment holds ``aligned`` low for 21 ``sclk`` cycles. The bench
+passes with ``SEED`` 2 and 3 as well.
+
+Built with the receiver of release 1.0 (``SENSOR_RTL_DIR`` at the ``rtl/``
+folder of commit 9ddb44b), the bench ends ``68 passed, 26 failed``. One
+failure is the missing ports. In each case with a moved tap, every check
+fails except the cut frame and the eye scan, because that receiver passes
+the moved lanes one bit off and no later frame matches. The realigned restore
+fails too, because it restores the alignment that those cases left wrong.
+The good restore passes.
+
+The checks that the receiver of release 1.0 passes were seen to fail on
+planted faults, each in a copy of the receiver of commit e4b8142 or of the
+bench:
+
+=========================================  ====================================
+Fault                                      Failing cases and checks
+=========================================  ====================================
+every first FS taken as one bit off        good restore and realigned restore:
+                                           frame of the first FS committed, no
+                                           realignment, ``trained`` held, no
+                                           eye scan
+realignment fills the word delays for      one lane off, three lanes off and
+4 slots instead of 7                       sync lane off: ``aligned`` low for
+                                           12 ``sclk`` cycles
+every realignment falls back to the eye    one lane off: ``trained`` held, no
+scan                                       eye scan
+no clock stop in the restore cases         every restore case: cut frame not
+(bench)                                    committed
+=========================================  ====================================
+
+The bench does not reach the fall back to the eye scan of the First FS
+check, because no lane of its skew set needs a word offset outside 0 to 3
+after a move, and it sends no second FS with a lane off.
 
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
 drawn from a small set, so neighbouring wells hit one bin at every spacing,
