@@ -124,6 +124,58 @@ with framing, so the link carries about 545 Mb/s. Because records are made
 only while the lanes decode (75% of the time), the load in that window is
 532 / 0.75 + 13 = 723 Mb/s, which is 72% of the link.
 
+Frames lost to a domain reset
+-----------------------------
+
+A reset of one clock domain costs only the work of that domain. Frame numbers
+continue through it, because the planner's watchdog keeps the sensor's
+cadence, so every frame after the reset has the number that it would have had
+without it. The times that decide the loss are those of the reset sequencer:
+the close of the domain's crossings (``far_hold`` rises), the assertion of
+``domain_arst_n`` and its release.
+
+=========  ===================================================================
+Domain     What the reset loses
+=========  ===================================================================
+sensor     A frame is kept when its ``PIX_FRAME_END`` has left both pixel
+           queues before the sensor crossings close. Every later frame is lost
+           up to and including the frame whose DATA slots the receiver uses to
+           find its common slip after the release. The frame after that one is
+           the first that can be committed.
+sdram      Blocks released before the reset keep their valid frames. Blocks
+           released after it hold no frame that started before the slices
+           left reset, their queues reopened and the planner finished its
+           sweep. The first frame that starts later is the first valid one.
+det        The groups that the lanes held are lost for the block being
+           decoded, which is abandoned, and restart in the next block. No
+           frame is lost.
+eth        The records that had left the record FIFOs and had not reached
+           the host are lost, with the datagram in flight. A record still in
+           a FIFO at the reset arrives. No frame is lost.
+=========  ===================================================================
+
+After a sensor reset the tap loader restores the saved taps in 1,032
+``sclk`` cycles, within the 1,100 that the settings rule allows. The receiver
+then steps its common slip on the sync lane until it sees two DATA words in a
+row, which takes from 2 to 14 DATA slots of one line (up to 12 steps and two
+matches). IDLE, FS and LS never match, so the search can only end inside a
+line, and the frame that carries that line has already lost its FS. A reset
+between frames therefore loses the frames that start while the domain is in
+reset or restoring, and one more. At full size the reset and the restore
+take under 9 µs of a 2 ms frame period, so such a reset loses one frame, or
+two when a frame starts during the restore.
+
+A sensor reset that closes the crossings inside a frame cuts that frame. One
+slice can then hold a start that the other has lost, and the planner's start
+lists can cost up to two more frames (see the corner-turn chapter, Frame
+numbering), so the loss is not fixed by the times alone.
+
+After an sdram reset the slices leave reset within a few sdram cycles of the
+release, the sequencer reopens their queues 16 ctrl cycles later, and the
+planner clears its group bits at one ctrl cycle per group (6,144 cycles,
+123 µs at full size). A frame that starts within that time may or may not be
+taken.
+
 Resources
 ---------
 

@@ -30,6 +30,8 @@ SETS = {
                 "bank_switch"],
 }
 LATENCY_FRAMES = 500
+FRAME_RATE = 500
+WORST_RATE = 20
 WIRE_OVERHEAD = 16 + 8 + 20 + 14 + 4 + 8 + 12
 LINK_WINDOW_PS = 200_000_000
 DOMAINS = ["sensor", "sdram", "eth", "det"]
@@ -67,13 +69,14 @@ def sources(extra_rtl):
     return rtl + MODELS + ["tb/top/tb_top.sv"]
 
 
-def build(name, defines, extra_rtl):
+def build(name, defines, extra_rtl, parameters=()):
     obj = BUILD / name
     obj.mkdir(parents=True, exist_ok=True)
     files = sources(extra_rtl)
     command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
-               "-o", "tb_top", "-DCROSSING_CHECKS"] + [f"-D{d}" for d in defines] + files
+               "-o", "tb_top", "-DCROSSING_CHECKS"] + [f"-D{d}" for d in defines] + \
+              [f"-G{key}={value}" for key, value in parameters] + files
     say(f"build {name}: verilator, {len(files)} files")
     log = obj / "build.log"
     with open(log, "w") as handle:
@@ -105,7 +108,8 @@ def parse_received(path):
                                   "flags": int(parts[4], 16), "words": [int(w, 16) for w in parts[5:]]})
         elif kind == "T":
             out["trace"].append({"frame": int(parts[1]), "stimulus": int(parts[2]), "time": int(parts[3]),
-                                 "items": int(parts[4]), "flags": int(parts[5], 16)})
+                                 "items": int(parts[4]), "flags": int(parts[5], 16),
+                                 "part": int(parts[6]) if len(parts) > 6 else 0})
         elif kind == "M":
             out["marks"].append(parts[1:])
         elif kind == "C":
@@ -299,7 +303,12 @@ def run_case(name, binary, tally, options):
             f"cut {status['cut']}, dropped {status['dropped_words']}/{status['dropped_status']}")
     nominal = json_committed(out / "stim" / "committed.txt")
     held = (bench.get("held") or {}).get("domain")
-    if held == "sdram":
+    derived = bench.get("derived_map")
+    if derived == "resets":
+        fits, how = derived_reset_map(run, nominal, spec)
+    elif derived == "period":
+        fits, how = period_change_map(run, nominal, spec)
+    elif held == "sdram":
         fits, how = sdram_reset_maps(run, nominal)
     elif mark_time(run, "reset", "sdram") is not None:
         fits, how = sdram_reset_maps(run, nominal, bench.get("loss_events", []), asserted_mark="reset")
@@ -327,7 +336,7 @@ def run_case(name, binary, tally, options):
 
         # record the drop checks only for the frame map that is kept
         drops, drop_checks = [], []
-        if not held and bench.get("compare", True) and any(status["overrun"] for status in statuses):
+        if not held and not derived and bench.get("compare", True) and any(status["overrun"] for status in statuses):
             drops = overrun_drops(drop_checks, run, statuses, meta["wells"], decode, name)
         expected = decode(drops)
         if sorted(expected.words()) == received:
@@ -336,7 +345,9 @@ def run_case(name, binary, tally, options):
             break
     for ok, text in drop_checks:
         tally.check(ok, text)
-    if held == "det":
+    if derived == "resets":
+        compare_domain_resets(tally, out / "stim", run, statuses, fits[0] if fits else None, banks, restarts, name)
+    elif held == "det":
         groups = [(block + 1, first) for block in {s["block"] for s in statuses if s["overrun"]}
                   for first in range(0, meta["wells"], 16)]
         lost = replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
@@ -452,7 +463,7 @@ def check_held_flags(tally, run, statuses, nominal, domain, name):
                     f"{name}: blocks {sorted(extra)} flagged for frames lost in the reset, all released after it")
 
 
-def compare_across_det_reset(tally, nominal, lost, received, statuses, name):
+def compare_across_det_reset(tally, nominal, lost, received, statuses, name, dropped=frozenset()):
     """Records around a det reset. The groups that the lanes held at the reset
     are lost for the abandoned block and restart in the next one, and the
     others are decoded as usual. Each group of 16 wells must equal one of the
@@ -464,8 +475,8 @@ def compare_across_det_reset(tally, nominal, lost, received, statuses, name):
     if not tally.check(len(abandoned) == 1, f"{name}: one abandoned block to place the det reset ({abandoned})"):
         return
     first, after = BLOCK_COMMIT * abandoned[0], BLOCK_COMMIT * (abandoned[0] + 1)
-    want_nominal = by_well(nominal.words())
-    want_lost = by_well(lost.words())
+    want_nominal = by_well([word for word in nominal.words() if word not in dropped])
+    want_lost = by_well([word for word in lost.words() if word not in dropped])
     got = by_well([record["word"] for record in received])
     outcome = {"nominal": 0, "restarted": 0, "neither": 0}
     wrong = []
@@ -489,11 +500,12 @@ def compare_across_det_reset(tally, nominal, lost, received, statuses, name):
                 f"block {abandoned[0]}, {outcome['neither']} neither (first wells {wrong[:4]})")
 
 
-def eth_reset_losses(tally, run, expected_words, name):
+def eth_reset_losses(tally, run, expected_words, name, when=None):
     """An eth reset may lose the records that had left the record FIFOs for
     the eth domain and not yet reached the host. A record still in a FIFO at
     the reset must arrive."""
-    when = mark_time(run, "eth_reset")
+    if when is None:
+        when = mark_time(run, "eth_reset")
     popped = run.get("popped", [])
     if not tally.check(when is not None and popped, f"{name}: eth reset time and record FIFO log present"):
         return expected_words
@@ -577,6 +589,257 @@ def sdram_reset_maps(run, nominal, events=(), asserted_mark="held"):
     differ = [(block, want, count) for block, (want, count) in enumerate(zip(wanted, counts)) if want != count]
     return [], (f"no sdram reset frame map fits the status counts, first blocks differing from a restart "
                 f"at frame {release_frame} (block, image, model): {differ[:3]}")
+
+
+# Sensor and sdram resets, as the specification's frames lost to a domain
+# reset give them. The bounds below are those of the bench frame.
+TAP_LOAD_SCLK = (1032, 1100)
+SLIP_SLOTS = (2, 14)
+CLOSE_GUARD_PS = 1_000_000
+SDRAM_GUARD_PS = 5_000_000
+RELEASE_GUARD_PS = 4_000_000
+
+
+def frame_lines(run, spec, frame):
+    """Slot time and the first and last DATA slot times of each line of a frame as sent."""
+    per_line, rows = spec["cols"] // 3, spec["rows"]
+    start, end = run["frames"][frame]
+    slot = (end - start) / (1 + rows * per_line + 2 * (rows - 1))
+    lines = [(start + (1 + row * (per_line + 2)) * slot, start + (1 + row * (per_line + 2) + per_line) * slot)
+             for row in range(rows)]
+    return slot, lines
+
+
+def sensor_reset_loss(run, spec):
+    """Frames lost to a sensor reset. A frame is kept when it ended at the pins
+    at least 1 us before the sensor crossings closed and the pixel queues were
+    empty, and lost when it was still being sent at the close. After the
+    release the taps load in 1,032 to 1,100 sclk cycles, and the common slip
+    is found after 2 to 14 DATA slots of one line. Every frame up to the one
+    that carries those slots is lost."""
+    close = next((mark for mark in run["marks"] if mark[:2] == ["close", "sensor"]), None)
+    lifted = mark_time(run, "lifted", "sensor")
+    if close is None or lifted is None:
+        return None, "no close or release of the sensor reset in the run log"
+    closed, level = int(close[-1]), int(close[2])
+    frames = run["frames"]
+    before = max(n for n, (start, _) in frames.items() if start < closed)
+    end = frames[before][1]
+    if end <= closed - CLOSE_GUARD_PS and level == 0:
+        first_lost = before + 1
+    elif end > closed:
+        first_lost = before
+    else:
+        return None, (f"frame {before} ended {(closed - end) / 1e6:.2f} us before the sensor crossings closed "
+                      f"with {level} words queued, so whether it is kept cannot be decided")
+
+    # find the frame whose DATA slots serve the slip search
+    slot = frame_lines(run, spec, before)[0]
+    earliest = lifted + TAP_LOAD_SCLK[0] * slot / 3
+    latest = lifted + TAP_LOAD_SCLK[1] * slot / 3
+    possible = definite = None
+    for n in sorted(f for f in frames if f >= first_lost):
+        lines = frame_lines(run, spec, n)[1]
+        if possible is None and any(last - SLIP_SLOTS[0] * slot > earliest for _, last in lines):
+            possible = n
+        if any(last - SLIP_SLOTS[1] * slot >= latest for _, last in lines):
+            definite = n
+            break
+    if definite is None or possible != definite:
+        return None, (f"the slip search after the sensor release may end in frame {possible} or {definite}, "
+                      f"so the first frame kept cannot be decided")
+    return list(range(first_lost, definite + 1)), (
+        f"sensor crossings closed {(closed - end) / 1e6:.2f} us after the end of frame {before} "
+        f"({level} words queued), taps loaded {(earliest - frames[definite][0]) / 1e6:+.2f} us from the start "
+        f"of frame {definite}")
+
+
+def sdram_reset_loss(run):
+    """The first frame that blocks released after an sdram reset can hold,
+    the frame in progress at the reset and the first block released after it.
+    A frame that starts within 5 us after the release, or a block whose last
+    frame ends within 4 us of the reset, cannot be placed."""
+    asserted, lifted = mark_time(run, "asserted", "sdram"), mark_time(run, "lifted", "sdram")
+    if asserted is None or lifted is None:
+        return None, "no assertion or release of the sdram reset in the run log"
+    frames = run["frames"]
+    near = sorted(n for n, (start, _) in frames.items() if lifted < start <= lifted + SDRAM_GUARD_PS)
+    if near:
+        return None, f"frame {near[0]} starts {(frames[near[0]][0] - lifted) / 1e6:.2f} us after the sdram release"
+    numbered = min((n for n, (start, _) in frames.items() if start > lifted), default=None)
+    in_progress = max(n for n, (start, _) in frames.items() if start <= asserted)
+    lasts = {block: BLOCK_COMMIT * block + BLOCK_FRAMES - 1 for block in range(len(run["status"]))}
+    close = [block for block, last in lasts.items() if last in frames
+             and abs(frames[last][1] - asserted) < RELEASE_GUARD_PS]
+    if numbered is None or close:
+        return None, f"block {close} released within 4 us of the sdram reset, or no frame after it"
+    first_after = min((block for block, last in lasts.items() if last not in frames or frames[last][1] > asserted),
+                      default=len(lasts))
+    return (in_progress, numbered, first_after), (
+        f"sdram reset asserted in frame {in_progress}, frame {numbered} the first after the release, "
+        f"block {first_after} the first released after it")
+
+
+def derived_reset_map(run, nominal, spec):
+    """The frame map of the sensor and sdram resets from their logged times,
+    which must then agree with every status count."""
+    statuses = [status_fields(entry) for entry in run["status"]]
+    wanted = [status["valid"] for status in statuses]
+    lost, sensor_text = sensor_reset_loss(run, spec)
+    placed, sdram_text = sdram_reset_loss(run)
+    say(f"  sensor reset: {sensor_text}")
+    say(f"  sdram reset: {sdram_text}")
+    if lost is None or placed is None:
+        return [], "frame map of the domain resets cannot be decided from their times"
+    in_progress, numbered, first_after = placed
+    committed = [None if n in lost or in_progress <= n < numbered else index for n, index in enumerate(nominal)]
+    forgotten = [(first_after, numbered)]
+    counts = block_counts(committed, len(wanted), forgotten)
+    text = f"frames {lost[0]} to {lost[-1]} lost to the sensor reset, frames before {numbered} to the sdram reset"
+    if counts != wanted:
+        return [], f"derived frame map ({text}) gives valid counts {counts}, status words give {wanted}"
+    return ([{"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after], "lost": text,
+              "first_lost": lost[0]}],
+            f"derived frame map agrees with every status count ({text})")
+
+
+def compare_domain_resets(tally, stim, run, statuses, fit, banks, restarts, name):
+    """Records across the four resets of domain_resets. Records that end
+    before the first frame lost to the sensor reset must equal the nominal
+    ones. After that, every group must follow the det reset rule, with the
+    records that the eth reset took on their way left out."""
+    if not tally.check(fit is not None, f"{name}: records compared against the frame map derived from the reset times"):
+        return
+    abandoned = [status["block"] for status in statuses if status["overrun"]]
+    det_at = mark_time(run, "asserted", "det")
+    if not tally.check(len(abandoned) == 1 and det_at is not None and abandoned[0] not in released_before(run, det_at),
+                       f"{name}: block {abandoned} abandoned for the det reset, released after it"):
+        return
+    common = dict(committed=fit["committed"], blocks=len(statuses), banks=banks, forgotten=fit["forgotten"], log=None)
+    nominal = replay(stim, restarts=restarts, skipped=[(block - 1, well) for block, well in restarts],
+                     context_invalid=fit["context_invalid"], **common)
+
+    # A group lost in a block that read no context has written none back, so
+    # its restart in the next block finds no context either
+    invalid = list(fit["context_invalid"])
+    if abandoned[0] in invalid:
+        invalid.append(abandoned[0] + 1)
+    groups = restarts + [(abandoned[0] + 1, first) for first in range(0, nominal.wells, 16)]
+    lost = replay(stim, restarts=groups, skipped=[(block - 1, well) for block, well in groups],
+                  context_invalid=invalid, **common)
+
+    # records taken by the eth reset
+    words = nominal.words()
+    kept = eth_reset_losses(tally, run, words, name, when=mark_time(run, "asserted", "eth"))
+    dropped = frozenset(words) - frozenset(kept)
+
+    # before the first loss, then every group
+    boundary = fit["first_lost"]
+
+    def ends_before(word):
+        fields = record_fields(word)
+        return fields["start"] + fields["width"] <= boundary
+
+    compare_records(tally, [word for word in kept if ends_before(word)],
+                    [record for record in run["records"] if ends_before(record["word"])],
+                    f"{name} before frame {boundary}")
+    compare_across_det_reset(tally, nominal, lost, run["records"], statuses, name, dropped)
+
+
+# Watchdog of the planner around a change of the frame period, as the corner
+# turn chapter gives it. Times are in picoseconds at the pins.
+OFF_PERIOD = 1 / 8
+PAIR_TOLERANCE = 1 / 16
+DEADLINE_PERIODS = 1.5
+DEADLINE_GUARD = 0.02
+
+
+def period_change_map(run, nominal, spec):
+    """Frame numbers around a change of the frame period, with the frames of
+    the sensor reset that comes with it left out. Each start that arrives is
+    numbered one above the last number, plus one for every deadline that
+    passed before it. A deadline is 1.5 learned periods after the previous
+    start, and every further one a period later. Two intervals in a row more
+    than 1/8 off the period that agree within 1/16 of the first teach their
+    mean. A start within 2% of a period of a deadline cannot be placed."""
+    changes = [mark for mark in run["marks"] if mark[0] == "period"]
+    if not changes:
+        return [], "no period change in the run log"
+    first_new = int(changes[0][1])
+    lost = []
+    if mark_time(run, "lifted", "sensor") is not None:
+        lost, text = sensor_reset_loss(run, spec)
+        say(f"  sensor reset: {text}")
+        if lost is None:
+            return [], "frames lost to the sensor reset cannot be decided"
+    frames = run["frames"]
+    steps = sorted(frames[n + 1][0] - frames[n][0] for n in range(first_new - 1) if n + 1 in frames and n in frames)
+    period = steps[len(steps) // 2]
+
+    # number every start that arrives from the last one at the old period
+    anchor = first_new - 1
+    committed = list(nominal[:anchor + 1])
+    previous, number, pair, relearned = frames[anchor][0], anchor, None, []
+    for frame in sorted(n for n in frames if n > anchor and n not in lost):
+        arrival = frames[frame][0]
+        interval = arrival - previous
+        deadline = previous + DEADLINE_PERIODS * period
+        number += 1
+        while arrival > deadline:
+            if arrival - deadline < DEADLINE_GUARD * period:
+                return [], f"frame {frame} starts within 2% of a period after a watchdog deadline"
+            committed.append(None)
+            number += 1
+            deadline += period
+        if deadline - arrival < DEADLINE_GUARD * period:
+            return [], f"frame {frame} starts within 2% of a period before a watchdog deadline"
+        committed.append(frame)
+        off = abs(interval - period) > OFF_PERIOD * period
+        if off and pair is not None and abs(interval - pair) <= PAIR_TOLERANCE * pair:
+            period, pair = (interval + pair) / 2, None
+            relearned.append(frame)
+        else:
+            pair = interval if off else None
+        previous = arrival
+    missing = [n for n in range(anchor, len(committed)) if committed[n] is None]
+    run["period_relearned"] = relearned
+    run["period_first_new"] = first_new
+    run["period_lost"] = lost or []
+
+    # the map must give every block its status count
+    statuses = [status_fields(entry) for entry in run["status"]]
+    wanted = [status["valid"] for status in statuses]
+    counts = block_counts(committed, len(wanted))
+    text = (f"period {frames[first_new][0] - frames[first_new - 1][0] if first_new in frames else 0} ps from "
+            f"frame {first_new}, frames {lost[:1]}..{lost[-1:]} lost to the sensor reset, numbers {missing} "
+            f"missing, relearned at frames {relearned}")
+    if counts != wanted:
+        return [], f"frame map of the period change ({text}) gives valid counts {counts}, status words give {wanted}"
+    return [{"committed": committed, "lost": text}], f"frame map of the period change agrees with every status count ({text})"
+
+
+def check_relearn(check, tally, run, committed, name):
+    """Calling resumes within ten frames of the release, and the period
+    register holds the new period once it has been learned."""
+    first_new = run.get("period_first_new")
+    if not tally.check(first_new is not None and run.get("committed_from_status"),
+                       f"{name}: frame map of the period change found"):
+        return
+    released = mark_time(run, "lifted", "sensor")
+    after = min((n for n, (start, _) in run["frames"].items() if released is not None and start > released),
+                default=first_new)
+    kept = sorted(index for index in committed if index is not None and index >= first_new - 1 and index >= after)
+    first = kept[0] if kept else None
+    limit = after + check.get("within", 10)
+    tally.check(first is not None and first <= limit,
+                f"{name}: frame {first} the first committed at the new period, {after} the first to start after "
+                f"the release, limit {limit}")
+    readings = [mark for mark in run["marks"] if mark[0] == "period_reg"]
+    new_slots = check["period"]
+    cycles, relearns = (int(readings[-1][1]), int(readings[-1][2])) if readings else (0, 0)
+    tally.check(abs(cycles - new_slots) <= 0.01 * new_slots and relearns >= 1 and run.get("period_relearned"),
+                f"{name}: period register {cycles} ctrl cycles for {new_slots} slots, {relearns} relearns counted, "
+                f"relearned at frames {run.get('period_relearned')}")
 
 
 def json_committed(path):
@@ -745,6 +1008,10 @@ def case_check(check, tally, run, committed, spec, name):
             tally.check(False, f"{name}: no frame map in the status datagrams to check calling against")
     elif kind == "link_load":
         check_link_load(check, tally, run, spec, name)
+    elif kind == "trace_parts":
+        check_trace_parts(check, tally, run, name)
+    elif kind == "relearn":
+        check_relearn(check, tally, run, committed, name)
     else:
         tally.check(False, f"{name}: unknown check {kind}")
 
@@ -773,10 +1040,17 @@ def check_link_load(check, tally, run, spec, name):
         tally.check(indices and indices == list(range(len(indices))),
                     f"{name}: lane {lane} record indices 0..{len(indices) - 1} each once")
 
-    # density of the stimulus and use of the link, for the record
+    # the pulses offered must reach the worst case of the requirements
+    meta = json.loads((BUILD / "cases" / name / "stim" / "meta.json").read_text())
+    offered = meta["true_pulses"] / (wells * spec["frames"]) * FRAME_RATE
+    tally.check(spec.get("rate") == WORST_RATE and offered >= WORST_RATE,
+                f"{name}: generator set to {spec.get('rate')} pulses per well and second, the stimulus offers "
+                f"{offered:.2f} ({meta['true_pulses']} pulses), at least {WORST_RATE} needed")
+
+    # density of the records and use of the link, for the record
     density = len(run["records"]) / (wells * spec["frames"])
     say(f"{name}: {len(run['records'])} records, {density:.4f} per well and frame "
-        f"({density * 500:.2f} per well and second at 500 frames/s)")
+        f"({density * FRAME_RATE:.2f} per well and second at {FRAME_RATE} frames/s)")
     datagrams = {}
     for r in run["records"]:
         datagrams[(1, r["lane"], r["time"])] = datagrams.get((1, r["lane"], r["time"]), 0) + 16
@@ -798,6 +1072,69 @@ def check_link_load(check, tally, run, spec, name):
     if len(sends) > 1:
         say(f"{name}: link {(ends[-1] - ends[0]) * 8e6 / (times[-1] - times[0]):.0f} Mb/s from the first "
             f"datagram to the last, {busiest:.0f} Mb/s at the most over {LINK_WINDOW_PS / 1e6:.0f} us")
+
+
+def check_trace_parts(check, tally, run, name):
+    """Trace datagrams of more than one part, flag bit 1 on the frame in which
+    the list was written, and flag bit 0 on frames cut while the trace path
+    was stalled, with the trace counters of the image."""
+    selected, part_size = check["trace_wells"], 480
+    parts_needed = -(-selected // part_size)
+    frames = {}
+    for entry in run["trace"]:
+        frames.setdefault(entry["stimulus"], []).append(entry)
+
+    # each frame in parts 0, 1, .. with 480 samples in every part but the last
+    whole, wrong = [], []
+    for frame, entries in sorted(frames.items()):
+        parts = [entry["part"] for entry in entries]
+        items = sum(entry["items"] for entry in entries)
+        if parts != list(range(len(parts))) or any(entry["items"] != part_size or entry["flags"]
+                                                   for entry in entries[:-1]):
+            wrong.append(frame)
+        elif items == selected and len(parts) == parts_needed:
+            whole.append(frame)
+    tally.check(whole and not wrong, f"{name}: {len(whole)} frames in {parts_needed} parts each, "
+                                     f"{len(wrong)} with parts out of order or short (first {wrong[:3]})")
+
+    # bit 1 on exactly the frame whose capture took the list write
+    writes = [mark for mark in run["marks"] if mark[0] == "list_write"]
+    landed = int(writes[0][2]) if writes else -1
+    frame_of_write = max((n for n, (start, _) in run["frames"].items() if start <= landed), default=None)
+    flagged = sorted(frame for frame, entries in frames.items() if entries[-1]["flags"] & 2)
+    tally.check(bool(writes) and landed >= 0 and flagged == [frame_of_write],
+                f"{name}: list written {(landed - run['frames'].get(frame_of_write, (0, 0))[0]) / 1e6:.2f} us into "
+                f"frame {frame_of_write}, flag bit 1 on frames {flagged}")
+
+    # Bit 0 only on frames cut in the stall, each short and with bit 2. The
+    # trace FIFO needs most of a frame period to empty after the release, so
+    # the frame that follows the release can be cut too.
+    stall = [int(mark[1]) for mark in run["marks"] if mark[0] == "trace_stall"]
+    resume = mark_time(run, "trace_resume")
+    if not tally.check(bool(stall) and resume is not None, f"{name}: trace path stalled and released"):
+        return
+    window = [n for n, (start, _) in run["frames"].items()
+              if stall[0] - 1 <= n and start <= resume + frame_period(run)]
+    cut = sorted(frame for frame, entries in frames.items() if entries[-1]["flags"] & 1)
+    short = [frame for frame in cut if sum(entry["items"] for entry in frames[frame]) >= selected
+             or not frames[frame][-1]["flags"] & 4]
+    tally.check(cut and not short and set(cut) <= set(window),
+                f"{name}: flag bit 0 on frames {cut}, all short with bit 2 and inside the stall "
+                f"(frames {window[0]} to {window[-1]})")
+
+    # every frame from the first traced one is sent whole, cut or counted as skipped
+    counts = [mark for mark in run["marks"] if mark[0] == "trace_counts"]
+    sent = [n for n in sorted(run["frames"]) if n >= min(frames)]
+    missing = [n for n in sent if n not in frames]
+    if not tally.check(bool(counts), f"{name}: trace counters read"):
+        return
+    seen, skipped, counted_cut = (int(value) for value in counts[-1][1:4])
+    tally.check(skipped == len(missing) and counted_cut == len(cut) and set(missing) <= set(window),
+                f"{name}: {len(missing)} frames without a datagram, all in the stall, {skipped} counted skipped; "
+                f"{len(cut)} cut, {counted_cut} counted; {seen} frames seen")
+    later = [frame for frame in sent if run["frames"][frame][0] > resume + 2 * frame_period(run)]
+    tally.check(later and all(frame in whole or frame in flagged for frame in later),
+                f"{name}: {len(later)} frames after the stall, every one whole")
 
 
 def main(argv=None):
@@ -823,21 +1160,23 @@ def main(argv=None):
             tally.check(False, f"case {name} exists")
     names = [name for name in names if (CASES / f"{name}.json").exists()]
 
-    # one build per set of defines
+    # one build per set of defines and bench parameters
     binaries = {}
     for name in names:
         case = json.loads((CASES / f"{name}.json").read_text())
         defines = tuple(case.get("bench", {}).get("defines", []))
+        parameters = tuple(sorted(case.get("bench", {}).get("parameters", {}).items()))
+        key = (defines, parameters)
         if options.binary:
-            binaries[defines] = Path(options.binary)
-        if defines not in binaries:
-            label = "default" if not defines else "_".join(d.lower() for d in defines)
+            binaries[key] = Path(options.binary)
+        if key not in binaries:
+            label = "_".join([d.lower() for d in defines] + [f"{k.lower()}{v}" for k, v in parameters]) or "default"
             if options.rtl:
                 label += "_replaced"
-            binaries[defines] = build(label, defines, options.rtl)
-            tally.check(binaries[defines] is not None, f"build {label}")
-        if binaries[defines] is not None:
-            run_case(name, binaries[defines], tally, options)
+            binaries[key] = build(label, defines, options.rtl, parameters)
+            tally.check(binaries[key] is not None, f"build {label}")
+        if binaries[key] is not None:
+            run_case(name, binaries[key], tally, options)
 
     say(f"{tally.passed} passed, {tally.failed} failed")
     return 0 if tally.failed == 0 else 1

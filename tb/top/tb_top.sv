@@ -405,6 +405,9 @@ module tb_top
   int trace_list [$] = '{0, 5, 31, 32, 100, 191, 192, 383};
   int trace_frame_base = 0;
   int trace_flagged [3] = '{0, 0, 0};
+  int trace_parts = 0;
+  int trace_open_frame = -1;
+  localparam int TRACE_PART = 480;
 
   // Select the first +trace_wells=N wells of the frame instead of the eight above
   function automatic void choose_trace_list();
@@ -503,24 +506,31 @@ module tb_top
   // Compare a trace datagram with the raw frame it came from. Trace capture
   // counts frames from its own reset, so a sensor reset starts its numbering
   // again and the offset is found anew from the samples.
-  function automatic bit trace_matches(input int index, input int items);
+  function automatic bit trace_matches(input int index, input int items, input int first = 0);
     if (index < 0 || index >= frame_bound) return 1'b0;
     for (int i = 0; i < items; i++)
       if ({host.payload_bytes[16 + 3 * i], host.payload_bytes[17 + 3 * i], host.payload_bytes[18 + 3 * i]}
-          != raw[index * WELLS + trace_list[i]]) return 1'b0;
+          != raw[index * WELLS + trace_list[first + i]]) return 1'b0;
     return 1'b1;
   endfunction
 
   task automatic check_trace(input logic [31:0] frame, input logic [15:0] items, input logic [7:0] part,
                              input int size, input logic [7:0] flags);
-    int previous;
-    // a frame that ended before every entry was matched carries flag bit 2
-    // and the samples of the entries it reached
-    if (items < trace_list.size() && flags[2]) trace_short++;
+    int previous, first, whole;
+    bit last;
+
+    // Part p holds the entries from 480 p on. Only the last part of a frame
+    // carries flags, and a frame that ended before every entry was matched
+    // carries bit 2 with the samples of the entries it reached.
+    first = TRACE_PART * int'(part);
+    whole = trace_list.size() - first;
+    last  = flags != 0 || items < TRACE_PART || items == whole;
+    if (part > 0) trace_parts++;
+    if (last && items < whole && flags[2]) trace_short++;
     for (int bit_index = 0; bit_index < 3; bit_index++)
       if (flags[bit_index]) trace_flagged[bit_index]++;
-    if (size != 16 + 3 * items || part != 0 || items > trace_list.size() ||
-        (items < trace_list.size() && !flags[2])) begin
+    if (size != 16 + 3 * items || items > whole || items > TRACE_PART || (!last && flags != 0) ||
+        (last && items < whole && !flags[2]) || (part > 0 && int'(frame) != trace_open_frame)) begin
       trace_errors++;
       if (trace_errors < 4) begin
         $display("[%0d ns] trace datagram of frame %0d: %0d bytes, %0d items, part %0d", now_ns(), frame,
@@ -540,17 +550,18 @@ module tb_top
       return;
     end
     trace_samples += items;
-    if (trace_matches(int'(frame) + trace_frame_base, items)) begin
-      $fdisplay(log_fd, "T %0d %0d %0d %0d %02h", frame, int'(frame) + trace_frame_base, $time, items, flags);
+    trace_open_frame = last ? -1 : int'(frame);
+    if (trace_matches(int'(frame) + trace_frame_base, items, first)) begin
+      $fdisplay(log_fd, "T %0d %0d %0d %0d %02h %0d", frame, int'(frame) + trace_frame_base, $time, items, flags, part);
       return;
     end
     previous = trace_frame_base;
     for (int candidate = frame_bound - 1; candidate >= 0; candidate--)
-      if (trace_matches(candidate, items)) begin
+      if (trace_matches(candidate, items, first)) begin
         trace_frame_base = candidate - int'(frame);
         if (previous != trace_frame_base)
           $display("[%0d ns] trace frame %0d is stimulus frame %0d", now_ns(), frame, candidate);
-        $fdisplay(log_fd, "T %0d %0d %0d %0d %02h", frame, candidate, $time, items, flags);
+        $fdisplay(log_fd, "T %0d %0d %0d %0d %02h %0d", frame, candidate, $time, items, flags, part);
         return;
       end
     trace_errors++;
@@ -679,6 +690,7 @@ module tb_top
   // Print the corner-turn counters
   task automatic corner_report();
     logic [31:0] state, next_frame, next_block, period, committed, missing, cut, dropped, abandoned, overrun_drops;
+    logic [31:0] relearns;
     reg_read(A_CORNER | 16'h0000, state);
     reg_read(A_CORNER | 16'h0001, next_frame);
     reg_read(A_CORNER | 16'h0002, next_block);
@@ -690,6 +702,8 @@ module tb_top
     reg_read(A_CORNER | 16'h0008, abandoned);
     reg_read(A_CORNER | 16'h0009, overrun_drops);
     $fdisplay(log_fd, "M group_drops %0d %0d %0d", overrun_drops[15:0], overrun_drops[31:16], $time);
+    reg_read(A_CORNER | 16'h000E, relearns);
+    $fdisplay(log_fd, "M period_reg %0d %0d %0d", period, relearns[15:0], $time);
 `ifndef NETLIST
     for (int d = 0; d < 2; d++)
       $display("[%0d ns] SDRAM %s port: %0d write and %0d read commands, %0d words written, %0d read, command %s",
@@ -739,6 +753,7 @@ module tb_top
              now_ns(), started, ended, aborts, skipped, overflows);
     $display("[%0d ns] trace capture: list of %0d wells, %0d frames seen, %0d skipped for want of room, %0d cut",
              now_ns(), trace_length, trace_seen, trace_skipped, trace_cut);
+    $fdisplay(log_fd, "M trace_counts %0d %0d %0d %0d", trace_seen, trace_skipped, trace_cut, $time);
 `ifndef NETLIST
     $display("[%0d ns] trace crossing: %0d words (%0d frame starts) written, %0d words (%0d frame starts) read",
              now_ns(), trace_words_in, trace_firsts_in, trace_words_out, trace_firsts_out);
@@ -832,8 +847,8 @@ module tb_top
     check(trace_datagrams > 0 && trace_errors == 0,
           $sformatf("trace: %0d samples, %0d wrong, %0d frames cut short and flagged", trace_samples,
                     trace_errors, trace_short));
-    $display("[%0d ns] trace flags: %0d datagrams with bit 0, %0d with bit 1, %0d with bit 2 of %0d",
-             now_ns(), trace_flagged[0], trace_flagged[1], trace_flagged[2], trace_datagrams);
+    $display("[%0d ns] trace flags: %0d datagrams with bit 0, %0d with bit 1, %0d with bit 2 of %0d, %0d of them later parts",
+             now_ns(), trace_flagged[0], trace_flagged[1], trace_flagged[2], trace_datagrams, trace_parts);
     lane_report();
     check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
 `ifndef NETLIST
@@ -906,10 +921,34 @@ module tb_top
     join_none
   endtask
 
+  // Write the trace list length again so that the write lands about 2 us
+  // after the start of a frame, inside its capture. The write is taken about
+  // 5.9 us after its chip select falls (LIST_WRITE_PS).
+  localparam longint LIST_WRITE_PS = 64'd5_900_000;
+  longint list_landed_ps = -1;
+
+`ifndef NETLIST
+  always @(posedge dut.sclk) if (dut.trace.selection_write && frame0_ps >= 0) list_landed_ps = $time;
+`endif
+
+  task automatic write_list_in_frame(input int frame);
+    longint due;
+
+    while (frame_bound < frame) #(100_000);
+    due = frame_start_ps[frame - 1] + longint'(period_slots) * SLOT_PS + 64'd2_000_000;
+    #(due - LIST_WRITE_PS - $time);
+    list_landed_ps = -1;
+    reg_write(A_TRACE | 16'h0400, trace_list.size());
+    $display("[%0d ns] trace list length written during frame %0d, taken %0d ns after its start", now_ns(), frame,
+             (list_landed_ps - frame_start_ps[frame]) / 1000);
+    $fdisplay(log_fd, "M list_write %0d %0d", frame, list_landed_ps);
+  endtask
+
   // Send the frames of the run, with the actions of the case
   task automatic send_run();
     int fault_frame, stop_frame, stop_frames, reset_frame, stall_frame, stall_frames, resets_frame;
-    int held_frame, held_domain;
+    int held_frame, held_domain, trace_stall_frame, trace_stall_frames, list_write_frame;
+    int period_frame, period_new;
 
     fault_frame  = plusarg("fault_frame", -1);
     stop_frame   = plusarg("stop_frame", -1);
@@ -920,6 +959,16 @@ module tb_top
     resets_frame = plusarg("resets_frame", -1);
     held_frame   = plusarg("held_frame", -1);
     held_domain  = plusarg("held_domain", -1);
+    trace_stall_frame  = plusarg("trace_stall_frame", -1);
+    period_frame       = plusarg("period_frame", -1);
+    period_new         = plusarg("period_new", period_slots);
+    trace_stall_frames = plusarg("trace_stall_frames", 0);
+    list_write_frame   = plusarg("list_write_frame", -1);
+
+    if (list_write_frame > 0)
+      fork
+        write_list_in_frame(list_write_frame);
+      join_none
 
     if (fault_frame >= 0) renew_trace(fault_frame + 12);
     if (stop_frame >= 0) renew_trace(stop_frame + stop_frames + 12);
@@ -996,6 +1045,23 @@ module tb_top
 
     for (int f = 0; f < frames_total; f++) begin
       if (f == 0) frame0_ps = $time;
+
+      // Change the frame period from the start of frame period_frame on, and
+      // with period_reset reset the sensor domain after the data of the frame
+      // before it, as a host that reconfigures the sensor would
+      if (f == period_frame - 1) begin
+        $display("[%0d ns] frame period %0d slots from frame %0d on", now_ns(), period_new, period_frame);
+        $fdisplay(log_fd, "M period %0d %0d %0d", period_frame, period_new, $time);
+        period_slots = period_new;
+        if (plusarg("period_reset", 0))
+          fork
+            begin
+              while (frame_bound < period_frame) #(10_000);
+              $display("[%0d ns] sensor domain reset written with the period change", now_ns());
+              reset_domain(DOM_SENSOR);
+            end
+          join_none
+      end
       if (f == stop_frame) begin
         // send the next frame at once, as the sensor's cadence places it
         stop_clock(stop_frames);
@@ -1018,6 +1084,25 @@ module tb_top
             release dut.network.eth.packetizer.rec_ready;
 `endif
             $display("[%0d ns] record path released", now_ns());
+          end
+        join_none
+      end
+      if (f == trace_stall_frame) begin
+        $display("[%0d ns] trace path stalled for %0d frame periods", now_ns(), trace_stall_frames);
+        $fdisplay(log_fd, "M trace_stall %0d %0d", f, $time);
+`ifndef NETLIST
+        // Hold the packetizer's trace ready flop low, as a ring that the link
+        // cannot empty would, so that the trace FIFO fills
+        force dut.network.eth.packetizer.trace_ready = 1'b0;
+`endif
+        fork
+          begin
+            #(longint'(trace_stall_frames) * period_slots * SLOT_PS);
+`ifndef NETLIST
+            release dut.network.eth.packetizer.trace_ready;
+`endif
+            $display("[%0d ns] trace path released", now_ns());
+            $fdisplay(log_fd, "M trace_resume %0d", $time);
           end
         join_none
       end
@@ -1147,6 +1232,16 @@ module tb_top
       default:    return "det";
     endcase
   endfunction
+
+  // Log the reset sequence of every domain, with the fuller pixel queue at the close
+  for (genvar d = 0; d < 4; d++) begin : g_reset_log
+    always @(posedge dut.far_hold[d]) if (frame0_ps >= 0)
+      $fdisplay(log_fd, "M close %s %0d %0d", domain_name(d), pixel_fifo_level(), $time);
+    always @(negedge dut.domain_arst_n[d]) if (frame0_ps >= 0)
+      $fdisplay(log_fd, "M asserted %s %0d", domain_name(d), $time);
+    always @(posedge dut.domain_arst_n[d]) if (frame0_ps >= 0)
+      $fdisplay(log_fd, "M lifted %s %0d", domain_name(d), $time);
+  end
 
   // Window of each domain. The eth domain has none, and the corner turn's
   // window 5 sits on the ctrl clock with the planner, so the sdram domain has
