@@ -178,7 +178,7 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
 # stimulus description
 
 SPEC_KEYS = {"seed", "snr", "cols", "rows", "frames", "blocks", "conditioning", "sensor", "restart",
-             "skipped", "bank_switches", "context_invalid", "long"}
+             "skipped", "bank_switches", "context_invalid", "long", "rate"}
 SENSOR_KEYS = {"dropped", "aborted", "stopped"}
 SEGMENT_KEYS = {"from_frame", "offsets", "k", "shift"}
 
@@ -238,6 +238,10 @@ def load_spec(spec):
     out["long"] = [[int(v) for v in item] for item in out.get("long", [])]
     if out.get("blocks") is not None:
         out["blocks"] = int(out["blocks"])
+    if out.get("rate") is not None:
+        out["rate"] = float(out["rate"])
+        if out["rate"] <= 0:
+            raise ValueError("rate must be positive, in pulses per well and second")
     return out
 
 
@@ -284,7 +288,7 @@ def make_stimulus(spec, log=None):
     wells = cols * rows
 
     # make target traces
-    traces = generate(spec["snr"], wells, frames, seed)
+    traces = generate(spec["snr"], wells, frames, seed, rate=spec.get("rate"))
     if spec["long"]:
         for well, start, end, dye in spec["long"]:
             if not (0 <= well < wells and 0 <= start <= end < frames and 0 <= dye < 4):

@@ -1,6 +1,6 @@
 """Synthetic pulse traces"""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -12,6 +12,7 @@ DRIFT_AMPLITUDE = 1.5       # counts, slow sinusoid
 DRIFT_PERIOD = (2000, 8000)  # frames
 DRIFT_SLOPE = 1.0           # counts per 1,000 frames, uniform half-width
 GAIN_RANGE = (0.8, 1.25)
+FRAME_RATE = 500
 
 
 @dataclass
@@ -86,8 +87,28 @@ def find_pulses(states, graph):
     return np.array(rows, dtype=np.int64).reshape(-1, 4)
 
 
-def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=7):
+def stay_for_rate(fp, rate):
+    """Probability of staying at steady baseline that gives a mean of rate
+    pulses per well and frame. A cycle is the stay at steady baseline, the
+    walk from the entry position to the chain's end, the stay at the end and
+    the three baseline steps back."""
+    entry = fp.entry_probabilities()
+    walk = float(np.sum(entry * (fp.chain_len - np.arange(fp.chain_len))))
+    weights = np.asarray(fp.dye_weights) / np.sum(fp.dye_weights)
+    p_ext = np.asarray(fp.p_ext)
+    dwell = float(np.sum(weights * p_ext / (1.0 - p_ext)))
+    baseline = 1.0 / rate - walk - dwell - 3.0
+    if baseline <= 1.0:
+        raise ValueError(f"a rate of {rate} pulses per well and frame leaves no time at baseline")
+    return 1.0 - 1.0 / baseline
+
+
+def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=7, rate=None):
     fp = model_for(snr, chain_len=chain_len)
+
+    # set the mean pulse rate per well and second, at 500 frames/s
+    if rate is not None:
+        fp = replace(fp, p_stay=stay_for_rate(fp, rate / FRAME_RATE))
     graph = Graph(chain_len)
     rng = np.random.default_rng([seed, wells, frames, list(SNR_LEVELS).index(snr)])
     states = simulate_states(fp, wells, frames, rng)
