@@ -97,7 +97,11 @@ reset_sdram       -30       ±70        +150      ±250        both
 reset_eth         -60       ±30        -250      ±150        slow
 reset_det         +60       ±30        +250      ±150        fast
 bank_switch       -90       ±10        +50       ±350        both
+relearn_raise     +20       ±80        -100      ±300        both
+relearn_drop      -40       ±60        +200      ±200        fast
 domain_resets,    0         0          0         0           nominal
+link_load,
+trace_parts,
 netlist
 ================  ========  =========  ========  ==========  =============
 
@@ -140,11 +144,16 @@ register port                      every access answers with status 0,
                                    except where a case expects an error
 training                           trained, aligned and alignment saved
 trace                              every sample of every trace datagram is
-                                   the raw value sent for that well and frame
-trace flags                        a datagram shorter than the selection
-                                   carries bit 2. The datagrams with each
-                                   flag bit are counted and printed, and the
-                                   items and flags of each go to the run log.
+                                   the raw value sent for that well and
+                                   frame. Part ``p`` of a frame holds the
+                                   entries from ``480 p`` on, every part but
+                                   the last holds 480 samples without a flag,
+                                   and all parts carry one frame number.
+trace flags                        a frame shorter than the selection
+                                   carries bit 2 in its last part. The
+                                   datagrams with each flag bit are counted
+                                   and printed, and the items, flags and part
+                                   of each go to the run log.
 link                               no bad FCS, no error symbol and no header
                                    fault in ``rgmii_rx``
 datagram headers                   magic, version, item counts and sizes
@@ -303,6 +312,51 @@ The specification leaves three things that the runner must find or assume:
   reset_sdram the lanes have finished block 0 before the reset, so no block
   is abandoned and this path is not exercised.
 
+Resets in one run
+-----------------
+
+The ``domain_resets`` case resets the sensor, sdram, eth and det domains
+through the control register, 40 frames apart from frame 110. The bench logs
+the close of each domain's crossings (``far_hold`` rises) with the fuller
+pixel queue at that moment, and the assertion and release of
+``domain_arst_n``. The runner derives the frame map from these times by the
+rule of the specification (Frames lost to a domain reset). When a time falls
+in one of the guard bands below, the map cannot be decided and the case
+fails.
+
+===========================  ================================================
+Quantity                     Rule in the runner
+===========================  ================================================
+frame at the sensor close    kept when it ended at least 1 µs before the
+                             close with both pixel queues empty, lost when it
+                             was still being sent, undecided otherwise
+slip search after the        taps restored 1,032 to 1,100 ``sclk`` cycles
+sensor release               after the release, search over after 2 to 14
+                             DATA slots of one line. Every frame up to the
+                             one whose line surely holds the end is lost.
+                             Undecided when the earliest and the latest end
+                             fall in different frames.
+first frame after the        the first frame that starts more than 5 µs after
+sdram release                the release. A frame that starts within those
+                             5 µs is undecided.
+first block released after   the first block whose last frame ends after the
+the sdram reset              assertion, undecided within 4 µs of it
+===========================  ================================================
+
+The map must give every block the valid count of its status word 1. The
+records are then compared in two parts. Records that end before the first
+frame lost to the sensor reset must equal the nominal ones. After it, every
+group of 16 wells must equal either its nominal records or those of a
+restart after the block that the det reset abandoned, less the records that
+left a record FIFO before the eth reset and never arrived.
+
+A group that the det reset takes from a block that read no context, here the
+first block after the sdram reset, writes no context back, so its restart in
+the next block reads none either. The replay of the restart follows this. In
+the first run of the derived map the replay kept the context from before the
+sdram reset instead, and the 8 groups that the lanes lost matched neither
+outcome, each with one truncated record too many at the start of block 2.
+
 Parameter bank switches
 -----------------------
 
@@ -365,18 +419,25 @@ domain_resets     the sensor, sdram, eth and det domains reset through the
                   access that reaches the unit is printed. The corner-turn
                   window answers from the ctrl domain, so no distance is
                   printed for the sdram reset. One cut frame at the host is
-                  allowed for the eth reset. The frame map combines the
-                  sensor reset (up to 20 frames lost from frame 109 to 113
-                  on) with the replay of the sdram reset, timed from its
-                  request and from the release that the bench logs. Records
-                  are not compared.
+                  allowed for the eth reset. The frame map is derived from
+                  the reset times and every record is compared (see Resets
+                  in one run).
 link_load         320 frames at the worst record density with every well of
                   the frame selected for trace, at a frame period of 2,000
                   slots. Every trace datagram must hold all 384 samples with
                   no flag, the trace must cover every frame from the first
                   traced one to the last once, and each lane's running record
-                  index must run from 0 without a gap or repeat. The record
-                  density and the link use are printed.
+                  index must run from 0 without a gap or repeat. The
+                  stimulus must offer at least 20 pulses per well per second.
+                  The record density and the link use are printed.
+trace_parts       240 frames of 768 wells (``ROWS`` 4) at 1,600 slots, 600
+                  wells traced in two parts per frame, the list length written
+                  inside frame 40 and the trace path stalled from frame 100
+                  (see Trace parts and flags)
+relearn_raise     420 frames. After the data of frame 149 the sensor domain is
+                  reset and the period goes from 800 to 1,280 slots (see Frame
+                  period changes).
+relearn_drop      as relearn_raise, with the period lowered to 560 slots
 reset_sensor      sensor domain held in reset from frame 120 (see Held domain
                   resets). Up to 20 frames may be lost from frame 119 to 123
                   on, and calling must resume within ten frames of frame 122.
@@ -403,12 +464,49 @@ usual period of 800 slots the trace alone would take 617 Mb/s and the link
 would be over-subscribed in every decode burst. At 2,000 slots (40 µs) the
 trace takes 247 Mb/s, and the link runs near 1 Gb/s through each burst.
 
-The mid-SNR generator has no rate setting and averages 0.0392 pulses per well
-and frame, which is 19.6 per well per second at 500 frames/s. Seed 27 gave
-the most pulses of seeds 1 to 40, and its 4,877 records over 320 frames are
-0.0397 per well and frame (19.84 per second). The case is therefore 0.8%
-below the worst case of 20 pulses per well per second. The full-rate run of
-the network chapter offers exactly 20.
+The stimulus generator takes a mean pulse rate per well and second (spec key
+``rate``) and sets the probability of staying at steady baseline from it. A
+cycle of a well is its stay at steady baseline, the walk from the entry
+position to the end of the chain (5.04 frames), the stay at the end (5.39
+frames on average over the four dyes) and three baseline steps, so 20 pulses
+per well per second (0.04 per frame, a cycle of 25 frames) needs 11.57 frames
+at steady baseline, a stay probability of 0.9136. Over 20,000 frames the
+generator gives 20.03. link_load sets 20, and its 320 frames offer more,
+because every well starts at steady baseline and its first cycle lacks the
+three baseline steps. The runner reads the true pulse count of the stimulus
+and fails the case below 20 per well per second.
+
+Trace parts and flags
+---------------------
+
+The bench frame of 384 wells cannot fill more than one trace part, so
+trace_parts builds the bench with ``ROWS`` set to 4 (``parameters`` in the
+case file, given to Verilator as ``-G``). It selects the first 600 wells, so
+each frame leaves as a part of 480 samples and one of 120. It runs at a
+frame period of 1,600 slots and at 5 pulses per well per second, so that
+records and trace together stay below the link rate through every decode
+burst and no frame is cut outside the stall.
+
+==================  =========================================================
+Action              What the runner requires
+==================  =========================================================
+every frame         parts 0 and 1 in order with one frame number, 480 and 120
+                    samples, flags only on part 1
+list length written flag bit 1 on the frame in whose capture the write
+inside frame 40     landed and on no other. The bench times the write 2 µs
+                    after the frame's start and logs where it was taken.
+trace path stalled  the packetizer's ``trace_ready`` flop is held low for four
+from frame 100      frame periods, so the trace FIFO fills. Flag bit 0 only on
+                    frames of the stall or the one after its release, each
+                    shorter than the selection and with bit 2. The frames
+                    without a datagram must all lie in the stall and equal the
+                    skipped count of trace register ``0x0402``, and the frames
+                    with bit 0 the cut count of ``0x0403``. Every frame that
+                    starts two periods after the release is whole.
+==================  =========================================================
+
+The frame that starts with the release can be cut too, because the trace
+FIFO needs most of a frame period to empty on the link.
 
 Netlist smoke test
 ------------------

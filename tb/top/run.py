@@ -173,14 +173,25 @@ def frame_period(run):
     return steps[len(steps) // 2] if steps else run["period_ps"]
 
 
-def check_latency(tally, run, frame0_ps):
+def check_latency(tally, run, frame0_ps, committed=None):
+    """With committed, the end of a record's last frame is the end at the pins
+    of the last frame sent under that number or below it, because a change of
+    the frame period breaks the even spacing of the numbers."""
     period = frame_period(run)
     worst = 0
     late = []
+    ends = None
+    if committed:
+        ends = list(itertools.accumulate(
+            (run["frames"][index][1] if index is not None and index in run["frames"] else 0 for index in committed),
+            max))
     for record in run["records"]:
         fields = record_fields(record["word"])
         last = fields["start"] + fields["width"] - 1
-        due = frame0_ps + (last + 1) * period
+        if ends is not None:
+            due = ends[min(last, len(ends) - 1)]
+        else:
+            due = frame0_ps + (last + 1) * period
         latency = record["time"] - due
         worst = max(worst, latency)
         if latency > LATENCY_FRAMES * period:
@@ -364,7 +375,7 @@ def run_case(name, binary, tally, options):
         say(f"{name}: records not compared, see the case description")
     if held:
         check_held_flags(tally, run, statuses, nominal, held, name)
-    check_latency(tally, run, frame0)
+    check_latency(tally, run, frame0, committed if derived == "period" and fits else None)
     check_clocks(tally, run, bench.get("clocks", {}), name)
     if bench.get("switches"):
         check_bank_switches(tally, run, statuses, name)
