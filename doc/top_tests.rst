@@ -328,8 +328,8 @@ fails.
 Quantity                     Rule in the runner
 ===========================  ================================================
 frame at the sensor close    kept when it ended at least 1 µs before the
-                             close with both pixel queues empty, lost when it
-                             was still being sent, undecided otherwise
+                             close with both pixel queues empty, undecided
+                             otherwise
 slip search after the        taps restored 1,032 to 1,100 ``sclk`` cycles
 sensor release               after the release, search over after 2 to 14
                              DATA slots of one line. Every frame up to the
@@ -507,6 +507,44 @@ from frame 100      frame periods, so the trace FIFO fills. Flag bit 0 only on
 
 The frame that starts with the release can be cut too, because the trace
 FIFO needs most of a frame period to empty on the link.
+
+Frame period changes
+--------------------
+
+relearn_raise and relearn_drop reconfigure the sensor in mid-run as a host
+would. After the data of frame 149 the bench writes a sensor domain reset,
+and from frame 150 on it sends the frames at 1,280 or 560 slots instead of
+800. The interval from the start of frame 149 to that of frame 150 is the
+first at the new period.
+
+The runner takes the frames that the sensor reset loses from the reset
+times, as in domain_resets, and numbers every frame that arrives by the
+watchdog rules of the corner-turn chapter (Period changes). Each start is
+numbered one above the last number, plus one for every deadline that passed
+before it. A deadline falls 1.5 learned periods after the previous start, and
+each further one a period later. Two intervals in a row that are more than
+1/8 off the period and agree within 1/16 of the first teach their mean. A
+start within 2% of a period of a deadline is undecided and fails the case.
+
+=============  ==============================================================
+Case           Frames at the new period, as the rules give them
+=============  ==============================================================
+relearn_raise  frame 150 lost to the reset, 151 numbered 152 (150 and 151
+               missing), 152 numbered 154 (153 missing), 153 numbered 156 (155
+               missing) and relearned, every later frame ``k`` numbered
+               ``k + 3``
+relearn_drop   frames 150 and 151 lost to the reset, 152 numbered 151 (150
+               missing), every later frame ``k`` numbered ``k - 1``,
+               relearned at frame 154
+=============  ==============================================================
+
+The map must give every block its status count, and every record is
+compared. The first frame committed at the new period must come within ten
+frames of the first frame that starts after the release, and the last read
+of corner-turn register ``0x0003`` must be the new period within 1%, with at
+least one relearn in register ``0x000E``. The latency of a record is counted
+from the end at the pins of the last frame sent under its last frame number
+or below it.
 
 Netlist smoke test
 ------------------
@@ -802,14 +840,15 @@ unknown values after reset.
 What it does not check
 ----------------------
 
-* Trace flag bits 0 and 1. link_load checks that no flag is raised under
-  load, and sensor_fault sees bit 2. The full-rate run of the network
-  chapter raises bits 1 and 2 on purpose.
-* Trace datagrams of more than one part. The bench frame holds 384 wells,
-  fewer than the 480 of a part.
+* Trace flag bit 0 from a link that the records and the trace together
+  over-subscribe. trace_parts raises it by holding the packetizer's ready
+  flop, as the overrun case does for records.
+* Trace datagrams of three parts, and more than one part with the frame of
+  two rows. trace_parts runs the only bench build with four rows.
 * The MDIO master beyond the PHY reset bit.
-* domain_resets and netlist run on nominal clocks. In sensor_stop the
-  measured sensor rate includes the stop, so it is printed but not checked.
+* domain_resets, link_load, trace_parts and netlist run on nominal clocks.
+  In sensor_stop the measured sensor rate includes the stop, so it is printed
+  but not checked.
 * A reset requested by register alone ends about 0.8 µs after its write,
   sooner than any SPI access can follow, so the held cases extend it by
   forcing the ``fault_rst`` input of ``reset_ctrl``. The release path from
@@ -821,8 +860,13 @@ What it does not check
 * The frame and word counts of the status words (cut and dropped).
 * An sdram reset while the lanes hold a group or a block is live. The
   replay of that case has not been compared with the design.
-* Which frame the sensor reset of domain_resets lost. Five maps fit the
-  status counts, and the case compares no records to choose between them.
+* A sensor reset that cuts a frame at the close of the crossings. The
+  derived map needs the close between frames, because the start lists of the
+  planner can then cost up to two more frames. sensor_reset and reset_sensor
+  still search the loss within their loss events, and sensor_fault after its
+  sync fault.
+* A period change without a sensor reset or stop, and a change of the period
+  by a factor above 2.
 * The place of the dropped groups in an overrun is found from the records,
   within the count of register ``0x0009`` and the order of a slice. The
   status words alone do not give it.

@@ -27,7 +27,7 @@ SETS = {
     "ci": ["baseline", "sensor_fault"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
-                "bank_switch"],
+                "bank_switch", "trace_parts", "relearn_raise", "relearn_drop"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500
@@ -624,10 +624,11 @@ def frame_lines(run, spec, frame):
 def sensor_reset_loss(run, spec):
     """Frames lost to a sensor reset. A frame is kept when it ended at the pins
     at least 1 us before the sensor crossings closed and the pixel queues were
-    empty, and lost when it was still being sent at the close. After the
-    release the taps load in 1,032 to 1,100 sclk cycles, and the common slip
-    is found after 2 to 14 DATA slots of one line. Every frame up to the one
-    that carries those slots is lost."""
+    empty. A close inside a frame is not placed, because the start lists of
+    the planner can then lose up to two more frames. After the release the
+    taps load in 1,032 to 1,100 sclk cycles, and the common slip is found
+    after 2 to 14 DATA slots of one line. Every frame up to the one that
+    carries those slots is lost."""
     close = next((mark for mark in run["marks"] if mark[:2] == ["close", "sensor"]), None)
     lifted = mark_time(run, "lifted", "sensor")
     if close is None or lifted is None:
@@ -639,7 +640,7 @@ def sensor_reset_loss(run, spec):
     if end <= closed - CLOSE_GUARD_PS and level == 0:
         first_lost = before + 1
     elif end > closed:
-        first_lost = before
+        return None, f"the sensor crossings closed inside frame {before}, so the start lists may lose more frames"
     else:
         return None, (f"frame {before} ended {(closed - end) / 1e6:.2f} us before the sensor crossings closed "
                       f"with {level} words queued, so whether it is kept cannot be decided")
