@@ -487,23 +487,24 @@ frame period of 1,600 slots and at 5 pulses per well per second, so that
 records and trace together stay below the link rate through every decode
 burst and no frame is cut outside the stall.
 
-==================  =========================================================
-Action              What the runner requires
-==================  =========================================================
-every frame         parts 0 and 1 in order with one frame number, 480 and 120
-                    samples, flags only on part 1
-list length written flag bit 1 on the frame in whose capture the write
-inside frame 40     landed and on no other. The bench times the write 2 µs
-                    after the frame's start and logs where it was taken.
-trace path stalled  the packetizer's ``trace_ready`` flop is held low for four
-from frame 100      frame periods, so the trace FIFO fills. Flag bit 0 only on
-                    frames of the stall or the one after its release, each
-                    shorter than the selection and with bit 2. The frames
-                    without a datagram must all lie in the stall and equal the
-                    skipped count of trace register ``0x0402``, and the frames
-                    with bit 0 the cut count of ``0x0403``. Every frame that
-                    starts two periods after the release is whole.
-==================  =========================================================
+=====================  ======================================================
+Action                 What the runner requires
+=====================  ======================================================
+every frame            parts 0 and 1 in order with one frame number, 480 and
+                       120 samples, flags only on part 1
+list length written    flag bit 1 on the frame in whose capture the write
+inside frame 40        landed and on no other. The bench times the write 2 µs
+                       after the frame's start and logs where it was taken.
+trace path stalled     the packetizer's ``trace_ready`` flop is held low for
+from frame 100         four frame periods, so the trace FIFO fills. Flag bit
+                       0 only on frames of the stall or the one after its
+                       release, each shorter than the selection and with bit
+                       2. The frames without a datagram must all lie in the
+                       stall and equal the skipped count of trace register
+                       ``0x0402``, and the frames with bit 0 the cut count of
+                       ``0x0403``. Every frame that starts two periods after
+                       the release is whole.
+=====================  ======================================================
 
 The frame that starts with the release can be cut too, because the trace
 FIFO needs most of a frame period to empty on the link.
@@ -668,10 +669,56 @@ planted fault:
      - ``FAIL overrun: lane 0 drops 4 groups, [0, 4] in blocks [0, 1], 1
        groups differ, 0 ways to place the drops match`` and ``FAIL overrun:
        9346 records against 9291 expected, 16 wells differ``
-   * - status word 1 of block 2 changed from 128 to 127 valid frames in the
-       stored domain_resets run, replayed through the runner
-     - ``FAIL domain_resets: no sdram reset frame map fits the status
-       counts``
+   * - status word 1 of block 0 changed from 127 to 126 valid frames in the
+       stored domain_resets run of commit 38fd438, replayed through the
+       runner
+     - ``FAIL domain_resets: derived frame map (frames 111 to 111 lost to the
+       sensor reset, frames before 151 to the sdram reset) gives valid counts
+       [127, 73, 128, 128, 36, 0], status words give [126, 73, 128, 128, 36,
+       0]``
+   * - the logged sensor release moved 5.37 µs later in the same run
+     - ``FAIL domain_resets: frame map of the domain resets cannot be decided
+       from their times``, the slip search ending in frame 111 or 112
+   * - the logged sensor release moved 7.37 µs later
+     - the map loses frames 111 and 112 and gives block 0 126 valid frames
+       against 127
+   * - the logged close of the sensor crossings moved 2.89 µs earlier, inside
+       frame 110
+     - ``the sensor crossings closed inside frame 110`` and the map is not
+       decided
+   * - the restart of a group that the det reset took from the first block
+       after the sdram reset reads the context from before that reset (the
+       replay of the first derived-map run)
+     - ``FAIL domain_resets: 16 groups decoded as usual, 0 restarted after
+       block 1, 8 neither``
+   * - flag bit 1 set on the last part of frame 41 in the stored trace_parts
+       run
+     - ``FAIL trace_parts: list written 1.82 us into frame 40, flag bit 1 on
+       frames [40, 41]``
+   * - the second part of frame 42 logged as part 2
+     - ``FAIL trace_parts: 235 frames in 2 parts each, 1 with parts out of
+       order or short``
+   * - flags 05 on the last part of frame 105, after the stall
+     - ``FAIL trace_parts: flag bit 0 on frames [101, 104, 105]`` and the cut
+       count check (3 cut, 2 counted)
+   * - skipped count of trace register ``0x0402`` logged as 1 instead of 2
+     - ``FAIL trace_parts: 2 frames without a datagram, all in the stall, 1
+       counted skipped``
+   * - the packetizer keeps part 0 for every part of a frame (one line in a
+       copy of ``rec_packetizer.sv``, given with ``--rtl``), run with
+       trace_parts
+     - ``FAIL trace: 113842 samples, 236 wrong`` in the bench, and ``FAIL
+       trace_parts: 0 frames in 2 parts each``, ``flag bit 1 on frames []``
+       and ``134 frames after the stall, every one whole``. The records
+       still compare equal.
+   * - link_load with the generator's rate set to 19, replayed on the stored
+       link_load run
+     - ``FAIL link_load_low: generator set to 19 pulses per well and second,
+       the stimulus offers 19.53 (4800 pulses), at least 20 needed``
+   * - relearn_raise on the RTL of main, which has no relearn
+     - ``FAIL relearn_raise: frame map of the period change ... gives valid
+       counts [128, 124, 128, 128, 39, 0, 0], status words give [128, 90, 64,
+       64, 64, 64, 57]`` and 43,413 records against 6,320
 
 The crossing checks, the sdram numbering rule and the status order were seen
 to fail on the design itself (see Findings), so they needed no plant. The
