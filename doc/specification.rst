@@ -149,9 +149,11 @@ sdram      Blocks released before the reset keep their valid frames. Blocks
 det        The groups that the lanes held are lost for the block being
            decoded, which is abandoned, and restart in the next block. No
            frame is lost.
-eth        The records that had left the record FIFOs and had not reached
-           the host are lost, with the datagram in flight. A record still in
-           a FIFO at the reset arrives. No frame is lost.
+eth        The records that had entered the record FIFOs and had not
+           reached the host are lost: those in the FIFOs, which the flush
+           round discards, those in the packetizer's rings and the datagram
+           in flight. A record that its lane writes after the reset arrives.
+           No frame is lost.
 =========  ===================================================================
 
 After a sensor reset the tap loader restores the saved taps in 1,032

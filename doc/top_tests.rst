@@ -273,16 +273,19 @@ sensor     frames lost from the reset on, at most 20, flag their blocks as
 sdram      block numbers continue across the reset, because only power-up and
            run start restart frame numbers. Every record is compared with a
            replay of the reset (see below).
-eth        every record is compared, less any that left a record FIFO for the
-           eth domain before the reset and never arrived. No flag changes.
+eth        every record is compared, less any that entered a record FIFO
+           before the reset and never arrived. No flag changes.
 det        exactly one block, released after the reset, is abandoned. Each
            group of 16 wells equals either its nominal records or its nominal
            records up to the abandoned block followed by a restart in the next
            one, and at least one group restarts. No fault flag changes.
 =========  ==================================================================
 
-The bench also logs every record that leaves a record FIFO (``X`` lines of
-``received.txt``) for the eth rule.
+The bench also logs every record that enters a record FIFO and every one
+that leaves it (``Y`` and ``X`` lines of ``received.txt``) for the eth rule.
+Until the ``Y`` lines were added, a record that the flush round discarded
+from a FIFO would have failed the comparison, against the network chapter.
+No run had one in a FIFO at the reset.
 
 The replay of an sdram reset follows the corner turn's rules for the reset.
 The planner keeps its frame numbers and forgets its valid history, so a block
@@ -348,7 +351,7 @@ records are then compared in two parts. Records that end before the first
 frame lost to the sensor reset must equal the nominal ones. After it, every
 group of 16 wells must equal either its nominal records or those of a
 restart after the block that the det reset abandoned, less the records that
-left a record FIFO before the eth reset and never arrived.
+entered a record FIFO before the eth reset and never arrived.
 
 A group that the det reset takes from a block that read no context, here the
 first block after the sdram reset, writes no context back, so its restart in
@@ -912,6 +915,9 @@ What it does not check
   planner can then cost up to two more frames. sensor_reset and reset_sensor
   still search the loss within their loss events, and sensor_fault after its
   sync fault.
+* An eth reset with records in the eth path. In reset_eth and domain_resets
+  no record had entered a record FIFO without reaching the host when the
+  reset came, so the loss rule of the eth reset is not exercised.
 * A period change without a sensor reset or stop, and a change of the period
   by a factor above 2.
 * The place of the dropped groups in an overrun is found from the records,

@@ -118,6 +118,8 @@ def parse_received(path):
             out.setdefault("flips", []).append((int(parts[1]), int(parts[2])))
         elif kind == "X":
             out.setdefault("popped", []).append((int(parts[2]), int(parts[3], 16)))
+        elif kind == "Y":
+            out.setdefault("pushed", []).append((int(parts[2]), int(parts[3], 16)))
         elif kind == "E":
             out["end"] = int(parts[1])
     return out
@@ -512,20 +514,24 @@ def compare_across_det_reset(tally, nominal, lost, received, statuses, name, dro
 
 
 def eth_reset_losses(tally, run, expected_words, name, when=None):
-    """An eth reset may lose the records that had left the record FIFOs for
-    the eth domain and not yet reached the host. A record still in a FIFO at
-    the reset must arrive."""
+    """An eth reset may lose the records that had entered a record FIFO
+    before it and not yet reached the host, in the packetizer's rings or in
+    the FIFO, whose flush round discards them. A record written into a FIFO
+    after the reset must arrive."""
     if when is None:
         when = mark_time(run, "eth_reset")
-    popped = run.get("popped", [])
-    if not tally.check(when is not None and popped, f"{name}: eth reset time and record FIFO log present"):
+    popped, pushed = run.get("popped", []), run.get("pushed", [])
+    if not tally.check(when is not None and popped and pushed,
+                       f"{name}: eth reset time and record FIFO logs present"):
         return expected_words
     received = {record["word"] for record in run["records"]}
-    lost = {word for time_ps, word in popped if word not in received}
-    early = {word for time_ps, word in popped if time_ps < when}
+    entered = {word for time_ps, word in pushed + popped}
+    lost = {word for word in entered if word not in received}
+    early = {word for time_ps, word in pushed + popped if time_ps < when}
+    in_fifo = early - {word for time_ps, word in popped if time_ps < when}
     late = lost - early
-    tally.check(not late, f"{name}: {len(lost)} records lost in the eth domain, "
-                          f"{len(late)} of them taken from a FIFO after the reset")
+    tally.check(not late, f"{name}: {len(lost)} records lost in the eth domain, {len(lost & in_fifo)} of them in "
+                          f"a FIFO at the reset, {len(late)} written into a FIFO after it")
     return [word for word in expected_words if word not in lost or word in late]
 
 

@@ -1220,6 +1220,13 @@ module tb_top
       if (dut.eth_rec_valid[lane] && dut.eth_rec_ready[lane])
         $fdisplay(log_fd, "X %0d %0d %032h", lane, $time, dut.eth_rec_data[lane]);
 
+  // Log every record that enters a record FIFO from its lane
+  for (genvar lane = 0; lane < 2; lane++) begin : g_record_in
+    always @(posedge dut.clk_det)
+      if (dut.g_lane[lane].rec_valid && dut.g_lane[lane].rec_ready)
+        $fdisplay(log_fd, "Y %0d %0d %032h", lane, $time, dut.g_lane[lane].rec_data);
+  end
+
   // The PHY reset must stay released once configured
   int phy_resets = 0;
   always @(negedge phy_rst_n) if (frame0_ps >= 0) phy_resets++;
