@@ -445,7 +445,7 @@ reset_sensor      sensor domain held in reset from frame 120 (see Held domain
                   resets). Up to 20 frames may be lost from frame 119 to 123
                   on, and calling must resume within ten frames of frame 122.
 reset_sdram       sdram domain held in reset from frame 160, 420 frames
-reset_eth         eth domain held in reset from frame 150, while records flow.
+reset_eth         eth domain held in reset from frame 135, while records flow.
                   One cut frame at the host is allowed.
 reset_det         det domain held in reset from frame 140, while the lanes
                   decode block 0
@@ -915,9 +915,10 @@ What it does not check
   planner can then cost up to two more frames. sensor_reset and reset_sensor
   still search the loss within their loss events, and sensor_fault after its
   sync fault.
-* An eth reset with records in the eth path. In reset_eth and domain_resets
-  no record had entered a record FIFO without reaching the host when the
-  reset came, so the loss rule of the eth reset is not exercised.
+* An eth reset with records waiting in a record FIFO. The packetizer empties
+  the FIFOs into its rings at once, so in reset_eth the 62 records lost were
+  all in the rings, and domain_resets resets the eth domain between decode
+  bursts.
 * A period change without a sensor reset or stop, and a change of the period
   by a factor above 2.
 * The place of the dropped groups in an overrun is found from the records,
