@@ -887,6 +887,59 @@ build. The four-state run (``tb/top/xcheck.sh``) on the same commit ended
 ``26 passed, 2 failed``: every output but the two SDRAM data buses is free of
 unknown values after reset.
 
+The release set with the cases added here, ``TOP_BUILD=build/top_tb_release
+tb/top/run.py --set release``, ran on commit 58887ae, whose design files are
+those of release 1.0, and on a merge of that commit with the planner of
+commit 8c5e098, which relearns the frame period. It ended ``553 passed, 4
+failed`` on the first and ``559 passed, 0 failed`` on the second, in about
+an hour each on a loaded machine. The 13 earlier cases gave the same counts
+on both. The four failures are those of the period cases on a planner that
+does not relearn.
+
+=============  =============  =============  ================================
+Case           Release 1.0    With relearn   Notes
+=============  =============  =============  ================================
+domain_resets  41 passed      41 passed      frame 111 lost (the close came
+                                             2.45 µs after the end of frame
+                                             110, the taps were restored
+                                             3.31 µs before frame 111
+                                             started), frame 151 the first
+                                             after the sdram reset, 1,331
+                                             records before frame 111 equal,
+                                             16 groups as usual and 8
+                                             restarted after block 1
+link_load      33 passed      33 passed      5,043 records bit-exact, 20.52
+                                             pulses per well and second
+                                             offered, worst latency 136.0
+                                             frame periods
+trace_parts    35 passed      35 passed      236 frames in two parts, bit 1
+                                             on frame 40 alone, frames 101
+                                             and 104 cut and 102 and 103
+                                             skipped in the stall, 1,845
+                                             records bit-exact
+reset_eth      37 passed      37 passed      held from frame 135, 62 records
+                                             lost from the rings, 4,796
+                                             bit-exact
+relearn_raise  27 passed,     32 passed      release 1.0 numbers every frame
+               3 failed                      after the change two apart, so
+                                             blocks 2 to 5 hold 64 valid
+                                             frames where the rules give 128,
+                                             and 43,413 records arrive against
+                                             6,320. With relearn the counts
+                                             are 128, 124, 128, 128, 39 and
+                                             0 as derived, 6,734 records are
+                                             bit-exact, the period is
+                                             relearned at frame 153 and reads
+                                             1,279 cycles.
+relearn_drop   31 passed,     32 passed      frames 150 and 151 lost to the
+               1 failed                      reset, 152 the first committed,
+                                             6,410 records bit-exact on both.
+                                             Release 1.0 reaches 559 cycles
+                                             through its windows and counts no
+                                             relearn, the relearn planner
+                                             relearns at frame 154.
+=============  =============  =============  ================================
+
 What it does not check
 ----------------------
 
