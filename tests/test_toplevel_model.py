@@ -346,6 +346,28 @@ def test_spec_errors():
         raise AssertionError("a restart inside a group was accepted")
 
 
+def test_pulse_rate_setting():
+    # the long-run mean follows the setting, and the default is unchanged
+    traces = generate("mid", 64, 20000, 5, rate=20)
+    rate = len(traces.pulses) / (64 * 20000) * 500
+    assert abs(rate - 20) < 0.3, rate
+    assert np.array_equal(generate("mid", 64, 200, 3).samples, generate("mid", 64, 200, 3, rate=None).samples)
+    assert toplevel.load_spec(dict(SPEC, rate=20))["rate"] == 20.0
+    for bad in (0, -1):
+        try:
+            toplevel.load_spec(dict(SPEC, rate=bad))
+        except ValueError as error:
+            assert "rate must be positive" in str(error)
+        else:
+            raise AssertionError(f"rate {bad} accepted")
+    try:
+        generate("mid", 16, 100, 1, rate=200)
+    except ValueError as error:
+        assert "no time at baseline" in str(error)
+    else:
+        raise AssertionError("a rate above one pulse per cycle was accepted")
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
     passed = failed = 0
