@@ -358,7 +358,8 @@ first block after the sdram reset, writes no context back, so its restart in
 the next block reads none either. The replay of the restart follows this. In
 the first run of the derived map the replay kept the context from before the
 sdram reset instead, and the 8 groups that the lanes lost matched neither
-outcome, each with one truncated record too many at the start of block 2.
+outcome. The replay closed every pulse that was open at the end of block 0
+with a truncated record, which the design does not send.
 
 Parameter bank switches
 -----------------------
