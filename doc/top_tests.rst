@@ -895,7 +895,11 @@ commit 8c5e098, which relearns the frame period. It ended ``553 passed, 4
 failed`` on the first and ``559 passed, 0 failed`` on the second, in about
 an hour each on a loaded machine. The 13 earlier cases gave the same counts
 on both. The four failures are those of the period cases on a planner that
-does not relearn.
+does not relearn. A later merge with commit 7e6cf7a, whose receiver also
+checks the sample lanes on the first FS after every alignment, passed
+relearn_raise, relearn_drop and domain_resets (108 passed, 0 failed) and
+reset_sensor, sensor_reset and sensor_fault (108 passed, 0 failed), with the
+same frame maps.
 
 =============  =============  =============  ================================
 Case           Release 1.0    With relearn   Notes
