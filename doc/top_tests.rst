@@ -97,7 +97,11 @@ reset_sdram       -30       ±70        +150      ±250        both
 reset_eth         -60       ±30        -250      ±150        slow
 reset_det         +60       ±30        +250      ±150        fast
 bank_switch       -90       ±10        +50       ±350        both
+relearn_raise     +20       ±80        -100      ±300        both
+relearn_drop      -40       ±60        +200      ±200        fast
 domain_resets,    0         0          0         0           nominal
+link_load,
+trace_parts,
 netlist
 ================  ========  =========  ========  ==========  =============
 
@@ -140,11 +144,16 @@ register port                      every access answers with status 0,
                                    except where a case expects an error
 training                           trained, aligned and alignment saved
 trace                              every sample of every trace datagram is
-                                   the raw value sent for that well and frame
-trace flags                        a datagram shorter than the selection
-                                   carries bit 2. The datagrams with each
-                                   flag bit are counted and printed, and the
-                                   items and flags of each go to the run log.
+                                   the raw value sent for that well and
+                                   frame. Part ``p`` of a frame holds the
+                                   entries from ``480 p`` on, every part but
+                                   the last holds 480 samples without a flag,
+                                   and all parts carry one frame number.
+trace flags                        a frame shorter than the selection
+                                   carries bit 2 in its last part. The
+                                   datagrams with each flag bit are counted
+                                   and printed, and the items, flags and part
+                                   of each go to the run log.
 link                               no bad FCS, no error symbol and no header
                                    fault in ``rgmii_rx``
 datagram headers                   magic, version, item counts and sizes
@@ -264,16 +273,19 @@ sensor     frames lost from the reset on, at most 20, flag their blocks as
 sdram      block numbers continue across the reset, because only power-up and
            run start restart frame numbers. Every record is compared with a
            replay of the reset (see below).
-eth        every record is compared, less any that left a record FIFO for the
-           eth domain before the reset and never arrived. No flag changes.
+eth        every record is compared, less any that entered a record FIFO
+           before the reset and never arrived. No flag changes.
 det        exactly one block, released after the reset, is abandoned. Each
            group of 16 wells equals either its nominal records or its nominal
            records up to the abandoned block followed by a restart in the next
            one, and at least one group restarts. No fault flag changes.
 =========  ==================================================================
 
-The bench also logs every record that leaves a record FIFO (``X`` lines of
-``received.txt``) for the eth rule.
+The bench also logs every record that enters a record FIFO and every one
+that leaves it (``Y`` and ``X`` lines of ``received.txt``) for the eth rule.
+Until the ``Y`` lines were added, a record that the flush round discarded
+from a FIFO would have failed the comparison, against the network chapter.
+No run had one in a FIFO at the reset.
 
 The replay of an sdram reset follows the corner turn's rules for the reset.
 The planner keeps its frame numbers and forgets its valid history, so a block
@@ -302,6 +314,52 @@ The specification leaves three things that the runner must find or assume:
   and its skipped groups restart in the next block as after an overrun. In
   reset_sdram the lanes have finished block 0 before the reset, so no block
   is abandoned and this path is not exercised.
+
+Resets in one run
+-----------------
+
+The ``domain_resets`` case resets the sensor, sdram, eth and det domains
+through the control register, 40 frames apart from frame 110. The bench logs
+the close of each domain's crossings (``far_hold`` rises) with the fuller
+pixel queue at that moment, and the assertion and release of
+``domain_arst_n``. The runner derives the frame map from these times by the
+rule of the specification (Frames lost to a domain reset). When a time falls
+in one of the guard bands below, the map cannot be decided and the case
+fails.
+
+===========================  ================================================
+Quantity                     Rule in the runner
+===========================  ================================================
+frame at the sensor close    kept when it ended at least 1 µs before the
+                             close with both pixel queues empty, undecided
+                             otherwise
+slip search after the        taps restored 1,032 to 1,100 ``sclk`` cycles
+sensor release               after the release, search over after 2 to 14
+                             DATA slots of one line. Every frame up to the
+                             one whose line surely holds the end is lost.
+                             Undecided when the earliest and the latest end
+                             fall in different frames.
+first frame after the        the first frame that starts more than 5 µs after
+sdram release                the release. A frame that starts within those
+                             5 µs is undecided.
+first block released after   the first block whose last frame ends after the
+the sdram reset              assertion, undecided within 4 µs of it
+===========================  ================================================
+
+The map must give every block the valid count of its status word 1. The
+records are then compared in two parts. Records that end before the first
+frame lost to the sensor reset must equal the nominal ones. After it, every
+group of 16 wells must equal either its nominal records or those of a
+restart after the block that the det reset abandoned, less the records that
+entered a record FIFO before the eth reset and never arrived.
+
+A group that the det reset takes from a block that read no context, here the
+first block after the sdram reset, writes no context back, so its restart in
+the next block reads none either. The replay of the restart follows this. In
+the first run of the derived map the replay kept the context from before the
+sdram reset instead, and the 8 groups that the lanes lost matched neither
+outcome. The replay closed every pulse that was open at the end of block 0
+with a truncated record, which the design does not send.
 
 Parameter bank switches
 -----------------------
@@ -365,23 +423,30 @@ domain_resets     the sensor, sdram, eth and det domains reset through the
                   access that reaches the unit is printed. The corner-turn
                   window answers from the ctrl domain, so no distance is
                   printed for the sdram reset. One cut frame at the host is
-                  allowed for the eth reset. The frame map combines the
-                  sensor reset (up to 20 frames lost from frame 109 to 113
-                  on) with the replay of the sdram reset, timed from its
-                  request and from the release that the bench logs. Records
-                  are not compared.
+                  allowed for the eth reset. The frame map is derived from
+                  the reset times and every record is compared (see Resets
+                  in one run).
 link_load         320 frames at the worst record density with every well of
                   the frame selected for trace, at a frame period of 2,000
                   slots. Every trace datagram must hold all 384 samples with
                   no flag, the trace must cover every frame from the first
                   traced one to the last once, and each lane's running record
-                  index must run from 0 without a gap or repeat. The record
-                  density and the link use are printed.
+                  index must run from 0 without a gap or repeat. The
+                  stimulus must offer at least 20 pulses per well per second.
+                  The record density and the link use are printed.
+trace_parts       240 frames of 768 wells (``ROWS`` 4) at 1,600 slots, 600
+                  wells traced in two parts per frame, the list length written
+                  inside frame 40 and the trace path stalled from frame 100
+                  (see Trace parts and flags)
+relearn_raise     420 frames. After the data of frame 149 the sensor domain is
+                  reset and the period goes from 800 to 1,280 slots (see Frame
+                  period changes).
+relearn_drop      as relearn_raise, with the period lowered to 560 slots
 reset_sensor      sensor domain held in reset from frame 120 (see Held domain
                   resets). Up to 20 frames may be lost from frame 119 to 123
                   on, and calling must resume within ten frames of frame 122.
 reset_sdram       sdram domain held in reset from frame 160, 420 frames
-reset_eth         eth domain held in reset from frame 150, while records flow.
+reset_eth         eth domain held in reset from frame 135, while records flow.
                   One cut frame at the host is allowed.
 reset_det         det domain held in reset from frame 140, while the lanes
                   decode block 0
@@ -403,12 +468,88 @@ usual period of 800 slots the trace alone would take 617 Mb/s and the link
 would be over-subscribed in every decode burst. At 2,000 slots (40 µs) the
 trace takes 247 Mb/s, and the link runs near 1 Gb/s through each burst.
 
-The mid-SNR generator has no rate setting and averages 0.0392 pulses per well
-and frame, which is 19.6 per well per second at 500 frames/s. Seed 27 gave
-the most pulses of seeds 1 to 40, and its 4,877 records over 320 frames are
-0.0397 per well and frame (19.84 per second). The case is therefore 0.8%
-below the worst case of 20 pulses per well per second. The full-rate run of
-the network chapter offers exactly 20.
+The stimulus generator takes a mean pulse rate per well and second (spec key
+``rate``) and sets the probability of staying at steady baseline from it. A
+cycle of a well is its stay at steady baseline, the walk from the entry
+position to the end of the chain (5.04 frames), the stay at the end (5.39
+frames on average over the four dyes) and three baseline steps, so 20 pulses
+per well per second (0.04 per frame, a cycle of 25 frames) needs 11.57 frames
+at steady baseline, a stay probability of 0.9136. Over 20,000 frames the
+generator gives 20.03. link_load sets 20, and its 320 frames offer more,
+because every well starts at steady baseline and its first cycle lacks the
+three baseline steps. The runner reads the true pulse count of the stimulus
+and fails the case below 20 per well per second.
+
+Trace parts and flags
+---------------------
+
+The bench frame of 384 wells cannot fill more than one trace part, so
+trace_parts builds the bench with ``ROWS`` set to 4 (``parameters`` in the
+case file, given to Verilator as ``-G``). It selects the first 600 wells, so
+each frame leaves as a part of 480 samples and one of 120. It runs at a
+frame period of 1,600 slots and at 5 pulses per well per second, so that
+records and trace together stay below the link rate through every decode
+burst and no frame is cut outside the stall.
+
+=====================  ======================================================
+Action                 What the runner requires
+=====================  ======================================================
+every frame            parts 0 and 1 in order with one frame number, 480 and
+                       120 samples, flags only on part 1
+list length written    flag bit 1 on the frame in whose capture the write
+inside frame 40        landed and on no other. The bench times the write 2 µs
+                       after the frame's start and logs where it was taken.
+trace path stalled     the packetizer's ``trace_ready`` flop is held low for
+from frame 100         four frame periods, so the trace FIFO fills. Flag bit
+                       0 only on frames of the stall or the one after its
+                       release, each shorter than the selection and with bit
+                       2. The frames without a datagram must all lie in the
+                       stall and equal the skipped count of trace register
+                       ``0x0402``, and the frames with bit 0 the cut count of
+                       ``0x0403``. Every frame that starts two periods after
+                       the release is whole.
+=====================  ======================================================
+
+The frame that starts with the release can be cut too, because the trace
+FIFO needs most of a frame period to empty on the link.
+
+Frame period changes
+--------------------
+
+relearn_raise and relearn_drop reconfigure the sensor in mid-run as a host
+would. After the data of frame 149 the bench writes a sensor domain reset,
+and from frame 150 on it sends the frames at 1,280 or 560 slots instead of
+800. The interval from the start of frame 149 to that of frame 150 is the
+first at the new period.
+
+The runner takes the frames that the sensor reset loses from the reset
+times, as in domain_resets, and numbers every frame that arrives by the
+watchdog rules of the corner-turn chapter (Period changes). Each start is
+numbered one above the last number, plus one for every deadline that passed
+before it. A deadline falls 1.5 learned periods after the previous start, and
+each further one a period later. Two intervals in a row that are more than
+1/8 off the period and agree within 1/16 of the first teach their mean. A
+start within 2% of a period of a deadline is undecided and fails the case.
+
+=============  ==============================================================
+Case           Frames at the new period, as the rules give them
+=============  ==============================================================
+relearn_raise  frame 150 lost to the reset, 151 numbered 152 (150 and 151
+               missing), 152 numbered 154 (153 missing), 153 numbered 156 (155
+               missing) and relearned, every later frame ``k`` numbered
+               ``k + 3``
+relearn_drop   frames 150 and 151 lost to the reset, 152 numbered 151 (150
+               missing), every later frame ``k`` numbered ``k - 1``,
+               relearned at frame 154
+=============  ==============================================================
+
+The map must give every block its status count, and every record is
+compared. The first frame committed at the new period must come within ten
+frames of the first frame that starts after the release, and the last read
+of corner-turn register ``0x0003`` must be the new period within 1%, with at
+least one relearn in register ``0x000E``. The latency of a record is counted
+from the end at the pins of the last frame sent under its last frame number
+or below it.
 
 Netlist smoke test
 ------------------
@@ -555,10 +696,56 @@ planted fault:
      - ``FAIL overrun: lane 0 drops 4 groups, [0, 4] in blocks [0, 1], 1
        groups differ, 0 ways to place the drops match`` and ``FAIL overrun:
        9346 records against 9291 expected, 16 wells differ``
-   * - status word 1 of block 2 changed from 128 to 127 valid frames in the
-       stored domain_resets run, replayed through the runner
-     - ``FAIL domain_resets: no sdram reset frame map fits the status
-       counts``
+   * - status word 1 of block 0 changed from 127 to 126 valid frames in the
+       stored domain_resets run of commit 38fd438, replayed through the
+       runner
+     - ``FAIL domain_resets: derived frame map (frames 111 to 111 lost to the
+       sensor reset, frames before 151 to the sdram reset) gives valid counts
+       [127, 73, 128, 128, 36, 0], status words give [126, 73, 128, 128, 36,
+       0]``
+   * - the logged sensor release moved 5.37 µs later in the same run
+     - ``FAIL domain_resets: frame map of the domain resets cannot be decided
+       from their times``, the slip search ending in frame 111 or 112
+   * - the logged sensor release moved 7.37 µs later
+     - the map loses frames 111 and 112 and gives block 0 126 valid frames
+       against 127
+   * - the logged close of the sensor crossings moved 2.89 µs earlier, inside
+       frame 110
+     - ``the sensor crossings closed inside frame 110`` and the map is not
+       decided
+   * - the restart of a group that the det reset took from the first block
+       after the sdram reset reads the context from before that reset (the
+       replay of the first derived-map run)
+     - ``FAIL domain_resets: 16 groups decoded as usual, 0 restarted after
+       block 1, 8 neither``
+   * - flag bit 1 set on the last part of frame 41 in the stored trace_parts
+       run
+     - ``FAIL trace_parts: list written 1.82 us into frame 40, flag bit 1 on
+       frames [40, 41]``
+   * - the second part of frame 42 logged as part 2
+     - ``FAIL trace_parts: 235 frames in 2 parts each, 1 with parts out of
+       order or short``
+   * - flags 05 on the last part of frame 105, after the stall
+     - ``FAIL trace_parts: flag bit 0 on frames [101, 104, 105]`` and the cut
+       count check (3 cut, 2 counted)
+   * - skipped count of trace register ``0x0402`` logged as 1 instead of 2
+     - ``FAIL trace_parts: 2 frames without a datagram, all in the stall, 1
+       counted skipped``
+   * - the packetizer keeps part 0 for every part of a frame (one line in a
+       copy of ``rec_packetizer.sv``, given with ``--rtl``), run with
+       trace_parts
+     - ``FAIL trace: 113842 samples, 236 wrong`` in the bench, and ``FAIL
+       trace_parts: 0 frames in 2 parts each``, ``flag bit 1 on frames []``
+       and ``134 frames after the stall, every one whole``. The records
+       still compare equal.
+   * - link_load with the generator's rate set to 19, replayed on the stored
+       link_load run
+     - ``FAIL link_load_low: generator set to 19 pulses per well and second,
+       the stimulus offers 19.53 (4800 pulses), at least 20 needed``
+   * - relearn_raise on the RTL of main, which has no relearn
+     - ``FAIL relearn_raise: frame map of the period change ... gives valid
+       counts [128, 124, 128, 128, 39, 0, 0], status words give [128, 90, 64,
+       64, 64, 64, 57]`` and 43,413 records against 6,320
 
 The crossing checks, the sdram numbering rule and the status order were seen
 to fail on the design itself (see Findings), so they needed no plant. The
@@ -724,17 +911,75 @@ build. The four-state run (``tb/top/xcheck.sh``) on the same commit ended
 ``26 passed, 2 failed``: every output but the two SDRAM data buses is free of
 unknown values after reset.
 
+The release set with the cases added here, ``TOP_BUILD=build/top_tb_release
+tb/top/run.py --set release``, ran on commit 58887ae, whose design files are
+those of release 1.0, and on a merge of that commit with the planner of
+commit 8c5e098, which relearns the frame period. It ended ``553 passed, 4
+failed`` on the first and ``559 passed, 0 failed`` on the second, in about
+an hour each on a loaded machine. The 13 earlier cases gave the same counts
+on both. The four failures are those of the period cases on a planner that
+does not relearn. A later merge with commit 7e6cf7a, whose receiver also
+checks the sample lanes on the first FS after every alignment, passed
+relearn_raise, relearn_drop and domain_resets (108 passed, 0 failed) and
+reset_sensor, sensor_reset and sensor_fault (108 passed, 0 failed), with the
+same frame maps.
+
+=============  =============  =============  ================================
+Case           Release 1.0    With relearn   Notes
+=============  =============  =============  ================================
+domain_resets  41 passed      41 passed      frame 111 lost (the close came
+                                             2.45 µs after the end of frame
+                                             110, the taps were restored
+                                             3.31 µs before frame 111
+                                             started), frame 151 the first
+                                             after the sdram reset, 1,331
+                                             records before frame 111 equal,
+                                             16 groups as usual and 8
+                                             restarted after block 1
+link_load      33 passed      33 passed      5,043 records bit-exact, 20.52
+                                             pulses per well and second
+                                             offered, worst latency 136.0
+                                             frame periods
+trace_parts    35 passed      35 passed      236 frames in two parts, bit 1
+                                             on frame 40 alone, frames 101
+                                             and 104 cut and 102 and 103
+                                             skipped in the stall, 1,845
+                                             records bit-exact
+reset_eth      37 passed      37 passed      held from frame 135, 62 records
+                                             lost from the rings, 4,796
+                                             bit-exact
+relearn_raise  27 passed,     32 passed      release 1.0 numbers every frame
+               3 failed                      after the change two apart, so
+                                             blocks 2 to 5 hold 64 valid
+                                             frames where the rules give 128,
+                                             and 43,413 records arrive against
+                                             6,320. With relearn the counts
+                                             are 128, 124, 128, 128, 39 and
+                                             0 as derived, 6,734 records are
+                                             bit-exact, the period is
+                                             relearned at frame 153 and reads
+                                             1,279 cycles.
+relearn_drop   31 passed,     32 passed      frames 150 and 151 lost to the
+               1 failed                      reset, 152 the first committed,
+                                             6,410 records bit-exact on both.
+                                             Release 1.0 reaches 559 cycles
+                                             through its windows and counts no
+                                             relearn, the relearn planner
+                                             relearns at frame 154.
+=============  =============  =============  ================================
+
 What it does not check
 ----------------------
 
-* Trace flag bits 0 and 1. link_load checks that no flag is raised under
-  load, and sensor_fault sees bit 2. The full-rate run of the network
-  chapter raises bits 1 and 2 on purpose.
-* Trace datagrams of more than one part. The bench frame holds 384 wells,
-  fewer than the 480 of a part.
+* Trace flag bit 0 from a link that the records and the trace together
+  over-subscribe. trace_parts raises it by holding the packetizer's ready
+  flop, as the overrun case does for records.
+* Trace datagrams of three parts, and more than one part with the frame of
+  two rows. trace_parts runs the only bench build with four rows.
 * The MDIO master beyond the PHY reset bit.
-* domain_resets and netlist run on nominal clocks. In sensor_stop the
-  measured sensor rate includes the stop, so it is printed but not checked.
+* domain_resets, link_load, trace_parts and netlist run on nominal clocks.
+  In sensor_stop the measured sensor rate includes the stop, so it is printed
+  but not checked.
 * A reset requested by register alone ends about 0.8 µs after its write,
   sooner than any SPI access can follow, so the held cases extend it by
   forcing the ``fault_rst`` input of ``reset_ctrl``. The release path from
@@ -746,8 +991,17 @@ What it does not check
 * The frame and word counts of the status words (cut and dropped).
 * An sdram reset while the lanes hold a group or a block is live. The
   replay of that case has not been compared with the design.
-* Which frame the sensor reset of domain_resets lost. Five maps fit the
-  status counts, and the case compares no records to choose between them.
+* A sensor reset that cuts a frame at the close of the crossings. The
+  derived map needs the close between frames, because the start lists of the
+  planner can then cost up to two more frames. sensor_reset and reset_sensor
+  still search the loss within their loss events, and sensor_fault after its
+  sync fault.
+* An eth reset with records waiting in a record FIFO. The packetizer empties
+  the FIFOs into its rings at once, so in reset_eth the 62 records lost were
+  all in the rings, and domain_resets resets the eth domain between decode
+  bursts.
+* A period change without a sensor reset or stop, and a change of the period
+  by a factor above 2.
 * The place of the dropped groups in an overrun is found from the records,
   within the count of register ``0x0009`` and the order of a slice. The
   status words alone do not give it.
