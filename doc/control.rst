@@ -248,7 +248,7 @@ Detector parameter shadows
 
 Each field of ``pc_pkg::det_params_t`` has one write-only shadow register.
 Bits above the field width are dropped, and a read returns 0. A read-back
-multiplexer over the 931 shadow bits would cost more LUTs than the rest of
+multiplexer over the 971 shadow bits would cost more LUTs than the rest of
 the unit, so you keep your own copy of what you wrote.
 
 =====================  ==================  ==========================================
@@ -270,11 +270,14 @@ Offset                 Field               Contents
 0x122                  ``init_gain``       16 bits, u4.12
 0x123 + d              ``t_ext[d]``        10 bits
 0x127 + d              ``t_end[d]``        10 bits
-0x12B + 7d + p - 1     ``t_start[d][p]``   10 bits, chain position p = 1..7
+0x12B + 8d + p - 1     ``t_start[d][p]``   10 bits, chain position p = 1..8
 =====================  ==================  ==========================================
 
-Here d = 0..3 is the dye and k = 0..4 the emission class. The 71 registers
-run from 0x100 to 0x146.
+Here d = 0..3 is the dye and k = 0..4 the emission class. The 75 registers
+run from 0x100 to 0x14A. In the seven-state build (specification, A slower
+chemistry) ``t_start[d][p]`` is at 0x12B + 7d + p - 1 for p = 1..7, the
+shadows hold 931 bits, and the 71 registers run from 0x100 to 0x146. An
+offset above the last register reads 0 and is not mapped in either build.
 
 Parameter banks
 ---------------

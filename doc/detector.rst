@@ -21,45 +21,60 @@ non-negative operands.
 State graph
 -----------
 
-The model has 32 states: four baseline states and a chain of seven duration
-states for each of the four dyes. States are numbered as follows.
+The model has four baseline states and a chain of ``CHAIN_LEN`` duration
+states for each of the four dyes. The released image is built with
+``CHAIN_LEN`` = 8 for the slower chemistry, which gives 36 states. Release
+1.0 used 7 (32 states), and that build is still supported (see the
+specification, A slower chemistry). Below, L stands for ``CHAIN_LEN``,
+k = 1..4 is the dye and j is the position in the chain. States are numbered
+as follows.
 
-============  ==========================  =====================================
-State         Number                      Predecessors, in tie-break order
-============  ==========================  =====================================
-B0            0                           D1.7, D2.7, D3.7, D4.7
-B1            1                           B0
-B2            2                           B1
-B3            3                           B2, B3
-Dk.1          4 + 7(k-1)                  B3
-Dk.j, j=2..6  4 + 7(k-1) + (j-1)          Dk.(j-1), B3
-Dk.7          4 + 7(k-1) + 6              Dk.6, Dk.7, B3
-============  ==========================  =====================================
+=============  ==========================  =====================================
+State          Number                      Predecessors, in tie-break order
+=============  ==========================  =====================================
+B0             0                           D1.L, D2.L, D3.L, D4.L
+B1             1                           B0
+B2             2                           B1
+B3             3                           B2, B3
+Dk.1           4 + L(k-1)                  B3
+Dk.j, 1<j<L    4 + L(k-1) + (j-1)          Dk.(j-1), B3
+Dk.L           4 + L(k-1) + (L-1)          Dk.(L-1), Dk.L, B3
+=============  ==========================  =====================================
 
-Here k = 1..4 is the dye and the label reported for it is k-1. The emission
-class of B0 to B3 is 0 (baseline), and that of Dk.j is k.
+At L = 8, dye k occupies states 8k - 4 to 8k + 3, so D1.1 is 4, D1.8 is 11
+and D4.8 is 35. The label reported for dye k is k-1. The emission class of B0
+to B3 is 0 (baseline), and that of Dk.j is k.
 
 Transition costs come from the parameter set. B3 to B3 costs ``t_stay``,
-B3 to Dk.j costs ``t_start[k-1][j-1]``, Dk.7 to Dk.7 costs ``t_ext[k-1]`` and
-Dk.7 to B0 costs ``t_end[k-1]``. Every other edge costs 0.
+B3 to Dk.j costs ``t_start[k-1][j-1]`` for every j from 1 to L, Dk.L to Dk.L
+costs ``t_ext[k-1]`` and Dk.L to B0 costs ``t_end[k-1]``. Every other edge
+costs 0. A pulse can therefore enter a chain at any position and is at least
+one frame long at every chain length.
 
 Survivor word
 -------------
 
 The survivor word of one well-step holds the index of the chosen predecessor
-of every state with more than one predecessor, 31 bits in all.
+of every state with more than one predecessor, 3 + 4L bits in all (35 bits at
+L = 8). With b = 3 + L(k-1) the fields are as follows.
 
-===========  ==========================  ======
-Bits         State                       Width
-===========  ==========================  ======
-1:0          B0                          2
-2            B3                          1
-b+j-2        Dk.j, j=2..6, b = 3+7(k-1)  1
-b+6:b+5      Dk.7                        2
-===========  ==========================  ======
+=============  ====================  ======  ==================================
+Bits           State                 Width   Values
+=============  ====================  ======  ==================================
+1:0            B0                    2       dye k-1 of the chosen Dk.L
+2              B3                    1       0 B2, 1 B3
+b+j-2          Dk.j, 1<j<L           1       0 Dk.(j-1), 1 B3
+b+L-1:b+L-2    Dk.L                  2       0 Dk.(L-1), 1 Dk.L, 2 B3
+=============  ====================  ======  ==================================
 
-The survivor RAM word is 36 bits. Bit 31 is set for an invalid frame, and
-then bits 4:0 hold the restart state described below and bits 30:5 are 0.
+At L = 8, dye 1 uses bits 10:3 and dye 4 bits 34:27. The value 3 of a Dk.L
+field is never written.
+
+The survivor RAM word has one bit more than the survivor word, 36 bits at
+L = 8 (32 at L = 7). Its top bit, just above the survivor field, marks an
+invalid frame. It is 0 for a valid frame. For an invalid frame it is set,
+bits 5:0 hold the restart state described below (bits 4:0 at L = 7), and
+every other bit is 0.
 
 Group start
 -----------
@@ -118,7 +133,8 @@ Traceback
 
 Traceback starts from ``cur = best`` after frame 127 and walks down to frame 0.
 At a valid frame f it commits ``cur`` for frame f and moves ``cur`` to the
-predecessor named by the survivor field of ``cur``. At an invalid frame it
+predecessor named by the survivor field of ``cur``, where the value 3 of a
+Dk.L field is taken as B3. At an invalid frame it
 commits the marker INVALID and loads ``cur`` with the stored restart state.
 Frames 96 to 127 are lookahead and are discarded, and frames 0 to 95 go to the
 pulse former.
@@ -136,7 +152,7 @@ restart flag is set, an open pulse is closed at frame ``96 * block - 1`` before
 frame 0, with the overrun and truncated flags.
 
 A dye frame ``s = Dk.j`` continues the open pulse when the pulse label is
-``k-1`` and ``prev`` is Dk.(j-1) (for j = 2 to 7) or Dk.7 (for j = 7). For
+``k-1`` and ``prev`` is Dk.(j-1) (for j = 2 to L) or Dk.L (for j = L). For
 each frame, in this order:
 
 1. If a pulse is open and ``s`` does not continue it, the pulse is closed with

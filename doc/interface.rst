@@ -137,6 +137,30 @@ S0..     per frame 0 to 127, per well pair (0,1) to (14,15): the later well
 
 The samples of an invalid frame are sent as 0 and are not used.
 
+**Well context.** A context is ``pc_pkg::well_context_t``, 128 bits in four
+words with bits 31:0 first. The bits below are those of the released
+eight-state build. In the seven-state build ``state`` is 5 bits (52:48),
+every field above it sits one bit lower, and ``reserved`` is 127:124.
+
+=========  ===================  ===========================================
+Bits       Field                Contents
+=========  ===================  ===========================================
+15:0       ``baseline0``        channel 0 baseline, u8.8
+31:16      ``baseline1``        channel 1 baseline, u8.8
+47:32      ``gain``             gain, u4.12
+53:48      ``state``            committed state of the last frame, 0 to 35
+54         ``state_valid``      ``state`` holds a state and not INVALID
+55         ``pulse_open``       a pulse is open at the end of the block
+57:56      ``pulse_label``      label of the open pulse
+58         ``pulse_continued``  the open pulse has already left a segment
+59         ``pulse_truncated``  the open pulse started after INVALID
+91:60      ``pulse_start``      start frame of the open pulse
+107:92     ``pulse_sum0``       channel 0 sample sum of the open pulse
+123:108    ``pulse_sum1``       channel 1 sample sum of the open pulse
+124        ``pulse_fault``      the open pulse spans a flagged block
+127:125    ``reserved``         ignored on input, written as 0
+=========  ===================  ===========================================
+
 **Lane outputs.** Records leave as 128-bit words in wire order (byte 0 in
 bits 127:120). The context write-back of a group is 66 words: the first well
 index (bits 31:18 zero, ``ctx_first`` high on this word only), the block
@@ -174,6 +198,12 @@ Bytes    Bits   Field
 12..13   16     mean amplitude of channel 1, signed 8.8
 14..15   16     0
 =======  =====  ===============================================================
+
+The width is ``end - start + 1`` of the pulse or segment, from 1 to 192
+frames at every chain length. A pulse is cut into segments at block ends, so
+a record spans at most two blocks of 96 frames. Only an overrun closure of a
+pulse that a context carried over several skipped blocks can be wider, and
+then the field holds the low 12 bits of the width.
 
 The order of records within a block is free. Records of one well appear in
 frame order.

@@ -72,14 +72,14 @@ Stage      Work
 6          candidates ``m[p] + t(p, s)``
 7          first-minimum select, survivor bits
 8          ``raw = chosen + e[class]``, survivor word written in the next cycle
-9 to 11    minimum tree with argmin, two levels per stage
+9 to 11    minimum tree with argmin over 36 states, two levels per stage
 12         ``min(raw - mn, 16383)`` and ``best`` written back
 =========  ==========================================================================
 
 A well is issued again 16 cycles after its previous step at the earliest, and
 its metrics are written back 7 cycles after they are read. The loop therefore
 closes with 8 cycles to spare, and gaps in the issue only add to that. The
-metrics of the 16 wells sit in distributed RAM (16 words of 32 x 14 bits).
+metrics of the 16 wells sit in distributed RAM (16 words of 36 x 14 bits).
 
 An invalid frame writes the survivor marker with the ``best`` of the previous
 frame and writes zero metrics. The detector chapter keeps the metrics, but the
@@ -95,13 +95,13 @@ sample           3 x 1,024 x 32       register  loader          compare-select  
                                                                 and pulse
                                                                 former
 context          3 x 64 x 32          register  loader          pulse former    1
-survivor         2 x 2,048 x 32       latch     compare-select  traceback       8
-committed state  2 x 2,048 x 6        register  traceback       pulse former    2
+survivor         2 x 2,048 x 36       latch     compare-select  traceback       8
+committed state  2 x 2,048 x 7        register  traceback       pulse former    2
 ===============  ===================  ========  ==============  ==============  ======
 
 The sample and context RAMs hold three slots, and the survivor and committed
-state RAMs two banks. A survivor word is the 31-bit survivor field with bit 31
-as the invalid marker. A committed state is 6 bits with bit 5 set for
+state RAMs two banks. A survivor word is the 35-bit survivor field with bit 35
+as the invalid marker. A committed state is 7 bits with bit 6 set for
 INVALID. Only frames 0 to 95 of a committed bank are written.
 
 The compare-select and the pulse former share the read port of the sample RAM.
@@ -134,7 +134,7 @@ cursor is held in distributed RAM and starts from the final ``best`` that the
 compare-select left for the well. It is read in the cycle after the survivor
 word is registered and written one cycle later, well inside the 16 cycles
 before the same well comes round again. A marked word commits INVALID and
-loads its restart state. The value 3 of a Dk.7 field is never written and is
+loads its restart state. The value 3 of a Dk.8 field is never written and is
 traced to B3.
 
 Pulse former

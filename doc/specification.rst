@@ -5,7 +5,7 @@ The image calls pulses for every well of a zero-mode-waveguide sensor tile on
 an LFE5U-85F-8BG381. The sensor sends 196,608 wells per frame at 500 frames/s.
 The image conditions each frame to two 8-bit channels, stores the frames in
 two x32 SDR SDRAMs as a ring of frame tiles, reads each group of 16 wells back
-over 128 consecutive frames, and decodes every well with a 32-state Viterbi
+over 128 consecutive frames, and decodes every well with a 36-state Viterbi
 detector in two lanes. Pulses leave as 16-byte records in UDP datagrams over
 RGMII. A board microcontroller configures and monitors the image through an
 SPI register port.
@@ -134,11 +134,119 @@ design is neither padded nor cut to match them.
 A slower chemistry
 ------------------
 
-Each dye's chain can be lengthened to eight states (``CHAIN_LEN`` in
-``pc_pkg``). The model then has 36 states and the survivor word grows to
-3 + 4 x 8 = 35 bits, which still fits the 36-bit survivor RAM word. Bit 31
-can then no longer mark an invalid frame, so the invalid marker moves to bit
-35.
+Release 1.1 lengthens each dye's duration chain from seven to eight states
+for a slower chemistry. The chain length is the one package parameter
+``pc_pkg::CHAIN_LEN``, and every width, count and table of the detector
+follows from it. The detector chapter gives the states, transitions and
+survivor fields for any chain length L.
+
+You select the chain length with the macro ``PC_CHAIN_LEN``, which sets
+``CHAIN_LEN`` and defaults to 8 when it is not defined. The released image is
+built at 8. To build release 1.0's seven-state detector, you pass the same
+definition to every tool that reads the sources:
+
+==========  ==================================
+Tool        Option
+==========  ==================================
+Yosys       ``read_slang -DPC_CHAIN_LEN=7``
+Verilator   ``-DPC_CHAIN_LEN=7``
+Icarus      ``-DPC_CHAIN_LEN=7``
+==========  ==================================
+
+The models take the same value from ``CHAIN_LEN`` in ``model/hmm.py``. The
+seven-state build must still pass its lane testbench and the model agreement.
+
+=============================  ===============  ===============
+Quantity                       L = 7            L = 8
+=============================  ===============  ===============
+States (``N_STATES``)          32               36
+State number (``STATE_W``)     5 bits           6 bits
+Survivor word (3 + 4L)         31 bits          35 bits
+Candidates per well-step       64               72
+Minimum tree levels            5                6
+``det_params_t``               931 bits         971 bits
+Parameter shadow registers     71               75
+=============================  ===============  ===============
+
+Survivor word
+~~~~~~~~~~~~~
+
+At L = 8 the survivor word fills bits 34:0, so the invalid-frame marker
+moves from bit 31 to bit 35, the bit just above the survivor field at either
+chain length. The survivor RAM word grows from 32 to 36 bits. Each lane
+holds two banks of 2,048 words, which is 147,456 bits or exactly 8 block
+RAMs of 18,432 bits, as in release 1.0. The committed state grows to ``STATE_W`` + 1 = 7 bits with bit 6 for INVALID, and its two
+banks of 2,048 words still fit 2 DP16KD at 9 bits per word.
+
+Well context
+~~~~~~~~~~~~
+
+The per-well context stays 128 bits. The ``state`` field widens to
+``STATE_W`` bits and the reserved field shrinks to 9 - ``STATE_W`` bits, so
+every field above ``state`` moves up by one bit at L = 8. The interface
+chapter gives the layout. The corner turn stores contexts as plain words and
+does not change.
+
+Parameter bank
+~~~~~~~~~~~~~~
+
+``t_start`` in ``det_params_t`` is ``[4][CHAIN_LEN]``, one start cost per dye
+and chain position. The register map keeps every other field in place and
+puts ``t_start[d][p]`` at 0x12B + L x d + p - 1, so at L = 8 the shadows run
+from 0x100 to 0x14A (control chapter, Detector parameter shadows).
+
+Compare-select at 36 states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each well-step forms 8 + 8L candidates: four for B0, one each for B1 and B2,
+two for B3, and per dye one for Dk.1, two for each middle position and three
+for Dk.L. At L = 8 that is 72 candidates, 36 first-minimum selects (25 of
+two, four of three and one of four candidates) and 36 emission adds. The
+normalization takes the minimum of 36 raw metrics with a tree of six levels,
+two per stage in stages 9 to 11, where release 1.0 had five levels. Stage 12
+subtracts the minimum from 36 metrics and clamps each at 16,383.
+
+The compare-select pipeline keeps its 12 stages, so a well's metrics are
+still written back 7 cycles after they are read and the loop closes with 8
+of its 16 cycles to spare. A group still takes 2,063 cycles, which gives the
+131.1 M well-steps/s of the detector rate over two lanes at 87.5 MHz with the
+same quarter spare. The metric RAM of a lane is 16 words of 36 x 14 = 504
+bits.
+
+The emission does not depend on the chain length. Each lane keeps its five
+``det_emit`` units with six MULT18X18D each, two multipliers for the class
+means and three for gain tracking, 35 in all.
+
+Growth per lane
+~~~~~~~~~~~~~~~
+
+The growth is derived from the logic that depends on the state count, with
+about 16 LUT4 for a 15- or 16-bit add or compare (eight CCU2C) and one LUT4
+per bit of a two-way select. Release 1.0's lane used 14,433 LUT4, 10,103
+flip-flops, 17 DP16KD and 35 MULT18X18D out of context.
+
+====================================================  ======  =====
+Change at L = 8                                       LUT4    FF
+====================================================  ======  =====
+8 more candidates, 4 of them with a ``t_start`` add   64      120
+4 more two-way selects and survivor bits              124     64
+4 more emission adds and raw metrics to stage 12      64      256
+4 more minimum-tree nodes, state index one bit wider  187     55
+4 more normalizations, clamp flags                    136     4
+Start-of-block metrics and metric register            56      56
+``t_start`` copies (setup and compare-select)         0       80
+Survivor word, 36-bit write register                  0       4
+Traceback predecessor table and cursor select         65      60
+Pulse former state decode, 4-bit chain position       20      15
+Total                                                 716     714
+====================================================  ======  =====
+
+That is about 5% more LUT4 and 7% more flip-flops per lane, in line with
+the requirements, which expect well under a tenth more detector logic. The metric RAM needs 14 more DPR16X4
+(126 for the metrics), and the block RAM and multiplier counts do not
+change. The control unit adds 40 shadow bits and 80 bank bits for the longer
+``t_start``. The measured figures are in the record Detector lane out of
+context, section Eight states.
 
 Departures from the plan
 ------------------------
