@@ -79,7 +79,7 @@ package ctrl_pkg;
   localparam logic [11:0] R_SENSOR_APPLY  = 12'h02F;
 
   // Detector parameter shadows, one register per field at R_DP_BASE +
-  // index, for dye d, class k and chain position p (1..7)
+  // index, for dye d, class k and chain position p (1..CHAIN_LEN)
   localparam logic [11:0] R_DP_BASE       = 12'h100;
   localparam logic [11:0] R_DP_APPLY      = 12'h1FF;
 
@@ -98,8 +98,8 @@ package ctrl_pkg;
   localparam int DP_INIT_GAIN  = 34;
   localparam int DP_T_EXT      = 35;   // + d
   localparam int DP_T_END      = 39;   // + d
-  localparam int DP_T_START    = 43;   // + 7 d + p - 1
-  localparam int DP_WORDS      = 71;
+  localparam int DP_T_START    = 43;   // + CHAIN_LEN d + p - 1
+  localparam int DP_WORDS      = DP_T_START + pc_pkg::N_DYES * pc_pkg::CHAIN_LEN;
 
   // Width of each shadow register
   function automatic int dp_width(input int index);

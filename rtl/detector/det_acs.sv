@@ -45,7 +45,7 @@ module det_acs
   // survivor and final state
   output logic                                       surv_we,
   output logic [11:0]                                surv_addr,
-  output logic [31:0]                                surv_data,
+  output logic [SURV_WORD_W-1:0]                     surv_data,
   output logic                                       final_we,
   output logic                                       final_bank,
   output logic [3:0]                                 final_well,
@@ -299,7 +299,7 @@ module det_acs
     if (tag[8].frame_valid)
       surv_data <= {1'b0, surv8};
     else
-      surv_data <= {1'b1, 26'd0, best_old[8]};
+      surv_data <= {1'b1, (SURV_W - STATE_W)'(0), best_old[8]};
   end
 
   // add emissions
@@ -319,32 +319,50 @@ module det_acs
     return (high.value < low.value) ? high : low;
   endfunction
 
-  node_t level1 [16];
-  node_t level2 [8];
-  node_t level3 [4];
-  node_t level4 [2];
-  node_t node10 [8];
-  node_t node11 [2];
+  // Two tree levels per stage. An odd node at the end of a level passes
+  // through, so 36 states take six levels, 36, 18, 9, 5, 3, 2, 1.
+  localparam int LEVEL1 = (N_STATES + 1) / 2;
+  localparam int LEVEL2 = (LEVEL1 + 1) / 2;
+  localparam int LEVEL3 = (LEVEL2 + 1) / 2;
+  localparam int LEVEL4 = (LEVEL3 + 1) / 2;
+  localparam int LEVEL5 = (LEVEL4 + 1) / 2;
+  localparam int LEVEL6 = (LEVEL5 + 1) / 2;
+
+  node_t leaf [N_STATES];
+  node_t level1 [LEVEL1];
+  node_t level2 [LEVEL2];
+  node_t level3 [LEVEL3];
+  node_t level4 [LEVEL4];
+  node_t level5 [LEVEL5];
+  node_t level6 [LEVEL6];
+  node_t node10 [LEVEL2];
+  node_t node11 [LEVEL4];
   node_t node12;
   logic [RAW_W-1:0] raw10 [N_STATES];
   logic [RAW_W-1:0] raw11 [N_STATES];
   logic [RAW_W-1:0] raw12 [N_STATES];
 
   always_comb begin
-    for (int i = 0; i < 16; i++)
-      level1[i] = min_node('{raw9[2*i], STATE_W'(2*i)}, '{raw9[2*i+1], STATE_W'(2*i+1)});
-    for (int i = 0; i < 8; i++)
-      level2[i] = min_node(level1[2*i], level1[2*i+1]);
-    for (int i = 0; i < 4; i++)
-      level3[i] = min_node(node10[2*i], node10[2*i+1]);
-    for (int i = 0; i < 2; i++)
-      level4[i] = min_node(level3[2*i], level3[2*i+1]);
+    for (int s = 0; s < N_STATES; s++)
+      leaf[s] = '{raw9[s], STATE_W'(s)};
+    for (int i = 0; i < LEVEL1; i++)
+      level1[i] = (2*i + 1 < N_STATES) ? min_node(leaf[2*i], leaf[2*i+1]) : leaf[2*i];
+    for (int i = 0; i < LEVEL2; i++)
+      level2[i] = (2*i + 1 < LEVEL1) ? min_node(level1[2*i], level1[2*i+1]) : level1[2*i];
+    for (int i = 0; i < LEVEL3; i++)
+      level3[i] = (2*i + 1 < LEVEL2) ? min_node(node10[2*i], node10[2*i+1]) : node10[2*i];
+    for (int i = 0; i < LEVEL4; i++)
+      level4[i] = (2*i + 1 < LEVEL3) ? min_node(level3[2*i], level3[2*i+1]) : level3[2*i];
+    for (int i = 0; i < LEVEL5; i++)
+      level5[i] = (2*i + 1 < LEVEL4) ? min_node(node11[2*i], node11[2*i+1]) : node11[2*i];
+    for (int i = 0; i < LEVEL6; i++)
+      level6[i] = (2*i + 1 < LEVEL5) ? min_node(level5[2*i], level5[2*i+1]) : level5[2*i];
   end
 
   always_ff @(posedge clk) begin
     node10 <= level2;
     node11 <= level4;
-    node12 <= min_node(node11[0], node11[1]);
+    node12 <= level6[0];
     raw10 <= raw9;
     raw11 <= raw10;
     raw12 <= raw11;

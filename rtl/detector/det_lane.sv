@@ -263,7 +263,7 @@ module det_lane
   assign base_we = take_context && context_index[1:0] == 2'd1;
   assign base_data = setup_context_valid ? {base_word1, base_word0}
                                          : setup_init_baseline;
-  assign init_known = setup_context_valid && in_data[21] && !setup_restart;
+  assign init_known = setup_context_valid && in_data[16 + STATE_W] && !setup_restart;
 
   always_ff @(posedge clk) begin
     if (take_context && context_index[1:0] == 2'd0) begin
@@ -402,7 +402,7 @@ module det_lane
 
   logic                surv_we, metric_clamp;
   logic [11:0]         surv_write_addr, surv_read_addr;
-  logic [31:0]         surv_write_data, surv_read_data;
+  logic [SURV_WORD_W-1:0] surv_write_data, surv_read_data;
   logic                final_we, final_bank;
   logic [3:0]          final_well, tb_final_well;
   logic [STATE_W-1:0]  final_best;
@@ -458,7 +458,7 @@ module det_lane
       final_mem[final_bank][final_well] <= final_best;
 
   // survivor banks
-  det_sdp_ram #(.WIDTH(32), .DEPTH(2 * BLOCK_FRAMES * GROUP_WELLS), .ADDR_W(12)) u_survivor_ram (
+  det_sdp_ram #(.WIDTH(SURV_WORD_W), .DEPTH(2 * BLOCK_FRAMES * GROUP_WELLS), .ADDR_W(12)) u_survivor_ram (
     .clk          (clk),
     .write_enable (surv_we),
     .write_addr   (surv_write_addr),

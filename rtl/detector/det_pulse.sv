@@ -282,7 +282,7 @@ module det_pulse
   // decode the committed state and prepare the continuation test
   logic               in_dye2, steady2, chain2;
   logic [1:0]         label2;
-  logic [2:0]         position2;
+  logic [CHAIN_POS_W-1:0] position2;
 
   always_comb begin
     in_dye2 = !commit_data[STATE_W] && commit_data[STATE_W-1:0] >= STATE_W'(N_BASE_STATES);
@@ -292,11 +292,11 @@ module det_pulse
     for (int s = N_BASE_STATES; s < N_STATES; s++)
       if (commit_data[STATE_W-1:0] == STATE_W'(s)) begin
         label2 = 2'((s - N_BASE_STATES) / CHAIN_LEN);
-        position2 = 3'((s - N_BASE_STATES) % CHAIN_LEN + 1);
+        position2 = CHAIN_POS_W'((s - N_BASE_STATES) % CHAIN_LEN + 1);
       end
     chain2 = in_dye2 && read_state.label == label2 && !read_state.prev[STATE_W]
-             && (position2 >= 3'd2 && read_state.prev == commit_data - 1'b1
-                 || position2 == 3'(CHAIN_LEN) && read_state.prev == commit_data);
+             && (position2 >= CHAIN_POS_W'(2) && read_state.prev == commit_data - 1'b1
+                 || position2 == CHAIN_POS_W'(CHAIN_LEN) && read_state.prev == commit_data);
   end
 
   well_t              state3;

@@ -9,7 +9,7 @@ module det_traceback
 
   // survivor memory and final states
   output logic [11:0]        surv_addr,
-  input  logic [31:0]        surv_data,
+  input  logic [SURV_WORD_W-1:0] surv_data,
   output logic [3:0]         final_well,
   input  logic [STATE_W-1:0] final_best,
 
@@ -84,9 +84,9 @@ module det_traceback
   assign surv_addr = {walk_bank, frame, well};
 
   // register the survivor word after the block RAM
-  logic [1:0]  valid_pipe;
-  tag_t        tag [2];
-  logic [31:0] word;
+  logic [1:0]             valid_pipe;
+  tag_t                   tag [2];
+  logic [SURV_WORD_W-1:0] word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -123,7 +123,7 @@ module det_traceback
     tag2 <= tag[1];
     cursor2 <= cursor;
     pred2 <= predecessors(word[SURV_W-1:0]);
-    marked2 <= word[31];
+    marked2 <= word[SURV_W];
     restart2 <= word[STATE_W-1:0];
   end
 

@@ -1,4 +1,8 @@
 // Pulse-caller shared definitions
+`ifndef PC_CHAIN_LEN
+`define PC_CHAIN_LEN 8
+`endif
+
 package pc_pkg;
 
   // sensor and frame geometry
@@ -19,12 +23,14 @@ package pc_pkg;
 
   // hidden Markov model
   localparam int N_DYES          = 4;
-  localparam int CHAIN_LEN       = 7;
+  localparam int CHAIN_LEN       = `PC_CHAIN_LEN;
   localparam int N_BASE_STATES   = 4;
   localparam int N_STATES        = N_BASE_STATES + N_DYES * CHAIN_LEN;
   localparam int STATE_W         = $clog2(N_STATES);
   localparam int N_CLASSES       = N_DYES + 1;
   localparam int SURV_W          = 3 + N_DYES * CHAIN_LEN;
+  localparam int SURV_WORD_W     = SURV_W + 1;
+  localparam int CHAIN_POS_W     = $clog2(CHAIN_LEN + 1);
 
   // detector arithmetic widths
   localparam int EMIT_W          = 10;
@@ -64,7 +70,7 @@ package pc_pkg;
 
   // per-well context, 128 bits, stored in SDRAM as four words (bits 31:0 first)
   typedef struct packed {
-    logic [3:0]          reserved;
+    logic [8-STATE_W:0]  reserved;
     logic                pulse_fault;     // open pulse spans a flagged block
     logic [15:0]         pulse_sum1;
     logic [15:0]         pulse_sum0;
@@ -74,7 +80,7 @@ package pc_pkg;
     logic [1:0]          pulse_label;
     logic                pulse_open;
     logic                state_valid;
-    logic [4:0]          state;
+    logic [STATE_W-1:0]  state;
     logic [15:0]         gain;            // u4.12
     logic [15:0]         baseline1;       // u8.8
     logic [15:0]         baseline0;       // u8.8

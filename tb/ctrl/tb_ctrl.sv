@@ -179,7 +179,7 @@ module tb_ctrl
     v = push(v, words[DP_QUAD_SHIFT], 5);
     v = push(v, words[DP_T_STAY], 10);
     for (int d = N_DYES - 1; d >= 0; d--)
-      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + 7 * d + j], 10);
+      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + CHAIN_LEN * d + j], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_EXT + d], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_END + d], 10);
     v = push(v, words[DP_P_INIT], 14);

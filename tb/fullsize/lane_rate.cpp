@@ -119,10 +119,11 @@ bool load(const std::string& dir, Vectors& vectors, std::string& error) {
     return true;
 }
 
-bool set_params(const std::string& text, VlWide<30>& port, int width) {
+template <std::size_t Words>
+bool set_params(const std::string& text, VlWide<Words>& port, int width) {
     size_t digits = (width + 3) / 4;
     if (text.size() != digits) return false;
-    for (int w = 0; w < 30; ++w) port[w] = 0;
+    for (std::size_t w = 0; w < Words; ++w) port[w] = 0;
     for (size_t d = 0; d < digits; ++d) {
         char c = static_cast<char>(tolower(text[digits - 1 - d]));
         int nibble = isdigit(c) ? c - '0' : (c >= 'a' && c <= 'f') ? c - 'a' + 10 : -1;

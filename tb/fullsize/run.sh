@@ -99,7 +99,7 @@ if [ "$only" = all ] || [ "$only" = lane ]; then
   work=$build/lane
   mkdir -p "$work"
   echo "fullsize: building the lane run"
-  if verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_rate_top \
+  if verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_rate_top ${PC_CHAIN_LEN:+-DPC_CHAIN_LEN=$PC_CHAIN_LEN} \
        -Mdir "$work/obj" -o lane_rate -CFLAGS "-O1 -std=c++17" \
        "$root/rtl/pkg/pc_pkg.sv" "$root/rtl/common/dsp_mult.sv" "$root"/rtl/detector/*.sv \
        "$here/lane_rate_top.sv" "$here/lane_rate.cpp" > "$work/build.log" 2>&1; then
