@@ -265,15 +265,14 @@ bool check_framing(const Vectors& vectors, std::string& error) {
     return true;
 }
 
-template <std::size_t Words>
-bool set_params(const std::string& text, VlWide<Words>& port, int width, std::string& error) {
+bool set_params(const std::string& text, VlWide<30>& port, int width, std::string& error) {
     size_t digits = (width + 3) / 4;
     if (text.size() != digits) {
         error = "parameter bank has " + std::to_string(text.size()) + " hex digits, det_params_t needs " +
                 std::to_string(digits);
         return false;
     }
-    for (std::size_t w = 0; w < Words; ++w) port[w] = 0;
+    for (int w = 0; w < 30; ++w) port[w] = 0;
     for (size_t d = 0; d < digits; ++d) {
         char c = text[digits - 1 - d];
         int nibble = isdigit(c) ? c - '0' : (tolower(c) >= 'a' && tolower(c) <= 'f') ? tolower(c) - 'a' + 10 : -1;
@@ -291,26 +290,24 @@ bool set_params(const std::string& text, VlWide<Words>& port, int width, std::st
     return true;
 }
 
-std::string describe_context(const uint32_t* words, int state_width) {
-    // stored layout from bit 0: baseline0, baseline1, gain, state, state valid, open,
-    // label, continued, truncated, start, sum0, sum1, fault, reserved
-    int position = 0;
-    auto field = [&](int width) {
+std::string describe_context(const uint32_t* words) {
+    // stored layout: reserved 127:124, fault 123, sums 122:91, start 90:59,
+    // truncated 58, continued 57, label 56:55, open 54, state valid 53,
+    // state 52:48, gain 47:32, baseline1 31:16, baseline0 15:0
+    auto bits = [&](int high, int low) {
         uint64_t value = 0;
-        for (int b = position + width - 1; b >= position; --b)
-            value = (value << 1) | ((words[b / 32] >> (b % 32)) & 1);
-        position += width;
-        return (unsigned long long)value;
+        for (int b = high; b >= low; --b) value = (value << 1) | ((words[b / 32] >> (b % 32)) & 1);
+        return value;
     };
-    unsigned long long b0 = field(16), b1 = field(16), gain = field(16), state = field(state_width);
-    unsigned long long valid = field(1), open = field(1), label = field(2), cont = field(1), trunc = field(1);
-    unsigned long long start = field(32), sum0 = field(16), sum1 = field(16), fault = field(1);
-    unsigned long long reserved = field(128 - position);
     char text[240];
     snprintf(text, sizeof text,
              "b0 %llu b1 %llu gain %llu state %llu valid %llu open %llu label %llu cont %llu trunc %llu "
              "start %llu sum0 %llu sum1 %llu fault %llu reserved %llu",
-             b0, b1, gain, state, valid, open, label, cont, trunc, start, sum0, sum1, fault, reserved);
+             (unsigned long long)bits(15, 0), (unsigned long long)bits(31, 16), (unsigned long long)bits(47, 32),
+             (unsigned long long)bits(52, 48), (unsigned long long)bits(53, 53), (unsigned long long)bits(54, 54),
+             (unsigned long long)bits(56, 55), (unsigned long long)bits(57, 57), (unsigned long long)bits(58, 58),
+             (unsigned long long)bits(90, 59), (unsigned long long)bits(106, 91), (unsigned long long)bits(122, 107),
+             (unsigned long long)bits(123, 123), (unsigned long long)bits(127, 124));
     return text;
 }
 
@@ -646,9 +643,9 @@ class Bench {
         size_t base = group * kWriteBackWords + 2 + (offset - 2) / 4 * 4;
         if (base + 4 > context_.size() || base + 4 > vectors.context.size()) return;
         uint32_t first_well = vectors.context[group * kWriteBackWords];
-        printf("    well %zu got      %s\n", first_well + (offset - 2) / 4, describe_context(&context_[base], top_->state_width).c_str());
+        printf("    well %zu got      %s\n", first_well + (offset - 2) / 4, describe_context(&context_[base]).c_str());
         printf("    well %zu expected %s\n", first_well + (offset - 2) / 4,
-               describe_context(&vectors.context[base], top_->state_width).c_str());
+               describe_context(&vectors.context[base]).c_str());
     }
 
     // Hold reset and check that the lane takes and gives nothing.

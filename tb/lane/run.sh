@@ -5,13 +5,6 @@ cd "$(dirname "$0")/../.."
 
 build=build/lane_tb
 dut=${LANE_DUT:-rtl}
-
-# PC_CHAIN_LEN picks the chain length for the RTL and the models alike
-defines=()
-if [ -n "${PC_CHAIN_LEN:-}" ]; then
-  defines=(-DPC_CHAIN_LEN="$PC_CHAIN_LEN")
-  build=build/lane_tb_chain$PC_CHAIN_LEN
-fi
 passed=0
 failed=0
 mkdir -p "$build"
@@ -39,12 +32,12 @@ case "$dut" in
     fail "LANE_DUT must be rtl or replay, not $dut"
     finish ;;
 esac
-echo "lane under test: $dut (${sources[*]}), chain length ${PC_CHAIN_LEN:-8}"
+echo "lane under test: $dut (${sources[*]})"
 
 # build the bench
 bench=$build/obj_$dut/lane_tb
 echo "building $bench"
-if ! verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_tb_top "${defines[@]}" \
+if ! verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_tb_top \
        -Mdir "$build/obj_$dut" -o lane_tb -CFLAGS "-O1 -std=c++17" \
        "${sources[@]}" tb/lane/lane_tb_top.sv tb/lane/lane_tb.cpp > "$build/build_$dut.log" 2>&1; then
   grep -E "^%Error" "$build/build_$dut.log" | head -20
