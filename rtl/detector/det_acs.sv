@@ -320,7 +320,7 @@ module det_acs
   endfunction
 
   // Two tree levels per stage. An odd node at the end of a level passes
-  // through, so 36 states take six levels, 36, 18, 9, 5, 3, 2, 1.
+  // through unchanged, so 36 states reduce to 18, 9, 5, 3, 2 and 1 nodes.
   localparam int LEVEL1 = (N_STATES + 1) / 2;
   localparam int LEVEL2 = (LEVEL1 + 1) / 2;
   localparam int LEVEL3 = (LEVEL2 + 1) / 2;

@@ -412,6 +412,7 @@ module det_pulse
   well_t              state4;
   logic               dye4, steady4;
   logic [1:0]         dye_index4;
+  logic [1:0][15:0]   mu4;
   logic signed [17:0] offset0_4, offset1_4;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -435,6 +436,7 @@ module det_pulse
     dye4 <= in_dye3;
     steady4 <= steady3;
     dye_index4 <= label3;
+    mu4 <= group_mu[label3];
     offset0_4 <= offset0_3;
     offset1_4 <= offset1_3;
   end
@@ -461,15 +463,16 @@ module det_pulse
     base_step0_5 <= offset0_4 >>> group_baseline_shift;
     base_step1_5 <= offset1_4 >>> group_baseline_shift;
     dye5 <= dye4;
-    project0_5 <= offset0_4 * $signed({1'b0, group_mu[dye_index4][0]});
-    project1_5 <= offset1_4 * $signed({1'b0, group_mu[dye_index4][1]});
+    project0_5 <= offset0_4 * $signed({1'b0, mu4[0]});
+    project1_5 <= offset1_4 * $signed({1'b0, mu4[1]});
   end
 
   // stage 5: baseline update, projection onto the dye direction
   well_t              state6;
   logic               dye6;
   logic signed [17:0] ratio6;
-  logic [1:0]         dye_index5, dye_index6;
+  logic [1:0]         dye_index5;
+  logic [16:0]        invnorm6;
   /* verilator lint_off UNUSEDSIGNAL */
   // The low 16 bits fall away in the scaling shift.
   logic signed [35:0] projection;
@@ -479,7 +482,7 @@ module det_pulse
 
   always_ff @(posedge clk) begin
     dye_index5 <= dye_index4;
-    dye_index6 <= dye_index5;
+    invnorm6 <= group_invnorm[dye_index5];
     state6 <= state5;
     if (steady5) begin
       state6.base0 <= track(state5.base0, base_step0_5, 4'd0);
@@ -502,7 +505,7 @@ module det_pulse
   always_ff @(posedge clk) begin
     state7 <= state6;
     dye7 <= dye6;
-    scaled7 <= ratio6 * $signed({1'b0, group_invnorm[dye_index6]});
+    scaled7 <= ratio6 * $signed({1'b0, invnorm6});
   end
 
   // stage 7: observed gain
