@@ -25,6 +25,7 @@ lint:
 $(BUILD)/synth/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@cat flow/rtl.f $(RTL) flow/synth.tcl | sha256sum > $@.new
+	@echo "PC_CHAIN_LEN=$(PC_CHAIN_LEN)" >> $@.new
 	@yosys -V >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new

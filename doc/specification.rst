@@ -155,6 +155,10 @@ Icarus      ``-DPC_CHAIN_LEN=7``
 
 The models take the same value from ``CHAIN_LEN`` in ``model/hmm.py``. The
 seven-state build must still pass its lane testbench and the model agreement.
+The scripts read an environment variable ``PC_CHAIN_LEN`` and pass it on as
+the definition, so ``PC_CHAIN_LEN=7 tb/lane/run.sh`` runs the seven-state
+lane testbench. The out-of-context lane build, the full-size lane run and
+``make synth`` do the same.
 
 =============================  ===============  ===============
 Quantity                       L = 7            L = 8
@@ -245,8 +249,10 @@ That is about 5% more LUT4 and 7% more flip-flops per lane, in line with
 the requirements, which expect well under a tenth more detector logic. The metric RAM needs 14 more DPR16X4
 (126 for the metrics), and the block RAM and multiplier counts do not
 change. The control unit adds 40 shadow bits and 80 bank bits for the longer
-``t_start``. The measured figures are in the record Detector lane out of
-context, section Eight states.
+``t_start``. Placed out of context (record Detector lane out of context,
+section Eight states, commit 025fa40), the lane grew by 863 LUT4 (6.0%) and
+732 flip-flops (7.2%), of which 164 LUT4 go with the distributed RAM and 47
+flip-flops with two registered selects of the pulse former.
 
 Departures from the plan
 ------------------------

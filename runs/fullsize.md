@@ -316,3 +316,26 @@ device 1, against 70%.
 device 0: busiest window block 1, active line, 64.7% data cycles, busy 73.0% of the cycles, efficiency 88.6%
 device 1: busiest window block 1, active line, 64.9% data cycles, busy 72.9% of the cycles, efficiency 89.0%
 ```
+
+## Lane at eight states
+
+The lane run (`RUN=lane`) was repeated on the eight-state lane of commit 025fa40,
+with the vectors of the model branch at eight states (971-bit parameter banks). It
+gave 24 passed, 0 failed, and every record and context word matched the model.
+The group interval did not change, because the compare-select pipeline kept its
+12 stages.
+
+| Vectors | Groups | Records | Cycles per group, steady | Overall | Well-steps per second |
+|---|---|---|---|---|---|
+| `--snr mid --wells 1024 --seed 21` | 128 | 6,795 | 2,063 | 2,092.8 | 86.86 M |
+| `--snr low --wells 1024 --seed 22` | 128 | 6,790 | 2,063 | 2,092.8 | 86.86 M |
+| `--snr high --wells 1024 --seed 23` | 128 | 6,851 | 2,063 | 2,092.8 | 86.86 M |
+| `--snr mid --wells 16384 --seed 24` | 2,048 | 109,207 | 2,063 | 2,064.9 | 86.86 M |
+
+```
+lane: input, cycles per group after 8 groups: mean 2063.0, min 2063, max 2063 over 2039
+lane: write-back, cycles per group after 8 groups: mean 2063.0, min 2063, max 2063 over 2039
+```
+
+The corner-turn half of the suite was not run again, because it does not
+depend on the chain length.

@@ -127,3 +127,74 @@ been split between the two changes.
 Runs 1 to 4 used seed 1 only. The lane has not been placed with the rest of
 the image, where the compare-select must reach its survivor EBRs from the DSP
 columns and the other lane and the calibration unit compete for them.
+
+## Eight states
+
+Release 1.1 builds the lane with eight-state duration chains (36 states). Runs 12
+and 13 used `flow/ooc_lane.sh` at its default of 117 MHz, which is above the
+target of 116.7 MHz (87.5 MHz plus a third), with seeds 1 to 3 placed side by
+side. The release 1.0 lane (commit 9ddb44b) was placed again with the same tools
+and gave the figures of run 11 exactly, so run 11 is the baseline below. The
+seven-state build of the branch (`PC_CHAIN_LEN=7`) was placed on seed 1 only.
+
+| Run | Build | LUT4 | FF | DP16KD | MULT18X18D | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|
+| 11 | release 1.0, seven states | 14,433 | 10,103 | 17 | 35 | 126.52, 124.18, 129.65 |
+| 12 | eight states, first build (commit 661e88b) | 15,275 | 10,788 | 17 | 35 | 126.34, 124.80, 113.70 |
+| 13 | eight states, pulse former selects registered (commit 025fa40) | 15,296 | 10,835 | 17 | 35 | 125.75, 133.32, 121.48 |
+| 13 | same sources with `PC_CHAIN_LEN=7` | 14,406 | 10,150 | 17 | 35 | 128.55 |
+
+Yosys gave 7,926 LUT4, 2,104 CCU2C and 356 DPR16X4 for run 13 against 7,539,
+1,948 and 342 for release 1.0. Against release 1.0 the lane grew by 863 LUT4
+(6.0%) and 732 flip-flops (7.2%). The specification derives 716 and 714 from the
+logic that depends on the state count. Logic LUT4 and carry cells grew by 699
+(387 LUT4 and 156 CCU2C), close to the derivation. The other 164 cells of
+nextpnr's count go with the 14 extra DPR16X4 of the metric RAM and the packer's
+feed cells, which the derivation leaves out. The flip-flops include the
+47 of the registered selects of run 13. The survivor RAM is 2 x 2,048 x 36 and
+still takes 8 DP16KD, and the multiplier count does not depend on the chain
+length.
+
+### Causes and fixes
+
+Run 12 met 117 MHz on seeds 1 and 2. Seed 1 was limited by the first-minimum
+select of the compare-select and seed 2 by the reach from the step tag through
+the class-mean RAM and the emission subtract into a MULT18X18D input register.
+Seed 3 failed on a path that the eight states do not touch. The pulse former
+selected the inverse norm by dye index in front of the gain ratio multiplier,
+which has no input register, and placement put the select 2.5 ns of routing away
+from the DSP block.
+
+```
+seed 3: Info: Max frequency for clock 'clk': 113.70 MHz (FAIL at 117.00 MHz)
+Info:    routing  2.54  4.71 Net u_pulse.ratio6_MULT18X18D_A9_B9[12] (41,86) -> (53,58)
+Info:      logic  3.07  7.77 Source u_pulse.ratio6_MULT18X18D_A9.P28
+Info: 3.83 ns logic, 4.96 ns routing
+```
+
+Run 13 registers the selected inverse norm and the selected dye offset one stage
+ahead of their multipliers, so each multiplier is fed from flip-flops alone. The
+pipeline depth and the results do not change. All three seeds then meet 117 MHz,
+and every critical path is in the compare-select. Seeds 1 and 2 end in the
+metric register of stage 5, where the frame tag selects between the start-of-block
+metrics and the 504-bit metric RAM read (6.5 and 6.2 ns of routing). Seed 3 ends
+in the four-way select of B0 in stage 7, with 3.15 ns of logic and 5.08 ns of
+routing.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 125.75 MHz (PASS at 117.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 133.32 MHz (PASS at 117.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 121.48 MHz (PASS at 117.00 MHz)
+```
+
+The lane testbench passed after run 13 at eight states with the model branch's
+vectors and cases (27 passed, 0 failed, among them the eighth-state cases) and at
+seven states (21 passed, 0 failed). Its rate case and the full-size lane run both
+gave 2,063 cycles per group at eight states.
+
+### Not checked
+
+Seed 4 was not placed at eight states, and the seven-state build only on seed 1.
+The lane has still not been placed with the rest of the image, so the reach from
+the DSP columns to the survivor EBRs next to the other lane and the calibration
+unit is not known at eight states.
