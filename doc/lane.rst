@@ -33,10 +33,12 @@ the first cycle after it.
 Loader
 ------
 
-The loader routes each accepted word by ``in_kind``. The first header word
-after the previous group's 1,024th sample word opens a group. H0 and H1 are
-stored per slot for the pulse former, H2 to H5 form the frame valid mask, and
-in the cycle after H1 is accepted the lane copies the parameter bank that H1
+The loader registers each accepted word with its ``in_kind`` and routes it
+in the next cycle, so the input handshake drives a single register and the
+loader's enables come from that register. The first header word after the
+previous group's 1,024th sample word opens a group. H0 and H1 are stored per
+slot for the pulse former, H2 to H5 form the frame valid mask, and in the
+second cycle after H1 is accepted the lane copies the parameter bank that H1
 bit 18 selects. Context words go to the context RAM and, as they arrive, into
 the class-mean unit. Sample words go to the sample RAM at
 ``{slot, frame, pair}``.
@@ -50,7 +52,7 @@ written the group is ready for the compare-select.
 A new group is accepted only when the compare-select has started the previous
 one and a slot is free, which is when the pulse former has written back the
 group three before it. Otherwise ``in_ready`` is low between groups, and it is
-low for at least one cycle after a group's last sample word. Within a group
+low for at least two cycles after a group's last sample word. Within a group
 ``in_ready`` stays high. It is driven from registers only.
 
 Compare-select
@@ -197,11 +199,11 @@ records than that makes the pulse former, and then the lane, slower.
 Parameter banks
 ---------------
 
-The lane reads ``params0`` and ``params1`` only in the cycle after a header's
-H1 is accepted, and keeps its own copies for the rest of the group (the
+The lane reads ``params0`` and ``params1`` only in the second cycle after a
+header's H1 is accepted, and keeps its own copies for the rest of the group (the
 compare-select fields until the compare-select starts the next group, and the
 tracking fields per slot until the write-back). A bank therefore only needs
-to be stable in the cycle after a header selecting it is accepted. No timing
+to be stable in the second cycle after a header selecting it is accepted. No timing
 exception relies on this, because the copies are ordinary registers.
 ``bank_in_use`` is the bank of the group in the compare-select stage and
 changes when that stage starts a group.

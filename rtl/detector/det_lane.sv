@@ -72,8 +72,8 @@ module det_lane
   logic       setup_ready;
 
   // Register the group admission so in_ready comes from flops only. It is stale
-  // only in the cycle after the loader opens or closes, where loader_open
-  // already keeps in_ready high or the stale value is low.
+  // for two cycles after the loader opens or closes, where loader_open already
+  // keeps in_ready high or the stale value is low.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       allow_new <= 1'b0;
@@ -82,6 +82,9 @@ module det_lane
 
   // input stream
   logic       accept, take_header, take_context, take_sample;
+  logic       word_valid, closing, last_next;
+  lane_kind_e word_kind;
+  logic [31:0] word_data;
   logic [2:0] header_index;
   logic [5:0] context_index;
   logic [10:0] sample_count;
@@ -95,11 +98,32 @@ module det_lane
     else
       running <= 1'b1;
 
-  assign in_ready = running && (loader_open || allow_new);
+  // The loader acts on each word a cycle after the handshake, from a local
+  // copy, so the input FIFO's read stage never drives the loader's enables.
+  // The group's last sample word is spotted at the port and drops in_ready at
+  // once, because the loader closes a cycle late.
+  assign in_ready = running && (loader_open && !closing || allow_new);
   assign accept = in_valid && in_ready;
-  assign take_header = accept && in_kind == LANE_HEADER;
-  assign take_context = accept && in_kind == LANE_CONTEXT;
-  assign take_sample = accept && in_kind == LANE_SAMPLES;
+  assign last_next = take_sample ? sample_count == 11'(LANE_SAMPLE_WORDS - 2)
+                                 : sample_count == 11'(LANE_SAMPLE_WORDS - 1);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      word_valid <= accept;
+      closing <= accept && in_kind == LANE_SAMPLES && last_next;
+    end
+
+  always_ff @(posedge clk) begin
+    word_kind <= in_kind;
+    word_data <= in_data;
+  end
+
+  assign take_header = word_valid && word_kind == LANE_HEADER;
+  assign take_context = word_valid && word_kind == LANE_CONTEXT;
+  assign take_sample = word_valid && word_kind == LANE_SAMPLES;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -149,21 +173,21 @@ module det_lane
   always_ff @(posedge clk)
     if (take_header) begin
       if (!loader_open)
-        slot_info[header_slot].block <= in_data;
+        slot_info[header_slot].block <= word_data;
       else
         case (header_index)
           3'd1: begin
-            slot_info[header_slot].first_well <= in_data[WELL_INDEX_W-1:0];
-            slot_info[header_slot].context_valid <= in_data[HDR_CTX_VALID];
-            slot_info[header_slot].restart <= in_data[HDR_RESTART];
-            slot_info[header_slot].fault <= in_data[HDR_FAULT];
-            setup_context_valid <= in_data[HDR_CTX_VALID];
-            setup_restart <= in_data[HDR_RESTART];
-            setup_fault <= in_data[HDR_FAULT];
-            setup_param_bank <= in_data[HDR_PARAM_BANK];
+            slot_info[header_slot].first_well <= word_data[WELL_INDEX_W-1:0];
+            slot_info[header_slot].context_valid <= word_data[HDR_CTX_VALID];
+            slot_info[header_slot].restart <= word_data[HDR_RESTART];
+            slot_info[header_slot].fault <= word_data[HDR_FAULT];
+            setup_context_valid <= word_data[HDR_CTX_VALID];
+            setup_restart <= word_data[HDR_RESTART];
+            setup_fault <= word_data[HDR_FAULT];
+            setup_param_bank <= word_data[HDR_PARAM_BANK];
           end
           3'd2, 3'd3, 3'd4, 3'd5:
-            setup_mask[32*2'(header_index[1:0] - 2'd2) +: 32] <= in_data;
+            setup_mask[32*2'(header_index[1:0] - 2'd2) +: 32] <= word_data;
           default: ;
         endcase
     end
@@ -207,7 +231,7 @@ module det_lane
     .clk          (clk),
     .write_enable (take_context),
     .write_addr   ({load_slot, context_index}),
-    .write_data   (in_data),
+    .write_data   (word_data),
     .read_enable  (1'b1),
     .read_addr    (context_read_addr),
     .read_data    (context_read)
@@ -221,7 +245,7 @@ module det_lane
     .clk          (clk),
     .write_enable (take_sample),
     .write_addr   ({load_slot, sample_count[9:0]}),
-    .write_data   (in_data),
+    .write_data   (word_data),
     .read_enable  (acs_read || pf_read),
     .read_addr    (acs_read ? acs_sample_addr : pf_sample_addr),
     .read_data    (sample_read)
@@ -263,16 +287,16 @@ module det_lane
   assign base_we = take_context && context_index[1:0] == 2'd1;
   assign base_data = setup_context_valid ? {base_word1, base_word0}
                                          : setup_init_baseline;
-  assign init_known = setup_context_valid && in_data[16 + STATE_W] && !setup_restart;
+  assign init_known = setup_context_valid && word_data[16 + STATE_W] && !setup_restart;
 
   always_ff @(posedge clk) begin
     if (take_context && context_index[1:0] == 2'd0) begin
-      base_word0 <= in_data[15:0];
-      base_word1 <= in_data[31:16];
+      base_word0 <= word_data[15:0];
+      base_word1 <= word_data[31:16];
     end
     if (base_we) begin
       setup_base <= base_data;
-      setup_gain <= setup_context_valid ? in_data[15:0] : setup_init_gain;
+      setup_gain <= setup_context_valid ? word_data[15:0] : setup_init_gain;
       setup_well <= context_index[5:2];
     end
   end
@@ -434,7 +458,7 @@ module det_lane
     .init_bank        (load_bank),
     .init_well        (context_index[5:2]),
     .init_known       (init_known),
-    .init_state       (in_data[16 +: STATE_W]),
+    .init_state       (word_data[16 +: STATE_W]),
     .step_valid       (step_valid),
     .step_bank        (acs_bank),
     .step_well        ({acs_pair, acs_odd}),
@@ -618,7 +642,7 @@ module det_lane
     .busy       (record_busy)
   );
 
-  assign busy = loaded != pf_finished || loader_open || record_busy;
+  assign busy = loaded != pf_finished || loader_open || word_valid || record_busy;
 
   // status registers
   det_status u_status (

@@ -4,7 +4,7 @@ This repository holds the production image of the pulse-calling board of a
 zero-mode-waveguide sequencer. The image runs on an LFE5U-85F-8BG381. It takes
 196,608 wells at 500 frames/s from the sensor tile over LVDS, conditions each
 frame to two 8-bit channels, corner-turns the frames through two x32 SDR
-SDRAMs, decodes every well with a 32-state Viterbi detector in two lanes, and
+SDRAMs, decodes every well with a 36-state Viterbi detector in two lanes, and
 sends 16-byte pulse records over gigabit RGMII. A board microcontroller
 configures it over SPI.
 
@@ -140,8 +140,11 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
 9. Resource use against the requirements' estimates (`runs/resources.md`, commit c2042a3, whose design files are those of release 1.0): the
    corner turn 8,266 LUT4 and 16 block RAMs (estimate 2,500 and 24), the lanes 14,643 LUT4 and 34 block RAMs (estimate 23,000 and 20). The estimates are not targets
    and the design is not cut to meet them.
-10. The longer duration chains of the slower chemistry are provided for in
-    the package and the survivor word but have not been built or closed.
+10. The eight-state duration chains of the slower chemistry are built but
+    not released. Each lane meets 117 MHz out of context on seeds 1 to 3
+    (125.75, 133.32 and 121.48 MHz at commit 025fa40) and keeps 2,063 cycles
+    per group, but the full image at eight states has not been placed and
+    routed, so the release clocks are not shown for it.
 11. The simulation model of MULT18X18D is kept twice, by the unit benches
     (`tb/models/`) and by the netlist bench (`tb/top/`).
 12. A `keep` attribute does not stop Yosys 0.69 from merging flip-flops with
