@@ -288,16 +288,16 @@ Resources
 ---------
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
-the eight-state lane uses the figures below (run 13 of the record Detector lane
-out of context, commit 025fa40). It meets 117 MHz on placement seeds 1 to 3
-(121.5 to 133.3 MHz). Release 1.0's seven-state lane used 14,433 LUT4 and 10,103
+the eight-state lane uses the figures below (run 14 of the record Detector lane
+out of context, commit 60870c0). It meets 117 MHz on placement seeds 1 to 3
+(126.2 to 129.2 MHz). Release 1.0's seven-state lane used 14,433 LUT4 and 10,103
 flip-flops with the same block RAM and multipliers.
 
 ===============  ======  ====================================================
 Resource         Used    Notes
 ===============  ======  ====================================================
-LUT4             15,296  including carry and distributed RAM
-Flip-flops       10,835
+LUT4             15,279  including carry and distributed RAM
+Flip-flops       10,871
 DP16KD           17      sample 6, survivor 8, committed 2, context 1
 MULT18X18D       35      emission 30, class means 2, gain tracking 3
 Distributed RAM  356     metrics, class means, well states, record queue,

@@ -250,9 +250,10 @@ the requirements, which expect well under a tenth more detector logic. The metri
 (126 for the metrics), and the block RAM and multiplier counts do not
 change. The control unit adds 40 shadow bits and 80 bank bits for the longer
 ``t_start``. Placed out of context (record Detector lane out of context,
-section Eight states, commit 025fa40), the lane grew by 863 LUT4 (6.0%) and
-732 flip-flops (7.2%), of which 164 LUT4 go with the distributed RAM and 47
-flip-flops with two registered selects of the pulse former.
+section Eight states, run 14 at commit 60870c0), the lane grew by 846 LUT4
+(5.9%) and 768 flip-flops (7.6%). Of these, 164 LUT4 go with the distributed
+RAM, and 83 flip-flops with two registered selects of the pulse former and
+the lane's input register, which timing closure added.
 
 Departures from the plan
 ------------------------

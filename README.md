@@ -142,9 +142,9 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
    and the design is not cut to meet them.
 10. The eight-state duration chains of the slower chemistry are built but
     not released. Each lane meets 117 MHz out of context on seeds 1 to 3
-    (125.75, 133.32 and 121.48 MHz at commit 025fa40) and keeps 2,063 cycles
-    per group, but the full image at eight states has not been placed and
-    routed, so the release clocks are not shown for it.
+    (126.65, 126.20 and 129.18 MHz at commit 60870c0) and keeps 2,063 cycles
+    per group. The full image at eight states missed det, sdram, sensor and
+    eth on seeds 2 and 3 (`runs/10-eight-states.md`).
 11. The simulation model of MULT18X18D is kept twice, by the unit benches
     (`tb/models/`) and by the netlist bench (`tb/top/`).
 12. A `keep` attribute does not stop Yosys 0.69 from merging flip-flops with

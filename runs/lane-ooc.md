@@ -143,10 +143,11 @@ seven-state build of the branch (`PC_CHAIN_LEN=7`) was placed on seed 1 only.
 | 12 | eight states, first build (commit 661e88b) | 15,275 | 10,788 | 17 | 35 | 126.34, 124.80, 113.70 |
 | 13 | eight states, pulse former selects registered (commit 025fa40) | 15,296 | 10,835 | 17 | 35 | 125.75, 133.32, 121.48 |
 | 13 | same sources with `PC_CHAIN_LEN=7` | 14,406 | 10,150 | 17 | 35 | 128.55 |
+| 14 | eight states, input word registered before the loader (commit 60870c0) | 15,279 | 10,871 | 17 | 35 | 126.65, 126.20, 129.18 |
 
 Yosys gave 7,926 LUT4, 2,104 CCU2C and 356 DPR16X4 for run 13 against 7,539,
-1,948 and 342 for release 1.0. Against release 1.0 the lane grew by 863 LUT4
-(6.0%) and 732 flip-flops (7.2%). The specification derives 716 and 714 from the
+1,948 and 342 for release 1.0. Against release 1.0 the lane of run 13 grew by
+863 LUT4 (6.0%) and 732 flip-flops (7.2%). The specification derives 716 and 714 from the
 logic that depends on the state count. Logic LUT4 and carry cells grew by 699
 (387 LUT4 and 156 CCU2C), close to the derivation. The other 164 cells of
 nextpnr's count go with the 14 extra DPR16X4 of the metric RAM and the packer's
@@ -191,6 +192,23 @@ The lane testbench passed after run 13 at eight states with the model branch's
 vectors and cases (27 passed, 0 failed, among them the eighth-state cases) and at
 seven states (21 passed, 0 failed). Its rate case and the full-size lane run both
 gave 2,063 cycles per group at eight states.
+
+Run 14 registers each input word before the loader acts on it. The lane out of
+context did not need it, but the full image at eight states missed the det clock
+on seeds 2 and 3 on the round trip from the loader to the input FIFO's read stage
+and back into the loader's enables (run 10, Eight states). It adds 36
+flip-flops, and the lane then grew by 846 LUT4 (5.9%) and 768 flip-flops (7.6%)
+against release 1.0. All three seeds meet 117 MHz. Seeds 1 and 3 end in the
+stage 5 metric select as in run 13, and seed 2 in the record divider's remainder.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 126.65 MHz (PASS at 117.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 126.20 MHz (PASS at 117.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 129.18 MHz (PASS at 117.00 MHz)
+```
+
+The lane testbench passed again after run 14, 27 of 27 at eight states and 21 of
+21 at seven, with the rate case at 2,063 cycles per group.
 
 ### Not checked
 

@@ -1,0 +1,55 @@
+# Run 10: eight states
+
+The image was synthesized and placed with the eight-state detector for the
+first time. Synthesis and nextpnr's packer passed (`make pack`), and seeds 2
+(the committed seed) and 3 were placed and routed side by side with
+`make seeds SEEDS="2 3" PNR_JOBS=2`, the floorplan of run 07 and no
+allow-fail option. Seeds 1 and 4 were not run.
+
+| | Release 1.0 (9ddb44b) | Eight states (025fa40) |
+|---|---|---|
+| TRELLIS_COMB | | 59,755 (71%) |
+| TRELLIS_FF | | 48,528 (58%) |
+| DP16KD | 131 | 131 |
+| MULT18X18D | 76 | 76 |
+
+## Run A, commit 025fa40
+
+| Clock | Target (MHz) | Seed 2 | Seed 3 | Seed 2 of release 1.0 |
+|---|---|---|---|---|
+| sdram | 133.33 | 131.72, fail | 137.82 | 142.29 |
+| eth | 125 | 130.31 | 112.20, fail | 129.28 |
+| det | 87.5 | 87.17, fail | 85.51, fail | 92.95 |
+| sensor | 150.01 | 133.55, fail | 147.36, fail | 158.65 |
+| ctrl | 50 | 87.02 | 84.37 | 79.29 |
+| worst hold slack (ns) | | 0.327 | 0.408 | 0.327 |
+
+```
+committed seed 2: FAIL, other seeds passing: 0 of 1
+```
+
+Both seeds missed det on the same path of lane 0. The loader's `loader_open`
+flop, placed beside the lane, fed the read stage of the lane's input FIFO 50
+columns away, and the handshake came back into the loader's enables (header
+mask and slot registers). Nearly all of it was routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[0].detector.loader_open_TRELLIS_FF_Q.Q
+Info:    routing  2.59  2.99 Net g_lane[0].detector.loader_open (100,23) -> (48,26)
+Info:    routing  2.48  6.16 Net g_lane[0].detector.take_context_LUT4_Z_D[1] (48,26) -> (95,24)
+Info:      setup  0.00  11.47 Source g_lane[0].detector.setup_mask_TRELLIS_FF_Q_69.CE
+Info: 1.65 ns logic, 9.82 ns routing
+```
+
+The other misses are on paths that release 1.0 already had at the edge, which
+the larger lanes moved: the SDRAM controller's request insertion (sdram, seed 2,
+`incoming` to `queue_hit`), the trace capture's register write into its list
+counters (sensor, both seeds, `bus_wdata` to `front_rest` and `front_count`),
+and the read side of the trace FIFO (eth, seed 3, `r_far_ok` to `r_filled`,
+7.44 ns of routing). The README's first two known issues describe the last two.
+
+The lane now registers each input word before the loader acts on it (60870c0),
+so the handshake ends in one register and the loader's enables start from it.
+The lane testbench passed 27 of 27 at eight states and 21 of 21 at seven, with
+2,063 cycles per group, and the lane out of context met 117 MHz on seeds 1 to 3
+(record Detector lane out of context, run 14).
