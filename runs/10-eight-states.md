@@ -4,12 +4,14 @@ The image was synthesized and placed with the eight-state detector for the
 first time. Synthesis and nextpnr's packer passed (`make pack`), and seeds 2
 (the committed seed) and 3 were placed and routed side by side with
 `make seeds SEEDS="2 3" PNR_JOBS=2`, the floorplan of run 07 and no
-allow-fail option. Seeds 1 and 4 were not run.
+allow-fail option. Seeds 1 and 4 were not run. The release 1.0 column of the
+table below comes from `make pack` on a clean export of 9ddb44b with the same
+tools. The two lanes add 1,650 cells and 1,584 flip-flops to the image.
 
 | | Release 1.0 (9ddb44b) | Eight states (025fa40) |
 |---|---|---|
-| TRELLIS_COMB | | 59,755 (71%) |
-| TRELLIS_FF | | 48,528 (58%) |
+| TRELLIS_COMB | 58,105 (69%) | 59,755 (71%) |
+| TRELLIS_FF | 46,944 (56%) | 48,528 (58%) |
 | DP16KD | 131 | 131 |
 | MULT18X18D | 76 | 76 |
 
