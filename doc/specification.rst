@@ -179,8 +179,9 @@ At L = 8 the survivor word fills bits 34:0, so the invalid-frame marker
 moves from bit 31 to bit 35, the bit just above the survivor field at either
 chain length. The survivor RAM word grows from 32 to 36 bits. Each lane
 holds two banks of 2,048 words, which is 147,456 bits or exactly 8 block
-RAMs of 18,432 bits, as in release 1.0. The committed state grows to ``STATE_W`` + 1 = 7 bits with bit 6 for INVALID, and its two
-banks of 2,048 words still fit 2 DP16KD at 9 bits per word.
+RAMs of 18,432 bits, as in release 1.0. The committed state grows to
+``STATE_W`` + 1 = 7 bits with bit 6 for INVALID, and its two banks of 2,048
+words still fit 2 DP16KD at 9 bits per word.
 
 Well context
 ~~~~~~~~~~~~
