@@ -33,10 +33,12 @@ the first cycle after it.
 Loader
 ------
 
-The loader routes each accepted word by ``in_kind``. The first header word
-after the previous group's 1,024th sample word opens a group. H0 and H1 are
-stored per slot for the pulse former, H2 to H5 form the frame valid mask, and
-in the cycle after H1 is accepted the lane copies the parameter bank that H1
+The loader registers each accepted word with its ``in_kind`` and routes it
+in the next cycle, so the input handshake drives a single register and the
+loader's enables come from that register. The first header word after the
+previous group's 1,024th sample word opens a group. H0 and H1 are stored per
+slot for the pulse former, H2 to H5 form the frame valid mask, and in the
+second cycle after H1 is accepted the lane copies the parameter bank that H1
 bit 18 selects. Context words go to the context RAM and, as they arrive, into
 the class-mean unit. Sample words go to the sample RAM at
 ``{slot, frame, pair}``.
@@ -50,7 +52,7 @@ written the group is ready for the compare-select.
 A new group is accepted only when the compare-select has started the previous
 one and a slot is free, which is when the pulse former has written back the
 group three before it. Otherwise ``in_ready`` is low between groups, and it is
-low for at least one cycle after a group's last sample word. Within a group
+low for at least two cycles after a group's last sample word. Within a group
 ``in_ready`` stays high. It is driven from registers only.
 
 Compare-select
@@ -72,14 +74,14 @@ Stage      Work
 6          candidates ``m[p] + t(p, s)``
 7          first-minimum select, survivor bits
 8          ``raw = chosen + e[class]``, survivor word written in the next cycle
-9 to 11    minimum tree with argmin, two levels per stage
+9 to 11    minimum tree with argmin over 36 states, two levels per stage
 12         ``min(raw - mn, 16383)`` and ``best`` written back
 =========  ==========================================================================
 
 A well is issued again 16 cycles after its previous step at the earliest, and
 its metrics are written back 7 cycles after they are read. The loop therefore
 closes with 8 cycles to spare, and gaps in the issue only add to that. The
-metrics of the 16 wells sit in distributed RAM (16 words of 32 x 14 bits).
+metrics of the 16 wells sit in distributed RAM (16 words of 36 x 14 bits).
 
 An invalid frame writes the survivor marker with the ``best`` of the previous
 frame and writes zero metrics. The detector chapter keeps the metrics, but the
@@ -95,13 +97,13 @@ sample           3 x 1,024 x 32       register  loader          compare-select  
                                                                 and pulse
                                                                 former
 context          3 x 64 x 32          register  loader          pulse former    1
-survivor         2 x 2,048 x 32       latch     compare-select  traceback       8
-committed state  2 x 2,048 x 6        register  traceback       pulse former    2
+survivor         2 x 2,048 x 36       latch     compare-select  traceback       8
+committed state  2 x 2,048 x 7        register  traceback       pulse former    2
 ===============  ===================  ========  ==============  ==============  ======
 
 The sample and context RAMs hold three slots, and the survivor and committed
-state RAMs two banks. A survivor word is the 31-bit survivor field with bit 31
-as the invalid marker. A committed state is 6 bits with bit 5 set for
+state RAMs two banks. A survivor word is the 35-bit survivor field with bit 35
+as the invalid marker. A committed state is 7 bits with bit 6 set for
 INVALID. Only frames 0 to 95 of a committed bank are written.
 
 The compare-select and the pulse former share the read port of the sample RAM.
@@ -134,7 +136,7 @@ cursor is held in distributed RAM and starts from the final ``best`` that the
 compare-select left for the well. It is read in the cycle after the survivor
 word is registered and written one cycle later, well inside the 16 cycles
 before the same well comes round again. A marked word commits INVALID and
-loads its restart state. The value 3 of a Dk.7 field is never written and is
+loads its restart state. The value 3 of a Dk.8 field is never written and is
 traced to B3.
 
 Pulse former
@@ -197,11 +199,11 @@ records than that makes the pulse former, and then the lane, slower.
 Parameter banks
 ---------------
 
-The lane reads ``params0`` and ``params1`` only in the cycle after a header's
-H1 is accepted, and keeps its own copies for the rest of the group (the
+The lane reads ``params0`` and ``params1`` only in the second cycle after a
+header's H1 is accepted, and keeps its own copies for the rest of the group (the
 compare-select fields until the compare-select starts the next group, and the
 tracking fields per slot until the write-back). A bank therefore only needs
-to be stable in the cycle after a header selecting it is accepted. No timing
+to be stable in the second cycle after a header selecting it is accepted. No timing
 exception relies on this, because the copies are ordinary registers.
 ``bank_in_use`` is the bank of the group in the compare-select stage and
 changes when that stage starts a group.
@@ -286,18 +288,19 @@ Resources
 ---------
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
-the lane uses the figures below (run 11, with the status registers). It meets
-117 MHz on placement seeds 1 to 4 (120.1 to 129.7 MHz), and ``runs/lane-ooc.md``
-gives the runs.
+the eight-state lane uses the figures below (run 14 of the record Detector lane
+out of context, commit 60870c0). It meets 117 MHz on placement seeds 1 to 3
+(126.2 to 129.2 MHz). Release 1.0's seven-state lane used 14,433 LUT4 and 10,103
+flip-flops with the same block RAM and multipliers.
 
 ===============  ======  ====================================================
 Resource         Used    Notes
 ===============  ======  ====================================================
-LUT4             14,433  including carry and distributed RAM
-Flip-flops       10,103
+LUT4             15,279  including carry and distributed RAM
+Flip-flops       10,871
 DP16KD           17      sample 6, survivor 8, committed 2, context 1
 MULT18X18D       35      emission 30, class means 2, gain tracking 3
-Distributed RAM  342     metrics, class means, well states, record queue,
+Distributed RAM  356     metrics, class means, well states, record queue,
                          cursors
 ===============  ======  ====================================================
 

@@ -4,7 +4,8 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 
 # primitives: flip-flop cells from the simulation library, the rest as black boxes
 yosys read_verilog -lib -specify $cells/cells_sim.v
-yosys read_slang --keep-hierarchy -v $cells/cells_bb.v -f flow/rtl.f --top top
+set defines [expr {[info exists ::env(PC_CHAIN_LEN)] ? "-DPC_CHAIN_LEN=$::env(PC_CHAIN_LEN)" : ""}]
+yosys read_slang {*}$defines --keep-hierarchy -v $cells/cells_bb.v -f flow/rtl.f --top top
 
 # keep the units apart through synthesis
 set units {sensor_phy sensor_port sensor_datapath lb_stub frame_cond sensor_ctrl calib

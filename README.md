@@ -4,7 +4,7 @@ This repository holds the production image of the pulse-calling board of a
 zero-mode-waveguide sequencer. The image runs on an LFE5U-85F-8BG381. It takes
 196,608 wells at 500 frames/s from the sensor tile over LVDS, conditions each
 frame to two 8-bit channels, corner-turns the frames through two x32 SDR
-SDRAMs, decodes every well with a 32-state Viterbi detector in two lanes, and
+SDRAMs, decodes every well with a 36-state Viterbi detector in two lanes, and
 sends 16-byte pulse records over gigabit RGMII. A board microcontroller
 configures it over SPI.
 
