@@ -4,8 +4,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .hmm import ST_B3, Graph
-from .params import CONTEXT_LAYOUT, EMIT_W, METRIC_W, TRANS_W, pack, unpack
+from .hmm import CHAIN_LEN, ST_B3, Graph
+from .params import CONTEXT_LAYOUT, EMIT_W, METRIC_W, TRANS_W, context_layout, pack, unpack
 
 BLOCK_COMMIT = 96
 BLOCK_LOOKAHEAD = 32
@@ -77,14 +77,16 @@ def init_context(q, wells, state=ST_B3, state_valid=1):
     return context
 
 
-def pack_contexts(context):
+def pack_contexts(context, chain_len=CHAIN_LEN):
+    layout = context_layout(chain_len)
     wells = len(context["state"])
-    return [pack(CONTEXT_LAYOUT, {name: int(context[name][i]) for name in CONTEXT_FIELDS})
+    return [pack(layout, {name: int(context[name][i]) for name in CONTEXT_FIELDS})
             for i in range(wells)]
 
 
-def unpack_contexts(words):
-    rows = [unpack(CONTEXT_LAYOUT, int(w)) for w in words]
+def unpack_contexts(words, chain_len=CHAIN_LEN):
+    layout = context_layout(chain_len)
+    rows = [unpack(layout, int(w)) for w in words]
     return {name: np.array([row[name] for row in rows], dtype=np.int64) for name in CONTEXT_FIELDS}
 
 
@@ -111,7 +113,7 @@ class FixedLane:
     sample_dtype = np.int64
     unreachable = np.iinfo(np.int64).max // 4
 
-    def __init__(self, q, chain_len=7, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=METRIC_W,
+    def __init__(self, q, chain_len=CHAIN_LEN, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=METRIC_W,
                  round_baseline=False):
         self.q = q
         self.round_baseline = round_baseline
@@ -341,7 +343,7 @@ class FixedLane:
     def decode_group(self, header, context_words, samples):
         """One group as the lane sees it: header dict, 64 context words, samples [128, 16, 2]."""
         words = [context_from(context_words[4 * i:4 * i + 4]) for i in range(GROUP_WELLS)]
-        context = unpack_contexts(words)
+        context = unpack_contexts(words, self.graph.chain_len)
         valid = np.array([(header["valid_mask"] >> f) & 1 for f in range(BLOCK_FRAMES)], dtype=bool)
         wells = header["first_well"] + np.arange(GROUP_WELLS)
         result = self.decode_block(header["block"], wells, context, samples, valid,

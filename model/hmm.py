@@ -1,10 +1,24 @@
 """Detector state graph"""
 
+import os
+
 import numpy as np
 
 DYES = 4
 BASE_STATES = 4
-CHAIN_LEN = 7
+CHAIN_LENGTHS = (7, 8)
+
+
+def chain_setting():
+    # Read PC_CHAIN_LEN like the RTL macro of the same name, so that one
+    # setting picks the build for the models, the benches and the agreement.
+    text = os.environ.get("PC_CHAIN_LEN", "8")
+    if not text.isdigit() or int(text) not in CHAIN_LENGTHS:
+        raise ValueError(f"PC_CHAIN_LEN must be one of {CHAIN_LENGTHS}, not {text!r}")
+    return int(text)
+
+
+CHAIN_LEN = chain_setting()
 
 ST_B0, ST_B1, ST_B2, ST_B3 = 0, 1, 2, 3
 
@@ -21,6 +35,7 @@ class Graph:
         self.chain_len = chain_len
         self.dyes = dyes
         self.states = BASE_STATES + dyes * chain_len
+        self.state_width = (self.states - 1).bit_length()
         self.survivor_width = 3 + dyes * chain_len
 
         # list predecessors in tie-break order, with their edges

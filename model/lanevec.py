@@ -9,8 +9,8 @@ import numpy as np
 
 from .fixed import (BLOCK_COMMIT, BLOCK_FRAMES, GROUP_WELLS, FixedLane, init_context,
                     pack_contexts, unpack_contexts)
-from .hmm import CHAIN_LEN
-from .params import (CONTEXT_LAYOUT, SNR_LEVELS, context_words, layout_width, model_for,
+from .hmm import CHAIN_LEN, CHAIN_LENGTHS
+from .params import (SNR_LEVELS, context_layout, context_words, layout_width, model_for,
                      params_hex, params_layout, quantize, signal_covariance)
 from .traces import generate
 
@@ -71,7 +71,7 @@ def overlay_long(traces, fp, pulses, seed):
 
 
 def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=(), faults=(),
-          bank1_from=None, chain_len=CHAIN_LEN, traces=None, long_pulses=()):
+          bank1_from=None, chain_len=CHAIN_LEN, traces=None, long_pulses=(), lane_class=FixedLane):
     if wells % GROUP_WELLS or wells <= 0:
         raise ValueError("wells must be a positive multiple of 16")
     frames = BLOCK_COMMIT * blocks + BLOCK_FRAMES - BLOCK_COMMIT
@@ -82,7 +82,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
 
     # make parameter banks and traces
     banks = [quantize(model_for(snr, bank=b, chain_len=chain_len)) for b in (0, 1)]
-    lanes = [FixedLane(q, chain_len=chain_len) for q in banks]
+    lanes = [lane_class(q, chain_len=chain_len) for q in banks]
     if traces is None:
         traces = generate(snr, wells, frames, seed, chain_len=chain_len)
     if long_pulses:
@@ -100,11 +100,15 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
     if context_invalid:
         rng = np.random.default_rng([seed, wells, 7])
         words = [int.from_bytes(rng.bytes(16), "little") for _ in range(wells)]
-        context = unpack_contexts([w & ((1 << layout_width(CONTEXT_LAYOUT)) - 1) for w in words])
+        context = unpack_contexts([w & ((1 << layout_width(context_layout(chain_len))) - 1) for w in words],
+                                  chain_len)
     else:
         context = init_context(banks[0], wells)
 
     lane_in, context_out, records = [], [], []
+    graph = lanes[0].graph
+    last_frames = np.zeros(4, dtype=np.int64)
+    last_entries = np.zeros(4, dtype=np.int64)
     restart_set = set(restarts)
     well_index = np.arange(wells)
     for block in range(blocks):
@@ -122,7 +126,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
               f"invalid frames {int((~valid).sum())}", flush=True)
 
         # write the lane input of every group
-        packed_in = pack_contexts(context)
+        packed_in = pack_contexts(context, chain_len)
         for group in range(groups):
             lo = group * GROUP_WELLS
             for word in header_words(block, lo, bank, context_valid, restart[lo], fault, valid):
@@ -138,8 +142,15 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         records.extend(result.records)
         context = result.context
 
+        # count committed frames in the last chain state and walks into it
+        committed = result.committed[:BLOCK_COMMIT]
+        for dye in range(4):
+            last = graph.dye_state(dye, chain_len)
+            last_frames[dye] += int((committed == last).sum())
+            last_entries[dye] += int(((committed[1:] == last) & (committed[:-1] == last - 1)).sum())
+
         # collect the write-back of every group
-        packed_out = pack_contexts(context)
+        packed_out = pack_contexts(context, chain_len)
         for group in range(groups):
             lo = group * GROUP_WELLS
             context_out.extend([lo, block])
@@ -154,12 +165,16 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         "context": context_out,
         "traces": traces,
         "frames": frames,
+        "chain_len": chain_len,
+        "last_state_frames": last_frames.tolist(),
+        "last_state_entries": last_entries.tolist(),
     }
 
 
 def command_line(arguments):
     words = ["python3 -m model.lanevec", f"--snr {arguments['snr']}", f"--wells {arguments['wells']}",
-             f"--blocks {arguments['blocks']}", f"--seed {arguments['seed']}"]
+             f"--blocks {arguments['blocks']}", f"--seed {arguments['seed']}",
+             f"--chain-len {arguments.get('chain_len', CHAIN_LEN)}"]
     if arguments["invalid"]:
         words.append("--invalid " + ",".join(str(f) for f in arguments["invalid"]))
     if arguments["ctx_invalid"]:
@@ -202,6 +217,11 @@ def write(out, result, arguments):
         "records_fault": sum(1 for r in records if r.flags & 1),
         "context_words": len(result["context"]),
         "true_pulses": int(len(result["traces"].pulses)),
+        "chain_len": result["chain_len"],
+        "last_state_frames": result["last_state_frames"],
+        "last_state_entries": result["last_state_entries"],
+        "widths": {label: sorted({r.width for r in records if r.label == label and not r.flags & 12})
+                   for label in range(4)},
     }
     (out / "meta.json").write_text(json.dumps(meta, indent=2) + "\n")
     return meta
@@ -220,6 +240,7 @@ def main(argv=None):
     parser.add_argument("--fault", default="")
     parser.add_argument("--bank1-from-block", type=int, default=None)
     parser.add_argument("--long", default="", help="WELL:START:END[:DYE],... dye plateaus over the traces")
+    parser.add_argument("--chain-len", type=int, choices=CHAIN_LENGTHS, default=CHAIN_LEN)
     args = parser.parse_args(argv)
 
     if args.wells % GROUP_WELLS or args.wells <= 0:
@@ -233,11 +254,13 @@ def main(argv=None):
         "restart": [f"{g}:{b}" for g, b in parse_list(args.restart, pairs=True)],
         "fault": parse_list(args.fault), "bank1_from_block": args.bank1_from_block,
         "long": [":".join(str(v) for v in item) for item in parse_long(args.long)],
+        "chain_len": args.chain_len,
     }
     result = build(args.snr, args.wells, args.blocks, args.seed,
                    invalid=arguments["invalid"], context_invalid=args.ctx_invalid,
                    restarts=parse_list(args.restart, pairs=True), faults=set(arguments["fault"]),
-                   bank1_from=args.bank1_from_block, long_pulses=parse_long(args.long))
+                   bank1_from=args.bank1_from_block, long_pulses=parse_long(args.long),
+                   chain_len=args.chain_len)
     meta = write(args.out, result, arguments)
     print(f"lanevec: wrote {meta['lane_in_words']} lane words, {meta['records']} records, "
           f"{meta['context_words']} context words to {args.out}", flush=True)

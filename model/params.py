@@ -5,7 +5,7 @@ from dataclasses import dataclass, field, replace
 
 import numpy as np
 
-from .hmm import DYES, CHAIN_LEN, Graph
+from .hmm import CHAIN_LEN, CHAIN_LENGTHS, DYES, Graph
 
 # widths of pc_pkg
 EMIT_W = 10
@@ -84,14 +84,30 @@ def signal_covariance(signal):
     return cov
 
 
+# The slower chemistry holds each dye longer: an eighth chain position and a
+# longer stay at the end of the chain.
+SLOW_ENTRY = (0.30, 0.20, 0.15, 0.12, 0.10, 0.08, 0.05, 0.03)
+SLOW_EXT = (0.87, 0.85, 0.89, 0.83)
+
+# Bank 1 of the slower chemistry differs from bank 0 most in the transitions
+# of the eighth state, so that a lane which takes them from the wrong bank
+# calls different pulses.
+SLOW_BANK1_ENTRY = (0.30, 0.20, 0.15, 0.12, 0.10, 0.08, 0.05, 0.15)
+SLOW_BANK1_EXT = (0.70, 0.66, 0.74, 0.62)
+
+
 def model_for(snr="mid", bank=0, chain_len=CHAIN_LEN):
     amplitude = SNR_LEVELS[snr] * NOISE_SIGMA
     mu = SIGNATURES * amplitude
     params = FloatParams(chain_len=chain_len)
+    if chain_len == 8:
+        params = replace(params, entry=SLOW_ENTRY, p_ext=SLOW_EXT)
     if bank == 1:
         mu = mu * 0.97
         params = replace(params, p_stay=0.93, p_ext=(0.86, 0.83, 0.87, 0.81),
                          init_baseline=(32.5, 28.5), gain_shift=7)
+        if chain_len == 8:
+            params = replace(params, entry=SLOW_BANK1_ENTRY, p_ext=SLOW_BANK1_EXT)
     cov = np.concatenate([signal_covariance(np.zeros((1, 2))), signal_covariance(mu)])
     return replace(params, mu=mu, cov=cov, extra={"snr": snr, "bank": bank})
 
@@ -165,22 +181,28 @@ def params_layout(chain_len=CHAIN_LEN, emit_w=EMIT_W, trans_w=TRANS_W, metric_w=
     ]
 
 
-CONTEXT_LAYOUT = [
-    ("reserved", (), 4, False),
-    ("pulse_fault", (), 1, False),
-    ("pulse_sum1", (), 16, False),
-    ("pulse_sum0", (), 16, False),
-    ("pulse_start", (), 32, False),
-    ("pulse_truncated", (), 1, False),
-    ("pulse_continued", (), 1, False),
-    ("pulse_label", (), 2, False),
-    ("pulse_open", (), 1, False),
-    ("state_valid", (), 1, False),
-    ("state", (), 5, False),
-    ("gain", (), 16, False),
-    ("baseline1", (), 16, False),
-    ("baseline0", (), 16, False),
-]
+def context_layout(chain_len=CHAIN_LEN):
+    """well_context_t fields. The state field takes its extra bits from the reserved field."""
+    state_width = Graph(chain_len).state_width
+    return [
+        ("reserved", (), 9 - state_width, False),
+        ("pulse_fault", (), 1, False),
+        ("pulse_sum1", (), 16, False),
+        ("pulse_sum0", (), 16, False),
+        ("pulse_start", (), 32, False),
+        ("pulse_truncated", (), 1, False),
+        ("pulse_continued", (), 1, False),
+        ("pulse_label", (), 2, False),
+        ("pulse_open", (), 1, False),
+        ("state_valid", (), 1, False),
+        ("state", (), state_width, False),
+        ("gain", (), 16, False),
+        ("baseline1", (), 16, False),
+        ("baseline0", (), 16, False),
+    ]
+
+
+CONTEXT_LAYOUT = context_layout()
 
 
 def layout_width(layout):
@@ -232,7 +254,18 @@ def params_hex(values, chain_len=CHAIN_LEN):
 
 
 def params_from_hex(text, chain_len=CHAIN_LEN):
+    digits = (layout_width(params_layout(chain_len)) + 3) // 4
+    if len(text.strip()) != digits:
+        raise ValueError(f"a parameter bank of chains of {chain_len} has {digits} hex digits, not {len(text.strip())}")
     return unpack(params_layout(chain_len), int(text, 16))
+
+
+def chain_of_params(text):
+    """Chain length whose det_params_t has as many hex digits as text."""
+    for chain_len in CHAIN_LENGTHS:
+        if len(text.strip()) == (layout_width(params_layout(chain_len)) + 3) // 4:
+            return chain_len
+    raise ValueError(f"no chain length has a parameter bank of {len(text.strip())} hex digits")
 
 
 def context_words(word):

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .hmm import ST_B0, ST_B1, ST_B2, ST_B3, Graph
+from .hmm import CHAIN_LEN, ST_B0, ST_B1, ST_B2, ST_B3, Graph
 from .params import SNR_LEVELS, model_for, signal_covariance
 
 BASELINE_SPREAD = 3.0       # counts, uniform half-width per well and channel
@@ -86,7 +86,7 @@ def find_pulses(states, graph):
     return np.array(rows, dtype=np.int64).reshape(-1, 4)
 
 
-def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=7):
+def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=CHAIN_LEN):
     fp = model_for(snr, chain_len=chain_len)
     graph = Graph(chain_len)
     rng = np.random.default_rng([seed, wells, frames, list(SNR_LEVELS).index(snr)])

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 import model.lanevec as lanevec  # noqa: E402
+from model.hmm import CHAIN_LEN, CHAIN_LENGTHS  # noqa: E402
 from model.params import METRIC_W  # noqa: E402
 
 
@@ -18,6 +19,7 @@ def main():
     parser.add_argument("--wells", type=int, default=32)
     parser.add_argument("--blocks", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chain-len", type=int, choices=CHAIN_LENGTHS, default=CHAIN_LEN)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -32,9 +34,10 @@ def main():
         return q
 
     lanevec.quantize = quantize_high
-    result = lanevec.build(args.snr, args.wells, args.blocks, args.seed)
+    result = lanevec.build(args.snr, args.wells, args.blocks, args.seed, chain_len=args.chain_len)
     arguments = {"snr": args.snr, "wells": args.wells, "blocks": args.blocks, "seed": args.seed,
-                 "invalid": [], "ctx_invalid": False, "restart": [], "fault": [], "bank1_from_block": None}
+                 "invalid": [], "ctx_invalid": False, "restart": [], "fault": [], "bank1_from_block": None,
+                 "chain_len": args.chain_len}
     meta = lanevec.write(args.out, result, arguments)
 
     # name this script as the source of the set

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Lane vector case features
 
+import json
 import sys
 from pathlib import Path
 
@@ -25,6 +26,22 @@ def spans_boundary(record):
     return not record["flags"] & 4 and (record["start"] // COMMIT) < ((end) // COMMIT)
 
 
+def meta(folder):
+    return json.loads((folder / "meta.json").read_text())
+
+
+def dyes_with(folder, test):
+    """Dyes for which test holds, or 0 unless every dye has it."""
+    hits = [dye for dye in range(4) if test(meta(folder), dye)]
+    return len(hits) if len(hits) == 4 else 0
+
+
+def chain_width(folder, longer):
+    chain = meta(folder)["chain_len"]
+    widths = meta(folder)["widths"]
+    return dyes_with(folder, lambda m, dye: any(w > chain if longer else w == chain for w in widths[str(dye)]))
+
+
 FEATURES = {
     "boundary": lambda f: sum(spans_boundary(r) for r in records(f)),
     "continuation": lambda f: sum(bool(r["flags"] & 4) for r in records(f)),
@@ -35,6 +52,9 @@ FEATURES = {
     "bank0": lambda f: sum(not h >> 18 & 1 for h in headers(f)),
     "ctx_invalid": lambda f: sum(not h >> 24 & 1 for h in headers(f)),
     "restart": lambda f: sum(bool(h >> 25 & 1) for h in headers(f)),
+    "last_state": lambda f: dyes_with(f, lambda m, dye: m["last_state_entries"][dye] > 0),
+    "chain_width": lambda f: chain_width(f, longer=False),
+    "longer": lambda f: chain_width(f, longer=True),
 }
 
 

@@ -265,14 +265,21 @@ bool check_framing(const Vectors& vectors, std::string& error) {
     return true;
 }
 
-bool set_params(const std::string& text, VlWide<30>& port, int width, std::string& error) {
+// The port is 30 words wide for chains of seven and 31 for chains of eight.
+template <typename Port>
+bool set_params(const std::string& text, Port& port, int width, std::string& error) {
+    constexpr int kPortWords = sizeof(Port) / sizeof(uint32_t);
     size_t digits = (width + 3) / 4;
     if (text.size() != digits) {
         error = "parameter bank has " + std::to_string(text.size()) + " hex digits, det_params_t needs " +
                 std::to_string(digits);
         return false;
     }
-    for (int w = 0; w < 30; ++w) port[w] = 0;
+    if (width > kPortWords * 32) {
+        error = "det_params_t has " + std::to_string(width) + " bits, more than the bench port";
+        return false;
+    }
+    for (int w = 0; w < kPortWords; ++w) port[w] = 0;
     for (size_t d = 0; d < digits; ++d) {
         char c = text[digits - 1 - d];
         int nibble = isdigit(c) ? c - '0' : (tolower(c) >= 'a' && tolower(c) <= 'f') ? tolower(c) - 'a' + 10 : -1;
@@ -290,24 +297,26 @@ bool set_params(const std::string& text, VlWide<30>& port, int width, std::strin
     return true;
 }
 
-std::string describe_context(const uint32_t* words) {
-    // stored layout: reserved 127:124, fault 123, sums 122:91, start 90:59,
-    // truncated 58, continued 57, label 56:55, open 54, state valid 53,
-    // state 52:48, gain 47:32, baseline1 31:16, baseline0 15:0
+std::string describe_context(const uint32_t* words, int state_width) {
+    // The state field is 5 bits for chains of seven and 6 for chains of
+    // eight, and every field above it moves up with it.
     auto bits = [&](int high, int low) {
         uint64_t value = 0;
         for (int b = high; b >= low; --b) value = (value << 1) | ((words[b / 32] >> (b % 32)) & 1);
         return value;
     };
+    const int up = state_width - 5;
     char text[240];
     snprintf(text, sizeof text,
              "b0 %llu b1 %llu gain %llu state %llu valid %llu open %llu label %llu cont %llu trunc %llu "
              "start %llu sum0 %llu sum1 %llu fault %llu reserved %llu",
              (unsigned long long)bits(15, 0), (unsigned long long)bits(31, 16), (unsigned long long)bits(47, 32),
-             (unsigned long long)bits(52, 48), (unsigned long long)bits(53, 53), (unsigned long long)bits(54, 54),
-             (unsigned long long)bits(56, 55), (unsigned long long)bits(57, 57), (unsigned long long)bits(58, 58),
-             (unsigned long long)bits(90, 59), (unsigned long long)bits(106, 91), (unsigned long long)bits(122, 107),
-             (unsigned long long)bits(123, 123), (unsigned long long)bits(127, 124));
+             (unsigned long long)bits(52 + up, 48), (unsigned long long)bits(53 + up, 53 + up),
+             (unsigned long long)bits(54 + up, 54 + up), (unsigned long long)bits(56 + up, 55 + up),
+             (unsigned long long)bits(57 + up, 57 + up), (unsigned long long)bits(58 + up, 58 + up),
+             (unsigned long long)bits(90 + up, 59 + up), (unsigned long long)bits(106 + up, 91 + up),
+             (unsigned long long)bits(122 + up, 107 + up), (unsigned long long)bits(123 + up, 123 + up),
+             (unsigned long long)bits(127, 124 + up));
     return text;
 }
 
@@ -324,8 +333,10 @@ class Bench {
         return top_->params_width;
     }
 
+
     bool load(const Vectors& vectors, std::string& error) {
         int width = params_width();
+        state_width_ = top_->state_width;
         return set_params(vectors.params[0], top_->params0_bits, width, error) &&
                set_params(vectors.params[1], top_->params1_bits, width, error);
     }
@@ -643,9 +654,10 @@ class Bench {
         size_t base = group * kWriteBackWords + 2 + (offset - 2) / 4 * 4;
         if (base + 4 > context_.size() || base + 4 > vectors.context.size()) return;
         uint32_t first_well = vectors.context[group * kWriteBackWords];
-        printf("    well %zu got      %s\n", first_well + (offset - 2) / 4, describe_context(&context_[base]).c_str());
+        printf("    well %zu got      %s\n", first_well + (offset - 2) / 4,
+               describe_context(&context_[base], state_width_).c_str());
         printf("    well %zu expected %s\n", first_well + (offset - 2) / 4,
-               describe_context(&vectors.context[base]).c_str());
+               describe_context(&vectors.context[base], state_width_).c_str());
     }
 
     // Hold reset and check that the lane takes and gives nothing.
@@ -706,6 +718,7 @@ class Bench {
     long in_ready_in_reset_ = 0;
 
   private:
+    int state_width_ = 5;
     Options options_;
     std::unique_ptr<Vlane_tb_top> top_;
     std::mt19937 random_;

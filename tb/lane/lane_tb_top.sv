@@ -7,6 +7,7 @@ module lane_tb_top
   input  logic [$bits(det_params_t)-1:0] params0_bits,
   input  logic [$bits(det_params_t)-1:0] params1_bits,
   output logic [15:0]                   params_width,
+  output logic [7:0]                    state_width,
   input  logic                          in_valid,
   output logic                          in_ready,
   input  logic [1:0]                    in_kind,
@@ -28,6 +29,7 @@ module lane_tb_top
 );
 
   assign params_width = 16'($bits(det_params_t));
+  assign state_width  = 8'(STATE_W);
 
   det_lane dut (
     .clk         (clk),

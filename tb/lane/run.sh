@@ -3,7 +3,13 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+# Chains of eight are the released build. PC_CHAIN_LEN=7 builds and runs
+# the seven-state lane with its own cases in a folder of its own.
+chain=${PC_CHAIN_LEN:-8}
+export PC_CHAIN_LEN=$chain
 build=build/lane_tb
+[ "$chain" = 8 ] || build=build/lane_tb_chain$chain
+rtl=${LANE_RTL:-rtl}
 dut=${LANE_DUT:-rtl}
 passed=0
 failed=0
@@ -18,26 +24,32 @@ for tool in verilator python3; do
   command -v "$tool" >/dev/null || { fail "$tool not found"; finish; }
 done
 
+# check the chain length
+case "$chain" in
+  7|8) ;;
+  *) fail "PC_CHAIN_LEN must be 7 or 8, not $chain"; finish ;;
+esac
+
 # pick the lane under test
 case "$dut" in
   rtl)
-    if [ ! -f rtl/detector/det_lane.sv ]; then
-      fail "rtl/detector/det_lane.sv does not exist"
+    if [ ! -f "$rtl/detector/det_lane.sv" ]; then
+      fail "$rtl/detector/det_lane.sv does not exist"
       finish
     fi
-    sources=(rtl/pkg/pc_pkg.sv $(ls rtl/common/*.sv 2>/dev/null) rtl/detector/*.sv) ;;
+    sources=("$rtl/pkg/pc_pkg.sv" $(ls "$rtl"/common/*.sv 2>/dev/null) "$rtl"/detector/*.sv) ;;
   replay)
-    sources=(rtl/pkg/pc_pkg.sv tb/lane/det_lane_replay.sv) ;;
+    sources=("$rtl/pkg/pc_pkg.sv" tb/lane/det_lane_replay.sv) ;;
   *)
     fail "LANE_DUT must be rtl or replay, not $dut"
     finish ;;
 esac
-echo "lane under test: $dut (${sources[*]})"
+echo "lane under test: $dut, chains of $chain (${sources[*]})"
 
 # build the bench
 bench=$build/obj_$dut/lane_tb
 echo "building $bench"
-if ! verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_tb_top \
+if ! verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_tb_top -DPC_CHAIN_LEN="$chain" \
        -Mdir "$build/obj_$dut" -o lane_tb -CFLAGS "-O1 -std=c++17" \
        "${sources[@]}" tb/lane/lane_tb_top.sv tb/lane/lane_tb.cpp > "$build/build_$dut.log" 2>&1; then
   grep -E "^%Error" "$build/build_$dut.log" | head -20
@@ -87,7 +99,7 @@ bench() {
   grep -vE "^ok " "$build/$name.log" | sed 's/^/  /' | head -40
   if [ "$expect" = pass ] && [ "$status" -eq 0 ]; then
     pass "$name"
-  elif [ "$expect" = fail ] && [ "$status" -eq 1 ] && grep -q "^FAIL " "$build/$name.log"; then
+  elif [ "$expect" = fail ] && [ "$status" -eq 1 ] && grep -qE "^FAIL .*(${fail_pattern:-})" "$build/$name.log"; then
     pass "$name (bench caught the planted fault)"
   else
     fail "$name (exit $status, expected $expect)"
@@ -167,6 +179,24 @@ vectors fresh "" $lanevec --snr low --wells 32 --blocks 3 --seed 18 &&
 bench reset_drain pass "$build/snr_high" --seed=17 --rec-stall=0.9 --ctx-stall=0.9 \
     --reset-after="$(wc -l < "$build/snr_high/lane_in.hex")" --fresh="$build/fresh"
 
+# Both cases below are for the eighth chain state, so the seven-state build
+# keeps only the cases above.
+if [ "$chain" = 8 ]; then
+  # dwells of exactly eight frames and longer for every dye, some across a boundary
+  eighth_long=0:30:37:0,1:60:68:0,2:88:95:0,3:90:103:0,4:140:159:0,5:190:197:0
+  eighth_long+=,8:30:37:1,9:60:68:1,10:88:95:1,11:90:103:1,12:140:159:1,13:190:197:1
+  eighth_long+=,16:30:37:2,17:60:68:2,18:88:95:2,19:90:103:2,20:140:159:2,21:190:197:2
+  eighth_long+=,24:30:37:3,25:60:68:3,26:88:95:3,27:90:103:3,28:140:159:3,29:190:197:3
+  vectors eighth_state "last_state chain_width longer boundary" $lanevec --snr mid --wells 32 --blocks 3 \
+      --seed 41 --long "$eighth_long" &&
+    bench eighth_state pass "$build/eighth_state" --seed=19 $noise
+
+  # bank switch between banks that differ most in the eighth state's transitions
+  vectors bank_eighth "bank0 bank1 last_state" $lanevec --snr low --wells 64 --blocks 4 --seed 42 \
+      --bank1-from-block 2 &&
+    bench bank_eighth pass "$build/bank_eighth" --seed=20 $noise
+fi
+
 # planted faults in copies of the expected outputs
 plant() {
   local name=$1 script=$2
@@ -193,6 +223,30 @@ lines = ['fault 1' if line.startswith('fault ') else line for line in lines]
 open(p, 'w').write('\n'.join(lines))"
 else
   fail "planted faults need the snr_mid vectors"
+fi
+
+# Expected outputs of a faulty lane model for the lane input of each eighth
+# state case. Each must make the bench fail, or the case cannot catch it.
+mutant() {
+  local case=$1 name=$2
+  echo "vectors ${case}_$name: python3 tb/lane/mutant_vectors.py $build/$case --mutant $name"
+  if ! python3 tb/lane/mutant_vectors.py "$build/$case" --mutant "$name" --out "$build/${case}_$name" \
+         > "$build/${case}_$name.gen.log" 2>&1; then
+    tail -3 "$build/${case}_$name.gen.log"
+    fail "vectors ${case}_$name"
+    return 1
+  fi
+  tail -1 "$build/${case}_$name.gen.log"
+  replay_source=$build/$case fail_pattern="every (record|context word) matches" \
+    bench "plant_${case}_$name" fail "$build/${case}_$name" --seed=21 $noise
+}
+if [ "$chain" = 8 ]; then
+  for name in walk_into_last last_walk_edge; do
+    if [ -d "$build/eighth_state" ]; then mutant eighth_state "$name"; else fail "plant $name needs eighth_state"; fi
+  done
+  for name in bank_last last_entry_cost; do
+    if [ -d "$build/bank_eighth" ]; then mutant bank_eighth "$name"; else fail "plant $name needs bank_eighth"; fi
+  done
 fi
 
 finish

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model.fixed import BLOCK_FRAMES, FixedLane  # noqa: E402
-from model.params import params_from_hex  # noqa: E402
+from model.params import chain_of_params, params_from_hex  # noqa: E402
 
 GROUP_WORDS = 8 + 64 + 1024
 HDR_PARAM_BANK, HDR_CTX_VALID, HDR_RESTART, HDR_FAULT = 18, 24, 25, 26
@@ -19,8 +19,8 @@ HDR_PARAM_BANK, HDR_CTX_VALID, HDR_RESTART, HDR_FAULT = 18, 24, 25, 26
 class ClampCountingLane(FixedLane):
     """Bit-exact lane that counts the well-steps whose normalization clamps a metric."""
 
-    def __init__(self, q):
-        super().__init__(q)
+    def __init__(self, q, chain_len):
+        super().__init__(q, chain_len=chain_len)
         self.clamps = 0
         self.valid = None
         self.frame = 0
@@ -48,8 +48,9 @@ def expected(folder):
     # set up one counting lane per parameter bank
     lanes = []
     for text in (folder / "params.hex").read_text().split():
-        q = {k: np.asarray(v) if np.ndim(v) else int(v) for k, v in params_from_hex(text).items()}
-        lanes.append(ClampCountingLane(q))
+        chain_len = chain_of_params(text)
+        q = {k: np.asarray(v) if np.ndim(v) else int(v) for k, v in params_from_hex(text, chain_len).items()}
+        lanes.append(ClampCountingLane(q, chain_len))
 
     counts = dict(groups=0, restart=0, fault=0, context_only=0, records=0, clamps=0, last_bank=0)
     for start in range(0, len(stream), GROUP_WORDS):
