@@ -17,9 +17,9 @@ from model import lanevec  # noqa: E402
 from model.fixed import (BLOCK_FRAMES, FLAG_CONTINUATION, FLAG_FAULT, FLAG_OVERRUN,  # noqa: E402
                          FLAG_TRUNCATED, FixedLane, init_context, pack_contexts,
                          pack_record, unpack_contexts, unpack_record)
-from model.hmm import Graph  # noqa: E402
-from model.params import (CONTEXT_LAYOUT, layout_width, model_for, pack, params_from_hex,  # noqa: E402
-                          params_hex, params_layout, quantize, unpack)
+from model.hmm import CHAIN_LEN, Graph  # noqa: E402
+from model.params import (chain_of_params, context_layout, layout_width, model_for, pack,  # noqa: E402
+                          params_from_hex, params_hex, params_layout, quantize, unpack)
 
 PACKAGE = ROOT / "rtl" / "pkg" / "pc_pkg.sv"
 CASES = ROOT / "tests" / "cases"
@@ -28,7 +28,9 @@ CASES = ROOT / "tests" / "cases"
 # package parsing
 
 def package_constants(text):
+    """Constants of the package as built with -DPC_CHAIN_LEN set to the model's chain length."""
     constants = {}
+    text = text.replace("`PC_CHAIN_LEN", str(CHAIN_LEN))
     for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
         expression = re.sub(r"\$clog2\(([^)]*)\)", r"clog2(\1)", expression).replace("/", "//")
         constants[name] = eval(expression, {"clog2": lambda v: max(0, math.ceil(math.log2(v)))},
@@ -63,22 +65,35 @@ def package():
 
 # state graph
 
+def test_package_default_is_eight(package):
+    text, _ = package
+    default = re.search(r"`ifndef\s+PC_CHAIN_LEN\s+`define\s+PC_CHAIN_LEN\s+(\d+)\s+`endif", text)
+    assert default and int(default.group(1)) == 8, "pc_pkg must default PC_CHAIN_LEN to 8"
+    assert re.search(r"localparam\s+int\s+CHAIN_LEN\s*=\s*`PC_CHAIN_LEN\s*;", text)
+    print(f"package: PC_CHAIN_LEN defaults to 8, models at {CHAIN_LEN}", flush=True)
+
+
 def test_graph_matches_state_table(package):
     _, constants = package
-    graph = Graph(constants["CHAIN_LEN"])
-    assert graph.states == constants["N_STATES"] == 32
-    assert graph.survivor_width == constants["SURV_W"] == 31
-    assert graph.predecessors[0] == [10, 17, 24, 31]
+    chain = constants["CHAIN_LEN"]
+    assert chain == CHAIN_LEN
+    graph = Graph(chain)
+    assert graph.states == constants["N_STATES"] == 4 + 4 * chain
+    assert graph.survivor_width == constants["SURV_W"] == 3 + 4 * chain
+    assert graph.state_width == constants["STATE_W"] == (6 if chain == 8 else 5)
+    last = [4 + chain * k + chain - 1 for k in range(4)]
+    assert graph.predecessors[0] == last
     assert graph.predecessors[1] == [0] and graph.predecessors[2] == [1]
     assert graph.predecessors[3] == [2, 3]
     for k in range(1, 5):
-        base = 4 + 7 * (k - 1)
+        base = 4 + chain * (k - 1)
         assert graph.predecessors[base] == [3]
-        for j in range(2, 7):
+        for j in range(2, chain):
             assert graph.predecessors[base + j - 1] == [base + j - 2, 3]
-        assert graph.predecessors[base + 6] == [base + 5, base + 6, 3]
-        assert graph.survivor_field[base + 6] == (3 + 7 * (k - 1) + 5, 2)
-    print("graph: state table and survivor fields match", flush=True)
+        assert graph.predecessors[base + chain - 1] == [base + chain - 2, base + chain - 1, 3]
+        assert graph.survivor_field[base + chain - 1] == (3 + chain * (k - 1) + chain - 2, 2)
+    assert graph.invalid_word(3) == (1 << graph.survivor_width) | 3
+    print(f"graph: state table and survivor fields of chains of {chain} match", flush=True)
 
 
 @pytest.mark.parametrize("chain_len, width", [(7, 31), (8, 35)])
@@ -105,44 +120,61 @@ def test_params_layout_matches_package(package):
                            constants["METRIC_W"])
     assert [(n, tuple(s), w) for n, s, w, _ in layout] == fields
     total = sum(w * int(np.prod(s, dtype=np.int64)) for _, s, w in fields)
-    assert layout_width(layout) == total == 931
+    assert layout_width(layout) == total == 651 + 40 * constants["CHAIN_LEN"]
     print(f"params: {total} bits, {len(fields)} fields match the package", flush=True)
 
 
 def test_context_layout_matches_package(package):
     text, constants = package
     fields = package_struct(text, "well_context_t", constants)
-    assert [(n, tuple(s), w) for n, s, w, _ in CONTEXT_LAYOUT] == fields
+    layout = context_layout(constants["CHAIN_LEN"])
+    assert [(n, tuple(s), w) for n, s, w, _ in layout] == fields
     total = sum(w * int(np.prod(s, dtype=np.int64)) for _, s, w in fields)
-    assert layout_width(CONTEXT_LAYOUT) == total == 128
+    assert layout_width(layout) == total == 128
     print(f"context: {total} bits, {len(fields)} fields match the package", flush=True)
 
 
 def test_params_round_trip():
+    bits = 651 + 40 * CHAIN_LEN
     for snr in ("low", "mid", "high"):
         for bank in (0, 1):
             q = quantize(model_for(snr, bank))
             text = params_hex(q)
-            assert len(text) == 233
+            assert len(text) == (bits + 3) // 4 and chain_of_params(text) == CHAIN_LEN
             back = params_from_hex(text)
             for name, value in q.items():
                 assert np.array_equal(np.asarray(back[name]), np.asarray(value)), name
+    with pytest.raises(ValueError):
+        params_from_hex(text + "0")
 
     # first-declared field sits in the top bits
     q = quantize(model_for("mid"))
     word = int(params_hex(q), 16)
-    assert word >> (931 - 16) == q["mu"][3][1]
+    assert word >> (bits - 16) == q["mu"][3][1]
     assert word & 0xFFFF == q["init_gain"]
+
+    # find t_start[d][p] above init_gain, init_baseline, the shifts, p_init, t_end and t_ext
+    offset = 16 + 32 + 4 + 4 + 14 + 40 + 40
+    t_start = (word >> offset) & ((1 << (40 * CHAIN_LEN)) - 1)
+    for d in range(4):
+        for p in range(CHAIN_LEN):
+            assert (t_start >> (10 * (CHAIN_LEN * d + p))) & 0x3FF == q["t_start"][d][p]
 
 
 def test_context_and_record_round_trip():
+    layout = context_layout()
+    state_width = Graph().state_width
+    reserved = 9 - state_width
     rng = np.random.default_rng(3)
     words = [int.from_bytes(rng.bytes(16), "little") for _ in range(40)]
-    words = [w & ((1 << 128) - 1) & ~(0xF << 124) for w in words]
+    words = [w & ((1 << 128) - 1) & ~(((1 << reserved) - 1) << (128 - reserved)) for w in words]
     assert pack_contexts(unpack_contexts(words)) == words
-    context = unpack(CONTEXT_LAYOUT, 1 << 53)
+    context = unpack(layout, 1 << (48 + state_width))
     assert context["state_valid"] == 1 and sum(int(v) for v in context.values()) == 1
-    assert pack(CONTEXT_LAYOUT, {"baseline0": 0x1234, "state": 31}) == 0x1234 | 31 << 48
+    top = Graph().states - 1
+    assert pack(layout, {"baseline0": 0x1234, "state": top}) == 0x1234 | top << 48
+    with pytest.raises(ValueError):
+        pack(layout, {"state": 1 << state_width})
 
     record = pack_record(0x2ABCD, 0x01020304, 0x123, 2, -5, 300, FLAG_TRUNCATED | FLAG_FAULT)
     wire = record.to_bytes(16, "big")
@@ -191,9 +223,11 @@ def test_quiet_well_with_missing_frame(lane):
     samples = quiet(lane.q, 96 * 2 + 32)
     results = run(lane, samples, 2, invalid={140})
     assert all(not r.records for r in results)
+    graph = lane.graph
     word = int(results[1].survivors[140 - 96, 0])
-    assert word >> 31 == 1 and word & 0x7FFFFFE0 == 0 and word & 0x1F == 3
-    assert (results[1].committed[44] == 32).all()
+    marker = graph.survivor_width
+    assert word >> marker == 1 and word & ((1 << marker) - 1) == 3
+    assert (results[1].committed[44] == graph.invalid).all()
     print("quiet well: no pulse across the gap, restart state B3 stored", flush=True)
 
 
@@ -235,6 +269,34 @@ def test_restart_closes_open_pulse(lane):
     print("restart closes the open pulse with overrun and truncated", flush=True)
 
 
+def test_dwell_of_chain_length(lane):
+    graph = lane.graph
+    chain = graph.chain_len
+    samples = quiet(lane.q, BLOCK_FRAMES)
+    for dye in range(4):
+        samples[20:20 + chain, dye] = pulse_level(lane.q, dye)
+        samples[40:45 + chain, 4 + dye] = pulse_level(lane.q, dye)
+        samples[90 - chain + 2:100, 8 + dye] = pulse_level(lane.q, dye)
+    result = run(lane, samples, 1)[0]
+    records = {r.well: r for r in result.records}
+    for dye in range(4):
+        walk = [graph.dye_state(dye, position) for position in range(1, chain + 1)]
+
+        # walk the whole chain in exactly its length
+        assert (records[dye].start, records[dye].width, records[dye].label) == (20, chain, dye)
+        assert result.committed[20:20 + chain, dye].tolist() == walk
+        assert result.committed[20 + chain, dye] == 0
+
+        # stay in the last state for the frames beyond it
+        assert (records[4 + dye].start, records[4 + dye].width) == (40, chain + 5)
+        assert result.committed[40:45 + chain, 4 + dye].tolist() == walk + [walk[-1]] * 5
+
+        # carry the last state across the block boundary in the context
+        assert result.context["state"][8 + dye] == walk[-1]
+        assert result.context["pulse_open"][8 + dye] == 1
+    print(f"dwell: {chain} frames walk D.1 to D.{chain}, longer ones stay in D.{chain}", flush=True)
+
+
 def test_invalid_context_uses_init_values(lane):
     samples = quiet(lane.q, BLOCK_FRAMES)
     samples[30:40, 2] = pulse_level(lane.q, 3)
@@ -262,8 +324,9 @@ def read_lane_files(directory):
 
 def replay(stream, params):
     """Decode a lane input stream group by group, as a lane does."""
+    chain = chain_of_params(params[0])
     lanes = [FixedLane({k: np.asarray(v) if np.ndim(v) else int(v)
-                        for k, v in params_from_hex(text).items()}) for text in params]
+                        for k, v in params_from_hex(text, chain).items()}, chain_len=chain) for text in params]
     records, context = [], []
     size = 8 + 64 + 1024
     assert len(stream) % size == 0
@@ -282,7 +345,7 @@ def replay(stream, params):
         result = lanes[flags >> 18 & 1].decode_group(header, words[8:72], samples)
         records.extend(r.word() for r in result.records)
         context.extend([header["first_well"], header["block"]])
-        for word in pack_contexts(result.context):
+        for word in pack_contexts(result.context, chain):
             context.extend((word >> (32 * i)) & 0xFFFFFFFF for i in range(4))
     return records, context
 
@@ -320,10 +383,11 @@ def test_lanevec_files_replay(tmp_path):
 
 def test_committed_cases_regenerate(tmp_path):
     cases = sorted(p for p in CASES.iterdir() if (p / "meta.json").exists())
-    assert cases, "no committed lane cases"
+    chains = {json.loads((case / "meta.json").read_text())["chain_len"] for case in cases}
+    assert chains == {7, 8}, f"committed lane cases cover chains of {sorted(chains)}"
     for case in cases:
         command = json.loads((case / "meta.json").read_text())["command"]
-        assert command.startswith("python3 -m model.lanevec ")
+        assert command.startswith("python3 -m model.lanevec ") and "--chain-len" in command
         out = tmp_path / case.name
         subprocess.run([sys.executable, "-m", "model.lanevec"] + command.split()[3:] + ["--out", str(out)],
                        cwd=ROOT, check=True, capture_output=True)

@@ -9,11 +9,13 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.fixed import FixedLane, init_context  # noqa: E402
+from model.hmm import CHAIN_LEN  # noqa: E402
 from model.params import model_for, quantize  # noqa: E402
 from model.traces import generate  # noqa: E402
 
-INVALID = 32
-CHAIN = 7
+CHAIN = CHAIN_LEN
+STATES = 4 + 4 * CHAIN
+INVALID = STATES
 
 
 def dye_state(k, j):
@@ -22,14 +24,14 @@ def dye_state(k, j):
 
 def reference_graph(q):
     """Predecessors and edge costs typed in from the state table."""
-    preds = {0: [(dye_state(k, 7), q["t_end"][k - 1]) for k in range(1, 5)],
+    preds = {0: [(dye_state(k, CHAIN), q["t_end"][k - 1]) for k in range(1, 5)],
              1: [(0, 0)], 2: [(1, 0)], 3: [(2, 0), (3, q["t_stay"])]}
     for k in range(1, 5):
         preds[dye_state(k, 1)] = [(3, q["t_start"][k - 1][0])]
-        for j in range(2, 7):
+        for j in range(2, CHAIN):
             preds[dye_state(k, j)] = [(dye_state(k, j - 1), 0), (3, q["t_start"][k - 1][j - 1])]
-        preds[dye_state(k, 7)] = [(dye_state(k, 6), 0), (dye_state(k, 7), q["t_ext"][k - 1]),
-                                  (3, q["t_start"][k - 1][6])]
+        preds[dye_state(k, CHAIN)] = [(dye_state(k, CHAIN - 1), 0), (dye_state(k, CHAIN), q["t_ext"][k - 1]),
+                                      (3, q["t_start"][k - 1][CHAIN - 1])]
     return preds
 
 
@@ -63,7 +65,7 @@ def reference_block(q, block, well, ctx, ctx_valid, restart, fault, valid, x):
     mean = [list(b)] + [[clamp(b[c] + ((g * mu[k][c]) >> 12), 0, 65535) for c in range(2)]
                         for k in range(4)]
     use_state = ctx_valid and ctx["state_valid"] and not restart
-    m = [q["p_init"]] * 32 if use_state else [0] * 32
+    m = [q["p_init"]] * STATES if use_state else [0] * STATES
     if use_state:
         m[ctx["state"]] = 0
     best = m.index(0)
@@ -75,7 +77,7 @@ def reference_block(q, block, well, ctx, ctx_valid, restart, fault, valid, x):
             survivors.append(("restart", best))
             continue
         if f > 0 and not valid[f - 1]:
-            m = [0] * 32
+            m = [0] * STATES
         e = []
         for k in range(5):
             d = [(x[f][c] << 8) - mean[k][c] for c in range(2)]
@@ -84,7 +86,7 @@ def reference_block(q, block, well, ctx, ctx_valid, restart, fault, valid, x):
                     + q["coef_e"][k] * ((qd[1] * qd[1]) >> 8))
             e.append(clamp(q["coef_c"][k] + (quad >> q["quad_shift"]), 0, 1023))
         raw, choice = [], []
-        for s in range(32):
+        for s in range(STATES):
             cands = [m[p] + t for p, t in preds[s]]
             i = cands.index(min(cands))
             choice.append(i)
@@ -137,7 +139,7 @@ def reference_block(q, block, well, ctx, ctx_valid, restart, fault, valid, x):
             j = position_of(s)
             if j >= 2 and prev == dye_state(k + 1, j - 1):
                 cont = True
-            if j == 7 and prev == dye_state(k + 1, 7):
+            if j == CHAIN and prev == dye_state(k + 1, CHAIN):
                 cont = True
         if p["open"] and not cont:
             close(F - 1, 8 if s == INVALID else 0)
