@@ -23,6 +23,15 @@ log in ``build/lane_tb/<case>.log``. The script fails when
 when the build fails, or when a vector set lacks what its case is meant to
 exercise.
 
+The bench is built for chains of eight. You build and run the seven-state
+lane with ``PC_CHAIN_LEN=7 tb/lane/run.sh``, which passes
+``-DPC_CHAIN_LEN=7`` to Verilator, makes the vectors with chains of seven and
+works in ``build/lane_tb_chain7``, so both lengths can run side by side. The
+seven-state build runs the cases of release 1.0 and its four planted faults,
+and the eighth-state cases and their faulty models run only with chains of
+eight. ``LANE_RTL=DIR`` takes the package and the lane from ``DIR`` in place
+of ``rtl``.
+
 To test the harness itself you can run it against a stand-in that replays
 the expected outputs of each vector set at the lane rate:
 
@@ -46,7 +55,8 @@ Vector framing                  the input is whole groups of 8 header, 64 contex
                                 1,024 sample words, and ``context.hex`` has 66 words per
                                 group
 Parameter banks                 each ``params.hex`` line has exactly the hex digits of
-                                ``det_params_t`` (233 for 931 bits)
+                                ``det_params_t`` (243 for 971 bits with chains of
+                                eight, 233 for 931 bits with chains of seven)
 Completion                      all input is taken and all expected outputs arrive before
                                 the timeout, then 8,192 more cycles pass with the outputs
                                 still open to catch extra words
@@ -134,7 +144,18 @@ reset            snr_high reset after 3,000 input words, then
 reset_drain      snr_high reset once all its input is taken
                  and its outputs are still draining, then the
                  same fresh stream
+eighth_state     mid SNR, 32 wells, 3 blocks, plateaus of       every dye walking into its
+                 every dye of exactly 8 frames, of 9, 14 and    eighth state, a record of
+                 20 frames, one ending at frame 95 and two      each dye 8 frames wide and
+                 open across a block boundary                   one wider, a pulse open
+                                                                across a boundary
+bank_eighth      low SNR, 64 wells, 4 blocks, bank 1 from       headers of both banks, every
+                 block 2, the banks differing most in the       dye walking into its eighth
+                 eighth state's transitions                     state
 ===============  =============================================  ===========================
+
+The last two cases run only with chains of eight. The low level is used for
+bank_eighth because its calls depend most on the transition costs.
 
 In the invalid case frames 94 to 99 cross the boundary between blocks 0 and
 1, frame 191 is the last committed frame of block 1, and frame 250 lies in
@@ -148,6 +169,30 @@ and the status window check must fail on it. With ``LANE_DUT=replay`` the
 stand-in replays the unaltered set in these cases. It counts the headers,
 groups and records it passes like the lane and shows the model's clamp count,
 which it cannot compute.
+
+Each eighth-state case has faulty lane models planted in copies of its
+vectors. ``tb/lane/mutant_vectors.py`` decodes the lane input of the case
+group by group with a faulty model and writes the records and write-back
+that it gives, while the parameter banks and the input stay those of the
+case. The bench must then fail on the record or the context comparison, and
+the script itself fails when the faulty model gives the outputs of the case,
+because the case could not catch that fault.
+
+=================================  ==================================================  ========================
+Plant                              Faulty model                                        Outputs that differ
+=================================  ==================================================  ========================
+eighth_state, walk_into_last       the pulse former ends a pulse when it walks from    967 records, 56
+                                   position 7 into position 8                          context words
+eighth_state, last_walk_edge       no edge from position 7 into position 8             66 records, 29 context
+                                                                                       words
+bank_eighth, bank_last             bank 1 decoded with bank 0's costs on the edges of  39 records, 24 context
+                                   the eighth state (its entry, stay and exit)         words
+bank_eighth, last_entry_cost       position 8 entered from B3 at the cost of           11 records, 6 context
+                                   position 7                                          words
+=================================  ==================================================  ========================
+
+A record count is the size of the multiset difference, so a record that
+changes counts twice.
 
 The status checks were also seen to fail on the RTL itself, once, with
 ``det_status`` counting the restart flag as the fault flag and with bits 0 and

@@ -13,12 +13,20 @@ Both models work on all wells of a block at once with numpy. A block is 128
 frames, blocks start every 96 frames, and the context of every well is
 carried from one block to the next.
 
+The models are built for chains of eight states by default, the slower
+chemistry of release 1.1. You select the seven-state chemistry of release
+1.0 with the environment variable ``PC_CHAIN_LEN=7``, which is the same
+setting that the RTL takes as the macro ``PC_CHAIN_LEN``. It sets the default
+chain length of every function and script below, and any other value is
+refused. The vector generators and the agreement also take ``--chain-len``,
+and a vector set records its chain length in ``meta.json``.
+
 ======================  ======================================================
 Module                  Contents
 ======================  ======================================================
-``model/hmm.py``        state graph for any chain length: numbering,
-                        predecessors in tie-break order, edge costs, survivor
-                        fields
+``model/hmm.py``        the chain length setting and the state graph for any
+                        chain length: numbering, predecessors in tie-break
+                        order, edge costs, survivor fields
 ``model/params.py``     float HMM parameters, the quantizer that makes the
                         ``det_params_t`` values, packers for ``det_params_t``
                         and ``well_context_t``
@@ -66,12 +74,24 @@ Baseline                    (32, 28) counts, per well uniform within 3 counts,
 Illumination gain           per well, uniform from 0.8 to 1.25
 ``p_stay``                  0.92
 ``dye_weights``             0.25 each
-``entry`` (positions 1..7)  0.30, 0.20, 0.15, 0.12, 0.10, 0.08, 0.05
-``p_ext`` (dyes 1..4)       0.85, 0.82, 0.88, 0.80
 ==========================  ====================================================
 
-The mean pulse is about 10.4 frames wide, and a well has about one pulse per
-26 frames. Samples are rounded and clipped to 0..255.
+The two chemistries differ in their duration chains. The slower one holds
+each dye longer, through an eighth chain position and a longer stay at the
+end of the chain. The entry weights are normalized to a sum of 1.
+
+===================  ==========================================  ==========================
+Chain length         ``entry`` (positions 1 to the last)         ``p_ext`` (dyes 1 to 4)
+===================  ==========================================  ==========================
+7 (release 1.0)      0.30, 0.20, 0.15, 0.12, 0.10, 0.08, 0.05    0.85, 0.82, 0.88, 0.80
+8 (release 1.1)      0.30, 0.20, 0.15, 0.12, 0.10, 0.08, 0.05,   0.87, 0.85, 0.89, 0.83
+                     0.03
+===================  ==========================================  ==========================
+
+Over 1,024 wells and 4,000 frames of the mid level (seed 1), the mean pulse
+is 10.4 frames wide with chains of seven and 12.2 frames with chains of
+eight, and a well has one pulse per 25.9 and per 27.7 frames. Samples are
+rounded and clipped to 0..255.
 
 The dyes have fixed spectral signatures, given relative to the amplitude A of
 dye 1 in channel 0.
@@ -132,19 +152,35 @@ least 11.3 counts from the baseline at unit gain. Dye 4 at the low level is
 12.1 counts, which is why the noise sigma is 4 counts and not less.
 
 Parameter bank 1 is the same model with ``mu`` scaled by 0.97, ``p_stay``
-0.93, ``p_ext`` of 0.86, 0.83, 0.87 and 0.81, init baseline (32.5, 28.5) and
-a gain shift of 7.
+0.93, init baseline (32.5, 28.5) and a gain shift of 7. With chains of seven
+its ``p_ext`` is 0.86, 0.83, 0.87 and 0.81. With chains of eight it differs
+from bank 0 most in the transitions of the eighth state, so that a lane
+which takes them from the wrong bank calls different pulses: ``p_ext`` is
+0.70, 0.66, 0.74 and 0.62, and the entry weight of position 8 is 0.15.
+
+=================================  ===============  ===============
+Eighth-state cost (units)          Bank 0           Bank 1
+=================================  ===============  ===============
+``t_start`` of position 8          119 every dye    97 every dye
+``t_ext``, dyes 1 to 4             2, 3, 2, 3       6, 7, 5, 8
+``t_end``, dyes 1 to 4             33, 30, 35, 28   19, 17, 22, 15
+=================================  ===============  ===============
 
 Register images
 ---------------
 
-``det_params_t`` is 931 bits. ``params_hex`` writes it as one hex string of
-233 digits with the first-declared field (``mu``) in the most significant
-bits, and within a packed array the highest index in the highest bits.
-``params_from_hex`` reads it back.
+``det_params_t`` is 971 bits with chains of eight and 931 with chains of
+seven, because ``t_start`` holds one 10-bit cost per dye and position.
+``params_hex`` writes it as one hex string of 243 or 233 digits with the
+first-declared field (``mu``) in the most significant bits, and within a
+packed array the highest index in the highest bits. ``params_from_hex`` reads
+it back and refuses a string of the wrong length, and ``chain_of_params``
+gives the chain length of a string from its length.
 
-``well_context_t`` is 128 bits and is packed the same way. The four 32-bit
-words of a context go out with bits 31:0 first.
+``well_context_t`` is 128 bits and is packed the same way. The state field
+is 6 bits wide with chains of eight and 5 with chains of seven, and it takes
+the extra bit from the reserved field, so every field above it moves up by
+one bit. The four 32-bit words of a context go out with bits 31:0 first.
 
 Records follow ``pack_record`` and are written as 32 hex digits in wire order.
 
@@ -178,7 +214,7 @@ Lane vectors
 
    python3 -m model.lanevec --snr mid --wells 32 --blocks 3 --seed 1 --out DIR \
        [--invalid F1,F2,...] [--ctx-invalid] [--restart G:B,...] [--fault B,...] \
-       [--bank1-from-block B] [--long W:S:E[:D],...]
+       [--bank1-from-block B] [--long W:S:E[:D],...] [--chain-len 7|8]
 
 ``--wells`` must be a multiple of 16. The traces cover ``96 * blocks + 32``
 frames. ``--invalid`` takes absolute frame numbers, and the samples of an
@@ -189,12 +225,15 @@ noise, so that you can place pulses across block boundaries.
 =================  ==========================================================
 File               Contents
 =================  ==========================================================
-``params.hex``     bank 0, then bank 1, 233 hex digits each
+``params.hex``     bank 0, then bank 1, 243 hex digits each (233 with chains
+                   of seven)
 ``lane_in.hex``    per block and group, 8 header, 64 context and 1,024
                    sample words, each line ``K DDDDDDDD``
 ``records.hex``    expected records in emission order, 32 hex digits each
 ``context.hex``    expected write-back, 66 words per group
-``meta.json``      the generator command, the arguments and the counts
+``meta.json``      the generator command, the arguments, the chain length and
+                   the counts, among them the committed frames in the last
+                   chain state of each dye and the walks into it
 =================  ==========================================================
 
 In block 0 every well gets the init context of bank 0 with the context valid
@@ -203,22 +242,28 @@ open pulse. This makes block 0 start from ``p_init`` metrics. With
 ``--ctx-invalid`` the block 0 context words are random and the context valid
 bit is clear, so a lane that reads them will fail the test.
 
-``tests/cases/`` holds four vector sets, each with the command that made it
-in its ``meta.json``. The model tests regenerate every set and compare it
-byte for byte.
+``tests/cases/`` holds nine vector sets, each with the command that made it
+in its ``meta.json``. The sets named ``lane_*`` have chains of eight and
+those named ``lane7_*`` chains of seven, and the seven-state sets are those
+of release 1.0 byte for byte. The model tests regenerate every set, whatever
+the chain length setting, and compare it byte for byte.
 
-=================  ==========================================================
-Case               Command options
-=================  ==========================================================
-lane_mid_basic     mid, 16 wells, 2 blocks
-lane_low_flags     low, 32 wells, 3 blocks, invalid frames, a restart, a
-                   fault and bank 1 from block 2
-lane_high_gap      high, 16 wells, 4 blocks, block 0 context invalid and all
-                   of block 2 invalid
-lane_mid_long      mid, 32 wells, 4 blocks, three long plateaus (a segment
-                   over two boundaries and one ending at a block boundary),
-                   a fault and an invalid frame
-=================  ==========================================================
+====================================  ==============================================
+Case                                  Command options
+====================================  ==============================================
+lane_mid_basic, lane7_mid_basic       mid, 16 wells, 2 blocks
+lane_low_flags, lane7_low_flags       low, 32 wells, 3 blocks, invalid frames, a
+                                      restart, a fault and bank 1 from block 2
+lane_high_gap, lane7_high_gap         high, 16 wells, 4 blocks, block 0 context
+                                      invalid and all of block 2 invalid
+lane_mid_long, lane7_mid_long         mid, 32 wells, 4 blocks, three long plateaus
+                                      (a segment over two boundaries and one ending
+                                      at a block boundary), a fault and an invalid
+                                      frame
+lane_mid_eighth                       mid, 16 wells, 2 blocks, plateaus of every dye
+                                      of exactly 8 frames and of 13 to 16 frames,
+                                      one open across the block boundary
+====================================  ==============================================
 
 Top-level expected output
 -------------------------
@@ -386,12 +431,16 @@ in call order, each call used once. The agreement is the number of pairs over
 the number of distinct calls of both models, so an extra call on either side
 counts against it. ``python3 -m model.agreement --out
 doc/model_agreement.rst`` runs all three levels with 1,024 wells and 4 blocks
-(about 15,000 true pulses each, in about 12 s) and lists every miss. It ends
-with ``N passed, N failed``, and a level fails below 99.5% or with fewer than
-10,000 true pulses.
+at both chain lengths, each on the traces of its own chemistry (about 14,000
+true pulses per level with chains of eight and 15,000 with chains of seven,
+in about 35 s), and lists every miss. ``--chain-len`` restricts it to one
+length. It ends with ``N passed, N failed``, and a level fails below 99.5% or
+with fewer than 10,000 true pulses. The same runs report the largest metric
+spread and emission saturation of the bit-exact lane.
 
 The widths and the scale were chosen with ``python3 -m model.agreement
---sweep`` on the same traces. Every width row below is at S = 16.
+--sweep --chain-len 7`` on the traces of chains of seven. Every width row
+below is at S = 16.
 
 =====  ======  =======  ========  ========  ========  ========
 S      EMIT_W  TRANS_W  METRIC_W  low       mid       high
@@ -446,6 +495,65 @@ arithmetic as specified (99.744% or more). At S = 32 one seed falls below
 99.5%. With the rounded baseline update both scales stay above 99.68%, which
 is why that rounding is proposed for the detector arithmetic.
 
+Chains of eight
+~~~~~~~~~~~~~~~
+
+The widths were checked again for the slower chemistry with ``python3 -m
+model.agreement --sweep --chain-len 8`` (seed 1, 1,024 wells, 4 blocks, on
+commit ca1f873).
+
+=====  ======  =======  ========  ========  ========  ========
+S      EMIT_W  TRANS_W  METRIC_W  low       mid       high
+=====  ======  =======  ========  ========  ========  ========
+4      10      10       14        99.381%   100.000%  100.000%
+8      10      10       14        98.668%   99.950%   100.000%
+12     10      10       14        99.647%   99.964%   100.000%
+16     10      10       14        99.712%   99.957%   100.000%
+20     10      10       14        99.597%   99.964%   100.000%
+24     10      10       14        99.432%   99.986%   100.000%
+32     10      10       14        99.683%   99.986%   100.000%
+64     10      10       14        99.741%   99.986%   100.000%
+16     8       10       14        99.705%   99.957%   100.000%
+16     9       10       14        99.712%   99.957%   100.000%
+16     11      10       14        99.712%   99.957%   100.000%
+16     10      7        14        99.712%   99.957%   100.000%
+16     10      8        14        99.712%   99.957%   100.000%
+16     10      10       10        99.712%   99.957%   100.000%
+16     10      10       11        99.712%   99.957%   100.000%
+16     10      10       12        99.712%   99.957%   100.000%
+=====  ======  =======  ========  ========  ========  ========
+
+====  ===========  ===================  ===========  ===================
+Seed  S = 16       S = 16, rounded      S = 32       S = 32, rounded
+====  ===========  ===================  ===========  ===================
+1     99.712%      99.733%              99.683%      99.856%
+2     99.727%      99.784%              99.633%      99.856%
+3     99.676%      99.690%              99.568%      99.690%
+4     99.783%      99.848%              99.711%      99.884%
+5     99.771%      99.757%              99.600%      99.778%
+====  ===========  ===================  ===========  ===================
+
+The eighth position adds four states but no new kind of edge, so the widths,
+the scale and the normalization of chains of seven are kept. The normalization
+still subtracts the smallest metric and clamps at 16,383.
+
+* The largest transition cost grows from 111 to 119 units. It is the
+  ``t_start`` of position 8, whose entry weight is the smallest, and it fits
+  TRANS_W with three bits to spare.
+* The largest metric spread before the clamp, over the agreement runs of the
+  three levels, is 5,395 units with chains of eight and 5,382 with chains of
+  seven, a third of what METRIC_W holds. No metric was clamped. The spread
+  does not grow with the chain, because every dye state can be entered from
+  B3, and B3 trails the best state by no more than the few saturated
+  emissions of B0 to B2.
+* The emission saturates in 0.02%, 6.2% and 40.8% of the class terms at the
+  low, mid and high levels, as with chains of seven (0.02%, 5.8% and 41.3%).
+  Only classes far from the sample saturate, and an EMIT_W from 8 to 11
+  moves the low level by 0.007 points at most.
+* At S = 16 the low level stays at 99.676% or more over five seeds, the
+  margin above 99.5% being a little smaller than with chains of seven. S = 32
+  falls to 99.568% on seed 3, so S = 16 is kept.
+
 Tests
 -----
 
@@ -453,6 +561,11 @@ Tests
 
    python3 -m pytest -q tests/test_model.py tests/test_model_reference.py
    python3 tests/test_toplevel_model.py
+   PC_CHAIN_LEN=7 python3 -m pytest -q tests/test_model.py tests/test_model_reference.py
+
+The tests run at the chain length of the setting, and CI runs them at both.
+The package is read as the RTL is built, with ``PC_CHAIN_LEN`` replaced by
+the model's chain length, and a test checks that the package defaults to 8.
 
 ``tests/test_model_reference.py`` runs the vector model against a plain
 per-well reading of the arithmetic chapter, written separately, over six
@@ -475,6 +588,11 @@ pulse from frame 50 to 229                 segment 50 to 191 with continuation
                                            in block 1, then 192 to 229
 pulse from frame 70, restart in block 1    record 70 to 95 with overrun and
                                            truncated before frame 0
+a dye held for exactly the chain length,   one record of that width walking
+for 5 frames more, and from frame          D.1 to the last state, one staying
+92 - chain length to 99, for every dye     in the last state for the 5 extra
+                                           frames, and a context whose state
+                                           is the last one at the boundary
 invalid context with random words          same records and write-back as the
                                            init context without a state
 =========================================  ===================================

@@ -38,6 +38,12 @@ short set runs beside it and writes the same cases. It exits non-zero on any fai
 missing, when a build fails, or when a simulation ends without its closing
 line.
 
+The bench and the reference model are built for chains of eight. The runner
+passes the chain length of the model's ``PC_CHAIN_LEN`` setting to Verilator
+as the macro of the same name, so ``PC_CHAIN_LEN=7 tb/top/run.py`` builds
+and checks the seven-state image in a build folder of its own
+(``default_chain7``). The cases are not run at seven in CI.
+
 ``tb/top/sources.sh`` gives the sources: ``flow/rtl.f`` and the corner turn
 from ``rtl/cornerturn`` once ``ct_engine`` is there. Without it the script
 falls back to a stub in ``build/top_tb`` that accepts nothing, with which only
@@ -97,6 +103,7 @@ reset_sdram       -30       ±70        +150      ±250        both
 reset_eth         -60       ±30        -250      ±150        slow
 reset_det         +60       ±30        +250      ±150        fast
 bank_switch       -90       ±10        +50       ±350        both
+bank_eighth       +60       ±10        -40       ±300        slow
 domain_resets,    0         0          0         0           nominal
 netlist
 ================  ========  =========  ========  ==========  =============
@@ -323,6 +330,17 @@ model the set that each block was decoded with: bank 0 holds set 0 and bank 1
 set 1 before the run, and each change of bank between consecutive status
 datagrams takes the set of the next apply. Records are compared bit for bit.
 
+The ``bank_eighth`` case switches between sets that differ most in the
+transitions of the eighth chain state (see the decoder models chapter,
+Parameter quantization). Set 1 is applied in frame 170, so blocks 1 and 2
+are decoded with it, and set 0 is applied in frame 350, between the releases
+of blocks 2 and 3. It runs at the low SNR level, where the calls depend most
+on the transition costs. A reference model that decodes set 1 with the costs
+of set 0 on the edges of the eighth state (its entry, stay and exit) gives
+633 of the 7,249 expected records differently for the same frames and sets
+per block, so the case catches a lane that takes those costs from the wrong
+bank. ``tests/test_toplevel_model.py`` checks this on every run.
+
 Cases
 -----
 
@@ -386,6 +404,9 @@ reset_eth         eth domain held in reset from frame 150, while records flow.
 reset_det         det domain held in reset from frame 140, while the lanes
                   decode block 0
 bank_switch       520 frames with three parameter bank switches (see
+                  Parameter bank switches)
+bank_eighth       520 frames at the low level with two switches between sets
+                  that differ in the eighth state's transitions (see
                   Parameter bank switches)
 ================  ============================================================
 

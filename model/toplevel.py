@@ -80,7 +80,7 @@ def groups_by_block(pairs, wells, what):
 
 
 def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), context_invalid=(0,),
-        skipped=(), forgotten=(), log=None):
+        skipped=(), forgotten=(), log=None, lane_class=FixedLane):
     """Expected records for the frames as the image committed them.
 
     frames maps a frame number to its conditioned samples [wells, 2] (uint8),
@@ -91,7 +91,8 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
     context_invalid the blocks whose context the lanes must not read.
     forgotten holds (block, frame) pairs of an sdram reset: every block from
     that block on sees the frames numbered before that frame as invalid,
-    although a block released before the reset kept them.
+    although a block released before the reset kept them. lane_class makes
+    the lane of each parameter set and is only changed to try a faulty lane.
     """
     wells = cols * rows
     if wells % (LANES * TILE_WELLS):
@@ -116,7 +117,7 @@ def run(frames, cols, rows, banks, bank_of_block, blocks=None, restarts=(), cont
             samples[number] = frame
             valid[number] = True
 
-    lanes = [FixedLane(q) for q in banks]
+    lanes = [lane_class(q) for q in banks]
     context = init_context(banks[0], wells)
     well_index = np.arange(wells)
     lane_records = [[] for _ in range(LANES)]
@@ -437,7 +438,7 @@ def generate_files(spec, out, log=say):
 # replay a run with what the testbench observed
 
 def replay(directory, committed=None, blocks=None, banks=None, restarts=None, context_invalid=None,
-           skipped=None, forgotten=(), log=None):
+           skipped=None, forgotten=(), log=None, lane_class=FixedLane):
     """Expected records of a generated stimulus for the frames the image really committed.
 
     committed lists, per frame number, the stimulus frame committed under it or
@@ -482,7 +483,8 @@ def replay(directory, committed=None, blocks=None, banks=None, restarts=None, co
         skipped = spec["skipped"]
     parameters = [params_from_hex(line) for line in (directory / "params.hex").read_text().split()]
     return run(frames, spec["cols"], spec["rows"], parameters, banks, blocks=blocks, restarts=restarts,
-               context_invalid=context_invalid, skipped=skipped, forgotten=forgotten, log=log)
+               context_invalid=context_invalid, skipped=skipped, forgotten=forgotten, log=log,
+               lane_class=lane_class)
 
 
 def parse_pairs(text):

@@ -1,6 +1,7 @@
 """Top-level model tests"""
 
 import inspect
+import json
 import sys
 import tempfile
 import time
@@ -18,7 +19,7 @@ from model.condition import (DEFAULT_K, Settings, condition, preimage, random_of
 from model.fixed import (BLOCK_COMMIT, BLOCK_FRAMES, FLAG_FAULT,  # noqa: E402
                          FLAG_OVERRUN, FLAG_TRUNCATED, GROUP_WELLS, FixedLane,
                          pack_contexts, unpack_record)
-from model.params import model_for, quantize  # noqa: E402
+from model.params import model_for, params_from_hex, quantize  # noqa: E402
 from model.traces import generate  # noqa: E402
 
 BANKS = {snr: [quantize(model_for(snr, bank=b)) for b in (0, 1)] for snr in ("low", "mid")}
@@ -250,6 +251,31 @@ def test_overrun_skips_group_then_restarts():
         assert np.array_equal(values[16:32], result.contexts[0][name][16:32]), name
     tracked = [(r.block, r.start, r.end, r.flags) for r in result.records if r.well == 20]
     assert tracked == [(2, 70, 191, FLAG_OVERRUN | FLAG_TRUNCATED), (2, 192, 250, FLAG_TRUNCATED)]
+
+
+def test_bank_eighth_case_needs_each_bank_of_the_last_state(tmp_path):
+    case = json.loads((ROOT / "tests" / "cases" / "top" / "bank_eighth.json").read_text())
+    toplevel.generate_files(case["spec"], tmp_path, log=lambda text: None)
+    sets = [0, 1, 1, 0, 0, 0, 0]
+    expected = toplevel.replay(tmp_path, banks=sets)
+    set0 = params_from_hex((tmp_path / "params.hex").read_text().split()[0])
+
+    # decode set 1 with set 0's costs on the edges of the last chain state
+    def faulty(q):
+        lane = FixedLane(q)
+        if np.array_equal(q["t_start"], set0["t_start"]):
+            return lane
+        last = lane.graph.chain_len - 1
+        t_start = np.array(q["t_start"], dtype=np.int64)
+        t_start[:, last] = set0["t_start"][:, last]
+        lane.costs = lane.graph.cost_table(q["t_stay"], t_start, set0["t_ext"], set0["t_end"])
+        return lane
+
+    wrong = toplevel.replay(tmp_path, banks=sets, lane_class=faulty)
+    differ = len(set(expected.words()) ^ set(wrong.words()))
+    print(f"bank_eighth: {len(expected.words())} records, {differ} differ with set 0's last-state costs in set 1",
+          flush=True)
+    assert differ > 50
 
 
 # files, the command line and replay

@@ -17,6 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
+from model.hmm import CHAIN_LEN  # noqa: E402
 from model.toplevel import replay  # noqa: E402
 
 # Sets that run side by side need their own folder (TOP_BUILD), because the
@@ -27,7 +28,7 @@ SETS = {
     "ci": ["baseline", "sensor_fault"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
-                "bank_switch"],
+                "bank_switch", "bank_eighth"],
 }
 LATENCY_FRAMES = 500
 WIRE_OVERHEAD = 16 + 8 + 20 + 14 + 4 + 8 + 12
@@ -73,8 +74,8 @@ def build(name, defines, extra_rtl):
     files = sources(extra_rtl)
     command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
-               "-o", "tb_top", "-DCROSSING_CHECKS"] + [f"-D{d}" for d in defines] + files
-    say(f"build {name}: verilator, {len(files)} files")
+               "-o", "tb_top", "-DCROSSING_CHECKS", f"-DPC_CHAIN_LEN={CHAIN_LEN}"] + [f"-D{d}" for d in defines] + files
+    say(f"build {name}: verilator, {len(files)} files, chains of {CHAIN_LEN}")
     log = obj / "build.log"
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
@@ -834,6 +835,8 @@ def main(argv=None):
             label = "default" if not defines else "_".join(d.lower() for d in defines)
             if options.rtl:
                 label += "_replaced"
+            if CHAIN_LEN != 8:
+                label += f"_chain{CHAIN_LEN}"
             binaries[defines] = build(label, defines, options.rtl)
             tally.check(binaries[defines] is not None, f"build {label}")
         if binaries[defines] is not None:
