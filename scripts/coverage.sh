@@ -153,7 +153,7 @@ done
 
 # Detector lane, the cases of its own script without the planted faults
 lane_cases="snr_low snr_mid snr_high continuation invalid ctx_invalid restart fault bank_switch combined
-  dead_block backpressure long_stall rate reset reset_drain"
+  dead_block backpressure long_stall rate reset reset_drain eighth_state bank_eighth"
 for case in $lane_cases; do expect "lane_$case"; done
 
 lane() {
@@ -201,6 +201,14 @@ EOF
     --out "$vectors/dead_block" >> "$work/gen.log" 2>&1
   $lanevec --snr mid --wells 128 --blocks 2 --seed 17 --out "$vectors/rate" >> "$work/gen.log" 2>&1
   $lanevec --snr low --wells 32 --blocks 3 --seed 18 --out "$vectors/fresh" >> "$work/gen.log" 2>&1
+  local eighth_long=0:30:37:0,1:60:68:0,2:88:95:0,3:90:103:0,4:140:159:0,5:190:197:0
+  eighth_long+=,8:30:37:1,9:60:68:1,10:88:95:1,11:90:103:1,12:140:159:1,13:190:197:1
+  eighth_long+=,16:30:37:2,17:60:68:2,18:88:95:2,19:90:103:2,20:140:159:2,21:190:197:2
+  eighth_long+=,24:30:37:3,25:60:68:3,26:88:95:3,27:90:103:3,28:140:159:3,29:190:197:3
+  $lanevec --snr mid --wells 32 --blocks 3 --seed 41 --long "$eighth_long" \
+    --out "$vectors/eighth_state" >> "$work/gen.log" 2>&1
+  $lanevec --snr low --wells 64 --blocks 4 --seed 42 --bank1-from-block 2 \
+    --out "$vectors/bank_eighth" >> "$work/gen.log" 2>&1
 
   # Run every case
   local case
@@ -226,6 +234,8 @@ long_stall snr_mid --seed=10 $noise --long-stall=30000
 rate rate --seed=11 --throughput
 reset snr_high --seed=12 $noise --reset-after=3000 --fresh=$vectors/fresh
 reset_drain snr_high --seed=17 --rec-stall=0.9 --ctx-stall=0.9 --reset-after=$(wc -l < "$vectors/snr_high/lane_in.hex" 2>/dev/null || echo 0) --fresh=$vectors/fresh
+eighth_state eighth_state --seed=19 $noise
+bank_eighth bank_eighth --seed=20 $noise
 EOF
 }
 spawn lane

@@ -197,27 +197,29 @@ if [ "$chain" = 8 ]; then
     bench bank_eighth pass "$build/bank_eighth" --seed=20 $noise
 fi
 
-# planted faults in copies of the expected outputs
+# Plant faults in copies of the expected outputs. Each must fail the check
+# that its pattern names, because a bench that fails for another reason has
+# not caught the fault.
 plant() {
-  local name=$1 script=$2
+  local name=$1 pattern=$2 script=$3
   rm -rf "${build:?}/$name"
   cp -r "$build/snr_mid" "$build/$name"
   python3 -c "$script" "$build/$name"
-  replay_source=$build/snr_mid bench "$name" fail "$build/$name" --seed=13 $noise
+  replay_source=$build/snr_mid fail_pattern=$pattern bench "$name" fail "$build/$name" --seed=13 $noise
 }
 if [ -d "$build/snr_mid" ]; then
-  plant plant_record_bit "
+  plant plant_record_bit "every record matches" "
 import sys; p = sys.argv[1] + '/records.hex'; lines = open(p).read().split()
 lines[len(lines) // 2] = '%032x' % (int(lines[len(lines) // 2], 16) ^ (1 << 40))
 open(p, 'w').write('\n'.join(lines) + '\n')"
-  plant plant_record_lost "
+  plant plant_record_lost "every record matches" "
 import sys; p = sys.argv[1] + '/records.hex'; lines = open(p).read().split()
 open(p, 'w').write('\n'.join(lines[:7] + lines[8:]) + '\n')"
-  plant plant_context_bit "
+  plant plant_context_bit "every context word matches" "
 import sys; p = sys.argv[1] + '/context.hex'; lines = open(p).read().split()
 lines[300] = '%08x' % (int(lines[300], 16) ^ (1 << 17))
 open(p, 'w').write('\n'.join(lines) + '\n')"
-  plant plant_status_count "
+  plant plant_status_count "status window matches" "
 import sys; p = sys.argv[1] + '/status.txt'; lines = open(p).read().split('\n')
 lines = ['fault 1' if line.startswith('fault ') else line for line in lines]
 open(p, 'w').write('\n'.join(lines))"
