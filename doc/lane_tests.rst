@@ -220,6 +220,37 @@ Option              Effect
                     plus the long stall plus 200,000
 ==================  ============================================================
 
+Results at both chain lengths
+-----------------------------
+
+Each line below is one run of ``tb/lane/run.sh`` with the bench, models and
+vectors of commit abbd251. The eight-state lane is the detector RTL of commit
+661e88b, which builds at ``CHAIN_LEN`` 8 with ``PC_CHAIN_LEN`` selecting 7,
+taken with ``LANE_RTL``.
+
+================================  =======  ===================  ==============================================
+Lane                              Chain    Result               Notes
+================================  =======  ===================  ==============================================
+RTL of commit 661e88b             8        27 passed, 0 failed  19 cases, every record and context word
+                                                                bit-exact, 2,063 cycles per group, the four
+                                                                planted faults and the four faulty models
+                                                                caught
+RTL of commit 661e88b             7        21 passed, 0 failed  17 cases and the four planted faults, 2,063
+                                                                cycles per group
+release 1.0 (commit 9ddb44b)      7        21 passed, 0 failed  the same
+release 1.0                       8        0 passed, 27 failed  every case stops at ``parameter bank has 243
+                                                                hex digits, det_params_t needs 233``, and no
+                                                                plant counts as caught because no record is
+                                                                compared
+replay stand-in, package of       8        27 passed, 0 failed
+commit 661e88b
+replay stand-in, release 1.0      7        21 passed, 0 failed
+================================  =======  ===================  ==============================================
+
+Before the plants had to fail a named check, the four planted faults of
+release 1.0 counted as caught in the last failing run, because the bench
+failed on the parameter width.
+
 What the bench does not check
 -----------------------------
 

@@ -269,7 +269,7 @@ Top-level expected output
 -------------------------
 
 The top-level model gives the records that the whole image must send for a
-sequence of committed frames. It decodes every well with the bit-exact lane,
+sequence of committed frames, at the chain length of the setting. It decodes every well with the bit-exact lane,
 block by block, and splits the records between the lanes as the corner turn
 does. A tile column is 32 consecutive wells in readout order (well ``row *
 COLS + col``), and a group is half of one. Lane 0 (SDRAM A) takes the groups

@@ -725,6 +725,36 @@ build. The four-state run (``tb/top/xcheck.sh``) on the same commit ended
 ``26 passed, 2 failed``: every output but the two SDRAM data buses is free of
 unknown values after reset.
 
+Chains of eight
+~~~~~~~~~~~~~~~
+
+The short set, bank_switch and bank_eighth were run at eight states with
+``tb/top/run.py --case bank_eighth --case baseline --case sensor_fault
+--case bank_switch`` on one build (15 minutes on four cores). The bench,
+runner and reference model were those of commit 7857c85, and the design was
+that of commit 661e88b, whose detector builds at ``CHAIN_LEN`` 8. The run
+ended ``137 passed, 0 failed``.
+
+=============  ================  ============================================
+Case           Result            Notes
+=============  ================  ============================================
+bank_eighth    35 passed         sets per block 0, 1, 1, 0, 0, 0, 0, each
+                                 change at the expected block, all 7,249
+                                 records bit-exact, worst latency 147.7
+                                 frame periods
+baseline       30 passed         sensor +372.1 ppm against the oscillator,
+                                 all 4,537 records bit-exact, worst latency
+                                 148.3 frame periods
+sensor_fault   32 passed         6 frames lost from frame 107, calling
+                                 resumes with frame 113, all 4,599 records
+                                 bit-exact
+bank_switch    37 passed         sets per block 0, 1, 0, 0, 0, 0, 0, all
+                                 7,306 records bit-exact
+=============  ================  ============================================
+
+The other cases of the release set were not run at eight states, and no
+case was run with ``PC_CHAIN_LEN=7``.
+
 What it does not check
 ----------------------
 

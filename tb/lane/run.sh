@@ -227,8 +227,8 @@ else
   fail "planted faults need the snr_mid vectors"
 fi
 
-# Expected outputs of a faulty lane model for the lane input of each eighth
-# state case. Each must make the bench fail, or the case cannot catch it.
+# Plant the outputs of a faulty lane model for the input of each eighth-state
+# case. The bench must fail on them, or the case cannot catch that fault.
 mutant() {
   local case=$1 name=$2
   echo "vectors ${case}_$name: python3 tb/lane/mutant_vectors.py $build/$case --mutant $name"
