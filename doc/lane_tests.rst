@@ -224,9 +224,11 @@ Results at both chain lengths
 -----------------------------
 
 Each line below is one run of ``tb/lane/run.sh`` with the bench, models and
-vectors of commit abbd251. The eight-state lane is the detector RTL of commit
-661e88b, which builds at ``CHAIN_LEN`` 8 with ``PC_CHAIN_LEN`` selecting 7,
-taken with ``LANE_RTL``.
+vectors of commit c629df2. The eight-state lane is the ``rtl`` folder of
+commit 661e88b, which builds at ``CHAIN_LEN`` 8 with ``PC_CHAIN_LEN``
+selecting 7, exported with ``git archive`` and taken with ``LANE_RTL``. The
+``rtl`` folder of commit 025fa40, which stages the pulse former's dye
+selection a cycle earlier, gave the same counts at both lengths.
 
 ================================  =======  ===================  ==============================================
 Lane                              Chain    Result               Notes

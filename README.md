@@ -64,7 +64,7 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
 
 | Target | Result | Source |
 |---|---|---|
-| Bit-exact pulse calls against the floating model, at least 99.5% per SNR level | 99.811% (low), 99.960% (mid), 100.000% (high), every miss listed | `doc/model_agreement.rst` |
+| Bit-exact pulse calls against the floating model, at least 99.5% per SNR level | chains of seven: 99.811% (low), 99.960% (mid), 100.000% (high). Chains of eight, on the slower chemistry's traces (commit ca1f873, not released): 99.712%, 99.957% and 100.000%. Every miss listed | `doc/model_agreement.rst` |
 | Whole image end to end against the model, on drifting clocks | CI cases baseline (sensor +371 ppm against the oscillator) and sensor_fault (sensor -373 ppm): every record bit-exact (4,804 and 4,872 records), worst latency 148.6 frame periods against 500 | `tb/top/run.py`, release run of 9ddb44b |
 | Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor (4,923 records), reset_sdram (1,353 and 3,931 records before and after, frame numbers continue) and reset_eth (4,858 records) bit-exact; reset_det decodes 17 groups as usual and 7 restarted after the reset, as the specification asks; an assertion is bound to every crossing port. The held-reset checks were each seen to fail on a planted fault (commits e5dc770 and 7ab4f9e) | `doc/top_tests.rst`, release run of 9ddb44b |
 | Top-level release cases | all 13 cases pass in one run, 451 checks passed, 0 failed. Every case that compares records is bit-exact, among them overrun (9,346 records), sensor_stop (6,046) and bank_switch (7,778, three bank switches at and away from a block boundary) | same |
