@@ -543,9 +543,9 @@ still subtracts the smallest metric and clamps at 16,383.
 * The largest metric spread before the clamp, over the agreement runs of the
   three levels, is 5,395 units with chains of eight and 5,382 with chains of
   seven, a third of what METRIC_W holds. No metric was clamped. The spread
-  does not grow with the chain, because every dye state can be entered from
-  B3, and B3 trails the best state by no more than the few saturated
-  emissions of B0 to B2.
+  hardly grows with the chain, because every dye state can be entered from
+  B3 directly, so a longer chain adds no state that lies further from the
+  best one.
 * The emission saturates in 0.02%, 6.2% and 40.8% of the class terms at the
   low, mid and high levels, as with chains of seven (0.02%, 5.8% and 41.3%).
   Only classes far from the sample saturate, and an EMIT_W from 8 to 11
