@@ -752,8 +752,13 @@ bank_switch    37 passed         sets per block 0, 1, 0, 0, 0, 0, 0, all
                                  7,306 records bit-exact
 =============  ================  ============================================
 
-The other cases of the release set were not run at eight states, and no
-case was run with ``PC_CHAIN_LEN=7``.
+The whole release set then ran on the same design and bench with
+``TOP_BUILD=build/top_tb_release tb/top/run.py --set release`` and ended
+``486 passed, 0 failed`` (50 minutes on four cores). Every case that compares
+records was bit-exact, among them overrun (8,843 records), sensor_stop (5,703)
+and reset_sdram (1,242 and 3,704 before and after). reset_det decoded 17
+groups as usual and restarted 7 after block 0, and domain_resets compares no
+records. No case was run with ``PC_CHAIN_LEN=7``.
 
 What it does not check
 ----------------------
