@@ -758,7 +758,9 @@ The whole release set then ran on the same design and bench with
 records was bit-exact, among them overrun (8,843 records), sensor_stop (5,703)
 and reset_sdram (1,242 and 3,704 before and after). reset_det decoded 17
 groups as usual and restarted 7 after block 0, and domain_resets compares no
-records. No case was run with ``PC_CHAIN_LEN=7``.
+records. With ``PC_CHAIN_LEN=7`` the same design and bench ran the short
+set and ended ``65 passed, 0 failed``, with 4,804 and 4,872 records
+bit-exact as in release 1.0. The other cases were not run at seven.
 
 What it does not check
 ----------------------

@@ -95,9 +95,20 @@ The whole release set then ran on the same design and bench with
 The counts of each case include its runner checks. The build and tool
 checks (3) make up the total.
 
+`PC_CHAIN_LEN=7 tb/top/run.py` built the seven-state image of the same
+design (build `default_chain7`) and ran the short set: `65 passed, 0 failed`,
+baseline with 4,804 and sensor_fault with 4,872 records bit-exact, the counts
+of release 1.0.
+
+## Planted fault of the lane
+
+Row 3 of `tests/mutants.csv` (`tag[3].frame == 7'(BLOCK_COMMIT - 1)` turned
+into `!=` in line 384 of `det_pulse.sv`) still names its line in commits
+661e88b and 025fa40. Planted by hand into a copy with the `rtl` folder of
+661e88b, it made `tb/lane/run.sh` end `9 passed, 18 failed` at eight: every
+case but dead_block failed. `scripts/mutants.py` itself was not run.
+
 ## Not run
 
-The top-level cases were not run with `PC_CHAIN_LEN=7`. The coverage run,
-the netlist smoke test and the full-size lane run were not made at either
-length, and the planted fault of `tests/mutants.csv` in the lane was not run
-against the eight-state RTL.
+The coverage run, the netlist smoke test and the full-size lane run were not
+made at either length.
