@@ -38,6 +38,12 @@ short set runs beside it and writes the same cases. It exits non-zero on any fai
 missing, when a build fails, or when a simulation ends without its closing
 line.
 
+The bench and the reference model are built for chains of eight. The runner
+passes the chain length of the model's ``PC_CHAIN_LEN`` setting to Verilator
+as the macro of the same name, so ``PC_CHAIN_LEN=7 tb/top/run.py`` builds
+and checks the seven-state image in a build folder of its own
+(``default_chain7``). The cases are not run at seven in CI.
+
 ``tb/top/sources.sh`` gives the sources: ``flow/rtl.f`` and the corner turn
 from ``rtl/cornerturn`` once ``ct_engine`` is there. Without it the script
 falls back to a stub in ``build/top_tb`` that accepts nothing, with which only
@@ -99,6 +105,7 @@ reset_det         +60       ±30        +250      ±150        fast
 bank_switch       -90       ±10        +50       ±350        both
 relearn_raise     +20       ±80        -100      ±300        both
 relearn_drop      -40       ±60        +200      ±200        fast
+bank_eighth       +60       ±10        -40       ±300        both
 domain_resets,    0         0          0         0           nominal
 link_load,
 trace_parts,
@@ -381,6 +388,20 @@ model the set that each block was decoded with: bank 0 holds set 0 and bank 1
 set 1 before the run, and each change of bank between consecutive status
 datagrams takes the set of the next apply. Records are compared bit for bit.
 
+The ``bank_eighth`` case switches between sets that differ most in the
+transitions of the eighth chain state (see the decoder models chapter,
+Parameter quantization). Set 1 is applied in frame 170, so blocks 1 and 2
+are decoded with it, and set 0 is applied in frame 350, between the releases
+of blocks 2 and 3. It runs at the low SNR level, where the calls depend most
+on the transition costs. A reference model that decodes set 1 with the costs
+of set 0 on the edges of the eighth state (its entry, stay and exit) gives
+633 of the 7,249 expected records differently for the same frames and sets
+per block, so the case catches a lane that takes those costs from the wrong
+bank. ``tests/test_toplevel_model.py`` checks this on every run. The run
+below was also replayed once through the runner's comparison with that
+model, which failed with ``7249 records against 7234 expected, 53 wells
+differ``, while the model as built matched every record.
+
 Cases
 -----
 
@@ -451,6 +472,9 @@ reset_eth         eth domain held in reset from frame 135, while records flow.
 reset_det         det domain held in reset from frame 140, while the lanes
                   decode block 0
 bank_switch       520 frames with three parameter bank switches (see
+                  Parameter bank switches)
+bank_eighth       520 frames at the low level with two switches between sets
+                  that differ in the eighth state's transitions (see
                   Parameter bank switches)
 ================  ============================================================
 
@@ -924,8 +948,7 @@ relearn_raise, relearn_drop and domain_resets (108 passed, 0 failed) and
 reset_sensor, sensor_reset and sensor_fault (108 passed, 0 failed), with the
 same frame maps.
 
-=============  =============  =============  ================================
-Case           Release 1.0    With relearn   Notes
+=============  =============  =============  =========================Case           Release 1.0    With relearn   Notes
 =============  =============  =============  ================================
 domain_resets  41 passed      41 passed      frame 111 lost (the close came
                                              2.45 µs after the end of frame
@@ -967,6 +990,43 @@ relearn_drop   31 passed,     32 passed      frames 150 and 151 lost to the
                                              relearn, the relearn planner
                                              relearns at frame 154.
 =============  =============  =============  ================================
+=======
+Chains of eight
+~~~~~~~~~~~~~~~
+
+The short set, bank_switch and bank_eighth were run at eight states with
+``tb/top/run.py --case bank_eighth --case baseline --case sensor_fault
+--case bank_switch`` on one build (15 minutes on four cores). The bench,
+runner and reference model were those of commit 7857c85, and the design was
+that of commit 661e88b, whose detector builds at ``CHAIN_LEN`` 8. The run
+ended ``137 passed, 0 failed``.
+
+=============  ================  ============================================
+Case           Result            Notes
+=============  ================  ============================================
+bank_eighth    35 passed         sets per block 0, 1, 1, 0, 0, 0, 0, each
+                                 change at the expected block, all 7,249
+                                 records bit-exact, worst latency 147.7
+                                 frame periods
+baseline       30 passed         sensor +372.1 ppm against the oscillator,
+                                 all 4,537 records bit-exact, worst latency
+                                 148.3 frame periods
+sensor_fault   32 passed         6 frames lost from frame 107, calling
+                                 resumes with frame 113, all 4,599 records
+                                 bit-exact
+bank_switch    37 passed         sets per block 0, 1, 0, 0, 0, 0, 0, all
+                                 7,306 records bit-exact
+=============  ================  ============================================
+
+The whole release set then ran on the same design and bench with
+``TOP_BUILD=build/top_tb_release tb/top/run.py --set release`` and ended
+``486 passed, 0 failed`` (50 minutes on four cores). Every case that compares
+records was bit-exact, among them overrun (8,843 records), sensor_stop (5,703)
+and reset_sdram (1,242 and 3,704 before and after). reset_det decoded 17
+groups as usual and restarted 7 after block 0, and domain_resets compares no
+records. With ``PC_CHAIN_LEN=7`` the same design and bench ran the short
+set and ended ``65 passed, 0 failed``, with 4,804 and 4,872 records
+bit-exact as in release 1.0. The other cases were not run at seven.
 
 What it does not check
 ----------------------

@@ -4,7 +4,7 @@ from dataclasses import dataclass, replace
 
 import numpy as np
 
-from .hmm import ST_B0, ST_B1, ST_B2, ST_B3, Graph
+from .hmm import CHAIN_LEN, ST_B0, ST_B1, ST_B2, ST_B3, Graph
 from .params import SNR_LEVELS, model_for, signal_covariance
 
 BASELINE_SPREAD = 3.0       # counts, uniform half-width per well and channel
@@ -103,7 +103,7 @@ def stay_for_rate(fp, rate):
     return 1.0 - 1.0 / baseline
 
 
-def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=7, rate=None):
+def generate(snr="mid", wells=16, frames=128, seed=1, chain_len=CHAIN_LEN, rate=None):
     fp = model_for(snr, chain_len=chain_len)
 
     # set the mean pulse rate per well and second, at 500 frames/s

@@ -17,6 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
+from model.hmm import CHAIN_LEN  # noqa: E402
 from model.toplevel import replay  # noqa: E402
 
 # Sets that run side by side need their own folder (TOP_BUILD), because the
@@ -27,7 +28,8 @@ SETS = {
     "ci": ["baseline", "sensor_fault"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
-                "bank_switch", "trace_parts", "relearn_raise", "relearn_drop"],
+                "bank_switch", "trace_parts", "relearn_raise", "relearn_drop",
+                "bank_eighth"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500
@@ -75,9 +77,9 @@ def build(name, defines, extra_rtl, parameters=()):
     files = sources(extra_rtl)
     command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
-               "-o", "tb_top", "-DCROSSING_CHECKS"] + [f"-D{d}" for d in defines] + \
+               "-o", "tb_top", "-DCROSSING_CHECKS", f"-DPC_CHAIN_LEN={CHAIN_LEN}"] + [f"-D{d}" for d in defines] + \
               [f"-G{key}={value}" for key, value in parameters] + files
-    say(f"build {name}: verilator, {len(files)} files")
+    say(f"build {name}: verilator, {len(files)} files, chains of {CHAIN_LEN}")
     log = obj / "build.log"
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
@@ -1191,6 +1193,8 @@ def main(argv=None):
             label = "_".join([d.lower() for d in defines] + [f"{k.lower()}{v}" for k, v in parameters]) or "default"
             if options.rtl:
                 label += "_replaced"
+            if CHAIN_LEN != 8:
+                label += f"_chain{CHAIN_LEN}"
             binaries[key] = build(label, defines, options.rtl, parameters)
             tally.check(binaries[key] is not None, f"build {label}")
         if binaries[key] is not None:
