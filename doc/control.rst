@@ -176,7 +176,7 @@ In the access column, W1 marks a bit that acts when 1 is written and reads
 Offset   Name               Access   Reset         Contents
 =======  =================  =======  ============  ================================================
 0x000    ``ID``             R        0x50434331    image identifier
-0x001    ``VERSION``        R        0x00010000    register map version, major in 31:16
+0x001    ``VERSION``        R        0x00020000    register map version, major in 31:16
 0x002    ``CONTROL``        RW, W1   0             bit 0 run enable, bit 1 run start (W1), bit 2
                                                    trace enable, bits 11:8 reset the sensor,
                                                    sdram, eth or det domain (W1)
@@ -188,6 +188,8 @@ Offset   Name               Access   Reset         Contents
                                                    under a mask bit is high
 0x005    ``SCRATCH``        RW       0             no function
 0x006    ``WINDOW_STUCK``   R        0             bit w: window w is stuck
+0x007    ``CHAIN_LEN``      R        \             duration states per dye chain of this
+                                                   build (7 or 8), in 3:0
 0x010    ``ETH_CTRL``       RW       0             bit 0 enable, bit 1 copy in progress (R);
                                                    a write applies the Ethernet group
 0x011    ``ETH_SRC_MAC_H``  RW       0             source MAC bits 47:32, in 15:0
@@ -273,11 +275,33 @@ Offset                 Field               Contents
 0x12B + 8d + p - 1     ``t_start[d][p]``   10 bits, chain position p = 1..8
 =====================  ==================  ==========================================
 
-Here d = 0..3 is the dye and k = 0..4 the emission class. The 75 registers
-run from 0x100 to 0x14A. In the seven-state build (specification, A slower
-chemistry) ``t_start[d][p]`` is at 0x12B + 7d + p - 1 for p = 1..7, the
-shadows hold 931 bits, and the 71 registers run from 0x100 to 0x146. An
-offset above the last register reads 0 and is not mapped in either build.
+Here d = 0..3 is the dye and k = 0..4 the emission class. The map is the
+same in every build. ``t_start`` keeps a stride of eight per dye, so the 75
+registers of the eight-state build run from 0x100 to 0x14A. In the
+seven-state build (specification, A slower chemistry) the shadows hold 931
+bits, and the four offsets of p = 8 (0x132, 0x13A, 0x142 and 0x14A) have no
+register. Those four offsets and 0x14B to 0x1FE are not mapped. An access to
+them completes without error with the not-mapped status bit, a read returns
+0 and a write is ignored.
+
+Firmware and register map versions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 moved ``t_start`` of dyes 1 to 3. Release 1.0 put
+``t_start[d][p]`` at 0x12B + 7d + p - 1, so release 1.0 firmware must not be
+used unchanged with a release 1.1 image, because it would write the start
+costs of dyes 1 to 3 into the wrong positions. You tell the two apart by
+``VERSION``:
+
+===========  =======  ======================  ============================
+``VERSION``  Release  ``t_start[d][p]``       Chain length
+===========  =======  ======================  ============================
+0x00010000   1.0      0x12B + 7d + p - 1      7 (0x007 is not mapped)
+0x00020000   1.1      0x12B + 8d + p - 1      read from ``CHAIN_LEN``
+===========  =======  ======================  ============================
+
+Firmware written for release 1.1 reads ``VERSION`` and then ``CHAIN_LEN``, and
+writes ``t_start`` for p = 1 to ``CHAIN_LEN`` only.
 
 Parameter banks
 ---------------

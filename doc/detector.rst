@@ -92,8 +92,13 @@ and stay fixed for the whole block.
 
 The initial metrics are ``m[s] = 0`` for ``s`` equal to the context state and
 ``m[s] = p_init`` elsewhere, when the context is valid, its ``state_valid``
-bit is set and the header restart flag is clear. Otherwise every initial metric
-is 0. ``best`` starts as the lowest-numbered state whose initial metric is 0.
+bit is set, its ``state`` is below ``N_STATES`` and the header restart flag is
+clear. Otherwise every initial metric is 0. ``best`` starts as the
+lowest-numbered state whose initial metric is 0.
+
+A context whose ``state`` field holds ``N_STATES`` or more (36 to 63 at L = 8)
+is treated exactly as one with ``state_valid`` clear. Such a value can come
+from a context written by an image of another chain length.
 
 Emission
 --------
@@ -144,8 +149,8 @@ Pulse former
 
 The pulse former walks the committed frames forward, with ``F`` the frame
 number ``96 * block + f``. ``prev`` starts as the context state when the
-context is valid, its state is valid and the restart flag is clear, and as
-INVALID otherwise.
+context is valid, its state is valid and below ``N_STATES``, and the restart
+flag is clear, and as INVALID otherwise.
 
 A pulse is open when the context says so and the context is valid. When the
 restart flag is set, an open pulse is closed at frame ``96 * block - 1`` before
@@ -189,9 +194,10 @@ Records
 A closed pulse or segment gives one record, except that a closure of width
 0 gives none. That happens when a pulse carried in with start
 ``96 * block`` is closed before frame 0, by the restart flag or because frame
-0 does not continue it. The width is ``end - start + 1`` and the mean amplitude of channel c is
-``sat_s(((sum_c << 8) // width) - b_c, 16)``, a signed 8.8 value, with
-``b_c`` the baseline at the moment of closing. The flags are:
+0 does not continue it. The true width is ``end - start + 1``, and the zero
+test uses it. The record carries ``w = min(end - start + 1, 4095)``, and the
+mean amplitude of channel c is ``sat_s(((sum_c << 8) // w) - b_c, 16)``, a
+signed 8.8 value, with ``b_c`` the baseline at the moment of closing. The flags are:
 
 =============  ============================================================
 Flag           Set when

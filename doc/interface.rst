@@ -202,8 +202,8 @@ Bytes    Bits   Field
 The width is ``end - start + 1`` of the pulse or segment, from 1 to 192
 frames at every chain length. A pulse is cut into segments at block ends, so
 a record spans at most two blocks of 96 frames. Only an overrun closure of a
-pulse that a context carried over several skipped blocks can be wider, and
-then the field holds the low 12 bits of the width.
+pulse that a context carried over several skipped blocks can be wider. The
+field saturates at 4,095, and the mean amplitudes are then divided by 4,095.
 
 The order of records within a block is free. Records of one well appear in
 frame order.

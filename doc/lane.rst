@@ -74,14 +74,15 @@ Stage      Work
 6          candidates ``m[p] + t(p, s)``
 7          first-minimum select, survivor bits
 8          ``raw = chosen + e[class]``, survivor word written in the next cycle
-9 to 11    minimum tree with argmin over 36 states, two levels per stage
+9 to 11    minimum tree with argmin over ``N_STATES``, two levels per stage
 12         ``min(raw - mn, 16383)`` and ``best`` written back
 =========  ==========================================================================
 
 A well is issued again 16 cycles after its previous step at the earliest, and
 its metrics are written back 7 cycles after they are read. The loop therefore
 closes with 8 cycles to spare, and gaps in the issue only add to that. The
-metrics of the 16 wells sit in distributed RAM (16 words of 36 x 14 bits).
+metrics of the 16 wells sit in distributed RAM (16 words of ``N_STATES`` x 14
+bits, 36 x 14 at L = 8).
 
 An invalid frame writes the survivor marker with the ``best`` of the previous
 frame and writes zero metrics. The detector chapter keeps the metrics, but the
@@ -97,14 +98,16 @@ sample           3 x 1,024 x 32       register  loader          compare-select  
                                                                 and pulse
                                                                 former
 context          3 x 64 x 32          register  loader          pulse former    1
-survivor         2 x 2,048 x 36       latch     compare-select  traceback       8
-committed state  2 x 2,048 x 7        register  traceback       pulse former    2
+survivor         2 x 2,048 x 4L+4     latch     compare-select  traceback       8
+committed state  2 x 2,048 x S+1      register  traceback       pulse former    2
 ===============  ===================  ========  ==============  ==============  ======
 
 The sample and context RAMs hold three slots, and the survivor and committed
-state RAMs two banks. A survivor word is the 35-bit survivor field with bit 35
-as the invalid marker. A committed state is 7 bits with bit 6 set for
-INVALID. Only frames 0 to 95 of a committed bank are written.
+state RAMs two banks. Here L is ``CHAIN_LEN`` and S is ``STATE_W``. A
+survivor word is the 3 + 4L-bit survivor field with bit 3 + 4L as the
+invalid marker (36 bits with the marker at bit 35 at L = 8). A committed
+state is S + 1 bits with bit S set for INVALID (7 bits and bit 6 at L = 8).
+Only frames 0 to 95 of a committed bank are written.
 
 The compare-select and the pulse former share the read port of the sample RAM.
 The compare-select reads only on even steps, so it never reads in two
@@ -136,8 +139,8 @@ cursor is held in distributed RAM and starts from the final ``best`` that the
 compare-select left for the well. It is read in the cycle after the survivor
 word is registered and written one cycle later, well inside the 16 cycles
 before the same well comes round again. A marked word commits INVALID and
-loads its restart state. The value 3 of a Dk.8 field is never written and is
-traced to B3.
+loads its restart state. The value 3 of a Dk.L field (L = ``CHAIN_LEN``) is
+never written and is traced to B3.
 
 Pulse former
 ------------
@@ -278,9 +281,11 @@ Choices where the interface is silent
 * A closure of zero width gives no record. This happens when a pulse carried
   in with start ``96 * block`` does not continue at frame 0, or is closed by
   the restart flag.
-* The width field and the divisor are the low 12 bits of ``end - start + 1``.
-  Wider pulses only arise from a context that several skipped blocks left
-  behind.
+* The width field and the divisor saturate at 4,095, and a closure is
+  dropped as zero width only when its true width is 0. Wider pulses only
+  arise from a context that several skipped blocks left behind.
+* A context ``state`` of ``N_STATES`` or more counts as ``state_valid``
+  clear, for the initial metrics and for the pulse former's ``prev``.
 * The fault flag of an overrun closure is that of the pulse or of the block
   being decoded, as for every other record.
 

@@ -140,25 +140,33 @@ for a slower chemistry. The chain length is the one package parameter
 follows from it. The detector chapter gives the states, transitions and
 survivor fields for any chain length L.
 
-You select the chain length with the macro ``PC_CHAIN_LEN``, which sets
-``CHAIN_LEN`` and defaults to 8 when it is not defined. The released image is
-built at 8. To build release 1.0's seven-state detector, you pass the same
-definition to every tool that reads the sources:
+You select the chain length with ``PC_CHAIN_LEN``, which is both a make
+variable and an environment variable and defaults to 8. The released image
+is built at 8, and 7 builds release 1.0's seven-state detector. Only 7 and 8
+are supported. Elaboration stops with an error for any other value, because
+the register map has eight ``t_start`` offsets per dye, the survivor RAM
+word of 4L + 4 bits must fit the 36-bit port of a DP16KD, and only these two
+lengths are verified.
 
-==========  ==================================
-Tool        Option
-==========  ==================================
-Yosys       ``read_slang -DPC_CHAIN_LEN=7``
-Verilator   ``-DPC_CHAIN_LEN=7``
-Icarus      ``-DPC_CHAIN_LEN=7``
-==========  ==================================
+Every make target and script passes the value to each tool that reads the
+sources as the definition ``-DPC_CHAIN_LEN=``\ *n*, and ``pc_pkg`` sets
+``CHAIN_LEN`` from it. A source read without the definition gets 8.
 
-The models take the same value from ``CHAIN_LEN`` in ``model/hmm.py``. The
-seven-state build must still pass its lane testbench and the model agreement.
-The scripts read an environment variable ``PC_CHAIN_LEN`` and pass it on as
-the definition, so ``PC_CHAIN_LEN=7 tb/lane/run.sh`` runs the seven-state
-lane testbench. The out-of-context lane build, the full-size lane run and
-``make synth`` do the same.
+==========================================  ===================================
+Step                                        Reads the sources with
+==========================================  ===================================
+``make synth``, ``make resources``          Yosys ``read_slang``
+``make lint`` and the unit lint steps       Verilator and Yosys ``read_slang``
+Testbenches                                 Verilator or Icarus
+Out-of-context builds                       Verilator and Yosys ``read_slang``
+==========================================  ===================================
+
+The synthesis stamp of ``make synth`` records the value, so a change of
+``PC_CHAIN_LEN`` alone reruns synthesis. For example,
+``PC_CHAIN_LEN=7 tb/lane/run.sh`` runs the seven-state lane testbench and
+``make synth PC_CHAIN_LEN=7`` synthesizes the seven-state image. The models
+take the same value from ``CHAIN_LEN`` in ``model/hmm.py``. The seven-state
+build must still pass its lane testbench and the model agreement.
 
 =============================  ===============  ===============
 Quantity                       L = 7            L = 8
@@ -195,17 +203,23 @@ Parameter bank
 ~~~~~~~~~~~~~~
 
 ``t_start`` in ``det_params_t`` is ``[4][CHAIN_LEN]``, one start cost per dye
-and chain position. The register map keeps every other field in place and
-puts ``t_start[d][p]`` at 0x12B + L x d + p - 1, so at L = 8 the shadows run
-from 0x100 to 0x14A (control chapter, Detector parameter shadows).
+and chain position. The register map is the same in every build. It keeps
+every other field in place and puts ``t_start[d][p]`` at 0x12B + 8d + p - 1,
+so the shadows run from 0x100 to 0x14A and the seven-state build leaves the
+offsets of p = 8 unmapped. Release 1.0 used a stride of seven, so
+``VERSION`` moves to 0x00020000 and the read-only register ``CHAIN_LEN`` at
+0x007 gives the chain length of the build (control chapter, Firmware and
+register map versions).
 
 Compare-select at 36 states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each well-step forms 8 + 8L candidates: four for B0, one each for B1 and B2,
 two for B3, and per dye one for Dk.1, two for each middle position and three
-for Dk.L. At L = 8 that is 72 candidates, 36 first-minimum selects (25 of
-two, four of three and one of four candidates) and 36 emission adds. The
+for Dk.L. At L = 8 that is 72 candidates and 36 emission adds. The six
+states with one candidate (B1, B2 and Dk.1) need no select, which leaves 30
+first-minimum selects (25 of two, four of three and one of four
+candidates). The
 normalization takes the minimum of 36 raw metrics with a tree of six levels,
 two per stage in stages 9 to 11, where release 1.0 had five levels. Stage 12
 subtracts the minimum from 36 metrics and clamps each at 16,383.
@@ -229,26 +243,28 @@ about 16 LUT4 for a 15- or 16-bit add or compare (eight CCU2C) and one LUT4
 per bit of a two-way select. Release 1.0's lane used 14,433 LUT4, 10,103
 flip-flops, 17 DP16KD and 35 MULT18X18D out of context.
 
-====================================================  ======  =====
-Change at L = 8                                       LUT4    FF
-====================================================  ======  =====
-8 more candidates, 4 of them with a ``t_start`` add   64      120
-4 more two-way selects and survivor bits              124     64
-4 more emission adds and raw metrics to stage 12      64      256
-4 more minimum-tree nodes, state index one bit wider  187     55
-4 more normalizations, clamp flags                    136     4
-Start-of-block metrics and metric register            56      56
-``t_start`` copies (setup and compare-select)         0       80
-Survivor word, 36-bit write register                  0       4
-Traceback predecessor table and cursor select         65      60
-Pulse former state decode, 4-bit chain position       20      15
-Total                                                 716     714
-====================================================  ======  =====
+====================================================  =======  =====
+Change at L = 8                                       LUT4     FF
+====================================================  =======  =====
+8 more candidates, 4 of them with a ``t_start`` add   64       120
+4 more two-way selects and survivor bits              124      64
+4 more emission adds and raw metrics to stage 12      64       256
+4 more minimum-tree nodes, state index one bit wider  187      55
+4 more normalizations, clamp flags                    136      4
+Start-of-block metrics and metric register            56       56
+Metric RAM, 14 more DPR16X4                           56-84    0
+``t_start`` copies (setup and compare-select)         0        80
+Survivor word, 36-bit write register                  0        4
+Traceback predecessor table and cursor select         65       60
+Pulse former state decode, 4-bit chain position       20       15
+Total                                                 772-800  714
+====================================================  =======  =====
 
-That is about 5% more LUT4 and 7% more flip-flops per lane, in line with
-the requirements, which expect well under a tenth more detector logic. The metric RAM needs 14 more DPR16X4
-(126 for the metrics), and the block RAM and multiplier counts do not
-change. The control unit adds 40 shadow bits and 80 bank bits for the longer
+A DPR16X4 is counted as four to six LUT4, which gives the range in the
+table. That is about 5.5% more LUT4 and 7% more flip-flops per lane, in line
+with the requirements, which expect well under a tenth more detector logic.
+The metric RAM grows from 112 to 126 DPR16X4, and the block RAM and
+multiplier counts do not change. The control unit adds 40 shadow bits and 80 bank bits for the longer
 ``t_start``. Placed out of context (record Detector lane out of context,
 section Eight states, run 14 at commit 60870c0), the lane grew by 846 LUT4
 (5.9%) and 768 flip-flops (7.6%). Of these, 164 LUT4 go with the distributed
