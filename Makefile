@@ -11,6 +11,10 @@ SEEDS   ?= 1 2 3 4
 SEED    ?= 2
 PNR_JOBS ?= 4
 
+# Duration states per dye chain, 7 or 8, handed to every tool that reads the RTL
+PC_CHAIN_LEN ?= 8
+export PC_CHAIN_LEN
+
 .PHONY: all test lint synth resources pack pnr seeds bitstream release model clean FORCE
 
 all: test
@@ -47,7 +51,7 @@ resources: $(BUILD)/units/top.json
 $(BUILD)/units/top.json: $(BUILD)/synth/inputs.sha $(BUILD)/synth/top.json
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify $(CELLS)/cells_sim.v; \
-	  read_slang --keep-hierarchy -v $(CELLS)/cells_bb.v -f flow/rtl.f --top top; \
+	  read_slang -DPC_CHAIN_LEN=$(PC_CHAIN_LEN) --keep-hierarchy -v $(CELLS)/cells_bb.v -f flow/rtl.f --top top; \
 	  synth_ecp5 -top top -nowidelut -noflatten; tee -q -o $(@D)/stat.txt stat; write_json $@"
 
 $(BUILD)/pnr/constraints.lpf: constraints/pins.lpf flow/timing.lpf FORCE

@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+
 out=${CT_OOC_OUT:-build/cornerturn/ooc}
 seeds=${SEEDS:-"1 2 3"}
 jobs=${JOBS:-3}
@@ -33,7 +36,7 @@ declare -A clocks=([slice_a]="clk:178 pix_clk:200 ctrl_clk:67" [slice_b]="clk:17
 
 echo "lint: verilator"
 for unit in $units; do
-  if ! verilator --lint-only -Wall flow/lint.vlt ${sources[$unit]} --top-module "${tops[$unit]}" \
+  if ! verilator $chain_define --lint-only -Wall flow/lint.vlt ${sources[$unit]} --top-module "${tops[$unit]}" \
        ${params[$unit]//-G /-G} > "$out/$unit.lint.log" 2>&1; then
     grep -E "^%(Warning|Error)" "$out/$unit.lint.log" | head -20
     echo "FAIL: $unit lint"
@@ -47,7 +50,7 @@ done
 for unit in $units; do
   echo "synthesis: $unit"
   if ! yosys -q -l "$out/$unit.synth.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v;
-       read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v ${sources[$unit]} --top ${tops[$unit]} ${params[$unit]};
+       read_slang $chain_define -v $(yosys-config --datdir)/ecp5/cells_bb.v ${sources[$unit]} --top ${tops[$unit]} ${params[$unit]};
        synth_ecp5 -top ${tops[$unit]} -nowidelut; setattr -unset syn_useioff; delete t:ODDRX1F t:\$_TBUF_;
        write_json $out/$unit.json; tee -q -o $out/$unit.stat stat"; then
     echo "FAIL: $unit synthesis, see $out/$unit.synth.log"

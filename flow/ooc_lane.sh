@@ -6,16 +6,16 @@ cd "$(dirname "$0")/.."
 out=${LANE_OUT:-build/lane}
 mkdir -p "$out"
 
-# PC_CHAIN_LEN picks the chain length, 8 when unset
-define=${PC_CHAIN_LEN:+-DPC_CHAIN_LEN=$PC_CHAIN_LEN}
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 echo "chain length: ${PC_CHAIN_LEN:-8}"
 
 echo "lint: verilator"
-verilator --lint-only -Wall $define flow/ooc_lane.vlt rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv --top-module det_lane
+verilator --lint-only -Wall $chain_define flow/ooc_lane.vlt rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv --top-module det_lane
 
 echo "lint and synthesis: yosys read_slang, synth_ecp5"
 yosys -q -l "$out/synth.log" \
-  -p "read_slang $define -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv; synth_ecp5 -top det_lane -json $out/lane.json; stat"
+  -p "read_slang $chain_define -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv; synth_ecp5 -top det_lane -json $out/lane.json; stat"
 
 echo "place and route: nextpnr-ecp5 out of context at ${LANE_FREQ:=117} MHz, seed ${LANE_SEED:=1}"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \

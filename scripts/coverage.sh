@@ -18,6 +18,9 @@ mkdir -p "$dat" "$out/results"
 
 # Measure a commit from its own copy when asked, because others may be editing the work tree
 root=$here
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 if [ -n "$commit" ]; then
   mkdir -p "$out/tree"
   if ! git -C "$here" archive "$commit" | tar -x -C "$out/tree"; then
@@ -70,7 +73,7 @@ build_bench() {
   local name=$1 top=$2; shift 2
   mkdir -p "$out/$name"
   echo "coverage: building $name"
-  if ! verilator --binary --timing --coverage-line $lint_waivers --top-module "$top" "$filter" \
+  if ! verilator $chain_define --binary --timing --coverage-line $lint_waivers --top-module "$top" "$filter" \
        -Mdir "$out/$name/obj" -o "V$top" "$@" > "$out/$name/build.log" 2>&1; then
     echo "coverage: $name does not build, see $out/$name/build.log"
     return 1
@@ -108,7 +111,7 @@ top_build() {
   local work=$out/top/$name
   mkdir -p "$work"
   echo "coverage: building top $name"
-  verilator --binary --timing -j 4 --coverage-line $lint_waivers --top-module tb_top "$filter" \
+  verilator $chain_define --binary --timing -j 4 --coverage-line $lint_waivers --top-module tb_top "$filter" \
     -Mdir "$work" -o tb_top "$@" $(tb/top/sources.sh) \
     tb/models/ecp5_sim.sv tb/models/ecp5_ebr_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv \
     tb/models/sensor_tx.sv tb/models/sdram_model.sv tb/models/spi_master.sv tb/models/rgmii_rx.sv \
@@ -172,7 +175,7 @@ EOF
 
   # Build the bench
   echo "coverage: building lane"
-  if ! verilator --cc --exe --build -j 4 --coverage-line -Wno-fatal --top-module lane_tb_top "$filter" \
+  if ! verilator $chain_define --cc --exe --build -j 4 --coverage-line -Wno-fatal --top-module lane_tb_top "$filter" \
        -Mdir "$work/obj" -o lane_tb -CFLAGS "-O1 -std=c++17" \
        rtl/pkg/pc_pkg.sv rtl/common/*.sv rtl/detector/*.sv tb/lane/lane_tb_top.sv \
        "$work/coverage_flush.sv" tb/lane/lane_tb.cpp > "$work/build.log" 2>&1; then

@@ -2,6 +2,9 @@
 # Lint the synthesizable RTL with Verilator and slang
 set -u
 cd "$(dirname "$0")/.."
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 mkdir -p build/lint
 passed=0
 failed=0
@@ -16,7 +19,7 @@ done
 
 # lint the whole top level with Verilator, primitives from the simulation models
 echo "verilator lint of top"
-if verilator --lint-only -Wall --timing --top-module top flow/lint.vlt -f flow/rtl.f ${LINT_EXTRA:-} tb/models/ecp5_*.sv \
+if verilator $chain_define --lint-only -Wall --timing --top-module top flow/lint.vlt -f flow/rtl.f ${LINT_EXTRA:-} tb/models/ecp5_*.sv \
      > build/lint/verilator.log 2>&1; then
   echo "ok: verilator lint"
   passed=$((passed + 1))
@@ -28,7 +31,7 @@ fi
 
 # elaborate with slang as yosys sees it
 echo "slang elaboration of top"
-if yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/rtl.f --top top" > build/lint/slang.log 2>&1; then
+if yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang $chain_define -v $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/rtl.f --top top" > build/lint/slang.log 2>&1; then
   echo "ok: slang elaboration"
   passed=$((passed + 1))
 else

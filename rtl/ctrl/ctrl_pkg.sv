@@ -61,6 +61,7 @@ package ctrl_pkg;
   localparam logic [11:0] R_IRQ_MASK      = 12'h004;
   localparam logic [11:0] R_SCRATCH       = 12'h005;
   localparam logic [11:0] R_WINDOW_STUCK  = 12'h006;
+  localparam logic [11:0] R_CHAIN_LEN     = 12'h007;
 
   localparam logic [11:0] R_ETH_CTRL      = 12'h010;
   localparam logic [11:0] R_ETH_SRC_MAC_H = 12'h011;
@@ -79,7 +80,9 @@ package ctrl_pkg;
   localparam logic [11:0] R_SENSOR_APPLY  = 12'h02F;
 
   // Detector parameter shadows, one register per field at R_DP_BASE +
-  // index, for dye d, class k and chain position p (1..CHAIN_LEN)
+  // index, for dye d, class k and chain position p (1..CHAIN_LEN).
+  // t_start keeps a stride of eight in every build, so a shorter chain
+  // leaves holes and the map does not depend on CHAIN_LEN.
   localparam logic [11:0] R_DP_BASE       = 12'h100;
   localparam logic [11:0] R_DP_APPLY      = 12'h1FF;
 
@@ -98,8 +101,16 @@ package ctrl_pkg;
   localparam int DP_INIT_GAIN  = 34;
   localparam int DP_T_EXT      = 35;   // + d
   localparam int DP_T_END      = 39;   // + d
-  localparam int DP_T_START    = 43;   // + CHAIN_LEN d + p - 1
-  localparam int DP_WORDS      = DP_T_START + pc_pkg::N_DYES * pc_pkg::CHAIN_LEN;
+  localparam int DP_T_START    = 43;   // + DP_T_STRIDE d + p - 1
+  localparam int DP_T_STRIDE   = 8;
+  localparam int DP_WORDS      = DP_T_START + pc_pkg::N_DYES * DP_T_STRIDE;
+
+  // Tell whether a shadow index has a register in this build
+  function automatic logic dp_mapped(input int index);
+    if (index < DP_T_START) return 1'b1;
+    if (index >= DP_WORDS)  return 1'b0;
+    return (index - DP_T_START) % DP_T_STRIDE < pc_pkg::CHAIN_LEN;
+  endfunction
 
   // Width of each shadow register
   function automatic int dp_width(input int index);
@@ -117,7 +128,8 @@ package ctrl_pkg;
   endfunction
 
   localparam logic [31:0] ID_VALUE      = 32'h5043_4331;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  // Major 2 is the register map of release 1.1, with t_start at stride eight
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
 
   // Settings vectors carried by settings_xfer
   localparam int ETH_SETTINGS_W    = 1 + 48 + 48 + 32 + 32 + 16 + 16 + 16;

@@ -56,6 +56,20 @@ module regfile
 
   assign dp_index = addr[6:0];
 
+  // Mark the shadow offsets that this build maps
+  logic [127:0] dp_hit;
+
+  for (genvar i = 0; i < 128; i++) begin : g_hit
+    assign dp_hit[i] = dp_mapped(i);
+  end
+
+  // Stop elaboration for an unsupported chain length. The missing module is
+  // there as well because Verilator only warns on $fatal under -Wno-fatal.
+  if (CHAIN_LEN != 7 && CHAIN_LEN != 8) begin : g_chain_len_check
+    $fatal(1, "CHAIN_LEN must be 7 or 8");
+    chain_len_must_be_7_or_8 unsupported ();
+  end
+
   assign write = req && we;
 
   sync_bit #(.WIDTH(8)) status_in_sync (.clk(clk), .d(status_async), .q(status_sync));
@@ -75,6 +89,7 @@ module regfile
       R_IRQ_MASK:      read_value = irq_mask;
       R_SCRATCH:       read_value = scratch;
       R_WINDOW_STUCK:  read_value = {16'd0, window_stuck};
+      R_CHAIN_LEN:     read_value = 32'(CHAIN_LEN);
 
       R_ETH_CTRL:      read_value = {30'd0, eth_busy, eth_settings.enable};
       R_ETH_SRC_MAC_H: read_value = {16'd0, eth_settings.src_mac[47:32]};
@@ -94,12 +109,12 @@ module regfile
 
       R_DP_APPLY:      read_value = {30'd0, det_bank, det_pending};
 
-      // Shadows are write-only, because a read-back multiplexer over 931
+      // Shadows are write-only, because a read-back multiplexer over 971
       // bits would cost more LUTs than the rest of the unit
       default: fixed_hit = 1'b0;
     endcase
 
-    shadow_hit = addr >= R_DP_BASE && addr < R_DP_BASE + 12'(DP_WORDS);
+    shadow_hit = addr >= R_DP_BASE && addr < R_DP_BASE + 12'(DP_WORDS) && dp_hit[dp_index];
     hit        = fixed_hit || shadow_hit;
   end
 
@@ -124,7 +139,7 @@ module regfile
     assign t_end[d*TRANS_W +: TRANS_W]   = dp_words[DP_T_END + d][TRANS_W-1:0];
     for (genvar p = 0; p < CHAIN_LEN; p++) begin : g_position
       assign t_start[(d*CHAIN_LEN + p)*TRANS_W +: TRANS_W] =
-        dp_words[DP_T_START + CHAIN_LEN * d + p][TRANS_W-1:0];
+        dp_words[DP_T_START + DP_T_STRIDE * d + p][TRANS_W-1:0];
     end
   end
 
@@ -143,10 +158,14 @@ module regfile
 
   // Write a shadow, refused while an apply is pending
   for (genvar i = 0; i < DP_WORDS; i++) begin : g_shadow
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) dp_words[i] <= '0;
-      else if (write && shadow_hit && !det_pending && dp_index == 7'(i))
-        dp_words[i] <= wdata & dp_mask(i);
+    if (dp_mapped(i)) begin : g_mapped
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) dp_words[i] <= '0;
+        else if (write && shadow_hit && !det_pending && dp_index == 7'(i))
+          dp_words[i] <= wdata & dp_mask(i);
+      end
+    end else begin : g_hole
+      assign dp_words[i] = '0;
     end
   end
 

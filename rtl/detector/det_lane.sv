@@ -29,6 +29,13 @@ module det_lane
   localparam int QUEUE_DEPTH = 16;
   localparam int SLOTS = 3;
 
+  // Stop elaboration for an unsupported chain length. The missing module is
+  // there as well because Verilator only warns on $fatal under -Wno-fatal.
+  if (CHAIN_LEN != 7 && CHAIN_LEN != 8) begin : g_chain_len_check
+    $fatal(1, "CHAIN_LEN must be 7 or 8");
+    chain_len_must_be_7_or_8 unsupported ();
+  end
+
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
@@ -287,7 +294,9 @@ module det_lane
   assign base_we = take_context && context_index[1:0] == 2'd1;
   assign base_data = setup_context_valid ? {base_word1, base_word0}
                                          : setup_init_baseline;
-  assign init_known = setup_context_valid && word_data[16 + STATE_W] && !setup_restart;
+  // Take a context state of N_STATES or more as not valid
+  assign init_known = setup_context_valid && word_data[16 + STATE_W] && !setup_restart
+                      && 32'(word_data[16 +: STATE_W]) < N_STATES;
 
   always_ff @(posedge clk) begin
     if (take_context && context_index[1:0] == 2'd0) begin

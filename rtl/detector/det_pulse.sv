@@ -224,8 +224,8 @@ module det_pulse
   assign carried = {context_data, context_low};
 
   always_comb begin
-    init_state.prev = (group_context_valid && carried.state_valid && !group_restart)
-                      ? {1'b0, carried.state} : INVALID;
+    init_state.prev = (group_context_valid && carried.state_valid && !group_restart
+                       && 32'(carried.state) < N_STATES) ? {1'b0, carried.state} : INVALID;
     init_state.base0 = group_context_valid ? carried.baseline0 : group_init_baseline[0];
     init_state.base1 = group_context_valid ? carried.baseline1 : group_init_baseline[1];
     init_state.gain = group_context_valid ? carried.gain : group_init_gain;
@@ -326,7 +326,7 @@ module det_pulse
   well_t              next3;
   logic               record3;
   logic [FRAME_W-1:0] record_start3;
-  logic [11:0]        record_end3;
+  logic [FRAME_W-1:0] record_end3;
   logic [1:0]         record_label3;
   logic [15:0]        record_sum0_3, record_sum1_3;
   logic [3:0]         record_flags3;
@@ -337,7 +337,7 @@ module det_pulse
     next3.kill = 1'b0;
     record3 = 1'b0;
     record_start3 = state3.start;
-    record_end3 = frame_number3[11:0];
+    record_end3 = frame_number3;
     record_label3 = state3.label;
     record_sum0_3 = state3.sum0;
     record_sum1_3 = state3.sum1;
@@ -347,7 +347,7 @@ module det_pulse
     // overrun closes the pulse carried from a skipped block
     if (tag[3].frame == 7'd0 && state3.kill) begin
       record3 = 1'b1;
-      record_end3 = block_first[11:0];
+      record_end3 = block_first;
       record_flags3[REC_FLAG_OVERRUN] = 1'b1;
       record_flags3[REC_FLAG_TRUNCATED] = 1'b1;
       next3.open = 1'b0;
@@ -385,7 +385,7 @@ module det_pulse
       if (next3.open && next3.early) begin
         record3 = 1'b1;
         record_start3 = next3.start;
-        record_end3 = block_next[11:0];
+        record_end3 = block_next;
         record_sum0_3 = next3.sum0;
         record_sum1_3 = next3.sum1;
         record_flags3[REC_FLAG_CONTINUATION] = 1'b1;
@@ -406,9 +406,15 @@ module det_pulse
     offset1_3 = $signed({2'b00, x1_3, 8'd0}) - $signed({2'b00, state3.base1});
   end
 
+  // Saturate the record width at 4,095, which only an overrun closure of a
+  // pulse carried over several skipped blocks can reach
+  function automatic logic [11:0] record_width(input logic [FRAME_W-1:0] width);
+    return (width > FRAME_W'(4095)) ? 12'd4095 : width[11:0];
+  endfunction
+
   // stage 4: push the record, start the baseline and gain updates
   // A pulse carried in at the block start and closed at frame 0 has no width left, so
-  // it gives no record.
+  // it gives no record. The test is on the full frame numbers.
   well_t              state4;
   logic               dye4, steady4;
   logic [1:0]         dye_index4;
@@ -419,12 +425,12 @@ module det_pulse
     if (!rst_n)
       push <= 1'b0;
     else
-      push <= valid_pipe[3] && record3 && record_end3 != record_start3[11:0];
+      push <= valid_pipe[3] && record3 && record_end3 != record_start3;
 
   always_ff @(posedge clk) begin
     push_well <= group_first_well + WELL_INDEX_W'(tag[3].well);
     push_start <= record_start3;
-    push_width <= record_end3 - record_start3[11:0];
+    push_width <= record_width(record_end3 - record_start3);
     push_label <= record_label3;
     push_sum0 <= record_sum0_3;
     push_sum1 <= record_sum1_3;

@@ -3,6 +3,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 rtl=${CT_RTL_DIR:-$root/rtl}
 build=${CT_BUILD:-$root/build/cornerturn/tb}
 seed=${SEED:-1}
@@ -56,7 +59,7 @@ run_bench() {
   local work="$build/$name"
   mkdir -p "$work"
   echo "cornerturn: building the bench with the $name SDRAM ports"
-  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  if ! verilator $chain_define --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
        --timescale 1ps/1ps --top-module ct_tb -Mdir "$work/obj" $defines $port_define \
        ${DEFINES:-} "${sources[@]}" > "$work/build.log" 2>&1; then
     echo "cornerturn: build failed, see $work/build.log"

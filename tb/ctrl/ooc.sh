@@ -2,6 +2,9 @@
 # Out-of-context timing of the ctrl unit and the dual-clock FIFO
 set -u
 cd "$(dirname "$0")/../.."
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 out=build/ctrl/ooc
 mkdir -p "$out"
 seed=${SEED:-1}
@@ -14,7 +17,7 @@ run_unit() {
   shift 4
   echo "synthesizing $name"
   if ! yosys -q -l "$out/$name.synth.log" \
-       -p "read_slang $* --top $top $params; synth_ecp5 -top $top -json $out/$name.json; tee -q -o $out/$name.stat stat"; then
+       -p "read_slang $chain_define $* --top $top $params; synth_ecp5 -top $top -json $out/$name.json; tee -q -o $out/$name.stat stat"; then
     echo "FAIL: $name synthesis"
     failed=$((failed + 1))
     return

@@ -2,6 +2,9 @@
 # Control unit testbench
 set -u
 cd "$(dirname "$0")/../.."
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 out=build/ctrl/tb
 mkdir -p "$out"
 
@@ -16,7 +19,7 @@ total_fail=0
 run() {
   local name=$1; shift
   echo "== $name"
-  if ! verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-REALCVT \
+  if ! verilator $chain_define --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-REALCVT \
        -Wno-ZERODLY -Wno-UNUSEDPARAM --top-module tb_ctrl -Mdir "$out/$name" "$@" $sources \
        > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
@@ -40,7 +43,7 @@ run() {
 run_icarus() {
   local name=$1; shift
   echo "== $name (Icarus)"
-  if ! iverilog -g2012 -o "$out/$name.vvp" -s tb_ctrl "$@" $sources > "$out/$name.build.log" 2>&1; then
+  if ! iverilog $chain_define -g2012 -o "$out/$name.vvp" -s tb_ctrl "$@" $sources > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
     total_fail=$((total_fail + 1))
     return
@@ -62,8 +65,8 @@ run_icarus() {
 lint_sources="rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/regfile.sv rtl/ctrl/regbus.sv
   rtl/ctrl/spi_slave.sv rtl/ctrl/reset_ctrl.sv rtl/ctrl/det_param_xfer.sv rtl/ctrl/ctrl_core.sv
   rtl/common/*.sv"
-if verilator --lint-only -Wall --top-module ctrl_core flow/lint.vlt $lint_sources > "$out/lint.log" 2>&1 \
-   && yosys -q -p "read_slang $(echo $lint_sources) --top ctrl_core" >> "$out/lint.log" 2>&1; then
+if verilator $chain_define --lint-only -Wall --top-module ctrl_core flow/lint.vlt $lint_sources > "$out/lint.log" 2>&1 \
+   && yosys -q -p "read_slang $chain_define $(echo $lint_sources) --top ctrl_core" >> "$out/lint.log" 2>&1; then
   echo "ok: lint ctrl_core"
   total_pass=$((total_pass + 1))
 else

@@ -179,7 +179,7 @@ module tb_ctrl
     v = push(v, words[DP_QUAD_SHIFT], 5);
     v = push(v, words[DP_T_STAY], 10);
     for (int d = N_DYES - 1; d >= 0; d--)
-      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + CHAIN_LEN * d + j], 10);
+      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + DP_T_STRIDE * d + j], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_EXT + d], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_END + d], 10);
     v = push(v, words[DP_P_INIT], 14);
@@ -189,6 +189,21 @@ module tb_ctrl
     v = push(v, words[DP_INIT_GAIN], 16);
     return v;
   endfunction
+
+  // Write every shadow, and check that the holes of a short chain are unmapped
+  task automatic write_shadows();
+    logic [7:0] st;
+    for (int i = 0; i < DP_WORDS; i++) begin
+      if (dp_mapped(i)) begin
+        words[i] = $urandom & dp_mask_of(i);
+        write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
+      end else begin
+        words[i] = '0;
+        reg_write(R_DP_BASE + 12'(i), $urandom, st);
+        check(st == 8'h02, $sformatf("shadow hole %0d status %h", i, st));
+      end
+    end
+  endtask
 
   // Watch the order of a domain reset sequence
   realtime hold_rise [N_DOMAINS], hold_fall [N_DOMAINS], arst_fall [N_DOMAINS], arst_rise [N_DOMAINS];
@@ -219,7 +234,8 @@ module tb_ctrl
 
     $display("identity and plain registers");
     expect_reg(16'h0000 + R_ID, ID_VALUE, "ID");
-    expect_reg(16'h0000 + R_VERSION, VERSION_VALUE, "version");
+    expect_reg(16'h0000 + R_VERSION, 32'h0002_0000, "version");
+    expect_reg(16'h0000 + R_CHAIN_LEN, 32'(CHAIN_LEN), "chain length");
     write_ok(16'h0000 + R_ID, 32'h0, "write to ID");
     expect_reg(16'h0000 + R_ID, ID_VALUE, "ID after a write");
     for (int i = 0; i < 8; i++) begin
@@ -250,6 +266,10 @@ module tb_ctrl
     $display("unmapped addresses");
     reg_read(16'h0050, d, st);
     check(st == 8'h02 && d == 0, $sformatf("regfile hole status %h", st));
+    reg_read(16'(R_DP_BASE) + 16'(DP_WORDS), d, st);
+    check(st == 8'h02 && d == 0, $sformatf("first offset above the shadows status %h", st));
+    reg_read(16'(R_DP_APPLY) - 16'd1, d, st);
+    check(st == 8'h02 && d == 0, $sformatf("last offset below DP_APPLY status %h", st));
     reg_read(16'hD000, d, st);
     check(st == 8'h02, $sformatf("no window status %h", st));
     reg_write(16'hF123, 32'h1, st);
@@ -343,10 +363,7 @@ module tb_ctrl
     check(eth_settings_loaded && eth_settings.flush_us == 16'd250, "eth settings lost by its reset");
 
     $display("detector parameters with a bank in use");
-    for (int i = 0; i < DP_WORDS; i++) begin
-      words[i] = $urandom & dp_mask_of(i);
-      write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
-    end
+    write_shadows();
     reg_read(R_DP_BASE, d, st);
     check(st == 8'h00 && d == 0, "shadows are write-only and read as 0");
     bank_in_use[1][1] = 1'b1;
@@ -362,10 +379,7 @@ module tb_ctrl
     check(params1 == expected_params() && det_bank && param_bank, "bank 1 contents or switch");
 
     $display("apply while pending, and a det reset");
-    for (int i = 0; i < DP_WORDS; i++) begin
-      words[i] = $urandom & dp_mask_of(i);
-      write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
-    end
+    write_shadows();
     bank_in_use[0][0] = 1'b1;
     write_ok(R_DP_APPLY, 32'd1, "apply");
     write_ok(R_DP_APPLY, 32'd1, "second apply");

@@ -4,6 +4,9 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=${FULLSIZE_SRC:-$(cd "$here/../.." && pwd)}
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 rtl=${CT_RTL_DIR:-$root/rtl}
 build=${FULLSIZE_BUILD:-$(cd "$here/../.." && pwd)/build/fullsize}
 limit=${FULLSIZE_LIMIT:-1200}
@@ -62,7 +65,7 @@ if [ "$only" = all ] || [ "$only" = cornerturn ]; then
     failed=$((failed + 1))
   fi
   echo "fullsize: building the corner-turn run from $rtl"
-  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  if verilator $chain_define --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
        --timescale 1ps/1ps --top-module ct_full_tb -Mdir "$work/obj" -j 3 \
        $port_define \
        "$rtl/pkg/pc_pkg.sv" \
@@ -99,7 +102,7 @@ if [ "$only" = all ] || [ "$only" = lane ]; then
   work=$build/lane
   mkdir -p "$work"
   echo "fullsize: building the lane run"
-  if verilator --cc --exe --build -j 4 -Wno-fatal --top-module lane_rate_top ${PC_CHAIN_LEN:+-DPC_CHAIN_LEN=$PC_CHAIN_LEN} \
+  if verilator $chain_define --cc --exe --build -j 4 -Wno-fatal --top-module lane_rate_top $chain_define \
        -Mdir "$work/obj" -o lane_rate -CFLAGS "-O1 -std=c++17" \
        "$root/rtl/pkg/pc_pkg.sv" "$root/rtl/common/dsp_mult.sv" "$root"/rtl/detector/*.sv \
        "$here/lane_rate_top.sv" "$here/lane_rate.cpp" > "$work/build.log" 2>&1; then

@@ -2,6 +2,9 @@
 # Netlist smoke test: the top-level bench on the synthesized design
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 out=build/top_tb/netlist
 mkdir -p "$out"
 
@@ -21,7 +24,7 @@ echo "== synthesize with yosys"
 sources=$(tb/top/sources.sh | tr '\n' ' ') || fail "source list"
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
 cells=/usr/local/share/yosys/ecp5
-yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify $cells/cells_sim.v; read_slang -v $cells/cells_bb.v $sources --top top $params; synth_ecp5 -top top -nowidelut; write_verilog -noattr $out/top_synth.v" \
+yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify $cells/cells_sim.v; read_slang $chain_define -v $cells/cells_bb.v $sources --top top $params; synth_ecp5 -top top -nowidelut; write_verilog -noattr $out/top_synth.v" \
   > "$out/yosys.out" 2>&1 || { grep -E "error|ERROR" "$out/yosys.log" | head -10; fail "synthesis"; }
 grep -A40 "Printing statistics" "$out/yosys.log" | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D" | head -8
 
@@ -37,7 +40,7 @@ grep -v -E '^`include "cells_(ff|io).vh"' "$cells/cells_sim.v" | sed '/^module D
 sed '/^module MULT18X18D/,/^endmodule/d' tb/models/ecp5_sim.sv > "$out/ecp5_sim.sv"
 
 echo "== build the bench on the netlist"
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+verilator $chain_define --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -Wno-SPECIFYIGN -DNETLIST -I"$cells" --top-module tb_top -Mdir "$out/obj" -o tb_top \
   /usr/local/share/yosys/simcells.v "$out/cells_sim.v" tb/models/ecp5_ebr_sim.sv "$out/ecp5_sim.sv" tb/top/ecp5_mult_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv \
   tb/models/sensor_tx.sv tb/models/sdram_model.sv tb/models/spi_master.sv tb/models/rgmii_rx.sv \

@@ -73,7 +73,8 @@ def build(name, defines, extra_rtl):
     files = sources(extra_rtl)
     command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
-               "-o", "tb_top", "-DCROSSING_CHECKS"] + [f"-D{d}" for d in defines] + files
+               "-o", "tb_top", "-DCROSSING_CHECKS", f"-DPC_CHAIN_LEN={os.environ.get('PC_CHAIN_LEN', '8')}"]
+    command += [f"-D{d}" for d in defines] + files
     say(f"build {name}: verilator, {len(files)} files")
     log = obj / "build.log"
     with open(log, "w") as handle:

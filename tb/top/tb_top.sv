@@ -275,7 +275,7 @@ module tb_top
       reg_write(16'(R_DP_BASE) + 16'(DP_T_EXT + d), 32'(p.t_ext[d]));
       reg_write(16'(R_DP_BASE) + 16'(DP_T_END + d), 32'(p.t_end[d]));
       for (int j = 0; j < CHAIN_LEN; j++)
-        reg_write(16'(R_DP_BASE) + 16'(DP_T_START + CHAIN_LEN * d + j), 32'(p.t_start[d][j]));
+        reg_write(16'(R_DP_BASE) + 16'(DP_T_START + DP_T_STRIDE * d + j), 32'(p.t_start[d][j]));
     end
     for (int k = 0; k < N_CLASSES; k++) begin
       reg_write(16'(R_DP_BASE) + 16'(DP_COEF_A + k), 32'(p.coef_a[k]));

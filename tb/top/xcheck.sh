@@ -2,6 +2,9 @@
 # Four-state run of the top level in Icarus
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 out=build/top_tb/xcheck
 mkdir -p "$out"
 
@@ -22,7 +25,7 @@ echo "== export the RTL with yosys"
 sources=$(tb/top/sources.sh | tr '\n' ' ')
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
 cells=/usr/local/share/yosys/ecp5
-yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify $cells/cells_sim.v; read_slang -v $cells/cells_bb.v $sources --top top $params; proc; opt_clean; bwmuxmap; write_verilog -noattr -selected $out/top_export.v" \
+yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify $cells/cells_sim.v; read_slang $chain_define -v $cells/cells_bb.v $sources --top top $params; proc; opt_clean; bwmuxmap; write_verilog -noattr -selected $out/top_export.v" \
   > "$out/yosys.out" 2>&1 || { grep -E "error|ERROR" "$out/yosys.log" | head -10; fail "yosys export"; }
 
 # keep only the cell parameters that the simulation models declare
@@ -34,7 +37,7 @@ python3 tb/top/trim_params.py "$out/top_export.v" "$out/top_rtl.v" tb/models/ecp
 # Icarus refuses, so a copy without those two lines is read instead.
 echo "== compile with Icarus"
 grep -v -E '^`include "cells_(ff|io).vh"' "$cells/cells_sim.v" > "$out/cells_sim.v"
-iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck -I "$cells" -l "$out/cells_sim.v" \
+iverilog $chain_define -g2012 -o "$out/xcheck.vvp" -s tb_xcheck -I "$cells" -l "$out/cells_sim.v" \
   tb/models/ecp5_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv tb/models/spi_master.sv \
   "$out/top_rtl.v" tb/top/tb_xcheck.sv > "$out/iverilog.log" 2>&1 \
   || { head -20 "$out/iverilog.log"; fail "Icarus compile"; }

@@ -3,6 +3,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 rtl=${SPLIT_RTL_DIR:-$root/rtl}
 build=${SPLIT_BUILD:-$root/build/cornerturn/split}
 seeds=${SEEDS:-1 2 3}
@@ -26,7 +29,7 @@ for file in "${sources[@]}"; do
 done
 
 echo "split: building the bench from $rtl"
-if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+if ! verilator $chain_define --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
      --timescale 1ps/1ps --top-module split_tb -Mdir "$build/obj" \
      "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
