@@ -326,7 +326,6 @@ module det_pulse
   well_t              next3;
   logic               record3;
   logic [FRAME_W-1:0] record_start3;
-  logic [FRAME_W-1:0] record_end3;
   logic [1:0]         record_label3;
   logic [15:0]        record_sum0_3, record_sum1_3;
   logic [3:0]         record_flags3;
@@ -337,7 +336,6 @@ module det_pulse
     next3.kill = 1'b0;
     record3 = 1'b0;
     record_start3 = state3.start;
-    record_end3 = frame_number3;
     record_label3 = state3.label;
     record_sum0_3 = state3.sum0;
     record_sum1_3 = state3.sum1;
@@ -347,7 +345,6 @@ module det_pulse
     // overrun closes the pulse carried from a skipped block
     if (tag[3].frame == 7'd0 && state3.kill) begin
       record3 = 1'b1;
-      record_end3 = block_first;
       record_flags3[REC_FLAG_OVERRUN] = 1'b1;
       record_flags3[REC_FLAG_TRUNCATED] = 1'b1;
       next3.open = 1'b0;
@@ -385,7 +382,6 @@ module det_pulse
       if (next3.open && next3.early) begin
         record3 = 1'b1;
         record_start3 = next3.start;
-        record_end3 = block_next;
         record_sum0_3 = next3.sum0;
         record_sum1_3 = next3.sum1;
         record_flags3[REC_FLAG_CONTINUATION] = 1'b1;
@@ -412,6 +408,15 @@ module det_pulse
     return (width > FRAME_W'(4095)) ? 12'd4095 : width[11:0];
   endfunction
 
+  // Every record starts at state3.start. A closure ends before this frame (an
+  // overrun closure at frame 0, which is block_first) and a segment after
+  // frame 95 (block_next). Both widths are formed from registers and only
+  // the last select waits for the pulse decisions.
+  logic [FRAME_W-1:0] closed_width3, segment_width3;
+
+  assign closed_width3 = frame_number3 - state3.start;
+  assign segment_width3 = block_next - state3.start;
+
   // stage 4: push the record, start the baseline and gain updates
   // A pulse carried in at the block start and closed at frame 0 has no width left, so
   // it gives no record. The test is on the full frame numbers.
@@ -425,12 +430,14 @@ module det_pulse
     if (!rst_n)
       push <= 1'b0;
     else
-      push <= valid_pipe[3] && record3 && record_end3 != record_start3;
+      push <= valid_pipe[3] && record3
+              && (record_flags3[REC_FLAG_CONTINUATION] || closed_width3 != '0);
 
   always_ff @(posedge clk) begin
     push_well <= group_first_well + WELL_INDEX_W'(tag[3].well);
     push_start <= record_start3;
-    push_width <= record_width(record_end3 - record_start3);
+    push_width <= record_flags3[REC_FLAG_CONTINUATION] ? record_width(segment_width3)
+                                                       : record_width(closed_width3);
     push_label <= record_label3;
     push_sum0 <= record_sum0_3;
     push_sum1 <= record_sum1_3;

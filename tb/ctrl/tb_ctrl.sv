@@ -179,7 +179,7 @@ module tb_ctrl
     v = push(v, words[DP_QUAD_SHIFT], 5);
     v = push(v, words[DP_T_STAY], 10);
     for (int d = N_DYES - 1; d >= 0; d--)
-      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + DP_T_STRIDE * d + j], 10);
+      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + 8 * d + j], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_EXT + d], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_END + d], 10);
     v = push(v, words[DP_P_INIT], 14);
@@ -190,11 +190,13 @@ module tb_ctrl
     return v;
   endfunction
 
-  // Write every shadow, and check that the holes of a short chain are unmapped
+  // Write every shadow, and check that the holes of a short chain are unmapped.
+  // The holes and the stride are worked out here and not taken from ctrl_pkg,
+  // so a wrong map in the package is caught.
   task automatic write_shadows();
     logic [7:0] st;
     for (int i = 0; i < DP_WORDS; i++) begin
-      if (dp_mapped(i)) begin
+      if (i < DP_T_START || (i - DP_T_START) % 8 < CHAIN_LEN) begin
         words[i] = $urandom & dp_mask_of(i);
         write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
       end else begin
@@ -266,9 +268,9 @@ module tb_ctrl
     $display("unmapped addresses");
     reg_read(16'h0050, d, st);
     check(st == 8'h02 && d == 0, $sformatf("regfile hole status %h", st));
-    reg_read(16'(R_DP_BASE) + 16'(DP_WORDS), d, st);
+    reg_read(16'h014B, d, st);
     check(st == 8'h02 && d == 0, $sformatf("first offset above the shadows status %h", st));
-    reg_read(16'(R_DP_APPLY) - 16'd1, d, st);
+    reg_read(16'h01FE, d, st);
     check(st == 8'h02 && d == 0, $sformatf("last offset below DP_APPLY status %h", st));
     reg_read(16'hD000, d, st);
     check(st == 8'h02, $sformatf("no window status %h", st));
