@@ -2,6 +2,9 @@
 # Netlist smoke test: the top-level bench on the synthesized design
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+
+# pass the chain length to every tool that reads the sources
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 out=${NETLIST_OUT:-build/top_tb/netlist}
 mkdir -p "$out"
 
@@ -30,7 +33,7 @@ jobs=${NETLIST_JOBS:-4}
 # sources do not change.
 sources=$(tb/top/sources.sh | tr '\n' ' ') || fail "source list"
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
-script="read_verilog -lib -specify $cells/cells_sim.v; read_slang -v $cells/cells_bb.v $sources --top top $params; synth_ecp5 -top top -nowidelut"
+script="read_verilog -lib -specify $cells/cells_sim.v; read_slang $chain_define -v $cells/cells_bb.v $sources --top top $params; synth_ecp5 -top top -nowidelut"
 synth_stamp=$( { echo "$script"; yosys -V; cat $sources; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$out/top_synth.v" ] && [ "$(cat "$out/synth.sha" 2>/dev/null)" = "$synth_stamp" ]; then
@@ -64,7 +67,7 @@ models="$datdir/simcells.v $out/cells_sim.v tb/models/ecp5_ebr_sim.sv tb/models/
 bench="tb/models/sensor_tx.sv tb/models/sdram_model.sv tb/models/spi_master.sv tb/models/rgmii_rx.sv rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv"
 options="--binary --timing --output-split 5000 --output-split-cfuncs 1000 --output-groups 0
   -MAKEFLAGS OPT_FAST=-Os -MAKEFLAGS OPT_SLOW=-O0
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DNETLIST -I$cells"
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DNETLIST $chain_define -I$cells"
 build_stamp=$( { echo "$options"; verilator --version; cat $models $bench "$out/top_netlist.v" tb/top/tb_top.sv; } | sha256sum | cut -d' ' -f1)
 
 if [ -x "$out/obj/tb_top" ] && [ "$(cat "$out/build.sha" 2>/dev/null)" = "$build_stamp" ]; then
