@@ -11,6 +11,7 @@ BLOCK_COMMIT = 96
 BLOCK_LOOKAHEAD = 32
 BLOCK_FRAMES = BLOCK_COMMIT + BLOCK_LOOKAHEAD
 GROUP_WELLS = 16
+WIDTH_MAX = (1 << 12) - 1
 
 FLAG_FAULT = 1 << 0
 FLAG_OVERRUN = 1 << 1
@@ -128,6 +129,10 @@ class FixedLane:
         self.init_baseline = np.asarray(q["init_baseline"], dtype=np.int64)
         self.init_gain = int(q["init_gain"])
 
+    def state_known(self, context):
+        # A state field of N_STATES or more counts as state_valid = 0.
+        return (context["state_valid"] != 0) & (context["state"] < self.graph.states)
+
     def normalize(self, raw):
         return np.minimum(raw - raw.min(axis=1, keepdims=True), self.metric_max)
 
@@ -196,7 +201,7 @@ class FixedLane:
                             self.init_baseline[None, :])
         gain = np.where(context_valid, context["gain"], self.init_gain)
         means = self.class_means(baseline, gain)
-        from_context = context_valid & (context["state_valid"] != 0) & ~restart
+        from_context = self.state_known(context) & context_valid & ~restart
         metrics = np.zeros((count, graph.states), dtype=self.metric_dtype)
         metrics[from_context] = self.p_init
         metrics[from_context, context["state"][from_context]] = 0
@@ -251,7 +256,7 @@ class FixedLane:
         records = []
         first = BLOCK_COMMIT * block
 
-        previous = np.where(context_valid & (context["state_valid"] != 0) & ~restart,
+        previous = np.where(self.state_known(context) & context_valid & ~restart,
                             context["state"], graph.invalid)
         pulse = {name: np.where(context_valid, context[name], 0) for name in PULSE_FIELDS}
         pulse_open = context_valid & (context["pulse_open"] != 0)
@@ -264,6 +269,10 @@ class FixedLane:
                 # A continued pulse that ends at its block boundary has nothing left to report.
                 if width <= 0:
                     continue
+
+                # Saturate the width field and the divisor at 12 bits, as a
+                # context start far back can give a width of 4,096 or more.
+                width = min(width, WIDTH_MAX)
                 flag = int(flags[i] if np.ndim(flags) else flags)
                 if pulse["pulse_fault"][i] or fault:
                     flag |= FLAG_FAULT

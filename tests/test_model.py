@@ -311,6 +311,61 @@ def test_invalid_context_uses_init_values(lane):
     print("invalid context: init values used, context words ignored", flush=True)
 
 
+ALL_VALID = np.ones(BLOCK_FRAMES, dtype=bool)
+
+
+def test_state_beyond_graph_counts_as_invalid(lane):
+    graph = lane.graph
+    samples = quiet(lane.q, BLOCK_FRAMES)
+    samples[0:12, 5] = pulse_level(lane.q, 1)
+    top = (1 << graph.state_width) - 1
+
+    # decode a context state against one with state_valid 0
+    def decode(state, state_valid):
+        context = init_context(lane.q, 16, state=state, state_valid=state_valid)
+        context["pulse_open"][5], context["pulse_label"][5], context["pulse_start"][5] = 1, 1, 90
+        return lane.decode_block(1, np.arange(16), context, samples, ALL_VALID)
+
+    unknown = decode(0, 0)
+    beyond = [state for state in (graph.states, top) if state >= graph.states]
+    for state in beyond:
+        result = decode(state, 1)
+        assert [r.word() for r in result.records] == [r.word() for r in unknown.records]
+        assert pack_contexts(result.context) == pack_contexts(unknown.context)
+        assert (result.survivors == unknown.survivors).all()
+        truncated = [r for r in result.records if r.well == 5 and r.start == 96]
+        assert truncated and truncated[0].flags & FLAG_TRUNCATED
+
+    # A five-bit field holds no state beyond 31, so chains of seven only
+    # check that the last state is still taken from the context.
+    if not beyond:
+        assert top == graph.states - 1
+        assert not (decode(top, 1).survivors == unknown.survivors).all()
+    print(f"context states {beyond or 'none'} beyond {graph.states - 1}: decoded as state_valid 0", flush=True)
+
+
+def test_width_saturates_at_twelve_bits(lane):
+    samples = quiet(lane.q, BLOCK_FRAMES)
+    block = 50
+    first = 96 * block
+    context = init_context(lane.q, 16)
+    context["pulse_open"][:4] = 1
+    context["pulse_label"][:4] = 2
+    context["pulse_sum0"][:4] = 60000
+    context["pulse_sum1"][:4] = 50000
+    context["pulse_start"][:4] = [first - 4095, first - 4096, 0, first]
+    result = lane.decode_block(block, np.arange(16), context, samples, ALL_VALID, restart=True)
+    records = {r.well: r for r in result.records if r.event == -1}
+    assert sorted(records) == [0, 1, 2]
+    baseline = np.asarray(lane.q["init_baseline"])
+    for well in (0, 1, 2):
+        record = records[well]
+        assert record.width == 4095 and unpack_record(record.word())["width"] == 4095
+        assert record.amp[0] == int(((60000 << 8) // 4095) - baseline[0])
+        assert record.flags == FLAG_OVERRUN | FLAG_TRUNCATED
+    print("overrun closure: widths 4,095, 4,096 and 4,800 give 4,095, a width of 0 gives no record", flush=True)
+
+
 # lane vector files
 
 def read_lane_files(directory):
