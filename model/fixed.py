@@ -156,6 +156,11 @@ class FixedLane:
             step = step + (1 << (shift - 1))
         return np.clip(baseline + (step >> shift), 0, 65535)
 
+    def record_width(self, width):
+        # Saturate the width field and the divisor at 12 bits, because a
+        # context start far back can give a width of 4,096 or more.
+        return min(width, WIDTH_MAX)
+
     def amplitude(self, total, width, baseline):
         return int(sat_s(((int(total) << 8) // width) - int(baseline), 16))
 
@@ -269,10 +274,7 @@ class FixedLane:
                 # A continued pulse that ends at its block boundary has nothing left to report.
                 if width <= 0:
                     continue
-
-                # Saturate the width field and the divisor at 12 bits, as a
-                # context start far back can give a width of 4,096 or more.
-                width = min(width, WIDTH_MAX)
+                width = self.record_width(width)
                 flag = int(flags[i] if np.ndim(flags) else flags)
                 if pulse["pulse_fault"][i] or fault:
                     flag |= FLAG_FAULT

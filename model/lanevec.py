@@ -71,7 +71,8 @@ def overlay_long(traces, fp, pulses, seed):
 
 
 def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=(), faults=(),
-          bank1_from=None, chain_len=CHAIN_LEN, traces=None, long_pulses=(), lane_class=FixedLane):
+          bank1_from=None, chain_len=CHAIN_LEN, traces=None, long_pulses=(), lane_class=FixedLane,
+          first_block=0, context=None):
     if wells % GROUP_WELLS or wells <= 0:
         raise ValueError("wells must be a positive multiple of 16")
     frames = BLOCK_COMMIT * blocks + BLOCK_FRAMES - BLOCK_COMMIT
@@ -102,7 +103,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         words = [int.from_bytes(rng.bytes(16), "little") for _ in range(wells)]
         context = unpack_contexts([w & ((1 << layout_width(context_layout(chain_len))) - 1) for w in words],
                                   chain_len)
-    else:
+    elif context is None:
         context = init_context(banks[0], wells)
 
     lane_in, context_out, records = [], [], []
@@ -129,7 +130,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         packed_in = pack_contexts(context, chain_len)
         for group in range(groups):
             lo = group * GROUP_WELLS
-            for word in header_words(block, lo, bank, context_valid, restart[lo], fault, valid):
+            for word in header_words(first_block + block, lo, bank, context_valid, restart[lo], fault, valid):
                 lane_in.append((LANE_HEADER, word))
             for well in range(lo, lo + GROUP_WELLS):
                 for word in context_words(packed_in[well]):
@@ -137,7 +138,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
             for word in sample_words(samples[:, lo:lo + GROUP_WELLS]):
                 lane_in.append((LANE_SAMPLES, int(word)))
 
-        result = lanes[bank].decode_block(block, well_index, context, samples, valid,
+        result = lanes[bank].decode_block(first_block + block, well_index, context, samples, valid,
                                           context_valid=context_valid, restart=restart, fault=fault)
         records.extend(result.records)
         context = result.context
@@ -153,7 +154,7 @@ def build(snr, wells, blocks, seed, invalid=(), context_invalid=False, restarts=
         packed_out = pack_contexts(context, chain_len)
         for group in range(groups):
             lo = group * GROUP_WELLS
-            context_out.extend([lo, block])
+            context_out.extend([lo, first_block + block])
             for well in range(lo, lo + GROUP_WELLS):
                 context_out.extend(context_words(packed_out[well]))
 

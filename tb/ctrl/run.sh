@@ -12,18 +12,18 @@ sources="rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/regfile.sv rtl/ctrl/reg
 total_pass=0
 total_fail=0
 
-# Build and run one SPI clock, adding its closing counts to the totals
+# Build and run one SPI clock at one chain length, adding its closing counts to the totals
 run() {
-  local name=$1; shift
-  echo "== $name"
+  local name=$1 chain=$2; shift 2
+  echo "== $name, chains of $chain"
   if ! verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-REALCVT \
-       -Wno-ZERODLY -Wno-UNUSEDPARAM --top-module tb_ctrl -Mdir "$out/$name" "$@" $sources \
-       > "$out/$name.build.log" 2>&1; then
+       -Wno-ZERODLY -Wno-UNUSEDPARAM --top-module tb_ctrl -Mdir "$out/$name" -DPC_CHAIN_LEN="$chain" "$@" \
+       $sources > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
     total_fail=$((total_fail + 1))
     return
   fi
-  timeout 300 "$out/$name/Vtb_ctrl" > "$out/$name.log" 2>&1
+  timeout 300 "$out/$name/Vtb_ctrl" +chain_len="$chain" > "$out/$name.log" 2>&1
   grep -v '^- ' "$out/$name.log" | grep -E 'FAIL|margin|passed'
   local line
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
@@ -38,14 +38,15 @@ run() {
 
 # Icarus, four-state, so an unknown control value fails a check
 run_icarus() {
-  local name=$1; shift
-  echo "== $name (Icarus)"
-  if ! iverilog -g2012 -o "$out/$name.vvp" -s tb_ctrl "$@" $sources > "$out/$name.build.log" 2>&1; then
+  local name=$1 chain=$2; shift 2
+  echo "== $name (Icarus), chains of $chain"
+  if ! iverilog -g2012 -o "$out/$name.vvp" -s tb_ctrl -DPC_CHAIN_LEN="$chain" "$@" $sources \
+       > "$out/$name.build.log" 2>&1; then
     echo "build failed, see $out/$name.build.log"
     total_fail=$((total_fail + 1))
     return
   fi
-  timeout 900 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
+  timeout 900 vvp -n "$out/$name.vvp" +chain_len="$chain" > "$out/$name.log" 2>&1
   grep -E 'FAIL|margin|passed' "$out/$name.log"
   local line
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
@@ -72,9 +73,11 @@ else
   total_fail=$((total_fail + 1))
 fi
 
-run spi_10mhz -GSPI_HALF_PERIOD=50.0
-run spi_1mhz -GSPI_HALF_PERIOD=500.0
-run_icarus spi_10mhz_icarus
+run spi_10mhz 8 -GSPI_HALF_PERIOD=50.0
+run spi_1mhz 8 -GSPI_HALF_PERIOD=500.0
+run_icarus spi_10mhz_icarus 8
+run spi_10mhz_chain7 7 -GSPI_HALF_PERIOD=50.0
+run_icarus spi_10mhz_icarus_chain7 7
 
 echo "$total_pass passed, $total_fail failed"
 [ "$total_fail" -eq 0 ]

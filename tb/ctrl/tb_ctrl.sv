@@ -151,6 +151,18 @@ module tb_ctrl
     sensor_last <= sensor_settings;
   end
 
+  // Register map of release 1.1, kept apart from ctrl_pkg so that the
+  // bench does not take the map from the design it checks
+  localparam logic [31:0] MAP_VERSION    = 32'h0002_0000;
+  localparam logic [15:0] A_CHAIN_LEN    = 16'h0007;
+  localparam int          T_START_STRIDE = 8;
+  localparam int          MAP_WORDS      = DP_T_START + N_DYES * T_START_STRIDE;
+
+  // The offsets of chain position 8 hold no register in the seven-state build
+  function automatic bit dp_mapped(input int i);
+    return i < DP_T_START || (i - DP_T_START) % T_START_STRIDE < CHAIN_LEN;
+  endfunction
+
   function automatic logic [31:0] dp_mask_of(input int i);
     return dp_width(i) == 32 ? 32'hFFFF_FFFF : (32'd1 << dp_width(i)) - 1;
   endfunction
@@ -158,7 +170,7 @@ module tb_ctrl
   // Build the expected parameter set from the words written, pushing the
   // fields in declaration order, most significant first
   localparam int DP_BITS = $bits(det_params_t);
-  logic [31:0] words [DP_WORDS];
+  logic [31:0] words [MAP_WORDS];
 
   function automatic logic [DP_BITS-1:0] push(input logic [DP_BITS-1:0] v, input logic [31:0] field,
                                                 input int width);
@@ -179,7 +191,7 @@ module tb_ctrl
     v = push(v, words[DP_QUAD_SHIFT], 5);
     v = push(v, words[DP_T_STAY], 10);
     for (int d = N_DYES - 1; d >= 0; d--)
-      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + CHAIN_LEN * d + j], 10);
+      for (int j = CHAIN_LEN - 1; j >= 0; j--) v = push(v, words[DP_T_START + T_START_STRIDE * d + j], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_EXT + d], 10);
     for (int d = N_DYES - 1; d >= 0; d--) v = push(v, words[DP_T_END + d], 10);
     v = push(v, words[DP_P_INIT], 14);
@@ -189,6 +201,22 @@ module tb_ctrl
     v = push(v, words[DP_INIT_GAIN], 16);
     return v;
   endfunction
+
+  // Fill the shadows with random values at the release 1.1 offsets. An
+  // offset without a register must answer not-mapped and change nothing, so
+  // it gets a value that would show up in the bank.
+  task automatic write_shadows();
+    logic [7:0] st;
+    for (int i = 0; i < MAP_WORDS + 1; i++) begin
+      if (i < MAP_WORDS && dp_mapped(i)) begin
+        words[i] = $urandom & dp_mask_of(i);
+        write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
+      end else begin
+        reg_write(R_DP_BASE + 12'(i), 32'h3FF, st);
+        check(st == 8'h02, $sformatf("shadow offset %0d is not mapped, write status %h", i, st));
+      end
+    end
+  endtask
 
   // Watch the order of a domain reset sequence
   realtime hold_rise [N_DOMAINS], hold_fall [N_DOMAINS], arst_fall [N_DOMAINS], arst_rise [N_DOMAINS];
@@ -209,6 +237,7 @@ module tb_ctrl
   initial begin
     logic [31:0] d;
     logic [7:0]  st;
+    int          chain_expected;
 
     $display("ctrl_core, SPI clock %0.1f MHz", 500.0 / SPI_HALF_PERIOD);
     #(200);
@@ -219,7 +248,11 @@ module tb_ctrl
 
     $display("identity and plain registers");
     expect_reg(16'h0000 + R_ID, ID_VALUE, "ID");
-    expect_reg(16'h0000 + R_VERSION, VERSION_VALUE, "version");
+    expect_reg(16'h0000 + R_VERSION, MAP_VERSION, "version");
+    if (!$value$plusargs("chain_len=%d", chain_expected)) chain_expected = 0;
+    expect_reg(A_CHAIN_LEN, 32'(chain_expected), $sformatf("chain length %0d", chain_expected));
+    write_ok(A_CHAIN_LEN, 32'hF, "write to CHAIN_LEN");
+    expect_reg(A_CHAIN_LEN, 32'(chain_expected), "chain length after a write");
     write_ok(16'h0000 + R_ID, 32'h0, "write to ID");
     expect_reg(16'h0000 + R_ID, ID_VALUE, "ID after a write");
     for (int i = 0; i < 8; i++) begin
@@ -343,10 +376,7 @@ module tb_ctrl
     check(eth_settings_loaded && eth_settings.flush_us == 16'd250, "eth settings lost by its reset");
 
     $display("detector parameters with a bank in use");
-    for (int i = 0; i < DP_WORDS; i++) begin
-      words[i] = $urandom & dp_mask_of(i);
-      write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
-    end
+    write_shadows();
     reg_read(R_DP_BASE, d, st);
     check(st == 8'h00 && d == 0, "shadows are write-only and read as 0");
     bank_in_use[1][1] = 1'b1;
@@ -362,10 +392,7 @@ module tb_ctrl
     check(params1 == expected_params() && det_bank && param_bank, "bank 1 contents or switch");
 
     $display("apply while pending, and a det reset");
-    for (int i = 0; i < DP_WORDS; i++) begin
-      words[i] = $urandom & dp_mask_of(i);
-      write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
-    end
+    write_shadows();
     bank_in_use[0][0] = 1'b1;
     write_ok(R_DP_APPLY, 32'd1, "apply");
     write_ok(R_DP_APPLY, 32'd1, "second apply");

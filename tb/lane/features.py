@@ -55,6 +55,9 @@ FEATURES = {
     "last_state": lambda f: dyes_with(f, lambda m, dye: m["last_state_entries"][dye] > 0),
     "chain_width": lambda f: chain_width(f, longer=False),
     "longer": lambda f: chain_width(f, longer=True),
+    "wide": lambda f: sum(r["width"] == 4095 for r in records(f)),
+    "wide_segment": lambda f: sum(r["width"] == 4095 and bool(r["flags"] & 4) for r in records(f)),
+    "state_beyond": lambda f: meta(f).get("states_beyond", 0),
 }
 
 

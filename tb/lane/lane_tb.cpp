@@ -66,6 +66,9 @@ struct Record {
                && (word[0] & 0xFFFF) == 0;
     }
 
+    // A width of 4,095 may be saturated, so its end frame and block are not known
+    bool block_known() const { return width() < 4095; }
+
     // A segment ends the block it is emitted in, every other record is
     // closed at the frame before the one that ends it.
     long block() const {
@@ -143,6 +146,18 @@ bool parse_hex32(const std::string& text, uint32_t& value) {
     char* end = nullptr;
     value = static_cast<uint32_t>(strtoul(text.c_str(), &end, 16));
     return *end == '\0';
+}
+
+// Chain length that the model wrote into meta.json, or 0 when it is missing
+int vectors_chain_len(const std::string& dir) {
+    std::ifstream file(dir + "/meta.json");
+    std::stringstream text;
+    text << file.rdbuf();
+    std::string body = text.str();
+    const std::string key = "\"chain_len\":";
+    size_t at = body.find(key);
+    if (!file || at == std::string::npos) return 0;
+    return atoi(body.c_str() + at + key.size());
 }
 
 bool load_vectors(const std::string& dir, Vectors& vectors, std::string& error) {
@@ -326,6 +341,12 @@ class Bench {
         : options_(options), top_(new Vlane_tb_top{context}), random_(options.seed) {}
 
     ~Bench() { top_->final(); }
+
+    int chain_len() {
+        top_->clk = 0;
+        top_->eval();
+        return top_->chain_len;
+    }
 
     int params_width() {
         top_->clk = 0;
@@ -580,13 +601,15 @@ class Bench {
         // blocks in order, wells in frame order, reserved bits clear
         size_t out_of_block = 0, out_of_frame = 0, reserved = 0;
         std::map<uint32_t, uint32_t> last_start;
+        long last_block = -1;
         for (size_t i = 0; i < records_.size(); ++i) {
             const Record& record = records_[i];
-            if (i > 0 && record.block() < records_[i - 1].block()) {
+            if (record.block_known() && record.block() < last_block) {
                 if (out_of_block++ < static_cast<size_t>(options_.report))
                     printf("  record %zu of block %ld follows block %ld: %s\n", i, record.block(),
-                           records_[i - 1].block(), record.describe().c_str());
+                           last_block, record.describe().c_str());
             }
+            if (record.block_known()) last_block = record.block();
             auto previous = last_start.find(record.well());
             if (previous != last_start.end() && record.start() <= previous->second) {
                 if (out_of_frame++ < static_cast<size_t>(options_.report))
@@ -797,6 +820,18 @@ int main(int argc, char** argv) {
     check(loaded, "vectors load and frame into groups");
 
     Bench bench(options, context.get());
+
+    // Compare the lane's chain length with the model's and stop when they
+    // differ, because every later check would fail for that one reason.
+    int dut_chain = bench.chain_len();
+    int model_chain = loaded ? vectors_chain_len(options.dir) : 0;
+    if (loaded && options.reset_after >= 0 && vectors_chain_len(options.fresh_dir) != model_chain) model_chain = 0;
+    printf("chain length: lane %d, vectors %d\n", dut_chain, model_chain);
+    check(loaded && dut_chain == model_chain, "chain length of the lane matches the model's");
+    if (dut_chain != model_chain) {
+        printf("%d passed, %d failed\n", checks_passed, checks_failed);
+        return 1;
+    }
     bool params_ok = loaded && bench.load(vectors, error) && (options.reset_after < 0 || bench.load(fresh, error));
     if (params_ok) bench.load(vectors, error);
     if (loaded && !params_ok) printf("params: %s\n", error.c_str());

@@ -8,6 +8,7 @@ module lane_tb_top
   input  logic [$bits(det_params_t)-1:0] params1_bits,
   output logic [15:0]                   params_width,
   output logic [7:0]                    state_width,
+  output logic [7:0]                    chain_len,
   input  logic                          in_valid,
   output logic                          in_ready,
   input  logic [1:0]                    in_kind,
@@ -30,6 +31,7 @@ module lane_tb_top
 
   assign params_width = 16'($bits(det_params_t));
   assign state_width  = 8'(STATE_W);
+  assign chain_len    = 8'(CHAIN_LEN);
 
   det_lane dut (
     .clk         (clk),

@@ -62,10 +62,27 @@ class BankLast(FixedLane):
         self.costs = self.graph.cost_table(q["t_stay"], t_start, bank0["t_ext"], bank0["t_end"])
 
 
+class StateWrap(FixedLane):
+    """Lane that takes a context state beyond the graph modulo N_STATES."""
+
+    def decode_block(self, block, wells, context, samples, valid, **options):
+        context = dict(context, state=context["state"] % self.graph.states)
+        return super().decode_block(block, wells, context, samples, valid, **options)
+
+
+class WidthLowBits(FixedLane):
+    """Pulse former that keeps the low 12 bits of the width for the field and the divisor."""
+
+    def record_width(self, width):
+        return max(width & 0xFFF, 1)
+
+
 MUTANTS = {
     "walk_into_last": lambda banks, chain_len: [WalkIntoLast(q, chain_len) for q in banks],
     "last_walk_edge": lambda banks, chain_len: [LastWalkEdge(q, chain_len) for q in banks],
     "last_entry_cost": lambda banks, chain_len: [LastEntryCost(q, chain_len) for q in banks],
+    "state_wrap": lambda banks, chain_len: [StateWrap(q, chain_len=chain_len) for q in banks],
+    "width_low_bits": lambda banks, chain_len: [WidthLowBits(q, chain_len=chain_len) for q in banks],
     "bank_last": lambda banks, chain_len: [FixedLane(banks[0], chain_len=chain_len),
                                            BankLast(banks[1], chain_len, banks[0])],
 }

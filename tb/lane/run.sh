@@ -197,6 +197,23 @@ if [ "$chain" = 8 ]; then
     bench bank_eighth pass "$build/bank_eighth" --seed=20 $noise
 fi
 
+# Contexts hold states 36 and 63 at eight. A five-bit field has no state
+# beyond the graph, so at seven they hold 28 and 31, which must still count.
+if [ "$chain" = 8 ]; then state_features="state_beyond truncated"; else state_features=""; fi
+vectors context_state "$state_features" python3 tb/lane/context_vectors.py --case state --seed 43 \
+    --chain-len "$chain" &&
+  bench context_state pass "$build/context_state" --seed=22 $noise
+
+# open pulses from 4,094 to 5,000 frames back, closed by a restart or cut as segments
+vectors wide_width "wide wide_segment overrun" python3 tb/lane/context_vectors.py --case wide --seed 44 \
+    --chain-len "$chain" &&
+  bench wide_width pass "$build/wide_width" --seed=23 $noise
+
+# vectors of the other chain length, which the bench must refuse at once
+other=$((15 - chain))
+vectors chain_mismatch "" $lanevec --snr mid --wells 16 --blocks 1 --seed 45 --chain-len "$other" &&
+  fail_pattern="chain length" bench chain_mismatch fail "$build/chain_mismatch" --seed=24
+
 # Plant faults in copies of the expected outputs. Each must fail the check
 # that its pattern names, because a bench that fails for another reason has
 # not caught the fault.
@@ -249,6 +266,8 @@ if [ "$chain" = 8 ]; then
   for name in bank_last last_entry_cost; do
     if [ -d "$build/bank_eighth" ]; then mutant bank_eighth "$name"; else fail "plant $name needs bank_eighth"; fi
   done
+  if [ -d "$build/context_state" ]; then mutant context_state state_wrap; else fail "plant state_wrap needs context_state"; fi
 fi
+if [ -d "$build/wide_width" ]; then mutant wide_width width_low_bits; else fail "plant width_low_bits needs wide_width"; fi
 
 finish

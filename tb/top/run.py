@@ -18,6 +18,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
 from model.hmm import CHAIN_LEN  # noqa: E402
+from model.params import chain_of_params  # noqa: E402
 from model.toplevel import replay  # noqa: E402
 
 # Sets that run side by side need their own folder (TOP_BUILD), because the
@@ -244,6 +245,10 @@ def run_case(name, binary, tally, options):
     arguments = [str(binary), f"+dir={out / 'stim'}", f"+out={out}", f"+case={bench.get('case', name)}",
                  f"+frames={spec['frames']}", f"+period={bench.get('period', 400)}",
                  f"+blocks={meta['blocks']}"] + [f"+{key}={value}" for key, value in bench.get("args", {}).items()]
+
+    # pass the chain length of the model's parameter banks for the bench to compare
+    model_chain = chain_of_params((out / "stim" / "params.hex").read_text().split()[0])
+    arguments.append(f"+model_chain_len={model_chain}")
     arguments += clock_arguments(bench)
     for index, (line, frame, slot) in enumerate(bench.get("switches", [])):
         arguments += [f"+bank_set{index}={line}", f"+bank_frame{index}={frame}", f"+bank_slot{index}={slot}"]

@@ -275,7 +275,7 @@ module tb_top
       reg_write(16'(R_DP_BASE) + 16'(DP_T_EXT + d), 32'(p.t_ext[d]));
       reg_write(16'(R_DP_BASE) + 16'(DP_T_END + d), 32'(p.t_end[d]));
       for (int j = 0; j < CHAIN_LEN; j++)
-        reg_write(16'(R_DP_BASE) + 16'(DP_T_START + CHAIN_LEN * d + j), 32'(p.t_start[d][j]));
+        reg_write(16'(R_DP_BASE) + 16'(DP_T_START + T_START_STRIDE * d + j), 32'(p.t_start[d][j]));
     end
     for (int k = 0; k < N_CLASSES; k++) begin
       reg_write(16'(R_DP_BASE) + 16'(DP_COEF_A + k), 32'(p.coef_a[k]));
@@ -566,12 +566,33 @@ module tb_top
     end
   end
 
+  // Register map of release 1.1, kept apart from ctrl_pkg so that the
+  // bench does not take the map from the design it checks
+  localparam logic [31:0] MAP_VERSION    = 32'h0002_0000;
+  localparam logic [15:0] A_CHAIN_LEN    = 16'h0007;
+  localparam int          T_START_STRIDE = 8;
+
   // Configure the image
   task automatic configure();
     logic [31:0] value;
+    int          model_chain;
 
     reg_read(16'h0000 | 16'(R_ID), value);
     check(value == ID_VALUE, $sformatf("SPI: ID register reads %08h", value));
+    reg_read(16'h0000 | 16'(R_VERSION), value);
+    check(value == MAP_VERSION, $sformatf("SPI: VERSION reads %08h, expected %08h", value, MAP_VERSION));
+
+    // Stop at once when the image and the model decode different chains,
+    // because every record would then differ for that one reason.
+    model_chain = plusarg("model_chain_len", 0);
+    reg_read(A_CHAIN_LEN, value);
+    check(value == 32'(model_chain),
+          $sformatf("SPI: chain length of the image %0d matches the model's %0d", value, model_chain));
+    if (value != 32'(model_chain)) begin
+      $display("chain length differs, run stopped");
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
     reg_write(16'(R_SCRATCH), 32'hA5C3_0F96);
     reg_read(16'(R_SCRATCH), value);
     check(value == 32'hA5C3_0F96, "SPI: scratch register holds a written value");
