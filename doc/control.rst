@@ -538,8 +538,12 @@ Testbench                   What it checks
                             timeouts with the sensor clock stopped, a sensor fault reset,
                             settings after resets, a parameter apply with the target bank
                             in use, an apply while pending, eth and det resets, cut
-                            transactions and the read timing margin. Runs at 10 and
-                            1 MHz SCK.
+                            transactions and the read timing margin. ``VERSION`` and
+                            ``CHAIN_LEN`` are compared with values kept in the bench, and
+                            the shadows are written at the stride of eight, with the
+                            offsets without a register expected to answer not-mapped.
+                            Runs at 10 and 1 MHz SCK with chains of eight, and at 10 MHz
+                            with chains of seven, in Verilator and Icarus.
 ==========================  ===============================================================
 
 Each testbench was seen to fail on a planted fault, which was then removed.

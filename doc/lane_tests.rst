@@ -54,6 +54,9 @@ Check                           Rule
 Vector framing                  the input is whole groups of 8 header, 64 context and
                                 1,024 sample words, and ``context.hex`` has 66 words per
                                 group
+Chain length                    the lane's ``CHAIN_LEN`` equals the ``chain_len`` of the
+                                set's ``meta.json``. When they differ, or the file gives
+                                none, the bench stops before any other check.
 Parameter banks                 each ``params.hex`` line has exactly the hex digits of
                                 ``det_params_t`` (243 for 971 bits with chains of
                                 eight, 233 for 931 bits with chains of seven)
@@ -90,7 +93,9 @@ Register bus                    ``lb_ack`` high in exactly the cycle after each 
 
 The block of a record is not in the record. The bench derives it from the end
 frame ``E = start + width - 1`` as ``(E + 1) // 96``, less one for a
-continuation segment, which ends the block in which it is sent. On the model's
+continuation segment, which ends the block in which it is sent. A record of
+width 4,095 may carry a saturated width, so it is left out of the block order
+check. On the model's
 own vectors this rule gave the block that the model recorded for all 2,508
 records of three test sets.
 
@@ -152,10 +157,35 @@ eighth_state     mid SNR, 32 wells, 3 blocks, plateaus of       every dye walkin
 bank_eighth      low SNR, 64 wells, 4 blocks, bank 1 from       headers of both banks, every
                  block 2, the banks differing most in the       dye walking into its eighth
                  eighth state's transitions                     state
+context_state    ``tb/lane/context_vectors.py --case state``,   at eight, a context state
+                 32 wells, blocks 3 and 4, every context        beyond 35 and a truncated
+                 valid with ``state_valid`` set and state 36    record
+                 or 63 (28 or 31 at seven), half of them with
+                 a pulse open from frame 268
+wide_width       ``context_vectors.py --case wide``, 32         records of width 4,095, four
+                 wells, blocks 60 and 61, open pulses that      of them segments, and an
+                 started 0 to 5,000 frames back, group 0        overrun record
+                 restarted in block 60, group 1 in the last
+                 chain state with half its wells held in the
+                 dye
+chain_mismatch   mid SNR, 16 wells, 1 block, made with the
+                 other chain length
 ===============  =============================================  ===========================
 
-The last two cases run only with chains of eight. The low level is used for
-bank_eighth because its calls depend most on the transition costs.
+eighth_state and bank_eighth run only with chains of eight. The low level is
+used for bank_eighth because its calls depend most on the transition costs.
+
+A context state field of ``N_STATES`` or more must be taken as if
+``state_valid`` were clear. In the compare-select this cannot be seen,
+because equal start metrics decode as all zero, so context_state checks it
+through the pulse former. A pulse that opens at frame 0 after such a state
+is marked truncated. A five-bit field has no state beyond 31, so at seven
+the case only checks that D4.4 and D4.7 are taken from the context.
+
+In wide_width the starts lie 4,094, 4,095, 4,096, 4,097 and 5,000 frames
+before the block, which gives true widths on both sides of 4,095. A start of
+exactly ``96 * block`` gives a closure of width 0 and no record. chain_mismatch
+must fail on the chain length check, and the bench must stop there.
 
 In the invalid case frames 94 to 99 cross the boundary between blocks 0 and
 1, frame 191 is the last committed frame of block 1, and frame 250 lies in
@@ -189,7 +219,14 @@ bank_eighth, bank_last             bank 1 decoded with bank 0's costs on the edg
                                    the eighth state (its entry, stay and exit)         words
 bank_eighth, last_entry_cost       position 8 entered from B3 at the cost of           11 records, 6 context
                                    position 7                                          words
+context_state, state_wrap          a context state beyond the graph taken modulo       66 records, 18 context
+                                   ``N_STATES``                                        words
+wide_width, width_low_bits         the low 12 bits of the true width as the record     30 records, 0 context
+                                   width and the divisor                               words
 =================================  ==================================================  ========================
+
+width_low_bits also runs at seven. state_wrap does not, because at seven it
+gives the outputs of the case.
 
 A record count is the size of the multiset difference, so a record that
 changes counts twice.

@@ -117,10 +117,16 @@ Sequence
 Every case runs the same sequence:
 
 #. Read the ID register and write and read back the scratch register over SPI.
+#. Read ``VERSION``, which must be 0x00020000, and ``CHAIN_LEN``, which must
+   equal the chain length of the model's parameter banks. The runner passes
+   that length as ``+model_chain_len``. When the two differ the bench prints
+   its closing line and stops, because every record would differ for that
+   reason alone.
 #. Write the Ethernet addresses, ports, a flush time of 5 µs and the enable
    bit, and release the PHY reset through the MDIO window.
 #. Write the conditioning matrix and shift, and apply them.
-#. Write parameter set 1 into the shadows and apply it, then set 0. The
+#. Write parameter set 1 into the shadows and apply it, then set 0, with
+   ``t_start[d][p]`` at 0x12B + 8d + p - 1 at either chain length. The
    first apply fills bank 1 and the second bank 0, so each bank holds the set
    of its own number and bank 0 is in force.
 #. Write the lane taps, send TRAIN until the sequencer has released the sensor
@@ -145,6 +151,11 @@ Check                              Rule
 =================================  ==========================================
 register port                      every access answers with status 0,
                                    except where a case expects an error
+register map                       ``VERSION`` reads 0x00020000 and
+                                   ``CHAIN_LEN`` the model's chain length.
+                                   The bench keeps its own copy of these
+                                   values and of the ``t_start`` stride
+                                   rather than taking them from ``ctrl_pkg``.
 training                           trained, aligned and alignment saved
 trace                              every sample of every trace datagram is
                                    the raw value sent for that well and frame
