@@ -28,8 +28,9 @@ lane with ``PC_CHAIN_LEN=7 tb/lane/run.sh``, which passes
 ``-DPC_CHAIN_LEN=7`` to Verilator, makes the vectors with chains of seven and
 works in ``build/lane_tb_chain7``, so both lengths can run side by side. The
 seven-state build runs the cases of release 1.0 and its four planted faults,
-and the eighth-state cases and their faulty models run only with chains of
-eight. ``LANE_RTL=DIR`` takes the package and the lane from ``DIR`` in place
+context_state, wide_width and chain_mismatch, and the faulty model
+width_low_bits. The eighth-state cases and the other faulty models run only
+with chains of eight. ``LANE_RTL=DIR`` takes the package and the lane from ``DIR`` in place
 of ``rtl``.
 
 To test the harness itself you can run it against a stand-in that replays
@@ -44,6 +45,8 @@ defines (``params.hex``, ``lane_in.hex``, ``records.hex``, ``context.hex``,
 ``meta.json``). The continuation case uses ``tb/lane/long_pulse.py``, which
 takes the model's synthetic traces, holds a dye in three wells across two or
 three block boundaries and passes the traces to the same model.
+``tb/lane/context_vectors.py`` starts the model from contexts made by hand
+and from a block number other than 0.
 
 What the bench checks
 ---------------------
