@@ -2,6 +2,9 @@
 # Control unit testbench
 set -u
 cd "$(dirname "$0")/../.."
+
+# lint at the chain length that PC_CHAIN_LEN selects
+chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 out=build/ctrl/tb
 mkdir -p "$out"
 
@@ -63,8 +66,8 @@ run_icarus() {
 lint_sources="rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/regfile.sv rtl/ctrl/regbus.sv
   rtl/ctrl/spi_slave.sv rtl/ctrl/reset_ctrl.sv rtl/ctrl/det_param_xfer.sv rtl/ctrl/ctrl_core.sv
   rtl/common/*.sv"
-if verilator --lint-only -Wall --top-module ctrl_core flow/lint.vlt $lint_sources > "$out/lint.log" 2>&1 \
-   && yosys -q -p "read_slang $(echo $lint_sources) --top ctrl_core" >> "$out/lint.log" 2>&1; then
+if verilator $chain_define --lint-only -Wall --top-module ctrl_core flow/lint.vlt $lint_sources > "$out/lint.log" 2>&1 \
+   && yosys -q -p "read_slang $chain_define $(echo $lint_sources) --top ctrl_core" >> "$out/lint.log" 2>&1; then
   echo "ok: lint ctrl_core"
   total_pass=$((total_pass + 1))
 else

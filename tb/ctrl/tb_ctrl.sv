@@ -159,7 +159,7 @@ module tb_ctrl
   localparam int          MAP_WORDS      = DP_T_START + N_DYES * T_START_STRIDE;
 
   // The offsets of chain position 8 hold no register in the seven-state build
-  function automatic bit dp_mapped(input int i);
+  function automatic bit shadow_mapped(input int i);
     return i < DP_T_START || (i - DP_T_START) % T_START_STRIDE < CHAIN_LEN;
   endfunction
 
@@ -208,7 +208,7 @@ module tb_ctrl
   task automatic write_shadows();
     logic [7:0] st;
     for (int i = 0; i < MAP_WORDS + 1; i++) begin
-      if (i < MAP_WORDS && dp_mapped(i)) begin
+      if (i < MAP_WORDS && shadow_mapped(i)) begin
         words[i] = $urandom & dp_mask_of(i);
         write_ok(R_DP_BASE + 12'(i), words[i], $sformatf("shadow %0d", i));
       end else begin
@@ -283,6 +283,10 @@ module tb_ctrl
     $display("unmapped addresses");
     reg_read(16'h0050, d, st);
     check(st == 8'h02 && d == 0, $sformatf("regfile hole status %h", st));
+    reg_read(16'(R_DP_BASE) + 16'(MAP_WORDS), d, st);
+    check(st == 8'h02 && d == 0, $sformatf("first offset above the shadows status %h", st));
+    reg_read(16'(R_DP_APPLY) - 16'd1, d, st);
+    check(st == 8'h02 && d == 0, $sformatf("last offset below DP_APPLY status %h", st));
     reg_read(16'hD000, d, st);
     check(st == 8'h02, $sformatf("no window status %h", st));
     reg_write(16'hF123, 32'h1, st);
