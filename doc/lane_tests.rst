@@ -293,6 +293,33 @@ Before the plants had to fail a named check, the four planted faults of
 release 1.0 counted as caught in the last failing run, because the bench
 failed on the parameter width.
 
+Release 1.1 fixes
+~~~~~~~~~~~~~~~~~
+
+The three new cases and two faulty models were run with the bench of commit
+f045d81. Its RTL takes a context state beyond the graph as not valid and
+saturates the record width. The RTL of commit fafa5eb, which does neither,
+was exported and run with the same bench and vectors through ``LANE_RTL``.
+
+======================  =======  ===================  ==============================================
+Lane                    Chain    Result               Notes
+======================  =======  ===================  ==============================================
+RTL of commit f045d81   8        32 passed, 0 failed  22 cases bit-exact, 2,063 cycles per group,
+                                                      the four planted faults and six faulty models
+                                                      caught
+RTL of commit f045d81   7        25 passed, 0 failed  20 cases, the four planted faults and
+                                                      width_low_bits caught
+RTL of commit fafa5eb   8        30 passed, 2 failed  context_state fails on 6 records that lack
+                                                      the truncated flag, wide_width on records
+                                                      carrying the low 12 bits of the width (904
+                                                      for a true width of 5,000) and on a timeout
+                                                      with 205 of 209 records
+======================  =======  ===================  ==============================================
+
+In both failing cases the model and vectors were those that the fixed RTL
+then matched. chain_mismatch gave ``chain length: lane 8, vectors 7`` and
+stopped after its second check in every run.
+
 What the bench does not check
 -----------------------------
 
