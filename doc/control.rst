@@ -588,6 +588,12 @@ Testbench                   Planted fault                            Result
                                                                      taken for the next read
 ``tb_ctrl``                 bank in use of lane 1 ignored            fails: bank 1 written
                                                                      while in use
+``tb_ctrl``                 release 1.0 map (RTL of commit fafa5eb)  fails 48 checks: VERSION
+                                                                     0x00010000, 0x007 not
+                                                                     mapped, and at seven the
+                                                                     offsets of p = 8 taken
+                                                                     and 0x147 to 0x149
+                                                                     refused
 ==========================  =======================================  ==========================
 
 The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``.

@@ -314,6 +314,9 @@ RTL of commit fafa5eb   8        30 passed, 2 failed  context_state fails on 6 r
                                                       carrying the low 12 bits of the width (904
                                                       for a true width of 5,000) and on a timeout
                                                       with 205 of 209 records
+RTL of commit fafa5eb   7        24 passed, 1 failed  wide_width fails in the same way, with 220 of
+                                                      224 records. context_state passes, because
+                                                      its states are legal at seven
 ======================  =======  ===================  ==============================================
 
 In both failing cases the model and vectors were those that the fixed RTL
