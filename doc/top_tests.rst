@@ -773,6 +773,30 @@ records. With ``PC_CHAIN_LEN=7`` the same design and bench ran the short
 set and ended ``65 passed, 0 failed``, with 4,804 and 4,872 records
 bit-exact as in release 1.0. The other cases were not run at seven.
 
+Release 1.1 register map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The short set ran with ``tb/top/run.py`` on commit f045d81, whose ctrl unit
+has the release 1.1 map and whose lane takes a context state beyond the
+graph as not valid and saturates the record width. It ended ``69 passed,
+0 failed``.
+
+=============  ================  ============================================
+Case           Result            Notes
+=============  ================  ============================================
+baseline       24 bench checks   ``VERSION`` 0x00020000, ``CHAIN_LEN`` 8, all
+                                 4,537 records bit-exact, worst latency
+                                 148.3 frame periods
+sensor_fault   24 bench checks   ``VERSION`` and ``CHAIN_LEN`` as above, all
+                                 4,599 records bit-exact, worst latency
+                                 148.5 frame periods
+=============  ================  ============================================
+
+The same binary was then run on the baseline stimulus with
+``+model_chain_len=7``. It printed ``FAIL SPI: chain length of the image 8
+matches the model's 7`` and ``chain length differs, run stopped``, and ended
+``2 passed, 1 failed`` at 30 µs of simulated time.
+
 What it does not check
 ----------------------
 

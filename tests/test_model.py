@@ -73,6 +73,15 @@ def test_package_default_is_eight(package):
     print(f"package: PC_CHAIN_LEN defaults to 8, models at {CHAIN_LEN}", flush=True)
 
 
+@pytest.mark.parametrize("setting", ["6", "9", "eight", ""])
+def test_other_chain_settings_refused(setting):
+    environment = {"PATH": "/usr/local/bin:/usr/bin:/bin", "PC_CHAIN_LEN": setting}
+    result = subprocess.run([sys.executable, "-c", "import model.hmm"], cwd=ROOT, env=environment,
+                            capture_output=True, text=True)
+    assert result.returncode != 0 and "PC_CHAIN_LEN must be one of (7, 8)" in result.stderr
+    print(f"PC_CHAIN_LEN={setting!r} refused by the models", flush=True)
+
+
 def test_graph_matches_state_table(package):
     _, constants = package
     chain = constants["CHAIN_LEN"]
