@@ -595,6 +595,15 @@ for 5 frames more, and from frame          D.1 to the last state, one staying
                                            is the last one at the boundary
 invalid context with random words          same records and write-back as the
                                            init context without a state
+context state 36 and 63 with               same records, survivors and
+``state_valid`` set, one pulse open        write-back as ``state_valid``
+                                           clear. At seven, state 31 is still
+                                           taken from the context
+open pulses from 4,095, 4,096 and 4,800    three overrun records of width
+frames back and one from ``96 * block``,   4,095, amplitudes divided by 4,095,
+restart in block 50                        no record of width 0
+``PC_CHAIN_LEN`` of 6, 9, ``eight`` or     the models refuse to load
+empty
 =========================================  ===================================
 
 ``tests/test_toplevel_model.py`` runs under pytest or alone, and then ends with
