@@ -563,8 +563,12 @@ Testbench                   What it checks
                             timeouts with the sensor clock stopped, a sensor fault reset,
                             settings after resets, a parameter apply with the target bank
                             in use, an apply while pending, eth and det resets, cut
-                            transactions and the read timing margin. Runs at 10 and
-                            1 MHz SCK.
+                            transactions and the read timing margin. ``VERSION`` and
+                            ``CHAIN_LEN`` are compared with values kept in the bench, and
+                            the shadows are written at the stride of eight, with the
+                            offsets without a register expected to answer not-mapped.
+                            Runs at 10 and 1 MHz SCK with chains of eight, and at 10 MHz
+                            with chains of seven, in Verilator and Icarus.
 ==========================  ===============================================================
 
 Each testbench was seen to fail on a planted fault, which was then removed.
@@ -585,6 +589,12 @@ Testbench                   Planted fault                            Result
                                                                      taken for the next read
 ``tb_ctrl``                 bank in use of lane 1 ignored            fails: bank 1 written
                                                                      while in use
+``tb_ctrl``                 release 1.0 map (RTL of commit fafa5eb)  fails 48 checks: VERSION
+                                                                     0x00010000, 0x007 not
+                                                                     mapped, and at seven the
+                                                                     offsets of p = 8 taken
+                                                                     and 0x147 to 0x149
+                                                                     refused
 ==========================  =======================================  ==========================
 
 The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``.

@@ -28,8 +28,9 @@ lane with ``PC_CHAIN_LEN=7 tb/lane/run.sh``, which passes
 ``-DPC_CHAIN_LEN=7`` to Verilator, makes the vectors with chains of seven and
 works in ``build/lane_tb_chain7``, so both lengths can run side by side. The
 seven-state build runs the cases of release 1.0 and its four planted faults,
-and the eighth-state cases and their faulty models run only with chains of
-eight. ``LANE_RTL=DIR`` takes the package and the lane from ``DIR`` in place
+context_state, wide_width and chain_mismatch, and the faulty model
+width_low_bits. The eighth-state cases and the other faulty models run only
+with chains of eight. ``LANE_RTL=DIR`` takes the package and the lane from ``DIR`` in place
 of ``rtl``.
 
 To test the harness itself you can run it against a stand-in that replays
@@ -44,6 +45,8 @@ defines (``params.hex``, ``lane_in.hex``, ``records.hex``, ``context.hex``,
 ``meta.json``). The continuation case uses ``tb/lane/long_pulse.py``, which
 takes the model's synthetic traces, holds a dye in three wells across two or
 three block boundaries and passes the traces to the same model.
+``tb/lane/context_vectors.py`` starts the model from contexts made by hand
+and from a block number other than 0.
 
 What the bench checks
 ---------------------
@@ -54,6 +57,9 @@ Check                           Rule
 Vector framing                  the input is whole groups of 8 header, 64 context and
                                 1,024 sample words, and ``context.hex`` has 66 words per
                                 group
+Chain length                    the lane's ``CHAIN_LEN`` equals the ``chain_len`` of the
+                                set's ``meta.json``. When they differ, or the file gives
+                                none, the bench stops before any other check.
 Parameter banks                 each ``params.hex`` line has exactly the hex digits of
                                 ``det_params_t`` (243 for 971 bits with chains of
                                 eight, 233 for 931 bits with chains of seven)
@@ -90,7 +96,9 @@ Register bus                    ``lb_ack`` high in exactly the cycle after each 
 
 The block of a record is not in the record. The bench derives it from the end
 frame ``E = start + width - 1`` as ``(E + 1) // 96``, less one for a
-continuation segment, which ends the block in which it is sent. On the model's
+continuation segment, which ends the block in which it is sent. A record of
+width 4,095 may carry a saturated width, so it is left out of the block order
+check. On the model's
 own vectors this rule gave the block that the model recorded for all 2,508
 records of three test sets.
 
@@ -152,10 +160,35 @@ eighth_state     mid SNR, 32 wells, 3 blocks, plateaus of       every dye walkin
 bank_eighth      low SNR, 64 wells, 4 blocks, bank 1 from       headers of both banks, every
                  block 2, the banks differing most in the       dye walking into its eighth
                  eighth state's transitions                     state
+context_state    ``tb/lane/context_vectors.py --case state``,   at eight, a context state
+                 32 wells, blocks 3 and 4, every context        beyond 35 and a truncated
+                 valid with ``state_valid`` set and state 36    record
+                 or 63 (28 or 31 at seven), half of them with
+                 a pulse open from frame 268
+wide_width       ``context_vectors.py --case wide``, 32         records of width 4,095, four
+                 wells, blocks 60 and 61, open pulses that      of them segments, and an
+                 started 0 to 5,000 frames back, group 0        overrun record
+                 restarted in block 60, group 1 in the last
+                 chain state with half its wells held in the
+                 dye
+chain_mismatch   mid SNR, 16 wells, 1 block, made with the
+                 other chain length
 ===============  =============================================  ===========================
 
-The last two cases run only with chains of eight. The low level is used for
-bank_eighth because its calls depend most on the transition costs.
+eighth_state and bank_eighth run only with chains of eight. The low level is
+used for bank_eighth because its calls depend most on the transition costs.
+
+A context state field of ``N_STATES`` or more must be taken as if
+``state_valid`` were clear. In the compare-select this cannot be seen,
+because equal start metrics decode as all zero, so context_state checks it
+through the pulse former. A pulse that opens at frame 0 after such a state
+is marked truncated. A five-bit field has no state beyond 31, so at seven
+the case only checks that D4.4 and D4.7 are taken from the context.
+
+In wide_width the starts lie 4,094, 4,095, 4,096, 4,097 and 5,000 frames
+before the block, which gives true widths on both sides of 4,095. A start of
+exactly ``96 * block`` gives a closure of width 0 and no record. chain_mismatch
+must fail on the chain length check, and the bench must stop there.
 
 In the invalid case frames 94 to 99 cross the boundary between blocks 0 and
 1, frame 191 is the last committed frame of block 1, and frame 250 lies in
@@ -189,7 +222,14 @@ bank_eighth, bank_last             bank 1 decoded with bank 0's costs on the edg
                                    the eighth state (its entry, stay and exit)         words
 bank_eighth, last_entry_cost       position 8 entered from B3 at the cost of           11 records, 6 context
                                    position 7                                          words
+context_state, state_wrap          a context state beyond the graph taken modulo       66 records, 18 context
+                                   ``N_STATES``                                        words
+wide_width, width_low_bits         the low 12 bits of the true width as the record     30 records, 0 context
+                                   width and the divisor                               words
 =================================  ==================================================  ========================
+
+width_low_bits also runs at seven. state_wrap does not, because at seven it
+gives the outputs of the case.
 
 A record count is the size of the multiset difference, so a record that
 changes counts twice.
@@ -252,6 +292,36 @@ replay stand-in, release 1.0      7        21 passed, 0 failed
 Before the plants had to fail a named check, the four planted faults of
 release 1.0 counted as caught in the last failing run, because the bench
 failed on the parameter width.
+
+Release 1.1 fixes
+~~~~~~~~~~~~~~~~~
+
+The three new cases and two faulty models were run with the bench of commit
+f045d81. Its RTL takes a context state beyond the graph as not valid and
+saturates the record width. The RTL of commit fafa5eb, which does neither,
+was exported and run with the same bench and vectors through ``LANE_RTL``.
+
+======================  =======  ===================  ==============================================
+Lane                    Chain    Result               Notes
+======================  =======  ===================  ==============================================
+RTL of commit f045d81   8        32 passed, 0 failed  22 cases bit-exact, 2,063 cycles per group,
+                                                      the four planted faults and six faulty models
+                                                      caught
+RTL of commit f045d81   7        25 passed, 0 failed  20 cases, the four planted faults and
+                                                      width_low_bits caught
+RTL of commit fafa5eb   8        30 passed, 2 failed  context_state fails on 6 records that lack
+                                                      the truncated flag, wide_width on records
+                                                      carrying the low 12 bits of the width (904
+                                                      for a true width of 5,000) and on a timeout
+                                                      with 205 of 209 records
+RTL of commit fafa5eb   7        24 passed, 1 failed  wide_width fails in the same way, with 220 of
+                                                      224 records. context_state passes, because
+                                                      its states are legal at seven
+======================  =======  ===================  ==============================================
+
+In both failing cases the model and vectors were those that the fixed RTL
+then matched. chain_mismatch gave ``chain length: lane 8, vectors 7`` and
+stopped after its second check in every run.
 
 What the bench does not check
 -----------------------------

@@ -121,10 +121,16 @@ Sequence
 Every case runs the same sequence:
 
 #. Read the ID register and write and read back the scratch register over SPI.
+#. Read ``VERSION``, which must be 0x00020000, and ``CHAIN_LEN``, which must
+   equal the chain length of the model's parameter banks. The runner passes
+   that length as ``+model_chain_len``. When the two differ the bench prints
+   its closing line and stops, because every record would differ for that
+   reason alone.
 #. Write the Ethernet addresses, ports, a flush time of 5 µs and the enable
    bit, and release the PHY reset through the MDIO window.
 #. Write the conditioning matrix and shift, and apply them.
-#. Write parameter set 1 into the shadows and apply it, then set 0. The
+#. Write parameter set 1 into the shadows and apply it, then set 0, with
+   ``t_start[d][p]`` at 0x12B + 8d + p - 1 at either chain length. The
    first apply fills bank 1 and the second bank 0, so each bank holds the set
    of its own number and bank 0 is in force.
 #. Write the lane taps, send TRAIN until the sequencer has released the sensor
@@ -149,6 +155,11 @@ Check                              Rule
 =================================  ==========================================
 register port                      every access answers with status 0,
                                    except where a case expects an error
+register map                       ``VERSION`` reads 0x00020000 and
+                                   ``CHAIN_LEN`` the model's chain length.
+                                   The bench keeps its own copy of these
+                                   values and of the ``t_start`` stride
+                                   rather than taking them from ``ctrl_pkg``.
 training                           trained, aligned and alignment saved
 trace                              every sample of every trace datagram is
                                    the raw value sent for that well and
@@ -1027,6 +1038,30 @@ groups as usual and restarted 7 after block 0, and domain_resets compares no
 records. With ``PC_CHAIN_LEN=7`` the same design and bench ran the short
 set and ended ``65 passed, 0 failed``, with 4,804 and 4,872 records
 bit-exact as in release 1.0. The other cases were not run at seven.
+
+Release 1.1 register map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The short set ran with ``tb/top/run.py`` on commit f045d81, whose ctrl unit
+has the release 1.1 map and whose lane takes a context state beyond the
+graph as not valid and saturates the record width. It ended ``69 passed,
+0 failed``.
+
+=============  ================  ============================================
+Case           Result            Notes
+=============  ================  ============================================
+baseline       24 bench checks   ``VERSION`` 0x00020000, ``CHAIN_LEN`` 8, all
+                                 4,537 records bit-exact, worst latency
+                                 148.3 frame periods
+sensor_fault   24 bench checks   ``VERSION`` and ``CHAIN_LEN`` as above, all
+                                 4,599 records bit-exact, worst latency
+                                 148.5 frame periods
+=============  ================  ============================================
+
+The same binary was then run on the baseline stimulus with
+``+model_chain_len=7``. It printed ``FAIL SPI: chain length of the image 8
+matches the model's 7`` and ``chain length differs, run stopped``, and ended
+``2 passed, 1 failed`` at 30 µs of simulated time.
 
 What it does not check
 ----------------------
