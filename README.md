@@ -64,7 +64,9 @@ built from `stream_slice` and `reset_sync` (run record Shared stages in the
 corner turn). The new split was proved equal to the old one, and the benches
 and the netlist smoke test pass, but the image has not been placed and routed
 with them. The CI set (`.ci/run` in a fresh clone with an empty HOME) passed
-at commit 46434bd with `4438 passed, 0 failed` in 10 minutes.
+at commit 46434bd with `4438 passed, 0 failed` in 10 minutes. With these
+changes, `python3 scripts/run_tests.py ci` passed at commit b22233a with
+`4447 passed, 0 failed` in 11 minutes on four cores.
 
 ### Met
 

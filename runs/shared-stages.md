@@ -79,5 +79,6 @@ Verilator.
 ## Not run
 
 Place and route of the changed image was not run, so the effect of the new
-names on the placement is not known. The whole CI set was not run, only the
-suites above.
+names on the placement is not known. The release set was not run. The CI
+set (`python3 scripts/run_tests.py ci`) passed at commit b22233a with `4447
+passed, 0 failed`.
