@@ -97,7 +97,10 @@ The check was seen to fail on a bad input: the counts that the floorplan
 wrote for the name-assigned c0e71f3 netlist, checked against the units of
 this run, failed all five regions (`0 passed, 5 failed`, for example
 `sensor_monitor TRELLIS_COMB: 878 in the image, 170 in the region`). Its own
-cases (`tests/cases/regions/run.sh`) plant six faults and catch each.
+cases (`tests/cases/regions/run.sh`) plant six faults and catch each. A seed
+stopped by the wall-clock limit fails as well: `make pnr SEED=9
+PNR_TIMEOUT=20` ended nextpnr before placement, and the seed failed with
+`check_regions: cannot read the inputs` and no configuration written.
 
 ## Seeds
 
