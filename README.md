@@ -144,7 +144,9 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
     not released. Each lane meets 117 MHz out of context on seeds 1 to 3
     (126.65, 126.20 and 129.18 MHz at commit 60870c0) and keeps 2,063 cycles
     per group. The full image at eight states missed det, sdram, sensor and
-    eth on seeds 2 and 3 (`runs/10-eight-states.md`).
+    eth on seeds 2 and 3 (`runs/10-eight-states.md`). Det missed on the
+    lane's input handshake, which now has a register, but that netlist did
+    not leave nextpnr's strict legalisation on any seed (second known issue).
 11. The simulation model of MULT18X18D is kept twice, by the unit benches
     (`tb/models/`) and by the netlist bench (`tb/top/`).
 12. A `keep` attribute does not stop Yosys 0.69 from merging flip-flops with

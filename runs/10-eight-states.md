@@ -55,3 +55,30 @@ so the handshake ends in one register and the loader's enables start from it.
 The lane testbench passed 27 of 27 at eight states and 21 of 21 at seven, with
 2,063 cycles per group, and the lane out of context met 117 MHz on seeds 1 to 3
 (record Detector lane out of context, run 14).
+
+## Run B, commit 60870c0
+
+The netlist with the lane input register never left the static placer's
+strict legalisation. Seeds 2 and 3 were stopped after 39 minutes in it, seeds
+1 and 4 after the times below, with no cell named as unplaceable.
+
+```
+Info: Strict legalising 64736 cells...
+```
+
+The same stop ended candidate e of run 09 and its chain-region retry, and the
+README's second known issue keeps its cause open. The change adds 36 flip-flops
+per lane and no carry chain, so the netlist itself does not explain it. Every change renames some of Yosys's LUTs, and the region patterns
+of `flow/floorplan.py` then constrain a different set of cells. The lane 0
+region also overlaps the sensor and network regions. Neither was tested here.
+
+## Not checked
+
+No seed of the eight-state image has met every clock, so the image is not
+closed at eight states. The lane input register was checked by the lane
+testbench (27 of 27 at eight states, 21 of 21 at seven), by the top-level CI
+cases baseline and sensor_fault (65 passed, 0 failed) and by reset_det,
+reset_sdram and bank_eighth (117 passed, 0 failed), all at eight states with the
+model branch merged in a scratch clone. It was not placed with the image.
+Hold, the crossing report and the bitstream were not looked at for run A
+beyond the hold figures above.
