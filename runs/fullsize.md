@@ -337,5 +337,7 @@ lane: input, cycles per group after 8 groups: mean 2063.0, min 2063, max 2063 ov
 lane: write-back, cycles per group after 8 groups: mean 2063.0, min 2063, max 2063 over 2039
 ```
 
-The corner-turn half of the suite was not run again, because it does not
-depend on the chain length.
+The run was repeated on commit 60870c0, whose lane registers each input word
+before the loader acts on it, with the same figures in every row (24 passed,
+0 failed). The corner-turn half of the suite was not run again, because it
+does not depend on the chain length.
