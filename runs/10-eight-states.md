@@ -59,8 +59,8 @@ The lane testbench passed 27 of 27 at eight states and 21 of 21 at seven, with
 ## Run B, commit 60870c0
 
 The netlist with the lane input register never left the static placer's
-strict legalisation. Seeds 2 and 3 were stopped after 39 minutes in it, seeds
-1 and 4 after the times below, with no cell named as unplaceable.
+strict legalisation. Seeds 2 and 3 were stopped after 39 minutes in it and
+seeds 1 and 4 after 34 minutes, with no cell named as unplaceable.
 
 ```
 Info: Strict legalising 64736 cells...
