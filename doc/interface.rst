@@ -148,7 +148,9 @@ Bits       Field                Contents
 15:0       ``baseline0``        channel 0 baseline, u8.8
 31:16      ``baseline1``        channel 1 baseline, u8.8
 47:32      ``gain``             gain, u4.12
-53:48      ``state``            committed state of the last frame, 0 to 35
+53:48      ``state``            committed state of the last frame, 0 to 35.
+                                An input value of 36 or more is taken as
+                                ``state_valid`` clear.
 54         ``state_valid``      ``state`` holds a state and not INVALID
 55         ``pulse_open``       a pulse is open at the end of the block
 57:56      ``pulse_label``      label of the open pulse

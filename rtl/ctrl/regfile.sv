@@ -156,16 +156,13 @@ module regfile
                        dp_words[DP_BASE_SHIFT][3:0], dp_words[DP_GAIN_SHIFT][3:0],
                        dp_words[DP_INIT_BASE], dp_words[DP_INIT_GAIN][15:0]};
 
-  // Write a shadow, refused while an apply is pending
+  // Write a shadow, refused while an apply is pending. A hole of a short
+  // chain is never hit, so its word stays 0 and synthesis removes it.
   for (genvar i = 0; i < DP_WORDS; i++) begin : g_shadow
-    if (dp_mapped(i)) begin : g_mapped
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) dp_words[i] <= '0;
-        else if (write && shadow_hit && !det_pending && dp_index == 7'(i))
-          dp_words[i] <= wdata & dp_mask(i);
-      end
-    end else begin : g_hole
-      assign dp_words[i] = '0;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) dp_words[i] <= '0;
+      else if (write && shadow_hit && !det_pending && dp_index == 7'(i))
+        dp_words[i] <= wdata & dp_mask(i);
     end
   end
 
