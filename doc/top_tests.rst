@@ -792,7 +792,11 @@ sensor_fault   24 bench checks   ``VERSION`` and ``CHAIN_LEN`` as above, all
                                  148.5 frame periods
 =============  ================  ============================================
 
-The same binary was then run on the baseline stimulus with
+With ``PC_CHAIN_LEN=7`` the same commit ran the short set at seven states and
+ended ``69 passed, 0 failed``. ``CHAIN_LEN`` read 7 and ``VERSION``
+0x00020000 in both cases, with 4,804 and 4,872 records bit-exact.
+
+The eight-state binary was then run on the baseline stimulus with
 ``+model_chain_len=7``. It printed ``FAIL SPI: chain length of the image 8
 matches the model's 7`` and ``chain length differs, run stopped``, and ended
 ``2 passed, 1 failed`` at 30 µs of simulated time.
