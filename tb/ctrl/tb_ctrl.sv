@@ -285,7 +285,7 @@ module tb_ctrl
     check(st == 8'h02 && d == 0, $sformatf("regfile hole status %h", st));
     reg_read(16'(R_DP_BASE) + 16'(MAP_WORDS), d, st);
     check(st == 8'h02 && d == 0, $sformatf("first offset above the shadows status %h", st));
-    reg_read(16'(R_DP_APPLY) - 16'd1, d, st);
+    reg_read(16'h01FE, d, st);
     check(st == 8'h02 && d == 0, $sformatf("last offset below DP_APPLY status %h", st));
     reg_read(16'hD000, d, st);
     check(st == 8'h02, $sformatf("no window status %h", st));
