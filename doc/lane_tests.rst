@@ -298,7 +298,8 @@ Release 1.1 fixes
 
 The three new cases and two faulty models were run with the bench of commit
 f045d81. Its RTL takes a context state beyond the graph as not valid and
-saturates the record width. The RTL of commit fafa5eb, which does neither,
+saturates the record width. Commit 1855f11, which forms the record width
+from registers, gave the same counts at both lengths. The RTL of commit fafa5eb, which does neither,
 was exported and run with the same bench and vectors through ``LANE_RTL``.
 
 ======================  =======  ===================  ==============================================

@@ -165,7 +165,7 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
     floorplan's name patterns then match different cells. A full image can
     pass or fail on clocks far from the change.
 16. `tb/ctrl/run.sh` fails at chains of seven in Icarus (`spi_10mhz_icarus_chain7`,
-    commit f045d81). `regfile` drives the shadow words that have no register
+    commits f045d81 and 1855f11, 1105 passed, 1 failed). `regfile` drives the shadow words that have no register
     with a continuous assignment inside a variable array that `always_ff`
     writes elsewhere, and Icarus 13 refuses that at elaboration. The same
     bench passes at seven in Verilator (276 passed) and at eight in both.
