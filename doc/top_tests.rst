@@ -779,7 +779,8 @@ Release 1.1 register map
 The short set ran with ``tb/top/run.py`` on commit f045d81, whose ctrl unit
 has the release 1.1 map and whose lane takes a context state beyond the
 graph as not valid and saturates the record width. It ended ``69 passed,
-0 failed``.
+0 failed``, and so did commit 1855f11 with the registered record width, with
+the same counts.
 
 =============  ================  ============================================
 Case           Result            Notes
