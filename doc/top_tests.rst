@@ -1045,7 +1045,8 @@ Release 1.1 register map
 The short set ran with ``tb/top/run.py`` on commit f045d81, whose ctrl unit
 has the release 1.1 map and whose lane takes a context state beyond the
 graph as not valid and saturates the record width. It ended ``69 passed,
-0 failed``.
+0 failed``, and so did commit 1855f11 with the registered record width, with
+the same counts.
 
 =============  ================  ============================================
 Case           Result            Notes
@@ -1058,7 +1059,11 @@ sensor_fault   24 bench checks   ``VERSION`` and ``CHAIN_LEN`` as above, all
                                  148.5 frame periods
 =============  ================  ============================================
 
-The same binary was then run on the baseline stimulus with
+With ``PC_CHAIN_LEN=7`` the same commit ran the short set at seven states and
+ended ``69 passed, 0 failed``. ``CHAIN_LEN`` read 7 and ``VERSION``
+0x00020000 in both cases, with 4,804 and 4,872 records bit-exact.
+
+The eight-state binary was then run on the baseline stimulus with
 ``+model_chain_len=7``. It printed ``FAIL SPI: chain length of the image 8
 matches the model's 7`` and ``chain length differs, run stopped``, and ended
 ``2 passed, 1 failed`` at 30 µs of simulated time.
