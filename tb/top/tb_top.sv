@@ -359,7 +359,9 @@ module tb_top
 
     idle = period_slots - (1 + ROWS * LINE_SLOTS + 2 * (ROWS - 1));
     frame_start_ps[index] = $time;
-    tx.send_code(CODE_FS);
+
+    // send FS on every lane, as the sensor link does
+    tx.send_slot({7{CODE_FS}});
     for (int r = 0; r < ROWS; r++) begin
       if (r > 0) begin
         tx.send_code(CODE_IDLE);

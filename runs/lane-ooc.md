@@ -196,7 +196,7 @@ gave 2,063 cycles per group at eight states.
 Run 14 registers each input word before the loader acts on it. The lane out of
 context did not need it, but the full image at eight states missed the det clock
 on seeds 2 and 3 on the round trip from the loader to the input FIFO's read stage
-and back into the loader's enables (run 10, Eight states). It adds 36
+and back into the loader's enables (`runs/11-eight-states-first.md`). It adds 36
 flip-flops, and the lane then grew by 846 LUT4 (5.9%) and 768 flip-flops (7.6%)
 against release 1.0. All three seeds meet 117 MHz. Seeds 1 and 3 end in the
 stage 5 metric select as in run 13, and seed 2 in the record divider's remainder.

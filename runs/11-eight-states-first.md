@@ -1,4 +1,4 @@
-# Run 10: eight states
+# Run 11: eight states on the floorplan of run 07
 
 The image was synthesized and placed with the eight-state detector for the
 first time. Synthesis and nextpnr's packer passed (`make pack`), and seeds 2
