@@ -247,3 +247,72 @@ status is that of the corner-turn bench on commit cb752a0, which ended
        reaches it and that its status shows the overrun bit. All three fail
        with the lost-group flag taken out of the free condition.
      - Passed
+
+Review of the eight-state chains
+--------------------------------
+
+The specification of the slower chemistry (chains of eight duration states,
+36 states in all) was reviewed by one reviewer who had only the requirements
+and the changed chapters. The reviewer recomputed the state numbering, the
+survivor word, the block RAM, multiplier and register counts, the metric
+bound and the detector rate and found them consistent. The five findings
+below were fixed before the image was closed at eight states. The status is
+that of the lane bench (``32 passed, 0 failed`` at eight, ``25 passed,
+0 failed`` at seven), the ctrl bench and the short set of the top-level bench
+on the merged design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 22 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Firmware of release 1.0 writes ``t_start[1][1]`` to 0x132, which the
+       eight-state map gives to ``t_start[0][8]``. Every ``t_start`` of dyes
+       1 to 3 lands off, 0x147 to 0x14A stay 0, and ``ID`` and ``VERSION``
+       read the same in both builds.
+     - Serious
+     - ``t_start`` has a stride of eight in every build, and the holes of a
+       seven-state build are unmapped. ``VERSION`` reads 0x00020000 and
+       ``CHAIN_LEN`` (0x007) gives the chain length, so firmware can tell
+       the maps apart.
+     - ctrl bench at both lengths (map, holes, 0x14B and 0x1FE). Top-level
+       bench reads ``VERSION`` and ``CHAIN_LEN``.
+     - Passed
+   * - A context with ``state_valid`` set and a state field of 40 names no
+       state. The initial metrics, the best state and the pulse former's
+       previous state are undefined.
+     - Minor
+     - A state field of ``N_STATES`` or more is taken as ``state_valid`` = 0.
+     - Lane bench ``context_state`` (states 36 and 63 at eight, 28 and 31 at
+       seven).
+     - Passed
+   * - ``CHAIN_LEN`` was set in the RTL package and separately in the
+       models, so a seven-state bench could compare an eight-state model.
+       A chain of one or of sixteen states gives contradictory tables.
+     - Minor
+     - ``PC_CHAIN_LEN`` (default 8) is handed to every tool and to the
+       models. Elaboration stops unless it is 7 or 8, and the lane and
+       top-level benches stop when the design's chain length differs from
+       the model's.
+     - Lane bench ``chain_mismatch``, model tests of the setting, lint at
+       both lengths.
+     - Passed
+   * - An overrun closure of a pulse opened 4,096 frames earlier gives a
+       width whose low 12 bits are 0, so the record has width 0 and the mean
+       amplitudes a zero divisor.
+     - Minor
+     - Width and divisor saturate at 4,095. The zero-width rule uses the
+       full frame numbers.
+     - Lane bench ``wide_width``.
+     - Passed
+   * - The growth per lane left out the 14 more DPR16X4 of the metric RAM,
+       about 56 to 84 LUT4.
+     - Minor
+     - The growth table has the row, and its totals were restated.
+     - Specification, A slower chemistry. Measured growth in
+       ``runs/resources.md``.
+     - Fixed in the text

@@ -959,7 +959,8 @@ relearn_raise, relearn_drop and domain_resets (108 passed, 0 failed) and
 reset_sensor, sensor_reset and sensor_fault (108 passed, 0 failed), with the
 same frame maps.
 
-=============  =============  =============  =========================Case           Release 1.0    With relearn   Notes
+=============  =============  =============  ================================
+Case           Release 1.0    With relearn   Notes
 =============  =============  =============  ================================
 domain_resets  41 passed      41 passed      frame 111 lost (the close came
                                              2.45 µs after the end of frame
@@ -1001,7 +1002,7 @@ relearn_drop   31 passed,     32 passed      frames 150 and 151 lost to the
                                              relearn, the relearn planner
                                              relearns at frame 154.
 =============  =============  =============  ================================
-=======
+
 Chains of eight
 ~~~~~~~~~~~~~~~
 
