@@ -293,15 +293,16 @@ Resources
 ---------
 
 Out of context (Yosys ``synth_ecp5``, nextpnr-ecp5 for the LFE5U-85F-8BG381)
-the eight-state lane uses the figures below (run 14 of the record Detector lane
-out of context, commit 60870c0). It meets 117 MHz on placement seeds 1 to 3
-(126.2 to 129.2 MHz). Release 1.0's seven-state lane used 14,433 LUT4 and 10,103
-flip-flops with the same block RAM and multipliers.
+the eight-state lane uses the figures below (run 15 of the record Detector lane
+out of context, commit 7abe9d4). It meets 116.7 MHz on placement seeds 1, 3 and
+4 (120.9 to 127.0 MHz), and on seed 2 the static placer did not converge.
+Release 1.0's seven-state lane used 14,433 LUT4 and 10,103 flip-flops with the
+same block RAM and multipliers.
 
 ===============  ======  ====================================================
 Resource         Used    Notes
 ===============  ======  ====================================================
-LUT4             15,279  including carry and distributed RAM
+LUT4             15,311  including carry and distributed RAM
 Flip-flops       10,871
 DP16KD           17      sample 6, survivor 8, committed 2, context 1
 MULT18X18D       35      emission 30, class means 2, gain tracking 3

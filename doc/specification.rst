@@ -264,12 +264,14 @@ A DPR16X4 is counted as four to six LUT4, which gives the range in the
 table. That is about 5.5% more LUT4 and 7% more flip-flops per lane, in line
 with the requirements, which expect well under a tenth more detector logic.
 The metric RAM grows from 112 to 126 DPR16X4, and the block RAM and
-multiplier counts do not change. The control unit adds 40 shadow bits and 80 bank bits for the longer
-``t_start``. Placed out of context (record Detector lane out of context,
+multiplier counts do not change. The control unit adds 40 shadow bits and
+80 bank bits for the longer ``t_start``. Placed out of context (record Detector lane out of context,
 section Eight states, run 14 at commit 60870c0), the lane grew by 846 LUT4
 (5.9%) and 768 flip-flops (7.6%). Of these, 164 LUT4 go with the distributed
 RAM, and 83 flip-flops with two registered selects of the pulse former and
-the lane's input register, which timing closure added.
+the lane's input register, which timing closure added. The saturating record
+width of run 15 (commit 7abe9d4) adds 32 LUT4, for 878 LUT4 (6.1%) more than
+release 1.0.
 
 Departures from the plan
 ------------------------

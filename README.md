@@ -141,9 +141,12 @@ CI set (`.ci/run` in a fresh clone with an empty HOME) passed at commit
    corner turn 8,266 LUT4 and 16 block RAMs (estimate 2,500 and 24), the lanes 14,643 LUT4 and 34 block RAMs (estimate 23,000 and 20). The estimates are not targets
    and the design is not cut to meet them.
 10. The eight-state duration chains of the slower chemistry are built but
-    not released. Each lane meets 117 MHz out of context on seeds 1 to 3
-    (126.65, 126.20 and 129.18 MHz at commit 60870c0) and keeps 2,063 cycles
-    per group. The full image at eight states missed det, sdram, sensor and
+    not released. Each lane meets 116.7 MHz out of context on seeds 1, 3 and
+    4 (120.92, 125.64 and 127.00 MHz at commit 7abe9d4) and keeps 2,063
+    cycles per group. On seed 2 the static placer did not converge. Release
+    1.1 moves `t_start` of dyes 1 to 3 in the register map, so release 1.0
+    firmware must not be used with it (`doc/control.rst`, Firmware and
+    register map versions). The full image at eight states missed det, sdram, sensor and
     eth on seeds 2 and 3 (`runs/10-eight-states.md`).
 11. The simulation model of MULT18X18D is kept twice, by the unit benches
     (`tb/models/`) and by the netlist bench (`tb/top/`).

@@ -144,11 +144,14 @@ seven-state build of the branch (`PC_CHAIN_LEN=7`) was placed on seed 1 only.
 | 13 | eight states, pulse former selects registered (commit 025fa40) | 15,296 | 10,835 | 17 | 35 | 125.75, 133.32, 121.48 |
 | 13 | same sources with `PC_CHAIN_LEN=7` | 14,406 | 10,150 | 17 | 35 | 128.55 |
 | 14 | eight states, input word registered before the loader (commit 60870c0) | 15,279 | 10,871 | 17 | 35 | 126.65, 126.20, 129.18 |
+| 15 | eight states, saturating record width from registers (commit 7abe9d4), 116.7 MHz | 15,311 | 10,871 | 17 | 35 | 120.92, none, 125.64 (seed 4: 127.00) |
+| 15 | same sources with `PC_CHAIN_LEN=7`, 116.7 MHz | 14,544 | 10,186 | 17 | 35 | 130.34 |
 
 Yosys gave 7,926 LUT4, 2,104 CCU2C and 356 DPR16X4 for run 13 against 7,539,
 1,948 and 342 for release 1.0. Against release 1.0 the lane of run 13 grew by
-863 LUT4 (6.0%) and 732 flip-flops (7.2%). The specification derives 716 and 714 from the
-logic that depends on the state count. Logic LUT4 and carry cells grew by 699
+863 LUT4 (6.0%) and 732 flip-flops (7.2%). The specification derived 716 and 714 from the
+logic that depends on the state count, without the metric RAM. It now counts the
+metric RAM as well and gives 772 to 800 LUT4. Logic LUT4 and carry cells grew by 699
 (387 LUT4 and 156 CCU2C), close to the derivation. The other 164 cells of
 nextpnr's count go with the 14 extra DPR16X4 of the metric RAM and the packer's
 feed cells, which the derivation leaves out. The flip-flops include the
@@ -210,9 +213,46 @@ seed 3: Info: Max frequency for clock 'clk': 129.18 MHz (PASS at 117.00 MHz)
 The lane testbench passed again after run 14, 27 of 27 at eight states and 21 of
 21 at seven, with the rate case at 2,063 cycles per group.
 
+Run 15 saturates the record width at 4,095 and tests for a zero width on the
+full frame numbers. The first build took the difference of the two 32-bit frame
+numbers after the pulse decisions had chosen the record's end, and seed 1 failed
+on that chain from the continuation flag through the select and a 32-bit carry
+chain into ``push_width``.
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 113.74 MHz (FAIL at 116.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_pulse.chain3_TRELLIS_FF_Q.Q
+```
+
+Every record starts at the pulse start held for the well, and ends either before
+the current frame or, for a segment, at the next block start. Both widths are
+now subtracted from registers, and the continuation flag only selects between
+them, so the pulse former left the critical paths. Seed 1 ends in the stage 5
+metric select (1.48 ns logic, 6.79 ns routing) and seed 3 in the stage 7 select
+(2.82 ns logic, 5.14 ns routing), as before the change. The change costs 32 LUT4
+against run 14 and no flip-flop. On seed 2 the static placer did not converge.
+Its block RAM overlap stayed at 23.5% for more than 12,000 iterations, and the
+run was stopped after 23 minutes without a timing result, so seed 4 was placed
+in its place. Seed 4 meets 116.7 MHz and ends in the stage 7 select of a survivor
+bit (3.15 ns logic, 4.73 ns routing). The seven-state build of the same sources
+meets it on seed 1.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 120.92 MHz (PASS at 116.70 MHz)
+seed 3: Info: Max frequency for clock 'clk': 125.64 MHz (PASS at 116.70 MHz)
+seed 4: Info: Max frequency for clock 'clk': 127.00 MHz (PASS at 116.70 MHz)
+seven states, seed 1: Info: Max frequency for clock 'clk': 130.34 MHz (PASS at 116.70 MHz)
+``` The lane testbench passed after run 15, 27 of 27
+at eight states and 21 of 21 at seven, with the rate case at 2,063 cycles per
+group.
+
 ### Not checked
 
-Seed 4 was not placed at eight states, and the seven-state build only on seed 1.
+Seed 2 has no timing result for run 15. Before run 15, seed 4 was not placed
+at eight states, and the seven-state build was placed on seed 1 only. No lane
+vector set of run 15 holds a record wider than 4,095 frames or a context state
+of 36 or more, so the lane testbench did not exercise the saturation or the
+out-of-range state.
 The lane has still not been placed with the rest of the image, so the reach from
 the DSP columns to the survivor EBRs next to the other lane and the calibration
 unit is not known at eight states.
