@@ -17,9 +17,9 @@ echo "lint and synthesis: yosys read_slang, synth_ecp5"
 yosys -q -l "$out/synth.log" \
   -p "read_slang $chain_define -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv; synth_ecp5 -top det_lane -json $out/lane.json; stat"
 
-echo "place and route: nextpnr-ecp5 out of context at ${LANE_FREQ:=117} MHz, seed ${LANE_SEED:=1}"
+echo "place and route: nextpnr-ecp5 out of context at ${LANE_FREQ:=117} MHz, seed ${LANE_SEED:=1}, ${LANE_PLACER:=static} placer"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-  --json "$out/lane.json" --freq "$LANE_FREQ" --placer static --seed "$LANE_SEED" \
+  --json "$out/lane.json" --freq "$LANE_FREQ" --placer "$LANE_PLACER" --seed "$LANE_SEED" \
   --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1 || true
 
 echo "result:"

@@ -66,8 +66,9 @@ seeds 1 and 4 after 34 minutes, with no cell named as unplaceable.
 Info: Strict legalising 64736 cells...
 ```
 
-The same stop ended candidate e of run 09 and its chain-region retry, and the
-README's second known issue keeps its cause open. The change adds 36 flip-flops
+The same stop ended candidate e of run 09 and its chain-region retry. Run 10
+found the cause, a flip-flop paired with a LUT of another region, and the
+unit floorplan of run 10 releases such a flip-flop from its region. The change adds 36 flip-flops
 per lane and no carry chain, so the netlist itself does not explain it. Every change renames some of Yosys's LUTs, and the region patterns
 of `flow/floorplan.py` then constrain a different set of cells. The lane 0
 region also overlaps the sensor and network regions. Neither was tested here.

@@ -242,17 +242,30 @@ seed 1: Info: Max frequency for clock 'clk': 120.92 MHz (PASS at 116.70 MHz)
 seed 3: Info: Max frequency for clock 'clk': 125.64 MHz (PASS at 116.70 MHz)
 seed 4: Info: Max frequency for clock 'clk': 127.00 MHz (PASS at 116.70 MHz)
 seven states, seed 1: Info: Max frequency for clock 'clk': 130.34 MHz (PASS at 116.70 MHz)
-``` The lane testbench passed after run 15, 27 of 27
+```
+
+The lane testbench passed after run 15, 27 of 27
 at eight states and 21 of 21 at seven, with the rate case at 2,063 cycles per
 group.
 
+Seed 2 was then placed with nextpnr's heap placer on commit 721647e, whose lane
+sources are those of run 15 (`LANE_PLACER=heap LANE_SEED=2 LANE_FREQ=116.7
+flow/ooc_lane.sh`). It met 116.7 MHz with the same cell counts (15,311 LUT4,
+10,871 flip-flops, 35 MULT18X18D), and its worst path is a compare-select
+carry chain of stage 7 into a survivor bit.
+
+```
+seed 2, heap placer: Info: Max frequency for clock 'clk': 128.85 MHz (PASS at 116.70 MHz)
+```
+
 ### Not checked
 
-Seed 2 has no timing result for run 15. Before run 15, seed 4 was not placed
+Seed 2 has no timing result for run 15 with the static placer. Before run 15, seed 4 was not placed
 at eight states, and the seven-state build was placed on seed 1 only. No lane
-vector set of run 15 holds a record wider than 4,095 frames or a context state
-of 36 or more, so the lane testbench did not exercise the saturation or the
-out-of-range state.
+vector set of run 15 held a record wider than 4,095 frames or a context state
+of 36 or more. The lane cases `wide_width` and `context_state`, added after
+run 15, exercise both, and the lane testbench passed 32 of 32 at eight states
+and 25 of 25 at seven on the merged design (commit 721647e).
 The lane has still not been placed with the rest of the image, so the reach from
 the DSP columns to the survivor EBRs next to the other lane and the calibration
 unit is not known at eight states.
