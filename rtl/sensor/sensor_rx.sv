@@ -360,6 +360,9 @@ module sensor_rx #(
     end
   end
 
+  // Reset every register of the scan. One left out holds through the reset,
+  // so the reset reaches its clock enable through logic and sets the sensor
+  // clock's worst path.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       scan_phase    <= SC_IDLE;
@@ -379,6 +382,13 @@ module sensor_rx #(
       tap_shift     <= '0;
       eval_tap      <= '0;
       run_length    <= '0;
+      run_start     <= '0;
+      run_open      <= '0;
+      cand_start    <= '0;
+      cand_length   <= '0;
+      cand_bounded  <= '0;
+      best_start    <= '0;
+      snapshot      <= '0;
       cand_valid    <= '0;
       better        <= '0;
       best_length   <= '0;
