@@ -261,17 +261,17 @@ round).
 Results
 ~~~~~~~
 
-The worst hold slack of each clock on seeds 1 to 4 of release 1.0 (commit
-9ddb44b, ``runs/09-release.md``) is:
+The worst hold slack of each clock on seeds 1 to 4 of release 1.1 (commit
+dbc8624, ``runs/12-eight-states.md``) is:
 
 =======  ========  ========  ========  ========
 Clock    Seed 1    Seed 2    Seed 3    Seed 4
 =======  ========  ========  ========  ========
 ctrl     0.408 ns  0.408 ns  0.408 ns  0.408 ns
-det      0.408 ns  0.408 ns  0.408 ns  0.327 ns
-eth      0.408 ns  0.327 ns  0.408 ns  0.408 ns
+det      0.408 ns  0.408 ns  0.408 ns  0.408 ns
+eth      0.408 ns  0.408 ns  0.408 ns  0.408 ns
 sdram    0.408 ns  0.408 ns  0.408 ns  0.408 ns
-sensor   0.408 ns  0.408 ns  0.408 ns  0.408 ns
+sensor   0.339 ns  0.408 ns  0.408 ns  0.408 ns
 =======  ========  ========  ========  ========
 
 nextpnr printed no hold violation on any seed, which agrees. Every clock

@@ -145,11 +145,12 @@ dark blue     control
 grey          other
 ============  ===============
 
-The picture of release 1.0 (commit 9ddb44b, seed 2) shows lane 0 in the upper
-right and lane 1 in the lower right, each in its region, and the network in
-the upper right corner of lane 0's rectangle. The corner turn fills the band
-between the sensor path and calibration on the left and the lanes. By the
-median tile of their cells in the routed design, slice A sits at (36, 18)
-below SDRAM A's controller (17, 5) on the top edge, slice B at (38, 89) beside
-SDRAM B's controller (8, 88) at the bottom left, and the planner at (51, 71)
-in the lower half, between slice B and lane 1.
+The picture of release 1.1 (commit dbc8624, seed 2, ``runs/12-eight-states.md``)
+shows lane 0 in the upper right and lane 1 in the lower right, each in its
+region, and the network in the upper right corner of lane 0's rectangle. The
+sensor path holds the upper left beside bank 7 and calibration the lower left.
+The corner turn fills the band between them and the lanes, and control sits
+in a strip across the middle of the die. By the median tile of their cells in
+the routed design, slice A sits at (33, 18) below SDRAM A's controller (16, 4)
+on the top edge, slice B at (31, 88) beside SDRAM B's controller (6, 87) at the
+bottom left, and the planner at (48, 68) between slice B and lane 1.

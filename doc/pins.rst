@@ -174,9 +174,9 @@ Checking the table
 ``rtl/top/top.sv`` (or a list given with ``--ports``) and the Trellis
 database, prints one line per check and closes with ``N passed, N failed``.
 It exits non-zero on any failure, and also when a file, the database or a
-port declaration cannot be read. In the release run of release 1.0 (commit
-9ddb44b, ``runs/09-release.md``) the check passed, and nextpnr placed the
-151 ports of the image on these balls (151 TRELLIS_IO on every seed).
+port declaration cannot be read. In the release run of release 1.1 (commit
+dbc8624, ``runs/12-eight-states.md``) the check passed, and nextpnr placed
+the 151 ports of the image on these balls (151 TRELLIS_IO on every seed).
 
 .. code-block:: sh
 
