@@ -113,7 +113,7 @@ with `5206 passed, 0 failed` in 11 minutes.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.0: slice A 176.15, 177.65 and 181.46 MHz, slice B 170.53, 169.00 and 181.82 MHz (2 of 6). Five of six on unreleased commits 2463e7c, c369929 and 0b01972 | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
+| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Release 1.0 met on 2 of 6, and unreleased commits 2463e7c, c369929 and 0b01972 on 5 of 6 | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
 ## Known issues
 
@@ -126,9 +126,9 @@ with `5206 passed, 0 failed` in 11 minutes.
    counters (c369929). After each of them five of six runs meet, and the miss
    moves to another run and path each time. They were left out of release 1.0
    because the full image with them missed the eth clock on the committed
-   seed. They have not been tried with the unit floorplan, and the slices of
-   release 1.1, whose pixel split stage and release chains are now built from
-   shared modules, were not timed out of context.
+   seed, and they have not been tried with the unit floorplan. The slices of
+   release 1.1 meet on none of six runs (`runs/cornerturn-ooc.md`, Slices of
+   release 1.1), on paths of the same families.
 2. nextpnr reports no hold slack. The figure is rebuilt from its arrival
    times, its clock-pin delays (0.0 ns on every global clock) and the
    Trellis hold times, so clock-tree skew and fast corners are not modelled

@@ -120,4 +120,5 @@ relearning, and control by the register map of release 1.1.
 The seeds of run B were first placed from the netlist of commit 01848e5 in a
 work folder, and the release run placed the same netlist again. Hold is
 rebuilt without clock skew, as in every run before. The corner-turn slices
-were not timed out of context on this design.
+were timed out of context on this design and miss 178 MHz on all six runs
+(record Corner turn out of context, Slices of release 1.1).

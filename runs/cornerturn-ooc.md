@@ -634,6 +634,26 @@ number queue's read port (slice B seed 2), which the staged intake and the
 number register above address. The fourth, and the limit of both runs that
 meet, is the 4.26 ns clock-to-out of a block RAM without an output register.
 
+## Slices of release 1.1
+
+Release 1.1 builds each slice's release chain from `reset_sync` and the
+pixel split's stage from `stream_slice`, and counts the FIFO read-stage issue
+a cycle late. Its slices were timed with `CT_OOC_OUT=dir UNITS="slice_a
+slice_b" JOBS=2 flow/ooc_cornerturn.sh` on commit dbc8624's design files,
+beside the release run:
+
+| Unit | clk s1 / s2 / s3 (MHz) | Target | Worst path of each seed |
+|---|---|---|---|
+| slice A | 174.52 / 175.90 / 172.62 | 178 | `controller.head_cas_ready` to `entry_act_ready` (5.74 ns); pixel queue EBR clock-to-out to the slice's skid word (5.68); `controller.incoming` to `queue_hit` (5.80) |
+| slice B | 174.46 / 175.01 / 150.11 | 178 | `run_enable_s` to the number queue's read stage enable (5.74 ns); `write_queue` output to `fill_take` (5.71); `controller.incoming` to `queue_hit` (6.66) |
+
+The pixel clock of the slices reaches 216.59 to 232.34 MHz against 200. None
+of the six runs meets 178 MHz, against two of six in release 1.0. The paths
+are of the same families as before: the controller's request insertion, the
+number queue's read port and a block RAM's clock-to-out. The full image met
+the sdram clock on all four seeds of run 12 nonetheless, and the target stays
+open with the attempts listed above.
+
 ## Planner with period relearning
 
 The planner learns a changed frame period again from two agreeing start
