@@ -63,11 +63,10 @@ committed seed and one other do not meet every clock.
 
 ## Status
 
-Release 1.1 is to be commit dbc8624. `make release` is running from a clean
-clone of it with an empty build folder (`runs/12-eight-states.md`, run B). Its
-four seeds, crossing report and bitstream are done. Its release tests had not
-ended when this README was written, so the rows that name run 09 still give
-release 1.0's figures. Each figure below names the run or commit that made it. Later
+Release 1.1 is commit dbc8624. `make release` ran from a clean clone of it
+with an empty build folder (`runs/12-eight-states.md`, run B): four seeds of
+the full image, the bitstream and the release tests, which ended
+`6019 passed, 0 failed`. Each figure below names the run or commit that made it. Later
 commits of main change only documents and run records. Release 1.0
 (commit 9ddb44b, seven duration states per dye) is recorded in
 `runs/09-release.md`. Firmware written for release 1.0 must not be used
@@ -82,14 +81,14 @@ with `5206 passed, 0 failed` in 11 minutes.
 | Target | Result | Source |
 |---|---|---|
 | Bit-exact pulse calls against the floating model, at least 99.5% per SNR level | chains of eight on the slower chemistry's traces: 99.712% (low), 99.957% (mid), 100.000% (high). Chains of seven: 99.811%, 99.960% and 100.000%. Every miss listed | `doc/model_agreement.rst` |
-| Whole image end to end against the model, on drifting clocks | CI cases baseline (sensor +371 ppm against the oscillator) and sensor_fault (sensor -373 ppm) at eight states: every record bit-exact (4,537 and 4,599 records) | `tb/top/run.py`, commit 1855f11 and the release run |
-| Top-level release cases | release 1.0 (run 09): 13 cases, 451 checks passed, 0 failed, every compared record bit-exact. The release set at eight states adds trace_parts, relearn_raise, relearn_drop and bank_eighth, and was still running in the release run when this was written | `doc/top_tests.rst`, release run |
-| Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor, reset_sdram, reset_eth and reset_det compare their records against the model, and domain_resets compares every record against a frame map derived from the observed reset and release times (one map, frame 111 lost to the sensor reset, frame 151 the first after the sdram reset). An assertion is bound to every crossing port | `doc/top_tests.rst`, `doc/specification.rst` (Frames lost to a domain reset), release run |
-| Frame period changed in mid-run | relearn_raise (1.6 times) and relearn_drop (0.7 times) after a sensor reset: the new period is learned at frames 153 and 154 and every record is bit-exact (6,734 and 6,410 records). The corner-turn bench covers 1.6 and 0.7 with and without a reset and the ends of the stated range | `doc/cornerturn.rst` (Period changes), `doc/top_tests.rst` |
-| Full link load | top-level link_load offers 20.52 pulses per well and second (stimulus rate setting 20), every record bit-exact. trace_parts sends 236 frames in two parts and shows flag bits 0 and 1. Full-rate network run: 503.2 Mb/s of records and 3,072 trace frames in 6.144 s, link 545.1 Mb/s average and 722.3 Mb/s while decoding (budget 545.3 and 722.6), every record offered received (release 1.0, run 09; still running at eight states) | `runs/net-full-rate.md`, release run |
+| Whole image end to end against the model, on drifting clocks | CI cases baseline (sensor +371 ppm against the oscillator) and sensor_fault (sensor -373 ppm) at eight states: every record bit-exact (4,537 and 4,599 records) | `tb/top/run.py`, release run |
+| Top-level release cases | all 17 cases pass in one run at eight states, 628 checks passed, 0 failed in 52 minutes. Every case that compares records is bit-exact, among them overrun (8,843 records), sensor_stop (5,703), bank_switch (7,306) and bank_eighth (7,249, banks that differ in the eighth state's transitions). Worst latency 406.1 frame periods (overrun) against 500 | `doc/top_tests.rst`, release run |
+| Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor, reset_sdram, reset_eth and reset_det compare their records against the model, and domain_resets compares every record against a frame map derived from the observed reset and release times (one map, frame 111 lost to the sensor reset, 1,238 records before it bit-exact). An assertion is bound to every crossing port | `doc/top_tests.rst`, `doc/specification.rst` (Frames lost to a domain reset), release run |
+| Frame period changed in mid-run | relearn_raise (1.6 times) and relearn_drop (0.7 times) after a sensor reset: the new period is learned at frames 153 and 154 and every record is bit-exact at eight states (6,378 and 6,037 records). The corner-turn bench covers 1.6 and 0.7 with and without a reset and the ends of the stated range | `doc/cornerturn.rst` (Period changes), `doc/top_tests.rst` |
+| Full link load | top-level link_load offers 20.59 pulses per well and second (stimulus rate setting 20), 5,058 records bit-exact. trace_parts sends every frame in two parts and shows flag bits 0 and 1, 1,856 records bit-exact. Full-rate network run: 503.2 Mb/s of records and 3,072 trace frames in 6.144 s, link 545.1 Mb/s average and 722.3 Mb/s while decoding (budget 545.3 and 722.6), worst record latency 0.135 ms, every record offered received | `runs/net-full-rate.md`, release run |
 | Detector rate, 131.1 M well-steps/s over two lanes | 2,063 cycles per group of 2,048 well-steps at eight states, 86.9 M per lane at 87.5 MHz | lane bench, `doc/lane.rst` |
 | Each lane a third above 87.5 MHz out of context | eight states at 116.7 MHz: seed 1 120.92, seed 3 125.64 and seed 4 127.00 MHz with the static placer, seed 2 128.85 MHz with the heap placer (the static placer did not converge on seed 2) | `runs/lane-ooc.md`, run 15 |
-| SDRAM efficiency, 70% in the busiest window; lanes fed at full pace | full-size corner turn of release 1.0: 88.6% and 89.0%, both lanes at 100% of their pace (run 09; still running at eight states). The full-size lane run at eight states keeps 2,063 cycles per group with all 109,207 records of 16,384 wells as the model (commit 2dfa8c6) | `runs/fullsize.md`, release run |
+| SDRAM efficiency, 70% in the busiest window; lanes fed at full pace | full-size corner turn at eight states: 88.6% and 89.0%, both lanes at 100% of their pace, no word dropped, no SDRAM violation. Full-size lane run: 2,063 cycles per group, every record and context word as the model | `runs/fullsize.md`, release run |
 | Every port on its pin with its I/O standard | 151 ports, 159 balls, checked against the Trellis database | `scripts/check_pins.py` |
 | sdram 133.33, eth 125, det 87.5, sensor 150, ctrl 50 MHz on the committed seed and one of three others, all four reported, no allow-fail option | every clock met on all four seeds. Seed 2 (committed): 143.00, 160.75, 107.33, 171.17 and 88.15 MHz. Least margin sdram 136.50 MHz on seed 1 | `runs/12-eight-states.md` |
 | Hold on every clock | worst slack 0.339 to 0.408 ns on every clock of seeds 1 to 4, rebuilt from nextpnr's arrival times without clock skew (see known issues) | same, `doc/clocks.rst` |
@@ -102,10 +101,10 @@ with `5206 passed, 0 failed` in 11 minutes.
 | eth domain a third above 125 MHz out of context | 177.8 to 181.9 MHz on seeds 1 to 3 | `runs/net-ooc.md`, commit bc2066f |
 | Receiver learns its own deskew | eye scan per lane on TRAIN, every tap within 50 ps of its eye centre with one lane 40 ps from a bit boundary, training 178 us | `doc/sensor.rst`, `runs/sensor-deskew.md` |
 | Recovery within ten frames of a good clock | sensor bench: 5.16 test frames after a good restore, 5.16 to 6.16 when a restored tap one bit period off is realigned on the first FS | `doc/sensor.rst` |
-| Four-state run shows no unknown output after reset | 30 passed, 0 failed on release 1.0 (run 09; still running at eight states) | `runs/xcheck.md`, release run |
-| RTL line coverage of at least 90% | 96.9% of lines on release 1.0 (run 09; still running at eight states) | `runs/coverage.md`, release run |
-| Smoke test on the synthesized netlist | 27 passed, 0 failed on release 1.0's netlist (run 09; still running at eight states) | `tb/top/netlist.sh`, `runs/netlist-build.md`, release run |
-| FIFO reset proof | four sby tasks passed in 777 s on release 1.0 (run 09; still running at eight states) | `formal/cdc/run.sh`, release run |
+| Four-state run shows no unknown output after reset | 30 passed, 0 failed, SDRAM data buses Z until their controllers run | `runs/xcheck.md`, release run |
+| RTL line coverage of at least 90% | 97.0% (4,709 of 4,855 lines) over every unit bench, the lane bench at eight states and the release set of the top-level bench | `runs/coverage.md`, release run |
+| Smoke test on the synthesized netlist | 29 passed, 0 failed on the synthesized eight-state netlist, 627 records bit-exact: synthesis 296 s, bench build 682 s, run 618 s, each within its own limit | `tb/top/netlist.sh`, `runs/netlist-build.md`, release run |
+| FIFO reset proof | four sby tasks (prove, gate, slice, cover) passed in 2,483 s | `formal/cdc/run.sh`, release run |
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
 | Every document parses without a docutils warning | 18 of 18 | `scripts/check_docs.py` |
 
@@ -191,7 +190,8 @@ with `5206 passed, 0 failed` in 11 minutes.
     frame size, because the full-size netlist of `make synth` cannot be
     simulated for 40 frames. It keeps that netlist and its built bench while
     their inputs do not change, and its synthesis, build and run each stop
-    at their own limit (1,500, 1,800 and 1,800 s). It has not been run on the
+    at their own limit (1,500, 1,800 and 1,800 s). In the release run it took
+    296, 682 and 618 s beside the other suites. It has not been run on the
     slower machine on which release 1.0's test ran out of time
     (`runs/netlist-build.md`).
 13. The lane bench finds a record's block from its width, so records of

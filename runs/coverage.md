@@ -215,3 +215,18 @@ Five files are below 90% on their own: `sensor_port.sv` (56.2%),
 `ct_fifo.sv` (78.3%), `det_emit.sv` (82.4%), `det_status.sv` (87.3%) and
 `sensor_ctrl.sv` (89.7%). The pixel split's own bench is not part of the
 run, so `ct_split.sv` is counted from the corner-turn and top-level benches.
+
+## Release 1.1
+
+The release run of commit dbc8624 (`runs/12-eight-states.md`, run B) ran the
+same command with every unit bench, the lane bench at eight states and the
+whole release set of the top-level bench:
+
+```
+total                                      4855   4709   97.0%
+PASS total line coverage 97.0% (4709 of 4855 lines), threshold 90%
+53 passed, 0 failed
+```
+
+Four files are below 90% on their own: `sensor_port.sv` (56.2%),
+`ct_fifo.sv` (78.3%), `det_emit.sv` (82.4%) and `det_status.sv` (87.3%).

@@ -341,3 +341,12 @@ The run was repeated on commit 60870c0, whose lane registers each input word
 before the loader acts on it, with the same figures in every row (24 passed,
 0 failed). The corner-turn half of the suite was not run again, because it
 does not depend on the chain length.
+
+## Release 1.1
+
+In the release run of commit dbc8624 (`runs/12-eight-states.md`, run B) the
+suite gave 34 passed, 0 failed in 471 s with the eight-state lanes. The corner
+turn fed both lanes at 100.00% of their pace, dropped no pixel word, lost no
+frame and had no SDRAM timing violation, with the same busiest-window
+efficiencies as release 1.0 (88.6% and 89.0%). Every lane case kept 2,063
+cycles per group, with records and context words as the model's.

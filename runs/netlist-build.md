@@ -81,7 +81,26 @@ FAIL bench build stopped at its limit of 60 s
 FAIL run stopped at its limit of 60 s
 ```
 
+## In the release run of release 1.1
+
+The release run of commit dbc8624 (`runs/12-eight-states.md`, run B) ran the
+script beside the other release suites on this machine, from an empty build
+folder, with the eight-state detector:
+
+| Step | Limit (s) | Time (s) |
+|---|---|---|
+| synthesis | 1,500 | 296 |
+| bench build, 4 jobs | 1,800 | 682 |
+| run, 40 frames | 1,800 | 618 |
+| whole suite | 5,400 | 1,597 |
+
+```
+PASS netlist: 627 records against 627 expected, 0 wells differ
+PASS latency: worst 161.0 frame periods, limit 500, 0 records late
+29 passed, 0 failed
+```
+
 ## Not checked
 
-The new script was not run beside the other release suites, nor on the slower
-machine, so its times there are not known.
+The script was not run on the slower machine, so its times there are not
+known.

@@ -89,3 +89,9 @@ one with no closing line.
 In the release run of commit 9ddb44b (`runs/09-release.md`), `tb/top/xcheck.sh`
 gave `30 passed, 0 failed` in 238 s: 30,009 samples of 26 outputs over
 115 µs after power-up, with no unknown value on a control output.
+
+## Release 1.1
+
+In the release run of commit dbc8624 (`runs/12-eight-states.md`, run B),
+`tb/top/xcheck.sh` gave `30 passed, 0 failed` in 234 s with the eight-state
+detector, with no unknown value on a control output.
