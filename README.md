@@ -85,7 +85,7 @@ with `5206 passed, 0 failed` in 11 minutes.
 | Top-level release cases | all 17 cases pass in one run at eight states, 628 checks passed, 0 failed in 52 minutes. Every case that compares records is bit-exact, among them overrun (8,843 records), sensor_stop (5,703), bank_switch (7,306) and bank_eighth (7,249, banks that differ in the eighth state's transitions). Worst latency 406.1 frame periods (overrun) against 500 | `doc/top_tests.rst`, release run |
 | Each domain reset alone in mid-traffic, no crossing port taking a transfer in reset, link and register bus up | reset_sensor, reset_sdram, reset_eth and reset_det compare their records against the model, and domain_resets compares every record against a frame map derived from the observed reset and release times (one map, frame 111 lost to the sensor reset, 1,238 records before it bit-exact). An assertion is bound to every crossing port | `doc/top_tests.rst`, `doc/specification.rst` (Frames lost to a domain reset), release run |
 | Frame period changed in mid-run | relearn_raise (1.6 times) and relearn_drop (0.7 times) after a sensor reset: the new period is learned at frames 153 and 154 and every record is bit-exact at eight states (6,378 and 6,037 records). The corner-turn bench covers 1.6 and 0.7 with and without a reset and the ends of the stated range | `doc/cornerturn.rst` (Period changes), `doc/top_tests.rst` |
-| Full link load | top-level link_load offers 20.59 pulses per well and second (stimulus rate setting 20), 5,058 records bit-exact. trace_parts sends every frame in two parts and shows flag bits 0 and 1, 1,856 records bit-exact. Full-rate network run: 503.2 Mb/s of records and 3,072 trace frames in 6.144 s, link 545.1 Mb/s average and 722.3 Mb/s while decoding (budget 545.3 and 722.6), worst record latency 0.135 ms, every record offered received | `runs/net-full-rate.md`, release run |
+| Full link load | top-level link_load offers 20.59 pulses per well and second (stimulus rate setting 20), 5,058 records bit-exact. trace_parts sends 236 frames in two parts each and shows flag bits 0 and 1, 1,856 records bit-exact. Full-rate network run: 503.2 Mb/s of records and 3,072 trace frames in 6.144 s, link 545.1 Mb/s average and 722.3 Mb/s while decoding (budget 545.3 and 722.6), worst record latency 0.135 ms, every record offered received | `runs/net-full-rate.md`, release run |
 | Detector rate, 131.1 M well-steps/s over two lanes | 2,063 cycles per group of 2,048 well-steps at eight states, 86.9 M per lane at 87.5 MHz | lane bench, `doc/lane.rst` |
 | Each lane a third above 87.5 MHz out of context | eight states at 116.7 MHz: seed 1 120.92, seed 3 125.64 and seed 4 127.00 MHz with the static placer, seed 2 128.85 MHz with the heap placer (the static placer did not converge on seed 2) | `runs/lane-ooc.md`, run 15 |
 | SDRAM efficiency, 70% in the busiest window; lanes fed at full pace | full-size corner turn at eight states: 88.6% and 89.0%, both lanes at 100% of their pace, no word dropped, no SDRAM violation. Full-size lane run: 2,063 cycles per group, every record and context word as the model | `runs/fullsize.md`, release run |
