@@ -124,7 +124,10 @@ Window  Addresses        Words    Domain   Unit
 7       0x9000..0x9FFF   4,096    ctrl     MDIO master
 8       0xA000..0xAFFF   4,096    det      lane 0 status (``det_lane``), read only
 9       0xB000..0xBFFF   4,096    det      lane 1 status (``det_lane``), read only
-\       0xC000..0xFFFF   \        \        not mapped
+10      0xC000..0xCFFF   4,096    eth      network receive, PAUSE, ARP and echo, and
+                                           the Ethernet loopback test (``net_top``)
+11      0xD000..0xDFFF   4,096    sdram    SDRAM self-test
+\       0xE000..0xFFFF   \        \        not mapped
 ======  ===============  =======  =======  ===========================================
 
 A window whose unit has no registers must still answer. You tie its

@@ -13,7 +13,7 @@ package ctrl_pkg;
   // Unit windows. Each is 4,096 words at addr[15:12], except calibration,
   // which takes two. The register file sits below them at 0x0000. To add a
   // unit, raise N_WINDOWS, add a row and connect its local bus at the top.
-  localparam int N_WINDOWS = 10;
+  localparam int N_WINDOWS = 12;
 
   typedef struct packed {
     logic [15:0] base;
@@ -31,7 +31,9 @@ package ctrl_pkg;
       6:       return '{16'h8000, 16'hF000};   // sensor control pins and PHY receive activity, ctrl
       7:       return '{16'h9000, 16'hF000};   // MDIO master, ctrl
       8:       return '{16'hA000, 16'hF000};   // lane 0, det
-      default: return '{16'hB000, 16'hF000};   // lane 1, det
+      9:       return '{16'hB000, 16'hF000};   // lane 1, det
+      10:      return '{16'hC000, 16'hF000};   // network receive and board tests, eth
+      default: return '{16'hD000, 16'hF000};   // SDRAM self-test, sdram
     endcase
   endfunction
 

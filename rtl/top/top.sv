@@ -112,8 +112,8 @@ module top
   logic [N_WINDOWS-1:0][15:0] lb_addr;
   logic [N_WINDOWS-1:0][31:0] lb_wdata, lb_rdata;
 
-  assign lb_clk   = {clk_det, clk_det, clk_ctrl, clk_ctrl, clk_ctrl, sclk, sclk, sclk, sclk, clk_ctrl};
-  assign lb_rst_n = {det_rst_n, det_rst_n, ctrl_rst_n, ctrl_rst_n, ctrl_rst_n,
+  assign lb_clk   = {clk_sdram, clk_eth, clk_det, clk_det, clk_ctrl, clk_ctrl, clk_ctrl, sclk, sclk, sclk, sclk, clk_ctrl};
+  assign lb_rst_n = {sdram_rst_n, eth_rst_n, det_rst_n, det_rst_n, ctrl_rst_n, ctrl_rst_n, ctrl_rst_n,
                      sensor_rst_sync_n, sensor_rst_sync_n, sensor_rst_sync_n, sensor_rst_sync_n, ctrl_rst_n};
 
   // Control
@@ -202,6 +202,16 @@ module top
   lb_stub receiver_window (
     .clk(sclk), .rst_n(sensor_rst_sync_n),
     .lb_req(lb_req[1]), .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
+  );
+
+  lb_stub network_window (
+    .clk(clk_eth), .rst_n(eth_rst_n),
+    .lb_req(lb_req[10]), .lb_ack(lb_ack[10]), .lb_rdata(lb_rdata[10])
+  );
+
+  lb_stub sdram_test_window (
+    .clk(clk_sdram), .rst_n(sdram_rst_n),
+    .lb_req(lb_req[11]), .lb_ack(lb_ack[11]), .lb_rdata(lb_rdata[11])
   );
 
   calib #(.COLS(COLS)) calibration (
@@ -451,7 +461,7 @@ module top
   // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[9:8], lb_we[1], lb_addr[1], lb_wdata[9], lb_wdata[8], lb_wdata[1],
+  assign unused_control = ^{lb_we[11:8], lb_we[1], lb_addr[11:10], lb_addr[1], lb_wdata[11:8], lb_wdata[1],
                             sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -59,7 +59,7 @@ module tb_ctrl
 
   // Unit windows and their clocks
   int window_domain [N_WINDOWS] = '{-1, DOM_SENSOR, DOM_SENSOR, DOM_SENSOR, DOM_SENSOR,
-                                    DOM_SDRAM, DOM_ETH, -1, DOM_DET, DOM_DET};
+                                    DOM_SDRAM, DOM_ETH, -1, DOM_DET, DOM_DET, DOM_ETH, DOM_SDRAM};
 
   always_comb begin
     for (int w = 0; w < N_WINDOWS; w++) begin
@@ -287,7 +287,7 @@ module tb_ctrl
     check(st == 8'h02 && d == 0, $sformatf("first offset above the shadows status %h", st));
     reg_read(16'h01FE, d, st);
     check(st == 8'h02 && d == 0, $sformatf("last offset below DP_APPLY status %h", st));
-    reg_read(16'hD000, d, st);
+    reg_read(16'hE000, d, st);
     check(st == 8'h02, $sformatf("no window status %h", st));
     reg_write(16'hF123, 32'h1, st);
     check(st == 8'h02, $sformatf("unmapped write status %h", st));
