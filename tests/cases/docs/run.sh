@@ -6,18 +6,7 @@ case_dir=tests/cases/docs
 work=build/docs_case
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
-
-check() {
-    if [ "$1" = 0 ]; then
-        echo "PASS: $2"
-        passed=$((passed + 1))
-    else
-        echo "FAIL: $2"
-        failed=$((failed + 1))
-    fi
-}
+source tests/cases/tally.sh
 
 # Check the documents
 echo "docs: doc/*.rst"
@@ -53,5 +42,4 @@ python3 -S -E scripts/check_docs.py > "$work/no_docutils.out" 2>&1
 [ $? != 0 ] && grep -q "docutils not available" "$work/no_docutils.out"
 check $? "a missing docutils fails"
 
-echo "$passed passed, $failed failed"
-[ "$failed" = 0 ]
+tally

@@ -6,18 +6,7 @@ case_dir=tests/cases/hold
 work=build/hold_case
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
-
-check() {
-    if [ "$1" = 0 ]; then
-        echo "PASS: $2"
-        passed=$((passed + 1))
-    else
-        echo "FAIL: $2"
-        failed=$((failed + 1))
-    fi
-}
+source tests/cases/tally.sh
 
 # Synthesize and route the case
 echo "hold case: synthesis"
@@ -66,5 +55,4 @@ python3 scripts/hold_report.py "$work/report.json" "$work/unknown.json" > "$work
 [ $? != 0 ] && grep -q "no hold rule" "$work/unknown.out"
 check $? "hold_report fails on an endpoint it has no hold rule for"
 
-echo "$passed passed, $failed failed"
-[ "$failed" = 0 ]
+tally

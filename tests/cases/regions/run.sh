@@ -7,18 +7,7 @@ work=build/regions_case
 rm -rf "$work"
 mkdir -p "$work"
 python3 "$case_dir/plant.py" "$work" || { echo "0 passed, 1 failed"; exit 1; }
-passed=0
-failed=0
-
-check() {
-    if [ "$1" = 0 ]; then
-        echo "PASS: $2"
-        passed=$((passed + 1))
-    else
-        echo "FAIL: $2"
-        failed=$((failed + 1))
-    fi
-}
+source tests/cases/tally.sh
 
 run_case() {
     local name=$1 image=$2
@@ -54,5 +43,4 @@ expect_failure good image_foreign "FAIL: alpha TRELLIS_FF: 4 named in the image,
 expect_failure no_free image "check_regions: cannot read the inputs"
 expect_failure absent image "check_regions: cannot read the inputs"
 
-echo "$passed passed, $failed failed"
-[ "$failed" = 0 ]
+tally
