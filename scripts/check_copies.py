@@ -15,6 +15,8 @@ GROUPS = [
     [("corner_turn.g_slice[0].slice.lane_reset_in", 0), ("corner_turn.g_slice[1].slice.lane_reset_in", 0)],
     [("corner_turn.g_slice[0].slice.lane_reset", 0), ("corner_turn.g_slice[0].slice.lane_reset_out", 0)],
     [("corner_turn.g_slice[1].slice.lane_reset", 0), ("corner_turn.g_slice[1].slice.lane_reset_out", 0)],
+    [("corner_turn.g_slice[0].release_copy", bit) for bit in range(4)],
+    [("corner_turn.g_slice[1].release_copy", bit) for bit in range(4)],
 ]
 
 

@@ -57,8 +57,10 @@ module ct_engine
 
   input  logic        lanes_reset,
 
-  // each device's released sdram reset, for its controller and its lane's queue ends
-  output logic [1:0]  device_rst_n,
+  // each device's released sdram reset, for the slice, and the copies for its
+  // controller, its lane's input queue end and its lane's context queue end
+  output logic [1:0]       device_rst_n,
+  output logic [1:0][2:0]  device_release_n,
 
   // ctrl domain
   input  logic        ctrl_clk,
@@ -180,10 +182,34 @@ module ct_engine
     // equal logic, so scripts/check_copies.py checks after synthesis that
     // both remain.
     logic slice_rst;
+    logic release_root;
 
-    reset_sync release_sync (.clk, .arst_n, .rst_n(device_rst_n[d]));
+    reset_sync release_sync (.clk, .arst_n, .rst_n(release_root));
 
-    assign slice_rst = !device_rst_n[d];
+    // Copy the release once per destination, so that every copy is released
+    // in the same cycle and the placer can put each beside what it resets.
+    // One flop for the slice, its controller, and the input and context
+    // queue ends of its lane sat in the middle of the die and left the
+    // sdram clock 2.4% to spare. The keep attribute on the block stops Yosys
+    // from merging the copies, but only when each copy has a block of its own.
+    logic [3:0] release_copy;
+
+    for (genvar c = 0; c < 4; c++) begin : g_release
+      /* verilator lint_off PROCASSINIT */
+      logic copy = 1'b0;
+      /* verilator lint_on PROCASSINIT */
+
+      (* keep *) always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) copy <= 1'b0;
+        else         copy <= release_root;
+      end
+
+      assign release_copy[c] = copy;
+    end
+
+    assign device_rst_n[d]     = release_copy[0];
+    assign device_release_n[d] = release_copy[3:1];
+    assign slice_rst           = !release_copy[0];
 
     // The sensor end takes its ready from a flop. The sdram end has no port
     // slice, because the slice's own two-word ring takes the block RAM's
