@@ -368,7 +368,10 @@ module top
     logic [31:0] ctx_data;
     logic        bank, busy;
 
-    async_fifo #(.WIDTH(34), .DEPTH(512), .READ_SLICE(1'b1)) input_fifo (
+    // The write slice gives the corner turn a ready from flops. Without it
+    // the queue's port state and its reset reached the slice's ring through
+    // five LUTs, the worst sdram path of the image.
+    async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) input_fifo (
       .wr_clk(clk_sdram), .wr_rst_n(device_release_n[lane][1]), .wr_hold(far_hold[DOM_DET]),
       .wr_valid(lane_in_valid[lane]), .wr_ready(lane_in_ready[lane]),
       .wr_data({lane_in_kind[lane], lane_in_data[lane]}), .wr_open(lane_wr_open[lane]),
