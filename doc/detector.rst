@@ -191,13 +191,29 @@ running block do not change. Updated values reach the context only.
 Records
 -------
 
-A closed pulse or segment gives one record, except that a closure of width
-0 gives none. That happens when a pulse carried in with start
+A closed pulse or segment gives one record, except that a closure whose
+true width ``end - start + 1`` is 0 or less gives none. The width is taken on
+the full frame numbers, without wrapping. The pulse is closed all the same,
+so it does not reach the context. The record carries
+``w = min(end - start + 1, 4095)``, and the mean amplitude of channel c is
+``sat_s(((sum_c << 8) // w) - b_c, 16)``, a signed 8.8 value, with ``b_c``
+the baseline at the moment of closing.
+
+A width of 0 is normal. It occurs when a pulse carried in with start
 ``96 * block`` is closed before frame 0, by the restart flag or because frame
-0 does not continue it. The true width is ``end - start + 1``, and the zero
-test uses it. The record carries ``w = min(end - start + 1, 4095)``, and the
-mean amplitude of channel c is ``sat_s(((sum_c << 8) // w) - b_c, 16)``, a
-signed 8.8 value, with ``b_c`` the baseline at the moment of closing. The flags are:
+0 does not continue it, and the segment of the previous block already holds
+all its frames. A width below 0 needs a carried ``pulse_start`` after the
+closing frame. The corner turn never writes one, because a written-back start
+is at most the first frame of the next block. Such a context can only be a
+corrupted word or one left by an earlier run, so its pulse has no frame that
+can be reported. It gives no record for these reasons:
+
+* The width field is unsigned, and the amplitude divides by the width.
+* Its start would break the frame order of the well's records.
+* A flag for it would add a record bit that the receiving software must
+  handle for a context that the image never writes.
+
+The flags are:
 
 =============  ============================================================
 Flag           Set when

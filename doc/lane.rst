@@ -278,12 +278,9 @@ Choices where the interface is silent
 * The reserved bits of an incoming context are ignored and written back as 0.
 * When no pulse is open, the pulse fields of a written-back context are 0.
   When the committed state of frame 95 is INVALID, ``state`` is 0.
-* A closure of zero width gives no record. This happens when a pulse carried
-  in with start ``96 * block`` does not continue at frame 0, or is closed by
-  the restart flag.
-* The width field and the divisor saturate at 4,095, and a closure is
-  dropped as zero width only when its true width is 0. Wider pulses only
-  arise from a context that several skipped blocks left behind.
+* The width field and the divisor saturate at 4,095. Wider pulses only
+  arise from a context that several skipped blocks left behind. Which
+  closures give no record is defined in the detector chapter, Records.
 * A context ``state`` of ``N_STATES`` or more counts as ``state_valid``
   clear, for the initial metrics and for the pulse former's ``prev``.
 * The fault flag of an overrun closure is that of the pulse or of the block

@@ -94,13 +94,27 @@ Status after reset              every counter reads 0 from the first cycle after
 Register bus                    ``lb_ack`` high in exactly the cycle after each ``lb_req``
 ==============================  ===========================================================
 
-The block of a record is not in the record. The bench derives it from the end
-frame ``E = start + width - 1`` as ``(E + 1) // 96``, less one for a
-continuation segment, which ends the block in which it is sent. A record of
-width 4,095 may carry a saturated width, so it is left out of the block order
-check. On the model's
-own vectors this rule gave the block that the model recorded for all 2,508
-records of three test sets.
+The block of a record is not in the record. When the width is below 4,095,
+the bench derives it from the end frame ``E = start + width - 1`` as
+``(E + 1) // 96``, less one for a continuation segment, which ends the block
+in which it is sent. On the model's own vectors this rule gave the block that
+the model recorded for all 2,508 records of three test sets.
+
+A width of 4,095 may be saturated, so its end frame is not known, and the
+block must be found from the start and the well. A pulse that stays open
+through a block in which its group is decoded is cut into a segment at the
+end of that block, so every record is at most 192 frames wide unless a
+context carried its pulse over blocks in which the group was not decoded
+(skipped blocks, or a context made by hand). A record of width 4,095 is
+therefore sent in the first block after its start in which the well's group
+is decoded, that is the smallest block number ``b`` among the headers of that
+group with ``96 * b > start``. In a lane vector set every group is sent in
+every block, so the block is ``max(B, start // 96 + 1)``, with ``B`` the
+first block of the set. With this rule, records of width 4,095 can enter the
+block order check like every other record. ``tests/test_model.py`` checks it
+against the block that the bit-exact model records, on six sets of random
+contexts with starts from 300 frames ahead to 6,000 frames back (overrun
+closures, segments and plain closures of width 4,095 at both chain lengths).
 
 The steady-state rate is the mean interval between the acceptance cycles of
 successive group headers over the later half of the run. The earlier half is

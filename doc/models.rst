@@ -189,10 +189,6 @@ Choices where the arithmetic chapter is silent
 
 The lane RTL must make the same choices, so they are listed here.
 
-* A pulse whose width at closing would be zero gives no record. This happens
-  when a pulse that was cut into a segment at the end of block k ends at frame
-  ``96k + 95``, or is closed by a restart or an invalid frame at the start of
-  block k + 1. The segment already covers all its frames.
 * The fault flag of a record is the pulse's own fault bit OR the fault flag of
   the block in which the record is sent. This includes a pulse closed by the
   restart flag before frame 0.
@@ -602,6 +598,11 @@ context state 36 and 63 with               same records, survivors and
 open pulses from 4,095, 4,096 and 4,800    three overrun records of width
 frames back and one from ``96 * block``,   4,095, amplitudes divided by 4,095,
 restart in block 50                        no record of width 0
+open pulses from ``96 * block - 1``,       one record of width 1 and no
+``96 * block``, 1, 95, 96 and 5,000        other, in the bit-exact and the
+frames after it and 2^32 - 1, closed       floating model, and no pulse left
+before frame 0 by the restart flag and by  open in the context
+a baseline frame
 ``PC_CHAIN_LEN`` of 6, 9, ``eight`` or     the models refuse to load
 empty
 =========================================  ===================================

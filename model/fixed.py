@@ -271,7 +271,7 @@ class FixedLane:
         def close(mask, end, flags, event):
             for i in np.flatnonzero(mask):
                 width = int(end[i] if np.ndim(end) else end) - int(pulse["pulse_start"][i]) + 1
-                # A continued pulse that ends at its block boundary has nothing left to report.
+                # A closure of width 0 or less has no frame to report.
                 if width <= 0:
                     continue
                 width = self.record_width(width)

@@ -375,6 +375,75 @@ def test_width_saturates_at_twelve_bits(lane):
     print("overrun closure: widths 4,095, 4,096 and 4,800 give 4,095, a width of 0 gives no record", flush=True)
 
 
+
+def test_start_after_closing_gives_no_record(lane):
+    from model.floating import FloatLane, init_float_context
+    fp = model_for("mid")
+    floating = FloatLane(fp)
+    block = 50
+    first = 96 * block
+    starts = [first - 1, first, first + 1, first + 95, first + 96, first + 5000, (1 << 32) - 1]
+    samples = quiet(lane.q, BLOCK_FRAMES)
+
+    def contexts(context):
+        context["pulse_open"][:len(starts)] = 1
+        context["pulse_label"][:len(starts)] = 1
+        context["pulse_start"][:len(starts)] = starts
+        context["pulse_sum0"][:len(starts)] = 3000
+        context["pulse_sum1"][:len(starts)] = 2000
+        return context
+
+    # close every carried pulse before frame 0, by the restart flag and by a baseline frame
+    for restart in (True, False):
+        fixed = lane.decode_block(block, np.arange(16), contexts(init_context(lane.q, 16)), samples,
+                                  ALL_VALID, restart=restart)
+        real = floating.decode_block(block, np.arange(16), contexts(init_float_context(fp, 16)),
+                                     samples.astype(float), ALL_VALID, restart=restart)
+        for result in (fixed, real):
+            assert [(r.well, r.start, r.width) for r in result.records] == [(0, first - 1, 1)]
+            assert not result.context["pulse_open"][:len(starts)].any()
+        assert fixed.records[0].flags == (FLAG_OVERRUN | FLAG_TRUNCATED if restart else 0)
+    print("carried starts from 96 * block on: no record and no open pulse in either model, "
+          "a start one frame earlier gives width 1", flush=True)
+
+
+
+def test_saturated_record_block_from_start():
+    # A record of width 4,095 is sent in the first block after its start.
+    graph = Graph(CHAIN_LEN)
+    q = quantize(model_for("mid"))
+    kinds = {"overrun": 0, "segment": 0, "closure": 0}
+    for trial in range(6):
+        rng = np.random.default_rng([trial, 99])
+        first_block = int(rng.integers(45, 200))
+        first = 96 * first_block
+        context = init_context(q, 48)
+        for well in range(48):
+            label = int(rng.integers(0, 4))
+            back = rng.choice([rng.integers(0, 200), rng.integers(3900, 6000), rng.integers(-300, 0)])
+            context["pulse_open"][well] = int(rng.integers(0, 4) > 0)
+            context["pulse_label"][well] = label
+            context["pulse_start"][well] = max(0, first - int(back))
+            context["pulse_sum0"][well] = int(rng.integers(0, 65536))
+            context["pulse_sum1"][well] = int(rng.integers(0, 65536))
+            if rng.integers(0, 2):
+                context["state"][well] = graph.dye_state(label, int(rng.integers(1, graph.chain_len + 1)))
+        restarts = [(int(g), int(b)) for g, b in zip(rng.integers(0, 3, 2), rng.integers(0, 3, 2))]
+        plateaus = [(int(w), 0, int(rng.integers(1, 200)), int(rng.integers(0, 4)))
+                    for w in rng.choice(48, 20, replace=False)]
+        result = lanevec.build("mid", 48, 3, trial, restarts=restarts, long_pulses=plateaus,
+                               first_block=first_block, context=context)
+        for record in result["records"]:
+            if record.width != 4095:
+                continue
+            assert record.block == max(first_block, record.start // 96 + 1), record
+            kind = ("overrun" if record.flags & FLAG_OVERRUN else
+                    "segment" if record.flags & FLAG_CONTINUATION else "closure")
+            kinds[kind] += 1
+    assert all(count > 0 for count in kinds.values()), kinds
+    print(f"records of width 4,095 sent in the first block after their start: {kinds}", flush=True)
+
+
 # lane vector files
 
 def read_lane_files(directory):

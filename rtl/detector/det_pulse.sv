@@ -411,15 +411,17 @@ module det_pulse
   // Every record starts at state3.start. A closure ends before this frame (an
   // overrun closure at frame 0, which is block_first) and a segment after
   // frame 95 (block_next). Both widths are formed from registers and only
-  // the last select waits for the pulse decisions.
+  // the last select waits for the pulse decisions. The borrow of the closure
+  // marks a start after its last frame.
   logic [FRAME_W-1:0] closed_width3, segment_width3;
+  logic               closed_borrow3;
 
-  assign closed_width3 = frame_number3 - state3.start;
+  assign {closed_borrow3, closed_width3} = {1'b0, frame_number3} - {1'b0, state3.start};
   assign segment_width3 = block_next - state3.start;
 
   // stage 4: push the record, start the baseline and gain updates
-  // A pulse carried in at the block start and closed at frame 0 has no width left, so
-  // it gives no record. The test is on the full frame numbers.
+  // A closure whose width is 0 or less gives no record. The test is on the
+  // full frame numbers.
   well_t              state4;
   logic               dye4, steady4;
   logic [1:0]         dye_index4;
@@ -431,7 +433,7 @@ module det_pulse
       push <= 1'b0;
     else
       push <= valid_pipe[3] && record3
-              && (record_flags3[REC_FLAG_CONTINUATION] || closed_width3 != '0);
+              && (record_flags3[REC_FLAG_CONTINUATION] || !closed_borrow3 && closed_width3 != '0);
 
   always_ff @(posedge clk) begin
     push_well <= group_first_well + WELL_INDEX_W'(tag[3].well);
