@@ -11,11 +11,11 @@ chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 echo "chain length: ${PC_CHAIN_LEN:-8}"
 
 echo "lint: verilator"
-verilator --lint-only -Wall $chain_define flow/ooc_lane.vlt rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv --top-module det_lane
+verilator --lint-only -Wall $chain_define flow/ooc_lane.vlt rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/common/chain_len_check.sv rtl/detector/*.sv --top-module det_lane
 
 echo "lint and synthesis: yosys read_slang, synth_ecp5"
 yosys -q -l "$out/synth.log" \
-  -p "read_slang $chain_define -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/detector/*.sv; synth_ecp5 -top det_lane -json $out/lane.json; stat"
+  -p "read_slang $chain_define -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/common/chain_len_check.sv rtl/detector/*.sv; synth_ecp5 -top det_lane -json $out/lane.json; stat"
 
 echo "place and route: nextpnr-ecp5 out of context at ${LANE_FREQ:=117} MHz, seed ${LANE_SEED:=1}, ${LANE_PLACER:=static} placer"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \

@@ -9,6 +9,7 @@ rtl/common/stream_slice.sv
 rtl/common/dsp_mult.sv
 rtl/common/cdc_regport.sv
 rtl/common/settings_xfer.sv
+rtl/common/chain_len_check.sv
 rtl/ctrl/spi_slave.sv
 rtl/ctrl/regbus.sv
 rtl/ctrl/regfile.sv

@@ -63,12 +63,7 @@ module regfile
     assign dp_hit[i] = dp_mapped(i);
   end
 
-  // Stop elaboration for an unsupported chain length. The missing module is
-  // there as well because Verilator only warns on $fatal under -Wno-fatal.
-  if (CHAIN_LEN != 7 && CHAIN_LEN != 8) begin : g_chain_len_check
-    $fatal(1, "CHAIN_LEN must be 7 or 8");
-    chain_len_must_be_7_or_8 unsupported ();
-  end
+  chain_len_check #(.CHAIN_LEN(CHAIN_LEN)) chain_len ();
 
   assign write = req && we;
 

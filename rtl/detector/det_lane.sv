@@ -29,12 +29,7 @@ module det_lane
   localparam int QUEUE_DEPTH = 16;
   localparam int SLOTS = 3;
 
-  // Stop elaboration for an unsupported chain length. The missing module is
-  // there as well because Verilator only warns on $fatal under -Wno-fatal.
-  if (CHAIN_LEN != 7 && CHAIN_LEN != 8) begin : g_chain_len_check
-    $fatal(1, "CHAIN_LEN must be 7 or 8");
-    chain_len_must_be_7_or_8 unsupported ();
-  end
+  chain_len_check #(.CHAIN_LEN(CHAIN_LEN)) chain_len ();
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;

@@ -105,7 +105,8 @@ if [ "$only" = all ] || [ "$only" = lane ]; then
   echo "fullsize: building the lane run"
   if verilator $chain_define --cc --exe --build -j 4 -Wno-fatal --top-module lane_rate_top $chain_define \
        -Mdir "$work/obj" -o lane_rate -CFLAGS "-O1 -std=c++17" \
-       "$root/rtl/pkg/pc_pkg.sv" "$root/rtl/common/dsp_mult.sv" "$root"/rtl/detector/*.sv \
+       "$root/rtl/pkg/pc_pkg.sv" "$root/rtl/common/dsp_mult.sv" "$root/rtl/common/chain_len_check.sv" \
+       "$root"/rtl/detector/*.sv \
        "$here/lane_rate_top.sv" "$here/lane_rate.cpp" > "$work/build.log" 2>&1; then
     for case in "mid 1024 21" "low 1024 22" "high 1024 23" "mid 16384 24"; do
       set -- $case
