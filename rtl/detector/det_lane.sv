@@ -289,9 +289,8 @@ module det_lane
   assign base_we = take_context && context_index[1:0] == 2'd1;
   assign base_data = setup_context_valid ? {base_word1, base_word0}
                                          : setup_init_baseline;
-  // Take a context state of N_STATES or more as not valid
-  assign init_known = setup_context_valid && word_data[16 + STATE_W] && !setup_restart
-                      && 32'(word_data[16 +: STATE_W]) < N_STATES;
+  assign init_known = setup_context_valid && !setup_restart
+                      && context_state_known(word_data[16 + STATE_W], word_data[16 +: STATE_W]);
 
   always_ff @(posedge clk) begin
     if (take_context && context_index[1:0] == 2'd0) begin

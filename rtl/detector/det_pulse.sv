@@ -224,8 +224,9 @@ module det_pulse
   assign carried = {context_data, context_low};
 
   always_comb begin
-    init_state.prev = (group_context_valid && carried.state_valid && !group_restart
-                       && 32'(carried.state) < N_STATES) ? {1'b0, carried.state} : INVALID;
+    init_state.prev = (group_context_valid && !group_restart
+                       && context_state_known(carried.state_valid, carried.state))
+                      ? {1'b0, carried.state} : INVALID;
     init_state.base0 = group_context_valid ? carried.baseline0 : group_init_baseline[0];
     init_state.base1 = group_context_valid ? carried.baseline1 : group_init_baseline[1];
     init_state.gain = group_context_valid ? carried.gain : group_init_gain;

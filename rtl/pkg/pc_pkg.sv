@@ -48,6 +48,13 @@ package pc_pkg;
     return N_BASE_STATES + dye * CHAIN_LEN + (pos - 1);
   endfunction
 
+  // A context state of N_STATES or more counts as not valid. Such a value can
+  // come from a context written by an image of another chain length.
+  function automatic logic context_state_known(input logic state_valid,
+                                               input logic [STATE_W-1:0] state);
+    return state_valid && 32'(state) < N_STATES;
+  endfunction
+
   // detector parameter set, one bank
   typedef struct packed {
     logic [N_DYES-1:0][1:0][15:0]          mu;         // u8.8 dye offset per channel
