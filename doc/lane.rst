@@ -294,7 +294,10 @@ the eight-state lane uses the figures below (run 15 of the record Detector lane
 out of context, commit 7abe9d4). It meets 116.7 MHz on placement seeds 1, 3 and
 4 (120.9 to 127.0 MHz), and on seed 2 the static placer did not converge.
 Release 1.0's seven-state lane used 14,433 LUT4 and 10,103 flip-flops with the
-same block RAM and multipliers.
+same block RAM and multipliers. Run 16 of that record (commit 57cee8f), which
+drops closures of negative width, used 44 LUT4 more with the same other
+counts and met 116.7 MHz on seed 1 at 125.50 MHz. The other seeds were not
+placed again.
 
 ===============  ======  ====================================================
 Resource         Used    Notes

@@ -269,3 +269,30 @@ and 25 of 25 at seven on the merged design (commit 721647e).
 The lane has still not been placed with the rest of the image, so the reach from
 the DSP columns to the survivor EBRs next to the other lane and the calibration
 unit is not known at eight states.
+
+## Run 16, closures of negative width
+
+The pulse former pushed a closure whose carried start lay after its closing
+frame, because the unsigned width wrapped and then saturated at 4,095. The
+push test now takes the borrow of the same 33-bit subtraction, so such a
+closure gives no record (detector chapter, Records). The same sources fold
+the out-of-range context-state test into a `pc_pkg` function and the
+chain-length stop into `chain_len_check`, neither of which changes the
+logic. Run 16 placed the lane sources of commit 57cee8f on seed 1 with
+`LANE_OUT=dir LANE_FREQ=116.7 LANE_SEED=1 bash flow/ooc_lane.sh`.
+
+```
+Info: Max frequency for clock 'clk': 125.50 MHz (PASS at 116.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_acs.tag_TRELLIS_FF_Q_72.Q
+Info:      setup  0.00  7.97 Source u_acs.metric6_TRELLIS_FF_Q_257.DI
+```
+
+| Run | LUT4 | FF | DP16KD | MULT18X18D | DPR16X4 | Fmax seed 1 (MHz) |
+|---|---|---|---|---|---|---|
+| 15 (commit 7abe9d4) | 15,311 | 10,871 | 17 | 35 | 356 | 120.92 |
+| 16 (commit 57cee8f) | 15,355 | 10,871 | 17 | 35 | 356 | 125.50 |
+
+The borrow test costs 44 LUT4. The worst path is the stage 5 metric select of
+the compare-select (1.08 ns logic, 6.49 ns routing), so the pulse former stays
+off the critical paths. Seeds 2 to 4 and the seven-state build were not placed
+for run 16.
