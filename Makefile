@@ -13,7 +13,7 @@ PNR_JOBS ?= 4
 PNR_TIMEOUT ?= 5400
 
 # Duration states per dye chain, 7 or 8, handed to every tool that reads the RTL
-PC_CHAIN_LEN ?= 8
+PC_CHAIN_LEN := $(shell . flow/chain_len.sh && echo $$PC_CHAIN_LEN)
 export PC_CHAIN_LEN
 
 .PHONY: all test lint synth resources pack regions pnr seeds bitstream release model clean FORCE

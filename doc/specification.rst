@@ -236,7 +236,11 @@ lengths are verified.
 
 Every make target and script passes the value to each tool that reads the
 sources as the definition ``-DPC_CHAIN_LEN=``\ *n*, and ``pc_pkg`` sets
-``CHAIN_LEN`` from it. A source read without the definition gets 8.
+``CHAIN_LEN`` from it. A source read without the definition gets 8. The
+default of the flow is written once, in ``flow/chain_len.sh``. The scripts
+source that file, and the Makefile, ``flow/synth.tcl`` and the models read
+their default from it. A model test checks that it equals the default of
+``pc_pkg``.
 
 ==========================================  ===================================
 Step                                        Reads the sources with

@@ -4,7 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. flow/chain_len.sh
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 
 out=${CT_OOC_OUT:-build/cornerturn/ooc}
 seeds=${SEEDS:-"1 2 3"}

@@ -7,8 +7,9 @@ out=${LANE_OUT:-build/lane}
 mkdir -p "$out"
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
-echo "chain length: ${PC_CHAIN_LEN:-8}"
+. flow/chain_len.sh
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
+echo "chain length: $PC_CHAIN_LEN"
 
 echo "lint: verilator"
 verilator --lint-only -Wall $chain_define flow/ooc_lane.vlt rtl/pkg/pc_pkg.sv rtl/common/dsp_mult.sv rtl/common/chain_len_check.sv rtl/detector/*.sv --top-module det_lane

@@ -4,7 +4,7 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 
 # primitives: flip-flop cells from the simulation library, the rest as black boxes
 yosys read_verilog -lib -specify $cells/cells_sim.v
-set chain_len [expr {[info exists ::env(PC_CHAIN_LEN)] ? $::env(PC_CHAIN_LEN) : 8}]
+set chain_len [exec bash -c {. flow/chain_len.sh && echo $PC_CHAIN_LEN}]
 yosys read_slang -DPC_CHAIN_LEN=$chain_len --keep-hierarchy -v $cells/cells_bb.v -f flow/rtl.f --top top
 
 # keep the units apart through synthesis

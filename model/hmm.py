@@ -1,18 +1,31 @@
 """Detector state graph"""
 
 import os
+import re
+from pathlib import Path
 
 import numpy as np
 
 DYES = 4
 BASE_STATES = 4
 CHAIN_LENGTHS = (7, 8)
+DEFAULT_FILE = Path(__file__).resolve().parents[1] / "flow" / "chain_len.sh"
+
+
+def chain_default():
+    # Take the default from the file that the scripts source.
+    match = re.search(r"^PC_CHAIN_LEN=\$\{PC_CHAIN_LEN:-(\d+)\}$", DEFAULT_FILE.read_text(), re.M)
+    if not match:
+        raise ValueError(f"{DEFAULT_FILE} gives no default PC_CHAIN_LEN")
+    return match.group(1)
 
 
 def chain_setting():
     # Read PC_CHAIN_LEN like the RTL macro of the same name, so that one
     # setting picks the build for the models, the benches and the agreement.
-    text = os.environ.get("PC_CHAIN_LEN", "8")
+    text = os.environ.get("PC_CHAIN_LEN")
+    if text is None:
+        text = chain_default()
     if not text.isdigit() or int(text) not in CHAIN_LENGTHS:
         raise ValueError(f"PC_CHAIN_LEN must be one of {CHAIN_LENGTHS}, not {text!r}")
     return int(text)

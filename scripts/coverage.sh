@@ -20,7 +20,8 @@ mkdir -p "$dat" "$out/results"
 root=$here
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. "$here/flow/chain_len.sh"
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 if [ -n "$commit" ]; then
   mkdir -p "$out/tree"
   if ! git -C "$here" archive "$commit" | tar -x -C "$out/tree"; then

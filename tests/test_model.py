@@ -17,7 +17,7 @@ from model import lanevec  # noqa: E402
 from model.fixed import (BLOCK_FRAMES, FLAG_CONTINUATION, FLAG_FAULT, FLAG_OVERRUN,  # noqa: E402
                          FLAG_TRUNCATED, FixedLane, init_context, pack_contexts,
                          pack_record, unpack_contexts, unpack_record)
-from model.hmm import CHAIN_LEN, Graph  # noqa: E402
+from model.hmm import CHAIN_LEN, Graph, chain_default  # noqa: E402
 from model.params import (chain_of_params, context_layout, layout_width, model_for, pack,  # noqa: E402
                           params_from_hex, params_hex, params_layout, quantize, unpack)
 
@@ -70,7 +70,8 @@ def test_package_default_is_eight(package):
     default = re.search(r"`ifndef\s+PC_CHAIN_LEN\s+`define\s+PC_CHAIN_LEN\s+(\d+)\s+`endif", text)
     assert default and int(default.group(1)) == 8, "pc_pkg must default PC_CHAIN_LEN to 8"
     assert re.search(r"localparam\s+int\s+CHAIN_LEN\s*=\s*`PC_CHAIN_LEN\s*;", text)
-    print(f"package: PC_CHAIN_LEN defaults to 8, models at {CHAIN_LEN}", flush=True)
+    assert chain_default() == default.group(1), "pc_pkg and flow/chain_len.sh give different defaults"
+    print(f"package and flow/chain_len.sh: PC_CHAIN_LEN defaults to 8, models at {CHAIN_LEN}", flush=True)
 
 
 @pytest.mark.parametrize("setting", ["6", "9", "eight", ""])

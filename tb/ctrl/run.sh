@@ -4,7 +4,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # lint at the chain length that PC_CHAIN_LEN selects
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. flow/chain_len.sh
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 out=build/ctrl/tb
 mkdir -p "$out"
 

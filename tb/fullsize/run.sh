@@ -6,7 +6,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=${FULLSIZE_SRC:-$(cd "$here/../.." && pwd)}
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. "$here/../../flow/chain_len.sh"
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 rtl=${CT_RTL_DIR:-$root/rtl}
 build=${FULLSIZE_BUILD:-$(cd "$here/../.." && pwd)/build/fullsize}
 limit=${FULLSIZE_LIMIT:-1200}

@@ -5,8 +5,8 @@ cd "$(dirname "$0")/../.."
 
 # Chains of eight are the released build. PC_CHAIN_LEN=7 builds and runs
 # the seven-state lane with its own cases in a folder of its own.
-chain=${PC_CHAIN_LEN:-8}
-export PC_CHAIN_LEN=$chain
+. flow/chain_len.sh
+chain=$PC_CHAIN_LEN
 build=build/lane_tb
 [ "$chain" = 8 ] || build=build/lane_tb_chain$chain
 rtl=${LANE_RTL:-rtl}

@@ -5,7 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. "$root/flow/chain_len.sh"
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 rtl=${SPLIT_RTL_DIR:-$root/rtl}
 build=${SPLIT_BUILD:-$root/build/cornerturn/split}
 seeds=${SEEDS:-1 2 3}
