@@ -278,21 +278,24 @@ push test now takes the borrow of the same 33-bit subtraction, so such a
 closure gives no record (detector chapter, Records). The same sources fold
 the out-of-range context-state test into a `pc_pkg` function and the
 chain-length stop into `chain_len_check`, neither of which changes the
-logic. Run 16 placed the lane sources of commit 57cee8f on seed 1 with
-`LANE_OUT=dir LANE_FREQ=116.7 LANE_SEED=1 bash flow/ooc_lane.sh`.
+logic. Run 16 placed the lane sources of commit 57cee8f on seeds 1, 3 and 4
+with `LANE_OUT=dir LANE_FREQ=116.7 LANE_SEED=n bash flow/ooc_lane.sh`.
 
 ```
-Info: Max frequency for clock 'clk': 125.50 MHz (PASS at 116.70 MHz)
+seed 1: Info: Max frequency for clock 'clk': 125.50 MHz (PASS at 116.70 MHz)
 Info:   clk-to-q  0.40  0.40 Source u_acs.tag_TRELLIS_FF_Q_72.Q
 Info:      setup  0.00  7.97 Source u_acs.metric6_TRELLIS_FF_Q_257.DI
+seed 3: Info: Max frequency for clock 'clk': 124.73 MHz (PASS at 116.70 MHz)
+seed 4: Info: Max frequency for clock 'clk': 123.41 MHz (PASS at 116.70 MHz)
 ```
 
-| Run | LUT4 | FF | DP16KD | MULT18X18D | DPR16X4 | Fmax seed 1 (MHz) |
+| Run | LUT4 | FF | DP16KD | MULT18X18D | DPR16X4 | Fmax seeds 1, 3, 4 (MHz) |
 |---|---|---|---|---|---|---|
-| 15 (commit 7abe9d4) | 15,311 | 10,871 | 17 | 35 | 356 | 120.92 |
-| 16 (commit 57cee8f) | 15,355 | 10,871 | 17 | 35 | 356 | 125.50 |
+| 15 (commit 7abe9d4) | 15,311 | 10,871 | 17 | 35 | 356 | 120.92, 125.64, 127.00 |
+| 16 (commit 57cee8f) | 15,355 | 10,871 | 17 | 35 | 356 | 125.50, 124.73, 123.41 |
 
-The borrow test costs 44 LUT4. The worst path is the stage 5 metric select of
-the compare-select (1.08 ns logic, 6.49 ns routing), so the pulse former stays
-off the critical paths. Seeds 2 to 4 and the seven-state build were not placed
-for run 16.
+The borrow test costs 44 LUT4. On seeds 1 and 3 the worst path is the stage 5
+metric select of the compare-select (on seed 1 1.08 ns logic and 6.49 ns
+routing). On seed 4 it ends in the write-back word register of the pulse
+former (8.10 ns), not in the width or push logic. Seed 2 and the seven-state
+build were not placed for run 16.
