@@ -296,8 +296,8 @@ out of context, commit 7abe9d4). It meets 116.7 MHz on placement seeds 1, 3 and
 Release 1.0's seven-state lane used 14,433 LUT4 and 10,103 flip-flops with the
 same block RAM and multipliers. Run 16 of that record (commit 57cee8f), which
 drops closures of negative width, used 44 LUT4 more with the same other
-counts and met 116.7 MHz on seeds 1, 3 and 4 (123.4 to 125.5 MHz). Seed 2
-was not placed again.
+counts and met 116.7 MHz on seeds 1, 3 and 4 (123.4 to 125.5 MHz), and on
+seed 2 with the heap placer (126.9 MHz).
 
 ===============  ======  ====================================================
 Resource         Used    Notes

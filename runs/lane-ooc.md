@@ -297,5 +297,7 @@ seed 4: Info: Max frequency for clock 'clk': 123.41 MHz (PASS at 116.70 MHz)
 The borrow test costs 44 LUT4. On seeds 1 and 3 the worst path is the stage 5
 metric select of the compare-select (on seed 1 1.08 ns logic and 6.49 ns
 routing). On seed 4 it ends in the write-back word register of the pulse
-former (8.10 ns), not in the width or push logic. Seed 2 and the seven-state
-build were not placed for run 16.
+former (8.10 ns), not in the width or push logic. Seed 2 was placed with the
+heap placer, as for run 15 (`LANE_PLACER=heap`), and met 116.7 MHz at
+126.94 MHz (run 15: 128.85) on an emission multiplier input. The seven-state
+build was not placed for run 16.
