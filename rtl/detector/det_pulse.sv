@@ -413,7 +413,7 @@ module det_pulse
   // overrun closure at frame 0, which is block_first) and a segment after
   // frame 95 (block_next). Both widths are formed from registers and only
   // the last select waits for the pulse decisions. The borrow of the closure
-  // marks a start after its last frame.
+  // marks a start after the closing frame, which is a negative width.
   logic [FRAME_W-1:0] closed_width3, segment_width3;
   logic               closed_borrow3;
 
