@@ -14,12 +14,21 @@ from model.fixed import BLOCK_COMMIT, GROUP_WELLS, WIDTH_MAX, init_context  # no
 from model.hmm import CHAIN_LEN, CHAIN_LENGTHS, Graph  # noqa: E402
 from model.params import model_for, quantize  # noqa: E402
 
-FIRST_BLOCK = {"state": 3, "wide": 60}
+FIRST_BLOCK = {"state": 3, "wide": 60, "after": 70}
 STATES = {7: (28, 31), 8: (36, 63)}
 
 # Starts before the first frame of the block, for the wide case. A start of
 # 0 gives a width of 0 and so no record.
 WIDE_BACK = (4095, 4096, 4097, 5000, 96, 1, 0, 4094)
+
+# Starts from one frame before the block to the last frame number, for the
+# after case. None stands for 2^32 - 1.
+AFTER = (-1, 0, 1, 2, 3, 10, 47, 60, 95, 96, 97, 150, 191, 192, 5000, None)
+FRAME_LAST = (1 << 32) - 1
+
+# Last frame of the dye plateau that holds the third group's pulses open,
+# one inside the first block and one in the next
+AFTER_HOLD = (40, 130)
 
 
 def state_contexts(q, wells, chain_len, first, rng):
@@ -52,6 +61,27 @@ def wide_contexts(q, wells, graph, first, rng):
     return context
 
 
+def after_contexts(q, wells, graph, first, rng):
+    """Open pulses that start at or after the first frame of the block.
+
+    The first group is restarted and the second starts from B3, so both close
+    their pulses before frame 0. The third group is in the last chain state
+    and held in the dye, so its pulses close inside the block or the next.
+    """
+    context = init_context(q, wells)
+    for well in range(wells):
+        label = well % 4
+        offset = AFTER[well % len(AFTER)]
+        context["pulse_open"][well] = 1
+        context["pulse_label"][well] = label
+        context["pulse_start"][well] = FRAME_LAST if offset is None else first + offset
+        context["pulse_sum0"][well] = int(rng.integers(0, 65536))
+        context["pulse_sum1"][well] = int(rng.integers(0, 65536))
+        if well // GROUP_WELLS == 2:
+            context["state"][well] = graph.dye_state(label, graph.chain_len)
+    return context
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write lane vectors whose first block starts from contexts "
                                                  "made for one rule of the pulse former.")
@@ -76,6 +106,12 @@ def main():
     if args.case == "state":
         context = state_contexts(q, args.wells, args.chain_len, first, rng)
         long_pulses = [(well, 0, 24, (well // 4) % 4) for well in range(1, args.wells, 8)]
+    elif args.case == "after":
+        if args.wells < 3 * GROUP_WELLS:
+            parser.error("--case after needs three groups")
+        context = after_contexts(q, args.wells, graph, first, rng)
+        restarts = [(0, 0)]
+        long_pulses = [(well, 0, AFTER_HOLD[well % 2], well % 4) for well in range(2 * GROUP_WELLS, 3 * GROUP_WELLS)]
     else:
         if args.wells < 2 * GROUP_WELLS:
             parser.error("--case wide needs two groups")

@@ -5,14 +5,22 @@ import json
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+from model.fixed import unpack_contexts  # noqa: E402
+from model.params import context_from_words  # noqa: E402
+
 COMMIT = 96
-GROUP_WORDS = 8 + 64 + 1024
+GROUP_WELLS = 16
+HEADER_WORDS = 8
+GROUP_WORDS = HEADER_WORDS + 4 * GROUP_WELLS + 1024
+WRITE_BACK_WORDS = 2 + 4 * GROUP_WELLS
 
 
 def records(folder):
     for line in (folder / "records.hex").read_text().split():
         word = int(line, 16)
-        yield {"start": word >> 96, "width": (word >> 48) & 0xFFF, "flags": (word >> 68) & 0xF}
+        yield {"start": word >> 96, "width": (word >> 48) & 0xFFF, "flags": (word >> 68) & 0xF,
+               "well": (word >> 72) & 0x3FFFF}
 
 
 def headers(folder):
@@ -24,6 +32,43 @@ def headers(folder):
 def spans_boundary(record):
     end = record["start"] + record["width"] - 1
     return not record["flags"] & 4 and (record["start"] // COMMIT) < ((end) // COMMIT)
+
+
+def group_contexts(words, chain):
+    return unpack_contexts([context_from_words(words[4 * well:4 * well + 4]) for well in range(GROUP_WELLS)], chain)
+
+
+def start_after_close(folder):
+    """Carried pulses that start after the block's first frame and end with no record and no open pulse.
+
+    Such a pulse was closed at a frame before its start, which is a width of 0
+    or less.
+    """
+    chain = meta(folder)["chain_len"]
+    lines = (folder / "lane_in.hex").read_text().splitlines()
+    written = [int(word, 16) for word in (folder / "context.hex").read_text().split()]
+    started = {(r["well"], r["start"]) for r in records(folder)}
+    count = 0
+    for group in range(len(lines) // GROUP_WORDS):
+        words = [int(line.split()[1], 16) for line in lines[group * GROUP_WORDS:group * GROUP_WORDS + 72]]
+        block, first_well = words[0], words[1] & 0x3FFFF
+        if not words[1] >> 24 & 1:
+            continue
+        back = written[group * WRITE_BACK_WORDS:(group + 1) * WRITE_BACK_WORDS]
+        if back[:2] != [first_well, block]:
+            raise ValueError(f"write-back of group {group} is for well {back[0]} block {back[1]}")
+        carried = group_contexts(words[HEADER_WORDS:], chain)
+        after = group_contexts(back[2:], chain)
+        for well in range(GROUP_WELLS):
+            start = int(carried["pulse_start"][well])
+            if not carried["pulse_open"][well] or start <= COMMIT * block:
+                continue
+            if (first_well + well, start) in started:
+                continue
+            if after["pulse_open"][well] and after["pulse_start"][well] == start:
+                continue
+            count += 1
+    return count
 
 
 def meta(folder):
@@ -58,6 +103,7 @@ FEATURES = {
     "wide": lambda f: sum(r["width"] == 4095 for r in records(f)),
     "wide_segment": lambda f: sum(r["width"] == 4095 and bool(r["flags"] & 4) for r in records(f)),
     "state_beyond": lambda f: meta(f).get("states_beyond", 0),
+    "start_after_close": start_after_close,
 }
 
 

@@ -25,6 +25,8 @@ constexpr int kWriteBackWords = kContextWords + 2;
 constexpr int kGroupCycles = 2048;
 constexpr int kThroughputLimit = 2200;
 constexpr int kCommitFrames = 96;
+constexpr int kGroupWells = 16;
+constexpr unsigned kWidthMax = 4095;
 constexpr int kStatusPoll = 701;
 
 // lane status window
@@ -66,12 +68,10 @@ struct Record {
                && (word[0] & 0xFFFF) == 0;
     }
 
-    // A width of 4,095 may be saturated, so its end frame and block are not known
-    bool block_known() const { return width() < 4095; }
-
     // A segment ends the block it is emitted in, every other record is
-    // closed at the frame before the one that ends it.
-    long block() const {
+    // closed at the frame before the one that ends it. This only holds below
+    // a width of 4,095, which may be saturated.
+    long end_block() const {
         long end = static_cast<long>(start()) + width() - 1;
         long block = (end + 1) / kCommitFrames;
         return (flags() & 4) ? block - 1 : block;
@@ -83,13 +83,13 @@ struct Record {
         return text;
     }
 
-    std::string describe() const {
+    std::string describe(long block) const {
         char text[200];
         snprintf(text, sizeof text,
                  "%s well %u start %u width %u label %u amp %d/256 %d/256 flags %s%s%s%s block %ld",
                  hex().c_str(), well(), start(), width(), label(), amp0(), amp1(),
                  (flags() & 1) ? "F" : "-", (flags() & 2) ? "O" : "-", (flags() & 4) ? "C" : "-",
-                 (flags() & 8) ? "T" : "-", block());
+                 (flags() & 8) ? "T" : "-", block);
         return text;
     }
 };
@@ -100,7 +100,23 @@ struct Vectors {
     std::vector<Record> records;
     std::vector<uint32_t> context;
     uint32_t status[kStatusWords] = {};  // expected at the end of the stream
+    std::map<uint32_t, std::vector<long>> group_blocks;  // header blocks by first well
 };
+
+// A record of width 4,095 has no known end frame. It is sent in the first
+// block after its start in which its group is decoded, so that block is taken
+// from the headers. The result is -1 when no header of the group qualifies.
+long block_of(const Record& record, const Vectors& vectors) {
+    if (record.width() < kWidthMax) return record.end_block();
+    long found = -1;
+    for (const auto& group : vectors.group_blocks) {
+        if (record.well() < group.first || record.well() >= group.first + kGroupWells) continue;
+        for (long block : group.second)
+            if (block * kCommitFrames > static_cast<long>(record.start()) && (found < 0 || block < found))
+                found = block;
+    }
+    return found;
+}
 
 struct Options {
     std::string dir;
@@ -188,6 +204,10 @@ bool load_vectors(const std::string& dir, Vectors& vectors, std::string& error) 
         }
         vectors.input.emplace_back(kind, value);
     }
+
+    // collect the block of every group header
+    for (size_t at = 0; at + kGroupWords <= vectors.input.size(); at += kGroupWords)
+        vectors.group_blocks[vectors.input[at + 1].second & 0x3FFFF].push_back(vectors.input[at].second);
 
     // expected records
     lines.clear();
@@ -586,30 +606,36 @@ class Bench {
         }
         printf("%s: %zu records out, %zu expected, %zu missing, %zu extra\n", label.c_str(), records_.size(),
                vectors.records.size(), missing.size(), extra.size());
-        report_records(missing, extra);
+        report_records(vectors, missing, extra);
         check(missing.empty() && extra.empty(), label + ": every record matches, none lost or extra");
 
         // per-block counts
         std::map<long, std::pair<long, long>> per_block;
-        for (const Record& record : vectors.records) ++per_block[record.block()].first;
-        for (const Record& record : records_) ++per_block[record.block()].second;
+        for (const Record& record : vectors.records) ++per_block[block_of(record, vectors)].first;
+        for (const Record& record : records_) ++per_block[block_of(record, vectors)].second;
         for (const auto& entry : per_block)
             if (entry.second.first != entry.second.second)
                 printf("  block %ld: %ld records out, %ld expected\n", entry.first, entry.second.second,
                        entry.second.first);
 
         // blocks in order, wells in frame order, reserved bits clear
-        size_t out_of_block = 0, out_of_frame = 0, reserved = 0;
+        size_t out_of_block = 0, out_of_frame = 0, reserved = 0, widest = 0;
         std::map<uint32_t, uint32_t> last_start;
         long last_block = -1;
         for (size_t i = 0; i < records_.size(); ++i) {
             const Record& record = records_[i];
-            if (record.block_known() && record.block() < last_block) {
+            long block = block_of(record, vectors);
+            if (record.width() == kWidthMax) ++widest;
+            if (block < 0) {
                 if (out_of_block++ < static_cast<size_t>(options_.report))
-                    printf("  record %zu of block %ld follows block %ld: %s\n", i, record.block(),
-                           last_block, record.describe().c_str());
+                    printf("  record %zu has no block of its group after its start: %s\n", i,
+                           record.describe(block).c_str());
+            } else {
+                if (block < last_block && out_of_block++ < static_cast<size_t>(options_.report))
+                    printf("  record %zu of block %ld follows block %ld: %s\n", i, block, last_block,
+                           record.describe(block).c_str());
+                last_block = block;
             }
-            if (record.block_known()) last_block = record.block();
             auto previous = last_start.find(record.well());
             if (previous != last_start.end() && record.start() <= previous->second) {
                 if (out_of_frame++ < static_cast<size_t>(options_.report))
@@ -619,6 +645,8 @@ class Bench {
             last_start[record.well()] = record.start();
             if (!record.reserved_clear()) ++reserved;
         }
+        printf("%s: %zu records of width %u placed in blocks by their start and group\n", label.c_str(), widest,
+               kWidthMax);
         check(out_of_block == 0, label + ": records leave block by block");
         check(out_of_frame == 0, label + ": records of a well leave in frame order");
         check(reserved == 0, label + ": unused record bits are 0");
@@ -647,21 +675,23 @@ class Bench {
                    protocol_notes_);
     }
 
-    void report_records(const std::vector<Record>& missing, const std::vector<Record>& extra) {
+    void report_records(const Vectors& vectors, const std::vector<Record>& missing,
+                        const std::vector<Record>& extra) {
         int shown = 0;
         for (const Record& record : missing) {
             if (shown++ >= options_.report) break;
-            printf("  missing  %s\n", record.describe().c_str());
+            long block = block_of(record, vectors);
+            printf("  missing  %s\n", record.describe(block).c_str());
             for (const Record& other : extra)
-                if (other.well() == record.well() && other.block() == record.block()) {
-                    printf("  nearest  %s\n", other.describe().c_str());
+                if (other.well() == record.well() && block_of(other, vectors) == block) {
+                    printf("  nearest  %s\n", other.describe(block).c_str());
                     break;
                 }
         }
         shown = 0;
         for (const Record& record : extra) {
             if (shown++ >= options_.report) break;
-            printf("  extra    %s\n", record.describe().c_str());
+            printf("  extra    %s\n", record.describe(block_of(record, vectors)).c_str());
         }
     }
 

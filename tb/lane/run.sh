@@ -209,6 +209,12 @@ vectors wide_width "wide wide_segment overrun" python3 tb/lane/context_vectors.p
     --chain-len "$chain" &&
   bench wide_width pass "$build/wide_width" --seed=23 $noise
 
+# carried starts from the block's first frame to 2^32 - 1, closed before frame 0
+# by a restart and by a baseline frame, and inside the block or the next by a dye
+vectors after_close "start_after_close" python3 tb/lane/context_vectors.py --case after --wells 48 --blocks 3 \
+    --seed 46 --chain-len "$chain" &&
+  bench after_close pass "$build/after_close" --seed=25 $noise
+
 # vectors of the other chain length, which the bench must refuse at once
 other=$((15 - chain))
 vectors chain_mismatch "" $lanevec --snr mid --wells 16 --blocks 1 --seed 45 --chain-len "$other" &&
@@ -242,6 +248,28 @@ lines = ['fault 1' if line.startswith('fault ') else line for line in lines]
 open(p, 'w').write('\n'.join(lines))"
 else
   fail "planted faults need the snr_mid vectors"
+fi
+
+# Send a record of width 4,095 after the records of a later block. The lane
+# cannot be made to do that, so this plant runs only on the replay stand-in,
+# which sends the records in the order of the file.
+if [ "$dut" = replay ]; then
+  if [ -d "$build/wide_width" ]; then
+    rm -rf "${build:?}/plant_wide_order"
+    cp -r "$build/wide_width" "$build/plant_wide_order"
+    if python3 -c "
+import sys; p = sys.argv[1] + '/records.hex'; lines = open(p).read().split()
+wide = [i for i, line in enumerate(lines) if (int(line, 16) >> 48) & 0xFFF == 4095]
+sys.exit(1) if not wide else lines.append(lines.pop(wide[0]))
+open(p, 'w').write('\n'.join(lines) + '\n')" "$build/plant_wide_order"; then
+      fail_pattern="records leave block by block" bench plant_wide_order fail "$build/plant_wide_order" \
+        --seed=26 $noise
+    else
+      fail "plant_wide_order: wide_width has no record of width 4,095"
+    fi
+  else
+    fail "plant_wide_order needs wide_width"
+  fi
 fi
 
 # Plant the outputs of a faulty lane model for the input of each eighth-state
