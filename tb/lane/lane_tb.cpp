@@ -645,8 +645,8 @@ class Bench {
             last_start[record.well()] = record.start();
             if (!record.reserved_clear()) ++reserved;
         }
-        printf("%s: %zu records of width %u placed in blocks by their start and group\n", label.c_str(), widest,
-               kWidthMax);
+        printf("%s: %zu records of width %u checked in the first block of their group after their start\n",
+               label.c_str(), widest, kWidthMax);
         check(out_of_block == 0, label + ": records leave block by block");
         check(out_of_frame == 0, label + ": records of a well leave in frame order");
         check(reserved == 0, label + ": unused record bits are 0");

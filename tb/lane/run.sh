@@ -258,14 +258,29 @@ if [ "$dut" = replay ]; then
     rm -rf "${build:?}/plant_wide_order"
     cp -r "$build/wide_width" "$build/plant_wide_order"
     if python3 -c "
-import sys; p = sys.argv[1] + '/records.hex'; lines = open(p).read().split()
-wide = [i for i, line in enumerate(lines) if (int(line, 16) >> 48) & 0xFFF == 4095]
-sys.exit(1) if not wide else lines.append(lines.pop(wide[0]))
-open(p, 'w').write('\n'.join(lines) + '\n')" "$build/plant_wide_order"; then
+import json, sys
+folder = sys.argv[1]
+first = json.load(open(folder + '/meta.json'))['first_block']
+lines = open(folder + '/records.hex').read().split()
+fields = [(word >> 72 & 0x3FFFF, word >> 96, word >> 48 & 0xFFF, word >> 70 & 1) for word in map(lambda l: int(l, 16), lines)]
+def block(well, start, width, segment):
+    return max(first, start // 96 + 1) if width == 4095 else (start + width) // 96 - segment
+# move a wide record past a record of a later block, ahead of its own well's next record
+for i, record in enumerate(fields):
+    if record[2] != 4095:
+        continue
+    for j in range(i + 1, len(fields)):
+        if fields[j][0] == record[0]:
+            break
+        if block(*fields[j]) > block(*record):
+            lines.insert(j, lines.pop(i))
+            open(folder + '/records.hex', 'w').write('\\n'.join(lines) + '\\n')
+            sys.exit(0)
+sys.exit(1)" "$build/plant_wide_order"; then
       fail_pattern="records leave block by block" bench plant_wide_order fail "$build/plant_wide_order" \
         --seed=26 $noise
     else
-      fail "plant_wide_order: wide_width has no record of width 4,095"
+      fail "plant_wide_order: no record of width 4,095 can be moved"
     fi
   else
     fail "plant_wide_order needs wide_width"
