@@ -28,8 +28,8 @@ lane with ``PC_CHAIN_LEN=7 tb/lane/run.sh``, which passes
 ``-DPC_CHAIN_LEN=7`` to Verilator, makes the vectors with chains of seven and
 works in ``build/lane_tb_chain7``, so both lengths can run side by side. The
 seven-state build runs the cases of release 1.0 and its four planted faults,
-context_state, wide_width and chain_mismatch, and the faulty model
-width_low_bits. The eighth-state cases and the other faulty models run only
+context_state, wide_width, after_close and chain_mismatch, and the faulty
+model width_low_bits. The eighth-state cases and the other faulty models run only
 with chains of eight. ``LANE_RTL=DIR`` takes the package and the lane from ``DIR`` in place
 of ``rtl``.
 
@@ -110,8 +110,11 @@ therefore sent in the first block after its start in which the well's group
 is decoded, that is the smallest block number ``b`` among the headers of that
 group with ``96 * b > start``. In a lane vector set every group is sent in
 every block, so the block is ``max(B, start // 96 + 1)``, with ``B`` the
-first block of the set. With this rule, records of width 4,095 can enter the
-block order check like every other record. ``tests/test_model.py`` checks it
+first block of the set. The bench applies the general form of the rule to the
+headers of the set it sends, so records of width 4,095 enter the block order
+check like every other record. A record of width 4,095 for which no header of
+its group qualifies fails the check, and the bench prints how many such
+records it checked. ``tests/test_model.py`` checks it
 against the block that the bit-exact model records, on six sets of random
 contexts with starts from 300 frames ahead to 6,000 frames back (overrun
 closures, segments and plain closures of width 4,095 at both chain lengths).
@@ -185,6 +188,12 @@ wide_width       ``context_vectors.py --case wide``, 32         records of width
                  restarted in block 60, group 1 in the last
                  chain state with half its wells held in the
                  dye
+after_close      ``context_vectors.py --case after``, 48        a carried pulse that starts
+                 wells, blocks 70 to 72, open pulses that       after the first frame of its
+                 start from ``96 * block - 1`` to 2^32 - 1,     block and leaves neither a
+                 group 0 restarted in block 70, group 2 in      record nor an open pulse
+                 the last chain state and held in the dye
+                 to frame 40 or 130
 chain_mismatch   mid SNR, 16 wells, 1 block, made with the
                  other chain length
 ===============  =============================================  ===========================
@@ -203,6 +212,24 @@ In wide_width the starts lie 4,094, 4,095, 4,096, 4,097 and 5,000 frames
 before the block, which gives true widths on both sides of 4,095. A start of
 exactly ``96 * block`` gives a closure of width 0 and no record. chain_mismatch
 must fail on the chain length check, and the bench must stop there.
+
+after_close covers a carried ``pulse_start`` after the closing frame, which
+the detector chapter (Records) defines as a closure that gives no record
+while the pulse is closed all the same. The starts of each group are
+``96 * block`` plus -1, 0, 1, 2, 3, 10, 47, 60, 95, 96, 97, 150, 191, 192 and
+5,000, and 2^32 - 1. Group 0 is closed before frame 0 by the restart flag and
+group 1 by its B3 state, so a start of ``96 * block - 1`` gives a record of
+width 1 and every later start gives none. Group 2 stays in the dye to frame
+40 or 130, so its pulses close inside the block or are written back open
+and close in the next block, with starts on both sides of the closing frame.
+The record and context comparisons then check that the lane sends no record
+for these closures and writes back no open pulse. The feature counts, from
+the lane input, ``records.hex`` and ``context.hex`` alone, each carried pulse
+that starts after the first frame of its block and is neither the start of a
+record of its well nor open in the write-back with the same start. The count
+cannot tell a width of 0 from a negative width, and it misses a closure
+whose start a later pulse of the same well happens to reuse. It is 34 in the
+set at both chain lengths.
 
 In the invalid case frames 94 to 99 cross the boundary between blocks 0 and
 1, frame 191 is the last committed frame of block 1, and frame 250 lies in
@@ -244,6 +271,13 @@ wide_width, width_low_bits         the low 12 bits of the true width as the reco
 
 width_low_bits also runs at seven. state_wrap does not, because at seven it
 gives the outputs of the case.
+
+With ``LANE_DUT=replay`` one more plant, plant_wide_order, moves a record of
+width 4,095 in a copy of the wide_width vectors past the first record of a
+later block that comes before the next record of its own well, and must fail
+the block order check. The lane itself cannot be made to send records out of
+block order, so the plant runs only on the replay stand-in, which sends the
+records in the order of the file.
 
 A record count is the size of the multiset difference, so a record that
 changes counts twice.
@@ -337,6 +371,40 @@ RTL of commit fafa5eb   7        24 passed, 1 failed  wide_width fails in the sa
 In both failing cases the model and vectors were those that the fixed RTL
 then matched. chain_mismatch gave ``chain length: lane 8, vectors 7`` and
 stopped after its second check in every run.
+
+Negative width and records of width 4,095
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+after_close, plant_wide_order and the block order check with records of
+width 4,095 were run with the bench, models, vectors and lane of commit
+d085137, whose pulse former gives no record for a closure of width 0 or
+less. The lane of commit 2792c76, which pushed a closure of negative width
+with its width saturated at 4,095, was built with the same bench and run
+alone on the after_close vectors of both chain lengths.
+
+========================  =======  ===================  ==============================================
+Lane                      Chain    Result               Notes
+========================  =======  ===================  ==============================================
+RTL of commit d085137     8        33 passed, 0 failed  23 cases bit-exact, after_close with 444
+                                                        records and 594 context words, 17 records of
+                                                        width 4,095 in wide_width checked for block
+                                                        order, 2,048 cycles per group
+RTL of commit d085137     7        26 passed, 0 failed  21 cases bit-exact, after_close with 478
+                                                        records, 17 records of width 4,095 checked
+replay stand-in           8        34 passed, 0 failed  plant_wide_order caught by the block order
+                                                        check alone
+replay stand-in           7        27 passed, 0 failed  the same
+RTL of commit 2792c76,    8        11 passed, 4 failed  36 extra records of width 4,095 and no record
+after_close only                                        missing, 9 of them with no header of their
+                                                        group after their start, so the block order,
+                                                        frame order and ``RECORDS`` checks fail too.
+                                                        Every context word matches.
+RTL of commit 2792c76,    7        11 passed, 4 failed  the same 36 extra records
+after_close only
+========================  =======  ===================  ==============================================
+
+The start_after_close feature was also run on the wide_width vectors, which
+carry no start after the block, and refused them with a count of 0.
 
 What the bench does not check
 -----------------------------
