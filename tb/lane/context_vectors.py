@@ -62,7 +62,7 @@ def wide_contexts(q, wells, graph, first, rng):
 
 
 def after_contexts(q, wells, graph, first, rng):
-    """Open pulses that start at or after the first frame of the block.
+    """Open pulses that start from one frame before the block on.
 
     The first group is restarted and the second starts from B3, so both close
     their pulses before frame 0. The third group is in the last chain state

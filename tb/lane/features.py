@@ -50,7 +50,7 @@ def start_after_close(folder):
     started = {(r["well"], r["start"]) for r in records(folder)}
     count = 0
     for group in range(len(lines) // GROUP_WORDS):
-        words = [int(line.split()[1], 16) for line in lines[group * GROUP_WORDS:group * GROUP_WORDS + 72]]
+        words = [int(line.split()[1], 16) for line in lines[group * GROUP_WORDS:group * GROUP_WORDS + HEADER_WORDS + 4 * GROUP_WELLS]]
         block, first_well = words[0], words[1] & 0x3FFFF
         if not words[1] >> 24 & 1:
             continue
