@@ -278,12 +278,9 @@ Choices where the interface is silent
 * The reserved bits of an incoming context are ignored and written back as 0.
 * When no pulse is open, the pulse fields of a written-back context are 0.
   When the committed state of frame 95 is INVALID, ``state`` is 0.
-* A closure of zero width gives no record. This happens when a pulse carried
-  in with start ``96 * block`` does not continue at frame 0, or is closed by
-  the restart flag.
-* The width field and the divisor saturate at 4,095, and a closure is
-  dropped as zero width only when its true width is 0. Wider pulses only
-  arise from a context that several skipped blocks left behind.
+* The width field and the divisor saturate at 4,095. Wider pulses only
+  arise from a context that several skipped blocks left behind. Which
+  closures give no record is defined in the detector chapter, Records.
 * A context ``state`` of ``N_STATES`` or more counts as ``state_valid``
   clear, for the initial metrics and for the pulse former's ``prev``.
 * The fault flag of an overrun closure is that of the pulse or of the block
@@ -297,7 +294,10 @@ the eight-state lane uses the figures below (run 15 of the record Detector lane
 out of context, commit 7abe9d4). It meets 116.7 MHz on placement seeds 1, 3 and
 4 (120.9 to 127.0 MHz), and on seed 2 the static placer did not converge.
 Release 1.0's seven-state lane used 14,433 LUT4 and 10,103 flip-flops with the
-same block RAM and multipliers.
+same block RAM and multipliers. Run 16 of that record (commit 57cee8f), which
+drops closures of negative width, used 44 LUT4 more with the same other
+counts and met 116.7 MHz on seeds 1, 3 and 4 (123.4 to 125.5 MHz), and on
+seed 2 with the heap placer (126.9 MHz).
 
 ===============  ======  ====================================================
 Resource         Used    Notes

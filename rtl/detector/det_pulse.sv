@@ -224,8 +224,9 @@ module det_pulse
   assign carried = {context_data, context_low};
 
   always_comb begin
-    init_state.prev = (group_context_valid && carried.state_valid && !group_restart
-                       && 32'(carried.state) < N_STATES) ? {1'b0, carried.state} : INVALID;
+    init_state.prev = (group_context_valid && !group_restart
+                       && context_state_known(carried.state_valid, carried.state))
+                      ? {1'b0, carried.state} : INVALID;
     init_state.base0 = group_context_valid ? carried.baseline0 : group_init_baseline[0];
     init_state.base1 = group_context_valid ? carried.baseline1 : group_init_baseline[1];
     init_state.gain = group_context_valid ? carried.gain : group_init_gain;
@@ -411,15 +412,17 @@ module det_pulse
   // Every record starts at state3.start. A closure ends before this frame (an
   // overrun closure at frame 0, which is block_first) and a segment after
   // frame 95 (block_next). Both widths are formed from registers and only
-  // the last select waits for the pulse decisions.
+  // the last select waits for the pulse decisions. The borrow of the closure
+  // marks a start after the closing frame, which is a negative width.
   logic [FRAME_W-1:0] closed_width3, segment_width3;
+  logic               closed_borrow3;
 
-  assign closed_width3 = frame_number3 - state3.start;
+  assign {closed_borrow3, closed_width3} = {1'b0, frame_number3} - {1'b0, state3.start};
   assign segment_width3 = block_next - state3.start;
 
   // stage 4: push the record, start the baseline and gain updates
-  // A pulse carried in at the block start and closed at frame 0 has no width left, so
-  // it gives no record. The test is on the full frame numbers.
+  // A closure whose width is 0 or less gives no record. The test is on the
+  // full frame numbers.
   well_t              state4;
   logic               dye4, steady4;
   logic [1:0]         dye_index4;
@@ -431,7 +434,7 @@ module det_pulse
       push <= 1'b0;
     else
       push <= valid_pipe[3] && record3
-              && (record_flags3[REC_FLAG_CONTINUATION] || closed_width3 != '0);
+              && (record_flags3[REC_FLAG_CONTINUATION] || !closed_borrow3 && closed_width3 != '0);
 
   always_ff @(posedge clk) begin
     push_well <= group_first_well + WELL_INDEX_W'(tag[3].well);

@@ -6,7 +6,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=${FULLSIZE_SRC:-$(cd "$here/../.." && pwd)}
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. "$here/../../flow/chain_len.sh"
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 rtl=${CT_RTL_DIR:-$root/rtl}
 build=${FULLSIZE_BUILD:-$(cd "$here/../.." && pwd)/build/fullsize}
 limit=${FULLSIZE_LIMIT:-1200}
@@ -105,7 +106,8 @@ if [ "$only" = all ] || [ "$only" = lane ]; then
   echo "fullsize: building the lane run"
   if verilator $chain_define --cc --exe --build -j 4 -Wno-fatal --top-module lane_rate_top $chain_define \
        -Mdir "$work/obj" -o lane_rate -CFLAGS "-O1 -std=c++17" \
-       "$root/rtl/pkg/pc_pkg.sv" "$root/rtl/common/dsp_mult.sv" "$root"/rtl/detector/*.sv \
+       "$root/rtl/pkg/pc_pkg.sv" "$root/rtl/common/dsp_mult.sv" "$root/rtl/common/chain_len_check.sv" \
+       "$root"/rtl/detector/*.sv \
        "$here/lane_rate_top.sv" "$here/lane_rate.cpp" > "$work/build.log" 2>&1; then
     for case in "mid 1024 21" "low 1024 22" "high 1024 23" "mid 16384 24"; do
       set -- $case
