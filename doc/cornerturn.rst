@@ -97,8 +97,43 @@ Pixel split
 pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 (device ``(i / 16) mod 2``). ``PIX_FRAME_START``, ``PIX_FRAME_END`` and
 ``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start a
-10-bit start sequence number in bits 9:0 of the start word. The counter is
-cleared only at power-up, so it keeps counting through a sensor reset.
+10-bit start sequence number. The counter is cleared only at power-up, so it
+keeps counting through a sensor reset.
+
+A frame is open in the split from the start word that it writes until the
+end or abort word that it writes. A close of the port, for a sensor reset or
+a queue's flush round, ends the frame as well, because the queues drop its
+start. A sample word that leaves the split's stage while no frame is open is
+dropped and never enters a queue. Its tile column would otherwise come from
+the count of the previous frame, since a start lost in the stage at a close
+leaves that count behind.
+
+The split writes marker words of its own and ignores the payload of the
+markers that it takes (conditioning sends them with payload 0). Only the
+copy in the queue of SDRAM A carries the count of dropped words, so the
+words are counted once.
+
+=======  ==============================  ===============================
+Bits     Start word                      End and abort words
+=======  ==============================  ===============================
+9:0      start sequence number           0
+10       first start after the port      0
+         opened
+15:11    0                               0
+31:16    queue A: words dropped, queue   queue A: words dropped, queue
+         B: 0                            B: 0
+=======  ==============================  ===============================
+
+The dropped count is a 16-bit counter in the split with no register of its
+own. It counts every sample word that the split drops, stops at 65,535, and
+starts again from 0 when the split writes a marker. A close keeps it, so the
+first marker after the close carries the words dropped before it, and a
+sensor reset clears it. Slice A adds the count of each marker to its own
+words dropped outside a frame, which reach register 0x0007 and word 3 of
+the block status. The port opens after power-up, after every sensor reset
+and after every close, and the first start word written after that carries
+bit 10, which the planner uses to relearn the period (`Relearning after a
+reopen`_).
 
 Words enter a two-word stage in the split (a ``stream_slice``), and ``pix_ready`` is made of that
 stage's flops and the split's open flag alone, so conditioning never sees
@@ -178,7 +213,8 @@ arrived the intake opens the frame. A ``PIX_FRAME_END`` after exactly
 the wrong word count and by more words than half a frame holds. The intake
 then pads the burst in progress with zeros, so a marker is always preceded by
 whole bursts. Sample words outside a frame are dropped and counted, and so is
-every word while ``run_enable`` is low.
+every word while ``run_enable`` is low. The count in bits 31:16 of every
+marker word that the intake takes is added to the same count.
 
 The write queue holds 512 words in one EBR and carries markers between the
 data words: a frame marker with the frame number ahead of the frame's first
@@ -317,27 +353,96 @@ past 1.5 times the learned one makes the watchdog declare a frame missing
 in every interval, and then no interval is clean.
 
 Every start that gets a new number is timed as for learning, from the
-arrival of the previous new start, whether frames were declared missing
-in between or not. An interval ``i`` (whole ctrl cycles) takes part in a
-relearn when it is
+arrival of the previous new start, whether frames were declared missing in
+between or not. Let ``i`` be such an interval in whole ctrl cycles, ``a`` the
+cycles that its start waited at the head of its event queue, ``p`` the
+learned period in 1/32 cycles and ``P = floor(p/32)`` its whole cycles. The
+interval takes part in a relearn when it is
 
-* off the period: ``i < P - floor(P/8)`` or ``i > P + floor(P/8)``, with
-  ``P`` the whole cycles of the learned period,
+* off the period: ``i < P - floor(P/8)`` or ``i > P + floor(P/8)``,
+* not a lost start: ``|32 i - k p| > floor(p/16)`` for every whole
+  ``k >= 2``,
 * at least ``COLS * ROWS / 4`` cycles, three quarters of the shortest
   readout of a frame at the nominal clocks (49,152 cycles or 0.98 ms at full
   size, 96 cycles at 192 x 2), so that the starts of cut frames and of a
   stalled queue never take part, and
-* shorter than 2^24 - 1 cycles, where the interval count stops.
+* counted in full: ``i + a <= 2^24 - 2``, because the count of cycles since
+  the previous new start stops at ``2^24 - 1``.
 
-When two such intervals follow one another and the second lies within
-``floor(i1/16)`` cycles of the first (``i1``), the period becomes their
-mean, ``(i1 + i2) / 2`` with five fractional bits. The window restarts
+When ``k - 1`` starts in a row are lost, the interval is ``k`` periods, so
+the second rule keeps lost starts from ever counting towards a relearn,
+however often they repeat. Its band is a sixteenth of the period on each
+side, not the eighth used around the period itself, because a band of an
+eighth would begin at 1.875 periods and swallow a change to 1.91 times, the
+top of the accepted range. The band is judged on ``p`` with its fraction,
+since ``2P`` can lie two cycles below twice the true period at the bench's
+period of 74.96 cycles.
+
+When two intervals that take part follow one another and the second lies
+within ``floor(i1/16)`` cycles of the first (``i1``), the period becomes
+their mean, ``(i1 + i2) / 2`` with five fractional bits. The window restarts
 with these two intervals in it and the period is updated again at 4, 8, 16
 and 32 learned intervals, as after a run start. The next deadline is 1.5
 new periods after the arrival of the start that ended ``i2``. Otherwise an
 interval that takes part becomes the first of a new pair, and any other
 interval ends the pair. Relearning needs a learned period. An sdram reset
 and a run start clear the pair. Register 0x000E counts the relearns.
+
+Relearning after a reopen
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split sets bit 10 in the first start word that it writes after its port
+opens, which happens after power-up, after every sensor reset and after
+every sdram reset, whose flush round closes the port (see `Pixel split`_).
+When the planner gives a new number to a start with that bit, it sets its
+reopen flag, and the interval that ends at that start is already judged
+with the flag set. While the flag is set, the lost-start rule is lifted, so
+the first two agreeing intervals that are off the period relearn whatever
+their value. The flag is cleared by a relearn, by an interval on the period
+(``P - floor(P/8) <= i <= P + floor(P/8)`` and counted in full) and by a run
+start. Register 0x0000 bit 7 reads it.
+
+A change to about twice the period is therefore learned when it comes with
+a sensor reset. A reset that loses frames gives a first interval near a
+multiple of the period, and a frame at the old period after it clears the
+flag, so the reset alone relearns nothing. Two agreeing intervals near the
+same multiple right after a reopen, such as a start lost in each of the
+first two frames after the reset, are taken for a new period, and the next
+two intervals at the sensor's own period teach it back.
+
+Judging an interval
+~~~~~~~~~~~~~~~~~~~
+
+An interval that is off the period, counted in full and at least the floor
+is divided by ``p`` to find its multiple, unless the reopen flag is set. The
+planner doubles ``p`` until it would pass ``32 i`` and then halves it back,
+taking one quotient bit a cycle. For an interval of ``k`` to ``k + 1``
+periods, with ``s = floor(log2 k)`` (and ``s = 0`` below two periods), the
+verdict takes effect ``2 s + 4`` ctrl cycles after the planner takes the
+start. The verdict on an interval that is not divided takes effect four
+cycles after.
+
+A start that reaches the head of its event queue while an interval is judged
+waits there until a cycle after the verdict has taken effect, when the
+bounds registered from a relearned period are in place, so verdicts stay in
+the order of the starts. Its wait is left out of its interval as usual. A deadline of the watchdog
+that passes while such a start waits is held. The start then takes its
+number first and reloads the watchdog, which drops the held deadline, just
+as when a start waits while the planner is busy with another job.
+
+Upper limit
+~~~~~~~~~~~
+
+The longest period that can be relearned is ``2^24 - 2`` ctrl cycles less the
+wait ``a`` of the starts, 335.5 ms at 50 MHz. Register 0x0003 holds up to
+``2^24 - 1`` cycles. A start whose count reaches ``2^24 - 1`` gives an
+interval that takes part in no relearn and ends the pair. Beyond the limit
+the period is therefore never relearned. The watchdog goes on declaring a
+frame missing at each deadline of the old period, 1.5, 2.5, 3.5 and so on
+periods after a start, and the next start takes the number after them. Each
+interval ``i`` then adds ``floor(32 i / p - 1/2)`` to register 0x0005, or one
+fewer when its start arrives within three cycles after a deadline, while
+0x0003 keeps the old period and 0x000E does not move.
 
 Frames around a change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -369,15 +474,30 @@ two intervals. A change below 1.5 costs none.
 When the change comes with a sensor reset or a stop, the watchdog numbers
 the frames that do not arrive at the old period, as in `Numbering after a
 stop`_. The first interval then spans the stop, so it pairs with the next
-one only if it lies within a sixteenth of it. Otherwise ``S2`` and
+one only if it lies within a sixteenth of it. After a stop without a reset,
+a first interval near a multiple of the old period is a lost-start interval
+and ends the pair, with the same outcome. Otherwise ``S2`` and
 ``S3`` end the pair and ``S3`` is relearned, and with a raise by 1.6 one
 number is declared missing between ``S1`` and ``S2`` and one between ``S2``
 and ``S3``.
 
-Two intervals in a row that are the same whole multiple of the period, such
-as when every other frame start is lost twice, are taken for a new period.
-The next two intervals at the sensor's own period teach it back, and frames
-lost in between are numbered at the multiple.
+A change by a factor within a sixteenth of a whole number ``k >= 2`` without
+a sensor or sdram reset is not learned, because its intervals are those of
+lost starts. In the accepted range of the specification only ``k = 2`` can
+occur (1.94 to 2.06 times, for example 1.6 ms to 3.2 ms). The watchdog then
+declares ``k - 1`` frames missing between every two starts and the next
+start takes the number after them. At ``k = 2`` the frames are numbered
+``n``, ``n + 2``, ``n + 4`` and so on. Each is valid, because its slices
+commit it well within 1.5 old periods of its start, so every block holds 64
+valid frames and the lanes decode it with the fault bit set. You see this as
+register 0x0005 rising by one per frame, 0x0003 at the old period, 0x000E
+unchanged, and block status words with 64 valid frames and the fault bit.
+To learn the new period, reset the sensor domain or start a new run.
+
+A lost start changes nothing either. Every interval near a multiple ends the
+pair, so a start lost once, twice in a row, or in every other frame for any
+length of time leaves the learned period as it was, and the frames lost
+are declared missing by the watchdog at the period.
 
 Blocks and release
 ------------------
@@ -1550,14 +1670,14 @@ Address  Contents
 0x0000   bit 0, 1 descriptor in use, bit 2 a frame numbered and not
          resolved, bit 3 period
          learned, bit 4 sweeping, bit 5 run start pending, bit 6 slices
-         in reset
+         in reset, bit 7 reopen flag of the period relearning
 0x0001   next frame number
 0x0002   next block to release
 0x0003   learned frame period, ctrl cycles
 0x0004   frames committed
 0x0005   frames resolved as missing by the watchdog
 0x0006   frames that a slice reported cut short, each counted once
-0x0007   pixel words dropped outside a frame
+0x0007   pixel words dropped outside a frame by the split or a slice
 0x0008   blocks abandoned
 0x0009   groups dropped on overrun, lane 1 in bits 31:16
 0x000A   write-backs that matched no sent group, lane 1 in bits 31:16

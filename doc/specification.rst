@@ -126,7 +126,7 @@ Limit                               Arithmetic                                  
 Readout of a frame by the sensor    (512 x 129 + 1) slots x 20 ns               1.32 ms
 Detector rate, 175 M well-steps/s   2 ms x 131.1 / 175                          1.50 ms
 Record latency, 1 s                 (1,000 - 144.1) ms / 224 frames             3.82 ms
-Period the corner turn can learn    0.98 ms to 2^24 ctrl cycles                 335 ms
+Period the corner turn can learn    0.98 ms to 2^24 - 2 ctrl cycles             335.5 ms
 ==================================  ==========================================  ========
 
 Below 1.50 ms the frames are still received, numbered and written, but the
@@ -141,8 +141,25 @@ changes in mid-run, with or without a sensor reset, it learns the new one
 from two start intervals in a row that agree with each other and not with
 the old period, and numbers the frames at the new period from the second of
 them. A raise by more than 1.5 times costs a missing frame number in each of
-those intervals. The corner-turn chapter gives the rule and the frame
-numbers around a change.
+those intervals.
+
+A lost start must never change the learned period. An interval within a
+sixteenth of a period of a whole multiple of two or more periods is what
+lost starts give, so it never counts towards a relearn, however often it
+repeats. After a sensor reset or an sdram reset this rule is lifted until a
+relearn or an interval at the old period, so the first agreeing pair after
+the reset is learned whatever its value. A change to about twice the period
+(1.94 to 2.06 times) is therefore learned only with a sensor reset or a run
+start. Without one, the frames are numbered at the old period with a
+missing number between every two, each block holds 64 valid frames, and
+register 0x0005 of the corner turn counts one missing frame per frame.
+
+The longest period that can be relearned is 2^24 - 2 ctrl cycles (335.5 ms)
+less the few cycles that a start waits for the planner, because the count
+of an interval stops at 2^24 - 1. A longer interval takes part in no
+relearn, so the old period is kept and the watchdog declares a frame missing
+at each deadline of it between two starts. The corner-turn chapter gives
+the rules and the frame numbers around a change.
 
 Ethernet load
 -------------

@@ -156,11 +156,28 @@ module ct_planner
   logic [24:0]           pair_low;
   logic [24:0]           pair_high;
   logic                  pair_open;
-  logic                  learn_saturated;
-  logic                  relearn_check;
   logic                  relearn_decide;
   logic                  interval_usable;
   logic                  interval_agrees;
+  logic                  interval_on_period;
+  logic                  reopened;
+
+  // dividing an interval by the period to find lost starts
+  logic                  judging;
+  logic                  verdict_settle;
+  logic                  judge_busy;
+  logic [4:0]            judge_steps;
+  logic [PW-1:0]         judge_divisor;
+  logic [PW-1:0]         judge_remainder;
+  logic [PW-1:0]         judge_tolerance;
+  logic [PW-1:0]         judge_upper;
+  logic                  judge_off;
+  logic                  judge_on;
+  logic                  judge_agrees;
+  logic                  judge_free;
+  logic                  quotient_one;
+  logic                  quotient_two;
+  logic                  judge_multiple;
   logic [1:0]            relearn_reload;
   logic [15:0]           relearns;
 
@@ -502,6 +519,7 @@ module ct_planner
   logic idle_job;
   logic job_event;
   logic job_timeout;
+  logic timeout_held;
   logic job_stale;
   logic job_resolve;
   logic job_retire;
@@ -513,12 +531,21 @@ module ct_planner
                     && lane_owes == '0;
   assign idle_job    = state == M_IDLE && !slices_reset && !clearing;
   assign job_event   = idle_job && |event_ready;
-  assign job_timeout = idle_job && !job_event && timeout;
+  assign job_timeout = idle_job && !job_event && timeout && !timeout_held;
   assign job_stale   = idle_job && !job_event && !timeout && stale_due;
   assign job_resolve = idle_job && !job_event && !timeout && !stale_due && resolve_due;
   assign job_retire  = idle_job && !job_event && !timeout && !stale_due && !resolve_due && retire_due;
   assign job_plan    = idle_job && !job_event && !timeout && !stale_due && !resolve_due && !retire_due
                     && |plan_due;
+
+  // Hold an owed deadline while a start waits for a verdict, because the
+  // start came first and takes its number first, as any waiting event does
+  always_comb begin
+    timeout_held = 1'b0;
+    for (int d = 0; d < 2; d++)
+      if (judge_busy && event_valid[d] && event_data[d][35:32] == EV_START)
+        timeout_held = 1'b1;
+  end
 
   // Count the watchdog in fractions of a ctrl cycle. A deadline that the
   // main sequence has not yet served is owed, not lost, and the next one
@@ -551,31 +578,128 @@ module ct_planner
       pair_high     <= 25'(pair_first) + 25'(pair_first[23:4]);
     end
 
-  // Judge each new start's interval two cycles after its number is given,
-  // against bounds registered from the period and the first of the pair
+  // Judge each new start's interval, as its number is given, against bounds
+  // registered from the period and the first of the pair. An interval off
+  // the period is then divided by the period, because one that lies near a
+  // whole multiple of it is taken as lost starts. The divisor is doubled
+  // until it would pass the interval and then halved back one quotient bit
+  // a cycle, so an interval of k periods takes about 2 log2(k) cycles. New
+  // starts wait while an interval is judged, so the verdicts stay in order.
+  logic          judge_start;
+  logic          judge_aligning;
+  logic [PW:0]   judge_doubled;
+  logic [PW:0]   judge_difference;
+  logic [PW-1:0] remainder_next;
+  logic          quotient_one_next;
+  logic          quotient_two_next;
+
+  // Hold new starts until two cycles after a verdict, when the bounds
+  // registered from a relearned period and a new pair are in place
+  assign judge_busy = judging || relearn_decide || verdict_settle;
+
+  assign judge_start = state == M_EVENT && event_type == EV_START && !start_found && period_known
+                    && !slices_reset;
+
+  assign judge_doubled     = {judge_divisor, 1'b0};
+  assign judge_difference  = {1'b0, judge_remainder} - {1'b0, judge_divisor};
+  assign remainder_next    = judge_difference[PW] ? judge_remainder : judge_difference[PW-1:0];
+  assign quotient_one_next = quotient_one || !judge_difference[PW];
+  assign quotient_two_next = quotient_two || (!judge_difference[PW] && judge_steps != 0);
+  assign judge_multiple    = (quotient_two_next && remainder_next <= judge_tolerance)
+                          || (quotient_one_next && remainder_next >= judge_upper);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      relearn_decide  <= 1'b0;
-      interval_usable <= 1'b0;
-      interval_agrees <= 1'b0;
+      judging            <= 1'b0;
+      verdict_settle     <= 1'b0;
+      judge_aligning     <= 1'b0;
+      judge_steps        <= '0;
+      judge_divisor      <= '0;
+      judge_remainder    <= '0;
+      judge_tolerance    <= '0;
+      judge_upper        <= '0;
+      judge_off          <= 1'b0;
+      judge_on           <= 1'b0;
+      judge_agrees       <= 1'b0;
+      judge_free         <= 1'b0;
+      quotient_one       <= 1'b0;
+      quotient_two       <= 1'b0;
+      relearn_decide     <= 1'b0;
+      interval_usable    <= 1'b0;
+      interval_agrees    <= 1'b0;
+      interval_on_period <= 1'b0;
     end else begin
-      relearn_decide  <= relearn_check;
-      interval_usable <= 25'(learn_interval) >= 25'(FLOOR) && !learn_saturated
-                      && (25'(learn_interval) < period_low || 25'(learn_interval) > period_high);
-      interval_agrees <= pair_open && 25'(learn_interval) >= pair_low && 25'(learn_interval) <= pair_high;
+      relearn_decide <= 1'b0;
+      verdict_settle <= relearn_decide;
+
+      if (slices_reset || clearing) begin
+        judging <= 1'b0;
+      end else if (judge_start) begin
+        // Capture the interval and the bounds
+        judging         <= 1'b1;
+        judge_aligning  <= 1'b1;
+        judge_off       <= 25'(interval) >= 25'(FLOOR) && since_start != '1
+                        && (25'(interval) < period_low || 25'(interval) > period_high);
+        judge_on        <= since_start != '1 && 25'(interval) >= period_low && 25'(interval) <= period_high;
+        judge_agrees    <= pair_open && 25'(interval) >= pair_low && 25'(interval) <= pair_high;
+        judge_free      <= reopened || event_word[10];
+        judge_remainder <= {interval, FRACTION'(0)};
+        judge_divisor   <= period;
+        judge_tolerance <= PW'(period[PW-1:4]);
+        judge_upper     <= period - PW'(period[PW-1:4]);
+        judge_steps     <= '0;
+        quotient_one    <= 1'b0;
+        quotient_two    <= 1'b0;
+      end else if (judging) begin
+        if (!judge_off || judge_free) begin
+          // Give the verdict at once
+          judging            <= 1'b0;
+          relearn_decide     <= 1'b1;
+          interval_usable    <= judge_off;
+          interval_agrees    <= judge_agrees;
+          interval_on_period <= judge_on;
+        end else if (judge_aligning && judge_doubled <= {1'b0, judge_remainder}) begin
+          // Double the divisor while it stays within the interval
+          judge_divisor <= judge_doubled[PW-1:0];
+          judge_steps   <= judge_steps + 1'b1;
+        end else begin
+          // Take one quotient bit, the most significant first, and give the
+          // verdict with the last
+          judge_aligning  <= 1'b0;
+          judge_remainder <= remainder_next;
+          quotient_one    <= quotient_one_next;
+          quotient_two    <= quotient_two_next;
+          judge_divisor   <= judge_divisor >> 1;
+          judge_steps     <= judge_steps - 1'b1;
+          if (judge_steps == 0) begin
+            judging            <= 1'b0;
+            relearn_decide     <= 1'b1;
+            interval_usable    <= !judge_multiple;
+            interval_agrees    <= judge_agrees;
+            interval_on_period <= judge_on;
+          end
+        end
+      end
     end
 
   // Take events in turn from the two slices. A done report waits while
-  // its slice's done queue is full.
+  // its slice's done queue is full, and a start while an interval is judged.
+  logic [1:0] event_open;
+
+  always_comb
+    for (int d = 0; d < 2; d++)
+      event_open[d] = event_valid[d] && done_count[d] < 6'(DONE)
+                   && !(judge_busy && event_data[d][35:32] == EV_START);
+
   always_comb begin
     event_ready = '0;
     if (state == M_IDLE) begin
       if (slices_reset)
         event_ready = event_valid;
       else if (!clearing) begin
-        if (event_valid[event_turn] && done_count[event_turn] < 6'(DONE))
+        if (event_open[event_turn])
           event_ready[event_turn] = 1'b1;
-        else if (event_valid[!event_turn] && done_count[!event_turn] < 6'(DONE))
+        else if (event_open[!event_turn])
           event_ready[!event_turn] = 1'b1;
       end
     end
@@ -628,11 +752,10 @@ module ct_planner
       learn_interval        <= '0;
       learn_frame           <= '0;
       learn_armed           <= 1'b0;
-      learn_saturated       <= 1'b0;
-      relearn_check         <= 1'b0;
       relearn_reload        <= '0;
       pair_open             <= 1'b0;
       pair_first            <= '0;
+      reopened              <= 1'b0;
       relearns              <= '0;
       watchdog_left         <= '0;
       timeouts_owed         <= '0;
@@ -703,7 +826,6 @@ module ct_planner
       if (run_enable && period_known)
         watchdog_left <= watchdog_left + (watchdog_due ? watchdog_step : -ONE_CYCLE);
       timeouts_owed <= timeouts_next;
-      relearn_check  <= 1'b0;
       relearn_reload <= {relearn_reload[0], 1'b0};
 
       if (run_start)
@@ -752,6 +874,7 @@ module ct_planner
         clean_interval <= 1'b0;
         learn_armed    <= 1'b0;
         pair_open      <= 1'b0;
+        reopened       <= 1'b0;
         since_start    <= '0;
         watchdog_left  <= '0;
         timeouts_owed  <= '0;
@@ -908,10 +1031,13 @@ module ct_planner
                   // valid frames in a row teach a period, because starts of
                   // cut frames or of a stalled queue can come far too close.
                   learn_interval  <= interval;
-                  learn_saturated <= since_start == '1;
                   learn_frame     <= next_frame[15:0];
                   learn_armed     <= seen_start && clean_interval;
-                  relearn_check   <= period_known;
+
+                  // The first start after the split reopens lets any
+                  // agreeing pair be learned, multiples of the period too
+                  if (event_word[10])
+                    reopened <= 1'b1;
                   if (period_known) begin
                     watchdog_left <= WW'(grace) - WW'({event_age, FRACTION'(0)});
                     timeouts_owed <= '0;
@@ -1078,10 +1204,13 @@ module ct_planner
         // Take a pair of agreeing intervals that are off the period as the
         // new period, and restart the window with them
         if (relearn_decide) begin
+          if (interval_on_period)
+            reopened <= 1'b0;
           if (!interval_usable) begin
             pair_open <= 1'b0;
           end else if (interval_agrees) begin
             pair_open      <= 1'b0;
+            reopened       <= 1'b0;
             period         <= {25'(pair_first) + 25'(learn_interval), 4'b0000};
             interval_sum   <= PW'(pair_first) + PW'(learn_interval);
             interval_count <= (FRACTION + 1)'(2);
@@ -1190,7 +1319,7 @@ module ct_planner
       lb_rdata <= '0;
       if (lb_req && !lb_we) begin
         casez (lb_addr)
-          16'h0000: lb_rdata <= {25'd0, slices_reset, start_pending, sweeping, period_known,
+          16'h0000: lb_rdata <= {24'd0, reopened, slices_reset, start_pending, sweeping, period_known,
                                  resolve_frame != next_frame, desc_valid[1], desc_valid[0]};
           16'h0001: lb_rdata <= next_frame;
           16'h0002: lb_rdata <= release_block;

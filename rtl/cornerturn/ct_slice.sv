@@ -249,7 +249,8 @@ module ct_slice
   logic        step_push;
   logic [33:0] step_word;
   logic        step_mark;
-  logic [9:0]  step_sequence;
+  logic [10:0] step_sequence;
+  logic [15:0] split_lost;
 
   logic        decide;
   step_e       choice;
@@ -338,8 +339,15 @@ module ct_slice
 
   always_ff @(posedge clk) begin
     step_word     <= choice_word;
-    step_sequence <= in_data[9:0];
+    step_sequence <= in_data[10:0];
   end
+
+  // Take the split's count of dropped samples from each marker it sends
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      split_lost <= '0;
+    else
+      split_lost <= beat && in_tag != PIX_SAMPLES ? in_data[31:16] : 16'd0;
 
   assign post_start = step == STEP_START;
   assign post_mark  = step_mark;
@@ -371,11 +379,10 @@ module ct_slice
         words_due <= 1'b1;
       else if (post_words || !words_pending)
         words_due <= 1'b0;
-      if (lost_word)
-        words_total <= words_total + 1'b1;
+      words_total <= words_total + 24'(split_lost) + 24'(lost_word);
       if (post_words)
         words_reported <= words_total;
-      if (lost_word)
+      if (lost_word || split_lost != 0)
         words_pending <= 1'b1;
       else if (post_words)
         words_pending <= 1'b0;
@@ -1490,7 +1497,7 @@ module ct_slice
     slot_post               = '0;
     slot_new                = '0;
     slot_post[SLOT_START]   = post_start;
-    slot_new[SLOT_START]    = {EV_START, 22'd0, step_sequence};
+    slot_new[SLOT_START]    = {EV_START, 21'd0, step_sequence};
     slot_post[SLOT_WORDS]   = post_words;
     slot_new[SLOT_WORDS]    = {EV_WORDS_LOST, 16'd0, words_lost};
     slot_post[SLOT_DONE]    = marker_pop && queue_head[33];

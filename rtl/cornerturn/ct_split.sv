@@ -25,6 +25,10 @@ module ct_split
 
   logic [3:0]  word_in_column;
   logic        device;
+  logic        in_frame;
+  logic        reopened;
+  logic [15:0] dropped;
+  logic        orphan;
   logic        send;
   logic        open;
   logic        stage_ready;
@@ -62,10 +66,14 @@ module ct_split
     .out_valid, .out_ready(send), .out_data(out_word)
   );
 
-  // Route samples by tile column, markers to both
+  // Route samples by tile column, markers to both. A sample outside a
+  // frame is dropped here, because after a start lost at a close the
+  // column count is that of the previous frame.
+  assign orphan = out_tag == PIX_SAMPLES && !in_frame;
+
   always_comb begin
     queue_valid = '0;
-    if (send) begin
+    if (send && !orphan) begin
       if (out_tag == PIX_SAMPLES)
         queue_valid[device] = 1'b1;
       else
@@ -73,11 +81,40 @@ module ct_split
     end
   end
 
+  // Build marker payloads. Only queue 0 carries the dropped count, so the
+  // slices add it to their lost words once.
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       queue_data[d] = out_word;
-      if (out_tag == PIX_FRAME_START)
-        queue_data[d][9:0] = start_sequence;
+      if (out_tag != PIX_SAMPLES) begin
+        queue_data[d][31:0]  = '0;
+        queue_data[d][31:16] = d == 0 ? dropped : 16'd0;
+        if (out_tag == PIX_FRAME_START)
+          queue_data[d][10:0] = {reopened, start_sequence};
+      end
+    end
+  end
+
+  // Track the open frame and count the samples dropped outside one. A close
+  // ends the frame, because the queues' flush rounds drop its start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      reopened <= 1'b1;
+      dropped  <= '0;
+    end else if (!open) begin
+      in_frame <= 1'b0;
+      reopened <= 1'b1;
+    end else if (send) begin
+      if (out_tag == PIX_SAMPLES) begin
+        if (orphan && dropped != '1)
+          dropped <= dropped + 1'b1;
+      end else begin
+        in_frame <= out_tag == PIX_FRAME_START;
+        dropped  <= '0;
+        if (out_tag == PIX_FRAME_START)
+          reopened <= 1'b0;
+      end
     end
   end
 
