@@ -83,17 +83,12 @@ module ct_split
 
   // Build marker payloads. Only queue 0 carries the dropped count, so the
   // slices add it to their lost words once.
-  always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      queue_data[d] = out_word;
-      if (out_tag != PIX_SAMPLES) begin
-        queue_data[d][31:0]  = '0;
-        queue_data[d][31:16] = d == 0 ? dropped : 16'd0;
-        if (out_tag == PIX_FRAME_START)
-          queue_data[d][10:0] = {reopened, start_sequence};
-      end
-    end
-  end
+  logic [31:0] marker;
+
+  assign marker = out_tag == PIX_FRAME_START ? {16'd0, 5'd0, reopened, start_sequence} : 32'd0;
+
+  assign queue_data[0] = out_tag == PIX_SAMPLES ? out_word : {out_word[33:32], marker | {dropped, 16'd0}};
+  assign queue_data[1] = out_tag == PIX_SAMPLES ? out_word : {out_word[33:32], marker};
 
   // Track the open frame and count the samples dropped outside one. A close
   // ends the frame, because the queues' flush rounds drop its start.

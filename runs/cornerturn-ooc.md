@@ -684,3 +684,48 @@ then frames at 1.6 times the period, the first start was numbered at the
 old cadence (151, after 21 frames declared missing), the next two two and
 four above it, and the period read 119 cycles. Starts that arrive exactly
 on a multiple of the period after a stop were not tried.
+
+## Planner that keeps lost starts out of relearning
+
+With the relearning of commit 8c5e098, two intervals in a row of the same
+whole multiple of the period were taken for a new period. A copy of the
+corner-turn bench, not committed, sent frames 0 to 159 and then lost the
+start of every other frame from 171 to 177. On the planner of commit
+2792c76 (the planner of 8c5e098) it counted two relearns, and lanes 0 and 1
+found block 1 with the wrong valid mask, because the frames between the
+relearns were numbered at twice the period.
+
+The planner now divides every interval that is off the period by the
+learned period, with its fraction, and ends the pair when the interval lies
+within a sixteenth of a period of two or more periods (corner-turn chapter,
+Period changes). The divisor is doubled and then halved back one quotient
+bit a cycle, so an interval below two periods gets its verdict as before.
+New starts, and a deadline that passes while one waits, are held from the
+start's number until a cycle after the verdict. The first start after the
+split's port opens carries a flag that lifts the multiple rule until a
+relearn or an interval on the period.
+
+The planner was timed with `CT_OOC_OUT=build/ooc UNITS=planner SEEDS=1
+JOBS=1 flow/ooc_cornerturn.sh` at 67 MHz on seed 1 only. The first row was
+timed again from the sources of commit 2792c76 in the same way and gave the
+figures of the table above.
+
+| Planner | LUT4 | CCU2C | TRELLIS_FF | Fmax s1 (MHz) |
+|---|---|---|---|---|
+| period relearning, commit 2792c76 | 4,420 | 696 | 2,950 | 92.83 |
+| lost starts kept out | 4,670 | 775 | 3,076 | 85.19 |
+
+The change adds 250 LUT4, 79 carry cells and 126 flip-flops. The worst path
+of seed 1 runs from the done-report read pointer through the report LUT RAM
+and the event arbitration to the status queue's write enable, 11.74 ns. The
+hold of new starts adds a term to that arbitration. The path does not pass
+through the divider. Seeds 2 and 3 were not run.
+
+In the same uncommitted copy of the bench, with the planner of this change,
+every other start lost from 171 to 177, and two starts lost in each of three
+frame triples from 171 to 179, gave no relearn, the period of 74 cycles and
+every block as the model. A doubled period after a sensor reset was
+relearned at S3 (150 cycles, 149.93 sent) with 10 frames missing. Without a
+reset it was not relearned and every other frame number was declared
+missing, as the specification now says. The bench of commit 2792c76 ran in
+full on this planner with `79 passed, 0 failed`.
