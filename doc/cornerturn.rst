@@ -406,9 +406,9 @@ A change to about twice the period is therefore learned when it comes with
 a sensor reset. A reset that loses frames gives a first interval near a
 multiple of the period, and a frame at the old period after it clears the
 flag, so the reset alone relearns nothing. Two agreeing intervals near the
-same multiple right after a reopen, such as a start lost in each of the
-first two frames after the reset, are taken for a new period, and the next
-two intervals at the sensor's own period teach it back.
+same multiple right after a reopen are still taken for a new period, for
+example when a reset loses one frame and the next start is lost as well.
+The next two intervals at the sensor's own period then teach it back.
 
 Judging an interval
 ~~~~~~~~~~~~~~~~~~~
@@ -425,10 +425,11 @@ cycles after.
 A start that reaches the head of its event queue while an interval is judged
 waits there until a cycle after the verdict has taken effect, when the
 bounds registered from a relearned period are in place, so verdicts stay in
-the order of the starts. Its wait is left out of its interval as usual. A deadline of the watchdog
-that passes while such a start waits is held. The start then takes its
-number first and reloads the watchdog, which drops the held deadline, just
-as when a start waits while the planner is busy with another job.
+the order of the starts. Its wait is left out of its interval as usual. A
+deadline of the watchdog that passes while such a start waits is held. The
+start then takes its number first and reloads the watchdog, which drops the
+held deadline, just as when a start waits while the planner is busy with
+another job.
 
 Upper limit
 ~~~~~~~~~~~
@@ -484,7 +485,7 @@ and ``S3``.
 A change by a factor within a sixteenth of a whole number ``k >= 2`` without
 a sensor or sdram reset is not learned, because its intervals are those of
 lost starts. In the accepted range of the specification only ``k = 2`` can
-occur (1.94 to 2.06 times, for example 1.6 ms to 3.2 ms). The watchdog then
+occur (1.9375 to 2.0625 times, for example 1.6 ms to 3.2 ms). The watchdog then
 declares ``k - 1`` frames missing between every two starts and the next
 start takes the number after them. At ``k = 2`` the frames are numbered
 ``n``, ``n + 2``, ``n + 4`` and so on. Each is valid, because its slices

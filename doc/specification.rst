@@ -149,10 +149,11 @@ lost starts give, so it never counts towards a relearn, however often it
 repeats. After a sensor reset or an sdram reset this rule is lifted until a
 relearn or an interval at the old period, so the first agreeing pair after
 the reset is learned whatever its value. A change to about twice the period
-(1.94 to 2.06 times) is therefore learned only with a sensor reset or a run
-start. Without one, the frames are numbered at the old period with a
-missing number between every two, each block holds 64 valid frames, and
-register 0x0005 of the corner turn counts one missing frame per frame.
+(1.9375 to 2.0625 times) is therefore learned only after a sensor or sdram
+reset, or from a run start. Without one, the frames are numbered at the old
+period with a missing number between every two, each block holds 64 valid
+frames, and register 0x0005 of the corner turn counts one missing frame per
+frame.
 
 The longest period that can be relearned is 2^24 - 2 ctrl cycles (335.5 ms)
 less the few cycles that a start waits for the planner, because the count
