@@ -729,3 +729,11 @@ relearned at S3 (150 cycles, 149.93 sent) with 10 frames missing. Without a
 reset it was not relearned and every other frame number was declared
 missing, as the specification now says. The bench of commit 2792c76 ran in
 full on this planner with `79 passed, 0 failed`.
+
+The top-level cases of a period change after a sensor reset were run on
+this design with `python3 tb/top/run.py --set release --case relearn_raise
+--case relearn_drop`, which ended `71 passed, 0 failed`. Both relearned
+after the reopen at the frames of the release run (153 and 154), and every
+record was bit-exact (6,378 and 6,037 records). The frame map of the
+top-level runner follows the earlier rule and does not model the lost-start
+band, which these two cases do not reach.
