@@ -705,21 +705,21 @@ start's number until a cycle after the verdict. The first start after the
 split's port opens carries a flag that lifts the multiple rule until a
 relearn or an interval on the period.
 
-The planner was timed with `CT_OOC_OUT=build/ooc UNITS=planner SEEDS=1
-JOBS=1 flow/ooc_cornerturn.sh` at 67 MHz on seed 1 only. The first row was
-timed again from the sources of commit 2792c76 in the same way and gave the
-figures of the table above.
+The planner was timed with `UNITS=planner flow/ooc_cornerturn.sh` at
+67 MHz, on seed 1 and then on seeds 2 and 3 (`SEEDS="2 3" JOBS=2`). The first
+row was timed again from the sources of commit 2792c76 on seed 1 and gave
+the figure of the table above, and its seeds 2 and 3 are from that table.
 
-| Planner | LUT4 | CCU2C | TRELLIS_FF | Fmax s1 (MHz) |
+| Planner | LUT4 | CCU2C | TRELLIS_FF | Fmax s1 / s2 / s3 (MHz) |
 |---|---|---|---|---|
-| period relearning, commit 2792c76 | 4,420 | 696 | 2,950 | 92.83 |
-| lost starts kept out | 4,670 | 775 | 3,076 | 85.19 |
+| period relearning, commit 2792c76 | 4,420 | 696 | 2,950 | 92.83 / 87.60 / 90.22 |
+| lost starts kept out | 4,670 | 775 | 3,076 | 85.19 / 85.84 / 86.96 |
 
 The change adds 250 LUT4, 79 carry cells and 126 flip-flops. The worst path
 of seed 1 runs from the done-report read pointer through the report LUT RAM
 and the event arbitration to the status queue's write enable, 11.74 ns. The
 hold of new starts adds a term to that arbitration. The path does not pass
-through the divider. Seeds 2 and 3 were not run.
+through the divider, and it was not traced on seeds 2 and 3.
 
 In the same uncommitted copy of the bench, with the planner of this change,
 every other start lost from 171 to 177, and two starts lost in each of three
