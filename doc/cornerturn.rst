@@ -23,7 +23,8 @@ Structure
 ======================  ======  =====================================================
 Source                  Domain  Contents
 ======================  ======  =====================================================
-``ct_split.sv``         sensor  splits the pixel stream by device, numbers frame starts
+``ct_split.sv``         sensor  splits the pixel stream by device, numbers frame starts,
+                                drops samples outside a frame
 ``ct_slice.sv``         sdram   intake, write queue, port, group executor, lane
                                 buffer, write-back, one per device
 ``ct_planner.sv``       ctrl    numbering, watchdog, ring, group planning, banks,
