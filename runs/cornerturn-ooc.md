@@ -737,3 +737,17 @@ after the reopen at the frames of the release run (153 and 154), and every
 record was bit-exact (6,378 and 6,037 records). The frame map of the
 top-level runner follows the earlier rule and does not model the lost-start
 band, which these two cases do not reach.
+
+Each slice now takes the split's count of dropped samples from the marker
+words and carries an 11-bit start field. The slices were timed on seed 1
+with `UNITS="slice_a slice_b" SEEDS=1 JOBS=2 flow/ooc_cornerturn.sh`, and
+the sources of commit 2792c76 in the same way:
+
+| Slice | LUT4 before / after | TRELLIS_FF before / after | clk s1 before / after (MHz) | Target |
+|---|---|---|---|---|
+| A | 2,490 / 2,558 | 2,972 / 2,990 | 174.52 / 176.43 | 178 |
+| B | 2,518 / 2,540 | 3,066 / 3,084 | 174.46 / 180.02 | 178 |
+
+Slice B meets 178 MHz on seed 1 and slice A does not. One seed does not
+show whether the change moved the margin, and seeds 2 and 3 were not run,
+so the open target of the slices stands as before.
