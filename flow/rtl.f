@@ -24,6 +24,7 @@ rtl/sensor/sensor_datapath.sv
 rtl/sensor/clock_monitor.sv
 rtl/sensor/sensor_recovery.sv
 rtl/sensor/sensor_ctrl.sv
+rtl/sensor/sensor_link_test.sv
 rtl/calib/calib_accum.sv
 rtl/calib/calib.sv
 rtl/trace/trace_cells_bb.sv

@@ -33,6 +33,7 @@ module sensor_datapath #(
   output logic [LANES-1:0][1:0]   learned_word,
   output logic [LANES-1:0][6:0]   learned_tap,
   output logic [LANES-1:0][7:0]   eye_width,
+  output logic [LANES-1:0][6:0]   eye_centre,
   output logic [LANES-1:0]        lane_locked,
   output logic                    trained,
   output logic                    aligned,
@@ -40,6 +41,11 @@ module sensor_datapath #(
   output logic                    sync_fault,
   output logic                    realigned,
   output logic [LANES-2:0]        realign_lanes,
+
+  // link test
+  input  logic                    link_hold,
+  output logic                    train_word,
+  output logic [LANES-1:0]        train_match,
 
   // local register bus
   input  logic                    lb_req,
@@ -88,6 +94,7 @@ module sensor_datapath #(
     .learned_word    (learned_word),
     .learned_tap     (learned_tap),
     .eye_width       (eye_width),
+    .eye_centre      (eye_centre),
     .lane_locked     (lane_locked),
     .trained         (trained),
     .aligned         (aligned),
@@ -95,6 +102,9 @@ module sensor_datapath #(
     .sync_fault      (sync_fault),
     .realigned       (realigned),
     .realign_lanes   (realign_lanes),
+    .link_hold       (link_hold),
+    .train_word      (train_word),
+    .train_match     (train_match),
     .raw_valid       (raw_valid),
     .raw_data        (raw_data),
     .raw_col         (raw_col),

@@ -26,6 +26,7 @@ module sensor_rx #(
   output logic [LANES-1:0]        dly_direction,
   output logic [LANES-1:0][6:0]   learned_tap,
   output logic [LANES-1:0][7:0]   eye_width,
+  output logic [LANES-1:0][6:0]   eye_centre,
 
   // alignment restore and status
   input  logic                    restore_en,
@@ -40,6 +41,11 @@ module sensor_rx #(
   output logic                    sync_fault,
   output logic                    realigned,
   output logic [LANES-2:0]        realign_lanes,
+
+  // link test
+  input  logic                    link_hold,
+  output logic                    train_word,
+  output logic [LANES-1:0]        train_match,
 
   // raw well stream
   output logic                    raw_valid,
@@ -395,6 +401,7 @@ module sensor_rx #(
       best_bounded  <= '0;
       centre        <= '0;
       eye_width     <= '0;
+      eye_centre    <= '0;
     end else begin
       scan_load <= 1'b0;
 
@@ -456,6 +463,7 @@ module sensor_rx #(
             scan_passed <= scan_ok;
             if (scan_ok && scan_passed) begin
               eye_width  <= best_length;
+              eye_centre <= centre;
               scan_load  <= 1'b1;
               scan_phase <= SC_LOAD;
             end else begin
@@ -544,6 +552,8 @@ module sensor_rx #(
   logic [2:0]            last_end;
   logic [LANES-1:0]      new_end;
   logic [LANES-1:0]      is_train;
+  logic [LANES-1:0]      not_train;
+  logic                  hold_train;
   logic                  is_data;
   logic                  judge_skip;
   logic [$clog2(HUNT_SLOTS)-1:0] hunt_count;
@@ -567,6 +577,7 @@ module sensor_rx #(
     if (tick[1]) begin
       for (int l = 0; l < LANES; l++) begin
         is_train[l]  <= extracted[l] == CODE_TRAIN;
+        not_train[l] <= extracted[l] != CODE_TRAIN && !hold_train;
         step_slip[l] <= state == ST_TRAIN && !judge_skip && extracted[l] != CODE_TRAIN;
       end
       is_data     <= extracted[SYNC] == CODE_DATA;
@@ -624,8 +635,18 @@ module sensor_rx #(
   end
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) new_end[l] = !lane_ended[l] && !is_train[l];
+    for (int l = 0; l < LANES; l++) new_end[l] = !lane_ended[l] && not_train[l];
   end
+
+  // Keep timing the end of TRAIN from seeing an end while the link test
+  // counts, because a word error would otherwise be taken for the end of
+  // training and send the lanes back to the slip search.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) hold_train <= 1'b0;
+    else     hold_train <= link_hold;
+
+  assign train_word  = tick[2];
+  assign train_match = is_train;
 
 
   // frame sequencing

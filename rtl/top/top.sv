@@ -149,6 +149,9 @@ module top
   logic [LANES-1:0][1:0] learned_word, restore_word;
   logic [LANES-1:0][6:0] tap_value, learned_tap;
   logic [LANES-1:0][7:0] eye_width;
+  logic [LANES-1:0][6:0] eye_centre;
+  logic [LANES-1:0]      train_match;
+  logic                  train_word, link_hold;
   logic [3:0]            rx_state;
   logic                  tap_load_toggle, tap_override, restore_en;
   logic                  rx_trained, rx_aligned, rx_sync_fault;
@@ -189,9 +192,10 @@ module top
     .k00(sensor_settings.k00), .k01(sensor_settings.k01),
     .k10(sensor_settings.k10), .k11(sensor_settings.k11),
     .scale_shift(sensor_settings.scale_shift),
-    .learned_slip, .learned_word, .learned_tap, .eye_width, .lane_locked(),
+    .learned_slip, .learned_word, .learned_tap, .eye_width, .eye_centre, .lane_locked(),
     .trained(rx_trained), .aligned(rx_aligned), .rx_state, .sync_fault(rx_sync_fault),
     .realigned(rx_realigned), .realign_lanes(rx_realign_lanes),
+    .link_hold, .train_word, .train_match,
     .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
     .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
     .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),
@@ -199,9 +203,11 @@ module top
     .cond_valid, .cond_data, .cond_well(), .cond_first
   );
 
-  lb_stub receiver_window (
-    .clk(sclk), .rst_n(sensor_rst_sync_n),
-    .lb_req(lb_req[1]), .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
+  sensor_link_test link_test (
+    .clk(sclk), .rst(!sensor_rst_sync_n), .run_enable,
+    .rx_state, .train_word, .train_match, .eye_width, .eye_centre, .link_hold,
+    .lb_req(lb_req[1]), .lb_we(lb_we[1]), .lb_addr(lb_addr[1]), .lb_wdata(lb_wdata[1]),
+    .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
   );
 
   lb_stub network_window (
@@ -461,7 +467,7 @@ module top
   // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[11:8], lb_we[1], lb_addr[11:10], lb_addr[1], lb_wdata[11:8], lb_wdata[1],
+  assign unused_control = ^{lb_we[11:8], lb_addr[11:10], lb_wdata[11:8],
                             sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -15,6 +15,10 @@ if ! grep -q "realign_lanes" "$rtl/sensor/sensor_datapath.sv"; then
   echo "== receiver has no realignment ports, built without them"
   defines="+define+SENSOR_NO_REALIGN"
 fi
+if ! grep -q "link_hold" "$rtl/sensor/sensor_datapath.sv"; then
+  echo "== receiver has no link test ports, built without them"
+  defines="$defines +define+SENSOR_NO_LINK_TEST"
+fi
 
 echo "== verilate"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN $defines \

@@ -137,6 +137,9 @@ module tb_sensor;
     .realigned       (realigned),
     .realign_lanes   (realign_lanes),
 `endif
+`ifndef SENSOR_NO_LINK_TEST
+    .link_hold       (1'b0),
+`endif
     .lb_req          (cond_lb_req),
     .lb_we           (cond_lb_we),
     .lb_addr         (cond_lb_addr),
