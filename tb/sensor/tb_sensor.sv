@@ -704,6 +704,172 @@ module tb_sensor;
     check_alignment(label);
   endtask
 
+  // Restore with the latest sample lane at the start of its delay range and
+  // its saved tap one unit interval later, so that the first FS finds it one
+  // bit late and the move that would correct it leaves the range. The
+  // receiver must fall back to the eye scan. The bench then acts as the
+  // firmware: it polls the status register, and when it sees the scan while
+  // the sequencer runs, it lets the frame in flight finish and sends TRAIN.
+  bit  train_wanted = 1'b0;
+  bit  poll_stop = 1'b0;
+  bit  poll_done = 1'b0;
+  time scan_seen_time = 0;
+
+  task automatic fallback_case(input int first);
+    logic [31:0] value;
+    int          tap [7];
+    int          delay [7];
+    int          lane;
+    int          moved;
+    int          shift;
+    int          offset;
+    int          realigns_before;
+    int          trained_before_case;
+    int          scans_before;
+    int          unmatched_before;
+    int          stray_before;
+    int          first_fs;
+    int          last_sent;
+    int          first_id;
+    time         good_clock;
+    time         train_time;
+    time         commit_time;
+    real         frames;
+    bit          fits;
+
+    // read the saved alignment
+    for (int l = 0; l < 7; l++) begin
+      ctrl_read(16'h0010 + 16'(l), value);
+      tap[l]   = int'(value[14:8]);
+      delay[l] = 12 * int'(value[5:4]) + int'(value[3:0]);
+    end
+
+    // Take the lane with the shortest delay and move its tap one unit interval
+    // later, or else the one with the longest delay and move it earlier. Every
+    // saved delay is then shifted by the same number of bits, which the common
+    // slip search absorbs, so that the lane sits at the end of the range that
+    // its correction would leave.
+    lane = -1;
+    moved = 0;
+    shift = 0;
+    offset = 0;
+    begin
+      int shortest, longest;
+      shortest = 0;
+      longest  = 0;
+      for (int l = 1; l < 7; l++) begin
+        if (delay[l] < delay[shortest]) shortest = l;
+        if (delay[l] > delay[longest]) longest = l;
+      end
+      if (shortest < 6 && tap[shortest] + UI_TAPS <= 127) begin
+        lane   = shortest;
+        moved  = tap[lane] + UI_TAPS;
+        offset = -delay[lane];
+      end else if (longest < 6 && tap[longest] >= UI_TAPS) begin
+        lane   = longest;
+        moved  = tap[lane] - UI_TAPS;
+        offset = 47 - delay[lane];
+      end
+    end
+    if (lane >= 0)
+      shift = (skew[lane] + TAP_PS * moved) / BIT_PS - (skew[lane] + TAP_PS * tap[lane]) / BIT_PS;
+    check(lane >= 0 && (shift == 1 && offset <= 0 || shift == -1 && offset >= 0),
+          $sformatf("fallback: lane %0d moved from tap %0d to %0d, one bit off, delays shifted by %0d bits",
+                    lane, lane >= 0 ? tap[lane] : 0, moved, offset));
+    if (lane < 0) lane = 0;
+    for (int l = 0; l < 7; l++) begin
+      int new_delay;
+      new_delay   = delay[l] + offset;
+      tap_used[l] = l == lane ? moved : tap[l];
+      ctrl_write(16'h0010 + 16'(l), {17'd0, 7'(tap_used[l]), 2'd0, 2'(new_delay / 12), 4'(new_delay % 12)});
+      $display("  lane %0d: saved tap %0d, delay %0d bits, written tap %0d, delay %0d bits", l, tap[l], delay[l],
+               tap_used[l], new_delay);
+    end
+    $display("[%0t ns] fallback: lane %0d saved at the end of its delay range with its tap one bit off",
+             $time / 1000, lane);
+
+    ctrl_read(16'h0007, value);
+    realigns_before     = int'(value[15:0]);
+    trained_before_case = trained_falls;
+    scans_before        = scans;
+    unmatched_before    = unmatched;
+    stray_before        = stray_words;
+    train_wanted        = 1'b0;
+    scan_seen_time      = 0;
+    good_clock          = 0;
+
+    // stop the clock in mid-frame, and poll for the scan once it is back
+    poll_stop = 1'b0;
+    poll_done = 1'b0;
+    fork
+      begin
+        logic [31:0] status;
+        repeat (150 * 12) @(sensor_clk);
+        tx.clock_on = 1'b0;
+        #(64'd30_000_000);
+        tx.clock_on = 1'b1;
+        good_clock = $time;
+        $display("[%0t ns] sensor clock back", $time / 1000);
+        status = '0;
+        while (!poll_stop && !(status[11:8] == 4'd8 && status[6:4] == 3'd5)) ctrl_read(16'h0001, status);
+        if (!poll_stop) begin
+          scan_seen_time = $time;
+          train_wanted   = 1'b1;
+          $display("[%0t ns] status shows the eye scan while the sequencer runs", $time / 1000);
+        end
+        poll_done = 1'b1;
+      end
+    join_none
+    last_sent = first;
+    while (!train_wanted && last_sent < first + 40) begin
+      send_frame(last_sent);
+      last_sent++;
+    end
+    poll_stop = 1'b1;
+    wait (poll_done);
+
+    // the FS after the alignment found the lane and fell back
+    first_fs = -1;
+    for (int f = last_sent - 1; f > first; f--) if (fs_time[f] > aligned_time) first_fs = f;
+    $display("  aligned at %0t ns, first FS after it frame %0d, frames sent before TRAIN %0d",
+             aligned_time / 1000, first_fs, last_sent - first);
+    check(train_wanted, "fallback: receiver in the eye scan (state 8) while the sequencer runs");
+    ctrl_read(16'h0007, value);
+    check(int'(value[15:0]) == realigns_before, "fallback: no realignment counted");
+    check(trained_falls == trained_before_case + 1, "fallback: trained dropped once");
+    check(!received.exists(first) && (first_fs < 0 || !received.exists(first_fs)),
+          "fallback: cut frame and frame of the first FS not committed");
+
+    // train on the new scan, then send frames again
+    train_time = $time;
+    train_lanes();
+    check(trained && aligned && scans == scans_before + 1, "fallback: one eye scan, receiver trained and aligned");
+    $display("  TRAIN from %0t ns, scan ended %0t ns, %0.1f us after TRAIN began", train_time / 1000,
+             scan_end_time / 1000, real'(scan_end_time - train_time) / 1.0e6);
+    repeat (10) @(posedge clk50);
+    check_taps("fallback", 1'b1);
+    check_alignment("fallback");
+    first_id = -1;
+    for (int f = first + 40; f < first + 44; f++) send_frame(f);
+    tx.send_idle(50);
+    for (int f = first + 43; f >= first + 40; f--) if (received.exists(f)) first_id = f;
+    check(first_id == first + 40 && received.exists(first + 41) && received.exists(first + 42)
+          && received.exists(first + 43) && unmatched == unmatched_before && stray_words == stray_before,
+          "fallback: every frame after the new training bit-exact");
+
+    // recovery from the first good clock
+    commit_time = first_commit_after(good_clock);
+    frames = real'(commit_time - good_clock) / real'(FRAME_PS);
+    $display("  first good clock %0t ns, scan seen %0.2f frames later, TRAIN from %0.2f, scan end %0.2f, first commit %0.2f",
+             good_clock / 1000, real'(scan_seen_time - good_clock) / real'(FRAME_PS),
+             real'(train_time - good_clock) / real'(FRAME_PS), real'(scan_end_time - good_clock) / real'(FRAME_PS),
+             frames);
+    $display("  first frame committed %0.1f us, %0.2f frames, after the first good clock",
+             real'(commit_time - good_clock) / 1.0e6, frames);
+    check(good_clock != 0 && commit_time > good_clock && frames <= 10.0,
+          "fallback: calling again within ten frames of a good clock");
+  endtask
+
   // watchdog
   initial begin
     #(64'd40_000_000_000);
@@ -1019,6 +1185,14 @@ module tb_sensor;
     restore_case("three lanes off", 7'b0100101, 170);
     restore_case("sync lane off", 7'b1000000, 190);
     restore_case("realigned restore", 7'b0000000, 210);
+
+    // retrain, so that every tap sits at its eye centre again
+    $display("[%0t ns] retrain before the fallback case", $time / 1000);
+    ctrl_write(16'h0000, 32'h5);
+    wait (sensor_rst == 1'b1);
+    train_lanes();
+    repeat (10) @(posedge clk50);
+    fallback_case(230);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
