@@ -18,8 +18,8 @@ REGIONS = [
     ("lane0", (28, 2, 124, 47), ["g_lane[0].detector"]),
     # lane 1 in the lower half, with block RAM rows 70 and 82 and multiplier row 58
     ("lane1", (28, 49, 124, 93), ["g_lane[1].detector"]),
-    # sensor receive, conditioning, monitor and trace beside bank 7
-    ("sensor", (1, 2, 44, 50), ["sensor_path", "sensor_io", "sensor_monitor", "trace"]),
+    # sensor receive, link test, conditioning, monitor and trace beside bank 7
+    ("sensor", (1, 2, 44, 50), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
     # calibration in the lower-left quadrant, block RAM rows 70 and 82
     ("calibration", (1, 52, 64, 93), ["calibration"]),
     # network beside bank 2

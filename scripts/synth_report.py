@@ -36,6 +36,7 @@ MODULES = {
     "sensor_phy": "LVDS receive, deskew, frame assembly",
     "sensor_port": "LVDS receive, deskew, frame assembly",
     "sensor_datapath": "LVDS receive, deskew, frame assembly",
+    "sensor_link_test": "LVDS receive, deskew, frame assembly",
     "lb_stub": "LVDS receive, deskew, frame assembly",
     "frame_cond": "Frame conditioning",
     "ct_engine": "Corner-turn engine",

@@ -21,6 +21,9 @@ case "$unit" in
   calib)
     top=calib
     files="$datdir/ecp5/cells_bb.v rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
+  link)
+    top=sensor_link_test
+    files="rtl/common/sync_bit.sv rtl/sensor/sensor_link_test.sv" ;;
   ctrl)
     top=sensor_ctrl
     freq=67
