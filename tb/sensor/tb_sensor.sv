@@ -704,18 +704,21 @@ module tb_sensor;
     check_alignment(label);
   endtask
 
-  // Restore with the latest sample lane at the start of its delay range and
-  // its saved tap one unit interval later, so that the first FS finds it one
-  // bit late and the move that would correct it leaves the range. The
-  // receiver must fall back to the eye scan. The bench then acts as the
-  // firmware: it polls the status register, and when it sees the scan while
-  // the sequencer runs, it lets the frame in flight finish and sends TRAIN.
+  // Make the realignment of a restored tap fail, so that the receiver falls
+  // back to the eye scan. With `second_miss` clear, the lane with the shortest
+  // (or longest) delay is saved at the end of its range with its tap one unit
+  // interval off, so that the move that would correct it leaves the range.
+  // With `second_miss` set, lane 3's tap is moved as in the one lane off case
+  // and its data is moved by one more bit after the realignment, so that the
+  // second FS finds it off again. The bench then acts as the firmware: it
+  // polls the status register, and when it sees the scan while the sequencer
+  // runs, it lets the frame in flight finish and sends TRAIN.
   bit  train_wanted = 1'b0;
   bit  poll_stop = 1'b0;
   bit  poll_done = 1'b0;
   time scan_seen_time = 0;
 
-  task automatic fallback_case(input int first);
+  task automatic fallback_case(input string label, input int first, input bit second_miss);
     logic [31:0] value;
     int          tap [7];
     int          delay [7];
@@ -735,7 +738,6 @@ module tb_sensor;
     time         train_time;
     time         commit_time;
     real         frames;
-    bit          fits;
 
     // read the saved alignment
     for (int l = 0; l < 7; l++) begin
@@ -744,16 +746,18 @@ module tb_sensor;
       delay[l] = 12 * int'(value[5:4]) + int'(value[3:0]);
     end
 
-    // Take the lane with the shortest delay and move its tap one unit interval
-    // later, or else the one with the longest delay and move it earlier. Every
-    // saved delay is then shifted by the same number of bits, which the common
-    // slip search absorbs, so that the lane sits at the end of the range that
-    // its correction would leave.
-    lane = -1;
-    moved = 0;
-    shift = 0;
+    lane   = -1;
+    moved  = 0;
+    shift  = 0;
     offset = 0;
-    begin
+    if (second_miss) begin
+      lane  = 3;
+      moved = tap[lane] >= UI_TAPS ? tap[lane] - UI_TAPS : tap[lane] + UI_TAPS;
+    end else begin
+      // Take the lane with the shortest delay and move its tap one unit
+      // interval later, or else the one with the longest delay and move it
+      // earlier. Every saved delay is then shifted by the same number of bits,
+      // which the common slip search absorbs.
       int shortest, longest;
       shortest = 0;
       longest  = 0;
@@ -773,9 +777,10 @@ module tb_sensor;
     end
     if (lane >= 0)
       shift = (skew[lane] + TAP_PS * moved) / BIT_PS - (skew[lane] + TAP_PS * tap[lane]) / BIT_PS;
-    check(lane >= 0 && (shift == 1 && offset <= 0 || shift == -1 && offset >= 0),
-          $sformatf("fallback: lane %0d moved from tap %0d to %0d, one bit off, delays shifted by %0d bits",
-                    lane, lane >= 0 ? tap[lane] : 0, moved, offset));
+    check(lane >= 0 && (second_miss ? (shift == 1 || shift == -1)
+                                    : (shift == 1 && offset <= 0 || shift == -1 && offset >= 0)),
+          $sformatf("%s: lane %0d moved from tap %0d to %0d, one bit off, delays shifted by %0d bits",
+                    label, lane, lane >= 0 ? tap[lane] : 0, moved, offset));
     if (lane < 0) lane = 0;
     for (int l = 0; l < 7; l++) begin
       int new_delay;
@@ -785,8 +790,6 @@ module tb_sensor;
       $display("  lane %0d: saved tap %0d, delay %0d bits, written tap %0d, delay %0d bits", l, tap[l], delay[l],
                tap_used[l], new_delay);
     end
-    $display("[%0t ns] fallback: lane %0d saved at the end of its delay range with its tap one bit off",
-             $time / 1000, lane);
 
     ctrl_read(16'h0007, value);
     realigns_before     = int'(value[15:0]);
@@ -797,10 +800,10 @@ module tb_sensor;
     train_wanted        = 1'b0;
     scan_seen_time      = 0;
     good_clock          = 0;
+    poll_stop           = 1'b0;
+    poll_done           = 1'b0;
 
     // stop the clock in mid-frame, and poll for the scan once it is back
-    poll_stop = 1'b0;
-    poll_done = 1'b0;
     fork
       begin
         logic [31:0] status;
@@ -820,6 +823,18 @@ module tb_sensor;
         poll_done = 1'b1;
       end
     join_none
+
+    // move the realigned lane's data by one more bit before the second FS
+    if (second_miss)
+      fork
+        begin
+          @(posedge realigned);
+          tx.skew_ps[lane] = tx.skew_ps[lane] + BIT_PS;
+          skew[lane]       = skew[lane] + BIT_PS;
+          $display("[%0t ns] lane %0d realigned, its data moved one bit later", $time / 1000, lane);
+        end
+      join_none
+
     last_sent = first;
     while (!train_wanted && last_sent < first + 40) begin
       send_frame(last_sent);
@@ -828,46 +843,50 @@ module tb_sensor;
     poll_stop = 1'b1;
     wait (poll_done);
 
-    // the FS after the alignment found the lane and fell back
+    // the first FS after the alignment found the lane and the scan began
     first_fs = -1;
     for (int f = last_sent - 1; f > first; f--) if (fs_time[f] > aligned_time) first_fs = f;
     $display("  aligned at %0t ns, first FS after it frame %0d, frames sent before TRAIN %0d",
              aligned_time / 1000, first_fs, last_sent - first);
-    check(train_wanted, "fallback: receiver in the eye scan (state 8) while the sequencer runs");
+    check(train_wanted, {label, ": receiver in the eye scan (state 8) while the sequencer runs"});
     ctrl_read(16'h0007, value);
-    check(int'(value[15:0]) == realigns_before, "fallback: no realignment counted");
-    check(trained_falls == trained_before_case + 1, "fallback: trained dropped once");
-    check(!received.exists(first) && (first_fs < 0 || !received.exists(first_fs)),
-          "fallback: cut frame and frame of the first FS not committed");
+    check(int'(value[15:0]) == realigns_before + (second_miss ? 1 : 0),
+          $sformatf("%s: %0d realignment counted", label, second_miss ? 1 : 0));
+    check(trained_falls == trained_before_case + 1, {label, ": trained dropped once"});
+    begin
+      bit committed;
+      committed = 1'b0;
+      for (int f = first; f < last_sent; f++) committed |= received.exists(f);
+      check(!committed, {label, ": no frame committed before the new training"});
+    end
 
     // train on the new scan, then send frames again
     train_time = $time;
     train_lanes();
-    check(trained && aligned && scans == scans_before + 1, "fallback: one eye scan, receiver trained and aligned");
+    check(trained && aligned && scans == scans_before + 1, {label, ": one eye scan, receiver trained and aligned"});
     $display("  TRAIN from %0t ns, scan ended %0t ns, %0.1f us after TRAIN began", train_time / 1000,
              scan_end_time / 1000, real'(scan_end_time - train_time) / 1.0e6);
     repeat (10) @(posedge clk50);
-    check_taps("fallback", 1'b1);
-    check_alignment("fallback");
+    check_taps(label, 1'b1);
+    check_alignment(label);
     first_id = -1;
     for (int f = first + 40; f < first + 44; f++) send_frame(f);
     tx.send_idle(50);
     for (int f = first + 43; f >= first + 40; f--) if (received.exists(f)) first_id = f;
     check(first_id == first + 40 && received.exists(first + 41) && received.exists(first + 42)
           && received.exists(first + 43) && unmatched == unmatched_before && stray_words == stray_before,
-          "fallback: every frame after the new training bit-exact");
+          {label, ": every frame after the new training bit-exact"});
 
     // recovery from the first good clock
     commit_time = first_commit_after(good_clock);
     frames = real'(commit_time - good_clock) / real'(FRAME_PS);
-    $display("  first good clock %0t ns, scan seen %0.2f frames later, TRAIN from %0.2f, scan end %0.2f, first commit %0.2f",
-             good_clock / 1000, real'(scan_seen_time - good_clock) / real'(FRAME_PS),
-             real'(train_time - good_clock) / real'(FRAME_PS), real'(scan_end_time - good_clock) / real'(FRAME_PS),
-             frames);
+    $display("  from the first good clock: scan seen %0.2f frames, TRAIN %0.2f, scan end %0.2f, first commit %0.2f",
+             real'(scan_seen_time - good_clock) / real'(FRAME_PS), real'(train_time - good_clock) / real'(FRAME_PS),
+             real'(scan_end_time - good_clock) / real'(FRAME_PS), frames);
     $display("  first frame committed %0.1f us, %0.2f frames, after the first good clock",
              real'(commit_time - good_clock) / 1.0e6, frames);
     check(good_clock != 0 && commit_time > good_clock && frames <= 10.0,
-          "fallback: calling again within ten frames of a good clock");
+          {label, ": calling again within ten frames of a good clock"});
   endtask
 
   // watchdog
@@ -1192,7 +1211,8 @@ module tb_sensor;
     wait (sensor_rst == 1'b1);
     train_lanes();
     repeat (10) @(posedge clk50);
-    fallback_case(230);
+    fallback_case("fallback, range", 230, 1'b0);
+    fallback_case("fallback, second miss", 280, 1'b1);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
