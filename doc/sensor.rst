@@ -349,19 +349,35 @@ The requirement is calling again within ten frames (20 ms) of the first good
 clock. The time from the first good clock to the first committed frame at
 full size is bounded as follows.
 
-==========================================  ==============================
-Step                                        Bound
-==========================================  ==============================
-Window running when the clock returns       81.92 µs
-Eight good windows                          655.36 µs
-Restart sequence, 64 ctrl cycles            1.28 µs
-Reset synchronizer and tap loader,          6.9 µs
+=========================================  ===============  =====================
+Step                                       Restore          Fall-back to the eye
+                                                            scan
+=========================================  ===============  =====================
+Window running when the clock returns      81.92 µs         81.92 µs
+Eight good windows                         655.36 µs        655.36 µs
+Restart sequence, 64 ctrl cycles           1.28 µs          1.28 µs
+Reset synchronizer and tap loader,         6.9 µs           6.9 µs
 1,032 ``sclk`` cycles
-Common slip search, up to one line          about 4 µs
-Wait for the next FS, one frame period      2,000 µs
-Receive the frame up to PIX_FRAME_END       2,000 µs
-Total                                       about 4.75 ms (2.4 frames)
-==========================================  ==============================
+Common slip search, up to one line         about 4 µs       about 4 µs
+Wait for the next FS, one frame period     2,000 µs         2,000 µs
+Realignment and the next FS, one frame     \                2,000 µs
+period (second miss only)
+Firmware sets the tile to TRAIN            \                not bounded
+Eye scan of two or three sweeps, tap       \                171.5 to 253.5 µs
+loader and slip search
+Firmware ends TRAIN                        \                not bounded
+Wait for the next FS, one frame period     \                2,000 µs
+Receive the frame up to PIX_FRAME_END      2,000 µs         2,000 µs
+Total                                      about 4.75 ms    about 7.0 ms
+                                           (2.4 frames)     (3.5 frames), 9.0 ms
+                                                            (4.5 frames) after a
+                                                            second miss, plus
+                                                            the firmware
+Sensor bench, first good clock to first    5.16             15.98, and 16.97
+commit, in test frames of 16 µs                             after a second miss
+(``tb/sensor/run.sh`` on commit 84f9700,
+``SEED=1``)
+=========================================  ===============  =====================
 
 After a sync fault the first step does not apply, because the window restarts
 when the hold begins, which gives about 4.67 ms. The remaining 7.6 frames are left to the
