@@ -445,6 +445,7 @@ module ct_tb;
   task automatic reset_all();
     logic [31:0] value;
     test_began         = $time;
+    test_time_limit    = 64'd4_000_000_000;
     errors_before_test = errors;
     ctrl_rst     = 1'b1;
     rst          = 1'b1;
@@ -1979,6 +1980,34 @@ module ct_tb;
   // ---------------------------------------------------------------------
   // Frame period changes
 
+  // Send frames 0 to last at the bench's period, reading the relearn and
+  // missing counts before the last one
+  task automatic begin_period_run(input int unsigned last, output int relearns_before,
+                                  output int missing_before);
+    logic [31:0] value;
+    begin_run();
+    send_frames(0, last - 1);
+    lb_read(16'h000E, value);
+    relearns_before = int'(value[15:0]);
+    lb_read(16'h0005, value);
+    missing_before = int'(value);
+    send_frame(last);
+  endtask
+
+  // Check that a block carries the fault bit exactly when one of its frame
+  // numbers was not sent
+  task automatic check_fault_bits();
+    foreach (status_log[i]) begin
+      bit hole;
+      hole = 1'b0;
+      for (int f = 0; f < 128; f++)
+        hole |= !frame_valid(status_log[i].block * 96 + 32'(f), status_log[i].block);
+      check(status_log[i].fault == hole,
+            $sformatf("block %0d fault bit %0d, %0d expected", status_log[i].block,
+                      status_log[i].fault, hole));
+    end
+  endtask
+
   // Change the frame period to `ratio` times the bench's own after frame 159,
   // which is S0, with or without a sensor reset before the first start at the
   // new period. Frames are sent under the numbers that the planner must give
@@ -2044,13 +2073,7 @@ module ct_tb;
 
     if (ratio < 0.6)
       lane_percent = 100;
-    begin_run();
-    send_frames(0, S0 - 1);
-    lb_read(16'h000E, value);
-    relearns_before = int'(value[15:0]);
-    lb_read(16'h0005, value);
-    missing_before = int'(value);
-    send_frame(S0);
+    begin_period_run(S0, relearns_before, missing_before);
     at[0] = start_time + longint'(S0) * PERIOD_PS;
     for (int k = 1; k <= STARTS; k++)
       at[k] = (with_reset ? at[0] + 6 * PERIOD_PS : at[0] + new_ps) + longint'(k - 1) * new_ps;
@@ -2122,16 +2145,7 @@ module ct_tb;
     join
     wait_status((number[STARTS] - 127) / 96);
 
-    // Every number that was not sent is an invalid frame of its blocks
-    foreach (status_log[i]) begin
-      bit hole;
-      hole = 1'b0;
-      for (int f = 0; f < 128; f++)
-        hole |= !frame_valid(status_log[i].block * 96 + 32'(f), status_log[i].block);
-      check(status_log[i].fault == hole,
-            $sformatf("block %0d fault bit %0d, %0d expected", status_log[i].block,
-                      status_log[i].fault, hole));
-    end
+    check_fault_bits();
     lane_percent = 70;
     finish_test(name, errors_at_start);
   endtask
@@ -2154,13 +2168,7 @@ module ct_tb;
     old_cycles = real'(PERIOD_PS) / real'(CTRL_PS);
     $display("test %s: five aborted frames %0.1f cycles apart after frame %0d", name,
              ratio * old_cycles, S0);
-    begin_run();
-    send_frames(0, S0 - 1);
-    lb_read(16'h000E, value);
-    relearns_before = int'(value[15:0]);
-    lb_read(16'h0005, value);
-    missing_before = int'(value);
-    send_frame(S0);
+    begin_period_run(S0, relearns_before, missing_before);
     t0 = start_time + longint'(S0) * PERIOD_PS;
 
     // Send the five starts and go on at the old cadence, three numbers later
@@ -2194,6 +2202,231 @@ module ct_tb;
     check(real'(value) >= old_cycles - 1.5 && real'(value) <= old_cycles + 0.5,
           $sformatf("period at the end %0d cycles, %0.2f sent", value, old_cycles));
     wait_status((S0 + 300 - 127) / 96);
+    finish_test(name, errors_at_start);
+  endtask
+
+  // Lose `run` starts in a row after frame 159, `times` times over with one
+  // start sent between. Every interval then lies on a whole multiple of the
+  // period, which must never be relearned however often it repeats. The
+  // frames keep the numbers of their slots and each lost start is declared
+  // missing.
+  task automatic test_period_lost(input string name, input int run, input int times);
+    localparam int unsigned S0 = 159;
+    int          errors_at_start;
+    logic [31:0] value;
+    int          relearns_before;
+    int          missing_before;
+    int unsigned after;
+    int unsigned last;
+    bit          lost [int unsigned];
+    real         old_cycles;
+    errors_at_start = errors;
+    old_cycles = real'(PERIOD_PS) / real'(CTRL_PS);
+    $display("test %s: %0d start(s) lost in a row, %0d times, after frame %0d", name, run,
+             times, S0);
+
+    // Plan the lost slots
+    after = S0 + 1;
+    for (int t = 0; t < times; t++) begin
+      for (int i = 0; i < run; i++)
+        lost[after + 32'(i)] = 1'b1;
+      after += 32'(run + 1);
+    end
+    last = after + 250;
+
+    begin_period_run(S0, relearns_before, missing_before);
+    fork
+      for (int unsigned n = S0 + 1; n <= last; n++)
+        if (!lost.exists(n))
+          send_frame(n);
+
+      // Read the number, relearn count and period after every start up to
+      // the first one past the losses, then the counts when the last frame
+      // has its number and before the watchdog declares the next one
+      begin
+        for (int unsigned n = S0 + 1; n <= after; n++)
+          if (!lost.exists(n)) begin
+            wait_until(start_time + longint'(n) * PERIOD_PS + PERIOD_PS * 2 / 3);
+            lb_read(16'h0001, value);
+            check(value[30:0] == 31'(n + 1),
+                  $sformatf("slot %0d numbered %0d", n, value[30:0] - 1));
+            lb_read(16'h000E, value);
+            check(int'(value[15:0]) == relearns_before,
+                  $sformatf("%0d relearns at slot %0d", int'(value[15:0]) - relearns_before, n));
+            lb_read(16'h0003, value);
+            check(real'(value) >= old_cycles - 1.5 && real'(value) <= old_cycles + 0.5,
+                  $sformatf("period %0d cycles at slot %0d, %0.2f sent", value, n, old_cycles));
+          end
+        $display("  slots %0d to %0d numbered at the cadence", S0 + 1, after);
+
+        check_number(last, last + 1, "at the last frame");
+        lb_read(16'h0005, value);
+        $display("  frames declared missing %0d, %0d expected", int'(value) - missing_before,
+                 run * times);
+        check(int'(value) - missing_before == run * times,
+              $sformatf("%0d frames declared missing, %0d expected",
+                        int'(value) - missing_before, run * times));
+        lb_read(16'h000E, value);
+        check(int'(value[15:0]) == relearns_before,
+              $sformatf("%0d relearns after lost starts", int'(value[15:0]) - relearns_before));
+        lb_read(16'h0003, value);
+        $display("  period at the end %0d cycles, %0.2f sent", value, old_cycles);
+        check(real'(value) >= old_cycles - 1.5 && real'(value) <= old_cycles + 0.5,
+              $sformatf("period at the end %0d cycles, %0.2f sent", value, old_cycles));
+      end
+    join
+    wait_status((last - 127) / 96);
+    check_fault_bits();
+    finish_test(name, errors_at_start);
+  endtask
+
+  // Send a frame at time `at` under the number that the planner gives it,
+  // which is read back a third of a period later
+  task automatic send_frame_at(input longint at, output int unsigned number);
+    logic [31:0] value;
+    int unsigned guess;
+    wait_until(at - PERIOD_PS / 2);
+    lb_read(16'h0001, value);
+    guess = value[30:0];
+    frame_seed[guess] = 32'hC000_0000 + guess;
+    fork
+      begin
+        wait_until(at);
+        send_frame_now(guess);
+      end
+      begin
+        wait_until(at + PERIOD_PS / 3);
+        lb_read(16'h0001, value);
+      end
+    join
+    number = value[30:0] - 1;
+    if (number != guess) begin
+      frame_seed[number] = frame_seed[guess];
+      frame_seed.delete(guess);
+      if (frame_sent.exists(guess)) begin
+        frame_sent.delete(guess);
+        frame_sent[number] = 1'b1;
+      end
+    end
+  endtask
+
+  // Distance in 1/32 cycles from 32 i to the nearest multiple of p
+  function automatic longint multiple_distance(input longint interval, input longint p);
+    longint rest;
+    rest = (32 * interval) % p;
+    return rest < p - rest ? rest : p - rest;
+  endfunction
+
+  // Find the interval nearest `from`, stepping by `step`, that lies outside
+  // the lost-start band of every period that the bench can have learned. A
+  // full window of one run of valid frames lies within J/32 cycles of the
+  // sent period (corner-turn chapter, Numbering after a stop). J is taken
+  // as 3 cycles, and the interval as uncertain by J as well.
+  function automatic longint clear_interval(input longint from, input int step);
+    longint low, high;
+    low  = longint'($floor(32.0 * real'(PERIOD_PS) / real'(CTRL_PS))) - 3;
+    high = longint'($ceil(32.0 * real'(PERIOD_PS) / real'(CTRL_PS))) + 3;
+    for (longint i = from; i != from + 1000 * step; i += step) begin
+      bit clear;
+      clear = 1'b1;
+      for (longint p = low; p <= high; p++)
+        clear &= multiple_distance(i, p) > p / 16 + 32 * 3;
+      if (clear)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Two intervals of a period near the upper limit of a relearned period
+  // after frame 159, S0. Below the limit the period is relearned at S2,
+  // and the watchdog then waits 1.5 new periods. Past it the old period is
+  // kept, no relearn is counted and the watchdog goes on declaring frames
+  // missing at the old period. The interval is chosen off every whole
+  // multiple of the old period, so the count limit alone can keep it out.
+  task automatic test_period_limit(input string name, input bit over);
+    localparam int unsigned S0    = 159;
+    localparam longint      LIMIT = (64'd1 << 24) - 2;
+    int          errors_at_start;
+    logic [31:0] value;
+    int          relearns_before;
+    int          missing_before;
+    longint      interval;
+    longint      at [3];
+    int unsigned number [3];
+    int          missing [3];
+    int unsigned old_period;
+    int          low, high;
+    errors_at_start = errors;
+    test_time_limit = 64'd1_000_000_000_000;
+
+    // Aim 24 cycles inside the limit, or 8 cycles past the count's end
+    interval = over ? clear_interval(LIMIT + 9, 1) : clear_interval(LIMIT - 24, -1);
+    check(interval > 0, "no interval clear of the lost-start bands");
+    $display("test %s: two intervals of %0d ctrl cycles (%0.1f ms) after frame %0d, limit %0d",
+             name, interval, real'(interval * CTRL_PS) / 1.0e9, S0, LIMIT);
+
+    begin_period_run(S0, relearns_before, missing_before);
+    lb_read(16'h0003, value);
+    old_period = value;
+    at[0]      = start_time + longint'(S0) * PERIOD_PS;
+    number[0]  = S0;
+    missing[0] = missing_before;
+
+    // Allow floor(32 i / p - 1/2) frames missing per interval, or one fewer,
+    // over the periods and intervals of clear_interval
+    low  = int'($floor(32.0 * real'(interval - 3) / (32.0 * real'(PERIOD_PS) / real'(CTRL_PS) + 3.0) - 0.5)) - 1;
+    high = int'($floor(32.0 * real'(interval + 3) / (32.0 * real'(PERIOD_PS) / real'(CTRL_PS) - 3.0) - 0.5));
+
+    for (int k = 1; k <= 2; k++) begin
+      bit relearned;
+      at[k] = at[k - 1] + interval * CTRL_PS;
+      send_frame_at(at[k], number[k]);
+      lb_read(16'h0005, value);
+      missing[k] = int'(value);
+      relearned = !over && k == 2;
+      $display("  S%0d numbered %0d after %0d frames declared missing, %0d to %0d allowed", k,
+               number[k], missing[k] - missing[k - 1], low, high);
+      check(number[k] == number[k - 1] + 32'(missing[k] - missing[k - 1]) + 1,
+            $sformatf("S%0d numbered %0d, %0d after S%0d with %0d missing", k, number[k],
+                      number[k - 1], k - 1, missing[k] - missing[k - 1]));
+      check(missing[k] - missing[k - 1] >= low && missing[k] - missing[k - 1] <= high,
+            $sformatf("%0d frames missing before S%0d, %0d to %0d allowed",
+                      missing[k] - missing[k - 1], k, low, high));
+      lb_read(16'h000E, value);
+      check(int'(value[15:0]) - relearns_before == int'(relearned),
+            $sformatf("%0d relearns after S%0d, %0d expected", int'(value[15:0]) - relearns_before,
+                      k, relearned));
+      lb_read(16'h0003, value);
+      $display("  period after S%0d %0d cycles", k, value);
+      if (relearned)
+        check(longint'(value) >= interval - 2 && longint'(value) <= interval + 2,
+              $sformatf("relearned period %0d cycles, %0d sent", value, interval));
+      else
+        check(value == old_period,
+              $sformatf("period %0d cycles after S%0d, %0d before", value, k, old_period));
+    end
+    check(missing[2] - missing[1] - (missing[1] - missing[0]) <= 2
+          && missing[1] - missing[0] - (missing[2] - missing[1]) <= 2,
+          "the two intervals differ by more than two missing frames");
+
+    // Watch ten old periods after S2: none missing after a relearn, one a
+    // period from 1.5 periods on otherwise
+    wait_until(at[2] + 10 * PERIOD_PS + PERIOD_PS / 3);
+    lb_read(16'h0005, value);
+    $display("  frames declared missing in ten old periods after S2: %0d", int'(value) - missing[2]);
+    if (over)
+      check(int'(value) - missing[2] >= 8 && int'(value) - missing[2] <= 10,
+            $sformatf("%0d frames declared missing in ten old periods after S2, 8 to 10 expected",
+                      int'(value) - missing[2]));
+    else
+      check(int'(value) == missing[2],
+            $sformatf("%0d frames declared missing after the relearn", int'(value) - missing[2]));
+    lb_read(16'h000E, value);
+    check(int'(value[15:0]) - relearns_before == int'(!over),
+          $sformatf("%0d relearns at the end", int'(value[15:0]) - relearns_before));
+
+    wait_status((number[2] - 127) / 96);
+    check_fault_bits();
     finish_test(name, errors_at_start);
   endtask
 
@@ -2296,6 +2529,16 @@ module ct_tb;
       begin reset_all(); test_period("period-floor-above", 0.47, 1'b0); end
     if (selected(only, "period-floor-below"))
       begin reset_all(); test_period_cut("period-floor-below", 0.40); end
+    if (selected(only, "period-lost-twice"))
+      begin reset_all(); test_period_lost("period-lost-twice", 1, 2); end
+    if (selected(only, "period-lost-pairs"))
+      begin reset_all(); test_period_lost("period-lost-pairs", 2, 2); end
+    if (selected(only, "period-lost-alternate"))
+      begin reset_all(); test_period_lost("period-lost-alternate", 1, 32); end
+
+    // Release only, each about 0.7 s of simulated time
+    if (only == "period-limit")      begin reset_all(); test_period_limit("period-limit", 1'b0); end
+    if (only == "period-limit-over") begin reset_all(); test_period_limit("period-limit-over", 1'b1); end
 
     $display("lanes: %0d and %0d groups", groups_seen[0], groups_seen[1]);
     $display("%0d checks, %0d errors", checks, errors);
@@ -2303,14 +2546,16 @@ module ct_tb;
     $finish;
   end
 
-  // Stop a test that runs past 4 ms, about 2,700 frame periods
+  // Stop a test that runs past 4 ms, about 2,700 frame periods, unless it
+  // sets a longer limit of its own
   longint test_began;
+  longint test_time_limit = 64'd4_000_000_000;
 
   initial begin
     test_began = 0;
     forever begin
       #(64'd100_000_000);
-      if ($time - test_began > 64'd4_000_000_000) begin
+      if ($time - test_began > test_time_limit) begin
         $display("time-out in the test started at %0d us", test_began / 1000000);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;

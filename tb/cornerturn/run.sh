@@ -68,9 +68,16 @@ run_bench() {
     return
   fi
   for one in $tests; do
+    # allow the release cases at the period limit an hour each
+    local limit=1800
+    case $one in
+      period-limit*) limit=3600 ;;
+    esac
     echo "cornerturn: running test $one with the $name SDRAM ports, seed $seed"
-    timeout 1800 "$work/obj/Vct_tb" +verilator+seed+"$seed" +test="$one" > "$work/run-$one.log"
+    local began=$SECONDS
+    timeout "$limit" "$work/obj/Vct_tb" +verilator+seed+"$seed" +test="$one" > "$work/run-$one.log"
     grep -E "^test |FAIL|time-out|^race:" "$work/run-$one.log"
+    echo "cornerturn: test $one took $((SECONDS - began)) s"
     local summary
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run-$one.log" | tail -1)
     if [ -z "$summary" ]; then

@@ -17,6 +17,11 @@ faults=(
   "no-settle|reset|s/open <= settle == 2'd3 && &queue_open;/open <= &queue_open;/"
   "column-15|routing|s/word_in_column == 4'd15/word_in_column == 4'd14/"
   "one-ready|routing|s/assign send      = out_valid && open && &queue_ready;/assign send      = out_valid && open && (out_tag == PIX_SAMPLES ? queue_ready[device] : &queue_ready);/"
+  "no-orphan-drop|orphan|s/assign orphan = out_tag == PIX_SAMPLES && !in_frame;/assign orphan = 1'b0;/"
+  "count-both|orphan|s/\{out_word\[33:32\], marker\};/{out_word[33:32], marker | {dropped, 16'd0}};/"
+  "count-kept|orphan|s/(in_frame <= out_tag == PIX_FRAME_START;\n\s*)dropped  <= '0;/\1dropped  <= dropped;/"
+  "marker-payload|routing|s/start_sequence\} : 32'd0;/start_sequence} : out_word[31:0];/"
+  "reopen-kept|close|s/(end else if \(!open\) begin\n\s*in_frame <= 1'b0;\n)\s*reopened <= 1'b1;\n/\1/"
 )
 
 for row in "${faults[@]}"; do

@@ -9,7 +9,7 @@ chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
 rtl=${SPLIT_RTL_DIR:-$root/rtl}
 build=${SPLIT_BUILD:-$root/build/cornerturn/split}
 seeds=${SEEDS:-1 2 3}
-tests=${TEST:-routing ready close reset}
+tests=${TEST:-routing ready close reset orphan}
 mkdir -p "$build"
 
 passed=0

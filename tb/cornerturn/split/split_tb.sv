@@ -30,7 +30,14 @@ module split_tb;
     int          epoch;
     int          start_ordinal;
     longint      taken_cycle;
+    int          order;
   } entry_t;
+
+  // Samples that the split must drop because no frame is open in it
+  typedef struct {
+    int epoch;
+    int order;
+  } orphan_t;
 
   entry_t expected [2][$];
   longint lost_taken [logic [31:0]];
@@ -78,6 +85,15 @@ module split_tb;
   int last_number [2];
   int number_wraps = 0;
   int lost_words = 0;
+
+  // Frame state of the split as the taken words give it, and the dropped
+  // samples not yet carried by a marker
+  bit      split_frame_open = 1'b0;
+  int      split_frame_epoch = -1;
+  orphan_t orphans [$];
+  int      orphan_words = 0;
+  int      counted_words = 0;
+  int      last_start_epoch [2];
 
   // Rate and perturbation counters
   bit     measure_rate = 1'b0;
@@ -246,25 +262,70 @@ module split_tb;
     entry.epoch = epoch;
     entry.start_ordinal = -1;
     entry.taken_cycle = cycle_count;
+    entry.order = words_taken;
     words_taken++;
+
+    // A close ends the split's frame
+    if (split_frame_epoch != epoch) split_frame_open = 1'b0;
 
     case (pix_tag)
       PIX_SAMPLES: begin
-        expected[(frame_index / 16) % 2].push_back(entry);
-        frame_index++;
+        if (split_frame_open) begin
+          expected[(frame_index / 16) % 2].push_back(entry);
+          frame_index++;
+        end else begin
+          orphans.push_back('{epoch: epoch, order: entry.order});
+          orphan_words++;
+        end
       end
       PIX_FRAME_START: begin
         entry.start_ordinal = starts_taken;
         starts_taken++;
         frame_index = 0;
+        split_frame_open = 1'b1;
+        split_frame_epoch = epoch;
         expected[0].push_back(entry);
         expected[1].push_back(entry);
       end
       default: begin
+        split_frame_open = 1'b0;
         expected[0].push_back(entry);
         expected[1].push_back(entry);
       end
     endcase
+  endfunction
+
+  // Check bits 31:10 of a start word and the payload of an end or abort
+  // word. Queue 0 carries the samples dropped since the last marker. A
+  // dropped sample taken before a close may have left the split before the
+  // close or been cleared with the stage, so it may or may not be counted.
+  function automatic void check_payload(input int d, input entry_t entry, input logic [31:0] data);
+    int sure, maybe, low, high;
+    sure = 0;
+    maybe = 0;
+    if (d == 0) begin
+      while (orphans.size() != 0 && orphans[0].order < entry.order) begin
+        if (orphans[0].epoch == epoch) sure++;
+        else maybe++;
+        void'(orphans.pop_front());
+      end
+    end
+    low = sure > 65535 ? 65535 : sure;
+    high = sure + maybe > 65535 ? 65535 : sure + maybe;
+    counted_words += int'(data[31:16]);
+    check(int'(data[31:16]) >= low && int'(data[31:16]) <= high,
+          $sformatf("queue %0d: %s carries %0d dropped words, %0d to %0d expected",
+                    d, tag_name(entry.tag), data[31:16], low, high));
+    check(data[15:11] == 5'd0, $sformatf("queue %0d: %s bits 15:11 %b", d, tag_name(entry.tag), data[15:11]));
+
+    if (entry.tag == PIX_FRAME_START) begin
+      check(data[10] == (last_start_epoch[d] != epoch),
+            $sformatf("queue %0d: start %0d bit 10 %b, %b expected", d, entry.start_ordinal, data[10],
+                      last_start_epoch[d] != epoch));
+      last_start_epoch[d] = epoch;
+    end else begin
+      check(data[10:0] == 11'd0, $sformatf("queue %0d: %s bits 10:0 %h", d, tag_name(entry.tag), data[10:0]));
+    end
   endfunction
 
   // Check the number of a start word against the starts taken
@@ -323,6 +384,7 @@ module split_tb;
 
     void'(expected[d].pop_front());
     if (tag == PIX_FRAME_START) check_start(d, entry, word[9:0]);
+    if (tag != PIX_SAMPLES) check_payload(d, entry, word[31:0]);
   endfunction
 
   // Sample every handshake just before the edge
@@ -334,6 +396,7 @@ module split_tb;
       error($sformatf("pix_ready high after a cycle with queue_open %b", previous_open));
     if (!rst_n) released_for = 0;
     else if (released_for < 1000) released_for++;
+    if (!rst_n) orphans.delete();
     checks++;
     if (rst_n && released_for <= 4 && pix_ready === 1'b1)
       error($sformatf("pix_ready high in cycle %0d after the reset", released_for));
@@ -612,6 +675,59 @@ module split_tb;
     drain();
   endtask
 
+  // Case 5: samples that follow a frame start lost at a close
+  task automatic test_orphan();
+    source_on = 1'b1;
+    short_frames = 1'b0;
+    for (int round = 0; round < 9; round++) begin
+      int d, waited, closed_for, orphans_before, counted_before;
+      gap_percent = $urandom_range(25, 0);
+      source_percent = $urandom_range(100, 60);
+      run_cycles($urandom_range(300, 60));
+
+      // Wait for a start, then keep it in the stage on even rounds and let
+      // it be written on odd rounds
+      waited = 0;
+      while (!start_taken_now && waited < 2000) begin
+        run_cycles(1);
+        waited++;
+      end
+      check(start_taken_now, "no start taken before the close");
+      if (round == 8) frame_left = 65600;
+      source_percent = 0;
+      gap_percent = 0;
+      if (round % 2 == 0) want_held = 2'b11;
+      else run_cycles($urandom_range(12, 8));
+      run_cycles(1);
+      orphans_before = orphan_words;
+      counted_before = counted_words;
+
+      // Close one queue as a flush round does, with the source idle so that
+      // no word is refused and the rest of the frame follows the reopen
+      d = $urandom_range(1);
+      want_open[d] = 1'b0;
+      want_held = 2'b00;
+      want_held[d] = 1'b1;
+      closed_for = $urandom_range(40, 4);
+      run_cycles(closed_for);
+      want_open[d] = 1'b1;
+      want_held[d] = 1'b0;
+      run_cycles(8);
+      source_percent = 100;
+      waited = 0;
+      while (in_frame && waited < 70000) begin
+        run_cycles(1);
+        waited++;
+      end
+      run_cycles(40);
+      $display("  orphan %0d: start %s, queue %0d closed for %0d cycles, %0d samples after it dropped, %0d counted",
+               round, round % 2 == 0 ? "in the stage" : "written", d, closed_for,
+               orphan_words - orphans_before, counted_words - counted_before);
+      check(orphan_words - orphans_before > 0, "no sample followed the lost start");
+    end
+    drain();
+  endtask
+
   initial begin
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -620,6 +736,7 @@ module split_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "routing";
     last_ordinal = '{-1, -1};
     last_number = '{-1, -1};
+    last_start_epoch = '{-1, -1};
     written_words = '{0, 0};
     gap_left = '{0, 0};
     open_delay = '{0, 0};
@@ -631,11 +748,13 @@ module split_tb;
       "ready":   test_ready();
       "close":   test_close();
       "reset":   test_reset();
+      "orphan":  test_orphan();
       default:   error($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("  %0d words and %0d starts taken, %0d and %0d words written, %0d lost, %0d checks",
-             words_taken, starts_taken, written_words[0], written_words[1], lost_words, checks);
+    $display("  %0d words and %0d starts taken, %0d and %0d words written, %0d lost, %0d dropped, %0d counted, %0d checks",
+             words_taken, starts_taken, written_words[0], written_words[1], lost_words, orphan_words,
+             counted_words, checks);
     if (errors == 0) begin
       $display("test %s: passed", test_name);
       $display("1 passed, 0 failed");

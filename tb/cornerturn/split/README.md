@@ -7,7 +7,8 @@ gaps and in flush rounds, and it drops `queue_open` on a close and in a sensor
 reset. The source holds a word until it is taken. Around a close it behaves
 like conditioning instead: once a sample is offered while `pix_ready` is low,
 the rest of the frame is dropped and the frame is closed with
-`PIX_FRAME_ABORT`.
+`PIX_FRAME_ABORT`. In the `orphan` test the source is idle through the close
+instead, so the rest of the frame follows the reopen without its start.
 
 A scoreboard predicts, for every word that the split takes, the queue or
 queues that must receive it. Sample word `i` of a frame goes to queue
@@ -15,6 +16,14 @@ queues that must receive it. Sample word `i` of a frame goes to queue
 words in order and without gaps. The only exception is the set of words taken
 before a close or a reset, which can be lost. None of them can be written
 after both queues are open again.
+
+The scoreboard also follows the split's open frame, from a start that it
+takes until an end or abort, a close or a reset. A sample taken while no
+frame is open must never be written. Instead it must be counted in bits
+31:16 of the next marker written to queue 0. A sample dropped in this way
+before a close may have left the split before the close or been cleared with
+the stage, so the count of the first marker after the close is checked
+against a range. Every other count must be exact.
 
 ## Running it
 
@@ -46,6 +55,7 @@ directly, every cycle's handshakes are printed.
 | `ready` | 7,200 cycles of random traffic and gaps, with a queue closed for 4 to 20 cycles on four occasions | in the middle of every cycle, every value of `queue_ready` and `queue_open` and the inverse of `pix_valid` are applied for 1 ps each, and `pix_ready` must not move |
 | `close` | eight closes of one queue for 4 to 40 cycles, with `queue_ready` low on that queue as in a flush round, after 0 to 3 cycles with both queues held so that the stage is full | `pix_ready` low while a queue is closed, no word taken before the close written after the reopen, the new traffic routed correctly |
 | `reset` | six sensor resets of 2 to 20 cycles in mid-frame, on odd rounds one cycle after a start entered the stage, with `queue_ready` high as soon as the reset ends and each queue opening 4 to 30 cycles after its `queue_open` fell | `pix_ready` low in the reset and until both queues are open, no word taken before the reset written afterwards, start numbers continuing through the reset |
+| `orphan` | nine closes of one queue for 4 to 40 cycles right after a start was taken, with the start held in the stage on even rounds and written on odd rounds, and the source idle until the reopen; the last round follows the lost start with 65,600 samples | the samples after the close never written, their count in the next marker of queue 0 and none in queue 1, the count stopping at 65,535, the next frame routed from its own start |
 
 These rules apply in every test:
 
@@ -59,6 +69,14 @@ These rules apply in every test:
   queues. It steps by at least one from the previous number in that queue and
   by no more than the number of starts taken since. With no start lost the
   step is exactly one.
+* Bit 10 of a start word is set exactly in the first start written to its
+  queue after both queues opened, at power-up, after a reset or after a
+  close. Bits 15:11 are 0, and so are bits 10:0 of end and abort words. The
+  payload of the markers that the source offers is random and must not reach
+  a queue.
+* Bits 31:16 of every marker in queue 0 carry the samples dropped since the
+  previous marker, up to 65,535, and those of queue 1 are 0. A sensor reset
+  clears the count.
 
 ## Modelling assumptions
 
@@ -69,10 +87,11 @@ four-cycle rule above is stronger than the `queue_open` rule.
 
 The bench does not check these points:
 
-* Bits 31:10 of start words and the payload of end and abort words.
-* The routing of samples that follow a start lost in the split. The source
-  aborts such a frame, as conditioning does, so these samples are not
-  produced.
+* The exact count of the first marker after a close that cleared dropped
+  samples from the stage, which is checked against a range.
+* Samples dropped in the `routing`, `ready`, `close` and `reset` tests. The
+  source aborts a frame that lost a word there, so the counts of those tests
+  are 0.
 * `queue_valid` in a cycle in which the queue is not ready. The split gates
   `queue_valid` with both queues' ready, so the bench only looks at transfers.
 * Icarus runs and RTL coverage. The bench is built by Verilator only, and
