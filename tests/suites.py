@@ -19,6 +19,8 @@ SUITES = [
     dict(name="sensor", cmd="bash tb/sensor/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="calib", cmd="bash tb/sensor/run_calib.sh", groups=["ci", "release"], timeout=600),
     dict(name="cornerturn", cmd="bash tb/cornerturn/run.sh", groups=["ci", "release"], timeout=1200),
+    dict(name="cornerturn_limit", cmd="CT_BUILD=build/cornerturn/limit TEST=period-limit bash tb/cornerturn/run.sh", groups=["release"], timeout=4200),
+    dict(name="cornerturn_limit_over", cmd="CT_BUILD=build/cornerturn/limit_over TEST=period-limit-over bash tb/cornerturn/run.sh", groups=["release"], timeout=4200),
     dict(name="split", cmd="bash tb/cornerturn/split/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="split_faults", cmd="bash tb/cornerturn/split/faults.sh", groups=["release"], timeout=900),
     dict(name="cdc", cmd="bash tb/common/run.sh", groups=["ci", "release"], timeout=900),

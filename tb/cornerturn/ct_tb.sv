@@ -2381,6 +2381,11 @@ module ct_tb;
       bit relearned;
       at[k] = at[k - 1] + interval * CTRL_PS;
       send_frame_at(at[k], number[k]);
+
+      // Read the counts one old period after the start, when the verdict
+      // on an interval of 2^17 periods, 38 ctrl cycles, has taken effect
+      // and the next deadline has not passed
+      wait_until(at[k] + PERIOD_PS);
       lb_read(16'h0005, value);
       missing[k] = int'(value);
       relearned = !over && k == 2;
