@@ -1576,12 +1576,89 @@ status fault bit set when the valid count  ``period-raise``, fault bit of the
 differs from 127 instead of 128            full block 0
 =========================================  ====================================
 
-What the period cases do not cover: the upper limit of 2^24 - 1 cycles,
-because two intervals of that length take 670 ms of simulated time, whole
+What the period cases do not cover: the upper limit of a relearned period,
+which the release cases of `Lost starts and the period limit`_ run, whole
 frames below the relearn floor, because a trial at 29 cycles (0.39 times) on
 the engine of release 1.0 lost words at the pixel port from its 86th frame
 on, and a change whose first interval lies within 1/16 of the stop before
 it.
+
+Lost starts and the period limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lost-start cases send frames 0 to 159 at the bench's period and then
+leave starts out, so that every interval lies on a whole multiple of the
+period. A frame that is sent keeps the number of its slot. Two thirds of a
+period after each start up to the first one past the losses, the bench reads
+the next frame number, the relearn count and the period. The number must be
+the slot's, the count must not move and the period must lie between 1.5
+cycles below and 0.5 cycles above the one sent. 250 slots later the frames
+declared missing must equal the starts left out, and a block must carry the
+fault bit exactly when one of its frames was not sent.
+
+=====================  ====================================  ===============
+Test                   Starts left out                       Intervals
+=====================  ====================================  ===============
+period-lost-twice      slots 160 and 162                     2 and 2 periods
+period-lost-pairs      slots 160, 161, 163 and 164           3 and 3 periods
+period-lost-alternate  every other slot from 160 to 222      32 of 2 periods
+=====================  ====================================  ===============
+
+The limit cases send two intervals of the same length after frame 159 (S0).
+``period-limit`` aims 24 ctrl cycles inside the limit of ``2^24 - 2`` cycles
+and ``period-limit-over`` 8 cycles past the end of the count. The bench
+steps away from that aim until the interval lies more than ``floor(p/16)``
+plus 3 cycles from every whole multiple of every period ``p`` that it can
+have learned (``32 T`` within 3, in 1/32 cycles), so that the count limit
+alone decides. S1 and S2 are sent under the number read back from register
+0x0001. One old period after each start, after the verdict of 38 cycles on
+an interval of 2^17 periods, the bench reads registers 0x0005, 0x000E and
+0x0003.
+
+* Each start must follow the previous one by the frames declared missing
+  between them plus one.
+* Each interval must add ``floor(32 i / p - 1/2)``, or one fewer, to
+  register 0x0005 over those ``p`` and ``i`` within 3 cycles, and the two
+  intervals may differ by at most two.
+* ``period-limit`` must count no relearn at S1 and one at S2, with the
+  period within two cycles of the interval sent, and then declare no frame
+  missing for ten old periods.
+* ``period-limit-over`` must count no relearn, keep the period and declare 8
+  to 10 frames missing in the ten old periods after S2.
+
+Both cases take 0.67 s of simulated time and about 7.5 minutes each on one
+core, so they run in the release set only, as suites ``cornerturn_limit``
+and ``cornerturn_limit_over``, and ``TEST=all`` leaves them out. The bench
+stops a test after 4 ms of simulated time, and these two after 1 s.
+``run.sh`` allows them an hour each instead of 30 minutes.
+
+On commit d225ac4 with ``SEED=1``:
+
+=====================  ===========  =========  ==============  ======  ========
+Test                   Interval     Missing    Period at S2    Result  Time
+                       (cycles)     per        (cycles)
+                                    interval
+=====================  ===========  =========  ==============  ======  ========
+period-limit           16,777,190   223,788    16,777,189      pass    447 s
+period-limit-over      16,777,265   223,789    74              pass    434 s
+=====================  ===========  =========  ==============  ======  ========
+
+``period-limit`` declared no frame missing in the ten old periods after S2,
+and ``period-limit-over`` nine. A first version of the bench read the counts
+a third of a period after each start, before the verdict, and
+``period-limit`` failed with no relearn seen at S2 although the count had
+risen by the end of the test.
+
+On the planner of commit 2792c76, which relearns two intervals of the same
+multiple, the three lost-start cases fail (``0 passed, 3 failed``).
+``period-lost-twice`` counts a relearn at slot 163 with a period of 149
+cycles, ``period-lost-pairs`` one at slot 165 with 224 cycles, and
+``period-lost-alternate`` goes on to number every later frame at the
+doubled period. The limit checks were seen to fail only in a copy of the
+bench with the limit set to ``2^14 - 2``, where the planner relearns the
+interval past that limit and ``period-limit-over`` fails on the relearn
+count, the period and the frames missing after S2. No planted fault of the
+planner's count limit was run, because each run takes 7.5 minutes.
 
 Ports
 -----

@@ -33,13 +33,13 @@ bash tb/cornerturn/split/run.sh
 
 The script builds the bench with Verilator (about 10 s) and runs every test
 on seeds 1, 2 and 3. It prints each test's progress and failures and then a
-closing line such as `12 passed, 0 failed`. A test that ends without its
+closing line such as `15 passed, 0 failed`. A test that ends without its
 summary line, or a build that fails, counts as a failure. You can narrow or
 redirect a run with these variables:
 
 | Variable | Default | Use |
 |---|---|---|
-| `TEST` | `routing ready close reset` | tests to run |
+| `TEST` | `routing ready close reset orphan` | tests to run |
 | `SEEDS` | `1 2 3` | seeds for every test |
 | `SPLIT_RTL_DIR` | `rtl` | tree that holds `pkg/pc_pkg.sv`, `common/stream_slice.sv` and `cornerturn/ct_split.sv` |
 | `SPLIT_BUILD` | `build/cornerturn/split` | work folder |
@@ -99,7 +99,7 @@ The bench does not check these points:
 
 ## Results
 
-At commit 4d24f93 the script reported `12 passed, 0 failed` in 20 s.
+At commit 7c25f16 the script reported `15 passed, 0 failed` in 17 s.
 
 | Test | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
@@ -109,6 +109,11 @@ At commit 4d24f93 the script reported `12 passed, 0 failed` in 20 s.
 | `ready`, cycles perturbed | 7,283 | 7,304 | 7,313 |
 | `close`, words taken, queue entries lost | 481, 15 | 683, 16 | 795, 16 |
 | `reset`, words taken, queue entries lost | 1,254, 15 | 1,040, 16 | 1,206, 16 |
+| `orphan`, samples dropped, count carried by the markers | 67,072, 67,007 | 67,096, 67,031 | 66,689, 66,624 |
+
+In each `orphan` run the count carried is the number of samples dropped less
+65, the samples of the last round above the 65,535 at which the count stops.
+The `routing`, `ready`, `close` and `reset` runs dropped no sample.
 
 On the odd reset rounds the start that was lost in the stage took no number,
 so the first start after the reset was numbered one above the last start
@@ -118,14 +123,24 @@ written before it.
 
 `bash tb/cornerturn/split/faults.sh` plants each fault below in a copy of
 `ct_split.sv`, runs the test that must catch it on seeds 1 to 3, and reports
-`6 passed, 0 failed` when every fault is caught. It runs in the release set
-(suite `split_faults`), not in CI, in about two minutes. At commit fd9254b every fault failed its test on all three seeds.
+`11 passed, 0 failed` when every fault is caught. It runs in the release set
+(suite `split_faults`), not in CI, in about three minutes. At commit d225ac4
+every fault failed its test on all three seeds, and the run took 3 min 10 s.
 
 | Fault | Test | Errors per seed |
 |---|---|---|
-| the stage is kept through a close (`no-empty`) | `close` | 16, 17, 17 |
-| `pix_ready` is also high when both queues are ready (`ready-from-queues`) | `ready` | 6,032 to 6,608 |
+| the stage is kept through a close (`no-empty`) | `close` | 8, 12, 12 |
+| `pix_ready` is also high when both queues are ready (`ready-from-queues`) | `ready` | 5,783 to 6,522 |
 | the start number is cleared by the sensor reset (`sequence-reset`) | `reset` | 12, 12, 12 |
-| the open flag follows `queue_open` at once after a reset (`no-settle`) | `reset` | 539, 1, 532 |
-| the tile column changes after 15 words (`column-15`) | `routing` | 57,291 to 62,511 |
-| a sample is written when its own queue alone is ready (`one-ready`) | `routing` | 1,272 to 1,654 |
+| the open flag follows `queue_open` at once after a reset (`no-settle`) | `reset` | 15, 1, 8 |
+| the tile column changes after 15 words (`column-15`) | `routing` | 60,271 to 64,831 |
+| a sample is written when its own queue alone is ready (`one-ready`) | `routing` | 2,804 to 2,914 |
+| samples outside a frame are routed by the previous frame's count (`no-orphan-drop`) | `orphan` | 66,698 to 67,105 |
+| queue 1 carries the dropped count as well (`count-both`) | `orphan` | 9, 9, 9 |
+| the dropped count is not cleared by a marker (`count-kept`) | `orphan` | 36, 32, 34 |
+| end and abort words carry the payload that the split took (`marker-payload`) | `routing` | 6,026 to 6,062 |
+| a close does not set bit 10 of the next start (`reopen-kept`) | `close` | 16, 16, 16 |
+
+Since the split drops samples outside a frame, most words that `no-empty`
+keeps through a close are dropped as well, and the fault shows up mainly in
+the dropped count of the next marker.
