@@ -1643,22 +1643,35 @@ period-limit           16,777,190   223,788    16,777,189      pass    447 s
 period-limit-over      16,777,265   223,789    74              pass    434 s
 =====================  ===========  =========  ==============  ======  ========
 
-``period-limit`` declared no frame missing in the ten old periods after S2,
-and ``period-limit-over`` nine. A first version of the bench read the counts
-a third of a period after each start, before the verdict, and
-``period-limit`` failed with no relearn seen at S2 although the count had
-risen by the end of the test.
+The two intervals thus bracket the limit from 24 cycles inside it to 51
+cycles past it. ``period-limit`` declared no frame missing in the ten old
+periods after S2, and ``period-limit-over`` nine. A first version of the
+bench read the counts a third of a period after each start, before the
+verdict, and ``period-limit`` failed with no relearn seen at S2 although the
+count had risen by the end of the test.
+
+With the lost-start cases the whole bench ends ``82 passed, 0 failed`` in
+4 min 35 s on one core, both builds included (commit d225ac4, ``SEED=1``).
+The three lost-start cases pass with ``SEED`` 2, 3 and 4 as well.
 
 On the planner of commit 2792c76, which relearns two intervals of the same
 multiple, the three lost-start cases fail (``0 passed, 3 failed``).
 ``period-lost-twice`` counts a relearn at slot 163 with a period of 149
 cycles, ``period-lost-pairs`` one at slot 165 with 224 cycles, and
 ``period-lost-alternate`` goes on to number every later frame at the
-doubled period. The limit checks were seen to fail only in a copy of the
-bench with the limit set to ``2^14 - 2``, where the planner relearns the
-interval past that limit and ``period-limit-over`` fails on the relearn
-count, the period and the frames missing after S2. No planted fault of the
-planner's count limit was run, because each run takes 7.5 minutes.
+doubled period. Each limit case was seen to fail on a fault planted in a
+copy of the planner of commit 3404961:
+
+=========================================  ====================================
+Fault                                      Failing test and checks
+=========================================  ====================================
+the count limit left out, so a saturated   ``period-limit-over``, relearned at
+count takes part                           S2 with a period of 16,777,215
+                                           cycles, none missing after S2
+the count limit 64 cycles early            ``period-limit``, no relearn at S2,
+(``since_start[23:6]`` all ones)           period 74 cycles, 9 frames missing
+                                           after S2
+=========================================  ====================================
 
 Ports
 -----
