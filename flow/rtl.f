@@ -53,6 +53,12 @@ rtl/net/udp_tx.sv
 rtl/net/mac_tx.sv
 rtl/net/rgmii_tx.sv
 rtl/net/mdio_master.sv
+rtl/net/net_svc_pkg.sv
+rtl/net/net_tx_arb.sv
+rtl/net/net_reply.sv
+rtl/net/net_loop_gen.sv
+rtl/net/net_loop_check.sv
+rtl/net/net_svc.sv
 rtl/net/net_eth.sv
 rtl/net/net_top.sv
 rtl/top/lb_stub.sv

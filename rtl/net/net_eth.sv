@@ -30,6 +30,23 @@ module net_eth #(
   input  logic [15:0]       cfg_src_port,
   input  logic [15:0]       cfg_dst_port,
   input  logic [15:0]       cfg_flush_us,
+  input  logic              run_active,
+
+  // received frames and PAUSE state from the receive path
+  input  logic              rxf_valid,
+  input  logic [7:0]        rxf_data,
+  input  logic              rxf_first,
+  input  logic              rxf_last,
+  input  logic [1:0]        rxf_error,
+  input  logic              pause_active,
+
+  // service registers, offsets 0x040..0x07F of window 10
+  input  logic              svc_lb_req,
+  input  logic              svc_lb_we,
+  input  logic [5:0]        svc_lb_addr,
+  input  logic [31:0]       svc_lb_wdata,
+  output logic              svc_lb_ack,
+  output logic [31:0]       svc_lb_rdata,
 
   output logic [31:0]       sequence_number,
   output logic [7:0]        txd,
@@ -111,9 +128,24 @@ module net_eth #(
     .sequence_number
   );
 
+  // ARP, echo and the loopback test share the MAC with the datagrams
+  logic       mac_frame_valid;
+  logic       mac_byte_ready;
+  logic [7:0] mac_byte_data;
+  logic       mac_byte_last;
+
+  net_svc services (
+    .clk, .rst, .cfg_src_mac, .cfg_src_ip, .run_active, .pause_active,
+    .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error,
+    .rec_frame_valid(frame_valid), .rec_byte_ready(byte_ready), .rec_byte_data(byte_data), .rec_byte_last(byte_last),
+    .frame_valid(mac_frame_valid), .byte_ready(mac_byte_ready), .byte_data(mac_byte_data), .byte_last(mac_byte_last),
+    .lb_req(svc_lb_req), .lb_we(svc_lb_we), .lb_addr(svc_lb_addr), .lb_wdata(svc_lb_wdata),
+    .lb_ack(svc_lb_ack), .lb_rdata(svc_lb_rdata)
+  );
+
   mac_tx mac (
     .clk, .rst,
-    .frame_valid, .byte_ready, .byte_data, .byte_last,
+    .frame_valid(mac_frame_valid), .byte_ready(mac_byte_ready), .byte_data(mac_byte_data), .byte_last(mac_byte_last),
     .txd, .tx_en
   );
 

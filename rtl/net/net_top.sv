@@ -33,6 +33,7 @@ module net_top #(
   input  logic [15:0]       cfg_dst_port,
   input  logic [15:0]       cfg_flush_us,
   output logic [31:0]       sequence_number,
+  input  logic              run_enable,
 
   output logic              rgmii_txc,
   output logic              rgmii_tx_ctl,
@@ -57,6 +58,10 @@ module net_top #(
 
   logic [7:0] txd;
   logic       tx_en;
+  logic       run_active;
+
+  // The loopback test is refused and aborted by a run, judged in eth
+  sync_bit run_sync (.clk(clk_eth), .d(run_enable), .q(run_active));
 
   net_eth #(.CLOCK_MHZ(CLOCK_MHZ)) eth (
     .clk (clk_eth),
@@ -65,7 +70,11 @@ module net_top #(
     .trace_valid, .trace_ready, .trace_data, .trace_first, .trace_last,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .cfg_enable, .cfg_src_mac, .cfg_dst_mac, .cfg_src_ip, .cfg_dst_ip,
-    .cfg_src_port, .cfg_dst_port, .cfg_flush_us,
+    .cfg_src_port, .cfg_dst_port, .cfg_flush_us, .run_active,
+    .rxf_valid(1'b0), .rxf_data(8'h00), .rxf_first(1'b0), .rxf_last(1'b0), .rxf_error(2'b00),
+    .pause_active(1'b0),
+    .svc_lb_req(1'b0), .svc_lb_we(1'b0), .svc_lb_addr(6'h00), .svc_lb_wdata(32'h0),
+    .svc_lb_ack(), .svc_lb_rdata(),
     .sequence_number, .txd, .tx_en
   );
 

@@ -435,7 +435,7 @@ module top
     .cfg_src_mac(eth_settings.src_mac), .cfg_dst_mac(eth_settings.dst_mac),
     .cfg_src_ip(eth_settings.src_ip), .cfg_dst_ip(eth_settings.dst_ip),
     .cfg_src_port(eth_settings.src_port), .cfg_dst_port(eth_settings.dst_port),
-    .cfg_flush_us(eth_settings.flush_us), .sequence_number(),
+    .cfg_flush_us(eth_settings.flush_us), .sequence_number(), .run_enable,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .clk_ctrl, .rst_ctrl(!ctrl_rst_n),
     .lb_req(lb_req[7]), .lb_we(lb_we[7]), .lb_addr(lb_addr[7]), .lb_wdata(lb_wdata[7]),

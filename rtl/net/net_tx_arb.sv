@@ -1,0 +1,100 @@
+// Transmit arbiter
+module net_tx_arb #(
+  parameter int SHARE_SHIFT = 3,
+  parameter int CREDIT_MAX  = 16383
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        pause_active,
+  input  logic        test_active,
+
+  // record frames from the framer
+  input  logic        rec_frame_valid,
+  output logic        rec_byte_ready,
+  input  logic [7:0]  rec_byte_data,
+  input  logic        rec_byte_last,
+
+  // service replies, bytes are zero while not granted
+  input  logic        reply_request,
+  input  logic [10:0] reply_wire_bytes,
+  output logic        reply_grant,
+  input  logic        reply_frame_valid,
+  input  logic [7:0]  reply_byte_data,
+  input  logic        reply_byte_last,
+
+  // loopback test frames, bytes are zero while not granted
+  input  logic        test_request,
+  output logic        test_grant,
+  input  logic        test_frame_valid,
+  input  logic [7:0]  test_byte_data,
+  input  logic        test_byte_last,
+
+  // to the MAC
+  output logic        frame_valid,
+  input  logic        byte_ready,
+  output logic [7:0]  byte_data,
+  output logic        byte_last
+);
+
+  logic               record_owner;
+  logic               locked;
+  logic signed [16:0] credit;
+  logic               frame_end;
+  logic signed [16:0] refill;
+
+  // The record source is selected by default, so a datagram that the framer
+  // offers reaches the MAC in the same cycle. A service source drives zero
+  // bytes unless granted, which keeps this mux at one LUT level.
+  assign frame_valid    = record_owner ? rec_frame_valid : (reply_frame_valid | test_frame_valid);
+  assign byte_data      = record_owner ? rec_byte_data : (reply_byte_data | test_byte_data);
+  assign byte_last      = record_owner ? rec_byte_last : (reply_byte_last | test_byte_last);
+  assign rec_byte_ready = record_owner && byte_ready;
+  assign frame_end      = byte_ready && byte_last;
+  assign refill         = (credit < 17'(CREDIT_MAX)) ? 17'sd1 : 17'sd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      record_owner <= 1'b0;
+      reply_grant  <= 1'b0;
+      test_grant   <= 1'b0;
+      locked       <= 1'b0;
+      credit       <= 17'(CREDIT_MAX);
+    end else begin
+      // refill the service credit, one byte time per cycle
+      credit <= credit + refill;
+
+      if (locked) begin
+        // hold the owner until the last byte leaves
+        if (frame_end) begin
+          locked       <= 1'b0;
+          record_owner <= 1'b0;
+          reply_grant  <= 1'b0;
+          test_grant   <= 1'b0;
+        end
+      end else if (record_owner && rec_frame_valid) begin
+        locked <= 1'b1;
+      end else begin
+        // choose the next owner between frames
+        record_owner <= 1'b0;
+        reply_grant  <= 1'b0;
+        test_grant   <= 1'b0;
+        if (pause_active) begin
+          // no new frame while the link partner asks for a pause
+        end else if (test_active) begin
+          if (test_request) begin
+            test_grant <= 1'b1;
+            locked     <= 1'b1;
+          end
+        end else if (reply_request && !credit[16]) begin
+          reply_grant <= 1'b1;
+          locked      <= 1'b1;
+          credit      <= credit + refill - (17'(reply_wire_bytes) << SHARE_SHIFT);
+        end else begin
+          record_owner <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
