@@ -23,7 +23,8 @@ module net_loop_check
   output logic [31:0] fcs_errors,
   output logic [31:0] payload_errors,
   output logic [31:0] missing,
-  output logic        settled
+  output logic        settled,
+  output logic        all_arrived
 );
 
   logic [10:0] count;
@@ -74,6 +75,7 @@ module net_loop_check
   logic [31:0] gap;
   logic [31:0] next_number;
   logic        tail_valid;
+  logic [31:0] arrived;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -104,6 +106,8 @@ module net_loop_check
       gap            <= '0;
       tail_valid     <= 1'b0;
       settled        <= 1'b0;
+      arrived        <= '0;
+      all_arrived    <= 1'b0;
     end else if (clear) begin
       received       <= '0;
       fcs_errors     <= '0;
@@ -113,20 +117,27 @@ module net_loop_check
       gap_valid      <= 1'b0;
       tail_valid     <= 1'b0;
       settled        <= 1'b0;
+      arrived        <= '0;
+      all_arrived    <= 1'b0;
     end else begin
       gap_valid  <= 1'b0;
       tail_valid <= 1'b0;
       settled    <= tail_valid;
 
+      // every frame that ended during the test, good or bad
+      all_arrived <= arrived == frame_count && !end_valid && !gap_valid;
+      if (end_valid && (end_error != 2'b00 || end_test))
+        arrived <= arrived + 32'd1;
+
       if (end_valid) begin
-        if (end_error[0]) begin
+        if (end_error != 2'b00) begin
           fcs_errors <= fcs_errors + 32'd1;
         end else if (end_test) begin
           received <= received + 32'd1;
           // A frame with a bad payload, a wrong length, or a number that is
           // out of range or not ahead of the last good one counts as a
           // payload error, and its number stays missing.
-          if (end_error[1] || !end_good || end_bytes != frame_length - 11'd4 ||
+          if (!end_good || end_bytes != frame_length - 11'd4 ||
               frame_number >= frame_count || frame_number < next_number) begin
             payload_errors <= payload_errors + 32'd1;
           end else begin

@@ -15,7 +15,6 @@ module net_reply (
 
   // reply frames to the arbiter
   output logic        reply_request,
-  output logic [10:0] reply_wire_bytes,
   input  logic        reply_grant,
   output logic        frame_valid,
   input  logic        byte_ready,
@@ -172,9 +171,9 @@ module net_reply (
     end
 
     if (end_valid) begin
-      arp_match   <= field(head, 12, 2) == 48'h0806 && field(head, 14, 6) == 48'h0001_0800_0604 &&
+      arp_match   <= cfg_src_ip != '0 && field(head, 12, 2) == 48'h0806 && field(head, 14, 6) == 48'h0001_0800_0604 &&
                      field(head, 20, 2) == 48'h0001 && field(head, 38, 4) == 48'(cfg_src_ip);
-      ip_for_us   <= field(head, 12, 2) == 48'h0800 && field(head, 14, 1) >> 4 == 48'd4 &&
+      ip_for_us   <= cfg_src_ip != '0 && field(head, 12, 2) == 48'h0800 && field(head, 14, 1) >> 4 == 48'd4 &&
                      field(head, 23, 1) == 48'd1 && field(head, 30, 4) == 48'(cfg_src_ip);
       is_echo     <= field(head, 34, 2) == 48'h0800;
       has_options <= (field(head, 14, 1) & 48'h0F) != 48'd5;
@@ -305,7 +304,6 @@ module net_reply (
                         8'd0, 8'd0, icmp_checksum, 32'd0};
 
   assign reply_request    = arp_state == SLOT_READY || echo_state == SLOT_READY;
-  assign reply_wire_bytes = arp_state == SLOT_READY ? 11'd84 : echo_bytes + 11'd24;
   assign arp_pending      = arp_state != SLOT_IDLE;
   assign echo_pending     = echo_state != SLOT_IDLE;
 

@@ -40,10 +40,8 @@ module net_svc #(
 
   localparam logic [5:0] ADDR_SVC_STATUS     = 6'h00;
   localparam logic [5:0] ADDR_ARP_REPLIES    = 6'h01;
-  localparam logic [5:0] ADDR_ARP_DROPPED    = 6'h02;
-  localparam logic [5:0] ADDR_ECHO_REPLIES   = 6'h03;
-  localparam logic [5:0] ADDR_ECHO_BUSY      = 6'h04;
-  localparam logic [5:0] ADDR_ECHO_REFUSED   = 6'h05;
+  localparam logic [5:0] ADDR_ECHO_REPLIES   = 6'h02;
+  localparam logic [5:0] ADDR_SVC_DROPPED    = 6'h03;
   localparam logic [5:0] ADDR_LOOP_CONTROL   = 6'h08;
   localparam logic [5:0] ADDR_LOOP_COUNT     = 6'h09;
   localparam logic [5:0] ADDR_LOOP_LENGTH    = 6'h0A;
@@ -74,14 +72,13 @@ module net_svc #(
 
   // ARP and echo
   logic        reply_request, reply_grant, reply_frame_valid, reply_byte_last;
-  logic [10:0] reply_wire_bytes;
   logic [7:0]  reply_byte_data;
   logic        arp_sent, arp_busy, echo_sent, echo_busy, echo_refused, arp_pending, echo_pending;
 
   net_reply responder (
     .clk, .rst, .cfg_src_mac, .cfg_src_ip,
     .in_valid, .in_data, .in_first, .in_last, .in_error,
-    .reply_request, .reply_wire_bytes, .reply_grant,
+    .reply_request, .reply_grant,
     .frame_valid(reply_frame_valid), .byte_ready, .byte_data(reply_byte_data), .byte_last(reply_byte_last),
     .arp_sent, .arp_busy, .echo_sent, .echo_busy, .echo_refused, .arp_pending, .echo_pending
   );
@@ -104,7 +101,7 @@ module net_svc #(
   logic [13:0] drain_left;
   logic        generator_idle, frame_sent;
   logic [31:0] loop_received, loop_fcs_errors, loop_payload_errors, loop_missing;
-  logic        check_settled;
+  logic        check_settled, all_arrived;
   logic        start_write;
 
   assign start_write = lb_req && lb_we && lb_addr == ADDR_LOOP_CONTROL && lb_wdata[0];
@@ -164,9 +161,7 @@ module net_svc #(
             loop_aborted <= 1'b1;
             loop_done    <= 1'b1;
             test_state   <= TEST_IDLE;
-          end else if (in_valid) begin
-            drain_left <= 14'(DRAIN_CYCLES - 1);
-          end else if (drain_left == '0) begin
+          end else if (drain_left == '0 || all_arrived) begin
             test_finish <= 1'b1;
             test_state  <= TEST_SETTLE;
           end else begin
@@ -207,35 +202,33 @@ module net_svc #(
     .frame_count(loop_count), .frame_length(loop_length), .seed(loop_seed),
     .in_valid, .in_data, .in_first, .in_last, .in_error,
     .received(loop_received), .fcs_errors(loop_fcs_errors), .payload_errors(loop_payload_errors),
-    .missing(loop_missing), .settled(check_settled)
+    .missing(loop_missing), .settled(check_settled), .all_arrived
   );
 
   // Transmit arbiter
   net_tx_arb arbiter (
     .clk, .rst, .pause_active, .test_active,
     .rec_frame_valid, .rec_byte_ready, .rec_byte_data, .rec_byte_last,
-    .reply_request, .reply_wire_bytes, .reply_grant,
+    .reply_request, .reply_grant,
     .reply_frame_valid, .reply_byte_data, .reply_byte_last,
     .test_request, .test_grant, .test_frame_valid, .test_byte_data, .test_byte_last,
     .frame_valid, .byte_ready, .byte_data, .byte_last
   );
 
   // Service counters
-  logic [31:0] arp_replies, arp_dropped, echo_replies, echo_dropped_busy, echo_dropped_refused;
+  logic [31:0] arp_replies, echo_replies, service_drops;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      arp_replies          <= '0;
-      arp_dropped          <= '0;
-      echo_replies         <= '0;
-      echo_dropped_busy    <= '0;
-      echo_dropped_refused <= '0;
+      arp_replies   <= '0;
+      echo_replies  <= '0;
+      service_drops <= '0;
     end else begin
-      if (arp_sent)     arp_replies          <= arp_replies + 32'd1;
-      if (arp_busy)     arp_dropped          <= arp_dropped + 32'd1;
-      if (echo_sent)    echo_replies         <= echo_replies + 32'd1;
-      if (echo_busy)    echo_dropped_busy    <= echo_dropped_busy + 32'd1;
-      if (echo_refused) echo_dropped_refused <= echo_dropped_refused + 32'd1;
+      if (arp_sent)  arp_replies  <= arp_replies + 32'd1;
+      if (echo_sent) echo_replies <= echo_replies + 32'd1;
+      // the responder drops at most one request per frame
+      if (arp_busy || echo_busy || echo_refused)
+        service_drops <= service_drops + 32'd1;
     end
   end
 
@@ -270,10 +263,8 @@ module net_svc #(
         case (lb_addr)
           ADDR_SVC_STATUS:    lb_rdata <= {30'd0, echo_pending, arp_pending};
           ADDR_ARP_REPLIES:   lb_rdata <= arp_replies;
-          ADDR_ARP_DROPPED:   lb_rdata <= arp_dropped;
           ADDR_ECHO_REPLIES:  lb_rdata <= echo_replies;
-          ADDR_ECHO_BUSY:     lb_rdata <= echo_dropped_busy;
-          ADDR_ECHO_REFUSED:  lb_rdata <= echo_dropped_refused;
+          ADDR_SVC_DROPPED:   lb_rdata <= service_drops;
           ADDR_LOOP_COUNT:    lb_rdata <= loop_count;
           ADDR_LOOP_LENGTH:   lb_rdata <= 32'(loop_length);
           ADDR_LOOP_SEED:     lb_rdata <= 32'(loop_seed);

@@ -1,7 +1,6 @@
 // Transmit arbiter
 module net_tx_arb #(
-  parameter int SHARE_SHIFT = 3,
-  parameter int CREDIT_MAX  = 16383
+  parameter int REPLY_SPACING = 15625
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -17,7 +16,6 @@ module net_tx_arb #(
 
   // service replies, bytes are zero while not granted
   input  logic        reply_request,
-  input  logic [10:0] reply_wire_bytes,
   output logic        reply_grant,
   input  logic        reply_frame_valid,
   input  logic [7:0]  reply_byte_data,
@@ -37,21 +35,24 @@ module net_tx_arb #(
   output logic        byte_last
 );
 
-  logic               record_owner;
-  logic               locked;
-  logic signed [16:0] credit;
-  logic               frame_end;
-  logic signed [16:0] refill;
+  logic        record_owner;
+  logic        locked;
+  logic [13:0] since_reply;
+  logic        spacing_met;
+  logic        frame_end;
 
   // The record source is selected by default, so a datagram that the framer
   // offers reaches the MAC in the same cycle. A service source drives zero
   // bytes unless granted, which keeps this mux at one LUT level.
-  assign frame_valid    = record_owner ? rec_frame_valid : (reply_frame_valid | test_frame_valid);
+  // A paused datagram is gated here rather than by the owner, so that it
+  // starts in the first cycle after the pause ends.
+  assign frame_valid    = record_owner ? rec_frame_valid && (locked || !pause_active)
+                                       : (reply_frame_valid | test_frame_valid);
   assign byte_data      = record_owner ? rec_byte_data : (reply_byte_data | test_byte_data);
   assign byte_last      = record_owner ? rec_byte_last : (reply_byte_last | test_byte_last);
   assign rec_byte_ready = record_owner && byte_ready;
   assign frame_end      = byte_ready && byte_last;
-  assign refill         = (credit < 17'(CREDIT_MAX)) ? 17'sd1 : 17'sd0;
+  assign spacing_met    = since_reply >= 14'(REPLY_SPACING - 1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -59,10 +60,11 @@ module net_tx_arb #(
       reply_grant  <= 1'b0;
       test_grant   <= 1'b0;
       locked       <= 1'b0;
-      credit       <= 17'(CREDIT_MAX);
+      since_reply  <= 14'(REPLY_SPACING - 1);
     end else begin
-      // refill the service credit, one byte time per cycle
-      credit <= credit + refill;
+      // time since the start of the last reply
+      if (!spacing_met)
+        since_reply <= since_reply + 14'd1;
 
       if (locked) begin
         // hold the owner until the last byte leaves
@@ -72,7 +74,7 @@ module net_tx_arb #(
           reply_grant  <= 1'b0;
           test_grant   <= 1'b0;
         end
-      end else if (record_owner && rec_frame_valid) begin
+      end else if (record_owner && rec_frame_valid && !pause_active) begin
         locked <= 1'b1;
       end else begin
         // choose the next owner between frames
@@ -80,16 +82,16 @@ module net_tx_arb #(
         reply_grant  <= 1'b0;
         test_grant   <= 1'b0;
         if (pause_active) begin
-          // no new frame while the link partner asks for a pause
+          record_owner <= !test_active;
         end else if (test_active) begin
           if (test_request) begin
             test_grant <= 1'b1;
             locked     <= 1'b1;
           end
-        end else if (reply_request && !credit[16]) begin
+        end else if (reply_request && spacing_met) begin
           reply_grant <= 1'b1;
           locked      <= 1'b1;
-          credit      <= credit + refill - (17'(reply_wire_bytes) << SHARE_SHIFT);
+          since_reply <= '0;
         end else begin
           record_owner <= 1'b1;
         end

@@ -29,6 +29,21 @@ module eth_domain
   output logic                 trace_ready,
   input  logic [33:0]          trace_word,
 
+  // receive stream, PAUSE state and service bus, eth side
+  input  logic                 rxf_valid,
+  input  logic [7:0]           rxf_data,
+  input  logic                 rxf_first,
+  input  logic                 rxf_last,
+  input  logic [1:0]           rxf_error,
+  input  logic                 pause_active,
+  input  logic                 svc_lb_req,
+  input  logic                 svc_lb_we,
+  input  logic [5:0]           svc_lb_addr,
+  input  logic [31:0]          svc_lb_wdata,
+  output logic                 svc_lb_ack,
+  output logic [31:0]          svc_lb_rdata,
+  input  logic                 run_enable,
+
   input  eth_settings_t        settings,
   input  logic                 settings_load,
   output logic                 settings_busy,
@@ -101,6 +116,11 @@ module eth_domain
   assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
   assign far_open[DOM_DET]    = |rec_rd_open;
 
+  // Run state for the loopback test
+  logic run_active;
+
+  sync_bit run_sync (.clk(clk_eth), .d(run_enable), .q(run_active));
+
   // Transmit path
   net_eth eth (
     .clk (clk_eth),
@@ -114,7 +134,10 @@ module eth_domain
     .cfg_src_mac(eth_settings.src_mac), .cfg_dst_mac(eth_settings.dst_mac),
     .cfg_src_ip(eth_settings.src_ip), .cfg_dst_ip(eth_settings.dst_ip),
     .cfg_src_port(eth_settings.src_port), .cfg_dst_port(eth_settings.dst_port),
-    .cfg_flush_us(eth_settings.flush_us), .sequence_number(), .txd, .tx_en
+    .cfg_flush_us(eth_settings.flush_us), .run_active,
+    .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active,
+    .svc_lb_req, .svc_lb_we, .svc_lb_addr, .svc_lb_wdata, .svc_lb_ack, .svc_lb_rdata,
+    .sequence_number(), .txd, .tx_en
   );
 
 endmodule

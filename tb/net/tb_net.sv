@@ -70,7 +70,7 @@ module tb_net;
     .cfg_src_ip (SRC_IP), .cfg_dst_ip (DST_IP),
     .cfg_src_port (SRC_PORT), .cfg_dst_port (DST_PORT),
     .cfg_flush_us,
-    .sequence_number,
+    .sequence_number, .run_enable(1'b0),
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .clk_ctrl, .rst_ctrl,
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,

@@ -94,7 +94,7 @@ module tb_trace_path;
     .cfg_enable(1'b1),
     .cfg_src_mac(SRC_MAC), .cfg_dst_mac(DST_MAC), .cfg_src_ip(SRC_IP), .cfg_dst_ip(DST_IP),
     .cfg_src_port(SRC_PORT), .cfg_dst_port(DST_PORT), .cfg_flush_us(16'd100),
-    .sequence_number,
+    .sequence_number, .run_enable(1'b0),
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .clk_ctrl, .rst_ctrl,
     .lb_req(1'b0), .lb_we(1'b0), .lb_addr('0), .lb_wdata('0), .lb_ack(net_lb_ack), .lb_rdata(net_lb_rdata),
