@@ -278,7 +278,7 @@ module net_reply (
 
     // The reply differs from the request only in the type byte (8 to 0), so
     // its checksum is updated by the incremental form ~(~HC + ~m + m')
-    icmp_reply_sum  <= 17'(~echo_request_sum) + 17'h0F7FF;
+    icmp_reply_sum  <= {1'b0, ~echo_request_sum} + 17'h0F7FF;
   end
 
   assign ip_checksum   = ~(header_fold[15:0] + 16'(header_fold[16]));
