@@ -40,6 +40,7 @@ module net_tx_arb #(
   logic [13:0] since_reply;
   logic        spacing_met;
   logic        frame_end;
+  logic [4:0]  gap_left;
 
   // The record source is selected by default, so a datagram that the framer
   // offers reaches the MAC in the same cycle. A service source drives zero
@@ -61,10 +62,17 @@ module net_tx_arb #(
       test_grant   <= 1'b0;
       locked       <= 1'b0;
       since_reply  <= 14'(REPLY_SPACING - 1);
+      gap_left     <= '0;
     end else begin
       // time since the start of the last reply
       if (!spacing_met)
         since_reply <= since_reply + 14'd1;
+
+      // The MAC sends the FCS and the 12-byte gap in the 16 cycles after the
+      // last byte. The next owner is chosen two cycles before the gap ends,
+      // which is as late as a granted reply can still start on time.
+      if (gap_left != '0)
+        gap_left <= gap_left - 5'd1;
 
       if (locked) begin
         // hold the owner until the last byte leaves
@@ -73,7 +81,10 @@ module net_tx_arb #(
           record_owner <= 1'b0;
           reply_grant  <= 1'b0;
           test_grant   <= 1'b0;
+          gap_left     <= 5'd16;
         end
+      end else if (gap_left > 5'd2) begin
+        // wait for the end of the gap
       end else if (record_owner && rec_frame_valid && !pause_active) begin
         locked <= 1'b1;
       end else begin
