@@ -67,10 +67,13 @@ module net_loop_check
     end
   end
 
-  // Judge the frame in the cycle after its last byte
+  // Judge the frame over three cycles after its last byte: gather, compare,
+  // count. Frames are at least 60 bytes apart, so the stages never overlap.
   logic        end_valid, end_test, end_good;
   logic [1:0]  end_error;
   logic [10:0] end_bytes;
+  logic        judge_valid, judge_error, judge_test, judge_good;
+  logic [31:0] judge_gap, judge_next;
   logic        gap_valid;
   logic [31:0] gap;
   logic [31:0] next_number;
@@ -79,9 +82,11 @@ module net_loop_check
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      end_valid <= 1'b0;
+      end_valid   <= 1'b0;
+      judge_valid <= 1'b0;
     end else begin
-      end_valid <= in_valid && in_last && enable;
+      end_valid   <= in_valid && in_last && enable;
+      judge_valid <= end_valid;
     end
   end
 
@@ -93,6 +98,16 @@ module net_loop_check
       // the mismatch of the last byte is folded in here
       end_good  <= !mismatch && !(position >= 11'(TEST_HEADER) && in_data != step[7:0]);
     end
+
+    // A frame with a bad payload, a wrong length, or a number that is out
+    // of range or not ahead of the last good one is a payload error, and
+    // its number stays missing.
+    judge_error <= end_error != 2'b00;
+    judge_test  <= end_test;
+    judge_good  <= end_good && end_bytes == frame_length - 11'd4 &&
+                   frame_number < frame_count && frame_number >= next_number;
+    judge_gap   <= frame_number - next_number;
+    judge_next  <= frame_number + 32'd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -124,26 +139,22 @@ module net_loop_check
       tail_valid <= 1'b0;
       settled    <= tail_valid;
 
-      // every frame that ended during the test, good or bad
-      all_arrived <= arrived == frame_count && !end_valid && !gap_valid;
-      if (end_valid && (end_error != 2'b00 || end_test))
+      // every test or error frame that ended during the test
+      all_arrived <= arrived == frame_count && !end_valid && !judge_valid && !gap_valid;
+      if (judge_valid && (judge_error || judge_test))
         arrived <= arrived + 32'd1;
 
-      if (end_valid) begin
-        if (end_error != 2'b00) begin
+      if (judge_valid) begin
+        if (judge_error) begin
           fcs_errors <= fcs_errors + 32'd1;
-        end else if (end_test) begin
+        end else if (judge_test) begin
           received <= received + 32'd1;
-          // A frame with a bad payload, a wrong length, or a number that is
-          // out of range or not ahead of the last good one counts as a
-          // payload error, and its number stays missing.
-          if (!end_good || end_bytes != frame_length - 11'd4 ||
-              frame_number >= frame_count || frame_number < next_number) begin
+          if (!judge_good) begin
             payload_errors <= payload_errors + 32'd1;
           end else begin
             gap_valid   <= 1'b1;
-            gap         <= frame_number - next_number;
-            next_number <= frame_number + 32'd1;
+            gap         <= judge_gap;
+            next_number <= judge_next;
           end
         end
       end

@@ -143,60 +143,66 @@ module net_reply (
     end
   end
 
-  // Judge the frame
-  logic        end_valid, judge_valid;
+  // Judge the frame over three cycles after its last byte. The head is
+  // read in the first, because the next frame may shift it from then on.
+  logic        end_valid, judge_valid, decide_valid;
   logic [1:0]  end_error;
   logic [10:0] end_bytes;
   logic [16:0] ip_fold;
   logic [16:0] icmp_fold;
-  logic        arp_match, ip_for_us, is_echo, has_options, fragment, size_ok, frame_ok;
-  logic        ip_sum_ok, icmp_sum_ok, end_capture;
+  logic        arp_match, ip_for_us, is_echo, has_options, fragment, frame_ok;
+  logic        end_capture, arp_free, echo_free;
   logic [15:0] total_length;
+  logic        arp_take, echo_take, echo_format;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      end_valid   <= 1'b0;
-      judge_valid <= 1'b0;
+      end_valid    <= 1'b0;
+      judge_valid  <= 1'b0;
+      decide_valid <= 1'b0;
     end else begin
-      end_valid   <= in_valid && in_last;
-      judge_valid <= end_valid;
+      end_valid    <= in_valid && in_last;
+      judge_valid  <= end_valid;
+      decide_valid <= judge_valid;
     end
   end
 
-  // first stage, the byte after the last
   always_ff @(posedge clk) begin
     if (in_valid && in_last) begin
-      end_error   <= in_error;
-      end_bytes   <= count + 11'd1;
+      end_error <= in_error;
+      end_bytes <= count + 11'd1;
     end
 
     if (end_valid) begin
-      arp_match   <= cfg_src_ip != '0 && field(head, 12, 2) == 48'h0806 && field(head, 14, 6) == 48'h0001_0800_0604 &&
-                     field(head, 20, 2) == 48'h0001 && field(head, 38, 4) == 48'(cfg_src_ip);
-      ip_for_us   <= cfg_src_ip != '0 && field(head, 12, 2) == 48'h0800 && field(head, 14, 1) >> 4 == 48'd4 &&
-                     field(head, 23, 1) == 48'd1 && field(head, 30, 4) == 48'(cfg_src_ip);
-      is_echo     <= field(head, 34, 2) == 48'h0800;
-      has_options <= (field(head, 14, 1) & 48'h0F) != 48'd5;
-      fragment    <= (field(head, 20, 2) & 48'h3FFF) != 48'd0;
+      arp_match    <= cfg_src_ip != '0 && field(head, 12, 2) == 48'h0806 && field(head, 14, 6) == 48'h0001_0800_0604 &&
+                      field(head, 20, 2) == 48'h0001 && field(head, 38, 4) == 48'(cfg_src_ip);
+      ip_for_us    <= cfg_src_ip != '0 && field(head, 12, 2) == 48'h0800 && field(head, 14, 1) >> 4 == 48'd4 &&
+                      field(head, 23, 1) == 48'd1 && field(head, 30, 4) == 48'(cfg_src_ip);
+      is_echo      <= field(head, 34, 2) == 48'h0800;
+      has_options  <= (field(head, 14, 1) & 48'h0F) != 48'd5;
+      fragment     <= (field(head, 20, 2) & 48'h3FFF) != 48'd0;
       total_length <= 16'(field(head, 16, 2));
-      ip_fold     <= 17'(ip_sum[15:0]) + 17'(ip_sum[20:16]);
-      icmp_fold   <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
-      end_capture <= capture_open;
+      ip_fold      <= 17'(ip_sum[15:0]) + 17'(ip_sum[20:16]);
+      icmp_fold    <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
+      end_capture  <= capture_open;
+      frame_ok     <= end_error == 2'b00 && end_bytes >= 11'(HEAD_BYTES);
+    end
+
+    if (judge_valid) begin
+      arp_take    <= frame_ok && arp_match;
+      echo_take   <= frame_ok && ip_for_us && (has_options || is_echo);
+      echo_format <= has_options || fragment ||
+                     total_length < 16'd28 || total_length > 16'(MAX_TOTAL) ||
+                     16'(end_bytes) < total_length + 16'd14 ||
+                     (ip_fold[15:0] + 16'(ip_fold[16])) != 16'hFFFF ||
+                     (icmp_fold[15:0] + 16'(icmp_fold[16])) != 16'hFFFF;
     end
   end
 
-  assign ip_sum_ok   = (ip_fold[15:0] + 16'(ip_fold[16])) == 16'hFFFF;
-  assign icmp_sum_ok = (icmp_fold[15:0] + 16'(icmp_fold[16])) == 16'hFFFF;
-  assign size_ok     = total_length >= 16'd28 && total_length <= 16'(MAX_TOTAL) &&
-                       16'(end_bytes) >= total_length + 16'd14;
-  assign frame_ok    = end_error == 2'b00 && end_bytes >= 11'(HEAD_BYTES);
-
-  // Take a request into its slot, or drop and count it
-  logic arp_take, echo_take, echo_format;
-
-  assign arp_take    = judge_valid && frame_ok && arp_match;
-  assign echo_format = has_options || fragment || !size_ok || !ip_sum_ok || !icmp_sum_ok;
-  assign echo_take   = judge_valid && frame_ok && ip_for_us && (has_options || is_echo);
+  // A slot that is free when a frame ends stays free until that frame is
+  // decided, so its fields can be loaded from the head at once.
+  assign arp_free  = arp_state == SLOT_IDLE;
+  assign echo_free = echo_state == SLOT_IDLE && capture_open;
 
   // Reply fields
   logic [47:0] arp_peer_mac, echo_peer_mac;
@@ -209,6 +215,7 @@ module net_reply (
   logic [15:0] ip_checksum, icmp_checksum;
   logic [1:0]  prepare_step;
 
+  // Take a request into its slot, or drop and count it
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       arp_state    <= SLOT_IDLE;
@@ -222,15 +229,15 @@ module net_reply (
       echo_busy    <= 1'b0;
       echo_refused <= 1'b0;
 
-      if (arp_take) begin
+      if (decide_valid && arp_take) begin
         if (arp_state == SLOT_IDLE) arp_state <= SLOT_READY;
         else                        arp_busy  <= 1'b1;
       end
 
-      if (echo_take) begin
-        if (echo_format)                                   echo_refused <= 1'b1;
-        else if (echo_state == SLOT_IDLE && end_capture)   echo_state   <= SLOT_PREPARE;
-        else                                               echo_busy    <= 1'b1;
+      if (decide_valid && echo_take) begin
+        if (echo_format)                                 echo_refused <= 1'b1;
+        else if (echo_state == SLOT_IDLE && end_capture) echo_state   <= SLOT_PREPARE;
+        else                                             echo_busy    <= 1'b1;
       end
 
       // three cycles for the reply checksums
@@ -255,15 +262,15 @@ module net_reply (
   end
 
   always_ff @(posedge clk) begin
-    if (arp_take && arp_state == SLOT_IDLE) begin
+    if (end_valid && arp_free) begin
       arp_peer_mac <= field(head, 22, 6);
       arp_peer_ip  <= 32'(field(head, 28, 4));
     end
 
-    if (echo_take && !echo_format && echo_state == SLOT_IDLE && end_capture) begin
+    if (end_valid && echo_free) begin
       echo_peer_mac       <= field(head, 6, 6);
       echo_peer_ip        <= 32'(field(head, 26, 4));
-      echo_length         <= total_length;
+      echo_length         <= 16'(field(head, 16, 2));
       echo_identification <= 16'(field(head, 18, 2));
       echo_request_sum    <= 16'(field(head, 36, 2));
     end
