@@ -152,7 +152,7 @@ module net_reply (
   logic [16:0] icmp_fold;
   logic        arp_match, ip_for_us, is_echo, has_options, fragment, frame_ok;
   logic        end_capture, arp_free, echo_free;
-  logic [15:0] total_length;
+  logic        length_bad;
   logic        arp_take, echo_take, echo_format;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -181,21 +181,20 @@ module net_reply (
       is_echo      <= field(head, 34, 2) == 48'h0800;
       has_options  <= (field(head, 14, 1) & 48'h0F) != 48'd5;
       fragment     <= (field(head, 20, 2) & 48'h3FFF) != 48'd0;
-      total_length <= 16'(field(head, 16, 2));
+      length_bad   <= field(head, 16, 2) < 48'd28 || field(head, 16, 2) > 48'(MAX_TOTAL) || end_bytes < icmp_end;
       ip_fold      <= 17'(ip_sum[15:0]) + 17'(ip_sum[20:16]);
       icmp_fold    <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
       end_capture  <= capture_open;
       frame_ok     <= end_error == 2'b00 && end_bytes >= 11'(HEAD_BYTES);
     end
 
+    // A right sum folds once to 0x0FFFF. A carry out of that fold leaves at
+    // most 0x3FE in the low half, so a second fold cannot reach 0xFFFF.
     if (judge_valid) begin
       arp_take    <= frame_ok && arp_match;
       echo_take   <= frame_ok && ip_for_us && (has_options || is_echo);
-      echo_format <= has_options || fragment ||
-                     total_length < 16'd28 || total_length > 16'(MAX_TOTAL) ||
-                     16'(end_bytes) < total_length + 16'd14 ||
-                     (ip_fold[15:0] + 16'(ip_fold[16])) != 16'hFFFF ||
-                     (icmp_fold[15:0] + 16'(icmp_fold[16])) != 16'hFFFF;
+      echo_format <= has_options || fragment || length_bad ||
+                     ip_fold != 17'h0FFFF || icmp_fold != 17'h0FFFF;
     end
   end
 
