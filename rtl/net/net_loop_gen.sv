@@ -31,9 +31,16 @@ module net_loop_gen
   logic [10:0]               next_position, last_position;
   logic [38:0]               step;
 
-  assign step    = prbs_byte(state);
-  assign request = running && enable && frame_number != frame_count && !frame_valid && !ended;
-  assign idle    = !running && !frame_valid;
+  assign step = prbs_byte(state);
+  assign idle = !running && !frame_valid;
+
+  // The request is registered, so it stays up for a cycle after a grant
+  // and after the end of a frame. The arbiter holds its grant over the
+  // first and spends the MAC's gap after the second, so neither is taken.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) request <= 1'b0;
+    else     request <= running && enable && frame_number != frame_count && !frame_valid && !ended && !grant;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -66,9 +73,9 @@ module net_loop_gen
       end else if (frame_valid && byte_ready) begin
         next_position <= next_position + 11'd1;
         byte_last     <= next_position == last_position;
+        header        <= header << 8;
         if (next_position < 11'(TEST_HEADER)) begin
           byte_data <= header[TEST_HEADER*8-1 -: 8];
-          header    <= header << 8;
         end else begin
           byte_data <= step[7:0];
           state     <= step[38:8];

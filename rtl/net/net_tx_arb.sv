@@ -41,6 +41,7 @@ module net_tx_arb #(
   logic        spacing_met;
   logic        frame_end;
   logic [4:0]  gap_left;
+  logic        choose;
 
   // The record source is selected by default, so a datagram that the framer
   // offers reaches the MAC in the same cycle. A service source drives zero
@@ -53,7 +54,6 @@ module net_tx_arb #(
   assign byte_last      = record_owner ? rec_byte_last : (reply_byte_last | test_byte_last);
   assign rec_byte_ready = record_owner && byte_ready;
   assign frame_end      = byte_ready && byte_last;
-  assign spacing_met    = since_reply >= 14'(REPLY_SPACING - 1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -61,18 +61,23 @@ module net_tx_arb #(
       reply_grant  <= 1'b0;
       test_grant   <= 1'b0;
       locked       <= 1'b0;
-      since_reply  <= 14'(REPLY_SPACING - 1);
+      since_reply  <= '0;
+      spacing_met  <= 1'b1;
       gap_left     <= '0;
+      choose       <= 1'b1;
     end else begin
-      // time since the start of the last reply
+      // time since the grant of the last reply
       if (!spacing_met)
         since_reply <= since_reply + 14'd1;
+      if (since_reply == 14'(REPLY_SPACING - 2))
+        spacing_met <= 1'b1;
 
       // The MAC sends the FCS and the 12-byte gap in the 16 cycles after the
       // last byte. The next owner is chosen two cycles before the gap ends,
       // which is as late as a granted reply can still start on time.
       if (gap_left != '0)
         gap_left <= gap_left - 5'd1;
+      choose <= gap_left <= 5'd3 && !(locked && !frame_end);
 
       if (locked) begin
         // hold the owner until the last byte leaves
@@ -82,8 +87,9 @@ module net_tx_arb #(
           reply_grant  <= 1'b0;
           test_grant   <= 1'b0;
           gap_left     <= 5'd16;
+          choose       <= 1'b0;
         end
-      end else if (gap_left > 5'd2) begin
+      end else if (!choose) begin
         // wait for the end of the gap
       end else if (record_owner && rec_frame_valid && !pause_active) begin
         locked <= 1'b1;
@@ -103,6 +109,7 @@ module net_tx_arb #(
           reply_grant <= 1'b1;
           locked      <= 1'b1;
           since_reply <= '0;
+          spacing_met <= 1'b0;
         end else begin
           record_owner <= 1'b1;
         end
