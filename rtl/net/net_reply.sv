@@ -294,7 +294,8 @@ module net_reply (
   logic [HEAD_BYTES*8-1:0] header;
   logic [HEAD_BYTES*8-1:0] arp_header, echo_header;
   logic [10:0]             position, next_position;
-  logic [10:0]             header_end, data_end, last_position;
+  logic [10:0]             header_stop, data_stop, last_position;
+  logic                    header_more, data_more;
   logic [15:0]             ram_read_data;
   logic [9:0]              ram_read_address;
   logic [10:0]             echo_bytes;
@@ -342,27 +343,31 @@ module net_reply (
         if (arp_state == SLOT_READY) begin
           header        <= arp_header << 8;
           byte_data     <= arp_header[HEAD_BYTES*8-1 -: 8];
-          header_end    <= 11'(HEAD_BYTES);
-          data_end      <= 11'(HEAD_BYTES);
+          header_stop   <= 11'(HEAD_BYTES - 1);
+          data_stop     <= 11'(HEAD_BYTES - 1);
           last_position <= 11'd59;
         end else begin
           header        <= echo_header << 8;
           byte_data     <= echo_header[HEAD_BYTES*8-1 -: 8];
-          header_end    <= 11'(ICMP_DATA);
-          data_end      <= 11'(echo_length) + 11'd14;
+          header_stop   <= 11'(ICMP_DATA - 1);
+          data_stop     <= 11'(echo_length) + 11'd13;
           last_position <= echo_bytes - 11'd1;
         end
         position      <= '0;
         next_position <= 11'd1;
+        header_more   <= 1'b1;
+        data_more     <= 1'b1;
       end else if (frame_valid && byte_ready) begin
         // one byte per cycle from here to the last
         position      <= next_position;
         next_position <= next_position + 11'd1;
         header        <= header << 8;
         byte_last     <= next_position == last_position;
-        if (next_position < header_end)
+        header_more   <= header_more && next_position != header_stop;
+        data_more     <= data_more && next_position != data_stop;
+        if (header_more)
           byte_data <= header[HEAD_BYTES*8-1 -: 8];
-        else if (next_position < data_end)
+        else if (data_more)
           byte_data <= next_position[0] ? ram_read_data[7:0] : ram_read_data[15:8];
         else
           byte_data <= 8'h00;

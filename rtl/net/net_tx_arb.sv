@@ -66,8 +66,11 @@ module net_tx_arb #(
       gap_left     <= '0;
       choose       <= 1'b1;
     end else begin
-      // time since the grant of the last reply
-      if (!spacing_met)
+      // Time since the grant of the last reply. The count rests at 0 while
+      // a reply may go, so the grant itself only clears one flop.
+      if (spacing_met)
+        since_reply <= '0;
+      else
         since_reply <= since_reply + 14'd1;
       if (since_reply == 14'(REPLY_SPACING - 2))
         spacing_met <= 1'b1;
@@ -108,7 +111,6 @@ module net_tx_arb #(
         end else if (reply_request && spacing_met) begin
           reply_grant <= 1'b1;
           locked      <= 1'b1;
-          since_reply <= '0;
           spacing_met <= 1'b0;
         end else begin
           record_owner <= 1'b1;
