@@ -72,7 +72,7 @@ module net_loop_check
   logic        end_valid, end_test, end_good;
   logic [1:0]  end_error;
   logic [10:0] end_bytes;
-  logic        judge_valid, judge_error, judge_test, judge_good;
+  logic        judge_valid, judge_error, judge_test, judge_good, judge_range, judge_ahead;
   logic [31:0] judge_gap, judge_next;
   logic        gap_valid;
   logic [31:0] gap;
@@ -104,8 +104,9 @@ module net_loop_check
     // its number stays missing.
     judge_error <= end_error != 2'b00;
     judge_test  <= end_test;
-    judge_good  <= end_good && end_bytes == frame_length - 11'd4 &&
-                   frame_number < frame_count && frame_number >= next_number;
+    judge_good  <= end_good && end_bytes == frame_length - 11'd4;
+    judge_range <= frame_number < frame_count;
+    judge_ahead <= frame_number >= next_number;
     judge_gap   <= frame_number - next_number;
     judge_next  <= frame_number + 32'd1;
   end
@@ -149,7 +150,7 @@ module net_loop_check
           fcs_errors <= fcs_errors + 32'd1;
         end else if (judge_test) begin
           received <= received + 32'd1;
-          if (!judge_good) begin
+          if (!(judge_good && judge_range && judge_ahead)) begin
             payload_errors <= payload_errors + 32'd1;
           end else begin
             gap_valid   <= 1'b1;
