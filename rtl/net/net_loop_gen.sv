@@ -34,9 +34,9 @@ module net_loop_gen
   assign step = prbs_byte(state);
   assign idle = !running && !frame_valid;
 
-  // The request is registered, so it stays up for a cycle after a grant
-  // and after the end of a frame. The arbiter holds its grant over the
-  // first and spends the MAC's gap after the second, so neither is taken.
+  // The request is registered, so it stays up for one cycle after a grant,
+  // which the arbiter's lock ignores, and for one cycle after the test
+  // stops, in which a frame may still be granted and is then sent whole.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) request <= 1'b0;
     else     request <= running && enable && frame_number != frame_count && !frame_valid && !ended && !grant;
