@@ -21,7 +21,7 @@ removed as unused. Its source list also gained `rtl/pkg/pc_pkg.sv`, which
 | d4ed977 | length and checksum tests as registered flags and equality compares | 5,149 | 6,457 | 152.98 | 153.26 | 153.82 | seed 1 the settings crossing through the packetizer into the framer (5.2 ns of routing), seed 2 a test frame position compare into the enable of the 144-bit header, seed 3 the test control through the arbiter's choice |
 | c047890 | generator request, reply spacing and end-of-gap flag registered, header shifted on every byte | 5,223 | 6,460 | 167.87 | 163.40 | | seed 2 a reply request through the choice into the clear of the spacing counter |
 | fcacc20 | spacing counter rests at 0 while a reply may go, reply builder with registered header and data flags | 5,235 | 6,462 | 169.66 | 164.99 | | the checker's two 32-bit frame number compares in one stage |
-| f9df3bd | frame number compares registered apart | 5,220 | 6,464 | 167.93 | 167.59 | | seed 1 the reply's load into the set and reset of its header, seed 2 the framer's item byte through the arbiter into the MAC |
+| f9df3bd | frame number compares registered apart | 5,220 | 6,464 | 167.93 | 167.59 | 169.61 | seed 1 the reply's load into the set and reset of its header, seed 2 the framer's item byte through the arbiter into the MAC |
 
 Every row keeps 22 DP16KD, one more than before for the echo buffer. The
 service logic costs 2,145 LUT4 and 2,101 flops in the wrapper. A synthesis of
@@ -33,10 +33,11 @@ responder is the load and shift of its 42-byte reply header.
 ```
 seed 1  Info: Max frequency for clock 'clk_eth': 167.93 MHz (PASS at 167.00 MHz)
 seed 2  Info: Max frequency for clock 'clk_eth': 167.59 MHz (PASS at 167.00 MHz)
+seed 3  Info: Max frequency for clock 'clk_eth': 169.61 MHz (PASS at 167.00 MHz)
 ```
 
-Both seeds meet 167 MHz, with less than 1 MHz to spare, against 170.44 MHz
-on main for seed 1. The last worst paths are one-cycle paths with three to
+All three seeds meet 167 MHz, seeds 1 and 2 with less than 1 MHz to spare,
+against 170.44 MHz on main for seed 1. The last worst paths are one-cycle paths with three to
 five LUT levels. The arbiter adds one LUT level between the framer's byte
 and the MAC's FCS register, which is where seed 2 now ends.
 
@@ -73,7 +74,7 @@ record path, and the run shows that this costs no cycle.
 
 The full-rate run carries no ARP, echo or PAUSE traffic, and it was not
 repeated on the final commit, whose arbiter registers its choice flags with
-the same choice cycles. Seed 3 was not run on the final commit. In `make
+the same choice cycles. In `make
 synth` of the whole image the receive stream of `net_eth` is still tied to
 zero until the receive path is connected, so the responder and checker are
 removed there and the image count understates the service logic.
