@@ -54,6 +54,9 @@ rtl/net/mac_tx.sv
 rtl/net/rgmii_tx.sv
 rtl/net/mdio_master.sv
 rtl/net/net_eth.sv
+rtl/net/rgmii_rx_pins.sv
+rtl/net/mac_rx.sv
+rtl/net/net_rx.sv
 rtl/net/net_top.sv
 rtl/top/lb_stub.sv
 rtl/top/sensor_port.sv

@@ -14,7 +14,7 @@ PLLS = {
     "eth_pll": dict(out=125.0, os_phase=90.0),
     "det_pll": dict(out=87.5, os_phase=None),
 }
-PORT_FREQUENCIES = {"clk50": 50.0, "sensor_clk": 300.0}
+PORT_FREQUENCIES = {"clk50": 50.0, "sensor_clk": 300.0, "rgmii_rxc": 125.0}
 DEVICE = "--85k --package CABGA381 --speed 8"
 
 passed = 0

@@ -9,7 +9,8 @@ from pathlib import Path
 # nominal periods in ns, keyed by a fragment of the global clock net name
 PERIODS = [("clk_det", "det", 1000 / 87.5), ("clk_sdram", "sdram", 1000 / 133.333),
            ("clk_eth90", "eth90", 8.0), ("clk_eth", "eth", 8.0), ("clk50", "ctrl", 20.0),
-           ("lb_clk[1]", "sensor", 1000 / 150), ("sclk", "sensor", 1000 / 150)]
+           ("lb_clk[1]", "sensor", 1000 / 150), ("sclk", "sensor", 1000 / 150),
+           ("rgmii_rxc", "rx", 8.0), ("clk_rx", "rx", 8.0)]
 
 
 def domain(clock):

@@ -83,9 +83,18 @@ module ctrl_core
     fault_rst[DOM_SENSOR] = sensor_fault_rst;
   end
 
+  // Reset the rx domain with every eth reset, because its crossing and its
+  // copy of the own address are rebuilt from the eth side
+  logic [N_DOMAINS-1:0] reset_req;
+
+  always_comb begin
+    reset_req         = domain_reset_req;
+    reset_req[DOM_RX] = domain_reset_req[DOM_RX] || domain_reset_req[DOM_ETH];
+  end
+
   reset_ctrl #(.N_DOMAINS(N_DOMAINS), .POR_CYCLES(POR_CYCLES)) resets (
     .clk, .pll_locked, .ctrl_rst_n,
-    .reset_req(domain_reset_req), .fault_rst,
+    .reset_req, .fault_rst,
     .far_hold, .far_open, .domain_arst_n, .in_reset
   );
 

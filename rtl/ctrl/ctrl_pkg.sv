@@ -3,11 +3,12 @@ package ctrl_pkg;
 
   // Clock domains that reset_ctrl can reset, indexed for the top level
   /* verilator lint_off UNUSEDPARAM */
-  localparam int N_DOMAINS  = 4;
+  localparam int N_DOMAINS  = 5;
   localparam int DOM_SENSOR = 0;
   localparam int DOM_SDRAM  = 1;
   localparam int DOM_ETH    = 2;
   localparam int DOM_DET    = 3;
+  localparam int DOM_RX     = 4;
   /* verilator lint_on UNUSEDPARAM */
 
   // Unit windows. Each is 4,096 words at addr[15:12], except calibration,
@@ -130,8 +131,9 @@ package ctrl_pkg;
   endfunction
 
   localparam logic [31:0] ID_VALUE      = 32'h5043_4331;
-  // Major 2 is the register map of release 1.1, with t_start at stride eight
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
+  // Major 3 is the register map of release 1.2, with the rx domain reset and
+  // the network receive window
+  localparam logic [31:0] VERSION_VALUE = 32'h0003_0000;
 
   // Settings vectors carried by settings_xfer
   localparam int ETH_SETTINGS_W    = 1 + 48 + 48 + 32 + 32 + 16 + 16 + 16;

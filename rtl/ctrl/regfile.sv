@@ -74,7 +74,7 @@ module regfile
 
   sync_bit #(.WIDTH(8)) status_in_sync (.clk(clk), .d(status_async), .q(status_sync));
 
-  assign status = {14'd0, det_bank, det_pending, status_sync, 4'd0, domain_in_reset};
+  assign status = {14'd0, det_bank, det_pending, status_sync, 3'd0, domain_in_reset};
 
   // Decode a read and flag offsets with no register
   always_comb begin

@@ -31,6 +31,22 @@ module net_eth #(
   input  logic [15:0]       cfg_dst_port,
   input  logic [15:0]       cfg_flush_us,
 
+  // received frames
+  input  logic              rxf_valid,
+  input  logic [7:0]        rxf_data,
+  input  logic              rxf_first,
+  input  logic              rxf_last,
+  input  logic [1:0]        rxf_error,
+  input  logic              pause_active,
+
+  // service registers, window offsets 0x040 to 0x07F
+  input  logic              svc_lb_req,
+  input  logic              svc_lb_we,
+  input  logic [5:0]        svc_lb_addr,
+  input  logic [31:0]       svc_lb_wdata,
+  output logic              svc_lb_ack,
+  output logic [31:0]       svc_lb_rdata,
+
   output logic [31:0]       sequence_number,
   output logic [7:0]        txd,
   output logic              tx_en
@@ -111,10 +127,22 @@ module net_eth #(
     .sequence_number
   );
 
+  // Start no frame while the link partner asks for a pause. The MAC looks
+  // at frame_valid only between frames, so the frame in flight completes.
   mac_tx mac (
     .clk, .rst,
-    .frame_valid, .byte_ready, .byte_data, .byte_last,
+    .frame_valid(frame_valid && !pause_active), .byte_ready, .byte_data, .byte_last,
     .txd, .tx_en
   );
+
+  // Answer the service window empty
+  assign svc_lb_ack   = svc_lb_req;
+  assign svc_lb_rdata = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_receive;
+  assign unused_receive = ^{rxf_valid, rxf_data, rxf_first, rxf_last, rxf_error,
+                            svc_lb_we, svc_lb_addr, svc_lb_wdata};
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -1,4 +1,4 @@
-// Network transmit top
+// Network top
 module net_top #(
   parameter int CLOCK_MHZ = 125
 ) (
@@ -38,6 +38,27 @@ module net_top #(
   output logic              rgmii_tx_ctl,
   output logic [3:0]        rgmii_txd,
 
+  // window 10, eth domain
+  input  logic              eth_lb_req,
+  input  logic              eth_lb_we,
+  input  logic [15:0]       eth_lb_addr,
+  input  logic [31:0]       eth_lb_wdata,
+  output logic              eth_lb_ack,
+  output logic [31:0]       eth_lb_rdata,
+
+  // receive crossing, for the reset sequencer
+  input  logic              rx_hold,
+  output logic              rx_open,
+  input  logic              eth_hold,
+  output logic              eth_open,
+
+  // rx domain
+  input  logic              clk_rx,
+  input  logic              rst_rx,
+  input  logic              rgmii_rx_ctl,
+  input  logic [3:0]        rgmii_rxd,
+  output logic [2:0]        rx_activity,
+
   // ctrl domain
   input  logic              clk_ctrl,
   input  logic              rst_ctrl,
@@ -58,6 +79,37 @@ module net_top #(
   logic [7:0] txd;
   logic       tx_en;
 
+  // Split window 10 by offset: receive registers below 0x040, service
+  // registers up to 0x07F, and an empty answer above
+  logic        rx_lb_req, svc_lb_req, none_lb_req;
+  logic        rx_lb_ack, svc_lb_ack, none_lb_ack;
+  logic [31:0] rx_lb_rdata, svc_lb_rdata;
+
+  assign rx_lb_req   = eth_lb_req && eth_lb_addr[11:7] == '0 && !eth_lb_addr[6];
+  assign svc_lb_req  = eth_lb_req && eth_lb_addr[11:7] == '0 &&  eth_lb_addr[6];
+  assign none_lb_req = eth_lb_req && eth_lb_addr[11:7] != '0;
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) none_lb_ack <= 1'b0;
+    else         none_lb_ack <= none_lb_req;
+
+  assign eth_lb_ack   = rx_lb_ack || svc_lb_ack || none_lb_ack;
+  assign eth_lb_rdata = rx_lb_ack ? rx_lb_rdata : svc_lb_ack ? svc_lb_rdata : '0;
+
+  // Receive path
+  logic       rxf_valid, rxf_first, rxf_last, pause_active;
+  logic [7:0] rxf_data;
+  logic [1:0] rxf_error;
+
+  net_rx receive (
+    .clk_rx, .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
+    .clk_eth, .rst_eth, .cfg_src_mac,
+    .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active,
+    .lb_req (rx_lb_req), .lb_we (eth_lb_we), .lb_addr (eth_lb_addr[5:0]), .lb_wdata (eth_lb_wdata),
+    .lb_ack (rx_lb_ack), .lb_rdata (rx_lb_rdata),
+    .rx_hold, .rx_open, .eth_hold, .eth_open
+  );
+
   net_eth #(.CLOCK_MHZ(CLOCK_MHZ)) eth (
     .clk (clk_eth),
     .rst (rst_eth),
@@ -66,8 +118,17 @@ module net_top #(
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
     .cfg_enable, .cfg_src_mac, .cfg_dst_mac, .cfg_src_ip, .cfg_dst_ip,
     .cfg_src_port, .cfg_dst_port, .cfg_flush_us,
+    .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active,
+    .svc_lb_req, .svc_lb_we (eth_lb_we), .svc_lb_addr (eth_lb_addr[5:0]), .svc_lb_wdata (eth_lb_wdata),
+    .svc_lb_ack, .svc_lb_rdata,
     .sequence_number, .txd, .tx_en
   );
+
+  // Window offsets are word offsets in the low twelve bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_window;
+  assign unused_window = ^eth_lb_addr[15:12];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rgmii_tx rgmii (
     .clk   (clk_eth),

@@ -10,9 +10,8 @@ module sensor_port (
   output logic        lb_ack,
   output logic [31:0] lb_rdata,
 
-  input  logic        rgmii_rxc,
-  input  logic        rgmii_rx_ctl,
-  input  logic [3:0]  rgmii_rxd,
+  // toggles of the rx domain: data seen, RX_CTL seen, clock running
+  input  logic [2:0]  rx_activity,
 
   output logic        sensor_rst_n,
   output logic        sensor_en,
@@ -36,8 +35,7 @@ module sensor_port (
   logic        spi_hold;
   logic        spi_phase;
   logic        miso_sync;
-  logic        rxc_sync, rxc_last, rx_ctl_sync;
-  logic [3:0]  rxd_sync;
+  logic [2:0]  activity_sync, activity_last;
   logic        rxc_seen, rx_ctl_seen, rx_data_seen;
   logic [19:0] window;
 
@@ -117,30 +115,29 @@ module sensor_port (
     end
   end
 
-  // Watch the receive side of the PHY for activity
-
-  sync_bit rxc_in (.clk(clk), .d(rgmii_rxc), .q(rxc_sync));
-  sync_bit rx_ctl_in (.clk(clk), .d(rgmii_rx_ctl), .q(rx_ctl_sync));
-  sync_bit #(.WIDTH(4)) rxd_in (.clk(clk), .d(rgmii_rxd), .q(rxd_sync));
+  // Watch the receive side of the PHY for activity. The receive pins feed
+  // the IDDRX1F cells of the rx domain, so the activity arrives as toggles
+  // of that domain, and all three stay still while its clock is stopped.
+  sync_bit #(.WIDTH(3)) activity_in (.clk(clk), .d(rx_activity), .q(activity_sync));
 
   logic rxc_toggled, rx_ctl_high, rx_data_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rxc_last     <= 1'b0;
-      window       <= '0;
-      rxc_toggled  <= 1'b0;
-      rx_ctl_high  <= 1'b0;
-      rx_data_high <= 1'b0;
-      rxc_seen     <= 1'b0;
-      rx_ctl_seen  <= 1'b0;
-      rx_data_seen <= 1'b0;
+      activity_last <= '0;
+      window        <= '0;
+      rxc_toggled   <= 1'b0;
+      rx_ctl_high   <= 1'b0;
+      rx_data_high  <= 1'b0;
+      rxc_seen      <= 1'b0;
+      rx_ctl_seen   <= 1'b0;
+      rx_data_seen  <= 1'b0;
     end else begin
-      rxc_last     <= rxc_sync;
-      window       <= window + 1'b1;
-      rxc_toggled  <= rxc_toggled || (rxc_sync != rxc_last);
-      rx_ctl_high  <= rx_ctl_high || rx_ctl_sync;
-      rx_data_high <= rx_data_high || (|rxd_sync);
+      activity_last <= activity_sync;
+      window        <= window + 1'b1;
+      rxc_toggled   <= rxc_toggled || (activity_sync[0] != activity_last[0]);
+      rx_ctl_high   <= rx_ctl_high || (activity_sync[1] != activity_last[1]);
+      rx_data_high  <= rx_data_high || (activity_sync[2] != activity_last[2]);
       // publish once per window of about 21 ms
       if (&window) begin
         rxc_seen     <= rxc_toggled;

@@ -88,7 +88,7 @@ module top
   logic [N_DOMAINS-1:0] domain_arst_n;
   logic [N_DOMAINS-1:0] far_hold;
   logic [N_DOMAINS-1:0] far_open;
-  logic                 sensor_rst_sync_n, eth_rst_n, det_rst_n;
+  logic                 sensor_rst_sync_n, eth_rst_n, det_rst_n, rx_rst_n;
   logic                 sensor_fault_rst;
 
   reset_sync sensor_reset (.clk(sclk),      .arst_n(domain_arst_n[DOM_SENSOR]), .rst_n(sensor_rst_sync_n));
@@ -106,6 +106,14 @@ module top
   assign sdram_rst_n = &device_rst_n;
   reset_sync eth_reset    (.clk(clk_eth),   .arst_n(domain_arst_n[DOM_ETH]),    .rst_n(eth_rst_n));
   reset_sync det_reset    (.clk(clk_det),   .arst_n(domain_arst_n[DOM_DET]),    .rst_n(det_rst_n));
+
+  // The receive clock comes from the PHY and stops with the link, so the rx
+  // domain can stay in reset until the PHY drives it again
+  logic clk_rx;
+
+  assign clk_rx = rgmii_rxc;
+
+  reset_sync rx_reset     (.clk(clk_rx),    .arst_n(domain_arst_n[DOM_RX]),     .rst_n(rx_rst_n));
 
   // Register windows
   logic [N_WINDOWS-1:0]       lb_clk, lb_rst_n, lb_req, lb_we, lb_ack;
@@ -202,11 +210,6 @@ module top
   lb_stub receiver_window (
     .clk(sclk), .rst_n(sensor_rst_sync_n),
     .lb_req(lb_req[1]), .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
-  );
-
-  lb_stub network_window (
-    .clk(clk_eth), .rst_n(eth_rst_n),
-    .lb_req(lb_req[10]), .lb_ack(lb_ack[10]), .lb_rdata(lb_rdata[10])
   );
 
   lb_stub sdram_test_window (
@@ -416,13 +419,17 @@ module top
   end
 
   // Far sides of each domain's crossings, for the reset sequence
+  logic rx_wr_open, rx_rd_open;
+
   assign far_open[DOM_SENSOR] = ct_sensor_far_open | trace_rd_open;
   assign far_open[DOM_SDRAM]  = ct_sdram_far_open | (|lane_rd_open) | (|ctx_wr_open);
-  assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
+  assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open) | rx_wr_open;
   assign far_open[DOM_DET]    = (|lane_wr_open) | (|ctx_rd_open) | (|rec_rd_open);
+  assign far_open[DOM_RX]     = rx_rd_open;
 
   // Network
-  logic phy_mdio_o, phy_mdio_oe;
+  logic       phy_mdio_o, phy_mdio_oe;
+  logic [2:0] rx_activity;
 
   net_top network (
     .clk_eth, .clk_eth90, .rst_eth(!eth_rst_n),
@@ -437,6 +444,10 @@ module top
     .cfg_src_port(eth_settings.src_port), .cfg_dst_port(eth_settings.dst_port),
     .cfg_flush_us(eth_settings.flush_us), .sequence_number(),
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .eth_lb_req(lb_req[10]), .eth_lb_we(lb_we[10]), .eth_lb_addr(lb_addr[10]), .eth_lb_wdata(lb_wdata[10]),
+    .eth_lb_ack(lb_ack[10]), .eth_lb_rdata(lb_rdata[10]),
+    .rx_hold(far_hold[DOM_ETH]), .rx_open(rx_wr_open), .eth_hold(far_hold[DOM_RX]), .eth_open(rx_rd_open),
+    .clk_rx, .rst_rx(!rx_rst_n), .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
     .clk_ctrl, .rst_ctrl(!ctrl_rst_n),
     .lb_req(lb_req[7]), .lb_we(lb_we[7]), .lb_addr(lb_addr[7]), .lb_wdata(lb_wdata[7]),
     .lb_ack(lb_ack[7]), .lb_rdata(lb_rdata[7]),
@@ -445,12 +456,12 @@ module top
 
   assign phy_mdio = phy_mdio_oe ? phy_mdio_o : 1'bz;
 
-  // Sensor control pins and the receive side of the PHY
+  // Sensor control pins and receive activity of the PHY
   sensor_port sensor_pins (
     .clk(clk_ctrl), .rst_n(ctrl_rst_n),
     .lb_req(lb_req[6]), .lb_we(lb_we[6]), .lb_addr(lb_addr[6]), .lb_wdata(lb_wdata[6]),
     .lb_ack(lb_ack[6]), .lb_rdata(lb_rdata[6]),
-    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .rx_activity,
     .sensor_rst_n, .sensor_en, .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso, .sensor_cfg_cs_n
   );
 
@@ -461,7 +472,7 @@ module top
   // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[11:8], lb_we[1], lb_addr[11:10], lb_addr[1], lb_wdata[11:8], lb_wdata[1],
+  assign unused_control = ^{lb_we[11], lb_we[9:8], lb_we[1], lb_addr[11], lb_addr[1], lb_wdata[11], lb_wdata[9:8], lb_wdata[1],
                             sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -153,7 +153,7 @@ module tb_ctrl
 
   // Register map of release 1.1, kept apart from ctrl_pkg so that the
   // bench does not take the map from the design it checks
-  localparam logic [31:0] MAP_VERSION    = 32'h0002_0000;
+  localparam logic [31:0] MAP_VERSION    = 32'h0003_0000;
   localparam logic [15:0] A_CHAIN_LEN    = 16'h0007;
   localparam int          T_START_STRIDE = 8;
   localparam int          MAP_WORDS      = DP_T_START + N_DYES * T_START_STRIDE;
@@ -238,6 +238,7 @@ module tb_ctrl
     logic [31:0] d;
     logic [7:0]  st;
     int          chain_expected;
+    realtime     rx_request;
 
     $display("ctrl_core, SPI clock %0.1f MHz", 500.0 / SPI_HALF_PERIOD);
     #(200);
@@ -378,6 +379,20 @@ module tb_ctrl
     #1;
     check(sequence_ordered(DOM_ETH), "eth reset sequence out of order");
     check(eth_settings_loaded && eth_settings.flush_us == 16'd250, "eth settings lost by its reset");
+    wait (far_hold[DOM_RX] == 0);
+    #1;
+    check(sequence_ordered(DOM_RX) && arst_fall[DOM_RX] > hold_rise[DOM_ETH],
+          "rx domain not reset with the eth domain");
+
+    $display("rx domain reset alone");
+    rx_request = $realtime;
+    write_ok(R_CONTROL, 32'h0000_0001 | (32'd1 << (8 + DOM_RX)), "rx reset");
+    wait (far_hold[DOM_RX] == 0);
+    #1;
+    check(sequence_ordered(DOM_RX) && arst_fall[DOM_RX] > rx_request && arst_fall[DOM_ETH] < rx_request,
+          "rx reset sequence out of order, or the eth domain reset with it");
+    reg_read(16'h0000 + R_STATUS, d, st);
+    check(st == 8'h00 && d[4:0] == 5'b00000, $sformatf("STATUS after rx reset %08h", d));
 
     $display("detector parameters with a bank in use");
     write_shadows();

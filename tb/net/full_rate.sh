@@ -10,6 +10,7 @@ echo "building full_rate_top"
 if ! verilator --cc --exe --build -j 3 -O3 -Wno-fatal -Wno-TIMESCALEMOD --x-assign fast \
      -CFLAGS -O2 --top-module full_rate_top -Mdir "$out/obj" -o full_rate \
      rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
+     rtl/common/settings_xfer.sv rtl/net/rgmii_rx_pins.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv \
      rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv \
      rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
      rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \

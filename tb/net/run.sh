@@ -33,6 +33,8 @@ run_bench() {
 }
 
 run_bench tb_net \
+  rtl/common/sync_bit.sv rtl/common/settings_xfer.sv rtl/common/async_fifo.sv \
+  rtl/net/rgmii_rx_pins.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv \
   rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
   rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
   tb/models/ecp5_oddr_sim.sv tb/models/ecp5_ebr_sim.sv tb/models/rgmii_rx.sv tb/net/phy_mdio_model.sv tb/net/tb_net.sv
@@ -42,6 +44,7 @@ run_bench tb_trace \
 
 run_bench tb_trace_path \
   rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
+  rtl/common/settings_xfer.sv rtl/net/rgmii_rx_pins.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv \
   rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv \
   rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
   rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \

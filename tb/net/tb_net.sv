@@ -73,6 +73,9 @@ module tb_net;
     .sequence_number,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .clk_ctrl, .rst_ctrl,
+    .eth_lb_req(1'b0), .eth_lb_we(1'b0), .eth_lb_addr('0), .eth_lb_wdata('0), .eth_lb_ack(), .eth_lb_rdata(),
+    .rx_hold(1'b0), .rx_open(), .eth_hold(1'b0), .eth_open(),
+    .clk_rx(1'b0), .rst_rx(1'b1), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0), .rx_activity(),
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,
     .phy_mdc, .phy_mdio_o, .phy_mdio_oe, .phy_mdio_i, .phy_rst_n
   );

@@ -97,6 +97,9 @@ module tb_trace_path;
     .sequence_number,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .clk_ctrl, .rst_ctrl,
+    .eth_lb_req(1'b0), .eth_lb_we(1'b0), .eth_lb_addr('0), .eth_lb_wdata('0), .eth_lb_ack(), .eth_lb_rdata(),
+    .rx_hold(1'b0), .rx_open(), .eth_hold(1'b0), .eth_open(),
+    .clk_rx(1'b0), .rst_rx(1'b1), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0), .rx_activity(),
     .lb_req(1'b0), .lb_we(1'b0), .lb_addr('0), .lb_wdata('0), .lb_ack(net_lb_ack), .lb_rdata(net_lb_rdata),
     .phy_mdc, .phy_mdio_o, .phy_mdio_oe, .phy_mdio_i(1'b1), .phy_rst_n
   );

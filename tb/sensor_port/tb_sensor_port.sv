@@ -6,8 +6,7 @@ module tb_sensor_port;
   logic lb_req = 1'b0, lb_we = 1'b0, lb_ack;
   logic [15:0] lb_addr = '0;
   logic [31:0] lb_wdata = '0, lb_rdata;
-  logic rgmii_rxc = 1'b0, rgmii_rx_ctl = 1'b0;
-  logic [3:0] rgmii_rxd = '0;
+  logic [2:0] rx_activity = '0;
   logic sensor_rst_n, sensor_en, sensor_cfg_sck, sensor_cfg_mosi, sensor_cfg_cs_n;
   logic sensor_cfg_miso;
   int passed = 0, failed = 0;
@@ -76,15 +75,12 @@ module tb_sensor_port;
     do access(0, 16'h0001, 0, value); while (value[16]);
     check(sensor_cfg_cs_n && device_in == 8'h55, "select released after a byte with bit 8 clear");
 
-    // receive activity in one publish window
-    fork
-      repeat (400) begin
-        #4 rgmii_rxc = ~rgmii_rxc;
-      end
-    join
-    rgmii_rx_ctl = 1'b1;
+    // receive activity in one publish window: clock and RX_CTL toggles
+    repeat (25) begin
+      #64 rx_activity[0] = ~rx_activity[0];
+    end
+    rx_activity[1] = ~rx_activity[1];
     repeat (20) @(posedge clk);
-    rgmii_rx_ctl = 1'b0;
     repeat ((1 << 20) + 10) @(posedge clk);
     access(0, 16'h0003, 0, value);
     check(value[1:0] == 2'b11 && !value[2], $sformatf("receive activity reported %03b", value[2:0]));

@@ -581,7 +581,7 @@ module tb_top
 
   // Register map of release 1.1, kept apart from ctrl_pkg so that the
   // bench does not take the map from the design it checks
-  localparam logic [31:0] MAP_VERSION    = 32'h0002_0000;
+  localparam logic [31:0] MAP_VERSION    = 32'h0003_0000;
   localparam logic [15:0] A_CHAIN_LEN    = 16'h0007;
   localparam int          T_START_STRIDE = 8;
 
