@@ -62,6 +62,9 @@ rtl/net/net_loop_gen.sv
 rtl/net/net_loop_check.sv
 rtl/net/net_svc.sv
 rtl/net/net_eth.sv
+rtl/net/rgmii_rx_pins.sv
+rtl/net/mac_rx.sv
+rtl/net/net_rx.sv
 rtl/net/net_top.sv
 rtl/top/lb_stub.sv
 rtl/top/sensor_port.sv
