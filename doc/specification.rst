@@ -210,6 +210,29 @@ planner clears its group bits at one ctrl cycle per group (6,144 cycles,
 123 µs at full size). A frame that starts within that time may or may not be
 taken.
 
+The rows of the table are decided by events inside the image, not by times at
+the pins, so a test must observe these events:
+
+* Sensor. A frame has left a pixel queue when the queue's read side passes its
+  ``PIX_FRAME_END`` word. The frame whose DATA slots serve the slip search is
+  the frame in progress when ``aligned`` rises again, because ``aligned`` rises
+  7 slots after the search ends and the search ends inside a line. The first
+  FS check then runs on the next frame. The tap load and slip search figures
+  above must place ``aligned`` in the same frame.
+* sdram. The planner takes ``far_hold`` of the sdram domain as its slice reset.
+  It clears its frame history in every cycle of the hold and releases no block
+  then, so "before the reset" means released before the sdram crossings close.
+  Its sweep restarts in every cycle of the hold and ends ``GROUPS`` ctrl cycles
+  after the hold falls (``GROUPS`` is two per 64 wells, 12 at the test frame of
+  192 x 2). A frame has started when the ``START`` events of both slices reach
+  the planner. A frame whose two ``START`` events fall on either side of the
+  end of the sweep is not placed by this rule.
+* eth. The write side of each record FIFO holds from the close of the eth
+  crossings until they reopen, so no record enters a FIFO in between. A record
+  written before the close either reaches the host before the eth domain is
+  released or is lost, and a record in a FIFO when ``domain_arst_n`` asserts
+  is always lost. Every record written after the close arrives.
+
 Resources
 ---------
 

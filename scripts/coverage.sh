@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")/.." && pwd)
 out=$here/build/coverage
 dat=$out/dat
 jobs=${COVERAGE_JOBS:-3}
+build_jobs=${COVERAGE_BUILD_JOBS:-4}
 top_set=${TOP_SET:-ci}
 commit=""
 if [ "${1:-}" = "--commit" ]; then
@@ -44,11 +45,8 @@ for tool in verilator verilator_coverage python3; do
   fi
 done
 
-# Instrument the design files only. With the bench models instrumented too, the top-level bench
-# fails sensor training, which it passes when built without coverage.
-filter=$out/rtl_only.vlt
-printf '`verilator_config\ncoverage_off -file "tb/*"\ncoverage_off -file "*/tb/*"\n' > "$filter"
-
+# Instrument the benches and models as well as the design, so that every bench runs as it is
+# built without coverage. The report counts the files of flow/rtl.f only.
 lint_waivers="-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-REALCVT -Wno-ZERODLY"
 
 # Name a run before it starts, so a run that never ends still counts
@@ -73,7 +71,7 @@ build_bench() {
   local name=$1 top=$2; shift 2
   mkdir -p "$out/$name"
   echo "coverage: building $name"
-  if ! verilator $chain_define --binary --timing --coverage-line $lint_waivers --top-module "$top" "$filter" \
+  if ! verilator $chain_define --binary --timing --coverage-line $lint_waivers --top-module "$top" \
        -Mdir "$out/$name/obj" -o "V$top" "$@" > "$out/$name/build.log" 2>&1; then
     echo "coverage: $name does not build, see $out/$name/build.log"
     return 1
@@ -101,7 +99,8 @@ spawn() {
 # Top level, one build for each set of defines its cases ask for
 case "$top_set" in
   ci) top_cases="baseline sensor_fault" ;;
-  release) top_cases="baseline sdram_stall sensor_stop sensor_fault sensor_reset overrun domain_resets" ;;
+  release) top_cases="baseline sdram_stall sensor_stop sensor_fault sensor_reset overrun domain_resets
+    restore_bit_off reset_eth_fifo" ;;
   *) echo "coverage: TOP_SET must be ci or release, not $top_set"; top_cases="" ;;
 esac
 for case in $top_cases; do expect "top_$case"; done
@@ -111,11 +110,11 @@ top_build() {
   local work=$out/top/$name
   mkdir -p "$work"
   echo "coverage: building top $name"
-  verilator $chain_define --binary --timing -j 4 --coverage-line $lint_waivers --top-module tb_top "$filter" \
+  verilator $chain_define --binary --timing -j "$build_jobs" --coverage-line $lint_waivers --top-module tb_top -DCROSSING_CHECKS \
     -Mdir "$work" -o tb_top "$@" $(tb/top/sources.sh) \
     tb/models/ecp5_sim.sv tb/models/ecp5_ebr_sim.sv tb/models/ecp5_oddr_sim.sv tb/models/ecp5_pll_sim.sv \
     tb/models/sensor_tx.sv tb/models/sdram_model.sv tb/models/spi_master.sv tb/models/rgmii_rx.sv \
-    tb/top/tb_top.sv > "$work/build.log" 2>&1 || { echo "coverage: top $name does not build, see $work/build.log"; return 1; }
+    tb/top/crossing_checks.sv tb/top/tb_top.sv > "$work/build.log" 2>&1 || { echo "coverage: top $name does not build, see $work/build.log"; return 1; }
 }
 
 # Run one case through the bench's own runner, with the build folder moved under ours
@@ -175,7 +174,7 @@ EOF
 
   # Build the bench
   echo "coverage: building lane"
-  if ! verilator $chain_define --cc --exe --build -j 4 --coverage-line -Wno-fatal --top-module lane_tb_top "$filter" \
+  if ! verilator $chain_define --cc --exe --build -j "$build_jobs" --coverage-line -Wno-fatal --top-module lane_tb_top \
        -Mdir "$work/obj" -o lane_tb -CFLAGS "-O1 -std=c++17" \
        rtl/pkg/pc_pkg.sv rtl/common/*.sv rtl/detector/*.sv tb/lane/lane_tb_top.sv \
        "$work/coverage_flush.sv" tb/lane/lane_tb.cpp > "$work/build.log" 2>&1; then
@@ -297,13 +296,13 @@ done
 
 # Sensor path and calibration
 expect sensor
-spawn single sensor tb_sensor 1800 "+verilator+seed+1 +verilator+quiet" -j 4 \
+spawn single sensor tb_sensor 1800 "+verilator+seed+1 +verilator+quiet" -j "$build_jobs" \
   tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
   rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv \
   rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv rtl/sensor/sensor_datapath.sv rtl/sensor/clock_monitor.sv \
   rtl/sensor/sensor_recovery.sv rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv
 expect calib
-spawn single calib tb_calib 1800 "+verilator+seed+1 +verilator+quiet" -j 4 \
+spawn single calib tb_calib 1800 "+verilator+seed+1 +verilator+quiet" -j "$build_jobs" \
   tb/models/ecp5_sim.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv \
   rtl/calib/calib_accum.sv rtl/calib/calib.sv tb/sensor/tb_calib.sv
 

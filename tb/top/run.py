@@ -76,7 +76,7 @@ def build(name, defines, extra_rtl, parameters=()):
     obj = BUILD / name
     obj.mkdir(parents=True, exist_ok=True)
     files = sources(extra_rtl)
-    command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-j", os.environ.get("TOP_JOBS", "8"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-Mdir", str(obj),
                "-o", "tb_top", "-DCROSSING_CHECKS", f"-DPC_CHAIN_LEN={CHAIN_LEN}"] + [f"-D{d}" for d in defines] + \
               [f"-G{key}={value}" for key, value in parameters] + files
@@ -328,6 +328,10 @@ def run_case(name, binary, tally, options):
         fits, how = derived_reset_map(run, nominal, spec)
     elif derived == "period":
         fits, how = period_change_map(run, nominal, spec)
+    elif derived == "sensor":
+        fits, how = sensor_loss_map(run, nominal, spec)
+    elif derived == "restore":
+        fits, how = restore_map(run, nominal, spec)
     elif held == "sdram":
         fits, how = sdram_reset_maps(run, nominal)
     elif mark_time(run, "reset", "sdram") is not None:
@@ -376,7 +380,7 @@ def run_case(name, binary, tally, options):
     elif held == "sdram":
         compare_across_sdram_reset(tally, expected, fit if fits else None, run, statuses, name)
     elif held == "eth":
-        expected_words = eth_reset_losses(tally, run, expected.words(), name)
+        expected_words = eth_reset_losses(tally, run, expected.words(), name, bench.get("records_held", 0))
         compare_records(tally, expected_words, run["records"], name)
     elif bench.get("compare", True):
         compare_records(tally, expected.words(), run["records"], name)
@@ -520,26 +524,36 @@ def compare_across_det_reset(tally, nominal, lost, received, statuses, name, dro
                 f"block {abandoned[0]}, {outcome['neither']} neither (first wells {wrong[:4]})")
 
 
-def eth_reset_losses(tally, run, expected_words, name, when=None):
-    """An eth reset may lose the records that had entered a record FIFO
-    before it and not yet reached the host, in the packetizer's rings or in
-    the FIFO, whose flush round discards them. A record written into a FIFO
-    after the reset must arrive."""
-    if when is None:
-        when = mark_time(run, "eth_reset")
+def eth_reset_losses(tally, run, expected_words, name, held_least=0):
+    """Records lost to an eth reset, as the specification gives them: those
+    that had entered a record FIFO before the eth crossings closed and had not
+    reached the host. Every record written into a FIFO after the close must
+    arrive, none that sat in a FIFO when the reset was asserted may arrive,
+    and a record written before the close arrives before the release or never.
+    With held_least, the FIFOs must hold at least that many records at the
+    assertion."""
+    close = next((int(mark[-1]) for mark in run["marks"] if mark[:2] == ["close", "eth"]), None)
+    asserted, lifted = mark_time(run, "asserted", "eth"), mark_time(run, "lifted", "eth")
     popped, pushed = run.get("popped", []), run.get("pushed", [])
-    if not tally.check(when is not None and popped and pushed,
-                       f"{name}: eth reset time and record FIFO logs present"):
+    if not tally.check(None not in (close, asserted, lifted) and popped and pushed,
+                       f"{name}: eth close, reset and release times and record FIFO logs present"):
         return expected_words
-    received = {record["word"] for record in run["records"]}
-    entered = {word for time_ps, word in pushed + popped}
-    lost = {word for word in entered if word not in received}
-    early = {word for time_ps, word in pushed + popped if time_ps < when}
-    in_fifo = early - {word for time_ps, word in popped if time_ps < when}
-    late = lost - early
-    tally.check(not late, f"{name}: {len(lost)} records lost in the eth domain, {len(lost & in_fifo)} of them in "
-                          f"a FIFO at the reset, {len(late)} written into a FIFO after it")
-    return [word for word in expected_words if word not in lost or word in late]
+    arrival = {}
+    for record in run["records"]:
+        arrival.setdefault(record["word"], record["time"])
+    before = {word for time_ps, word in pushed if time_ps < close}
+    after = {word for time_ps, word in pushed if time_ps >= close}
+    in_fifo = before - {word for time_ps, word in popped if time_ps < asserted}
+    lost = (before | after) - set(arrival)
+    missing = after - set(arrival)
+    flushed = in_fifo & set(arrival)
+    late = {word for word in before if word in arrival and arrival[word] >= lifted}
+    tally.check(not missing and not flushed and not late and len(in_fifo) >= held_least,
+                f"{name}: {len(lost)} records lost to the eth reset, all written before the close; "
+                f"{len(in_fifo)} in a record FIFO at the reset ({held_least} or more wanted), {len(flushed)} of them "
+                f"arrived; {len(missing)} written after the close missing; {len(late)} from before the close "
+                f"arrived after the release")
+    return [word for word in expected_words if word not in lost]
 
 
 def compare_across_sdram_reset(tally, expected, fit, run, statuses, name):
@@ -616,12 +630,10 @@ def sdram_reset_maps(run, nominal, events=(), asserted_mark="held"):
 
 
 # Sensor and sdram resets, as the specification's frames lost to a domain
-# reset give them. The bounds below are those of the bench frame.
+# reset give them. The tap load and the common slip search take the
+# specification's figures, which the observed alignment must agree with.
 TAP_LOAD_SCLK = (1032, 1100)
 SLIP_SLOTS = (2, 14)
-CLOSE_GUARD_PS = 1_000_000
-SDRAM_GUARD_PS = 5_000_000
-RELEASE_GUARD_PS = 4_000_000
 
 
 def frame_lines(run, spec, frame):
@@ -634,32 +646,16 @@ def frame_lines(run, spec, frame):
     return slot, lines
 
 
-def sensor_reset_loss(run, spec):
-    """Frames lost to a sensor reset. A frame is kept when it ended at the pins
-    at least 1 us before the sensor crossings closed and the pixel queues were
-    empty. A close inside a frame is not placed, because the start lists of
-    the planner can then lose up to two more frames. After the release the
-    taps load in 1,032 to 1,100 sclk cycles, and the common slip is found
-    after 2 to 14 DATA slots of one line. Every frame up to the one that
-    carries those slots is lost."""
-    close = next((mark for mark in run["marks"] if mark[:2] == ["close", "sensor"]), None)
-    lifted = mark_time(run, "lifted", "sensor")
-    if close is None or lifted is None:
-        return None, "no close or release of the sensor reset in the run log"
-    closed, level = int(close[-1]), int(close[2])
-    frames = run["frames"]
-    before = max(n for n, (start, _) in frames.items() if start < closed)
-    end = frames[before][1]
-    if end <= closed - CLOSE_GUARD_PS and level == 0:
-        first_lost = before + 1
-    elif end > closed:
-        return None, f"the sensor crossings closed inside frame {before}, so the start lists may lose more frames"
-    else:
-        return None, (f"frame {before} ended {(closed - end) / 1e6:.2f} us before the sensor crossings closed "
-                      f"with {level} words queued, so whether it is kept cannot be decided")
+def marks_of(run, kind):
+    return [mark[1:] for mark in run["marks"] if mark[0] == kind]
 
-    # find the frame whose DATA slots serve the slip search
-    slot = frame_lines(run, spec, before)[0]
+
+def slip_frame_predicted(run, spec, lifted, first_lost):
+    """The frame whose DATA slots serve the common slip search, from the
+    specification's tap load time and slip search length alone, or None when
+    these figures leave two frames possible."""
+    frames = run["frames"]
+    slot = frame_lines(run, spec, first_lost - 1)[0]
     earliest = lifted + TAP_LOAD_SCLK[0] * slot / 3
     latest = lifted + TAP_LOAD_SCLK[1] * slot / 3
     possible = definite = None
@@ -670,39 +666,122 @@ def sensor_reset_loss(run, spec):
         if any(last - SLIP_SLOTS[1] * slot >= latest for _, last in lines):
             definite = n
             break
-    if definite is None or possible != definite:
-        return None, (f"the slip search after the sensor release may end in frame {possible} or {definite}, "
-                      f"so the first frame kept cannot be decided")
-    return list(range(first_lost, definite + 1)), (
-        f"sensor crossings closed {(closed - end) / 1e6:.2f} us after the end of frame {before} "
-        f"({level} words queued), taps loaded {(earliest - frames[definite][0]) / 1e6:+.2f} us from the start "
-        f"of frame {definite}")
+    return definite if possible == definite else None
+
+
+def sensor_reset_loss(run, spec):
+    """Frames lost to a sensor reset. A frame is kept when its PIX_FRAME_END
+    has left both pixel queues before the sensor crossings close. Every later
+    frame is lost up to and including the frame in which the receiver is
+    aligned again, whose DATA slots served the common slip search. Where the
+    close cuts a frame, a start that one slice took and the other lost must
+    reach the planner before the other slice's next start, or the start lists
+    can lose more frames."""
+    close = next((mark for mark in run["marks"] if mark[:2] == ["close", "sensor"]), None)
+    lifted = mark_time(run, "lifted", "sensor")
+    if close is None or lifted is None:
+        return None, "no close or release of the sensor reset in the run log"
+    closed = int(close[-1])
+    frames = run["frames"]
+    ends = {side: [int(mark[1]) for mark in marks_of(run, "end_out") if int(mark[0]) == side] for side in (0, 1)}
+
+    def left_both(n):
+        return all(any(frames[n][1] <= when < closed for when in ends[side]) for side in (0, 1))
+
+    before = max(n for n, (start, _) in frames.items() if start < closed)
+    first_lost = before + 1 if frames[before][1] < closed and left_both(before) else before
+    if not left_both(first_lost - 1):
+        return None, f"frame {first_lost - 1} had not left both pixel queues at the close either"
+    cut = first_lost == before and frames[before][1] > closed
+
+    # a start that one slice alone took across the cut
+    if cut:
+        starts = {side: [(int(mark[1]), int(mark[2])) for mark in marks_of(run, "start_in") if int(mark[0]) == side]
+                  for side in (0, 1)}
+        taken = {side: {sequence for sequence, when in starts[side] if frames[before][0] <= when < lifted}
+                 for side in (0, 1)}
+        for side in (0, 1):
+            other = 1 - side
+            for sequence in taken[side] - taken[other]:
+                when = min(w for q, w in starts[side] if q == sequence and w >= frames[before][0])
+                following = [w for q, w in starts[other] if w >= lifted]
+                if following and following[0] < when:
+                    return None, (f"slice {other} lost the start of sequence {sequence} and its next start reached "
+                                  f"the planner first, so the start lists may lose more frames")
+
+    # the frame in which the receiver was aligned again
+    aligned = [int(mark[0]) for mark in marks_of(run, "aligned") if int(mark[0]) > lifted]
+    if not aligned:
+        return None, "receiver not aligned again after the sensor release"
+    slot = frame_lines(run, spec, first_lost - 1)[0]
+    near = [n for n, (start, _) in frames.items() if 0 <= aligned[0] - start <= FS_GUARD_SLOTS * slot]
+    if near:
+        return None, f"alignment {(aligned[0] - frames[near[0]][0]) / 1e3:.0f} ns after the start of frame {near[0]}"
+    last_lost = max(n for n, (start, _) in frames.items() if start < aligned[0])
+    predicted = slip_frame_predicted(run, spec, lifted, first_lost)
+    if predicted is not None and predicted != last_lost:
+        return None, (f"aligned in frame {last_lost}, but the tap load and slip search figures give frame "
+                      f"{predicted}")
+    where = "inside frame" if cut else "after the end of frame"
+    return list(range(first_lost, last_lost + 1)), (
+        f"sensor crossings closed {where} {before}, {first_lost - 1} the last frame out of both pixel queues, "
+        f"aligned {(aligned[0] - lifted) / 1e3:.0f} ns after the release in frame {last_lost} "
+        f"({'as' if predicted is not None else 'which'} the tap load and slip search figures "
+        f"{'give' if predicted is not None else 'leave open'})")
 
 
 def sdram_reset_loss(run):
     """The first frame that blocks released after an sdram reset can hold,
     the frame in progress at the reset and the first block released after it.
-    A frame that starts within 5 us after the release, or a block whose last
-    frame ends within 4 us of the reset, cannot be placed."""
-    asserted, lifted = mark_time(run, "asserted", "sdram"), mark_time(run, "lifted", "sdram")
-    if asserted is None or lifted is None:
-        return None, "no assertion or release of the sdram reset in the run log"
+    The planner takes the reset while the sdram crossings are closed, so a
+    block released before the close keeps its mask. The first frame whose
+    start both slices bring to the planner after its sweep is the first valid
+    one, and a frame that only one slice brings after the sweep cannot be
+    placed."""
+    close = next((int(mark[-1]) for mark in run["marks"] if mark[:2] == ["close", "sdram"]), None)
+    lifted = mark_time(run, "lifted", "sdram")
+    if close is None or lifted is None:
+        return None, "no close or release of the sdram reset in the run log"
     frames = run["frames"]
-    near = sorted(n for n, (start, _) in frames.items() if lifted < start <= lifted + SDRAM_GUARD_PS)
-    if near:
-        return None, f"frame {near[0]} starts {(frames[near[0]][0] - lifted) / 1e6:.2f} us after the sdram release"
-    numbered = min((n for n, (start, _) in frames.items() if start > lifted), default=None)
-    in_progress = max(n for n, (start, _) in frames.items() if start <= asserted)
-    lasts = {block: BLOCK_COMMIT * block + BLOCK_FRAMES - 1 for block in range(len(run["status"]))}
-    close = [block for block, last in lasts.items() if last in frames
-             and abs(frames[last][1] - asserted) < RELEASE_GUARD_PS]
-    if numbered is None or close:
-        return None, f"block {close} released within 4 us of the sdram reset, or no frame after it"
-    first_after = min((block for block, last in lasts.items() if last not in frames or frames[last][1] > asserted),
-                      default=len(lasts))
+    swept = min((int(mark[0]) for mark in marks_of(run, "swept") if int(mark[0]) > lifted), default=None)
+    if swept is None:
+        return None, "no end of the planner's sweep after the sdram release"
+
+    def frame_at(when):
+        return max(n for n, (start, _) in frames.items() if start <= when)
+
+    firsts = []
+    for side in (0, 1):
+        times = [int(mark[2]) for mark in marks_of(run, "start_in") if int(mark[0]) == side and int(mark[2]) > swept]
+        if not times:
+            return None, f"slice {side} brought no start after the sweep"
+        firsts.append(frame_at(times[0]))
+    if firsts[0] != firsts[1]:
+        return None, f"the first starts after the sweep are of frames {firsts}, one per slice"
+    numbered = firsts[0]
+    in_progress = frame_at(close)
+    releases = [int(mark[0]) for mark in marks_of(run, "block_release") if int(mark[1]) < close]
+    first_after = max(releases, default=0)
     return (in_progress, numbered, first_after), (
-        f"sdram reset asserted in frame {in_progress}, frame {numbered} the first after the release, "
-        f"block {first_after} the first released after it")
+        f"sdram crossings closed in frame {in_progress}, sweep over {(swept - lifted) / 1e3:.0f} ns after the "
+        f"release, frame {numbered} the first started after it, block {first_after} the first released after "
+        f"the close")
+
+
+def sensor_loss_map(run, nominal, spec):
+    """The frame map of a sensor reset alone, from its logged events."""
+    lost, text = sensor_reset_loss(run, spec)
+    say(f"  sensor reset: {text}")
+    if lost is None:
+        return [], "frames lost to the sensor reset cannot be decided from its events"
+    committed = [None if n in lost else index for n, index in enumerate(nominal)]
+    statuses = [status_fields(entry) for entry in run["status"]]
+    wanted = [status["valid"] for status in statuses]
+    counts = block_counts(committed, len(wanted))
+    if counts != wanted:
+        return [], f"frames {lost[0]} to {lost[-1]} lost to the sensor reset give valid counts {counts}, status words give {wanted}"
+    return ([{"committed": committed, "lost": f"frames {lost[0]} to {lost[-1]}", "first_lost": lost[0]}],
+            f"frame map of the sensor reset agrees with every status count (frames {lost[0]} to {lost[-1]} lost)")
 
 
 def derived_reset_map(run, nominal, spec):
@@ -755,7 +834,7 @@ def compare_domain_resets(tally, stim, run, statuses, fit, banks, restarts, name
 
     # records taken by the eth reset
     words = nominal.words()
-    kept = eth_reset_losses(tally, run, words, name, when=mark_time(run, "asserted", "eth"))
+    kept = eth_reset_losses(tally, run, words, name)
     dropped = frozenset(words) - frozenset(kept)
 
     # before the first loss, then every group
@@ -865,6 +944,65 @@ def check_relearn(check, tally, run, committed, name):
     tally.check(abs(cycles - new_slots) <= 0.01 * new_slots and relearns >= 1 and run.get("period_relearned"),
                 f"{name}: period register {cycles} ctrl cycles for {new_slots} slots, {relearns} relearns counted, "
                 f"relearned at frames {run.get('period_relearned')}")
+
+
+# The receiver checks the FS slot, the first slot of a frame. An alignment that
+# ends within the first FS_GUARD_SLOTS slots of a frame at the pins cannot be
+# placed before or after that frame's FS, because the receiver sees the slot a
+# few sclk cycles after the pins.
+FS_GUARD_SLOTS = 4
+
+
+def restore_map(run, nominal, spec):
+    """Frames lost to a clock stop whose restore is realigned on the first FS.
+    The frames sent before the receiver is aligned again are lost. The frame
+    of the first FS after that alignment is checked and dropped when a lane is
+    one bit off, and the next frame is the first that can be committed."""
+    back = mark_time(run, "clock_back")
+    moved = [mark for mark in run["marks"] if mark[0] == "lane_moved"]
+    aligned = sorted(int(mark[1]) for mark in run["marks"] if mark[0] == "aligned")
+    if back is None:
+        return [], "no return of the sensor clock in the run log"
+    frames = run["frames"]
+    slot = frame_lines(run, spec, min(frames))[0]
+    after = [when for when in aligned if when > back]
+    if not after:
+        return [], "receiver not aligned again after the clock returned"
+    first_sent = min(n for n, (start, _) in frames.items() if start > back - frame_period(run))
+    checked = min((n for n, (start, _) in frames.items() if start > after[0]), default=None)
+    if checked is None:
+        return [], "no frame after the alignment"
+    near = [n for n, (start, _) in frames.items() if 0 <= after[0] - start <= FS_GUARD_SLOTS * slot]
+    if near:
+        return [], f"alignment {(after[0] - frames[near[0]][0]) / 1e3:.0f} ns after the start of frame {near[0]}"
+    first_kept = checked + 1 if moved else checked
+    if moved:
+        again = [when for when in after[1:] if frames[checked][0] < when < frames[checked][0] + frame_period(run)]
+        if not again:
+            return [], f"no second alignment inside frame {checked} after its FS check"
+    lost = list(range(first_sent, first_kept))
+    committed = [None if n in lost else index for n, index in enumerate(nominal)]
+    statuses = [status_fields(entry) for entry in run["status"]]
+    wanted = [status["valid"] for status in statuses]
+    counts = block_counts(committed, len(wanted))
+    text = (f"clock back {(frames[first_sent][0] - back) / 1e3:+.0f} ns from frame {first_sent}, aligned "
+            f"{(after[0] - frames[checked - 1][0]) / 1e3:.0f} ns into frame {checked - 1}, first FS checked in "
+            f"frame {checked}, frames {first_sent} to {first_kept - 1} lost")
+    if counts != wanted:
+        return [], f"frame map of the restore ({text}) gives valid counts {counts}, status words give {wanted}"
+    run["first_kept"] = first_kept
+    return [{"committed": committed, "lost": text}], f"frame map of the restore agrees with every status count ({text})"
+
+
+def check_realign(check, tally, run, name):
+    """One realignment on the first FS, of the moved lanes only, and no eye scan."""
+    readings = [mark for mark in run["marks"] if mark[0] == "realign"]
+    if not tally.check(bool(readings), f"{name}: realignment register read"):
+        return
+    count, lanes, scans = (int(value) for value in readings[-1][1:4])
+    tally.check(count == 1 and lanes == check["lanes"] and scans == 0,
+                f"{name}: {count} realignment of lanes {lanes:06b} ({check['lanes']:06b} expected), "
+                f"{scans} eye scans")
 
 
 def json_committed(path):
@@ -1037,6 +1175,8 @@ def case_check(check, tally, run, committed, spec, name):
         check_trace_parts(check, tally, run, name)
     elif kind == "relearn":
         check_relearn(check, tally, run, committed, name)
+    elif kind == "realign":
+        check_realign(check, tally, run, name)
     else:
         tally.check(False, f"{name}: unknown check {kind}")
 

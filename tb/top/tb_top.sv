@@ -301,7 +301,10 @@ module tb_top
   int   bank_flips = 0;
 
 `ifndef NETLIST
-  always @(dut.param_bank) if (frame0_ps >= 0) begin
+  // Name both edges of every watched bit. Verilator may take a plain @(x)
+  // block as combinational logic and run it only at time 0, which coverage
+  // instrumentation then changes.
+  always @(posedge dut.param_bank or negedge dut.param_bank) if (frame0_ps >= 0) begin
     bank_flips++;
     $fdisplay(log_fd, "B %0d %0d", dut.param_bank, $time);
     $display("[%0d ns] param_bank is %0d in the sdram domain", now_ns(), dut.param_bank);
@@ -343,6 +346,16 @@ module tb_top
     while (training) tx.send_train(1);
     training_done = 1'b1;
   end
+
+  // Log each rise of aligned and each entry into the eye scan after training
+  int eye_scans = 0;
+
+`ifndef NETLIST
+  wire scanning = dut.rx_state == 4'd8;
+
+  always @(posedge dut.rx_aligned) if (frame0_ps >= 0) $fdisplay(log_fd, "M aligned %0d", $time);
+  always @(posedge scanning) if (frame0_ps >= 0) eye_scans++;
+`endif
 
   // Frames as sent, by stimulus index
   longint frame_start_ps [MAX_FRAMES];
@@ -756,7 +769,7 @@ module tb_top
   // Print the sensor counters, so that a lost frame can be traced to its cause
   task automatic sensor_report();
     logic [31:0] status, clock_faults, sync_faults, releases, started, ended, aborts, overflows, skipped;
-    logic [31:0] trace_seen, trace_skipped, trace_cut, trace_length;
+    logic [31:0] trace_seen, trace_skipped, trace_cut, trace_length, realigns;
     reg_read(A_SENSOR_CTRL | 16'h0001, status);
     reg_read(A_SENSOR_CTRL | 16'h0002, clock_faults);
     reg_read(A_SENSOR_CTRL | 16'h0003, sync_faults);
@@ -777,6 +790,12 @@ module tb_top
     $display("[%0d ns] trace capture: list of %0d wells, %0d frames seen, %0d skipped for want of room, %0d cut",
              now_ns(), trace_length, trace_seen, trace_skipped, trace_cut);
     $fdisplay(log_fd, "M trace_counts %0d %0d %0d %0d", trace_seen, trace_skipped, trace_cut, $time);
+
+    // realignments on the first FS, and eye scans since the run started
+    reg_read(A_SENSOR_CTRL | 16'h0007, realigns);
+    $display("[%0d ns] sensor: %0d realignments on the first FS, lanes %06b, %0d eye scans in the run", now_ns(),
+             realigns[15:0], realigns[21:16], eye_scans);
+    $fdisplay(log_fd, "M realign %0d %0d %0d %0d", realigns[15:0], realigns[21:16], eye_scans, $time);
 `ifndef NETLIST
     $display("[%0d ns] trace crossing: %0d words (%0d frame starts) written, %0d words (%0d frame starts) read",
              now_ns(), trace_words_in, trace_firsts_in, trace_words_out, trace_firsts_out);
@@ -922,13 +941,25 @@ module tb_top
     return longint'(at - $realtime);
   endfunction
 
+  // With +moved_lane=L the skew of lane L grows by exactly one bit period
+  // while the clock is away, so the tap that the restore loads samples that
+  // lane one bit late
   task automatic stop_clock(input int frames);
+    int moved;
+
     $display("[%0d ns] sensor clock stopped for %0d frame periods", now_ns(), frames);
     $fdisplay(log_fd, "M stop %0d %0d", $time, frames);
     tx.clock_on = 1'b0;
+    moved = plusarg("moved_lane", -1);
+    if (moved >= 0) begin
+      tx.skew_ps[moved] += BIT_PS;
+      $display("[%0d ns] lane %0d skew moved by one bit period to %0d ps", now_ns(), moved, tx.skew_ps[moved]);
+      $fdisplay(log_fd, "M lane_moved %0d %0d", moved, $time);
+    end
     #(sensor_edges_ps(longint'(frames) * period_slots * 12));
     tx.clock_on = 1'b1;
     $display("[%0d ns] sensor clock running again", now_ns());
+    $fdisplay(log_fd, "M clock_back %0d", $time);
   endtask
 
   // Write the trace list length again some frames after a sensor event, as a
@@ -1062,6 +1093,13 @@ module tb_top
           wait (frame0_ps >= 0);
           #(frame_time(held_frame) - $time);
           held_reset(held_domain);
+        end
+      join_none
+    if (plusarg("records_held_frame", -1) >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          hold_records(plusarg("records_held_frame", -1));
         end
       join_none
 `endif
@@ -1231,24 +1269,67 @@ module tb_top
 
   // Watch the request toggle and the unit side of the three domain windows
   for (genvar w = 2; w < 10; w += 3) begin : g_watch
-    always @(dut.control.bus.g_window[w].port.req_toggle) toggle_edge[w] = ctrl_edges;
+    always @(posedge dut.control.bus.g_window[w].port.req_toggle or negedge dut.control.bus.g_window[w].port.req_toggle)
+      toggle_edge[w] = ctrl_edges;
     always @(posedge dut.lb_clk[w]) unit_edges[w]++;
     always @(posedge dut.lb_rst_n[w]) release_unit_edge[w] = unit_edges[w];
     always @(posedge dut.lb_req[w]) request_unit_edge[w] = unit_edges[w];
   end
 
   // Log every record that leaves a record FIFO for the eth domain
+  int records_in [2] = '{0, 0};
+  int records_out [2] = '{0, 0};
+
   always @(posedge dut.clk_eth)
     for (int lane = 0; lane < 2; lane++)
-      if (dut.eth_rec_valid[lane] && dut.eth_rec_ready[lane])
+      if (dut.eth_rec_valid[lane] && dut.eth_rec_ready[lane]) begin
+        records_out[lane]++;
         $fdisplay(log_fd, "X %0d %0d %032h", lane, $time, dut.eth_rec_data[lane]);
+      end
 
   // Log every record that enters a record FIFO from its lane
   for (genvar lane = 0; lane < 2; lane++) begin : g_record_in
     always @(posedge dut.clk_det)
-      if (dut.g_lane[lane].rec_valid && dut.g_lane[lane].rec_ready)
+      if (dut.g_lane[lane].rec_valid && dut.g_lane[lane].rec_ready) begin
+        records_in[lane]++;
         $fdisplay(log_fd, "Y %0d %0d %032h", lane, $time, dut.g_lane[lane].rec_data);
+      end
   end
+
+  // Hold the packetizer's record ready low from a frame on, as a full record
+  // ring would, until the eth domain is asserted in reset. The records that
+  // the lanes write meanwhile stay in the record FIFOs for the reset to meet.
+  task automatic hold_records(input int frame);
+    #(frame_time(frame) - $time);
+    $display("[%0d ns] record path held until the eth reset", now_ns());
+    force dut.network.eth.packetizer.rec_ready = 2'b00;
+    @(negedge dut.domain_arst_n[DOM_ETH]);
+    $display("[%0d ns] eth reset asserted with %0d and %0d records in the record FIFOs", now_ns(),
+             records_in[0] - records_out[0], records_in[1] - records_out[1]);
+    $fdisplay(log_fd, "M fifo_held %0d %0d %0d", records_in[0] - records_out[0], records_in[1] - records_out[1],
+              $time);
+    release dut.network.eth.packetizer.rec_ready;
+  endtask
+
+  // Log the events that decide the frames lost to a sensor or sdram reset:
+  // each frame end that leaves a pixel queue, each start that the planner
+  // takes, the end of its sweep and each block it releases
+  for (genvar d = 0; d < 2; d++) begin : g_reset_events
+    always @(posedge dut.corner_turn.clk)
+      if (frame0_ps >= 0 && dut.corner_turn.g_slice[d].pix_valid_s && dut.corner_turn.g_slice[d].pix_ready_s
+          && dut.corner_turn.g_slice[d].pix_data_s[33:32] == PIX_FRAME_END)
+        $fdisplay(log_fd, "M end_out %0d %0d", d, $time);
+
+    always @(posedge dut.corner_turn.planner.clk)
+      if (frame0_ps >= 0 && dut.corner_turn.planner.event_valid[d] && dut.corner_turn.planner.event_ready[d]
+          && dut.corner_turn.planner.event_data[d][35:32] == 4'd1)
+        $fdisplay(log_fd, "M start_in %0d %0d %0d", d, dut.corner_turn.planner.event_data[d][9:0], $time);
+  end
+
+  always @(negedge dut.corner_turn.planner.sweeping) if (frame0_ps >= 0) $fdisplay(log_fd, "M swept %0d", $time);
+  always @(posedge dut.corner_turn.planner.release_block[0] or negedge dut.corner_turn.planner.release_block[0])
+    if (frame0_ps >= 0)
+    $fdisplay(log_fd, "M block_release %0d %0d", dut.corner_turn.planner.release_block, $time);
 
   // The PHY reset must stay released once configured
   int phy_resets = 0;
