@@ -30,7 +30,7 @@ SETS = {
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
                 "bank_switch", "trace_parts", "relearn_raise", "relearn_drop",
-                "bank_eighth"],
+                "bank_eighth", "restore_bit_off", "reset_eth_fifo"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500
