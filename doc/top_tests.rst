@@ -285,14 +285,15 @@ The runner then checks records and status flags by domain:
 =========  ==================================================================
 Domain     Rule
 =========  ==================================================================
-sensor     frames lost from the reset on, at most 20, flag their blocks as
-           faulted, and only blocks released after the reset. Every record
-           is compared, and calling resumes within ten frames.
+sensor     the frames lost are derived from the logged events (see Resets
+           in one run), flag their blocks as faulted, and only blocks
+           released after the reset. Every record is compared, and calling
+           resumes within ten frames.
 sdram      block numbers continue across the reset, because only power-up and
            run start restart frame numbers. Every record is compared with a
            replay of the reset (see below).
-eth        every record is compared, less any that entered a record FIFO
-           before the reset and never arrived. No flag changes.
+eth        every record is compared, less those that the specification
+           loses (see below). No flag changes.
 det        exactly one block, released after the reset, is abandoned. Each
            group of 16 wells equals either its nominal records or its nominal
            records up to the abandoned block followed by a restart in the next
@@ -301,9 +302,15 @@ det        exactly one block, released after the reset, is abandoned. Each
 
 The bench also logs every record that enters a record FIFO and every one
 that leaves it (``Y`` and ``X`` lines of ``received.txt``) for the eth rule.
-Until the ``Y`` lines were added, a record that the flush round discarded
-from a FIFO would have failed the comparison, against the network chapter.
-No run had one in a FIFO at the reset.
+The runner splits the records at the close of the eth crossings. A record
+written before the close must either arrive before the eth domain is
+released or never arrive, one that sat in a FIFO when ``domain_arst_n``
+asserted must never arrive, and every record written after the close must
+arrive. The records that never arrive are taken out of the expected ones and
+the rest are compared bit for bit. The case ``reset_eth_fifo`` holds the
+packetizer's ``rec_ready`` low from frame 133 until the reset asserts in
+frame 135, so that the FIFOs hold records at the reset, and it also requires
+at least 16 of them there.
 
 The replay of an sdram reset follows the corner turn's rules for the reset.
 The planner keeps its frame numbers and forgets its valid history, so a block
@@ -337,31 +344,38 @@ Resets in one run
 -----------------
 
 The ``domain_resets`` case resets the sensor, sdram, eth and det domains
-through the control register, 40 frames apart from frame 110. The bench logs
-the close of each domain's crossings (``far_hold`` rises) with the fuller
-pixel queue at that moment, and the assertion and release of
-``domain_arst_n``. The runner derives the frame map from these times by the
-rule of the specification (Frames lost to a domain reset). When a time falls
-in one of the guard bands below, the map cannot be decided and the case
-fails.
+through the control register, 40 frames apart from frame 110. The runner
+derives its frame map from events that the bench logs inside the image, by
+the rule of the specification (Frames lost to a domain reset), and
+reset_sensor and sensor_reset use the same sensor rule. The bench logs the
+close of each domain's crossings (``far_hold`` rises), the assertion and
+release of ``domain_arst_n``, every ``PIX_FRAME_END`` that leaves a pixel
+queue, every ``START`` that the planner takes with its slice and sequence
+number, the end of the planner's sweep, every block release and every rise of
+``aligned``. No guard band of the bench's own is left. Where an event cannot
+be placed by the rule, the case fails.
 
 ===========================  ================================================
 Quantity                     Rule in the runner
 ===========================  ================================================
-frame at the sensor close    kept when it ended at least 1 µs before the
-                             close with both pixel queues empty, undecided
-                             otherwise
-slip search after the        taps restored 1,032 to 1,100 ``sclk`` cycles
-sensor release               after the release, search over after 2 to 14
-                             DATA slots of one line. Every frame up to the
-                             one whose line surely holds the end is lost.
-                             Undecided when the earliest and the latest end
-                             fall in different frames.
-first frame after the        the first frame that starts more than 5 µs after
-sdram release                the release. A frame that starts within those
-                             5 µs is undecided.
-first block released after   the first block whose last frame ends after the
-the sdram reset              assertion, undecided within 4 µs of it
+last frame kept before the   the last frame whose ``PIX_FRAME_END`` left both
+sensor reset                 pixel queues before the sensor close
+start lists across a cut     a start that one slice took before the release
+frame                        and the other lost must reach the planner before
+                             the other slice's first start after the
+                             release, otherwise undecided
+last frame lost after the    the frame in progress when ``aligned`` rises
+sensor release               after the release. Undecided within 4 slots
+                             after a frame start, and it must be the frame
+                             that the tap load (1,032 to 1,100 ``sclk``
+                             cycles) and slip search (2 to 14 DATA slots)
+                             figures give whenever they give one frame.
+first frame after the        the frame whose ``START`` both slices bring to
+sdram release                the planner first after its sweep. Undecided
+                             when the two slices' first starts after the
+                             sweep are of different frames.
+first block released after   the first block that the planner had not
+the sdram reset              released before the sdram close
 ===========================  ================================================
 
 The map must give every block the valid count of its status word 1. The
@@ -439,7 +453,8 @@ sensor_fault      line start code in the middle of frame 106 (block 1, frame
                   frame.
 sensor_reset      sensor domain reset through the control register in the
                   middle of frame 120, with the level of the pixel FIFO
-                  logged. The next frames are compared bit for bit.
+                  logged. The lost frames are derived from the logged events
+                  (see Resets in one run) and every record is compared.
 overrun           the record path held off for 300 frame periods, so the
                   record FIFOs fill, the lanes stall and the writer overruns
                   the blocks they hold. The bench forces the packetizer's
@@ -475,8 +490,9 @@ relearn_raise     420 frames. After the data of frame 149 the sensor domain is
                   period changes).
 relearn_drop      as relearn_raise, with the period lowered to 560 slots
 reset_sensor      sensor domain held in reset from frame 120 (see Held domain
-                  resets). Up to 20 frames may be lost from frame 119 to 123
-                  on, and calling must resume within ten frames of frame 122.
+                  resets). The lost frames are derived from the logged
+                  events, and calling must resume within ten frames of frame
+                  122.
 reset_sdram       sdram domain held in reset from frame 160, 420 frames
 reset_eth         eth domain held in reset from frame 135, while records flow.
                   One cut frame at the host is allowed.
@@ -487,11 +503,43 @@ bank_switch       520 frames with three parameter bank switches (see
 bank_eighth       520 frames at the low level with two switches between sets
                   that differ in the eighth state's transitions (see
                   Parameter bank switches)
+restore_bit_off   sensor clock stopped for 20 frame periods at frame 150,
+                  and the skew of lane 3 grows by exactly one bit period
+                  while it is stopped, so the restored tap samples that lane
+                  one bit late (see Restore one bit off)
+reset_eth_fifo    eth domain held in reset from frame 135 while the record
+                  FIFOs hold the records of two frame periods (see Held
+                  domain resets). One cut frame at the host is allowed.
 ================  ============================================================
 
 The short set (CI) is baseline and sensor_fault, one with the sensor fast
 and one with it slow against the oscillator. The release set runs every case
 but netlist, which ``tb/top/netlist.sh`` runs.
+
+Restore one bit off
+~~~~~~~~~~~~~~~~~~~
+
+In ``restore_bit_off`` the sensor model adds one bit period (1,666 ps) to the
+skew of lane 3 while its clock is stopped. The clock monitor holds the sensor
+domain in reset, and the restart restores the saved taps and slips, so lane 3
+is sampled at its eye centre but one bit late. The first FS check after the
+restore must find it (see the sensor chapter, First FS check), drop that
+frame and commit the next one. The runner derives the frame map from the
+logged return of the clock and rises of ``aligned``:
+
+* every frame sent from the return of the clock up to the one in progress
+  when ``aligned`` first rises is lost,
+* the next frame carries the first FS after the alignment, is checked and is
+  lost, and ``aligned`` must rise again inside it,
+* the frame after it is the first that can be committed.
+
+The map must give every block its status count, and every record is
+compared. The bench reads register ``0x0007`` of the sensor window at the end
+and counts entries into the eye scan (receiver state 8) from run start. The
+runner requires one realignment, of lane 3 alone, and no eye scan, and
+calling must resume within ten frames of the return of the clock. The
+measured sensor rate includes the stop, so the case sets clocks whose range
+straddles the oscillator and the rate is printed, not checked.
 
 In link_load the whole bench frame is selected, because it holds 384 wells,
 fewer than the 1,024 of the specification. Each frame therefore gives one
@@ -1092,15 +1140,18 @@ What it does not check
 * The frame and word counts of the status words (cut and dropped).
 * An sdram reset while the lanes hold a group or a block is live. The
   replay of that case has not been compared with the design.
-* A sensor reset that cuts a frame at the close of the crossings. The
-  derived map needs the close between frames, because the start lists of the
-  planner can then cost up to two more frames. sensor_reset and reset_sensor
-  still search the loss within their loss events, and sensor_fault after its
-  sync fault.
-* An eth reset with records waiting in a record FIFO. The packetizer empties
-  the FIFOs into its rings at once, so in reset_eth the 62 records lost were
-  all in the rings, and domain_resets resets the eth domain between decode
-  bursts.
+* A sensor reset that cuts a frame so that one slice loses a start whose
+  copy in the other slice reaches the planner late. The rule for that case
+  is not fixed by the specification, so the runner fails the case if it
+  happens, and no case provokes it. sensor_fault and sensor_stop still
+  search their loss within their loss events.
+* reset_sdram still searches its first frame after the reset, from the frame
+  in progress at the assertion to 15 frames after the release. Only
+  domain_resets derives it from the sweep.
+* The fall-back to a new eye scan after a failed realignment of a restored
+  tap. restore_bit_off realigns once and succeeds, and a second lane moved
+  after the realignment, or a move outside the word offsets, is not run at
+  the top level.
 * A period change without a sensor reset or stop, and a change of the period
   by a factor above 2.
 * The place of the dropped groups in an overrun is found from the records,
