@@ -212,6 +212,13 @@ EOF
   $lanevec --snr low --wells 64 --blocks 4 --seed 42 --bank1-from-block 2 \
     --out "$vectors/bank_eighth" >> "$work/gen.log" 2>&1
 
+  # Write the status counts that the bench compares, as tb/lane/run.sh does
+  local folder
+  for folder in "$vectors"/*/; do
+    python3 tb/lane/status.py "$folder" --out "$folder/status.txt" >> "$work/gen.log" 2>&1 \
+      || echo "coverage: no status counts for $folder"
+  done
+
   # Run every case
   local case
   while read -r case folder arguments; do
