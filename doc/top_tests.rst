@@ -106,6 +106,8 @@ bank_switch       -90       ±10        +50       ±350        both
 relearn_raise     +20       ±80        -100      ±300        both
 relearn_drop      -40       ±60        +200      ±200        fast
 bank_eighth       +60       ±10        -40       ±300        both
+restore_bit_off   +30       ±40        -100      ±120        both
+reset_eth_fifo    +40       ±60        +220      ±90         fast
 domain_resets,    0         0          0         0           nominal
 link_load,
 trace_parts,

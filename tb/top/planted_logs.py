@@ -101,6 +101,24 @@ def main(argv=None):
             load(name, lambda text: text.replace(f"M end_out 1 {last}\n", "")), nominal(name), settings(name)),
             False)
 
+    # a start of the cut frame that slice 1 lost and slice 0 brings after slice 1's next start
+    name = "sensor_reset"
+    run = load(name)
+    origin = run["frames"][max(n for n, (start, _) in run["frames"].items() if start < close)][0]
+    cut_starts = sorted((mark for mark in run["marks"] if mark[0] == "start_in" and int(mark[3]) >= origin),
+                        key=lambda mark: int(mark[3]))
+    first = cut_starts[0]
+    copy = next(mark for mark in cut_starts if mark[1] != first[1] and mark[2] == first[2])
+    following = next(mark for mark in cut_starts if mark[1] == copy[1] and mark[2] != copy[2])
+
+    def late_start(text):
+        text = text.replace("M " + " ".join(copy) + "\n", "")
+        return text.replace("M " + " ".join(first) + "\n",
+                            f"M start_in {first[1]} {first[2]} {int(following[3]) + 1}\n")
+
+    decided(f"slice {copy[1]} lost start {copy[2]}, slice {first[1]} brings it late",
+            runner.sensor_loss_map(load(name, late_start), nominal(name), settings(name)), False)
+
     # sdram reset of domain_resets
     print("== domain_resets", flush=True)
     name = "domain_resets"

@@ -694,18 +694,18 @@ def sensor_reset_loss(run, spec):
         return None, f"frame {first_lost - 1} had not left both pixel queues at the close either"
     cut = first_lost == before and frames[before][1] > closed
 
-    # a start that one slice alone took across the cut
+    # a start that one slice alone took from the cut frame on
     if cut:
-        starts = {side: [(int(mark[1]), int(mark[2])) for mark in marks_of(run, "start_in") if int(mark[0]) == side]
+        origin = frames[before][0]
+        starts = {side: sorted(((int(mark[1]), int(mark[2])) for mark in marks_of(run, "start_in")
+                                if int(mark[0]) == side and int(mark[2]) >= origin), key=lambda item: item[1])
                   for side in (0, 1)}
-        taken = {side: {sequence for sequence, when in starts[side] if frames[before][0] <= when < lifted}
-                 for side in (0, 1)}
         for side in (0, 1):
             other = 1 - side
-            for sequence in taken[side] - taken[other]:
-                when = min(w for q, w in starts[side] if q == sequence and w >= frames[before][0])
-                following = [w for q, w in starts[other] if w >= lifted]
-                if following and following[0] < when:
+            alone = {sequence for sequence, _ in starts[side]} - {sequence for sequence, _ in starts[other]}
+            for sequence in sorted(alone):
+                when = min(w for q, w in starts[side] if q == sequence)
+                if starts[other] and starts[other][0][1] < when:
                     return None, (f"slice {other} lost the start of sequence {sequence} and its next start reached "
                                   f"the planner first, so the start lists may lose more frames")
 

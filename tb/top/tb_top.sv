@@ -1320,6 +1320,7 @@ module tb_top
           && dut.corner_turn.g_slice[d].pix_data_s[33:32] == PIX_FRAME_END)
         $fdisplay(log_fd, "M end_out %0d %0d", d, $time);
 
+    // event code 1 is START
     always @(posedge dut.corner_turn.planner.clk)
       if (frame0_ps >= 0 && dut.corner_turn.planner.event_valid[d] && dut.corner_turn.planner.event_ready[d]
           && dut.corner_turn.planner.event_data[d][35:32] == 4'd1)
@@ -1329,7 +1330,7 @@ module tb_top
   always @(negedge dut.corner_turn.planner.sweeping) if (frame0_ps >= 0) $fdisplay(log_fd, "M swept %0d", $time);
   always @(posedge dut.corner_turn.planner.release_block[0] or negedge dut.corner_turn.planner.release_block[0])
     if (frame0_ps >= 0)
-    $fdisplay(log_fd, "M block_release %0d %0d", dut.corner_turn.planner.release_block, $time);
+      $fdisplay(log_fd, "M block_release %0d %0d", dut.corner_turn.planner.release_block, $time);
 
   // The PHY reset must stay released once configured
   int phy_resets = 0;

@@ -21,26 +21,29 @@ only the short set of the top-level bench.
 
 The script rebuilds every bench into its own folder under `build/coverage/`
 with the build line of its own script and `--coverage-line` added, runs at
-most three jobs at once (`COVERAGE_JOBS`) and gives every run its own data
-file in `build/coverage/dat/`. The top-level cases go through `tb/top/run.py`
+most three jobs at once (`COVERAGE_JOBS`, with `COVERAGE_BUILD_JOBS` build
+threads each, 4 by default) and gives every run its own data file in
+`build/coverage/dat/`. The top-level cases go through `tb/top/run.py`
 itself, loaded as a module with its build folder moved to
 `build/coverage/top`. `scripts/coverage_report.py` then merges the data with
 `verilator_coverage`, prints the table below and ends with `N passed,
 N failed`. A run fails when it ends without its closing line or leaves no
 data file, and the total fails below `--threshold` (90 by default).
 
-Three details differ from the benches' own scripts:
+Two details differ from the benches' own scripts:
 
-* Only files outside `tb/` are instrumented (a `coverage_off` control
-  file). With the bench models instrumented too, the top-level bench fails
-  sensor training (`FAIL training: trained and aligned (00000052)`) and then
-  every record check, while the same commit built without coverage trains.
 * The lane bench is a C++ program that never writes coverage, so a module
   bound into `lane_tb_top` writes it from a `final` block.
 * The Icarus runs, the lint steps, the SDRAM model self-test and the three
   planted-fault cases of the lane script are not run, because they either
   cannot give Verilator coverage or run no design line that another case
   does not.
+
+Every file that a bench reads is instrumented, the benches and models as
+well as the design, so that each bench runs as it does without coverage.
+Only the files of `flow/rtl.f` are counted. The lines of `tb/` reach the
+merged data but no total. Up to the commit of the next section, files under `tb/`
+were left out (see Bench models instrumented).
 
 ## Runs
 
@@ -230,3 +233,55 @@ PASS total line coverage 97.0% (4709 of 4855 lines), threshold 90%
 
 Four files are below 90% on their own: `sensor_port.sv` (56.2%),
 `ct_fifo.sv` (78.3%), `det_emit.sv` (82.4%) and `det_status.sv` (87.3%).
+
+## Bench models instrumented
+
+Until this section the script left every file under `tb/` out of the
+instrumentation, because with the models instrumented the top-level bench
+failed sensor training at commit 2435475
+(`FAIL training: trained and aligned (00000052)`, receiver state 0). The
+cause was in the IDDRX2F model of that commit, which kept the time of the
+last data change in
+
+```
+always @(D) last_change = $time;
+```
+
+The block reads no signal, so Verilator took it as combinational logic
+without inputs and ran it once at time 0. In the C++ of the plain build the
+assignment sits in `_eval_initial` only, so `last_change` stayed 0 and the
+model's 100 ps window of random samples around each edge never applied. The
+coverage counter in the block made Verilator schedule it on every change of
+`D` (`_act_sequent` in the coverage build). Only the coverage build then had
+a live window, and the lane taps that the bench wrote put transitions inside
+it. It was not a race between two processes. The same block compiled
+differently with and without instrumentation.
+
+The commit was built three ways with `tb/top/run.py --binary ... --case
+baseline`, each stopped after training:
+
+| Build of commit 2435475 | Training |
+| --- | --- |
+| without coverage, as committed | passed (`0000005e`) |
+| without coverage, the block written `always @(posedge D or negedge D)` | failed (`00000052`) |
+| with coverage of every file | failed (`00000052`) |
+
+The model has named both edges since the receiver learns its taps by an eye
+scan (commit 2d459c0), so the window applies in every build and the scan
+places the taps clear of it. The current bench built with coverage of every
+file (`scripts/coverage.sh`'s build line, without the crossing checks) ran
+baseline to `23 passed, 0 failed`, with training passed (`0000055e`). Its
+two remaining watch blocks written as `@(x)`, on `param_bank` and on the
+request toggles of the register windows, now name both edges too, so that
+their scheduling does not depend on the build either. The script's top-level
+build now also takes `tb/top/crossing_checks.sv` with `CROSSING_CHECKS`, as
+`tb/top/run.py` does, so the coverage bench is the one that CI runs.
+
+The lane step of the script made its vectors without the status counts that
+the lane bench reads since commit ca1f873. In the first run of this section
+every lane run ended `0 passed, 2 failed` at vector load
+(`status.txt: missing`), which the report takes as a closing line. The script
+and the lane bench of commit dbc8624 are the same in this respect, so the lane
+lines of release 1.1's total can only have come from the top-level bench. That
+run's lane logs were not kept, so this was not seen in them. The script now writes `status.txt` into every
+vector folder with `tb/lane/status.py`, as `tb/lane/run.sh` does.
