@@ -214,11 +214,12 @@ The rows of the table are decided by events inside the image, not by times at
 the pins, so a test must observe these events:
 
 * Sensor. A frame has left a pixel queue when the queue's read side passes its
-  ``PIX_FRAME_END`` word. The frame whose DATA slots serve the slip search is
-  the frame in progress when ``aligned`` rises again, because ``aligned`` rises
-  7 slots after the search ends and the search ends inside a line. The first
-  FS check then runs on the next frame. The tap load and slip search figures
-  above must place ``aligned`` in the same frame.
+  ``PIX_FRAME_END`` word. ``aligned`` rises 7 slots after the slip search
+  ends, and the search ends inside a line, so the frame of the first FS that
+  the receiver decodes after ``aligned`` rises is the first that can be
+  committed, and the frame before it is the one whose DATA slots served the
+  search. The tap load and slip search figures above must give that same
+  frame whenever they give one frame.
 * sdram. The planner takes ``far_hold`` of the sdram domain as its slice reset.
   It clears its frame history in every cycle of the hold and releases no block
   then, so "before the reset" means released before the sdram crossings close.

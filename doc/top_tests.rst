@@ -353,8 +353,9 @@ reset_sensor and sensor_reset use the same sensor rule. The bench logs the
 close of each domain's crossings (``far_hold`` rises), the assertion and
 release of ``domain_arst_n``, every ``PIX_FRAME_END`` that leaves a pixel
 queue, every ``START`` that the planner takes with its slice and sequence
-number, the end of the planner's sweep, every block release and every rise of
-``aligned``. No guard band of the bench's own is left. Where an event cannot
+number, the end of the planner's sweep, every block release, every rise of
+``aligned`` and every FS that the receiver decodes. No guard band of the
+bench's own is left. Where an event cannot
 be placed by the rule, the case fails.
 
 ===========================  ================================================
@@ -366,12 +367,12 @@ start lists across a cut     a start that one slice took before the release
 frame                        and the other lost must reach the planner before
                              the other slice's first start after the
                              release, otherwise undecided
-last frame lost after the    the frame in progress when ``aligned`` rises
-sensor release               after the release. Undecided within 4 slots
-                             after a frame start, and it must be the frame
-                             that the tap load (1,032 to 1,100 ``sclk``
-                             cycles) and slip search (2 to 14 DATA slots)
-                             figures give whenever they give one frame.
+last frame lost after the    the frame before the first FS that the receiver
+sensor release               decodes after ``aligned`` rises. It must be the
+                             frame that the tap load (1,032 to 1,100
+                             ``sclk`` cycles) and slip search (2 to 14 DATA
+                             slots) figures give whenever they give one
+                             frame.
 first frame after the        the frame whose ``START`` both slices bring to
 sdram release                the planner first after its sweep. Undecided
                              when the two slices' first starts after the
@@ -527,13 +528,14 @@ domain in reset, and the restart restores the saved taps and slips, so lane 3
 is sampled at its eye centre but one bit late. The first FS check after the
 restore must find it (see the sensor chapter, First FS check), drop that
 frame and commit the next one. The runner derives the frame map from the
-logged return of the clock and rises of ``aligned``:
+logged return of the clock, rises of ``aligned`` and the FS codes that the
+receiver decodes:
 
-* every frame sent from the return of the clock up to the one in progress
-  when ``aligned`` first rises is lost,
-* the next frame carries the first FS after the alignment, is checked and is
-  lost, and ``aligned`` must rise again inside it,
-* the frame after it is the first that can be committed.
+* every frame sent from the return of the clock up to the first FS decoded
+  after ``aligned`` rises is lost,
+* that FS is checked and its frame is lost too, and ``aligned`` must rise
+  again before the next FS,
+* the frame of the next FS is the first that can be committed.
 
 The map must give every block its status count, and every record is
 compared. The bench reads register ``0x0007`` of the sensor window at the end

@@ -650,6 +650,20 @@ def marks_of(run, kind):
     return [mark[1:] for mark in run["marks"] if mark[0] == kind]
 
 
+def first_fs_after(run, when):
+    """The first FS that the receiver decodes after a time, as the frame
+    that carried it and the time it was decoded, or None when an FS was
+    decoded at that very time."""
+    seen = sorted(int(mark[0]) for mark in marks_of(run, "fs_seen"))
+    if when in seen:
+        return None
+    later = [time_ps for time_ps in seen if time_ps > when]
+    if not later:
+        return None
+    frame = max(n for n, (start, _) in run["frames"].items() if start <= later[0])
+    return frame, later[0]
+
+
 def slip_frame_predicted(run, spec, lifted, first_lost):
     """The frame whose DATA slots serve the common slip search, from the
     specification's tap load time and slip search length alone, or None when
@@ -672,8 +686,8 @@ def slip_frame_predicted(run, spec, lifted, first_lost):
 def sensor_reset_loss(run, spec):
     """Frames lost to a sensor reset. A frame is kept when its PIX_FRAME_END
     has left both pixel queues before the sensor crossings close. Every later
-    frame is lost up to and including the frame in which the receiver is
-    aligned again, whose DATA slots served the common slip search. Where the
+    frame is lost up to the first FS that the receiver decodes after it is
+    aligned again, whose frame is the first that can be committed. Where the
     close cuts a frame, a start that one slice took and the other lost must
     reach the planner before the other slice's next start, or the start lists
     can lose more frames."""
@@ -709,15 +723,14 @@ def sensor_reset_loss(run, spec):
                     return None, (f"slice {other} lost the start of sequence {sequence} and its next start reached "
                                   f"the planner first, so the start lists may lose more frames")
 
-    # the frame in which the receiver was aligned again
+    # the frame in which the receiver was aligned again, the one before the first FS it decodes
     aligned = [int(mark[0]) for mark in marks_of(run, "aligned") if int(mark[0]) > lifted]
     if not aligned:
         return None, "receiver not aligned again after the sensor release"
-    slot = frame_lines(run, spec, first_lost - 1)[0]
-    near = [n for n, (start, _) in frames.items() if 0 <= aligned[0] - start <= FS_GUARD_SLOTS * slot]
-    if near:
-        return None, f"alignment {(aligned[0] - frames[near[0]][0]) / 1e3:.0f} ns after the start of frame {near[0]}"
-    last_lost = max(n for n, (start, _) in frames.items() if start < aligned[0])
+    checked = first_fs_after(run, aligned[0])
+    if checked is None:
+        return None, "no FS decoded after the alignment, or one in the same cycle"
+    last_lost = checked[0] - 1
     predicted = slip_frame_predicted(run, spec, lifted, first_lost)
     if predicted is not None and predicted != last_lost:
         return None, (f"aligned in frame {last_lost}, but the tap load and slip search figures give frame "
@@ -946,51 +959,43 @@ def check_relearn(check, tally, run, committed, name):
                 f"relearned at frames {run.get('period_relearned')}")
 
 
-# The receiver checks the FS slot, the first slot of a frame. An alignment that
-# ends within the first FS_GUARD_SLOTS slots of a frame at the pins cannot be
-# placed before or after that frame's FS, because the receiver sees the slot a
-# few sclk cycles after the pins.
-FS_GUARD_SLOTS = 4
-
-
 def restore_map(run, nominal, spec):
     """Frames lost to a clock stop whose restore is realigned on the first FS.
-    The frames sent before the receiver is aligned again are lost. The frame
-    of the first FS after that alignment is checked and dropped when a lane is
-    one bit off, and the next frame is the first that can be committed."""
+    The frames sent before the receiver is aligned again are lost. The first
+    FS that the receiver decodes after that alignment is checked, and its
+    frame is dropped when a lane is one bit off. The receiver must then be
+    aligned again before the next FS, whose frame is the first that can be
+    committed."""
     back = mark_time(run, "clock_back")
     moved = [mark for mark in run["marks"] if mark[0] == "lane_moved"]
     aligned = sorted(int(mark[1]) for mark in run["marks"] if mark[0] == "aligned")
     if back is None:
         return [], "no return of the sensor clock in the run log"
     frames = run["frames"]
-    slot = frame_lines(run, spec, min(frames))[0]
     after = [when for when in aligned if when > back]
     if not after:
         return [], "receiver not aligned again after the clock returned"
     first_sent = min(n for n, (start, _) in frames.items() if start > back - frame_period(run))
-    checked = min((n for n, (start, _) in frames.items() if start > after[0]), default=None)
+    checked = first_fs_after(run, after[0])
     if checked is None:
-        return [], "no frame after the alignment"
-    near = [n for n, (start, _) in frames.items() if 0 <= after[0] - start <= FS_GUARD_SLOTS * slot]
-    if near:
-        return [], f"alignment {(after[0] - frames[near[0]][0]) / 1e3:.0f} ns after the start of frame {near[0]}"
-    first_kept = checked + 1 if moved else checked
+        return [], "no FS decoded after the alignment, or one in the same cycle"
+    first_kept = checked[0]
     if moved:
-        again = [when for when in after[1:] if frames[checked][0] < when < frames[checked][0] + frame_period(run)]
+        following = first_fs_after(run, checked[1])
+        again = [when for when in after[1:] if following is not None and checked[1] < when < following[1]]
         if not again:
-            return [], f"no second alignment inside frame {checked} after its FS check"
+            return [], f"not aligned again between the FS of frame {checked[0]} and the next one"
+        first_kept = following[0]
     lost = list(range(first_sent, first_kept))
     committed = [None if n in lost else index for n, index in enumerate(nominal)]
     statuses = [status_fields(entry) for entry in run["status"]]
     wanted = [status["valid"] for status in statuses]
     counts = block_counts(committed, len(wanted))
     text = (f"clock back {(frames[first_sent][0] - back) / 1e3:+.0f} ns from frame {first_sent}, aligned "
-            f"{(after[0] - frames[checked - 1][0]) / 1e3:.0f} ns into frame {checked - 1}, first FS checked in "
-            f"frame {checked}, frames {first_sent} to {first_kept - 1} lost")
+            f"{(after[0] - frames[checked[0] - 1][0]) / 1e3:.0f} ns into frame {checked[0] - 1}, first FS checked in "
+            f"frame {checked[0]}, frames {first_sent} to {first_kept - 1} lost")
     if counts != wanted:
         return [], f"frame map of the restore ({text}) gives valid counts {counts}, status words give {wanted}"
-    run["first_kept"] = first_kept
     return [{"committed": committed, "lost": text}], f"frame map of the restore agrees with every status count ({text})"
 
 

@@ -347,13 +347,15 @@ module tb_top
     training_done = 1'b1;
   end
 
-  // Log each rise of aligned and each entry into the eye scan after training
+  // Log each rise of aligned, each FS that the receiver decodes and each
+  // entry into the eye scan after training
   int eye_scans = 0;
 
 `ifndef NETLIST
   wire scanning = dut.rx_state == 4'd8;
 
   always @(posedge dut.rx_aligned) if (frame0_ps >= 0) $fdisplay(log_fd, "M aligned %0d", $time);
+  always @(posedge dut.sensor_path.rx.code_fs) if (frame0_ps >= 0) $fdisplay(log_fd, "M fs_seen %0d", $time);
   always @(posedge scanning) if (frame0_ps >= 0) eye_scans++;
 `endif
 
