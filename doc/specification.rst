@@ -223,11 +223,16 @@ the pins, so a test must observe these events:
 * sdram. The planner takes ``far_hold`` of the sdram domain as its slice reset.
   It clears its frame history in every cycle of the hold and releases no block
   then, so "before the reset" means released before the sdram crossings close.
-  Its sweep restarts in every cycle of the hold and ends ``GROUPS`` ctrl cycles
-  after the hold falls (``GROUPS`` is two per 64 wells, 12 at the test frame of
-  192 x 2). A frame has started when the ``START`` events of both slices reach
-  the planner. A frame whose two ``START`` events fall on either side of the
-  end of the sweep is not placed by this rule.
+  Its sweep restarts in every cycle of the hold. The sequencer lowers
+  ``far_hold`` on the 17th ctrl edge after it raises ``domain_arst_n``,
+  because its timer counts ``SETTLE_CYCLES`` (16) from 0, and the planner
+  then clears one group per cycle from the next edge, so the sweep ends
+  exactly 17 + ``GROUPS`` ctrl cycles after the release. ``GROUPS`` is two
+  per 64 wells, so that is 6,161 cycles (123.2 µs) at full size and 29
+  cycles (580 ns) at the test frame of 192 x 2. A frame has started when the
+  ``START`` events of both slices reach the planner. A frame whose two
+  ``START`` events fall on either side of the end of the sweep is not placed
+  by this rule.
 * eth. The write side of each record FIFO holds from the close of the eth
   crossings until they reopen, so no record enters a FIFO in between. A record
   written before the close either reaches the host before the eth domain is

@@ -376,7 +376,9 @@ sensor release               decodes after ``aligned`` rises. It must be the
 first frame after the        the frame whose ``START`` both slices bring to
 sdram release                the planner first after its sweep. Undecided
                              when the two slices' first starts after the
-                             sweep are of different frames.
+                             sweep are of different frames. The sweep must
+                             end 17 + 12 ctrl cycles after the release,
+                             within half a cycle.
 first block released after   the first block that the planner had not
 the sdram reset              released before the sdram close
 ===========================  ================================================

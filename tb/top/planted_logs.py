@@ -131,6 +131,9 @@ def main(argv=None):
     decided("first start of slice 1 after the sweep unlogged", runner.derived_reset_map(
         load(name, lambda text: text.replace("M " + " ".join(start) + "\n", "")), nominal(name), settings(name)),
         False)
+    decided("sweep end one ctrl cycle late", runner.derived_reset_map(
+        load(name, lambda text: text.replace(f"M swept {swept}\n", f"M swept {swept + runner.CTRL_PS}\n")),
+        nominal(name), settings(name)), False)
     decided("sweep end unlogged", runner.derived_reset_map(
         load(name, without("M swept")), nominal(name), settings(name)), False)
 

@@ -743,14 +743,20 @@ def sensor_reset_loss(run, spec):
         f"{'give' if predicted is not None else 'leave open'})")
 
 
-def sdram_reset_loss(run):
+# The sweep after an sdram release, in ctrl cycles before the group count,
+# as the specification derives it
+SWEEP_CYCLES = 17
+CTRL_PS = 20_000
+
+
+def sdram_reset_loss(run, spec):
     """The first frame that blocks released after an sdram reset can hold,
     the frame in progress at the reset and the first block released after it.
     The planner takes the reset while the sdram crossings are closed, so a
     block released before the close keeps its mask. The first frame whose
     start both slices bring to the planner after its sweep is the first valid
     one, and a frame that only one slice brings after the sweep cannot be
-    placed."""
+    placed. The sweep must end 17 + GROUPS ctrl cycles after the release."""
     close = next((int(mark[-1]) for mark in run["marks"] if mark[:2] == ["close", "sdram"]), None)
     lifted = mark_time(run, "lifted", "sdram")
     if close is None or lifted is None:
@@ -759,6 +765,12 @@ def sdram_reset_loss(run):
     swept = min((int(mark[0]) for mark in marks_of(run, "swept") if int(mark[0]) > lifted), default=None)
     if swept is None:
         return None, "no end of the planner's sweep after the sdram release"
+    groups = 2 * spec["cols"] * spec["rows"] // 64
+    osc = run["clocks"][0] if run.get("clocks") else 0.0
+    due = (SWEEP_CYCLES + groups) * CTRL_PS / (1 + 1e-6 * osc)
+    if abs(swept - lifted - due) > CTRL_PS / 2:
+        return None, (f"sweep over {(swept - lifted) / 1e3:.0f} ns after the sdram release, "
+                      f"{SWEEP_CYCLES} + {groups} ctrl cycles give {due / 1e3:.0f} ns")
 
     def frame_at(when):
         return max(n for n, (start, _) in frames.items() if start <= when)
@@ -803,7 +815,7 @@ def derived_reset_map(run, nominal, spec):
     statuses = [status_fields(entry) for entry in run["status"]]
     wanted = [status["valid"] for status in statuses]
     lost, sensor_text = sensor_reset_loss(run, spec)
-    placed, sdram_text = sdram_reset_loss(run)
+    placed, sdram_text = sdram_reset_loss(run, spec)
     say(f"  sensor reset: {sensor_text}")
     say(f"  sdram reset: {sdram_text}")
     if lost is None or placed is None:
