@@ -275,7 +275,7 @@ ctrl="rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/regfile.sv rtl/ctrl/regbus
 for speed in 10mhz:50.0 1mhz:500.0; do
   name=ctrl_spi_${speed%%:*}
   expect "$name"
-  spawn single "$name" tb_ctrl 300 "" -Wno-UNUSEDPARAM -GSPI_HALF_PERIOD="${speed#*:}" $ctrl
+  spawn single "$name" tb_ctrl 300 "+chain_len=${PC_CHAIN_LEN:-8}" -Wno-UNUSEDPARAM -GSPI_HALF_PERIOD="${speed#*:}" $ctrl
 done
 
 # Stream slice
