@@ -355,18 +355,18 @@ release of ``domain_arst_n``, every ``PIX_FRAME_END`` that leaves a pixel
 queue, every ``START`` that the planner takes with its slice and sequence
 number, the end of the planner's sweep, every block release, every rise of
 ``aligned`` and every FS that the receiver decodes. No guard band of the
-bench's own is left. Where an event cannot
-be placed by the rule, the case fails.
+bench's own is left. Where an event cannot be placed by the rule, the case
+fails.
 
 ===========================  ================================================
 Quantity                     Rule in the runner
 ===========================  ================================================
 last frame kept before the   the last frame whose ``PIX_FRAME_END`` left both
 sensor reset                 pixel queues before the sensor close
-start lists across a cut     a start that one slice took before the release
-frame                        and the other lost must reach the planner before
-                             the other slice's first start after the
-                             release, otherwise undecided
+start lists across a cut     a start from the cut frame on that one slice
+frame                        brought and the other lost must reach the
+                             planner before the other slice's first start
+                             after the cut, otherwise undecided
 last frame lost after the    the frame before the first FS that the receiver
 sensor release               decodes after ``aligned`` rises. It must be the
                              frame that the tap load (1,032 to 1,100
@@ -382,6 +382,16 @@ sdram release                the planner first after its sweep. Undecided
 first block released after   the first block that the planner had not
 the sdram reset              released before the sdram close
 ===========================  ================================================
+
+``tb/top/planted_logs.py`` checks these rules on the logs of a finished
+release run. It plants a fault in a copy of each log (a lane that did not
+move, a second lane realigned, an eye scan, an alignment one frame late, a
+pixel queue end left out, a start that one slice brings late, a slice start
+after the sweep left out, a sweep one ctrl cycle late or missing, a record
+written after the eth close that never arrives, a record from a FIFO that
+arrives, more records wanted in the FIFOs than held) and requires the
+runner's rule to reject every plant and accept every log as it was written.
+You run it with ``--cases`` set to the ``cases`` folder of the run.
 
 The map must give every block the valid count of its status word 1. The
 records are then compared in two parts. Records that end before the first

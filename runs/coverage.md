@@ -285,3 +285,8 @@ and the lane bench of commit dbc8624 are the same in this respect, so the lane
 lines of release 1.1's total can only have come from the top-level bench. That
 run's lane logs were not kept, so this was not seen in them. The script now writes `status.txt` into every
 vector folder with `tb/lane/status.py`, as `tb/lane/run.sh` does.
+
+The control runs lacked the `+chain_len` plusarg that the control bench reads
+since commit 7dc7efa, so each ended `280 passed, 2 failed` on its two reads of
+`CHAIN_LEN`. The script now passes `+chain_len` with the value of
+`PC_CHAIN_LEN`. Release 1.1's script has the same omission.
