@@ -290,3 +290,59 @@ The control runs lacked the `+chain_len` plusarg that the control bench reads
 since commit 7dc7efa, so each ended `280 passed, 2 failed` on its two reads of
 `CHAIN_LEN`. The script now passes `+chain_len` with the value of
 `PC_CHAIN_LEN`. Release 1.1's script has the same omission.
+
+### Run with every file instrumented
+
+`COVERAGE_JOBS=1 COVERAGE_BUILD_JOBS=1 TOP_SET=release bash
+scripts/coverage.sh --commit HEAD` ran on commit d8410d3, which has the
+status counts of the lane vectors but not yet the `+chain_len` plusarg of the
+control runs. It took 3,057 s with one job. The release list of top-level
+cases now also runs restore_bit_off and reset_eth_fifo.
+
+```
+total                                      4855   4732   97.5%
+3 files below 90%
+  rtl/cornerturn/ct_fifo.sv 78.3%: lines 91-103
+  rtl/detector/det_emit.sv 82.4%: lines 68, 75-76
+  rtl/top/sensor_port.sv 56.2%: lines 68-81, 86-91, 97-112
+PASS total line coverage 97.5% (4732 of 4855 lines), threshold 90%
+55 passed, 0 failed
+```
+
+| Bench | Runs | Closing lines |
+| --- | --- | --- |
+| top level | 9 | baseline 34/0, sdram_stall 33/0, sensor_stop 35/0, sensor_fault 36/0, sensor_reset 36/0, overrun 37/0, domain_resets 45/0, restore_bit_off 37/0, reset_eth_fifo 41/0 |
+| lane | 18 cases | 15 to 19 passed, 0 failed each |
+| clock crossings | 6 FIFO, 3 register port | 124/0 and 344/0 each |
+| control | SPI at 10 and 1 MHz | 280/2 each (no `+chain_len`) |
+| stream slice | 1 | 6/0 |
+| network, trace capture | 2 | 10/0, 11/0 |
+| SDRAM | relay depths 0 to 3 | 10/0 each |
+| sensor path, calibration | 2 | 93/0, 8/0 |
+| corner turn | all tests, seed 1 | 74/0 |
+
+Every top-level case passed with the models instrumented, so the bench no
+longer behaves differently under coverage. Against release 1.1's run the
+total rose from 4,709 to 4,732 of the same 4,855 lines. The four files that
+were below 90% then compare as follows:
+
+| File | Release 1.1 | This run |
+| --- | ---: | ---: |
+| `top/sensor_port.sv` | 56.2% | 56.2% |
+| `cornerturn/ct_fifo.sv` | 78.3% | 78.3% |
+| `detector/det_emit.sv` | 82.4% | 82.4% |
+| `detector/det_status.sv` | 87.3% | 100.0% |
+
+`det_status.sv` gained from the lane runs, which now load their vectors.
+`sensor_rx.sv` reaches 98.6% (480 of 487 lines) with the realignment on the
+first FS, which restore_bit_off runs. Release 1.1's record keeps no other
+per-file figures, so the remaining gain is not placed line by line.
+
+What is counted: the lines with a Verilator line point in the files of
+`flow/rtl.f`, from every run listed above. What is not counted: the lines of
+`tb/`, continuous assignments and instances (Verilator places no line point
+on them), branches that a generate condition removes, the Icarus, lint and
+netlist runs, the three planted-fault cases of the lane script, the pixel
+split's own bench, the relearn, bank, link, trace and held-reset cases of the
+top-level release set other than those listed, and the seven-state build.
+Toggle and branch coverage are not measured.
