@@ -993,7 +993,7 @@ def restore_map(run, nominal, spec):
         return [], "no FS decoded after the alignment, or one in the same cycle"
     first_kept = checked[0]
     if moved:
-        following = first_fs_after(run, checked[1])
+        following = first_fs_after(run, checked[1] + 1)
         again = [when for when in after[1:] if following is not None and checked[1] < when < following[1]]
         if not again:
             return [], f"not aligned again between the FS of frame {checked[0]} and the next one"
