@@ -1133,6 +1133,56 @@ The eight-state binary was then run on the baseline stimulus with
 matches the model's 7`` and ``chain length differs, run stopped``, and ended
 ``2 passed, 1 failed`` at 30 µs of simulated time.
 
+Derived resets and the two new cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release set ran with ``TOP_JOBS=1 TOP_BUILD=build/top_rel tb/top/run.py
+--set release`` on the bench and runner of commit 717380d (64 minutes on one
+core beside the coverage run). It ended ``699 passed, 3 failed``. The three
+failures were all in restore_bit_off, where the runner looked for the FS
+after the checked one from the checked FS's own time and so found none. With
+that fixed (commit 84771b6), the case ran again with ``--binary`` on the same
+build and ended ``37 passed, 0 failed``. Every other case passed, and every
+case that compares records was bit-exact.
+
+===============  ================  ===========================================
+Case             Result            Notes
+===============  ================  ===========================================
+restore_bit_off  37 passed         one realignment, of lane 3 alone, no eye
+                 (rerun)           scan. Aligned again in frame 176, FS of
+                                   frame 177 checked and dropped, frames 170
+                                   to 177 lost, frame 178 the first committed
+                                   (limit 180), 4,304 records bit-exact
+reset_eth_fifo   all passed        363 records in the record FIFOs at the
+                                   reset and 4 more in the packetizer, all
+                                   lost, none written after the close lost,
+                                   4,121 records bit-exact
+reset_sensor     all passed        close after frame 120 left both queues,
+                                   frames 121 to 123 lost as the tap load and
+                                   slip figures give, 4,609 records bit-exact
+sensor_reset     all passed        close inside frame 120, frames 120 and 121
+                                   lost, no start held by one slice alone,
+                                   4,624 records bit-exact
+domain_resets    all passed        frame 111 lost to the sensor reset, sweep
+                                   over 580 ns after the sdram release, frame
+                                   151 the first valid one, block 1 the first
+                                   released after the close, no record lost
+                                   to the eth reset, 1,238 records bit-exact
+                                   before frame 111 and every group after it
+                                   as the det rule gives
+reset_eth        all passed        65 records lost, all in the packetizer,
+                                   none in a FIFO, 4,464 records bit-exact
+relearn_raise,   all passed        sensor loss derived from the events
+relearn_drop                       (frame 150, and frames 150 and 151), 6,378
+                                   and 6,037 records bit-exact
+===============  ================  ===========================================
+
+``tb/top/planted_logs.py --cases build/top_rel/cases`` then ran on the logs of
+that run with the fixed runner and ended ``20 passed, 0 failed``: each
+logged run gave its map and each plant was rejected. The short set ran on its
+own with ``TOP_JOBS=1 tb/top/run.py`` on commit e185ece and ended ``69 passed,
+0 failed`` in 411 s with the build, 4,537 and 4,599 records bit-exact.
+
 What it does not check
 ----------------------
 
