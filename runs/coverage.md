@@ -289,7 +289,10 @@ vector folder with `tb/lane/status.py`, as `tb/lane/run.sh` does.
 The control runs lacked the `+chain_len` plusarg that the control bench reads
 since commit 7dc7efa, so each ended `280 passed, 2 failed` on its two reads of
 `CHAIN_LEN`. The script now passes `+chain_len` with the value of
-`PC_CHAIN_LEN`. Release 1.1's script has the same omission.
+`PC_CHAIN_LEN`. Release 1.1's script has the same omission. The instrumented
+control bench of the run below, started again by hand with `+chain_len=8`,
+ended `282 passed, 0 failed`. The whole measurement has not been run again
+with this change.
 
 ### Run with every file instrumented
 
