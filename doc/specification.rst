@@ -228,6 +228,35 @@ planner clears its group bits at one ctrl cycle per group (6,144 cycles,
 123 µs at full size). A frame that starts within that time may or may not be
 taken.
 
+The rows of the table are decided by events inside the image, not by times at
+the pins, so a test must observe these events:
+
+* Sensor. A frame has left a pixel queue when the queue's read side passes its
+  ``PIX_FRAME_END`` word. ``aligned`` rises 7 slots after the slip search
+  ends, and the search ends inside a line, so the frame of the first FS that
+  the receiver decodes after ``aligned`` rises is the first that can be
+  committed, and the frame before it is the one whose DATA slots served the
+  search. The tap load and slip search figures above must give that same
+  frame whenever they give one frame.
+* sdram. The planner takes ``far_hold`` of the sdram domain as its slice reset.
+  It clears its frame history in every cycle of the hold and releases no block
+  then, so "before the reset" means released before the sdram crossings close.
+  Its sweep restarts in every cycle of the hold. The sequencer lowers
+  ``far_hold`` on the 17th ctrl edge after it raises ``domain_arst_n``,
+  because its timer counts ``SETTLE_CYCLES`` (16) from 0, and the planner
+  then clears one group per cycle from the next edge, so the sweep ends
+  exactly 17 + ``GROUPS`` ctrl cycles after the release. ``GROUPS`` is two
+  per 64 wells, so that is 6,161 cycles (123.2 µs) at full size and 29
+  cycles (580 ns) at the test frame of 192 x 2. A frame has started when the
+  ``START`` events of both slices reach the planner. A frame whose two
+  ``START`` events fall on either side of the end of the sweep is not placed
+  by this rule.
+* eth. The write side of each record FIFO holds from the close of the eth
+  crossings until they reopen, so no record enters a FIFO in between. A record
+  written before the close either reaches the host before the eth domain is
+  released or is lost, and a record in a FIFO when ``domain_arst_n`` asserts
+  is always lost. Every record written after the close arrives.
+
 Resources
 ---------
 
