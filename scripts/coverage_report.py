@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CLOSING = re.compile(r"^\d+ passed, \d+ failed$")
+CLOSING = re.compile(r"^\d+ passed, (\d+) failed$")
 
 
 class Tally:
@@ -89,12 +89,17 @@ def main(argv=None):
         result_file = out / "results" / name
         result = result_file.read_text().strip() if result_file.is_file() else "never ended"
         results.append((name, result))
-        ran = bool(CLOSING.match(result))
+        # A run counts only when it ended with no failed check, because a bench
+        # that stops early covers less than its closing line suggests
+        closing = CLOSING.match(result)
+        ran = bool(closing)
+        clean = ran and int(closing.group(1)) == 0
         has_data = Path(dat).is_file() and Path(dat).stat().st_size > 0
         if has_data:
             data.append(dat)
-        tally.check(ran and has_data, f"{name}: {'ran to its closing line' if ran else 'did not finish'} ({result}), "
-                                      f"{'coverage data written' if has_data else 'no coverage data'}")
+        state = "passed" if clean else ("ran with failed checks" if ran else "did not finish")
+        tally.check(clean and has_data, f"{name}: {state} ({result}), "
+                                        f"{'coverage data written' if has_data else 'no coverage data'}")
 
     # Merge the data
     tool = shutil.which("verilator_coverage")
