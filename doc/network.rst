@@ -2,9 +2,10 @@ Network
 =======
 
 The image sends pulse records, raw traces and block status to the host as UDP
-datagrams over gigabit Ethernet. The MAC is transmit only and runs on the eth
-clock (125 MHz). It drives the PHY through RGMII, and the PHY's receive pins
-are not used. The path is split into four modules:
+datagrams over gigabit Ethernet, and it receives frames from the host for
+flow control, address resolution, echo and the loopback test. The MAC
+transmits on the eth clock (125 MHz) and receives on the rx clock, which the
+PHY forwards on ``rgmii_rxc``. The path is split into these modules:
 
 =====================  =====================================================
 Module                 Function
@@ -13,13 +14,26 @@ Module                 Function
                        datagrams and chooses the next one for the link
 ``udp_tx``             builds the Ethernet, IPv4, UDP and datagram headers and
                        streams the items behind them, one byte per cycle
+``net_svc``            ARP and echo responders, the loopback test generator
+                       and checker, and the transmit arbiter that puts
+                       datagrams, service frames and test frames on the MAC
 ``mac_tx``             adds preamble, SFD and FCS and keeps the interframe gap
 ``rgmii_tx``           puts the bytes on the DDR pins and forwards TXC
+``rgmii_rx``           takes RX_CTL and RXD from the DDR pins in IDDRX1F cells
+``mac_rx``             finds preamble and SFD, checks FCS and length, filters
+                       on the destination address and reads the in-band link
+                       status
+``net_rx``             holds ``rgmii_rx`` and ``mac_rx`` on the rx clock, the
+                       crossing into eth, the PAUSE decoder and timer, and the
+                       receive counters
 =====================  =====================================================
 
-``net_eth`` holds the first three, and ``net_top`` adds ``rgmii_tx`` and the
-MDIO master of the ctrl domain. Trace capture runs on the sensor clock and is
-described at the end of this chapter.
+``net_eth`` holds the packetizer, the framer, ``net_svc`` and ``mac_tx``.
+``net_top`` adds ``rgmii_tx``, ``net_rx`` and the MDIO master of the ctrl
+domain, and it splits the local bus of window 10 on ``lb_addr[6]``: offsets
+0x000 to 0x03F go to ``net_rx`` and 0x040 to 0x07F to ``net_svc``. Offsets
+above 0x07F read 0 and ignore writes. Trace capture runs on the sensor clock
+and is described at the end of this chapter.
 
 Ports of net_top
 ----------------
@@ -67,6 +81,16 @@ Port                         Dir    Domain  Function
 ``rgmii_txc``                out    eth     to the pin, ODDRX1F inside
 ``rgmii_tx_ctl``             out    eth     to the pin, ODDRX1F inside
 ``rgmii_txd[3:0]``           out    eth     to the pin, ODDRX1F inside
+``run_enable``               in     ctrl    ``CONTROL`` bit 0, synchronized into
+                                            eth inside
+``net_lb_req`` ...           \      eth     local bus of window 10
+``net_lb_rdata``
+``rgmii_rxc``                in     rx      receive clock from the pin, 125 MHz
+                                            at gigabit, the rx clock
+``rst_rx``                   in     rx      rx reset, active high, asserted
+                                            asynchronously
+``rgmii_rx_ctl``             in     rx      from the pin, IDDRX1F inside
+``rgmii_rxd[3:0]``           in     rx      from the pin, IDDRX1F inside
 ``clk_ctrl``                 in     ctrl    50 MHz
 ``rst_ctrl``                 in     ctrl    power-up reset, active high
 ``lb_req`` ... ``lb_rdata``  \      ctrl    local register bus of the MDIO master
@@ -77,13 +101,15 @@ Port                         Dir    Domain  Function
 ``phy_rst_n``                out    ctrl    PHY reset
 ===========================  =====  ======  ======================================
 
-The RGMII outputs come straight from ODDRX1F cells, so they must connect to
-top-level pins with no logic in between. The tristate buffer of
+The RGMII outputs come straight from ODDRX1F cells and the RGMII inputs go
+straight into IDDRX1F cells, so they must connect to top-level pins with no
+logic in between. ``rgmii_rxc`` must reach a primary clock net from its
+clock pin, and no other logic may sample it. The tristate buffer of
 ``phy_mdio`` belongs in the top level (``assign phy_mdio = phy_mdio_oe ?
 phy_mdio_o : 1'bz``). ``read_slang`` does not see the parameters
 of the cell library, so ``rtl/net/net_cells_bb.sv`` and
 ``rtl/trace/trace_cells_bb.sv`` declare ODDRX1F and DP16KD as black boxes
-under ``SYNTHESIS``. Add them to the synthesis file list, and leave them out
+under ``SYNTHESIS``, and ``net_cells_bb.sv`` declares IDDRX1F as well. Add them to the synthesis file list, and leave them out
 of simulation, where the models in ``tb/models`` take their place.
 
 Datagrams
@@ -177,7 +203,10 @@ themselves, but the order of datagrams between lanes, trace and status
 depends on timing and must not be relied on.
 
 The choice is made while the MAC sends the previous frame's FCS and gap, so
-back-to-back frames are separated by exactly the 12-byte gap.
+back-to-back frames are separated by exactly the 12-byte gap. The chosen
+datagram then waits at the transmit arbiter of ``net_svc`` (see Transmit
+order), which holds it while the link is paused, while a reply goes first or
+while the loopback test runs.
 
 While ``cfg_enable`` is low, the packetizer accepts every stream and
 discards what it holds, one datagram's worth of trace at a time, and no frame
@@ -250,7 +279,12 @@ runs at 55% on average and 72% at the busiest, a margin of 1.38 at the peak.
 Reset
 -----
 
-An eth reset clears the rings, the datagram queue and the sequence number.
+An eth reset clears the rings, the datagram queue, the sequence number, the
+pause timer, the held request of ``net_svc``, the loopback test and every
+register of window 10. It also resets the rx domain, which has its own reset
+besides (``CONTROL`` bit 12). An rx reset alone cuts the frame being
+received, which the eth side ends with an error as described under Receive
+stream, and touches nothing in the eth domain.
 A frame in flight is cut and fails its FCS at the receiver. Records that sat
 in the rings are lost, and the first datagram of each lane after the reset
 starts its running index at 0. The reset also starts a flush round in each
@@ -289,6 +323,236 @@ Offset   Access  Register
 =======  ======  ========================================================
 
 The PHY is held in reset after power-up until you write 1 to offset 0x0002.
+
+Receive path
+------------
+
+The PHY forwards its receive clock on ``rgmii_rxc``, which reaches a primary
+clock net from the clock pin J19 and is the rx clock. ``rgmii_rx_ctl`` and
+``rgmii_rxd[3:0]`` are each taken by an IDDRX1F on the rx clock. The rising
+edge carries RXD bits 3:0 and RX_DV, and the falling edge carries bits 7:4
+and RX_DV xor RX_ER, so ``rgmii_rx`` hands ``mac_rx`` one byte per rx cycle.
+The PHY must add its receive clock delay, which you set through MDIO (see
+the external interface timing budgets).
+
+The image supports gigabit only. At 100 Mb/s and 10 Mb/s the PHY sends each
+nibble on both edges of a 25 MHz or 2.5 MHz clock, so the byte after the
+preamble reads 0xDD instead of the SFD. Such frames are counted as frame
+errors and never forwarded, and nothing else in the image depends on them.
+``LINK`` shows the speed that the PHY reports, so firmware can tell a slow
+link from a broken one.
+
+Frame rules
+~~~~~~~~~~~
+
+``mac_rx`` applies the following rules to every frame, that is, to every
+run of rx cycles with RX_DV high.
+
+=================  ==========================================================
+Rule               What the MAC does
+=================  ==========================================================
+preamble and SFD   Bytes of 0x55 are skipped from the rise of RX_DV. The
+                   first other byte must be the SFD (0xD5), and the frame
+                   starts with the next byte. Any other byte makes the whole
+                   frame a frame error.
+length             counted from the first byte of the destination address to
+                   the last byte of the FCS. A frame of fewer than 64 bytes
+                   is a runt. One of more than 1,522 bytes is oversize, which
+                   leaves room for a VLAN tag on a frame of the largest
+                   untagged size. Both are length errors.
+FCS                the CRC-32 of IEEE 802.3 over the frame, checked at the
+                   fall of RX_DV. A mismatch, or RX_ER during the frame, is
+                   an FCS error.
+address filter     a frame passes when its destination is the own MAC
+                   address (``ETH_SRC_MAC``), the broadcast address or the
+                   PAUSE address 01-80-C2-00-00-01
+in-band status     while RX_DV and RX_ER are both low, RXD carries the PHY's
+                   link status in bit 0, its speed in bits 2:1 (0 10 Mb/s,
+                   1 100 Mb/s, 2 1000 Mb/s) and full duplex in bit 3. The
+                   last value seen is shown in ``LINK``.
+=================  ==========================================================
+
+Every frame falls into exactly one class, and each class has its counter.
+The checks are applied in the order of the table, so that a runt with a bad
+FCS is counted as a runt only.
+
+==============  ============================================================
+Class           Condition
+==============  ============================================================
+frame error     no SFD after the preamble, or RX_DV falls before the first
+                address byte
+runt            fewer than 64 bytes
+oversize        more than 1,522 bytes
+FCS error       FCS mismatch or RX_ER
+filtered        good FCS and length, address not accepted. Not forwarded.
+PAUSE           good FCS and length, accepted address, type 0x8808 and
+                opcode 0x0001. Taken by the PAUSE decoder, not forwarded.
+good            good FCS and length, accepted address, any other frame
+==============  ============================================================
+
+Runts, oversize frames and FCS errors with an accepted address are
+forwarded with their error bits, so that a consumer that started to parse
+them can drop them. A frame with no SFD is never forwarded. A VLAN-tagged
+frame is a good frame like any other, and the responders ignore it because
+its type field is 0x8100.
+
+Receive stream
+~~~~~~~~~~~~~~
+
+Bytes cross from the rx domain into eth through an ``async_fifo``. The eth
+side of ``net_rx`` drives the receive stream of ``net_svc``, which has no
+ready, because every consumer takes a byte in every cycle.
+
+=================  =====  ===================================================
+Port               Width  Meaning
+=================  =====  ===================================================
+``rxf_valid``      1      a byte. At most one per eth cycle, and the bytes of
+                          one frame may have gaps.
+``rxf_data``       8      from the first destination byte to the last byte
+                          before the FCS, which is removed
+``rxf_first``      1      first byte of a frame
+``rxf_last``       1      last byte of a frame
+``rxf_error``      2      valid with ``rxf_last``. Bit 0 FCS error, bit 1
+                          length error.
+=================  =====  ===================================================
+
+Every frame on the stream starts with ``rxf_first`` and ends with
+``rxf_last``. An oversize frame is ended with ``rxf_last`` and bit 1 no later
+than its 1,519th byte, and its remaining bytes are dropped. When the
+crossing has no room for a byte, the frame is cut, ended with bit 0 once
+there is room, and counted as dropped. A frame whose first byte finds no
+room is dropped whole and counted. When an rx reset or a flush round of the
+crossing cuts a frame that the eth side has started, ``net_rx`` ends it with
+one extra byte that carries ``rxf_last`` and bit 0. A frame that a stopped
+receive clock cuts stays open on the stream until the clock returns.
+Nothing in the eth domain waits for the end of a frame, so this holds up
+nothing but that frame.
+
+The two clocks run at the same nominal rate, each within ±100 ppm, so over
+a frame of 1,522 bytes the rx side can get ahead of the eth side by less
+than one byte. The crossing therefore never fills in normal operation, and
+drops come only from an eth side that is closed or in reset.
+
+PAUSE
+-----
+
+A PAUSE frame loads the pause timer in the eth domain with its pause time
+(bytes 16 and 17 of the frame, most significant byte first), counted in
+quanta of 512 bit times, which is 64 eth cycles at 1 Gb/s. A PAUSE frame
+that arrives during a pause loads the timer again, and a pause time of 0
+clears it. ``pause_active`` is high while the timer is not zero. Only a frame
+of the PAUSE class loads the timer, so a PAUSE frame with a bad FCS, a length
+error or another destination address is ignored.
+
+``pause_active`` rises no later than one quantum (64 eth cycles) after the
+last FCS byte of the PAUSE frame is at the pins. From then on the transmit
+arbiter starts no frame of any kind, and the frame in flight completes. The
+arbiter starts the next frame in the first cycle in which ``pause_active`` is
+low again, so the link resumes on a pause time of 0 or on expiry. The
+longest pause, 65,535 quanta, is 33.55 ms.
+
+The timer runs on the eth clock and expires by itself, so a receive clock
+that stops during a pause ends nothing early and holds nothing late. An eth
+reset clears the timer.
+
+While the link is paused, the packetizer keeps its datagrams, its rings
+fill, ``rec_ready`` falls and the record FIFOs fill, and then the lanes
+stall. No record is discarded on this path. The trace FIFO fills in the same
+way, and trace capture then cuts or skips frames with flag bit 0, as for any
+full FIFO. The specification derives how long a pause the buffers ride out
+and what is lost beyond that (Pause reach).
+
+ARP and echo
+------------
+
+``net_svc`` answers ARP requests for the own IPv4 address (``ETH_SRC_IP``)
+and ICMP echo requests to it. It parses only good frames from the receive
+stream, holds one request at a time and builds the reply in block RAM. The
+reply goes to the MAC and IPv4 source address of the request and carries
+the own addresses as its source. While ``ETH_SRC_IP`` is 0 nothing is
+answered. Replies are sent whether or not ``ETH_CTRL`` enables datagrams.
+
+=================  ==========================================================
+Request            Reply
+=================  ==========================================================
+ARP request        Ethernet type 0x0806, hardware type 1, protocol 0x0800,
+                   lengths 6 and 4, operation 1, target address the own IP.
+                   The reply has operation 2, the own MAC and IP as sender
+                   and the requester's as target. It is 42 bytes, padded
+                   with zeros to the 60-byte minimum.
+ICMP echo request  Ethernet type 0x0800, IPv4 with a header of 20 bytes
+                   (no options), not fragmented, protocol 1, destination the
+                   own IP, correct header checksum, ICMP type 8 code 0 with
+                   a correct checksum, and at most 1,472 bytes of ICMP data
+                   (an IPv4 packet of 1,500 bytes). The reply carries the
+                   request's identification, identifier, sequence number
+                   and data unchanged, TTL 64, the addresses swapped, ICMP
+                   type 0, the IPv4 header checksum computed again and the
+                   ICMP checksum updated for the type change (RFC 1624).
+=================  ==========================================================
+
+A request that meets these rules but arrives while a reply is still held is
+dropped and counted as a service drop. So is an echo request with IP
+options, with more than 1,472 bytes of data, fragmented, or with a wrong
+checksum. Frames of other types and ARP requests for other addresses are
+ignored without a count.
+
+Transmit order
+--------------
+
+The transmit arbiter in ``net_svc`` puts one frame at a time on ``mac_tx``
+and chooses when the MAC has finished the previous frame and its gap.
+
+#. Nothing starts while ``pause_active`` is high.
+#. While the loopback test runs, only its frames are sent.
+#. A waiting reply is sent if at least 15,625 eth cycles (125 µs) have
+   passed since the start of the previous reply.
+#. Otherwise the packetizer's next datagram is sent.
+
+A reply is therefore sent only between datagrams, never inside one, and
+replies take at most one frame of 1,538 bytes on the wire every 125 µs,
+98.4 Mb/s. The specification derives this limit from the link budget
+(Service frames). A reply waits at most for the datagram in flight (12.2 µs)
+and the rest of the 125 µs, unless the link is paused.
+
+Loopback test
+-------------
+
+The loopback test checks the RGMII path, the PHY and the board at line rate.
+You put the PHY into loopback through the MDIO master (window 7), or fit a
+loopback plug, and then start the test in window 10. The image does not
+change the PHY by itself.
+
+The generator sends the stated number of frames of the stated length, back
+to back with the 12-byte gap. Each frame goes to the own MAC address from
+the own MAC address with EtherType 0x88B5 (local experimental). Its payload
+starts with a 32-bit frame number, counted from 0 at the start of the test,
+and the rest comes from a pseudo-random generator that restarts for every
+frame from the seed register and the frame number. The checker on the
+receive stream takes every frame of type 0x88B5, finds its number, and
+compares every payload byte with the generator's sequence for that number.
+
+The test counts frames sent, frames received, FCS and length errors,
+payload errors (frames with at least one wrong byte) and missing frames
+(numbers that never arrived). It ends when the last frame has been sent and
+16,384 eth cycles (131 µs) have passed, or when every frame has arrived, so a
+stopped receive clock or a pulled plug ends it with missing frames and never
+holds it. The test passes when every frame arrived once with no error.
+
+The test is refused while ``run_enable`` is set, which means its status shows
+refused and nothing starts. While it runs, the arbiter sends no datagram and
+no reply, and the packetizer keeps its streams. Setting ``run_enable`` during
+the test aborts it after the frame in flight, and records flow again from
+the next frame.
+
+Registers of window 10
+----------------------
+
+The register tables of ``net_rx`` (offsets 0x000 to 0x03F) and ``net_svc``
+(0x040 to 0x07F) are given below. Every counter is 32 bits wide and wraps,
+so you take differences modulo 2^32. An eth reset clears every counter and
+result of window 10, and an rx reset clears none of them, because they are
+kept in the eth domain.
 
 Trace capture
 -------------
