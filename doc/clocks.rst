@@ -1,8 +1,9 @@
 Clock and reset plan
 ====================
 
-The image runs five clock domains. Four come from the 50 MHz board
-oscillator, and the sensor clock is forwarded by the sensor tile.
+The image runs six clock domains. Four come from the 50 MHz board
+oscillator, the sensor clock is forwarded by the sensor tile, and the rx
+clock by the Ethernet PHY.
 
 Clocks
 ------
@@ -16,6 +17,8 @@ sdram      133.33 MHz  ``sdram_pll`` CLKOP, 50 / 3 x 8 / 6     800     178 MHz
 eth        125 MHz     ``eth_pll`` CLKOP, 50 / 2 x 5 / 4       500     167 MHz
 det        87.5 MHz    ``det_pll`` CLKOP, 50 / 4 x 7 / 8       700     117 MHz
 ctrl       50 MHz      ``clk50`` on the PLL input pin          \       67 MHz
+rx         125 MHz     ``rgmii_rxc`` on ``PCLKT2_1`` (J19),    \       167 MHz
+                       the PHY's receive clock
 =========  ==========  ======================================  ======  ===========
 
 Each PLL feeds back from CLKOP, so the VCO runs at the output frequency times
@@ -29,9 +32,10 @@ The "timed alone" column is the out-of-context target of the units in each
 domain, a third above the clock, because a full device takes that margin
 back.
 
-The constraints in ``flow/timing.lpf`` set the two input clocks. nextpnr
-derives the PLL outputs and the CLKDIVF output from them, so every domain is
-timed at its real frequency in the full build.
+The constraints in ``flow/timing.lpf`` set the three input clocks
+(``clk50``, ``sensor_clk`` and ``rgmii_rxc`` at 125 MHz). nextpnr derives the
+PLL outputs and the CLKDIVF output from them, so every domain is timed at its
+real frequency in the full build.
 
 Clock tolerances
 ----------------
@@ -49,6 +53,9 @@ Clock               Tolerance   Follows
 ``sensor_clk``      ±400 ppm    sensor tile, an offset of up to ±300 ppm and a
                                 drift of up to ±100 ppm around it. The sensor
                                 domain and the frame rate follow it.
+``rgmii_rxc``       ±100 ppm    the link partner's transmitter, which IEEE
+                                802.3 holds to ±100 ppm. With the PHY in
+                                loopback it follows ``clk50``.
 ==================  ==========  ==============================================
 
 The sensor clock can therefore run up to 500 ppm fast or slow against every
@@ -69,6 +76,8 @@ other clock. The design takes far more than that:
   oscillator 100 ppm slow it is 7.801 µs, still inside the 7.8125 µs that
   8,192 refreshes in 64 ms allow.
 * The eth clock meets the ±100 ppm that IEEE 802.3 allows a transmitter.
+* The rx clock can run 200 ppm fast against the eth clock, so over a frame of
+  1,522 bytes the receive crossing gains less than one byte.
 * The latency limit of 500 frame periods is counted in sensor frames, which
   400 ppm moves by 0.2 frames.
 * The sensor link is source-synchronous, so an offset of the forwarded clock
@@ -78,6 +87,32 @@ other clock. The design takes far more than that:
 The top-level testbench runs every case with its own oscillator and sensor
 clock offsets and a sine wander around each, and the PLL model derives its
 outputs from its measured input period (see the top-level test chapter).
+
+The rx clock
+------------
+
+The rx clock is the receive clock of the PHY. It runs at 125 MHz only while
+the link is up at gigabit. The image supports gigabit alone, and nothing
+outside the rx domain depends on the rx clock running or on its rate.
+
+==========================  =================================================
+Link                        What the image does
+==========================  =================================================
+up at 1000 Mb/s             frames are received and checked (network chapter,
+                            Receive path)
+up at 100 or 10 Mb/s        the clock runs at 25 or 2.5 MHz and the PHY
+                            sends each nibble twice. No SFD is found, so
+                            every frame is counted as a frame error and none
+                            is forwarded. ``LINK`` shows the speed.
+down, cable pulled          the clock may stop. The eth side of the crossing
+                            sees no byte, a frame that was being received
+                            stays open on the receive stream until the clock
+                            returns, and a pause in progress expires by its
+                            own timer on the eth clock.
+==========================  =================================================
+
+The transmit path runs on the eth clock and the transmitter never waits for
+the receiver, so datagrams go out whatever the rx clock does.
 
 Clock crossings
 ---------------
@@ -135,6 +170,24 @@ here with the routed delay bound it needs.
      - trace samples
      - ``async_fifo``
      - pointer skew under one eth period
+   * - rx
+     - eth
+     - received bytes with first, last and error marks (``net_rx``)
+     - ``async_fifo``
+     - pointer skew under one eth or rx period (8 ns)
+   * - rx
+     - eth
+     - in-band link status of the PHY (4 bits, ``LINK``)
+     - two-flop synchronizer, sampled as data
+     - none. A read during a change can mix two values, so the field is
+       for display only
+   * - eth
+     - rx
+     - own MAC address for the address filter (48 bits)
+     - held data. It changes only when the Ethernet group is applied, and
+       a frame received during the change may be filtered against a mix
+       of the old and new address.
+     - none, quasi-static
    * - ctrl
      - sensor, eth, det
      - register accesses
@@ -159,6 +212,12 @@ here with the routed delay bound it needs.
    * - ctrl
      - sdram
      - ``run_enable``, one synchronizer per corner-turn slice
+     - ``sync_bit``, a level
+     - none, a level
+   * - ctrl
+     - eth, sensor, sdram
+     - ``run_enable`` for the board tests, one synchronizer in ``net_svc``,
+       in the sensor link test and in each SDRAM self-test
      - ``sync_bit``, a level
      - none, a level
    * - det
@@ -359,9 +418,24 @@ det             requested by register. Drops the groups in the lanes. The
 eth             requested by register or a PLL unlock. A frame in flight is
                 cut and fails its FCS at the receiver. The crossing FIFOs
                 into the domain discard what they hold in their flush
-                round.
+                round. The rx domain is reset with it.
+rx              requested by register (``CONTROL`` bit 12), and asserted with
+                every eth reset. Cuts the frame being received. The eth side
+                of the receive crossing is closed first and ends a cut frame
+                with an error byte. Clears nothing in the eth domain.
 ==============  ==============================================================
 
 No crossing port accepts a transfer while the logic on either side is in
 reset, and a register access into a domain in reset completes with the error
 bit.
+
+The rx reset follows the sequence of the sensor reset, because its clock can
+stop as the sensor clock can. ``reset_ctrl`` closes the eth side of the
+receive crossing (``far_hold`` of the rx domain), waits until it is closed or
+for 64 ctrl cycles, asserts the reset asynchronously, holds it for 32 ctrl
+cycles and releases it. The release passes a ``reset_sync`` on the rx clock,
+so with the clock stopped the rx logic stays in reset until the clock
+returns. ``STATUS`` bit 4 shows the sequence in the ctrl domain and is
+cleared at the release, so it does not show an rx domain that waits for its
+clock. The receive clock activity bit of ``LINK`` does. Window 10 is in the eth domain and answers through
+every rx reset and every stop of the rx clock.
