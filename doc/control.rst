@@ -7,7 +7,7 @@ register bus, and ``regbus`` passes it either to the register file of the
 ctrl domain or through a ``cdc_regport`` into the local bus of a unit in its
 own clock. Everything in this chapter runs on the ctrl clock (50 MHz), which
 is reset only at power-up, so the register path survives every other reset.
-``reset_ctrl`` sequences the resets of the other four domains, and
+``reset_ctrl`` sequences the resets of the other five domains, and
 ``settings_xfer`` and ``det_param_xfer`` carry the settings that the register
 file holds into the domains that use them.
 
@@ -114,7 +114,7 @@ Window  Addresses        Words    Domain   Unit
 ======  ===============  =======  =======  ===========================================
 \       0x0000..0x0FFF   4,096    ctrl     register file
 0       0x1000..0x1FFF   4,096    ctrl     ``sensor_ctrl``, clock monitor and recovery
-1       0x2000..0x2FFF   4,096    sensor   reserved for the sensor receiver, reads 0
+1       0x2000..0x2FFF   4,096    sensor   sensor link test
 2       0x3000..0x3FFF   4,096    sensor   ``frame_cond`` counters and column offsets
 3       0x4000..0x5FFF   8,192    sensor   calibration histograms and moments
 4       0x6000..0x6FFF   4,096    sensor   trace list
@@ -126,7 +126,7 @@ Window  Addresses        Words    Domain   Unit
 9       0xB000..0xBFFF   4,096    det      lane 1 status (``det_lane``), read only
 10      0xC000..0xCFFF   4,096    eth      network receive, PAUSE, ARP and echo, and
                                            the Ethernet loopback test (``net_top``)
-11      0xD000..0xDFFF   4,096    sdram    SDRAM self-test
+11      0xD000..0xDFFF   4,096    sdram    SDRAM self-test, both devices
 \       0xE000..0xFFFF   \        \        not mapped
 ======  ===============  =======  =======  ===========================================
 
@@ -179,12 +179,12 @@ In the access column, W1 marks a bit that acts when 1 is written and reads
 Offset   Name               Access   Reset         Contents
 =======  =================  =======  ============  ================================================
 0x000    ``ID``             R        0x50434331    image identifier
-0x001    ``VERSION``        R        0x00020000    register map version, major in 31:16
+0x001    ``VERSION``        R        0x00030000    register map version, major in 31:16
 0x002    ``CONTROL``        RW, W1   0             bit 0 run enable, bit 1 run start (W1), bit 2
-                                                   trace enable, bits 11:8 reset the sensor,
-                                                   sdram, eth or det domain (W1)
-0x003    ``STATUS``         R        \             bits 3:0 domain in reset (sensor, sdram, eth,
-                                                   det), bits 15:8 ``status_async``, bit 16
+                                                   trace enable, bits 12:8 reset the sensor,
+                                                   sdram, eth, det or rx domain (W1)
+0x003    ``STATUS``         R        \             bits 4:0 domain in reset (sensor, sdram, eth,
+                                                   det, rx), bits 15:8 ``status_async``, bit 16
                                                    parameter apply pending, bit 17 active
                                                    parameter bank
 0x004    ``IRQ_MASK``       RW       0             ``mcu_irq`` is high while any ``STATUS`` bit
@@ -216,7 +216,11 @@ Offset   Name               Access   Reset         Contents
 =======  =================  =======  ============  ================================================
 
 Offsets are within window 0, so the bus address is the offset itself.
-``CONTROL`` bits 1 and 11:8 give one-cycle pulses in the ctrl domain
+The domain index of ``ctrl_pkg`` orders the reset bits: ``DOM_SENSOR`` 0,
+``DOM_SDRAM`` 1, ``DOM_ETH`` 2, ``DOM_DET`` 3 and ``DOM_RX`` 4
+(``N_DOMAINS`` 5). An eth reset resets the rx domain too, so ``STATUS``
+bit 4 rises with bit 2.
+``CONTROL`` bits 1 and 12:8 give one-cycle pulses in the ctrl domain
 (``run_start`` and the reset requests). ``run_enable``, ``trace_enable`` and
 ``run_start`` are ctrl-domain outputs of ``ctrl_core``, and each unit that
 uses one brings it into its own clock with ``sync_bit`` or ``pulse_sync``.
@@ -293,18 +297,28 @@ Firmware and register map versions
 Release 1.1 moved ``t_start`` of dyes 1 to 3. Release 1.0 put
 ``t_start[d][p]`` at 0x12B + 7d + p - 1, so release 1.0 firmware must not be
 used unchanged with a release 1.1 image, because it would write the start
-costs of dyes 1 to 3 into the wrong positions. You tell the two apart by
+costs of dyes 1 to 3 into the wrong positions. Release 1.2 adds the rx
+domain with its reset bit, the network receive registers, the loopback test
+and the SDRAM self-test and sensor link test windows. It keeps every
+register of release 1.1 in place. You tell the releases apart by
 ``VERSION``:
 
-===========  =======  ======================  ============================
-``VERSION``  Release  ``t_start[d][p]``       Chain length
-===========  =======  ======================  ============================
-0x00010000   1.0      0x12B + 7d + p - 1      7 (0x007 is not mapped)
-0x00020000   1.1      0x12B + 8d + p - 1      read from ``CHAIN_LEN``
-===========  =======  ======================  ============================
+===========  =======  ======================  ===============  ============================
+``VERSION``  Release  ``t_start[d][p]``       Chain length     Windows 1, 10, 11
+===========  =======  ======================  ===============  ============================
+0x00010000   1.0      0x12B + 7d + p - 1      7 (0x007 is      not mapped
+                                              not mapped)
+0x00020000   1.1      0x12B + 8d + p - 1      ``CHAIN_LEN``    read 0
+0x00030000   1.2      0x12B + 8d + p - 1      ``CHAIN_LEN``    link test, network receive
+                                                               and loopback, SDRAM
+                                                               self-test
+===========  =======  ======================  ===============  ============================
 
 Firmware written for release 1.1 reads ``VERSION`` and then ``CHAIN_LEN``, and
-writes ``t_start`` for p = 1 to ``CHAIN_LEN`` only.
+writes ``t_start`` for p = 1 to ``CHAIN_LEN`` only. It runs unchanged on a
+release 1.2 image. Firmware that uses the board tests, PAUSE counters or
+``CONTROL`` bit 12 must check for a ``VERSION`` of 0x00030000 or above
+first, because on release 1.1 those windows read 0 and the bit does nothing.
 
 Parameter banks
 ---------------
@@ -505,13 +519,13 @@ Port                              Dir   Domain   Function
 ``mcu_miso``                      out   ctrl     SPI data out
 ``mcu_irq``                       out   ctrl     interrupt, active high
 ``sensor_fault_rst``              in    ctrl     ``sensor_rst_req`` of ``sensor_ctrl``
-``domain_arst_n[3:0]``            out   ctrl     reset requests: sensor, sdram, eth, det
-``far_hold[3:0]``                 out   ctrl     close the far FIFO sides of a domain
-``far_open[3:0]``                 in    async    OR of the far sides' open flags
+``domain_arst_n[4:0]``            out   ctrl     reset requests: sensor, sdram, eth, det, rx
+``far_hold[4:0]``                 out   ctrl     close the far FIFO sides of a domain
+``far_open[4:0]``                 in    async    OR of the far sides' open flags
 ``run_enable``, ``run_start``,    out   ctrl     ``CONTROL`` bits
 ``trace_enable``
 ``status_async[7:0]``             in    async    status bits for ``STATUS`` 15:8
-``lb_clk[9:0]``, ``lb_rst_n``     in    window   clock and synchronized reset per window
+``lb_clk[11:0]``, ``lb_rst_n``    in    window   clock and synchronized reset per window
 ``lb_req``, ``lb_we``,            out   window   local bus per window
 ``lb_addr``, ``lb_wdata``
 ``lb_ack``, ``lb_rdata``          in    window
@@ -636,7 +650,7 @@ Sensor control pins
 
 Window 6 holds ``sensor_port`` on the ctrl clock. It drives the sensor's
 reset, enable and configuration SPI pins and shows activity on the PHY's
-receive pins, which the image does not otherwise use.
+receive pins.
 
 ======  ==========  ======  ======  ==================================================
 Offset  Name        Access  Reset   Function
@@ -652,6 +666,13 @@ Offset  Name        Access  Reset   Function
                                     RXD high, each in the last window of 2^20 ctrl
                                     cycles (21 ms)
 ======  ==========  ======  ======  ==================================================
+
+The receive pins now feed IDDRX1F cells, which leave no path from the pads
+to other fabric logic, so ``PHY_RX`` takes its three bits from ``net_rx``.
+Bit 0 is a toggle of the rx clock and bits 1 and 2 come from the IDDRX1F
+outputs, each held in the rx domain and taken into the ctrl domain through a
+two-flop synchronizer. The bits keep their meaning, except that an rx domain
+held in reset with a running clock shows bit 0 only.
 
 The configuration port shifts mode 0, most significant bit first, and samples
 ``sensor_cfg_miso`` on the rising edge of ``sensor_cfg_sck`` through a
