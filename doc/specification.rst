@@ -7,8 +7,10 @@ The image conditions each frame to two 8-bit channels, stores the frames in
 two x32 SDR SDRAMs as a ring of frame tiles, reads each group of 16 wells back
 over 128 consecutive frames, and decodes every well with a 36-state Viterbi
 detector in two lanes. Pulses leave as 16-byte records in UDP datagrams over
-RGMII. A board microcontroller configures and monitors the image through an
-SPI register port.
+RGMII. The image honours PAUSE frames from the host and answers ARP and echo
+requests. A board microcontroller configures and monitors the image through
+an SPI register port, and through it runs the board tests of the SDRAMs, the
+Ethernet path and the sensor link.
 
 =====  ==========================================  =======  =================================
 Step   Unit                                        Domain   Rate at full size
@@ -19,7 +21,9 @@ Step   Unit                                        Domain   Rate at full size
 4      Corner turn, two SDRAM controllers          sdram    1.57 Gb/s in, 2.10 Gb/s out
 5      Two detector lanes                          det      131.1 M well-steps/s
 6      Record packetizer, UDP, MAC, RGMII          eth      about 545 Mb/s on the wire
-7      SPI port, register bus, clock monitor       ctrl
+7      Receive MAC, PAUSE, ARP and echo replies    rx, eth  up to 1 Gb/s received,
+                                                            replies up to 98.4 Mb/s
+8      SPI port, register bus, clock monitor       ctrl
 =====  ==========================================  =======  =================================
 
 The chapters that follow this one give each unit: :doc:`interface` (ports,
@@ -155,6 +159,268 @@ Traces of 1,024 wells at 500 frames/s add 1.5 MB/s of samples, about 13 Mb/s
 with framing, so the link carries about 545 Mb/s. Because records are made
 only while the lanes decode (75% of the time), the load in that window is
 532 / 0.75 + 13 = 723 Mb/s, which is 72% of the link.
+
+Pause reach
+-----------
+
+A host that falls behind sends PAUSE frames, and the transmitter then starts
+no frame until the pause ends (network chapter, PAUSE). One quantum is 512
+bit times, 0.512 µs at 1 Gb/s, so the longest pause that one frame can ask
+for, 65,535 quanta, is 33.55 ms. This section derives what the record and
+trace buffers ride out at the busiest record rate, 20 pulses per well and
+second at the nominal frame period of 2 ms, and what is lost beyond that.
+
+Records
+~~~~~~~
+
+No record is discarded between a lane and the link. While the link is
+paused, the packetizer's rings fill, ``rec_ready`` falls, the record FIFOs
+fill, and the lane's record queue stops the pulse former, which stops the
+lane at its next group boundary (lane chapter, Stalls). The lane resumes at
+full rate when records are taken again. A pause therefore delays records but
+loses none until the lane falls so far behind that the corner turn's writer
+reaches a block that the lane has not finished.
+
+=============================================  ========
+Buffer, per lane                               Records
+=============================================  ========
+ring of ``rec_packetizer`` (512, one spare)    511
+``stream_slice`` in ``net_eth``                2
+read queue of the record FIFO (``READ_REG``)   4
+record FIFO, det to eth                        512
+record queue and output register of the lane   17
+total                                          1,046
+=============================================  ========
+
+A lane decodes its 98,304 wells of a block in 6,144 groups of 2,063 cycles,
+144.9 ms at 87.5 MHz, and makes 377,487 records in that time at 20 pulses per
+second, 2.61 M records per second. The buffers therefore fill in 0.40 ms
+(784 quanta) after the link stops, and from then on the lane stands still for
+the rest of the pause.
+
+Block ``k`` is released when frame ``96k + 127`` has been written, and its
+groups must have been read before the writer starts frame ``96k + 256``,
+128 frame periods (256 ms) later. The lane finishes the block 144.9 ms after
+the release, so it can stand still for 111.1 ms without losing a group. Each
+block period (192 ms) it has 47.1 ms without work, in which it makes up for
+a stall.
+
+=========================================  ==============  ===============
+Pause                                      Time            Quanta
+=========================================  ==============  ===============
+filled by the eth-side buffers and the     0.40 ms         784
+lane's queue, lane still running
+ridden out without losing a record         111.1 ms        217,000
+longest pause of one PAUSE frame           33.55 ms        65,535
+=========================================  ==============  ===============
+
+A pause of up to 111.1 ms loses no record, whether it comes from one frame
+or from several that follow each other. One PAUSE frame cannot reach it, and
+a host must send 3.3 maximal pauses in a row to do so. The record latency
+rises by the time the lane stood still, so the worst latency while no record
+is lost is 592 + 111.1 = 703 ms (see Record latency), inside the one second
+of the requirements.
+
+Repeated pauses are ridden out while the link, over each block period,
+still carries the average load. With the records, trace and status at
+545.3 Mb/s and replies at their limit of 98.4 Mb/s (see Service frames), the
+link may be paused for up to 35% of every 192 ms, or 45% without replies.
+At the shortest frame period of 1.50 ms the margin shrinks to
+128 x 1.50 - 144.9 = 47.1 ms, and the lanes have no time left over in which
+to make up a stall, so every pause then adds to the lateness of the lanes.
+
+Beyond the reach, the loss is that of an overrun (corner-turn chapter, Group
+execution, and Free and status). A group whose last read is accepted after
+the writer has reached frame ``96k + 256`` is dropped by its slice, the
+block is abandoned, and the lane skips the block's later groups and restarts
+them, with the dropped ones, in the next block. The records of those wells
+for the frames of the lost block are not made, and an open pulse is closed
+in the next block with the overrun flag. You see the loss in these places:
+
+==========================================  =================================
+Where                                       What
+==========================================  =================================
+status datagram of the block                word 1 bit 9 (overrun), and the
+                                            skipped groups of each lane in
+                                            words 1 and 2
+records                                     bit 5 of byte 7 (overrun) on the
+                                            records closed by the overrun
+corner-turn registers                       0x0008 blocks abandoned, 0x0009
+                                            groups dropped per lane
+``net_rx`` registers                        PAUSE frames and paused eth cycles
+==========================================  =================================
+
+Flag bit 0 of a record datagram (records lost) stays clear through a pause,
+because no record that a lane has made is discarded. It is set only when
+records are discarded with ``cfg_enable`` low.
+
+Trace
+~~~~~
+
+Trace capture cannot stall, so the trace path loses frames long before the
+records lose anything. The trace FIFO (1,024 words), its read queue and
+slice (6) and the packetizer's trace ring (at least 1,021 samples) hold about
+2,050 words. A frame of 1,024 selected wells is 1,026 words with its number
+and trailer. A pause of up to one frame period (2 ms, 3,906 quanta) loses
+no trace sample, because in any one frame period the tap delivers each
+selected well once. A pause of two frame periods (4 ms) or more always loses
+trace, and in between it depends on where the selected wells lie in the
+frame. Traces are therefore dropped first.
+
+For a pause from ``t0`` to ``t1`` (``pause_active`` high) at full size:
+
+* no trace frame that ends before ``t0 + 2 ms`` is lost;
+* at most one frame is cut. Its last datagram carries flag bits 0 and 2 and
+  it is counted in trace register 0x0403;
+* every frame that starts after ``t0 + 4 ms`` and before ``t1`` is skipped
+  whole and counted in trace register 0x0402, and has no datagram;
+* every frame that starts 2 ms or more after ``t1`` is whole.
+
+The frames from ``t1`` to ``t1 + 2 ms`` can be whole, cut or skipped, because
+the backlog of about 23 record datagrams and two trace frames takes about
+1 ms to leave. A pause of 65,535 quanta loses about 15 of the 17 frames that
+it spans. Status words are not lost. The status FIFO holds 16 blocks of four
+words, and a pause within the reach spans at most one block.
+
+One maximal pause
+~~~~~~~~~~~~~~~~~
+
+For one pause of 65,535 quanta at the busiest load and the nominal period,
+a testbench checks the following. Every record arrives once and bit for
+bit, each lane's running index has no gap, every record datagram has flag
+bit 0 clear, no block status shows the overrun bit or a skipped group, and
+the corner-turn registers 0x0008 and 0x0009 do not change. The worst record
+latency is at most 33.6 ms above that of the same run without the pause.
+The trace frames follow the rules above, and the skipped and cut counts of
+trace registers 0x0402 and 0x0403 equal the frames without a datagram and the
+frames with flag bit 0.
+
+A testbench with a shortened frame and a shorter frame period ``P`` uses the
+same rules with its own figures. A lane loses nothing while the time that
+it stands still, counted from the release of the block that it is decoding,
+stays below ``128 P - D``, where ``D`` is its decode time of a block. At the
+top-level bench's frame of 384 wells and period of 16 µs, a pause of
+65,535 quanta is 2,097 frame periods, far beyond that, so it behaves as the
+overrun case of the top-level bench: the groups that the slices drop are
+found from the status words and replayed as that case does.
+
+Service frames
+--------------
+
+ARP and echo replies share the transmitter with the datagrams. The link
+budget of the datagrams is 722.6 Mb/s while the lanes decode (see Ethernet
+load), so 277.4 Mb/s are left. The largest reply is an echo reply with
+1,472 bytes of data, 1,518 bytes as a frame and 1,538 bytes on the wire with
+preamble and gap.
+
+=======================================  =================================
+Rule                                     Effect
+=======================================  =================================
+one reply at most every 125 µs           at most 1,538 bytes per 125 µs,
+(15,625 eth cycles, start to start)      98.4 Mb/s
+reply before the next datagram when      a reply waits at most for the
+one is due                               datagram in flight (12.2 µs)
+replies only between frames              no datagram is cut or delayed
+                                         by more than one reply
+=======================================  =================================
+
+At the busiest the link then carries 722.6 + 98.4 = 821.0 Mb/s, 82% of its
+rate, a margin of 1.22, against 1.38 without replies. A flood of requests
+cannot take more, and ARP replies, 84 bytes on the wire, take at most
+5.4 Mb/s. One request is held at a time, so a host that pings faster than
+one request per 125 µs sees drops, which are counted.
+
+Board tests
+-----------
+
+Three board tests run from registers while no run is in progress: the SDRAM
+self-test, the Ethernet loopback test and the sensor link test. Each is
+refused while ``run_enable`` is set, which it takes through its own
+synchronizer. A refused test shows refused in its own status and starts
+nothing. Setting ``run_enable`` while a test runs aborts it, and it shows
+aborted. The board test chapter gives the steps for each.
+
+SDRAM self-test time
+~~~~~~~~~~~~~~~~~~~~
+
+Each device is tested by its own ``sdram_test`` through its controller, in
+bursts of eight words as the corner turn uses them. The controller keeps
+refreshing, so the contents hold through the test. The time is derived for
+one device of 16,777,216 words (2,097,152 bursts), and both devices run at
+once.
+
+=====================================  ====================================  ============
+Pass                                   Arithmetic                            Cycles
+=====================================  ====================================  ============
+data, DQM, address and bank lines      a few hundred bursts                  under 10,000
+March C-, 10 operations per word       10 x 2,097,152 bursts x 8 cycles      167,772,160
+read-to-write turnarounds of March C-  4 elements x 2,097,152 pairs x 4      33,554,432
+address in data, write then read       2 x 2,097,152 bursts x 8 cycles       33,554,432
+subtotal without the line tests                                              234,881,024
+with refresh, 54 cycles per 4,160      subtotal / (1 - 54 / 4,160)           237,970,058
+=====================================  ====================================  ============
+
+That is 1.785 s at 133.33 MHz for both devices. The march walks the address
+space with the column fastest, then the bank, then the row, and backwards
+in the descending elements, so the next row always opens in another bank
+while the current bursts run and costs no cycle. A march that changed rows
+within one bank would cost about 6 cycles per 64 bursts more, 1.2%. The
+elapsed-cycle register of each device must read within 1% of 237.97 M at
+the end of a passing full test.
+
+A read and the write that follows it in a March C- element address the same
+burst, so the test does not wait for the read data before it issues the
+write. The march works on whole bursts. Two words of one burst are read
+together and then written together, so a fault in which the write of one
+word disturbs a later word of the same burst is found only by the read of
+the next element.
+
+Run after a self-test
+~~~~~~~~~~~~~~~~~~~~~
+
+The self-test overwrites the whole of both devices, the frame ring and the
+contexts included. A run after it must use nothing of that. This is
+guaranteed by the run start and by the entry rule of the test.
+
+* You start the test only after the status of the last block of the run has
+  arrived. The corner turn then holds no group and no group is owed, so no
+  slice reads the devices while the test owns them. The test itself checks
+  only ``run_enable``, so a test started earlier can make the slices read
+  test data for the last groups of the old run.
+* You start every run after a test with a run start (``CONTROL`` bit 1).
+  The run start clears the planner's valid history, so every ring slot is
+  invalid until a frame of the new run is written into it, and clears every
+  context bit, so the first block of every group starts from the initial
+  values and not from a context in the device. It also clears the
+  descriptors and the start lists. Setting ``run_enable`` without a run
+  start would continue the old run and read ring slots and contexts that
+  the test overwrote.
+* An sdram reset has the same effect on the planner, and the controllers
+  initialize the devices again.
+
+When ``run_enable`` is set during a test, the test stops issuing requests,
+waits for those in the controller to finish and gives the port back to its
+slice, within 2 µs. The slice's pixel queue of 512 words holds more than a
+line of its device's samples, so the first frame of the run is written
+whole. The run sees only what it writes itself, provided it was started with
+a run start.
+
+Loopback test rate
+~~~~~~~~~~~~~~~~~~
+
+The generator sends back to back, so a frame of ``L`` bytes with its FCS
+takes ``L + 20`` bytes on the wire with preamble and gap, and at 1 Gb/s the
+rate is 125,000,000 / (``L`` + 20) frames per second.
+
+===============  ==============  =================  ===================
+Frame length     Frames/s        1,000,000 frames   Payload rate
+===============  ==============  =================  ===================
+64 bytes         1,488,095       0.67 s             0.55 Gb/s
+1,024 bytes      119,732         8.35 s             0.96 Gb/s
+1,518 bytes      81,274          12.30 s            0.98 Gb/s
+===============  ==============  =================  ===================
+
+The payload is the frame less its 14-byte header and 4-byte FCS.
 
 Frames lost to a domain reset
 -----------------------------
