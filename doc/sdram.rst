@@ -70,6 +70,9 @@ Port             Dir    Width   Function
                                 col[8:0]}``, ``col[2:0]`` must be 0
 ``wr_ready``     out    1       write word taken from ``wr_data``
 ``wr_data``      in     32      write data
+``wr_mask``      in     4       byte masks of ``wr_data``, 1 masks the byte
+                                (DQM high in its data cycle). The corner
+                                turn drives 0.
 ``rd_valid``     out    1       read word on ``rd_data``
 ``rd_data``      out    32      read data
 ``sdram_clk``    out    1       device clock (inverted ``clk`` through
@@ -419,6 +422,184 @@ the 16 words of the chunk being collected, the FIFO needs 44 words per device.
 A FIFO of 64 words covers it, and a 512-word EBR FIFO holds more than five
 lines.
 
+
+Self-test
+---------
+
+Each device has an ``sdram_test`` in the sdram domain that tests the device
+and its board connections through the controller. A multiplexer between the
+corner-turn slice and the controller gives the controller's request port
+either to the slice or to the test, and its select is a register. Refresh
+stays with the controller, so the device keeps its contents through the
+test, and the test runs at the controller's full burst rate with bursts of
+eight words, as the corner turn does. Both tests start together from one
+register in window 11 and run independently, so a fault in one device does
+not stop the other.
+
+Starting and stopping
+~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ====================================================
+Event                    What happens
+=======================  ====================================================
+start while              refused. The test shows refused, nothing starts,
+``run_enable`` is set    and the slices keep the port.
+start while idle         every result of both devices cleared. The
+                         multiplexer takes no new request from the slice,
+                         waits until every request that the controller took
+                         from it has moved its eight words, and then gives
+                         the port to the test (phase 1). The slice's waiting
+                         request stays presented, so nothing of the slice is
+                         lost or reordered.
+start while running      ignored
+all passes done          done, and pass when no error was found. The port
+                         goes back to the slice.
+``run_enable`` set       aborted and done, pass clear. No new request is
+during the test          issued, the test's requests in the controller
+                         finish, and the port goes back to the slice within
+                         2 µs. The results found so far are kept.
+sdram reset              the test, its results and the controller are reset.
+                         The test does not resume, window 11 reads its reset
+                         values, and the device contents are lost.
+=======================  ====================================================
+
+``run_enable`` reaches each test through its own synchronizer, so a start
+and a rising ``run_enable`` that meet are decided by the order in which the
+test sees them: the test is refused, or it starts and is aborted a few
+cycles later. Either way the run goes ahead, and the test shows refused or
+aborted.
+
+While the test owns the port, the slice sees ``cmd_ready``, ``wr_ready`` and
+``rd_valid`` low. With ``run_enable`` low the slice drops its pixel words and
+sends no request, so it only waits. You must start the test only after the
+status of the last block of the run has arrived, and start the next run with
+a run start, because the test overwrites every word of the device. The
+specification gives the reasons (Run after a self-test).
+
+Passes
+~~~~~~
+
+The passes run in this order, each in bursts of eight words. A burst is
+numbered ``{row, bank, col[8:3]}``, so the address advances through the
+columns of a row, then to the same row of the next bank, then to the next
+row, and the next row always opens in another bank while the current
+bursts run. It is sent as ``cmd_addr = {bank, row, col[8:3], 3'b000}``.
+
+=====  ======================  =================================================
+Phase  Pass                    Patterns
+=====  ======================  =================================================
+2      data lines              Bank 0, row 0, columns 0 to 63. Word ``i`` is
+                               ``1 << i`` for ``i`` below 32 and
+                               ``~(1 << (i - 32))`` above, written and read
+                               back. Every bit that differs marks its DQ. A
+                               stuck DQ fails one walk, and each DQ of a
+                               shorted pair fails one of the two walks, so
+                               both lines of a pair are marked.
+3      byte masks              Bank 0, row 0, column 0. A burst of 0x5A5A5A5A,
+                               then a burst of 0xA5A5A5A5 with ``wr_mask`` of
+                               word ``k`` set to ``1 << k`` for ``k`` below 4
+                               and ``~(1 << (k - 4))`` above, then a read. A
+                               masked byte must read 0x5A and an unmasked one
+                               0xA5. DQM ``L`` fails when a masked byte of lane
+                               ``L`` reads 0xA5 (the mask never acts), or when
+                               all eight DQ of lane ``L`` failed the data lines
+                               (the mask always acts, which also turns off the
+                               lane on reads). One or two faulty DQ never mark
+                               a DQM.
+4      address and bank lines  Over the line bits of the burst number (column
+                               bits 8:3, the 13 row bits and the 2 bank bits,
+                               21 at full size), set 1 is burst 0 and every
+                               burst with one line set, and set 2 is all ones
+                               and every burst with one line clear. Each set is
+                               written, 0 or all ones first, and read back in
+                               the same order. Even words hold ``{8'h00, L}``
+                               and odd words their complement, where ``L`` is
+                               the location's line bits. A failing burst marks
+                               the bits of ``word0 ^ L`` in which the two words
+                               came back complementary, so a DQ fault marks no
+                               line. A line stuck at 0 or 1 marks itself, two
+                               lines shorted to a wired AND or OR mark both,
+                               and a line that follows another marks the
+                               follower only.
+5      March C-                ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+                               down(r1,w0); up(r0)`` over every burst, with 0
+                               as 0x00000000 and 1 as 0xFFFFFFFF. The read and
+                               write of one element address the same burst
+                               before the next burst.
+6      address in data         Every burst written upwards with
+                               ``{~a[7:0], a[23:0]}`` in the word at address
+                               ``a``, then every burst read upwards, so that
+                               every DQ carries both values and an aliased
+                               address shows as a wrong word.
+=====  ======================  =================================================
+
+Column bits 0 to 2 are 0 in every burst command, and pins A0 to A2 are
+tested through the row bits. Column bit ``c`` maps to pin A\ ``c``, row bit
+``r`` to pin A\ ``r`` and bank bit ``b`` to BA\ ``b``. The march works on
+whole bursts, so two words of one burst are read together and then written
+together (specification, SDRAM self-test time).
+
+Registers of window 11
+~~~~~~~~~~~~~~~~~~~~~~
+
+Offsets are word offsets in window 11 (bus address 0xD000 plus the offset).
+A register answers two sdram cycles after ``lb_req``, and offsets not listed
+read 0 and ignore writes. An sdram reset clears every register and result.
+Device ``d`` is 0 for SDRAM A (0x010 to 0x018) and 1 for SDRAM B (0x020 to
+0x028).
+
+==============  =======================  ======  ======  =======================================
+Offset          Name                     Access  Reset   Contents
+==============  =======================  ======  ======  =======================================
+0x000           ``SDT_CONTROL``          W1      0       bit 0 start both devices
+0x001           ``SDT_STATUS``           R       0       bit 0 busy (either device), bit 1
+                                                         done (both), bit 2 pass (both done
+                                                         and passed), bit 3 aborted (either),
+                                                         bit 4 refused
+0x002           ``SDT_SIZE``             R       build   bits 3:0 row bits tested (13 at full
+                                                         size), bits 7:4 column bits tested (9)
+0x010 + 0x10d   ``SDT_STATUS_d``         R       0       bit 0 busy, bit 1 done, bit 2 pass,
+                                                         bit 3 aborted, bit 4 refused, bit 5
+                                                         error seen, bits 10:8 phase now, bits
+                                                         14:12 phase of the first failure,
+                                                         bits 18:16 march element now (0 to 5)
+0x011 + 0x10d   ``SDT_DQ_FAIL_d``        R       0       failing DQ, bit ``n`` for DQ\ ``n``,
+                                                         from the data lines only
+0x012 + 0x10d   ``SDT_LINE_FAIL_d``      R       0       failing lines from the address pass
+                                                         only: bits 12:0 A0 to A12, bits 14:13
+                                                         BA0 and BA1
+0x013 + 0x10d   ``SDT_DQM_FAIL_d``       R       0       failing DQM, bits 3:0 DQM0 to DQM3
+0x014 + 0x10d   ``SDT_FIRST_ADDR_d``     R       0       bit 31 valid, bits 23:0 word address
+                                                         ``{bank, row, col}`` of the first
+                                                         failing word
+0x015 + 0x10d   ``SDT_FIRST_WRITTEN_d``  R       0       the word written there (expected)
+0x016 + 0x10d   ``SDT_FIRST_READ_d``     R       0       the word read
+0x017 + 0x10d   ``SDT_ERRORS_d``         R       0       failing words in every phase,
+                                                         saturating at 0xFFFFFFFF
+0x018 + 0x10d   ``SDT_CYCLES_d``         R       0       sdram cycles from the start to done,
+                                                         counted while busy
+==============  =======================  ======  ======  =======================================
+
+The phase codes are 0 idle, 1 waiting for the port, 2 data lines, 3 byte
+masks, 4 address and bank lines, 5 March C- and 6 address in data. The first
+failure is the first word that differed in the order in which the words are
+checked. A start that is refused sets refused in ``SDT_STATUS`` and in both
+``SDT_STATUS_d`` and changes nothing else. A start clears every result of
+both devices, refused included. An abort sets aborted and done and leaves
+pass clear.
+
+A single bad cell fails the march reads that expect the value it cannot
+hold, and the first failure gives its address and bit. A DQM that always
+masks shows in ``SDT_DQ_FAIL_d`` as its whole byte and in ``SDT_DQM_FAIL_d``,
+and eight faulty DQ of one byte look the same, so such a result names the
+DQM as the first suspect.
+
+A full test of both devices takes 1.785 s, and each ``SDT_CYCLES_d`` reads
+about 237.97 M (specification, SDRAM self-test time). The top-level
+parameters ``SDRAM_TEST_ROWS`` (8,192) and ``SDRAM_TEST_COLUMNS`` (512) set
+the array that ``sdram_test`` walks, so that CI benches test a smaller array
+while the release bench tests the full device. Only the low row and column
+bits are then walked and can be marked, and ``SDT_SIZE`` shows them.
 
 SDRAM model
 -----------
