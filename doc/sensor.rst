@@ -372,6 +372,61 @@ waits for the next FS, which adds one frame period. Recovery then takes
 about 6.75 ms (3.4 frames). A restore that ends in a new eye scan waits for
 TRAIN and is not bounded by the image.
 
+Link test
+---------
+
+The link test measures the sensor link of a board while the tile sends
+TRAIN. It counts word errors on each of the seven lanes over a number of
+words that you set, and it reports the eye width and centre tap that the
+last eye scan found for each lane, with a bit that shows whether any eye is
+narrower than a threshold. ``sensor_link_test`` runs on ``sclk`` and has its
+registers in window 1.
+
+The test counts while the receiver is in state 2, in which all seven lanes
+have locked their bit slips on TRAIN and the receiver times the end of
+TRAIN. In every word slot it compares each lane's 12-bit word, taken at the
+lane's own bit slip, with TRAIN (0xFC0), and every other word is one error of
+that lane. While the test runs it holds the receiver in state 2, so word
+errors neither move a slip nor end the training. After done or an abort the
+receiver goes on as usual, and when the tile stops sending TRAIN it takes
+the word offsets and waits for FS.
+
+=======================  ====================================================
+Event                    What happens
+=======================  ====================================================
+start while              refused. ``refused`` is set and nothing else
+``run_enable`` is set    changes.
+start while idle         done, refused, aborted, the word count and every
+                         error count cleared, busy set. The test waits for
+                         state 2 and then counts.
+start while busy         ignored
+``LINK_WORDS`` counted   done, busy clear
+``run_enable`` rises or  aborted, busy clear. The counts keep the words
+stop written while busy  counted so far.
+sensor reset             every register of the window cleared, the settings
+                         included, and a test in progress ended
+=======================  ====================================================
+
+A word slot is three ``sclk`` cycles, so each lane gives 50 M words per
+second. The reset value of ``LINK_WORDS``, 1,048,576 words, takes 21 ms, and
+the largest count, 2^32 - 1, takes 86 s. A lane with no error over ``N``
+words has a word error rate below 3/``N`` at 95% confidence.
+
+The eye figures are those of the last eye scan accepted since the sensor
+release. A restore or a training with the tap override does not scan, and
+the figures then read 0 and the eye-scanned bit is clear. Narrow eye is
+eye scanned and at least one lane narrower than ``LINK_EYE_MIN``. At the
+assumed tap step of 25 ps, the reset threshold of 32 taps is 800 ps, 0.48
+of a unit interval, against the 16 taps that a training needs.
+
+To run the test, set the tile to send TRAIN, write the retrain command
+(0x05 to ``sensor_ctrl`` register 0x0000, tap override clear) so that a new
+eye scan runs, wait until ``sensor_rst_req`` (bit 0 of register 0x0001) is
+low, write ``LINK_WORDS`` and ``LINK_EYE_MIN``, and then start. Poll
+``LINK_STATUS`` for done, read the counts and eyes, and set the tile back to
+frames. The tile must send TRAIN from the start until done, because any
+other word counts as an error.
+
 Settings and crossings
 ----------------------
 
@@ -409,7 +464,8 @@ stable for at least eight ``sclk`` cycles. The learned taps also become its
 It counts each rise of ``rx_realigned`` and makes the same copy three ctrl
 cycles after it, together with ``rx_realign_lanes``. The receiver holds
 both until the next sensor reset.
-``rx_state`` passes through two flip-flops per bit for the status register
+``sensor_link_test`` takes ``run_enable`` from the ctrl domain through a
+``sync_bit`` of its own, a level. ``rx_state`` passes through two flip-flops per bit for the status register
 only. It is sampled as data, so a read while the state changes can return a
 mix of the old and the new code.
 
@@ -620,6 +676,32 @@ Code   Receiver state
 7      between lines
 8      eye scan
 =====  ==========================================================
+
+sensor_link_test (sclk domain, window 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register answers two ``sclk`` cycles after ``lb_req``. Offsets not listed
+read 0 and ignore writes, and a sensor reset clears every register.
+
+==============  ======  ==========  ==============================================
+Address         Access  Reset       Contents
+==============  ======  ==========  ==============================================
+0x0000          W1      0           ``LINK_CONTROL``: bit 0 start, bit 1 stop
+0x0001          R       0           ``LINK_STATUS``: bit 0 busy, bit 1 counting,
+                                    bit 2 done, bit 3 refused, bit 4 aborted,
+                                    bit 5 eye narrow, bit 6 eye scanned, bits
+                                    11:8 receiver state (code of the table above)
+0x0002          RW      0x00100000  ``LINK_WORDS``: words to count per lane
+0x0003          RW      32          ``LINK_EYE_MIN``: eye width threshold in taps,
+                                    bits 7:0
+0x0004          R       0           ``LINK_COUNTED``: words counted per lane so far
+0x0008 + l      R       0           ``LINK_ERRORS``: word errors of lane ``l``
+                                    (0 to 6, lane 6 the sync lane)
+0x0010 + l      R       0           ``LINK_EYE``: eye width in taps in 7:0, centre
+                                    tap in 14:8, of the last accepted eye scan
+==============  ======  ==========  ==============================================
+
+Eye narrow and eye scanned follow the receiver and are not latched at done.
 
 calib (sclk domain)
 ~~~~~~~~~~~~~~~~~~~
