@@ -35,9 +35,9 @@ Port                              Dir    Standard   Function
 ``rgmii_txc``                     out    LVCMOS33   125 MHz transmit clock, 90 degrees
 ``rgmii_tx_ctl``                  out    LVCMOS33   TX_EN and TX_ER, DDR
 ``rgmii_txd[3:0]``                out    LVCMOS33   transmit data, DDR
-``rgmii_rxc``                     in     LVCMOS33   receive clock, unused
-``rgmii_rx_ctl``                  in     LVCMOS33   receive control, unused
-``rgmii_rxd[3:0]``                in     LVCMOS33   receive data, unused
+``rgmii_rxc``                     in     LVCMOS33   receive clock from the PHY, the rx clock
+``rgmii_rx_ctl``                  in     LVCMOS33   RX_DV and RX_ER, DDR, IDDRX1F
+``rgmii_rxd[3:0]``                in     LVCMOS33   receive data, DDR, IDDRX1F
 ``phy_mdc``                       out    LVCMOS33   management clock
 ``phy_mdio``                      inout  LVCMOS33   management data
 ``phy_rst_n``                     out    LVCMOS33   PHY reset
@@ -63,6 +63,7 @@ sdram      133.33 MHz  PLL from ``clk50``
 eth        125 MHz     PLL from ``clk50``
 det        87.5 MHz    PLL from ``clk50``
 ctrl       50 MHz      ``clk50`` directly
+rx         125 MHz     ``rgmii_rxc`` from the PHY, at gigabit only
 =========  ==========  ==========================================================
 
 Sensor link
@@ -195,8 +196,60 @@ number, then the 64 context words in input order.
 **SDRAM controller port.** Commands are bursts of eight 32-bit words. A
 command has a write bit and a word address ``{bank[1:0], row[12:0],
 col[8:0]}`` with the three low column bits 0. A write command takes its eight
-words through ``wr_data`` and ``wr_ready`` after it is accepted. A read command
-returns eight words through ``rd_valid`` in the order of the commands.
+words through ``wr_data`` and ``wr_ready`` after it is accepted, each with a
+byte mask ``wr_mask[3:0]`` (1 masks the byte) that the corner turn drives 0.
+A read command returns eight words through ``rd_valid`` in the order of the
+commands. Between each slice and its controller a multiplexer gives the port
+to the SDRAM self-test while it runs. While the test holds the port, the
+slice sees ``cmd_ready``, ``wr_ready`` and ``rd_valid`` low, and the
+multiplexer switches only when every request taken from the side that gives
+up the port has moved its eight words, so no request of either side is lost
+or reordered.
+
+**Receive frames.** ``net_rx`` passes the received frames to ``net_svc`` in
+the eth domain as a byte stream without ``ready``: ``rxf_valid``,
+``rxf_data[7:0]``, ``rxf_first``, ``rxf_last`` and ``rxf_error[1:0]``
+(bit 0 FCS error, bit 1 length error, valid with ``rxf_last``). A frame
+runs from its first destination byte to the last byte before the FCS, and
+only frames that pass the address filter appear. PAUSE frames are taken by
+``net_rx``, which drives ``pause_active`` (a level in the eth domain) while
+its pause timer runs. The network chapter gives the rules (Receive stream,
+PAUSE).
+
+**Transmit frames.** The transmit arbiter of ``net_svc`` takes one frame at a
+time from the framer (datagrams), the responders (ARP and echo replies) or
+the loopback generator, and hands its bytes to ``mac_tx``. It starts no
+frame while ``pause_active`` is high and sends a reply only between
+datagrams. When a datagram and a reply wait together, the reply goes first
+if 125 µs have passed since the previous reply started, and otherwise the
+datagram goes.
+
+Where two requests meet on one resource of the network receive path or the
+board tests, the outcome is the following.
+
+==================================  =========================================
+Requests                            Outcome
+==================================  =========================================
+PAUSE frame and a frame in flight   the frame in flight completes, then
+                                    nothing starts until the pause ends
+PAUSE frame during a pause          the timer is loaded again, a pause time
+                                    of 0 ends the pause at once
+echo or ARP request while a reply   the new request is dropped and counted
+is held                             as a service drop
+reply and datagram both waiting     the reply, if 125 µs have passed since
+                                    the previous reply started, else the
+                                    datagram
+loopback test and a datagram or     only test frames while the test runs
+reply
+start of a board test and a rising  the test is refused if it sees
+``run_enable``                      ``run_enable`` first, or starts and is
+                                    aborted a few cycles later. The run goes
+                                    ahead either way.
+self-test and a slice on the SDRAM  the test takes the port only after every
+port                                request of the slice in the controller
+                                    has moved its words, and gives it back
+                                    the same way
+==================================  =========================================
 
 **Register port.** The microcontroller reaches every register through the
 SPI port and the register bus described in the control chapter, which also
