@@ -103,7 +103,7 @@ up at 1000 Mb/s             frames are received and checked (network chapter,
 up at 100 or 10 Mb/s        the clock runs at 25 or 2.5 MHz and the PHY
                             sends each nibble twice. No SFD is found, so
                             every frame is counted as a frame error and none
-                            is forwarded. ``LINK`` shows the speed.
+                            is forwarded. ``RX_LINK`` shows the speed.
 down, cable pulled          the clock may stop. The eth side of the crossing
                             sees no byte, a frame that was being received
                             stays open on the receive stream until the clock
@@ -177,7 +177,7 @@ here with the routed delay bound it needs.
      - pointer skew under one eth or rx period (8 ns)
    * - rx
      - eth
-     - in-band link status of the PHY (4 bits, ``LINK``)
+     - in-band link status of the PHY (4 bits, ``RX_LINK``)
      - two-flop synchronizer, sampled as data
      - none. A read during a change can mix two values, so the field is
        for display only
@@ -437,5 +437,6 @@ cycles and releases it. The release passes a ``reset_sync`` on the rx clock,
 so with the clock stopped the rx logic stays in reset until the clock
 returns. ``STATUS`` bit 4 shows the sequence in the ctrl domain and is
 cleared at the release, so it does not show an rx domain that waits for its
-clock. The receive clock activity bit of ``LINK`` does. Window 10 is in the eth domain and answers through
-every rx reset and every stop of the rx clock.
+clock. Bit 4 of ``RX_LINK`` (rx clock running) does. Window 10 is in the
+eth domain and answers through every rx reset and every stop of the rx
+clock.

@@ -339,7 +339,7 @@ The image supports gigabit only. At 100 Mb/s and 10 Mb/s the PHY sends each
 nibble on both edges of a 25 MHz or 2.5 MHz clock, so the byte after the
 preamble reads 0xDD instead of the SFD. Such frames are counted as frame
 errors and never forwarded, and nothing else in the image depends on them.
-``LINK`` shows the speed that the PHY reports, so firmware can tell a slow
+``RX_LINK`` shows the speed that the PHY reports, so firmware can tell a slow
 link from a broken one.
 
 Frame rules
@@ -369,7 +369,7 @@ address filter     a frame passes when its destination is the own MAC
 in-band status     while RX_DV and RX_ER are both low, RXD carries the PHY's
                    link status in bit 0, its speed in bits 2:1 (0 10 Mb/s,
                    1 100 Mb/s, 2 1000 Mb/s) and full duplex in bit 3. The
-                   last value seen is shown in ``LINK``.
+                   last value seen is shown in ``RX_LINK``.
 =================  ==========================================================
 
 Every frame falls into exactly one class, and each class has its counter.
@@ -466,11 +466,12 @@ ARP and echo
 ------------
 
 ``net_svc`` answers ARP requests for the own IPv4 address (``ETH_SRC_IP``)
-and ICMP echo requests to it. It parses only good frames from the receive
-stream, holds one request at a time and builds the reply in block RAM. The
-reply goes to the MAC and IPv4 source address of the request and carries
-the own addresses as its source. While ``ETH_SRC_IP`` is 0 nothing is
-answered. Replies are sent whether or not ``ETH_CTRL`` enables datagrams.
+and ICMP echo requests to it. It parses only frames without an error bit and
+of at least 42 bytes, and it holds one ARP reply and one echo reply at a
+time. When both are held, the ARP reply goes first. The echo data wait in
+one DP16KD. Replies carry the own addresses as their source. While
+``ETH_SRC_IP`` is 0 nothing is answered. Replies are sent whether or not
+``ETH_CTRL`` enables datagrams.
 
 =================  ==========================================================
 Request            Reply
@@ -478,24 +479,29 @@ Request            Reply
 ARP request        Ethernet type 0x0806, hardware type 1, protocol 0x0800,
                    lengths 6 and 4, operation 1, target address the own IP.
                    The reply has operation 2, the own MAC and IP as sender
-                   and the requester's as target. It is 42 bytes, padded
+                   and the requester's as target, and goes to the sender
+                   hardware address of the request. It is 42 bytes, padded
                    with zeros to the 60-byte minimum.
 ICMP echo request  Ethernet type 0x0800, IPv4 with a header of 20 bytes
                    (no options), not fragmented, protocol 1, destination the
                    own IP, correct header checksum, ICMP type 8 code 0 with
                    a correct checksum, and at most 1,472 bytes of ICMP data
-                   (an IPv4 packet of 1,500 bytes). The reply carries the
-                   request's identification, identifier, sequence number
-                   and data unchanged, TTL 64, the addresses swapped, ICMP
-                   type 0, the IPv4 header checksum computed again and the
-                   ICMP checksum updated for the type change (RFC 1624).
+                   (an IPv4 packet of 1,500 bytes). The reply goes to the
+                   Ethernet and IPv4 source of the request. It carries the
+                   request's total length, identification, identifier,
+                   sequence number and data, flags and fragment offset 0,
+                   TTL 64, ICMP type 0, the IPv4 header checksum computed
+                   again and the ICMP checksum updated for the type change
+                   (RFC 1624, equation 3). A reply shorter than 60 bytes
+                   is padded with zeros.
 =================  ==========================================================
 
-A request that meets these rules but arrives while a reply is still held is
-dropped and counted as a service drop. So is an echo request with IP
-options, with more than 1,472 bytes of data, fragmented, or with a wrong
-checksum. Frames of other types and ARP requests for other addresses are
-ignored without a count.
+A request that meets these rules but arrives while a reply of its kind is
+still held is dropped and counted as a service drop. So is an ICMP packet to
+the own address with IP options, and an echo request that is fragmented, has
+a total length below 28 or above 1,500 bytes, is shorter on the wire than
+its total length, or has a wrong checksum. Frames of other types and ARP
+requests for other addresses are ignored without a count.
 
 Transmit order
 --------------
@@ -523,36 +529,101 @@ You put the PHY into loopback through the MDIO master (window 7), or fit a
 loopback plug, and then start the test in window 10. The image does not
 change the PHY by itself.
 
-The generator sends the stated number of frames of the stated length, back
-to back with the 12-byte gap. Each frame goes to the own MAC address from
-the own MAC address with EtherType 0x88B5 (local experimental). Its payload
-starts with a 32-bit frame number, counted from 0 at the start of the test,
-and the rest comes from a pseudo-random generator that restarts for every
-frame from the seed register and the frame number. The checker on the
-receive stream takes every frame of type 0x88B5, finds its number, and
-compares every payload byte with the generator's sequence for that number.
+The generator sends ``LOOP_FRAMES`` frames of ``LOOP_LENGTH`` bytes (64 to
+1,518 with the FCS), back to back with the 12-byte gap. Each frame goes to
+the own MAC address from the own MAC address with EtherType 0x88B5 (local
+experimental). Bytes 14 to 17 hold the frame number, counted from 0 at the
+start of the test, most significant byte first. The bytes from 18 to the FCS
+come from PRBS-31 (x^31 + x^28 + 1) in Fibonacci form: the new bit is
+``s[30] ^ s[27]``, the state shifts to ``{s[29:0], new}``, and the new bit is
+the output. Each byte takes eight steps, the first bit in bit 7. For frame
+``n`` the state at the first payload byte is ``LOOP_SEED[30:0] ^ n[30:0]``,
+and a state of zero is replaced by 1, so every frame can be checked alone.
 
-The test counts frames sent, frames received, FCS and length errors,
-payload errors (frames with at least one wrong byte) and missing frames
-(numbers that never arrived). It ends when the last frame has been sent and
-16,384 eth cycles (131 µs) have passed, or when every frame has arrived, so a
-stopped receive clock or a pulled plug ends it with missing frames and never
-holds it. The test passes when every frame arrived once with no error.
+The checker takes every frame of type 0x88B5 that arrives while the test
+runs, reads its number and compares its length and every payload byte with
+the generator's. The test counts frames sent, frames received, FCS and
+length errors, payload errors and missing frames (``LOOP_*`` registers
+below). A frame counts as good only with no error bit, the right length and
+payload, and a number below ``LOOP_FRAMES`` and above the last good one. A
+number with no good frame is missing, so a frame with an error counts as
+missing too.
 
-The test is refused while ``run_enable`` is set, which means its status shows
-refused and nothing starts. While it runs, the arbiter sends no datagram and
-no reply, and the packetizer keeps its streams. Setting ``run_enable`` during
-the test aborts it after the frame in flight, and records flow again from
-the next frame.
+The test ends 16,384 eth cycles (131 µs) after the last frame has been sent,
+or earlier when as many type 0x88B5 and error frames have arrived as were
+sent. A stopped receive clock or a pulled plug therefore ends it with
+missing frames and never holds it. The test passes when every frame was
+sent, received and good.
+
+The test is refused while ``run_enable`` is set: its status shows refused,
+earlier results stay and nothing starts. An accepted start clears every
+result. While the test runs, the arbiter sends no datagram and no reply, and
+the packetizer keeps its streams. Setting ``run_enable`` during the test
+aborts it at once. A frame already started completes, and records flow again
+from the next frame.
 
 Registers of window 10
 ----------------------
 
-The register tables of ``net_rx`` (offsets 0x000 to 0x03F) and ``net_svc``
-(0x040 to 0x07F) are given below. Every counter is 32 bits wide and wraps,
-so you take differences modulo 2^32. An eth reset clears every counter and
-result of window 10, and an rx reset clears none of them, because they are
-kept in the eth domain.
+Offsets are word offsets in window 10 (bus address 0xC000 plus the offset).
+``net_rx`` answers 0x000 to 0x03F and ``net_svc`` 0x040 to 0x07F, and
+offsets not listed read 0 and ignore writes. Every counter is 32 bits wide
+and wraps, so you take differences modulo 2^32. An eth reset clears every
+counter and result of window 10, and an rx reset clears none of them,
+because they are kept in the eth domain.
+
+=======  ========================  ======  ======  ==========================================
+Offset   Name                      Access  Reset   Contents
+=======  ========================  ======  ======  ==========================================
+0x000    ``RX_LINK``               R       0       the last in-band status: bit 0 link up,
+                                                   bits 2:1 speed (0 10 Mb/s, 1 100 Mb/s,
+                                                   2 1000 Mb/s), bit 3 full duplex. Bit 4 rx
+                                                   clock running (seen to toggle in the last
+                                                   2^14 eth cycles), bit 5 pause active
+0x001    ``RX_GOOD``               R       0       good frames (forwarded)
+0x002    ``RX_FCS_ERRORS``         R       0       FCS errors, any address
+0x003    ``RX_RUNTS``              R       0       runts, any address
+0x004    ``RX_OVERSIZE``           R       0       oversize frames, any address
+0x005    ``RX_FRAME_ERRORS``       R       0       frame errors (no SFD)
+0x006    ``RX_FILTERED``           R       0       good frames to other addresses
+0x007    ``RX_DROPS``              R       0       frames dropped or cut for lack of room in
+                                                   the crossing
+0x008    ``RX_PAUSE_FRAMES``       R       0       PAUSE frames that loaded the timer, pause
+                                                   time 0 included
+0x009    ``RX_PAUSED_CYCLES``      R       0       eth cycles with ``pause_active`` high
+0x00A    ``RX_PAUSE_TIME``         R       0       pause time of the last PAUSE frame, in
+                                                   quanta, bits 15:0
+0x00B    ``RX_PAUSE_LEFT``         R       0       eth cycles left on the pause timer
+0x00F    ``RX_CLEAR``              W1      \       bit 0 clears 0x001 to 0x009
+0x040    ``SVC_STATUS``            R       0       bit 0 ARP reply held, bit 1 echo reply
+                                                   held
+0x041    ``ARP_REPLIES``           R       0       ARP replies sent
+0x042    ``ECHO_REPLIES``          R       0       echo replies sent
+0x043    ``SVC_DROPPED``           R       0       service drops
+0x048    ``LOOP_CONTROL``          W1      \       bit 0 start the loopback test, ignored
+                                                   while it runs
+0x049    ``LOOP_FRAMES``           RW      1,000   frames to send. 0 ends at once and passes.
+0x04A    ``LOOP_LENGTH``           RW      1,518   frame length with FCS in bits 10:0. A
+                                                   write below 64 stores 64, above 1,518
+                                                   stores 1,518.
+0x04B    ``LOOP_SEED``             RW      1       PRBS seed in bits 30:0
+0x04C    ``LOOP_STATUS``           R       0       bit 0 busy, bit 1 done, bit 2 pass, bit 3
+                                                   refused, bit 4 aborted
+0x04D    ``LOOP_SENT``             R       0       test frames sent
+0x04E    ``LOOP_RECEIVED``         R       0       type 0x88B5 frames received without an
+                                                   error bit, payload errors included
+0x04F    ``LOOP_FCS_ERRORS``       R       0       frames of any type with an FCS or length
+                                                   error during the test
+0x050    ``LOOP_PAYLOAD_ERRORS``   R       0       type 0x88B5 frames without an error bit
+                                                   but with a wrong byte, length or number
+0x051    ``LOOP_MISSING``          R       0       frame numbers with no good frame
+=======  ========================  ======  ======  ==========================================
+
+Writes of ``LOOP_FRAMES``, ``LOOP_LENGTH`` and ``LOOP_SEED`` are ignored
+while the test runs. Every frame is counted in exactly one of 0x002 to
+0x006, 0x008 and 0x001. A frame that is dropped or cut is counted in
+``RX_DROPS`` as well. ``RX_LINK`` bits 3:0 are sampled as data from the rx
+domain, so a read during a change can mix two values.
 
 Trace capture
 -------------
