@@ -24,6 +24,7 @@ The design is written in SystemVerilog and built with Yosys (`read_slang`,
 | `doc/models.rst`, `doc/model_agreement.rst` | the floating-point and bit-exact models and their agreement |
 | `doc/lane_tests.rst`, `doc/top_tests.rst` | what the lane and top-level testbenches check |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/board_test.rst` | the factory's board tests of the SDRAMs, the Ethernet path and the sensor link, run through SPI registers |
 
 `runs/` keeps a short record of each run that decided something, with the
 tools' figures.
