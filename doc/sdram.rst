@@ -457,7 +457,7 @@ all passes done          done, and pass when no error was found. The port
 ``run_enable`` set       aborted and done, pass clear. No new request is
 during the test          issued, the test's requests in the controller
                          finish, and the port goes back to the slice within
-                         2 µs. The results found so far are kept.
+                         300 cycles. The results found so far are kept.
 sdram reset              the test, its results and the controller are reset.
                          The test does not resume, window 11 reads its reset
                          values, and the device contents are lost.

@@ -259,28 +259,35 @@ Trace
 
 Trace capture cannot stall, so the trace path loses frames long before the
 records lose anything. The trace FIFO (1,024 words), its read queue and
-slice (6) and the packetizer's trace ring (at least 1,021 samples) hold about
-2,050 words. A frame of 1,024 selected wells is 1,026 words with its number
-and trailer. A pause of up to one frame period (2 ms, 3,906 quanta) loses
-no trace sample, because in any one frame period the tap delivers each
-selected well once. A pause of two frame periods (4 ms) or more always loses
-trace, and in between it depends on where the selected wells lie in the
-frame. Traces are therefore dropped first.
+slice (6 words) and the packetizer's trace ring (at least 1,022 samples)
+hold at least 2,052 words. A frame of 1,024 selected wells is 1,026 words
+with its number and trailer, and the number word takes no place in the ring,
+so a frame fills 1,025 places. When the link runs, the trace of a frame
+leaves within 12 datagram slots (0.15 ms) of its last sample, because trace
+takes at least one slot in four, so at most one frame's trace waits when a
+pause begins. In any one frame period the tap delivers each selected well
+once, so one waiting frame and the words of one more period fit in
+2 x 1,025 = 2,050 places with two to spare. A pause of up to one frame
+period (2 ms, 3,906 quanta) therefore loses no trace. Three frames never fit,
+so a pause of three frame periods (6 ms) or more always loses trace. Traces
+are therefore dropped first.
 
 For a pause from ``t0`` to ``t1`` (``pause_active`` high) at full size:
 
 * no trace frame that ends before ``t0 + 2 ms`` is lost;
-* at most one frame is cut. Its last datagram carries flag bits 0 and 2 and
-  it is counted in trace register 0x0403;
-* every frame that starts after ``t0 + 4 ms`` and before ``t1`` is skipped
-  whole and counted in trace register 0x0402, and has no datagram;
+* at most one frame is cut while the link is paused. Its last datagram
+  carries flag bits 0 and 2 once the link resumes, and it is counted in
+  trace register 0x0403;
+* every frame that starts after ``t0 + 6 ms`` and before ``t1`` is skipped
+  whole, has no datagram and is counted in trace register 0x0402;
 * every frame that starts 2 ms or more after ``t1`` is whole.
 
 The frames from ``t1`` to ``t1 + 2 ms`` can be whole, cut or skipped, because
 the backlog of about 23 record datagrams and two trace frames takes about
-1 ms to leave. A pause of 65,535 quanta loses about 15 of the 17 frames that
-it spans. Status words are not lost. The status FIFO holds 16 blocks of four
-words, and a pause within the reach spans at most one block.
+1 ms to leave. A pause of 65,535 quanta therefore loses between 13 and 17 of
+the 17 or 18 frames that it touches. Status words are not lost. The status
+FIFO holds 16 blocks of four words, and a pause within the reach spans at
+most one block.
 
 One maximal pause
 ~~~~~~~~~~~~~~~~~
@@ -400,9 +407,10 @@ guaranteed by the run start and by the entry rule of the test.
 
 When ``run_enable`` is set during a test, the test stops issuing requests,
 waits for those in the controller to finish and gives the port back to its
-slice, within 2 µs. The slice's pixel queue of 512 words holds more than a
-line of its device's samples, so the first frame of the run is written
-whole. The run sees only what it writes itself, provided it was started with
+slice. That takes under 300 cycles (2.3 µs): four queued requests, a refresh
+batch and the read latency. The slice's pixel queue of 512 words holds
+13.6 µs of its device's samples during a line, so the first frame of the run
+is written whole. The run sees only what it writes itself, provided it was started with
 a run start.
 
 Loopback test rate
