@@ -80,13 +80,17 @@ RGMII receive
 -------------
 
 RX_CTL and RXD[3:0] are taken by IDDRX1F cells on the rx clock, which comes
-from ``rgmii_rxc`` on the primary clock pin ``PCLKT2_1`` (J19) with no PLL
-and no delay cell. The FPGA therefore samples on the edges of RXC as they
-arrive through the clock tree, and the PHY must place those edges in the
-middle of the data eye. You set the PHY to add its internal receive clock
-delay through MDIO after you release ``phy_rst_n``, and leave its transmit
-clock delay off, because the image shifts TXC itself. The register that
-holds these delays depends on the PHY, and the image does not write it.
+from ``rgmii_rxc`` on the primary clock pin ``PCLKT2_1`` (J19) with no PLL.
+The clock reaches the I/O registers through the primary clock network, which
+delays it against the data. Each data input and RX_CTL therefore passes a
+DELAYG in its ``SCLK_CENTERED`` mode before its IDDRX1F. This is the
+data sheet's configuration for a receiver whose clock arrives centred in the
+data eye on a PCLK pin (GDDRX1_RX.SCLK.Centered), and the delay makes up
+for the clock network. The PHY must place the RXC edges in the middle of the
+eye. You set the PHY to add its internal receive clock delay through MDIO
+after you release ``phy_rst_n``, and leave its transmit clock delay off,
+because the image shifts TXC itself. The register that holds these delays
+depends on the PHY, and the image does not write it.
 
 ======================================  =========  =========================================
 Term                                    Value      Source
@@ -94,25 +98,26 @@ Term                                    Value      Source
 Data valid before and after each RXC    1.2 ns     RGMII version 2.0, transmitter with
 edge at the PHY                                    internal delay (TsetupT, TholdT)
 Board skew, RXC against RXD and RX_CTL  ±0.10 ns   assumed, matched traces
-Clock tree against data path to the     ±0.30 ns   assumed, primary clock from a PCLK pin
-IDDRX1F                                            into the same bank
-IDDRX1F setup at the pin                0.50 ns    assumed
-IDDRX1F hold at the pin                 0.50 ns    assumed
+DELAYG against the clock network        ±0.30 ns   assumed, what the centred mode leaves
+                                                   of the clock network delay
+IDDRX1F setup at the pin, centred mode  0.50 ns    assumed
+IDDRX1F hold at the pin, centred mode   0.50 ns    assumed
 Setup margin                            0.30 ns    1.2 - 0.1 - 0.3 - 0.5
 Hold margin                             0.30 ns    1.2 - 0.1 - 0.3 - 0.5
 ======================================  =========  =========================================
 
-The margin is thin and rests on three assumed figures. The clock tree term
-is the largest risk. If the clock arrives at the IDDRX1F later than the
-data by more than assumed, the hold margin goes first. The fix is then a
-DELAYG on each data input and RX_CTL, set to the measured difference, which
-costs nothing in the fabric. Turning the PHY's delay off would instead put
-the edges on the data transitions, which no setting of the IDDRX1F can take
-without a delay cell.
+The data sheet's setup and hold figures for this configuration were not at
+hand, so the three FPGA terms are assumed. The margin is thin and rests on
+them. Without the DELAYG the data would reach the IDDRX1F a whole clock
+network delay ahead of the clock, which eats the hold margin many times
+over. Turning the PHY's delay off instead would put the edges on the data
+transitions, which the centred mode cannot take either. If a board shows
+errors, the DELAYG can be replaced by a DELAYF set from a register, as the
+sensor lanes do, and its tap found by a scan on the loopback test.
 
 A testbench of the receive path places the RXC edges at both ends of the
 budget: 0.8 ns after a data change and 0.8 ns before the next one, which is
-the valid window of the PHY less the board and clock tree terms. At 100 and
+the valid window of the PHY less the board and delay terms. At 100 and
 10 Mb/s the timing is looser, but the image does not decode those rates
 (network chapter, Receive path).
 

@@ -102,14 +102,15 @@ Port                         Dir    Domain  Function
 ===========================  =====  ======  ======================================
 
 The RGMII outputs come straight from ODDRX1F cells and the RGMII inputs go
-straight into IDDRX1F cells, so they must connect to top-level pins with no
-logic in between. ``rgmii_rxc`` must reach a primary clock net from its
+straight into DELAYG and IDDRX1F cells, so they must connect to top-level
+pins with no logic in between. ``rgmii_rxc`` must reach a primary clock net from its
 clock pin, and no other logic may sample it. The tristate buffer of
 ``phy_mdio`` belongs in the top level (``assign phy_mdio = phy_mdio_oe ?
 phy_mdio_o : 1'bz``). ``read_slang`` does not see the parameters
 of the cell library, so ``rtl/net/net_cells_bb.sv`` and
 ``rtl/trace/trace_cells_bb.sv`` declare ODDRX1F and DP16KD as black boxes
-under ``SYNTHESIS``, and ``net_cells_bb.sv`` declares IDDRX1F as well. Add them to the synthesis file list, and leave them out
+under ``SYNTHESIS``, and ``net_cells_bb.sv`` declares IDDRX1F and DELAYG as
+well. Add them to the synthesis file list, and leave them out
 of simulation, where the models in ``tb/models`` take their place.
 
 Datagrams
@@ -329,7 +330,9 @@ Receive path
 
 The PHY forwards its receive clock on ``rgmii_rxc``, which reaches a primary
 clock net from the clock pin J19 and is the rx clock. ``rgmii_rx_ctl`` and
-``rgmii_rxd[3:0]`` are each taken by an IDDRX1F on the rx clock. The rising
+``rgmii_rxd[3:0]`` each pass a DELAYG in its ``SCLK_CENTERED`` mode, which
+makes up for the delay of the clock network, and are taken by an IDDRX1F on
+the rx clock. The rising
 edge carries RXD bits 3:0 and RX_DV, and the falling edge carries bits 7:4
 and RX_DV xor RX_ER, so ``rgmii_rx`` hands ``mac_rx`` one byte per rx cycle.
 The PHY must add its receive clock delay, which you set through MDIO (see

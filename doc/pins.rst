@@ -147,10 +147,10 @@ lower DQS group of bank 2 (C20 to K20), with ``rgmii_rxc`` on ``PCLKT2_1``
 (J19). Release 1.2 uses the receive pins, which earlier releases left
 unused, without moving any ball. ``rgmii_rxc`` reaches a primary clock net
 from its PCLK pin and clocks the rx domain, and ``rgmii_rx_ctl`` (K19) and
-``rgmii_rxd[3:0]`` (J20, K20, J18, K18) are each taken by an IDDRX1F in its
-own I/O cell on that clock. These five inputs must drive their IDDRX1F
-directly, with no other load, because an input that feeds an I/O register
-has no path to the fabric. The receive inputs carry no attribute, as
+``rgmii_rxd[3:0]`` (J20, K20, J18, K18) each pass a DELAYG into an IDDRX1F
+in their own I/O cell on that clock. These five inputs must drive their
+DELAYG directly, with no other load, because an input that feeds the I/O
+logic has no path to the fabric. The receive inputs carry no attribute, as
 before. The microcontroller port and the LEDs are on D18, E17, E18, F18, F17,
 G18 and G16 in the upper group.
 
