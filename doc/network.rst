@@ -332,11 +332,11 @@ The PHY forwards its receive clock on ``rgmii_rxc``, which reaches a primary
 clock net from the clock pin J19 and is the rx clock. ``rgmii_rx_ctl`` and
 ``rgmii_rxd[3:0]`` each pass a DELAYG in its ``SCLK_CENTERED`` mode, which
 makes up for the delay of the clock network, and are taken by an IDDRX1F on
-the rx clock. The rising
-edge carries RXD bits 3:0 and RX_DV, and the falling edge carries bits 7:4
-and RX_DV xor RX_ER, so ``rgmii_rx`` hands ``mac_rx`` one byte per rx cycle.
-The PHY must add its receive clock delay, which you set through MDIO (see
-the external interface timing budgets).
+the rx clock. The rising edge carries RXD bits 3:0 and RX_DV, and the
+falling edge carries bits 7:4 and RX_DV xor RX_ER, so ``rgmii_rx`` hands
+``mac_rx`` one byte per rx cycle. The PHY must add its receive clock delay,
+which you set through MDIO (see the external interface timing budgets).
+RX_ER with RX_DV low (false carrier or carrier extension) is ignored.
 
 The image supports gigabit only. At 100 Mb/s and 10 Mb/s the PHY sends each
 nibble on both edges of a 25 MHz or 2.5 MHz clock, so the byte after the
