@@ -215,7 +215,10 @@ longest pause of one PAUSE frame           33.55 ms        65,535
 =========================================  ==============  ===============
 
 A pause of up to 111.1 ms loses no record, whether it comes from one frame
-or from several that follow each other. One PAUSE frame cannot reach it, and
+or from several that follow each other, as long as the lanes were keeping
+pace when it began. The worst case is a pause that begins as a lane starts a
+block, because a pause in the lane's idle time costs nothing until the next
+block is released. One PAUSE frame cannot reach it, and
 a host must send 3.3 maximal pauses in a row to do so. The record latency
 rises by the time the lane stood still, so the worst latency while no record
 is lost is 592 + 111.1 = 703 ms (see Record latency), inside the one second
@@ -228,6 +231,9 @@ link may be paused for up to 35% of every 192 ms, or 45% without replies.
 At the shortest frame period of 1.50 ms the margin shrinks to
 128 x 1.50 - 144.9 = 47.1 ms, and the lanes have no time left over in which
 to make up a stall, so every pause then adds to the lateness of the lanes.
+Note that with the measured 2,063 cycles per group a lane needs 144.9 ms
+per block, so the lanes keep pace only down to a period of 1.509 ms, not the
+1.50 ms that the Frame period table derives from 2,048 cycles.
 
 Beyond the reach, the loss is that of an overrun (corner-turn chapter, Group
 execution, and Free and status). A group whose last read is accepted after
@@ -310,6 +316,13 @@ top-level bench's frame of 384 wells and period of 16 µs, a pause of
 65,535 quanta is 2,097 frame periods, far beyond that, so it behaves as the
 overrun case of the top-level bench: the groups that the slices drop are
 found from the status words and replayed as that case does.
+
+The full-rate network run works at full-size rates but has no lanes and no
+corner turn. It can show the network side of one maximal pause: the records
+offered during the pause wait at ``rec_ready`` and then arrive bit for bit,
+and the trace frames follow the rules above. The lane and corner-turn side
+rests on the derivation in this section and on the overrun cases of the
+corner-turn and top-level benches.
 
 Service frames
 --------------
