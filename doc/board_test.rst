@@ -88,8 +88,8 @@ a loopback plug in the RJ45 socket.
    command.
 #. For the PHY's own loopback, write its control register (register 0) with
    0x4140: loopback, 1000 Mb/s, full duplex, no autonegotiation. For a plug,
-   leave autonegotiation on and wait until ``RX_LINK`` (0xC000) reads link
-   up at 1000 Mb/s (bits 2:0 equal 0b101).
+   leave autonegotiation on and wait until ``RX_STATUS`` (0xC000) reads link
+   up at 1000 Mb/s (bits 4:2 equal 0b101).
 #. Write ``LOOP_FRAMES`` (0xC049), ``LOOP_LENGTH`` (0xC04A) and, if you
    like, ``LOOP_SEED`` (0xC04B). 100,000 frames of 1,518 bytes take 1.23 s,
    and 100,000 frames of 64 bytes take 0.07 s. Run both lengths.
@@ -103,21 +103,22 @@ The board passes when ``LOOP_STATUS`` bit 2 is set, which requires
 ``LOOP_SENT`` and ``LOOP_RECEIVED`` both equal to ``LOOP_FRAMES`` and the
 three error counts at 0.
 
-==================================  ===================================================
-Result                              Likely cause
-==================================  ===================================================
-every frame missing, ``RX_LINK``    no receive clock: PHY not in loopback, plug missing,
-bit 4 clear                         or the PHY held in reset
-every frame missing, ``RX_LINK``    frames arrive but not at gigabit: the link came up
-bit 4 set, ``RX_FRAME_ERRORS``      at 100 or 10 Mb/s (``RX_LINK`` bits 2:1)
-(0xC005) counting
-``LOOP_FCS_ERRORS`` on most frames  receive timing: the PHY's receive clock delay is not
-                                    set, or a receive data line is open or shorted
-``LOOP_PAYLOAD_ERRORS`` with no     a fault that the FCS cannot see, which points to the
-FCS errors                          image or to the transmit path before the MAC
-a few missing or FCS errors         marginal signal integrity. Run the test again with
-                                    more frames to measure the rate.
-==================================  ===================================================
+====================================  =================================================
+Result                                Likely cause
+====================================  =================================================
+every frame missing, ``RX_STATUS``    no receive clock: PHY not in loopback, plug
+bit 1 clear                           missing, or the PHY held in reset
+every frame missing, ``RX_STATUS``    frames arrive but not at gigabit: the link came
+bit 1 set, ``RX_FRAME_ERRORS``        up at 100 or 10 Mb/s (``RX_STATUS`` bits 4:3)
+(0xC00D) counting
+``LOOP_FCS_ERRORS`` on most frames    receive timing: the PHY's receive clock delay is
+                                      not set, or a receive data line is open or
+                                      shorted
+``LOOP_PAYLOAD_ERRORS`` with no FCS   a fault that the FCS cannot see, which points to
+errors                                the image or to the transmit path before the MAC
+a few missing or FCS errors           marginal signal integrity. Run the test again
+                                      with more frames to measure the rate.
+====================================  =================================================
 
 The transmit side has no check of its own in this test. A fault on a
 transmit line shows as FCS errors, like one on a receive line. In the PHY's

@@ -103,7 +103,7 @@ up at 1000 Mb/s             frames are received and checked (network chapter,
 up at 100 or 10 Mb/s        the clock runs at 25 or 2.5 MHz and the PHY
                             sends each nibble twice. No SFD is found, so
                             every frame is counted as a frame error and none
-                            is forwarded. ``RX_LINK`` shows the speed.
+                            is forwarded. ``RX_STATUS`` shows the speed.
 down, cable pulled          the clock may stop. The eth side of the crossing
                             sees no byte, a frame that was being received
                             stays open on the receive stream until the clock
@@ -177,17 +177,22 @@ here with the routed delay bound it needs.
      - pointer skew under one eth or rx period (8 ns)
    * - rx
      - eth
-     - in-band link status of the PHY (4 bits, ``RX_LINK``)
+     - in-band link status of the PHY (4 bits, ``RX_STATUS``)
      - two-flop synchronizer, sampled as data
      - none. A read during a change can mix two values, so the field is
        for display only
    * - eth
      - rx
      - own MAC address for the address filter (48 bits)
-     - held data. It changes only when the Ethernet group is applied, and
-       a frame received during the change may be filtered against a mix
-       of the old and new address.
-     - none, quasi-static
+     - ``settings_xfer``, handshake on held data, sent again whenever the
+       address changes. A frame received during the change is filtered
+       against the old or the new address, never a mix.
+     - held data settles within the two-flop synchronizer delay
+   * - rx
+     - ctrl
+     - activity of the receive pins for ``PHY_RX`` (3 toggles)
+     - ``sync_bit``, sampled as data
+     - none, counted as data
    * - ctrl
      - sensor, eth, det
      - register accesses
@@ -437,6 +442,6 @@ cycles and releases it. The release passes a ``reset_sync`` on the rx clock,
 so with the clock stopped the rx logic stays in reset until the clock
 returns. ``STATUS`` bit 4 shows the sequence in the ctrl domain and is
 cleared at the release, so it does not show an rx domain that waits for its
-clock. Bit 4 of ``RX_LINK`` (rx clock running) does. Window 10 is in the
+clock. Bit 1 of ``RX_STATUS`` (rx clock running) does. Window 10 is in the
 eth domain and answers through every rx reset and every stop of the rx
 clock.

@@ -342,7 +342,7 @@ The image supports gigabit only. At 100 Mb/s and 10 Mb/s the PHY sends each
 nibble on both edges of a 25 MHz or 2.5 MHz clock, so the byte after the
 preamble reads 0xDD instead of the SFD. Such frames are counted as frame
 errors and never forwarded, and nothing else in the image depends on them.
-``RX_LINK`` shows the speed that the PHY reports, so firmware can tell a slow
+``RX_STATUS`` shows the speed that the PHY reports, so firmware can tell a slow
 link from a broken one.
 
 Frame rules
@@ -372,12 +372,13 @@ address filter     a frame passes when its destination is the own MAC
 in-band status     while RX_DV and RX_ER are both low, RXD carries the PHY's
                    link status in bit 0, its speed in bits 2:1 (0 10 Mb/s,
                    1 100 Mb/s, 2 1000 Mb/s) and full duplex in bit 3. The
-                   last value seen is shown in ``RX_LINK``.
+                   last value seen is shown in ``RX_STATUS``.
 =================  ==========================================================
 
 Every frame falls into exactly one class, and each class has its counter.
 The checks are applied in the order of the table, so that a runt with a bad
-FCS is counted as a runt only.
+FCS is counted as a runt only. PAUSE frames that load the timer are counted
+once more on their own.
 
 ==============  ============================================================
 Class           Condition
@@ -387,10 +388,10 @@ frame error     no SFD after the preamble, or RX_DV falls before the first
 runt            fewer than 64 bytes
 oversize        more than 1,522 bytes
 FCS error       FCS mismatch or RX_ER
+good            good FCS and length, accepted address. PAUSE frames (type
+                0x8808, opcode 0x0001) are good frames that the PAUSE
+                decoder takes and does not forward.
 filtered        good FCS and length, address not accepted. Not forwarded.
-PAUSE           good FCS and length, accepted address, type 0x8808 and
-                opcode 0x0001. Taken by the PAUSE decoder, not forwarded.
-good            good FCS and length, accepted address, any other frame
 ==============  ============================================================
 
 Runts, oversize frames and FCS errors with an accepted address are
@@ -422,11 +423,10 @@ Port               Width  Meaning
 Every frame on the stream starts with ``rxf_first`` and ends with
 ``rxf_last``. An oversize frame is ended with ``rxf_last`` and bit 1 no later
 than its 1,519th byte, and its remaining bytes are dropped. When the
-crossing has no room for a byte, the frame is cut, ended with bit 0 once
-there is room, and counted as dropped. A frame whose first byte finds no
-room is dropped whole and counted. When an rx reset or a flush round of the
-crossing cuts a frame that the eth side has started, ``net_rx`` ends it with
-one extra byte that carries ``rxf_last`` and bit 0. A frame that a stopped
+crossing has no room for a byte, the frame is cut, ended with bit 0 and
+counted as dropped. When an rx reset or a flush round of the crossing cuts a
+frame that the eth side has started, ``net_rx`` ends it with ``rxf_last`` and
+bit 0 and counts it as dropped too. A frame that a stopped
 receive clock cuts stays open on the stream until the clock returns.
 Nothing in the eth domain waits for the end of a frame, so this holds up
 nothing but that frame.
@@ -578,26 +578,25 @@ because they are kept in the eth domain.
 =======  ========================  ======  ======  ==========================================
 Offset   Name                      Access  Reset   Contents
 =======  ========================  ======  ======  ==========================================
-0x000    ``RX_LINK``               R       0       the last in-band status: bit 0 link up,
-                                                   bits 2:1 speed (0 10 Mb/s, 1 100 Mb/s,
-                                                   2 1000 Mb/s), bit 3 full duplex. Bit 4 rx
-                                                   clock running (seen to toggle in the last
-                                                   2^14 eth cycles), bit 5 pause active
-0x001    ``RX_GOOD``               R       0       good frames (forwarded)
-0x002    ``RX_FCS_ERRORS``         R       0       FCS errors, any address
-0x003    ``RX_RUNTS``              R       0       runts, any address
-0x004    ``RX_OVERSIZE``           R       0       oversize frames, any address
-0x005    ``RX_FRAME_ERRORS``       R       0       frame errors (no SFD)
-0x006    ``RX_FILTERED``           R       0       good frames to other addresses
-0x007    ``RX_DROPS``              R       0       frames dropped or cut for lack of room in
-                                                   the crossing
-0x008    ``RX_PAUSE_FRAMES``       R       0       PAUSE frames that loaded the timer, pause
+0x000    ``RX_STATUS``             R       0       bit 0 pause active, bit 1 rx clock running
+                                                   (seen to toggle in the last 1,024 eth
+                                                   cycles), bits 5:2 the last in-band status:
+                                                   bit 2 link up, bits 4:3 speed (0 10 Mb/s,
+                                                   1 100 Mb/s, 2 1000 Mb/s), bit 5 full duplex
+0x001    ``RX_CLEAR``              W1      \       bit 0 clears 0x008 to 0x010
+0x002    ``RX_PAUSE``              R       0       bits 31:16 the pause timer in whole quanta,
+                                                   bits 15:0 the pause time of the last PAUSE
+                                                   frame that loaded it
+0x008    ``RX_GOOD``               R       0       good frames, PAUSE frames included
+0x009    ``RX_FILTERED``           R       0       good frames to other addresses
+0x00A    ``RX_FCS_ERRORS``         R       0       FCS errors, any address
+0x00B    ``RX_RUNTS``              R       0       runts, any address
+0x00C    ``RX_OVERSIZE``           R       0       oversize frames, any address
+0x00D    ``RX_FRAME_ERRORS``       R       0       frame errors (no SFD)
+0x00E    ``RX_DROPS``              R       0       frames dropped or cut by the crossing
+0x00F    ``RX_PAUSE_FRAMES``       R       0       PAUSE frames that loaded the timer, pause
                                                    time 0 included
-0x009    ``RX_PAUSED_CYCLES``      R       0       eth cycles with ``pause_active`` high
-0x00A    ``RX_PAUSE_TIME``         R       0       pause time of the last PAUSE frame, in
-                                                   quanta, bits 15:0
-0x00B    ``RX_PAUSE_LEFT``         R       0       eth cycles left on the pause timer
-0x00F    ``RX_CLEAR``              W1      \       bit 0 clears 0x001 to 0x009
+0x010    ``RX_PAUSED_CYCLES``      R       0       eth cycles with ``pause_active`` high
 0x040    ``SVC_STATUS``            R       0       bit 0 ARP reply held, bit 1 echo reply
                                                    held
 0x041    ``ARP_REPLIES``           R       0       ARP replies sent
@@ -623,10 +622,10 @@ Offset   Name                      Access  Reset   Contents
 =======  ========================  ======  ======  ==========================================
 
 Writes of ``LOOP_FRAMES``, ``LOOP_LENGTH`` and ``LOOP_SEED`` are ignored
-while the test runs. Every frame is counted in exactly one of 0x002 to
-0x006, 0x008 and 0x001. A frame that is dropped or cut is counted in
-``RX_DROPS`` as well. ``RX_LINK`` bits 3:0 are sampled as data from the rx
-domain, so a read during a change can mix two values.
+while the test runs. Every frame is counted in exactly one of 0x008 to
+0x00D. A frame that the crossing drops or cuts is counted in ``RX_DROPS`` as
+well. ``RX_STATUS`` bits 5:2 are sampled as data from the rx domain, so a
+read during a change can mix two values.
 
 Trace capture
 -------------
