@@ -422,7 +422,7 @@ Port               Width  Meaning
 
 Every frame on the stream starts with ``rxf_first`` and ends with
 ``rxf_last``. An oversize frame is ended with ``rxf_last`` and bit 1 no later
-than its 1,519th byte, and its remaining bytes are dropped. When the
+than its 1,522nd byte, and its remaining bytes are dropped. When the
 crossing has no room for a byte, the frame is cut, ended with bit 0 and
 counted as dropped. When an rx reset or a flush round of the crossing cuts a
 frame that the eth side has started, ``net_rx`` ends it with ``rxf_last`` and
