@@ -40,33 +40,34 @@ the next run must begin with a run start (``CONTROL`` bit 1).
 #. Write 1 to ``SDT_CONTROL`` (0xD000).
 #. Poll ``SDT_STATUS`` (0xD001) until bit 1 (done) is set, about 1.8 s later.
    Bit 4 (refused) means that a run was in progress.
-#. Read ``SDT_STATUS_A`` to ``SDT_CYCLES_A`` (0xD010 to 0xD018) for SDRAM A
-   and the same at 0xD020 to 0xD028 for SDRAM B.
+#. Read the nine result registers of each device, 0xD010 to 0xD018 for
+   SDRAM A and 0xD020 to 0xD028 for SDRAM B.
 
-The board passes when ``SDT_STATUS`` bit 2 is set and both ``SDT_CYCLES``
-registers read within 1% of 237,970,058. A test that passes much faster
-did not test the whole device (``SDT_SIZE`` at 0xD002 must read 0x9D).
+The board passes when ``SDT_STATUS`` bit 2 is set and ``SDT_SIZE`` (0xD002)
+reads 0x9D, which shows that the image tests the full device. Each
+``SDT_CYCLES`` register (0xD018, 0xD028) then reads about 238 million.
 
-When a device fails, its registers locate the fault.
+When a device fails, its registers locate the fault. The table gives the
+addresses of SDRAM A, and those of SDRAM B are 0x10 higher.
 
 =============================  =========================================================
-Register of the device         What it tells you
+Register                       What it tells you
 =============================  =========================================================
-``SDT_DQ_FAIL`` (0x11, 0x21)   the DQ lines that failed the walking ones and zeros. One
+``SDT_DQ_FAIL`` (0xD011)       the DQ lines that failed the walking ones and zeros. One
                                bit is an open or stuck line, two bits a short between
                                them.
-``SDT_DQM_FAIL`` (0x13,        the byte masks that failed. When the DQ mask holds the
-0x23)                          whole byte of a failing DQM, suspect the DQM first.
-``SDT_LINE_FAIL`` (0x12,       address pins A0 to A12 in bits 12:0 and BA0, BA1 in bits
-0x22)                          14:13 that are stuck or shorted
+``SDT_DQM_FAIL`` (0xD013)      the byte masks that failed. When the DQ mask holds the
+                               whole byte of a failing DQM, suspect the DQM first.
+``SDT_LINE_FAIL`` (0xD012)     address pins A0 to A12 in bits 12:0 and BA0, BA1 in bits
+                               14:13 that are stuck or shorted
 ``SDT_FIRST_ADDR``,            the first word that read back wrong. Bits 23:0 of the
 ``SDT_FIRST_WRITTEN``,         address are ``{bank, row, column}``. The differing bits
 ``SDT_FIRST_READ``             of the two words name the DQ of a bad cell.
-(0x14 to 0x16, 0x24 to 0x26)
-``SDT_ERRORS`` (0x17, 0x27)    words that read back wrong in every pass. A single bad
+(0xD014 to 0xD016)
+``SDT_ERRORS`` (0xD017)        words that read back wrong in every pass. A single bad
                                cell gives a handful. Thousands point to a line fault.
-``SDT_STATUS_A`` bits 14:12    the pass of the first failure: 2 data lines, 3 byte
-(0x10, 0x20)                   masks, 4 address lines, 5 march, 6 address in data
+device status (0xD010) bits    the pass of the first failure: 2 data lines, 3 byte
+14:12                          masks, 4 address lines, 5 march, 6 address in data
 =============================  =========================================================
 
 An error found only in the march or the address-in-data pass, with clean
