@@ -83,14 +83,25 @@ Port                         Dir    Domain  Function
 ``rgmii_txd[3:0]``           out    eth     to the pin, ODDRX1F inside
 ``run_enable``               in     ctrl    ``CONTROL`` bit 0, synchronized into
                                             eth inside
-``net_lb_req`` ...           \      eth     local bus of window 10
-``net_lb_rdata``
-``rgmii_rxc``                in     rx      receive clock from the pin, 125 MHz
-                                            at gigabit, the rx clock
+``eth_lb_req`` ...           \      eth     local bus of window 10
+``eth_lb_rdata``
+``rx_hold``, ``eth_hold``    in     async   close the rx or eth side of the
+                                            receive crossing, from
+                                            ``far_hold`` of the eth and rx
+                                            domains
+``rx_open``, ``eth_open``    out    \       the rx or eth side of the receive
+                                            crossing is open, on its own clock,
+                                            for ``far_open``
+``clk_rx``                   in     rx      ``rgmii_rxc`` from its pin, 125 MHz
+                                            at gigabit
 ``rst_rx``                   in     rx      rx reset, active high, asserted
                                             asynchronously
-``rgmii_rx_ctl``             in     rx      from the pin, IDDRX1F inside
-``rgmii_rxd[3:0]``           in     rx      from the pin, IDDRX1F inside
+``rgmii_rx_ctl``             in     rx      from the pin, DELAYG and IDDRX1F
+                                            inside
+``rgmii_rxd[3:0]``           in     rx      from the pin, DELAYG and IDDRX1F
+                                            inside
+``rx_activity[2:0]``         out    rx      toggles of RXC, RX_CTL and RXD
+                                            activity for ``PHY_RX``
 ``clk_ctrl``                 in     ctrl    50 MHz
 ``rst_ctrl``                 in     ctrl    power-up reset, active high
 ``lb_req`` ... ``lb_rdata``  \      ctrl    local register bus of the MDIO master
