@@ -459,8 +459,10 @@ during the test          issued, the test's requests in the controller
                          finish, and the port goes back to the slice within
                          300 cycles. The results found so far are kept.
 sdram reset              the test, its results and the controller are reset.
-                         The test does not resume, window 11 reads its reset
-                         values, and the device contents are lost.
+                         The test does not resume, and the device contents
+                         are lost. An access in the first cycle after the
+                         reset ends is answered normally and reads the reset
+                         values.
 =======================  ====================================================
 
 ``run_enable`` reaches each test through its own synchronizer, so a start

@@ -389,7 +389,9 @@ lane's own bit slip, with TRAIN (0xFC0), and every other word is one error of
 that lane. While the test runs it holds the receiver in state 2, so word
 errors neither move a slip nor end the training. After done or an abort the
 receiver goes on as usual, and when the tile stops sending TRAIN it takes
-the word offsets and waits for FS.
+the word offsets and waits for FS. A run that aborts the test therefore sees
+a receiver that ends its training as after any retrain, and its first frame
+is the first FS that the tile sends.
 
 =======================  ====================================================
 Event                    What happens
