@@ -473,6 +473,10 @@ eth        The records that had entered the record FIFOs and had not
            round discards, those in the packetizer's rings and the datagram
            in flight. A record that its lane writes after the reset arrives.
            No frame is lost.
+rx         The frame being received is cut and counted as dropped, and a PAUSE
+           or request in it is lost. The pause timer, the held replies and the
+           loopback test run on in the eth domain. No record, trace or frame
+           of the sensor is lost.
 =========  ===================================================================
 
 After a sensor reset the tap loader restores the saved taps in 1,032
