@@ -200,7 +200,8 @@ the rest of the pause.
 
 Block ``k`` is released when frame ``96k + 127`` has been written, and its
 groups must have been read before the writer starts frame ``96k + 256``,
-128 frame periods (256 ms) later. The lane finishes the block 144.9 ms after
+128 frame periods (256 ms) later. The corner-turn chapter counts 129
+periods, from the start of frame ``96k + 127``. The lane finishes the block 144.9 ms after
 the release, so it can stand still for 111.1 ms without losing a group. Each
 block period (192 ms) it has 47.1 ms without work, in which it makes up for
 a stall.
