@@ -17,8 +17,8 @@ Before you start
 ----------------
 
 #. Read ``VERSION`` (0x0001). The tests exist from 0x00030000 on.
-#. Make sure that no run is in progress: ``CONTROL`` (0x0002) bit 0 must be
-   0. A test started while it is set is refused, and setting it during a
+#. Make sure that no run is in progress, that is, ``CONTROL`` (0x0002) bit 0
+   is 0. A test started while it is set is refused, and setting it during a
    test aborts the test. After a run, wait until the status of its last
    block has arrived before you start the SDRAM self-test.
 #. Write the board's MAC address to ``ETH_SRC_MAC_H`` and ``ETH_SRC_MAC_L``
@@ -80,7 +80,7 @@ The test sends frames with a pseudo-random payload at line rate and checks
 every frame that comes back. You loop the path either inside the PHY or with
 a loopback plug in the RJ45 socket.
 
-#. Release the PHY reset: write 1 to 0x9002.
+#. Release the PHY reset by writing 1 to 0x9002.
 #. Set the PHY's receive clock delay on and its transmit clock delay off.
    The register depends on the PHY on the board, and the timing budget
    relies on this setting. You write a PHY register through the MDIO command
@@ -97,7 +97,7 @@ a loopback plug in the RJ45 socket.
 #. Write 1 to ``LOOP_CONTROL`` (0xC048) and poll ``LOOP_STATUS`` (0xC04C)
    until bit 1 (done) is set.
 #. Read ``LOOP_SENT`` to ``LOOP_MISSING`` (0xC04D to 0xC051).
-#. Take the PHY out of loopback: write 0x1340 to its register 0, which
+#. Take the PHY out of loopback by writing 0x1340 to its register 0, which
    restarts autonegotiation.
 
 The board passes when ``LOOP_STATUS`` bit 2 is set, which requires

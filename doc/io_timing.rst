@@ -116,7 +116,7 @@ errors, the DELAYG can be replaced by a DELAYF set from a register, as the
 sensor lanes do, and its tap found by a scan on the loopback test.
 
 A testbench of the receive path places the RXC edges at both ends of the
-budget: 0.8 ns after a data change and 0.8 ns before the next one, which is
+budget, 0.8 ns after a data change and 0.8 ns before the next one, which is
 the valid window of the PHY less the board and delay terms. At 100 and
 10 Mb/s the timing is looser, but the image does not decode those rates
 (network chapter, Receive path).

@@ -30,7 +30,7 @@ Module                 Function
 
 ``net_eth`` holds the packetizer, the framer, ``net_svc`` and ``mac_tx``.
 ``net_top`` adds ``rgmii_tx``, ``net_rx`` and the MDIO master of the ctrl
-domain, and it splits the local bus of window 10 on ``lb_addr[6]``: offsets
+domain, and it splits the local bus of window 10 on ``lb_addr[6]``. Offsets
 0x000 to 0x03F go to ``net_rx`` and 0x040 to 0x07F to ``net_svc``. Offsets
 above 0x07F read 0 and ignore writes. Trace capture runs on the sensor clock
 and is described at the end of this chapter.
@@ -569,8 +569,8 @@ sent. A stopped receive clock or a pulled plug therefore ends it with
 missing frames and never holds it. The test passes when every frame was
 sent, received and good.
 
-The test is refused while ``run_enable`` is set: its status shows refused,
-earlier results stay and nothing starts. An accepted start clears every
+The test is refused while ``run_enable`` is set. Its status then shows
+refused, earlier results stay and nothing starts. An accepted start clears every
 result. While the test runs, the arbiter sends no datagram and no reply, and
 the packetizer keeps its streams. Setting ``run_enable`` during the test
 aborts it at once. A frame already started completes, and records flow again

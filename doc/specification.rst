@@ -281,13 +281,13 @@ are therefore dropped first.
 
 For a pause from ``t0`` to ``t1`` (``pause_active`` high) at full size:
 
-* no trace frame that ends before ``t0 + 2 ms`` is lost;
-* at most one frame is cut while the link is paused. Its last datagram
+* No trace frame that ends before ``t0 + 2 ms`` is lost.
+* At most one frame is cut while the link is paused. Its last datagram
   carries flag bits 0 and 2 once the link resumes, and it is counted in
-  trace register 0x0403;
-* every frame that starts after ``t0 + 6 ms`` and before ``t1`` is skipped
-  whole, has no datagram and is counted in trace register 0x0402;
-* every frame that starts 2 ms or more after ``t1`` is whole.
+  trace register 0x0403.
+* Every frame that starts after ``t0 + 6 ms`` and before ``t1`` is skipped
+  whole, has no datagram and is counted in trace register 0x0402.
+* Every frame that starts 2 ms or more after ``t1`` is whole.
 
 The frames from ``t1`` to ``t1 + 2 ms`` can be whole, cut or skipped, because
 the backlog of about 23 record datagrams and two trace frames takes about
@@ -315,7 +315,7 @@ it stands still, counted from the release of the block that it is decoding,
 stays below ``128 P - D``, where ``D`` is its decode time of a block. At the
 top-level bench's frame of 384 wells and period of 16 µs, a pause of
 65,535 quanta is 2,097 frame periods, far beyond that, so it behaves as the
-overrun case of the top-level bench: the groups that the slices drop are
+overrun case of the top-level bench, and the groups that the slices drop are
 found from the status words and replayed as that case does.
 
 The full-rate network run works at full-size rates but has no lanes and no
