@@ -221,8 +221,9 @@ here with the routed delay bound it needs.
      - none, a level
    * - ctrl
      - eth, sensor, sdram
-     - ``run_enable`` for the board tests, one synchronizer in ``net_svc``,
-       in the sensor link test and in each SDRAM self-test
+     - ``run_enable`` for the board tests, one synchronizer each in
+       ``net_top`` for the loopback test, in the sensor link test and in
+       the register block of the SDRAM self-test
      - ``sync_bit``, a level
      - none, a level
    * - det
