@@ -465,9 +465,9 @@ sdram reset              the test, its results and the controller are reset.
                          values.
 =======================  ====================================================
 
-``run_enable`` reaches each test through its own synchronizer, so a start
-and a rising ``run_enable`` that meet are decided by the order in which the
-test sees them: the test is refused, or it starts and is aborted a few
+``run_enable`` reaches both tests through one synchronizer in the register
+block of window 11, so a start and a rising ``run_enable`` that meet are
+decided by the order in which the tests see them: the test is refused, or it starts and is aborted a few
 cycles later. Either way the run goes ahead, and the test shows refused or
 aborted.
 
