@@ -427,9 +427,11 @@ Self-test
 ---------
 
 Each device has an ``sdram_test`` in the sdram domain that tests the device
-and its board connections through the controller. A multiplexer between the
-corner-turn slice and the controller gives the controller's request port
-either to the slice or to the test, and its select is a register. Refresh
+and its board connections through the controller. A multiplexer
+(``sdram_port_mux``) between the corner-turn slice and the controller gives
+the controller's request port either to the slice or to the test, and its
+select is a register. ``sdram_test_regs`` holds the registers of window 11
+for both devices. Refresh
 stays with the controller, so the device keeps its contents through the
 test, and the test runs at the controller's full burst rate with bursts of
 eight words, as the corner turn does. Both tests start together from one
