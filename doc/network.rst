@@ -287,6 +287,8 @@ trace is 1,024 samples in parts of 480, 480 and 64, which is 3,318 bytes on
 the wire. The lanes decode for three quarters of the block period, so while
 they run the record rate is four thirds of its average. The link therefore
 runs at 55% on average and 72% at the busiest, a margin of 1.38 at the peak.
+ARP and echo replies add at most 98.4 Mb/s (see Transmit order), which
+gives 821.0 Mb/s and a margin of 1.22 at the busiest.
 
 Reset
 -----
