@@ -492,13 +492,17 @@ bursts run. It is sent as ``cmd_addr = {bank, row, col[8:3], 3'b000}``.
 =====  ======================  =================================================
 Phase  Pass                    Patterns
 =====  ======================  =================================================
-2      data lines              Bank 0, row 0, columns 0 to 63. Word ``i`` is
-                               ``1 << i`` for ``i`` below 32 and
-                               ``~(1 << (i - 32))`` above, written and read
-                               back. Every bit that differs marks its DQ. A
-                               stuck DQ fails one walk, and each DQ of a
-                               shorted pair fails one of the two walks, so
-                               both lines of a pair are marked.
+2      data lines              Bank 0, row 0, column 0, the same burst in eight
+                               rounds. Round ``r`` writes words ``8r`` to
+                               ``8r + 7`` and reads them back before the next
+                               round, where word ``i`` is ``1 << i`` for ``i``
+                               below 32 and ``~(1 << (i - 32))`` above. Every
+                               bit that differs marks its DQ. One burst address
+                               is used so that a faulty address line cannot
+                               make the rounds overwrite each other. A stuck DQ
+                               fails one walk, and each DQ of a shorted pair
+                               fails one of the two walks, so both lines of a
+                               pair are marked.
 3      byte masks              Bank 0, row 0, column 0. A burst of 0x5A5A5A5A,
                                then a burst of 0xA5A5A5A5 with ``wr_mask`` of
                                word ``k`` set to ``1 << k`` for ``k`` below 4
@@ -510,21 +514,25 @@ Phase  Pass                    Patterns
                                (the mask always acts, which also turns off the
                                lane on reads). One or two faulty DQ never mark
                                a DQM.
-4      address and bank lines  Over the line bits of the burst number (column
-                               bits 8:3, the 13 row bits and the 2 bank bits,
-                               21 at full size), set 1 is burst 0 and every
-                               burst with one line set, and set 2 is all ones
-                               and every burst with one line clear. Each set is
-                               written, 0 or all ones first, and read back in
-                               the same order. Even words hold ``{8'h00, L}``
-                               and odd words their complement, where ``L`` is
-                               the location's line bits. A failing burst marks
-                               the bits of ``word0 ^ L`` in which the two words
-                               came back complementary, so a DQ fault marks no
-                               line. A line stuck at 0 or 1 marks itself, two
-                               lines shorted to a wired AND or OR mark both,
-                               and a line that follows another marks the
-                               follower only.
+4      address and bank lines  Over the line bits of the burst number (the 2
+                               bank bits, column bits 3 to 8 and the 13 row
+                               bits, 21 at full size), set 1 is burst 0 and
+                               every burst with one line set, and set 2 is all
+                               ones and every burst with one line clear. Each
+                               set is written in that order of lines, 0 or all
+                               ones first, and read back in the same order.
+                               Bank lines come first, so that a faulty bank
+                               line cannot send a later read into another row
+                               and mark a row line. Even words hold
+                               ``{8'h00, a}`` and odd words their complement,
+                               where ``a`` is the burst's ``cmd_addr``. A
+                               failing burst marks the bits of ``word0 ^ a``
+                               in which the two words came back
+                               complementary, so a DQ fault marks no line. A
+                               line stuck at 0 or 1 marks itself, two lines
+                               shorted to a wired AND or OR mark both, and a
+                               line that follows another marks the follower
+                               only.
 5      March C-                ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
                                down(r1,w0); up(r0)`` over every burst, with 0
                                as 0x00000000 and 1 as 0xFFFFFFFF. The read and
@@ -585,7 +593,8 @@ Offset          Name                     Access  Reset   Contents
 ==============  =======================  ======  ======  =======================================
 
 The phase codes are 0 idle, 1 waiting for the port, 2 data lines, 3 byte
-masks, 4 address and bank lines, 5 March C- and 6 address in data. The first
+masks, 4 address and bank lines, 5 March C-, 6 address in data and 7 the
+last requests finishing, which shows only briefly before done. The first
 failure is the first word that differed in the order in which the words are
 checked. A start that is refused sets refused in ``SDT_STATUS`` and in both
 ``SDT_STATUS_d`` and changes nothing else. A start clears every result of

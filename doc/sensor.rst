@@ -401,10 +401,12 @@ start while              refused. ``refused`` is set and nothing else
 start while idle         done, refused, aborted, the word count and every
                          error count cleared, busy set. The test waits for
                          state 2 and then counts.
-start while busy         ignored
-``LINK_WORDS`` counted   done, busy clear
+start while busy         ignored. ``LINK_WORDS`` is taken at the start, so a
+                         write to it while busy changes only the register.
+``LINK_WORDS`` counted   done, busy clear. With ``LINK_WORDS`` at 0 the test
+                         is done as soon as the receiver reaches state 2.
 ``run_enable`` rises or  aborted, busy clear. The counts keep the words
-stop written while busy  counted so far.
+stop written while busy  counted so far. A stop while idle does nothing.
 sensor reset             every register of the window cleared, the settings
                          included, and a test in progress ended
 =======================  ====================================================
@@ -682,8 +684,8 @@ Code   Receiver state
 sensor_link_test (sclk domain, window 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register answers two ``sclk`` cycles after ``lb_req``. Offsets not listed
-read 0 and ignore writes, and a sensor reset clears every register.
+A register answers three ``sclk`` cycles after ``lb_req``. Offsets not
+listed read 0 and ignore writes, and a sensor reset clears every register.
 
 ==============  ======  ==========  ==============================================
 Address         Access  Reset       Contents
