@@ -462,7 +462,9 @@ error or another destination address is ignored.
 
 ``pause_active`` rises no later than one quantum (64 eth cycles) after the
 last FCS byte of the PAUSE frame is at the pins. From then on the transmit
-arbiter starts no frame of any kind, and the frame in flight completes. The
+arbiter starts no frame of any kind, and the frame in flight completes. A
+frame that was offered to the MAC or granted in the cycle in which
+``pause_active`` rises counts as in flight and is sent. The
 arbiter starts the next frame in the first cycle in which ``pause_active`` is
 low again, so the link resumes on a pause time of 0 or on expiry. The
 longest pause, 65,535 quanta, is 33.55 ms.
@@ -513,7 +515,10 @@ ICMP echo request  Ethernet type 0x0800, IPv4 with a header of 20 bytes
 =================  ==========================================================
 
 A request that meets these rules but arrives while a reply of its kind is
-still held is dropped and counted as a service drop. So is an ICMP packet to
+still held is dropped and counted as a service drop. For an echo request the
+slot is judged when its ICMP data begin (byte 38 of the frame), so a request
+is dropped if a reply is held then, even if that reply leaves before the
+request ends. So is an ICMP packet to
 the own address with IP options, and an echo request that is fragmented, has
 a total length below 28 or above 1,500 bytes, is shorter on the wire than
 its total length, or has a wrong checksum. Frames of other types and ARP
@@ -522,8 +527,10 @@ requests for other addresses are ignored without a count.
 Transmit order
 --------------
 
-The transmit arbiter in ``net_svc`` puts one frame at a time on ``mac_tx``
-and chooses when the MAC has finished the previous frame and its gap.
+The transmit arbiter in ``net_svc`` puts one frame at a time on ``mac_tx``.
+It chooses the next frame two eth cycles before the 12-byte gap after the
+previous frame ends, so that the chosen frame starts exactly 12 bytes after
+it, in this order:
 
 #. Nothing starts while ``pause_active`` is high.
 #. While the loopback test runs, only its frames are sent.
@@ -531,9 +538,12 @@ and chooses when the MAC has finished the previous frame and its gap.
    passed since the start of the previous reply.
 #. Otherwise the packetizer's next datagram is sent.
 
-A reply is therefore sent only between datagrams, never inside one, and
-replies take at most one frame of 1,538 bytes on the wire every 125 µs,
-98.4 Mb/s. The specification derives this limit from the link budget
+When nothing else is due, the datagram source owns the MAC, so on an idle
+link a datagram starts in the cycle in which the framer offers it. The
+spacing is counted from the cycle in which a reply is granted, and its first
+byte follows a cycle later. A reply is therefore sent only between
+datagrams, never inside one, and replies take at most one frame of
+1,538 bytes on the wire every 125 µs, 98.4 Mb/s. The specification derives this limit from the link budget
 (Service frames). A reply waits at most for the datagram in flight (12.2 µs)
 and the rest of the 125 µs, unless the link is paused.
 
