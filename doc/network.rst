@@ -543,9 +543,10 @@ link a datagram starts in the cycle in which the framer offers it. The
 spacing is counted from the cycle in which a reply is granted, and its first
 byte follows a cycle later. A reply is therefore sent only between
 datagrams, never inside one, and replies take at most one frame of
-1,538 bytes on the wire every 125 µs, 98.4 Mb/s. The specification derives this limit from the link budget
-(Service frames). A reply waits at most for the datagram in flight (12.2 µs)
-and the rest of the 125 µs, unless the link is paused.
+1,538 bytes on the wire every 125 µs, 98.4 Mb/s. The specification derives
+this limit from the link budget (Service frames). A reply waits at most for
+the datagram in flight (12.2 µs) and the rest of the 125 µs, unless the link
+is paused.
 
 Loopback test
 -------------
