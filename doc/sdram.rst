@@ -431,10 +431,9 @@ and its board connections through the controller. A multiplexer
 (``sdram_port_mux``) between the corner-turn slice and the controller gives
 the controller's request port either to the slice or to the test, and its
 select is a register. ``sdram_test_regs`` holds the registers of window 11
-for both devices. Refresh
-stays with the controller, so the device keeps its contents through the
-test, and the test runs at the controller's full burst rate with bursts of
-eight words, as the corner turn does. Both tests start together from one
+for both devices. Refresh stays with the controller, so the device keeps its
+contents through the test, and the test runs at the controller's full burst
+rate with bursts of eight words, as the corner turn does. Both tests start together from one
 register in window 11 and run independently, so a fault in one device does
 not stop the other.
 
@@ -469,15 +468,17 @@ sdram reset              the test, its results and the controller are reset.
 
 ``run_enable`` reaches both tests through one synchronizer in the register
 block of window 11, so a start and a rising ``run_enable`` that meet are
-decided by the order in which the tests see them: the test is refused, or it starts and is aborted a few
-cycles later. Either way the run goes ahead, and the test shows refused or
-aborted.
+decided by the order in which the tests see them. The test is refused, or
+it starts and is aborted a few cycles later. Either way the run goes ahead,
+and the test shows refused or aborted.
 
 While the test owns the port, the slice sees ``cmd_ready``, ``wr_ready`` and
-``rd_valid`` low. With ``run_enable`` low the slice drops its pixel words and
-sends no request, so it only waits. You must start the test only after the
-status of the last block of the run has arrived, and start the next run with
-a run start, because the test overwrites every word of the device. The
+``rd_valid`` low. With ``run_enable`` low the slice drops its pixel words,
+and once the status of the last block of the run has arrived it has no group
+left to read, so it only waits. You must therefore start the test only after
+that status has arrived, and start the next run with a run start, because
+the test overwrites every word of the device. The test itself checks only
+``run_enable``. The
 specification gives the reasons (Run after a self-test).
 
 Passes
