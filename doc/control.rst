@@ -671,8 +671,9 @@ The receive pins now feed IDDRX1F cells, which leave no path from the pads
 to other fabric logic, so ``PHY_RX`` takes its three bits from ``net_rx``.
 Bit 0 is a toggle of the rx clock and bits 1 and 2 come from the IDDRX1F
 outputs, each held in the rx domain and taken into the ctrl domain through a
-two-flop synchronizer. The bits keep their meaning, except that an rx domain
-held in reset with a running clock shows bit 0 only.
+two-flop synchronizer. The bits keep their meaning while the rx domain runs.
+While it is in reset or its clock is stopped the toggles stand still, so all
+three bits read 0 after the next window.
 
 The configuration port shifts mode 0, most significant bit first, and samples
 ``sensor_cfg_miso`` on the rising edge of ``sensor_cfg_sck`` through a
