@@ -404,7 +404,8 @@ FCS error       FCS mismatch or RX_ER
 good            good FCS and length, accepted address. PAUSE frames (type
                 0x8808, opcode 0x0001) are good frames that the PAUSE
                 decoder takes and does not forward.
-filtered        good FCS and length, address not accepted. Not forwarded.
+filtered        good FCS and length, address not accepted, or a PAUSE frame
+                to the broadcast address. Not forwarded.
 ==============  ============================================================
 
 Runts, oversize frames and FCS errors with an accepted address are
