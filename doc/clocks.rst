@@ -177,10 +177,11 @@ here with the routed delay bound it needs.
      - pointer skew under one eth or rx period (8 ns)
    * - rx
      - eth
-     - in-band link status of the PHY (4 bits, ``RX_STATUS``)
-     - two-flop synchronizer, sampled as data
-     - none. A read during a change can mix two values, so the field is
-       for display only
+     - in-band link status of the PHY (4 bits, ``RX_STATUS``) and a
+       toggle of the rx clock for its running bit
+     - two-flop synchronizers, sampled as data
+     - none. A read of the status during a change can mix two values, so
+       the field is for display only, and the toggle is counted
    * - eth
      - rx
      - own MAC address for the address filter (48 bits)

@@ -184,7 +184,9 @@ Offset   Name               Access   Reset         Contents
                                                    trace enable, bits 12:8 reset the sensor,
                                                    sdram, eth, det or rx domain (W1)
 0x003    ``STATUS``         R        \             bits 4:0 domain in reset (sensor, sdram, eth,
-                                                   det, rx), bits 15:8 ``status_async``, bit 16
+                                                   det, rx), bit 5 Ethernet link not up at
+                                                   1000 Mb/s (in-band status of the PHY, from
+                                                   ``net_rx``), bits 15:8 ``status_async``, bit 16
                                                    parameter apply pending, bit 17 active
                                                    parameter bank
 0x004    ``IRQ_MASK``       RW       0             ``mcu_irq`` is high while any ``STATUS`` bit

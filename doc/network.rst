@@ -19,7 +19,7 @@ Module                 Function
                        datagrams, service frames and test frames on the MAC
 ``mac_tx``             adds preamble, SFD and FCS and keeps the interframe gap
 ``rgmii_tx``           puts the bytes on the DDR pins and forwards TXC
-``rgmii_rx``           takes RX_CTL and RXD from the DDR pins in IDDRX1F cells
+``rgmii_rx_pins``      takes RX_CTL and RXD from the DDR pins in IDDRX1F cells
 ``mac_rx``             finds preamble and SFD, checks FCS and length, filters
                        on the destination address and reads the in-band link
                        status
@@ -346,8 +346,8 @@ clock net from the clock pin J19 and is the rx clock. ``rgmii_rx_ctl`` and
 ``rgmii_rxd[3:0]`` each pass a DELAYG in its ``SCLK_CENTERED`` mode, which
 makes up for the delay of the clock network, and are taken by an IDDRX1F on
 the rx clock. The rising edge carries RXD bits 3:0 and RX_DV, and the
-falling edge carries bits 7:4 and RX_DV xor RX_ER, so ``rgmii_rx`` hands
-``mac_rx`` one byte per rx cycle. The PHY must add its receive clock delay,
+falling edge carries bits 7:4 and RX_DV xor RX_ER, so ``rgmii_rx_pins``
+hands ``mac_rx`` one byte per rx cycle. The PHY must add its receive clock delay,
 which you set through MDIO (see the external interface timing budgets).
 RX_ER with RX_DV low (false carrier or carrier extension) is ignored.
 
@@ -410,14 +410,20 @@ filtered        good FCS and length, address not accepted, or a PAUSE frame
 
 Runts, oversize frames and FCS errors with an accepted address are
 forwarded with their error bits, so that a consumer that started to parse
-them can drop them. A frame with no SFD is never forwarded. A VLAN-tagged
+them can drop them. A frame needs at least 6 bytes to pass the filter, so a
+shorter one is counted but not forwarded. ``mac_rx`` decides the filter and
+PAUSE on the sixteenth byte, so the bytes pass a 16-byte delay line before
+the crossing, and every frame, forwarded or not, sends its class to the eth
+side as an end word through the crossing. A frame with no SFD is never forwarded. A VLAN-tagged
 frame is a good frame like any other, and the responders ignore it because
 its type field is 0x8100.
 
 Receive stream
 ~~~~~~~~~~~~~~
 
-Bytes cross from the rx domain into eth through an ``async_fifo``. The eth
+Bytes cross from the rx domain into eth through an ``async_fifo`` of 32
+words of 11 bits in distributed RAM, which the eth side reads in every
+cycle. The eth
 side of ``net_rx`` drives the receive stream of ``net_svc``, which has no
 ready, because every consumer takes a byte in every cycle.
 
