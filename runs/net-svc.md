@@ -16,7 +16,7 @@ removed as unused. Its source list also gained `rtl/pkg/pc_pkg.sv`, which
 
 | Commit | Change | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path |
 |---|---|---|---|---|---|---|---|
-| main 2792c76 | before | 3,075 | 4,363 | 170.44 | | | |
+| main 2792c76 | before | 3,075 | 4,363 | 170.44 | 182.92 | 178.95 | |
 | 5e34b25 | first complete `net_svc`, frames judged in three stages | 5,198 | 6,472 | 157.63 | | | echo length and checksum tests with adders, into the drop flag |
 | d4ed977 | length and checksum tests as registered flags and equality compares | 5,149 | 6,457 | 152.98 | 153.26 | 153.82 | seed 1 the settings crossing through the packetizer into the framer (5.2 ns of routing), seed 2 a test frame position compare into the enable of the 144-bit header, seed 3 the test control through the arbiter's choice |
 | c047890 | generator request, reply spacing and end-of-gap flag registered, header shifted on every byte | 5,223 | 6,460 | 167.87 | 163.40 | | seed 2 a reply request through the choice into the clear of the spacing counter |
@@ -36,9 +36,10 @@ seed 2  Info: Max frequency for clock 'clk_eth': 167.59 MHz (PASS at 167.00 MHz)
 seed 3  Info: Max frequency for clock 'clk_eth': 169.61 MHz (PASS at 167.00 MHz)
 ```
 
-All three seeds meet 167 MHz, seeds 1 and 2 with less than 1 MHz to spare,
-against 170.44 MHz on main for seed 1. The last worst paths are one-cycle paths with three to
-five LUT levels. The arbiter adds one LUT level between the framer's byte
+All three seeds meet 167 MHz, seeds 1 and 2 with less than 1 MHz to spare.
+Main reached 170.44, 182.92 and 178.95 MHz on the same seeds, so the service
+logic costs the domain 2.5 to 15.3 MHz of its margin out of context. The
+last worst paths are one-cycle paths with three to five LUT levels. The arbiter adds one LUT level between the framer's byte
 and the MAC's FCS register, which is where seed 2 now ends.
 
 `net_eth` alone (`SEED=1 bash tb/net/ooc.sh net_eth`) went from 177.90 MHz on
@@ -50,12 +51,12 @@ and 3 were not run for it.
 
 ## Full-rate run
 
-`tb/net/full_rate.sh` (32 blocks, 6.144 s simulated) was run on main and
-on commit 5389c91, in which the arbiter first chose its owner two cycles
-before the gap ends. Both ended `10 passed, 0 failed`, and every figure is
-the same:
+`tb/net/full_rate.sh` (32 blocks, 6.144 s simulated) was run on main, on
+commit 5389c91, in which the arbiter first chose its owner two cycles before
+the gap ends, and on f9df3bd, whose arbiter registers its choice flags. All
+three ended `10 passed, 0 failed`, and every figure is the same:
 
-| Figure | Main 2792c76 | 5389c91 |
+| Figure | Main 2792c76 | 5389c91 and f9df3bd |
 |---|---|---|
 | Datagrams | 268,403 records (268,340 full), 9,154 trace, 32 status | same |
 | Frames good / bad | 277,589 / 0 | same |
@@ -65,16 +66,14 @@ the same:
 | Busiest millisecond | 772.2 Mb/s | same |
 | Worst record latency | 0.135 ms | 0.135 ms |
 | Record port held off | 0 and 0 cycles | same |
-| Wall time | 732 s | 1,061 s on a busier machine |
+| Wall time | 732 s | 1,061 s and 1,322 s on a busier machine |
 
 The run drives no received frame, so the arbiter only ever grants the
 record path, and the run shows that this costs no cycle.
 
 ## Not covered
 
-The full-rate run carries no ARP, echo or PAUSE traffic, and it was not
-repeated on the final commit, whose arbiter registers its choice flags with
-the same choice cycles. In `make
+The full-rate run carries no ARP, echo or PAUSE traffic. In `make
 synth` of the whole image the receive stream of `net_eth` is still tied to
 zero until the receive path is connected, so the responder and checker are
 removed there and the image count understates the service logic.
