@@ -1414,10 +1414,20 @@ period-floor-below  old period   five cut frames ``n + 1`` to ``n + 5``,     3
 
 The table gives each new period as a ratio and in ctrl cycles. The missing
 counts include the three skipped starts. The range cases take
-the ends of the accepted range of the specification (0.75 and 1.91 times
-the nominal period) as ratios of the bench's period. Their lanes and SDRAM
-ports run at the bench's rates, so they check the numbering and the relearn
-and not the lane rate at those periods.
+the ends of the accepted range as ratios of the bench's period. Their lanes
+and SDRAM ports run at the bench's rates, so they check the numbering and
+the relearn and not the lane rate at those periods.
+
+The two range cases still run 0.75 and 1.91 times, the range that the
+specification accepted before release 1.2. It now accepts 0.755 to 1.40
+times (Frame period), and the cases must move to those ends:
+``period-range-low`` to 0.755 times (56.59 cycles), numbered as
+``period-lower``, and ``period-range-high`` to 1.40 times (104.94 cycles).
+A raise by less than 1.5 costs no number, so ``period-range-high`` is then
+numbered as ``period-lower`` too (S1 ``n + 1``, S2 ``n + 2`` relearned,
+3 missing). The planner holds no constant for the accepted range, because
+it learns any period from the floor up to 2^24 - 1 cycles, so no RTL
+changes with the range.
 
 On the planner of commit 8c5e098 every period case passes, and the whole
 bench ends ``79 passed, 0 failed`` in 4 min 39 s on one core (commit

@@ -114,7 +114,7 @@ sensor control 0x0010 + l       the moved lane's slip and word offset, one bit
 ==============================  ==============================================
 
 The frame period is set by the number of IDLE slots, and the sensor clock
-stays at 300 MHz. The image keeps up with periods from 1.50 ms to 3.82 ms at
+stays at 300 MHz. The image accepts periods from 1.51 ms to 2.80 ms at
 full size, as the specification derives, and learns a new period in
 mid-run.
 

@@ -107,35 +107,85 @@ Step                                                         Time
 ===========================================================  ==========
 From frame 96k to the end of frame 96(k+1)+127, 224 frames   448 ms
 Transfer of that frame into the ring                         0.1 ms
-Decoding of block k+1, last group of a lane                  143.8 ms
+Decoding of block k+1, 6,144 groups of 2,063 cycles          144.9 ms
 Traceback and pulse former of the last group                 0.05 ms
 Record FIFO, datagram flush time-out and link                0.2 ms
-Total                                                        592 ms
+Total                                                        593 ms
 ===========================================================  ==========
 
+At a frame period ``P`` the first step takes 224P, and the decoding takes
+``D(P)``, the longer of the lane's 144.9 ms and the link time of the block's
+records (see Frame period). The worst latency without a pause is therefore
+``W0(P) = 224P + D(P) + 0.35 ms``.
+
 When frames are missing the watchdog declares each one after 1.5 periods,
-which adds at most 1 ms per block, so the bound holds through a sensor stop.
+which adds at most half a period per block, so the bound holds through a
+sensor stop.
 
 Frame period
 ------------
 
 The sensor sets its frame period through blanking, while its clock stays at
 300 MHz within the ±5 % of the clock monitor. The image accepts a period
-from 1.50 ms to 3.82 ms at full size, 0.75 to 1.91 times the nominal 2 ms,
-and its lanes keep up with every frame in that range.
+from 1.51 ms to 2.80 ms at full size, 0.755 to 1.40 times the nominal 2 ms.
+In that range its lanes keep up with every frame, and every record leaves
+within one second for any pause that loses no record (see Pause reach).
 
 ==================================  ==========================================  ========
 Limit                               Arithmetic                                  Period
 ==================================  ==========================================  ========
 Readout of a frame by the sensor    (512 x 129 + 1) slots x 20 ns               1.32 ms
-Detector rate, 175 M well-steps/s   2 ms x 131.1 / 175                          1.50 ms
-Record latency, 1 s                 (1,000 - 144.1) ms / 224 frames             3.82 ms
+Detector rate, 2,063 cycles/group   144.9 ms / 96 frames                        1.51 ms
+Record latency with the full reach  (1,000 - 0.35) ms / 352 frames              2.84 ms
+Accepted, rounded down              1.40 x 2 ms                                 2.80 ms
 Period the corner turn can learn    0.98 ms to 2^24 ctrl cycles                 335 ms
 ==================================  ==========================================  ========
 
-Below 1.50 ms the frames are still received, numbered and written, but the
+The upper limit comes from the latency. Block ``k+1`` is released 224
+periods after the start of frame ``96k`` and must be read before the writer
+starts frame ``96k + 352``, 128 periods later. A pause that the lanes ride
+out without losing a record therefore adds at most ``128P - D(P)`` to
+``W0(P)``, and the worst latency becomes ``352P + 0.35 ms`` whatever the
+decode time. That is below one second up to 2.84 ms, so in the accepted
+range the pause that loses records is always shorter than the pause that
+breaks the bound. The range stops at 2.80 ms to leave 14 ms for a late
+watchdog and for the drain of the record buffers.
+
+At long periods the link, not the lanes, sets the decode time. A block
+holds 96P of frames, so at 20 pulses per well per second it makes
+196,608 x 20 x 96P records, 4,194P datagrams (P in ms) of 12.18 µs on the
+wire, which is 51.1P of link time. With the replies at their limit
+(98.4 Mb/s) and the trace (13 Mb/s x 2 ms / P), the records get the rest of
+the link, so the block's records take
+
+::
+
+   L(P) = 51.1P / (1 - 0.0984 - 0.026 ms / P)
+
+and ``D(P)`` is the longer of ``L(P)`` and 144.9 ms. The lanes become
+link-bound above 2.53 ms with the replies at their limit and above 2.82 ms
+without them.
+
+=============  ===========  ===========  ===========  =======================
+Period         ``L(P)``     ``D(P)``     ``W0(P)``    Note
+=============  ===========  ===========  ===========  =======================
+1.51 ms        87.2 ms      144.9 ms     483.5 ms     shortest accepted
+2.00 ms        114.9 ms     144.9 ms     593.2 ms     nominal
+2.80 ms        160.3 ms     160.3 ms     787.8 ms     longest accepted
+3.82 ms        218.0 ms     218.0 ms     1,074.1 ms   not accepted, late
+                                                      without any pause
+=============  ===========  ===========  ===========  =======================
+
+The corner turn learns any period up to 2^24 ctrl cycles and keeps calling,
+so a longer period is not refused. The image makes no promise of the
+one-second bound there, and nothing in the record stream marks it. You see
+the learned period in corner-turn register 0x0003 in ctrl cycles, and a
+reading above 140,000 (2.80 ms at 50 MHz) or below 75,500 (1.51 ms) means
+that the sensor runs outside the accepted range.
+
+Below 1.51 ms the frames are still received, numbered and written, but the
 lanes fall behind. At 1.4 ms (0.7 times the nominal period) a block commits
-every 134.4 ms while a lane takes 143.8 ms to decode it, so after about four
+every 134.4 ms while a lane takes 144.9 ms to decode it, so after about four
 blocks a lane reaches the overwrite limit and blocks are abandoned as
 overruns. The busiest SDRAM window, an active line while its lane decodes,
 does not change with the period, because the line rate is that of the link.
@@ -222,19 +272,54 @@ block, because a pause in the lane's idle time costs nothing until the next
 block is released. One PAUSE frame cannot reach it, and
 a host must send 3.3 maximal pauses in a row to do so. The record latency
 rises by the time the lane stood still, so the worst latency while no record
-is lost is 592 + 111.1 = 703 ms (see Record latency), inside the one second
+is lost is 593 + 111.1 = 704 ms (see Record latency), inside the one second
 of the requirements.
 
-Repeated pauses are ridden out while the link, over each block period,
-still carries the average load. With the records, trace and status at
-545.3 Mb/s and replies at their limit of 98.4 Mb/s (see Service frames), the
-link may be paused for up to 35% of every 192 ms, or 45% without replies.
-At the shortest frame period of 1.50 ms the margin shrinks to
-128 x 1.50 - 144.9 = 47.1 ms, and the lanes have no time left over in which
-to make up a stall, so every pause then adds to the lateness of the lanes.
-Note that with the measured 2,063 cycles per group a lane needs 144.9 ms
-per block, so the lanes keep pace only down to a period of 1.509 ms, not the
-1.50 ms that the Frame period table derives from 2,048 cycles.
+Repeated pauses are limited by the lane's time, not by the link's
+bandwidth. A lane must decode for 144.9 ms of every 192 ms block period, and
+while the link is paused it stands still after the first 0.40 ms. It keeps
+pace while it stands still for no more than its 47.1 ms of idle time per
+block period, so the link may be paused for at most 47.5 ms (92,800 quanta)
+of every 192 ms, 24.7%, whatever the reply load. The link's bandwidth alone
+would allow more. With the records, trace and status at 545.3 Mb/s and the
+replies at their limit of 98.4 Mb/s (see Service frames), the link still
+carries the average load while paused for 35% of the time, or 45% without
+replies, but the lanes cannot catch up at that share.
+
+Above 24.7% a lane falls further behind in every block, and a block is
+abandoned once the lateness passes the reach. A host that sends two maximal
+pauses back to back at every block release pauses the link for 67.1 ms of
+each 192 ms (35%). The lane stands still for 66.7 ms per block and gains
+only 47.1 ms, so it ends block 1 211.6 ms after its release, block 2
+231.2 ms, block 3 250.8 ms and block 4 270.4 ms, past the limit of 256 ms.
+Block 4 is abandoned about 0.83 s after the pauses begin. In general, when
+a lane stands still for ``S`` in every block period from the release on, the
+first block that is abandoned is the ``n``-th, the smallest ``n`` with
+
+::
+
+   D + S + (n - 1) (S - (96P - D)) > 128P
+
+and no block is abandoned while ``S`` is at most ``96P - D``.
+
+The same rules give the reach at every accepted period, with ``D`` the
+decode time ``D(P)`` of the Frame period section (replies at their limit).
+
+=========  ===============  ===============  ===============  ==============
+Period     Reach            Worst latency    Lane idle per    Longest
+           ``128P - D``     within the       block period     sustained
+                            reach            ``96P - D``      pause share
+=========  ===============  ===============  ===============  ==============
+1.51 ms    48.4 ms          531.9 ms         0.06 ms          0.3%
+2.00 ms    111.1 ms         704.4 ms         47.1 ms          24.7%
+2.80 ms    198.1 ms         985.9 ms         108.5 ms         40.4%
+=========  ===============  ===============  ===============  ==============
+
+One maximal pause (33.55 ms) lies within the reach at every accepted
+period. At 2.80 ms the lanes are link-bound, so the lane stands still for
+the whole pause and the 0.40 ms of buffers buys nothing. At 1.51 ms the
+lanes have almost no idle time, so every pause adds to their lateness until
+the frame period grows or the 48.4 ms are used up.
 
 Beyond the reach, the loss is that of an overrun (corner-turn chapter, Group
 execution, and Free and status). A group whose last read is accepted after
@@ -317,6 +402,15 @@ top-level bench's frame of 384 wells and period of 16 µs, a pause of
 65,535 quanta is 2,097 frame periods, far beyond that, so it behaves as the
 overrun case of the top-level bench, and the groups that the slices drop are
 found from the status words and replayed as that case does.
+
+Two more cases check the limits of this section, with the figures of
+their own frame. A case of repeated pauses starts a pause at every block
+release that keeps the lanes standing still for ``S`` per block. With ``S``
+above ``96P - D`` the overrun bit must first appear in the block that the
+rule above names, and with ``S`` below it no block may be abandoned and every
+record must arrive bit for bit. A case at the longest accepted period sends
+one maximal pause as a block is released, at the busiest load, and checks
+every record against ``352P + 0.35 ms``.
 
 The full-rate network run works at full-size rates but has no lanes and no
 corner turn. It can show the network side of one maximal pause: the records
