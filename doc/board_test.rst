@@ -77,8 +77,11 @@ Ethernet loopback test
 ----------------------
 
 The test sends frames with a pseudo-random payload at line rate and checks
-every frame that comes back. You loop the path either inside the PHY or with
-a loopback plug in the RJ45 socket.
+every frame that comes back. You loop the path inside the PHY, which every
+board can do. A loopback plug in the RJ45 socket also tests the traces from
+the PHY to the socket and the magnetics, but only with a PHY that has an
+external loopback mode, because a plug returns the PHY's own 1000BASE-T
+signals and the link cannot come up through it otherwise.
 
 #. Release the PHY reset by writing 1 to 0x9002.
 #. Set the PHY's receive clock delay on and its transmit clock delay off.
@@ -88,17 +91,24 @@ a loopback plug in the RJ45 socket.
    address. Poll 0x9001 until bit 31 (busy) is clear before the next
    command.
 #. For the PHY's own loopback, write its control register (register 0) with
-   0x4140: loopback, 1000 Mb/s, full duplex, no autonegotiation. For a plug,
-   leave autonegotiation on and wait until ``RX_STATUS`` (0xC000) reads link
-   up at 1000 Mb/s (bits 4:2 equal 0b101).
+   0x4140: loopback, 1000 Mb/s, full duplex, no autonegotiation.
+#. For a plug, fit it and put the PHY into its external loopback mode. Write
+   register 9 with 0x1A00 (manual MASTER), register 0 with 0x0140
+   (1000 Mb/s, full duplex, no autonegotiation) and set the PHY's own
+   external loopback bit, whose register depends on the PHY. Then wait up to
+   1 s until ``RX_STATUS`` (0xC000) reads link up at 1000 Mb/s (bits 4:2
+   equal 0b101). If it does not, the PHY cannot loop through a plug. Record
+   the plug variant as not run, with the traces to the socket and the
+   magnetics untested, and go on with the PHY's own loopback.
 #. Write ``LOOP_FRAMES`` (0xC049), ``LOOP_LENGTH`` (0xC04A) and, if you
    like, ``LOOP_SEED`` (0xC04B). 100,000 frames of 1,518 bytes take 1.23 s,
    and 100,000 frames of 64 bytes take 0.07 s. Run both lengths.
 #. Write 1 to ``LOOP_CONTROL`` (0xC048) and poll ``LOOP_STATUS`` (0xC04C)
    until bit 1 (done) is set.
 #. Read ``LOOP_SENT`` to ``LOOP_MISSING`` (0xC04D to 0xC051).
-#. Take the PHY out of loopback by writing 0x1340 to its register 0, which
-   restarts autonegotiation.
+#. Take the PHY out of loopback. After a plug, clear the external loopback
+   bit and write 0x0200 to register 9. Then write 0x1340 to register 0,
+   which restarts autonegotiation.
 
 The board passes when ``LOOP_STATUS`` bit 2 is set, which requires
 ``LOOP_SENT`` and ``LOOP_RECEIVED`` both equal to ``LOOP_FRAMES`` and the
@@ -123,8 +133,9 @@ a few missing or FCS errors           marginal signal integrity. Run the test ag
 
 The transmit side has no check of its own in this test. A fault on a
 transmit line shows as FCS errors, like one on a receive line. In the PHY's
-own loopback the board traces and the magnetics are not tested, and the plug
-covers them.
+own loopback the traces from the PHY to the socket and the magnetics are not
+tested. Only the plug variant covers them, and only on a PHY with an
+external loopback mode.
 
 Sensor link test
 ----------------

@@ -103,16 +103,24 @@ up at 1000 Mb/s             frames are received and checked (network chapter,
 up at 100 or 10 Mb/s        the clock runs at 25 or 2.5 MHz and the PHY
                             sends each nibble twice. No SFD is found, so
                             every frame is counted as a frame error and none
-                            is forwarded. ``RX_STATUS`` shows the speed.
+                            is forwarded. ``RX_STATUS`` shows the speed, and
+                            ``STATUS`` bit 5 is set. Datagrams sent in this
+                            state are lost (network chapter, PHY bring-up).
 down, cable pulled          the clock may stop. The eth side of the crossing
                             sees no byte, a frame that was being received
                             stays open on the receive stream until the clock
                             returns, and a pause in progress expires by its
-                            own timer on the eth clock.
+                            own timer on the eth clock. ``STATUS`` bit 5 is
+                            set once ``RX_STATUS`` bit 1 falls, within
+                            2,048 eth cycles.
 ==========================  =================================================
 
 The transmit path runs on the eth clock and the transmitter never waits for
-the receiver, so datagrams go out whatever the rx clock does.
+the receiver, so datagrams go out whatever the rx clock does. They reach the
+host only on a link at 1000 Mb/s, because ``rgmii_tx`` always sends one byte
+per 8 ns on a 125 MHz TXC. ``STATUS`` bit 5 shows a link that is not up at
+1000 Mb/s full duplex, and ``mcu_irq`` can report it (control chapter,
+Register file).
 
 Clock crossings
 ---------------
@@ -172,16 +180,32 @@ here with the routed delay bound it needs.
      - pointer skew under one eth period
    * - rx
      - eth
-     - received bytes with first, last and error marks (``net_rx``)
+     - received bytes, and one end word per frame, forwarded or not, with
+       its class and a mark of refused words (``net_rx``). Every receive
+       counter, ``RX_DROPS`` included, counts these words in eth.
      - ``async_fifo``
      - pointer skew under one eth or rx period (8 ns)
    * - rx
      - eth
-     - in-band link status of the PHY (4 bits, ``RX_STATUS``) and a
-       toggle of the rx clock for its running bit
+     - in-band link status of the PHY (4 bits, ``RX_STATUS`` and
+       ``STATUS`` bit 5)
      - two-flop synchronizers, sampled as data
-     - none. A read of the status during a change can mix two values, so
-       the field is for display only, and the toggle is counted
+     - none. A read of ``RX_STATUS`` during a change can mix two values.
+       ``STATUS`` bit 5 takes a status only after it has read the same in
+       two eth cycles in a row, so a change never shows a mixed value there.
+   * - rx
+     - eth
+     - rx clock toggle for ``RX_STATUS`` bit 1, inverted every 16 rx cycles
+     - two-flop synchronizer, changes counted in windows of 1,024 eth
+       cycles
+     - skew under 15 eth periods (120 ns), so that every level of 16 rx
+       cycles at 125 MHz is seen. At 25 and 2.5 MHz a level lasts 640 ns
+       and 6.4 µs, so every window of 8.19 µs still sees a change.
+   * - eth
+     - ctrl
+     - Ethernet link not up at 1000 Mb/s (``STATUS`` bit 5)
+     - ``sync_bit``, a level
+     - none, a level
    * - eth
      - rx
      - own MAC address for the address filter (48 bits)

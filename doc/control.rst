@@ -185,10 +185,9 @@ Offset   Name               Access   Reset         Contents
                                                    sdram, eth, det or rx domain (W1)
 0x003    ``STATUS``         R        \             bits 4:0 domain in reset (sensor, sdram, eth,
                                                    det, rx), bit 5 Ethernet link not up at
-                                                   1000 Mb/s (in-band status of the PHY, from
-                                                   ``net_rx``), bits 15:8 ``status_async``, bit 16
-                                                   parameter apply pending, bit 17 active
-                                                   parameter bank
+                                                   1000 Mb/s full duplex (below), bits 15:8
+                                                   ``status_async``, bit 16 parameter apply
+                                                   pending, bit 17 active parameter bank
 0x004    ``IRQ_MASK``       RW       0             ``mcu_irq`` is high while any ``STATUS`` bit
                                                    under a mask bit is high
 0x005    ``SCRATCH``        RW       0             no function
@@ -226,6 +225,17 @@ bit 4 rises with bit 2.
 (``run_start`` and the reset requests). ``run_enable``, ``trace_enable`` and
 ``run_start`` are ctrl-domain outputs of ``ctrl_core``, and each unit that
 uses one brings it into its own clock with ``sync_bit`` or ``pulse_sync``.
+
+``STATUS`` bit 5 is a level made by ``net_rx`` in the eth domain and brought
+into ctrl with ``sync_bit``. It is 0 only while ``RX_STATUS`` bit 1 shows the
+rx clock running and the in-band status reads link up, 1000 Mb/s and full
+duplex (``RX_STATUS`` bits 5:2 equal to 0b1101). ``net_rx`` takes a status
+for the bit only after it has read the same in two eth cycles in a row. The
+bit is 1 after power-up, while the eth domain is in reset and until the
+first good status has arrived, so you set its ``IRQ_MASK`` bit only after
+the link is up (network chapter, PHY bring-up). Datagrams sent while the
+bit is 1 do not reach the host and are counted nowhere in the image. Run
+control sees them as a gap in the datagram sequence numbers.
 
 Settings groups
 ~~~~~~~~~~~~~~~

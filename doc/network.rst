@@ -23,7 +23,7 @@ Module                 Function
 ``mac_rx``             finds preamble and SFD, checks FCS and length, filters
                        on the destination address and reads the in-band link
                        status
-``net_rx``             holds ``rgmii_rx`` and ``mac_rx`` on the rx clock, the
+``net_rx``             holds ``rgmii_rx_pins`` and ``mac_rx`` on the rx clock, the
                        crossing into eth, the PAUSE decoder and timer, and the
                        receive counters
 =====================  =====================================================
@@ -338,6 +338,38 @@ Offset   Access  Register
 
 The PHY is held in reset after power-up until you write 1 to offset 0x0002.
 
+PHY bring-up
+~~~~~~~~~~~~
+
+The image supports 1000BASE-T full duplex only, so the PHY must advertise
+nothing else. You bring it up through the MDIO master after power-up, and
+again after any PHY reset:
+
+#. Write 1 to offset 0x0002 to release ``phy_rst_n``.
+#. Set the PHY's receive clock delay on and its transmit clock delay off
+   (see the external interface timing budgets). If the PHY sends the
+   in-band status of RGMII version 2.0 only when told to, turn it on as well,
+   because ``RX_STATUS`` and ``STATUS`` bit 5 rely on it. These registers
+   depend on the PHY.
+#. Write register 4 with 0x0C01. It clears the 10 and 100 Mb/s abilities
+   and sets both PAUSE bits, which tell the link partner that the image
+   honours PAUSE frames and sends none (IEEE 802.3, Annex 28B).
+#. Write register 9 with 0x0200, 1000BASE-T full duplex only, with master
+   and slave left to resolution.
+#. Turn off the PHY's automatic downshift if it has one, so that a cable
+   with a broken pair does not bring the link up at 100 Mb/s. Its register
+   depends on the PHY.
+#. Write register 0 with 0x1340, which restarts autonegotiation.
+#. Wait until ``STATUS`` bit 5 reads 0, then set bit 5 of ``IRQ_MASK``, so
+   that ``mcu_irq`` reports the link when it goes down or comes up at another
+   speed.
+
+A host port that is set to 100 Mb/s then finds no common ability and the
+link stays down. A PHY can still come up at 100 Mb/s by parallel detection
+against a partner that does not autonegotiate. In every such case
+``STATUS`` bit 5 is set, and the datagrams sent while it is set are lost
+without a count in the image (control chapter, Register file).
+
 Receive path
 ------------
 
@@ -411,21 +443,38 @@ filtered        good FCS and length, address not accepted, or a PAUSE frame
 Runts, oversize frames and FCS errors with an accepted address are
 forwarded with their error bits, so that a consumer that started to parse
 them can drop them. A frame needs at least 6 bytes to pass the filter, so a
-shorter one is counted but not forwarded. ``mac_rx`` decides the filter and
-PAUSE on the sixteenth byte, so the bytes pass a 16-byte delay line before
-the crossing, and every frame, forwarded or not, sends its class to the eth
-side as an end word through the crossing. A frame with no SFD is never forwarded. A VLAN-tagged
-frame is a good frame like any other, and the responders ignore it because
-its type field is 0x8100.
+shorter one is counted but not forwarded. A frame with no SFD is never
+forwarded. A VLAN-tagged frame is a good frame like any other, and the
+responders ignore it because its type field is 0x8100.
+
+``mac_rx`` decides the filter and PAUSE on the sixteenth byte, so the bytes
+pass a 16-byte delay line before the crossing. Every frame, forwarded or
+not, and every run of RX_DV with no SFD, ends with an end word through the
+crossing that carries its class. The counters of window 10 count these end
+words in the eth domain, so no counter event crosses from the rx domain in
+any other way.
 
 Receive stream
 ~~~~~~~~~~~~~~
 
 Bytes cross from the rx domain into eth through an ``async_fifo`` of 32
 words of 11 bits in distributed RAM, which the eth side reads in every
-cycle. The eth
-side of ``net_rx`` drives the receive stream of ``net_svc``, which has no
-ready, because every consumer takes a byte in every cycle.
+cycle. A word holds a byte of a forwarded frame or the end word of a frame.
+
+========  ===============================================================
+Bits      Meaning
+========  ===============================================================
+10        on a first byte, a PAUSE frame (type 0x8808, opcode 0x0001) to an
+          accepted address, which is decoded and not forwarded
+9         end word
+8         first byte of a frame
+7:0       the byte, or in an end word: bit 0 FCS error, bit 1 runt, bit 2
+          oversize, bit 3 frame error, bit 4 accepted address, bit 5
+          words refused since the last end word, bit 6 PAUSE frame
+========  ===============================================================
+
+The eth side of ``net_rx`` drives the receive stream of ``net_svc``, which
+has no ready, because every consumer takes a byte in every cycle.
 
 =================  =====  ===================================================
 Port               Width  Meaning
@@ -445,16 +494,28 @@ Every frame on the stream starts with ``rxf_first`` and ends with
 than its 1,522nd byte, and its remaining bytes are dropped. When the
 crossing has no room for a byte, the frame is cut, ended with bit 0 and
 counted as dropped. When an rx reset or a flush round of the crossing cuts a
-frame that the eth side has started, ``net_rx`` ends it with ``rxf_last`` and
-bit 0 and counts it as dropped too. A frame that a stopped
+frame that the eth side has started, or its end word is refused so that the
+next frame starts first, ``net_rx`` ends it with ``rxf_last`` and bit 0 and
+counts it as dropped too. A frame that a stopped
 receive clock cuts stays open on the stream until the clock returns.
 Nothing in the eth domain waits for the end of a frame, so this holds up
 nothing but that frame.
 
 The two clocks run at the same nominal rate, each within ±100 ppm, so over
 a frame of 1,522 bytes the rx side can get ahead of the eth side by less
-than one byte. The crossing therefore never fills in normal operation, and
-drops come only from an eth side that is closed or in reset.
+than one byte. A frame writes at most one word per rx cycle, its bytes and
+its end word together taking fewer cycles than the frame with its FCS,
+preamble and gap. The crossing therefore never fills in normal operation,
+and refuses words only while its eth side is closed in a reset or a flush
+round.
+
+``RX_DROPS`` counts losses in the crossing, not lost frames. It counts one
+for every end word that arrives with bit 5 set, and one for every frame that
+the eth side ends because its end word cannot arrive. One loss therefore
+counts once or twice, and all the frames lost while the crossing stays full
+can count as one. A frame whose end word is refused is counted in no class,
+and when the refused word was an end word, the next end word that arrives
+carries bit 5, so its frame is ended with error bit 0 even if it is whole.
 
 PAUSE
 -----
@@ -559,9 +620,13 @@ Loopback test
 -------------
 
 The loopback test checks the RGMII path, the PHY and the board at line rate.
-You put the PHY into loopback through the MDIO master (window 7), or fit a
-loopback plug, and then start the test in window 10. The image does not
-change the PHY by itself.
+You put the PHY into loopback through the MDIO master (window 7), and then
+start the test in window 10. The image does not change the PHY by itself.
+A loopback plug in the RJ45 socket works only with a PHY that has an
+external loopback mode. A plug returns the PHY's own 1000BASE-T signals, so
+autonegotiation meets its own MASTER-SLAVE seed and ends in a configuration
+fault (IEEE 802.3, clause 40), and a PHY forced to master receives a master.
+The board test chapter gives both ways.
 
 The generator sends ``LOOP_FRAMES`` frames of ``LOOP_LENGTH`` bytes (64 to
 1,518 with the FCS), back to back with the 12-byte gap. Each frame goes to
@@ -623,8 +688,9 @@ Offset   Name                      Access  Reset   Contents
 0x00A    ``RX_FCS_ERRORS``         R       0       FCS errors, any address
 0x00B    ``RX_RUNTS``              R       0       runts, any address
 0x00C    ``RX_OVERSIZE``           R       0       oversize frames, any address
-0x00D    ``RX_FRAME_ERRORS``       R       0       frame errors (no SFD)
-0x00E    ``RX_DROPS``              R       0       frames dropped or cut by the crossing
+0x00D    ``RX_FRAME_ERRORS``       R       0       frame errors (no SFD, or RX_DV falls
+                                                   before the first address byte)
+0x00E    ``RX_DROPS``              R       0       losses of the crossing (Receive stream)
 0x00F    ``RX_PAUSE_FRAMES``       R       0       PAUSE frames that loaded the timer, pause
                                                    time 0 included
 0x010    ``RX_PAUSED_CYCLES``      R       0       eth cycles with ``pause_active`` high
@@ -653,9 +719,9 @@ Offset   Name                      Access  Reset   Contents
 =======  ========================  ======  ======  ==========================================
 
 Writes of ``LOOP_FRAMES``, ``LOOP_LENGTH`` and ``LOOP_SEED`` are ignored
-while the test runs. Every frame is counted in exactly one of 0x008 to
-0x00D. A frame that the crossing drops or cuts is counted in ``RX_DROPS`` as
-well. ``RX_STATUS`` bits 5:2 are sampled as data from the rx domain, so a
+while the test runs. Every frame whose end word crosses is counted in
+exactly one of 0x008 to 0x00D, and ``RX_DROPS`` counts the losses of the
+crossing as the receive stream section gives them. ``RX_STATUS`` bits 5:2 are sampled as data from the rx domain, so a
 read during a change can mix two values.
 
 Trace capture

@@ -129,7 +129,8 @@ The sensor sets its frame period through blanking, while its clock stays at
 300 MHz within the ±5 % of the clock monitor. The image accepts a period
 from 1.51 ms to 2.80 ms at full size, 0.755 to 1.40 times the nominal 2 ms.
 In that range its lanes keep up with every frame, and every record leaves
-within one second for any pause that loses no record (see Pause reach).
+within one second as long as the host's pauses stay within the reach (see
+Pause reach).
 
 ==================================  ==========================================  ========
 Limit                               Arithmetic                                  Period
@@ -143,12 +144,12 @@ Period the corner turn can learn    0.98 ms to 2^24 ctrl cycles                 
 
 The upper limit comes from the latency. Block ``k+1`` is released 224
 periods after the start of frame ``96k`` and must be read before the writer
-starts frame ``96k + 352``, 128 periods later. A pause that the lanes ride
-out without losing a record therefore adds at most ``128P - D(P)`` to
-``W0(P)``, and the worst latency becomes ``352P + 0.35 ms`` whatever the
-decode time. That is below one second up to 2.84 ms, so in the accepted
-range the pause that loses records is always shorter than the pause that
-breaks the bound. The range stops at 2.80 ms to leave 14 ms for a late
+starts frame ``96k + 352``, 128 periods later. The reach of a pause is
+therefore ``128P - D(P)``, and a pause within it raises the worst latency to
+at most ``W0(P) + 128P - D(P) = 352P + 0.35 ms``, whatever the decode time.
+That is below one second up to 2.84 ms, so in the accepted range the reach
+is set by the overwrite limit and every pause within it keeps the bound.
+The range stops at 2.80 ms to leave 14 ms for a late
 watchdog and for the drain of the record buffers.
 
 At long periods the link, not the lanes, sets the decode time. A block
@@ -267,7 +268,9 @@ longest pause of one PAUSE frame           33.55 ms        65,535
 
 A pause of up to 111.1 ms loses no record, whether it comes from one frame
 or from several that follow each other, as long as the lanes were keeping
-pace when it began. The worst case is a pause that begins as a lane starts a
+pace when it began. The reach counts every pause between the release of a
+block and the departure of its last record, because a pause after the lane
+has read its last group still holds that group's records. The worst case is a pause that begins as a lane starts a
 block, because a pause in the lane's idle time costs nothing until the next
 block is released. One PAUSE frame cannot reach it, and
 a host must send 3.3 maximal pauses in a row to do so. The record latency
