@@ -316,3 +316,105 @@ on the merged design.
      - Specification, A slower chemistry. Measured growth in
        ``runs/resources.md``.
      - Fixed in the text
+
+Review of the release 1.2 specification
+---------------------------------------
+
+The specification of release 1.2 (receive path, PAUSE, ARP and echo, and
+the board tests) was reviewed by one reviewer who had only the requirements
+and the changed chapters. The five findings below are fixed in the
+specification, and the severities are the reviewer's. This commit holds
+documents only, so no test named here was run on it, and the Status column
+says whether the test exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 22 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Two maximal PAUSE frames at every block release pause the link for
+       67.1 ms of each 192 ms (35%), a share that the pause reach called
+       safe. The lane stands still for 66.7 ms per block against 47.1 ms of
+       idle time, falls 19.6 ms further behind in each block, and ends
+       block 4 270.4 ms after its release, past the 256 ms limit. Groups
+       are dropped about 0.83 s after the pauses begin.
+     - High
+     - The sustained limit comes from lane time. The link may be paused
+       for at most ``96P - D`` of stand-still (plus 0.40 ms of buffers) per
+       block period, 47.5 ms or 24.7% at 2 ms, whatever the reply load.
+       The 35% and 45% of the link's bandwidth are given as the weaker
+       bound, with a rule that names the first abandoned block.
+     - Top-level case of repeated pauses above and below ``96P - D``
+       (specification, Pause reach).
+     - Not yet covered. No such case exists.
+   * - The image accepted frame periods up to 3.82 ms, but the reach and
+       the 703 ms latency were derived at 2 ms only. At period ``P`` a pause
+       within the reach gives ``352P + 0.35 ms``, over 1 s above 2.84 ms.
+       At 3.82 ms a block's records need 16,022 datagrams, 195.1 ms of
+       link, so the latency is 1,051 ms without any pause.
+     - High
+     - The accepted range is 1.51 ms to 2.80 ms (0.755 to 1.40 times the
+       nominal period), where ``352P + 0.35 ms`` is at most 986 ms, so
+       every pause within the reach keeps the bound. The decode time is the
+       longer of the lane's 144.9 ms and the link time of the block's
+       records with replies at their limit, and the reach is given at
+       1.51, 2.00 and 2.80 ms. The lower end follows the measured 2,063
+       cycles per group. The planner has no constant for the range, so no
+       RTL changes. A longer period is still learned and called, without
+       the promise, and register 0x0003 shows it.
+     - Corner-turn bench ``period-range-low`` and ``period-range-high``.
+       Top-level case at the longest accepted period with one maximal
+       pause (specification, One maximal pause).
+     - Not yet covered. The range cases still run 0.75 and 1.91 times and
+       must move to 0.755 and 1.40 times. The latency case does not exist.
+   * - The receive counters were kept in eth, but frame errors, filtered
+       frames, and runts, FCS errors and oversize frames to other addresses
+       were classified in the rx domain and never crossed, and
+       ``RX_DROPS`` and the rx clock's running bit had no listed crossing.
+       At 100 Mb/s every frame is a frame error, which
+       ``RX_FRAME_ERRORS`` must count.
+     - Medium
+     - Every frame, forwarded or not, ends with an end word through the
+       listed ``async_fifo`` that carries its class and a mark of refused
+       words, and every counter counts end words in eth. ``RX_DROPS`` counts
+       losses of the crossing, not frames. The clock toggle has its own row
+       with a skew bound of 120 ns.
+     - Receive path bench (``tb/net/tb_net_rx.sv``): the filter, error,
+       frame error, clock stop,
+       rx reset and 100 Mb/s cases compare every counter. No case makes
+       the crossing refuse a word.
+     - Written, not run on this commit. The crossing report does not yet
+       list the end words and the toggle.
+   * - A link that comes up at 100 Mb/s, from a host port set so or a
+       downshift on a broken pair, loses every datagram, because
+       ``rgmii_tx`` drives a 125 MHz TXC. Only ``RX_STATUS`` showed it, no
+       ``STATUS`` or ``mcu_irq`` bit was set, no record flag was set, and
+       every record missed the one-second bound.
+     - Medium
+     - The PHY bring-up advertises 1000BASE-T full duplex only (register 4
+       0x0C01, register 9 0x0200) and turns off downshift. ``STATUS`` bit 5
+       is set while the link is not up at 1000 Mb/s full duplex or the rx
+       clock is stopped, and ``mcu_irq`` can report it. Datagrams sent while
+       it is set are documented as lost.
+     - ``STATUS`` bit 5 at 100 Mb/s, with the clock stopped and after an
+       eth reset.
+     - Not yet covered. The bit is not yet in the RTL, and the receive
+       path bench checks ``RX_STATUS`` alone at 100 Mb/s.
+   * - Through a loopback plug the PHY meets its own 1000BASE-T next page
+       and MASTER-SLAVE seed, so resolution ends in a configuration fault
+       (IEEE 802.3, clause 40). The procedure left autonegotiation on and
+       waited for a gigabit link, which never came, so no board could pass
+       with a plug.
+     - Medium
+     - Every board runs the PHY's own loopback. A plug is used only with a
+       PHY that has an external loopback mode, forced to 1000 Mb/s full
+       duplex as master, with a wait of at most 1 s. Otherwise the plug
+       variant is recorded as not run, and the traces from the PHY to the
+       socket and the magnetics stay untested by this test.
+     - None in simulation, because no PHY model negotiates or loops
+       through a plug.
+     - Not yet covered.
