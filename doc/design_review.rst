@@ -355,7 +355,8 @@ says whether the test exists yet.
        the 703 ms latency were derived at 2 ms only. At period ``P`` a pause
        within the reach gives ``352P + 0.35 ms``, over 1 s above 2.84 ms.
        At 3.82 ms a block's records need 16,022 datagrams, 195.1 ms of
-       link, so the latency is 1,051 ms without any pause.
+       link, so the latency is 1,051 ms without any pause (1,074 ms with
+       the replies at their limit).
      - High
      - The accepted range is 1.51 ms to 2.80 ms (0.755 to 1.40 times the
        nominal period), where ``352P + 0.35 ms`` is at most 986 ms, so

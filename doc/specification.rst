@@ -149,8 +149,8 @@ therefore ``128P - D(P)``, and a pause within it raises the worst latency to
 at most ``W0(P) + 128P - D(P) = 352P + 0.35 ms``, whatever the decode time.
 That is below one second up to 2.84 ms, so in the accepted range the reach
 is set by the overwrite limit and every pause within it keeps the bound.
-The range stops at 2.80 ms to leave 14 ms for a late
-watchdog and for the drain of the record buffers.
+The range stops at 2.80 ms to leave 14 ms for a late watchdog and for
+the drain of the record buffers.
 
 At long periods the link, not the lanes, sets the decode time. A block
 holds 96P of frames, so at 20 pulses per well per second it makes
@@ -219,7 +219,8 @@ no frame until the pause ends (network chapter, PAUSE). One quantum is 512
 bit times, 0.512 µs at 1 Gb/s, so the longest pause that one frame can ask
 for, 65,535 quanta, is 33.55 ms. This section derives what the record and
 trace buffers ride out at the busiest record rate, 20 pulses per well and
-second at the nominal frame period of 2 ms, and what is lost beyond that.
+second, first at the nominal frame period of 2 ms and then at every
+accepted period, and what is lost beyond that.
 
 Records
 ~~~~~~~
@@ -270,10 +271,10 @@ A pause of up to 111.1 ms loses no record, whether it comes from one frame
 or from several that follow each other, as long as the lanes were keeping
 pace when it began. The reach counts every pause between the release of a
 block and the departure of its last record, because a pause after the lane
-has read its last group still holds that group's records. The worst case is a pause that begins as a lane starts a
-block, because a pause in the lane's idle time costs nothing until the next
-block is released. One PAUSE frame cannot reach it, and
-a host must send 3.3 maximal pauses in a row to do so. The record latency
+has read its last group still holds that group's records. The worst case is
+a pause that begins as a lane starts a block, because a pause in the lane's
+idle time costs nothing until the next block is released. One PAUSE frame
+cannot reach it, and a host must send 3.3 maximal pauses in a row to do so. The record latency
 rises by the time the lane stood still, so the worst latency while no record
 is lost is 593 + 111.1 = 704 ms (see Record latency), inside the one second
 of the requirements.
@@ -321,8 +322,8 @@ Period     Reach            Worst latency    Lane idle per    Longest
 One maximal pause (33.55 ms) lies within the reach at every accepted
 period. At 2.80 ms the lanes are link-bound, so the lane stands still for
 the whole pause and the 0.40 ms of buffers buys nothing. At 1.51 ms the
-lanes have almost no idle time, so every pause adds to their lateness until
-the frame period grows or the 48.4 ms are used up.
+lanes have almost no idle time, so the lateness of every pause adds up over
+the run, and blocks are abandoned once it passes 48.4 ms.
 
 Beyond the reach, the loss is that of an overrun (corner-turn chapter, Group
 execution, and Free and status). A group whose last read is accepted after
