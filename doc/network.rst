@@ -386,9 +386,10 @@ RX_ER with RX_DV low (false carrier or carrier extension) is ignored.
 The image supports gigabit only. At 100 Mb/s and 10 Mb/s the PHY sends each
 nibble on both edges of a 25 MHz or 2.5 MHz clock, so the byte after the
 preamble reads 0xDD instead of the SFD. Such frames are counted as frame
-errors and never forwarded, and nothing else in the image depends on them.
-``RX_STATUS`` shows the speed that the PHY reports, so firmware can tell a slow
-link from a broken one.
+errors and never forwarded. ``RX_STATUS`` shows the speed that the PHY
+reports, so firmware can tell a slow link from a broken one. The transmitter
+reaches the host only at gigabit, so ``STATUS`` bit 5 is set at any other
+speed (PHY bring-up).
 
 Frame rules
 ~~~~~~~~~~~
