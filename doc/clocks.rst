@@ -198,9 +198,10 @@ here with the routed delay bound it needs.
      - rx clock toggle for ``RX_STATUS`` bit 1, inverted every 16 rx cycles
      - two-flop synchronizer, changes counted in windows of 1,024 eth
        cycles
-     - skew under 15 eth periods (120 ns), so that every level of 16 rx
-       cycles at 125 MHz is seen. At 25 and 2.5 MHz a level lasts 640 ns
-       and 6.4 µs, so every window of 8.19 µs still sees a change.
+     - routed delay under one eth period (8 ns). A level lasts 16 rx
+       cycles (128 ns at 125 MHz, 640 ns and 6.4 µs at 25 and 2.5 MHz),
+       longer than an eth period, so every change is seen and every
+       window of 8.19 µs sees one while the clock runs.
    * - eth
      - ctrl
      - Ethernet link not up at 1000 Mb/s (``STATUS`` bit 5)

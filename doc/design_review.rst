@@ -383,7 +383,7 @@ says whether the test exists yet.
        listed ``async_fifo`` that carries its class and a mark of refused
        words, and every counter counts end words in eth. ``RX_DROPS`` counts
        losses of the crossing, not frames. The clock toggle has its own row
-       with a skew bound of 120 ns.
+       with its bound, and so has ``STATUS`` bit 5.
      - Receive path bench (``tb/net/tb_net_rx.sv``): the filter, error,
        frame error, clock stop,
        rx reset and 100 Mb/s cases compare every counter. No case makes
