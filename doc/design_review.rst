@@ -349,7 +349,7 @@ says whether the test exists yet.
        The 35% and 45% of the link's bandwidth are given as the weaker
        bound, with a rule that names the first abandoned block.
      - Top-level case of repeated pauses above and below ``96P - D``
-       (specification, Pause reach).
+       (specification, One maximal pause).
      - Not yet covered. No such case exists.
    * - The image accepted frame periods up to 3.82 ms, but the reach and
        the 703 ms latency were derived at 2 ms only. At period ``P`` a pause
