@@ -164,7 +164,7 @@ the link, so the block's records take
    L(P) = 51.1P / (1 - 0.0984 - 0.026 ms / P)
 
 and ``D(P)`` is the longer of ``L(P)`` and 144.9 ms. The lanes become
-link-bound above 2.53 ms with the replies at their limit and above 2.82 ms
+link-bound above 2.53 ms with the replies at their limit and above 2.81 ms
 without them.
 
 =============  ===========  ===========  ===========  =======================
