@@ -388,8 +388,9 @@ says whether the test exists yet.
        frame error, clock stop,
        rx reset and 100 Mb/s cases compare every counter. No case makes
        the crossing refuse a word.
-     - Written, not run on this commit. The crossing report does not yet
-       list the end words and the toggle.
+     - Written, not run on this commit. The routed bounds of the rx
+       crossings are not yet checked, because no placed image holds the
+       receive path.
    * - A link that comes up at 100 Mb/s, from a host port set so or a
        downshift on a broken pair, loses every datagram, because
        ``rgmii_tx`` drives a 125 MHz TXC. Only ``RX_STATUS`` showed it, no
