@@ -388,9 +388,8 @@ says whether the test exists yet.
        frame error, clock stop,
        rx reset and 100 Mb/s cases compare every counter. No case makes
        the crossing refuse a word.
-     - Written, not run on this commit. The routed bounds of the rx
-       crossings are not yet checked, because no placed image holds the
-       receive path.
+     - Written, not run on this commit, and the routed bounds of the rx
+       crossings are not checked on it.
    * - A link that comes up at 100 Mb/s, from a host port set so or a
        downshift on a broken pair, loses every datagram, because
        ``rgmii_tx`` drives a 125 MHz TXC. Only ``RX_STATUS`` showed it, no
