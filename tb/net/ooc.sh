@@ -9,9 +9,9 @@ passed=0
 failed=0
 
 # run the units named as arguments, or all of them
-wanted=" ${*:-net_eth trace_capture eth_domain} "
+wanted=" ${*:-net_eth trace_capture eth_domain net_rx} "
 
-# unit, target in MHz, clock judged, sources
+# unit, target in MHz, clocks judged (comma separated), sources
 run_unit() {
   local top=$1 target=$2 clock=$3
   shift 3
@@ -38,18 +38,20 @@ run_unit() {
   # report every clock, judge the one named
   grep -oP "Max frequency for clock +'\K[^']+': [0-9.]+ MHz \((PASS|FAIL) at [0-9.]+ MHz\)" "$out/$top.pnr.log" \
     | awk -F"'" '{ last[$1] = $0 } END { for (c in last) print "  " last[c] }' | sort
-  local fmax
-  fmax=$(grep -oP "Max frequency for clock +'(\\\$glbnet\\\$)?$clock': \K[0-9.]+" "$out/$top.pnr.log" | tail -1)
-  if [ -z "$fmax" ]; then
-    echo "FAIL: $top has no timing result for $clock"
-    failed=$((failed + 1))
-  elif awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
-    echo "ok: $top $clock $fmax MHz against $target MHz"
-    passed=$((passed + 1))
-  else
-    echo "FAIL: $top $clock $fmax MHz against $target MHz"
-    failed=$((failed + 1))
-  fi
+  local fmax judged
+  for judged in ${clock//,/ }; do
+    fmax=$(grep -oP "Max frequency for clock +'(\\\$glbnet\\\$)?$judged': \K[0-9.]+" "$out/$top.pnr.log" | tail -1)
+    if [ -z "$fmax" ]; then
+      echo "FAIL: $top has no timing result for $judged"
+      failed=$((failed + 1))
+    elif awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
+      echo "ok: $top $judged $fmax MHz against $target MHz"
+      passed=$((passed + 1))
+    else
+      echo "FAIL: $top $judged $fmax MHz against $target MHz"
+      failed=$((failed + 1))
+    fi
+  done
   grep -E "^\s+[0-9]+\s+(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$" "$out/$top.stat"
 }
 
@@ -60,6 +62,10 @@ run_unit eth_domain 167 clk_eth rtl/trace/trace_cells_bb.sv rtl/ctrl/ctrl_pkg.sv
   rtl/common/stream_slice.sv rtl/common/async_fifo.sv rtl/common/settings_xfer.sv \
   rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv rtl/net/net_eth.sv \
   tb/net/eth_domain.sv
+
+# the receive path with fabric flops in place of its I/O cells, both clocks judged
+run_unit net_rx 167 clk_rx,clk_eth rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
+  rtl/common/ebr_ram.sv rtl/common/settings_xfer.sv tb/net/rgmii_rx_pins_ooc.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
