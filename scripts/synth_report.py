@@ -13,7 +13,7 @@ CELL = re.compile(r"^\s+(\d+)\s+(?:[\d.]+\s+)?(\$?\w+)\s*$")
 CELL_OLD = re.compile(r"^\s+(\$?\w+)\s+(\d+)\s*$")
 
 WANTED = ("LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "PDPW16KD", "MULT18X18D", "TRELLIS_DPR16X4",
-          "EHXPLLL", "IDDRX2F", "ODDRX1F", "DELAYF", "ECLKSYNCB", "CLKDIVF", "TRELLIS_IO")
+          "EHXPLLL", "IDDRX2F", "IDDRX1F", "ODDRX1F", "DELAYF", "DELAYG", "ECLKSYNCB", "CLKDIVF", "TRELLIS_IO")
 
 # Units of the requirements' resource estimates: name, count, LUTs, RAMs,
 # multipliers, and the module whose instances are counted
