@@ -100,6 +100,7 @@ module eth_domain
   assign far_open[DOM_SDRAM]  = status_rd_open;
   assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
   assign far_open[DOM_DET]    = |rec_rd_open;
+  assign far_open[DOM_RX]     = 1'b0;
 
   // Transmit path
   net_eth eth (
@@ -114,7 +115,10 @@ module eth_domain
     .cfg_src_mac(eth_settings.src_mac), .cfg_dst_mac(eth_settings.dst_mac),
     .cfg_src_ip(eth_settings.src_ip), .cfg_dst_ip(eth_settings.dst_ip),
     .cfg_src_port(eth_settings.src_port), .cfg_dst_port(eth_settings.dst_port),
-    .cfg_flush_us(eth_settings.flush_us), .sequence_number(), .txd, .tx_en
+    .cfg_flush_us(eth_settings.flush_us),
+    .rxf_valid(1'b0), .rxf_data(8'h00), .rxf_first(1'b0), .rxf_last(1'b0), .rxf_error(2'b00), .pause_active(1'b0),
+    .svc_lb_req(1'b0), .svc_lb_we(1'b0), .svc_lb_addr(6'h00), .svc_lb_wdata(32'h0), .svc_lb_ack(), .svc_lb_rdata(),
+    .sequence_number(), .txd, .tx_en
   );
 
 endmodule
