@@ -74,17 +74,21 @@ module net_rx (
 
   assign rx_activity = {data_toggle, ctl_toggle, clock_toggle};
 
-  // Own address into the rx domain, copied again whenever it changes
+  // Own address into the rx domain, copied again whenever it changes. No
+  // load is asked for in reset, and the rx side asks for the held copy
+  // after each of its own resets.
   logic [47:0] mac_sent;
-  logic        mac_load;
+  logic        mac_load, mac_fresh;
 
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth) begin
-      mac_sent <= '0;
-      mac_load <= 1'b1;
+      mac_sent  <= '0;
+      mac_load  <= 1'b0;
+      mac_fresh <= 1'b1;
     end else begin
-      mac_sent <= cfg_src_mac;
-      mac_load <= mac_sent != cfg_src_mac;
+      mac_sent  <= cfg_src_mac;
+      mac_load  <= mac_fresh || mac_sent != cfg_src_mac;
+      mac_fresh <= 1'b0;
     end
   end
 
