@@ -115,6 +115,7 @@ module eth_domain
   assign far_open[DOM_SDRAM]  = status_rd_open;
   assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
   assign far_open[DOM_DET]    = |rec_rd_open;
+  assign far_open[DOM_RX]     = 1'b0;
 
   // Run state for the loopback test
   logic run_active;
