@@ -28,6 +28,7 @@ module ctrl_core
   output logic                       run_start,
   output logic                       trace_enable,
   input  logic [7:0]                 status_async,
+  input  logic                       link_down,
 
   // unit windows
   input  logic [N_WINDOWS-1:0]       lb_clk,
@@ -118,7 +119,7 @@ module ctrl_core
     .req(rf_req), .we(rf_we), .addr(rf_addr), .wdata(rf_wdata),
     .ack(rf_ack), .rdata(rf_rdata), .err(rf_err), .unmapped(rf_unmapped),
     .run_enable, .run_start, .trace_enable, .domain_reset_req,
-    .status_async, .domain_in_reset(in_reset), .window_stuck(16'(window_stuck)), .mcu_irq,
+    .status_async, .link_down_async(link_down), .domain_in_reset(in_reset), .window_stuck(16'(window_stuck)), .mcu_irq,
     .eth_settings(eth_regs), .eth_load, .eth_busy,
     .sensor_settings(sensor_regs), .sensor_load, .sensor_busy,
     .det_shadow, .det_apply, .det_pending, .det_bank(det_bank_ctrl)

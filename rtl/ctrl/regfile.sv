@@ -24,6 +24,7 @@ module regfile
 
   // status, asynchronous inputs are synchronized here
   input  logic [7:0]           status_async,
+  input  logic                 link_down_async,
   input  logic [N_DOMAINS-1:0] domain_in_reset,
   input  logic [15:0]          window_stuck,
   output logic                 mcu_irq,
@@ -44,6 +45,7 @@ module regfile
 );
 
   logic [7:0]  status_sync;
+  logic        link_down;
   logic [31:0] status, irq_mask, scratch;
   logic        hit, shadow_hit, fixed_hit;
   logic [31:0] read_value;
@@ -68,8 +70,9 @@ module regfile
   assign write = req && we;
 
   sync_bit #(.WIDTH(8)) status_in_sync (.clk(clk), .d(status_async), .q(status_sync));
+  sync_bit #(.INIT(1'b1)) link_down_sync (.clk(clk), .d(link_down_async), .q(link_down));
 
-  assign status = {14'd0, det_bank, det_pending, status_sync, 3'd0, domain_in_reset};
+  assign status = {14'd0, det_bank, det_pending, status_sync, 2'd0, link_down, domain_in_reset};
 
   // Decode a read and flag offsets with no register
   always_comb begin

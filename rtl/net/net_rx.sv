@@ -18,6 +18,7 @@ module net_rx (
   output logic        rxf_last,
   output logic [1:0]  rxf_error,
   output logic        pause_active,
+  output logic        link_down,
 
   input  logic        lb_req,
   input  logic        lb_we,
@@ -133,6 +134,21 @@ module net_rx (
         clock_running <= toggle_seen;
         toggle_seen   <= 1'b0;
       end
+    end
+  end
+
+  // Judge the link from two equal status readings in a row. A stopped
+  // receive clock leaves the last status standing, so clock_running decides.
+  logic [3:0] inband_last;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth) begin
+      inband_last <= '0;
+      link_down   <= 1'b1;
+    end else begin
+      inband_last <= inband_eth;
+      if (inband_eth == inband_last || !clock_running)
+        link_down <= !(clock_running && inband_eth == 4'b1101);
     end
   end
 

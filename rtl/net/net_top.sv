@@ -59,6 +59,7 @@ module net_top #(
   input  logic              rgmii_rx_ctl,
   input  logic [3:0]        rgmii_rxd,
   output logic [2:0]        rx_activity,
+  output logic              link_down,
 
   // ctrl domain
   input  logic              clk_ctrl,
@@ -109,7 +110,7 @@ module net_top #(
   net_rx receive (
     .clk_rx, .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
     .clk_eth, .rst_eth, .cfg_src_mac,
-    .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active,
+    .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active, .link_down,
     .lb_req (rx_lb_req), .lb_we (eth_lb_we), .lb_addr (eth_lb_addr[5:0]), .lb_wdata (eth_lb_wdata),
     .lb_ack (rx_lb_ack), .lb_rdata (rx_lb_rdata),
     .rx_hold, .rx_open, .eth_hold, .eth_open

@@ -128,6 +128,7 @@ module top
   // Control
   logic             run_enable, run_start, trace_enable;
   logic [7:0]       status_async;
+  logic             link_down;
   eth_settings_t    eth_settings;
   sensor_settings_t sensor_settings;
   logic             eth_settings_loaded, sensor_settings_loaded;
@@ -140,7 +141,7 @@ module top
     .clk(clk_ctrl), .pll_locked(sdram_locked && eth_locked && det_locked), .ctrl_rst_n,
     .mcu_sck, .mcu_cs_n, .mcu_mosi, .mcu_miso, .mcu_irq,
     .sensor_fault_rst, .domain_arst_n, .far_hold, .far_open,
-    .run_enable, .run_start, .trace_enable, .status_async,
+    .run_enable, .run_start, .trace_enable, .status_async, .link_down,
     .lb_clk, .lb_rst_n, .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,
     .eth_clk(clk_eth), .eth_rst_n, .eth_settings, .eth_settings_loaded,
     .sensor_clk(sclk), .sensor_rst_n(sensor_rst_sync_n), .sensor_frame_start(raw_first),
@@ -457,7 +458,7 @@ module top
     .eth_lb_req(lb_req[10]), .eth_lb_we(lb_we[10]), .eth_lb_addr(lb_addr[10]), .eth_lb_wdata(lb_wdata[10]),
     .eth_lb_ack(lb_ack[10]), .eth_lb_rdata(lb_rdata[10]),
     .rx_hold(far_hold[DOM_ETH]), .rx_open(rx_wr_open), .eth_hold(far_hold[DOM_RX]), .eth_open(rx_rd_open),
-    .clk_rx, .rst_rx(!rx_rst_n), .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
+    .clk_rx, .rst_rx(!rx_rst_n), .rgmii_rx_ctl, .rgmii_rxd, .rx_activity, .link_down,
     .clk_ctrl, .rst_ctrl(!ctrl_rst_n),
     .lb_req(lb_req[7]), .lb_we(lb_we[7]), .lb_addr(lb_addr[7]), .lb_wdata(lb_wdata[7]),
     .lb_ack(lb_ack[7]), .lb_rdata(lb_rdata[7]),

@@ -32,6 +32,7 @@ module tb_ctrl
   logic [N_DOMAINS-1:0]       domain_arst_n, far_hold, far_open;
   logic                       run_enable, run_start, trace_enable;
   logic [7:0]                 status_async = '0;
+  logic                       link_down = 1'b0;
   logic [N_WINDOWS-1:0]       lb_clk, lb_rst_n, lb_req, lb_we, lb_ack;
   logic [N_WINDOWS-1:0][15:0] lb_addr;
   logic [N_WINDOWS-1:0][31:0] lb_wdata, lb_rdata;
@@ -280,6 +281,16 @@ module tb_ctrl
     wait_ctrl(6);
     check(!mcu_irq, "interrupt from an unmasked bit");
     status_async = 8'h00;
+    link_down = 1'b1;
+    wait_ctrl(6);
+    check(!mcu_irq, "interrupt from the unmasked link bit");
+    expect_reg(R_STATUS, 32'h0000_0020, "status with the link down");
+    write_ok(R_IRQ_MASK, 32'h0000_0020, "link interrupt mask");
+    check(mcu_irq, "interrupt not raised by the masked link bit 5");
+    link_down = 1'b0;
+    wait_ctrl(6);
+    check(!mcu_irq, "interrupt left up after the link came back");
+    expect_reg(R_STATUS, 32'h0000_0000, "status with the link up");
 
     $display("unmapped addresses");
     reg_read(16'h0050, d, st);
