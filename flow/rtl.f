@@ -33,6 +33,9 @@ rtl/sdram/sdram_bit_reg.sv
 rtl/sdram/sdram_relay.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_ctrl.sv
+rtl/sdram/sdram_port_mux.sv
+rtl/sdram/sdram_test.sv
+rtl/sdram/sdram_test_regs.sv
 rtl/cornerturn/ct_fifo.sv
 rtl/cornerturn/ct_split.sv
 rtl/cornerturn/ct_slice.sv

@@ -31,6 +31,13 @@ module ct_slice_ooc
   input  logic        run_enable,
   input  logic        lanes_reset,
 
+  // self-test control and a digest of its results
+  input  logic        test_start,
+  input  logic        test_stop,
+  output logic        test_busy,
+  output logic        test_done,
+  output logic        test_digest,
+
   output logic        lane_valid,
   input  logic        lane_ready,
   output lane_kind_e  lane_kind,
@@ -92,6 +99,14 @@ module ct_slice_ooc
   logic        cmd_valid, cmd_ready, cmd_write, wr_ready, rd_valid, init_done;
   logic [23:0] cmd_addr;
   logic [31:0] wr_data, rd_data;
+  logic        slice_cmd_valid, slice_cmd_ready, slice_cmd_write, slice_wr_ready, slice_rd_valid;
+  logic [23:0] slice_cmd_addr;
+  logic [31:0] slice_wr_data;
+  logic        test_request, test_granted, test_cmd_valid, test_cmd_ready, test_cmd_write;
+  logic        test_wr_ready, test_rd_valid;
+  logic [23:0] test_cmd_addr;
+  logic [31:0] test_wr_data;
+  logic [3:0]  test_wr_mask, wr_mask;
 
   ct_slice #(.DEVICE(DEVICE)) slice (
     .clk, .rst,
@@ -100,15 +115,52 @@ module ct_slice_ooc
     .command_valid(command_valid_s), .command_ready(command_ready_s), .command_data(command_data_s),
     .event_valid(event_valid_s), .event_ready(event_ready_s), .event_data(event_data_s),
     .run_enable(run_enable_s), .lanes_reset,
-    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_data, .wr_ready, .rd_valid, .rd_data,
-    .init_done,
+    .cmd_valid(slice_cmd_valid), .cmd_ready(slice_cmd_ready), .cmd_write(slice_cmd_write),
+    .cmd_addr(slice_cmd_addr), .wr_data(slice_wr_data), .wr_ready(slice_wr_ready),
+    .rd_valid(slice_rd_valid), .rd_data, .init_done,
     .lane_valid, .lane_ready, .lane_kind, .lane_data,
     .ctx_valid, .ctx_ready, .ctx_data, .ctx_first
   );
 
+  sdram_port_mux port_mux (
+    .clk, .rst,
+    .test_request, .test_granted, .test_cmd_valid, .test_cmd_ready, .test_cmd_write, .test_cmd_addr,
+    .test_wr_ready, .test_wr_data, .test_wr_mask, .test_rd_valid,
+    .slice_cmd_valid, .slice_cmd_ready, .slice_cmd_write, .slice_cmd_addr,
+    .slice_wr_ready, .slice_wr_data, .slice_rd_valid,
+    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_ready, .wr_data, .wr_mask, .rd_valid
+  );
+
+  logic        test_pass, test_aborted, test_error_seen, test_first_valid;
+  logic [2:0]  test_phase, test_first_phase, test_element;
+  logic [31:0] test_dq_fail, test_first_written, test_first_read, test_errors, test_cycles;
+  logic [14:0] test_line_fail;
+  logic [3:0]  test_dqm_fail;
+  logic [23:0] test_first_addr;
+
+  sdram_test engine (
+    .clk, .rst, .start(test_start), .stop(test_stop),
+    .port_request(test_request), .port_granted(test_granted),
+    .cmd_valid(test_cmd_valid), .cmd_ready(test_cmd_ready), .cmd_write(test_cmd_write),
+    .cmd_addr(test_cmd_addr), .wr_ready(test_wr_ready), .wr_data(test_wr_data),
+    .wr_mask(test_wr_mask), .rd_valid(test_rd_valid), .rd_data,
+    .busy(test_busy), .done(test_done), .pass(test_pass), .aborted(test_aborted),
+    .error_seen(test_error_seen), .phase_now(test_phase), .first_phase(test_first_phase),
+    .element_now(test_element), .dq_fail(test_dq_fail), .line_fail(test_line_fail),
+    .dqm_fail(test_dqm_fail), .first_valid(test_first_valid), .first_addr(test_first_addr),
+    .first_written(test_first_written), .first_read(test_first_read),
+    .errors(test_errors), .cycles(test_cycles)
+  );
+
+  // keep every result alive without a pin each
+  always_ff @(posedge clk)
+    test_digest <= ^{test_pass, test_aborted, test_error_seen, test_first_valid, test_phase,
+                     test_first_phase, test_element, test_dq_fail, test_first_written, test_first_read,
+                     test_errors, test_cycles, test_line_fail, test_dqm_fail, test_first_addr};
+
   sdram_ctrl #(.RELAY(RELAY)) controller (
     .clk, .rst, .init_done,
-    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_ready, .wr_data, .rd_valid, .rd_data,
+    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_ready, .wr_data, .wr_mask, .rd_valid, .rd_data,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_addr, .sdram_dq, .sdram_dqm
   );

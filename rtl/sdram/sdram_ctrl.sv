@@ -27,6 +27,7 @@ module sdram_ctrl #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        wr_ready,
   input  logic [31:0] wr_data,
+  input  logic [3:0]  wr_mask,
   output logic        rd_valid,
   output logic [31:0] rd_data,
 
@@ -146,6 +147,7 @@ module sdram_ctrl #(
   logic        refresh_forced;
 
   logic [31:0] buffer [BUFFER_WORDS];
+  logic [3:0]  buffer_mask [BUFFER_WORDS];
   logic [4:0]  buffer_write_ptr;
   logic [4:0]  buffer_read_ptr;
   logic [2:0]  pending_bursts;
@@ -533,7 +535,10 @@ module sdram_ctrl #(
   end
 
   always_ff @(posedge clk)
-    if (wr_ready) buffer[buffer_write_ptr] <= wr_data;
+    if (wr_ready) begin
+      buffer[buffer_write_ptr]      <= wr_data;
+      buffer_mask[buffer_write_ptr] <= wr_mask;
+    end
 
   // Drive command and data registers
 
@@ -552,7 +557,10 @@ module sdram_ctrl #(
       read_window <= window_next;
 
       core_cke <= 1'b1;
-      core_dqm <= (phase == RUNNING) ? 4'h0 : 4'hf;
+      // mask bytes only in the data cycles of a write
+      if (phase != RUNNING) core_dqm <= 4'hf;
+      else if (consume_word) core_dqm <= buffer_mask[buffer_read_ptr];
+      else core_dqm <= 4'h0;
       core_oe  <= {4{phase == RUNNING && window_next == 0}};
 
       unique case (exec)

@@ -8,6 +8,8 @@ module top
   parameter int SDRAM_INIT_WAIT = 26800,
   parameter int SDRAM_A_RELAY   = 1,
   parameter int SDRAM_B_RELAY   = 2,
+  parameter int SDRAM_TEST_ROWS    = 8192,
+  parameter int SDRAM_TEST_COLUMNS = 512,
   parameter int MONITOR_WINDOW  = 4096,
   parameter int MONITOR_MIN     = 365,
   parameter int MONITOR_MAX     = 403,
@@ -209,11 +211,6 @@ module top
     .lb_req(lb_req[10]), .lb_ack(lb_ack[10]), .lb_rdata(lb_rdata[10])
   );
 
-  lb_stub sdram_test_window (
-    .clk(clk_sdram), .rst_n(sdram_rst_n),
-    .lb_req(lb_req[11]), .lb_ack(lb_ack[11]), .lb_rdata(lb_rdata[11])
-  );
-
   calib #(.COLS(COLS)) calibration (
     .clk(sclk), .rst(!sensor_rst_sync_n),
     .raw_valid, .raw_data, .raw_first, .cond_valid, .cond_data, .cond_first,
@@ -262,12 +259,17 @@ module top
   logic [23:0] mem_cmd_addr [2];
   logic        mem_wr_ready [2], mem_rd_valid [2];
   logic [31:0] mem_wr_data [2], mem_rd_data [2];
+  logic        ctl_cmd_valid [2], ctl_cmd_ready [2], ctl_cmd_write [2];
+  logic [23:0] ctl_cmd_addr [2];
+  logic        ctl_wr_ready [2], ctl_rd_valid [2];
+  logic [31:0] ctl_wr_data [2];
+  logic [3:0]  ctl_wr_mask [2];
 
   sdram_ctrl #(.RELAY(SDRAM_A_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_a (
     .clk(clk_sdram), .rst(!device_rst_n[0]), .init_done(sdram_init_done[0]),
-    .cmd_valid(mem_cmd_valid[0]), .cmd_ready(mem_cmd_ready[0]), .cmd_write(mem_cmd_write[0]),
-    .cmd_addr(mem_cmd_addr[0]), .wr_ready(mem_wr_ready[0]), .wr_data(mem_wr_data[0]),
-    .rd_valid(mem_rd_valid[0]), .rd_data(mem_rd_data[0]),
+    .cmd_valid(ctl_cmd_valid[0]), .cmd_ready(ctl_cmd_ready[0]), .cmd_write(ctl_cmd_write[0]),
+    .cmd_addr(ctl_cmd_addr[0]), .wr_ready(ctl_wr_ready[0]), .wr_data(ctl_wr_data[0]),
+    .wr_mask(ctl_wr_mask[0]), .rd_valid(ctl_rd_valid[0]), .rd_data(mem_rd_data[0]),
     .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
     .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
     .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dq(sdram_a_dq), .sdram_dqm(sdram_a_dqm)
@@ -275,12 +277,70 @@ module top
 
   sdram_ctrl #(.RELAY(SDRAM_B_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_b (
     .clk(clk_sdram), .rst(!device_rst_n[1]), .init_done(sdram_init_done[1]),
-    .cmd_valid(mem_cmd_valid[1]), .cmd_ready(mem_cmd_ready[1]), .cmd_write(mem_cmd_write[1]),
-    .cmd_addr(mem_cmd_addr[1]), .wr_ready(mem_wr_ready[1]), .wr_data(mem_wr_data[1]),
-    .rd_valid(mem_rd_valid[1]), .rd_data(mem_rd_data[1]),
+    .cmd_valid(ctl_cmd_valid[1]), .cmd_ready(ctl_cmd_ready[1]), .cmd_write(ctl_cmd_write[1]),
+    .cmd_addr(ctl_cmd_addr[1]), .wr_ready(ctl_wr_ready[1]), .wr_data(ctl_wr_data[1]),
+    .wr_mask(ctl_wr_mask[1]), .rd_valid(ctl_rd_valid[1]), .rd_data(mem_rd_data[1]),
     .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
     .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
     .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dq(sdram_b_dq), .sdram_dqm(sdram_b_dqm)
+  );
+
+  // SDRAM self-test, one engine and port multiplexer beside each controller
+  logic             test_start, test_stop;
+  logic [1:0]       test_busy, test_done, test_pass, test_aborted, test_error_seen, test_first_valid;
+  logic [1:0][2:0]  test_phase, test_first_phase, test_element;
+  logic [1:0][31:0] test_dq_fail, test_first_written, test_first_read, test_errors, test_cycles;
+  logic [1:0][14:0] test_line_fail;
+  logic [1:0][3:0]  test_dqm_fail;
+  logic [1:0][23:0] test_first_addr;
+
+  for (genvar d = 0; d < 2; d++) begin : g_sdram_test
+    logic        request, granted, cmd_valid, cmd_ready, cmd_write, wr_ready, rd_valid;
+    logic [23:0] cmd_addr;
+    logic [31:0] wr_data;
+    logic [3:0]  wr_mask;
+
+    sdram_port_mux port_mux (
+      .clk(clk_sdram), .rst(!device_rst_n[d]),
+      .test_request(request), .test_granted(granted),
+      .test_cmd_valid(cmd_valid), .test_cmd_ready(cmd_ready), .test_cmd_write(cmd_write),
+      .test_cmd_addr(cmd_addr), .test_wr_ready(wr_ready), .test_wr_data(wr_data),
+      .test_wr_mask(wr_mask), .test_rd_valid(rd_valid),
+      .slice_cmd_valid(mem_cmd_valid[d]), .slice_cmd_ready(mem_cmd_ready[d]),
+      .slice_cmd_write(mem_cmd_write[d]), .slice_cmd_addr(mem_cmd_addr[d]),
+      .slice_wr_ready(mem_wr_ready[d]), .slice_wr_data(mem_wr_data[d]),
+      .slice_rd_valid(mem_rd_valid[d]),
+      .cmd_valid(ctl_cmd_valid[d]), .cmd_ready(ctl_cmd_ready[d]), .cmd_write(ctl_cmd_write[d]),
+      .cmd_addr(ctl_cmd_addr[d]), .wr_ready(ctl_wr_ready[d]), .wr_data(ctl_wr_data[d]),
+      .wr_mask(ctl_wr_mask[d]), .rd_valid(ctl_rd_valid[d])
+    );
+
+    sdram_test #(.ROWS(SDRAM_TEST_ROWS), .COLUMNS(SDRAM_TEST_COLUMNS)) engine (
+      .clk(clk_sdram), .rst(!device_rst_n[d]),
+      .start(test_start), .stop(test_stop),
+      .port_request(request), .port_granted(granted),
+      .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_ready, .wr_data, .wr_mask,
+      .rd_valid, .rd_data(mem_rd_data[d]),
+      .busy(test_busy[d]), .done(test_done[d]), .pass(test_pass[d]), .aborted(test_aborted[d]),
+      .error_seen(test_error_seen[d]), .phase_now(test_phase[d]), .first_phase(test_first_phase[d]),
+      .element_now(test_element[d]), .dq_fail(test_dq_fail[d]), .line_fail(test_line_fail[d]),
+      .dqm_fail(test_dqm_fail[d]), .first_valid(test_first_valid[d]), .first_addr(test_first_addr[d]),
+      .first_written(test_first_written[d]), .first_read(test_first_read[d]),
+      .errors(test_errors[d]), .cycles(test_cycles[d])
+    );
+  end
+
+  sdram_test_regs #(.ROWS(SDRAM_TEST_ROWS), .COLUMNS(SDRAM_TEST_COLUMNS)) sdram_test_window (
+    .clk(clk_sdram), .rst_n(sdram_rst_n),
+    .lb_req(lb_req[11]), .lb_we(lb_we[11]), .lb_addr(lb_addr[11]), .lb_wdata(lb_wdata[11]),
+    .lb_ack(lb_ack[11]), .lb_rdata(lb_rdata[11]),
+    .run_enable, .start(test_start), .stop(test_stop),
+    .busy(test_busy), .done(test_done), .pass(test_pass), .aborted(test_aborted),
+    .error_seen(test_error_seen), .phase_now(test_phase), .first_phase(test_first_phase),
+    .element_now(test_element), .dq_fail(test_dq_fail), .line_fail(test_line_fail),
+    .dqm_fail(test_dqm_fail), .first_valid(test_first_valid), .first_addr(test_first_addr),
+    .first_written(test_first_written), .first_read(test_first_read),
+    .errors(test_errors), .cycles(test_cycles)
   );
 
   // Corner turn
@@ -461,7 +521,7 @@ module top
   // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[11:8], lb_we[1], lb_addr[11:10], lb_addr[1], lb_wdata[11:8], lb_wdata[1],
+  assign unused_control = ^{lb_we[10:8], lb_we[1], lb_addr[10], lb_addr[1], lb_wdata[10:8], lb_wdata[1],
                             sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 

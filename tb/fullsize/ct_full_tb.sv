@@ -108,7 +108,7 @@ module ct_full_tb;
     sdram_ctrl #(.RELAY(RELAY)) controller (
       .clk, .rst, .init_done(init_done[d]),
       .cmd_valid(cmd_valid[d]), .cmd_ready(cmd_ready[d]), .cmd_write(cmd_write[d]),
-      .cmd_addr(cmd_addr[d]), .wr_ready(wr_ready[d]), .wr_data(wr_data[d]),
+      .cmd_addr(cmd_addr[d]), .wr_ready(wr_ready[d]), .wr_data(wr_data[d]), .wr_mask(4'h0),
       .rd_valid(rd_valid[d]), .rd_data(rd_data[d]),
       .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
       .sdram_ba, .sdram_addr, .sdram_dq, .sdram_dqm

@@ -49,6 +49,7 @@ module sdram_tb #(
     .cmd_addr    (cmd_addr),
     .wr_ready    (wr_ready),
     .wr_data     (wr_data),
+    .wr_mask     (4'h0),
     .rd_valid    (rd_valid),
     .rd_data     (rd_data),
     .sdram_clk   (sdram_clk),
