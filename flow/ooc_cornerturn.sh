@@ -22,8 +22,8 @@ if [ -n "${REGION:-}" ]; then
 fi
 
 common="rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv"
-sdram="rtl/sdram/sdram_bit_reg.sv rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv rtl/sdram/sdram_ctrl.sv
-       rtl/sdram/sdram_port_mux.sv rtl/sdram/sdram_test.sv"
+sdram="rtl/sdram/sdram_bit_reg.sv rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv rtl/sdram/sdram_ctrl.sv"
+sdram="$sdram rtl/sdram/sdram_port_mux.sv rtl/sdram/sdram_test.sv"
 slice="$common rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_slice.sv $sdram flow/ooc/ct_slice_ooc.sv"
 planner="$common rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_planner.sv"
 

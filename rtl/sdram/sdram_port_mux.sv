@@ -45,9 +45,16 @@ module sdram_port_mux (
 
   assign test_granted = test_owns;
 
-  // Steer requests
-  assign cmd_valid       = test_owns ? test_cmd_valid : (slice_cmd_valid && slice_open);
-  assign cmd_write       = test_owns ? test_cmd_write : slice_cmd_write;
+  // Steer requests. The selected valid and write flag are kept as nets of
+  // their own, because synthesis otherwise folds the slice's accept into the
+  // controller's and adds a gate after cmd_ready on the controller's path.
+  (* keep *) logic valid_selected;
+  (* keep *) logic write_selected;
+
+  assign valid_selected  = test_owns ? test_cmd_valid : (slice_cmd_valid && slice_open);
+  assign write_selected  = test_owns ? test_cmd_write : slice_cmd_write;
+  assign cmd_valid       = valid_selected;
+  assign cmd_write       = write_selected;
   assign cmd_addr        = test_owns ? test_cmd_addr  : slice_cmd_addr;
   assign test_cmd_ready  = cmd_ready && test_owns;
   assign slice_cmd_ready = cmd_ready && slice_open;
@@ -60,15 +67,19 @@ module sdram_port_mux (
   assign test_rd_valid  = rd_valid && test_owns;
   assign slice_rd_valid = rd_valid && !test_owns;
 
-  // Count the words still to move for taken requests
-  logic taken;
+  // Count the words still to move for taken requests. A request is booked
+  // a cycle after it is taken, to keep the counter off cmd_ready. Its first
+  // word moves no earlier than that cycle, so the count never runs below 0.
+  logic taken, taken_last;
   assign taken = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      taken_last <= 1'b0;
       words_owed <= '0;
     end else begin
-      words_owed <= words_owed + (taken ? 7'd8 : 7'd0) - 7'(wr_ready) - 7'(rd_valid);
+      taken_last <= taken;
+      words_owed <= words_owed + (taken_last ? 7'd8 : 7'd0) - 7'(wr_ready) - 7'(rd_valid);
     end
   end
 
@@ -80,8 +91,8 @@ module sdram_port_mux (
     end else begin
       if (!test_owns) begin
         slice_open <= !test_request;
-        if (test_request && !slice_open && words_owed == 0) test_owns <= 1'b1;
-      end else if (!test_request && words_owed == 0) begin
+        if (test_request && !slice_open && !taken_last && words_owed == 0) test_owns <= 1'b1;
+      end else if (!test_request && !test_cmd_valid && !taken_last && words_owed == 0) begin
         test_owns  <= 1'b0;
         slice_open <= 1'b1;
       end

@@ -233,14 +233,25 @@ module sdram_test #(
   logic [2:0]   queue_count;
   logic         queue_room;
 
+  op_t          staged [4];
+  logic [1:0]   staged_write_ptr;
+  logic [1:0]   staged_read_ptr;
+  logic [2:0]   staged_count;
+  logic         staged_room;
+
   logic         sequence_open;
+  logic         advance;
   logic         generate_word;
   logic         hand_over;
-  logic         advance;
+  logic         take;
 
-  assign ring_room     = ring_held < 5'(RING);
-  assign queue_room    = queue_count < 3'd4;
+  // The sequence runs ahead into a staging queue, so that the word
+  // generator never waits on the sequence's counters in the same cycle.
   assign sequence_open = phase >= PH_DATA && phase <= PH_ADDR && !stopping;
+  assign advance       = sequence_open && staged_room;
+
+  always_ff @(posedge clk)
+    if (advance) staged[staged_write_ptr] <= next_op;
 
   always_comb begin
     generate_word = 1'b0;
@@ -253,7 +264,7 @@ module sdram_test #(
         hand_over = queue_room;
       end
     end
-    advance = sequence_open && (!current_valid || hand_over);
+    take = staged_count != 0 && !stopping && (!current_valid || hand_over);
   end
 
   always_ff @(posedge clk)
@@ -266,15 +277,23 @@ module sdram_test #(
 
   // Issue requests in order
 
+  // An issued request is booked a cycle later, so that cmd_ready drives one
+  // flop here. The port takes at most one request every second cycle, which
+  // is four times the rate of bursts.
   logic         issue;
+  logic         issued;
   logic         check_room;
   op_t          head;
 
   assign head      = queue[queue_read_ptr];
-  assign cmd_valid = queue_count != 0 && port_granted && !stopping && check_room;
+  assign cmd_valid = queue_count != 0 && port_granted && !stopping && check_room && !issued;
   assign cmd_write = head.write;
   assign cmd_addr  = head.addr;
   assign issue     = cmd_valid && cmd_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) issued <= 1'b0;
+    else issued <= issue;
 
   always_ff @(posedge clk)
     if (hand_over) queue[queue_write_ptr] <= current;
@@ -301,7 +320,7 @@ module sdram_test #(
   assign check_pop = rd_valid && check_k == 3'd7;
 
   always_ff @(posedge clk)
-    if (issue && !head.write) checks[check_write_ptr] <= '{kind: head.kind, round: head.round, addr: head.addr};
+    if (issued && !head.write) checks[check_write_ptr] <= '{kind: head.kind, round: head.round, addr: head.addr};
 
   // Count the words still owed by taken requests
   logic [6:0] words_owed;
@@ -311,7 +330,7 @@ module sdram_test #(
 
   logic stage1_valid, stage2_valid;
 
-  assign drained = words_owed == 0 && !stage1_valid && !stage2_valid;
+  assign drained = words_owed == 0 && !issued && !stage1_valid && !stage2_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -331,12 +350,18 @@ module sdram_test #(
       cycles          <= '0;
       current_valid   <= 1'b0;
       current_k       <= '0;
+      staged_write_ptr <= '0;
+      staged_read_ptr  <= '0;
+      staged_count     <= '0;
+      staged_room      <= 1'b1;
       ring_write_ptr  <= '0;
       ring_read_ptr   <= '0;
       ring_held       <= '0;
+      ring_room       <= 1'b1;
       queue_write_ptr <= '0;
       queue_read_ptr  <= '0;
       queue_count     <= '0;
+      queue_room      <= 1'b1;
       check_room      <= 1'b1;
       check_write_ptr <= '0;
       check_read_ptr  <= '0;
@@ -352,20 +377,31 @@ module sdram_test #(
       if (wr_ready) ring_read_ptr <= ring_read_ptr + 4'd1;
       ring_held <= ring_held + 5'(generate_word) - 5'(wr_ready);
 
-      if (hand_over) queue_write_ptr <= queue_write_ptr + 2'd1;
-      if (issue) queue_read_ptr <= queue_read_ptr + 2'd1;
-      queue_count <= queue_count + 3'(hand_over) - 3'(issue);
+      // Judge room from the last cycle's counts, one place short, because
+      // each count rises by at most one a cycle. The flags are then
+      // registers and stay out of the counters' carry chains.
+      ring_room  <= ring_held <= 5'(RING - 2);
+      queue_room <= queue_count <= 3'd2;
 
-      if (issue && !head.write) check_write_ptr <= check_write_ptr + 4'd1;
+      if (hand_over) queue_write_ptr <= queue_write_ptr + 2'd1;
+      if (issued) queue_read_ptr <= queue_read_ptr + 2'd1;
+      queue_count <= queue_count + 3'(hand_over) - 3'(issued);
+
+      if (issued && !head.write) check_write_ptr <= check_write_ptr + 4'd1;
       if (check_pop) check_read_ptr <= check_read_ptr + 4'd1;
       if (rd_valid) check_k <= check_k + 3'd1;
-      check_count <= check_count + 5'(issue && !head.write) - 5'(check_pop);
+      check_count <= check_count + 5'(issued && !head.write) - 5'(check_pop);
       check_room  <= check_count < 5'(CHECKS - 4);
 
-      words_owed <= words_owed + (issue ? 7'd8 : 7'd0) - 7'(wr_ready) - 7'(rd_valid);
+      words_owed <= words_owed + (issued ? 7'd8 : 7'd0) - 7'(wr_ready) - 7'(rd_valid);
 
-      if (advance) begin
-        current       <= next_op;
+      if (advance) staged_write_ptr <= staged_write_ptr + 2'd1;
+      if (take) staged_read_ptr <= staged_read_ptr + 2'd1;
+      staged_count <= staged_count + 3'(advance) - 3'(take);
+      staged_room  <= staged_count <= 3'd1;
+
+      if (take) begin
+        current       <= staged[staged_read_ptr];
         current_valid <= 1'b1;
         current_k     <= '0;
       end else if (hand_over) begin
@@ -439,7 +475,7 @@ module sdram_test #(
         // A stopped test waits for the words of its taken requests, then
         // drops what it had prepared.
         if ((stopping && drained) || (phase == PH_WAIT && stop) ||
-            (phase == PH_END && !current_valid && queue_count == 0 && drained)) begin
+            (phase == PH_END && staged_count == 0 && !current_valid && queue_count == 0 && drained)) begin
           busy            <= 1'b0;
           done            <= 1'b1;
           aborted         <= stopping || stop;
@@ -454,6 +490,10 @@ module sdram_test #(
           element         <= '0;
           pair_write      <= 1'b0;
           current_valid   <= 1'b0;
+          staged_write_ptr <= '0;
+          staged_read_ptr  <= '0;
+          staged_count     <= '0;
+          staged_room      <= 1'b1;
           ring_write_ptr  <= '0;
           ring_read_ptr   <= '0;
           ring_held       <= '0;
