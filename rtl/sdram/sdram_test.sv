@@ -610,7 +610,6 @@ module sdram_test #(
     end
   end
 
-
   // A lane whose eight DQ all failed the data-line phase had no write land
   // or no read driven, which is what a DQM stuck high does.
   always_comb
