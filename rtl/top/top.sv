@@ -299,9 +299,16 @@ module top
     logic [23:0] cmd_addr;
     logic [31:0] wr_data;
     logic [3:0]  wr_mask;
+    logic        test_rst_n;
+
+    // Release the test and its multiplexer from a synchronizer of their own,
+    // so that their flops do not load the controller's reset net. The
+    // controller takes no request for INIT_WAIT cycles after its release, so
+    // a cycle between the two releases changes nothing.
+    reset_sync test_release (.clk(clk_sdram), .arst_n(domain_arst_n[DOM_SDRAM]), .rst_n(test_rst_n));
 
     sdram_port_mux port_mux (
-      .clk(clk_sdram), .rst(!device_rst_n[d]),
+      .clk(clk_sdram), .rst(!test_rst_n),
       .test_request(request), .test_granted(granted),
       .test_cmd_valid(cmd_valid), .test_cmd_ready(cmd_ready), .test_cmd_write(cmd_write),
       .test_cmd_addr(cmd_addr), .test_wr_ready(wr_ready), .test_wr_data(wr_data),
@@ -316,7 +323,7 @@ module top
     );
 
     sdram_test #(.ROWS(SDRAM_TEST_ROWS), .COLUMNS(SDRAM_TEST_COLUMNS)) engine (
-      .clk(clk_sdram), .rst(!device_rst_n[d]),
+      .clk(clk_sdram), .rst(!test_rst_n),
       .start(test_start), .stop(test_stop),
       .port_request(request), .port_granted(granted),
       .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_ready, .wr_data, .wr_mask,
