@@ -62,3 +62,26 @@ sdram clock in the image is not yet confirmed.
 With the last design slice A synthesizes to 3,598 LUT4, 282 CCU2C,
 165 DPR16X4 and 3,587 flip-flops, and slice B to 3,594 LUT4, 282 CCU2C,
 165 DPR16X4 and 3,681 flip-flops, self-test included.
+
+## Whole image, seed 2
+
+The image with the self-test (commit dc50ec0 design files, `make pnr`, seed 2)
+missed the sdram clock, where release 1.1 reached 143.00 MHz on the same seed:
+
+```
+ERROR: Max frequency for clock           '$glbnet$clk_sdram': 125.98 MHz (FAIL at 133.33 MHz)
+Info: Max frequency for clock             '$glbnet$clk_eth': 134.81 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_det': 110.47 MHz (PASS at 87.50 MHz)
+Info: Max frequency for clock '$glbnet$clk50$TRELLIS_IO_IN': 82.96 MHz (PASS at 50.00 MHz)
+Info: Max frequency for clock           '$glbnet$lb_clk[1]': 158.08 MHz (PASS at 150.01 MHz)
+```
+
+The worst path is the release of SDRAM B's reset, from slice B's release
+flop (55,53) through the inverter of `device_rst_n[1]`, placed at (36,85)
+beside lane 1's context FIFO, to the controller's clock enable register at
+(114,57) (7.94 ns, 7.08 ns of it routing). The test and multiplexer of each
+device had taken the same inverted reset, which raised its reset loads from
+570 to 889 flip-flops. They are now released by a synchronizer of their own
+(319 loads each, checked in the synthesized netlist of commit b1a0d3d, where
+the controllers' nets are back to 570). The image has not been placed again
+with this change, so the sdram clock of the image is open.
