@@ -58,9 +58,10 @@ module ct_engine
   input  logic        lanes_reset,
 
   // each device's released sdram reset, for the slice, and the copies for its
-  // controller, its lane's input queue end and its lane's context queue end
+  // controller and for its lane's input and context queue ends
   output logic [1:0]       device_rst_n,
-  output logic [1:0][2:0]  device_release_n,
+  output logic [1:0]       controller_rst,
+  output logic [1:0][1:0]  queue_rst_n,
 
   // ctrl domain
   input  logic        ctrl_clk,
@@ -190,26 +191,31 @@ module ct_engine
     // in the same cycle and the placer can put each beside what it resets.
     // One flop for the slice, its controller, and the input and context
     // queue ends of its lane sat in the middle of the die and left the
-    // sdram clock 2.4% to spare. The keep attribute on the block stops Yosys
-    // from merging the copies, but only when each copy has a block of its own.
+    // sdram clock 2.4% to spare. The controller's copy is active high, so
+    // that no inverter sits between the flop and the controller's far pins.
+    // The keep attribute on the block stops Yosys from merging the copies,
+    // but only when each copy has a block of its own.
     logic [3:0] release_copy;
 
     for (genvar c = 0; c < 4; c++) begin : g_release
+      localparam bit ACTIVE_HIGH = (c == 1);
+
       /* verilator lint_off PROCASSINIT */
-      logic copy = 1'b0;
+      logic copy = ACTIVE_HIGH;
       /* verilator lint_on PROCASSINIT */
 
       (* keep *) always_ff @(posedge clk or negedge arst_n) begin
-        if (!arst_n) copy <= 1'b0;
-        else         copy <= release_root;
+        if (!arst_n) copy <= ACTIVE_HIGH;
+        else         copy <= release_root ^ ACTIVE_HIGH;
       end
 
       assign release_copy[c] = copy;
     end
 
-    assign device_rst_n[d]     = release_copy[0];
-    assign device_release_n[d] = release_copy[3:1];
-    assign slice_rst           = !release_copy[0];
+    assign device_rst_n[d]   = release_copy[0];
+    assign controller_rst[d] = release_copy[1];
+    assign queue_rst_n[d]    = release_copy[3:2];
+    assign slice_rst         = !release_copy[0];
 
     // The sensor end takes its ready from a flop. The sdram end has no port
     // slice, because the slice's own two-word ring takes the block RAM's

@@ -96,8 +96,8 @@ module top
   // The sdram domain is released by one synchronizer per device, inside the
   // corner turn next to that device's slice, because one released reset from
   // the middle of the die cannot reach both devices in an sdram cycle
-  logic [1:0]      device_rst_n;
-  logic [1:0][2:0] device_release_n;
+  logic [1:0]      device_rst_n, controller_rst;
+  logic [1:0][1:0] queue_rst_n;
 
   // mark the whole domain released, for the testbench
   /* verilator lint_off UNUSEDSIGNAL */
@@ -265,7 +265,7 @@ module top
   logic [31:0] mem_wr_data [2], mem_rd_data [2];
 
   sdram_ctrl #(.RELAY(SDRAM_A_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_a (
-    .clk(clk_sdram), .rst(!device_release_n[0][0]), .init_done(sdram_init_done[0]),
+    .clk(clk_sdram), .rst(controller_rst[0]), .init_done(sdram_init_done[0]),
     .cmd_valid(mem_cmd_valid[0]), .cmd_ready(mem_cmd_ready[0]), .cmd_write(mem_cmd_write[0]),
     .cmd_addr(mem_cmd_addr[0]), .wr_ready(mem_wr_ready[0]), .wr_data(mem_wr_data[0]),
     .rd_valid(mem_rd_valid[0]), .rd_data(mem_rd_data[0]),
@@ -275,7 +275,7 @@ module top
   );
 
   sdram_ctrl #(.RELAY(SDRAM_B_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_b (
-    .clk(clk_sdram), .rst(!device_release_n[1][0]), .init_done(sdram_init_done[1]),
+    .clk(clk_sdram), .rst(controller_rst[1]), .init_done(sdram_init_done[1]),
     .cmd_valid(mem_cmd_valid[1]), .cmd_ready(mem_cmd_ready[1]), .cmd_write(mem_cmd_write[1]),
     .cmd_addr(mem_cmd_addr[1]), .wr_ready(mem_wr_ready[1]), .wr_data(mem_wr_data[1]),
     .rd_valid(mem_rd_valid[1]), .rd_data(mem_rd_data[1]),
@@ -321,7 +321,7 @@ module top
     .ctx0_data(ct_ctx_data[0]), .ctx0_first(ct_ctx_first[0]),
     .ctx1_valid(ct_ctx_valid[1]), .ctx1_ready(ct_ctx_ready[1]),
     .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
-    .lanes_reset(lanes_reset_sdram), .device_rst_n, .device_release_n,
+    .lanes_reset(lanes_reset_sdram), .device_rst_n, .controller_rst, .queue_rst_n,
     .ctrl_clk(clk_ctrl), .ctrl_rst(!ctrl_rst_n), .slices_reset(far_hold[DOM_SDRAM]),
     .param_bank, .bank_busy, .lane_bank_busy, .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
@@ -372,7 +372,7 @@ module top
     // the queue's port state and its reset reached the slice's ring through
     // five LUTs, the worst sdram path of the image.
     async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) input_fifo (
-      .wr_clk(clk_sdram), .wr_rst_n(device_release_n[lane][1]), .wr_hold(far_hold[DOM_DET]),
+      .wr_clk(clk_sdram), .wr_rst_n(queue_rst_n[lane][0]), .wr_hold(far_hold[DOM_DET]),
       .wr_valid(lane_in_valid[lane]), .wr_ready(lane_in_ready[lane]),
       .wr_data({lane_in_kind[lane], lane_in_data[lane]}), .wr_open(lane_wr_open[lane]),
       .rd_clk(clk_det), .rd_rst_n(det_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
@@ -405,7 +405,7 @@ module top
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
       .wr_valid(ctx_valid), .wr_ready(ctx_ready), .wr_data({ctx_first, ctx_data}),
       .wr_open(ctx_wr_open[lane]),
-      .rd_clk(clk_sdram), .rd_rst_n(device_release_n[lane][2]), .rd_hold(far_hold[DOM_DET]),
+      .rd_clk(clk_sdram), .rd_rst_n(queue_rst_n[lane][1]), .rd_hold(far_hold[DOM_DET]),
       .rd_valid(ct_ctx_valid[lane]), .rd_ready(ct_ctx_ready[lane]),
       .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
     );
