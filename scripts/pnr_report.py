@@ -19,7 +19,11 @@ HOLD = re.compile(r"(\d+) Hold/min time violations")
 
 
 DOMAINS = [("clk_det", "det"), ("clk_sdram", "sdram"), ("clk_eth90", "eth90"), ("clk_eth", "eth"),
-           ("clk50", "ctrl"), ("lb_clk[1]", "sensor"), ("sclk", "sensor")]
+           ("clk50", "ctrl"), ("lb_clk[1]", "sensor"), ("sclk", "sensor"), ("rgmii_rxc", "rx"),
+           ("clk_rx", "rx")]
+
+# Every one of these must have a routed frequency in the log
+REQUIRED = ["ctrl", "det", "eth", "rx", "sdram", "sensor"]
 
 
 def domain(net):
@@ -96,6 +100,10 @@ def report_seed(seed):
     for clock, (achieved, verdict, target) in sorted(result["fmax"].items()):
         print(f"  clock {domain(clock):6s} {achieved:7.2f} MHz against {target:7.2f} MHz  {verdict}  ({clock})")
         ok &= verdict == "PASS"
+    missing = sorted(set(REQUIRED) - {domain(clock) for clock in result["fmax"]})
+    if missing:
+        print(f"  FAIL: no frequency reported for {', '.join(missing)}")
+        ok = False
     ok &= report_hold(seed, result)
     if not result["routed"]:
         print("  FAIL: routing did not complete")
