@@ -68,8 +68,16 @@ Every clock met on all four seeds, worst hold slack 0.327 to 0.408 ns, 16 of
 16 crossing pairs bounded. The least sdram margin went from 2.4% (release
 1.1, seed 1) to 10.5% (seed 4), and no release flop leads an sdram path. The
 worst sdram path of seed 1 is now a block RAM's clock-to-out in slice B's
-pixel queue. The eth clock on seed 2 has 2.5% to spare. Its paths are in the
-record packetizer, which these changes do not touch, and the same logic gave
-160.75 MHz on seed 2 of release 1.1, so this figure is taken as the placer's
-spread and not as a cause to act on. These runs hold none of the units of
-release 1.2. The release 1.2 image is closed in its own run.
+pixel queue. The eth clock on seed 2 has 2.5% to spare. Its worst path
+runs from a flop of the read selection of the trace and status queues at
+(49, 7) to the read side of lane 1's record queue at (124, 44), with 4.25 ns
+on one net. These changes do not touch that logic, which reached 160.75 MHz
+on seed 2 of release 1.1, but the read ends of those queues have no region,
+so their placement moves with any change elsewhere. These runs hold none of
+the units of release 1.2. The release 1.2 image is closed in its own run.
+
+```
+Info:   clk-to-q  0.40  0.40 Source trace_fifo.r_pop_LUT4_Z_D_LUT4_D_Z_..._TRELLIS_FF_Q.Q
+Info:    routing  4.25  4.65 Net status_fifo.r_pop_LUT4_Z_D_LUT4_Z_A[1] (49,7) -> (113,36)
+Info:      setup  0.00  7.81 Source g_lane[1].record_fifo.r_filled_TRELLIS_FF_Q.DI
+```
