@@ -2,7 +2,7 @@
 # Build and run the sensor path testbench
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/sensor/sim
+out=build/sensor/${SENSOR_BUILD:-sim}
 rtl=${SENSOR_RTL_DIR:-rtl}
 mkdir -p "$out"
 echo "== RTL from $rtl"
@@ -19,16 +19,25 @@ if ! grep -q "link_hold" "$rtl/sensor/sensor_datapath.sv"; then
   echo "== receiver has no link test ports, built without them"
   defines="$defines +define+SENSOR_NO_LINK_TEST"
 fi
+link_test=""
+if [ -f "$rtl/sensor/sensor_link_test.sv" ]; then
+  link_test="$rtl/common/sync_bit.sv $rtl/sensor/sensor_link_test.sv"
+else
+  echo "== no link test unit, built without it"
+  defines="$defines +define+SENSOR_NO_LINK_TEST"
+fi
 
 echo "== verilate"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN $defines \
+verilator --binary --timing -j ${SENSOR_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN $defines \
   --top-module tb_sensor -Mdir "$out/obj" -o tb_sensor \
   tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
   $rtl/sensor/sensor_phy.sv $rtl/sensor/sensor_rx.sv $rtl/common/dsp_mult.sv $rtl/sensor/ebr_sdp.sv $rtl/sensor/ebr_table.sv $rtl/sensor/frame_cond.sv \
   $rtl/sensor/sensor_datapath.sv $rtl/sensor/clock_monitor.sv $rtl/sensor/sensor_recovery.sv \
-  $rtl/sensor/sensor_ctrl.sv tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
+  $rtl/sensor/sensor_ctrl.sv $link_test tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
-echo "== run"
+# Plusargs select the cases: +fallback_only runs the fall-back to the eye
+# scan alone, +no_fallback every other case.
+echo "== run $*"
 # drop the simulator's own $finish notice so that the closing line comes last
-"$out/obj/tb_sensor" +verilator+seed+${SEED:-1} +verilator+quiet | grep -v 'Verilog \$finish$' | tee "$out/run.log"
+"$out/obj/tb_sensor" +verilator+seed+${SEED:-1} +verilator+quiet "$@" | grep -v 'Verilog \$finish$' | tee "$out/run.log"
 grep -Eq "^[0-9]+ passed, 0 failed$" "$out/run.log"

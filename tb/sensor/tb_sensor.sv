@@ -91,6 +91,9 @@ module tb_sensor;
   logic            realigned;
   logic [5:0]      realign_lanes;
   logic [3:0]      rx_state;
+  logic [6:0][6:0] eye_centre;
+  logic            link_hold, train_word;
+  logic [6:0]      train_match;
   logic [15:0]     k00 = 16'd14746, k01 = -16'sd1638, k10 = -16'sd819, k11 = 16'd18022;
   logic [4:0]      scale_shift = 5'd18;
   logic            cond_lb_req = 1'b0, cond_lb_we = 1'b0, cond_lb_ack;
@@ -138,7 +141,10 @@ module tb_sensor;
     .realign_lanes   (realign_lanes),
 `endif
 `ifndef SENSOR_NO_LINK_TEST
-    .link_hold       (1'b0),
+    .eye_centre      (eye_centre),
+    .link_hold       (link_hold),
+    .train_word      (train_word),
+    .train_match     (train_match),
 `endif
     .lb_req          (cond_lb_req),
     .lb_we           (cond_lb_we),
@@ -204,6 +210,36 @@ module tb_sensor;
     .lb_rdata        (ctrl_lb_rdata)
   );
 
+  // link test
+  logic        run_enable = 1'b0;
+  logic        link_lb_req = 1'b0, link_lb_we = 1'b0, link_lb_ack;
+  logic [15:0] link_lb_addr = '0;
+  logic [31:0] link_lb_wdata = '0, link_lb_rdata;
+
+`ifndef SENSOR_NO_LINK_TEST
+  sensor_link_test link (
+    .clk         (sclk),
+    .rst         (sensor_rst),
+    .run_enable  (run_enable),
+    .rx_state    (rx_state),
+    .train_word  (train_word),
+    .train_match (train_match),
+    .eye_width   (eye_width),
+    .eye_centre  (eye_centre),
+    .link_hold   (link_hold),
+    .lb_req      (link_lb_req),
+    .lb_we       (link_lb_we),
+    .lb_addr     (link_lb_addr),
+    .lb_wdata    (link_lb_wdata),
+    .lb_ack      (link_lb_ack),
+    .lb_rdata    (link_lb_rdata)
+  );
+`else
+  assign link_hold   = 1'b0;
+  assign link_lb_ack = link_lb_req;
+  assign link_lb_rdata = '0;
+`endif
+
   // register access
   task automatic ctrl_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata);
@@ -242,6 +278,37 @@ module tb_sensor;
       latency++;
     end
     rdata = cond_lb_rdata;
+  endtask
+
+  // Count the answer in sclk cycles from the cycle that samples lb_req, so
+  // that an answer in the next cycle is 1.
+  int link_latency = 0;
+
+  task automatic link_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    @(negedge sclk);
+    link_lb_req   = 1'b1;
+    link_lb_we    = we;
+    link_lb_addr  = addr;
+    link_lb_wdata = wdata;
+    link_latency  = 0;
+    @(negedge sclk);
+    link_lb_req = 1'b0;
+    link_latency = 1;
+    while (!link_lb_ack && link_latency < 100) begin
+      @(negedge sclk);
+      link_latency++;
+    end
+    rdata = link_lb_rdata;
+  endtask
+
+  task automatic link_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    link_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic link_read(input logic [15:0] addr, output logic [31:0] rdata);
+    link_access(1'b0, addr, '0, rdata);
   endtask
 
   // settings copy and reference
@@ -889,6 +956,323 @@ module tb_sensor;
           {label, ": calling again within ten frames of a good clock"});
   endtask
 
+  // TRAIN source for the link test
+  // Each lane in inject_lanes gets one bit of its word flipped in every
+  // inject_period-th slot, for inject_slots slots from the moment the bench
+  // sets inject_on. The bench counts the words it spoils per lane.
+  bit         link_train_on = 1'b0;
+  bit         link_train_idle = 1'b1;
+  bit         inject_on = 1'b0;
+  bit         inject_done = 1'b0;
+  logic [6:0] inject_lanes = '0;
+  int         inject_period [7];
+  int         inject_slots = 0;
+  int         injected [7];
+
+  initial forever begin
+    logic [6:0][11:0] words;
+    int slot;
+    wait (link_train_on);
+    link_train_idle = 1'b0;
+    slot = 0;
+    while (link_train_on) begin
+      for (int l = 0; l < 7; l++) words[l] = 12'hFC0;
+      if (inject_on && !inject_done) begin
+        for (int l = 0; l < 7; l++)
+          if (inject_lanes[l] && slot % inject_period[l] == 0) begin
+            int position;
+            position = $urandom_range(0, 11);
+            words[l][position] ^= 1'b1;
+            injected[l]++;
+          end
+        slot++;
+        if (slot == inject_slots) inject_done = 1'b1;
+      end
+      tx.send_slot(words);
+    end
+    link_train_idle = 1'b1;
+  end
+
+  task automatic link_train_stop();
+    link_train_on = 1'b0;
+    wait (link_train_idle);
+    tx.send_idle(20);
+  endtask
+
+  // retrain with a new eye scan and wait for the sensor release, as the firmware does
+  task automatic link_retrain();
+    logic [31:0] value;
+    ctrl_write(16'h0000, 32'h5);
+    wait (sensor_rst == 1'b1);
+    link_train_on = 1'b1;
+    value = 32'h1;
+    while (value[0]) ctrl_read(16'h0001, value);
+  endtask
+
+  // Flag any change of the receiver state while the unit holds it in state 2.
+  int hold_breaks = 0;
+  bit hold_locked = 1'b0;
+
+  always @(posedge sclk) begin
+    if (!link_hold || sensor_rst) hold_locked = 1'b0;
+    else if (rx_state == 4'd2) hold_locked = 1'b1;
+    else if (hold_locked) begin
+      hold_breaks++;
+      hold_locked = 1'b0;
+      $display("[%0t ns] receiver left state 2 while the link test held it", $time / 1000);
+    end
+  end
+
+  // Read every LINK_EYE and compare it with the lane skews. A lane in
+  // `narrowed` has its sampling window widened to window_ps and an eye of
+  // about 1,666 ps less twice that.
+  task automatic check_link_eyes(input string label, input logic [6:0] narrowed, input int window_ps,
+                                 output int narrowest);
+    logic [31:0] value, saved;
+    bit          centred, widths, same;
+    int          expected;
+    centred   = 1'b1;
+    widths    = 1'b1;
+    same      = 1'b1;
+    narrowest = 255;
+    expected  = (BIT_PS - 2 * window_ps) / TAP_PS;
+    for (int l = 0; l < 7; l++) begin
+      int error, width, centre;
+      link_read(16'h0010 + 16'(l), value);
+      ctrl_read(16'h0010 + 16'(l), saved);
+      width  = int'(value[7:0]);
+      centre = int'(value[14:8]);
+      error  = centre_error(l, centre);
+      $display("  lane %0d: LINK_EYE %08h, width %0d taps, centre tap %0d, %0d ps from the eye centre, saved tap %0d",
+               l, value, width, centre, error, saved[14:8]);
+      if (error > CENTRE_TOLERANCE_PS || error < -CENTRE_TOLERANCE_PS) centred = 1'b0;
+      if (narrowed[l] ? (width < expected - 2 || width > expected + 1) : (width < 56 || width > 61))
+        widths = 1'b0;
+      if (value[31:15] != '0 || centre != int'(saved[14:8]) || 8'(width) != saved[23:16]) same = 1'b0;
+      if (width < narrowest) narrowest = width;
+    end
+    check(centred, $sformatf("%s: every LINK_EYE centre tap within %0d ps of the lane's eye centre", label,
+                             CENTRE_TOLERANCE_PS));
+    if (narrowed == '0)
+      check(widths, {label, ": every LINK_EYE width 56 to 61 taps"});
+    else
+      check(widths, $sformatf("%s: lanes %07b %0d to %0d taps wide, the others 56 to 61", label, narrowed,
+                              expected - 2, expected + 1));
+    check(same, {label, ": LINK_EYE holds the saved tap and eye width, upper bits 0"});
+  endtask
+
+  // status word fields
+  function automatic string status_text(input logic [31:0] status);
+    return $sformatf("busy %0d counting %0d done %0d refused %0d aborted %0d narrow %0d scanned %0d state %0d",
+                     status[0], status[1], status[2], status[3], status[4], status[5], status[6], status[11:8]);
+  endfunction
+
+  task automatic link_wait(input int bit_index, input string what);
+    logic [31:0] status;
+    int polls;
+    status = '0;
+    polls  = 0;
+    while (!status[bit_index] && polls < 20000) begin
+      link_read(16'h0001, status);
+      polls++;
+    end
+    if (!status[bit_index]) $display("[%0t ns] link test never reached %s", $time / 1000, what);
+  endtask
+
+  // first frame after the test, and every later one, bit-exact
+  task automatic link_frames(input string label, input int first);
+    for (int f = first; f < first + 3; f++) send_frame(f);
+    tx.send_idle(50);
+    check(received.exists(first) && received.exists(first + 1) && received.exists(first + 2)
+          && unmatched == 0 && stray_words == 0,
+          {label, ": TRAIN ends, the first frame and the next two bit-exact"});
+  endtask
+
+  localparam int LINK_WORDS_SET = 4096;
+  localparam int INJECT_SLOTS   = 2048;
+
+  // Word errors on lanes 3 and 6 at known rates, counted inside the window
+  // that the test counts, and the eye figures of the scan that came before.
+  task automatic link_count_case(input int first);
+    logic [31:0] value, status;
+    bit          exact;
+    int          narrowest;
+
+    // the receiver restored at the last restart, so no scan is reported
+    link_read(16'h0001, status);
+    check(status[6:5] == 2'b00, {"link eyes after a restore: eye scanned and narrow clear, ", status_text(status)});
+    value = '0;
+    for (int l = 0; l < 7; l++) begin
+      logic [31:0] eye;
+      link_read(16'h0010 + 16'(l), eye);
+      value |= eye;
+    end
+    check(value == '0, "link eyes after a restore: every LINK_EYE reads 0");
+
+    $display("[%0t ns] link test: retrain on TRAIN, %0d words, errors on lanes 3 and 6", $time / 1000,
+             LINK_WORDS_SET);
+    link_retrain();
+    link_read(16'h0002, value);
+    check(value == 32'h0010_0000 && link_latency == 3,
+          $sformatf("link count: LINK_WORDS reads its reset value, answered in %0d cycles", link_latency));
+    link_write(16'h0002, LINK_WORDS_SET);
+    link_read(16'h0002, value);
+    check(value == LINK_WORDS_SET, "link count: LINK_WORDS reads back");
+
+    // start during the scan, so that the test waits for state 2
+    link_write(16'h0000, 32'h1);
+    link_read(16'h0001, status);
+    $display("  after start: %s", status_text(status));
+    check(status[0] && !status[1] && status[11:8] != 4'd2 && status[4:2] == '0,
+          "link count: start while training sets busy and waits for state 2");
+    link_wait(1, "counting");
+
+    // spoil every 16th word of lane 3 and every 50th of the sync lane
+    inject_lanes     = 7'b1001000;
+    inject_period[3] = 16;
+    inject_period[6] = 50;
+    inject_slots     = INJECT_SLOTS;
+    foreach (injected[l]) injected[l] = 0;
+    inject_done = 1'b0;
+    inject_on   = 1'b1;
+    wait (inject_done);
+    inject_on = 1'b0;
+
+    // the last spoiled word must reach the receiver before the count ends
+    repeat (60 * 12) @(sensor_clk);
+    link_read(16'h0001, status);
+    link_read(16'h0004, value);
+    $display("  after the last spoiled word: %s, %0d words counted", status_text(status), value);
+    check(status[1:0] == 2'b11 && status[2] == 1'b0 && status[11:8] == 4'd2 && value < LINK_WORDS_SET,
+          "link count: every spoiled word inside the counted window, receiver state 2");
+
+    link_wait(2, "done");
+    link_read(16'h0001, status);
+    link_read(16'h0004, value);
+    $display("  done: %s, %0d words counted", status_text(status), value);
+    check(status[2:0] == 3'b100 && status[4:3] == 2'b00 && value == LINK_WORDS_SET,
+          $sformatf("link count: done with LINK_COUNTED at %0d", LINK_WORDS_SET));
+    exact = 1'b1;
+    for (int l = 0; l < 7; l++) begin
+      link_read(16'h0008 + 16'(l), value);
+      $display("  lane %0d: %0d word errors, %0d words spoiled", l, value, injected[l]);
+      if (value != 32'(injected[l])) exact = 1'b0;
+    end
+    link_read(16'h000F, value);
+    check(exact && injected[3] == INJECT_SLOTS / 16 && injected[6] == (INJECT_SLOTS + 49) / 50,
+          $sformatf("link count: %0d errors on lane 3 and %0d on the sync lane exact, every other lane 0",
+                    injected[3], injected[6]));
+    check(value == '0, "link count: offset 0x00F reads 0");
+    check(hold_breaks == 0, "link count: receiver held in state 2 while busy");
+
+    link_train_stop();
+    link_frames("link count", first);
+
+    // Compare the eye figures once the receiver has trained, because the
+    // saved alignment is copied only then.
+    check_link_eyes("link eyes", '0, 0, narrowest);
+    link_read(16'h0003, value);
+    link_read(16'h0001, status);
+    check(value == 32'd32 && status[6:5] == 2'b10,
+          {"link eyes: threshold 32, eye scanned and not narrow, ", status_text(status)});
+    link_write(16'h0003, narrowest + 1);
+    link_read(16'h0001, status);
+    check(status[6:5] == 2'b11, $sformatf("link eyes: threshold %0d above the narrowest eye sets narrow",
+                                          narrowest + 1));
+    link_write(16'h0003, narrowest);
+    link_read(16'h0001, status);
+    check(status[6:5] == 2'b10, $sformatf("link eyes: threshold %0d at the narrowest eye clears narrow",
+                                          narrowest));
+    link_write(16'h0003, 32'd32);
+  endtask
+
+  // A start with run_enable set is refused and changes nothing else.
+  task automatic link_refused_case();
+    logic [31:0] earlier [32];
+    logic [31:0] later [32];
+    bit          same;
+    int          hold_rises;
+
+    $display("[%0t ns] link test: start with run_enable set", $time / 1000);
+    for (int a = 0; a < 32; a++) if (a != 1) link_read(16'(a), earlier[a]);
+    link_read(16'h0001, earlier[1]);
+    @(negedge clk50);
+    run_enable = 1'b1;
+    repeat (5) @(posedge sclk);
+    hold_rises = 0;
+    fork
+      begin
+        repeat (200) begin
+          @(posedge sclk);
+          if (link_hold) hold_rises++;
+        end
+      end
+    join_none
+    link_write(16'h0000, 32'h1);
+    link_read(16'h0001, later[1]);
+    $display("  before: %s", status_text(earlier[1]));
+    $display("  after:  %s", status_text(later[1]));
+    check(later[1][3] && !later[1][0] && !later[1][1], "link refused: refused set, busy and counting clear");
+    same = later[1] == (earlier[1] | 32'h8);
+    for (int a = 0; a < 32; a++) if (a != 1) begin
+      link_read(16'(a), later[a]);
+      if (later[a] != earlier[a]) begin
+        same = 1'b0;
+        $display("  offset %02h changed from %08h to %08h", a, earlier[a], later[a]);
+      end
+    end
+    repeat (100) @(posedge sclk);
+    check(same && hold_rises == 0, "link refused: nothing else changed, receiver never held");
+    @(negedge clk50);
+    run_enable = 1'b0;
+    repeat (5) @(posedge sclk);
+  endtask
+
+  // One lane's eye narrowed by the sampling window of its IDDRX2F model, then
+  // an abort by run_enable while the test counts.
+  task automatic link_narrow_case(input int first);
+    logic [31:0] value, status;
+    logic [31:0] counted;
+    int          narrowest;
+
+    $display("[%0t ns] link test: lane 4 sampling window 450 ps, retrain", $time / 1000);
+    phy.g_lane[4].gearbox.window_ps = 450;
+    link_retrain();
+    link_read(16'h0003, value);
+    link_read(16'h0004, counted);
+    check(value == 32'd32 && counted == 0, "link narrow: the retrain reset LINK_EYE_MIN and LINK_COUNTED");
+    link_write(16'h0000, 32'h1);
+    link_wait(1, "counting");
+    link_read(16'h0001, status);
+    check(status[6:5] == 2'b11, {"link narrow: narrow set at the threshold of 32, ", status_text(status)});
+
+    // abort while counting
+    @(negedge clk50);
+    run_enable = 1'b1;
+    repeat (8) @(posedge sclk);
+    link_read(16'h0001, status);
+    link_read(16'h0004, counted);
+    $display("  after run_enable: %s, %0d words counted", status_text(status), counted);
+    check(status[4] && status[2:0] == 3'b000 && counted > 0 && counted < 32'h0010_0000,
+          "link abort: run_enable while counting sets aborted, busy and counting clear");
+    repeat (20 * 12) @(sensor_clk);
+    link_read(16'h0004, value);
+    check(value == counted, "link abort: LINK_COUNTED keeps the words counted");
+    @(negedge clk50);
+    run_enable = 1'b0;
+    phy.g_lane[4].gearbox.window_ps = 100;
+    link_train_stop();
+    link_frames("link abort", first);
+
+    check_link_eyes("link narrow", 7'b0010000, 450, narrowest);
+    link_read(16'h0001, status);
+    check(status[6:5] == 2'b11 && narrowest < 32,
+          $sformatf("link narrow: eye of %0d taps below the threshold of 32, narrow still set", narrowest));
+    link_write(16'h0003, narrowest);
+    link_read(16'h0001, status);
+    check(status[6:5] == 2'b10, $sformatf("link narrow: threshold %0d at the narrow eye clears narrow", narrowest));
+  endtask
+
   // watchdog
   initial begin
     #(64'd40_000_000_000);
@@ -904,9 +1288,18 @@ module tb_sensor;
     int          first_id;
     time         start;
 
+    bit          fallback_only;
+    bit          no_fallback;
+
 `ifdef SENSOR_NO_REALIGN
     check(1'b0, "receiver has realignment ports");
 `endif
+`ifdef SENSOR_NO_LINK_TEST
+    check(1'b0, "receiver has the link test unit and ports");
+`endif
+    fallback_only = $test$plusargs("fallback_only");
+    no_fallback   = $test$plusargs("no_fallback");
+    if (fallback_only && no_fallback) check(1'b0, "one of +fallback_only and +no_fallback");
     for (int l = 0; l < 7; l++) begin
       skew[l] = tx.skew_ps[l] + whole_bits[l] * BIT_PS;
       tx.skew_ps[l] = skew[l];
@@ -942,6 +1335,13 @@ module tb_sensor;
     cond_access(1'b0, 16'h0400 + 16'd77, '0, value, latency);
     check(value == {4'd0, 12'(offset1[77]), 4'd0, 12'(offset0[77])} && latency == 3,
           "offset table reads back");
+
+    // Leave out every case before the fall-back when only the fall-back runs,
+    // and expect its first frame id.
+    if (fallback_only) begin
+      $display("[%0t ns] fall-back cases only", $time / 1000);
+      next_match = 230;
+    end else begin
 
     // several frames, with a table read in mid-frame
     fork
@@ -1205,14 +1605,26 @@ module tb_sensor;
     restore_case("sync lane off", 7'b1000000, 190);
     restore_case("realigned restore", 7'b0000000, 210);
 
-    // retrain, so that every tap sits at its eye centre again
-    $display("[%0t ns] retrain before the fallback case", $time / 1000);
-    ctrl_write(16'h0000, 32'h5);
-    wait (sensor_rst == 1'b1);
-    train_lanes();
-    repeat (10) @(posedge clk50);
-    fallback_case("fallback, range", 230, 1'b0);
-    fallback_case("fallback, second miss", 280, 1'b1);
+    // link test
+`ifndef SENSOR_NO_LINK_TEST
+    link_count_case(224);
+    link_refused_case();
+    link_narrow_case(227);
+`endif
+    end
+
+    if (no_fallback) begin
+      $display("[%0t ns] fall-back cases left out", $time / 1000);
+    end else begin
+      // retrain, so that every tap sits at its eye centre again
+      $display("[%0t ns] retrain before the fallback case", $time / 1000);
+      ctrl_write(16'h0000, 32'h5);
+      wait (sensor_rst == 1'b1);
+      train_lanes();
+      repeat (10) @(posedge clk50);
+      fallback_case("fallback, range", 230, 1'b0);
+      fallback_case("fallback, second miss", 280, 1'b1);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
