@@ -1183,7 +1183,6 @@ module tb_sensor;
     link_read(16'h0001, status);
     check(status[6:5] == 2'b10, $sformatf("link eyes: threshold %0d at the narrowest eye clears narrow",
                                           narrowest));
-    link_write(16'h0003, 32'd32);
   endtask
 
   // A start with run_enable set is refused and changes nothing else.
