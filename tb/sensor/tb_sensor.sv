@@ -1009,17 +1009,16 @@ module tb_sensor;
     while (value[0]) ctrl_read(16'h0001, value);
   endtask
 
-  // Flag any change of the receiver state while the unit holds it in state 2.
+  // Flag any change of the receiver state from the moment the bench sees the
+  // test counting until it sees it done.
   int hold_breaks = 0;
-  bit hold_locked = 1'b0;
+  bit hold_watch = 1'b0;
 
   always @(posedge sclk) begin
-    if (!link_hold || sensor_rst) hold_locked = 1'b0;
-    else if (rx_state == 4'd2) hold_locked = 1'b1;
-    else if (hold_locked) begin
+    if (hold_watch && rx_state != 4'd2) begin
       hold_breaks++;
-      hold_locked = 1'b0;
-      $display("[%0t ns] receiver left state 2 while the link test held it", $time / 1000);
+      hold_watch = 1'b0;
+      $display("[%0t ns] receiver left state 2 while the link test counted", $time / 1000);
     end
   end
 
@@ -1126,6 +1125,7 @@ module tb_sensor;
     check(status[0] && !status[1] && status[11:8] != 4'd2 && status[4:2] == '0,
           "link count: start while training sets busy and waits for state 2");
     link_wait(1, "counting");
+    hold_watch = 1'b1;
 
     // spoil every 16th word of lane 3 and every 50th of the sync lane
     inject_lanes     = 7'b1001000;
@@ -1147,6 +1147,7 @@ module tb_sensor;
           "link count: every spoiled word inside the counted window, receiver state 2");
 
     link_wait(2, "done");
+    hold_watch = 1'b0;
     link_read(16'h0001, status);
     link_read(16'h0004, value);
     $display("  done: %s, %0d words counted", status_text(status), value);
@@ -1342,273 +1343,273 @@ module tb_sensor;
       next_match = 230;
     end else begin
 
-    // several frames, with a table read in mid-frame
-    fork
-      begin
-        int table_latency;
-        logic [31:0] table_value;
-        repeat (60 * 12) @(sensor_clk);
-        cond_access(1'b0, 16'h0400 + 16'd5, '0, table_value, table_latency);
-        $display("  table read in mid-frame answered after %0d cycles", table_latency);
-        check(table_value == {4'd0, 12'(offset1[5]), 4'd0, 12'(offset0[5])} && table_latency < 3 * (LINE_SLOTS + 3),
-              "offset table read waits for the line gap only");
-      end
-    join_none
-    for (int f = 0; f < 4; f++) send_frame(f);
-    tx.send_idle(50);
-    check(received.exists(0) && received.exists(1) && received.exists(2) && received.exists(3)
-          && unmatched == 0 && aborts_seen == 0, "frames: four frames bit-exact");
+      // several frames, with a table read in mid-frame
+      fork
+        begin
+          int table_latency;
+          logic [31:0] table_value;
+          repeat (60 * 12) @(sensor_clk);
+          cond_access(1'b0, 16'h0400 + 16'd5, '0, table_value, table_latency);
+          $display("  table read in mid-frame answered after %0d cycles", table_latency);
+          check(table_value == {4'd0, 12'(offset1[5]), 4'd0, 12'(offset0[5])} && table_latency < 3 * (LINE_SLOTS + 3),
+                "offset table read waits for the line gap only");
+        end
+      join_none
+      for (int f = 0; f < 4; f++) send_frame(f);
+      tx.send_idle(50);
+      check(received.exists(0) && received.exists(1) && received.exists(2) && received.exists(3)
+            && unmatched == 0 && aborts_seen == 0, "frames: four frames bit-exact");
 
-    // settings change in mid-frame
-    fork
-      begin
-        repeat (100 * 12) @(sensor_clk);
-        @(posedge sclk);
-        k00 <= 16'd1024;
-        k01 <= 16'd0;
-        k10 <= 16'd125;
-        k11 <= 16'd750;
-        scale_shift <= 5'd14;
-      end
-    join_none
-    send_frame(4);
-    send_frame(5);
-    tx.send_idle(50);
-    check(received.exists(4) && received.exists(5) && unmatched == 0,
-          "settings: taken at the frame start only");
+      // settings change in mid-frame
+      fork
+        begin
+          repeat (100 * 12) @(sensor_clk);
+          @(posedge sclk);
+          k00 <= 16'd1024;
+          k01 <= 16'd0;
+          k10 <= 16'd125;
+          k11 <= 16'd750;
+          scale_shift <= 5'd14;
+        end
+      join_none
+      send_frame(4);
+      send_frame(5);
+      tx.send_idle(50);
+      check(received.exists(4) && received.exists(5) && unmatched == 0,
+            "settings: taken at the frame start only");
 
-    // sync fault in mid-frame
-    start = $time;
-    send_frame(6, 1, 10);
-    for (int f = 7; f < 20; f++) send_frame(f);
-    first_id = -1;
-    for (int f = 19; f >= 7; f--) if (received.exists(f)) first_id = f;
-    ctrl_read(16'h0003, value);
-    $display("  sync faults %0d, aborts %0d, frames cut by the reset %0d, first frame after the fault %0d",
-             value, aborts_seen, cut_by_reset, first_id);
-    check(!received.exists(6) && aborts_seen + cut_by_reset == 1 && value == 1,
-          "sync fault: frame dropped and counted");
-    check(first_id > 0 && first_id - 6 <= 10, "sync fault: calling again within ten frames");
-    begin
-      bit all;
-      all = first_id > 0;
-      for (int f = first_id; f < 20 && all; f++) all = received.exists(f);
-      check(all && unmatched == 0 && stray_words == 0, "sync fault: every later frame bit-exact");
-    end
-
-    // clock stop in mid-frame
-    fork
-      begin
-        repeat (150 * 12) @(sensor_clk);
-        tx.clock_on = 1'b0;
-        $display("[%0t ns] sensor clock stopped", $time / 1000);
-        #(64'd30_000_000);
-        tx.clock_on = 1'b1;
-        start = $time;
-        $display("[%0t ns] sensor clock back", $time / 1000);
-      end
-    join_none
-    commits = 0;
-    for (int f = 20; f < 34; f++) begin
-      send_frame(f);
-      if (f == 20) check(!received.exists(20), "clock stop: cut frame not committed");
-    end
-    begin
-      bit   all;
-      time  first_commit;
+      // sync fault in mid-frame
+      start = $time;
+      send_frame(6, 1, 10);
+      for (int f = 7; f < 20; f++) send_frame(f);
       first_id = -1;
-      for (int f = 33; f >= 21; f--) if (received.exists(f)) first_id = f;
-      all = first_id > 0;
-      for (int f = first_id; f < 34 && all; f++) all = received.exists(f);
-      ctrl_read(16'h0002, value);
-      $display("  clock faults %0d, first frame after the stop %0d", value, first_id);
-      check(value >= 1, "clock stop: clock fault counted");
-      check(all && unmatched == 0, "clock stop: every later frame bit-exact");
-    end
-
-    // measure the recovery from the first good clock
-    begin
-      time  commit_time;
-      real  frames;
-      commit_time = 0;
-      // the first commit after the return is the one that closed frame first_id
-      commit_time = first_commit_after(start);
-      frames = real'(commit_time - start) / real'(FRAME_PS);
-      $display("  first frame committed %0.2f frames after the first good clock", frames);
-      check(commit_time > start && frames <= 10.0, "clock stop: calling again within ten frames");
-    end
-
-    // sensor reset in mid-frame, and an access in the first cycle after it ends
-    fork
+      for (int f = 19; f >= 7; f--) if (received.exists(f)) first_id = f;
+      ctrl_read(16'h0003, value);
+      $display("  sync faults %0d, aborts %0d, frames cut by the reset %0d, first frame after the fault %0d",
+               value, aborts_seen, cut_by_reset, first_id);
+      check(!received.exists(6) && aborts_seen + cut_by_reset == 1 && value == 1,
+            "sync fault: frame dropped and counted");
+      check(first_id > 0 && first_id - 6 <= 10, "sync fault: calling again within ten frames");
       begin
-        repeat (100 * 12) @(sensor_clk);
-        ctrl_write(16'h0000, 32'h3);
-        repeat (20) @(posedge clk50);
-        ctrl_write(16'h0000, 32'h1);
+        bit all;
+        all = first_id > 0;
+        for (int f = first_id; f < 20 && all; f++) all = received.exists(f);
+        check(all && unmatched == 0 && stray_words == 0, "sync fault: every later frame bit-exact");
+      end
+
+      // clock stop in mid-frame
+      fork
+        begin
+          repeat (150 * 12) @(sensor_clk);
+          tx.clock_on = 1'b0;
+          $display("[%0t ns] sensor clock stopped", $time / 1000);
+          #(64'd30_000_000);
+          tx.clock_on = 1'b1;
+          start = $time;
+          $display("[%0t ns] sensor clock back", $time / 1000);
+        end
+      join_none
+      commits = 0;
+      for (int f = 20; f < 34; f++) begin
+        send_frame(f);
+        if (f == 20) check(!received.exists(20), "clock stop: cut frame not committed");
       end
       begin
-        wait (sensor_rst == 1'b1);
-        wait (sensor_rst == 1'b0);
-        cond_access(1'b0, 16'h0001, '0, value, latency);
-        check(latency == 1 && value == 0, "sensor reset: register access right after the reset");
+        bit   all;
+        time  first_commit;
+        first_id = -1;
+        for (int f = 33; f >= 21; f--) if (received.exists(f)) first_id = f;
+        all = first_id > 0;
+        for (int f = first_id; f < 34 && all; f++) all = received.exists(f);
+        ctrl_read(16'h0002, value);
+        $display("  clock faults %0d, first frame after the stop %0d", value, first_id);
+        check(value >= 1, "clock stop: clock fault counted");
+        check(all && unmatched == 0, "clock stop: every later frame bit-exact");
       end
-    join_none
-    for (int f = 40; f < 52; f++) send_frame(f);
-    begin
-      bit all;
-      first_id = -1;
-      for (int f = 51; f >= 41; f--) if (received.exists(f)) first_id = f;
-      all = first_id > 0 && !received.exists(40);
-      for (int f = first_id; f < 52 && all; f++) all = received.exists(f);
-      $display("  first frame after the reset %0d, frames cut by the reset %0d", first_id, cut_by_reset);
-      check(all && unmatched == 0 && stray_words == 0, "sensor reset: cut frame dropped, later frames bit-exact");
-    end
 
-    // overflow
-    fork
+      // measure the recovery from the first good clock
       begin
-        repeat (120 * 12) @(sensor_clk);
-        @(negedge sclk);
-        while (!pix_valid) @(negedge sclk);
-        ready_block = 1'b1;
-        repeat (3) @(negedge sclk);
-        ready_block = 1'b0;
+        time  commit_time;
+        real  frames;
+        commit_time = 0;
+        // the first commit after the return is the one that closed frame first_id
+        commit_time = first_commit_after(start);
+        frames = real'(commit_time - start) / real'(FRAME_PS);
+        $display("  first frame committed %0.2f frames after the first good clock", frames);
+        check(commit_time > start && frames <= 10.0, "clock stop: calling again within ten frames");
       end
-    join_none
-    aborts_seen = 0;
-    send_frame(60);
-    send_frame(61);
-    send_frame(62);
-    tx.send_idle(50);
-    cond_access(1'b0, 16'h0004, '0, value, latency);
-    $display("  overflows %0d, aborts %0d", value, aborts_seen);
-    check(!received.exists(60) && aborts_seen == 1 && value >= 1, "overflow: counted and the frame aborted");
-    check(received.exists(61) && received.exists(62) && unmatched == 0 && stray_words == 0,
-          "overflow: next frames bit-exact");
 
-    // Move lanes 1, 2 and 5 one bit later by their taps, without a load, as
-    // an eye scan written after training would. Restart with the divider in
-    // its other phase: the saved alignment must come back with its own taps.
-    $display("[%0t ns] taps of lanes 1, 2 and 5 rewritten after training", $time / 1000);
-    foreach (tap_written[l]) begin
-      tap_written[l] = tap_for(l) + ((l == 1 || l == 2 || l == 5) ? 40 : 0);
-      ctrl_write(16'h0008 + 16'(l), 32'(tap_written[l]));
-    end
-    ctrl_read(16'h0011, value);
-    check(value[14:8] == 7'(tap_used[1]) && value[5:0] == {learned_word[1], learned_slip[1]},
-          "tap change: saved alignment keeps the trained tap");
-    phy.system_div.restart_delay = 1;
-    fork
+      // sensor reset in mid-frame, and an access in the first cycle after it ends
+      fork
+        begin
+          repeat (100 * 12) @(sensor_clk);
+          ctrl_write(16'h0000, 32'h3);
+          repeat (20) @(posedge clk50);
+          ctrl_write(16'h0000, 32'h1);
+        end
+        begin
+          wait (sensor_rst == 1'b1);
+          wait (sensor_rst == 1'b0);
+          cond_access(1'b0, 16'h0001, '0, value, latency);
+          check(latency == 1 && value == 0, "sensor reset: register access right after the reset");
+        end
+      join_none
+      for (int f = 40; f < 52; f++) send_frame(f);
       begin
-        repeat (100 * 12) @(sensor_clk);
-        ctrl_write(16'h0000, 32'h3);
-        repeat (20) @(posedge clk50);
-        ctrl_write(16'h0000, 32'h1);
+        bit all;
+        first_id = -1;
+        for (int f = 51; f >= 41; f--) if (received.exists(f)) first_id = f;
+        all = first_id > 0 && !received.exists(40);
+        for (int f = first_id; f < 52 && all; f++) all = received.exists(f);
+        $display("  first frame after the reset %0d, frames cut by the reset %0d", first_id, cut_by_reset);
+        check(all && unmatched == 0 && stray_words == 0, "sensor reset: cut frame dropped, later frames bit-exact");
       end
-    join_none
-    check_restart(70, 81, 10, "tap change");
-    check(restart_edges == 2, $sformatf("tap change: divider back after %0d edge clock rises", restart_edges));
 
-    check(scans == 0, $sformatf("recovery: every restart restored the learned values, %0d scans", scans));
+      // overflow
+      fork
+        begin
+          repeat (120 * 12) @(sensor_clk);
+          @(negedge sclk);
+          while (!pix_valid) @(negedge sclk);
+          ready_block = 1'b1;
+          repeat (3) @(negedge sclk);
+          ready_block = 1'b0;
+        end
+      join_none
+      aborts_seen = 0;
+      send_frame(60);
+      send_frame(61);
+      send_frame(62);
+      tx.send_idle(50);
+      cond_access(1'b0, 16'h0004, '0, value, latency);
+      $display("  overflows %0d, aborts %0d", value, aborts_seen);
+      check(!received.exists(60) && aborts_seen == 1 && value >= 1, "overflow: counted and the frame aborted");
+      check(received.exists(61) && received.exists(62) && unmatched == 0 && stray_words == 0,
+            "overflow: next frames bit-exact");
 
-    // retrain with the override, which takes the written taps
-    $display("[%0t ns] retrain with the override and the written taps", $time / 1000);
-    ctrl_write(16'h0000, 32'h15);
-    wait (sensor_rst == 1'b1);
-    train_lanes();
-    check(trained && aligned, "override: receiver trained and aligned");
-    repeat (10) @(posedge clk50);
-    ctrl_read(16'h0000, value);
-    check(value[4] == 1'b1, "override: override bit reads back");
-    check_taps("override", 1'b0);
-    check_alignment("override");
-    for (int f = 90; f < 93; f++) send_frame(f);
-    tx.send_idle(50);
-    check(received.exists(90) && received.exists(91) && received.exists(92) && unmatched == 0
-          && stray_words == 0,
-          "override: frames bit-exact with the written taps");
-
-    // retrain without the override, which scans again
-    $display("[%0t ns] retrain with the eye scan", $time / 1000);
-    ctrl_write(16'h0000, 32'h5);
-    wait (sensor_rst == 1'b1);
-    train_lanes();
-    check(trained && aligned, "rescan: receiver trained and aligned");
-    repeat (10) @(posedge clk50);
-    check_taps("rescan", 1'b1);
-    check_alignment("rescan");
-    for (int f = 100; f < 103; f++) send_frame(f);
-    tx.send_idle(50);
-    check(received.exists(100) && received.exists(101) && received.exists(102) && unmatched == 0
-          && stray_words == 0,
-          "rescan: frames bit-exact");
-
-    // Close the sampling window of every IDDRX2F, so that no tap gives bit errors
-    // and the scan must find the eye edges where the data moves by a bit.
-    $display("[%0t ns] retrain on a link without jitter", $time / 1000);
-    set_window(0);
-    ctrl_write(16'h0000, 32'h5);
-    wait (sensor_rst == 1'b1);
-    train_lanes();
-    check(trained && aligned, "quiet link: receiver trained and aligned");
-    repeat (10) @(posedge clk50);
-    check_taps("quiet link", 1'b1, 65, 68);
-    check_alignment("quiet link");
-    for (int f = 105; f < 108; f++) send_frame(f);
-    tx.send_idle(50);
-    check(received.exists(105) && received.exists(106) && received.exists(107) && unmatched == 0
-          && stray_words == 0,
-          "quiet link: frames bit-exact");
-    set_window(100);
-
-    // Save the worst tap for the sync lane, so that the restore cannot find the
-    // word boundary. The receiver must give up and scan again on TRAIN.
-    $display("[%0t ns] sync lane tap spoiled in the saved alignment", $time / 1000);
-    ctrl_read(16'h0016, value);
-    value[14:8] = 7'(worst_tap(6));
-    ctrl_write(16'h0016, value);
-    fork
-      begin
-        repeat (100 * 12) @(sensor_clk);
-        ctrl_write(16'h0000, 32'h3);
-        repeat (20) @(posedge clk50);
-        ctrl_write(16'h0000, 32'h1);
+      // Move lanes 1, 2 and 5 one bit later by their taps, without a load, as
+      // an eye scan written after training would. Restart with the divider in
+      // its other phase: the saved alignment must come back with its own taps.
+      $display("[%0t ns] taps of lanes 1, 2 and 5 rewritten after training", $time / 1000);
+      foreach (tap_written[l]) begin
+        tap_written[l] = tap_for(l) + ((l == 1 || l == 2 || l == 5) ? 40 : 0);
+        ctrl_write(16'h0008 + 16'(l), 32'(tap_written[l]));
       end
-    join_none
-    first_id = 110;
-    while (first_id < 116 && rx_state != 4'd8) begin
-      send_frame(first_id);
-      first_id++;
-    end
-    ctrl_read(16'h0001, value);
-    $display("  receiver state %0d after %0d frames, sequencer state %0d", value[11:8],
-             first_id - 110, value[6:4]);
-    check(value[11:8] == 4'd8 && value[6:4] == 3'd5, "restore failure: receiver back in the eye scan");
-    train_lanes();
-    check(trained && aligned, "restore failure: receiver trained and aligned");
-    repeat (10) @(posedge clk50);
-    check_taps("restore failure", 1'b1);
-    check_alignment("restore failure");
-    for (int f = 120; f < 123; f++) send_frame(f);
-    tx.send_idle(50);
-    check(received.exists(120) && received.exists(121) && received.exists(122) && unmatched == 0
-          && stray_words == 0,
-          "restore failure: frames bit-exact after the new training");
+      ctrl_read(16'h0011, value);
+      check(value[14:8] == 7'(tap_used[1]) && value[5:0] == {learned_word[1], learned_slip[1]},
+            "tap change: saved alignment keeps the trained tap");
+      phy.system_div.restart_delay = 1;
+      fork
+        begin
+          repeat (100 * 12) @(sensor_clk);
+          ctrl_write(16'h0000, 32'h3);
+          repeat (20) @(posedge clk50);
+          ctrl_write(16'h0000, 32'h1);
+        end
+      join_none
+      check_restart(70, 81, 10, "tap change");
+      check(restart_edges == 2, $sformatf("tap change: divider back after %0d edge clock rises", restart_edges));
 
-    // Restore with the saved taps as trained, then with taps moved by one unit
-    // interval on one sample lane, on three, and on the sync lane, and once
-    // more with the alignment that the realignments saved.
-    restore_case("good restore", 7'b0000000, 130);
-    restore_case("one lane off", 7'b0001000, 150);
-    restore_case("three lanes off", 7'b0100101, 170);
-    restore_case("sync lane off", 7'b1000000, 190);
-    restore_case("realigned restore", 7'b0000000, 210);
+      check(scans == 0, $sformatf("recovery: every restart restored the learned values, %0d scans", scans));
 
-    // link test
+      // retrain with the override, which takes the written taps
+      $display("[%0t ns] retrain with the override and the written taps", $time / 1000);
+      ctrl_write(16'h0000, 32'h15);
+      wait (sensor_rst == 1'b1);
+      train_lanes();
+      check(trained && aligned, "override: receiver trained and aligned");
+      repeat (10) @(posedge clk50);
+      ctrl_read(16'h0000, value);
+      check(value[4] == 1'b1, "override: override bit reads back");
+      check_taps("override", 1'b0);
+      check_alignment("override");
+      for (int f = 90; f < 93; f++) send_frame(f);
+      tx.send_idle(50);
+      check(received.exists(90) && received.exists(91) && received.exists(92) && unmatched == 0
+            && stray_words == 0,
+            "override: frames bit-exact with the written taps");
+
+      // retrain without the override, which scans again
+      $display("[%0t ns] retrain with the eye scan", $time / 1000);
+      ctrl_write(16'h0000, 32'h5);
+      wait (sensor_rst == 1'b1);
+      train_lanes();
+      check(trained && aligned, "rescan: receiver trained and aligned");
+      repeat (10) @(posedge clk50);
+      check_taps("rescan", 1'b1);
+      check_alignment("rescan");
+      for (int f = 100; f < 103; f++) send_frame(f);
+      tx.send_idle(50);
+      check(received.exists(100) && received.exists(101) && received.exists(102) && unmatched == 0
+            && stray_words == 0,
+            "rescan: frames bit-exact");
+
+      // Close the sampling window of every IDDRX2F, so that no tap gives bit errors
+      // and the scan must find the eye edges where the data moves by a bit.
+      $display("[%0t ns] retrain on a link without jitter", $time / 1000);
+      set_window(0);
+      ctrl_write(16'h0000, 32'h5);
+      wait (sensor_rst == 1'b1);
+      train_lanes();
+      check(trained && aligned, "quiet link: receiver trained and aligned");
+      repeat (10) @(posedge clk50);
+      check_taps("quiet link", 1'b1, 65, 68);
+      check_alignment("quiet link");
+      for (int f = 105; f < 108; f++) send_frame(f);
+      tx.send_idle(50);
+      check(received.exists(105) && received.exists(106) && received.exists(107) && unmatched == 0
+            && stray_words == 0,
+            "quiet link: frames bit-exact");
+      set_window(100);
+
+      // Save the worst tap for the sync lane, so that the restore cannot find the
+      // word boundary. The receiver must give up and scan again on TRAIN.
+      $display("[%0t ns] sync lane tap spoiled in the saved alignment", $time / 1000);
+      ctrl_read(16'h0016, value);
+      value[14:8] = 7'(worst_tap(6));
+      ctrl_write(16'h0016, value);
+      fork
+        begin
+          repeat (100 * 12) @(sensor_clk);
+          ctrl_write(16'h0000, 32'h3);
+          repeat (20) @(posedge clk50);
+          ctrl_write(16'h0000, 32'h1);
+        end
+      join_none
+      first_id = 110;
+      while (first_id < 116 && rx_state != 4'd8) begin
+        send_frame(first_id);
+        first_id++;
+      end
+      ctrl_read(16'h0001, value);
+      $display("  receiver state %0d after %0d frames, sequencer state %0d", value[11:8],
+               first_id - 110, value[6:4]);
+      check(value[11:8] == 4'd8 && value[6:4] == 3'd5, "restore failure: receiver back in the eye scan");
+      train_lanes();
+      check(trained && aligned, "restore failure: receiver trained and aligned");
+      repeat (10) @(posedge clk50);
+      check_taps("restore failure", 1'b1);
+      check_alignment("restore failure");
+      for (int f = 120; f < 123; f++) send_frame(f);
+      tx.send_idle(50);
+      check(received.exists(120) && received.exists(121) && received.exists(122) && unmatched == 0
+            && stray_words == 0,
+            "restore failure: frames bit-exact after the new training");
+
+      // Restore with the saved taps as trained, then with taps moved by one unit
+      // interval on one sample lane, on three, and on the sync lane, and once
+      // more with the alignment that the realignments saved.
+      restore_case("good restore", 7'b0000000, 130);
+      restore_case("one lane off", 7'b0001000, 150);
+      restore_case("three lanes off", 7'b0100101, 170);
+      restore_case("sync lane off", 7'b1000000, 190);
+      restore_case("realigned restore", 7'b0000000, 210);
+
+      // link test
 `ifndef SENSOR_NO_LINK_TEST
-    link_count_case(224);
-    link_refused_case();
-    link_narrow_case(227);
+      link_count_case(224);
+      link_refused_case();
+      link_narrow_case(227);
 `endif
     end
 

@@ -202,3 +202,10 @@ with `5206 passed, 0 failed` in 11 minutes.
     checks that states 28 and 31 are taken. The top-level runner always
     builds with the model's chain length, so its stop on a different length
     was shown only by running the bench by hand.
+14. The `sensor_fallback` suite fails. In the sensor bench's two fall-back
+    cases the first frame is committed about 16 and 17 test frames of 16 µs
+    after the first good clock, against ten, because the eye scan takes a
+    fixed time of about 155 µs from TRAIN while the test frames are short.
+    The full-size arithmetic is in the Sensor receive path chapter (Recovery
+    budget). Every other sensor case runs in the `sensor` suite, which must
+    pass.
