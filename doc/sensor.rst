@@ -715,9 +715,19 @@ bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 ``sensor_phy`` with the ECP5 models, ``sensor_datapath`` (``COLS = 192``,
 ``ROWS = 4``, ``HUNT_SLOTS = 2048``) and ``sensor_ctrl`` with short windows
 (512 cycles, count 45 to 51, four good windows). It checks every pixel word
-against its own reference of the conditioning definition. ``SENSOR_RTL_DIR``
-points the build at another ``rtl/`` folder. A receiver without the
-realignment ports is built without them and counted as one failure.
+against its own reference of the conditioning definition. ``sensor_link_test``
+is connected to the receiver as in the image, with its window 1 registers on a
+local bus of the bench and ``run_enable`` driven by the bench on the ctrl
+clock. ``SENSOR_RTL_DIR`` points the build at another ``rtl/`` folder. A
+receiver without the realignment ports, or without the link test unit and
+its ports, is built without them and each is counted as one failure.
+
+Two plusargs select the cases. ``+no_fallback`` runs every case except the
+two fall-back cases, and ``+fallback_only`` runs the training, the offset
+table and the two fall-back cases. The test suites ``sensor`` and
+``sensor_fallback`` run the bench these two ways, each in its own build
+folder (``SENSOR_BUILD``), so that the known miss of the fall-back cases
+cannot hide a failure of any other case.
 
 The IDDRX2F model returns a random bit when the data changed within 100 ps of
 the sampling edge, so a tap in that window shows bit errors. A bench can
@@ -750,6 +760,22 @@ which sample lanes the restore then leaves one bit off the sync lane, and in
 which direction. It restarts the sensor domain with a 30 µs clock stop in
 mid-frame and runs 14 frames through the restart. In every case the
 recovery is timed from the first good clock to the first committed frame.
+
+The fall-back cases make a restore fail so that the receiver returns to the
+eye scan. The bench then acts as the firmware. It polls the status register,
+sends TRAIN once it sees the scan while the sequencer runs, and ends TRAIN
+when every lane is locked.
+
+The link cases follow the firmware sequence of the link test. The bench
+writes the retrain command, starts its own TRAIN source and waits for the
+sensor release before it writes the test registers. To count word errors it
+starts a test of 4,096 words while the eye scan runs. Once the status shows
+counting, it flips one random bit in every 16th word of lane 3 and every
+50th word of the sync lane for 2,048 slots, which spoils 128 and 41 words,
+and checks that the test is still counting after the last of them. Each
+spoiled word must then count exactly one error. To narrow an eye it widens
+the sampling window of lane 4's IDDRX2F model from 100 to 450 ps, which
+leaves an eye of about 766 ps (30.6 taps).
 
 =========================  ===================================================
 Case                       Check
@@ -814,13 +840,54 @@ sync lane off              as one lane off, with the sync lane tap moved, so
                            way
 realigned restore          as good restore, with the alignment that the
                            three realignments saved
+link eyes after a restore  eye scanned and eye narrow clear, every
+                           ``LINK_EYE`` 0
+link count                 ``LINK_WORDS`` reads 0x00100000 after the
+                           retrain and answers in three cycles, a start
+                           during the scan sets busy and waits for state 2,
+                           every spoiled word counted inside the window,
+                           done with ``LINK_COUNTED`` at 4,096, errors of
+                           lanes 3 and 6 exact, every other lane 0, offset
+                           0x00F reads 0, receiver never out of state 2
+                           while held, first frame after TRAIN and the next
+                           two bit-exact
+link eyes                  every centre tap within 50 ps of the lane's eye
+                           centre, every width 56 to 61 taps, both equal to
+                           the saved alignment, eye scanned set and narrow
+                           clear at the threshold of 32, narrow set at the
+                           narrowest width plus one and clear at the
+                           narrowest width
+link refused               start with ``run_enable`` set: refused set, busy
+                           and counting clear, no other register of the
+                           window changed, ``link_hold`` never asserted
+link narrow                lane 4 eye narrowed, retrain: ``LINK_EYE_MIN``
+                           and ``LINK_COUNTED`` reset, narrow set while
+                           counting, lane 4 28 to 31 taps wide and the
+                           others 56 to 61, every centre within 50 ps,
+                           narrow clear at a threshold equal to lane 4's
+                           width
+link abort                 ``run_enable`` while counting: aborted set, busy,
+                           counting and done clear, ``LINK_COUNTED`` kept,
+                           first frame after TRAIN and the next two
+                           bit-exact
+fallback, range            restore that leaves the shortest-delay lane one
+                           bit late at delay 0: receiver in the eye scan
+                           (state 8) while the sequencer runs, no
+                           realignment, ``trained`` low once, no frame
+                           committed before the new training, one eye scan,
+                           every tap centred, later frames exact, calling
+                           again within ten frames of the first good clock
+fallback, second miss      tap of lane 3 moved and its data moved one more
+                           bit after the realignment: one realignment, then
+                           as fallback, range
 =========================  ===================================================
 
 The bench prints the tap, the eye width and the distance from the eye centre
 of every lane, and the time from the sensor release to the end of the scan.
 
-With the receiver of commit e4b8142 the bench ends ``93 passed, 0 failed``
-in 42 s (bench of commit 80aa571, ``SEED=1``). The first frame is committed
+Before the fall-back and link cases were added, the bench of commit 80aa571
+ended ``93 passed, 0 failed`` in 42 s with the receiver of commit e4b8142
+(``SEED=1``). The first frame is committed
 6.15, 5.16 and 6.16 frames after the first good clock in the cases with one,
 three and the sync lane off, and 5.16 frames after it in both good restores.
 Each realignment holds ``aligned`` low for 21 ``sclk`` cycles. The bench
@@ -854,9 +921,88 @@ no clock stop in the restore cases         every restore case: cut frame not
 (bench)                                    committed
 =========================================  ====================================
 
-The bench does not reach the fall back to the eye scan of the First FS
-check, because no lane of its skew set needs a word offset outside 0 to 3
-after a move, and it sends no second FS with a lane off.
+With the RTL and bench of commit bbf3db6 (``SEED=1``, run through
+``scripts/run_tests.py --only sensor,sensor_fallback``) the results are these.
+
+================  ==========================  ================================
+Suite             Result                      Note
+================  ==========================  ================================
+sensor            ``122 passed, 0 failed``,   every case but the fall-back
+                  73 s
+sensor_fallback   ``26 passed, 2 failed``,    first frame 15.97 and 16.96 test
+                  68 s                        frames after the first good
+                                              clock, against ten
+================  ==========================  ================================
+
+The two failures are the ten-frame checks of the fall-back cases, which are
+a known miss (see Recovery budget for the full-size figures). Every other
+check of the fall-back cases passes. Run without a plusarg, the bench of
+commit 2db0e2c ended ``142 passed, 2 failed`` with the same two failures.
+
+With ``SEED`` 2 and 3 the bench of the same commit ends ``122 passed, 0
+failed`` with ``+no_fallback`` as well. The fall-back run was not repeated
+with other seeds.
+
+The link cases count 128 word errors on lane 3 and 41 on the sync lane,
+exactly the words spoiled, and 0 on every other lane. Every eye is 59 taps
+wide with its centre within 7 ps of the lane's eye centre, and the narrowed
+eye of lane 4 is 31 taps wide. The abort by ``run_enable`` comes 4 words
+into the count.
+
+Each check of the link cases was seen to fail on a planted fault, in a copy
+of ``sensor_link_test`` (one fault also in ``sensor_rx``) or of the bench,
+each run with ``+no_fallback``. No other check failed in these runs.
+
+=========================================  ====================================
+Fault                                      Failing checks
+=========================================  ====================================
+``link_hold`` never asserted               link count: errors exact, receiver
+                                           held in state 2
+a start with ``run_enable`` set not        link refused: both checks
+refused
+narrow taken at a width equal to the       link count: offset 0x00F; link
+threshold, offset 0x00F answering lane     eyes and link narrow: narrow clear
+6's errors                                 at a threshold equal to the
+                                           narrowest width
+centre field carrying the width,           link count: reset value of
+``LINK_WORDS`` reset 0x00010000            ``LINK_WORDS``; link eyes and link
+                                           narrow: centre within 50 ps, equal
+                                           to the saved alignment
+a word counted in every ``sclk`` cycle,    link count: spoiled words inside
+``LINK_COUNTED`` cleared at an abort       the window, ``LINK_COUNTED``,
+                                           errors exact, state 2 held; link
+                                           abort: aborted with words counted
+count without waiting for state 2, eye     18 checks, among them the start
+scanned never set                          that waits for state 2 and the
+                                           threshold of 32
+eye scanned always set, ``eye_centre``     link eyes after a restore: both
+not reset in the receiver,                 checks; link eyes: threshold of
+``LINK_EYE_MIN`` not reset                 32; link narrow: retrain resets
+receiver held while done or aborted        frames after TRAIN in link count
+                                           and link abort, eyes equal to the
+                                           saved alignment, link refused:
+                                           receiver never held
+narrow from lanes 0 to 3 only,             link eyes: narrow above the
+``LINK_EYE_MIN`` written at 0x0007         narrowest width; link narrow:
+                                           narrow at 32 while counting and
+                                           after the abort
+width field halved                         link eyes and link narrow: widths,
+                                           equal to the saved alignment; link
+                                           eyes: narrow above the narrowest
+words counted while idle after an abort    link abort: ``LINK_COUNTED`` kept
+``LINK_WORDS`` written at 0x0006           link count: ``LINK_WORDS`` reads
+                                           back, ``LINK_COUNTED`` at 4,096,
+                                           frames after TRAIN, eyes equal to
+                                           the saved alignment; link refused:
+                                           nothing else changed
+spoiled words sent for 4,200 slots         link count: spoiled words inside
+against 4,096 counted (bench)              the window, errors exact
+both plusargs given (bench)                the check for one plusarg
+=========================================  ====================================
+
+Built with the RTL of commit 2792c76, which has no link test, the bench ends
+``93 passed, 1 failed``, the failure being the check for the link test unit
+and its ports.
 
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
 drawn from a small set, so neighbouring wells hit one bin at every spacing,
