@@ -1164,6 +1164,10 @@ module tb_sensor;
           $sformatf("link count: %0d errors on lane 3 and %0d on the sync lane exact, every other lane 0",
                     injected[3], injected[6]));
     check(value == '0, "link count: offset 0x00F reads 0");
+    link_read(16'h0001, status);
+    link_write(16'h0000, 32'h2);
+    link_read(16'h0001, value);
+    check(value == status, {"link count: a stop after done changes nothing, ", status_text(value)});
     check(hold_breaks == 0, "link count: receiver held in state 2 while busy");
 
     link_train_stop();
@@ -1271,6 +1275,24 @@ module tb_sensor;
     link_write(16'h0003, narrowest);
     link_read(16'h0001, status);
     check(status[6:5] == 2'b10, $sformatf("link narrow: threshold %0d at the narrow eye clears narrow", narrowest));
+  endtask
+
+  // Stop written while the test waits for state 2 on a receiver that waits
+  // for FS.
+  task automatic link_stop_case();
+    logic [31:0] earlier, later, counted;
+
+    $display("[%0t ns] link test: stop while waiting", $time / 1000);
+    link_write(16'h0000, 32'h1);
+    link_read(16'h0001, earlier);
+    repeat (100) @(posedge sclk);
+    link_write(16'h0000, 32'h2);
+    link_read(16'h0001, later);
+    link_read(16'h0004, counted);
+    $display("  after start: %s", status_text(earlier));
+    $display("  after stop:  %s", status_text(later));
+    check(earlier[1:0] == 2'b01 && earlier[11:8] != 4'd2 && later[4] && later[2:0] == 3'b000 && counted == 0,
+          "link stop: a start waits while the receiver is out of state 2, a stop aborts it");
   endtask
 
   // watchdog
@@ -1610,6 +1632,7 @@ module tb_sensor;
       link_count_case(224);
       link_refused_case();
       link_narrow_case(227);
+      link_stop_case();
 `endif
     end
 
