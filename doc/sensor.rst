@@ -848,9 +848,10 @@ link count                 ``LINK_WORDS`` reads 0x00100000 after the
                            every spoiled word counted inside the window,
                            done with ``LINK_COUNTED`` at 4,096, errors of
                            lanes 3 and 6 exact, every other lane 0, offset
-                           0x00F reads 0, receiver never out of state 2
-                           while held, first frame after TRAIN and the next
-                           two bit-exact
+                           0x00F reads 0, a stop after done changes
+                           nothing, receiver never out of state 2 while
+                           held, first frame after TRAIN and the next two
+                           bit-exact
 link eyes                  every centre tap within 50 ps of the lane's eye
                            centre, every width 56 to 61 taps, both equal to
                            the saved alignment, eye scanned set and narrow
@@ -870,6 +871,9 @@ link abort                 ``run_enable`` while counting: aborted set, busy,
                            counting and done clear, ``LINK_COUNTED`` kept,
                            first frame after TRAIN and the next two
                            bit-exact
+link stop                  start while the receiver waits for FS: busy set,
+                           counting clear, then a stop: aborted set, busy
+                           clear, no word counted
 fallback, range            restore that leaves the shortest-delay lane one
                            bit late at delay 0: receiver in the eye scan
                            (state 8) while the sequencer runs, no
@@ -921,26 +925,28 @@ no clock stop in the restore cases         every restore case: cut frame not
 (bench)                                    committed
 =========================================  ====================================
 
-With the RTL and bench of commit bbf3db6 (``SEED=1``, run through
+With the RTL and bench of commit cb27beb (``SEED=1``, run through
 ``scripts/run_tests.py --only sensor,sensor_fallback``) the results are these.
 
 ================  ==========================  ================================
 Suite             Result                      Note
 ================  ==========================  ================================
-sensor            ``122 passed, 0 failed``,   every case but the fall-back
-                  73 s
+sensor            ``124 passed, 0 failed``,   every case but the fall-back
+                  21 s, build reused
 sensor_fallback   ``26 passed, 2 failed``,    first frame 15.97 and 16.96 test
-                  68 s                        frames after the first good
+                  84 s                        frames after the first good
                                               clock, against ten
 ================  ==========================  ================================
 
 The two failures are the ten-frame checks of the fall-back cases, which are
 a known miss (see Recovery budget for the full-size figures). Every other
 check of the fall-back cases passes. Run without a plusarg, the bench of
-commit 2db0e2c ended ``142 passed, 2 failed`` with the same two failures.
+commit 2db0e2c, which had neither stop check, ended ``142 passed, 2
+failed`` with the same two failures.
 
-With ``SEED`` 2 and 3 the bench of the same commit ends ``122 passed, 0
-failed`` with ``+no_fallback`` as well. The fall-back run was not repeated
+With ``SEED`` 2 and 3 the bench of commit bbf3db6, before the stop checks,
+ended ``122 passed, 0 failed`` with ``+no_fallback``, with the same link
+figures as ``SEED=1``. The fall-back run was not repeated
 with other seeds.
 
 The link cases count 128 word errors on lane 3 and 41 on the sync lane,
@@ -951,7 +957,8 @@ into the count.
 
 Each check of the link cases was seen to fail on a planted fault, in a copy
 of ``sensor_link_test`` (one fault also in ``sensor_rx``) or of the bench,
-each run with ``+no_fallback``. No other check failed in these runs.
+each run with ``+no_fallback`` on the bench of commit afc6ec8 or later (the
+stop fault on commit cb27beb). No other check failed in these runs.
 
 =========================================  ====================================
 Fault                                      Failing checks
@@ -990,6 +997,8 @@ width field halved                         link eyes and link narrow: widths,
                                            equal to the saved alignment; link
                                            eyes: narrow above the narrowest
 words counted while idle after an abort    link abort: ``LINK_COUNTED`` kept
+a stop while waiting ignored, a stop       link count: a stop after done
+while idle setting aborted                 changes nothing; link stop
 ``LINK_WORDS`` written at 0x0006           link count: ``LINK_WORDS`` reads
                                            back, ``LINK_COUNTED`` at 4,096,
                                            frames after TRAIN, eyes equal to
