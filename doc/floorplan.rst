@@ -32,8 +32,9 @@ own, and flattens the design only after synthesis. Every cell name then
 begins with the instance path of its unit (``g_lane[0].detector.``,
 ``sensor_path.``, ``network.`` and so on). The unit modules are those of the
 resource table: ``sensor_phy``, ``sensor_port``, ``sensor_datapath``,
-``lb_stub``, ``frame_cond``, ``sensor_ctrl``, ``calib``, ``trace_capture``,
-``ct_engine``, ``sdram_ctrl``, ``det_lane``, ``net_top`` and ``ctrl_core``.
+``sensor_link_test``, ``frame_cond``, ``sensor_ctrl``, ``calib``,
+``trace_capture``, ``ct_engine``, ``sdram_ctrl``, ``det_lane``, ``net_top``
+and ``ctrl_core``.
 A change inside one unit therefore leaves the cells of every other unit, and
 the regions they fall in, as they were.
 

@@ -69,7 +69,6 @@ rtl/net/rgmii_rx_pins.sv
 rtl/net/mac_rx.sv
 rtl/net/net_rx.sv
 rtl/net/net_top.sv
-rtl/top/lb_stub.sv
 rtl/top/sensor_port.sv
 rtl/top/clock_gen.sv
 rtl/top/top.sv

@@ -8,7 +8,7 @@ set chain_len [exec bash -c {. flow/chain_len.sh && echo $PC_CHAIN_LEN}]
 yosys read_slang -DPC_CHAIN_LEN=$chain_len --keep-hierarchy -v $cells/cells_bb.v -f flow/rtl.f --top top
 
 # keep the units apart through synthesis
-set units {sensor_phy sensor_port sensor_datapath sensor_link_test lb_stub frame_cond sensor_ctrl calib
+set units {sensor_phy sensor_port sensor_datapath sensor_link_test frame_cond sensor_ctrl calib
            trace_capture ct_engine sdram_ctrl det_lane net_top ctrl_core}
 foreach unit $units {
     yosys setattr -mod -set keep_hierarchy 1 "$unit\$*"

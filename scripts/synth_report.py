@@ -37,7 +37,6 @@ MODULES = {
     "sensor_port": "LVDS receive, deskew, frame assembly",
     "sensor_datapath": "LVDS receive, deskew, frame assembly",
     "sensor_link_test": "LVDS receive, deskew, frame assembly",
-    "lb_stub": "LVDS receive, deskew, frame assembly",
     "frame_cond": "Frame conditioning",
     "ct_engine": "Corner-turn engine",
     "sdram_ctrl": "SDR SDRAM controller",
