@@ -14,8 +14,12 @@ ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.csv"
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "suite", "status"]
 
-# files that may receive a fault, and the suite that must catch it
+# files that may receive a fault, and the suite that must catch it. A file
+# takes the first row that names it, so a unit with a bench of its own comes
+# before its folder.
 TARGETS = [
+    ("rtl/net/mac_rx.sv", "", "net_rx"),
+    ("rtl/sdram/sdram_test.sv", "", "sdramtest"),
     ("rtl/detector/", ".sv", "lane"),
     ("rtl/sdram/", ".sv", "sdram"),
     ("rtl/common/async_fifo.sv", "", "cdc"),
@@ -58,7 +62,13 @@ def candidate_files():
             files += [(p, suite) for p in sorted(full.glob("*" + suffix))]
         elif full.exists():
             files.append((full, suite))
-    return files
+    taken = set()
+    unique = []
+    for path, suite in files:
+        if path not in taken:
+            taken.add(path)
+            unique.append((path, suite))
+    return unique
 
 
 def operators_for(path):
@@ -114,11 +124,13 @@ def is_code(line, path):
     return True
 
 
-def draw(count, seed):
+def draw(count, seed, only_files):
     rows = load()
     rng = random.Random(seed + len(rows))
     pool = []
     for path, suite in candidate_files():
+        if only_files and str(path.relative_to(ROOT)) not in only_files:
+            continue
         lines = path.read_text().splitlines()
         for number, line in enumerate(lines, 1):
             if not is_code(line, path):
@@ -228,11 +240,12 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--seed", type=int, default=2026)
+    draw_parser.add_argument("--files", default="", help="draw only in these files, comma-separated")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--suites", default="")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed)
+        draw(args.count, args.seed, [f for f in args.files.split(",") if f])
         return 0
     return run([s for s in args.suites.split(",") if s])
 
