@@ -437,9 +437,17 @@ sdram           requested by register. Resets both corner-turn slices and
                 abandons every live block, marks every ring slot invalid and
                 clears every context-valid bit, so the next block starts
                 from initial values. It keeps the frame number. Each
-                slice, its controller and its queue ends, the lane's
-                included, are released by a reset synchronizer of their
-                own, beside the slice.
+                slice is released by a reset synchronizer of its own,
+                followed by one flop per destination (the slice, its
+                controller, and its lane's input and context queue ends),
+                so that all four are released in the same cycle and each
+                flop is placed beside what it resets. The controller's
+                copy is active high, so no inverter lies on its route
+                (runs/13-reset-copies.md). The self-test and its port
+                multiplexer have a synchronizer of their own per device.
+                The controller takes no request for the first 26,800
+                cycles after its release, so a release one cycle apart
+                from theirs changes nothing.
 det             requested by register. Drops the groups in the lanes. The
                 corner turn sees the reset through ``lanes_reset``, drops
                 the write-backs in flight and marks every group the lanes
