@@ -15,6 +15,7 @@ SUITES = [
     dict(name="slice", cmd="tb/slice/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="sdram", cmd="bash tb/sdram/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="net", cmd="bash tb/net/run.sh", groups=["ci", "release"], timeout=900),
+    dict(name="net_rx", cmd="bash tb/net/run_rx.sh", groups=["ci", "release"], timeout=600),
     dict(name="net_full_rate", cmd="bash tb/net/full_rate.sh", groups=["release"], timeout=2400),
     dict(name="sensor", cmd="bash tb/sensor/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="calib", cmd="bash tb/sensor/run_calib.sh", groups=["ci", "release"], timeout=600),
