@@ -281,6 +281,14 @@ module tb_net_rx;
     wait_eth(4);
   endtask
 
+  // Fill missing stream frames with empty ones, so that every check of a
+  // missing frame runs and fails
+  function automatic void pad_stream(input int frames);
+    stream_frame_t empty;
+    empty.error = 2'b00;
+    while (stream.size() < frames) stream.push_back(empty);
+  endfunction
+
   // First frame start at or after a cycle, or a far cycle if none
   function automatic longint first_start_after(input longint from);
     for (int i = 0; i < start_cycles.size(); i++)
@@ -514,6 +522,8 @@ module tb_net_rx;
     longint      mark;
     longint      before_paused;
     longint      before_high;
+    logic [31:0] results_missing;
+    logic [31:0] results_status;
 
     late = $test$plusargs("late");
     // place the RXC edge 0.8 ns after the data change or 0.8 ns before the next
@@ -564,7 +574,8 @@ module tb_net_rx;
     expected[RX_FILTERED] += 2;
     expected[RX_PAUSE_FRAMES] += 1;
     check("filter: four frames forwarded, PAUSE and other addresses not", stream.size() == 4);
-    if (stream.size() == 4) begin
+    pad_stream(4);
+    begin
       check("filter: own MAC 64 bytes forwarded exactly, FCS stripped",
             same_bytes(stream[0].data, body) && stream[0].error == 0);
       check("filter: own MAC 1518 bytes forwarded exactly",
@@ -602,7 +613,8 @@ module tb_net_rx;
     expected[RX_OVERSIZE] += 1;
     settle();
     check("errors: seven frames to the own MAC forwarded, none to other addresses", stream.size() == 7);
-    if (stream.size() == 7) begin
+    pad_stream(7);
+    begin
       check("errors: bad FCS forwarded with bit 0", stream[0].error == 2'b01 && stream[0].data.size() == 300);
       check("errors: RX_ER forwarded with bit 0", stream[1].error == 2'b01);
       check("errors: runt forwarded with bit 1", stream[2].error[1] == 1 && stream[2].data.size() == 59);
@@ -641,6 +653,13 @@ module tb_net_rx;
 
     // ---------------------------------------------------------------
     $display("test: RX_CLEAR");
+    phy.send_frame(pause_body(PAUSE_MAC, 16'd2));
+    settle();
+    expected[RX_GOOD] += 1;
+    expected[RX_PAUSE_FRAMES] += 1;
+    check_counters("pause of 2 quanta");
+    reg_read(RX_PAUSED_CYCLES, value);
+    check("pause of 2 quanta: RX_PAUSED_CYCLES 128", value == 2 * QUANTUM);
     reg_write(RX_CLEAR, 1);
     for (int offset = 8; offset <= 15; offset++) expected[offset] = 0;
     check_counters("clear");
@@ -752,7 +771,11 @@ module tb_net_rx;
         check($sformatf("pause %0d: pause_active within one quantum of the last FCS byte", quanta[k]),
               cycle <= rise_limit + 1);
         reg_read(RX_PAUSE, value);
-        check($sformatf("pause %0d: RX_PAUSE holds the pause time", quanta[k]), value[15:0] == quanta[k]);
+        reg_read(RX_STATUS, value2);
+        check($sformatf("pause %0d: RX_PAUSE holds the pause time and a timer within it", quanta[k]),
+              value[15:0] == quanta[k] && value[31:16] <= quanta[k] && (quanta[k] < 2 || value[31:16] != 0));
+        if (quanta[k] > 1)
+          check($sformatf("pause %0d: RX_STATUS bit 0 set while paused", quanta[k]), value2[0] == 1);
         wait (!dut.pause_active);
         wait_eth(4);
         check($sformatf("pause %0d: held for exactly %0d eth cycles", quanta[k], quanta[k] * QUANTUM),
@@ -835,11 +858,10 @@ module tb_net_rx;
     wait_eth(3000);
     service_frames(replies, fcs_faults);
     check("ARP: one reply, good FCS", replies.size() == 1 && fcs_faults == 0);
-    if (replies.size() == 1) begin
-      frame = arp_reply(48'h02_AA_BB_CC_DD_EE);
-      if (!same_bytes(replies[0], frame)) show_difference(replies[0], frame);
-      check("ARP: reply byte for byte, to the sender hardware address", same_bytes(replies[0], frame));
-    end
+    frame = arp_reply(48'h02_AA_BB_CC_DD_EE);
+    if (replies.size() != 0 && !same_bytes(replies[0], frame)) show_difference(replies[0], frame);
+    check("ARP: reply byte for byte, to the sender hardware address",
+          replies.size() != 0 && same_bytes(replies[0], frame));
     expected[RX_GOOD] += 2;
     reg_read(ARP_REPLIES, value);
     check("ARP: ARP_REPLIES 1", value == 1);
@@ -931,7 +953,7 @@ module tb_net_rx;
         logic [31:0] results [6];
         int          test_frames;
         int          mismatches;
-        automatic int          length = (k == 0) ? 1518 : 64 + 37 * k;
+        automatic int          length = (k == 0) ? 1518 : (k == 3) ? 64 : 64 + 37 * k;
         automatic logic [30:0] seed = 31'h2345_6789 + 31'(k);
         phy.loop_count   = 0;
         phy.flip_frame   = (k == 1 || k == 2) ? 5 : -1;
@@ -991,6 +1013,38 @@ module tb_net_rx;
     end
     check_counters("loopback");
 
+    // no frames ends at once and passes
+    reg_write(LOOP_FRAMES, 0);
+    reg_write(LOOP_CONTROL, 1);
+    wait_eth(20);
+    reg_read(LOOP_STATUS, value);
+    reg_read(LOOP_SENT, value2);
+    check("loopback of 0 frames: done and pass at once, nothing sent", value == 32'h6 && value2 == 0);
+
+    // a pulled plug stops the receive clock and ends the test with every frame missing
+    phy.loopback = 0;
+    phy.stop_clock();
+    phy.loop_count = 0;
+    phy.lose_frame = -1;
+    phy.flip_frame = -1;
+    reg_write(LOOP_FRAMES, 8);
+    reg_write(LOOP_LENGTH, 64);
+    reg_write(LOOP_CONTROL, 1);
+    mark = cycle;
+    do begin
+      wait_eth(500);
+      reg_read(LOOP_STATUS, value);
+    end while (value[0] && cycle < mark + 100000);
+    reg_read(LOOP_RECEIVED, value2);
+    reg_read(LOOP_MISSING, results_missing);
+    reg_read(RX_STATUS, results_status);
+    check("loopback without a receive clock: done within the drain time, every frame missing, RX_STATUS bit 1 clear",
+          value == 32'h2 && cycle < mark + 8 * 84 + 16384 + 1000 && value2 == 0 && results_missing == 8 &&
+          results_status[1] == 0);
+    phy.stopped = 0;
+    phy.loopback = 1;
+    settle();
+
     // refused while a run is in progress
     run_enable = 1;
     wait_eth(100);
@@ -1003,7 +1057,7 @@ module tb_net_rx;
     count = 0;
     foreach (phy.tx_frames[i]) if (phy.tx_frames[i][12] == 8'h88 && phy.tx_frames[i][13] == 8'hB5) count++;
     check("loopback refused: refused set, earlier results kept, nothing sent",
-          value == 32'hA && value2 == 1 && count == 0);
+          value == 32'hA && value2 == 8 && count == 0);
 
     // a run start aborts the test
     run_enable = 0;
@@ -1016,6 +1070,13 @@ module tb_net_rx;
     reg_write(LOOP_LENGTH, 1518);
     reg_write(LOOP_CONTROL, 1);
     wait_eth(1560 * 10);
+    count = 0;
+    value2 = 0;
+    foreach (phy.tx_frames[i]) begin
+      if (phy.tx_frames[i][12] == 8'h88 && phy.tx_frames[i][13] == 8'hB5) count++;
+      else if (count > 0) value2++;
+    end
+    check("loopback: no datagram sent once the test has started", count > 0 && value2 == 0);
     phy.tx_frames.delete();
     run_enable = 1;
     mark = cycle;
