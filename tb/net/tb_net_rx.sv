@@ -796,7 +796,7 @@ module tb_net_rx;
     starts_during_pause = 0;
     phy.send_frame(pause_body(OWN_MAC, 16'd1000));
     wait (dut.pause_active);
-    wait_eth(1000);
+    wait_eth(3000);
     phy.send_frame(pause_body(PAUSE_MAC, 16'd0));
     wait (!dut.pause_active);
     mark = cycle;
