@@ -434,6 +434,17 @@ module tb_net_rx;
     return frame;
   endfunction
 
+  // Fill in the IPv4 header checksum again after a header change
+  function automatic bytes_t with_ip_checksum(input bytes_t frame);
+    logic [15:0] sum;
+    frame[24] = 8'h00;
+    frame[25] = 8'h00;
+    sum = checksum(frame, 14, 33);
+    frame[24] = sum[15:8];
+    frame[25] = sum[7:0];
+    return frame;
+  endfunction
+
   function automatic bytes_t echo_request(input logic [31:0] destination_ip, input logic [15:0] echo_sequence,
                                           input int data_length, input int options = 0);
     bytes_t frame = icmp_frame(OWN_MAC, HOST_MAC, HOST_IP, destination_ip, 8'd8, 16'h1200 + echo_sequence,
@@ -901,14 +912,26 @@ module tb_net_rx;
     phy.send_frame(echo_request(OWN_IP, 16'd22, 40, 1));
     phy.send_frame(echo_request(OTHER_IP, 16'd23, 40));
     expected[RX_GOOD] += 3;
+    frame = echo_request(OWN_IP, 16'd24, 40);
+    frame[20] = 8'h20;
+    phy.send_frame(with_ip_checksum(frame));
+    frame = echo_request(OWN_IP, 16'd25, 40);
+    {frame[16], frame[17]} = 16'd27;
+    phy.send_frame(with_ip_checksum(frame));
+    frame = echo_request(OWN_IP, 16'd26, 40);
+    {frame[16], frame[17]} = 16'd78;
+    phy.send_frame(with_ip_checksum(frame));
+    frame = echo_request(OWN_IP, 16'd27, 40);
+    frame[24] ^= 8'h01;
+    phy.send_frame(frame);
+    expected[RX_GOOD] += 4;
     settle();
     wait_eth(3000);
     service_frames(replies, fcs_faults);
-    check("echo: 1,473 data bytes, a bad ICMP checksum, IP options and another IP get no reply",
+    check("echo: 1,473 data bytes, bad checksums, IP options, a fragment, wrong total lengths and another IP get no reply",
           replies.size() == 0);
     reg_read(SVC_DROPPED, value);
-    check("echo: SVC_DROPPED counts the long, bad-checksum and options requests, not the other IP",
-          value == 3);
+    check("echo: SVC_DROPPED counts every dropped request, not the one to another IP", value == 7);
 
     // a request while the previous reply is held
     wait_eth(REPLY_SPACING);
@@ -929,7 +952,7 @@ module tb_net_rx;
           replies.size() == 2 && same_bytes(replies[0], echo_reply(16'd30, 100)) &&
           same_bytes(replies[1], echo_reply(16'd31, 100)));
     reg_read(SVC_DROPPED, value);
-    check("busy: SVC_DROPPED 4", value == 4);
+    check("busy: SVC_DROPPED 8", value == 8);
     reg_read(ECHO_REPLIES, value);
     check("busy: ECHO_REPLIES 6", value == 6);
     reg_read(SVC_STATUS, value);
