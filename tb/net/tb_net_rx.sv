@@ -951,6 +951,10 @@ module tb_net_rx;
     check("busy: two replies, the second request's, the third dropped",
           replies.size() == 2 && same_bytes(replies[0], echo_reply(16'd30, 100)) &&
           same_bytes(replies[1], echo_reply(16'd31, 100)));
+    $display("  reply starts %0d cycles apart", start_cycles[$] - start_cycles[$ - 1]);
+    check("busy: the held reply starts 15,625 to 15,645 cycles after the previous one",
+          start_cycles[$] - start_cycles[$ - 1] >= REPLY_SPACING &&
+          start_cycles[$] - start_cycles[$ - 1] <= REPLY_SPACING + 20);
     reg_read(SVC_DROPPED, value);
     check("busy: SVC_DROPPED 8", value == 8);
     reg_read(ECHO_REPLIES, value);
