@@ -2,9 +2,10 @@ Network
 =======
 
 The image sends pulse records, raw traces and block status to the host as UDP
-datagrams over gigabit Ethernet. The MAC is transmit only and runs on the eth
-clock (125 MHz). It drives the PHY through RGMII, and the PHY's receive pins
-are not used. The path is split into four modules:
+datagrams over gigabit Ethernet, and it receives frames from the host for
+flow control, address resolution, echo and the loopback test. The MAC
+transmits on the eth clock (125 MHz) and receives on the rx clock, which the
+PHY forwards on ``rgmii_rxc``. The path is split into these modules:
 
 =====================  =====================================================
 Module                 Function
@@ -13,13 +14,26 @@ Module                 Function
                        datagrams and chooses the next one for the link
 ``udp_tx``             builds the Ethernet, IPv4, UDP and datagram headers and
                        streams the items behind them, one byte per cycle
+``net_svc``            ARP and echo responders, the loopback test generator
+                       and checker, and the transmit arbiter that puts
+                       datagrams, service frames and test frames on the MAC
 ``mac_tx``             adds preamble, SFD and FCS and keeps the interframe gap
 ``rgmii_tx``           puts the bytes on the DDR pins and forwards TXC
+``rgmii_rx_pins``      takes RX_CTL and RXD from the DDR pins in IDDRX1F cells
+``mac_rx``             finds preamble and SFD, checks FCS and length, filters
+                       on the destination address and reads the in-band link
+                       status
+``net_rx``             holds ``rgmii_rx_pins`` and ``mac_rx`` on the rx clock, the
+                       crossing into eth, the PAUSE decoder and timer, and the
+                       receive counters
 =====================  =====================================================
 
-``net_eth`` holds the first three, and ``net_top`` adds ``rgmii_tx`` and the
-MDIO master of the ctrl domain. Trace capture runs on the sensor clock and is
-described at the end of this chapter.
+``net_eth`` holds the packetizer, the framer, ``net_svc`` and ``mac_tx``.
+``net_top`` adds ``rgmii_tx``, ``net_rx`` and the MDIO master of the ctrl
+domain, and it splits the local bus of window 10 on ``lb_addr[6]``. Offsets
+0x000 to 0x03F go to ``net_rx`` and 0x040 to 0x07F to ``net_svc``. Offsets
+above 0x07F read 0 and ignore writes. Trace capture runs on the sensor clock
+and is described at the end of this chapter.
 
 Ports of net_top
 ----------------
@@ -67,6 +81,27 @@ Port                         Dir    Domain  Function
 ``rgmii_txc``                out    eth     to the pin, ODDRX1F inside
 ``rgmii_tx_ctl``             out    eth     to the pin, ODDRX1F inside
 ``rgmii_txd[3:0]``           out    eth     to the pin, ODDRX1F inside
+``run_enable``               in     ctrl    ``CONTROL`` bit 0, synchronized into
+                                            eth inside
+``eth_lb_req`` ...           \      eth     local bus of window 10
+``eth_lb_rdata``
+``rx_hold``, ``eth_hold``    in     async   close the rx or eth side of the
+                                            receive crossing, from
+                                            ``far_hold`` of the eth and rx
+                                            domains
+``rx_open``, ``eth_open``    out    \       the rx or eth side of the receive
+                                            crossing is open, on its own clock,
+                                            for ``far_open``
+``clk_rx``                   in     rx      ``rgmii_rxc`` from its pin, 125 MHz
+                                            at gigabit
+``rst_rx``                   in     rx      rx reset, active high, asserted
+                                            asynchronously
+``rgmii_rx_ctl``             in     rx      from the pin, DELAYG and IDDRX1F
+                                            inside
+``rgmii_rxd[3:0]``           in     rx      from the pin, DELAYG and IDDRX1F
+                                            inside
+``rx_activity[2:0]``         out    rx      toggles of RXC, RX_CTL and RXD
+                                            activity for ``PHY_RX``
 ``clk_ctrl``                 in     ctrl    50 MHz
 ``rst_ctrl``                 in     ctrl    power-up reset, active high
 ``lb_req`` ... ``lb_rdata``  \      ctrl    local register bus of the MDIO master
@@ -77,13 +112,16 @@ Port                         Dir    Domain  Function
 ``phy_rst_n``                out    ctrl    PHY reset
 ===========================  =====  ======  ======================================
 
-The RGMII outputs come straight from ODDRX1F cells, so they must connect to
-top-level pins with no logic in between. The tristate buffer of
+The RGMII outputs come straight from ODDRX1F cells and the RGMII inputs go
+straight into DELAYG and IDDRX1F cells, so they must connect to top-level
+pins with no logic in between. ``rgmii_rxc`` must reach a primary clock net from its
+clock pin, and no other logic may sample it. The tristate buffer of
 ``phy_mdio`` belongs in the top level (``assign phy_mdio = phy_mdio_oe ?
 phy_mdio_o : 1'bz``). ``read_slang`` does not see the parameters
 of the cell library, so ``rtl/net/net_cells_bb.sv`` and
 ``rtl/trace/trace_cells_bb.sv`` declare ODDRX1F and DP16KD as black boxes
-under ``SYNTHESIS``. Add them to the synthesis file list, and leave them out
+under ``SYNTHESIS``, and ``net_cells_bb.sv`` declares IDDRX1F and DELAYG as
+well. Add them to the synthesis file list, and leave them out
 of simulation, where the models in ``tb/models`` take their place.
 
 Datagrams
@@ -177,7 +215,10 @@ themselves, but the order of datagrams between lanes, trace and status
 depends on timing and must not be relied on.
 
 The choice is made while the MAC sends the previous frame's FCS and gap, so
-back-to-back frames are separated by exactly the 12-byte gap.
+back-to-back frames are separated by exactly the 12-byte gap. The chosen
+datagram then waits at the transmit arbiter of ``net_svc`` (see Transmit
+order), which holds it while the link is paused, while a reply goes first or
+while the loopback test runs.
 
 While ``cfg_enable`` is low, the packetizer accepts every stream and
 discards what it holds, one datagram's worth of trace at a time, and no frame
@@ -246,11 +287,18 @@ trace is 1,024 samples in parts of 480, 480 and 64, which is 3,318 bytes on
 the wire. The lanes decode for three quarters of the block period, so while
 they run the record rate is four thirds of its average. The link therefore
 runs at 55% on average and 72% at the busiest, a margin of 1.38 at the peak.
+ARP and echo replies add at most 98.4 Mb/s (see Transmit order), which
+gives 821.0 Mb/s and a margin of 1.22 at the busiest.
 
 Reset
 -----
 
-An eth reset clears the rings, the datagram queue and the sequence number.
+An eth reset clears the rings, the datagram queue, the sequence number, the
+pause timer, the held request of ``net_svc``, the loopback test and every
+register of window 10. It also resets the rx domain, which has its own reset
+besides (``CONTROL`` bit 12). An rx reset alone cuts the frame being
+received, which the eth side ends with an error as described under Receive
+stream, and touches nothing in the eth domain.
 A frame in flight is cut and fails its FCS at the receiver. Records that sat
 in the rings are lost, and the first datagram of each lane after the reset
 starts its running index at 0. The reset also starts a flush round in each
@@ -289,6 +337,393 @@ Offset   Access  Register
 =======  ======  ========================================================
 
 The PHY is held in reset after power-up until you write 1 to offset 0x0002.
+
+PHY bring-up
+~~~~~~~~~~~~
+
+The image supports 1000BASE-T full duplex only, so the PHY must advertise
+nothing else. You bring it up through the MDIO master after power-up, and
+again after any PHY reset:
+
+#. Write 1 to offset 0x0002 to release ``phy_rst_n``.
+#. Set the PHY's receive clock delay on and its transmit clock delay off
+   (see the external interface timing budgets). If the PHY sends the
+   in-band status of RGMII version 2.0 only when told to, turn it on as well,
+   because ``RX_STATUS`` and ``STATUS`` bit 5 rely on it. These registers
+   depend on the PHY.
+#. Write register 4 with 0x0C01. It clears the 10 and 100 Mb/s abilities
+   and sets both PAUSE bits, which tell the link partner that the image
+   honours PAUSE frames and sends none (IEEE 802.3, Annex 28B).
+#. Write register 9 with 0x0200, 1000BASE-T full duplex only, with master
+   and slave left to resolution.
+#. Turn off the PHY's automatic downshift if it has one, so that a cable
+   with a broken pair does not bring the link up at 100 Mb/s. Its register
+   depends on the PHY.
+#. Write register 0 with 0x1340, which restarts autonegotiation.
+#. Wait until ``STATUS`` bit 5 reads 0, then set bit 5 of ``IRQ_MASK``, so
+   that ``mcu_irq`` reports the link when it goes down or comes up at another
+   speed.
+
+A host port that is set to 100 Mb/s then finds no common ability and the
+link stays down. A PHY can still come up at 100 Mb/s by parallel detection
+against a partner that does not autonegotiate. In every such case
+``STATUS`` bit 5 is set, and the datagrams sent while it is set are lost
+without a count in the image (control chapter, Register file).
+
+Receive path
+------------
+
+The PHY forwards its receive clock on ``rgmii_rxc``, which reaches a primary
+clock net from the clock pin J19 and is the rx clock. ``rgmii_rx_ctl`` and
+``rgmii_rxd[3:0]`` each pass a DELAYG in its ``SCLK_CENTERED`` mode, which
+makes up for the delay of the clock network, and are taken by an IDDRX1F on
+the rx clock. The rising edge carries RXD bits 3:0 and RX_DV, and the
+falling edge carries bits 7:4 and RX_DV xor RX_ER, so ``rgmii_rx_pins``
+hands ``mac_rx`` one byte per rx cycle. The PHY must add its receive clock delay,
+which you set through MDIO (see the external interface timing budgets).
+RX_ER with RX_DV low (false carrier or carrier extension) is ignored.
+
+The image supports gigabit only. At 100 Mb/s and 10 Mb/s the PHY sends each
+nibble on both edges of a 25 MHz or 2.5 MHz clock, so the byte after the
+preamble reads 0xDD instead of the SFD. Such frames are counted as frame
+errors and never forwarded. ``RX_STATUS`` shows the speed that the PHY
+reports, so firmware can tell a slow link from a broken one. The transmitter
+reaches the host only at gigabit, so ``STATUS`` bit 5 is set at any other
+speed (PHY bring-up).
+
+Frame rules
+~~~~~~~~~~~
+
+``mac_rx`` applies the following rules to every frame, that is, to every
+run of rx cycles with RX_DV high.
+
+=================  ==========================================================
+Rule               What the MAC does
+=================  ==========================================================
+preamble and SFD   Bytes of 0x55 are skipped from the rise of RX_DV. The
+                   first other byte must be the SFD (0xD5), and the frame
+                   starts with the next byte. Any other byte makes the whole
+                   frame a frame error.
+length             counted from the first byte of the destination address to
+                   the last byte of the FCS. A frame of fewer than 64 bytes
+                   is a runt. One of more than 1,522 bytes is oversize, which
+                   leaves room for a VLAN tag on a frame of the largest
+                   untagged size. Both are length errors.
+FCS                the CRC-32 of IEEE 802.3 over the frame, checked at the
+                   fall of RX_DV. A mismatch, or RX_ER during the frame, is
+                   an FCS error.
+address filter     a frame passes when its destination is the own MAC
+                   address (``ETH_SRC_MAC``), the broadcast address or the
+                   PAUSE address 01-80-C2-00-00-01
+in-band status     while RX_DV and RX_ER are both low, RXD carries the PHY's
+                   link status in bit 0, its speed in bits 2:1 (0 10 Mb/s,
+                   1 100 Mb/s, 2 1000 Mb/s) and full duplex in bit 3. The
+                   last value seen is shown in ``RX_STATUS``.
+=================  ==========================================================
+
+Every frame falls into exactly one class, and each class has its counter.
+The checks are applied in the order of the table, so that a runt with a bad
+FCS is counted as a runt only. PAUSE frames that load the timer are counted
+once more on their own.
+
+==============  ============================================================
+Class           Condition
+==============  ============================================================
+frame error     no SFD after the preamble, or RX_DV falls before the first
+                address byte
+runt            fewer than 64 bytes
+oversize        more than 1,522 bytes
+FCS error       FCS mismatch or RX_ER
+good            good FCS and length, accepted address. PAUSE frames (type
+                0x8808, opcode 0x0001) are good frames that the PAUSE
+                decoder takes and does not forward.
+filtered        good FCS and length, address not accepted, or a PAUSE frame
+                to the broadcast address. Not forwarded.
+==============  ============================================================
+
+Runts, oversize frames and FCS errors with an accepted address are
+forwarded with their error bits, so that a consumer that started to parse
+them can drop them. A frame needs at least 6 bytes to pass the filter, so a
+shorter one is counted but not forwarded. A frame with no SFD is never
+forwarded. A VLAN-tagged frame is a good frame like any other, and the
+responders ignore it because its type field is 0x8100.
+
+``mac_rx`` decides the filter and PAUSE on the sixteenth byte, so the bytes
+pass a 16-byte delay line before the crossing. Every frame, forwarded or
+not, and every run of RX_DV with no SFD, ends with an end word through the
+crossing that carries its class. The counters of window 10 count these end
+words in the eth domain, so no counter event crosses from the rx domain in
+any other way.
+
+Receive stream
+~~~~~~~~~~~~~~
+
+Bytes cross from the rx domain into eth through an ``async_fifo`` of 32
+words of 11 bits in distributed RAM, which the eth side reads in every
+cycle. A word holds a byte of a forwarded frame or the end word of a frame.
+
+========  ===============================================================
+Bits      Meaning
+========  ===============================================================
+10        on a first byte, a PAUSE frame (type 0x8808, opcode 0x0001) to an
+          accepted address, which is decoded and not forwarded
+9         end word
+8         first byte of a frame
+7:0       the byte, or in an end word: bit 0 FCS error, bit 1 runt, bit 2
+          oversize, bit 3 frame error, bit 4 accepted address, bit 5
+          words refused since the last end word, bit 6 PAUSE frame
+========  ===============================================================
+
+The eth side of ``net_rx`` drives the receive stream of ``net_svc``, which
+has no ready, because every consumer takes a byte in every cycle.
+
+=================  =====  ===================================================
+Port               Width  Meaning
+=================  =====  ===================================================
+``rxf_valid``      1      a byte. At most one per eth cycle, and the bytes of
+                          one frame may have gaps.
+``rxf_data``       8      from the first destination byte to the last byte
+                          before the FCS, which is removed
+``rxf_first``      1      first byte of a frame
+``rxf_last``       1      last byte of a frame
+``rxf_error``      2      valid with ``rxf_last``. Bit 0 FCS error, bit 1
+                          length error.
+=================  =====  ===================================================
+
+Every frame on the stream starts with ``rxf_first`` and ends with
+``rxf_last``. An oversize frame is ended with ``rxf_last`` and bit 1 no later
+than its 1,522nd byte, and its remaining bytes are dropped. When the
+crossing has no room for a byte, the frame is cut, ended with bit 0 and
+counted as dropped. When an rx reset or a flush round of the crossing cuts a
+frame that the eth side has started, or its end word is refused so that the
+next frame starts first, ``net_rx`` ends it with ``rxf_last`` and bit 0 and
+counts it as dropped too. A frame that a stopped
+receive clock cuts stays open on the stream until the clock returns.
+Nothing in the eth domain waits for the end of a frame, so this holds up
+nothing but that frame.
+
+The two clocks run at the same nominal rate, each within ±100 ppm, so over
+a frame of 1,522 bytes the rx side can get ahead of the eth side by less
+than one byte. A frame writes at most one word per rx cycle, its bytes and
+its end word together taking fewer cycles than the frame with its FCS,
+preamble and gap. The crossing therefore never fills in normal operation,
+and refuses words only while its eth side is closed in a reset or a flush
+round.
+
+``RX_DROPS`` counts losses in the crossing, not lost frames. It counts one
+for every end word that arrives with bit 5 set, and one for every frame that
+the eth side ends because its end word cannot arrive. One loss therefore
+counts once or twice, and all the frames lost while the crossing stays full
+can count as one. A frame whose end word is refused is counted in no class,
+and when the refused word was an end word, the next end word that arrives
+carries bit 5, so its frame is ended with error bit 0 even if it is whole.
+
+PAUSE
+-----
+
+A PAUSE frame loads the pause timer in the eth domain with its pause time
+(bytes 16 and 17 of the frame, most significant byte first), counted in
+quanta of 512 bit times, which is 64 eth cycles at 1 Gb/s. A PAUSE frame
+that arrives during a pause loads the timer again, and a pause time of 0
+clears it. ``pause_active`` is high while the timer is not zero. Only a frame
+of the PAUSE class loads the timer, so a PAUSE frame with a bad FCS, a length
+error or another destination address is ignored.
+
+``pause_active`` rises no later than one quantum (64 eth cycles) after the
+last FCS byte of the PAUSE frame is at the pins. From then on the transmit
+arbiter starts no frame of any kind, and the frame in flight completes. A
+frame that was offered to the MAC or granted in the cycle in which
+``pause_active`` rises counts as in flight and is sent. The
+arbiter starts the next frame in the first cycle in which ``pause_active`` is
+low again, so the link resumes on a pause time of 0 or on expiry. The
+longest pause, 65,535 quanta, is 33.55 ms.
+
+The timer runs on the eth clock and expires by itself, so a receive clock
+that stops during a pause ends nothing early and holds nothing late. An eth
+reset clears the timer.
+
+While the link is paused, the packetizer keeps its datagrams, its rings
+fill, ``rec_ready`` falls and the record FIFOs fill, and then the lanes
+stall. No record is discarded on this path. The trace FIFO fills in the same
+way, and trace capture then cuts or skips frames with flag bit 0, as for any
+full FIFO. The specification derives how long a pause the buffers ride out
+and what is lost beyond that (Pause reach).
+
+ARP and echo
+------------
+
+``net_svc`` answers ARP requests for the own IPv4 address (``ETH_SRC_IP``)
+and ICMP echo requests to it. It parses only frames without an error bit and
+of at least 42 bytes, and it holds one ARP reply and one echo reply at a
+time. When both are held, the ARP reply goes first. The echo data wait in
+one DP16KD. Replies carry the own addresses as their source. While
+``ETH_SRC_IP`` is 0 nothing is answered. Replies are sent whether or not
+``ETH_CTRL`` enables datagrams.
+
+=================  ==========================================================
+Request            Reply
+=================  ==========================================================
+ARP request        Ethernet type 0x0806, hardware type 1, protocol 0x0800,
+                   lengths 6 and 4, operation 1, target address the own IP.
+                   The reply has operation 2, the own MAC and IP as sender
+                   and the requester's as target, and goes to the sender
+                   hardware address of the request. It is 42 bytes, padded
+                   with zeros to the 60-byte minimum.
+ICMP echo request  Ethernet type 0x0800, IPv4 with a header of 20 bytes
+                   (no options), not fragmented, protocol 1, destination the
+                   own IP, correct header checksum, ICMP type 8 code 0 with
+                   a correct checksum, and at most 1,472 bytes of ICMP data
+                   (an IPv4 packet of 1,500 bytes). The reply goes to the
+                   Ethernet and IPv4 source of the request. It carries the
+                   request's total length, identification, identifier,
+                   sequence number and data, flags and fragment offset 0,
+                   TTL 64, ICMP type 0, the IPv4 header checksum computed
+                   again and the ICMP checksum updated for the type change
+                   (RFC 1624, equation 3). A reply shorter than 60 bytes
+                   is padded with zeros.
+=================  ==========================================================
+
+A request that meets these rules but arrives while a reply of its kind is
+still held is dropped and counted as a service drop. For an echo request the
+slot is judged when its ICMP data begin (byte 38 of the frame), so a request
+is dropped if a reply is held then, even if that reply leaves before the
+request ends. So is an ICMP packet to
+the own address with IP options, and an echo request that is fragmented, has
+a total length below 28 or above 1,500 bytes, is shorter on the wire than
+its total length, or has a wrong checksum. Frames of other types and ARP
+requests for other addresses are ignored without a count.
+
+Transmit order
+--------------
+
+The transmit arbiter in ``net_svc`` puts one frame at a time on ``mac_tx``.
+It chooses the next frame two eth cycles before the 12-byte gap after the
+previous frame ends, so that the chosen frame starts exactly 12 bytes after
+it, in this order:
+
+#. Nothing starts while ``pause_active`` is high.
+#. While the loopback test runs, only its frames are sent.
+#. A waiting reply is sent if at least 15,625 eth cycles (125 µs) have
+   passed since the start of the previous reply.
+#. Otherwise the packetizer's next datagram is sent.
+
+When nothing else is due, the datagram source owns the MAC, so on an idle
+link a datagram starts in the cycle in which the framer offers it. The
+spacing is counted from the cycle in which a reply is granted, and its first
+byte follows a cycle later. A reply is therefore sent only between
+datagrams, never inside one, and replies take at most one frame of
+1,538 bytes on the wire every 125 µs, 98.4 Mb/s. The specification derives
+this limit from the link budget (Service frames). A reply waits at most for
+the datagram in flight (12.2 µs) and the rest of the 125 µs, unless the link
+is paused.
+
+Loopback test
+-------------
+
+The loopback test checks the RGMII path, the PHY and the board at line rate.
+You put the PHY into loopback through the MDIO master (window 7), and then
+start the test in window 10. The image does not change the PHY by itself.
+A loopback plug in the RJ45 socket works only with a PHY that has an
+external loopback mode. A plug returns the PHY's own 1000BASE-T signals, so
+autonegotiation meets its own MASTER-SLAVE seed and ends in a configuration
+fault (IEEE 802.3, clause 40), and a PHY forced to master receives a master.
+The board test chapter gives both ways.
+
+The generator sends ``LOOP_FRAMES`` frames of ``LOOP_LENGTH`` bytes (64 to
+1,518 with the FCS), back to back with the 12-byte gap. Each frame goes to
+the own MAC address from the own MAC address with EtherType 0x88B5 (local
+experimental). Bytes 14 to 17 hold the frame number, counted from 0 at the
+start of the test, most significant byte first. The bytes from 18 to the FCS
+come from PRBS-31 (x^31 + x^28 + 1) in Fibonacci form: the new bit is
+``s[30] ^ s[27]``, the state shifts to ``{s[29:0], new}``, and the new bit is
+the output. Each byte takes eight steps, the first bit in bit 7. For frame
+``n`` the state at the first payload byte is ``LOOP_SEED[30:0] ^ n[30:0]``,
+and a state of zero is replaced by 1, so every frame can be checked alone.
+
+The checker takes every frame of type 0x88B5 that arrives while the test
+runs, reads its number and compares its length and every payload byte with
+the generator's. The test counts frames sent, frames received, FCS and
+length errors, payload errors and missing frames (``LOOP_*`` registers
+below). A frame counts as good only with no error bit, the right length and
+payload, and a number below ``LOOP_FRAMES`` and above the last good one. A
+number with no good frame is missing, so a frame with an error counts as
+missing too.
+
+The test ends 16,384 eth cycles (131 µs) after the last frame has been sent,
+or earlier when as many type 0x88B5 and error frames have arrived as were
+sent. A stopped receive clock or a pulled plug therefore ends it with
+missing frames and never holds it. The test passes when every frame was
+sent, received and good.
+
+The test is refused while ``run_enable`` is set. Its status then shows
+refused, earlier results stay and nothing starts. An accepted start clears every
+result. While the test runs, the arbiter sends no datagram and no reply, and
+the packetizer keeps its streams. Setting ``run_enable`` during the test
+aborts it at once. A frame already started completes, and records flow again
+from the next frame.
+
+Registers of window 10
+----------------------
+
+Offsets are word offsets in window 10 (bus address 0xC000 plus the offset).
+``net_rx`` answers 0x000 to 0x03F and ``net_svc`` 0x040 to 0x07F, and
+offsets not listed read 0 and ignore writes. Every counter is 32 bits wide
+and wraps, so you take differences modulo 2^32. An eth reset clears every
+counter and result of window 10, and an rx reset clears none of them,
+because they are kept in the eth domain.
+
+=======  ========================  ======  ======  ==========================================
+Offset   Name                      Access  Reset   Contents
+=======  ========================  ======  ======  ==========================================
+0x000    ``RX_STATUS``             R       0       bit 0 pause active, bit 1 rx clock running
+                                                   (seen to toggle in the last 1,024 eth
+                                                   cycles), bits 5:2 the last in-band status:
+                                                   bit 2 link up, bits 4:3 speed (0 10 Mb/s,
+                                                   1 100 Mb/s, 2 1000 Mb/s), bit 5 full duplex
+0x001    ``RX_CLEAR``              W1      \       bit 0 clears 0x008 to 0x010
+0x002    ``RX_PAUSE``              R       0       bits 31:16 the pause timer in whole quanta,
+                                                   bits 15:0 the pause time of the last PAUSE
+                                                   frame that loaded it
+0x008    ``RX_GOOD``               R       0       good frames, PAUSE frames included
+0x009    ``RX_FILTERED``           R       0       good frames to other addresses
+0x00A    ``RX_FCS_ERRORS``         R       0       FCS errors, any address
+0x00B    ``RX_RUNTS``              R       0       runts, any address
+0x00C    ``RX_OVERSIZE``           R       0       oversize frames, any address
+0x00D    ``RX_FRAME_ERRORS``       R       0       frame errors (no SFD, or RX_DV falls
+                                                   before the first address byte)
+0x00E    ``RX_DROPS``              R       0       losses of the crossing (Receive stream)
+0x00F    ``RX_PAUSE_FRAMES``       R       0       PAUSE frames that loaded the timer, pause
+                                                   time 0 included
+0x010    ``RX_PAUSED_CYCLES``      R       0       eth cycles with ``pause_active`` high
+0x040    ``SVC_STATUS``            R       0       bit 0 ARP reply held, bit 1 echo reply
+                                                   held
+0x041    ``ARP_REPLIES``           R       0       ARP replies sent
+0x042    ``ECHO_REPLIES``          R       0       echo replies sent
+0x043    ``SVC_DROPPED``           R       0       service drops
+0x048    ``LOOP_CONTROL``          W1      \       bit 0 start the loopback test, ignored
+                                                   while it runs
+0x049    ``LOOP_FRAMES``           RW      1,000   frames to send. 0 ends at once and passes.
+0x04A    ``LOOP_LENGTH``           RW      1,518   frame length with FCS in bits 10:0. A
+                                                   write below 64 stores 64, above 1,518
+                                                   stores 1,518.
+0x04B    ``LOOP_SEED``             RW      1       PRBS seed in bits 30:0
+0x04C    ``LOOP_STATUS``           R       0       bit 0 busy, bit 1 done, bit 2 pass, bit 3
+                                                   refused, bit 4 aborted
+0x04D    ``LOOP_SENT``             R       0       test frames sent
+0x04E    ``LOOP_RECEIVED``         R       0       type 0x88B5 frames received without an
+                                                   error bit, payload errors included
+0x04F    ``LOOP_FCS_ERRORS``       R       0       frames of any type with an FCS or length
+                                                   error during the test
+0x050    ``LOOP_PAYLOAD_ERRORS``   R       0       type 0x88B5 frames without an error bit
+                                                   but with a wrong byte, length or number
+0x051    ``LOOP_MISSING``          R       0       frame numbers with no good frame
+=======  ========================  ======  ======  ==========================================
+
+Writes of ``LOOP_FRAMES``, ``LOOP_LENGTH`` and ``LOOP_SEED`` are ignored
+while the test runs. Every frame whose end word crosses is counted in
+exactly one of 0x008 to 0x00D, and ``RX_DROPS`` counts the losses of the
+crossing as the receive stream section gives them. ``RX_STATUS`` bits 5:2 are sampled as data from the rx domain, so a
+read during a change can mix two values.
 
 Trace capture
 -------------

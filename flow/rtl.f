@@ -35,6 +35,9 @@ rtl/sdram/sdram_bit_reg.sv
 rtl/sdram/sdram_relay.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_ctrl.sv
+rtl/sdram/sdram_port_mux.sv
+rtl/sdram/sdram_test.sv
+rtl/sdram/sdram_test_regs.sv
 rtl/cornerturn/ct_fifo.sv
 rtl/cornerturn/ct_split.sv
 rtl/cornerturn/ct_slice.sv
@@ -66,7 +69,6 @@ rtl/net/rgmii_rx_pins.sv
 rtl/net/mac_rx.sv
 rtl/net/net_rx.sv
 rtl/net/net_top.sv
-rtl/top/lb_stub.sv
 rtl/top/sensor_port.sv
 rtl/top/clock_gen.sv
 rtl/top/top.sv
