@@ -79,6 +79,7 @@ module tb_net_rx;
   logic [31:0]       eth_lb_wdata = '0;
   logic              eth_lb_ack;
   logic [31:0]       eth_lb_rdata;
+  logic              link_down;
 
   net_top dut (
     .clk_eth, .clk_eth90, .rst_eth,
@@ -94,7 +95,7 @@ module tb_net_rx;
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .eth_lb_req, .eth_lb_we, .eth_lb_addr, .eth_lb_wdata, .eth_lb_ack, .eth_lb_rdata,
     .rx_hold (1'b0), .rx_open (), .eth_hold (1'b0), .eth_open (),
-    .clk_rx (rgmii_rxc), .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity (),
+    .clk_rx (rgmii_rxc), .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity (), .link_down,
     .clk_ctrl, .rst_ctrl,
     .lb_req (1'b0), .lb_we (1'b0), .lb_addr ('0), .lb_wdata ('0), .lb_ack (), .lb_rdata (),
     .phy_mdc (), .phy_mdio_o (), .phy_mdio_oe (), .phy_mdio_i (1'b1), .phy_rst_n ()
@@ -564,6 +565,7 @@ module tb_net_rx;
     reg_read(RX_STATUS, value);
     check("RX_STATUS shows the rx clock running and link up at 1000 Mb/s full duplex",
           value[1] == 1 && value[5:2] == 4'b1101 && value[0] == 0);
+    check("link_down low at 1000 Mb/s full duplex", link_down == 0);
     reg_read(16'h07F, value);
     reg_read(16'h080, value2);
     check("unlisted offsets read 0", value == 0 && value2 == 0);
@@ -693,6 +695,7 @@ module tb_net_rx;
     mark = start_cycles.size();
     reg_read(RX_STATUS, value);
     check("clock stop: RX_STATUS shows the rx clock stopped", value[1] == 0);
+    check("clock stop: link_down set", link_down == 1);
     check("clock stop: the cut frame stays open, nothing forwarded whole", stream.size() == 0);
     wait_eth(5000);
     check("clock stop: the transmitter keeps sending datagrams", start_cycles.size() > mark + 2);
@@ -701,6 +704,7 @@ module tb_net_rx;
     wait_eth(3000);
     reg_read(RX_STATUS, value);
     check("clock stop: RX_STATUS shows the rx clock running again", value[1] == 1);
+    check("clock stop: link_down clear again", link_down == 0);
     phy.send_frame(body);
     settle();
     expected[RX_FCS_ERRORS] += 1;
@@ -744,6 +748,7 @@ module tb_net_rx;
     wait_eth(500);
     reg_read(RX_STATUS, value);
     check("100 Mb/s: RX_STATUS shows link up at 100 Mb/s", value[5:2] == 4'b1011 && value[1] == 1);
+    check("100 Mb/s: link_down set", link_down == 1);
     phy.send_frame(body_of(OWN_MAC, 16'h0800, 100));
     phy.send_frame(body_of(BROADCAST, 16'h0806, 60));
     phy.send_frame(body_of(OWN_MAC, 16'h0800, 1514));
@@ -761,6 +766,7 @@ module tb_net_rx;
     expected[RX_GOOD] += 1;
     check("100 Mb/s: back at 1000 Mb/s the next frame is whole",
           stream.size() == 1 && same_bytes(stream[0].data, body));
+    check("100 Mb/s: link_down clear again at 1000 Mb/s", link_down == 0);
     check_counters("back to 1000 Mb/s");
 
     // ---------------------------------------------------------------
@@ -1123,6 +1129,42 @@ module tb_net_rx;
     check("loopback abort: datagrams flow again", value2 > 0);
     records_on = 0;
     run_enable = 0;
+
+    // ---------------------------------------------------------------
+    $display("test: eth reset");
+    phy.send_frame(pause_body(PAUSE_MAC, 16'd1000));
+    wait (dut.pause_active);
+    rst_eth = 1;
+    rst_rx  = 1;
+    wait_eth(10);
+    @(negedge clk_eth);
+    rst_eth = 0;
+    @(negedge rgmii_rxc);
+    rst_rx = 0;
+    wait_eth(2);
+    check("eth reset: link_down set after the reset", link_down == 1);
+    check("eth reset: pause cleared", dut.pause_active == 0);
+    begin
+      automatic logic match = 1;
+      automatic logic [15:0] zero_offsets [] = '{RX_STATUS, RX_PAUSE, 16'h008, 16'h009, 16'h00A, 16'h00B,
+          16'h00C, 16'h00D, 16'h00E, 16'h00F, 16'h010, SVC_STATUS, ARP_REPLIES, ECHO_REPLIES, SVC_DROPPED,
+          LOOP_STATUS, LOOP_SENT, LOOP_RECEIVED, LOOP_FCS_ERRORS, LOOP_PAYLOAD, LOOP_MISSING};
+      foreach (zero_offsets[i]) begin
+        reg_read(zero_offsets[i], value);
+        if (value != 0 && !(zero_offsets[i] == RX_STATUS && value[0] == 0)) begin
+          match = 0;
+          $display("  offset 0x%03h reads 0x%08h after the reset", zero_offsets[i], value);
+        end
+      end
+      check("eth reset: every counter and result of window 10 cleared", match);
+    end
+    reg_read(LOOP_FRAMES, value);
+    reg_read(LOOP_LENGTH, value2);
+    reg_read(LOOP_SEED, results_status);
+    check("eth reset: LOOP_FRAMES 1,000, LOOP_LENGTH 1,518 and LOOP_SEED 1 again",
+          value == 1000 && value2 == 1518 && results_status == 1);
+    wait_eth(3000);
+    check("eth reset: link_down clear once the rx clock is seen", link_down == 0);
 
     check("register bus answered every access", bus_faults == 0);
     check("receive stream well formed throughout", stream_faults == 0);
