@@ -857,6 +857,24 @@ module tb_net_rx;
     records_on = 0;
     wait_eth(20000);
     settle();
+
+    // a datagram closed during a short pause on an idle link waits for the release
+    starts_during_pause = 0;
+    phy.send_frame(pause_body(PAUSE_MAC, 16'd3));
+    wait (dut.pause_active);
+    records_on = 1;
+    wait_eth(95);
+    records_on = 0;
+    wait (!dut.pause_active);
+    wait_offer();
+    $display("  rise at cycle %0d, release at %0d, datagram offered at %0d, next start at %0d",
+             pause_rise_cycle, pause_fall_cycle, offer_cycle, first_start_after(pause_fall_cycle));
+    check("pause 3 on an idle link: held for exactly 192 cycles, the datagram closed during it starts within two cycles of the release",
+          last_pause_length == 3 * QUANTUM && starts_during_pause == 0 && offer_cycle == pause_fall_cycle &&
+          first_start_after(pause_rise_cycle) <= offer_cycle + 2 && first_start_after(pause_rise_cycle) > pause_fall_cycle);
+    expected[RX_GOOD] += 1;
+    expected[RX_PAUSE_FRAMES] += 1;
+    wait_eth(5000);
     reg_read(RX_PAUSED_CYCLES, value);
     check("pause: RX_PAUSED_CYCLES counts every paused cycle",
           longint'(value) - before_paused == pause_high_cycles - before_high);
