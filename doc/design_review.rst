@@ -388,8 +388,8 @@ says whether the test exists yet.
        frame error, clock stop,
        rx reset and 100 Mb/s cases compare every counter. No case makes
        the crossing refuse a word.
-     - Written, not run on this commit, and the routed bounds of the rx
-       crossings are not checked on it.
+     - The receive path bench passes (228 checks at both skew corners).
+       No case makes the crossing refuse a word.
    * - A link that comes up at 100 Mb/s, from a host port set so or a
        downshift on a broken pair, loses every datagram, because
        ``rgmii_tx`` drives a 125 MHz TXC. Only ``RX_STATUS`` showed it, no
@@ -403,8 +403,10 @@ says whether the test exists yet.
        it is set are documented as lost.
      - ``STATUS`` bit 5 at 100 Mb/s, with the clock stopped and after an
        eth reset.
-     - Not yet covered. The bit is not yet in the RTL, and the receive
-       path bench checks ``RX_STATUS`` alone at 100 Mb/s.
+     - The receive path bench (``bash tb/net/run_rx.sh``) checks the
+       level behind the bit at 1000 and 100 Mb/s, with the rx clock stopped
+       and after an eth reset, and the control bench checks the bit and its
+       interrupt. Both pass with the bit in the RTL.
    * - Through a loopback plug the PHY meets its own 1000BASE-T next page
        and MASTER-SLAVE seed, so resolution ends in a configuration fault
        (IEEE 802.3, clause 40). The procedure left autonegotiation on and

@@ -886,6 +886,20 @@ frame cut by the tenth reset carries only bit 0, and no frame arrives after
 it. With the FIFO of that commit the third fails, because its write slice
 takes 35 words while closed.
 
+``bash tb/net/run_rx.sh`` runs ``tb_net_rx``, the bench of the receive path
+and the services. An RGMII PHY model (``tb/net/rgmii_phy.sv``) drives the
+receive pins with the receive clock edge 0.8 ns after the data change and
+the clock 100 ppm fast, then 0.8 ns before the next change and 100 ppm
+slow. The bench checks the address filter, every frame class and counter,
+a receive clock that stops in mid-frame, a link at 100 Mb/s, the pause
+timer and the start of the next frame after a pause, PAUSE frames that must
+be ignored, ARP and echo replies byte for byte against replies built in the
+bench, every drop rule of the responder, the reply spacing, and the
+loopback test with a PHY that loops transmit to receive, a planted bit
+error, a missing frame, a refusal during a run and an abort. The IDDRX1F and
+DELAYG models have no delay, so the two skew corners show the nibble order
+but not the input timing, which ``doc/io_timing.rst`` budgets.
+
 ``tb/net/ooc.sh`` times both
 units alone, and also every eth-clocked cell of the image through the wrapper
 ``tb/net/eth_domain.sv``. The results are in ``runs/net-ooc.md``. You can time
