@@ -16,6 +16,13 @@ module rgmii_rx #(
   byte unsigned payload_bytes [$];
   int unsigned  payload_sizes [$];
 
+  // ARP and ICMP frames of good FCS, destination address to the last byte
+  // before the FCS, with the time at which each ended
+  byte unsigned service_bytes [$];
+  int unsigned  service_sizes [$];
+  longint       service_times [$];
+  int unsigned  frames_service;
+
   int unsigned frames_good;
   int unsigned frames_bad;
   int unsigned errors;
@@ -32,6 +39,7 @@ module rgmii_rx #(
   initial begin
     frames_good = 0;
     frames_bad  = 0;
+    frames_service = 0;
     errors        = 0;
     error_symbols = 0;
     gap_min       = 1000;
@@ -92,6 +100,16 @@ module rgmii_rx #(
     for (int i = 0; i < 7; i++)
       if (frame[i] != 8'h55) fault($sformatf("preamble byte %0d is %02x", i, frame[i]));
     if (frame[7] != 8'hD5) fault($sformatf("SFD is %02x", frame[7]));
+
+    // set replies aside for the case that asked for them
+    if (word16(20) == 16'h0806 || (word16(20) == 16'h0800 && frame[31] == 8'd1)) begin
+      frames_service++;
+      for (int i = 8; i < length - 4; i++)
+        service_bytes.push_back(frame[i]);
+      service_sizes.push_back(length - 12);
+      service_times.push_back($time);
+      return;
+    end
 
     // Ethernet II
     if (word48(8) != DST_MAC) fault("destination MAC");

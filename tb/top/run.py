@@ -20,6 +20,7 @@ from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
 from model.hmm import CHAIN_LEN  # noqa: E402
 from model.params import chain_of_params  # noqa: E402
 from model.toplevel import replay  # noqa: E402
+from tb.top import net_checks  # noqa: E402
 
 # Sets that run side by side need their own folder (TOP_BUILD), because the
 # cases of one set are rebuilt and rewritten under the same names by another
@@ -178,11 +179,14 @@ def frame_period(run):
     return steps[len(steps) // 2] if steps else run["period_ps"]
 
 
-def check_latency(tally, run, frame0_ps, committed=None):
+def check_latency(tally, run, frame0_ps, committed=None, pause_quanta=0):
     """With committed, the end of a record's last frame is the end at the pins
     of the last frame sent under that number or below it, because a change of
-    the frame period breaks the even spacing of the numbers."""
+    the frame period breaks the even spacing of the numbers. A case with a
+    long PAUSE adds the pause to the limit, because the bench's frame period
+    is far shorter than the image's while the pause is not."""
     period = frame_period(run)
+    limit = LATENCY_FRAMES + pause_quanta * net_checks.QUANTUM_PS / period
     worst = 0
     late = []
     ends = None
@@ -199,12 +203,12 @@ def check_latency(tally, run, frame0_ps, committed=None):
             due = frame0_ps + (last + 1) * period
         latency = record["time"] - due
         worst = max(worst, latency)
-        if latency > LATENCY_FRAMES * period:
+        if latency > limit * period:
             late.append((fields, latency))
     for fields, latency in late[:3]:
         say(f"  late record: well {fields['well']} frames {fields['start']}..+{fields['width']}: "
             f"{latency / period:.1f} frame periods")
-    tally.check(run["records"] and not late, f"latency: worst {worst / period:.1f} frame periods, limit {LATENCY_FRAMES}, "
+    tally.check(run["records"] and not late, f"latency: worst {worst / period:.1f} frame periods, limit {limit:.1f}, "
                           f"{len(late)} records late")
 
 
@@ -384,7 +388,8 @@ def run_case(name, binary, tally, options):
         say(f"{name}: records not compared, see the case description")
     if held:
         check_held_flags(tally, run, statuses, nominal, held, name)
-    check_latency(tally, run, frame0, committed if derived == "period" and fits else None)
+    check_latency(tally, run, frame0, committed if derived == "period" and fits else None,
+                  bench.get("latency_pause_quanta", 0))
     check_clocks(tally, run, bench.get("clocks", {}), name)
     if bench.get("switches"):
         check_bank_switches(tally, run, statuses, name)
@@ -1037,6 +1042,8 @@ def case_check(check, tally, run, committed, spec, name):
         check_trace_parts(check, tally, run, name)
     elif kind == "relearn":
         check_relearn(check, tally, run, committed, name)
+    elif kind in net_checks.KINDS:
+        net_checks.check(kind, check, tally, run, spec, name, say)
     else:
         tally.check(False, f"{name}: unknown check {kind}")
 

@@ -1,6 +1,8 @@
 // Top-level testbench
 `timescale 1ps / 1ps
 
+`include "tb/models/rgmii_phy.sv"
+
 module tb_top
   import pc_pkg::*;
   import ctrl_pkg::*;
@@ -92,6 +94,8 @@ module tb_top
   wire [3:0]  sdram_b_dqm;
   wire        rgmii_txc, rgmii_tx_ctl;
   wire [3:0]  rgmii_txd;
+  wire        rgmii_rxc, rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
   wire        phy_mdc, phy_rst_n;
   tri1        phy_mdio;
   wire        mcu_sck, mcu_cs_n, mcu_mosi, mcu_miso, mcu_irq;
@@ -134,7 +138,7 @@ module tb_top
     .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
     .sdram_b_ba, .sdram_b_addr, .sdram_b_dq, .sdram_b_dqm,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0),
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .phy_mdc, .phy_mdio, .phy_rst_n,
     .mcu_sck, .mcu_cs_n, .mcu_mosi, .mcu_miso, .mcu_irq, .led
   );
@@ -179,6 +183,8 @@ module tb_top
     .DST_MAC(DST_MAC), .SRC_MAC(SRC_MAC), .SRC_IP(SRC_IP), .DST_IP(DST_IP),
     .SRC_PORT(SRC_PORT), .DST_PORT(DST_PORT)
   ) host (.rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+
+  rgmii_phy phy (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd);
 
   // Register access over SPI. Case actions and the progress monitor run in
   // their own processes, so every transaction takes the port first.
@@ -476,6 +482,7 @@ module tb_top
                      first_item, next_record_index[part[0]], flags);
           end
           next_record_index[part[0]] = first_item + items;
+          if (flags[0]) $fdisplay(log_fd, "M records_lost %0d %0d %0d", part, first_item, $time);
           for (int i = 0; i < items; i++) begin
             logic [127:0] record;
             for (int b = 0; b < 16; b++) record = {record[119:0], host.payload_bytes[16 + 16 * i + b]};
@@ -852,6 +859,7 @@ module tb_top
   endtask
 
   task automatic finish();
+    net_case_report();
     clock_report();
     sensor_report();
     settings_report();
@@ -1455,6 +1463,8 @@ module tb_top
     check(value[5:4] == 2'b00, $sformatf("corner turn: run start done and context sweep over (%02h)", value[7:0]));
   endtask
 
+`include "tb/top/net_cases.svh"
+
   // Main sequence
   initial begin
     if (!$value$plusargs("dir=%s", stimulus_dir)) $fatal(1, "+dir=DIRECTORY is required");
@@ -1481,6 +1491,7 @@ module tb_top
     $display("[%0d ns] run started", now_ns());
     metering = 1'b1;
     wait_sweep();
+    net_case_start();
 
     fork
       forever begin
