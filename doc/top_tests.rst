@@ -15,6 +15,8 @@ Model                       Role
                             initial contents
 ``spi_master``              board microcontroller on the register port
 ``rgmii_rx``                host: preamble, FCS, Ethernet, IPv4 and UDP checks
+``rgmii_phy``               PHY receive side: clock, frames and in-band status
+                            on the receive pins
 ECP5 models                 ``tb/models/ecp5_*.sv`` in place of the cells
 ==========================  ===================================================
 
@@ -487,11 +489,21 @@ bank_switch       520 frames with three parameter bank switches (see
 bank_eighth       520 frames at the low level with two switches between sets
                   that differ in the eighth state's transitions (see
                   Parameter bank switches)
+pause_short       repeated PAUSE frames of 10 to 90 quanta at the busiest
+                  record load (see Network receive cases)
+pause_max         one PAUSE of 65,535 quanta at the busiest record load
+pause_ignored     PAUSE frames with a bad FCS, to another address and to the
+                  broadcast address, then two good ones
+link_overload     the whole frame traced at 800 slots, so that the link
+                  itself cuts trace frames
+arp_echo          ARP and echo requests at the busiest record load, every
+                  reply checked byte for byte
 ================  ============================================================
 
 The short set (CI) is baseline and sensor_fault, one with the sensor fast
-and one with it slow against the oscillator. The release set runs every case
-but netlist, which ``tb/top/netlist.sh`` runs.
+and one with it slow against the oscillator, and pause_ignored, the shortest
+case of the receive path. The release set runs every case but netlist, which
+``tb/top/netlist.sh`` runs.
 
 In link_load the whole bench frame is selected, because it holds 384 wells,
 fewer than the 1,024 of the specification. Each frame therefore gives one
@@ -585,6 +597,171 @@ of corner-turn register ``0x0003`` must be the new period within 1%, with at
 least one relearn in register ``0x000E``. The latency of a record is counted
 from the end at the pins of the last frame sent under its last frame number
 or below it.
+
+Network receive cases
+---------------------
+
+The receive pins of the image are driven by ``rgmii_phy``
+(``tb/models/rgmii_phy.sv``), the receive side of the PHY. It forwards a
+125 MHz clock whose edges come 2 ns after the data edges, as a PHY with its
+receive clock delay on, and it sends the low nibble with RX_DV on the rising
+edge and the high nibble on the falling edge. Between frames it drives the
+in-band status of a gigabit full-duplex link, so ``RX_STATUS`` must read
+0x36 before the first frame and at the end. The bench queues a frame from
+its destination address on. The model adds preamble, SFD and FCS, flips one
+FCS bit on request, keeps at least 12 idle bytes between frames and notes
+when the last FCS byte leaves the pins. Every PAUSE and reply check is timed
+from that moment.
+
+The frames and actions of these cases and their bench checks are in
+``tb/top/net_cases.svh``, which ``tb_top`` includes, and the runner's checks
+in ``tb/top/net_checks.py``. ``rgmii_rx`` sets ARP and ICMP frames aside in a
+queue of their own and checks every other frame as a datagram. Every case
+runs at the record density of link_load (generator rate 20) and compares every
+record with the model.
+
+==============  ======  =======  ======  =========================================
+Case            Frames  Period   Traced  Network stimulus
+                        (slots)  wells
+==============  ======  =======  ======  =========================================
+pause_short     320     2,000    96      a PAUSE every 100 µs from frame 100 to
+                                         frame 300, of 10 to 90 quanta, to the
+                                         PAUSE and the own address in turn. Every
+                                         fifth is cleared 8 µs later by a pause of
+                                         0, and every seventh is loaded again
+                                         15 µs later.
+pause_max       560     5,600    384     one PAUSE of 65,535 quanta at frame 100
+pause_ignored   240     2,000    96      PAUSE frames of 65,535 quanta at frame
+                                         129 with a bad FCS, to 02-00-00-00-00-99
+                                         and to the broadcast address, 80 µs
+                                         apart. From frame 189, PAUSE frames of 20
+                                         and 10 quanta to the PAUSE and the own
+                                         address.
+link_overload   320     800      384     none
+arp_echo        320     2,000    96      requests from frame 20 (below)
+==============  ======  =======  ======  =========================================
+
+At 2,000 slots with 96 wells traced, the trace takes 74 Mb/s on the wire, so a pause or
+a reply costs the records waiting time and nothing else, and the runner
+requires every trace frame whole (the link_load check with 96 wells). The
+runner also requires each lane's running record index without a gap and no
+record datagram with flag bit 0 (``records_kept``).
+
+PAUSE checks
+~~~~~~~~~~~~
+
+A quantum is 512 ns. For every PAUSE that the image must honour, the bench
+checks these at the pins and in the registers:
+
+=========================  ===================================================
+Check                      Rule
+=========================  ===================================================
+pause rises                ``pause_active`` of ``net_top`` is high one quantum
+                           and one eth cycle after the last FCS byte (a probe,
+                           left out of the netlist build)
+link stopped               no frame starts at the transmit pins from one
+                           quantum and 64 ns after the last FCS byte until one
+                           quantum before the pause expires or the next
+                           honoured PAUSE arrives. The 64 ns cover a frame
+                           granted in the cycle in which the pause rises.
+link resumes               when ``pause_active`` falls while the framer offers
+                           a datagram and the pins have been idle for 200 ns,
+                           a frame starts within 400 ns
+ignored frames             a frame starts within 100 µs of each PAUSE that the
+                           image must ignore
+``RX_PAUSE_FRAMES``        the honoured PAUSE frames sent, those of 0 included
+``RX_PAUSE``               the last honoured pause time, timer 0 at the end
+``RX_PAUSED_CYCLES``       the sum over honoured PAUSE frames of the pause time
+                           or the time to the next honoured PAUSE, whichever is
+                           shorter, within one quantum per frame and one cycle
+receive counters           ``RX_GOOD``, ``RX_FILTERED`` and ``RX_FCS_ERRORS``
+                           as sent, every other class 0, ``RX_STATUS`` 0x36
+=========================  ===================================================
+
+The one-quantum allowance of the paused cycles covers a load anywhere in the
+first quantum and a timer that counts whole quanta. pause_ignored sends three
+frames that the image must ignore and then two that it must honour, so a
+receive path that ignores every PAUSE fails too.
+
+One maximal pause
+~~~~~~~~~~~~~~~~~
+
+A pause of 65,535 quanta (33.55 ms) cannot be scaled down with the bench's
+frame, so pause_max runs at 5,600 slots (112 µs), where it lasts 300 frame
+periods, about the stall of the overrun case. The specification's reach of a
+pause at the bench is ``128 P - D``, 14.0 ms at this period with the lanes'
+283 µs per block, so the pause lies far beyond it. Block 0, released during
+the pause, fits in the record buffers (1,046 records per lane) and the lanes
+stall in block 1. The runner handles the abandoned blocks and the groups that
+the slices drop as in the overrun case, and compares every record. It also
+requires corner-turn register 0x0008 to count exactly the status datagrams
+with the overrun bit. The latency limit is 500 frame periods plus the pause
+(300 periods here). The bench's frame period is 18 times shorter than the
+image's, so 500 periods stand for the one second of the requirements, while
+the pause keeps its real length.
+
+The trace rules of the specification (Pause reach, Trace) are checked with the
+bench's selection of ``n`` wells, where a frame fills ``n + 1`` places of at
+least 2,052 and at most 2,054:
+
+* every frame that ends within ``W = floor(2,052 / (n + 1)) - 1`` periods of
+  the start of the pause is whole (4 periods for 384 wells)
+* every frame that starts ``K = floor(2,054 / (n + 1)) + 2`` periods after
+  the start (7) and ends before the pause ends is skipped whole
+* at most one frame that starts before the pause ends is cut, every cut
+  frame is short and carries bits 0 and 2, and the cut and skipped frames
+  equal trace registers 0x0403 and 0x0402
+* trace is whole again after the pause, from a frame that is followed by at
+  least ten whole ones. The specification gives no bound for the bench's
+  backlog, so the time from the end of the pause is printed, not checked.
+
+The pause start is taken as the end of the PAUSE frame for the first rule and
+one quantum later for the second, and the end as one quantum before or after
+the expiry, whichever keeps each rule safe.
+
+Overloaded link
+~~~~~~~~~~~~~~~
+
+link_overload traces the whole frame at 800 slots. The trace then takes
+617 Mb/s, and the records about 700 Mb/s while the lanes decode, so every
+decode burst over-subscribes the link. Nothing is forced. The runner requires
+flag bit 0 on at least one frame, each such frame short with bit 2, the frames
+with bit 0 equal to trace register 0x0403 and the frames without a datagram to
+0x0402, and every record compared and kept as above.
+
+ARP and echo
+~~~~~~~~~~~~
+
+arp_echo sends each rule of the responders once, 300 µs apart, so that no
+reply is still held when the next request comes. It then sends an ARP or echo
+request every 200 µs until frame 300, from the host or from a second
+requester (02-00-00-00-00-77, 192.168.10.77), with echo data of 0 to
+1,472 bytes.
+
+=========================================  =================================
+Request                                    Outcome
+=========================================  =================================
+ARP for the own IP from the host           ARP reply to the host
+echo with 56 and with 0 bytes of data      echo replies, the second padded
+echo with 1,472 bytes from the second      echo reply to the second
+requester                                  requester
+ARP for another IP                         ignored, no count
+echo with 1,473 bytes of data              service drop
+echo with an IP option                     service drop
+echo with a wrong ICMP checksum            service drop
+echo of 1,000 bytes, then one of 18 bytes  first answered, second a service
+right behind it                            drop, because the first reply is
+                                           still held
+ARP and an echo of 200 bytes back to back  both answered, ARP first
+=========================================  =================================
+
+The bench builds each owed reply from its request by the rules of the network
+chapter (ARP and echo), with the ICMP checksum updated by RFC 1624,
+equation 3, and compares every reply with it byte for byte, in order. A reply
+must start at least 125 µs after the previous one, and no later than 12.3 µs
+plus 1 µs after its request ended or the spacing allowed it. ``ARP_REPLIES``,
+``ECHO_REPLIES`` and ``SVC_DROPPED`` must count the replies and drops owed,
+and ``SVC_STATUS`` must read 0 at the end. ``RX_GOOD`` counts every request.
 
 Netlist smoke test
 ------------------
@@ -1072,9 +1249,14 @@ matches the model's 7`` and ``chain length differs, run stopped``, and ended
 What it does not check
 ----------------------
 
-* Trace flag bit 0 from a link that the records and the trace together
-  over-subscribe. trace_parts raises it by holding the packetizer's ready
-  flop, as the overrun case does for records.
+* A receive clock that stops or runs at 100 or 10 Mb/s, an rx domain
+  reset, a receive clock off its nominal rate (``+phy_ppm`` exists, but no
+  case sets it), and runts, oversize frames and frame errors on the receive
+  pins. No top-level case sends them.
+* The loopback test and a reply or a loopback frame while the link is
+  paused.
+* The trace backlog after a maximal pause. pause_max prints how long trace
+  took to come back whole but has no derived bound for it.
 * Trace datagrams of three parts, and more than one part with the frame of
   two rows. trace_parts runs the only bench build with four rows.
 * The MDIO master beyond the PHY reset bit.

@@ -27,11 +27,11 @@ from tb.top import net_checks  # noqa: E402
 BUILD = ROOT / os.environ.get("TOP_BUILD", "build/top_tb")
 CASES = ROOT / "tests" / "cases" / "top"
 SETS = {
-    "ci": ["baseline", "sensor_fault"],
+    "ci": ["baseline", "sensor_fault", "pause_ignored"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
                 "bank_switch", "trace_parts", "relearn_raise", "relearn_drop",
-                "bank_eighth"],
+                "bank_eighth", "pause_short", "pause_max", "pause_ignored", "link_overload", "arp_echo"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500
