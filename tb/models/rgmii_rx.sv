@@ -17,10 +17,9 @@ module rgmii_rx #(
   int unsigned  payload_sizes [$];
 
   // ARP and ICMP frames of good FCS, destination address to the last byte
-  // before the FCS, with the time at which each ended
+  // before the FCS
   byte unsigned service_bytes [$];
   int unsigned  service_sizes [$];
-  longint       service_times [$];
   int unsigned  frames_service;
 
   int unsigned frames_good;
@@ -107,7 +106,6 @@ module rgmii_rx #(
       for (int i = 8; i < length - 4; i++)
         service_bytes.push_back(frame[i]);
       service_sizes.push_back(length - 12);
-      service_times.push_back($time);
       return;
     end
 

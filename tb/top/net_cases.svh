@@ -454,9 +454,10 @@
       longint end_ps, start_ps, due_ps;
       frame_t got, want;
       bit     same;
+      // the host model takes a frame as its last nibble leaves the pins
       wait (host.service_sizes.size() > 0);
       size = host.service_sizes.pop_front();
-      end_ps = host.service_times.pop_front();
+      end_ps = $time;
       for (int i = 0; i < size; i++) got.push_back(host.service_bytes.pop_front());
       start_ps = end_ps - longint'(size + 12) * ETH_CYCLE_PS;
       if (expected_replies.size() == 0) begin
@@ -480,11 +481,11 @@
             end
         end
       end
-      if (reply_previous_ps >= 0 && start_ps - reply_previous_ps < REPLY_SPACING_PS - 64'd16_000) replies_early++;
+      if (reply_previous_ps >= 0 && start_ps - reply_previous_ps < REPLY_SPACING_PS - longint'(16_000)) replies_early++;
       if (reply_previous_ps >= 0 && reply_previous_ps + REPLY_SPACING_PS > due_ps)
         due_ps = reply_previous_ps + REPLY_SPACING_PS;
       if (start_ps - due_ps > reply_wait_worst_ps) reply_wait_worst_ps = start_ps - due_ps;
-      if (start_ps - due_ps > IN_FLIGHT_PS + 64'd1_000_000) replies_slow++;
+      if (start_ps - due_ps > IN_FLIGHT_PS + longint'(1_000_000)) replies_slow++;
       reply_previous_ps = start_ps;
       $fdisplay(log_fd, "M reply %0d %0d %0d", size, same, end_ps);
     end
