@@ -23,7 +23,8 @@ Structure
 ======================  ======  =====================================================
 Source                  Domain  Contents
 ======================  ======  =====================================================
-``ct_split.sv``         sensor  splits the pixel stream by device, numbers frame starts
+``ct_split.sv``         sensor  splits the pixel stream by device, numbers frame starts,
+                                drops samples outside a frame
 ``ct_slice.sv``         sdram   intake, write queue, port, group executor, lane
                                 buffer, write-back, one per device
 ``ct_planner.sv``       ctrl    numbering, watchdog, ring, group planning, banks,
@@ -97,8 +98,43 @@ Pixel split
 pixel queues. Sample word ``i`` of a frame goes to the slice of its tile column
 (device ``(i / 16) mod 2``). ``PIX_FRAME_START``, ``PIX_FRAME_END`` and
 ``PIX_FRAME_ABORT`` go to both queues. The split gives every frame start a
-10-bit start sequence number in bits 9:0 of the start word. The counter is
-cleared only at power-up, so it keeps counting through a sensor reset.
+10-bit start sequence number. The counter is cleared only at power-up, so it
+keeps counting through a sensor reset.
+
+A frame is open in the split from the start word that it writes until the
+end or abort word that it writes. A close of the port, for a sensor reset or
+a queue's flush round, ends the frame as well, because the queues drop its
+start. A sample word that leaves the split's stage while no frame is open is
+dropped and never enters a queue. Its tile column would otherwise come from
+the count of the previous frame, since a start lost in the stage at a close
+leaves that count behind.
+
+The split writes marker words of its own and ignores the payload of the
+markers that it takes (conditioning sends them with payload 0). Only the
+copy in the queue of SDRAM A carries the count of dropped words, so the
+words are counted once.
+
+=======  ==============================  ===============================
+Bits     Start word                      End and abort words
+=======  ==============================  ===============================
+9:0      start sequence number           0
+10       first start after the port      0
+         opened
+15:11    0                               0
+31:16    queue A: words dropped, queue   queue A: words dropped, queue
+         B: 0                            B: 0
+=======  ==============================  ===============================
+
+The dropped count is a 16-bit counter in the split with no register of its
+own. It counts every sample word that the split drops, stops at 65,535, and
+starts again from 0 when the split writes a marker. A close keeps it, so the
+first marker after the close carries the words dropped before it, and a
+sensor reset clears it. Slice A adds the count of each marker to its own
+words dropped outside a frame, which reach register 0x0007 and word 3 of
+the block status. The port opens after power-up, after every sensor reset
+and after every close, and the first start word written after that carries
+bit 10, which the planner uses to relearn the period (`Relearning after a
+reopen`_).
 
 Words enter a two-word stage in the split (a ``stream_slice``), and ``pix_ready`` is made of that
 stage's flops and the split's open flag alone, so conditioning never sees
@@ -178,7 +214,8 @@ arrived the intake opens the frame. A ``PIX_FRAME_END`` after exactly
 the wrong word count and by more words than half a frame holds. The intake
 then pads the burst in progress with zeros, so a marker is always preceded by
 whole bursts. Sample words outside a frame are dropped and counted, and so is
-every word while ``run_enable`` is low.
+every word while ``run_enable`` is low. The count in bits 31:16 of every
+marker word that the intake takes is added to the same count.
 
 The write queue holds 512 words in one EBR and carries markers between the
 data words: a frame marker with the frame number ahead of the frame's first
@@ -317,27 +354,97 @@ past 1.5 times the learned one makes the watchdog declare a frame missing
 in every interval, and then no interval is clean.
 
 Every start that gets a new number is timed as for learning, from the
-arrival of the previous new start, whether frames were declared missing
-in between or not. An interval ``i`` (whole ctrl cycles) takes part in a
-relearn when it is
+arrival of the previous new start, whether frames were declared missing in
+between or not. Let ``i`` be such an interval in whole ctrl cycles, ``a`` the
+cycles that its start waited at the head of its event queue, ``p`` the
+learned period in 1/32 cycles and ``P = floor(p/32)`` its whole cycles. The
+interval takes part in a relearn when it is
 
-* off the period: ``i < P - floor(P/8)`` or ``i > P + floor(P/8)``, with
-  ``P`` the whole cycles of the learned period,
+* off the period: ``i < P - floor(P/8)`` or ``i > P + floor(P/8)``,
+* not a lost start: ``|32 i - k p| > floor(p/16)`` for every whole
+  ``k >= 2``,
 * at least ``COLS * ROWS / 4`` cycles, three quarters of the shortest
   readout of a frame at the nominal clocks (49,152 cycles or 0.98 ms at full
   size, 96 cycles at 192 x 2), so that the starts of cut frames and of a
   stalled queue never take part, and
-* shorter than 2^24 - 1 cycles, where the interval count stops.
+* counted in full: ``i + a <= 2^24 - 2``, because the count of cycles since
+  the previous new start stops at ``2^24 - 1``.
 
-When two such intervals follow one another and the second lies within
-``floor(i1/16)`` cycles of the first (``i1``), the period becomes their
-mean, ``(i1 + i2) / 2`` with five fractional bits. The window restarts
+When ``k - 1`` starts in a row are lost, the interval is ``k`` periods, so
+the second rule keeps lost starts from ever counting towards a relearn,
+however often they repeat. Its band is a sixteenth of the period on each
+side, not the eighth used around the period itself, because a band of an
+eighth would begin at 1.875 periods and swallow a change to 1.91 times, the
+top of the accepted range. The band is judged on ``p`` with its fraction,
+since ``2P`` can lie two cycles below twice the true period at the bench's
+period of 74.96 cycles.
+
+When two intervals that take part follow one another and the second lies
+within ``floor(i1/16)`` cycles of the first (``i1``), the period becomes
+their mean, ``(i1 + i2) / 2`` with five fractional bits. The window restarts
 with these two intervals in it and the period is updated again at 4, 8, 16
 and 32 learned intervals, as after a run start. The next deadline is 1.5
 new periods after the arrival of the start that ended ``i2``. Otherwise an
 interval that takes part becomes the first of a new pair, and any other
 interval ends the pair. Relearning needs a learned period. An sdram reset
 and a run start clear the pair. Register 0x000E counts the relearns.
+
+Relearning after a reopen
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split sets bit 10 in the first start word that it writes after its port
+opens, which happens after power-up, after every sensor reset and after
+every sdram reset, whose flush round closes the port (see `Pixel split`_).
+When the planner gives a new number to a start with that bit, it sets its
+reopen flag, and the interval that ends at that start is already judged
+with the flag set. While the flag is set, the lost-start rule is lifted, so
+the first two agreeing intervals that are off the period relearn whatever
+their value. The flag is cleared by a relearn, by an interval on the period
+(``P - floor(P/8) <= i <= P + floor(P/8)`` and counted in full) and by a run
+start. Register 0x0000 bit 7 reads it.
+
+A change to about twice the period is therefore learned when it comes with
+a sensor reset. A reset that loses frames gives a first interval near a
+multiple of the period, and a frame at the old period after it clears the
+flag, so the reset alone relearns nothing. Two agreeing intervals near the
+same multiple right after a reopen are still taken for a new period, for
+example when a reset loses one frame and the next start is lost as well.
+The next two intervals at the sensor's own period then teach it back.
+
+Judging an interval
+~~~~~~~~~~~~~~~~~~~
+
+An interval that is off the period, counted in full and at least the floor
+is divided by ``p`` to find its multiple, unless the reopen flag is set. The
+planner doubles ``p`` until it would pass ``32 i`` and then halves it back,
+taking one quotient bit a cycle. For an interval of ``k`` to ``k + 1``
+periods, with ``s = floor(log2 k)`` (and ``s = 0`` below two periods), the
+verdict takes effect ``2 s + 4`` ctrl cycles after the planner takes the
+start. The verdict on an interval that is not divided takes effect four
+cycles after.
+
+A start that reaches the head of its event queue while an interval is judged
+waits there until a cycle after the verdict has taken effect, when the
+bounds registered from a relearned period are in place, so verdicts stay in
+the order of the starts. Its wait is left out of its interval as usual. A
+deadline of the watchdog that passes while such a start waits is held. The
+start then takes its number first and reloads the watchdog, which drops the
+held deadline, just as when a start waits while the planner is busy with
+another job.
+
+Upper limit
+~~~~~~~~~~~
+
+The longest period that can be relearned is ``2^24 - 2`` ctrl cycles less the
+wait ``a`` of the starts, 335.5 ms at 50 MHz. Register 0x0003 holds up to
+``2^24 - 1`` cycles. A start whose count reaches ``2^24 - 1`` gives an
+interval that takes part in no relearn and ends the pair. Beyond the limit
+the period is therefore never relearned. The watchdog goes on declaring a
+frame missing at each deadline of the old period, 1.5, 2.5, 3.5 and so on
+periods after a start, and the next start takes the number after them. Each
+interval ``i`` then adds ``floor(32 i / p - 1/2)`` to register 0x0005, or one
+fewer when its start arrives within three cycles after a deadline, while
+0x0003 keeps the old period and 0x000E does not move.
 
 Frames around a change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -369,15 +476,30 @@ two intervals. A change below 1.5 costs none.
 When the change comes with a sensor reset or a stop, the watchdog numbers
 the frames that do not arrive at the old period, as in `Numbering after a
 stop`_. The first interval then spans the stop, so it pairs with the next
-one only if it lies within a sixteenth of it. Otherwise ``S2`` and
+one only if it lies within a sixteenth of it. After a stop without a reset,
+a first interval near a multiple of the old period is a lost-start interval
+and ends the pair, with the same outcome. Otherwise ``S2`` and
 ``S3`` end the pair and ``S3`` is relearned, and with a raise by 1.6 one
 number is declared missing between ``S1`` and ``S2`` and one between ``S2``
 and ``S3``.
 
-Two intervals in a row that are the same whole multiple of the period, such
-as when every other frame start is lost twice, are taken for a new period.
-The next two intervals at the sensor's own period teach it back, and frames
-lost in between are numbered at the multiple.
+A change by a factor within a sixteenth of a whole number ``k >= 2`` without
+a sensor or sdram reset is not learned, because its intervals are those of
+lost starts. In the accepted range of the specification only ``k = 2`` can
+occur (1.9375 to 2.0625 times, for example 1.6 ms to 3.2 ms). The watchdog then
+declares ``k - 1`` frames missing between every two starts and the next
+start takes the number after them. At ``k = 2`` the frames are numbered
+``n``, ``n + 2``, ``n + 4`` and so on. Each is valid, because its slices
+commit it well within 1.5 old periods of its start, so every block holds 64
+valid frames and the lanes decode it with the fault bit set. You see this as
+register 0x0005 rising by one per frame, 0x0003 at the old period, 0x000E
+unchanged, and block status words with 64 valid frames and the fault bit.
+To learn the new period, reset the sensor domain or start a new run.
+
+A lost start changes nothing either. Every interval near a multiple ends the
+pair, so a start lost once, twice in a row, or in every other frame for any
+length of time leaves the learned period as it was, and the frames lost
+are declared missing by the watchdog at the period.
 
 Blocks and release
 ------------------
@@ -1454,12 +1576,102 @@ status fault bit set when the valid count  ``period-raise``, fault bit of the
 differs from 127 instead of 128            full block 0
 =========================================  ====================================
 
-What the period cases do not cover: the upper limit of 2^24 - 1 cycles,
-because two intervals of that length take 670 ms of simulated time, whole
+What the period cases do not cover: the upper limit of a relearned period,
+which the release cases of `Lost starts and the period limit`_ run, whole
 frames below the relearn floor, because a trial at 29 cycles (0.39 times) on
 the engine of release 1.0 lost words at the pixel port from its 86th frame
 on, and a change whose first interval lies within 1/16 of the stop before
 it.
+
+Lost starts and the period limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lost-start cases send frames 0 to 159 at the bench's period and then
+leave starts out, so that every interval lies on a whole multiple of the
+period. A frame that is sent keeps the number of its slot. Two thirds of a
+period after each start up to the first one past the losses, the bench reads
+the next frame number, the relearn count and the period. The number must be
+the slot's, the count must not move and the period must lie between 1.5
+cycles below and 0.5 cycles above the one sent. 250 slots later the frames
+declared missing must equal the starts left out, and a block must carry the
+fault bit exactly when one of its frames was not sent.
+
+=====================  ====================================  ===============
+Test                   Starts left out                       Intervals
+=====================  ====================================  ===============
+period-lost-twice      slots 160 and 162                     2 and 2 periods
+period-lost-pairs      slots 160, 161, 163 and 164           3 and 3 periods
+period-lost-alternate  every other slot from 160 to 222      32 of 2 periods
+=====================  ====================================  ===============
+
+The limit cases send two intervals of the same length after frame 159 (S0).
+``period-limit`` aims 24 ctrl cycles inside the limit of ``2^24 - 2`` cycles
+and ``period-limit-over`` 8 cycles past the end of the count. The bench
+steps away from that aim until the interval lies more than ``floor(p/16)``
+plus 3 cycles from every whole multiple of every period ``p`` that it can
+have learned (``32 T`` within 3, in 1/32 cycles), so that the count limit
+alone decides. S1 and S2 are sent under the number read back from register
+0x0001. One old period after each start, after the verdict of 38 cycles on
+an interval of 2^17 periods, the bench reads registers 0x0005, 0x000E and
+0x0003.
+
+* Each start must follow the previous one by the frames declared missing
+  between them plus one.
+* Each interval must add ``floor(32 i / p - 1/2)``, or one fewer, to
+  register 0x0005 over those ``p`` and ``i`` within 3 cycles, and the two
+  intervals may differ by at most two.
+* ``period-limit`` must count no relearn at S1 and one at S2, with the
+  period within two cycles of the interval sent, and then declare no frame
+  missing for ten old periods.
+* ``period-limit-over`` must count no relearn, keep the period and declare 8
+  to 10 frames missing in the ten old periods after S2.
+
+Both cases take 0.67 s of simulated time and about 7.5 minutes each on one
+core, so they run in the release set only, as suites ``cornerturn_limit``
+and ``cornerturn_limit_over``, and ``TEST=all`` leaves them out. The bench
+stops a test after 4 ms of simulated time, and these two after 1 s.
+``run.sh`` allows them an hour each instead of 30 minutes.
+
+On commit d225ac4 with ``SEED=1``:
+
+=====================  ===========  =========  ==============  ======  ========
+Test                   Interval     Missing    Period at S2    Result  Time
+                       (cycles)     per        (cycles)
+                                    interval
+=====================  ===========  =========  ==============  ======  ========
+period-limit           16,777,190   223,788    16,777,189      pass    447 s
+period-limit-over      16,777,265   223,789    74              pass    434 s
+=====================  ===========  =========  ==============  ======  ========
+
+The two intervals thus bracket the limit from 24 cycles inside it to 51
+cycles past it. ``period-limit`` declared no frame missing in the ten old
+periods after S2, and ``period-limit-over`` nine. A first version of the
+bench read the counts a third of a period after each start, before the
+verdict, and ``period-limit`` failed with no relearn seen at S2 although the
+count had risen by the end of the test.
+
+With the lost-start cases the whole bench ends ``82 passed, 0 failed`` in
+4 min 35 s on one core, both builds included (commit d225ac4, ``SEED=1``).
+The three lost-start cases pass with ``SEED`` 2, 3 and 4 as well.
+
+On the planner of commit 2792c76, which relearns two intervals of the same
+multiple, the three lost-start cases fail (``0 passed, 3 failed``).
+``period-lost-twice`` counts a relearn at slot 163 with a period of 149
+cycles, ``period-lost-pairs`` one at slot 165 with 224 cycles, and
+``period-lost-alternate`` goes on to number every later frame at the
+doubled period. Each limit case was seen to fail on a fault planted in a
+copy of the planner of commit 3404961:
+
+=========================================  ====================================
+Fault                                      Failing test and checks
+=========================================  ====================================
+the count limit left out, so a saturated   ``period-limit-over``, relearned at
+count takes part                           S2 with a period of 16,777,215
+                                           cycles, none missing after S2
+the count limit 64 cycles early            ``period-limit``, no relearn at S2,
+(``since_start[23:6]`` all ones)           period 74 cycles, 9 frames missing
+                                           after S2
+=========================================  ====================================
 
 Ports
 -----
@@ -1550,14 +1762,14 @@ Address  Contents
 0x0000   bit 0, 1 descriptor in use, bit 2 a frame numbered and not
          resolved, bit 3 period
          learned, bit 4 sweeping, bit 5 run start pending, bit 6 slices
-         in reset
+         in reset, bit 7 reopen flag of the period relearning
 0x0001   next frame number
 0x0002   next block to release
 0x0003   learned frame period, ctrl cycles
 0x0004   frames committed
 0x0005   frames resolved as missing by the watchdog
 0x0006   frames that a slice reported cut short, each counted once
-0x0007   pixel words dropped outside a frame
+0x0007   pixel words dropped outside a frame by the split or a slice
 0x0008   blocks abandoned
 0x0009   groups dropped on overrun, lane 1 in bits 31:16
 0x000A   write-backs that matched no sent group, lane 1 in bits 31:16

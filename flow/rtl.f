@@ -9,6 +9,7 @@ rtl/common/stream_slice.sv
 rtl/common/dsp_mult.sv
 rtl/common/cdc_regport.sv
 rtl/common/settings_xfer.sv
+rtl/common/chain_len_check.sv
 rtl/ctrl/spi_slave.sv
 rtl/ctrl/regbus.sv
 rtl/ctrl/regfile.sv
@@ -24,6 +25,7 @@ rtl/sensor/sensor_datapath.sv
 rtl/sensor/clock_monitor.sv
 rtl/sensor/sensor_recovery.sv
 rtl/sensor/sensor_ctrl.sv
+rtl/sensor/sensor_link_test.sv
 rtl/calib/calib_accum.sv
 rtl/calib/calib.sv
 rtl/trace/trace_cells_bb.sv
@@ -53,7 +55,16 @@ rtl/net/udp_tx.sv
 rtl/net/mac_tx.sv
 rtl/net/rgmii_tx.sv
 rtl/net/mdio_master.sv
+rtl/net/net_svc_pkg.sv
+rtl/net/net_tx_arb.sv
+rtl/net/net_reply.sv
+rtl/net/net_loop_gen.sv
+rtl/net/net_loop_check.sv
+rtl/net/net_svc.sv
 rtl/net/net_eth.sv
+rtl/net/rgmii_rx_pins.sv
+rtl/net/mac_rx.sv
+rtl/net/net_rx.sv
 rtl/net/net_top.sv
 rtl/top/lb_stub.sv
 rtl/top/sensor_port.sv

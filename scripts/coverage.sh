@@ -20,7 +20,8 @@ mkdir -p "$dat" "$out/results"
 root=$here
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. "$here/flow/chain_len.sh"
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 if [ -n "$commit" ]; then
   mkdir -p "$out/tree"
   if ! git -C "$here" archive "$commit" | tar -x -C "$out/tree"; then
@@ -279,8 +280,11 @@ spawn single slice tb_stream_slice 300 "" rtl/common/stream_slice.sv tb/slice/tb
 # Network and trace capture
 expect net_tb_net
 spawn single net_tb_net tb_net 1800 "" -O2 \
-  rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
-  rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
+  rtl/common/sync_bit.sv rtl/common/settings_xfer.sv rtl/common/async_fifo.sv \
+  rtl/net/rgmii_rx_pins.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv \
+  rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
+  rtl/net/rec_packetizer.sv rtl/net/net_svc_pkg.sv rtl/net/net_tx_arb.sv rtl/net/net_reply.sv rtl/net/net_loop_gen.sv rtl/net/net_loop_check.sv \
+  rtl/net/net_svc.sv rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
   tb/models/ecp5_oddr_sim.sv tb/models/ecp5_ebr_sim.sv tb/models/rgmii_rx.sv tb/net/phy_mdio_model.sv tb/net/tb_net.sv
 expect net_tb_trace
 spawn single net_tb_trace tb_trace 1800 "" -O2 \

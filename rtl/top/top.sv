@@ -88,7 +88,7 @@ module top
   logic [N_DOMAINS-1:0] domain_arst_n;
   logic [N_DOMAINS-1:0] far_hold;
   logic [N_DOMAINS-1:0] far_open;
-  logic                 sensor_rst_sync_n, eth_rst_n, det_rst_n;
+  logic                 sensor_rst_sync_n, eth_rst_n, det_rst_n, rx_rst_n;
   logic                 sensor_fault_rst;
 
   reset_sync sensor_reset (.clk(sclk),      .arst_n(domain_arst_n[DOM_SENSOR]), .rst_n(sensor_rst_sync_n));
@@ -96,7 +96,8 @@ module top
   // The sdram domain is released by one synchronizer per device, inside the
   // corner turn next to that device's slice, because one released reset from
   // the middle of the die cannot reach both devices in an sdram cycle
-  logic [1:0] device_rst_n;
+  logic [1:0]      device_rst_n;
+  logic [1:0][2:0] device_release_n;
 
   // mark the whole domain released, for the testbench
   /* verilator lint_off UNUSEDSIGNAL */
@@ -106,6 +107,14 @@ module top
   assign sdram_rst_n = &device_rst_n;
   reset_sync eth_reset    (.clk(clk_eth),   .arst_n(domain_arst_n[DOM_ETH]),    .rst_n(eth_rst_n));
   reset_sync det_reset    (.clk(clk_det),   .arst_n(domain_arst_n[DOM_DET]),    .rst_n(det_rst_n));
+
+  // The receive clock comes from the PHY and stops with the link, so the rx
+  // domain can stay in reset until the PHY drives it again
+  logic clk_rx;
+
+  assign clk_rx = rgmii_rxc;
+
+  reset_sync rx_reset     (.clk(clk_rx),    .arst_n(domain_arst_n[DOM_RX]),     .rst_n(rx_rst_n));
 
   // Register windows
   logic [N_WINDOWS-1:0]       lb_clk, lb_rst_n, lb_req, lb_we, lb_ack;
@@ -149,6 +158,9 @@ module top
   logic [LANES-1:0][1:0] learned_word, restore_word;
   logic [LANES-1:0][6:0] tap_value, learned_tap;
   logic [LANES-1:0][7:0] eye_width;
+  logic [LANES-1:0][6:0] eye_centre;
+  logic [LANES-1:0]      train_match;
+  logic                  train_word, link_hold;
   logic [3:0]            rx_state;
   logic                  tap_load_toggle, tap_override, restore_en;
   logic                  rx_trained, rx_aligned, rx_sync_fault;
@@ -189,9 +201,10 @@ module top
     .k00(sensor_settings.k00), .k01(sensor_settings.k01),
     .k10(sensor_settings.k10), .k11(sensor_settings.k11),
     .scale_shift(sensor_settings.scale_shift),
-    .learned_slip, .learned_word, .learned_tap, .eye_width, .lane_locked(),
+    .learned_slip, .learned_word, .learned_tap, .eye_width, .eye_centre, .lane_locked(),
     .trained(rx_trained), .aligned(rx_aligned), .rx_state, .sync_fault(rx_sync_fault),
     .realigned(rx_realigned), .realign_lanes(rx_realign_lanes),
+    .link_hold, .train_word, .train_match,
     .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
     .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
     .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),
@@ -199,14 +212,11 @@ module top
     .cond_valid, .cond_data, .cond_well(), .cond_first
   );
 
-  lb_stub receiver_window (
-    .clk(sclk), .rst_n(sensor_rst_sync_n),
-    .lb_req(lb_req[1]), .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
-  );
-
-  lb_stub network_window (
-    .clk(clk_eth), .rst_n(eth_rst_n),
-    .lb_req(lb_req[10]), .lb_ack(lb_ack[10]), .lb_rdata(lb_rdata[10])
+  sensor_link_test link_test (
+    .clk(sclk), .rst(!sensor_rst_sync_n), .run_enable,
+    .rx_state, .train_word, .train_match, .eye_width, .eye_centre, .link_hold,
+    .lb_req(lb_req[1]), .lb_we(lb_we[1]), .lb_addr(lb_addr[1]), .lb_wdata(lb_wdata[1]),
+    .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
   );
 
   lb_stub sdram_test_window (
@@ -264,7 +274,7 @@ module top
   logic [31:0] mem_wr_data [2], mem_rd_data [2];
 
   sdram_ctrl #(.RELAY(SDRAM_A_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_a (
-    .clk(clk_sdram), .rst(!device_rst_n[0]), .init_done(sdram_init_done[0]),
+    .clk(clk_sdram), .rst(!device_release_n[0][0]), .init_done(sdram_init_done[0]),
     .cmd_valid(mem_cmd_valid[0]), .cmd_ready(mem_cmd_ready[0]), .cmd_write(mem_cmd_write[0]),
     .cmd_addr(mem_cmd_addr[0]), .wr_ready(mem_wr_ready[0]), .wr_data(mem_wr_data[0]),
     .rd_valid(mem_rd_valid[0]), .rd_data(mem_rd_data[0]),
@@ -274,7 +284,7 @@ module top
   );
 
   sdram_ctrl #(.RELAY(SDRAM_B_RELAY), .INIT_WAIT(SDRAM_INIT_WAIT)) sdram_b (
-    .clk(clk_sdram), .rst(!device_rst_n[1]), .init_done(sdram_init_done[1]),
+    .clk(clk_sdram), .rst(!device_release_n[1][0]), .init_done(sdram_init_done[1]),
     .cmd_valid(mem_cmd_valid[1]), .cmd_ready(mem_cmd_ready[1]), .cmd_write(mem_cmd_write[1]),
     .cmd_addr(mem_cmd_addr[1]), .wr_ready(mem_wr_ready[1]), .wr_data(mem_wr_data[1]),
     .rd_valid(mem_rd_valid[1]), .rd_data(mem_rd_data[1]),
@@ -320,7 +330,7 @@ module top
     .ctx0_data(ct_ctx_data[0]), .ctx0_first(ct_ctx_first[0]),
     .ctx1_valid(ct_ctx_valid[1]), .ctx1_ready(ct_ctx_ready[1]),
     .ctx1_data(ct_ctx_data[1]), .ctx1_first(ct_ctx_first[1]),
-    .lanes_reset(lanes_reset_sdram), .device_rst_n,
+    .lanes_reset(lanes_reset_sdram), .device_rst_n, .device_release_n,
     .ctrl_clk(clk_ctrl), .ctrl_rst(!ctrl_rst_n), .slices_reset(far_hold[DOM_SDRAM]),
     .param_bank, .bank_busy, .lane_bank_busy, .run_enable, .run_start,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
@@ -367,8 +377,11 @@ module top
     logic [31:0] ctx_data;
     logic        bank, busy;
 
-    async_fifo #(.WIDTH(34), .DEPTH(512), .READ_SLICE(1'b1)) input_fifo (
-      .wr_clk(clk_sdram), .wr_rst_n(device_rst_n[lane]), .wr_hold(far_hold[DOM_DET]),
+    // The write slice gives the corner turn a ready from flops. Without it
+    // the queue's port state and its reset reached the slice's ring through
+    // five LUTs, the worst sdram path of the image.
+    async_fifo #(.WIDTH(34), .DEPTH(512), .WRITE_SLICE(1'b1), .READ_SLICE(1'b1)) input_fifo (
+      .wr_clk(clk_sdram), .wr_rst_n(device_release_n[lane][1]), .wr_hold(far_hold[DOM_DET]),
       .wr_valid(lane_in_valid[lane]), .wr_ready(lane_in_ready[lane]),
       .wr_data({lane_in_kind[lane], lane_in_data[lane]}), .wr_open(lane_wr_open[lane]),
       .rd_clk(clk_det), .rd_rst_n(det_rst_n), .rd_hold(far_hold[DOM_SDRAM]),
@@ -401,7 +414,7 @@ module top
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_SDRAM]),
       .wr_valid(ctx_valid), .wr_ready(ctx_ready), .wr_data({ctx_first, ctx_data}),
       .wr_open(ctx_wr_open[lane]),
-      .rd_clk(clk_sdram), .rd_rst_n(device_rst_n[lane]), .rd_hold(far_hold[DOM_DET]),
+      .rd_clk(clk_sdram), .rd_rst_n(device_release_n[lane][2]), .rd_hold(far_hold[DOM_DET]),
       .rd_valid(ct_ctx_valid[lane]), .rd_ready(ct_ctx_ready[lane]),
       .rd_data({ct_ctx_first[lane], ct_ctx_data[lane]}), .rd_open(ctx_rd_open[lane])
     );
@@ -416,13 +429,17 @@ module top
   end
 
   // Far sides of each domain's crossings, for the reset sequence
+  logic rx_wr_open, rx_rd_open;
+
   assign far_open[DOM_SENSOR] = ct_sensor_far_open | trace_rd_open;
   assign far_open[DOM_SDRAM]  = ct_sdram_far_open | (|lane_rd_open) | (|ctx_wr_open);
-  assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open);
+  assign far_open[DOM_ETH]    = trace_wr_open | status_wr_open | (|rec_wr_open) | rx_wr_open;
   assign far_open[DOM_DET]    = (|lane_wr_open) | (|ctx_rd_open) | (|rec_rd_open);
+  assign far_open[DOM_RX]     = rx_rd_open;
 
   // Network
-  logic phy_mdio_o, phy_mdio_oe;
+  logic       phy_mdio_o, phy_mdio_oe;
+  logic [2:0] rx_activity;
 
   net_top network (
     .clk_eth, .clk_eth90, .rst_eth(!eth_rst_n),
@@ -435,8 +452,12 @@ module top
     .cfg_src_mac(eth_settings.src_mac), .cfg_dst_mac(eth_settings.dst_mac),
     .cfg_src_ip(eth_settings.src_ip), .cfg_dst_ip(eth_settings.dst_ip),
     .cfg_src_port(eth_settings.src_port), .cfg_dst_port(eth_settings.dst_port),
-    .cfg_flush_us(eth_settings.flush_us), .sequence_number(),
+    .cfg_flush_us(eth_settings.flush_us), .sequence_number(), .run_enable,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .eth_lb_req(lb_req[10]), .eth_lb_we(lb_we[10]), .eth_lb_addr(lb_addr[10]), .eth_lb_wdata(lb_wdata[10]),
+    .eth_lb_ack(lb_ack[10]), .eth_lb_rdata(lb_rdata[10]),
+    .rx_hold(far_hold[DOM_ETH]), .rx_open(rx_wr_open), .eth_hold(far_hold[DOM_RX]), .eth_open(rx_rd_open),
+    .clk_rx, .rst_rx(!rx_rst_n), .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
     .clk_ctrl, .rst_ctrl(!ctrl_rst_n),
     .lb_req(lb_req[7]), .lb_we(lb_we[7]), .lb_addr(lb_addr[7]), .lb_wdata(lb_wdata[7]),
     .lb_ack(lb_ack[7]), .lb_rdata(lb_rdata[7]),
@@ -445,12 +466,12 @@ module top
 
   assign phy_mdio = phy_mdio_oe ? phy_mdio_o : 1'bz;
 
-  // Sensor control pins and the receive side of the PHY
+  // Sensor control pins and receive activity of the PHY
   sensor_port sensor_pins (
     .clk(clk_ctrl), .rst_n(ctrl_rst_n),
     .lb_req(lb_req[6]), .lb_we(lb_we[6]), .lb_addr(lb_addr[6]), .lb_wdata(lb_wdata[6]),
     .lb_ack(lb_ack[6]), .lb_rdata(lb_rdata[6]),
-    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .rx_activity,
     .sensor_rst_n, .sensor_en, .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso, .sensor_cfg_cs_n
   );
 
@@ -461,7 +482,7 @@ module top
   // Read-only windows ignore the write fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_control;
-  assign unused_control = ^{lb_we[11:8], lb_we[1], lb_addr[11:10], lb_addr[1], lb_wdata[11:8], lb_wdata[1],
+  assign unused_control = ^{lb_we[11], lb_we[9:8], lb_addr[11], lb_wdata[11], lb_wdata[9:8],
                             sensor_settings_loaded, det_bank};
   /* verilator lint_on UNUSEDSIGNAL */
 

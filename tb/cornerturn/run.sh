@@ -5,7 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
 # pass the chain length to every tool that reads the sources
-chain_define="-DPC_CHAIN_LEN=${PC_CHAIN_LEN:-8}"
+. "$root/flow/chain_len.sh"
+chain_define="-DPC_CHAIN_LEN=$PC_CHAIN_LEN"
 rtl=${CT_RTL_DIR:-$root/rtl}
 build=${CT_BUILD:-$root/build/cornerturn/tb}
 seed=${SEED:-1}
@@ -68,9 +69,16 @@ run_bench() {
     return
   fi
   for one in $tests; do
+    # allow the release cases at the period limit an hour each
+    local limit=1800
+    case $one in
+      period-limit*) limit=3600 ;;
+    esac
     echo "cornerturn: running test $one with the $name SDRAM ports, seed $seed"
-    timeout 1800 "$work/obj/Vct_tb" +verilator+seed+"$seed" +test="$one" > "$work/run-$one.log"
+    local began=$SECONDS
+    timeout "$limit" "$work/obj/Vct_tb" +verilator+seed+"$seed" +test="$one" > "$work/run-$one.log"
     grep -E "^test |FAIL|time-out|^race:" "$work/run-$one.log"
+    echo "cornerturn: test $one took $((SECONDS - began)) s"
     local summary
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run-$one.log" | tail -1)
     if [ -z "$summary" ]; then

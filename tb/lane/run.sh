@@ -5,8 +5,8 @@ cd "$(dirname "$0")/../.."
 
 # Chains of eight are the released build. PC_CHAIN_LEN=7 builds and runs
 # the seven-state lane with its own cases in a folder of its own.
-chain=${PC_CHAIN_LEN:-8}
-export PC_CHAIN_LEN=$chain
+. flow/chain_len.sh
+chain=$PC_CHAIN_LEN
 build=build/lane_tb
 [ "$chain" = 8 ] || build=build/lane_tb_chain$chain
 rtl=${LANE_RTL:-rtl}
@@ -209,6 +209,12 @@ vectors wide_width "wide wide_segment overrun" python3 tb/lane/context_vectors.p
     --chain-len "$chain" &&
   bench wide_width pass "$build/wide_width" --seed=23 $noise
 
+# carried starts from the block's first frame to 2^32 - 1, closed before frame 0
+# by a restart and by a baseline frame, and inside the block or the next by a dye
+vectors after_close "start_after_close" python3 tb/lane/context_vectors.py --case after --wells 48 --blocks 3 \
+    --seed 46 --chain-len "$chain" &&
+  bench after_close pass "$build/after_close" --seed=25 $noise
+
 # vectors of the other chain length, which the bench must refuse at once
 other=$((15 - chain))
 vectors chain_mismatch "" $lanevec --snr mid --wells 16 --blocks 1 --seed 45 --chain-len "$other" &&
@@ -242,6 +248,43 @@ lines = ['fault 1' if line.startswith('fault ') else line for line in lines]
 open(p, 'w').write('\n'.join(lines))"
 else
   fail "planted faults need the snr_mid vectors"
+fi
+
+# Send a record of width 4,095 after the records of a later block. The lane
+# cannot be made to do that, so this plant runs only on the replay stand-in,
+# which sends the records in the order of the file.
+if [ "$dut" = replay ]; then
+  if [ -d "$build/wide_width" ]; then
+    rm -rf "${build:?}/plant_wide_order"
+    cp -r "$build/wide_width" "$build/plant_wide_order"
+    if python3 -c "
+import json, sys
+folder = sys.argv[1]
+first = json.load(open(folder + '/meta.json'))['first_block']
+lines = open(folder + '/records.hex').read().split()
+fields = [(word >> 72 & 0x3FFFF, word >> 96, word >> 48 & 0xFFF, word >> 70 & 1) for word in map(lambda l: int(l, 16), lines)]
+def block(well, start, width, segment):
+    return max(first, start // 96 + 1) if width == 4095 else (start + width) // 96 - segment
+# move a wide record past a record of a later block, ahead of its own well's next record
+for i, record in enumerate(fields):
+    if record[2] != 4095:
+        continue
+    for j in range(i + 1, len(fields)):
+        if fields[j][0] == record[0]:
+            break
+        if block(*fields[j]) > block(*record):
+            lines.insert(j, lines.pop(i))
+            open(folder + '/records.hex', 'w').write('\\n'.join(lines) + '\\n')
+            sys.exit(0)
+sys.exit(1)" "$build/plant_wide_order"; then
+      fail_pattern="records leave block by block" bench plant_wide_order fail "$build/plant_wide_order" \
+        --seed=26 $noise
+    else
+      fail "plant_wide_order: no record of width 4,095 can be moved"
+    fi
+  else
+    fail "plant_wide_order needs wide_width"
+  fi
 fi
 
 # Plant the outputs of a faulty lane model for the input of each eighth-state
