@@ -695,10 +695,9 @@ the pause, fits in the record buffers (1,046 records per lane) and the lanes
 stall in block 1. The runner handles the abandoned blocks and the groups that
 the slices drop as in the overrun case, and compares every record. It also
 requires corner-turn register 0x0008 to count exactly the status datagrams
-with the overrun bit. The latency limit is 500 frame periods plus the pause
-(300 periods here). The bench's frame period is 18 times shorter than the
-image's, so 500 periods stand for the one second of the requirements, while
-the pause keeps its real length.
+with the overrun bit. The latency limit stays at 500 frame periods, although
+the pause keeps its real length while the bench's frame period is 18 times
+shorter than the image's.
 
 The trace rules of the specification (Pause reach, Trace) are checked with the
 bench's selection of ``n`` wells, where a frame fills ``n + 1`` places of at

@@ -179,14 +179,11 @@ def frame_period(run):
     return steps[len(steps) // 2] if steps else run["period_ps"]
 
 
-def check_latency(tally, run, frame0_ps, committed=None, pause_quanta=0):
+def check_latency(tally, run, frame0_ps, committed=None):
     """With committed, the end of a record's last frame is the end at the pins
     of the last frame sent under that number or below it, because a change of
-    the frame period breaks the even spacing of the numbers. A case with a
-    long PAUSE adds the pause to the limit, because the bench's frame period
-    is far shorter than the image's while the pause is not."""
+    the frame period breaks the even spacing of the numbers."""
     period = frame_period(run)
-    limit = LATENCY_FRAMES + pause_quanta * net_checks.QUANTUM_PS / period
     worst = 0
     late = []
     ends = None
@@ -203,12 +200,12 @@ def check_latency(tally, run, frame0_ps, committed=None, pause_quanta=0):
             due = frame0_ps + (last + 1) * period
         latency = record["time"] - due
         worst = max(worst, latency)
-        if latency > limit * period:
+        if latency > LATENCY_FRAMES * period:
             late.append((fields, latency))
     for fields, latency in late[:3]:
         say(f"  late record: well {fields['well']} frames {fields['start']}..+{fields['width']}: "
             f"{latency / period:.1f} frame periods")
-    tally.check(run["records"] and not late, f"latency: worst {worst / period:.1f} frame periods, limit {limit:.1f}, "
+    tally.check(run["records"] and not late, f"latency: worst {worst / period:.1f} frame periods, limit {LATENCY_FRAMES}, "
                           f"{len(late)} records late")
 
 
@@ -388,8 +385,7 @@ def run_case(name, binary, tally, options):
         say(f"{name}: records not compared, see the case description")
     if held:
         check_held_flags(tally, run, statuses, nominal, held, name)
-    check_latency(tally, run, frame0, committed if derived == "period" and fits else None,
-                  bench.get("latency_pause_quanta", 0))
+    check_latency(tally, run, frame0, committed if derived == "period" and fits else None)
     check_clocks(tally, run, bench.get("clocks", {}), name)
     if bench.get("switches"):
         check_bank_switches(tally, run, statuses, name)
