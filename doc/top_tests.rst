@@ -762,6 +762,68 @@ plus 1 µs after its request ended or the spacing allowed it. ``ARP_REPLIES``,
 ``ECHO_REPLIES`` and ``SVC_DROPPED`` must count the replies and drops owed,
 and ``SVC_STATUS`` must read 0 at the end. ``RX_GOOD`` counts every request.
 
+Runs of the receive path cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five cases ran on commit 69baa6d, the merge of the receive path and the
+services with this bench, as ``tb/top/run.py --case pause_ignored --case
+arp_echo --case link_overload --case pause_short`` and, beside it on the same
+build, ``--case pause_max``, on two cores. Together they ended ``228 passed,
+5 failed``. The five failures are one check, the crossing check of every
+case: the own-address copy of ``net_rx`` (``mac_xfer``) is loaded while the
+eth domain is in reset, 173 times in each run, because its load flop resets
+to 1. Every other check passed.
+
+==============  ===========  ===============================================
+Case            Simulation   Result
+==============  ===========  ===============================================
+pause_ignored   235 s        all 3,817 records bit-exact, the link ran on
+                             after the three ignored frames, the two good
+                             ones stopped it, counters 2 good, 2 filtered,
+                             1 FCS error, 2 PAUSE frames, 1,920 paused cycles
+arp_echo        356 s        all 4,988 records bit-exact, 53 requests, 48
+                             replies byte for byte (13 ARP, 35 echo), 4
+                             drops counted, worst reply wait 6.4 µs
+link_overload   184 s        all 4,968 records bit-exact, worst latency
+                             149.0 frame periods. Frames 140 to 149 and 236
+                             to 245, the first two decode bursts, lost trace:
+                             9 cut with bits 0 and 2 and 6 skipped, as the
+                             trace registers count.
+pause_short     342 s        all 5,011 records bit-exact, 105 PAUSE frames
+                             (80 pauses), no frame inside 89 pause windows,
+                             62 resumes within 10 ns, 235,837 paused cycles
+                             as expected, every trace frame whole
+pause_max       1,084 s      block 1 abandoned, 2 groups per lane dropped and
+                             restarted, all 8,453 records bit-exact, worst
+                             latency 398.2 frame periods, 4,194,240 paused
+                             cycles (65,535 x 64). Trace: frame 105 cut, 294
+                             frames skipped, whole again from frame 400,
+                             0.4 periods after the pause.
+==============  ===========  ===============================================
+
+The run of pause_max had a latency limit of 500 frame periods plus the pause;
+the limit is now 500, which the worst record of that run meets. From these
+times pause_ignored joins the short set, where it adds about four minutes,
+and the other four run in the release set only.
+
+``tb/top/net_plants.py`` plants faults in the logs of a finished run of
+pause_short, link_overload and pause_max and requires each runner check to
+pass on the log as it is and to fail on the plant. On the run above it ended
+``14 passed, 0 failed``:
+
+=========================================  ====================================
+Plant in the log                           Check that fails
+=========================================  ====================================
+one record removed                         ``records_kept``, lane index
+a record datagram with flag bit 0          ``records_kept``, flag
+bit 0 cleared on every trace datagram      ``trace_loss``, bit 0 and counts
+cut counter one too high                   ``trace_loss``, counts
+a datagram for a frame inside the pause    ``pause_trace``, skipped and counts
+the trace of frame 99 removed              ``pause_trace``, whole before, counts
+                                           and recovery
+abandoned-block register one too high      ``abandoned``
+=========================================  ====================================
+
 Netlist smoke test
 ------------------
 
