@@ -1,6 +1,8 @@
 // Top-level testbench
 `timescale 1ps / 1ps
 
+// The PHY model comes in here rather than through the file lists, so every
+// script that builds this bench gets it
 `include "tb/models/rgmii_phy.sv"
 
 module tb_top
