@@ -40,9 +40,8 @@
 
   // Frame starts at the transmit pins
   longint tx_starts [$];
-  logic   tx_ctl_rise = 1'b0;
-
   longint tx_last_end_ps = 0;
+  logic   tx_ctl_rise = 1'b0;
 
   always @(posedge rgmii_txc) begin
     if (rgmii_tx_ctl && !tx_ctl_rise) tx_starts.push_back($time);
@@ -257,6 +256,8 @@
     return count;
   endfunction
 
+  longint paused_expected_cycles = 0;
+
   // Nothing may start from one quantum after an honoured PAUSE until one
   // quantum before it expires or the next honoured PAUSE arrives. An ignored
   // one must not stop the link, so a frame must start within 100 us.
@@ -294,8 +295,6 @@
       check(idle == 0, $sformatf("pause: link ran on after %0d ignored PAUSE frames, %0d stopped it", running, idle));
     paused_expected_cycles = expected_ps / ETH_CYCLE_PS;
   endtask
-
-  longint paused_expected_cycles = 0;
 
   // Read the receive counters and compare them with what the case sent
   task automatic check_receive_counters(input int good, input int filtered, input int fcs, input int pauses,
