@@ -705,7 +705,11 @@ link_overload   320     800      384     none
 arp_echo        320     2,000    96      requests from frame 20 (below)
 ==============  ======  =======  ======  =========================================
 
-At 2,000 slots with 96 wells traced, the trace takes 74 Mb/s on the wire, so a pause or
+At 2,000 slots the lanes have ``96P - D`` = 3.56 ms of idle time in every
+block period of 3.84 ms. The pauses of pause_short hold the link for about a
+quarter of the time, under 1 ms per block period, so by the rule of the
+specification (Pause reach) no block may be abandoned. With 96 wells traced,
+the trace takes 74 Mb/s on the wire, so a pause or
 a reply costs the records waiting time and nothing else, and the runner
 requires every trace frame whole (the link_load check with 96 wells). The
 runner also requires each lane's running record index without a gap and no
@@ -1432,6 +1436,11 @@ What it does not check
   paused.
 * The trace backlog after a maximal pause. pause_max prints how long trace
   took to come back whole but has no derived bound for it.
+* The two limit cases that the specification names under Pause reach: pauses
+  at every block release that keep the lanes still for more than ``96P - D``
+  per block, with the first abandoned block that its rule gives, and one
+  maximal pause at a block release at the longest accepted period, checked
+  against ``352P + 0.35 ms``. Neither is built.
 * Trace datagrams of three parts, and more than one part with the frame of
   two rows. trace_parts runs the only bench build with four rows.
 * The MDIO master beyond the PHY reset bit.
