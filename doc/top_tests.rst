@@ -874,6 +874,34 @@ the limit is now 500, which the worst record of that run meets. From these
 times pause_ignored joins the short set, where it adds about four minutes,
 and the other four run in the release set only.
 
+The bench checks were each seen to fail on a fault planted in a copy of one
+RTL file, given to the runner with ``--rtl``:
+
+=====================================  =============  ============================
+Fault in the copy                      Case           Checks that failed
+=====================================  =============  ============================
+``net_tx_arb`` ignores                 pause_short    link stopped (64 of 89
+``pause_active``                                      windows had a frame start),
+                                                      link resumes (no datagram
+                                                      ever waited)
+``net_rx`` counts two paused cycles    pause_ignored  ``RX_PAUSED_CYCLES`` (3,840
+for one                                               against 1,920)
+``net_reply`` sends TTL 63 in echo     arp_echo       replies byte for byte (35
+replies, and ``net_tx_arb`` spaces                    wrong), spacing (1 reply
+replies by 12,500 cycles                              100 µs after the one
+                                                      before)
+``net_rx`` loads the timer from a      pause_ignored  no pause after the ignored
+PAUSE with a bad FCS                                  frames, link ran on, PAUSE
+                                                      count, paused cycles, and
+                                                      the trace of 46 frames lost
+                                                      in the stop
+=====================================  =============  ============================
+
+No plant was tried for the rise of ``pause_active`` within one quantum, the
+reply wait, the ``RX_PAUSE`` and ``RX_STATUS`` reads, the receive class
+counters other than through the plant of ``net_rx`` above, or the service
+counters.
+
 ``tb/top/net_plants.py`` plants faults in the logs of a finished run of
 pause_short, link_overload and pause_max and requires each runner check to
 pass on the log as it is and to fail on the plant. On the run above it ended
