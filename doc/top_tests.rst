@@ -837,10 +837,15 @@ The five cases ran on commit 69baa6d, the merge of the receive path and the
 services with this bench, as ``tb/top/run.py --case pause_ignored --case
 arp_echo --case link_overload --case pause_short`` and, beside it on the same
 build, ``--case pause_max``, on two cores. Together they ended ``228 passed,
-5 failed``. The five failures are one check, the crossing check of every
-case: the own-address copy of ``net_rx`` (``mac_xfer``) is loaded while the
-eth domain is in reset, 173 times in each run, because its load flop resets
-to 1. Every other check passed.
+5 failed``. They ran again with the same counts and figures on commit
+e8a9424, which has the same design files and the top-level bench of the
+derived resets, with the RTL plants below beside them. The five failures are
+one check, the crossing check of every case: the own-address copy of
+``net_rx`` (``mac_xfer``) was loaded while the eth domain was in reset, 173
+times in each run, because its load flop reset to 1. Every other check
+passed. The simulation times in the table are those of the first run, with
+two simulations on two cores. The second run, with up to four, took 398,
+754, 429, 377 and 1,648 s.
 
 ==============  ===========  ===============================================
 Case            Simulation   Result
