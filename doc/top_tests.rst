@@ -847,6 +847,12 @@ passed. The simulation times in the table are those of the first run, with
 two simulations on two cores. The second run, with up to four, took 398,
 754, 429, 377 and 1,648 s.
 
+On commit 2e944ec, whose ``net_rx`` loads the address copy only outside the
+eth reset, pause_ignored and pause_short ran as one runner (``98 passed,
+0 failed``) and link_overload and arp_echo beside it on the same build
+(``84 passed, 0 failed``), with the record counts and figures of the table.
+The crossing check passed in all four. pause_max was not run on that commit.
+
 ==============  ===========  ===============================================
 Case            Simulation   Result
 ==============  ===========  ===============================================
