@@ -15,6 +15,8 @@ Model                       Role
                             initial contents
 ``spi_master``              board microcontroller on the register port
 ``rgmii_rx``                host: preamble, FCS, Ethernet, IPv4 and UDP checks
+``rgmii_phy``               PHY receive side: clock, frames and in-band status
+                            on the receive pins
 ECP5 models                 ``tb/models/ecp5_*.sv`` in place of the cells
 ==========================  ===================================================
 
@@ -525,11 +527,21 @@ restore_bit_off   sensor clock stopped for 20 frame periods at frame 150,
 reset_eth_fifo    eth domain held in reset from frame 135 while the record
                   FIFOs hold the records of two frame periods (see Held
                   domain resets). One cut frame at the host is allowed.
+pause_short       repeated PAUSE frames of 10 to 90 quanta at the busiest
+                  record load (see Network receive cases)
+pause_max         one PAUSE of 65,535 quanta at the busiest record load
+pause_ignored     PAUSE frames with a bad FCS, to another address and to the
+                  broadcast address, then two good ones
+link_overload     the whole frame traced at 800 slots, so that the link
+                  itself cuts trace frames
+arp_echo          ARP and echo requests at the busiest record load, every
+                  reply checked byte for byte
 ================  ============================================================
 
 The short set (CI) is baseline and sensor_fault, one with the sensor fast
-and one with it slow against the oscillator. The release set runs every case
-but netlist, which ``tb/top/netlist.sh`` runs.
+and one with it slow against the oscillator, and pause_ignored, the shortest
+case of the receive path. The release set runs every case but netlist, which
+``tb/top/netlist.sh`` runs.
 
 Restore one bit off
 ~~~~~~~~~~~~~~~~~~~
@@ -649,6 +661,275 @@ of corner-turn register ``0x0003`` must be the new period within 1%, with at
 least one relearn in register ``0x000E``. The latency of a record is counted
 from the end at the pins of the last frame sent under its last frame number
 or below it.
+
+Network receive cases
+---------------------
+
+The receive pins of the image are driven by ``rgmii_phy``
+(``tb/models/rgmii_phy.sv``), the receive side of the PHY. It forwards a
+125 MHz clock whose edges come 2 ns after the data edges, as a PHY with its
+receive clock delay on, and it sends the low nibble with RX_DV on the rising
+edge and the high nibble on the falling edge. Between frames it drives the
+in-band status of a gigabit full-duplex link, so ``RX_STATUS`` must read
+0x36 before the first frame and at the end. The bench queues a frame from
+its destination address on. The model adds preamble, SFD and FCS, flips one
+FCS bit on request, keeps at least 12 idle bytes between frames and notes
+when the last FCS byte leaves the pins. Every PAUSE and reply check is timed
+from that moment.
+
+The frames and actions of these cases and their bench checks are in
+``tb/top/net_cases.svh``, which ``tb_top`` includes, and the runner's checks
+in ``tb/top/net_checks.py``. ``rgmii_rx`` sets ARP and ICMP frames aside in a
+queue of their own and checks every other frame as a datagram. Every case
+runs at the record density of link_load (generator rate 20) and compares every
+record with the model.
+
+==============  ======  =======  ======  =========================================
+Case            Frames  Period   Traced  Network stimulus
+                        (slots)  wells
+==============  ======  =======  ======  =========================================
+pause_short     320     2,000    96      a PAUSE every 100 µs from frame 100 to
+                                         frame 300, of 10 to 90 quanta, to the
+                                         PAUSE and the own address in turn. Every
+                                         fifth is cleared 8 µs later by a pause of
+                                         0, and every seventh is loaded again
+                                         15 µs later.
+pause_max       560     5,600    384     one PAUSE of 65,535 quanta at frame 100
+pause_ignored   240     2,000    96      PAUSE frames of 65,535 quanta at frame
+                                         129 with a bad FCS, to 02-00-00-00-00-99
+                                         and to the broadcast address, 80 µs
+                                         apart. From frame 189, PAUSE frames of 20
+                                         and 10 quanta to the PAUSE and the own
+                                         address.
+link_overload   320     800      384     none
+arp_echo        320     2,000    96      requests from frame 20 (below)
+==============  ======  =======  ======  =========================================
+
+At 2,000 slots the lanes have ``96P - D`` = 3.56 ms of idle time in every
+block period of 3.84 ms. The pauses of pause_short hold the link for about a
+quarter of the time, under 1 ms per block period, so by the rule of the
+specification (Pause reach) no block may be abandoned. With 96 wells traced,
+the trace takes 74 Mb/s on the wire, so a pause or
+a reply costs the records waiting time and nothing else, and the runner
+requires every trace frame whole (the link_load check with 96 wells). The
+runner also requires each lane's running record index without a gap and no
+record datagram with flag bit 0 (``records_kept``).
+
+PAUSE checks
+~~~~~~~~~~~~
+
+A quantum is 512 ns. For every PAUSE that the image must honour, the bench
+checks these at the pins and in the registers:
+
+=========================  ===================================================
+Check                      Rule
+=========================  ===================================================
+pause rises                ``pause_active`` of ``net_top`` is high one quantum
+                           and one eth cycle after the last FCS byte (a probe,
+                           left out of the netlist build)
+link stopped               no frame starts at the transmit pins from one
+                           quantum and 64 ns after the last FCS byte until one
+                           quantum before the pause expires or the next
+                           honoured PAUSE arrives. The 64 ns cover a frame
+                           granted in the cycle in which the pause rises.
+link resumes               when ``pause_active`` falls while the framer offers
+                           a datagram and the pins have been idle for 200 ns,
+                           a frame starts within 400 ns
+ignored frames             a frame starts within 100 µs of each PAUSE that the
+                           image must ignore
+``RX_PAUSE_FRAMES``        the honoured PAUSE frames sent, those of 0 included
+``RX_PAUSE``               the last honoured pause time, timer 0 at the end
+``RX_PAUSED_CYCLES``       the sum over honoured PAUSE frames of the pause time
+                           or the time to the next honoured PAUSE, whichever is
+                           shorter, within one quantum per frame and one cycle
+receive counters           ``RX_GOOD``, ``RX_FILTERED`` and ``RX_FCS_ERRORS``
+                           as sent, every other class 0, ``RX_STATUS`` 0x36
+=========================  ===================================================
+
+The one-quantum allowance of the paused cycles covers a load anywhere in the
+first quantum and a timer that counts whole quanta. pause_ignored sends three
+frames that the image must ignore and then two that it must honour, so a
+receive path that ignores every PAUSE fails too.
+
+One maximal pause
+~~~~~~~~~~~~~~~~~
+
+A pause of 65,535 quanta (33.55 ms) cannot be scaled down with the bench's
+frame, so pause_max runs at 5,600 slots (112 µs), where it lasts 300 frame
+periods, about the stall of the overrun case. The specification's reach of a
+pause at the bench is ``128 P - D``, 14.0 ms at this period with the lanes'
+283 µs per block, so the pause lies far beyond it. Block 0, released during
+the pause, fits in the record buffers (1,046 records per lane) and the lanes
+stall in block 1. The runner handles the abandoned blocks and the groups that
+the slices drop as in the overrun case, and compares every record. It also
+requires corner-turn register 0x0008 to count exactly the status datagrams
+with the overrun bit. The latency limit stays at 500 frame periods, although
+the pause keeps its real length while the bench's frame period is 18 times
+shorter than the image's.
+
+The trace rules of the specification (Pause reach, Trace) are checked with the
+bench's selection of ``n`` wells, where a frame fills ``n + 1`` places of at
+least 2,052 and at most 2,054:
+
+* every frame that ends within ``W = floor(2,052 / (n + 1)) - 1`` periods of
+  the start of the pause is whole (4 periods for 384 wells)
+* every frame that starts ``K = floor(2,054 / (n + 1)) + 2`` periods after
+  the start (7) and ends before the pause ends is skipped whole
+* at most one frame that starts before the pause ends is cut, every cut
+  frame is short and carries bits 0 and 2, and the cut and skipped frames
+  equal trace registers 0x0403 and 0x0402
+* trace is whole again after the pause, from a frame that is followed by at
+  least ten whole ones. The specification gives no bound for the bench's
+  backlog, so the time from the end of the pause is printed, not checked.
+
+The pause start is taken as the end of the PAUSE frame for the first rule and
+one quantum later for the second, and the end as one quantum before or after
+the expiry, whichever keeps each rule safe.
+
+Overloaded link
+~~~~~~~~~~~~~~~
+
+link_overload traces the whole frame at 800 slots. The trace then takes
+617 Mb/s, and the records about 700 Mb/s while the lanes decode, so every
+decode burst over-subscribes the link. Nothing is forced. The runner requires
+flag bit 0 on at least one frame, each such frame short with bit 2, the frames
+with bit 0 equal to trace register 0x0403 and the frames without a datagram to
+0x0402, and every record compared and kept as above.
+
+ARP and echo
+~~~~~~~~~~~~
+
+arp_echo sends each rule of the responders once, 300 µs apart, so that no
+reply is still held when the next request comes. It then sends an ARP or echo
+request every 200 µs until frame 300, from the host or from a second
+requester (02-00-00-00-00-77, 192.168.10.77), with echo data of 0 to
+1,472 bytes.
+
+=========================================  =================================
+Request                                    Outcome
+=========================================  =================================
+ARP for the own IP from the host           ARP reply to the host
+echo with 56 and with 0 bytes of data      echo replies, the second padded
+echo with 1,472 bytes from the second      echo reply to the second
+requester                                  requester
+ARP for another IP                         ignored, no count
+echo with 1,473 bytes of data              service drop
+echo with an IP option                     service drop
+echo with a wrong ICMP checksum            service drop
+echo of 1,000 bytes, then one of 18 bytes  first answered, second a service
+right behind it                            drop, because the first reply is
+                                           still held
+ARP and an echo of 200 bytes back to back  both answered, ARP first
+=========================================  =================================
+
+The bench builds each owed reply from its request by the rules of the network
+chapter (ARP and echo), with the ICMP checksum updated by RFC 1624,
+equation 3, and compares every reply with it byte for byte, in order. A reply
+must start at least 125 µs after the previous one, and no later than 12.3 µs
+plus 1 µs after its request ended or the spacing allowed it. ``ARP_REPLIES``,
+``ECHO_REPLIES`` and ``SVC_DROPPED`` must count the replies and drops owed,
+and ``SVC_STATUS`` must read 0 at the end. ``RX_GOOD`` counts every request.
+
+Runs of the receive path cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five cases ran on commit 69baa6d, the merge of the receive path and the
+services with this bench, as ``tb/top/run.py --case pause_ignored --case
+arp_echo --case link_overload --case pause_short`` and, beside it on the same
+build, ``--case pause_max``, on two cores. Together they ended ``228 passed,
+5 failed``. They ran again with the same counts and figures on commit
+e8a9424, which has the same design files and the top-level bench of the
+derived resets, with the RTL plants below beside them. The five failures are
+one check, the crossing check of every case: the own-address copy of
+``net_rx`` (``mac_xfer``) was loaded while the eth domain was in reset, 173
+times in each run, because its load flop reset to 1. Every other check
+passed. The simulation times in the table are those of the first run, with
+two simulations on two cores. The second run, with up to four, took 398,
+754, 429, 377 and 1,648 s.
+
+On commit 2e944ec, whose ``net_rx`` loads the address copy only outside the
+eth reset, pause_ignored and pause_short ran as one runner (``98 passed,
+0 failed``) and link_overload and arp_echo beside it on the same build
+(``84 passed, 0 failed``), with the record counts and figures of the table.
+The crossing check passed in all four. pause_max was not run on that commit.
+
+==============  ===========  ===============================================
+Case            Simulation   Result
+==============  ===========  ===============================================
+pause_ignored   235 s        all 3,817 records bit-exact, the link ran on
+                             after the three ignored frames, the two good
+                             ones stopped it, counters 2 good, 2 filtered,
+                             1 FCS error, 2 PAUSE frames, 1,920 paused cycles
+arp_echo        356 s        all 4,988 records bit-exact, 53 requests, 48
+                             replies byte for byte (13 ARP, 35 echo), 4
+                             drops counted, worst reply wait 6.4 µs
+link_overload   184 s        all 4,968 records bit-exact, worst latency
+                             149.0 frame periods. Frames 140 to 149 and 236
+                             to 245, the first two decode bursts, lost trace:
+                             9 cut with bits 0 and 2 and 6 skipped, as the
+                             trace registers count.
+pause_short     342 s        all 5,011 records bit-exact, 105 PAUSE frames
+                             (80 pauses), no frame inside 89 pause windows,
+                             62 resumes within 10 ns, 235,837 paused cycles
+                             as expected, every trace frame whole
+pause_max       1,084 s      block 1 abandoned, 2 groups per lane dropped and
+                             restarted, all 8,453 records bit-exact, worst
+                             latency 398.2 frame periods, 4,194,240 paused
+                             cycles (65,535 x 64). Trace: frame 105 cut, 294
+                             frames skipped, whole again from frame 400,
+                             0.4 periods after the pause.
+==============  ===========  ===============================================
+
+The run of pause_max had a latency limit of 500 frame periods plus the pause;
+the limit is now 500, which the worst record of that run meets. From these
+times pause_ignored joins the short set, where it adds about four minutes,
+and the other four run in the release set only.
+
+The bench checks were each seen to fail on a fault planted in a copy of one
+RTL file, given to the runner with ``--rtl``:
+
+=====================================  =============  ============================
+Fault in the copy                      Case           Checks that failed
+=====================================  =============  ============================
+``net_tx_arb`` ignores                 pause_short    link stopped (64 of 89
+``pause_active``                                      windows had a frame start),
+                                                      link resumes (no datagram
+                                                      ever waited)
+``net_rx`` counts two paused cycles    pause_ignored  ``RX_PAUSED_CYCLES`` (3,840
+for one                                               against 1,920)
+``net_reply`` sends TTL 63 in echo     arp_echo       replies byte for byte (35
+replies, and ``net_tx_arb`` spaces                    wrong), spacing (1 reply
+replies by 12,500 cycles                              100 µs after the one
+                                                      before)
+``net_rx`` loads the timer from a      pause_ignored  no pause after the ignored
+PAUSE with a bad FCS                                  frames, link ran on, PAUSE
+                                                      count, paused cycles, and
+                                                      the trace of 46 frames lost
+                                                      in the stop
+=====================================  =============  ============================
+
+No plant was tried for the rise of ``pause_active`` within one quantum, the
+reply wait, the ``RX_PAUSE`` and ``RX_STATUS`` reads, the receive class
+counters other than through the plant of ``net_rx`` above, or the service
+counters.
+
+``tb/top/net_plants.py`` plants faults in the logs of a finished run of
+pause_short, link_overload and pause_max and requires each runner check to
+pass on the log as it is and to fail on the plant. On the run above it ended
+``14 passed, 0 failed``:
+
+=========================================  ====================================
+Plant in the log                           Check that fails
+=========================================  ====================================
+one record removed                         ``records_kept``, lane index
+a record datagram with flag bit 0          ``records_kept``, flag
+bit 0 cleared on every trace datagram      ``trace_loss``, bit 0 and counts
+cut counter one too high                   ``trace_loss``, counts
+a datagram for a frame inside the pause    ``pause_trace``, skipped and counts
+the trace of frame 99 removed              ``pause_trace``, whole before, counts
+                                           and recovery
+abandoned-block register one too high      ``abandoned``
+=========================================  ====================================
 
 Netlist smoke test
 ------------------
@@ -1186,9 +1467,19 @@ own with ``TOP_JOBS=1 tb/top/run.py`` on commit e185ece and ended ``69 passed,
 What it does not check
 ----------------------
 
-* Trace flag bit 0 from a link that the records and the trace together
-  over-subscribe. trace_parts raises it by holding the packetizer's ready
-  flop, as the overrun case does for records.
+* A receive clock that stops or runs at 100 or 10 Mb/s, an rx domain
+  reset, a receive clock off its nominal rate (``+phy_ppm`` exists, but no
+  case sets it), and runts, oversize frames and frame errors on the receive
+  pins. No top-level case sends them.
+* The loopback test and a reply or a loopback frame while the link is
+  paused.
+* The trace backlog after a maximal pause. pause_max prints how long trace
+  took to come back whole but has no derived bound for it.
+* The two limit cases that the specification names under Pause reach: pauses
+  at every block release that keep the lanes still for more than ``96P - D``
+  per block, with the first abandoned block that its rule gives, and one
+  maximal pause at a block release at the longest accepted period, checked
+  against ``352P + 0.35 ms``. Neither is built.
 * Trace datagrams of three parts, and more than one part with the frame of
   two rows. trace_parts runs the only bench build with four rows.
 * The MDIO master beyond the PHY reset bit.

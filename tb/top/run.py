@@ -20,17 +20,19 @@ from model.fixed import BLOCK_COMMIT, BLOCK_FRAMES  # noqa: E402
 from model.hmm import CHAIN_LEN  # noqa: E402
 from model.params import chain_of_params  # noqa: E402
 from model.toplevel import replay  # noqa: E402
+from tb.top import net_checks  # noqa: E402
 
 # Sets that run side by side need their own folder (TOP_BUILD), because the
 # cases of one set are rebuilt and rewritten under the same names by another
 BUILD = ROOT / os.environ.get("TOP_BUILD", "build/top_tb")
 CASES = ROOT / "tests" / "cases" / "top"
 SETS = {
-    "ci": ["baseline", "sensor_fault"],
+    "ci": ["baseline", "sensor_fault", "pause_ignored"],
     "release": ["baseline", "sdram_stall", "sensor_stop", "sensor_fault", "sensor_reset", "overrun",
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
                 "bank_switch", "trace_parts", "relearn_raise", "relearn_drop",
-                "bank_eighth", "restore_bit_off", "reset_eth_fifo"],
+                "bank_eighth", "restore_bit_off", "reset_eth_fifo", "pause_short", "pause_max", "pause_ignored",
+                "link_overload", "arp_echo"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500
@@ -1194,6 +1196,8 @@ def case_check(check, tally, run, committed, spec, name):
         check_relearn(check, tally, run, committed, name)
     elif kind == "realign":
         check_realign(check, tally, run, name)
+    elif kind in net_checks.KINDS:
+        net_checks.check(kind, check, tally, run, spec, name, say)
     else:
         tally.check(False, f"{name}: unknown check {kind}")
 
