@@ -125,7 +125,7 @@ Sequence
 Every case runs the same sequence:
 
 #. Read the ID register and write and read back the scratch register over SPI.
-#. Read ``VERSION``, which must be 0x00020000, and ``CHAIN_LEN``, which must
+#. Read ``VERSION``, which must be 0x00030000, and ``CHAIN_LEN``, which must
    equal the chain length of the model's parameter banks. The runner passes
    that length as ``+model_chain_len``. When the two differ the bench prints
    its closing line and stops, because every record would differ for that
@@ -159,7 +159,7 @@ Check                              Rule
 =================================  ==========================================
 register port                      every access answers with status 0,
                                    except where a case expects an error
-register map                       ``VERSION`` reads 0x00020000 and
+register map                       ``VERSION`` reads 0x00030000 and
                                    ``CHAIN_LEN`` the model's chain length.
                                    The bench keeps its own copy of these
                                    values and of the ``t_start`` stride
