@@ -2530,6 +2530,10 @@ module ct_tb;
       begin reset_all(); test_period("period-range-high", 1.91, 1'b0); end
     if (selected(only, "period-range-low"))
       begin reset_all(); test_period("period-range-low", 0.75, 1'b0); end
+    if (selected(only, "period-accepted-high"))
+      begin reset_all(); test_period("period-accepted-high", 1.40, 1'b0); end
+    if (selected(only, "period-accepted-low"))
+      begin reset_all(); test_period("period-accepted-low", 0.755, 1'b0); end
     if (selected(only, "period-floor-above"))
       begin reset_all(); test_period("period-floor-above", 0.47, 1'b0); end
     if (selected(only, "period-floor-below"))
