@@ -2038,7 +2038,7 @@ module ct_tb;
     new_ps     = longint'(ratio * real'(PERIOD_PS));
     old_cycles = real'(PERIOD_PS) / real'(CTRL_PS);
     new_cycles = ratio * old_cycles;
-    $display("test %s: frame period %0.2f times the old one (%0d ns) from frame %0d, %0s sensor reset",
+    $display("test %s: frame period %0.3f times the old one (%0d ns) from frame %0d, %0s sensor reset",
              name, ratio, new_ps / 1000, S0, with_reset ? "with a" : "no");
 
     // Every interval of a raise past 1.5 periods loses ceil(ratio - 1.5)
