@@ -1511,45 +1511,45 @@ sent because two intervals of about 30 cycles agree only within one cycle,
 and with four pairs a planner without the floor relearns 30 cycles and
 fails the case.
 
-==================  ===========  ==========================================  =======
-Test                New period   Frame numbers                               Missing
-==================  ===========  ==========================================  =======
-period-raise        1.6 times,   S1 ``n + 2``, S2 ``n + 4`` relearned,       5
-                    119.94       S3 ``n + 5``
-period-lower        0.7 times,   S1 ``n + 1``, S2 ``n + 2`` relearned,       3
-                    52.47        S3 ``n + 3``
-period-raise-reset  1.6 times,   S1 ``n + 6``, S2 ``n + 8``,                 10
-                    sensor       S3 ``n + 10`` relearned, S4 ``n + 11``
-                    reset
-period-lower-reset  0.7 times,   S1 ``n + 6``, S2 ``n + 7``,                 8
-                    sensor       S3 ``n + 8`` relearned, S4 ``n + 9``
-                    reset
-period-range-high   1.91 times,  as period-raise                             5
-                    143.18
-period-range-low    0.75 times,  as period-lower                             3
-                    56.22
-period-floor-above  0.47 times,  as period-lower, lanes always ready         3
-                    35.23
-period-floor-below  old period   five cut frames ``n + 1`` to ``n + 5``,     3
-                                 S1 ``n + 6``, no relearn
-==================  ===========  ==========================================  =======
+====================  ============  ==========================================  =======
+Test                  New period    Frame numbers                               Missing
+====================  ============  ==========================================  =======
+period-raise          1.6 times,    S1 ``n + 2``, S2 ``n + 4`` relearned,       5
+                      119.94        S3 ``n + 5``
+period-lower          0.7 times,    S1 ``n + 1``, S2 ``n + 2`` relearned,       3
+                      52.47         S3 ``n + 3``
+period-raise-reset    1.6 times,    S1 ``n + 6``, S2 ``n + 8``,                 10
+                      sensor        S3 ``n + 10`` relearned, S4 ``n + 11``
+                      reset
+period-lower-reset    0.7 times,    S1 ``n + 6``, S2 ``n + 7``,                 8
+                      sensor        S3 ``n + 8`` relearned, S4 ``n + 9``
+                      reset
+period-range-high     1.91 times,   as period-raise                             5
+                      143.18
+period-range-low      0.75 times,   as period-lower                             3
+                      56.22
+period-accepted-high  1.40 times,   as period-lower                             3
+                      104.95
+period-accepted-low   0.755 times,  as period-lower                             3
+                      56.60
+period-floor-above    0.47 times,   as period-lower, lanes always ready         3
+                      35.23
+period-floor-below    old period    five cut frames ``n + 1`` to ``n + 5``,     3
+                                    S1 ``n + 6``, no relearn
+====================  ============  ==========================================  =======
 
 The table gives each new period as a ratio and in ctrl cycles. The missing
-counts include the three skipped starts. The range cases take
-the ends of the accepted range as ratios of the bench's period. Their lanes
-and SDRAM ports run at the bench's rates, so they check the numbering and
-the relearn and not the lane rate at those periods.
-
-The two range cases still run 0.75 and 1.91 times, the range that the
-specification accepted before release 1.2. It now accepts 0.755 to 1.40
-times (Frame period), and the cases must move to those ends:
-``period-range-low`` to 0.755 times (56.59 cycles), numbered as
-``period-lower``, and ``period-range-high`` to 1.40 times (104.94 cycles).
-A raise by less than 1.5 costs no number, so ``period-range-high`` is then
-numbered as ``period-lower`` too (S1 ``n + 1``, S2 ``n + 2`` relearned,
-3 missing). The planner holds no constant for the accepted range, because
-it learns any period from the floor up to 2^24 - 1 cycles, so no RTL
-changes with the range.
+counts include the three skipped starts. ``period-accepted-low`` and
+``period-accepted-high`` run at exactly the ends of the range that the
+specification accepts (Frame period), 0.755 and 1.40 times the bench's
+period. A raise by less than 1.5 costs no number, so the high end is
+numbered as ``period-lower``. ``period-range-low`` and ``period-range-high``
+run 0.75 and 1.91 times, the range accepted before release 1.2, and show
+that the planner still learns periods outside the accepted range. The
+planner holds no constant for the range, because it learns any period from
+the floor up to 2^24 - 1 cycles. The lanes and SDRAM ports of every range
+case run at the bench's rates, so these cases check the numbering, the
+missing frames and the relearn, and not the lane rate at those periods.
 
 On the planner of commit 8c5e098 every period case passes, and the whole
 bench ends ``79 passed, 0 failed`` in 4 min 39 s on one core (commit
@@ -1558,6 +1558,14 @@ Each relearn comes at the start that the table names, with a period of
 119, 52, 119, 53, 143, 56 and 35 cycles in the order of the table, and the
 period at the end is the whole cycles of the one sent. The eight period
 cases pass with ``SEED`` 2, 3 and 4 as well.
+
+``period-accepted-high`` and ``period-accepted-low`` were added in commit
+95f1973. With them the whole bench ends ``84 passed, 0 failed`` in 5 min
+23 s on one core, builds included (``SEED=1``). The two cases relearn 105
+and 57 cycles at S2, number S1 to S3 as the table gives them, declare 3
+frames missing, and end with a period of 104 and 56 cycles. Both pass with
+``SEED`` 2, 3 and 4 as well (commit 71db945), where they relearn 104 and 56
+cycles.
 
 On the engine of release 1.0 (``CT_RTL_DIR`` at the ``rtl/`` folder of
 commit 9ddb44b, bench of commit 80aa571) the bench ends ``72 passed,
@@ -1571,6 +1579,12 @@ is numbered as the table gives it and the period follows within 64
 intervals, but nothing is counted as relearned and the period at the
 relearn start is still 74 cycles. ``period-floor-above`` ends with the
 period at 74 cycles and one frame declared missing instead of three.
+The bench of commit 95f1973 with the same engine fails both accepted-range
+cases (``0 passed, 2 failed``). Their frames are numbered and declared
+missing as the table gives them, but nothing is counted as relearned and the
+period at S2 is 75 cycles (1.40 times) and 74 cycles (0.755 times). The
+numbering and missing-frame checks that these cases share with
+``period-raise`` were seen to fail there, and not in these two cases.
 
 Two checks were seen to fail only on planted faults, each in a copy of the
 planner of commit 8c5e098:

@@ -367,11 +367,15 @@ says whether the test exists yet.
        cycles per group. The planner has no constant for the range, so no
        RTL changes. A longer period is still learned and called, without
        the promise, and register 0x0003 shows it.
-     - Corner-turn bench ``period-range-low`` and ``period-range-high``.
+     - Corner-turn bench ``period-accepted-low`` and
+       ``period-accepted-high`` at 0.755 and 1.40 times, with
+       ``period-range-low`` and ``period-range-high`` kept at 0.75 and
+       1.91 times to show periods outside the range still learned.
        Top-level case at the longest accepted period with one maximal
        pause (specification, One maximal pause).
-     - Not yet covered. The range cases still run 0.75 and 1.91 times and
-       must move to 0.755 and 1.40 times. The latency case does not exist.
+     - Partly covered. The whole corner-turn bench ends ``84 passed,
+       0 failed`` with the accepted-range cases (commit 95f1973,
+       ``SEED=1``). The latency case does not exist.
    * - The receive counters were kept in eth, but frame errors, filtered
        frames, and runts, FCS errors and oversize frames to other addresses
        were classified in the rx domain and never crossed, and
