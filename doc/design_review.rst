@@ -323,9 +323,8 @@ Review of the release 1.2 specification
 The specification of release 1.2 (receive path, PAUSE, ARP and echo, and
 the board tests) was reviewed by one reviewer who had only the requirements
 and the changed chapters. The five findings below are fixed in the
-specification, and the severities are the reviewer's. This commit holds
-documents only, so no test named here was run on it, and the Status column
-says whether the test exists yet.
+specification, and the severities are the reviewer's. The Status column
+says which of the named tests exist and pass.
 
 .. list-table::
    :header-rows: 1
