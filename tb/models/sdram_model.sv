@@ -83,8 +83,8 @@ module sdram_model #(
   endfunction
 
   function automatic logic [31:0] read_word(input logic [23:0] word_addr);
-    if (memory.exists(word_addr)) return memory[word_addr];
-    return fresh_word(word_addr);
+    if (memory.exists(word_addr)) return cell_word(word_addr, memory[word_addr]);
+    return cell_word(word_addr, fresh_word(word_addr));
   endfunction
 
   // Track the device state
@@ -136,6 +136,67 @@ module sdram_model #(
   end
 
   assign violations    = total;
+
+  // Planted faults
+  // A bench plants board and cell faults through these variables at any time.
+  // A pin fault acts on what the device sees and on what it drives, so a
+  // stuck or shorted line corrupts writes and reads alike. Each pair mask
+  // holds the two lines of one short.
+  logic [31:0] fault_dq_stuck0, fault_dq_stuck1, fault_dq_and, fault_dq_or;
+  logic [3:0]  fault_dqm_stuck0, fault_dqm_stuck1;
+  logic [12:0] fault_addr_stuck0, fault_addr_stuck1, fault_addr_and, fault_addr_or;
+  logic [1:0]  fault_ba_stuck0, fault_ba_stuck1;
+  logic        fault_cell;
+  logic [23:0] fault_cell_addr;
+  logic [4:0]  fault_cell_bit;
+  logic        fault_cell_value;
+
+  logic [1:0]  ba_in;
+  logic [12:0] addr_in;
+  logic [3:0]  dqm_in;
+  logic [31:0] dq_in;
+
+  function automatic void clear_faults();
+    fault_dq_stuck0   = '0;
+    fault_dq_stuck1   = '0;
+    fault_dq_and      = '0;
+    fault_dq_or       = '0;
+    fault_dqm_stuck0  = '0;
+    fault_dqm_stuck1  = '0;
+    fault_addr_stuck0 = '0;
+    fault_addr_stuck1 = '0;
+    fault_addr_and    = '0;
+    fault_addr_or     = '0;
+    fault_ba_stuck0   = '0;
+    fault_ba_stuck1   = '0;
+    fault_cell        = 1'b0;
+    fault_cell_addr   = '0;
+    fault_cell_bit    = '0;
+    fault_cell_value  = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] wire_dq(input logic [31:0] value);
+    logic [31:0] w;
+    w = value;
+    if (fault_dq_and != 0 && (value & fault_dq_and) != fault_dq_and) w = w & ~fault_dq_and;
+    if (fault_dq_or != 0 && (value & fault_dq_or) != 0) w = w | fault_dq_or;
+    return (w & ~fault_dq_stuck0) | fault_dq_stuck1;
+  endfunction
+
+  function automatic logic [12:0] wire_addr(input logic [12:0] value);
+    logic [12:0] w;
+    w = value;
+    if (fault_addr_and != 0 && (value & fault_addr_and) != fault_addr_and) w = w & ~fault_addr_and;
+    if (fault_addr_or != 0 && (value & fault_addr_or) != 0) w = w | fault_addr_or;
+    return (w & ~fault_addr_stuck0) | fault_addr_stuck1;
+  endfunction
+
+  function automatic logic [31:0] cell_word(input logic [23:0] word_addr, input logic [31:0] value);
+    logic [31:0] w;
+    w = value;
+    if (fault_cell && word_addr == fault_cell_addr) w[fault_cell_bit] = fault_cell_value;
+    return w;
+  endfunction
 
   function automatic string command_name(input logic [3:0] code);
     case (code)
@@ -206,6 +267,7 @@ module sdram_model #(
     contents_lost = 1'b0;
     dqm_late[0] = '0;
     dqm_late[1] = '0;
+    clear_faults();
   end
 
   // The device state is updated in place, one command after another, so the
@@ -216,6 +278,12 @@ module sdram_model #(
     logic [3:0] code;
     code = {cs_n, ras_n, cas_n, we_n};
     cycle++;
+
+    // Pass the pins through the planted faults
+    ba_in   = (ba & ~fault_ba_stuck0) | fault_ba_stuck1;
+    addr_in = wire_addr(addr);
+    dqm_in  = (dqm & ~fault_dqm_stuck0) | fault_dqm_stuck1;
+    dq_in   = wire_dq(dq);
 
     // Advance refresh bookkeeping
     if (refresh_tracking) begin
@@ -241,13 +309,13 @@ module sdram_model #(
       // Drive read data, masked by DQM from two edges before
       drive_enable = '0;
       if (read_pipe_valid[0]) begin
-        drive_data = read_pipe_data[0];
+        drive_data = wire_dq(read_pipe_data[0]);
         drive_enable = ~dqm_late[1];
       end
       for (int i = 0; i < PIPE - 1; i++) read_pipe_data[i] = read_pipe_data[i+1];
       read_pipe_valid = read_pipe_valid >> 1;
       dqm_late[1] = dqm_late[0];
-      dqm_late[0] = dqm;
+      dqm_late[0] = dqm_in;
 
       // Take write data
       if (write_active) begin
@@ -258,7 +326,7 @@ module sdram_model #(
 
       if (!cs_n) begin
         if (VERBOSE && code != 4'b0111)
-          $display("%s: cycle %0d: %s bank %0d addr %h", NAME, cycle, command_name(code), ba, addr);
+          $display("%s: cycle %0d: %s bank %0d addr %h", NAME, cycle, command_name(code), ba_in, addr_in);
         case (code)
           4'b0011: do_activate();
           4'b0101: do_column(1'b0);
@@ -284,8 +352,8 @@ module sdram_model #(
     logic [31:0] word;
     word = read_word(word_addr);
     for (int b = 0; b < 4; b++)
-      if (!dqm[b]) word[8*b +: 8] = dq[8*b +: 8];
-    memory[word_addr] = word;
+      if (!dqm_in[b]) word[8*b +: 8] = dq_in[8*b +: 8];
+    memory[word_addr] = cell_word(word_addr, word);
   endtask
 
   task automatic check_power_up();
@@ -295,7 +363,7 @@ module sdram_model #(
 
   task automatic do_activate();
     int b;
-    b = int'(ba);
+    b = int'(ba_in);
     if (!mode_set) flag(V_NOT_READY, "activate");
     if (bank_active[b]) flag(V_ACTIVE_BANK, $sformatf("bank %0d", b));
     require(V_TRP, last_precharge[b], T_RP, $sformatf("activate bank %0d, precharge", b));
@@ -304,7 +372,7 @@ module sdram_model #(
     require(V_TRFC, last_refresh, T_RFC, "activate, refresh");
     require(V_TMRD, last_mode, T_MRD, "activate, mode set");
     bank_active[b] = 1'b1;
-    bank_row[b] = addr;
+    bank_row[b] = addr_in;
     last_activate[b] = cycle;
     last_activate_any = cycle;
   endtask
@@ -312,11 +380,11 @@ module sdram_model #(
   task automatic do_column(input logic write);
     int b;
     logic [23:0] base;
-    b = int'(ba);
-    base = {ba, bank_row[b], addr[8:0]};
+    b = int'(ba_in);
+    base = {ba_in, bank_row[b], addr_in[8:0]};
     if (!mode_set) flag(V_NOT_READY, write ? "write" : "read");
     if (!bank_active[b]) flag(V_IDLE_BANK, $sformatf("%s to bank %0d", write ? "write" : "read", b));
-    if (addr[10]) flag(V_UNSUPPORTED, "auto precharge");
+    if (addr_in[10]) flag(V_UNSUPPORTED, "auto precharge");
     require(V_TRCD, last_activate[b], T_RCD, $sformatf("column command bank %0d, activate", b));
     require(V_BURST_CUT, last_cas, burst_length, "column command, previous column command");
     if (write)
@@ -325,7 +393,7 @@ module sdram_model #(
     if (write) begin
       last_write_bank[b] = cycle;
       write_active = 1'b1;
-      write_bank = ba;
+      write_bank = ba_in;
       write_base = base;
       write_index = 0;
       write_length = single_write ? 1 : burst_length;
@@ -358,11 +426,11 @@ module sdram_model #(
 
   task automatic do_precharge();
     if (!mode_set && !init_seen_precharge) check_power_up();
-    if (addr[10]) begin
+    if (addr_in[10]) begin
       for (int b = 0; b < 4; b++) close_bank(b);
       init_seen_precharge = 1'b1;
     end else begin
-      close_bank(int'(ba));
+      close_bank(int'(ba_in));
     end
   endtask
 
@@ -390,21 +458,21 @@ module sdram_model #(
     require(V_TMRD, last_mode, T_MRD, "mode set, mode set");
     if (!mode_set && init_refreshes < INIT_REFRESHES)
       flag(V_NOT_READY, $sformatf("mode set after %0d refreshes", init_refreshes));
-    if (ba != 2'b00 || addr[12:10] != 3'b000 || addr[8:7] != 2'b00 || addr[3])
-      flag(V_UNSUPPORTED, $sformatf("mode word %h", addr));
-    case (addr[6:4])
+    if (ba_in != 2'b00 || addr_in[12:10] != 3'b000 || addr_in[8:7] != 2'b00 || addr_in[3])
+      flag(V_UNSUPPORTED, $sformatf("mode word %h", addr_in));
+    case (addr_in[6:4])
       3'd2: cas_latency = 2;
       3'd3: cas_latency = 3;
-      default: flag(V_UNSUPPORTED, $sformatf("CAS latency code %0d", addr[6:4]));
+      default: flag(V_UNSUPPORTED, $sformatf("CAS latency code %0d", addr_in[6:4]));
     endcase
-    case (addr[2:0])
+    case (addr_in[2:0])
       3'd0: burst_length = 1;
       3'd1: burst_length = 2;
       3'd2: burst_length = 4;
       3'd3: burst_length = 8;
-      default: flag(V_UNSUPPORTED, $sformatf("burst length code %0d", addr[2:0]));
+      default: flag(V_UNSUPPORTED, $sformatf("burst length code %0d", addr_in[2:0]));
     endcase
-    single_write = addr[9];
+    single_write = addr_in[9];
     mode_set = 1'b1;
     mode_count++;
     last_mode = cycle;
