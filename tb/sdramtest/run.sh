@@ -4,19 +4,27 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 size=${SDRAMTEST_SIZE:-reduced}
+tree=${SDRAMTEST_TREE:-$root}
 sources=(
-  "$root/rtl/common/sync_bit.sv"
-  "$root/rtl/sdram/sdram_bit_reg.sv"
-  "$root/rtl/sdram/sdram_relay.sv"
-  "$root/rtl/sdram/sdram_pins.sv"
-  "$root/rtl/sdram/sdram_ctrl.sv"
-  "$root/rtl/sdram/sdram_port_mux.sv"
-  "$root/rtl/sdram/sdram_test.sv"
-  "$root/rtl/sdram/sdram_test_regs.sv"
-  "$root/tb/models/sdram_model.sv"
-  "$root/tb/sdramtest/sdram_test_device.sv"
-  "$root/tb/sdramtest/sdram_test_tb.sv"
+  "$tree/rtl/common/sync_bit.sv"
+  "$tree/rtl/sdram/sdram_bit_reg.sv"
+  "$tree/rtl/sdram/sdram_relay.sv"
+  "$tree/rtl/sdram/sdram_pins.sv"
+  "$tree/rtl/sdram/sdram_ctrl.sv"
+  "$tree/rtl/sdram/sdram_port_mux.sv"
+  "$tree/rtl/sdram/sdram_test.sv"
+  "$tree/rtl/sdram/sdram_test_regs.sv"
+  "$tree/tb/models/sdram_model.sv"
+  "$tree/tb/sdramtest/sdram_test_device.sv"
+  "$tree/tb/sdramtest/sdram_test_tb.sv"
 )
+for source in "${sources[@]}"; do
+  if [ ! -f "$source" ]; then
+    echo "sdram_test: missing source $source"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
 
 # The reduced array walks 16 rows and 64 columns of each bank; the full
 # size is the whole device with the real power-up wait.

@@ -629,33 +629,24 @@ module sdram_test_tb #(
     p = rp;
   endfunction
 
-  // Count the engine's errors per phase
-  longint     engine_phase_errors [2][8];
+  // Report phase changes of a long run
   logic [2:0] phase_last [2] = '{3'd0, 3'd0};
-  longint     errors_at_phase [2] = '{0, 0};
 
   always @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      if (phase_now[d] != phase_last[d]) begin
-        if (BURSTS > 65536)
-          $display("sdram_test: device %s phase %0d at cycle %0d, %0d errors", d == 0 ? "A" : "B",
-                   phase_now[d], cycle, errors[d]);
-        engine_phase_errors[d][phase_last[d]] += longint'(errors[d]) - errors_at_phase[d];
-        errors_at_phase[d] = longint'(errors[d]);
-        if (phase_now[d] == 3'd1) begin
-          for (int j = 0; j < 8; j++) engine_phase_errors[d][j] = 0;
-          errors_at_phase[d] = 0;
-        end
+      if (phase_now[d] != phase_last[d] && BURSTS > 65536) begin
+        $display("sdram_test: device %s phase %0d at cycle %0d, %0d errors", d == 0 ? "A" : "B",
+                 phase_now[d], cycle, errors[d]);
+        $fflush;
       end
-      phase_last[d] = phase_now[d];
+      phase_last[d] <= phase_now[d];
     end
   end
 
-  function automatic string phase_counts(input int d, input prediction_t p);
+  function automatic string phase_counts(input prediction_t p);
     string text;
     text = "";
-    for (int j = 2; j < 7; j++)
-      text = {text, $sformatf(" phase %0d %0d/%0d", j, engine_phase_errors[d][j], p.phase_errors[j])};
+    for (int j = 2; j < 7; j++) text = {text, $sformatf(" %0d", p.phase_errors[j])};
     return text;
   endfunction
 
@@ -758,10 +749,10 @@ module sdram_test_tb #(
             r.status[14:12] == p.first_phase && r.first_addr == {1'b1, 7'd0, p.first_addr} &&
             r.first_written == p.first_written && r.first_read == p.first_read &&
             longint'(r.errors) == p.errors,
-            $sformatf("phase %0d address %h written %h read %h errors %0d, expected %0d %h %h %h %0d, errors per phase found/expected:%s",
+            $sformatf("phase %0d address %h written %h read %h errors %0d, expected %0d %h %h %h %0d, expected per phase 2 to 6:%s",
                       r.status[14:12], r.first_addr, r.first_written, r.first_read, r.errors,
                       p.first_phase, p.first_addr, p.first_written, p.first_read, p.errors,
-                      phase_counts(d, p)));
+                      phase_counts(p)));
     end else begin
       check({name, " errors counted"}, r.errors != 0 && r.first_addr[31],
             $sformatf("%0d errors, first at %h in phase %0d (count not predicted, the reference cannot know what a turned-off lane or a wrong bank returns)",
@@ -782,6 +773,7 @@ module sdram_test_tb #(
     longint       elapsed, started_at;
 
     $display("sdram_test: %s", name);
+    $fflush;
     predict(fault_a, prediction[0]);
     predict(fault_b, prediction[1]);
     // Plant faults only while every bank is closed, just after power-up,
@@ -1094,7 +1086,7 @@ module sdram_test_tb #(
 
   task automatic register_case();
     logic [31:0] value;
-    logic [11:0] unlisted [8] = '{12'h003, 12'h00F, 12'h019, 12'h01F, 12'h029, 12'h030, 12'h040, 12'hFFF};
+    logic [11:0] unlisted [9] = '{12'h003, 12'h00F, 12'h019, 12'h01F, 12'h029, 12'h030, 12'h040, 12'h042, 12'hFFF};
     logic        quiet;
 
     $display("sdram_test: registers");
