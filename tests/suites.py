@@ -16,6 +16,7 @@ SUITES = [
     dict(name="sdram", cmd="bash tb/sdram/run.sh", groups=["ci", "release"], timeout=1200),
     dict(name="sdramtest", cmd="bash tb/sdramtest/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="sdramtest_full", cmd="SDRAMTEST_SIZE=full bash tb/sdramtest/run.sh", groups=["release"], timeout=6000),
+    dict(name="sdramtest_faults", cmd="bash tb/sdramtest/faults.sh", groups=["release"], timeout=3600),
     dict(name="net", cmd="bash tb/net/run.sh", groups=["ci", "release"], timeout=900),
     dict(name="net_full_rate", cmd="bash tb/net/full_rate.sh", groups=["release"], timeout=2400),
     dict(name="sensor", cmd="bash tb/sensor/run.sh", groups=["ci", "release"], timeout=1200),
