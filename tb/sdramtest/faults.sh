@@ -18,15 +18,20 @@ faults=(
   "never-refused|rtl/sdram/sdram_test_regs.sv|refused start|s/if \(run_enable_sdram\) begin\n(\s*)refused <= 1'b1;/if (1'b0) begin\n\1refused <= 1'b1;/"
   "late-answer|rtl/sdram/sdram_test_regs.sv|bus answers two cycles after the request|s/lb_ack       <= request_held;/lb_ack       <= lb_req;/"
   "line-shifted|rtl/sdram/sdram_test.sv|A1 stuck at 1 B located|s/stage2_lines\[21:9\] \|/stage2_lines[22:10] |/"
-  "march-up|rtl/sdram/sdram_test.sv|A2 and A3 shorted, wired OR A first failure and error count|s/\(element == 3'd3 \|\| element == 3'd4\) \? ~index : index/index/"
+  "march-up|rtl/sdram/sdram_test.sv|good A request order|s/\(element == 3'd3 \|\| element == 3'd4\) \? ~index : index/index/"
   "no-abort|rtl/sdram/sdram_test.sv|abort|s/if \(stop\) stopping <= 1'b1;/if (1'b0) stopping <= 1'b1;/"
   "slow-cycles|rtl/sdram/sdram_test.sv|good A elapsed cycles|s/if \(busy\) cycles <= cycles \+ 32'd1;/if (busy \&\& cycle_toggle) cycles <= cycles + 32'd1;\n      cycle_toggle <= !cycle_toggle;/;s/(localparam int ROW_BITS)/logic cycle_toggle = 1'b0;\n  \1/"
   "early-handover|rtl/sdram/sdram_port_mux.sv|good devices with slice traffic slice traffic|s/if \(test_request && !slice_open && !taken_last && words_owed == 0\)/if (test_request \&\& !slice_open)/"
   "faults-ignored|tb/models/sdram_model.sv|DQ5 stuck at 1 A found|s/dq_in   = wire_dq\(dq\);/dq_in   = dq;/;s/drive_data = wire_dq\(read_pipe_data\[0\]\);/drive_data = read_pipe_data[0];/"
 )
 
+only=${FAULTS:-}
+
 for row in "${faults[@]}"; do
   IFS='|' read -r name file check edit <<< "$row"
+  if [ -n "$only" ] && [[ " $only " != *" $name "* ]]; then
+    continue
+  fi
   tree="$work/$name/tree"
   rm -rf "$tree"
   mkdir -p "$tree/rtl" "$tree/tb"

@@ -629,6 +629,104 @@ module sdram_test_tb #(
     p = rp;
   endfunction
 
+  // Request order
+  // Every request that the test sends is compared with the sequence of the
+  // passes, counted from the start, so a wrong order or direction is seen
+  // even where the data come out the same.
+
+  localparam longint LOCATIONS = INDEX_BITS + 1;
+  localparam longint REQUESTS  = 19 + 4 * LOCATIONS + 12 * BURSTS;
+
+  function automatic longint line_location(input int set, input longint k);
+    int     order [$];
+    longint base;
+    order.push_back(COL_BITS);
+    order.push_back(COL_BITS + 1);
+    for (int c = 0; c < COL_BITS; c++) order.push_back(c);
+    for (int r = 0; r < ROW_BITS; r++) order.push_back(COL_BITS + 2 + r);
+    base = set == 0 ? 0 : BURSTS - 1;
+    return k == 0 ? base : base ^ (longint'(1) << order[k - 1]);
+  endfunction
+
+  function automatic void expected_request(input longint index, output logic write,
+                                           output logic [23:0] address);
+    longint i;
+    i = index;
+    write = 1'b0;
+    address = '0;
+    if (i < 16) begin
+      write = i % 2 == 0;
+      return;
+    end
+    i -= 16;
+    if (i < 3) begin
+      write = i != 2;
+      return;
+    end
+    i -= 3;
+    if (i < 4 * LOCATIONS) begin
+      write = (i % (2 * LOCATIONS)) < LOCATIONS;
+      address = burst_address(line_location(int'(i / (2 * LOCATIONS)), i % LOCATIONS));
+      return;
+    end
+    i -= 4 * LOCATIONS;
+    if (i < BURSTS) begin
+      write = 1'b1;
+      address = burst_address(i);
+      return;
+    end
+    i -= BURSTS;
+    if (i < 8 * BURSTS) begin
+      longint element, pair;
+      element = 1 + i / (2 * BURSTS);
+      pair = (i % (2 * BURSTS)) / 2;
+      write = i % 2 == 1;
+      address = burst_address((element == 3 || element == 4) ? BURSTS - 1 - pair : pair);
+      return;
+    end
+    i -= 8 * BURSTS;
+    if (i < BURSTS) begin
+      address = burst_address(i);
+      return;
+    end
+    i -= BURSTS;
+    write = i < BURSTS;
+    address = burst_address(i < BURSTS ? i : i - BURSTS);
+  endfunction
+
+  longint requests [2] = '{0, 0};
+  longint request_misses [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    logic        taken [2];
+    logic        write [2];
+    logic [23:0] address [2];
+    taken[0]   = device_a.test_cmd_valid && device_a.test_cmd_ready;
+    write[0]   = device_a.test_cmd_write;
+    address[0] = device_a.test_cmd_addr;
+    taken[1]   = device_b.test_cmd_valid && device_b.test_cmd_ready;
+    write[1]   = device_b.test_cmd_write;
+    address[1] = device_b.test_cmd_addr;
+    for (int d = 0; d < 2; d++) begin
+      if (start) begin
+        requests[d] = 0;
+        request_misses[d] = 0;
+      end
+      if (taken[d]) begin
+        logic        want_write;
+        logic [23:0] want_address;
+        expected_request(requests[d], want_write, want_address);
+        if (write[d] != want_write || address[d] != want_address) begin
+          if (request_misses[d] < 4)
+            $display("  request %0d of %s: %s %h, expected %s %h", requests[d], d == 0 ? "A" : "B",
+                     write[d] ? "write" : "read", address[d], want_write ? "write" : "read", want_address);
+          request_misses[d]++;
+        end
+        requests[d]++;
+      end
+    end
+  end
+
   // Report phase changes of a long run
   logic [2:0] phase_last [2] = '{3'd0, 3'd0};
 
@@ -724,6 +822,9 @@ module sdram_test_tb #(
     name = $sformatf("%s %s", f.name, d == 0 ? "A" : "B");
     bank_fault = (f.ba_stuck0 | f.ba_stuck1) != 0;
     new_violations = violations[d] - violations_before;
+
+    check({name, " request order"}, requests[d] == REQUESTS && request_misses[d] == 0,
+          $sformatf("%0d requests, %0d out of order, expected %0d", requests[d], request_misses[d], REQUESTS));
 
     if (!faulty(f)) begin
       check({name, " passes"},
@@ -975,6 +1076,10 @@ module sdram_test_tb #(
     check("abort", status[1] && status[3] && !status[2] && !status[0] &&
           r[0].status[3:0] == 4'b1010 && r[1].status[3:0] == 4'b1010 && r[0].errors == 0 && r[1].errors == 0,
           $sformatf("SDT_STATUS %h; A %s; B %s", status, show_regs(r[0]), show_regs(r[1])));
+    check("abort request order", request_misses[0] == 0 && request_misses[1] == 0 &&
+          requests[0] < REQUESTS && requests[1] < REQUESTS,
+          $sformatf("%0d and %0d requests before the abort, %0d and %0d out of order",
+                    requests[0], requests[1], request_misses[0], request_misses[1]));
     check("port back within 300 cycles", released_at >= 0 && released_at - stop_at <= 300,
           $sformatf("%0d cycles from run_enable to both ports back", released_at - stop_at));
     stop_at = -1;
