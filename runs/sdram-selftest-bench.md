@@ -35,7 +35,8 @@ edited while it ran. The sums above were read from the two logs.
 ## Reduced array
 
 16 rows and 64 columns per bank, 512 bursts per device: 152 passed, 0 failed
-in 2.6 s after a build of about 140 s.
+in 2.6 s after a build of about 140 s. With the request-order check added
+afterwards, 183 passed, 0 failed (commit b8bb3e6).
 
 The first run failed seven checks, every one of them a fault of the bench and
 not of the self-test.
@@ -51,3 +52,37 @@ not of the self-test.
 The BA0 case counted 9,691 errors where a reference without the controller's
 schedule predicts 10,256. A bank line fault is therefore checked for its mask
 and a non-zero count only.
+
+## Planted faults in the bench's own checks
+
+`tb/sdramtest/faults.sh` was run once over its eleven rows before the
+request-order check existed: 10 passed, 1 failed. The row march-up, which
+makes the descending elements of March C- walk upwards, was missed, because
+the aliasing faults of the bench give the same error counts in either
+direction. The request-order check was added, and march-up alone was run
+again.
+
+```
+fault march-up: running the reduced array, 'good A request order' must fail
+  FAIL good A request order: 6203 requests, 2048 out of order, expected 6203
+fault march-up: caught
+```
+
+| Run | Caught | Missed |
+|---|---|---|
+| eleven rows, commit 74d4dfb | 10 | march-up |
+| march-up, commit b8bb3e6 | 1 | none |
+
+The other ten rows were not run again after the request-order check was
+added.
+
+## Not covered
+
+The bench drives the register block in the sdram domain, so the window 11
+crossing, the SPI port and the `CONTROL` register are outside it. A run start
+after a test, which must use nothing that the test overwrote, is a matter
+of the corner turn and is not checked here. Aborts and resets fall at a
+random point of the march only. The SDRAM controller testbench was run again
+with the changed model at `RELAY=1` and its model self-test (32 passed,
+0 failed), not at the other relay depths, and the corner-turn benches that
+use the model were not run.

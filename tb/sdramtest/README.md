@@ -52,6 +52,16 @@ what its schedule makes it return. For these the bench checks the masks,
 that pass is clear and that errors were counted. A bank line fault also
 makes the model count violations, which the bench prints but does not fail.
 
+## Request order
+
+Every request that a test sends is compared with the sequence of the passes
+as the specification orders them, counted from the start: 16 requests on the
+data lines, 3 on the byte masks, four for each line location, then the
+march and the address-in-data pass at 12 requests per burst. A completed
+test must send exactly that many (6,203 on the reduced array) and an
+aborted one a prefix of them. This catches a change of order or direction
+that leaves the data and the error counts the same.
+
 ## Cases
 
 | Case | What is checked |
@@ -60,7 +70,7 @@ makes the model count violations, which the bench prints but does not fail.
 | good devices with slice traffic | both devices pass with 0 errors and clean masks, each `SDT_CYCLES` against the derived test time, done seen at most 64 cycles after the slower device, a second start during the march ignored, slice traffic before, through and after the test, no model violation |
 | fourteen faults | each on one device while the other passes: DQ5 stuck at 1, DQ18 stuck at 0, DQ9 and DQ10 wired AND, DQ30 and DQ31 wired OR, DQM2 stuck high, DQM1 stuck low, A2 stuck at 0, A1 stuck at 1, A2 and A3 wired OR, A0 and A1 wired AND, BA0 stuck at 0, BA1 stuck at 1, a bad cell, a bad cell inside the data-line burst |
 | refused start | with `run_enable` set: refused in `SDT_STATUS` and both device registers, no test starts, the slices keep the port, every other result unchanged |
-| abort | `run_enable` set during the march: aborted and done, pass clear, both ports back within 300 cycles, slice traffic checked, and the start before it cleared refused |
+| abort | `run_enable` set during the march: aborted and done, pass clear, requests in order up to the abort, both ports back within 300 cycles, slice traffic checked, and the start before it cleared refused |
 | start against a run start | the start written from five cycles before to three cycles after `run_enable` rises: refused (0x10) or aborted (0x0A), never passed, port back with the slices |
 | sdram reset in mid-test | asserted between clock edges during the march, a read of `SDT_STATUS_A` in the first cycle after release answered two cycles later with 0, every result 0, the test not resumed |
 | start after reset | a start written in the first cycle after a reset runs a full test that passes |
@@ -90,4 +100,18 @@ without its closing line counts as a failure.
 
 `faults.sh` plants faults in copies of the self-test, its register block,
 the multiplexer and the model, runs the reduced array on each and requires a
-named check to fail.
+named check to fail. Set `FAULTS` to a list of row names to run some of them.
+
+| Row | Planted fault | Check that must fail |
+|---|---|---|
+| refused-kept | an accepted start keeps refused | start clears refused |
+| size-swapped | `SDT_SIZE` fields swapped | SDT_SIZE |
+| window-alias | offset bits 11:6 not decoded | unlisted offsets read 0 |
+| never-refused | a start is never refused | refused start |
+| late-answer | the bus answers one cycle after the request | bus answers two cycles after the request |
+| line-shifted | row lines marked one line too low | A1 stuck at 1 B located |
+| march-up | the descending march elements walk upwards | good A request order |
+| no-abort | `stop` ignored while running | abort |
+| slow-cycles | `SDT_CYCLES` counts every second cycle | good A elapsed cycles |
+| early-handover | the port changes owner with words still owed | slice traffic of the good case |
+| faults-ignored | the model ignores planted DQ faults | DQ5 stuck at 1 A found |
