@@ -30,7 +30,11 @@ model counted four refresh-interval violations per device outside the test,
 as the SDRAM controller chapter says it must for any sdram reset.
 
 The run script failed to add up these two runs, because the script was
-edited while it ran. The sums above were read from the two logs.
+edited while it ran. The sums above were read from the two logs. The suite
+was then run again at commit 71fd255 (self-test RTL unchanged, request-order
+check added) and ended with `30 passed, 0 failed` and exit status 0, with
+2,097,152 x 12 + 107 = 25,165,931 requests per device in order, the same
+device cycles and 851 s and 874 s of wall time.
 
 ## Reduced array
 
