@@ -33,8 +33,8 @@ The run script failed to add up these two runs, because the script was
 edited while it ran. The sums above were read from the two logs. The suite
 was then run again at commit 71fd255 (self-test RTL unchanged, request-order
 check added) and ended with `30 passed, 0 failed` and exit status 0, with
-2,097,152 x 12 + 107 = 25,165,931 requests per device in order, the same
-device cycles and 851 s and 874 s of wall time.
+2,097,152 x 12 + 107 = 25,165,931 requests per device in order, 237,204,701 and
+237,204,703 device cycles in the good set, and 851 s and 874 s of wall time.
 
 ## Reduced array
 
