@@ -11,6 +11,7 @@ SEEDS   ?= 1 2 3 4
 SEED    ?= 2
 PNR_JOBS ?= 4
 PNR_TIMEOUT ?= 5400
+PLACER  ?= static
 
 # Duration states per dye chain, 7 or 8, handed to every tool that reads the RTL
 PC_CHAIN_LEN := $(shell . flow/chain_len.sh && echo $$PC_CHAIN_LEN)
@@ -73,7 +74,7 @@ $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.
 	@rm -f $(@D)/report.json $(@D)/clock_pins.json $(@D)/regions.json
 	HOLD_CLOCK_PINS=$(@D)/clock_pins.json FLOORPLAN_COUNTS=$(@D)/regions.json \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
-	  --placer static --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
+	  --placer $(PLACER) --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
 	  --report $(@D)/report.json --detailed-timing-report --post-route scripts/hold_report.py \
 	  --write $(@D)/routed.json --log $(@D)/nextpnr.log; status=$$?; \
 	python3 scripts/check_regions.py $(BUILD)/synth/units.json $(BUILD)/synth/top.json $(@D)/regions.json \
