@@ -1,6 +1,6 @@
 # Resources per unit
 
-Written by `scripts/synth_report.py --units` for commit 5dba1fd. The counts come from
+Written by `scripts/synth_report.py --units` for commit 123ce44. The counts come from
 the netlist of `make synth` before it is flattened, in which each unit is a module of its own
 (`keep_hierarchy` in `flow/synth.tcl`), so they are the cells of the image. Cells whose outputs
 leave a unit unused are removed only after flattening, which is why a unit can count a few more
