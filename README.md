@@ -5,8 +5,10 @@ zero-mode-waveguide sequencer. The image runs on an LFE5U-85F-8BG381. It takes
 196,608 wells at 500 frames/s from the sensor tile over LVDS, conditions each
 frame to two 8-bit channels, corner-turns the frames through two x32 SDR
 SDRAMs, decodes every well with a 36-state Viterbi detector in two lanes, and
-sends 16-byte pulse records over gigabit RGMII. A board microcontroller
-configures it over SPI.
+sends 16-byte pulse records over gigabit RGMII. It receives on the same RGMII
+port, honours 802.3x PAUSE, answers ARP and ICMP echo, and holds the factory's
+board tests of the two SDRAMs, the Ethernet path and the sensor link. A board
+microcontroller configures it over SPI.
 
 The design is written in SystemVerilog and built with Yosys (`read_slang`,
 `synth_ecp5`), nextpnr-ecp5 and ecppack. The documents in `doc/` describe it:
@@ -56,6 +58,9 @@ the lane bench, the models and the control bench at both lengths. The
 seven-state image is not placed and routed again, so only the eight-state
 image is closed.
 
+`make seeds PLACER=heap` places with nextpnr's heap placer instead of the
+static placer, which is the default.
+
 `build/` is a work folder. A stage reruns when the content of its inputs
 changes, not their dates, so you can point `build/` at a cache.
 `make BUILD=dir` moves synthesis and place and route to another folder,
@@ -64,20 +69,59 @@ committed seed and one other do not meet every clock.
 
 ## Status
 
-Release 1.1 is commit dbc8624. `make release` ran from a clean clone of it
-with an empty build folder (`runs/12-eight-states.md`, run B): four seeds of
-the full image, the bitstream and the release tests, which ended
-`6019 passed, 0 failed`. Each figure below names the run or commit that made it. Later
-commits of main change only documents and run records. Release 1.0
-(commit 9ddb44b, seven duration states per dye) is recorded in
-`runs/09-release.md`. Firmware written for release 1.0 must not be used
-unchanged with release 1.1, because the `t_start` registers of dyes 1 to 3
-moved. It tells the two apart by `VERSION` and `CHAIN_LEN`
-(`doc/control.rst`, Firmware and register map versions). The CI set
-(`.ci/run` in a fresh clone with an empty HOME) passed at commit dbc8624
-with `5206 passed, 0 failed` in 11 minutes.
+Release 1.1 is commit dbc8624, and the last closed image. `make release` ran
+from a clean clone of it with an empty build folder (`runs/12-eight-states.md`,
+run B) and ended `6019 passed, 0 failed`. Its figures are in the table "Met at
+release 1.1" below. Release 1.0 (commit 9ddb44b, seven duration states per
+dye) is recorded in `runs/09-release.md`.
 
-### Met
+Main now holds the work of release 1.2 (figures below from commit
+123ce44 unless a row names another; later commits change documents and run
+records only): the RGMII receive path on a
+sixth clock, PAUSE, ARP and echo, the three board tests, register map
+`VERSION` 0x00030000 with `STATUS` bits 4 and 5, and the fixes of release
+1.1's open faults. Release 1.2 is not closed. Its place and route
+is open: the image fills 85% of the logic cells, the static placer cannot
+legalise it with the floorplan of release 1.1, and the runs that did place
+had not finished routing when this was written
+(`runs/14-release-1.2-placement.md`).
+`make release` has not been run on it. Firmware tells the register map
+versions apart by `VERSION` and `CHAIN_LEN` (`doc/control.rst`, Firmware and
+register map versions). The CI set (`.ci/run` in a fresh
+clone with an empty HOME) ended `5819 passed, 2 failed` at commit 123ce44 in
+26 minutes, on a machine that was also placing and routing eight seeds. The
+two failed checks are the listed `sensor_fallback` suite (known issue 13),
+which the runner reports as a known failure, so the run exits 0. The
+planted-fault suite took 21 of those minutes, because it runs each fault's
+suite in turn.
+
+### Release 1.2 work on main
+
+| Item | Result | Source |
+|---|---|---|
+| Receive path, PAUSE timer, ARP and echo, loopback test | `net_rx` suite 228 passed, 0 failed, at both ends of the receive skew budget: filter, every frame class and counter, receive clock stopped in mid-frame and at 100 Mb/s, pause holds of exactly n x 64 cycles after the frame in flight, ignored PAUSE frames, replies byte for byte, every drop rule, loopback with a planted bit error and a missing frame, refusal and abort. 110 of its 114 checks were seen to fail on planted faults | `tb/net/run_rx.sh`, `doc/network.rst` |
+| Top-level network cases | pause_ignored (CI), pause_short, link_overload and arp_echo passed at commit 2e944ec: pause_short 5,011 records bit-exact with no frame started in 89 pause windows, link_overload raises trace flag bit 0 by itself (9 frames cut and 6 skipped, as the trace registers count) with 4,968 records bit-exact, arp_echo 48 replies byte for byte at full record load. pause_max (one pause of 65,535 quanta) passed every record check at e8a9424 (8,453 records bit-exact, worst latency 398.2 frame periods) and failed the crossing check there, which the receive path's fix of the MAC copy removed; it has not been run since | `doc/top_tests.rst` |
+| SDRAM self-test | CI suite on a reduced array 183 passed, 0 failed: a good device, 14 planted faults each located exactly, refusal, abort, a start near a run start, an sdram reset in mid-march with a read in the first cycle after it. Full size 30 passed, 0 failed in 851 s: both devices pass in 237,204,701 cycles (1.779 s, the specification derives 237.97 M), a stuck DQ and a bad cell found with the predicted counts and address | `tb/sdramtest/`, `runs/sdram-selftest-bench.md` |
+| Sensor link test | `sensor` suite 124 passed, 0 failed: word errors at a known rate counted exactly, every eye centre within 50 ps of its skew, the narrow-eye bit against its threshold, refusal and abort | `doc/sensor.rst` (Testbenches) |
+| A lost start never changes the learned period | corner-turn bench 84 passed, 0 failed, with starts lost twice in a row, lost in pairs and every other start lost, and the ends of the accepted range (0.755 and 1.40 times). The upper limit of a relearned period passes 24 cycles inside and fails as specified 51 cycles past (release suites, 447 and 434 s) | `doc/cornerturn.rst` (Period changes) |
+| Words after a lost frame start are dropped and counted at the split | pixel split bench 15 passed, 0 failed, with start-word bits 31:10 and end and abort payloads checked; its 11 planted faults are each caught | `tb/cornerturn/split/` |
+| Negative pulse width | no record, in the RTL and both models (`doc/detector.rst`, Records). Lane bench 33 passed, 0 failed at eight states and 26 at seven, with the after_close case and width-4,095 records in the block-order check | `doc/lane_tests.rst` |
+| Release reset placed by what it resets | each slice releases its slice, controller and lane queue ends from flops of their own. Without the release 1.2 units every clock met on all four seeds, least sdram margin 10.5% against release 1.1's 2.4% | `runs/13-reset-copies.md` |
+| Receiver recovery at the top level | restore_bit_off (a restored tap one bit period off) calls again with frame 178 against a limit of 180, 4,304 records bit-exact | `doc/top_tests.rst` |
+| Domain resets | reset_sensor and sensor_reset derive their lost frames from the specification's rule, the frame maps use its guard figures, and reset_eth_fifo loses exactly the 363 records held in the record queues at an eth reset, 4,121 others bit-exact. Release set at d8410d3: 699 passed, 3 failed, the three failures a runner fault in restore_bit_off, which passed 37 of 37 after its fix | `doc/top_tests.rst`, `doc/specification.rst` |
+| Line coverage with the bench models instrumented | 97.5% (4,732 of 4,855 lines) at commit d8410d3, before the release 1.2 units were merged | `runs/coverage.md` |
+| Design review of the release 1.2 specification | five findings, each fixed in the specification, with the test that covers it or a plain "not yet covered" | `doc/design_review.rst` |
+| Planted faults caught by CI | 7 of 7, one in the pin table, one in the receive MAC and one in the SDRAM self-test | `tests/mutants.csv` |
+
+### Open
+
+| Target | Best figure | What limits it |
+|---|---|---|
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | no seed routed. Static placer with the floorplan of release 1.1: no legal placement on seed 1, seeds 2 to 4 still legalising after 60 minutes. Heap placer with a wider network region: seeds 2 to 4 placed, not routed after 30 minutes, seed 1 without a legal placement | the image uses 85% of the logic cells (71,524 of 83,640 after packing, against 73% at release 1.1), see known issue 3 |
+| `make release` of release 1.2 from a clean checkout | not run | waits for the placement above |
+| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
+
+### Met at release 1.1 (commit dbc8624)
 
 | Target | Result | Source |
 |---|---|---|
@@ -109,104 +153,129 @@ with `5206 passed, 0 failed` in 11 minutes.
 | Planted faults caught by CI | 5 of 5, one in the pin table | `tests/mutants.csv` |
 | Every document parses without a docutils warning | 18 of 18 | `scripts/check_docs.py` |
 
-### Open
-
-| Target | Best figure | What limits it |
-|---|---|---|
-| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Release 1.0 met on 2 of 6, and unreleased commits 2463e7c, c369929 and 0b01972 on 5 of 6 | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
-
 ## Known issues
 
 1. Each slice with its SDRAM controller reaches 178 MHz out of context on
-   two of six runs in release 1.0 (`runs/cornerturn-ooc.md`, Slices of
-   release 1.0). Three further attempts were timed and benched but are not in
-   a release: a staged request intake in the controller (11b5af2), a frame
-   number register in the slice with the pixel queue read through the block
-   RAM's output register (2463e7c), and flags beside the write-back intake's
-   counters (c369929). After each of them five of six runs meet, and the miss
-   moves to another run and path each time. They were left out of release 1.0
-   because the full image with them missed the eth clock on the committed
-   seed, and they have not been tried with the unit floorplan. The slices of
-   release 1.1 meet on none of six runs (`runs/cornerturn-ooc.md`, Slices of
-   release 1.1), on paths of the same families.
+   two of six runs in release 1.0 and on none of six in release 1.1
+   (`runs/cornerturn-ooc.md`). Three further attempts were timed and benched
+   but are not in a release: a staged request intake in the controller
+   (11b5af2), a frame number register in the slice with the pixel queue read
+   through the block RAM's output register (2463e7c), and flags beside the
+   write-back intake's counters (c369929). After each of them five of six
+   runs met, and the miss moved to another run and path each time. They have
+   not been tried with the unit floorplan. With the SDRAM self-test and its
+   port multiplexer, slice A reaches 174.06 and 171.73 MHz and slice B
+   171.79 and 175.56 MHz on seeds 1 and 2 (`runs/sdram-selftest-ooc.md`),
+   with no worst path through the multiplexer or the test.
 2. nextpnr reports no hold slack. The figure is rebuilt from its arrival
    times, its clock-pin delays (0.0 ns on every global clock) and the
    Trellis hold times, so clock-tree skew and fast corners are not modelled
    (`doc/clocks.rst`, Hold).
-3. The sdram clock has 2.4% to spare on seed 1 of release 1.1. Its worst
-   path is slice A's release reset, whose flop the placer puts in the middle
-   of the die, on its way to SDRAM A and lane 0's context FIFO. The corner
-   turn has no region, so nothing holds that reset root near what it serves
-   (`runs/12-eight-states.md`).
-4. With coverage enabled in the bench models as well, sensor training fails
-   in the top-level bench. Coverage is therefore measured on the design
-   files only. The pixel split's own bench is not part of the coverage run.
+3. The release 1.2 image fills 85% of the logic cells (71,524 of 83,640
+   TRELLIS_COMB after packing, 65% of the flip-flops), against 73% at release
+   1.1. With the unit floorplan of release 1.1 the static placer cannot
+   legalise it. It ends its analytic phase with about 11% of the cells
+   overlapping, and its strict legalisation then fails or does not end. The
+   heap placer with a wider network region placed three of four seeds (the
+   fourth found no place for one free cell), and the static placer with no
+   region at all placed both seeds tried, but on every one of them the
+   router was still resolving congestion after 30 to 40 minutes, and the
+   figures before routing were below those of release 1.1
+   (`runs/14-release-1.2-placement.md`). The network's 32-bit counters make
+   most of its 990 CCU2C and could share one block RAM and one adder, which
+   would free about 1,300 cells without changing any register. Release 1.1's
+   sdram margin of 2.4% on seed 1 is gone in run 13 (10.5%), which placed
+   main before the release 1.2 units.
+4. The coverage record counts the bench models as well as the design files
+   since the cause of the training failure under instrumentation was found:
+   a model block written `always @(D)` that Verilator ran once at time 0,
+   so its jitter window was dead until instrumentation woke it
+   (`runs/coverage.md`). The pixel split's own bench is not part of the
+   coverage run. The release 1.1 figure of 97.0% counted lane runs that had
+   stopped at load, because the report took any closing line. It now counts a
+   run only when its closing line has no failed check.
 5. External interface budgets rest on assumed figures, marked in
    `doc/io_timing.rst`. nextpnr does not time paths to pins. The DELAYF tap
-   step of 25 ps is assumed. The check of the first FS after a restart finds
-   a restored tap that is off by exactly one bit period only because the
-   sensor link is assumed to send FS on the sample lanes as well
-   (`doc/interface.rst`). The sensor bench checks it. The top-level bench's
-   sensor model sends FS on every lane but has no case with a restored tap
-   off by one bit, and the fall-back to a new eye scan after a failed
-   realignment has not been run.
-6. The corner turn learns a changed frame period from two agreeing start
-   intervals. Two intervals in a row of the same whole multiple of the
-   period, as when every other start is lost twice, are taken for a new
-   period until two normal intervals follow. At full size a period below
-   1.50 ms, such as 0.7 times the nominal 2 ms, is learned but outruns the
-   lanes, so blocks are abandoned as overruns (`doc/specification.rst`,
-   Frame period). The upper limit of a relearned period (2^24 cycles) is
-   not run.
-7. The frame maps of the domain-reset cases rest on guard bands that are the
-   bench's own bounds (`doc/top_tests.rst`), and reset_sensor and
-   sensor_reset still search their lost frames instead of deriving them. No
-   top-level case loses records held inside a record FIFO at an eth reset,
-   and trace flag bit 0 is raised by holding the trace path's ready low, not
-   by an overloaded link.
-8. Resource use against the requirements' estimates (`runs/resources.md`,
-   commit dbc8624): the corner turn 8,143 LUT4 and 16 block RAMs (estimate
-   2,500 and 24), the two lanes 15,189 LUT4, 4,316 CCU2C and 34 block RAMs
-   (estimate 23,000 LUTs and 20 RAMs). Against release 1.0's kept-unit
-   netlist the eight-state lanes grew by 5.3% in LUT4, 10.6% in CCU2C and
-   7.6% in flip-flops (`runs/12-eight-states.md`, Resources). The estimates
-   are not targets and the design is not cut to meet them. `make resources`
-   counts each unit before the netlist is flattened, so a unit can show a few
-   more flip-flops than the image.
+   step of 25 ps is assumed, and the RGMII receive budget leaves 0.3 ns on
+   assumed FPGA setup and hold figures. The register that sets the PHY's
+   receive clock delay depends on the PHY, which no document names. The check
+   of the first FS after a restart relies on the sensor link sending FS on the
+   sample lanes as well (`doc/interface.rst`). The top-level case
+   restore_bit_off runs a restored tap that is one bit period off.
+6. A lost start no longer changes the learned period, and a relearned period
+   at its upper limit is run in the corner-turn bench (release suites
+   `cornerturn_limit` and `cornerturn_limit_over`). The one-second record
+   latency is promised for frame periods from 1.51 to 2.80 ms only
+   (`doc/specification.rst`, Frame period). A period outside that range is
+   still learned and called, and register 0x0003 shows it, but nothing in the
+   record stream marks it. A true change to twice the period without a
+   sensor reset is taken for lost starts.
+7. reset_sdram, sensor_fault and sensor_stop still search their lost frames
+   instead of deriving them. The rules that derive them read internal
+   hierarchy (pixel queues, planner, the receiver's FS decode), so they cannot
+   run on the netlist. reset_eth_fifo holds records in the record queues by
+   forcing the packetizer's ready low, not by a real overload.
+8. Resource use against the requirements' estimates (`runs/resources.md`):
+   the corner turn 8,509 LUT4 and 16 block RAMs (estimate 2,500 and 24), the
+   two lanes 15,184 LUT4, 4,302 CCU2C and 34 block RAMs (estimate 23,000 LUTs
+   and 20 RAMs), the network unit with the receive path and the services
+   5,019 LUT4 and 990 CCU2C (estimate 4,000 LUTs; 1,787 and 276 at release
+   1.1), the receiver with the link test 2,948 LUT4 (estimate 2,200). The
+   SDRAM self-test, its port multiplexers and its registers (about 2,200
+   LUT4) are counted with the top level, because they are not kept as a unit
+   in synthesis. Most of the network's growth is its 32-bit counters and the
+   reply header's load and shift. The estimates are not targets and the design
+   is not cut to meet them. `make resources` counts each unit before the
+   netlist is flattened, so a unit can show a few more flip-flops than the
+   image.
 9. Yosys 0.69 merges flip-flops with equal inputs when a `keep` attribute
-   sits on the variable, but not when it sits on the always block.
-   `reset_sync` has it on the always block, so the release chains of the
-   two slices stay apart. `scripts/check_copies.py` fails the synthesis
-   stage when one of the per-device copies is merged. Equal copies in other
-   units are not checked.
-10. When the pixel split empties its stage at a close, a frame start lost
-    there leaves the split's column count of the previous frame. Sample
-    words that follow without a start are routed by that count, and the
-    slices drop them as words outside a frame. The split's bench does not
-    check bits 31:10 of start words or the payload of end and abort words.
-11. The lost-group case of the corner-turn bench bounds the abandon of the
+   sits on the variable, or when several equal flops share one always block,
+   but not when each sits alone in an always block that carries it.
+   `reset_sync` and the release copies of each slice are written that way,
+   and `scripts/check_copies.py` fails the synthesis stage when one of the
+   per-device copies is merged. Equal copies in other units are not checked.
+10. The lost-group case of the corner-turn bench bounds the abandon of the
     block by one frame period after its limit frame, which is the bench's
     own bound, and reads the descriptor register once per frame period.
-12. The netlist smoke test synthesizes a netlist of its own at the bench's
+11. The netlist smoke test synthesizes a netlist of its own at the bench's
     frame size, because the full-size netlist of `make synth` cannot be
-    simulated for 40 frames. It keeps that netlist and its built bench while
-    their inputs do not change, and its synthesis, build and run each stop
-    at their own limit (1,500, 1,800 and 1,800 s). In the release run it took
-    296, 682 and 618 s beside the other suites. It has not been run on the
-    slower machine on which release 1.0's test ran out of time
+    simulated for 40 frames. Its synthesis, build and run each stop at their
+    own limit (1,500, 1,800 and 1,800 s). It has not been run on the slower
+    machine on which release 1.0's test ran out of time
     (`runs/netlist-build.md`).
-13. The lane bench finds a record's block from its width, so records of
-    width 4,095 are left out of its block-order check. A context whose pulse
-    start lies after the closing frame (a negative width) gives no record in
-    the model and is neither specified nor tested. At seven states a context
-    state field cannot exceed the state count, so `context_state` there only
-    checks that states 28 and 31 are taken. The top-level runner always
-    builds with the model's chain length, so its stop on a different length
-    was shown only by running the bench by hand.
-14. The `sensor_fallback` suite fails. In the sensor bench's two fall-back
+12. At seven states a context state field cannot exceed the state count, so
+    `context_state` there only checks that states 28 and 31 are taken. The
+    top-level runner always builds with the model's chain length, so its stop
+    on a different length was shown only by running the bench by hand. A
+    closure with a negative width gives no record and is counted nowhere, so
+    a corrupted context shows only as a missing record.
+13. The `sensor_fallback` suite fails. In the sensor bench's two fall-back
     cases the first frame is committed about 16 and 17 test frames of 16 µs
     after the first good clock, against ten, because the eye scan takes a
     fixed time of about 155 µs from TRAIN while the test frames are short.
-    The full-size arithmetic is in the Sensor receive path chapter (Recovery
-    budget). Every other sensor case runs in the `sensor` suite, which must
-    pass.
+    The full-size arithmetic (about 3.5 and 4.5 frames of 2 ms) is in the
+    sensor chapter (Recovery) and is not run. Every other sensor case runs in
+    the `sensor` suite, which passes. The link test has no time-out while it
+    waits for the receiver to lock on TRAIN, and a sensor reset clears its
+    word count and eye threshold.
+14. Two top-level cases that the specification names are not built:
+    repeated pauses at every block release that stand the lanes still for
+    more than `96P - D`, and one maximal pause at the longest accepted frame
+    period checked against `352P + 0.35 ms`. pause_max runs at the bench's
+    short frames, where a maximal pause spans about 300 frame periods and
+    behaves like the overrun case. No PHY model negotiates a link or loops
+    through a plug, so the plug variant of the loopback test is not run.
+15. The receive path's `RX_DROPS` is inexact while the eth side of its
+    crossing is closed (one loss can count twice, many can count once), and
+    no case makes the crossing refuse a word. The IDDRX1F and DELAYG models
+    have no delay, so the bench's two skew corners show the nibble order and
+    not the input timing. A `LOOP_LENGTH` write is clamped on bits 15:0, not
+    on the bits 10:0 that the register map names.
+16. The SDRAM self-test enforces neither of the two conditions for a clean
+    run after it: the run must begin with a run start, and the test must
+    start after the last block status of the previous run has arrived
+    (`doc/sdram.rst`). A DQM stuck high looks like eight failing DQ of its
+    byte, a line that follows another marks only the follower, and a bank
+    line fault gives an error count that depends on the controller's
+    schedule. At full size the bench ran the good devices, a stuck DQ and a
+    bad cell; the other faults ran on the reduced array.
