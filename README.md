@@ -90,7 +90,7 @@ versions apart by `VERSION` and `CHAIN_LEN` (`doc/control.rst`, Firmware and
 register map versions). The CI set (`.ci/run` in a fresh
 clone with an empty HOME) ended `5819 passed, 2 failed` at commit 123ce44 in
 26 minutes, on a machine that was also placing and routing eight seeds. The
-two failed checks are the listed `sensor_fallback` suite (known issue 13),
+two failed checks are the listed `sensor_fallback` suite (see Known issues),
 which the runner reports as a known failure, so the run exits 0. The
 planted-fault suite took 21 of those minutes, because it runs each fault's
 suite in turn.
@@ -117,7 +117,7 @@ suite in turn.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | no seed routed. Static placer with the floorplan of release 1.1: no legal placement on seed 1, seeds 2 to 4 still legalising after 60 minutes. Heap placer with a wider network region: seeds 2 to 4 placed, not routed after 30 minutes, seed 1 without a legal placement | the image uses 85% of the logic cells (71,524 of 83,640 after packing, against 73% at release 1.1), see known issue 3 |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | no seed routed. Static placer with the floorplan of release 1.1: no legal placement on seed 1, seeds 2 to 4 still legalising after 60 minutes. Heap placer with a wider network region: seeds 2 to 4 placed, not routed after 30 minutes, seed 1 without a legal placement | the image uses 85% of the logic cells (71,524 of 83,640 after packing, against 73% at release 1.1), see Known issues |
 | `make release` of release 1.2 from a clean checkout | not run | waits for the placement above |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
