@@ -82,9 +82,9 @@ sixth clock, PAUSE, ARP and echo, the three board tests, register map
 `VERSION` 0x00030000 with `STATUS` bits 4 and 5, and the fixes of release
 1.1's open faults. Release 1.2 is not closed. Its place and route
 is open: the image fills 85% of the logic cells, the static placer cannot
-legalise it with the floorplan of release 1.1, and the runs that did place
-had not finished routing when this was written
-(`runs/14-release-1.2-placement.md`).
+legalise it with the floorplan of release 1.1, and of the runs that did place
+only one seed routed, without regions, missing the sdram, eth and sensor
+clocks (`runs/14-release-1.2-placement.md`).
 `make release` has not been run on it. Firmware tells the register map
 versions apart by `VERSION` and `CHAIN_LEN` (`doc/control.rst`, Firmware and
 register map versions). The CI set (`.ci/run` in a fresh
@@ -117,7 +117,7 @@ suite in turn.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | no seed routed. Static placer with the floorplan of release 1.1: no legal placement on seed 1, seeds 2 to 4 still legalising after 60 minutes. Heap placer with a wider network region: seeds 2 to 4 placed, not routed after 30 minutes, seed 1 without a legal placement | the image uses 85% of the logic cells (71,524 of 83,640 after packing, against 73% at release 1.1), see Known issues |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | static placer with the floorplan of release 1.1: no legal placement on seed 1, seeds 2 to 4 still legalising after 60 minutes. Heap placer with a wider network region: seeds 2 to 4 placed but not routed after 60 minutes. Static placer with no region, seed 2: sdram 129.75, eth 117.01, sensor 140.75 MHz (fail), det 108.00, ctrl 62.29, rx 185.91 MHz | the image uses 85% of the logic cells (71,524 of 83,640 after packing, against 73% at release 1.1), see Known issues |
 | `make release` of release 1.2 from a clean checkout | not run | waits for the placement above |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
@@ -178,9 +178,9 @@ suite in turn.
    overlapping, and its strict legalisation then fails or does not end. The
    heap placer with a wider network region placed three of four seeds (the
    fourth found no place for one free cell), and the static placer with no
-   region at all placed both seeds tried, but on every one of them the
-   router was still resolving congestion after 30 to 40 minutes, and the
-   figures before routing were below those of release 1.1
+   region at all placed both seeds tried. Of these only seed 2 without regions
+   routed, and it missed the sdram (129.75 MHz), eth (117.01) and sensor
+   (140.75) clocks on paths that cross the die between units
    (`runs/14-release-1.2-placement.md`). The network's 32-bit counters make
    most of its 990 CCU2C and could share one block RAM and one adder, which
    would free about 1,300 cells without changing any register. Release 1.1's

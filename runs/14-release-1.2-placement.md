@@ -34,11 +34,34 @@ against 4,619 at release 1.1, inside lane 0's rectangle.
 | B | static | network region widened to columns 64 to 124, rows 2 to 44 | seed 1 failed strict legalisation after 38 minutes; seeds 2 to 4 were stopped by mistake in legalisation |
 | C | static | no network region | seed 3 failed strict legalisation; seeds 1, 2 and 4 still legalising after 50 minutes, stopped |
 | D | heap | as run B | seed 1 failed: no legal place for one free cell after 10,001 attempts; seeds 2, 3 and 4 placed in about 35 minutes; after 30 minutes of routing each still had over 200,000 overused wires, and routing had not finished when this record was written |
-| E | static | no region at all (seeds 1 and 2) | placed; after 40 minutes of routing 37,000 and 71,000 overused wires remained, not finished when this record was written |
+| E | static | no region at all (seeds 1 and 2) | both placed. Seed 2 routed after 50 minutes and missed three clocks (below); seed 1 still had 58,000 overused wires after 55 minutes of routing and was stopped |
 
 ```
 ERROR: Unable to find legal placement for cell 'eth_trace_word_LUT4_Z_2' of type 'TRELLIS_COMB'
 after 10001 attempts, check constraints and utilisation.
+```
+
+Seed 2 of run E is the only routed image of release 1.2:
+
+| Clock | Target (MHz) | Run E, seed 2 |
+|---|---|---|
+| sdram | 133.33 | 129.75, fail |
+| eth | 125.00 | 117.01, fail |
+| det | 87.50 | 108.00 |
+| sensor | 150.01 | 140.75, fail |
+| ctrl | 50.00 | 62.29 |
+| rx | 125.00 | 185.91 |
+
+Without regions the units spread and their crossings stretch across the die.
+The eth path runs from the eth reset synchronizer into the receive path's
+frame stream, the sensor path from slice A's pixel queue to the
+conditioning's abort flag, and the sdram path from slice B's pixel queue
+port flag, with 6.05 ns of its 7.71 ns in routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source eth_reset.rst_n_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.55 Source network.receive.word_first_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 7.07 ns routing
 ```
 
 The placements before routing already miss every clock but rx by a wide
