@@ -279,3 +279,10 @@ suite in turn.
     line fault gives an error count that depends on the controller's
     schedule. At full size the bench ran the good devices, a stuck DQ and a
     bad cell; the other faults ran on the reduced array.
+17. Read back with `duplicates --change --base fb7085d` after this landing,
+    nothing mended: the unit bench and the top-level bench of the receive
+    path each have an RGMII PHY model of their own (`tb/net/rgmii_phy.sv`,
+    `tb/models/rgmii_phy.sv`), the self-test bench repeats its check blocks
+    (`tb/sdramtest/sdram_test_tb.sv`, lines 953 to 1002) and its device slot
+    repeats the self-test's port list, and `rtl/sdram/sdram_test.sv` writes
+    two nearly equal blocks at lines 53 to 72.
