@@ -19,8 +19,7 @@ HOLD = re.compile(r"(\d+) Hold/min time violations")
 
 
 DOMAINS = [("clk_det", "det"), ("clk_sdram", "sdram"), ("clk_eth90", "eth90"), ("clk_eth", "eth"),
-           ("clk50", "ctrl"), ("lb_clk[1]", "sensor"), ("sclk", "sensor"), ("rgmii_rxc", "rx"),
-           ("clk_rx", "rx")]
+           ("clk50", "ctrl"), ("lb_clk[1]", "sensor"), ("sclk", "sensor"), ("rgmii_rxc", "rx")]
 
 # Every one of these must have a routed frequency in the log
 REQUIRED = ["ctrl", "det", "eth", "rx", "sdram", "sensor"]
