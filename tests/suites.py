@@ -45,4 +45,5 @@ SUITES = [
     dict(name="hold", cmd="bash tests/cases/hold/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="docs", cmd="bash tests/cases/docs/run.sh", groups=["ci", "release"], timeout=120),
     dict(name="regions", cmd="bash tests/cases/regions/run.sh", groups=["ci", "release"], timeout=120),
+    dict(name="runner", cmd="bash tests/cases/runner/run.sh", groups=["ci", "release"], timeout=120),
 ]
