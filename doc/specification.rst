@@ -579,9 +579,10 @@ sensor     A frame is kept when its ``PIX_FRAME_END`` has left both pixel
            find its common slip after the release. The frame after that one is
            the first that can be committed.
 sdram      Blocks released before the reset keep their valid frames. Blocks
-           released after it hold no frame that started before the slices
-           left reset, their queues reopened and the planner finished its
-           sweep. The first frame that starts later is the first valid one.
+           released after it hold no frame that started before the planner
+           finished its sweep. The first frame that starts after the
+           controllers take requests again is the first valid one, and a
+           frame that starts earlier may be lost.
 det        The groups that the lanes held are lost for the block being
            decoded, which is abandoned, and restart in the next block. No
            frame is lost.
@@ -613,10 +614,14 @@ lists can cost up to two more frames (see the corner-turn chapter, Frame
 numbering), so the loss is not fixed by the times alone.
 
 After an sdram reset the slices leave reset within a few sdram cycles of the
-release, the sequencer reopens their queues 16 ctrl cycles later, and the
+release, the sequencer reopens their queues 17 ctrl cycles later, and the
 planner clears its group bits at one ctrl cycle per group (6,144 cycles,
 123 µs at full size). A frame that starts within that time may or may not be
-taken.
+taken. The controllers run their power-up sequence again and take no request
+for the ``INIT_WAIT`` of 26,800 sdram cycles (201 µs) after the release (see
+the SDRAM controller chapter, Reset). A slice's pixel queue holds only
+13.6 µs of samples, so a frame that starts in the 78 µs between the end of
+the sweep and the first request taken can overflow its queue and be aborted.
 
 The rows of the table are decided by events inside the image, not by times at
 the pins, so a test must observe these events:
