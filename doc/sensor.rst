@@ -93,7 +93,10 @@ adds these assumptions about the sensor tile:
   slot after the last TRAIN slot. The word offsets are timed on that edge.
 * In an FS slot every lane carries FS (0xE38), so that the first FS after an
   alignment shows whether each lane is on its word boundary.
-* The skew between any two lanes is less than four word slots (48 bits).
+* The skew between any two lanes is at most 36 bits (three word slots). The
+  word offsets span three slots, and the late lane's own bit slip (0 to 11,
+  set by the bit phase) adds to the skew. A larger skew trains only at some
+  bit phases, and at the others training starts over without end.
 * TRAIN, once it starts after a sensor release, lasts at least 0.3 ms, which
   covers three sweeps of the eye scan (see Training time).
 * ``COLS`` is a multiple of 192, because a line must be a whole number of
@@ -133,10 +136,12 @@ LS cannot serve, because LS is FS rotated by one bit. The restart of CLKDIVF shi
 lane by the same amount, so the relative delays learned at training still
 hold.
 
-A restore that does not find two DATA words in a row within ``HUNT_SLOTS``
-slots (262,144 slots, 5.24 ms or 2.6 frame periods at full size) means that
-the saved taps no longer fit the link. The receiver then clears ``trained``,
-resets the common slip and trains again from the eye scan. At full size every
+After a sensor reset ``trained`` stays low until the restored alignment is
+found. The hunt after a sync fault keeps it set. A hunt that does not find
+two DATA words in a row within ``HUNT_SLOTS`` slots (262,144 slots, 5.24 ms
+or 2.6 frame periods at full size) means that the saved taps no longer fit
+the link. The receiver then clears ``trained`` if it was set, resets the
+common slip and trains again from the eye scan. At full size every
 frame period (2 ms) contains at least one line of DATA, so a restore with good
 taps never reaches the limit. The retraining needs TRAIN on the link, so the
 receiver waits in the scan until the sensor sends it. You see this as
@@ -651,6 +656,9 @@ Address         Access  Contents
 0x0400 + col    RW      offset of column ``col``: channel 1 in 27:16,
                         channel 0 in 11:0
 ==============  ======  ======================================================
+
+Registers 0x0005 to 0x0007 read 0, 0 and 18 from a sensor reset until the
+first frame starts.
 
 sensor_ctrl (ctrl domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
