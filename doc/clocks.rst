@@ -64,12 +64,15 @@ other clock. The design takes far more than that:
 * The clock monitor counts ``sclk_div`` in windows of 4,096 ctrl cycles and
   accepts 365 to 403 against a nominal 384, which is ±4.9 %. A 500 ppm offset
   moves the count by 0.2, so the margin is about 100 times the tolerance.
-* The frame watchdog of the corner turn fires after 1.5 learned periods and
-  learns the period again at every frame start. At 500 ppm a 2 ms frame
-  changes by 1 µs against a margin of 1 ms.
+* The frame watchdog of the corner turn fires 1.5 learned periods after a
+  frame start. The period is the mean of a window of 32 learned intervals,
+  and only a change of more than an eighth is learned again from two start
+  intervals (corner-turn chapter, Frame watchdog and Period changes). At
+  500 ppm a 2 ms frame changes by 1 µs against a margin of 1 ms.
 * No crossing FIFO runs near a rate ratio of one. Every reader drains faster
   than its writer fills, and the smallest margin is the SDRAM's, which
-  carries 3.7 of the 4.2 Gb/s it gives. A 500 ppm shift of the frame rate
+  carries 3.93 of the 5.97 Gb/s that the two devices give at 70% efficiency
+  (specification, SDRAM traffic). A 500 ppm shift of the frame rate
   against the oscillator takes 0.05 % of the load, so the FIFO depths only
   have to cover the bursts within a frame.
 * ``T_REFI`` is 1,040 sdram cycles, 7.800 µs at the nominal clock. With the
@@ -476,7 +479,8 @@ for 64 ctrl cycles, asserts the reset asynchronously, holds it for 32 ctrl
 cycles and releases it. The release passes a ``reset_sync`` on the rx clock,
 so with the clock stopped the rx logic stays in reset until the clock
 returns. ``STATUS`` bit 4 shows the sequence in the ctrl domain and is
-cleared at the release, so it does not show an rx domain that waits for its
+cleared when the crossings reopen after the release (control chapter,
+Register file), so it does not show an rx domain that waits for its
 clock. Bit 1 of ``RX_STATUS`` (rx clock running) does. Window 10 is in the
 eth domain and answers through every rx reset and every stop of the rx
 clock.
