@@ -172,8 +172,10 @@ Register file
 
 Every register is 32 bits wide on the bus and in the ctrl domain. Unused
 bits read 0, and writes to read-only registers are acknowledged and ignored.
-In the access column, W1 marks a bit that acts when 1 is written and reads
-0.
+An offset that the table does not list is not mapped. An access to it
+completes without error with the not-mapped status bit, a read returns 0 and
+a write is ignored. In the access column, W1 marks a bit that acts when 1 is
+written and reads 0.
 
 =======  =================  =======  ============  ================================================
 Offset   Name               Access   Reset         Contents
@@ -219,12 +221,17 @@ Offset   Name               Access   Reset         Contents
 Offsets are within window 0, so the bus address is the offset itself.
 The domain index of ``ctrl_pkg`` orders the reset bits: ``DOM_SENSOR`` 0,
 ``DOM_SDRAM`` 1, ``DOM_ETH`` 2, ``DOM_DET`` 3 and ``DOM_RX`` 4
-(``N_DOMAINS`` 5). An eth reset resets the rx domain too, so ``STATUS``
+(``N_DOMAINS`` 5). Each of ``STATUS`` bits 4:0 is set from the domain's
+reset request until its crossings reopen, 17 ctrl cycles after its reset is
+released. The domain's register window answers from the release on, while
+the bit is still set. An eth reset resets the rx domain too, so ``STATUS``
 bit 4 rises with bit 2.
 ``CONTROL`` bits 1 and 12:8 give one-cycle pulses in the ctrl domain
 (``run_start`` and the reset requests). ``run_enable``, ``trace_enable`` and
 ``run_start`` are ctrl-domain outputs of ``ctrl_core``, and each unit that
 uses one brings it into its own clock with ``sync_bit`` or ``pulse_sync``.
+Trace capture takes wells only while ``trace_enable`` is set (network
+chapter, Trace capture).
 
 ``STATUS`` bit 5 is a level made by ``net_rx`` in the eth domain and brought
 into ctrl with ``sync_bit``. It is 0 only while ``RX_STATUS`` bit 1 shows the
@@ -299,9 +306,8 @@ same in every build. ``t_start`` keeps a stride of eight per dye, so the 75
 registers of the eight-state build run from 0x100 to 0x14A. In the
 seven-state build (specification, A slower chemistry) the shadows hold 931
 bits, and the four offsets of p = 8 (0x132, 0x13A, 0x142 and 0x14A) have no
-register. Those four offsets and 0x14B to 0x1FE are not mapped. An access to
-them completes without error with the not-mapped status bit, a read returns
-0 and a write is ignored.
+register. Those four offsets and 0x14B to 0x1FE are not mapped, like every
+offset that the register table does not list.
 
 Firmware and register map versions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
