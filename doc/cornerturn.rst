@@ -276,7 +276,7 @@ in order. A report for a frame that is already resolved is dropped, and a
 slice whose oldest report is for a later frame is taken to have cut the frame
 being resolved. A done report of the other run epoch, or for a frame number
 that the planner has not given out, is ignored. The valid history holds one
-bit per ring slot for the last 256 resolved frames.
+bit for each of the last 256 resolved frames, by age (see Registers).
 
 A slice stops sending events while its 32 reports are waiting, and a start
 behind them then waits as well. The queue must therefore cover the lead that
@@ -1801,5 +1801,7 @@ Address  Contents
 0x000C   descriptor collisions in bits 15:0, status drops in bits 31:16
 0x000D   groups lost in a det reset, lane 1 in bits 31:16
 0x000E   period relearns since power-up, bits 15:0
-0x0010   valid history, 8 words, the most recent frame in bit 31 of 0x0017
+0x0010   valid history, 8 words, one bit per resolved frame by age. The
+         most recent frame is in bit 31 of 0x0017, each older one a bit
+         lower, and the oldest in bit 0 of 0x0010.
 =======  =================================================================
