@@ -313,9 +313,15 @@ RGMII
 ``mac_tx`` hands one byte per eth cycle to ``rgmii_tx``. Each data pin and
 TX_CTL is driven by an ODDRX1F on ``clk_eth``, with the low nibble and TX_EN
 on the rising edge and the high nibble and TX_EN xor TX_ER on the falling
-edge. TX_ER is always 0. TXC is ``clk_eth90`` forwarded through an ODDRX1F
-with D0 = 1 and D1 = 0, so the clock edges sit 2 ns after the data edges at
-the pins, in the middle of the data eye.
+edge. TXC is ``clk_eth90`` forwarded through an ODDRX1F with D0 = 1 and
+D1 = 0, so the clock edges sit 2 ns after the data edges at the pins, in the
+middle of the data eye.
+
+TX_ER is 0, except in the cycle in which an eth reset cuts a frame. The reset
+clears the DDR registers of ``rgmii_tx`` asynchronously at any point of the
+cycle, so the falling half can show TX_EN xor TX_ER low after a rising half
+with TX_EN high. The PHY takes this as TX_ER and sends an error, and the cut
+frame fails at the receiver as described under Reset.
 
 MDIO and PHY reset
 ------------------
@@ -577,9 +583,9 @@ ICMP echo request  Ethernet type 0x0800, IPv4 with a header of 20 bytes
                    Ethernet and IPv4 source of the request. It carries the
                    request's total length, identification, identifier,
                    sequence number and data, flags and fragment offset 0,
-                   TTL 64, ICMP type 0, the IPv4 header checksum computed
-                   again and the ICMP checksum updated for the type change
-                   (RFC 1624, equation 3). A reply shorter than 60 bytes
+                   TOS 0, TTL 64, ICMP type 0, the IPv4 header checksum
+                   computed again and the ICMP checksum updated for the type
+                   change (RFC 1624, equation 3). A reply shorter than 60 bytes
                    is padded with zeros.
 =================  ==========================================================
 
@@ -704,8 +710,8 @@ Offset   Name                      Access  Reset   Contents
                                                    while it runs
 0x049    ``LOOP_FRAMES``           RW      1,000   frames to send. 0 ends at once and passes.
 0x04A    ``LOOP_LENGTH``           RW      1,518   frame length with FCS in bits 10:0. A
-                                                   write below 64 stores 64, above 1,518
-                                                   stores 1,518.
+                                                   write whose bits 15:0 are below 64
+                                                   stores 64, above 1,518 stores 1,518.
 0x04B    ``LOOP_SEED``             RW      1       PRBS seed in bits 30:0
 0x04C    ``LOOP_STATUS``           R       0       bit 0 busy, bit 1 done, bit 2 pass, bit 3
                                                    refused, bit 4 aborted
@@ -817,6 +823,15 @@ has bit 1 set. The next frame uses the new list. To change the selection
 without a flagged frame, write it between frames, or accept one flagged
 frame.
 
+Trace capture takes wells only while ``CONTROL`` bit 2 (trace enable) is
+set. The bit reaches the sensor clock through ``sync_bit``. While it is
+clear, frames are still counted and numbered, but no sample is taken, so no
+datagram is sent. A frame in which the bit is cleared keeps the samples
+taken before the change and is closed at the next frame start, with bit 2
+set unless every entry had been matched. In a frame in which the bit is set,
+the entries of selected wells that passed before the change are passed over,
+so the frame carries bit 2 unless no selected well had passed yet.
+
 =================  ======  ==================================================
 Offset             Access  Register
 =================  ======  ==================================================
@@ -831,8 +846,10 @@ Every request is taken into a register first and answered four cycles after
 it is made.
 
 A sensor reset clears the counters, the output queue and the frame in
-progress, but it keeps the list, its length and the copies of entries 0 to 3,
-because they sit in the RAM and in flops without a reset. This also holds
+progress. The samples of that frame that had already crossed to the eth
+domain leave in a datagram with the old frame number and flag bit 2 when the
+next frame starts. The reset keeps the list, its length and the copies of
+entries 0 to 3, because they sit in the RAM and in flops without a reset. This also holds
 when the sensor clock stops first and the reset is asserted while it is
 stopped. Capture resumes at the first frame start after the release with
 frame number 0, and you need not write the selection again. Writing the length

@@ -269,8 +269,7 @@ suite in turn.
     crossing is closed (one loss can count twice, many can count once), and
     no case makes the crossing refuse a word. The IDDRX1F and DELAYG models
     have no delay, so the bench's two skew corners show the nibble order and
-    not the input timing. A `LOOP_LENGTH` write is clamped on bits 15:0, not
-    on the bits 10:0 that the register map names.
+    not the input timing.
 16. The SDRAM self-test enforces neither of the two conditions for a clean
     run after it: the run must begin with a run start, and the test must
     start after the last block status of the previous run has arrived
