@@ -174,9 +174,10 @@ clock ODDRX1F).
 
 ``sdram_cs_n`` is low in every cycle after reset, and an idle cycle is a NOP.
 The data outputs are driven in every cycle except those in which the device
-may drive the bus for a read. The enable turns off one cycle after a read
-reaches the pins and on again 12 cycles after it, which leaves one idle cycle
-on ``dq`` before a following write.
+may drive the bus for a read. The enable turns off at the clock edge at
+which a READ reaches the pins, half a period before the device samples it.
+It turns on again 11 edges after the last READ reached the pins, one cycle
+before the earliest following write can reach them.
 
 Between writes the bus carries the word of the last write. The data register
 is reset with the controller, so the bus carries 0 from ``init_done`` until
