@@ -324,7 +324,10 @@ The MDIO master runs on the ctrl clock, which is reset only at power-up, so
 the PHY keeps its configuration through every other reset. MDC is the ctrl
 clock divided by 20 (2.5 MHz). A transaction is a 32-bit preamble followed by
 a clause 22 frame. Output bits change while MDC is low, and the PHY's read
-data is sampled when MDC rises.
+data is sampled when MDC rises. The master drives D0 until the falling edge
+that follows its rising edge and releases the line there, so every bit it
+sends is held for half an MDC period (200 ns) after the PHY samples it.
+Busy falls at the same edge.
 
 =======  ======  ========================================================
 Offset   Access  Register

@@ -97,6 +97,12 @@ module mdio_master #(
         phy_mdio_o  <= frame[63];
         phy_mdio_oe <= !(read_op && bit_count >= 7'd46);
         frame       <= frame << 1;
+
+        // End on the falling edge after D0, so the PHY sees D0 held past its rising edge
+        if (bit_count == 7'd64) begin
+          busy        <= 1'b0;
+          phy_mdio_oe <= 1'b0;
+        end
       end
 
       // rising edge: sample the PHY's data of a read
@@ -105,10 +111,6 @@ module mdio_master #(
         if (read_op && bit_count >= 7'd48)
           read_data <= {read_data[14:0], mdio_sync[1]};
         bit_count <= bit_count + 7'd1;
-        if (bit_count == 7'd63) begin
-          busy        <= 1'b0;
-          phy_mdio_oe <= 1'b0;
-        end
       end
     end
   end
