@@ -687,6 +687,10 @@ two-flop synchronizer. The bits keep their meaning while the rx domain runs.
 While it is in reset or its clock is stopped the toggles stand still, so all
 three bits read 0 after the next window.
 
-The configuration port shifts mode 0, most significant bit first, and samples
-``sensor_cfg_miso`` on the rising edge of ``sensor_cfg_sck`` through a
-two-flop synchronizer.
+The configuration port shifts mode 0, most significant bit first, and takes
+the value that ``sensor_cfg_miso`` has at the rising edge of
+``sensor_cfg_sck``. The pin passes a two-flop synchronizer, so each bit is
+shifted in two ctrl cycles after its rising edge, and ``SPI_DATA`` bit 16
+reads 1 until the last bit is in. At every ``SPI_DIV`` the sensor must
+therefore drive MISO within ``SPI_DIV`` ctrl cycles of the falling edge, less
+the output and board delays.

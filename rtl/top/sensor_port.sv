@@ -34,12 +34,16 @@ module sensor_port (
   logic        spi_busy;
   logic        spi_hold;
   logic        spi_phase;
+  logic [1:0]  spi_capture;
+  logic        spi_active;
   logic        miso_sync;
   logic [2:0]  activity_sync, activity_last;
   logic        rxc_seen, rx_ctl_seen, rx_data_seen;
   logic [19:0] window;
 
   sync_bit miso_in (.clk(clk), .d(sensor_cfg_miso), .q(miso_sync));
+
+  assign spi_active = spi_busy || spi_capture[1];
 
   // Register access and SPI byte engine
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,6 +63,7 @@ module sensor_port (
       spi_busy        <= 1'b0;
       spi_hold        <= 1'b0;
       spi_phase       <= 1'b0;
+      spi_capture     <= '0;
     end else begin
       lb_ack <= lb_req;
 
@@ -66,7 +71,7 @@ module sensor_port (
         case (lb_addr[11:0])
           R_PINS: {sensor_en, sensor_rst_n} <= lb_wdata[1:0];
           R_SPI_DIV: spi_divider <= (lb_wdata[15:0] == 16'd0) ? 16'd1 : lb_wdata[15:0];
-          R_SPI_DATA: if (!spi_busy) begin
+          R_SPI_DATA: if (!spi_active) begin
             spi_shift       <= lb_wdata[7:0];
             spi_hold        <= lb_wdata[8];
             spi_busy        <= 1'b1;
@@ -83,12 +88,19 @@ module sensor_port (
       if (lb_req && !lb_we) begin
         case (lb_addr[11:0])
           R_PINS:     lb_rdata <= {30'd0, sensor_en, sensor_rst_n};
-          R_SPI_DATA: lb_rdata <= {15'd0, spi_busy, 8'd0, spi_received};
+          R_SPI_DATA: lb_rdata <= {15'd0, spi_active, 8'd0, spi_received};
           R_SPI_DIV:  lb_rdata <= {16'd0, spi_divider};
           R_PHY_RX:   lb_rdata <= {29'd0, rx_data_seen, rx_ctl_seen, rxc_seen};
           default:    lb_rdata <= '0;
         endcase
       end
+
+      // Take MISO as it was when SCK rose. The synchronizer delays it by two
+      // cycles, so the bit is shifted in two cycles after the rising edge, and
+      // busy reads 1 until the last bit is in.
+      spi_capture <= {spi_capture[0], 1'b0};
+      if (spi_capture[1])
+        spi_received <= {spi_received[6:0], miso_sync};
 
       // shift one bit per two divider periods, mode 0
       if (spi_busy) begin
@@ -98,7 +110,7 @@ module sensor_port (
           spi_phase <= !spi_phase;
           if (!spi_phase) begin
             sensor_cfg_sck <= 1'b1;
-            spi_received   <= {spi_received[6:0], miso_sync};
+            spi_capture[0] <= 1'b1;
           end else begin
             sensor_cfg_sck <= 1'b0;
             if (spi_bit == 3'd0) begin
