@@ -750,6 +750,7 @@ Port                   Dir    Function
 ``out_data[31:0]``     out
 ``out_first``          out    frame number word
 ``out_last``           out    trailer word
+``out_open``           in     the FIFO's write side is open (``wr_open``)
 =====================  =====  ==============================================
 
 The selection is a list of well indices in strictly increasing order. At each
@@ -811,7 +812,16 @@ there is room, with bits 0 and 2 set. A datagram with fewer samples than the
 list therefore always carries bit 2. The FIFO also refuses words while its
 eth side is closed for an eth reset. A frame whose first word finds no room
 is skipped whole and counted. Every frame starts without a drop, whatever
-the frame before it lost. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
+the frame before it lost.
+
+An eth reset flushes the words that sit in the FIFO, and the packetizer
+drops every sample of a frame whose first word it has not taken. When
+``out_open`` falls while the first word of the current frame has left the
+output queue, trace capture therefore writes the frame number word again
+ahead of the frame's next sample, and sets bits 0 and 2 in the frame's
+trailer. The frame leaves as a datagram with the samples captured after the
+FIFO reopened. A frame whose first word is still in the output queue when
+the FIFO closes is not touched, because the queue is not flushed. Flag bit 0 of the trailer is flag bit 0 of the frame's last trace
 datagram, and likewise for bits 1 and 2.
 
 If you write the list or its length during a frame, the frame is captured
@@ -882,8 +892,12 @@ parameters of the image and ``net_top``, with the top-level bench's frame of
 applies 24 eth resets at different points of a frame, each in the order of
 the reset sequencer (close the FIFO's write port, wait for ``wr_open`` to
 fall, reset, release, reopen). Every datagram must hold the whole selection
-with no flag, or fewer samples with bit 2. Whole frames must resume after
-every reset, and no word may enter the FIFO while its eth side is closed.
+with no flag, or a run of entries in list order with bit 2. A run that
+starts past entry 0 belongs to a frame cut by a reset and must carry bit 0
+as well, and at least one such datagram must arrive. Whole frames must
+resume after every reset, and no word may enter the FIFO while its eth side
+is closed. With the trace capture of commit a48be86 no frame cut by a reset
+leaves a datagram, so the check of the cut frame fails.
 With the trace capture of commit a61754c the first two checks fail: the
 frame cut by the tenth reset carries only bit 0, and no frame arrives after
 it. With the FIFO of that commit the third fails, because its write slice

@@ -589,6 +589,8 @@ eth        The records that had entered the record FIFOs and had not
            reached the host are lost: those in the FIFOs, which the flush
            round discards, those in the packetizer's rings and the datagram
            in flight. A record that its lane writes after the reset arrives.
+           The trace frame that was crossing leaves with the samples
+           captured after the reopening and flag bits 0 and 2.
            No frame is lost.
 rx         The frame being received is cut and counted as dropped, and a PAUSE
            or request in it is lost. The pause timer, the held replies and the

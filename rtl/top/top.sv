@@ -230,6 +230,7 @@ module top
   );
 
   logic        trace_valid, trace_ready, trace_first, trace_last;
+  logic        trace_wr_open, trace_rd_open;
   logic [31:0] trace_data;
   logic        trace_enable_sensor;
 
@@ -242,7 +243,7 @@ module top
     .lb_req(lb_req[4]), .lb_we(lb_we[4]), .lb_addr(lb_addr[4]), .lb_wdata(lb_wdata[4]),
     .lb_ack(lb_ack[4]), .lb_rdata(lb_rdata[4]),
     .out_valid(trace_valid), .out_ready(trace_ready), .out_data(trace_data),
-    .out_first(trace_first), .out_last(trace_last)
+    .out_first(trace_first), .out_last(trace_last), .out_open(trace_wr_open)
   );
 
   // Trace crossing, sensor to eth. The sensor-side writer takes a ready from
@@ -253,7 +254,6 @@ module top
   // an eth cycle at the out-of-context target.
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
-  logic        trace_wr_open, trace_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),

@@ -24,7 +24,8 @@ module trace_capture #(
   input  logic        out_ready,
   output logic [31:0] out_data,
   output logic        out_first,
-  output logic        out_last
+  output logic        out_last,
+  input  logic        out_open
 );
 
   localparam int INDEX_W = $clog2(LIST_MAX);
@@ -495,6 +496,12 @@ module trace_capture #(
   logic [10:0] sample_count;
   logic        dropping;
   logic        skipping;
+  logic        cut;
+  logic        announce;
+  logic        resend;
+  logic [2:0]  firsts_queued;
+  logic        first_queued;
+  logic        closed_cut;
   logic        write_trailer;
   logic        write_first;
   logic        write_sample;
@@ -511,9 +518,17 @@ module trace_capture #(
   assign frame_dropping = dropping && !event_first;
   assign frame_skipping = event_first ? !write_first : skipping;
 
+  // A closing FIFO cuts the frame whose first word has left the queue,
+  // because an eth reset flushes the words already in the FIFO and the
+  // packetizer drops samples of a frame that it has not opened. Write the
+  // frame number again ahead of the frame's next sample, and flag the frame.
+  assign first_queued = firsts_queued != '0 || write_first;
+  assign closed_cut   = !out_open && !first_queued;
+  assign resend       = announce && event_sample && !dropping && !skipping;
+
   // Decide what enters the queue this cycle
   assign write_trailer = event_trailer && !skipping;
-  assign write_first   = event_first && queue_used <= 4'(QUEUE_DEPTH - 3);
+  assign write_first   = (event_first || resend) && queue_used <= 4'(QUEUE_DEPTH - 3);
   assign write_sample  = event_sample && !frame_dropping && !frame_skipping && queue_used <= 4'(QUEUE_DEPTH - 4);
 
   // Rotate the one-hot allocation pointer by zero to three places
@@ -527,7 +542,7 @@ module trace_capture #(
   // place's write enable is a single LUT of flops
   always_ff @(posedge clk) begin
     staged_words[0] <= '{first: 1'b0, last: 1'b1,
-                         data: {5'd0, sample_count, 13'd0, event_incomplete || dropping, event_changed, dropping}};
+                         data: {5'd0, sample_count, 13'd0, event_incomplete || dropping || cut, event_changed, dropping || cut}};
     staged_words[1] <= '{first: 1'b1, last: 1'b0, data: frame_count - 32'd1};
     staged_words[2] <= '{first: 1'b0, last: 1'b0, data: {8'd0, event_raw}};
 
@@ -555,6 +570,9 @@ module trace_capture #(
       sample_count    <= '0;
       dropping        <= 1'b0;
       skipping        <= 1'b0;
+      cut             <= 1'b0;
+      announce        <= 1'b0;
+      firsts_queued   <= '0;
       skipped_count   <= '0;
       truncated_count <= '0;
     end else begin
@@ -566,7 +584,7 @@ module trace_capture #(
       queue_used  <= queue_used + 4'(write_trailer) + 4'(write_first) + 4'(write_sample) - 4'(queue_pop);
 
       // count the samples of the frame and stop at the first one that does not fit
-      if (write_first) begin
+      if (write_first && event_first) begin
         sample_count <= 11'(write_sample);
         dropping     <= 1'b0;
       end else if (write_sample) begin
@@ -576,6 +594,11 @@ module trace_capture #(
         dropping        <= 1'b1;
         truncated_count <= truncated_count + 32'd1;
       end
+
+      // mark the frame in progress when the FIFO closes, until the next frame starts
+      firsts_queued <= firsts_queued + 3'(write_first) - 3'(queue_pop && out_first);
+      cut           <= closed_cut || (cut && !event_first);
+      announce      <= closed_cut || (announce && !write_first);
 
       // a frame whose first word does not fit is skipped whole
       if (event_first && !write_first) begin

@@ -45,6 +45,7 @@ module full_rate_top (
 
   // Trace capture on the sensor clock
   logic        trace_valid, trace_ready, trace_first, trace_last;
+  logic        trace_wr_open, trace_rd_open;
   logic [31:0] trace_data;
 
   trace_capture trace (
@@ -52,7 +53,7 @@ module full_rate_top (
     .tap_valid, .tap_well, .tap_frame_start, .tap_raw,
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,
     .out_valid(trace_valid), .out_ready(trace_ready), .out_data(trace_data),
-    .out_first(trace_first), .out_last(trace_last)
+    .out_first(trace_first), .out_last(trace_last), .out_open(trace_wr_open)
   );
 
   assign trace_fifo_full = trace_valid && !trace_ready;
@@ -60,7 +61,6 @@ module full_rate_top (
   // Trace crossing, built as in the top level
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
-  logic        trace_wr_open, trace_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(clk_sensor), .wr_rst_n(!rst_sensor), .wr_hold(1'b0),

@@ -18,6 +18,7 @@ module tb_trace;
   logic [31:0] lb_rdata;
   logic        out_valid;
   logic        out_ready = 1;
+  logic        out_open = 1;
   logic [31:0] out_data;
   logic        out_first;
   logic        out_last;

@@ -53,6 +53,7 @@ module tb_trace_path;
   logic [31:0] lb_rdata;
 
   logic        trace_valid, trace_ready, trace_first, trace_last;
+  logic        trace_wr_open, trace_rd_open;
   logic [31:0] trace_data;
 
   trace_capture capture (
@@ -60,13 +61,12 @@ module tb_trace_path;
     .tap_valid, .tap_well, .tap_frame_start, .tap_raw,
     .lb_req, .lb_we, .lb_addr, .lb_wdata, .lb_ack, .lb_rdata,
     .out_valid(trace_valid), .out_ready(trace_ready), .out_data(trace_data),
-    .out_first(trace_first), .out_last(trace_last)
+    .out_first(trace_first), .out_last(trace_last), .out_open(trace_wr_open)
   );
 
   // Trace crossing with the parameters of the image
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
-  logic        trace_wr_open, trace_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_n), .wr_hold(eth_hold),
@@ -140,10 +140,12 @@ module tb_trace_path;
   endfunction
 
   // Each datagram must hold the whole selection of one frame, or carry
-  // flag bit 2 with the entries it reached, in list order
+  // flag bit 2 with a run of entries in list order. A run that starts past
+  // entry 0 belongs to a frame cut by an eth reset and must carry bit 0 too.
   int datagrams = 0;
   int whole = 0;
   int flagged = 0;
+  int resumed = 0;
   int last_frame = -1;
   int whole_after_reset = 0;
   logic eth_was_reset = 0;
@@ -157,7 +159,8 @@ module tb_trace_path;
   function automatic void check_datagrams();
     while (rx.payload_sizes.size() != 0) begin
       int size = rx.payload_sizes.pop_front();
-      int kind, frame, count, part, flags, stimulus;
+      int kind, frame, count, part, flags, stimulus, first_entry;
+      logic [23:0] samples [LIST_SIZE];
       void'(take(3));
       kind = take(1);
       void'(take(4));
@@ -174,17 +177,23 @@ module tb_trace_path;
 
       // The capture numbers frames from 0 at its reset, as the stimulus does
       stimulus = frame;
-      for (int i = 0; i < count; i++) begin
-        logic [23:0] sample = 24'(take(3));
-        if (sample != raw_value(stimulus, LIST[i]))
-          mismatch($sformatf("frame %0d sample %0d is %06x, expected well %0d (%06x)", frame, i, sample,
-                             LIST[i], raw_value(stimulus, LIST[i])));
-      end
+      for (int i = 0; i < count; i++) samples[i] = 24'(take(3));
+
+      // Find the entry of the first sample
+      first_entry = 0;
+      for (int k = LIST_SIZE - count; k > 0; k--)
+        if (samples[0] == raw_value(stimulus, LIST[k])) first_entry = k;
+
+      for (int i = 0; i < count; i++)
+        if (samples[i] != raw_value(stimulus, LIST[first_entry + i]))
+          mismatch($sformatf("frame %0d sample %0d is %06x, expected well %0d (%06x)", frame, i, samples[i],
+                             LIST[first_entry + i], raw_value(stimulus, LIST[first_entry + i])));
       if (count == LIST_SIZE && flags == 0) begin
         whole++;
         if (eth_was_reset) whole_after_reset++;
-      end else if (count < LIST_SIZE && flags[2]) begin
+      end else if (count < LIST_SIZE && flags[2] && (first_entry == 0 || flags[0])) begin
         flagged++;
+        if (first_entry != 0) resumed++;
       end else begin
         mismatch($sformatf("frame %0d: %0d of %0d samples, flags %02x", frame, count, LIST_SIZE, flags));
       end
@@ -286,10 +295,11 @@ module tb_trace_path;
     check("reset: no word entered the crossing while its eth side was closed", closed_writes == 0);
     check("reset: every datagram whole, or flagged with bit 2 when short", mismatches == mismatches_before);
     check("reset: whole frames resume after every reset", whole_after_reset >= 24 * 2);
+    check("reset: a frame cut by a reset leaves with its samples after the reopening", resumed >= 1);
     check("frames with a good FCS pass the IPv4 and UDP checks", rx.errors == 0);
 
-    $display("%0d datagrams, %0d whole frames (%0d after a reset), %0d flagged, %0d frames cut by the resets, %0d writes while closed, %0d mismatches",
-             datagrams, whole, whole_after_reset, flagged, rx.frames_bad, closed_writes, mismatches);
+    $display("%0d datagrams, %0d whole frames (%0d after a reset), %0d flagged (%0d resumed in mid-list), %0d frames cut by the resets, %0d writes while closed, %0d mismatches",
+             datagrams, whole, whole_after_reset, flagged, resumed, rx.frames_bad, closed_writes, mismatches);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
