@@ -207,6 +207,40 @@ here with the routed delay bound it needs.
      - Ethernet link not up at 1000 Mb/s (``STATUS`` bit 5)
      - ``sync_bit``, a level
      - none, a level
+   * - eth and det PLLs
+     - ctrl
+     - PLL locked (``status_async`` bits 0 and 1, ``STATUS`` bits 8 and 9)
+     - ``sync_bit`` in ``regfile``, levels
+     - none, levels
+   * - sdram
+     - ctrl
+     - SDRAM A and B initialized (``status_async`` bits 2 and 3, ``STATUS``
+       bits 10 and 11)
+     - ``sync_bit`` in ``regfile``, levels
+     - none, levels
+   * - sensor
+     - ctrl
+     - receiver trained and aligned (``status_async`` bits 4 and 5,
+       ``STATUS`` bits 12 and 13)
+     - ``sync_bit`` in ``regfile``, levels
+     - none, levels
+   * - sensor
+     - ctrl
+     - sync fault (``status_async`` bit 6, ``STATUS`` bit 14)
+     - ``sync_bit`` in ``regfile`` and a latch in ctrl, because the receiver
+       holds the fault only until the recovery resets the sensor domain
+     - none. The fault is held until the sensor reset, which the ctrl
+       domain asserts only after it has seen the fault through a
+       synchronizer of its own.
+   * - sensor
+     - ctrl
+     - pixel overflow (``status_async`` bit 7, ``STATUS`` bit 15)
+     - every one-cycle ``overflow`` pulse is stretched to a level of 8
+       sensor cycles (53 ns) by a flop in the sensor domain, then
+       ``sync_bit`` in ``regfile`` and a latch in ctrl
+     - none. The level lasts longer than two ctrl periods (40 ns), so at
+       least one ctrl edge samples it away from its edges, whatever the
+       routed delay.
    * - eth
      - rx
      - own MAC address for the address filter (48 bits)

@@ -173,7 +173,7 @@ Register file
 Every register is 32 bits wide on the bus and in the ctrl domain. Unused
 bits read 0, and writes to read-only registers are acknowledged and ignored.
 In the access column, W1 marks a bit that acts when 1 is written and reads
-0.
+0, and W1C a bit that is cleared when 1 is written to it.
 
 =======  =================  =======  ============  ================================================
 Offset   Name               Access   Reset         Contents
@@ -183,11 +183,12 @@ Offset   Name               Access   Reset         Contents
 0x002    ``CONTROL``        RW, W1   0             bit 0 run enable, bit 1 run start (W1), bit 2
                                                    trace enable, bits 12:8 reset the sensor,
                                                    sdram, eth, det or rx domain (W1)
-0x003    ``STATUS``         R        \             bits 4:0 domain in reset (sensor, sdram, eth,
+0x003    ``STATUS``         R, W1C   \             bits 4:0 domain in reset (sensor, sdram, eth,
                                                    det, rx), bit 5 Ethernet link not up at
                                                    1000 Mb/s full duplex (below), bits 15:8
-                                                   ``status_async``, bit 16 parameter apply
-                                                   pending, bit 17 active parameter bank
+                                                   ``status_async`` (below, 15:14 W1C), bit 16
+                                                   parameter apply pending, bit 17 active
+                                                   parameter bank
 0x004    ``IRQ_MASK``       RW       0             ``mcu_irq`` is high while any ``STATUS`` bit
                                                    under a mask bit is high
 0x005    ``SCRATCH``        RW       0             no function
@@ -236,6 +237,47 @@ first good status has arrived, so you set its ``IRQ_MASK`` bit only after
 the link is up (network chapter, PHY bring-up). Datagrams sent while the
 bit is 1 do not reach the host and are counted nowhere in the image. Run
 control sees them as a gap in the datagram sequence numbers.
+
+``STATUS`` bits 15:8 come from ``status_async`` of the top level.
+
+===  ===================  ======  ====================================================
+Bit  Name                 Access  Set while
+===  ===================  ======  ====================================================
+8    eth PLL locked       R       ``eth_pll`` is locked
+9    det PLL locked       R       ``det_pll`` is locked
+10   SDRAM A initialized  R       device A has finished its power-up sequence
+                                  (``init_done`` of its controller)
+11   SDRAM B initialized  R       as bit 10, for device B
+12   trained              R       the sensor receiver is trained
+13   aligned              R       the sensor receiver is aligned
+14   sync fault           W1C     latched: the sensor receiver has seen a frame
+                                  sequence fault since the bit was last cleared
+15   pixel overflow       W1C     latched: ``frame_cond`` has lost a pixel word
+                                  since the bit was last cleared
+===  ===================  ======  ====================================================
+
+Bits 8 to 13 are levels, each taken into ctrl through a two-flop
+synchronizer, so a read shows the state of about two ctrl cycles earlier.
+
+Bits 14 and 15 are latched because their sources are short. A sync fault
+holds ``rx_sync_fault`` only until the recovery resets the sensor domain,
+a few ctrl cycles later, and each lost word gives a one-cycle ``overflow``
+pulse at 150 MHz. Every overflow is stretched in the sensor domain to a level
+of 8 sensor cycles (53 ns), longer than two ctrl periods, so the synchronizer
+samples each one. A latched bit is set in every ctrl cycle in which its
+synchronized input is 1, and it stays 1 until you write ``STATUS`` with that
+bit set. Writing 0 leaves it unchanged, so you clear what you have seen by
+writing back the value that you read. If the input sets the bit in the
+cycle of the clearing write, the bit stays 1, so an event after the write is
+never lost. Bit 15 reads 1 at most 6 ctrl cycles (120 ns) after the sensor
+cycle in which the word was lost, and bit 14 at most 4 ctrl cycles after
+``rx_sync_fault`` rises. ``mcu_irq`` follows one ctrl cycle later and stays
+high until the bit is cleared. The number of events is kept in the frame
+conditioning overflow count and the ``sensor_ctrl`` sync fault count. Only a
+ctrl reset clears the latches, so they keep their value through every
+domain reset. Note that the stretch holds its level while the sensor clock is
+stopped, so bit 15 cannot be cleared until the sensor clock has run for 8
+cycles after the last overflow.
 
 Settings groups
 ~~~~~~~~~~~~~~~
@@ -536,7 +578,8 @@ Port                              Dir   Domain   Function
 ``far_open[4:0]``                 in    async    OR of the far sides' open flags
 ``run_enable``, ``run_start``,    out   ctrl     ``CONTROL`` bits
 ``trace_enable``
-``status_async[7:0]``             in    async    status bits for ``STATUS`` 15:8
+``status_async[7:0]``             in    async    status bits for ``STATUS`` 15:8, each
+                                                   a level (bit 7 the stretched overflow)
 ``lb_clk[11:0]``, ``lb_rst_n``    in    window   clock and synchronized reset per window
 ``lb_req``, ``lb_we``,            out   window   local bus per window
 ``lb_addr``, ``lb_wdata``

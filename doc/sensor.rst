@@ -306,7 +306,8 @@ Overflow
 
 ``frame_cond`` cannot stall the sensor. A word that is presented on
 ``pix_valid`` while ``pix_ready`` is low is lost. This is an overflow: it is
-counted, ``overflow`` pulses, and the rest of the frame is dropped and closed
+counted, ``overflow`` pulses and sets the latched ``STATUS`` bit 15 (control
+chapter, Register file), and the rest of the frame is dropped and closed
 with PIX_FRAME_ABORT. The abort word is the only word that is held until
 ``pix_ready`` returns. A frame that starts while an abort word is still
 waiting is dropped whole and counted as skipped. After a sensor reset the

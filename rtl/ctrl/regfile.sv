@@ -45,6 +45,8 @@ module regfile
 );
 
   logic [7:0]  status_sync;
+  logic [1:0]  status_latched;
+  logic [1:0]  status_clear;
   logic        link_down;
   logic [31:0] status, irq_mask, scratch;
   logic        hit, shadow_hit, fixed_hit;
@@ -72,7 +74,17 @@ module regfile
   sync_bit #(.WIDTH(8)) status_in_sync (.clk(clk), .d(status_async), .q(status_sync));
   sync_bit #(.INIT(1'b1)) link_down_sync (.clk(clk), .d(link_down_async), .q(link_down));
 
-  assign status = {14'd0, det_bank, det_pending, status_sync, 2'd0, link_down, domain_in_reset};
+  assign status = {14'd0, det_bank, det_pending, status_latched, status_sync[5:0], 2'd0, link_down, domain_in_reset};
+
+  // Latch the pixel overflow and the sync fault until 1 is written to their
+  // STATUS bit, because both last only a few cycles at the synchronizer. A
+  // set in the cycle of the clearing write wins.
+  assign status_clear = (write && addr == R_STATUS) ? wdata[15:14] : 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) status_latched <= '0;
+    else status_latched <= status_sync[7:6] | (status_latched & ~status_clear);
+  end
 
   // Decode a read and flag offsets with no register
   always_comb begin

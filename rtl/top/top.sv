@@ -543,8 +543,23 @@ module top
     .sensor_rst_n, .sensor_en, .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso, .sensor_cfg_cs_n
   );
 
+  // Stretch each overflow pulse to 8 sensor cycles, longer than two ctrl
+  // periods, so the level synchronizer of the register file sees every one.
+  // The stretch has no reset, so a sensor reset right after an overflow
+  // cannot cut it short.
+  /* verilator lint_off PROCASSINIT */  // power-up values replace a reset here
+  logic [2:0] overflow_hold = '0;
+  logic       overflow_level = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sclk) begin
+    if (pix_overflow) overflow_hold <= '1;
+    else if (overflow_hold != '0) overflow_hold <= overflow_hold - 3'd1;
+    overflow_level <= pix_overflow || overflow_hold != '0;
+  end
+
   // Status into the register file
-  assign status_async = {pix_overflow, rx_sync_fault, rx_aligned, rx_trained,
+  assign status_async = {overflow_level, rx_sync_fault, rx_aligned, rx_trained,
                          sdram_init_done[1], sdram_init_done[0], det_locked, eth_locked};
 
   // Read-only windows ignore the write fields
