@@ -267,9 +267,9 @@ of 8 sensor cycles (53 ns), longer than two ctrl periods, so the synchronizer
 samples each one. A latched bit is set in every ctrl cycle in which its
 synchronized input is 1, and it stays 1 until you write ``STATUS`` with that
 bit set. Writing 0 leaves it unchanged, so you clear what you have seen by
-writing back the value that you read. If the input sets the bit in the
-cycle of the clearing write, the bit stays 1, so an event after the write is
-never lost. Bit 15 reads 1 at most 6 ctrl cycles (120 ns) after the sensor
+writing back the value that you read. The clear acts in the ctrl cycle
+after the write, and if the input sets the bit in that cycle, the bit stays
+1, so an event after the write is never lost. Bit 15 reads 1 at most 6 ctrl cycles (120 ns) after the sensor
 cycle in which the word was lost, and bit 14 at most 4 ctrl cycles after
 ``rx_sync_fault`` rises. ``mcu_irq`` follows one ctrl cycle later and stays
 high until the bit is cleared. The number of events is kept in the frame

@@ -77,10 +77,8 @@ module regfile
   assign status = {14'd0, det_bank, det_pending, status_latched, status_sync[5:0], 2'd0, link_down, domain_in_reset};
 
   // Latch the pixel overflow and the sync fault until 1 is written to their
-  // STATUS bit, because both last only a few cycles at the synchronizer. A
-  // set in the cycle of the clearing write wins.
-  assign status_clear = (write && addr == R_STATUS) ? wdata[15:14] : 2'b00;
-
+  // STATUS bit, because both last only a few cycles at the synchronizer. The
+  // clear acts in the cycle after the write, and a set in that cycle wins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) status_latched <= '0;
     else status_latched <= status_sync[7:6] | (status_latched & ~status_clear);
@@ -206,6 +204,7 @@ module regfile
       sensor_load      <= 1'b0;
       det_apply        <= 1'b0;
       mcu_irq          <= 1'b0;
+      status_clear     <= '0;
       boot             <= 1'b1;
     end else begin
       run_start        <= 1'b0;
@@ -217,6 +216,7 @@ module regfile
       sensor_load      <= boot;
       det_apply        <= 1'b0;
       mcu_irq          <= |(status & irq_mask);
+      status_clear     <= '0;
 
       if (write) begin
         case (addr)
@@ -226,6 +226,7 @@ module regfile
             trace_enable     <= wdata[2];
             domain_reset_req <= wdata[8 +: N_DOMAINS];
           end
+          R_STATUS:        status_clear <= wdata[15:14];
           R_IRQ_MASK:      irq_mask <= wdata;
           R_SCRATCH:       scratch <= wdata;
 
