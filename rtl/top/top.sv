@@ -230,6 +230,7 @@ module top
   );
 
   logic        trace_valid, trace_ready, trace_first, trace_last;
+  logic        trace_wr_open, trace_rd_open;
   logic [31:0] trace_data;
   logic        trace_enable_sensor;
 
@@ -242,7 +243,7 @@ module top
     .lb_req(lb_req[4]), .lb_we(lb_we[4]), .lb_addr(lb_addr[4]), .lb_wdata(lb_wdata[4]),
     .lb_ack(lb_ack[4]), .lb_rdata(lb_rdata[4]),
     .out_valid(trace_valid), .out_ready(trace_ready), .out_data(trace_data),
-    .out_first(trace_first), .out_last(trace_last)
+    .out_first(trace_first), .out_last(trace_last), .out_open(trace_wr_open)
   );
 
   // Trace crossing, sensor to eth. The sensor-side writer takes a ready from
@@ -253,7 +254,6 @@ module top
   // an eth cycle at the out-of-context target.
   logic        eth_trace_valid, eth_trace_ready;
   logic [33:0] eth_trace_word;
-  logic        trace_wr_open, trace_rd_open;
 
   async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
     .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
@@ -543,8 +543,23 @@ module top
     .sensor_rst_n, .sensor_en, .sensor_cfg_sck, .sensor_cfg_mosi, .sensor_cfg_miso, .sensor_cfg_cs_n
   );
 
+  // Stretch each overflow pulse to 8 sensor cycles, longer than two ctrl
+  // periods, so the level synchronizer of the register file sees every one.
+  // The stretch has no reset, so a sensor reset right after an overflow
+  // cannot cut it short.
+  /* verilator lint_off PROCASSINIT */  // power-up values replace a reset here
+  logic [2:0] overflow_hold = '0;
+  logic       overflow_level = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sclk) begin
+    if (pix_overflow) overflow_hold <= '1;
+    else if (overflow_hold != '0) overflow_hold <= overflow_hold - 3'd1;
+    overflow_level <= pix_overflow || overflow_hold != '0;
+  end
+
   // Status into the register file
-  assign status_async = {pix_overflow, rx_sync_fault, rx_aligned, rx_trained,
+  assign status_async = {overflow_level, rx_sync_fault, rx_aligned, rx_trained,
                          sdram_init_done[1], sdram_init_done[0], det_locked, eth_locked};
 
   // Read-only windows ignore the write fields
