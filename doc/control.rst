@@ -626,6 +626,14 @@ Testbench                   Planted fault                            Result
                                                                      refused
 ==========================  =======================================  ==========================
 
+``tb/sensor_port/run.sh`` runs ``tb_sensor_port``, the bench of window 6,
+with Verilator. Its configuration device is a mode-0 slave that puts bit 7
+of its answer on MISO when ``sensor_cfg_cs_n`` falls and each later bit 1 ns
+after a falling edge of ``sensor_cfg_sck``. The bench checks the pins,
+``SPI_DIV`` 0 read back as 1, one byte each way at ``SPI_DIV`` 0, 1, 2, 3, 25
+and 65,535, the select held by bit 8, and the receive activity bits in a
+busy and in a quiet window.
+
 The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``.
 
 FIFO proof

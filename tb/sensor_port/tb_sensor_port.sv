@@ -15,14 +15,20 @@ module tb_sensor_port;
 
   sensor_port dut (.*);
 
-  // device model: shift in MOSI on the rising edge, answer with the previous byte inverted
-  logic [7:0] device_in = '0, device_out = 8'hA5;
+  // Mode-0 device: MOSI is taken on the rising edge. Bit 7 of the answer goes
+  // out when CS_N falls, and each later bit 1 ns after a falling SCK edge, so
+  // MISO changes as early as a mode-0 slave may change it.
+  logic [7:0] device_in = '0, device_answer = 8'hA5, device_out = '0;
   int         device_bits = 0;
-  assign sensor_cfg_miso = device_out[7];
+  assign #1 sensor_cfg_miso = device_out[7];
   always @(posedge sensor_cfg_sck) if (!sensor_cfg_cs_n) device_in <= {device_in[6:0], sensor_cfg_mosi};
+  always @(negedge sensor_cfg_cs_n) begin
+    device_out  <= device_answer;
+    device_bits = 0;
+  end
   always @(negedge sensor_cfg_sck) if (!sensor_cfg_cs_n) begin
-    device_out <= {device_out[6:0], 1'b0};
     device_bits++;
+    device_out <= (device_bits % 8 == 0) ? device_answer : {device_out[6:0], 1'b0};
   end
 
   task automatic check(input bit ok, input string what);
@@ -48,6 +54,8 @@ module tb_sensor_port;
   endtask
 
   logic [31:0] value;
+  int          dividers [6] = '{0, 1, 2, 3, 25, 65535};
+  logic [7:0]  answers [6] = '{8'h82, 8'h82, 8'h82, 8'h5A, 8'hC3, 8'h81};
 
   initial begin
     repeat (4) @(posedge clk);
@@ -74,6 +82,20 @@ module tb_sensor_port;
     access(1, 16'h0001, 32'h0000_0055, value);
     do access(0, 16'h0001, 0, value); while (value[16]);
     check(sensor_cfg_cs_n && device_in == 8'h55, "select released after a byte with bit 8 clear");
+
+    // one byte each way at every kind of divider, 0 taken as 1
+    foreach (dividers[i]) begin
+      logic [7:0] answer;
+      answer = answers[i];
+      device_answer = answer;
+      access(1, 16'h0002, 32'(dividers[i]), value);
+      access(1, 16'h0001, 32'h0000_005A, value);
+      do access(0, 16'h0001, 0, value); while (value[16]);
+      check(device_in == 8'h5A && value[7:0] == answer,
+            $sformatf("divider %0d: device received %02h, port received %02h for %02h sent",
+                      dividers[i], device_in, value[7:0], answer));
+    end
+    access(1, 16'h0002, 32'd25, value);
 
     // receive activity in one publish window: clock and RX_CTL toggles
     repeat (25) begin
