@@ -862,6 +862,12 @@ interframe gap                  12 bytes between back-to-back frames
 eth reset in mid-frame          no ``ready`` during reset, the cut frame
                                 fails its FCS, the next datagram has
                                 sequence 0 and everything after it arrives
+MDIO                            a write and read of 0xA5C3 to register 4 and
+                                of 0x1340 to register 0 read back as
+                                written. The PHY model takes each bit 180 ns
+                                after the rising edge of MDC, and the
+                                station's side of the line must not change
+                                from 180 ns before that edge until then.
 ==============================  ============================================
 
 ``tb_trace`` checks trace capture against the selection on frames of 12,288

@@ -1,5 +1,10 @@
 // PHY management port model
-module phy_mdio_model (
+`timescale 1ns / 1ps
+module phy_mdio_model #(
+  // setup and hold at the PHY, from the external interface timing budget
+  parameter real SETUP_NS = 180.0,
+  parameter real HOLD_NS  = 180.0
+) (
   input  logic mdc,
   input  logic mdio_o,
   input  logic mdio_oe,
@@ -17,10 +22,34 @@ module phy_mdio_model (
 
   assign mdio_i = mdio_oe ? mdio_o : (drive ? value : 1'b1);
 
-  // Follow a clause 22 frame bit by bit on the rising edges of MDC
+  // Time the last change of the station's side of the line, which the
+  // pull-up holds high while the station releases it
+  wire     station = mdio_oe ? mdio_o : 1'b1;
+  realtime station_changed = 0.0;
+  int      setup_violations = 0;
+  int      hold_violations = 0;
+
+  always @(posedge station or negedge station) station_changed = $realtime;
+
+  // Follow a clause 22 frame bit by bit. Each bit is taken at the end of the
+  // hold time after the rising edge of MDC, and the station's side of the
+  // line must not change from the setup time before the edge until then.
   always @(posedge mdc) begin
-    logic line;
+    logic    line;
+    realtime edge_time;
+    edge_time = $realtime;
+    #(HOLD_NS);
     line = mdio_i;
+    if (station_changed >= edge_time) begin
+      hold_violations++;
+      $display("[%0t] MDIO: station changed the line %0.1f ns after the rising edge of MDC",
+               $realtime, station_changed - edge_time);
+    end else if (station_changed > edge_time - SETUP_NS && station_changed > 0.0) begin
+      setup_violations++;
+      $display("[%0t] MDIO: station changed the line %0.1f ns before the rising edge of MDC",
+               $realtime, edge_time - station_changed);
+    end
+
     if (index < 0) begin
       if (line == 0 && ones >= 32) begin
         index   = 32;

@@ -502,6 +502,16 @@ module tb_net;
     check("MDIO write then read returns the value", lb_rdata[15:0] == 16'hA5C3 && phy.last_write == 16'hA5C3);
     check("PHY reset released by register", phy_rst_n == 1);
 
+    // a write that ends in 0, which the pull-up takes high once the station lets go
+    $display("test: MDIO write of 0x1340 to register 0");
+    mdio_access(0, 5'd0, 16'h1340);
+    repeat (20) @(posedge clk_ctrl);
+    check($sformatf("MDIO write of 0x1340 taken by the PHY as %04h", phy.registers[0]), phy.registers[0] == 16'h1340);
+    mdio_access(1, 5'd0, 16'h0000);
+    check($sformatf("MDIO read of register 0 returns %04h", lb_rdata[15:0]), lb_rdata[15:0] == 16'h1340);
+    check($sformatf("MDIO setup and hold at the PHY: %0d setup and %0d hold violations", phy.setup_violations,
+                    phy.hold_violations), phy.setup_violations == 0 && phy.hold_violations == 0);
+
     // worst-case load with trace and status
     $display("test: full load, both lanes at the busy rate, trace and status");
     latency_bound = 90 * (100 + 1) * 125 + 6 * FRAME_CYCLES;
