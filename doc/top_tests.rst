@@ -110,6 +110,8 @@ relearn_drop      -40       ±60        +200      ±200        fast
 bank_eighth       +60       ±10        -40       ±300        both
 restore_bit_off   +30       ±40        -100      ±120        both
 reset_eth_fifo    +40       ±60        +220      ±90         fast
+calib_tables      +40       ±30        -200      ±120        slow
+overflow_status   -20       ±50        +350      ±40         fast
 domain_resets,    0         0          0         0           nominal
 link_load,
 trace_parts,
@@ -536,12 +538,63 @@ link_overload     the whole frame traced at 800 slots, so that the link
                   itself cuts trace frames
 arp_echo          ARP and echo requests at the busiest record load, every
                   reply checked byte for byte
+calib_tables      240 frames. Before run start one frame of known wells is
+                  counted and the calibration tables are read through
+                  window 3, and from frame 24 table reads are timed into the
+                  lines (see Register cases)
+overflow_status   240 frames, after 155 pixel overflows before run start
+                  (see Register cases)
 ================  ============================================================
 
 The short set (CI) is baseline and sensor_fault, one with the sensor fast
 and one with it slow against the oscillator, and pause_ignored, the shortest
 case of the receive path. The release set runs every case but netlist, which
 ``tb/top/netlist.sh`` runs.
+
+Register cases
+~~~~~~~~~~~~~~
+
+The actions of calib_tables and overflow_status are in
+``tb/top/register_cases.svh``. The bench keeps its own copy of the
+calibration map of window 3 (the page register at offset 0x0003 and the page
+window at 0x0800) and computes every expected value from the conditioning
+definition of the sensor chapter, with the stimulus's matrix, shift and
+offsets.
+
+calib_tables first runs these steps with the run stopped:
+
+#. Clear the calibration and poll until the clear is done. The frame count
+   must read 0 and every histogram word that the next frame hits must read 0.
+#. Set the enable bit, send one frame of the bench's own wells and clear the
+   bit again. Channel 0 takes seven values (100 in 144 wells) and channel 1
+   six, so each bin counts many wells. The frame count must read 1.
+#. Read through the page window every histogram word that the frame hit,
+   its two neighbours and both ends of each histogram, and all eight moment
+   words of columns 0, 1, 2, 97, 190 and 191, low word first. Every value
+   must equal the bench's count, and the page register must read back.
+#. Clear again, after which the same words must read 0.
+
+Then, from frame 20 on, the calibration counts. From frame 24, one read per
+frame is timed to reach its unit 16 to 96 wells into line 0 or 1, where the
+well stream leaves the tables no free cycle until the line gap, 1.3 µs later
+at the bench's 192 wells. The reads rotate over a ``frame_cond`` offset
+(window 2), the channel 0 sum of a column that the line has not yet reached,
+and a word of each histogram that the frame itself never hits. Their
+expected values follow from the frames counted before. The bench notes the
+frame, line and well at which each read reaches its unit. A read that
+another access of the bench delays out of its place is retried in a later
+frame. 48 reads must land within the first 130 wells of a line, and every
+read must answer with status 0 and the expected value. At the end the frame
+count must equal the frames sent while the enable bit was set.
+
+overflow_status makes 155 one-cycle pixel overflows with the run stopped.
+For each, the bench sends a frame and forces ``pix_ready`` low for one
+sensor cycle under a pixel word (a probe, left out of the netlist build),
+with ``IRQ_MASK`` bit 15 set. One µs later it reads ``STATUS`` and writes
+bit 15 back with 1. ``mcu_irq`` must rise within 140 ns of the lost word and
+stay high until the write, ``STATUS`` bit 15 must read 1 before the write and
+0 after it with ``mcu_irq`` low, and the overflow count of ``frame_cond``
+must rise by 155.
 
 Restore one bit off
 ~~~~~~~~~~~~~~~~~~~

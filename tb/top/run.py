@@ -32,7 +32,7 @@ SETS = {
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
                 "bank_switch", "trace_parts", "relearn_raise", "relearn_drop",
                 "bank_eighth", "restore_bit_off", "reset_eth_fifo", "pause_short", "pause_max", "pause_ignored",
-                "link_overload", "arp_echo"],
+                "link_overload", "arp_echo", "calib_tables", "overflow_status"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500

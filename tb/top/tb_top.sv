@@ -1550,6 +1550,7 @@ module tb_top
   endtask
 
 `include "tb/top/net_cases.svh"
+`include "tb/top/register_cases.svh"
 
   // Main sequence
   initial begin
@@ -1573,6 +1574,7 @@ module tb_top
     train();
     configure_sensor_domain();
     prime_conditioning();
+    register_case_start();
     reg_write(16'(R_CONTROL), 32'h0000_0007);
     $display("[%0d ns] run started", now_ns());
     metering = 1'b1;
