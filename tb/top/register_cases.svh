@@ -359,9 +359,10 @@
       if (status != 8'h00) errors++;
       if (probe_frame >= 0) request_ps = probe_ps - spi_ps;
       if (probe_frame != f || !probe_in_line || probe_well > LINE_MARGIN) begin
-        $display("[%0d ns] table read of the %s met frame %0d line %0d well %0d (%s), not early in a line of frame %0d, status %02h",
-                 now_ns(), what, probe_frame, probe_line, probe_well, probe_in_line ? "in a line" : "between lines", f,
-                 status);
+        string place;
+        place = probe_in_line ? "in" : "between";
+        $display("[%0d ns] table read of the %s met frame %0d line %0d well %0d (%s lines), not early in a line of frame %0d, status %02h",
+                 now_ns(), what, probe_frame, probe_line, probe_well, place, f, status);
         continue;
       end
       landed++;
@@ -476,10 +477,13 @@
       reg_read(16'(R_STATUS), value);
       if (!value[15] && !mcu_irq) cleared++;
       if (k < 4 || (!still && shown < 8)) begin
+        string held_text, bit_text;
+        held_text = still ? "" : "not ";
+        bit_text  = value[15] ? "set" : "clear";
         if (k >= 4) shown++;
-        $display("[%0d ns] overflow %0d: mcu_irq %s, %s until the clear, STATUS bit 15 %s after it", now_ns(), k,
+        $display("[%0d ns] overflow %0d: mcu_irq %s, %sheld until the clear, STATUS bit 15 %s after it", now_ns(), k,
                  rose ? $sformatf("rose %0d ns after the lost word", rise_ps / 1000) : "did not rise",
-                 still ? "held" : "not held", value[15] ? "set" : "clear");
+                 held_text, bit_text);
       end
     end
     reg_read(A_COND_OVERFLOW, count_after);
