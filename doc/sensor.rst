@@ -263,6 +263,15 @@ readout order. The well word is channel 1 in bits 23:12 and channel 0 in bits
 11:0. ``raw_open`` is a one-cycle mark in the second cycle of the FS slot, and
 ``raw_last`` marks the last well of the frame.
 
+A line has no cycle without a well, which a table read needs (see Registers).
+When ``gap_request`` is high and the line is not late yet, the receiver
+leaves the next cycle of the line empty and sends the rest of the line one
+cycle late, from the slot register and held marks, until the first cycle
+that carries nothing. No well is lost, and there is at most one gap per
+line. If the FS of the next frame follows the last line directly,
+``raw_open`` is delayed by one cycle as well, so that the empty cycle in
+front of it stays.
+
 On a sync fault the receiver sets ``sync_fault`` (cleared only by reset),
 sends ``raw_abort`` if a frame was open, drops ``aligned`` and searches the
 common slip again. The sequencer then restarts the sensor domain as described
@@ -568,6 +577,8 @@ Port                   Dir   Width  Function
 ``raw_data``           out   24     channel 1 in 23:12, channel 0 in 11:0
 ``raw_well``           out   18     well index in the frame
 ``raw_first``          out   1      first well of the frame
+``gap_request``        in    1      a ``calib`` table read waits for a cycle
+                                    without a well
 ``cond_valid``         out   1      conditioned tap
 ``cond_data``          out   16     ``{x1, x0}``
 ``cond_well``          out   18     well index in the frame
@@ -623,16 +634,39 @@ Port                   Dir   Width  Function
 ``cond_data``,
 ``cond_first``
 ``lb_*``               \     \      local register bus
+``gap_request``        out   1      to ``sensor_datapath``, one cycle per
+                                    table read
 =====================  ====  =====  ==========================================
 
 Registers
 ---------
 
 ``lb_addr`` is a word address. Every request is answered by one ``lb_ack``.
-In ``frame_cond`` a register is answered two cycles after ``lb_req`` and a
-table read three cycles after it finds a cycle without a well. ``sensor_ctrl``
-answers in the next cycle. ``calib`` answers registers in the next cycle and
-table reads when the table has a free cycle. Writes to read-only registers are acknowledged and ignored.
+Writes to read-only registers are acknowledged and ignored.
+
+In ``frame_cond`` a register is answered two cycles after ``lb_req``.
+``sensor_ctrl`` answers in the next cycle, and ``calib`` answers its
+registers two cycles after ``lb_req``. A table read (the offset table, a
+histogram or a column moment) needs a cycle in which the table has no well
+to update. Between lines it finds one at once. In a line the unit asks the
+receiver for a gap (see Frame assembly), which reaches the table a few
+cycles later.
+
+============================================  ================  =================
+Table read, ``sclk`` cycles from ``lb_req``   ``frame_cond``    ``calib``
+============================================  ================  =================
+line not yet late, or between lines           6                 24
+line already late (a second read in a line)   31                49
+============================================  ================  =================
+
+The second row is the bound at full size. A read that finds the line late
+waits for its end. Two accesses through the SPI port at 10 MHz are at least
+24 bit times (360 ``sclk`` cycles) apart, so with ``COLS = 384`` the wait is
+at most 25 cycles. The crossing port allows about 58 cycles. It times out
+24 ctrl cycles (480 ns) after it starts the request, and the request
+synchronizer with ``lb_req`` and the answer register take up to five
+``sclk`` cycles (33 ns), the answer synchronizer and the time-out check three
+ctrl cycles (60 ns), which leaves 387 ns.
 
 frame_cond (sclk domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,21 +760,41 @@ Eye narrow and eye scanned follow the receiver and are not latched at done.
 calib (sclk domain)
 ~~~~~~~~~~~~~~~~~~~
 
-==============  ======  ======================================================
-Address         Access  Contents
-==============  ======  ======================================================
-0x0000          RW      bit 0 enable; write-only command: bit 1 clear
-0x0001          R       bit 0 counting, bit 1 clear in progress
-0x0002          R       frames counted since the last clear
-0x1000 + 8c     R       sum of channel 0 in column ``c``, bits 31:0
-0x1000 + 8c+1   R       bits 35:32 of the last low word read
-0x1000 + 8c+2   R       sum of channel 1, low word (high word at +3)
-0x1000 + 8c+4   R       sum of squares of channel 0, low word (high word at +5)
-0x1000 + 8c+6   R       sum of squares of channel 1, low word (high word at +7)
-0x4000 + v      R       raw histogram of channel 0, bin ``v`` (0 to 4,095)
-0x5000 + v      R       raw histogram of channel 1
-0x8000 + j      R       joint histogram, ``j = 128 * (x1 >> 1) + (x0 >> 1)``
-==============  ======  ======================================================
+The window is 8,192 words (offsets 0x0000 to 0x1FFF). The three histograms
+hold 24,576 entries, so they are read through a page of 2,048 words. Word
+``h`` of the histograms (0 to 24,575) is page ``h >> 11``, offset
+``0x0800 + (h & 0x7FF)``. Offsets not listed read 0 and ignore writes, and a
+sensor reset clears every register.
+
+==============  ======  ======  =================================================
+Address         Access  Reset   Contents
+==============  ======  ======  =================================================
+0x0000          RW      0       bit 0 enable; write-only command: bit 1 clear
+0x0001          R       0       bit 0 counting, bit 1 clear in progress
+0x0002          R       0       frames counted since the last clear
+0x0003          RW      0       ``HIST_PAGE``: page in bits 3:0
+0x0800 + i      R       \       histogram word ``2048 * HIST_PAGE + i``
+0x1000 + 8c     R       \       sum of channel 0 in column ``c``, bits 31:0
+0x1000 + 8c+1   R       \       high word (bits 47:32) of the last table read
+0x1000 + 8c+2   R       \       sum of channel 1, low word (high word at +3)
+0x1000 + 8c+4   R       \       sum of squares of channel 0, low word (high
+                                word at +5)
+0x1000 + 8c+6   R       \       sum of squares of channel 1, low word (high
+                                word at +7)
+==============  ======  ======  =================================================
+
+=====================  ==========  ==========================================
+Histogram word ``h``   Pages       Entry
+=====================  ==========  ==========================================
+``v``                  0, 1        raw histogram of channel 0, bin ``v``
+                                   (0 to 4,095)
+``4096 + v``           2, 3        raw histogram of channel 1, bin ``v``
+``8192 + j``           4 to 11     joint histogram,
+                                   ``j = 128 * (x1 >> 1) + (x0 >> 1)``
+=====================  ==========  ==========================================
+
+Pages 12 to 15 read 0. For example, bin 100 of raw histogram 1 is word
+4,196: you write 2 to 0x0003 and read offset 0x0864, bus address 0x4864.
 
 Calibration
 -----------
@@ -788,10 +842,19 @@ could meet it.
 A bus read of a table waits for a cycle without an update of that table and
 then passes through the same pipeline without writing. It returns the count
 that includes every update that entered the table before it, and none that
-entered after. During a line the wait ends at the line gap, so a read takes
-at most one line (about 390 cycles at full size). The high word of a sum or
-sum of squares is the one latched by the last low-word read, so you read the
-low word first and the pair is consistent.
+entered after. In a line ``calib`` raises ``gap_request`` for one cycle as
+the read arrives, and the gap that the receiver leaves reaches the raw
+tables two cycles later and the joint histogram after the nine stages of
+``frame_cond`` (see Registers for the read times). The high word of a sum
+or sum of squares is the one latched by the last table read, so you read
+the low word first and the pair is consistent.
+
+A table that is being cleared counts as all zeros. A read of it is answered
+with 0 at once, and the high word that it latches is 0, because its read
+port would wait for the end of the sweep (16,384 cycles for the joint
+histogram, far beyond the crossing port's time-out). The moment tables are
+cleared in 512 cycles and the raw histograms in 4,096, and each counts
+again as soon as its own sweep ends.
 
 Testbenches
 -----------
@@ -869,8 +932,8 @@ Case                       Check
 training                   taps from the scan within 50 ps of each eye centre,
                            eyes 56 to 61 taps wide, lanes skewed by 0.2 to
                            27.9 bits aligned to one bit, alignment saved
-offset table               a written entry reads back, and a read in mid-line
-                           is answered within the line
+offset table               a written entry reads back, and a read in mid-frame
+                           is answered within 6 cycles
 frames                     four frames bit-exact
 settings                   a change in mid-frame applies from the next frame
 sync fault                 bad code in mid-frame: frame dropped, fault counted,
@@ -960,6 +1023,11 @@ link abort                 ``run_enable`` while counting: aborted set, busy,
 link stop                  start while the receiver waits for FS: busy set,
                            counting clear, then a stop: aborted set, busy
                            clear, no word counted
+table reads                offset table reads 8 to 60 cycles apart while four
+                           frames run, each FS right after the last line and
+                           a settings change at the third: every read exact,
+                           a late last line meets a frame start, frames
+                           bit-exact with the settings from the next frame
 fallback, range            restore that leaves the shortest-delay lane one
                            bit late at delay 0: receiver in the eye scan
                            (state 8) while the sequencer runs, no
@@ -1101,8 +1169,11 @@ and its ports.
 
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
 drawn from a small set, so neighbouring wells hit one bin at every spacing,
-reads from a bin at random times while frames run, stops in mid-frame, and
-then compares every bin and every moment with a reference count. It repeats
+and leaves a gap on ``gap_request`` as the receiver does. While frames run
+it reads raw histogram 0, a column sum and the joint histogram in turn, 360
+to 600 cycles apart as the SPI port spaces them, and each read must be
+answered within 24 cycles. It stops in mid-frame and then compares every bin
+through the page window and every moment with a reference count. It repeats
 the comparison after a clear.
 
 ``tb/sensor/run_ooc.sh datapath`` and ``tb/sensor/run_ooc.sh calib`` place

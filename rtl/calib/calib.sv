@@ -17,13 +17,16 @@ module calib #(
   // local register bus
   input  logic               lb_req,
   input  logic               lb_we,
-  input  logic [15:0]        lb_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  // only the control register is written
+  // the window is 8,192 words, and only the control and page registers are written
+  input  logic [15:0]        lb_addr,
   input  logic [31:0]        lb_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic               lb_ack,
-  output logic [31:0]        lb_rdata
+  output logic [31:0]        lb_rdata,
+
+  // ask the receiver for a cycle without a well
+  output logic               gap_request
 );
 
   // register the taps
@@ -114,11 +117,11 @@ module calib #(
 
   logic [TABLES-1:0]       read_req, read_ack, clearing;
   /* verilator lint_off UNUSEDSIGNAL */
-  // the bus waits on read_ack alone; the widest table address is 14 bits
+  // the bus waits on read_ack alone
   logic [TABLES-1:0]       read_busy;
   logic [TABLES-1:0][47:0] read_data;
-  logic [15:0]             read_addr;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0]             read_addr;
 
   calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw0 (
     .clk (clk), .rst (rst),
@@ -186,24 +189,30 @@ module calib #(
   // table arbitration behind it do not fit in one sensor cycle after the
   // register crossing's flops
   logic        bus_req, bus_we;
-  logic [15:0] bus_addr;
-  logic [1:0]  bus_wdata;
+  logic [12:0] bus_addr;
+  logic [3:0]  bus_wdata;
+  logic [3:0]  page;
+  logic        table_cleared;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bus_req   <= 1'b0;
-      bus_we    <= 1'b0;
-      bus_addr  <= '0;
-      bus_wdata <= '0;
+      bus_req       <= 1'b0;
+      bus_we        <= 1'b0;
+      bus_addr      <= '0;
+      bus_wdata     <= '0;
+      table_cleared <= 1'b0;
+      gap_request   <= 1'b0;
     end else begin
-      bus_req   <= lb_req;
-      bus_we    <= lb_we;
-      bus_addr  <= lb_addr;
-      bus_wdata <= lb_wdata[1:0];
+      bus_req       <= lb_req;
+      bus_we        <= lb_we;
+      bus_addr      <= lb_addr[12:0];
+      bus_wdata     <= lb_wdata[3:0];
+      table_cleared <= lb_addr[12] ? clearing[3] : (page[3:2] == 2'd0) ? clearing[0] : clearing[2];
+      gap_request   <= lb_req && !lb_we && (lb_addr[12] || lb_addr[11]);
     end
   end
 
-  // bus decode
+  // bus decode: histogram page at 0x0800, moments at 0x1000
   logic [2:0]  table_sel;
   logic        table_hit;
   logic        high_word;
@@ -212,19 +221,26 @@ module calib #(
   always_comb begin
     table_hit = 1'b1;
     table_sel = '0;
-    read_addr = bus_addr;
+    read_addr = '0;
     high_word = 1'b0;
-    casez (bus_addr)
-      16'b0100_????_????_????: begin table_sel = 3'd0; read_addr = {4'd0, bus_addr[11:0]}; end
-      16'b0101_????_????_????: begin table_sel = 3'd1; read_addr = {4'd0, bus_addr[11:0]}; end
-      16'b10??_????_????_????: begin table_sel = 3'd2; read_addr = {2'd0, bus_addr[13:0]}; end
-      16'b0001_????_????_????: begin
-        table_sel = 3'd3 + {1'b0, bus_addr[2:1]};
-        read_addr = {7'd0, bus_addr[11:3]};
-        high_word = bus_addr[0];
-      end
-      default: table_hit = 1'b0;
-    endcase
+    if (bus_addr[12]) begin
+      table_sel = 3'd3 + {1'b0, bus_addr[2:1]};
+      read_addr = {5'd0, bus_addr[11:3]};
+      high_word = bus_addr[0];
+    end else if (bus_addr[11]) begin
+      read_addr = {page[3], page[1:0], bus_addr[10:0]};
+      case (page[3:1])
+        3'd0:    table_sel = 3'd0;
+        3'd1:    table_sel = 3'd1;
+        3'd2,
+        3'd3,
+        3'd4,
+        3'd5:    table_sel = 3'd2;
+        default: table_hit = 1'b0;
+      endcase
+    end else begin
+      table_hit = 1'b0;
+    end
   end
 
   // The tables drive their read data only in the cycle of their ack, so the
@@ -247,15 +263,22 @@ module calib #(
     end
   end
 
+  // Answer a read of a table that is being cleared with 0 at once, because
+  // its read port waits for the end of the sweep
+  logic table_read;
+
+  assign table_read = bus_req && !bus_we && table_hit && !high_word;
+
   always_comb begin
     read_req = '0;
-    if (bus_req && !bus_we && table_hit && !high_word) read_req[table_sel] = 1'b1;
+    if (table_read && !table_cleared) read_req[table_sel] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       enable    <= 1'b0;
       clear_req <= 1'b0;
+      page      <= '0;
       high_held <= '0;
       lb_ack    <= 1'b0;
       lb_rdata  <= '0;
@@ -266,18 +289,21 @@ module calib #(
       if (bus_req) begin
         if (bus_we) begin
           lb_ack <= 1'b1;
-          if (bus_addr == 16'h0000) begin
+          if (bus_addr == 13'h0000) begin
             enable    <= bus_wdata[0];
             clear_req <= bus_wdata[1];
           end
-        end else if (!table_hit || high_word) begin
+          if (bus_addr == 13'h0003) page <= bus_wdata;
+        end else if (!table_hit || high_word || table_cleared) begin
           lb_ack <= 1'b1;
           case (bus_addr)
-            16'h0000: lb_rdata <= {31'd0, enable};
-            16'h0001: lb_rdata <= {30'd0, |clearing, raw_run};
-            16'h0002: lb_rdata <= frames;
+            13'h0000: lb_rdata <= {31'd0, enable};
+            13'h0001: lb_rdata <= {30'd0, |clearing, raw_run};
+            13'h0002: lb_rdata <= frames;
+            13'h0003: lb_rdata <= {28'd0, page};
             default:  lb_rdata <= high_word ? {16'd0, high_held} : 32'd0;
           endcase
+          if (table_read) high_held <= '0;
         end
       end
 

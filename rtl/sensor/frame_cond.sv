@@ -28,7 +28,7 @@ module frame_cond #(
   input  logic               lb_req,
   input  logic               lb_we,
   /* verilator lint_off UNUSEDSIGNAL */
-  // the table decodes bits 15:10 and COL_W low bits
+  // the table decodes bits 11:10 and COL_W low bits of the 4,096-word window
   input  logic [15:0]        lb_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
@@ -37,6 +37,7 @@ module frame_cond #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic               lb_ack,
   output logic [31:0]        lb_rdata,
+  output logic               gap_request,
 
   // pixel stream to the corner turn
   output logic               pix_valid,
@@ -83,7 +84,8 @@ module frame_cond #(
 
   // column offset table, ch0 in bits 11:0 and ch1 in bits 23:12
   // Bus reads use the well read port in a cycle without a well, which keeps the
-  // table in one simple dual-port EBR.
+  // table in one simple dual-port EBR. During a line the receiver leaves such
+  // a cycle on gap_request.
   logic [23:0]      offset_late;
   logic [23:0]      raw_held;
   logic [23:0]      raw_late;
@@ -93,8 +95,9 @@ module frame_cond #(
   logic [1:0]       table_done;
   logic [COL_W-1:0] table_addr;
 
-  assign table_hit   = lb_addr[15:10] == 6'b000001;
+  assign table_hit   = lb_addr[11:10] == 2'b01;
   assign table_issue = table_pending && !raw_valid;
+  assign gap_request = table_pending && raw_valid;
 
   ebr_table #(.ADDR_W(COL_W), .WIDTH(24)) offset_table (
     .clk          (clk),

@@ -55,6 +55,9 @@ module sensor_datapath #(
   output logic                    lb_ack,
   output logic [31:0]             lb_rdata,
 
+  // calib table reads
+  input  logic                    gap_request,
+
   // pixel stream
   output logic                    pix_valid,
   output logic [33:0]             pix_data,
@@ -76,6 +79,7 @@ module sensor_datapath #(
   logic             raw_last;
   logic             raw_open;
   logic             raw_abort;
+  logic             cond_gap_request;
 
   sensor_rx #(.COLS(COLS), .ROWS(ROWS), .HUNT_SLOTS(HUNT_SLOTS)) rx (
     .clk             (clk),
@@ -105,6 +109,7 @@ module sensor_datapath #(
     .link_hold       (link_hold),
     .train_word      (train_word),
     .train_match     (train_match),
+    .gap_request     (gap_request || cond_gap_request),
     .raw_valid       (raw_valid),
     .raw_data        (raw_data),
     .raw_col         (raw_col),
@@ -137,6 +142,7 @@ module sensor_datapath #(
     .lb_wdata    (lb_wdata),
     .lb_ack      (lb_ack),
     .lb_rdata    (lb_rdata),
+    .gap_request (cond_gap_request),
     .pix_valid   (pix_valid),
     .pix_data    (pix_data),
     .pix_ready   (pix_ready),

@@ -47,6 +47,9 @@ module sensor_rx #(
   output logic                    train_word,
   output logic [LANES-1:0]        train_match,
 
+  // table read waiting for a gap in the line
+  input  logic                    gap_request,
+
   // raw well stream
   output logic                    raw_valid,
   output logic [23:0]             raw_data,
@@ -913,14 +916,57 @@ module sensor_rx #(
     end
   end
 
-  // hold the wells of each slot
+  // Leave a gap in a line on request, for a table read that needs a cycle
+  // without a well. The stream then runs one cycle late until a cycle that
+  // carries nothing. Only the marks are held, because the slot register
+  // still has the wells. An open mark stays late as well, to keep the empty
+  // cycle in front of it that frame_cond needs for the end word.
+  logic       gap_wanted;
+  logic       late;
+  logic       gap;
+  logic [2:0] held_emit;
+  logic       held_last, held_abort, held_open;
+  logic [2:0] out_emit;
+  logic       out_last, out_abort, out_open;
+
+  assign gap       = gap_wanted && !late && (|emit);
+  assign out_emit  = late ? held_emit : gap ? 3'b000 : emit;
+  assign out_last  = late ? held_last : emit[2] && emit_last && !gap;
+  assign out_abort = late ? held_abort : abort_pending;
+  assign out_open  = late ? held_open : open_delay;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      gap_wanted <= 1'b0;
+      late       <= 1'b0;
+      held_emit  <= '0;
+      held_last  <= 1'b0;
+      held_abort <= 1'b0;
+      held_open  <= 1'b0;
+    end else begin
+      gap_wanted <= gap_request;
+      late       <= (late || gap) && ((|emit) || abort_pending || open_delay || open_pending);
+      held_emit  <= emit;
+      held_last  <= emit[2] && emit_last;
+      held_abort <= abort_pending;
+      held_open  <= open_delay;
+    end
+  end
+
+  // Hold the wells of each slot. In a late line the third well leaves after
+  // the tick[4] edge, so the next slot is taken on tick[2], the last cycle
+  // in which lane_word still holds it.
+  logic take_slot;
+
+  assign take_slot = tick[4] ? !((late || gap) && emit[2]) : tick[2] && late;
+
   always_ff @(posedge clk)
-    if (tick[4]) slot_wells <= {{lane_word[5], lane_word[4]}, {lane_word[3], lane_word[2]},
-                                {lane_word[1], lane_word[0]}};
+    if (take_slot) slot_wells <= {{lane_word[5], lane_word[4]}, {lane_word[3], lane_word[2]},
+                                  {lane_word[1], lane_word[0]}};
 
   // well output, one per cycle
   logic [1:0] emit_index;
-  assign emit_index = emit[2] ? 2'd2 : emit[1] ? 2'd1 : 2'd0;
+  assign emit_index = out_emit[2] ? 2'd2 : out_emit[1] ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -936,23 +982,23 @@ module sensor_rx #(
       well      <= '0;
       open_delay <= 1'b0;
     end else begin
-      raw_valid <= |emit;
+      raw_valid <= |out_emit;
       raw_data  <= slot_wells[emit_index];
       raw_col   <= col;
       raw_well  <= well;
-      raw_first <= (|emit) && well == '0;
-      raw_last  <= emit[2] && emit_last;
-      raw_abort <= abort_pending;
+      raw_first <= (|out_emit) && well == '0;
+      raw_last  <= out_last;
+      raw_abort <= out_abort;
 
       // Send the open mark in the second cycle of the FS slot, because the end word
       // of the previous frame leaves frame_cond in the first.
       open_delay <= open_pending;
-      raw_open   <= open_delay;
+      raw_open   <= out_open;
 
-      if (open_delay) begin
+      if (out_open) begin
         col  <= '0;
         well <= '0;
-      end else if (|emit) begin
+      end else if (|out_emit) begin
         col  <= (col == COL_W'(COLS - 1)) ? '0 : col + 1'b1;
         well <= well + 1'b1;
       end

@@ -196,6 +196,7 @@ module top
   logic [23:0]           raw_data;
   logic [17:0]           raw_well;
   logic [15:0]           cond_data;
+  logic                  calib_gap_request;
 
   sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) sensor_path (
     .clk(sclk), .rst(!sensor_rst_sync_n),
@@ -209,7 +210,7 @@ module top
     .realigned(rx_realigned), .realign_lanes(rx_realign_lanes),
     .link_hold, .train_word, .train_match,
     .lb_req(lb_req[2]), .lb_we(lb_we[2]), .lb_addr(lb_addr[2]), .lb_wdata(lb_wdata[2]),
-    .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]),
+    .lb_ack(lb_ack[2]), .lb_rdata(lb_rdata[2]), .gap_request(calib_gap_request),
     .pix_valid, .pix_data, .pix_ready, .overflow(pix_overflow),
     .raw_valid, .raw_data, .raw_well, .raw_first,
     .cond_valid, .cond_data, .cond_well(), .cond_first
@@ -226,7 +227,7 @@ module top
     .clk(sclk), .rst(!sensor_rst_sync_n),
     .raw_valid, .raw_data, .raw_first, .cond_valid, .cond_data, .cond_first,
     .lb_req(lb_req[3]), .lb_we(lb_we[3]), .lb_addr(lb_addr[3]), .lb_wdata(lb_wdata[3]),
-    .lb_ack(lb_ack[3]), .lb_rdata(lb_rdata[3])
+    .lb_ack(lb_ack[3]), .lb_rdata(lb_rdata[3]), .gap_request(calib_gap_request)
   );
 
   logic        trace_valid, trace_ready, trace_first, trace_last;

@@ -19,6 +19,10 @@ if ! grep -q "link_hold" "$rtl/sensor/sensor_datapath.sv"; then
   echo "== receiver has no link test ports, built without them"
   defines="$defines +define+SENSOR_NO_LINK_TEST"
 fi
+if ! grep -q "gap_request" "$rtl/sensor/sensor_datapath.sv"; then
+  echo "== receiver leaves no gap for table reads, built without the request"
+  defines="$defines +define+SENSOR_NO_GAP_REQUEST"
+fi
 link_test=""
 if [ -f "$rtl/sensor/sensor_link_test.sv" ]; then
   link_test="$rtl/common/sync_bit.sv $rtl/sensor/sensor_link_test.sv"

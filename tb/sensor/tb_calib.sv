@@ -5,7 +5,10 @@ module tb_calib;
 
   localparam int COLS   = 192;
   localparam int ROWS   = 4;
-  localparam int FRAMES = 6;
+  localparam int FRAMES = 60;
+
+  // longest table read while lines run, in cycles after lb_req
+  localparam int READ_CYCLES = 24;
 
   int passed = 0;
   int failed = 0;
@@ -31,6 +34,7 @@ module tb_calib;
   logic        lb_req = 1'b0, lb_we = 1'b0, lb_ack;
   logic [15:0] lb_addr = '0;
   logic [31:0] lb_wdata = '0, lb_rdata;
+  logic        gap_request;
 
   calib #(.COLS(COLS)) dut (
     .clk        (clk),
@@ -46,8 +50,17 @@ module tb_calib;
     .lb_addr    (lb_addr),
     .lb_wdata   (lb_wdata),
     .lb_ack     (lb_ack),
-    .lb_rdata   (lb_rdata)
+    .lb_rdata   (lb_rdata),
+    .gap_request(gap_request)
   );
+
+  // Model the receiver's answer to gap_request: a request seen in a line
+  // that is not late yet leaves a cycle without a well two cycles later, and
+  // the line runs one cycle late from there. A request in a late line or
+  // between lines makes no gap.
+  int gap_requests = 0;
+
+  always @(posedge clk) if (gap_request) gap_requests <= gap_requests + 1;
 
   // register access, shared by the stimulus and the checker
   semaphore bus = new(1);
@@ -83,6 +96,7 @@ module tb_calib;
   endtask
 
   // reference counts
+  int              current_page = 0;
   int unsigned     raw_hist0 [4096];
   int unsigned     raw_hist1 [4096];
   int unsigned     joint [16384];
@@ -102,60 +116,95 @@ module tb_calib;
   endfunction
 
   // drive one frame on both taps, the conditioned tap nine cycles behind
+  localparam int COND_DELAY = 9;
+
+  int gaps_made = 0;
+
   task automatic send_frame();
     logic [23:0] raw_words [ROWS*COLS];
     logic [15:0] cond_words [ROWS*COLS];
+    int          behind [COND_DELAY];
+    bit          held;
+    int          r, c;
+    int          requests_seen, requests_now;
+
     for (int w = 0; w < ROWS * COLS; w++) begin
       raw_words[w]  = {pick_raw(w + 1), pick_raw(w)};
       cond_words[w] = ($urandom_range(0, 1) == 0) ? 16'h1234 : 16'($urandom);
     end
+    behind = '{default: -1};
 
-    fork
-      for (int r = 0; r < ROWS; r++) begin
-        for (int c = 0; c < COLS; c++) begin
-          int w;
+    // one cycle per pass, a well index or -1 for an empty cycle on the raw tap
+    r = 0;
+    c = 0;
+    held = 1'b0;
+    requests_seen = gap_requests;
+    requests_now  = gap_requests;
+    while (r < ROWS || behind.sum() with (item + 1) != 0) begin
+      int w;
+      w = -1;
+      if (r < ROWS) begin
+        if (c < COLS && requests_now != requests_seen && !held) begin
+          held = 1'b1;
+          gaps_made++;
+        end else if (c < COLS) begin
           w = r * COLS + c;
-          @(negedge clk);
-          raw_valid = 1'b1;
-          raw_first = w == 0;
-          raw_data  = raw_words[w];
-          if (w == 0) begin
-            counting_raw = enabled;
-            if (enabled) frames_counted++;
-          end
-          if (counting_raw) begin
-            raw_hist0[raw_data[11:0]]++;
-            raw_hist1[raw_data[23:12]]++;
-            sum0[c]     += raw_data[11:0];
-            sum1[c]     += raw_data[23:12];
-            squares0[c] += longint'(raw_data[11:0]) * raw_data[11:0];
-            squares1[c] += longint'(raw_data[23:12]) * raw_data[23:12];
+          c++;
+        end else begin
+          // six empty cycles between lines, of which a late line takes one
+          c++;
+          if (c == COLS + (held ? 5 : 6)) begin
+            c = 0;
+            r++;
+            held = 1'b0;
           end
         end
-        @(negedge clk);
-        raw_valid = 1'b0;
-        repeat (5) @(negedge clk);
       end
-      begin
-        repeat (9) @(negedge clk);
-        for (int r = 0; r < ROWS; r++) begin
-          for (int c = 0; c < COLS; c++) begin
-            int w;
-            w = r * COLS + c;
-            @(negedge clk);
-            cond_valid = 1'b1;
-            cond_first = w == 0;
-            cond_data  = cond_words[w];
-            if (w == 0) counting_cond = enabled;
-            if (counting_cond) joint[{cond_data[15:9], cond_data[7:1]}]++;
-          end
-          @(negedge clk);
-          cond_valid = 1'b0;
-          repeat (5) @(negedge clk);
+      requests_seen = requests_now;
+      requests_now  = gap_requests;
+
+      @(negedge clk);
+      raw_valid = w >= 0;
+      raw_first = w == 0;
+      raw_data  = w >= 0 ? raw_words[w] : '0;
+      if (w >= 0) begin
+        if (w == 0) begin
+          counting_raw = enabled;
+          if (enabled) frames_counted++;
+        end
+        if (counting_raw) begin
+          raw_hist0[raw_data[11:0]]++;
+          raw_hist1[raw_data[23:12]]++;
+          sum0[w % COLS]     += raw_data[11:0];
+          sum1[w % COLS]     += raw_data[23:12];
+          squares0[w % COLS] += longint'(raw_data[11:0]) * raw_data[11:0];
+          squares1[w % COLS] += longint'(raw_data[23:12]) * raw_data[23:12];
         end
       end
-    join
+
+      cond_valid = behind[COND_DELAY-1] >= 0;
+      cond_first = behind[COND_DELAY-1] == 0;
+      cond_data  = cond_valid ? cond_words[behind[COND_DELAY-1]] : '0;
+      if (cond_valid) begin
+        if (cond_first) counting_cond = enabled;
+        if (counting_cond) joint[{cond_data[15:9], cond_data[7:1]}]++;
+      end
+      for (int k = COND_DELAY - 1; k > 0; k--) behind[k] = behind[k-1];
+      behind[0] = w;
+    end
+    @(negedge clk);
+    raw_valid  = 1'b0;
+    cond_valid = 1'b0;
     repeat (20) @(negedge clk);
+  endtask
+
+  // histogram words through the page window
+  task automatic read_bin(input int word, output logic [31:0] value);
+    if (word / 2048 != current_page) begin
+      write(16'h0003, 32'(word / 2048));
+      current_page = word / 2048;
+    end
+    read(16'h0800 + 16'(word % 2048), value);
   endtask
 
   // compare every table with the reference
@@ -165,16 +214,18 @@ module tb_calib;
 
     errors = 0;
     for (int b = 0; b < 4096; b++) begin
-      read(16'h4000 + 16'(b), value);
+      read_bin(b, value);
       if (value != raw_hist0[b]) errors++;
-      read(16'h5000 + 16'(b), value);
+    end
+    for (int b = 0; b < 4096; b++) begin
+      read_bin(4096 + b, value);
       if (value != raw_hist1[b]) errors++;
     end
     check(errors == 0, $sformatf("%s: raw histograms exact (%0d bins wrong)", when, errors));
 
     errors = 0;
     for (int b = 0; b < 16384; b++) begin
-      read(16'h8000 + 16'(b), value);
+      read_bin(8192 + b, value);
       if (value != joint[b]) errors++;
     end
     check(errors == 0, $sformatf("%s: joint histogram exact (%0d bins wrong)", when, errors));
@@ -217,20 +268,30 @@ module tb_calib;
     fork
       for (int f = 0; f < FRAMES; f++) begin
         send_frame();
-        $display("[%0t] frame %0d sent", $time, f);
+        if (f % 10 == 9) $display("[%0t] frame %0d sent", $time, f);
         if (f == FRAMES - 2) begin
           write(16'h0000, 32'h0);
           enabled = 1'b0;
         end
       end
-      repeat (200) begin
-        access(1'b0, 16'h4000 + 16'd7, '0, value, latency);
+      // Space the reads as the SPI port does at 10 MHz, at least 24 bit
+      // times (360 cycles) apart, and read raw histogram 0, a column sum and
+      // the joint histogram in turn.
+      for (int n = 0; n < 90; n++) begin
+        logic [15:0] address;
+        if (n % 3 == 2) address = 16'h0800 + 16'(n % 2048);
+        else if (n % 3 == 1) address = 16'h1000 + 16'(8 * (n % COLS));
+        else address = 16'h0807;
+        if (n % 3 == 2) write(16'h0003, 32'd4);
+        access(1'b0, address, '0, value, latency);
+        if (n % 3 == 2) write(16'h0003, 32'd0);
         if (latency > longest) longest = latency;
-        repeat ($urandom_range(20, 200)) @(negedge clk);
+        repeat ($urandom_range(360, 600)) @(negedge clk);
       end
     join
-    $display("  longest read during updates %0d cycles", longest);
-    check(longest < 5000, "reads complete while updates run");
+    $display("  longest table read while frames run %0d cycles, %0d gaps made", longest, gaps_made);
+    check(longest <= READ_CYCLES, $sformatf("table reads answered within %0d cycles while frames run", READ_CYCLES));
+    check(gaps_made > 0, "reads in mid-line asked for a gap");
 
     read(16'h0002, value);
     check(value == frames_counted && frames_counted == FRAMES - 1,

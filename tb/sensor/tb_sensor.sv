@@ -152,6 +152,9 @@ module tb_sensor;
     .lb_wdata        (cond_lb_wdata),
     .lb_ack          (cond_lb_ack),
     .lb_rdata        (cond_lb_rdata),
+`ifndef SENSOR_NO_GAP_REQUEST
+    .gap_request     (1'b0),
+`endif
     .pix_valid       (pix_valid),
     .pix_data        (pix_data),
     .pix_ready       (pix_ready),
@@ -273,7 +276,7 @@ module tb_sensor;
     latency       = 0;
     @(negedge sclk);
     cond_lb_req = 1'b0;
-    while (!cond_lb_ack && latency < 100) begin
+    while (!cond_lb_ack && latency < 1000) begin
       @(negedge sclk);
       latency++;
     end
@@ -337,7 +340,8 @@ module tb_sensor;
   time         fs_time [int];
   int          frames_sent = 0;
 
-  task automatic send_frame(input int id, input int cut_row = -1, input int cut_slot = -1);
+  task automatic send_frame(input int id, input int cut_row = -1, input int cut_slot = -1,
+                            input int idle = FRAME_IDLE);
     int raw0 [ROWS*COLS];
     int raw1 [ROWS*COLS];
     logic [6:0][11:0] words;
@@ -379,7 +383,7 @@ module tb_sensor;
         tx.send_slot(words);
       end
     end
-    tx.send_idle(FRAME_IDLE);
+    tx.send_idle(idle);
     frames_sent++;
   endtask
 
@@ -1087,6 +1091,56 @@ module tb_sensor;
           {label, ": TRAIN ends, the first frame and the next two bit-exact"});
   endtask
 
+  // Offset table reads a few cycles apart while frames run back to back, each
+  // FS right after the last line, so that the receiver leaves gaps in every
+  // line, the last one included, and a settings change meets a delayed open.
+  localparam int TABLE_CYCLES = 6;
+
+  int late_opens = 0;
+`ifndef SENSOR_NO_GAP_REQUEST
+  always @(posedge sclk) if (dp.rx.late && dp.rx.open_delay) late_opens++;
+`endif
+
+  task automatic table_reads_case(input int first);
+    int  reads, wrong;
+    bit  sending;
+
+    reads   = 0;
+    wrong   = 0;
+    sending = 1'b1;
+    fork
+      while (sending) begin
+        int          column, latency;
+        logic [31:0] value;
+        column = $urandom_range(0, COLS - 1);
+        cond_access(1'b0, 16'h0400 + 16'(column), '0, value, latency);
+        if (value != {4'd0, 12'(offset1[column]), 4'd0, 12'(offset0[column])}) wrong++;
+        reads++;
+        repeat ($urandom_range(8, 60)) @(negedge sclk);
+      end
+      begin
+        for (int f = first; f < first + 4; f++) begin
+          if (f == first + 2) begin
+            k00 <= 16'd15000;
+            k11 <= 16'd17000;
+          end
+          send_frame(f, -1, -1, 0);
+        end
+        tx.send_idle(50);
+        sending = 1'b0;
+      end
+    join
+    $display("  %0d offset table reads, %0d wrong, %0d frame starts delayed by a late line",
+             reads, wrong, late_opens);
+    check(reads > 20 && wrong == 0, "table reads: every read in and between lines exact");
+`ifndef SENSOR_NO_GAP_REQUEST
+    check(late_opens > 0, "table reads: a late last line met the next frame start");
+`endif
+    check(received.exists(first) && received.exists(first + 1) && received.exists(first + 2)
+          && received.exists(first + 3) && unmatched == 0 && stray_words == 0,
+          "table reads: frames with gaps bit-exact, settings from the next frame start");
+  endtask
+
   localparam int LINK_WORDS_SET = 4096;
   localparam int INJECT_SLOTS   = 2048;
 
@@ -1373,8 +1427,8 @@ module tb_sensor;
           repeat (60 * 12) @(sensor_clk);
           cond_access(1'b0, 16'h0400 + 16'd5, '0, table_value, table_latency);
           $display("  table read in mid-frame answered after %0d cycles", table_latency);
-          check(table_value == {4'd0, 12'(offset1[5]), 4'd0, 12'(offset0[5])} && table_latency < 3 * (LINE_SLOTS + 3),
-                "offset table read waits for the line gap only");
+          check(table_value == {4'd0, 12'(offset1[5]), 4'd0, 12'(offset0[5])} && table_latency <= TABLE_CYCLES,
+                $sformatf("offset table read in mid-frame answered within %0d cycles", TABLE_CYCLES));
         end
       join_none
       for (int f = 0; f < 4; f++) send_frame(f);
@@ -1634,6 +1688,8 @@ module tb_sensor;
       link_narrow_case(227);
       link_stop_case();
 `endif
+
+      table_reads_case(240);
     end
 
     if (no_fallback) begin
