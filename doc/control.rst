@@ -107,7 +107,10 @@ the not-mapped bit set.
 
 The window table is the function ``ctrl_pkg::window``. To add a unit, you
 add a row, raise ``N_WINDOWS`` and connect its local bus to the next index of
-the ``lb_*`` arrays of ``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``.
+the ``lb_*`` arrays of ``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``,
+and every register and table of the unit must lie at an offset that the
+window holds. A unit that needs more words than its window reaches them
+through a page register, as ``calib`` does for its histograms.
 
 ======  ===============  =======  =======  ===========================================
 Window  Addresses        Words    Domain   Unit
@@ -625,6 +628,18 @@ Testbench                   Planted fault                            Result
                                                                      and 0x147 to 0x149
                                                                      refused
 ==========================  =======================================  ==========================
+
+``scripts/check_windows.py`` (suite ``windows``) compares the decode of every
+unit with the size of its window. It flattens the image below ``ctrl_core``,
+follows each window's offset bits from ``lb_addr`` through the registers that
+copy them, and fails on a compare that needs an offset bit above the window to
+be 1, a compare of the offset that no offset of the window satisfies, and an
+offset bit above the window that selects data or enables a term. Compares of
+those bits with 0 pass, because every offset of the window satisfies them.
+``tests/cases/windows`` plants one fault of each kind in small units and
+checks that the script fails when the window table, ``ctrl_core`` or the
+elaboration is missing. Run on the RTL of commit a48be86, the check fails
+window 3 at the three histogram rows of the calib decode.
 
 The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``.
 

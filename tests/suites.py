@@ -44,5 +44,6 @@ SUITES = [
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
     dict(name="hold", cmd="bash tests/cases/hold/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="docs", cmd="bash tests/cases/docs/run.sh", groups=["ci", "release"], timeout=120),
+    dict(name="windows", cmd="bash tests/cases/windows/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="regions", cmd="bash tests/cases/regions/run.sh", groups=["ci", "release"], timeout=120),
 ]
