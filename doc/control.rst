@@ -107,7 +107,10 @@ the not-mapped bit set.
 
 The window table is the function ``ctrl_pkg::window``. To add a unit, you
 add a row, raise ``N_WINDOWS`` and connect its local bus to the next index of
-the ``lb_*`` arrays of ``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``.
+the ``lb_*`` arrays of ``ctrl_core``. The unit sees the word offset in its window on ``lb_addr``,
+and every register and table of the unit must lie at an offset that the
+window holds. A unit that needs more words than its window reaches them
+through a page register, as ``calib`` does for its histograms.
 
 ======  ===============  =======  =======  ===========================================
 Window  Addresses        Words    Domain   Unit
@@ -675,13 +678,17 @@ Testbench                   Planted fault                            Result
                                                                      refused
 ==========================  =======================================  ==========================
 
-``tb/sensor_port/run.sh`` runs ``tb_sensor_port``, the bench of window 6,
-with Verilator. Its configuration device is a mode-0 slave that puts bit 7
-of its answer on MISO when ``sensor_cfg_cs_n`` falls and each later bit 1 ns
-after a falling edge of ``sensor_cfg_sck``. The bench checks the pins,
-``SPI_DIV`` 0 read back as 1, one byte each way at ``SPI_DIV`` 0, 1, 2, 3, 25
-and 65,535, the select held by bit 8, and the receive activity bits in a
-busy and in a quiet window.
+``scripts/check_windows.py`` (suite ``windows``) compares the decode of every
+unit with the size of its window. It flattens the image below ``ctrl_core``,
+follows each window's offset bits from ``lb_addr`` through the registers that
+copy them, and fails on a compare that needs an offset bit above the window to
+be 1, a compare of the offset that no offset of the window satisfies, and an
+offset bit above the window that selects data or enables a term. Compares of
+those bits with 0 pass, because every offset of the window satisfies them.
+``tests/cases/windows`` plants one fault of each kind in small units and
+checks that the script fails when the window table, ``ctrl_core`` or the
+elaboration is missing. Run on the RTL of commit a48be86, the check fails
+window 3 at the three histogram rows of the calib decode.
 
 The out-of-context timing runs are recorded in ``runs/ctrl-ooc.md``.
 
