@@ -9,6 +9,8 @@ module sdram_model #(
   parameter int    T_WR           = 2,
   parameter int    T_RFC          = 9,
   parameter int    T_MRD          = 2,
+  parameter int    T_CK_PS        = 7500,
+  parameter int    T_HZ_PS        = 5400,
   parameter int    T_REFI         = 1040,
   parameter int    REFRESH_SLACK  = 8,
   parameter int    T_POWER_UP     = 26667,
@@ -26,6 +28,7 @@ module sdram_model #(
   input  logic [12:0] addr,
   input  logic [3:0]  dqm,
   inout  wire  [31:0] dq,
+  input  logic [31:0] host_oe = '0,
   output logic [31:0] violations,
   output logic        contents_lost
 );
@@ -33,10 +36,10 @@ module sdram_model #(
   typedef enum int {
     V_TRCD, V_TRP, V_TRAS, V_TRC, V_TRRD, V_TWR, V_TRFC, V_TMRD, V_TREFI,
     V_IDLE_BANK, V_ACTIVE_BANK, V_TURNAROUND, V_BURST_CUT, V_READ_CUT,
-    V_REFRESH_OPEN, V_MODE_OPEN, V_NOT_READY, V_POWER_UP, V_UNSUPPORTED
+    V_REFRESH_OPEN, V_MODE_OPEN, V_NOT_READY, V_POWER_UP, V_UNSUPPORTED, V_RELEASE
   } violation_e;
 
-  localparam int KINDS = 19;
+  localparam int KINDS = 20;
 
   function automatic string kind_name(input int kind);
     case (kind)
@@ -58,6 +61,7 @@ module sdram_model #(
       V_MODE_OPEN:    return "mode set with open bank";
       V_NOT_READY:    return "access before initialization";
       V_POWER_UP:     return "power-up wait";
+      V_RELEASE:      return "bus release after read";
       default:        return "unsupported mode or command";
     endcase
   endfunction
@@ -338,9 +342,25 @@ module sdram_model #(
           default: flag(V_UNSUPPORTED, $sformatf("command %s", command_name(code)));
         endcase
       end
+
+      // Check that the host has let go of dq
+      if (host_driving_in_read())
+        flag(V_RELEASE, $sformatf("host drives dq %h on edge %0d after a read", host_oe,
+                                  cycle - last_read));
     end
   end
   /* verilator lint_on BLKSEQ */
+
+  // The host changes its enable on the other clock edge, so an enable seen
+  // on a device edge was turned on at least half a period before it. The
+  // device lets go of dq at most tHZ after edge CL + BL - 1 of the read.
+  function automatic logic host_driving_in_read();
+    longint since;
+    longint released_ps;
+    since = cycle - last_read;
+    released_ps = longint'(cas_latency + burst_length - 1) * T_CK_PS + T_HZ_PS;
+    return host_oe != 0 && since * T_CK_PS - T_CK_PS / 2 < released_ps;
+  endfunction
 
   function automatic logic [23:0] burst_address(input logic [23:0] base, input logic [2:0] index);
     logic [2:0] mask;

@@ -18,7 +18,7 @@ module sdram_model_tb;
   localparam int TRCD = 0, TRP = 1, TRAS = 2, TRC = 3, TRRD = 4, TWR = 5, TRFC = 6, TMRD = 7,
                  TREFI = 8, IDLE_BANK = 9, ACTIVE_BANK = 10, TURNAROUND = 11, BURST_CUT = 12,
                  READ_CUT = 13, REFRESH_OPEN = 14, MODE_OPEN = 15, NOT_READY = 16,
-                 POWER_UP = 17, UNSUPPORTED = 18;
+                 POWER_UP = 17, UNSUPPORTED = 18, RELEASE = 19;
 
   logic        clk = 1'b0;
   logic        cke = 1'b0;
@@ -53,6 +53,7 @@ module sdram_model_tb;
     .addr          (addr),
     .dqm           (dqm),
     .dq            (dq),
+    .host_oe       ({32{dq_drive}}),
     .violations    (violations),
     .contents_lost (contents_lost)
   );
@@ -222,6 +223,19 @@ module sdram_model_tb;
       idle(12);
       issue(READ, 0, 13'h400);)
 
+    // Turn the bus around half a period after the last read word's edge
+    `SCENARIO("bus release after read", RELEASE,
+      issue(ACTIVE, 0, 5);
+      idle(12);
+      issue(READ, 0, 0);
+      idle(10);
+      dq_drive = 1'b1;
+      @(negedge clk);
+      dq_drive = 1'b0;)
+
+    $display("test: write at the earliest edge after a read");
+    write_after_read();
+
     `SCENARIO("refresh interval", TREFI,
       idle(4 * T_REFI);)
     if (contents_lost) passed++;
@@ -244,6 +258,33 @@ module sdram_model_tb;
     else failed++;
     $display("  %s %s: %0d violations in all, the two planted ones", ok ? "PASS" : "FAIL",
              name, violations);
+  endtask
+
+  // Drive the bus from the write's own edge on, as the controller does
+  task automatic write_after_read();
+    int  count_before;
+    logic ok;
+    count_before = violations;
+    issue(ACTIVE, 1, 9);
+    idle(12);
+    issue(READ, 1, 0);
+    idle(11);
+    code = WRITE;
+    ba = 2'd1;
+    addr = 13'd8;
+    for (int k = 0; k < 8; k++) begin
+      dq_drive = 1'b1;
+      dq_out = 32'h2000_0000 + 32'(k);
+      @(negedge clk);
+      code = NOP;
+    end
+    dq_drive = 1'b0;
+    ok = (violations == count_before);
+    if (ok) passed++;
+    else failed++;
+    $display("  %s write at the earliest edge after a read: %0d new violations",
+             ok ? "PASS" : "FAIL", violations - count_before);
+    settle();
   endtask
 
   task automatic data_path();

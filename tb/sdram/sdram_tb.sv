@@ -79,6 +79,7 @@ module sdram_tb #(
     .addr          (sdram_addr),
     .dqm           (sdram_dqm),
     .dq            (sdram_dq),
+    .host_oe       (dut.pins.dq_oe_q),
     .violations    (violations),
     .contents_lost (contents_lost)
   );
