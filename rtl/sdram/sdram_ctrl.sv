@@ -551,8 +551,11 @@ module sdram_ctrl #(
       read_window <= '0;
       read_strobe <= '0;
     end else begin
+      // Turn the enable on with the first word of the earliest write, not a
+      // cycle before it, because the device lets go of dq only tHZ after the
+      // device edge 1.5 periods before that word.
       logic [3:0] window_next;
-      window_next = exec_read ? 4'(READ_TO_WRITE - 1) :
+      window_next = exec_read ? 4'(READ_TO_WRITE) :
                     (read_window != 0) ? read_window - 4'd1 : 4'd0;
       read_window <= window_next;
 
