@@ -117,8 +117,8 @@ module ct_full_tb;
     sdram_model #(.NAME(NAME), .SEED(d + 1)) model (
       .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
       .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_addr),
-      .dqm(sdram_dqm), .dq(sdram_dq), .violations(violations[d]),
-      .contents_lost(contents_lost[d])
+      .dqm(sdram_dqm), .dq(sdram_dq), .host_oe(controller.pins.dq_oe_q),
+      .violations(violations[d]), .contents_lost(contents_lost[d])
     );
 
     assign pin_command[d] = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};

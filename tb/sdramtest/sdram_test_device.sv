@@ -97,7 +97,8 @@ module sdram_test_device #(
   sdram_model #(.NAME(NAME), .T_POWER_UP(INIT_WAIT - 4), .SEED(SEED)) model (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_addr),
-    .dqm(sdram_dqm), .dq(sdram_dq), .violations, .contents_lost
+    .dqm(sdram_dqm), .dq(sdram_dq), .host_oe(controller.pins.dq_oe_q), .violations,
+    .contents_lost
   );
 
 endmodule
