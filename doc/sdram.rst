@@ -174,9 +174,11 @@ clock ODDRX1F).
 
 ``sdram_cs_n`` is low in every cycle after reset, and an idle cycle is a NOP.
 The data outputs are driven in every cycle except those in which the device
-may drive the bus for a read. The enable turns off one cycle after a read
-reaches the pins and on again 12 cycles after it, which leaves one idle cycle
-on ``dq`` before a following write.
+may drive the bus for a read. The enable turns off on the edge on which a
+read reaches the pins and on again 12 edges later, on the edge on which the
+first word of the earliest following write leaves its register. The device
+has let go of ``dq`` by then, as the bus release row of the I/O timing budget
+shows.
 
 Between writes the bus carries the word of the last write. The data register
 is reset with the controller, so the bus carries 0 from ``init_done`` until
@@ -205,8 +207,12 @@ Bus release after a read     11.25 + 2.0 tCO - 3.5 tCO - 5.4 tHZ - 0.5    3.85
 ===========================  ===========================================  ======
 
 For the bus release, the device lets go of ``dq`` at most tHZ after the device
-edge that comes 1.5 periods before the first word of the following write
-leaves its register.
+edge that comes 1.5 periods before the output enable turns on. That device
+edge is edge 10 after the read (CL + BL - 1), the last one past which the
+device holds a read word. The enable turns on together with the first word of
+the earliest write, 12 cycles after the read reaches the pins. Its register
+is in the fabric, and its clock-to-pad time is taken as no shorter than the
+2.0 ns of an I/O register.
 
 Read word k is taken by the input register on the fourth rising edge of
 ``clk`` after its read left the I/O register. It leaves the device tAC after
@@ -636,6 +642,8 @@ Port                Dir    Width   Function
 ``addr``            in     13      row and column address
 ``dqm``             in     4       byte masks
 ``dq``              inout  32      data
+``host_oe``         in     32      output enables of the host's ``dq`` pins,
+                                   0 when left unconnected
 ``violations``      out    32      number of violations so far
 ``contents_lost``   out    1       set once the refresh interval was broken
 ==================  =====  ======  ==========================================
@@ -645,6 +653,8 @@ Parameter            Default  Meaning
 ===================  =======  ==================================================
 ``NAME``             sdram    prefix of every message
 ``T_*``              above    timing in clock cycles
+``T_CK_PS``          7,500    clock period in ps
+``T_HZ_PS``          5,400    tHZ in ps
 ``REFRESH_SLACK``    8        refreshes that may be owed before a violation
 ``T_POWER_UP``       26,667   cycles of clock enable before the first command
 ``INIT_REFRESHES``   2        refreshes required before the first mode set
@@ -664,6 +674,19 @@ word is valid from tAC after edge ``CL - 1 + k`` until tOH after edge
 the model's, so a controller that samples on the edge of its own clock half
 a period after the device edge sees what it would see on the board. ``dqm``
 high on an edge turns the read word two edges later off.
+
+The host changes ``host_oe`` on the falling edge of ``clk``, so an enable
+that the model sees on an edge was turned on at least half a period before
+it. The device releases ``dq`` at most tHZ after edge ``CL + BL - 1`` of a
+read. The model flags an enable seen on any edge from the read on if half a
+period before that edge still lies before the release. With the figures
+above the last edge flagged is edge 11 of the read, so a host that turns its
+enable on with the first word of a write taken on edge 12 is clean. Every
+bench that holds the controller's RTL connects ``host_oe`` to the enable
+registers of the pins (the controller, board self-test, corner-turn and
+full-size corner-turn benches), and the model self-test drives it directly.
+The top-level bench also runs on the netlist and leaves ``host_oe``
+unconnected, so it does not check the release.
 
 Every violation prints one line with the cycle number, adds one to
 ``violations`` and to a count per kind, and ``report()`` prints the counts.
@@ -701,6 +724,9 @@ power-up wait                  first command less than ``T_POWER_UP`` edges
                                after ``cke`` rose
 unsupported mode or command    burst stop, auto precharge, interleaved
                                bursts or another mode the model lacks
+bus release after read         ``host_oe`` seen on an edge from a read up to
+                               half a period plus tHZ past edge
+                               ``CL + BL - 1`` of that read
 =============================  ==============================================
 
 A refresh-interval violation also scrambles the contents, because the
@@ -720,10 +746,11 @@ with the total as ``N passed, N failed``. You can limit the relay depths with
 ``RELAYS="0 2"`` and change the seed with ``SEED``.
 
 The model self-test (``tb/sdram/sdram_model_tb.sv``) drives the model
-directly. It breaks each of the 19 rules alone and checks that exactly one
-violation of that kind is counted, checks that a refresh lapse scrambles the
-contents, and writes a burst with one byte masked and reads it back at CAS
-latency 3.
+directly. It breaks each of the 20 rules alone and checks that exactly one
+violation of that kind is counted. It checks that a write on edge 12 after a
+read, with ``dq`` driven from half a period before it, counts none, and that a
+refresh lapse scrambles the contents. It then writes a burst with one byte
+masked and reads it back at CAS latency 3.
 
 The controller testbench (``tb/sdram/sdram_tb.sv``) connects the controller to
 the model with ``INIT_WAIT`` shortened to 300 cycles and keeps its own
@@ -759,7 +786,7 @@ The results at seed 1 are below.
 =====================  =======  =======  =================
 Run                    Passed   Failed   Efficiency
 =====================  =======  =======  =================
-model self-test        22       0
+model self-test        24       0
 ``RELAY=0``            10       0        83.9%
 ``RELAY=1``            10       0        83.9%
 ``RELAY=2``            10       0        83.9%
@@ -772,6 +799,13 @@ turnaround violations and 7 of the 10 tests failed at ``RELAY=0``. With the
 read-valid pipeline one cycle long every read word mismatched and 7 of the 10
 tests failed at ``RELAY=2``. Both plants were removed.
 
+The output enable was moved one cycle either way in the same manner. Turned
+on one cycle early, 11 edges after the read reached the pins, it drew 2,508 bus release
+violations at ``RELAY=0``, all on edge 11 of a read, and 7 of the 10 tests
+failed at every relay depth. Turned on one cycle late, it left 335 read words
+of the random back-to-back test different from the reference, and 7 of the
+10 tests failed at ``RELAY=0``.
+
 Timing
 ------
 
@@ -780,8 +814,8 @@ out of context at 178 MHz on seeds 1 to 3, and places it once more on pins of
 banks 6 and 3 to check that every pin register sits in its I/O cell. It exits
 non-zero if a seed misses 178 MHz or a pin register is left in the fabric. The
 results and the history of the critical path are recorded in
-``runs/sdram-ooc.md``. All three seeds pass, from 185.5 to 189.8 MHz, with 937
-LUTs and 732 flip-flops.
+``runs/sdram-ooc.md``. All three seeds pass, from 184.0 to 192.0 MHz, with 962
+LUTs and 735 flip-flops.
 
 Choices and open points
 -----------------------

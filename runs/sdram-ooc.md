@@ -60,6 +60,14 @@ merge, and all 57 pins pack.
 | Decide and execute stages | 174.19 | 183.89 | 180.44 |
 | Preparation limited to three requests | 190.19 | 179.86 | 195.81 |
 | Library flip-flops for pins and relays | 188.08 | 189.75 | 185.46 |
+| Release 1.2 work on main (a48be86), 976 LUT4, 735 flip-flops | 193.42 | 199.80 | 183.15 |
+| Output enable on with the first write word, 962 LUT4, 735 flip-flops | 184.03 | 191.20 | 192.01 |
+
+The last two rows differ by one constant, the length of the read window that
+holds the output enable off (12 cycles instead of 11). No seed's worst path
+passes through the window or the enable. Seed 1 of the last row ends in the
+row-hit flag of a queue entry as in the result above (5.43 ns, seven levels,
+3.73 ns of routing), and the spread between seeds is placement noise.
 
 ## Not checked
 
