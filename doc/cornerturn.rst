@@ -1607,6 +1607,53 @@ the engine of release 1.0 lost words at the pixel port from its 86th frame
 on, and a change whose first interval lies within 1/16 of the stop before
 it.
 
+First deadline cases
+~~~~~~~~~~~~~~~~~~~~
+
+The first-deadline cases send frames 0 and 1 at 0.675 times the bench's
+period (50.6 ctrl cycles, as 1.35 ms is of the nominal 2 ms), leave out one
+or two slots, and then send frames up to 330 at the same cadence. The period
+is then learned from one interval, in the cycle in which frame 1 resolves.
+At the bench's frame that is about 1.1 us after the start of frame 1, about
+one period, as after the sensor's readout of 1.32 ms at full size. From the
+start of frame 1 the bench polls registers 0x0001, 0x0004 and 0x0005, and it
+requires the following.
+
+* Frame 1 resolves more than half a period after its start, or the case
+  does not reach the first deadline.
+* The ``k``-th frame of the gap is declared missing ``(k + 1/2)P`` after
+  frame 1 was numbered, within 8 ctrl cycles, with ``P`` from register
+  0x0003.
+* The frame after the gap takes its cadence number.
+* The valid history, read after frame 40, holds from the most recent frame
+  back a run of valid frames, the gap, frames 1 and 0, and nothing older.
+* Register 0x0005 has risen by the gap once the last frame has its number,
+  and the period at the end lies between 1.5 cycles below and 0.5 cycles
+  above the one sent.
+
+Every frame is sent under its cadence number, so a frame numbered otherwise
+also fails the lane and status checks.
+
+===============  ============================================================
+Test             Slots left out
+===============  ============================================================
+first-gap        frame 2
+first-gap-two    frames 2 and 3
+first-gap-reset  frame 2, with a sensor reset from the moment both slices
+                 have taken the end of frame 1. It ends 0.25 us before
+                 frame 3 is due.
+===============  ============================================================
+
+On commit a48be86 (``SEED=1``) the three cases fail. The first deadline
+falls 1.5 periods after frame 1 resolves, about 2.5 periods after its start.
+In ``first-gap`` and ``first-gap-reset`` no frame is declared missing before
+frame 3 arrives, frame 3 is numbered 2 and the valid history shows no gap.
+In ``first-gap-two`` frame 2 is declared missing 2.4 periods after frame 1
+was numbered, frame 4 is numbered 3, and one frame is counted missing
+instead of two. On a copy of that planner whose first load subtracts the
+cycles since the last new start, as every later load does, the whole bench
+ends ``87 passed, 0 failed``.
+
 Lost starts and the period limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -225,6 +225,16 @@ module ct_tb;
       end
   end
 
+  // Count the frame ends that leave each pixel queue
+  int ends_out [2] = '{0, 0};
+
+  for (genvar d = 0; d < 2; d++) begin : g_ends
+    always_ff @(posedge clk)
+      if (dut.g_slice[d].pix_valid_s && dut.g_slice[d].pix_ready_s
+          && dut.g_slice[d].pix_data_s[33:32] == PIX_FRAME_END)
+        ends_out[d] <= ends_out[d] + 1;
+  end
+
   // Check that no port of the sdram domain moves a word while it is in reset
   logic pix_rst_seen;
 
@@ -2436,6 +2446,165 @@ module ct_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // First deadline of the watchdog
+
+  // Read the valid history until two readings in a row agree
+  task automatic read_history(output logic [255:0] history);
+    logic [255:0] earlier;
+    logic [31:0]  value;
+    history = '0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      earlier = history;
+      for (int w = 0; w < 8; w++) begin
+        lb_read(16'h0010 + 16'(w), value);
+        history[32 * w +: 32] = value;
+      end
+      if (attempt > 0 && history == earlier)
+        return;
+    end
+    check(1'b0, "valid history changed between every two readings");
+  endtask
+
+  // Frames 0 and 1 at 0.675 times the bench's period, 1.35 ms of the
+  // nominal 2 ms, then `gap` slots without a frame and frames at the same
+  // cadence again. The period is learned from one interval when frame 1
+  // resolves, about one period after its start, and the k-th frame of the
+  // gap must be declared missing (k + 1/2) periods after the start of frame
+  // 1. With `with_reset` the sensor domain is reset once both slices have
+  // taken the end of frame 1.
+  task automatic test_first_gap(input string name, input int gap, input bit with_reset);
+    localparam real         RATIO = 0.675;
+    localparam int unsigned LAST  = 330;
+    int          errors_at_start;
+    logic [31:0] value;
+    logic [31:0] missing_before;
+    logic [255:0] history;
+    longint      period_ps;
+    longint      numbered_at;
+    longint      resolved_at;
+    longint      declared_at [$];
+    longint      reset_began;
+    longint      reset_done;
+    int unsigned resumed;
+    int unsigned learned;
+    int          runs [4];
+    int          phase;
+    bit          resolved;
+    int          ends_before [2];
+    real         cycles;
+    errors_at_start = errors;
+    period_ps = longint'(RATIO * real'(PERIOD_PS));
+    cycles    = real'(period_ps) / real'(CTRL_PS);
+    resumed   = 32'(gap) + 2;
+    $display("test %s: frames 0 and 1 %0d ns apart (%0.2f ctrl cycles), then %0d slot(s) without a frame%0s",
+             name, period_ps / 1000, cycles, gap, with_reset ? ", sensor reset after frame 1" : "");
+    begin_run();
+    ends_before = ends_out;
+    resolved    = 1'b0;
+    reset_began = 0;
+    reset_done  = 0;
+    fork
+      // Sender
+      begin
+        for (int unsigned n = 0; n <= LAST; n++) begin
+          if (n == 2 && with_reset) begin
+            wait (ends_out[0] >= ends_before[0] + 2 && ends_out[1] >= ends_before[1] + 2);
+            reset_began = $time;
+            sensor_reset();
+            reset_done = $time;
+          end
+          if (n < 2 || n >= resumed) begin
+            wait_until(start_time + longint'(n) * period_ps);
+            send_frame_now(n);
+          end
+        end
+      end
+
+      // Numbering, resolution and deadlines around the gap
+      begin
+        lb_read(16'h0005, missing_before);
+        wait_until(start_time + period_ps);
+        do lb_read(16'h0001, value);
+        while (value[30:0] < 2 && $time < start_time + 2 * period_ps);
+        numbered_at = $time;
+        check(value[30:0] == 2, $sformatf("next frame number %0d a period after frame 1 started", value[30:0]));
+        do begin
+          lb_read(16'h0005, value);
+          if (int'(value - missing_before) > declared_at.size())
+            declared_at.push_back($time);
+          if (!resolved) begin
+            lb_read(16'h0004, value);
+            if (value >= 2) begin
+              resolved    = 1'b1;
+              resolved_at = $time;
+            end
+          end
+        end while ($time < start_time + longint'(resumed) * period_ps + period_ps / 3);
+        lb_read(16'h0003, learned);
+        $display("  frame 1 numbered %0d ns and resolved %0d ns after its start, period %0d cycles learned",
+                 (numbered_at - start_time - period_ps) / 1000,
+                 (resolved_at - start_time - period_ps) / 1000, learned);
+        // The first deadline is only tested when frame 1 resolves late in its period
+        check(resolved && resolved_at - start_time - period_ps > period_ps / 2,
+              "frame 1 resolved within half a period of its start or not at all");
+        foreach (declared_at[k])
+          $display("  frame %0d declared missing %0d ctrl cycles after frame 1 was numbered, %0.1f expected",
+                   k + 2, (declared_at[k] - numbered_at) / CTRL_PS, (real'(k) + 1.5) * real'(learned));
+        check(declared_at.size() == gap,
+              $sformatf("%0d frames of the gap declared missing before frame %0d, %0d expected",
+                        declared_at.size(), resumed, gap));
+        foreach (declared_at[k]) begin
+          longint due;
+          due = longint'((real'(k) + 1.5) * real'(learned) * real'(CTRL_PS));
+          check(declared_at[k] - numbered_at >= due - 8 * CTRL_PS
+                && declared_at[k] - numbered_at <= due + 8 * CTRL_PS,
+                $sformatf("frame %0d declared missing %0d ns after frame 1 was numbered, %0d ns expected",
+                          k + 2, (declared_at[k] - numbered_at) / 1000, due / 1000));
+        end
+        if (with_reset) begin
+          $display("  sensor reset from %0d to %0d ns after the start of frame 1",
+                   (reset_began - start_time - period_ps) / 1000, (reset_done - start_time - period_ps) / 1000);
+          check(reset_done != 0 && reset_done < start_time + longint'(resumed) * period_ps - period_ps / 8,
+                $sformatf("sensor reset not over before frame %0d was due", resumed));
+        end
+        lb_read(16'h0001, value);
+        $display("  frame after the gap numbered %0d, %0d expected", value[30:0] - 1, resumed);
+        check(value[30:0] == resumed + 1,
+              $sformatf("frame after the gap numbered %0d, %0d expected", value[30:0] - 1, resumed));
+
+        // Valid history after frame 40, from the most recent frame back
+        wait_until(start_time + 40 * period_ps + period_ps / 3);
+        read_history(history);
+        runs = '{0, 0, 0, 0};
+        phase = 0;
+        for (int b = 255; b >= 0; b--) begin
+          if (b < 255 && phase < 3 && history[b] != history[b + 1])
+            phase++;
+          runs[phase] += phase < 3 ? 1 : int'(history[b]);
+        end
+        $display("  valid history from the most recent frame: %0d valid, %0d missing, %0d valid, %0d older valid",
+                 runs[0], runs[1], runs[2], runs[3]);
+        check(runs[0] >= 30 && runs[1] == gap && runs[2] == 2 && runs[3] == 0,
+              $sformatf("valid history from the most recent frame: %0d valid, %0d missing, %0d valid, %0d older valid",
+                        runs[0], runs[1], runs[2], runs[3]));
+
+        // Missing count once the last frame has its number
+        wait_until(start_time + longint'(LAST) * period_ps + period_ps * 2 / 3);
+        lb_read(16'h0005, value);
+        $display("  frames declared missing %0d, %0d expected", value - missing_before, gap);
+        check(int'(value - missing_before) == gap,
+              $sformatf("%0d frames declared missing, %0d expected", value - missing_before, gap));
+        lb_read(16'h0003, value);
+        check(real'(value) >= cycles - 1.5 && real'(value) <= cycles + 0.5,
+              $sformatf("period at the end %0d cycles, %0.2f sent", value, cycles));
+      end
+    join
+    wait_status((LAST - 127) / 96);
+    check_fault_bits();
+    finish_test(name, errors_at_start);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test list
 
   function automatic bit selected(input string only, input string name);
@@ -2544,6 +2713,12 @@ module ct_tb;
       begin reset_all(); test_period_lost("period-lost-pairs", 2, 2); end
     if (selected(only, "period-lost-alternate"))
       begin reset_all(); test_period_lost("period-lost-alternate", 1, 32); end
+    if (selected(only, "first-gap"))
+      begin reset_all(); test_first_gap("first-gap", 1, 1'b0); end
+    if (selected(only, "first-gap-two"))
+      begin reset_all(); test_first_gap("first-gap-two", 2, 1'b0); end
+    if (selected(only, "first-gap-reset"))
+      begin reset_all(); test_first_gap("first-gap-reset", 1, 1'b1); end
 
     // Release only, each about 0.7 s of simulated time
     if (only == "period-limit")      begin reset_all(); test_period_limit("period-limit", 1'b0); end
