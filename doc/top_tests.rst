@@ -342,7 +342,66 @@ The specification leaves three things that the runner must find or assume:
 * What a block that is live at the reset delivers. The planner abandons it,
   and its skipped groups restart in the next block as after an overrun. In
   reset_sdram the lanes have finished block 0 before the reset, so no block
-  is abandoned and this path is not exercised.
+  is abandoned. ``reset_sdram_group`` resets while the lanes decode block 1
+  (see Resets inside a group or a trace frame).
+
+Resets inside a group or a trace frame
+--------------------------------------
+
+``reset_sdram_group`` runs 520 frames at 250 slots (5 µs), so that each lane
+decodes a block in about 283 µs of the 480 µs between releases. The bench
+follows the words that each lane takes from its input queue, 1,096 per group
+(8 header, 64 context and 1,024 sample words), and logs every group with the
+words that it got before the sdram crossings closed (``group_in`` lines).
+120 µs after the first group of block 1 reaches the lanes, once both lanes
+have taken fewer than 64 words of a group, it writes ``CONTROL`` bit 9. The
+crossings close about 5.8 µs later, and the case fails unless both lanes
+then hold part of a group.
+
+The runner replays the reset as for reset_sdram, with one more rule. A group
+of a block released before the close that a lane had not taken whole is not
+decoded in that block: the group that the close cut, and every group that
+the slices had not yet sent. At the end the bench reads register 0x000A of
+the corner turn. Each lane's count of unmatched write-backs must equal the
+groups that the lane had taken whole before the close and not begun to
+write back, plus one for a write-back that the close cut, and no write-back
+may be torn. The bench then writes a run start, which must clear bit 5 of
+register 0x0000 within 200 µs.
+
+``reset_eth_trace`` traces wells 0, 5, 100, 320, 340, 360 and 383, the last
+three in the last sixth of the frame, and writes ``CONTROL`` bit 10 so that
+the reset reaches the sequencer at slot 50 of frame 150. It takes the SPI
+port ahead, so that no other access delays the write. The bench logs every
+word written into the trace FIFO and every change of the FIFO's write-side
+open flag. The runner requires that the frame in which the eth crossings
+close had samples written before the close and at least two after the
+FIFO reopened, that exactly one datagram of that frame arrives with the
+samples written after the reopening, which are the tail of the list, and
+flag bits 0 and 2, and that the next frame arrives whole. The bench accepts
+a datagram with flag bit 0 whose samples are a later run of the list, and
+logs the list entry of its first sample. Records are compared by the eth
+rule of Held domain resets.
+
+On commit a48be86 (bench of this section) both cases fail:
+
+=================  ==========================================================
+Case               Failed checks
+=================  ==========================================================
+reset_sdram_group  33 passed, 4 failed. The crossings closed with 524 and 503
+                   words of groups of block 1 in lanes 0 and 1. Write-backs
+                   10 and 10 unmatched against 2 and 2 owed, and the run
+                   start still pending after 202 µs (state 0x2B). Blocks 3
+                   to 6 skip all 12 groups of each lane, so six blocks are
+                   abandoned, and 2,272 records arrive against 2,351
+                   expected, with 117 wells differing (well 0 has a record
+                   of block 1 starting at frame 96 that the replay does not
+                   give).
+reset_eth_trace    38 passed, 1 failed. The crossings closed 930 ns into
+                   frame 150 with 3 samples of the frame in the FIFO, which
+                   opened again 1,165 ns later, and 4 samples and the
+                   trailer were written after that. No datagram of frame 150
+                   arrives. Frame 151 arrives whole.
+=================  ==========================================================
 
 Resets in one run
 -----------------
@@ -447,9 +506,9 @@ differ``, while the model as built matched every record.
 Cases
 -----
 
-================  ============================================================
+================= ============================================================
 Case              Stimulus and extra checks
-================  ============================================================
+================= ============================================================
 baseline          320 frames at mid SNR, three full blocks, and the end of the
                   run released by the frame watchdog
 sdram_stall       as baseline, with one more refresh owed by each controller
@@ -536,7 +595,12 @@ link_overload     the whole frame traced at 800 slots, so that the link
                   itself cuts trace frames
 arp_echo          ARP and echo requests at the busiest record load, every
                   reply checked byte for byte
-================  ============================================================
+reset_sdram_group 520 frames at 250 slots, sdram domain reset while both
+                  lanes take in a group of block 1, then a run start (see
+                  Resets inside a group or a trace frame)
+reset_eth_trace   eth domain reset at slot 50 of frame 150 while the frame's
+                  trace crosses. One cut frame at the host is allowed.
+================= ============================================================
 
 The short set (CI) is baseline and sensor_fault, one with the sensor fast
 and one with it slow against the oscillator, and pause_ignored, the shortest

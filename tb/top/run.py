@@ -32,13 +32,14 @@ SETS = {
                 "domain_resets", "link_load", "reset_sensor", "reset_sdram", "reset_eth", "reset_det",
                 "bank_switch", "trace_parts", "relearn_raise", "relearn_drop",
                 "bank_eighth", "restore_bit_off", "reset_eth_fifo", "pause_short", "pause_max", "pause_ignored",
-                "link_overload", "arp_echo"],
+                "link_overload", "arp_echo", "reset_sdram_group", "reset_eth_trace"],
 }
 LATENCY_FRAMES = 500
 FRAME_RATE = 500
 WORST_RATE = 20
 WIRE_OVERHEAD = 16 + 8 + 20 + 14 + 4 + 8 + 12
 LINK_WINDOW_PS = 200_000_000
+GROUP_WORDS = 8 + 64 + 1024
 DOMAINS = ["sensor", "sdram", "eth", "det"]
 CLOCK_KEYS = ("osc_ppm", "osc_wander_ppm", "osc_wander_us", "sensor_ppm", "sensor_wander_ppm", "sensor_wander_us")
 MODELS = ["tb/models/ecp5_sim.sv", "tb/models/ecp5_ebr_sim.sv", "tb/models/ecp5_oddr_sim.sv",
@@ -114,7 +115,8 @@ def parse_received(path):
         elif kind == "T":
             out["trace"].append({"frame": int(parts[1]), "stimulus": int(parts[2]), "time": int(parts[3]),
                                  "items": int(parts[4]), "flags": int(parts[5], 16),
-                                 "part": int(parts[6]) if len(parts) > 6 else 0})
+                                 "part": int(parts[6]) if len(parts) > 6 else 0,
+                                 "entry": int(parts[7]) if len(parts) > 7 else 480 * int(parts[6]) if len(parts) > 6 else 0})
         elif kind == "M":
             out["marks"].append(parts[1:])
         elif kind == "C":
@@ -335,9 +337,9 @@ def run_case(name, binary, tally, options):
     elif derived == "restore":
         fits, how = restore_map(run, nominal, spec)
     elif held == "sdram":
-        fits, how = sdram_reset_maps(run, nominal)
+        fits, how = sdram_reset_maps(run, nominal, meta["wells"])
     elif mark_time(run, "reset", "sdram") is not None:
-        fits, how = sdram_reset_maps(run, nominal, bench.get("loss_events", []), asserted_mark="reset")
+        fits, how = sdram_reset_maps(run, nominal, meta["wells"], bench.get("loss_events", []), asserted_mark="reset")
     else:
         fits, how = committed_frames(run, nominal, bench.get("loss_events", []))
     run["committed_from_status"] = bool(fits)
@@ -356,7 +358,8 @@ def run_case(name, binary, tally, options):
         def decode(extra=()):
             groups = restarts + list(extra)
             return replay(out / "stim", committed=committed, blocks=len(statuses) or None, banks=banks,
-                          restarts=groups, skipped=[(block - 1, well) for block, well in groups],
+                          restarts=groups,
+                          skipped=[(block - 1, well) for block, well in groups] + fit.get("skipped", []),
                           context_invalid=fit.get("context_invalid"), forgotten=fit.get("forgotten", ()),
                           log=None)
 
@@ -381,7 +384,7 @@ def run_case(name, binary, tally, options):
         compare_across_det_reset(tally, expected, lost, run["records"], statuses, name)
     elif held == "sdram":
         compare_across_sdram_reset(tally, expected, fit if fits else None, run, statuses, name)
-    elif held == "eth":
+    elif held == "eth" or mark_time(run, "reset", "eth") is not None:
         expected_words = eth_reset_losses(tally, run, expected.words(), name, bench.get("records_held", 0))
         compare_records(tally, expected_words, run["records"], name)
     elif bench.get("compare", True):
@@ -583,7 +586,20 @@ def compare_across_sdram_reset(tally, expected, fit, run, statuses, name):
                     [r for r in got if not ends_before(r["word"])], f"{name} from frame {boundary}")
 
 
-def sdram_reset_maps(run, nominal, events=(), asserted_mark="held"):
+def cut_groups(run, blocks, wells):
+    """Groups of the blocks released before an sdram reset that the lanes
+    did not take whole before the sdram crossings closed. The reset cuts the
+    group that a lane is taking in and the slices never send the rest, so
+    none of them is decoded in its block."""
+    close = next((int(mark[-1]) for mark in run["marks"] if mark[:2] == ["close", "sdram"]), None)
+    whole = {(int(lane), int(block), int(well)) for lane, block, well, words, when in marks_of(run, "group_in")
+             if int(words) == GROUP_WORDS and close is not None and int(when) < close}
+    groups = wells // 32
+    return [(block, lane_group_wells(lane, group)) for block in range(blocks) for lane in (0, 1)
+            for group in range(groups) if (lane, block, lane_group_wells(lane, group)) not in whole]
+
+
+def sdram_reset_maps(run, nominal, wells, events=(), asserted_mark="held"):
     """Frame maps of an sdram reset that agree with every status count.
     The planner forgets the valid history at the reset, so a block released
     after it sees every frame numbered before the first frame committed after
@@ -619,6 +635,7 @@ def sdram_reset_maps(run, nominal, events=(), asserted_mark="held"):
             seen = [(fit["committed"], fit["forgotten"]) for fit in fits]
             if block_counts(committed, len(wanted), forgotten) == wanted and (committed, forgotten) not in seen:
                 fits.append({"committed": committed, "forgotten": forgotten, "context_invalid": [0, first_after],
+                             "skipped": cut_groups(run, first_after, wells),
                              "lost": ", ".join(filter(None, [lost, f"frames {reset_frame} to {numbered - 1}"]))})
     say(f"  sdram reset asserted in frame {reset_frame}, released in frame {release_frame}, "
         f"first block released after it {first_after}")
@@ -1192,6 +1209,8 @@ def case_check(check, tally, run, committed, spec, name):
         check_link_load(check, tally, run, spec, name)
     elif kind == "trace_parts":
         check_trace_parts(check, tally, run, name)
+    elif kind == "trace_eth_reset":
+        check_trace_eth_reset(check, tally, run, name)
     elif kind == "relearn":
         check_relearn(check, tally, run, committed, name)
     elif kind == "realign":
@@ -1321,6 +1340,60 @@ def check_trace_parts(check, tally, run, name):
     later = [frame for frame in sent if run["frames"][frame][0] > resume + 2 * frame_period(run)]
     tally.check(later and all(frame in whole or frame in flagged for frame in later),
                 f"{name}: {len(later)} frames after the stall, every one whole")
+
+
+def check_trace_eth_reset(check, tally, run, name):
+    """The trace frame that was crossing at an eth reset: its samples written
+    into the trace FIFO before the close are flushed, and those written after
+    its write side reopens must arrive in one datagram of the frame, the tail
+    of the list, with flag bits 0 and 2. The next frame arrives whole."""
+    entries = check["entries"]
+    close = next((int(mark[-1]) for mark in run["marks"] if mark[:2] == ["close", "eth"]), None)
+    reopen = min((int(mark[1]) for mark in marks_of(run, "trace_open")
+                  if close is not None and mark[0] == "1" and int(mark[1]) > close), default=None)
+    if not tally.check(None not in (close, reopen), f"{name}: eth close and trace FIFO reopening logged"):
+        return
+    frames = run["frames"]
+    crossing = max(n for n, (start, _) in frames.items() if start <= close)
+
+    # The words of the crossing frame on either side of the reset. A frame
+    # number word after the reopening that repeats the crossing frame's own
+    # belongs to that frame.
+    words = [(int(first), int(last), int(data, 16), int(when)) for first, last, data, when in marks_of(run, "trace_in")]
+    numbers = [(data, when) for first, _, data, when in words if first and when < close]
+    number, opened = numbers[-1] if numbers else (None, None)
+    written = []
+    for first, last, data, when in words:
+        if when >= reopen:
+            if first and data != number:
+                break
+            if last:
+                written.append("trailer")
+                break
+            if not first:
+                written.append(when)
+    samples = len([when for when in written if when != "trailer"])
+    before = len([when for first, last, _, when in words
+                  if opened is not None and opened < when < close and not first and not last])
+    say(f"{name}: eth crossings closed {(close - frames[crossing][0]) / 1e3:.0f} ns into frame {crossing}, "
+        f"trace FIFO open again {(reopen - close) / 1e3:.0f} ns later; {before} samples of the frame written "
+        f"before the close, {samples} after the reopening{', then its trailer' if 'trailer' in written else ''}")
+    tally.check(opened is not None and opened >= frames[crossing][0] and before >= 1 and samples >= 2,
+                f"{name}: frame {crossing} crossing at the reset, with {before} samples written before the close "
+                f"and {samples} after the reopening")
+
+    got = [entry for entry in run["trace"] if entry["stimulus"] == crossing]
+    for entry in got:
+        say(f"  trace datagram of frame {crossing}: entries {entry['entry']}..{entry['entry'] + entry['items'] - 1}, "
+            f"flags {entry['flags']:02x}")
+    tally.check(len(got) == 1 and got[0]["items"] == samples and got[0]["entry"] == entries - samples
+                and got[0]["flags"] & 5 == 5,
+                f"{name}: frame {crossing} in {len(got)} datagram(s), the {samples} samples written after the "
+                f"reopening expected with flag bits 0 and 2")
+    following = [entry for entry in run["trace"] if entry["stimulus"] == crossing + 1]
+    tally.check(len(following) == 1 and following[0]["items"] == entries and following[0]["flags"] == 0,
+                f"{name}: frame {crossing + 1} whole in one datagram "
+                f"({[(entry['items'], entry['flags']) for entry in following]})")
 
 
 def main(argv=None):

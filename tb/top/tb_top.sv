@@ -434,9 +434,24 @@ module tb_top
   int trace_open_frame = -1;
   localparam int TRACE_PART = 480;
 
-  // Select the first +trace_wells=N wells of the frame instead of the eight above
+  // Select the first +trace_wells=N wells of the frame, or the wells of
+  // +trace_list=A,B,.. in that order, instead of the eight above
   function automatic void choose_trace_list();
-    int wells = plusarg("trace_wells", 0);
+    int    wells = plusarg("trace_wells", 0);
+    string text;
+    int    value;
+    if ($value$plusargs("trace_list=%s", text)) begin
+      trace_list.delete();
+      value = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          trace_list.push_back(value);
+          value = 0;
+        end else begin
+          value = 10 * value + int'(text[i] - "0");
+        end
+      return;
+    end
     if (wells <= 0) return;
     if (wells > WELLS) wells = WELLS;
     if (wells > 1024) wells = 1024;
@@ -590,6 +605,17 @@ module tb_top
         $fdisplay(log_fd, "T %0d %0d %0d %0d %02h %0d", frame, candidate, $time, items, flags, part);
         return;
       end
+
+    // A frame whose samples were dropped at its start holds a later run of the list
+    if (flags[0])
+      for (int skip = 1; skip <= whole - int'(items); skip++)
+        if (trace_matches(int'(frame) + trace_frame_base, items, first + skip)) begin
+          $display("[%0d ns] trace frame %0d holds list entries %0d to %0d", now_ns(), frame, first + skip,
+                   first + skip + int'(items) - 1);
+          $fdisplay(log_fd, "T %0d %0d %0d %0d %02h %0d %0d", frame, int'(frame) + trace_frame_base, $time, items,
+                    flags, part, first + skip);
+          return;
+        end
     trace_errors++;
     if (trace_errors < 10)
       $display("[%0d ns] trace frame %0d matches no frame sent, first sample %06h", now_ns(), frame,
@@ -873,7 +899,7 @@ module tb_top
       tx.send_idle(4 * period_slots);
       if (records_received == arrived) break;
     end
-    if (plusarg("resets_frame", -1) < 0 && held != DOM_DET && held != DOM_ETH)
+    if (plusarg("resets_frame", -1) < 0 && plusarg("eth_reset_frame", -1) < 0 && held != DOM_DET && held != DOM_ETH)
       check(lane0 + lane1 == 32'(records_received),
             $sformatf("lane windows: %0d and %0d records counted, %0d received", lane0, lane1, records_received));
     else
@@ -904,6 +930,10 @@ module tb_top
     $display("[%0d ns] trace flags: %0d datagrams with bit 0, %0d with bit 1, %0d with bit 2 of %0d, %0d of them later parts",
              now_ns(), trace_flagged[0], trace_flagged[1], trace_flagged[2], trace_datagrams, trace_parts);
     lane_report();
+`ifndef NETLIST
+    if (plusarg("group_reset_block", -1) >= 0) unmatched_report();
+`endif
+    if (plusarg("end_run_start", 0)) final_run_start();
     check(spi_errors == 0, $sformatf("SPI: %0d accesses answered with an error", spi_errors));
 `ifndef NETLIST
     check(phy_resets == 0 && phy_rst_n, $sformatf("PHY: reset released throughout the run (%0d resets)", phy_resets));
@@ -1107,6 +1137,17 @@ module tb_top
           held_reset(held_domain);
         end
       join_none
+    if (plusarg("eth_reset_frame", -1) >= 0)
+      fork
+        begin
+          wait (frame0_ps >= 0);
+          reset_eth_at(plusarg("eth_reset_frame", -1), plusarg("eth_reset_slot", 0));
+        end
+      join_none
+    if (plusarg("group_reset_block", -1) >= 0)
+      fork
+        reset_in_group(plusarg("group_reset_block", -1));
+      join_none
     if (plusarg("records_held_frame", -1) >= 0)
       fork
         begin
@@ -1253,6 +1294,19 @@ module tb_top
   endtask
 `endif
 
+  // A run start at the end of the run, with the lanes idle, must complete
+  task automatic final_run_start();
+    logic [31:0] value;
+    longint      began;
+
+    began = $time;
+    reg_write(16'(R_CONTROL), 32'h0000_0007);
+    do reg_read(A_CORNER, value);
+    while (value[5] && $time < began + 64'd200_000_000);
+    check(!value[5], $sformatf("run start at the end done %0d ns after its write, corner turn state %02h",
+                               (($time - began) / 1000), value[7:0]));
+  endtask
+
   // Held domain reset. The reset is requested over SPI and then held through
   // the fault input of reset_ctrl, as a fault of that domain would hold it, so
   // that accesses can be sent while it lasts. The release is timed so that a
@@ -1339,6 +1393,68 @@ module tb_top
         $fdisplay(log_fd, "M start_in %0d %0d %0d", d, dut.corner_turn.planner.event_data[d][9:0], $time);
   end
 
+  // Log every word written into the trace FIFO and every change of its write
+  // side's open flag, for the case that resets the eth domain in mid-frame
+  bit trace_logging = 1'b0;
+
+  always @(posedge dut.sclk)
+    if (trace_logging && dut.trace_valid && dut.trace_ready)
+      $fdisplay(log_fd, "M trace_in %0d %0d %08h %0d", dut.trace_first, dut.trace_last, dut.trace_data, $time);
+  always @(posedge dut.trace_wr_open or negedge dut.trace_wr_open)
+    if (trace_logging) $fdisplay(log_fd, "M trace_open %0d %0d", dut.trace_wr_open, $time);
+
+  // Follow the groups that each lane takes in, as 8 header, 64 context and
+  // 1,024 sample words. The close of the sdram crossings ends the open group,
+  // which is logged with the words that it got.
+  localparam int GROUP_WORDS = LANE_HEADER_WORDS + LANE_CONTEXT_WORDS + LANE_SAMPLE_WORDS;
+
+  int intake_words [2] = '{0, 0};
+  int intake_block [2] = '{-1, -1};
+  int intake_well [2] = '{0, 0};
+  int whole_groups [2] = '{0, 0};
+  int write_backs [2] = '{0, 0};
+  int write_back_words [2] = '{0, 0};
+  bit write_back_cut [2] = '{0, 0};
+  int cut_words [2] = '{0, 0};
+  int whole_at_close [2] = '{-1, -1};
+  int written_at_close [2] = '{-1, -1};
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_intake
+    always @(posedge dut.clk_det) begin
+      if (dut.g_lane[lane].det_in_valid && dut.g_lane[lane].det_in_ready) begin
+        if (intake_words[lane] == 0) intake_block[lane] = int'(dut.g_lane[lane].det_in_word[31:0]);
+        if (intake_words[lane] == 1) intake_well[lane] = int'(dut.g_lane[lane].det_in_word[17:0]);
+        intake_words[lane]++;
+        if (intake_words[lane] == GROUP_WORDS) begin
+          whole_groups[lane]++;
+          if (frame0_ps >= 0)
+            $fdisplay(log_fd, "M group_in %0d %0d %0d %0d %0d", lane, intake_block[lane], intake_well[lane],
+                      GROUP_WORDS, $time);
+          intake_words[lane] = 0;
+        end
+      end
+      if (dut.g_lane[lane].ctx_valid && dut.g_lane[lane].ctx_ready) begin
+        write_back_words[lane] = dut.g_lane[lane].ctx_first ? 1 : write_back_words[lane] + 1;
+        if (dut.g_lane[lane].ctx_first) write_backs[lane]++;
+      end
+    end
+  end
+
+  always @(posedge dut.far_hold[DOM_SDRAM])
+    for (int lane = 0; lane < 2; lane++) begin
+      whole_at_close[lane] = whole_groups[lane];
+      written_at_close[lane] = write_backs[lane];
+      write_back_cut[lane] = write_back_words[lane] inside {[1:LANE_CONTEXT_WORDS - 1]};
+      cut_words[lane] = intake_words[lane];
+      if (intake_words[lane] != 0 && frame0_ps >= 0) begin
+        $fdisplay(log_fd, "M group_in %0d %0d %0d %0d %0d", lane, intake_block[lane], intake_well[lane],
+                  intake_words[lane], $time);
+        $display("[%0d ns] sdram crossings closed while lane %0d held %0d words of block %0d, first well %0d",
+                 now_ns(), lane, intake_words[lane], intake_block[lane], intake_well[lane]);
+      end
+      intake_words[lane] = 0;
+    end
+
   always @(negedge dut.corner_turn.planner.sweeping) if (frame0_ps >= 0) $fdisplay(log_fd, "M swept %0d", $time);
   always @(posedge dut.corner_turn.planner.release_block[0] or negedge dut.corner_turn.planner.release_block[0])
     if (frame0_ps >= 0)
@@ -1377,6 +1493,88 @@ module tb_top
       default:    return -1;
     endcase
   endfunction
+
+  // eth reset written so that it reaches the sequencer at a slot of a frame,
+  // about 5.8 us after the chip select of its SPI write falls. The frame's
+  // start is taken from that of the frame before it, and the SPI port is
+  // taken ahead, so that no other access delays the write.
+  task automatic reset_eth_at(input int frame, input int slot);
+    longint     due;
+    logic [7:0] status;
+
+    trace_logging = 1'b1;
+    while (frame_bound < frame) #(100_000);
+    due = frame_start_ps[frame - 1] + longint'(period_slots + slot) * SLOT_PS - 64'd5_800_000;
+    spi_take();
+    if ($time < due)
+      #(due - $time);
+    else
+      check(1'b0, $sformatf("eth reset: SPI port free only %0d ns after the write was due", ($time - due) / 1000));
+    $display("[%0d ns] eth domain reset written for slot %0d of frame %0d", now_ns(), slot, frame);
+    $fdisplay(log_fd, "M reset eth %0d", $time);
+    fork
+      mcu.write(16'(R_CONTROL), 32'h0000_0005 | (32'd1 << (8 + DOM_ETH)), status);
+      begin
+        @(negedge dut.eth_rst_n);
+        $display("[%0d ns] eth reset asserted %0d slots after the start of frame %0d", now_ns(),
+                 ($time - frame_start_ps[frame]) / SLOT_PS, frame);
+        @(posedge dut.eth_rst_n);
+      end
+    join
+    spi_taken = 1'b0;
+    check(status == 8'h00, $sformatf("eth reset: CONTROL write answered status %02h", status));
+    $fdisplay(log_fd, "M released eth %0d", $time);
+  endtask
+
+  // sdram reset that closes the crossings while both lanes take in a group of
+  // a block. The request is written once both lanes have taken fewer than
+  // group_reset_lead words of their groups, a delay after the block's first
+  // group, and reaches the sequencer about 5.8 us after its chip select falls.
+  task automatic reset_in_group(input int block);
+    int     lead;
+    longint written, asserted;
+
+    lead = plusarg("group_reset_lead", 64);
+    wait (intake_block[0] == block || intake_block[1] == block);
+    $display("[%0d ns] block %0d reached the lanes", now_ns(), block);
+    #(longint'(plusarg("group_reset_delay_us", 0)) * 1_000_000);
+    while (!(intake_words[0] inside {[1:lead]} && intake_words[1] inside {[1:lead]})) @(posedge dut.clk_det);
+    $display("[%0d ns] sdram reset written with %0d and %0d words of groups of block %0d and %0d in the lanes",
+             now_ns(), intake_words[0], intake_words[1], intake_block[0], intake_block[1]);
+    written = $time;
+    $fdisplay(log_fd, "M reset sdram %0d", $time);
+    fork
+      reset_domain(DOM_SDRAM);
+      begin
+        @(negedge dut.sdram_rst_n);
+        asserted = $time;
+        @(posedge dut.sdram_rst_n);
+      end
+    join
+    $fdisplay(log_fd, "M released sdram %0d", $time);
+    $display("[%0d ns] sdram domain released, asserted %0d ns after the write", now_ns(), (asserted - written) / 1000);
+    check(cut_words[0] > 0 && cut_words[1] > 0 && cut_words[0] < GROUP_WORDS && cut_words[1] < GROUP_WORDS,
+          $sformatf("sdram reset: crossings closed while the lanes held %0d and %0d words of a group",
+                    cut_words[0], cut_words[1]));
+  endtask
+
+  // After an sdram reset the write-backs that reach the slices and match no
+  // sent group are those of the groups that a lane had taken whole before
+  // the close and not begun to write back, and the tail of a write-back that
+  // the close cut. Read the counts before any run start, which clears them.
+  task automatic unmatched_report();
+    logic [31:0] unmatched, torn;
+    int          owed [2];
+
+    reg_read(A_CORNER | 16'h000A, unmatched);
+    reg_read(A_CORNER | 16'h000B, torn);
+    for (int lane = 0; lane < 2; lane++)
+      owed[lane] = whole_at_close[lane] - written_at_close[lane] + int'(write_back_cut[lane]);
+    check(whole_at_close[0] >= 0 && unmatched[15:0] == 16'(owed[0]) && unmatched[31:16] == 16'(owed[1])
+          && torn == 0,
+          $sformatf("write-backs: %0d and %0d unmatched, %0d and %0d owed at the sdram reset, %0d and %0d torn",
+                    unmatched[15:0], unmatched[31:16], owed[0], owed[1], torn[15:0], torn[31:16]));
+  endtask
 
   // Start a read at a fixed phase of the ctrl clock, so that the SPI edges
   // meet the slave's synchronizers the same way every time
