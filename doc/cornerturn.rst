@@ -1652,7 +1652,11 @@ In ``first-gap-two`` frame 2 is declared missing 2.4 periods after frame 1
 was numbered, frame 4 is numbered 3, and one frame is counted missing
 instead of two. On a copy of that planner whose first load subtracts the
 cycles since the last new start, as every later load does, the whole bench
-ends ``87 passed, 0 failed``.
+ends ``87 passed, 0 failed``. With the engine of commit 8b268fe, whose
+planner makes that change, the bench with ``lost-write-back`` ends ``88
+passed, 0 failed``. Frame 2 is then declared missing 80 ctrl cycles after
+frame 1 was numbered, against 76.5 expected from the learned 51 cycles, and
+in ``first-gap-two`` frame 3 after 130 cycles against 127.5.
 
 Lost starts and the period limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -382,7 +382,8 @@ a datagram with flag bit 0 whose samples are a later run of the list, and
 logs the list entry of its first sample. Records are compared by the eth
 rule of Held domain resets.
 
-On commit a48be86 (bench of this section) both cases fail:
+On commit a48be86 (bench of this section, each case run alone) both cases
+fail:
 
 =================  ==========================================================
 Case               Failed checks
@@ -402,6 +403,14 @@ reset_eth_trace    38 passed, 1 failed. The crossings closed 930 ns into
                    trailer were written after that. No datagram of frame 150
                    arrives. Frame 151 arrives whole.
 =================  ==========================================================
+
+With the lane and slice of commit 8b268fe every check of
+``reset_sdram_group`` passes. The lanes take 524 and 503 words of their
+groups before the close, 5,738 records match the replay bit for bit, each
+lane counts 2 unmatched write-backs against 2 owed, and the run start is
+done 15 µs after its write. With the trace capture of commit e2921d6
+``reset_eth_trace`` ends ``39 passed, 0 failed``, and frame 150 arrives as
+one datagram of list entries 3 to 6 with flags 0x05.
 
 Resets in one run
 -----------------
