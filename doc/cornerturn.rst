@@ -267,7 +267,11 @@ carried from one missing frame to the next. A deadline that comes while the
 planner is busy with another job is owed and served in turn (up to three are
 held). A frame that has a number but has not been resolved when the watchdog
 runs out is declared missing too. Until a period is learned the watchdog is
-idle, and the first learned period starts it at 1.5 periods.
+idle. The first learned period is taught when frame 1 resolves, about a
+period after its start, and loads the watchdog with 1.5 periods less the
+cycles since the latest new start, as a relearn does. The first deadline
+therefore falls 1.5 periods after the latest new start, and a frame 2 that
+never starts is declared missing then.
 
 A frame is resolved when both slices have reported it done, or when it is
 declared missing. It is valid when both slices committed it. The planner

@@ -178,7 +178,7 @@ module ct_planner
   logic                  quotient_one;
   logic                  quotient_two;
   logic                  judge_multiple;
-  logic [1:0]            relearn_reload;
+  logic [1:0]            period_reload;
   logic [15:0]           relearns;
 
   // Frames each slice reported done, in order. A full queue holds every
@@ -480,7 +480,6 @@ module ct_planner
   logic [FRACTION:0] count_next;
   logic              period_update;
   logic [PW-1:0]     period_next;
-  logic [PW:0]       first_grace;
 
   assign interval_total = interval_sum + PW'(learn_interval);
   assign count_next     = interval_count + 1'b1;
@@ -497,8 +496,6 @@ module ct_planner
         period_next   = interval_total << (FRACTION - j);
       end
   end
-
-  assign first_grace = {1'b0, learn_interval, FRACTION'(0)} + {2'b0, learn_interval, (FRACTION - 1)'(0)};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -752,7 +749,7 @@ module ct_planner
       learn_interval        <= '0;
       learn_frame           <= '0;
       learn_armed           <= 1'b0;
-      relearn_reload        <= '0;
+      period_reload         <= '0;
       pair_open             <= 1'b0;
       pair_first            <= '0;
       reopened              <= 1'b0;
@@ -826,7 +823,13 @@ module ct_planner
       if (run_enable && period_known)
         watchdog_left <= watchdog_left + (watchdog_due ? watchdog_step : -ONE_CYCLE);
       timeouts_owed <= timeouts_next;
-      relearn_reload <= {relearn_reload[0], 1'b0};
+      period_reload <= {period_reload[0], 1'b0};
+
+      // Count the next deadline from the latest new start once grace holds a
+      // new period, also in a slice reset. A start numbered in the same cycle
+      // loads it below.
+      if (period_reload[1])
+        watchdog_left <= WW'(grace) - WW'({since_start, FRACTION'(0)});
 
       if (run_start)
         start_pending <= 1'b1;
@@ -902,11 +905,6 @@ module ct_planner
         sweep_addr     <= '0;
         start_pending  <= run_start;
       end else begin
-        // Count the next deadline from the latest new start with the
-        // relearned period. A start numbered in the same cycle loads it below.
-        if (relearn_reload[1])
-          watchdog_left <= WW'(grace) - WW'({since_start, FRACTION'(0)});
-
         case (state)
           M_IDLE: begin
             if (job_event) begin
@@ -965,9 +963,11 @@ module ct_planner
                     period       <= period_next;
                     period_known <= 1'b1;
                   end
+                  // Keep the watchdog off its deadline until the reload
                   if (!period_known) begin
-                    watchdog_left <= WW'(first_grace);
+                    watchdog_left <= ONE_CYCLE <<< 2;
                     timeouts_owed <= '0;
+                    period_reload <= 2'b01;
                   end
                 end
               end
@@ -1217,7 +1217,7 @@ module ct_planner
             window_full    <= 1'b0;
             learn_armed    <= 1'b0;
             relearns       <= relearns + 1'b1;
-            relearn_reload <= 2'b01;
+            period_reload  <= 2'b01;
           end else begin
             pair_first <= learn_interval;
             pair_open  <= 1'b1;
