@@ -793,9 +793,17 @@ deliver it afterwards. It then abandons every live block, marks every ring slot 
 clears both start lists and every owed, context and lost bit in a sweep of
 6,144 ctrl cycles, and keeps the frame number and the learned period. The
 watchdog goes on declaring frames missing, so the first frame after the reset
-gets the number that the sensor's cadence gives it. A group that a lane had
-received before the reset and writes back afterwards matches no sent group and
-is reported as ``UNMATCHED``.
+gets the number that the sensor's cadence gives it.
+
+The reset flushes each lane's input queue. A group that a lane was taking in
+is cut, and the lane drops it when the queue closes (see the interface
+chapter, Lane input), so it gives no record and no write-back. The groups
+that a lane had received whole are decoded and give their records. Their
+write-backs reach the slice after its reset, match no sent group and are
+reported as ``UNMATCHED``, one for each such group and one more for a
+write-back that was crossing at the reset. Blocks released after the reset
+read no context, because the sweep cleared every context bit, so their
+groups start from the initial contexts.
 
 A det reset is seen by the slices alone (see `Write-back and det reset`_). A
 sensor reset is seen by nobody in the corner turn. The frame in flight is cut

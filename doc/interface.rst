@@ -162,6 +162,13 @@ S0..     per frame 0 to 127, per well pair (0,1) to (14,15): the later well
 
 The samples of an invalid frame are sent as 0 and are not used.
 
+The lane also sees ``in_open``, which is high while the port of its input
+queue is open. The queue closes only in an sdram reset, whose flush drops
+the rest of the group in flight, and ``in_open`` falls one cycle after the
+last word that the queue can offer. When it falls while the lane holds part
+of a group, the lane drops that group: no record and no write-back of it
+leave the lane. The next group starts with its H0 as usual.
+
 **Well context.** A context is ``pc_pkg::well_context_t``, 128 bits in four
 words with bits 31:0 first. The bits below are those of the released
 eight-state build. In the seven-state build ``state`` is 5 bits (52:48),

@@ -55,6 +55,18 @@ group three before it. Otherwise ``in_ready`` is low between groups, and it is
 low for at least two cycles after a group's last sample word. Within a group
 ``in_ready`` stays high. It is driven from registers only.
 
+When ``in_open`` falls while a group is open, the group is cut (see the
+interface chapter, Lane input). The loader closes it as if its last sample
+word had arrived and marks its slot, and it counts as ready for the
+compare-select even when its contexts are incomplete. The cut group then
+passes through the pipeline like any other, so the group counters stay in
+step, but every frame of it that the compare-select issues after the cut is
+taken as invalid, and the pulse former pushes no record of it and drops its
+write-back, taking the 66 words at one a cycle. A cut group therefore costs
+the lane at most one group time, and it counts as held until then. It is
+counted in ``GROUPS_LOADED`` and the header counters when its H1 was taken,
+and never in ``GROUPS_DONE`` or ``RECORDS``.
+
 Compare-select
 --------------
 
@@ -226,7 +238,8 @@ Offset   Name                      Contents
 =======  ========================  =========================================================
 0x000    ``LANE_STATUS``           lane state, below
 0x001    ``GROUPS_LOADED``         group headers taken (one per H1)
-0x002    ``GROUPS_DONE``           groups decoded and written back (``group_done`` pulses)
+0x002    ``GROUPS_DONE``           groups decoded and written back (``group_done`` pulses),
+                                   not those cut at an sdram reset
 0x003    ``RESTART_GROUPS``        groups whose header had the restart flag (H1 bit 25),
                                    that is groups the corner turn skipped or lost before
 0x004    ``FAULT_GROUPS``          groups whose header had the block fault flag (H1 bit 26)

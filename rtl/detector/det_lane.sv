@@ -10,6 +10,7 @@ module det_lane
   output logic         in_ready,
   input  lane_kind_e   in_kind,
   input  logic [31:0]  in_data,
+  input  logic         in_open,
   output logic         rec_valid,
   input  logic         rec_ready,
   output logic [127:0] rec_data,
@@ -93,6 +94,8 @@ module det_lane
   logic [1:0] load_slot;
   logic       load_bank;
   logic       running;
+  logic       cut;
+  logic [SLOTS-1:0] slot_cut;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -127,6 +130,12 @@ module det_lane
   assign take_context = word_valid && word_kind == LANE_CONTEXT;
   assign take_sample = word_valid && word_kind == LANE_SAMPLES;
 
+  // A group is cut when its input queue closes while the loader is open,
+  // because only an sdram reset closes the queue and its flush drops the
+  // rest of the group. The queue's open flag falls a cycle after its last
+  // word can be accepted, so no word of the group is still on its way.
+  assign cut = loader_open && !in_open;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       loader_open <= 1'b0;
@@ -156,7 +165,23 @@ module det_lane
         if (sample_count == 11'(LANE_SAMPLE_WORDS - 1))
           loader_open <= 1'b0;
       end
+
+      // Close a cut group as if its samples were all in, so the pipeline
+      // passes it on and its counters stay in step
+      if (cut) begin
+        loader_open <= 1'b0;
+        sample_count <= 11'(LANE_SAMPLE_WORDS);
+      end
     end
+
+  // Mark the slot of a cut group, so that its records and write-back are dropped
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slot_cut <= '0;
+    else if (cut)
+      slot_cut[load_slot] <= 1'b1;
+    else if (take_header && !loader_open)
+      slot_cut[next_slot(load_slot)] <= 1'b0;
 
   // header fields and parameter copies
   group_info_t    slot_info [SLOTS];
@@ -357,9 +382,9 @@ module det_lane
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       setup_ready <= 1'b0;
-    else if (acs_start)
+    else if (acs_start || take_header && !loader_open)
       setup_ready <= 1'b0;
-    else if (dye_we && dye_well == 4'd15 && dye_index == 2'd3)
+    else if (cut || dye_we && dye_well == 4'd15 && dye_index == 2'd3)
       setup_ready <= 1'b1;
 
   // compare-select issue, one well-step per cycle in well pairs
@@ -466,7 +491,7 @@ module det_lane
     .step_bank        (acs_bank),
     .step_well        ({acs_pair, acs_odd}),
     .step_frame       (acs_frame),
-    .step_frame_valid (acs_mask[acs_frame]),
+    .step_frame_valid (acs_mask[acs_frame] && !slot_cut[acs_slot]),
     .step_last        (step_last),
     .sample_word      (sample_read),
     .surv_we          (surv_we),
@@ -557,6 +582,7 @@ module det_lane
   logic [3:0]              push_flags;
   logic [$clog2(QUEUE_DEPTH):0] queue_count;
   logic                    record_busy;
+  logic                    pf_cut, pf_done, pf_ctx_valid;
 
   assign pf_start = !pf_busy && tb_done != pf_started;
   assign pf_next = next_slot(pf_slot);
@@ -576,9 +602,19 @@ module det_lane
       end
       if (pf_steps_done)
         pf_stepped <= pf_stepped + 3'd1;
-      if (group_done)
+      if (pf_done)
         pf_finished <= pf_finished + 3'd1;
     end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pf_cut <= 1'b0;
+    else if (pf_start)
+      pf_cut <= slot_cut[pf_next];
+
+  // Drop the records and the write-back of a cut group
+  assign ctx_valid = pf_ctx_valid && !pf_cut;
+  assign group_done = pf_done && !pf_cut;
 
   det_pulse #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_pulse (
     .clk            (clk),
@@ -616,11 +652,11 @@ module det_lane
     .push_base1     (push_base1),
     .push_flags     (push_flags),
     .queue_count    (queue_count),
-    .ctx_valid      (ctx_valid),
-    .ctx_ready      (ctx_ready),
+    .ctx_valid      (pf_ctx_valid),
+    .ctx_ready      (ctx_ready || pf_cut),
     .ctx_data       (ctx_data),
     .ctx_first      (ctx_first),
-    .group_done     (group_done),
+    .group_done     (pf_done),
     .steps_done     (pf_steps_done),
     .busy           (pf_busy)
   );
@@ -628,7 +664,7 @@ module det_lane
   det_record #(.DEPTH(QUEUE_DEPTH)) u_record (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (push),
+    .push       (push && !pf_cut),
     .push_well  (push_well),
     .push_start (push_start),
     .push_width (push_width),

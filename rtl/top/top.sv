@@ -460,7 +460,7 @@ module top
     det_lane detector (
       .clk(clk_det), .rst_n(det_rst_n), .params0, .params1,
       .in_valid(det_in_valid), .in_ready(det_in_ready),
-      .in_kind(lane_kind_e'(det_in_word[33:32])), .in_data(det_in_word[31:0]),
+      .in_kind(lane_kind_e'(det_in_word[33:32])), .in_data(det_in_word[31:0]), .in_open(lane_rd_open[lane]),
       .rec_valid, .rec_ready, .rec_data,
       .ctx_valid, .ctx_ready, .ctx_data, .ctx_first,
       .group_done(), .bank_in_use(bank), .busy,

@@ -26,7 +26,7 @@ module lane_rate_top
     .clk, .rst_n,
     .params0(det_params_t'(params0_bits)),
     .params1(det_params_t'(params1_bits)),
-    .in_valid, .in_ready, .in_kind(lane_kind_e'(in_kind)), .in_data,
+    .in_valid, .in_ready, .in_kind(lane_kind_e'(in_kind)), .in_data, .in_open(1'b1),
     .rec_valid, .rec_ready, .rec_data,
     .ctx_valid, .ctx_ready, .ctx_data, .ctx_first,
     .group_done(), .bank_in_use(), .busy(),

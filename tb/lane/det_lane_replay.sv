@@ -10,6 +10,9 @@ module det_lane
   output logic        in_ready,
   input  lane_kind_e  in_kind,
   input  logic [31:0] in_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        in_open,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [127:0] rec_data,

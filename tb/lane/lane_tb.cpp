@@ -127,6 +127,8 @@ struct Options {
     double ctx_stall = 0.0;
     long long long_stall = 0;  // cycles of rec_ready and ctx_ready low
     long long reset_after = -1;  // input words accepted before the reset
+    std::vector<long long> cut_at;  // input words accepted when the input queue closes
+    int closed_cycles = 40;
     int reset_cycles = 40;
     bool throughput = false;
     long long timeout = 0;
@@ -267,7 +269,7 @@ bool load_vectors(const std::string& dir, Vectors& vectors, std::string& error) 
         }
     vectors.status[kLaneStatus] = counts["last_bank"] << 1;
     vectors.status[kGroupsLoaded] = counts["groups"];
-    vectors.status[kGroupsDone] = counts["groups"];
+    vectors.status[kGroupsDone] = counts.count("done") ? counts["done"] : counts["groups"];
     vectors.status[kRestartGroups] = counts["restart"];
     vectors.status[kFaultGroups] = counts["fault"];
     vectors.status[kContextOnlyGroups] = counts["context_only"];
@@ -278,7 +280,8 @@ bool load_vectors(const std::string& dir, Vectors& vectors, std::string& error) 
 
 // Check the group framing of the input so that a broken vector set is not
 // mistaken for a lane fault.
-bool check_framing(const Vectors& vectors, std::string& error) {
+// Groups cut by a closed input queue write nothing back.
+bool check_framing(const Vectors& vectors, std::string& error, size_t cut_groups = 0) {
     if (vectors.input.empty() || vectors.input.size() % kGroupWords) {
         error = "input has " + std::to_string(vectors.input.size()) + " words, not a whole number of groups";
         return false;
@@ -291,7 +294,7 @@ bool check_framing(const Vectors& vectors, std::string& error) {
             return false;
         }
     }
-    size_t groups = vectors.input.size() / kGroupWords;
+    size_t groups = vectors.input.size() / kGroupWords - cut_groups;
     if (vectors.context.size() != groups * kWriteBackWords) {
         error = "context.hex has " + std::to_string(vectors.context.size()) + " words for " +
                 std::to_string(groups) + " groups";
@@ -358,7 +361,9 @@ std::string describe_context(const uint32_t* words, int state_width) {
 class Bench {
   public:
     Bench(const Options& options, VerilatedContext* context)
-        : options_(options), top_(new Vlane_tb_top{context}), random_(options.seed) {}
+        : options_(options), top_(new Vlane_tb_top{context}), random_(options.seed) {
+        top_->in_open = 1;
+    }
 
     ~Bench() { top_->final(); }
 
@@ -488,6 +493,8 @@ class Bench {
         long long stall_left = 0;
         bool stall_done = options_.long_stall == 0;
         bool reset_done = !reset_midway;
+        size_t next_cut = 0;
+        long long closed_left = 0;
         long long start_cycle = cycle_;
         long long limit = options_.timeout ? options_.timeout
                                            : static_cast<long long>(vectors.input.size() / kGroupWords + 4) *
@@ -510,8 +517,25 @@ class Bench {
                vectors.input.size(), vectors.records.size(), vectors.context.size());
 
         while (true) {
+            // Close the input queue as an sdram reset does. Its flush drops
+            // the rest of the group, so the stream goes on at the next group.
+            if (closed_left == 0 && next_cut < options_.cut_at.size() &&
+                static_cast<long long>(position) >= options_.cut_at[next_cut]) {
+                printf("%s: input queue closed after %zu input words (%zu into group %zu)\n", label.c_str(),
+                       position, position % kGroupWords, position / kGroupWords);
+                if (position % kGroupWords) position += kGroupWords - position % kGroupWords;
+                presenting = false;
+                closed_left = options_.closed_cycles + 1;
+                ++next_cut;
+            }
+
+            // The queue's open flag falls a cycle after it stops offering words
+            top_->in_open = closed_left == 0 || closed_left > options_.closed_cycles;
+            if (closed_left > 0) --closed_left;
+
             // drive the input with random gaps
-            if (!presenting && position < vectors.input.size()) presenting = !draw(options_.gap);
+            if (!presenting && position < vectors.input.size() && closed_left == 0)
+                presenting = !draw(options_.gap);
             top_->in_valid = presenting;
             if (presenting) {
                 top_->in_kind = vectors.input[position].first;
@@ -812,6 +836,11 @@ bool parse_options(int argc, char** argv, Options& options) {
         else if (const char* v = value("--ctx-stall")) options.ctx_stall = atof(v);
         else if (const char* v = value("--long-stall")) options.long_stall = atoll(v);
         else if (const char* v = value("--reset-after")) options.reset_after = atoll(v);
+        else if (const char* v = value("--cut-at")) {
+            std::stringstream list(v);
+            std::string item;
+            while (std::getline(list, item, ',')) options.cut_at.push_back(atoll(item.c_str()));
+        }
         else if (const char* v = value("--reset-cycles")) options.reset_cycles = atoi(v);
         else if (const char* v = value("--timeout")) options.timeout = atoll(v);
         else if (const char* v = value("--report")) options.report = atoi(v);
@@ -843,7 +872,9 @@ int main(int argc, char** argv) {
     // load and frame the vectors
     Vectors vectors, fresh;
     std::string error;
-    bool loaded = load_vectors(options.dir, vectors, error) && check_framing(vectors, error);
+    size_t cut_groups = std::count_if(options.cut_at.begin(), options.cut_at.end(),
+                                      [](long long at) { return at % kGroupWords != 0; });
+    bool loaded = load_vectors(options.dir, vectors, error) && check_framing(vectors, error, cut_groups);
     if (loaded && options.reset_after >= 0)
         loaded = load_vectors(options.fresh_dir, fresh, error) && check_framing(fresh, error);
     if (!loaded) printf("vectors: %s\n", error.c_str());

@@ -179,6 +179,17 @@ vectors fresh "" $lanevec --snr low --wells 32 --blocks 3 --seed 18 &&
 bench reset_drain pass "$build/snr_high" --seed=17 --rec-stall=0.9 --ctx-stall=0.9 \
     --reset-after="$(wc -l < "$build/snr_high/lane_in.hex")" --fresh="$build/fresh"
 
+# input queue closed as an sdram reset closes it: in the samples of the first
+# group while the compare-select decodes it, in a group's contexts, between
+# groups, after a group's first header word and before its last sample word
+if [ -d "$build/snr_mid" ] && python3 tb/lane/cut_vectors.py "$build/snr_mid" \
+     --cuts 0:672,5:40,8:0,10:1,13:1095 --out "$build/lane_cut" > "$build/lane_cut.gen.log" 2>&1; then
+  bench lane_cut pass "$build/lane_cut" --seed=26 $noise --cut-at="$(cat "$build/lane_cut/cut_at.txt")"
+else
+  tail -5 "$build/lane_cut.gen.log"
+  fail "vectors lane_cut"
+fi
+
 # Both cases below are for the eighth chain state, so the seven-state build
 # keeps only the cases above.
 if [ "$chain" = 8 ]; then
