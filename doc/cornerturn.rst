@@ -730,9 +730,18 @@ oldest entry of its sent list. When they match it writes the context words as
 eight bursts to the group's context region and sends ``WRITTEN_BACK`` when the
 port has taken the last word. A write-back that differs from the oldest
 entry, or finds the list empty, matches no sent group and is dropped and
-reported as ``UNMATCHED``. The entry stays on the list. This keeps the
-write-back of a group that a lane held across an sdram reset out of the
-context region of a group sent after it. Block numbers continue through an
+reported as ``UNMATCHED``. Until a write-back has matched since the slice
+left reset, an unmatched one is taken as the write-back of a group that a
+lane held across an sdram reset, and the entry stays on the list. This keeps
+such a write-back out of the context region of a group sent after it. A lane
+writes its groups back in the order it received them, so once a write-back
+has matched, a later unmatched one means that the lane lost the group at the
+head of the list. The slice then drops every entry of its sent list, sends
+``LOST`` for each, as after a det reset, and takes write-backs as stale
+again until the next match. The lane still decodes the groups it had been
+sent, and their write-backs are reported as ``UNMATCHED``. One lost
+write-back therefore costs the groups on the list, which restart in the next
+block, and never stops the slice. Block numbers continue through an
 sdram reset, so eight bits alias only after 256 blocks. A torn write-back (``first`` before 66 words) is completed with
 zeros and reported as ``TORN``. Each write-back port takes words through a
 two-word skid, so ``ctx0_ready`` and ``ctx1_ready`` come from registers.
@@ -1491,6 +1500,17 @@ the overrun bit, 107 us (``lost-hold``), 135 us (``lane-reset``) and 83 us
 made one frame late, the skipped counts of a new descriptor set to all ones,
 no lost bit on ``LOST``, no abandon when a start is numbered, the det reset
 left out, and the write-backs held from frame 100.
+
+``lost-write-back`` lets lane 0 lose the write-back of its oldest owed group
+after frame 230, so its next write-back matches no sent group after others
+have matched. The bench follows the ``LOST`` events of the slice and takes
+those groups as lost by the lane, with their write-backs as stale. It
+requires register 0x000A to count exactly those write-backs, 0x000D the
+lost groups, the blocks of the lost groups abandoned as in ``lost-hold``,
+and every later block decoded by lane 0 with no group skipped. On the slice
+of commit a48be86, which keeps the entry at the head of its list, lane 0
+takes 8 groups against lane 1's 23, blocks 2 to 4 are abandoned with all
+four groups of lane 0 skipped, and five checks fail.
 
 Frame period cases
 ~~~~~~~~~~~~~~~~~~

@@ -605,6 +605,9 @@ module ct_slice
   logic        walk_armed;
   logic [3:0]  lost_left;
   logic        walk_step;
+  logic        walk_all;
+  logic        wb_matched;
+  logic        resync;
 
   // ---------------------------------------------------------------------
   // Lane buffer
@@ -1357,17 +1360,34 @@ module ct_slice
       lane_reset <= 1'b0;
       reset_stage <= '0;
       walk_armed  <= 1'b0;
+      walk_all    <= 1'b0;
       lost_left  <= '0;
     end else begin
       lane_reset <= lane_reset_in;
       reset_stage <= {reset_stage[4:0], lane_reset};
-      walk_armed  <= skip_now;
+      walk_armed  <= skip_now || resync;
+      walk_all    <= resync;
       if (walk_armed)
-        lost_left <= sent_count - 4'(read_ptr != {commit_burst, 3'b000});
+        lost_left <= sent_count - 4'(!walk_all && read_ptr != {commit_burst, 3'b000});
       else if (walk_step)
         lost_left <= lost_left - 1'b1;
     end
   end
+
+  // A write-back that matches no sent group after one has matched cannot be
+  // one that the lane held across an sdram reset, so the lane has lost the
+  // group at the head of the list. Drop every sent entry as lost, and take
+  // write-backs as stale again until the next match, so that one lost
+  // write-back cannot hold the list for good.
+  assign resync = unmatched_post && wb_matched;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      wb_matched <= 1'b0;
+    else if (resync)
+      wb_matched <= 1'b0;
+    else if (wb_enqueue)
+      wb_matched <= 1'b1;
 
   // ---------------------------------------------------------------------
   // Lane output

@@ -128,6 +128,12 @@ module ct_tb;
       .ready_percent(lane_percent),
       .groups_seen(groups_seen[d])
     );
+
+    // Tell the fake lane which groups the slice drops from its sent list
+    // outside a det reset
+    always @(negedge clk)
+      if (!rst && !dut.g_slice[d].slice.lane_reset && dut.g_slice[d].slice.walk_step)
+        lane.walked(dut.g_slice[d].slice.sent_tag[dut.g_slice[d].slice.sent_read]);
   end
 
   always_ff @(posedge clk)
@@ -1977,6 +1983,39 @@ module ct_tb;
     finish_test("lost-hold", errors_at_start);
   endtask
 
+  // Lane 0 loses one write-back of block 1. The slice must drop its sent
+  // list as lost, report the write-backs of those groups as unmatched and
+  // match the groups sent after them again, so the run goes on.
+  task automatic test_lost_writeback();
+    int errors_at_start;
+    logic [31:0] value;
+    errors_at_start = errors;
+    $display("test lost-write-back: lane 0 loses one write-back of block 1");
+    begin_run();
+    fork
+      begin
+        idle_until_frame(230);
+        g_side[0].lane.drop_next = 1'b1;
+      end
+      send_frames(0, 619);
+    join
+    wait_status(4);
+    lb_read(16'h000A, value);
+    $display("  unmatched write-backs %0d and %0d, the lanes sent %0d and %0d of dropped groups",
+             value[15:0], value[31:16], stale_writebacks[0], stale_writebacks[1]);
+    check(value[15:0] == 16'(stale_writebacks[0]) && value[15:0] != 0 && value[31:16] == 0,
+          "unmatched write-backs differ from those of the groups the slice dropped");
+    check_lost_counts();
+    check(lost_count[0] != 0 && lost_count[1] == 0, "lane 0 lost no group, or lane 1 lost one");
+    check_lost_blocks();
+    foreach (status_log[i])
+      if (status_log[i].block >= 2 && !lost_block.exists(status_log[i].block))
+        check(!status_log[i].overrun && status_log[i].skipped[0] == 0,
+              $sformatf("block %0d abandoned with %0d groups of lane 0 skipped", status_log[i].block,
+                        status_log[i].skipped[0]));
+    finish_test("lost-write-back", errors_at_start);
+  endtask
+
   // ---------------------------------------------------------------------
   // Frame period changes
 
@@ -2520,6 +2559,7 @@ module ct_tb;
     if (selected(only, "start-burst-fast"))
       begin reset_all(); test_start_burst("start-burst-fast", 500_000); end
     if (selected(only, "lost-hold"))       begin reset_all(); test_lost_hold(); end
+    if (selected(only, "lost-write-back")) begin reset_all(); test_lost_writeback(); end
     if (selected(only, "period-raise"))    begin reset_all(); test_period("period-raise", 1.6, 1'b0); end
     if (selected(only, "period-lower"))    begin reset_all(); test_period("period-lower", 0.7, 1'b0); end
     if (selected(only, "period-raise-reset"))

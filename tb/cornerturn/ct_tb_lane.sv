@@ -44,8 +44,51 @@ module ct_tb_lane
   int          wb_index;
   bit          wb_active;
 
+  // A write-back that the lane loses on request, and the groups that the
+  // engine then drops from its sent list, by group and block
+  typedef struct {
+    int          group;
+    int unsigned block;
+  } group_key_t;
+
+  bit          drop_next;
+  group_key_t  discarded [$];
+  group_key_t  walked_ahead [$];
+  bit          reception_walked;
+
   function automatic int group_of_well(input logic [17:0] well);
     return int'(well[17:6]) * 2 + int'(well[4]);
+  endfunction
+
+  // Take a group that the engine dropped from its sent list outside a det
+  // reset. It restarts in its next block, and a write-back of it still to
+  // come matches nothing. A group whose header has not arrived yet is
+  // marked once it has, because its own header was sent before the drop.
+  function automatic void walked(input logic [17:0] tag);
+    int grp;
+    grp = int'(tag[12:0]);
+    lost_count[LANE]++;
+    foreach (discarded[i])
+      if (discarded[i].group == grp && discarded[i].block % 16 == int'(tag[16:13])) begin
+        lost_mark[LANE][grp] = 1'b1;
+        lost_block[discarded[i].block] = 1'b1;
+        discarded.delete(i);
+        return;
+      end
+    foreach (pending[i])
+      if (pending[i].epoch == epoch && pending[i].group == grp && pending[i].words[1] % 16 == tag[16:13]) begin
+        pending[i].epoch = -1;
+        lost_mark[LANE][grp] = 1'b1;
+        lost_block[pending[i].words[1]] = 1'b1;
+        return;
+      end
+    if (index >= 8 && group == grp && header[0] % 16 == tag[16:13]) begin
+      reception_walked = 1'b1;
+      lost_mark[LANE][grp] = 1'b1;
+      lost_block[header[0]] = 1'b1;
+      return;
+    end
+    walked_ahead.push_back('{grp, tag[16:13]});
   endfunction
 
   // Frames the bench cannot judge follow the mask that the engine sent
@@ -143,6 +186,14 @@ module ct_tb_lane
                                        context_valid, header[1][HDR_PARAM_BANK],
                                        lost_mark[LANE][group], header_epoch});
           lost_mark[LANE][group] = 1'b0;
+          foreach (walked_ahead[i])
+            if (walked_ahead[i].group == group && walked_ahead[i].block == header[0] % 16) begin
+              reception_walked = 1'b1;
+              lost_mark[LANE][group] = 1'b1;
+              lost_block[header[0]] = 1'b1;
+              walked_ahead.delete(i);
+              break;
+            end
         end
       end else if (index < 72) begin
         check(in_kind == LANE_CONTEXT, $sformatf("lane %0d context kind", LANE));
@@ -166,7 +217,8 @@ module ct_tb_lane
         writeback_t item;
         item.group    = group;
         item.bank     = header[1][HDR_PARAM_BANK];
-        item.epoch    = header_epoch;
+        item.epoch    = reception_walked ? -1 : header_epoch;
+        reception_walked = 1'b0;
         item.words[0] = header[1] & 32'h3FFFF;
         item.words[1] = header[0];
         // Mark a first context with its block, so that a write-back that
@@ -188,6 +240,10 @@ module ct_tb_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       pending.delete();
+      discarded.delete();
+      walked_ahead.delete();
+      reception_walked = 1'b0;
+      drop_next = 1'b0;
       bank_held[LANE]     = '{0, 0};
       bank_decoding[LANE] = '{0, 0};
       wb_active <= 1'b0;
@@ -215,6 +271,14 @@ module ct_tb_lane
           wb_index <= wb_index + 1;
           wb_valid <= 1'b0;
         end
+      end else if (drop_next && !wb_active && pending.size() != 0) begin
+        // Lose the oldest write-back without sending a word of it
+        discarded.push_back('{pending[0].group, pending[0].words[1]});
+        bank_held[LANE][pending[0].bank]--;
+        $display("  lane %0d loses the write-back of block %0d group %0d", LANE, pending[0].words[1],
+                 pending[0].group);
+        void'(pending.pop_front());
+        drop_next = 1'b0;
       end else if ((wb_active || pending.size() != 0 && !wb_stall) && $urandom_range(3) != 0) begin
         wb_active <= 1'b1;
         wb_valid  <= 1'b1;
