@@ -582,10 +582,12 @@ sdram      Blocks released before the reset keep their valid frames. Blocks
            released after it hold no frame that started before the slices
            left reset, their queues reopened and the planner finished its
            sweep. The first frame that starts later is the first valid one.
-           Of a block that was being decoded, a group that a lane had taken
-           in whole gives its records, and a group that a lane was taking in
-           is dropped with its records. Its other groups are skipped. Blocks
-           released after the reset are decoded from initial contexts.
+           Of a block that was being decoded, only the groups that a lane
+           had taken in whole give records. A group that a lane was taking
+           in is dropped, groups still queued for a lane are flushed, and
+           the groups not yet planned are skipped and counted in the block
+           status. Blocks released after the reset are decoded from initial
+           contexts.
 det        The groups that the lanes held are lost for the block being
            decoded, which is abandoned, and restart in the next block. No
            frame is lost.
