@@ -170,13 +170,13 @@ reset_drain      snr_high reset once all its input is taken
                  and its outputs are still draining, then the
                  same fresh stream
 lane_cut         snr_mid with ``in_open`` low for 40 cycles
-                 after 672 words of group 0 (its compare-select
-                 running), 40 of group 5, 1 of group 10 and
-                 1,095 of group 13, and between groups 7 and 8.
-                 The rest of each cut group is not sent.
-                 ``tb/lane/cut_vectors.py`` takes the cut
-                 groups' records, write-backs and counts out
-                 of the expected outputs
+                 after 672 words of group 0 (its
+                 compare-select running), 40 of group 5, 1 of
+                 group 10 and 1,095 of group 13, and between
+                 groups 7 and 8. The rest of each cut group is
+                 not sent. ``tb/lane/cut_vectors.py`` takes
+                 the cut groups' records, write-backs and
+                 counts out of the expected outputs
 eighth_state     mid SNR, 32 wells, 3 blocks, plateaus of       every dye walking into its
                  every dye of exactly 8 frames, of 9, 14 and    eighth state, a record of
                  20 frames, one ending at frame 95 and two      each dye 8 frames wide and
