@@ -579,10 +579,16 @@ sensor     A frame is kept when its ``PIX_FRAME_END`` has left both pixel
            find its common slip after the release. The frame after that one is
            the first that can be committed.
 sdram      Blocks released before the reset keep their valid frames. Blocks
-           released after it hold no frame that started before the planner
-           finished its sweep. The first frame that starts after the
-           controllers take requests again is the first valid one, and a
-           frame that starts earlier may be lost.
+           released after it hold no frame that started before the slices
+           left reset, their queues reopened and the planner finished its
+           sweep. The first frame that starts after the controllers take
+           requests again is the first valid one, and a frame that starts
+           earlier may be lost. Of a block that was being decoded, only the
+           groups that a lane had taken in whole give records. A group that
+           a lane was taking in is dropped, groups still queued for a lane
+           are flushed, and the groups not yet planned are skipped and
+           counted in the block status. Blocks released after the reset are
+           decoded from initial contexts.
 det        The groups that the lanes held are lost for the block being
            decoded, which is abandoned, and restart in the next block. No
            frame is lost.
