@@ -14,16 +14,10 @@ import json
 import os
 
 REGIONS = [
-    # lane 0 in the upper half, with block RAM rows 22 and 46 and multiplier rows 10 and 34
-    ("lane0", (28, 2, 124, 47), ["g_lane[0].detector"]),
-    # lane 1 in the lower half, with block RAM rows 70 and 82 and multiplier row 58
-    ("lane1", (28, 49, 124, 93), ["g_lane[1].detector"]),
     # sensor receive, link test, conditioning, monitor and trace beside bank 7
-    ("sensor", (1, 2, 44, 50), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
-    # calibration in the lower-left quadrant, block RAM rows 70 and 82
-    ("calibration", (1, 52, 64, 93), ["calibration"]),
+    ("sensor", (1, 2, 50, 60), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
     # network beside bank 2
-    ("network", (78, 2, 124, 34), ["network"]),
+    ("network", (60, 2, 124, 50), ["network"]),
 ]
 
 
