@@ -1,6 +1,6 @@
 # Resources per unit
 
-Written by `scripts/synth_report.py --units` for commit 123ce44. The counts come from
+Written by `scripts/synth_report.py --units` for commit bc53a8a. The counts come from
 the netlist of `make synth` before it is flattened, in which each unit is a module of its own
 (`keep_hierarchy` in `flow/synth.tcl`), so they are the cells of the image. Cells whose outputs
 leave a unit unused are removed only after flattening, which is why a unit can count a few more
@@ -12,15 +12,15 @@ RAM built from LUTs.
 
 | Unit | Instances | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | Block RAM | MULT18X18D | Estimate LUTs | Estimate RAMs | Estimate multipliers |
 |---|---|---|---|---|---|---|---|---|---|---|
-| LVDS receive, deskew, frame assembly | 1 | 2,948 | 402 | 0 | 2,855 | 0 | 0 | 2,200 | 4 | 0 |
-| Frame conditioning | 1 | 579 | 153 | 0 | 945 | 1 | 4 | 1,200 | 2 | 4 |
-| Corner-turn engine | 1 | 8,509 | 1,186 | 288 | 7,810 | 16 | 0 | 2,500 | 24 | 0 |
-| SDR SDRAM controller | 2 | 1,380 | 40 | 36 | 1,376 | 0 | 0 | 3,200 | 4 | 0 |
-| Detector lane | 2 | 15,184 | 4,302 | 712 | 21,742 | 34 | 70 | 23,000 | 20 | 74 |
-| Calibration histograms and moments | 1 | 3,233 | 192 | 0 | 3,901 | 54 | 2 | 3,500 | 54 | 6 |
-| Trace capture | 1 | 1,335 | 224 | 0 | 1,121 | 1 | 0 | 1,200 | 16 | 0 |
-| Gigabit MAC, UDP, record packetizer | 1 | 5,019 | 990 | 27 | 5,254 | 11 | 0 | 4,000 | 8 | 0 |
-| Register bus, SPI port, sensor control, clock monitor | 1 | 2,468 | 138 | 0 | 6,449 | 0 | 0 | 2,000 | 2 | 0 |
-| Crossings, clocks and top level | | 4,277 | 219 | 66 | 4,168 | 15 | 0 | | | |
-| Total | | 44,932 | 7,846 | 1,129 | 55,621 | 132 | 76 | 42,800 | 134 | 84 |
-| Flattened image (`make synth`) | | 44,925 | 7,846 | 1,129 | 55,053 | 132 | 76 | | | |
+| LVDS receive, deskew, frame assembly | 1 | 2,968 | 402 | 0 | 2,865 | 0 | 0 | 2,200 | 4 | 0 |
+| Frame conditioning | 1 | 582 | 153 | 0 | 945 | 1 | 4 | 1,200 | 2 | 4 |
+| Corner-turn engine | 1 | 8,391 | 1,173 | 288 | 7,814 | 16 | 0 | 2,500 | 24 | 0 |
+| SDR SDRAM controller | 2 | 1,384 | 40 | 36 | 1,376 | 0 | 0 | 3,200 | 4 | 0 |
+| Detector lane | 2 | 15,232 | 4,302 | 712 | 21,750 | 34 | 70 | 23,000 | 20 | 74 |
+| Calibration histograms and moments | 1 | 3,272 | 192 | 0 | 3,906 | 54 | 2 | 3,500 | 54 | 6 |
+| Trace capture | 1 | 1,308 | 209 | 0 | 1,126 | 1 | 0 | 1,200 | 16 | 0 |
+| Gigabit MAC, UDP, record packetizer | 1 | 4,999 | 996 | 27 | 5,254 | 11 | 0 | 4,000 | 8 | 0 |
+| Register bus, SPI port, sensor control, clock monitor | 1 | 2,474 | 138 | 0 | 6,453 | 0 | 0 | 2,000 | 2 | 0 |
+| Crossings, clocks and top level | | 4,239 | 219 | 66 | 4,172 | 15 | 0 | | | |
+| Total | | 44,849 | 7,824 | 1,129 | 55,661 | 132 | 76 | 42,800 | 134 | 84 |
+| Flattened image (`make synth`) | | 44,842 | 7,824 | 1,129 | 55,097 | 132 | 76 | | | |
