@@ -424,3 +424,66 @@ says which of the named tests exist and pass.
      - None in simulation, because no PHY model negotiates or loops
        through a plug.
      - Not yet covered.
+
+Review of the table reads during lines
+--------------------------------------
+
+To answer a table read while lines run, the sensor receiver leaves one cycle
+of a line empty on request, and the calibration histograms are reached
+through a page register. One reviewer who had only the requirements and the
+changed chapters worked the change through. The gap itself held in every
+case traced (gaps on the first and last well of a line and of a frame, a
+late line followed by a line or frame start, a sync fault in a late line).
+The first two findings below are not fixed in the image, because they came
+after its closing place and route. The third is fixed in the sensor
+chapter's Registers section. The severities are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 22 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A calibration clear written in the middle of a frame lets each table
+       count again as soon as its own sweep ends (moments after 512 cycles,
+       raw histograms after 4,096, the joint histogram after 16,384), while
+       the frame counter restarts at the next frame start. After one more
+       frame the raw histogram holds about 290,800 counts for one counted
+       frame, and the three table groups disagree. A clear less than 16,384
+       cycles before a frame start loses wells from the joint histogram
+       only.
+     - Medium
+     - Stop counting at the clear and take no frame start while any table
+       sweeps, so that counting and the frame counter restart together at
+       the first frame that starts after the last sweep.
+     - A calibration bench case with a clear in mid-frame and one just
+       before a frame start, checking raw total = joint total = frames x
+       wells.
+     - Not yet covered
+   * - A sensor reset clears the calibration registers (enable, frames,
+       ``HIST_PAGE``, the clear in progress) but not the tables. A clear
+       cut by a sync fault leaves the upper joint entries with old counts
+       while the clear bit reads 0, the frame counter restarts while the
+       tables keep earlier counts, and a page read retried after a refused
+       read returns page 0 words without an error.
+     - Medium-low
+     - Run the clear sweep at the release of a sensor reset, and state
+       that you rewrite ``HIST_PAGE`` after any error status.
+     - A calibration bench case with a sensor reset in a clear and in a
+       page read.
+     - Not yet covered
+   * - The bound of a second table read in a line that is already late
+       leaves out the SPI slave's two to three ctrl cycles of SCK
+       synchronization, one sensor cycle of the request synchronizer and a
+       master at its 40 ns minimum SCK phases across CS_N. With them the
+       longest calibration read is 56 sensor cycles against about 58 that
+       the port allows, not 49.
+     - Low
+     - Redo the arithmetic in the sensor chapter's Registers section.
+     - A calibration bench case at 384 columns with reads 353 to 360
+       cycles apart, each answered within 56 cycles. The calibration bench
+       runs 192 columns, where two reads never meet in one line.
+     - Bound fixed in the specification, case not yet written

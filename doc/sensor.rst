@@ -662,13 +662,16 @@ cycles later.
 Table read, ``sclk`` cycles from ``lb_req``   ``frame_cond``    ``calib``
 ============================================  ================  =================
 line not yet late, or between lines           6                 24
-line already late (a second read in a line)   31                49
+line already late (a second read in a line)   38                56
 ============================================  ================  =================
 
 The second row is the bound at full size. A read that finds the line late
-waits for its end. Two accesses through the SPI port at 10 MHz are at least
-24 bit times (360 ``sclk`` cycles) apart, so with ``COLS = 384`` the wait is
-at most 25 cycles. The crossing port allows about 58 cycles. It times out
+waits for its end. Two accesses through the SPI port at 10 MHz are 24 bit
+times apart. The SPI slave sees each SCK edge two to three ctrl cycles late,
+the request synchronizer adds up to one ``sclk`` cycle, and a master may hold
+SCK at its 40 ns minimum phases across CS_N, so two reads can reach the unit
+353 ``sclk`` cycles apart. With ``COLS = 384`` the wait is then at most 32
+cycles. The crossing port allows about 58 cycles. It times out
 24 ctrl cycles (480 ns) after it starts the request, and the request
 synchronizer with ``lb_req`` and the answer register take up to five
 ``sclk`` cycles (33 ns), the answer synchronizer and the time-out check three
