@@ -1192,7 +1192,7 @@ module tb_net_rx;
   end
 
   initial begin
-    #200ms;
+    #20ms;
     $display("FAIL: time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
