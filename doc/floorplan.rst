@@ -11,19 +11,23 @@ the microcontroller on the right edge above the middle (bank 2).
 Regions
 -------
 
-``flow/floorplan.py`` runs before placement and holds each large unit in a
-rectangle near its RAM rows and its pins. The rest of the design is placed
-freely.
+``flow/floorplan.py`` runs before placement and holds the two units that
+meet their pins beside their banks. The rest of the design, the lanes, the
+calibration and the corner turn among it, is placed freely.
 
 ==================  ====================  ==============================================
 Unit                Columns, rows         Reason
 ==================  ====================  ==============================================
-lane 0              28 to 124, 2 to 47    RAM rows 22 and 46, multiplier rows 10 and 34
-lane 1              28 to 124, 49 to 93   RAM rows 70 and 82, multiplier row 58
-sensor path, trace  1 to 44, 2 to 50      beside bank 7 and the sensor clock
-calibration         1 to 64, 52 to 93     the lower-left RAM rows, away from the lanes
-network             78 to 124, 2 to 34    beside bank 2
+sensor path, trace  1 to 50, 2 to 60      beside bank 7 and the sensor clock
+network             60 to 124, 2 to 50    beside bank 2 and the PHY clocks
 ==================  ====================  ==============================================
+
+Release 1.1 also held each lane in one half of the die and the calibration
+in the lower-left quadrant. The release 1.2 image fills 85% of the logic
+cells, and with those regions the static placer's strict legalisation failed
+or did not end on every seed tried (run records *First placements of the
+release 1.2 image* and *Release 1.2 closure*). With the two regions above
+and two placer threads, every seed tried placed.
 
 A cell belongs to a region by the instance path of its unit, never by the
 signal it was named after. ``flow/synth.tcl`` marks the unit modules with
@@ -74,10 +78,10 @@ clock.
 The script prints each region's cell count, the chain cells it added, every
 flip-flop it released and every reset root it holds.
 
-The two lanes are kept apart because each one is larger than a quarter of
-the die. Without regions the placer spread both over most rows and
+Without any region the placer spread the two lanes over most rows and
 interleaved them, and the sensor path reached from the left edge to column
-118 (runs/02-first-full-place-and-route.md).
+118 (runs/02-first-full-place-and-route.md). The sensor region prevents the
+latter.
 
 The corner-turn slices, their SDRAM controllers, the planner and the queues
 between the domains are placed freely. Since the split, no sdram-domain path

@@ -112,6 +112,14 @@ suite in turn.
 | Line coverage with the bench models instrumented | 97.5% (4,732 of 4,855 lines) at commit d8410d3, before the release 1.2 units were merged | `runs/coverage.md` |
 | Design review of the release 1.2 specification | five findings, each fixed in the specification, with the test that covers it or a plain "not yet covered" | `doc/design_review.rst` |
 | Planted faults caught by CI | 7 of 7, one in the pin table, one in the receive MAC and one in the SDRAM self-test | `tests/mutants.csv` |
+| Calibration histograms reachable | `HIST_PAGE` (offset 0x0003) selects one of twelve pages of 2,048 histogram words, read through a page window at 0x0800 of window 3; the window table is unchanged. Top-level case calib_tables reads 248 histogram words and the moments of six columns after a counted frame, and all of them as 0 after a clear (53 passed, 0 failed; on the old map 102 histogram words read 0). `scripts/check_windows.py` compares every unit's decode with its window size and fails the old calib decode | `doc/sensor.rst` (calib), `tests/cases/windows/` |
+| Table reads answered while lines run | the receiver leaves one cycle of a line empty on request, so an offset table read takes at most 6 and a calibration table read at most 24 sensor cycles, 38 and 56 for a second read in a late line, against about 58 that the crossing port allows. calib_tables times 48 reads into lines, each answered with status 0 and the right data (20 timed out before) | `doc/sensor.rst` (Registers), `doc/design_review.rst` |
+| First watchdog deadline | counted from the latest new start like every later one. Corner-turn cases first-gap, first-gap-two and first-gap-reset: frames 2 (and 3) declared missing and the next frame numbered by its cadence (88 passed, 0 failed; 3 failed before) | `doc/cornerturn.rst` |
+| A group cut by an sdram reset | the lane drops a group whose input queue closes mid-group, and a slice drops its sent list when a write-back matches nothing after a match. reset_sdram_group resets the sdram domain while both lanes take in a group: every record bit-exact against the model (39 passed, 0 failed), unmatched write-backs equal to the groups owed, run start done in 15 us (before: lanes stopped, 6 blocks abandoned, run start never done). Lane case lane_cut and corner-turn case lost-write-back | `doc/interface.rst` (Lane input), `doc/specification.rst` |
+| Four small faults | MDIO holds D0 until the next falling MDC edge (network bench, 180 ns setup and hold on every bit). The sensor SPI port takes the right byte at every SPI_DIV (sensor port bench at 0, 1, 2, 3, 25 and 65,535). The trace frame cut by an eth reset leaves with its later samples and flags 0 and 2 (reset_eth_trace). `STATUS` bits 14 and 15 latch until written with 1, and overflow_status sees 155 of 155 pixel overflows in bit 15 and on `mcu_irq` (0 of 155 before) | `doc/control.rst`, `doc/network.rst`, `doc/clocks.rst` |
+| SDRAM bus release after a read | the data enable turns on with the first word of the following write, 12 edges after the read, as the I/O budget assumes (3.85 ns). The SDRAM model flags a host that drives `dq` before the device lets go: sdram bench 64 passed, 0 failed (28 failed before) | `doc/sdram.rst`, `runs/sdram-bus-release.md` |
+| Known failures excuse only the checks they name | `tests/known_failures.txt` names each excused check by its text and count. A time-out, a crash, a missing closing line, another failed check, or a named check that passes fails the run. The runner suite plants each case (13 passed, 0 failed; 12 of the 13 failed on the old runner) | `scripts/run_tests.py`, `tests/cases/runner/` |
+| Specification corrections | fifteen passages corrected or completed (frames lost after an sdram reset, lane skew of at most 36 bits, SDRAM load, TX_ER at an eth reset, valid history order, reset values, unmapped offsets, `STATUS` bits, trace enable, training, enable edges, echo TOS, `LOOP_LENGTH` clamp, trace after a sensor reset) | `doc/` |
 
 ### Open
 
@@ -254,8 +262,9 @@ suite in turn.
     after the first good clock, against ten, because the eye scan takes a
     fixed time of about 155 µs from TRAIN while the test frames are short.
     The full-size arithmetic (about 3.5 and 4.5 frames of 2 ms) is in the
-    sensor chapter (Recovery) and is not run. Every other sensor case runs in
-    the `sensor` suite, which passes. The link test has no time-out while it
+    sensor chapter (Recovery) and is not run. `tests/known_failures.txt`
+    excuses exactly these two checks of the suite, once each. Every other
+    sensor case runs in the `sensor` suite, which passes. The link test has no time-out while it
     waits for the receiver to lock on TRAIN, and a sensor reset clears its
     word count and eye threshold.
 14. Two top-level cases that the specification names are not built:
@@ -285,3 +294,30 @@ suite in turn.
     (`tb/sdramtest/sdram_test_tb.sv`, lines 953 to 1002) and its device slot
     repeats the self-test's port list, and `rtl/sdram/sdram_test.sv` writes
     two nearly equal blocks at lines 53 to 72.
+18. Two findings of the review of the table reads are not fixed
+    (`doc/design_review.rst`, Review of the table reads during lines): a
+    calibration clear in the middle of a frame lets the tables count again
+    at different times while the frame counter restarts at the next frame
+    start, and a sensor reset clears the calibration registers and
+    `HIST_PAGE` but not the tables. No bench runs a second table read in a
+    late line of 384 columns.
+19. The block status cut by an eth reset is dropped whole, and the
+    specification does not say so. A trace frame resent after an eth reset
+    goes out as part 0 although its samples start in the middle of the list,
+    and samples that reach the packetizer before the resent frame number are
+    dropped without a count. At `SPI_DIV` 1 the sensor must drive MISO within
+    about 20 ns of the falling SCK edge, which the I/O budget does not
+    derive. After a slice drops its sent list on a write-back that matches
+    nothing (a recovery path that a working lane does not reach), the lane
+    still sends the records of the groups marked lost, and `METRIC_CLAMPS`
+    can count clamps of a cut group's frames before the cut.
+20. The new top-level cases (calib_tables, overflow_status,
+    reset_sdram_group, reset_eth_trace) are in the release set and were run
+    on each repair's branch merged with the case, not yet in a release run
+    of main. reset_sdram_group bounds the final run start by 200 us and the
+    first-gap cases bound each deadline by 8 cycles; both are the benches'
+    own figures. In an earlier trial of reset_eth_trace an eth reset on a
+    frame on the wire gave one RGMII error symbol. The top-level bench does
+    not connect the SDRAM model's bus release check, because it also runs
+    on the netlist. A known-failure entry does not fix the pass count of
+    its suite.
