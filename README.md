@@ -45,7 +45,7 @@ runs the test command. The scripts find the Yosys cell library through
 | `make test` | the CI set: lint, every unit testbench, the short top-level cases on drifting clocks, the models and their agreement, pin and clock checks, the hold check's own case, the docutils check of `doc/`, planted faults, synthesis of the whole design, nextpnr's packer and the floorplan's region check on the packed netlist |
 | `make synth` | synthesizes the whole design with each unit kept apart, flattens it into `build/synth/top.json` and checks that the per-device reset copies were not merged |
 | `make resources` | counts LUT4, flip-flops, block RAMs and multipliers per unit of that netlist into `runs/resources.md` |
-| `make pnr SEED=n` | places and routes the whole design at full size with one seed within 90 minutes, checks that each placement region holds exactly its units' cells, writes `placement.png` |
+| `make pnr SEED=n` | places and routes the whole design at full size with one seed, stopped after `PNR_TIMEOUT` seconds (5,400 by default; the release 1.2 image needs more, see run 15), checks that each placement region holds exactly its units' cells, writes `placement.png` |
 | `make seeds` | seeds 1 to 4 side by side, with the timing, hold and crossing reports |
 | `make release` | the seeds, the bitstream and the release tests (long top-level cases, full-size and full-rate runs, netlist smoke test, four-state run, FIFO proof, control timing) |
 | `make model` | the Murphi models of the corner-turn protocol (needs the `rumur` package, outside CI) |
@@ -75,25 +75,32 @@ run B) and ended `6019 passed, 0 failed`. Its figures are in the table "Met at
 release 1.1" below. Release 1.0 (commit 9ddb44b, seven duration states per
 dye) is recorded in `runs/09-release.md`.
 
-Main now holds the work of release 1.2 (figures below from commit
-123ce44 unless a row names another; later commits change documents and run
-records only): the RGMII receive path on a
-sixth clock, PAUSE, ARP and echo, the three board tests, register map
-`VERSION` 0x00030000 with `STATUS` bits 4 and 5, and the fixes of release
-1.1's open faults. Release 1.2 is not closed. Its place and route
-is open: the image fills 85% of the logic cells, the static placer cannot
-legalise it with the floorplan of release 1.1, and of the runs that did place
-only one seed routed, without regions, missing the sdram, eth and sensor
-clocks (`runs/14-release-1.2-placement.md`).
-`make release` has not been run on it. Firmware tells the register map
-versions apart by `VERSION` and `CHAIN_LEN` (`doc/control.rst`, Firmware and
-register map versions). The CI set (`.ci/run` in a fresh
-clone with an empty HOME) ended `5819 passed, 2 failed` at commit 123ce44 in
-26 minutes, on a machine that was also placing and routing eight seeds. The
-two failed checks are the listed `sensor_fallback` suite (see Known issues),
-which the runner reports as a known failure, so the run exits 0. The
-planted-fault suite took 21 of those minutes, because it runs each fault's
-suite in turn.
+Main now holds the work of release 1.2 and its repairs: the RGMII receive
+path on a sixth clock, PAUSE, ARP and echo, the three board tests, register
+map `VERSION` 0x00030000 with `STATUS` bits 4 and 5, the fixes of release
+1.1's open faults, and the repairs listed below (calibration histograms,
+table reads during lines, the first watchdog deadline, a group cut by an
+sdram reset, MDIO, the sensor SPI port, the trace frame at an eth reset,
+`STATUS` bits 14 and 15, the SDRAM bus release, the known-failure rule).
+Release 1.2 is not closed. Its place and route is open (run 15 below and
+`runs/15-release-1.2-closure.md`), and `make release` has not been run on it.
+Firmware tells the register map versions apart by `VERSION` and
+`CHAIN_LEN` (`doc/control.rst`, Firmware and register map versions).
+
+The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
+`5860 passed, 2 failed` at commit 1efa55a in 24 minutes, on a machine that
+was also placing and routing five seeds. The two failed checks are the two
+that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
+Known issues), so the run exits 0. The planted-fault suite took 19 of those
+minutes, because it runs each fault's suite in turn. Figures in the table
+below come from the commit or run that the row names; the rows without one
+come from commit 123ce44.
+
+`runs/placement.png` shows the placement of seed 2 of run 15 (commit
+bc53a8a), which routed and missed three clocks.
+
+The release 1.1 floorplan (lane and calibration regions) is kept in
+`flow/floorplan.py` at commit a48be86, where `make seeds` runs it.
 
 ### Release 1.2 work on main
 
@@ -125,7 +132,7 @@ suite in turn.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | static placer with the floorplan of release 1.1: no legal placement on seed 1, seeds 2 to 4 still legalising after 60 minutes. Heap placer with a wider network region: seeds 2 to 4 placed but not routed after 60 minutes. Static placer with no region, seed 2: sdram 129.75, eth 117.01, sensor 140.75 MHz (fail), det 108.00, ctrl 62.29, rx 185.91 MHz | the image uses 85% of the logic cells (71,524 of 83,640 after packing, against 73% at release 1.1), see Known issues |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 15, commit bc53a8a, sensor and network regions, static placer with two threads: seed 2 (committed) sdram 122.90, eth 111.94, sensor 134.28 MHz (fail), det 102.11, ctrl 71.87, rx 159.08 MHz. Seed 1: sdram 119.65, eth 113.49, sensor 114.65 MHz (fail), det 100.39, ctrl 76.12, rx 145.10 MHz; seed 3 did not route within 120 minutes, seed 4 had not finished routing when the README was written; hold met on seeds 1 and 2 (0.327 ns worst); crossings bounded on seed 1 (20 of 20) and on 20 of 22 pairs of seed 2. With the release 1.1 floorplan no seed legalises; the heap placer finds no legal place for one cell; router2 did not converge | reset and enable nets that cross the die (the eth and sensor resets' single outputs to the network and the calibration, the self-test's run enable to SDRAM B's engine), with the image at 85% of the logic cells; see Known issues |
 | `make release` of release 1.2 from a clean checkout | not run | waits for the placement above |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
@@ -179,21 +186,23 @@ suite in turn.
    times, its clock-pin delays (0.0 ns on every global clock) and the
    Trellis hold times, so clock-tree skew and fast corners are not modelled
    (`doc/clocks.rst`, Hold).
-3. The release 1.2 image fills 85% of the logic cells (71,524 of 83,640
-   TRELLIS_COMB after packing, 65% of the flip-flops), against 73% at release
-   1.1. With the unit floorplan of release 1.1 the static placer cannot
-   legalise it. It ends its analytic phase with about 11% of the cells
-   overlapping, and its strict legalisation then fails or does not end. The
-   heap placer with a wider network region placed three of four seeds (the
-   fourth found no place for one free cell), and the static placer with no
-   region at all placed both seeds tried. Of these only seed 2 without regions
-   routed, and it missed the sdram (129.75 MHz), eth (117.01) and sensor
-   (140.75) clocks on paths that cross the die between units
-   (`runs/14-release-1.2-placement.md`). The network's 32-bit counters make
-   most of its 990 CCU2C and could share one block RAM and one adder, which
-   would free about 1,300 cells without changing any register. Release 1.1's
-   sdram margin of 2.4% on seed 1 is gone in run 13 (10.5%), which placed
-   main before the release 1.2 units.
+3. Release 1.2 is not closed. The image fills 85% of the logic cells
+   (71,397 of 83,640 TRELLIS_COMB after packing, 65% of the flip-flops),
+   against 73% at release 1.1. With the release 1.1 floorplan the static
+   placer's strict legalisation fails or does not end, with or without
+   placer threads, and the heap placer finds no legal place for one cell.
+   With only the sensor and network regions and two placer threads every
+   seed places, but routing with router1 takes over 75 minutes and misses
+   the sdram, eth and sensor clocks (run 15, `runs/15-release-1.2-closure.md`);
+   router2 did not converge. The worst paths are reset and enable nets that
+   cross the die: the eth and sensor reset synchronizers each drive their
+   whole domain from one flop, and the SDRAM self-test's run enable reaches
+   SDRAM B's engine from the control unit. Release copies per destination,
+   as run 13 made for the slices, and a calibration region beside the sensor
+   region are the next step and have not been run. The crossing report on
+   seed 2 also shows two pairs between the det and sensor clocks inside lane
+   1's emission multipliers, which the netlist clocks by det only; see the
+   run record.
 4. The coverage record counts the bench models as well as the design files
    since the cause of the training failure under instrumentation was found:
    a model block written `always @(D)` that Verilator ran once at time 0,
@@ -223,12 +232,13 @@ suite in turn.
    hierarchy (pixel queues, planner, the receiver's FS decode), so they cannot
    run on the netlist. reset_eth_fifo holds records in the record queues by
    forcing the packetizer's ready low, not by a real overload.
-8. Resource use against the requirements' estimates (`runs/resources.md`):
-   the corner turn 8,509 LUT4 and 16 block RAMs (estimate 2,500 and 24), the
-   two lanes 15,184 LUT4, 4,302 CCU2C and 34 block RAMs (estimate 23,000 LUTs
+8. Resource use against the requirements' estimates (`runs/resources.md`,
+   commit bc53a8a):
+   the corner turn 8,391 LUT4 and 16 block RAMs (estimate 2,500 and 24), the
+   two lanes 15,232 LUT4, 4,302 CCU2C and 34 block RAMs (estimate 23,000 LUTs
    and 20 RAMs), the network unit with the receive path and the services
-   5,019 LUT4 and 990 CCU2C (estimate 4,000 LUTs; 1,787 and 276 at release
-   1.1), the receiver with the link test 2,948 LUT4 (estimate 2,200). The
+   4,999 LUT4 and 996 CCU2C (estimate 4,000 LUTs; 1,787 and 276 at release
+   1.1), the receiver with the link test 2,968 LUT4 (estimate 2,200). The
    SDRAM self-test, its port multiplexers and its registers (about 2,200
    LUT4) are counted with the top level, because they are not kept as a unit
    in synthesis. Most of the network's growth is its 32-bit counters and the
