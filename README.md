@@ -132,7 +132,7 @@ The release 1.1 floorplan (lane and calibration regions) is kept in
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 15, commit bc53a8a, sensor and network regions, static placer with two threads: seed 2 (committed) sdram 122.90, eth 111.94, sensor 134.28 MHz (fail), det 102.11, ctrl 71.87, rx 159.08 MHz. Seed 1: sdram 119.65, eth 113.49, sensor 114.65 MHz (fail), det 100.39, ctrl 76.12, rx 145.10 MHz; seed 3 did not route within 120 minutes, seed 4 had not finished routing when the README was written; hold met on seeds 1 and 2 (0.327 ns worst); crossings bounded on seed 1 (20 of 20) and on 20 of 22 pairs of seed 2. With the release 1.1 floorplan no seed legalises; the heap placer finds no legal place for one cell; router2 did not converge | reset and enable nets that cross the die (the eth and sensor resets' single outputs to the network and the calibration, the self-test's run enable to SDRAM B's engine), with the image at 85% of the logic cells; see Known issues |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 15, commit bc53a8a, sensor and network regions, static placer with two threads: seed 2 (committed) sdram 122.90, eth 111.94, sensor 134.28 MHz (fail), det 102.11, ctrl 71.87, rx 159.08 MHz. Seed 1: sdram 119.65, eth 113.49, sensor 114.65 MHz (fail), det 100.39, ctrl 76.12, rx 145.10 MHz; seed 4: eth 94.91, sensor 138.93 MHz (fail), sdram 135.12, det 88.46, ctrl 63.39, rx 172.03 MHz; seed 3 did not route within 120 minutes; hold met on seeds 1, 2 and 4 (0.327 ns worst); crossings bounded on seeds 1 and 4 (20 of 20) and on 20 of 22 pairs of seed 2. With the release 1.1 floorplan no seed legalises; the heap placer finds no legal place for one cell; router2 did not converge | reset and enable nets that cross the die (the eth and sensor resets' single outputs to the network and the calibration, the self-test's run enable to SDRAM B's engine), with the image at 85% of the logic cells; see Known issues |
 | `make release` of release 1.2 from a clean checkout | not run | waits for the placement above |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
@@ -192,8 +192,9 @@ The release 1.1 floorplan (lane and calibration regions) is kept in
    placer's strict legalisation fails or does not end, with or without
    placer threads, and the heap placer finds no legal place for one cell.
    With only the sensor and network regions and two placer threads every
-   seed places, but routing with router1 takes over 75 minutes and misses
-   the sdram, eth and sensor clocks (run 15, `runs/15-release-1.2-closure.md`);
+   seed places, but routing with router1 takes 75 to 105 minutes, and seeds 1
+   and 2 miss the sdram, eth and sensor clocks and seed 4 the eth and sensor
+   clocks (run 15, `runs/15-release-1.2-closure.md`);
    router2 did not converge. The worst paths are reset and enable nets that
    cross the die: the eth and sensor reset synchronizers each drive their
    whole domain from one flop, and the SDRAM self-test's run enable reaches

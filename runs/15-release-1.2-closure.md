@@ -44,19 +44,20 @@ limit stopped it.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sdram | 133.33 | 119.65, fail | 122.90, fail | not routed | still routing when this record was written |
-| eth | 125.00 | 113.49, fail | 111.94, fail | | |
-| det | 87.50 | 100.39 | 102.11 | | |
-| sensor | 150.01 | 114.65, fail | 134.28, fail | | |
-| ctrl | 50.00 | 76.12 | 71.87 | | |
-| rx | 125.00 | 145.10 | 159.08 | | |
+| sdram | 133.33 | 119.65, fail | 122.90, fail | not routed | 135.12 |
+| eth | 125.00 | 113.49, fail | 111.94, fail | | 94.91, fail |
+| det | 87.50 | 100.39 | 102.11 | | 88.46 |
+| sensor | 150.01 | 114.65, fail | 134.28, fail | | 138.93, fail |
+| ctrl | 50.00 | 76.12 | 71.87 | | 63.39 |
+| rx | 125.00 | 145.10 | 159.08 | | 172.03 |
 
-Routing took 4,671 s on seed 2. Worst hold slack on seeds 1 and 2 is 0.327
+Routing took 4,671 s on seed 2 and 6,342 s on seed 4. Worst hold slack on
+seeds 1, 2 and 4 is 0.327
 to 0.408 ns on every clock (`scripts/pnr_report.py`, rebuilt from nextpnr's
 arrival times as in earlier runs).
 
 ```
-committed seed 2: FAIL, other seeds passing: 0 of 1
+committed seed 2: FAIL, other seeds passing: 0 of 2
 ```
 
 The failing paths are reset and enable nets that cross the die, not logic:
@@ -73,7 +74,9 @@ Info:    routing  5.28  7.16 Net calibration.rst (49,8) -> (3,73)
 Info: 0.86 ns logic, 6.59 ns routing
 ```
 
-The sdram path runs from the self-test's register window, which sits with
+On seed 4 the eth path starts at the same reset flop and runs on through
+the receive crossing's RAM (94.91 MHz), while sdram meets at 135.12 MHz.
+The sdram path of seeds 1 and 2 runs from the self-test's register window, which sits with
 the control unit, to SDRAM B's test engine at the bottom left and back. The
 eth path is the eth reset synchronizer's single output, placed between the
 corner turn and the network, driving the network's reset. The sensor path is
@@ -85,8 +88,8 @@ destination. The next step is the same for the eth and sensor resets
 conditioning) and for the self-test's run enable (a flop per device beside
 its engine), with the calibration held near the sensor region again.
 
-`scripts/crossing_report.py` bounds all 20 crossing pairs of seed 1 and 20
-of the 22 pairs of seed 2. It
+`scripts/crossing_report.py` bounds all 20 crossing pairs of seeds 1 and 4
+and 20 of the 22 pairs of seed 2. It
 reports a det-to-sensor path of 8.73 ns and a sensor-to-det path of 7.14 ns
 whose ends are both in lane 1's emission multipliers, which the netlist
 clocks by the det clock only (`CLK0` on the det clock net). On seed 2 one of
