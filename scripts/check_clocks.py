@@ -17,18 +17,9 @@ PLLS = {
 PORT_FREQUENCIES = {"clk50": 50.0, "sensor_clk": 300.0, "rgmii_rxc": 125.0}
 DEVICE = "--85k --package CABGA381 --speed 8"
 
-passed = 0
-failed = 0
-
-
-def check(ok, message):
-    global passed, failed
-    print(("ok:   " if ok else "FAIL: ") + message, flush=True)
-    if ok:
-        passed += 1
-    else:
-        failed += 1
-
+sys.path.insert(0, str(ROOT / "scripts"))
+import tally  # noqa: E402
+from tally import check  # noqa: E402
 
 def pll_parameters(text, name):
     # parameters sit between "EHXPLLL #(" and ") name ("
@@ -75,8 +66,8 @@ def main():
     check("--timing-allow-fail" not in makefile, "flow never allows failing timing")
     check("--lpf-allow-unconstrained" not in makefile, "flow never allows unconstrained I/O")
 
-    print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 0 if tally.failed == 0 else 1
 
 
 if __name__ == "__main__":
