@@ -20,6 +20,9 @@ export PC_CHAIN_LEN
 
 .PHONY: all test lint synth resources pack regions pnr seeds bitstream release model clean FORCE
 
+# A stage whose check fails leaves no output behind, so the next run repeats it
+.DELETE_ON_ERROR:
+
 all: test
 
 test:

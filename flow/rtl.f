@@ -2,6 +2,7 @@ rtl/pkg/pc_pkg.sv
 rtl/ctrl/ctrl_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_copies.sv
 rtl/common/pulse_sync.sv
 rtl/common/cdc_handshake.sv
 rtl/common/async_fifo.sv

@@ -17,6 +17,19 @@ GROUPS = [
     [("corner_turn.g_slice[1].slice.lane_reset", 0), ("corner_turn.g_slice[1].slice.lane_reset_out", 0)],
     [("corner_turn.g_slice[0].release_copy", bit) for bit in range(4)],
     [("corner_turn.g_slice[1].release_copy", bit) for bit in range(4)],
+    [("calibration.release_tree.rst", bit) for bit in range(8)],
+    [("network.release_tree.rst", bit) for bit in range(3)],
+]
+
+# Copies whose output nets take the names of the units they reset, so that
+# they cannot be found by name: each entry names the signal that all copies
+# of a group take in, and the number of flip-flops that must take it, either
+# directly or through an inverter (a LUT4 with that signal as its only input).
+FANOUTS = [
+    ("sensor_release_tree.release_n", 7),
+    ("eth_release_tree.release_n", 6),
+    ("sdram_test_window.start_request", 2),
+    ("sdram_test_window.run_enable_sdram", 2),
 ]
 
 
@@ -64,6 +77,34 @@ def main():
         else:
             passed += 1
             print("ok: " + ", ".join(name for name, _ in group) + " on distinct flip-flops")
+
+    # flip-flops fed by each net, directly or through a one-input LUT
+    fed = {}
+    inverted = {}
+    for cell_name, cell in top["cells"].items():
+        if cell["type"] == "LUT4":
+            inputs = {bit for port in "ABCD" for bit in cell["connections"].get(port, []) if isinstance(bit, int)}
+            if len(inputs) == 1:
+                inverted[cell["connections"]["Z"][0]] = inputs.pop()
+    for cell_name, cell in top["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            bit = cell["connections"]["DI"][0]
+            fed.setdefault(bit, set()).add(cell_name)
+            if bit in inverted:
+                fed.setdefault(inverted[bit], set()).add(cell_name)
+    for name, count in FANOUTS:
+        net = top["netnames"].get(name)
+        if net is None:
+            failed += 1
+            print(f"FAIL: {name} is missing")
+            continue
+        copies = len(fed.get(net["bits"][0], ()))
+        if copies < count:
+            failed += 1
+            print(f"FAIL: {name} feeds {copies} flip-flops, {count} copies wanted")
+        else:
+            passed += 1
+            print(f"ok: {name} feeds {copies} flip-flops, {count} copies wanted")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

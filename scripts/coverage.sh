@@ -290,7 +290,7 @@ spawn single net_tb_net tb_net 1800 "" -O2 \
   rtl/net/rgmii_rx_pins.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv \
   rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv \
   rtl/net/rec_packetizer.sv rtl/net/net_svc_pkg.sv rtl/net/net_tx_arb.sv rtl/net/net_reply.sv rtl/net/net_loop_gen.sv rtl/net/net_loop_check.sv \
-  rtl/net/net_svc.sv rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
+  rtl/net/net_svc.sv rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/common/reset_copies.sv rtl/net/net_top.sv \
   tb/models/ecp5_oddr_sim.sv tb/models/ecp5_ebr_sim.sv tb/models/rgmii_rx.sv tb/net/phy_mdio_model.sv tb/net/tb_net.sv
 expect net_tb_trace
 spawn single net_tb_trace tb_trace 1800 "" -O2 \
@@ -315,12 +315,12 @@ spawn single sensor tb_sensor 1800 "+verilator+seed+1 +verilator+quiet" -j "$bui
 expect calib
 spawn single calib tb_calib 1800 "+verilator+seed+1 +verilator+quiet" -j "$build_jobs" \
   tb/models/ecp5_sim.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv \
-  rtl/calib/calib_accum.sv rtl/calib/calib.sv tb/sensor/tb_calib.sv
+  rtl/common/reset_copies.sv rtl/calib/calib_accum.sv rtl/calib/calib.sv tb/sensor/tb_calib.sv
 
 # Corner-turn engine
 expect cornerturn
 spawn single cornerturn ct_tb 1200 "+verilator+seed+1 +test=all" -O2 \
-  rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
+  rtl/pkg/pc_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copies.sv rtl/common/stream_slice.sv rtl/common/async_fifo.sv \
   rtl/cornerturn/ct_fifo.sv rtl/cornerturn/ct_split.sv rtl/cornerturn/ct_slice.sv \
   rtl/cornerturn/ct_planner.sv rtl/cornerturn/ct_engine.sv rtl/sdram/sdram_bit_reg.sv \
   rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv rtl/sdram/sdram_ctrl.sv tb/models/sdram_model.sv \

@@ -29,6 +29,16 @@ module calib #(
   output logic               gap_request
 );
 
+  // One copy of the reset for the unit's own logic and one for each table,
+  // because the tables' block RAMs fill more than one RAM row and a single
+  // reset net from the unit's input reached them across the die
+  logic       core_rst;
+  logic [6:0] table_rst;
+
+  reset_copies #(.COPIES(8), .ACTIVE_HIGH(8'hFF)) release_tree (
+    .clk, .arst_n(!rst), .release_n(1'b1), .rst({core_rst, table_rst})
+  );
+
   // register the taps
   logic        raw_valid_q, raw_first_q, cond_valid_q, cond_first_q;
   logic [23:0] raw_data_q;
@@ -37,8 +47,8 @@ module calib #(
   logic [15:0] cond_data_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
       raw_valid_q  <= 1'b0;
       raw_first_q  <= 1'b0;
       raw_data_q   <= '0;
@@ -62,8 +72,8 @@ module calib #(
   logic [31:0] frames;
   logic [COL_W-1:0] col;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
       raw_run  <= 1'b0;
       cond_run <= 1'b0;
       frames   <= '0;
@@ -96,8 +106,8 @@ module calib #(
   dsp_mult square_mult0 (.clk(clk), .a({6'd0, raw_data_q[11:0]}), .b({6'd0, raw_data_q[11:0]}), .p(square0));
   dsp_mult square_mult1 (.clk(clk), .a({6'd0, raw_data_q[23:12]}), .b({6'd0, raw_data_q[23:12]}), .p(square1));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
       moment_update <= '0;
       moment_col    <= '0;
       sample0       <= '0;
@@ -124,7 +134,7 @@ module calib #(
   logic [13:0]             read_addr;
 
   calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[0]),
     .update_valid (raw_update), .update_addr (raw_data_q[11:0]), .update_add (32'd1),
     .clear (clear_req), .clearing (clearing[0]),
     .read_req (read_req[0]), .read_addr (read_addr[11:0]), .read_busy (read_busy[0]),
@@ -132,7 +142,7 @@ module calib #(
   );
 
   calib_accum #(.ADDR_W(12), .WIDTH(32)) hist_raw1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[1]),
     .update_valid (raw_update), .update_addr (raw_data_q[23:12]), .update_add (32'd1),
     .clear (clear_req), .clearing (clearing[1]),
     .read_req (read_req[1]), .read_addr (read_addr[11:0]), .read_busy (read_busy[1]),
@@ -140,7 +150,7 @@ module calib #(
   );
 
   calib_accum #(.ADDR_W(14), .WIDTH(32)) hist_joint (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[2]),
     .update_valid (cond_update), .update_addr ({cond_data_q[15:9], cond_data_q[7:1]}), .update_add (32'd1),
     .clear (clear_req), .clearing (clearing[2]),
     .read_req (read_req[2]), .read_addr (read_addr[13:0]), .read_busy (read_busy[2]),
@@ -148,7 +158,7 @@ module calib #(
   );
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(36), .FORWARD(1'b0)) sum0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[3]),
     .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (36'(sample0[1])),
     .clear (clear_req), .clearing (clearing[3]),
     .read_req (read_req[3]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[3]),
@@ -156,7 +166,7 @@ module calib #(
   );
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(36), .FORWARD(1'b0)) sum1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[4]),
     .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (36'(sample1[1])),
     .clear (clear_req), .clearing (clearing[4]),
     .read_req (read_req[4]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[4]),
@@ -164,7 +174,7 @@ module calib #(
   );
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(48), .FORWARD(1'b0)) squares0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[5]),
     .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (48'(square0)),
     .clear (clear_req), .clearing (clearing[5]),
     .read_req (read_req[5]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[5]),
@@ -172,7 +182,7 @@ module calib #(
   );
 
   calib_accum #(.ADDR_W(COL_W), .WIDTH(48), .FORWARD(1'b0)) squares1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (table_rst[6]),
     .update_valid (moment_update[1]), .update_addr (moment_col[1]), .update_add (48'(square1)),
     .clear (clear_req), .clearing (clearing[6]),
     .read_req (read_req[6]), .read_addr (read_addr[COL_W-1:0]), .read_busy (read_busy[6]),
@@ -194,8 +204,8 @@ module calib #(
   logic [3:0]  page;
   logic        table_cleared;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
       bus_req       <= 1'b0;
       bus_we        <= 1'b0;
       bus_addr      <= '0;
@@ -253,8 +263,8 @@ module calib #(
     for (int t = 0; t < TABLES; t++) read_or = read_or | read_data[t];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
       read_done <= 1'b0;
       read_any  <= '0;
     end else begin
@@ -274,8 +284,8 @@ module calib #(
     if (table_read && !table_cleared) read_req[table_sel] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
       enable    <= 1'b0;
       clear_req <= 1'b0;
       page      <= '0;

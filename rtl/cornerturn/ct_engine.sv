@@ -187,30 +187,15 @@ module ct_engine
 
     reset_sync release_sync (.clk, .arst_n, .rst_n(release_root));
 
-    // Copy the release once per destination, so that every copy is released
-    // in the same cycle and the placer can put each beside what it resets.
-    // One flop for the slice, its controller, and the input and context
-    // queue ends of its lane sat in the middle of the die and left the
-    // sdram clock 2.4% to spare. The controller's copy is active high, so
-    // that no inverter sits between the flop and the controller's far pins.
-    // The keep attribute on the block stops Yosys from merging the copies,
-    // but only when each copy has a block of its own.
+    // Copy the release once per destination (reset_copies). One flop for
+    // the slice, its controller, and the input and context queue ends of its
+    // lane sat in the middle of the die and left the sdram clock 2.4% to
+    // spare. The controller's copy is active high.
     logic [3:0] release_copy;
 
-    for (genvar c = 0; c < 4; c++) begin : g_release
-      localparam bit ACTIVE_HIGH = (c == 1);
-
-      /* verilator lint_off PROCASSINIT */
-      logic copy = ACTIVE_HIGH;
-      /* verilator lint_on PROCASSINIT */
-
-      (* keep *) always_ff @(posedge clk or negedge arst_n) begin
-        if (!arst_n) copy <= ACTIVE_HIGH;
-        else         copy <= release_root ^ ACTIVE_HIGH;
-      end
-
-      assign release_copy[c] = copy;
-    end
+    reset_copies #(.COPIES(4), .ACTIVE_HIGH(4'b0010)) release_tree (
+      .clk, .arst_n, .release_n(release_root), .rst(release_copy)
+    );
 
     assign device_rst_n[d]   = release_copy[0];
     assign controller_rst[d] = release_copy[1];

@@ -95,8 +95,16 @@ module net_top #(
   assign svc_lb_req  = eth_lb_req && eth_lb_addr[11:7] == '0 &&  eth_lb_addr[6];
   assign none_lb_req = eth_lb_req && eth_lb_addr[11:7] != '0;
 
-  always_ff @(posedge clk_eth or posedge rst_eth)
-    if (rst_eth) none_lb_ack <= 1'b0;
+  // One copy of the reset for the receive path, one for the transmit path
+  // and one for the pins and this level, each placed beside its unit
+  logic rst_receive, rst_transmit, rst_pins;
+
+  reset_copies #(.COPIES(3), .ACTIVE_HIGH(3'b111)) release_tree (
+    .clk(clk_eth), .arst_n(!rst_eth), .release_n(1'b1), .rst({rst_pins, rst_transmit, rst_receive})
+  );
+
+  always_ff @(posedge clk_eth or posedge rst_pins)
+    if (rst_pins) none_lb_ack <= 1'b0;
     else         none_lb_ack <= none_lb_req;
 
   assign eth_lb_ack   = rx_lb_ack || svc_lb_ack || none_lb_ack;
@@ -109,7 +117,7 @@ module net_top #(
 
   net_rx receive (
     .clk_rx, .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
-    .clk_eth, .rst_eth, .cfg_src_mac,
+    .clk_eth, .rst_eth(rst_receive), .cfg_src_mac,
     .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active, .link_down,
     .lb_req (rx_lb_req), .lb_we (eth_lb_we), .lb_addr (eth_lb_addr[5:0]), .lb_wdata (eth_lb_wdata),
     .lb_ack (rx_lb_ack), .lb_rdata (rx_lb_rdata),
@@ -118,7 +126,7 @@ module net_top #(
 
   net_eth #(.CLOCK_MHZ(CLOCK_MHZ)) eth (
     .clk (clk_eth),
-    .rst (rst_eth),
+    .rst (rst_transmit),
     .rec_valid, .rec_ready, .rec_data, .rec_lost,
     .trace_valid, .trace_ready, .trace_data, .trace_first, .trace_last,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
@@ -139,7 +147,7 @@ module net_top #(
   rgmii_tx rgmii (
     .clk   (clk_eth),
     .clk90 (clk_eth90),
-    .rst   (rst_eth),
+    .rst   (rst_pins),
     .txd, .tx_en,
     .tx_er (1'b0),
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd

@@ -19,8 +19,9 @@ module sdram_test_regs #(
   // ctrl domain level
   input  logic              run_enable,
 
-  output logic              start,
-  output logic              stop,
+  // one copy for each device's engine
+  output logic [1:0]        start,
+  output logic [1:0]        stop,
 
   // results of devices A and B
   input  logic [1:0]        busy,
@@ -55,23 +56,42 @@ module sdram_test_regs #(
   sync_bit run_sync (.clk, .d(run_enable), .q(run_enable_sdram));
 
   // Start both devices, or refuse while a run is enabled
+  logic start_write, start_request;
+
+  assign start_write   = lb_req && lb_we && lb_addr[11:0] == R_CONTROL && lb_wdata[0];
+  assign start_request = start_write && !run_enable_sdram && busy == 2'b00;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start   <= 1'b0;
-      stop    <= 1'b0;
       refused <= 1'b0;
-    end else begin
-      start <= 1'b0;
-      stop  <= run_enable_sdram;
-      if (lb_req && lb_we && lb_addr[11:0] == R_CONTROL && lb_wdata[0]) begin
-        if (run_enable_sdram) begin
-          refused <= 1'b1;
-        end else if (busy == 2'b00) begin
-          start   <= 1'b1;
-          refused <= 1'b0;
-        end
+    end else if (start_write) begin
+      if (run_enable_sdram) begin
+        refused <= 1'b1;
+      end else if (busy == 2'b00) begin
+        refused <= 1'b0;
       end
     end
+  end
+
+  // Start and stop leave from one flop per device, so that each sits beside
+  // its engine: one stop flop for both engines limited the sdram clock on its
+  // route to the far device. Each copy has a block of its own, because Yosys
+  // merges equal flops in one block (scripts/check_copies.py).
+  for (genvar d = 0; d < 2; d++) begin : g_device
+    logic start_copy, stop_copy;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_copy <= 1'b0;
+        stop_copy  <= 1'b0;
+      end else begin
+        start_copy <= start_request;
+        stop_copy  <= run_enable_sdram;
+      end
+    end
+
+    assign start[d] = start_copy;
+    assign stop[d]  = stop_copy;
   end
 
   // Answer two cycles after the request, through one stage of address

@@ -93,7 +93,25 @@ module top
   logic                 sensor_rst_sync_n, eth_rst_n, det_rst_n, rx_rst_n;
   logic                 sensor_fault_rst;
 
-  reset_sync sensor_reset (.clk(sclk),      .arst_n(domain_arst_n[DOM_SENSOR]), .rst_n(sensor_rst_sync_n));
+  // The sensor and eth domains are released from one synchronizer each, with
+  // one copy of the release per destination (reset_copies), so that each
+  // copy can sit beside the unit that it resets. A single released reset
+  // from between the units limited both clocks on its route across the die.
+  // sensor_rst_sync_n and eth_rst_n are the copies of the register ports.
+  localparam int SENSOR_PATH = 0, SENSOR_LINK_TEST = 1, SENSOR_CALIB = 2, SENSOR_TRACE = 3,
+                 SENSOR_TRACE_FIFO = 4, SENSOR_CORNER_TURN = 5, SENSOR_PORTS = 6;
+  // the record FIFOs of lanes 0 and 1 take copies 3 and 4
+  localparam int ETH_NETWORK = 0, ETH_TRACE_FIFO = 1, ETH_STATUS_FIFO = 2, ETH_RECORD_FIFO = 3,
+                 ETH_PORTS = 5;
+  logic       sensor_release, eth_release;
+  logic [6:0] sensor_rst;  // units 0 to 3 active high, the others active low
+  logic [5:0] eth_rst;     // the network's copy active high, the others active low
+
+  reset_sync sensor_reset (.clk(sclk), .arst_n(domain_arst_n[DOM_SENSOR]), .rst_n(sensor_release));
+  reset_copies #(.COPIES(7), .ACTIVE_HIGH(7'b0001111)) sensor_release_tree (
+    .clk(sclk), .arst_n(domain_arst_n[DOM_SENSOR]), .release_n(sensor_release), .rst(sensor_rst)
+  );
+  assign sensor_rst_sync_n = sensor_rst[SENSOR_PORTS];
 
   // The sdram domain is released by one synchronizer per device, inside the
   // corner turn next to that device's slice, because one released reset from
@@ -107,7 +125,11 @@ module top
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign sdram_rst_n = &device_rst_n;
-  reset_sync eth_reset    (.clk(clk_eth),   .arst_n(domain_arst_n[DOM_ETH]),    .rst_n(eth_rst_n));
+  reset_sync eth_reset    (.clk(clk_eth),   .arst_n(domain_arst_n[DOM_ETH]),    .rst_n(eth_release));
+  reset_copies #(.COPIES(6), .ACTIVE_HIGH(6'b000001)) eth_release_tree (
+    .clk(clk_eth), .arst_n(domain_arst_n[DOM_ETH]), .release_n(eth_release), .rst(eth_rst)
+  );
+  assign eth_rst_n = eth_rst[ETH_PORTS];
   reset_sync det_reset    (.clk(clk_det),   .arst_n(domain_arst_n[DOM_DET]),    .rst_n(det_rst_n));
 
   // The receive clock comes from the PHY and stops with the link, so the rx
@@ -199,7 +221,7 @@ module top
   logic                  calib_gap_request;
 
   sensor_datapath #(.COLS(COLS), .ROWS(ROWS)) sensor_path (
-    .clk(sclk), .rst(!sensor_rst_sync_n),
+    .clk(sclk), .rst(sensor_rst[SENSOR_PATH]),
     .rx_bits, .dly_loadn, .dly_move, .dly_direction,
     .tap_value, .tap_load_toggle, .tap_override, .restore_en, .restore_slip, .restore_word,
     .k00(sensor_settings.k00), .k01(sensor_settings.k01),
@@ -217,14 +239,14 @@ module top
   );
 
   sensor_link_test link_test (
-    .clk(sclk), .rst(!sensor_rst_sync_n), .run_enable,
+    .clk(sclk), .rst(sensor_rst[SENSOR_LINK_TEST]), .run_enable,
     .rx_state, .train_word, .train_match, .eye_width, .eye_centre, .link_hold,
     .lb_req(lb_req[1]), .lb_we(lb_we[1]), .lb_addr(lb_addr[1]), .lb_wdata(lb_wdata[1]),
     .lb_ack(lb_ack[1]), .lb_rdata(lb_rdata[1])
   );
 
   calib #(.COLS(COLS)) calibration (
-    .clk(sclk), .rst(!sensor_rst_sync_n),
+    .clk(sclk), .rst(sensor_rst[SENSOR_CALIB]),
     .raw_valid, .raw_data, .raw_first, .cond_valid, .cond_data, .cond_first,
     .lb_req(lb_req[3]), .lb_we(lb_we[3]), .lb_addr(lb_addr[3]), .lb_wdata(lb_wdata[3]),
     .lb_ack(lb_ack[3]), .lb_rdata(lb_rdata[3]), .gap_request(calib_gap_request)
@@ -238,7 +260,7 @@ module top
   sync_bit trace_enable_sync (.clk(sclk), .d(trace_enable), .q(trace_enable_sensor));
 
   trace_capture trace (
-    .clk(sclk), .rst(!sensor_rst_sync_n),
+    .clk(sclk), .rst(sensor_rst[SENSOR_TRACE]),
     .tap_valid(raw_valid && trace_enable_sensor), .tap_well(raw_well),
     .tap_frame_start(raw_first), .tap_raw(raw_data),
     .lb_req(lb_req[4]), .lb_we(lb_we[4]), .lb_addr(lb_addr[4]), .lb_wdata(lb_wdata[4]),
@@ -257,10 +279,10 @@ module top
   logic [33:0] eth_trace_word;
 
   async_fifo #(.WIDTH(34), .DEPTH(1024), .WRITE_SLICE(1'b1), .READ_REG(1'b1)) trace_fifo (
-    .wr_clk(sclk), .wr_rst_n(sensor_rst_sync_n), .wr_hold(far_hold[DOM_ETH]),
+    .wr_clk(sclk), .wr_rst_n(sensor_rst[SENSOR_TRACE_FIFO]), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(trace_valid), .wr_ready(trace_ready), .wr_data({trace_first, trace_last, trace_data}),
     .wr_open(trace_wr_open),
-    .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_SENSOR]),
+    .rd_clk(clk_eth), .rd_rst_n(eth_rst[ETH_TRACE_FIFO]), .rd_hold(far_hold[DOM_SENSOR]),
     .rd_valid(eth_trace_valid), .rd_ready(eth_trace_ready), .rd_data(eth_trace_word),
     .rd_open(trace_rd_open)
   );
@@ -298,7 +320,7 @@ module top
   );
 
   // SDRAM self-test, one engine and port multiplexer beside each controller
-  logic             test_start, test_stop;
+  logic [1:0]       test_start, test_stop;
   logic [1:0]       test_busy, test_done, test_pass, test_aborted, test_error_seen, test_first_valid;
   logic [1:0][2:0]  test_phase, test_first_phase, test_element;
   logic [1:0][31:0] test_dq_fail, test_first_written, test_first_read, test_errors, test_cycles;
@@ -336,7 +358,7 @@ module top
 
     sdram_test #(.ROWS(SDRAM_TEST_ROWS), .COLUMNS(SDRAM_TEST_COLUMNS)) engine (
       .clk(clk_sdram), .rst(!test_rst_n),
-      .start(test_start), .stop(test_stop),
+      .start(test_start[d]), .stop(test_stop[d]),
       .port_request(request), .port_granted(granted),
       .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .wr_ready, .wr_data, .wr_mask,
       .rd_valid, .rd_data(mem_rd_data[d]),
@@ -380,7 +402,7 @@ module top
   sync_bit #(.INIT(1'b1)) lanes_reset_sync (.clk(clk_sdram), .d(!domain_arst_n[DOM_DET]), .q(lanes_reset_sdram));
 
   ct_engine #(.COLS(COLS), .ROWS(ROWS)) corner_turn (
-    .pix_clk(sclk), .pix_rst_n(sensor_rst_sync_n),
+    .pix_clk(sclk), .pix_rst_n(sensor_rst[SENSOR_CORNER_TURN]),
     .pix_valid, .pix_ready, .pix_tag(pix_tag_e'(pix_data[33:32])), .pix_data(pix_data[31:0]),
     .clk(clk_sdram), .arst_n(domain_arst_n[DOM_SDRAM]),
     .a_init_done(sdram_init_done[0]),
@@ -418,7 +440,7 @@ module top
     .wr_clk(clk_ctrl), .wr_rst_n(ctrl_rst_n), .wr_hold(far_hold[DOM_ETH]),
     .wr_valid(status_valid), .wr_ready(status_ready), .wr_data({status_first, status_last, status_data}),
     .wr_open(status_wr_open),
-    .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(1'b0),
+    .rd_clk(clk_eth), .rd_rst_n(eth_rst[ETH_STATUS_FIFO]), .rd_hold(1'b0),
     .rd_valid(eth_status_valid), .rd_ready(eth_status_ready), .rd_data(eth_status_word),
     .rd_open()
   );
@@ -491,7 +513,7 @@ module top
     async_fifo #(.WIDTH(128), .DEPTH(512), .READ_REG(1'b1)) record_fifo (
       .wr_clk(clk_det), .wr_rst_n(det_rst_n), .wr_hold(far_hold[DOM_ETH]),
       .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data), .wr_open(rec_wr_open[lane]),
-      .rd_clk(clk_eth), .rd_rst_n(eth_rst_n), .rd_hold(far_hold[DOM_DET]),
+      .rd_clk(clk_eth), .rd_rst_n(eth_rst[ETH_RECORD_FIFO + lane]), .rd_hold(far_hold[DOM_DET]),
       .rd_valid(eth_rec_valid[lane]), .rd_ready(eth_rec_ready[lane]), .rd_data(eth_rec_data[lane]),
       .rd_open(rec_rd_open[lane])
     );
@@ -511,7 +533,7 @@ module top
   logic [2:0] rx_activity;
 
   net_top network (
-    .clk_eth, .clk_eth90, .rst_eth(!eth_rst_n),
+    .clk_eth, .clk_eth90, .rst_eth(eth_rst[ETH_NETWORK]),
     .rec_valid(eth_rec_valid), .rec_ready(eth_rec_ready), .rec_data(eth_rec_data), .rec_lost(2'b00),
     .trace_valid(eth_trace_valid), .trace_ready(eth_trace_ready), .trace_data(eth_trace_word[31:0]),
     .trace_first(eth_trace_word[33]), .trace_last(eth_trace_word[32]),

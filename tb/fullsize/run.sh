@@ -72,6 +72,7 @@ if [ "$only" = all ] || [ "$only" = cornerturn ]; then
        "$rtl/pkg/pc_pkg.sv" \
        "$rtl/common/sync_bit.sv" \
        "$rtl/common/reset_sync.sv" \
+       "$rtl/common/reset_copies.sv" \
        "$rtl/common/stream_slice.sv" \
        "$rtl/common/async_fifo.sv" \
        "$rtl/cornerturn/ct_fifo.sv" \

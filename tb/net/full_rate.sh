@@ -14,7 +14,7 @@ if ! verilator --cc --exe --build -j 3 -O3 -Wno-fatal -Wno-TIMESCALEMOD --x-assi
      rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv \
      rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
      rtl/net/net_svc_pkg.sv rtl/net/net_tx_arb.sv rtl/net/net_reply.sv rtl/net/net_loop_gen.sv rtl/net/net_loop_check.sv \
-     rtl/net/net_svc.sv rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/net/net_top.sv \
+     rtl/net/net_svc.sv rtl/net/net_eth.sv rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/common/reset_copies.sv rtl/net/net_top.sv \
      tb/models/ecp5_oddr_sim.sv tb/models/ecp5_ebr_sim.sv \
      tb/net/full_rate_top.sv tb/net/full_rate.cpp > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"

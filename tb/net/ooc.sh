@@ -59,7 +59,7 @@ run_unit net_eth 167 clk rtl/trace/trace_cells_bb.sv rtl/common/stream_slice.sv 
   rtl/net/rec_packetizer.sv rtl/net/net_svc_pkg.sv rtl/net/net_tx_arb.sv rtl/net/net_reply.sv rtl/net/net_loop_gen.sv rtl/net/net_loop_check.sv \
   rtl/net/net_svc.sv rtl/net/net_eth.sv
 run_unit trace_capture 200 clk rtl/trace/trace_cells_bb.sv rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv
-run_unit eth_domain 167 clk_eth rtl/trace/trace_cells_bb.sv rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
+run_unit eth_domain 167 clk_eth rtl/trace/trace_cells_bb.sv rtl/pkg/pc_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copies.sv \
   rtl/common/stream_slice.sv rtl/common/async_fifo.sv rtl/common/settings_xfer.sv \
   rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv rtl/net/rec_packetizer.sv \
   rtl/net/net_svc_pkg.sv rtl/net/net_tx_arb.sv rtl/net/net_reply.sv rtl/net/net_loop_gen.sv rtl/net/net_loop_check.sv \

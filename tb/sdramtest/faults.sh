@@ -12,7 +12,7 @@ missed=0
 
 # Each row: name, file, the check that must fail, and a perl edit of the file
 faults=(
-  "refused-kept|rtl/sdram/sdram_test_regs.sv|start clears refused|s/(start   <= 1'b1;\n\s*)refused <= 1'b0;/\1/"
+  "refused-kept|rtl/sdram/sdram_test_regs.sv|start clears refused|s/(end else if \(busy == 2'b00\) begin\n\s*)refused <= 1'b0;/\1/"
   "size-swapped|rtl/sdram/sdram_test_regs.sv|SDT_SIZE|s/\{24'd0, COL_BITS, ROW_BITS\}/{24'd0, ROW_BITS, COL_BITS}/"
   "window-alias|rtl/sdram/sdram_test_regs.sv|unlisted offsets read 0|s/if \(offset\[11:6\] == '0\) begin/if (1'b1) begin/"
   "never-refused|rtl/sdram/sdram_test_regs.sv|refused start|s/if \(run_enable_sdram\) begin\n(\s*)refused <= 1'b1;/if (1'b0) begin\n\1refused <= 1'b1;/"

@@ -33,7 +33,7 @@ module sdram_test_tb #(
   logic [31:0] lb_wdata = '0;
   logic        lb_ack;
   logic [31:0] lb_rdata;
-  logic        start, stop;
+  logic [1:0]  start, stop;
 
   // Results of devices A and B
   logic [1:0]       busy, done, pass, aborted, error_seen, first_valid, init_done, granted;
@@ -53,7 +53,7 @@ module sdram_test_tb #(
 
   sdram_test_device #(.NAME("sdram_a"), .ROWS(ROWS), .COLUMNS(COLUMNS), .RELAY(1),
                       .INIT_WAIT(INIT_WAIT), .SEED(1)) device_a (
-    .clk, .rst, .init_done(init_done[0]), .start, .stop,
+    .clk, .rst, .init_done(init_done[0]), .start(start[0]), .stop(stop[0]),
     .slice_cmd_valid(slice_cmd_valid[0]), .slice_cmd_ready(slice_cmd_ready[0]),
     .slice_cmd_write(slice_cmd_write[0]), .slice_cmd_addr(slice_cmd_addr[0]),
     .slice_wr_ready(slice_wr_ready[0]), .slice_wr_data(slice_wr_data[0]),
@@ -68,7 +68,7 @@ module sdram_test_tb #(
 
   sdram_test_device #(.NAME("sdram_b"), .ROWS(ROWS), .COLUMNS(COLUMNS), .RELAY(2),
                       .INIT_WAIT(INIT_WAIT), .SEED(2)) device_b (
-    .clk, .rst, .init_done(init_done[1]), .start, .stop,
+    .clk, .rst, .init_done(init_done[1]), .start(start[1]), .stop(stop[1]),
     .slice_cmd_valid(slice_cmd_valid[1]), .slice_cmd_ready(slice_cmd_ready[1]),
     .slice_cmd_write(slice_cmd_write[1]), .slice_cmd_addr(slice_cmd_addr[1]),
     .slice_wr_ready(slice_wr_ready[1]), .slice_wr_data(slice_wr_data[1]),
@@ -708,7 +708,7 @@ module sdram_test_tb #(
     write[1]   = device_b.test_cmd_write;
     address[1] = device_b.test_cmd_addr;
     for (int d = 0; d < 2; d++) begin
-      if (start) begin
+      if (start[d]) begin
         requests[d] = 0;
         request_misses[d] = 0;
       end

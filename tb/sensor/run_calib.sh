@@ -9,7 +9,7 @@ echo "== verilate"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_calib -Mdir "$out/obj" -o tb_calib \
   tb/models/ecp5_sim.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv \
-  rtl/calib/calib_accum.sv rtl/calib/calib.sv tb/sensor/tb_calib.sv > "$out/build.log" 2>&1 \
+  rtl/common/reset_copies.sv rtl/calib/calib_accum.sv rtl/calib/calib.sv tb/sensor/tb_calib.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
 echo "== run"

@@ -20,7 +20,7 @@ case "$unit" in
     files="$datdir/ecp5/cells_bb.v rtl/sensor/sensor_datapath.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv" ;;
   calib)
     top=calib
-    files="$datdir/ecp5/cells_bb.v rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
+    files="$datdir/ecp5/cells_bb.v rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv rtl/sensor/ebr_table.sv rtl/common/reset_copies.sv rtl/calib/calib.sv rtl/calib/calib_accum.sv" ;;
   link)
     top=sensor_link_test
     files="rtl/common/sync_bit.sv rtl/sensor/sensor_link_test.sv" ;;
