@@ -455,6 +455,19 @@ through a two-flop synchronizer in its own clock. The ctrl domain is reset
 only at power-up, so the register bus and the Ethernet link stay up through
 anything the sensor does.
 
+The sensor and eth domains are released from one synchronizer each,
+followed by one flop per destination (``reset_copies``), all released in the
+same cycle, so that each flop can be placed beside what it resets. The
+sensor copies go to the receive path, the link test, the calibration, the
+trace capture, the trace FIFO's writer, the corner turn's pixel side and the
+register ports; the eth copies go to the network, the trace, status and two
+record FIFOs' readers and the register ports. The calibration takes a
+further copy for its own logic and one for each of its seven tables, and
+the network one each for its receive path, its transmit path and its pins,
+so those units are released one cycle after the others of their domain.
+A single released reset from between the units limited the sensor and eth
+clocks on its route across the die (run record *Release 1.2 closure*).
+
 ==============  ==============================================================
 Domain reset    What it does
 ==============  ==============================================================
@@ -481,7 +494,9 @@ sdram           requested by register. Resets both corner-turn slices and
                 flop is placed beside what it resets. The controller's
                 copy is active high, so no inverter lies on its route
                 (runs/13-reset-copies.md). The self-test and its port
-                multiplexer have a synchronizer of their own per device.
+                multiplexer have a synchronizer of their own per device,
+                and the self-test's start and stop reach each device's
+                engine from a flop of its own.
                 The controller takes no request for the first 26,800
                 cycles after its release, so a release one cycle apart
                 from theirs changes nothing.

@@ -466,6 +466,9 @@ Module             Use
                    bus; no reset, power-up value ``INIT``
 ``reset_sync``     asynchronous assertion, release after ``STAGES`` clocks,
                    asserted from power-up, never merged with an equal chain
+``reset_copies``   one flop per destination behind a release, each asserted
+                   at once and released in the same cycle, active high or
+                   low by copy
 ``pulse_sync``     toggle crossing of single-cycle pulses
 ``cdc_handshake``  multi-bit held word with request and acknowledge toggles
 ``settings_xfer``  settings word copied on request and after each reset

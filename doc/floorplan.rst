@@ -68,12 +68,13 @@ least nine tenths of those pins lie in regions, it is held in a box of 5 by 5
 tiles at the centre of the rectangle that encloses those regions, so its
 longest route is as short as the regions allow. A root with more free loads
 is left to the placer, because the regions do not tell where its other loads
-are. The ctrl reset's inverter is such a root, with 1,959 of its 2,485 loads
-in the corner turn (``make regions`` at commit 9c56a7f). The sensor
-reset's inverter, which resets the sensor region and calibration, is held at
-column 32, row 47. Left free, it was placed beside the trace FIFO near row 30,
-and the route from it to the far corner of calibration limited the sensor
-clock.
+are. The ctrl reset's inverter is such a root, with 2,233 of its 2,786 loads
+free (the seeds of commit 5bfb979). The sensor and eth resets have no such
+root: each unit takes a copy of its own (clock chapter, Resets), which the
+placer puts beside the unit's cells. With one released reset per domain the
+routes from it to the calibration, outside the sensor region, and across the
+network region limited the sensor and eth clocks (run record *Release 1.2
+closure*).
 
 The script prints each region's cell count, the chain cells it added, every
 flip-flop it released and every reset root it holds.

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import runpy
 import sys
 
 # Each group lists one bit of each of several signals that must be driven
@@ -36,7 +37,18 @@ FANOUTS = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flattened Yosys JSON netlist")
+    parser.add_argument("--rules", help="Python file that defines GROUPS and FANOUTS in place of the image's")
     args = parser.parse_args()
+
+    groups, fanouts = GROUPS, FANOUTS
+    if args.rules:
+        try:
+            rules = runpy.run_path(args.rules)
+            groups, fanouts = rules["GROUPS"], rules["FANOUTS"]
+        except (OSError, SyntaxError, KeyError) as error:
+            print(f"check_copies: cannot read the rules of {args.rules}: {error}")
+            print("0 passed, 1 failed")
+            return 1
 
     try:
         modules = json.load(open(args.netlist))["modules"]
@@ -55,7 +67,7 @@ def main():
                         drivers[bit] = (cell_name, cell["type"])
 
     passed = failed = 0
-    for group in GROUPS:
+    for group in groups:
         seen = {}
         problems = []
         for name, index in group:
@@ -92,7 +104,7 @@ def main():
             fed.setdefault(bit, set()).add(cell_name)
             if bit in inverted:
                 fed.setdefault(inverted[bit], set()).add(cell_name)
-    for name, count in FANOUTS:
+    for name, count in fanouts:
         net = top["netnames"].get(name)
         if net is None:
             failed += 1
