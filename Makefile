@@ -90,7 +90,7 @@ $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.
 seeds: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.lpf
 	$(MAKE) -k -j $(PNR_JOBS) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/top.config); \
 	python3 scripts/pnr_report.py --seeds $(SEEDS) --committed $(SEED)
-	python3 scripts/crossing_report.py $(BUILD)/pnr/seed$(SEED)/report.json
+	python3 scripts/crossing_report.py $(BUILD)/pnr/seed$(SEED)/report.json --netlist $(BUILD)/pnr/seed$(SEED)/routed.json
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/top.config
 	ecppack --compress $< $(BUILD)/top.bit

@@ -143,8 +143,11 @@ Crossing ports
 Each window has its own ``cdc_regport``. The request (write flag, offset,
 data and a 2-bit tag) is held in ctrl registers and announced by a toggle.
 The unit side issues ``lb_req`` for one cycle, waits for ``lb_ack`` and
-answers with a toggle, the held read data and the tag of the request. Both
-toggles and both held words are never reset, so a reset on the unit side
+answers with a toggle, the held read data and the tag of the request. The
+answer is staged for one unit cycle in flops beside the unit and then loaded
+into the held words, because the ctrl side reads those words and the placer
+may put them far from the unit: their enable and data then come from flops.
+Both toggles and both held words are never reset, so a reset on the unit side
 cannot make an old request look new.
 
 An access completes with the error bit if no answer arrives within 24 ctrl

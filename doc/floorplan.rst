@@ -12,14 +12,17 @@ Regions
 -------
 
 ``flow/floorplan.py`` runs before placement and holds the two units that
-meet their pins beside their banks. The rest of the design, the lanes, the
-calibration and the corner turn among it, is placed freely.
+meet their pins beside their banks, and the calibration below the sensor
+region. The rest of the design, the lanes, the corner turn and the control
+unit among it, is placed freely.
 
 ==================  ====================  ==============================================
 Unit                Columns, rows         Reason
 ==================  ====================  ==============================================
 sensor path, trace  1 to 50, 2 to 60      beside bank 7 and the sensor clock
 network             60 to 124, 2 to 50    beside bank 2 and the PHY clocks
+calibration         1 to 64, 52 to 93     its 54 block RAMs in the RAM rows 70 and 82
+                                          next to the sensor region
 ==================  ====================  ==============================================
 
 Release 1.1 also held each lane in one half of the die and the calibration

@@ -18,6 +18,8 @@ REGIONS = [
     ("sensor", (1, 2, 50, 60), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
     # network beside bank 2
     ("network", (60, 2, 124, 50), ["network"]),
+    # calibration tables in the RAM rows of the lower left, below the sensor region
+    ("calibration", (1, 52, 64, 93), ["calibration"]),
 ]
 
 

@@ -47,5 +47,6 @@ SUITES = [
     dict(name="windows", cmd="bash tests/cases/windows/run.sh", groups=["ci", "release"], timeout=300),
     dict(name="regions", cmd="bash tests/cases/regions/run.sh", groups=["ci", "release"], timeout=120),
     dict(name="copies", cmd="bash tests/cases/copies/run.sh", groups=["ci", "release"], timeout=120),
+    dict(name="crossings", cmd="bash tests/cases/crossings/run.sh", groups=["ci", "release"], timeout=120),
     dict(name="runner", cmd="bash tests/cases/runner/run.sh", groups=["ci", "release"], timeout=120),
 ]

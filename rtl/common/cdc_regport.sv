@@ -112,7 +112,18 @@ module cdc_regport #(
   // Unit side
   logic pending, busy;
 
-  assign pending = req_toggle_u != ans_toggle;
+  // The answer is staged in flops beside the unit for one cycle and then
+  // loaded into the held words. The held words are read by the ctrl side, so
+  // the placer may put them far from the unit, and their enable and data
+  // must then come from flops and not from the unit's logic. While an answer
+  // is staged no request is pending.
+  /* verilator lint_off PROCASSINIT */  // power-up values replace a reset here
+  logic        answer_staged = 1'b0;
+  logic        answer_drop = 1'b0;
+  logic [31:0] answer_word = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign pending = req_toggle_u != ans_toggle && !answer_staged;
 
   always_ff @(posedge lb_clk or negedge lb_rst_n) begin
     if (!lb_rst_n) begin
@@ -139,21 +150,30 @@ module cdc_regport #(
 
   // Answer a served request, or drop one that finds the unit in reset. The
   // reset is released on lb_clk, and at its assertion a drop and a service
-  // are both correct outcomes.
+  // are both correct outcomes. The request toggle and tag stay unchanged
+  // until the answer, so the held words take them a cycle after the stage.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge lb_clk) begin
+    answer_staged <= 1'b0;
     if (pending && !lb_rst_n) begin
-      ans_toggle  <= req_toggle_u;
-      ans_tag     <= req_tag;
-      ans_dropped <= 1'b1;
-      ans_rdata   <= '0;
+      answer_staged <= 1'b1;
+      answer_drop   <= 1'b1;
+      answer_word   <= '0;
     end else if (pending && busy && lb_ack) begin
-      ans_toggle  <= req_toggle_u;
-      ans_tag     <= req_tag;
-      ans_dropped <= 1'b0;
-      ans_rdata   <= lb_rdata;
+      answer_staged <= 1'b1;
+      answer_drop   <= 1'b0;
+      answer_word   <= lb_rdata;
     end
   end
   /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge lb_clk) begin
+    if (answer_staged) begin
+      ans_toggle  <= req_toggle_u;
+      ans_tag     <= req_tag;
+      ans_dropped <= answer_drop;
+      ans_rdata   <= answer_word;
+    end
+  end
 
 endmodule

@@ -1355,6 +1355,16 @@ module ct_slice
   always_ff @(posedge clk)
     lane_reset_out <= lane_reset_in;
 
+  // The count of lost entries leaves out a group that the output is in the
+  // middle of. Both counts are formed beside the pointer compare and one is
+  // selected at the end, because the compare feeding a subtraction was the
+  // slice's longest path.
+  logic       group_open;
+  logic [3:0] sent_less_one;
+
+  assign group_open    = !walk_all && read_ptr != {commit_burst, 3'b000};
+  assign sent_less_one = sent_count - 1'b1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lane_reset <= 1'b0;
@@ -1368,7 +1378,7 @@ module ct_slice
       walk_armed  <= skip_now || resync;
       walk_all    <= resync;
       if (walk_armed)
-        lost_left <= sent_count - 4'(!walk_all && read_ptr != {commit_burst, 3'b000});
+        lost_left <= group_open ? sent_less_one : sent_count;
       else if (walk_step)
         lost_left <= lost_left - 1'b1;
     end

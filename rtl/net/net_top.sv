@@ -110,6 +110,31 @@ module net_top #(
   assign eth_lb_ack   = rx_lb_ack || svc_lb_ack || none_lb_ack;
   assign eth_lb_rdata = rx_lb_ack ? rx_lb_rdata : svc_lb_ack ? svc_lb_rdata : '0;
 
+  // Take the settings through a register stage inside the network, because
+  // the settings crossing's flops sit with the control unit, and a route
+  // from them into the network's logic did not fit in an eth cycle. The
+  // enable and the words are delayed together, by one cycle.
+  /* verilator lint_off PROCASSINIT */  // power-up values replace a reset of the words
+  logic        enable_q;
+  logic [47:0] src_mac_q = '0, dst_mac_q = '0;
+  logic [31:0] src_ip_q = '0, dst_ip_q = '0;
+  logic [15:0] src_port_q = '0, dst_port_q = '0, flush_us_q = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_eth or posedge rst_pins)
+    if (rst_pins) enable_q <= 1'b0;
+    else          enable_q <= cfg_enable;
+
+  always_ff @(posedge clk_eth) begin
+    src_mac_q  <= cfg_src_mac;
+    dst_mac_q  <= cfg_dst_mac;
+    src_ip_q   <= cfg_src_ip;
+    dst_ip_q   <= cfg_dst_ip;
+    src_port_q <= cfg_src_port;
+    dst_port_q <= cfg_dst_port;
+    flush_us_q <= cfg_flush_us;
+  end
+
   // Receive path
   logic       rxf_valid, rxf_first, rxf_last, pause_active;
   logic [7:0] rxf_data;
@@ -117,7 +142,7 @@ module net_top #(
 
   net_rx receive (
     .clk_rx, .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
-    .clk_eth, .rst_eth(rst_receive), .cfg_src_mac,
+    .clk_eth, .rst_eth(rst_receive), .cfg_src_mac(src_mac_q),
     .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active, .link_down,
     .lb_req (rx_lb_req), .lb_we (eth_lb_we), .lb_addr (eth_lb_addr[5:0]), .lb_wdata (eth_lb_wdata),
     .lb_ack (rx_lb_ack), .lb_rdata (rx_lb_rdata),
@@ -130,8 +155,9 @@ module net_top #(
     .rec_valid, .rec_ready, .rec_data, .rec_lost,
     .trace_valid, .trace_ready, .trace_data, .trace_first, .trace_last,
     .status_valid, .status_ready, .status_data, .status_first, .status_last,
-    .cfg_enable, .cfg_src_mac, .cfg_dst_mac, .cfg_src_ip, .cfg_dst_ip,
-    .cfg_src_port, .cfg_dst_port, .cfg_flush_us, .run_active,
+    .cfg_enable(enable_q), .cfg_src_mac(src_mac_q), .cfg_dst_mac(dst_mac_q),
+    .cfg_src_ip(src_ip_q), .cfg_dst_ip(dst_ip_q), .cfg_src_port(src_port_q),
+    .cfg_dst_port(dst_port_q), .cfg_flush_us(flush_us_q), .run_active,
     .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active,
     .svc_lb_req, .svc_lb_we (eth_lb_we), .svc_lb_addr (eth_lb_addr[5:0]), .svc_lb_wdata (eth_lb_wdata),
     .svc_lb_ack, .svc_lb_rdata,
