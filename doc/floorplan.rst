@@ -21,8 +21,8 @@ Unit                Columns, rows         Reason
 ==================  ====================  ==============================================
 sensor path, trace  1 to 50, 2 to 60      beside bank 7 and the sensor clock
 network             60 to 124, 2 to 50    beside bank 2 and the PHY clocks
-calibration         1 to 64, 52 to 93     its 54 block RAMs in the RAM rows 70 and 82
-                                          next to the sensor region
+calibration         1 to 90, 61 to 93     its 54 block RAMs in 72 sites of the RAM rows
+                                          70 and 82, below the sensor region
 ==================  ====================  ==============================================
 
 Release 1.1 also held each lane in one half of the die and the calibration

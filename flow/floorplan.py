@@ -18,9 +18,9 @@ REGIONS = [
     ("sensor", (1, 2, 50, 60), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
     # network beside bank 2
     ("network", (60, 2, 124, 50), ["network"]),
-    # calibration tables in the RAM rows 46, 70 and 82 of the left half; its
-    # 54 block RAMs take 54 of the 84 sites there
-    ("calibration", (1, 40, 64, 93), ["calibration"]),
+    # calibration tables in the RAM rows 70 and 82 of the lower left, below
+    # the sensor region; its 54 block RAMs take 54 of the 72 sites there
+    ("calibration", (1, 61, 90, 93), ["calibration"]),
 ]
 
 

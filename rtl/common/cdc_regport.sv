@@ -110,20 +110,21 @@ module cdc_regport #(
   end
 
   // Unit side
-  logic pending, busy;
+  logic issue, busy;
 
   // The answer is staged in flops beside the unit for one cycle and then
   // loaded into the held words. The held words are read by the ctrl side, so
   // the placer may put them far from the unit, and their enable and data
-  // must then come from flops and not from the unit's logic. While an answer
-  // is staged no request is pending.
+  // must then come from flops and not from the unit's logic. A request is
+  // issued when it is new and neither a request is out nor an answer is
+  // staged; the three terms and the toggles fit in one LUT.
   /* verilator lint_off PROCASSINIT */  // power-up values replace a reset here
   logic        answer_staged = 1'b0;
   logic        answer_drop = 1'b0;
   logic [31:0] answer_word = '0;
   /* verilator lint_on PROCASSINIT */
 
-  assign pending = req_toggle_u != ans_toggle && !answer_staged;
+  assign issue = req_toggle_u != ans_toggle && !answer_staged && !busy;
 
   always_ff @(posedge lb_clk or negedge lb_rst_n) begin
     if (!lb_rst_n) begin
@@ -131,7 +132,7 @@ module cdc_regport #(
       lb_req <= 1'b0;
     end else begin
       lb_req <= 1'b0;
-      if (pending && !busy) begin
+      if (issue) begin
         busy   <= 1'b1;
         lb_req <= 1'b1;
       end else if (busy && lb_ack) begin
@@ -141,7 +142,7 @@ module cdc_regport #(
   end
 
   always_ff @(posedge lb_clk) begin
-    if (pending && !busy) begin
+    if (issue) begin
       lb_we    <= req_we;
       lb_addr  <= req_addr;
       lb_wdata <= req_wdata;
@@ -153,17 +154,16 @@ module cdc_regport #(
   // are both correct outcomes. The request toggle and tag stay unchanged
   // until the answer, so the held words take them a cycle after the stage.
   /* verilator lint_off SYNCASYNCNET */
+  // The reset clears busy at once, so a request that finds the unit in
+  // reset is one that could be issued, the drop flag is the reset itself,
+  // and a served request is one that is out and acknowledged
   always_ff @(posedge lb_clk) begin
-    answer_staged <= 1'b0;
-    if (pending && !lb_rst_n) begin
-      answer_staged <= 1'b1;
-      answer_drop   <= 1'b1;
-      answer_word   <= '0;
-    end else if (pending && busy && lb_ack) begin
-      answer_staged <= 1'b1;
-      answer_drop   <= 1'b0;
-      answer_word   <= lb_rdata;
-    end
+    answer_staged <= (issue && !lb_rst_n) || (busy && lb_ack);
+    answer_drop   <= !lb_rst_n;
+    if (!lb_rst_n)
+      answer_word <= '0;
+    else if (busy && lb_ack)
+      answer_word <= lb_rdata;
   end
   /* verilator lint_on SYNCASYNCNET */
 

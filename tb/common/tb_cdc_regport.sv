@@ -33,7 +33,7 @@ module tb_cdc_regport #(
   int  first_cycle_hits = 0;
   logic was_in_reset = 1'b1;
   always @(negedge lb_clk) begin
-    if (lb_rst_n && was_in_reset && dut.pending && !dut.busy) first_cycle_hits++;
+    if (lb_rst_n && was_in_reset && dut.issue) first_cycle_hits++;
     was_in_reset = !lb_rst_n;
   end
 
