@@ -19,11 +19,18 @@ unit among it, is placed freely.
 ==================  ====================  ==============================================
 Unit                Columns, rows         Reason
 ==================  ====================  ==============================================
-sensor path, trace  1 to 50, 2 to 60      beside bank 7 and the sensor clock
+sensor path, trace  1 to 50, 2 to 55      beside bank 7 and the sensor clock
 network             60 to 124, 2 to 50    beside bank 2 and the PHY clocks
-calibration         1 to 90, 61 to 93     its 54 block RAMs in 72 sites of the RAM rows
-                                          70 and 82, below the sensor region
+calibration         1 to 90, 56 to 93     below the sensor region and apart from it:
+                                          its 54 block RAMs in the RAM rows 70 and 82,
+                                          its two multipliers in row 58
 ==================  ====================  ==============================================
+
+The regions do not overlap. Where the calibration region overlapped the
+sensor region (rows 52 to 60 or 40 to 60), the static placer's strict
+legalisation did not end on most seeds, and a calibration region without a
+multiplier row can never be legalised (run record *Release 1.2 reset
+copies*).
 
 Release 1.1 also held each lane in one half of the die and the calibration
 in the lower-left quadrant. The release 1.2 image fills 85% of the logic

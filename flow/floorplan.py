@@ -15,12 +15,12 @@ import os
 
 REGIONS = [
     # sensor receive, link test, conditioning, monitor and trace beside bank 7
-    ("sensor", (1, 2, 50, 60), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
+    ("sensor", (1, 2, 50, 55), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
     # network beside bank 2
     ("network", (60, 2, 124, 50), ["network"]),
-    # calibration tables in the RAM rows 70 and 82 of the lower left, below
-    # the sensor region; its 54 block RAMs take 54 of the 72 sites there
-    ("calibration", (1, 61, 90, 93), ["calibration"]),
+    # calibration below the sensor region, apart from it: its 54 block RAMs in
+    # about 74 sites of the RAM rows 70 and 82, its two multipliers in row 58
+    ("calibration", (1, 56, 90, 93), ["calibration"]),
 ]
 
 

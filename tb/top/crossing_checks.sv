@@ -35,7 +35,7 @@ endmodule
 
 // Register port: the unit is neither asked nor answers while either side is in reset
 module regport_check (
-  input logic rst_n, lb_clk, lb_rst_n, lb_req, lb_ack, busy, pending
+  input logic rst_n, lb_clk, lb_rst_n, lb_req, lb_ack, busy
 );
   initial crossing_tally::ports++;
 
@@ -43,7 +43,7 @@ module regport_check (
     if (lb_req) crossing_tally::transfers++;
     if (lb_req && (!lb_rst_n || !rst_n))
       crossing_tally::report($sformatf("%m"), "request issued to a unit in reset");
-    if (pending && busy && lb_ack && (!lb_rst_n || !rst_n))
+    if (busy && lb_ack && (!lb_rst_n || !rst_n))
       crossing_tally::report($sformatf("%m"), "answer taken from a unit in reset");
   end
 endmodule
