@@ -197,12 +197,50 @@ module calib #(
 
   // Take the request through a register stage, because the decode and the
   // table arbitration behind it do not fit in one sensor cycle after the
-  // register crossing's flops
+  // register crossing's flops. The stage holds the decoded request as well,
+  // so that the tables' read requests and the control register's enables
+  // come from flops: the tables fill two RAM rows, and a decode placed
+  // between them did not fit in a cycle. The decode uses the page register
+  // of the cycle before, which no access can change in between, because the
+  // port issues one access at a time and answers it after the page write.
   logic        bus_req, bus_we;
   logic [12:0] bus_addr;
   logic [3:0]  bus_wdata;
   logic [3:0]  page;
   logic        table_cleared;
+
+  // bus decode: histogram page at 0x0800, moments at 0x1000
+  logic [2:0]  table_sel, table_sel_next;
+  logic        table_hit, table_hit_next;
+  logic        high_word, high_word_next;
+  logic [13:0] read_addr_next;
+  logic        control_addr, page_addr;
+  logic [15:0] high_held;
+
+  always_comb begin
+    table_hit_next = 1'b1;
+    table_sel_next = '0;
+    read_addr_next = '0;
+    high_word_next = 1'b0;
+    if (lb_addr[12]) begin
+      table_sel_next = 3'd3 + {1'b0, lb_addr[2:1]};
+      read_addr_next = {5'd0, lb_addr[11:3]};
+      high_word_next = lb_addr[0];
+    end else if (lb_addr[11]) begin
+      read_addr_next = {page[3], page[1:0], lb_addr[10:0]};
+      case (page[3:1])
+        3'd0:    table_sel_next = 3'd0;
+        3'd1:    table_sel_next = 3'd1;
+        3'd2,
+        3'd3,
+        3'd4,
+        3'd5:    table_sel_next = 3'd2;
+        default: table_hit_next = 1'b0;
+      endcase
+    end else begin
+      table_hit_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or posedge core_rst) begin
     if (core_rst) begin
@@ -212,6 +250,12 @@ module calib #(
       bus_wdata     <= '0;
       table_cleared <= 1'b0;
       gap_request   <= 1'b0;
+      table_sel     <= '0;
+      table_hit     <= 1'b0;
+      high_word     <= 1'b0;
+      read_addr     <= '0;
+      control_addr  <= 1'b0;
+      page_addr     <= 1'b0;
     end else begin
       bus_req       <= lb_req;
       bus_we        <= lb_we;
@@ -219,37 +263,12 @@ module calib #(
       bus_wdata     <= lb_wdata[3:0];
       table_cleared <= lb_addr[12] ? clearing[3] : (page[3:2] == 2'd0) ? clearing[0] : clearing[2];
       gap_request   <= lb_req && !lb_we && (lb_addr[12] || lb_addr[11]);
-    end
-  end
-
-  // bus decode: histogram page at 0x0800, moments at 0x1000
-  logic [2:0]  table_sel;
-  logic        table_hit;
-  logic        high_word;
-  logic [15:0] high_held;
-
-  always_comb begin
-    table_hit = 1'b1;
-    table_sel = '0;
-    read_addr = '0;
-    high_word = 1'b0;
-    if (bus_addr[12]) begin
-      table_sel = 3'd3 + {1'b0, bus_addr[2:1]};
-      read_addr = {5'd0, bus_addr[11:3]};
-      high_word = bus_addr[0];
-    end else if (bus_addr[11]) begin
-      read_addr = {page[3], page[1:0], bus_addr[10:0]};
-      case (page[3:1])
-        3'd0:    table_sel = 3'd0;
-        3'd1:    table_sel = 3'd1;
-        3'd2,
-        3'd3,
-        3'd4,
-        3'd5:    table_sel = 3'd2;
-        default: table_hit = 1'b0;
-      endcase
-    end else begin
-      table_hit = 1'b0;
+      table_sel     <= table_sel_next;
+      table_hit     <= table_hit_next;
+      high_word     <= high_word_next;
+      read_addr     <= read_addr_next;
+      control_addr  <= lb_addr[12:0] == 13'h0000;
+      page_addr     <= lb_addr[12:0] == 13'h0003;
     end
   end
 
@@ -299,11 +318,11 @@ module calib #(
       if (bus_req) begin
         if (bus_we) begin
           lb_ack <= 1'b1;
-          if (bus_addr == 13'h0000) begin
+          if (control_addr) begin
             enable    <= bus_wdata[0];
             clear_req <= bus_wdata[1];
           end
-          if (bus_addr == 13'h0003) page <= bus_wdata;
+          if (page_addr) page <= bus_wdata;
         end else if (!table_hit || high_word || table_cleared) begin
           lb_ack <= 1'b1;
           case (bus_addr)
