@@ -36,8 +36,10 @@ Release 1.1 also held each lane in one half of the die and the calibration
 in the lower-left quadrant. The release 1.2 image fills 85% of the logic
 cells, and with those regions the static placer's strict legalisation failed
 or did not end on every seed tried (run records *First placements of the
-release 1.2 image* and *Release 1.2 closure*). With the two regions above
-and two placer threads, every seed tried placed.
+release 1.2 image* and *Release 1.2 closure*). With the sensor and network
+regions alone and two placer threads every seed placed, but the calibration
+spread over the die. With the three regions above the strict legalisation
+ends on about half of the seeds (run record *Release 1.2 reset copies*).
 
 A cell belongs to a region by the instance path of its unit, never by the
 signal it was named after. ``flow/synth.tcl`` marks the unit modules with

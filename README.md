@@ -81,26 +81,31 @@ map `VERSION` 0x00030000 with `STATUS` bits 4 and 5, the fixes of release
 1.1's open faults, and the repairs listed below (calibration histograms,
 table reads during lines, the first watchdog deadline, a group cut by an
 sdram reset, MDIO, the sensor SPI port, the trace frame at an eth reset,
-`STATUS` bits 14 and 15, the SDRAM bus release, the known-failure rule).
-Release 1.2 is not closed. Its place and route is open (run 15 below and
-`runs/15-release-1.2-closure.md`), and `make release` has not been run on it.
+`STATUS` bits 14 and 15, the SDRAM bus release, the known-failure rule),
+and the closure work of run 16 (reset release copies, register stages
+before far loads, the calibration region, multipliers on shared DSP clock
+lines in the crossing report). Release 1.2 is not closed. Its place and route is open (run 16 below and
+`runs/16-release-1.2-reset-copies.md`), and `make release` has not been run
+on it.
 Firmware tells the register map versions apart by `VERSION` and
 `CHAIN_LEN` (`doc/control.rst`, Firmware and register map versions).
 
 The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
-`5860 passed, 2 failed` at commit 1efa55a in 24 minutes, on a machine that
-was also placing and routing five seeds. The two failed checks are the two
-that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
-Known issues), so the run exits 0. The planted-fault suite took 19 of those
-minutes, because it runs each fault's suite in turn. Figures in the table
-below come from the commit or run that the row names; the rows without one
-come from commit 123ce44.
+`5877 passed, 2 failed` at commit 5899c61 in 16 minutes, on a machine that
+was also placing and routing four seeds and running the release suites. The
+two failed checks are the two that `tests/known_failures.txt` names in the
+`sensor_fallback` suite (see Known issues), so the run exits 0. Later
+commits change only documents and run records. Figures in the table below
+come from the commit or run that the row names; the rows without one come
+from commit 123ce44.
 
-`runs/placement.png` shows the placement of seed 2 of run 15 (commit
-bc53a8a), which routed and missed three clocks.
+`runs/placement.png` shows the placement of seed 2 of run 16, run C (commit
+e9afd58), which routed and missed the sdram and sensor clocks.
 
 The release 1.1 floorplan (lane and calibration regions) is kept in
-`flow/floorplan.py` at commit a48be86, where `make seeds` runs it.
+`flow/floorplan.py` at commit a48be86, where `make seeds` runs it. The
+floorplan of runs A to C (sensor and network regions, and the calibration
+region of runs B and C) is that of commits 5bfb979 and e9afd58.
 
 ### Release 1.2 work on main
 
@@ -126,14 +131,18 @@ The release 1.1 floorplan (lane and calibration regions) is kept in
 | Four small faults | MDIO holds D0 until the next falling MDC edge (network bench, 180 ns setup and hold on every bit). The sensor SPI port takes the right byte at every SPI_DIV (sensor port bench at 0, 1, 2, 3, 25 and 65,535). The trace frame cut by an eth reset leaves with its later samples and flags 0 and 2 (reset_eth_trace). `STATUS` bits 14 and 15 latch until written with 1, and overflow_status sees 155 of 155 pixel overflows in bit 15 and on `mcu_irq` (0 of 155 before) | `doc/control.rst`, `doc/network.rst`, `doc/clocks.rst` |
 | SDRAM bus release after a read | the data enable turns on with the first word of the following write, 12 edges after the read, as the I/O budget assumes (3.85 ns). The SDRAM model flags a host that drives `dq` before the device lets go: sdram bench 64 passed, 0 failed (28 failed before) | `doc/sdram.rst`, `runs/sdram-bus-release.md` |
 | Known failures excuse only the checks they name | `tests/known_failures.txt` names each excused check by its text and count. A time-out, a crash, a missing closing line, another failed check, or a named check that passes fails the run. The runner suite plants each case (13 passed, 0 failed; 12 of the 13 failed on the old runner) | `scripts/run_tests.py`, `tests/cases/runner/` |
+| Reset releases placed by what they reset | the sensor and eth domains release each unit and crossing end from a flop of its own behind one synchronizer (`reset_copies`), the calibration one per table and the network one per path, and the SDRAM self-test's start and stop reach each device's engine from a flop of its own. After it no worst path of run 16 is a reset or enable net. `scripts/check_copies.py` fails synthesis when copies are merged, by name or by the count of flip-flops that take a common release (12 passed, 0 failed at 5899c61; its case suite plants merged, LUT-driven and missing copies, 7 passed, 0 failed) | `doc/clocks.rst` (Resets), `tests/cases/copies/` |
+| Register stages before far loads | a crossing port stages each answer beside its unit before it loads the held words that the ctrl side reads; the network takes its settings through one register stage; the calibration decodes a bus request in its register stage. The eth clock met on the first seed with these stages (run 16, run C). The control unit out of context meets its margin targets on every unit clock (19 passed, 0 failed at 5899c61) | `doc/control.rst` (Crossing ports), runs/16 |
+| Multipliers that share a DSP block with another clock | nextpnr moves such a multiplier's clock to another line of its block and selects it in the multiplier's parameters, but times the multiplier by `CLK0`. `scripts/crossing_report.py --netlist` times it by the clock that its registers select, which turns the two unexplained det-sensor pairs of run 15 into det paths (9.62 and 6.79 ns against 11.43); its case suite plants each case (9 passed, 0 failed) | runs/16 (run B), `tests/cases/crossings/` |
+| Calibration region | the calibration's 54 block RAMs and two multipliers held in columns 1 to 90, rows 56 to 93, apart from the sensor region. Without it they spread over the die and the sensor clock fell to 70.74 and 75.20 MHz | `doc/floorplan.rst`, runs/16 |
 | Specification corrections | fifteen passages corrected or completed (frames lost after an sdram reset, lane skew of at most 36 bits, SDRAM load, TX_ER at an eth reset, valid history order, reset values, unmapped offsets, `STATUS` bits, trace enable, training, enable edges, echo TOS, `LOOP_LENGTH` clamp, trace after a sensor reset) | `doc/` |
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 15, commit bc53a8a, sensor and network regions, static placer with two threads: seed 2 (committed) sdram 122.90, eth 111.94, sensor 134.28 MHz (fail), det 102.11, ctrl 71.87, rx 159.08 MHz. Seed 1: sdram 119.65, eth 113.49, sensor 114.65 MHz (fail), det 100.39, ctrl 76.12, rx 145.10 MHz; seed 4: eth 94.91, sensor 138.93 MHz (fail), sdram 135.12, det 88.46, ctrl 63.39, rx 172.03 MHz; seed 3 did not route within 120 minutes; hold met on seeds 1, 2 and 4 (0.327 ns worst); crossings bounded on seeds 1 and 4 (20 of 20) and on 20 of 22 pairs of seed 2. With the release 1.1 floorplan no seed legalises; the heap placer finds no legal place for one cell; router2 did not converge | reset and enable nets that cross the die (the eth and sensor resets' single outputs to the network and the calibration, the self-test's run enable to SDRAM B's engine), with the image at 85% of the logic cells; see Known issues |
-| `make release` of release 1.2 from a clean checkout | not run | waits for the placement above |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 16, run C, commit e9afd58, sensor, network and calibration regions, static placer with two threads: seed 2 (committed) sdram 129.43 MHz (fail), eth 145.26, det 107.42, sensor 122.09 MHz (fail), ctrl 72.85, rx 168.92 MHz; hold met (0.339 ns worst); crossings 22 of 22 bounded with `--netlist`. Seeds 1, 3 and 4 of that netlist did not leave the strict legalisation. Runs F and G (commits 1ea4597 and 5899c61, with the regions apart and the calibration's decode stage) were still routing at landing | the slice's lost count (sdram), the calibration's table paths across its RAM rows (sensor; run G's stage not routed), SDRAM B's controller spread along the bottom row, strict legalisation that ends on about half of the seeds; see Known issues |
+| `make release` of release 1.2 from a clean checkout | not run. The release suites alone ran at commit 5899c61 in a clean clone: 42 of the 44 that ended passed, `sensor_fallback` failed its listed checks, `coverage` failed (87.1% against 90%), `top_release` was still running at landing | waits for the placement above; coverage, see Known issues |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
 ### Met at release 1.1 (commit dbc8624)
@@ -187,23 +196,22 @@ The release 1.1 floorplan (lane and calibration regions) is kept in
    Trellis hold times, so clock-tree skew and fast corners are not modelled
    (`doc/clocks.rst`, Hold).
 3. Release 1.2 is not closed. The image fills 85% of the logic cells
-   (71,397 of 83,640 TRELLIS_COMB after packing, 65% of the flip-flops),
-   against 73% at release 1.1. With the release 1.1 floorplan the static
-   placer's strict legalisation fails or does not end, with or without
-   placer threads, and the heap placer finds no legal place for one cell.
-   With only the sensor and network regions and two placer threads every
-   seed places, but routing with router1 takes 75 to 105 minutes, and seeds 1
-   and 2 miss the sdram, eth and sensor clocks and seed 4 the eth and sensor
-   clocks (run 15, `runs/15-release-1.2-closure.md`);
-   router2 did not converge. The worst paths are reset and enable nets that
-   cross the die: the eth and sensor reset synchronizers each drive their
-   whole domain from one flop, and the SDRAM self-test's run enable reaches
-   SDRAM B's engine from the control unit. Release copies per destination,
-   as run 13 made for the slices, and a calibration region beside the sensor
-   region are the next step and have not been run. The crossing report on
-   seed 2 also shows two pairs between the det and sensor clocks inside lane
-   1's emission multipliers, which the netlist clocks by det only; see the
-   run record.
+   (71,526 of 83,640 TRELLIS_COMB after packing at commit 5bfb979), against
+   73% at release 1.1. Run 16 (`runs/16-release-1.2-reset-copies.md`)
+   removed the reset and enable paths of run 15 and then the register-port,
+   settings and calibration-bus paths that followed them, and met the eth
+   clock; no seed has met every clock. The best committed-seed figures are
+   run C's: sdram 129.43 and sensor 122.09 MHz missed, every other clock
+   and hold met. The
+   static placer's strict legalisation with a calibration region ends on
+   about half of the seeds (2 of 4 in runs C, F and G, none of 4 where the
+   region overlapped the sensor region), so the seeds that leave it are
+   routed and the others were stopped after 20 to 55 minutes. Routing takes
+   60 to 110 minutes per seed with router1. Paths still open: the slice's
+   lost-entry count (about 11 LUTs from the read pointer, 7.73 ns against
+   7.50 on run C), SDRAM B's controller, whose pins lie on both side edges
+   and whose state logic the placer spreads along the bottom row (run A),
+   and the calibration's table paths across its two RAM rows.
 4. The coverage record counts the bench models as well as the design files
    since the cause of the training failure under instrumentation was found:
    a model block written `always @(D)` that Verilator ran once at time 0,
@@ -332,3 +340,22 @@ The release 1.1 floorplan (lane and calibration regions) is kept in
     not connect the SDRAM model's bus release check, because it also runs
     on the netlist. A known-failure entry does not fix the pass count of
     its suite.
+21. Where nextpnr puts a multiplier in a DSP block with a multiplier of
+    another clock, it times the multiplier by the clock on `CLK0` although
+    the multiplier's registers select another line. Its own figure for the
+    det clock then leaves out the paths into and out of such a lane
+    multiplier, and its sensor figure could include paths between two of
+    them. The report lists only the worst path of each clock pair, so
+    `scripts/crossing_report.py --netlist` bounds the worst of each such
+    pair by the det period, which covers the others of the pair because
+    no real det-sensor crossing exists; a sensor figure limited by such a
+    path is not told apart. Keeping the conditioning's multipliers out of
+    the lanes' DSP blocks has not been tried.
+22. The release coverage run fails at commit 5899c61: 87.1% of 6,361 lines
+    against 90%. The benches of the release 1.2 units (the receive path,
+    the network services, the SDRAM self-test and the sensor port) are not
+    in `scripts/coverage.sh`, so those files count with only what the
+    top-level set reaches (the self-test 35.6%, the receive MAC 47.2%), and
+    the sensor bench did not finish within its 1,800 s limit under a load
+    of four place-and-route jobs and two other suites. The release 1.1
+    figure was 97.0% of 4,855 lines.
