@@ -141,7 +141,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 16, run C, commit e9afd58, sensor, network and calibration regions, static placer with two threads: seed 2 (committed) sdram 129.43 MHz (fail), eth 145.26, det 107.42, sensor 122.09 MHz (fail), ctrl 72.85, rx 168.92 MHz; hold met (0.339 ns worst); crossings 22 of 22 bounded with `--netlist`. Seeds 1, 3 and 4 of that netlist did not leave the strict legalisation. Runs F and G (commits 1ea4597 and 5899c61, with the regions apart and the calibration's decode stage) were still routing at landing | the slice's lost count (sdram), the calibration's table paths across its RAM rows (sensor; run G's stage not routed), SDRAM B's controller spread along the bottom row, strict legalisation that ends on about half of the seeds; see Known issues |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 16, run C, commit e9afd58, sensor, network and calibration regions, static placer with two threads: seed 2 (committed) sdram 129.43 MHz (fail), eth 145.26, det 107.42, sensor 122.09 MHz (fail), ctrl 72.85, rx 168.92 MHz; hold met (0.339 ns worst); crossings 22 of 22 bounded with `--netlist`. Seeds 1, 3 and 4 of that netlist did not leave the strict legalisation. Run G (commit 5899c61, regions apart, the calibration's decode stage), seed 1: sdram 127.28 MHz (fail), eth 127.19, det 109.04, sensor 145.50 MHz (fail), ctrl 64.11, rx 167.90 MHz, hold and 22 of 22 crossings met; its seed 2 and run F were still routing at landing | the slice's lost count (sdram), the calibration's table paths (sensor; on run G inside one histogram), SDRAM B's controller spread along the bottom row, strict legalisation that ends on about half of the seeds; see Known issues |
 | `make release` of release 1.2 from a clean checkout | not run. The release suites alone ran at commit 5899c61 in a clean clone: 42 of the 44 that ended passed, `sensor_fallback` failed its listed checks, `coverage` failed (87.1% against 90%), `top_release` was still running at landing | waits for the placement above; coverage, see Known issues |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
 
@@ -202,7 +202,8 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
    settings and calibration-bus paths that followed them, and met the eth
    clock; no seed has met every clock. The best committed-seed figures are
    run C's: sdram 129.43 and sensor 122.09 MHz missed, every other clock
-   and hold met. The
+   and hold met; seed 1 of run G misses sdram at 127.28 and sensor at
+   145.50 MHz. The
    static placer's strict legalisation with a calibration region ends on
    about half of the seeds (2 of 4 in runs C, F and G, none of 4 where the
    region overlapped the sensor region), so the seeds that leave it are

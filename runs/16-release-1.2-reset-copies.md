@@ -125,9 +125,32 @@ figure of run F is recorded.
 The calibration's register stage holds the decoded request, so the tables'
 read requests and the register enables come from flops. Seeds 1 and 2
 placed; seeds 3 and 4 had not left the strict legalisation after 40 minutes
-and were stopped. At landing seed 1 had 8,556 and seed 2 57,230 arcs left
-after 74 and 72 minutes of routing, on a machine that also ran the release
-suites. No routed figure of run G is recorded.
+and were stopped. Seed 1 routed in 84 minutes on a machine that also ran
+the release suites; seed 2 was still routing at landing (56,233 arcs left
+after 75 minutes).
+
+| Clock | Target (MHz) | Seed 1 |
+|---|---|---|
+| sdram | 133.33 | 127.28, fail |
+| eth | 125.00 | 127.19 |
+| det | 87.50 | 109.04 |
+| sensor | 150.01 | 145.50, fail |
+| ctrl | 50.00 | 64.11 |
+| rx | 125.00 | 167.90 |
+
+Hold met on every clock (0.327 to 0.408 ns); 22 of 22 crossing pairs
+bounded. The calibration's bus path is gone; the sensor path now runs
+inside one table, from the histogram's staged address to its forwarding
+compare (6.87 ns, 3.45 ns of it one route). The sdram path is the slice's
+lost count again, through a carry chain that the pointer compare maps to:
+
+```
+Info:   clk-to-q  0.40  0.40 Source calibration.hist_raw0.stage_addr_TRELLIS_FF_Q_15.Q
+Info:    routing  3.45  3.85 Net calibration.hist_raw0.issue_TRELLIS_FF_DI_Q_LUT4_B_Z_...
+Info:      setup  0.00  6.87 Source calibration.hist_raw0.match_TRELLIS_FF_Q.DI
+Info:    routing  1.63  5.38 Net corner_turn.g_slice[1].slice.resync_TRELLIS_FF_DI_Q[1] (62,69) -> (31,69)
+Info:      setup  0.00  7.86 Source corner_turn.g_slice[1].slice.resync_TRELLIS_FF_DI_Q_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_TRELLIS_FF_Q.DI
+```
 
 ## Best figures and what limits them
 
@@ -148,8 +171,11 @@ Hold met on every clock (0.339 to 0.408 ns). `scripts/crossing_report.py
 --netlist` bounds 22 of 22 pairs. `runs/placement.png` is drawn from this
 seed's routed netlist.
 
+Run G, seed 1 (not the committed seed) comes closest: sdram 127.28 and
+sensor 145.50 MHz missed, every other clock and hold met.
+
 Open: the slice's lost count on sdram, the calibration's table paths on the
-sensor clock (run G's register stage was not routed), SDRAM B's controller
+sensor clock (run G: inside one histogram), SDRAM B's controller
 spread along the bottom row (run A), and the strict legalisation with a
 calibration region, which ends on about half of the seeds.
 
