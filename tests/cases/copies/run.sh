@@ -2,12 +2,9 @@
 # Copy check cases: scripts/check_copies.py on small planted netlists
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/copies
-work=build/copies_case
-rm -rf "$work"
-mkdir -p "$work"
-python3 "$case_dir/plant.py" "$work" || { echo "0 passed, 1 failed"; exit 1; }
 source tests/cases/tally.sh
+case_folder copies
+case_plant
 
 run_case() {
     python3 scripts/check_copies.py --rules "$case_dir/rules.py" "$work/$1.json" > "$work/$1.out" 2>&1

@@ -2,12 +2,9 @@
 # Crossing report cases: scripts/crossing_report.py on small planted reports
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/crossings
-work=build/crossings_case
-rm -rf "$work"
-mkdir -p "$work"
-python3 "$case_dir/plant.py" "$work" || { echo "0 passed, 1 failed"; exit 1; }
 source tests/cases/tally.sh
+case_folder crossings
+case_plant
 
 run_case() {
     local name=$1

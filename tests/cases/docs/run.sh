@@ -2,11 +2,8 @@
 # Document check cases
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/docs
-work=build/docs_case
-rm -rf "$work"
-mkdir -p "$work"
 source tests/cases/tally.sh
+case_folder docs
 
 # Check the documents
 echo "docs: doc/*.rst"

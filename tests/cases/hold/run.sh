@@ -2,11 +2,8 @@
 # Hold check case
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/hold
-work=build/hold_case
-rm -rf "$work"
-mkdir -p "$work"
 source tests/cases/tally.sh
+case_folder hold
 
 # Synthesize and route the case
 echo "hold case: synthesis"

@@ -2,12 +2,9 @@
 # Region check cases
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/regions
-work=build/regions_case
-rm -rf "$work"
-mkdir -p "$work"
-python3 "$case_dir/plant.py" "$work" || { echo "0 passed, 1 failed"; exit 1; }
 source tests/cases/tally.sh
+case_folder regions
+case_plant
 
 run_case() {
     local name=$1 image=$2

@@ -2,12 +2,9 @@
 # Runner known-failure cases
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/runner
-work=build/runner_case
-runner=${RUNNER:-scripts/run_tests.py}
-rm -rf "$work"
-mkdir -p "$work"
 source tests/cases/tally.sh
+runner=${RUNNER:-scripts/run_tests.py}
+case_folder runner
 
 # Run the runner on one planted suite named listed
 run_case() {

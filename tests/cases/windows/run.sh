@@ -2,11 +2,8 @@
 # Window decode check cases
 set -u
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/windows
-work=build/windows_case
-rm -rf "$work"
-mkdir -p "$work"
 source tests/cases/tally.sh
+case_folder windows
 
 # Check the image
 echo "windows: every unit of the image"
