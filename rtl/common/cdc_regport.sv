@@ -151,12 +151,12 @@ module cdc_regport #(
 
   // Answer a served request, or drop one that finds the unit in reset. The
   // reset is released on lb_clk, and at its assertion a drop and a service
-  // are both correct outcomes. The request toggle and tag stay unchanged
-  // until the answer, so the held words take them a cycle after the stage.
+  // are both correct outcomes. The reset clears busy at once, so a request
+  // that finds the unit in reset is one that could be issued, the drop flag
+  // is the reset itself, and a served request is one that is out and
+  // acknowledged. The request toggle and tag stay unchanged until the
+  // answer, so the held words take them a cycle after the stage.
   /* verilator lint_off SYNCASYNCNET */
-  // The reset clears busy at once, so a request that finds the unit in
-  // reset is one that could be issued, the drop flag is the reset itself,
-  // and a served request is one that is out and acknowledged
   always_ff @(posedge lb_clk) begin
     answer_staged <= (issue && !lb_rst_n) || (busy && lb_ack);
     answer_drop   <= !lb_rst_n;
