@@ -95,7 +95,9 @@ The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
 was also placing and routing four seeds and running the release suites. The
 two failed checks are the two that `tests/known_failures.txt` names in the
 `sensor_fallback` suite (see Known issues), so the run exits 0. Later
-commits change only documents and run records. Figures in the table below
+commits change documents and run records, the shared set-up of the check
+cases in `tests/cases/` (whose seven suites then passed 62 of 62 checks)
+and one comment in `rtl/common/cdc_regport.sv`; CI was not run again. Figures in the table below
 come from the commit or run that the row names; the rows without one come
 from commit 123ce44.
 
