@@ -296,6 +296,40 @@ expect net_tb_trace
 spawn single net_tb_trace tb_trace 1800 "" -O2 \
   rtl/trace/trace_list_ram.sv rtl/trace/trace_capture.sv tb/models/ecp5_ebr_sim.sv tb/net/tb_trace.sv
 
+# Receive path and services, at both receive clock corners from one build
+net_rx_sources="rtl/common/sync_bit.sv rtl/common/settings_xfer.sv rtl/common/async_fifo.sv
+  rtl/net/rgmii_rx_pins.sv rtl/net/mac_rx.sv rtl/net/net_rx.sv
+  rtl/common/stream_slice.sv rtl/common/ebr_ram.sv rtl/net/net_ram.sv rtl/net/mac_tx.sv rtl/net/udp_tx.sv
+  rtl/net/rec_packetizer.sv rtl/net/net_svc_pkg.sv rtl/net/net_tx_arb.sv rtl/net/net_reply.sv
+  rtl/net/net_loop_gen.sv rtl/net/net_loop_check.sv rtl/net/net_svc.sv rtl/net/net_eth.sv
+  rtl/net/rgmii_tx.sv rtl/net/mdio_master.sv rtl/common/reset_copies.sv rtl/net/net_top.sv
+  tb/models/ecp5_oddr_sim.sv tb/models/ecp5_ebr_sim.sv tb/net/rgmii_phy.sv tb/net/tb_net_rx.sv"
+expect net_rx_early
+expect net_rx_late
+net_rx() {
+  build_bench net_rx tb_net_rx -O2 $net_rx_sources || return 1
+  local corner
+  for corner in early late; do
+    echo "coverage: running net_rx_$corner"
+    (cd "$out/net_rx" && timeout 1200 "$out/net_rx/obj/Vtb_net_rx" "+$corner" \
+       +verilator+coverage+file+"$dat/net_rx_$corner.dat" > "$out/net_rx/$corner.log" 2>&1)
+    finish_run "net_rx_$corner" "$out/net_rx/$corner.log"
+  done
+}
+spawn net_rx
+
+# Sensor control pins
+expect sensor_port
+spawn single sensor_port tb_sensor_port 300 "" rtl/common/sync_bit.sv rtl/top/sensor_port.sv \
+  tb/sensor_port/tb_sensor_port.sv
+
+# SDRAM self-test on the reduced array, with its port multiplexer and registers
+expect sdramtest
+spawn single sdramtest sdram_test_tb 900 "+cases=ci" -O2 -GROWS=16 -GCOLUMNS=64 -GINIT_WAIT=300 \
+  rtl/common/sync_bit.sv rtl/sdram/sdram_bit_reg.sv rtl/sdram/sdram_relay.sv rtl/sdram/sdram_pins.sv \
+  rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_port_mux.sv rtl/sdram/sdram_test.sv rtl/sdram/sdram_test_regs.sv \
+  tb/models/sdram_model.sv tb/sdramtest/sdram_test_device.sv tb/sdramtest/sdram_test_tb.sv
+
 # SDRAM controller at every relay depth
 for relay in 0 1 2 3; do
   name=sdram_relay$relay
@@ -307,7 +341,7 @@ done
 
 # Sensor path and calibration
 expect sensor
-spawn single sensor tb_sensor 1800 "+verilator+seed+1 +verilator+quiet" -j "$build_jobs" \
+spawn single sensor tb_sensor 3000 "+verilator+seed+1 +verilator+quiet" -j "$build_jobs" \
   tb/models/ecp5_sim.sv tb/models/sensor_tx.sv \
   rtl/sensor/sensor_phy.sv rtl/sensor/sensor_rx.sv rtl/common/dsp_mult.sv rtl/sensor/ebr_sdp.sv \
   rtl/sensor/ebr_table.sv rtl/sensor/frame_cond.sv rtl/sensor/sensor_datapath.sv rtl/sensor/clock_monitor.sv \

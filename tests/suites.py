@@ -39,7 +39,7 @@ SUITES = [
     dict(name="top_release", cmd="TOP_BUILD=build/top_tb_release python3 tb/top/run.py --set release", groups=["release"], timeout=5400),
     dict(name="xcheck", cmd="bash tb/top/xcheck.sh", groups=["release"], timeout=3600),
     dict(name="netlist", cmd="bash tb/top/netlist.sh", groups=["release"], timeout=5400),
-    dict(name="coverage", cmd="TOP_SET=release bash scripts/coverage.sh --commit HEAD", groups=["release"], timeout=3600),
+    dict(name="coverage", cmd="TOP_SET=release bash scripts/coverage.sh --commit HEAD", groups=["release"], timeout=5400),
     dict(name="fullsize", cmd="bash tb/fullsize/run.sh", groups=["release"], timeout=3000),
     dict(name="clocks", cmd="python3 scripts/check_clocks.py", groups=["ci", "release"], timeout=60),
     dict(name="hold", cmd="bash tests/cases/hold/run.sh", groups=["ci", "release"], timeout=300),

@@ -112,18 +112,72 @@ module calib_accum #(
 
   // Compare addresses two cycles before the add. Entry k of the match vector is
   // the update that will be k places ahead of this one when it adds.
+  //
+  // Every address register shifts on every cycle, so the equality of two of
+  // them is known a cycle early from their predecessors. Each compare is
+  // formed then, in two halves, and the match takes only the halves and the
+  // valid flag; this keeps the spread table's address registers two LUTs from
+  // a flop. Entry k compares stage_addr[LATENCY-2] with: k = 1,
+  // stage_addr[LATENCY-1]; k = 2, stage_addr[LATENCY]; k >= 3,
+  // written_addr[k-2]. One cycle earlier these are the registers one place
+  // back, and stage_addr[0] stands for issued_addr.
+  localparam int LOW_W = ADDR_W / 2;
+
+  logic [LATENCY:0][ADDR_W-1:0] addr_line;
+  logic [AHEAD:1][ADDR_W-1:0]   ahead_addr;
+  logic [AHEAD:1]               same_low, same_high;
+
+  always_comb begin
+    addr_line[0] = issued_addr;
+    for (int s = 1; s <= LATENCY; s++) addr_line[s] = stage_addr[s];
+    ahead_addr[1] = addr_line[LATENCY-2];
+    ahead_addr[2] = addr_line[LATENCY-1];
+    ahead_addr[3] = addr_line[LATENCY];
+    for (int k = 4; k <= AHEAD; k++) ahead_addr[k] = written_addr[k-3];
+  end
+
+  // All address registers reset to 0, so every pair starts equal
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      same_low  <= '1;
+      same_high <= '1;
+    end else begin
+      for (int k = 1; k <= AHEAD; k++) begin
+        same_low[k]  <= addr_line[LATENCY-3][LOW_W-1:0] == ahead_addr[k][LOW_W-1:0];
+        same_high[k] <= addr_line[LATENCY-3][ADDR_W-1:LOW_W] == ahead_addr[k][ADDR_W-1:LOW_W];
+      end
+    end
+  end
+
   logic [AHEAD:1] match;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       match <= '0;
     end else if (FORWARD) begin
-      match[1] <= stage_update[LATENCY-1] && stage_addr[LATENCY-1] == stage_addr[LATENCY-2];
-      match[2] <= stage_update[LATENCY] && stage_addr[LATENCY] == stage_addr[LATENCY-2];
+      match[1] <= stage_update[LATENCY-1] && same_low[1] && same_high[1];
+      match[2] <= stage_update[LATENCY] && same_low[2] && same_high[2];
       for (int k = 3; k <= AHEAD; k++)
-        match[k] <= written[k-2] && written_addr[k-2] == stage_addr[LATENCY-2];
+        match[k] <= written[k-2] && same_low[k] && same_high[k];
     end
   end
+
+`ifndef SYNTHESIS
+  // The early halves equal the compares of the registers that they stand for
+  logic [AHEAD:1][ADDR_W-1:0] compared;
+
+  always_comb begin
+    compared[1] = stage_addr[LATENCY-1];
+    compared[2] = stage_addr[LATENCY];
+    for (int k = 3; k <= AHEAD; k++) compared[k] = written_addr[k-2];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      for (int k = 1; k <= AHEAD; k++)
+        if ((same_low[k] && same_high[k]) != (stage_addr[LATENCY-2] == compared[k]))
+          $error("calib_accum: early address compare %0d disagrees", k);
+`endif
 
   // Select every source but the last update one cycle before the add, so that
   // only a 2:1 choice sits in the one-cycle loop through the adder.

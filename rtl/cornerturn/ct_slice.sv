@@ -1357,12 +1357,14 @@ module ct_slice
 
   // The count of lost entries leaves out a group that the output is in the
   // middle of. Both counts are formed beside the pointer compare and one is
-  // selected at the end, because the compare feeding a subtraction was the
-  // slice's longest path.
+  // selected at the end. The compare itself is held in a flop, ptr_apart,
+  // formed from the next values of both pointers (see the lane output),
+  // because through its carry chain it was the slice's longest path.
   logic       group_open;
   logic [3:0] sent_less_one;
+  logic       ptr_apart;
 
-  assign group_open    = !walk_all && read_ptr != {commit_burst, 3'b000};
+  assign group_open    = !walk_all && ptr_apart;
   assign sent_less_one = sent_count - 1'b1;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1519,6 +1521,24 @@ module ct_slice
       out_count <= out_count + 3'(fetch_hold) - 3'(take);
     end
   end
+
+  // ptr_apart is read_ptr != {commit_burst, 3'b000}, formed a cycle early
+  // from the values that both registers take at the next edge
+  logic [11:0] read_ptr_next;
+  logic [8:0]  commit_next;
+
+  assign read_ptr_next = skip_go ? skip_target : out_fetch ? read_plus_one : read_ptr;
+  assign commit_next   = group_post && !group_drop ? reserve_burst : commit_burst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ptr_apart <= 1'b0;
+    else     ptr_apart <= read_ptr_next != {commit_next, 3'b000};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && ptr_apart != (read_ptr != {commit_burst, 3'b000}))
+      $error("ct_slice: ptr_apart disagrees with the pointers");
+`endif
 
   // ---------------------------------------------------------------------
   // Events of each source

@@ -505,6 +505,17 @@ module sdram_ctrl #(
   // ready once its eighth word is in, and its space is handed back when its
   // write starts, because the pulls of a write taken from then on start two
   // cycles later and stay behind the words being read out.
+  //
+  // Both counts that a write request raises are formed with and without it
+  // before the accept is known, so that the accept selects between two
+  // values and does not enter an adder.
+  logic       burst_pulled;
+  logic [2:0] pending_less, held_less;
+
+  assign burst_pulled = wr_ready && (buffer_write_ptr[2:0] == 3'd7);
+  assign pending_less = pending_bursts - 3'(burst_pulled);
+  assign held_less    = held_bursts - 3'(exec_write_cas);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       buffer_write_ptr <= '0;
@@ -515,14 +526,11 @@ module sdram_ctrl #(
       burst_words_left <= '0;
       write_burst      <= 1'b0;
     end else begin
-      logic burst_pulled;
-      burst_pulled = wr_ready && (buffer_write_ptr[2:0] == 3'd7);
-
       if (wr_ready) buffer_write_ptr <= buffer_write_ptr + 5'd1;
       if (consume_word) buffer_read_ptr <= buffer_read_ptr + 5'd1;
-      pending_bursts <= pending_bursts + 3'(accept_write) - 3'(burst_pulled);
+      pending_bursts <= accept_write ? pending_less + 3'd1 : pending_less;
       ready_bursts   <= ready_bursts + 3'(burst_pulled) - 3'(exec_write_cas);
-      held_bursts    <= held_bursts + 3'(accept_write) - 3'(exec_write_cas);
+      held_bursts    <= accept_write ? held_less + 3'd1 : held_less;
 
       if (exec_write_cas) begin
         write_burst      <= 1'b1;

@@ -283,10 +283,14 @@ module sdram_test #(
   logic         issue;
   logic         issued;
   logic         check_room;
+  logic         issue_ok;
   op_t          head;
 
+  // issue_ok is queue_count != 0 && check_room held in one flop, so that the
+  // request valid is one LUT of flops and the controller's accept path
+  // starts a level later
   assign head      = queue[queue_read_ptr];
-  assign cmd_valid = queue_count != 0 && port_granted && !stopping && check_room && !issued;
+  assign cmd_valid = issue_ok && port_granted && !stopping && !issued;
   assign cmd_write = head.write;
   assign cmd_addr  = head.addr;
   assign issue     = cmd_valid && cmd_ready;
@@ -363,6 +367,7 @@ module sdram_test #(
       queue_count     <= '0;
       queue_room      <= 1'b1;
       check_room      <= 1'b1;
+      issue_ok        <= 1'b0;
       check_write_ptr <= '0;
       check_read_ptr  <= '0;
       check_count     <= '0;
@@ -392,6 +397,7 @@ module sdram_test #(
       if (rd_valid) check_k <= check_k + 3'd1;
       check_count <= check_count + 5'(issued && !head.write) - 5'(check_pop);
       check_room  <= check_count < 5'(CHECKS - 4);
+      issue_ok    <= (queue_count + 3'(hand_over) - 3'(issued)) != 0 && check_count < 5'(CHECKS - 4);
 
       words_owed <= words_owed + (issued ? 7'd8 : 7'd0) - 7'(wr_ready) - 7'(rd_valid);
 
@@ -500,10 +506,17 @@ module sdram_test #(
           queue_write_ptr <= '0;
           queue_read_ptr  <= '0;
           queue_count     <= '0;
+          issue_ok        <= 1'b0;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && issue_ok != (queue_count != 0 && check_room))
+      $error("sdram_test: issue_ok disagrees with the queue count and check room");
+`endif
 
   // Check read words in three stages
 
