@@ -260,7 +260,12 @@ module net_rx (
   logic [31:0] framing_count, drop_count, pause_count, paused_count;
   logic        clear;
 
-  assign clear = lb_req && lb_we && lb_addr == R_RX_CLEAR && lb_wdata[0];
+  // The clear is decoded into a flop, so that the enables of the 288 counter
+  // flops are one route from it. The counters clear one edge after the
+  // write's ack leaves, before the crossing port can bring another request.
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) clear <= 1'b0;
+    else         clear <= lb_req && lb_we && lb_addr == R_RX_CLEAR && lb_wdata[0];
 
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth) begin
