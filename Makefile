@@ -12,6 +12,7 @@ SEED    ?= 2
 PNR_JOBS ?= 4
 PNR_TIMEOUT ?= 5400
 PLACER  ?= static
+ROUTER  ?= router1
 PNR_THREADS ?= 2
 
 # Duration states per dye chain, 7 or 8, handed to every tool that reads the RTL
@@ -78,7 +79,7 @@ $(BUILD)/pnr/seed%/top.config: $(BUILD)/synth/top.json $(BUILD)/pnr/constraints.
 	@rm -f $(@D)/report.json $(@D)/clock_pins.json $(@D)/regions.json
 	HOLD_CLOCK_PINS=$(@D)/clock_pins.json FLOORPLAN_COUNTS=$(@D)/regions.json \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json --lpf $(BUILD)/pnr/constraints.lpf \
-	  --placer $(PLACER) --threads $(PNR_THREADS) --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
+	  --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) --pre-place flow/floorplan.py --seed $* --textcfg $@.tmp \
 	  --report $(@D)/report.json --detailed-timing-report --post-route scripts/hold_report.py \
 	  --write $(@D)/routed.json --log $(@D)/nextpnr.log; status=$$?; \
 	python3 scripts/check_regions.py $(BUILD)/synth/units.json $(BUILD)/synth/top.json $(@D)/regions.json \
