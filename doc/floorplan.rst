@@ -39,7 +39,13 @@ or did not end on every seed tried (run records *First placements of the
 release 1.2 image* and *Release 1.2 closure*). With the sensor and network
 regions alone and two placer threads every seed placed, but the calibration
 spread over the die. With the three regions above the strict legalisation
-ends on about half of the seeds (run record *Release 1.2 reset copies*).
+ended on about half of the seeds (run record *Release 1.2 reset copies*).
+nextpnr holds all flip-flops of a logic tile to one clock and one LSR net,
+and the netlist then had 195 synchronous reset nets, many on a few flops
+each. ``flow/synth.tcl`` now maps synchronous resets into logic, so only
+the asynchronous resets use LSR; with that, three of five seeds left the
+strict legalisation at once (run record *Release 1.2 with early compares
+and synchronous resets in logic*).
 
 A cell belongs to a region by the instance path of its unit, never by the
 signal it was named after. ``flow/synth.tcl`` marks the unit modules with

@@ -82,27 +82,28 @@ map `VERSION` 0x00030000 with `STATUS` bits 4 and 5, the fixes of release
 table reads during lines, the first watchdog deadline, a group cut by an
 sdram reset, MDIO, the sensor SPI port, the trace frame at an eth reset,
 `STATUS` bits 14 and 15, the SDRAM bus release, the known-failure rule),
-and the closure work of run 16 (reset release copies, register stages
+the closure work of run 16 (reset release copies, register stages
 before far loads, the calibration region, multipliers on shared DSP clock
-lines in the crossing report). Release 1.2 is not closed. Its place and route is open (run 16 below and
-`runs/16-release-1.2-reset-copies.md`), and `make release` has not been run
-on it.
+lines in the crossing report) and of run 17 (early compares in the
+calibration tables, the slice and the SDRAM request, and synchronous resets
+synthesized into logic). Release 1.2 is not closed. Its place and route is
+open (run 17 below and `runs/17-release-1.2-sync-resets.md`), and
+`make release` has not been run on it.
 Firmware tells the register map versions apart by `VERSION` and
 `CHAIN_LEN` (`doc/control.rst`, Firmware and register map versions).
 
 The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
-`5877 passed, 2 failed` at commit 5899c61 in 16 minutes, on a machine that
-was also placing and routing four seeds and running the release suites. The
-two failed checks are the two that `tests/known_failures.txt` names in the
-`sensor_fallback` suite (see Known issues), so the run exits 0. Later
-commits change documents and run records, the shared set-up of the check
-cases in `tests/cases/` (whose seven suites then passed 62 of 62 checks)
-and one comment in `rtl/common/cdc_regport.sv`; CI was not run again. Figures in the table below
-come from the commit or run that the row names; the rows without one come
-from commit 123ce44.
+`5877 passed, 2 failed` at commit 545d21e in 16 minutes, on a machine that
+was also placing and routing four seeds. The two failed checks are the two
+that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
+Known issues), so the run exits 0. Later commits change documents and run
+records only. The place-and-route figures of run 17 come from commit
+06b83fa, whose design files are those of 545d21e. Figures in the table
+below come from the commit or run that the row names; the rows without one
+come from commit 123ce44.
 
-`runs/placement.png` shows the placement of seed 2 of run 16, run C (commit
-e9afd58), which routed and missed the sdram and sensor clocks.
+`runs/placement.png` shows the placement of seed 2 of run 17, run I (commit
+06b83fa), which routed and missed the sdram, eth and sensor clocks.
 
 The release 1.1 floorplan (lane and calibration regions) is kept in
 `flow/floorplan.py` at commit a48be86, where `make seeds` runs it. The
@@ -123,9 +124,11 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 | Release reset placed by what it resets | each slice releases its slice, controller and lane queue ends from flops of their own. Without the release 1.2 units every clock met on all four seeds, least sdram margin 10.5% against release 1.1's 2.4% | `runs/13-reset-copies.md` |
 | Receiver recovery at the top level | restore_bit_off (a restored tap one bit period off) calls again with frame 178 against a limit of 180, 4,304 records bit-exact | `doc/top_tests.rst` |
 | Domain resets | reset_sensor and sensor_reset derive their lost frames from the specification's rule, the frame maps use its guard figures, and reset_eth_fifo loses exactly the 363 records held in the record queues at an eth reset, 4,121 others bit-exact. Release set at d8410d3: 699 passed, 3 failed, the three failures a runner fault in restore_bit_off, which passed 37 of 37 after its fix | `doc/top_tests.rst`, `doc/specification.rst` |
-| Line coverage with the bench models instrumented | 97.5% (4,732 of 4,855 lines) at commit d8410d3, before the release 1.2 units were merged | `runs/coverage.md` |
+| Line coverage with the bench models instrumented | 98.0% (6,270 of 6,397 lines) at commit c706f21, release set (`TOP_SET=release scripts/coverage.sh --commit`), 59 passed, 0 failed, with the receive path bench at both corners, the sensor pin bench and the reduced self-test added, and the sensor bench built with its link test (it had not built in the coverage run before) | `scripts/coverage.sh`, runs/17 |
 | Design review of the release 1.2 specification | five findings, each fixed in the specification, with the test that covers it or a plain "not yet covered" | `doc/design_review.rst` |
-| Planted faults caught by CI | 7 of 7, one in the pin table, one in the receive MAC and one in the SDRAM self-test | `tests/mutants.csv` |
+| Planted faults caught by CI | 7 of 7 at commit 2de8815, one in the pin table, one in the receive MAC and one in the SDRAM self-test; fault 1, whose line the controller change removed, is retired and fault 8 drawn in the controller | `tests/mutants.csv` |
+| Early compares on run G's worst paths | the calibration's forwarding compares, the slice's pointer compare, the self-test's request valid and the controller's burst counts are each formed a cycle early or beside the accept; each early flag has a simulation check against the expression it stands for, and a planted wrong value stops each of the three benches. calib, slice, sdram, sdramtest, cornerturn and top suites pass. Run 17 seed 2: the histogram match and lost-count paths are gone | runs/17 (run H) |
+| Synchronous resets in logic | `flow/synth.tcl` legalizes synchronous resets into logic, so that only the 60 asynchronous reset nets use a tile's LSR net (195 synchronous nets on 1,908 flops before, one on a single flop), because nextpnr holds each logic tile to one LSR net. The heap placer stopped on two such flops; with the change three of five static-placer seeds legalised at once (three of nine before). LUT4 44,833 to 46,122. Netlist smoke test with the same mapping 29 passed, 0 failed | runs/17 (run I), `tb/top/netlist.sh` |
 | Calibration histograms reachable | `HIST_PAGE` (offset 0x0003) selects one of twelve pages of 2,048 histogram words, read through a page window at 0x0800 of window 3; the window table is unchanged. Top-level case calib_tables reads 248 histogram words and the moments of six columns after a counted frame, and all of them as 0 after a clear (53 passed, 0 failed; on the old map 102 histogram words read 0). `scripts/check_windows.py` compares every unit's decode with its window size and fails the old calib decode | `doc/sensor.rst` (calib), `tests/cases/windows/` |
 | Table reads answered while lines run | the receiver leaves one cycle of a line empty on request, so an offset table read takes at most 6 and a calibration table read at most 24 sensor cycles, 38 and 56 for a second read in a late line, against about 58 that the crossing port allows. calib_tables times 48 reads into lines, each answered with status 0 and the right data (20 timed out before) | `doc/sensor.rst` (Registers), `doc/design_review.rst` |
 | First watchdog deadline | counted from the latest new start like every later one. Corner-turn cases first-gap, first-gap-two and first-gap-reset: frames 2 (and 3) declared missing and the next frame numbered by its cadence (88 passed, 0 failed; 3 failed before) | `doc/cornerturn.rst` |
@@ -143,9 +146,9 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 16, run C, commit e9afd58, sensor, network and calibration regions, static placer with two threads: seed 2 (committed) sdram 129.43 MHz (fail), eth 145.26, det 107.42, sensor 122.09 MHz (fail), ctrl 72.85, rx 168.92 MHz; hold met (0.339 ns worst); crossings 22 of 22 bounded with `--netlist`. Seeds 1, 3 and 4 of that netlist did not leave the strict legalisation. Run G (commit 5899c61, regions apart, the calibration's decode stage), seed 1: sdram 127.28 MHz (fail), eth 127.19, det 109.04, sensor 145.50 MHz (fail), ctrl 64.11, rx 167.90 MHz, hold and 22 of 22 crossings met; its seed 2 and run F were still routing at landing | the slice's lost count (sdram), the calibration's table paths (sensor; on run G inside one histogram), SDRAM B's controller spread along the bottom row, strict legalisation that ends on about half of the seeds; see Known issues |
-| `make release` of release 1.2 from a clean checkout | not run. The release suites alone ran at commit 5899c61 in a clean clone: 42 of the 44 that ended passed, `sensor_fallback` failed its listed checks, `coverage` failed (87.1% against 90%), `top_release` was still running at landing | waits for the placement above; coverage, see Known issues |
-| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). With the self-test, seeds 1 and 2: A 174.06 and 171.73, B 171.79 and 175.56 MHz | the SDRAM controller's request insertion, the number queue's read port and block RAM clock-to-out (see the first known issue) |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 17, run I, commit 06b83fa, sensor, network and calibration regions, static placer with two threads, router1: seed 2 (committed) sdram 121.32 MHz (fail), eth 123.98 MHz (fail), det 105.97, sensor 148.02 MHz (fail), ctrl 60.24, rx 167.42 MHz; hold met (0.327 ns worst); crossings 22 of 22 bounded with `--netlist`. Seed 3: sdram 110.55 MHz (fail), eth 133.82, det 108.20, sensor 150.11, ctrl 62.98, rx 162.76 MHz, hold and 22 of 22 crossings met. Seed 4 had about 72,900 arcs left after 120 minutes of routing and was stopped at landing; seeds 1 and 5 did not leave the strict legalisation. Earlier best: run 16, run C (e9afd58), seed 2 sdram 129.43 and sensor 122.09 MHz missed, eth 145.26 met | SDRAM B's controller spread over the die (sdram: its request ready on seed 2, its write buffer on seed 3), the eth crossing port's request through the network's register decode (eth), the calibration's read request to the joint histogram (sensor); strict legalisation still ends on only three of five seeds; see Known issues |
+| `make release` of release 1.2 from a clean checkout | not run. The release suites alone ran at commit 5899c61 in a clean clone: 42 of the 44 that ended passed, `sensor_fallback` failed its listed checks, `coverage` failed (87.1% against 90%; 98.0% at c706f21 after the coverage script's fixes), `top_release` was still running at landing | waits for the placement above |
+| Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Commit 497f534, with the self-test: A 174.49, 165.59 and 175.78, B 161.63, 172.44 and 165.10 MHz (0 of 6) | the SDRAM controller's `entry_act_ready` and `queue_hit`, the self-test's `next_op` (see the first known issue) |
 
 ### Met at release 1.1 (commit dbc8624)
 
@@ -192,29 +195,35 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
    not been tried with the unit floorplan. With the SDRAM self-test and its
    port multiplexer, slice A reaches 174.06 and 171.73 MHz and slice B
    171.79 and 175.56 MHz on seeds 1 and 2 (`runs/sdram-selftest-ooc.md`),
-   with no worst path through the multiplexer or the test.
+   with no worst path through the multiplexer or the test. At commit
+   497f534 (early request valid and burst counts) slice A reaches 174.49,
+   165.59 and 175.78 and slice B 161.63, 172.44 and 165.10 MHz on seeds 1
+   to 3; the late groups are the controller's `entry_act_ready` and
+   `queue_hit` and the self-test's `next_op` (runs/17).
 2. nextpnr reports no hold slack. The figure is rebuilt from its arrival
    times, its clock-pin delays (0.0 ns on every global clock) and the
    Trellis hold times, so clock-tree skew and fast corners are not modelled
    (`doc/clocks.rst`, Hold).
-3. Release 1.2 is not closed. The image fills 85% of the logic cells
-   (71,526 of 83,640 TRELLIS_COMB after packing at commit 5bfb979), against
-   73% at release 1.1. Run 16 (`runs/16-release-1.2-reset-copies.md`)
-   removed the reset and enable paths of run 15 and then the register-port,
-   settings and calibration-bus paths that followed them, and met the eth
-   clock; no seed has met every clock. The best committed-seed figures are
-   run C's: sdram 129.43 and sensor 122.09 MHz missed, every other clock
-   and hold met; seed 1 of run G misses sdram at 127.28 and sensor at
-   145.50 MHz. The
-   static placer's strict legalisation with a calibration region ends on
-   about half of the seeds (2 of 4 in runs C, F and G, none of 4 where the
-   region overlapped the sensor region), so the seeds that leave it are
-   routed and the others were stopped after 20 to 55 minutes. Routing takes
-   60 to 110 minutes per seed with router1. Paths still open: the slice's
-   lost-entry count (about 11 LUTs from the read pointer, 7.73 ns against
-   7.50 on run C), SDRAM B's controller, whose pins lie on both side edges
-   and whose state logic the placer spreads along the bottom row (run A),
-   and the calibration's table paths across its two RAM rows.
+3. Release 1.2 is not closed. The image fills 86% of the logic cells
+   (72,689 of 83,640 TRELLIS_COMB after packing at commit 06b83fa),
+   against 73% at release 1.1. Run 16 removed the reset, register-port,
+   settings and calibration-bus paths; run 17 removed the histogram match
+   and the slice's lost count, and moved synchronous resets into logic.
+   Best committed-seed figures, run 17 seed 2: sdram 121.32, eth 123.98 and
+   sensor 148.02 MHz missed, det, ctrl and rx, hold and 22 of 22 crossings
+   met; on seed 3 only sdram misses (110.55 MHz, SDRAM B's write buffer
+   placed far from its controller). The seed 2 misses are requests that
+   cross from one unit to another in one cycle: SDRAM B's request ready,
+   formed by the placer away from its controller, into the slice's accept;
+   the eth crossing port's address
+   register, beside the control unit, through the network's register
+   decode; the calibration's read request to the joint histogram. None of
+   them has a fix yet. nextpnr holds the flip-flops of a logic tile to one
+   clock and one LSR net; with the synchronous resets in logic the static
+   placer's strict legalisation ended on seeds 2, 3 and 4 of run 17 and
+   not on seeds 1 and 5 (one stopped with nextpnr's "Unable to find legal
+   placement for all cells"), so a conflict of that kind remains. Routing
+   with router1 takes 65 to more than 120 minutes per seed.
 4. The coverage record counts the bench models as well as the design files
    since the cause of the training failure under instrumentation was found:
    a model block written `always @(D)` that Verilator ran once at time 0,
@@ -354,11 +363,17 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
     no real det-sensor crossing exists; a sensor figure limited by such a
     path is not told apart. Keeping the conditioning's multipliers out of
     the lanes' DSP blocks has not been tried.
-22. The release coverage run fails at commit 5899c61: 87.1% of 6,361 lines
-    against 90%. The benches of the release 1.2 units (the receive path,
-    the network services, the SDRAM self-test and the sensor port) are not
-    in `scripts/coverage.sh`, so those files count with only what the
-    top-level set reaches (the self-test 35.6%, the receive MAC 47.2%), and
-    the sensor bench did not finish within its 1,800 s limit under a load
-    of four place-and-route jobs and two other suites. The release 1.1
-    figure was 97.0% of 4,855 lines.
+22. The release coverage run at commit 5899c61 failed (87.1% of 6,361
+    lines): the release 1.2 unit benches were not in
+    `scripts/coverage.sh`, and its sensor bench did not build because its
+    source list lacked the link test, which the run reported as a bench
+    that did not finish. Both are mended; the coverage suite alone reached
+    98.0% at c706f21 (runs/17), but not yet inside a release run. The
+    pixel split's own bench is still not in the coverage run.
+23. The early flags of run 17 (`ptr_apart`, `issue_ok`, the calibration's
+    early compare halves) are checked against the expressions they stand
+    for in simulation only, in the benches that reach them; no formal
+    proof covers them. The synchronous reset change was run through the
+    netlist smoke test at the bench's frame size; the four-state run
+    (`tb/top/xcheck.sh`) simulates the design before technology mapping,
+    so it does not see the change.

@@ -186,8 +186,9 @@ folder, while runs F and G routed (not `make release`, which would place and
 route again). At landing 44 of the 45 suites had ended and 42 of them
 passed; `top_release` was still running (16 of its 28 cases started), so
 the release set of the top-level bench has no result at this commit.
-`sensor_fallback` failed its two listed checks. `coverage` failed: the sensor bench did not finish within
-its 1,800 s under load, and the total was 87.1% of 6,361 lines against 90%,
+`sensor_fallback` failed its two listed checks. `coverage` failed: the sensor bench reported no data (the
+coverage script's source list lacked the link test, so the bench never
+built; found in run 17), and the total was 87.1% of 6,361 lines against 90%,
 because the benches of the receive path, the network services, the SDRAM
 self-test and the sensor port are not in the coverage run. Among the
 passes: the top-level release set, the netlist smoke test (29 passed, 0
