@@ -35,7 +35,7 @@ lint:
 # Record the content of a stage's inputs, rewriting the stamp only when it changes
 $(BUILD)/synth/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@cat flow/rtl.f $(RTL) flow/synth.tcl | sha256sum > $@.new
+	@cat flow/rtl.f $(RTL) flow/synth.tcl flow/synth_map.ys | sha256sum > $@.new
 	@echo "PC_CHAIN_LEN=$(PC_CHAIN_LEN)" >> $@.new
 	@yosys -V >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@

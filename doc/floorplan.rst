@@ -42,7 +42,7 @@ spread over the die. With the three regions above the strict legalisation
 ended on about half of the seeds (run record *Release 1.2 reset copies*).
 nextpnr holds all flip-flops of a logic tile to one clock and one LSR net,
 and the netlist then had 195 synchronous reset nets, many on a few flops
-each. ``flow/synth.tcl`` now maps synchronous resets into logic, so only
+each. ``flow/synth_map.ys`` now maps synchronous resets into logic, so only
 the asynchronous resets use LSR; with that, three of five seeds left the
 strict legalisation at once (run record *Release 1.2 with early compares
 and synchronous resets in logic*).

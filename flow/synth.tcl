@@ -13,16 +13,8 @@ set units {sensor_phy sensor_port sensor_datapath sensor_link_test frame_cond se
 foreach unit $units {
     yosys setattr -mod -set keep_hierarchy 1 "$unit\$*"
 }
-# A flip-flop with a synchronous reset or set takes its LSR input, and nextpnr
-# holds every flip-flop of a logic tile to one clock and one LSR net. Yosys
-# turns many an "x <= c ? 0 : d" into such a reset on a net of a few flops,
-# down to one, and each of those nets then needs a tile without other
-# flip-flops, which an 85% full die seldom has: the placers' legalisation
-# stopped on such flops. So synchronous resets are legalized into logic
-# before the flip-flops are mapped, and only the asynchronous resets use LSR.
-yosys synth_ecp5 -top top -nowidelut -run :map_ffs
-yosys dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_DFFE_??_} 01 -cell {$_DFFE_?P??_} r
-yosys synth_ecp5 -top top -nowidelut -run map_ffs:
+# technology mapping, synchronous resets in logic (see the script)
+yosys script flow/synth_map.ys
 yosys write_json $build/synth/units.json
 
 # Flatten after synthesis so that every cell name starts with its unit's instance path

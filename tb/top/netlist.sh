@@ -34,12 +34,10 @@ jobs=${NETLIST_JOBS:-4}
 # sources do not change.
 sources=$(tb/top/sources.sh | tr '\n' ' ') || fail "source list"
 params="-G COLS=192 -G ROWS=2 -G SDRAM_INIT_WAIT=300 -G MONITOR_WINDOW=512 -G MONITOR_MIN=45 -G MONITOR_MAX=51 -G POR_CYCLES=16"
-# The flip-flops are mapped as flow/synth.tcl maps them, with the synchronous
-# resets legalized into logic.
-legalize='dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r'
+# The technology mapping is the image's own (flow/synth_map.ys)
 script="read_verilog -lib -specify $cells/cells_sim.v; read_slang $chain_define -v $cells/cells_bb.v $sources --top top $params;"
-script="$script synth_ecp5 -top top -nowidelut -run :map_ffs; $legalize; synth_ecp5 -top top -nowidelut -run map_ffs:"
-synth_stamp=$( { echo "$script"; yosys -V; cat $sources; } | sha256sum | cut -d' ' -f1)
+script="$script script flow/synth_map.ys"
+synth_stamp=$( { echo "$script"; cat flow/synth_map.ys; yosys -V; cat $sources; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$out/top_synth.v" ] && [ "$(cat "$out/synth.sha" 2>/dev/null)" = "$synth_stamp" ]; then
   echo "== synthesis: $out/top_synth.v is of the same sources, kept"

@@ -128,7 +128,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 | Design review of the release 1.2 specification | five findings, each fixed in the specification, with the test that covers it or a plain "not yet covered" | `doc/design_review.rst` |
 | Planted faults caught by CI | 7 of 7 at commit 2de8815, one in the pin table, one in the receive MAC and one in the SDRAM self-test; fault 1, whose line the controller change removed, is retired and fault 8 drawn in the controller | `tests/mutants.csv` |
 | Early compares on run G's worst paths | the calibration's forwarding compares, the slice's pointer compare, the self-test's request valid and the controller's burst counts are each formed a cycle early or beside the accept; each early flag has a simulation check against the expression it stands for, and a planted wrong value stops each of the three benches. calib, slice, sdram, sdramtest, cornerturn and top suites pass. Run 17 seed 2: the histogram match and lost-count paths are gone | runs/17 (run H) |
-| Synchronous resets in logic | `flow/synth.tcl` legalizes synchronous resets into logic, so that only the 60 asynchronous reset nets use a tile's LSR net (195 synchronous nets on 1,908 flops before, one on a single flop), because nextpnr holds each logic tile to one LSR net. The heap placer stopped on two such flops; with the change three of five static-placer seeds legalised at once (three of nine before). LUT4 44,833 to 46,122. Netlist smoke test with the same mapping 29 passed, 0 failed | runs/17 (run I), `tb/top/netlist.sh` |
+| Synchronous resets in logic | `flow/synth_map.ys` (the mapping that `flow/synth.tcl` and the netlist smoke test share) legalizes synchronous resets into logic, so that only the 60 asynchronous reset nets use a tile's LSR net (195 synchronous nets on 1,908 flops before, one on a single flop), because nextpnr holds each logic tile to one LSR net. The heap placer stopped on two such flops; with the change three of five static-placer seeds legalised at once (three of nine before). LUT4 44,833 to 46,122. Netlist smoke test with the same mapping 29 passed, 0 failed | runs/17 (run I), `tb/top/netlist.sh` |
 | Calibration histograms reachable | `HIST_PAGE` (offset 0x0003) selects one of twelve pages of 2,048 histogram words, read through a page window at 0x0800 of window 3; the window table is unchanged. Top-level case calib_tables reads 248 histogram words and the moments of six columns after a counted frame, and all of them as 0 after a clear (53 passed, 0 failed; on the old map 102 histogram words read 0). `scripts/check_windows.py` compares every unit's decode with its window size and fails the old calib decode | `doc/sensor.rst` (calib), `tests/cases/windows/` |
 | Table reads answered while lines run | the receiver leaves one cycle of a line empty on request, so an offset table read takes at most 6 and a calibration table read at most 24 sensor cycles, 38 and 56 for a second read in a late line, against about 58 that the crossing port allows. calib_tables times 48 reads into lines, each answered with status 0 and the right data (20 timed out before) | `doc/sensor.rst` (Registers), `doc/design_review.rst` |
 | First watchdog deadline | counted from the latest new start like every later one. Corner-turn cases first-gap, first-gap-two and first-gap-reset: frames 2 (and 3) declared missing and the next frame numbered by its cadence (88 passed, 0 failed; 3 failed before) | `doc/cornerturn.rst` |
