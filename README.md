@@ -97,7 +97,9 @@ The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
 was also placing and routing four seeds. The two failed checks are the two
 that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
 Known issues), so the run exits 0. Later commits change documents and run
-records only. The place-and-route figures of run 17 come from commit
+records, and move the synthesis mapping into `flow/synth_map.ys` for the
+image and the netlist smoke test (same netlist; synth, lint and docs suites
+and the smoke test passed after it; CI was not run again). The place-and-route figures of run 17 come from commit
 06b83fa, whose design files are those of 545d21e. Figures in the table
 below come from the commit or run that the row names; the rows without one
 come from commit 123ce44.
