@@ -30,7 +30,10 @@ Module                 Function
 
 ``net_eth`` holds the packetizer, the framer, ``net_svc`` and ``mac_tx``.
 ``net_top`` adds ``rgmii_tx``, ``net_rx`` and the MDIO master of the ctrl
-domain, and it splits the local bus of window 10 on ``lb_addr[6]``. Offsets
+domain. It takes the local bus of window 10 through one register stage,
+because the crossing port's flops sit with the control unit, so each request
+is answered a cycle later than ``net_rx`` or ``net_svc`` alone answers it,
+and it then splits the bus on ``lb_addr[6]``. Offsets
 0x000 to 0x03F go to ``net_rx`` and 0x040 to 0x07F to ``net_svc``. Offsets
 above 0x07F read 0 and ignore writes. Trace capture runs on the sensor clock
 and is described at the end of this chapter.

@@ -134,6 +134,19 @@ The queue holds four requests. A write request needs its eight words in the
 controller before the write is issued, so write data that arrive late delay
 the write but never corrupt it.
 
+``cmd_ready`` and ``wr_ready`` come straight from flops, which are loaded
+with the value that the compare of the queue and buffer counts gives in the
+next cycle. The source's accept and pull logic then starts from a register,
+wherever the placer puts the controller. The write buffer is a distributed
+RAM that is read into two free-running registers, one at the read pointer
+and one a word ahead, and the word sent is taken from one of them. The
+pointer-to-RAM route and the RAM-to-pin-register route then each have a
+cycle. A word is pulled at least eight cycles before it is sent and a slot
+is pulled again only two cycles after it was sent, so both registers hold
+the word a cycle before it leaves. A simulation check in the controller
+compares each ready flop with its compare and each word sent with the word
+at the read pointer.
+
 Reset
 ~~~~~
 

@@ -857,7 +857,10 @@ that includes every update that entered the table before it, and none that
 entered after. In a line ``calib`` raises ``gap_request`` for one cycle as
 the read arrives, and the gap that the receiver leaves reaches the raw
 tables two cycles later and the joint histogram after the nine stages of
-``frame_cond`` (see Registers for the read times). The high word of a sum
+``frame_cond`` (see Registers for the read times). The read request of
+each table is a flop loaded a cycle after the bus request is decoded,
+because the tables' ports are spread over the die; the gap still reaches each
+table after its request. The high word of a sum
 or sum of squares is the one latched by the last table read, so you read
 the low word first and the pair is consistent.
 

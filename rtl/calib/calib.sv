@@ -298,10 +298,20 @@ module calib #(
 
   assign table_read = bus_req && !bus_we && table_hit && !high_word;
 
+  // Each table's read request is a flop, a cycle after the decode, because
+  // the tables' ports are spread over the die and the route from the decode
+  // into a port's enable did not fit in a sensor cycle. The port holds the
+  // address from the request to the answer, so read_addr is unchanged then.
+  logic [TABLES-1:0] read_req_decoded;
+
   always_comb begin
-    read_req = '0;
-    if (table_read && !table_cleared) read_req[table_sel] = 1'b1;
+    read_req_decoded = '0;
+    if (table_read && !table_cleared) read_req_decoded[table_sel] = 1'b1;
   end
+
+  always_ff @(posedge clk or posedge core_rst)
+    if (core_rst) read_req <= '0;
+    else          read_req <= read_req_decoded;
 
   always_ff @(posedge clk or posedge core_rst) begin
     if (core_rst) begin

@@ -85,19 +85,39 @@ module net_top #(
   // The loopback test is refused and aborted by a run, judged in eth
   sync_bit run_sync (.clk(clk_eth), .d(run_enable), .q(run_active));
 
+  // Take the crossing port's request through a register stage inside the
+  // network, because the port's flops sit with the control unit and a route
+  // from them through the split below into a register's enable did not fit
+  // in an eth cycle. The port holds its words from the request to the
+  // acknowledge and waits for the acknowledge, which comes a cycle later.
+  logic        rst_receive, rst_transmit, rst_pins;
+  logic        port_req;
+  logic        port_we;
+  logic [11:0] port_addr;
+  logic [31:0] port_wdata;
+
+  always_ff @(posedge clk_eth or posedge rst_pins)
+    if (rst_pins) port_req <= 1'b0;
+    else          port_req <= eth_lb_req;
+
+  always_ff @(posedge clk_eth) begin
+    port_we    <= eth_lb_we;
+    port_addr  <= eth_lb_addr[11:0];
+    port_wdata <= eth_lb_wdata;
+  end
+
   // Split window 10 by offset: receive registers below 0x040, service
   // registers up to 0x07F, and an empty answer above
   logic        rx_lb_req, svc_lb_req, none_lb_req;
   logic        rx_lb_ack, svc_lb_ack, none_lb_ack;
   logic [31:0] rx_lb_rdata, svc_lb_rdata;
 
-  assign rx_lb_req   = eth_lb_req && eth_lb_addr[11:7] == '0 && !eth_lb_addr[6];
-  assign svc_lb_req  = eth_lb_req && eth_lb_addr[11:7] == '0 &&  eth_lb_addr[6];
-  assign none_lb_req = eth_lb_req && eth_lb_addr[11:7] != '0;
+  assign rx_lb_req   = port_req && port_addr[11:7] == '0 && !port_addr[6];
+  assign svc_lb_req  = port_req && port_addr[11:7] == '0 &&  port_addr[6];
+  assign none_lb_req = port_req && port_addr[11:7] != '0;
 
   // One copy of the reset for the receive path, one for the transmit path
   // and one for the pins and this level, each placed beside its unit
-  logic rst_receive, rst_transmit, rst_pins;
 
   reset_copies #(.COPIES(3), .ACTIVE_HIGH(3'b111)) release_tree (
     .clk(clk_eth), .arst_n(!rst_eth), .release_n(1'b1), .rst({rst_pins, rst_transmit, rst_receive})
@@ -144,7 +164,7 @@ module net_top #(
     .clk_rx, .rst_rx, .rgmii_rx_ctl, .rgmii_rxd, .rx_activity,
     .clk_eth, .rst_eth(rst_receive), .cfg_src_mac(src_mac_q),
     .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active, .link_down,
-    .lb_req (rx_lb_req), .lb_we (eth_lb_we), .lb_addr (eth_lb_addr[5:0]), .lb_wdata (eth_lb_wdata),
+    .lb_req (rx_lb_req), .lb_we (port_we), .lb_addr (port_addr[5:0]), .lb_wdata (port_wdata),
     .lb_ack (rx_lb_ack), .lb_rdata (rx_lb_rdata),
     .rx_hold, .rx_open, .eth_hold, .eth_open
   );
@@ -159,7 +179,7 @@ module net_top #(
     .cfg_src_ip(src_ip_q), .cfg_dst_ip(dst_ip_q), .cfg_src_port(src_port_q),
     .cfg_dst_port(dst_port_q), .cfg_flush_us(flush_us_q), .run_active,
     .rxf_valid, .rxf_data, .rxf_first, .rxf_last, .rxf_error, .pause_active,
-    .svc_lb_req, .svc_lb_we (eth_lb_we), .svc_lb_addr (eth_lb_addr[5:0]), .svc_lb_wdata (eth_lb_wdata),
+    .svc_lb_req, .svc_lb_we (port_we), .svc_lb_addr (port_addr[5:0]), .svc_lb_wdata (port_wdata),
     .svc_lb_ack, .svc_lb_rdata,
     .sequence_number, .txd, .tx_en
   );

@@ -169,13 +169,19 @@ module sdram_ctrl #(
 
   // Take requests
 
+  // The request ready and the pull ready are flops, loaded with the value
+  // that the compare of the counts would give in the next cycle, so that the
+  // slice's accept and pull take them from a register wherever the placer
+  // puts the controller. Each next count is formed with and without the
+  // accept, which then selects between two compares.
   logic accept;
   logic accept_write;
-  assign cmd_ready    = (phase == RUNNING) && (queue_count + 3'(incoming_valid) < 3'(QUEUE_DEPTH)) &&
-                        (held_bursts < 3'(BUFFER_WORDS / BURST));
+  logic cmd_ready_q;
+  logic wr_ready_q;
+  assign cmd_ready    = cmd_ready_q;
   assign accept       = cmd_valid && cmd_ready;
   assign accept_write = accept && cmd_write;
-  assign wr_ready     = (pending_bursts != 0);
+  assign wr_ready     = wr_ready_q;
   assign init_done    = (phase == RUNNING);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -516,6 +522,45 @@ module sdram_ctrl #(
   assign pending_less = pending_bursts - 3'(burst_pulled);
   assign held_less    = held_bursts - 3'(exec_write_cas);
 
+  logic       running_next;
+  logic [2:0] queue_count_next;
+  logic       queue_room_with, queue_room_without;
+  logic       held_room_with, held_room_without;
+  assign running_next       = (phase == RUNNING) || (phase == INIT_MODE && exec == ISSUE_MODE);
+  assign queue_count_next   = queue_count + 3'(incoming_valid) - 3'(pop);
+  // with an accept, the request taken now is incoming in the next cycle
+  assign queue_room_with    = queue_count_next < 3'(QUEUE_DEPTH - 1);
+  assign queue_room_without = queue_count_next < 3'(QUEUE_DEPTH);
+  assign held_room_with     = held_less + 3'd1 < 3'(BUFFER_WORDS / BURST);
+  assign held_room_without  = held_less < 3'(BUFFER_WORDS / BURST);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cmd_ready_q <= 1'b0;
+      wr_ready_q  <= 1'b0;
+    end else begin
+      if (accept)
+        cmd_ready_q <= running_next && queue_room_with &&
+                       (cmd_write ? held_room_with : held_room_without);
+      else
+        cmd_ready_q <= running_next && queue_room_without && held_room_without;
+      wr_ready_q <= accept_write || pending_less != 0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Each ready flop must equal the compare it was loaded for.
+  always_ff @(posedge clk or posedge rst)
+    if (!rst) begin
+      if (cmd_ready_q != ((phase == RUNNING) &&
+                          (queue_count + 3'(incoming_valid) < 3'(QUEUE_DEPTH)) &&
+                          (held_bursts < 3'(BUFFER_WORDS / BURST))))
+        $error("sdram_ctrl: cmd_ready flop differs from its compare");
+      if (wr_ready_q != (pending_bursts != 0))
+        $error("sdram_ctrl: wr_ready flop differs from its compare");
+    end
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       buffer_write_ptr <= '0;
@@ -548,6 +593,50 @@ module sdram_ctrl #(
       buffer_mask[buffer_write_ptr] <= wr_mask;
     end
 
+  // Read the buffer into two free-running registers, one at the read pointer
+  // and one a word ahead of it, so that the route from the pointer to the
+  // distributed RAM and the route from the RAM to the data registers each
+  // have a cycle of their own, wherever the placer puts the RAM. The word
+  // read out is the first register, or the second when a word was read out in
+  // the cycle before. A word is pulled at least eight cycles before it is
+  // read out (its write starts only after the eighth word of its burst is
+  // in), and a slot is pulled again only two cycles after it was read out,
+  // so both registers hold the word a cycle before it leaves.
+  logic [4:0]  buffer_ahead_ptr;
+  logic [31:0] word_at_ptr, word_ahead;
+  logic [3:0]  mask_at_ptr, mask_ahead;
+  logic        consumed_last;
+  logic [31:0] word_out;
+  logic [3:0]  mask_out;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      buffer_ahead_ptr <= 5'd1;
+      consumed_last    <= 1'b0;
+    end else begin
+      if (consume_word) buffer_ahead_ptr <= buffer_ahead_ptr + 5'd1;
+      consumed_last <= consume_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_at_ptr <= buffer[buffer_read_ptr];
+    mask_at_ptr <= buffer_mask[buffer_read_ptr];
+    word_ahead  <= buffer[buffer_ahead_ptr];
+    mask_ahead  <= buffer_mask[buffer_ahead_ptr];
+  end
+
+  assign word_out = consumed_last ? word_ahead : word_at_ptr;
+  assign mask_out = consumed_last ? mask_ahead : mask_at_ptr;
+
+`ifndef SYNTHESIS
+  // The word and mask read out must be those at the read pointer now.
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && consume_word &&
+        (word_out != buffer[buffer_read_ptr] || mask_out != buffer_mask[buffer_read_ptr]))
+      $error("sdram_ctrl: buffer read registers differ from the word at the read pointer");
+`endif
+
   // Drive command and data registers
 
   always_ff @(posedge clk or posedge rst) begin
@@ -570,7 +659,7 @@ module sdram_ctrl #(
       core_cke <= 1'b1;
       // mask bytes only in the data cycles of a write
       if (phase != RUNNING) core_dqm <= 4'hf;
-      else if (consume_word) core_dqm <= buffer_mask[buffer_read_ptr];
+      else if (consume_word) core_dqm <= mask_out;
       else core_dqm <= 4'h0;
       core_oe  <= {4{phase == RUNNING && window_next == 0}};
 
@@ -620,7 +709,7 @@ module sdram_ctrl #(
   // loads before the reset has taken hold.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) core_dq <= '0;
-    else if (consume_word) core_dq <= buffer[buffer_read_ptr];
+    else if (consume_word) core_dq <= word_out;
   end
 
   // Align the read return

@@ -212,7 +212,10 @@ module tb_net_rx;
     repeat (cycles) @(posedge clk_eth);
   endtask
 
-  // Issue one request on the eth side; the answer comes in the next cycle
+  // Issue one request on the eth side as the crossing port does: the request
+  // for one cycle, the words held until the answer. The network answers two
+  // cycles after the request (its register stage and the unit's answer);
+  // an answer later than four cycles counts as none.
   task automatic reg_access(input logic write, input logic [15:0] offset, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic acked);
     @(negedge clk_eth);
@@ -220,11 +223,17 @@ module tb_net_rx;
     eth_lb_we    = write;
     eth_lb_addr  = 16'hC000 | offset;
     eth_lb_wdata = wdata;
-    @(negedge clk_eth);
-    eth_lb_req = 0;
-    eth_lb_we  = 0;
-    acked = eth_lb_ack;
-    rdata = eth_lb_rdata;
+    acked = 0;
+    rdata = '0;
+    for (int wait_cycle = 0; wait_cycle < 4 && !acked; wait_cycle++) begin
+      @(negedge clk_eth);
+      eth_lb_req = 0;
+      if (eth_lb_ack) begin
+        acked = 1;
+        rdata = eth_lb_rdata;
+      end
+    end
+    eth_lb_we = 0;
   endtask
 
   int bus_faults = 0;
