@@ -23,8 +23,22 @@ sensor path, trace  1 to 50, 2 to 55      beside bank 7 and the sensor clock
 network             60 to 124, 2 to 50    beside bank 2 and the PHY clocks
 calibration         1 to 90, 56 to 93     below the sensor region and apart from it:
                                           its 54 block RAMs in the RAM rows 70 and 82,
-                                          its two multipliers in row 58
+                                          its two multipliers in row 58; only these
+                                          are held, its logic is placed freely
 ==================  ====================  ==============================================
+
+The calibration region holds only the calibration's block RAMs and
+multipliers. With its logic held as well, the strict legalisation of the
+static placer ended on one of eight seeds of commit e0b344f, while the same
+netlist without the calibration region legalised on all four seeds tried
+(run record *Release 1.2 with registered handshakes*). A region also takes
+free cells, and at 87% of the logic cells the region was filled with cells
+of other clocks that were legalised first; the calibration's flip-flops then
+found no tile whose flip-flops share their clock and LSR net, because
+nextpnr holds every flip-flop of a logic tile to one of each. The heap
+placer stopped on calibration cells for the same reason (three of four
+seeds). With the block RAMs and multipliers held, the calibration's logic
+is drawn to them by its nets.
 
 The regions do not overlap. Where the calibration region overlapped the
 sensor region (rows 52 to 60 or 40 to 60), the static placer's strict

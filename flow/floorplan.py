@@ -13,19 +13,24 @@
 import json
 import os
 
-REGIONS = [
-    # sensor receive, link test, conditioning, monitor and trace beside bank 7
-    ("sensor", (1, 2, 50, 55), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"]),
-    # network beside bank 2
-    ("network", (60, 2, 124, 50), ["network"]),
-    # calibration below the sensor region, apart from it: its 54 block RAMs in
-    # about 74 sites of the RAM rows 70 and 82, its two multipliers in row 58
-    ("calibration", (1, 56, 90, 93), ["calibration"]),
-]
-
-
 # Cells of the logic fabric. I/O registers and clock cells are placed with their pins.
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+HARD_BLOCKS = {"DP16KD", "MULT18X18D", "ALU54B"}
+
+REGIONS = [
+    # sensor receive, link test, conditioning, monitor and trace beside bank 7
+    ("sensor", (1, 2, 50, 55), ["sensor_path", "link_test", "sensor_io", "sensor_monitor", "trace"], FABRIC),
+    # network beside bank 2
+    ("network", (60, 2, 124, 50), ["network"], FABRIC),
+    # calibration below the sensor region, apart from it: its 54 block RAMs in
+    # about 74 sites of the RAM rows 70 and 82, its two multipliers in row 58.
+    # Only these are held. Its logic is left to the placer, which keeps it by
+    # its block RAMs: with the logic held as well, the free cells of other
+    # clocks that the placer also puts in this large region left no tile
+    # that the calibration's flip-flops could share, and the strict
+    # legalisation did not end on most seeds.
+    ("calibration", (1, 56, 90, 93), ["calibration"], HARD_BLOCKS),
+]
 
 
 def instance_path(cell_name):
@@ -37,27 +42,29 @@ def instance_path(cell_name):
 
 def region_of(cell_name):
     path = instance_path(cell_name)
-    for name, _, instances in REGIONS:
+    for name, _, instances, kinds in REGIONS:
         for instance in instances:
             if path.startswith(instance + "."):
-                return name, instance
-    return None, None
+                return name, instance, kinds
+    return None, None, None
 
 
-for name, (x0, y0, x1, y1), _ in REGIONS:
+for name, (x0, y0, x1, y1), _, _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# Assign cells by instance path
+# Assign cells by instance path, each region only the cell types it holds;
+# the other cells of its units are counted as free
 wanted = {}
 owner = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in FABRIC:
         continue
-    region, instance = region_of(cell_name)
+    region, instance, kinds = region_of(cell_name)
     if region is None:
         continue
-    wanted[cell_name] = region
     owner[cell_name] = instance
+    if cell.type in kinds:
+        wanted[cell_name] = region
 
 # Give every cell of a carry chain the region of the chain. The packer adds
 # feed-in and feed-out cells named $nextpnr_CCU2C_*, which carry no instance
@@ -82,7 +89,7 @@ chain_members = set(chain_next) | set(chain_next.values())
 has_previous = set(chain_next.values())
 chains = 0
 freed = 0
-added = {name: 0 for name, _, _ in REGIONS}
+added = {name: 0 for name, _, _, _ in REGIONS}
 for head in chain_members - has_previous:
     chain = [head]
     while chain[-1] in chain_next:
@@ -120,7 +127,7 @@ for cell_name, cell in ctx.cells:
 # free, it is pulled to wherever most of its loads are, and the far region's
 # resets then cross the die twice.
 REACH = 2
-bounds = {name: rectangle for name, rectangle, _ in REGIONS}
+bounds = {name: rectangle for name, rectangle, _, _ in REGIONS}
 spans = {}
 loads = {}
 for cell_name, cell in ctx.cells:
@@ -158,7 +165,7 @@ for driver, members in sorted(spans.items()):
               f"{loads[driver]} loads are free cells")
 
 # Constrain and count
-counts = {name: 0 for name, _, _ in REGIONS}
+counts = {name: 0 for name, _, _, _ in REGIONS}
 cell_types = {}
 for cell_name, cell in ctx.cells:
     cell_types[cell_name] = cell.type
@@ -175,7 +182,7 @@ for cell_name, instance in owner.items():
         kinds = free.setdefault(instance, {})
         kinds[cell_types[cell_name]] = kinds.get(cell_types[cell_name], 0) + 1
 
-for name, _, instances in REGIONS:
+for name, _, instances, _ in REGIONS:
     print(f"floorplan: {counts[name]} cells in region {name} "
           f"({counts[name] - added[name]} of {', '.join(instances)}, {added[name]} chain feed cells)")
 print(f"floorplan: {chains} carry chains, {freed} left free because they span two regions")
@@ -188,7 +195,7 @@ output = os.environ.get("FLOORPLAN_COUNTS")
 if output:
     with open(output, "w") as handle:
         json.dump({"regions": {name: {"instances": instances, "cells": counts[name], "chain_feed": added[name]}
-                               for name, _, instances in REGIONS},
+                               for name, _, instances, _ in REGIONS},
                    "instances": by_instance, "free": free, "chains": chains, "freed": freed,
                    "released": [list(entry) for entry in released],
                    "reset_roots": [[driver, list(centre)] for driver, _, _, centre in roots]}, handle, indent=1, sort_keys=True)
