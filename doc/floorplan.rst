@@ -29,7 +29,7 @@ calibration         1 to 90, 56 to 93     below the sensor region and apart from
 
 The calibration region holds only the calibration's block RAMs and
 multipliers. With its logic held as well, the strict legalisation of the
-static placer ended on one of eight seeds of commit e0b344f, while the same
+static placer ended on one of nine seeds of commit e0b344f that reached it, while the same
 netlist without the calibration region legalised on all four seeds tried
 (run record *Release 1.2 with registered handshakes*). A region also takes
 free cells, and at 87% of the logic cells the region was filled with cells

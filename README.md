@@ -86,26 +86,28 @@ the closure work of run 16 (reset release copies, register stages
 before far loads, the calibration region, multipliers on shared DSP clock
 lines in the crossing report) and of run 17 (early compares in the
 calibration tables, the slice and the SDRAM request, and synchronous resets
-synthesized into logic). Release 1.2 is not closed. Its place and route is
-open (run 17 below and `runs/17-release-1.2-sync-resets.md`), and
-`make release` has not been run on it.
+synthesized into logic) and of run 18 (the SDRAM controller's ready flags
+and write-buffer read from registers, a register stage for the eth port's
+request, the calibration's read requests as flops, and a calibration region
+that holds only its block RAMs and multipliers). Release 1.2 is not closed.
+Its place and route is open (run 18 below and
+`runs/18-release-1.2-registered-handshakes.md`), and `make release` has not
+been run on it as one command.
 Firmware tells the register map versions apart by `VERSION` and
 `CHAIN_LEN` (`doc/control.rst`, Firmware and register map versions).
 
 The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
-`5877 passed, 2 failed` at commit 545d21e in 16 minutes, on a machine that
-was also placing and routing four seeds. The two failed checks are the two
+`5877 passed, 2 failed` at commit 7af6f00 in 19 minutes, on a machine that
+was also placing and routing six seeds. The two failed checks are the two
 that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
-Known issues), so the run exits 0. Later commits change documents and run
-records, and move the synthesis mapping into `flow/synth_map.ys` for the
-image and the netlist smoke test (same netlist; synth, lint and docs suites
-and the smoke test passed after it; CI was not run again). The place-and-route figures of run 17 come from commit
-06b83fa, whose design files are those of 545d21e. Figures in the table
-below come from the commit or run that the row names; the rows without one
-come from commit 123ce44.
+Known issues), so the run exits 0. Later commits change only the README and
+run records. The place-and-route figures of run 18 come from commit e0b344f
+(run J) and 7af6f00 (run K), whose design files are the same. Figures in
+the table below come from the commit or run that the row names; the rows
+without one come from commit 123ce44.
 
-`runs/placement.png` shows the placement of seed 2 of run 17, run I (commit
-06b83fa), which routed and missed the sdram, eth and sensor clocks.
+`runs/placement.png` shows the placement of seed 6 of run 18, run J (commit
+e0b344f), which routed and missed the sdram and sensor clocks.
 
 The release 1.1 floorplan (lane and calibration regions) is kept in
 `flow/floorplan.py` at commit a48be86, where `make seeds` runs it. The
@@ -141,15 +143,16 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 | Reset releases placed by what they reset | the sensor and eth domains release each unit and crossing end from a flop of its own behind one synchronizer (`reset_copies`), the calibration one per table and the network one per path, and the SDRAM self-test's start and stop reach each device's engine from a flop of its own. After it no worst path of run 16 is a reset or enable net. `scripts/check_copies.py` fails synthesis when copies are merged, by name or by the count of flip-flops that take a common release (12 passed, 0 failed at 5899c61; its case suite plants merged, LUT-driven and missing copies, 7 passed, 0 failed) | `doc/clocks.rst` (Resets), `tests/cases/copies/` |
 | Register stages before far loads | a crossing port stages each answer beside its unit before it loads the held words that the ctrl side reads; the network takes its settings through one register stage; the calibration decodes a bus request in its register stage. The eth clock met on the first seed with these stages (run 16, run C). The control unit out of context meets its margin targets on every unit clock (19 passed, 0 failed at 5899c61) | `doc/control.rst` (Crossing ports), runs/16 |
 | Multipliers that share a DSP block with another clock | nextpnr moves such a multiplier's clock to another line of its block and selects it in the multiplier's parameters, but times the multiplier by `CLK0`. `scripts/crossing_report.py --netlist` times it by the clock that its registers select, which turns the two unexplained det-sensor pairs of run 15 into det paths (9.62 and 6.79 ns against 11.43); its case suite plants each case (9 passed, 0 failed) | runs/16 (run B), `tests/cases/crossings/` |
-| Calibration region | the calibration's 54 block RAMs and two multipliers held in columns 1 to 90, rows 56 to 93, apart from the sensor region. Without it they spread over the die and the sensor clock fell to 70.74 and 75.20 MHz | `doc/floorplan.rst`, runs/16 |
+| Calibration region | the calibration's 54 block RAMs and two multipliers held in columns 1 to 90, rows 56 to 93, apart from the sensor region. Without it they spread over the die and the sensor clock fell to 70.74 and 75.20 MHz (run 16). With the calibration's logic held as well, one of ten static seeds of e0b344f placed (eight stayed in the strict legalisation, one in the analytic phase); with only the block RAMs and multipliers held (commit 7af6f00) on six of six | `doc/floorplan.rst`, runs/16, runs/18 |
+| Registered handshakes on run 17's worst paths | the SDRAM controller's `cmd_ready` and `wr_ready` come from flops loaded with the next cycle's compare, and its write buffer is read through two free-running registers; the eth port's request passes a register stage inside the network; each calibration table's read request is a flop. Simulation checks compare the ready flops and the word sent with what they stand for, and a planted wrong value stops the sdram bench (three plants). Run 18 seed 6: none of run 17's three worst paths remains, eth 137.70 MHz | runs/18 (run J) |
 | Specification corrections | fifteen passages corrected or completed (frames lost after an sdram reset, lane skew of at most 36 bits, SDRAM load, TX_ER at an eth reset, valid history order, reset values, unmapped offsets, `STATUS` bits, trace enable, training, enable edges, echo TOS, `LOOP_LENGTH` clamp, trace after a sensor reset) | `doc/` |
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 17, run I, commit 06b83fa, sensor, network and calibration regions, static placer with two threads, router1: seed 2 (committed) sdram 121.32 MHz (fail), eth 123.98 MHz (fail), det 105.97, sensor 148.02 MHz (fail), ctrl 60.24, rx 167.42 MHz; hold met (0.327 ns worst); crossings 22 of 22 bounded with `--netlist`. Seed 3: sdram 110.55 MHz (fail), eth 133.82, det 108.20, sensor 150.11, ctrl 62.98, rx 162.76 MHz, hold and 22 of 22 crossings met. Seed 4 had about 72,900 arcs left after 120 minutes of routing and was stopped at landing; seeds 1 and 5 did not leave the strict legalisation. Earlier best: run 16, run C (e9afd58), seed 2 sdram 129.43 and sensor 122.09 MHz missed, eth 145.26 met | SDRAM B's controller spread over the die (sdram: its request ready on seed 2, its write buffer on seed 3), the eth crossing port's request through the network's register decode (eth), the calibration's read request to the joint histogram (sensor); strict legalisation still ends on only three of five seeds; see Known issues |
-| `make release` of release 1.2 from a clean checkout | not run. The release suites alone ran at commit 5899c61 in a clean clone: 42 of the 44 that ended passed, `sensor_fallback` failed its listed checks, `coverage` failed (87.1% against 90%; 98.0% at c706f21 after the coverage script's fixes), `top_release` was still running at landing | waits for the placement above |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 18, run J, commit e0b344f, floorplan of run 17, static placer with two threads, router1: seed 6, the only one of ten static seeds that left the strict legalisation, sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz; hold met (0.327 ns worst); crossings 22 of 22 bounded with `--netlist`. The committed seed 2 and seeds 1, 3, 4, 5 and 7 to 10 did not leave the placer; the heap placer stopped on calibration cells on seeds 1, 2 and 4. Run K, commit 7af6f00 (calibration region of block RAMs and multipliers only): all six seeds placed, none routed within 9,000 s. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sdram: the SDRAM self-test's start request through a LUT placed far from both engines; sensor: a raw histogram's pipeline spread over its region; the calibration region's logic stops the strict legalisation, and without it the placer's sensor estimates fall by a fifth to a third; routing of six seeds side by side takes more than 90 minutes each; see Known issues |
+| `make release` of release 1.2 from a clean checkout | not run as one command. The release suites ran at commit e0b344f in a clean clone: `6030 passed, 5 failed`; coverage 98.0%, netlist smoke test 29 of 29, xcheck, FIFO proof, full-size and full-rate runs passed; `sensor_fallback` failed its listed checks; `model` and `model7` found no pytest on the shell's Python and passed 43 and 43 with the CI path; `top_release` stopped at its limit after 16 of 30 cases, with reset_sensor and reset_eth failing (known issue 24); the four repair cases it did not reach passed on their own (162 passed, 0 failed) | the placement above; reset_sensor and reset_eth |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Commit 497f534, with the self-test: A 174.49, 165.59 and 175.78, B 161.63, 172.44 and 165.10 MHz (0 of 6) | the SDRAM controller's `entry_act_ready` and `queue_hit`, the self-test's `next_op` (see the first known issue) |
 
 ### Met at release 1.1 (commit dbc8624)
@@ -206,26 +209,26 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
    times, its clock-pin delays (0.0 ns on every global clock) and the
    Trellis hold times, so clock-tree skew and fast corners are not modelled
    (`doc/clocks.rst`, Hold).
-3. Release 1.2 is not closed. The image fills 86% of the logic cells
-   (72,689 of 83,640 TRELLIS_COMB after packing at commit 06b83fa),
-   against 73% at release 1.1. Run 16 removed the reset, register-port,
-   settings and calibration-bus paths; run 17 removed the histogram match
-   and the slice's lost count, and moved synchronous resets into logic.
-   Best committed-seed figures, run 17 seed 2: sdram 121.32, eth 123.98 and
-   sensor 148.02 MHz missed, det, ctrl and rx, hold and 22 of 22 crossings
-   met; on seed 3 only sdram misses (110.55 MHz, SDRAM B's write buffer
-   placed far from its controller). The seed 2 misses are requests that
-   cross from one unit to another in one cycle: SDRAM B's request ready,
-   formed by the placer away from its controller, into the slice's accept;
-   the eth crossing port's address
-   register, beside the control unit, through the network's register
-   decode; the calibration's read request to the joint histogram. None of
-   them has a fix yet. nextpnr holds the flip-flops of a logic tile to one
-   clock and one LSR net; with the synchronous resets in logic the static
-   placer's strict legalisation ended on seeds 2, 3 and 4 of run 17 and
-   not on seeds 1 and 5 (one stopped with nextpnr's "Unable to find legal
-   placement for all cells"), so a conflict of that kind remains. Routing
-   with router1 takes 65 to more than 120 minutes per seed.
+3. Release 1.2 is not closed. The image fills 87% of the logic cells
+   (72,689 of 83,640 TRELLIS_COMB after packing at commit 06b83fa; 47 more
+   LUT4 and 36 more distributed RAMs at e0b344f), against 73% at release
+   1.1. Runs 16 to 18 removed the reset, register-port, settings,
+   calibration-bus, histogram-match, lost-count and handshake paths. On the
+   one routed seed of run 18 (run J seed 6) sdram misses by 5% on the SDRAM
+   self-test's start request, routed from its flop at (24,39) through a LUT
+   at (23,86) back to an engine at (22,47), and sensor by 8% inside a raw
+   histogram spread from (61,65) to (9,86); eth, det, ctrl, rx, hold and 22
+   of 22 crossings met. The committed seed 2 did not place at e0b344f. With
+   the calibration's logic held in its region, the static placer's strict
+   legalisation ended on one of the nine seeds that reached it: the region also takes free cells
+   of other clocks, which are legalised first, and nextpnr holds every
+   flip-flop of a logic tile to one clock and one LSR net (66 groups of
+   flip-flops by clock and LSR net, 27 of them with 1 to 9 flops). Holding
+   only the block RAMs and multipliers (7af6f00) placed six of six seeds,
+   but the placer's sensor estimates fell by a fifth to a third and no seed
+   routed within 9,000 s with six seeds and two probes routing side by
+   side. A calibration floorplan that keeps its logic beside its block RAMs
+   and still legalises is open.
 4. The coverage record counts the bench models as well as the design files
    since the cause of the training failure under instrumentation was found:
    a model block written `always @(D)` that Verilator ran once at time 0,
@@ -344,16 +347,17 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
     nothing (a recovery path that a working lane does not reach), the lane
     still sends the records of the groups marked lost, and `METRIC_CLAMPS`
     can count clamps of a cut group's frames before the cut.
-20. The new top-level cases (calib_tables, overflow_status,
-    reset_sdram_group, reset_eth_trace) are in the release set and were run
-    on each repair's branch merged with the case, not yet in a release run
-    of main. reset_sdram_group bounds the final run start by 200 us and the
-    first-gap cases bound each deadline by 8 cycles; both are the benches'
-    own figures. In an earlier trial of reset_eth_trace an eth reset on a
-    frame on the wire gave one RGMII error symbol. The top-level bench does
-    not connect the SDRAM model's bus release check, because it also runs
-    on the netlist. A known-failure entry does not fix the pass count of
-    its suite.
+20. The top-level cases calib_tables, overflow_status, reset_sdram_group
+    and reset_eth_trace ran on their own at commit e0b344f (42, 29, 27 and
+    24 passed, 0 failed), not inside a release run: the release run's
+    `top_release` suite stopped at its 5,400 s limit after 16 of its 30
+    cases on a machine that was also routing. reset_sdram_group bounds the
+    final run start by 200 us and the first-gap cases bound each deadline
+    by 8 cycles; both are the benches' own figures. In an earlier trial of
+    reset_eth_trace an eth reset on a frame on the wire gave one RGMII error
+    symbol. The top-level bench does not connect the SDRAM model's bus
+    release check, because it also runs on the netlist. A known-failure
+    entry does not fix the pass count of its suite.
 21. Where nextpnr puts a multiplier in a DSP block with a multiplier of
     another clock, it times the multiplier by the clock on `CLK0` although
     the multiplier's registers select another line. Its own figure for the
@@ -365,17 +369,29 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
     no real det-sensor crossing exists; a sensor figure limited by such a
     path is not told apart. Keeping the conditioning's multipliers out of
     the lanes' DSP blocks has not been tried.
-22. The release coverage run at commit 5899c61 failed (87.1% of 6,361
-    lines): the release 1.2 unit benches were not in
-    `scripts/coverage.sh`, and its sensor bench did not build because its
-    source list lacked the link test, which the run reported as a bench
-    that did not finish. Both are mended; the coverage suite alone reached
-    98.0% at c706f21 (runs/17), but not yet inside a release run. The
-    pixel split's own bench is still not in the coverage run.
+22. The pixel split's own bench is not in the coverage run. The release
+    run at e0b344f reached 98.0% (6,309 of 6,436 lines, 59 passed, 0
+    failed).
 23. The early flags of run 17 (`ptr_apart`, `issue_ok`, the calibration's
-    early compare halves) are checked against the expressions they stand
+    early compare halves) and of run 18 (the SDRAM controller's
+    `cmd_ready` and `wr_ready` flops and its write-buffer read registers)
+    are checked against the expressions they stand
     for in simulation only, in the benches that reach them; no formal
     proof covers them. The synchronous reset change was run through the
     netlist smoke test at the bench's frame size; the four-state run
     (`tb/top/xcheck.sh`) simulates the design before technology mapping,
     so it does not see the change.
+24. The top-level cases reset_sensor and reset_eth fail, since commit
+    5bfb979 (reset release copies per destination). Run alone, they pass at
+    25685f9 (46 and 42 passed, 0 failed) and fail at 5bfb979 (6 and 1
+    failed), and fail the same way at 317cf7e and e0b344f (80 passed, 7
+    failed together). In reset_sensor the bench's read cannot land in the
+    first unit cycle after the release (it lands in cycle 0 or 3, a ctrl
+    cycle being three sensor cycles), so the bench resets the domain three
+    times in a row, and after that the image commits no further frame in the
+    case: the conditioning matrix is not in force at the end and 1,723 of
+    4,498 records arrive. In reset_eth one record written after the close
+    does not arrive. The cause is not found; whether the three resets or the
+    release copies stop the sensor path is not yet told apart. No release
+    run since d8410d3 had finished `top_release`, so the failures were first
+    seen in the run at e0b344f.
