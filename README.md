@@ -100,7 +100,7 @@ The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
 `5877 passed, 2 failed` at commit 7af6f00 in 19 minutes, on a machine that
 was also placing and routing six seeds. The two failed checks are the two
 that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
-Known issues), so the run exits 0. Later commits change only the README and
+Known issues), so the run exits 0. Later commits change only documents and
 run records. The place-and-route figures of run 18 come from commit e0b344f
 (run J) and 7af6f00 (run K), whose design files are the same. Figures in
 the table below come from the commit or run that the row names; the rows
@@ -151,7 +151,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 18, run J, commit e0b344f, floorplan of run 17, static placer with two threads, router1: seed 6, the only one of ten static seeds that left the strict legalisation, sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz; hold met (0.327 ns worst); crossings 22 of 22 bounded with `--netlist`. The committed seed 2 and seeds 1, 3, 4, 5 and 7 to 10 did not leave the placer; the heap placer stopped on calibration cells on seeds 1, 2 and 4. Run K, commit 7af6f00 (calibration region of block RAMs and multipliers only): all six seeds placed, none routed within 9,000 s. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sdram: the SDRAM self-test's start request through a LUT placed far from both engines; sensor: a raw histogram's pipeline spread over its region; the calibration region's logic stops the strict legalisation, and without it the placer's sensor estimates fall by a fifth to a third; routing of six seeds side by side takes more than 90 minutes each; see Known issues |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 18, run J, commit e0b344f, floorplan of run 17, static placer with two threads, router1: seed 6, the only one of ten static seeds that left the strict legalisation, sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz; hold met (0.327 ns worst); crossings 22 of 22 bounded with `--netlist`. The committed seed 2 and seeds 1, 3, 4, 5 and 7 to 10 did not leave the placer; the heap placer stopped on calibration cells on seeds 1, 2 and 4. Run K, commit 7af6f00 (calibration region of block RAMs and multipliers only): all six seeds placed, none routed within 9,000 s (seed 1 stopped with 6,366 arcs left). Without any calibration region seed 3 routed with sdram 124.35 and sensor 119.43 MHz missed. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sdram: the SDRAM self-test's start request through a LUT placed far from both engines; sensor: a raw histogram's pipeline spread over its region; the calibration region's logic stops the strict legalisation, and without it the placer's sensor estimates fall by a fifth to a third; routing of six seeds side by side takes more than 90 minutes each; see Known issues |
 | `make release` of release 1.2 from a clean checkout | not run as one command. The release suites ran at commit e0b344f in a clean clone: `6030 passed, 5 failed`; coverage 98.0%, netlist smoke test 29 of 29, xcheck, FIFO proof, full-size and full-rate runs passed; `sensor_fallback` failed its listed checks; `model` and `model7` found no pytest on the shell's Python and passed 43 and 43 with the CI path; `top_release` stopped at its limit after 16 of 30 cases, with reset_sensor and reset_eth failing (known issue 24); the four repair cases it did not reach passed on their own (162 passed, 0 failed) | the placement above; reset_sensor and reset_eth |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Commit 497f534, with the self-test: A 174.49, 165.59 and 175.78, B 161.63, 172.44 and 165.10 MHz (0 of 6) | the SDRAM controller's `entry_act_ready` and `queue_hit`, the self-test's `next_op` (see the first known issue) |
 
@@ -227,7 +227,8 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
    only the block RAMs and multipliers (7af6f00) placed six of six seeds,
    but the placer's sensor estimates fell by a fifth to a third and no seed
    routed within 9,000 s with six seeds and two probes routing side by
-   side. A calibration floorplan that keeps its logic beside its block RAMs
+   side; with no calibration region seed 3 routed with the sensor clock at
+   119.43 MHz. A calibration floorplan that keeps its logic beside its block RAMs
    and still legalises is open.
 4. The coverage record counts the bench models as well as the design files
    since the cause of the training failure under instrumentation was found:

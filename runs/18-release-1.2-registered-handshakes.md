@@ -127,13 +127,17 @@ side by side. After about 80 minutes seeds 1, 3, 4, 5 and 6 had 39,000 to
 86,000 arcs left and seed 2 (committed) 238,000, with batches of 1,000
 iterations taking up to 400 s.
 
-At 00:57, 25 minutes before the 9,000 s limit, seeds 1 and 5 had about
-26,000 arcs left, seeds 3, 4 and 6 35,000 to 73,000 and seed 2 239,000;
-in run J seed 6 needed 35 minutes from 26,000 arcs to the end. No seed of
-run K could route within the limit, and none has a routed figure. Beside
-them, the probe floorplan without a calibration region (seeds 2 and 3,
-routed with the same limit) had 134,000 and 49,000 arcs left after 44 and
-39 minutes of routing.
+The 9,000 s limit stopped all six seeds in routing: seeds 1 and 5 had
+6,366 and 9,765 arcs left, seeds 3, 6 and 4 21,322, 43,425 and 60,010,
+and the committed seed 2 229,863, with batches of 1,000 iterations taking
+up to 1,175 s. No seed of run K has a routed figure.
+
+Beside them, the probe floorplan without any calibration region routed
+seed 3 in full (`scripts/pnr_report.py`): sdram 124.35 MHz (fail), eth
+133.14, det 94.84, sensor 119.43 MHz (fail), ctrl 59.01, rx 165.59 MHz,
+hold met, `scripts/crossing_report.py --netlist` 22 passed, 0 failed.
+Seed 2 of that probe had 85,166 arcs left after 90 minutes of routing and
+was stopped at landing.
 
 `runs/placement.png` is drawn from run J seed 6.
 
@@ -147,7 +151,9 @@ routed with the same limit) had 134,000 and 49,000 arcs left after 44 and
   placer's strict legalisation (one of nine seeds that reached it with it, four of four
   without it, six of six with only its block RAMs and multipliers held).
   With only those held, the placer's sensor estimates fell by a fifth to a third,
-  so the region must keep the logic beside the block RAMs in another way:
+  and with no calibration region the routed sensor clock of seed 3 was
+  119.43 MHz, so the region must keep the logic beside the block RAMs in
+  another way:
   a smaller region over fewer block-RAM columns, or the calibration's
   block RAMs placed next to its logic by the placer and held after.
 - With six seeds and two probes side by side, router1 needed more than
