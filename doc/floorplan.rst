@@ -36,9 +36,11 @@ free cells, and at 87% of the logic cells the region was filled with cells
 of other clocks that were legalised first; the calibration's flip-flops then
 found no tile whose flip-flops share their clock and LSR net, because
 nextpnr holds every flip-flop of a logic tile to one of each. The heap
-placer stopped on calibration cells for the same reason (three of four
-seeds). With the block RAMs and multipliers held, the calibration's logic
-is drawn to them by its nets.
+placer also stopped on calibration cells (three of four seeds). With only
+the block RAMs and multipliers held, the placer's own estimate of the
+sensor clock fell by a fifth to a third on six seeds, so the calibration's
+logic is not yet kept beside its block RAMs; a floorplan that does so and
+still legalises is open.
 
 The regions do not overlap. Where the calibration region overlapped the
 sensor region (rows 52 to 60 or 40 to 60), the static placer's strict

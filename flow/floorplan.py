@@ -24,11 +24,8 @@ REGIONS = [
     ("network", (60, 2, 124, 50), ["network"], FABRIC),
     # calibration below the sensor region, apart from it: its 54 block RAMs in
     # about 74 sites of the RAM rows 70 and 82, its two multipliers in row 58.
-    # Only these are held. Its logic is left to the placer, which keeps it by
-    # its block RAMs: with the logic held as well, the free cells of other
-    # clocks that the placer also puts in this large region left no tile
-    # that the calibration's flip-flops could share, and the strict
-    # legalisation did not end on most seeds.
+    # Only these are held and its logic is left to the placer, for the reason
+    # that doc/floorplan.rst (Regions) gives.
     ("calibration", (1, 56, 90, 93), ["calibration"], HARD_BLOCKS),
 ]
 

@@ -100,8 +100,8 @@ The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
 `5877 passed, 2 failed` at commit 7af6f00 in 19 minutes, on a machine that
 was also placing and routing six seeds. The two failed checks are the two
 that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
-Known issues), so the run exits 0. Later commits change only documents and
-run records. The place-and-route figures of run 18 come from commit e0b344f
+Known issues), so the run exits 0. Later commits change only documents, a
+comment in `flow/floorplan.py` and run records. The place-and-route figures of run 18 come from commit e0b344f
 (run J) and 7af6f00 (run K), whose design files are the same. Figures in
 the table below come from the commit or run that the row names; the rows
 without one come from commit 123ce44.
@@ -144,7 +144,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 | Register stages before far loads | a crossing port stages each answer beside its unit before it loads the held words that the ctrl side reads; the network takes its settings through one register stage; the calibration decodes a bus request in its register stage. The eth clock met on the first seed with these stages (run 16, run C). The control unit out of context meets its margin targets on every unit clock (19 passed, 0 failed at 5899c61) | `doc/control.rst` (Crossing ports), runs/16 |
 | Multipliers that share a DSP block with another clock | nextpnr moves such a multiplier's clock to another line of its block and selects it in the multiplier's parameters, but times the multiplier by `CLK0`. `scripts/crossing_report.py --netlist` times it by the clock that its registers select, which turns the two unexplained det-sensor pairs of run 15 into det paths (9.62 and 6.79 ns against 11.43); its case suite plants each case (9 passed, 0 failed) | runs/16 (run B), `tests/cases/crossings/` |
 | Calibration region | the calibration's 54 block RAMs and two multipliers held in columns 1 to 90, rows 56 to 93, apart from the sensor region. Without it they spread over the die and the sensor clock fell to 70.74 and 75.20 MHz (run 16). With the calibration's logic held as well, one of ten static seeds of e0b344f placed (eight stayed in the strict legalisation, one in the analytic phase); with only the block RAMs and multipliers held (commit 7af6f00) on six of six | `doc/floorplan.rst`, runs/16, runs/18 |
-| Registered handshakes on run 17's worst paths | the SDRAM controller's `cmd_ready` and `wr_ready` come from flops loaded with the next cycle's compare, and its write buffer is read through two free-running registers; the eth port's request passes a register stage inside the network; each calibration table's read request is a flop. Simulation checks compare the ready flops and the word sent with what they stand for, and a planted wrong value stops the sdram bench (three plants). Run 18 seed 6: none of run 17's three worst paths remains, eth 137.70 MHz | runs/18 (run J) |
+| Registered handshakes on run 17's worst paths | the SDRAM controller's `cmd_ready` and `wr_ready` come from flops loaded with the next cycle's compare, and its write buffer is read through two free-running registers; the eth port's request passes a register stage inside the network; each calibration table's read request is a flop. Simulation checks compare the ready flops and the word sent with what they stand for, and a planted wrong value stops the sdram bench (three plants). Run 18 seed 6: none of run 17's three worst paths is the worst path of its clock, eth 137.70 MHz | runs/18 (run J) |
 | Specification corrections | fifteen passages corrected or completed (frames lost after an sdram reset, lane skew of at most 36 bits, SDRAM load, TX_ER at an eth reset, valid history order, reset values, unmapped offsets, `STATUS` bits, trace enable, training, enable edges, echo TOS, `LOOP_LENGTH` clamp, trace after a sensor reset) | `doc/` |
 
 ### Open
@@ -212,8 +212,9 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 3. Release 1.2 is not closed. The image fills 87% of the logic cells
    (72,689 of 83,640 TRELLIS_COMB after packing at commit 06b83fa; 47 more
    LUT4 and 36 more distributed RAMs at e0b344f), against 73% at release
-   1.1. Runs 16 to 18 removed the reset, register-port, settings,
-   calibration-bus, histogram-match, lost-count and handshake paths. On the
+   1.1. Runs 16 to 18 took the reset, register-port, settings,
+   calibration-bus, histogram-match, lost-count and handshake paths off
+   the worst path of their clocks. On the
    one routed seed of run 18 (run J seed 6) sdram misses by 5% on the SDRAM
    self-test's start request, routed from its flop at (24,39) through a LUT
    at (23,86) back to an engine at (22,47), and sensor by 8% inside a raw
