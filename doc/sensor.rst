@@ -494,11 +494,12 @@ Input                      Rule
 ``rx_aligned`` and ``rx_realigned`` with two flip-flops. It copies ``rx_learned_slip``,
 ``rx_learned_word``, ``rx_learned_tap`` and ``rx_eye_width`` three ctrl
 cycles after the synchronized ``rx_trained`` rises, when they have been
-stable for at least eight ``sclk`` cycles. The learned taps also become its
-``tap_value``, so that a domain reset from the register bus reloads them.
-It counts each rise of ``rx_realigned`` and makes the same copy three ctrl
-cycles after it, together with ``rx_realign_lanes``. The receiver holds
-both until the next sensor reset.
+stable for at least eight ``sclk`` cycles, unless the sensor domain has been
+reset since (its reset low at any of the last eight ctrl edges). The learned
+taps also become its ``tap_value``, so that a domain reset from the register
+bus reloads them. It counts each rise of ``rx_realigned`` and makes the same
+copy three ctrl cycles after it, under the same condition, together with
+``rx_realign_lanes``. The receiver holds both until the next sensor reset.
 ``sensor_link_test`` takes ``run_enable`` from the ctrl domain through a
 ``sync_bit`` of its own, a level. ``rx_state`` passes through two flip-flops per bit for the status register
 only. It is sampled as data, so a read while the state changes can return a
@@ -612,6 +613,8 @@ Port                   Dir   Width  Function
 ``rx_state``           in    4      from ``sensor_datapath``
 ``rx_realigned``       in    1      from ``sensor_datapath``
 ``rx_realign_lanes``   in    6      from ``sensor_datapath``
+``sensor_arst_n``      in    1      the sensor domain's reset from the reset
+                                    sequencer, low in reset, a ctrl flop
 ``sensor_rst_req``     out   1      hold the sensor domain in reset
 ``eclk_stop``          out   1      to ``sensor_phy``
 ``cdiv_rst``           out   1      to ``sensor_phy``

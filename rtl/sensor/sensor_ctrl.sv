@@ -23,6 +23,10 @@ module sensor_ctrl #(
   input  logic                    rx_realigned,
   input  logic [LANES-2:0]        rx_realign_lanes,
 
+  // the sensor domain's asynchronous reset as the reset sequencer drives it,
+  // a flop of this clock (low = in reset), from any source
+  input  logic                    sensor_arst_n,
+
   // clock and reset control
   output logic                    sensor_rst_req,
   output logic                    eclk_stop,
@@ -59,6 +63,8 @@ module sensor_ctrl #(
   logic realign_last;
   logic [1:0] capture_delay;
   logic [1:0] realign_delay;
+  logic [2:0] sensor_up_count;
+  logic       copy_allowed;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -72,6 +78,7 @@ module sensor_ctrl #(
       realign_sync  <= '0;
       realign_last  <= 1'b0;
       realign_delay <= '0;
+      sensor_up_count <= '0;
     end else begin
       fault_sync    <= {fault_sync[0], rx_sync_fault};
       trained_sync  <= {trained_sync[0], rx_trained};
@@ -83,8 +90,21 @@ module sensor_ctrl #(
       realign_sync  <= {realign_sync[0], rx_realigned};
       realign_last  <= realign_sync[1];
       realign_delay <= {realign_delay[0], realign_sync[1] && !realign_last};
+      if (!sensor_arst_n)               sensor_up_count <= '0;
+      else if (sensor_up_count != 3'd7) sensor_up_count <= sensor_up_count + 1'b1;
     end
   end
+
+  // A copy may take the receiver's learned alignment only when the sensor
+  // domain has not been reset since the rise that started it, because a reset
+  // clears the learned values asynchronously. The copy's edge is the fifth
+  // after the rise of rx_trained or rx_realigned (two synchronizer stages, the
+  // edge detect, one delay stage, the copy), the sixth when the first stage
+  // resolves late. The copy is refused when the domain's reset was low at any
+  // of the last eight edges including the copy's own; a reset that began
+  // earlier is still low then, since the sequencer holds it for HOLD_CYCLES
+  // (32) cycles or more.
+  assign copy_allowed = sensor_arst_n && sensor_up_count == 3'd7;
 
   // monitor and sequencer
   logic       window_done;
@@ -184,10 +204,10 @@ module sensor_ctrl #(
       end
 
       // keep what the receiver learned for the next restart, or moved on the
-      // first FS
+      // first FS, unless the sensor domain has been reset since
       // Take its taps into tap_value as well, because a domain reset from the
       // register bus reloads tap_value and then restores the saved slips.
-      if ((capture_delay[1] || realign_delay[1]) && !sensor_rst_req) begin
+      if ((capture_delay[1] || realign_delay[1]) && !sensor_rst_req && copy_allowed) begin
         restore_slip <= rx_learned_slip;
         restore_word <= rx_learned_word;
         restore_tap  <= rx_learned_tap;

@@ -205,6 +205,7 @@ module top
     .rx_learned_slip(learned_slip), .rx_learned_word(learned_word),
     .rx_learned_tap(learned_tap), .rx_eye_width(eye_width), .rx_state,
     .rx_realigned, .rx_realign_lanes,
+    .sensor_arst_n(domain_arst_n[DOM_SENSOR]),
     .sensor_rst_req(sensor_fault_rst), .eclk_stop, .cdiv_rst,
     .restore_en, .restore_slip, .restore_word, .tap_value, .tap_load_toggle, .tap_override,
     .lb_req(lb_req[0]), .lb_we(lb_we[0]), .lb_addr(lb_addr[0]), .lb_wdata(lb_wdata[0]),

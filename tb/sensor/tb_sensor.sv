@@ -196,6 +196,7 @@ module tb_sensor;
     .rx_realigned    (realigned),
     .rx_realign_lanes (realign_lanes),
 `endif
+    .sensor_arst_n   (!sensor_rst_req),
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
     .cdiv_rst        (cdiv_rst),
