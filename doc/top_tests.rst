@@ -32,11 +32,15 @@ Running it
 You run the short set with ``tb/top/run.py`` and the long set with
 ``tb/top/run.py --set release``. ``--case NAME`` runs one case and can be
 repeated. ``--rtl FILE`` builds with ``FILE`` in place of the RTL file of the
-same name, which is how a planted fault is tried. The runner builds the bench
+same name, which is how a planted fault is tried. ``--part K/N`` runs every
+Nth case of the set from the Kth. The runner builds the bench
 with Verilator into ``build/top_tb`` (or the folder named by ``TOP_BUILD``),
 prints every check as it goes and ends with ``N passed, N failed``. The
-release set of ``make release`` runs in ``build/top_tb_release``, because the
-short set runs beside it and writes the same cases. It exits non-zero on any failure, when a tool is
+release set of ``make release`` runs in three parts side by side (suites
+``top_release1`` to ``top_release3``, folders ``build/top_tb_release1`` to
+``build/top_tb_release3``), because one runner reached 16 of the cases
+within the suite's 5,400 s limit in run 18. Each part has its own folder,
+because the short set and the other parts write the same case names. It exits non-zero on any failure, when a tool is
 missing, when a build fails, or when a simulation ends without its closing
 line.
 

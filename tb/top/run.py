@@ -1401,6 +1401,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run its cases")
     parser.add_argument("--case", action="append", help="run this case (repeatable)")
     parser.add_argument("--set", default="ci", choices=sorted(SETS))
+    parser.add_argument("--part", default="1/1",
+                        help="run every Nth case of the set from the Kth, written K/N")
     parser.add_argument("--seed", type=int)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per case")
     parser.add_argument("--binary", help="run this bench build instead of building one")
@@ -1414,7 +1416,11 @@ def main(argv=None):
             say(f"{tally.passed} passed, {tally.failed} failed")
             return 1
 
-    names = options.case or SETS[options.set]
+    part, parts = (int(field) for field in options.part.split("/"))
+    if not tally.check(1 <= part <= parts, f"part {options.part} of the set exists"):
+        say(f"{tally.passed} passed, {tally.failed} failed")
+        return 1
+    names = options.case or SETS[options.set][part - 1::parts]
     for name in names:
         if not (CASES / f"{name}.json").exists():
             tally.check(False, f"case {name} exists")

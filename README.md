@@ -45,7 +45,7 @@ runs the test command. The scripts find the Yosys cell library through
 | `make test` | the CI set: lint, every unit testbench, the short top-level cases on drifting clocks, the models and their agreement, pin and clock checks, the hold check's own case, the docutils check of `doc/`, planted faults, synthesis of the whole design, nextpnr's packer and the floorplan's region check on the packed netlist |
 | `make synth` | synthesizes the whole design with each unit kept apart, flattens it into `build/synth/top.json` and checks that the per-device reset copies were not merged |
 | `make resources` | counts LUT4, flip-flops, block RAMs and multipliers per unit of that netlist into `runs/resources.md` |
-| `make pnr SEED=n` | places and routes the whole design at full size with one seed, stopped after `PNR_TIMEOUT` seconds (5,400 by default; the release 1.2 image needs more, see run 15), checks that each placement region holds exactly its units' cells, writes `placement.png` |
+| `make pnr SEED=n` | places and routes the whole design at full size with one seed, stopped after `PNR_TIMEOUT` seconds (12,600 by default, because routing the release 1.2 image took more than 5,400 s in runs 15 to 18), checks that each placement region holds exactly its units' cells, writes `placement.png` |
 | `make seeds` | seeds 1 to 4 side by side, with the timing, hold and crossing reports |
 | `make release` | the seeds, the bitstream and the release tests (long top-level cases, full-size and full-rate runs, netlist smoke test, four-state run, FIFO proof, control timing) |
 | `make model` | the Murphi models of the corner-turn protocol (needs the `rumur` package, outside CI) |
