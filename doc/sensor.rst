@@ -885,14 +885,20 @@ bench drives ``sensor_tx``, a serializer model with per-lane skew, into
 against its own reference of the conditioning definition. ``sensor_link_test``
 is connected to the receiver as in the image, with its window 1 registers on a
 local bus of the bench and ``run_enable`` driven by the bench on the ctrl
-clock. ``SENSOR_RTL_DIR`` points the build at another ``rtl/`` folder. A
-receiver without the realignment ports, or without the link test unit and
-its ports, is built without them and each is counted as one failure.
+clock. The sensor domain reset is asserted at once by ``sensor_rst_req`` or
+by a ctrl flop of the bench that stands for the reset sequencer, and is
+released through two ``sclk`` flops. Both sources reach ``sensor_ctrl`` as
+``sensor_arst_n``. ``SENSOR_RTL_DIR`` points the build at another ``rtl/``
+folder. A receiver without the realignment ports, or without the link test
+unit and its ports, and a ``sensor_ctrl`` without ``sensor_arst_n`` are built
+without them, and each is counted as one failure.
 
-Two plusargs select the cases. ``+no_fallback`` runs every case except the
-two fall-back cases, and ``+fallback_only`` runs the training, the offset
-table and the two fall-back cases. The test suites ``sensor`` and
-``sensor_fallback`` run the bench these two ways, each in its own build
+Three plusargs select the cases. ``+no_fallback`` runs every case except the
+two fall-back cases, ``+fallback_only`` runs the training, the offset table
+and the two fall-back cases, and ``+domain_reset_only`` runs the training,
+the offset table and the domain reset cases. The domain reset cases come
+last in every run except ``+fallback_only``. The test suites ``sensor`` and
+``sensor_fallback`` run the bench the first two ways, each in its own build
 folder (``SENSOR_BUILD``), so that the known miss of the fall-back cases
 cannot hide a failure of any other case.
 
@@ -943,6 +949,26 @@ and checks that the test is still counting after the last of them. Each
 spoiled word must then count exactly one error. To narrow an eye it widens
 the sampling window of lane 4's IDDRX2F model from 100 to 450 ps, which
 leaves an eye of about 766 ps (30.6 taps).
+
+The domain reset cases check the copy of the learned alignment against a
+sensor domain reset from the reset sequencer. The bench asserts its
+sequencer flop on one ctrl edge after a rise of ``trained`` or
+``realigned``, and holds it for 40 cycles, longer than the sequencer's 32.
+Edge 0 is the first edge that samples the rise, and ``sensor_ctrl`` makes
+the copy on edge 4. Each case is run with the reset on every edge from 0 to
+7. Right after the release the bench reads registers 0x0010 to 0x0016 and
+0x0006. A reset before edge 4 must leave the alignment saved earlier, and a
+reset on edge 4 or later the one just learned. Neither may be replaced by a
+cleared one (slip, word offset and tap 0 on every lane).
+
+Before each training the bench writes a marker alignment (the worst taps) to
+the saved registers, so that a refused copy can be told from a taken one.
+When ``restore_en`` then reads 0, the bench sends TRAIN again as the
+firmware would. Each restore starts from the alignment of the last training,
+with the hold bit in mid-frame. Because a restore learns the alignment that
+it restored, the restore case can only show a cleared copy. For the
+realignment, lane 3's saved tap is first moved by one unit interval, as in
+the one lane off case.
 
 =========================  ===================================================
 Case                       Check
@@ -1056,6 +1082,19 @@ fallback, range            restore that leaves the shortest-delay lane one
 fallback, second miss      tap of lane 3 moved and its data moved one more
                            bit after the realignment: one realignment, then
                            as fallback, range
+domain reset, training     sensor domain reset on each edge from 0 to 7 after
+                           ``trained`` rises: the marker still saved before
+                           edge 4 and the learned alignment from edge 4 on,
+                           never a cleared one, ``restore_en`` 0 and 1 to
+                           match, then trained again on TRAIN with the
+                           alignment saved, or calling again within ten
+                           frames of the release, later frames exact
+domain reset, restore      as domain reset, training, after a restore, with
+                           ``restore_en`` 1 throughout
+domain reset, realignment  as domain reset, restore, with the reset timed
+                           from the rise of ``realigned``: the moved
+                           alignment saved before edge 4 and the corrected
+                           one from edge 4 on
 =========================  ===================================================
 
 The bench prints the tap, the eye width and the distance from the eye centre
@@ -1184,6 +1223,40 @@ both plusargs given (bench)                the check for one plusarg
 Built with the RTL of commit 2792c76, which has no link test, the bench ends
 ``93 passed, 1 failed``, the failure being the check for the link test unit
 and its ports.
+
+With the RTL of commit cd8e749 the bench ends ``78 passed, 0 failed`` with
+``+domain_reset_only`` at ``SEED`` 1, 2 and 3, in about 50 s with the build.
+The first frame is committed 2.04 to 2.36 frames after the release, and 3.28
+frames after it when a refused copy is followed by a second realignment. The
+``sensor`` suite ends ``199 passed, 0 failed`` in 63 s, against 41 s without
+the domain reset cases.
+
+Built with the RTL of commit 2bffcbf, whose ``sensor_ctrl`` has no
+``sensor_arst_n`` and copies the alignment whatever the domain reset, the
+bench with ``+domain_reset_only`` ends ``50 passed, 29 failed`` at ``SEED``
+1, 2 and 3. One failure is the missing input. The other 28 are every check
+of the three cases with the reset on edges 0 to 3. In each of these twelve
+runs the saved alignment was cleared with ``restore_en`` set, and no frame
+was committed after the release. Every run with the reset on edges 4 to 7
+passes.
+
+The checks that never failed on that RTL were seen to fail on planted
+faults, each in a copy of ``sensor_ctrl`` of commit cd8e749 (``SEED=1``):
+
+=========================================  ====================================
+Fault                                      Failing checks
+=========================================  ====================================
+``restore_en`` cleared by a domain reset   36: ``restore_en`` after training
+                                           on edges 4 to 7, and ``restore_en``
+                                           and calling again in every restore
+                                           and realignment run
+edge count held at 0, so that every copy   68, among them trained again and
+is refused                                 saved on every edge
+=========================================  ====================================
+
+A copy refused only while ``sensor_arst_n`` is low at its own edge, without
+the count of the last eight edges, passes every check, because the bench
+holds the reset for 40 cycles as the sequencer holds it for 32.
 
 ``tb/sensor/run_calib.sh`` runs ``tb_calib``. It drives both taps with values
 drawn from a small set, so neighbouring wells hit one bin at every spacing,

@@ -23,6 +23,10 @@ if ! grep -q "gap_request" "$rtl/sensor/sensor_datapath.sv"; then
   echo "== receiver leaves no gap for table reads, built without the request"
   defines="$defines +define+SENSOR_NO_GAP_REQUEST"
 fi
+if ! grep -q "sensor_arst_n" "$rtl/sensor/sensor_ctrl.sv"; then
+  echo "== sensor control has no domain reset input, built without it"
+  defines="$defines +define+SENSOR_NO_DOMAIN_RESET"
+fi
 link_test=""
 if [ -f "$rtl/sensor/sensor_link_test.sv" ]; then
   link_test="$rtl/common/sync_bit.sv $rtl/sensor/sensor_link_test.sv"
@@ -40,7 +44,8 @@ verilator --binary --timing -j ${SENSOR_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style
   $rtl/sensor/sensor_ctrl.sv $link_test tb/sensor/tb_sensor.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 # Plusargs select the cases: +fallback_only runs the fall-back to the eye
-# scan alone, +no_fallback every other case.
+# scan alone, +domain_reset_only the domain reset cases alone, and
+# +no_fallback every case but the fall-back.
 echo "== run $*"
 # drop the simulator's own $finish notice so that the closing line comes last
 "$out/obj/tb_sensor" +verilator+seed+${SEED:-1} +verilator+quiet "$@" | grep -v 'Verilog \$finish$' | tee "$out/run.log"

@@ -70,13 +70,18 @@ module tb_sensor;
   );
 
   // sensor reset, asserted at once and released on sclk
+  // domain_rst stands for the reset sequencer's own flop, which a case drives.
   logic       sensor_rst_req;
+  logic       domain_rst = 1'b0;
+  logic       sensor_arst;
   logic [1:0] sensor_rst_sync;
   logic       sensor_rst;
 
-  always @(posedge sclk or posedge sensor_rst_req)
-    if (sensor_rst_req) sensor_rst_sync <= 2'b11;
-    else                sensor_rst_sync <= {sensor_rst_sync[0], 1'b0};
+  assign sensor_arst = sensor_rst_req || domain_rst;
+
+  always @(posedge sclk or posedge sensor_arst)
+    if (sensor_arst) sensor_rst_sync <= 2'b11;
+    else             sensor_rst_sync <= {sensor_rst_sync[0], 1'b0};
   assign sensor_rst = sensor_rst_sync[1];
 
   // datapath
@@ -196,7 +201,9 @@ module tb_sensor;
     .rx_realigned    (realigned),
     .rx_realign_lanes (realign_lanes),
 `endif
-    .sensor_arst_n   (!sensor_rst_req),
+`ifndef SENSOR_NO_DOMAIN_RESET
+    .sensor_arst_n   (!sensor_arst),
+`endif
     .sensor_rst_req  (sensor_rst_req),
     .eclk_stop       (eclk_stop),
     .cdiv_rst        (cdiv_rst),
@@ -1350,6 +1357,251 @@ module tb_sensor;
           "link stop: a start waits while the receiver is out of state 2, a stop aborts it");
   endtask
 
+  // Sensor domain reset of the reset sequencer
+  // A case arms the flop with an edge offset and the rise to watch. Edge 0 is
+  // the first ctrl edge that samples the rise, as the first synchronizer stage
+  // in sensor_ctrl does, and the copy of the learned alignment falls on edge
+  // COPY_EDGE. The flop then holds the reset for DOMAIN_HOLD cycles, more than
+  // the sequencer's 32.
+  localparam int DOMAIN_HOLD = 40;
+  localparam int COPY_EDGE   = 4;
+  localparam int LAST_OFFSET = COPY_EDGE + 3;
+  localparam int DOMAIN_WAIT = 10000;
+
+  bit          domain_armed = 1'b0;
+  bit          domain_on_realign = 1'b0;
+  bit          domain_released = 1'b0;
+  int          domain_offset = 0;
+  int          domain_edge = -1;
+  int          copy_edge = -1;
+  time         domain_release_time = 0;
+  logic [31:0] align_before [7];
+  logic [31:0] align_learned [7];
+  logic        copy_due;
+
+`ifndef SENSOR_NO_REALIGN
+  assign copy_due = ctl.capture_delay[1] || ctl.realign_delay[1];
+`else
+  assign copy_due = ctl.capture_delay[1];
+`endif
+
+  always @(posedge clk50) if (domain_armed) begin
+    if (domain_edge >= 0) begin
+      domain_edge++;
+    end else if (domain_on_realign ? realigned : trained) begin
+      domain_edge = 0;
+      for (int l = 0; l < 7; l++)
+        align_before[l] = {8'd0, ctl.restore_eye[l], 1'b0, ctl.restore_tap[l], 2'd0, restore_word[l],
+                           restore_slip[l]};
+    end
+    if (domain_edge >= 0 && copy_edge < 0 && copy_due) copy_edge = domain_edge;
+    if (domain_edge == domain_offset) begin
+      for (int l = 0; l < 7; l++)
+        align_learned[l] = {8'd0, eye_width[l], 1'b0, learned_tap[l], 2'd0, learned_word[l], learned_slip[l]};
+      domain_rst <= 1'b1;
+    end else if (domain_edge == domain_offset + DOMAIN_HOLD) begin
+      domain_rst <= 1'b0;
+      domain_armed = 1'b0;
+      domain_released = 1'b1;
+      domain_release_time = $time;
+    end
+  end
+
+  task automatic domain_arm(input int offset, input bit on_realign);
+    domain_offset     = offset;
+    domain_on_realign = on_realign;
+    domain_edge       = -1;
+    copy_edge         = -1;
+    domain_released   = 1'b0;
+    domain_armed      = 1'b1;
+  endtask
+
+  // wait for the release, and give up if the rise never came
+  task automatic domain_wait();
+    for (int c = 0; c < DOMAIN_WAIT && domain_edge < 0; c++) @(posedge clk50);
+    if (domain_edge < 0) begin
+      string watched;
+      watched      = domain_on_realign ? "realigned" : "trained";
+      domain_armed = 1'b0;
+      $display("[%0t ns] no rise of %s seen, no domain reset", $time / 1000, watched);
+    end else begin
+      wait (domain_released);
+    end
+  endtask
+
+  // Read the saved alignment and restore_en right after the release, before
+  // the receiver trains or restores again. A reset before the copy's edge
+  // must leave the earlier alignment, and one from that edge on must leave
+  // the learned one, never a cleared one.
+  task automatic check_saved(input string label, input bit training, output bit enabled);
+    logic [31:0] saved [7];
+    logic [31:0] value;
+    bit          take, same_before, same_learned, cleared, learned_zero;
+    string       found, wanted;
+    take         = domain_offset >= COPY_EDGE;
+    same_before  = 1'b1;
+    same_learned = 1'b1;
+    cleared      = 1'b1;
+    learned_zero = 1'b1;
+    for (int l = 0; l < 7; l++) begin
+      ctrl_read(16'h0010 + 16'(l), saved[l]);
+      $display("  lane %0d: saved %06h, earlier %06h, learned %06h", l, saved[l], align_before[l], align_learned[l]);
+      if (saved[l] != align_before[l]) same_before = 1'b0;
+      if (saved[l] != align_learned[l]) same_learned = 1'b0;
+      if (saved[l][14:0] != '0) cleared = 1'b0;
+      if (align_learned[l][14:0] != '0) learned_zero = 1'b0;
+    end
+    ctrl_read(16'h0006, value);
+    enabled = value[0];
+    if (!domain_released)             found = "read with no reset";
+    else if (cleared && !learned_zero) found = "cleared";
+    else if (same_before && same_learned) found = "the earlier one, equal to the learned one";
+    else if (same_learned)            found = "the learned one";
+    else if (same_before)             found = "the earlier one";
+    else                              found = "neither the earlier nor the learned one";
+    wanted = take ? "learned" : "earlier";
+    $display("  reset from edge %0d to %0d, copy due on edge %0d, saved alignment %s, restore_en %0d",
+             domain_offset, domain_offset + DOMAIN_HOLD, copy_edge, found, enabled);
+    check(domain_released && !learned_zero && !cleared && (take ? same_learned : same_before),
+          $sformatf("%s: saved alignment is the %s one, not cleared", label, wanted));
+    check(domain_released && enabled == (training ? take : 1'b1),
+          $sformatf("%s: restore_en reads %0d", label, training ? take : 1'b1));
+  endtask
+
+  // first frame committed after the release, and every one after it
+  task automatic check_calling(input string label, input int first, input int last, input int unmatched_before,
+                               input int stray_before);
+    time commit_time;
+    real frames;
+    int  first_id;
+    bit  all;
+    commit_time = domain_released ? first_commit_after(domain_release_time) : 0;
+    frames      = real'(commit_time - domain_release_time) / real'(FRAME_PS);
+    first_id    = -1;
+    for (int f = last; f >= first; f--) if (received.exists(f)) first_id = f;
+    all = first_id >= 0;
+    for (int f = first_id; f <= last && all; f++) all = received.exists(f);
+    if (commit_time > domain_release_time)
+      $display("  first frame %0d committed %0.2f frames after the release", first_id, frames);
+    else
+      $display("  no frame committed after the release");
+    check(commit_time > domain_release_time && frames <= 10.0 && all && unmatched == unmatched_before
+          && stray_words == stray_before,
+          {label, ": calling again within ten frames of the release, later frames bit-exact"});
+  endtask
+
+  // Retrain and reset the sensor domain `offset` edges after trained rises.
+  // A refused copy leaves restore_en low, so the bench sends TRAIN again as
+  // the firmware would, and a taken one is restored from frames.
+  task automatic domain_train_case(input int offset, input int first);
+    string label;
+    bit    enabled;
+    int    unmatched_before;
+    int    stray_before;
+
+    label = $sformatf("domain reset, training, edge %0d", offset);
+    $display("[%0t ns] %s: retrain", $time / 1000, label);
+    next_match       = first;
+    unmatched_before = unmatched;
+    stray_before     = stray_words;
+    ctrl_write(16'h0000, 32'h5);
+    wait (sensor_rst == 1'b1);
+
+    // mark the saved alignment, so that a refused copy shows
+    for (int l = 0; l < 7; l++)
+      ctrl_write(16'h0010 + 16'(l), {17'd0, 7'(worst_tap(l)), 2'd0, 2'(l % 4), 4'(11 - l)});
+    domain_arm(offset, 1'b0);
+    train_lanes();
+    domain_wait();
+    check_saved(label, 1'b1, enabled);
+
+    if (!enabled) begin
+      logic [31:0] value;
+      train_lanes();
+      for (int f = first; f < first + 3; f++) send_frame(f);
+      tx.send_idle(50);
+      ctrl_read(16'h0006, value);
+      check(received.exists(first) && received.exists(first + 1) && received.exists(first + 2)
+            && unmatched == unmatched_before && stray_words == stray_before && value[0],
+            {label, ": trained again and saved, the first frame after TRAIN and the next two bit-exact"});
+    end else begin
+      for (int f = first; f < first + 6; f++) send_frame(f);
+      check_calling(label, first, first + 5, unmatched_before, stray_before);
+    end
+  endtask
+
+  // Restart from `base` with the hold bit in mid-frame and reset the sensor
+  // domain `offset` edges after trained rises at the end of the restore. With
+  // `realign` set, lane 3's saved tap is moved by one unit interval as in the
+  // one lane off case, and the reset follows the rise of realigned instead.
+  task automatic domain_restore_case(input int offset, input bit realign, input logic [31:0] base [7],
+                                     input int first);
+    string scenario;
+    string label;
+    string moved;
+    bit    enabled;
+    bit    saved_done;
+    int    unmatched_before;
+    int    stray_before;
+
+    scenario = realign ? "realignment" : "restore";
+    label    = $sformatf("domain reset, %s, edge %0d", scenario, offset);
+    for (int l = 0; l < 7; l++) begin
+      logic [31:0] value;
+      int          tap;
+      value = base[l];
+      if (realign && l == 3) begin
+        tap = int'(value[14:8]);
+        value[14:8] = 7'(tap >= UI_TAPS ? tap - UI_TAPS : tap + UI_TAPS);
+      end
+      ctrl_write(16'h0010 + 16'(l), value);
+    end
+    ctrl_write(16'h0006, 32'h1);
+    moved = realign ? ", lane 3 tap moved by one unit interval" : "";
+    $display("[%0t ns] %s: restart from the saved alignment%s", $time / 1000, label, moved);
+
+    next_match       = first;
+    unmatched_before = unmatched;
+    stray_before     = stray_words;
+    saved_done       = 1'b0;
+    fork
+      begin
+        repeat (100 * 12) @(sensor_clk);
+        ctrl_write(16'h0000, 32'h3);
+        wait (sensor_rst == 1'b1);
+        domain_arm(offset, realign);
+        repeat (20) @(posedge clk50);
+        ctrl_write(16'h0000, 32'h1);
+        domain_wait();
+        check_saved(label, 1'b0, enabled);
+        saved_done = 1'b1;
+      end
+    join_none
+    for (int f = first; f < first + 10; f++) send_frame(f);
+    wait (saved_done);
+    check_calling(label, first, first + 9, unmatched_before, stray_before);
+  endtask
+
+  task automatic domain_reset_cases(input int first);
+    logic [31:0] base [7];
+
+    $display("[%0t ns] sensor domain reset on edges 0 to %0d after each rise, copy on edge %0d", $time / 1000,
+             LAST_OFFSET, COPY_EDGE);
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) domain_train_case(offset, first + 16 * offset);
+
+    // restart every restore from the alignment of the last training
+    for (int l = 0; l < 7; l++) begin
+      ctrl_read(16'h0010 + 16'(l), base[l]);
+      base[l][31:15] = '0;
+    end
+    for (int offset = 0; offset <= LAST_OFFSET; offset++)
+      domain_restore_case(offset, 1'b0, base, first + 128 + 16 * offset);
+`ifndef SENSOR_NO_REALIGN
+    for (int offset = 0; offset <= LAST_OFFSET; offset++)
+      domain_restore_case(offset, 1'b1, base, first + 256 + 16 * offset);
+`endif
+  endtask
+
   // watchdog
   initial begin
     #(64'd40_000_000_000);
@@ -1367,6 +1619,7 @@ module tb_sensor;
 
     bit          fallback_only;
     bit          no_fallback;
+    bit          domain_reset_only;
 
 `ifdef SENSOR_NO_REALIGN
     check(1'b0, "receiver has realignment ports");
@@ -1374,9 +1627,14 @@ module tb_sensor;
 `ifdef SENSOR_NO_LINK_TEST
     check(1'b0, "receiver has the link test unit and ports");
 `endif
-    fallback_only = $test$plusargs("fallback_only");
-    no_fallback   = $test$plusargs("no_fallback");
-    if (fallback_only && no_fallback) check(1'b0, "one of +fallback_only and +no_fallback");
+`ifdef SENSOR_NO_DOMAIN_RESET
+    check(1'b0, "sensor control has the sensor_arst_n input");
+`endif
+    fallback_only     = $test$plusargs("fallback_only");
+    no_fallback       = $test$plusargs("no_fallback");
+    domain_reset_only = $test$plusargs("domain_reset_only");
+    if (int'(fallback_only) + int'(no_fallback) + int'(domain_reset_only) > 1)
+      check(1'b0, "one of +fallback_only, +no_fallback and +domain_reset_only");
     for (int l = 0; l < 7; l++) begin
       skew[l] = tx.skew_ps[l] + whole_bits[l] * BIT_PS;
       tx.skew_ps[l] = skew[l];
@@ -1418,6 +1676,8 @@ module tb_sensor;
     if (fallback_only) begin
       $display("[%0t ns] fall-back cases only", $time / 1000);
       next_match = 230;
+    end else if (domain_reset_only) begin
+      $display("[%0t ns] domain reset cases only", $time / 1000);
     end else begin
 
       // several frames, with a table read in mid-frame
@@ -1693,7 +1953,7 @@ module tb_sensor;
       table_reads_case(240);
     end
 
-    if (no_fallback) begin
+    if (no_fallback || domain_reset_only) begin
       $display("[%0t ns] fall-back cases left out", $time / 1000);
     end else begin
       // retrain, so that every tap sits at its eye centre again
@@ -1705,6 +1965,11 @@ module tb_sensor;
       fallback_case("fallback, range", 230, 1'b0);
       fallback_case("fallback, second miss", 280, 1'b1);
     end
+
+    // Run the domain reset cases last, with frame ids above the fall-back's,
+    // so that a wrong alignment that they leave reaches no other case.
+    if (fallback_only) $display("[%0t ns] domain reset cases left out", $time / 1000);
+    else               domain_reset_cases(400);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
