@@ -23,24 +23,24 @@ sensor path, trace  1 to 50, 2 to 55      beside bank 7 and the sensor clock
 network             60 to 124, 2 to 50    beside bank 2 and the PHY clocks
 calibration         1 to 90, 56 to 93     below the sensor region and apart from it:
                                           its 54 block RAMs in the RAM rows 70 and 82,
-                                          its two multipliers in row 58; only these
-                                          are held, its logic is placed freely
+                                          its two multipliers in row 58 and its LUTs;
+                                          its flip-flops are placed freely
 ==================  ====================  ==============================================
 
-The calibration region holds only the calibration's block RAMs and
-multipliers. With its logic held as well, the strict legalisation of the
-static placer ended on one of nine seeds of commit e0b344f that reached it, while the same
-netlist without the calibration region legalised on all four seeds tried
-(run record *Release 1.2 with registered handshakes*). A region also takes
-free cells, and at 87% of the logic cells the region was filled with cells
-of other clocks that were legalised first; the calibration's flip-flops then
-found no tile whose flip-flops share their clock and LSR net, because
-nextpnr holds every flip-flop of a logic tile to one of each. The heap
-placer also stopped on calibration cells (three of four seeds). With only
-the block RAMs and multipliers held, the placer's own estimate of the
-sensor clock fell by a fifth to a third on six seeds, so the calibration's
-logic is not yet kept beside its block RAMs; a floorplan that does so and
-still legalises is open.
+The calibration region holds the calibration's block RAMs, multipliers and
+LUTs (``TRELLIS_COMB`` and ``TRELLIS_RAMW`` cells), but not its flip-flops.
+A region also takes free cells, and at 87% of the logic cells the placer fills the
+calibration region with cells of other clocks, which are legalised first.
+nextpnr holds every flip-flop of a logic tile to one clock and one LSR net, so
+a held calibration flip-flop (sensor clock, one of four reset nets) then
+found no tile, and the static placer's strict legalisation ended on only one
+of nine seeds of commit e0b344f that reached it (run record *Release 1.2
+with registered handshakes*). With the flip-flops free, four of four seeds
+of commit cd8e749 legalised (run record *Release 1.2 closure with the
+sensor copy mend*). With only the block RAMs and multipliers held, the
+placer's estimate of the sensor clock fell by a fifth to a third on six
+seeds, because the calibration's logic was then placed away from its block
+RAMs.
 
 The regions do not overlap. Where the calibration region overlapped the
 sensor region (rows 52 to 60 or 40 to 60), the static placer's strict

@@ -16,6 +16,7 @@ import os
 # Cells of the logic fabric. I/O registers and clock cells are placed with their pins.
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 HARD_BLOCKS = {"DP16KD", "MULT18X18D", "ALU54B"}
+NO_FLOPS = HARD_BLOCKS | {"TRELLIS_COMB", "TRELLIS_RAMW"}
 
 REGIONS = [
     # sensor receive, link test, conditioning, monitor and trace beside bank 7
@@ -23,10 +24,11 @@ REGIONS = [
     # network beside bank 2
     ("network", (60, 2, 124, 50), ["network"], FABRIC),
     # calibration below the sensor region, apart from it: its 54 block RAMs in
-    # about 74 sites of the RAM rows 70 and 82, its two multipliers in row 58.
-    # Only these are held and its logic is left to the placer, for the reason
-    # that doc/floorplan.rst (Regions) gives.
-    ("calibration", (1, 56, 90, 93), ["calibration"], HARD_BLOCKS),
+    # about 74 sites of the RAM rows 70 and 82, its two multipliers in row 58,
+    # and its LUTs. Its flip-flops are left to the placer, because a held one
+    # can find no tile of its clock and LSR net once cells of other clocks
+    # fill the region (doc/floorplan.rst, Regions).
+    ("calibration", (1, 56, 90, 93), ["calibration"], NO_FLOPS),
 ]
 
 
