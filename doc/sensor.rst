@@ -371,8 +371,8 @@ Step                                       Restore          Fall-back to the eye
 Window running when the clock returns      81.92 µs         81.92 µs
 Eight good windows                         655.36 µs        655.36 µs
 Restart sequence, 64 ctrl cycles           1.28 µs          1.28 µs
-Reset synchronizer and tap loader,         6.9 µs           6.9 µs
-1,032 ``sclk`` cycles
+Reset synchronizer, release copy and       6.9 µs           6.9 µs
+tap loader, 1,035 ``sclk`` cycles
 Common slip search, up to one line         about 4 µs       about 4 µs
 Wait for the next FS, one frame period     2,000 µs         2,000 µs
 Realignment and the next FS, one frame     \                2,000 µs

@@ -270,12 +270,19 @@ bit alone.
 The bench then starts one more read of the window, again 5 ns after a ctrl
 edge, and removes the hold one ctrl cycle before the request is due to
 toggle. The release of ``domain_arst_n`` and the request toggle then leave
-the ctrl domain on the same edge and pass equal two-flop synchronizers, so
+the ctrl domain on the same edge. The det window's reset comes from its
+two-flop synchronizer, which the request toggle's two flops match, so
 ``lb_req`` must rise at the first unit clock edge after the edge that
 releases the window's reset. That is the earliest cycle in which the port can
-issue. A read that lands earlier is answered with the error bit and a later
-one with status 0, and a miss moves the release by one ctrl cycle and repeats
-the reset, up to three times. The eth domain has no window, so its case
+issue. The sensor window's reset is a release copy one flop behind its
+synchronizer (clock and reset plan, Resets), so the same request would meet
+the release edge itself, and a ctrl cycle is three unit cycles. In the sensor
+case the bench therefore lets the window's request synchronizer take the
+toggle one edge late, as any synchronizer may (control chapter, FIFO proof),
+which puts ``lb_req`` in the first cycle after the release. A read that
+lands earlier is answered with the error bit and a later one with status 0,
+and a miss moves the release by one ctrl cycle and repeats the reset, up to
+three times. The eth domain has no window, so its case
 checks the register bus and ``STATUS`` while held and that
 ``eth_settings_loaded`` is high 5 µs after the release.
 
@@ -444,7 +451,9 @@ frame                        brought and the other lost must reach the
                              planner before the other slice's first start
                              after the cut, otherwise undecided
 last frame lost after the    the frame before the first FS that the receiver
-sensor release               decodes after ``aligned`` rises. It must be the
+sensor release               decodes after ``aligned`` rises, counted from
+                             the last release where a held reset was
+                             repeated. It must be the
                              frame that the tap load (1,032 to 1,100
                              ``sclk`` cycles) and slip search (2 to 14 DATA
                              slots) figures give whenever they give one
@@ -1200,7 +1209,10 @@ planted fault:
      - In both cases the three attempts place the request in unit cycles 2,
        0 and 2 after the release, never in cycle 1, and end with ``FAIL
        sensor reset: a read reached the unit in the first cycle after the
-       release`` and the same line for det. Every other check passes.
+       release`` and the same line for det. Every other check passes. With
+       the sensor request taken one edge late, reset_sensor places it in
+       cycles 2, 2 and 2 and also fails ``read around the release answers
+       status 01 for unit cycle 2``.
    * - register ``0x0009`` logged as 4 and 3 groups dropped instead of 3 and
        3 in the stored overrun run, replayed through the runner
      - ``FAIL overrun: lane 0 drops 4 groups, [0, 4] in blocks [0, 1], 1

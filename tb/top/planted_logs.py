@@ -89,7 +89,7 @@ def main(argv=None):
         print(f"== {name}", flush=True)
         run = load(name)
         decided("logged run", runner.sensor_loss_map(run, nominal(name), settings(name)), True)
-        lifted = runner.mark_time(run, "lifted", "sensor")
+        lifted = runner.last_mark_time(run, "lifted", "sensor")
         aligned = min(int(mark[1]) for mark in run["marks"] if mark[0] == "aligned" and int(mark[1]) > lifted)
         later = aligned + runner.frame_period(run)
         decided("aligned one frame later", runner.sensor_loss_map(

@@ -459,6 +459,12 @@ def mark_time(run, kind, what=None):
     return None
 
 
+def last_mark_time(run, kind, what=None):
+    """Time of the last mark of a kind, or None."""
+    times = [int(mark[-1]) for mark in run["marks"] if mark[0] == kind and (what is None or mark[1] == what)]
+    return times[-1] if times else None
+
+
 def released_before(run, when):
     """Blocks whose status datagram arrived before a time."""
     return [entry["block"] for entry in run["status"] if entry["time"] < when]
@@ -712,7 +718,9 @@ def sensor_reset_loss(run, spec):
     reach the planner before the other slice's next start, or the start lists
     can lose more frames."""
     close = next((mark for mark in run["marks"] if mark[:2] == ["close", "sensor"]), None)
-    lifted = mark_time(run, "lifted", "sensor")
+
+    # a held reset may be repeated, and only the last release leads to the alignment that counts
+    lifted = last_mark_time(run, "lifted", "sensor")
     if close is None or lifted is None:
         return None, "no close or release of the sensor reset in the run log"
     closed = int(close[-1])

@@ -1321,6 +1321,7 @@ module tb_top
   longint     unit_edges [10] = '{default: 0};
   longint     release_unit_edge [10] = '{default: -1};
   longint     request_unit_edge [10] = '{default: -1};
+  bit         late_request [10] = '{default: 1'b0};
 
   always @(posedge clk50) ctrl_edges++;
 
@@ -1340,6 +1341,19 @@ module tb_top
     always @(posedge dut.lb_clk[w]) unit_edges[w]++;
     always @(posedge dut.lb_rst_n[w]) release_unit_edge[w] = unit_edges[w];
     always @(posedge dut.lb_req[w]) request_unit_edge[w] = unit_edges[w];
+
+    // take the next request toggle one unit edge late, as a synchronizer may
+    logic held_toggle;
+
+    always @(posedge late_request[w]) begin
+      held_toggle = dut.control.bus.g_window[w].port.req_toggle;
+      force dut.control.bus.g_window[w].port.req_sync.sampled = held_toggle;
+      @(dut.control.bus.g_window[w].port.req_toggle);
+      @(posedge dut.lb_clk[w]);
+      #(100);
+      release dut.control.bus.g_window[w].port.req_sync.sampled;
+      late_request[w] = 1'b0;
+    end
   end
 
   // Log every record that leaves a record FIFO for the eth domain
@@ -1672,6 +1686,13 @@ module tb_top
       end
       release_unit_edge[window] = -1;
       request_unit_edge[window] = -1;
+
+      // The sensor window is released by a reset copy one sclk flop behind
+      // the synchronizer, so a request that leaves ctrl with the release
+      // meets the release edge and is refused, and a ctrl cycle later is
+      // three sclk cycles later. Its synchronizer takes the toggle one edge
+      // late, as any synchronizer may, to reach the first cycle.
+      late_request[window] = domain == DOM_SENSOR;
       fork
         aligned_read(addr, value, status);
         begin
