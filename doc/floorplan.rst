@@ -37,10 +37,13 @@ found no tile, and the static placer's strict legalisation ended on only one
 of nine seeds of commit e0b344f that reached it (run record *Release 1.2
 with registered handshakes*). With the flip-flops free, four of four seeds
 of commit cd8e749 legalised (run record *Release 1.2 closure with the
-sensor copy mend*). With only the block RAMs and multipliers held, the
-placer's estimate of the sensor clock fell by a fifth to a third on six
-seeds, because the calibration's logic was then placed away from its block
-RAMs.
+sensor copy mend*), but on the one seed that routed 261 of the 3,954 free
+flip-flops were placed outside the region, some of them across the die,
+and the sensor clock reached 80.43 MHz against 150.01. With only the block
+RAMs and multipliers held, the placer's estimate of the sensor clock fell
+by a fifth to a third on six seeds, because the calibration's logic was
+then placed away from its block RAMs. No calibration floorplan tried so far
+both legalises and keeps the sensor clock.
 
 The regions do not overlap. Where the calibration region overlapped the
 sensor region (rows 52 to 60 or 40 to 60), the static placer's strict

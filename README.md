@@ -88,11 +88,14 @@ lines in the crossing report) and of run 17 (early compares in the
 calibration tables, the slice and the SDRAM request, and synchronous resets
 synthesized into logic) and of run 18 (the SDRAM controller's ready flags
 and write-buffer read from registers, a register stage for the eth port's
-request, the calibration's read requests as flops, and a calibration region
-that holds only its block RAMs and multipliers). Release 1.2 is not closed.
-Its place and route is open (run 18 below and
-`runs/18-release-1.2-registered-handshakes.md`), and `make release` has not
-been run on it as one command.
+request and the calibration's read requests as flops), and of run 19 (the
+sensor control's copy of the learned alignment refused after a sensor
+domain reset, and a calibration region that holds the calibration's LUTs,
+block RAMs and multipliers). Release 1.2 is not closed. `make release` ran
+as one command from a clean clone of commit dba11de and stopped after the
+seeds: one of four routed and it missed the sdram and sensor clocks, and
+the committed seed did not finish routing (table Open below and
+`runs/19-release-1.2-copy-mend.md`).
 Firmware tells the register map versions apart by `VERSION` and
 `CHAIN_LEN` (`doc/control.rst`, Firmware and register map versions).
 
@@ -100,16 +103,19 @@ The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
 `5877 passed, 2 failed` at commit 7af6f00 in 19 minutes, on a machine that
 was also placing and routing six seeds. The two failed checks are the two
 that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
-Known issues), so the run exits 0. Later commits change only documents, a
-comment in `flow/floorplan.py` and run records. The place-and-route figures of run 18 come from commit e0b344f
-(run J) and 7af6f00 (run K), whose design files are the same. Figures in
+Known issues), so the run exits 0. The place-and-route figures of run 19
+come from commit dba11de, those of run 18 from e0b344f (run J) and 7af6f00
+(run K). Figures in
 the table below come from the commit or run that the row names; the rows
 without one come from commit 123ce44.
 
-`runs/placement.png` shows the placement of seed 6 of run 18, run J (commit
-e0b344f), which routed and missed the sdram and sensor clocks.
+`runs/placement.png` shows the placement of seed 1 of run 19 (commit
+dba11de), which routed and missed the sdram and sensor clocks.
 
-The release 1.1 floorplan (lane and calibration regions) is kept in
+The calibration region of run 18 with its logic and flip-flops held (run J)
+is that of `flow/floorplan.py` at commit e0b344f, and the one with only its
+block RAMs and multipliers held (run K) that of commit 7af6f00; `make seeds`
+runs either at its commit. The release 1.1 floorplan (lane and calibration regions) is kept in
 `flow/floorplan.py` at commit a48be86, where `make seeds` runs it. The
 floorplan of runs A to C (sensor and network regions, and the calibration
 region of runs B and C) is that of commits 5bfb979 and e9afd58.
@@ -143,16 +149,18 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 | Reset releases placed by what they reset | the sensor and eth domains release each unit and crossing end from a flop of its own behind one synchronizer (`reset_copies`), the calibration one per table and the network one per path, and the SDRAM self-test's start and stop reach each device's engine from a flop of its own. After it no worst path of run 16 is a reset or enable net. `scripts/check_copies.py` fails synthesis when copies are merged, by name or by the count of flip-flops that take a common release (12 passed, 0 failed at 5899c61; its case suite plants merged, LUT-driven and missing copies, 7 passed, 0 failed) | `doc/clocks.rst` (Resets), `tests/cases/copies/` |
 | Register stages before far loads | a crossing port stages each answer beside its unit before it loads the held words that the ctrl side reads; the network takes its settings through one register stage; the calibration decodes a bus request in its register stage. The eth clock met on the first seed with these stages (run 16, run C). The control unit out of context meets its margin targets on every unit clock (19 passed, 0 failed at 5899c61) | `doc/control.rst` (Crossing ports), runs/16 |
 | Multipliers that share a DSP block with another clock | nextpnr moves such a multiplier's clock to another line of its block and selects it in the multiplier's parameters, but times the multiplier by `CLK0`. `scripts/crossing_report.py --netlist` times it by the clock that its registers select, which turns the two unexplained det-sensor pairs of run 15 into det paths (9.62 and 6.79 ns against 11.43); its case suite plants each case (9 passed, 0 failed) | runs/16 (run B), `tests/cases/crossings/` |
-| Calibration region | the calibration's 54 block RAMs and two multipliers held in columns 1 to 90, rows 56 to 93, apart from the sensor region. Without it they spread over the die and the sensor clock fell to 70.74 and 75.20 MHz (run 16). With the calibration's logic held as well, one of ten static seeds of e0b344f placed (eight stayed in the strict legalisation, one in the analytic phase); with only the block RAMs and multipliers held (commit 7af6f00) on six of six | `doc/floorplan.rst`, runs/16, runs/18 |
+| Calibration region | the calibration's 54 block RAMs, two multipliers and its LUTs held in columns 1 to 90, rows 56 to 93, apart from the sensor region, its flip-flops free. Without a region its block RAMs spread over the die and the sensor clock fell to 70.74 and 75.20 MHz (run 16). With its flip-flops held as well one of ten static seeds of e0b344f placed, with only the block RAMs and multipliers held six of six (run 18), and with the LUTs held and the flip-flops free four of four (run 19), which did not keep the sensor clock: 80.43 MHz on the one routed seed | `doc/floorplan.rst`, runs/16, runs/18, runs/19 |
 | Registered handshakes on run 17's worst paths | the SDRAM controller's `cmd_ready` and `wr_ready` come from flops loaded with the next cycle's compare, and its write buffer is read through two free-running registers; the eth port's request passes a register stage inside the network; each calibration table's read request is a flop. Simulation checks compare the ready flops and the word sent with what they stand for, and a planted wrong value stops the sdram bench (three plants). Run 18 seed 6: none of run 17's three worst paths is the worst path of its clock, eth 137.70 MHz | runs/18 (run J) |
+| No saved alignment from values that a sensor reset cleared | `sensor_ctrl` takes the sensor domain's reset from the reset sequencer and refuses its copy of the learned alignment when that reset was low at any of the last eight ctrl edges, so a reset between the rise of `rx_trained` (or `rx_realigned`) and the copy leaves the saved alignment and `restore_en` as they were. The sensor bench's domain reset cases put the reset on each edge from the rise to three edges after the copy, after a training, a restore and a realignment: 78 passed, 0 failed at commit cd8e749 on three seeds, and 50 passed, 29 failed on the RTL before it (the alignment cleared with `restore_en` set and no frame after the reset, for every reset before the copy) | `doc/sensor.rst` (Settings and crossings, Testbenches) |
+| Top-level reset_sensor | passes (runner and bench checks, 0 failed) at commit 579f0e6, where it failed 6 checks: the copy above, and a bench whose read and lost-frame rule did not follow the release copies. The bench's read now meets the first cycle through a request synchronizer that resolves one edge late, and the lost frames are counted from the last release of a repeated reset | `doc/top_tests.rst` (Held domain resets) |
 | Specification corrections | fifteen passages corrected or completed (frames lost after an sdram reset, lane skew of at most 36 bits, SDRAM load, TX_ER at an eth reset, valid history order, reset values, unmapped offsets, `STATUS` bits, trace enable, training, enable edges, echo TOS, `LOOP_LENGTH` clamp, trace after a sensor reset) | `doc/` |
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | run 18, run J, commit e0b344f, floorplan of run 17, static placer with two threads, router1: seed 6, the only one of ten static seeds that left the strict legalisation, sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz; hold met (0.327 ns worst); crossings 22 of 22 bounded with `--netlist`. The committed seed 2 and seeds 1, 3, 4, 5 and 7 to 10 did not leave the placer; the heap placer stopped on calibration cells on seeds 1, 2 and 4. Run K, commit 7af6f00 (calibration region of block RAMs and multipliers only): all six seeds placed, none routed within 9,000 s (seed 1 stopped with 6,366 arcs left). Without any calibration region seed 3 routed with sdram 124.35 and sensor 119.43 MHz missed. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sdram: the SDRAM self-test's start request through a LUT placed far from both engines; sensor: a raw histogram's pipeline spread over its region; the calibration region's logic stops the strict legalisation, and without it the placer's sensor estimates fall by a fifth to a third; routing of six seeds side by side takes more than 90 minutes each; see Known issues |
-| `make release` of release 1.2 from a clean checkout | not run as one command. The release suites ran at commit e0b344f in a clean clone: `6030 passed, 5 failed`; coverage 98.0%, netlist smoke test 29 of 29, xcheck, FIFO proof, full-size and full-rate runs passed; `sensor_fallback` failed its listed checks; `model` and `model7` found no pytest on the shell's Python and passed 43 and 43 with the CI path; `top_release` stopped at its limit after 16 of 30 cases, with reset_sensor and reset_eth failing (known issue 24); the four repair cases it did not reach passed on their own (162 passed, 0 failed) | the placement above; reset_sensor and reset_eth |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | not met. Run 19, `make release` from a clean clone of commit dba11de (calibration region with its LUTs held and its flip-flops free), static placer with two threads, router1, 12,600 s limit: seed 1 routed with sdram 110.31 MHz (fail), eth 143.18, det 104.23, sensor 80.43 MHz (fail), ctrl 66.89, rx 173.49 MHz, hold met (0.408 ns worst), crossings 22 of 22 bounded with `--netlist`; the committed seed 2 and seeds 3 and 4 did not finish routing within the limit (42,811, 78,402 and 48,988 arcs left); no bitstream was packed. The last finished layout of release 1.2 with the best figures is run 18, run J, commit e0b344f, seed 6 (the only one of ten seeds that left the strict legalisation): sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz, hold met, crossings 22 of 22. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sensor: with its flip-flops free the legaliser places some of the calibration's flops across the die (worst path from (20,80) to a flop at (74,9)), and with them held the strict legalisation does not end; sdram: far placement of the `sdram_b` write buffer (run 19) and of the self-test's start request (run 18); routing congests, three of four seeds unfinished in 3.5 hours; see Known issues 1 and 3 |
+| `make release` of release 1.2 from a clean checkout | ran as one command from a clean clone of commit dba11de with an empty build folder (run 19) and stopped after the seeds, as it must when the committed seed and one other do not meet every clock; its release suites did not run. The release suites ran on their own in a clean clone of commit 579f0e6 (the same design files, with the top-level bench's reset fixes): `7287 passed, 3 failed`. All 28 release cases ran in the three parts; `sensor_fallback` failed its two listed checks and `top_release2` reset_eth's missing record (known issue 24); coverage 98.0%, netlist smoke test 30 of 30, xcheck, FIFO proof, full-size and full-rate runs passed | the place and route above; reset_eth |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Commit 497f534, with the self-test: A 174.49, 165.59 and 175.78, B 161.63, 172.44 and 165.10 MHz (0 of 6) | the SDRAM controller's `entry_act_ready` and `queue_hit`, the self-test's `next_op` (see the first known issue) |
 
 ### Met at release 1.1 (commit dbc8624)
@@ -214,23 +222,25 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
    LUT4 and 36 more distributed RAMs at e0b344f), against 73% at release
    1.1. Runs 16 to 18 took the reset, register-port, settings,
    calibration-bus, histogram-match, lost-count and handshake paths off
-   the worst path of their clocks. On the
-   one routed seed of run 18 (run J seed 6) sdram misses by 5% on the SDRAM
-   self-test's start request, routed from its flop at (24,39) through a LUT
-   at (23,86) back to an engine at (22,47), and sensor by 8% inside a raw
-   histogram spread from (61,65) to (9,86); eth, det, ctrl, rx, hold and 22
-   of 22 crossings met. The committed seed 2 did not place at e0b344f. With
-   the calibration's logic held in its region, the static placer's strict
-   legalisation ended on one of the nine seeds that reached it: the region also takes free cells
-   of other clocks, which are legalised first, and nextpnr holds every
-   flip-flop of a logic tile to one clock and one LSR net (66 groups of
-   flip-flops by clock and LSR net, 27 of them with 1 to 9 flops). Holding
-   only the block RAMs and multipliers (7af6f00) placed six of six seeds,
-   but the placer's sensor estimates fell by a fifth to a third and no seed
-   routed within 9,000 s with six seeds and two probes routing side by
-   side; with no calibration region seed 3 routed with the sensor clock at
-   119.43 MHz. A calibration floorplan that keeps its logic beside its block RAMs
-   and still legalises is open.
+   the worst path of their clocks. The calibration region decides the
+   rest. With the calibration's logic and flip-flops held (run 18, run J),
+   the static placer's strict legalisation ended on one of nine seeds,
+   because the region also takes free cells of other clocks, which are
+   legalised first, and nextpnr holds every flip-flop of a logic tile to
+   one clock and one LSR net (66 groups of flip-flops by clock and LSR net,
+   27 of them with 1 to 9 flops). Its one routed seed (seed 6) missed sdram
+   by 5% on the SDRAM self-test's start request, routed from its flop at
+   (24,39) through a LUT at (23,86) back to an engine at (22,47), and sensor by 8% inside a raw
+   histogram spread from (61,65) to (9,86). With only the block RAMs and
+   multipliers held (run K) every seed placed but none routed within
+   9,000 s. With the LUTs held and the flip-flops free (run 19, the
+   floorplan of `flow/floorplan.py` now) every seed placed, but 261 of the calibration's
+   3,954 flip-flops were placed outside the region, 170 of them across the
+   die, one routed seed reached sensor 80.43 and sdram 110.31 MHz, and the
+   committed seed and two others did not finish routing in 12,600 s. A
+   calibration floorplan that keeps its flip-flops beside its LUTs and
+   block RAMs and still legalises, or fewer control sets in the
+   calibration, is open.
 4. The coverage record counts the bench models as well as the design files
    since the cause of the training failure under instrumentation was found:
    a model block written `always @(D)` that Verilator ran once at time 0,
@@ -349,11 +359,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
     nothing (a recovery path that a working lane does not reach), the lane
     still sends the records of the groups marked lost, and `METRIC_CLAMPS`
     can count clamps of a cut group's frames before the cut.
-20. The top-level cases calib_tables, overflow_status, reset_sdram_group
-    and reset_eth_trace ran on their own at commit e0b344f (42, 29, 27 and
-    24 passed, 0 failed), not inside a release run: the release run's
-    `top_release` suite stopped at its 5,400 s limit after 16 of its 30
-    cases on a machine that was also routing. reset_sdram_group bounds the
+20. reset_sdram_group bounds the
     final run start by 200 us and the first-gap cases bound each deadline
     by 8 cycles; both are the benches' own figures. In an earlier trial of
     reset_eth_trace an eth reset on a frame on the wire gave one RGMII error
@@ -372,7 +378,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
     path is not told apart. Keeping the conditioning's multipliers out of
     the lanes' DSP blocks has not been tried.
 22. The pixel split's own bench is not in the coverage run. The release
-    run at e0b344f reached 98.0% (6,309 of 6,436 lines, 59 passed, 0
+    suites at 579f0e6 reached 98.0% (6,313 of 6,439 lines, 59 passed, 0
     failed).
 23. The early flags of run 17 (`ptr_apart`, `issue_ok`, the calibration's
     early compare halves) and of run 18 (the SDRAM controller's
@@ -383,17 +389,15 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
     netlist smoke test at the bench's frame size; the four-state run
     (`tb/top/xcheck.sh`) simulates the design before technology mapping,
     so it does not see the change.
-24. The top-level cases reset_sensor and reset_eth fail, since commit
-    5bfb979 (reset release copies per destination). Run alone, they pass at
-    25685f9 (46 and 42 passed, 0 failed) and fail at 5bfb979 (6 and 1
-    failed), and fail the same way at 317cf7e and e0b344f (80 passed, 7
-    failed together). In reset_sensor the bench's read cannot land in the
-    first unit cycle after the release (it lands in cycle 0 or 3, a ctrl
-    cycle being three sensor cycles), so the bench resets the domain three
-    times in a row, and after that the image commits no further frame in the
-    case: the conditioning matrix is not in force at the end and 1,723 of
-    4,498 records arrive. In reset_eth one record written after the close
-    does not arrive. The cause is not found; whether the three resets or the
-    release copies stop the sensor path is not yet told apart. No release
-    run since d8410d3 had finished `top_release`, so the failures were first
-    seen in the run at e0b344f.
+24. The top-level case reset_eth fails one check since commit 5bfb979
+    (reset release copies per destination): one record written after the
+    eth close does not arrive (the one failed check of `top_release2`,
+    338 passed, in the release suites at commit 579f0e6). It passes at
+    25685f9. The cause is not found.
+25. The top-level case reset_sensor resets the sensor domain once since its
+    read reaches the first cycle, so it no longer meets the window between
+    the rise of `rx_trained` and the copy of the learned alignment; the
+    sensor bench's domain reset cases cover that window. Every bench holds
+    the domain reset past the copy's edge, as the reset sequencer does, so
+    the count of eight edges in `sensor_ctrl` is not exercised: a copy
+    refused only while the reset is low at its own edge passes every check.
