@@ -100,8 +100,7 @@ Firmware tells the register map versions apart by `VERSION` and
 `CHAIN_LEN` (`doc/control.rst`, Firmware and register map versions).
 
 The CI set (`.ci/run` in a fresh clone with an empty HOME) ended
-`5877 passed, 2 failed` at commit 7af6f00 in 19 minutes, on a machine that
-was also placing and routing six seeds. The two failed checks are the two
+`5950 passed, 2 failed` at commit 40c617c in 17 minutes. The two failed checks are the two
 that `tests/known_failures.txt` names in the `sensor_fallback` suite (see
 Known issues), so the run exits 0. The place-and-route figures of run 19
 come from commit dba11de, those of run 18 from e0b344f (run J) and 7af6f00
