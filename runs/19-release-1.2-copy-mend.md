@@ -85,7 +85,7 @@ so it ran neither the crossing report nor the release suites and packed no
 bitstream (the Makefile keeps no configuration of a seed that fails).
 
 The worst sensor path runs from the calibration's enable across the die to
-a flip-flop of the joint histogram that the legaliser placed at (74,9), in
+a flip-flop of the joint histogram placed at (74,9), in
 the network's corner:
 
 ```
@@ -110,7 +110,7 @@ between the read pointer at (24,89) and its output register at (8,92)
   four seeds, against one of ten with them held), but the legaliser then
   scatters a few hundred of them across the die, the sensor clock falls to
   80.43 MHz on the one routed seed (138.12 MHz on run J seed 6), and
-  routing congests: three of four seeds did not finish in 3.5 hours.
+  routing was slow: three of four seeds did not finish in 3.5 hours.
 - The finished layout of release 1.2 that came closest is still run J
   seed 6 of run 18 (commit e0b344f). The last closed image is release 1.1
   (commit dbc8624).
@@ -131,3 +131,6 @@ between the read pointer at (24,89) and its output register at (8,92)
   (6,313 of 6,439 lines), netlist smoke test 30 passed, xcheck 30,
   cdc_proof 4, fullsize 34, sdramtest_full 30, net_full_rate 10, `model`
   and `model7` 43 each, sensor 199, each with 0 failed.
+- CI (`.ci/run` in a fresh clone of commit 40c617c with an empty HOME):
+  `5950 passed, 2 failed` in 16 min 55 s, the two listed `sensor_fallback`
+  checks, exit 0.
