@@ -158,7 +158,7 @@ region of runs B and C) is that of commits 5bfb979 and e9afd58.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | not met. Run 19, `make release` from a clean clone of commit dba11de (calibration region with its LUTs held and its flip-flops free), static placer with two threads, router1, 12,600 s limit: seed 1 routed with sdram 110.31 MHz (fail), eth 143.18, det 104.23, sensor 80.43 MHz (fail), ctrl 66.89, rx 173.49 MHz, hold met (0.408 ns worst), crossings 22 of 22 bounded with `--netlist`; the committed seed 2 and seeds 3 and 4 did not finish routing within the limit (42,811, 78,402 and 48,988 arcs left); no bitstream was packed. The last finished layout of release 1.2 with the best figures is run 18, run J, commit e0b344f, seed 6 (the only one of ten seeds that left the strict legalisation): sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz, hold met, crossings 22 of 22. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sensor: with its flip-flops free the legaliser places some of the calibration's flops across the die (worst path from (20,80) to a flop at (74,9)), and with them held the strict legalisation does not end; sdram: far placement of the `sdram_b` write buffer (run 19) and of the self-test's start request (run 18); routing congests, three of four seeds unfinished in 3.5 hours; see Known issues 1 and 3 |
+| Release 1.2 image: every clock, setup and hold, on the committed seed and one of three others, no allow-fail option | not met. Run 19, `make release` from a clean clone of commit dba11de (calibration region with its LUTs held and its flip-flops free), static placer with two threads, router1, 12,600 s limit: seed 1 routed with sdram 110.31 MHz (fail), eth 143.18, det 104.23, sensor 80.43 MHz (fail), ctrl 66.89, rx 173.49 MHz, hold met (0.408 ns worst), crossings 22 of 22 bounded with `--netlist`; the committed seed 2 and seeds 3 and 4 did not finish routing within the limit (42,811, 78,402 and 48,988 arcs left); no bitstream was packed. The last finished layout of release 1.2 with the best figures is run 18, run J, commit e0b344f, seed 6 (the only one of ten seeds that left the strict legalisation): sdram 126.82 MHz (fail), eth 137.70, det 103.76, sensor 138.12 MHz (fail), ctrl 57.29, rx 175.04 MHz, hold met, crossings 22 of 22. Earlier best on the committed seed: run 17 seed 2 (06b83fa) sdram 121.32, eth 123.98 and sensor 148.02 MHz missed | sensor: with its flip-flops free the legaliser places some of the calibration's flops across the die (worst path from (20,80) to a flop at (74,9)), and with them held the strict legalisation does not end; sdram: far placement of the `sdram_b` write buffer (run 19) and of the self-test's start request (run 18); routing is slow, three of four seeds unfinished in 3.5 hours; see Known issues 1 and 3 |
 | `make release` of release 1.2 from a clean checkout | ran as one command from a clean clone of commit dba11de with an empty build folder (run 19) and stopped after the seeds, as it must when the committed seed and one other do not meet every clock; its release suites did not run. The release suites ran on their own in a clean clone of commit 579f0e6 (the same design files, with the top-level bench's reset fixes): `7287 passed, 3 failed`. All 28 release cases ran in the three parts; `sensor_fallback` failed its two listed checks and `top_release2` reset_eth's missing record (known issue 24); coverage 98.0%, netlist smoke test 30 of 30, xcheck, FIFO proof, full-size and full-rate runs passed | the place and route above; reset_eth |
 | Each corner-turn slice at 178 MHz out of context on seeds 1 to 3 | release 1.1: slice A 174.52, 175.90 and 172.62 MHz, slice B 174.46, 175.01 and 150.11 MHz (0 of 6). Commit 497f534, with the self-test: A 174.49, 165.59 and 175.78, B 161.63, 172.44 and 165.10 MHz (0 of 6) | the SDRAM controller's `entry_act_ready` and `queue_hit`, the self-test's `next_op` (see the first known issue) |
 
