@@ -451,17 +451,20 @@ def check_bank_switches(tally, run, statuses, name):
                     f"{None if first is None else banks.get(first - 1)}")
 
 
+def mark_times(run, kind, what=None):
+    """Times of the marks of a kind, in log order."""
+    return [int(mark[-1]) for mark in run["marks"] if mark[0] == kind and (what is None or mark[1] == what)]
+
+
 def mark_time(run, kind, what=None):
     """Time of the first mark of a kind, or None."""
-    for mark in run["marks"]:
-        if mark[0] == kind and (what is None or mark[1] == what):
-            return int(mark[-1])
-    return None
+    times = mark_times(run, kind, what)
+    return times[0] if times else None
 
 
 def last_mark_time(run, kind, what=None):
     """Time of the last mark of a kind, or None."""
-    times = [int(mark[-1]) for mark in run["marks"] if mark[0] == kind and (what is None or mark[1] == what)]
+    times = mark_times(run, kind, what)
     return times[-1] if times else None
 
 
